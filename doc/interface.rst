@@ -1,0 +1,230 @@
+Interface
+=========
+
+The engine talks to the baseband server over two gigabit Ethernet ports and to the board controller over SPI. Every frame on the fronthaul uses EtherType 0xAEFE and carries one engine header after the Ethernet header. The frame types follow the slot scheme of *RadioStream: A Radio-Centric, Slot-Synchronous SDR Architecture* (section 3.2 for the three packet kinds, section 3.7 for the type codes 0x0001 and 0x0004).
+
+Slot numbering
+--------------
+
+An absolute slot number m runs from 0 to 20,479 and equals SFN × 20 + slot. Slot arithmetic is modulo 20,480. The downlink ring index of slot m is m mod 16, which stays continuous across the SFN wrap because 20,480 is a multiple of 16.
+
+Frame types
+-----------
+
+=========== ======== ========== ================ ===============
+Type        Code     Direction  Engine payload   Frame incl. FCS
+=========== ======== ========== ================ ===============
+Uplink IQ   0x0001   to server  7,680 bytes      7,714 bytes
+Downlink IQ 0x0002   to engine  7,680 bytes      7,714 bytes
+Control     0x0003   to engine  30 bytes         64 bytes
+Tick        0x0004   to server  30 bytes         64 bytes
+=========== ======== ========== ================ ===============
+
+A frame on the wire is preamble and SFD, the 14-byte Ethernet header, the 16-byte engine header, the body and the 4-byte FCS. With the 12-byte minimum gap an IQ frame takes 7,734 byte times.
+
+Ethernet header
+---------------
+
+====== ====== ===========================================================
+Offset Bytes  Field
+====== ====== ===========================================================
+0      6      destination, the server address register on transmit
+6      6      source, the local address register on transmit
+12     2      EtherType 0xAEFE
+====== ====== ===========================================================
+
+A received frame whose destination is neither the local address nor broadcast, or whose EtherType is not 0xAEFE, is discarded and counted as foreign. It is not a drop.
+
+Engine header
+-------------
+
+Multi-byte header and body fields are big-endian. Offsets count from the first byte of the engine header.
+
+====== ===== ====================== ===========================================
+Offset Bytes Field                  Value
+====== ===== ====================== ===========================================
+0      2     type                   frame type code
+2      1     version                0x01
+3      1     flags                  per type, below
+4      2     SFN                    0 to 1023
+6      1     slot                   0 to 19
+7      1     fragment index         0 to 7 for IQ, 0 otherwise
+8      1     fragment count         8 for IQ, 1 otherwise
+9      1     reserved               sent as 0, ignored
+10     2     payload length         bytes after the engine header, FCS excluded
+12     2     sequence number        per port, incremented for every frame sent
+14     2     header checksum        see below
+====== ===== ====================== ===========================================
+
+The header checksum is the ones' complement of the ones' complement sum of the eight 16-bit header words, taken with the checksum field at zero (the IPv4 header rule). A receiver sums all eight words including the checksum and accepts the header only if the sum is 0xFFFF. The engine checks it before any payload reaches the SRAM, because the FCS is only known at the end of the frame.
+
+The sequence number is ignored on receipt.
+
+IQ payload
+----------
+
+An IQ word is 32 bits with I in bits 15:0 and Q in bits 31:16, both two's complement, and is sent least significant byte first (I low byte, I high byte, Q low byte, Q high byte). A slot holds 15,360 words. Word w belongs to antenna w mod N and is that antenna's sample w div N, where N is 4 in variant A and 2 in variant B. Fragment k carries words 1,920 k to 1,920 k + 1,919, so its payload is 7,680 bytes.
+
+Uplink fragment k of a slot leaves on port k mod 2. Downlink fragments are accepted on either port.
+
+An uplink IQ frame names the slot in which its samples were received. A downlink IQ frame names the slot in which its samples are to be transmitted.
+
+Tick body
+---------
+
+A tick is sent on both ports at every slot boundary and names the slot that has just begun.
+
+====== ===== ==================================================================
+Offset Bytes Field
+====== ===== ==================================================================
+0      16    received power of antennas 0 to 3, 32 bits each, reserved, sent as 0
+16     4     downlink slots transmitted as zeros
+20     4     downlink frames dropped
+24     2     control packets dropped
+26     2     uplink fragments dropped
+28     2     slots run on the default configuration
+====== ===== ==================================================================
+
+The counters wrap and are never cleared. The same values are readable as registers.
+
+===== ================================================================
+Flag  Meaning
+===== ================================================================
+0     first tick after a restart that followed a lost converter clock
+1     the timer is aligned to 1PPS
+2     port 0 is up
+3     port 1 is up
+4     the timer was started free-running, without 1PPS
+===== ================================================================
+
+Flags 5 to 7 are sent as 0.
+
+IQ and control flags
+--------------------
+
+Uplink IQ frames send their flags as 0. A byte parity error found in the slot buffer while a fragment is read cannot be flagged in its header, which has already left, so it is counted in PARITY_ERRORS and the words are sent as read. Downlink and control flags are ignored on receipt.
+
+Control body
+------------
+
+A control packet names the target SFN and slot in its engine header.
+
+====== ===== ===================================================================
+Offset Bytes Field
+====== ===== ===================================================================
+0      1     direction: bit 0 uplink, bit 1 downlink, both or neither
+1      1     antenna mask, bit a for antenna a (bits 2 and 3 ignored in variant B)
+2      4     NCO frequency word, f = word × 61.44 MHz / 2^32 (two's complement)
+6      2     NCO phase, φ = phase × 2π / 65,536
+8      8     four 16-bit per-antenna gains, reserved, sent as 0 and ignored
+16     14    reserved, sent as 0 and ignored
+====== ===== ===================================================================
+
+Frame acceptance
+----------------
+
+Let n be the current slot as the sys domain sees it. A frame of a known type is checked in this order and the first failing check drops it.
+
+====== ===================================================== ==========================
+Order  Check                                                 Counter on failure
+====== ===================================================== ==========================
+1      header checksum good                                  frames dropped
+2      type 0x0002 or 0x0003, version 0x01                   frames dropped
+3      SFN at most 1023, slot at most 19                     frames dropped
+4      control: index 0, count 1, length 30                  control packets dropped
+5      control: m − n is 2 to 15                             control packets dropped
+6      IQ: index at most 7, count 8, length 7,680            frames dropped
+7      IQ: m − n is 1 to 15 and slot m is not yet decided    frames dropped
+8      IQ: fragment neither complete nor in flight           frames dropped
+9      received length equals the payload length             frames dropped
+10     FCS good                                              frames dropped
+====== ===================================================== ==========================
+
+Checks 1 to 8 are made when the header has arrived, before any payload is written. An accepted IQ header sets the fragment's in-flight bit. The payload is written to the ring as it arrives. At the end of the frame the fragment's complete bit is set only if all 1,920 words were written and checks 9 and 10 pass; otherwise the in-flight bit is cleared and the frame is counted as dropped. A control packet is written into the look-ahead table only after its FCS is good.
+
+Outcomes where requests meet
+----------------------------
+
+============================================== ===============================================================
+Requests                                       Outcome
+============================================== ===============================================================
+the same fragment arrives on both ports        the first header accepted claims the fragment; the other copy
+                                               is dropped and counted. Headers completing in the same sys
+                                               cycle are taken port 0 first
+a fragment arrives while its slot is decided   dropped and counted, before any write
+two control packets for one slot               the later accepted one is kept; in the same sys cycle port 0 is
+                                               written first, so port 1's entry is kept
+a control packet for the slot being read       accepted only while m − n is 2 to 15, so the timer never reads
+                                               an entry that is being written
+a register write racing a hardware update      configuration registers are written only by SPI; counters and
+                                               status are written only by hardware and ignore SPI writes
+a configuration write while a slot runs        the chains and timer pick it up at their next slot boundary
+an SPI read of a domain in reset or stopped    answered from the ctl-domain snapshot with the stale bit set in
+                                               STATUS; nothing is queued for the stopped domain
+============================================== ===============================================================
+
+Register map
+------------
+
+Registers are 32 bits at byte addresses. Both variants have the same map. Per-antenna registers of antennas 2 and 3 read as zero and ignore writes in variant B. Configuration registers are held in the ctl domain, which a lost converter clock does not reset, and are copied to the other domains after each of their resets ends. Status and counters are snapshots copied into the ctl domain by handshake about every microsecond.
+
+======= ==================== ====== ========= ================================================================
+Address Name                 Access Reset     Contents
+======= ==================== ====== ========= ================================================================
+0x0000  ID                   RO     0x51520001 engine identifier
+0x0004  VARIANT              RO     4 or 2    number of antennas
+0x0008  CONTROL              RW     0         bit 0 timer enable, bit 1 free-running start, bit 2 PHY reset
+0x000C  START_SFN            RW     0         SFN [9:0] and slot [20:16] of the first slot at start
+0x0010  STATUS               RO     —         bit 0 conv clock present, bit 1 lanes trained, bit 2 timer running,
+                                              bit 3 PPS aligned, bit 4 port 0 up, bit 5 port 1 up,
+                                              bit 6 DAC crossing started, bit 7 snapshot stale
+0x0014  CURRENT_SLOT         RO     —         absolute slot number [14:0]
+0x0020  LOCAL_MAC_HIGH       RW     0x0200    local address bytes 0 and 1
+0x0024  LOCAL_MAC_LOW        RW     0x00000001 local address bytes 2 to 5
+0x0028  SERVER_MAC_HIGH      RW     0xFFFF    server address bytes 0 and 1
+0x002C  SERVER_MAC_LOW       RW     0xFFFFFFFF server address bytes 2 to 5
+0x0030  DECISION_LEAD        RW     8000      downlink decision lead in sys cycles
+0x0034  UPLINK_GUARD         RW     8000      latest fragment start before the overwrite, in sys cycles
+0x0040  DEFAULT_SLOT         RW     0x00F3    direction [1:0], antenna mask [7:4]
+0x0044  DEFAULT_FREQUENCY    RW     0         NCO frequency word
+0x0048  DEFAULT_PHASE        RW     0         NCO phase [15:0]
+0x0080  RX_DELAY a           RW     0         receive delay of antenna a in converter samples [8:0], at 0x80 + 4a
+0x0090  TX_ADVANCE a         RW     0         transmit advance of antenna a in converter samples [8:0], at 0x90 + 4a
+0x00C0  LANE_STATUS c        RO     —         converter c: bit 0 trained, [14:8] input delay, [18:16] bit slip
+0x0100  ZERO_SLOTS           RO     0         downlink slots transmitted as zeros
+0x0104  FRAME_DROPS          RO     0         downlink frames dropped
+0x0108  CONTROL_DROPS        RO     0         control packets dropped
+0x010C  UPLINK_DROPS         RO     0         uplink fragments dropped
+0x0110  DEFAULT_SLOTS        RO     0         slots run on the default configuration
+0x0114  PARITY_ERRORS        RO     0         SRAM and slot buffer parity errors
+0x0118  FCS_ERRORS p         RO     0         frames with a bad FCS on port p, at 0x118 + 4p
+0x0120  FOREIGN_FRAMES       RO     0         frames discarded as foreign
+0x0124  PPS_COUNT            RO     0         1PPS edges seen in the ctl domain
+0x0200  MDIO_COMMAND         RW     0         write starts a clause 22 cycle: [27:26] op, [25:21] PHY,
+                                              [20:16] register, [15:0] data
+0x0204  MDIO_STATUS          RO     0         bit 31 busy, [15:0] read data
+======= ==================== ====== ========= ================================================================
+
+Unlisted addresses read as zero and ignore writes.
+
+SPI
+---
+
+The engine is an SPI mode 0 target, most significant bit first, with SCK at most 12.5 MHz. A frame starts with chip select falling and ends with it rising.
+
+========== ==================================================================
+Byte       Write frame / read frame
+========== ==================================================================
+0          command, 0x01 write or 0x02 read
+1, 2       byte address, big-endian
+3 to 6     write: data, big-endian
+3          read: dummy, MISO undefined
+4 to 7     read: data, big-endian
+========== ==================================================================
+
+A write takes effect when the last data bit is received. A frame cut short does nothing.
+
+MDIO
+----
+
+The engine is the MDIO master for both PHYs at MDC = 2.5 MHz. A write to MDIO_COMMAND while MDIO_STATUS shows busy is ignored.

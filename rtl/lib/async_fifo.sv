@@ -1,0 +1,109 @@
+module async_fifo #(
+  parameter int WIDTH = 36,
+  parameter int ADDRESS_BITS = 9
+) (
+  input  logic                  write_clock,
+  input  logic                  write_reset,
+  input  logic                  write_enable,
+  input  logic [WIDTH-1:0]      write_data,
+  output logic                  write_full,
+  output logic [ADDRESS_BITS:0] write_count,
+
+  input  logic                  read_clock,
+  input  logic                  read_reset,
+  input  logic                  read_enable,
+  output logic [WIDTH-1:0]      read_data,
+  output logic                  read_empty
+);
+
+  localparam int DEPTH = 1 << ADDRESS_BITS;
+
+  // the fifo is held empty while either side is in reset and accepts nothing until both are released
+  logic write_peer_reset;
+  logic read_peer_reset;
+  logic write_local_reset;
+  logic read_local_reset;
+
+  reset_sync write_peer (.clock(write_clock), .reset_in(read_reset), .reset(write_peer_reset));
+  reset_sync read_peer (.clock(read_clock), .reset_in(write_reset), .reset(read_peer_reset));
+
+  assign write_local_reset = write_reset | write_peer_reset;
+  assign read_local_reset = read_reset | read_peer_reset;
+
+  logic [WIDTH-1:0] memory [DEPTH];
+
+  function automatic logic [ADDRESS_BITS:0] to_gray(input logic [ADDRESS_BITS:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [ADDRESS_BITS:0] from_gray(input logic [ADDRESS_BITS:0] value);
+    logic [ADDRESS_BITS:0] result;
+    result[ADDRESS_BITS] = value[ADDRESS_BITS];
+    for (int i = ADDRESS_BITS - 1; i >= 0; i--) result[i] = result[i+1] ^ value[i];
+    return result;
+  endfunction
+
+  // write side
+  logic [ADDRESS_BITS:0] write_pointer;
+  logic [ADDRESS_BITS:0] write_gray;
+  (* async_reg = "true" *) logic [ADDRESS_BITS:0] read_gray_meta;
+  (* async_reg = "true" *) logic [ADDRESS_BITS:0] read_gray_synced;
+  logic [ADDRESS_BITS:0] read_pointer_at_write;
+  logic [ADDRESS_BITS:0] read_gray;
+
+  assign read_pointer_at_write = from_gray(read_gray_synced);
+  assign write_count = write_pointer - read_pointer_at_write;
+  assign write_full = write_local_reset || write_count[ADDRESS_BITS];
+
+  always_ff @(posedge write_clock or posedge write_local_reset)
+    if (write_local_reset) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+      read_gray_meta <= '0;
+      read_gray_synced <= '0;
+    end else begin
+      read_gray_meta <= read_gray;
+      read_gray_synced <= read_gray_meta;
+      if (write_enable && !write_full) begin
+        write_pointer <= write_pointer + 1'b1;
+        write_gray <= to_gray(write_pointer + 1'b1);
+      end
+    end
+
+  always_ff @(posedge write_clock)
+    if (write_enable && !write_full) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+
+  // read side, first word falls through
+  logic [ADDRESS_BITS:0] read_pointer;
+  (* async_reg = "true" *) logic [ADDRESS_BITS:0] write_gray_meta;
+  (* async_reg = "true" *) logic [ADDRESS_BITS:0] write_gray_synced;
+  logic output_valid;
+  logic memory_empty;
+  logic fetch;
+
+  assign memory_empty = (read_gray == write_gray_synced);
+  assign fetch = !memory_empty && (!output_valid || read_enable);
+  assign read_empty = !output_valid;
+
+  always_ff @(posedge read_clock or posedge read_local_reset)
+    if (read_local_reset) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      write_gray_meta <= '0;
+      write_gray_synced <= '0;
+      output_valid <= 1'b0;
+    end else begin
+      write_gray_meta <= write_gray;
+      write_gray_synced <= write_gray_meta;
+      if (fetch) begin
+        read_pointer <= read_pointer + 1'b1;
+        read_gray <= to_gray(read_pointer + 1'b1);
+      end
+      if (fetch) output_valid <= 1'b1;
+      else if (read_enable) output_valid <= 1'b0;
+    end
+
+  always_ff @(posedge read_clock)
+    if (fetch) read_data <= memory[read_pointer[ADDRESS_BITS-1:0]];
+
+endmodule

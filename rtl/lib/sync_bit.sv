@@ -1,0 +1,19 @@
+module sync_bit #(
+  parameter int STAGES = 2,
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clock,
+  input  logic reset,
+  input  logic data_in,
+  output logic data_out
+);
+
+  (* async_reg = "true" *) logic [STAGES-1:0] chain;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) chain <= {STAGES{RESET_VALUE}};
+    else chain <= {chain[STAGES-2:0], data_in};
+
+  assign data_out = chain[STAGES-1];
+
+endmodule
