@@ -210,7 +210,7 @@ Unlisted addresses read as zero and ignore writes.
 SPI
 ---
 
-The engine is an SPI mode 0 target, most significant bit first, with SCK at most 12.5 MHz. A frame starts with chip select falling and ends with it rising.
+The engine is an SPI mode 0 target, most significant bit first, with SCK at most 5 MHz, because SCK is oversampled by the 50 MHz control clock. A frame starts with chip select falling and ends with it rising.
 
 ========== ==================================================================
 Byte       Write frame / read frame

@@ -84,6 +84,13 @@ package qru_pkg;
     return difference[SLOT_BITS-1:0];
   endfunction
 
+  function automatic logic [SLOT_BITS-1:0] slot_add(input logic [SLOT_BITS-1:0] a, input int step);
+    logic [SLOT_BITS+1:0] sum;
+    sum = {2'b0, a} + (SLOT_BITS+2)'(step % SLOT_COUNT);
+    if (sum >= (SLOT_BITS+2)'(SLOT_COUNT)) sum = sum - (SLOT_BITS+2)'(SLOT_COUNT);
+    return sum[SLOT_BITS-1:0];
+  endfunction
+
   function automatic logic [SLOT_BITS-1:0] slot_next(input logic [SLOT_BITS-1:0] a);
     return (a == SLOT_BITS'(SLOT_COUNT - 1)) ? '0 : a + 1'b1;
   endfunction

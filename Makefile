@@ -1,0 +1,76 @@
+VARIANT ?= A
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+BUILD ?= build
+
+ifeq ($(VARIANT),B)
+ANTENNAS := 2
+else
+ANTENNAS := 4
+endif
+
+RTL := rtl/qru_pkg.sv $(sort $(wildcard rtl/dsp/*_pkg.sv)) \
+       $(sort $(filter-out %_pkg.sv,$(wildcard rtl/lib/*.sv rtl/*/*.sv)))
+PRIMS := $(sort $(wildcard tb/prims/*.v tb/prims/*.sv))
+CONSTRAINTS := constr/pins.lpf constr/clocks.lpf $(wildcard flow/floorplan.py)
+SYNTH := $(BUILD)/$(VARIANT)/synth
+PNR := $(BUILD)/$(VARIANT)/seed$(SEED)
+
+.PHONY: all lint test synth pack pnr seeds release model pins clean
+
+all: lint test synth pack
+
+lint:
+	verilator --lint-only -Wall -Wno-fatal flow/lint.vlt $(PRIMS) $(RTL) --top-module qru_top -GANTENNAS=4 2>&1 | tee $(BUILD)/lint-A.log
+	verilator --lint-only -Wall -Wno-fatal flow/lint.vlt $(PRIMS) $(RTL) --top-module qru_top -GANTENNAS=2 2>&1 | tee $(BUILD)/lint-B.log
+	flow/check_lint.py $(BUILD)/lint-A.log $(BUILD)/lint-B.log
+
+test:
+	flow/run_tests.py
+
+pins:
+	python3 flow/pinplan.py
+
+synth: $(SYNTH)/qru.json
+
+$(SYNTH)/qru.json: FORCE
+	@mkdir -p $(SYNTH)
+	flow/cached.py $(SYNTH)/stamp $(SYNTH)/qru.json --inputs $(RTL) flow/synth.sh --key $(VARIANT) \
+	  -- flow/synth.sh $(VARIANT) $(SYNTH) $(RTL)
+	flow/check_synth.py $(VARIANT) $(SYNTH)/utilization.txt
+
+pack: synth
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(SYNTH)/qru.json \
+	  --lpf constr/pins.lpf --lpf constr/clocks.lpf --pack-only --log $(SYNTH)/pack.log
+
+pnr: synth
+	flow/cached.py $(PNR)/stamp $(PNR)/qru.bit,$(PNR)/report.json \
+	  --inputs $(SYNTH)/qru.json $(CONSTRAINTS) flow/pnr.sh --key $(SEED) \
+	  -- flow/pnr.sh $(SYNTH)/qru.json $(PNR) $(SEED) $(PNR_OPTIONS)
+	flow/report_pnr.py $(PNR)/report.json $(PNR)/pnr.log
+
+seeds: synth
+	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr VARIANT=$(VARIANT) SEED=$$seed & done; wait
+
+release:
+	flow/release.sh
+
+model:
+	murphi/run.sh
+
+clean:
+	rm -rf $(BUILD)/A $(BUILD)/B
+
+FORCE:
+
+ci:
+	mkdir -p $(BUILD)
+	( $(MAKE) --no-print-directory synth pack VARIANT=A > $(BUILD)/ci-synth-A.log 2>&1; echo $$? > $(BUILD)/ci-synth-A.rc ) & \
+	( $(MAKE) --no-print-directory synth pack VARIANT=B > $(BUILD)/ci-synth-B.log 2>&1; echo $$? > $(BUILD)/ci-synth-B.rc ) & \
+	$(MAKE) --no-print-directory lint; lint=$$?; \
+	flow/run_tests.py; tests=$$?; \
+	wait; \
+	for v in A B; do echo "== synthesis and packing, variant $$v"; tail -n 12 $(BUILD)/ci-synth-$$v.log; done; \
+	synth=$$(( $$(cat $(BUILD)/ci-synth-A.rc) + $$(cat $(BUILD)/ci-synth-B.rc) )); \
+	echo "lint exit $$lint, tests exit $$tests, synthesis and packing exit $$synth"; \
+	test $$lint -eq 0 -a $$tests -eq 0 -a $$synth -eq 0

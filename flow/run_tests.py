@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Run every test suite and add up their closing counts.
+
+A suite passes only if it exits 0 and ends with a line 'N passed, N failed' with N failed = 0.
+A suite that cannot start, times out or prints no such line counts as one failure.
+"""
+import os
+import re
+import subprocess
+import sys
+import time
+
+SUITES = [
+    ("model", ["python3", "model/test_model.py"], 600),
+]
+
+COUNT = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
+
+
+def run(name, command, limit):
+    start = time.time()
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=limit)
+    except FileNotFoundError as error:
+        return 0, 1, f"cannot start: {error}"
+    except subprocess.TimeoutExpired:
+        return 0, 1, f"timed out after {limit} s"
+    output = result.stdout + result.stderr
+    os.makedirs("build/tests", exist_ok=True)
+    with open(f"build/tests/{name}.log", "w") as handle:
+        handle.write(output)
+    counts = [COUNT.match(line) for line in output.splitlines()]
+    counts = [match for match in counts if match]
+    elapsed = time.time() - start
+    if not counts:
+        return 0, 1, f"exit {result.returncode}, no closing count line ({elapsed:.0f} s)"
+    passed, failed = int(counts[-1].group(1)), int(counts[-1].group(2))
+    if result.returncode != 0 and failed == 0:
+        failed = 1
+    return passed, failed, f"exit {result.returncode} ({elapsed:.0f} s)"
+
+
+def main():
+    selected = sys.argv[1:]
+    total_passed = total_failed = 0
+    for name, command, limit in SUITES:
+        if selected and name not in selected:
+            continue
+        passed, failed, note = run(name, command, limit)
+        total_passed += passed
+        total_failed += failed
+        print(f"{name:20s} {passed:4d} passed {failed:4d} failed  {note}", flush=True)
+    print(f"{total_passed} passed, {total_failed} failed")
+    return 1 if total_failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,415 @@
+module qru_top
+  import qru_pkg::*;
+#(
+  parameter int ANTENNAS = 4,
+  parameter int SLOT_CYCLES = SLOT_CYCLES_FULL,
+  parameter int SLOTS_PER_PPS = 2000
+) (
+  input  logic clock_25m,
+  input  logic reset_n,
+  input  logic pps,
+  input  logic spi_sck,
+  input  logic spi_cs_n,
+  input  logic spi_mosi,
+  output logic spi_miso,
+
+  input  logic [7:0] adc_data,
+  input  logic [3:0] adc_bit_clock,
+  input  logic [3:0] adc_frame_clock,
+  output logic [7:0] dac_data,
+  output logic [3:0] dac_clock,
+
+  output logic rgmii0_txc,
+  output logic rgmii0_tx_ctl,
+  output logic [3:0] rgmii0_txd,
+  input  logic rgmii0_rxc,
+  input  logic rgmii0_rx_ctl,
+  input  logic [3:0] rgmii0_rxd,
+  output logic rgmii1_txc,
+  output logic rgmii1_tx_ctl,
+  output logic [3:0] rgmii1_txd,
+  input  logic rgmii1_rxc,
+  input  logic rgmii1_rx_ctl,
+  input  logic [3:0] rgmii1_rxd,
+  output logic mdc,
+  inout  wire  mdio,
+  output logic phy_reset_n,
+
+  output logic sram_clock,
+  output logic sram_ce_n,
+  output logic sram_we_n,
+  output logic sram_adv_ld,
+  output logic [3:0] sram_bw_n,
+  output logic [17:0] sram_address,
+  inout  wire  [35:0] sram_dq
+);
+
+  localparam int N = ANTENNAS;
+
+  // clocks and resets
+  logic conv_clock, conv_edge_clock, conv_reset;
+  logic dac_clock_domain, dac_edge_clock, dac_reset;
+  logic sys_clock, sys_reset;
+  logic ctl_clock, ctl_reset;
+  logic conv_clock_present;
+
+  board_clocks clocks (
+    .clock_25m(clock_25m),
+    .reset_n(reset_n),
+    .adc_bit_clock(adc_bit_clock[0]),
+    .conv_clock(conv_clock),
+    .conv_edge_clock(conv_edge_clock),
+    .conv_reset(conv_reset),
+    .dac_clock(dac_clock_domain),
+    .dac_edge_clock(dac_edge_clock),
+    .dac_reset(dac_reset),
+    .sys_clock(sys_clock),
+    .sys_reset(sys_reset),
+    .ctl_clock(ctl_clock),
+    .ctl_reset(ctl_reset),
+    .conv_clock_present(conv_clock_present)
+  );
+
+  // converter inputs
+  logic strobe;
+  logic [63:0] adc_samples;
+  logic [3:0] lanes_trained;
+  logic [76:0] lane_status;
+
+  adc_receiver #(.ANTENNAS(N)) adc (
+    .clock(conv_clock),
+    .edge_clock(conv_edge_clock),
+    .reset(conv_reset),
+    .adc_data(adc_data),
+    .adc_frame_clock(adc_frame_clock),
+    .adc_bit_clock(adc_bit_clock),
+    .strobe(strobe),
+    .adc_samples(adc_samples),
+    .trained(lanes_trained),
+    .lane_status(lane_status)
+  );
+
+  // configuration from ctl
+  logic timer_enable_ctl, free_run_ctl, phy_reset_ctl, resume_ctl;
+  logic [SLOT_BITS-1:0] start_slot_ctl, resume_slot_ctl;
+  logic [9*N-1:0] rx_delay_ctl, tx_advance_ctl;
+  slot_config_t default_config_ctl;
+  logic [47:0] local_mac_ctl, server_mac_ctl;
+  logic [15:0] decision_lead_ctl, uplink_guard_ctl;
+
+  localparam int CONV_CONFIG_BITS = 1 + 1 + SLOT_BITS + 1 + SLOT_BITS + 18 * N + SLOT_CONFIG_BITS;
+  localparam int SYS_CONFIG_BITS = 48 + 48 + 16 + 16 + SLOT_CONFIG_BITS;
+
+  logic timer_enable, free_run, resume;
+  logic [SLOT_BITS-1:0] start_slot, resume_slot;
+  logic [9*N-1:0] rx_delay, tx_advance;
+  slot_config_t default_config_conv;
+  logic conv_configuration_fresh;
+
+  snapshot_sync #(.WIDTH(CONV_CONFIG_BITS)) conv_configuration (
+    .source_clock(ctl_clock), .source_reset(ctl_reset),
+    .source_data({timer_enable_ctl, free_run_ctl, start_slot_ctl, resume_ctl, resume_slot_ctl,
+                  rx_delay_ctl, tx_advance_ctl, default_config_ctl}),
+    .destination_clock(conv_clock), .destination_reset(conv_reset),
+    .destination_data({timer_enable, free_run, start_slot, resume, resume_slot,
+                       rx_delay, tx_advance, default_config_conv}),
+    .destination_fresh(conv_configuration_fresh)
+  );
+
+  logic [47:0] local_mac, server_mac;
+  logic [15:0] decision_lead, uplink_guard;
+  slot_config_t default_config_sys;
+
+  snapshot_sync #(.WIDTH(SYS_CONFIG_BITS)) sys_configuration (
+    .source_clock(ctl_clock), .source_reset(ctl_reset),
+    .source_data({local_mac_ctl, server_mac_ctl, decision_lead_ctl, uplink_guard_ctl, default_config_ctl}),
+    .destination_clock(sys_clock), .destination_reset(sys_reset),
+    .destination_data({local_mac, server_mac, decision_lead, uplink_guard, default_config_sys}),
+    .destination_fresh()
+  );
+
+  // slot timer
+  logic [3:0] table_address;
+  logic [16+SLOT_CONFIG_BITS-1:0] table_entry;
+  logic [1:0] link_up;
+  logic [N-1:0] rx_boundary, rx_enable, tx_boundary, tx_enable, tx_slot_zeroed, tx_sample_error;
+  logic [SLOT_BITS-1:0] rx_slot, tx_slot;
+  slot_config_t rx_config, tx_config;
+  logic tx_link_up;
+  logic slot_event_conv;
+  logic [SLOT_BITS-1:0] slot_event_number_conv;
+  logic [7:0] slot_event_flags_conv;
+  logic [1:0] slot_event_direction_conv;
+  logic [31:0] zero_slots;
+  logic [15:0] default_slots;
+  logic timer_running, pps_aligned;
+  logic [SLOT_BITS-1:0] current_slot, next_pps_slot;
+
+  slot_timer #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) timer (
+    .clock(conv_clock), .reset(conv_reset), .strobe(strobe), .pps(pps),
+    .configuration_fresh(conv_configuration_fresh), .enable(timer_enable), .free_run(free_run),
+    .start_slot(start_slot), .resume(resume), .resume_slot(resume_slot),
+    .rx_delay(rx_delay), .tx_advance(tx_advance), .default_config(default_config_conv),
+    .table_address(table_address), .table_entry(table_entry),
+    .link_up_sys(link_up),
+    .rx_boundary(rx_boundary), .rx_enable(rx_enable), .rx_slot(rx_slot), .rx_config(rx_config),
+    .tx_boundary(tx_boundary), .tx_enable(tx_enable), .tx_slot(tx_slot), .tx_config(tx_config),
+    .tx_link_up(tx_link_up), .tx_slot_zeroed(tx_slot_zeroed),
+    .slot_event(slot_event_conv), .slot_event_number(slot_event_number_conv),
+    .slot_event_flags(slot_event_flags_conv), .slot_event_direction(slot_event_direction_conv),
+    .zero_slots(zero_slots), .default_slots(default_slots),
+    .running(timer_running), .pps_aligned(pps_aligned), .current_slot(current_slot),
+    .next_pps_slot(next_pps_slot)
+  );
+
+  // slot event into sys
+  logic slot_event;
+  logic [SLOT_BITS-1:0] slot_event_number;
+  logic [7:0] slot_event_flags;
+  logic [1:0] slot_event_direction;
+  logic [31:0] slot_event_zero_slots;
+  logic [15:0] slot_event_default_slots;
+  logic timer_running_sys;
+  logic timeline_valid;
+
+  handshake_sync #(.WIDTH(SLOT_BITS + 8 + 2 + 32 + 16)) slot_event_crossing (
+    .source_clock(conv_clock), .source_reset(conv_reset),
+    .source_valid(slot_event_conv),
+    .source_data({slot_event_number_conv, slot_event_flags_conv, slot_event_direction_conv, zero_slots, default_slots}),
+    .source_ready(),
+    .destination_clock(sys_clock), .destination_reset(sys_reset),
+    .destination_valid(slot_event),
+    .destination_data({slot_event_number, slot_event_flags, slot_event_direction, slot_event_zero_slots,
+                       slot_event_default_slots})
+  );
+
+  sync_bit running_sync (.clock(sys_clock), .reset(sys_reset), .data_in(timer_running), .data_out(timer_running_sys));
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) timeline_valid <= 1'b0;
+    else if (!timer_running_sys) timeline_valid <= 1'b0;
+    else if (slot_event) timeline_valid <= 1'b1;
+
+  // dsp region
+  logic [32*N-1:0] uplink_iq;
+  logic [N-1:0] uplink_valid, uplink_first;
+  logic [15*N-1:0] uplink_slot;
+  logic [63:0] dac_samples;
+  logic [35:0] prefetch_data;
+  logic [N-1:0] prefetch_write, prefetch_full;
+  logic [10*N-1:0] prefetch_count;
+
+  logic [15:0] dac_lane_sample [N];
+
+  always_comb begin
+    dac_samples = '0;
+    for (int a = 0; a < N; a++) dac_samples[16*a+:16] = dac_lane_sample[a];
+  end
+
+  for (genvar a = 0; a < N; a++) begin : chain
+    logic [35:0] fifo_data;
+    logic fifo_empty, fifo_read;
+
+    rx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) rx (
+      .clock(conv_clock), .reset(conv_reset), .strobe(strobe),
+      .adc_sample(adc_samples[16*a+:16]),
+      .boundary(rx_boundary[a]), .boundary_slot(rx_slot), .boundary_enable(rx_enable[a]),
+      .boundary_frequency(rx_config.nco_frequency), .boundary_phase(rx_config.nco_phase),
+      .iq(uplink_iq[32*a+:32]), .iq_valid(uplink_valid[a]), .iq_first(uplink_first[a]),
+      .iq_slot(uplink_slot[15*a+:15])
+    );
+
+    async_fifo #(.WIDTH(PREFETCH_BITS), .ADDRESS_BITS(9)) prefetch (
+      .write_clock(sys_clock), .write_reset(sys_reset),
+      .write_enable(prefetch_write[a]), .write_data(prefetch_data),
+      .write_full(prefetch_full[a]), .write_count(prefetch_count[10*a+:10]),
+      .read_clock(conv_clock), .read_reset(conv_reset),
+      .read_enable(fifo_read), .read_data(fifo_data), .read_empty(fifo_empty)
+    );
+
+    tx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) tx (
+      .clock(conv_clock), .reset(conv_reset), .strobe(strobe),
+      .boundary(tx_boundary[a]), .boundary_slot(tx_slot), .boundary_enable(tx_enable[a]),
+      .boundary_link_up(tx_link_up),
+      .boundary_frequency(tx_config.nco_frequency), .boundary_phase(tx_config.nco_phase),
+      .prefetch_data(fifo_data), .prefetch_empty(fifo_empty), .prefetch_read(fifo_read),
+      .dac_sample(dac_lane_sample[a]), .slot_zeroed(tx_slot_zeroed[a]), .sample_error(tx_sample_error[a])
+    );
+  end
+
+  // converter outputs
+  logic dac_started;
+
+  dac_transmitter #(.ANTENNAS(N)) dac (
+    .conv_clock(conv_clock), .conv_reset(conv_reset),
+    .strobe(strobe), .dac_samples(dac_samples),
+    .dac_clock(dac_clock_domain), .dac_edge_clock(dac_edge_clock), .dac_reset(dac_reset),
+    .dac_data(dac_data), .dac_frame_clock(dac_clock),
+    .started(dac_started)
+  );
+
+  // ethernet ports
+  logic [7:0] tx0_data, tx1_data, rx0_data, rx1_data;
+  logic tx0_valid, tx0_last, tx0_ready, tx1_valid, tx1_last, tx1_ready;
+  logic rx0_valid, rx0_last, rx0_good, rx1_valid, rx1_last, rx1_good;
+  logic [1:0] fcs_error, tx_underrun, rx_overflow;
+
+  ethernet_mac port0 (
+    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .rgmii_txc(rgmii0_txc), .rgmii_tx_ctl(rgmii0_tx_ctl), .rgmii_txd(rgmii0_txd),
+    .rgmii_rxc(rgmii0_rxc), .rgmii_rx_ctl(rgmii0_rx_ctl), .rgmii_rxd(rgmii0_rxd),
+    .tx_data(tx0_data), .tx_valid(tx0_valid), .tx_last(tx0_last), .tx_ready(tx0_ready),
+    .tx_underrun(tx_underrun[0]),
+    .rx_data(rx0_data), .rx_valid(rx0_valid), .rx_last(rx0_last), .rx_good(rx0_good),
+    .rx_fcs_error(fcs_error[0]), .rx_overflow(rx_overflow[0]),
+    .link_up(link_up[0])
+  );
+
+  ethernet_mac port1 (
+    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .rgmii_txc(rgmii1_txc), .rgmii_tx_ctl(rgmii1_tx_ctl), .rgmii_txd(rgmii1_txd),
+    .rgmii_rxc(rgmii1_rxc), .rgmii_rx_ctl(rgmii1_rx_ctl), .rgmii_rxd(rgmii1_rxd),
+    .tx_data(tx1_data), .tx_valid(tx1_valid), .tx_last(tx1_last), .tx_ready(tx1_ready),
+    .tx_underrun(tx_underrun[1]),
+    .rx_data(rx1_data), .rx_valid(rx1_valid), .rx_last(rx1_last), .rx_good(rx1_good),
+    .rx_fcs_error(fcs_error[1]), .rx_overflow(rx_overflow[1]),
+    .link_up(link_up[1])
+  );
+
+  logic [15:0] fcs_errors [2];
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) fcs_errors <= '{16'd0, 16'd0};
+    else for (int p = 0; p < 2; p++) if (fcs_error[p]) fcs_errors[p] <= fcs_errors[p] + 1'b1;
+
+  // uplink
+  logic [31:0] frame_drops;
+  logic [15:0] control_drops, foreign_frames, incomplete_slots, uplink_drops, parity_errors;
+
+  uplink_engine #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) uplink (
+    .conv_clock(conv_clock), .conv_reset(conv_reset),
+    .iq(uplink_iq), .iq_valid(uplink_valid), .iq_first(uplink_first), .iq_slot(uplink_slot),
+    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .slot_event(slot_event), .slot_event_number(slot_event_number), .slot_event_flags(slot_event_flags),
+    .slot_event_direction(slot_event_direction), .slot_event_zero_slots(slot_event_zero_slots),
+    .slot_event_default_slots(slot_event_default_slots),
+    .timeline_valid(timeline_valid), .link_up(link_up),
+    .local_mac(local_mac), .server_mac(server_mac), .uplink_guard(uplink_guard),
+    .frame_drops(frame_drops), .control_drops(control_drops),
+    .tx0_data(tx0_data), .tx0_valid(tx0_valid), .tx0_last(tx0_last), .tx0_ready(tx0_ready),
+    .tx1_data(tx1_data), .tx1_valid(tx1_valid), .tx1_last(tx1_last), .tx1_ready(tx1_ready),
+    .uplink_drops(uplink_drops), .parity_errors(parity_errors)
+  );
+
+  // downlink
+  logic [1:0] write_valid, write_ready;
+  logic [35:0] write_address;
+  logic [63:0] write_data;
+  logic read_valid, read_ready, read_data_valid, read_parity_error;
+  logic [17:0] read_address;
+  logic [31:0] read_data;
+
+  downlink_engine #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) downlink (
+    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .rx0_data(rx0_data), .rx0_valid(rx0_valid), .rx0_last(rx0_last), .rx0_good(rx0_good),
+    .rx1_data(rx1_data), .rx1_valid(rx1_valid), .rx1_last(rx1_last), .rx1_good(rx1_good),
+    .slot_event(slot_event), .slot_event_number(slot_event_number), .timeline_valid(timeline_valid),
+    .link_up(link_up), .local_mac(local_mac), .decision_lead(decision_lead),
+    .default_config(default_config_sys),
+    .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
+    .read_valid(read_valid), .read_ready(read_ready), .read_address(read_address),
+    .read_data_valid(read_data_valid), .read_data(read_data), .read_parity_error(read_parity_error),
+    .prefetch_data(prefetch_data), .prefetch_write(prefetch_write),
+    .prefetch_full(prefetch_full), .prefetch_count(prefetch_count),
+    .conv_clock(conv_clock), .conv_reset(conv_reset), .table_address(table_address), .table_entry(table_entry),
+    .frame_drops(frame_drops), .control_drops(control_drops), .foreign_frames(foreign_frames),
+    .incomplete_slots(incomplete_slots), .fcs_errors()
+  );
+
+  sram_controller memory (
+    .clock(sys_clock), .reset(sys_reset),
+    .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
+    .read_valid(read_valid), .read_ready(read_ready), .read_address(read_address),
+    .read_data_valid(read_data_valid), .read_data(read_data), .read_parity_error(read_parity_error),
+    .sram_clock(sram_clock), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_adv_ld(sram_adv_ld),
+    .sram_bw_n(sram_bw_n), .sram_address(sram_address), .sram_dq(sram_dq)
+  );
+
+  // status into ctl
+  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 77 + 32 + 16;
+  localparam int SYS_STATUS_BITS = 2 + 32 + 16 * 4 + 32 + 16;
+
+  logic conv_running_ctl, pps_aligned_ctl, dac_started_ctl;
+  logic [SLOT_BITS-1:0] current_slot_ctl, next_pps_slot_ctl;
+  logic [3:0] lanes_trained_ctl;
+  logic [76:0] lane_status_ctl;
+  logic [31:0] zero_slots_ctl;
+  logic [15:0] default_slots_ctl;
+  logic [1:0] link_up_ctl;
+  logic [31:0] frame_drops_ctl, fcs_errors_ctl;
+  logic [15:0] control_drops_ctl, uplink_drops_ctl, parity_errors_ctl, foreign_frames_ctl, incomplete_slots_ctl;
+  logic conv_running_raw;
+  logic conv_running_live;
+
+  snapshot_sync #(.WIDTH(CONV_STATUS_BITS)) conv_status (
+    .source_clock(conv_clock), .source_reset(conv_reset),
+    .source_data({timer_running, pps_aligned, current_slot, next_pps_slot, lanes_trained, lane_status,
+                  zero_slots, default_slots}),
+    .destination_clock(ctl_clock), .destination_reset(ctl_reset),
+    .destination_data({conv_running_raw, pps_aligned_ctl, current_slot_ctl, next_pps_slot_ctl, lanes_trained_ctl,
+                       lane_status_ctl, zero_slots_ctl, default_slots_ctl}),
+    .destination_fresh()
+  );
+
+  // the running flag must drop as soon as conv is held in reset, not stay at its last snapshot
+
+  sync_bit conv_running_sync (.clock(ctl_clock), .reset(ctl_reset), .data_in(timer_running),
+                              .data_out(conv_running_live));
+  assign conv_running_ctl = conv_running_raw && conv_running_live;
+
+  sync_bit dac_started_sync (.clock(ctl_clock), .reset(ctl_reset), .data_in(dac_started),
+                             .data_out(dac_started_ctl));
+
+  snapshot_sync #(.WIDTH(SYS_STATUS_BITS)) sys_status (
+    .source_clock(sys_clock), .source_reset(sys_reset),
+    .source_data({link_up, frame_drops, control_drops, uplink_drops, parity_errors, foreign_frames,
+                  fcs_errors[1], fcs_errors[0], incomplete_slots}),
+    .destination_clock(ctl_clock), .destination_reset(ctl_reset),
+    .destination_data({link_up_ctl, frame_drops_ctl, control_drops_ctl, uplink_drops_ctl, parity_errors_ctl,
+                       foreign_frames_ctl, fcs_errors_ctl, incomplete_slots_ctl}),
+    .destination_fresh()
+  );
+
+  // control
+  logic mdio_start, mdio_busy;
+  logic [31:0] mdio_command;
+  logic [15:0] mdio_read_data;
+
+  control_registers #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) registers (
+    .clock(ctl_clock), .reset(ctl_reset),
+    .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .pps(pps),
+    .timer_enable(timer_enable_ctl), .free_run(free_run_ctl), .phy_reset(phy_reset_ctl),
+    .start_slot(start_slot_ctl), .resume(resume_ctl), .resume_slot(resume_slot_ctl),
+    .rx_delay(rx_delay_ctl), .tx_advance(tx_advance_ctl), .default_config(default_config_ctl),
+    .local_mac(local_mac_ctl), .server_mac(server_mac_ctl),
+    .decision_lead(decision_lead_ctl), .uplink_guard(uplink_guard_ctl),
+    .mdio_start(mdio_start), .mdio_command(mdio_command), .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
+    .conv_clock_present(conv_clock_present), .conv_running(conv_running_ctl), .pps_aligned(pps_aligned_ctl),
+    .current_slot(current_slot_ctl), .next_pps_slot(next_pps_slot_ctl),
+    .lanes_trained(lanes_trained_ctl), .lane_status(lane_status_ctl), .dac_started(dac_started_ctl),
+    .link_up(link_up_ctl), .zero_slots(zero_slots_ctl), .frame_drops(frame_drops_ctl),
+    .control_drops(control_drops_ctl), .uplink_drops(uplink_drops_ctl), .default_slots(default_slots_ctl),
+    .parity_errors(parity_errors_ctl), .fcs_errors(fcs_errors_ctl), .foreign_frames(foreign_frames_ctl)
+  );
+
+  mdio_master management (
+    .clock(ctl_clock), .reset(ctl_reset),
+    .start(mdio_start), .op(mdio_command[27:26]), .phy(mdio_command[25:21]),
+    .register_address(mdio_command[20:16]), .write_data(mdio_command[15:0]),
+    .busy(mdio_busy), .read_data(mdio_read_data),
+    .mdc(mdc), .mdio(mdio)
+  );
+
+  assign phy_reset_n = !(ctl_reset || phy_reset_ctl);
+
+endmodule
