@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Run every test suite and add up their closing counts.
 
-A suite passes only if it exits 0 and ends with a line 'N passed, N failed' with N failed = 0.
+A suite passes only if it exits 0 and prints at least one line 'N passed, N failed', with every
+such line adding to its counts and no failure among them.
 A suite that cannot start, times out or prints no such line counts as one failure.
 """
 import os
@@ -11,7 +12,8 @@ import sys
 import time
 
 SUITES = [
-    ("model", ["python3", "model/test_model.py"], 600),
+    ("model", ["python3", "model/test_model.py"], 900),
+    ("dsp-chains", ["make", "--no-print-directory", "-f", "tb/unit/Makefile.dsp"], 1200),
 ]
 
 COUNT = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
@@ -34,7 +36,8 @@ def run(name, command, limit):
     elapsed = time.time() - start
     if not counts:
         return 0, 1, f"exit {result.returncode}, no closing count line ({elapsed:.0f} s)"
-    passed, failed = int(counts[-1].group(1)), int(counts[-1].group(2))
+    passed = sum(int(match.group(1)) for match in counts)
+    failed = sum(int(match.group(2)) for match in counts)
     if result.returncode != 0 and failed == 0:
         failed = 1
     return passed, failed, f"exit {result.returncode} ({elapsed:.0f} s)"

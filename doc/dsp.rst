@@ -1,0 +1,234 @@
+DSP chains
+==========
+
+Every antenna has one receive chain (``rx_chain``) and one transmit chain (``tx_chain``) on the conv clock. The receive chain mixes the real ADC signal down with its NCO, decimates it in halfband stages and gates it into slots of IQ words. The transmit chain takes IQ words from its prefetch FIFO through a slot gate, interpolates them in the same halfband stages in reverse order, mixes them up with its NCO and drives one real DAC sample per converter sample. The arithmetic below is exact. The NumPy model in ``model/`` follows it bit for bit and the RTL must match the model word for word.
+
+========================================= ====================== ======================
+Quantity                                  Variant A              Variant B
+========================================= ====================== ======================
+``ANTENNAS``                              4                      2
+rate change R (2 x ``ANTENNAS``)          8                      4
+halfband stages                           3                      2
+IQ rate                                   7.68 Msps              15.36 Msps
+conv cycles per IQ sample                 16                     8
+occupied band                             ±2.25 MHz              ±4.68 MHz
+IQ samples per antenna per slot (S)       3,840                  7,680
+S for ``SLOT_CYCLES`` = 3,072             192                    384
+unique coefficients (multiplies per rail) 10                     9
+========================================= ====================== ======================
+
+S is ``SLOT_CYCLES``/(4 x ``ANTENNAS``). All values are two's complement.
+
+Strobes and boundaries
+----------------------
+
+``strobe`` is high in every second conv cycle and marks one converter sample (61.44 Msps). A chain's ``boundary`` input pulses for one cycle, always on a strobe cycle, at that chain's own slot boundary. The slot timer has already moved it by the antenna's receive delay or transmit advance in whole converter samples. ``boundary_slot``, ``boundary_enable``, ``boundary_link_up``, ``boundary_frequency`` and ``boundary_phase`` are valid in the boundary cycle only and must be captured there.
+
+A chain derives every lower-rate strobe from its own boundary: the decimation and interpolation phase of each stage and the IQ-rate strobe. Two chains whose boundaries are 2 cycles apart therefore produce outputs exactly one converter sample apart. A slot-start flag travels with the first sample of each slot through every stage, and each per-slot setting takes effect where the flag reaches the unit that applies it.
+
+Boundaries of one chain are normally ``SLOT_CYCLES`` apart. A receive boundary spacing that is a multiple of 2R cycles but not ``SLOT_CYCLES`` is handled by the gate rules below. A spacing that is not a multiple of 2R cycles, as after a change of receive delay or transmit advance, moves the stage phases. The outputs whose filter windows span that step are not specified and are not compared by the testbenches. After the step every later word is exact again. The first receive boundary after reset is such a step when the ADC input before it is not zero, because the stage phases run free until then.
+
+NCO
+---
+
+The NCO has a 32-bit phase accumulator that steps once per converter sample. At the chain's load point the accumulator is set to ``{phase, 16'h0000}`` and the sample at the load point uses that value. Each later sample adds the 32-bit frequency word modulo 2^32, so f = word x 61.44 MHz / 2^32. Reset clears the accumulator and the frequency word, so until the first load every sample uses address 0.
+
+The table address p is accumulator bits 31:19. The quarter-wave table holds T[k] = round(32767 sin(2π(k + 0.5)/8192)) for k = 0 to 2047, in two block RAMs. No entry is a rounding tie.
+
+======== ================ ====================
+p[12:11] sin(p)           index i
+======== ================ ====================
+0        T[i]             p[10:0]
+1        T[2047 − i]      p[10:0]
+2        −T[i]            p[10:0]
+3        −T[2047 − i]     p[10:0]
+======== ================ ====================
+
+cos(p) is sin((p + 2048) mod 8192). A 12-bit address (one block RAM) was tried first and left a worst spur of −68.32 dBc, which falls in the occupied band for some intermediate frequencies, so the address was widened by one bit. The table ROM ``nco_table`` is generated (see Coefficient package).
+
+Halfband stages
+---------------
+
+A stage with M unique coefficients has L = 4M − 1 taps h[0] to h[L − 1]. The centre tap h[2M − 1] is 2^16, every other tap at an even offset from the centre is zero and all taps sum to 2^17, so the DC gain is exactly 1. Write g[k] = h[k + 2M − 1] for k = −(2M − 1) to 2M − 1. Both chains use the same coefficient sets. Receive stage 0 runs at 61.44 Msps input, and transmit interpolator k uses receive stage ``STAGES`` − 1 − k, so the sharp stage is the first transmit stage and the last receive stage.
+
+Every stage runs continuously across slot boundaries. Reset clears its history, and samples before reset count as zero.
+
+Receive chain
+-------------
+
+The input x is the 16-bit ADC sample of each strobe.
+
+============== ============================================================== ======== ============
+Step           Operation                                                      Width    Rounding
+============== ============================================================== ======== ============
+mixer I        (x cos + 2^13) >>> 14                                          18 bits  half up
+mixer Q        (−(x sin) + 2^13) >>> 14                                       18 bits  half up
+stage output   sat((Σ g[k] x[2m − k] + 2^16) >>> 17)                          18 bits  half up
+last stage     same, saturated to 16 bits                                     16 bits  half up
+IQ word        {Q16, I16}                                                     32 bits
+============== ============================================================== ======== ============
+
+The mixer never overflows. Intermediate stages saturate to 18 bits and the last stage to 16 bits. Output m of a stage is centred on its input 2m, where input 0 is the sample that carries the flag, and output 0 carries the flag on to the next stage.
+
+The NCO loads at the boundary strobe with the boundary's frequency and phase. The ADC sample of the boundary strobe is the flagged first sample of the slot.
+
+The gate emits exactly S IQ words per slot, starting with the flagged output of the last stage. Each word pulses ``iq_valid`` once, the first word of a slot also asserts ``iq_first``, and ``iq_slot`` holds the boundary's slot number. The words are zero, but still emitted, when the slot's enable (uplink slot and antenna in mask, captured at the boundary) is clear. If a new flag arrives before S words were emitted, the old slot ends there and is short. Words after the S-th and before the next flag are dropped. Before the first flag after reset no word is emitted.
+
+Transmit chain
+--------------
+
+Prefetch FIFO entries are 36 bits wide and are read first-word-fall-through.
+
+======== ======== ==================================================
+Entry    Bits     Contents
+======== ======== ==================================================
+marker   35       1
+marker   16       silent: no sample entries follow, the slot is sent as zeros
+marker   14:0     absolute slot number, 0 to 20,479
+data     35       0
+data     34       error: SRAM parity error on read, the sample is used as zero
+data     31:0     IQ word {Q, I}
+======== ======== ==================================================
+
+At its boundary for slot m the gate looks at the head of the FIFO once. If the head is a marker for slot m, is not silent, and the slot's enable (downlink slot and antenna in mask) and ``boundary_link_up`` are set, the gate pops the marker and then pops one data entry per IQ-rate strobe for S samples. A data entry with the error bit gives a zero sample and pulses ``sample_error``. An empty FIFO at a sample strobe gives a zero sample, pulses ``sample_error`` once as an underrun, and the rest of the slot is zero. The gate then discards as below. An underrun does not pulse ``slot_zeroed``.
+
+In every other case the slot is sent as zeros and ``slot_zeroed`` pulses once. These cases are a head that is not a marker, a marker for another slot, a silent marker, enable clear, ``boundary_link_up`` clear and an empty FIFO. The gate then discards, popping at most one entry per cycle, until the head is a marker for one of slots m + 1 to m + 15 (mod 20,480) or the next boundary comes. Discarding goes on through an empty FIFO, because the rest of a late slot can still be arriving, and an early stop would leave its words at the head and lose the next slot too. A marker for slot m met while discarding is late and is discarded with its data. One bad slot is thus followed by correct ones.
+
+The gate's output u[j] (j = 0 to S − 1, u[0] flagged) feeds the interpolators. A zeroed slot feeds S zero samples, but its flag still travels and the NCO still loads. Before the first boundary after reset the gate feeds zeros.
+
+============== ============================================================== ======== ============
+Step           Operation                                                      Width    Rounding
+============== ============================================================== ======== ============
+zero stuffing  w[2j] = u[j], w[2j + 1] = 0
+stage output   sat18((Σ g[k] w[n − k] + 2^15) >>> 16)                         18 bits  half up
+mixer          sat16((I18 cos − Q18 sin + 2^14) >>> 15)                       16 bits  half up
+============== ============================================================== ======== ============
+
+The shift of 16 gives a gain of 2, which makes up for the stuffing, so the even outputs equal the input exactly. Output v[0] is centred on u[0] and carries the flag on. The NCO loads at the converter sample that carries the flag out of the last interpolator, and that sample uses ``{phase, 16'h0000}``. ``dac_sample`` changes only on strobe cycles.
+
+Latency
+-------
+
+The latency is fixed and counted in conv cycles. For the receive chain it runs from the boundary cycle to the cycle in which ``iq_first`` is high. For the transmit chain it runs from the boundary cycle to the strobe cycle in which ``dac_sample`` shows the flagged sample.
+
+========== ===================== ===================== =================================
+Chain      Variant A (cycles)    Variant B (cycles)    Path
+========== ===================== ===================== =================================
+rx_chain                                               boundary to ``iq_first``
+tx_chain                                               boundary to flagged DAC sample
+========== ===================== ===================== =================================
+
+Filter design
+-------------
+
+Each stage is an equiripple halfband whose passband edge is the occupied band edge B and whose stopband starts at F/2 − B, where F is the stage's input rate. Only that stopband folds onto the occupied band when the stage halves the rate. The integer set keeps the tap sum exactly 2^17, and a unit-step search on every tap but the innermost recovers most of the rounding loss. ``python3 model/design.py --check`` derives the sets again and compares them with ``model/coefficients.py``.
+
+======= ====== ============ ========== ============== ===== ===================
+Variant Stage  Input rate   Passband   Stopband from  M     Stopband, integer
+======= ====== ============ ========== ============== ===== ===================
+A       0      61.44 Msps   2.25 MHz   28.47 MHz      2     −80.7 dB
+A       1      30.72 Msps   2.25 MHz   13.11 MHz      3     −83.5 dB
+A       2      15.36 Msps   2.25 MHz   5.43 MHz       5     −71.8 dB
+B       0      61.44 Msps   4.68 MHz   26.04 MHz      3     −81.8 dB
+B       1      30.72 Msps   4.68 MHz   10.68 MHz      6     −80.1 dB
+======= ====== ============ ========== ============== ===== ===================
+
+Each M is the smallest that keeps the cascade above 70 dB. One coefficient fewer in any stage drops the cascade below 70 dB, to 37.5, 59.9 and 60.2 dB for stages 0 to 2 of A and to 55.0 and 69.4 dB for stages 0 and 1 of B. A halfband's passband ripple equals its stopband ripple, so the ripple stays at a few thousandths of a dB.
+
+.. include:: dsp_coefficients.inc
+
+Coefficient package
+-------------------
+
+The package ``dsp_coefficients_pkg`` (``rtl/dsp/dsp_coefficients_pkg.sv``) and the ROM ``nco_table`` (``rtl/dsp/nco_table.sv``) are written by ``python3 model/generate_rtl.py`` from ``model/coefficients.py`` and ``model/nco.py``, together with the coefficient tables above. They must not be edited by hand.
+
+Stages are numbered in receive order. Element j of a stage's unique coefficients is tap h[2j] and its mirror h[4M − 2 − 2j], at offsets ±(2M − 1 − 2j) from the centre, so element 0 is the outermost tap. The centre tap is ``CENTER_TAP`` and needs no multiplier.
+
+=========================== ================================== ==========================================
+Name                        Type                               Contents
+=========================== ================================== ==========================================
+``COEFFICIENT_BITS``        ``int``                            18
+``CENTER_TAP``              ``int``                            65,536
+``MAX_STAGES``              ``int``                            3
+``MAX_UNIQUE``              ``int``                            largest M of any stage (6)
+``A_STAGES``, ``B_STAGES``  ``int``                            3 and 2
+``X_UNIQUE_s``              ``int``                            M of stage s of variant X (A or B)
+``X_TAPS_s``                ``int``                            4M − 1
+``X_COEFFICIENTS_s``        ``logic [18*M-1:0]``               element j in bits ``[18*j +: 18]``, signed
+``stage_count(a)``          function, ``int``                  stages for a antennas
+``unique_count(a, s)``      function, ``int``                  M of stage s
+``tap_count(a, s)``         function, ``int``                  4M − 1
+``coefficient(a, s, j)``    function, ``logic signed [17:0]``  element j of stage s, zero out of range
+=========================== ================================== ==========================================
+
+The coefficient vectors are flat because Icarus Verilog 13 does not accept packed-array parameters. The functions are constant functions, so they can set localparams inside generate loops under Verilator, Yosys ``read_slang`` and Icarus Verilog, for example ``localparam logic signed [17:0] C = dsp_coefficients_pkg::coefficient(ANTENNAS, s, j);``. The package turns off Verilator's ``UNUSEDPARAM`` warning for its own constants because every design uses only part of them.
+
+``nco_table`` has the ports ``clock``, ``address[9:0]`` and ``data[15:0]``. The output is registered, so data follows the address by one clock, and Yosys maps the ROM to one DP16KD.
+
+Figures
+-------
+
+The figures are made by ``python3 model/test_model.py --record runs/model-figures.md``. Alias rejection in the receive chain is the lowest passband gain over the highest gain at any input frequency that folds onto the occupied band, and the same set of frequencies gives the images of the transmit chain at 61.44 Msps. The grid figure evaluates the integer taps at 400,001 frequencies. The bit-exact figures drive tones through the model at the band edges, the middle of every alias band and the worst grid frequency, and measure coherent FFT bins. The mixer image figure places the intermediate frequency so that the image of an in-band tone lands on each of those frequencies.
+
+======= ========= ======================================== ============
+Variant Direction Figure                                   Value
+======= ========= ======================================== ============
+A       RX        alias rejection, grid                    73.26 dB
+A       RX        alias rejection, bit-exact               73.21 dB
+A       RX        mixer image, bit-exact                   73.18 dB
+A       RX        passband ripple, grid                    0.0058 dB
+A       TX        image rejection, bit-exact               73.32 dB
+A       TX        passband ripple, bit-exact               0.0056 dB
+B       RX        alias rejection, grid                    81.11 dB
+B       RX        alias rejection, bit-exact               81.00 dB
+B       RX        mixer image, bit-exact                   81.08 dB
+B       RX        passband ripple, grid                    0.0025 dB
+B       TX        image rejection, bit-exact               81.41 dB
+B       TX        passband ripple, bit-exact               0.0015 dB
+A, B    RX, TX    NCO worst spur                           −74.35 dBc
+======= ========= ======================================== ============
+
+The targets are at least 70 dB of rejection and at most 0.1 dB of ripple. Every figure meets them. The NCO spur is held to the same 70 dB because it can land in the occupied band.
+
+The worst NCO spur is −74.35 dBc, at frequency word 0x012C0000. With the earlier 12-bit address it was −68.32 dBc for every word whose bits 19:0 are ``20'h80000`` (odd multiples of 7.5 kHz): the address alternated between two table steps, and the half-step phase error gave a spur 30.72 MHz from the carrier. In the receive chain that spur moved the mixer image of the real input into the occupied band for an intermediate frequency near 15.36 MHz, and in the transmit chain it reached the DAC.
+
+Verification
+------------
+
+``python3 model/test_model.py`` prints the figures above and checks that the generated files match the generator, that the coefficient rules hold and that the sets come from the design. It compares the quarter-wave folding with direct sine and cosine at all 8,192 addresses and compares the bit-exact chains with a float reference that uses the same table and taps. The float reference must stay within the rounding bound of the chain (2.95 LSB receive and 3.37 LSB transmit in A, 2.06 and 2.22 LSB in B). It checks that a one-sample shift of input and boundary shifts every output by one sample and runs the transmit gate rules on small FIFO streams. It ends with ``N passed, N failed`` and exits non-zero on any failure.
+
+``python3 model/make_vectors.py --antennas 4|2 --slot-cycles N --out DIR`` writes the unit testbench vectors, and the files under ``tests/cases/dsp/a`` and ``tests/cases/dsp/b`` are made this way with ``SLOT_CYCLES`` = 3,072. Cycle 0 is the first conv cycle after reset is released, ``strobe`` is high in even cycles and converter sample n is taken in cycle 2n. The model functions ``rx_chain``, ``tx_chain`` and ``tx_datapath`` in ``model/chain.py`` give expected uplink words for an ADC record and expected DAC samples for downlink IQ or FIFO entries.
+
+=============== =========================== ==========================================================
+File            Line format                 Contents
+=============== =========================== ==========================================================
+count.hex       32 bits                     record length, boundaries, words or entries, two-instance flag, and for TX the zeroed slots and errors
+adc.hex         16 bits                     ADC sample per converter sample
+boundary.hex    104 bits                    converter sample [103:72], link_up [65], enable [64], slot [62:48], frequency [47:16], phase [15:0]
+expected.hex    48 bits                     first [47], slot [46:32], IQ word [31:0]
+fifo.hex        68 bits                     push cycle [67:36], entry [35:0]
+dac.hex         16 bits                     expected DAC sample per converter sample, the flag of the first boundary at its own sample index
+events.hex      20 bits                     per boundary: zeroed [16], sample errors [15:0]
+=============== =========================== ==========================================================
+
+The model leaves two details of the transmit gate to the RTL, the cycle of each pop within its IQ-rate strobe and the start of discarding. ``make_vectors.py`` checks that every transmit vector gives the same result for pop offsets up to 2R + 5 cycles and discard delays up to 16 cycles. The first slot of every transmit case is disabled and the ADC input is zero before the first receive boundary, so no vector depends on the stage phases or the NCO before the first boundary.
+
+``make -f tb/unit/Makefile.dsp`` builds ``tb/unit/rx_chain_tb.sv`` and ``tb/unit/tx_chain_tb.sv`` under Verilator for both variants and runs them on those vectors. Each testbench has two chains, the second driven with the first one's stimulus 2 cycles later, and prints PASS or FAIL per case and ``N passed, N failed``.
+
+=================== ===========================================================================================
+Case                Stimulus and check
+=================== ===========================================================================================
+rx_nco_switch       five slots across the slot number wrap with different NCO words and phases, one disabled
+rx_offset           second chain 2 cycles later, identical words exactly 2 cycles later
+rx_full_scale       full-scale square wave at the intermediate frequency, 16-bit saturation
+rx_slot_length      a slot five IQ samples short, then one three samples long
+tx_nco_switch       five slots across the slot number wrap with different NCO words and phases
+tx_offset           second chain 2 cycles later, identical DAC stream exactly 2 cycles later
+tx_stale_word       one extra stale word at a boundary, then the late marker, then good slots
+tx_silent_marker    a silent marker between good slots
+tx_link_down        ``boundary_link_up`` low for one slot with its data in the FIFO
+tx_errors           error entries, an underrun, a missing slot and a disabled slot
+tx_full_scale       full-scale IQ driving the mixer into saturation
+=================== ===========================================================================================
+
+Every IQ word is compared with its first flag and slot, and the receive latency must be the same for every slot. Every DAC sample is compared after the transmit latency is found from the first non-zero sample, or set with ``+tx_latency=N``. ``slot_zeroed`` and ``sample_error`` pulses are counted per slot and a read of an empty FIFO fails the case.

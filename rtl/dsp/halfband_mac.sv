@@ -1,0 +1,227 @@
+module halfband_mac #(
+  parameter int ANTENNAS = 4,
+  parameter int STAGE = 0,
+  parameter bit SHARED = 1'b1,
+  parameter int SHIFT = 17,
+  parameter int BASE_SHIFT = 16,
+  parameter int OUTPUT_BITS = 18,
+  parameter int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE)
+) (
+  input  logic                          clock,
+  input  logic                          reset,
+  input  logic                          start,
+  input  logic                          start_tag,
+  input  logic [UNIQUE-1:0][18:0]       sums_i,
+  input  logic [UNIQUE-1:0][18:0]       sums_q,
+  input  logic signed [18:0]            base_i,
+  input  logic signed [18:0]            base_q,
+  output logic                          result_valid,
+  output logic                          result_tag,
+  output logic signed [OUTPUT_BITS-1:0] result_i,
+  output logic signed [OUTPUT_BITS-1:0] result_q
+);
+
+  // One multiplier per rail, or one for both rails when SHARED. A job computes
+  // sat((sum_j c[j] * sums[j] + (base <<< BASE_SHIFT)) >>> SHIFT) for I and Q
+  // and needs PRODUCTS cycles of its multiplier; result_valid follows start by
+  // LATENCY cycles.
+
+  localparam int PRODUCTS = SHARED ? 2 * UNIQUE : UNIQUE;
+  localparam int LANES = SHARED ? 1 : 2;
+  localparam int LATENCY = PRODUCTS + 5;
+  localparam int POSITION_BITS = $clog2(PRODUCTS + 1);
+  localparam int ACCUMULATOR_BITS = 40;
+  localparam int SHIFTED_BITS = ACCUMULATOR_BITS - SHIFT;
+
+  function automatic logic [18*PRODUCTS-1:0] coefficient_list();
+    logic [18*PRODUCTS-1:0] list;
+    for (int p = 0; p < PRODUCTS; p++)
+      list[18*p +: 18] = dsp_coefficients_pkg::coefficient(ANTENNAS, STAGE, p % UNIQUE);
+    return list;
+  endfunction
+
+  localparam logic [18*PRODUCTS-1:0] COEFFICIENTS = coefficient_list();
+
+  function automatic logic signed [OUTPUT_BITS-1:0] saturate(
+      input logic signed [ACCUMULATOR_BITS-1:0] total);
+    logic signed [SHIFTED_BITS-1:0] shifted;
+    logic [SHIFTED_BITS-OUTPUT_BITS:0] upper;
+    shifted = SHIFTED_BITS'(total >>> SHIFT);
+    upper = shifted[SHIFTED_BITS-1:OUTPUT_BITS-1];
+    if (!(&upper) && (|upper))
+      return shifted[SHIFTED_BITS-1] ? {1'b1, {(OUTPUT_BITS-1){1'b0}}}
+                                     : {1'b0, {(OUTPUT_BITS-1){1'b1}}};
+    return shifted[OUTPUT_BITS-1:0];
+  endfunction
+
+  logic [LANES-1:0] lane_done;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+
+    logic [PRODUCTS-1:0][18:0] load;
+    logic [PRODUCTS-1:0][18:0] rotator;
+    logic [POSITION_BITS-1:0]  position;
+    logic signed [18:0]        base_current;
+    logic signed [18:0]        base_next;
+
+    if (SHARED) begin : g_both_rails
+      assign load = {sums_q, sums_i};
+    end else if (lane == 0) begin : g_rail_i
+      assign load = sums_i;
+    end else begin : g_rail_q
+      assign load = sums_q;
+    end
+
+    // pair sums, one per cycle
+    logic busy;
+    logic first_product;
+    logic last_product;
+    logic rail_q;
+
+    assign busy = (position != POSITION_BITS'(PRODUCTS));
+    assign first_product = (position == '0) || (SHARED && position == POSITION_BITS'(UNIQUE));
+    assign last_product = (position == POSITION_BITS'(UNIQUE - 1))
+                       || (position == POSITION_BITS'(PRODUCTS - 1));
+    assign rail_q = (lane == 1) || (SHARED && position >= POSITION_BITS'(UNIQUE));
+
+    always_ff @(posedge clock)
+      if (reset) position <= POSITION_BITS'(PRODUCTS);
+      else if (start) position <= '0;
+      else if (busy) position <= position + 1'b1;
+
+    always_ff @(posedge clock)
+      if (start) rotator <= load;
+      else rotator <= rotator >> 19;
+
+    // the Q base waits in base_next while the I rail runs
+    always_ff @(posedge clock)
+      if (start) begin
+        base_current <= (lane == 1) ? base_q : base_i;
+        base_next <= base_q;
+      end else if (SHARED && position == POSITION_BITS'(UNIQUE - 1)) begin
+        base_current <= base_next;
+      end
+
+    // operand registers
+    logic signed [17:0] coefficient;
+    logic               operand_low;
+    logic signed [17:0] operand_coefficient;
+    logic signed [18:0] operand_base;
+    logic operand_valid, operand_first, operand_last, operand_rail;
+
+    assign coefficient = busy ? COEFFICIENTS[18*position +: 18] : '0;
+
+    always_ff @(posedge clock) begin
+      operand_low <= rotator[0][0];
+      operand_coefficient <= coefficient;
+      operand_base <= base_current;
+    end
+
+    // A pair sum has 19 bits and the multiplier takes 18, so the sum's low bit
+    // is applied as a correction term: c * s = 2 * c * (s >>> 1) + s[0] * c.
+    logic signed [35:0] product;
+    logic signed [17:0] correction;
+    logic signed [18:0] product_base;
+    logic product_valid, product_first, product_last, product_rail;
+
+    dsp_multiplier multiplier (
+      .clock   (clock),
+      .a       (rotator[0][18:1]),
+      .b       (coefficient),
+      .product (product)
+    );
+
+    always_ff @(posedge clock) begin
+      correction <= operand_low ? operand_coefficient : '0;
+      product_base <= operand_base;
+    end
+
+    logic signed [ACCUMULATOR_BITS-1:0] term;
+    logic signed [18:0] term_base;
+    logic term_valid, term_first, term_last, term_rail;
+
+    always_ff @(posedge clock) begin
+      term <= (ACCUMULATOR_BITS'(product) <<< 1) + ACCUMULATOR_BITS'(correction);
+      term_base <= product_base;
+    end
+
+    // accumulate
+    logic signed [ACCUMULATOR_BITS-1:0] accumulator;
+    logic signed [ACCUMULATOR_BITS-1:0] initial_value;
+    logic accumulator_last, accumulator_rail;
+
+    assign initial_value = ACCUMULATOR_BITS'(term_base) <<< BASE_SHIFT;
+
+    always_ff @(posedge clock)
+      if (term_valid) accumulator <= (term_first ? initial_value : accumulator) + term;
+
+    always_ff @(posedge clock)
+      if (reset) begin
+        operand_valid <= 1'b0;
+        operand_first <= 1'b0;
+        operand_last <= 1'b0;
+        operand_rail <= 1'b0;
+        product_valid <= 1'b0;
+        product_first <= 1'b0;
+        product_last <= 1'b0;
+        product_rail <= 1'b0;
+        term_valid <= 1'b0;
+        term_first <= 1'b0;
+        term_last <= 1'b0;
+        term_rail <= 1'b0;
+        accumulator_last <= 1'b0;
+        accumulator_rail <= 1'b0;
+      end else begin
+        operand_valid <= busy;
+        operand_first <= busy && first_product;
+        operand_last <= busy && last_product;
+        operand_rail <= rail_q;
+        product_valid <= operand_valid;
+        product_first <= operand_first;
+        product_last <= operand_last;
+        product_rail <= operand_rail;
+        term_valid <= product_valid;
+        term_first <= product_first;
+        term_last <= product_last;
+        term_rail <= product_rail;
+        accumulator_last <= term_valid && term_last;
+        accumulator_rail <= term_rail;
+      end
+
+    // results
+    logic signed [OUTPUT_BITS-1:0] rail_result;
+
+    always_ff @(posedge clock)
+      if (reset) rail_result <= '0;
+      else if (accumulator_last) rail_result <= saturate(accumulator);
+
+    assign lane_done[lane] = accumulator_last && accumulator_rail;
+
+  end
+
+  // in the shared lane the I result is held while the Q rail runs
+  if (SHARED) begin : g_hold
+    always_ff @(posedge clock)
+      if (reset) result_i <= '0;
+      else if (g_lane[0].accumulator_last && !g_lane[0].accumulator_rail)
+        result_i <= saturate(g_lane[0].accumulator);
+  end else begin : g_split
+    assign result_i = g_lane[0].rail_result;
+  end
+
+  assign result_q = g_lane[LANES-1].rail_result;
+
+  always_ff @(posedge clock)
+    if (reset) result_valid <= 1'b0;
+    else result_valid <= |lane_done;
+
+  // job tag
+  logic [LATENCY-1:0] tag_line;
+
+  always_ff @(posedge clock)
+    if (reset) tag_line <= '0;
+    else tag_line <= {tag_line[LATENCY-2:0], start && start_tag};
+
+  assign result_tag = tag_line[LATENCY-1];
+
+endmodule

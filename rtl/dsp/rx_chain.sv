@@ -1,0 +1,159 @@
+module rx_chain #(
+  parameter int ANTENNAS = 4,
+  parameter int SLOT_CYCLES = 61440
+) (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        strobe,
+  input  logic [15:0] adc_sample,
+  input  logic        boundary,
+  input  logic [14:0] boundary_slot,
+  input  logic        boundary_enable,
+  input  logic [31:0] boundary_frequency,
+  input  logic [15:0] boundary_phase,
+  output logic [31:0] iq,
+  output logic        iq_valid,
+  output logic        iq_first,
+  output logic [14:0] iq_slot
+);
+
+  localparam int STAGES = dsp_coefficients_pkg::stage_count(ANTENNAS);
+  localparam int WORDS = SLOT_CYCLES / (4 * ANTENNAS);
+  localparam int COUNT_BITS = $clog2(WORDS + 1);
+
+  // nco, loaded on the boundary strobe
+  logic               cosine_valid;
+  logic signed [15:0] trig;
+
+  nco oscillator (
+    .clock          (clock),
+    .reset          (reset),
+    .sample_valid   (strobe),
+    .load           (boundary),
+    .load_frequency (boundary_frequency),
+    .load_phase     (boundary_phase),
+    .cosine_valid   (cosine_valid),
+    .value          (trig)
+  );
+
+  // mixer, one multiplier for x*cos then x*(-sin)
+  logic [7:0]         valid_line;
+  logic [7:0]         first_line;
+  logic signed [15:0] sample_new;
+  logic signed [15:0] sample_held;
+  logic signed [15:0] sample_kept;
+  logic signed [35:0] product;
+  logic signed [35:0] rounded;
+  logic signed [17:0] mixed_i;
+  logic signed [17:0] mixed_q;
+
+  assign rounded = product + 36'sd8192;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      valid_line <= '0;
+      first_line <= '0;
+      sample_new <= '0;
+      sample_held <= '0;
+      mixed_i <= '0;
+      mixed_q <= '0;
+    end else begin
+      valid_line <= {valid_line[6:0], strobe};
+      first_line <= {first_line[6:0], strobe && boundary};
+      if (strobe) sample_new <= adc_sample;
+      if (valid_line[1]) sample_held <= sample_new;
+      if (valid_line[5]) mixed_i <= 18'(rounded >>> 14);
+      if (valid_line[6]) mixed_q <= 18'(rounded >>> 14);
+    end
+
+  always_ff @(posedge clock)
+    if (cosine_valid) sample_kept <= sample_held;
+
+  dsp_multiplier multiplier (
+    .clock   (clock),
+    .a       (18'(trig)),
+    .b       (18'(cosine_valid ? sample_held : sample_kept)),
+    .product (product)
+  );
+
+  // decimators
+  logic [STAGES:0]            stage_valid;
+  logic [STAGES:0]            stage_first;
+  logic [STAGES:0][17:0]      stage_i;
+  logic [STAGES:0][17:0]      stage_q;
+
+  assign stage_valid[0] = valid_line[7];
+  assign stage_first[0] = first_line[7];
+  assign stage_i[0] = mixed_i;
+  assign stage_q[0] = mixed_q;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    localparam int BITS = (s == STAGES - 1) ? 16 : 18;
+
+    logic signed [BITS-1:0] output_i;
+    logic signed [BITS-1:0] output_q;
+
+    halfband_decimator #(
+      .ANTENNAS     (ANTENNAS),
+      .STAGE        (s),
+      .INPUT_PERIOD (2 << s),
+      .OUTPUT_BITS  (BITS)
+    ) decimator (
+      .clock        (clock),
+      .reset        (reset),
+      .input_valid  (stage_valid[s]),
+      .input_first  (stage_first[s]),
+      .input_i      (stage_i[s]),
+      .input_q      (stage_q[s]),
+      .output_valid (stage_valid[s+1]),
+      .output_first (stage_first[s+1]),
+      .output_i     (output_i),
+      .output_q     (output_q)
+    );
+
+    assign stage_i[s+1] = 18'(output_i);
+    assign stage_q[s+1] = 18'(output_q);
+  end
+
+  // gate, S words from each flagged output
+  logic [14:0]           pending_slot;
+  logic                  pending_enable;
+  logic                  slot_enable;
+  logic [COUNT_BITS-1:0] emitted;
+  logic [31:0]           word;
+
+  assign word = {stage_q[STAGES][15:0], stage_i[STAGES][15:0]};
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      pending_slot <= '0;
+      pending_enable <= 1'b0;
+      slot_enable <= 1'b0;
+      emitted <= COUNT_BITS'(WORDS);
+      iq <= '0;
+      iq_valid <= 1'b0;
+      iq_first <= 1'b0;
+      iq_slot <= '0;
+    end else begin
+      if (boundary) begin
+        pending_slot <= boundary_slot;
+        pending_enable <= boundary_enable;
+      end
+
+      iq_valid <= 1'b0;
+      iq_first <= 1'b0;
+      if (stage_valid[STAGES] && stage_first[STAGES]) begin
+        emitted <= COUNT_BITS'(1);
+        slot_enable <= pending_enable;
+        iq <= pending_enable ? word : '0;
+        iq_valid <= 1'b1;
+        iq_first <= 1'b1;
+        iq_slot <= pending_slot;
+      end else if (stage_valid[STAGES] && emitted != COUNT_BITS'(WORDS)) begin
+        emitted <= emitted + 1'b1;
+        iq <= slot_enable ? word : '0;
+        iq_valid <= 1'b1;
+      end
+    end
+
+endmodule

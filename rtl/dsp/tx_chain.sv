@@ -1,0 +1,165 @@
+module tx_chain #(
+  parameter int ANTENNAS = 4,
+  parameter int SLOT_CYCLES = 61440
+) (
+  input  logic        clock,
+  input  logic        reset,
+  input  logic        strobe,
+  input  logic        boundary,
+  input  logic [14:0] boundary_slot,
+  input  logic        boundary_enable,
+  input  logic        boundary_link_up,
+  input  logic [31:0] boundary_frequency,
+  input  logic [15:0] boundary_phase,
+  input  logic [35:0] prefetch_data,
+  input  logic        prefetch_empty,
+  output logic        prefetch_read,
+  output logic [15:0] dac_sample,
+  output logic        slot_zeroed,
+  output logic        sample_error
+);
+
+  localparam int STAGES = dsp_coefficients_pkg::stage_count(ANTENNAS);
+  localparam int PERIOD = 4 * ANTENNAS;
+
+  // gate
+  logic               gate_valid;
+  logic               gate_first;
+  logic signed [15:0] gate_i;
+  logic signed [15:0] gate_q;
+
+  tx_gate #(
+    .ANTENNAS    (ANTENNAS),
+    .SLOT_CYCLES (SLOT_CYCLES)
+  ) gate (
+    .clock            (clock),
+    .reset            (reset),
+    .boundary         (boundary),
+    .boundary_slot    (boundary_slot),
+    .boundary_enable  (boundary_enable),
+    .boundary_link_up (boundary_link_up),
+    .prefetch_data    (prefetch_data),
+    .prefetch_empty   (prefetch_empty),
+    .prefetch_read    (prefetch_read),
+    .sample_valid     (gate_valid),
+    .sample_first     (gate_first),
+    .sample_i         (gate_i),
+    .sample_q         (gate_q),
+    .slot_zeroed      (slot_zeroed),
+    .sample_error     (sample_error)
+  );
+
+  // interpolators, sharpest stage first
+  logic [STAGES:0]       stage_valid;
+  logic [STAGES:0]       stage_first;
+  logic [STAGES:0][17:0] stage_i;
+  logic [STAGES:0][17:0] stage_q;
+
+  assign stage_valid[0] = gate_valid;
+  assign stage_first[0] = gate_first;
+  assign stage_i[0] = 18'(gate_i);
+  assign stage_q[0] = 18'(gate_q);
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    halfband_interpolator #(
+      .ANTENNAS     (ANTENNAS),
+      .STAGE        (STAGES - 1 - s),
+      .INPUT_PERIOD (PERIOD >> s)
+    ) interpolator (
+      .clock        (clock),
+      .reset        (reset),
+      .input_valid  (stage_valid[s]),
+      .input_first  (stage_first[s]),
+      .input_i      (stage_i[s]),
+      .input_q      (stage_q[s]),
+      .output_valid (stage_valid[s+1]),
+      .output_first (stage_first[s+1]),
+      .output_i     (stage_i[s+1]),
+      .output_q     (stage_q[s+1])
+    );
+  end
+
+  // nco settings wait for the flagged sample to reach the mixer
+  logic [31:0] pending_frequency;
+  logic [15:0] pending_phase;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      pending_frequency <= '0;
+      pending_phase <= '0;
+    end else if (boundary) begin
+      pending_frequency <= boundary_frequency;
+      pending_phase <= boundary_phase;
+    end
+
+  logic               cosine_valid;
+  logic signed [15:0] trig;
+
+  nco oscillator (
+    .clock          (clock),
+    .reset          (reset),
+    .sample_valid   (stage_valid[STAGES]),
+    .load           (stage_first[STAGES]),
+    .load_frequency (pending_frequency),
+    .load_phase     (pending_phase),
+    .cosine_valid   (cosine_valid),
+    .value          (trig)
+  );
+
+  // mixer, one multiplier for I*cos then Q*(-sin)
+  logic [7:0]         valid_line;
+  logic signed [17:0] sample_i_new;
+  logic signed [17:0] sample_q_new;
+  logic signed [17:0] sample_i_held;
+  logic signed [17:0] sample_q_held;
+  logic signed [17:0] sample_q_late;
+  logic signed [35:0] product;
+  logic signed [35:0] mix_sum;
+  logic signed [15:0] mixed;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      valid_line <= '0;
+      sample_i_new <= '0;
+      sample_q_new <= '0;
+      sample_i_held <= '0;
+      sample_q_held <= '0;
+      sample_q_late <= '0;
+      mix_sum <= '0;
+      mixed <= '0;
+      dac_sample <= '0;
+    end else begin
+      valid_line <= {valid_line[6:0], stage_valid[STAGES]};
+      if (stage_valid[STAGES]) begin
+        sample_i_new <= stage_i[STAGES];
+        sample_q_new <= stage_q[STAGES];
+      end
+      if (valid_line[1]) begin
+        sample_i_held <= sample_i_new;
+        sample_q_held <= sample_q_new;
+      end
+      if (valid_line[3]) sample_q_late <= sample_q_held;
+      if (valid_line[5]) mix_sum <= product + 36'sd16384;
+      if (valid_line[6]) mix_sum <= mix_sum + product;
+      if (valid_line[7]) mixed <= limit_dac(mix_sum);
+
+      // dac_sample changes on the edge that starts a strobe cycle
+      if (!strobe) dac_sample <= mixed;
+    end
+
+  dsp_multiplier multiplier (
+    .clock   (clock),
+    .a       (18'(trig)),
+    .b       (cosine_valid ? sample_i_held : sample_q_late),
+    .product (product)
+  );
+
+  function automatic logic signed [15:0] limit_dac(input logic signed [35:0] total);
+    logic signed [20:0] shifted;
+    shifted = 21'(total >>> 15);
+    if (shifted > 21'sd32767) return 16'sh7FFF;
+    if (shifted < -21'sd32768) return 16'sh8000;
+    return shifted[15:0];
+  endfunction
+
+endmodule

@@ -1,0 +1,224 @@
+module rx_chain_tb #(
+  parameter int ANTENNAS = 4,
+  parameter int SLOT_CYCLES = 3072
+);
+
+  localparam int MAX_SAMPLES = 1 << 18;
+  localparam int MAX_BOUNDARIES = 256;
+  localparam int MAX_WORDS = 1 << 16;
+  localparam int RESET_CYCLES = 16;
+
+  // longest latency the testbench waits for after the last sample
+  localparam int LATENCY_LIMIT = 4096;
+
+  logic clock;
+  initial clock = 1'b0;
+  always #4 clock = ~clock;
+
+  logic        reset;
+  logic        strobe;
+  logic [15:0] adc_sample    [2];
+  logic        boundary      [2];
+  logic [14:0] boundary_slot [2];
+  logic        boundary_enable [2];
+  logic [31:0] boundary_frequency [2];
+  logic [15:0] boundary_phase [2];
+  logic [31:0] iq            [2];
+  logic        iq_valid      [2];
+  logic        iq_first      [2];
+  logic [14:0] iq_slot       [2];
+
+  // instance 1 sees the stimulus of instance 0 one converter sample later
+  for (genvar n = 0; n < 2; n++) begin : g_chain
+    rx_chain #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES)) chain (
+      .clock              (clock),
+      .reset              (reset),
+      .strobe             (strobe),
+      .adc_sample         (adc_sample[n]),
+      .boundary           (boundary[n]),
+      .boundary_slot      (boundary_slot[n]),
+      .boundary_enable    (boundary_enable[n]),
+      .boundary_frequency (boundary_frequency[n]),
+      .boundary_phase     (boundary_phase[n]),
+      .iq                 (iq[n]),
+      .iq_valid           (iq_valid[n]),
+      .iq_first           (iq_first[n]),
+      .iq_slot            (iq_slot[n])
+    );
+  end
+
+  logic [31:0]  counts [4];
+  logic [15:0]  adc_memory [MAX_SAMPLES];
+  logic [103:0] boundary_memory [MAX_BOUNDARIES];
+  logic [47:0]  expected_memory [MAX_WORDS];
+
+  int valid_cycle [2][MAX_WORDS];
+
+  int passed = 0;
+  int failed = 0;
+  string vectors;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic int boundary_index_at(input int cycle, input int boundaries);
+    for (int k = 0; k < boundaries; k++)
+      if (2 * int'(boundary_memory[k][103:72]) == cycle) return k;
+    return -1;
+  endfunction
+
+  task automatic run_case(input string name);
+    string directory;
+    int samples, boundaries, words, dual, total;
+    int received [2];
+    int mismatches [2];
+    int latency [2];
+    int extra [2];
+    int latency_errors, shift_errors;
+    string report;
+
+    directory = {vectors, "/", name};
+    if (!file_exists({directory, "/count.hex"}) || !file_exists({directory, "/adc.hex"})
+        || !file_exists({directory, "/boundary.hex"}) || !file_exists({directory, "/expected.hex"})) begin
+      $display("FAIL %s: vector files missing in %s", name, directory);
+      failed++;
+      return;
+    end
+    $readmemh({directory, "/count.hex"}, counts);
+    $readmemh({directory, "/adc.hex"}, adc_memory);
+    $readmemh({directory, "/boundary.hex"}, boundary_memory);
+    $readmemh({directory, "/expected.hex"}, expected_memory);
+    samples = int'(counts[0]);
+    boundaries = int'(counts[1]);
+    words = int'(counts[2]);
+    dual = int'(counts[3]);
+    if (samples <= 0 || samples > MAX_SAMPLES || boundaries <= 0 || boundaries > MAX_BOUNDARIES
+        || words <= 0 || words > MAX_WORDS) begin
+      $display("FAIL %s: bad counts %0d %0d %0d", name, samples, boundaries, words);
+      failed++;
+      return;
+    end
+
+    for (int n = 0; n < 2; n++) begin
+      received[n] = 0;
+      mismatches[n] = 0;
+      latency[n] = -1;
+      extra[n] = 0;
+    end
+    latency_errors = 0;
+    shift_errors = 0;
+    report = "";
+    total = 2 * samples + LATENCY_LIMIT;
+
+    for (int cycle = -RESET_CYCLES; cycle < total; cycle++) begin
+      int k;
+      @(negedge clock);
+      reset = (cycle < 0);
+      strobe = ((cycle & 1) == 0);
+
+      // instance 0 inputs, junk outside strobe and boundary cycles
+      adc_sample[0] = (strobe && cycle >= 0 && cycle / 2 < samples) ? adc_memory[cycle / 2]
+                    : (strobe && cycle >= 0) ? 16'h0000 : 16'($urandom);
+      k = (cycle >= 0) ? boundary_index_at(cycle, boundaries) : -1;
+      boundary[0] = (k >= 0);
+      boundary_slot[0] = (k >= 0) ? boundary_memory[k][62:48] : 15'($urandom);
+      boundary_enable[0] = (k >= 0) ? boundary_memory[k][64] : 1'($urandom);
+      boundary_frequency[0] = (k >= 0) ? boundary_memory[k][47:16] : $urandom;
+      boundary_phase[0] = (k >= 0) ? boundary_memory[k][15:0] : 16'($urandom);
+
+      // instance 1 gets the same stimulus two cycles later
+      if (cycle >= 2 && (cycle - 2) / 2 < samples && strobe)
+        adc_sample[1] = adc_memory[(cycle - 2) / 2];
+      else
+        adc_sample[1] = strobe ? 16'h0000 : 16'($urandom);
+      k = (cycle >= 2) ? boundary_index_at(cycle - 2, boundaries) : -1;
+      boundary[1] = (k >= 0);
+      boundary_slot[1] = (k >= 0) ? boundary_memory[k][62:48] : 15'($urandom);
+      boundary_enable[1] = (k >= 0) ? boundary_memory[k][64] : 1'($urandom);
+      boundary_frequency[1] = (k >= 0) ? boundary_memory[k][47:16] : $urandom;
+      boundary_phase[1] = (k >= 0) ? boundary_memory[k][15:0] : 16'($urandom);
+
+      #1;
+      if (reset) continue;
+      for (int n = 0; n < 2; n++) begin
+        if (iq_valid[n] !== 1'b1) continue;
+        if (received[n] >= words) begin
+          extra[n]++;
+          continue;
+        end
+        begin
+          logic [47:0] want;
+          logic [47:0] got;
+          want = expected_memory[received[n]];
+          got = {iq_first[n], iq_slot[n], iq[n]};
+          if (got !== want) begin
+            if (mismatches[n] == 0)
+              report = {report, $sformatf("\n     instance %0d first mismatch at word %0d (cycle %0d): expected iq %08h first %0d slot %0d, got iq %08h first %0d slot %0d",
+                                          n, received[n], cycle, want[31:0], want[47], want[46:32],
+                                          got[31:0], got[47], got[46:32])};
+            mismatches[n]++;
+          end
+          valid_cycle[n][received[n]] = cycle;
+          if (want[47] && latency[n] < 0)
+            latency[n] = cycle - 2 * int'(boundary_memory[0][103:72]) - 2 * n;
+        end
+        received[n]++;
+      end
+    end
+
+    // latency from each boundary to its iq_first must be one fixed value
+    for (int n = 0; n < 2; n++) begin
+      int slot_index;
+      slot_index = 0;
+      for (int w = 0; w < received[n] && w < words; w++) begin
+        if (expected_memory[w][47]) begin
+          int measured;
+          measured = valid_cycle[n][w] - 2 * int'(boundary_memory[slot_index][103:72]) - 2 * n;
+          if (measured != latency[n]) latency_errors++;
+          slot_index++;
+        end
+      end
+    end
+
+    if (dual != 0)
+      for (int w = 0; w < received[0] && w < received[1] && w < words; w++)
+        if (valid_cycle[1][w] != valid_cycle[0][w] + 2) shift_errors++;
+
+    if (received[0] != words || mismatches[0] != 0 || extra[0] != 0 || latency_errors != 0
+        || (dual != 0 && (received[1] != words || mismatches[1] != 0 || extra[1] != 0 || shift_errors != 0))) begin
+      $display("FAIL %s: instance 0 %0d of %0d words, %0d mismatches, %0d extra; instance 1 %0d words, %0d mismatches, %0d extra; %0d latency changes, %0d words not two cycles apart, latency %0d cycles%s",
+               name, received[0], words, mismatches[0], extra[0], received[1], mismatches[1], extra[1],
+               latency_errors, shift_errors, latency[0], report);
+      failed++;
+    end else begin
+      string suffix;
+      suffix = "";
+      if (dual != 0) suffix = ", second instance exact and two cycles later";
+      $display("PASS %s: %0d words exact, latency %0d cycles%s", name, words, latency[0],
+               suffix);
+      passed++;
+    end
+  endtask
+
+  initial begin
+    reset = 1'b1;
+    strobe = 1'b0;
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "tests/cases/dsp/a";
+    $display("rx_chain_tb: ANTENNAS=%0d SLOT_CYCLES=%0d vectors %s", ANTENNAS, SLOT_CYCLES, vectors);
+
+    run_case("rx_nco_switch");
+    run_case("rx_offset");
+    run_case("rx_full_scale");
+    run_case("rx_slot_length");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) $fatal(1, "rx_chain_tb failed");
+    $finish;
+  end
+
+endmodule

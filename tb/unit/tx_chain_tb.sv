@@ -1,0 +1,285 @@
+module tx_chain_tb #(
+  parameter int ANTENNAS = 4,
+  parameter int SLOT_CYCLES = 3072
+);
+
+  localparam int MAX_SAMPLES = 1 << 18;
+  localparam int MAX_BOUNDARIES = 256;
+  localparam int MAX_ENTRIES = 1 << 16;
+  localparam int RESET_CYCLES = 16;
+
+  // longest latency the testbench waits for after the last sample
+  localparam int LATENCY_LIMIT = 4096;
+
+  logic clock;
+  initial clock = 1'b0;
+  always #4 clock = ~clock;
+
+  logic        reset;
+  logic        strobe;
+  logic        boundary           [2];
+  logic [14:0] boundary_slot      [2];
+  logic        boundary_enable    [2];
+  logic        boundary_link_up   [2];
+  logic [31:0] boundary_frequency [2];
+  logic [15:0] boundary_phase     [2];
+  logic [35:0] prefetch_data      [2];
+  logic        prefetch_empty     [2];
+  logic        prefetch_read      [2];
+  logic [15:0] dac_sample         [2];
+  logic        slot_zeroed        [2];
+  logic        sample_error       [2];
+
+  // instance 1 sees the stimulus of instance 0 two cycles later
+  for (genvar n = 0; n < 2; n++) begin : g_chain
+    tx_chain #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES)) chain (
+      .clock              (clock),
+      .reset              (reset),
+      .strobe             (strobe),
+      .boundary           (boundary[n]),
+      .boundary_slot      (boundary_slot[n]),
+      .boundary_enable    (boundary_enable[n]),
+      .boundary_link_up   (boundary_link_up[n]),
+      .boundary_frequency (boundary_frequency[n]),
+      .boundary_phase     (boundary_phase[n]),
+      .prefetch_data      (prefetch_data[n]),
+      .prefetch_empty     (prefetch_empty[n]),
+      .prefetch_read      (prefetch_read[n]),
+      .dac_sample         (dac_sample[n]),
+      .slot_zeroed        (slot_zeroed[n]),
+      .sample_error       (sample_error[n])
+    );
+  end
+
+  logic [31:0]  counts [6];
+  logic [67:0]  fifo_memory [MAX_ENTRIES];
+  logic [103:0] boundary_memory [MAX_BOUNDARIES];
+  logic [15:0]  dac_memory [MAX_SAMPLES];
+  logic [19:0]  event_memory [MAX_BOUNDARIES];
+
+  // DAC output of each instance in every strobe cycle
+  logic [15:0] captured [2][MAX_SAMPLES + LATENCY_LIMIT];
+  int boundary_cycle [MAX_BOUNDARIES];
+  int zeroed_count [2][MAX_BOUNDARIES];
+  int error_count [2][MAX_BOUNDARIES];
+
+  int passed = 0;
+  int failed = 0;
+  int forced_latency = -1;
+  string vectors;
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic int boundary_index_at(input int cycle, input int boundaries);
+    for (int k = 0; k < boundaries; k++)
+      if (boundary_cycle[k] == cycle) return k;
+    return -1;
+  endfunction
+
+  // slot window that an event in this cycle is counted against
+  function automatic int window_at(input int cycle, input int boundaries);
+    int window;
+    window = -1;
+    for (int k = 0; k < boundaries; k++)
+      if (cycle >= boundary_cycle[k]) window = k;
+    return window;
+  endfunction
+
+  task automatic run_case(input string name);
+    string directory;
+    int samples, boundaries, entries, dual, total, expected_zeroed, expected_errors;
+    int head [2];
+    int empty_reads [2];
+    int latency [2];
+    int mismatches [2];
+    int event_errors [2];
+    int first_nonzero_expected;
+    int shift_errors;
+    string report;
+
+    directory = {vectors, "/", name};
+    if (!file_exists({directory, "/count.hex"}) || !file_exists({directory, "/fifo.hex"})
+        || !file_exists({directory, "/boundary.hex"}) || !file_exists({directory, "/dac.hex"})
+        || !file_exists({directory, "/events.hex"})) begin
+      $display("FAIL %s: vector files missing in %s", name, directory);
+      failed++;
+      return;
+    end
+    $readmemh({directory, "/count.hex"}, counts);
+    $readmemh({directory, "/fifo.hex"}, fifo_memory);
+    $readmemh({directory, "/boundary.hex"}, boundary_memory);
+    $readmemh({directory, "/dac.hex"}, dac_memory);
+    $readmemh({directory, "/events.hex"}, event_memory);
+    samples = int'(counts[0]);
+    boundaries = int'(counts[1]);
+    entries = int'(counts[2]);
+    dual = int'(counts[3]);
+    expected_zeroed = int'(counts[4]);
+    expected_errors = int'(counts[5]);
+    if (samples <= 0 || samples > MAX_SAMPLES || boundaries <= 0 || boundaries > MAX_BOUNDARIES
+        || entries < 0 || entries > MAX_ENTRIES) begin
+      $display("FAIL %s: bad counts %0d %0d %0d", name, samples, boundaries, entries);
+      failed++;
+      return;
+    end
+
+    for (int k = 0; k < boundaries; k++) boundary_cycle[k] = 2 * int'(boundary_memory[k][103:72]);
+    for (int n = 0; n < 2; n++) begin
+      head[n] = 0;
+      empty_reads[n] = 0;
+      mismatches[n] = 0;
+      event_errors[n] = 0;
+      for (int k = 0; k < boundaries; k++) begin
+        zeroed_count[n][k] = 0;
+        error_count[n][k] = 0;
+      end
+    end
+    shift_errors = 0;
+    report = "";
+    total = 2 * samples + LATENCY_LIMIT;
+
+    for (int cycle = -RESET_CYCLES; cycle < total; cycle++) begin
+      @(negedge clock);
+      reset = (cycle < 0);
+      strobe = ((cycle & 1) == 0);
+
+      for (int n = 0; n < 2; n++) begin
+        int k;
+        int delay;
+        delay = 2 * n;
+        k = (cycle >= delay) ? boundary_index_at(cycle - delay, boundaries) : -1;
+        boundary[n] = (k >= 0);
+        boundary_slot[n] = (k >= 0) ? boundary_memory[k][62:48] : 15'($urandom);
+        boundary_enable[n] = (k >= 0) ? boundary_memory[k][64] : 1'($urandom);
+        boundary_link_up[n] = (k >= 0) ? boundary_memory[k][65] : 1'($urandom);
+        boundary_frequency[n] = (k >= 0) ? boundary_memory[k][47:16] : $urandom;
+        boundary_phase[n] = (k >= 0) ? boundary_memory[k][15:0] : 16'($urandom);
+
+        // first-word-fall-through view: an entry can be read from the cycle after its push
+        if (!reset && head[n] < entries && int'(fifo_memory[head[n]][67:36]) + delay < cycle) begin
+          prefetch_empty[n] = 1'b0;
+          prefetch_data[n] = fifo_memory[head[n]][35:0];
+        end else begin
+          prefetch_empty[n] = 1'b1;
+          prefetch_data[n] = {$urandom, 4'($urandom)};
+        end
+      end
+
+      #1;
+      if (reset) continue;
+      for (int n = 0; n < 2; n++) begin
+        int window;
+        if (prefetch_read[n] === 1'b1) begin
+          if (prefetch_empty[n]) empty_reads[n]++;
+          else head[n]++;
+        end
+        if (strobe) captured[n][cycle / 2] = dac_sample[n];
+        window = window_at(cycle - 2 * n, boundaries);
+        if (slot_zeroed[n] === 1'b1) begin
+          if (window < 0) event_errors[n]++;
+          else zeroed_count[n][window]++;
+        end
+        if (sample_error[n] === 1'b1) begin
+          if (window < 0) event_errors[n]++;
+          else error_count[n][window]++;
+        end
+      end
+    end
+
+    // the flagged sample of the first slot fixes the latency unless it is given
+    first_nonzero_expected = -1;
+    for (int p = 0; p < samples && first_nonzero_expected < 0; p++)
+      if (dac_memory[p] != 16'h0000) first_nonzero_expected = p;
+    for (int n = 0; n < 2; n++) begin
+      latency[n] = -1;
+      if (forced_latency >= 0) begin
+        latency[n] = forced_latency + 2 * n;
+      end else if (first_nonzero_expected >= 0) begin
+        for (int c = 0; c < total / 2 && latency[n] < 0; c++)
+          if (captured[n][c] !== 16'h0000) latency[n] = 2 * (c - first_nonzero_expected);
+      end
+    end
+
+    for (int n = 0; n < 2; n++) begin
+      if (n == 1 && dual == 0) continue;
+      if (latency[n] < 0 || latency[n] % 2 != 0) begin
+        report = {report, $sformatf("\n     instance %0d: no latency found", n)};
+        mismatches[n]++;
+        continue;
+      end
+
+      // before the first expected sample the output must rest at zero
+      for (int c = 0; c < latency[n] / 2; c++)
+        if (captured[n][c] !== 16'h0000) begin
+          if (mismatches[n] == 0)
+            report = {report, $sformatf("\n     instance %0d first mismatch at cycle %0d before sample 0: expected 0000, got %04h",
+                                        n, 2 * c, captured[n][c])};
+          mismatches[n]++;
+        end
+      for (int p = 0; p < samples; p++) begin
+        int c;
+        c = p + latency[n] / 2;
+        if (captured[n][c] !== dac_memory[p]) begin
+          if (mismatches[n] == 0)
+            report = {report, $sformatf("\n     instance %0d first mismatch at sample %0d (%0d samples after boundary 0, cycle %0d): expected %04h, got %04h",
+                                        n, p, p - boundary_cycle[0] / 2, 2 * c, dac_memory[p], captured[n][c])};
+          mismatches[n]++;
+        end
+      end
+
+      for (int k = 0; k < boundaries; k++)
+        if (zeroed_count[n][k] != int'(event_memory[k][16]) || error_count[n][k] != int'(event_memory[k][15:0])) begin
+          if (event_errors[n] == 0)
+            report = {report, $sformatf("\n     instance %0d slot %0d: expected zeroed %0d errors %0d, got zeroed %0d errors %0d",
+                                        n, k, event_memory[k][16], event_memory[k][15:0], zeroed_count[n][k], error_count[n][k])};
+          event_errors[n]++;
+        end
+      if (empty_reads[n] != 0)
+        report = {report, $sformatf("\n     instance %0d read the FIFO %0d times while empty", n, empty_reads[n])};
+    end
+    if (dual != 0 && latency[1] != latency[0] + 2) shift_errors++;
+
+    if (mismatches[0] != 0 || event_errors[0] != 0 || empty_reads[0] != 0
+        || (dual != 0 && (mismatches[1] != 0 || event_errors[1] != 0 || empty_reads[1] != 0 || shift_errors != 0))) begin
+      $display("FAIL %s: %0d DAC mismatches, %0d event errors; second instance %0d mismatches, %0d event errors; latency %0d and %0d cycles (%0d zeroed and %0d errors expected)%s",
+               name, mismatches[0], event_errors[0], mismatches[1], event_errors[1], latency[0], latency[1],
+               expected_zeroed, expected_errors, report);
+      failed++;
+    end else begin
+      string suffix;
+      suffix = "";
+      if (dual != 0) suffix = ", second instance exact and two cycles later";
+      $display("PASS %s: %0d DAC samples exact, %0d zeroed, %0d errors, latency %0d cycles%s", name, samples,
+               expected_zeroed, expected_errors, latency[0],
+               suffix);
+      passed++;
+    end
+  endtask
+
+  initial begin
+    reset = 1'b1;
+    strobe = 1'b0;
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "tests/cases/dsp/a";
+    void'($value$plusargs("tx_latency=%d", forced_latency));
+    $display("tx_chain_tb: ANTENNAS=%0d SLOT_CYCLES=%0d vectors %s", ANTENNAS, SLOT_CYCLES, vectors);
+
+    run_case("tx_nco_switch");
+    run_case("tx_offset");
+    run_case("tx_stale_word");
+    run_case("tx_silent_marker");
+    run_case("tx_link_down");
+    run_case("tx_errors");
+    run_case("tx_full_scale");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) $fatal(1, "tx_chain_tb failed");
+    $finish;
+  end
+
+endmodule
