@@ -14,6 +14,8 @@ import time
 SUITES = [
     ("model", ["python3", "model/test_model.py"], 900),
     ("dsp-chains", ["make", "--no-print-directory", "-f", "tb/unit/Makefile.dsp"], 1200),
+    ("converter-io", ["python3", "tb/unit/io/run.py"], 900),
+    ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300),
 ]
 
 COUNT = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")

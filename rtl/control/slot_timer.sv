@@ -104,21 +104,19 @@ module slot_timer
     else if (running || !enable) pps_pending <= 1'b0;
     else if (pps_edge && strobe) pps_pending <= 1'b1;
 
-  // latched per-slot settings
-  logic [9*ANTENNAS-1:0] rx_delay_slot;
-  logic [9*ANTENNAS-1:0] tx_advance_slot;
-
-  // table fetch for the next slot
+  // table fetch for the next slot, one stage to read and one to compare
   logic fetch_read;
-  logic entry_valid;
-  logic [SLOT_BITS-1:0] entry_slot;
+  logic fetch_apply;
+  logic entry_match;
   slot_config_t entry_config;
   logic next_default;
+  logic [SLOT_BITS-1:0] slot_following;
 
-  assign entry_valid = table_entry[16+SLOT_CONFIG_BITS-1];
-  assign entry_slot = table_entry[SLOT_CONFIG_BITS+:SLOT_BITS];
-  assign entry_config = table_entry[SLOT_CONFIG_BITS-1:0];
-  assign table_address = 4'(slot_next(slot_number));
+  assign table_address = slot_following[3:0];
+
+  // chain boundary points, latched with the settings at each nominal boundary
+  logic [CYCLE_BITS:0] rx_point [ANTENNAS];
+  logic [CYCLE_BITS:0] tx_point [ANTENNAS];
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -129,22 +127,39 @@ module slot_timer
       pps_aligned <= 1'b0;
       resumed_pending <= 1'b0;
       fetch_read <= 1'b0;
+      fetch_apply <= 1'b0;
+      entry_match <= 1'b0;
+      entry_config <= '0;
+      slot_following <= '0;
       rx_slot <= '0;
       rx_config <= '0;
       tx_slot <= '0;
       tx_config <= '0;
       next_default <= 1'b1;
-      rx_delay_slot <= '0;
-      tx_advance_slot <= '0;
+      for (int a = 0; a < ANTENNAS; a++) begin
+        rx_point[a] <= '0;
+        tx_point[a] <= '0;
+      end
       default_slots <= '0;
       next_pps_slot <= '0;
     end else begin
       fetch_read <= running && (cycle == CYCLE_BITS'(FETCH_CYCLE));
+      fetch_apply <= fetch_read;
+      entry_match <= table_entry[16+SLOT_CONFIG_BITS-1] && table_entry[SLOT_CONFIG_BITS+:SLOT_BITS] == slot_following;
+      entry_config <= table_entry[SLOT_CONFIG_BITS-1:0];
+
+      if (start_now || (running && last_cycle))
+        for (int a = 0; a < ANTENNAS; a++) begin
+          rx_point[a] <= (CYCLE_BITS+1)'({rx_delay[9*a+:9], 1'b0});
+          tx_point[a] <= (tx_advance[9*a+:9] == '0) ? '0
+                       : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({tx_advance[9*a+:9], 1'b0});
+        end
 
       if (start_now) begin
         running <= 1'b1;
         cycle <= '0;
         slot_number <= start_number;
+        slot_following <= slot_next(start_number);
         slots_since_pps <= '0;
         pps_aligned <= !(free_run && !resume);
         resumed_pending <= resume;
@@ -153,30 +168,24 @@ module slot_timer
         tx_slot <= start_number;
         tx_config <= default_config;
         next_default <= 1'b1;
-        rx_delay_slot <= rx_delay;
-        tx_advance_slot <= tx_advance;
         default_slots <= default_slots + 1'b1;
         next_pps_slot <= slot_add(start_number, SLOTS_PER_PPS);
+      end else if (running && !enable) begin
+        running <= 1'b0;
       end else if (running) begin
         cycle <= last_cycle ? '0 : cycle + 1'b1;
 
-        if (fetch_read) begin
-          tx_slot <= slot_next(slot_number);
-          if (entry_valid && entry_slot == slot_next(slot_number)) begin
-            tx_config <= entry_config;
-            next_default <= 1'b0;
-          end else begin
-            tx_config <= default_config;
-            next_default <= 1'b1;
-          end
+        if (fetch_apply) begin
+          tx_slot <= slot_following;
+          tx_config <= entry_match ? entry_config : default_config;
+          next_default <= !entry_match;
         end
 
         if (last_cycle) begin
-          slot_number <= slot_next(slot_number);
+          slot_number <= slot_following;
+          slot_following <= slot_next(slot_following);
           rx_slot <= tx_slot;
           rx_config <= tx_config;
-          rx_delay_slot <= rx_delay;
-          tx_advance_slot <= tx_advance;
           if (next_default) default_slots <= default_slots + 1'b1;
           if (slots_since_pps == PPS_BITS'(SLOTS_PER_PPS - 1)) slots_since_pps <= '0;
           else slots_since_pps <= slots_since_pps + 1'b1;
@@ -196,12 +205,8 @@ module slot_timer
   // chain boundaries
   always_comb begin
     for (int a = 0; a < ANTENNAS; a++) begin
-      logic [CYCLE_BITS:0] rx_point;
-      logic [CYCLE_BITS:0] tx_point;
-      rx_point = (CYCLE_BITS+1)'({rx_delay_slot[9*a+:9], 1'b0});
-      tx_point = (tx_advance_slot[9*a+:9] == '0) ? '0 : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({tx_advance_slot[9*a+:9], 1'b0});
-      rx_boundary[a] = running && ({1'b0, cycle} == rx_point);
-      tx_boundary[a] = running && ({1'b0, cycle} == tx_point);
+      rx_boundary[a] = running && ({1'b0, cycle} == rx_point[a]);
+      tx_boundary[a] = running && ({1'b0, cycle} == tx_point[a]);
       rx_enable[a] = rx_config.direction[DIRECTION_UPLINK] && rx_config.antenna_mask[a];
       tx_enable[a] = tx_config.direction[DIRECTION_DOWNLINK] && tx_config.antenna_mask[a];
     end

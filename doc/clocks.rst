@@ -1,0 +1,227 @@
+Clocks and resets
+=================
+
+Three PLLs make every internal clock. ADC 0's bit clock drives the upper-left PLL, whose edge clock and divided clock run the ADC gearing and the converter domain (conv). The lower-right PLL takes conv and makes the DAC edge clock and the DAC domain (dac). The upper-right PLL takes the 25 MHz oscillator and makes sys and ctl, which therefore keep running when the converter clock is lost. The two PHY receive clocks enter on primary clock pins and belong to the MAC. All of this is in ``rtl/top/board_clocks.sv``, except the receive clocks.
+
+Clocks
+------
+
+============== ========== ======== ================================================================================
+Clock          Frequency  Period   Source
+============== ========== ======== ================================================================================
+conv edge      245.76 MHz 4.069 ns upper-left PLL CLKOP, from ``adc_bit_clock[0]`` on C2, through ECLKSYNCB of bank 7
+conv           122.88 MHz 8.138 ns conv edge clock divided by 2 in the left CLKDIVF
+dac edge       245.76 MHz 4.069 ns lower-right PLL CLKOP, from conv, through ECLKSYNCB of bank 3
+dac            122.88 MHz 8.138 ns dac edge clock divided by 2 in the right CLKDIVF
+sys            125 MHz    8.000 ns upper-right PLL CLKOP, from ``clock_25m`` on C25
+ctl            50 MHz     20.00 ns upper-right PLL CLKOS
+rx0, rx1       125 MHz    8.000 ns ``rgmii0_rxc`` on A12 and ``rgmii1_rxc`` on D13, primary clock inputs
+============== ========== ======== ================================================================================
+
+The other converters' bit clocks are not used as clocks. They are assumed frequency-locked to ADC 0's by the board's converter clock, and lane training absorbs their phase.
+
+============== ================== ======== ========= ======== ================= ==========
+PLL            Site               CLKI_DIV CLKFB_DIV Feedback Output dividers   VCO
+============== ================== ======== ========= ======== ================= ==========
+``conv_pll``   X1/Y4 EHXPLL_UL    1        1         CLKOP    CLKOP 2           491.52 MHz
+``dac_pll``    X124/Y94 EHXPLL_LR 1        2         CLKOP    CLKOP 2           491.52 MHz
+``system_pll`` X125/Y4 EHXPLL_UR  1        5         CLKOP    CLKOP 4, CLKOS 10 500 MHz
+============== ================== ======== ========= ======== ================= ==========
+
+``constr/clocks.lpf`` constrains the four input pins (``adc_bit_clock[0]`` at 245.76 MHz, ``clock_25m`` at 25 MHz and both receive clocks at 125 MHz). nextpnr derives every other clock through the PLLs, the edge clock buffers and the dividers, and its log names each one (for example ``Derived frequency constraint of 164.0 MHz for net conv_clock`` in a unit run with the inputs a third fast).
+
+PLL sites and inputs
+--------------------
+
+The chip database of the LFE5U-85F has four PLLs. The reference inputs each one can reach were read from the routing graph of nextpnr 0.11.1:
+
+================== ====================================================================== =====================
+PLL                Dedicated pin inputs                                                   Fabric input
+================== ====================================================================== =====================
+X1/Y4 EHXPLL_UL    C2 (bank 7), A2 (bank 0), K4 and N6 (bank 7), E11 and A12 (bank 0)     primary clock network
+X125/Y4 EHXPLL_UR  C25 (bank 2), A24 (bank 1), K23 and N21 (bank 2), E13 and D13 (bank 1) primary clock network
+X2/Y94 EHXPLL_LL   W2, H3 and H2 (bank 6)                                                 primary clock network
+X124/Y94 EHXPLL_LR W25, H24 and H25 (bank 3)                                              primary clock network
+================== ====================================================================== =====================
+
+Every PLL can therefore take its reference from the fabric through the primary clock network, and the plan's arrangement is legal as it stands: the lower-right PLL takes conv from its global buffer. Nothing else would tie that PLL to its corner, so ``dac_pll`` carries ``BEL = "X124/Y94/EHXPLL_LR"``. The other two PLLs are placed by their dedicated pins.
+
+The edge clock buffers of bank 7 accept CLKOP or CLKOS of the upper-left or lower-left PLL, and those of bank 3 accept the upper-right or lower-right PLL. Each side has two CLKDIVF, at X0/Y46 and X126/Y46. nextpnr placed the converter clock cells as follows: ECLKSYNC0_BK7 and CLKDIV0 at X0/Y46 for conv, ECLKSYNC0_BK3 at X126/Y47 and CLKDIV0 at X126/Y46 for dac.
+
+Note that a fabric-fed reference passes through the primary clock network, which adds its jitter to what the lower-right PLL must filter. The DAC clock jitter that results has not been measured.
+
+Start-up and clock monitor
+--------------------------
+
+The ctl domain runs one sequencer for conv and one for dac. Each holds its edge clock buffer stopped (``STOP``) and its divider in reset (``RST``) until its PLL reports lock, and then starts them in the order that keeps the divided clock in phase with the edge clock, because the 1:4 gearing needs that relation.
+
+===== ===================================================================== =====================================
+State Action                                                                Leaves when
+===== ===================================================================== =====================================
+HOLD  edge clock stopped, divider in reset, domain held in reset            lock held for 50 ctl cycles (1 us)
+SYNC  divider released                                                      after 4 ctl cycles
+START edge clock released                                                   after 100 ctl cycles (2 us)
+RUN   domain reset released                                                 lock lost or clock stopped for 1 us
+===== ===================================================================== =====================================
+
+START goes to RUN only if lock is still held and the clock is seen running, and otherwise back to HOLD. The monitor sees each clock through bit 3 of a free-running counter in that domain, which toggles every 8 cycles (65 ns). After a two-flop synchronizer, 50 ctl cycles (1 us) without a toggle, or a PLL lock that has dropped, count as a stopped clock. The dac sequencer runs only while conv is in RUN, so dac always stops with conv. In simulation conv reaches RUN about 4 us after ``reset_n`` rises and dac about 8 us after it.
+
+``conv_clock_present`` is high while the conv sequencer is in RUN. ``conv_clock_lost`` is set when ``conv_clock_present`` falls and stays set until ``conv_clock_lost_clear`` or a ctl reset.
+
+Resets
+------
+
+Every domain has its own active-high reset, asserted asynchronously and released on the third edge of its own clock after the cause clears (``reset_sync``).
+
+=========== ====================================================================== =================================
+Reset       Asserted while                                                         Also asserts
+=========== ====================================================================== =================================
+sys_reset   ``reset_n`` is low or the upper-right PLL is unlocked                  -
+ctl_reset   ``reset_n`` is low or the upper-right PLL is unlocked                  conv and dac, through the hold
+conv_reset  the conv sequencer is not in RUN                                       dac, through the dac sequencer
+dac_reset   conv is held, or the dac sequencer is not in RUN                       -
+rx0, rx1    set by the MAC's receive clock monitor                                 -
+=========== ====================================================================== =================================
+
+sys and ctl share their cause, so neither is ever reset alone. A ctl reset also holds conv and dac until the sequencers have started them again.
+
+A conv reset comes from a lost converter clock and always takes dac with it. While it lasts, the strobe stops, ``adc_samples`` and ``trained`` read as zero, and every crossing out of conv is emptied or cleared (the shared library holds FIFOs empty and clears handshakes while either side is in reset). After the release, each converter trains again from tap 0, and its samples stay zero until it is trained. The DAC crossing starts again from empty.
+
+A dac reset alone follows a loss of lock in the lower-right PLL while conv runs. The DAC data lanes and frame clocks are driven low. The crossing's write side refuses every strobe while dac is in reset and until both sides have seen the release, which takes up to about 7 conv cycles, so the samples offered in that time are dropped and never sent. The reader then waits for the crossing to fill to half, ``started`` rises again and all DACs resume together on one sample. The testbench also resets conv alone, which the board cannot do: the reader restarts in the same way, and the frame clocks keep running with zero data.
+
+Converter gearing
+-----------------
+
+Each ADC lane passes through a DELAYF and an IDDRX2F, which deserializes four bits per conv cycle with Q0 the earliest bit. A DELAYF has 128 taps of about 25 ps. As in Lattice's simulation library for the ECP5, the delay moves one tap on each falling edge of ``MOVE``, upward while ``DIRECTION`` is low, and ``LOADN`` low returns it to tap 0. The receiver ties ``DIRECTION`` low and only ever moves upward.
+
+Each converter trains on its frame lane, and the same delay controls drive its two data lanes.
+
+1. Every tap from 0 to 127 is tried. After 8 cycles to settle, the lane is watched for 64 words. A tap is good when every 8-bit window of two words is a rotation of 11110000 and every word repeats two words later.
+2. The longest run of good taps must be at least 16 taps long, or the sweep starts again. The delay is set to the start of that run plus half its length.
+3. The four 8-bit windows of an 11-bit history of the frame lane are compared with 11110000. The window that matches gives the bit offset (0 to 3), and the cycle in which it matches gives the phase of the converter against the strobe.
+4. The frame must then read 11110000 in that window once per sample for 64 more words, after which the converter is trained. A frame error while trained starts the whole training again.
+
+A sweep takes 128 x 76 conv cycles, and training ends within about 85 us of the conv reset. All converters train at the same time.
+
+The 16-bit sample of converter c is the matching window of lane 2c (bits 15 to 8, most significant first) above that of lane 2c+1. ``strobe`` toggles from the end of conv reset, and every converter's sample is placed on the first strobe cycle that starts at least three conv cycles after the gearing delivers the word holding its last bit. The strobe that carries a sample therefore starts three or four cycles after that word, depending only on the sample's phase. In simulation the gearing delivers a word on the divided clock edge under the edge clock edge that samples its last bit. The device gearing adds its own fixed delay, which the receive delay register covers.
+
+================ ==============================================================================
+LANE_STATUS bits Meaning
+================ ==============================================================================
+0                trained, and the sample is valid on the strobe
+14:8             delay tap
+18:16            bit slip: bit 18 is set when the sample completes in the cycle before the strobe,
+                 bits 17:16 are the bit offset of the window
+================ ==============================================================================
+
+The bit clocks of converters 1 to 3 are sampled by an IDDRX2F of their own. ``bit_clock_active[c]`` is high while a word other than 0000 or 1111 has been seen within the last 64 cycles. Bit 0 is high whenever conv is out of reset, because ADC 0's bit clock drives conv.
+
+The DAC side carries all DACs' samples through one ``async_fifo`` of 16 entries of 64 bits, written on every strobe. The reader starts when the write side counts 8 entries, fetches one entry every other dac cycle and never re-centres. In simulation the write side counted 10 to 11 entries while streaming. A fetch from an empty crossing sends zeros and sets the sticky ``underflow``. Each entry leaves in two dac cycles through ODDRX2F gearing, with D0 sent first. Lane 2d sends bits 15 to 12 and then 11 to 8 of DAC d, lane 2d+1 sends bits 7 to 4 and then 3 to 0, and the frame clock sends 1111 and then 0000. In variant B, DACs 2 and 3 send zeros with their frame clocks running. The crossing latency is fixed while it runs and can differ by one sample after each restart.
+
+Clock crossings
+---------------
+
+The bound is what the routed delay of the crossing must meet. For Gray-coded pointers and handshake data it applies to the skew between the bits, and it is one period of the destination clock. A two-flop synchronizer or a reset synchronizer needs no bound beyond its settling time.
+
+================================= =============== ========================================================= ==================================
+Crossing                          From, to        Mechanism                                                 Bound
+================================= =============== ========================================================= ==================================
+DAC samples                       conv, dac       ``async_fifo`` 64 x 16, Gray pointers                     8.1 ns each way
+DAC start flag (half full)        conv, dac       two-flop synchronizer                                     none
+conv reset into the DAC reader    conv, dac       reset synchronizer                                        none
+FIFO and handshake peer resets    each side       reset synchronizers inside the library cells              none
+Uplink buffer data                conv, sys       dual-clock EBRs, read after the slot-complete handshake   8.0 ns on the handshake data
+Slot event bundle (ticks)         conv, sys       ``handshake_sync``                                        8.0 ns
+Timer running                     conv, sys       two-flop synchronizer                                     none
+Prefetch data, per antenna        sys, conv       ``async_fifo`` 36 x 512, Gray pointers                    8.1 ns into conv, 8.0 ns into sys
+Look-ahead table                  sys, conv       dual-clock table, read only two or more slots ahead       8.1 ns
+Receive data, per port            rx, sys         dual-clock FIFO, Gray pointers                            8.0 ns each way
+In-band link status               rx, sys         two-flop synchronizer                                     none
+Receive clock monitor and reset   rx, sys         toggle into sys, reset synchronizer into rx               none
+Configuration                     ctl, conv/sys   ``snapshot_sync``                                         8.1 ns into conv, 8.0 ns into sys
+Status and counters               conv/sys, ctl   ``snapshot_sync``                                         20 ns
+DAC started                       dac, ctl        two-flop synchronizer                                     none
+1PPS                              pin, conv/ctl   two-flop synchronizer and edge detect                     none
+SPI                               pins, ctl       two-flop synchronizers                                    none
+PLL lock, conv and dac            PLL, ctl        two-flop synchronizers                                    none
+Clock taps, conv and dac          conv/dac, ctl   bit 3 of a counter, two-flop synchronizer                 none
+Domain hold                       ctl, conv/dac   registered hold into a reset synchronizer                 none
+Edge clock stop, divider reset    ctl, cells      registered, steps at least 4 ctl cycles apart             none
+Board reset and system PLL lock   pin, sys/ctl    reset synchronizers                                       none
+ADC lanes                         pins, conv      DELAYF and IDDRX2F, trained per converter                 none in the fabric
+Bit clocks of converters 1 to 3   pins, conv      sampled as data, activity only                            none
+DAC lanes and frame clocks        dac, pins       ODDRX2F                                                   none in the fabric
+================================= =============== ========================================================= ==================================
+
+Simulation models
+-----------------
+
+``tb/prims/`` holds behavioural models of the primitives used here, written for Verilator with ``--timing`` and for Icarus Verilog. They declare their own time unit of 1 ps, so a lint run that reads them with the RTL needs ``--timescale``.
+
+============ ===================================================================================================
+Model        Behaviour
+============ ===================================================================================================
+EHXPLLL      measures the input period, starts the outputs after 16 steady reference periods and asserts LOCK after
+             32, re-aligns every output at each reference edge, drops LOCK when the input stops. Each enabled
+             output must make a whole number of cycles per reference period. Phase settings are not modelled.
+ECLKSYNCB    gates the clock, taking STOP while the clock is low
+CLKDIVF      divides by 2 or 4, the divided clock rising on the first input edge after RST
+DELAYF       transport delay of 25 ps per tap through a queue of pending changes
+IDDRX2F      samples on both edge clock edges, Q0 the earliest of the four bits handed over at each divided edge
+ODDRX2F      D0 leaves on the edge clock falling edge after the divided clock rises, D3 last
+============ ===================================================================================================
+
+ALIGNWD is not modelled and reports an error if it is used.
+
+Module ports
+------------
+
+``board_clocks`` has parameters ``MONITOR_CYCLES`` (50, ctl cycles without a toggle that count as a stopped clock) and ``SETTLE_CYCLES`` (50, ctl cycles of steady lock before a start).
+
+========================= === ======= =============================================
+Port                      Dir Domain  Use
+========================= === ======= =============================================
+clock_25m                 in  pin     oscillator
+reset_n                   in  pin     board reset, low active
+adc_bit_clock             in  pin     ADC 0 bit clock
+conv_clock, dac_clock     out -       converter domain clocks
+conv_edge_clock           out -       245.76 MHz edge clock of bank 7
+dac_edge_clock            out -       245.76 MHz edge clock of bank 3
+sys_clock, ctl_clock      out -       system and control clocks
+conv_reset, dac_reset     out own     domain resets
+sys_reset, ctl_reset      out own     domain resets
+conv_clock_present        out ctl     conv running
+conv_clock_lost           out ctl     sticky, set when conv_clock_present falls
+conv_clock_lost_clear     in  ctl     clears conv_clock_lost
+========================= === ======= =============================================
+
+``adc_receiver`` runs on ``clock`` (conv) and ``edge_clock`` (conv edge) with ``reset`` (conv reset). Its parameters are ``ANTENNAS``, ``SETTLE_CYCLES`` (8), ``OBSERVE_CYCLES`` (64) and ``MIN_WINDOW`` (16).
+
+===================== === ============================================================================
+Port                  Dir Use
+===================== === ============================================================================
+adc_data[7:0]         in  data lanes
+adc_bit_clock[3:0]    in  bit clocks, bit 0 unused here
+adc_frame_clock[3:0]  in  frame clocks
+strobe                out high in every second cycle, the cycle in which adc_samples holds a sample
+adc_samples[63:0]     out converter c in bits 16c+15 to 16c, valid on strobe, zero until trained
+trained[3:0]          out converter c trained, changes only at a strobe
+lane_status[75:0]     out converter c in bits 19c+18 to 19c, laid out as LANE_STATUS bits 18 to 0
+bit_clock_active[3:0] out bit clock seen toggling
+===================== === ============================================================================
+
+``dac_transmitter`` has parameters ``ANTENNAS`` and ``ADDRESS_BITS`` (4, a crossing of 16 entries).
+
+====================== === ====== =============================================
+Port                   Dir Domain Use
+====================== === ====== =============================================
+conv_clock, conv_reset in  -      conv clock and reset
+strobe                 in  conv   the cycle in which dac_samples holds a sample
+dac_samples[63:0]      in  conv   DAC d in bits 16d+15 to 16d
+dac_clock, dac_reset   in  -      dac clock and reset
+dac_edge_clock         in  -      245.76 MHz edge clock of bank 3
+dac_data[7:0]          out pin    data lanes
+dac_frame_clock[3:0]   out pin    frame clocks, to the ``dac_clock`` pins
+started                out dac    the reader has started
+underflow              out dac    sticky, a fetch found the crossing empty
+====================== === ====== =============================================

@@ -1,0 +1,357 @@
+module adc_receiver_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  parameter int ANTENNAS = 4;
+
+  // 245.76 MHz bit clock rounded to 4068 ps, one bit every 2034 ps
+  localparam int BIT_PS = 2034;
+  localparam int OSCILLATOR_PS = 40000;
+  localparam int JITTER_PS = 120;
+  localparam int LANE_SKEW_PS = 50;
+  localparam int TAP_PS = 25;
+  localparam int MIN_MARGIN_PS = 700;
+  localparam int CHECK_STROBES = 1500;
+  localparam logic [3:0] FITTED = 4'((1 << ANTENNAS) - 1);
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string what);
+    if (condition) passed++;
+    else begin
+      failed++;
+      $display("FAIL %0t ps: %s", $time, what);
+    end
+  endtask
+
+  // reproducible random numbers, the same under every simulator
+  int seed = 1;
+  int unsigned random_state;
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h1234_5678 ^ seed;
+  end
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic logic [15:0] sample_value(input int c, input longint k, input int scenario);
+    logic [31:0] x;
+    x = 32'(k) * 32'h9E37_79B1 + 32'(c) * 32'h85EB_CA6B + 32'(scenario) * 32'hC2B2_AE35 + 32'(seed);
+    x ^= x >> 15;
+    x *= 32'h2C1B_3C6D;
+    x ^= x >> 12;
+    return x[15:0];
+  endfunction
+
+  // board
+  logic clock_25m = 1'b0;
+  logic reset_n = 1'b0;
+  logic [7:0] adc_data;
+  logic [3:0] adc_bit_clock;
+  logic [3:0] adc_frame_clock;
+  logic reference_clock = 1'b0;
+  logic conv_clock_lost_clear = 1'b0;
+
+  always #(OSCILLATOR_PS / 2) clock_25m = !clock_25m;
+
+  logic conv_clock, conv_edge_clock, conv_reset;
+  logic dac_clock, dac_edge_clock, dac_reset;
+  logic sys_clock, sys_reset, ctl_clock, ctl_reset;
+  logic conv_clock_present, conv_clock_lost;
+  logic strobe;
+  logic [63:0] adc_samples;
+  logic [3:0] trained;
+  logic [75:0] lane_status;
+  logic [3:0] bit_clock_active;
+
+  board_clocks clocks (
+    .clock_25m(clock_25m), .reset_n(reset_n), .adc_bit_clock(adc_bit_clock[0]),
+    .conv_clock(conv_clock), .conv_edge_clock(conv_edge_clock), .conv_reset(conv_reset),
+    .dac_clock(dac_clock), .dac_edge_clock(dac_edge_clock), .dac_reset(dac_reset),
+    .sys_clock(sys_clock), .sys_reset(sys_reset), .ctl_clock(ctl_clock), .ctl_reset(ctl_reset),
+    .conv_clock_present(conv_clock_present), .conv_clock_lost(conv_clock_lost),
+    .conv_clock_lost_clear(conv_clock_lost_clear)
+  );
+
+  adc_receiver #(.ANTENNAS(ANTENNAS), .OBSERVE_CYCLES(16)) dut (
+    .clock(conv_clock), .edge_clock(conv_edge_clock), .reset(conv_reset),
+    .adc_data(adc_data), .adc_bit_clock(adc_bit_clock), .adc_frame_clock(adc_frame_clock),
+    .strobe(strobe), .adc_samples(adc_samples), .trained(trained), .lane_status(lane_status),
+    .bit_clock_active(bit_clock_active)
+  );
+
+  // converter serializers: bit n of converter c changes at n * BIT_PS + data_phase[c], its stream starts
+  // bit_offset[c] bits late, and each lane adds a fixed skew and a fresh jitter per bit
+  int scenario = 0;
+  bit running = 1'b0;
+  int data_phase [4];
+  int bit_offset [4];
+  int lane_skew [4][3];
+
+  task automatic randomize_converters();
+    for (int c = 0; c < 4; c++) begin
+      data_phase[c] = int'(next_random() % BIT_PS);
+      bit_offset[c] = int'(next_random() % 8);
+      for (int lane = 0; lane < 3; lane++)
+        lane_skew[c][lane] = int'(next_random() % (2 * LANE_SKEW_PS + 1)) - LANE_SKEW_PS;
+    end
+  endtask
+
+  function automatic logic lane_bit(input int c, input int lane, input longint n);
+    longint position;
+    longint k;
+    int b;
+    logic [15:0] sample;
+    position = n - bit_offset[c];
+    k = (position >= 0) ? position / 8 : (position - 7) / 8;
+    b = int'(position - 8 * k);
+    sample = sample_value(c, k, scenario);
+    if (c >= ANTENNAS) return next_random() % 2 == 1;
+    case (lane)
+      0: return b < 4;
+      1: return sample[15 - b];
+      default: return sample[7 - b];
+    endcase
+  endfunction
+
+  // the bit clock of adc 0 is the reference; every other converter's clock is edge-aligned with its own data
+  initial forever begin
+    #(BIT_PS);
+    if (running) reference_clock = !reference_clock;
+    else reference_clock = 1'b0;
+  end
+
+  assign adc_bit_clock[0] = reference_clock;
+
+  for (genvar c = 0; c < 4; c++) begin : serializer
+    logic [3:0] lanes = '0;
+
+    assign adc_frame_clock[c] = lanes[0];
+    assign adc_data[2 * c] = lanes[1];
+    assign adc_data[2 * c + 1] = lanes[2];
+    if (c > 0) begin : other_clock
+      assign adc_bit_clock[c] = lanes[3];
+    end
+
+    // one process per lane, each waiting for its own next edge
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_driver
+      initial begin
+        longint n;
+        longint due;
+        n = 1;
+        forever begin
+          due = n * BIT_PS + data_phase[c];
+          if (lane < 3)
+            due += lane_skew[c][lane] + longint'(next_random() % (2 * JITTER_PS + 1)) - JITTER_PS;
+          if (longint'($time) < due) #(due - longint'($time));
+          if (running) lanes[lane] = (lane < 3) ? lane_bit(c, lane, n) : (n % 2 == 0);
+          n = (longint'($time) - data_phase[c] + JITTER_PS + LANE_SKEW_PS) / BIT_PS + 1;
+        end
+      end
+    end
+  end
+
+  // untrained converters must read as zero, every strobe
+  int zero_violations = 0;
+
+  always @(negedge conv_clock)
+    if (!conv_reset)
+      for (int c = 0; c < 4; c++)
+        if (!trained[c] && adc_samples[16 * c +: 16] != 16'h0000) zero_violations++;
+
+  // sampling point against the data eye, from the delay tap the receiver chose
+  function automatic int eye_margin(input int c);
+    int tap;
+    int position;
+    tap = int'(lane_status[19 * c + 8 +: 7]);
+    position = (-tap * TAP_PS - data_phase[c]) % BIT_PS;
+    if (position < 0) position += BIT_PS;
+    return (position < BIT_PS - position) ? position : BIT_PS - position;
+  endfunction
+
+  // The sample on each strobe: in sequence per converter, and each on the first strobe that starts at least three
+  // cycles after the word that completes it, so that strobe starts three or four cycles after the word.
+  task automatic check_samples(input string label);
+    longint first_index [4];
+    longint index [4];
+    bit found [4];
+    int mismatches [4];
+    real latency_low;
+    real latency_high;
+    longint conv_edge;
+
+    latency_low = 1.0e18;
+    latency_high = -1.0e18;
+    @(posedge conv_clock);
+    conv_edge = longint'($time) - 1000 * 4 * BIT_PS;
+    for (int c = 0; c < 4; c++) begin
+      found[c] = 1'b0;
+      mismatches[c] = 0;
+    end
+
+    for (int s = 0; s < CHECK_STROBES; s++) begin
+      do @(negedge conv_clock); while (!strobe);
+      for (int c = 0; c < ANTENNAS; c++) begin
+        logic [15:0] value;
+        value = adc_samples[16 * c +: 16];
+        if (!found[c]) begin
+          longint estimate;
+          estimate = ($time - data_phase[c]) / (8 * BIT_PS) - bit_offset[c] / 8;
+          for (longint k = estimate - 8; k <= estimate + 2 && !found[c]; k++)
+            if (k >= 0 && sample_value(c, k, scenario) == value && sample_value(c, k + 1, scenario) != value) begin
+              found[c] = 1'b1;
+              first_index[c] = k;
+              index[c] = k;
+            end
+        end else begin
+          index[c]++;
+          if (sample_value(c, index[c], scenario) != value) mismatches[c]++;
+        end
+        if (found[c]) begin
+          longint last_bit;
+          longint sampled_at;
+          longint word_edge;
+          real latency;
+          last_bit = (8 * index[c] + 7 + bit_offset[c]) * BIT_PS + data_phase[c] +
+                     longint'(lane_status[19 * c + 8 +: 7]) * TAP_PS;
+          sampled_at = (last_bit / BIT_PS + 1) * BIT_PS;
+          word_edge = conv_edge + (sampled_at - conv_edge + 4 * BIT_PS - 1) / (4 * BIT_PS) * (4 * BIT_PS);
+          latency = $realtime - real'(word_edge);
+          if (latency < latency_low) latency_low = latency;
+          if (latency > latency_high) latency_high = latency;
+        end
+      end
+    end
+
+    for (int c = 0; c < ANTENNAS; c++) begin
+      check(found[c], $sformatf("%s: converter %0d sample found in the expected stream", label, c));
+      check(found[c] && mismatches[c] == 0,
+            $sformatf("%s: converter %0d, %0d of %0d samples wrong", label, c, mismatches[c], CHECK_STROBES));
+    end
+    check(latency_low > real'(14 * BIT_PS - 1) && latency_high < real'(18 * BIT_PS + 1),
+          $sformatf("%s: the strobe carrying a sample starts %0.0f to %0.0f ps after the word that completes it, %0d or %0d allowed",
+                    label, latency_low - 2 * BIT_PS, latency_high - 2 * BIT_PS, 12 * BIT_PS, 16 * BIT_PS));
+    for (int c = 1; c < ANTENNAS; c++)
+      check(first_index[c] - first_index[0] <= 1 && first_index[0] - first_index[c] <= 1,
+            $sformatf("%s: converter %0d started at sample %0d, converter 0 at %0d",
+                      label, c, first_index[c], first_index[0]));
+  endtask
+
+  task automatic wait_trained(input string label, output bit ok);
+    realtime start;
+    start = $realtime;
+    ok = 1'b0;
+    while ($realtime - start < 400.0e6 && !ok) begin
+      #(100000);
+      ok = (trained == FITTED) && conv_clock_present;
+    end
+    check(ok, $sformatf("%s: all fitted converters trained (trained %b)", label, trained));
+  endtask
+
+  task automatic run_scenario(input string label);
+    bit ok;
+    wait_trained(label, ok);
+    if (!ok) return;
+    for (int c = 0; c < ANTENNAS; c++) begin
+      check(eye_margin(c) >= MIN_MARGIN_PS,
+            $sformatf("%s: converter %0d samples %0d ps from the nearest edge (tap %0d, phase %0d ps)",
+                      label, c, eye_margin(c), lane_status[19 * c + 8 +: 7], data_phase[c]));
+      check(bit_clock_active[c], $sformatf("%s: converter %0d bit clock seen", label, c));
+    end
+    for (int c = ANTENNAS; c < 4; c++) begin
+      check(trained[c] == 1'b0 && adc_samples[16 * c +: 16] == 16'h0 && lane_status[19 * c +: 19] == '0,
+            $sformatf("%s: unfitted converter %0d reads as zero", label, c));
+    end
+    check_samples(label);
+  endtask
+
+  // clock sanity: sys and ctl from the oscillator, conv and dac at half the bit clock
+  realtime period [4];
+
+  for (genvar i = 0; i < 4; i++) begin : period_meter
+    logic measured;
+    realtime last = 0.0;
+    assign measured = (i == 0) ? conv_clock : (i == 1) ? dac_clock : (i == 2) ? sys_clock : ctl_clock;
+    always @(posedge measured) begin
+      period[i] = $realtime - last;
+      last = $realtime;
+    end
+  end
+
+  task automatic check_period(input string label, input int i, input int expected_ps);
+    check(period[i] > expected_ps - 2 && period[i] < expected_ps + 2,
+          $sformatf("%s period %0.1f ps, expected %0d ps", label, period[i], expected_ps));
+  endtask
+
+  initial begin
+    int sys_edges;
+    int ctl_edges;
+
+    for (int s = 1; s <= 3; s++) begin
+      scenario = s;
+      randomize_converters();
+      $display("seed %0d scenario %0d: phase %0d %0d %0d %0d ps, offset %0d %0d %0d %0d bits", seed, s,
+               data_phase[0], data_phase[1], data_phase[2], data_phase[3],
+               bit_offset[0], bit_offset[1], bit_offset[2], bit_offset[3]);
+      reset_n = 1'b0;
+      running = 1'b1;
+      #(500000);
+      reset_n = 1'b1;
+      run_scenario($sformatf("scenario %0d", s));
+      if (s == 1) begin
+        check_period("conv clock", 0, 2 * 2 * BIT_PS);
+        check_period("dac clock", 1, 2 * 2 * BIT_PS);
+        check_period("sys clock", 2, 8000);
+        check_period("ctl clock", 3, 20000);
+      end
+    end
+
+    // converter clock lost in mid-traffic: conv held in reset, sys and ctl keep running
+    running = 1'b0;
+    #(3000000);
+    check(!conv_clock_present && conv_clock_lost && conv_reset && dac_reset,
+          $sformatf("clock lost: present %b lost %b conv reset %b dac reset %b",
+                    conv_clock_present, conv_clock_lost, conv_reset, dac_reset));
+    sys_edges = 0;
+    ctl_edges = 0;
+    fork
+      repeat (100) @(posedge sys_clock) sys_edges++;
+      repeat (40) @(posedge ctl_clock) ctl_edges++;
+    join
+    check(!sys_reset && !ctl_reset && sys_edges == 100 && ctl_edges == 40, "clock lost: sys and ctl unaffected");
+
+    // the clock returns with new phases and no board reset
+    scenario = 4;
+    randomize_converters();
+    running = 1'b1;
+    run_scenario("clock restored");
+    check(conv_clock_lost, "lost flag held after the clock returns");
+    @(posedge ctl_clock);
+    conv_clock_lost_clear <= 1'b1;
+    @(posedge ctl_clock);
+    conv_clock_lost_clear <= 1'b0;
+    repeat (2) @(posedge ctl_clock);
+    check(!conv_clock_lost && conv_clock_present, "lost flag cleared, clock present");
+
+    check(zero_violations == 0, $sformatf("%0d samples of untrained converters were not zero", zero_violations));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(2000000000);
+    $display("FAIL: time-out");
+    failed++;
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
