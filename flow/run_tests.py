@@ -15,13 +15,14 @@ SUITES = [
     ("model", ["python3", "model/test_model.py"], 900),
     ("dsp-chains", ["make", "--no-print-directory", "-f", "tb/unit/Makefile.dsp"], 1200),
     ("converter-io", ["python3", "tb/unit/io/run.py"], 900),
-    ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300),
+    ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300, "exit"),
+    ("floorplan-before-review", ["python3", "flow/check_floorplan.py", "--before-review"], 300, "must-fail"),
 ]
 
 COUNT = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
 
 
-def run(name, command, limit):
+def run(name, command, limit, judge="count"):
     start = time.time()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=limit)
@@ -33,6 +34,14 @@ def run(name, command, limit):
     os.makedirs("build/tests", exist_ok=True)
     with open(f"build/tests/{name}.log", "w") as handle:
         handle.write(output)
+    # a check without a count line is judged by its exit code, and one that must reject its input
+    # passes only on a non-zero exit with output
+    if judge == "exit":
+        return (1, 0, "exit 0") if result.returncode == 0 else (0, 1, f"exit {result.returncode}")
+    if judge == "must-fail":
+        if result.returncode == 1 and output.strip():
+            return 1, 0, "rejected as it must be"
+        return 0, 1, f"exit {result.returncode}, the check did not reject its input"
     counts = [COUNT.match(line) for line in output.splitlines()]
     counts = [match for match in counts if match]
     elapsed = time.time() - start
@@ -48,10 +57,10 @@ def run(name, command, limit):
 def main():
     selected = sys.argv[1:]
     total_passed = total_failed = 0
-    for name, command, limit in SUITES:
+    for name, command, limit, *judge in SUITES:
         if selected and name not in selected:
             continue
-        passed, failed, note = run(name, command, limit)
+        passed, failed, note = run(name, command, limit, *judge)
         total_passed += passed
         total_failed += failed
         print(f"{name:20s} {passed:4d} passed {failed:4d} failed  {note}", flush=True)
