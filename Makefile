@@ -9,7 +9,7 @@ else
 ANTENNAS := 4
 endif
 
-RTL := rtl/qru_pkg.sv $(sort $(wildcard rtl/dsp/*_pkg.sv)) \
+RTL := rtl/qru_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv)) \
        $(sort $(filter-out %_pkg.sv,$(wildcard rtl/lib/*.sv rtl/*/*.sv)))
 PRIMS := $(sort $(wildcard tb/prims/*.v tb/prims/*.sv))
 CONSTRAINTS := constr/pins.lpf constr/clocks.lpf $(wildcard flow/floorplan.py)

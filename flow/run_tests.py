@@ -15,6 +15,8 @@ SUITES = [
     ("model", ["python3", "model/test_model.py"], 900),
     ("dsp-chains", ["make", "--no-print-directory", "-f", "tb/unit/Makefile.dsp"], 1200),
     ("converter-io", ["python3", "tb/unit/io/run.py"], 900),
+    ("mac", ["bash", "tb/unit/mac/run.sh"], 900),
+    ("sram", ["bash", "tb/unit/sram/run.sh"], 900),
     ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300, "exit"),
     ("floorplan-before-review", ["python3", "flow/check_floorplan.py", "--before-review"], 300, "must-fail"),
 ]

@@ -1,0 +1,351 @@
+module sram_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam int READ_LATENCY = 7;
+  localparam int VISIBLE_AFTER = 7;
+  localparam int WORDS = 262144;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string message);
+    if (condition) passed++;
+    else begin
+      failed++;
+      if (failed < 20) $display("FAIL %0t: %s", $time, message);
+    end
+  endtask
+
+  function automatic logic [3:0] parity_of(input logic [31:0] word);
+    logic [3:0] result;
+    for (int b = 0; b < 4; b++) result[b] = ^word[8*b +: 8];
+    return result;
+  endfunction
+
+  function automatic logic [31:0] initial_word(input int address);
+    return 32'(address) * 32'h9E3779B1 ^ 32'h5A5A0F0F;
+  endfunction
+
+  // clock, reset, unit and part
+  logic clock = 1'b0;
+  logic reset = 1'b0;
+  int   cycle = 0;
+
+  // reset rises after time zero so that every asynchronous reset sees an edge
+  initial #1ns reset = 1'b1;
+
+  always #4000 clock = !clock;
+  always @(posedge clock) cycle++;
+
+  logic [1:0]  write_valid = 2'b00;
+  wire  [1:0]  write_ready;
+  logic [35:0] write_address = '0;
+  logic [63:0] write_data = '0;
+  logic        read_valid = 1'b0;
+  wire         read_ready;
+  logic [17:0] read_address = '0;
+  wire         read_data_valid;
+  wire  [31:0] read_data;
+  wire         read_parity_error;
+
+  wire         sram_clock;
+  wire         sram_ce_n;
+  wire         sram_we_n;
+  wire         sram_adv_ld;
+  wire  [3:0]  sram_bw_n;
+  wire  [17:0] sram_address;
+  wire  [35:0] sram_dq;
+
+  sram_controller dut (
+    .clock(clock), .reset(reset),
+    .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
+    .read_valid(read_valid), .read_ready(read_ready), .read_address(read_address),
+    .read_data_valid(read_data_valid), .read_data(read_data), .read_parity_error(read_parity_error),
+    .sram_clock(sram_clock), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_adv_ld(sram_adv_ld),
+    .sram_bw_n(sram_bw_n), .sram_address(sram_address), .sram_dq(sram_dq)
+  );
+
+  sram_model part (
+    .sram_clock(sram_clock), .sram_ce_n(sram_ce_n), .sram_we_n(sram_we_n), .sram_adv_ld(sram_adv_ld),
+    .sram_bw_n(sram_bw_n), .sram_address(sram_address), .sram_dq(sram_dq)
+  );
+
+  // reference: the values each address may hold, and writes that may or may not be visible yet. Writes from
+  // one port keep their order; writes from the two ports accepted within a few cycles of each other may land
+  // in either order.
+  logic [31:0] reference [int][$];
+  int          reference_cycle [int];
+  int          reference_port [int];
+  bit          corrupted [int];
+  bit          unknown [int];
+  int          recent_address [$];
+  int          recent_cycle [$];
+  int          recent_port [$];
+  logic [31:0] recent_data [$];
+  int          history_address [$];
+  int          history_cycle [$];
+
+  function automatic void settled_values(input int address, ref logic [31:0] values [$]);
+    if (reference.exists(address)) values = reference[address];
+    else values = '{initial_word(address)};
+  endfunction
+
+  // commit writes once no read can miss them any more
+  always @(negedge clock) begin
+    while (recent_cycle.size() != 0 && recent_cycle[0] <= cycle - VISIBLE_AFTER) begin
+      automatic int address = recent_address.pop_front();
+      automatic int accepted = recent_cycle.pop_front();
+      automatic int port = recent_port.pop_front();
+      automatic logic [31:0] data = recent_data.pop_front();
+      if (reference.exists(address) && reference_port[address] != port
+          && accepted - reference_cycle[address] < VISIBLE_AFTER)
+        reference[address].push_back(data);
+      else
+        reference[address] = '{data};
+      reference_cycle[address] = accepted;
+      reference_port[address] = port;
+      if (corrupted.exists(address)) corrupted.delete(address);
+      if (unknown.exists(address)) unknown.delete(address);
+    end
+    while (history_cycle.size() != 0 && history_cycle[0] < cycle - 16) begin
+      void'(history_cycle.pop_front());
+      void'(history_address.pop_front());
+    end
+  end
+
+  // outstanding reads: accept cycle, address, allowed values, expected parity error
+  int          pending_cycle [$];
+  int          pending_address [$];
+  logic [31:0] pending_allowed [$][$];
+  bit          pending_corrupt [$];
+  bit          pending_unknown [$];
+  int          reads_checked = 0;
+  int          parity_errors_seen = 0;
+
+  logic [1:0]  dut_write_ready_before = 2'b00;
+  logic        dut_read_ready_before = 1'b0;
+
+  // every driver changes its inputs on falling edges and reads handshakes there, so nothing races a rising edge
+  int          pool_size = 64;
+  int          write_percent [2] = '{25, 25};
+  int          read_percent = 25;
+  bit          traffic_on = 1'b0;
+  int          longest_write_wait [2] = '{0, 0};
+  int          write_wait [2] = '{0, 0};
+  int          writes_accepted [2] = '{0, 0};
+  int          reads_accepted = 0;
+
+  function automatic int pick_address();
+    if (pool_size > 0) return $urandom_range(0, pool_size - 1) * 4099 % WORDS;
+    return $urandom_range(0, WORDS - 1);
+  endfunction
+
+  always @(negedge clock) begin
+    // handshakes of the rising edge just gone were decided by the values held count_before it
+    for (int p = 0; p < 2; p++) begin
+      if (write_valid[p] && dut_write_ready_before[p]) begin
+        recent_address.push_back(int'(write_address[18*p +: 18]));
+        recent_cycle.push_back(cycle);
+        recent_port.push_back(p);
+        recent_data.push_back(write_data[32*p +: 32]);
+        history_address.push_back(int'(write_address[18*p +: 18]));
+        history_cycle.push_back(cycle);
+        writes_accepted[p]++;
+        write_wait[p] = 0;
+        write_valid[p] = 1'b0;
+      end else if (write_valid[p]) begin
+        write_wait[p]++;
+        if (write_wait[p] > longest_write_wait[p]) longest_write_wait[p] = write_wait[p];
+      end
+    end
+    if (read_valid && dut_read_ready_before) begin
+      automatic int address = int'(read_address);
+      automatic logic [31:0] allowed [$];
+      automatic bit maybe_unknown = unknown.exists(address);
+      settled_values(address, allowed);
+      foreach (recent_address[i])
+        if (recent_address[i] == address) allowed.push_back(recent_data[i]);
+      pending_cycle.push_back(cycle);
+      pending_address.push_back(address);
+      pending_allowed.push_back(allowed);
+      pending_corrupt.push_back(corrupted.exists(address) && allowed.size() == 1);
+      pending_unknown.push_back(maybe_unknown);
+      reads_accepted++;
+      read_valid = 1'b0;
+    end
+
+    // new requests
+    if (traffic_on && !reset) begin
+      for (int p = 0; p < 2; p++)
+        if (!write_valid[p] && $urandom_range(0, 99) < write_percent[p]) begin
+          write_valid[p] = 1'b1;
+          write_address[18*p +: 18] = 18'(pick_address());
+          write_data[32*p +: 32] = $urandom;
+        end
+      if (!read_valid && $urandom_range(0, 99) < read_percent) begin
+        read_valid = 1'b1;
+        read_address = 18'(pick_address());
+      end
+    end
+
+    dut_write_ready_before = write_ready;
+    dut_read_ready_before = read_ready;
+  end
+
+  // read responses, in order, a fixed number of cycles after acceptance
+  always @(negedge clock)
+    if (read_data_valid) begin
+      if (pending_cycle.size() == 0) check(1'b0, "read data without a read");
+      else begin
+        automatic int accepted = pending_cycle.pop_front();
+        automatic int address = pending_address.pop_front();
+        automatic logic [31:0] allowed [$] = pending_allowed.pop_front();
+        automatic bit corrupt = pending_corrupt.pop_front();
+        automatic bit maybe_unknown = pending_unknown.pop_front();
+        automatic bit found = 1'b0;
+        reads_checked++;
+        check(cycle - accepted == READ_LATENCY,
+              $sformatf("read of %05x returned %0d cycles after acceptance", address, cycle - accepted));
+        if (!maybe_unknown) begin
+          foreach (allowed[i]) if (read_data == allowed[i]) found = 1'b1;
+          check(found, $sformatf("read of %05x gave %08x, expected %08x", address, read_data, allowed[0]));
+          check(read_parity_error == (corrupt && read_data == allowed[0]),
+                $sformatf("read of %05x parity error %b, expected %b", address, read_parity_error,
+                          corrupt && read_data == allowed[0]));
+        end
+        if (read_parity_error) parity_errors_seen++;
+      end
+    end
+
+  // bus: the part and the controller never drive at once, and the controller drives only write slots
+  int contention = 0;
+
+  always @(sram_dq or part.out_enable or dut.pins.data_cells[0].release_bus)
+    if (part.out_enable && !dut.pins.data_cells[0].release_bus) contention++;
+
+  task automatic run(input int cycles);
+    traffic_on = 1'b1;
+    repeat (cycles) @(negedge clock);
+    traffic_on = 1'b0;
+  endtask
+
+  task automatic settle();
+    int waited = 0;
+    while ((write_valid != 0 || read_valid || pending_cycle.size() != 0) && waited < 1000) begin
+      @(negedge clock);
+      waited++;
+    end
+    repeat (VISIBLE_AFTER + 2) @(negedge clock);
+    check(write_valid == 0 && !read_valid && pending_cycle.size() == 0, "traffic drains");
+  endtask
+
+  task automatic corrupt_word(input int address, input int bit_number);
+    logic [35:0] word = part.memory[address];
+    word[bit_number] = !word[bit_number];
+    part.memory[address] = word;
+    reference[address] = '{word[31:0]};
+    corrupted[address] = 1'b1;
+  endtask
+
+  initial begin
+    int count_before;
+    int reads_before;
+
+    for (int a = 0; a < WORDS; a++) part.memory[a] = {parity_of(initial_word(a)), initial_word(a)};
+
+    repeat (5) @(negedge clock);
+    reset = 1'b0;
+
+    // light random traffic over a small pool, so that reads meet recent writes
+    pool_size = 64;
+    write_percent = '{20, 20};
+    read_percent = 30;
+    run(20_000);
+    settle();
+
+    // peak load: both writers at one word in four cycles and the reader always asking
+    pool_size = 0;
+    write_percent = '{25, 25};
+    read_percent = 100;
+    longest_write_wait = '{0, 0};
+    count_before = writes_accepted[0] + writes_accepted[1];
+    reads_before = reads_accepted;
+    run(40_000);
+    settle();
+    $display("peak load: %0d writes and %0d reads in 40,000 cycles, longest write wait %0d and %0d cycles",
+             writes_accepted[0] + writes_accepted[1] - count_before, reads_accepted - reads_before,
+             longest_write_wait[0], longest_write_wait[1]);
+    check(longest_write_wait[0] <= 2 && longest_write_wait[1] <= 2, "no write waits more than two cycles");
+    check(reads_accepted - reads_before > 40_000 / 3, "the reader gets at least a third of the cycles");
+
+    // parity errors injected in the part, on data and on parity bits
+    for (int i = 0; i < 8; i++) corrupt_word(i * 4099 % WORDS, (i % 2) ? 32 + i / 2 : i * 5);
+    pool_size = 8;
+    write_percent = '{2, 2};
+    read_percent = 50;
+    count_before = parity_errors_seen;
+    run(2_000);
+    settle();
+    check(parity_errors_seen > count_before, $sformatf("%0d parity errors reported", parity_errors_seen - count_before));
+
+    // reset in the middle of traffic, then a request in the first cycle after it
+    pool_size = 64;
+    write_percent = '{30, 30};
+    read_percent = 50;
+    traffic_on = 1'b1;
+    repeat (1000) @(negedge clock);
+    #1ns;
+    reset = 1'b1;
+    traffic_on = 1'b0;
+    // writes accepted shortly before the reset may be lost or land with undriven data
+    foreach (history_address[i]) unknown[history_address[i]] = 1'b1;
+    recent_address.delete();
+    recent_cycle.delete();
+    recent_port.delete();
+    recent_data.delete();
+    pending_cycle.delete();
+    pending_address.delete();
+    pending_allowed.delete();
+    pending_corrupt.delete();
+    pending_unknown.delete();
+    write_valid = 2'b00;
+    read_valid = 1'b0;
+    @(negedge clock);
+    check(write_ready == 2'b00 && !read_ready && !read_data_valid, "no port is ready during reset");
+    repeat (4) @(negedge clock);
+    check(read_data_valid == 1'b0 && sram_ce_n == 1'b1, "no read data and the part deselected after reset");
+    #1ns;
+    reset = 1'b0;
+    write_valid = 2'b01;
+    write_address[17:0] = 18'h01234;
+    write_data[31:0] = 32'hC0FFEE00;
+    read_valid = 1'b1;
+    read_address = 18'h00777;
+    repeat (20) @(negedge clock);
+    #1ns;
+    read_valid = 1'b1;
+    read_address = 18'h01234;
+    settle();
+    check(reference.exists(32'h01234) && reference[32'h01234][0] == 32'hC0FFEE00,
+          "write from the first cycle after reset");
+
+    run(5_000);
+    settle();
+
+    $display("%0d reads checked, %0d parity errors, %0d cycles with both sides driving, %0d protocol errors",
+             reads_checked, parity_errors_seen, contention, part.protocol_errors);
+    check(contention == 0, "the part and the controller never drive the bus together");
+    check(part.protocol_errors == 0, "every access loads its address");
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $display("FAIL: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
