@@ -114,9 +114,34 @@ The latency is fixed and counted in conv cycles. For the receive chain it runs f
 ========== ===================== ===================== =================================
 Chain      Variant A (cycles)    Variant B (cycles)    Path
 ========== ===================== ===================== =================================
-rx_chain                                               boundary to ``iq_first``
-tx_chain                                               boundary to flagged DAC sample
+rx_chain   145                   84                    boundary to ``iq_first``
+tx_chain   152                   90                    boundary to flagged DAC sample
 ========== ===================== ===================== =================================
+
+The totals are made up as below. A decimating stage with M unique coefficients, input period P cycles and n products per multiplier per output takes (2M − 1)P + n + 6 cycles, because its flagged output waits for the 2M − 1 inputs after the centre. An interpolating stage takes MP + n + 7 − P/2 cycles, because the flagged input leaves as the even output of the job that the input M samples later starts.
+
+=============================== ============ ============
+Receive part                    Variant A    Variant B
+=============================== ============ ============
+NCO and mixer                   8            8
+stage 0                         16           19
+stage 1                         32           56
+stage 2                         88
+gate register                   1            1
+total                           145          84
+=============================== ============ ============
+
+=============================== ============ ============
+Transmit part                   Variant A    Variant B
+=============================== ============ ============
+gate, sample pick and register  3            3
+first (sharp) interpolator      89           57
+second interpolator             33           20
+third interpolator              17
+NCO and mixer                   9            9
+``dac_sample`` register         1            1
+total                           152          90
+=============================== ============ ============
 
 Filter design
 -------------
@@ -232,3 +257,77 @@ tx_full_scale       full-scale IQ driving the mixer into saturation
 =================== ===========================================================================================
 
 Every IQ word is compared with its first flag and slot, and the receive latency must be the same for every slot. Every DAC sample is compared after the transmit latency is found from the first non-zero sample, or set with ``+tx_latency=N``. ``slot_zeroed`` and ``sample_error`` pulses are counted per slot and a read of an empty FIFO fails the case.
+
+Structure
+---------
+
+Both chains are built from the modules below, all on the conv clock. No unit stalls. Each one starts its work on a valid pulse and finishes a fixed number of cycles later, so a sample's latency does not depend on the data or on the FIFO.
+
+========================= =====================================================================
+Module                    Contents
+========================= =====================================================================
+``rx_chain``              NCO, mixer, decimators in receive order, gate
+``tx_chain``              ``tx_gate``, interpolators in transmit order, NCO, mixer
+``tx_gate``               slot decision, prefetch FIFO reading, IQ-rate phase
+``halfband_decimator``    history, pre-adders and output phase of one decimating stage
+``halfband_interpolator`` history, pre-adders and output order of one interpolating stage
+``halfband_mac``          time-shared multiply-accumulate of one stage, both rails
+``nco``                   phase accumulator, quarter-wave folding, ``nco_table``
+``dsp_multiplier``        18 x 18 signed multiplier with registered operands and product
+========================= =====================================================================
+
+Multipliers
+~~~~~~~~~~~
+
+Every multiply goes through ``dsp_multiplier``, whose product appears two cycles after its operands. For synthesis (the ``SYNTHESIS`` macro, which ``read_slang`` defines) it is a MULT18X18D with its A, B and output registers in use, so no fabric path runs through the multiplier array. Simulation uses two behavioural registers instead. Yosys must read the ECP5 cell declarations as a library before the chain sources, so that the MULT18X18D parameters are known (``read_slang -v $(yosys-config --datdir)/ecp5/cells_bb.v``, as in ``flow/synth.sh`` and ``flow/ooc/dsp/run.sh``).
+
+A stage does its M multiplies per output and rail on one multiplier for both rails when its job period T allows 2M products, and on one multiplier per rail otherwise. T is the output period of a decimator and the input period of an interpolator.
+
+======== ==================== ==== ========== ========== ============= =========
+Variant  Unit                 M    P (cycles) T (cycles) Multipliers   n
+======== ==================== ==== ========== ========== ============= =========
+A        receive mixer             2          2          1             2
+A        receive stage 0      2    2          4          1             4
+A        receive stage 1      3    4          8          1             6
+A        receive stage 2      5    8          16         1             10
+A        transmit stage 0     5    16         16         1             10
+A        transmit stage 1     3    8          8          1             6
+A        transmit stage 2     2    4          4          1             4
+A        transmit mixer            2          2          1             2
+B        receive mixer             2          2          1             2
+B        receive stage 0      3    2          4          2             3
+B        receive stage 1      6    4          8          2             6
+B        transmit stage 0     6    8          8          2             6
+B        transmit stage 1     3    4          4          2             3
+B        transmit mixer            2          2          1             2
+======== ==================== ==== ========== ========== ============= =========
+
+P is the input period and n the products per multiplier per output. A chain therefore uses 4 multipliers in variant A and 5 in variant B, in each direction.
+
+NCO
+~~~
+
+The accumulator steps on every sample valid, which is every strobe in the receive chain and every output of the last interpolator in the transmit chain. ``nco_table`` has one read port and is read twice per sample, for cos in the cycle after the step and for −sin in the next. Its output goes straight into a register, because the DP16KD clock-to-out is about 4.1 ns, and the sign is applied one register later. The value is cos 4 cycles after the sample valid and −sin 5 cycles after, so samples must be at least 2 cycles apart. The mixers take −sin rather than sin, so both products of a sample are added. The 2048-entry table fills two DP16KD.
+
+The receive mixer multiplies the held ADC sample by cos and then by −sin, and rounds each product to 18 bits as it leaves the multiplier. The transmit mixer multiplies I by cos and Q by −sin, adds both products and the rounding constant, and saturates to 16 bits. ``dac_sample`` is loaded on the clock edge that starts a strobe cycle.
+
+Halfband stages
+~~~~~~~~~~~~~~~
+
+A stage keeps its input history in a flip-flop shift register that moves on each input. When a job starts, all M pair sums of both rails are formed in parallel and loaded into a rotator, which hands one 19-bit sum per cycle to the multiplier. The multiplier takes 18 bits, so a sum s enters as s >>> 1 and its low bit adds the coefficient once more: c s = 2c (s >>> 1) + s[0] c. Each step has its own register (rotator, multiplier operands, product, term, accumulator, saturated result). The accumulator starts each rail from the centre tap and rounding term, which is (x + 1) <<< 16 for a decimator with centre sample x and 2^15 for an interpolator, so no separate addition is needed. A job's result is ready n + 5 cycles after it starts. The accumulator is 40 bits wide and never overflows.
+
+A decimator starts a job when an input with an odd index arrives, the index being counted from the latest flagged sample to enter the stage. The sample 2M − 1 places back, which is the centre, then has an even index, and the flagged sample is always a centre. Counting from the flag's entry rather than from the centre keeps two jobs at least two inputs apart when a boundary moves by an odd number of stage inputs.
+
+An interpolator starts a job on every input and computes the odd output from the 2M newest inputs. The even output of the same job is the history sample M places back. It leaves half an input period before the odd output and is taken from wherever that sample sits in the history by then, so each stage emits evenly spaced outputs at twice its input rate.
+
+Transmit gate
+~~~~~~~~~~~~~
+
+The gate restarts its IQ-rate phase at every boundary and takes sample j in cycle 2 + 2Rj after the boundary. This leaves the FIFO one cycle to present the entry behind a popped marker. ``prefetch_read`` is combinational from ``prefetch_data`` and ``prefetch_empty``, as first-word-fall-through reading requires, so the FIFO must present its head from a register. The window of slots m + 1 to m + 15 is set up at the boundary as two bounds and a wrap bit, which reduces each discard decision to two 15-bit comparisons. A marker found where a data entry is due is treated as an underrun, and the discarding that follows keeps it at the head if it is for one of slots m + 1 to m + 15.
+
+Before the first boundary after reset the gate issues no samples. The stages keep their reset history and ``dac_sample`` stays 0, which is the output that zero samples would give.
+
+Irregular boundaries
+~~~~~~~~~~~~~~~~~~~~
+
+A boundary that moves the IQ-rate phase can deliver two transmit samples less than one stage period apart. The stage then restarts its rotator for the newer job, and the older job's odd output can be lost. If an even and an odd output fall in the same cycle, the even one is sent, because it may carry the flag. Nothing stalls, and every output whose filter window lies after the step is exact again. Out-of-context resource use and timing of each chain are recorded in ``runs/ooc-dsp.md``.

@@ -5,9 +5,8 @@ module dsp_multiplier (
   output logic signed [35:0] product
 );
 
-  // Product of the operands two clocks earlier. For synthesis the operand and
-  // product registers are the ones inside the MULT18X18D, which keeps the
-  // multiplier array off the fabric paths; simulation uses the same pipeline.
+  // for synthesis the operand and product registers are the ones inside the
+  // MULT18X18D, which keeps the multiplier array off the fabric paths
 
 `ifdef SYNTHESIS
   // the cascade, shift and spare clock pins are not used

@@ -26,8 +26,8 @@ module halfband_decimator #(
   logic [TAPS-1:0][17:0] line_q;
   logic [TAPS-1:0]       line_first;
 
-  // An output is computed when an odd sample arrives, counted from the latest
-  // flag to enter the stage; that puts the even sample 2M-1 back in the centre.
+  // an output starts when an odd sample arrives, counting from the latest flag
+  // to enter the stage, which puts an even sample in the centre
   logic odd;
   logic start;
 

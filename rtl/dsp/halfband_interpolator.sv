@@ -19,9 +19,8 @@ module halfband_interpolator #(
   localparam bit SHARED = (2 * UNIQUE <= INPUT_PERIOD);
   localparam int PRODUCTS = SHARED ? 2 * UNIQUE : UNIQUE;
 
-  // The odd output leaves the multiplier MAC_DELAY cycles after its input
-  // arrives. The even output (the centre sample itself) goes out half an input
-  // period earlier, picked from the history where that sample sits by then.
+  // the even output (the centre sample) leaves half an input period before the
+  // odd one and is taken from wherever that sample sits in the history by then
   localparam int MAC_DELAY = PRODUCTS + 6;
   localparam int EVEN_DELAY = MAC_DELAY - INPUT_PERIOD / 2;
   localparam int EVEN_TAP = UNIQUE + (EVEN_DELAY - 1) / INPUT_PERIOD;
@@ -91,8 +90,8 @@ module halfband_interpolator #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // outputs; only after an irregular boundary can both fall in one cycle, and
-  // then the even sample wins because it may carry the slot flag
+  // both outputs can fall in one cycle only after an irregular boundary, and
+  // then the even sample wins because it may carry the flag
   always_ff @(posedge clock)
     if (reset) begin
       output_valid <= 1'b0;

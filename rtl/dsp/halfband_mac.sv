@@ -21,11 +21,6 @@ module halfband_mac #(
   output logic signed [OUTPUT_BITS-1:0] result_q
 );
 
-  // One multiplier per rail, or one for both rails when SHARED. A job computes
-  // sat((sum_j c[j] * sums[j] + (base <<< BASE_SHIFT)) >>> SHIFT) for I and Q
-  // and needs PRODUCTS cycles of its multiplier; result_valid follows start by
-  // LATENCY cycles.
-
   localparam int PRODUCTS = SHARED ? 2 * UNIQUE : UNIQUE;
   localparam int LANES = SHARED ? 1 : 2;
   localparam int LATENCY = PRODUCTS + 5;
@@ -72,7 +67,7 @@ module halfband_mac #(
       assign load = sums_q;
     end
 
-    // pair sums, one per cycle
+    // product sequence
     logic busy;
     logic first_product;
     logic last_product;
@@ -117,8 +112,8 @@ module halfband_mac #(
       operand_base <= base_current;
     end
 
-    // A pair sum has 19 bits and the multiplier takes 18, so the sum's low bit
-    // is applied as a correction term: c * s = 2 * c * (s >>> 1) + s[0] * c.
+    // a pair sum has 19 bits and the multiplier takes 18, so c*s is formed as
+    // 2*c*(s >>> 1) plus s[0]*c
     logic signed [35:0] product;
     logic signed [17:0] correction;
     logic signed [18:0] product_base;

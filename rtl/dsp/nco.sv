@@ -9,8 +9,7 @@ module nco (
   output logic signed [15:0] value
 );
 
-  // value holds cos four cycles after sample_valid and -sin one cycle later.
-  // Samples must be at least two cycles apart because the table is read twice per sample.
+  // the table is read twice per sample, so samples must be at least two cycles apart
 
   logic [31:0] accumulator;
   logic [31:0] frequency;
@@ -34,7 +33,7 @@ module nco (
   assign quadrant = accumulator[31:30];
   assign index = accumulator[29:19];
 
-  // cos(p) is sin(p + 2048): one quadrant further on
+  // cos(p) is sin(p + 2048)
   assign address = (cosine_turn ~^ quadrant[0]) ? index : ~index;
   assign negative = cosine_turn ? (quadrant[1] ^ quadrant[0]) : !quadrant[1];
 
@@ -52,7 +51,7 @@ module nco (
 
   assign cosine_turn = valid_line[0];
 
-  // the table output goes straight into a register because the block RAM clock-to-out is slow
+  // the table output goes straight into a register because the block ram clock-to-out is slow
   always_ff @(posedge clock)
     if (reset) begin
       valid_line <= '0;

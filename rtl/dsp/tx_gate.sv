@@ -38,7 +38,7 @@ module tx_gate #(
   endfunction
 
   // samples are taken two cycles after the boundary phase, which leaves the
-  // FIFO one cycle to show the entry behind a popped marker
+  // fifo one cycle to show the entry behind a popped marker
   localparam int PICK_PHASE = 2;
 
   logic [PHASE_BITS-1:0] phase;
@@ -48,7 +48,7 @@ module tx_gate #(
   logic                  discarding;
   logic                  first_pending;
 
-  // head of the FIFO
+  // fifo head
   logic        head_marker;
   logic        head_silent;
   logic        head_error;
