@@ -57,6 +57,7 @@ release:
 
 model:
 	murphi/run.sh
+	murphi/run.sh --plants
 
 clean:
 	rm -rf $(BUILD)/A $(BUILD)/B

@@ -140,7 +140,7 @@ Order  Check                                                 Counter on failure
 10     FCS good                                              frames dropped
 ====== ===================================================== ==========================
 
-Checks 1 to 8 are made when the header has arrived, before any payload is written. An accepted IQ header sets the fragment's in-flight bit. The payload is written to the ring as it arrives. At the end of the frame the fragment's complete bit is set only if all 1,920 words were written and checks 9 and 10 pass; otherwise the in-flight bit is cleared and the frame is counted as dropped. A control packet is written into the look-ahead table only after its FCS is good.
+Checks 1 to 8 are made when the header has arrived, before any payload is written. An accepted IQ header sets the fragment's in-flight bit. The payload is written to the ring as it arrives. At the end of the frame the in-flight bit is cleared, and the fragment's complete bit is set only if all 1,920 words were written and checks 9 and 10 pass. Otherwise the frame is counted as dropped. A control packet is written into the look-ahead table only after its FCS is good.
 
 Outcomes where requests meet
 ----------------------------
@@ -156,6 +156,11 @@ two control packets for one slot               the later accepted one is kept; i
                                                written first, so port 1's entry is kept
 a control packet for the slot being read       accepted only while m − n is 2 to 15, so the timer never reads
                                                an entry that is being written
+a header in the cycle of a slot event          judged against the new current slot
+a frame in flight when its entry is reused or  never marked complete and counted as dropped; its fragment
+the ring is flushed by a restart               stays blocked until that frame ends
+a header in the cycle of a restart flush       refused
+a decision in the cycle of a restart flush     has no effect
 a register write racing a hardware update      configuration registers are written only by SPI; counters and
                                                status are written only by hardware and ignore SPI writes
 a configuration write while a slot runs        the chains and timer pick it up at their next slot boundary
