@@ -42,7 +42,7 @@ module control_registers
   input  logic [SLOT_BITS-1:0] current_slot,
   input  logic [SLOT_BITS-1:0] next_pps_slot,
   input  logic [3:0] lanes_trained,
-  input  logic [76:0] lane_status,
+  input  logic [75:0] lane_status,
   input  logic dac_started,
   input  logic [1:0] link_up,
   input  logic [31:0] zero_slots,
@@ -79,7 +79,8 @@ module control_registers
   assign timer_enable = control[0];
   assign free_run = control[1];
   assign phy_reset = control[2];
-  assign start_slot = 15'(start_register[9:0] * 20 + start_register[20:16]);
+  // sfn x 20 as two shifts, so no multiplier is used for a constant
+  assign start_slot = 15'({start_register[9:0], 4'b0} + {start_register[9:0], 2'b0} + start_register[20:16]);
   assign default_config = '{direction: default_slot[1:0], antenna_mask: default_slot[7:4],
                             nco_frequency: default_frequency, nco_phase: default_phase};
 
