@@ -19,6 +19,7 @@ SUITES = [
     ("sram", ["bash", "tb/unit/sram/run.sh"], 900),
     ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300, "exit"),
     ("floorplan-before-review", ["python3", "flow/check_floorplan.py", "--before-review"], 300, "must-fail"),
+    ("planted-faults", ["python3", "flow/plant_faults.py", "run", "--ci"], 900),
 ]
 
 COUNT = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
