@@ -45,7 +45,7 @@ def netlist_demand(path):
     if len(modules) != 1:
         sys.exit(f"check_floorplan.py: {path} has no single top module")
     # logic sites per cell: a carry cell and a distributed RAM cell each fill two LUT sites
-    weights = {"LUT4": (0, 1), "CCU2C": (0, 2), "TRELLIS_DPR16X4": (0, 2), "DP16KD": (1, 1), "MULT18X18D": (2, 1),
+    weights = {"LUT4": (0, 1), "CCU2C": (0, 2), "TRELLIS_DPR16X4": (0, 2), "DP16KD": (1, 1), "PDPW16KD": (1, 1), "MULT18X18D": (2, 1),
                "TRELLIS_FF": (3, 1)}
     demand = {name: [0, 0, 0, 0] for name in plan.REGIONS}
     unassigned = [0, 0, 0, 0]

@@ -25,17 +25,23 @@ for line in blocks[-1].splitlines():
     first, second = match.groups()
     number, cell = (int(first), second) if first.isdigit() else (int(second), first)
     counts[cell] = number
-missing = [cell for cell in DEVICE if cell not in counts]
-if "LUT4" in missing:
+if "LUT4" not in counts:
     sys.exit(f"check_synth.py: no LUT4 count in {path}; the report format is not understood")
 
+luts = counts.get("LUT4", 0) + 2 * counts.get("CCU2C", 0) + 2 * counts.get("TRELLIS_DPR16X4", 0)
+ebrs = counts.get("DP16KD", 0) + counts.get("PDPW16KD", 0)
+rows = [("LUT sites", luts, DEVICE["LUT4"], ESTIMATE[variant]["LUT4"]),
+        ("flip-flops", counts.get("TRELLIS_FF", 0), DEVICE["TRELLIS_FF"], ""),
+        ("EBRs", ebrs, DEVICE["DP16KD"], ESTIMATE[variant]["DP16KD"]),
+        ("multipliers", counts.get("MULT18X18D", 0), DEVICE["MULT18X18D"], ESTIMATE[variant]["MULT18X18D"])]
+
 failed = False
-print(f"variant {variant}: cell   used   device  estimate")
-for cell, capacity in DEVICE.items():
-    used = counts.get(cell, 0)
-    estimate = ESTIMATE[variant].get(cell, "")
-    print(f"  {cell:12s} {used:7d} {capacity:7d} {estimate!s:>8s}")
+print(f"variant {variant}: LUT4 {counts.get('LUT4', 0)}, CCU2C {counts.get('CCU2C', 0)}, "
+      f"TRELLIS_DPR16X4 {counts.get('TRELLIS_DPR16X4', 0)}")
+print(f"{'':14s}{'used':>8s}{'device':>8s}{'estimate':>10s}")
+for name, used, capacity, estimate in rows:
+    print(f"  {name:12s}{used:8d}{capacity:8d}{estimate!s:>10s}")
     if used > capacity:
         failed = True
-        print(f"check_synth.py: {cell} over the device capacity")
+        print(f"check_synth.py: {name} over the device capacity")
 sys.exit(1 if failed else 0)

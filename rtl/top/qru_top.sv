@@ -67,26 +67,43 @@ module qru_top
     .sys_reset(sys_reset),
     .ctl_clock(ctl_clock),
     .ctl_reset(ctl_reset),
-    .conv_clock_present(conv_clock_present)
+    .conv_clock_present(conv_clock_present),
+    .conv_clock_lost(),
+    .conv_clock_lost_clear(1'b0)
   );
+
+  // local copies of the domain resets, one per unit, to keep each reset net short
+  logic adc_reset, timer_reset, uplink_conv_reset, uplink_sys_reset, downlink_sys_reset, downlink_conv_reset;
+  logic memory_reset, port0_reset, port1_reset;
+
+  reset_sync adc_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(adc_reset));
+  reset_sync timer_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(timer_reset));
+  reset_sync uplink_conv_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(uplink_conv_reset));
+  reset_sync downlink_conv_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(downlink_conv_reset));
+  reset_sync uplink_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(uplink_sys_reset));
+  reset_sync downlink_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(downlink_sys_reset));
+  reset_sync memory_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(memory_reset));
+  reset_sync port0_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(port0_reset));
+  reset_sync port1_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(port1_reset));
 
   // converter inputs
   logic strobe;
   logic [63:0] adc_samples;
   logic [3:0] lanes_trained;
-  logic [76:0] lane_status;
+  logic [75:0] lane_status;
 
   adc_receiver #(.ANTENNAS(N)) adc (
     .clock(conv_clock),
     .edge_clock(conv_edge_clock),
-    .reset(conv_reset),
+    .reset(adc_reset),
     .adc_data(adc_data),
     .adc_frame_clock(adc_frame_clock),
     .adc_bit_clock(adc_bit_clock),
     .strobe(strobe),
     .adc_samples(adc_samples),
     .trained(lanes_trained),
-    .lane_status(lane_status)
+    .lane_status(lane_status),
+    .bit_clock_active()
   );
 
   // configuration from ctl
@@ -146,7 +163,7 @@ module qru_top
   logic [SLOT_BITS-1:0] current_slot, next_pps_slot;
 
   slot_timer #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) timer (
-    .clock(conv_clock), .reset(conv_reset), .strobe(strobe), .pps(pps),
+    .clock(conv_clock), .reset(timer_reset), .strobe(strobe), .pps(pps),
     .configuration_fresh(conv_configuration_fresh), .enable(timer_enable), .free_run(free_run),
     .start_slot(start_slot), .resume(resume), .resume_slot(resume_slot),
     .rx_delay(rx_delay), .tx_advance(tx_advance), .default_config(default_config_conv),
@@ -209,9 +226,14 @@ module qru_top
   for (genvar a = 0; a < N; a++) begin : chain
     logic [35:0] fifo_data;
     logic fifo_empty, fifo_read;
+    logic rx_reset, tx_reset, fifo_write_reset;
+
+    reset_sync rx_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(rx_reset));
+    reset_sync tx_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(tx_reset));
+    reset_sync fifo_write_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(fifo_write_reset));
 
     rx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) rx (
-      .clock(conv_clock), .reset(conv_reset), .strobe(strobe),
+      .clock(conv_clock), .reset(rx_reset), .strobe(strobe),
       .adc_sample(adc_samples[16*a+:16]),
       .boundary(rx_boundary[a]), .boundary_slot(rx_slot), .boundary_enable(rx_enable[a]),
       .boundary_frequency(rx_config.nco_frequency), .boundary_phase(rx_config.nco_phase),
@@ -220,15 +242,15 @@ module qru_top
     );
 
     async_fifo #(.WIDTH(PREFETCH_BITS), .ADDRESS_BITS(9)) prefetch (
-      .write_clock(sys_clock), .write_reset(sys_reset),
+      .write_clock(sys_clock), .write_reset(fifo_write_reset),
       .write_enable(prefetch_write[a]), .write_data(prefetch_data),
       .write_full(prefetch_full[a]), .write_count(prefetch_count[10*a+:10]),
-      .read_clock(conv_clock), .read_reset(conv_reset),
+      .read_clock(conv_clock), .read_reset(tx_reset),
       .read_enable(fifo_read), .read_data(fifo_data), .read_empty(fifo_empty)
     );
 
     tx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) tx (
-      .clock(conv_clock), .reset(conv_reset), .strobe(strobe),
+      .clock(conv_clock), .reset(tx_reset), .strobe(strobe),
       .boundary(tx_boundary[a]), .boundary_slot(tx_slot), .boundary_enable(tx_enable[a]),
       .boundary_link_up(tx_link_up),
       .boundary_frequency(tx_config.nco_frequency), .boundary_phase(tx_config.nco_phase),
@@ -245,7 +267,8 @@ module qru_top
     .strobe(strobe), .dac_samples(dac_samples),
     .dac_clock(dac_clock_domain), .dac_edge_clock(dac_edge_clock), .dac_reset(dac_reset),
     .dac_data(dac_data), .dac_frame_clock(dac_clock),
-    .started(dac_started)
+    .started(dac_started),
+    .underflow()
   );
 
   // ethernet ports
@@ -255,7 +278,7 @@ module qru_top
   logic [1:0] fcs_error, tx_underrun, rx_overflow;
 
   ethernet_mac port0 (
-    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .sys_clock(sys_clock), .sys_reset(port0_reset),
     .rgmii_txc(rgmii0_txc), .rgmii_tx_ctl(rgmii0_tx_ctl), .rgmii_txd(rgmii0_txd),
     .rgmii_rxc(rgmii0_rxc), .rgmii_rx_ctl(rgmii0_rx_ctl), .rgmii_rxd(rgmii0_rxd),
     .tx_data(tx0_data), .tx_valid(tx0_valid), .tx_last(tx0_last), .tx_ready(tx0_ready),
@@ -266,7 +289,7 @@ module qru_top
   );
 
   ethernet_mac port1 (
-    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .sys_clock(sys_clock), .sys_reset(port1_reset),
     .rgmii_txc(rgmii1_txc), .rgmii_tx_ctl(rgmii1_tx_ctl), .rgmii_txd(rgmii1_txd),
     .rgmii_rxc(rgmii1_rxc), .rgmii_rx_ctl(rgmii1_rx_ctl), .rgmii_rxd(rgmii1_rxd),
     .tx_data(tx1_data), .tx_valid(tx1_valid), .tx_last(tx1_last), .tx_ready(tx1_ready),
@@ -287,9 +310,9 @@ module qru_top
   logic [15:0] control_drops, foreign_frames, incomplete_slots, uplink_drops, parity_errors;
 
   uplink_engine #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) uplink (
-    .conv_clock(conv_clock), .conv_reset(conv_reset),
+    .conv_clock(conv_clock), .conv_reset(uplink_conv_reset),
     .iq(uplink_iq), .iq_valid(uplink_valid), .iq_first(uplink_first), .iq_slot(uplink_slot),
-    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .sys_clock(sys_clock), .sys_reset(uplink_sys_reset),
     .slot_event(slot_event), .slot_event_number(slot_event_number), .slot_event_flags(slot_event_flags),
     .slot_event_direction(slot_event_direction), .slot_event_zero_slots(slot_event_zero_slots),
     .slot_event_default_slots(slot_event_default_slots),
@@ -310,7 +333,7 @@ module qru_top
   logic [31:0] read_data;
 
   downlink_engine #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) downlink (
-    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .sys_clock(sys_clock), .sys_reset(downlink_sys_reset),
     .rx0_data(rx0_data), .rx0_valid(rx0_valid), .rx0_last(rx0_last), .rx0_good(rx0_good),
     .rx1_data(rx1_data), .rx1_valid(rx1_valid), .rx1_last(rx1_last), .rx1_good(rx1_good),
     .slot_event(slot_event), .slot_event_number(slot_event_number), .timeline_valid(timeline_valid),
@@ -321,13 +344,14 @@ module qru_top
     .read_data_valid(read_data_valid), .read_data(read_data), .read_parity_error(read_parity_error),
     .prefetch_data(prefetch_data), .prefetch_write(prefetch_write),
     .prefetch_full(prefetch_full), .prefetch_count(prefetch_count),
-    .conv_clock(conv_clock), .conv_reset(conv_reset), .table_address(table_address), .table_entry(table_entry),
+    .conv_clock(conv_clock), .conv_reset(downlink_conv_reset), .table_address(table_address),
+    .table_entry(table_entry),
     .frame_drops(frame_drops), .control_drops(control_drops), .foreign_frames(foreign_frames),
     .incomplete_slots(incomplete_slots), .fcs_errors()
   );
 
   sram_controller memory (
-    .clock(sys_clock), .reset(sys_reset),
+    .clock(sys_clock), .reset(memory_reset),
     .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
     .read_valid(read_valid), .read_ready(read_ready), .read_address(read_address),
     .read_data_valid(read_data_valid), .read_data(read_data), .read_parity_error(read_parity_error),
@@ -336,13 +360,13 @@ module qru_top
   );
 
   // status into ctl
-  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 77 + 32 + 16;
+  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76 + 32 + 16;
   localparam int SYS_STATUS_BITS = 2 + 32 + 16 * 4 + 32 + 16;
 
   logic conv_running_ctl, pps_aligned_ctl, dac_started_ctl;
   logic [SLOT_BITS-1:0] current_slot_ctl, next_pps_slot_ctl;
   logic [3:0] lanes_trained_ctl;
-  logic [76:0] lane_status_ctl;
+  logic [75:0] lane_status_ctl;
   logic [31:0] zero_slots_ctl;
   logic [15:0] default_slots_ctl;
   logic [1:0] link_up_ctl;
