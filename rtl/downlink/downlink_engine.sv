@@ -1,0 +1,266 @@
+module downlink_engine #(
+  parameter int ANTENNAS = 4,
+  parameter int SLOT_CYCLES = 61440
+) (
+  input  logic sys_clock,
+  input  logic sys_reset,
+
+  input  logic [7:0] rx0_data,
+  input  logic rx0_valid,
+  input  logic rx0_last,
+  input  logic rx0_good,
+  input  logic [7:0] rx1_data,
+  input  logic rx1_valid,
+  input  logic rx1_last,
+  input  logic rx1_good,
+
+  input  logic slot_event,
+  input  logic [14:0] slot_event_number,
+  input  logic timeline_valid,
+  input  logic [1:0] link_up,
+  input  logic [47:0] local_mac,
+  input  logic [15:0] decision_lead,
+  input  logic [qru_pkg::SLOT_CONFIG_BITS-1:0] default_config,
+
+  // sram
+  output logic [1:0] write_valid,
+  input  logic [1:0] write_ready,
+  output logic [35:0] write_address,
+  output logic [63:0] write_data,
+  output logic read_valid,
+  input  logic read_ready,
+  output logic [17:0] read_address,
+  input  logic read_data_valid,
+  input  logic [31:0] read_data,
+  input  logic read_parity_error,
+
+  // prefetch fifos
+  output logic [35:0] prefetch_data,
+  output logic [ANTENNAS-1:0] prefetch_write,
+  input  logic [ANTENNAS-1:0] prefetch_full,
+  input  logic [10*ANTENNAS-1:0] prefetch_count,
+
+  // look-ahead table read port
+  input  logic conv_clock,
+  input  logic conv_reset,
+  input  logic [3:0] table_address,
+  output logic [16+qru_pkg::SLOT_CONFIG_BITS-1:0] table_entry,
+
+  // counters
+  output logic [31:0] frame_drops,
+  output logic [15:0] control_drops,
+  output logic [15:0] foreign_frames,
+  output logic [15:0] incomplete_slots,
+  output logic [15:0] fcs_errors
+);
+
+  import qru_pkg::*;
+
+  // only the downlink bit of the default is needed here, the timer applies the rest in conv
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_config_t default_slot;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign default_slot = default_config;
+
+  logic [1:0][7:0] rx_data;
+  logic [1:0] rx_valid;
+  logic [1:0] rx_last;
+  logic [1:0] rx_good;
+
+  assign rx_data = {rx1_data, rx0_data};
+  assign rx_valid = {rx1_valid, rx0_valid};
+  assign rx_last = {rx1_last, rx0_last};
+  assign rx_good = {rx1_good, rx0_good};
+
+  logic [1:0] claim_request;
+  logic [1:0] claim_control;
+  logic [29:0] claim_slot;
+  logic [5:0] claim_fragment;
+  logic [1:0] claim_accept;
+  logic [1:0] claim_reject;
+  logic [1:0] revoke;
+  logic [1:0] commit_request;
+  logic [1:0] commit_good;
+  logic [2*SLOT_CONFIG_BITS-1:0] commit_config;
+  logic [1:0] commit_done;
+  logic [1:0] foreign_frame;
+  logic [1:0] header_frame_drop;
+  logic [1:0] header_control_drop;
+  logic [1:0] fcs_error;
+
+  // receivers
+  for (genvar p = 0; p < 2; p++) begin : port
+    frame_receiver #(.SLOT_CYCLES(SLOT_CYCLES)) receiver (
+      .clock(sys_clock),
+      .reset(sys_reset),
+      .rx_data(rx_data[p]),
+      .rx_valid(rx_valid[p]),
+      .rx_last(rx_last[p]),
+      .rx_good(rx_good[p]),
+      .local_mac(local_mac),
+      .claim_request(claim_request[p]),
+      .frame_control(claim_control[p]),
+      .frame_slot(claim_slot[15*p +: 15]),
+      .frame_fragment(claim_fragment[3*p +: 3]),
+      .claim_accept(claim_accept[p]),
+      .claim_reject(claim_reject[p]),
+      .revoke(revoke[p]),
+      .commit_request(commit_request[p]),
+      .commit_good(commit_good[p]),
+      .commit_config(commit_config[SLOT_CONFIG_BITS*p +: SLOT_CONFIG_BITS]),
+      .commit_done(commit_done[p]),
+      .write_valid(write_valid[p]),
+      .write_ready(write_ready[p]),
+      .write_address(write_address[18*p +: 18]),
+      .write_data(write_data[32*p +: 32]),
+      .foreign_frame(foreign_frame[p]),
+      .frame_drop(header_frame_drop[p]),
+      .control_drop(header_control_drop[p]),
+      .fcs_error(fcs_error[p])
+    );
+  end
+
+  // claims, commits and decisions
+  logic table_write;
+  logic [3:0] table_write_address;
+  logic [14:0] table_write_slot;
+  slot_config_t table_write_config;
+  logic table_clear;
+  logic [3:0] lookup_address;
+  logic lookup_valid;
+  logic [14:0] lookup_slot;
+  logic lookup_downlink;
+  logic decision_valid;
+  logic [14:0] decision_slot;
+  logic decision_play;
+  logic slot_start;
+  logic [14:0] slot_start_number;
+  logic reader_abort;
+  logic [1:0] claim_frame_drop;
+  logic [1:0] claim_control_drop;
+  logic [1:0] commit_drop;
+  logic incomplete_slot;
+
+  downlink_ring #(.SLOT_CYCLES(SLOT_CYCLES)) ring (
+    .clock(sys_clock),
+    .reset(sys_reset),
+    .claim_request(claim_request),
+    .claim_control(claim_control),
+    .claim_slot(claim_slot),
+    .claim_fragment(claim_fragment),
+    .claim_accept(claim_accept),
+    .claim_reject(claim_reject),
+    .revoke(revoke),
+    .commit_request(commit_request),
+    .commit_good(commit_good),
+    .commit_config(commit_config),
+    .commit_done(commit_done),
+    .slot_event(slot_event),
+    .slot_event_number(slot_event_number),
+    .timeline_valid(timeline_valid),
+    .link_up(link_up),
+    .decision_lead(decision_lead),
+    .default_downlink(default_slot.direction[DIRECTION_DOWNLINK]),
+    .table_write(table_write),
+    .table_write_address(table_write_address),
+    .table_write_slot(table_write_slot),
+    .table_write_config(table_write_config),
+    .table_clear(table_clear),
+    .lookup_address(lookup_address),
+    .lookup_valid(lookup_valid),
+    .lookup_slot(lookup_slot),
+    .lookup_downlink(lookup_downlink),
+    .decision_valid(decision_valid),
+    .decision_slot(decision_slot),
+    .decision_play(decision_play),
+    .slot_start(slot_start),
+    .slot_start_number(slot_start_number),
+    .reader_abort(reader_abort),
+    .claim_frame_drop(claim_frame_drop),
+    .claim_control_drop(claim_control_drop),
+    .commit_drop(commit_drop),
+    .incomplete_slot(incomplete_slot)
+  );
+
+  lookahead_table table_memory (
+    .sys_clock(sys_clock),
+    .sys_reset(sys_reset),
+    .write_enable(table_write),
+    .write_address(table_write_address),
+    .write_slot(table_write_slot),
+    .write_config(table_write_config),
+    .clear(table_clear),
+    .lookup_address(lookup_address),
+    .lookup_valid(lookup_valid),
+    .lookup_slot(lookup_slot),
+    .lookup_downlink(lookup_downlink),
+    .conv_clock(conv_clock),
+    .conv_reset(conv_reset),
+    .table_address(table_address),
+    .table_entry(table_entry)
+  );
+
+  // playout
+  tx_reader #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES)) reader (
+    .clock(sys_clock),
+    .reset(sys_reset),
+    .decision_valid(decision_valid),
+    .decision_slot(decision_slot),
+    .decision_play(decision_play),
+    .slot_start(slot_start),
+    .slot_start_number(slot_start_number),
+    .abort(reader_abort),
+    .read_valid(read_valid),
+    .read_ready(read_ready),
+    .read_address(read_address),
+    .read_data_valid(read_data_valid),
+    .read_data(read_data),
+    .read_parity_error(read_parity_error),
+    .prefetch_data(prefetch_data),
+    .prefetch_write(prefetch_write),
+    .prefetch_full(prefetch_full),
+    .prefetch_count(prefetch_count)
+  );
+
+  // counters
+  logic [2:0] frame_drop_events;
+  logic [1:0] control_drop_events;
+  logic [1:0] foreign_events;
+  logic [1:0] fcs_events;
+
+  function automatic logic [2:0] count_ones(input logic [5:0] events);
+    count_ones = '0;
+    for (int i = 0; i < 6; i++) count_ones = count_ones + 3'(events[i]);
+  endfunction
+
+  // events are counted a cycle after they happen
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) begin
+      frame_drop_events <= '0;
+      control_drop_events <= '0;
+      foreign_events <= '0;
+      fcs_events <= '0;
+    end else begin
+      frame_drop_events <= count_ones({header_frame_drop, claim_frame_drop, commit_drop});
+      control_drop_events <= 2'(count_ones({2'b00, header_control_drop, claim_control_drop}));
+      foreign_events <= 2'(count_ones({4'b0000, foreign_frame}));
+      fcs_events <= 2'(count_ones({4'b0000, fcs_error}));
+    end
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) begin
+      frame_drops <= '0;
+      control_drops <= '0;
+      foreign_frames <= '0;
+      incomplete_slots <= '0;
+      fcs_errors <= '0;
+    end else begin
+      frame_drops <= frame_drops + 32'(frame_drop_events);
+      control_drops <= control_drops + 16'(control_drop_events);
+      foreign_frames <= foreign_frames + 16'(foreign_events);
+      incomplete_slots <= incomplete_slots + 16'(incomplete_slot);
+      fcs_errors <= fcs_errors + 16'(fcs_events);
+    end
+
+endmodule

@@ -1,0 +1,185 @@
+module tx_reader #(
+  parameter int ANTENNAS = 4,
+  parameter int SLOT_CYCLES = 61440
+) (
+  input  logic clock,
+  input  logic reset,
+
+  input  logic decision_valid,
+  input  logic [14:0] decision_slot,
+  input  logic decision_play,
+  input  logic slot_start,
+  input  logic [14:0] slot_start_number,
+  input  logic abort,
+
+  output logic read_valid,
+  input  logic read_ready,
+  output logic [17:0] read_address,
+  input  logic read_data_valid,
+  input  logic [31:0] read_data,
+  input  logic read_parity_error,
+
+  output logic [35:0] prefetch_data,
+  output logic [ANTENNAS-1:0] prefetch_write,
+  input  logic [ANTENNAS-1:0] prefetch_full,
+  input  logic [10*ANTENNAS-1:0] prefetch_count
+);
+
+  import qru_pkg::*;
+
+  localparam int SLOT_WORDS = SLOT_CYCLES / 4;
+  localparam int ANTENNA_BITS = $clog2(ANTENNAS);
+
+  // a read counts against its fifo from issue until its fifo write, when the fifo count takes it over. the
+  // space estimate is a cycle old, so reads stop 4 entries short of the 512
+  localparam logic [10:0] SPACE_LIMIT = 11'd508;
+
+  function automatic logic [17:0] ring_base(input logic [3:0] entry);
+    ring_base = '0;
+    for (int i = 0; i < 16; i++) if (entry == 4'(i)) ring_base = 18'(i * SLOT_WORDS);
+  endfunction
+
+  typedef enum logic [1:0] {IDLE, MARKER, STREAM} state_t;
+  state_t state;
+
+  logic pending_valid;
+  logic [14:0] pending_slot;
+  logic pending_play;
+  logic [14:0] active_slot;
+  logic active_play;
+  logic [13:0] word_index;
+  logic [ANTENNA_BITS-1:0] issue_antenna;
+  logic [ANTENNA_BITS-1:0] return_antenna;
+  logic [ANTENNAS-1:0][9:0] outstanding;
+  logic [ANTENNAS-1:0] space;
+  logic discard;
+  logic idle_pipeline;
+  logic marker_write;
+  logic issue;
+  logic cut_off;
+
+  // fifo space
+  always_ff @(posedge clock or posedge reset)
+    if (reset) space <= '0;
+    else
+      for (int a = 0; a < ANTENNAS; a++)
+        space[a] <= !prefetch_full[a]
+                    && {1'b0, prefetch_count[10*a +: 10]} + {1'b0, outstanding[a]} < SPACE_LIMIT;
+
+  // the marker waits until every earlier read has been written, so that it follows them in each fifo
+  always_ff @(posedge clock or posedge reset)
+    if (reset) idle_pipeline <= 1'b0;
+    else idle_pipeline <= outstanding == '0 && !discard;
+
+  assign marker_write = state == MARKER && idle_pipeline && &space;
+  assign read_valid = state == STREAM && space[issue_antenna];
+  assign issue = read_valid && read_ready;
+  assign cut_off = slot_start && state != IDLE && active_slot != slot_start_number;
+
+  // slot sequence
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      state <= IDLE;
+      pending_valid <= 1'b0;
+      pending_slot <= '0;
+      pending_play <= 1'b0;
+      active_slot <= '0;
+      active_play <= 1'b0;
+      word_index <= '0;
+      issue_antenna <= '0;
+      read_address <= '0;
+    end else if (abort) begin
+      state <= IDLE;
+      pending_valid <= 1'b0;
+    end else begin
+      if (issue) begin
+        word_index <= word_index + 1'b1;
+        read_address <= read_address + 1'b1;
+        issue_antenna <= issue_antenna == ANTENNA_BITS'(ANTENNAS - 1) ? '0 : issue_antenna + 1'b1;
+      end
+
+      case (state)
+        IDLE:
+          if (pending_valid) begin
+            state <= MARKER;
+            active_slot <= pending_slot;
+            active_play <= pending_play;
+            pending_valid <= 1'b0;
+          end
+        MARKER:
+          if (marker_write && !cut_off) begin
+            if (active_play) state <= STREAM;
+            else state <= IDLE;
+            word_index <= '0;
+            issue_antenna <= '0;
+            read_address <= ring_base(active_slot[3:0]);
+          end
+        STREAM:
+          if (issue && word_index == 14'(SLOT_WORDS - 1)) state <= IDLE;
+        default: state <= IDLE;
+      endcase
+
+      // a slot still being read when the next one begins is cut off, because its entry is then reused
+      if (cut_off) state <= IDLE;
+
+      if (decision_valid) begin
+        pending_valid <= 1'b1;
+        pending_slot <= decision_slot;
+        pending_play <= decision_play;
+      end
+    end
+
+  // outstanding reads per antenna
+  logic [ANTENNAS-1:0] issued;
+  logic [ANTENNAS-1:0] released;
+  logic dropped;
+  logic data_entry;
+
+  assign dropped = read_data_valid && (discard || abort);
+  assign data_entry = !prefetch_data[PREFETCH_MARKER];
+
+  always_comb
+    for (int a = 0; a < ANTENNAS; a++) begin
+      issued[a] = issue && issue_antenna == ANTENNA_BITS'(a);
+      released[a] = prefetch_write[a] && data_entry
+                    || dropped && return_antenna == ANTENNA_BITS'(a);
+    end
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) outstanding <= '0;
+    else
+      for (int a = 0; a < ANTENNAS; a++)
+        if (issued[a] && !released[a]) outstanding[a] <= outstanding[a] + 1'b1;
+        else if (!issued[a] && released[a]) outstanding[a] <= outstanding[a] - 1'b1;
+
+  // words that return after an abort are dropped
+  always_ff @(posedge clock or posedge reset)
+    if (reset) discard <= 1'b0;
+    else if (abort) discard <= 1'b1;
+    else if (outstanding == '0) discard <= 1'b0;
+
+  // fifo writes
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      prefetch_write <= '0;
+      prefetch_data <= '0;
+      return_antenna <= '0;
+    end else begin
+      prefetch_write <= '0;
+      if (marker_write) begin
+        if (!abort && !cut_off) prefetch_write <= '1;
+        prefetch_data <= '0;
+        prefetch_data[PREFETCH_MARKER] <= 1'b1;
+        prefetch_data[PREFETCH_SILENT] <= !active_play;
+        prefetch_data[14:0] <= active_slot;
+        return_antenna <= '0;
+      end else if (read_data_valid) begin
+        return_antenna <= return_antenna == ANTENNA_BITS'(ANTENNAS - 1) ? '0 : return_antenna + 1'b1;
+        if (!dropped) begin
+          prefetch_write <= ANTENNAS'(1) << return_antenna;
+          prefetch_data <= {1'b0, read_parity_error, 2'b00, read_data};
+        end
+      end
+    end
+
+endmodule

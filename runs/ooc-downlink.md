@@ -1,0 +1,54 @@
+# Downlink engine, out-of-context timing
+
+The downlink engine was timed alone at 167 MHz on sys (and 164 MHz on conv, which has only the look-ahead read register) with
+
+```
+flow/ooc/downlink/run.sh OUT ANTENNAS SEED
+```
+
+which runs `yosys -p "read_slang -G ANTENNAS=N --top downlink_engine ...; synth_ecp5 -nowidelut -top downlink_engine -json ..."` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed SEED --lpf flow/ooc/downlink/clocks.lpf --lpf-allow-unconstrained`. nextpnr 0.11.1 stops on unconstrained ports even with `--out-of-context`, which inserts no I/O cells (the utilisation shows 0 TRELLIS_IO), so the unit run needs `--lpf-allow-unconstrained`. The option is for this unit run only and does not belong in the full-chip flow. A missed clock ends nextpnr with `ERROR: Max frequency ... FAIL`, so a failing run cannot pass unnoticed. Synthesis and place and route take 42 s.
+
+## Result
+
+| Variant | Seed | sys Fmax | sys to conv max delay | LUT4 | FF | LUT RAM (DPR16X4) | EBR | Multipliers |
+|---|---|---|---|---|---|---|---|---|
+| A | 1 | 177.5 MHz | 3.05 ns | 2,999 | 1,827 | 38 | 0 | 0 |
+| A | 2 | 186.1 MHz | 2.92 ns | 2,999 | 1,827 | 38 | 0 | 0 |
+| A | 3 | 181.6 MHz | 2.85 ns | 2,999 | 1,827 | 38 | 0 | 0 |
+| A | 4 | 175.5 MHz | 3.37 ns | 2,999 | 1,827 | 38 | 0 | 0 |
+| B | 1 | 177.6 MHz | 3.10 ns | 2,885 | 1,801 | 38 | 0 | 0 |
+| B | 2 | 181.3 MHz | 2.93 ns | 2,885 | 1,801 | 38 | 0 | 0 |
+
+LUT4 counts are nextpnr's "Total LUT4s", which include the carry cells. The worst path of A seed 1 is the fragment word limit of a receiver's payload buffer:
+
+```
+Info: Max frequency for clock 'sys_clock': 177.49 MHz (PASS at 167.00 MHz)
+Info: Clock 'conv_clock' has no interior paths
+Info: Max delay posedge sys_clock -> posedge conv_clock: 3.05 ns
+Info:   clk-to-q  0.40  0.40 Source port[1].receiver.push_..._TRELLIS_FF_Q.Q
+Info:                               rtl/downlink/frame_receiver.sv:324.20-324.54
+```
+
+The sys to conv path is the look-ahead read into `table_entry`, 3.4 ns at most against the conv period of 8.14 ns.
+
+## Cause and fix
+
+The first run placed seven MULT18X18D cells and reached 96.6 MHz once they were gone. Yosys had mapped the constant products (entry x slot words, fragment x fragment words, SFN x 20) to multipliers. They became 16-entry constant tables and a shift-and-add.
+
+The claim step then decided both ports' claims, read the 128 complete bits through a 7-bit mux and drove each receiver's next state in one cycle, about 17 logic levels with 5 ns of routing. It was split into registered stages: the claim answer is registered back to the receivers, the complete bits are read through a one-hot mask and two register stages (a claim waits while the bitmap changed in those two cycles), the other port's claim is tracked from its next state, and an IQ commit sets its complete bit in the cycle after it. The header checksum is summed without end-around carry and compared once, the header fields are checked as they arrive, the slot event is acted on a cycle after it arrives, and the decision reads its inputs over two cycles with commits held off from two cycles before. The last fixes registered the counter events, replaced the decision age comparators by a countdown, and made the payload flag a register.
+
+| Step | sys Fmax (A, seed 1) |
+|---|---|
+| multipliers removed | 96.6 MHz |
+| claim answer registered | 135.3 MHz |
+| header checks a cycle after the header, checksum without end-around carry | 145.7 MHz |
+| decision over two cycles, table write and lookup registered, length compare precomputed | 154.3 MHz |
+| bitmap read through a mask and two stages, reuse mask, commit blocking from registers | 167.0 MHz |
+| countdown, control body counter, counter events registered | 180.8 MHz |
+| final (ring rules of the Downlink ring chapter, payload flag register) | 177.5 MHz |
+
+Placement with the static placer varies by about 10% between seeds. Before the payload flag became a register, seed 2 of A reached only 139.3 MHz on the path from the byte counter through the payload compare into the control body enables. With the register all four seeds pass.
+
+## Not checked
+
+nextpnr reports no hold figures for this run. The unit was placed alone, so routing to the MACs, the SRAM controller and the FIFOs is not in these figures. The table read crosses into conv without synchronizers, and only its routed delay is reported here. Its safety rests on the window argument in the Downlink engine chapter.
