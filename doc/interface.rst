@@ -205,6 +205,7 @@ Address Name                 Access Reset     Contents
 0x0118  FCS_ERRORS p         RO     0         frames with a bad FCS on port p, at 0x118 + 4p
 0x0120  FOREIGN_FRAMES       RO     0         frames discarded as foreign
 0x0124  PPS_COUNT            RO     0         1PPS edges seen in the ctl domain
+0x0128  INCOMPLETE_SLOTS     RO     0         downlink slots found incomplete at the decision
 0x0200  MDIO_COMMAND         RW     0         write starts a clause 22 cycle: [27:26] op, [25:21] PHY,
                                               [20:16] register, [15:0] data
 0x0204  MDIO_STATUS          RO     0         bit 31 busy, [15:0] read data

@@ -12,8 +12,13 @@ for path in sys.argv[1:]:
         text = open(path).read()
     except OSError as error:
         sys.exit(f"check_lint.py: cannot read {path}: {error}")
-    if "%Error" not in text and "%Warning" not in text and text.strip():
-        sys.exit(f"check_lint.py: {path} has output that is neither clean nor a lint message")
+    # verilator prints its report banner even on a clean run
+    lines = [line for line in text.splitlines()
+             if line.strip() and not line.startswith("- ") and not line.startswith("    ")]
+    unknown = [line for line in lines if not line.startswith("%") and not line.lstrip().startswith(":")
+               and not line.lstrip()[:1].isdigit() and not line.lstrip().startswith("|")]
+    if unknown:
+        sys.exit(f"check_lint.py: {path} has lines that are neither the banner nor lint messages: {unknown[:3]}")
     for line in text.splitlines():
         match = re.match(r"%(Warning|Error)(-\w+)?: ([^:]+):", line)
         if match and match.group(3).startswith("rtl/"):

@@ -18,6 +18,7 @@ SUITES = [
     ("mac", ["bash", "tb/unit/mac/run.sh"], 900),
     ("sram", ["bash", "tb/unit/sram/run.sh"], 900),
     ("downlink", ["bash", "tb/unit/downlink/run.sh"], 900),
+    ("uplink", ["bash", "tb/unit/uplink/run.sh"], 900),
     ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300, "exit"),
     ("floorplan-before-review", ["python3", "flow/check_floorplan.py", "--before-review"], 300, "must-fail"),
     ("planted-faults", ["python3", "flow/plant_faults.py", "run", "--ci"], 900),

@@ -41,7 +41,10 @@ module control_registers
   input  logic pps_aligned,
   input  logic [SLOT_BITS-1:0] current_slot,
   input  logic [SLOT_BITS-1:0] next_pps_slot,
+  // variant b ignores converters 2 and 3
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] lanes_trained,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [75:0] lane_status,
   input  logic dac_started,
   input  logic [1:0] link_up,
@@ -52,7 +55,8 @@ module control_registers
   input  logic [15:0] default_slots,
   input  logic [15:0] parity_errors,
   input  logic [31:0] fcs_errors,
-  input  logic [15:0] foreign_frames
+  input  logic [15:0] foreign_frames,
+  input  logic [15:0] incomplete_slots
 );
 
   localparam int SYS_SLOT = SLOT_CYCLES / 3072 * 3125;
@@ -187,6 +191,7 @@ module control_registers
       16'h011C: read_data = {16'b0, fcs_errors[31:16]};
       16'h0120: read_data = {16'b0, foreign_frames};
       16'h0124: read_data = pps_count;
+      16'h0128: read_data = {16'b0, incomplete_slots};
       16'h0200: read_data = mdio_command;
       16'h0204: read_data = {mdio_busy, 15'b0, mdio_read_data};
       default: ;

@@ -88,7 +88,10 @@ module qru_top
 
   // converter inputs
   logic strobe;
+  // variant b leaves converters 2 and 3 unread
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] adc_samples;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0] lanes_trained;
   logic [75:0] lane_status;
 
@@ -149,9 +152,15 @@ module qru_top
   logic [3:0] table_address;
   logic [16+SLOT_CONFIG_BITS-1:0] table_entry;
   logic [1:0] link_up;
-  logic [N-1:0] rx_boundary, rx_enable, tx_boundary, tx_enable, tx_slot_zeroed, tx_sample_error;
+  logic [N-1:0] rx_boundary, rx_enable, tx_boundary, tx_enable, tx_slot_zeroed;
+  // per-sample error pulses and the direction bits of the chain buses have no register of their own
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [N-1:0] tx_sample_error;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [SLOT_BITS-1:0] rx_slot, tx_slot;
+  /* verilator lint_off UNUSEDSIGNAL */
   slot_config_t rx_config, tx_config;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic tx_link_up;
   logic slot_event_conv;
   logic [SLOT_BITS-1:0] slot_event_number_conv;
@@ -275,7 +284,11 @@ module qru_top
   logic [7:0] tx0_data, tx1_data, rx0_data, rx1_data;
   logic tx0_valid, tx0_last, tx0_ready, tx1_valid, tx1_last, tx1_ready;
   logic rx0_valid, rx0_last, rx0_good, rx1_valid, rx1_last, rx1_good;
-  logic [1:0] fcs_error, tx_underrun, rx_overflow;
+  logic [1:0] fcs_error;
+  // underrun and overflow end their frames with an error; they have no counter of their own
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] tx_underrun, rx_overflow;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   ethernet_mac port0 (
     .sys_clock(sys_clock), .sys_reset(port0_reset),
@@ -359,6 +372,16 @@ module qru_top
     .sram_bw_n(sram_bw_n), .sram_address(sram_address), .sram_dq(sram_dq)
   );
 
+  // sram parity errors join the slot buffer's for the register
+  logic [15:0] memory_parity_errors;
+  logic [15:0] parity_errors_total;
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) memory_parity_errors <= '0;
+    else if (read_data_valid && read_parity_error) memory_parity_errors <= memory_parity_errors + 1'b1;
+
+  assign parity_errors_total = parity_errors + memory_parity_errors;
+
   // status into ctl
   localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76 + 32 + 16;
   localparam int SYS_STATUS_BITS = 2 + 32 + 16 * 4 + 32 + 16;
@@ -396,7 +419,7 @@ module qru_top
 
   snapshot_sync #(.WIDTH(SYS_STATUS_BITS)) sys_status (
     .source_clock(sys_clock), .source_reset(sys_reset),
-    .source_data({link_up, frame_drops, control_drops, uplink_drops, parity_errors, foreign_frames,
+    .source_data({link_up, frame_drops, control_drops, uplink_drops, parity_errors_total, foreign_frames,
                   fcs_errors[1], fcs_errors[0], incomplete_slots}),
     .destination_clock(ctl_clock), .destination_reset(ctl_reset),
     .destination_data({link_up_ctl, frame_drops_ctl, control_drops_ctl, uplink_drops_ctl, parity_errors_ctl,
@@ -406,7 +429,9 @@ module qru_top
 
   // control
   logic mdio_start, mdio_busy;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] mdio_command;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] mdio_read_data;
 
   control_registers #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) registers (
@@ -423,7 +448,8 @@ module qru_top
     .lanes_trained(lanes_trained_ctl), .lane_status(lane_status_ctl), .dac_started(dac_started_ctl),
     .link_up(link_up_ctl), .zero_slots(zero_slots_ctl), .frame_drops(frame_drops_ctl),
     .control_drops(control_drops_ctl), .uplink_drops(uplink_drops_ctl), .default_slots(default_slots_ctl),
-    .parity_errors(parity_errors_ctl), .fcs_errors(fcs_errors_ctl), .foreign_frames(foreign_frames_ctl)
+    .parity_errors(parity_errors_ctl), .fcs_errors(fcs_errors_ctl), .foreign_frames(foreign_frames_ctl),
+    .incomplete_slots(incomplete_slots_ctl)
   );
 
   mdio_master management (

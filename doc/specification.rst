@@ -1,0 +1,141 @@
+Specification
+=============
+
+The engine connects a radio board's converters to a baseband server over two gigabit Ethernet ports and owns the slot timeline. A slot timer on the converter clock counts 0.5 ms slots, numbers them by SFN and slot, aligns them to the board's 1PPS input and sends a tick at every slot boundary. Uplink samples are mixed down, decimated, gated to uplink slots, held on chip for one slot and sent during the next slot as jumbo frames on both ports. Downlink frames are written into a 16-slot ring in an external SRAM and released to the TX chains when their slot comes up. Control packets fill a look-ahead table whose entries take effect only at slot boundaries. The slot scheme follows *RadioStream: A Radio-Centric, Slot-Synchronous SDR Architecture* (sections 3.2 to 3.6).
+
+The device is the LFE5U-85F, speed grade 8, in the CABGA554 package. Two images are built from one top level (``qru_top``) with one pinout, one register map and one shell. The parameter ``ANTENNAS`` selects the contents of the DSP region.
+
+======== ========== ================ ================= ==========================
+Variant  ANTENNAS   IQ rate          Carrier           Occupied band
+======== ========== ================ ================= ==========================
+A        4          7.68 Msps        5 MHz NR          ±2.25 MHz (25 PRB, 15 kHz)
+B        2          15.36 Msps       10 MHz NR         ±4.68 MHz (52 PRB, 15 kHz)
+======== ========== ================ ================= ==========================
+
+A 0.5 ms slot implies 30 kHz subcarriers, whose occupied bands (11 and 24 PRB, ±1.98 and ±4.32 MHz) lie inside the 15 kHz bands above. The filters are held to the wider band. In variant B converters 2 and 3 are unfitted. Their pins stay assigned, their ADC lanes are ignored, their DAC lanes send zeros with the frame clock running, and their per-antenna registers read as zero.
+
+Rates and sizes
+---------------
+
+========================================= ============================ ==============
+Quantity                                  Derivation                   Value
+========================================= ============================ ==============
+conv cycles per slot                      122.88 MHz x 0.5 ms          61,440
+sys cycles per slot                       125 MHz x 0.5 ms             62,500
+rate change from 61.44 Msps               2 x ANTENNAS                 8 (A), 4 (B)
+IQ words per antenna per slot             61.44 Msps / R x 0.5 ms      3,840 (A), 7,680 (B)
+IQ words per slot                         ANTENNAS x the above         15,360
+bytes per slot and direction              15,360 x 4                   61,440
+throughput per direction                  61,440 B / 0.5 ms            983.04 Mb/s
+fragment                                  15,360 / 8 words             1,920 words, 7,680 bytes
+IQ frame on the wire                      8 + 14 + 16 + 7,680 + 4 + 12 7,734 byte times
+tick on the wire                          8 + 64 + 12                  84 byte times
+per port and slot                         4 x 7,734 + 84               31,020 byte times, 248.2 us, 49.6%
+uplink slot buffer                        2 x 15,360 words             60 EBRs of 512 x 36
+downlink ring                             16 x 15,360 words            245,760 of 262,144 SRAM words
+SRAM load, average                        (983 + 983) Mb/s / 4.0 Gb/s  49%
+SRAM load, peak                           2 x 1/4 + 15,360 / 62,500    75% of cycles
+prefetch FIFO per antenna                 512 entries                  66.7 us (A), 33.3 us (B)
+========================================= ============================ ==============
+
+Every size above derives from the slot length. Testbenches shorten the slot through the ``SLOT_CYCLES`` parameter, which must be a multiple of 3,072: slot words are ``SLOT_CYCLES``/4, fragment words ``SLOT_CYCLES``/32, samples per antenna ``SLOT_CYCLES``/(4 x ``ANTENNAS``) and sys cycles per slot ``SLOT_CYCLES`` x 3,125/3,072. Register defaults that are times scale with it.
+
+The IQ word format, the frame formats and the register map are given in the Interface chapter.
+
+Clocks
+------
+
+========== ============ ==================================================================
+Domain     Frequency    Use
+========== ============ ==================================================================
+conv       122.88 MHz   converter gearing, RX and TX chains, slot timer
+dac        122.88 MHz   DAC gearing only
+sys        125 MHz      MAC transmit, packet engine, SRAM
+rx0, rx1   125 MHz      each PHY's RGMII receive clock
+ctl        50 MHz       registers, SPI, MDIO, clock monitors, 1PPS tracking
+========== ============ ==================================================================
+
+The sys and ctl clocks come from the board's 25 MHz oscillator and survive a lost converter clock. The sources, the PLLs and every crossing are given in the Clocks and resets chapter.
+
+Slot timer
+----------
+
+The timer counts ``SLOT_CYCLES`` conv cycles per slot. The absolute slot number m runs from 0 to 20,479 (SFN x 20 + slot), and the timer sends a slot event to sys at cycle 0 of every slot, from which both ports send a tick.
+
+A converter sample takes two conv cycles, and ``strobe`` marks the cycle in which the converter I/O completes one. The timer starts in the cycle before a strobe, so cycle 0 of every slot and every chain boundary fall on a strobe cycle. All chains and the ADC ports therefore share one sample phase whatever the phase of the PPS edge.
+
+Start. The timer waits until the timer enable bit is set and a fresh copy of its configuration has arrived from ctl. It then starts on the first strobe after the next 1PPS edge with the slot given by START_SFN, or at once when the free-running bit is set (a bench mode, flagged in every tick). The first slot runs on the default configuration.
+
+PPS alignment. Because 1 s holds exactly 2,000 slots, every 2,000th boundary falls on a PPS edge when the converter clock is locked to the same reference. The timer checks each edge against a window of the last four cycles of every 2,000th slot and clears the aligned flag if one misses it. It does not re-align a running timeline.
+
+Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts (it takes the value from conv while the timer runs, and adds 2,000 at every edge while it does not). After the clock returns and the lanes have trained, the timer starts on the next PPS edge with that slot number and the first tick carries the resumed flag. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
+
+Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] cycles before the nominal boundary with slot n+1's configuration. Delay and advance are in converter samples, at most 511, and are latched at each nominal boundary. The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample.
+
+Slot configuration
+------------------
+
+A slot's configuration is its direction (uplink, downlink, both or neither), an antenna mask, a 32-bit NCO frequency word and a 16-bit NCO phase. The timer reads the look-ahead table entry for slot n+1 1,536 cycles before the boundary, which is before the earliest TX boundary at the largest advance. An entry is used only if it is valid and its tag equals n+1. Otherwise the slot runs on the default configuration from registers and is counted.
+
+A control packet for slot m is accepted when m − n is 2 to 15, where n is the current slot as sys sees it. The table is therefore never written at the entry that the timer reads. The two-slot look-ahead follows the reference scheme (section 3.5).
+
+The RX chain of antenna a is enabled in slot n when the direction includes uplink and mask bit a is set. The TX chain is enabled when the direction includes downlink and its mask bit is set. A disabled RX chain writes zeros into the slot buffer. A disabled TX chain sends zeros.
+
+Downlink
+--------
+
+Downlink fragments are written into the ring in the SRAM as they arrive and a slot is released to the TX chains only if all 8 fragments are complete. The acceptance order is in the Interface chapter and the ring rules (in-flight and complete bits, claim, commit, decision, reuse and restart) are in the Downlink ring chapter.
+
+The decision for slot n+1 is taken DECISION_LEAD sys cycles before its boundary (64 us at reset). The reader then writes a marker with the slot number into each antenna's prefetch FIFO and, if the slot is played, its words in wire order. Each TX gate checks at its own boundary that the head of its FIFO is the marker of its slot, that its slot is enabled and that both links are up. On any mismatch it sends zeros for the slot and discards entries until a marker of a coming slot is at the head. The exact gate rules are in the DSP chapter.
+
+Uplink
+------
+
+Each RX chain writes its slot into its own part of the slot buffer. Slot n is sent during slot n+1 as 8 fragments, fragment k on port k mod 2, starting at the later of two events: slot n complete in the buffer, and the tick of slot n+1 queued on both MACs. A pending tick always goes first at a frame boundary. No fragment of slot n starts later than UPLINK_GUARD sys cycles before slot n+2 begins, because slot n+2 overwrites that half of the buffer. The schedule and the crossbar are in the Uplink chapter.
+
+Zeros and counters
+------------------
+
+============================================ ================================ ================
+Event                                        Effect                           Counter
+============================================ ================================ ================
+downlink slot incomplete at the decision     zeros on every enabled antenna   ZERO_SLOTS
+any downlink slot while a link is down       zeros on every enabled antenna   ZERO_SLOTS
+prefetch marker missing, late or mismatched  zeros on that antenna            ZERO_SLOTS
+first slot after a restart                   zeros                            ZERO_SLOTS
+frame failing an acceptance check            dropped before any write         FRAME_DROPS
+control packet failing its checks            dropped                          CONTROL_DROPS
+uplink fragment after the guard or port down dropped                          UPLINK_DROPS
+slot without a valid control entry           default configuration            DEFAULT_SLOTS
+parity error in the SRAM or slot buffer      sample used as zero (SRAM) or    PARITY_ERRORS
+                                             sent as read (slot buffer)
+============================================ ================================ ================
+
+ZERO_SLOTS counts a downlink slot once when at least one enabled antenna sent it as zeros. It is taken 16 cycles after the boundary, so a slot appears in the tick after the one that starts it.
+
+Links
+-----
+
+A port is up only when its in-band RGMII status says link up, 1000 Mb/s and full duplex and a sys-side monitor sees its receive clock toggle. A receive clock that stops for 1 us marks the port down and resets its rx domain, which empties the receive FIFO and aborts the partial frame. Both link states are sent in every tick, are synchronized into conv for the TX gates and are readable in STATUS.
+
+Resets
+------
+
+Every domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset: a dual-clock FIFO is held empty and full while either of its sides is in reset, and a handshake clears both toggles and reports not ready until both sides are released.
+
+========= ================================================================================================
+Domain    A reset of this domain alone
+========= ================================================================================================
+conv      stops the timer, so ticks stop and timeline_valid falls in sys. The chains and the slot buffers'
+          write side and completion record are cleared (the buffer contents stay, and a partial slot is
+          never reported complete), the prefetch FIFOs and the DAC crossing are emptied, and the sys side flushes its ring
+          state as for a restart. Configuration survives in ctl. The timer restarts on the next PPS edge.
+dac       stops the DAC gearing and empties the DAC crossing, which restarts once after the reset ends.
+sys       clears the packet engine, the ring bitmaps, the reader and the SRAM controller. Frames in
+          flight are lost, the prefetch FIFOs are emptied, and the next slots without data are sent
+          as zeros. The conv timeline runs on.
+rx0, rx1  empties that port's receive FIFO and aborts its partial frame. The port is down until its clock
+          and in-band status come back.
+ctl       returns every register to its reset value, so the timer stops (its enable clears) and the
+          PHYs are reset. The board reset asserts every domain's reset.
+========= ================================================================================================

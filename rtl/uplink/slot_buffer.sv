@@ -1,0 +1,266 @@
+module slot_buffer #(
+  parameter int ANTENNAS = 4,
+  parameter int SLOT_CYCLES = 61440,
+  localparam int ANTENNA_BITS = uplink_pkg::antenna_bits(ANTENNAS),
+  localparam int ADDRESS_BITS = uplink_pkg::address_bits(ANTENNAS, SLOT_CYCLES)
+) (
+  input  logic                      conv_clock,
+  input  logic                      conv_reset,
+  input  logic [32*ANTENNAS-1:0]    iq,
+  input  logic [ANTENNAS-1:0]       iq_valid,
+  input  logic [ANTENNAS-1:0]       iq_first,
+  input  logic [15*ANTENNAS-1:0]    iq_slot,
+
+  input  logic                      sys_clock,
+  input  logic                      sys_reset,
+  output logic                      complete_valid,
+  output logic [14:0]               complete_slot,
+
+  input  logic                      read_valid,
+  input  logic                      read_stream,
+  input  logic [ANTENNA_BITS-1:0]   read_antenna,
+  input  logic [ADDRESS_BITS-1:0]   read_address,
+  output logic                      data_valid,
+  output logic                      data_stream,
+  output logic [31:0]               data,
+  output logic                      data_parity_error
+);
+
+  localparam int SAMPLES = uplink_pkg::buffer_samples(ANTENNAS, SLOT_CYCLES);
+  localparam int BANKS_PER_ANTENNA = uplink_pkg::banks_per_antenna(ANTENNAS, SLOT_CYCLES);
+  localparam int BANKS = ANTENNAS * BANKS_PER_ANTENNA;
+  localparam int COUNT_BITS = $clog2(SAMPLES + 1);
+  localparam int READ_LATENCY = 6;
+  localparam int GROUP_BANKS = 8;
+  localparam int GROUPS = (BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
+
+  logic [ANTENNAS-1:0]              write_valid;
+  logic [ADDRESS_BITS*ANTENNAS-1:0] write_address;
+  logic [36*ANTENNAS-1:0]           write_data;
+  logic [ANTENNAS-1:0]              finish;
+  logic [15*ANTENNAS-1:0]           finish_slot;
+
+  // write side, one port per antenna
+  for (genvar a = 0; a < ANTENNAS; a++) begin : antenna
+    logic                    input_valid;
+    logic                    input_first;
+    logic [31:0]             input_word;
+    logic [14:0]             input_slot;
+    logic                    active;
+    logic [14:0]             slot_number;
+    logic [COUNT_BITS-1:0]   count;
+    logic [ADDRESS_BITS-1:0] address;
+    logic [ADDRESS_BITS-1:0] first_address;
+    logic                    word_valid;
+    logic [ADDRESS_BITS-1:0] word_address;
+    logic [35:0]             word;
+    logic                    ended;
+    logic [14:0]             ended_slot;
+
+    always_ff @(posedge conv_clock or posedge conv_reset)
+      if (conv_reset) begin
+        input_valid <= 1'b0;
+        input_first <= 1'b0;
+      end else begin
+        input_valid <= iq_valid[a];
+        input_first <= iq_first[a];
+      end
+
+    always_ff @(posedge conv_clock) begin
+      input_word <= iq[32*a +: 32];
+      input_slot <= iq_slot[15*a +: 15];
+    end
+
+    // slot m goes to half m mod 2
+    assign first_address = input_slot[0] ? ADDRESS_BITS'(SAMPLES) : '0;
+
+    always_ff @(posedge conv_clock or posedge conv_reset)
+      if (conv_reset) begin
+        active <= 1'b0;
+        slot_number <= '0;
+        count <= '0;
+        address <= '0;
+        word_valid <= 1'b0;
+        word_address <= '0;
+        ended <= 1'b0;
+        ended_slot <= '0;
+      end else begin
+        word_valid <= 1'b0;
+        ended <= 1'b0;
+
+        if (input_valid && input_first) begin
+          // a first word ends a slot that came up short
+          if (active) begin
+            ended <= 1'b1;
+            ended_slot <= slot_number;
+          end
+          active <= (SAMPLES > 1);
+          slot_number <= input_slot;
+          count <= COUNT_BITS'(1);
+          address <= first_address + 1'b1;
+          word_valid <= 1'b1;
+          word_address <= first_address;
+        end else if (input_valid && active) begin
+          count <= count + 1'b1;
+          address <= address + 1'b1;
+          word_valid <= 1'b1;
+          word_address <= address;
+          if (count == COUNT_BITS'(SAMPLES - 1)) begin
+            active <= 1'b0;
+            ended <= 1'b1;
+            ended_slot <= slot_number;
+          end
+        end
+      end
+
+    always_ff @(posedge conv_clock)
+      word <= {qru_pkg::byte_parity(input_word), input_word};
+
+    assign write_valid[a] = word_valid;
+    assign write_address[ADDRESS_BITS*a +: ADDRESS_BITS] = word_address;
+    assign write_data[36*a +: 36] = word;
+    assign finish[a] = ended;
+    assign finish_slot[15*a +: 15] = ended_slot;
+  end
+
+  // slot complete, with the antenna ends taken one at a time so that each update sees the one before it
+  logic [ANTENNAS-1:0]     finish_waiting;
+  logic [ANTENNA_BITS-1:0] scan;
+  logic                    candidate_valid;
+  logic [ANTENNA_BITS-1:0] candidate_antenna;
+  logic [14:0]             candidate_slot;
+  logic [ANTENNAS-1:0]     done;
+  logic [ANTENNAS-1:0]     done_next;
+  logic [14:0]             done_slot;
+  logic                    pending;
+  logic [14:0]             pending_slot;
+  logic                    pending_ready;
+
+  always_comb begin
+    done_next = (candidate_slot == done_slot) ? done : '0;
+    done_next[candidate_antenna] = 1'b1;
+  end
+
+  always_ff @(posedge conv_clock or posedge conv_reset)
+    if (conv_reset) begin
+      finish_waiting <= '0;
+      scan <= '0;
+      candidate_valid <= 1'b0;
+      candidate_antenna <= '0;
+      candidate_slot <= '0;
+      done <= '0;
+      done_slot <= '0;
+      pending <= 1'b0;
+      pending_slot <= '0;
+    end else begin
+      finish_waiting <= (finish_waiting & ~(ANTENNAS'(1) << scan)) | finish;
+      scan <= (int'(scan) == ANTENNAS - 1) ? '0 : scan + 1'b1;
+      candidate_valid <= finish_waiting[scan];
+      candidate_antenna <= scan;
+      candidate_slot <= finish_slot[15*scan +: 15];
+
+      if (pending && pending_ready) pending <= 1'b0;
+      if (candidate_valid) begin
+        done_slot <= candidate_slot;
+        if (&done_next) begin
+          done <= '0;
+          pending <= 1'b1;
+          pending_slot <= candidate_slot;
+        end else done <= done_next;
+      end
+    end
+
+  handshake_sync #(.WIDTH(15)) complete_crossing (
+    .source_clock(conv_clock), .source_reset(conv_reset),
+    .source_valid(pending), .source_data(pending_slot), .source_ready(pending_ready),
+    .destination_clock(sys_clock), .destination_reset(sys_reset),
+    .destination_valid(complete_valid), .destination_data(complete_slot)
+  );
+
+  // read request register and bank select
+  logic [BANKS-1:0]       select;
+  logic [BANKS-1:0]       select_latched;
+  logic [BANKS-1:0]       select_out;
+  logic [8:0]             bank_address;
+  logic [36*BANKS-1:0]    bank_data;
+  logic [36*GROUPS-1:0]   group_data;
+  logic [35:0]            merged;
+  logic [READ_LATENCY-2:0] tag_valid;
+  logic [READ_LATENCY-2:0] tag_stream;
+
+  // the select follows the read through the block's address latch and output register
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) begin
+      select <= '0;
+      select_latched <= '0;
+      select_out <= '0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++)
+        select[bank] <= read_valid
+                        && (int'(read_antenna) == bank / BANKS_PER_ANTENNA)
+                        && ((int'(read_address) >> 9) == bank % BANKS_PER_ANTENNA);
+      select_latched <= select;
+      select_out <= select_latched;
+    end
+
+  always_ff @(posedge sys_clock)
+    bank_address <= read_address[8:0];
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : write_port
+    for (genvar b = 0; b < BANKS_PER_ANTENNA; b++) begin : bank
+      localparam int INDEX = a * BANKS_PER_ANTENNA + b;
+      logic enable;
+
+      assign enable = write_valid[a] && ((int'(write_address[ADDRESS_BITS*a +: ADDRESS_BITS]) >> 9) == b);
+
+      slot_buffer_bank block (
+        .write_clock(conv_clock), .write_enable(enable),
+        .write_address(write_address[ADDRESS_BITS*a +: 9]), .write_data(write_data[36*a +: 36]),
+        .read_clock(sys_clock), .read_address(bank_address), .read_data(bank_data[36*INDEX +: 36])
+      );
+    end
+  end
+
+  // and-or mux over groups of 8 banks, then over the groups
+  always_ff @(posedge sys_clock)
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [35:0] combined;
+      combined = '0;
+      for (int member = 0; member < GROUP_BANKS; member++)
+        if (group * GROUP_BANKS + member < BANKS)
+          combined |= bank_data[36*(group*GROUP_BANKS + member) +: 36] & {36{select_out[group*GROUP_BANKS + member]}};
+      group_data[36*group +: 36] <= combined;
+    end
+
+  always_ff @(posedge sys_clock) begin
+    logic [35:0] combined;
+    combined = '0;
+    for (int group = 0; group < GROUPS; group++) combined |= group_data[36*group +: 36];
+    merged <= combined;
+  end
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) begin
+      tag_valid <= '0;
+      tag_stream <= '0;
+    end else begin
+      tag_valid <= {tag_valid[READ_LATENCY-3:0], read_valid};
+      tag_stream <= {tag_stream[READ_LATENCY-3:0], read_stream};
+    end
+
+  // parity check, the word goes on unchanged
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) begin
+      data_valid <= 1'b0;
+      data_stream <= 1'b0;
+      data_parity_error <= 1'b0;
+    end else begin
+      data_valid <= tag_valid[READ_LATENCY-2];
+      data_stream <= tag_stream[READ_LATENCY-2];
+      data_parity_error <= tag_valid[READ_LATENCY-2] && (qru_pkg::byte_parity(merged[31:0]) != merged[35:32]);
+    end
+
+  always_ff @(posedge sys_clock)
+    data <= merged[31:0];
+
+endmodule

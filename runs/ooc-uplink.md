@@ -1,0 +1,107 @@
+# Uplink engine out of context
+
+The uplink engine was placed and routed alone for both variants at full slot size, with the conv clock constrained to 164 MHz and the sys clock to 167 MHz. Both variants meet both clocks on seeds 1 and 2 after eight rounds of changes. Yosys 0.69 and nextpnr-ecp5 0.11.1 were used.
+
+```
+flow/ooc/uplink/run.sh A build/ooc/uplink/A            # seed 1
+flow/ooc/uplink/run.sh B build/ooc/uplink/B
+flow/ooc/uplink/run.sh A build/ooc/uplink/A2 --seed 2
+```
+
+The script runs `synth_ecp5 -nowidelut` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static`. The clocks are set by `flow/ooc/uplink/clocks.py` through `--pre-pack`, because nextpnr 0.11.1 rejects an LPF file out of context unless every top-level port has a LOCATE (`ERROR: IO '...' is unconstrained in LPF`).
+
+## Result
+
+| Variant | Seed | conv MHz | sys MHz | LUT4 | CCU2C | DPR16X4 | FFs | EBRs | Run time |
+|---|---|---|---|---|---|---|---|---|---|
+| A | 1 | 211.33 | 178.86 | 3,109 | 225 | 28 | 2,717 | 60 | 96 s |
+| A | 2 | 193.69 | 177.37 | 3,109 | 225 | 28 | 2,717 | 60 | 91 s |
+| B | 1 | 207.56 | 180.57 | 2,965 | 201 | 28 | 2,405 | 60 | 137 s |
+| B | 2 | 194.63 | 174.95 | 2,965 | 201 | 28 | 2,405 | 60 | 135 s |
+
+Run time is wall time for synthesis plus place and route on a shared machine. The four runs were repeated on the final sources and gave the same figures. nextpnr counts 3,869 TRELLIS_COMB cells for A and 3,661 for B. No multiplier is used.
+
+Worst paths of variant A, seed 1:
+
+```
+posedge sys_clock -> posedge sys_clock: 5.59 ns, 15 steps, port[0].framer.chosen_position_TRELLIS_FF_Q_1 -> port[0].framer.byte_data_TRELLIS_FF_Q_1
+posedge conv_clock -> posedge conv_clock: 4.73 ns, 15 steps, buffer.complete_crossing.acknowledge_sync.chain_... -> buffer.pending_slot_TRELLIS_FF_Q_9
+posedge conv_clock -> posedge sys_clock: 1.13 ns, 3 steps, buffer.complete_crossing.held_TRELLIS_FF_Q_14 -> buffer.complete_crossing.destination_data_TRELLIS_FF_Q_13
+```
+
+The conv path is the slot-complete record (slot compare, then the all-antennas test into the handshake's pending register). The sys path is the 60-byte header mux of a framer. The B sys path at seed 1 is the header checksum adder (5.54 ns).
+
+## How it got there
+
+The first run used inferred EBRs, whose read reset cleared every unselected bank so that the read mux was an OR tree, and a fabric register behind every bank. It missed both clocks in both variants. The header checksum added a muxed header word straight into a 17-bit adder with end-around carry, and the slot-complete logic compared all antennas' slot numbers in one cycle:
+
+```
+posedge sys_clock -> posedge sys_clock: 7.57 ns, 73 steps, scheduler.dispatch_tick_... -> port[0].framer.checksum_TRELLIS_FF_Q_15
+posedge conv_clock -> posedge conv_clock: 6.94 ns, 17 steps, buffer.reference_slot_... -> buffer.pending_slot_TRELLIS_FF_Q_2
+```
+
+The header word now goes through a register before the adder, and the antennas' slot ends are taken one per cycle. The next limits were the header byte index (a subtraction in front of the 60:1 mux), the guard compare behind a saturating counter, and the SFN division, whose divisor was a variable shift. Each was moved off the path: the header is indexed by position directly, the guard compare uses the registered count, and the divisor is a register shifted once per step.
+
+That left the EBR itself. Without its output register the block's clock-to-output is 4.26 ns, and the fabric register behind each of the 60 banks cannot all sit next to their blocks:
+
+```
+clk-to-q  4.26  4.26 Source buffer.write_port[1].bank[17].block.memory.0.0.DOB15
+routing   2.26  6.53 Net buffer.bank_data[1725] (82,46) -> (61,45)
+```
+
+Synthesis does not infer the output register, so the banks are now instantiated `PDPW16KD` cells with `REGMODE` OUTREG (0.72 ns clock-to-output). The read reset is no longer used, because its effect in OUTREG mode is not documented to us, and the mux became AND-OR with the bank select delayed through the block. This removed 2,160 fabric registers. Two more paths then showed in B: the drop counter's adder behind the dispatch logic (6.58 ns), now fed by a registered increment, and the AND-OR over an antenna's 30 banks, which spread across the row:
+
+```
+clk-to-q  0.72  0.72 Source buffer.write_port[1].bank[0].block.ram.DOB13
+routing   2.63  3.35 Net buffer.bank_data[1093] (73,70) -> (49,71)
+posedge sys_clock -> posedge sys_clock: 6.44 ns, 13 steps, buffer.write_port[1].bank[0].block.ram -> buffer.antenna_data_TRELLIS_FF_Q_48
+```
+
+The first mux level now takes groups of 8 banks and the second level the 8 groups. Last, the framer's output byte is chosen in two register steps, so the header mux starts from a register instead of the byte position logic.
+
+| Round | Change | A conv | A sys | B conv | B sys |
+|---|---|---|---|---|---|
+| 1 | inferred EBRs, OR tree, fabric bank registers | 144.13 | 132.15 | 149.19 | 131.10 |
+| 2 | checksum word registered, slot ends taken one per cycle | 166.78 | 153.99 | 191.24 | 144.80 |
+| 3 | header indexed directly, word FIFO head registered, guard compare registered | 193.57 | 160.13 | 171.53 | 153.21 |
+| 4 | divisor shifted instead of a variable shift (A only) | 208.03 | 165.34 | | |
+| 5 | `PDPW16KD` with output register, AND-OR per antenna | 202.06 | 185.63 | 199.84 | 152.00 |
+| 6 | drop increment registered | 185.77 | 174.61 | 199.80 | 155.40 |
+| 7 | AND-OR over groups of 8 banks | 172.00 | 171.76 | 186.36 | 172.15 |
+| 8 | output byte chosen in two register steps | 211.33 | 178.86 | 207.56 | 180.57 |
+
+Rounds 1 to 7 are seed 1 and were run with the script of their time. Placement alone moves the figures by up to 15% (A conv in rounds 5 to 7, whose conv logic did not change).
+
+## Function
+
+`tb/unit/uplink/run.sh` passes all 34 cases (14 short cases and 2 full-size cases in each variant, and the Icarus four-state run in each variant). It was run after round 8. To see that the checks can fail, one bug at a time was planted in a copy of the RTL and the 14 short variant A cases were run against it:
+
+| Planted bug | Cases that failed |
+|---|---|
+| both framers on the even crossbar slot | all (with the collision assertion removed, all again, as missing bytes at the MAC) |
+| checksum without the sequence word | all |
+| payload bytes in the wrong order | all |
+| fragments start before the tick is queued on both ports | stall1 |
+| parity errors not counted | parity |
+| no drop at the guard | guard, late |
+| guard 200 cycles late | guard, late |
+| drop on port 1 not counted | link, guard, late, incomplete |
+| drop at a slot event not counted | incomplete |
+| every slot written to half 0 | all |
+| 8 credits more than the MAC-end FIFO holds | all |
+| MAC-end FIFO half as deep | all |
+| bank select one cycle early | all |
+| divisor 20 x 256 | all |
+| down port not excluded at the slot event | link |
+| slot ends one word early | all |
+| tick flags 5 to 7 passed through | all |
+| last bank of each group of 8 left out of the mux | none short (4 banks), the full-size A case |
+| groups of 7 banks instead of 8 | none, the change is equivalent |
+
+## Not checked
+
+- Hold time. nextpnr-ecp5 0.11.1 reports setup only in this flow.
+- Placement. The runs are unconstrained, so the buffer is not in EBR rows 70 and 82 and the stream stages are not spread over the rows up to the MACs. The stream pipe's stages were timed only as the short paths they are when placed freely.
+- The `PDPW16KD` simulation model (`tb/unit/uplink/PDPW16KD.sv`) follows the usual output register timing of the block, one cycle after the address register. It was not compared with the hardware or with a vendor model.
+- The crossing paths (1.13 ns conv to sys, 0.94 ns sys to conv) are reported but not constrained. They are the handshake's held data and toggles.
+- `STREAM_STAGES` values 0 and 8 were simulated (the 14 short variant A cases, the full-size basic case of variant A and the sys reset case of variant B) but not placed.
