@@ -1,26 +1,68 @@
 # nextpnr pre-place script: constrain every unit's cells to its region
+import collections
 import os
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
 from floorplan_regions import REGIONS, unit_region
 
+FIXED = ("TRELLIS_IO", "EHXPLLL", "DCCA", "ECLKSYNCB", "CLKDIVF", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG",
+         "TRELLIS_ECLKBUF")
+
 for name, rectangles in REGIONS.items():
     x0, y0, x1, y1 = rectangles[0]
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     for extra in rectangles[1:]:
+        ex0, ey0, ex1, ey1 = extra
         for bel in ctx.getBels():
             location = ctx.getBelLocation(bel)
-            ex0, ey0, ex1, ey1 = extra
             if ex0 <= location.x <= ex1 and ey0 <= location.y <= ey1:
                 ctx.addBelToRegion(name, bel)
 
-placed = {}
+# carry chains are placed as one macro, so every cell of a chain takes the region of the logic around it
+parent = {}
+
+
+def find(cell):
+    while parent.get(cell, cell) != cell:
+        cell = parent[cell]
+    return cell
+
+
+carry_nets = collections.defaultdict(list)
+neighbours = collections.defaultdict(list)
 for name, cell in ctx.cells:
-    if cell.type in ("TRELLIS_IO", "EHXPLLL", "DCCA", "ECLKSYNCB", "CLKDIVF", "IOLOGIC", "SIOLOGIC", "DELAYF"):
+    for port_name, port in cell.ports:
+        if port.net is None:
+            continue
+        if port_name in ("FCI", "FCO"):
+            carry_nets[port.net.name].append(name)
+        elif name.startswith("$nextpnr_CCU2C"):
+            neighbours[name].append(port.net)
+
+for members in carry_nets.values():
+    for other in members[1:]:
+        parent[find(other)] = find(members[0])
+
+votes = collections.defaultdict(collections.Counter)
+for name, nets in neighbours.items():
+    for net in nets:
+        # the chain's operands come from its unit's own logic
+        if net.driver.cell is not None:
+            region = unit_region(net.driver.cell.name)
+            if region:
+                votes[find(name)][region] += 1
+
+placed = collections.Counter()
+for name, cell in ctx.cells:
+    if cell.type in FIXED:
         continue
-    region = unit_region(name)
+    if name in parent or name.startswith("$nextpnr_CCU2C"):
+        counter = votes.get(find(name))
+        region = counter.most_common(1)[0][0] if counter else None
+    else:
+        region = unit_region(name)
     if region:
         ctx.constrainCellToRegion(name, region)
-        placed[region] = placed.get(region, 0) + 1
-print("floorplan: cells constrained per region:", placed)
+        placed[region] += 1
+print("floorplan: cells constrained per region:", dict(placed))

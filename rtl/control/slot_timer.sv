@@ -27,7 +27,7 @@ module slot_timer
 
   input  logic [1:0] link_up_sys,
 
-  // chain boundaries
+  // chain boundaries, one cycle ahead so that each chain can register them locally
   output logic [ANTENNAS-1:0] rx_boundary,
   output logic [ANTENNAS-1:0] rx_enable,
   output logic [SLOT_BITS-1:0] rx_slot,
@@ -114,9 +114,20 @@ module slot_timer
 
   assign table_address = slot_following[3:0];
 
-  // chain boundary points, latched with the settings at each nominal boundary
-  logic [CYCLE_BITS:0] rx_point [ANTENNAS];
-  logic [CYCLE_BITS:0] tx_point [ANTENNAS];
+  // cycles one before each chain's boundary, latched with the settings two cycles before the nominal boundary
+  logic [CYCLE_BITS-1:0] rx_point [ANTENNAS];
+  logic [CYCLE_BITS-1:0] tx_point [ANTENNAS];
+  logic handover;
+  logic [SLOT_BITS-1:0] rx_slot_held;
+  logic [SLOT_BITS-1:0] tx_slot_held;
+  slot_config_t rx_config_held;
+  slot_config_t tx_config_held;
+
+  assign handover = running && cycle == CYCLE_BITS'(SLOT_CYCLES - 2);
+
+  function automatic logic [CYCLE_BITS-1:0] early_point(input logic [CYCLE_BITS:0] point);
+    return (point == '0) ? CYCLE_BITS'(SLOT_CYCLES - 1) : CYCLE_BITS'(point - 1'b1);
+  endfunction
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -131,10 +142,10 @@ module slot_timer
       entry_match <= 1'b0;
       entry_config <= '0;
       slot_following <= '0;
-      rx_slot <= '0;
-      rx_config <= '0;
-      tx_slot <= '0;
-      tx_config <= '0;
+      rx_slot_held <= '0;
+      rx_config_held <= '0;
+      tx_slot_held <= '0;
+      tx_config_held <= '0;
       next_default <= 1'b1;
       for (int a = 0; a < ANTENNAS; a++) begin
         rx_point[a] <= '0;
@@ -148,11 +159,11 @@ module slot_timer
       entry_match <= table_entry[16+SLOT_CONFIG_BITS-1] && table_entry[SLOT_CONFIG_BITS+:SLOT_BITS] == slot_following;
       entry_config <= table_entry[SLOT_CONFIG_BITS-1:0];
 
-      if (start_now || (running && last_cycle))
+      if (start_now || handover)
         for (int a = 0; a < ANTENNAS; a++) begin
-          rx_point[a] <= (CYCLE_BITS+1)'({rx_delay[9*a+:9], 1'b0});
-          tx_point[a] <= (tx_advance[9*a+:9] == '0) ? '0
-                       : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({tx_advance[9*a+:9], 1'b0});
+          rx_point[a] <= early_point((CYCLE_BITS+1)'({rx_delay[9*a+:9], 1'b0}));
+          tx_point[a] <= early_point((tx_advance[9*a+:9] == '0) ? '0
+                       : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({tx_advance[9*a+:9], 1'b0}));
         end
 
       if (start_now) begin
@@ -163,10 +174,10 @@ module slot_timer
         slots_since_pps <= '0;
         pps_aligned <= !(free_run && !resume);
         resumed_pending <= resume;
-        rx_slot <= start_number;
-        rx_config <= default_config;
-        tx_slot <= start_number;
-        tx_config <= default_config;
+        rx_slot_held <= start_number;
+        rx_config_held <= default_config;
+        tx_slot_held <= start_number;
+        tx_config_held <= default_config;
         next_default <= 1'b1;
         default_slots <= default_slots + 1'b1;
         next_pps_slot <= slot_add(start_number, SLOTS_PER_PPS);
@@ -176,16 +187,20 @@ module slot_timer
         cycle <= last_cycle ? '0 : cycle + 1'b1;
 
         if (fetch_apply) begin
-          tx_slot <= slot_following;
-          tx_config <= entry_match ? entry_config : default_config;
+          tx_slot_held <= slot_following;
+          tx_config_held <= entry_match ? entry_config : default_config;
           next_default <= !entry_match;
+        end
+
+        // the receive bus moves on two cycles early, because a chain with no delay takes it one cycle early
+        if (handover) begin
+          rx_slot_held <= tx_slot_held;
+          rx_config_held <= tx_config_held;
         end
 
         if (last_cycle) begin
           slot_number <= slot_following;
           slot_following <= slot_next(slot_following);
-          rx_slot <= tx_slot;
-          rx_config <= tx_config;
           if (next_default) default_slots <= default_slots + 1'b1;
           if (slots_since_pps == PPS_BITS'(SLOTS_PER_PPS - 1)) slots_since_pps <= '0;
           else slots_since_pps <= slots_since_pps + 1'b1;
@@ -202,11 +217,15 @@ module slot_timer
       end
     end
 
-  // chain boundaries
+  // chain boundaries and their buses; in the start cycle the buses show the start slot
   always_comb begin
+    rx_slot = start_now ? start_number : rx_slot_held;
+    rx_config = start_now ? default_config : rx_config_held;
+    tx_slot = start_now ? start_number : tx_slot_held;
+    tx_config = start_now ? default_config : tx_config_held;
     for (int a = 0; a < ANTENNAS; a++) begin
-      rx_boundary[a] = running && ({1'b0, cycle} == rx_point[a]);
-      tx_boundary[a] = running && ({1'b0, cycle} == tx_point[a]);
+      rx_boundary[a] = (running && enable && cycle == rx_point[a]) || (start_now && rx_delay[9*a+:9] == '0);
+      tx_boundary[a] = (running && enable && cycle == tx_point[a]) || (start_now && tx_advance[9*a+:9] == '0);
       rx_enable[a] = rx_config.direction[DIRECTION_UPLINK] && rx_config.antenna_mask[a];
       tx_enable[a] = tx_config.direction[DIRECTION_DOWNLINK] && tx_config.antenna_mask[a];
     end
@@ -234,7 +253,7 @@ module slot_timer
   // slot event at every nominal boundary
   assign slot_event = running && cycle == '0;
   assign slot_event_number = slot_number;
-  assign slot_event_direction = rx_config.direction;
+  assign slot_event_direction = rx_config_held.direction;
 
   always_comb begin
     slot_event_flags = '0;

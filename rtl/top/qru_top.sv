@@ -216,6 +216,31 @@ module qru_top
     else if (!timer_running_sys) timeline_valid <= 1'b0;
     else if (slot_event) timeline_valid <= 1'b1;
 
+  // one register stage at each consumer, because the packet engines sit far from the crossing
+  localparam int EVENT_BITS = 1 + SLOT_BITS + 8 + 2 + 32 + 16 + 1;
+
+  logic [EVENT_BITS-1:0] event_bundle, uplink_event, downlink_event;
+  logic uplink_slot_event, downlink_slot_event, uplink_timeline_valid, downlink_timeline_valid;
+  logic [SLOT_BITS-1:0] uplink_slot_number, downlink_slot_number;
+  logic [7:0] uplink_slot_flags;
+  logic [1:0] uplink_slot_direction;
+  logic [31:0] uplink_zero_slots;
+  logic [15:0] uplink_default_slots;
+
+  assign event_bundle = {slot_event, slot_event_number, slot_event_flags, slot_event_direction,
+                         slot_event_zero_slots, slot_event_default_slots, timeline_valid};
+
+  always_ff @(posedge sys_clock) begin
+    uplink_event <= event_bundle;
+    downlink_event <= event_bundle;
+  end
+
+  assign {uplink_slot_event, uplink_slot_number, uplink_slot_flags, uplink_slot_direction, uplink_zero_slots,
+          uplink_default_slots, uplink_timeline_valid} = uplink_event;
+  assign downlink_slot_event = downlink_event[EVENT_BITS-1];
+  assign downlink_slot_number = downlink_event[EVENT_BITS-2 -: SLOT_BITS];
+  assign downlink_timeline_valid = downlink_event[0];
+
   // dsp region
   logic [32*N-1:0] uplink_iq;
   logic [N-1:0] uplink_valid, uplink_first;
@@ -241,11 +266,31 @@ module qru_top
     reset_sync tx_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(tx_reset));
     reset_sync fifo_write_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(fifo_write_reset));
 
+    // boundary and its settings registered beside the chain; the timer sends them one cycle ahead
+    logic rx_boundary_local, rx_enable_local, tx_boundary_local, tx_enable_local, tx_link_up_local;
+    logic [SLOT_BITS-1:0] rx_slot_local, tx_slot_local;
+    logic [31:0] rx_frequency_local, tx_frequency_local;
+    logic [15:0] rx_phase_local, tx_phase_local;
+
+    always_ff @(posedge conv_clock) begin
+      rx_boundary_local <= rx_boundary[a] && !rx_reset;
+      rx_enable_local <= rx_enable[a];
+      rx_slot_local <= rx_slot;
+      rx_frequency_local <= rx_config.nco_frequency;
+      rx_phase_local <= rx_config.nco_phase;
+      tx_boundary_local <= tx_boundary[a] && !tx_reset;
+      tx_enable_local <= tx_enable[a];
+      tx_link_up_local <= tx_link_up;
+      tx_slot_local <= tx_slot;
+      tx_frequency_local <= tx_config.nco_frequency;
+      tx_phase_local <= tx_config.nco_phase;
+    end
+
     rx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) rx (
       .clock(conv_clock), .reset(rx_reset), .strobe(strobe),
       .adc_sample(adc_samples[16*a+:16]),
-      .boundary(rx_boundary[a]), .boundary_slot(rx_slot), .boundary_enable(rx_enable[a]),
-      .boundary_frequency(rx_config.nco_frequency), .boundary_phase(rx_config.nco_phase),
+      .boundary(rx_boundary_local), .boundary_slot(rx_slot_local), .boundary_enable(rx_enable_local),
+      .boundary_frequency(rx_frequency_local), .boundary_phase(rx_phase_local),
       .iq(uplink_iq[32*a+:32]), .iq_valid(uplink_valid[a]), .iq_first(uplink_first[a]),
       .iq_slot(uplink_slot[15*a+:15])
     );
@@ -260,9 +305,9 @@ module qru_top
 
     tx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) tx (
       .clock(conv_clock), .reset(tx_reset), .strobe(strobe),
-      .boundary(tx_boundary[a]), .boundary_slot(tx_slot), .boundary_enable(tx_enable[a]),
-      .boundary_link_up(tx_link_up),
-      .boundary_frequency(tx_config.nco_frequency), .boundary_phase(tx_config.nco_phase),
+      .boundary(tx_boundary_local), .boundary_slot(tx_slot_local), .boundary_enable(tx_enable_local),
+      .boundary_link_up(tx_link_up_local),
+      .boundary_frequency(tx_frequency_local), .boundary_phase(tx_phase_local),
       .prefetch_data(fifo_data), .prefetch_empty(fifo_empty), .prefetch_read(fifo_read),
       .dac_sample(dac_lane_sample[a]), .slot_zeroed(tx_slot_zeroed[a]), .sample_error(tx_sample_error[a])
     );
@@ -326,10 +371,10 @@ module qru_top
     .conv_clock(conv_clock), .conv_reset(uplink_conv_reset),
     .iq(uplink_iq), .iq_valid(uplink_valid), .iq_first(uplink_first), .iq_slot(uplink_slot),
     .sys_clock(sys_clock), .sys_reset(uplink_sys_reset),
-    .slot_event(slot_event), .slot_event_number(slot_event_number), .slot_event_flags(slot_event_flags),
-    .slot_event_direction(slot_event_direction), .slot_event_zero_slots(slot_event_zero_slots),
-    .slot_event_default_slots(slot_event_default_slots),
-    .timeline_valid(timeline_valid), .link_up(link_up),
+    .slot_event(uplink_slot_event), .slot_event_number(uplink_slot_number), .slot_event_flags(uplink_slot_flags),
+    .slot_event_direction(uplink_slot_direction), .slot_event_zero_slots(uplink_zero_slots),
+    .slot_event_default_slots(uplink_default_slots),
+    .timeline_valid(uplink_timeline_valid), .link_up(link_up),
     .local_mac(local_mac), .server_mac(server_mac), .uplink_guard(uplink_guard),
     .frame_drops(frame_drops), .control_drops(control_drops),
     .tx0_data(tx0_data), .tx0_valid(tx0_valid), .tx0_last(tx0_last), .tx0_ready(tx0_ready),
@@ -349,7 +394,8 @@ module qru_top
     .sys_clock(sys_clock), .sys_reset(downlink_sys_reset),
     .rx0_data(rx0_data), .rx0_valid(rx0_valid), .rx0_last(rx0_last), .rx0_good(rx0_good),
     .rx1_data(rx1_data), .rx1_valid(rx1_valid), .rx1_last(rx1_last), .rx1_good(rx1_good),
-    .slot_event(slot_event), .slot_event_number(slot_event_number), .timeline_valid(timeline_valid),
+    .slot_event(downlink_slot_event), .slot_event_number(downlink_slot_number),
+    .timeline_valid(downlink_timeline_valid),
     .link_up(link_up), .local_mac(local_mac), .decision_lead(decision_lead),
     .default_config(default_config_sys),
     .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
