@@ -6,8 +6,10 @@ import sys
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
 from floorplan_regions import REGIONS, unit_region
 
+# flip-flops are left free: the packer clusters them with the logic cells they belong to, and a region on a
+# cluster member that differs from its root's makes the cluster unplaceable
 FIXED = ("TRELLIS_IO", "EHXPLLL", "DCCA", "ECLKSYNCB", "CLKDIVF", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG",
-         "TRELLIS_ECLKBUF")
+         "TRELLIS_ECLKBUF", "TRELLIS_FF")
 
 for name, rectangles in REGIONS.items():
     x0, y0, x1, y1 = rectangles[0]

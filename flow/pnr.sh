@@ -6,12 +6,15 @@ out=$2
 seed=$3
 shift 3
 mkdir -p "$out"
+export PLACEMENT_OUT="$out/placement.csv"
 
 # router1 stalled on this design (runs/full-a-1.md), so router2 is used
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth" --lpf constr/pins.lpf --lpf constr/clocks.lpf \
-  --pre-place flow/floorplan.py --placer static --router router2 --seed "$seed" "$@" \
-  --textcfg "$out/qru.config" --report "$out/report.json" --placed-svg "$out/placement.svg" \
-  --log "$out/pnr.log"
+  --pre-place flow/floorplan.py --placer heap --router router2 --seed "$seed" "$@" \
+  --post-route flow/dump_placement.py \
+  --textcfg "$out/qru.config" --report "$out/report.json" --log "$out/pnr.log"
+
+python3 flow/placement_picture.py "$out/placement.csv" "$out/placement.png"
 
 ecppack --compress "$out/qru.config" "$out/qru.bit"

@@ -23,3 +23,25 @@ Every unit alone closes above 164 MHz (conv) and 167 MHz (sys), so the loss is i
 Fix for the next run: every unit gets its own copy of its domain reset (a kept `reset_sync` per unit, so that Yosys does not merge the copies), and the units are placed in the floorplan regions by `flow/floorplan.py`. The slot timer's table compare was also registered (156 to 179 MHz alone) and the shell's START_SFN x 20 multiplier was replaced by shifts.
 
 Not checked in this run: hold, the clock crossings' routed delays, variant B.
+
+## Second run: local resets, no floorplan
+
+Commit 4fd9c9b, variant A, `--placer static --router router2 --seed 1 --timing-allow-fail`, no floorplan. Routing finished: 789 s and 1.9 GB in all.
+
+| Clock | Target MHz | First run (placement estimate) | Second run (routed) |
+|---|---|---|---|
+| conv | 122.94 | 64.7 | 75.41 |
+| sys | 125.00 | 86.1 | 93.18 |
+| dac | 122.94 | 212.0 | 184.88 |
+| ctl | 50.00 | 96.1 | 93.26 |
+| rx0, rx1 | 125.00 | 145.1, 145.2 | 164.07, 157.36 |
+
+Utilization: 25,722 LUT sites, 28,979 flip-flops, 82 EBRs, 32 multipliers.
+
+```
+conv: 13.26 ns, 23 steps, timer.running -> chain[1].prefetch.memory.0.0   (2.45 ns logic, 10.81 ns routing)
+      Net tx_boundary[1] (64,44) -> (80,71) 3.86 ns
+sys:  10.73 ns, 21 steps, slot_event_crossing.destination_valid -> downlink.ring.table_write (8.72 ns routing)
+```
+
+The conv limit is the timer's combinational boundary compare driving the TX gate, its FIFO read and the EBR clock enable, placed 27 rows away. The sys limit is the slot event fanning out across the die into the downlink ring and look-ahead table. Fix for the next run: the timer sends each boundary one cycle ahead and every chain registers it with its settings beside itself, the slot event is registered once at each packet engine, and the floorplan keeps each unit together.
