@@ -8,6 +8,8 @@ Slot numbering
 
 An absolute slot number m runs from 0 to 20,479 and equals SFN × 20 + slot. Slot arithmetic is modulo 20,480. The downlink ring index of slot m is m mod 16, which stays continuous across the SFN wrap because 20,480 is a multiple of 16.
 
+The sizes below are those of the 0.5 ms slot. A build with a shorter slot (the ``SLOT_CYCLES`` parameter, used by testbenches) scales the fragment to ``SLOT_CYCLES``/32 words, the payload length to four times that, and the DECISION_LEAD and UPLINK_GUARD reset values to ``SLOT_CYCLES`` x 3,125/3,072 x 16/125 sys cycles (400 at 3,072).
+
 Frame types
 -----------
 
@@ -85,7 +87,7 @@ Offset Bytes Field
 28     2     slots run on the default configuration
 ====== ===== ==================================================================
 
-The counters wrap and are never cleared. The same values are readable as registers.
+The counters wrap and are never cleared, not even by a lost converter clock. The same values are readable as registers. A downlink slot sent as zeros is counted 16 conv cycles after its boundary, so it appears in the tick of the following slot.
 
 ===== ================================================================
 Flag  Meaning
@@ -94,7 +96,7 @@ Flag  Meaning
 1     the timer is aligned to 1PPS
 2     port 0 is up
 3     port 1 is up
-4     the timer was started free-running, without 1PPS
+4     the timeline was started free-running, without 1PPS (set in every tick of it)
 ===== ================================================================
 
 Flags 5 to 7 are sent as 0.

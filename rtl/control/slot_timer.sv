@@ -88,6 +88,7 @@ module slot_timer
   logic last_cycle;
   logic start_now;
   logic resumed_pending;
+  logic started_free;
   logic [SLOT_BITS-1:0] start_number;
 
   assign last_cycle = (cycle == CYCLE_BITS'(SLOT_CYCLES - 1));
@@ -137,6 +138,7 @@ module slot_timer
       slots_since_pps <= '0;
       pps_aligned <= 1'b0;
       resumed_pending <= 1'b0;
+      started_free <= 1'b0;
       fetch_read <= 1'b0;
       fetch_apply <= 1'b0;
       entry_match <= 1'b0;
@@ -174,6 +176,7 @@ module slot_timer
         slots_since_pps <= '0;
         pps_aligned <= !(free_run && !resume);
         resumed_pending <= resume;
+        started_free <= free_run && !resume;
         rx_slot_held <= start_number;
         rx_config_held <= default_config;
         tx_slot_held <= start_number;
@@ -259,7 +262,7 @@ module slot_timer
     slot_event_flags = '0;
     slot_event_flags[TICK_FLAG_RESUMED] = resumed_pending;
     slot_event_flags[TICK_FLAG_PPS_ALIGNED] = pps_aligned;
-    slot_event_flags[TICK_FLAG_FREE_RUN] = free_run && !resume;
+    slot_event_flags[TICK_FLAG_FREE_RUN] = started_free;
   end
 
 endmodule

@@ -73,16 +73,21 @@ module async_fifo #(
   always_ff @(posedge write_clock)
     if (write_enable && !write_full) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
 
-  // read side, first word falls through
+  // read side, first word falls through a block RAM stage and a fabric output register, so that logic
+  // reading the head starts from a flip-flop and not from the slow RAM output
   logic [ADDRESS_BITS:0] read_pointer;
   (* async_reg = "true" *) logic [ADDRESS_BITS:0] write_gray_meta;
   (* async_reg = "true" *) logic [ADDRESS_BITS:0] write_gray_synced;
+  logic [WIDTH-1:0] memory_data;
+  logic memory_valid;
   logic output_valid;
   logic memory_empty;
+  logic advance;
   logic fetch;
 
   assign memory_empty = (read_gray == write_gray_synced);
-  assign fetch = !memory_empty && (!output_valid || read_enable);
+  assign advance = memory_valid && (!output_valid || read_enable);
+  assign fetch = !memory_empty && (!memory_valid || advance);
   assign read_empty = !output_valid;
 
   always_ff @(posedge read_clock or posedge read_local_reset)
@@ -91,7 +96,9 @@ module async_fifo #(
       read_gray <= '0;
       write_gray_meta <= '0;
       write_gray_synced <= '0;
+      memory_valid <= 1'b0;
       output_valid <= 1'b0;
+      read_data <= '0;
     end else begin
       write_gray_meta <= write_gray;
       write_gray_synced <= write_gray_meta;
@@ -99,11 +106,17 @@ module async_fifo #(
         read_pointer <= read_pointer + 1'b1;
         read_gray <= to_gray(read_pointer + 1'b1);
       end
-      if (fetch) output_valid <= 1'b1;
-      else if (read_enable) output_valid <= 1'b0;
+      if (fetch) memory_valid <= 1'b1;
+      else if (advance) memory_valid <= 1'b0;
+      if (advance) begin
+        output_valid <= 1'b1;
+        read_data <= memory_data;
+      end else if (read_enable) begin
+        output_valid <= 1'b0;
+      end
     end
 
   always_ff @(posedge read_clock)
-    if (fetch) read_data <= memory[read_pointer[ADDRESS_BITS-1:0]];
+    if (fetch) memory_data <= memory[read_pointer[ADDRESS_BITS-1:0]];
 
 endmodule

@@ -38,15 +38,19 @@ module handshake_sync #(
     .data_in(acknowledge), .data_out(acknowledge_synced)
   );
 
-  assign source_ready = !source_local_reset && (request == acknowledge_synced);
-
+  // ready is a register, so that the enable of a wide held word starts from a flip-flop; it drops in the
+  // cycle after a transfer starts and returns once the acknowledge has come back
   always_ff @(posedge source_clock or posedge source_local_reset)
     if (source_local_reset) begin
       request <= 1'b0;
       held <= '0;
+      source_ready <= 1'b0;
     end else if (source_valid && source_ready) begin
       request <= !request;
       held <= source_data;
+      source_ready <= 1'b0;
+    end else begin
+      source_ready <= (request == acknowledge_synced);
     end
 
   // destination side

@@ -193,20 +193,17 @@ module qru_top
   logic [SLOT_BITS-1:0] slot_event_number;
   logic [7:0] slot_event_flags;
   logic [1:0] slot_event_direction;
-  logic [31:0] slot_event_zero_slots;
-  logic [15:0] slot_event_default_slots;
   logic timer_running_sys;
   logic timeline_valid;
 
-  handshake_sync #(.WIDTH(SLOT_BITS + 8 + 2 + 32 + 16)) slot_event_crossing (
+  handshake_sync #(.WIDTH(SLOT_BITS + 8 + 2)) slot_event_crossing (
     .source_clock(conv_clock), .source_reset(conv_reset),
     .source_valid(slot_event_conv),
-    .source_data({slot_event_number_conv, slot_event_flags_conv, slot_event_direction_conv, zero_slots, default_slots}),
+    .source_data({slot_event_number_conv, slot_event_flags_conv, slot_event_direction_conv}),
     .source_ready(),
     .destination_clock(sys_clock), .destination_reset(sys_reset),
     .destination_valid(slot_event),
-    .destination_data({slot_event_number, slot_event_flags, slot_event_direction, slot_event_zero_slots,
-                       slot_event_default_slots})
+    .destination_data({slot_event_number, slot_event_flags, slot_event_direction})
   );
 
   sync_bit running_sync (.clock(sys_clock), .reset(sys_reset), .data_in(timer_running), .data_out(timer_running_sys));
@@ -227,8 +224,39 @@ module qru_top
   logic [31:0] uplink_zero_slots;
   logic [15:0] uplink_default_slots;
 
+  // the conv counters restart from zero with the conv domain, so sys keeps running totals that are never
+  // cleared; a count below the last one means the conv side restarted
+  logic [47:0] conv_counts;
+  logic [31:0] zero_slots_seen, zero_slots_total;
+  logic [15:0] default_slots_seen, default_slots_total;
+  logic timeline_valid_now;
+
+  snapshot_sync #(.WIDTH(48)) conv_counters (
+    .source_clock(conv_clock), .source_reset(conv_reset), .source_data({zero_slots, default_slots}),
+    .destination_clock(sys_clock), .destination_reset(sys_reset), .destination_data(conv_counts),
+    .destination_fresh()
+  );
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) begin
+      zero_slots_seen <= '0;
+      zero_slots_total <= '0;
+      default_slots_seen <= '0;
+      default_slots_total <= '0;
+    end else begin
+      zero_slots_seen <= conv_counts[47:16];
+      default_slots_seen <= conv_counts[15:0];
+      zero_slots_total <= zero_slots_total + ((conv_counts[47:16] >= zero_slots_seen)
+                          ? conv_counts[47:16] - zero_slots_seen : conv_counts[47:16]);
+      default_slots_total <= default_slots_total + ((conv_counts[15:0] >= default_slots_seen)
+                             ? conv_counts[15:0] - default_slots_seen : conv_counts[15:0]);
+    end
+
+  // the first slot event of a timeline already counts as part of it
+  assign timeline_valid_now = timer_running_sys && (timeline_valid || slot_event);
+
   assign event_bundle = {slot_event, slot_event_number, slot_event_flags, slot_event_direction,
-                         slot_event_zero_slots, slot_event_default_slots, timeline_valid};
+                         zero_slots_total, default_slots_total, timeline_valid_now};
 
   always_ff @(posedge sys_clock) begin
     uplink_event <= event_bundle;
@@ -272,6 +300,15 @@ module qru_top
     logic [31:0] rx_frequency_local, tx_frequency_local;
     logic [15:0] rx_phase_local, tx_phase_local;
 
+    // the converter strobe toggles freely from reset, so an inverted register copy matches it cycle for
+    // cycle; both copies of the conv reset release in the same cycle as the strobe's own
+    logic rx_strobe_local, tx_strobe_local;
+
+    always_ff @(posedge conv_clock) begin
+      rx_strobe_local <= !rx_reset && !strobe;
+      tx_strobe_local <= !tx_reset && !strobe;
+    end
+
     always_ff @(posedge conv_clock) begin
       rx_boundary_local <= rx_boundary[a] && !rx_reset;
       rx_enable_local <= rx_enable[a];
@@ -287,7 +324,7 @@ module qru_top
     end
 
     rx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) rx (
-      .clock(conv_clock), .reset(rx_reset), .strobe(strobe),
+      .clock(conv_clock), .reset(rx_reset), .strobe(rx_strobe_local),
       .adc_sample(adc_samples[16*a+:16]),
       .boundary(rx_boundary_local), .boundary_slot(rx_slot_local), .boundary_enable(rx_enable_local),
       .boundary_frequency(rx_frequency_local), .boundary_phase(rx_phase_local),
@@ -304,7 +341,7 @@ module qru_top
     );
 
     tx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) tx (
-      .clock(conv_clock), .reset(tx_reset), .strobe(strobe),
+      .clock(conv_clock), .reset(tx_reset), .strobe(tx_strobe_local),
       .boundary(tx_boundary_local), .boundary_slot(tx_slot_local), .boundary_enable(tx_enable_local),
       .boundary_link_up(tx_link_up_local),
       .boundary_frequency(tx_frequency_local), .boundary_phase(tx_phase_local),
@@ -429,8 +466,8 @@ module qru_top
   assign parity_errors_total = parity_errors + memory_parity_errors;
 
   // status into ctl
-  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76 + 32 + 16;
-  localparam int SYS_STATUS_BITS = 2 + 32 + 16 * 4 + 32 + 16;
+  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76;
+  localparam int SYS_STATUS_BITS = 2 + 32 + 16 * 4 + 32 + 16 + 32 + 16;
 
   logic conv_running_ctl, pps_aligned_ctl, dac_started_ctl;
   logic [SLOT_BITS-1:0] current_slot_ctl, next_pps_slot_ctl;
@@ -446,11 +483,10 @@ module qru_top
 
   snapshot_sync #(.WIDTH(CONV_STATUS_BITS)) conv_status (
     .source_clock(conv_clock), .source_reset(conv_reset),
-    .source_data({timer_running, pps_aligned, current_slot, next_pps_slot, lanes_trained, lane_status,
-                  zero_slots, default_slots}),
+    .source_data({timer_running, pps_aligned, current_slot, next_pps_slot, lanes_trained, lane_status}),
     .destination_clock(ctl_clock), .destination_reset(ctl_reset),
     .destination_data({conv_running_raw, pps_aligned_ctl, current_slot_ctl, next_pps_slot_ctl, lanes_trained_ctl,
-                       lane_status_ctl, zero_slots_ctl, default_slots_ctl}),
+                       lane_status_ctl}),
     .destination_fresh()
   );
 
@@ -466,10 +502,10 @@ module qru_top
   snapshot_sync #(.WIDTH(SYS_STATUS_BITS)) sys_status (
     .source_clock(sys_clock), .source_reset(sys_reset),
     .source_data({link_up, frame_drops, control_drops, uplink_drops, parity_errors_total, foreign_frames,
-                  fcs_errors[1], fcs_errors[0], incomplete_slots}),
+                  fcs_errors[1], fcs_errors[0], incomplete_slots, zero_slots_total, default_slots_total}),
     .destination_clock(ctl_clock), .destination_reset(ctl_reset),
     .destination_data({link_up_ctl, frame_drops_ctl, control_drops_ctl, uplink_drops_ctl, parity_errors_ctl,
-                       foreign_frames_ctl, fcs_errors_ctl, incomplete_slots_ctl}),
+                       foreign_frames_ctl, fcs_errors_ctl, incomplete_slots_ctl, zero_slots_ctl, default_slots_ctl}),
     .destination_fresh()
   );
 

@@ -1,0 +1,69 @@
+REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+HERE := $(REPO)/tb/top
+
+ANTENNAS ?= 4
+SLOT_CYCLES ?= 3072
+SLOTS_PER_PPS ?= 16
+JOBS ?= 3
+OPTIMIZE ?= -O1
+BUILD ?= $(REPO)/build/tb_top
+WORK := $(BUILD)/antennas$(ANTENNAS)_slot$(SLOT_CYCLES)
+SIMULATOR := $(WORK)/obj/qru_top_tb
+
+# variant B runs the cases whose data path differs between the variants
+CASES_4 := normal pps_wrap nco_switch tick_timing acceptance duplicates incomplete link_loss \
+           conv_restart config_retention resets tx_advance
+CASES_2 := normal nco_switch tick_timing acceptance conv_restart tx_advance
+CASES ?= $(CASES_$(ANTENNAS))
+
+RTL_PACKAGES := $(REPO)/rtl/qru_pkg.sv $(filter-out $(REPO)/rtl/qru_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*_pkg.sv $(REPO)/rtl/*/*_pkg.sv)))
+RTL_SOURCES := $(filter-out %_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*/*.sv)))
+PRIMITIVES := $(sort $(wildcard $(REPO)/tb/prims/*.sv))
+TESTBENCH := $(HERE)/qru_tb_pkg.sv $(HERE)/clock_source.sv $(HERE)/adc_source.sv $(HERE)/dac_sink.sv \
+             $(HERE)/rgmii_phy.sv $(HERE)/sram_model.sv $(HERE)/qru_top_tb.sv
+INCLUDES := $(HERE)/host.svh $(HERE)/cases.svh
+
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN \
+                   --top-module qru_top_tb -GANTENNAS=$(ANTENNAS) -GSLOT_CYCLES=$(SLOT_CYCLES) \
+                   -GSLOTS_PER_PPS=$(SLOTS_PER_PPS) -I$(HERE) -j $(JOBS) -CFLAGS $(OPTIMIZE) \
+                   --output-split 5000 --output-split-cfuncs 500
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+RUN_FLAGS := --jobs $(JOBS) --slot-cycles $(SLOT_CYCLES) \
+             --settings $(REPO)/tests/cases/top/slot_settings.txt \
+             --adc-tones $(REPO)/tests/cases/top/adc_tones.txt $(foreach p,$(PLUSARGS),--plusarg=$(p))
+
+.PHONY: build run run-all full clean
+
+build: $(SIMULATOR)
+
+$(SIMULATOR): $(RTL_PACKAGES) $(RTL_SOURCES) $(PRIMITIVES) $(TESTBENCH) $(INCLUDES)
+	mkdir -p $(WORK)
+	verilator $(VERILATOR_FLAGS) --Mdir $(WORK)/obj -o qru_top_tb \
+	  $(RTL_PACKAGES) $(RTL_SOURCES) $(PRIMITIVES) $(TESTBENCH) > $(WORK)/verilator.log 2>&1 \
+	  || (tail -40 $(WORK)/verilator.log; exit 1)
+
+run: $(SIMULATOR)
+	python3 $(HERE)/test_check_top.py
+	python3 $(HERE)/run_cases.py $(RUN_FLAGS) --variant $(SIMULATOR) $(WORK) $(subst $(space),$(comma),$(strip $(CASES)))
+
+# both variants share one pool of simulations
+run-all:
+	$(MAKE) -f $(HERE)/Makefile build ANTENNAS=4
+	$(MAKE) -f $(HERE)/Makefile build ANTENNAS=2
+	python3 $(HERE)/test_check_top.py
+	python3 $(HERE)/run_cases.py $(RUN_FLAGS) \
+	  --variant $(BUILD)/antennas4_slot$(SLOT_CYCLES)/obj/qru_top_tb $(BUILD)/antennas4_slot$(SLOT_CYCLES) \
+	  $(subst $(space),$(comma),$(strip $(CASES_4))) \
+	  --variant $(BUILD)/antennas2_slot$(SLOT_CYCLES)/obj/qru_top_tb $(BUILD)/antennas2_slot$(SLOT_CYCLES) \
+	  $(subst $(space),$(comma),$(strip $(CASES_2)))
+
+# full-length slots, outside CI
+full:
+	$(MAKE) -f $(HERE)/Makefile run ANTENNAS=4 SLOT_CYCLES=61440 CASES="normal conv_restart"
+	$(MAKE) -f $(HERE)/Makefile run ANTENNAS=2 SLOT_CYCLES=61440 CASES="normal conv_restart"
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,963 @@
+  // common steps
+  task automatic open_logs();
+    adc.log_file = $fopen({out_directory, "/adc.txt"}, "w");
+    dac.log_file = $fopen({out_directory, "/dac.txt"}, "w");
+    schedule_file = $fopen({out_directory, "/schedule.txt"}, "w");
+    tick_file = $fopen({out_directory, "/ticks.txt"}, "w");
+    uplink_file = $fopen({out_directory, "/uplink.txt"}, "w");
+    if (adc.log_file == 0 || dac.log_file == 0 || schedule_file == 0 || tick_file == 0
+        || uplink_file == 0)
+      $fatal(1, "cannot write logs to %s", out_directory);
+    $fwrite(schedule_file, "case %s\nantennas %0d\nslot_cycles %0d\n", case_name, ANTENNAS,
+            SLOT_CYCLES);
+  endtask
+
+  task automatic wait_for_id();
+    logic [31:0] value;
+    for (int n = 0; n < 40; n++) begin
+      register_read(REG_ID, value);
+      if (value == ENGINE_ID) return;
+      #(5.0 * MICROSECOND);
+    end
+    fail($sformatf("ID register reads 0x%h, expected 0x%h", value, ENGINE_ID));
+    -> finish_request;
+    wait (0);
+  endtask
+
+  task automatic power_up();
+    reset_n = 0;
+    #(2.0 * MICROSECOND);
+    reset_n = 1;
+    wait_for_id();
+  endtask
+
+  task automatic write_server_address();
+    register_write(REG_SERVER_MAC_HIGH, {16'h0, HOST_ADDRESS[47:32]});
+    register_write(REG_SERVER_MAC_LOW, HOST_ADDRESS[31:0]);
+    server_address = HOST_ADDRESS;
+  endtask
+
+  task automatic bring_up(input string set_name);
+    string path;
+    if (!$value$plusargs("settings=%s", path)) $fatal(1, "no +settings given");
+    load_settings(path, set_name);
+    power_up();
+    write_server_address();
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] status;
+    logic [31:0] needed = (1 << STATUS_CONV_CLOCK) | (1 << STATUS_TRAINED) | (1 << STATUS_PORT0_UP)
+                          | (1 << STATUS_PORT1_UP) | (1 << STATUS_DAC_STARTED);
+    for (int n = 0; n < 80; n++) begin
+      register_read(REG_STATUS, status);
+      if ((status & needed) == needed) return;
+      if (n % 20 == 19) note($sformatf("waiting for the engine, STATUS 0x%h", status));
+      #(5.0 * MICROSECOND);
+    end
+    fail($sformatf("engine not ready, STATUS 0x%h", status));
+    -> finish_request;
+    wait (0);
+  endtask
+
+  task automatic write_delays(input int receive[4], input int transmit[4]);
+    for (int a = 0; a < 4; a++) begin
+      register_write(REG_RX_DELAY + 16'(4 * a), 32'(receive[a]));
+      register_write(REG_TX_ADVANCE + 16'(4 * a), 32'(transmit[a]));
+      if (a < ANTENNAS) begin
+        rx_delay[a] = receive[a];
+        tx_advance[a] = transmit[a];
+      end
+    end
+    applied_rx_delay = rx_delay;
+    applied_tx_advance = tx_advance;
+  endtask
+
+  task automatic write_default_slot(input setting_t setting);
+    register_write(REG_DEFAULT_SLOT, {24'h0, setting.mask, 2'b00, setting.direction});
+    register_write(REG_DEFAULT_FREQUENCY, setting.frequency);
+    register_write(REG_DEFAULT_PHASE, {16'h0, setting.phase});
+    default_direction = setting.direction;
+    default_mask = setting.mask;
+    default_frequency = setting.frequency;
+    default_phase = setting.phase;
+  endtask
+
+  task automatic check_configuration(input string when);
+    for (int a = 0; a < 4; a++) begin
+      expect_register(REG_RX_DELAY + 16'(4 * a), a < ANTENNAS ? 32'(rx_delay[a]) : 0,
+                      $sformatf("RX_DELAY %0d %s", a, when));
+      expect_register(REG_TX_ADVANCE + 16'(4 * a), a < ANTENNAS ? 32'(tx_advance[a]) : 0,
+                      $sformatf("TX_ADVANCE %0d %s", a, when));
+    end
+    expect_register(REG_DEFAULT_SLOT, {24'h0, default_mask, 2'b00, default_direction},
+                    {"DEFAULT_SLOT ", when});
+    expect_register(REG_DEFAULT_FREQUENCY, default_frequency, {"DEFAULT_FREQUENCY ", when});
+    expect_register(REG_DEFAULT_PHASE, {16'h0, default_phase}, {"DEFAULT_PHASE ", when});
+    expect_register(REG_SERVER_MAC_HIGH, {16'h0, server_address[47:32]}, {"SERVER_MAC_HIGH ", when});
+    expect_register(REG_SERVER_MAC_LOW, server_address[31:0], {"SERVER_MAC_LOW ", when});
+  endtask
+
+  task automatic start_timer(input int sfn, input int slot, input bit on_pps);
+    int first = slot_of(sfn, slot);
+    register_write(REG_START_SFN, {11'h0, 5'(slot), 6'h0, 10'(sfn)});
+    start_on_pps = on_pps;
+    expect_discontinuity();
+    ticks_allowed = 1;
+    if (on_pps) begin
+      register_write(REG_CONTROL, 32'h1);
+      if (!pps_enable) begin
+        pps_first_edge = $realtime + 10.0 * MICROSECOND;
+        pps_enable = 1;
+      end
+    end else begin
+      register_write(REG_CONTROL, 32'h3);
+    end
+    // the inner fork keeps disable fork away from the host processes
+    fork
+      begin
+        fork
+          @(served);
+          #(real'(SLOTS_PER_PPS + 2) * SLOT_TIME);
+        join_any
+        disable fork;
+      end
+    join
+    if (current_slot < 0) begin
+      logic [31:0] status, slot;
+      register_read(REG_STATUS, status);
+      register_read(REG_CURRENT_SLOT, slot);
+      note($sformatf("no tick after the timer start, STATUS 0x%h CURRENT_SLOT %0d", status, slot));
+    end
+    check(current_slot == first, $sformatf("first tick names slot %0d, expected %0d", current_slot,
+                                           first));
+  endtask
+
+  // no tick may follow once the timer has had time to stop
+  task automatic stop_timer();
+    register_write(REG_CONTROL, 32'h0);
+    #(5.0 * MICROSECOND);
+    ticks_allowed = 0;
+    expect_discontinuity();
+    #(2.0 * SLOT_TIME);
+  endtask
+
+  task automatic check_counter_registers();
+    logic [31:0] value;
+    int zero_low = 0, zero_high = 0, defaults = 0;
+    for (int n = epoch_start; n < slot_sequence.size(); n++) begin
+      int kind = final_zero_kind(slot_sequence[n]);
+      zero_low += kind == 1;
+      zero_high += kind != 0;
+      defaults += !plans[slot_sequence[n]].control;
+    end
+    register_read(REG_ZERO_SLOTS, value);
+    check(value >= 32'(zero_low) && value <= 32'(zero_high),
+          $sformatf("ZERO_SLOTS %0d, expected %0d to %0d", value, zero_low, zero_high));
+    register_read(REG_DEFAULT_SLOTS, value);
+    check(value >= 32'(defaults) && value <= 32'(defaults + 1),
+          $sformatf("DEFAULT_SLOTS %0d, expected %0d", value, defaults));
+    register_read(REG_FRAME_DROPS, value);
+    check(value >= 32'(frame_drops_low) && value <= 32'(frame_drops_high),
+          $sformatf("FRAME_DROPS %0d, expected %0d to %0d", value, frame_drops_low, frame_drops_high));
+    register_read(REG_CONTROL_DROPS, value);
+    check(value >= 32'(control_drops_low) && value <= 32'(control_drops_high),
+          $sformatf("CONTROL_DROPS %0d, expected %0d to %0d", value, control_drops_low,
+                    control_drops_high));
+    register_read(REG_UPLINK_DROPS, value);
+    check(value >= 32'(uplink_drops_low) && value <= 32'(uplink_drops_high),
+          $sformatf("UPLINK_DROPS %0d, expected %0d to %0d", value, uplink_drops_low,
+                    uplink_drops_high));
+    register_read(REG_PARITY_ERRORS, value);
+    check(value == 0, $sformatf("PARITY_ERRORS %0d", value));
+    register_read(REG_FOREIGN_FRAMES, value);
+    check(value == 32'(foreign_expected), $sformatf("FOREIGN_FRAMES %0d, expected %0d", value,
+                                                    foreign_expected));
+    for (int p = 0; p < 2; p++) begin
+      register_read(REG_FCS_ERRORS + 16'(4 * p), value);
+      check(value >= 32'(fcs_expected[p]) && value <= 32'(fcs_expected[p] + fcs_maybe[p]),
+            $sformatf("FCS_ERRORS %0d reads %0d, expected %0d to %0d", p, value, fcs_expected[p],
+                      fcs_expected[p] + fcs_maybe[p]));
+    end
+    for (int c = 0; c < 5; c++) begin
+      logic [15:0] address = c == 0 ? REG_ZERO_SLOTS : c == 1 ? REG_FRAME_DROPS
+                             : c == 2 ? REG_CONTROL_DROPS : c == 3 ? REG_UPLINK_DROPS
+                             : REG_DEFAULT_SLOTS;
+      register_read(address, value);
+      check(value >= last_tick_counter[c], $sformatf("register 0x%h reads %0d below the last tick's %0d",
+                                                     address, value, last_tick_counter[c]));
+    end
+  endtask
+
+  task automatic end_run();
+    serving = 0;
+    wait_slots(3);
+    #(SLOT_TIME / 2.0);
+    stop_timer();
+    check_counter_registers();
+  endtask
+
+  // a board reset clears every counter; the plans start a new epoch
+  task automatic new_epoch();
+    epoch_start = slot_sequence.size();
+    last_tick_counter = '{0, 0, 0, 0, 0};
+    frame_drops_low = 0;
+    frame_drops_high = 0;
+    control_drops_low = 0;
+    control_drops_high = 0;
+    uplink_drops_low = 0;
+    uplink_drops_high = 0;
+    foreign_expected = 0;
+    fcs_expected = '{0, 0};
+    fcs_maybe = '{0, 0};
+    server_address = BROADCAST_ADDRESS;
+    rx_delay = '{0, 0, 0, 0};
+    tx_advance = '{0, 0, 0, 0};
+    applied_rx_delay = rx_delay;
+    applied_tx_advance = tx_advance;
+    default_direction = 2'b11;
+    default_mask = 4'hF;
+    default_frequency = 0;
+    default_phase = 0;
+  endtask
+
+  task automatic wait_idle(input int port);
+    if (port == 0) wait (phy0.send_queue.size() == 0 && phy0.idle);
+    else wait (phy1.send_queue.size() == 0 && phy1.idle);
+  endtask
+
+  function automatic ethernet_frame junk_frame(input header_t header, input int m, input int fragment,
+                                               input int payload_bytes, input string label);
+    ethernet_frame frame = iq_frame(header, m, fragment, 99, payload_bytes);
+    frame.label = label;
+    return frame;
+  endfunction
+
+  function automatic logic [7:0] fragment_bit(input int fragment);
+    return 8'(1 << fragment);
+  endfunction
+
+  task automatic skip_fragment(input int m, input int fragment);
+    if (!skip_fragments.exists(m)) skip_fragments[m] = 0;
+    skip_fragments[m] |= fragment_bit(fragment);
+  endtask
+
+  task automatic send_good(input int port, input int m, input int fragment);
+    ethernet_frame frame = iq_frame(iq_header(m, fragment), m, fragment, generation, PAYLOAD_BYTES);
+    frame.slot = m;
+    frame.fragment = fragment;
+    queue_frame(port, frame);
+  endtask
+
+  // cases
+  task automatic check_register_defaults();
+    expect_register(REG_VARIANT, 32'(ANTENNAS), "VARIANT");
+    expect_register(REG_CONTROL, 0, "CONTROL");
+    expect_register(REG_START_SFN, 0, "START_SFN");
+    expect_register(REG_LOCAL_MAC_HIGH, 32'h0200, "LOCAL_MAC_HIGH");
+    expect_register(REG_LOCAL_MAC_LOW, 32'h0000_0001, "LOCAL_MAC_LOW");
+    expect_register(REG_DECISION_LEAD, 32'(DEFAULT_LEAD), "DECISION_LEAD");
+    expect_register(REG_UPLINK_GUARD, 32'(DEFAULT_LEAD), "UPLINK_GUARD");
+    expect_register(REG_DEFAULT_SLOT, 32'h00F3, "DEFAULT_SLOT");
+    expect_register(REG_DEFAULT_FREQUENCY, 0, "DEFAULT_FREQUENCY");
+    expect_register(REG_DEFAULT_PHASE, 0, "DEFAULT_PHASE");
+    for (int a = 0; a < 4; a++) begin
+      expect_register(REG_RX_DELAY + 16'(4 * a), 0, $sformatf("RX_DELAY %0d", a));
+      expect_register(REG_TX_ADVANCE + 16'(4 * a), 0, $sformatf("TX_ADVANCE %0d", a));
+    end
+    expect_register(REG_ZERO_SLOTS, 0, "ZERO_SLOTS");
+    expect_register(REG_FRAME_DROPS, 0, "FRAME_DROPS");
+    expect_register(16'h0300, 0, "unlisted address 0x300");
+    register_write(16'h0300, 32'hDEAD_BEEF);
+    expect_register(16'h0300, 0, "unlisted address 0x300 after a write");
+    register_write(REG_ZERO_SLOTS, 32'h1234_5678);
+    expect_register(REG_ZERO_SLOTS, 0, "ZERO_SLOTS after an SPI write");
+  endtask
+
+  task automatic case_normal();
+    int receive[4] = '{0, 0, 0, 0};
+    int transmit[4] = '{0, 0, 0, 0};
+    bring_up("mixed");
+    check_register_defaults();
+    expect_register(REG_SERVER_MAC_LOW, HOST_ADDRESS[31:0], "SERVER_MAC_LOW after a write");
+    write_delays(receive, transmit);
+    shuffle = 1;
+    stalls = 1;
+    wait_ready();
+    serving = 1;
+    start_timer(100, 7, 0);
+    wait_slots(8);
+    end_run();
+  endtask
+
+  task automatic case_pps_wrap();
+    realtime first_tick_time;
+    logic [31:0] status;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(1023, 15, 1);
+    first_tick_time = $realtime;
+    check(pps_edge_time.size() != 0 && first_tick_time - pps_edge_time[0] < 4.0 * MICROSECOND,
+          $sformatf("first tick %0.2f us after the PPS edge",
+                    (first_tick_time - pps_edge_time[0]) / MICROSECOND));
+    expect_register(REG_CURRENT_SLOT, slot_of(1023, 15), "CURRENT_SLOT in the first slot");
+    wait_slots(9);
+    register_read(REG_STATUS, status);
+    check(status[STATUS_TIMER_RUNNING] && status[STATUS_PPS_ALIGNED],
+          $sformatf("STATUS 0x%h while running on PPS", status));
+    end_run();
+  endtask
+
+  task automatic case_nco_switch();
+    bring_up("switch");
+    wait_ready();
+    serving = 1;
+    start_timer(200, 0, 0);
+    wait_slots(8);
+    end_run();
+  endtask
+
+  task automatic case_tick_timing();
+    int receive[4] = '{64, 72, 80, 88};
+    int transmit[4] = '{0, 0, 0, 0};
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(0, 0, 0);
+    wait_slots(7);
+    serving = 0;
+    wait_slots(3);
+    #(SLOT_TIME / 2.0);
+    stop_timer();
+    write_delays(receive, transmit);
+    serving = 1;
+    start_timer(5, 0, 0);
+    wait_slots(7);
+    end_run();
+  endtask
+
+  task automatic case_acceptance();
+    header_t header;
+    ethernet_frame frame;
+    int n;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(0, 16, 0);
+    while (current_slot < 27) begin
+      n = current_slot;
+      case (n)
+        16: begin
+          header = iq_header(18, 1);
+          header.sfn = 1024;
+          queue_frame(1, junk_frame(header, 18, 1, PAYLOAD_BYTES, "SFN 1024"));
+          header = iq_header(19, 0);
+          header.corrupt_checksum = 1;
+          queue_frame(0, junk_frame(header, 19, 0, PAYLOAD_BYTES, "bad header checksum"));
+          frame_drops_low += 2;
+          frame_drops_high += 2;
+        end
+        17: begin
+          header = iq_header(18, 8);
+          queue_frame(0, junk_frame(header, 18, 8, PAYLOAD_BYTES, "fragment index 8"));
+          header = iq_header(20, 3);
+          header.count = 7;
+          queue_frame(1, junk_frame(header, 20, 3, PAYLOAD_BYTES, "fragment count 7"));
+          frame_drops_low += 2;
+          frame_drops_high += 2;
+        end
+        18: begin
+          header = iq_header(21, 5);
+          header.length = PAYLOAD_BYTES - 4;
+          queue_frame(1, junk_frame(header, 21, 5, PAYLOAD_BYTES - 4, "short payload length"));
+          header = iq_header(21, 1);
+          header.frame_type = 16'h0005;
+          queue_frame(1, junk_frame(header, 21, 1, PAYLOAD_BYTES, "unknown type"));
+          frame_drops_low += 2;
+          frame_drops_high += 2;
+        end
+        19: begin
+          header = iq_header(22, 4);
+          header.version = 8'h02;
+          queue_frame(0, junk_frame(header, 22, 4, PAYLOAD_BYTES, "version 2"));
+          frame = junk_frame(iq_header(22, 3), 22, 3, PAYLOAD_BYTES, "bad FCS");
+          frame.corrupt_fcs = 1;
+          queue_frame(1, frame);
+          frame_drops_low += 2;
+          frame_drops_high += 2;
+          fcs_expected[1] += 1;
+        end
+        20: begin
+          header = iq_header(23, 5);
+          queue_frame(1, junk_frame(header, 23, 5, PAYLOAD_BYTES - 4, "received length short"));
+          frame = junk_frame(iq_header(23, 6), 23, 6, PAYLOAD_BYTES, "RX_ER");
+          frame.error_byte = 100;
+          queue_frame(0, frame);
+          frame_drops_low += 1;
+          frame_drops_high += 2;
+          fcs_maybe[0] += 1;
+        end
+        21: begin
+          // the long frame must follow fragment 7 and come before the good fragment 6
+          skip_fragment(24, 6);
+          skip_fragment(24, 7);
+          skip_fragment(24, 0);
+          send_good(1, 24, 7);
+          header = iq_header(24, 6);
+          header.length = PAYLOAD_BYTES + 4;
+          queue_frame(1, junk_frame(header, 24, 6, PAYLOAD_BYTES + 4, "long payload length"));
+          send_good(1, 24, 6);
+          frame_drops_low += 1;
+          frame_drops_high += 1;
+
+          header = iq_header(24, 0);
+          header.destination = BROADCAST_ADDRESS;
+          frame = iq_frame(header, 24, 0, generation, PAYLOAD_BYTES);
+          queue_frame(0, frame);
+          header = iq_header(24, 2);
+          header.destination = 48'h02_00_00_00_00_77;
+          queue_frame(0, junk_frame(header, 24, 2, PAYLOAD_BYTES, "foreign address"));
+          header = iq_header(24, 4);
+          header.ethertype = 16'h0800;
+          queue_frame(0, junk_frame(header, 24, 4, PAYLOAD_BYTES, "foreign EtherType"));
+          foreign_expected += 2;
+        end
+        22: begin
+          setting_t junk;
+          junk.direction = 2'b11;
+          junk.mask = 4'hF;
+          junk.frequency = 32'h1357_9BDF;
+          junk.phase = 16'h4321;
+          queue_frame(0, control_frame(control_header(23), junk, SHORT_BODY_BYTES));
+          queue_frame(0, control_frame(control_header(slot_after(n, 16)), junk, SHORT_BODY_BYTES));
+          header = control_header(26);
+          header.length = SHORT_BODY_BYTES - 1;
+          queue_frame(1, control_frame(header, junk, SHORT_BODY_BYTES));
+          control_drops_low += 3;
+          control_drops_high += 3;
+        end
+        23: begin
+          header = iq_header(25, 2);
+          header.sfn = 0;
+          header.slot = 25;
+          queue_frame(0, junk_frame(header, 25, 2, PAYLOAD_BYTES, "slot 25"));
+          frame_drops_low += 1;
+          frame_drops_high += 1;
+        end
+        default: ;
+      endcase
+      wait_slots(1);
+    end
+    end_run();
+  endtask
+
+  task automatic case_duplicates();
+    ethernet_frame copy_a, copy_b;
+    int v;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(3, 0, 0);
+    for (int step = 0; step < 6; step++) begin
+      wait_slots(1);
+      v = slot_after(current_slot, 3);
+      case (step)
+        0, 1: begin
+          // copy B overlaps copy A by all but 0.5 us and fails its FCS
+          int port_a = step;
+          int fragment = step == 0 ? 2 : 5;
+          skip_fragment(v, fragment);
+          wait_idle(0);
+          wait_idle(1);
+          copy_a = iq_frame(iq_header(v, fragment), v, fragment, generation, PAYLOAD_BYTES);
+          copy_b = junk_frame(iq_header(v, fragment), v, fragment, PAYLOAD_BYTES, "overlapping copy");
+          copy_b.corrupt_fcs = 1;
+          copy_b.follows = copy_a;
+          copy_b.follow_delay = 0.5 * MICROSECOND;
+          queue_frame(port_a, copy_a);
+          queue_frame(1 - port_a, copy_b);
+          frame_drops_low += 1;
+          frame_drops_high += 1;
+          fcs_expected[1 - port_a] += 1;
+        end
+        2, 3, 4: begin
+          // identical copies started together, the offset moving the race across sys cycles
+          realtime start = $realtime + MICROSECOND;
+          skip_fragment(v, 4);
+          wait_idle(0);
+          wait_idle(1);
+          start = $realtime + MICROSECOND;
+          copy_a = iq_frame(iq_header(v, 4), v, 4, generation, PAYLOAD_BYTES);
+          copy_b = iq_frame(iq_header(v, 4), v, 4, generation, PAYLOAD_BYTES);
+          copy_a.not_before = start;
+          copy_b.not_before = start + real'(step - 3) * 8000.0;
+          queue_frame(0, copy_a);
+          queue_frame(1, copy_b);
+          frame_drops_low += 1;
+          frame_drops_high += 1;
+        end
+        5: begin
+          // a late copy with other data after the fragment is complete
+          v = slot_after(current_slot, 2);
+          copy_b = junk_frame(iq_header(v, 6), v, 6, PAYLOAD_BYTES, "copy after complete");
+          foreach (phy0.send_queue[q])
+            if (phy0.send_queue[q].slot == v && phy0.send_queue[q].fragment == 6)
+              copy_b.follows = phy0.send_queue[q];
+          check(copy_b.follows != null, "good copy of the late duplicate not found");
+          copy_b.follow_delay = 5.0 * MICROSECOND;
+          queue_frame(1, copy_b);
+          frame_drops_low += 1;
+          frame_drops_high += 1;
+        end
+        default: ;
+      endcase
+    end
+    wait_slots(3);
+    end_run();
+  endtask
+
+  task automatic case_incomplete();
+    ethernet_frame frame;
+    int v;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(7, 3, 0);
+    wait_slots(2);
+    v = slot_after(current_slot, 3);
+    skip_fragment(v, 5);
+    incomplete_slots[v] = 1;
+    wait_slots(2);
+    v = slot_after(current_slot, 3);
+    skip_fragment(v, 0);
+    incomplete_slots[v] = 1;
+    wait_slots(1);
+    v = slot_after(current_slot, 3);
+    skip_fragment(v, 3);
+    incomplete_slots[v] = 1;
+    frame = junk_frame(iq_header(v, 3), v, 3, PAYLOAD_BYTES, "only copy with a bad FCS");
+    frame.corrupt_fcs = 1;
+    queue_frame(1, frame);
+    frame_drops_low += 1;
+    frame_drops_high += 1;
+    fcs_expected[1] += 1;
+    wait_slots(5);
+    end_run();
+  endtask
+
+  // slots whose fragments were lost with a stopped receive clock are incomplete
+  task automatic collect_flushed();
+    ethernet_frame frame;
+    while (phy0.flushed.size() != 0 || phy1.flushed.size() != 0) begin
+      frame = phy0.flushed.size() != 0 ? phy0.flushed.pop_front() : phy1.flushed.pop_front();
+      if (frame.slot >= 0) begin
+        touch(frame.slot);
+        plans[frame.slot].complete = 0;
+      end
+    end
+  endtask
+
+  task automatic case_link_loss();
+    int n, down_ticks;
+    bring_up("mixed");
+    register_write(REG_DECISION_LEAD, 32'(3 * DEFAULT_LEAD));
+    wait_ready();
+    serving = 1;
+    start_timer(9, 0, 0);
+    wait_slots(4);
+
+    // port 1 loses its receive clock in the middle of a frame for 2 ms scaled to short slots
+    n = current_slot;
+    link_expect[1] = 2;
+    for (int m = -1; m <= 10; m++) begin
+      int s = slot_after(n, m);
+      touch(s);
+      if (m >= 0) plans[s].link_rule = 1;
+      plans[s].uplink_gap_ports = 2;
+    end
+    uplink_drops_high += 4 * 12;
+    frame_drops_high += 1;
+    begin
+      bit stopped = 0;
+      for (int q = 0; q < phy1.send_queue.size() && !stopped; q++)
+        if (phy1.send_queue[q].slot >= 0) begin
+          phy1.send_queue[q].stop_byte = 100;
+          phy1.send_queue[q].stop_duration = 100.0 * MICROSECOND;
+          stopped = 1;
+        end
+      check(stopped == 1, "no downlink frame on port 1 to stop");
+    end
+    wait (phy1.clock_stopped);
+    down_ticks = 0;
+    for (int s = 0; s < 9; s++) begin
+      wait_slots(1);
+      collect_flushed();
+      if (plans[current_slot].has_flags && !plans[current_slot].flags[TICK_FLAG_LINK1_UP]) down_ticks++;
+    end
+    check(down_ticks >= 3, $sformatf("port 1 down in only %0d ticks of the outage", down_ticks));
+    link_expect[1] = 1;
+    tick_gap_allowed[1] = 1;
+    wait_slots(3);
+
+    // port 0 fails after the decision for the next slot and stays down across its boundary
+    n = current_slot;
+    touch(slot_after(n, 1));
+    for (int a = 0; a < 4; a++) plans[slot_after(n, 1)].downlink[a] = EXPECT_ZERO;
+    plans[slot_after(n, 1)].zero_kind = 1;
+    for (int m = -1; m <= 3; m++) begin
+      int s = slot_after(n, m);
+      touch(s);
+      plans[s].uplink_gap_ports = plans[s].uplink_gap_ports | 1;
+      if (m >= 2) plans[s].link_rule = 1;
+    end
+    uplink_drops_high += 4 * 5;
+    link_expect[0] = 2;
+    #(SLOT_TIME - 5.0 * MICROSECOND);
+    phy0.clock_enable = 0;
+    #(10.0 * MICROSECOND);
+    phy0.clock_enable = 1;
+    wait_slots(1);
+    check(plans[slot_after(n, 1)].has_flags && !plans[slot_after(n, 1)].flags[TICK_FLAG_LINK0_UP],
+          $sformatf("tick %0d does not show port 0 down", slot_after(n, 1)));
+    wait_slots(3);
+    collect_flushed();
+    link_expect[0] = 1;
+    tick_gap_allowed[0] = 1;
+    wait_slots(3);
+    end_run();
+  endtask
+
+  task automatic case_conv_restart();
+    int receive[4] = '{8, 16, 24, 32};
+    int transmit[4] = '{0, 2, 4, 6};
+    setting_t default_setting;
+    logic [31:0] status;
+    int first;
+    default_setting.direction = 2'b11;
+    default_setting.mask = 4'hF;
+    default_setting.frequency = 32'h3E00_0000;
+    default_setting.phase = 16'h2468;
+    bring_up("mixed");
+    write_delays(receive, transmit);
+    write_default_slot(default_setting);
+    wait_ready();
+    serving = 1;
+    start_timer(10, 0, 1);
+    first = current_slot;
+
+    // three complete slots queued when the converter clock stops, after three slot events
+    wait_slots(1);
+    send_downlink(slot_after(current_slot, 3), generation);
+    skip_fragments[slot_after(current_slot, 3)] = 8'hFF;
+    wait_slots(1);
+    send_downlink(slot_after(current_slot, 3), generation);
+    #(0.76 * SLOT_TIME);
+    serving = 0;
+    dac.tolerate_frame_errors = 1;
+    adc.running = 0;
+    expect_discontinuity();
+    resumed_pending = '{1, 1};
+    generation = 1;
+    #(15.0 * MICROSECOND);
+    register_read(REG_STATUS, status);
+    check(!status[STATUS_CONV_CLOCK], $sformatf("STATUS 0x%h during the outage", status));
+    #(15.0 * MICROSECOND);
+    adc.running = 1;
+    serving = 1;
+    wait_slots(1);
+    check(current_slot == slot_after(first, SLOTS_PER_PPS),
+          $sformatf("timer restarted at slot %0d, expected %0d", current_slot,
+                    slot_after(first, SLOTS_PER_PPS)));
+    dac.tolerate_frame_errors = 0;
+    wait_slots(8);
+    check_configuration("after the restart");
+    end_run();
+    expect_register(REG_FRAME_DROPS, 0, "FRAME_DROPS after the restart");
+    register_read(REG_PPS_COUNT, status);
+    check(status >= 2, $sformatf("PPS_COUNT %0d", status));
+  endtask
+
+  task automatic case_config_retention();
+    int receive[4] = '{16, 8, 0, 24};
+    int transmit[4] = '{6, 0, 2, 4};
+    setting_t default_setting;
+    logic [31:0] status;
+    default_setting.direction = 2'b11;
+    default_setting.mask = 4'hF;
+    default_setting.frequency = 32'h4200_0000;
+    default_setting.phase = 16'h9ABC;
+    bring_up("mixed");
+    write_delays(receive, transmit);
+    write_default_slot(default_setting);
+    wait_ready();
+
+    dac.tolerate_frame_errors = 1;
+    adc.running = 0;
+    #(15.0 * MICROSECOND);
+    register_read(REG_STATUS, status);
+    check(!status[STATUS_CONV_CLOCK], $sformatf("STATUS 0x%h with the converter clock stopped", status));
+    transmit[1] = 10;
+    write_delays(receive, transmit);
+    default_setting.phase = 16'h1357;
+    write_default_slot(default_setting);
+    check_configuration("with the converter clock stopped");
+    adc.running = 1;
+    wait_ready();
+    dac.tolerate_frame_errors = 0;
+    check_configuration("after the converter clock returned");
+
+    serving = 1;
+    start_timer(40, 4, 1);
+    wait_slots(6);
+    end_run();
+  endtask
+
+  task automatic case_tx_advance();
+    int n;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(50, 0, 0);
+    wait_slots(4);
+    n = current_slot;
+    #(3.0 * MICROSECOND);
+    register_write(REG_TX_ADVANCE, 32'd8);
+    tx_advance[0] = 8;
+    applied_tx_advance = tx_advance;
+    check(current_slot == n, "TX_ADVANCE write did not finish inside its slot");
+    touch(slot_after(n, 1));
+    for (int a = 0; a < ANTENNAS; a++) plans[slot_after(n, 1)].downlink[a] = EXPECT_EITHER;
+    plans[slot_after(n, 1)].zero_kind = 2;
+    wait_slots(6);
+    end_run();
+  endtask
+
+  // board reset in traffic, with an SPI write and a frame in the first cycles after it
+  task automatic board_reset(input int next_sfn);
+    logic [31:0] value;
+    logic [31:0] marker = {11'h0, 5'd19, 6'h0, 10'd345};
+    serving = 0;
+    #(10.0 * MICROSECOND);
+    reset_n = 0;
+    phy0.tolerate_errors = 1;
+    phy1.tolerate_errors = 1;
+    ticks_allowed = 0;
+    dac.tolerate_frame_errors = 1;
+    phy0.flush();
+    phy1.flush();
+    #(MICROSECOND);
+    expect_discontinuity();
+    new_epoch();
+    fork
+      register_write(REG_START_SFN, marker);
+      send_good(0, 0, 0);
+      begin
+        #1;
+        reset_n = 1;
+      end
+    join
+    #(2.0 * SLOT_TIME);
+    phy0.tolerate_errors = 0;
+    phy1.tolerate_errors = 0;
+    wait_for_id();
+    register_read(REG_START_SFN, value);
+    check(value == 0 || value == marker, $sformatf("START_SFN 0x%h after a write at reset release", value));
+    expect_register(REG_CONTROL, 0, "CONTROL after the board reset");
+    expect_register(REG_SERVER_MAC_LOW, 32'hFFFF_FFFF, "SERVER_MAC_LOW after the board reset");
+    frame_drops_high += 1;
+    register_read(REG_FRAME_DROPS, value);
+    check(value <= 1, $sformatf("FRAME_DROPS %0d after the board reset", value));
+    write_server_address();
+    wait_ready();
+    dac.tolerate_frame_errors = 0;
+    serving = 1;
+    start_timer(next_sfn, 0, 0);
+  endtask
+
+  task automatic case_resets();
+    ethernet_frame pause, frame;
+    int v;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(60, 0, 0);
+    wait_slots(1);
+
+    // receive domain of port 1 reset after an odd and an even number of frames. The link may
+    // be seen down around the pause, so the next two slots may go out as zeros.
+    link_expect[1] = 2;
+    for (int count = 1; count <= 2; count++) begin
+      v = slot_after(current_slot, 3);
+      for (int m = -1; m < 3; m++) begin
+        int s = slot_after(current_slot, m);
+        touch(s);
+        plans[s].uplink_gap_ports = plans[s].uplink_gap_ports | 2;
+        if (m > 0) begin
+          for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_EITHER;
+          plans[s].zero_kind = 2;
+        end
+      end
+      uplink_drops_high += 4 * 4;
+      for (int k = 1; k < FRAGMENTS; k += 2) skip_fragment(v, k);
+      wait_idle(1);
+      for (int k = 1; k < FRAGMENTS; k += 2) begin
+        if (k == 2 * count + 1) begin
+          pause = new;
+          pause.stop_duration = 3.0 * MICROSECOND;
+          queue_frame(1, pause);
+        end
+        frame = iq_frame(iq_header(v, k), v, k, generation, PAYLOAD_BYTES);
+        frame.slot = v;
+        frame.fragment = k;
+        if (k == 2 * count + 1) frame.gap = 0;
+        queue_frame(1, frame);
+      end
+      // the frame at reset release may be lost, so it is sent again on port 0
+      frame = iq_frame(iq_header(v, 2 * count + 1), v, 2 * count + 1, generation, PAYLOAD_BYTES);
+      frame.not_before = $realtime + 12.0 * MICROSECOND;
+      queue_frame(0, frame);
+      frame_drops_high += 1;
+      wait_slots(1);
+    end
+    wait_slots(3);
+    link_expect[1] = 1;
+    tick_gap_allowed[1] = 1;
+
+    // board reset after an odd and after an even number of slot events
+    board_reset(300);
+    wait_slots(3);
+    board_reset(600);
+    wait_slots(2);
+    end_run();
+  endtask
+
+  task automatic run_case(input string name);
+    case (name)
+      "normal": case_normal();
+      "pps_wrap": case_pps_wrap();
+      "nco_switch": case_nco_switch();
+      "tick_timing": case_tick_timing();
+      "acceptance": case_acceptance();
+      "duplicates": case_duplicates();
+      "incomplete": case_incomplete();
+      "link_loss": case_link_loss();
+      "conv_restart": case_conv_restart();
+      "config_retention": case_config_retention();
+      "resets": case_resets();
+      "tx_advance": case_tx_advance();
+      default: $fatal(1, "unknown case %s", name);
+    endcase
+  endtask
+
+  // expectations resolved once the ticks are in
+  function automatic bit links_up(input int m);
+    return plans.exists(m) && plans[m].has_flags && plans[m].flags[TICK_FLAG_LINK0_UP]
+           && plans[m].flags[TICK_FLAG_LINK1_UP];
+  endfunction
+
+  function automatic int previous_slot(input int m);
+    for (int n = 1; n < slot_sequence.size(); n++)
+      if (slot_sequence[n] == m) return slot_sequence[n-1];
+    return -1;
+  endfunction
+
+  function automatic int downlink_expectation(input int m, input int antenna);
+    int earlier;
+    if (plans[m].downlink[antenna] >= 0) return plans[m].downlink[antenna];
+    if (!plans[m].complete) return EXPECT_ZERO;
+    if (!plans[m].link_rule) return EXPECT_DATA;
+    if (plans[m].has_flags && !links_up(m)) return EXPECT_ZERO;
+    earlier = previous_slot(m);
+    if (links_up(m) && earlier >= 0 && links_up(earlier)) return EXPECT_DATA;
+    return EXPECT_EITHER;
+  endfunction
+
+  function automatic int final_zero_kind(input int m);
+    setting_t setting = effective(m);
+    int expectation;
+    if (plans[m].zero_kind >= 0) return plans[m].zero_kind;
+    if (!setting.direction[DIRECTION_DOWNLINK]) return 0;
+    expectation = downlink_expectation(m, 0);
+    return expectation == EXPECT_ZERO ? 1 : expectation == EXPECT_DATA ? 0 : 2;
+  endfunction
+
+  function automatic string expectation_name(input int expectation);
+    case (expectation)
+      EXPECT_DATA: return "data";
+      EXPECT_ZERO: return "zero";
+      EXPECT_EITHER: return "either";
+      default: return "skip";
+    endcase
+  endfunction
+
+  task automatic write_schedule();
+    for (int n = 0; n < slot_sequence.size(); n++) begin
+      int m = slot_sequence[n];
+      setting_t setting = effective(m);
+      $fwrite(schedule_file, "slot %0d %0d %h %h %h %h", m, n, setting.direction, setting.mask,
+              setting.frequency, setting.phase);
+      for (int a = 0; a < ANTENNAS; a++) $fwrite(schedule_file, " %0d", plans[m].rx_delay[a]);
+      for (int a = 0; a < ANTENNAS; a++) $fwrite(schedule_file, " %0d", plans[m].tx_advance[a]);
+      for (int a = 0; a < ANTENNAS; a++)
+        $fwrite(schedule_file, " %s", expectation_name(downlink_expectation(m, a)));
+      $fwrite(schedule_file, " %0d\n", !plans[m].uplink_skip && plans[m].uplink_gap_ports == 0);
+      if (plans[m].complete) begin
+        $fwrite(schedule_file, "downlink %0d", m);
+        for (int w = 0; w < SLOT_WORDS; w++)
+          $fwrite(schedule_file, " %h", downlink_word(m, w, plans[m].generation));
+        $fwrite(schedule_file, "\n");
+      end
+    end
+  endtask
+
+  // every uplink slot but the last two of a timeline must have arrived whole
+  task automatic check_uplink_complete();
+    for (int n = 0; n < slot_sequence.size(); n++) begin
+      int m = slot_sequence[n];
+      setting_t setting = effective(m);
+      bit required = n + 2 < slot_sequence.size();
+      if (required)
+        required = slot_sequence[n+1] == slot_after(m, 1) && slot_sequence[n+2] == slot_after(m, 2);
+      if (!required || !setting.direction[DIRECTION_UPLINK] || plans[m].uplink_skip) continue;
+      for (int k = 0; k < FRAGMENTS; k++)
+        if (!plans[m].uplink_gap_ports[k % 2])
+          check(uplink_seen.exists(m * FRAGMENTS + k), $sformatf("uplink %0d.%0d never arrived", m, k));
+    end
+  endtask
+
+  initial begin
+    @(finish_request);
+    finish_case();
+  end
+
+  task automatic finish_case();
+    wait (error_messages.size() == 0);
+    check_uplink_complete();
+    check(phy0.errors == 0 && phy1.errors == 0,
+          $sformatf("RGMII errors: port 0 %0d, port 1 %0d", phy0.errors, phy1.errors));
+    check(sram.violations == 0, $sformatf("%0d SRAM protocol violations", sram.violations));
+    check(sram.parity_written_bad == 0, $sformatf("%0d SRAM words written with bad parity",
+                                                  sram.parity_written_bad));
+    check(sram.contention == 0, $sformatf("%0d SRAM cycles with the data bus fought over",
+                                          sram.contention));
+    check(dac.frame_errors == 0, $sformatf("%0d DAC frame clock errors", dac.frame_errors));
+    check(dac.idle_errors == 0, $sformatf("%0d non-zero samples on unfitted DACs", dac.idle_errors));
+    check(tick_count[0] > 0 && tick_count[1] > 0,
+          $sformatf("ticks seen: port 0 %0d, port 1 %0d", tick_count[0], tick_count[1]));
+    write_schedule();
+    wait (error_messages.size() == 0);
+    $fclose(adc.log_file);
+    $fclose(dac.log_file);
+    $fclose(schedule_file);
+    $fclose(tick_file);
+    $fclose(uplink_file);
+    $display("SUMMARY ticks %0d/%0d uplink frames %0d SRAM writes %0d reads %0d DAC samples %0d",
+             tick_count[0], tick_count[1], uplink_seen.size(), sram.writes, sram.reads,
+             dac.sample_index);
+    foreach (error_kinds[kind])
+      if (error_kinds[kind] > 3) $display("ERRORS %0d of kind: %s", error_kinds[kind], kind);
+    $display("RESULT %s testbench %s (%0d checks, %0d errors)", case_name, errors == 0 ? "PASS" : "FAIL",
+             checks, errors);
+    $finish;
+  endtask

@@ -1,0 +1,515 @@
+#!/usr/bin/env python3
+"""Compare a top-level run's uplink payloads and DAC samples with the bit-exact model."""
+
+import argparse
+import itertools
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+from model import chain  # noqa: E402
+
+FRAGMENTS = 8
+# a tick must leave within 2 us of its slot boundary (converter samples at 61.44 Msps)
+TICK_LATENCY_LIMIT = 123
+# the RX record starts this many samples before the first boundary it models
+RX_LEAD = 256
+MAX_COMBINATIONS = 64
+SEARCH_WORDS = 24
+ALIGN_TRIES = 6
+ALIGN_MARGIN = 128
+
+
+def signed16(values):
+    values = np.asarray(values, dtype=np.int64) & 0xFFFF
+    return values - ((values & 0x8000) << 1)
+
+
+class Run:
+    def __init__(self, directory):
+        self.directory = directory
+        self.timelines = {}
+        self.slots = {}
+        self.order = []
+        self.downlink = {}
+        self.ticks = []
+        self.uplink = {}
+        self.case = None
+        self.antennas = None
+        self.slot_cycles = None
+        self.read_schedule()
+        self.read_ticks()
+        self.read_uplink()
+        self.adc = self.read_samples("adc.txt")
+        self.dac = self.read_samples("dac.txt")
+
+    def path(self, name):
+        return os.path.join(self.directory, name)
+
+    def read_schedule(self):
+        timeline = None
+        with open(self.path("schedule.txt")) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields:
+                    continue
+                kind = fields[0]
+                if kind == "case":
+                    self.case = fields[1]
+                elif kind == "antennas":
+                    self.antennas = int(fields[1])
+                elif kind == "slot_cycles":
+                    self.slot_cycles = int(fields[1])
+                elif kind == "timeline":
+                    timeline = int(fields[1])
+                    self.timelines[timeline] = []
+                elif kind == "slot":
+                    self.read_slot(fields)
+                elif kind == "downlink":
+                    self.downlink[int(fields[1])] = np.array([int(w, 16) for w in fields[2:]],
+                                                             dtype=np.int64)
+                else:
+                    raise ValueError(f"schedule line not understood: {line.strip()}")
+        if self.antennas is None or self.slot_cycles is None:
+            raise ValueError("schedule has no antennas or slot_cycles line")
+
+    def read_slot(self, fields):
+        n = self.antennas
+        slot = int(fields[1])
+        entry = {
+            "slot": slot,
+            "order": int(fields[2]),
+            "direction": int(fields[3], 16),
+            "mask": int(fields[4], 16),
+            "frequency": int(fields[5], 16),
+            "phase": int(fields[6], 16),
+            "rx_delay": [int(v) for v in fields[7:7 + n]],
+            "tx_advance": [int(v) for v in fields[7 + n:7 + 2 * n]],
+            "downlink": fields[7 + 2 * n:7 + 3 * n],
+            "uplink_whole": fields[7 + 3 * n] == "1",
+        }
+        if len(fields) != 8 + 3 * n:
+            raise ValueError(f"slot line has {len(fields)} fields")
+        self.slots[slot] = entry
+        self.order.append(slot)
+
+    def read_ticks(self):
+        with open(self.path("ticks.txt")) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] != "tick" or len(fields) != 13:
+                    raise ValueError(f"tick line not understood: {line.strip()}")
+                self.ticks.append({
+                    "port": int(fields[1]), "slot": int(fields[2]), "timeline": int(fields[3]),
+                    "flags": int(fields[4]), "adc": int(fields[10]), "dac": int(fields[11]),
+                })
+
+    def read_uplink(self):
+        with open(self.path("uplink.txt")) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] != "uplink":
+                    raise ValueError(f"uplink line not understood: {line.strip()[:80]}")
+                slot, fragment = int(fields[1]), int(fields[2])
+                words = np.array([int(w, 16) for w in fields[5:]], dtype=np.int64)
+                self.uplink[(slot, fragment)] = words
+
+    def read_samples(self, name):
+        rows = np.loadtxt(self.path(name), dtype=str, ndmin=2)
+        if rows.size == 0:
+            return np.zeros((0, 4), dtype=np.int64), 0
+        index = rows[:, 0].astype(np.int64)
+        if np.any(np.diff(index) != 1):
+            raise ValueError(f"{name}: sample index is not continuous")
+        values = np.array([[int(v, 16) for v in row[1:5]] for row in rows], dtype=np.int64)
+        return signed16(values), int(index[0])
+
+    def timeline_slots(self):
+        """Slots of each timeline in order, from the schedule's slot order."""
+        groups = {}
+        for timeline, first in self.first_slots().items():
+            start = self.order.index(first)
+            slots = [first]
+            for slot in self.order[start + 1:]:
+                if slot != (slots[-1] + 1) % 20480 or slot in self.first_slots().values():
+                    break
+                slots.append(slot)
+            groups[timeline] = slots
+        return groups
+
+    def first_slots(self):
+        firsts = {}
+        with open(self.path("schedule.txt")) as handle:
+            for line in handle:
+                fields = line.split()
+                if fields and fields[0] == "timeline":
+                    firsts[int(fields[1])] = int(fields[2])
+        return firsts
+
+    def tick_index(self, slot, key):
+        values = [t[key] for t in self.ticks if t["slot"] == slot]
+        return min(values) if values else None
+
+
+class Checker:
+    def __init__(self, run):
+        self.run = run
+        self.n = run.antennas
+        self.rate = 2 * self.n
+        self.slot_samples = run.slot_cycles // 2
+        self.words = run.slot_cycles // 4
+        self.samples = self.words // self.n
+        self.fragment_words = self.words // FRAGMENTS
+        self.failures = []
+        self.notes = []
+
+    def fail(self, message):
+        self.failures.append(message)
+        print(f"ERROR {message}")
+
+    def note(self, message):
+        self.notes.append(message)
+        print(message)
+
+    def enabled(self, entry, antenna, direction_bit):
+        return bool((entry["direction"] >> direction_bit) & 1 and (entry["mask"] >> antenna) & 1)
+
+    # uplink
+    def received_slot(self, slot):
+        words = np.full(self.words, -1, dtype=np.int64)
+        present = np.zeros(self.words, dtype=bool)
+        for fragment in range(FRAGMENTS):
+            payload = self.run.uplink.get((slot, fragment))
+            if payload is None:
+                continue
+            span = slice(fragment * self.fragment_words, (fragment + 1) * self.fragment_words)
+            words[span] = payload
+            present[span] = True
+        return words, present
+
+    def rx_model(self, antenna, slots, boundary_of, words=None):
+        """Model IQ words of each slot for one antenna, boundaries given as ADC indices.
+
+        With words given, the record ends soon after that many words of the last slot.
+        """
+        adc, first_index = self.run.adc
+        start = boundary_of(0) - RX_LEAD
+        stop = boundary_of(len(slots) - 1) + 2 * self.slot_samples
+        if words is not None:
+            stop = boundary_of(len(slots) - 1) + words * self.rate + RX_LEAD
+        if start < first_index:
+            raise ValueError("ADC record starts after the modelled span")
+        stop = min(stop, first_index + len(adc))
+        record = adc[start - first_index:stop - first_index, antenna]
+        boundaries = []
+        for j, slot in enumerate(slots):
+            entry = self.run.slots[slot]
+            boundaries.append(chain.Boundary(boundary_of(j) - start, slot,
+                                             self.enabled(entry, antenna, 0),
+                                             entry["frequency"], entry["phase"]))
+        result = chain.rx_chain(self.n, self.run.slot_cycles, record, boundaries)
+        words = {}
+        for slot in slots:
+            chosen = result.slot == slot
+            words[slot] = result.iq[chosen]
+        return words
+
+    def rx_boundary(self, slots, j, antenna):
+        """ADC index of slot j's nominal boundary, found by search back from its tick.
+
+        Only the first words of the slot are modelled for each candidate, then the whole slot
+        with both neighbours is confirmed at the one that matches.
+        """
+        slot = slots[j]
+        tick = self.run.tick_index(slot, "adc")
+        if tick is None:
+            return None
+        received, present = self.received_slot(slot)
+        target = received[antenna::self.n]
+        valid = present[antenna::self.n]
+        delays = [self.run.slots[s]["rx_delay"][antenna] for s in slots]
+        neighbours = slots[j - 1:j + 2]
+        for nominal in range(tick, tick - self.slot_samples - 1, -1):
+            def boundary_of(k, nominal=nominal):
+                return nominal + (k - 1) * self.slot_samples + delays[j - 1 + k]
+            try:
+                words = self.rx_model(antenna, neighbours[:2], boundary_of, SEARCH_WORDS)[slot]
+            except ValueError:
+                continue
+            if len(words) < SEARCH_WORDS or not np.array_equal(words[:SEARCH_WORDS],
+                                                                target[:SEARCH_WORDS]):
+                continue
+            words = self.rx_model(antenna, neighbours, boundary_of)[slot]
+            if len(words) == self.samples and np.array_equal(words[valid], target[valid]):
+                return nominal
+        return None
+
+    def check_uplink(self, timeline, slots):
+        # the first whole uplink slot that matches sets the alignment; a slot that matches at no
+        # boundary is a failure, and the next one is tried so that the others are still compared
+        nominal = None
+        tries = 0
+        for j in range(1, len(slots)):
+            if tries == ALIGN_TRIES:
+                break
+            entry = self.run.slots[slots[j]]
+            _, present = self.received_slot(slots[j])
+            antennas = [a for a in range(self.n) if self.enabled(entry, a, 0)]
+            if not present.all() or not antennas:
+                continue
+            tries += 1
+            nominal = self.rx_boundary(slots, j, antennas[0])
+            if nominal is not None:
+                j_ref = j
+                break
+            self.fail(f"timeline {timeline}: uplink slot {slots[j]} antenna {antennas[0]} matches "
+                      "the model at no boundary near its tick")
+        if nominal is None:
+            self.fail(f"timeline {timeline}: no uplink slot to align on")
+            return None
+        self.note(f"timeline {timeline}: uplink slot {slots[j_ref]} aligned, boundary at ADC "
+                  f"sample {nominal}")
+
+        def nominal_of(k):
+            return nominal + (k - j_ref) * self.slot_samples
+
+        compared = mismatched = 0
+        for antenna in range(self.n):
+            def boundary_of(k, antenna=antenna):
+                return nominal_of(k) + self.run.slots[slots[k]]["rx_delay"][antenna]
+            try:
+                model = self.rx_model(antenna, slots, boundary_of)
+            except ValueError as error:
+                self.fail(f"timeline {timeline}: uplink model for antenna {antenna}: {error}")
+                continue
+            for k in range(1, len(slots)):
+                slot = slots[k]
+                received, present = self.received_slot(slot)
+                target = received[antenna::self.n]
+                valid = present[antenna::self.n]
+                expected = model[slot]
+                if not valid.any():
+                    continue
+                if len(expected) < self.samples:
+                    self.fail(f"uplink slot {slot} antenna {antenna}: model record too short")
+                    continue
+                compared += int(valid.sum())
+                bad = np.nonzero(valid & (expected != target))[0]
+                if len(bad):
+                    mismatched += len(bad)
+                    s = bad[0]
+                    self.fail(f"uplink slot {slot} antenna {antenna}: {len(bad)} of {valid.sum()} "
+                              f"words differ, first at sample {s}: expected {expected[s]:08x}, "
+                              f"got {target[s]:08x}")
+        self.note(f"timeline {timeline}: {compared} uplink words compared, {mismatched} differ")
+        return nominal_of
+
+    # downlink
+    def tx_options(self, slot, antenna):
+        entry = self.run.slots[slot]
+        expectation = entry["downlink"][antenna]
+        zero = np.zeros(self.samples, dtype=np.int64)
+        data = None
+        if slot in self.run.downlink:
+            words = self.run.downlink[slot][antenna::self.n]
+            if self.enabled(entry, antenna, 1):
+                data = (signed16(words), signed16(words >> 16))
+            else:
+                data = (zero, zero)
+        if expectation == "data":
+            if data is None:
+                raise ValueError(f"slot {slot} expects data but none was sent")
+            return [data]
+        if expectation == "zero":
+            return [(zero, zero)]
+        options = [(zero, zero)]
+        if data is not None:
+            options.append(data)
+        return options
+
+    def tx_model(self, antenna, slots, choices, padding):
+        positions = []
+        for j, slot in enumerate(slots):
+            positions.append(padding + j * self.slot_samples
+                             - self.run.slots[slot]["tx_advance"][antenna])
+        first = positions[0]
+        length = (positions[-1] - first) // self.rate + self.samples
+        stream_i = np.zeros(length, dtype=np.int64)
+        stream_q = np.zeros(length, dtype=np.int64)
+        boundaries = []
+        for j, slot in enumerate(slots):
+            if (positions[j] - first) % self.rate:
+                raise ValueError("a transmit advance change is not a whole IQ sample")
+            offset = (positions[j] - first) // self.rate
+            values_i, values_q = choices[j]
+            stream_i[offset:offset + self.samples] = values_i
+            stream_q[offset:offset + self.samples] = values_q
+            stream_i[offset + self.samples:] = 0
+            stream_q[offset + self.samples:] = 0
+            entry = self.run.slots[slot]
+            boundaries.append(chain.Boundary(positions[j], slot, True, entry["frequency"],
+                                             entry["phase"]))
+        count = positions[-1] + 2 * self.slot_samples
+        return chain.tx_datapath(self.n, stream_i, stream_q, first, boundaries, count), positions
+
+    def dac_offset(self, slots, j_ref, antenna_ref, padding):
+        dac, first_index = self.run.dac
+        choices = [self.tx_options(slot, antenna_ref)[-1] for slot in slots]
+        model, positions = self.tx_model(antenna_ref, slots, choices, padding)
+        # the edges of the reference slot depend on its neighbours, so only its middle is used
+        low = positions[j_ref] + ALIGN_MARGIN
+        high = positions[j_ref] + self.slot_samples - ALIGN_MARGIN
+        segment = model[low:high]
+        tick = self.run.tick_index(slots[j_ref], "dac")
+        if tick is None:
+            return None
+        captured = dac[:, antenna_ref]
+        centre = tick - positions[j_ref]
+        best = (-1, None)
+        for candidate in range(centre - 2 * self.slot_samples, centre + self.slot_samples):
+            start = low + candidate - first_index
+            if start < 0 or start + len(segment) > len(captured):
+                continue
+            equal = int(np.count_nonzero(captured[start:start + len(segment)] == segment))
+            if equal == len(segment):
+                return candidate
+            if equal > best[0]:
+                best = (equal, candidate)
+        if best[1] is not None:
+            self.note(f"DAC {antenna_ref} slot {slots[j_ref]}: at best {best[0]} of {len(segment)} "
+                      f"samples equal, at offset {best[1]}")
+        return None
+
+    def check_downlink(self, timeline, slots):
+        dac, first_index = self.run.dac
+        padding = self.slot_samples
+        references = []
+        for j, slot in enumerate(slots[:-1]):
+            entry = self.run.slots[slot]
+            antennas = [a for a in range(self.n)
+                        if entry["downlink"][a] == "data" and self.enabled(entry, a, 1)]
+            if antennas:
+                references.append((j, antennas[0]))
+        if not references:
+            self.note(f"timeline {timeline}: no downlink slot with data to align on")
+            return
+        offset = None
+        for j_ref, antenna_ref in references:
+            offset = self.dac_offset(slots, j_ref, antenna_ref, padding)
+            if offset is not None:
+                break
+            self.fail(f"timeline {timeline}: DAC {antenna_ref} shows slot {slots[j_ref]} at no "
+                      "offset near its tick")
+        if offset is None:
+            return
+        self.note(f"timeline {timeline}: downlink slot {slots[j_ref]} aligned, model sample 0 at "
+                  f"DAC sample {offset}")
+
+        # the last slot of a timeline may be cut short by the stop, so it is left out
+        checked = slots[:-1]
+        total = 0
+        for antenna in range(self.n):
+            options = [self.tx_options(slot, antenna) for slot in slots]
+            skips = [self.run.slots[s]["downlink"][antenna] == "skip" for s in slots]
+            variable = [j for j, o in enumerate(options) if len(o) > 1]
+            combinations = list(itertools.product(*[range(len(options[j])) for j in variable]))
+            if len(combinations) > MAX_COMBINATIONS:
+                self.fail(f"timeline {timeline}: too many undecided slots on antenna {antenna}")
+                continue
+            best = None
+            for combination in combinations:
+                picked = [o[-1] if len(o) == 1 else None for o in options]
+                for j, choice in zip(variable, combination):
+                    picked[j] = options[j][choice]
+                model, positions = self.tx_model(antenna, slots, picked, padding)
+                low = positions[0]
+                high = positions[len(checked)]
+                mask = np.ones(high - low, dtype=bool)
+                for j in range(len(checked)):
+                    if skips[j]:
+                        mask[positions[j] - low:positions[j + 1] - low] = False
+                start = low + offset - first_index
+                stop = min(high + offset - first_index, len(dac))
+                if start < 0:
+                    self.fail(f"timeline {timeline}: DAC record starts after slot {slots[0]}")
+                    return
+                expected = model[low:low + stop - start]
+                got = dac[start:stop, antenna]
+                mask = mask[:stop - start]
+                bad = np.nonzero(mask & (expected != got))[0]
+                if best is None or len(bad) < best[0]:
+                    best = (len(bad), bad, expected, got, combination, low)
+                if len(bad) == 0:
+                    break
+            count, bad, expected, got, combination, low = best
+            total += len(got)
+            if count:
+                s = bad[0]
+                sample = low + s
+                slot_index = max(j for j in range(len(slots)) if positions[j] <= sample)
+                self.fail(f"DAC {antenna}: {count} of {len(got)} samples differ, first in slot "
+                          f"{slots[slot_index]} at sample {sample - positions[slot_index]} of the "
+                          f"slot (DAC sample {sample + offset}): expected {expected[s]}, got {got[s]}")
+            elif variable:
+                decided = ", ".join(f"{slots[j]}={'zero' if c == 0 else 'data'}"
+                                    for j, c in zip(variable, combination))
+                self.note(f"DAC {antenna}: undecided slots played as {decided}")
+        self.note(f"timeline {timeline}: {total} DAC samples compared per antenna set")
+        return offset
+
+    def check_ticks(self, timeline, slots, nominal_of):
+        latencies = {0: [], 1: []}
+        for tick in self.run.ticks:
+            if tick["timeline"] != timeline or tick["slot"] not in slots:
+                continue
+            k = slots.index(tick["slot"])
+            latencies[tick["port"]].append(tick["adc"] - nominal_of(k))
+        for port, values in latencies.items():
+            if not values:
+                continue
+            low, high = min(values), max(values)
+            self.note(f"timeline {timeline} port {port}: tick {low} to {high} samples after the "
+                      "boundary")
+            if low < 0 or high > TICK_LATENCY_LIMIT:
+                self.fail(f"timeline {timeline} port {port}: tick latency {low} to {high} samples, "
+                          f"limit 0 to {TICK_LATENCY_LIMIT}")
+
+    def check(self):
+        groups = self.run.timeline_slots()
+        if not groups:
+            self.fail("no timeline in the schedule")
+        for timeline, slots in groups.items():
+            if len(slots) < 3:
+                self.note(f"timeline {timeline}: only {len(slots)} slots, not compared")
+                continue
+            nominal_of = self.check_uplink(timeline, slots)
+            if nominal_of is not None:
+                self.check_ticks(timeline, slots, nominal_of)
+            self.check_downlink(timeline, slots)
+        return not self.failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("directory", help="run directory written by the testbench")
+    args = parser.parse_args()
+    try:
+        run = Run(args.directory)
+        checker = Checker(run)
+        passed = checker.check()
+        case = run.case
+    except Exception as error:  # noqa: BLE001 - any failure to run is a failed check
+        print(f"ERROR checker could not run: {error}")
+        passed, case = False, os.path.basename(os.path.normpath(args.directory))
+    print(f"RESULT {case} checker {'PASS' if passed else 'FAIL'}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,282 @@
+`timescale 1ps / 1ps
+
+module qru_top_tb;
+
+  import qru_pkg::*;
+  import qru_tb_pkg::*;
+
+  parameter int ANTENNAS = 4;
+  parameter int SLOT_CYCLES = 3072;
+  parameter int SLOTS_PER_PPS = 16;
+
+  localparam int SLOT_WORDS = SLOT_CYCLES / 4;
+  localparam int FRAGMENT_WORDS = SLOT_CYCLES / 32;
+  localparam int PAYLOAD_BYTES = FRAGMENT_WORDS * 4;
+  localparam int SLOT_SAMPLES = SLOT_CYCLES / 2;
+  localparam int SYS_SLOT_CYCLES = SLOT_CYCLES / 3072 * 3125;
+  localparam int DEFAULT_LEAD = SYS_SLOT_CYCLES * 16 / 125;
+  localparam int ANTENNA_MASK = (1 << ANTENNAS) - 1;
+  localparam realtime SLOT_TIME = real'(SLOT_CYCLES) * 1.0e12 / 122.88e6;
+  localparam realtime MICROSECOND = 1.0e6;
+
+  // tick spread allowed on one port within a timeline, in converter samples (1 us)
+  localparam int TICK_SPREAD_LIMIT = 61;
+
+  logic clock_25m;
+  logic reset_n = 0;
+  logic pps = 0;
+  logic spi_sck = 0;
+  logic spi_cs_n = 1;
+  logic spi_mosi = 0;
+  logic spi_miso;
+  logic [7:0] adc_data;
+  logic [3:0] adc_bit_clock;
+  logic [3:0] adc_frame_clock;
+  logic [7:0] dac_data;
+  logic [3:0] dac_clock;
+  logic rgmii0_txc, rgmii0_tx_ctl, rgmii0_rxc, rgmii0_rx_ctl;
+  logic [3:0] rgmii0_txd, rgmii0_rxd;
+  logic rgmii1_txc, rgmii1_tx_ctl, rgmii1_rxc, rgmii1_rx_ctl;
+  logic [3:0] rgmii1_txd, rgmii1_rxd;
+  logic mdc;
+  wire mdio;
+  logic phy_reset_n;
+  logic sram_clock, sram_ce_n, sram_we_n, sram_adv_ld;
+  logic [3:0] sram_bw_n;
+  logic [17:0] sram_address;
+  wire [35:0] sram_dq;
+
+  pullup (mdio);
+
+  clock_source #(.FREQUENCY(25.0e6), .START(1234.0)) oscillator (.clock(clock_25m));
+
+  adc_source #(.ANTENNAS(ANTENNAS)) adc (
+    .adc_data, .adc_bit_clock, .adc_frame_clock
+  );
+
+  dac_sink #(.ANTENNAS(ANTENNAS)) dac (
+    .dac_data, .dac_clock
+  );
+
+  rgmii_phy #(.PORT(0), .START(2100.0)) phy0 (
+    .rxc(rgmii0_rxc), .rx_ctl(rgmii0_rx_ctl), .rxd(rgmii0_rxd),
+    .txc(rgmii0_txc), .tx_ctl(rgmii0_tx_ctl), .txd(rgmii0_txd), .phy_reset_n
+  );
+
+  rgmii_phy #(.PORT(1), .START(3700.0)) phy1 (
+    .rxc(rgmii1_rxc), .rx_ctl(rgmii1_rx_ctl), .rxd(rgmii1_rxd),
+    .txc(rgmii1_txc), .tx_ctl(rgmii1_tx_ctl), .txd(rgmii1_txd), .phy_reset_n
+  );
+
+  sram_model #(.RING_WORDS(RING_SLOTS * SLOT_WORDS)) sram (
+    .clock(sram_clock), .ce_n(sram_ce_n), .we_n(sram_we_n), .adv_ld(sram_adv_ld),
+    .bw_n(sram_bw_n), .address(sram_address), .dq(sram_dq)
+  );
+
+  qru_top #(
+    .ANTENNAS(ANTENNAS),
+    .SLOT_CYCLES(SLOT_CYCLES),
+    .SLOTS_PER_PPS(SLOTS_PER_PPS)
+  ) dut (
+    .clock_25m, .reset_n, .pps, .spi_sck, .spi_cs_n, .spi_mosi, .spi_miso,
+    .adc_data, .adc_bit_clock, .adc_frame_clock, .dac_data, .dac_clock,
+    .rgmii0_txc, .rgmii0_tx_ctl, .rgmii0_txd, .rgmii0_rxc, .rgmii0_rx_ctl, .rgmii0_rxd,
+    .rgmii1_txc, .rgmii1_tx_ctl, .rgmii1_txd, .rgmii1_rxc, .rgmii1_rx_ctl, .rgmii1_rxd,
+    .mdc, .mdio, .phy_reset_n,
+    .sram_clock, .sram_ce_n, .sram_we_n, .sram_adv_ld, .sram_bw_n, .sram_address, .sram_dq
+  );
+
+  string case_name;
+  string out_directory;
+  int errors = 0;
+  int checks = 0;
+  int schedule_file, tick_file, uplink_file;
+  event finish_request;
+
+  // the first three errors of each kind are printed, the kind being the message without
+  // digits; one process does the sorting so that each call site stays small
+  int error_kinds[string];
+  string error_messages[$];
+
+  task automatic fail(input string message);
+    errors++;
+    error_messages.push_back($sformatf("%t ERROR %s", $realtime, message));
+  endtask
+
+  initial begin
+    string message, kind;
+    forever begin
+      wait (error_messages.size() != 0);
+      while (error_messages.size() != 0) begin
+        message = error_messages.pop_front();
+        kind = "";
+        for (int n = 0; n < message.len(); n++)
+          if (message[n] < "0" || message[n] > "9") kind = {kind, message.substr(n, n)};
+        if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
+        error_kinds[kind]++;
+        if (error_kinds[kind] <= 3) $display("%s", message);
+      end
+    end
+  end
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition) fail(message);
+  endtask
+
+  task automatic note(input string message);
+    $display("%t %s", $realtime, message);
+  endtask
+
+  // SPI master, mode 0, at the 12.5 MHz maximum unless told otherwise
+  // 5 MHz, the interface's largest SCK
+  realtime spi_half = 100000.0;
+
+  // register accesses are served one at a time by a single process, which keeps the
+  // frame timing in one place instead of copying it into every caller
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } spi_request_t;
+
+  spi_request_t spi_requests[$];
+  logic [31:0] spi_results[int];
+  int spi_issued = 0;
+  int spi_completed = 0;
+
+  initial begin
+    spi_request_t request;
+    byte unsigned transmit[8];
+    byte unsigned receive[8];
+    int length;
+    forever begin
+      wait (spi_requests.size() != 0);
+      request = spi_requests.pop_front();
+      transmit[0] = request.write ? 8'h01 : 8'h02;
+      transmit[1] = request.address[15:8];
+      transmit[2] = request.address[7:0];
+      for (int n = 0; n < 4; n++) transmit[3+n] = request.write ? request.data[31 - 8*n -: 8] : 8'h00;
+      transmit[7] = 0;
+      length = request.write ? 7 : 8;
+      spi_cs_n = 0;
+      #(spi_half);
+      for (int n = 0; n < length; n++) begin
+        for (int b = 7; b >= 0; b--) begin
+          spi_mosi = transmit[n][b];
+          #(spi_half);
+          spi_sck = 1;
+          receive[n][b] = spi_miso;
+          #(spi_half);
+          spi_sck = 0;
+        end
+      end
+      #(spi_half);
+      spi_cs_n = 1;
+      spi_mosi = 0;
+      #(4.0 * spi_half);
+      spi_results[spi_completed] = {receive[4], receive[5], receive[6], receive[7]};
+      spi_completed++;
+    end
+  end
+
+  task automatic register_access(input bit write, input logic [15:0] address,
+                                 input logic [31:0] data, output logic [31:0] value);
+    int ticket = spi_issued;
+    spi_request_t request;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    spi_issued++;
+    spi_requests.push_back(request);
+    wait (spi_completed > ticket);
+    value = spi_results[ticket];
+    spi_results.delete(ticket);
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    register_access(1, address, value, ignored);
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] value);
+    register_access(0, address, 0, value);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected,
+                                 input string name);
+    logic [31:0] value;
+    register_read(address, value);
+    check(value == expected, $sformatf("%s (0x%h) reads 0x%h, expected 0x%h", name, address,
+                                       value, expected));
+  endtask
+
+  // 1PPS, derived from the converter clock offset so that the slot grid stays put
+  bit pps_enable = 0;
+  realtime pps_first_edge;
+  int pps_edges = 0;
+  realtime pps_edge_time[$];
+
+  function automatic realtime pps_period();
+    return real'(SLOTS_PER_PPS) * SLOT_TIME / (1.0 + adc.ppm * 1.0e-6);
+  endfunction
+
+  initial begin
+    realtime next_edge;
+    wait (pps_enable);
+    next_edge = pps_first_edge;
+    forever begin
+      #(next_edge - $realtime);
+      pps = 1;
+      pps_edges++;
+      pps_edge_time.push_back($realtime);
+      #(20.0 * MICROSECOND);
+      pps = 0;
+      next_edge = next_edge + pps_period();
+    end
+  end
+
+  `include "host.svh"
+  `include "cases.svh"
+
+  // clocks and run control
+  realtime timeout;
+
+  initial begin
+    int timeout_us, spi_khz;
+    oscillator.ppm = 30.0;
+    oscillator.drift = 0.05;
+    oscillator.ppm_limit = 60.0;
+    adc.ppm = -15.0;
+    phy0.ppm = 80.0;
+    phy0.drift = -0.1;
+    phy1.ppm = -90.0;
+    phy1.drift = 0.1;
+
+    if (!$value$plusargs("case=%s", case_name)) $fatal(1, "no +case given");
+    if (!$value$plusargs("out=%s", out_directory)) out_directory = ".";
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 3000;
+    if ($value$plusargs("spi_khz=%d", spi_khz)) spi_half = 0.5e9 / real'(spi_khz);
+    timeout = real'(timeout_us) * MICROSECOND;
+    open_logs();
+    $display("CASE %s ANTENNAS=%0d SLOT_CYCLES=%0d SLOTS_PER_PPS=%0d", case_name, ANTENNAS,
+             SLOT_CYCLES, SLOTS_PER_PPS);
+
+    fork
+      receive_port(0);
+      receive_port(1);
+      host_loop();
+    join_none
+
+    run_case(case_name);
+    -> finish_request;
+  end
+
+  initial begin
+    #1;
+    #(timeout);
+    fail($sformatf("time-out after %0.0f us", timeout / MICROSECOND));
+    -> finish_request;
+  end
+
+endmodule

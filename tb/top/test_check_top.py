@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+"""Feed check_top.py a run made by the model itself, then the same run with single faults."""
+
+import os
+import shutil
+import sys
+import tempfile
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", ".."))
+import check_top  # noqa: E402
+from model import chain  # noqa: E402
+
+SLOT_CYCLES = 3072
+SLOT_SAMPLES = SLOT_CYCLES // 2
+FIRST_SLOT = 4321
+SLOTS = 6
+FREQUENCIES = [0x40000000, 0x40800000, 0x3F400000, 0x41000000, 0x3FC00000, 0x40200000]
+PHASES = [0x0000, 0x1234, 0x8000, 0xC001, 0x4444, 0xF00D]
+ADC_BOUNDARY = 3000
+DAC_OFFSET = 2777
+TICK_LATENCY = 30
+
+
+def write_run(directory, antennas, seed):
+    random = np.random.default_rng(seed)
+    words = SLOT_CYCLES // 4
+    samples = words // antennas
+    fragment_words = words // check_top.FRAGMENTS
+    rx_delay = [0, 8, 16, 24][:antennas]
+    tx_advance = [0, 2, 4, 6][:antennas]
+    slots = [FIRST_SLOT + j for j in range(SLOTS)]
+
+    length = ADC_BOUNDARY + (SLOTS + 2) * SLOT_SAMPLES
+    adc = random.integers(-12000, 12000, size=(length, 4))
+    with open(os.path.join(directory, "adc.txt"), "w") as handle:
+        for n, row in enumerate(adc):
+            handle.write(f"{n} " + " ".join(f"{v & 0xFFFF:04x}" for v in row) + "\n")
+
+    # uplink from the receive model, each antenna on its own delayed boundaries
+    uplink = np.zeros((SLOTS, words), dtype=np.int64)
+    for a in range(antennas):
+        boundaries = [chain.Boundary(ADC_BOUNDARY + j * SLOT_SAMPLES + rx_delay[a], slot, True,
+                                     FREQUENCIES[j], PHASES[j]) for j, slot in enumerate(slots)]
+        result = chain.rx_chain(antennas, SLOT_CYCLES, adc[:, a], boundaries)
+        for j, slot in enumerate(slots):
+            uplink[j, a::antennas] = result.iq[result.slot == slot][:samples]
+    with open(os.path.join(directory, "uplink.txt"), "w") as handle:
+        for j, slot in enumerate(slots[:-1]):
+            for k in range(check_top.FRAGMENTS):
+                payload = uplink[j, k * fragment_words:(k + 1) * fragment_words]
+                handle.write(f"uplink {slot} {k} {k % 2} 0 " + " ".join(f"{w:08x}" for w in payload)
+                             + "\n")
+
+    # downlink through the model's own gate from prefetch entries; the first slot has none
+    rails = random.integers(-12000, 12000, size=(2, SLOTS, words))
+    downlink = ((rails[1] & 0xFFFF) << 16) | (rails[0] & 0xFFFF)
+    count = 2 * SLOT_SAMPLES + SLOTS * SLOT_SAMPLES
+    dac = np.zeros((count + DAC_OFFSET, 4), dtype=np.int64)
+    for a in range(antennas):
+        entries = []
+        for j, slot in enumerate(slots[1:], start=1):
+            entries.append((0, chain.marker_entry(slot)))
+            for w in downlink[j, a::antennas]:
+                entries.append((0, chain.data_entry(check_top.signed16(w & 0xFFFF),
+                                                    check_top.signed16(w >> 16))))
+        boundaries = [chain.Boundary(SLOT_SAMPLES + j * SLOT_SAMPLES - tx_advance[a], slot, True,
+                                     FREQUENCIES[j], PHASES[j]) for j, slot in enumerate(slots)]
+        result = chain.tx_chain(antennas, SLOT_CYCLES, entries, boundaries, count)
+        dac[DAC_OFFSET:, a] = result.dac
+    with open(os.path.join(directory, "dac.txt"), "w") as handle:
+        for n, row in enumerate(dac):
+            handle.write(f"{n} " + " ".join(f"{v & 0xFFFF:04x}" for v in row) + "\n")
+
+    with open(os.path.join(directory, "ticks.txt"), "w") as handle:
+        for j, slot in enumerate(slots):
+            adc_index = ADC_BOUNDARY + j * SLOT_SAMPLES + TICK_LATENCY
+            dac_index = DAC_OFFSET + SLOT_SAMPLES + j * SLOT_SAMPLES + TICK_LATENCY
+            for port in range(2):
+                handle.write(f"tick {port} {slot} 0 28 0 0 0 0 0 {adc_index} {dac_index} 0\n")
+
+    with open(os.path.join(directory, "schedule.txt"), "w") as handle:
+        handle.write(f"case self_test\nantennas {antennas}\nslot_cycles {SLOT_CYCLES}\n")
+        handle.write(f"timeline 0 {slots[0]}\n")
+        for j, slot in enumerate(slots):
+            expectation = "zero" if j == 0 else "data"
+            handle.write(f"slot {slot} {j} 3 f {FREQUENCIES[j]:08x} {PHASES[j]:04x} "
+                         + " ".join(str(v) for v in rx_delay) + " "
+                         + " ".join(str(v) for v in tx_advance) + " "
+                         + " ".join([expectation] * antennas) + " 1\n")
+            if j:
+                handle.write(f"downlink {slot} " + " ".join(f"{w:08x}" for w in downlink[j]) + "\n")
+
+
+def edit_line(path, match, change):
+    with open(path) as handle:
+        lines = handle.readlines()
+    for n, line in enumerate(lines):
+        if line.startswith(match):
+            lines[n] = change(line)
+            break
+    else:
+        raise ValueError(f"no line starting {match!r} in {path}")
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+
+
+def flip_uplink_word(directory):
+    def change(line):
+        fields = line.split()
+        fields[20] = f"{int(fields[20], 16) ^ 1:08x}"
+        return " ".join(fields) + "\n"
+    edit_line(os.path.join(directory, "uplink.txt"), f"uplink {FIRST_SLOT + 3} 5 ", change)
+
+
+def nudge_dac_sample(directory):
+    index = DAC_OFFSET + 4 * SLOT_SAMPLES + 700
+
+    def change(line):
+        fields = line.split()
+        fields[1] = f"{(int(fields[1], 16) + 1) & 0xFFFF:04x}"
+        return " ".join(fields) + "\n"
+    edit_line(os.path.join(directory, "dac.txt"), f"{index} ", change)
+
+
+def delay_one_dac(directory):
+    path = os.path.join(directory, "dac.txt")
+    rows = [line.split() for line in open(path)]
+    for n in range(len(rows) - 1, 0, -1):
+        rows[n][2] = rows[n - 1][2]
+    with open(path, "w") as handle:
+        handle.writelines(" ".join(row) + "\n" for row in rows)
+
+
+def expect_zero_slot(directory):
+    edit_line(os.path.join(directory, "schedule.txt"), f"slot {FIRST_SLOT + 2} ",
+              lambda line: line.replace(" data", " zero"))
+
+
+def late_tick(directory):
+    def change(line):
+        fields = line.split()
+        fields[10] = str(int(fields[10]) + 200)
+        return " ".join(fields) + "\n"
+    edit_line(os.path.join(directory, "ticks.txt"), f"tick 1 {FIRST_SLOT + 3} ", change)
+
+
+FAULTS = [
+    ("one uplink word flipped", flip_uplink_word),
+    ("one DAC sample off by one LSB", nudge_dac_sample),
+    ("DAC 1 one sample late", delay_one_dac),
+    ("a slot with data expected as zeros", expect_zero_slot),
+    ("a tick 200 samples late", late_tick),
+]
+
+
+def verdict(directory):
+    saved = sys.stdout
+    sys.stdout = open(os.devnull, "w")
+    try:
+        return check_top.Checker(check_top.Run(directory)).check()
+    finally:
+        sys.stdout.close()
+        sys.stdout = saved
+
+
+def main():
+    passed = failed = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        for antennas in (4, 2):
+            clean = os.path.join(scratch, f"clean{antennas}")
+            os.makedirs(clean)
+            write_run(clean, antennas, antennas)
+            cases = [(f"antennas {antennas}: model run accepted", None, True)]
+            cases += [(f"antennas {antennas}: {name} rejected", fault, False) for name, fault in FAULTS]
+            for name, fault, wanted in cases:
+                directory = clean
+                if fault is not None:
+                    directory = os.path.join(scratch, "faulty")
+                    shutil.rmtree(directory, ignore_errors=True)
+                    shutil.copytree(clean, directory)
+                    fault(directory)
+                good = verdict(directory) == wanted
+                passed += good
+                failed += not good
+                print(f"{'PASS' if good else 'FAIL'} {name}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
