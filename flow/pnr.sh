@@ -8,10 +8,14 @@ shift 3
 mkdir -p "$out"
 export PLACEMENT_OUT="$out/placement.csv"
 
-# router1 stalled on this design (runs/full-a-1.md), so router2 is used
+# router1 stalled on this design and the static placer hangs in legalisation with regions, so the
+# floorplanned run (FLOORPLAN=1) uses the heap placer (runs/full-a-1.md)
+placement="--placer static"
+if [ "${FLOORPLAN:-0}" = 1 ]; then placement="--pre-place flow/floorplan.py --placer heap"; fi
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth" --lpf constr/pins.lpf --lpf constr/clocks.lpf \
-  --pre-place flow/floorplan.py --placer heap --router router2 --seed "$seed" "$@" \
+  $placement --router router2 --seed "$seed" "$@" \
   --post-route flow/dump_placement.py \
   --textcfg "$out/qru.config" --report "$out/report.json" --log "$out/pnr.log"
 

@@ -19,12 +19,25 @@ SUITES = [
     ("sram", ["bash", "tb/unit/sram/run.sh"], 900),
     ("downlink", ["bash", "tb/unit/downlink/run.sh"], 900),
     ("uplink", ["bash", "tb/unit/uplink/run.sh"], 900),
+    ("top-level", ["make", "--no-print-directory", "-C", "tb/top", "run-all"], 2400),
     ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300, "exit"),
     ("floorplan-before-review", ["python3", "flow/check_floorplan.py", "--before-review"], 300, "must-fail"),
     ("planted-faults", ["python3", "flow/plant_faults.py", "run", "--ci"], 900),
 ]
 
 COUNT = re.compile(r"^(?:\w+: )?(\d+) passed, (\d+) failed(?:, \d+ skipped)?\s*$")
+FAILED_CASE = re.compile(r"^FAIL (\S+) (\S+)")
+
+
+def known_misses():
+    # each line: suite case reason; a listed case still runs and is reported, but does not fail the run
+    misses = {}
+    if os.path.isfile("tests/known_misses.txt"):
+        for line in open("tests/known_misses.txt"):
+            words = line.split(None, 2)
+            if len(words) >= 3 and not line.startswith("#"):
+                misses[(words[0], words[1])] = words[2].strip()
+    return misses
 
 
 def run(name, command, limit, judge="count"):
@@ -56,7 +69,17 @@ def run(name, command, limit, judge="count"):
     failed = sum(int(match.group(2)) for match in counts)
     if result.returncode != 0 and failed == 0:
         failed = 1
-    return passed, failed, f"exit {result.returncode} ({elapsed:.0f} s)"
+    listed = known_misses()
+    known = []
+    for line in output.splitlines():
+        match = FAILED_CASE.match(line)
+        if match and (name, match.group(2)) in listed:
+            known.append(f"{match.group(1)} {match.group(2)}")
+    note = f"exit {result.returncode} ({elapsed:.0f} s)"
+    if known:
+        failed -= len(known)
+        note += f", known misses: {', '.join(known)}"
+    return passed, failed, note
 
 
 def main():
@@ -69,6 +92,11 @@ def main():
         total_passed += passed
         total_failed += failed
         print(f"{name:20s} {passed:4d} passed {failed:4d} failed  {note}", flush=True)
+    listed = known_misses()
+    if listed:
+        print(f"listed misses, run and reported above but not counted as failures: {len(listed)}")
+        for (suite, case), reason in sorted(listed.items()):
+            print(f"  {suite} {case}: {reason}")
     print(f"{total_passed} passed, {total_failed} failed")
     return 1 if total_failed else 0
 

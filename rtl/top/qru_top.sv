@@ -258,6 +258,7 @@ module qru_top
   assign event_bundle = {slot_event, slot_event_number, slot_event_flags, slot_event_direction,
                          zero_slots_total, default_slots_total, timeline_valid_now};
 
+  (* keep *)
   always_ff @(posedge sys_clock) begin
     uplink_event <= event_bundle;
     downlink_event <= event_bundle;
@@ -304,11 +305,14 @@ module qru_top
     // cycle; both copies of the conv reset release in the same cycle as the strobe's own
     logic rx_strobe_local, tx_strobe_local;
 
+    // kept, because the copies of every chain have equal inputs and would otherwise be merged into one
+    (* keep *)
     always_ff @(posedge conv_clock) begin
       rx_strobe_local <= !rx_reset && !strobe;
       tx_strobe_local <= !tx_reset && !strobe;
     end
 
+    (* keep *)
     always_ff @(posedge conv_clock) begin
       rx_boundary_local <= rx_boundary[a] && !rx_reset;
       rx_enable_local <= rx_enable[a];
