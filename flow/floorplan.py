@@ -4,14 +4,29 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
-from floorplan_regions import REGIONS, unit_region
+from floorplan_regions import REGIONS, chain_region, chain_stripes, unit_region
 
 # flip-flops are left free: the packer clusters them with the logic cells they belong to, and a region on a
 # cluster member that differs from its root's makes the cluster unplaceable
 FIXED = ("TRELLIS_IO", "EHXPLLL", "DCCA", "ECLKSYNCB", "CLKDIVF", "IOLOGIC", "SIOLOGIC", "DELAYF", "DELAYG",
          "TRELLIS_ECLKBUF", "TRELLIS_FF")
 
-for name, rectangles in REGIONS.items():
+chains = set()
+for name, cell in ctx.cells:
+    if name.startswith("chain["):
+        chains.add(name[:name.index("]")])
+antennas = len(chains)
+regions = dict(REGIONS)
+if os.environ.get("CHAIN_STRIPES", "1") == "1" and antennas:
+    regions.update(chain_stripes(antennas))
+
+
+def region_of(cell_name):
+    stripe = chain_region(cell_name) if "chain0_rx" in regions else None
+    return stripe or unit_region(cell_name)
+
+
+for name, rectangles in regions.items():
     x0, y0, x1, y1 = rectangles[0]
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
     for extra in rectangles[1:]:
@@ -51,7 +66,7 @@ for name, nets in neighbours.items():
     for net in nets:
         # the chain's operands come from its unit's own logic
         if net.driver.cell is not None:
-            region = unit_region(net.driver.cell.name)
+            region = region_of(net.driver.cell.name)
             if region:
                 votes[find(name)][region] += 1
 
@@ -63,7 +78,7 @@ for name, cell in ctx.cells:
         counter = votes.get(find(name))
         region = counter.most_common(1)[0][0] if counter else None
     else:
-        region = unit_region(name)
+        region = region_of(name)
     if region:
         ctx.constrainCellToRegion(name, region)
         placed[region] += 1

@@ -56,6 +56,34 @@ GROWTH = {"dsp": 1.10 * 1.15}
 SPARE = 1.15
 
 
+# inside the dsp region each chain gets a stripe of its own, rx and tx side by side, so that a chain's
+# logic and its local reset and strobe nets stay within about 15 columns
+DSP_STRIPES = (4, 23, 122, 69)
+
+
+def chain_stripes(antennas):
+    x0, y0, x1, y1 = DSP_STRIPES
+    count = 2 * antennas
+    width = (x1 - x0 + 1) // count
+    stripes = {}
+    for index in range(count):
+        left = x0 + index * width
+        right = x1 if index == count - 1 else left + width - 1
+        side = "rx" if index % 2 == 0 else "tx"
+        stripes[f"chain{index // 2}_{side}"] = [(left, y0, right, y1)]
+    return stripes
+
+
+def chain_region(cell_name):
+    """Stripe of a chain cell, or None for cells outside the chains."""
+    if not cell_name.startswith("chain["):
+        return None
+    antenna = cell_name[len("chain["):cell_name.index("]")]
+    rest = cell_name[cell_name.index("]") + 2:]
+    side = "rx" if rest.startswith("rx") else "tx"
+    return f"chain{antenna}_{side}"
+
+
 def contains(region, x, y):
     return any(x0 <= x <= x1 and y0 <= y <= y1 for (x0, y0, x1, y1) in region)
 
