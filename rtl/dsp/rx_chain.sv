@@ -21,13 +21,28 @@ module rx_chain #(
   localparam int WORDS = SLOT_CYCLES / (4 * ANTENNAS);
   localparam int COUNT_BITS = $clog2(WORDS + 1);
 
+  // one reset copy per part, kept apart by the attribute, so that no single reset net spans the chain;
+  // every part sees the same one-cycle delay
+  logic nco_reset;
+  logic mixer_reset;
+  logic gate_reset;
+  logic [STAGES-1:0] stage_reset;
+
+  (* keep *)
+  always_ff @(posedge clock) begin
+    nco_reset <= reset;
+    mixer_reset <= reset;
+    gate_reset <= reset;
+    stage_reset <= {STAGES{reset}};
+  end
+
   // nco, loaded on the boundary strobe
   logic               cosine_valid;
   logic signed [15:0] trig;
 
   nco oscillator (
     .clock          (clock),
-    .reset          (reset),
+    .reset          (nco_reset),
     .sample_valid   (strobe),
     .load           (boundary),
     .load_frequency (boundary_frequency),
@@ -50,7 +65,7 @@ module rx_chain #(
   assign rounded = product + 36'sd8192;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (mixer_reset) begin
       valid_line <= '0;
       first_line <= '0;
       sample_new <= '0;
@@ -100,7 +115,7 @@ module rx_chain #(
       .OUTPUT_BITS  (BITS)
     ) decimator (
       .clock        (clock),
-      .reset        (reset),
+      .reset        (stage_reset[s]),
       .input_valid  (stage_valid[s]),
       .input_first  (stage_first[s]),
       .input_i      (stage_i[s]),
@@ -125,7 +140,7 @@ module rx_chain #(
   assign word = {stage_q[STAGES][15:0], stage_i[STAGES][15:0]};
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (gate_reset) begin
       pending_slot <= '0;
       pending_enable <= 1'b0;
       slot_enable <= 1'b0;

@@ -22,6 +22,21 @@ module tx_chain #(
   localparam int STAGES = dsp_coefficients_pkg::stage_count(ANTENNAS);
   localparam int PERIOD = 4 * ANTENNAS;
 
+  // one reset copy per part, kept apart by the attribute, so that no single reset net spans the chain;
+  // every part sees the same one-cycle delay
+  logic nco_reset;
+  logic mixer_reset;
+  logic gate_reset;
+  logic [STAGES-1:0] stage_reset;
+
+  (* keep *)
+  always_ff @(posedge clock) begin
+    nco_reset <= reset;
+    mixer_reset <= reset;
+    gate_reset <= reset;
+    stage_reset <= {STAGES{reset}};
+  end
+
   // gate
   logic               gate_valid;
   logic               gate_first;
@@ -33,7 +48,7 @@ module tx_chain #(
     .SLOT_CYCLES (SLOT_CYCLES)
   ) gate (
     .clock            (clock),
-    .reset            (reset),
+    .reset            (gate_reset),
     .boundary         (boundary),
     .boundary_slot    (boundary_slot),
     .boundary_enable  (boundary_enable),
@@ -67,7 +82,7 @@ module tx_chain #(
       .INPUT_PERIOD (PERIOD >> s)
     ) interpolator (
       .clock        (clock),
-      .reset        (reset),
+      .reset        (stage_reset[s]),
       .input_valid  (stage_valid[s]),
       .input_first  (stage_first[s]),
       .input_i      (stage_i[s]),
@@ -84,7 +99,7 @@ module tx_chain #(
   logic [15:0] pending_phase;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (nco_reset) begin
       pending_frequency <= '0;
       pending_phase <= '0;
     end else if (boundary) begin
@@ -97,7 +112,7 @@ module tx_chain #(
 
   nco oscillator (
     .clock          (clock),
-    .reset          (reset),
+    .reset          (nco_reset),
     .sample_valid   (stage_valid[STAGES]),
     .load           (stage_first[STAGES]),
     .load_frequency (pending_frequency),
@@ -118,7 +133,7 @@ module tx_chain #(
   logic signed [15:0] mixed;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (mixer_reset) begin
       valid_line <= '0;
       sample_i_new <= '0;
       sample_q_new <= '0;
