@@ -225,3 +225,79 @@ dac_frame_clock[3:0]   out pin    frame clocks, to the ``dac_clock`` pins
 started                out dac    the reader has started
 underflow              out dac    sticky, a fetch found the crossing empty
 ====================== === ====== =============================================
+
+Routed checks
+-------------
+
+nextpnr-ecp5 0.11.1 times setup only and ignores ``set_false_path``, so hold and the clock crossings are checked by two scripts of the project on the routed design. Both read the routed netlist and the SDF written by the same nextpnr run, which therefore needs ``--write routed.json --sdf routed.sdf`` in addition to the usual options (``--sdf-cvc`` must not be given, because it changes the name format). Each prints a table with one line per clock or per listed crossing and one more result (every cell timed, no unlisted crossing), ends with ``N passed, N failed`` and exits with 1 on a failure and 2 on an input it cannot use.
+
+.. code-block:: sh
+
+   python3 flow/check_hold.py routed.json routed.sdf
+   python3 flow/check_crossings.py routed.json routed.sdf flow/crossings.csv
+
+The SDF must describe exactly the cells and connections of the netlist, and every line of it must be understood. A truncated file or a connection without a routed delay stops both checks. A cell type or a register pin that the SDF gives no figures for, and that is not excluded below with its reason, fails the hold check and stops the crossing check.
+
+Hold
+~~~~
+
+A clock is identified by the root of its tree: a PLL output, a ``CLKDIVF`` output or a clock pin. Clock arrival at a register is the sum of the SDF delays from that root through the ``DCCA`` and edge clock buffers. The check is made for every register input that has a ``SETUPHOLD`` entry in the SDF and is reached from a register of the same clock. These are the fabric flip-flops (data, clock enable and set/reset), the write ports of distributed RAM, the ``DP16KD`` ports, the registered ``MULT18X18D`` inputs and the fabric side of the I/O registers. The earliest arrival is found by a shortest-path search over wires and combinational arcs. For each endpoint and in each corner,
+
+``slack = launch clock arrival + clock-to-out + wires + logic - (capture clock arrival + hold)``
+
+with the early figures on the data path and the launch clock and the late figures on the capture clock. The two corners are the minimum and the maximum columns of the SDF triples, and a check is made within one corner only. A negative slack anywhere fails its clock. Paths between different clocks are left to the crossing check.
+
+The following are not timed, and the script carries each reason:
+
+============================================= ===========================================================
+Cell or pin                                   Reason
+============================================= ===========================================================
+``TRELLIS_IO``, ``DELAYF``, ``DELAYG``        pad side of an interface, covered by the interface budgets
+I/O register ``PADDI``, ``IOLDO``, ``IOLTO``  pad side of an interface, covered by the interface budgets
+``EHXPLLL``, ``CLKDIVF``                      roots of the clock trees
+``DCCA``, ``ECLKSYNCB``, ``TRELLIS_ECLKBUF``  part of the clock arrival
+============================================= ===========================================================
+
+The check does not model on-chip variation, and it applies no derate between the launch and the capture clock. nextpnr gives every load of a global clock the same delay from its ``DCCA``, so the clock spread that the check reports is zero and the real skew of the primary clock network is not in the figures. The worst slack is therefore the margin left for that skew and for variation. A register pair on opposite clock edges would be timed as a full-cycle path, which is pessimistic by half a period, because the SDF carries no periods. None exists in the current design.
+
+Crossings
+~~~~~~~~~
+
+Every signal starts at a register output, at the asynchronous read of a distributed RAM (which belongs to the clock of its write port), at a pad (``pin``), at a PLL output such as ``LOCK`` (``pll``) or at a clock net (``clock``). The set of start clocks is carried through wires, LUTs and carry chains to every register input. An input that is reached from a clock other than its own is the end of a crossing, and so is the pad input of every I/O register. A block RAM whose data inputs and outputs are on different clocks is a crossing too.
+
+``flow/crossings.csv`` lists every expected crossing with these columns:
+
+======================== ==========================================================================================
+Column                   Content
+======================== ==========================================================================================
+``crossing``             name
+``source_clock``         clock of the start (root net name, ``pin``, ``pll`` or ``clock``), a shell pattern
+``destination_clock``    clock of the end register, a shell pattern
+``mechanism``            one of the mechanisms below
+``source_instance``      pattern for the start register
+``destination_instance`` pattern for the end register
+``bound_ns``             routed-delay bound of a bounded mechanism, ``-`` for the others
+``note``                 what crosses
+======================== ==========================================================================================
+
+A register is matched by its cell name, by the names of the net it drives and by its RTL source location (for example ``rtl/lib/reset_sync.sv:13.3``), because Yosys names a flip-flop after one of the nets on its output rather than after the register of the RTL. The first row that matches a path is taken, so narrow rows come before broad ones. Every path must match a row and meet the rule of its mechanism, and every row must match at least one path.
+
+=================== ========================================================================================================
+Mechanism           Rule
+=================== ========================================================================================================
+``two_flop``        ends on the data input of a flip-flop whose output net carries ``async_reg``, reached from one start only,
+                    and that flip-flop drives only the data input of one flip-flop of the same clock
+``gray``            as ``two_flop``, and each bit comes straight from a register without logic. Bounded.
+``handshake_data``  ends on the data input of a flip-flop whose clock enable is driven only from the destination clock. Bounded.
+``snapshot_data``   as ``handshake_data``
+``stable_data``     ends on a data input, held stable by the protocol that the note gives. Bounded.
+``reset_sync``      ends on the asynchronous set or reset of a flip-flop in ``reset_sync``
+``memory``          a block RAM or distributed RAM written on one clock and read on the other, behind pointers, a handshake or the slot schedule
+``interface``       a pad into an I/O register, covered by the interface budgets
+=================== ========================================================================================================
+
+For a bounded mechanism the delay of a path runs from the clock pin of the start register to the data input of the end register: clock-to-out, wires and logic, in the slow corner. Skew is the spread of these delays across the registers that load one word (those sharing clock, set/reset and clock enable), taken within each corner. Both must be below the bound, which is one period of the faster of the two clocks. That is 8.000 ns wherever sys or a receive clock takes part and 8.138 ns between conv, dac and ctl, which is never more than the destination period in the crossing table above.
+
+The list follows that table, with three rows that it does not have: the link state from sys into the slot timer, the timer running flag into ctl and the MDIO input. The table's bit clocks of converters 1 to 3 have no row, because the top level leaves ``bit_clock_active`` open and synthesis removes those cells. Yosys can merge ``reset_sync`` instances that share a clock and an input, so one synchronizer may serve several crossings of the table.
+
+The check does not cover signals that end on pins other than register inputs: the edge clock stop, the divider reset, the PLL inputs and the output pads. It does not compute a synchronizer's MTBF, and it does not bound the write-to-read timing inside a RAM, which the pointers and handshakes protect.
