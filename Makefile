@@ -16,7 +16,7 @@ CONSTRAINTS := constr/pins.lpf constr/clocks.lpf $(wildcard flow/floorplan.py)
 SYNTH := $(BUILD)/$(VARIANT)/synth
 PNR := $(BUILD)/$(VARIANT)/seed$(SEED)
 
-.PHONY: all lint test synth pack pnr seeds release model pins clean
+.PHONY: all lint test synth pack pnr seeds release model pins clean ci
 
 all: lint test synth pack
 
@@ -44,10 +44,12 @@ pack: synth
 	  --lpf constr/pins.lpf --lpf constr/clocks.lpf --pack-only --log $(SYNTH)/pack.log
 
 pnr: synth
-	flow/cached.py $(PNR)/stamp $(PNR)/qru.bit,$(PNR)/report.json \
+	flow/cached.py $(PNR)/stamp $(PNR)/qru.bit,$(PNR)/report.json,$(PNR)/routed.json \
 	  --inputs $(SYNTH)/qru.json $(CONSTRAINTS) flow/pnr.sh --key $(SEED) \
 	  -- flow/pnr.sh $(SYNTH)/qru.json $(PNR) $(SEED) $(PNR_OPTIONS)
 	flow/report_pnr.py $(PNR)/report.json $(PNR)/pnr.log
+	python3 flow/check_hold.py $(PNR)/routed.json $(PNR)/routed.sdf
+	python3 flow/check_crossings.py $(PNR)/routed.json $(PNR)/routed.sdf flow/crossings.csv
 
 seeds: synth
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr VARIANT=$(VARIANT) SEED=$$seed & done; wait
@@ -65,13 +67,4 @@ clean:
 FORCE:
 
 ci:
-	mkdir -p $(BUILD)
-	( $(MAKE) --no-print-directory synth pack VARIANT=A > $(BUILD)/ci-synth-A.log 2>&1; echo $$? > $(BUILD)/ci-synth-A.rc ) & \
-	( $(MAKE) --no-print-directory synth pack VARIANT=B > $(BUILD)/ci-synth-B.log 2>&1; echo $$? > $(BUILD)/ci-synth-B.rc ) & \
-	$(MAKE) --no-print-directory lint; lint=$$?; \
-	flow/run_tests.py; tests=$$?; \
-	wait; \
-	for v in A B; do echo "== synthesis and packing, variant $$v"; tail -n 12 $(BUILD)/ci-synth-$$v.log; done; \
-	synth=$$(( $$(cat $(BUILD)/ci-synth-A.rc) + $$(cat $(BUILD)/ci-synth-B.rc) )); \
-	echo "lint exit $$lint, tests exit $$tests, synthesis and packing exit $$synth"; \
-	test $$lint -eq 0 -a $$tests -eq 0 -a $$synth -eq 0
+	flow/ci.sh

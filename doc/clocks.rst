@@ -133,13 +133,17 @@ FIFO and handshake peer resets    each side       reset synchronizers inside the
 Uplink buffer data                conv, sys       dual-clock EBRs, read after the slot-complete handshake   8.0 ns on the handshake data
 Slot event bundle (ticks)         conv, sys       ``handshake_sync``                                        8.0 ns
 Timer running                     conv, sys       two-flop synchronizer                                     none
+Timer running                     conv, ctl       two-flop synchronizer, beside the status snapshot         none
+Conv counters (zero, default)     conv, sys       ``snapshot_sync``, totals kept in sys                     8.0 ns
+Link state for the TX gates       sys, conv       two-flop synchronizer per port                            none
+MDIO input                        pin, ctl        two-flop synchronizer                                     none
 Prefetch data, per antenna        sys, conv       ``async_fifo`` 36 x 512, Gray pointers                    8.1 ns into conv, 8.0 ns into sys
 Look-ahead table                  sys, conv       dual-clock table, read only two or more slots ahead       8.1 ns
 Receive data, per port            rx, sys         dual-clock FIFO, Gray pointers                            8.0 ns each way
 In-band link status               rx, sys         two-flop synchronizer                                     none
 Receive clock monitor and reset   rx, sys         toggle into sys, reset synchronizer into rx               none
 Configuration                     ctl, conv/sys   ``snapshot_sync``                                         8.1 ns into conv, 8.0 ns into sys
-Status and counters               conv/sys, ctl   ``snapshot_sync``                                         20 ns
+Status and counters               conv/sys, ctl   ``snapshot_sync``                                         8.0 ns (one period of the faster clock)
 DAC started                       dac, ctl        two-flop synchronizer                                     none
 1PPS                              pin, conv/ctl   two-flop synchronizer and edge detect                     none
 SPI                               pins, ctl       two-flop synchronizers                                    none
@@ -149,7 +153,7 @@ Domain hold                       ctl, conv/dac   registered hold into a reset s
 Edge clock stop, divider reset    ctl, cells      registered, steps at least 4 ctl cycles apart             none
 Board reset and system PLL lock   pin, sys/ctl    reset synchronizers                                       none
 ADC lanes                         pins, conv      DELAYF and IDDRX2F, trained per converter                 none in the fabric
-Bit clocks of converters 1 to 3   pins, conv      sampled as data, activity only                            none
+Bit clocks of converters 1 to 3   pins            received, unused (their activity output is left open)     none
 DAC lanes and frame clocks        dac, pins       ODDRX2F                                                   none in the fabric
 ================================= =============== ========================================================= ==================================
 

@@ -16,7 +16,7 @@ if [ "${FLOORPLAN:-0}" = 1 ]; then placement="--pre-place flow/floorplan.py --pl
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth" --lpf constr/pins.lpf --lpf constr/clocks.lpf \
   $placement --router router2 --seed "$seed" "$@" \
-  --post-route flow/dump_placement.py \
+  --post-route flow/dump_placement.py --write "$out/routed.json" --sdf "$out/routed.sdf" \
   --textcfg "$out/qru.config" --report "$out/report.json" --log "$out/pnr.log"
 
 python3 flow/placement_picture.py "$out/placement.csv" "$out/placement.png"
