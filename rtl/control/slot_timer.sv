@@ -115,9 +115,11 @@ module slot_timer
 
   assign table_address = slot_following[3:0];
 
-  // cycles one before each chain's boundary, latched with the settings two cycles before the nominal boundary
+  // cycles one before each chain's boundary. receive points are latched with the settings two cycles before
+  // the nominal boundary, transmit points at it
   logic [CYCLE_BITS-1:0] rx_point [ANTENNAS];
   logic [CYCLE_BITS-1:0] tx_point [ANTENNAS];
+  logic [CYCLE_BITS-1:0] tx_point_next [ANTENNAS];
   logic handover;
   logic [SLOT_BITS-1:0] rx_slot_held;
   logic [SLOT_BITS-1:0] tx_slot_held;
@@ -152,6 +154,7 @@ module slot_timer
       for (int a = 0; a < ANTENNAS; a++) begin
         rx_point[a] <= '0;
         tx_point[a] <= '0;
+        tx_point_next[a] <= '0;
       end
       default_slots <= '0;
       next_pps_slot <= '0;
@@ -164,9 +167,19 @@ module slot_timer
       if (start_now || handover)
         for (int a = 0; a < ANTENNAS; a++) begin
           rx_point[a] <= early_point((CYCLE_BITS+1)'({rx_delay[9*a+:9], 1'b0}));
+          tx_point_next[a] <= early_point((tx_advance[9*a+:9] == '0) ? '0
+                            : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({tx_advance[9*a+:9], 1'b0}));
+        end
+
+      // a transmit point at zero advance is the last cycle, still ahead at the handover, so new transmit
+      // points wait for the nominal boundary. taken at the handover, a change of advance from zero lost that
+      // boundary and a change to zero sent it twice.
+      for (int a = 0; a < ANTENNAS; a++)
+        if (start_now)
           tx_point[a] <= early_point((tx_advance[9*a+:9] == '0) ? '0
                        : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({tx_advance[9*a+:9], 1'b0}));
-        end
+        else if (running && last_cycle)
+          tx_point[a] <= tx_point_next[a];
 
       if (start_now) begin
         running <= 1'b1;
@@ -186,7 +199,12 @@ module slot_timer
         next_pps_slot <= slot_add(start_number, SLOTS_PER_PPS);
       end else if (running && !enable) begin
         running <= 1'b0;
-      end else if (running) begin
+      end else if (!running) begin
+        rx_slot_held <= start_number;
+        rx_config_held <= default_config;
+        tx_slot_held <= start_number;
+        tx_config_held <= default_config;
+      end else begin
         cycle <= last_cycle ? '0 : cycle + 1'b1;
 
         if (fetch_apply) begin
@@ -220,12 +238,12 @@ module slot_timer
       end
     end
 
-  // chain boundaries and their buses; in the start cycle the buses show the start slot
+  // chain boundaries and their buses; while stopped the buses already hold the start slot
   always_comb begin
-    rx_slot = start_now ? start_number : rx_slot_held;
-    rx_config = start_now ? default_config : rx_config_held;
-    tx_slot = start_now ? start_number : tx_slot_held;
-    tx_config = start_now ? default_config : tx_config_held;
+    rx_slot = rx_slot_held;
+    rx_config = rx_config_held;
+    tx_slot = tx_slot_held;
+    tx_config = tx_config_held;
     for (int a = 0; a < ANTENNAS; a++) begin
       rx_boundary[a] = (running && enable && cycle == rx_point[a]) || (start_now && rx_delay[9*a+:9] == '0);
       tx_boundary[a] = (running && enable && cycle == tx_point[a]) || (start_now && tx_advance[9*a+:9] == '0);
@@ -247,6 +265,11 @@ module slot_timer
       for (int a = 0; a < ANTENNAS; a++)
         if (tx_boundary[a]) tx_enable_held[a] <= tx_enable[a];
       if (|(tx_slot_zeroed & tx_enable_held)) zeroed_this_slot <= 1'b1;
+
+      // a chain with an advance has no boundary for the first slot of a timeline and sends it as zeros
+      // without a gate decision, so the slot is counted here
+      for (int a = 0; a < ANTENNAS; a++)
+        if (start_now && tx_enable[a] && tx_advance[9*a+:9] != '0) zeroed_this_slot <= 1'b1;
       if (running && cycle == CYCLE_BITS'(16)) begin
         if (zeroed_this_slot || |(tx_slot_zeroed & tx_enable_held)) zero_slots <= zero_slots + 1'b1;
         zeroed_this_slot <= 1'b0;

@@ -431,10 +431,25 @@ module qru_top
   logic [17:0] read_address;
   logic [31:0] read_data;
 
+  // two register stages on each receive stream, which cannot be stalled, so that the receivers can sit
+  // beside the ring and the SRAM controller instead of being pulled towards the MACs
+  logic [10:0] rx0_stream [2];
+  logic [10:0] rx1_stream [2];
+
+  (* keep *)
+  always_ff @(posedge sys_clock) begin
+    rx0_stream[0] <= {rx0_data, rx0_valid, rx0_last, rx0_good};
+    rx1_stream[0] <= {rx1_data, rx1_valid, rx1_last, rx1_good};
+    rx0_stream[1] <= rx0_stream[0];
+    rx1_stream[1] <= rx1_stream[0];
+  end
+
   downlink_engine #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) downlink (
     .sys_clock(sys_clock), .sys_reset(downlink_sys_reset),
-    .rx0_data(rx0_data), .rx0_valid(rx0_valid), .rx0_last(rx0_last), .rx0_good(rx0_good),
-    .rx1_data(rx1_data), .rx1_valid(rx1_valid), .rx1_last(rx1_last), .rx1_good(rx1_good),
+    .rx0_data(rx0_stream[1][10:3]), .rx0_valid(rx0_stream[1][2]), .rx0_last(rx0_stream[1][1]),
+    .rx0_good(rx0_stream[1][0]),
+    .rx1_data(rx1_stream[1][10:3]), .rx1_valid(rx1_stream[1][2]), .rx1_last(rx1_stream[1][1]),
+    .rx1_good(rx1_stream[1][0]),
     .slot_event(downlink_slot_event), .slot_event_number(downlink_slot_number),
     .timeline_valid(downlink_timeline_valid),
     .link_up(link_up), .local_mac(local_mac), .decision_lead(decision_lead),
