@@ -5,6 +5,7 @@ A suite passes only if it exits 0 and prints at least one line 'N passed, N fail
 such line adding to its counts and no failure among them.
 A suite that cannot start, times out or prints no such line counts as one failure.
 """
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -84,14 +85,18 @@ def run(name, command, limit, judge="count"):
 
 def main():
     selected = sys.argv[1:]
+    suites = [suite for suite in SUITES if not selected or suite[0] in selected]
     total_passed = total_failed = 0
-    for name, command, limit, *judge in SUITES:
-        if selected and name not in selected:
-            continue
-        passed, failed, note = run(name, command, limit, *judge)
-        total_passed += passed
-        total_failed += failed
-        print(f"{name:20s} {passed:4d} passed {failed:4d} failed  {note}", flush=True)
+
+    # suites run side by side in their own build folders; results print in the listed order
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        futures = [pool.submit(run, name, command, limit, *judge) for name, command, limit, *judge in suites]
+        for (name, *_), future in zip(suites, futures):
+            passed, failed, note = future.result()
+            total_passed += passed
+            total_failed += failed
+            print(f"{name:24s} {passed:6d} passed {failed:4d} failed  {note}", flush=True)
+
     listed = known_misses()
     if listed:
         print(f"listed misses, run and reported above but not counted as failures: {len(listed)}")
