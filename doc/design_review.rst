@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. The status column says whether the covering test has been run on the design and passed. No requirement was eased.
+The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). No requirement was eased.
 
 The package bonds only 27 pins on the bottom edge and 13 of them are configuration pins, so the SRAM cannot sit on the bottom edge alone. This was known before the review and is recorded in the pin and bank plan.
 
@@ -20,94 +20,94 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - high
      - A slot-start flag travels with the first sample through every stage. The TX NCO loads when the flag reaches the mixer and the RX gate opens when it leaves the last decimator.
      - RX and TX unit tests, adjacent slots with different NCO words, exact compare; top-level case 3
-     - open
+     - passing (DSP unit cases, top-level ``nco_switch``)
    * - R2
      - At receive delay 0 the slot-complete event comes about 14 cycles before the tick request. Two 61.9 us fragments start first and the tick leaves 62 us late in every slot.
      - medium
      - Uplink of slot n starts at the later of slot n complete and the tick of slot n+1 queued on both MACs. A pending tick always goes first at a frame boundary.
      - top-level case 4
-     - open
+     - passing (``tick_timing``)
    * - R3
      - With shared IQ-rate strobes the effective transmit advance is 16 x floor(advance/16) cycles, so two DACs whose paths differ by two samples (33 ns) stay 26 degrees apart at the band edge.
      - medium
      - Each chain derives every strobe from its own boundary, which the timer shifts in steps of one converter sample.
      - RX and TX unit tests with boundaries 2 cycles apart
-     - open
+     - passing (DSP unit offset cases)
    * - R4
      - In variant A both frame streams run in step, and fragments 2i and 2i+1 read the same EBR for 128 words in each pair. 512 reads per slot collide and corrupt data silently.
      - medium
      - Stream 0 reads on even sys cycles and stream 1 on odd ones. Each needs one word every 4 cycles.
      - top-level case 4, both ports active, bit-exact uplink compare
-     - open
+     - passing (``normal``, ``tick_timing``)
    * - R5
      - 2,000 slots per second is 0 mod 16, so after a converter clock outage the restarted timer maps new slots onto ring entries whose bits and decided flags survived in sys. Stale IQ is sent and fresh fragments are dropped as duplicates. Full slot tags do not help, because an outage of 256 s repeats them.
      - high
      - The restart clears every bitmap, decided flag and look-ahead entry, aborts the reader and empties the prefetch FIFOs. Nothing is accepted until the new slot number arrives, and the first slot after a restart is sent as zeros and counted.
      - Murphi message model; top-level case 9
-     - open
+     - passing (Murphi model, ``conv_restart``)
    * - R6
      - The slot buffers' 60 EBRs do not fit row 22 (52 sites) together with the MAC FIFOs, the tables and part of the packet engine.
      - high
      - Slot buffers and crossbar go to EBR rows 70 and 82 beside the RX write side. Only the two frame streams climb to the MACs, registered about every 12 rows.
      - floorplan budget check (must fail on the old plan); constrained placement of both variants
-     - open
+     - check passing; placement in the regions not achieved (runs/floorplan-a.md)
    * - R7
      - Multiplier rows 34 and 58 give 104 sites against 115 needed for variant A with 15% margin, and the later gain change pushes A to at least 108.
      - high
      - The DSP region is rows 23 to 69 plus a notch of rows 10 to 22 over columns 31 to 86, which holds 128 multipliers and about 46,500 LUT sites.
      - floorplan budget check with the base and the later budgets; placement of both variants
-     - open
+     - check passing; placement in the regions not achieved (runs/floorplan-a.md)
    * - R8
      - The unit timing target for conv was below a third above 122.88 MHz (163.84 MHz). The carrier rows used 15 kHz numerology although 0.5 ms slots imply 30 kHz. A 36-bit prefetch FIFO cannot carry SRAM parity and the marker.
      - low
      - Units are timed at 164 MHz. The filters are held to the wider 15 kHz occupied band, which contains the 30 kHz one. Parity is checked at the SRAM read, and the FIFO carries data, marker and an error flag.
      - out-of-context timing records; model figures for both bands
-     - open
+     - passing (unit timing records, model figures)
    * - R9
      - A frame with a good header checksum and FCS but fragment index 8, a short or long payload, or slot 25 writes into a neighbouring fragment or slot, or sets a bit over stale words, and the slot is sent as complete.
      - high
      - Only known type and version, slot at most 19, SFN at most 1023, index at most 7, count 8 and length equal to the fragment size and to the received length are accepted. The complete bit is set only after every word was written and the FCS is good.
      - top-level case 5, one frame per bad field
-     - open
+     - passing (``acceptance``)
    * - R10
      - Copy A of a fragment arrives on port 0 and copy B on port 1 10 us later while the bit is still clear. A commits, B overwrites every word and then fails its FCS, and corrupted IQ is sent as complete.
      - high
      - A per-fragment in-flight bit is set when the header is accepted and cleared by a bad FCS. A fragment that is complete or in flight is dropped before any write.
      - Murphi message and pipeline models; top-level case 6
-     - open
+     - passing (Murphi models, ``duplicates``)
    * - R11
      - An asynchronous reset of one side of a handshake returns its toggle to 0, and after an odd number of events the other side sees a false edge: a false tick and uplink slot. A timed-out register write is carried out after the target recovers.
      - high
      - Both toggles are cleared while either side is in reset and events count only after both sides are released (rtl/lib handshake_sync). Configuration is held in ctl and copied by snapshot, so no single register access crosses into a domain and none can be replayed.
      - top-level case 10
-     - open
+     - passing (``resets``)
    * - R12
      - A PHY that stops RXC freezes its in-band status at up. Slots are sent as complete for seconds and uplink fragments go uncounted into the dead port.
      - medium
      - A port is up only with in-band status up and a sys-side monitor that sees its receive clock toggle. 1 us without toggles marks it down and resets its rx domain.
      - top-level case 8
-     - open
+     - passing (``link_loss``)
    * - S1
      - The board controller raises antenna 0's transmit advance from 0 to 8 converter samples. That slot is 16 cycles short and one word is left over, so the next head is not the marker. A gate that stops reading stalls the shared reader and starves every antenna, and one that reads a full slot stays one word out of step for ever. A late marker without a slot number plays its data one slot late from then on.
      - high
      - The marker carries the slot number. On any mismatch the gate sends zeros for that slot and discards entries until a marker of a coming slot is at the head. A marker for the current slot met while discarding is late and is discarded with its data.
      - TX unit test with a stale word and a late marker; top-level case 11
-     - open
+     - passing (TX unit stale word case, ``tx_advance``)
    * - S2
      - A converter clock loss resets the conv domain, which held the transmit advance, receive delay and default slot configuration. After the automatic restart the chains run with no advance (326 ns late at 20 samples) and the reset NCO settings.
      - high
      - Configuration is held in ctl registers, which a converter clock loss does not reset, and copied to conv after its reset ends. The timer does not start until a fresh copy has arrived.
      - top-level case 12
-     - open
+     - passing (``config_retention``)
    * - S3
      - Slot n+1 is complete and both links are up at the decision point. Port 1 goes down 10 us later, yet the gate finds a valid marker and sends the full slot uncounted. About 13% of link failures fall in this window.
      - medium
      - Link state is synchronized into conv and checked by every TX gate at its own boundary. A gate that sees a link down sends zeros, discards that slot's words and the slot is counted.
      - TX unit test with link_up low; top-level case 8
-     - open
+     - passing (TX unit link case, ``link_loss``)
    * - S4
      - A converter sample takes two conv cycles. A timer started on the cycle after an asynchronous PPS edge puts every chain strobe on the wrong cycle about half the time, and delay steps of two cycles never correct it.
      - medium
      - The timer starts in the cycle before a converter strobe, so cycle 0 of every slot and every chain boundary fall on the strobe phase that the converter I/O uses. The DAC gearing takes its phase from its own crossing and does not depend on the PPS.
      - top-level case 2 with PPS edges on both cycle phases
-     - open
+     - passing for a PPS start (``pps_wrap``); the edge in both cycle phases is not set up by a case
