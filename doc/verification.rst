@@ -31,6 +31,12 @@ ring size in words                  12,288         245,760
 Times that the cases scale from the full-size figures are scaled by 25/500. The overlap of two
 duplicate copies becomes 0.5 us and the link outage 100 us.
 
+The frame headers do not shrink with the payload. A short fragment takes 438 byte times (3.5 us)
+on the wire, so one port carries only seven of the eight fragments of a slot (28.0 us per 25 us
+slot), where a full-length slot fits on one port (495 us per 500 us slot). While the host sends
+every fragment on one port after a link loss, that port falls behind by about 3 us per slot and
+fragments can reach the engine after the decision of their slot.
+
 Testbench
 ---------
 
@@ -43,9 +49,10 @@ Model                        Behaviour
 ``clock_source``             25 MHz oscillator, +30 ppm, drifting 0.05 ppm/us between -60 and
                              +60 ppm
 ``adc_source``               bit clocks at 245.76 MHz DDR, -15 ppm, the four frame clocks and
-                             eight lanes with skews of 90, 170 or 250 ps. Converter c sends a
-                             tone plus uniform noise from ``tests/cases/top/adc_tones.txt``.
-                             Unfitted converters of variant B send random words.
+                             eight lanes with skews of 90, 170 or 250 ps, or half a bit in the
+                             zero-delay build. Converter c sends a tone plus uniform noise from
+                             ``tests/cases/top/adc_tones.txt``. Unfitted converters of variant
+                             B send random words.
 ``dac_sink``                 decodes each DAC sample from the rising edge of ``dac_clock[0]``,
                              checks that every frame clock reads 11110000 and that unfitted DACs
                              send zeros
@@ -56,11 +63,12 @@ Model                        Behaviour
                              seven-byte preamble, SFD, FCS, TX_ER and a gap of 12 byte times.
 ``sram_model``               256K x 36 pipelined no-turnaround SRAM. Inputs are taken just
                              before the rising edge. Read data of the address taken at edge k
-                             is driven from 3.4 ns after edge k+1 until 1.5 ns after edge k+2,
-                             with noise in between. Write data is taken at edge k+2, byte writes
-                             with the address. It flags a burst continue without a load, any
-                             access above the ring and any byte written with bad parity.
-SPI master                   mode 0 at 12.5 MHz, frame format of the interface specification
+                             is driven from 6 ns after edge k+1 until 3 ns after edge k+2, with
+                             noise from 3 ns after edge k+1. Write data is taken at edge k+2,
+                             byte writes with the address. It flags a burst continue without a
+                             load, any access above the ring and any byte written with bad
+                             parity.
+SPI master                   mode 0 at 5 MHz, frame format of the interface specification
 1PPS                         derived from the ADC clock offset, 20 us high
 host                         sends, on the tick of slot n, the control packet for n+3 (and n+2
                              on the first tick of a timeline) and the downlink fragments of
@@ -103,6 +111,20 @@ uplink slot of a timeline and the last DAC slot of a timeline are not compared, 
 history or their end is cut by the start or stop. A slot that may legitimately go out either as
 data or as zeros is tried both ways, and one of them must match exactly.
 
+The receive boundary of slot m uses the delay latched at the nominal boundary of m. The transmit
+boundary of slot m comes before that nominal boundary, so it uses the advance latched at the
+nominal boundary of m − 1. The schedule records both per slot.
+
+A slot is expected as data when all eight fragments were sent, both links were up and its
+configuration enables the antenna. The testbench cannot see the decision, so it bounds its time
+from the ticks. The decision for slot m is taken DECISION_LEAD sys cycles before the boundary of
+m as sys sees it. That is at most (sys cycles per slot − DECISION_LEAD) sys cycles after the
+tick of m − 1 and at most 2 us earlier than that. A fragment counts as complete at most 1 us
+after its last byte leaves the PHY model. A slot whose last fragment leaves after the latest
+decision time is expected as zeros, and one whose last fragment leaves less than 3 us before it
+may go out either way. The simulation log names every such slot, and the zero-slot counter is
+checked against the same expectations.
+
 ``tb/top/test_check_top.py`` checks the checker. It builds a run from the model itself, which
 must pass, and five copies with one fault each (an uplink word, a DAC sample, one DAC late by a
 sample, a data slot expected as zeros, a late tick), which must all fail.
@@ -115,15 +137,54 @@ and the variant's cases three at a time, and ends with a line ``N passed, N fail
 non-zero on any failure. Variant A runs all twelve cases. Variant B runs the six whose data path
 differs between the variants (``normal``, ``nco_switch``, ``tick_timing``, ``acceptance``,
 ``conv_restart``, ``tx_advance``). ``make -C tb/top run-all`` builds both variants and runs their
-cases in one pool with one summary. ``full`` runs the normal and converter restart cases with
-full-length slots and is kept outside CI. Run folders are kept under ``build/tb_top``, one per
-variant and case. ``PLUSARGS=+spi_khz=6250`` halves the SPI clock for diagnosis.
+cases in one pool with one summary, the cases with the longest time limit first. ``full`` runs
+the normal and converter restart cases with full-length slots and is kept outside CI. Run
+folders are kept under ``build/tb_top``, one per variant, delay build and case (for example
+``build/tb_top/antennas4_slot3072_zero/normal``). ``PLUSARGS=+spi_khz=2500`` halves the SPI
+clock for diagnosis.
 
-On the shared machine a build took 85 s. A case took 35 s to 150 s, and the simulator ran at
-about 10 us of simulated time per second, most of it spent in the scheduling of the primitive
-models' delays. Both variants took about 14 minutes in all (two builds, 7.8 minutes for the
-cases of variant A and 3.5 minutes for those of variant B), which is above the 10 minutes
-aimed at for CI.
+Delay cells
+~~~~~~~~~~~
+
+Each ADC lane passes through a DELAYF before its IDDRX2F. The transport-delay model in
+``tb/prims`` gives every delayed lane edge its own event time, and Verilator evaluates the whole
+design at each event time, so these cells set the speed of the testbench. ``DELAY_CELLS``
+selects one of two builds.
+
+========= ========================================================================================
+Build     Contents
+========= ========================================================================================
+``zero``  The default and the CI build. ``tb/top/zero_delay/DELAYF.sv`` moves its tap as the timed
+          model does, but its output follows its input at once. ``ZERO_DELAY_CELLS`` is defined,
+          and ``adc_source`` changes every lane and frame clock half a bit after the bit clock
+          edge, so the ECLK edges sample each bit in its middle.
+``timed`` The DELAYF model of ``tb/prims`` and lane skews of 90, 170 and 250 ps.
+========= ========================================================================================
+
+Both builds capture each ADC bit on the same ECLK edge. In every case of both variants the ADC,
+uplink, DAC, tick and schedule logs of the two builds are byte for byte the same, tick times in
+picoseconds included. The SRAM data inputs keep their timed DELAYG of 80 taps in both builds,
+because the read window of the SRAM model is placed against it. A queue model of DELAYG was
+tried in its place and made no measurable difference.
+
+The zero-delay build leaves out the lane skews and the delays themselves. This costs no check at
+this level, because the primitive models have no setup or hold window. In both builds every tap
+captures the same bits, and training settles on tap 64 on every converter. The delay search
+against skew and jitter is checked only by the converter I/O unit test (``tb/unit/io``). ``make
+-C tb/top run-all DELAY_CELLS=timed`` runs the suite with the timed cells and is kept outside CI.
+
+The figures below come from one ``run-all`` in each build on the shared machine, with a load
+average of 6 to 15 from other jobs.
+
+======================================== ================ ================
+Figure                                   ``timed``        ``zero``
+======================================== ================ ================
+build of one variant                     89 to 94 s       85 to 89 s
+simulation speed                         9 to 11 us/s     17 to 26 us/s
+``normal``, variant A                    120 s            55 s
+longest case (``conv_restart``, A)       145 s            81 s
+``run-all``, both variants               12 min 48 s      7 min 38 s
+======================================== ================ ================
 
 Cases
 -----
@@ -163,7 +224,8 @@ Case                 What it does and checks                                    
                      fails over. Link flag, zeros, drop counts, clean frames after.
                      Port 0 then fails after the decision of the next slot (decision
                      lead 1,200) and stays down across its boundary, which must give a
-                     zero slot.
+                     zero slot. Slots of the failover are judged by the arrival time
+                     of their fragments.
 ``conv_restart``     Three complete slots queued, ADC clock stopped after three slot    R5, R11
                      events for 30 us, timer restarts on the next PPS at slot + 16
                      (same ring index). Resumed flag in the first tick only, first slot
@@ -172,14 +234,19 @@ Case                 What it does and checks                                    
 ``config_retention`` Delays, advances and default slot set, ADC clock stopped before    R11
                      the start, some of them written while it is stopped. Readback,
                      then a PPS start whose default-configured slots must match the
-                     model with those settings.
+                     model with those settings. The first slot counts as zeros,
+                     although no chain has a boundary for it.
 ``resets``           Port 1 receive clock stopped for 3 us after an odd and an even     R11
                      number of frames, with the next frame in the first clock cycle.
                      Board reset after an odd and an even number of slots, with an SPI
                      write and a frame starting as reset_n rises. No extra tick, frame
                      or register write.
-``tx_advance``       TX_ADVANCE of antenna 0 goes from 0 to 8 during a slot. The next   R3
-                     slot may be zero, every later slot exact on all antennas.
+``tx_advance``       TX_ADVANCE of antenna 0 goes from 0 to 8 during slot n and back to R3
+                     0 four slots later. Slot n+1 of antenna 0 loses its last 16
+                     cycles, so at the boundary of n+2 its gate finds a data entry at
+                     the head and sends n+2 as zeros, which is counted. Every other
+                     slot is exact on every antenna, the shortened and the lengthened
+                     slot included.
 ==================== ================================================================== ========
 
 The board gives the testbench these ways to reset a domain alone. The conv and dac domains are
@@ -190,58 +257,28 @@ others through ``reset_n``.
 Status
 ------
 
-Each variant's cases were run against the tree as it stood, first as ``make run`` and then with
-the SPI clock halved. No case passes. The checker test passes (12 of 12).
+Both variants were run with ``make -C tb/top run-all`` in the zero-delay build and again with
+``DELAY_CELLS=timed``. The checker test passes (12 of 12).
 
 ==================== ========== ========== ====================================================
-Case                 A          B          First causes
+Case                 A          B          Notes
 ==================== ========== ========== ====================================================
-``normal``           failing    failing    SPI reads at 12.5 MHz, first-tick drops, SRAM reads
-``pps_wrap``         failing    not listed as above, zero slot counted late
-``nco_switch``       failing    failing    SPI, first-tick drops, SRAM reads
-``tick_timing``      failing    failing    SPI, first-tick drops, SRAM reads
-``acceptance``       failing    failing    SPI, first-tick drops, SRAM reads
-``duplicates``       failing    not listed SPI, first-tick drops, SRAM reads
-``incomplete``       failing    not listed SPI, first-tick drops, SRAM reads
-``link_loss``        failing    not listed SPI, first-tick drops, SRAM reads
-``conv_restart``     failing    failing    as above, counters cleared by the restart
-``config_retention`` failing    not listed as above, zero slot counted late
-``resets``           failing    not listed SPI, first-tick drops, SRAM reads
-``tx_advance``       failing    failing    SPI, first-tick drops, SRAM reads
+``normal``           passes     passes
+``pps_wrap``         passes     A only
+``nco_switch``       passes     passes
+``tick_timing``      passes     passes
+``acceptance``       passes     passes
+``duplicates``       passes     A only
+``incomplete``       passes     A only
+``link_loss``        passes     A only     slot 190 of the failover ends within 3 us of its
+                                           decision and goes out as zeros
+``conv_restart``     passes     passes
+``config_retention`` passes     A only
+``resets``           passes     A only
+``tx_advance``       passes     passes
 ==================== ========== ========== ====================================================
 
-At 12.5 MHz every SPI read returns its bits one place late (ID reads 0x28A90000), so every case
-stops at bring-up. With the SPI clock at 6.25 MHz the engine starts, and these faults remain.
-
-============================================================ ==================================
-Observation                                                  Cases
-============================================================ ==================================
-control packets and downlink fragments sent on the first     all
-tick of a timeline are dropped (8 frames and 2 control
-packets at tick n+1), after power-up, a timer start and a
-converter restart alike
-the free-running flag (tick flag 4) is set only in the       all free-running cases
-first tick
-SRAM reads are taken late. With read data valid from 3.4 ns  all, DAC compare
-after edge k+1 to 1.5 ns after edge k+2 the engine counts a
-parity error on most reads (5,084 in ``normal``). With data
-held to the next edge, antenna a received words a+1,
-a+1+N, ... of each slot.
-zero-slot and default-slot counters drop to zero after a     ``conv_restart``
-converter clock loss, though counters are never cleared
-with a 1PPS start a zero slot is counted two ticks later     ``pps_wrap``, ``config_retention``
-instead of one
-============================================================ ==================================
-
-The remaining checks held where these faults left them testable. Uplink IQ matched the model
-exactly on every antenna of both variants in every slot whose settings had arrived, including
-the receive delays of ``tick_timing``. Ticks left 26 to 27 samples (0.43 us) after the boundary
-on both ports at both receive delays. Frame, control and FCS drop counts in ``acceptance``,
-``duplicates`` and ``incomplete`` exceeded the expected values by exactly the first-tick drops.
-Link flags, failover and the zero-slot count after a failed link were as specified in
-``link_loss``, and the board resets in ``resets`` gave no extra tick or register write. The
-full-length runs, the tests on the synthesized netlist, the four-state run and coverage were not
-run.
+The run record ``runs/top-tests.md`` gives the figures and the causes of the earlier failures.
 
 Limitations
 -----------
@@ -372,3 +409,99 @@ A missed fault is either a weakness of its check, which is then improved, or an 
 and a replacement is drawn with a new seed. A ``stuck-at`` fault on the reset value of a register that is reloaded before it is read is often equivalent.
 
 A row whose line is gone or whose fault does not build is removed with ``prune --ids``. The script removes a row only after it has found the line missing in the current tree, or seen the gate reject the fault while accepting the unmodified tree. It refuses every other row. A replacement must then be drawn.
+
+Release checks
+==============
+
+A release is judged by ``make release``, which runs ``flow/release.sh``. The script clones the current commit of the working repository into a fresh folder, ``/var/cache/quesnel-ru/release/<commit>``, so only committed files take part, and runs every full-size check there. Implementation and simulation run side by side. Synthesis of both variants comes first, then place and route of both variants on seeds 1 to 4, eight nextpnr runs at once by default. The simulation checks run two at a time. ``RELEASE_PNR_JOBS`` and ``RELEASE_SIM_JOBS`` lower these counts on a shared machine. A place and route run that has not finished after two hours is stopped and fails, because router2 can circle without converging on a congested placement (``RELEASE_PNR_LIMIT`` in seconds).
+
+Every check runs even after another has failed. The script writes ``runs/release-<short commit>.md`` in the clone and copies it to ``runs/`` of the working repository. The record has a table of every check with its result and figure, the achieved frequency of every clock on every seed, the utilization, the coverage, the rates and the run times. The script exits with 1 if any judged check failed.
+
+========================= ============================================== ==========================================================
+Check                     Command                                        Passes when
+========================= ============================================== ==========================================================
+flow options              ``grep`` of ``Makefile`` and ``flow/pnr.sh``   neither ``allow-fail`` nor ``allow-unconstrained`` appears
+pins                      ``python3 flow/pinplan.py --check``            it exits with 0
+floorplan                 ``python3 flow/check_floorplan.py``            it exits with 0
+test suites               ``flow/run_tests.py``                          no suite fails
+Murphi models             ``make model``                                 it exits with 0
+synthesis                 ``make synth VARIANT=A`` and ``B``             it exits with 0 and the cell counts fit the device
+place and route, per seed ``flow/pnr.sh`` with ``--write`` and ``--sdf`` nextpnr routes and meets every clock
+clocks, per seed          ``flow/report_pnr.py``                         every clock meets its constraint
+hold, per seed            ``flow/check_hold.py``                         it exits with 0
+crossings, per seed       ``flow/check_crossings.py``                    it exits with 0 on ``flow/crossings.csv``
+bitstream, per seed       ``ecppack`` in ``flow/pnr.sh``                 ``qru.bit`` is written
+four-state run            ``tb/fourstate/run.sh A B``                    no monitored signal is unknown
+coverage                  ``flow/coverage.py``                           line coverage of ``rtl/`` is at least 90%
+gate-level smoke test     ``tb/gate/run.py``                             the case passes on the netlist
+full-length rates         ``tb/rates/run.py``                            every whole slot carries 61,440 bytes each way
+========================= ============================================== ==========================================================
+
+A seed closes a variant when its clocks, hold and crossings all pass. Each variant must close on seed 1, the committed seed, and on at least one of seeds 2 to 4. These two verdicts and the seed 1 bitstream are what count for the place and route runs. Every seed is still reported, including those that fail.
+
+Coverage
+--------
+
+``flow/coverage.py`` builds the top-level testbench for both variants with ``--coverage-line``, using the file lists and Verilator options of ``tb/top/Makefile``, and runs every case listed there through ``tb/top/run_cases.py``, one case per process so that each writes its own coverage file. ``verilator_coverage`` merges the files, and the script counts the lines of ``rtl/`` with at least one hit. It prints every file and the total and fails below 90%. A case that writes no coverage file fails the check. The testbench verdict of each case is printed but does not count here, because the top-level suite judges it.
+
+``rtl/dsp/nco_table.sv`` is left out. It is the generated sine ROM with one case item for each of the 2,048 phase entries, so the entries a run visits follow from the NCO words alone. ``model/test_model.py`` checks the file against its generator and the generator against sine and cosine. A file of ``rtl/`` without any coverage point also fails the check, unless it is a package, exists for synthesis only (the whole file inside ```ifdef SYNTHESIS``) or is structural, with instances and continuous assignments but no process. Verilator gives such files no line coverage points.
+
+``coverage.py --info FILE`` judges an existing lcov file without a run.
+
+Gate-level smoke test
+---------------------
+
+``tb/gate/run.py`` synthesizes ``qru_top`` for variant A with ``SLOT_CYCLES`` = 3,072 and ``SLOTS_PER_PPS`` = 16, the values of the top-level testbench, renames the top ``qru_top_netlist`` and writes it with ``write_verilog -noattr``. ``tb/gate/qru_top_gate.sv`` stands in for ``qru_top`` and stops the run if the testbench asks for other parameters. The testbench is built with Verilator from the file lists of ``tb/top/Makefile`` and runs the ``nco_switch`` case, which is the shortest case that moves data both ways. The case is judged exactly as at RTL level: the simulator exits with 0, the testbench reports a pass and ``tb/top/check_top.py`` reports a pass.
+
+Each cell type of the netlist takes its model from the first of these places that has one:
+
+=========================================== ======================================================================
+Source                                      Cells
+=========================================== ======================================================================
+``tb/gate/``                                ``DP16KD``, ``MULT18X18D``, ``TRELLIS_IO``
+Yosys ``ecp5/cells_sim.v``, read in place   ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
+``tb/prims/``                               ``EHXPLLL``, ``ECLKSYNCB``, ``CLKDIVF``, ``DELAYF``, ``DELAYG``,
+                                            ``IDDRX1F``, ``IDDRX2F``, ``ODDRX1F``, ``ODDRX2F``, ``PDPW16KD``
+=========================================== ======================================================================
+
+``cells_sim.v`` declares ``DP16KD`` only as an empty black box, and its ``TRELLIS_IO`` compares the tristate enable with ``1'bz``, which Verilator cannot lower on the bidirectional SRAM and MDIO pads. The models in ``tb/gate/`` are read first, and Verilator keeps the first declaration of a module. The run fails if any other module is declared twice or if a cell type has no model. The ``DP16KD`` model covers the 9, 18 and 36-bit widths that synthesis uses, and the ``MULT18X18D`` model covers the direct multiply on clock 0 with registered inputs and output. Any other setting stops the simulation.
+
+Synthesis writes every parameter of a primitive, and the ``tb/prims/`` models of ``EHXPLLL`` and ``PDPW16KD`` do not declare the trim settings, the clock muxes and the initial contents. The script removes such a parameter from the netlist only when it holds the default of ``cells_bb.v``, and stops otherwise, so no setting that a model ignores can change the result unseen.
+
+Four-state run
+--------------
+
+``tb/fourstate/run.sh`` runs ``qru_top`` under Icarus Verilog 13 for both variants with ``SLOT_CYCLES`` = 3,072. The stimulus is the 25 MHz oscillator, four converters sending a ramp on their lanes with the frame clock, two PHYs in idle with in-band status up at 1000 Mb/s, and ``reset_n`` released at 2 us. The testbench reads the ID register over SPI, starts the timer free-running, sends one 64-byte frame of a foreign EtherType on each port and stops at 100 us. A small SRAM returns zeros.
+
+Each monitored signal is sampled on the rising edge of its domain clock once that domain's reset has been low for 8 cycles. A reset that is itself unknown counts as held. A signal fails if it is ever X or Z while checked, and it also fails if it was never checked. The data lanes ``dac_data``, ``rgmii0_txd``, ``rgmii1_txd`` and ``sram_dq`` are left out because they carry payload.
+
+====== =====================================================================================================================
+Domain Signals
+====== =====================================================================================================================
+ctl    ``spi_miso``, ``mdc``, ``mdio`` (pulled up), ``phy_reset_n``, the clock monitor status, MDIO start and busy, the timer
+       and PHY reset controls, ``link_up`` in ctl
+sys    ``rgmii*_txc``, ``rgmii*_tx_ctl``, every SRAM control and address pin, ``slot_event``, ``timeline_valid``, ``link_up``,
+       MAC transmit valid and ready, MAC receive valid, last and good, FCS error, underrun and overflow pulses, SRAM write and
+       read handshakes with the parity flag, prefetch write and full
+conv   ``strobe``, ``lanes_trained``, timer running, slot event, look-ahead table address, chain boundaries and enables, link
+       state and zero and error flags of the TX chains, uplink valid and first, DAC started, prefetch read side
+dac    ``dac_clock``
+====== =====================================================================================================================
+
+MAC transmit ``last`` is checked only while ``valid`` is high. It comes from the memory of the uplink stream buffer, which has no reset, and it is unknown while idle until that location is first written.
+
+The run ends with ``N passed, N failed``, one count per signal and variant. The plusarg ``+inject_unknown`` (``FOURSTATE_PLUSARGS=+inject_unknown``) forces the port 0 transmit valid to X for 100 ns, and the run must then fail.
+
+Full-length rates
+-----------------
+
+``tb/rates/run.py`` builds the top-level testbench with ``SLOT_CYCLES`` = 61,440 under a wrapper, ``tb/rates/rate_bench.sv``, which meters every frame at the client side of the two MACs: bytes taken by each MAC transmitter and bytes of each good received frame, FCS excluded. It runs the ``normal`` case for both variants, which starts a timeline and serves ten slots with data both ways on both ports. The meter writes one line per frame with its header fields and times.
+
+For each direction the IQ payload is summed per slot, by the SFN and slot in the header, and per port. The first and the last slot of a run are shown but not judged, because the start and the end of the case cut them short. Every slot in between must carry 30,720 bytes on each port, 61,440 bytes in all, which is 983.04 Mb/s over the 0.5 ms slot, and at least two slots must be judged. The script also gives the rate against wall time, over all IQ bytes that ended between the ticks that bracket the judged slots, as a figure only. A variant passes only if the testbench and the checker pass as well.
+
+``run.py --judge rates.txt`` judges an existing frame log without a run.
+
+Checking the checks
+-------------------
+
+Each check was seen to fail on a bad input: ``coverage.py --info`` on an lcov file with half the lines hit, ``run.py --judge`` on a frame log with one fragment removed, the four-state run with ``+inject_unknown``, the gate-level test on a netlist whose antenna 0 sine table had bit 0 of every row inverted (the checker found no uplink slot of antenna 0 matching the model), and the record of ``release.sh`` on results with a failing hold check on seed 1.

@@ -7,7 +7,11 @@ SLOTS_PER_PPS ?= 16
 JOBS ?= 3
 OPTIMIZE ?= -O1
 BUILD ?= $(REPO)/build/tb_top
-WORK := $(BUILD)/antennas$(ANTENNAS)_slot$(SLOT_CYCLES)
+# zero passes the ADC lanes through their delay cells at once and has the ADC source change its bits
+# mid-bit; timed uses the transport-delay models of tb/prims
+DELAY_CELLS ?= zero
+work = $(BUILD)/antennas$(1)_slot$(SLOT_CYCLES)_$(DELAY_CELLS)
+WORK := $(call work,$(ANTENNAS))
 SIMULATOR := $(WORK)/obj/qru_top_tb
 
 # variant B runs the cases whose data path differs between the variants
@@ -19,6 +23,12 @@ CASES ?= $(CASES_$(ANTENNAS))
 RTL_PACKAGES := $(REPO)/rtl/qru_pkg.sv $(filter-out $(REPO)/rtl/qru_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*_pkg.sv $(REPO)/rtl/*/*_pkg.sv)))
 RTL_SOURCES := $(filter-out %_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*/*.sv)))
 PRIMITIVES := $(sort $(wildcard $(REPO)/tb/prims/*.sv))
+ifeq ($(DELAY_CELLS),zero)
+PRIMITIVES := $(filter-out %/DELAYF.sv,$(PRIMITIVES)) $(HERE)/zero_delay/DELAYF.sv
+DELAY_DEFINE := +define+ZERO_DELAY_CELLS
+else ifneq ($(DELAY_CELLS),timed)
+$(error DELAY_CELLS must be zero or timed, not $(DELAY_CELLS))
+endif
 TESTBENCH := $(HERE)/qru_tb_pkg.sv $(HERE)/clock_source.sv $(HERE)/adc_source.sv $(HERE)/dac_sink.sv \
              $(HERE)/rgmii_phy.sv $(HERE)/sram_model.sv $(HERE)/qru_top_tb.sv
 INCLUDES := $(HERE)/host.svh $(HERE)/cases.svh
@@ -26,7 +36,7 @@ INCLUDES := $(HERE)/host.svh $(HERE)/cases.svh
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN \
                    --top-module qru_top_tb -GANTENNAS=$(ANTENNAS) -GSLOT_CYCLES=$(SLOT_CYCLES) \
                    -GSLOTS_PER_PPS=$(SLOTS_PER_PPS) -I$(HERE) -j $(JOBS) -CFLAGS $(OPTIMIZE) \
-                   --output-split 5000 --output-split-cfuncs 500
+                   --output-split 5000 --output-split-cfuncs 500 $(DELAY_DEFINE)
 
 comma := ,
 empty :=
@@ -55,10 +65,8 @@ run-all:
 	$(MAKE) -f $(HERE)/Makefile build ANTENNAS=2
 	python3 $(HERE)/test_check_top.py
 	python3 $(HERE)/run_cases.py $(RUN_FLAGS) \
-	  --variant $(BUILD)/antennas4_slot$(SLOT_CYCLES)/obj/qru_top_tb $(BUILD)/antennas4_slot$(SLOT_CYCLES) \
-	  $(subst $(space),$(comma),$(strip $(CASES_4))) \
-	  --variant $(BUILD)/antennas2_slot$(SLOT_CYCLES)/obj/qru_top_tb $(BUILD)/antennas2_slot$(SLOT_CYCLES) \
-	  $(subst $(space),$(comma),$(strip $(CASES_2)))
+	  --variant $(call work,4)/obj/qru_top_tb $(call work,4) $(subst $(space),$(comma),$(strip $(CASES_4))) \
+	  --variant $(call work,2)/obj/qru_top_tb $(call work,2) $(subst $(space),$(comma),$(strip $(CASES_2)))
 
 # full-length slots, outside CI
 full:

@@ -115,6 +115,13 @@ module adc_source #(
         frame_bits[c] = bit_number < 4;
       end
       adc_bit_clock = {4{bit_number[0] == 1'b0}};
+`ifdef ZERO_DELAY_CELLS
+      // without input delays the bits change half a bit after the clock edge, so every edge samples the
+      // middle of a bit, and one event time serves all lanes
+      #(0.5e12 / (2.0 * 245.76e6 * (1.0 + ppm * 1.0e-6)));
+      adc_data = lane_bits;
+      adc_frame_clock = frame_bits;
+`else
       for (int group = 0; group < SKEWS; group++) begin
         #(skew_value[group] - (group == 0 ? 0 : skew_value[group-1]));
         for (int lane = 0; lane < 8; lane++)
@@ -122,6 +129,7 @@ module adc_source #(
         for (int c = 0; c < 4; c++)
           if (frame_group[c] == group) adc_frame_clock[c] = frame_bits[c];
       end
+`endif
       bit_number = (bit_number + 1) % 8;
       edge_time = edge_time + 1.0e12 / (2.0 * 245.76e6 * (1.0 + ppm * 1.0e-6));
     end

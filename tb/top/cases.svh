@@ -201,6 +201,7 @@
   task automatic new_epoch();
     epoch_start = slot_sequence.size();
     last_tick_counter = '{0, 0, 0, 0, 0};
+    decision_lead = DEFAULT_LEAD;
     frame_drops_low = 0;
     frame_drops_high = 0;
     control_drops_low = 0;
@@ -562,6 +563,7 @@
     int n, down_ticks;
     bring_up("mixed");
     register_write(REG_DECISION_LEAD, 32'(3 * DEFAULT_LEAD));
+    decision_lead = 3 * DEFAULT_LEAD;
     wait_ready();
     serving = 1;
     start_timer(9, 0, 0);
@@ -726,10 +728,23 @@
     tx_advance[0] = 8;
     applied_tx_advance = tx_advance;
     check(current_slot == n, "TX_ADVANCE write did not finish inside its slot");
-    touch(slot_after(n, 1));
-    for (int a = 0; a < ANTENNAS; a++) plans[slot_after(n, 1)].downlink[a] = EXPECT_EITHER;
-    plans[slot_after(n, 1)].zero_kind = 2;
-    wait_slots(6);
+
+    // the advance is latched at the boundary of n + 1 and moves the transmit boundary of n + 2 16 cycles
+    // earlier, so antenna 0 has not sent the last samples of n + 1 when n + 2 starts. its gate finds a
+    // data entry at the head and sends n + 2 as zeros, which is counted.
+    touch(slot_after(n, 2));
+    plans[slot_after(n, 2)].downlink[0] = EXPECT_ZERO;
+    plans[slot_after(n, 2)].zero_kind = 1;
+    wait_slots(4);
+
+    // back to zero, which lengthens a slot and must not lose one
+    n = current_slot;
+    #(3.0 * MICROSECOND);
+    register_write(REG_TX_ADVANCE, 32'd0);
+    tx_advance[0] = 0;
+    applied_tx_advance = tx_advance;
+    check(current_slot == n, "TX_ADVANCE write did not finish inside its slot");
+    wait_slots(4);
     end_run();
   endtask
 
@@ -864,13 +879,17 @@
 
   function automatic int downlink_expectation(input int m, input int antenna);
     int earlier;
+    int arrival;
     if (plans[m].downlink[antenna] >= 0) return plans[m].downlink[antenna];
     if (!plans[m].complete) return EXPECT_ZERO;
-    if (!plans[m].link_rule) return EXPECT_DATA;
-    if (plans[m].has_flags && !links_up(m)) return EXPECT_ZERO;
-    earlier = previous_slot(m);
-    if (links_up(m) && earlier >= 0 && links_up(earlier)) return EXPECT_DATA;
-    return EXPECT_EITHER;
+    arrival = arrival_class(m);
+    if (arrival == 2) return EXPECT_ZERO;
+    if (plans[m].link_rule) begin
+      if (plans[m].has_flags && !links_up(m)) return EXPECT_ZERO;
+      earlier = previous_slot(m);
+      if (!links_up(m) || earlier < 0 || !links_up(earlier)) return EXPECT_EITHER;
+    end
+    return arrival == 1 ? EXPECT_EITHER : EXPECT_DATA;
   endfunction
 
   function automatic int final_zero_kind(input int m);
@@ -895,6 +914,9 @@
     for (int n = 0; n < slot_sequence.size(); n++) begin
       int m = slot_sequence[n];
       setting_t setting = effective(m);
+      int arrival = arrival_class(m);
+      if (plans[m].complete && arrival != 0)
+        note($sformatf("slot %0d: last fragment %s its decision", m, arrival == 2 ? "after" : "close to"));
       $fwrite(schedule_file, "slot %0d %0d %h %h %h %h", m, n, setting.direction, setting.mask,
               setting.frequency, setting.phase);
       for (int a = 0; a < ANTENNAS; a++) $fwrite(schedule_file, " %0d", plans[m].rx_delay[a]);

@@ -17,6 +17,7 @@
     logic [7:0] flags;
     int rx_delay[4];
     int tx_advance[4];
+    realtime tick_time;
   } slot_plan_t;
 
   typedef struct packed {
@@ -47,6 +48,7 @@
   int tx_advance[4] = '{0, 0, 0, 0};
   int applied_rx_delay[4] = '{0, 0, 0, 0};
   int applied_tx_advance[4] = '{0, 0, 0, 0};
+  int latched_tx_advance[4] = '{0, 0, 0, 0};
 
   // host behaviour
   bit serving = 0;
@@ -84,6 +86,8 @@
   int fcs_maybe[2] = '{0, 0};
 
   bit uplink_seen[int];
+  ethernet_frame slot_frames[int][$];
+  int decision_lead = DEFAULT_LEAD;
   logic [7:0] skip_fragments[int];
   bit incomplete_slots[int];
 
@@ -103,6 +107,7 @@
     plan.seen = 0;
     plan.has_flags = 0;
     plan.flags = 0;
+    plan.tick_time = 0.0;
     for (int a = 0; a < 4; a++) begin
       plan.downlink[a] = -1;
       plan.rx_delay[a] = 0;
@@ -220,7 +225,11 @@
     return header;
   endfunction
 
+  // good copies of downlink fragments, to tell when a slot's data has arrived
   task automatic queue_frame(input int port, input ethernet_frame frame);
+    if (frame.slot >= 0 && frame.fragment >= 0 && frame.data.size() != 0 && !frame.corrupt_fcs
+        && frame.error_byte < 0)
+      slot_frames[frame.slot].push_back(frame);
     if (port == 0) phy0.send_queue.push_back(frame);
     else phy1.send_queue.push_back(frame);
   endtask
@@ -358,12 +367,47 @@
     else fail($sformatf("port %0d: frame type %h", port, frame_type));
   endtask
 
+  // when the last fragment of slot m left the host, against its decision: 0 in time, 1 too close to
+  // tell, 2 late. the decision comes DECISION_LEAD sys cycles before the boundary as sys sees it, the
+  // tick of m - 1 follows that boundary by 0 to 2 us, and a fragment counts up to 1 us after its last byte.
+  localparam realtime TICK_LATENCY_LIMIT = 2.0 * MICROSECOND;
+  localparam realtime COMMIT_LATENCY_LIMIT = 1.0 * MICROSECOND;
+  localparam realtime SYS_PERIOD = 8000.0;
+
+  function automatic int arrival_class(input int m);
+    int previous = slot_after(m, -1);
+    realtime decision_latest, last_end = 0.0;
+    if (!slot_frames.exists(m) || !plans.exists(previous) || plans[previous].tick_time == 0.0) return 0;
+    if (plans[m].tick_time != 0.0 && plans[m].tick_time - plans[previous].tick_time > 1.5 * SLOT_TIME) return 0;
+    decision_latest = plans[previous].tick_time + real'(SYS_SLOT_CYCLES - decision_lead) * SYS_PERIOD;
+    for (int k = 0; k < FRAGMENTS; k++) begin
+      realtime first_end = -1.0;
+      bit queued = 0;
+      foreach (slot_frames[m][n])
+        if (slot_frames[m][n].fragment == k) begin
+          queued = 1;
+          if (slot_frames[m][n].end_time > 0.0
+              && (first_end < 0.0 || slot_frames[m][n].end_time < first_end))
+            first_end = slot_frames[m][n].end_time;
+        end
+      if (queued && first_end < 0.0) return 2;
+      if (first_end > last_end) last_end = first_end;
+    end
+    if (last_end > decision_latest) return 2;
+    if (last_end > decision_latest - TICK_LATENCY_LIMIT - COMMIT_LATENCY_LIMIT) return 1;
+    return 0;
+  endfunction
+
   // zero-slot and default-slot counts the ticks may show, from the plans
   function automatic int zero_kind(input int m);
     setting_t setting = effective(m);
+    int arrival;
     if (plans[m].zero_kind >= 0) return plans[m].zero_kind;
     if (plans[m].link_rule) return 2;
-    return (setting.direction[DIRECTION_DOWNLINK] && !plans[m].complete) ? 1 : 0;
+    if (!setting.direction[DIRECTION_DOWNLINK]) return 0;
+    if (!plans[m].complete) return 1;
+    arrival = arrival_class(m);
+    return arrival == 2 ? 1 : arrival == 1 ? 2 : 0;
   endfunction
 
   task automatic check_counters(input int port, input int m, input logic [31:0] counter[5]);
@@ -458,12 +502,18 @@
         timeline_pending = 0;
         timeline_first.push_back(m);
         $fwrite(schedule_file, "timeline %0d %0d\n", timeline, m);
+        latched_tx_advance = applied_tx_advance;
       end
       slot_sequence.push_back(m);
+
+      // the transmit boundary of slot m comes before its nominal boundary, so it uses the advance latched
+      // at the boundary of slot m - 1
       for (int a = 0; a < 4; a++) begin
         plans[m].rx_delay[a] = applied_rx_delay[a];
-        plans[m].tx_advance[a] = applied_tx_advance[a];
+        plans[m].tx_advance[a] = latched_tx_advance[a];
       end
+      latched_tx_advance = applied_tx_advance;
+      plans[m].tick_time = frame.sfd_time;
       current_slot = m;
       -> slot_started;
     end

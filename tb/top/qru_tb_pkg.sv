@@ -64,6 +64,7 @@ package qru_tb_pkg;
     realtime stop_duration;
     realtime not_before;
     realtime start_time;
+    realtime end_time;
     ethernet_frame follows;
     realtime follow_delay;
     int gap = 12;

@@ -128,8 +128,7 @@ module qru_top_tb;
     $display("%t %s", $realtime, message);
   endtask
 
-  // SPI master, mode 0, at the 12.5 MHz maximum unless told otherwise
-  // 5 MHz, the interface's largest SCK
+  // spi master, mode 0, at 5 MHz, the largest SCK of the interface unless +spi_khz says otherwise
   realtime spi_half = 100000.0;
 
   // register accesses are served one at a time by a single process, which keeps the

@@ -151,6 +151,7 @@ module rgmii_phy #(
         if (wire_bytes.size() == 0) begin
           frames_sent++;
           gap = 0;
+          current.end_time = edge_time + 2.0 * half_period();
         end
       end else begin
         value = {2{1'b1, 2'b10, link_status}};

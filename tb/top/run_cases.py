@@ -78,6 +78,8 @@ def main():
 
     jobs = [(simulator, work, case) for simulator, work, cases in args.variant
             for case in cases.split(",") if case]
+    # the longest cases start first, so that the pool does not end on one of them
+    jobs.sort(key=lambda job: -SIMULATED_LIMIT.get(job[2], DEFAULT_LIMIT))
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for name, passed, detail in pool.map(lambda job: run_case(job, args), jobs):

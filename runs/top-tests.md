@@ -1,0 +1,86 @@
+# Top-level testbench
+
+The suite was run with `make -C tb/top run-all` on the shared machine, three simulations at a time, with other jobs running (load average 6 to 15). The first run used the tree of commit 04480d7 with the timed delay cells, the only build there was then. The final runs used commit 5120a40, which holds the slot timer fix below, together with the testbench changes of this record. They were made once in the zero-delay build, now the default, and once with `DELAY_CELLS=timed`.
+
+## Results
+
+Times are wall-clock seconds per case, including the checker.
+
+| Case | A, 04480d7 | A, zero | A, timed | B, 04480d7 | B, zero | B, timed |
+|---|---|---|---|---|---|---|
+| `normal` | pass, 90 | pass, 55 | pass, 120 | pass, 100 | pass, 44 | pass, 105 |
+| `pps_wrap` | pass, 59 | pass, 33 | pass, 67 | | | |
+| `nco_switch` | pass, 60 | pass, 28 | pass, 60 | pass, 64 | pass, 27 | pass, 71 |
+| `tick_timing` | pass, 112 | pass, 48 | pass, 99 | pass, 102 | pass, 49 | pass, 104 |
+| `acceptance` | pass, 70 | pass, 35 | pass, 67 | pass, 71 | pass, 35 | pass, 75 |
+| `duplicates` | pass, 66 | pass, 33 | pass, 65 | | | |
+| `incomplete` | pass, 82 | pass, 29 | pass, 75 | | | |
+| `link_loss` | fail, 120 | pass, 65 | pass, 122 | | | |
+| `conv_restart` | pass, 144 | pass, 81 | pass, 145 | pass, 115 | pass, 68 | pass, 127 |
+| `config_retention` | fail, 114 | pass, 57 | pass, 125 | | | |
+| `resets` | pass, 122 | pass, 69 | pass, 130 | | | |
+| `tx_advance` | fail, 79 | pass, 35 | pass, 92 | fail, 65 | pass, 35 | pass, 70 |
+| summary | 9 passed, 3 failed | 12 passed | 12 passed | 5 passed, 1 failed | 6 passed | 6 passed |
+
+Variant B runs only the six cases whose data path differs between the variants. The checker test passed 12 of 12 in every run. `tx_advance` now holds two more slots than at 04480d7, for the return of the advance to zero.
+
+| Whole run | 04480d7, timed | final, zero | final, timed |
+|---|---|---|---|
+| `run-all`, both variants | 11 min 50 s | 7 min 38 s | 12 min 48 s |
+| build of one variant | about 70 s | 85 to 89 s | 89 to 94 s |
+| simulation speed | 9 to 12 us/s | 17 to 26 us/s | 9 to 11 us/s |
+
+## tx_advance: a transmit boundary lost when the advance changes
+
+At 04480d7 both variants failed on DAC 0 only, variant A with
+
+```
+ERROR DAC 0: 1682 of 19960 samples differ, first in slot 1004 at sample 1482 of the slot (DAC sample 15242): expected -2062, got -2063
+```
+
+Two faults met in this case. The testbench gave slot m the advance in force at its own tick, but the transmit boundary of m comes before the nominal boundary of m and uses the advance latched at the boundary of m − 1. The engine was wrong as well. The slot timer took new transmit points at the handover, two cycles before the nominal boundary, while a chain without advance has its boundary in the last cycle of the slot. When antenna 0 went from 0 to 8 the boundary of slot 1005 was lost. Antenna 0 sent 1005 as zeros with the NCO still on 1004, and at the boundary of 1006 its gate found the marker of 1005 at the head and sent 1006 as zeros too. A change to zero gave the boundary twice.
+
+`slot_timer` now keeps the new transmit points in `tx_point_next` from the handover and applies them in the last cycle of the slot (in commit 5120a40). The testbench records the advance latched at the boundary before. Slot n+1 is now shortened by 16 cycles, so the gate of antenna 0 meets its last data entry at the boundary of n+2. It then sends n+2 as zeros and counts it, as the gate rules of the DSP chapter require, and the case expects exactly that. The case also sets the advance back to 0 four slots later. With the old timer and the new testbench the case fails at slots 1005 and 1006 and again at 1009, where the boundary came twice. With the fixed timer every other slot matches exactly on every antenna in both variants.
+
+## config_retention: the first slot of a timeline not counted
+
+```
+ERROR port 0 tick 805: zero slots 0, expected 1 to 2
+ERROR ZERO_SLOTS 2, expected 3 to 3
+```
+
+This case starts its timeline with transmit advances of 6, 10, 2 and 4. A chain with an advance has no boundary for the first slot, so it sends that slot as zeros without a gate decision and gives no `slot_zeroed` pulse. ZERO_SLOTS counts a downlink slot that any enabled antenna sent as zeros, so the engine was wrong. `slot_timer` now marks the first slot as zeroed at the start when an enabled chain has an advance. `pps_wrap` and `conv_restart` had passed because antenna 0 had no advance in them.
+
+## link_loss: a fragment in flight at the decision
+
+```
+ERROR DAC 0: 1608 of 41472 samples differ, first in slot 189 at sample 1493 of the slot (DAC sample 22525): expected -727, got -729
+```
+
+The ticks showed slot 190 counted as zeros. A monitor added to a scratch copy of the testbench printed
+
+```
+361835106 DEBUG claim accept 01 slots 190 191 fragments 7 7
+364626971 DEBUG decision slot 190 play 0 all_complete 0 links 1 downlink 1 complete 01111111
+364946956 DEBUG commit 01
+```
+
+Fragment 7 of slot 190 was still arriving on port 0 at the decision and was committed 0.3 us later, so the engine was right to send zeros. The testbench had expected data because both links were up. A short-slot fragment takes 3.5 us on the wire, so one port carries only seven of the eight fragments of a slot, and during the failover port 0 fell behind by about 3 us per slot. At full length one port carries a whole slot.
+
+The testbench now bounds the time of each decision from the tick of the slot before and takes the end of every fragment on the wire from the PHY model. It expects zeros when the last fragment ends after the latest decision time and allows either outcome when it ends within 3 us before it. Slot 190 of `link_loss` was the only slot of any case inside that margin, in both final runs. No slot fell after the latest decision time, so that branch was not exercised.
+
+## Speed
+
+The delay cells of the ADC lanes took most of the time. The transport-delay DELAYF model puts each delayed lane edge at its own event time, and Verilator evaluates the whole design at each one. On `normal` of variant A, in runs side by side, the timed cells took 105 s and a zero-delay DELAYF 71 s, while a queue model of the SRAM DELAYG in place of its per-edge delay took 100 s. On `pps_wrap` the DELAYG queue model gave 30 s against 29 s without it, so the SRAM cells stay timed.
+
+The zero-delay build therefore replaces only DELAYF, with `tb/top/zero_delay/DELAYF.sv`, whose output follows its input, and makes the ADC source change its lanes half a bit after the clock edge, so that every edge samples the middle of a bit. This also removes two of the source's three event times per bit. Folding the 2 ns of the SRAM DELAYG into the SRAM model was tried as well and dropped. The later drive window fought the engine's writes at the pins:
+
+```
+ERROR 3124 SRAM cycles with the data bus fought over
+```
+
+Both builds capture every ADC bit on the same ECLK edge. In the final runs the ADC, uplink, DAC, tick and schedule logs of the two builds were byte for byte the same in all 18 cases, tick times in picoseconds included.
+
+## Not run
+
+The full-length runs (`make -C tb/top full`), coverage, the gate-level smoke test and the four-state run were not run for this record. Neither build exercises the delay search of lane training. A scratch build that printed `lane_status` showed tap 64 on every converter in both, because the models have no setup or hold window and every tap captures the same bits. The converter I/O unit test that covers the search was not rerun. The checker models a change of transmit advance only in whole IQ samples and refuses any other step, and no case makes one. The late branch of the arrival rule, a fragment after the latest decision time, was never reached.
