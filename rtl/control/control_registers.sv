@@ -85,8 +85,7 @@ module control_registers
   assign phy_reset = control[2];
   // sfn x 20 as two shifts, so no multiplier is used for a constant
   assign start_slot = 15'({start_register[9:0], 4'b0}) + 15'({start_register[9:0], 2'b0}) + 15'(start_register[20:16]);
-  assign default_config = '{direction: default_slot[1:0], antenna_mask: default_slot[7:4],
-                            nco_frequency: default_frequency, nco_phase: default_phase};
+  assign default_config = {default_slot[1:0], default_slot[7:4], default_frequency, default_phase};
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin

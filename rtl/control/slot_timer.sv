@@ -239,6 +239,16 @@ module slot_timer
     end
 
   // chain boundaries and their buses; while stopped the buses already hold the start slot
+  logic [3:0] rx_mask;
+  logic [3:0] tx_mask;
+  logic rx_uplink;
+  logic tx_downlink;
+
+  assign rx_mask = rx_config_held.antenna_mask;
+  assign tx_mask = tx_config_held.antenna_mask;
+  assign rx_uplink = rx_config_held.direction[DIRECTION_UPLINK];
+  assign tx_downlink = tx_config_held.direction[DIRECTION_DOWNLINK];
+
   always_comb begin
     rx_slot = rx_slot_held;
     rx_config = rx_config_held;
@@ -247,8 +257,8 @@ module slot_timer
     for (int a = 0; a < ANTENNAS; a++) begin
       rx_boundary[a] = (running && enable && cycle == rx_point[a]) || (start_now && rx_delay[9*a+:9] == '0);
       tx_boundary[a] = (running && enable && cycle == tx_point[a]) || (start_now && tx_advance[9*a+:9] == '0);
-      rx_enable[a] = rx_config.direction[DIRECTION_UPLINK] && rx_config.antenna_mask[a];
-      tx_enable[a] = tx_config.direction[DIRECTION_DOWNLINK] && tx_config.antenna_mask[a];
+      rx_enable[a] = rx_uplink && rx_mask[a];
+      tx_enable[a] = tx_downlink && tx_mask[a];
     end
   end
 

@@ -401,8 +401,13 @@ module qru_top
   logic [15:0] fcs_errors [2];
 
   always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) fcs_errors <= '{16'd0, 16'd0};
-    else for (int p = 0; p < 2; p++) if (fcs_error[p]) fcs_errors[p] <= fcs_errors[p] + 1'b1;
+    if (sys_reset) begin
+      fcs_errors[0] <= '0;
+      fcs_errors[1] <= '0;
+    end else begin
+      if (fcs_error[0]) fcs_errors[0] <= fcs_errors[0] + 1'b1;
+      if (fcs_error[1]) fcs_errors[1] <= fcs_errors[1] + 1'b1;
+    end
 
   // uplink
   logic [31:0] frame_drops;
