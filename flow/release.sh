@@ -1,0 +1,279 @@
+#!/bin/bash
+# usage: flow/release.sh    (make release)
+# RELEASE_PNR_JOBS and RELEASE_SIM_JOBS lower the parallelism on a shared machine, and
+# RELEASE_PNR_LIMIT (seconds) ends a place and route run whose router does not converge.
+set -u
+
+repo=$(git rev-parse --show-toplevel) || exit 2
+commit=$(git -C "$repo" rev-parse HEAD) || exit 2
+short=$(git -C "$repo" rev-parse --short HEAD)
+work=${RELEASE_DIR:-/var/cache/quesnel-ru/release}/$commit
+pnr_jobs=${RELEASE_PNR_JOBS:-8}
+sim_jobs=${RELEASE_SIM_JOBS:-2}
+pnr_limit=${RELEASE_PNR_LIMIT:-7200}
+started=$(date -u +"%Y-%m-%d %H:%M UTC")
+begin=$SECONDS
+
+# clean clone, so that only committed files take part
+if [ -n "$(git -C "$repo" status --porcelain --untracked-files=no)" ]; then
+  echo "release: the working tree has uncommitted changes; the run uses commit $short without them"
+fi
+rm -rf "$work"
+git clone --quiet --no-hardlinks "$repo" "$work" || exit 2
+git -C "$work" checkout --quiet --detach "$commit" || exit 2
+cd "$work" || exit 2
+results=build/release
+mkdir -p "$results"
+echo "release: commit $short in $work"
+
+# check NAME COMMAND...: the outcome, time and log of one check
+check() {
+  local name=$1 start=$SECONDS status=fail code
+  shift
+  "$@" > "$results/$name.log" 2>&1
+  code=$?
+  if [ $code -eq 0 ]; then status=pass; fi
+  if [ $code -eq 124 ]; then echo "timed out after $((SECONDS - start)) s" >> "$results/$name.log"; fi
+  echo "$status $((SECONDS - start))" > "$results/$name.result"
+  echo "release: $name $status after $((SECONDS - start)) s"
+}
+
+# queue LIMIT NAME COMMAND...: a check started in the background once fewer than LIMIT run
+queue() {
+  local limit=$1
+  shift
+  while [ "$(jobs -rp | wc -l)" -ge "$limit" ]; do wait -n; done
+  check "$@" &
+}
+
+place_and_route() {
+  local variant=$1 seed=$2
+  local out=build/$variant/seed$seed
+  check pnr-$variant-$seed timeout "$pnr_limit" flow/pnr.sh build/$variant/synth/qru.json "$out" "$seed"
+  check timing-$variant-$seed python3 flow/report_pnr.py "$out/report.json" "$out/pnr.log"
+  check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf"
+  check crossings-$variant-$seed python3 flow/check_crossings.py "$out/routed.json" "$out/routed.sdf" \
+    flow/crossings.csv
+  check bitstream-$variant-$seed test -s "$out/qru.bit"
+}
+
+# implementation: both syntheses, then eight place and route runs
+(
+  check synth-A make synth VARIANT=A &
+  check synth-B make synth VARIANT=B &
+  wait
+  for variant in A B; do
+    for seed in 1 2 3 4; do
+      while [ "$(jobs -rp | wc -l)" -ge "$pnr_jobs" ]; do wait -n; done
+      place_and_route $variant $seed &
+    done
+  done
+  wait
+) &
+
+# simulation and the lighter checks
+(
+  check options sh -c 'test -f Makefile && test -f flow/pnr.sh &&
+    ! grep -n -e "allow-fail" -e "allow-unconstrained" Makefile flow/pnr.sh'
+  check pins python3 flow/pinplan.py --check
+  check floorplan python3 flow/check_floorplan.py
+  queue "$sim_jobs" tests flow/run_tests.py
+  queue "$sim_jobs" model make model
+  queue "$sim_jobs" fourstate bash tb/fourstate/run.sh A B
+  queue "$sim_jobs" coverage python3 flow/coverage.py --out build/coverage
+  queue "$sim_jobs" gate python3 tb/gate/run.py --out build/gate
+  queue "$sim_jobs" rates python3 tb/rates/run.py --out build/rates
+  wait
+) &
+
+wait
+echo "$((SECONDS - begin))" > "$results/total.seconds"
+
+# the record
+mkdir -p runs
+python3 - "$short" "$started" > "runs/release-$short.md" <<'EOF'
+import json
+import re
+import subprocess
+import sys
+
+short, started = sys.argv[1], sys.argv[2]
+results = "build/release"
+COUNT = re.compile(r"^(?:\w+: )?\d+ passed, \d+ failed")
+
+
+def outcome(name):
+    try:
+        status, seconds = open(f"{results}/{name}.result").read().split()
+    except (OSError, ValueError):
+        return "not run", 0, "no result"
+    lines = [line.strip() for line in open(f"{results}/{name}.log", errors="replace") if line.strip()]
+    counts = [line for line in lines if COUNT.match(line)]
+    sizes = [f"{match.group(1)} {match.group(2)} of {match.group(3)}" for match in
+             (re.match(r"(LUT sites|flip-flops|EBRs|multipliers)\s+(\d+)\s+(\d+)", line) for line in lines) if match]
+    detail = counts[-1] if counts else ", ".join(sizes) if sizes else lines[-1] if lines else "no output"
+    return status, int(seconds), detail.replace("|", "/")[:110]
+
+
+def version(command):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True)
+        text = result.stdout + result.stderr
+    except OSError:
+        return "not found"
+    return text.strip().splitlines()[0] if text.strip() else "unknown"
+
+
+def minutes(seconds):
+    return f"{seconds // 60} min {seconds % 60:02d} s"
+
+
+checks = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B"]
+for variant in "AB":
+    for seed in "1234":
+        checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "hold", "crossings", "bitstream")]
+checks += ["fourstate", "coverage", "gate", "rates"]
+outcomes = {name: outcome(name) for name in checks}
+
+# closure: a seed closes when its clocks, hold and crossings all pass
+verdicts = {}
+for variant in "AB":
+    closes = {seed: all(outcomes[f"{kind}-{variant}-{seed}"][0] == "pass" for kind in ("timing", "hold", "crossings"))
+              for seed in "1234"}
+    verdicts[f"closure-{variant}"] = (
+        "pass" if closes["1"] and any(closes[seed] for seed in "234") else "fail",
+        "seed 1 " + ("closes" if closes["1"] else "does not close") + ", other seeds closing: "
+        + (", ".join(seed for seed in "234" if closes[seed]) or "none"))
+    verdicts[f"bitstream-{variant}"] = (outcomes[f"bitstream-{variant}-1"][0], "seed 1 packs")
+
+judged = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "fourstate", "coverage", "gate",
+          "rates"]
+failed = [name for name in judged if outcomes[name][0] != "pass"]
+failed += [name for name, (status, _) in verdicts.items() if status != "pass"]
+
+print(f"# Release run, commit {short}\n")
+print(f"`flow/release.sh` cloned commit {short} into a fresh folder and ran every release check there, "
+      f"starting {started}. The run took {minutes(int(open(f'{results}/total.seconds').read()))}. "
+      f"Tools: {version(['yosys', '-V'])}, {version(['nextpnr-ecp5', '--version'])}, "
+      f"{version(['verilator', '--version'])}, {version(['iverilog', '-V'])}.\n")
+if failed:
+    print(f"The release is not met. Failed: {', '.join(failed)}.\n")
+else:
+    print("Every release check passed.\n")
+
+print("## Release checks\n")
+print("| Check | Result | Figure |")
+print("|---|---|---|")
+names = {"options": "no allow-fail or allow-unconstrained option", "pins": "every port has its pin and standard",
+         "synth-A": "synthesis of variant A", "synth-B": "synthesis of variant B",
+         "floorplan": "floorplan budget", "tests": "test suites", "model": "Murphi models",
+         "fourstate": "four-state run (Icarus)", "coverage": "line coverage of rtl/", "gate": "gate-level smoke test",
+         "rates": "full-length rates"}
+for name in judged[:7]:
+    print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
+for variant in "AB":
+    status, detail = verdicts[f"closure-{variant}"]
+    print(f"| variant {variant}: clocks, hold and crossings on seed 1 and one other | {status} | {detail} |")
+    status, detail = verdicts[f"bitstream-{variant}"]
+    print(f"| variant {variant}: bitstream | {status} | {detail} |")
+for name in judged[7:]:
+    print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
+
+print("\n## Place and route by seed\n")
+print("A seed closes when its clocks, hold and crossings pass. Seeds 2 to 4 count together: one of them must close.\n")
+print("| Run | Routed | Clocks | Hold | Crossings | Bitstream | Time |")
+print("|---|---|---|---|---|---|---|")
+for variant in "AB":
+    for seed in "1234":
+        row = [outcomes[f"{kind}-{variant}-{seed}"] for kind in ("pnr", "timing", "hold", "crossings", "bitstream")]
+        print(f"| {variant} seed {seed} | " + " | ".join(item[0] for item in row) + f" | {minutes(row[0][1])} |")
+
+print("\n## Clocks\n")
+estimates = set()
+for variant in "AB":
+    reports = {}
+    for seed in "1234":
+        try:
+            reports[seed] = json.load(open(f"build/{variant}/seed{seed}/report.json"))
+            continue
+        except (OSError, ValueError):
+            pass
+        # nextpnr stops before its report when a clock fails, so the last figures of its log are taken;
+        # a run stopped before "Routing complete" only has the placement estimate
+        try:
+            log = open(f"build/{variant}/seed{seed}/pnr.log", errors="replace").read()
+        except OSError:
+            continue
+        usage = re.findall(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+\d+%", log)
+        routed = "Info: Routing complete." in log
+        if routed:
+            log = log[log.rindex("Info: Routing complete."):]
+        else:
+            estimates.add((variant, seed))
+        found = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)", log)
+        if found:
+            reports[seed] = {"fmax": {clock: {"achieved": float(achieved), "constraint": float(target)}
+                                      for clock, achieved, target in found},
+                             "utilization": {cell: {"used": int(used), "available": int(available)}
+                                             for cell, used, available in usage}}
+    if not reports:
+        print(f"Variant {variant}: no timing report was written.\n")
+        continue
+    clocks = sorted({clock for report in reports.values() for clock in report.get("fmax", {})})
+    print(f"Variant {variant}, achieved MHz against the constraint:\n")
+    print("| Clock | Target | " + " | ".join(f"seed {seed}" for seed in "1234") + " |")
+    print("|---|---|" + "---|" * 4)
+    for clock in clocks:
+        target = next(report["fmax"][clock]["constraint"] for report in reports.values() if clock in report["fmax"])
+        cells = []
+        for seed in "1234":
+            figure = reports.get(seed, {}).get("fmax", {}).get(clock)
+            marker = " (placed)" if (variant, seed) in estimates else ""
+            cells.append(f"{figure['achieved']:.2f}{marker}" if figure else "-")
+        print(f"| {clock.replace('$glbnet$', '')} | {target:.2f} | " + " | ".join(cells) + " |")
+    print()
+    if any(item[0] == variant for item in estimates):
+        print("A figure marked (placed) is nextpnr's estimate after placement, from a run that did not finish "
+              "routing.\n")
+    first = reports.get("1") or next(iter(reports.values()))
+    usage = first.get("utilization", {})
+    parts = [f"{cell} {usage[cell]['used']:,} of {usage[cell]['available']:,}"
+             for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D") if cell in usage]
+    if parts:
+        print(f"Utilization of variant {variant}: " + ", ".join(parts) + ".\n")
+
+print("## Simulation\n")
+try:
+    summary = json.load(open("build/coverage/summary.json"))
+    files = sorted(summary["files"].items(), key=lambda item: item[1][0] / max(item[1][1], 1))[:5]
+    print(f"Line coverage of `rtl/` is {summary['percent']:.1f}% against {summary['threshold']:.0f}%. "
+          "The least covered files are " + ", ".join(f"`{name}` {100.0 * hit / lines:.0f}%"
+                                                     for name, (hit, lines) in files) + ".\n")
+except (OSError, ValueError, KeyError, ZeroDivisionError):
+    print("Coverage wrote no summary.\n")
+try:
+    rates = json.load(open("build/rates/summary.json"))
+    print("| Variant | Direction | Whole slots | Bytes per slot | Mb/s per slot | Mb/s between ticks |")
+    print("|---|---|---|---|---|---|")
+    for variant, run in sorted(rates.items()):
+        for direction, figure in sorted(run.get("figures", {}).items()):
+            measured = figure.get("measured_rate")
+            between = f"{measured:.2f}" if measured else "-"
+            print(f"| {variant} | {direction} | {figure['slots']} | {figure['bytes_per_slot']:.0f} | "
+                  f"{figure['rate']:.2f} | {between} |")
+    print("\nThe target is 61,440 bytes per slot and 983.04 Mb/s in each direction, 30,720 bytes on each port.\n")
+except (OSError, ValueError):
+    print("The rate run wrote no summary.\n")
+
+print("## Times\n")
+print("| Check | Time |")
+print("|---|---|")
+for name in ["tests", "model", "synth-A", "synth-B", "fourstate", "coverage", "gate", "rates"]:
+    print(f"| {name} | {minutes(outcomes[name][1])} |")
+print("\nThe logs are in `build/release/` of the clone, under `/var/cache/quesnel-ru/release/`.")
+sys.exit(1 if failed else 0)
+EOF
+verdict=$?
+cp "runs/release-$short.md" "$repo/runs/release-$short.md"
+echo "release: wrote runs/release-$short.md"
+exit $verdict

@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+"""Gate-level smoke test: the top-level testbench on the synthesized netlist of variant A."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+HERE = os.path.join(ROOT, "tb", "gate")
+
+ANTENNAS = 4
+SLOT_CYCLES = 3072
+SLOTS_PER_PPS = 16
+WALL_LIMIT = 4 * 3600
+
+
+class HarnessError(Exception):
+    pass
+
+
+def make_variable(makefile, name, *assignments):
+    command = ["make", "-s", "--no-print-directory", "-f", makefile, "--eval", "print-%: ; @echo $($*)",
+               f"print-{name}", *assignments]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0 or not result.stdout.strip():
+        raise HarnessError(f"cannot read {name} from {makefile}: {result.stderr.strip()}")
+    return result.stdout.split()
+
+
+def synthesize(out, datdir):
+    rtl = make_variable("Makefile", "RTL")
+    netlist = os.path.join(out, "qru_netlist.v")
+    if os.path.exists(netlist):
+        os.remove(netlist)
+    script = (f"read_slang -D SYNTHESIS -v {datdir}/ecp5/cells_bb.v -G ANTENNAS={ANTENNAS} "
+              f"-G SLOT_CYCLES={SLOT_CYCLES} -G SLOTS_PER_PPS={SLOTS_PER_PPS} --top qru_top {' '.join(rtl)}; "
+              f"synth_ecp5 -nowidelut -top qru_top; "
+              f"rename qru_top qru_top_netlist; "
+              f"tee -q -o {out}/cells.txt stat; "
+              f"write_verilog -noattr {netlist}")
+    result = subprocess.run(["yosys", "-q", "-l", f"{out}/synth.log", "-p", script], cwd=ROOT)
+    if result.returncode != 0 or not os.path.isfile(netlist):
+        raise HarnessError(f"synthesis failed, see {out}/synth.log")
+    return netlist
+
+
+# parameter values as yosys writes them and as cells_bb.v declares them
+def literal(text):
+    text = text.strip()
+    if text.startswith('"'):
+        return text.strip('"')
+    match = re.fullmatch(r"(?:\d+)?'s?([bdhoBDHO])([0-9a-fA-F_xXzZ]+)", text)
+    if match:
+        digits = match.group(2).replace("_", "")
+        if re.search(r"[xXzZ]", digits):
+            return text
+        return int(digits, {"b": 2, "d": 10, "h": 16, "o": 8}[match.group(1).lower()])
+    if re.fullmatch(r"-?\d+", text):
+        return int(text)
+    return text
+
+
+def declared_parameters(path, module):
+    text = open(path).read()
+    match = re.search(rf"^\s*module\s+{module}\s*#\(", text, re.M)
+    if not match:
+        return set()
+    depth, position = 1, match.end()
+    while depth and position < len(text):
+        depth += {"(": 1, ")": -1}.get(text[position], 0)
+        position += 1
+    header = re.sub(r"//[^\n]*|/\*.*?\*/", "", text[match.end():position], flags=re.S)
+    return set(re.findall(r"(\w+)\s*=(?!=)", header))
+
+
+def default_parameters(path, module):
+    text = open(path).read()
+    match = re.search(rf"^\s*module\s+{module}\b(.*?)^\s*endmodule", text, re.S | re.M)
+    if not match:
+        return {}
+    return {name: literal(value)
+            for name, value in re.findall(r"parameter\s+(?:\[[^\]]*\]\s*)?(\w+)\s*=\s*([^;]+);", match.group(1))}
+
+
+def module_names(paths):
+    names = {}
+    for path in paths:
+        for name in re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M):
+            names.setdefault(name, path)
+    return names
+
+
+def choose_models(netlist, datdir):
+    """Pick a model for every cell type of the netlist: tb/gate first, then Yosys's, then tb/prims."""
+    text = open(netlist).read()
+    cell_types = set(re.findall(r"^  (\w+)\s+(?:#\(|\S+\s+\()", text, re.M))
+    cell_types -= {"qru_top_netlist", "wire", "reg", "assign", "input", "output", "inout", "always", "initial"}
+    gate_models = module_names(sorted(os.path.join(HERE, name) for name in os.listdir(HERE)
+                                      if name.endswith(".sv") and name != "qru_top_gate.sv"))
+    yosys_models = module_names([f"{datdir}/ecp5/common_sim.vh", f"{datdir}/ecp5/ccu2c_sim.vh"])
+    prims = os.path.join(ROOT, "tb", "prims")
+    prim_models = module_names(sorted(os.path.join(prims, name) for name in os.listdir(prims)
+                                      if name.endswith(".sv") or name.endswith(".v")))
+    chosen, missing = {}, []
+    for cell in sorted(cell_types):
+        if cell in gate_models:
+            chosen[cell] = gate_models[cell]
+        elif cell in yosys_models:
+            chosen[cell] = "yosys"
+        elif cell in prim_models:
+            chosen[cell] = prim_models[cell]
+        else:
+            missing.append(cell)
+    if missing:
+        raise HarnessError(f"no simulation model for {', '.join(missing)}")
+    return chosen
+
+
+def drop_default_parameters(netlist, chosen, datdir, report):
+    """Remove parameters a project model does not declare, provided they hold the primitive's default.
+
+    Synthesis writes every parameter of the primitive, and Verilator rejects one the model lacks.
+    A non-default value the model cannot see would change behaviour unseen, so it stops the run.
+    """
+    text = open(netlist).read()
+    declared = {cell: declared_parameters(path, cell) for cell, path in chosen.items() if path != "yosys"}
+    defaults = {cell: default_parameters(f"{datdir}/ecp5/cells_bb.v", cell) for cell in declared}
+    dropped = {}
+    problems = []
+
+    def rewrite(match):
+        cell, body = match.group(1), match.group(2)
+        if cell not in declared:
+            return match.group(0)
+        kept = []
+        for line in body.split("\n"):
+            parameter = re.match(r"\s*\.(\w+)\((.*)\),?$", line)
+            if parameter and parameter.group(1) not in declared[cell]:
+                name, value = parameter.groups()
+                if name not in defaults[cell] or literal(value) != defaults[cell][name]:
+                    problems.append(f"{cell} {name}={value}")
+                dropped.setdefault((cell, name), value)
+                continue
+            kept.append(line)
+        if kept and kept[-1].endswith(","):
+            kept[-1] = kept[-1][:-1]
+        return f"  {cell} #(" + "\n".join(kept) + "\n  ) "
+
+    text = re.sub(r"^  (\w+) #\((.*?)\n  \) ", rewrite, text, flags=re.S | re.M)
+    if problems:
+        raise HarnessError("the models cannot honour " + ", ".join(sorted(set(problems))))
+    with open(netlist, "w") as handle:
+        handle.write(text)
+    for cell in sorted({cell for cell, _ in dropped}):
+        names = sorted(name for other, name in dropped if other == cell)
+        report.append(f"{cell}: {len(names)} parameters at their defaults left out for its model "
+                      f"({', '.join(names[:4])}{', ...' if len(names) > 4 else ''})")
+
+
+def build(out, netlist, chosen, datdir, jobs):
+    assignments = [f"ANTENNAS={ANTENNAS}", f"SLOT_CYCLES={SLOT_CYCLES}", f"SLOTS_PER_PPS={SLOTS_PER_PPS}",
+                   f"JOBS={jobs}"]
+    flags = make_variable("tb/top/Makefile", "VERILATOR_FLAGS", *assignments)
+    packages = make_variable("tb/top/Makefile", "RTL_PACKAGES", *assignments)
+    testbench = make_variable("tb/top/Makefile", "TESTBENCH", *assignments)
+    models = sorted({path for path in chosen.values() if path != "yosys"})
+
+    # cells_sim.v declares DP16KD as an empty black box and has a TRELLIS_IO that Verilator cannot
+    # build. Verilator keeps the first declaration of a module and discards later ones with MODDUP,
+    # so the project's models are read before it.
+    command = (["verilator", *flags, "--timescale", "1ps/1ps", f"-I{datdir}/ecp5", "-DNO_INCLUDES",
+                f"-DNETLIST_ANTENNAS={ANTENNAS}", f"-DNETLIST_SLOT_CYCLES={SLOT_CYCLES}",
+                f"-DNETLIST_SLOTS_PER_PPS={SLOTS_PER_PPS}", "--Mdir", f"{out}/obj", "-o", "qru_gate_tb",
+                *models, f"{datdir}/ecp5/cells_sim.v", netlist, os.path.join(HERE, "qru_top_gate.sv"),
+                *packages, *testbench])
+    with open(f"{out}/verilator.log", "w") as log:
+        result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    log_text = open(f"{out}/verilator.log").read()
+    if result.returncode != 0:
+        raise HarnessError(f"the Verilator build failed, see {out}/verilator.log")
+    replaced = {cell for cell, path in chosen.items() if os.path.dirname(path) == HERE}
+    duplicates = set(re.findall(r"Duplicate declaration of module: '(\w+)'", log_text))
+    if duplicates - replaced:
+        raise HarnessError(f"modules declared twice: {', '.join(sorted(duplicates - replaced))}")
+    return f"{out}/obj/qru_gate_tb"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "gate"))
+    parser.add_argument("--case", default="nco_switch")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--netlist", help="use this netlist instead of synthesizing")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for the simulator")
+    args = parser.parse_args()
+    out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
+    if not os.path.isfile(f"{datdir}/ecp5/cells_sim.v"):
+        print(f"gate: no ECP5 simulation models under '{datdir}'")
+        print("0 passed, 1 failed")
+        return 1
+
+    report = []
+    started = time.time()
+    try:
+        if args.netlist:
+            netlist = os.path.join(out, "qru_netlist.v")
+            if os.path.abspath(args.netlist) != netlist:
+                with open(args.netlist) as source, open(netlist, "w") as copy:
+                    copy.write(source.read())
+        else:
+            netlist = synthesize(out, datdir)
+            report.append(f"synthesis {time.time() - started:.0f} s")
+        chosen = choose_models(netlist, datdir)
+        for cell, path in sorted(chosen.items()):
+            report.append(f"model {cell}: {os.path.relpath(path, ROOT) if path != 'yosys' else 'cells_sim.v'}")
+        drop_default_parameters(netlist, chosen, datdir, report)
+        built = time.time()
+        simulator = build(out, netlist, chosen, datdir, args.jobs)
+        report.append(f"build {time.time() - built:.0f} s")
+    except (HarnessError, OSError) as error:
+        print("\n".join(report))
+        print(f"gate: {error}")
+        print("0 passed, 1 failed")
+        return 1
+    print("\n".join(report), flush=True)
+
+    try:
+        passed = run_case(args.case, simulator, os.path.join(out, "cases"), args.plusarg)
+    except (ImportError, AttributeError, OSError) as error:
+        print(f"gate: the case could not be run: {error}")
+        passed = False
+    print(f"{int(passed)} passed, {int(not passed)} failed")
+    return 0 if passed else 1
+
+
+def run_case(case, simulator, work, plusargs):
+    """The case with the plusargs, testbench verdict and checker of the RTL-level runs."""
+    sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
+    import run_cases
+    directory = os.path.join(work, case)
+    os.makedirs(directory, exist_ok=True)
+    for name in os.listdir(directory):
+        os.remove(os.path.join(directory, name))
+    limit = run_cases.SIMULATED_LIMIT.get(case, run_cases.DEFAULT_LIMIT)
+    command = [simulator, f"+case={case}", f"+out={directory}",
+               f"+settings={os.path.join(ROOT, 'tests', 'cases', 'top', 'slot_settings.txt')}",
+               f"+adc_tones={os.path.join(ROOT, 'tests', 'cases', 'top', 'adc_tones.txt')}", f"+timeout_us={limit}",
+               *plusargs]
+    started = time.time()
+    with open(os.path.join(directory, "sim.log"), "w") as log:
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=WALL_LIMIT).returncode
+        except subprocess.TimeoutExpired:
+            status = "time-out"
+    testbench = run_cases.result_line(open(os.path.join(directory, "sim.log")).read(), "testbench")
+    checker = None
+    if testbench is not None:
+        with open(os.path.join(directory, "check.log"), "w") as log:
+            subprocess.run([sys.executable, os.path.join(ROOT, "tb", "top", "check_top.py"), directory],
+                           stdout=log, stderr=subprocess.STDOUT)
+        checker = run_cases.result_line(open(os.path.join(directory, "check.log")).read(), "checker")
+    passed = status == 0 and testbench == "PASS" and checker == "PASS"
+    print(f"{'PASS' if passed else 'FAIL'} gate-level {case} (simulator exit {status}, testbench "
+          f"{testbench or 'no result'}, checker {checker or 'not run'}, {time.time() - started:.0f} s)")
+    return passed
+
+
+if __name__ == "__main__":
+    sys.exit(main())
