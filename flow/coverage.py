@@ -80,13 +80,13 @@ def run_case(variant, simulator, case, out):
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=WALL_LIMIT).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
-    testbench = run_cases.result_line(open(os.path.join(directory, "sim.log")).read(), "testbench")
+    testbench = run_cases.result_line(open(os.path.join(directory, "sim.log"), errors="replace").read(), "testbench")
     checker = None
     if testbench is not None:
         with open(os.path.join(directory, "check.log"), "w") as log:
             subprocess.run([sys.executable, os.path.join(ROOT, "tb", "top", "check_top.py"), directory],
                            stdout=log, stderr=subprocess.STDOUT)
-        checker = run_cases.result_line(open(os.path.join(directory, "check.log")).read(), "checker")
+        checker = run_cases.result_line(open(os.path.join(directory, "check.log"), errors="replace").read(), "checker")
     passed = status == 0 and testbench == "PASS" and checker == "PASS"
     verdict = (f"{'PASS' if passed else 'FAIL'} {case} (simulator exit {status}, testbench "
                f"{testbench or 'no result'}, checker {checker or 'not run'})")

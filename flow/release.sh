@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: flow/release.sh    (make release)
-# RELEASE_PNR_JOBS and RELEASE_SIM_JOBS lower the parallelism on a shared machine, and
-# RELEASE_PNR_LIMIT (seconds) ends a place and route run whose router does not converge.
+# RELEASE_PNR_JOBS, RELEASE_SIM_JOBS and RELEASE_THREADS (per simulation check) lower the parallelism
+# on a shared machine, and RELEASE_PNR_LIMIT (seconds) ends a place and route run whose router does
+# not converge.
 set -u
 
 repo=$(git rev-parse --show-toplevel) || exit 2
@@ -10,6 +11,7 @@ short=$(git -C "$repo" rev-parse --short HEAD)
 work=${RELEASE_DIR:-/var/cache/quesnel-ru/release}/$commit
 pnr_jobs=${RELEASE_PNR_JOBS:-8}
 sim_jobs=${RELEASE_SIM_JOBS:-2}
+threads=${RELEASE_THREADS:-3}
 pnr_limit=${RELEASE_PNR_LIMIT:-7200}
 started=$(date -u +"%Y-%m-%d %H:%M UTC")
 begin=$SECONDS
@@ -80,9 +82,9 @@ place_and_route() {
   queue "$sim_jobs" tests flow/run_tests.py
   queue "$sim_jobs" model make model
   queue "$sim_jobs" fourstate bash tb/fourstate/run.sh A B
-  queue "$sim_jobs" coverage python3 flow/coverage.py --out build/coverage
-  queue "$sim_jobs" gate python3 tb/gate/run.py --out build/gate
-  queue "$sim_jobs" rates python3 tb/rates/run.py --out build/rates
+  queue "$sim_jobs" coverage python3 flow/coverage.py --out build/coverage --jobs "$threads"
+  queue "$sim_jobs" gate python3 tb/gate/run.py --out build/gate --jobs "$threads"
+  queue "$sim_jobs" rates python3 tb/rates/run.py --out build/rates --jobs "$threads"
   wait
 ) &
 
@@ -93,6 +95,7 @@ echo "$((SECONDS - begin))" > "$results/total.seconds"
 mkdir -p runs
 python3 - "$short" "$started" > "runs/release-$short.md" <<'EOF'
 import json
+import os
 import re
 import subprocess
 import sys
@@ -100,6 +103,16 @@ import sys
 short, started = sys.argv[1], sys.argv[2]
 results = "build/release"
 COUNT = re.compile(r"^(?:\w+: )?\d+ passed, \d+ failed")
+
+
+def routed(variant, seed):
+    try:
+        log = open(f"build/{variant}/seed{seed}/pnr.log", errors="replace").read()
+    except OSError:
+        return "no log"
+    if "Info: Routing complete." in log:
+        return "yes"
+    return "timed out" if "timed out" in open(f"{results}/pnr-{variant}-{seed}.log", errors="replace").read() else "no"
 
 
 def outcome(name):
@@ -111,8 +124,9 @@ def outcome(name):
     counts = [line for line in lines if COUNT.match(line)]
     sizes = [f"{match.group(1)} {match.group(2)} of {match.group(3)}" for match in
              (re.match(r"(LUT sites|flip-flops|EBRs|multipliers)\s+(\d+)\s+(\d+)", line) for line in lines) if match]
-    detail = counts[-1] if counts else ", ".join(sizes) if sizes else lines[-1] if lines else "no output"
-    return status, int(seconds), detail.replace("|", "/")[:110]
+    detail = counts[-1] if counts else ", ".join(sizes) if sizes else lines[-1] if lines else "nothing found"
+    detail = detail.replace(os.getcwd() + "/", "").replace("|", "/")
+    return status, int(seconds), detail[:110]
 
 
 def version(command):
@@ -144,7 +158,8 @@ for variant in "AB":
         "pass" if closes["1"] and any(closes[seed] for seed in "234") else "fail",
         "seed 1 " + ("closes" if closes["1"] else "does not close") + ", other seeds closing: "
         + (", ".join(seed for seed in "234" if closes[seed]) or "none"))
-    verdicts[f"bitstream-{variant}"] = (outcomes[f"bitstream-{variant}-1"][0], "seed 1 packs")
+    packed = outcomes[f"bitstream-{variant}-1"][0]
+    verdicts[f"bitstream-{variant}"] = (packed, "seed 1 packs" if packed == "pass" else "no bitstream from seed 1")
 
 judged = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "fourstate", "coverage", "gate",
           "rates"]
@@ -180,13 +195,16 @@ for name in judged[7:]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 
 print("\n## Place and route by seed\n")
-print("A seed closes when its clocks, hold and crossings pass. Seeds 2 to 4 count together: one of them must close.\n")
+print("A seed closes when its clocks, hold and crossings pass. Seeds 2 to 4 count together: one of them must close. "
+      "nextpnr stops with an error when a clock misses its constraint, so the bitstream is only written for a run "
+      "that meets every clock.\n")
 print("| Run | Routed | Clocks | Hold | Crossings | Bitstream | Time |")
 print("|---|---|---|---|---|---|---|")
 for variant in "AB":
     for seed in "1234":
         row = [outcomes[f"{kind}-{variant}-{seed}"] for kind in ("pnr", "timing", "hold", "crossings", "bitstream")]
-        print(f"| {variant} seed {seed} | " + " | ".join(item[0] for item in row) + f" | {minutes(row[0][1])} |")
+        print(f"| {variant} seed {seed} | {routed(variant, seed)} | " + " | ".join(item[0] for item in row[1:])
+              + f" | {minutes(row[0][1])} |")
 
 print("\n## Clocks\n")
 estimates = set()
@@ -198,8 +216,7 @@ for variant in "AB":
             continue
         except (OSError, ValueError):
             pass
-        # nextpnr stops before its report when a clock fails, so the last figures of its log are taken;
-        # a run stopped before "Routing complete" only has the placement estimate
+        # a run stopped by the time limit leaves no report, and its log holds only the placement estimate
         try:
             log = open(f"build/{variant}/seed{seed}/pnr.log", errors="replace").read()
         except OSError:

@@ -178,7 +178,7 @@ def build(out, netlist, chosen, datdir, jobs):
                 *packages, *testbench])
     with open(f"{out}/verilator.log", "w") as log:
         result = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
-    log_text = open(f"{out}/verilator.log").read()
+    log_text = open(f"{out}/verilator.log", errors="replace").read()
     if result.returncode != 0:
         raise HarnessError(f"the Verilator build failed, see {out}/verilator.log")
     replaced = {cell for cell, path in chosen.items() if os.path.dirname(path) == HERE}
@@ -257,13 +257,13 @@ def run_case(case, simulator, work, plusargs):
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=WALL_LIMIT).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
-    testbench = run_cases.result_line(open(os.path.join(directory, "sim.log")).read(), "testbench")
+    testbench = run_cases.result_line(open(os.path.join(directory, "sim.log"), errors="replace").read(), "testbench")
     checker = None
     if testbench is not None:
         with open(os.path.join(directory, "check.log"), "w") as log:
             subprocess.run([sys.executable, os.path.join(ROOT, "tb", "top", "check_top.py"), directory],
                            stdout=log, stderr=subprocess.STDOUT)
-        checker = run_cases.result_line(open(os.path.join(directory, "check.log")).read(), "checker")
+        checker = run_cases.result_line(open(os.path.join(directory, "check.log"), errors="replace").read(), "checker")
     passed = status == 0 and testbench == "PASS" and checker == "PASS"
     print(f"{'PASS' if passed else 'FAIL'} gate-level {case} (simulator exit {status}, testbench "
           f"{testbench or 'no result'}, checker {checker or 'not run'}, {time.time() - started:.0f} s)")

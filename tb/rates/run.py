@@ -70,7 +70,7 @@ def build(variant, out, jobs):
 def result_line(path, stage):
     if not os.path.isfile(path):
         return None
-    match = re.search(rf"^RESULT \S+ {stage} (PASS|FAIL)", open(path).read(), re.M)
+    match = re.search(rf"^RESULT \S+ {stage} (PASS|FAIL)", open(path, errors="replace").read(), re.M)
     return match.group(1) if match else None
 
 
@@ -214,7 +214,7 @@ def main():
         print(f"rates: {error}")
         print(f"0 passed, {len(args.variants)} failed")
         return 1
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.variants)) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, len(args.variants)))) as pool:
         runs = list(pool.map(lambda variant: simulate(variant, simulators[variant], args.case, out, args.plusarg),
                              args.variants))
 
