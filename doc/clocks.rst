@@ -1,7 +1,7 @@
 Clocks and resets
 =================
 
-Three PLLs make every internal clock. ADC 0's bit clock drives the upper-left PLL, whose edge clock and divided clock run the ADC gearing and the converter domain (conv). The lower-right PLL takes conv and makes the DAC edge clock and the DAC domain (dac). The upper-right PLL takes the 25 MHz oscillator and makes sys and ctl, which therefore keep running when the converter clock is lost. The two PHY receive clocks enter on primary clock pins and belong to the MAC. All of this is in ``rtl/top/board_clocks.sv``, except the receive clocks.
+Three PLLs make every internal clock. ADC 0's bit clock drives the upper-left PLL, whose edge clock and divided clock run the ADC gearing and the converter domain (conv). The lower-right PLL takes conv and makes the DAC edge clock and the DAC domain (dac). The upper-right PLL takes the 25 MHz oscillator and makes sys, ctl and the RGMII transmit clock, which therefore keep running when the converter clock is lost. The two PHY receive clocks enter on primary clock pins and belong to the MAC. All of this is in ``rtl/top/board_clocks.sv``, except the receive clocks.
 
 Clocks
 ------
@@ -15,20 +15,23 @@ dac edge       245.76 MHz 4.069 ns lower-right PLL CLKOP, from conv, through ECL
 dac            122.88 MHz 8.138 ns dac edge clock divided by 2 in the right CLKDIVF
 sys            125 MHz    8.000 ns upper-right PLL CLKOP, from ``clock_25m`` on C25
 ctl            50 MHz     20.00 ns upper-right PLL CLKOS
+transmit       125 MHz    8.000 ns upper-right PLL CLKOS2, 2 ns after sys, clocks the two TXC cells only
 rx0, rx1       125 MHz    8.000 ns ``rgmii0_rxc`` on A12 and ``rgmii1_rxc`` on D13, primary clock inputs
 ============== ========== ======== ================================================================================
 
 The other converters' bit clocks are not used as clocks. They are assumed frequency-locked to ADC 0's by the board's converter clock, and lane training absorbs their phase.
 
-============== ================== ======== ========= ======== ================= ==========
-PLL            Site               CLKI_DIV CLKFB_DIV Feedback Output dividers   VCO
-============== ================== ======== ========= ======== ================= ==========
-``conv_pll``   X1/Y4 EHXPLL_UL    1        1         CLKOP    CLKOP 2           491.52 MHz
-``dac_pll``    X124/Y94 EHXPLL_LR 1        2         CLKOP    CLKOP 2           491.52 MHz
-``system_pll`` X125/Y4 EHXPLL_UR  1        5         CLKOP    CLKOP 4, CLKOS 10 500 MHz
-============== ================== ======== ========= ======== ================= ==========
+============== ================== ======== ========= ======== =========================== ==========
+PLL            Site               CLKI_DIV CLKFB_DIV Feedback Output dividers             VCO
+============== ================== ======== ========= ======== =========================== ==========
+``conv_pll``   X1/Y4 EHXPLL_UL    1        1         CLKOP    CLKOP 2                     491.52 MHz
+``dac_pll``    X124/Y94 EHXPLL_LR 1        2         CLKOP    CLKOP 2                     491.52 MHz
+``system_pll`` X125/Y4 EHXPLL_UR  1        5         CLKOP    CLKOP 4, CLKOS 10, CLKOS2 4 500 MHz
+============== ================== ======== ========= ======== =========================== ==========
 
-``constr/clocks.lpf`` constrains the four input pins (``adc_bit_clock[0]`` at 245.76 MHz, ``clock_25m`` at 25 MHz and both receive clocks at 125 MHz). nextpnr derives every other clock through the PLLs, the edge clock buffers and the dividers, and its log names each one (for example ``Derived frequency constraint of 164.0 MHz for net conv_clock`` in a unit run with the inputs a third fast).
+Each output's coarse phase (``CPHASE``) is its divider less one, which keeps it in phase with CLKOP, except CLKOS2 of ``system_pll``. Its ``CPHASE`` of 4 against 3 on CLKOP delays it by one VCO period, 2 ns or a quarter of its own period, so that TXC lies in the middle of the RGMII data eye (Ethernet MAC chapter, RGMII timing budget). The fine phase (``FPHASE``) is 0 everywhere.
+
+``constr/clocks.lpf`` constrains the four input pins (``adc_bit_clock[0]`` at 245.76 MHz, ``clock_25m`` at 25 MHz and both receive clocks at 125 MHz). nextpnr derives every other clock through the PLLs, the edge clock buffers and the dividers, and its log names each one (for example ``Derived frequency constraint of 164.0 MHz for net conv_clock`` in a unit run with the inputs a third fast). It takes ``transmit_clock`` for a clock of its own and knows nothing of its phase, which matters only at the pins because no path runs between it and sys.
 
 PLL sites and inputs
 --------------------
@@ -83,7 +86,7 @@ dac_reset   conv is held, or the dac sequencer is not in RUN                    
 rx0, rx1    set by the MAC's receive clock monitor                                 -
 =========== ====================================================================== =================================
 
-sys and ctl share their cause, so neither is ever reset alone. A ctl reset also holds conv and dac until the sequencers have started them again.
+sys and ctl share their cause, so neither is ever reset alone. ``transmit_clock`` has no reset, because its only cells have constant inputs. A ctl reset also holds conv and dac until the sequencers have started them again.
 
 A conv reset comes from a lost converter clock and always takes dac with it. While it lasts, the strobe stops, ``adc_samples`` and ``trained`` read as zero, and every crossing out of conv is emptied or cleared (the shared library holds FIFOs empty and clears handshakes while either side is in reset). After the release, each converter trains again from tap 0, and its samples stay zero until it is trained. The DAC crossing starts again from empty.
 
@@ -155,6 +158,7 @@ Board reset and system PLL lock   pin, sys/ctl    reset synchronizers           
 ADC lanes                         pins, conv      DELAYF and IDDRX2F, trained per converter                 none in the fabric
 Bit clocks of converters 1 to 3   pins            received, unused (their activity output is left open)     none
 DAC lanes and frame clocks        dac, pins       ODDRX2F                                                   none in the fabric
+RGMII TXC                         transmit, pins  ODDRX1F with constant inputs, nothing comes from sys      none in the fabric
 ================================= =============== ========================================================= ==================================
 
 Simulation models
@@ -167,7 +171,9 @@ Model        Behaviour
 ============ ===================================================================================================
 EHXPLLL      measures the input period, starts the outputs after 16 steady reference periods and asserts LOCK after
              32, re-aligns every output at each reference edge, drops LOCK when the input stops. Each enabled
-             output must make a whole number of cycles per reference period. Phase settings are not modelled.
+             output must make a whole number of cycles per reference period. Each output lags the feedback output
+             by the difference of their CPHASE less divider plus FPHASE/8, in VCO periods. Dynamic phase steps are
+             not modelled.
 ECLKSYNCB    gates the clock, taking STOP while the clock is low
 CLKDIVF      divides by 2 or 4, the divided clock rising on the first input edge after RST
 DELAYF       transport delay of 25 ps per tap through a queue of pending changes
@@ -192,6 +198,7 @@ conv_clock, dac_clock     out -       converter domain clocks
 conv_edge_clock           out -       245.76 MHz edge clock of bank 7
 dac_edge_clock            out -       245.76 MHz edge clock of bank 3
 sys_clock, ctl_clock      out -       system and control clocks
+transmit_clock            out -       sys delayed by 2 ns, for TXC
 conv_reset, dac_reset     out own     domain resets
 sys_reset, ctl_reset      out own     domain resets
 conv_clock_present        out ctl     conv running
@@ -262,7 +269,21 @@ I/O register ``PADDI``, ``IOLDO``, ``IOLTO``  pad side of an interface, covered 
 ``DCCA``, ``ECLKSYNCB``, ``TRELLIS_ECLKBUF``  part of the clock arrival
 ============================================= ===========================================================
 
-The check does not model on-chip variation, and it applies no derate between the launch and the capture clock. nextpnr gives every load of a global clock the same delay from its ``DCCA``, so the clock spread that the check reports is zero and the real skew of the primary clock network is not in the figures. The worst slack is therefore the margin left for that skew and for variation. A register pair on opposite clock edges would be timed as a full-cycle path, which is pessimistic by half a period, because the SDF carries no periods. None exists in the current design.
+The check does not model on-chip variation, and it applies no derate between the launch and the capture clock. A register pair on opposite clock edges would be timed as a full-cycle path, which is pessimistic by half a period, because the SDF carries no periods. None exists in the current design.
+
+The timing model has no figures for the primary clock network. The speed grade 8 data of the Trellis database, from which nextpnr 0.11.1 takes its delays, has 371 interconnect classes, all of them for general routing (span wires and the inputs and outputs of slices and block RAMs), and no cell entry for the ``DCCA`` or the clock tree. The chip database describes the tree of the LFE5U-85F only by its shape: four quadrants split between columns 67 and 68 and between rows 46 and 47, six tap columns that each serve 18 to 24 columns, and twelve spine tiles. The routed SDF carries 0.150 ns from a PLL or ``CLKDIVF`` output to its ``DCCA``, 0.250 ns from a clock pin, and 0 ns through the ``DCCA`` and on to every load. The clock spread that the check reports is therefore zero by construction, and the worst slack is all that is left for the skew of the primary clock network and for on-chip variation.
+
+The table takes the 77,559 hold checks of run 9, seed 3 (commit 5120a40, worst slack 0.317 ns), sorts them by where their launch and capture cells sit in the tree, and takes off an assumed clock skew for each kind and an assumed early derate of 10% of the data path (clock to output, wires and logic), both in the fast corner. Neither figure is in the database. Two loads in one tap column share the whole tree down to the tap, so a smaller skew is assumed for them.
+
+================================ ====== =========== ============= =============== ========
+Launch and capture               Checks Worst slack Skew, assumed Derate, assumed Margin
+================================ ====== =========== ============= =============== ========
+same quadrant and tap column     51,789 0.317 ns    0.150 ns      0.040 ns        0.127 ns
+same quadrant, other tap columns 13,023 0.437 ns    0.300 ns      0.063 ns        0.074 ns
+different quadrants              12,747 0.437 ns    0.300 ns      0.063 ns        0.074 ns
+================================ ====== =========== ============= =============== ========
+
+The worst check of the first row runs from a receive FIFO read pointer to the address of its block RAM one tile away (X49/Y21 to X49/Y22). If the device-wide 0.300 ns applied to it too, it would miss by 0.023 ns, because with the derate its slack covers at most 0.277 ns of skew. ``flow/check_hold.py`` does not apply these figures. They were worked out for this run only, with the check's own graph search and the placement in the routed netlist.
 
 Crossings
 ~~~~~~~~~

@@ -1,21 +1,21 @@
 Ethernet MAC
 ============
 
-Each of the two ports has its own ``ethernet_mac``, a gigabit MAC on an RGMII PHY at 1000 Mb/s. The transmit path runs on the sys clock and forwards that clock to the PHY as TXC. The receive path runs on the PHY's own receive clock (the rx0 or rx1 domain) up to a 512-entry dual-clock FIFO, and everything after the FIFO runs on sys. Both directions move one byte per clock cycle. Each RGMII signal leaves or enters through a DDR register in its I/O cell (``ODDRX1F`` and ``IDDRX1F``), so no fabric flip-flop sees a pin directly. One ``mdio_master`` in the ctl domain manages both PHYs.
+Each of the two ports has its own ``ethernet_mac``, a gigabit MAC on an RGMII PHY at 1000 Mb/s. The transmit path runs on the sys clock, and TXC is a copy of sys delayed by a quarter period (``transmit_clock``). The receive path runs on the PHY's own receive clock (the rx0 or rx1 domain) up to a 512-entry dual-clock FIFO, and everything after the FIFO runs on sys. Both directions move one byte per clock cycle. Each RGMII signal leaves or enters through a DDR register in its I/O cell (``ODDRX1F`` and ``IDDRX1F``), so no fabric flip-flop sees a pin directly. One ``mdio_master`` in the ctl domain manages both PHYs.
 
-===================== ========== ==================================================
-Module                Clock      Contents
-===================== ========== ==================================================
-``ethernet_mac``      sys, rx    top of one port
-``mac_transmit``      sys        preamble, SFD, FCS, gap, underrun
-``rgmii_output``      sys        six ``ODDRX1F`` cells (TXC, TX_CTL, TXD)
-``rgmii_input``       rx         five ``IDDRX1F`` cells and the byte register
-``mac_receive``       rx         SFD search, FCS check, FCS removal, in-band status
-``receive_fifo``      rx to sys  512 x 11 block RAM, Gray pointers
-``rx_clock_monitor``  rx to sys  receive clock presence
-``mdio_master``       ctl        clause 22 management frames, MDC at 2.5 MHz
-``ethernet_pkg``      none       CRC-32, byte constants, FIFO entry codes
-===================== ========== ==================================================
+===================== ================== ==================================================
+Module                Clock              Contents
+===================== ================== ==================================================
+``ethernet_mac``      sys, transmit, rx  top of one port
+``mac_transmit``      sys                preamble, SFD, FCS, gap, underrun
+``rgmii_output``      sys, transmit      six ``ODDRX1F`` cells (TXC, TX_CTL, TXD)
+``rgmii_input``       rx                 five ``IDDRX1F`` cells and the byte register
+``mac_receive``       rx                 SFD search, FCS check, FCS removal, in-band status
+``receive_fifo``      rx to sys          512 x 11 block RAM, Gray pointers
+``rx_clock_monitor``  rx to sys          receive clock presence
+``mdio_master``       ctl                clause 22 management frames, MDC at 2.5 MHz
+``ethernet_pkg``      none               CRC-32, byte constants, FIFO entry codes
+===================== ================== ==================================================
 
 Ports
 -----
@@ -42,7 +42,7 @@ Transmit
 
 A frame starts when ``tx_valid`` is seen high while the MAC is idle and the gap since the previous frame is complete. The MAC then sends seven bytes of 0x55 and the SFD (0xD5), raises ``tx_ready`` and keeps it high until it takes the byte marked ``tx_last``. Because ``tx_ready`` stays high for the whole data phase, the source must present a byte in every cycle of that phase. The MAC appends the four FCS bytes, computed over every byte from the destination address on, and then sends at least 12 idle byte times before the next preamble. A source that always has its next frame ready therefore sees exactly 12 idle bytes between frames. Frames shorter than 60 bytes are not padded.
 
-TX_CTL carries TX_EN during the first half of each byte time and TX_EN xor TX_ER during the second. TXD carries bits 3:0 of the byte in the first half and bits 7:4 in the second. TXC is driven by an ``ODDRX1F`` with constant inputs 1 and 0, so it is edge aligned with the data at the pins. The PHY adds the clock delay.
+TX_CTL carries TX_EN during the first half of each byte time and TX_EN xor TX_ER during the second. TXD carries bits 3:0 of the byte in the first half and bits 7:4 in the second. TXC is driven by an ``ODDRX1F`` with constant inputs 1 and 0 on ``transmit_clock``, 2 ns after sys. It rises in the middle of the first half of each byte time and falls in the middle of the second, so the PHY takes each nibble on a TXC edge without a delay of its own.
 
 If ``tx_valid`` is low in a cycle where ``tx_ready`` is high, the byte is missing. The MAC sends a byte time with TX_ER asserted, follows it with the complement of the correct FCS over the bytes sent, and then the normal gap. ``tx_underrun`` pulses in the cycle after the missing byte. The frame is finished at that point and the source must drop the rest of it. The next byte offered starts a new frame.
 
@@ -79,7 +79,7 @@ A sys-side monitor watches bit 2 of a free-running counter on RXC, which toggles
 Clock domains and resets
 ------------------------
 
-The port has no reset input for its rx domain. The domain is reset by a sys flip-flop, set while ``sys_reset`` is asserted or the receive clock is lost, through a ``reset_sync`` on RXC. The reset is therefore asserted asynchronously even with RXC stopped and released on RXC.
+``transmit_clock`` clocks only the TXC cell, whose inputs are constants, so it has no reset and nothing crosses between it and sys. The port has no reset input for its rx domain. The domain is reset by a sys flip-flop, set while ``sys_reset`` is asserted or the receive clock is lost, through a ``reset_sync`` on RXC. The reset is therefore asserted asynchronously even with RXC stopped and released on RXC.
 
 ============================= ========== ========================================
 Signal                        From, to   Mechanism
@@ -116,19 +116,27 @@ MDC is the ctl clock divided by 20, 200 ns high and 200 ns low, and it stays low
 RGMII timing budget
 -------------------
 
-Both directions rely on the PHY to delay the clock by about 2 ns (RGMII-ID mode). Figures marked assumed are not from a data sheet of the parts on the board and must be checked against them.
+The FPGA centres TXC on the transmit data itself, and the PHY delays RXC by about 2 ns on receive. The PHY must therefore run with its transmit clock delay off and its receive clock delay on. The engine never writes these settings. They come from the PHY's strap pins or from the board controller through ``MDIO_COMMAND``. Figures marked assumed are those of a generic RGMII 2.0 PHY data sheet, of the board, or of the FPGA where its timing model has none, and they must be checked against the parts fitted.
 
-Transmit, at the PHY pins. TXC and the data leave from identical ``ODDRX1F`` cells on the same clock.
+Transmit, at the pins. TXD and TX_CTL leave from ``ODDRX1F`` cells on sys. TXC leaves from an ``ODDRX1F`` with constant inputs on ``transmit_clock``, which the upper-right PLL makes from the same VCO as sys, one VCO period (2 ns, 90 degrees) later. Each TXC edge is therefore nominally 2 ns from the data changes on either side of it. Every skew below takes from setup and from hold alike.
 
-==================================================== ======== =======
-Item                                                 Value    Source
-==================================================== ======== =======
-skew between TXC and TXD or TX_CTL at the FPGA pins  ±0.3 ns  assumed
-trace mismatch within the port                       ±0.1 ns  assumed
-skew at the PHY pins                                 ±0.4 ns  sum
-skew the PHY accepts with its internal delay on      ±0.5 ns  assumed
-margin                                               0.1 ns
-==================================================== ======== =======
+==================================================================== ========= =====================================
+Item                                                                 Value     Source
+==================================================================== ========= =====================================
+TXC edge after the data change, nominal                              2.000 ns  PLL setting, CLKOS2 against CLKOP
+sys and ``transmit_clock`` arrival at the I/O cells                  0 ns      routed SDF, nextpnr 0.11.1
+``ODDRX1F`` clock to output and LVCMOS25 driver, fast against slow   ±0.034 ns cell timing, Trellis speed grade 8
+skew between the two primary clocks at the top-edge I/O cells        ±0.300 ns assumed
+phase error and jitter between CLKOP and CLKOS2                      ±0.150 ns assumed
+duty cycle and rise and fall mismatch of the drivers                 ±0.100 ns assumed
+setup and hold at the FPGA pins                                      1.416 ns  difference
+trace mismatch within the port                                       ±0.100 ns assumed
+setup and hold at the PHY pins                                       1.316 ns  difference
+setup and hold the PHY needs with its transmit delay off             1.0 ns    assumed
+margin, setup and hold                                               0.316 ns
+==================================================================== ========= =====================================
+
+The routed figure comes from one placement (seed 1) of ``board_clocks`` and both MACs alone on their real pins, not from the full design. nextpnr gives 0.150 ns from each PLL output to its global buffer and 0 ns from the buffer to every I/O cell, and it writes no delay for the ``ODDRX1F`` or the pad driver. Those two come from the Trellis cell data instead: 0.739 to 0.743 ns from clock to output and 1.736 to 1.766 ns through the LVCMOS25 driver, the same for every pin. The database gives them for the ``IOLOGIC`` cells, and the top-edge ``SIOLOGIC`` cells that RGMII uses are taken to be the same. RGMII 2.0 asks 1.2 ns of setup and hold at the pins of a transmitter that delays its own clock, which leaves 0.216 ns at the FPGA pins.
 
 Receive, at the FPGA pins. RXC enters on a clock-capable pin and clocks the ``IDDRX1F`` cells through a primary clock.
 
@@ -142,13 +150,13 @@ data valid before and after RXC at the FPGA pins            1.1 ns       differe
 margin, setup and hold                                      0.6 ns
 =========================================================== ============ ==========
 
-The transmit margin of 0.1 ns is the weakest figure of the interface. If the board or the FPGA figures turn out worse, the PHY's transmit delay can be trimmed through MDIO on most RGMII PHYs.
+If the transmit figures turn out worse, TXC can be moved in steps of 0.25 ns, an eighth of the VCO period, with ``CLKOS2_FPHASE``. Moving it does not change any path inside the FPGA, because nothing crosses from sys to ``transmit_clock``.
 
 Unit testbenches
 ----------------
 
 ``tb/unit/mac/run.sh`` builds and runs two Verilator testbenches and ends with their total as ``N passed, N failed``.
 
-``mac_tb`` drives random frames of 60 to 9,014 bytes with random gaps into the transmit port. A monitor samples the pins 2 ns after each TXC edge, as the PHY does, and checks the preamble, SFD, FCS, the absence of TX_ER and the gap. A PHY model replays every frame on the receive pins from its own clock, 500 ppm slow and then 500 ppm fast, with in-band status 0xD between frames, and a checker compares what the receive port delivers. The run includes bad FCS, RX_ER and transmit underrun frames, a receive clock stopped for 2 ms in the middle of a frame, in-band status of 100 Mb/s, a FIFO overflow (a 9,014-byte frame on a 160 MHz receive clock) and a sys reset in the middle of traffic followed by a frame offered in the first cycle after it.
+``mac_tb`` drives random frames of 60 to 9,014 bytes with random gaps into the transmit port. The bench makes ``transmit_clock`` by delaying its sys clock by 2 ns. A monitor samples the pins on each TXC edge, as the PHY does with its transmit delay off, and checks the preamble, SFD, FCS, the absence of TX_ER and the gap. It also checks that every TXC edge is at least 1.2 ns from every change of TXD and TX_CTL. A PHY model replays every frame on the receive pins from its own clock, 500 ppm slow and then 500 ppm fast, with in-band status 0xD between frames, and a checker compares what the receive port delivers. The run includes bad FCS, RX_ER and transmit underrun frames, a receive clock stopped for 2 ms in the middle of a frame, in-band status of 100 Mb/s, a FIFO overflow (a 9,014-byte frame on a 160 MHz receive clock) and a sys reset in the middle of traffic followed by a frame offered in the first cycle after it.
 
 ``mdio_tb`` runs writes, reads and a command while busy against a PHY model that answers 250 ns after MDC rises, resets the master in the middle of a frame and issues a command in the first cycle after the reset. It measures the MDC high and low times and the MDIO setup and hold against the 10 ns minimum.

@@ -3,6 +3,7 @@ module ethernet_mac
 (
   input  logic       sys_clock,
   input  logic       sys_reset,
+  input  logic       transmit_clock,
 
   output logic       rgmii_txc,
   output logic       rgmii_tx_ctl,
@@ -39,7 +40,7 @@ module ethernet_mac
   );
 
   rgmii_output transmit_pins (
-    .clock(sys_clock),
+    .clock(sys_clock), .transmit_clock(transmit_clock),
     .line_data(tx_line_data), .line_enable(tx_line_enable), .line_error(tx_line_error),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd)
   );

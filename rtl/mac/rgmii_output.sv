@@ -1,5 +1,6 @@
 module rgmii_output (
   input  logic       clock,
+  input  logic       transmit_clock,
   input  logic [7:0] line_data,
   input  logic       line_enable,
   input  logic       line_error,
@@ -9,9 +10,10 @@ module rgmii_output (
   output logic [3:0] rgmii_txd
 );
 
-  // txc leaves through the same cell type as the data, so the two stay edge aligned and the phy adds the delay
+  // txc is made from constants on transmit_clock, which lags sys by 2 ns, and no data crosses. The phy's own tx
+  // delay must be off.
   ODDRX1F clock_cell (
-    .SCLK(clock), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc)
+    .SCLK(transmit_clock), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc)
   );
 
   ODDRX1F control_cell (

@@ -14,6 +14,7 @@ module board_clocks #(
   output logic dac_reset,
   output logic sys_clock,
   output logic sys_reset,
+  output logic transmit_clock,
   output logic ctl_clock,
   output logic ctl_reset,
 
@@ -22,23 +23,25 @@ module board_clocks #(
   input  logic conv_clock_lost_clear
 );
 
-  // sys and ctl, upper-right pll on the oscillator pin
+  // sys, ctl and the rgmii transmit clock, upper-right pll on the oscillator pin. CLKOS2 has one vco period more
+  // coarse phase than CLKOP, which delays transmit_clock by 2 ns (90 degrees) to centre txc in the data eye.
   logic system_lock;
   logic system_down;
 
-  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "50",
+  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "125", FREQUENCY_PIN_CLKOS = "50", FREQUENCY_PIN_CLKOS2 = "125",
      ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED"),
     .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"), .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
     .CLKI_DIV(1), .CLKFB_DIV(5), .FEEDBK_PATH("CLKOP"),
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(4), .CLKOP_CPHASE(3), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(10), .CLKOS_CPHASE(9), .CLKOS_FPHASE(0)
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(10), .CLKOS_CPHASE(9), .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(4), .CLKOS2_CPHASE(4), .CLKOS2_FPHASE(0)
   ) system_pll (
     .CLKI(clock_25m), .CLKFB(sys_clock), .RST(1'b0), .STDBY(1'b0),
     .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b1), .PHASESTEP(1'b1), .PHASELOADREG(1'b1),
     .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(sys_clock), .CLKOS(ctl_clock), .CLKOS2(), .CLKOS3(),
+    .CLKOP(sys_clock), .CLKOS(ctl_clock), .CLKOS2(transmit_clock), .CLKOS3(),
     .LOCK(system_lock), .INTLOCK(), .REFCLK(), .CLKINTFB()
   );
 

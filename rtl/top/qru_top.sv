@@ -50,6 +50,7 @@ module qru_top
   logic conv_clock, conv_edge_clock, conv_reset;
   logic dac_clock_domain, dac_edge_clock, dac_reset;
   logic sys_clock, sys_reset;
+  logic transmit_clock;
   logic ctl_clock, ctl_reset;
   logic conv_clock_present;
 
@@ -65,6 +66,7 @@ module qru_top
     .dac_reset(dac_reset),
     .sys_clock(sys_clock),
     .sys_reset(sys_reset),
+    .transmit_clock(transmit_clock),
     .ctl_clock(ctl_clock),
     .ctl_reset(ctl_reset),
     .conv_clock_present(conv_clock_present),
@@ -377,7 +379,7 @@ module qru_top
   /* verilator lint_on UNUSEDSIGNAL */
 
   ethernet_mac port0 (
-    .sys_clock(sys_clock), .sys_reset(port0_reset),
+    .sys_clock(sys_clock), .sys_reset(port0_reset), .transmit_clock(transmit_clock),
     .rgmii_txc(rgmii0_txc), .rgmii_tx_ctl(rgmii0_tx_ctl), .rgmii_txd(rgmii0_txd),
     .rgmii_rxc(rgmii0_rxc), .rgmii_rx_ctl(rgmii0_rx_ctl), .rgmii_rxd(rgmii0_rxd),
     .tx_data(tx0_data), .tx_valid(tx0_valid), .tx_last(tx0_last), .tx_ready(tx0_ready),
@@ -388,7 +390,7 @@ module qru_top
   );
 
   ethernet_mac port1 (
-    .sys_clock(sys_clock), .sys_reset(port1_reset),
+    .sys_clock(sys_clock), .sys_reset(port1_reset), .transmit_clock(transmit_clock),
     .rgmii_txc(rgmii1_txc), .rgmii_tx_ctl(rgmii1_tx_ctl), .rgmii_txd(rgmii1_txd),
     .rgmii_rxc(rgmii1_rxc), .rgmii_rx_ctl(rgmii1_rx_ctl), .rgmii_rxd(rgmii1_rxd),
     .tx_data(tx1_data), .tx_valid(tx1_valid), .tx_last(tx1_last), .tx_ready(tx1_ready),

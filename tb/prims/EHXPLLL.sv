@@ -75,6 +75,30 @@ module EHXPLLL #(
   localparam integer OS2_CYCLES = VCO_PER_REFERENCE / CLKOS2_DIV;
   localparam integer OS3_CYCLES = VCO_PER_REFERENCE / CLKOS3_DIV;
 
+  // static phase in vco cycles against the feedback output. Only the difference matters, so an output whose
+  // CPHASE is its divider less one, as in Lattice's tools, is in phase with a feedback output set the same way.
+  function automatic real phase_of(input integer cphase, input integer fphase, input integer divider);
+    return real'(cphase - divider) + real'(fphase) / 8.0;
+  endfunction
+
+  localparam real FEEDBACK_PHASE =
+    (FEEDBK_PATH == "CLKOS" || FEEDBK_PATH == "INT_OS") ? phase_of(CLKOS_CPHASE, CLKOS_FPHASE, CLKOS_DIV) :
+    (FEEDBK_PATH == "CLKOS2" || FEEDBK_PATH == "INT_OS2") ? phase_of(CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_DIV) :
+    (FEEDBK_PATH == "CLKOS3" || FEEDBK_PATH == "INT_OS3") ? phase_of(CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_DIV) :
+    phase_of(CLKOP_CPHASE, CLKOP_FPHASE, CLKOP_DIV);
+  localparam real OP_SHIFT = phase_of(CLKOP_CPHASE, CLKOP_FPHASE, CLKOP_DIV) - FEEDBACK_PHASE;
+  localparam real OS_SHIFT = phase_of(CLKOS_CPHASE, CLKOS_FPHASE, CLKOS_DIV) - FEEDBACK_PHASE;
+  localparam real OS2_SHIFT = phase_of(CLKOS2_CPHASE, CLKOS2_FPHASE, CLKOS2_DIV) - FEEDBACK_PHASE;
+  localparam real OS3_SHIFT = phase_of(CLKOS3_CPHASE, CLKOS3_FPHASE, CLKOS3_DIV) - FEEDBACK_PHASE;
+
+  // delay of an output's edges after the reference edge, within one period of that output
+  function automatic realtime lag_of(input realtime span, input integer cycles, input real shift);
+    realtime period, lag;
+    period = span / cycles;
+    lag = shift * span / VCO_PER_REFERENCE;
+    return lag - period * $floor(lag / period);
+  endfunction
+
   initial begin
     if (CLKOP_ENABLE == "ENABLED" && OP_CYCLES * CLKOP_DIV != VCO_PER_REFERENCE)
       $fatal(1, "EHXPLLL model %m: CLKOP is not a whole multiple of the reference");
@@ -153,52 +177,69 @@ module EHXPLLL #(
     end
   end
 
-  // outputs, each edge scheduled from the reference edge so rounding does not build up
+  // outputs, each edge scheduled from the reference edge so rounding does not build up. The first edge comes
+  // less than half a period after the reference edge, so the last one is done before the next reference edge.
   always begin : op_output
-    realtime start, span;
+    realtime start, span, half, lag;
+    bit rising;
     @(reference_edge);
-    start = reference_start;
     span = reference_span;
+    half = span / (2 * OP_CYCLES);
+    lag = lag_of(span, OP_CYCLES, OP_SHIFT);
+    rising = lag < half;
+    start = reference_start + (rising ? lag : lag - half);
     if (CLKOP_ENABLE == "ENABLED")
       for (integer k = 0; k < 2 * OP_CYCLES; k++) begin
-        if (start + k * span / (2 * OP_CYCLES) > $realtime) #(start + k * span / (2 * OP_CYCLES) - $realtime);
-        CLKOP = (k % 2 == 0);
+        if (start + k * half > $realtime) #(start + k * half - $realtime);
+        CLKOP = rising ^ (k % 2 != 0);
       end
   end
 
   always begin : os_output
-    realtime start, span;
+    realtime start, span, half, lag;
+    bit rising;
     @(reference_edge);
-    start = reference_start;
     span = reference_span;
+    half = span / (2 * OS_CYCLES);
+    lag = lag_of(span, OS_CYCLES, OS_SHIFT);
+    rising = lag < half;
+    start = reference_start + (rising ? lag : lag - half);
     if (CLKOS_ENABLE == "ENABLED")
       for (integer k = 0; k < 2 * OS_CYCLES; k++) begin
-        if (start + k * span / (2 * OS_CYCLES) > $realtime) #(start + k * span / (2 * OS_CYCLES) - $realtime);
-        CLKOS = (k % 2 == 0);
+        if (start + k * half > $realtime) #(start + k * half - $realtime);
+        CLKOS = rising ^ (k % 2 != 0);
       end
   end
 
   always begin : os2_output
-    realtime start, span;
+    realtime start, span, half, lag;
+    bit rising;
     @(reference_edge);
-    start = reference_start;
     span = reference_span;
+    half = span / (2 * OS2_CYCLES);
+    lag = lag_of(span, OS2_CYCLES, OS2_SHIFT);
+    rising = lag < half;
+    start = reference_start + (rising ? lag : lag - half);
     if (CLKOS2_ENABLE == "ENABLED")
       for (integer k = 0; k < 2 * OS2_CYCLES; k++) begin
-        if (start + k * span / (2 * OS2_CYCLES) > $realtime) #(start + k * span / (2 * OS2_CYCLES) - $realtime);
-        CLKOS2 = (k % 2 == 0);
+        if (start + k * half > $realtime) #(start + k * half - $realtime);
+        CLKOS2 = rising ^ (k % 2 != 0);
       end
   end
 
   always begin : os3_output
-    realtime start, span;
+    realtime start, span, half, lag;
+    bit rising;
     @(reference_edge);
-    start = reference_start;
     span = reference_span;
+    half = span / (2 * OS3_CYCLES);
+    lag = lag_of(span, OS3_CYCLES, OS3_SHIFT);
+    rising = lag < half;
+    start = reference_start + (rising ? lag : lag - half);
     if (CLKOS3_ENABLE == "ENABLED")
       for (integer k = 0; k < 2 * OS3_CYCLES; k++) begin
-        if (start + k * span / (2 * OS3_CYCLES) > $realtime) #(start + k * span / (2 * OS3_CYCLES) - $realtime);
-        CLKOS3 = (k % 2 == 0);
+        if (start + k * half > $realtime) #(start + k * half - $realtime);
+        CLKOS3 = rising ^ (k % 2 != 0);
       end
   end
 

@@ -179,15 +179,31 @@ module rgmii_phy #(
     end
   end
 
-  // transmit path, engine to host. TXC is edge-aligned and the PHY samples a quarter period
-  // after each edge, which is the value held until the opposite edge.
-  clocking after_rise @(negedge txc);
+  // transmit path, engine to host. TXC comes a quarter period after the data, so the PHY, with its TX
+  // delay off, takes each nibble on a TXC edge. Every edge must leave the 1.2 ns of setup and hold
+  // that RGMII 2.0 asks of a transmitter with the clock delay built in.
+  clocking at_rise @(posedge txc);
     input #1step txd, tx_ctl;
   endclocking
 
-  clocking after_fall @(posedge txc);
+  clocking at_fall @(negedge txc);
     input #1step txd, tx_ctl;
   endclocking
+
+  realtime data_changed = 0.0;
+  realtime clock_changed = 0.0;
+
+  always @(txd or tx_ctl)
+    if ($realtime > 0.0) begin
+      if ($realtime - clock_changed < 1200.0) error("TX data changes less than 1.2 ns after a TXC edge");
+      data_changed = $realtime;
+    end
+
+  always @(txc)
+    if ($realtime > 0.0) begin
+      if ($realtime - data_changed < 1200.0) error("TXC edge less than 1.2 ns after a TX data change");
+      clock_changed = $realtime;
+    end
 
   initial begin
     byte unsigned frame_bytes[$];
@@ -200,12 +216,12 @@ module rgmii_phy #(
     had_error = 0;
     idle_count = MINIMUM_GAP;
     forever begin
-      @(after_rise);
-      low = after_rise.txd;
-      enable = after_rise.tx_ctl;
-      @(after_fall);
-      high = after_fall.txd;
-      fault = after_fall.tx_ctl ^ enable;
+      @(at_rise);
+      low = at_rise.txd;
+      enable = at_rise.tx_ctl;
+      @(at_fall);
+      high = at_fall.txd;
+      fault = at_fall.tx_ctl ^ enable;
 
       if (enable) begin
         if (!in_frame) begin

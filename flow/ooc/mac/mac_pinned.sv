@@ -33,7 +33,7 @@ module mac_pinned (
     else if (tx_ready) count <= (count == 11'd1499) ? '0 : count + 1'b1;
 
   ethernet_mac port0 (
-    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .sys_clock(sys_clock), .sys_reset(sys_reset), .transmit_clock(sys_clock),
     .rgmii_txc(rgmii0_txc), .rgmii_tx_ctl(rgmii0_tx_ctl), .rgmii_txd(rgmii0_txd),
     .rgmii_rxc(rgmii0_rxc), .rgmii_rx_ctl(rgmii0_rx_ctl), .rgmii_rxd(rgmii0_rxd),
     .tx_data(count[7:0]), .tx_valid(1'b1), .tx_last(count == 11'd1499), .tx_ready(tx_ready),

@@ -45,6 +45,11 @@ module mac_tb;
 
   always #4000 sys_clock = !sys_clock;
 
+  // the unit's txc clock, 90 degrees behind sys as the system pll makes it
+  logic transmit_clock = 1'b0;
+
+  always @(sys_clock) transmit_clock <= #2000 sys_clock;
+
   wire        rgmii_txc;
   wire        rgmii_tx_ctl;
   wire [3:0]  rgmii_txd;
@@ -66,7 +71,7 @@ module mac_tb;
   wire        link_up;
 
   ethernet_mac dut (
-    .sys_clock(sys_clock), .sys_reset(sys_reset),
+    .sys_clock(sys_clock), .sys_reset(sys_reset), .transmit_clock(transmit_clock),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd),
     .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
     .tx_data(tx_data), .tx_valid(tx_valid), .tx_last(tx_last), .tx_ready(tx_ready), .tx_underrun(tx_underrun),
@@ -78,6 +83,7 @@ module mac_tb;
   byte unsigned tx_expect_bytes [$];
   int           tx_expect_lengths [$];
   int           tx_expect_kinds [$];
+  int           tx_expect_cuts [$];
   byte unsigned rx_expect_bytes [$];
   int           rx_expect_lengths [$];
   int           rx_expect_kinds [$];
@@ -110,6 +116,7 @@ module mac_tb;
     for (int i = 0; i < length; i++) tx_expect_bytes.push_back(payload[i]);
     tx_expect_lengths.push_back(length);
     tx_expect_kinds.push_back(kind);
+    tx_expect_cuts.push_back(kind == UNDERRUN ? fault_at : length);
 
     tx_valid = 1'b1;
     tx_data = payload[0];
@@ -143,15 +150,28 @@ module mac_tb;
     return $urandom_range(60, 1514);
   endfunction
 
-  // transmit monitor, sampling 2 ns after each txc edge as the phy does with its internal delay
+  // transmit monitor, sampling on each txc edge as the phy does with its tx delay off. Each edge must leave the
+  // 1.2 ns of setup and hold that rgmii 2.0 asks of a transmitter with the clock delay built in.
   byte unsigned wire_data;
   bit           wire_enable;
   bit           wire_error;
   bit           wire_rise_enable;
   logic [3:0]   wire_low;
+  realtime      data_changed = 0;
+  realtime      clock_changed = 0;
+  int           eye_faults = 0;
+
+  always @(rgmii_txd or rgmii_tx_ctl) begin
+    if ($realtime - clock_changed < 1200 && $realtime > 0) eye_faults++;
+    data_changed = $realtime;
+  end
+
+  always @(rgmii_txc) begin
+    if ($realtime - data_changed < 1200 && $realtime > 0) eye_faults++;
+    clock_changed = $realtime;
+  end
 
   always @(posedge rgmii_txc) begin
-    #2000;
     wire_low = rgmii_txd;
     wire_rise_enable = rgmii_tx_ctl;
   end
@@ -160,7 +180,6 @@ module mac_tb;
   int           idle_count = 1000;
 
   always @(negedge rgmii_txc) begin
-    #2000;
     wire_data = {rgmii_txd, wire_low};
     wire_enable = wire_rise_enable;
     wire_error = wire_rise_enable ^ rgmii_tx_ctl;
@@ -179,6 +198,7 @@ module mac_tb;
   task automatic transmit_frame_ended();
     int length;
     int kind;
+    int cut;
     byte unsigned data [$];
     int unsigned fcs;
     bit preamble_good;
@@ -194,6 +214,7 @@ module mac_tb;
     tx_frames_seen++;
     length = tx_expect_lengths.pop_front();
     kind = tx_expect_kinds.pop_front();
+    cut = tx_expect_cuts.pop_front();
     preamble_good = frame_symbols.size() > 12;
     for (int i = 0; i < 8 && preamble_good; i++)
       preamble_good = (frame_symbols[i] == ((i == 7) ? 32'hD5 : 32'h55));
@@ -210,10 +231,7 @@ module mac_tb;
 
     if (kind == UNDERRUN) begin
       underruns_seen++;
-      check(any_error, "an underrun frame carries tx_er");
-      check(fcs != fcs_of(data), "an underrun frame has a bad fcs");
-      rx_expect_lengths.push_back(data.size());
-      foreach (data[i]) rx_expect_bytes.push_back(data[i]);
+      check_aborted_frame(length, cut);
     end else begin
       check(!any_error, "no tx_er in a complete frame");
       check(fcs == fcs_of(data), $sformatf("fcs of a %0d byte frame", length));
@@ -230,6 +248,41 @@ module mac_tb;
     phy_lengths.push_back(frame_symbols.size());
     phy_kinds.push_back(kind);
     frame_symbols.delete();
+  endtask
+
+  // an underrun frame after its sfd: the cut bytes taken from the source, one byte time with tx_er, then the
+  // complement of the correct fcs over everything sent before it, error byte included, and nothing more
+  task automatic check_aborted_frame(input int length, input int cut);
+    int           error_at = 8 + cut;
+    int           expected = 8 + cut + 5;
+    byte unsigned sent [$];
+    int unsigned  inverted;
+    bit           match;
+
+    check(frame_symbols.size() == expected,
+          $sformatf("underrun frame cut after %0d of %0d bytes has %0d byte times after the sfd, expected %0d",
+                    cut, length, frame_symbols.size() - 8, expected - 8));
+
+    match = 1'b1;
+    for (int i = 0; i < cut; i++) begin
+      match &= (frame_symbols[8 + i] == {23'd0, 1'b0, tx_expect_bytes[i]});
+      sent.push_back(tx_expect_bytes[i]);
+    end
+    check(match, $sformatf("underrun frame carries the %0d bytes taken, without tx_er", cut));
+
+    check(error_at < frame_symbols.size() && frame_symbols[error_at][8],
+          $sformatf("underrun frame has tx_er in the byte time after byte %0d", cut));
+    sent.push_back(8'(frame_symbols[error_at]));
+
+    inverted = ~fcs_of(sent);
+    match = (frame_symbols.size() >= error_at + 5);
+    for (int i = 0; i < 4 && match; i++)
+      match = (frame_symbols[error_at + 1 + i] == {23'd0, 1'b0, 8'(inverted >> (8 * i))});
+    check(match, "underrun frame ends with the complement of the fcs over the bytes sent, without tx_er");
+
+    // the far end strips four bytes as the fcs, so it gets the bytes taken and the error byte
+    rx_expect_lengths.push_back(sent.size());
+    foreach (sent[i]) rx_expect_bytes.push_back(sent[i]);
   endtask
 
   // phy receive side, rgmii-id: data changes a quarter period before each rxc edge
@@ -346,8 +399,9 @@ module mac_tb;
       UNDERRUN: begin
         match = (received.size() == length);
         for (int i = 0; i < length && match; i++) match = (received[i] == rx_expect_bytes[i]);
-        check(match, "an underrun frame comes back up to its error byte");
-        check(!rx_good && rx_fcs_error, "an underrun frame fails its fcs at the far end");
+        check(match, $sformatf("an underrun frame comes back up to its error byte, %0d bytes, got %0d", length,
+                               received.size()));
+        check(!rx_good && rx_fcs_error && !rx_overflow, "an underrun frame fails its fcs at the far end");
       end
       CLOCK_STOP: begin
         match = (received.size() <= length) && (received[received.size() - 1] == 8'h00);
@@ -410,6 +464,7 @@ module mac_tb;
   initial begin
     int cycles;
     int fcs_before;
+    int underrun_before;
     byte unsigned check_string [$] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
 
     check(fcs_of(check_string) == 32'hCBF43926, "testbench crc gives the standard check value");
@@ -462,6 +517,17 @@ module mac_tb;
     random_traffic(10, 1'b0);
     drain(100_000, "after the overflow");
 
+    // underruns at the first and last byte and deep in a jumbo frame, each followed at once by a full frame
+    underrun_before = underruns_seen;
+    send_frame(60, UNDERRUN, 1);
+    send_frame(60, NONE, 0);
+    send_frame(60, UNDERRUN, 59);
+    send_frame(1514, NONE, 0);
+    send_frame(9014, UNDERRUN, 8000);
+    send_frame(60, NONE, 0);
+    drain(100_000, "directed underruns");
+    check(underruns_seen == underrun_before + 3, "three directed underrun frames seen at the pins");
+
     // sys reset in the middle of traffic, then a frame in the first cycle after it ends
     fork
       random_traffic(100, 1'b0);
@@ -480,6 +546,7 @@ module mac_tb;
     tx_expect_bytes.delete();
     tx_expect_lengths.delete();
     tx_expect_kinds.delete();
+    tx_expect_cuts.delete();
     rx_expect_bytes.delete();
     rx_expect_lengths.delete();
     rx_expect_kinds.delete();
@@ -499,6 +566,7 @@ module mac_tb;
              kinds_seen[NONE], kinds_seen[BAD_FCS], kinds_seen[RECEIVE_ERROR], kinds_seen[UNDERRUN],
              kinds_seen[CLOCK_STOP], kinds_seen[OVERFLOW]);
     foreach (kinds_seen[k]) check(kinds_seen[k] > 0, $sformatf("frame kind %0d was exercised", k));
+    check(eye_faults == 0, $sformatf("txc edges at least 1.2 ns from every data change, %0d closer", eye_faults));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
