@@ -323,7 +323,21 @@ An interpolator starts a job on every input and computes the odd output from the
 Transmit gate
 ~~~~~~~~~~~~~
 
-The gate restarts its IQ-rate phase at every boundary and takes sample j in cycle 2 + 2Rj after the boundary. This leaves the FIFO one cycle to present the entry behind a popped marker. ``prefetch_read`` is combinational from ``prefetch_data`` and ``prefetch_empty``, as first-word-fall-through reading requires, so the FIFO must present its head from a register. The window of slots m + 1 to m + 15 is set up at the boundary as two bounds and a wrap bit, which reduces each discard decision to two 15-bit comparisons. A marker found where a data entry is due is treated as an underrun, and the discarding that follows keeps it at the head if it is for one of slots m + 1 to m + 15.
+The gate restarts its IQ-rate phase at every boundary and takes sample j in cycle 2 + 2Rj after the boundary. Every pop is decided one cycle ahead. The decision is taken from the FIFO head in an even cycle after the boundary and registered, and the pop is made in the odd cycle that follows. ``prefetch_read`` is therefore one LUT from registers (the pending pop, the two registered boundary results and the FIFO's own ``prefetch_empty``), and the FIFO's read logic never waits for the gate's compares. Boundaries come on strobe cycles, which are even cycles after the previous boundary, so a pop never falls in a boundary cycle and the head seen at a boundary is the one left by the last pop.
+
+=========================== ============================================= ==============
+Pop                         Decided in cycle                              Made in cycle
+=========================== ============================================= ==============
+marker of an accepted slot  0, the boundary (compare registered)          1
+sample j                    2 + 2Rj, the pick                             3 + 2Rj
+discarded entry             every even cycle from 2 on while discarding   the next one
+=========================== ============================================= ==============
+
+Cycles are counted from the boundary. In the boundary cycle the head is compared with ``boundary_slot`` and checked for a marker that is not silent, and both results are registered together with the enable and ``boundary_link_up``. The slot is decided from these registers in cycle 1, where the marker is popped and ``slot_zeroed`` is registered, so ``slot_zeroed`` pulses in cycle 2. Sample 0 is picked in cycle 2, and the FIFO must present the entry behind the marker in the cycle after the marker's pop. ``async_fifo`` does this when the entry has reached its block RAM stage, about three conv cycles after it was written, which holds while the FIFO is kept filled ahead of the gate. A picked entry stays at the head for one more cycle and is popped then.
+
+Discarding pops at most one entry every second cycle. When a marker for one of slots m + 1 to m + 15 reaches the head, discarding stops one cycle later from a register. Nothing can be popped in between, because the marker is not discarded and no slot is being sent. The model in ``model/chain.py`` discards one entry per cycle, and ``make_vectors.py`` checks pop offsets and discard delays but not this rate.
+
+The window of slots m + 1 to m + 15 is set up at the boundary as two bounds and a wrap bit, which reduces each discard decision to two 15-bit comparisons. A marker found where a data entry is due is treated as an underrun, and the discarding that follows keeps it at the head if it is for one of slots m + 1 to m + 15.
 
 Before the first boundary after reset the gate issues no samples. The stages keep their reset history and ``dac_sample`` stays 0, which is the output that zero samples would give.
 

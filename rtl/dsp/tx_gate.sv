@@ -37,8 +37,8 @@ module tx_gate #(
     return wrapped[15] ? ahead : wrapped[14:0];
   endfunction
 
-  // samples are taken two cycles after the boundary phase, which leaves the
-  // fifo one cycle to show the entry behind a popped marker
+  // the slot is decided and its marker popped in the cycle after the boundary, and sample 0 is taken in
+  // the cycle after that, so the fifo must show the entry behind the marker at once
   localparam int PICK_PHASE = 2;
 
   logic [PHASE_BITS-1:0] phase;
@@ -47,6 +47,13 @@ module tx_gate #(
   logic                  sending;
   logic                  discarding;
   logic                  first_pending;
+  logic                  deciding;
+  logic                  offered;
+  logic                  slot_match;
+  logic                  pick_due;
+  logic                  pick_data_due;
+  logic                  pop_pending;
+  logic                  marker_found;
 
   // fifo head
   logic        head_marker;
@@ -73,6 +80,7 @@ module tx_gate #(
   assign in_window = window_wraps ? ((above_low && head_slot < 15'(SLOT_COUNT)) || below_high)
                                   : (above_low && below_high);
 
+  logic keep;
   logic accept;
   logic pick;
   logic pick_data;
@@ -80,15 +88,45 @@ module tx_gate #(
   logic shortfall;
   logic drop;
 
-  assign accept = !prefetch_empty && head_marker && !head_silent && head_slot == boundary_slot
-               && boundary_enable && boundary_link_up;
-  assign pick = started && !boundary && phase == PHASE_BITS'(PICK_PHASE);
-  assign pick_data = pick && sending && remaining != '0;
+  assign keep = head_marker && in_window;
+  assign accept = offered && slot_match;
+  assign pick = pick_due && !boundary;
+  assign pick_data = pick_data_due && !boundary;
   assign take = pick_data && !prefetch_empty && !head_marker;
   assign shortfall = pick_data && (prefetch_empty || head_marker);
-  assign drop = !boundary && discarding && !prefetch_empty && !(head_marker && in_window);
 
-  assign prefetch_read = (boundary && accept) || take || drop;
+  // every pop is made in an odd cycle after the boundary from a decision registered in the even cycle
+  // before it, and boundaries come on strobe cycles, so a boundary never meets a pop
+  assign drop = !boundary && !phase[0] && discarding && !prefetch_empty && !keep;
+
+  assign prefetch_read = (pop_pending || accept) && !prefetch_empty;
+
+  // boundary compare and pick flags one cycle ahead
+  always_ff @(posedge clock)
+    if (reset) begin
+      deciding <= 1'b0;
+      offered <= 1'b0;
+      slot_match <= 1'b0;
+      pick_due <= 1'b0;
+      pick_data_due <= 1'b0;
+      pop_pending <= 1'b0;
+      marker_found <= 1'b0;
+    end else begin
+      deciding <= boundary;
+
+      offered <= boundary && !prefetch_empty && head_marker && !head_silent && boundary_enable && boundary_link_up;
+      slot_match <= head_slot == boundary_slot;
+
+      // sending and remaining cannot change in the cycle before a pick, except by the boundary decision
+      pick_due <= started && !boundary && phase == PHASE_BITS'(PICK_PHASE - 1);
+      pick_data_due <= started && !boundary && phase == PHASE_BITS'(PICK_PHASE - 1) && remaining != '0
+                    && (deciding ? accept : sending);
+      pop_pending <= take || drop;
+
+      // discarding stops in the next cycle, and the marker cannot leave before, because nothing is
+      // popped while it is at the head and no slot is being sent
+      marker_found <= discarding && !prefetch_empty && keep;
+    end
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -109,8 +147,6 @@ module tx_gate #(
       window_wraps <= boundary_slot >= 15'(SLOT_COUNT - LOOKAHEAD)
                    && boundary_slot != 15'(SLOT_COUNT - 1);
       started <= 1'b1;
-      sending <= accept;
-      discarding <= !accept;
       first_pending <= 1'b1;
     end else begin
       phase <= phase + 1'b1;
@@ -126,7 +162,13 @@ module tx_gate #(
       end
 
       // discarding goes on through an empty fifo, because the rest of a late slot can still be arriving
-      if (discarding && !prefetch_empty && head_marker && in_window) discarding <= 1'b0;
+      if (marker_found) discarding <= 1'b0;
+
+      // slot decision
+      if (deciding) begin
+        sending <= accept;
+        discarding <= !accept;
+      end
     end
 
   always_ff @(posedge clock)
@@ -142,7 +184,7 @@ module tx_gate #(
       sample_first <= pick && first_pending;
       sample_i <= (take && !head_error) ? prefetch_data[15:0] : '0;
       sample_q <= (take && !head_error) ? prefetch_data[31:16] : '0;
-      slot_zeroed <= boundary && !accept;
+      slot_zeroed <= deciding && !accept;
       sample_error <= (take && head_error) || shortfall;
     end
 

@@ -30,9 +30,9 @@ def synthesis_cells(log):
 
 def critical_path(log):
     lines = log.read_text().splitlines()
-    starts = [n for n, line in enumerate(lines) if line.startswith("Info: Critical path report for clock")]
+    starts = [n for n, line in enumerate(lines) if line.startswith("Info: Critical path report for clock 'clock'")]
     if not starts:
-        fail(f"{log}: no critical path report")
+        fail(f"{log}: no critical path report for clock")
     path = []
     for line in lines[starts[-1] + 1:]:
         if not line.startswith("Info:") or "Max frequency" in line or line.strip() == "Info:":
@@ -56,17 +56,19 @@ def main():
     cells = synthesis_cells(run / "synth.log")
     report = json.loads((run / "report.json").read_text())
     try:
-        clock = report["fmax"]["clock"]
-        achieved = float(clock["achieved"])
-        constraint = float(clock["constraint"])
+        clocks = {name: (float(entry["achieved"]), float(entry["constraint"]))
+                  for name, entry in report["fmax"].items()}
         used = {name: int(entry["used"]) for name, entry in report["utilization"].items()}
-    except (KeyError, TypeError, ValueError) as error:
+    except (AttributeError, KeyError, TypeError, ValueError) as error:
         fail(f"{run / 'report.json'}: unreadable ({error})")
+    if "clock" not in clocks:
+        fail(f"{run / 'report.json'}: no figure for clock")
     path = critical_path(run / "pnr.log")
 
     luts = cells["LUT4"] + 2 * cells.get("CCU2C", 0)
     print(f"run          {run}")
-    print(f"fmax         {achieved:.2f} MHz against {constraint:.2f} MHz")
+    for name, (achieved, constraint) in sorted(clocks.items()):
+        print(f"fmax         {achieved:.2f} MHz against {constraint:.2f} MHz ({name})")
     print(f"synthesis    LUT4 {cells['LUT4']} + CCU2C {cells.get('CCU2C', 0)} (= {luts} LUT4),"
           f" FF {cells['TRELLIS_FF']}, MULT18X18D {cells.get('MULT18X18D', 0)},"
           f" DP16KD {cells.get('DP16KD', 0)}")
@@ -75,8 +77,9 @@ def main():
     print("worst path")
     for line in path[:2] + ["..."] + path[-3:] if len(path) > 6 else path:
         print(f"  {line}")
-    if achieved < constraint:
-        fail(f"{achieved:.2f} MHz is below {constraint:.2f} MHz")
+    for name, (achieved, constraint) in sorted(clocks.items()):
+        if achieved < constraint:
+            fail(f"{name} at {achieved:.2f} MHz is below {constraint:.2f} MHz")
     print("PASS")
 
 

@@ -1,0 +1,2 @@
+FREQUENCY PORT "clock" 164 MHz;
+FREQUENCY PORT "write_clock" 167 MHz;

@@ -1,57 +1,112 @@
 # Out-of-context timing of the DSP chains
 
-Each chain was synthesized and placed alone for both variants at the unit target of 164 MHz, a third above the 122.88 MHz conv clock. All four meet it. The command is `flow/ooc/dsp/run.sh rx|tx a|b` from the repository root. It runs Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 8 --out-of-context --placer static`) with `flow/ooc/dsp/clocks.lpf` (`FREQUENCY PORT "clock" 164 MHz;`), then `flow/ooc/dsp/summary.py`, which exits non-zero when a report is missing or unreadable or the clock is missed. Out-of-context ports have no pins, so these runs pass `--lpf-allow-unconstrained`. Outputs go to `/var/cache/quesnel-ru/dsp/ooc/`.
+Each chain was synthesized and placed alone for both variants at the unit target of 164 MHz, a third above the 122.88 MHz conv clock, on seeds 1 and 2. Every run meets it. The command is `SEED=n flow/ooc/dsp/run.sh rx|tx|prefetch a|b` from the repository root, with seed 1 when `SEED` is not set. It runs Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 (`--85k --package CABGA554 --speed 8 --out-of-context --placer static --seed n`) with `flow/ooc/dsp/clocks.lpf` (`FREQUENCY PORT "clock" 164 MHz;`), then `flow/ooc/dsp/summary.py`, which exits non-zero when a report is missing or unreadable or any clock is missed. A missed clock also stops nextpnr with an error, and the summary still runs so that the figures and the worst path are printed. Out-of-context ports have no pins, so these runs pass `--lpf-allow-unconstrained`. Outputs go to `/var/cache/quesnel-ru/dsp/ooc/` unless `OUT` is set.
 
-| Chain | Variant | Fmax (MHz) | LUT4, synthesis | TRELLIS_COMB, packed | FF | MULT18X18D | DP16KD | Synthesis, place and route |
+The `prefetch` run places `tx_chain` behind its prefetch FIFO (`async_fifo`, 512 x 36) with the boundary inputs registered beside the chain, as in the top level (`flow/ooc/dsp/tx_prefetch.sv`). In the `tx` run the gate's FIFO ports have no register on the far side, so nextpnr times neither the gate's head compares nor its pop into the FIFO. The `prefetch` run times both, and its FIFO write clock is held to the sys unit target of 167 MHz (`flow/ooc/dsp/prefetch_clocks.lpf`).
+
+| Chain | Variant | Fmax, seed 1 and 2 (MHz) | LUT4, synthesis | TRELLIS_COMB, packed | FF | MULT18X18D | DP16KD | Synthesis, place and route |
 |---|---|---|---|---|---|---|---|---|
-| rx_chain | A | 207.86 | 1,592 | 1,738 | 2,771 | 4 | 2 | 12 s, 56 s |
-| rx_chain | B | 207.81 | 1,542 | 1,680 | 2,711 | 5 | 2 | 12 s, 57 s |
-| tx_chain | A | 191.72 | 1,740 | 1,902 | 2,032 | 4 | 2 | 5 s, 37 s |
-| tx_chain | B | 202.84 | 1,750 | 1,912 | 1,947 | 5 | 2 | 12 s, 58 s |
+| rx_chain | A | 200.40, 200.60 | 1,592 | 1,738 | 2,779 | 4 | 2 | 10 s, 56 s |
+| rx_chain | B | 207.64, 204.75 | 1,542 | 1,680 | 2,719 | 5 | 2 | 11 s, 41 s |
+| tx_chain | A | 204.29, 209.34 | 1,735 | 1,897 | 2,047 | 4 | 2 | 14 s, 65 s |
+| tx_chain | B | 201.86, 203.17 | 1,746 | 1,908 | 1,962 | 5 | 2 | 15 s, 63 s |
+| tx_prefetch | A | 189.50, 182.18 | 1,820 | 1,994 | 2,234 | 4 | 3 | 16 s, 58 s |
+| tx_prefetch | B | 193.01, 185.53 | 1,826 | 2,000 | 2,149 | 5 | 3 | 9 s, 47 s |
 
-The synthesis LUT4 figure counts each CCU2C as two LUT4 (rx_chain A is 758 LUT4 and 417 CCU2C). Run times are from the final runs, up to three at a time on a shared machine.
+The FIFO write clock of `tx_prefetch` reached 183.62 and 170.94 MHz (A) and 179.92 and 180.64 MHz (B) against 167 MHz. The synthesis LUT4 figure counts each CCU2C as two LUT4 (rx_chain A is 758 LUT4 and 417 CCU2C). Run times are from seed 1, up to three runs at a time on a shared machine. The transmit figures include the gate change below. The receive chain did not change and was run again only to have both seeds.
 
 | Chain | Variant | LUTs, plan | LUT4, synthesis | Multipliers, plan | Multipliers | EBRs, plan | EBRs |
 |---|---|---|---|---|---|---|---|
 | rx_chain | A | 4,200 | 1,592 | 13 | 4 | 3 | 2 |
 | rx_chain | B | 7,000 | 1,542 | 24 | 5 | 5 | 2 |
-| tx_chain | A | 4,000 | 1,740 | 12 | 4 | 3 | 2 |
-| tx_chain | B | 6,600 | 1,750 | 22 | 5 | 5 | 2 |
+| tx_chain | A | 4,000 | 1,735 | 12 | 4 | 3 | 2 |
+| tx_chain | B | 6,600 | 1,746 | 22 | 5 | 5 | 2 |
 
-The chains come out well under the plan because every stage shares its multipliers in time up to its job period, and the pair sums of the symmetric taps are added before the multiplier. Both EBRs of a chain hold the 2048-entry NCO table. The filter histories are flip-flops, which is why each chain has more flip-flops than LUTs. The TX prefetch FIFO is outside `tx_chain` and is not counted here.
+The chains come out well under the plan because every stage shares its multipliers in time up to its job period, and the pair sums of the symmetric taps are added before the multiplier. Both EBRs of a chain hold the 2048-entry NCO table. The filter histories are flip-flops, which is why each chain has more flip-flops than LUTs. The TX prefetch FIFO is outside `tx_chain` and is counted only in the `tx_prefetch` rows, where it adds one DP16KD.
 
 ## Worst paths
 
-rx_chain A (rx_chain B has the same path at 207.81 MHz), the table read into its output register:
+rx_chain on both variants and seeds, tx_chain A on both seeds and tx_chain B on seed 2 are limited by the NCO table read into its output register, which is mostly the DP16KD clock-to-out (rx_chain A, seed 1):
 
 ```
-  clk-to-q  4.10  4.10 Source oscillator.sine_table.data_DP16KD_DOA8.DOA8
-   routing  0.71  4.81 Net oscillator.table_data[8] (62,46) -> (62,45)
-     setup  0.00  4.81 Source oscillator.magnitude_TRELLIS_FF_Q_8.M
+  clk-to-q  4.10  4.10 Source oscillator.sine_table.data_DP16KD_DOA8.DOA0
+   routing  0.89  4.99 Net oscillator.table_data[0] (60,46) -> (59,49)
+     setup  0.00  4.99 Source oscillator.magnitude_TRELLIS_FF_Q.M
 ```
 
-tx_chain A, the gate's sample pick into the sample register reset:
+tx_chain B, seed 1, the discard window compare into the register that stops discarding:
 
 ```
-  clk-to-q  0.40  0.40 Source gate.remaining_TRELLIS_FF_Q_5.Q
-   routing  0.67  1.06 Net gate.remaining[1] (64,45) -> (64,47)
-     logic  0.18  1.24 Source gate.pick_LUT4_D_C_LUT4_Z_2.F
+  clk-to-q  0.40  0.40 Source gate.window_low_TRELLIS_FF_Q_1.Q
+   routing  0.82  1.22 Net gate.window_low[1] (70,48) -> (72,48)
    ...
-   routing  0.66  4.93 Net gate.sending_LUT4_C_1_Z_LUT4_D_Z (59,57) -> (68,57)
-     setup  0.29  5.22 Source gate.sample_i_TRELLIS_FF_Q_6.LSR
-1.40 ns logic, 3.81 ns routing
+     logic  0.18  4.84 Source gate.marker_found_TRELLIS_FF_Q_DI_LUT4_Z.F
+   routing  0.12  4.95 Net gate.marker_found_TRELLIS_FF_Q_DI (71,49) -> (71,49)
+     setup  0.00  4.95 Source gate.marker_found_TRELLIS_FF_Q.DI
+1.95 ns logic, 3.00 ns routing
 ```
 
-tx_chain B, the discard window compare into the discard enable:
+tx_prefetch B, seed 2, the FIFO head through the window compare into the pending pop. tx_prefetch A, seed 1, has the window compare into `marker_found` (5.28 ns), and the other two `tx_prefetch` runs the NCO table read (5.49 and 5.18 ns).
 
 ```
-  clk-to-q  0.40  0.40 Source gate.window_high_TRELLIS_FF_Q.Q
-   routing  0.73  1.13 Net gate.window_high[0] (52,43) -> (53,43)
+  clk-to-q  0.40  0.40 Source prefetch.read_data_TRELLIS_FF_Q_22.Q
+   routing  1.10  1.50 Net fifo_data[11] (63,48) -> (68,47)
    ...
-   routing  0.29  4.93 Net gate.discarding_TRELLIS_FF_Q_CE (56,49) -> (56,49)
-     setup  0.00  4.93 Source gate.discarding_TRELLIS_FF_Q.CE
-1.48 ns logic, 3.45 ns routing
+     logic  0.18  5.27 Source chain.gate.pop_pending_TRELLIS_FF_Q_DI_LUT4_Z.F
+   routing  0.12  5.39 Net chain.gate.pop_pending_TRELLIS_FF_Q_DI (62,49) -> (62,49)
+     setup  0.00  5.39 Source chain.gate.pop_pending_TRELLIS_FF_Q.DI
+1.48 ns logic, 3.91 ns routing
 ```
+
+## TX gate pop decided one cycle ahead
+
+In the full design the conv clock reached 110.05 MHz at best (`runs/full-a-3.md`), limited by `chain[0].prefetch.read_data -> tx.gate discard -> prefetch.fetch -> read_pointer CE`. The gate compared the head of its first-word-fall-through FIFO and drove `prefetch_read` from the result in the same cycle, and `prefetch_read` went on through the FIFO's advance and fetch logic into the block RAM clock enable, the read pointers and the output register. The `tx` run could not show this path because the FIFO was outside it. The `tx_prefetch` run with the gate of 56123e8 shows it on every seed and variant, and misses 164 MHz on three of the four runs (tx_prefetch B, seed 2):
+
+```
+  clk-to-q  0.40  0.40 Source prefetch.read_data_TRELLIS_FF_Q_26.Q
+   routing  0.94  1.34 Net fifo_data[12] (68,47) -> (69,50)
+     logic  0.18  1.52 Source chain.gate.sending_LUT4_A_Z_LUT4_Z_1_D_LUT4_Z_1.F
+   ...
+     logic  0.18  4.37 Source prefetch.fetch_LUT4_Z_C_LUT4_C_Z_TRELLIS_FF_CE_Q_LUT4_Z.F
+   routing  0.99  5.36 Net prefetch.fetch_LUT4_Z_C[3] (67,47) -> (64,43)
+     logic  0.18  5.54 Source prefetch.fetch_LUT4_Z.F
+   routing  0.69  6.23 Net prefetch.fetch (64,43) -> (64,46)
+     setup  0.26  6.49 Source prefetch.memory.0.0.CEB
+1.73 ns logic, 4.76 ns routing
+```
+
+Every pop is now decided from the head one cycle ahead and made from a register (`doc/dsp.rst`, Transmit gate). The head's slot and marker compares at a boundary are registered and the slot is decided in the next cycle, where the marker is popped. A picked sample is popped in the cycle after its pick, and a discard is decided in an even cycle after the boundary and popped in the odd cycle that follows. `prefetch_read` is one LUT from registers, so the gate's compares end at its own registers and the FIFO's read logic starts from a flip-flop. The pick flags are also registered one cycle ahead, which removes the sample pick into the sample register reset that limited tx_chain A (seed 1, 160.21 MHz). The stop of discarding is registered as well. The transmit latency and the unit vectors are unchanged. `slot_zeroed` pulses one cycle later, in cycle 2 after the boundary, and discarding pops at most one entry every second cycle.
+
+| Run | Fmax before (MHz) | Fmax after (MHz) | Worst path through the gate, before | Worst path through the gate, after |
+|---|---|---|---|---|
+| tx_prefetch A, seed 1 | 160.69 | 189.50 | remaining -> pick -> discard -> FIFO fetch -> RAM enable, 6.22 ns | window bound -> window compare -> marker_found, 5.28 ns |
+| tx_prefetch A, seed 2 | 154.82 | 182.18 | FIFO head -> window compare -> discard -> FIFO fetch -> RAM enable, 6.46 ns | below the NCO table read, 5.49 ns |
+| tx_prefetch B, seed 1 | 176.65 | 193.01 | FIFO head -> window compare -> discard -> FIFO fetch -> read pointer enable, 5.66 ns | below the NCO table read, 5.18 ns |
+| tx_prefetch B, seed 2 | 154.13 | 185.53 | FIFO head -> slot compare -> accept -> FIFO fetch -> RAM enable, 6.49 ns | FIFO head -> window compare -> drop -> pop_pending, 5.39 ns |
+| tx_chain A, seed 1 | 160.21 | 204.29 | phase -> pick -> sample_i reset, 6.24 ns | below the NCO table read, 4.89 ns |
+| tx_chain A, seed 2 | 204.75 | 209.34 | below the NCO table read, 4.88 ns | below the NCO table read, 4.78 ns |
+| tx_chain B, seed 1 | 194.21 | 201.86 | remaining -> pick -> sample_i reset, 5.15 ns | window bound -> window compare -> marker_found, 4.95 ns |
+| tx_chain B, seed 2 | 168.07 | 203.17 | remaining -> pick -> sample_q reset, 5.95 ns | below the NCO table read, 4.92 ns |
+
+nextpnr reports only the worst path of each clock, so where that path lies outside the gate, the gate's own worst path is known only to be shorter. The "before" runs used 56123e8 with the same flow scripts. With the gate's decisions registered, the gate's worst paths are the window compares into its own registers, and none reaches into the FIFO.
+
+The earlier figures of this record (tx_chain A at 191.72 MHz) were made without `--seed`, on nextpnr's built-in seed state. tx_chain A of 56123e8 reaches 203.33 MHz that way and 160.21 MHz at seed 1, so the runs now always name their seed.
+
+The full design has not been placed and routed again with this change, so its conv figure is still the 110.05 MHz of `runs/full-a-3.md`.
+
+The FIFO write clock missed 167 MHz in three of four `tx_prefetch` runs made with an earlier version of this change (158.63, 162.23 and 164.66 MHz), and in one of four with an earlier one still (165.76 MHz). The write side of `async_fifo` is the same in every version. Its worst path runs from the synchronized read pointer through the Gray decode, the subtraction of `write_count` and `write_full` into the block RAM write port:
+
+```
+  clk-to-q  0.40  0.40 Source write_count_CCU2C_S1_B1_TRELLIS_FF_Q_3.Q
+   ...
+   routing  0.87  5.18 Net write_count[9] (60,45) -> (61,47)
+     logic  0.18  5.36 Source write_enable_LUT4_B.F
+   routing  0.75  6.10 Net write_enable_LUT4_B_Z (61,47) -> (60,46)
+     setup  0.20  6.30 Source prefetch.memory.0.0.ADA2
+2.08 ns logic, 4.23 ns routing
+```
+
+The final runs met it with 170.94 MHz at worst, so this path passes or fails with placement and is left open.
 
 ## Multiplier registers moved into the MULT18X18D
 
@@ -79,7 +134,7 @@ Two other changes landed between these runs and are included in the "after" figu
 ## Not checked
 
 - The `SYNTHESIS` branch of `dsp_multiplier` is not simulated. The unit testbenches run the behavioural branch, and the MULT18X18D branch is checked only by synthesis and placement. Its two-cycle depth relies on the MULT18X18D register options, which the gate-level smoke test of the whole design is the first to exercise.
-- The combinational path from `prefetch_data` and `prefetch_empty` to `prefetch_read` runs port to port and is not timed out of context. It belongs to the FIFO's read path in the full design.
-- One seed was run per chain and variant. Hold is not reported separately by these runs.
-- The static placer did not converge on a one-multiplier test design (over 60,000 iterations before it was stopped). The chain runs complete in under a minute, and `run.sh` stops nextpnr after 30 minutes.
-- `summary.py` was checked against three bad run directories (a clock below target, a missing report and a log without the statistics section). It failed each one and passed the real run.
+- In the `tx` runs the paths from `prefetch_data` and `prefetch_empty` and into `prefetch_read` end at ports and are not timed. The `tx_prefetch` runs time them. Their FIFO write inputs are ports, so the writer's own logic is not timed.
+- Two seeds were run per chain and variant. Hold is not reported separately by these runs.
+- The static placer did not converge on a one-multiplier test design (over 60,000 iterations before it was stopped). The chain runs complete in about a minute, and `run.sh` stops nextpnr after 30 minutes.
+- `summary.py` was checked against three bad run directories (a clock below target, a missing report and a log without the statistics section), and after it learnt to read every clock of a report against four more (a write clock below target, a report without a figure for `clock`, a log without a critical path for `clock` and an `fmax` section that is a list instead of a table). It failed each one and passed the real runs.
