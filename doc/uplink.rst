@@ -57,7 +57,7 @@ Every sys input is registered once on entry. The tx outputs come straight from r
 Slot buffer
 -----------
 
-Every antenna writes a separate group of EBRs in 512 x 36 mode through a separate write port. A stored word is the IQ word in bits 31:0 and ``qru_pkg::byte_parity`` of it in bits 35:32, computed in conv. Sample s of slot m of antenna a is written at address (m mod 2) x S + s of that antenna's group, where S = ``SLOT_CYCLES``/(4 x ``ANTENNAS``). Address bits 8:0 select the word in a bank and the bits above select the bank, so bank b of antenna a is EBR a x B + b, with B banks per antenna.
+Every antenna writes a separate group of EBRs in 512 x 36 mode through a separate write port. A stored word is the IQ word in bits 31:0 and ``qru_pkg::byte_parity`` of it in bits 35:32, computed in conv. Sample s of slot m of antenna a is written at address (m mod 2) x S + s of that antenna's group, where S = ``SLOT_CYCLES``/(4 x ``ANTENNAS``). Address bits 8:0 select the word in a bank and the bits above select the bank, so bank b of antenna a is EBR a x B + b, with B banks per antenna. Every bank has a register copy of its antenna's write enable, address and word, one conv cycle after the port's own, so that no write net runs the length of an EBR row. A slot's end is delayed by the same cycle.
 
 ============================== ============ ============ =============== ===============
 Quantity                       A            B            A, 3,072 cycles B, 3,072 cycles
@@ -85,7 +85,7 @@ Both streams read the buffer through the one read port of each EBR. Stream 0 iss
 Cycle  Read pipeline
 ====== =====================================================================================
 0      framer drives the request (antenna, address) from a register
-1      request register: bank address to every bank, one-hot bank select
+1      request register: bank address, one copy per group of 8 banks, one-hot bank select
 2      every bank reads its word (address register of the block)
 3      block output register, bank select delayed to match
 4      AND-OR over groups of 8 banks, registered

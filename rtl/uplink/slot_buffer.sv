@@ -119,8 +119,21 @@ module slot_buffer #(
     assign write_valid[a] = word_valid;
     assign write_address[ADDRESS_BITS*a +: ADDRESS_BITS] = word_address;
     assign write_data[36*a +: 36] = word;
-    assign finish[a] = ended;
-    assign finish_slot[15*a +: 15] = ended_slot;
+    // one cycle later, with the bank copies of the word below
+    logic        ended_late;
+    logic [14:0] ended_slot_late;
+
+    always_ff @(posedge conv_clock or posedge conv_reset)
+      if (conv_reset) begin
+        ended_late <= 1'b0;
+        ended_slot_late <= '0;
+      end else begin
+        ended_late <= ended;
+        ended_slot_late <= ended_slot;
+      end
+
+    assign finish[a] = ended_late;
+    assign finish_slot[15*a +: 15] = ended_slot_late;
   end
 
   // slot complete, with the antenna ends taken one at a time so that each update sees the one before it
@@ -181,7 +194,6 @@ module slot_buffer #(
   logic [BANKS-1:0]       select;
   logic [BANKS-1:0]       select_latched;
   logic [BANKS-1:0]       select_out;
-  logic [8:0]             bank_address;
   logic [36*BANKS-1:0]    bank_data;
   logic [36*GROUPS-1:0]   group_data;
   logic [35:0]            merged;
@@ -203,20 +215,37 @@ module slot_buffer #(
       select_out <= select_latched;
     end
 
+  // one copy of the read address per group, placed beside its blocks
+  logic [9*GROUPS-1:0] group_address;
+
+  (* keep *)
   always_ff @(posedge sys_clock)
-    bank_address <= read_address[8:0];
+    for (int group = 0; group < GROUPS; group++) group_address[9*group +: 9] <= read_address[8:0];
 
   for (genvar a = 0; a < ANTENNAS; a++) begin : write_port
     for (genvar b = 0; b < BANKS_PER_ANTENNA; b++) begin : bank
       localparam int INDEX = a * BANKS_PER_ANTENNA + b;
-      logic enable;
+      logic        enable;
+      logic [8:0]  address;
+      logic [35:0] word;
 
-      assign enable = write_valid[a] && ((int'(write_address[ADDRESS_BITS*a +: ADDRESS_BITS]) >> 9) == b);
+      // each block gets its own copy of the write port, so that no write net runs along the whole row. The
+      // copies are kept, because synthesis would otherwise merge them into one.
+      (* keep *)
+      always_ff @(posedge conv_clock or posedge conv_reset)
+        if (conv_reset) enable <= 1'b0;
+        else enable <= write_valid[a] && ((int'(write_address[ADDRESS_BITS*a +: ADDRESS_BITS]) >> 9) == b);
+
+      (* keep *)
+      always_ff @(posedge conv_clock) begin
+        address <= write_address[ADDRESS_BITS*a +: 9];
+        word <= write_data[36*a +: 36];
+      end
 
       slot_buffer_bank block (
-        .write_clock(conv_clock), .write_enable(enable),
-        .write_address(write_address[ADDRESS_BITS*a +: 9]), .write_data(write_data[36*a +: 36]),
-        .read_clock(sys_clock), .read_address(bank_address), .read_data(bank_data[36*INDEX +: 36])
+        .write_clock(conv_clock), .write_enable(enable), .write_address(address), .write_data(word),
+        .read_clock(sys_clock), .read_address(group_address[9*(INDEX/GROUP_BANKS) +: 9]),
+        .read_data(bank_data[36*INDEX +: 36])
       );
     end
   end
