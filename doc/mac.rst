@@ -157,6 +157,6 @@ Unit testbenches
 
 ``tb/unit/mac/run.sh`` builds and runs two Verilator testbenches and ends with their total as ``N passed, N failed``.
 
-``mac_tb`` drives random frames of 60 to 9,014 bytes with random gaps into the transmit port. The bench makes ``transmit_clock`` by delaying its sys clock by 2 ns. A monitor samples the pins on each TXC edge, as the PHY does with its transmit delay off, and checks the preamble, SFD, FCS, the absence of TX_ER and the gap. It also checks that every TXC edge is at least 1.2 ns from every change of TXD and TX_CTL. A PHY model replays every frame on the receive pins from its own clock, 500 ppm slow and then 500 ppm fast, with in-band status 0xD between frames, and a checker compares what the receive port delivers. The run includes bad FCS, RX_ER and transmit underrun frames, a receive clock stopped for 2 ms in the middle of a frame, in-band status of 100 Mb/s, a FIFO overflow (a 9,014-byte frame on a 160 MHz receive clock) and a sys reset in the middle of traffic followed by a frame offered in the first cycle after it.
+``mac_tb`` drives random frames of 60 to 9,014 bytes with random gaps into the transmit port. The bench makes ``transmit_clock`` by delaying its sys clock by 2 ns. A monitor samples the pins on each TXC edge, as the PHY does with its transmit delay off, and checks the preamble, SFD, FCS, the absence of TX_ER and the gap. It also checks that every TXC edge is at least 1.2 ns from every change of TXD and TX_CTL. A PHY model replays every frame on the receive pins from its own clock, 500 ppm slow and then 500 ppm fast, with in-band status 0xD between frames, and a checker compares what the receive port delivers. An underrun frame must carry exactly the bytes taken, one byte time with TX_ER and the complemented FCS, and the far end must see it as an FCS error. Directed underruns after byte 1 and byte 59 of a 60-byte frame and after byte 8,000 of a 9,014-byte frame are each followed at once by a complete frame. The run includes bad FCS, RX_ER and transmit underrun frames, a receive clock stopped for 2 ms in the middle of a frame, in-band status of 100 Mb/s, a FIFO overflow (a 9,014-byte frame on a 160 MHz receive clock) and a sys reset in the middle of traffic followed by a frame offered in the first cycle after it.
 
 ``mdio_tb`` runs writes, reads and a command while busy against a PHY model that answers 250 ns after MDC rises, resets the master in the middle of a frame and issues a command in the first cycle after the reset. It measures the MDC high and low times and the MDIO setup and hold against the 10 ns minimum.
