@@ -32,84 +32,141 @@ module sram_controller
 
   localparam int READ_LATENCY = CAPTURE_CYCLES + 4;
 
-  typedef enum logic [1:0] {GRANT_WRITE0, GRANT_WRITE1, GRANT_READ} grant_t;
+  // queue length and burst thresholds
+  localparam int QUEUE_DEPTH = 8;
+  localparam int BURST_LEVEL = 8;
+  localparam int BURST_PORT_LEVEL = QUEUE_DEPTH - 2;
+  localparam int BURST_WAIT = 14;
 
-  logic active;
+  typedef enum logic [1:0] {READ, TURN_TO_WRITE, WRITE, TURN_TO_READ} phase_t;
 
-  always_ff @(posedge clock or posedge reset)
-    if (reset) active <= 1'b0;
-    else active <= 1'b1;
+  typedef logic [$clog2(QUEUE_DEPTH+1)-1:0] count_t;
 
-  // write buffers, two entries per port so that ready depends on nothing but their own state
-  logic [1:0]       write_occupied;
-  logic [1:0]       write_occupied_next;
-  logic [1:0]       write_full;
-  logic [1:0]       write_grant;
-  logic [1:0][49:0] write_head;
+  // write queues, one per port. Writes leave in the order they were taken, port 0 first within a cycle,
+  // which order keeps as one bit per queued write, oldest in bit 0. The lookup compares the tags that
+  // count the writes taken, and live tags differ by less than half their range.
+  phase_t           phase;
+  logic             writing;
+  logic [4:0]       write_count;
+  logic [1:0]       write_push;
+  logic [1:0]       write_pop;
+  logic [1:0][4:0]  push_tag;
+  count_t [1:0]     queue_count;
+  logic [1:0]       queue_room_next;
+  logic [1:0][17:0] head_address;
+  logic [1:0][31:0] head_data;
+  logic [1:0]       lookup_hit;
+  logic [1:0][31:0] lookup_data;
+  logic [1:0][4:0]  lookup_tag;
+  logic [2*QUEUE_DEPTH-1:0] order;
+
+  assign writing = phase == WRITE;
+  assign push_tag[0] = write_count;
+  assign push_tag[1] = write_count + 5'(write_push[0]);
 
   for (genvar p = 0; p < 2; p++) begin : write_ports
-    assign write_ready[p] = active && !write_full[p];
+    // ready is a register, low in the first cycle after a reset
+    always_ff @(posedge clock or posedge reset)
+      if (reset) write_ready[p] <= 1'b0;
+      else write_ready[p] <= queue_room_next[p];
 
-    sram_write_buffer #(.WIDTH(50)) buffer (
+    assign write_push[p] = write_valid[p] && write_ready[p];
+    assign write_pop[p] = writing && order[0] == 1'(p);
+
+    sram_write_buffer #(.DEPTH(QUEUE_DEPTH)) queue (
       .clock(clock), .reset(reset),
-      .push(write_valid[p] && write_ready[p]),
-      .push_entry({write_address[18*p +: 18], write_data[32*p +: 32]}),
-      .pop(write_grant[p]),
-      .head(write_head[p]), .occupied(write_occupied[p]), .occupied_next(write_occupied_next[p]),
-      .full(write_full[p])
+      .push(write_push[p]), .push_address(write_address[18*p +: 18]), .push_data(write_data[32*p +: 32]),
+      .push_tag(push_tag[p]), .pop(write_pop[p]),
+      .count(queue_count[p]), .room_next(queue_room_next[p]),
+      .head_address(head_address[p]), .head_data(head_data[p]),
+      .lookup_address(read_address), .lookup_hit(lookup_hit[p]), .lookup_data(lookup_data[p]),
+      .lookup_tag(lookup_tag[p])
     );
   end
 
-  // round robin in the order write 0, write 1, read; the read is offered the slot unless a write is ahead of it.
-  // read_ready is registered from the next state, so read_valid meets only one gate before the command mux.
-  grant_t last_grant;
-  grant_t last_grant_next;
-  logic   occupied0;
-  logic   occupied1;
-  logic   occupied0_next;
-  logic   occupied1_next;
-  logic   read_slot_next;
-  logic   read_grant;
+  // filled marks the bits of order in use, from bit 0 up
+  logic [2*QUEUE_DEPTH-1:0] filled;
+  logic [2*QUEUE_DEPTH-1:0] filled_kept;
+  logic [2*QUEUE_DEPTH-1:0] first_free;
+  logic [2*QUEUE_DEPTH-1:0] second_free;
+  logic [2*QUEUE_DEPTH-1:0] order_next;
+  logic [2*QUEUE_DEPTH-1:0] filled_next;
 
-  assign occupied0 = write_occupied[0];
-  assign occupied1 = write_occupied[1];
-  assign occupied0_next = write_occupied_next[0];
-  assign occupied1_next = write_occupied_next[1];
+  assign filled_kept = writing ? filled >> 1 : filled;
+  assign first_free = ~filled_kept & {filled_kept[2*QUEUE_DEPTH-2:0], 1'b1};
+  assign second_free = write_push[0] ? first_free << 1 : first_free;
+
+  always_comb begin
+    order_next = writing ? order >> 1 : order;
+    filled_next = filled_kept;
+    if (write_push[0]) begin
+      order_next = order_next & ~first_free;
+      filled_next = filled_next | first_free;
+    end
+    if (write_push[1]) begin
+      order_next = order_next | second_free;
+      filled_next = filled_next | second_free;
+    end
+  end
+
+  // phases. Reads go in READ and writes in WRITE, and a deselect cycle separates a read from a write in
+  // either order, so that the part and the controller never drive DQ in neighbouring cycles. A burst
+  // becomes due from registers alone, starts in the next cycle and runs until both queues are empty.
+  logic [4:0] age;
+  logic       due;
+  phase_t     phase_next;
+  logic       read_grant;
+
   assign read_grant = read_valid && read_ready;
+  assign due = filled[0]
+               && (filled[BURST_LEVEL-1] || age >= 5'(BURST_WAIT)
+                   || queue_count[0] >= count_t'(BURST_PORT_LEVEL)
+                   || queue_count[1] >= count_t'(BURST_PORT_LEVEL));
 
   always_comb
-    if (read_grant) last_grant_next = GRANT_READ;
-    else if (write_grant == 2'b01) last_grant_next = GRANT_WRITE0;
-    else if (write_grant == 2'b10) last_grant_next = GRANT_WRITE1;
-    else last_grant_next = last_grant;
-
-  always_comb
-    case (last_grant_next)
-      GRANT_READ:   read_slot_next = !occupied0_next && !occupied1_next;
-      GRANT_WRITE0: read_slot_next = !occupied1_next;
-      default:      read_slot_next = 1'b1;
+    case (phase)
+      READ:          phase_next = !due ? READ : read_grant ? TURN_TO_WRITE : WRITE;
+      TURN_TO_WRITE: phase_next = WRITE;
+      WRITE:         phase_next = filled_next[0] ? WRITE : TURN_TO_READ;
+      default:       phase_next = due ? WRITE : READ;
     endcase
-
-  // the write that goes if the read does not take the slot depends on registers only, which keeps read_valid
-  // two gates from the command registers
-  logic [1:0]  write_candidate;
-  logic [49:0] candidate_entry;
-
-  always_comb
-    if (!active) write_candidate = 2'b00;
-    else if (last_grant == GRANT_WRITE0) write_candidate = occupied1 ? 2'b10 : {1'b0, occupied0};
-    else write_candidate = occupied0 ? 2'b01 : {occupied1, 1'b0};
-
-  assign candidate_entry = write_candidate[1] ? write_head[1] : write_candidate[0] ? write_head[0] : '0;
-  assign write_grant = read_grant ? 2'b00 : write_candidate;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      last_grant <= GRANT_READ;
+      phase <= READ;
       read_ready <= 1'b0;
+      write_count <= '0;
+      order <= '0;
+      filled <= '0;
+      age <= '0;
     end else begin
-      last_grant <= last_grant_next;
-      read_ready <= read_slot_next;
+      phase <= phase_next;
+      read_ready <= phase_next == READ;
+      order <= order_next;
+      filled <= filled_next;
+      write_count <= write_count + {3'd0, write_push[0] && write_push[1], write_push[0] != write_push[1]};
+      age <= (writing || !filled[0]) ? 5'd0 : age + 5'd1;
+    end
+
+  logic [49:0] write_entry;
+
+  assign write_entry = order[0] ? {head_address[1], head_data[1]} : {head_address[0], head_data[0]};
+
+  // a read returns the newest write to its address that is still queued, taken in the same cycle
+  // included. The queues look it up over two cycles and the result waits here for the read data.
+  logic        lookup_port;
+  logic [READ_LATENCY-3:0]       forward_hit;
+  logic [READ_LATENCY-3:0][31:0] forward_data;
+
+  assign lookup_port = lookup_hit[1] && (!lookup_hit[0] || lookup_tag[1] - lookup_tag[0] < 5'd16);
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      forward_hit <= '0;
+      forward_data <= '0;
+    end else begin
+      forward_hit <= {forward_hit[READ_LATENCY-4:0], |lookup_hit};
+      forward_data <= {forward_data[READ_LATENCY-4:0], lookup_data[lookup_port]};
     end
 
   // command, then write data two cycles behind it
@@ -133,12 +190,12 @@ module sram_controller
       data_tristate <= 1'b1;
       read_stage <= '0;
     end else begin
-      command_select_n <= !(read_grant || write_candidate != 2'b00);
-      command_write_n <= read_grant || write_candidate == 2'b00;
-      command_address <= read_grant ? read_address : candidate_entry[49:32];
+      command_select_n <= !(writing || read_grant);
+      command_write_n <= !writing;
+      command_address <= writing ? write_entry[49:32] : read_address;
 
-      data_stage <= {data_stage[0], candidate_entry[31:0]};
-      write_stage <= {write_stage[0], !read_grant && write_candidate != 2'b00};
+      data_stage <= {data_stage[0], write_entry[31:0]};
+      write_stage <= {write_stage[0], writing};
       data_out <= {byte_parity(data_stage[1]), data_stage[1]};
       data_tristate <= !write_stage[1];
 
@@ -158,7 +215,7 @@ module sram_controller
     .sram_bw_n(sram_bw_n), .sram_address(sram_address), .sram_dq(sram_dq)
   );
 
-  // read data, in order, with the byte parity checked
+  // read data, in order, with the byte parity checked unless the word came from a queue
   logic [35:0] captured;
   logic        captured_valid;
 
@@ -172,9 +229,11 @@ module sram_controller
     end else begin
       captured <= CAPTURE_FALLING ? read_falling : read_rising;
       captured_valid <= read_stage[READ_LATENCY-2];
-      if (captured_valid) read_data <= captured[31:0];
+      if (captured_valid)
+        read_data <= forward_hit[READ_LATENCY-3] ? forward_data[READ_LATENCY-3] : captured[31:0];
       read_data_valid <= captured_valid;
-      read_parity_error <= captured_valid && (byte_parity(captured[31:0]) != captured[35:32]);
+      read_parity_error <= captured_valid && !forward_hit[READ_LATENCY-3]
+                           && byte_parity(captured[31:0]) != captured[35:32];
     end
 
 endmodule

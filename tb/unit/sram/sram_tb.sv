@@ -6,6 +6,15 @@ module sram_tb;
   localparam int VISIBLE_AFTER = 7;
   localparam int WORDS = 262144;
 
+  // dq hand-over budget in ns, each side at its worst. The clock-to-out that the forwarded clock and the dq
+  // cells share cancels, so fpga times are taken relative to sram_clock at the fpga pins.
+  parameter real OUTPUT_SKEW = 0.5;
+  parameter real CLOCK_EDGE_ERROR = 0.3;
+  parameter real FLIGHT_TIME = 0.6;
+  parameter real TRACE_MISMATCH = 0.1;
+  parameter real T_CLZ = 1.0;
+  parameter real T_CHZ = 2.6;
+
   int passed = 0;
   int failed = 0;
 
@@ -224,6 +233,129 @@ module sram_tb;
   always @(sram_dq or part.out_enable or dut.pins.data_cells[0].release_bus)
     if (part.out_enable && !dut.pins.data_cells[0].release_bus) contention++;
 
+  // dq drive windows from the pins. The fpga drives while any pad is enabled, and the part drives the data of a
+  // read taken at sram_clock edge n from tCLZ after edge n+1 to tCHZ after edge n+2.
+  wire [35:0] pad_released;
+
+  for (genvar i = 0; i < 36; i++) begin : dq_pads
+    assign pad_released[i] = dut.pins.data_cells[i].pad.T;
+  end
+
+  wire fpga_drives = (pad_released != '1);
+
+  real fpga_windows [$][2];
+  int  fpga_cycles [$];
+  real part_windows [$][2];
+  int  part_cycles [$];
+  real fpga_start;
+  int  fpga_start_cycle;
+  bit  fpga_open = 1'b0;
+  real part_start;
+  int  part_start_cycle;
+  bit  part_open = 1'b0;
+
+  int  overlaps = 0;
+  int  overlap_turns [2] = '{0, 0};
+  real worst_overlap [2] = '{0.0, 0.0};
+  int  worst_cycle [2] = '{0, 0};
+  int  turns [2] = '{0, 0};
+
+  typedef enum {IDLE, READ, WRITE} access_t;
+  access_t access = IDLE;
+  access_t last_access = IDLE;
+
+  function automatic real now_ns();
+    return $realtime / 1000.0;
+  endfunction
+
+  function automatic real overlap_of(input real first_start, input real first_end, input real second_start,
+                                     input real second_end);
+    real start = (first_start > second_start) ? first_start : second_start;
+    real stop = (first_end < second_end) ? first_end : second_end;
+    return stop - start;
+  endfunction
+
+  // worst case at both ends of the trace: the fpga as early and as late as its skew allows, the part as early
+  // and as late as its clock edge error allows, and the far driver's signal arriving after the flight time
+  task automatic judge(input real fpga_on, input real fpga_off, input int fpga_cycle, input real data_edge,
+                       input real release_edge, input int part_cycle);
+    real at_part;
+    real at_fpga;
+    int  kind = (fpga_on < data_edge) ? 0 : 1;
+    int  cycle_seen = (kind == 0) ? part_cycle : fpga_cycle;
+    string name [2] = '{"write then read", "read then write"};
+    string prefix;
+
+    at_part = overlap_of(fpga_on - OUTPUT_SKEW - TRACE_MISMATCH + FLIGHT_TIME,
+                         fpga_off + OUTPUT_SKEW + TRACE_MISMATCH + FLIGHT_TIME,
+                         data_edge + FLIGHT_TIME - CLOCK_EDGE_ERROR + T_CLZ,
+                         release_edge + FLIGHT_TIME + CLOCK_EDGE_ERROR + T_CHZ);
+    at_fpga = overlap_of(fpga_on - OUTPUT_SKEW, fpga_off + OUTPUT_SKEW,
+                         data_edge + 2.0 * FLIGHT_TIME - TRACE_MISMATCH - CLOCK_EDGE_ERROR + T_CLZ,
+                         release_edge + 2.0 * FLIGHT_TIME + TRACE_MISMATCH + CLOCK_EDGE_ERROR + T_CHZ);
+    if (at_part <= 0.0005 && at_fpga <= 0.0005) return;
+
+    overlaps++;
+    overlap_turns[kind]++;
+    if (at_part > worst_overlap[0] + 0.0005) begin
+      worst_overlap[0] = at_part;
+      worst_cycle[0] = cycle_seen;
+    end
+    if (at_fpga > worst_overlap[1] + 0.0005) begin
+      worst_overlap[1] = at_fpga;
+      worst_cycle[1] = cycle_seen;
+    end
+    // the first few go to the summary, the rest only to the log
+    prefix = (overlaps <= 5) ? "" : "- ";
+    $display("%sdq overlap in cycle %0d, %s: %.1f ns at the part pins, %.1f ns at the fpga pins", prefix,
+             cycle_seen, name[kind], (at_part > 0.0) ? at_part : 0.0, (at_fpga > 0.0) ? at_fpga : 0.0);
+  endtask
+
+  // a window is judged against the other side's closed windows when it closes, and a closed window is kept
+  // while the other side's open window could still reach it
+  function automatic real keep_after(input bit open, input real start);
+    return (open ? start : now_ns()) - 40.0;
+  endfunction
+
+  always @(fpga_drives)
+    if (fpga_drives) begin
+      fpga_start = now_ns();
+      fpga_start_cycle = cycle;
+      fpga_open = 1'b1;
+    end else if (fpga_open) begin
+      fpga_open = 1'b0;
+      foreach (part_windows[i])
+        judge(fpga_start, now_ns(), fpga_start_cycle, part_windows[i][0], part_windows[i][1], part_cycles[i]);
+      fpga_windows.push_back('{fpga_start, now_ns()});
+      fpga_cycles.push_back(fpga_start_cycle);
+      while (part_windows.size() != 0 && part_windows[0][1] < keep_after(fpga_open, fpga_start)) begin
+        void'(part_windows.pop_front());
+        void'(part_cycles.pop_front());
+      end
+    end
+
+  always @(posedge sram_clock) begin
+    if (part_open) begin
+      foreach (fpga_windows[i])
+        judge(fpga_windows[i][0], fpga_windows[i][1], fpga_cycles[i], part_start, now_ns(), part_start_cycle);
+      part_windows.push_back('{part_start, now_ns()});
+      part_cycles.push_back(part_start_cycle);
+    end
+
+    part_open = (last_access == READ);
+    part_start = now_ns();
+    part_start_cycle = cycle;
+    while (fpga_windows.size() != 0 && fpga_windows[0][1] < keep_after(part_open, part_start)) begin
+      void'(fpga_windows.pop_front());
+      void'(fpga_cycles.pop_front());
+    end
+
+    access = sram_ce_n ? IDLE : sram_we_n ? READ : WRITE;
+    if (last_access == WRITE && access == READ) turns[0]++;
+    if (last_access == READ && access == WRITE) turns[1]++;
+    last_access = access;
+  end
+
   task automatic run(input int cycles);
     traffic_on = 1'b1;
     repeat (cycles) @(negedge clock);
@@ -337,6 +469,13 @@ module sram_tb;
              reads_checked, parity_errors_seen, contention, part.protocol_errors);
     check(contention == 0, "the part and the controller never drive the bus together");
     check(part.protocol_errors == 0, "every access loads its address");
+
+    $display("dq hand-over: %0d overlaps in %0d write-then-read turns, %0d in %0d read-then-write turns",
+             overlap_turns[0], turns[0], overlap_turns[1], turns[1]);
+    $display("dq hand-over: worst overlap %.1f ns at the part pins in cycle %0d, %.1f ns at the fpga pins in cycle %0d",
+             worst_overlap[0], worst_cycle[0], worst_overlap[1], worst_cycle[1]);
+    check(overlaps == 0 && !fpga_open && !part_open,
+          "dq-overlap: the fpga and the part never drive dq together at the pins");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -1,0 +1,1 @@
+FREQUENCY PORT "clock" 167 MHz;

@@ -1,6 +1,6 @@
 # Planted faults
 
-The table in `tests/faults.csv` was drawn before any run: F001 to F003 with `draw --count 3 --seed 1 --ci`, F004 to F009 with `draw --count 6 --seed 2`, then F003 marked equivalent and F010 drawn in its place with `draw --count 1 --seed 3 --ci --kind rtl`. No fault had been planted when these rows were written.
+The table in `tests/faults.csv` was drawn before any run: F001 to F003 with `draw --count 3 --seed 1 --ci`, F004 to F009 with `draw --count 6 --seed 2`, then F003 marked equivalent and F010 drawn in its place with `draw --count 1 --seed 3 --ci --kind rtl`. No fault had been planted when these rows were written. F013 to F015 were drawn later from the tree of commit 56123e8, one at a time with `draw --count 1 --kind rtl` and seeds 6 to 8, each in place of a row shown equivalent.
 
 F003 was shown equivalent by reading the line. `owner_active[p]` is one bit wide, so `'1` is the same value as the `1'b1` it replaces. The `stuck-at` operator now skips a right side that already is the stuck value, and F003 stays listed.
 
@@ -47,24 +47,78 @@ F012  missed         rtl/mac/mac_transmit.sv:81  stuck-at  mac: exit 0, 21 s
 0 passed, 1 failed
 ```
 
+## Aborted frames in the MAC testbench
+
+The transmit monitor of `mac_tb` now checks an underrun frame against the underrun rule of the Ethernet MAC chapter, section Transmit. After the SFD it must carry exactly the bytes taken from the source without TX_ER, one byte time with TX_ER, and four bytes holding the complement of the correct FCS over every byte sent before them, the error byte included. The frame must then end. The receive checker expects the bytes taken and the error byte, with `rx_fcs_error` and neither `rx_good` nor `rx_overflow`. Three directed underruns were added, after the first byte and before the last byte of a 60-byte frame and at byte 8,000 of a 9,014-byte frame, each followed at once by a complete frame. F012 now fails 14 cases, two for each of the seven underrun frames.
+
+```
+FAIL 4251314000: underrun frame cut after 1 of 60 bytes has 7 byte times after the sfd, expected 6
+FAIL 4251504000: an underrun frame comes back up to its error byte, 2 bytes, got 3
+mac: 1332 passed, 14 failed
+```
+
+Two other changes to `mac_transmit` were tried in a scratch copy and both were caught. The correct FCS sent in place of its complement failed `an underrun frame fails its fcs at the far end`. The error byte sent without TX_ER failed the TX_ER case on every underrun frame. The unmodified tree gives `mac: 1346 passed, 0 failed` and `mdio: 27 passed, 0 failed`.
+
+## Full run at 56123e8
+
+The whole table was run once with `run --jobs 3`, in a copy of commit 56123e8 that held the two testbench changes of this record, because the working tree then also held unfinished changes to the MAC transmit clock. It took 21 minutes on three cores. F013 to F015 were drawn after it and run with `run --ids F013 F014 F015`.
+
+```
+check sram         fails on the unmodified tree (exit 1, 21 s)
+check top          passes on the unmodified tree (1085 s)
+F002  cannot run     rtl/sram/sram_write_buffer.sv:26  stuck-at  sram: check 'sram' fails on the unmodified tree (exit 1, 21 s)
+F006  missed         rtl/control/slot_timer.sv:240  stuck-at  top: exit 0, 1022 s (now line 295)
+F012  caught         rtl/mac/mac_transmit.sv:81  stuck-at  mac: exit 1, 42 s
+7 passed, 2 failed
+```
+
+F012 is caught. F006 (`slot_event_flags = '1` as the default in the `always_comb` of `slot_timer`) was missed by the top-level testbench and is equivalent. The three assignments after the default set the RESUMED, PPS_ALIGNED and FREE_RUN bits, and the flags pass unchanged through the crossing into sys and the uplink engine to `uplink_scheduler`, which reads only those three bits. F013 and F014 were missed and are equivalent by their arithmetic. In F013, `GROUPS` stays at 8 for the 60 banks of both variants and at 1 for the 4 banks of the reduced slot. In F014, the longer delay line of `halfband_interpolator` adds stages above every tap that is read. F015 (`control_drop <= '1` in `frame_receiver`) was caught by the downlink testbench in 78 s.
+
+F002 reports `cannot run` because the SRAM testbench now fails on the unmodified tree. Its new case finds the FPGA and the part driving DQ together at every write followed by a read, as the SRAM controller chapter states in Timing budget, and at the FPGA pins also at every read followed by a write. The fault itself is still seen. In the F002 copy the testbench failed 866 cases, most of them wrong read data.
+
+```
+FAIL 9888000: read of 33099 gave eca8230c, expected 4d0dfb93
+65549 passed, 866 failed
+```
+
+The CI set gives the same result with `run --ci` in 83 s, so CI fails on F002 until the SRAM testbench passes on the unmodified tree.
+
+```
+F001  caught         constr/pins.lpf:102  move-locate  pin plan: exit 1, 0 s
+F002  cannot run     rtl/sram/sram_write_buffer.sv:26  stuck-at  sram: check 'sram' fails on the unmodified tree (exit 1, 21 s)
+F010  caught         rtl/dsp/halfband_mac.sv:139  stuck-at  dsp-chains: exit 2, 30 s
+2 passed, 1 failed
+```
+
+| Fault | Before | After |
+|---|---|---|
+| F002 | caught | cannot run, the SRAM testbench fails its DQ overlap case on the unmodified tree |
+| F006 | not run | missed, equivalent |
+| F012 | missed | caught, 14 cases |
+| F013, F014 | not drawn | missed, equivalent |
+| F015 | not drawn | caught |
+
 ## Results
 
 | Fault | Line | Operator | Check | CI | Last result |
 |---|---|---|---|---|---|
 | F001 | constr/pins.lpf:102 | move-locate | pin plan | yes | caught |
-| F002 | rtl/sram/sram_write_buffer.sv:26 | stuck-at | sram | yes | caught |
+| F002 | rtl/sram/sram_write_buffer.sv:26 | stuck-at | sram | yes | removed, line gone |
 | F003 | rtl/downlink/downlink_ring.sv:318 | stuck-at | downlink | yes | equivalent, not run |
 | F004 | constr/pins.lpf:28 | drop-io-type | pin plan | no | caught |
 | F005 | constr/pins.lpf:55 | drop-io-type | pin plan | no | caught |
-| F006 | rtl/control/slot_timer.sv:240 | stuck-at | top | no | not run |
+| F006 | rtl/control/slot_timer.sv:240 | stuck-at | top | no | missed, equivalent |
 | F007 | rtl/dsp/halfband_mac.sv:207 | stuck-at | dsp-chains | no | caught |
 | F008 | rtl/uplink/uplink_framer.sv:141 | stuck-at | uplink | no | missed, equivalent |
 | F009 | rtl/downlink/downlink_ring.sv:333 | constant-off-by-one | downlink | no | caught |
 | F010 | rtl/dsp/halfband_mac.sv:139 | stuck-at | dsp-chains | yes | caught |
 | F011 | rtl/downlink/frame_receiver.sv:346 | stuck-at | downlink | no | missed, equivalent |
-| F012 | rtl/mac/mac_transmit.sv:81 | stuck-at | mac | no | missed |
+| F012 | rtl/mac/mac_transmit.sv:81 | stuck-at | mac | no | caught |
+| F013 | rtl/uplink/slot_buffer.sv:35 | constant-off-by-one | uplink | no | missed, equivalent |
+| F014 | rtl/dsp/halfband_interpolator.sv:27 | constant-off-by-one | dsp-chains | no | missed, equivalent |
+| F015 | rtl/downlink/frame_receiver.sv:239 | stuck-at | downlink | no | caught |
 
-The last CI run gave `3 passed, 0 failed` in 73 s. Through `flow/run_tests.py planted-faults`, in a copy of the tree, it gave `planted-faults 3 passed 0 failed exit 0 (80 s)`.
+Before the SRAM overlap case, the last CI run gave `3 passed, 0 failed` in 73 s. Through `flow/run_tests.py planted-faults`, in a copy of the tree, it gave `planted-faults 3 passed 0 failed exit 0 (80 s)`.
 
 ## Broken inputs
 
@@ -85,4 +139,16 @@ The last two cases were run through a short Python harness that replaced the pin
 
 ## Not run or unchecked
 
-F006 was not run. In a probe run, the top-level testbench failed on the unmodified tree for all six cases that finished, at about 150 s each, and the probe was stopped. No drawn row uses the lint, floorplan, synth check, pack or pnr checks. Lint (`lint: 4 messages in rtl/`) and the floorplan budget (`floorplan budget: SHORT`) both fail on the unmodified tree at present, so a CI row drawn onto either would report `cannot run`. No fault has been drawn in `constr/clocks.lpf` or in the flow settings, and whether pnr would catch a lowered `FREQUENCY` has not been tried. The full table has not been run as a single `run`.
+No drawn row uses the lint, floorplan, synth check, pack or pnr checks. Lint (`lint: 4 messages in rtl/`) and the floorplan budget (`floorplan budget: SHORT`) both fail on the unmodified tree at present, so a CI row drawn onto either would report `cannot run`. No fault has been drawn in `constr/clocks.lpf` or in the flow settings, and whether pnr would catch a lowered `FREQUENCY` has not been tried. F013 to F015 have not been run together with the rest of the table, and F002 has not been judged against a passing SRAM testbench since the overlap case was added.
+
+## After the SRAM deselect change
+
+The SRAM controller now idles one cycle at every turn between reads and writes, and its write buffer became a queue per port, so the line of F002 is gone. `prune --ids F002` removed the row, and F016 was drawn for the CI set with `draw --count 1 --seed 9 --ci --kind rtl`. The SRAM testbench passes on the unmodified tree again (`70353 passed, 0 failed`, no overlap at either end of the trace). The CI set:
+
+```
+F001  caught         constr/pins.lpf:102  move-locate  pin plan: exit 1, 0 s
+F003  not run        rtl/downlink/downlink_ring.sv:318  shown equivalent: owner_active[p] is one bit wide, so '1 drives the same value as the 1'b1 it replaces
+F010  caught         rtl/dsp/halfband_mac.sv:139  stuck-at  dsp-chains: exit 2, 29 s
+F016  caught         rtl/mac/mac_receive.sv:45  stuck-at  mac: exit 1, 17 s
+3 passed, 0 failed
+```
