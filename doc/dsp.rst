@@ -92,7 +92,7 @@ data     31:0     IQ word {Q, I}
 
 At its boundary for slot m the gate looks at the head of the FIFO once. If the head is a marker for slot m, is not silent, and the slot's enable (downlink slot and antenna in mask) and ``boundary_link_up`` are set, the gate pops the marker and then pops one data entry per IQ-rate strobe for S samples. A data entry with the error bit gives a zero sample and pulses ``sample_error``. An empty FIFO at a sample strobe gives a zero sample, pulses ``sample_error`` once as an underrun, and the rest of the slot is zero. The gate then discards as below. An underrun does not pulse ``slot_zeroed``.
 
-In every other case the slot is sent as zeros and ``slot_zeroed`` pulses once. These cases are a head that is not a marker, a marker for another slot, a silent marker, enable clear, ``boundary_link_up`` clear and an empty FIFO. The gate then discards, popping at most one entry per cycle, until the head is a marker for one of slots m + 1 to m + 15 (mod 20,480) or the next boundary comes. Discarding goes on through an empty FIFO, because the rest of a late slot can still be arriving, and an early stop would leave its words at the head and lose the next slot too. A marker for slot m met while discarding is late and is discarded with its data. One bad slot is thus followed by correct ones.
+In every other case the slot is sent as zeros and ``slot_zeroed`` pulses once. These cases are a head that is not a marker, a marker for another slot, a silent marker, enable clear, ``boundary_link_up`` clear and an empty FIFO. The gate then discards, popping at most one entry every second cycle, until the head is a marker for one of slots m + 1 to m + 15 (mod 20,480) or the next boundary comes. Discarding goes on through an empty FIFO, because the rest of a late slot can still be arriving, and an early stop would leave its words at the head and lose the next slot too. A marker for slot m met while discarding is late and is discarded with its data. One bad slot is thus followed by correct ones.
 
 The gate's output u[j] (j = 0 to S − 1, u[0] flagged) feeds the interpolators. A zeroed slot feeds S zero samples, but its flag still travels and the NCO still loads. Before the first boundary after reset the gate feeds zeros.
 
@@ -220,7 +220,7 @@ The worst NCO spur is −74.35 dBc, at frequency word 0x012C0000. With the earli
 Verification
 ------------
 
-``python3 model/test_model.py`` prints the figures above and checks that the generated files match the generator, that the coefficient rules hold and that the sets come from the design. It compares the quarter-wave folding with direct sine and cosine at all 8,192 addresses and compares the bit-exact chains with a float reference that uses the same table and taps. The float reference must stay within the rounding bound of the chain (2.95 LSB receive and 3.37 LSB transmit in A, 2.06 and 2.22 LSB in B). It checks that a one-sample shift of input and boundary shifts every output by one sample and runs the transmit gate rules on small FIFO streams. It ends with ``N passed, N failed`` and exits non-zero on any failure.
+``python3 model/test_model.py`` prints the figures above and checks that the generated files match the generator, that the coefficient rules hold and that the sets come from the design. It compares the quarter-wave folding with direct sine and cosine at all 8,192 addresses and compares the bit-exact chains with a float reference that uses the same table and taps. The float reference must stay within the rounding bound of the chain (2.95 LSB receive and 3.37 LSB transmit in A, 2.06 and 2.22 LSB in B). It checks that a one-sample shift of input and boundary shifts every output by one sample and runs the transmit gate rules on small FIFO streams. One of them is a backlog of 2,304 stale entries in A, which one discard per cycle clears within a slot and one every second cycle does not. It ends with ``N passed, N failed`` and exits non-zero on any failure.
 
 ``python3 model/make_vectors.py --antennas 4|2 --slot-cycles N --out DIR`` writes the unit testbench vectors, and the files under ``tests/cases/dsp/a`` and ``tests/cases/dsp/b`` are made this way with ``SLOT_CYCLES`` = 3,072. Cycle 0 is the first conv cycle after reset is released, ``strobe`` is high in even cycles and converter sample n is taken in cycle 2n. The model functions ``rx_chain``, ``tx_chain`` and ``tx_datapath`` in ``model/chain.py`` give expected uplink words for an ADC record and expected DAC samples for downlink IQ or FIFO entries.
 
@@ -236,7 +236,7 @@ dac.hex         16 bits                     expected DAC sample per converter sa
 events.hex      20 bits                     per boundary: zeroed [16], sample errors [15:0]
 =============== =========================== ==========================================================
 
-The model leaves two details of the transmit gate to the RTL, the cycle of each pop within its IQ-rate strobe and the start of discarding. ``make_vectors.py`` checks that every transmit vector gives the same result for pop offsets up to 2R + 5 cycles and discard delays up to 16 cycles. The first slot of every transmit case is disabled and the ADC input is zero before the first receive boundary, so no vector depends on the stage phases or the NCO before the first boundary.
+The model leaves two details of the transmit gate to the RTL, the cycle of each pop within its IQ-rate strobe and the start of discarding. It takes the discard rate as a parameter (``discard_rate``, 2 by default as in the RTL) and decides each discard in a cycle that is a multiple of the rate after the boundary. ``make_vectors.py`` makes the vectors at the RTL's rate and checks that every transmit vector gives the same result for pop offsets up to 2R + 5 cycles, discard delays up to 16 cycles and a discard rate of 1. The committed vectors are the same at rates 1 and 2. The first slot of every transmit case is disabled and the ADC input is zero before the first receive boundary, so no vector depends on the stage phases or the NCO before the first boundary.
 
 ``make -f tb/unit/Makefile.dsp`` builds ``tb/unit/rx_chain_tb.sv`` and ``tb/unit/tx_chain_tb.sv`` under Verilator for both variants and runs them on those vectors. Each testbench has two chains, the second driven with the first one's stimulus 2 cycles later, and prints PASS or FAIL per case and ``N passed, N failed``.
 
@@ -335,7 +335,7 @@ discarded entry             every even cycle from 2 on while discarding   the ne
 
 Cycles are counted from the boundary. In the boundary cycle the head is compared with ``boundary_slot`` and checked for a marker that is not silent, and both results are registered together with the enable and ``boundary_link_up``. The slot is decided from these registers in cycle 1, where the marker is popped and ``slot_zeroed`` is registered, so ``slot_zeroed`` pulses in cycle 2. Sample 0 is picked in cycle 2, and the FIFO must present the entry behind the marker in the cycle after the marker's pop. ``async_fifo`` does this when the entry has reached its block RAM stage, about three conv cycles after it was written, which holds while the FIFO is kept filled ahead of the gate. A picked entry stays at the head for one more cycle and is popped then.
 
-Discarding pops at most one entry every second cycle. When a marker for one of slots m + 1 to m + 15 reaches the head, discarding stops one cycle later from a register. Nothing can be popped in between, because the marker is not discarded and no slot is being sent. The model in ``model/chain.py`` discards one entry per cycle, and ``make_vectors.py`` checks pop offsets and discard delays but not this rate.
+When a marker for one of slots m + 1 to m + 15 reaches the head, discarding stops one cycle later from a register. Nothing can be popped in between, because the marker is not discarded and no slot is being sent. A zeroed slot can leave its marker and S data entries to discard within its 2RS cycles, so discarding must pop more often than once every 2R cycles. At one pop every second cycle they take 1/R of the slot.
 
 The window of slots m + 1 to m + 15 is set up at the boundary as two bounds and a wrap bit, which reduces each discard decision to two 15-bit comparisons. A marker found where a data entry is due is treated as an underrun, and the discarding that follows keeps it at the head if it is for one of slots m + 1 to m + 15.
 

@@ -14,6 +14,9 @@ SILENT_BIT = 16
 LOOKAHEAD_SLOTS = 15
 PADDING = 32
 
+# the RTL gate decides each discard in an even cycle after the boundary and pops it in the next one
+DISCARD_RATE = 2
+
 
 @dataclass
 class Boundary:
@@ -254,14 +257,16 @@ class GateResult:
 
 
 def tx_gate(antennas, slot_cycles, entries, boundaries, cycle_of_sample, pop_offset=0,
-            discard_delay=1):
+            discard_delay=1, discard_rate=DISCARD_RATE):
     """Prefetch gate, one decision per boundary.
 
     entries is a list of (push cycle, 36-bit entry) in FIFO order. An entry
     can be read from the cycle after its push. cycle_of_sample(n) gives the
     conv cycle of converter sample n. pop_offset and discard_delay stand for
     pipeline details the arithmetic leaves open; vectors must give the same
-    result for any small value of either.
+    result for any small value of either. While discarding, an entry is
+    dropped at most every discard_rate cycles, in cycles that are a multiple
+    of discard_rate after the boundary.
     """
     check_boundaries(antennas, boundaries)
     rate = coefficients.rate_change(antennas)
@@ -276,17 +281,18 @@ def tx_gate(antennas, slot_cycles, entries, boundaries, cycle_of_sample, pop_off
 
     # discarding goes on through an empty fifo until a marker of a coming slot is at the head or the
     # next boundary comes, because the rest of a late slot can still be arriving
-    def discard(reference, cycle, until):
+    def discard(reference, origin, cycle, until):
         nonlocal head
         while head < len(entries):
             cycle = max(cycle, entries[head][0] + 1)
+            cycle += (origin - cycle) % discard_rate
             if cycle >= until:
                 return
             entry = entries[head][1]
             if (entry >> MARKER_BIT) & 1 and slot_ahead(reference, entry & 0x7FFF):
                 return
             head += 1
-            cycle += 1
+            cycle += discard_rate
 
     for n, boundary in enumerate(boundaries):
         cycle = cycle_of_sample(boundary.sample)
@@ -298,7 +304,7 @@ def tx_gate(antennas, slot_cycles, entries, boundaries, cycle_of_sample, pop_off
         errors = 0
         if not good:
             result.zeroed.append(True)
-            discard(boundary.slot, cycle + discard_delay, until)
+            discard(boundary.slot, cycle, cycle + discard_delay, until)
             result.errors.append(0)
             continue
 
@@ -308,7 +314,7 @@ def tx_gate(antennas, slot_cycles, entries, boundaries, cycle_of_sample, pop_off
             pop = cycle_of_sample(boundary.sample + rate * j) + pop_offset
             if not available(pop):
                 errors += 1
-                discard(boundary.slot, pop + discard_delay, until)
+                discard(boundary.slot, cycle, pop + discard_delay, until)
                 break
             entry = entries[head][1]
             if (entry >> MARKER_BIT) & 1:
@@ -336,7 +342,7 @@ class TxResult:
 
 
 def tx_chain(antennas, slot_cycles, entries, boundaries, count, cycle_of_sample=None,
-             pop_offset=0, discard_delay=1):
+             pop_offset=0, discard_delay=1, discard_rate=DISCARD_RATE):
     """Bit-exact transmit chain from prefetch entries to DAC samples.
 
     Returns count DAC samples indexed by converter sample. The slot's flagged
@@ -352,7 +358,7 @@ def tx_chain(antennas, slot_cycles, entries, boundaries, count, cycle_of_sample=
         if after.sample - before.sample != words * rate:
             raise ValueError("transmit boundaries must be one slot apart")
     gate = tx_gate(antennas, slot_cycles, entries, boundaries, cycle_of_sample, pop_offset,
-                   discard_delay)
+                   discard_delay, discard_rate)
     first = boundaries[0].sample if boundaries else 0
     dac = tx_datapath(antennas, gate.i, gate.q, first, boundaries, count)
     return TxResult(dac, gate.zeroed, gate.errors, gate.i, gate.q, gate.popped)

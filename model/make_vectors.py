@@ -68,16 +68,18 @@ def write_tx_case(directory, antennas, slot_cycles, entries, boundaries, count, 
     """Files: count, fifo ({push cycle, entry}), boundary, dac and events ({zeroed, errors})."""
     os.makedirs(directory, exist_ok=True)
     rate = coefficients.rate_change(antennas)
-    result = chain.tx_chain(antennas, slot_cycles, entries, boundaries, count)
+    result = chain.tx_chain(antennas, slot_cycles, entries, boundaries, count, discard_rate=chain.DISCARD_RATE)
 
-    # the gate's pop and discard timing is left to the RTL, so the vectors must not depend on it
-    for pop_offset in (0, 1, 3, 2 * rate - 1, 2 * rate + 5):
-        for discard_delay in (1, 4, 16):
-            other = chain.tx_chain(antennas, slot_cycles, entries, boundaries, count,
-                                   pop_offset=pop_offset, discard_delay=discard_delay)
-            if (not np.array_equal(other.dac, result.dac) or other.zeroed != result.zeroed
-                    or other.errors != result.errors):
-                raise RuntimeError(f"vectors depend on gate timing (offset {pop_offset}, delay {discard_delay})")
+    # pop timing, discard start and discard rate are left to the RTL, so the vectors must not depend on them
+    for discard_rate in (chain.DISCARD_RATE, 1):
+        for pop_offset in (0, 1, 3, 2 * rate - 1, 2 * rate + 5):
+            for discard_delay in (1, 4, 16):
+                other = chain.tx_chain(antennas, slot_cycles, entries, boundaries, count, pop_offset=pop_offset,
+                                       discard_delay=discard_delay, discard_rate=discard_rate)
+                if (not np.array_equal(other.dac, result.dac) or other.zeroed != result.zeroed
+                        or other.errors != result.errors):
+                    raise RuntimeError(f"vectors depend on gate timing (offset {pop_offset}, delay "
+                                       f"{discard_delay}, discard rate {discard_rate})")
 
     if dual:
         late = [Boundary(b.sample + 1, b.slot, b.enable, b.frequency, b.phase, b.link_up) for b in boundaries]

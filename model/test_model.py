@@ -188,15 +188,19 @@ def gate_checks():
             out += [(0, chain.data_entry(100 + j, -j, j in errors)) for j in range(words)]
         return out
 
-    def run(entries, link=(True,) * 4, enable=(True,) * 4, first_slot=20478):
+    def run(entries, link=(True,) * 4, enable=(True,) * 4, first_slot=20478, discard_rate=chain.DISCARD_RATE):
         slots = [(first_slot + k) % chain.SLOT_COUNT for k in range(4)]
         boundaries = [chain.Boundary(64 + k * length, slots[k], enable[k], 0, 0, link[k]) for k in range(4)]
-        return chain.tx_gate(antennas, slot_cycles, entries, boundaries, lambda n: 2 * n)
+        return chain.tx_gate(antennas, slot_cycles, entries, boundaries, lambda n: 2 * n,
+                             discard_rate=discard_rate)
 
     def slots_of(first):
         return [(first + k) % chain.SLOT_COUNT for k in range(4)]
 
     s = slots_of(20478)
+
+    # a backlog that one discard per cycle clears within a slot, and one every second cycle does not
+    backlog = [(0, chain.data_entry(7, 7))] * (3 * length // 2) + sum((slot_entries(x) for x in s), [])
     cases = {
         "all good across the slot wrap": (run(sum((slot_entries(x) for x in s), [])), [False] * 4, [0] * 4),
         "stale word then late marker": (run([(0, chain.data_entry(1, 1))] + sum((slot_entries(x) for x in s), [])),
@@ -215,6 +219,8 @@ def gate_checks():
         "underrun": (run(slot_entries(s[0])[:11] + [(2 * (64 + length // 2), e) for _, e in
                                                     sum((slot_entries(x) for x in s[1:]), [])]),
                      [False] * 4, [1, 0, 0, 0]),
+        "backlog, one discard per cycle": (run(backlog, discard_rate=1), [True, False, False, False], [0] * 4),
+        "backlog, one discard every second cycle": (run(backlog), [True, True, False, False], [0] * 4),
     }
     for label, (result, zeroed, errors) in cases.items():
         ok = result.zeroed == zeroed and result.errors == errors

@@ -45,33 +45,49 @@ module async_fifo #(
 
   // write side
   logic [ADDRESS_BITS:0] write_pointer;
+  logic [ADDRESS_BITS:0] write_pointer_next;
   logic [ADDRESS_BITS:0] write_gray;
+  logic [ADDRESS_BITS:0] write_gray_next;
   (* async_reg = "true" *) logic [ADDRESS_BITS:0] read_gray_meta;
   (* async_reg = "true" *) logic [ADDRESS_BITS:0] read_gray_synced;
   logic [ADDRESS_BITS:0] read_pointer_at_write;
   logic [ADDRESS_BITS:0] read_gray;
+  logic [ADDRESS_BITS:0] full_gray;
+  logic                  full;
+  logic                  write_accept;
 
   assign read_pointer_at_write = from_gray(read_gray_synced);
   assign write_count = write_pointer - read_pointer_at_write;
-  assign write_full = write_local_reset || write_count[ADDRESS_BITS];
+  assign full_gray = read_gray_synced ^ ((ADDRESS_BITS+1)'(3) << (ADDRESS_BITS - 1));
+  assign write_full = write_local_reset || full;
+  assign write_accept = write_enable && !write_full;
 
   always_ff @(posedge write_clock or posedge write_local_reset)
     if (write_local_reset) begin
       write_pointer <= '0;
+      write_pointer_next <= (ADDRESS_BITS+1)'(1);
       write_gray <= '0;
+      write_gray_next <= to_gray((ADDRESS_BITS+1)'(1));
       read_gray_meta <= '0;
       read_gray_synced <= '0;
+      full <= 1'b0;
     end else begin
       read_gray_meta <= read_gray;
       read_gray_synced <= read_gray_meta;
-      if (write_enable && !write_full) begin
-        write_pointer <= write_pointer + 1'b1;
-        write_gray <= to_gray(write_pointer + 1'b1);
+      if (write_accept) begin
+        write_pointer <= write_pointer_next;
+        write_pointer_next <= write_pointer_next + 1'b1;
+        write_gray <= write_gray_next;
+        write_gray_next <= to_gray(write_pointer_next + 1'b1);
       end
+
+      // full is compared from registers for both outcomes, so a late write enable only picks one. it sees the
+      // read pointer a cycle late, which can hold it one cycle longer but never admits a write to a full memory
+      full <= write_accept ? (write_gray_next == full_gray) : (write_gray == full_gray);
     end
 
   always_ff @(posedge write_clock)
-    if (write_enable && !write_full) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+    if (write_accept) memory[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
 
   // read side, first word falls through a block RAM stage and a fabric output register, so that logic
   // reading the head starts from a flip-flop and not from the slow RAM output

@@ -58,6 +58,47 @@ tx_prefetch B, seed 2, the FIFO head through the window compare into the pending
 1.48 ns logic, 3.91 ns routing
 ```
 
+## Prefetch FIFO full flag registered
+
+At adfafe9 the write clock of `tx_prefetch` met 167 MHz with 1.4% to 9.9% to spare on seeds 1 to 3, least on seed 3 of both variants, and all six runs had the same worst path. The write side of `async_fifo` decoded the synchronized read pointer from Gray code, subtracted it from the write pointer and gated the block RAM write with the top bit of the difference, all in one cycle (tx_prefetch A, seed 3):
+
+```
+  clk-to-q  0.40  0.40 Source write_count_CCU2C_S1_B1_TRELLIS_FF_Q_2.Q
+   ...
+     logic  0.18  4.96 Source write_enable_LUT4_B.F
+   routing  0.74  5.70 Net write_enable_LUT4_B_Z (56,47) -> (53,46)
+     setup  0.20  5.90 Source prefetch.memory.0.0.ADA0
+2.19 ns logic, 3.71 ns routing
+```
+
+`write_full` is now a register, still forced high while either side is in reset. Both of its next values are Gray compares of registers, the write pointer and the write pointer plus one (each kept in Gray code) against the synchronized read pointer with its top two bits inverted, so the write only selects one of them and steps the pointers. `write_count` keeps its definition and timing but no longer gates the write. The full flag uses the read pointer of the previous write cycle, so it can stay set for one cycle after a read has made room. It is never clear while the memory holds 512 entries, and the capacity is unchanged (512 entries in the memory and one in each of the two first-word-fall-through stages of the read side). The read side, the Gray pointers that cross and the register names matched in `flow/crossings.csv` are unchanged. The write clock's worst path now ends at the full flag (tx_prefetch A, seed 3):
+
+```
+  clk-to-q  0.40  0.40 Source prefetch.write_local_reset_LUT4_Z_C_TRELLIS_FF_Q.Q
+   ...
+     logic  0.18  3.49 Source write_full_LUT4_Z_C_TRELLIS_FF_Q_DI_LUT4_Z.F
+   routing  0.12  3.61 Net write_full_LUT4_Z_C_TRELLIS_FF_Q_DI (56,42) -> (56,42)
+     setup  0.00  3.61 Source write_full_LUT4_Z_C_TRELLIS_FF_Q.DI
+1.29 ns logic, 2.32 ns routing
+```
+
+Both columns were made with `SEED=n OUT=... flow/ooc/dsp/run.sh prefetch a|b`, the "before" runs on an export of adfafe9 and the "after" runs on the same export with only `rtl/lib/async_fifo.sv` replaced. Seeds 1 and 2 of the "before" runs give the figures of the first table above, which therefore still show the old FIFO.
+
+| Run | write_clock before (MHz) | write_clock after (MHz) | clock before (MHz) | clock after (MHz) |
+|---|---|---|---|---|
+| tx_prefetch A, seed 1 | 183.62 | 287.69 | 189.50 | 194.86 |
+| tx_prefetch A, seed 2 | 170.94 | 241.60 | 182.18 | 195.85 |
+| tx_prefetch A, seed 3 | 169.41 | 277.01 | 196.23 | 195.12 |
+| tx_prefetch B, seed 1 | 179.92 | 276.09 | 193.01 | 195.50 |
+| tx_prefetch B, seed 2 | 180.64 | 278.32 | 185.53 | 194.63 |
+| tx_prefetch B, seed 3 | 169.95 | 283.45 | 197.08 | 195.69 |
+
+The targets are 167 MHz for `write_clock` and 164 MHz for `clock`. The conv side of the FIFO did not change, and its figures move with placement. The FIFO costs 24 LUT4 (A) and 29 LUT4 (B) more in synthesis and 20 more flip-flops (1,844 and 1,855 LUT4, 2,254 and 2,169 FF).
+
+The DSP unit testbenches (`make -f tb/unit/Makefile.dsp`) passed 4, 4, 7 and 7 cases on the committed vectors, which `make_vectors.py` now makes at the RTL's discard rate of 2 and regenerates byte for byte. `tb/unit/downlink/run.sh` passed 1186 checks with 4 antennas and 674 with 2, including its check that no FIFO is written while full. `dac_transmitter_tb` passed 16 checks on each of seeds 1 to 3 for both variants and saw the DAC crossing at 10 to 11 entries while streaming, as before. `tb/unit/mac/run.sh` passed 1347 checks in `mac_tb` and 27 in `mdio_tb`. The MAC has its own `receive_fifo` and was run only as a regression. There is no testbench of `async_fifo` alone in the repository.
+
+`flow/ooc/io/run.sh` at seed 1, which places the DAC crossing with this FIFO, gave 249.38 MHz on conv_clock out of context and 262.47 MHz on conv pinned, both limited by paths that end at the crossing's write side or at `half_full`. Its pinned `adc_receiver` run stopped in nextpnr (`Unable to route edge clock source 'clocks.dac_pll_clock' to pin 'clocks.dac_edge.ECLKI'`). That netlist contains no FIFO. The full design was not placed and routed again, and hold was not reported.
+
 ## TX gate pop decided one cycle ahead
 
 In the full design the conv clock reached 110.05 MHz at best (`runs/full-a-3.md`), limited by `chain[0].prefetch.read_data -> tx.gate discard -> prefetch.fetch -> read_pointer CE`. The gate compared the head of its first-word-fall-through FIFO and drove `prefetch_read` from the result in the same cycle, and `prefetch_read` went on through the FIFO's advance and fetch logic into the block RAM clock enable, the read pointers and the output register. The `tx` run could not show this path because the FIFO was outside it. The `tx_prefetch` run with the gate of 56123e8 shows it on every seed and variant, and misses 164 MHz on three of the four runs (tx_prefetch B, seed 2):
