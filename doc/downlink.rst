@@ -168,7 +168,7 @@ TX reader
 
 Decided slots are streamed strictly in order. A decision goes into a one-entry queue and the reader takes it when it is idle. For each slot the reader writes a marker into every FIFO in one cycle (all ``prefetch_write`` bits set) and then, if the slot is played, reads its 15,360 words from word 0 of its entry, word w going to antenna w mod N. The marker waits until every earlier read has been written, so each FIFO sees the slots in order.
 
-A read counts against its FIFO from its issue until its word is written, after which ``prefetch_count`` holds it. The count of a FIFO plus its outstanding reads is registered each cycle, and a read for antenna a is offered only while that sum is below 508 and ``prefetch_full`` is low. The registered sum is one cycle old and an antenna gets at most one read per cycle, so a FIFO is never written while full. A full FIFO stalls the reader. A returned word is written with ``read_parity_error`` in bit 34.
+A read counts against its FIFO from its issue until its word leaves the reader, after which ``prefetch_count`` holds it. The FIFOs sit with the chains, so the words and the FIFO's count and full flag are registered at both ends of the interface (two stages each way), and a word reaches the count five cycles after it leaves the reader. The count of a FIFO plus its outstanding reads is registered each cycle, and a read for antenna a is offered only while that sum is below 500 and ``prefetch_full`` is low. A FIFO takes at most one word per cycle, so at most 6 words are in neither figure, and a FIFO is never written while full. A full FIFO stalls the reader. A returned word is written with ``read_parity_error`` in bit 34.
 
 At a slot event the reader stops a slot that has not finished, because its entry is reused from then on. Reads already taken are still written. At the rates above this happens only when the SRAM read stream stalls for a long time.
 

@@ -30,9 +30,10 @@ module tx_reader #(
   localparam int SLOT_WORDS = SLOT_CYCLES / 4;
   localparam int ANTENNA_BITS = $clog2(ANTENNAS);
 
-  // a read counts against its fifo from issue until its fifo write, when the fifo count takes it over. the
-  // space estimate is a cycle old, so reads stop 4 entries short of the 512
-  localparam logic [10:0] SPACE_LIMIT = 11'd508;
+  // a read counts against its fifo from issue until it leaves here, and the fifo count takes it over five
+  // cycles later, after the register stages at both ends of the interface. A fifo takes at most one word a
+  // cycle, so with the space register's own cycle at most 6 words go uncounted; reads stop 12 short of 512
+  localparam logic [10:0] SPACE_LIMIT = 11'd500;
 
   function automatic logic [17:0] ring_base(input logic [3:0] entry);
     ring_base = '0;

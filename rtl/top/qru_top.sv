@@ -277,9 +277,9 @@ module qru_top
   logic [N-1:0] uplink_valid, uplink_first;
   logic [15*N-1:0] uplink_slot;
   logic [63:0] dac_samples;
-  logic [35:0] prefetch_data;
-  logic [N-1:0] prefetch_write, prefetch_full;
-  logic [10*N-1:0] prefetch_count;
+  logic [35:0] prefetch_data, prefetch_data_sent;
+  logic [N-1:0] prefetch_write, prefetch_full, prefetch_write_sent, prefetch_full_sent;
+  logic [10*N-1:0] prefetch_count, prefetch_count_sent;
 
   logic [15:0] dac_lane_sample [N];
 
@@ -338,10 +338,46 @@ module qru_top
       .iq_slot(uplink_slot[15*a+:15])
     );
 
+    // the reader sits in the bottom band, so its writes and the fifo level are registered at both ends
+    if (1) begin : prefetch_input
+      logic write;
+      logic [35:0] data;
+
+      (* keep *)
+      always_ff @(posedge sys_clock or posedge fifo_write_reset)
+        if (fifo_write_reset) write <= 1'b0;
+        else write <= prefetch_write_sent[a];
+
+      (* keep *)
+      always_ff @(posedge sys_clock)
+        data <= prefetch_data_sent;
+    end
+
+    logic fifo_full;
+    logic [9:0] fifo_count;
+
+    if (1) begin : prefetch_level
+      logic full;
+      logic [9:0] count;
+
+      (* keep *)
+      always_ff @(posedge sys_clock or posedge fifo_write_reset)
+        if (fifo_write_reset) begin
+          full <= 1'b1;
+          count <= '0;
+        end else begin
+          full <= fifo_full;
+          count <= fifo_count;
+        end
+
+      assign prefetch_full_sent[a] = full;
+      assign prefetch_count_sent[10*a+:10] = count;
+    end
+
     async_fifo #(.WIDTH(PREFETCH_BITS), .ADDRESS_BITS(9)) prefetch (
       .write_clock(sys_clock), .write_reset(fifo_write_reset),
-      .write_enable(prefetch_write[a]), .write_data(prefetch_data),
-      .write_full(prefetch_full[a]), .write_count(prefetch_count[10*a+:10]),
+      .write_enable(prefetch_input.write), .write_data(prefetch_input.data),
+      .write_full(fifo_full), .write_count(fifo_count),
       .read_clock(conv_clock), .read_reset(tx_reset),
       .read_enable(fifo_read), .read_data(fifo_data), .read_empty(fifo_empty)
     );
@@ -415,6 +451,17 @@ module qru_top
   logic [31:0] frame_drops;
   logic [15:0] control_drops, foreign_frames, incomplete_slots, uplink_drops, parity_errors;
 
+  if (1) begin : uplink_configuration
+    logic [47:0] local_address, server_address;
+    logic [15:0] guard;
+
+    always_ff @(posedge sys_clock) begin
+      local_address <= local_mac;
+      server_address <= server_mac;
+      guard <= uplink_guard;
+    end
+  end
+
   uplink_engine #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) uplink (
     .conv_clock(conv_clock), .conv_reset(uplink_conv_reset),
     .iq(uplink_iq), .iq_valid(uplink_valid), .iq_first(uplink_first), .iq_slot(uplink_slot),
@@ -423,7 +470,8 @@ module qru_top
     .slot_event_direction(uplink_slot_direction), .slot_event_zero_slots(uplink_zero_slots),
     .slot_event_default_slots(uplink_default_slots),
     .timeline_valid(uplink_timeline_valid), .link_up(link_up),
-    .local_mac(local_mac), .server_mac(server_mac), .uplink_guard(uplink_guard),
+    .local_mac(uplink_configuration.local_address), .server_mac(uplink_configuration.server_address),
+    .uplink_guard(uplink_configuration.guard),
     .frame_drops(frame_drops), .control_drops(control_drops),
     .tx0_data(tx0_data), .tx0_valid(tx0_valid), .tx0_last(tx0_last), .tx0_ready(tx0_ready),
     .tx1_data(tx1_data), .tx1_valid(tx1_valid), .tx1_last(tx1_last), .tx1_ready(tx1_ready),
@@ -451,6 +499,52 @@ module qru_top
     rx1_stream[1] <= rx1_stream[0];
   end
 
+  // reader side of the prefetch interface
+  if (1) begin : downlink_prefetch_output
+    logic [N-1:0] write;
+    logic [35:0] data;
+
+    always_ff @(posedge sys_clock or posedge downlink_sys_reset)
+      if (downlink_sys_reset) write <= '0;
+      else write <= prefetch_write;
+
+    always_ff @(posedge sys_clock)
+      data <= prefetch_data;
+
+    assign prefetch_write_sent = write;
+    assign prefetch_data_sent = data;
+  end
+
+  if (1) begin : downlink_prefetch_level
+    logic [N-1:0] full;
+    logic [10*N-1:0] count;
+
+    always_ff @(posedge sys_clock or posedge downlink_sys_reset)
+      if (downlink_sys_reset) begin
+        full <= '1;
+        count <= '0;
+      end else begin
+        full <= prefetch_full_sent;
+        count <= prefetch_count_sent;
+      end
+
+    assign prefetch_full = full;
+    assign prefetch_count = count;
+  end
+
+  // configuration copies beside the engines that use them
+  if (1) begin : downlink_configuration
+    logic [47:0] local_address;
+    logic [15:0] lead;
+    logic [SLOT_CONFIG_BITS-1:0] default_slot;
+
+    always_ff @(posedge sys_clock) begin
+      local_address <= local_mac;
+      lead <= decision_lead;
+      default_slot <= default_config_sys;
+    end
+  end
+
   downlink_engine #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) downlink (
     .sys_clock(sys_clock), .sys_reset(downlink_sys_reset),
     .rx0_data(rx0_stream[1][10:3]), .rx0_valid(rx0_stream[1][2]), .rx0_last(rx0_stream[1][1]),
@@ -459,8 +553,8 @@ module qru_top
     .rx1_good(rx1_stream[1][0]),
     .slot_event(downlink_slot_event), .slot_event_number(downlink_slot_number),
     .timeline_valid(downlink_timeline_valid),
-    .link_up(link_up), .local_mac(local_mac), .decision_lead(decision_lead),
-    .default_config(default_config_sys),
+    .link_up(link_up), .local_mac(downlink_configuration.local_address),
+    .decision_lead(downlink_configuration.lead), .default_config(downlink_configuration.default_slot),
     .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
     .read_valid(read_valid), .read_ready(read_ready), .read_address(read_address),
     .read_data_valid(read_data_valid), .read_data(read_data), .read_parity_error(read_parity_error),
