@@ -34,7 +34,8 @@ per port and slot                         4 x 7,734 + 84               31,020 by
 uplink slot buffer                        2 x 15,360 words             60 EBRs of 512 x 36
 downlink ring                             16 x 15,360 words            245,760 of 262,144 SRAM words
 SRAM load, average                        (983 + 983) Mb/s / 4.0 Gb/s  49%
-SRAM load, peak                           2 x 1/4 + 15,360 / 62,500    75% of cycles
+SRAM load, peak                           2 x 1/4 + 15,360 / 62,500    80.9% of cycles
+                                          + 6.3% deselect
 prefetch FIFO per antenna                 512 entries                  66.7 us (A), 33.3 us (B)
 ========================================= ============================ ==============
 
@@ -123,19 +124,35 @@ Resets
 
 Every domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset: a dual-clock FIFO is held empty and full while either of its sides is in reset, and a handshake clears both toggles and reports not ready until both sides are released.
 
+The board can cause three kinds of reset.
+
+=============================================== =========================
+Cause                                           Domains reset
+=============================================== =========================
+ADC 0 bit clock lost                            conv and dac together
+receive clock of port p stopped for 1 us        rx0 or rx1 alone
+``reset_n`` low, or the system PLL unlocked     every domain
+=============================================== =========================
+
+sys and ctl share their cause, so neither is ever reset alone and a reset of either is a board reset. The board cannot reset dac alone either. The DAC PLL takes its reference from the conv clock, so no board input reaches it except through the conv PLL, and a lost ADC clock resets conv, which holds dac. A dac reset alone follows only a loss of lock inside the DAC PLL while conv runs.
+
 ========= ================================================================================================
-Domain    A reset of this domain alone
+Domain    Effect of its reset
 ========= ================================================================================================
 conv      stops the timer, so ticks stop and timeline_valid falls in sys. The chains and the slot buffers'
           write side and completion record are cleared (the buffer contents stay, and a partial slot is
           never reported complete), the prefetch FIFOs and the DAC crossing are emptied, and the sys side flushes its ring
-          state as for a restart. Configuration survives in ctl. The timer restarts on the next PPS edge.
-dac       stops the DAC gearing and empties the DAC crossing, which restarts once after the reset ends.
+          state as for a restart. Configuration survives in ctl and is copied into conv after the reset
+          ends, so a register write that arrives as it ends is used by the restarted timeline. The timer
+          restarts on the next PPS edge.
+dac       stops the DAC gearing and empties the DAC crossing, which restarts once after the reset ends. All
+          DACs resume on one sample. The chains, ticks and counters run on.
 sys       clears the packet engine, the ring bitmaps, the reader and the SRAM controller. Frames in
           flight are lost, the prefetch FIFOs are emptied, and the next slots without data are sent
           as zeros. The conv timeline runs on.
 rx0, rx1  empties that port's receive FIFO and aborts its partial frame. The port is down until its clock
-          and in-band status come back.
+          and in-band status come back. A frame that starts after RX_DV has been low is taken whole, even
+          in the first receive cycle after the reset ends.
 ctl       returns every register to its reset value, so the timer stops (its enable clears) and the
-          PHYs are reset. The board reset asserts every domain's reset.
+          PHYs are reset.
 ========= ================================================================================================
