@@ -57,7 +57,7 @@ Every sys input is registered once on entry. The tx outputs come straight from r
 Slot buffer
 -----------
 
-Every antenna writes a separate group of EBRs in 512 x 36 mode through a separate write port. A stored word is the IQ word in bits 31:0 and ``qru_pkg::byte_parity`` of it in bits 35:32, computed in conv. Sample s of slot m of antenna a is written at address (m mod 2) x S + s of that antenna's group, where S = ``SLOT_CYCLES``/(4 x ``ANTENNAS``). Address bits 8:0 select the word in a bank and the bits above select the bank, so bank b of antenna a is EBR a x B + b, with B banks per antenna. Every bank has a register copy of its antenna's write enable, address and word, one conv cycle after the port's own, so that no write net runs the length of an EBR row. A slot's end is delayed by the same cycle.
+Every antenna writes a separate group of EBRs in 512 x 36 mode through a separate write port. A stored word is the IQ word in bits 31:0 and ``qru_pkg::byte_parity`` of it in bits 35:32, computed in conv. Sample s of slot m of antenna a is written at address (m mod 2) x S + s of that antenna's group, where S = ``SLOT_CYCLES``/(4 x ``ANTENNAS``). Address bits 8:0 select the word in a bank and the bits above select the bank, so bank b of antenna a is EBR a x B + b, with B banks per antenna. The word, its address and its valid flag pass the antenna's banks one per conv cycle, through a register beside each bank, so that only these 46 bits run from one bank to the next and no write net runs the length of an EBR row. Bank b of an antenna takes its word b + 1 cycles after the port. A slot's end is delayed by B + 1 cycles, so that it is reported only after the last bank has its word.
 
 ============================== ============ ============ =============== ===============
 Quantity                       A            B            A, 3,072 cycles B, 3,072 cycles
@@ -79,19 +79,20 @@ A slot is complete when every antenna has ended it. The antenna ends are taken o
 Crossbar
 --------
 
-Both streams read the buffer through the one read port of each EBR. Stream 0 issues its reads only in even sys cycles and stream 1 only in odd ones, counted from the end of sys reset, so the two never meet on a port. A stream needs one word per 4 cycles at line rate and is offered one slot every 2 cycles. Each read addresses every bank at once. The banks are ``PDPW16KD`` cells instantiated with their output register (``REGMODE`` OUTREG), because synthesis does not infer it and without it the clock-to-output time of 4.3 ns leaves too little of the 6 ns target period. The one-hot bank select follows the read through the block, and the mux is an AND-OR tree.
+Both streams read the buffer through the one read port of each EBR. Stream 0 issues its reads only in even sys cycles and stream 1 only in odd ones, counted from the end of sys reset, so the two never meet on a port. A stream needs one word per 4 cycles at line rate and is offered one slot every 2 cycles. The banks are ``PDPW16KD`` cells instantiated with their output register (``REGMODE`` OUTREG), because synthesis does not infer it and without it the clock-to-output time of 4.3 ns leaves too little of the 6 ns target period.
 
-====== =====================================================================================
-Cycle  Read pipeline
-====== =====================================================================================
-0      framer drives the request (antenna, address) from a register
-1      request register: bank address, one copy per group of 8 banks, one-hot bank select
-2      every bank reads its word (address register of the block)
-3      block output register, bank select delayed to match
-4      AND-OR over groups of 8 banks, registered
-5      OR over the 8 groups, registered
-6      byte parity checked, word and error flag registered and returned to the stream
-====== =====================================================================================
+The banks form G groups of 8 (G = 8 in both variants, 1 at 3,072 cycles), and a read passes the groups one per sys cycle. Each group's banks read the address as the request passes, the group's select follows the read through the block, and the group ORs its selected word into a 36-bit chain that moves along with the request. Only the request (valid, bank number, 9 address bits) and the chain word run between neighbouring groups. An earlier design read every bank at once and merged all 60 words in one AND-OR tree. In the unconstrained runs of variant A the nets of that tree held most of the router's overuse beside the EBR rows. The read latency is G + 4 cycles, 12 at full size.
+
+========= ==================================================================================
+Cycle     Read pipeline
+========= ==================================================================================
+0         framer drives the request (antenna, address) from a register
+1 + g     request register of group g: bank number, address, valid; group g's bank select
+2 + g     group g's banks read the word (address register of the block)
+3 + g     block output register, bank select delayed to match
+4 + g     chain register of group g: its selected word ORed into the chain from group g − 1
+G + 4     byte parity checked, word and error flag registered and returned to the stream
+========= ==================================================================================
 
 A word whose parity does not match counts once in ``parity_errors`` and is sent unchanged. Each framer keeps the words in an 8-entry FIFO and issues a read only while its FIFO and the reads in flight hold fewer than 8 words. Word w of the slot is antenna w mod N, sample w div N, so a framer reads the antennas in turn and steps the address after the last antenna.
 

@@ -30,9 +30,10 @@ module slot_buffer #(
   localparam int BANKS_PER_ANTENNA = uplink_pkg::banks_per_antenna(ANTENNAS, SLOT_CYCLES);
   localparam int BANKS = ANTENNAS * BANKS_PER_ANTENNA;
   localparam int COUNT_BITS = $clog2(SAMPLES + 1);
-  localparam int READ_LATENCY = 6;
   localparam int GROUP_BANKS = 8;
   localparam int GROUPS = (BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
+  localparam int READ_LATENCY = GROUPS + 4;
+  localparam int BANK_BITS = $clog2(BANKS);
 
   logic [ANTENNAS-1:0]              write_valid;
   logic [ADDRESS_BITS*ANTENNAS-1:0] write_address;
@@ -119,20 +120,20 @@ module slot_buffer #(
     assign write_valid[a] = word_valid;
     assign write_address[ADDRESS_BITS*a +: ADDRESS_BITS] = word_address;
     assign write_data[36*a +: 36] = word;
-    // one cycle later, with the bank copies of the word below
-    logic        ended_late;
-    logic [14:0] ended_slot_late;
+    // the write passes the banks one per cycle, so the slot end waits until the last bank has its word
+    logic [BANKS_PER_ANTENNA:0] ended_late;
+    logic [14:0]                ended_slot_late;
 
     always_ff @(posedge conv_clock or posedge conv_reset)
       if (conv_reset) begin
-        ended_late <= 1'b0;
+        ended_late <= '0;
         ended_slot_late <= '0;
       end else begin
-        ended_late <= ended;
-        ended_slot_late <= ended_slot;
+        ended_late <= {ended_late[BANKS_PER_ANTENNA-1:0], ended};
+        if (ended) ended_slot_late <= ended_slot;
       end
 
-    assign finish[a] = ended_late;
+    assign finish[a] = ended_late[BANKS_PER_ANTENNA];
     assign finish_slot[15*a +: 15] = ended_slot_late;
   end
 
@@ -190,83 +191,129 @@ module slot_buffer #(
     .destination_valid(complete_valid), .destination_data(complete_slot)
   );
 
-  // read request register and bank select
-  logic [BANKS-1:0]       select;
-  logic [BANKS-1:0]       select_latched;
-  logic [BANKS-1:0]       select_out;
-  logic [36*BANKS-1:0]    bank_data;
-  logic [36*GROUPS-1:0]   group_data;
-  logic [35:0]            merged;
-  logic [READ_LATENCY-2:0] tag_valid;
-  logic [READ_LATENCY-2:0] tag_stream;
-
-  // the select follows the read through the block's address latch and output register
-  always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) begin
-      select <= '0;
-      select_latched <= '0;
-      select_out <= '0;
-    end else begin
-      for (int bank = 0; bank < BANKS; bank++)
-        select[bank] <= read_valid
-                        && (int'(read_antenna) == bank / BANKS_PER_ANTENNA)
-                        && ((int'(read_address) >> 9) == bank % BANKS_PER_ANTENNA);
-      select_latched <= select;
-      select_out <= select_latched;
-    end
-
-  // one copy of the read address per group, placed beside its blocks
-  logic [9*GROUPS-1:0] group_address;
-
-  (* keep *)
-  always_ff @(posedge sys_clock)
-    for (int group = 0; group < GROUPS; group++) group_address[9*group +: 9] <= read_address[8:0];
-
+  // write ports: the word passes the antenna's banks one per cycle
   for (genvar a = 0; a < ANTENNAS; a++) begin : write_port
-    for (genvar b = 0; b < BANKS_PER_ANTENNA; b++) begin : bank
-      localparam int INDEX = a * BANKS_PER_ANTENNA + b;
-      logic        enable;
-      logic [8:0]  address;
-      logic [35:0] word;
+    logic [BANKS_PER_ANTENNA-1:0]              valid;
+    logic [ADDRESS_BITS*BANKS_PER_ANTENNA-1:0] address;
+    logic [36*BANKS_PER_ANTENNA-1:0]           word;
 
-      // each block gets its own copy of the write port, so that no write net runs along the whole row. The
-      // copies are kept, because synthesis would otherwise merge them into one.
-      (* keep *)
-      always_ff @(posedge conv_clock or posedge conv_reset)
-        if (conv_reset) enable <= 1'b0;
-        else enable <= write_valid[a] && ((int'(write_address[ADDRESS_BITS*a +: ADDRESS_BITS]) >> 9) == b);
-
-      (* keep *)
-      always_ff @(posedge conv_clock) begin
-        address <= write_address[ADDRESS_BITS*a +: 9];
-        word <= write_data[36*a +: 36];
+    always_ff @(posedge conv_clock or posedge conv_reset)
+      if (conv_reset) valid <= '0;
+      else begin
+        valid[0] <= write_valid[a];
+        for (int stage = 1; stage < BANKS_PER_ANTENNA; stage++) valid[stage] <= valid[stage-1];
       end
 
-      slot_buffer_bank block (
-        .write_clock(conv_clock), .write_enable(enable), .write_address(address), .write_data(word),
-        .read_clock(sys_clock), .read_address(group_address[9*(INDEX/GROUP_BANKS) +: 9]),
-        .read_data(bank_data[36*INDEX +: 36])
-      );
+    always_ff @(posedge conv_clock) begin
+      address[0 +: ADDRESS_BITS] <= write_address[ADDRESS_BITS*a +: ADDRESS_BITS];
+      word[0 +: 36] <= write_data[36*a +: 36];
+      for (int stage = 1; stage < BANKS_PER_ANTENNA; stage++) begin
+        address[ADDRESS_BITS*stage +: ADDRESS_BITS] <= address[ADDRESS_BITS*(stage-1) +: ADDRESS_BITS];
+        word[36*stage +: 36] <= word[36*(stage-1) +: 36];
+      end
     end
   end
 
-  // and-or mux over groups of 8 banks, then over the groups
-  always_ff @(posedge sys_clock)
-    for (int group = 0; group < GROUPS; group++) begin
-      logic [35:0] combined;
-      combined = '0;
-      for (int member = 0; member < GROUP_BANKS; member++)
-        if (group * GROUP_BANKS + member < BANKS)
-          combined |= bank_data[36*(group*GROUP_BANKS + member) +: 36] & {36{select_out[group*GROUP_BANKS + member]}};
-      group_data[36*group +: 36] <= combined;
+  // read requests pass the groups one per cycle, and every group adds its bank's word to the chain as the
+  // request goes by, so only a request and one word run between neighbouring groups
+  logic [GROUPS-1:0]           request_valid;
+  logic [BANK_BITS*GROUPS-1:0] request_bank;
+  logic [9*GROUPS-1:0]         request_address;
+  logic [36*GROUPS-1:0]        chain;
+  logic [36*BANKS-1:0]         bank_data;
+  logic [READ_LATENCY-2:0]     tag_valid;
+  logic [READ_LATENCY-2:0]     tag_stream;
+
+  logic [BANK_BITS-1:0] read_bank;
+
+  assign read_bank = BANK_BITS'(int'(read_antenna) * BANKS_PER_ANTENNA + (int'(read_address) >> 9));
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) request_valid <= '0;
+    else begin
+      request_valid[0] <= read_valid;
+      for (int g = 1; g < GROUPS; g++) request_valid[g] <= request_valid[g-1];
     end
 
   always_ff @(posedge sys_clock) begin
-    logic [35:0] combined;
-    combined = '0;
-    for (int group = 0; group < GROUPS; group++) combined |= group_data[36*group +: 36];
-    merged <= combined;
+    request_bank[0 +: BANK_BITS] <= read_bank;
+    request_address[0 +: 9] <= read_address[8:0];
+    for (int g = 1; g < GROUPS; g++) begin
+      request_bank[BANK_BITS*g +: BANK_BITS] <= request_bank[BANK_BITS*(g-1) +: BANK_BITS];
+      request_address[9*g +: 9] <= request_address[9*(g-1) +: 9];
+    end
   end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : group
+    localparam int MEMBERS = (BANKS - g * GROUP_BANKS < GROUP_BANKS) ? BANKS - g * GROUP_BANKS : GROUP_BANKS;
+    logic [MEMBERS-1:0] select;
+    logic [MEMBERS-1:0] select_latched;
+    logic [MEMBERS-1:0] select_out;
+    logic               previous_valid;
+    logic [BANK_BITS-1:0] previous_bank;
+    logic [35:0]        combined;
+
+    // the select is decoded one stage early, so that it follows the read through the block's address
+    // latch and output register beside the request
+    if (g == 0) begin : first
+      assign previous_valid = read_valid;
+      assign previous_bank = read_bank;
+    end else begin : next
+      assign previous_valid = request_valid[g-1];
+      assign previous_bank = request_bank[BANK_BITS*(g-1) +: BANK_BITS];
+    end
+
+    always_ff @(posedge sys_clock or posedge sys_reset)
+      if (sys_reset) begin
+        select <= '0;
+        select_latched <= '0;
+        select_out <= '0;
+      end else begin
+        for (int member = 0; member < MEMBERS; member++)
+          select[member] <= previous_valid && int'(previous_bank) == g * GROUP_BANKS + member;
+        select_latched <= select;
+        select_out <= select_latched;
+      end
+
+    for (genvar member = 0; member < MEMBERS; member++) begin : bank
+      localparam int INDEX = g * GROUP_BANKS + member;
+      localparam int ANTENNA = INDEX / BANKS_PER_ANTENNA;
+      localparam int STAGE = INDEX % BANKS_PER_ANTENNA;
+      logic [ADDRESS_BITS-1:0] stage_address;
+      logic                    enable;
+
+      assign stage_address = write_port[ANTENNA].address[ADDRESS_BITS*STAGE +: ADDRESS_BITS];
+      assign enable = write_port[ANTENNA].valid[STAGE] && (int'(stage_address) >> 9) == STAGE;
+
+      slot_buffer_bank block (
+        .write_clock(conv_clock), .write_enable(enable), .write_address(stage_address[8:0]),
+        .write_data(write_port[ANTENNA].word[36*STAGE +: 36]),
+        .read_clock(sys_clock), .read_address(request_address[9*g +: 9]),
+        .read_data(bank_data[36*INDEX +: 36])
+      );
+    end
+
+    logic [35:0] passed;
+
+    if (g == 0) begin : head
+      assign passed = '0;
+    end else begin : link
+      assign passed = chain[36*(g-1) +: 36];
+    end
+
+    always_comb begin
+      combined = passed;
+      for (int member = 0; member < MEMBERS; member++)
+        combined |= bank_data[36*(g*GROUP_BANKS + member) +: 36] & {36{select_out[member]}};
+    end
+
+    always_ff @(posedge sys_clock)
+      chain[36*g +: 36] <= combined;
+  end
+
+  logic [35:0] merged;
+
+  assign merged = chain[36*(GROUPS-1) +: 36];
 
   always_ff @(posedge sys_clock or posedge sys_reset)
     if (sys_reset) begin

@@ -597,7 +597,7 @@ module tb_uplink #(
         wait_events(2);
         @(posedge conv_clock);
         while (!(cycle_in_slot == 1 && slot_now == 103)) @(posedge conv_clock);
-        dut.buffer.write_port[0].bank[0].block.ram.memory[1][8] = !dut.buffer.write_port[0].bank[0].block.ram.memory[1][8];
+        dut.buffer.group[0].bank[0].block.ram.memory[1][8] = !dut.buffer.group[0].bank[0].block.ram.memory[1][8];
         wait_events(slots - 2);
         wait_sys(SLOT_SYS - 20);
         check_accounting(100, slots, 8);
