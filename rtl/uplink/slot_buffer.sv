@@ -33,7 +33,6 @@ module slot_buffer #(
   localparam int GROUP_BANKS = 8;
   localparam int GROUPS = (BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
   localparam int READ_LATENCY = GROUPS + 4;
-  localparam int BANK_BITS = $clog2(BANKS);
 
   logic [ANTENNAS-1:0]              write_valid;
   logic [ADDRESS_BITS*ANTENNAS-1:0] write_address;
@@ -216,17 +215,16 @@ module slot_buffer #(
 
   // read requests pass the groups one per cycle, and every group adds its bank's word to the chain as the
   // request goes by, so only a request and one word run between neighbouring groups
-  logic [GROUPS-1:0]           request_valid;
-  logic [BANK_BITS*GROUPS-1:0] request_bank;
-  logic [9*GROUPS-1:0]         request_address;
+  localparam int UPPER_BITS = (ADDRESS_BITS > 9) ? ADDRESS_BITS - 9 : 1;
+
+  logic [GROUPS-1:0]              request_valid;
+  logic [ANTENNA_BITS*GROUPS-1:0] request_antenna;
+  logic [UPPER_BITS*GROUPS-1:0]   request_bank;
+  logic [9*GROUPS-1:0]            request_address;
   logic [36*GROUPS-1:0]        chain;
   logic [36*BANKS-1:0]         bank_data;
   logic [READ_LATENCY-2:0]     tag_valid;
   logic [READ_LATENCY-2:0]     tag_stream;
-
-  logic [BANK_BITS-1:0] read_bank;
-
-  assign read_bank = BANK_BITS'(int'(read_antenna) * BANKS_PER_ANTENNA + (int'(read_address) >> 9));
 
   always_ff @(posedge sys_clock or posedge sys_reset)
     if (sys_reset) request_valid <= '0;
@@ -236,10 +234,12 @@ module slot_buffer #(
     end
 
   always_ff @(posedge sys_clock) begin
-    request_bank[0 +: BANK_BITS] <= read_bank;
+    request_antenna[0 +: ANTENNA_BITS] <= read_antenna;
+    request_bank[0 +: UPPER_BITS] <= UPPER_BITS'(int'(read_address) >> 9);
     request_address[0 +: 9] <= read_address[8:0];
     for (int g = 1; g < GROUPS; g++) begin
-      request_bank[BANK_BITS*g +: BANK_BITS] <= request_bank[BANK_BITS*(g-1) +: BANK_BITS];
+      request_antenna[ANTENNA_BITS*g +: ANTENNA_BITS] <= request_antenna[ANTENNA_BITS*(g-1) +: ANTENNA_BITS];
+      request_bank[UPPER_BITS*g +: UPPER_BITS] <= request_bank[UPPER_BITS*(g-1) +: UPPER_BITS];
       request_address[9*g +: 9] <= request_address[9*(g-1) +: 9];
     end
   end
@@ -249,18 +249,21 @@ module slot_buffer #(
     logic [MEMBERS-1:0] select;
     logic [MEMBERS-1:0] select_latched;
     logic [MEMBERS-1:0] select_out;
-    logic               previous_valid;
-    logic [BANK_BITS-1:0] previous_bank;
+    logic                    previous_valid;
+    logic [ANTENNA_BITS-1:0] previous_antenna;
+    logic [UPPER_BITS-1:0]   previous_bank;
     logic [35:0]        combined;
 
     // the select is decoded one stage early, so that it follows the read through the block's address
     // latch and output register beside the request
     if (g == 0) begin : first
       assign previous_valid = read_valid;
-      assign previous_bank = read_bank;
+      assign previous_antenna = read_antenna;
+      assign previous_bank = UPPER_BITS'(int'(read_address) >> 9);
     end else begin : next
       assign previous_valid = request_valid[g-1];
-      assign previous_bank = request_bank[BANK_BITS*(g-1) +: BANK_BITS];
+      assign previous_antenna = request_antenna[ANTENNA_BITS*(g-1) +: ANTENNA_BITS];
+      assign previous_bank = request_bank[UPPER_BITS*(g-1) +: UPPER_BITS];
     end
 
     always_ff @(posedge sys_clock or posedge sys_reset)
@@ -270,7 +273,9 @@ module slot_buffer #(
         select_out <= '0;
       end else begin
         for (int member = 0; member < MEMBERS; member++)
-          select[member] <= previous_valid && int'(previous_bank) == g * GROUP_BANKS + member;
+          select[member] <= previous_valid
+                            && int'(previous_antenna) == (g * GROUP_BANKS + member) / BANKS_PER_ANTENNA
+                            && int'(previous_bank) == (g * GROUP_BANKS + member) % BANKS_PER_ANTENNA;
         select_latched <= select;
         select_out <= select_latched;
       end
