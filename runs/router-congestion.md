@@ -27,12 +27,16 @@ The routed seeds of the same release run (A seed 3 and 4, B seed 2) had the same
 
 ## Fixes
 
-- Every slot buffer bank now has its own register copy of the write enable, address and word, and every group of 8 banks its own read address register (commit 697222b). No write or read address net runs the length of an EBR row any more.
-- The floorplan must keep the slot buffer's EBR rows below full and give the control block an area of its own away from the crossing traffic at the die centre. The floorplanned runs are recorded in `runs/floorplan-2.md`.
+Run 10 (commit c647aee) gave every slot buffer bank its own register copy of the write enable, address and word, and every group of 8 banks its own read address register. It did not help: the slot buffer's nets still held 80% of the overuse at iteration 17 of seed 1 (5,396, beside EBR row 22) and 77% at iteration 11 of seed 2 (11,219, beside row 46). The largest parts were the EBR outputs into the AND-OR read tree (3,334), the group words (2,457) and the write fan-out (1,675). Every bank output had to reach a tree that spanned its group of 8, and all 8 group words then met in one OR, so hundreds of parallel wires ran along the EBR row.
 
-| Seed 2, 314ce6a | Before |
-|---|---|
-| EBR row 22 | 50 of 52 sites, all slot buffer |
-| overuse in rows 16 to 29 | 81% of 15,148 at iteration 6 |
+Run 13 (commit 92ce34b) passes the writes and the reads along the banks instead (Uplink engine chapter, Slot buffers and Crossbar): each antenna's word moves one bank per conv cycle, and a read moves one group per sys cycle with a 36-bit chain word that every group ORs its selected word into. Only 46 write bits, or a request and one word, run between neighbours.
 
-Not checked here: whether router2 converges on the same netlist with only the slot buffer change, because each run takes about an hour on the loaded machine. The next full runs use both fixes.
+| Variant A, unconstrained, seed 1 | 314ce6a (release) | c647aee (run 10) | 92ce34b (run 13) |
+|---|---|---|---|
+| router2 | stopped at 60 min, 2,436 overused at iteration 139 | stopped, 2,682 overused at iteration 17 | routed, no overuse at iteration 90 |
+| conv | 100.87 MHz (placed) | not routed | 129.63 MHz |
+| sys | 101.51 MHz (placed) | not routed | 97.09 MHz |
+
+Seed 2 of run 13 still circled (920 overused at iteration 129, 2,034 overuse in total), all of it in one column of the die (columns 36 to 54, rows 24 to 78) where the placer had stacked slot buffer banks of three EBR rows, again mostly slot buffer nets (group selects 410, bank outputs 406, write chain 361). The floorplan now binds half of the banks to EBR row 22 and half to row 46 (`runs/floorplan-2.md`), so no placement can stack them like this.
+
+The worst sys path of run 13 seed 1 was the new bank number (antenna x 15 + upper address bits) added and compared in the select stage, 10.30 ns in 25 steps. Commit 19f7b55 compares the antenna and bank fields with constants instead. The next sys path is the downlink claim step.
