@@ -81,7 +81,7 @@ Crossbar
 
 Both streams read the buffer through the one read port of each EBR. Stream 0 issues its reads only in even sys cycles and stream 1 only in odd ones, counted from the end of sys reset, so the two never meet on a port. A stream needs one word per 4 cycles at line rate and is offered one slot every 2 cycles. The banks are ``PDPW16KD`` cells instantiated with their output register (``REGMODE`` OUTREG), because synthesis does not infer it and without it the clock-to-output time of 4.3 ns leaves too little of the 6 ns target period.
 
-The banks form G groups of 8 (G = 8 in both variants, 1 at 3,072 cycles), and a read passes the groups one per sys cycle. Each group's banks read the address as the request passes, the group's select follows the read through the block, and the group ORs its selected word into a 36-bit chain that moves along with the request. Only the request (valid, bank number, 9 address bits) and the chain word run between neighbouring groups. An earlier design read every bank at once and merged all 60 words in one AND-OR tree. In the unconstrained runs of variant A the nets of that tree held most of the router's overuse beside the EBR rows. The read latency is G + 4 cycles, 12 at full size.
+The banks form G groups of 8 (G = 8 in both variants, 1 at 3,072 cycles), and a read passes the groups one per sys cycle. Each group's banks read the address as the request passes, the group's select follows the read through the block, and the group ORs its selected word into a 36-bit chain that moves along with the request. Only the request (valid, antenna, bank within the antenna, 9 address bits) and the chain word run between neighbouring groups. An earlier design read every bank at once and merged all 60 words in one AND-OR tree. In the unconstrained runs of variant A the nets of that tree held most of the router's overuse beside the EBR rows. The read latency is G + 5 cycles, 13 at full size.
 
 ========= ==================================================================================
 Cycle     Read pipeline
@@ -90,8 +90,9 @@ Cycle     Read pipeline
 1 + g     request register of group g: bank number, address, valid; group g's bank select
 2 + g     group g's banks read the word (address register of the block)
 3 + g     block output register, bank select delayed to match
-4 + g     chain register of group g: its selected word ORed into the chain from group g − 1
-G + 4     byte parity checked, word and error flag registered and returned to the stream
+4 + g     group g's selected word registered
+5 + g     chain register of group g: the word ORed into the chain from group g − 1
+G + 5     byte parity checked, word and error flag registered and returned to the stream
 ========= ==================================================================================
 
 A word whose parity does not match counts once in ``parity_errors`` and is sent unchanged. Each framer keeps the words in an 8-entry FIFO and issues a read only while its FIFO and the reads in flight hold fewer than 8 words. Word w of the slot is antenna w mod N, sample w div N, so a framer reads the antennas in turn and steps the address after the last antenna.

@@ -173,8 +173,21 @@ module qru_top
   logic timer_running, pps_aligned;
   logic [SLOT_BITS-1:0] current_slot, next_pps_slot;
 
+  // the strobe toggles freely from the release of the adc reset copy, so an inverted register copy on
+  // another copy of the same reset matches it cycle for cycle; the timer and the dac take such a copy
+  // beside them instead of the strobe from the converter strip
+  logic timer_strobe, dac_strobe, dac_strobe_reset;
+
+  reset_sync dac_strobe_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(dac_strobe_reset));
+
+  (* keep *)
+  always_ff @(posedge conv_clock) begin
+    timer_strobe <= !timer_reset && !strobe;
+    dac_strobe <= !dac_strobe_reset && !strobe;
+  end
+
   slot_timer #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) timer (
-    .clock(conv_clock), .reset(timer_reset), .strobe(strobe), .pps(pps),
+    .clock(conv_clock), .reset(timer_reset), .strobe(timer_strobe), .pps(pps),
     .configuration_fresh(conv_configuration_fresh), .enable(timer_enable), .free_run(free_run),
     .start_slot(start_slot), .resume(resume), .resume_slot(resume_slot),
     .rx_delay(rx_delay), .tx_advance(tx_advance), .default_config(default_config_conv),
@@ -397,7 +410,7 @@ module qru_top
 
   dac_transmitter #(.ANTENNAS(N)) dac (
     .conv_clock(conv_clock), .conv_reset(conv_reset),
-    .strobe(strobe), .dac_samples(dac_samples),
+    .strobe(dac_strobe), .dac_samples(dac_samples),
     .dac_clock(dac_clock_domain), .dac_edge_clock(dac_edge_clock), .dac_reset(dac_reset),
     .dac_data(dac_data), .dac_frame_clock(dac_clock),
     .started(dac_started),

@@ -32,7 +32,7 @@ module slot_buffer #(
   localparam int COUNT_BITS = $clog2(SAMPLES + 1);
   localparam int GROUP_BANKS = 8;
   localparam int GROUPS = (BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
-  localparam int READ_LATENCY = GROUPS + 4;
+  localparam int READ_LATENCY = GROUPS + 5;
 
   logic [ANTENNAS-1:0]              write_valid;
   logic [ADDRESS_BITS*ANTENNAS-1:0] write_address;
@@ -306,14 +306,19 @@ module slot_buffer #(
       assign passed = chain[36*(g-1) +: 36];
     end
 
+    // the group's own word is registered before it joins the chain, so the chain step is one LUT
+    logic [35:0] gathered;
+
     always_comb begin
-      combined = passed;
+      combined = '0;
       for (int member = 0; member < MEMBERS; member++)
         combined |= bank_data[36*(g*GROUP_BANKS + member) +: 36] & {36{select_out[member]}};
     end
 
-    always_ff @(posedge sys_clock)
-      chain[36*g +: 36] <= combined;
+    always_ff @(posedge sys_clock) begin
+      gathered <= combined;
+      chain[36*g +: 36] <= passed | gathered;
+    end
   end
 
   logic [35:0] merged;
