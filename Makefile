@@ -50,6 +50,7 @@ pnr: synth
 	flow/report_pnr.py $(PNR)/report.json $(PNR)/pnr.log
 	python3 flow/check_hold.py $(PNR)/routed.json $(PNR)/routed.sdf
 	python3 flow/check_crossings.py $(PNR)/routed.json $(PNR)/routed.sdf flow/crossings.csv
+	python3 flow/check_placement.py $(PNR)
 
 seeds: synth
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr VARIANT=$(VARIANT) SEED=$$seed & done; wait

@@ -56,6 +56,7 @@ place_and_route() {
   check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf"
   check crossings-$variant-$seed python3 flow/check_crossings.py "$out/routed.json" "$out/routed.sdf" \
     flow/crossings.csv
+  check placement-$variant-$seed python3 flow/check_placement.py "$out"
   check bitstream-$variant-$seed test -s "$out/qru.bit"
 }
 
@@ -71,6 +72,7 @@ place_and_route() {
     done
   done
   wait
+  check placement-shell python3 flow/check_placement.py build/A/seed1 build/B/seed1
 ) &
 
 # simulation and the lighter checks
@@ -145,14 +147,16 @@ def minutes(seconds):
 checks = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B"]
 for variant in "AB":
     for seed in "1234":
-        checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "hold", "crossings", "bitstream")]
+        checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "hold", "crossings", "placement",
+                                                              "bitstream")]
 checks += ["fourstate", "coverage", "gate", "rates"]
 outcomes = {name: outcome(name) for name in checks}
 
 # closure: a seed closes when its clocks, hold and crossings all pass
 verdicts = {}
 for variant in "AB":
-    closes = {seed: all(outcomes[f"{kind}-{variant}-{seed}"][0] == "pass" for kind in ("timing", "hold", "crossings"))
+    closes = {seed: all(outcomes[f"{kind}-{variant}-{seed}"][0] == "pass"
+                        for kind in ("timing", "hold", "crossings", "placement"))
               for seed in "1234"}
     verdicts[f"closure-{variant}"] = (
         "pass" if closes["1"] and any(closes[seed] for seed in "234") else "fail",
@@ -161,8 +165,8 @@ for variant in "AB":
     packed = outcomes[f"bitstream-{variant}-1"][0]
     verdicts[f"bitstream-{variant}"] = (packed, "seed 1 packs" if packed == "pass" else "no bitstream from seed 1")
 
-judged = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "fourstate", "coverage", "gate",
-          "rates"]
+judged = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "placement-shell", "fourstate",
+          "coverage", "gate", "rates"]
 failed = [name for name in judged if outcomes[name][0] != "pass"]
 failed += [name for name, (status, _) in verdicts.items() if status != "pass"]
 
@@ -183,26 +187,28 @@ names = {"options": "no allow-fail or allow-unconstrained option", "pins": "ever
          "synth-A": "synthesis of variant A", "synth-B": "synthesis of variant B",
          "floorplan": "floorplan budget", "tests": "test suites", "model": "Murphi models",
          "fourstate": "four-state run (Icarus)", "coverage": "line coverage of rtl/", "gate": "gate-level smoke test",
-         "rates": "full-length rates"}
-for name in judged[:7]:
+         "rates": "full-length rates",
+         "placement-shell": "shell cells of A and B in the same regions (seed 1)"}
+for name in judged[:8]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 for variant in "AB":
     status, detail = verdicts[f"closure-{variant}"]
-    print(f"| variant {variant}: clocks, hold and crossings on seed 1 and one other | {status} | {detail} |")
+    print(f"| variant {variant}: clocks, hold, crossings and regions on seed 1 and one other | {status} | {detail} |")
     status, detail = verdicts[f"bitstream-{variant}"]
     print(f"| variant {variant}: bitstream | {status} | {detail} |")
-for name in judged[7:]:
+for name in judged[8:]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 
 print("\n## Place and route by seed\n")
-print("A seed closes when its clocks, hold and crossings pass. Seeds 2 to 4 count together: one of them must close. "
+print("A seed closes when its clocks, hold, crossings and regions pass. Seeds 2 to 4 count together: one of them must close. "
       "nextpnr stops with an error when a clock misses its constraint, so the bitstream is only written for a run "
       "that meets every clock.\n")
-print("| Run | Routed | Clocks | Hold | Crossings | Bitstream | Time |")
-print("|---|---|---|---|---|---|---|")
+print("| Run | Routed | Clocks | Hold | Crossings | Regions | Bitstream | Time |")
+print("|---|---|---|---|---|---|---|---|")
 for variant in "AB":
     for seed in "1234":
-        row = [outcomes[f"{kind}-{variant}-{seed}"] for kind in ("pnr", "timing", "hold", "crossings", "bitstream")]
+        row = [outcomes[f"{kind}-{variant}-{seed}"]
+               for kind in ("pnr", "timing", "hold", "crossings", "placement", "bitstream")]
         print(f"| {variant} seed {seed} | {routed(variant, seed)} | " + " | ".join(item[0] for item in row[1:])
               + f" | {minutes(row[0][1])} |")
 
