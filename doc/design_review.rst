@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). No requirement was eased.
+The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). No requirement was eased.
 
 The package bonds only 27 pins on the bottom edge and 13 of them are configuration pins, so the SRAM cannot sit on the bottom edge alone. This was known before the review and is recorded in the pin and bank plan.
 
@@ -109,5 +109,29 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - A converter sample takes two conv cycles. A timer started on the cycle after an asynchronous PPS edge puts every chain strobe on the wrong cycle about half the time, and delay steps of two cycles never correct it.
      - medium
      - The timer starts in the cycle before a converter strobe, so cycle 0 of every slot and every chain boundary fall on the strobe phase that the converter I/O uses. The DAC gearing takes its phase from its own crossing and does not depend on the PPS.
-     - top-level case 2 with PPS edges on both cycle phases
-     - passing for a PPS start (``pps_wrap``); the edge in both cycle phases is not set up by a case
+     - top-level ``pps_phase``, PPS edges in both cycle phases
+     - passing (``pps_phase``, both variants)
+   * - F1
+     - The slot buffers and MAC FIFOs take 62 EBRs, and the top region offers 72 sites, 52 in row 22 and 20 in row 46 from column 4 to 46. Every legal placement puts at least 42 in row 22, and the best split (45 and 17) still gives 0.39 EBRs per column in both rows, 92% of the density of row 22 in the unconstrained runs that did not converge (50 over columns 4 to 120). The placement of A put 42 in row 22 and filled all 20 sites of row 46 up to column 46, 0.47 EBRs per column, which is denser than the row that failed. This is the failing case of R6 again.
+     - high
+     - Open. The slot buffers must get two EBR rows at about 60%, which is every site of rows 22 and 46 (the control region uses none), with 30 banks bound to each row and a registered group-read stage beside each group of 8 banks. The prefetch FIFOs move to row 82 (F2) so the chains keep enough sites in row 70. The budget check must limit the EBRs used in each row.
+     - floorplan budget check with an EBR row limit, which must fail on the current regions (not written); first floorplanned route of A
+     - open
+   * - F2
+     - The prefetch FIFOs are constrained to the TX stripes (rows 24 to 81) and the reader that writes them and reads their count to the bottom band (rows 82 to 93). In A, 74 of the 75 bits from the stripes to the band end in logic. The synchronized read pointer (``chain[2].prefetch.read_gray_meta``) passes two LUTs of gray decoding in the stripe and then a LUT, a carry chain and a LUT of the reader's count compare, 7 levels with the carry chain counted once (the same in B). The placement of A put those registers at rows 38 to 47 and the reader registers they feed at row 84, about 40 rows apart, on a sys clock path. In the other direction six LUT levels of the reader drive the write side of the FIFO. The sys configuration feeds the frame receivers (63 of 103 bits) and the timer feeds the chain boundaries (29 of 193 bits) through up to 7 levels of logic outside the control region as well, part of it the unconstrained ``tx_boundary`` logic of ``qru_top``.
+     - high
+     - The reader's words and each FIFO's count and full flag pass two register stages each way, one in each region, and the reader stops at 500 entries, so six words in flight are covered. The sys configuration has a register copy beside the downlink and one beside the uplink. The timer outputs already had per-chain copies; after flattening, the synthesized names had put parts of the timer and reader logic in chain stripes, and synthesis now keeps the hierarchy so that cells carry their instance path.
+     - downlink unit bench and the top-level suite with the registers; floorplanned runs (``runs/floorplan-2.md``); a netlist check that every connection between regions starts and ends at a register is not written
+     - fixed in the RTL; the worst floorplanned paths are listed in ``runs/floorplan-2.md``
+   * - F3
+     - Yosys names the output register of the sys reset synchronizer after an input port of one of its loads (``chain[0].fifo_write_reset_copy.reset_in``), so the prefixes hold the root of ``sys_reset`` in the TX stripe of chain 0 (placed at column 91, row 33 in A). From there it drives 367 loads, 176 of them in the control region and 147 unconstrained. The root of ``conv_reset`` (``adc_reset_copy.reset_in``) is held in the ADC strip (placed at column 6) and drives 116 loads in the control region and the DAC reset synchronizer at column 121, at the opposite edge. Both variants are affected.
+     - medium
+     - Open. A cell named after the ``reset_in`` port of a reset copy belongs to the parent and must be left free or follow its loads.
+     - placement check rule for registers whose loads all lie in other regions (not written)
+     - open
+   * - F4
+     - The unit table of the specification gives 100 multipliers in A and 92 in B, 127 and 117 with the gain change and 15% spare, against 70 sites in the DSP region. 127 is 81% of the 156 multipliers on the die, so no DSP region that leaves row 10 to the top band can hold them. The revised shell holds chains of at most 55 multipliers and drops the fix of R7, although the shell is fixed once for both images.
+     - medium
+     - Open. Either the DSP region takes the multipliers of row 10, which needs the slot buffers out of the top band, or the arithmetic is recorded as a known issue with the limit of 55 multipliers.
+     - floorplan budget check, unit estimates printed beside the netlists
+     - open

@@ -101,6 +101,11 @@ uplink frames              fragment k on port k mod 2, count 8, length 384, slot
 registers                  reset values, read-only and unlisted addresses ignore writes,
                            counters at the end of the run against the expected drops
 SRAM, DAC, RGMII           no protocol violation, no frame clock error, no transmit error
+strobe phase               every RX and TX chain boundary comes in a strobe cycle, every DAC
+                           sample changes on the edge that starts one, and the TX chains'
+                           strobe equals the strobe that writes the DAC crossing. These are
+                           read from the ``rx_chain``, ``tx_chain`` and ``qru_top`` signals
+                           of those names.
 ========================== ====================================================================
 
 The checker aligns the model once per timeline. The ADC sample at the nominal boundary of the
@@ -109,7 +114,10 @@ first downlink slot with data is found the same way. Both alignments are then he
 slot of the timeline, with each antenna's receive delay and transmit advance applied. The first
 uplink slot of a timeline and the last DAC slot of a timeline are not compared, because their
 history or their end is cut by the start or stop. A slot that may legitimately go out either as
-data or as zeros is tried both ways, and one of them must match exactly.
+data or as zeros is tried both ways, and one of them must match exactly. A ``dac_restart`` line in
+the schedule marks a restart of the DAC crossing within a timeline. The DAC alignment is then found
+again from the slot it names, with one offset for every antenna, and the slot before it is marked
+to be skipped.
 
 The receive boundary of slot m uses the delay latched at the nominal boundary of m. The transmit
 boundary of slot m comes before that nominal boundary, so it uses the advance latched at the
@@ -126,20 +134,35 @@ may go out either way. The simulation log names every such slot, and the zero-sl
 checked against the same expectations.
 
 ``tb/top/test_check_top.py`` checks the checker. It builds a run from the model itself, which
-must pass, and five copies with one fault each (an uplink word, a DAC sample, one DAC late by a
-sample, a data slot expected as zeros, a late tick), which must all fail.
+must pass, and a copy with a DAC outage of 300 samples after which every DAC comes back one
+sample late, which must pass when the schedule marks the restart. Seven copies with one fault
+each must all fail: the same outage unmarked, the outage with only DAC 1 late after it, an
+uplink word, a DAC sample, one DAC late by a sample, a data slot expected as zeros and a late
+tick.
 
 Running
 -------
 
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
-and the variant's cases three at a time, and ends with a line ``N passed, N failed``. It exits
-non-zero on any failure. Variant A runs all twelve cases. Variant B runs the six whose data path
-differs between the variants (``normal``, ``nco_switch``, ``tick_timing``, ``acceptance``,
-``conv_restart``, ``tx_advance``). ``make -C tb/top run-all`` builds both variants and runs their
-cases in one pool with one summary, the cases with the longest time limit first. ``full`` runs
-the normal and converter restart cases with full-length slots and is kept outside CI. Run
-folders are kept under ``build/tb_top``, one per variant, delay build and case (for example
+and every case (or those in ``CASES``) three at a time, and ends with a line ``N passed, N
+failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both variants
+and runs all seventeen cases on each in one pool with one summary, the cases with the longest
+time limit first. It is kept outside CI. ``make -C tb/top run-all`` is the CI run. It runs
+``normal`` on both variants and every other case on one of them, which keeps it within the time
+that twelve cases of A and six of B took before.
+
+======= ============================================================================================
+Variant Cases run by ``run-all``
+======= ============================================================================================
+A       ``normal``, ``nco_switch``, ``acceptance``, ``duplicates``, ``link_loss``, ``conv_restart``,
+        ``config_retention``, ``tx_advance``, ``late_fragment``
+B       ``normal``, ``tick_timing``, ``incomplete``, ``pps_wrap``, ``resets``, ``pps_phase``,
+        ``receive_resets``, ``conv_reset``, ``dac_reset``
+======= ============================================================================================
+
+Each line of the summary gives the simulated and the wall time of the case. ``full`` runs the
+normal and converter restart cases with full-length slots and is kept outside CI. Run folders
+are kept under ``build/tb_top``, one per variant, delay build and case (for example
 ``build/tb_top/antennas4_slot3072_zero/normal``). ``PLUSARGS=+spi_khz=2500`` halves the SPI
 clock for diagnosis.
 
@@ -161,11 +184,16 @@ Build     Contents
 ``timed`` The DELAYF model of ``tb/prims`` and lane skews of 90, 170 and 250 ps.
 ========= ========================================================================================
 
-Both builds capture each ADC bit on the same ECLK edge. In every case of both variants the ADC,
-uplink, DAC, tick and schedule logs of the two builds are byte for byte the same, tick times in
-picoseconds included. The SRAM data inputs keep their timed DELAYG of 80 taps in both builds,
-because the read window of the SRAM model is placed against it. A queue model of DELAYG was
-tried in its place and made no measurable difference.
+Both builds capture each ADC bit on the same ECLK edge. The ADC, uplink, DAC, tick and schedule
+logs of the two builds were compared for the twelve older cases on A, six of them on B and the five
+newer cases on both. The other six cases were not compared on B. The logs are byte for byte the
+same, tick times in picoseconds included, except in ``conv_reset``. There the ADC source of the
+timed build sees its running flag cleared one converter sample later, because it tests the flag at
+another point of the bit, so the DAC sends one more sample before the outage. Every later ADC and
+DAC sample index is then one higher, and the tick times, counters, uplink payloads and sample
+values are the same. The SRAM data inputs keep their timed DELAYG of 80 taps in both builds,
+because the read window of the SRAM model is placed against it. A queue model of DELAYG was tried
+in its place and made no measurable difference.
 
 The zero-delay build leaves out the lane skews and the delays themselves. This costs no check at
 this level, because the primitive models have no setup or hold window. In both builds every tap
@@ -173,8 +201,8 @@ captures the same bits, and training settles on tap 64 on every converter. The d
 against skew and jitter is checked only by the converter I/O unit test (``tb/unit/io``). ``make
 -C tb/top run-all DELAY_CELLS=timed`` runs the suite with the timed cells and is kept outside CI.
 
-The figures below come from one ``run-all`` in each build on the shared machine, with a load
-average of 6 to 15 from other jobs.
+The figures below come from one ``run-all`` of the twelve cases of A and the six of B in each
+build on the shared machine, with a load average of 6 to 15 from other jobs.
 
 ======================================== ================ ================
 Figure                                   ``timed``        ``zero``
@@ -247,38 +275,116 @@ Case                 What it does and checks                                    
                      the head and sends n+2 as zeros, which is counted. Every other
                      slot is exact on every antenna, the shortened and the lengthened
                      slot included.
+``pps_phase``        Receive delays 1, 4, 7 and 2, transmit advances 3, 0, 5 and 2.     S4
+                     Two timelines started on 1PPS, the first edge placed in the middle
+                     of a conv cycle between strobes, the second in a strobe cycle.
+                     Edge phase, first tick within 4 us, PPS flag, the strobe phase
+                     checks on every chain boundary and DAC sample, exact uplink and
+                     DAC samples in both timelines.
+``late_fragment``    The last fragment of a slot ends after the latest decision time.
+                     In the first slot its header arrives 1 us before the earliest
+                     decision, so it is claimed and in flight at the decision. In the
+                     second its header arrives after the decision and is refused. Both
+                     slots are zeros on every antenna, ZERO_SLOTS counts them in the
+                     next ticks, INCOMPLETE_SLOTS rises by two and FRAME_DROPS by one.
+``receive_resets``   Each receive clock in turn stops for 2 us in the middle of a       R11, R12
+                     downlink frame, which resets that rx domain. A fragment starts in
+                     the first byte time after the rx reset ends and must be taken
+                     whole. A copy with other data follows and must be dropped. Exact
+                     drop counts, the slot plays the first copy.
+``conv_reset``       ADC clock stopped for 20 us a third of the way into a slot, with   R11, S2
+                     both directions busy. An RX_DELAY write holds its last SCK edge
+                     until the conv reset ends and then completes in that conv cycle.
+                     The timeline restarts on the next PPS at slot + 16 with the
+                     resumed flag and must use the new delay on every uplink slot.
+``dac_reset``        The DAC PLL's lock is forced low for 2 us while conv runs, which   R11
+                     resets dac alone. The DAC crossing restarts once within the slot,
+                     conv is not reset, the crossing never runs empty, and from the
+                     next slot every DAC matches the model with one new offset. Ticks,
+                     counters and uplink run on.
 ==================== ================================================================== ========
 
-The board gives the testbench these ways to reset a domain alone. The conv and dac domains are
-reset by stopping the ADC clock, and each rx domain by stopping that PHY's receive clock. The
-sys and ctl domains have no reset of their own on the board and are reset only with all the
-others through ``reset_n``.
+The board gives the testbench these ways to reset domains. The conv and dac domains are reset
+together by stopping the ADC clock, and each rx domain alone by stopping that PHY's receive
+clock. The sys and ctl domains are reset only with all the others through ``reset_n``. No board
+input resets dac alone, so ``dac_reset`` forces the lock output of the DAC PLL low, which stands
+for a loss of lock inside that PLL.
 
 Status
 ------
 
-Both variants were run with ``make -C tb/top run-all`` in the zero-delay build and again with
-``DELAY_CELLS=timed``. The checker test passes (12 of 12).
+Every case passes on both variants. The figures come from one ``make -C tb/top run-release`` on the
+tree of commit 92ce34b with the testbench described here, in the zero-delay build, on the shared
+machine with a load average of 9 to 16 from other jobs. It took 17 min 53 s, the checker test
+included (18 of 18). Simulated time is the same on both variants. Wall time includes the checker.
 
-==================== ========== ========== ====================================================
-Case                 A          B          Notes
-==================== ========== ========== ====================================================
-``normal``           passes     passes
-``pps_wrap``         passes     A only
-``nco_switch``       passes     passes
-``tick_timing``      passes     passes
-``acceptance``       passes     passes
-``duplicates``       passes     A only
-``incomplete``       passes     A only
-``link_loss``        passes     A only     slot 190 of the failover ends within 3 us of its
-                                           decision and goes out as zeros
-``conv_restart``     passes     passes
-``config_retention`` passes     A only
-``resets``           passes     A only
-``tx_advance``       passes     passes
-==================== ========== ========== ====================================================
+==================== =========== ======= ======= ======= ====================================
+Case                 Simulated   A       B       CI      Notes
+==================== =========== ======= ======= ======= ====================================
+``normal``           1,058 us    86 s    98 s    A, B
+``pps_wrap``         709 us      57 s    62 s    B
+``nco_switch``       674 us      53 s    56 s    A
+``tick_timing``      1,096 us    88 s    91 s    B
+``acceptance``       749 us      65 s    61 s    A
+``duplicates``       699 us      57 s    55 s    A
+``incomplete``       724 us      67 s    62 s    B
+``link_loss``        1,067 us    89 s    91 s    A       slot 190 of the failover ends
+                                                         within 3 us of its decision and
+                                                         goes out as zeros
+``conv_restart``     1,335 us    117 s   124 s   A
+``config_retention`` 1,321 us    111 s   102 s   A
+``resets``           1,150 us    87 s    87 s    B
+``tx_advance``       774 us      72 s    72 s    A
+``pps_phase``        1,073 us    108 s   103 s   B
+``late_fragment``    724 us      68 s    65 s    A
+``receive_resets``   724 us      73 s    67 s    B
+``conv_reset``       1,248 us    116 s   116 s   B
+``dac_reset``        724 us      73 s    68 s    B
+==================== =========== ======= ======= ======= ====================================
 
-The run record ``runs/top-tests.md`` gives the figures and the causes of the earlier failures.
+The CI set was timed against the one it replaced, twelve cases of A and six of B. Each whole
+``run-all`` (both builds, the checker test and the cases) was run twice on the same tree.
+
+========================== ============================= =============================
+``run-all``                First run                     Second run
+========================== ============================= =============================
+twelve of A, six of B      9 min 02 s, load average 9    10 min 27 s, load 7 to 13
+the set above              9 min 42 s, load 8 to 10      9 min 22 s, load 7
+========================== ============================= =============================
+
+The spread between runs of one set is as large as the difference between the sets. The build of one
+variant took 54 s against 85 s before, because every case now runs in a process of its own and no
+longer compiles into one function of some 86,000 lines. In the ``run-release`` above the cases of
+the CI set took 1,472 s of wall time together, against 1,451 s for the cases of the old set.
+
+The five cases added last were also run with ``DELAY_CELLS=timed`` on both variants, and all ten
+runs pass.
+
+Each check that these cases added was seen to fail once on a copy of the design with one fault,
+built from the tree of commit 92ce34b with the testbench described here, for variant A.
+
+================================================ ================== ============================================
+Fault                                            Case               Failure
+================================================ ================== ============================================
+timer start not held to the cycle before a       ``pps_phase``      boundaries outside a strobe cycle in the
+strobe                                                              second timeline only, no uplink alignment
+claim of slot n+1 allowed after its decision     ``late_fragment``  FRAME_DROPS 0, expected 1
+receive FIFO refusing writes for 24 cycles after ``receive_resets`` the fragment at the release lost its first
+its rx reset                                                        bytes and counted as foreign, the copy with
+                                                                    other data played on every DAC
+conv taking only the first configuration copy    ``conv_reset``     engine never ready at bring-up
+after each of its resets
+DAC reader not restarted by a dac reset          ``dac_reset``      DAC crossing still started during the dac
+                                                                    reset, no restart counted. The checker
+                                                                    passes, because the slot of the outage is
+                                                                    not compared.
+================================================ ================== ============================================
+
+The ``conv_reset`` fault stops every case at bring-up, so it does not single out the write at the
+end of the reset. A fault that only loses a copy near the end of the reset is repaired by the next
+copy, because the configuration is copied into conv continuously.
+
+The run record ``runs/top-tests.md`` gives the causes of the earlier failures.
 
 Limitations
 -----------
@@ -426,10 +532,12 @@ floorplan                 ``python3 flow/check_floorplan.py``            it exit
 test suites               ``flow/run_tests.py``                          no suite fails
 Murphi models             ``make model``                                 it exits with 0
 synthesis                 ``make synth VARIANT=A`` and ``B``             it exits with 0 and the cell counts fit the device
-place and route, per seed ``flow/pnr.sh`` with ``--write`` and ``--sdf`` nextpnr routes and meets every clock
+place and route, per seed ``flow/pnr.sh``, floorplan regions on          nextpnr routes and meets every clock
 clocks, per seed          ``flow/report_pnr.py``                         every clock meets its constraint
 hold, per seed            ``flow/check_hold.py``                         it exits with 0
 crossings, per seed       ``flow/check_crossings.py``                    it exits with 0 on ``flow/crossings.csv``
+regions, per seed         ``flow/check_placement.py``                    every shell cell lies in its floorplan region
+shell regions, A and B    ``flow/check_placement.py`` on both seeds 1    both placed with the same shell regions
 bitstream, per seed       ``ecppack`` in ``flow/pnr.sh``                 ``qru.bit`` is written
 four-state run            ``tb/fourstate/run.sh A B``                    no monitored signal is unknown
 coverage                  ``flow/coverage.py``                           line coverage of ``rtl/`` is at least 90%
@@ -437,7 +545,7 @@ gate-level smoke test     ``tb/gate/run.py``                             the cas
 full-length rates         ``tb/rates/run.py``                            every whole slot carries 61,440 bytes each way
 ========================= ============================================== ==========================================================
 
-A seed closes a variant when its clocks, hold and crossings all pass. Each variant must close on seed 1, the committed seed, and on at least one of seeds 2 to 4. These two verdicts and the seed 1 bitstream are what count for the place and route runs. Every seed is still reported, including those that fail.
+A seed closes a variant when its clocks, hold, crossings and regions all pass. Each variant must close on seed 1, the committed seed, and on at least one of seeds 2 to 4. These two verdicts and the seed 1 bitstream are what count for the place and route runs. Every seed is still reported, including those that fail.
 
 Coverage
 --------

@@ -14,11 +14,16 @@ work = $(BUILD)/antennas$(1)_slot$(SLOT_CYCLES)_$(DELAY_CELLS)
 WORK := $(call work,$(ANTENNAS))
 SIMULATOR := $(WORK)/obj/qru_top_tb
 
-# variant B runs the cases whose data path differs between the variants
-CASES_4 := normal pps_wrap nco_switch tick_timing acceptance duplicates incomplete link_loss \
-           conv_restart config_retention resets tx_advance
-CASES_2 := normal nco_switch tick_timing acceptance conv_restart tx_advance
-CASES ?= $(CASES_$(ANTENNAS))
+CASES_ALL := normal pps_wrap nco_switch tick_timing acceptance duplicates incomplete link_loss \
+             conv_restart config_retention resets tx_advance pps_phase late_fragment receive_resets \
+             conv_reset dac_reset
+CASES ?= $(CASES_ALL)
+
+# CI runs normal on both variants and every other case on one, to stay within its time; run-release
+# runs every case on both
+CASES_CI_4 := normal nco_switch acceptance duplicates link_loss conv_restart config_retention tx_advance \
+              late_fragment
+CASES_CI_2 := normal tick_timing incomplete pps_wrap resets pps_phase receive_resets conv_reset dac_reset
 
 RTL_PACKAGES := $(REPO)/rtl/qru_pkg.sv $(filter-out $(REPO)/rtl/qru_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*_pkg.sv $(REPO)/rtl/*/*_pkg.sv)))
 RTL_SOURCES := $(filter-out %_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*/*.sv)))
@@ -45,7 +50,7 @@ RUN_FLAGS := --jobs $(JOBS) --slot-cycles $(SLOT_CYCLES) \
              --settings $(REPO)/tests/cases/top/slot_settings.txt \
              --adc-tones $(REPO)/tests/cases/top/adc_tones.txt $(foreach p,$(PLUSARGS),--plusarg=$(p))
 
-.PHONY: build run run-all full clean
+.PHONY: build run run-all run-release full clean
 
 build: $(SIMULATOR)
 
@@ -60,7 +65,12 @@ run: $(SIMULATOR)
 	python3 $(HERE)/run_cases.py $(RUN_FLAGS) --variant $(SIMULATOR) $(WORK) $(subst $(space),$(comma),$(strip $(CASES)))
 
 # both variants share one pool of simulations
-run-all:
+run-all: CASES_4 = $(CASES_CI_4)
+run-all: CASES_2 = $(CASES_CI_2)
+run-release: CASES_4 = $(CASES_ALL)
+run-release: CASES_2 = $(CASES_ALL)
+
+run-all run-release:
 	$(MAKE) -f $(HERE)/Makefile build ANTENNAS=4
 	$(MAKE) -f $(HERE)/Makefile build ANTENNAS=2
 	python3 $(HERE)/test_check_top.py

@@ -847,23 +847,305 @@
     end_run();
   endtask
 
-  task automatic run_case(input string name);
-    case (name)
-      "normal": case_normal();
-      "pps_wrap": case_pps_wrap();
-      "nco_switch": case_nco_switch();
-      "tick_timing": case_tick_timing();
-      "acceptance": case_acceptance();
-      "duplicates": case_duplicates();
-      "incomplete": case_incomplete();
-      "link_loss": case_link_loss();
-      "conv_restart": case_conv_restart();
-      "config_retention": case_config_retention();
-      "resets": case_resets();
-      "tx_advance": case_tx_advance();
-      default: $fatal(1, "unknown case %s", name);
-    endcase
+`ifndef NETLIST_ANTENNAS
+  // two timelines started on 1PPS, the first edge in a cycle between strobes and the second in a strobe
+  // cycle, with odd delays and advances so that the chains' boundaries fall on both conv cycle phases
+  task automatic case_pps_phase();
+    int receive[4] = '{1, 4, 7, 2};
+    int transmit[4] = '{3, 0, 5, 2};
+    realtime first_tick_time;
+    bring_up("mixed");
+    write_delays(receive, transmit);
+    wait_ready();
+    serving = 1;
+    for (int phase = 0; phase < 2; phase++) begin
+      int boundaries = 0;
+      pps_phase = phase;
+      start_timer(300 + 100 * phase, 0, 1);
+      first_tick_time = $realtime;
+      check(pps_edge_time.size() != 0 && first_tick_time - pps_edge_time[$] < 4.0 * MICROSECOND,
+            $sformatf("first tick %0.2f us after the PPS edge",
+                      (first_tick_time - pps_edge_time[$]) / MICROSECOND));
+      check(pps_edge_strobe.size() != 0 && pps_edge_strobe[$] == phase,
+            $sformatf("PPS edge that started timeline %0d came with strobe %0d, expected %0d", phase,
+                      pps_edge_strobe.size() != 0 ? pps_edge_strobe[$] : -1, phase));
+      for (int a = 0; a < ANTENNAS; a++) boundaries -= rx_boundaries[a] + tx_boundaries[a];
+      wait_slots(6);
+      for (int a = 0; a < ANTENNAS; a++) boundaries += rx_boundaries[a] + tx_boundaries[a];
+      check(boundaries >= 2 * ANTENNAS * 5, $sformatf("only %0d chain boundaries in six slots of timeline %0d",
+                                                      boundaries, phase));
+      if (phase == 0) begin
+        serving = 0;
+        wait_slots(3);
+        #(SLOT_TIME / 2.0);
+        stop_timer();
+        serving = 1;
+      end
+    end
+    end_run();
   endtask
+
+`endif
+
+  // the last fragment of a slot ends after the latest decision time. In the first slot its header comes
+  // before the earliest decision, so it is claimed and still in flight at the decision, and in the second
+  // its header comes after the decision and is refused. Both slots go out as zeros on every antenna.
+  // preamble, Ethernet and engine headers at 8 ns a byte
+  localparam realtime HEADER_TIME = 38.0 * 8000.0;
+
+  task automatic case_late_fragment();
+    ethernet_frame frame;
+    int late_slot[2];
+    int fragment[2] = '{6, 3};
+    realtime offset[2];
+    logic [31:0] incomplete_before, incomplete_after;
+    offset[0] = -(TICK_LATENCY_LIMIT + HEADER_TIME + MICROSECOND);
+    offset[1] = MICROSECOND;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(70, 0, 0);
+    wait_slots(2);
+    register_read(REG_INCOMPLETE_SLOTS, incomplete_before);
+    for (int step = 0; step < 2; step++) begin
+      late_slot[step] = slot_after(current_slot, 3);
+      skip_fragment(late_slot[step], fragment[step]);
+      wait_slots(1);
+      check(current_slot == slot_after(late_slot[step], -2), "slot numbering moved during the case");
+      wait_slots(1);
+      frame = iq_frame(iq_header(late_slot[step], fragment[step]), late_slot[step], fragment[step],
+                       generation, PAYLOAD_BYTES);
+      frame.slot = late_slot[step];
+      frame.fragment = fragment[step];
+      frame.not_before = latest_decision(late_slot[step]) + offset[step];
+      queue_frame(fragment[step] % 2, frame);
+      if (step == 1) begin
+        frame_drops_low += 1;
+        frame_drops_high += 1;
+      end
+      wait_slots(1);
+
+      // the frame must have left when planned, or the header falls on the other side of the decision
+      check(frame.start_time > 0.0 && frame.start_time - frame.not_before < SYS_PERIOD,
+            $sformatf("late fragment of slot %0d started %0.2f us after its planned time", late_slot[step],
+                      (frame.start_time - frame.not_before) / MICROSECOND));
+      check(arrival_class(late_slot[step]) == 2,
+            $sformatf("slot %0d: last fragment not after its decision", late_slot[step]));
+    end
+    wait_slots(2);
+    register_read(REG_INCOMPLETE_SLOTS, incomplete_after);
+    check(incomplete_after - incomplete_before == 2,
+          $sformatf("INCOMPLETE_SLOTS went from %0d to %0d, expected two more", incomplete_before,
+                    incomplete_after));
+    end_run();
+  endtask
+
+`ifndef NETLIST_ANTENNAS
+  // each receive clock stops in the middle of a downlink frame for 2 us, which resets that rx domain. A
+  // fragment then starts in the first byte time after the rx reset ends. The PHY has sent idle bytes
+  // since its clock returned, so RX_DV has been low and the fragment must be taken whole. A second copy
+  // with other data follows and must be dropped as a duplicate.
+  task automatic case_receive_resets();
+    ethernet_frame frame;
+    int n, v, fragment;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(80, 0, 0);
+    wait_slots(2);
+    for (int p = 0; p < 2; p++) begin
+      bit stopped = 0;
+      n = current_slot;
+      v = slot_after(n, 3);
+      fragment = 4 + p;
+      skip_fragment(v, fragment);
+      link_expect[p] = 2;
+      for (int m = -1; m <= 0; m++) begin
+        touch(slot_after(n, m));
+        plans[slot_after(n, m)].uplink_gap_ports = plans[slot_after(n, m)].uplink_gap_ports | (1 << p);
+      end
+      uplink_drops_high += 8;
+
+      for (int q = 0; q < (p == 0 ? phy0.send_queue.size() : phy1.send_queue.size()) && !stopped; q++) begin
+        frame = p == 0 ? phy0.send_queue[q] : phy1.send_queue[q];
+        if (frame.slot >= 0) begin
+          frame.stop_byte = 100;
+          frame.stop_duration = 2.0 * MICROSECOND;
+          stopped = 1;
+        end
+      end
+      check(stopped, $sformatf("no downlink frame on port %0d to stop", p));
+      frame_drops_low += 1;
+      frame_drops_high += 1;
+
+      if (p == 0) wait (phy0.clock_stopped);
+      else wait (phy1.clock_stopped);
+      frame = iq_frame(iq_header(v, fragment), v, fragment, generation, PAYLOAD_BYTES);
+      frame.slot = v;
+      frame.fragment = fragment;
+      frame.at_release = 1;
+      frame.label = "fragment at the rx reset release";
+      queue_frame(p, frame);
+      if (p == 0) wait (phy0.release_start > 0.0 && phy0.send_queue.size() == 0);
+      else wait (phy1.release_start > 0.0 && phy1.send_queue.size() == 0);
+      queue_frame(p, junk_frame(iq_header(v, fragment), v, fragment, PAYLOAD_BYTES, "copy after the release"));
+      frame_drops_low += 1;
+      frame_drops_high += 1;
+      collect_flushed();
+      wait_slots(1);
+      collect_flushed();
+      link_expect[p] = 1;
+      tick_gap_allowed[p] = 1;
+      if (p == 0) phy0.release_start = 0.0;
+      else phy1.release_start = 0.0;
+      wait_slots(3);
+    end
+    end_run();
+  endtask
+
+  // the ADC clock stops for 20 us in the middle of a slot with traffic both ways, which resets conv and
+  // dac. An RX_DELAY write has its last SCK edge in the first conv cycle after the conv reset ends, and
+  // the timeline that restarts on the next PPS edge must use it.
+  task automatic case_conv_reset();
+    int receive[4] = '{6, 14, 22, 30};
+    int transmit[4] = '{4, 0, 2, 6};
+    int first;
+    realtime stop_time, release_time;
+    bring_up("mixed");
+    write_delays(receive, transmit);
+    wait_ready();
+    serving = 1;
+    start_timer(20, 0, 1);
+    first = current_slot;
+    wait_slots(3);
+
+    #(0.35 * SLOT_TIME);
+    serving = 0;
+    dac.tolerate_frame_errors = 1;
+    adc.running = 0;
+    stop_time = $realtime;
+    expect_discontinuity();
+    resumed_pending = '{1, 1};
+    generation = 1;
+
+    // frames still queued or on the wire reach a sys side without a timeline and are dropped
+    frame_drops_high += phy0.send_queue.size() + phy1.send_queue.size() + 2;
+    uplink_drops_high += 8;
+
+    fork
+      held_register_write(REG_RX_DELAY, 32'd40);
+      begin
+        #(20.0 * MICROSECOND);
+        check(spi_holding, "RX_DELAY write not waiting for the release when the ADC clock returns");
+        check(dut.conv_reset, "conv not in reset 20 us after the ADC clock stopped");
+        adc.running = 1;
+        @(negedge dut.conv_reset);
+        release_time = $realtime;
+        spi_release = 1;
+      end
+    join
+    note($sformatf("conv reset ended %0.2f us after the ADC clock stopped", (release_time - stop_time)
+                   / MICROSECOND));
+    rx_delay[0] = 40;
+    applied_rx_delay = rx_delay;
+    serving = 1;
+    wait_slots(1);
+    check(current_slot == slot_after(first, SLOTS_PER_PPS),
+          $sformatf("timer restarted at slot %0d, expected %0d", current_slot, slot_after(first, SLOTS_PER_PPS)));
+    dac.tolerate_frame_errors = 0;
+    wait_slots(7);
+    check_configuration("after the conv reset");
+    end_run();
+  endtask
+
+  // the DAC PLL loses lock for 2 us while conv runs, which resets dac alone. No board input can do this,
+  // so its lock is forced low. The DAC crossing restarts within the slot, every DAC resumes on one sample
+  // and the chains, ticks and counters run on. The checker aligns the DAC again from the next slot.
+  int dac_starts = 0;
+
+  task automatic case_dac_reset();
+    int n;
+    realtime release_time;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(90, 0, 0);
+    wait_slots(4);
+
+    n = current_slot;
+    touch(n);
+    for (int a = 0; a < 4; a++) plans[n].downlink[a] = EXPECT_SKIP;
+    $fwrite(schedule_file, "dac_restart %0d\n", slot_after(n, 1));
+    fork
+      forever begin
+        @(posedge dut.dac.started);
+        dac_starts++;
+      end
+    join_none
+    #(2.0 * MICROSECOND);
+    dac.tolerate_frame_errors = 1;
+    force dut.clocks.dac_lock = 1'b0;
+    #(2.0 * MICROSECOND);
+    release dut.clocks.dac_lock;
+    check(dut.dac_reset, "dac not in reset after its PLL lost lock");
+    check(!dut.dac.started, "DAC crossing still started during the dac reset");
+    check(!dut.conv_reset, "conv reset with the DAC PLL");
+    @(negedge dut.dac_reset);
+    release_time = $realtime;
+    wait (dut.dac.started);
+    note($sformatf("DAC crossing started %0.2f us after the dac reset ended",
+                   ($realtime - release_time) / MICROSECOND));
+    #(MICROSECOND);
+    dac.tolerate_frame_errors = 0;
+    check(current_slot == n, "the DAC restart took more than its slot");
+    wait_slots(6);
+    check(!dut.dac.underflow, "the DAC crossing ran empty after its restart");
+    check(dac_starts == 1, $sformatf("the DAC crossing started %0d times after one dac reset", dac_starts));
+    end_run();
+  endtask
+`endif
+
+  // every case runs in a process of its own, because Verilator inlines each called task into its caller
+  // and one process holding all cases compiles as a single function of tens of thousands of lines
+  bit case_go = 0;
+  bit case_claimed = 0;
+
+`define CASE_PROCESS(name) \
+  initial begin \
+    wait (case_go); \
+    if (case_name == `"name`") begin \
+      case_claimed = 1; \
+      case_``name(); \
+      -> finish_request; \
+    end \
+  end
+
+  `CASE_PROCESS(normal)
+  `CASE_PROCESS(pps_wrap)
+  `CASE_PROCESS(nco_switch)
+  `CASE_PROCESS(tick_timing)
+  `CASE_PROCESS(acceptance)
+  `CASE_PROCESS(duplicates)
+  `CASE_PROCESS(incomplete)
+  `CASE_PROCESS(link_loss)
+  `CASE_PROCESS(conv_restart)
+  `CASE_PROCESS(config_retention)
+  `CASE_PROCESS(resets)
+  `CASE_PROCESS(tx_advance)
+  `CASE_PROCESS(late_fragment)
+
+`ifndef NETLIST_ANTENNAS
+  `CASE_PROCESS(pps_phase)
+  `CASE_PROCESS(receive_resets)
+  `CASE_PROCESS(conv_reset)
+  `CASE_PROCESS(dac_reset)
+`endif
+
+  initial begin
+    wait (case_go);
+    #1;
+    if (!case_claimed) $fatal(1, "unknown case %s", case_name);
+  end
 
   // expectations resolved once the ticks are in
   function automatic bit links_up(input int m);
@@ -974,8 +1256,8 @@
     $fclose(schedule_file);
     $fclose(tick_file);
     $fclose(uplink_file);
-    $display("SUMMARY ticks %0d/%0d uplink frames %0d SRAM writes %0d reads %0d DAC samples %0d",
-             tick_count[0], tick_count[1], uplink_seen.size(), sram.writes, sram.reads,
+    $display("SUMMARY simulated %0.0f us ticks %0d/%0d uplink frames %0d SRAM writes %0d reads %0d DAC samples %0d",
+             $realtime / MICROSECOND, tick_count[0], tick_count[1], uplink_seen.size(), sram.writes, sram.reads,
              dac.sample_index);
     foreach (error_kinds[kind])
       if (error_kinds[kind] > 3) $display("ERRORS %0d of kind: %s", error_kinds[kind], kind);

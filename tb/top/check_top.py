@@ -36,6 +36,7 @@ class Run:
         self.downlink = {}
         self.ticks = []
         self.uplink = {}
+        self.dac_restarts = set()
         self.case = None
         self.antennas = None
         self.slot_cycles = None
@@ -67,6 +68,8 @@ class Run:
                     self.timelines[timeline] = []
                 elif kind == "slot":
                     self.read_slot(fields)
+                elif kind == "dac_restart":
+                    self.dac_restarts.add(int(fields[1]))
                 elif kind == "downlink":
                     self.downlink[int(fields[1])] = np.array([int(w, 16) for w in fields[2:]],
                                                              dtype=np.int64)
@@ -386,33 +389,48 @@ class Checker:
                       f"samples equal, at offset {best[1]}")
         return None
 
+    def dac_segments(self, timeline, slots, padding):
+        """Runs of slots between DAC crossing restarts, each with its own DAC offset.
+
+        The last slot of a timeline may be cut short by the stop, so it is left out.
+        """
+        starts = [0] + [j for j, slot in enumerate(slots) if j and slot in self.run.dac_restarts]
+        last = len(slots) - 1
+        segments = []
+        for n, start in enumerate(starts):
+            stop = starts[n + 1] if n + 1 < len(starts) else last
+            references = []
+            for j in range(start, stop):
+                entry = self.run.slots[slots[j]]
+                antennas = [a for a in range(self.n)
+                            if entry["downlink"][a] == "data" and self.enabled(entry, a, 1)]
+                if antennas:
+                    references.append((j, antennas[0]))
+            if not references:
+                self.note(f"timeline {timeline}: no downlink slot with data to align on from slot "
+                          f"{slots[start]}")
+                continue
+            offset = None
+            for j_ref, antenna_ref in references:
+                offset = self.dac_offset(slots, j_ref, antenna_ref, padding)
+                if offset is not None:
+                    break
+                self.fail(f"timeline {timeline}: DAC {antenna_ref} shows slot {slots[j_ref]} at no "
+                          "offset near its tick")
+            if offset is None:
+                continue
+            self.note(f"timeline {timeline}: downlink slot {slots[j_ref]} aligned, model sample 0 at "
+                      f"DAC sample {offset}")
+            segments.append((start, stop, offset))
+        return segments
+
     def check_downlink(self, timeline, slots):
         dac, first_index = self.run.dac
         padding = self.slot_samples
-        references = []
-        for j, slot in enumerate(slots[:-1]):
-            entry = self.run.slots[slot]
-            antennas = [a for a in range(self.n)
-                        if entry["downlink"][a] == "data" and self.enabled(entry, a, 1)]
-            if antennas:
-                references.append((j, antennas[0]))
-        if not references:
-            self.note(f"timeline {timeline}: no downlink slot with data to align on")
+        segments = self.dac_segments(timeline, slots, padding)
+        if not segments:
             return
-        offset = None
-        for j_ref, antenna_ref in references:
-            offset = self.dac_offset(slots, j_ref, antenna_ref, padding)
-            if offset is not None:
-                break
-            self.fail(f"timeline {timeline}: DAC {antenna_ref} shows slot {slots[j_ref]} at no "
-                      "offset near its tick")
-        if offset is None:
-            return
-        self.note(f"timeline {timeline}: downlink slot {slots[j_ref]} aligned, model sample 0 at "
-                  f"DAC sample {offset}")
 
-        # the last slot of a timeline may be cut short by the stop, so it is left out
-        checked = slots[:-1]
         total = 0
         for antenna in range(self.n):
             options = [self.tx_options(slot, antenna) for slot in slots]
@@ -428,40 +446,46 @@ class Checker:
                 for j, choice in zip(variable, combination):
                     picked[j] = options[j][choice]
                 model, positions = self.tx_model(antenna, slots, picked, padding)
-                low = positions[0]
-                high = positions[len(checked)]
-                mask = np.ones(high - low, dtype=bool)
-                for j in range(len(checked)):
-                    if skips[j]:
-                        mask[positions[j] - low:positions[j + 1] - low] = False
-                start = low + offset - first_index
-                stop = min(high + offset - first_index, len(dac))
-                if start < 0:
-                    self.fail(f"timeline {timeline}: DAC record starts after slot {slots[0]}")
-                    return
-                expected = model[low:low + stop - start]
-                got = dac[start:stop, antenna]
-                mask = mask[:stop - start]
-                bad = np.nonzero(mask & (expected != got))[0]
-                if best is None or len(bad) < best[0]:
-                    best = (len(bad), bad, expected, got, combination, low)
-                if len(bad) == 0:
+                bad_count = compared = 0
+                first_bad = None
+                for start_j, stop_j, offset in segments:
+                    low = positions[start_j]
+                    high = positions[stop_j]
+                    mask = np.ones(high - low, dtype=bool)
+                    for j in range(start_j, stop_j):
+                        if skips[j]:
+                            mask[positions[j] - low:positions[j + 1] - low] = False
+                    start = low + offset - first_index
+                    stop = min(high + offset - first_index, len(dac))
+                    if start < 0:
+                        self.fail(f"timeline {timeline}: DAC record starts after slot {slots[start_j]}")
+                        return
+                    expected = model[low:low + stop - start]
+                    got = dac[start:stop, antenna]
+                    mask = mask[:stop - start]
+                    bad = np.nonzero(mask & (expected != got))[0]
+                    compared += len(got)
+                    bad_count += len(bad)
+                    if len(bad) and first_bad is None:
+                        s = bad[0]
+                        first_bad = (low + s, offset, expected[s], got[s])
+                if best is None or bad_count < best[0]:
+                    best = (bad_count, first_bad, compared, combination, positions)
+                if bad_count == 0:
                     break
-            count, bad, expected, got, combination, low = best
-            total += len(got)
+            count, first_bad, compared, combination, positions = best
+            total += compared
             if count:
-                s = bad[0]
-                sample = low + s
+                sample, offset, expected, got = first_bad
                 slot_index = max(j for j in range(len(slots)) if positions[j] <= sample)
-                self.fail(f"DAC {antenna}: {count} of {len(got)} samples differ, first in slot "
+                self.fail(f"DAC {antenna}: {count} of {compared} samples differ, first in slot "
                           f"{slots[slot_index]} at sample {sample - positions[slot_index]} of the "
-                          f"slot (DAC sample {sample + offset}): expected {expected[s]}, got {got[s]}")
+                          f"slot (DAC sample {sample + offset}): expected {expected}, got {got}")
             elif variable:
                 decided = ", ".join(f"{slots[j]}={'zero' if c == 0 else 'data'}"
                                     for j, c in zip(variable, combination))
                 self.note(f"DAC {antenna}: undecided slots played as {decided}")
         self.note(f"timeline {timeline}: {total} DAC samples compared per antenna set")
-        return offset
 
     def check_ticks(self, timeline, slots, nominal_of):
         latencies = {0: [], 1: []}

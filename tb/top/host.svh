@@ -374,12 +374,16 @@
   localparam realtime COMMIT_LATENCY_LIMIT = 1.0 * MICROSECOND;
   localparam realtime SYS_PERIOD = 8000.0;
 
+  function automatic realtime latest_decision(input int m);
+    return plans[slot_after(m, -1)].tick_time + real'(SYS_SLOT_CYCLES - decision_lead) * SYS_PERIOD;
+  endfunction
+
   function automatic int arrival_class(input int m);
     int previous = slot_after(m, -1);
     realtime decision_latest, last_end = 0.0;
     if (!slot_frames.exists(m) || !plans.exists(previous) || plans[previous].tick_time == 0.0) return 0;
     if (plans[m].tick_time != 0.0 && plans[m].tick_time - plans[previous].tick_time > 1.5 * SLOT_TIME) return 0;
-    decision_latest = plans[previous].tick_time + real'(SYS_SLOT_CYCLES - decision_lead) * SYS_PERIOD;
+    decision_latest = latest_decision(m);
     for (int k = 0; k < FRAGMENTS; k++) begin
       realtime first_end = -1.0;
       bit queued = 0;

@@ -37,6 +37,7 @@ package qru_tb_pkg;
   localparam logic [15:0] REG_FCS_ERRORS = 16'h0118;
   localparam logic [15:0] REG_FOREIGN_FRAMES = 16'h0120;
   localparam logic [15:0] REG_PPS_COUNT = 16'h0124;
+  localparam logic [15:0] REG_INCOMPLETE_SLOTS = 16'h0128;
 
   localparam int CONTROL_TIMER_ENABLE = 0;
   localparam int CONTROL_FREE_RUNNING = 1;
@@ -68,6 +69,7 @@ package qru_tb_pkg;
     ethernet_frame follows;
     realtime follow_delay;
     int gap = 12;
+    bit at_release;
     int slot = -1;
     int fragment = -1;
     string label;

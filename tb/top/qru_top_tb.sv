@@ -58,14 +58,27 @@ module qru_top_tb;
     .dac_data, .dac_clock
   );
 
+  // the rx domain resets tell the PHY models when a frame can start in the first cycle after one. The
+  // gate-level build (NETLIST_ANTENNAS defined) has no hierarchy inside qru_top, so it leaves out every
+  // check and case that looks inside.
+  logic [1:0] receive_reset;
+
+`ifdef NETLIST_ANTENNAS
+  assign receive_reset = 2'b00;
+`else
+  assign receive_reset = {dut.port1.rx_reset, dut.port0.rx_reset};
+`endif
+
   rgmii_phy #(.PORT(0), .START(2100.0)) phy0 (
     .rxc(rgmii0_rxc), .rx_ctl(rgmii0_rx_ctl), .rxd(rgmii0_rxd),
-    .txc(rgmii0_txc), .tx_ctl(rgmii0_tx_ctl), .txd(rgmii0_txd), .phy_reset_n
+    .txc(rgmii0_txc), .tx_ctl(rgmii0_tx_ctl), .txd(rgmii0_txd), .phy_reset_n,
+    .receive_reset(receive_reset[0])
   );
 
   rgmii_phy #(.PORT(1), .START(3700.0)) phy1 (
     .rxc(rgmii1_rxc), .rx_ctl(rgmii1_rx_ctl), .rxd(rgmii1_rxd),
-    .txc(rgmii1_txc), .tx_ctl(rgmii1_tx_ctl), .txd(rgmii1_txd), .phy_reset_n
+    .txc(rgmii1_txc), .tx_ctl(rgmii1_tx_ctl), .txd(rgmii1_txd), .phy_reset_n,
+    .receive_reset(receive_reset[1])
   );
 
   sram_model #(.RING_WORDS(RING_SLOTS * SLOT_WORDS)) sram (
@@ -135,9 +148,14 @@ module qru_top_tb;
   // frame timing in one place instead of copying it into every caller
   typedef struct {
     bit write;
+    bit held;
     logic [15:0] address;
     logic [31:0] data;
   } spi_request_t;
+
+  // a held request stops before the last rising SCK edge until spi_release is set
+  bit spi_holding = 0;
+  bit spi_release = 0;
 
   spi_request_t spi_requests[$];
   logic [31:0] spi_results[int];
@@ -164,6 +182,12 @@ module qru_top_tb;
         for (int b = 7; b >= 0; b--) begin
           spi_mosi = transmit[n][b];
           #(spi_half);
+          if (request.held && n == length - 1 && b == 0) begin
+            spi_holding = 1;
+            wait (spi_release);
+            spi_holding = 0;
+            spi_release = 0;
+          end
           spi_sck = 1;
           receive[n][b] = spi_miso;
           #(spi_half);
@@ -180,10 +204,12 @@ module qru_top_tb;
   end
 
   task automatic register_access(input bit write, input logic [15:0] address,
-                                 input logic [31:0] data, output logic [31:0] value);
+                                 input logic [31:0] data, output logic [31:0] value,
+                                 input bit held = 0);
     int ticket = spi_issued;
     spi_request_t request;
     request.write = write;
+    request.held = held;
     request.address = address;
     request.data = data;
     spi_issued++;
@@ -196,6 +222,11 @@ module qru_top_tb;
   task automatic register_write(input logic [15:0] address, input logic [31:0] value);
     logic [31:0] ignored;
     register_access(1, address, value, ignored);
+  endtask
+
+  task automatic held_register_write(input logic [15:0] address, input logic [31:0] value);
+    logic [31:0] ignored;
+    register_access(1, address, value, ignored, 1);
   endtask
 
   task automatic register_read(input logic [15:0] address, output logic [31:0] value);
@@ -216,9 +247,36 @@ module qru_top_tb;
   int pps_edges = 0;
   realtime pps_edge_time[$];
 
+  // with pps_phase at 0 or 1, each edge waits for the next conv cycle whose strobe has that value and
+  // comes in its middle, far from both clock edges
+  localparam realtime CONV_HALF_PERIOD = 0.5e12 / 122.88e6;
+  int pps_phase = -1;
+  int pps_edge_strobe[$];
+
   function automatic realtime pps_period();
     return real'(SLOTS_PER_PPS) * SLOT_TIME / (1.0 + adc.ppm * 1.0e-6);
   endfunction
+
+  logic conv_clock_seen, strobe_seen;
+
+`ifdef NETLIST_ANTENNAS
+  assign conv_clock_seen = 1'b0;
+  assign strobe_seen = 1'b0;
+`else
+  assign conv_clock_seen = dut.conv_clock;
+  assign strobe_seen = dut.strobe;
+`endif
+
+  task automatic place_pps_edge();
+    realtime rise;
+    forever begin
+      @(posedge conv_clock_seen);
+      rise = $realtime;
+      #(1000.0);
+      if (strobe_seen == 1'(pps_phase)) break;
+    end
+    #(rise + CONV_HALF_PERIOD - $realtime);
+  endtask
 
   initial begin
     realtime next_edge;
@@ -226,14 +284,50 @@ module qru_top_tb;
     next_edge = pps_first_edge;
     forever begin
       #(next_edge - $realtime);
+      if (pps_phase >= 0) place_pps_edge();
       pps = 1;
       pps_edges++;
       pps_edge_time.push_back($realtime);
+      pps_edge_strobe.push_back(pps_phase >= 0 ? int'(strobe_seen) : -1);
       #(20.0 * MICROSECOND);
       pps = 0;
       next_edge = next_edge + pps_period();
     end
   end
+
+  // every chain boundary comes in a strobe cycle and every DAC sample changes on the edge that starts
+  // one, whatever the phase of the 1PPS edge; the chain strobes must match the strobe of the DAC crossing
+  int rx_boundaries[ANTENNAS];
+  int tx_boundaries[ANTENNAS];
+
+`ifndef NETLIST_ANTENNAS
+  for (genvar a = 0; a < ANTENNAS; a++) begin : strobe_phase
+    logic [15:0] last_dac_sample = 0;
+
+    initial begin
+      rx_boundaries[a] = 0;
+      tx_boundaries[a] = 0;
+    end
+
+    always @(posedge dut.conv_clock) begin
+      if (dut.chain[a].rx.boundary) begin
+        rx_boundaries[a]++;
+        if (!dut.chain[a].rx.strobe) fail($sformatf("RX %0d boundary outside a strobe cycle", a));
+      end
+      if (dut.chain[a].tx.boundary) begin
+        tx_boundaries[a]++;
+        if (!dut.chain[a].tx.strobe) fail($sformatf("TX %0d boundary outside a strobe cycle", a));
+      end
+      if (!dut.chain[a].tx.reset) begin
+        if (dut.chain[a].tx.dac_sample != last_dac_sample && !dut.chain[a].tx.strobe)
+          fail($sformatf("DAC %0d sample changed outside a strobe cycle", a));
+        if (dut.chain[a].tx.strobe != dut.strobe)
+          fail($sformatf("TX %0d strobe differs from the DAC crossing strobe", a));
+      end
+      last_dac_sample = dut.chain[a].tx.dac_sample;
+    end
+  end
+`endif
 
   `include "host.svh"
   `include "cases.svh"
@@ -267,8 +361,7 @@ module qru_top_tb;
       host_loop();
     join_none
 
-    run_case(case_name);
-    -> finish_request;
+    case_go = 1;
   end
 
   initial begin

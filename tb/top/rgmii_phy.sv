@@ -10,7 +10,8 @@ module rgmii_phy #(
   input logic txc,
   input logic tx_ctl,
   input logic [3:0] txd,
-  input logic phy_reset_n
+  input logic phy_reset_n,
+  input logic receive_reset
 );
 
   import qru_tb_pkg::*;
@@ -82,15 +83,23 @@ module rgmii_phy #(
 
   // frames queued while the link was down are lost, as in the host's own interface
   ethernet_frame flushed[$];
+  bit reset_seen = 0;
+  realtime release_start = 0.0;
 
+  // a frame waiting for the end of the rx reset is kept
   task automatic flush();
-    while (send_queue.size() != 0) flushed.push_back(send_queue.pop_front());
+    ethernet_frame kept[$];
+    while (send_queue.size() != 0) begin
+      if (send_queue[0].at_release) kept.push_back(send_queue.pop_front());
+      else flushed.push_back(send_queue.pop_front());
+    end
+    send_queue = kept;
   endtask
 
   initial begin
     realtime edge_time;
     byte unsigned value;
-    bit valid, fault;
+    bit valid, fault, released;
     rxc = 0;
     rx_ctl = 0;
     rxd = 4'b1101;
@@ -109,9 +118,19 @@ module rgmii_phy #(
         edge_time = $realtime + half_period();
       end
 
+      // a frame marked at_release starts with the first byte time that begins after the engine's rx
+      // domain has left reset, which it can see only after the rising edge that releases it
+      released = reset_seen && !receive_reset;
+      reset_seen = receive_reset;
+
       // nested tests, because Verilator may evaluate both sides of && and a handle may be null
       if (wire_bytes.size() == 0 && send_queue.size() != 0) begin
-        if (gap >= send_queue[0].gap && send_queue[0].not_before <= edge_time
+        if (send_queue[0].at_release) begin
+          if (released) begin
+            load_next_frame();
+            release_start = current.start_time;
+          end
+        end else if (gap >= send_queue[0].gap && send_queue[0].not_before <= edge_time
             && ready_to_follow(send_queue[0], edge_time)) begin
           if (send_queue[0].data.size() == 0) begin
             // an empty frame stands for a pause of the receive clock between frames

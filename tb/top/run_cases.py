@@ -14,7 +14,9 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # simulated time limit per case in microseconds; the PPS cases wait for a 1PPS edge
 SIMULATED_LIMIT = {
     "conv_restart": 2500,
+    "conv_reset": 2500,
     "config_retention": 2000,
+    "pps_phase": 2000,
     "resets": 3000,
     "link_loss": 2500,
 }
@@ -45,7 +47,9 @@ def run_case(job, args):
         except subprocess.TimeoutExpired:
             status = "time-out"
     with open(os.path.join(directory, "sim.log")) as log:
-        testbench = result_line(log.read(), "testbench")
+        text = log.read()
+    testbench = result_line(text, "testbench")
+    simulated = re.search(r"^SUMMARY simulated (\d+) us", text, re.MULTILINE)
 
     checker = None
     if testbench is not None:
@@ -60,7 +64,9 @@ def run_case(job, args):
 
     passed = status == 0 and testbench == "PASS" and checker == "PASS"
     detail = (f"simulator exit {status}, testbench {testbench or 'no result'}, "
-              f"checker {checker or 'not run'}, {time.time() - started:.0f} s")
+              f"checker {checker or 'not run'}, "
+              f"{simulated.group(1) + ' us simulated' if simulated else 'simulated time unknown'}, "
+              f"{time.time() - started:.0f} s")
     return f"{os.path.basename(os.path.normpath(work))} {case}", passed, detail
 
 

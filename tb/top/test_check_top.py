@@ -148,7 +148,56 @@ def late_tick(directory):
     edit_line(os.path.join(directory, "ticks.txt"), f"tick 1 {FIRST_SLOT + 3} ", change)
 
 
+# a DAC crossing restart in slot FIRST_SLOT + 3: the DAC sends nothing for a while, and every DAC
+# comes back one sample later than the stream it left
+OUTAGE_SLOT = FIRST_SLOT + 3
+OUTAGE_SAMPLES = 300
+
+
+def dac_outage(directory, restart_line=True, lag_antenna=None):
+    path = os.path.join(directory, "dac.txt")
+    rows = [line.split() for line in open(path)]
+    cut = DAC_OFFSET + 4 * SLOT_SAMPLES + 400
+    for n in range(len(rows) - 1, cut + OUTAGE_SAMPLES, -1):
+        for column in range(1, 5):
+            if lag_antenna is None or column == lag_antenna + 1:
+                rows[n][column] = rows[n - 1][column]
+    rows = rows[:cut] + rows[cut + OUTAGE_SAMPLES:]
+    with open(path, "w") as handle:
+        handle.writelines(f"{n} " + " ".join(row[1:]) + "\n" for n, row in enumerate(rows))
+
+    def earlier(line):
+        fields = line.split()
+        if int(fields[2]) > OUTAGE_SLOT:
+            fields[11] = str(int(fields[11]) - OUTAGE_SAMPLES + 1)
+        return " ".join(fields) + "\n"
+    path = os.path.join(directory, "ticks.txt")
+    lines = [earlier(line) for line in open(path)]
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+
+    edit_line(os.path.join(directory, "schedule.txt"), f"slot {OUTAGE_SLOT} ",
+              lambda line: line.replace(" data", " skip"))
+    if restart_line:
+        with open(os.path.join(directory, "schedule.txt"), "a") as handle:
+            handle.write(f"dac_restart {OUTAGE_SLOT + 1}\n")
+
+
+def dac_outage_unmarked(directory):
+    dac_outage(directory, restart_line=False)
+
+
+def dac_outage_one_lagging(directory):
+    dac_outage(directory, lag_antenna=1)
+
+
+ACCEPTED = [
+    ("DAC crossing restart marked in the schedule", dac_outage),
+]
+
 FAULTS = [
+    ("DAC crossing restart not marked", dac_outage_unmarked),
+    ("DAC 1 alone one sample later after a restart", dac_outage_one_lagging),
     ("one uplink word flipped", flip_uplink_word),
     ("one DAC sample off by one LSB", nudge_dac_sample),
     ("DAC 1 one sample late", delay_one_dac),
@@ -175,6 +224,7 @@ def main():
             os.makedirs(clean)
             write_run(clean, antennas, antennas)
             cases = [(f"antennas {antennas}: model run accepted", None, True)]
+            cases += [(f"antennas {antennas}: {name} accepted", change, True) for name, change in ACCEPTED]
             cases += [(f"antennas {antennas}: {name} rejected", fault, False) for name, fault in FAULTS]
             for name, fault, wanted in cases:
                 directory = clean
