@@ -530,6 +530,7 @@ flow options              ``grep`` of ``Makefile`` and ``flow/pnr.sh``   neither
 pins                      ``python3 flow/pinplan.py --check``            it exits with 0
 floorplan                 ``python3 flow/check_floorplan.py``            it exits with 0
 test suites               ``flow/run_tests.py``                          no suite fails
+top-level cases           ``make -C tb/top run-release``                 every case passes on both variants
 Murphi models             ``make model``                                 it exits with 0
 synthesis                 ``make synth VARIANT=A`` and ``B``             it exits with 0 and the cell counts fit the device
 place and route, per seed ``flow/pnr.sh``, floorplan regions on          nextpnr routes and meets every clock

@@ -83,6 +83,7 @@ place_and_route() {
   check floorplan python3 flow/check_floorplan.py
   queue "$sim_jobs" tests flow/run_tests.py
   queue "$sim_jobs" model make model
+  queue "$sim_jobs" toplevel make -C tb/top run-release
   queue "$sim_jobs" fourstate bash tb/fourstate/run.sh A B
   queue "$sim_jobs" coverage python3 flow/coverage.py --out build/coverage --jobs "$threads"
   queue "$sim_jobs" gate python3 tb/gate/run.py --out build/gate --jobs "$threads"
@@ -144,15 +145,15 @@ def minutes(seconds):
     return f"{seconds // 60} min {seconds % 60:02d} s"
 
 
-checks = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B"]
+checks = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "placement-shell"]
 for variant in "AB":
     for seed in "1234":
         checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "hold", "crossings", "placement",
                                                               "bitstream")]
-checks += ["fourstate", "coverage", "gate", "rates"]
+checks += ["toplevel", "fourstate", "coverage", "gate", "rates"]
 outcomes = {name: outcome(name) for name in checks}
 
-# closure: a seed closes when its clocks, hold and crossings all pass
+# closure: a seed closes when its clocks, hold, crossings and regions all pass
 verdicts = {}
 for variant in "AB":
     closes = {seed: all(outcomes[f"{kind}-{variant}-{seed}"][0] == "pass"
@@ -165,8 +166,8 @@ for variant in "AB":
     packed = outcomes[f"bitstream-{variant}-1"][0]
     verdicts[f"bitstream-{variant}"] = (packed, "seed 1 packs" if packed == "pass" else "no bitstream from seed 1")
 
-judged = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "placement-shell", "fourstate",
-          "coverage", "gate", "rates"]
+judged = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "placement-shell", "toplevel",
+          "fourstate", "coverage", "gate", "rates"]
 failed = [name for name in judged if outcomes[name][0] != "pass"]
 failed += [name for name, (status, _) in verdicts.items() if status != "pass"]
 
@@ -188,7 +189,8 @@ names = {"options": "no allow-fail or allow-unconstrained option", "pins": "ever
          "floorplan": "floorplan budget", "tests": "test suites", "model": "Murphi models",
          "fourstate": "four-state run (Icarus)", "coverage": "line coverage of rtl/", "gate": "gate-level smoke test",
          "rates": "full-length rates",
-         "placement-shell": "shell cells of A and B in the same regions (seed 1)"}
+         "placement-shell": "shell cells of A and B in the same regions (seed 1)",
+         "toplevel": "every top-level case on both variants"}
 for name in judged[:8]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 for variant in "AB":
