@@ -120,14 +120,14 @@ A control claim is granted when the timeline is live and m − n is 2 to 15.
 
 The ring keeps one complete bit per fragment of each entry, 128 flip-flops. An in-flight bit is not stored separately. A fragment is in flight exactly while a port holds a claim on it, so each port's claim (active, revoked, entry and fragment) is its in-flight bit. The decided flag is kept for slot n + 1 only, because it is the only slot of the window that can be decided. Both forms give the same answers as the per-entry bits of the ring rules.
 
-The checks are registered ahead of the claim, and a claim is served at the earliest in the fourth cycle of its request. The complete bits are read through two register stages, so a claim waits while a commit or a clear has changed them in the two cycles before. The other port's claim is followed exactly from its next state, so a fragment stays held until the cycle in which its claim is released, and after a good commit the complete bit takes over without a gap. Claims also wait for a few cycles around each slot event and then use the new n and the cleared entry. While ``timeline_valid`` is low every claim is refused at once.
+The ring registers each receiver's claim and commit requests with their slot, fragment, control flag and commit result, and its answers (``claim_accept``, ``claim_reject``, ``commit_done``) are registered as well. No path therefore runs from one receiver through the ring into the other receiver or back into itself. The checks are registered ahead of the claim, and a claim is served at the earliest in the fifth cycle of its request. The complete bits are read through two register stages, so a claim waits while a commit or a clear has changed them in the two cycles before. The other port's claim is followed exactly from its next state, so a fragment stays held until the cycle in which its claim is released, and after a good commit the complete bit takes over without a gap. Claims also wait for a few cycles around each slot event and then use the new n and the cleared entry. While ``timeline_valid`` is low every claim is refused at once.
 
 Reassembly and commit
 ---------------------
 
 Word i of fragment k of slot m is written at (m mod 16) x 15,360 + 1,920 k + i (full size). The writer stops writing when its claim is revoked.
 
-The commit marks the fragment complete only if the frame wrote all fragment words, the received payload length equals the length field, ``rxp_good`` was high, the claim was not revoked and the timeline is live. A commit of a control packet that passes the same checks writes the look-ahead table in the next cycle. In every other case the frame is counted in ``frame_drops``. The complete bit is set and the claim released in the cycle after an IQ commit, so the fragment is held throughout. Commits wait in the cycle of a slot event and the cycle after it, and from two cycles before a decision to its end. Two control commits in one cycle are written one after the other, port 0 first.
+The commit marks the fragment complete only if the frame wrote all fragment words, the received payload length equals the length field, ``rxp_good`` was high, the claim was not revoked and the timeline is live. A commit of a control packet that passes the same checks writes the look-ahead table in the next cycle. In every other case the frame is counted in ``frame_drops``. The commit is taken at the earliest in the cycle after the request, and the receiver sees ``commit_done`` a cycle later. The complete bit is set and the claim released in the cycle after an IQ commit, so the fragment is held throughout. The request stays raised until the receiver sees the answer, so the ring masks it in the cycle the commit is taken and in the next. Commits wait in the cycle of a slot event and the cycle after it, and from two cycles before a decision to its end. Two control commits in one cycle are written one after the other, port 0 first.
 
 Slot events and reuse
 ---------------------
@@ -237,6 +237,6 @@ decision while the reader streams slot n        queued, and started after the la
 Verification
 ------------
 
-``tb/unit/downlink/run.sh [OUT] [ANTENNAS]`` builds and runs ``downlink_engine_tb`` under Verilator with 6,144 cycles per slot. It ends with ``N passed, N failed``. The testbench drives both receive ports byte by byte, generates the slot events itself, models the SRAM controller (round robin, fixed read latency of 7, random idle cycles, parity faults) and uses the project's ``async_fifo`` for the prefetch FIFOs, drained at the TX rate. A monitor checks every marker and every data word written into the FIFOs against the frames sent, that no FIFO is written while full and that nothing is written while the timeline is down. The counters are compared at the end. The plus argument ``+trace`` prints every claim and commit.
+``tb/unit/downlink/run.sh [OUT] [ANTENNAS]`` builds and runs ``downlink_engine_tb`` under Verilator with 6,144 cycles per slot. It ends with ``N passed, N failed``. The testbench drives both receive ports byte by byte, generates the slot events itself, models the SRAM controller (round robin, fixed read latency of 7, random idle cycles, parity faults) and uses the project's ``async_fifo`` for the prefetch FIFOs, drained at the TX rate. A monitor checks every marker and every data word written into the FIFOs against the frames sent, that no FIFO is written while full and that nothing is written while the timeline is down. A second monitor checks that no claim or commit request of a receiver is answered twice or while it is not raised. The counters are compared at the end. The plus argument ``+trace`` prints every claim and commit.
 
-The run covers normal slots across the SFN wrap, a missing fragment, each bad header field with a good checksum, foreign frames, a broadcast control packet, bad FCS, short, long and header-only payloads, same-cycle and overlapping duplicates on either port, control packets (uplink only, two in one cycle, out of window, bad count), link down at the decision, a late fragment after the decision, a parity error, a restart with one slot being played, one queued complete and a frame in flight across it, the reuse of every ring entry, a reader held in its slot past the next slot event, a frame in flight across the reuse of its entry, and flushes and slot events swept over the cycles around a commit, a claim and a decision (the ring cases of the Downlink ring chapter that are marked for the unit level).
+The run covers normal slots across the SFN wrap, a missing fragment, each bad header field with a good checksum, foreign frames, a broadcast control packet, bad FCS, short, long and header-only payloads, same-cycle and overlapping duplicates on either port, control packets (uplink only, two in one cycle, out of window, bad count), link down at the decision, a late fragment after the decision, a parity error, a restart with one slot being played, one queued complete and a frame in flight across it, the reuse of every ring entry, a reader held in its slot past the next slot event, a frame in flight across the reuse of its entry, flushes and slot events swept over the cycles around a commit, a claim and a decision, and a copy on one port whose claim is swept over the cycles around the commit of the copy on the other port, both ways round (the ring cases of the Downlink ring chapter that are marked for the unit level).

@@ -1,8 +1,8 @@
--- one rule per sys clock cycle. the tables are flip-flops and every stage
--- reads them as they stood at the start of the cycle, except for the design's
--- bypasses: the claim and commit stages see a slot-event clear or a flush of
--- the same cycle, and port 1's claim sees port 0's grant. the ring is held
--- relative to the current slot as in the message model.
+-- one rule per sys clock cycle, written like the rtl: every register's next
+-- value is computed from the values at the start of the cycle, and the only
+-- paths inside a cycle are the combinational ones of downlink_ring and
+-- frame_receiver. the ring is held relative to the current slot as in the
+-- message model, so every slot field is a distance from n.
 
 const
   ENTRY_COUNT: 3;
@@ -10,86 +10,143 @@ const
   WINDOW: 2;
   FRAGMENT_COUNT: 2;
   PORT_COUNT: 2;
-  FAR: WINDOW + 2;
+  PREVIOUS: SLOT_COUNT - 1;
 
 type
   distance_t: 0..SLOT_COUNT-1;
   position_t: 0..ENTRY_COUNT-1;
   fragment_t: 0..FRAGMENT_COUNT-1;
   port_t: 0..PORT_COUNT-1;
+  age_t: 0..3;
 
-  -- per port input in one cycle; a header carries a fragment and a slot
-  -- distance of 1 to FAR, where FAR stands for every slot that no slot event
-  -- can bring into the window before the claim
-  input_t: 0..3 + FAR * FRAGMENT_COUNT - 1;
+  -- per port input in one cycle: a header with a fragment and a distance in
+  -- the window while the writer is idle, else the frame end with its payload
+  -- or cut short. the payload is one word, buffered at the frame end. a header
+  -- outside the window is refused like one that a slot event has moved out
+  input_t: 0..WINDOW * FRAGMENT_COUNT;
 
-  -- none, decision, slot event, flush, flush in the decision cycle, and the
-  -- new slot number landing 0 to ENTRY_COUNT - 1 entries further on
-  event_t: 0..5 + ENTRY_COUNT - 1;
+  -- none, timeline_valid low, a slot event that follows n, and the first slot
+  -- event of a new timeline landing 0 to ENTRY_COUNT - 1 entries further on
+  event_t: 0..3 + ENTRY_COUNT - 1;
 
-  content_t: enum { GARBAGE, PAYLOAD };
+  -- the checks' own view of a fragment region: payload of the slot that owns
+  -- the entry, or for one cycle after the entry is reused, of the slot before
+  content_t: enum { GARBAGE, PAYLOAD, STALE };
 
-  entry_state_t: record
-    in_flight: array [fragment_t] of boolean;
-    complete: array [fragment_t] of boolean;
-    decided: boolean;
-  end;
+  writer_t: enum { IDLE, CLAIM, ACCEPTED, DISCARD, COMMIT };
+  word_t: enum { AWAITED, BUFFERED, WRITTEN, DROPPED };
 
-  stage_t: enum { IDLE, HEADER, STREAM, COMMIT };
+  -- age_far, age_near, age_match and decision_prepared of the rtl. ARMED is
+  -- the countdown running towards age_far
+  phase_t: enum { OFF, ARMED, AGE_FAR, AGE_NEAR, AGE_MATCH, PREPARED };
 
-  port_state_t: record
-    stage: stage_t;
+  -- a frame is an orphan once its slot has left the ring, at the reuse of its
+  -- entry or at a flush. its words are garbage to the slot that owns the entry.
+  -- the distance of a frame that is no longer waiting for its claim is kept
+  -- as its entry, which the orphan flag makes exact
+  receiver_t: record
+    state: writer_t;
     distance: distance_t;
     fragment: fragment_t;
-    revoked: boolean;
-    written: boolean;
     good: boolean;
+    word: word_t;
     orphan: boolean;
+    passed_event: boolean;
+  end;
+
+  -- ring side of one port: request stage, claim checks, answers and claim
+  ring_port_t: record
+    claim_pending: boolean;
+    commit_pending: boolean;
+    distance: distance_t;
+    fragment: fragment_t;
+    good: boolean;
+    age: age_t;
+    window_iq: boolean;
+    window_next: boolean;
+    partial: boolean;
+    busy: boolean;
+    held_busy: boolean;
+    claim_accept: boolean;
+    claim_reject: boolean;
+    commit_done: boolean;
+    owner_active: boolean;
+    owner_revoked: boolean;
+    finishing: boolean;
+    finishing_success: boolean;
   end;
 
   reader_t: record
     active: boolean;
     pending: boolean;
-    distance: 0..1;
-    fragment: fragment_t;
+    distance: distance_t;
   end;
 
-  timeline_t: enum { BEFORE_DECISION, AFTER_DECISION, STOPPED };
-
 var
-  timeline: timeline_t;
-  ring: array [position_t] of entry_state_t;
+  live: boolean;
+  event_staged: boolean;
+  staged_event: event_t;
+  event_hold: boolean;
+  slot_start: boolean;
+  changed_once: boolean;
+  changed_twice: boolean;
+  phase: phase_t;
+  decision_full: boolean;
+  next_decided: boolean;
+  decision_valid: boolean;
+  decision_play: boolean;
+  same_fragment_held: boolean;
+  complete: array [position_t] of array [fragment_t] of boolean;
   sram: array [position_t] of array [fragment_t] of content_t;
-  port: array [port_t] of port_state_t;
+  receiver: array [port_t] of receiver_t;
+  ring_port: array [port_t] of ring_port_t;
   reader: reader_t;
 
 const
   INPUT_NONE: 0;
-  INPUT_WORD_GOOD: 1;
-  INPUT_WORD_BAD: 2;
-  INPUT_HEADER: 3;
+  INPUT_END_FULL: 1;
+  INPUT_END_SHORT: 2;
+  INPUT_HEADER: 1;
 
   EVENT_NONE: 0;
-  EVENT_DECISION: 1;
-  EVENT_SLOT: 2;
-  EVENT_FLUSH: 3;
-  EVENT_FLUSH_DECISION: 4;
-  EVENT_RESUME: 5;
+  EVENT_FLUSH: 1;
+  EVENT_FOLLOW: 2;
+  EVENT_START: 3;
 
 function position_of(distance: distance_t): position_t;
 begin
   return distance % ENTRY_COUNT;
 end;
 
-procedure idle_port(p: port_t);
+function same_fragment(a: ring_port_t; b: ring_port_t): boolean;
 begin
-  port[p].stage := IDLE;
-  undefine port[p].distance;
-  undefine port[p].fragment;
-  undefine port[p].revoked;
-  undefine port[p].written;
-  undefine port[p].good;
-  undefine port[p].orphan;
+  return position_of(a.distance) = position_of(b.distance) & a.fragment = b.fragment;
+end;
+
+procedure idle_receiver(p: port_t);
+begin
+  receiver[p].state := IDLE;
+  undefine receiver[p].distance;
+  undefine receiver[p].fragment;
+  undefine receiver[p].good;
+  undefine receiver[p].word;
+  undefine receiver[p].orphan;
+  undefine receiver[p].passed_event;
+end;
+
+procedure clear_checks(p: port_t);
+begin
+  undefine ring_port[p].window_iq;
+  undefine ring_port[p].window_next;
+  undefine ring_port[p].partial;
+  undefine ring_port[p].busy;
+  undefine ring_port[p].held_busy;
+end;
+
+procedure release_owner(p: port_t);
+begin
+  ring_port[p].owner_active := false;
+  undefine ring_port[p].owner_revoked;
 end;
 
 procedure idle_reader();
@@ -97,275 +154,553 @@ begin
   reader.active := false;
   reader.pending := false;
   undefine reader.distance;
-  undefine reader.fragment;
 end;
 
 procedure start_reader(distance: distance_t);
 begin
   reader.active := true;
   reader.distance := distance;
-  reader.fragment := 0;
-end;
-
-function holds_claim(p: port_t): boolean;
-begin
-  return port[p].stage = STREAM | port[p].stage = COMMIT;
-end;
-
--- the clear itself; claims held over it are revoked at the end of the cycle
-procedure clear_entry(i: position_t);
-begin
-  for k: fragment_t do
-    ring[i].complete[k] := false;
-    sram[i][k] := GARBAGE;
-  end;
-  ring[i].decided := false;
 end;
 
 procedure rotate(shift: distance_t);
-var old_ring: array [position_t] of entry_state_t;
+var old_complete: array [position_t] of array [fragment_t] of boolean;
 var old_sram: array [position_t] of array [fragment_t] of content_t;
 begin
-  old_ring := ring;
+  old_complete := complete;
   old_sram := sram;
   for i: position_t do
-    ring[i] := old_ring[(i + shift) % ENTRY_COUNT];
+    complete[i] := old_complete[(i + shift) % ENTRY_COUNT];
     sram[i] := old_sram[(i + shift) % ENTRY_COUNT];
   end;
   for p: port_t do
-    if port[p].stage != IDLE then
-      port[p].distance := (port[p].distance + SLOT_COUNT - shift) % SLOT_COUNT;
+    if !isundefined(receiver[p].distance) then
+      receiver[p].distance := (receiver[p].distance + SLOT_COUNT - shift) % SLOT_COUNT;
+      if receiver[p].state != CLAIM then
+        receiver[p].distance := position_of(receiver[p].distance);
+      end;
+    end;
+    if !isundefined(ring_port[p].distance) then
+      ring_port[p].distance := (ring_port[p].distance + SLOT_COUNT - shift) % SLOT_COUNT;
+      if !ring_port[p].claim_pending then
+        ring_port[p].distance := position_of(ring_port[p].distance);
+      end;
+    end;
+  end;
+  if reader.active then
+    reader.distance := (reader.distance + SLOT_COUNT - shift) % SLOT_COUNT;
+  end;
+end;
+
+procedure forget(i: position_t);
+begin
+  for k: fragment_t do
+    if !exists p: port_t do
+         ring_port[p].owner_active & position_of(ring_port[p].distance) = i
+         & ring_port[p].fragment = k
+       end then
+      complete[i][k] := false;
+      sram[i][k] := GARBAGE;
     end;
   end;
 end;
 
 function input_allowed(p: port_t; input: input_t): boolean;
 begin
-  switch port[p].stage
+  if input = INPUT_NONE then
+    return true;
+  end;
+  switch receiver[p].state
   case IDLE:
-    return input = INPUT_NONE | input >= INPUT_HEADER;
-  case STREAM:
-    return input = INPUT_NONE
-           | (input = INPUT_WORD_GOOD & !port[p].written)
-           | (input = INPUT_WORD_BAD & !port[p].written)
-           | input = INPUT_HEADER;
+    -- port 1 sends only fragment 0 of slot n+1, to keep the run within its
+    -- time limit. every kind of collision between the ports still happens on
+    -- that fragment, and port 0 alone covers the other fragments and entries
+    return live & (p = 0 & input >= INPUT_HEADER | input = INPUT_HEADER);
+  case DISCARD:
+    -- the rest of a refused frame only keeps the port from taking a header,
+    -- so the frame is taken as ended
+    return false;
   else
-    return input = INPUT_NONE;
+    return receiver[p].word = AWAITED & (input = INPUT_END_FULL | input = INPUT_END_SHORT);
   end;
 end;
 
+-- a following slot event comes only after the decision and never finds a
+-- claim that has waited across the slot event before. a new timeline comes
+-- only once no claim of the old one is waiting for its answer. both hold
+-- because a slot and a flush last far longer than a claim waits.
 function event_allowed(event: event_t): boolean;
 begin
-  switch timeline
-  case BEFORE_DECISION:
-    return event = EVENT_NONE | event = EVENT_DECISION | event = EVENT_FLUSH
-           | event = EVENT_FLUSH_DECISION;
-  case AFTER_DECISION:
-    return event = EVENT_NONE | event = EVENT_SLOT | event = EVENT_FLUSH;
-  else
-    return event = EVENT_NONE | event >= EVENT_RESUME;
+  if event = EVENT_NONE | event = EVENT_FLUSH then
+    return true;
   end;
+  if event_staged then
+    return false;
+  end;
+  if event = EVENT_FOLLOW then
+    return live & next_decided
+           & forall p: port_t do !(receiver[p].state = CLAIM & receiver[p].passed_event) end;
+  end;
+  return !live
+         & forall p: port_t do !(receiver[p].state = CLAIM & receiver[p].orphan) end;
 end;
 
 startstate
 begin
-  timeline := BEFORE_DECISION;
+  live := false;
+  event_staged := false;
+  undefine staged_event;
+  event_hold := false;
+  slot_start := false;
+  changed_once := false;
+  changed_twice := false;
+  phase := OFF;
+  undefine decision_full;
+  next_decided := false;
+  decision_valid := false;
+  undefine decision_play;
+  undefine same_fragment_held;
   for i: position_t do
     for k: fragment_t do
-      ring[i].in_flight[k] := false;
-      ring[i].complete[k] := false;
+      complete[i][k] := false;
       sram[i][k] := GARBAGE;
     end;
-    ring[i].decided := false;
   end;
   for p: port_t do
-    idle_port(p);
+    idle_receiver(p);
+    ring_port[p].claim_pending := false;
+    ring_port[p].commit_pending := false;
+    undefine ring_port[p].distance;
+    undefine ring_port[p].fragment;
+    undefine ring_port[p].good;
+    ring_port[p].age := 0;
+    clear_checks(p);
+    ring_port[p].claim_accept := false;
+    ring_port[p].claim_reject := false;
+    ring_port[p].commit_done := false;
+    release_owner(p);
+    ring_port[p].finishing := false;
+    ring_port[p].finishing_success := false;
   end;
   idle_reader();
 end;
 
--- in the stream stage INPUT_HEADER stands for the frame end, which may come
--- before the word (a frame cut short). a stream starts good and turns bad on a
--- bad word, so good and written at the end are the fcs and length checks.
-ruleset input0: input_t; input1: input_t; event: event_t; read: boolean do
+-- fire is the decision countdown reaching age_far, in the cycle of a slot
+-- event when DECISION_LEAD is within 4 cycles of the slot. read is the tx
+-- reader reading its whole slot.
+ruleset input0: input_t; input1: input_t; event: event_t; fire: boolean; read: boolean do
   rule "cycle"
-    input_allowed(0, input0) & input_allowed(1, input1) & event_allowed(event)
-    & (read -> reader.active)
+    (read -> reader.active & event != EVENT_FLUSH
+             & !(event_staged & staged_event >= EVENT_START))
+    & (fire -> (phase = ARMED | event_staged & event != EVENT_FLUSH))
+    & event_allowed(event) & input_allowed(0, input0) & input_allowed(1, input1)
   ==>
   var input: array [port_t] of input_t;
-  var old_stage: array [port_t] of stage_t;
-  var view: array [position_t] of entry_state_t;
-  var cleared: array [position_t] of boolean;
-  var decided_complete: boolean;
-  var flush: boolean;
-  var stopped: boolean;
+  var old_receiver: array [port_t] of receiver_t;
+  var old_ring: array [port_t] of ring_port_t;
+  var old_complete: array [position_t] of array [fragment_t] of boolean;
+  var valid: boolean;
+  var arrived: boolean;
+  var event_now: boolean;
+  var follows: boolean;
+  var timeline_start: boolean;
+  var abort: boolean;
+  var revoke: array [port_t] of boolean;
+  var claims_blocked: boolean;
+  var serve_claim: array [port_t] of boolean;
+  var grant: array [port_t] of boolean;
+  var accept_now: array [port_t] of boolean;
+  var reject_now: array [port_t] of boolean;
+  var commits_blocked: boolean;
+  var commit_now: array [port_t] of boolean;
+  var commit_success: array [port_t] of boolean;
+  var held: boolean;
+  var prepare: boolean;
+  var decision_due: boolean;
   var pending: boolean;
-  var granted: boolean;
-  var grant_position: position_t;
-  var grant_fragment: fragment_t;
+  var shift: distance_t;
+  var q: port_t;
   var i: position_t;
   var k: fragment_t;
-  var d: distance_t;
   begin
     input[0] := input0;
     input[1] := input1;
+    old_receiver := receiver;
+    old_ring := ring_port;
+    old_complete := complete;
+
+    -- timeline inputs; a slot event is acted on in the cycle after it arrives
+    valid := event != EVENT_FLUSH;
+    arrived := event >= EVENT_FOLLOW;
+    event_now := event_staged & valid;
+    follows := event_now & staged_event = EVENT_FOLLOW;
+    timeline_start := event_now & !follows;
+    if timeline_start then
+      shift := staged_event - EVENT_START;
+    end;
+    abort := !valid | timeline_start;
+
     for p: port_t do
-      old_stage[p] := port[p].stage;
+      revoke[p] := old_ring[p].owner_active & old_ring[p].owner_revoked;
     end;
-    for j: position_t do
-      cleared[j] := false;
+
+    -- claim step, on the registered requests only
+    claims_blocked := arrived | event_staged | event_hold | changed_once | changed_twice;
+    for p: port_t do
+      serve_claim[p] := old_ring[p].claim_pending & old_ring[p].age = 3 & (!claims_blocked | !valid);
+      grant[p] := false;
+      if serve_claim[p] then
+        assert old_receiver[p].state = CLAIM & !old_ring[p].claim_accept & !old_ring[p].claim_reject
+          "claim answered twice";
+        grant[p] := live & valid & old_ring[p].window_iq
+                    & !(old_ring[p].window_next & next_decided)
+                    & !old_ring[p].busy & !old_ring[p].held_busy;
+      end;
     end;
-    flush := event = EVENT_FLUSH | event = EVENT_FLUSH_DECISION;
-    stopped := timeline = STOPPED;
+    accept_now[0] := serve_claim[0] & grant[0];
+    accept_now[1] := serve_claim[1] & grant[1];
+    if accept_now[0] & accept_now[1] then
+      accept_now[1] := !same_fragment_held;
+    end;
+    for p: port_t do
+      reject_now[p] := serve_claim[p] & !accept_now[p];
+    end;
 
-    -- decision and playout read before any write of this cycle
-    decided_complete := forall f: fragment_t do ring[1].complete[f] end;
+    -- commit step
+    commits_blocked := arrived | event_staged | phase = AGE_FAR | phase = AGE_NEAR
+                       | phase = AGE_MATCH | phase = PREPARED;
+    for p: port_t do
+      commit_now[p] := old_ring[p].commit_pending & !commits_blocked;
+      commit_success[p] := false;
+      if commit_now[p] then
+        assert old_receiver[p].state = COMMIT & !old_ring[p].commit_done "commit answered twice";
+        assert old_ring[p].owner_active "commit without a claim";
+        commit_success[p] := old_ring[p].good & !old_ring[p].owner_revoked & live & valid;
+      end;
+    end;
 
+    -- decision, reading the complete bits through registers
+    prepare := phase = AGE_MATCH & live & valid & !next_decided & !event_now;
+    decision_due := phase = PREPARED & valid & !event_now;
+
+    -- tx reader
     if read then
-      i := reader.distance;
-      assert ring[i].complete[reader.fragment] & !ring[i].in_flight[reader.fragment]
-        "read from a fragment that is not complete";
-      assert sram[i][reader.fragment] = PAYLOAD
-        "played word is not from a good frame of this slot and fragment";
-      if reader.fragment < FRAGMENT_COUNT - 1 then
-        reader.fragment := reader.fragment + 1;
-      elsif reader.pending then
-        start_reader(1);
+      i := position_of(reader.distance);
+      if reader.distance = PREVIOUS then
+        assert slot_start "reader left in the slot before";
+        assert forall f: fragment_t do sram[i][f] = STALE end
+          "played word overwritten after its entry was reused";
+      else
+        assert forall f: fragment_t do complete[i][f] end "read from a fragment that is not complete";
+        assert forall f: fragment_t do sram[i][f] = PAYLOAD end
+          "played word is not from a good frame of this slot and fragment";
+      end;
+      if reader.pending then
+        start_reader((reader.distance + 1) % SLOT_COUNT);
         reader.pending := false;
       else
         idle_reader();
       end;
     end;
-
-    -- slot event, flush and new slot number
-    if event = EVENT_SLOT then
-      if reader.active & reader.distance = 0 then
+    if abort then
+      idle_reader();
+    else
+      if slot_start & reader.active & reader.distance = PREVIOUS then
         pending := reader.pending;
         idle_reader();
         if pending then
           start_reader(0);
         end;
-      elsif reader.active then
-        reader.distance := 0;
       end;
-      rotate(1);
-      assert ring[0].decided "slot started undecided";
-      clear_entry(ENTRY_COUNT - 1);
-      cleared[ENTRY_COUNT - 1] := true;
-    elsif flush then
-      for j: position_t do
-        clear_entry(j);
-        cleared[j] := true;
-      end;
-      idle_reader();
-      timeline := STOPPED;
-    elsif event >= EVENT_RESUME then
-      rotate(event - EVENT_RESUME);
-      timeline := BEFORE_DECISION;
-    end;
-
-    view := ring;
-
-    -- commit stage, one cycle after the frame end
-    for p: port_t do
-      if old_stage[p] = COMMIT then
-        i := position_of(port[p].distance);
-        k := port[p].fragment;
-        assert ring[i].in_flight[k] "commit without an in-flight claim";
-        assert !ring[i].complete[k] "commit onto a complete fragment";
-        if port[p].good & port[p].written & !port[p].revoked & !cleared[i] then
-          ring[i].complete[k] := true;
-        else
-          sram[i][k] := GARBAGE;
-        end;
-        ring[i].in_flight[k] := false;
-        idle_port(p);
-      end;
-    end;
-
-    -- write streams and frame ends
-    for p: port_t do
-      if old_stage[p] = STREAM then
-        i := position_of(port[p].distance);
-        k := port[p].fragment;
-        if input[p] = INPUT_WORD_GOOD | input[p] = INPUT_WORD_BAD then
-          assert ring[i].in_flight[k] "word written without an in-flight claim";
-          if input[p] = INPUT_WORD_BAD then
-            port[p].good := false;
-          end;
-          if port[p].good & !port[p].orphan & !cleared[i] then
-            sram[i][k] := PAYLOAD;
+      if decision_valid then
+        if decision_play then
+          if reader.active then
+            reader.pending := true;
           else
-            sram[i][k] := GARBAGE;
+            start_reader(1);
           end;
-          port[p].written := true;
-        elsif input[p] = INPUT_HEADER then
-          port[p].stage := COMMIT;
+        end;
+      end;
+    end;
+    decision_valid := decision_due;
+    if decision_due then
+      decision_play := decision_full;
+    else
+      undefine decision_play;
+    end;
+
+    -- the reused entry is no longer read after its slot_start cycle
+    for j: position_t do
+      for f: fragment_t do
+        if sram[j][f] = STALE then
+          sram[j][f] := GARBAGE;
         end;
       end;
     end;
 
-    -- claims held over a clear
+    -- receivers, seeing last cycle's answers
     for p: port_t do
-      if (old_stage[p] = STREAM | old_stage[p] = COMMIT) & holds_claim(p)
-         & cleared[position_of(port[p].distance)] then
-        port[p].revoked := true;
-        port[p].orphan := true;
-      end;
-    end;
+      if old_receiver[p].state = IDLE then
+        if input[p] >= INPUT_HEADER then
+          receiver[p].state := CLAIM;
+          receiver[p].distance := (input[p] - INPUT_HEADER) / FRAGMENT_COUNT + 1;
+          receiver[p].fragment := (input[p] - INPUT_HEADER) % FRAGMENT_COUNT;
+          receiver[p].word := AWAITED;
+          receiver[p].orphan := false;
+          receiver[p].passed_event := false;
+        end;
+      else
+        if input[p] = INPUT_END_FULL then
+          if (old_receiver[p].state = CLAIM | old_receiver[p].state = ACCEPTED) & !revoke[p] then
+            receiver[p].word := BUFFERED;
+          else
+            receiver[p].word := DROPPED;
+          end;
+        elsif input[p] = INPUT_END_SHORT then
+          receiver[p].word := DROPPED;
+        end;
 
-    -- shared claim stage, port 0 first; a claim in a flush cycle would belong
-    -- to the old timeline, which is what orphan records
-    granted := false;
-    for p: port_t do
-      if old_stage[p] = HEADER then
-        d := port[p].distance;
-        i := position_of(d);
-        k := port[p].fragment;
-        if !stopped & !flush & d >= 1 & d <= WINDOW
-           & !view[i].decided & !view[i].complete[k] & !view[i].in_flight[k]
-           & !(granted & grant_position = i & grant_fragment = k) then
-          assert !ring[i].in_flight[k] "in-flight bit set twice in one cycle";
-          ring[i].in_flight[k] := true;
-          port[p].stage := STREAM;
-          port[p].revoked := false;
-          port[p].written := false;
-          port[p].good := true;
-          port[p].orphan := flush;
-          granted := true;
-          grant_position := i;
-          grant_fragment := k;
-        else
-          idle_port(p);
+        switch old_receiver[p].state
+        case CLAIM:
+          if old_ring[p].claim_accept then
+            receiver[p].state := ACCEPTED;
+            receiver[p].distance := position_of(receiver[p].distance);
+          elsif old_ring[p].claim_reject then
+            receiver[p].state := DISCARD;
+            undefine receiver[p].distance;
+            undefine receiver[p].fragment;
+            undefine receiver[p].word;
+            undefine receiver[p].orphan;
+          end;
+          if receiver[p].state != CLAIM then
+            undefine receiver[p].passed_event;
+          end;
+        case ACCEPTED:
+          if old_receiver[p].word = BUFFERED then
+            if revoke[p] then
+              receiver[p].word := DROPPED;
+            else
+              i := position_of(old_receiver[p].distance);
+              k := old_receiver[p].fragment;
+              if !old_receiver[p].orphan then
+                sram[i][k] := PAYLOAD;
+              else
+                sram[i][k] := GARBAGE;
+              end;
+              receiver[p].word := WRITTEN;
+            end;
+          elsif old_receiver[p].word != AWAITED then
+            receiver[p].state := COMMIT;
+            receiver[p].good := old_receiver[p].word = WRITTEN;
+          end;
+        case DISCARD:
+          idle_receiver(p);
+        case COMMIT:
+          if old_ring[p].commit_done then
+            idle_receiver(p);
+          end;
         end;
       end;
     end;
 
-    -- header stage
+    -- request stage: requests and their fields are registered from each
+    -- receiver. a commit request is masked while its answer is given or on its
+    -- way back, because it stays up until the receiver sees the answer
     for p: port_t do
-      if old_stage[p] = IDLE & input[p] >= INPUT_HEADER then
-        port[p].stage := HEADER;
-        port[p].distance := (input[p] - INPUT_HEADER) / FRAGMENT_COUNT + 1;
-        port[p].fragment := (input[p] - INPUT_HEADER) % FRAGMENT_COUNT;
+      ring_port[p].claim_pending := old_receiver[p].state = CLAIM;
+      ring_port[p].commit_pending := old_receiver[p].state = COMMIT & !commit_now[p]
+                                     & !old_ring[p].commit_done;
+      if isundefined(old_receiver[p].distance) then
+        undefine ring_port[p].distance;
+        undefine ring_port[p].fragment;
+      else
+        ring_port[p].distance := old_receiver[p].distance;
+        ring_port[p].fragment := old_receiver[p].fragment;
       end;
-    end;
+      if old_receiver[p].state = COMMIT then
+        ring_port[p].good := old_receiver[p].good;
+      else
+        undefine ring_port[p].good;
+      end;
 
-    -- decision write; a flush in the same cycle wins
-    if event = EVENT_DECISION then
-      assert !ring[1].decided "slot decided twice";
-      ring[1].decided := true;
-      timeline := AFTER_DECISION;
-      if decided_complete then
-        if reader.active then
-          reader.pending := true;
-        else
-          start_reader(1);
+      if !old_ring[p].claim_pending | serve_claim[p] then
+        ring_port[p].age := 0;
+      elsif old_ring[p].age != 3 then
+        ring_port[p].age := old_ring[p].age + 1;
+      end;
+
+      -- claim checks, registered ahead of the claim. the model keeps a check
+      -- only from the age at which a serve can use it
+      clear_checks(p);
+      if old_ring[p].claim_pending & old_ring[p].age >= 1 then
+        ring_port[p].partial :=
+          old_complete[position_of(old_ring[p].distance)][old_ring[p].fragment];
+      end;
+      if old_ring[p].claim_pending & old_ring[p].age >= 2 then
+        q := 1 - p;
+        ring_port[p].window_iq := old_ring[p].distance >= 1 & old_ring[p].distance <= WINDOW;
+        ring_port[p].window_next := old_ring[p].distance = 1;
+        ring_port[p].busy := old_ring[p].partial;
+        held := old_ring[q].owner_active
+                & (!old_ring[q].finishing | old_ring[q].finishing_success)
+                | accept_now[q];
+        ring_port[p].held_busy := false;
+        if held then
+          ring_port[p].held_busy := same_fragment(old_ring[p], old_ring[q]);
         end;
       end;
     end;
+    if forall p: port_t do old_ring[p].claim_pending & old_ring[p].age >= 2 end then
+      same_fragment_held := same_fragment(old_ring[0], old_ring[1]);
+    else
+      undefine same_fragment_held;
+    end;
 
-    if event = EVENT_SLOT then
-      timeline := BEFORE_DECISION;
+    -- answers, registered back to the receivers
+    for p: port_t do
+      ring_port[p].claim_accept := accept_now[p];
+      ring_port[p].claim_reject := reject_now[p];
+      ring_port[p].commit_done := commit_now[p];
+      ring_port[p].finishing := commit_now[p];
+      ring_port[p].finishing_success := commit_success[p];
+    end;
+
+    -- commit, then claim. an iq commit sets its complete bit and releases its
+    -- claim together, a cycle after the commit
+    for p: port_t do
+      if old_ring[p].finishing_success then
+        i := position_of(old_ring[p].distance);
+        k := old_ring[p].fragment;
+        complete[i][k] := true;
+      elsif old_ring[p].finishing then
+        sram[position_of(old_ring[p].distance)][old_ring[p].fragment] := GARBAGE;
+      end;
+      if old_ring[p].finishing then
+        release_owner(p);
+      end;
+      if accept_now[p] then
+        assert !old_receiver[p].orphan "claim granted for a slot that has left the ring";
+        ring_port[p].owner_active := true;
+        ring_port[p].owner_revoked := false;
+      end;
+    end;
+
+    -- decision countdown
+    switch phase
+    case ARMED:
+      if fire then
+        phase := AGE_FAR;
+      end;
+    case AGE_FAR:
+      phase := AGE_NEAR;
+    case AGE_NEAR:
+      phase := AGE_MATCH;
+      decision_full := forall f: fragment_t do old_complete[1][f] end;
+    case AGE_MATCH:
+      if prepare then
+        phase := PREPARED;
+      else
+        phase := OFF;
+        undefine decision_full;
+      end;
+    case PREPARED:
+      phase := OFF;
+      undefine decision_full;
+    end;
+    if decision_due then
+      next_decided := true;
+    end;
+
+    -- timeline
+    changed_twice := changed_once;
+    changed_once := !valid | event_now
+                    | exists p: port_t do old_ring[p].finishing_success end;
+    event_hold := event_now;
+    slot_start := follows;
+    event_staged := arrived;
+    if arrived then
+      staged_event := event;
+    else
+      undefine staged_event;
+    end;
+
+    if !valid | timeline_start then
+      for j: position_t do
+        for f: fragment_t do
+          complete[j][f] := false;
+          sram[j][f] := GARBAGE;
+        end;
+      end;
+      for p: port_t do
+        if ring_port[p].owner_active then
+          ring_port[p].owner_revoked := true;
+        end;
+        if receiver[p].state != IDLE & receiver[p].state != DISCARD then
+          receiver[p].orphan := true;
+        end;
+      end;
+      next_decided := false;
+    end;
+
+    if !valid then
+      live := false;
+    elsif event_now then
+      live := true;
+      next_decided := false;
+      if fire then
+        phase := AGE_FAR;
+      else
+        phase := ARMED;
+      end;
+      undefine decision_full;
+      for p: port_t do
+        if receiver[p].state = CLAIM then
+          assert !receiver[p].passed_event "claim waited across two slot events";
+          receiver[p].passed_event := true;
+        end;
+      end;
+      if follows then
+        for f: fragment_t do
+          complete[0][f] := false;
+          if sram[0][f] = PAYLOAD then
+            sram[0][f] := STALE;
+          else
+            sram[0][f] := GARBAGE;
+          end;
+        end;
+        for p: port_t do
+          if old_ring[p].owner_active & ring_port[p].owner_active
+             & position_of(old_ring[p].distance) = 0 then
+            ring_port[p].owner_revoked := true;
+          end;
+          if !isundefined(receiver[p].distance) then
+            if position_of(receiver[p].distance) = 0 then
+              receiver[p].orphan := true;
+            end;
+          end;
+        end;
+        rotate(1);
+      else
+        rotate(shift);
+      end;
+    end;
+
+    -- the claim hold-offs matter only to a claim that can be served within
+    -- the next three cycles
+    if forall p: port_t do receiver[p].state != CLAIM & !ring_port[p].claim_pending end then
+      event_hold := false;
+      changed_once := false;
+      changed_twice := false;
+    end;
+
+    -- fragments that nobody holds and nobody will read again are reset, which
+    -- merges states that differ only there: those of slot n unless it is
+    -- played, and those of slot n+1 once it is decided and not played
+    if !(reader.active & (reader.distance = 0 | reader.distance = PREVIOUS & reader.pending)) then
+      forget(0);
+    end;
+    if next_decided & !reader.pending & !(reader.active & reader.distance = 1)
+       & !(decision_valid & decision_play) then
+      forget(1);
     end;
   end;
 end;
@@ -373,44 +708,52 @@ end;
 -- ownership
 invariant "one writer per fragment"
   forall p: port_t do forall q: port_t do
-    (p < q & holds_claim(p) & holds_claim(q))
-    -> !(position_of(port[p].distance) = position_of(port[q].distance)
-         & port[p].fragment = port[q].fragment)
+    (p < q & ring_port[p].owner_active & ring_port[q].owner_active)
+    -> !(position_of(ring_port[p].distance) = position_of(ring_port[q].distance)
+         & ring_port[p].fragment = ring_port[q].fragment)
   end end;
 
-invariant "in flight means a writer"
-  forall i: position_t do forall k: fragment_t do
-    ring[i].in_flight[k] =
-      exists p: port_t do
-        holds_claim(p) & position_of(port[p].distance) = i & port[p].fragment = k
-      end
-  end end;
+invariant "a claim is held exactly while its frame is written"
+  forall p: port_t do
+    ring_port[p].owner_active =
+      (receiver[p].state = CLAIM & ring_port[p].claim_accept
+       | receiver[p].state = ACCEPTED | receiver[p].state = COMMIT)
+  end;
+
+invariant "the request stage holds the fields of its request"
+  forall p: port_t do
+    (ring_port[p].claim_pending | ring_port[p].commit_pending | ring_port[p].owner_active)
+    -> (receiver[p].state != IDLE
+        & (receiver[p].state = DISCARD
+           | position_of(ring_port[p].distance) = position_of(receiver[p].distance)
+             & ring_port[p].fragment = receiver[p].fragment))
+  end;
 
 invariant "complete excludes in flight"
-  forall i: position_t do forall k: fragment_t do
-    !(ring[i].in_flight[k] & ring[i].complete[k])
-  end end;
+  forall p: port_t do
+    ring_port[p].owner_active
+    -> !complete[position_of(ring_port[p].distance)][ring_port[p].fragment]
+  end;
 
 -- data
 invariant "complete fragment holds its payload"
   forall i: position_t do forall k: fragment_t do
-    ring[i].complete[k] -> sram[i][k] = PAYLOAD
+    complete[i][k] -> sram[i][k] = PAYLOAD
   end end;
 
 -- order
 invariant "reader stays in its slot"
   reader.active ->
-    (timeline != STOPPED
-     & (reader.distance = 0 | timeline = AFTER_DECISION)
-     & (reader.pending -> reader.distance = 0 & timeline = AFTER_DECISION));
+    (live
+     & (reader.distance = 0 | reader.distance = 1 & next_decided
+        | reader.distance = PREVIOUS & slot_start)
+     & (reader.pending -> reader.distance = 0 & next_decided | reader.distance = PREVIOUS));
 
 invariant "nobody writes the entry being played"
   reader.active ->
     forall p: port_t do
-      holds_claim(p) -> position_of(port[p].distance) != reader.distance
+      ring_port[p].owner_active -> position_of(ring_port[p].distance) != position_of(reader.distance)
     end;
 
 -- no liveness property here: proving it expands every state again with the
--- whole input product and runs past the time limit. progress rests on "in
--- flight means a writer" (every blocked fragment has a frame that will end)
--- and on the slot-event assertion.
+-- whole input product and runs past the time limit

@@ -4,22 +4,24 @@ set -u
 here=$(cd "$(dirname "$0")" && pwd)
 scratch=${MODEL_SCRATCH:-/var/cache/quesnel-ru/murphi}
 limit=${MODEL_TIME_LIMIT:-300}
-threads=${MODEL_THREADS:-4}
+threads=${MODEL_THREADS:-3}
 models="ring_message ring_pipeline"
 
 # name, model, sed edit on a scratch copy
 plants='
-in-flight-check  ring_message   s/ \& !ring\[i\]\.in_flight\[k\] then/ then/
-reuse-revoke     ring_message   /receiver\[p\]\.revoked := true;/d
-reuse-in-flight  ring_message   s/^    ring\[i\]\.complete\[k\] := false;$/    ring[i].complete[k] := false; ring[i].in_flight[k] := false;/
-reader-cut-off   ring_message   s/if reader\.active \& reader\.distance = SLOT_COUNT - 1 then/if false then/
-flush-complete   ring_message   s/^    clear_entry(i);$/    ring[i].decided := false;/
-resume           ring_message   /^    rotate(shift);$/{n;d;}
-port0-bypass     ring_pipeline  s/ \& !(granted \& grant_position = i \& grant_fragment = k)//
-commit-clear     ring_pipeline  s/ \& !port\[p\]\.revoked \& !cleared\[i\] then/ \& !port[p].revoked then/
-flush-claim      ring_pipeline  s/if !stopped \& !flush \& d >= 1/if !stopped \& d >= 1/
-flush-decision   ring_pipeline  s/^    if event = EVENT_DECISION then$/    if event = EVENT_DECISION | event = EVENT_FLUSH_DECISION then/
-'
+in-flight-check     ring_message   s/ \& !ring\[i\]\.in_flight\[k\] then/ then/
+reuse-revoke        ring_message   /receiver\[p\]\.revoked := true;/d
+reuse-in-flight     ring_message   s/^    ring\[i\]\.complete\[k\] := false;$/    ring[i].complete[k] := false; ring[i].in_flight[k] := false;/
+reader-cut-off      ring_message   s/if reader\.active \& reader\.distance = SLOT_COUNT - 1 then/if false then/
+flush-complete      ring_message   s/^    clear_entry(i);$/    ring[i].decided := false;/
+resume              ring_message   /^    rotate(shift);$/{n;d;}
+port0-bypass        ring_pipeline  s/    if accept_now\[0\] \& accept_now\[1\] then/    if false then/
+commit-clear        ring_pipeline  s/commits_blocked := arrived | event_staged | phase = AGE_FAR/commits_blocked := phase = AGE_FAR/
+claim-bitmap-wait   ring_pipeline  s/ | changed_once | changed_twice;/ | changed_once;/
+reuse-revoke-cycle  ring_pipeline  s/\& position_of(old_ring\[p\]\.distance) = 0 then/\& false then/
+flush-decision      ring_pipeline  s/decision_due := phase = PREPARED \& valid \& !event_now;/decision_due := phase = PREPARED \& !event_now;/
+commit-served-mask  ring_pipeline  s/old_receiver\[p\]\.state = COMMIT \& !commit_now\[p\]$/old_receiver[p].state = COMMIT/
+commit-answer-mask  ring_pipeline  s/^ *\& !old_ring\[p\]\.commit_done;$/                                     ;/'
 
 for tool in rumur cc timeout; do
   command -v "$tool" >/dev/null 2>&1 || { echo "model: $tool not found" >&2; exit 2; }

@@ -111,21 +111,51 @@ module downlink_ring #(
   assign decision_prepare = live && timeline_valid && !next_decided && !event_now && age_match;
   assign decision_due = decision_prepared && timeline_valid && !event_now;
 
+  // request stage. every request and its fields are registered from the receivers, so that no path runs from
+  // one receiver through the ring into the other. a commit request stays up until the receiver has seen its
+  // registered answer, so it is masked in the cycle it is served and in the cycle after.
+  logic [1:0] claim_pending;
+  logic [1:0] commit_pending;
+  logic [1:0] request_control;
+  logic [1:0] request_good;
+  logic [1:0][14:0] request_slot;
+  logic [1:0][2:0] request_fragment;
+  logic [1:0] commit_now;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      claim_pending <= '0;
+      commit_pending <= '0;
+    end else begin
+      claim_pending <= claim_request;
+      commit_pending <= commit_request & ~commit_now & ~commit_done;
+    end
+
+  always_ff @(posedge clock)
+    for (int p = 0; p < 2; p++) begin
+      request_control[p] <= claim_control[p];
+      request_good[p] <= commit_good[p];
+      request_slot[p] <= claim_slot[15*p +: 15];
+      request_fragment[p] <= claim_fragment[3*p +: 3];
+    end
+
   // claim fields
   logic [1:0][3:0] claim_entry;
   logic [1:0][2:0] claim_index;
   logic same_fragment;
 
   for (genvar p = 0; p < 2; p++) begin : claim_port
-    assign claim_entry[p] = claim_slot[15*p +: 4];
-    assign claim_index[p] = claim_fragment[3*p +: 3];
+    assign claim_entry[p] = request_slot[p][3:0];
+    assign claim_index[p] = request_fragment[p];
   end
 
   assign same_fragment = claim_entry[0] == claim_entry[1] && claim_index[0] == claim_index[1];
 
-  // claim checks are registered ahead of the claim, so a request is served in its fourth cycle at the
-  // earliest. the bitmap is read over two cycles and a claim waits while a commit or clear changed it in
-  // those cycles. the other port's claim is followed from its next state, so it needs no wait.
+  // claim checks are registered ahead of the claim, so a request is served in its fourth pending cycle at the
+  // earliest. a claim request needs no mask like the commit's, because it falls two pending cycles after its
+  // answer, before it is old enough to be served again. the bitmap is read over two cycles and a claim waits
+  // while a commit or clear changed it in those cycles. the other port's claim is followed from its next
+  // state, so it needs no wait.
   logic [1:0][127:0] claim_mask;
   logic [1:0][7:0] complete_partial;
   logic [1:0] complete_busy;
@@ -150,7 +180,7 @@ module downlink_ring #(
     logic [14:0] distance;
     logic held;
 
-    assign distance = slot_distance(current_slot, claim_slot[15*p +: 15]);
+    assign distance = slot_distance(current_slot, request_slot[p]);
     assign held = owner_active[1-p] && (!finishing[1-p] || finishing_success[1-p]) || accept_now[1-p];
 
     always_ff @(posedge clock) begin
@@ -161,7 +191,7 @@ module downlink_ring #(
       claim_mask[p] <= 128'(1) << {claim_entry[p], claim_index[p]};
       for (int g = 0; g < 8; g++) complete_partial[p][g] <= |(complete[16*g +: 16] & claim_mask[p][16*g +: 16]);
       complete_busy[p] <= |complete_partial[p];
-      held_busy[p] <= held && !claim_control[1-p] && same_fragment;
+      held_busy[p] <= held && !request_control[1-p] && same_fragment;
     end
   end
 
@@ -176,19 +206,19 @@ module downlink_ring #(
 
     always_ff @(posedge clock or posedge reset)
       if (reset) request_age <= '0;
-      else if (!claim_request[p] || serve_claim[p]) request_age <= '0;
+      else if (!claim_pending[p] || serve_claim[p]) request_age <= '0;
       else if (request_age != 2'd3) request_age <= request_age + 1'b1;
 
-    assign serve_claim[p] = claim_request[p] && request_age == 2'd3 && (!claims_blocked || !timeline_valid);
+    assign serve_claim[p] = claim_pending[p] && request_age == 2'd3 && (!claims_blocked || !timeline_valid);
   end
 
   assign grant[0] = live && timeline_valid
-                    && (claim_control[0] ? window_control[0]
+                    && (request_control[0] ? window_control[0]
                         : window_iq[0] && !(window_next[0] && next_decided) && !complete_busy[0] && !held_busy[0]);
   assign grant[1] = live && timeline_valid
-                    && (claim_control[1] ? window_control[1]
+                    && (request_control[1] ? window_control[1]
                         : window_iq[1] && !(window_next[1] && next_decided) && !complete_busy[1] && !held_busy[1]
-                          && !(accept_now[0] && !claim_control[0] && same_fragment_held));
+                          && !(accept_now[0] && !request_control[0] && same_fragment_held));
 
   assign accept_now = serve_claim & grant;
   assign reject_now = serve_claim & ~grant;
@@ -202,8 +232,8 @@ module downlink_ring #(
     end else begin
       claim_accept <= accept_now;
       claim_reject <= reject_now;
-      claim_frame_drop <= reject_now & ~claim_control;
-      claim_control_drop <= reject_now & claim_control;
+      claim_frame_drop <= reject_now & ~request_control;
+      claim_control_drop <= reject_now & request_control;
     end
 
   assign revoke = owner_active & owner_revoked;
@@ -213,24 +243,29 @@ module downlink_ring #(
   logic commits_blocked;
 
   assign commits_blocked = event_arrived || event_staged || age_far || age_near || age_match || decision_prepared;
-  assign commit_done[0] = commit_request[0] && !commits_blocked;
-  assign commit_done[1] = commit_request[1] && !commits_blocked
-                          && !(commit_done[0] && claim_control[0] && claim_control[1]);
-  assign commit_success = commit_done & commit_good & ~owner_revoked & {2{live && timeline_valid}};
-  assign commit_drop = commit_done & ~commit_success;
+  assign commit_now[0] = commit_pending[0] && !commits_blocked;
+  assign commit_now[1] = commit_pending[1] && !commits_blocked
+                         && !(commit_now[0] && request_control[0] && request_control[1]);
+  assign commit_success = commit_now & request_good & ~owner_revoked & {2{live && timeline_valid}};
+  assign commit_drop = commit_now & ~commit_success;
 
-  // the table is written in the cycle after the commit
+  always_ff @(posedge clock or posedge reset)
+    if (reset) commit_done <= '0;
+    else commit_done <= commit_now;
+
+  // the table is written in the cycle after the commit. the configuration comes straight from the receiver,
+  // where it stays unchanged until the payload of its next frame
   logic table_port;
 
-  assign table_port = !(commit_request[0] && claim_control[0]);
+  assign table_port = !(commit_pending[0] && request_control[0]);
 
   always_ff @(posedge clock or posedge reset)
     if (reset) table_write <= 1'b0;
-    else table_write <= commit_success[0] && claim_control[0] || commit_success[1] && claim_control[1];
+    else table_write <= commit_success[0] && request_control[0] || commit_success[1] && request_control[1];
 
   always_ff @(posedge clock) begin
-    table_write_address <= table_port ? claim_slot[18:15] : claim_slot[3:0];
-    table_write_slot <= table_port ? claim_slot[29:15] : claim_slot[14:0];
+    table_write_address <= table_port ? request_slot[1][3:0] : request_slot[0][3:0];
+    table_write_slot <= table_port ? request_slot[1] : request_slot[0];
     table_write_config <= table_port ? commit_config[2*SLOT_CONFIG_BITS-1:SLOT_CONFIG_BITS]
                                      : commit_config[SLOT_CONFIG_BITS-1:0];
   end
@@ -299,8 +334,8 @@ module downlink_ring #(
       age_far <= event_now ? decision_target == 16'd4 : decision_countdown == 16'd4;
       age_near <= event_now ? decision_target == 16'd3 : decision_countdown == 16'd3;
       age_match <= event_now ? decision_target == 16'd2 : decision_countdown == 16'd2;
-      finishing <= commit_done & ~claim_control;
-      finishing_success <= commit_success & ~claim_control;
+      finishing <= commit_now & ~request_control;
+      finishing_success <= commit_success & ~request_control;
       decision_prepared <= decision_prepare;
       decision_valid <= 1'b0;
       slot_start <= 1'b0;
@@ -310,7 +345,7 @@ module downlink_ring #(
       // commit, then claim
       for (int p = 0; p < 2; p++) begin
         if (finishing_success[p]) complete[{claim_entry[p], claim_index[p]}] <= 1'b1;
-        if (finishing[p] || commit_done[p] && claim_control[p]) owner_active[p] <= 1'b0;
+        if (finishing[p] || commit_done[p] && request_control[p]) owner_active[p] <= 1'b0;
         if (accept_now[p]) begin
           owner_active[p] <= 1'b1;
           owner_revoked[p] <= 1'b0;
@@ -343,7 +378,7 @@ module downlink_ring #(
         end else begin
           for (int e = 0; e < 16; e++) if (reused_mask[e]) complete[8*e +: 8] <= '0;
           for (int p = 0; p < 2; p++)
-            if (owner_active[p] && !claim_control[p] && claim_entry[p] == reused_entry) owner_revoked[p] <= 1'b1;
+            if (owner_active[p] && !request_control[p] && claim_entry[p] == reused_entry) owner_revoked[p] <= 1'b1;
           slot_start <= 1'b1;
           slot_start_number <= event_number;
         end

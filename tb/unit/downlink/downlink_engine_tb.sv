@@ -756,6 +756,33 @@ module downlink_engine_tb;
     skip_fragment[reuse] = 2;
   endtask
 
+  // no claim or commit request is answered twice or while it is not raised
+  bit [1:0] claim_answered = '0;
+  bit [1:0] commit_answered = '0;
+  int claim_answers = 0;
+  int commit_answers = 0;
+
+  always @(posedge sys_clock)
+    if (!sys_reset)
+      for (int p = 0; p < 2; p++) begin
+        if (dut.claim_accept[p] || dut.claim_reject[p]) begin
+          if (!dut.claim_request[p] || claim_answered[p] || dut.claim_accept[p] && dut.claim_reject[p])
+            check(1'b0, $sformatf("port %0d: claim answered twice or without a request", p));
+          claim_answered[p] <= 1'b1;
+          claim_answers++;
+        end else if (!dut.claim_request[p]) begin
+          claim_answered[p] <= 1'b0;
+        end
+        if (dut.commit_done[p]) begin
+          if (!dut.commit_request[p] || commit_answered[p])
+            check(1'b0, $sformatf("port %0d: commit answered twice or without a request", p));
+          commit_answered[p] <= 1'b1;
+          commit_answers++;
+        end else if (!dut.commit_request[p]) begin
+          commit_answered[p] <= 1'b0;
+        end
+      end
+
   // flush sweeps, measured against a run without a flush
   int commit_cycle = 0;
   int claim_cycle = 0;
@@ -775,14 +802,21 @@ module downlink_engine_tb;
         if (dut.ring.serve_claim[p])
           $display("%0d claim port %0d slot %0d fragment %0d granted %0d", cycle, p, dut.claim_slot[15*p +: 15],
                    dut.claim_fragment[3*p +: 3], dut.ring.grant[p]);
-        if (dut.ring.commit_done[p])
+        if (dut.ring.commit_now[p])
           $display("%0d commit port %0d success %0d timeline %0d", cycle, p, dut.ring.commit_success[p], timeline_valid);
       end
 
+  int commit_at [2];
+  int serve_at [2];
+
   always @(posedge sys_clock) begin
-    if (dut.ring.commit_done[0]) commit_cycle <= cycle;
+    if (dut.ring.commit_now[0]) commit_cycle <= cycle;
     if (dut.ring.serve_claim[1]) claim_cycle <= cycle;
     if (dut.ring.decision_due) decision_cycle <= cycle;
+    for (int p = 0; p < 2; p++) begin
+      if (dut.ring.commit_now[p]) commit_at[p] <= cycle;
+      if (dut.ring.serve_claim[p]) serve_at[p] <= cycle;
+    end
   end
 
   int flush_cycle = -1;
@@ -893,6 +927,52 @@ module downlink_engine_tb;
     end
   endtask
 
+  // a copy on one port is claimed in the cycles around the commit of the copy on the other port. it must be
+  // refused in every cycle, while the first copy holds the fragment and once its complete bit is set. a claim
+  // due in the second or third cycle after the commit waits for the bitmap and is served in the fourth
+  task automatic claim_at_commit_sweep();
+    for (int first = 0; first < 2; first++) begin
+      int start;
+      int commit_delay;
+      int serve_delay;
+      int slot;
+      wait_event();
+      slot = (current_slot + 2) % SLOT_COUNT;
+      start = cycle;
+      enqueue(first, iq_frame(slot, 3, 1));
+      wait_ports_idle();
+      wait_cycles(50);
+      commit_delay = commit_at[first] - start;
+      start = cycle;
+      enqueue(1 - first, iq_frame(slot, 4, 1));
+      wait_ports_idle();
+      wait_cycles(50);
+      serve_delay = serve_at[1 - first] - start;
+      for (int k = 0; k < 8; k++) if (k != 3 && k != 4) enqueue(k % 2, iq_frame(slot, k, 1));
+      expect_slot(slot, 1, 0);
+      for (int offset = -2; offset <= 5; offset++) begin
+        int drops;
+        int served;
+        served = offset == 2 || offset == 3 ? 4 : offset;
+        wait_event();
+        slot = (current_slot + 2) % SLOT_COUNT;
+        drops = int'(frame_drops);
+        start = cycle;
+        enqueue(first, iq_frame(slot, 3, 1));
+        enqueue(1 - first, iq_frame(slot, 3, 2), 20 + commit_delay - serve_delay + offset);
+        wait_ports_idle();
+        wait_cycles(50);
+        check(serve_at[1 - first] - commit_at[first] == served && int'(frame_drops) - drops == 1,
+              $sformatf("copy on port %0d due %0d cycles after the commit on port %0d: served at %0d, drops %0d",
+                        1 - first, offset, first, serve_at[1 - first] - commit_at[first], int'(frame_drops) - drops));
+        expected_frame_drops += 1;
+        for (int k = 0; k < 8; k++) if (k != 3) enqueue(k % 2, iq_frame(slot, k, 1));
+        expect_slot(slot, 1, 0);
+      end
+    end
+    repeat (2) wait_event();
+  endtask
+
   task automatic decision_sweep();
     int start;
     int delay;
@@ -971,6 +1051,7 @@ module downlink_engine_tb;
     reuse_commit_sweep();
     header_sweep();
     decision_sweep();
+    claim_at_commit_sweep();
 
     // every expected marker on every antenna, counters as planned
     audit_markers();
@@ -981,6 +1062,8 @@ module downlink_engine_tb;
     check(incomplete_slots == 16'(expected_incomplete),
           $sformatf("incomplete slots %0d, expected %0d", incomplete_slots, expected_incomplete));
     check(fcs_errors == 16'(expected_fcs), $sformatf("fcs errors %0d, expected %0d", fcs_errors, expected_fcs));
+    check(claim_answers > 0 && commit_answers > 0, "no claim or commit answers seen");
+    $display("%0d claim and %0d commit answers checked", claim_answers, commit_answers);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -8,7 +8,37 @@ flow/ooc/downlink/run.sh OUT ANTENNAS SEED
 
 which runs `yosys -p "read_slang -G ANTENNAS=N --top downlink_engine ...; synth_ecp5 -nowidelut -top downlink_engine -json ..."` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed SEED --lpf flow/ooc/downlink/clocks.lpf --lpf-allow-unconstrained`. nextpnr 0.11.1 stops on unconstrained ports even with `--out-of-context`, which inserts no I/O cells (the utilisation shows 0 TRELLIS_IO), so the unit run needs `--lpf-allow-unconstrained`. The option is for this unit run only and does not belong in the full-chip flow. A missed clock ends nextpnr with `ERROR: Max frequency ... FAIL`, so a failing run cannot pass unnoticed. Synthesis and place and route take 42 s.
 
-## Result
+## Request stage in the claim step
+
+In the full design sys missed 125 MHz on the claim and commit step shared by both frame receivers and the ring (`runs/full-a-3.md`, `runs/release-314ce6a.md`). The commit answer was combinational, and the worst path ran from the ring's decision hold-off through the commit step and cells of both receivers into port 0's receiver:
+
+```
+posedge sys_clock -> posedge sys_clock: 9.64 ns, 21 steps, downlink.ring.decision_prepare -> downlink.port[0].receiver.end_good
+```
+
+The ring now registers each receiver's claim and commit requests with their fields, decides from those registers, and registers `commit_done` as it already registered the claim answers. The commit request is masked in the request stage in the cycle it is taken and in the cycle after. The Murphi pipeline model was changed first and checked (`runs/model-ring.md`). A claim is now served one cycle later and a commit is answered two cycles later than before.
+
+Out of context the unit was already well above 167 MHz, so these runs show that the change costs nothing here. They do not show the full-design path, which needs the whole chip placed around the engine. Both columns were made with `flow/ooc/downlink/run.sh` on the same tree, the first with `downlink_ring.sv` of 56123e8.
+
+| Variant | Seed | sys Fmax before | sys Fmax after | sys to conv max delay after | LUT4 before / after | FF before / after |
+|---|---|---|---|---|---|---|
+| A | 1 | 189.3 MHz | 192.0 MHz | 2.81 ns | 3,015 / 3,011 | 1,827 / 1,873 |
+| A | 2 | 198.0 MHz | 179.9 MHz | 2.85 ns | 3,015 / 3,011 | 1,827 / 1,873 |
+| B | 1 | 188.4 MHz | 190.0 MHz | 3.16 ns | 2,881 / 2,915 | 1,801 / 1,847 |
+| B | 2 | 190.7 MHz | 191.8 MHz | 3.09 ns | 2,881 / 2,915 | 1,801 / 1,847 |
+
+No multiplier or EBR is used, and the 38 DPR16X4 cells are unchanged. The worst sys path of A seed 1 stays inside port 1's receiver, from its buffer read pointer through the push and load enables into the SRAM write address:
+
+```
+Info: Max frequency for clock 'sys_clock': 192.01 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source port[1].receiver.buffer_read_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  5.21 Source port[1].receiver.next_address_TRELLIS_FF_Q_5.CE
+Info: 1.29 ns logic, 3.91 ns routing
+```
+
+A seed 2 (5.56 ns) has the same end point and starts at a ring register, which passes one ring LUT (the `revoke` output) into the receiver's load enable. Its one crossing runs from the ring into a receiver. In B both seeds end in the ring's window checks, which start at the registered request slot (5.26 and 5.21 ns). No worst path of the four runs reads both receivers.
+
+## Result at fd5279e
 
 | Variant | Seed | sys Fmax | sys to conv max delay | LUT4 | FF | LUT RAM (DPR16X4) | EBR | Multipliers |
 |---|---|---|---|---|---|---|---|---|
@@ -51,4 +81,6 @@ Placement with the static placer varies by about 10% between seeds. Before the p
 
 ## Not checked
 
-nextpnr reports no hold figures for this run. The unit was placed alone, so routing to the MACs, the SRAM controller and the FIFOs is not in these figures. The table read crosses into conv without synchronizers, and only its routed delay is reported here. Its safety rests on the window argument in the Downlink engine chapter.
+Variant A as a whole was placed once on seed 3 with `flow/synth.sh` and `flow/pnr.sh`, on the tree of commit 9add62d with and without the new `downlink_ring.sv`. The placement estimates for sys were 100.87 MHz without the request stage and 112.96 MHz with it (conv 92.75 and 88.10 MHz). Neither run finished routing within 45 minutes. Router2 was at 202 to 269 overused wires after iteration 197 without the request stage, and at 9,603 after iteration 8 with it. So there is no routed figure and no worst path of the whole design with the request stage, and the sys target of the full design stays open.
+
+nextpnr reports no hold figures for the unit runs. The unit was placed alone, so routing to the MACs, the SRAM controller and the FIFOs is not in these figures. The table read crosses into conv without synchronizers, and only its routed delay is reported here. Its safety rests on the window argument in the Downlink engine chapter.
