@@ -1,42 +1,106 @@
 Floorplan
 =========
 
-The die has 126 columns and 95 rows in nextpnr's grid. Multipliers lie in rows 10, 34 and 58 (52 each) and EBRs in rows 22, 46, 70 and 82 (52 each). Logic sites fill rows 2 to 93 apart from those rows, 984 LUTs per row. The regions below are given as rectangles of (column, row) corners in ``flow/floorplan_regions.py``, which both the placement constraints (``flow/floorplan.py``, run by nextpnr before placement) and the budget check (``flow/check_floorplan.py``) read.
+The die has 126 columns and 95 rows in nextpnr's grid. Logic tiles fill columns 2 to 124 of rows 2 to 93, with 8 LUTs and 8 flip-flops each, except in rows 10, 34 and 58, which hold the multipliers (52 each), and rows 22, 46, 70 and 82, which hold the EBRs (52 each). Both images use one shell floorplan. The converter I/O, the MACs, the slot buffers and packet engine, the SRAM controller, the timer and the register file are constrained to the same regions in A and B, and only the contents of the DSP region change.
 
-====== ============================================================ =================================================
-Region Rectangles                                                   Contents
-====== ============================================================ =================================================
-top    (10,2)-(124,9), (10,11)-(30,22), (87,11)-(122,22)            MACs, the MAC ends of the frame streams, timer,
-                                                                    registers, MDIO
-left   (2,2)-(9,22), (2,23)-(3,45)                                  ADC gearing and training, beside bank 7
-right  (117,70)-(124,92), (123,47)-(124,69)                         DAC crossing and gearing, beside bank 3
-dsp    (4,23)-(122,69), (31,10)-(86,22)                             RX and TX chains, prefetch FIFOs
-bottom (2,70)-(116,94), (2,46)-(3,69)                               slot buffers and crossbar (EBR rows 70 and 82),
-                                                                    uplink framers, downlink engine, SRAM controller
-====== ============================================================ =================================================
+The regions are rectangles of (column, row) corners in ``flow/floorplan_regions.py``, together with the rules that give each cell its region. The placement constraints (``flow/floorplan.py``, run by nextpnr before placement in every run of ``flow/pnr.sh`` unless ``FLOORPLAN=0``), the budget check (``flow/check_floorplan.py``), the placement check (``flow/check_placement.py``) and the placement picture (``flow/placement_picture.py``) all read that file.
 
-The uplink frame stream stages are left free, so that the placer spreads them between the slot buffers and the MACs. Flip-flops are left free as well, because the packer clusters each with its logic cell and a region on a cluster member that differs from the root's makes the cluster unplaceable. Carry chains take the region of the logic that drives their operands. I/O cells, PLLs, edge clock buffers and dividers are fixed by the pin plan.
+Regions
+-------
 
-Both variants use the same regions. Only the contents of the DSP region change.
+======= ====================================================== =====================================================
+Region  Rectangles                                             Contents
+======= ====================================================== =====================================================
+top     (8,2)-(124,23), EBR sites (4,22) and (6,22)            MACs and their FIFOs, crossbar, scheduler, framers,
+                                                               slot buffer banks of the first half of the antennas,
+                                                               uplink configuration copy and slot event
+slots   (2,44)-(120,48)                                        slot buffer banks of the other antennas, with their
+                                                               write port copies, read selects and group registers
+control (99,24)-(124,43)                                       register file, SPI target, MDIO, the ctl sides of the
+                                                               clock crossings
+timer   (57,24)-(74,43)                                        slot timer, the conv sides of the clock crossings
+left    (2,2)-(7,21), (2,23)-(7,43)                            ADC gearing and training, beside bank 7
+right   (121,44)-(124,93)                                      DAC crossing and gearing, beside bank 3
+bottom  (8,82)-(120,93), (2,49)-(7,93)                         frame receivers, ring, reader and its prefetch
+                                                               registers, look-ahead table, SRAM controller,
+                                                               downlink configuration copy and slot event
+dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(98,43)       RX and TX chains, prefetch FIFOs and their registers
+======= ====================================================== =====================================================
+
+The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. A read request passes the groups of 8 banks one per cycle, and each group adds its registered word to a read chain, so only a request and one word run between neighbouring groups. The chain goes down to row 46 once, between groups 3 and 4, and comes back to the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. The TX chains sit on the right of the DSP region towards the DAC strip.
+
+The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, selects and group registers of its banks in the 4 logic rows beside row 46. A group of 8 banks goes to the row of most of its banks (group 3 holds banks 24 to 31, six of them in row 22).
+
+The register file runs on the 50 MHz ctl clock and reaches every other unit through synchronized crossings, so its region sits at the right edge beside bank 2, which carries the SPI, 1PPS, reset and oscillator pins, at under 50% of its flip-flop sites, away from the traffic between the chains and the shell. The timer drives per-chain copies of its boundaries and settings in every chain, so it sits in the middle of the DSP region above the slot band. Counting each of its connections by the distance between region centres, this position comes to about 97,000 tile-connections in A, against 114,000 in the middle of the bottom band and 135,000 to 161,000 at the edges.
+
+Inside the DSP region each chain side gets a stripe of whole columns, the RX sides from the left and the TX sides after them. A stripe spans both parts of the DSP region, above and below the slot band, and only its lower part holds EBRs (row 70). Seven tenths of the cut follow the logic tiles, shared 4:3 between an RX and a TX side because an RX side holds more flip-flops, and three tenths follow the multipliers, shared evenly, because the columns near the middle of the die have none. An even split of the multipliers alone left one TX stripe of A at 76% of its flip-flop sites, where a prefetch register on the sys clock found no tile to legalise into (``runs/floorplan-2.md``). The stripes depend on the variant and are not part of the shell. ``CHAIN_STRIPES=0`` constrains the chains to the DSP region as a whole.
+
+========= ================================================ ================================================
+Variant   RX stripes (columns)                             TX stripes (columns)
+========= ================================================ ================================================
+A         8-20, 21-33, 34-46, 47-62                        63-78, 79-89, 90-101, 102-120
+B         8-33, 34-62                                      63-89, 90-120
+========= ================================================ ================================================
+
+I/O cells, PLLs, edge clock buffers and dividers are placed by the pin plan.
+
+Cell rules
+----------
+
+Most cells take the region of their unit by name. The others follow the cells they connect to:
+
+- The conv side of a crossing goes to the timer and the ctl side to the control region. A sys side goes, as a whole, beside the cells it serves, by the loads of a destination side and the drivers of a source side.
+- A register named after a reset copy's ``reset_in`` is the register of the reset's source (Yosys named it after one of its loads), and goes where most of its loads are. So does a flip-flop whose every connection lies in another region, and a logic cell whose every load does, because Yosys often names a logic cell after a register two stages on (for example timer logic named after a chain's boundary register).
+- The registers of ``qru_top`` that belong to no unit (the received-stream stages, the slot counters, the boundary fan-out) go where most of their loads are.
+- A slot buffer write port goes with its antenna's banks, and a group with its selects and merge logic to the row of most of its banks. The read request stages and the links of the read chain are recognized by the names of their output nets, which Yosys keeps, and go with their group.
+
+A cell goes by the cells placed by their own unit when it has such neighbours, and otherwise by neighbours that were placed by these rules. In A at commit 82416a4, 51,068 cells of the netlist are placed by their unit, 2,366 by their loads and 204 by their drivers, and none is left free. Synthesis keeps the hierarchy since that commit, so a cell inside a unit carries its instance path, and only the cells of ``qru_top`` itself have names taken from a net.
 
 Budget
 ------
 
-The check counts each region's LUT, flip-flop, EBR and multiplier sites from the chip database (through nextpnr) against the cells of the units assigned to it, either from the unit estimates or from a synthesized netlist. The DSP region must hold the larger variant with the later gain change (a tenth) and 15% spare, and the shell regions 15% spare.
+``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe. The unit estimates of the specification are printed beside the netlist figures.
 
-=========== ====== ====== ====== ======== ===================================================
-Region      LUTs   FFs    EBRs   Multipl. Need of variant A (netlist of commit 4fd9c9b)
-=========== ====== ====== ====== ======== ===================================================
-top         12,376 12,376 25     0        1,873 LUTs, 1,863 FFs, 2 EBRs
-left        1,568  1,568  3      4        1,104 LUTs, 697 FFs
-right       1,696  1,696  4      0        202 LUTs, 245 FFs
-dsp         46,816 46,816 76     128      17,342 LUTs, 25,218 FFs, 25 EBRs, 40 multipliers
-bottom      20,592 20,592 100    0        7,397 LUTs, 5,471 FFs, 69 EBRs
-=========== ====== ====== ====== ======== ===================================================
+The figures below are from the netlists of commit 82416a4. Each entry is the need with growth and spare against the sites of the region, and the last column is the share of flip-flop sites used.
 
-With the unit estimates the check fails in the converter strips: the estimate of 2,500 LUTs for the converter I/O does not fit the strips beside banks 7 and 3, while the synthesized converter I/O (1,104 and 202 LUT sites with spare) does. With the plan from before the review the check fails as it must (top band EBRs 83 needed against 52, DSP multipliers 126 against 104).
+======= =============== =============== ====== ====== ===== =============== =============== ====== ====== =====
+Region  LUTs A          FFs A           EBRs A Mult A Use A LUTs B          FFs B           EBRs B Mult B Use B
+======= =============== =============== ====== ====== ===== =============== =============== ====== ====== =====
+top     4,270 / 18,720  5,769 / 18,720  37/52  0/50   31%   4,119 / 18,720  5,440 / 18,720  37/52  0/50   29%
+slots   1,037 / 3,808   2,227 / 3,808   35/52  0/0    58%   1,038 / 3,808   2,261 / 3,808   35/52  0/0    59%
+control 957 / 3,952     1,716 / 3,952   0/0    0/10   43%   938 / 3,952     1,565 / 3,952   0/0    0/10   40%
+timer   576 / 2,736     943 / 2,736     0/0    0/8    34%   586 / 2,736     868 / 2,736     0/0    0/8    32%
+left    1,173 / 1,872   735 / 1,872     0/0    0/4    39%   625 / 1,872     387 / 1,872     0/0    0/4    21%
+right   365 / 1,472     378 / 1,472     0/0    0/0    26%   255 / 1,472     249 / 1,472     0/0    0/0    17%
+bottom  3,456 / 11,960  3,162 / 11,960  0/54   0/2    26%   3,449 / 11,960  3,151 / 11,960  0/54   0/2    26%
+dsp     18,234 / 39,120 26,581 / 39,120 26/50  41/82  68%   9,012 / 39,120  12,926 / 39,120 13/50  26/82  33%
+======= =============== =============== ====== ====== ===== =============== =============== ====== ====== =====
+
+Every stripe holds its chain side. The fullest are the RX stripes of A (3,650 flip-flop sites against 5,200, 70%), and the first TX stripe of A has 7 multiplier sites for the 6 its side needs. The slot band is the fullest shell region, at 58% of its flip-flop sites in 4 logic rows, and the heap placer's strict legaliser gives up on a flip-flop there after its default 10,000 attempts, so the floorplanned flow runs it without that limit (``runs/floorplan-2.md``).
+
+The DSP region cannot hold the chains of the unit estimates. These give 100 multipliers for A and 92 for B, 127 and 117 with the gain change and the spare (100 x 1.10 x 1.15 = 126.5), against 82 multiplier sites in the DSP region, and 41,492 LUT sites for A against 39,120. The 127 multipliers are 81% of the 156 on the die, so no DSP region that leaves multiplier row 10 to the top band can hold them, and the top band needs row 22 for the slot buffer. The synthesized chains use 32 multipliers in A and 20 in B, because they time-share each multiplier between taps, and the region holds chains of up to 64 multipliers (82 / 1.265). The estimates also do not fit the top band's EBRs (56 against 52), the timer's and the control region's tables (no EBR sites) and the ADC strip (1,955 LUT sites against 1,872).
+
+With ``--before-review`` the check judges the plan from before the design review, with the slot buffers, the packet engine and the timer in the top band, on its own unit estimates. It must fail, and it does: the top band needs 83 EBRs against 52, the ADC strip 2,875 LUT sites against 352 and the DSP region 127 multipliers against 104. The plan that the review of the floorplan rejected, with 72 EBR sites for the top region in rows 22 and 46, fails the EBR row limit (62 EBRs against 46).
+
+Clusters
+--------
+
+The packer of nextpnr 0.11.1 ties cells together in clusters that are placed as one: a flip-flop with the logic cell that drives its DI input, the logic cells of a carry chain, the two to eight logic cells of a LUT5 to LUT7, and the cells of a distributed RAM. Every member of a cluster must lie in the same region, or the cluster cannot be placed (``runs/floorplan-a.md``). The Python API does not show the clusters, so ``flow/floorplan.py`` rebuilds them from the connections that only a cluster uses: DI from F, FCI from FCO, F1 from F, FXA and FXB from OFX, the write port of a RAM, and the name of a RAM's blocking cells. Variant A has 9,245 clusters with 32,781 cells.
+
+Every member of a cluster then gets one region. Yosys names a logic cell after one of its nets, which often belongs to a neighbouring unit, while a flip-flop keeps its register's name. A cluster with flip-flops therefore goes where its flip-flops go. One without flip-flops takes the region of its root (the head of a carry chain, the first cell of a RAM, otherwise the logic cell with the most cluster inputs), and a root that the packer made (a carry feed-in) takes the region that most of the other members have. In A this moves 21 logic cells and no flip-flop.
+
+Placement check
+---------------
+
+``flow/dump_placement.py`` writes every placed cell with its location, the region that ``flow/floorplan.py`` gave it and the rule that chose it, and ``flow/floorplan.py`` writes the regions in force to ``regions.json`` beside it. ``flow/check_placement.py`` fails unless:
+
+- the shell regions do not depend on the number of antennas, every stripe lies inside the DSP region, and no two regions overlap;
+- every run given has a ``regions.json`` whose shell regions are those of ``flow/floorplan_regions.py``, and all runs given used the same ones;
+- every cell lies in the region it was given, every flip-flop, RAM and multiplier given a region by its name has its unit's region, and none of them was left without one.
+
+The cells given a region by the other rules are counted in its output.
 
 Results
 -------
 
-Placement with the regions gives about twice the wire length of an unconstrained placement of the same netlist (heap placer, 430,000 against 220,000), because every connection between the top band and the DSP region crosses the die. The run records under ``runs/`` give the achieved frequencies with and without the regions.
+With the regions, both seeds of both variants at commit 82416a4 legalised, annealed and routed, hold passed, all 49 crossings passed and every cell lay in its region (``runs/floorplan-2.md``, round 4). The wire length after placement was 31 to 38% above an unconstrained placement of the same netlist in A, and 49 to 59% in B. conv reached 132.49 and 139.86 MHz in B and 81.91 and 116.95 MHz in A. sys reached 63.39 to 108.93 MHz and is not met in any run. The last congestion to clear lies where the control region, the top band and the upper TX stripes meet.

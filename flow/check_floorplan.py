@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Count each region's sites from the chip database and compare them with the units placed in it.
+"""Check that every region of the floorplan holds its cells with their growth and spare.
 
-usage: check_floorplan.py [--before-review] [--netlist VARIANT=qru.json ...]
-Without a netlist the unit estimates are used.
+usage: check_floorplan.py [--before-review] [--netlist VARIANT=qru.json ...] [--sites device-sites.json]
 """
 import argparse
 import collections
 import json
+import math
 import os
 import subprocess
 import sys
@@ -14,90 +14,190 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import floorplan_regions as plan
 
-KINDS = ("TRELLIS_COMB", "DP16KD", "MULT18X18D")
+KINDS = ("LUT", "FF", "EBR", "MULT")
+SITES = {"TRELLIS_COMB": "LUT", "DP16KD": "EBR", "MULT18X18D": "MULT"}
+
+# sites per netlist cell: a carry cell fills two LUT sites, and a 16x4 distributed RAM four LUT sites
+# plus the two of its write slice
+WEIGHTS = {"LUT4": ("LUT", 1), "CCU2C": ("LUT", 2), "TRELLIS_DPR16X4": ("LUT", 6), "DP16KD": ("EBR", 1),
+           "PDPW16KD": ("EBR", 1), "MULT18X18D": ("MULT", 1), "TRELLIS_FF": ("FF", 1)}
+CLOCK_PORTS = {"CLK", "WCK", "CLKA", "CLKB", "CLKW", "CLKR"}
 
 
 def load_sites(path):
     if not os.path.isfile(path):
-        os.makedirs(os.path.dirname(path), exist_ok=True)
+        os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
         environment = dict(os.environ, BELS_OUT=path)
         result = subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--run",
-                                 os.path.join(os.path.dirname(__file__), "dump_bels.py")],
+                                 os.path.join(os.path.dirname(os.path.abspath(__file__)), "dump_bels.py")],
                                 env=environment, capture_output=True, text=True)
         if result.returncode != 0 or not os.path.isfile(path):
             sys.exit("check_floorplan.py: nextpnr could not list the device sites\n" + result.stderr[-2000:])
     return json.load(open(path))
 
 
-def capacity(regions, sites):
-    counts = {name: collections.Counter() for name in regions}
+def capacity(rectangles, sites):
+    counts = collections.Counter()
     for kind, x, y in sites:
-        for name, rectangles in regions.items():
-            if plan.contains(rectangles, x, y):
-                counts[name][kind] += 1
-                break
+        if plan.contains(rectangles, x, y):
+            counts[SITES[kind]] += 1
+    # every logic tile holds as many flip-flops as LUTs
+    counts["FF"] = counts["LUT"]
     return counts
 
 
-def netlist_demand(path):
-    netlist = json.load(open(path))
+def read_netlist(path):
+    try:
+        netlist = json.load(open(path))
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_floorplan.py: cannot read netlist {path}: {error}")
     modules = [m for m in netlist["modules"].values() if m.get("attributes", {}).get("top")]
     if len(modules) != 1:
         sys.exit(f"check_floorplan.py: {path} has no single top module")
-    # logic sites per cell: a carry cell and a distributed RAM cell each fill two LUT sites
-    weights = {"LUT4": (0, 1), "CCU2C": (0, 2), "TRELLIS_DPR16X4": (0, 2), "DP16KD": (1, 1), "PDPW16KD": (1, 1), "MULT18X18D": (2, 1),
-               "TRELLIS_FF": (3, 1)}
-    demand = {name: [0, 0, 0, 0] for name in plan.REGIONS}
-    unassigned = [0, 0, 0, 0]
-    for name, cell in modules[0]["cells"].items():
-        if cell["type"] not in weights:
+    module = modules[0]
+    names = collections.defaultdict(list)
+    for name, net in module["netnames"].items():
+        for index, bit in enumerate(net["bits"]):
+            names[bit].append(f"{name}[{index}]" if len(net["bits"]) > 1 else name)
+    clocks = set()
+    drivers, users = {}, collections.defaultdict(list)
+    for name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if not isinstance(bit, int):
+                    continue
+                if port in CLOCK_PORTS:
+                    clocks.add(bit)
+                elif directions.get(port) == "output":
+                    drivers[bit] = name
+                else:
+                    users[bit].append(name)
+    cells = {}
+    for name, cell in module["cells"].items():
+        directions = cell.get("port_directions", {})
+        loads, inputs, outputs = [], [], []
+        for port, bits in cell["connections"].items():
+            for bit in bits:
+                if not isinstance(bit, int) or bit in clocks:
+                    continue
+                if directions.get(port) == "output":
+                    loads += users[bit]
+                    outputs += names[bit]
+                elif bit in drivers:
+                    inputs.append(drivers[bit])
+        cells[name] = (cell["type"], loads, inputs, outputs)
+    return cells
+
+
+def demand(cells, regions, units):
+    antennas = len({name[:name.index("]")] for name in cells if name.startswith("chain[")})
+    stripes = plan.chain_stripes(antennas) if antennas and units is plan.UNITS else {}
+    assigned = plan.assign(cells, antennas, units, stripes)
+    needs = collections.defaultdict(collections.Counter)
+    rules = collections.Counter()
+    for name, (kind, _, _, _) in cells.items():
+        if kind not in WEIGHTS:
             continue
-        kind, weight = weights[cell["type"]]
-        region = plan.unit_region(name)
-        target = demand[region] if region else unassigned
-        target[kind] += weight
-    return {name: tuple(values) for name, values in demand.items()}, tuple(unassigned)
+        region, rule = assigned[name]
+        kind_of_site, weight = WEIGHTS[kind]
+        if region in stripes:
+            needs[region][kind_of_site] += weight
+            region = "dsp"
+        needs[region if region in regions else None][kind_of_site] += weight
+        rules[rule] += 1
+    return needs, stripes, rules
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before-review", action="store_true")
-    parser.add_argument("--netlist", action="append", default=[])
+    parser.add_argument("--netlist", action="append", default=[], help="VARIANT=qru.json, by default both "
+                        "variants under build/ (with --before-review, its unit estimates instead)")
     parser.add_argument("--sites", default="build/device-sites.json")
     arguments = parser.parse_args()
 
-    regions = plan.REGIONS_BEFORE_REVIEW if arguments.before_review else plan.REGIONS
-    estimates = plan.ESTIMATES_BEFORE_REVIEW if arguments.before_review else plan.ESTIMATES
-    counts = capacity(regions, load_sites(arguments.sites))
-
-    demands = {}
-    if arguments.netlist:
-        for item in arguments.netlist:
-            variant, path = item.split("=", 1)
-            demands[variant], unassigned = netlist_demand(path)
-            print(f"variant {variant}: cells outside every region: {unassigned[0]} LUTs, "
-                  f"{unassigned[1]} EBRs, {unassigned[2]} multipliers, {unassigned[3]} flip-flops")
-            flops = {name: values[3] for name, values in demands[variant].items()}
-            print(f"variant {variant}: flip-flops per region {flops}")
+    if arguments.before_review:
+        regions, units, estimates = plan.REGIONS_BEFORE_REVIEW, plan.UNITS_BEFORE_REVIEW, plan.ESTIMATES_BEFORE_REVIEW
     else:
-        demands = estimates
+        regions, units, estimates = plan.REGIONS, plan.UNITS, plan.ESTIMATES
+    sites = load_sites(arguments.sites)
+    have = {name: capacity(rectangles, sites) for name, rectangles in regions.items()}
+    failed = []
 
-    failed = False
-    print(f"{'variant':8s}{'region':8s}{'LUTs need/have':>20s}{'EBRs need/have':>18s}{'mults need/have':>18s}"
-          f"{'FFs need/have':>20s}")
-    for variant, demand in demands.items():
+    # the grid constants of the plan must be those of the device
+    columns = sorted({x for kind, x, y in sites if kind == "MULT18X18D"})
+    rows = sorted({y for kind, x, y in sites if kind == "MULT18X18D"})
+    if tuple(columns) != plan.MULTIPLIER_COLUMNS or tuple(rows) != plan.MULTIPLIER_ROWS:
+        failed.append("the multiplier columns or rows of flow/floorplan_regions.py are not the device's")
+    for kind, x, y in sites:
+        if plan.contains([(2, plan.FIRST_ROW, 124, plan.LAST_ROW)], x, y) and (kind == "TRELLIS_COMB") == (y in plan.HARD_ROWS):
+            failed.append(f"a {kind} site at ({x}, {y}) does not match the hard rows of flow/floorplan_regions.py")
+            break
+    for kind, x, y in sites:
+        inside = [name for name, rectangles in regions.items() if plan.contains(rectangles, x, y)]
+        if len(inside) > 1:
+            failed.append(f"regions {' and '.join(inside)} share the site at ({x}, {y})")
+            break
+
+    netlists = arguments.netlist
+    if not netlists and not arguments.before_review:
+        netlists = ["A=build/A/synth/qru.json", "B=build/B/synth/qru.json"]
+    judged = {}
+    for item in netlists:
+        if "=" not in item:
+            sys.exit(f"check_floorplan.py: --netlist takes VARIANT=path, not {item}")
+        variant, path = item.split("=", 1)
+        judged[variant] = demand(read_netlist(path), regions, units)
+
+    header = f"{'':18s}" + "".join(f"{kind + ' need/have':>18s}" for kind in KINDS) + f"{'FF use':>9s}"
+    for variant, (needs, stripes, rules) in judged.items():
+        print(f"variant {variant}, synthesized netlist, with growth and spare")
+        print(header)
+        for name, rectangles in list(regions.items()) + list(stripes.items()):
+            sites_here = have[name] if name in have else capacity(rectangles, sites)
+            growth = plan.GROWTH.get("dsp" if name in stripes else name, 1.0)
+            needed = {kind: math.ceil(needs[name][kind] * growth * plan.SPARE - 1e-9) for kind in KINDS}
+            short = [kind for kind in KINDS if needed[kind] > sites_here[kind]]
+            # EBR rows are kept below full for the routing beside them
+            row_limit = math.floor(plan.EBR_ROW_SHARE * sites_here["EBR"])
+            crowded = name not in stripes and math.ceil(needs[name]["EBR"] * growth - 1e-9) > row_limit
+            use = f"{needed['FF'] / sites_here['FF']:.0%}" if sites_here["FF"] else "-"
+            label = f"  {name}" if name in stripes else name
+            marks = {kind: "!" if kind in short or (kind == "EBR" and crowded) else " " for kind in KINDS}
+            print(f"{label:18s}" + "".join(f"{needed[kind]:>10d}/{sites_here[kind]:<7d}{marks[kind]}"
+                                            for kind in KINDS) + f"{use:>9s}")
+            failed += [f"variant {variant}: {name} is short of {kind}" for kind in short]
+            if crowded:
+                failed.append(f"variant {variant}: {name} needs more EBRs than {plan.EBR_ROW_SHARE:.0%} of its "
+                              f"sites ({row_limit})")
+        free = needs[None]
+        print(f"cells by rule: {dict(sorted(rules.items()))}")
+        print(f"cells outside every region: {free['LUT']} LUT sites, {free['FF']} flip-flops, "
+              f"{free['EBR']} EBRs, {free['MULT']} multipliers")
+        print()
+
+    for variant, figures in estimates.items():
+        print(f"variant {variant}, unit estimates, with growth and spare" + ("" if judged else " (judged)"))
+        print(f"{'':18s}" + "".join(f"{kind + ' need/have':>18s}" for kind in ("LUT", "EBR", "MULT")))
         for name in regions:
-            growth = plan.GROWTH.get(name, plan.SPARE)
-            need = [round(value * growth) for value in demand[name]]
-            have = [counts[name][kind] for kind in KINDS] + [counts[name]["TRELLIS_COMB"]]
-            if len(need) < 4:
-                need.append(0)
-            short = [n > h for n, h in zip(need, have)]
-            failed |= any(short)
-            marks = ["!" if s else " " for s in short]
-            print(f"{variant:8s}{name:8s}{need[0]:>11d}/{have[0]:<7d}{marks[0]}{need[1]:>9d}/{have[1]:<6d}{marks[1]}"
-                  f"{need[2]:>9d}/{have[2]:<6d}{marks[2]}{need[3]:>11d}/{have[3]:<7d}{marks[3]}")
-    print("floorplan budget:", "SHORT (marked !)" if failed else "fits")
+            luts, ebrs, multipliers = figures.get(name, (0, 0, 0))
+            growth = plan.GROWTH.get(name, 1.0) * plan.SPARE
+            needed = {"LUT": luts, "EBR": ebrs, "MULT": multipliers}
+            cells = ""
+            for kind in ("LUT", "EBR", "MULT"):
+                value = math.ceil(needed[kind] * growth - 1e-9)
+                short = value > have[name][kind]
+                cells += f"{value:>10d}/{have[name][kind]:<7d}{'!' if short else ' '}"
+                if short and not judged:
+                    failed.append(f"estimate {variant}: region {name} is short of {kind}")
+            print(f"{name:18s}{cells}")
+        print()
+
+    for reason in failed:
+        print("SHORT:", reason)
+    print("floorplan budget:", "SHORT" if failed else "fits",
+          "(synthesized netlists " + ", ".join(judged) + ")" if judged else "(unit estimates)")
     return 1 if failed else 0
 
 

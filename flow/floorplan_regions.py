@@ -1,15 +1,86 @@
-"""Shell and DSP regions of the die, in nextpnr grid coordinates (x = column, y = row)."""
+import collections
+import re
 
-# rectangles are (x0, y0, x1, y1), inclusive
-REGIONS = {
-    "top": [(10, 2, 124, 9), (10, 11, 30, 22), (87, 11, 122, 22)],
-    "left": [(2, 2, 9, 22), (2, 23, 3, 45)],
-    "right": [(117, 70, 124, 92), (123, 47, 124, 69)],
-    "dsp": [(4, 23, 122, 69), (31, 10, 86, 22)],
-    "bottom": [(2, 70, 116, 94), (2, 46, 3, 69)],
+# rectangles are (x0, y0, x1, y1) in nextpnr's grid (x column, y row), inclusive
+
+# shell regions, the same in both variants. The slot buffer holds every EBR site of rows 22 (top) and
+# 46 (slots), half of the antennas' banks in each, so that neither row is more than 65% full.
+SHELL = {
+    "top": [(8, 2, 124, 23), (2, 22, 7, 22)],
+    "slots": [(2, 44, 120, 48)],
+    "control": [(99, 24, 124, 43)],
+    "timer": [(57, 24, 74, 43)],
+    "left": [(2, 2, 7, 21), (2, 23, 7, 43)],
+    "right": [(121, 44, 124, 93)],
+    "bottom": [(8, 82, 120, 93), (2, 49, 7, 93)],
 }
 
-# the plan before review: slot buffers in the top band (finding R6)
+# the chains take what the shell leaves, on both sides of the slot band
+DSP = [(8, 49, 120, 81), (8, 24, 56, 43), (75, 24, 98, 43)]
+
+REGIONS = dict(SHELL, dsp=DSP)
+
+# cell name prefixes of the flattened netlist, first match wins
+UNITS = [
+    ("adc.", "left"),
+    ("adc_reset_copy.", "left"),
+    ("dac.", "right"),
+    ("chain[", "dsp"),
+    ("uplink.", "top"),
+    ("uplink_configuration.", "top"),
+    ("uplink_conv_reset_copy.", "top"),
+    ("uplink_sys_reset_copy.", "top"),
+    ("uplink_event_", "top"),
+    ("port0.", "top"),
+    ("port1.", "top"),
+    ("port0_reset_copy.", "top"),
+    ("port1_reset_copy.", "top"),
+    ("downlink.", "bottom"),
+    ("downlink_configuration.", "bottom"),
+    ("downlink_prefetch_output.", "bottom"),
+    ("downlink_prefetch_level.", "bottom"),
+    ("downlink_conv_reset_copy.", "bottom"),
+    ("downlink_sys_reset_copy.", "bottom"),
+    ("downlink_event_", "bottom"),
+    ("memory.", "bottom"),
+    ("memory_reset_copy.", "bottom"),
+    ("timer.", "timer"),
+    ("timer_reset_copy.", "timer"),
+    ("registers.", "control"),
+    ("management.", "control"),
+    ("conv_running_sync.", "control"),
+    ("dac_started_sync.", "control"),
+]
+
+# clock crossings of qru_top: (source domain, destination domain). The ctl side of each sits with the
+# register file, the conv side with the timer, and a sys side beside the cells it serves.
+CROSSINGS = {
+    "conv_configuration.": ("ctl", "conv"),
+    "sys_configuration.": ("ctl", "sys"),
+    "conv_status.": ("conv", "ctl"),
+    "sys_status.": ("sys", "ctl"),
+    "conv_counters.": ("conv", "sys"),
+    "slot_event_crossing.": ("conv", "sys"),
+}
+SOURCE_SIDE = {"held", "request", "source_ready", "acknowledge_sync", "source_peer", "source_local_reset"}
+DOMAIN_REGION = {"ctl": "control", "conv": "timer"}
+
+# unit estimates (LUTs, EBRs, multipliers) per region; the packet engine is split evenly between the
+# packetizer and crossbar (top) and the reassembly (bottom), and the slot buffers evenly between rows
+ESTIMATES = {
+    "A": {"top": (8250, 48, 0), "slots": (1250, 30, 0), "control": (1500, 2, 0), "timer": (1500, 2, 0),
+          "left": (1700, 0, 0), "right": (800, 0, 0), "bottom": (4800, 16, 0), "dsp": (32800, 24, 100)},
+    "B": {"top": (8250, 48, 0), "slots": (1250, 30, 0), "control": (1500, 2, 0), "timer": (1500, 2, 0),
+          "left": (1700, 0, 0), "right": (800, 0, 0), "bottom": (4800, 16, 0), "dsp": (27200, 20, 92)},
+}
+
+# the later gain change (a tenth) lands in the chains, the timer's tables and the register file; every
+# region keeps 15% spare, and no region fills more than 65% of the EBR sites it has
+SPARE = 1.15
+GROWTH = {"dsp": 1.10, "control": 1.10, "timer": 1.10}
+EBR_ROW_SHARE = 0.65
+
+# the plan before review: slot buffers, packet engine and timer in the top band (finding R6)
 REGIONS_BEFORE_REVIEW = {
     "top": [(2, 2, 124, 22)],
     "left": [(2, 23, 3, 45)],
@@ -17,33 +88,9 @@ REGIONS_BEFORE_REVIEW = {
     "dsp": [(4, 23, 122, 69)],
     "bottom": [(2, 70, 122, 94), (2, 46, 3, 69)],
 }
-
-# cell name prefixes of the flattened netlist, first match wins
-UNITS = [
-    ("adc.", "left"),
-    ("dac.", "right"),
-    ("chain[", "dsp"),
-    ("uplink.port[0].mac_end", "top"),
-    ("uplink.port[1].mac_end", "top"),
-    ("uplink.port[0].pipe", None),
-    ("uplink.port[1].pipe", None),
-    ("uplink.", "bottom"),
-    ("downlink.", "bottom"),
-    ("memory.", "bottom"),
-    ("port0.", "top"),
-    ("port1.", "top"),
-    ("timer.", "top"),
-    ("registers.", "top"),
-    ("management.", "top"),
-]
-
-# unit estimates (LUTs, EBRs, multipliers) per region for each variant, with the later gain change as a tenth
-ESTIMATES = {
-    "A": {"left": (1700, 0, 0), "right": (800, 0, 0), "dsp": (32800, 24, 100), "bottom": (10300, 86, 0),
-          "top": (7000, 12, 0)},
-    "B": {"left": (1700, 0, 0), "right": (800, 0, 0), "dsp": (27200, 20, 92), "bottom": (10300, 86, 0),
-          "top": (7000, 12, 0)},
-}
+UNITS_BEFORE_REVIEW = [("adc.", "left"), ("dac.", "right"), ("chain[", "dsp"), ("memory.", "bottom"),
+                       ("uplink.", "top"), ("downlink.", "top"), ("port0.", "top"), ("port1.", "top"),
+                       ("timer.", "top"), ("registers.", "top"), ("management.", "top")]
 ESTIMATES_BEFORE_REVIEW = {
     "A": {"left": (2500, 0, 0), "right": (0, 0, 0), "dsp": (32800, 24, 100), "bottom": (1800, 6, 0),
           "top": (15500, 72, 0)},
@@ -51,45 +98,217 @@ ESTIMATES_BEFORE_REVIEW = {
           "top": (15500, 72, 0)},
 }
 
-# the dsp region carries the later change (a tenth) and 15% spare; shell regions carry 15% spare
-GROWTH = {"dsp": 1.10 * 1.15}
-SPARE = 1.15
+# logic tiles hold 8 LUTs and 8 flip-flops; these rows hold multipliers or EBRs instead
+FIRST_ROW, LAST_ROW = 2, 93
+HARD_ROWS = (10, 22, 34, 46, 58, 70, 82)
+MULTIPLIER_ROWS = (10, 34, 58)
+MULTIPLIER_COLUMNS = (4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36, 40, 41, 44, 45, 49, 50, 53, 54, 58,
+                      59, 62, 63, 69, 70, 73, 74, 78, 79, 82, 83, 87, 88, 91, 92, 96, 97, 100, 101, 105, 106, 109,
+                      110, 114, 115, 118, 119)
+SLOT_BANKS = 60
+LOGIC = ("LUT4", "CCU2C", "TRELLIS_COMB")
+
+# inside the dsp region every chain side gets a stripe of whole columns, the rx sides on the left
+# beside the converter strip, the tx sides on the right towards the DACs. Seven tenths of the cut follow
+# the logic tiles, shared 4:3 because an rx side holds more flip-flops than a tx side in both variants,
+# and three tenths follow the multipliers, shared evenly, because the columns near the middle of the die
+# have none.
+STRIPE_WEIGHT = {"rx": 4, "tx": 3}
+STRIPE_LOGIC_SHARE = 0.7
 
 
-# inside the dsp region each chain gets a stripe of its own, rx and tx side by side, so that a chain's
-# logic and its local reset and strobe nets stay within about 15 columns
-DSP_STRIPES = (4, 23, 122, 69)
+def contains(rectangles, x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for (x0, y0, x1, y1) in rectangles)
 
 
-def chain_stripes(antennas):
-    x0, y0, x1, y1 = DSP_STRIPES
-    count = 2 * antennas
-    width = (x1 - x0 + 1) // count
+def logic_rows(rectangles, x):
+    return sum(1 for y in range(FIRST_ROW, LAST_ROW + 1) if y not in HARD_ROWS and contains(rectangles, x, y))
+
+
+def multipliers(rectangles, x):
+    if x not in MULTIPLIER_COLUMNS:
+        return 0
+    return sum(1 for y in MULTIPLIER_ROWS if contains(rectangles, x, y))
+
+
+def clip(rectangles, left, right):
+    return [(max(x0, left), y0, min(x1, right), y1) for (x0, y0, x1, y1) in rectangles
+            if x0 <= right and x1 >= left]
+
+
+def chain_stripes(antennas, dsp=DSP):
+    sides = [(antenna, side) for side in ("rx", "tx") for antenna in range(antennas)]
+    first, last = min(r[0] for r in dsp), max(r[2] for r in dsp)
+    columns = range(first, last + 1)
+    logic = sum(logic_rows(dsp, x) for x in columns)
+    multiplier_sites = sum(multipliers(dsp, x) for x in columns)
+    filled = {}
+    running = 0
+    for x in columns:
+        running += (STRIPE_LOGIC_SHARE * logic_rows(dsp, x) / logic
+                    + (1 - STRIPE_LOGIC_SHARE) * multipliers(dsp, x) / multiplier_sites)
+        filled[x] = running
+    weights = [STRIPE_WEIGHT[side] for _, side in sides]
     stripes = {}
-    for index in range(count):
-        left = x0 + index * width
-        right = x1 if index == count - 1 else left + width - 1
-        side = "rx" if index % 2 == 0 else "tx"
-        stripes[f"chain{index // 2}_{side}"] = [(left, y0, right, y1)]
+    left = first
+    for index, (antenna, side) in enumerate(sides):
+        target = (STRIPE_LOGIC_SHARE * sum(weights[:index + 1]) / sum(weights)
+                  + (1 - STRIPE_LOGIC_SHARE) * (index + 1) / len(sides))
+        right = last
+        if index < len(sides) - 1:
+            right = min(range(left, last), key=lambda x: abs(filled[x] - target))
+        stripes[f"chain{antenna}_{side}"] = clip(dsp, left, right)
+        left = right + 1
     return stripes
 
 
-def chain_region(cell_name):
-    """Stripe of a chain cell, or None for cells outside the chains."""
+def regions(antennas, stripes=True):
+    result = dict(REGIONS)
+    if stripes and antennas:
+        result.update(chain_stripes(antennas))
+    return result
+
+
+def chain_region(cell_name, regions):
     if not cell_name.startswith("chain["):
         return None
     antenna = cell_name[len("chain["):cell_name.index("]")]
     rest = cell_name[cell_name.index("]") + 2:]
     side = "rx" if rest.startswith("rx") else "tx"
-    return f"chain{antenna}_{side}"
+    stripe = f"chain{antenna}_{side}"
+    return stripe if stripe in regions else None
 
 
-def contains(region, x, y):
-    return any(x0 <= x <= x1 and y0 <= y <= y1 for (x0, y0, x1, y1) in region)
+def token(rest):
+    if rest.startswith("transfer."):
+        rest = rest[len("transfer."):]
+    return re.split(r"\.|_TRELLIS|_LUT4|_CCU2C|\$", rest)[0]
 
 
-def unit_region(cell_name):
-    for prefix, region in UNITS:
+def slot_row(antenna, antennas):
+    return "top" if antenna < max(1, antennas // 2) else "slots"
+
+
+def group_row(group, antennas):
+    rows = collections.Counter(slot_row(bank // (SLOT_BANKS // antennas), antennas)
+                               for bank in range(8 * group, min(8 * group + 8, SLOT_BANKS)))
+    return rows.most_common(1)[0][0]
+
+
+def unit_rule(cell_name, antennas, units=UNITS, outputs=()):
+    """Region and rule of a cell by its name: (region, "unit"), or (None, "loads"), (None, "drivers") for
+    cells that go beside the cells they feed or are fed by, or (None, "free")."""
+    # a register named after a reset copy's input belongs to the reset's source, not to the copy
+    if "reset_in" in cell_name:
+        return None, "loads"
+    if units is UNITS:
+        for prefix, (source, destination) in CROSSINGS.items():
+            if cell_name.startswith(prefix):
+                source_side = token(cell_name[len(prefix):]) in SOURCE_SIDE
+                domain = source if source_side else destination
+                if domain in DOMAIN_REGION:
+                    return DOMAIN_REGION[domain], "unit"
+                return None, "drivers" if source_side else "loads"
+        # the slot buffer banks of the first half of the antennas use EBR row 22, the others row 46. A
+        # write port's stages go with its antenna's banks, and a group of 8 banks, with its selects, its
+        # read request stage and its link of the read chain, to the row of most of its banks. Yosys keeps
+        # the stage registers' own names on their output nets only.
+        match = re.match(r"uplink\.buffer\.group\[(\d+)\]\.bank\[(\d+)\]\.", cell_name)
+        if match:
+            bank = 8 * int(match.group(1)) + int(match.group(2))
+            return slot_row(bank // (SLOT_BANKS // antennas), antennas), "unit"
+        match = re.match(r"uplink\.buffer\.group\[(\d+)\]\.", cell_name)
+        if match:
+            return group_row(int(match.group(1)), antennas), "unit"
+        match = re.match(r"uplink\.buffer\.write_port\[(\d+)\]\.", cell_name)
+        if match:
+            return slot_row(int(match.group(1)), antennas), "unit"
+        if cell_name.startswith(("uplink.buffer.chain", "uplink.buffer.request_")):
+            for net in outputs:
+                match = re.fullmatch(r"uplink\.buffer\.(chain|request_address|request_valid)\[(\d+)\]", net)
+                if match:
+                    width = {"chain": 36, "request_address": 9, "request_valid": 1}[match.group(1)]
+                    return group_row(int(match.group(2)) // width, antennas), "unit"
+            return None, "loads"
+    for prefix, region in units:
         if cell_name.startswith(prefix):
-            return region
+            return region, "unit"
+    return None, "loads"
+
+
+def crossing_side(cell_name):
+    for prefix in CROSSINGS:
+        if cell_name.startswith(prefix):
+            return prefix, token(cell_name[len(prefix):]) in SOURCE_SIDE
     return None
+
+
+def assign(cells, antennas, units=UNITS, stripes=None):
+    """Give every cell a region and the rule that chose it.
+
+    cells maps a name to (type, loads, drivers, outputs): the names of the cells that its outputs drive
+    and that drive its inputs, clocks and constants left out, and the names of its output nets.
+    """
+    stripes = stripes or {}
+    result = {}
+    for name, (kind, loads, drivers, outputs) in cells.items():
+        region, rule = unit_rule(name, antennas, units, outputs)
+        if region == "dsp":
+            region = chain_region(name, stripes) or region
+        result[name] = (region, rule)
+
+    # a flip-flop whose every connection lies in other regions serves them, not its unit, and so does a
+    # logic cell whose every load does, because Yosys often names one after a register two stages on
+    for name, (kind, loads, drivers, _) in cells.items():
+        region, rule = result[name]
+        if rule != "unit" or kind not in LOGIC + ("TRELLIS_FF",):
+            continue
+        around = [result[other] for other in (loads if kind in LOGIC else loads + drivers)]
+        if around and all(rule == "unit" and other != region for other, rule in around):
+            result[name] = (None, "loads")
+
+    # one side of a crossing stays together
+    groups = collections.defaultdict(list)
+    for name in cells:
+        side = crossing_side(name)
+        if side and result[name][0] is None:
+            groups[side].append(name)
+
+    def neighbours(name, rule, fallback):
+        kind, loads, drivers, _ = cells[name]
+        first, second = (drivers, loads) if rule == "drivers" else (loads, drivers)
+        return (first, second) if fallback else (first,)
+
+    # the others follow the cells they feed (or are fed by), first where those have a region of their
+    # own, then by the other direction for what is left
+    for fallback in (False, True):
+        for _ in range(16):
+            changed = False
+            for name in cells:
+                region, rule = result[name]
+                if region is not None or rule not in ("loads", "drivers"):
+                    continue
+                side = crossing_side(name)
+                members = groups.get(side, [name]) if side else [name]
+                for direction in range(2 if fallback else 1):
+                    votes = collections.Counter()
+                    anchored = collections.Counter()
+                    for member in members:
+                        around = neighbours(member, rule, fallback)
+                        if direction < len(around):
+                            for other in around[direction]:
+                                region_of_other, rule_of_other = result[other]
+                                if region_of_other and not (side and other.startswith(side[0])):
+                                    votes[region_of_other] += 1
+                                    if rule_of_other == "unit":
+                                        anchored[region_of_other] += 1
+                    # cells placed by their own unit outvote cells that follow others
+                    votes = anchored or votes
+                    if votes:
+                        for member in members:
+                            result[member] = (votes.most_common(1)[0][0], rule)
+                        changed = True
+                        break
+            if not changed:
+                break
+    return {name: (region, rule if region else "free") for name, (region, rule) in result.items()}

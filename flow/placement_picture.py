@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Draw a small PNG of the placement, one colour per unit.
+"""Draw a small PNG of the placement, one colour per unit, with the floorplan regions outlined.
 
 usage: placement_picture.py placement.csv picture.png
 """
+import json
+import os
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import floorplan_regions as plan
 
 COLUMNS, ROWS, SCALE = 127, 96, 4
 UNITS = [("chain[", "rx", (220, 60, 60)), ("chain[", "tx", (240, 150, 40)), ("chain[", "", (200, 100, 100)),
@@ -13,6 +18,9 @@ UNITS = [("chain[", "rx", (220, 60, 60)), ("chain[", "tx", (240, 150, 40)), ("ch
          ("port", "", (160, 80, 200)), ("adc.", "", (230, 210, 40)), ("dac.", "", (40, 200, 200)),
          ("timer.", "", (120, 60, 30)), ("registers.", "", (90, 90, 90))]
 OTHER = (180, 180, 180)
+OUTLINE = {"dsp": (0, 0, 0), "top": (30, 60, 150), "slots": (30, 60, 150), "bottom": (20, 110, 50),
+           "control": (90, 40, 10), "timer": (150, 60, 0), "left": (150, 130, 0), "right": (0, 120, 120)}
+STRIPE = (120, 120, 120)
 
 
 def colour(name):
@@ -30,7 +38,10 @@ def main():
     count = 0
     with open(sys.argv[1]) as handle:
         for line in handle:
-            x, y, kind, name = line.rstrip("\n").split(",", 3)
+            if line.startswith("x,y,type"):
+                continue
+            fields = line.rstrip("\n").split(",")
+            x, y, kind, name = fields[0], fields[1], fields[2], fields[-1]
             if kind in ("TRELLIS_IO", "DCCA"):
                 continue
             rgb = colour(name)
@@ -40,6 +51,18 @@ def main():
             count += 1
     if count == 0:
         sys.exit("placement_picture.py: no placed cells")
+
+    # the regions in force for this run, or the plan's when the run had none
+    record = os.path.join(os.path.dirname(os.path.abspath(sys.argv[1])), "regions.json")
+    regions = json.load(open(record))["regions"] if os.path.isfile(record) else plan.REGIONS
+    for name in sorted(regions, key=lambda region: region in OUTLINE):
+        rgb = OUTLINE.get(name, STRIPE)
+        for x0, y0, x1, y1 in regions[name]:
+            left, top, right, bottom = x0 * SCALE, y0 * SCALE, (x1 + 1) * SCALE - 1, (y1 + 1) * SCALE - 1
+            for x in range(left, right + 1):
+                pixels[top][x] = pixels[bottom][x] = rgb
+            for y in range(top, bottom + 1):
+                pixels[y][left] = pixels[y][right] = rgb
     raw = b"".join(b"\0" + bytes(value for rgb in row for value in rgb) for row in pixels)
     chunks = [(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)), (b"IDAT", zlib.compress(raw, 9)),
               (b"IEND", b"")]

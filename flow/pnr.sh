@@ -8,10 +8,11 @@ shift 3
 mkdir -p "$out"
 export PLACEMENT_OUT="$out/placement.csv"
 
-# router1 stalled on this design and the static placer hangs in legalisation with regions, so the
-# floorplanned run (FLOORPLAN=1) uses the heap placer (runs/full-a-1.md)
+# the floorplan regions are on unless FLOORPLAN=0. The static placer hangs in legalisation with regions,
+# so the heap placer is used, and without a limit on its attempts per cell, because the slot buffer band
+# at EBR row 46 took more than the default 10,000 (runs/floorplan-2.md)
 placement="--placer static"
-if [ "${FLOORPLAN:-0}" = 1 ]; then placement="--pre-place flow/floorplan.py --placer heap"; fi
+if [ "${FLOORPLAN:-1}" = 1 ]; then placement="--pre-place flow/floorplan.py --placer heap --placer-heap-cell-placement-timeout 0"; fi
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth" --lpf constr/pins.lpf --lpf constr/clocks.lpf \

@@ -65,6 +65,7 @@ place_and_route() {
   check synth-A make synth VARIANT=A &
   check synth-B make synth VARIANT=B &
   wait
+  check floorplan python3 flow/check_floorplan.py --netlist A=build/A/synth/qru.json --netlist B=build/B/synth/qru.json
   for variant in A B; do
     for seed in 1 2 3 4; do
       while [ "$(jobs -rp | wc -l)" -ge "$pnr_jobs" ]; do wait -n; done
@@ -80,7 +81,6 @@ place_and_route() {
   check options sh -c 'test -f Makefile && test -f flow/pnr.sh &&
     ! grep -n -e "allow-fail" -e "allow-unconstrained" Makefile flow/pnr.sh'
   check pins python3 flow/pinplan.py --check
-  check floorplan python3 flow/check_floorplan.py
   queue "$sim_jobs" tests flow/run_tests.py
   queue "$sim_jobs" model make model
   queue "$sim_jobs" toplevel make -C tb/top run-release
