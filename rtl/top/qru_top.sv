@@ -512,38 +512,16 @@ module qru_top
     rx1_stream[1] <= rx1_stream[0];
   end
 
-  // reader side of the prefetch interface
-  if (1) begin : downlink_prefetch_output
-    logic [N-1:0] write;
-    logic [35:0] data;
+  // reader side of the prefetch interface, as instances so that the registers carry their own names
+  register_stage #(.WIDTH(N + 36)) downlink_prefetch_output (
+    .clock(sys_clock), .reset(downlink_sys_reset),
+    .data_in({prefetch_write, prefetch_data}), .data_out({prefetch_write_sent, prefetch_data_sent})
+  );
 
-    always_ff @(posedge sys_clock or posedge downlink_sys_reset)
-      if (downlink_sys_reset) write <= '0;
-      else write <= prefetch_write;
-
-    always_ff @(posedge sys_clock)
-      data <= prefetch_data;
-
-    assign prefetch_write_sent = write;
-    assign prefetch_data_sent = data;
-  end
-
-  if (1) begin : downlink_prefetch_level
-    logic [N-1:0] full;
-    logic [10*N-1:0] count;
-
-    always_ff @(posedge sys_clock or posedge downlink_sys_reset)
-      if (downlink_sys_reset) begin
-        full <= '1;
-        count <= '0;
-      end else begin
-        full <= prefetch_full_sent;
-        count <= prefetch_count_sent;
-      end
-
-    assign prefetch_full = full;
-    assign prefetch_count = count;
-  end
+  register_stage #(.WIDTH(11 * N), .RESET_VALUE({{N{1'b1}}, {(10 * N){1'b0}}})) downlink_prefetch_level (
+    .clock(sys_clock), .reset(downlink_sys_reset),
+    .data_in({prefetch_full_sent, prefetch_count_sent}), .data_out({prefetch_full, prefetch_count})
+  );
 
   // configuration copies beside the engines that use them
   if (1) begin : downlink_configuration
