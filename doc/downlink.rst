@@ -99,7 +99,7 @@ DISCARD     the claim was refused. The buffer is emptied and the rest of the fra
 COMMIT      the frame has ended, the last word has left the SRAM controller and the commit is raised
 =========== ==============================================================================================
 
-Words arrive at most one in 4 cycles, and the round robin of the SRAM controller takes at least one word in 3 cycles from a requesting port, so the buffer holds no more than the few words that arrive while the claim is pending. The commit waits 7 cycles after the last word was taken, because the controller issues a taken write at most 6 cycles later. The next header of the same port completes at least 30 cycles after a frame end, which is more than the commit needs. A header that nevertheless finds its writer busy is dropped and counted.
+Words arrive at most one in 4 cycles, and the SRAM controller takes a word whenever the port's 8-entry queue has room, so the buffer holds no more than the few words that arrive while the claim is pending. The commit waits 7 cycles after the last word was taken. A word still queued in the SRAM controller counts as written, because reads look it up and later writes leave after it (SRAM controller chapter, Requests that meet). The next header of the same port completes at least 30 cycles after a frame end, which is more than the commit needs. A header that nevertheless finds its writer busy is dropped and counted.
 
 Acceptance
 ----------

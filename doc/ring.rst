@@ -69,7 +69,7 @@ Payload words are written to the fragment's region in arrival order. A stream wr
 Commit
 ------
 
-The commit is taken when the frame has ended and its last word has been written into the SRAM, not merely queued in the SRAM controller. The fragment is marked complete only if all of the following hold:
+The commit is taken when the frame has ended and its last word has been written into the SRAM or queued in the SRAM controller, whose reads find queued words (SRAM controller chapter, Requests that meet). The fragment is marked complete only if all of the following hold:
 
 * 1,920 words were written and the received length equals the payload length,
 * the FCS is good,

@@ -324,8 +324,8 @@ module frame_receiver #(
                 && words_pushed < 16'(FRAGMENT_WORDS) && !buffer_full;
   assign load = state == ACCEPTED && !revoke && !buffer_empty && (!write_valid || write_ready);
 
-  // the commit waits until the last word has left the controller's write buffer, which issues a write at
-  // most 6 cycles after taking it
+  // the commit waits 7 cycles after the last word was taken. A word still queued in the sram controller
+  // counts as written, because reads look it up and later writes leave after it
   logic [2:0] settle_count;
   logic settled;
 
