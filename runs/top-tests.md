@@ -84,3 +84,30 @@ Both builds capture every ADC bit on the same ECLK edge. In the final runs the A
 ## Not run
 
 The full-length runs (`make -C tb/top full`), coverage, the gate-level smoke test and the four-state run were not run for this record. Neither build exercises the delay search of lane training. A scratch build that printed `lane_status` showed tap 64 on every converter in both, because the models have no setup or hold window and every tap captures the same bits. The converter I/O unit test that covers the search was not rerun. The checker models a change of transmit advance only in whole IQ samples and refuses any other step, and no case makes one. The late branch of the arrival rule, a fragment after the latest decision time, was never reached.
+
+## All cases on both variants
+
+Five cases were added from the specification: `pps_phase` (timelines started from PPS edges in both conv cycle phases), `late_fragment` (the late branch of the downlink decision), and `receive_resets`, `conv_reset` and `dac_reset` (each domain reset that the board can cause on its own, in mid-traffic, with an access in the first cycle after it ends). Every case now also fails on a chain boundary, DAC sample change or chain strobe off the converter strobe phase. `make -C tb/top run-release` runs all 17 cases on both variants. It was run on commit 92ce34b with the new testbench, zero-delay input cells, load average 9 to 16, in 17 min 53 s: 34 passed, 0 failed.
+
+| Case | Simulated | A | B |
+|---|---|---|---|
+| `pps_phase` | 1,073 us | pass, 108 s | pass, 103 s |
+| `late_fragment` | 724 us | pass, 68 s | pass, 65 s |
+| `receive_resets` | 724 us | pass, 73 s | pass, 67 s |
+| `conv_reset` | 1,248 us | pass, 116 s | pass, 116 s |
+| `dac_reset` | 724 us | pass, 73 s | pass, 68 s |
+| the twelve earlier cases | 674 to 1,335 us | pass | pass |
+
+Each new check was seen to fail once on a planted fault in variant A at 92ce34b:
+
+| Fault | Case | Failure |
+|---|---|---|
+| timer start not held to the strobe phase | `pps_phase` | off-strobe boundaries in the strobe-cycle timeline only |
+| decided slot still accepts frames | `late_fragment` | FRAME_DROPS 0, expected 1 |
+| receive FIFO refuses writes for 24 cycles after its rx reset | `receive_resets` | fragment counted as foreign, wrong data on every DAC |
+| conv keeps only the first configuration copy after its reset | `conv_reset` | engine never ready |
+| DAC reader not restarted by a dac reset | `dac_reset` | crossing still started during the reset, no restart counted |
+
+The dac domain cannot be reset alone by the board, because its PLL takes the conv clock as reference, so `dac_reset` forces the DAC PLL lock low for 2 us instead. sys and ctl share the board reset. The specification's resets section says both. The `conv_reset` fault fails at bring-up rather than at the write in the first cycle, because the configuration is copied into conv continuously and no local fault loses only that write.
+
+CI (`run-all`) runs `normal` on both variants and every other case on one of them, in 9 min 22 s to 9 min 42 s against 9 min 02 s to 10 min 27 s before. The testbench reads a few signals inside `qru_top` by name (the chain strobes and boundaries, the rx reset, the DAC PLL lock and the DAC crossing status); these checks are compiled out of the gate-level run. Not run here: full-length slots and the timed delay cells for the six older cases on B. At 9add62d (the slot buffer chain, the local strobes) the CI set passed 18 of 18 before the new cases landed.
