@@ -26,10 +26,11 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 | `make ci` | the test command: lint, every test suite, synthesis and packing of both variants, floorplan budget |
 | `make test` | the test suites only (`flow/run_tests.py`) |
 | `make synth pack VARIANT=A` | synthesis and packing of one variant |
-| `make pnr VARIANT=A SEED=1` | place and route on the real pins, timing report, hold and crossing checks, placement picture, bitstream |
+| `make pnr VARIANT=A SEED=1` | place and route in the floorplan regions on the real pins, timing report, hold, crossing and region checks, placement picture, bitstream (`FLOORPLAN=0` places without the regions) |
 | `make seeds VARIANT=A` | four seeds side by side |
+| `make -C tb/top run-release` | every top-level case on both variants (CI runs a subset) |
 | `make model` | the Murphi ring models and their planted faults |
-| `make release` | every full-size run from a clean checkout (`flow/release.sh`) |
+| `make release` | every full-size run from a clean checkout of the current commit (`flow/release.sh`), recorded in `runs/release-<commit>.md` |
 
 `build/` holds every output. Stages are redone when the content of their inputs changes.
 
