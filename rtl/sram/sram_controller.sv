@@ -123,12 +123,20 @@ module sram_controller
                    || queue_count[0] >= count_t'(BURST_PORT_LEVEL)
                    || queue_count[1] >= count_t'(BURST_PORT_LEVEL));
 
+  // if statements rather than conditional operators, which Icarus refuses to assign to an enum
   always_comb
     case (phase)
-      READ:          phase_next = !due ? READ : read_grant ? TURN_TO_WRITE : WRITE;
+      READ:
+        if (!due) phase_next = READ;
+        else if (read_grant) phase_next = TURN_TO_WRITE;
+        else phase_next = WRITE;
       TURN_TO_WRITE: phase_next = WRITE;
-      WRITE:         phase_next = filled_next[0] ? WRITE : TURN_TO_READ;
-      default:       phase_next = due ? WRITE : READ;
+      WRITE:
+        if (filled_next[0]) phase_next = WRITE;
+        else phase_next = TURN_TO_READ;
+      default:
+        if (due) phase_next = WRITE;
+        else phase_next = READ;
     endcase
 
   always_ff @(posedge clock or posedge reset)
