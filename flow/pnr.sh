@@ -14,12 +14,18 @@ export PLACEMENT_OUT="$out/placement.csv"
 placement="--placer static"
 if [ "${FLOORPLAN:-1}" = 1 ]; then placement="--pre-place flow/floorplan.py --placer heap --placer-heap-cell-placement-timeout 0"; fi
 
+# nextpnr exits with an error when a clock misses, after writing the routed netlist, so the picture is
+# drawn first and only a run that meets every clock is packed
+status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth" --lpf constr/pins.lpf --lpf constr/clocks.lpf \
   $placement --router router2 --seed "$seed" "$@" \
   --post-route flow/dump_placement.py --write "$out/routed.json" --sdf "$out/routed.sdf" \
-  --textcfg "$out/qru.config" --report "$out/report.json" --log "$out/pnr.log"
+  --textcfg "$out/qru.config" --report "$out/report.json" --log "$out/pnr.log" || status=$?
 
-python3 flow/placement_picture.py "$out/placement.csv" "$out/placement.png"
+if [ -s "$out/placement.csv" ]; then
+  python3 flow/placement_picture.py "$out/placement.csv" "$out/placement.png"
+fi
+if [ "$status" != 0 ]; then exit "$status"; fi
 
 ecppack --compress "$out/qru.config" "$out/qru.bit"
