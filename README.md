@@ -36,35 +36,39 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 
 ## Status
 
-Every figure names the commit and the run record under `runs/` that made it.
+Every figure names the commit and the run record under `runs/` that made it. The release run of commit 47659dc (`runs/release-47659dc.md`) is the latest full-size record; the commits after it change documents only.
 
 | Target | Status | Figure | Commit, run |
 |---|---|---|---|
 | 70 dB alias rejection, 0.1 dB ripple (bit-exact model) | met | A 73.3 dB, 0.006 dB; B 81.1 dB, 0.003 dB; NCO spur −74.4 dBc | c0db4c6, `runs/model-figures.md` |
-| RX and TX chains bit-exact against the model | met | 22 unit cases, both variants | 4795859, `runs/ooc-dsp.md` |
-| Murphi ring models | met | 2.8 M and 0.5 M states, ten planted faults caught | 2c299c5, `runs/model-ring.md` |
-| each unit alone a third above its clock | met | every unit at least 164 MHz (conv) and 167 MHz (sys) | `runs/ooc-*.md` |
-| top-level testbench, data both ways, bit-exact | met | 12 cases (A) and 6 (B) pass | 5120a40, `runs/top-tests.md` |
-| variant A placed and routed on the real pins | done | 26,539 LUT sites, 30,291 FFs, 82 EBRs, 32 multipliers | 5120a40, `runs/full-a-3.md` |
-| conv clock, 122.88 MHz, in the full design | not met | best 110.05 MHz (A), 108.91 MHz (B) | 4795859, `runs/full-a-3.md` |
-| sys clock, 125 MHz, in the full design | not met | best 104.71 MHz (A), 98.89 MHz (B) | `runs/full-a-2.md`, `runs/full-a-3.md` |
-| dac, rx0, rx1, ctl clocks in the full design | met | at least 159, 157, 157 and 73 MHz | `runs/full-a-3.md` |
-| hold | met on the routed runs checked | worst slack 0.317 ns, no violation | 5120a40, `runs/full-a-3.md` |
-| every clock crossing listed, synchronized and bounded | met on the routed runs checked | 49 of 49 | 5120a40, `runs/full-a-3.md` |
+| RX and TX chains bit-exact against the model | met | 22 unit cases, both variants, discard rate of the gate modelled | eb68eaa, `runs/ooc-dsp.md` |
+| Murphi ring models | met | 2.81 M and 1.56 M states, 13 planted faults caught | 8f898e0, `runs/model-ring.md` |
+| each unit alone a third above its clock | met | DSP 182 MHz and more on conv, downlink 179.9 MHz, SRAM controller 199.6 MHz on sys | `runs/ooc-dsp.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md` |
+| top-level testbench, data both ways, bit-exact | met | 17 cases pass on both variants | 47659dc, `runs/release-47659dc.md`, `runs/top-tests.md` |
+| conv clock, 122.88 MHz, in the full design | not met | release at 47659dc: best 119.19 MHz (A seed 1) and 117.58 MHz (B seed 3); best floorplanned B 139.86 MHz (82416a4), best unconstrained A 129.63 MHz (92ce34b) | `runs/release-47659dc.md`, `runs/floorplan-2.md`, `runs/router-congestion.md` |
+| sys clock, 125 MHz, in the full design | not met | release at 47659dc: best 101.74 MHz (A seed 4) and 102.74 MHz (B seed 1); best 108.93 MHz (B, floorplanned, 82416a4) | `runs/release-47659dc.md`, `runs/floorplan-2.md` |
+| dac, rx0, rx1, ctl clocks in the full design | met | dac at least 195.7, rx0 139.4, rx1 154.6 and ctl 59.0 MHz on every seed of both variants | `runs/release-47659dc.md` |
+| hold | met on every routed seed | no violation on any of the 8 seeds; margin after assumed clock skew and derate 0.074 ns (doc/clocks.rst) | `runs/release-47659dc.md`, ac4702b |
+| every clock crossing listed, synchronized and bounded | met on every routed seed | 49 of 49 | `runs/release-47659dc.md` |
+| one shell floorplan for both variants | met on every routed seed | every shell cell in its region, A and B in the same shell regions | `runs/release-47659dc.md`, `runs/floorplan-2.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | `constr/pins.lpf`, `doc/pins.rst` |
-| placement in the floorplan regions | not met | nextpnr 0.11.1 could not anneal with the regions | `runs/floorplan-a.md` |
-| release checks (four seeds, coverage, gate-level, four-state, rates) | open | | `doc/verification.rst` |
+| RGMII transmit timing | met on assumed figures | TXC centred by a 2 ns PLL phase, 0.32 ns margin | ac4702b, `doc/mac.rst` |
+| SRAM DQ hand-over | met on assumed figures | a deselect cycle at every turn, gaps 4.1 ns (write to read) and 7.3 ns (read to write), checked at the pins by the unit bench | 77bab74, `doc/sram.rst` |
+| release checks | not met | every check passes except conv and sys on every seed, so no bitstream is written, and the four-state run, which Icarus could not build (fixed in befa9b6, then 88 of 88 passed) | 47659dc, `runs/release-47659dc.md` |
 
 The design is far smaller than the unit estimates (52,600 LUTs, 122 EBRs and 100 multipliers for A): the chains time-share each multiplier between taps and add symmetric taps first. Nothing was padded or cut to match an estimate.
 
 ## Known issues
 
-- conv and sys timing are not met in the full design, after three well-founded attempts on each (`runs/full-a-1.md` to `runs/full-a-3.md`). Best: conv 110.05 MHz against 122.94, sys 104.71 MHz against 125. conv is limited by the TX gate, which decides from the head of its first-word-fall-through FIFO and pops it in the same cycle (2.0 ns logic, 7.9 ns routing). sys is limited by the claim step shared by both frame receivers of the downlink engine, whose halves the placer puts 30 rows apart (2.0 ns logic, 8.6 ns routing). The fixes are a pop decided one cycle ahead in the gate and one more pipeline stage in the claim, which the Murphi pipeline model must then check again.
-- The floorplan regions are not used in the full-size flow: with them, nextpnr 0.11.1 either failed to legalise carry clusters or left the annealer at its first iteration for over ten minutes (`runs/floorplan-a.md`). The regions and their budget check remain (`FLOORPLAN=1`).
-- The floorplan budget check fails on the unit estimates: the converter I/O estimate (2,500 LUTs) does not fit the two-column converter strips. The synthesized converter I/O (1,104 LUT sites with 15% spare) fits.
-- Hold is checked with nextpnr's zero global clock skew and without on-chip variation. The 0.317 ns worst slack must cover both.
-- No release run has been made: four seeds without `--timing-allow-fail`, coverage, the gate-level smoke test, the four-state run and the full-length rate run are open.
-- Planted fault F012 (an underrun frame one byte longer) is not caught by the MAC bench, which does not check the length of an aborted frame.
-- The RGMII transmit margin is 0.1 ns on assumed PHY and board figures (`doc/mac.rst`). The SRAM read sample point rests on assumed cell and board delays, and the FPGA and the SRAM drive DQ together for 2.1 to 3.9 ns at every write followed by a read (`doc/sram.rst`).
-- Variant B has one routed run only (seed 1).
+- conv and sys are not met in the full design. The attempts since the first records were the TX gate's pop decided a cycle ahead (adfafe9), the prefetch FIFO's registered full flag (eb68eaa), the slot buffer's writes and reads passed along the banks (92ce34b, 9add62d), the reader interface registered at both ends (50b1eab, d367c97), local strobe copies for the timer and the DAC (9add62d), the downlink claim pipelined by one stage (8f898e0) and hierarchical synthesis so that the floorplan places cells by their instance (6e394c6). In the release run at 47659dc conv is limited in A by the TX gate's compare on the FIFO head word (`chain[2].prefetch.read_data` to `tx.gate.marker_found`, 8.4 ns in 13 steps) and in B by the timer's counters and the uplink slot buffer's reset net across both EBR rows (8.5 to 8.9 ns). sys is limited by the TX reader, whose space, issue and write decisions and the SRAM controller's `read_ready` form one cycle of 13 to 17 steps (9.7 to 10.6 ns). Every unit alone still clears its third-above target.
+- Variant A loses conv timing in the floorplan against an unconstrained placement (best 119.19 MHz in the release against 129.63 MHz without regions), because the floorplan's wire length is 31 to 38% longer. A needs the heap placer without a limit on legalisation attempts, which takes up to 13 minutes, and its results vary widely between seeds.
+- router2 can circle on a few wires: run 15 seed 2 (unconstrained) kept two nets on one wire for 400 iterations, and an earlier region set stopped one floorplanned run in the corner where the control region, the top band and the upper TX stripes meet (`runs/router-congestion.md`, `runs/floorplan-2.md`). In the release run at 47659dc all eight floorplanned seeds routed to the end, in 12 to 38 minutes.
+- The DSP region holds the synthesized chains of both variants with the later gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`). No netlist check yet proves that every connection between regions starts and ends at a register.
+- Hold is checked with nextpnr's zero global clock skew. With the assumed skew and derate of `doc/clocks.rst` the margin is 0.074 to 0.127 ns, and if a device-wide skew of 0.300 ns applied to the worst check of run 9 it would miss by 0.023 ns. `flow/check_hold.py` does not apply these figures.
+- The RGMII transmit margin (0.32 ns) and the SRAM hand-over gaps rest on assumed PHY, board, clock-tree and SRAM figures, marked in `doc/mac.rst` and `doc/sram.rst`.
+- The SRAM unit bench misses 5 of 9 faults planted in copies of the new controller (three lookup-ordering faults, a same-cycle wrap-point fault and a burst level of 2), because it accepts old or new data for 7 cycles after a write and has no small address pool. It does catch every DQ overlap.
+- After a write-side reset the async FIFO accepts writes for up to 3 read cycles while its read side is still in reset. No data is lost, but it is not the strict reading of the rule that no port accepts a transfer while the logic behind it is in reset.
+- The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`).
+- The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously.
+- A planted fault in the floorplan files would fail its baseline, because `flow/plant_faults.py` runs the floorplan check without netlists. No row of the table is in those files today.
 - The later per-slot gain and received-power report are not built. Their fields are reserved in the control packet and the tick.
