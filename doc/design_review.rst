@@ -50,13 +50,13 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - high
      - Slot buffers and crossbar go to EBR rows 70 and 82 beside the RX write side. Only the two frame streams climb to the MACs, registered about every 12 rows.
      - floorplan budget check (must fail on the old plan); constrained placement of both variants
-     - check passing; placement in the regions not achieved (runs/floorplan-a.md)
+     - superseded by F1: the slot buffers are back in the top rows 22 and 46, and the downlink engine and SRAM controller are in the bottom band
    * - R7
      - Multiplier rows 34 and 58 give 104 sites against 115 needed for variant A with 15% margin, and the later gain change pushes A to at least 108.
      - high
      - The DSP region is rows 23 to 69 plus a notch of rows 10 to 22 over columns 31 to 86, which holds 128 multipliers and about 46,500 LUT sites.
      - floorplan budget check with the base and the later budgets; placement of both variants
-     - check passing; placement in the regions not achieved (runs/floorplan-a.md)
+     - superseded by F4: the revised DSP region holds the synthesized chains with the later budgets, not the unit estimates
    * - R8
      - The unit timing target for conv was below a third above 122.88 MHz (163.84 MHz). The carrier rows used 15 kHz numerology although 0.5 ms slots imply 30 kHz. A 36-bit prefetch FIFO cannot carry SRAM parity and the marker.
      - low
@@ -114,9 +114,9 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
    * - F1
      - The slot buffers and MAC FIFOs take 62 EBRs, and the top region offers 72 sites, 52 in row 22 and 20 in row 46 from column 4 to 46. Every legal placement puts at least 42 in row 22, and the best split (45 and 17) still gives 0.39 EBRs per column in both rows, 92% of the density of row 22 in the unconstrained runs that did not converge (50 over columns 4 to 120). The placement of A put 42 in row 22 and filled all 20 sites of row 46 up to column 46, 0.47 EBRs per column, which is denser than the row that failed. This is the failing case of R6 again.
      - high
-     - Open. The slot buffers must get two EBR rows at about 60%, which is every site of rows 22 and 46 (the control region uses none), with 30 banks bound to each row and a registered group-read stage beside each group of 8 banks. The prefetch FIFOs move to row 82 (F2) so the chains keep enough sites in row 70. The budget check must limit the EBRs used in each row.
-     - floorplan budget check with an EBR row limit, which must fail on the current regions (not written); first floorplanned route of A
-     - open
+     - The slot buffer takes every EBR site of rows 22 and 46, with the banks of the first half of the antennas bound to row 22 and the rest to row 46 (32 and 30 of 52 sites with the MAC FIFOs). Writes and reads pass along the banks as register chains, each group of 8 banks registers its word beside its banks, and the budget check limits every region to 65% of its EBR sites. The prefetch FIFOs stay with the chains, with the interface registered at both ends (F2).
+     - floorplan budget check with the EBR row limit, which fails on the reviewed plan (62 EBRs against 46); release run at 47659dc
+     - fixed; the check fails on the reviewed plan and passes on the revised one, and all eight seeds of the release run at 47659dc route with the regions
    * - F2
      - The prefetch FIFOs are constrained to the TX stripes (rows 24 to 81) and the reader that writes them and reads their count to the bottom band (rows 82 to 93). In A, 74 of the 75 bits from the stripes to the band end in logic. The synchronized read pointer (``chain[2].prefetch.read_gray_meta``) passes two LUTs of gray decoding in the stripe and then a LUT, a carry chain and a LUT of the reader's count compare, 7 levels with the carry chain counted once (the same in B). The placement of A put those registers at rows 38 to 47 and the reader registers they feed at row 84, about 40 rows apart, on a sys clock path. In the other direction six LUT levels of the reader drive the write side of the FIFO. The sys configuration feeds the frame receivers (63 of 103 bits) and the timer feeds the chain boundaries (29 of 193 bits) through up to 7 levels of logic outside the control region as well, part of it the unconstrained ``tx_boundary`` logic of ``qru_top``.
      - high
@@ -126,12 +126,12 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
    * - F3
      - Yosys names the output register of the sys reset synchronizer after an input port of one of its loads (``chain[0].fifo_write_reset_copy.reset_in``), so the prefixes hold the root of ``sys_reset`` in the TX stripe of chain 0 (placed at column 91, row 33 in A). From there it drives 367 loads, 176 of them in the control region and 147 unconstrained. The root of ``conv_reset`` (``adc_reset_copy.reset_in``) is held in the ADC strip (placed at column 6) and drives 116 loads in the control region and the DAC reset synchronizer at column 121, at the opposite edge. Both variants are affected.
      - medium
-     - Open. A cell named after the ``reset_in`` port of a reset copy belongs to the parent and must be left free or follow its loads.
-     - placement check rule for registers whose loads all lie in other regions (not written)
-     - open
+     - Reset roots, crossing sides and top-level registers follow their connections in ``flow/floorplan.py`` instead of their names, and synthesis keeps the hierarchy, so cells inside a unit carry their instance path.
+     - region check on every seed of the release run; a rule for registers whose loads all lie in other regions is not written
+     - fixed in the floorplan rules; not covered by a separate check
    * - F4
      - The unit table of the specification gives 100 multipliers in A and 92 in B, 127 and 117 with the gain change and 15% spare, against 70 sites in the DSP region. 127 is 81% of the 156 multipliers on the die, so no DSP region that leaves row 10 to the top band can hold them. The revised shell holds chains of at most 55 multipliers and drops the fix of R7, although the shell is fixed once for both images.
      - medium
-     - Open. Either the DSP region takes the multipliers of row 10, which needs the slot buffers out of the top band, or the arithmetic is recorded as a known issue with the limit of 55 multipliers.
+     - None in the floorplan. The DSP region holds the synthesized chains of both variants with the gain change and 15% spare (32 and 20 multipliers used, 82 sites), and the arithmetic against the unit estimates (127 against 82) is in the floorplan chapter and the README known issues.
      - floorplan budget check, unit estimates printed beside the netlists
-     - open
+     - recorded as a known issue

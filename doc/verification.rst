@@ -528,7 +528,7 @@ Check                     Command                                        Passes 
 ========================= ============================================== ==========================================================
 flow options              ``grep`` of ``Makefile`` and ``flow/pnr.sh``   neither ``allow-fail`` nor ``allow-unconstrained`` appears
 pins                      ``python3 flow/pinplan.py --check``            it exits with 0
-floorplan                 ``python3 flow/check_floorplan.py``            it exits with 0
+floorplan                 ``flow/check_floorplan.py`` on both netlists   it exits with 0
 test suites               ``flow/run_tests.py``                          no suite fails
 top-level cases           ``make -C tb/top run-release``                 every case passes on both variants
 Murphi models             ``make model``                                 it exits with 0
