@@ -36,7 +36,7 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 
 ## Status
 
-Every figure names the commit and the run record under `runs/` that made it. The release run of commit 47659dc (`runs/release-47659dc.md`) is the latest full-size record; the commits after it change documents only.
+Every figure names the commit and the run record under `runs/` that made it. The release run of commit 47659dc (`runs/release-47659dc.md`) is the latest complete full-size record. After it, befa9b6 rewrote three lines of the SRAM controller's phase decision as if statements (the same logic, which Icarus can build), `flow/pnr.sh` draws the placement picture before it stops on a missed clock, and the other commits change documents only. A fresh clone of b29116c passes the CI command `.ci/run` with an empty HOME (75,247 checks).
 
 | Target | Status | Figure | Commit, run |
 |---|---|---|---|
