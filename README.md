@@ -36,7 +36,7 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 
 ## Status
 
-Every figure names the commit and the run record under `runs/` that made it. The release run of commit 47659dc (`runs/release-47659dc.md`) is the latest complete full-size record. After it, befa9b6 rewrote three lines of the SRAM controller's phase decision as if statements (the same logic, which Icarus can build), `flow/pnr.sh` draws the placement picture before it stops on a missed clock, and the other commits change documents only. A fresh clone of b29116c passes the CI command `.ci/run` with an empty HOME (75,247 checks).
+Every figure names the commit and the run record under `runs/` that made it. The release run of commit befa9b6 (`runs/release-befa9b6.md`) is the latest full-size record, after the one at 47659dc (`runs/release-47659dc.md`). The commits after befa9b6 change documents and the order in which `flow/pnr.sh` draws its placement picture. A fresh clone of b29116c passes the CI command `.ci/run` with an empty HOME (75,247 checks).
 
 | Target | Status | Figure | Commit, run |
 |---|---|---|---|
@@ -44,25 +44,25 @@ Every figure names the commit and the run record under `runs/` that made it. The
 | RX and TX chains bit-exact against the model | met | 22 unit cases, both variants, discard rate of the gate modelled | eb68eaa, `runs/ooc-dsp.md` |
 | Murphi ring models | met | 2.81 M and 1.56 M states, 13 planted faults caught | 8f898e0, `runs/model-ring.md` |
 | each unit alone a third above its clock | met | DSP 182 MHz and more on conv, downlink 179.9 MHz, SRAM controller 199.6 MHz on sys | `runs/ooc-dsp.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md` |
-| top-level testbench, data both ways, bit-exact | met | 17 cases pass on both variants | 47659dc, `runs/release-47659dc.md`, `runs/top-tests.md` |
-| conv clock, 122.88 MHz, in the full design | not met | release at 47659dc: best 119.19 MHz (A seed 1) and 117.58 MHz (B seed 3); best floorplanned B 139.86 MHz (82416a4), best unconstrained A 129.63 MHz (92ce34b) | `runs/release-47659dc.md`, `runs/floorplan-2.md`, `runs/router-congestion.md` |
-| sys clock, 125 MHz, in the full design | not met | release at 47659dc: best 101.74 MHz (A seed 4) and 102.74 MHz (B seed 1); best 108.93 MHz (B, floorplanned, 82416a4) | `runs/release-47659dc.md`, `runs/floorplan-2.md` |
-| dac, rx0, rx1, ctl clocks in the full design | met | dac at least 195.7, rx0 139.4, rx1 154.6 and ctl 59.0 MHz on every seed of both variants | `runs/release-47659dc.md` |
-| hold | met on every routed seed | no violation on any of the 8 seeds; margin after assumed clock skew and derate 0.074 ns (doc/clocks.rst) | `runs/release-47659dc.md`, ac4702b |
-| every clock crossing listed, synchronized and bounded | met on every routed seed | 49 of 49 | `runs/release-47659dc.md` |
-| one shell floorplan for both variants | met on every routed seed | every shell cell in its region, A and B in the same shell regions | `runs/release-47659dc.md`, `runs/floorplan-2.md` |
+| top-level testbench, data both ways, bit-exact | met | 17 cases pass on both variants | befa9b6, `runs/release-befa9b6.md`, `runs/top-tests.md` |
+| conv clock, 122.88 MHz, in the full design | not met on seed 1 | release at befa9b6: met on A seeds 3 and 4 (124.63, 124.46 MHz) and B seed 3 (124.56 MHz), seed 1 111.94 MHz (A) and 97.08 MHz (B) | `runs/release-befa9b6.md` |
+| sys clock, 125 MHz, in the full design | not met | release at befa9b6: best 101.86 MHz (A seed 3) and 109.28 MHz (B seed 4) | `runs/release-befa9b6.md` |
+| dac, rx0, rx1, ctl clocks in the full design | met | dac at least 179.9, rx0 152.5, rx1 154.4 and ctl 59.4 MHz on every routed seed of both variants | `runs/release-befa9b6.md` |
+| hold | met on every routed seed | no violation on any routed seed; margin after assumed clock skew and derate 0.074 ns (doc/clocks.rst) | `runs/release-befa9b6.md`, ac4702b |
+| every clock crossing listed, synchronized and bounded | met on every routed seed | 49 of 49 | `runs/release-befa9b6.md` |
+| one shell floorplan for both variants | met on every routed seed | every shell cell in its region, A and B in the same shell regions | `runs/release-befa9b6.md`, `runs/floorplan-2.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | `constr/pins.lpf`, `doc/pins.rst` |
 | RGMII transmit timing | met on assumed figures | TXC centred by a 2 ns PLL phase, 0.32 ns margin | ac4702b, `doc/mac.rst` |
 | SRAM DQ hand-over | met on assumed figures | a deselect cycle at every turn, gaps 4.1 ns (write to read) and 7.3 ns (read to write), checked at the pins by the unit bench | 77bab74, `doc/sram.rst` |
-| release checks | not met | every check passes except conv and sys on every seed, so no bitstream is written, and the four-state run, which Icarus could not build (fixed in befa9b6, then 88 of 88 passed) | 47659dc, `runs/release-47659dc.md` |
+| release checks | not met | every simulation check, pins, floorplan budget and the shell regions pass; conv is met on A seeds 3 and 4 and B seed 3 but not on seed 1, sys is missed on every seed, so no bitstream is written; A seed 2 did not finish routing in 80 minutes | befa9b6, `runs/release-befa9b6.md` |
 
 The design is far smaller than the unit estimates (52,600 LUTs, 122 EBRs and 100 multipliers for A): the chains time-share each multiplier between taps and add symmetric taps first. Nothing was padded or cut to match an estimate.
 
 ## Known issues
 
-- conv and sys are not met in the full design. The attempts since the first records were the TX gate's pop decided a cycle ahead (adfafe9), the prefetch FIFO's registered full flag (eb68eaa), the slot buffer's writes and reads passed along the banks (92ce34b, 9add62d), the reader interface registered at both ends (50b1eab, d367c97), local strobe copies for the timer and the DAC (9add62d), the downlink claim pipelined by one stage (8f898e0) and hierarchical synthesis so that the floorplan places cells by their instance (6e394c6). In the release run at 47659dc conv is limited in A by the TX gate's compare on the FIFO head word (`chain[2].prefetch.read_data` to `tx.gate.marker_found`, 8.4 ns in 13 steps) and in B by the timer's counters and the uplink slot buffer's reset net across both EBR rows (8.5 to 8.9 ns). sys is limited by the TX reader, whose space, issue and write decisions and the SRAM controller's `read_ready` form one cycle of 13 to 17 steps (9.7 to 10.6 ns). Every unit alone still clears its third-above target.
-- Variant A loses conv timing in the floorplan against an unconstrained placement (best 119.19 MHz in the release against 129.63 MHz without regions), because the floorplan's wire length is 31 to 38% longer. A needs the heap placer without a limit on legalisation attempts, which takes up to 13 minutes, and its results vary widely between seeds.
-- router2 can circle on a few wires: run 15 seed 2 (unconstrained) kept two nets on one wire for 400 iterations, and an earlier region set stopped one floorplanned run in the corner where the control region, the top band and the upper TX stripes meet (`runs/router-congestion.md`, `runs/floorplan-2.md`). In the release run at 47659dc all eight floorplanned seeds routed to the end, in 12 to 38 minutes.
+- conv and sys are not met in the full design. The attempts since the first records were the TX gate's pop decided a cycle ahead (adfafe9), the prefetch FIFO's registered full flag (eb68eaa), the slot buffer's writes and reads passed along the banks (92ce34b, 9add62d), the reader interface registered at both ends (50b1eab, d367c97), local strobe copies for the timer and the DAC (9add62d), the downlink claim pipelined by one stage (8f898e0) and hierarchical synthesis so that the floorplan places cells by their instance (6e394c6). In the release run at befa9b6 conv meets 122.94 MHz on A seeds 3 and 4 and B seed 3 but not on seed 1 (111.94 and 97.08 MHz), limited by the timer's boundary logic reaching the chain copies (8.9 ns, 17 steps) and the uplink conv reset net reaching the slot buffer write chains in both EBR rows (10.3 ns). sys reaches at best 101.86 MHz (A) and 109.28 MHz (B), limited by each slot buffer group's 8-way AND-OR of bank words (9.8 to 10.1 ns) and the TX reader's space decision (9.2 ns). Every unit alone still clears its third-above target.
+- Variant A loses conv timing in the floorplan against an unconstrained placement (119.19 MHz on seed 1 of the release at 47659dc against 129.63 MHz without regions), and its results vary widely between seeds (82.6 to 124.6 MHz over the two release runs), because the floorplan's wire length is 31 to 38% longer. A needs the heap placer without a limit on legalisation attempts, which takes up to 13 minutes, and its results vary widely between seeds.
+- router2 can circle on a few wires: run 15 seed 2 (unconstrained) kept two nets on one wire for 400 iterations, and an earlier region set stopped one floorplanned run in the corner where the control region, the top band and the upper TX stripes meet (`runs/router-congestion.md`, `runs/floorplan-2.md`). In the release run at 47659dc all eight floorplanned seeds routed to the end; at befa9b6 A seed 2 was stopped at the 80-minute limit with router2 circling.
 - The DSP region holds the synthesized chains of both variants with the later gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`). No netlist check yet proves that every connection between regions starts and ends at a register.
 - Hold is checked with nextpnr's zero global clock skew. With the assumed skew and derate of `doc/clocks.rst` the margin is 0.074 to 0.127 ns, and if a device-wide skew of 0.300 ns applied to the worst check of run 9 it would miss by 0.023 ns. `flow/check_hold.py` does not apply these figures.
 - The RGMII transmit margin (0.32 ns) and the SRAM hand-over gaps rest on assumed PHY, board, clock-tree and SRAM figures, marked in `doc/mac.rst` and `doc/sram.rst`.
