@@ -61,7 +61,7 @@ The design is far smaller than the unit estimates (52,600 LUTs, 122 EBRs and 100
 ## Known issues
 
 - conv and sys are not met in the full design. The attempts since the first records were the TX gate's pop decided a cycle ahead (adfafe9), the prefetch FIFO's registered full flag (eb68eaa), the slot buffer's writes and reads passed along the banks (92ce34b, 9add62d), the reader interface registered at both ends (50b1eab, d367c97), local strobe copies for the timer and the DAC (9add62d), the downlink claim pipelined by one stage (8f898e0) and hierarchical synthesis so that the floorplan places cells by their instance (6e394c6). In the release run at befa9b6 conv meets 122.94 MHz on A seeds 3 and 4 and B seed 3 but not on seed 1 (111.94 and 97.08 MHz), limited by the timer's boundary logic reaching the chain copies (8.9 ns, 17 steps) and the uplink conv reset net reaching the slot buffer write chains in both EBR rows (10.3 ns). sys reaches at best 101.86 MHz (A) and 109.28 MHz (B), limited by each slot buffer group's 8-way AND-OR of bank words (9.8 to 10.1 ns) and the TX reader's space decision (9.2 ns). Every unit alone still clears its third-above target.
-- Variant A loses conv timing in the floorplan against an unconstrained placement (119.19 MHz on seed 1 of the release at 47659dc against 129.63 MHz without regions), and its results vary widely between seeds (82.6 to 124.6 MHz over the two release runs), because the floorplan's wire length is 31 to 38% longer. A needs the heap placer without a limit on legalisation attempts, which takes up to 13 minutes, and its results vary widely between seeds.
+- Variant A loses conv timing on most seeds in the floorplan against an unconstrained placement (119.19 MHz on seed 1 of the release at 47659dc against 129.63 MHz without regions), because the floorplan's wire length is 31 to 38% longer, and its results vary widely between seeds (82.6 to 124.6 MHz over the two release runs). A needs the heap placer without a limit on legalisation attempts, which takes up to 13 minutes.
 - router2 can circle on a few wires: run 15 seed 2 (unconstrained) kept two nets on one wire for 400 iterations, and an earlier region set stopped one floorplanned run in the corner where the control region, the top band and the upper TX stripes meet (`runs/router-congestion.md`, `runs/floorplan-2.md`). In the release run at 47659dc all eight floorplanned seeds routed to the end; at befa9b6 A seed 2 was stopped at the 80-minute limit with router2 circling.
 - The DSP region holds the synthesized chains of both variants with the later gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`). No netlist check yet proves that every connection between regions starts and ends at a register.
 - Hold is checked with nextpnr's zero global clock skew. With the assumed skew and derate of `doc/clocks.rst` the margin is 0.074 to 0.127 ns, and if a device-wide skew of 0.300 ns applied to the worst check of run 9 it would miss by 0.023 ns. `flow/check_hold.py` does not apply these figures.
