@@ -256,7 +256,7 @@ A clock is identified by the root of its tree: a PLL output, a ``CLKDIVF`` outpu
 
 ``slack = launch clock arrival + clock-to-out + wires + logic - (capture clock arrival + hold)``
 
-with the early figures on the data path and the launch clock and the late figures on the capture clock. The two corners are the minimum and the maximum columns of the SDF triples, and a check is made within one corner only. A negative slack anywhere fails its clock. Paths between different clocks are left to the crossing check.
+with the early figures on the data path and the launch clock and the late figures on the capture clock. The two corners are the minimum and the maximum columns of the SDF triples, and a check is made within one corner only. A negative slack anywhere, with or without the assumed skew and derate below, fails its clock. Paths between different clocks are left to the crossing check.
 
 The following are not timed, and the script carries each reason:
 
@@ -269,7 +269,7 @@ I/O register ``PADDI``, ``IOLDO``, ``IOLTO``  pad side of an interface, covered 
 ``DCCA``, ``ECLKSYNCB``, ``TRELLIS_ECLKBUF``  part of the clock arrival
 ============================================= ===========================================================
 
-The check does not model on-chip variation, and it applies no derate between the launch and the capture clock. A register pair on opposite clock edges would be timed as a full-cycle path, which is pessimistic by half a period, because the SDF carries no periods. None exists in the current design.
+Apart from the assumed skew and derate below, the check does not model on-chip variation. A register pair on opposite clock edges would be timed as a full-cycle path, which is pessimistic by half a period, because the SDF carries no periods. None exists in the current design.
 
 The timing model has no figures for the primary clock network. The speed grade 8 data of the Trellis database, from which nextpnr 0.11.1 takes its delays, has 371 interconnect classes, all of them for general routing (span wires and the inputs and outputs of slices and block RAMs), and no cell entry for the ``DCCA`` or the clock tree. The chip database describes the tree of the LFE5U-85F only by its shape: four quadrants split between columns 67 and 68 and between rows 46 and 47, six tap columns that each serve 18 to 24 columns, and twelve spine tiles. The routed SDF carries 0.150 ns from a PLL or ``CLKDIVF`` output to its ``DCCA``, 0.250 ns from a clock pin, and 0 ns through the ``DCCA`` and on to every load. The clock spread that the check reports is therefore zero by construction, and the worst slack is all that is left for the skew of the primary clock network and for on-chip variation.
 
@@ -283,7 +283,11 @@ same quadrant, other tap columns 13,023 0.437 ns    0.300 ns      0.063 ns      
 different quadrants              12,747 0.437 ns    0.300 ns      0.063 ns        0.074 ns
 ================================ ====== =========== ============= =============== ========
 
-The worst check of the first row runs from a receive FIFO read pointer to the address of its block RAM one tile away (X49/Y21 to X49/Y22). If the device-wide 0.300 ns applied to it too, it would miss by 0.023 ns, because with the derate its slack covers at most 0.277 ns of skew. ``flow/check_hold.py`` does not apply these figures. They were worked out for this run only, with the check's own graph search and the placement in the routed netlist.
+The worst check of the first row runs from a receive FIFO read pointer to the address of its block RAM one tile away (X49/Y21 to X49/Y22). If the device-wide 0.300 ns applied to it too, it would miss by 0.023 ns, because with the derate its slack covers at most 0.277 ns of skew.
+
+``flow/check_hold.py`` applies the assumed skew and derate of the table to every check and fails a check whose slack after them is negative. The skew is 0.150 ns where the launch and the capture register lie in one quadrant and one tap column, and the device-wide 0.300 ns everywhere else, including any register whose place in the tree is not known. The place comes from the cell's location in the routed netlist and the quadrants and tap columns of the Trellis database (``database/ECP5/LFE5U-85F/globals.json``). The check fails with 2 when that file cannot be read. The derate is 10% of the data path, in both corners. Because the skew depends on where the launch sits, the earliest arrival is searched separately from the launches of each quadrant and tap column, with every data delay scaled by 0.9, so that the worst pair is found even where it is not the earliest path. The table gives the worst slack with and without the figures, and every check that fails with them is printed with both cells, their units, regions and locations.
+
+On the seven routed seeds of the release run at befa9b6 no check fails with the figures applied. The smallest margin is 0.074 to 0.077 ns on conv and sys, in each case a flip-flop driving the ``M`` input of its neighbour in the next tap column (X44/Y71 to X43/Y71 in A seed 1), and 0.077 to 0.185 ns on ctl, dac and the receive clocks. The block RAM address checks of 0.317 ns, like the worst check of run 9, lie within one tap column in these runs. With the wire of the A seed 1 pair shortened by hand from 306 to 100 ps in a copy of the SDF, the check passes without the figures (0.233 ns) and fails with them (-0.110 ns, 0.300 ns of skew and 0.043 ns of derate).
 
 Crossings
 ~~~~~~~~~
@@ -326,3 +330,30 @@ For a bounded mechanism the delay of a path runs from the clock pin of the start
 The list follows that table, with three rows that it does not have: the link state from sys into the slot timer, the timer running flag into ctl and the MDIO input. The table's bit clocks of converters 1 to 3 have no row, because the top level leaves ``bit_clock_active`` open and synthesis removes those cells. Yosys can merge ``reset_sync`` instances that share a clock and an input, so one synchronizer may serve several crossings of the table.
 
 The check does not cover signals that end on pins other than register inputs: the edge clock stop, the divider reset, the PLL inputs and the output pads. It does not compute a synchronizer's MTBF, and it does not bound the write-to-read timing inside a RAM, which the pointers and handshakes protect.
+
+Setup paths
+~~~~~~~~~~~
+
+nextpnr prints one critical path for each clock, so a run shows one cause at a time. ``flow/report_paths.py`` lists every setup endpoint of a routed run whose slack is below 10% of its period.
+
+.. code-block:: sh
+
+   python3 flow/report_paths.py build/A/seed1 --label "A seed 1"
+
+The script reads ``routed.json``, ``routed.sdf``, ``report.json``, ``pnr.log`` and ``regions.json`` in the run folder, the first two with the reader of the hold check. The arrival at each register input is the longest path in the slow corner (the maximum of every SDF triple), from the clock-to-out of a flip-flop, block RAM or multiplier through wires, LUTs and carry chains. An endpoint is a register input with a setup check on the same clock. Its period is nextpnr's constraint for the clock in ``report.json``, halved between opposite edges. The delay of a path counts clock-to-out, wires, logic and setup, as nextpnr does. Note that nextpnr derives conv and dac at 122.94 MHz (8.134 ns), slightly above 122.88 MHz.
+
+The worst endpoint of each clock must match nextpnr's own critical path after routing in ``pnr.log`` within 0.1 ns, and every clock that nextpnr reports must be found, or the script exits with 1. A missing or unreadable file, a run that did not finish routing, a cut log, a combinational loop or a design without a timed endpoint give 2. On the seven routed seeds of befa9b6 both agree to the 0.01 ns that the log prints, on every clock and on the longest path between every pair of clocks.
+
+Each listed endpoint is grouped by clock and by the unit and region of the start and the end of its worst path. The unit is the instance path of the cell cut after two levels (``downlink.reader``, ``chain[3].tx``), after three inside ``uplink.buffer`` (``uplink.buffer.group[5]``), and ``qru_top`` for the cells of the top level. The region is the one in ``regions.json`` that holds the cell's location, a chain stripe before the DSP region. Yosys names many flip-flops after a neighbouring net, so a unit taken from a name can differ from the RTL that the register comes from (the reader's ``outstanding`` counters appear as ``chain[a].prefetch_level``). The RTL line of both ends is therefore printed beside their names.
+
+=================== ================================================================================================
+File                Content
+=================== ================================================================================================
+``paths.csv``       every endpoint below 10% of its period, with its clock, slack, delay, logic levels, routing
+                    share, both units, regions, cells and RTL lines
+``path-groups.csv`` one row per group, with the number of endpoints and the worst path
+``paths.md``        per clock the endpoints timed, missing and below 10% and the worst path against nextpnr's, the
+                    five worst groups of each clock, and the longest path between each pair of clocks
+=================== ================================================================================================
+
+Logic levels count the LUT and carry steps of the worst path, and the routing share is its wire delay over its whole delay. Paths between clocks are listed but not judged, because the crossing check bounds them. ``make pnr`` runs the script after ``flow/report_pnr.py``, which it only reaches for a run that meets every clock, and ``flow/release.sh`` runs it on every seed and copies the three worst groups of each seed into the release record.

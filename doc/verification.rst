@@ -535,6 +535,7 @@ Murphi models             ``make model``                                 it exit
 synthesis                 ``make synth VARIANT=A`` and ``B``             it exits with 0 and the cell counts fit the device
 place and route, per seed ``flow/pnr.sh``, floorplan regions on          nextpnr routes and meets every clock
 clocks, per seed          ``flow/report_pnr.py``                         every clock meets its constraint
+paths, per seed           ``flow/report_paths.py``                       its worst path of every clock is nextpnr's within 0.1 ns
 hold, per seed            ``flow/check_hold.py``                         it exits with 0
 crossings, per seed       ``flow/check_crossings.py``                    it exits with 0 on ``flow/crossings.csv``
 regions, per seed         ``flow/check_placement.py``                    every shell cell lies in its floorplan region

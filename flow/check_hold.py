@@ -2,9 +2,12 @@
 """Hold check of a design routed by nextpnr-ecp5, from its routed netlist and its sdf."""
 import heapq
 import json
+import os
 import re
 import sys
 from collections import defaultdict
+
+import floorplan_regions
 
 # corners are the min and max columns of the sdf triples
 FAST, SLOW = 0, 2
@@ -39,6 +42,18 @@ RAMW_INPUTS = {"WADO3": "A0", "WADO2": "C0", "WADO1": "B0", "WADO0": "D0",
                "WDO3": "B1", "WDO2": "D1", "WDO1": "A1", "WDO0": "C1"}
 
 CLOCK_PIN_NAMES = {"CLK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "WCK", "SCLK", "ECLK"}
+
+# assumed clock skew and early derate of the hold table (Clocks and resets, Hold). The SDF gives every
+# load of a global clock the same delay, so these stand in for the primary clock network. Two registers
+# in one quadrant and one tap column share the tree down to the tap, every other pair gets the
+# device-wide figure.
+SKEW_SAME_TAP = 150.0
+SKEW_DEVICE = 300.0
+DERATE = 0.10
+CLOCK_TREE = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/globals.json"
+
+# a skewed search stops this far above the latest required time; anything later passes by more
+SKEW_SEARCH_MARGIN = 1000.0
 
 
 class InputError(Exception):
@@ -83,12 +98,13 @@ def triples(groups):
 
 
 class SdfCell:
-    __slots__ = ("type", "arcs", "checks")
+    __slots__ = ("type", "arcs", "checks", "setups")
 
     def __init__(self, cell_type):
         self.type = cell_type
         self.arcs = {}
         self.checks = {}
+        self.setups = {}
 
 
 def read_sdf(path):
@@ -149,11 +165,15 @@ def read_sdf(path):
                     raise InputError(f"{path}:{number}: SETUPHOLD outside a cell")
                 port, edge, clock = unescape(match.group(1)), match.group(2), unescape(match.group(3))
                 values = triples(match.groups()[3:])
-                hold = values[3:]
+                setup, hold = values[:3], values[3:]
                 known = current.checks.get((port, clock, edge))
                 if known:
                     hold = tuple(max(a, b) for a, b in zip(known, hold))
                 current.checks[(port, clock, edge)] = hold
+                known = current.setups.get((port, clock, edge))
+                if known:
+                    setup = tuple(max(a, b) for a, b in zip(known, setup))
+                current.setups[(port, clock, edge)] = setup
     if depth != 0 or not closed:
         raise InputError(f"{path}: ends inside an open block (truncated file?)")
     if not interconnect:
@@ -172,7 +192,7 @@ def late(delay, corner):
 # netlist reader
 
 class Cell:
-    __slots__ = ("name", "type", "parameters", "directions", "connections", "sources")
+    __slots__ = ("name", "type", "parameters", "directions", "connections", "sources", "location")
 
 
 class Net:
@@ -222,6 +242,8 @@ def read_netlist(path):
         cell.directions = entry.get("port_directions", {})
         cell.sources = [re.sub(r"^.*?(?=rtl/)", "", part)
                         for part in entry.get("attributes", {}).get("src", "").split("|") if part]
+        bel = re.match(r"X(\d+)/Y(\d+)/", entry.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        cell.location = (int(bel.group(1)), int(bel.group(2))) if bel else None
         cell.connections = {}
         for port, bits in entry.get("connections", {}).items():
             if len(bits) > 1:
@@ -238,6 +260,81 @@ def read_netlist(path):
                 net.users.append((name, port))
         cells[name] = cell
     return cells, dict(nets)
+
+
+# units, regions and clock tree positions of placed cells
+
+# a unit is the instance path of a cell cut after two levels, or after three inside these
+DEEPER_UNITS = ("uplink.buffer",)
+
+
+def unit_of(cell_name):
+    scope = []
+    for part in cell_name.split(".")[:-1]:
+        # yosys splits a memory into numbered cells (entry.0.7) and marks its own cells with $
+        if "$" in part or part.isdigit():
+            break
+        scope.append(part)
+    depth = 3 if ".".join(scope[:2]) in DEEPER_UNITS else 2
+    return ".".join(scope[:depth]) or "qru_top"
+
+
+def read_regions(folder):
+    """Regions in force for a run: its regions.json, or else the shell and DSP regions without stripes."""
+    path = os.path.join(folder, "regions.json")
+    if not os.path.exists(path):
+        return dict(floorplan_regions.REGIONS), "shell and DSP regions (the run has no regions.json)"
+    try:
+        with open(path) as handle:
+            record = json.load(handle)
+        regions = {name: [tuple(rectangle) for rectangle in rectangles]
+                   for name, rectangles in record["regions"].items()}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise InputError(f"{path}: cannot read the regions ({error})")
+    return regions, path
+
+
+def region_at(regions, location):
+    if location is None:
+        return "unplaced"
+    # a chain stripe lies inside the DSP region and names the place more closely
+    for name in sorted(regions, key=lambda name: not name.startswith("chain")):
+        if floorplan_regions.contains(regions[name], *location):
+            return name
+    return "outside"
+
+
+def read_clock_tree(path=CLOCK_TREE):
+    try:
+        with open(path) as handle:
+            tree = json.load(handle)
+        quadrants = {name: (entry["x0"], entry["y0"], entry["x1"], entry["y1"])
+                     for name, entry in tree["quadrants"].items()}
+        taps = {name: (entry["lx0"], entry["rx1"]) for name, entry in tree["taps"].items()}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise InputError(f"{path}: cannot read the clock tree ({error})")
+    if not quadrants or not taps:
+        raise InputError(f"{path}: no quadrants or tap columns")
+    return quadrants, taps
+
+
+def tree_position(tree, location):
+    """(quadrant, tap column) of a placed cell, or None where that is not known."""
+    if location is None:
+        return None
+    quadrants, taps = tree
+    x, y = location
+    quadrant = [name for name, (x0, y0, x1, y1) in quadrants.items() if x0 <= x <= x1 and y0 <= y <= y1]
+    tap = [name for name, (x0, x1) in taps.items() if x0 <= x <= x1]
+    if len(quadrant) != 1 or len(tap) != 1:
+        return None
+    return quadrant[0], tap[0]
+
+
+def assumed_skew(launch_position, capture_position):
+    if launch_position is not None and launch_position == capture_position:
+        return SKEW_SAME_TAP
+    return SKEW_DEVICE
 
 
 # routed design: netlist connectivity with the sdf delays on it
@@ -359,7 +456,7 @@ def build_graph(design):
 
 
 def launches(design):
-    """Register outputs: (output pin, clock root, edge, arrival at the output per corner)."""
+    """Register outputs: (output pin, clock root, edge, early clock arrival and clock-to-out per corner)."""
     found = []
     for name, timing in design.timing.items():
         clocks = design.clock_ports.get(name, ())
@@ -370,8 +467,9 @@ def launches(design):
             if clock is None:
                 continue
             root, arrival = clock
-            at = {corner: arrival[corner][0] + early(arc, corner) for corner, _ in CORNERS}
-            found.append(((name, sink), root, design.clock_edge(name, source), at))
+            clock_at = {corner: arrival[corner][0] for corner, _ in CORNERS}
+            out = {corner: early(arc, corner) for corner, _ in CORNERS}
+            found.append(((name, sink), root, design.clock_edge(name, source), clock_at, out))
     return found
 
 
@@ -386,7 +484,7 @@ def endpoints(design):
     return found
 
 
-def earliest_arrivals(fanout, sources, corner):
+def earliest_arrivals(fanout, sources, corner, scale=1.0, limit=float("inf")):
     index = 1 if corner == FAST else 2
     arrival = {}
     previous = {}
@@ -402,8 +500,8 @@ def earliest_arrivals(fanout, sources, corner):
             continue
         for edge in fanout.get(pin, ()):
             target = edge[0]
-            reach = at + edge[index]
-            if reach < arrival.get(target, float("inf")):
+            reach = at + scale * edge[index]
+            if reach < arrival.get(target, float("inf")) and reach <= limit:
                 arrival[target] = reach
                 previous[target] = pin
                 heapq.heappush(heap, (reach, target))
@@ -462,11 +560,12 @@ def untimed_cells(design):
     return untimed, excluded
 
 
-def analyse(design):
+def analyse(design, tree):
     fanout = build_graph(design)
+    positions = {name: tree_position(tree, cell.location) for name, cell in design.cells.items()}
     groups = defaultdict(list)
-    for pin, root, edge, at in launches(design):
-        groups[(root, edge)].append((pin, at))
+    for pin, root, edge, clock_at, out in launches(design):
+        groups[(root, edge)].append((pin, clock_at, out))
 
     capture = defaultdict(list)
     unclocked = 0
@@ -479,16 +578,33 @@ def analyse(design):
 
     results = {}
     for root in sorted(capture, key=design.clock_name):
-        summary = {"endpoints": 0, "unreached": 0, "violations": 0, "worst": None, "opposite_edge": 0}
+        summary = {"endpoints": 0, "unreached": 0, "violations": 0, "worst": None, "skewed": None,
+                   "failures": [], "opposite_edge": 0}
         summary["spread"] = max(max(clock_at[corner][1] for _, _, clock_at, _ in capture[root])
                                 - min(clock_at[corner][0] for _, _, clock_at, _ in capture[root])
                                 for corner, _ in CORNERS)
+        latest = {corner: max(clock_at[corner][1] + hold[corner] for _, _, clock_at, hold in capture[root])
+                  for corner, _ in CORNERS}
+
+        # plain search from every launch, and a derated one from the launches of each part of the clock tree
         searches = {}
+        skewed_searches = {}
+        launch_clock = {}
         for edge in ("posedge", "negedge"):
             sources = groups.get((root, edge), [])
+            parts = defaultdict(list)
+            for pin, clock_at, out in sources:
+                parts[positions[pin[0]]].append((pin, clock_at, out))
+                launch_clock[pin] = clock_at
             for corner, _ in CORNERS:
-                searches[(edge, corner)] = earliest_arrivals(fanout, [(pin, at[corner]) for pin, at in sources],
-                                                             corner)
+                searches[(edge, corner)] = earliest_arrivals(
+                    fanout, [(pin, clock_at[corner] + out[corner]) for pin, clock_at, out in sources], corner)
+                limit = latest[corner] + SKEW_DEVICE + SKEW_SEARCH_MARGIN
+                for position, members in parts.items():
+                    skewed_searches[(edge, corner, position)] = earliest_arrivals(
+                        fanout, [(pin, clock_at[corner] + (1 - DERATE) * out[corner]) for pin, clock_at, out in members],
+                        corner, 1 - DERATE, limit)
+
         for pin, edge, clock_at, hold in capture[root]:
             reached = False
             worst_here = None
@@ -511,10 +627,28 @@ def analyse(design):
                 summary["unreached"] += 1
                 continue
             summary["endpoints"] += 1
-            if worst_here[0] < 0:
-                summary["violations"] += 1
             if summary["worst"] is None or worst_here[0] < summary["worst"][0]:
                 summary["worst"] = worst_here
+
+            skewed_here = None
+            here = positions[pin[0]]
+            for (launch_edge, corner, position), (arrival, previous) in skewed_searches.items():
+                if pin not in arrival:
+                    continue
+                required = clock_at[corner][1] + hold[corner]
+                skew = assumed_skew(position, here)
+                slack = arrival[pin] - required - skew
+                if skewed_here is None or slack < skewed_here[0]:
+                    start, steps = path_start(previous, pin)
+                    data = (arrival[pin] - launch_clock[start][corner]) / (1 - DERATE)
+                    skewed_here = (slack, dict(CORNERS)[corner], start, pin, skew, DERATE * data, steps)
+            if skewed_here is None:
+                continue
+            if summary["skewed"] is None or skewed_here[0] < summary["skewed"][0]:
+                summary["skewed"] = skewed_here
+            if skewed_here[0] < 0:
+                summary["violations"] += 1
+                summary["failures"].append(skewed_here)
         results[root] = summary
     return results, unclocked
 
@@ -525,11 +659,13 @@ def main(argv):
         return 2
     try:
         design = Design(argv[1], argv[2])
+        tree = read_clock_tree()
+        regions, regions_source = read_regions(os.path.dirname(os.path.abspath(argv[1])))
     except (OSError, InputError) as error:
         print(f"check_hold.py: {error}", file=sys.stderr)
         return 2
 
-    results, unclocked = analyse(design)
+    results, unclocked = analyse(design, tree)
     untimed, excluded = untimed_cells(design)
     if not results:
         print("check_hold.py: no clock has a hold endpoint", file=sys.stderr)
@@ -537,19 +673,23 @@ def main(argv):
 
     passed = failed = 0
     print(f"{'clock':36s} {'endpoints':>9s} {'no path':>8s} {'clock spread':>12s} {'worst slack':>12s} "
-          f"{'corner':>6s} {'violations':>10s}")
+          f"{'corner':>6s} {'with skew':>10s} {'violations':>10s}")
     for root, summary in results.items():
-        worst = summary["worst"]
+        worst, skewed = summary["worst"], summary["skewed"]
         slack = f"{worst[0] / 1000:9.3f} ns" if worst else "-"
         corner = worst[1] if worst else "-"
+        margin = f"{skewed[0] / 1000:7.3f} ns" if skewed else "-"
         print(f"{design.clock_name(root):36s} {summary['endpoints']:9d} {summary['unreached']:8d} "
-              f"{summary['spread'] / 1000:9.3f} ns {slack:>12s} {corner:>6s} {summary['violations']:10d}")
-        if summary["violations"] or worst is None:
+              f"{summary['spread'] / 1000:9.3f} ns {slack:>12s} {corner:>6s} {margin:>10s} "
+              f"{summary['violations']:10d}")
+        if summary["violations"] or worst is None or skewed is None:
             failed += 1
         else:
             passed += 1
 
     print()
+    print(f"with skew: less {SKEW_SAME_TAP / 1000:.3f} ns of clock skew within one quadrant and tap column, "
+          f"{SKEW_DEVICE / 1000:.3f} ns elsewhere, and {DERATE:.0%} of the data path")
     for root, summary in results.items():
         worst = summary["worst"]
         if worst is None:
@@ -557,8 +697,27 @@ def main(argv):
         slack, corner, start, end, arrival, required, steps = worst
         print(f"worst {design.clock_name(root)}: {'/'.join(start)} -> {'/'.join(end)}, {steps} steps, "
               f"arrival {arrival / 1000:.3f} ns, required {required / 1000:.3f} ns, {corner} corner")
+        if summary["skewed"] is not None:
+            slack, corner, start, end, skew, derate, steps = summary["skewed"]
+            print(f"  with skew {design.clock_name(root)}: {'/'.join(start)} -> {'/'.join(end)}, {steps} steps, "
+                  f"skew {skew / 1000:.3f} ns, derate {derate / 1000:.3f} ns, {corner} corner")
         if summary["opposite_edge"]:
             print(f"  {summary['opposite_edge']} opposite-edge checks were timed as full-cycle paths")
+
+    failures = [(root, failure) for root, summary in results.items() for failure in summary["failures"]]
+    if failures:
+        print()
+        print(f"FAILED with skew ({len(failures)}), regions from {regions_source}:")
+        print(f"{'clock':24s} {'slack':>9s} {'without':>9s} {'skew':>6s} {'derate':>6s} {'corner':>6s}  start -> end")
+        for root, (slack, corner, start, end, skew, derate, steps) in sorted(failures, key=lambda item: item[1][0]):
+            places = []
+            for cell in (start[0], end[0]):
+                location = design.cells[cell].location
+                where = f"X{location[0]}/Y{location[1]}" if location else "unplaced"
+                places.append(f"{unit_of(cell)}, {region_at(regions, location)}, {where}")
+            print(f"{design.clock_name(root):24s} {slack / 1000:9.3f} {(slack + skew + derate) / 1000:9.3f} "
+                  f"{skew / 1000:6.3f} {derate / 1000:6.3f} {corner:>6s}  {'/'.join(start)} -> {'/'.join(end)}")
+            print(f"{'':24s} {'':>43s}  ({places[0]}) -> ({places[1]})")
 
     print()
     if unclocked:

@@ -53,6 +53,7 @@ place_and_route() {
   local out=build/$variant/seed$seed
   check pnr-$variant-$seed timeout "$pnr_limit" flow/pnr.sh build/$variant/synth/qru.json "$out" "$seed"
   check timing-$variant-$seed python3 flow/report_pnr.py "$out/report.json" "$out/pnr.log"
+  check paths-$variant-$seed python3 flow/report_paths.py "$out" --label "$variant seed $seed"
   check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf"
   check crossings-$variant-$seed python3 flow/check_crossings.py "$out/routed.json" "$out/routed.sdf" \
     flow/crossings.csv
@@ -97,6 +98,7 @@ echo "$((SECONDS - begin))" > "$results/total.seconds"
 # the record
 mkdir -p runs
 python3 - "$short" "$started" > "runs/release-$short.md" <<'EOF'
+import csv
 import json
 import os
 import re
@@ -148,8 +150,8 @@ def minutes(seconds):
 checks = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "placement-shell"]
 for variant in "AB":
     for seed in "1234":
-        checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "hold", "crossings", "placement",
-                                                              "bitstream")]
+        checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "paths", "hold", "crossings",
+                                                              "placement", "bitstream")]
 checks += ["toplevel", "fourstate", "coverage", "gate", "rates"]
 outcomes = {name: outcome(name) for name in checks}
 
@@ -205,14 +207,36 @@ print("\n## Place and route by seed\n")
 print("A seed closes when its clocks, hold, crossings and regions pass. Seeds 2 to 4 count together: one of them must close. "
       "nextpnr stops with an error when a clock misses its constraint, so the bitstream is only written for a run "
       "that meets every clock.\n")
-print("| Run | Routed | Clocks | Hold | Crossings | Regions | Bitstream | Time |")
-print("|---|---|---|---|---|---|---|---|")
+print("| Run | Routed | Clocks | Paths | Hold | Crossings | Regions | Bitstream | Time |")
+print("|---|---|---|---|---|---|---|---|---|")
 for variant in "AB":
     for seed in "1234":
         row = [outcomes[f"{kind}-{variant}-{seed}"]
-               for kind in ("pnr", "timing", "hold", "crossings", "placement", "bitstream")]
+               for kind in ("pnr", "timing", "paths", "hold", "crossings", "placement", "bitstream")]
         print(f"| {variant} seed {seed} | {routed(variant, seed)} | " + " | ".join(item[0] for item in row[1:])
               + f" | {minutes(row[0][1])} |")
+
+print("\n## Setup paths by seed\n")
+print("`flow/report_paths.py` times every register-to-register path of a routed run from its SDF and passes when its "
+      "worst path of every clock is nextpnr's critical path within 0.1 ns (Paths above). Every endpoint below 10% "
+      "of its period is in `paths.csv` of the run, grouped by unit and region in `path-groups.csv`. The three worst "
+      "groups of each run:\n")
+print("| Run | Clock | From (region) | To (region) | Endpoints | Worst slack | Levels | Routing |")
+print("|---|---|---|---|---|---|---|---|")
+for variant in "AB":
+    for seed in "1234":
+        try:
+            with open(f"build/{variant}/seed{seed}/path-groups.csv", newline="") as handle:
+                groups = list(csv.DictReader(handle))
+        except OSError:
+            print(f"| {variant} seed {seed} | no report | | | | | | |")
+            continue
+        if not groups:
+            print(f"| {variant} seed {seed} | none below 10% | | | | | | |")
+        for group in groups[:3]:
+            print(f"| {variant} seed {seed} | {group['clock'].replace('$glbnet$', '')} | {group['start_unit']} "
+                  f"({group['start_region']}) | {group['end_unit']} ({group['end_region']}) | {group['endpoints']} "
+                  f"| {float(group['slack_ns']):.2f} ns | {group['levels']} | {float(group['routing_share']):.0%} |")
 
 print("\n## Clocks\n")
 estimates = set()

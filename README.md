@@ -48,7 +48,7 @@ Every figure names the commit and the run record under `runs/` that made it. The
 | conv clock, 122.88 MHz, in the full design | not met on seed 1 | release at befa9b6: met on A seeds 3 and 4 (124.63, 124.46 MHz) and B seed 3 (124.56 MHz), seed 1 111.94 MHz (A) and 97.08 MHz (B) | `runs/release-befa9b6.md` |
 | sys clock, 125 MHz, in the full design | not met | release at befa9b6: best 101.86 MHz (A seed 3) and 109.28 MHz (B seed 4) | `runs/release-befa9b6.md` |
 | dac, rx0, rx1, ctl clocks in the full design | met | dac at least 179.9, rx0 152.5, rx1 154.4 and ctl 59.4 MHz on every routed seed of both variants | `runs/release-befa9b6.md` |
-| hold | met on every routed seed | no violation on any routed seed; margin after assumed clock skew and derate 0.074 ns (doc/clocks.rst) | `runs/release-befa9b6.md`, ac4702b |
+| hold | met on every routed seed | no violation on any routed seed of befa9b6 with the assumed clock skew and derate of doc/clocks.rst applied by the check, smallest margin 0.074 ns | `runs/release-befa9b6.md`, `runs/paths-befa9b6.md` |
 | every clock crossing listed, synchronized and bounded | met on every routed seed | 49 of 49 | `runs/release-befa9b6.md` |
 | one shell floorplan for both variants | met on every routed seed | every shell cell in its region, A and B in the same shell regions | `runs/release-befa9b6.md`, `runs/floorplan-2.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | `constr/pins.lpf`, `doc/pins.rst` |
@@ -64,7 +64,7 @@ The design is far smaller than the unit estimates (52,600 LUTs, 122 EBRs and 100
 - Variant A loses conv timing on most seeds in the floorplan against an unconstrained placement (119.19 MHz on seed 1 of the release at 47659dc against 129.63 MHz without regions), because the floorplan's wire length is 31 to 38% longer, and its results vary widely between seeds (82.6 to 124.6 MHz over the two release runs). A needs the heap placer without a limit on legalisation attempts, which takes up to 13 minutes.
 - router2 can circle on a few wires: run 15 seed 2 (unconstrained) kept two nets on one wire for 400 iterations, and an earlier region set stopped one floorplanned run in the corner where the control region, the top band and the upper TX stripes meet (`runs/router-congestion.md`, `runs/floorplan-2.md`). In the release run at 47659dc all eight floorplanned seeds routed to the end; at befa9b6 A seed 2 was stopped at the 80-minute limit with router2 circling.
 - The DSP region holds the synthesized chains of both variants with the later gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`). No netlist check yet proves that every connection between regions starts and ends at a register.
-- Hold is checked with nextpnr's zero global clock skew. With the assumed skew and derate of `doc/clocks.rst` the margin is 0.074 to 0.127 ns, and if a device-wide skew of 0.300 ns applied to the worst check of run 9 it would miss by 0.023 ns. `flow/check_hold.py` does not apply these figures.
+- nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate of the data path (`doc/clocks.rst`). These figures are not in the timing database. On the routed seeds of befa9b6 the smallest margin after them is 0.074 ns, a flip-flop hop with no logic into the next tap column.
 - The RGMII transmit margin (0.32 ns) and the SRAM hand-over gaps rest on assumed PHY, board, clock-tree and SRAM figures, marked in `doc/mac.rst` and `doc/sram.rst`.
 - The SRAM unit bench misses 5 of 9 faults planted in copies of the new controller (three lookup-ordering faults, a same-cycle wrap-point fault and a burst level of 2), because it accepts old or new data for 7 cycles after a write and has no small address pool. It does catch every DQ overlap.
 - After a write-side reset the async FIFO accepts writes for up to 3 read cycles while its read side is still in reset. No data is lost, but it is not the strict reading of the rule that no port accepts a transfer while the logic behind it is in reset.
