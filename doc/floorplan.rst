@@ -3,7 +3,7 @@ Floorplan
 
 The die has 126 columns and 95 rows in nextpnr's grid. Logic tiles fill columns 2 to 124 of rows 2 to 93, with 8 LUTs and 8 flip-flops each, except in rows 10, 34 and 58, which hold the multipliers (52 each), and rows 22, 46, 70 and 82, which hold the EBRs (52 each). Both images use one shell floorplan. The converter I/O, the MACs, the slot buffers and packet engine, the SRAM controller, the timer and the register file are constrained to the same regions in A and B, and only the contents of the DSP region change.
 
-The regions are rectangles of (column, row) corners in ``flow/floorplan_regions.py``, together with the rules that give each cell its region. The placement constraints (``flow/floorplan.py``, run by nextpnr before placement in every run of ``flow/pnr.sh`` unless ``FLOORPLAN=0``), the budget check (``flow/check_floorplan.py``), the placement check (``flow/check_placement.py``) and the placement picture (``flow/placement_picture.py``) all read that file.
+The regions are rectangles of (column, row) corners in ``flow/floorplan_regions.py``, together with the rules that give each cell its region. The placement constraints (``flow/floorplan.py``, run by nextpnr before placement in every run of ``flow/pnr.sh`` unless ``FLOORPLAN=0``), the budget check (``flow/check_floorplan.py``), the placement check (``flow/check_placement.py``), the region crossing check (``flow/check_region_crossings.py``) and the placement picture (``flow/placement_picture.py``) all read that file.
 
 Regions
 -------
@@ -54,7 +54,7 @@ Most cells take the region of their unit by name. The others follow the cells th
 - The registers of ``qru_top`` that belong to no unit (the received-stream stages, the slot counters, the boundary fan-out) go where most of their loads are.
 - A slot buffer write port goes with its antenna's banks, and a group with its selects and merge logic to the row of most of its banks. The read request stages and the links of the read chain are recognized by the names of their output nets, which Yosys keeps, and go with their group.
 
-A cell goes by the cells placed by their own unit when it has such neighbours, and otherwise by neighbours that were placed by these rules. In A at commit 82416a4, 51,068 cells of the netlist are placed by their unit, 2,366 by their loads and 204 by their drivers, and none is left free. Synthesis keeps the hierarchy since that commit, so a cell inside a unit carries its instance path, and only the cells of ``qru_top`` itself have names taken from a net.
+A cell goes by the cells placed by their own unit when it has such neighbours, and otherwise by neighbours that were placed by these rules. In A at commit 82416a4, 51,068 cells of the netlist are placed by their unit, 2,366 by their loads and 204 by their drivers, and none is left free. Until cd999d9 the front end flattened the design despite ``-noflatten``, and abc named most cells after a neighbouring net, so that reader and timer registers named after chain registers were placed in the chain stripes. Synthesis now reads the design with ``read_slang --keep-hierarchy``, keeps it through ``synth_ecp5`` and flattens it only before writing the netlist, so every cell inside a unit carries its instance path and only the cells of ``qru_top`` itself have names taken from a net.
 
 Budget
 ------
@@ -99,6 +99,53 @@ Placement check
 - every cell lies in the region it was given, every flip-flop, RAM and multiplier given a region by its name has its unit's region, and none of them was left without one.
 
 The cells given a region by the other rules are counted in its output.
+
+Region crossings
+----------------
+
+Every signal that passes between two regions must leave a register and enter registers with no logic on the way, and each region must take its resets from its own registered copy. ``flow/check_region_crossings.py`` checks this on the synthesized netlists, before place and route. A cell is judged in the region where the floorplan will place it. The check gives every cell its region by the cell rules above and then by the clusters that ``flow/floorplan.py`` rebuilds, which it derives from the synthesized netlist: a carry chain, and a logic cell whose only load is the DI input of a flip-flop. I/O cells, PLLs, clock dividers and the ports of ``qru_top`` form one more region, ``pins``.
+
+Every connection between two regions, except one into a clock pin, is judged by its two ends.
+
+====== ============================================================== ========================================================
+End    Register                                                       Logic
+====== ============================================================== ========================================================
+driver flip-flop, IDDR, EBR with its output register, multiplier with LUT, carry, distributed RAM read, EBR without its output
+       its output or pipeline register                                register, multiplier without them, pad, PLL, delay cell
+load   flip-flop DI, M, CE and LSR, every EBR input, distributed RAM  LUT, carry, distributed RAM read address, multiplier
+       write port, multiplier input with its input register, I/O cell input without its input register
+====== ============================================================== ========================================================
+
+A net into CE or LSR ends at the flip-flop and counts as a register input. A register that drives the LSR or RST pins of cells in another region breaks the rule for resets.
+
+========================== ======================= =======================================
+Rule                       Driver                  Load
+========================== ======================= =======================================
+logic before the crossing  logic                   register
+logic after the crossing   register                logic
+logic on both sides        logic                   logic
+reset from another region  register                LSR or RST, both ends outside ``pins``
+========================== ======================= =======================================
+
+A registered connection between two regions whose centres lie more than 63 tiles apart (columns plus rows, half the width of the die) is listed as a long hop. Long hops are warnings, because whether a register stage sits in the middle can only be judged after placement.
+
+``flow/region_crossings_allow.csv`` lists the connections that are allowed, each with its rule, a pattern on the signal name, patterns on the driving and loading cells and a reason. A cell pattern is a cell name, ``type:`` and a cell type, a source location (any pattern containing ``.sv:``, matched against the location that Yosys keeps), or ``crossing:`` and the name of a row of ``flow/crossings.csv``, whose instance pattern is then used. The entries are the first stages of the reset and two-flop synchronizers of ``flow/crossings.csv``, the board reset and PLL locks ahead of the reset synchronizers, the delay controls of the ADC lanes and the PHY reset pin. An entry without a reason is an error, and an entry that matches nothing in the netlists checked fails the check.
+
+The report (``--report``) groups the findings by signal, with the suffixes that Yosys appends to derived names removed, and by unit and region at each end. Each group gives its nets, its loads, the RTL file and line of the cells at both ends and an example. A region given by a follow rule is marked, for example ``top, by loads``. A table by signal leads the report, and the allowed connections and the long hops follow the findings. The check exits with 1 on any finding that is not allowed or a stale entry, and with 2 when it cannot read its inputs.
+
+``--self-test`` builds small netlists and plants every kind of fault in them (16 cases). ``--plant`` rewires one registered crossing of each real netlist through a new LUT and fails unless the check then finds it. CI runs the self-test as the ``region-crossings-test`` suite of ``flow/run_tests.py``, and ``flow/ci.sh`` runs the check with ``--plant`` on both netlists after synthesis and writes ``build/region-crossings.md``. The check takes 5 to 7 s per variant, and 17 s for both with the planted crossing. While the netlists still break the rule, ``tests/known_misses.txt`` lists both variants, so CI prints the figures and the report but does not count them. A missed planted crossing, a stale entry or a check that cannot run always counts. The release runs the check as a judged row.
+
+At commit 58ad09f the check finds these groups and nets (``runs/region-crossings.md``).
+
+========================== ========= ======= ========= =======
+Rule                       Groups A  Nets A  Groups B  Nets B
+========================== ========= ======= ========= =======
+logic on both sides        52        71      34        44
+logic before the crossing  27        35      15        19
+logic after the crossing   106       393     83        287
+reset from another region  35        35      24        24
+all                        220       534     156       374
+========================== ========= ======= ========= =======
 
 Results
 -------

@@ -529,6 +529,8 @@ Check                     Command                                        Passes 
 flow options              ``grep`` of ``Makefile`` and ``flow/pnr.sh``   neither ``allow-fail`` nor ``allow-unconstrained`` appears
 pins                      ``python3 flow/pinplan.py --check``            it exits with 0
 floorplan                 ``flow/check_floorplan.py`` on both netlists   it exits with 0
+region crossings          ``flow/check_region_crossings.py --plant``     no finding outside the allow list, planted one found
+                          on both netlists
 test suites               ``flow/run_tests.py``                          no suite fails
 top-level cases           ``make -C tb/top run-release``                 every case passes on both variants
 Murphi models             ``make model``                                 it exits with 0

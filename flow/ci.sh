@@ -1,5 +1,5 @@
 #!/bin/bash
-# lint, every test suite, and synthesis, packing and the floorplan budget of both variants
+# lint, every test suite, and synthesis, packing, the floorplan budget and the region crossings of both variants
 set -uo pipefail
 
 build=${BUILD:-build}
@@ -26,14 +26,26 @@ done
 python3 flow/check_floorplan.py --netlist A="$build/A/synth/qru.json" --netlist B="$build/B/synth/qru.json"
 floorplan=$?
 
+# region crossings: findings listed in tests/known_misses.txt are printed but not counted; a check that
+# cannot run (exit 2), a missed planted crossing or a stale allow entry always counts
+python3 flow/check_region_crossings.py --plant --report "$build/region-crossings.md" \
+  A="$build/A/synth/qru.json" B="$build/B/synth/qru.json" | tee "$build/ci-regions.log"
+regions=${PIPESTATUS[0]}
+unlisted=$(grep '^FAIL ' "$build/ci-regions.log" | while read -r _ suite case _; do
+  grep -qs "^$suite $case " tests/known_misses.txt || echo "$suite $case"; done)
+if [ "$regions" -eq 1 ] && [ -z "$unlisted" ] && grep -q '^region crossings: found' "$build/ci-regions.log"; then
+  echo "region crossings: known misses, not counted (tests/known_misses.txt); the list is $build/region-crossings.md"
+  regions=0
+fi
+
 passed=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/ci-tests.log" | tail -1 | cut -d' ' -f1)
 failed=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/ci-tests.log" | tail -1 | cut -d' ' -f3)
 passed=${passed:-0}
 failed=${failed:-1}
-for result in $lint $(cat "$build/ci-synth-A.rc") $(cat "$build/ci-synth-B.rc") $floorplan; do
+for result in $lint $(cat "$build/ci-synth-A.rc") $(cat "$build/ci-synth-B.rc") $floorplan $regions; do
   if [ "$result" -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 
-echo "lint exit $lint, tests exit $tests, synthesis and packing exit $(cat "$build/ci-synth-A.rc") and $(cat "$build/ci-synth-B.rc"), floorplan exit $floorplan"
+echo "lint exit $lint, tests exit $tests, synthesis and packing exit $(cat "$build/ci-synth-A.rc") and $(cat "$build/ci-synth-B.rc"), floorplan exit $floorplan, region crossings exit $regions"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -67,6 +67,8 @@ place_and_route() {
   check synth-B make synth VARIANT=B &
   wait
   check floorplan python3 flow/check_floorplan.py --netlist A=build/A/synth/qru.json --netlist B=build/B/synth/qru.json
+  check region-crossings python3 flow/check_region_crossings.py --plant --report "$results/region-crossings.md" \
+    A=build/A/synth/qru.json B=build/B/synth/qru.json
   for variant in A B; do
     for seed in 1 2 3 4; do
       while [ "$(jobs -rp | wc -l)" -ge "$pnr_jobs" ]; do wait -n; done
@@ -147,7 +149,7 @@ def minutes(seconds):
     return f"{seconds // 60} min {seconds % 60:02d} s"
 
 
-checks = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "placement-shell"]
+checks = ["options", "pins", "floorplan", "region-crossings", "tests", "model", "synth-A", "synth-B", "placement-shell"]
 for variant in "AB":
     for seed in "1234":
         checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "paths", "hold", "crossings",
@@ -168,8 +170,8 @@ for variant in "AB":
     packed = outcomes[f"bitstream-{variant}-1"][0]
     verdicts[f"bitstream-{variant}"] = (packed, "seed 1 packs" if packed == "pass" else "no bitstream from seed 1")
 
-judged = ["options", "pins", "floorplan", "tests", "model", "synth-A", "synth-B", "placement-shell", "toplevel",
-          "fourstate", "coverage", "gate", "rates"]
+judged = ["options", "pins", "floorplan", "region-crossings", "tests", "model", "synth-A", "synth-B", "placement-shell",
+          "toplevel", "fourstate", "coverage", "gate", "rates"]
 failed = [name for name in judged if outcomes[name][0] != "pass"]
 failed += [name for name, (status, _) in verdicts.items() if status != "pass"]
 
@@ -189,18 +191,19 @@ print("|---|---|---|")
 names = {"options": "no allow-fail or allow-unconstrained option", "pins": "every port has its pin and standard",
          "synth-A": "synthesis of variant A", "synth-B": "synthesis of variant B",
          "floorplan": "floorplan budget", "tests": "test suites", "model": "Murphi models",
+         "region-crossings": "every connection between regions registered at both ends",
          "fourstate": "four-state run (Icarus)", "coverage": "line coverage of rtl/", "gate": "gate-level smoke test",
          "rates": "full-length rates",
          "placement-shell": "shell cells of A and B in the same regions (seed 1)",
          "toplevel": "every top-level case on both variants"}
-for name in judged[:8]:
+for name in judged[:9]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 for variant in "AB":
     status, detail = verdicts[f"closure-{variant}"]
     print(f"| variant {variant}: clocks, hold, crossings and regions on seed 1 and one other | {status} | {detail} |")
     status, detail = verdicts[f"bitstream-{variant}"]
     print(f"| variant {variant}: bitstream | {status} | {detail} |")
-for name in judged[8:]:
+for name in judged[9:]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 
 print("\n## Place and route by seed\n")

@@ -23,6 +23,7 @@ SUITES = [
     ("top-level", ["make", "--no-print-directory", "-C", "tb/top", "run-all"], 2400),
     ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300, "exit"),
     ("floorplan-before-review", ["python3", "flow/check_floorplan.py", "--before-review"], 300, "must-fail"),
+    ("region-crossings-test", ["python3", "flow/check_region_crossings.py", "--self-test"], 300),
     ("planted-faults", ["python3", "flow/plant_faults.py", "run", "--ci"], 900),
 ]
 
@@ -97,7 +98,8 @@ def main():
             total_failed += failed
             print(f"{name:24s} {passed:6d} passed {failed:4d} failed  {note}", flush=True)
 
-    listed = known_misses()
+    ran = {suite[0] for suite in suites}
+    listed = {key: reason for key, reason in known_misses().items() if key[0] in ran}
     if listed:
         print(f"listed misses, run and reported above but not counted as failures: {len(listed)}")
         for (suite, case), reason in sorted(listed.items()):

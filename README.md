@@ -23,7 +23,7 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lint, every test suite, synthesis and packing of both variants, floorplan budget |
+| `make ci` | the test command: lint, every test suite, synthesis and packing of both variants, floorplan budget, region crossings |
 | `make test` | the test suites only (`flow/run_tests.py`) |
 | `make synth pack VARIANT=A` | synthesis and packing of one variant |
 | `make pnr VARIANT=A SEED=1` | place and route in the floorplan regions on the real pins, timing report, hold, crossing and region checks, placement picture, bitstream (`FLOORPLAN=0` places without the regions) |
@@ -51,6 +51,7 @@ Every figure names the commit and the run record under `runs/` that made it. The
 | hold | met on every routed seed | no violation on any routed seed of befa9b6 with the assumed clock skew and derate of doc/clocks.rst applied by the check, smallest margin 0.074 ns | `runs/release-befa9b6.md`, `runs/paths-befa9b6.md` |
 | every clock crossing listed, synchronized and bounded | met on every routed seed | 49 of 49 | `runs/release-befa9b6.md` |
 | one shell floorplan for both variants | met on every routed seed | every shell cell in its region, A and B in the same shell regions | `runs/release-befa9b6.md`, `runs/floorplan-2.md` |
+| every connection between regions registered at both ends | not met | A 220 groups (534 nets), B 156 groups (374 nets) in the synthesized netlists | 58ad09f, `runs/region-crossings.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | `constr/pins.lpf`, `doc/pins.rst` |
 | RGMII transmit timing | met on assumed figures | TXC centred by a 2 ns PLL phase, 0.32 ns margin | ac4702b, `doc/mac.rst` |
 | SRAM DQ hand-over | met on assumed figures | a deselect cycle at every turn, gaps 4.1 ns (write to read) and 7.3 ns (read to write), checked at the pins by the unit bench | 77bab74, `doc/sram.rst` |
@@ -63,7 +64,8 @@ The design is far smaller than the unit estimates (52,600 LUTs, 122 EBRs and 100
 - conv and sys are not met in the full design. The attempts since the first records were the TX gate's pop decided a cycle ahead (adfafe9), the prefetch FIFO's registered full flag (eb68eaa), the slot buffer's writes and reads passed along the banks (92ce34b, 9add62d), the reader interface registered at both ends (50b1eab, d367c97), local strobe copies for the timer and the DAC (9add62d), the downlink claim pipelined by one stage (8f898e0) and hierarchical synthesis so that the floorplan places cells by their instance (6e394c6). In the release run at befa9b6 conv meets 122.94 MHz on A seeds 3 and 4 and B seed 3 but not on seed 1 (111.94 and 97.08 MHz), limited by the timer's boundary logic reaching the chain copies (8.9 ns, 17 steps) and the uplink conv reset net reaching the slot buffer write chains in both EBR rows (10.3 ns). sys reaches at best 101.86 MHz (A) and 109.28 MHz (B), limited by each slot buffer group's 8-way AND-OR of bank words (9.8 to 10.1 ns) and the TX reader's space decision (9.2 ns). Every unit alone still clears its third-above target.
 - Variant A loses conv timing on most seeds in the floorplan against an unconstrained placement (119.19 MHz on seed 1 of the release at 47659dc against 129.63 MHz without regions), because the floorplan's wire length is 31 to 38% longer, and its results vary widely between seeds (82.6 to 124.6 MHz over the two release runs). A needs the heap placer without a limit on legalisation attempts, which takes up to 13 minutes.
 - router2 can circle on a few wires: run 15 seed 2 (unconstrained) kept two nets on one wire for 400 iterations, and an earlier region set stopped one floorplanned run in the corner where the control region, the top band and the upper TX stripes meet (`runs/router-congestion.md`, `runs/floorplan-2.md`). In the release run at 47659dc all eight floorplanned seeds routed to the end; at befa9b6 A seed 2 was stopped at the 80-minute limit with router2 circling.
-- The DSP region holds the synthesized chains of both variants with the later gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`). No netlist check yet proves that every connection between regions starts and ends at a register.
+- The DSP region holds the synthesized chains of both variants with the later gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
+- The synthesized netlists break the closure rule of the floorplan: `flow/check_region_crossings.py` finds 87 groups (274 nets) of connections in A and 69 groups (253 nets) in B that carry logic between regions or take a reset from another region, on the netlists of cd999d9 synthesized with the hierarchy kept (`runs/region-crossings.md`, `doc/floorplan.rst`). CI lists both variants in `tests/known_misses.txt` and prints the figures, and the release counts the check.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate of the data path (`doc/clocks.rst`). These figures are not in the timing database. On the routed seeds of befa9b6 the smallest margin after them is 0.074 ns, a flip-flop hop with no logic into the next tap column.
 - The RGMII transmit margin (0.32 ns) and the SRAM hand-over gaps rest on assumed PHY, board, clock-tree and SRAM figures, marked in `doc/mac.rst` and `doc/sram.rst`.
 - The SRAM unit bench misses 5 of 9 faults planted in copies of the new controller (three lookup-ordering faults, a same-cycle wrap-point fault and a burst level of 2), because it accepts old or new data for 7 cycles after a write and has no small address pool. It does catch every DQ overlap.
