@@ -236,4 +236,24 @@ The RTL models of the I/O cells have no delays, so a testbench model of the part
 Unit testbench
 --------------
 
-``tb/unit/sram/run.sh`` builds and runs ``sram_tb`` under Verilator. It ends with ``N passed, N failed``. The testbench runs the controller against a pipelined no-turnaround model of the part with random mixed traffic on all three ports. It checks every read against a reference, the fixed latency of every read, the ordering, that the part and the controller never drive the bus at the same time in simulation, and that every access loads its address. The reference accepts the old or the new data for a read taken fewer than 7 cycles after a write to its address, which is weaker than the outcomes above. From the drive windows at the pins and the figures of the timing budget, the testbench also checks that no turn of DQ overlaps at either end of the trace. It also runs the peak load of both writers at one word in 4 cycles with the reader always asking, injects single-bit errors into data and parity bits of stored words, and resets the controller in the middle of traffic with requests present in the first cycle after the reset.
+``tb/unit/sram/run.sh`` builds and runs ``sram_tb`` under Verilator. It ends with ``N passed, N failed``. The testbench runs the controller against a pipelined no-turnaround model of the part. Every read is checked against the one word that the outcomes of Requests that meet allow. The reference applies each write in the cycle it is taken, port 0 before port 1, and a read returns the value after the writes of its own cycle. The testbench also checks the fixed latency of every read, the parity error flag, that the part and the controller never drive the bus at the same time in simulation, and that every access loads its address. From the drive windows at the pins and the figures of the timing budget, it checks that no turn of DQ overlaps at either end of the trace.
+
+The runs are arranged so that requests on one address meet often.
+
+=============== ================================================================================================
+Run             Traffic
+=============== ================================================================================================
+random          random requests on all three ports over 64 addresses
+three addresses four settings of the write and read rates, 10,000 cycles each
+ring wrap       the last two and the first two words of the downlink ring, then the last and the first word of
+                the part
+queue wrap      three writes of one port to one address, in the last two entries of its queue and the first,
+                the second and third with a read in the same cycle, then a newer write of the other port and
+                a write of both ports in one cycle, each followed by a read, all while the writes are queued
+peak load       both writers at one word in 4 cycles on average and the reader always asking
+line rate       one word in exactly 4 cycles on both ports, then on port 0 alone, with the reader always asking
+parity errors   single-bit errors injected into data and parity bits of stored words
+reset           a reset in the middle of traffic, with requests in the first cycle after it
+=============== ================================================================================================
+
+The queue wrap run relies on each queue filling its entries in order from the reset, so the next entry is the count of writes taken on that port since the reset, modulo 8. No burst is due during it, so every request must be taken in the cycle it is offered. At line rate the reader must get at least 43.7% of the cycles with deselect cycles taking at most 6.3% (both ports), and at least 66.6% with at most 8.4% (one port), against the table of Bandwidth and latency. A read of an address written in the 16 cycles before a reset is not checked until the address is written again.

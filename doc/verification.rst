@@ -394,6 +394,80 @@ fight on ``sram_dq`` only when the resolved value differs from what the SRAM mod
 MDIO bus has a pull-up and no PHY behind it. The PHY models do not check the receive-side setup
 and hold window of the engine, only the data the MAC hands on.
 
+Library testbenches
+===================
+
+``tb/unit/lib/run.py`` builds and runs the testbenches of two library cells under Verilator, ``async_fifo`` with the argument ``async_fifo`` and ``region_link`` with ``region_link``. The suites ``async-fifo`` and ``region-link`` of ``flow/run_tests.py`` run them. Every run of a configuration reports one case per scenario, a line ``PASS`` or ``FAIL`` with the configuration and the scenario, and the closing line ``N passed, N failed`` counts these cases. Logs are kept in ``build/unit/lib``.
+
+Dual-clock FIFO
+---------------
+
+``async_fifo_tb`` runs the FIFO with 32-bit words between two free-running clocks. Write and read enables are random, at rates drawn again for every stretch of traffic, so the FIFO runs both full and empty.
+
+=============== ============================================================================================
+Scenario        Stimulus
+=============== ============================================================================================
+``traffic``     eight stretches of random traffic without a reset
+``read_reset``  100 read resets alone, each after 5 to 120 write cycles of traffic
+``write_reset`` 100 write resets alone, in the same way
+``both_resets`` 100 resets of both sides, asserted in either order up to three periods of the slower clock apart and released in
+                either order
+=============== ============================================================================================
+
+A reset is asserted at least 200 ps away from every rising edge and released on a rising edge of its own clock, 1 to 6 cycles later. Both enables are held high from the assertion until a write has been taken after the release, so each port is accessed in the first cycle after every reset. The testbench takes a side to be in reset while its own or its peer's reset is asserted, and after the peer's release until the third rising edge of its own clock (``reset_sync``, Clocks and resets chapter, Resets). An edge that coincides with the release counts as the first of the three, because a simulator may order the two either way. The checks are the following:
+
+* at every rising write edge while either side is in reset, ``write_full`` is high,
+* at every rising read edge while either side is in reset, ``read_empty`` is high,
+* every word taken while ``write_full`` is low is read once and in order, unless a reset is asserted before it is read,
+* a write is taken within 6 write cycles of both sides leaving reset,
+* every word has been read when a scenario ends.
+
+============= ============= ============= =============
+Configuration Write clock   Read clock    Entries
+============= ============= ============= =============
+sys-conv      8.000 ns      8.138 ns      8 and 16
+conv-sys      8.138 ns      8.000 ns      8
+conv-dac      8.138 ns      8.138 ns      8 and 16
+same-edges    8.000 ns      8.000 ns      8
+sys-ctl       8.000 ns      20.00 ns      8
+fast-write    4.000 ns      20.00 ns      8
+fast-read     20.00 ns      4.000 ns      8
+============= ============= ============= =============
+
+The read clock starts 1.7 ns, 5.3 ns and 3.1 ns after the write clock in the first three configurations, 7.0 ns and 1.3 ns in the last two, and in phase with it in same-edges and sys-ctl, where edges coincide as they do for clocks of one PLL.
+
+Region link
+-----------
+
+``region_link_tb`` runs the link with 24-bit words for each pair of ``STAGES`` and ``DEPTH`` in the table, with two seeds each.
+
+====== ============= =========================================
+STAGES DEPTH         Note
+====== ============= =========================================
+1      6, 12, 2      default, deeper, below the round trip
+2      8, 4          default, below the round trip
+3      10, 5         default, below the round trip
+====== ============= =========================================
+
+The source holds a word until it is taken and the destination stalls at random. Every word carries a new number, so a word from before a reset cannot pass for one taken after it.
+
+========== ====================================================================================================
+Scenario   Stimulus and check
+========== ====================================================================================================
+traffic    20 stretches of random source and destination rates
+resets     150 resets asserted between clock edges in mid-traffic, held for 1 to 5 cycles, about half of them
+           with both ends held ready across the release
+latency    eight single words into an empty link. ``destination_valid`` must first be high at the rising
+           edge ``STAGES`` + 1 cycles after the edge that took the word.
+throughput both ends held ready for 400 cycles after a start-up of 2 ``STAGES`` + 6 cycles. From a ``DEPTH``
+           of 2 ``STAGES`` + 4 every one of the 400 cycles carries a transfer at both ends, and below it both
+           ends must make progress.
+========== ====================================================================================================
+
+In every scenario the words must arrive in order, each once and unchanged, nothing taken before a reset may arrive after it, and every word must have arrived when the scenario ends. ``source_ready`` and ``destination_valid`` must be low at every rising edge during reset, and a stalled ``destination_valid`` must stay high with unchanged data until the transfer.
+
+A structure case for each pair reads the library with ``read_slang``, flattens the link, maps its memories to flip-flops and its logic to simple gates, and follows every combinational path in the netlist. It fails if any input reaches ``source_ready``, or if ``source_valid`` or ``source_data`` reaches ``destination_valid`` or ``destination_data``, without a flip-flop. A cell that is neither a flip-flop nor a simple gate also fails it. While ``rtl/lib/region_link.sv`` is not in the tree, the suite reports the single case ``missing``.
+
 Planted faults
 ==============
 

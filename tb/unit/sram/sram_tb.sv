@@ -3,8 +3,9 @@ module sram_tb;
   timeprecision 1ps;
 
   localparam int READ_LATENCY = 7;
-  localparam int VISIBLE_AFTER = 7;
   localparam int WORDS = 262144;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int RING_WORDS = 16 * 15360;
 
   // dq hand-over budget in ns, each side at its worst. The clock-to-out that the forwarded clock and the dq
   // cells share cancels, so fpga times are taken relative to sram_clock at the fpga pins.
@@ -80,53 +81,28 @@ module sram_tb;
     .sram_bw_n(sram_bw_n), .sram_address(sram_address), .sram_dq(sram_dq)
   );
 
-  // reference: the values each address may hold, and writes that may or may not be visible yet. Writes from
-  // one port keep their order; writes from the two ports accepted within a few cycles of each other may land
-  // in either order.
-  logic [31:0] reference [int][$];
-  int          reference_cycle [int];
-  int          reference_port [int];
+  // reference: the value a read taken now must return. A write counts from the cycle it is taken, before a
+  // read taken in the same cycle, and a write of port 1 counts after one of port 0 taken with it.
+  logic [31:0] reference [int];
   bit          corrupted [int];
   bit          unknown [int];
-  int          recent_address [$];
-  int          recent_cycle [$];
-  int          recent_port [$];
-  logic [31:0] recent_data [$];
   int          history_address [$];
   int          history_cycle [$];
 
-  function automatic void settled_values(input int address, ref logic [31:0] values [$]);
-    if (reference.exists(address)) values = reference[address];
-    else values = '{initial_word(address)};
+  function automatic logic [31:0] reference_of(input int address);
+    return reference.exists(address) ? reference[address] : initial_word(address);
   endfunction
 
-  // commit writes once no read can miss them any more
-  always @(negedge clock) begin
-    while (recent_cycle.size() != 0 && recent_cycle[0] <= cycle - VISIBLE_AFTER) begin
-      automatic int address = recent_address.pop_front();
-      automatic int accepted = recent_cycle.pop_front();
-      automatic int port = recent_port.pop_front();
-      automatic logic [31:0] data = recent_data.pop_front();
-      if (reference.exists(address) && reference_port[address] != port
-          && accepted - reference_cycle[address] < VISIBLE_AFTER)
-        reference[address].push_back(data);
-      else
-        reference[address] = '{data};
-      reference_cycle[address] = accepted;
-      reference_port[address] = port;
-      if (corrupted.exists(address)) corrupted.delete(address);
-      if (unknown.exists(address)) unknown.delete(address);
-    end
+  always @(negedge clock)
     while (history_cycle.size() != 0 && history_cycle[0] < cycle - 16) begin
       void'(history_cycle.pop_front());
       void'(history_address.pop_front());
     end
-  end
 
-  // outstanding reads: accept cycle, address, allowed values, expected parity error
+  // outstanding reads: accept cycle, address, expected word and parity error
   int          pending_cycle [$];
   int          pending_address [$];
-  logic [31:0] pending_allowed [$][$];
+  logic [31:0] pending_word [$];
   bit          pending_corrupt [$];
   bit          pending_unknown [$];
   int          reads_checked = 0;
@@ -137,15 +113,22 @@ module sram_tb;
 
   // every driver changes its inputs on falling edges and reads handshakes there, so nothing races a rising edge
   int          pool_size = 64;
+  int          pool [$];
   int          write_percent [2] = '{25, 25};
   int          read_percent = 25;
   bit          traffic_on = 1'b0;
   int          longest_write_wait [2] = '{0, 0};
   int          write_wait [2] = '{0, 0};
   int          writes_accepted [2] = '{0, 0};
+  int          writes_since_reset [2] = '{0, 0};
   int          reads_accepted = 0;
 
+  // writers at line rate, one word in every 4 cycles
+  bit   [1:0]  line_rate = 2'b00;
+  int          line_words [2] = '{0, 0};
+
   function automatic int pick_address();
+    if (pool.size() != 0) return pool[$urandom_range(0, pool.size() - 1)];
     if (pool_size > 0) return $urandom_range(0, pool_size - 1) * 4099 % WORDS;
     return $urandom_range(0, WORDS - 1);
   endfunction
@@ -154,13 +137,14 @@ module sram_tb;
     // handshakes of the rising edge just gone were decided by the values held count_before it
     for (int p = 0; p < 2; p++) begin
       if (write_valid[p] && dut_write_ready_before[p]) begin
-        recent_address.push_back(int'(write_address[18*p +: 18]));
-        recent_cycle.push_back(cycle);
-        recent_port.push_back(p);
-        recent_data.push_back(write_data[32*p +: 32]);
-        history_address.push_back(int'(write_address[18*p +: 18]));
+        automatic int address = int'(write_address[18*p +: 18]);
+        reference[address] = write_data[32*p +: 32];
+        if (corrupted.exists(address)) corrupted.delete(address);
+        if (unknown.exists(address)) unknown.delete(address);
+        history_address.push_back(address);
         history_cycle.push_back(cycle);
         writes_accepted[p]++;
+        writes_since_reset[p]++;
         write_wait[p] = 0;
         write_valid[p] = 1'b0;
       end else if (write_valid[p]) begin
@@ -170,24 +154,22 @@ module sram_tb;
     end
     if (read_valid && dut_read_ready_before) begin
       automatic int address = int'(read_address);
-      automatic logic [31:0] allowed [$];
-      automatic bit maybe_unknown = unknown.exists(address);
-      settled_values(address, allowed);
-      foreach (recent_address[i])
-        if (recent_address[i] == address) allowed.push_back(recent_data[i]);
       pending_cycle.push_back(cycle);
       pending_address.push_back(address);
-      pending_allowed.push_back(allowed);
-      pending_corrupt.push_back(corrupted.exists(address) && allowed.size() == 1);
-      pending_unknown.push_back(maybe_unknown);
+      pending_word.push_back(reference_of(address));
+      pending_corrupt.push_back(corrupted.exists(address));
+      pending_unknown.push_back(unknown.exists(address));
       reads_accepted++;
       read_valid = 1'b0;
     end
 
     // new requests
+    for (int p = 0; p < 2; p++)
+      if (line_rate[p] && cycle % 4 == 2 * p) line_words[p]++;
     if (traffic_on && !reset) begin
       for (int p = 0; p < 2; p++)
-        if (!write_valid[p] && $urandom_range(0, 99) < write_percent[p]) begin
+        if (!write_valid[p] && (line_rate[p] ? line_words[p] > 0 : $urandom_range(0, 99) < write_percent[p])) begin
+          if (line_rate[p]) line_words[p]--;
           write_valid[p] = 1'b1;
           write_address[18*p +: 18] = 18'(pick_address());
           write_data[32*p +: 32] = $urandom;
@@ -209,19 +191,17 @@ module sram_tb;
       else begin
         automatic int accepted = pending_cycle.pop_front();
         automatic int address = pending_address.pop_front();
-        automatic logic [31:0] allowed [$] = pending_allowed.pop_front();
+        automatic logic [31:0] word = pending_word.pop_front();
         automatic bit corrupt = pending_corrupt.pop_front();
         automatic bit maybe_unknown = pending_unknown.pop_front();
-        automatic bit found = 1'b0;
         reads_checked++;
         check(cycle - accepted == READ_LATENCY,
               $sformatf("read of %05x returned %0d cycles after acceptance", address, cycle - accepted));
         if (!maybe_unknown) begin
-          foreach (allowed[i]) if (read_data == allowed[i]) found = 1'b1;
-          check(found, $sformatf("read of %05x gave %08x, expected %08x", address, read_data, allowed[0]));
-          check(read_parity_error == (corrupt && read_data == allowed[0]),
-                $sformatf("read of %05x parity error %b, expected %b", address, read_parity_error,
-                          corrupt && read_data == allowed[0]));
+          check(read_data == word, $sformatf("read of %05x taken in cycle %0d gave %08x, expected %08x", address,
+                                             accepted, read_data, word));
+          check(read_parity_error == corrupt, $sformatf("read of %05x parity error %b, expected %b", address,
+                                                        read_parity_error, corrupt));
         end
         if (read_parity_error) parity_errors_seen++;
       end
@@ -263,6 +243,9 @@ module sram_tb;
   typedef enum {IDLE, READ, WRITE} access_t;
   access_t access = IDLE;
   access_t last_access = IDLE;
+  access_t last_busy = IDLE;
+  bit      measuring = 1'b0;
+  int      idle_cycles = 0;
 
   function automatic real now_ns();
     return $realtime / 1000.0;
@@ -351,8 +334,12 @@ module sram_tb;
     end
 
     access = sram_ce_n ? IDLE : sram_we_n ? READ : WRITE;
-    if (last_access == WRITE && access == READ) turns[0]++;
-    if (last_access == READ && access == WRITE) turns[1]++;
+    if (access != IDLE) begin
+      if (last_busy == WRITE && access == READ) turns[0]++;
+      if (last_busy == READ && access == WRITE) turns[1]++;
+      last_busy = access;
+    end
+    if (measuring && access == IDLE) idle_cycles++;
     last_access = access;
   end
 
@@ -368,21 +355,108 @@ module sram_tb;
       @(negedge clock);
       waited++;
     end
-    repeat (VISIBLE_AFTER + 2) @(negedge clock);
+    repeat (READ_LATENCY + 2) @(negedge clock);
     check(write_valid == 0 && !read_valid && pending_cycle.size() == 0, "traffic drains");
+  endtask
+
+  // one set of requests, offered after a falling edge and taken at the next rising edge
+  task automatic offer(input bit [1:0] writes, input int address, input logic [31:0] data [2], input bit read);
+    @(negedge clock);
+    #1ns;
+    check(write_valid == 0 && !read_valid, "directed requests are taken in the cycle they are offered");
+    for (int p = 0; p < 2; p++)
+      if (writes[p]) begin
+        write_valid[p] = 1'b1;
+        write_address[18*p +: 18] = 18'(address);
+        write_data[32*p +: 32] = data[p];
+      end
+    if (read) begin
+      read_valid = 1'b1;
+      read_address = 18'(address);
+    end
+  endtask
+
+  task automatic idle(input int cycles);
+    @(negedge clock);
+    #1ns;
+    check(write_valid == 0 && !read_valid, "directed requests are taken in the cycle they are offered");
+    repeat (cycles) @(negedge clock);
+  endtask
+
+  // same-address writes on both sides of a queue's wrap. Each queue fills its entries in order from the
+  // reset, so the count of writes taken on a port gives the entry of its next write.
+  task automatic queue_wrap(input int port, input int address);
+    logic [31:0] data [2];
+    bit   [1:0]  own = 2'b01 << port;
+    bit   [1:0]  other = 2'b10 >> port;
+
+    while (writes_since_reset[port] % QUEUE_DEPTH != QUEUE_DEPTH - 2) begin
+      data = '{$urandom, $urandom};
+      offer(own, 18'h20000 + writes_since_reset[port], data, 1'b0);
+      idle(0);
+    end
+    idle(48);
+
+    data = '{$urandom, $urandom};
+    offer(own, address, data, 1'b0);
+    data = '{$urandom, $urandom};
+    offer(own, address, data, 1'b1);
+    data = '{$urandom, $urandom};
+    offer(own, address, data, 1'b1);
+    offer(2'b00, address, data, 1'b1);
+    data = '{$urandom, $urandom};
+    offer(other, address, data, 1'b1);
+    offer(2'b00, address, data, 1'b1);
+    data = '{$urandom, $urandom};
+    offer(2'b11, address, data, 1'b1);
+    offer(2'b00, address, data, 1'b1);
+    idle(48);
+    offer(2'b00, address, data, 1'b1);
+    idle(READ_LATENCY + 2);
+  endtask
+
+  // cycle shares with the reader always asking
+  task automatic measure(input bit [1:0] ports, input int cycles, output real read_share,
+                         output real deselect_share, output real write_share);
+    int reads_before;
+    int writes_before;
+    pool.delete();
+    pool_size = 0;
+    line_rate = ports;
+    line_words = '{0, 0};
+    write_percent = '{0, 0};
+    read_percent = 100;
+    traffic_on = 1'b1;
+    repeat (1000) @(negedge clock);
+    reads_before = reads_accepted;
+    writes_before = writes_accepted[0] + writes_accepted[1];
+    idle_cycles = 0;
+    measuring = 1'b1;
+    repeat (cycles) @(negedge clock);
+    measuring = 1'b0;
+    read_share = 100.0 * (reads_accepted - reads_before) / cycles;
+    write_share = 100.0 * (writes_accepted[0] + writes_accepted[1] - writes_before) / cycles;
+    deselect_share = 100.0 * idle_cycles / cycles;
+    traffic_on = 1'b0;
+    line_rate = 2'b00;
+    settle();
   endtask
 
   task automatic corrupt_word(input int address, input int bit_number);
     logic [35:0] word = part.memory[address];
     word[bit_number] = !word[bit_number];
     part.memory[address] = word;
-    reference[address] = '{word[31:0]};
+    reference[address] = word[31:0];
     corrupted[address] = 1'b1;
   endtask
 
   initial begin
-    int count_before;
-    int reads_before;
+    int  count_before;
+    int  reads_before;
+    int  pool_rates [4][3] = '{'{15, 15, 40}, '{40, 40, 60}, '{5, 60, 90}, '{60, 5, 30}};
+    real read_share;
+    real deselect_share;
+    real write_share;
 
     for (int a = 0; a < WORDS; a++) part.memory[a] = {parity_of(initial_word(a)), initial_word(a)};
 
@@ -411,6 +485,50 @@ module sram_tb;
     check(longest_write_wait[0] <= 2 && longest_write_wait[1] <= 2, "no write waits more than two cycles");
     check(reads_accepted - reads_before > 40_000 / 3, "the reader gets at least a third of the cycles");
 
+    // three addresses, so that requests on one address meet in flight
+    pool = '{18'h00123, 18'h10123, 18'h2A5A5};
+    foreach (pool_rates[i]) begin
+      write_percent = '{pool_rates[i][0], pool_rates[i][1]};
+      read_percent = pool_rates[i][2];
+      run(10_000);
+      settle();
+    end
+
+    // ring wrap and the top of the address range
+    pool = '{RING_WORDS - 2, RING_WORDS - 1, 0, 1};
+    write_percent = '{30, 30};
+    read_percent = 60;
+    run(10_000);
+    settle();
+    pool = '{WORDS - 1, 0};
+    write_percent = '{40, 20};
+    read_percent = 80;
+    run(5_000);
+    settle();
+    pool.delete();
+
+    // queue wrap
+    queue_wrap(0, RING_WORDS - 1);
+    queue_wrap(1, 0);
+    queue_wrap(0, 18'h0AAAA);
+    queue_wrap(1, 18'h15555);
+
+    // bandwidth at line rate
+    measure(2'b11, 16_000, read_share, deselect_share, write_share);
+    $display("both ports at line rate: %.2f%% writes, %.2f%% reads, %.2f%% deselect cycles", write_share,
+             read_share, deselect_share);
+    check(write_share > 49.9, $sformatf("both ports write at line rate, %.2f%% of the cycles", write_share));
+    check(read_share >= 43.7 && deselect_share <= 6.3,
+          $sformatf("with both ports at line rate the reader gets %.2f%% and deselects take %.2f%%", read_share,
+                    deselect_share));
+    measure(2'b01, 16_000, read_share, deselect_share, write_share);
+    $display("one port at line rate: %.2f%% writes, %.2f%% reads, %.2f%% deselect cycles", write_share,
+             read_share, deselect_share);
+    check(write_share > 24.9, $sformatf("one port writes at line rate, %.2f%% of the cycles", write_share));
+    check(read_share >= 66.6 && deselect_share <= 8.4,
+          $sformatf("with one port at line rate the reader gets %.2f%% and deselects take %.2f%%", read_share,
+                    deselect_share));
+
     // parity errors injected in the part, on data and on parity bits
     for (int i = 0; i < 8; i++) corrupt_word(i * 4099 % WORDS, (i % 2) ? 32 + i / 2 : i * 5);
     pool_size = 8;
@@ -432,13 +550,10 @@ module sram_tb;
     traffic_on = 1'b0;
     // writes accepted shortly before the reset may be lost or land with undriven data
     foreach (history_address[i]) unknown[history_address[i]] = 1'b1;
-    recent_address.delete();
-    recent_cycle.delete();
-    recent_port.delete();
-    recent_data.delete();
+    writes_since_reset = '{0, 0};
     pending_cycle.delete();
     pending_address.delete();
-    pending_allowed.delete();
+    pending_word.delete();
     pending_corrupt.delete();
     pending_unknown.delete();
     write_valid = 2'b00;
@@ -459,8 +574,7 @@ module sram_tb;
     read_valid = 1'b1;
     read_address = 18'h01234;
     settle();
-    check(reference.exists(32'h01234) && reference[32'h01234][0] == 32'hC0FFEE00,
-          "write from the first cycle after reset");
+    check(reference_of(32'h01234) == 32'hC0FFEE00, "write from the first cycle after reset");
 
     run(5_000);
     settle();
