@@ -92,6 +92,28 @@ A conv reset comes from a lost converter clock and always takes dac with it. Whi
 
 A dac reset alone follows a loss of lock in the lower-right PLL while conv runs. The DAC data lanes and frame clocks are driven low. The crossing's write side refuses every strobe while dac is in reset and until both sides have seen the release, which takes up to about 7 conv cycles, so the samples offered in that time are dropped and never sent. The reader then waits for the crossing to fill to half, ``started`` rises again and all DACs resume together on one sample. The testbench also resets conv alone, which the board cannot do: the reader restarts in the same way, and the frame clocks keep running with zero data.
 
+Uplink reset copies
+~~~~~~~~~~~~~~~~~~~
+
+The uplink engine takes ``uplink_conv_reset`` and ``uplink_sys_reset``, the copies of conv and sys reset that ``qru_top`` registers for it in the top band. Inside the slot buffer, every register stage of a write port and every group of a read chain has its own copy, one flip-flop set asynchronously by the copy before it and released on the next edge of its clock. Assertion therefore reaches every copy at once, and each copy stays asserted at least one cycle longer than the copy before it. The release moves along each chain one stage per cycle, in the order of the words and requests that follow it. The copies of EBR row 46 are reached through one flip-flop in the top band, so no reset net leaves the top band except into the input of a copy. One flip-flop per copy is enough because its input is already released in step with its clock.
+
+=============== =========================================== ====== ================================================
+Region          Reset copy                                  Stages Released
+=============== =========================================== ====== ================================================
+top             ``uplink_conv_reset_copy`` (``qru_top``),   3      3 conv cycles after conv reset
+                IQ inputs, slot tracking, completion
+top, row 22     ``write_port[a].stage[s].hold``, a < N/2    1 each s + 1 conv cycles after ``uplink_conv_reset``
+top             ``lower_write_reset``                       1      1 conv cycle after ``uplink_conv_reset``
+slots, row 46   ``write_port[a].stage[s].hold``, a ≥ N/2    1 each s + 2 conv cycles after ``uplink_conv_reset``
+top             ``uplink_sys_reset_copy`` (``qru_top``),    3      3 sys cycles after sys reset
+                lead registers, merge, framers, streams
+top, row 22     ``group[k].hold``, k < G                    1 each k + 1 sys cycles after ``uplink_sys_reset``
+top             ``read_reset[1]``                           1      1 sys cycle after ``uplink_sys_reset``
+slots, row 46   ``group[G + k].hold``                       1 each k + 2 sys cycles after ``uplink_sys_reset``
+=============== =========================================== ====== ================================================
+
+Here s is the bank stage of a write port, N the number of antennas, and G the number of groups in a row (8 at full size). Counted from the release of the ``qru_top`` copy, a word taken in the first conv cycle reaches stage s in cycle s + 3, and a read issued in the first sys cycle reaches group k of row 46 in cycle k + 3 and group k of row 22 in cycle k + 4, so every stage is out of reset before the first transfer reaches it.
+
 Converter gearing
 -----------------
 

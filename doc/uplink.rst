@@ -57,7 +57,7 @@ Every sys input is registered once on entry. The tx outputs come straight from r
 Slot buffer
 -----------
 
-Every antenna writes a separate group of EBRs in 512 x 36 mode through a separate write port. A stored word is the IQ word in bits 31:0 and ``qru_pkg::byte_parity`` of it in bits 35:32, computed in conv. Sample s of slot m of antenna a is written at address (m mod 2) x S + s of that antenna's group, where S = ``SLOT_CYCLES``/(4 x ``ANTENNAS``). Address bits 8:0 select the word in a bank and the bits above select the bank, so bank b of antenna a is EBR a x B + b, with B banks per antenna. The word, its address and its valid flag pass the antenna's banks one per conv cycle, through a register beside each bank, so that only these 46 bits run from one bank to the next and no write net runs the length of an EBR row. Bank b of an antenna takes its word b + 1 cycles after the port. A slot's end is delayed by B + 1 cycles, so that it is reported only after the last bank has its word.
+Every antenna writes a separate group of EBRs in 512 x 36 mode through a separate write port. A stored word is the IQ word in bits 31:0 and ``qru_pkg::byte_parity`` of it in bits 35:32, computed in conv. Sample s of slot m of antenna a is written at address (m mod 2) x S + s of that antenna's group, where S = ``SLOT_CYCLES``/(4 x ``ANTENNAS``). Address bits 8:0 select the word in a bank and the bits above select the bank, so bank b of antenna a is EBR a x B + b, with B banks per antenna. The word, its address and its valid flag pass the antenna's banks one per conv cycle, through a register beside each bank, so that only these 46 bits run from one bank to the next and no write net runs the length of an EBR row. Bank b of an antenna takes its word b + 1 cycles after the port. Each stage of a write port also takes its reset from the stage before it, so the conv reset is released along the banks ahead of the first word (Clocks and resets, Uplink reset copies). A slot's end is delayed by B + 1 cycles, so that it is reported only after the last bank has its word.
 
 ============================== ============ ============ =============== ===============
 Quantity                       A            B            A, 3,072 cycles B, 3,072 cycles
@@ -81,19 +81,27 @@ Crossbar
 
 Both streams read the buffer through the one read port of each EBR. Stream 0 issues its reads only in even sys cycles and stream 1 only in odd ones, counted from the end of sys reset, so the two never meet on a port. A stream needs one word per 4 cycles at line rate and is offered one slot every 2 cycles. The banks are ``PDPW16KD`` cells instantiated with their output register (``REGMODE`` OUTREG), because synthesis does not infer it and without it the clock-to-output time of 4.3 ns leaves too little of the 6 ns target period.
 
-The banks form G groups of 8 (G = 8 in both variants, 1 at 3,072 cycles), and a read passes the groups one per sys cycle. Each group's banks read the address as the request passes, the group's select follows the read through the block, and the group ORs its selected word into a 36-bit chain that moves along with the request. Only the request (valid, antenna, bank within the antenna, 9 address bits) and the chain word run between neighbouring groups. An earlier design read every bank at once and merged all 60 words in one AND-OR tree. In the unconstrained runs of variant A the nets of that tree held most of the router's overuse beside the EBR rows. The read latency is G + 5 cycles, 13 at full size.
+The first half of the antennas has its banks in EBR row 22 and the others in row 46, and each row has a read chain of its own. The banks of a row form groups of 4 in bank order, G groups per row (8 in both variants, 1 at 3,072 cycles), and a read passes the groups of a row one per sys cycle. Every bank reads the address as the request passes. A clear register beside each bank, decoded from the request, holds the block's output register in reset (``RST``, ``RESETMODE`` SYNC) unless the read is for that bank, so an unselected bank delivers zero. A group therefore ORs the words of its banks into the 36-bit chain word from the group before it, in one register stage and without a select. Only the request (valid, antenna, bank within the antenna, 9 address bits), the chain word and the group's reset copy run between neighbouring groups.
+
+The request enters through two lead registers in the top band. The first lead register feeds the first group of row 46 and the second feeds the first group of row 22, so row 22 starts one cycle later. The last chain word of row 46 is registered again in the top band, where it arrives together with the last chain word of row 22. The two words are ORed into one register and the parity is checked in the next cycle. Every signal between the rows thus leaves a register and enters one without logic. The read latency is G + 7 cycles, 15 at full size and 8 at 3,072 cycles.
 
 ========= ==================================================================================
 Cycle     Read pipeline
 ========= ==================================================================================
 0         framer drives the request (antenna, address) from a register
-1 + g     request register of group g: bank number, address, valid; group g's bank select
-2 + g     group g's banks read the word (address register of the block)
-3 + g     block output register, bank select delayed to match
-4 + g     group g's selected word registered
-5 + g     chain register of group g: the word ORed into the chain from group g − 1
-G + 5     byte parity checked, word and error flag registered and returned to the stream
+1         first lead register: bank number, address, valid
+2         second lead register, request register of group 0 of row 46
+3         request register of group 0 of row 22
+r + k     request register of group k of its row (r = 2 in row 46, 3 in row 22)
+r + k + 1 group k's banks latch the address, their clear registers follow the request
+r + k + 2 block output registers, zero except in the selected bank
+r + k + 3 chain register of group k, its banks' words ORed into the word of group k − 1
+G + 5     last chain word of row 46 registered in the top band
+G + 6     last words of both rows ORed into one register
+G + 7     byte parity checked, word and error flag registered and returned to the stream
 ========= ==================================================================================
+
+Note that a bank can be read in the cycle after a read of another bank, while its output register is cleared. The chain is correct only if ``RST`` clears the output register alone in OUTREG mode and the address latch goes on reading. Neither the cell library of Yosys nor the packer of nextpnr describes this case, and it has not been checked on a device. The ``PDPW16KD`` model follows it. nextpnr 0.11.1 also times ``RST`` of a ``PDPW16KD`` against the write clock, so the path from a clear register to its bank appears as a sys to conv path and is not checked against sys.
 
 A word whose parity does not match counts once in ``parity_errors`` and is sent unchanged. Each framer keeps the words in an 8-entry FIFO and issues a read only while its FIFO and the reads in flight hold fewer than 8 words. Word w of the slot is antenna w mod N, sample w div N, so a framer reads the antennas in turn and steps the address after the last antenna.
 

@@ -106,6 +106,7 @@ MULTIPLIER_COLUMNS = (4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36
                       59, 62, 63, 69, 70, 73, 74, 78, 79, 82, 83, 87, 88, 91, 92, 96, 97, 100, 101, 105, 106, 109,
                       110, 114, 115, 118, 119)
 SLOT_BANKS = 60
+SLOT_GROUP_BANKS = 4
 LOGIC = ("LUT4", "CCU2C", "TRELLIS_COMB")
 
 # inside the dsp region every chain side gets a stripe of whole columns, the rx sides on the left
@@ -190,12 +191,11 @@ def slot_row(antenna, antennas):
 
 
 def group_row(group, antennas):
-    rows = collections.Counter(slot_row(bank // (SLOT_BANKS // antennas), antennas)
-                               for bank in range(8 * group, min(8 * group + 8, SLOT_BANKS)))
-    return rows.most_common(1)[0][0]
+    upper_banks = max(1, antennas // 2) * (SLOT_BANKS // antennas)
+    return "top" if group < -(-upper_banks // SLOT_GROUP_BANKS) else "slots"
 
 
-def unit_rule(cell_name, antennas, units=UNITS, outputs=()):
+def unit_rule(cell_name, antennas, units=UNITS):
     """Region and rule of a cell by its name: (region, "unit"), or (None, "loads"), (None, "drivers") for
     cells that go beside the cells they feed or are fed by, or (None, "free")."""
     # a register named after a reset copy's input belongs to the reset's source, not to the copy
@@ -210,26 +210,15 @@ def unit_rule(cell_name, antennas, units=UNITS, outputs=()):
                     return DOMAIN_REGION[domain], "unit"
                 return None, "drivers" if source_side else "loads"
         # the slot buffer banks of the first half of the antennas use EBR row 22, the others row 46. A
-        # write port's stages go with its antenna's banks, and a group of 8 banks, with its selects, its
-        # read request stage and its link of the read chain, to the row of most of its banks. Yosys keeps
-        # the stage registers' own names on their output nets only.
-        match = re.match(r"uplink\.buffer\.group\[(\d+)\]\.bank\[(\d+)\]\.", cell_name)
-        if match:
-            bank = 8 * int(match.group(1)) + int(match.group(2))
-            return slot_row(bank // (SLOT_BANKS // antennas), antennas), "unit"
+        # write port's stages and reset copies go with its antenna's banks. The groups of 4 banks are
+        # numbered along row 22 and then along row 46, and a group's banks, request stage, bank clears,
+        # reset copy and link of the read chain all go to its row.
         match = re.match(r"uplink\.buffer\.group\[(\d+)\]\.", cell_name)
         if match:
             return group_row(int(match.group(1)), antennas), "unit"
         match = re.match(r"uplink\.buffer\.write_port\[(\d+)\]\.", cell_name)
         if match:
             return slot_row(int(match.group(1)), antennas), "unit"
-        if cell_name.startswith(("uplink.buffer.chain", "uplink.buffer.request_")):
-            for net in outputs:
-                match = re.fullmatch(r"uplink\.buffer\.(chain|request_address|request_valid)\[(\d+)\]", net)
-                if match:
-                    width = {"chain": 36, "request_address": 9, "request_valid": 1}[match.group(1)]
-                    return group_row(int(match.group(2)) // width, antennas), "unit"
-            return None, "loads"
     for prefix, region in units:
         if cell_name.startswith(prefix):
             return region, "unit"
@@ -251,8 +240,8 @@ def assign(cells, antennas, units=UNITS, stripes=None):
     """
     stripes = stripes or {}
     result = {}
-    for name, (kind, loads, drivers, outputs) in cells.items():
-        region, rule = unit_rule(name, antennas, units, outputs)
+    for name in cells:
+        region, rule = unit_rule(name, antennas, units)
         if region == "dsp":
             region = chain_region(name, stripes) or region
         result[name] = (region, rule)

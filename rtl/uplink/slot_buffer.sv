@@ -30,9 +30,25 @@ module slot_buffer #(
   localparam int BANKS_PER_ANTENNA = uplink_pkg::banks_per_antenna(ANTENNAS, SLOT_CYCLES);
   localparam int BANKS = ANTENNAS * BANKS_PER_ANTENNA;
   localparam int COUNT_BITS = $clog2(SAMPLES + 1);
-  localparam int GROUP_BANKS = 8;
-  localparam int GROUPS = (BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
-  localparam int READ_LATENCY = GROUPS + 5;
+  localparam int UPPER_BITS = (ADDRESS_BITS > 9) ? ADDRESS_BITS - 9 : 1;
+
+  // the first half of the antennas is placed in EBR row 22 and the others in row 46, and each row has a
+  // read chain of its own through groups of 4 banks
+  localparam int UPPER_ANTENNAS = ANTENNAS / 2;
+  localparam int UPPER_BANKS = UPPER_ANTENNAS * BANKS_PER_ANTENNA;
+  localparam int GROUP_BANKS = 4;
+  localparam int UPPER_GROUPS = (UPPER_BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
+  localparam int LOWER_GROUPS = (BANKS - UPPER_BANKS + GROUP_BANKS - 1) / GROUP_BANKS;
+  localparam int GROUPS = UPPER_GROUPS + LOWER_GROUPS;
+  localparam int LEAD = LOWER_GROUPS - UPPER_GROUPS + 2;
+  localparam int READ_LATENCY = LOWER_GROUPS + 7;
+
+  if (ANTENNAS < 2 || ANTENNAS % 2 != 0) begin : unsupported
+    $error("slot_buffer needs an even number of antennas");
+  end
+
+  logic [READ_LATENCY-2:0] tag_valid;
+  logic [READ_LATENCY-2:0] tag_stream;
 
   logic [ANTENNAS-1:0]              write_valid;
   logic [ADDRESS_BITS*ANTENNAS-1:0] write_address;
@@ -190,140 +206,182 @@ module slot_buffer #(
     .destination_valid(complete_valid), .destination_data(complete_slot)
   );
 
-  // write ports: the word passes the antenna's banks one per cycle
-  for (genvar a = 0; a < ANTENNAS; a++) begin : write_port
-    logic [BANKS_PER_ANTENNA-1:0]              valid;
-    logic [ADDRESS_BITS*BANKS_PER_ANTENNA-1:0] address;
-    logic [36*BANKS_PER_ANTENNA-1:0]           word;
+  // write ports: the word passes the antenna's banks one per cycle. Each stage takes its reset from the
+  // stage before it, so the reset is released along the banks ahead of the first word, and the antennas
+  // of EBR row 46 reach theirs through one register in the top band.
+  logic lower_write_reset;
 
-    always_ff @(posedge conv_clock or posedge conv_reset)
-      if (conv_reset) valid <= '0;
-      else begin
-        valid[0] <= write_valid[a];
-        for (int stage = 1; stage < BANKS_PER_ANTENNA; stage++) valid[stage] <= valid[stage-1];
+  (* keep *)
+  always_ff @(posedge conv_clock or posedge conv_reset)
+    if (conv_reset) lower_write_reset <= 1'b1;
+    else lower_write_reset <= 1'b0;
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : write_port
+    for (genvar s = 0; s < BANKS_PER_ANTENNA; s++) begin : stage
+      logic                    previous_reset;
+      logic                    previous_valid;
+      logic [ADDRESS_BITS-1:0] previous_address;
+      logic [35:0]             previous_word;
+      logic                    hold;
+      logic                    valid;
+      logic [ADDRESS_BITS-1:0] address;
+      logic [35:0]             word;
+
+      if (s == 0) begin : head
+        assign previous_reset = (a < UPPER_ANTENNAS) ? conv_reset : lower_write_reset;
+        assign previous_valid = write_valid[a];
+        assign previous_address = write_address[ADDRESS_BITS*a +: ADDRESS_BITS];
+        assign previous_word = write_data[36*a +: 36];
+      end else begin : link
+        assign previous_reset = stage[s-1].hold;
+        assign previous_valid = stage[s-1].valid;
+        assign previous_address = stage[s-1].address;
+        assign previous_word = stage[s-1].word;
       end
 
-    always_ff @(posedge conv_clock) begin
-      address[0 +: ADDRESS_BITS] <= write_address[ADDRESS_BITS*a +: ADDRESS_BITS];
-      word[0 +: 36] <= write_data[36*a +: 36];
-      for (int stage = 1; stage < BANKS_PER_ANTENNA; stage++) begin
-        address[ADDRESS_BITS*stage +: ADDRESS_BITS] <= address[ADDRESS_BITS*(stage-1) +: ADDRESS_BITS];
-        word[36*stage +: 36] <= word[36*(stage-1) +: 36];
+      (* keep *)
+      always_ff @(posedge conv_clock or posedge previous_reset)
+        if (previous_reset) hold <= 1'b1;
+        else hold <= 1'b0;
+
+      always_ff @(posedge conv_clock or posedge hold)
+        if (hold) valid <= 1'b0;
+        else valid <= previous_valid;
+
+      always_ff @(posedge conv_clock) begin
+        address <= previous_address;
+        word <= previous_word;
       end
     end
   end
 
-  // read requests pass the groups one per cycle, and every group adds its bank's word to the chain as the
-  // request goes by, so only a request and one word run between neighbouring groups
-  localparam int UPPER_BITS = (ADDRESS_BITS > 9) ? ADDRESS_BITS - 9 : 1;
-
-  logic [GROUPS-1:0]              request_valid;
-  logic [ANTENNA_BITS*GROUPS-1:0] request_antenna;
-  logic [UPPER_BITS*GROUPS-1:0]   request_bank;
-  logic [9*GROUPS-1:0]            request_address;
-  logic [36*GROUPS-1:0]        chain;
-  logic [36*BANKS-1:0]         bank_data;
-  logic [READ_LATENCY-2:0]     tag_valid;
-  logic [READ_LATENCY-2:0]     tag_stream;
+  // read requests pass the groups of a row one per cycle. Every bank reads the address as the request goes
+  // by, and its output register is held in reset unless the request is for that bank, so a group ORs its
+  // words into the row's chain without a select
+  logic [LEAD-1:0]              lead_valid;
+  logic [ANTENNA_BITS*LEAD-1:0] lead_antenna;
+  logic [UPPER_BITS*LEAD-1:0]   lead_bank;
+  logic [9*LEAD-1:0]            lead_address;
+  logic [1:0]                   read_reset;
 
   always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) request_valid <= '0;
-    else begin
-      request_valid[0] <= read_valid;
-      for (int g = 1; g < GROUPS; g++) request_valid[g] <= request_valid[g-1];
-    end
+    if (sys_reset) lead_valid <= '0;
+    else lead_valid <= LEAD'({lead_valid, read_valid});
 
   always_ff @(posedge sys_clock) begin
-    request_antenna[0 +: ANTENNA_BITS] <= read_antenna;
-    request_bank[0 +: UPPER_BITS] <= UPPER_BITS'(int'(read_address) >> 9);
-    request_address[0 +: 9] <= read_address[8:0];
-    for (int g = 1; g < GROUPS; g++) begin
-      request_antenna[ANTENNA_BITS*g +: ANTENNA_BITS] <= request_antenna[ANTENNA_BITS*(g-1) +: ANTENNA_BITS];
-      request_bank[UPPER_BITS*g +: UPPER_BITS] <= request_bank[UPPER_BITS*(g-1) +: UPPER_BITS];
-      request_address[9*g +: 9] <= request_address[9*(g-1) +: 9];
-    end
+    lead_antenna <= (ANTENNA_BITS*LEAD)'({lead_antenna, read_antenna});
+    lead_bank <= (UPPER_BITS*LEAD)'({lead_bank, UPPER_BITS'(int'(read_address) >> 9)});
+    lead_address <= (9*LEAD)'({lead_address, read_address[8:0]});
   end
 
+  // the upper row's first group takes sys reset, the lower row's a copy registered in the top band
+  assign read_reset[0] = sys_reset;
+
+  (* keep *)
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) read_reset[1] <= 1'b1;
+    else read_reset[1] <= 1'b0;
+
   for (genvar g = 0; g < GROUPS; g++) begin : group
-    localparam int MEMBERS = (BANKS - g * GROUP_BANKS < GROUP_BANKS) ? BANKS - g * GROUP_BANKS : GROUP_BANKS;
-    logic [MEMBERS-1:0] select;
-    logic [MEMBERS-1:0] select_latched;
-    logic [MEMBERS-1:0] select_out;
-    logic                    previous_valid;
-    logic [ANTENNA_BITS-1:0] previous_antenna;
-    logic [UPPER_BITS-1:0]   previous_bank;
-    logic [35:0]        combined;
+    localparam bit UPPER = g < UPPER_GROUPS;
+    localparam int FIRST = UPPER ? GROUP_BANKS * g : UPPER_BANKS + GROUP_BANKS * (g - UPPER_GROUPS);
+    localparam int LAST = UPPER ? UPPER_BANKS : BANKS;
+    localparam int MEMBERS = (LAST - FIRST < GROUP_BANKS) ? LAST - FIRST : GROUP_BANKS;
+    logic                    hold;
+    logic                    request_valid;
+    logic [ANTENNA_BITS-1:0] request_antenna;
+    logic [UPPER_BITS-1:0]   request_bank;
+    logic [8:0]              request_address;
+    logic [MEMBERS-1:0]      clear;
+    logic [36*MEMBERS-1:0]   bank_data;
+    logic [35:0]             previous_chain;
+    logic [35:0]             combined;
+    logic [35:0]             chain;
 
-    // the select is decoded one stage early, so that it follows the read through the block's address
-    // latch and output register beside the request
-    if (g == 0) begin : first
-      assign previous_valid = read_valid;
-      assign previous_antenna = read_antenna;
-      assign previous_bank = UPPER_BITS'(int'(read_address) >> 9);
-    end else begin : next
-      assign previous_valid = request_valid[g-1];
-      assign previous_antenna = request_antenna[ANTENNA_BITS*(g-1) +: ANTENNA_BITS];
-      assign previous_bank = request_bank[UPPER_BITS*(g-1) +: UPPER_BITS];
-    end
+    // a row's first group takes the request from the lead registers directly, so that no net of its own
+    // names them and they keep their place in the top band
+    if (g == 0 || g == UPPER_GROUPS) begin : head
+      localparam int SOURCE = UPPER ? LEAD - 1 : 0;
 
-    always_ff @(posedge sys_clock or posedge sys_reset)
-      if (sys_reset) begin
-        select <= '0;
-        select_latched <= '0;
-        select_out <= '0;
-      end else begin
-        for (int member = 0; member < MEMBERS; member++)
-          select[member] <= previous_valid
-                            && int'(previous_antenna) == (g * GROUP_BANKS + member) / BANKS_PER_ANTENNA
-                            && int'(previous_bank) == (g * GROUP_BANKS + member) % BANKS_PER_ANTENNA;
-        select_latched <= select;
-        select_out <= select_latched;
+      (* keep *)
+      always_ff @(posedge sys_clock or posedge read_reset[!UPPER])
+        if (read_reset[!UPPER]) hold <= 1'b1;
+        else hold <= 1'b0;
+
+      always_ff @(posedge sys_clock or posedge hold)
+        if (hold) request_valid <= 1'b0;
+        else request_valid <= lead_valid[SOURCE];
+
+      always_ff @(posedge sys_clock) begin
+        request_antenna <= lead_antenna[ANTENNA_BITS*SOURCE +: ANTENNA_BITS];
+        request_bank <= lead_bank[UPPER_BITS*SOURCE +: UPPER_BITS];
+        request_address <= lead_address[9*SOURCE +: 9];
       end
 
+      assign previous_chain = '0;
+    end else begin : link
+      (* keep *)
+      always_ff @(posedge sys_clock or posedge group[g-1].hold)
+        if (group[g-1].hold) hold <= 1'b1;
+        else hold <= 1'b0;
+
+      always_ff @(posedge sys_clock or posedge hold)
+        if (hold) request_valid <= 1'b0;
+        else request_valid <= group[g-1].request_valid;
+
+      always_ff @(posedge sys_clock) begin
+        request_antenna <= group[g-1].request_antenna;
+        request_bank <= group[g-1].request_bank;
+        request_address <= group[g-1].request_address;
+      end
+
+      assign previous_chain = group[g-1].chain;
+    end
+
+    // the clear is registered with the block's address latch, so it reaches the output register with its read
+    always_ff @(posedge sys_clock or posedge hold)
+      if (hold) clear <= '1;
+      else
+        for (int member = 0; member < MEMBERS; member++)
+          clear[member] <= !(request_valid
+                             && int'(request_antenna) == (FIRST + member) / BANKS_PER_ANTENNA
+                             && int'(request_bank) == (FIRST + member) % BANKS_PER_ANTENNA);
+
     for (genvar member = 0; member < MEMBERS; member++) begin : bank
-      localparam int INDEX = g * GROUP_BANKS + member;
+      localparam int INDEX = FIRST + member;
       localparam int ANTENNA = INDEX / BANKS_PER_ANTENNA;
       localparam int STAGE = INDEX % BANKS_PER_ANTENNA;
       logic [ADDRESS_BITS-1:0] stage_address;
       logic                    enable;
 
-      assign stage_address = write_port[ANTENNA].address[ADDRESS_BITS*STAGE +: ADDRESS_BITS];
-      assign enable = write_port[ANTENNA].valid[STAGE] && (int'(stage_address) >> 9) == STAGE;
+      assign stage_address = write_port[ANTENNA].stage[STAGE].address;
+      assign enable = write_port[ANTENNA].stage[STAGE].valid && (int'(stage_address) >> 9) == STAGE;
 
       slot_buffer_bank block (
         .write_clock(conv_clock), .write_enable(enable), .write_address(stage_address[8:0]),
-        .write_data(write_port[ANTENNA].word[36*STAGE +: 36]),
-        .read_clock(sys_clock), .read_address(request_address[9*g +: 9]),
-        .read_data(bank_data[36*INDEX +: 36])
+        .write_data(write_port[ANTENNA].stage[STAGE].word),
+        .read_clock(sys_clock), .read_address(request_address), .read_clear(clear[member]),
+        .read_data(bank_data[36*member +: 36])
       );
     end
 
-    logic [35:0] passed;
-
-    if (g == 0) begin : head
-      assign passed = '0;
-    end else begin : link
-      assign passed = chain[36*(g-1) +: 36];
-    end
-
-    // the group's own word is registered before it joins the chain, so the chain step is one LUT
-    logic [35:0] gathered;
-
     always_comb begin
-      combined = '0;
-      for (int member = 0; member < MEMBERS; member++)
-        combined |= bank_data[36*(g*GROUP_BANKS + member) +: 36] & {36{select_out[member]}};
+      combined = previous_chain;
+      for (int member = 0; member < MEMBERS; member++) combined |= bank_data[36*member +: 36];
     end
 
-    always_ff @(posedge sys_clock) begin
-      gathered <= combined;
-      chain[36*g +: 36] <= passed | gathered;
-    end
+    always_ff @(posedge sys_clock)
+      chain <= combined;
   end
 
+  // the lower row's word lands in the top band before it meets the upper row's
+  logic [35:0] lower_word;
   logic [35:0] merged;
 
-  assign merged = chain[36*(GROUPS-1) +: 36];
+  always_ff @(posedge sys_clock) begin
+    lower_word <= group[GROUPS-1].chain;
+    merged <= group[UPPER_GROUPS-1].chain | lower_word;
+  end
 
   always_ff @(posedge sys_clock or posedge sys_reset)
     if (sys_reset) begin

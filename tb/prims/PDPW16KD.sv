@@ -55,12 +55,13 @@ module PDPW16KD #(
       for (i = 0; i < 4; i = i + 1)
         if (byte_enable[i]) memory[write_address][9*i +: 9] <= data_in[9*i +: 9];
 
-  // RST is modelled in NOREG mode only, where it clears the output latch
+  // a synchronous RST clears the output latch in NOREG mode and the output register in OUTREG mode, where the
+  // latch goes on reading
   always @(posedge CLKR) begin
-    if (RST && REGMODE == "OUTREG") $fatal(1, "PDPW16KD model: RST in OUTREG mode is not modelled");
-    if (RST) latched <= 36'd0;
+    if (RST && REGMODE == "NOREG") latched <= 36'd0;
     else if (CER && read_select) latched <= memory[read_address];
-    if (OCER) registered <= latched;
+    if (RST && REGMODE == "OUTREG") registered <= 36'd0;
+    else if (OCER) registered <= latched;
   end
 
   wire [35:0] data_out = (REGMODE == "OUTREG") ? registered : latched;
