@@ -345,9 +345,11 @@ Mechanism           Rule
 ``reset_sync``      ends on the asynchronous set or reset of a flip-flop in ``reset_sync``
 ``memory``          a block RAM or distributed RAM written on one clock and read on the other, behind pointers, a handshake or the slot schedule
 ``interface``       a pad into an I/O register, covered by the interface budgets
+``same_clock``      ends on the reset of an EBR read port, which runs on the start register's own clock but which nextpnr
+                    times against the EBR's write clock. Bounded.
 =================== ========================================================================================================
 
-For a bounded mechanism the delay of a path runs from the clock pin of the start register to the data input of the end register: clock-to-out, wires and logic, in the slow corner. Skew is the spread of these delays across the registers that load one word (those sharing clock, set/reset and clock enable), taken within each corner. Both must be below the bound, which is one period of the faster of the two clocks. That is 8.000 ns wherever sys or a receive clock takes part and 8.138 ns between conv, dac and ctl, which is never more than the destination period in the crossing table above.
+For a bounded mechanism the delay of a path runs from the clock pin of the start register to the data input of the end register: clock-to-out, wires and logic, in the slow corner. Skew is the spread of these delays across the registers that load one word (those sharing clock, set/reset and clock enable), taken within each corner. Both must be below the bound, which is one period of the faster of the two clocks, and for ``same_clock`` one period of the read clock less 1 ns for the pin's setup. That is 8.000 ns wherever sys or a receive clock takes part and 8.138 ns between conv, dac and ctl, which is never more than the destination period in the crossing table above.
 
 The list follows that table, with three rows that it does not have: the link state from sys into the slot timer, the timer running flag into ctl and the MDIO input. The table's bit clocks of converters 1 to 3 have no row, because the top level leaves ``bit_clock_active`` open and synthesis removes those cells. Yosys can merge ``reset_sync`` instances that share a clock and an input, so one synchronizer may serve several crossings of the table.
 
