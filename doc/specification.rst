@@ -67,11 +67,13 @@ A converter sample takes two conv cycles, and ``strobe`` marks the cycle in whic
 
 Start. The timer waits until the timer enable bit is set and a fresh copy of its configuration has arrived from ctl. It then starts on the first strobe after the next 1PPS edge with the slot given by START_SFN, or at once when the free-running bit is set (a bench mode, flagged in every tick). The first slot runs on the default configuration.
 
+The start is decided one cycle before it is taken, and the first stage of the 1PPS synchronizer must not feed logic, so the timer uses the edge two cycles after its two-flop synchronizer. Cycle 0 of the first slot is the first strobe cycle that begins at least four conv cycles after the conv edge that first samples 1PPS high. This is one converter sample later than a start taken straight from the synchronizer, in either phase of the edge.
+
 PPS alignment. Because 1 s holds exactly 2,000 slots, every 2,000th boundary falls on a PPS edge when the converter clock is locked to the same reference. The timer checks each edge against a window of the last four cycles of every 2,000th slot and clears the aligned flag if one misses it. It does not re-align a running timeline.
 
 Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts (it takes the value from conv while the timer runs, and adds 2,000 at every edge while it does not). After the clock returns and the lanes have trained, the timer starts on the next PPS edge with that slot number and the first tick carries the resumed flag. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
 
-Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] cycles before the nominal boundary with slot n+1's configuration. Delay and advance are in converter samples, at most 511, and are latched at each nominal boundary. The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample.
+Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] cycles before the nominal boundary with slot n+1's configuration. Delay and advance are in converter samples, at most 511, and are latched at each nominal boundary. The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. The timer decides each boundary and its enable one cycle ahead and sends them from its own registers, and each chain takes a plain registered copy beside it, so the boundary reaches the chain in the cycle it is due with no logic between the two regions.
 
 Slot configuration
 ------------------

@@ -27,7 +27,7 @@ module slot_timer
 
   input  logic [1:0] link_up_sys,
 
-  // chain boundaries, one cycle ahead so that each chain can register them locally
+  // chain boundaries and settings, registered one cycle ahead of each chain's own copy
   output logic [ANTENNAS-1:0] rx_boundary,
   output logic [ANTENNAS-1:0] rx_enable,
   output logic [SLOT_BITS-1:0] rx_slot,
@@ -62,16 +62,25 @@ module slot_timer
   // pps edge
   logic pps_synced;
   logic pps_previous;
+  logic pps_edge_ahead;
   logic pps_edge;
   logic pps_pending;
 
   sync_bit pps_sync (.clock(clock), .reset(reset), .data_in(pps), .data_out(pps_synced));
 
+  // the start is decided a cycle before it is taken, and the synchronizer's first stage must not feed
+  // logic, so the edge is used two cycles late. two cycles move every start by exactly one converter
+  // sample and keep the strobe phase in which each edge arrives.
   always_ff @(posedge clock or posedge reset)
-    if (reset) pps_previous <= 1'b0;
-    else pps_previous <= pps_synced;
-
-  assign pps_edge = pps_synced && !pps_previous;
+    if (reset) begin
+      pps_previous <= 1'b0;
+      pps_edge_ahead <= 1'b0;
+      pps_edge <= 1'b0;
+    end else begin
+      pps_previous <= pps_synced;
+      pps_edge_ahead <= pps_synced && !pps_previous;
+      pps_edge <= pps_edge_ahead;
+    end
 
   // link state for the tx gates
   logic [1:0] link_up_conv;
@@ -79,31 +88,88 @@ module slot_timer
   sync_bit link0_sync (.clock(clock), .reset(reset), .data_in(link_up_sys[0]), .data_out(link_up_conv[0]));
   sync_bit link1_sync (.clock(clock), .reset(reset), .data_in(link_up_sys[1]), .data_out(link_up_conv[1]));
 
-  assign tx_link_up = &link_up_conv;
+  always_ff @(posedge clock or posedge reset)
+    if (reset) tx_link_up <= 1'b0;
+    else tx_link_up <= &link_up_conv;
+
+  // configuration copy. the timer runs on it, so that a decision taken a cycle ahead from the inputs
+  // sees exactly the settings of the cycle it decides for
+  logic enable_held;
+  logic free_run_held;
+  logic [SLOT_BITS-1:0] start_slot_held;
+  logic resume_held;
+  logic [SLOT_BITS-1:0] resume_slot_held;
+  logic [9*ANTENNAS-1:0] rx_delay_held;
+  logic [9*ANTENNAS-1:0] tx_advance_held;
+  slot_config_t default_held;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      enable_held <= 1'b0;
+      free_run_held <= 1'b0;
+      start_slot_held <= '0;
+      resume_held <= 1'b0;
+      resume_slot_held <= '0;
+      rx_delay_held <= '0;
+      tx_advance_held <= '0;
+      default_held <= '0;
+    end else begin
+      enable_held <= enable;
+      free_run_held <= free_run;
+      start_slot_held <= start_slot;
+      resume_held <= resume;
+      resume_slot_held <= resume_slot;
+      rx_delay_held <= rx_delay;
+      tx_advance_held <= tx_advance;
+      default_held <= default_config;
+    end
+
+  // inputs from other regions
+  logic [16+SLOT_CONFIG_BITS-1:0] table_entry_held;
+  logic [ANTENNAS-1:0] tx_slot_zeroed_held;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      table_entry_held <= '0;
+      tx_slot_zeroed_held <= '0;
+    end else begin
+      table_entry_held <= table_entry;
+      tx_slot_zeroed_held <= tx_slot_zeroed;
+    end
 
   // slot counter
   logic [CYCLE_BITS-1:0] cycle;
   logic [SLOT_BITS-1:0] slot_number;
   logic [PPS_BITS-1:0] slots_since_pps;
   logic last_cycle;
+  logic start_ahead;
   logic start_now;
   logic resumed_pending;
   logic started_free;
   logic [SLOT_BITS-1:0] start_number;
+  logic continuing;
 
-  assign last_cycle = (cycle == CYCLE_BITS'(SLOT_CYCLES - 1));
   assign current_slot = slot_number;
-  assign start_number = resume ? resume_slot : start_slot;
+  assign start_number = resume_held ? resume_slot_held : start_slot_held;
+  assign continuing = running && enable_held;
 
   // the start is taken in the cycle before a strobe, so cycle 0 and every boundary fall on the converter
-  // strobe phase; a pps edge in a strobe cycle waits for the next strobe
-  assign start_now = !running && configuration_fresh && enable && !strobe &&
-                     ((free_run && !resume) || pps_edge || pps_pending);
+  // strobe phase; a pps edge in a strobe cycle waits for the next strobe. it is decided one cycle ahead
+  // from the configuration inputs, which the copy presents in the start cycle.
+  logic pps_pending_next;
+
+  assign pps_pending_next = continuing || !enable_held ? 1'b0 : pps_pending || (pps_edge && strobe);
+  assign start_ahead = !continuing && !start_now && configuration_fresh && enable && strobe &&
+                       ((free_run && !resume) || pps_edge_ahead || pps_pending_next);
 
   always_ff @(posedge clock or posedge reset)
-    if (reset) pps_pending <= 1'b0;
-    else if (running || !enable) pps_pending <= 1'b0;
-    else if (pps_edge && strobe) pps_pending <= 1'b1;
+    if (reset) begin
+      pps_pending <= 1'b0;
+      start_now <= 1'b0;
+    end else begin
+      pps_pending <= pps_pending_next;
+      start_now <= start_ahead;
+    end
 
   // table fetch for the next slot, one stage to read and one to compare
   logic fetch_read;
@@ -115,8 +181,8 @@ module slot_timer
 
   assign table_address = slot_following[3:0];
 
-  // cycles one before each chain's boundary. receive points are latched with the settings two cycles before
-  // the nominal boundary, transmit points at it
+  // each chain's boundary is decided two cycles before the chain sees it. receive points are latched with
+  // the settings two cycles before the nominal boundary, transmit points at it
   logic [CYCLE_BITS-1:0] rx_point [ANTENNAS];
   logic [CYCLE_BITS-1:0] tx_point [ANTENNAS];
   logic [CYCLE_BITS-1:0] tx_point_next [ANTENNAS];
@@ -125,17 +191,38 @@ module slot_timer
   logic [SLOT_BITS-1:0] tx_slot_held;
   slot_config_t rx_config_held;
   slot_config_t tx_config_held;
+  slot_config_t fetched_config;
 
-  assign handover = running && cycle == CYCLE_BITS'(SLOT_CYCLES - 2);
+  assign fetched_config = entry_match ? entry_config : default_held;
 
-  function automatic logic [CYCLE_BITS-1:0] early_point(input logic [CYCLE_BITS:0] point);
-    return (point == '0) ? CYCLE_BITS'(SLOT_CYCLES - 1) : CYCLE_BITS'(point - 1'b1);
+  function automatic logic [CYCLE_BITS-1:0] decision_point(input logic [CYCLE_BITS:0] boundary);
+    return (boundary == '0) ? CYCLE_BITS'(SLOT_CYCLES - 2) : CYCLE_BITS'(boundary - 2'd2);
   endfunction
+
+  function automatic logic [CYCLE_BITS:0] transmit_boundary(input logic [8:0] advance);
+    return (advance == '0) ? '0 : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({advance, 1'b0});
+  endfunction
+
+  // chain enables of each setting the buses can take, registered with the buses
+  logic [ANTENNAS-1:0] default_rx_enable;
+  logic [ANTENNAS-1:0] default_tx_enable;
+  logic [ANTENNAS-1:0] fetched_tx_enable;
+  logic [ANTENNAS-1:0] handover_rx_enable;
+
+  assign default_rx_enable = default_held.direction[DIRECTION_UPLINK] ? default_held.antenna_mask[ANTENNAS-1:0] : '0;
+  assign default_tx_enable = default_held.direction[DIRECTION_DOWNLINK] ? default_held.antenna_mask[ANTENNAS-1:0]
+                                                                        : '0;
+  assign fetched_tx_enable = fetched_config.direction[DIRECTION_DOWNLINK] ? fetched_config.antenna_mask[ANTENNAS-1:0]
+                                                                          : '0;
+  assign handover_rx_enable = tx_config_held.direction[DIRECTION_UPLINK] ? tx_config_held.antenna_mask[ANTENNAS-1:0]
+                                                                         : '0;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       running <= 1'b0;
       cycle <= '0;
+      last_cycle <= 1'b0;
+      handover <= 1'b0;
       slot_number <= '0;
       slots_since_pps <= '0;
       pps_aligned <= 1'b0;
@@ -148,8 +235,10 @@ module slot_timer
       slot_following <= '0;
       rx_slot_held <= '0;
       rx_config_held <= '0;
+      rx_enable <= '0;
       tx_slot_held <= '0;
       tx_config_held <= '0;
+      tx_enable <= '0;
       next_default <= 1'b1;
       for (int a = 0; a < ANTENNAS; a++) begin
         rx_point[a] <= '0;
@@ -159,16 +248,20 @@ module slot_timer
       default_slots <= '0;
       next_pps_slot <= '0;
     end else begin
+      // cycle flags one cycle ahead, as the counter will stand
+      last_cycle <= start_now ? 1'b0 : continuing ? handover : last_cycle;
+      handover <= continuing && cycle == CYCLE_BITS'(SLOT_CYCLES - 3);
+
       fetch_read <= running && (cycle == CYCLE_BITS'(FETCH_CYCLE));
       fetch_apply <= fetch_read;
-      entry_match <= table_entry[16+SLOT_CONFIG_BITS-1] && table_entry[SLOT_CONFIG_BITS+:SLOT_BITS] == slot_following;
-      entry_config <= table_entry[SLOT_CONFIG_BITS-1:0];
+      entry_match <= table_entry_held[16+SLOT_CONFIG_BITS-1] &&
+                     table_entry_held[SLOT_CONFIG_BITS+:SLOT_BITS] == slot_following;
+      entry_config <= table_entry_held[SLOT_CONFIG_BITS-1:0];
 
       if (start_now || handover)
         for (int a = 0; a < ANTENNAS; a++) begin
-          rx_point[a] <= early_point((CYCLE_BITS+1)'({rx_delay[9*a+:9], 1'b0}));
-          tx_point_next[a] <= early_point((tx_advance[9*a+:9] == '0) ? '0
-                            : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({tx_advance[9*a+:9], 1'b0}));
+          rx_point[a] <= decision_point((CYCLE_BITS+1)'({rx_delay_held[9*a+:9], 1'b0}));
+          tx_point_next[a] <= decision_point(transmit_boundary(tx_advance_held[9*a+:9]));
         end
 
       // a transmit point at zero advance is the last cycle, still ahead at the handover, so new transmit
@@ -176,8 +269,7 @@ module slot_timer
       // boundary and a change to zero sent it twice.
       for (int a = 0; a < ANTENNAS; a++)
         if (start_now)
-          tx_point[a] <= early_point((tx_advance[9*a+:9] == '0) ? '0
-                       : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({tx_advance[9*a+:9], 1'b0}));
+          tx_point[a] <= decision_point(transmit_boundary(tx_advance_held[9*a+:9]));
         else if (running && last_cycle)
           tx_point[a] <= tx_point_next[a];
 
@@ -187,29 +279,34 @@ module slot_timer
         slot_number <= start_number;
         slot_following <= slot_next(start_number);
         slots_since_pps <= '0;
-        pps_aligned <= !(free_run && !resume);
-        resumed_pending <= resume;
-        started_free <= free_run && !resume;
+        pps_aligned <= !(free_run_held && !resume_held);
+        resumed_pending <= resume_held;
+        started_free <= free_run_held && !resume_held;
         rx_slot_held <= start_number;
-        rx_config_held <= default_config;
+        rx_config_held <= default_held;
+        rx_enable <= default_rx_enable;
         tx_slot_held <= start_number;
-        tx_config_held <= default_config;
+        tx_config_held <= default_held;
+        tx_enable <= default_tx_enable;
         next_default <= 1'b1;
         default_slots <= default_slots + 1'b1;
         next_pps_slot <= slot_add(start_number, SLOTS_PER_PPS);
-      end else if (running && !enable) begin
+      end else if (running && !enable_held) begin
         running <= 1'b0;
       end else if (!running) begin
         rx_slot_held <= start_number;
-        rx_config_held <= default_config;
+        rx_config_held <= default_held;
+        rx_enable <= default_rx_enable;
         tx_slot_held <= start_number;
-        tx_config_held <= default_config;
+        tx_config_held <= default_held;
+        tx_enable <= default_tx_enable;
       end else begin
         cycle <= last_cycle ? '0 : cycle + 1'b1;
 
         if (fetch_apply) begin
           tx_slot_held <= slot_following;
-          tx_config_held <= entry_match ? entry_config : default_config;
+          tx_config_held <= fetched_config;
+          tx_enable <= fetched_tx_enable;
           next_default <= !entry_match;
         end
 
@@ -217,6 +314,7 @@ module slot_timer
         if (handover) begin
           rx_slot_held <= tx_slot_held;
           rx_config_held <= tx_config_held;
+          rx_enable <= handover_rx_enable;
         end
 
         if (last_cycle) begin
@@ -238,28 +336,27 @@ module slot_timer
       end
     end
 
-  // chain boundaries and their buses; while stopped the buses already hold the start slot
-  logic [3:0] rx_mask;
-  logic [3:0] tx_mask;
-  logic rx_uplink;
-  logic tx_downlink;
+  // chain boundaries, registered from a decision one cycle earlier. the new receive point is not yet in
+  // rx_point at the handover, so a zero delay is taken from the settings there.
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      rx_boundary <= '0;
+      tx_boundary <= '0;
+    end else
+      for (int a = 0; a < ANTENNAS; a++) begin
+        rx_boundary[a] <= (continuing && enable &&
+                           (handover ? rx_delay_held[9*a+:9] == '0 : cycle == rx_point[a])) ||
+                          (start_ahead && rx_delay[9*a+:9] == '0);
+        tx_boundary[a] <= (continuing && enable && cycle == tx_point[a]) ||
+                          (start_ahead && tx_advance[9*a+:9] == '0);
+      end
 
-  assign rx_mask = rx_config_held.antenna_mask;
-  assign tx_mask = tx_config_held.antenna_mask;
-  assign rx_uplink = rx_config_held.direction[DIRECTION_UPLINK];
-  assign tx_downlink = tx_config_held.direction[DIRECTION_DOWNLINK];
-
+  // chain buses; while stopped they already hold the start slot
   always_comb begin
     rx_slot = rx_slot_held;
     rx_config = rx_config_held;
     tx_slot = tx_slot_held;
     tx_config = tx_config_held;
-    for (int a = 0; a < ANTENNAS; a++) begin
-      rx_boundary[a] = (running && enable && cycle == rx_point[a]) || (start_now && rx_delay[9*a+:9] == '0);
-      tx_boundary[a] = (running && enable && cycle == tx_point[a]) || (start_now && tx_advance[9*a+:9] == '0);
-      rx_enable[a] = rx_uplink && rx_mask[a];
-      tx_enable[a] = tx_downlink && tx_mask[a];
-    end
   end
 
   // zeroed downlink slots, counted once per slot after every gate has decided
@@ -274,20 +371,23 @@ module slot_timer
     end else begin
       for (int a = 0; a < ANTENNAS; a++)
         if (tx_boundary[a]) tx_enable_held[a] <= tx_enable[a];
-      if (|(tx_slot_zeroed & tx_enable_held)) zeroed_this_slot <= 1'b1;
+      if (|(tx_slot_zeroed_held & tx_enable_held)) zeroed_this_slot <= 1'b1;
 
       // a chain with an advance has no boundary for the first slot of a timeline and sends it as zeros
       // without a gate decision, so the slot is counted here
       for (int a = 0; a < ANTENNAS; a++)
-        if (start_now && tx_enable[a] && tx_advance[9*a+:9] != '0) zeroed_this_slot <= 1'b1;
+        if (start_now && tx_enable[a] && tx_advance_held[9*a+:9] != '0) zeroed_this_slot <= 1'b1;
       if (running && cycle == CYCLE_BITS'(16)) begin
-        if (zeroed_this_slot || |(tx_slot_zeroed & tx_enable_held)) zero_slots <= zero_slots + 1'b1;
+        if (zeroed_this_slot || |(tx_slot_zeroed_held & tx_enable_held)) zero_slots <= zero_slots + 1'b1;
         zeroed_this_slot <= 1'b0;
       end
     end
 
-  // slot event at every nominal boundary
-  assign slot_event = running && cycle == '0;
+  // slot event at every nominal boundary, decided in the cycle before
+  always_ff @(posedge clock or posedge reset)
+    if (reset) slot_event <= 1'b0;
+    else slot_event <= start_now || (continuing && last_cycle);
+
   assign slot_event_number = slot_number;
   assign slot_event_direction = rx_config_held.direction;
 

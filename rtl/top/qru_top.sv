@@ -151,7 +151,7 @@ module qru_top
   );
 
   // slot timer
-  logic [3:0] table_address;
+  logic [3:0] table_address, table_address_timer;
   logic [16+SLOT_CONFIG_BITS-1:0] table_entry;
   logic [1:0] link_up;
   logic [N-1:0] rx_boundary, rx_enable, tx_boundary, tx_enable, tx_slot_zeroed;
@@ -191,7 +191,7 @@ module qru_top
     .configuration_fresh(conv_configuration_fresh), .enable(timer_enable), .free_run(free_run),
     .start_slot(start_slot), .resume(resume), .resume_slot(resume_slot),
     .rx_delay(rx_delay), .tx_advance(tx_advance), .default_config(default_config_conv),
-    .table_address(table_address), .table_entry(table_entry),
+    .table_address(table_address_timer), .table_entry(table_entry),
     .link_up_sys(link_up),
     .rx_boundary(rx_boundary), .rx_enable(rx_enable), .rx_slot(rx_slot), .rx_config(rx_config),
     .tx_boundary(tx_boundary), .tx_enable(tx_enable), .tx_slot(tx_slot), .tx_config(tx_config),
@@ -202,6 +202,10 @@ module qru_top
     .running(timer_running), .pps_aligned(pps_aligned), .current_slot(current_slot),
     .next_pps_slot(next_pps_slot)
   );
+
+  // the look-ahead table sits with the downlink engine, so its read address is registered there
+  always_ff @(posedge conv_clock)
+    table_address <= table_address_timer;
 
   // slot event into sys
   logic slot_event;
@@ -310,7 +314,8 @@ module qru_top
     reset_sync tx_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(tx_reset));
     reset_sync fifo_write_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(fifo_write_reset));
 
-    // boundary and its settings registered beside the chain; the timer sends them one cycle ahead
+    // boundary and its settings registered beside the chain; the timer sends them one cycle ahead from
+    // registers of its own, and nothing lies between those and these copies
     logic rx_boundary_local, rx_enable_local, tx_boundary_local, tx_enable_local, tx_link_up_local;
     logic [SLOT_BITS-1:0] rx_slot_local, tx_slot_local;
     logic [31:0] rx_frequency_local, tx_frequency_local;
@@ -328,13 +333,21 @@ module qru_top
     end
 
     (* keep *)
+    always_ff @(posedge conv_clock or posedge rx_reset)
+      if (rx_reset) rx_boundary_local <= 1'b0;
+      else rx_boundary_local <= rx_boundary[a];
+
+    (* keep *)
+    always_ff @(posedge conv_clock or posedge tx_reset)
+      if (tx_reset) tx_boundary_local <= 1'b0;
+      else tx_boundary_local <= tx_boundary[a];
+
+    (* keep *)
     always_ff @(posedge conv_clock) begin
-      rx_boundary_local <= rx_boundary[a] && !rx_reset;
       rx_enable_local <= rx_enable[a];
       rx_slot_local <= rx_slot;
       rx_frequency_local <= rx_config.nco_frequency;
       rx_phase_local <= rx_config.nco_phase;
-      tx_boundary_local <= tx_boundary[a] && !tx_reset;
       tx_enable_local <= tx_enable[a];
       tx_link_up_local <= tx_link_up;
       tx_slot_local <= tx_slot;
