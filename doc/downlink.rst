@@ -99,7 +99,7 @@ DISCARD     the claim was refused. The buffer is emptied and the rest of the fra
 COMMIT      the frame has ended, the last word has left the SRAM controller and the commit is raised
 =========== ==============================================================================================
 
-Words arrive at most one in 4 cycles, and the SRAM controller takes a word whenever the port's 8-entry queue has room, so the buffer holds no more than the few words that arrive while the claim is pending. The commit waits 7 cycles after the last word was taken. A word still queued in the SRAM controller counts as written, because reads look it up and later writes leave after it (SRAM controller chapter, Requests that meet). The next header of the same port completes at least 30 cycles after a frame end, which is more than the commit needs. A header that nevertheless finds its writer busy is dropped and counted.
+Words arrive at most one in 4 cycles, and the port's write link takes a word whenever it holds a credit, so the buffer holds no more than the few words that arrive while the claim is pending. The commit waits until the SRAM controller has queued the last word. A word still queued there counts as written, because reads look it up and later writes leave after it (SRAM controller chapter, Requests that meet). A word inside the write link is not looked up, so the receiver counts the words it has handed to the link until ``write_queued`` reports each of them (SRAM links below). When the controller takes the last word at once, the commit is raised 13 cycles after the last payload byte. The next header of the same port completes at least 30 cycles after a frame end, which is more than the commit needs. A header that nevertheless finds its writer busy is dropped and counted.
 
 Acceptance
 ----------
@@ -168,9 +168,25 @@ TX reader
 
 Decided slots are streamed strictly in order. A decision goes into a one-entry queue and the reader takes it when it is idle. For each slot the reader writes a marker into every FIFO in one cycle (all ``prefetch_write`` bits set) and then, if the slot is played, reads its 15,360 words from word 0 of its entry, word w going to antenna w mod N. The marker waits until every earlier read has been written, so each FIFO sees the slots in order.
 
-A read counts against its FIFO from its issue until its word leaves the reader, after which ``prefetch_count`` holds it. The FIFOs sit with the chains, so the words and the FIFO's count and full flag are registered at both ends of the interface (two stages each way), and a word reaches the count five cycles after it leaves the reader. The count of a FIFO plus its outstanding reads is registered each cycle, and a read for antenna a is offered only while that sum is below 500 and ``prefetch_full`` is low. A FIFO takes at most one word per cycle, so at most 6 words are in neither figure, and a FIFO is never written while full. A full FIFO stalls the reader. A returned word is written with ``read_parity_error`` in bit 34.
+A read counts against its FIFO from its issue until its word leaves the reader, after which ``prefetch_count`` holds it. The FIFOs sit with the chains, so the words and the FIFO's count and full flag are registered at both ends of the interface (two stages each way), and a word reaches the count five cycles after it leaves the reader. The space decision uses registers only. The count of each FIFO plus its outstanding reads is registered as a level, the level is compared with ``SPACE_LIMIT`` (500) in the next cycle, and that result, with ``prefetch_full`` low, lets a read for antenna a be offered. The level sampled in cycle u lacks at most the 5 entries written into the FIFO in cycles u − 4 to u, and reads or a marker started in cycles u to u + 2 pass the compare on older figures, at most one per cycle. A FIFO therefore never holds more than 499 + 5 + 3 = 507 of its 512 entries and is never written while full. A full FIFO stalls the reader. A returned word is written with ``read_parity_error`` in bit 34.
 
-At a slot event the reader stops a slot that has not finished, because its entry is reused from then on. Reads already taken are still written. At the rates above this happens only when the SRAM read stream stalls for a long time.
+At a slot event the reader stops a slot that has not finished, because its entry is reused from then on. The words of its reads that have not yet returned are dropped, because the read link can deliver such a read to the SRAM controller after a write of the new slot to the same address. At the rates above this happens only when the SRAM read stream stalls for a long time, and the dropped words would arrive after the TX gates had passed the slot boundary and discarded them in any case.
+
+SRAM links
+----------
+
+The receivers and the reader reach the SRAM controller through region links (Interface chapter, Region link) of three stages and ten entries, one per write port (``write_path[p].link``) and one for reads (``read_link``). The source side of each link sits with its receiver or with the reader and the receive FIFO with the controller, so no handshake closes in one cycle between them. The engine's SRAM ports are the destination sides of the links and keep the handshake of the SRAM controller chapter. Read data comes back through two register stages after the controller's output register, the first between the two ends and the second beside the reader.
+
+==================================================== ======
+Path                                                 Cycles
+==================================================== ======
+read offered by the reader to ``read_valid``         4
+``read_data_valid`` to the reader                    2
+write handed to the link to ``write_valid[p]``       4
+write taken by the controller to ``write_queued[p]`` 3
+==================================================== ======
+
+``write_queued[p]`` is a registered copy of the controller's take (``write_valid[p]`` and ``write_ready[p]``), delayed by one stage per link stage, and lets the receiver commit only after the controller has queued every word of the frame. The links add 6 cycles to the first read of a slot and none to the read rate, so the decision lead and the FIFO deadlines of the SRAM controller chapter keep their margins.
 
 Look-ahead table
 ----------------

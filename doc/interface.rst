@@ -236,3 +236,46 @@ MDIO
 ----
 
 The engine is the MDIO master for both PHYs at MDC = 2.5 MHz. A write to MDIO_COMMAND while MDIO_STATUS shows busy is ignored.
+
+Region link
+-----------
+
+Units in different floorplan regions, or far apart in one region, are joined by a region link (``region_link``). It carries words from a source to a destination through ``STAGES`` register stages and returns a credit for every word the destination takes through as many stages. Each stage is a plain flip-flop, so no logic lies between the two ends and no handshake closes across the link in one cycle. The source starts with one credit per entry of the receive FIFO at the destination and offers nothing while it has none.
+
+============== =============== ==================================================================
+Parameter      Default         Meaning
+============== =============== ==================================================================
+``WIDTH``      1               bits per word
+``STAGES``     1               register stages each way, at least 1
+``DEPTH``      2 x STAGES + 4  receive FIFO entries and credits, at least 2 x STAGES + 2
+============== =============== ==================================================================
+
+====================== ==== ==================================================================
+Port                   Dir  Meaning
+====================== ==== ==================================================================
+``clock``              in   one clock for both ends
+``reset``              in   asserted asynchronously, released synchronously by the caller
+``source_valid``       in   the source offers ``source_data``
+``source_ready``       out  a credit is left. A register, low while ``reset`` is asserted
+``source_data``        in   the word offered
+``destination_valid``  out  the FIFO holds a word. A register
+``destination_ready``  in   the destination takes the word when both are high
+``destination_data``   out  the oldest word in the FIFO, zero while ``destination_valid`` is low
+====================== ==== ==================================================================
+
+A word is taken in a cycle in which ``source_valid`` and ``source_ready`` are both high. Words leave the destination in the order they were taken, and none is lost, duplicated or changed. The destination handshake is an ordinary valid/ready handshake, so ``destination_valid`` stays high and ``destination_data`` unchanged until the word is taken. A word taken in cycle t raises ``destination_valid`` in cycle t + STAGES + 1 at the earliest. No input reaches ``source_ready`` or ``destination_valid`` without a register, and no path runs from the source ports to the destination ports or back.
+
+A credit spent in cycle t is back in cycle t + 2 x STAGES + 2 when the destination takes the word at once, so a link of at least that ``DEPTH`` sustains one word per cycle with ``destination_ready`` held high. The default leaves two entries of slack. ``source_ready`` rises in the first cycle after ``reset`` ends. A reset empties the link and returns every credit, and the words inside are lost, so both ends must share the reset.
+
+The placement rules find the cells of a link by their names inside the instance.
+
+================================================================================= ======================
+Cells                                                                             Placed
+================================================================================= ======================
+``credits``, ``source_ready``, ``forward[0]``, ``credit[STAGES-1]``               beside the source
+``forward[k]`` and ``credit[k]`` for 0 < k < STAGES − 1                           along the way
+``memory``, ``write_pointer``, ``read_pointer``, ``count``, ``destination_valid`` beside the destination
+``forward[STAGES-1]``, ``credit[0]``                                              beside the destination
+================================================================================= ======================
+
+With one stage, ``forward[0]`` and ``credit[0]`` lie at opposite ends, so one hop in each direction carries logic. A link between regions therefore needs at least two stages, and a hop longer than about half the die needs a third, which lands between the ends.

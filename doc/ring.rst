@@ -93,7 +93,7 @@ At slot event n, before any claim of that cycle, entry (n − 1) mod 16 is made 
 * its complete bits and decided flag are cleared,
 * its in-flight bits are left alone,
 * a port whose claim is on that entry has its claim revoked,
-* a TX reader still streaming slot n − 1 stops reading the entry.
+* a TX reader still streaming slot n − 1 stops reading the entry and drops the words of its reads that have not returned.
 
 An in-flight bit is cleared only by the commit of the frame that set it. A frame left over from slot n − 1 therefore keeps its fragment blocked until it ends, and its commit cannot mark the entry complete for slot n + 15.
 
@@ -144,6 +144,8 @@ A frame in flight across a restart flush has its claim revoked and keeps its in-
 A frame in flight when its entry is cleared for reuse is handled in the same way. Its commit cannot land on the entry that now belongs to slot m + 16, because the claim is revoked at the clear and commits wait in the cycles of the slot event. Both parts are needed (faults ``reuse-revoke``, ``reuse-revoke-cycle`` and ``commit-clear`` below).
 
 The reader cannot read a fragment while a duplicate or late copy of its slot writes it. A slot is read only if all its fragments were complete at the decision, a complete fragment cannot be claimed, and a decided slot accepts nothing. Frames for slot m + 16 can claim the entry only from the third cycle after slot event m + 1 is acted on, and the reader is cut off from slot m one cycle after it.
+
+The models treat a read as taken by the SRAM and played in the cycle the reader makes it. In the RTL a read passes a region link of several cycles and can wait there for a write burst, so the SRAM controller may take it after the cut-off, and after the first write of a frame for slot m + 16 to the same address. The reader therefore drops the words of every read still outstanding at the cut-off, so every word written into a prefetch FIFO was read by the controller before the cut-off, as the models assume. The commit keeps their view in the same way. It waits until the controller has queued the frame's last word, so a word that the models count as written is found by every later read (Downlink engine chapter, SRAM links). Neither model changes.
 
 Port 0 first is enough only if port 1's claim is compared with port 0's grant in the same cycle. Without the comparison both ports claim the fragment when they are served in the same cycle (fault ``port0-bypass``). A claim served later sees the other port's claim from the register that follows its next state. A claim served in the two cycles after a complete bit was set must wait, because neither that register nor the two-stage bitmap read shows the fragment as taken then (fault ``claim-bitmap-wait``).
 

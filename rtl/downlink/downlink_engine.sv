@@ -88,6 +88,11 @@ module downlink_engine #(
   logic [1:0] header_frame_drop;
   logic [1:0] header_control_drop;
   logic [1:0] fcs_error;
+  logic [1:0] receiver_write_valid;
+  logic [1:0] receiver_write_ready;
+  logic [1:0][17:0] receiver_write_address;
+  logic [1:0][31:0] receiver_write_data;
+  logic [1:0] write_queued;
 
   // receivers
   for (genvar p = 0; p < 2; p++) begin : port
@@ -110,10 +115,11 @@ module downlink_engine #(
       .commit_good(commit_good[p]),
       .commit_config(commit_config[SLOT_CONFIG_BITS*p +: SLOT_CONFIG_BITS]),
       .commit_done(commit_done[p]),
-      .write_valid(write_valid[p]),
-      .write_ready(write_ready[p]),
-      .write_address(write_address[18*p +: 18]),
-      .write_data(write_data[32*p +: 32]),
+      .write_valid(receiver_write_valid[p]),
+      .write_ready(receiver_write_ready[p]),
+      .write_address(receiver_write_address[p]),
+      .write_data(receiver_write_data[p]),
+      .write_queued(write_queued[p]),
       .foreign_frame(foreign_frame[p]),
       .frame_drop(header_frame_drop[p]),
       .control_drop(header_control_drop[p]),
@@ -201,6 +207,58 @@ module downlink_engine #(
     .table_entry(table_entry)
   );
 
+  // sram ports. The receivers and the reader can sit far from the controller, so every port crosses on a
+  // region link and the read data comes back through as many register stages.
+  localparam int LINK_STAGES = 3;
+
+  for (genvar p = 0; p < 2; p++) begin : write_path
+    logic [LINK_STAGES-1:0] queued;
+
+    region_link #(.WIDTH(50), .STAGES(LINK_STAGES)) link (
+      .clock(sys_clock),
+      .reset(sys_reset),
+      .source_valid(receiver_write_valid[p]),
+      .source_ready(receiver_write_ready[p]),
+      .source_data({receiver_write_address[p], receiver_write_data[p]}),
+      .destination_valid(write_valid[p]),
+      .destination_ready(write_ready[p]),
+      .destination_data({write_address[18*p +: 18], write_data[32*p +: 32]})
+    );
+
+    // each word the controller takes is reported back to its receiver for the commit
+    always_ff @(posedge sys_clock or posedge sys_reset)
+      if (sys_reset) queued <= '0;
+      else queued <= LINK_STAGES'({queued, write_valid[p] && write_ready[p]});
+
+    assign write_queued[p] = queued[LINK_STAGES-1];
+  end
+
+  logic reader_read_valid;
+  logic reader_read_ready;
+  logic [17:0] reader_read_address;
+
+  region_link #(.WIDTH(18), .STAGES(LINK_STAGES)) read_link (
+    .clock(sys_clock),
+    .reset(sys_reset),
+    .source_valid(reader_read_valid),
+    .source_ready(reader_read_ready),
+    .source_data(reader_read_address),
+    .destination_valid(read_valid),
+    .destination_ready(read_ready),
+    .destination_data(read_address)
+  );
+
+  // the controller registers its read data, so the first stage here sits between the two ends
+  logic [LINK_STAGES-2:0] return_valid;
+  logic [LINK_STAGES-2:0][32:0] return_word;
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) return_valid <= '0;
+    else return_valid <= (LINK_STAGES-1)'({return_valid, read_data_valid});
+
+  always_ff @(posedge sys_clock)
+    return_word <= (33*(LINK_STAGES-1))'({return_word, read_parity_error, read_data});
+
   // playout
   tx_reader #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES)) reader (
     .clock(sys_clock),
@@ -211,12 +269,12 @@ module downlink_engine #(
     .slot_start(slot_start),
     .slot_start_number(slot_start_number),
     .abort(reader_abort),
-    .read_valid(read_valid),
-    .read_ready(read_ready),
-    .read_address(read_address),
-    .read_data_valid(read_data_valid),
-    .read_data(read_data),
-    .read_parity_error(read_parity_error),
+    .read_valid(reader_read_valid),
+    .read_ready(reader_read_ready),
+    .read_address(reader_read_address),
+    .read_data_valid(return_valid[LINK_STAGES-2]),
+    .read_data(return_word[LINK_STAGES-2][31:0]),
+    .read_parity_error(return_word[LINK_STAGES-2][32]),
     .prefetch_data(prefetch_data),
     .prefetch_write(prefetch_write),
     .prefetch_full(prefetch_full),

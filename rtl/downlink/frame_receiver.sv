@@ -30,6 +30,7 @@ module frame_receiver #(
   input  logic write_ready,
   output logic [17:0] write_address,
   output logic [31:0] write_data,
+  input  logic write_queued,
 
   // counter events
   output logic foreign_frame,
@@ -324,17 +325,21 @@ module frame_receiver #(
                 && words_pushed < 16'(FRAGMENT_WORDS) && !buffer_full;
   assign load = state == ACCEPTED && !revoke && !buffer_empty && (!write_valid || write_ready);
 
-  // the commit waits 7 cycles after the last word was taken. A word still queued in the sram controller
-  // counts as written, because reads look it up and later writes leave after it
-  logic [2:0] settle_count;
+  // the commit waits until the sram controller has queued the last word. A queued word counts as written,
+  // because reads look it up and later writes leave after it. Words on their way through the write link are
+  // not looked up, so each is counted in words_sent until write_queued reports it.
+  logic [4:0] words_sent;
   logic settled;
 
-  assign settled = settle_count == 3'd7;
-
   always_ff @(posedge clock or posedge reset)
-    if (reset) settle_count <= '0;
-    else if (!buffer_empty || write_valid) settle_count <= '0;
-    else if (!settled) settle_count <= settle_count + 1'b1;
+    if (reset) words_sent <= '0;
+    else if (write_valid && write_ready && !write_queued) words_sent <= words_sent + 1'b1;
+    else if (!(write_valid && write_ready) && write_queued) words_sent <= words_sent - 1'b1;
+
+  // the last word is pushed a cycle before frame_end, so it is in the buffer when ended is first seen
+  always_ff @(posedge clock or posedge reset)
+    if (reset) settled <= 1'b0;
+    else settled <= buffer_empty && !write_valid && words_sent == '0;
 
   assign claim_request = state == CLAIM;
   assign commit_request = state == COMMIT;

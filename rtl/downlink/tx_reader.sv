@@ -31,8 +31,9 @@ module tx_reader #(
   localparam int ANTENNA_BITS = $clog2(ANTENNAS);
 
   // a read counts against its fifo from issue until it leaves here, and the fifo count takes it over five
-  // cycles later, after the register stages at both ends of the interface. A fifo takes at most one word a
-  // cycle, so with the space register's own cycle at most 6 words go uncounted; reads stop 12 short of 512
+  // cycles later. The level sampled in cycle u misses at most the entries written here in cycles u-4 to u,
+  // and reads or a marker started in u, u+1 and u+2 pass the compare on older figures, so a fifo holds at
+  // most 499 + 5 + 3 = 507 of its 512 entries
   localparam logic [10:0] SPACE_LIMIT = 11'd500;
 
   function automatic logic [17:0] ring_base(input logic [3:0] entry);
@@ -59,13 +60,18 @@ module tx_reader #(
   logic issue;
   logic cut_off;
 
-  // fifo space
+  // fifo space, summed in one cycle and compared in the next, from registers only
+  logic [ANTENNAS-1:0][10:0] level;
+
   always_ff @(posedge clock or posedge reset)
-    if (reset) space <= '0;
-    else
-      for (int a = 0; a < ANTENNAS; a++)
-        space[a] <= !prefetch_full[a]
-                    && {1'b0, prefetch_count[10*a +: 10]} + {1'b0, outstanding[a]} < SPACE_LIMIT;
+    if (reset) begin
+      level <= '0;
+      space <= '0;
+    end else
+      for (int a = 0; a < ANTENNAS; a++) begin
+        level[a] <= {1'b0, prefetch_count[10*a +: 10]} + {1'b0, outstanding[a]};
+        space[a] <= !prefetch_full[a] && level[a] < SPACE_LIMIT;
+      end
 
   // the marker waits until every earlier read has been written, so that it follows them in each fifo
   always_ff @(posedge clock or posedge reset)
@@ -120,7 +126,9 @@ module tx_reader #(
         default: state <= IDLE;
       endcase
 
-      // a slot still being read when the next one begins is cut off, because its entry is then reused
+      // a slot still being read when the next one begins is cut off, because its entry is then reused.
+      // Its reads still on their way are dropped as they return, because the controller can take them after
+      // a write of the new slot
       if (cut_off) state <= IDLE;
 
       if (decision_valid) begin
@@ -136,7 +144,7 @@ module tx_reader #(
   logic dropped;
   logic data_entry;
 
-  assign dropped = read_data_valid && (discard || abort);
+  assign dropped = read_data_valid && (discard || abort || cut_off);
   assign data_entry = !prefetch_data[PREFETCH_MARKER];
 
   always_comb
@@ -153,10 +161,10 @@ module tx_reader #(
         if (issued[a] && !released[a]) outstanding[a] <= outstanding[a] + 1'b1;
         else if (!issued[a] && released[a]) outstanding[a] <= outstanding[a] - 1'b1;
 
-  // words that return after an abort are dropped
+  // words that return after an abort or a cut-off are dropped
   always_ff @(posedge clock or posedge reset)
     if (reset) discard <= 1'b0;
-    else if (abort) discard <= 1'b1;
+    else if (abort || cut_off) discard <= 1'b1;
     else if (outstanding == '0) discard <= 1'b0;
 
   // fifo writes

@@ -8,7 +8,7 @@ seed=${3:-1}
 mkdir -p "$out"
 cd "$root"
 
-sources="rtl/qru_pkg.sv rtl/downlink/frame_receiver.sv rtl/downlink/downlink_ring.sv
+sources="rtl/qru_pkg.sv rtl/lib/region_link.sv rtl/downlink/frame_receiver.sv rtl/downlink/downlink_ring.sv
   rtl/downlink/lookahead_table.sv rtl/downlink/tx_reader.sv rtl/downlink/downlink_engine.sv"
 
 yosys -q -l "$out/synth.log" -p "read_slang -G ANTENNAS=$antennas --top downlink_engine $(echo $sources);

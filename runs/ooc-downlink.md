@@ -8,6 +8,55 @@ flow/ooc/downlink/run.sh OUT ANTENNAS SEED
 
 which runs `yosys -p "read_slang -G ANTENNAS=N --top downlink_engine ...; synth_ecp5 -nowidelut -top downlink_engine -json ..."` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed SEED --lpf flow/ooc/downlink/clocks.lpf --lpf-allow-unconstrained`. nextpnr 0.11.1 stops on unconstrained ports even with `--out-of-context`, which inserts no I/O cells (the utilisation shows 0 TRELLIS_IO), so the unit run needs `--lpf-allow-unconstrained`. The option is for this unit run only and does not belong in the full-chip flow. A missed clock ends nextpnr with `ERROR: Max frequency ... FAIL`, so a failing run cannot pass unnoticed. Synthesis and place and route take 42 s.
 
+## Region links to the SRAM controller
+
+In the floorplanned full-size runs sys reached 62 to 109 MHz, and two of the worst paths ran from the TX reader through the SRAM controller's read handshake and back into the reader's space decision (`runs/release-47659dc.md`, `runs/release-befa9b6.md`):
+
+```
+A seed 4 sys: 9.83 ns, 15 steps, (reader space compare) -> memory.read_ready
+B seed 4 sys:  9.15 ns, 11 steps, downlink.reader.read_valid -> (reader space compare)
+```
+
+A read was issued by `read_valid && read_ready` in one cycle between the reader and the controller at the left end of the bottom band, and the space compare added the FIFO count and the outstanding reads in the cycle the registered count arrived. The read port and both write ports now cross on region links of three stages (Interface chapter, Region link), and read data returns through two more register stages. The reader registers count plus outstanding reads as a level and compares it in the next cycle, so a read is offered from registers only. `SPACE_LIMIT` stays at 500, which now allows at most 507 of 512 entries. A receiver commits only after the controller's take of its last word has come back through the link, and a reader cut off at a slot event drops the words of its outstanding reads (Downlink engine chapter, TX reader and SRAM links).
+
+Both columns were made with `flow/ooc/downlink/run.sh` on 58ad09f, without and with the change.
+
+| Variant | Seed | sys Fmax before | sys Fmax after | Worst path after |
+|---|---|---|---|---|
+| A | 1 | 192.01 MHz | 183.42 MHz | ring commit step into port 1's payload push |
+| A | 2 | 179.86 MHz | 176.77 MHz | ring decision hold-off into the claim refusal |
+| B | 1 | 190.04 MHz | 176.46 MHz | read return stage into the reader's FIFO write enables |
+| B | 2 | 191.83 MHz | 175.50 MHz | port 0's buffer pointer into its payload push |
+
+| Count (A / B) | Before | After |
+|---|---|---|
+| LUT4, nextpnr total | 3,011 / 2,915 | 3,500 / 3,261 |
+| flip-flops | 1,873 / 1,847 | 2,409 / 2,365 |
+| LUT RAM (DPR16X4) | 38 / 38 | 69 / 69 |
+
+The links hold 10 entries each in LUT RAM, and each stage is a flip-flop per bit. The larger unit spreads further under the static placer, and every seed lost 4 to 16 MHz, but all four stay above 167 MHz. No worst path crosses a link, and three of the four lie in the receivers and the ring as before:
+
+```
+Info: Max frequency for clock 'sys_clock': 175.50 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source port[0].receiver.buffer_read_TRELLIS_FF_Q_2.Q
+Info: 1.48 ns logic, 4.22 ns routing
+```
+
+The SRAM controller is unchanged. `flow/ooc/sram/run.sh` on seed 1 gives 201.33 MHz out of context and 175.99 MHz pinned, before and after.
+
+| Bench | Before | After |
+|---|---|---|
+| `bash tb/unit/downlink/run.sh OUT 4` | 1444 passed, 0 failed | 1444 passed, 0 failed |
+| `bash tb/unit/downlink/run.sh OUT 2` | 818 passed, 0 failed | 818 passed, 0 failed |
+| `bash tb/unit/sram/run.sh` | | 70353 passed, 0 failed |
+| `make -C tb/top run-release`, 34 cases | | 34 passed, 0 failed (17 min) |
+| `python3 tb/rates/run.py`, full-length slots | | 2 passed, 983.04 Mb/s each way in A and B (16 min) |
+| `make lint` | | `lint: 0 messages in rtl/` |
+
+The first version kept the receiver's 7-cycle wait after the confirmation, so the commit came 20 cycles after the frame end, and the calibration run of the reuse sweep in the downlink testbench, which waits 20 cycles, measured no commit (`commit at reuse -3` to `0` failed, frame drops 51 against 55). The wait dated from a controller without write queues. The receiver now commits in the cycle after the last word is confirmed, 13 cycles after the last payload byte, one cycle later than before.
+
+Not checked: the whole chip was not placed and routed with the links, so the full-size sys figure is not known. The Murphi models were not changed or run again, because neither models the read or write timing between the engine and the controller (Downlink ring chapter, Model results). The gate-level, four-state and coverage runs were not repeated.
+
 ## Request stage in the claim step
 
 In the full design sys missed 125 MHz on the claim and commit step shared by both frame receivers and the ring (`runs/full-a-3.md`, `runs/release-314ce6a.md`). The commit answer was combinational, and the worst path ran from the ring's decision hold-off through the commit step and cells of both receivers into port 0's receiver:
