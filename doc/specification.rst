@@ -124,7 +124,7 @@ A port is up only when its in-band RGMII status says link up, 1000 Mb/s and full
 Resets
 ------
 
-Every domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset: a dual-clock FIFO is held empty and full while either of its sides is in reset, and a handshake clears both toggles and reports not ready until both sides are released.
+Every domain has its own reset, asserted asynchronously and released synchronously. No port accepts a transfer while the logic behind it is in reset: a dual-clock FIFO is held empty and full while either of its sides is in reset, and a handshake clears both toggles and reports not ready until both sides are released. The prefetch FIFOs and the DAC crossing show full from the moment either of their resets asserts. The read side stays in reset until the third read clock edge after a write reset ends, and the write side is released last, on the third write clock edge after the read side has left reset. A receive FIFO instead releases its write side with the rx reset, so that a frame can start in the first receive cycle after it.
 
 The board can cause three kinds of reset.
 

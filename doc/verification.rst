@@ -619,7 +619,7 @@ shell regions, A and B    ``flow/check_placement.py`` on both seeds 1    both pl
 bitstream, per seed       ``ecppack`` in ``flow/pnr.sh``                 ``qru.bit`` is written
 four-state run            ``tb/fourstate/run.sh A B``                    no monitored signal is unknown
 coverage                  ``flow/coverage.py``                           line coverage of ``rtl/`` is at least 90%
-gate-level smoke test     ``tb/gate/run.py``                             the case passes on the netlist
+gate-level smoke test     ``tb/gate/run.py``                             both cases pass on the netlist with their figures
 full-length rates         ``tb/rates/run.py``                            every whole slot carries 61,440 bytes each way
 ========================= ============================================== ==========================================================
 
@@ -637,7 +637,53 @@ Coverage
 Gate-level smoke test
 ---------------------
 
-``tb/gate/run.py`` synthesizes ``qru_top`` for variant A with ``SLOT_CYCLES`` = 3,072 and ``SLOTS_PER_PPS`` = 16, the values of the top-level testbench, renames the top ``qru_top_netlist`` and writes it with ``write_verilog -noattr``. ``tb/gate/qru_top_gate.sv`` stands in for ``qru_top`` and stops the run if the testbench asks for other parameters. The testbench is built with Verilator from the file lists of ``tb/top/Makefile`` and runs the ``nco_switch`` case, which is the shortest case that moves data both ways. The case is judged exactly as at RTL level: the simulator exits with 0, the testbench reports a pass and ``tb/top/check_top.py`` reports a pass.
+``tb/gate/run.py`` synthesizes ``qru_top`` for variant A with ``SLOT_CYCLES`` = 3,072 and ``SLOTS_PER_PPS`` = 16, the values of the top-level testbench, renames the top ``qru_top_netlist`` and writes it with ``write_verilog -noattr``. ``tb/gate/qru_top_gate.sv`` stands in for ``qru_top`` and stops the run if the testbench asks for other parameters. The testbench is built with Verilator from the file lists of ``tb/top/Makefile`` and runs two cases side by side. ``nco_switch`` is the shortest case that moves data both ways, and ``normal`` adds the reset value of every register, shuffled fragments and stalls. Each case must pass as at RTL level: the simulator exits with 0, the testbench reports a pass and ``tb/top/check_top.py`` reports a pass.
+
+On the netlist the testbench sees only the ports of ``qru_top``. The build defines ``NETLIST_ANTENNAS``, which leaves out every check and case that names a signal inside it.
+
+=============================================== ===================================================================
+Left out on the netlist                         What remains at the pins
+=============================================== ===================================================================
+strobe phase of every RX and TX chain boundary  the exact comparison of uplink words and DAC samples with the
+and DAC sample, and the TX chains' strobe       model, with one alignment for every antenna. A phase error is seen
+against the strobe of the DAC crossing          only where it changes a word or a sample.
+rx reset given to the PHY models                none. A PHY model cannot start a frame in the first receive cycle
+                                                after an rx reset.
+1PPS edge placed against the strobe             none
+cases ``pps_phase``, ``receive_resets``,        none
+``conv_reset`` and ``dac_reset``
+=============================================== ===================================================================
+
+Every other check of the testbench and the checker runs on the netlist. So that a case cannot pass on a run that compared little or nothing, the script also reads what each case judged at the pins and fails the case where a figure falls short. Each row below adds one count to the closing line.
+
+============== ================================================================ ==================================
+Pins           Judged                                                           Least figure
+============== ================================================================ ==================================
+RGMII transmit tick packets taken by the testbench on each port (size,          8 on each port, and a latency on
+               numbering, flags, counters, grid) and the tick latency that      both ports
+               the checker measures from the ADC boundary
+RGMII transmit IQ words of the uplink frames compared with the model            3,072 words (four slots), none
+                                                                                differing
+DAC            samples decoded from the lanes of each DAC and compared with     6,144 samples (four slots) on
+               the model                                                        every DAC, 1,536 of them non-zero
+                                                                                in the model, no DAC error
+SPI            register reads, whose values the case checks (identity,          16 reads and a testbench pass
+               status, counters and, in ``normal``, every reset value)
+============== ================================================================ ==================================
+
+Sixteen reads is the least that either case makes: the identity, one status read and fourteen counters at the end.
+
+``--netlist FILE`` reuses a netlist instead of synthesizing, ``--case`` (repeated) runs other cases, and ``--invert 'dac_data[3]'`` inverts one output bit at the boundary of the netlist. Every reference to the port inside the netlist then moves to a new net, and the port is driven from that net through an inverter.
+
+On the netlist of variant A both cases passed with these figures. The whole run took 11 min 56 s on the shared machine, of which synthesis took 133 s, the Verilator build 375 s and the two cases 128 s and 205 s side by side.
+
+============== ============= ============ ============================ ========= ================
+Case           Ticks per     Uplink words DAC samples per DAC          SPI reads Testbench checks
+               port                       (non-zero in the model)
+============== ============= ============ ============================ ========= ================
+``nco_switch`` 12            7,680        16,896 (13,861 to 13,863)    19        1,762
+``normal``     12            7,680        16,896 (13,860 to 13,864)    40        1,786
+============== ============= ============ ============================ ========= ================
 
 Each cell type of the netlist takes its model from the first of these places that has one:
 
@@ -690,4 +736,6 @@ For each direction the IQ payload is summed per slot, by the SFN and slot in the
 Checking the checks
 -------------------
 
-Each check was seen to fail on a bad input: ``coverage.py --info`` on an lcov file with half the lines hit, ``run.py --judge`` on a frame log with one fragment removed, the four-state run with ``+inject_unknown``, the gate-level test on a netlist whose antenna 0 sine table had bit 0 of every row inverted (the checker found no uplink slot of antenna 0 matching the model), and the record of ``release.sh`` on results with a failing hold check on seed 1.
+Each check was seen to fail on a bad input: ``coverage.py --info`` on an lcov file with half the lines hit, ``run.py --judge`` on a frame log with one fragment removed, the four-state run with ``+inject_unknown``, the gate-level test on a netlist whose antenna 0 sine table had bit 0 of every row inverted (the checker found no uplink slot of antenna 0 matching the model), the gate-level test with bit 3 of ``dac_data`` inverted at the netlist output (``--invert 'dac_data[3]'``, ``nco_switch`` only), and the record of ``release.sh`` on results with a failing hold check on seed 1.
+
+In the inverted DAC lane run the testbench passed, because the DAC sink checks only the frame clocks. The checker found all 16,896 samples of DAC 1 different from the model (expected 0, got 255 at the first), so the case and its DAC row failed and the run ended with ``3 passed, 2 failed``.

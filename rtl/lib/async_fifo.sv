@@ -18,16 +18,21 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << ADDRESS_BITS;
 
-  // the fifo is held empty while either side is in reset and accepts nothing until both are released
+  // held empty and full while either side is in reset. A write reset keeps the read side in reset for
+  // three read edges after it ends, so the write side waits for that copy too (write_echo) and is
+  // released last. write_echo takes the copy straight from its flip-flop, so that every signal that
+  // crosses leaves a register.
   logic write_peer_reset;
+  logic write_echo_reset;
   logic read_peer_reset;
   logic write_local_reset;
   logic read_local_reset;
 
   reset_sync write_peer (.clock(write_clock), .reset_in(read_reset), .reset(write_peer_reset));
+  reset_sync write_echo (.clock(write_clock), .reset_in(read_peer_reset), .reset(write_echo_reset));
   reset_sync read_peer (.clock(read_clock), .reset_in(write_reset), .reset(read_peer_reset));
 
-  assign write_local_reset = write_reset | write_peer_reset;
+  assign write_local_reset = write_reset | write_peer_reset | write_echo_reset;
   assign read_local_reset = read_reset | read_peer_reset;
 
   logic [WIDTH-1:0] memory [DEPTH];

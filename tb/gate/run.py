@@ -2,6 +2,7 @@
 """Gate-level smoke test: the top-level testbench on the synthesized netlist of variant A."""
 
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -15,6 +16,14 @@ ANTENNAS = 4
 SLOT_CYCLES = 3072
 SLOTS_PER_PPS = 16
 WALL_LIMIT = 4 * 3600
+
+# least that each case must judge at the ports, so that a netlist cannot pass on a run that compared
+# nothing. One short slot holds SLOT_CYCLES / 4 uplink words and SLOT_CYCLES / 2 samples per DAC.
+MIN_TICKS = 8
+MIN_UPLINK_WORDS = 4 * SLOT_CYCLES // 4
+MIN_DAC_SAMPLES = 4 * SLOT_CYCLES // 2
+MIN_DAC_NONZERO = SLOT_CYCLES // 2
+MIN_SPI_READS = 16
 
 
 class HarnessError(Exception):
@@ -160,6 +169,46 @@ def drop_default_parameters(netlist, chosen, datdir, report):
                       f"({', '.join(names[:4])}{', ...' if len(names) > 4 else ''})")
 
 
+def invert_output(netlist, target, report):
+    """Invert one bit of an output port at the netlist boundary, to see the test fail on a known fault.
+
+    Every reference inside the module moves to a new net, and the port is driven from it through an
+    inverter, so that logic reading the net inside the netlist still sees the true value.
+    """
+    match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", target)
+    if not match:
+        raise HarnessError(f"cannot read the output bit '{target}'")
+    port, bit = match.group(1), int(match.group(2) or 0)
+    text = open(netlist).read()
+    declaration = re.search(rf"^  output (?:\[(\d+):0\] )?{port};\n", text, re.M)
+    if not declaration:
+        raise HarnessError(f"{port} is not an output of the netlist")
+    width = int(declaration.group(1) or 0) + 1
+    planted = f"{port}_planted"
+    if bit >= width or planted in text:
+        raise HarnessError(f"cannot plant a fault on {target}")
+    body_start = text.index(");", text.index("module qru_top_netlist")) + 2
+    body_end = text.index("endmodule", body_start)
+    kept = re.compile(rf"^  (?:output|wire) (?:\[\d+:0\] )?{port};$")
+    reference = re.compile(rf"(?<![\w\\.$]){port}(?![\w$])")
+    moved = 0
+    lines = text[body_start:body_end].split("\n")
+    for n, line in enumerate(lines):
+        if not kept.match(line):
+            lines[n], count = reference.subn(planted, line)
+            moved += count
+    if moved == 0:
+        raise HarnessError(f"nothing in the netlist drives {port}")
+    range_text = f"[{width - 1}:0] " if width > 1 else ""
+    body = "\n".join(lines)
+    body = body.replace(declaration.group(0).rstrip("\n"),
+                        declaration.group(0).rstrip("\n") + f"\n  wire {range_text}{planted};", 1)
+    body += f"  assign {port} = {planted} ^ {width}'d{1 << bit};\n"
+    with open(netlist, "w") as handle:
+        handle.write(text[:body_start] + body + text[body_end:])
+    report.append(f"planted fault: {target} inverted at the netlist output ({moved} references moved)")
+
+
 def build(out, netlist, chosen, datdir, jobs):
     assignments = [f"ANTENNAS={ANTENNAS}", f"SLOT_CYCLES={SLOT_CYCLES}", f"SLOTS_PER_PPS={SLOTS_PER_PPS}",
                    f"JOBS={jobs}"]
@@ -191,11 +240,14 @@ def build(out, netlist, chosen, datdir, jobs):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "gate"))
-    parser.add_argument("--case", default="nco_switch")
+    parser.add_argument("--case", action="append", help="a case to run, more than once for several "
+                        "(default nco_switch and normal)")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--netlist", help="use this netlist instead of synthesizing")
+    parser.add_argument("--invert", metavar="PORT[BIT]", help="invert this output bit in the netlist")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for the simulator")
     args = parser.parse_args()
+    cases = args.case or ["nco_switch", "normal"]
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
@@ -215,6 +267,8 @@ def main():
         else:
             netlist = synthesize(out, datdir)
             report.append(f"synthesis {time.time() - started:.0f} s")
+        if args.invert:
+            invert_output(netlist, args.invert, report)
         chosen = choose_models(netlist, datdir)
         for cell, path in sorted(chosen.items()):
             report.append(f"model {cell}: {os.path.relpath(path, ROOT) if path != 'yosys' else 'cells_sim.v'}")
@@ -229,17 +283,24 @@ def main():
         return 1
     print("\n".join(report), flush=True)
 
-    try:
-        passed = run_case(args.case, simulator, os.path.join(out, "cases"), args.plusarg)
-    except (ImportError, AttributeError, OSError) as error:
-        print(f"gate: the case could not be run: {error}")
-        passed = False
-    print(f"{int(passed)} passed, {int(not passed)} failed")
-    return 0 if passed else 1
+    def run_and_judge(case):
+        try:
+            return run_case(case, simulator, os.path.join(out, "cases"), args.plusarg)
+        except (ImportError, AttributeError, OSError) as error:
+            return [f"FAIL gate-level {case}: the case could not be run: {error}"], 0, 1
+
+    passed = failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(len(cases), args.jobs))) as pool:
+        for lines, good, bad in pool.map(run_and_judge, cases):
+            print("\n".join(lines), flush=True)
+            passed += good
+            failed += bad
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
 
 
 def run_case(case, simulator, work, plusargs):
-    """The case with the plusargs, testbench verdict and checker of the RTL-level runs."""
+    """The case with the plusargs, testbench verdict and checker of the RTL-level runs, then the port figures."""
     sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
     import run_cases
     directory = os.path.join(work, case)
@@ -265,9 +326,66 @@ def run_case(case, simulator, work, plusargs):
                            stdout=log, stderr=subprocess.STDOUT)
         checker = run_cases.result_line(open(os.path.join(directory, "check.log"), errors="replace").read(), "checker")
     passed = status == 0 and testbench == "PASS" and checker == "PASS"
-    print(f"{'PASS' if passed else 'FAIL'} gate-level {case} (simulator exit {status}, testbench "
-          f"{testbench or 'no result'}, checker {checker or 'not run'}, {time.time() - started:.0f} s)")
-    return passed
+    lines = [f"{'PASS' if passed else 'FAIL'} gate-level {case} (simulator exit {status}, testbench "
+             f"{testbench or 'no result'}, checker {checker or 'not run'}, {time.time() - started:.0f} s)"]
+    figures = judge_ports(directory)
+    lines += [f"{'PASS' if good else 'FAIL'} gate-level {case} {text}" for good, text in figures]
+    good = int(passed) + sum(1 for ok, _ in figures if ok)
+    return lines, good, 1 + len(figures) - good
+
+
+def judge_ports(directory):
+    """What the case compared at the ports of the netlist, each against its least figure.
+
+    The figures come from the logs of the testbench, which reads only the pins, and from the checker's
+    comparison with the model.
+    """
+    def read(name):
+        try:
+            return open(os.path.join(directory, name), errors="replace").read()
+        except OSError:
+            return ""
+
+    simulation, checker = read("sim.log"), read("check.log")
+    ticks, uplink = read("ticks.txt"), read("uplink.txt")
+    figures = []
+
+    counts = [sum(1 for line in ticks.splitlines() if line.split()[1:2] == [str(port)]) for port in (0, 1)]
+    latency = r"^timeline \d+ port (\d): tick -?\d+ to -?\d+ samples"
+    latencies = {int(port) for port in re.findall(latency, checker, re.M)}
+    figures.append((min(counts) >= MIN_TICKS and latencies == {0, 1},
+                    f"tick packets: {counts[0]} on port 0 and {counts[1]} on port 1, latency measured on "
+                    f"{len(latencies)} ports (at least {MIN_TICKS} on each port, latency on both)"))
+
+    frames = sum(1 for line in uplink.splitlines() if line.startswith("uplink "))
+    compared = [(int(a), int(b)) for a, b in re.findall(r"^timeline \d+: (\d+) uplink words compared, (\d+) differ",
+                                                         checker, re.M)]
+    words, differ = sum(a for a, _ in compared), sum(b for _, b in compared)
+    figures.append((words >= MIN_UPLINK_WORDS and differ == 0 and compared != [],
+                    f"RGMII uplink frames: {frames} received, {words} IQ words compared with the model, {differ} "
+                    f"differ (at least {MIN_UPLINK_WORDS})"))
+
+    samples = [0] * ANTENNAS
+    nonzero = [0] * ANTENNAS
+    for antenna, count, active in re.findall(r"^timeline \d+ DAC (\d): (\d+) samples compared, (\d+) of them",
+                                             checker, re.M):
+        if int(antenna) < ANTENNAS:
+            samples[int(antenna)] += int(count)
+            nonzero[int(antenna)] += int(active)
+    dac_failures = re.findall(r"^ERROR (?:DAC|timeline \d+: DAC)", checker, re.M)
+    figures.append((min(samples) >= MIN_DAC_SAMPLES and min(nonzero) >= MIN_DAC_NONZERO and not dac_failures,
+                    f"DAC pins: {'/'.join(map(str, samples))} samples compared with the model, "
+                    f"{'/'.join(map(str, nonzero))} of them non-zero, DAC errors {len(dac_failures)} (at least "
+                    f"{MIN_DAC_SAMPLES} and {MIN_DAC_NONZERO} on every DAC)"))
+
+    match = re.search(r"^SUMMARY .* SPI reads (\d+)", simulation, re.M)
+    reads = int(match.group(1)) if match else 0
+    verdict = re.search(r"^RESULT \S+ testbench (PASS|FAIL) \((\d+) checks, (\d+) errors\)", simulation, re.M)
+    figures.append((reads >= MIN_SPI_READS and verdict is not None and verdict.group(1) == "PASS",
+                    f"SPI register reads: {reads}, testbench {verdict.group(1) if verdict else 'no result'} with "
+                    f"{verdict.group(2) if verdict else 0} checks and {verdict.group(3) if verdict else 0} errors "
+                    f"(at least {MIN_SPI_READS} reads)"))
+    return figures
 
 
 if __name__ == "__main__":

@@ -1256,9 +1256,9 @@
     $fclose(schedule_file);
     $fclose(tick_file);
     $fclose(uplink_file);
-    $display("SUMMARY simulated %0.0f us ticks %0d/%0d uplink frames %0d SRAM writes %0d reads %0d DAC samples %0d",
+    $display("SUMMARY simulated %0.0f us ticks %0d/%0d uplink frames %0d SRAM writes %0d reads %0d DAC samples %0d SPI reads %0d",
              $realtime / MICROSECOND, tick_count[0], tick_count[1], uplink_seen.size(), sram.writes, sram.reads,
-             dac.sample_index);
+             dac.sample_index, spi_reads);
     foreach (error_kinds[kind])
       if (error_kinds[kind] > 3) $display("ERRORS %0d of kind: %s", error_kinds[kind], kind);
     $display("RESULT %s testbench %s (%0d checks, %0d errors)", case_name, errors == 0 ? "PASS" : "FAIL",

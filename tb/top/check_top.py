@@ -446,7 +446,7 @@ class Checker:
                 for j, choice in zip(variable, combination):
                     picked[j] = options[j][choice]
                 model, positions = self.tx_model(antenna, slots, picked, padding)
-                bad_count = compared = 0
+                bad_count = compared = nonzero = 0
                 first_bad = None
                 for start_j, stop_j, offset in segments:
                     low = positions[start_j]
@@ -465,16 +465,19 @@ class Checker:
                     mask = mask[:stop - start]
                     bad = np.nonzero(mask & (expected != got))[0]
                     compared += len(got)
+                    nonzero += int(np.count_nonzero(mask & (expected != 0)))
                     bad_count += len(bad)
                     if len(bad) and first_bad is None:
                         s = bad[0]
                         first_bad = (low + s, offset, expected[s], got[s])
                 if best is None or bad_count < best[0]:
-                    best = (bad_count, first_bad, compared, combination, positions)
+                    best = (bad_count, first_bad, compared, combination, positions, nonzero)
                 if bad_count == 0:
                     break
-            count, first_bad, compared, combination, positions = best
+            count, first_bad, compared, combination, positions, nonzero = best
             total += compared
+            self.note(f"timeline {timeline} DAC {antenna}: {compared} samples compared, {nonzero} of them "
+                      "non-zero in the model")
             if count:
                 sample, offset, expected, got = first_bad
                 slot_index = max(j for j in range(len(slots)) if positions[j] <= sample)

@@ -161,6 +161,7 @@ module qru_top_tb;
   logic [31:0] spi_results[int];
   int spi_issued = 0;
   int spi_completed = 0;
+  int spi_reads = 0;
 
   initial begin
     spi_request_t request;
@@ -217,6 +218,7 @@ module qru_top_tb;
     wait (spi_completed > ticket);
     value = spi_results[ticket];
     spi_results.delete(ticket);
+    if (!write) spi_reads++;
   endtask
 
   task automatic register_write(input logic [15:0] address, input logic [31:0] value);

@@ -68,7 +68,6 @@ The design is far smaller than the unit estimates (52,600 LUTs, 122 EBRs and 100
 - The synthesized netlists break the closure rule of the floorplan: `flow/check_region_crossings.py` finds 87 groups (274 nets) of connections in A and 69 groups (253 nets) in B that carry logic between regions or take a reset from another region, on the netlists of cd999d9 synthesized with the hierarchy kept (`runs/region-crossings.md`, `doc/floorplan.rst`). CI lists both variants in `tests/known_misses.txt` and prints the figures, and the release counts the check.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate of the data path (`doc/clocks.rst`). These figures are not in the timing database. On the routed seeds of befa9b6 the smallest margin after them is 0.074 ns, a flip-flop hop with no logic into the next tap column.
 - The RGMII transmit margin (0.32 ns) and the SRAM hand-over gaps rest on assumed PHY, board, clock-tree and SRAM figures, marked in `doc/mac.rst` and `doc/sram.rst`.
-- After a write-side reset the async FIFO accepts writes for up to 3 read cycles while its read side is still in reset. No data is lost, but it breaks the rule that no port accepts a transfer while the logic behind it is in reset. The `async-fifo` suite fails on it in its `write_reset` and `both_resets` cases, which `tests/known_misses.txt` lists (`runs/library-benches.md`).
 - The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`).
 - The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously.
 - A planted fault in the floorplan files would fail its baseline, because `flow/plant_faults.py` runs the floorplan check without netlists. No row of the table is in those files today.
