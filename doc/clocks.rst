@@ -86,6 +86,8 @@ dac_reset   conv is held, or the dac sequencer is not in RUN                    
 rx0, rx1    set by the MAC's receive clock monitor                                 -
 =========== ====================================================================== =================================
 
+Every unit and every conv or sys side of a clock crossing takes its own copy of the conv or sys reset (a ``reset_sync`` in ``qru_top``), so that each floorplan region takes its resets from a register of its own. A copy asserts with the domain reset and releases three cycles of its clock later. The ctl units and the DAC gearing use ``ctl_reset`` and ``dac_reset`` directly, because their synchronizers are placed beside them.
+
 sys and ctl share their cause, so neither is ever reset alone. ``transmit_clock`` has no reset, because its only cells have constant inputs. A ctl reset also holds conv and dac until the sequencers have started them again.
 
 A conv reset comes from a lost converter clock and always takes dac with it. While it lasts, the strobe stops, ``adc_samples`` and ``trained`` read as zero, and every crossing out of conv is emptied or cleared (the shared library holds FIFOs empty and clears handshakes while either side is in reset). After the release, each converter trains again from tap 0, and its samples stay zero until it is trained. The DAC crossing starts again from empty.

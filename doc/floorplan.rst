@@ -16,11 +16,13 @@ top     (8,2)-(124,23), EBR sites (4,22) and (6,22)            MACs and their FI
                                                                uplink configuration copy and slot event
 slots   (2,44)-(120,48)                                        slot buffer banks of the other antennas, with their
                                                                write port copies, read selects and group registers
-control (99,24)-(124,43)                                       register file, SPI target, MDIO, the ctl sides of the
-                                                               clock crossings
-timer   (57,24)-(74,43)                                        slot timer, the conv sides of the clock crossings
+control (99,24)-(124,43)                                       register file, SPI target, MDIO, clock sequencers, the
+                                                               ctl sides of the clock crossings
+timer   (57,24)-(74,43)                                        slot timer, the conv sides of the clock crossings, the
+                                                               conv and sys reset synchronizers
 left    (2,2)-(7,21), (2,23)-(7,43)                            ADC gearing and training, beside bank 7
-right   (121,44)-(124,93)                                      DAC crossing and gearing, beside bank 3
+right   (121,44)-(124,93)                                      DAC crossing and gearing, dac reset synchronizer,
+                                                               beside bank 3
 bottom  (8,82)-(120,93), (2,49)-(7,93)                         frame receivers, ring, reader and its prefetch
                                                                registers, look-ahead table, SRAM controller,
                                                                downlink configuration copy and slot event
@@ -49,7 +51,8 @@ Cell rules
 
 Most cells take the region of their unit by name. The others follow the cells they connect to:
 
-- The conv side of a crossing goes to the timer and the ctl side to the control region. A sys side goes, as a whole, beside the cells it serves, by the loads of a destination side and the drivers of a source side.
+- The conv side of a crossing goes to the timer and the ctl side to the control region. A sys side goes, as a whole, beside the cells it serves, by the loads of a destination side and the drivers of a source side. A conv or sys side takes its reset from a copy named after the crossing and the domain (``conv_status_conv_reset_copy``), which goes with its side. The ctl sides use ``ctl_reset`` itself, because its synchronizer lies in the control region.
+- The cells of ``board_clocks`` go to the control region, where the sequencers run on ctl beside the oscillator and reset pins. The conv and sys reset synchronizers are the exception and go to the timer region in the middle of the die, which is nearest to their copies in every other region. The dac reset synchronizer goes to the right strip, beside the DAC gearing that it resets.
 - A register named after a reset copy's ``reset_in`` is the register of the reset's source (Yosys named it after one of its loads), and goes where most of its loads are. So does a flip-flop whose every connection lies in another region, and a logic cell whose every load does, because Yosys often names a logic cell after a register two stages on (for example timer logic named after a chain's boundary register).
 - The registers of ``qru_top`` that belong to no unit (the received-stream stages, the slot counters, the boundary fan-out) go where most of their loads are.
 - A slot buffer write port goes with its antenna's banks, and a group of the read chain, with its banks, request stage, bank clears and reset copy, to its row.

@@ -42,14 +42,14 @@ Transmit
 
 A frame starts when ``tx_valid`` is seen high while the MAC is idle and the gap since the previous frame is complete. The MAC then sends seven bytes of 0x55 and the SFD (0xD5), raises ``tx_ready`` and keeps it high until it takes the byte marked ``tx_last``. Because ``tx_ready`` stays high for the whole data phase, the source must present a byte in every cycle of that phase. The MAC appends the four FCS bytes, computed over every byte from the destination address on, and then sends at least 12 idle byte times before the next preamble. A source that always has its next frame ready therefore sees exactly 12 idle bytes between frames. Frames shorter than 60 bytes are not padded.
 
-TX_CTL carries TX_EN during the first half of each byte time and TX_EN xor TX_ER during the second. TXD carries bits 3:0 of the byte in the first half and bits 7:4 in the second. TXC is driven by an ``ODDRX1F`` with constant inputs 1 and 0 on ``transmit_clock``, 2 ns after sys. It rises in the middle of the first half of each byte time and falls in the middle of the second, so the PHY takes each nibble on a TXC edge without a delay of its own.
+TX_CTL carries TX_EN during the first half of each byte time and TX_EN xor TX_ER during the second. The transmitter keeps both halves in registers of their own, because no logic may sit between the fabric and the output register of the I/O cell. TXD carries bits 3:0 of the byte in the first half and bits 7:4 in the second. TXC is driven by an ``ODDRX1F`` with constant inputs 1 and 0 on ``transmit_clock``, 2 ns after sys. It rises in the middle of the first half of each byte time and falls in the middle of the second, so the PHY takes each nibble on a TXC edge without a delay of its own.
 
 If ``tx_valid`` is low in a cycle where ``tx_ready`` is high, the byte is missing. The MAC sends a byte time with TX_ER asserted, follows it with the complement of the correct FCS over the bytes sent, and then the normal gap. ``tx_underrun`` pulses in the cycle after the missing byte. The frame is finished at that point and the source must drop the rest of it. The next byte offered starts a new frame.
 
 Receive
 -------
 
-The receive path samples RX_CTL and RXD on both edges of RXC and forms one byte per cycle with RX_DV and RX_ER. It looks for a run of 0x55 bytes ended by 0xD5, or for 0xD5 alone, while RX_DV is high. After a reset or a malformed preamble it first waits for RX_DV to fall, so it never starts in the middle of a frame. Every byte after the SFD passes through the CRC register, and the frame ends when RX_DV falls. The last four bytes are the FCS, so a byte is written to the FIFO only once four more bytes have arrived behind it, and the last payload byte is written together with the frame status. A frame of fewer than five bytes after the SFD carries no payload and is discarded without any output.
+The receive path samples RX_CTL and RXD on both edges of RXC and forms one byte per cycle with RX_DV and RX_ER. Both halves of RX_CTL are registered as they leave the I/O cell, and RX_ER is decoded after those registers. It looks for a run of 0x55 bytes ended by 0xD5, or for 0xD5 alone, while RX_DV is high. After a reset or a malformed preamble it first waits for RX_DV to fall, so it never starts in the middle of a frame. Every byte after the SFD passes through the CRC register, and the frame ends when RX_DV falls. The last four bytes are the FCS, so a byte is written to the FIFO only once four more bytes have arrived behind it, and the last payload byte is written together with the frame status. A frame of fewer than five bytes after the SFD carries no payload and is discarded without any output.
 
 The FCS check passes when the CRC register holds the residue 0xDEBB20E3 after the last FCS byte. The status is taken in this order.
 

@@ -25,6 +25,7 @@ UNITS = [
     ("adc.", "left"),
     ("adc_reset_copy.", "left"),
     ("dac.", "right"),
+    ("dac_conv_reset_copy.", "right"),
     ("chain[", "dsp"),
     ("uplink.", "top"),
     ("uplink_configuration.", "top"),
@@ -50,10 +51,19 @@ UNITS = [
     ("management.", "control"),
     ("conv_running_sync.", "control"),
     ("dac_started_sync.", "control"),
+    # the sequencers run on ctl beside the oscillator and reset pins. The conv and sys reset
+    # synchronizers sit in the middle of the die, where their copies in every region are nearest, and
+    # the dac one beside the dac gearing that it resets.
+    ("clocks.conv_reset_sync.", "timer"),
+    ("clocks.sys_reset_sync.", "timer"),
+    ("clocks.dac_reset_sync.", "right"),
+    ("clocks.", "control"),
 ]
 
 # clock crossings of qru_top: (source domain, destination domain). The ctl side of each sits with the
-# register file, the conv side with the timer, and a sys side beside the cells it serves.
+# register file, the conv side with the timer, and a sys side beside the cells it serves. A conv or sys
+# side takes its reset from a copy named after the crossing and the domain (conv_status_conv_reset_copy),
+# which goes with that side.
 CROSSINGS = {
     "conv_configuration.": ("ctl", "conv"),
     "sys_configuration.": ("ctl", "sys"),
@@ -62,7 +72,8 @@ CROSSINGS = {
     "conv_counters.": ("conv", "sys"),
     "slot_event_crossing.": ("conv", "sys"),
 }
-SOURCE_SIDE = {"held", "request", "source_ready", "acknowledge_sync", "source_peer", "source_local_reset"}
+SOURCE_SIDE = {"held", "request", "source_valid", "source_ready", "acknowledge_sync", "source_peer",
+               "source_local_reset"}
 DOMAIN_REGION = {"ctl": "control", "conv": "timer"}
 
 # unit estimates (LUTs, EBRs, multipliers) per region; the packet engine is split evenly between the
@@ -202,13 +213,14 @@ def unit_rule(cell_name, antennas, units=UNITS):
     if "reset_in" in cell_name:
         return None, "loads"
     if units is UNITS:
-        for prefix, (source, destination) in CROSSINGS.items():
-            if cell_name.startswith(prefix):
-                source_side = token(cell_name[len(prefix):]) in SOURCE_SIDE
-                domain = source if source_side else destination
-                if domain in DOMAIN_REGION:
-                    return DOMAIN_REGION[domain], "unit"
-                return None, "drivers" if source_side else "loads"
+        side = crossing_side(cell_name)
+        if side:
+            prefix, source_side = side
+            source, destination = CROSSINGS[prefix]
+            domain = source if source_side else destination
+            if domain in DOMAIN_REGION:
+                return DOMAIN_REGION[domain], "unit"
+            return None, "drivers" if source_side else "loads"
         # the slot buffer banks of the first half of the antennas use EBR row 22, the others row 46. A
         # write port's stages and reset copies go with its antenna's banks. The groups of 4 banks are
         # numbered along row 22 and then along row 46, and a group's banks, request stage, bank clears,
@@ -226,9 +238,12 @@ def unit_rule(cell_name, antennas, units=UNITS):
 
 
 def crossing_side(cell_name):
-    for prefix in CROSSINGS:
+    for prefix, domains in CROSSINGS.items():
         if cell_name.startswith(prefix):
             return prefix, token(cell_name[len(prefix):]) in SOURCE_SIDE
+        for index, domain in enumerate(domains):
+            if cell_name.startswith(f"{prefix[:-1]}_{domain}_reset_copy."):
+                return prefix, index == 0
     return None
 
 

@@ -31,17 +31,17 @@ module ethernet_mac
   // transmit
   logic [7:0] tx_line_data;
   logic       tx_line_enable;
-  logic       tx_line_error;
+  logic       tx_line_control;
 
   mac_transmit transmit (
     .clock(sys_clock), .reset(sys_reset),
     .tx_data(tx_data), .tx_valid(tx_valid), .tx_last(tx_last), .tx_ready(tx_ready), .tx_underrun(tx_underrun),
-    .line_data(tx_line_data), .line_enable(tx_line_enable), .line_error(tx_line_error)
+    .line_data(tx_line_data), .line_enable(tx_line_enable), .line_control(tx_line_control)
   );
 
   rgmii_output transmit_pins (
     .clock(sys_clock), .transmit_clock(transmit_clock),
-    .line_data(tx_line_data), .line_enable(tx_line_enable), .line_error(tx_line_error),
+    .line_data(tx_line_data), .line_enable(tx_line_enable), .line_control(tx_line_control),
     .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl), .rgmii_txd(rgmii_txd)
   );
 

@@ -12,7 +12,7 @@ module mac_transmit
 
   output logic [7:0] line_data,
   output logic       line_enable,
-  output logic       line_error
+  output logic       line_control
 );
 
   typedef enum logic [1:0] {IDLE, PREAMBLE, DATA, FCS} state_t;
@@ -34,15 +34,15 @@ module mac_transmit
       fcs <= '0;
       line_data <= '0;
       line_enable <= 1'b0;
-      line_error <= 1'b0;
+      line_control <= 1'b0;
       tx_underrun <= 1'b0;
     end else begin
-      line_error <= 1'b0;
       tx_underrun <= 1'b0;
 
       case (state)
         IDLE: begin
           line_enable <= 1'b0;
+          line_control <= 1'b0;
           line_data <= '0;
           if (gap != 0) gap <= gap - 1'b1;
           // this cycle is the last idle byte time when gap is 1, so the preamble follows at once
@@ -54,6 +54,7 @@ module mac_transmit
 
         PREAMBLE: begin
           line_enable <= 1'b1;
+          line_control <= 1'b1;
           line_data <= (count == 3'(PREAMBLE_BYTES)) ? SFD_BYTE : PREAMBLE_BYTE;
           count <= count + 1'b1;
           if (count == 3'(PREAMBLE_BYTES)) begin
@@ -64,6 +65,7 @@ module mac_transmit
 
         DATA: begin
           line_enable <= 1'b1;
+          line_control <= 1'b1;
           if (tx_valid) begin
             line_data <= tx_data;
             crc <= crc_next(crc, tx_data);
@@ -75,7 +77,7 @@ module mac_transmit
           end else begin
             // missing byte: send an error symbol, then the complement of the correct FCS
             line_data <= '0;
-            line_error <= 1'b1;
+            line_control <= 1'b0;
             tx_underrun <= 1'b1;
             state <= FCS;
             count <= '0;
@@ -85,6 +87,7 @@ module mac_transmit
 
         FCS: begin
           line_enable <= 1'b1;
+          line_control <= 1'b1;
           line_data <= fcs[7:0];
           fcs <= fcs >> 8;
           count <= count + 1'b1;

@@ -23,11 +23,16 @@ module rgmii_input (
     );
   end
 
-  // rx_ctl carries rx_dv on the rising edge and rx_dv xor rx_er on the falling edge
+  // rx_ctl carries rx_dv on the rising edge and rx_dv xor rx_er on the falling edge. Both halves are
+  // registered as they leave the I/O cells, and the error is decoded after the registers.
+  logic line_falling;
+
   always_ff @(posedge clock) begin
     line_data <= {falling_data, rising_data};
     line_valid <= rising_control;
-    line_error <= rising_control ^ falling_control;
+    line_falling <= falling_control;
   end
+
+  assign line_error = line_valid ^ line_falling;
 
 endmodule

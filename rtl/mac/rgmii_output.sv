@@ -3,7 +3,7 @@ module rgmii_output (
   input  logic       transmit_clock,
   input  logic [7:0] line_data,
   input  logic       line_enable,
-  input  logic       line_error,
+  input  logic       line_control,
 
   output logic       rgmii_txc,
   output logic       rgmii_tx_ctl,
@@ -16,8 +16,10 @@ module rgmii_output (
     .SCLK(transmit_clock), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc)
   );
 
+  // tx_ctl carries tx_en on the rising edge and tx_en xor tx_er on the falling edge. The transmitter
+  // registers both, because no logic may sit between the fabric and the output register.
   ODDRX1F control_cell (
-    .SCLK(clock), .RST(1'b0), .D0(line_enable), .D1(line_enable ^ line_error), .Q(rgmii_tx_ctl)
+    .SCLK(clock), .RST(1'b0), .D0(line_enable), .D1(line_control), .Q(rgmii_tx_ctl)
   );
 
   for (genvar i = 0; i < 4; i++) begin : data_cells

@@ -128,11 +128,18 @@ module qru_top
   slot_config_t default_config_conv;
   logic conv_configuration_fresh;
 
+  // the ctl sides of the crossings sit beside the ctl reset synchronizer, and every other side takes
+  // its own copy of its domain reset
+  logic conv_configuration_reset;
+
+  reset_sync conv_configuration_conv_reset_copy (.clock(conv_clock), .reset_in(conv_reset),
+                                                 .reset(conv_configuration_reset));
+
   snapshot_sync #(.WIDTH(CONV_CONFIG_BITS)) conv_configuration (
     .source_clock(ctl_clock), .source_reset(ctl_reset),
     .source_data({timer_enable_ctl, free_run_ctl, start_slot_ctl, resume_ctl, resume_slot_ctl,
                   rx_delay_ctl, tx_advance_ctl, default_config_ctl}),
-    .destination_clock(conv_clock), .destination_reset(conv_reset),
+    .destination_clock(conv_clock), .destination_reset(conv_configuration_reset),
     .destination_data({timer_enable, free_run, start_slot, resume, resume_slot,
                        rx_delay, tx_advance, default_config_conv}),
     .destination_fresh(conv_configuration_fresh)
@@ -141,11 +148,15 @@ module qru_top
   logic [47:0] local_mac, server_mac;
   logic [15:0] decision_lead, uplink_guard;
   slot_config_t default_config_sys;
+  logic sys_configuration_reset;
+
+  reset_sync sys_configuration_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset),
+                                               .reset(sys_configuration_reset));
 
   snapshot_sync #(.WIDTH(SYS_CONFIG_BITS)) sys_configuration (
     .source_clock(ctl_clock), .source_reset(ctl_reset),
     .source_data({local_mac_ctl, server_mac_ctl, decision_lead_ctl, uplink_guard_ctl, default_config_ctl}),
-    .destination_clock(sys_clock), .destination_reset(sys_reset),
+    .destination_clock(sys_clock), .destination_reset(sys_configuration_reset),
     .destination_data({local_mac, server_mac, decision_lead, uplink_guard, default_config_sys}),
     .destination_fresh()
   );
@@ -214,26 +225,33 @@ module qru_top
   logic [1:0] slot_event_direction;
   logic timer_running_sys;
   logic timeline_valid;
+  logic slot_event_source_reset, slot_event_destination_reset;
+
+  reset_sync slot_event_crossing_conv_reset_copy (.clock(conv_clock), .reset_in(conv_reset),
+                                                  .reset(slot_event_source_reset));
+  reset_sync slot_event_crossing_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset),
+                                                 .reset(slot_event_destination_reset));
 
   handshake_sync #(.WIDTH(SLOT_BITS + 8 + 2)) slot_event_crossing (
-    .source_clock(conv_clock), .source_reset(conv_reset),
+    .source_clock(conv_clock), .source_reset(slot_event_source_reset),
     .source_valid(slot_event_conv),
     .source_data({slot_event_number_conv, slot_event_flags_conv, slot_event_direction_conv}),
     .source_ready(),
-    .destination_clock(sys_clock), .destination_reset(sys_reset),
+    .destination_clock(sys_clock), .destination_reset(slot_event_destination_reset),
     .destination_valid(slot_event),
     .destination_data({slot_event_number, slot_event_flags, slot_event_direction})
   );
 
-  sync_bit running_sync (.clock(sys_clock), .reset(sys_reset), .data_in(timer_running), .data_out(timer_running_sys));
+  sync_bit running_sync (.clock(sys_clock), .reset(slot_event_destination_reset), .data_in(timer_running),
+                        .data_out(timer_running_sys));
 
-  always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) timeline_valid <= 1'b0;
+  always_ff @(posedge sys_clock or posedge slot_event_destination_reset)
+    if (slot_event_destination_reset) timeline_valid <= 1'b0;
     else if (!timer_running_sys) timeline_valid <= 1'b0;
     else if (slot_event) timeline_valid <= 1'b1;
 
   // one register stage at each consumer, because the packet engines sit far from the crossing
-  localparam int EVENT_BITS = 1 + SLOT_BITS + 8 + 2 + 32 + 16 + 1;
+  localparam int EVENT_BITS = 1 + SLOT_BITS + 8 + 2 + 32 + 16 + 2;
 
   logic [EVENT_BITS-1:0] event_bundle, uplink_event, downlink_event;
   logic uplink_slot_event, downlink_slot_event, uplink_timeline_valid, downlink_timeline_valid;
@@ -242,22 +260,28 @@ module qru_top
   logic [1:0] uplink_slot_direction;
   logic [31:0] uplink_zero_slots;
   logic [15:0] uplink_default_slots;
+  logic uplink_timeline, uplink_running, downlink_timeline, downlink_running;
 
   // the conv counters restart from zero with the conv domain, so sys keeps running totals that are never
   // cleared; a count below the last one means the conv side restarted
   logic [47:0] conv_counts;
   logic [31:0] zero_slots_seen, zero_slots_total;
   logic [15:0] default_slots_seen, default_slots_total;
-  logic timeline_valid_now;
+  logic conv_counters_source_reset, conv_counters_destination_reset;
+
+  reset_sync conv_counters_conv_reset_copy (.clock(conv_clock), .reset_in(conv_reset),
+                                            .reset(conv_counters_source_reset));
+  reset_sync conv_counters_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset),
+                                           .reset(conv_counters_destination_reset));
 
   snapshot_sync #(.WIDTH(48)) conv_counters (
-    .source_clock(conv_clock), .source_reset(conv_reset), .source_data({zero_slots, default_slots}),
-    .destination_clock(sys_clock), .destination_reset(sys_reset), .destination_data(conv_counts),
-    .destination_fresh()
+    .source_clock(conv_clock), .source_reset(conv_counters_source_reset), .source_data({zero_slots, default_slots}),
+    .destination_clock(sys_clock), .destination_reset(conv_counters_destination_reset),
+    .destination_data(conv_counts), .destination_fresh()
   );
 
-  always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) begin
+  always_ff @(posedge sys_clock or posedge conv_counters_destination_reset)
+    if (conv_counters_destination_reset) begin
       zero_slots_seen <= '0;
       zero_slots_total <= '0;
       default_slots_seen <= '0;
@@ -271,11 +295,8 @@ module qru_top
                              ? conv_counts[15:0] - default_slots_seen : conv_counts[15:0]);
     end
 
-  // the first slot event of a timeline already counts as part of it
-  assign timeline_valid_now = timer_running_sys && (timeline_valid || slot_event);
-
   assign event_bundle = {slot_event, slot_event_number, slot_event_flags, slot_event_direction,
-                         zero_slots_total, default_slots_total, timeline_valid_now};
+                         zero_slots_total, default_slots_total, timeline_valid, timer_running_sys};
 
   (* keep *)
   always_ff @(posedge sys_clock) begin
@@ -284,10 +305,15 @@ module qru_top
   end
 
   assign {uplink_slot_event, uplink_slot_number, uplink_slot_flags, uplink_slot_direction, uplink_zero_slots,
-          uplink_default_slots, uplink_timeline_valid} = uplink_event;
+          uplink_default_slots, uplink_timeline, uplink_running} = uplink_event;
   assign downlink_slot_event = downlink_event[EVENT_BITS-1];
   assign downlink_slot_number = downlink_event[EVENT_BITS-2 -: SLOT_BITS];
-  assign downlink_timeline_valid = downlink_event[0];
+  assign {downlink_timeline, downlink_running} = downlink_event[1:0];
+
+  // the first slot event of a timeline already counts as part of it. This is decided after each copy,
+  // so that the bundle leaves registers only.
+  assign uplink_timeline_valid = uplink_running && (uplink_timeline || uplink_slot_event);
+  assign downlink_timeline_valid = downlink_running && (downlink_timeline || downlink_slot_event);
 
   // dsp region
   logic [32*N-1:0] uplink_iq;
@@ -420,9 +446,12 @@ module qru_top
 
   // converter outputs
   logic dac_started;
+  logic dac_conv_reset;
+
+  reset_sync dac_conv_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(dac_conv_reset));
 
   dac_transmitter #(.ANTENNAS(N)) dac (
-    .conv_clock(conv_clock), .conv_reset(conv_reset),
+    .conv_clock(conv_clock), .conv_reset(dac_conv_reset),
     .strobe(dac_strobe), .dac_samples(dac_samples),
     .dac_clock(dac_clock_domain), .dac_edge_clock(dac_edge_clock), .dac_reset(dac_reset),
     .dac_data(dac_data), .dac_frame_clock(dac_clock),
@@ -462,10 +491,15 @@ module qru_top
     .link_up(link_up[1])
   );
 
+  // the status counters of qru_top share the reset of the status crossing's sys side
+  logic sys_status_reset;
+
+  reset_sync sys_status_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(sys_status_reset));
+
   logic [15:0] fcs_errors [2];
 
-  always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) begin
+  always_ff @(posedge sys_clock or posedge sys_status_reset)
+    if (sys_status_reset) begin
       fcs_errors[0] <= '0;
       fcs_errors[1] <= '0;
     end else begin
@@ -541,8 +575,10 @@ module qru_top
     logic [47:0] local_address;
     logic [15:0] lead;
     logic [SLOT_CONFIG_BITS-1:0] default_slot;
+    logic [1:0] link;
 
     always_ff @(posedge sys_clock) begin
+      link <= link_up;
       local_address <= local_mac;
       lead <= decision_lead;
       default_slot <= default_config_sys;
@@ -557,7 +593,7 @@ module qru_top
     .rx1_good(rx1_stream[1][0]),
     .slot_event(downlink_slot_event), .slot_event_number(downlink_slot_number),
     .timeline_valid(downlink_timeline_valid),
-    .link_up(link_up), .local_mac(downlink_configuration.local_address),
+    .link_up(downlink_configuration.link), .local_mac(downlink_configuration.local_address),
     .decision_lead(downlink_configuration.lead), .default_config(downlink_configuration.default_slot),
     .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
     .read_valid(read_valid), .read_ready(read_ready), .read_address(read_address),
@@ -579,15 +615,20 @@ module qru_top
     .sram_bw_n(sram_bw_n), .sram_address(sram_address), .sram_dq(sram_dq)
   );
 
-  // sram parity errors join the slot buffer's for the register
+  // sram parity errors join the slot buffer's for the register, which are registered first because the
+  // slot buffer lies in the other band
+  logic [15:0] uplink_parity_errors;
   logic [15:0] memory_parity_errors;
   logic [15:0] parity_errors_total;
 
-  always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) memory_parity_errors <= '0;
+  always_ff @(posedge sys_clock)
+    uplink_parity_errors <= parity_errors;
+
+  always_ff @(posedge sys_clock or posedge sys_status_reset)
+    if (sys_status_reset) memory_parity_errors <= '0;
     else if (read_data_valid && read_parity_error) memory_parity_errors <= memory_parity_errors + 1'b1;
 
-  assign parity_errors_total = parity_errors + memory_parity_errors;
+  assign parity_errors_total = uplink_parity_errors + memory_parity_errors;
 
   // status into ctl
   localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76;
@@ -605,8 +646,12 @@ module qru_top
   logic conv_running_raw;
   logic conv_running_live;
 
+  logic conv_status_reset;
+
+  reset_sync conv_status_conv_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(conv_status_reset));
+
   snapshot_sync #(.WIDTH(CONV_STATUS_BITS)) conv_status (
-    .source_clock(conv_clock), .source_reset(conv_reset),
+    .source_clock(conv_clock), .source_reset(conv_status_reset),
     .source_data({timer_running, pps_aligned, current_slot, next_pps_slot, lanes_trained, lane_status}),
     .destination_clock(ctl_clock), .destination_reset(ctl_reset),
     .destination_data({conv_running_raw, pps_aligned_ctl, current_slot_ctl, next_pps_slot_ctl, lanes_trained_ctl,
@@ -624,7 +669,7 @@ module qru_top
                              .data_out(dac_started_ctl));
 
   snapshot_sync #(.WIDTH(SYS_STATUS_BITS)) sys_status (
-    .source_clock(sys_clock), .source_reset(sys_reset),
+    .source_clock(sys_clock), .source_reset(sys_status_reset),
     .source_data({link_up, frame_drops, control_drops, uplink_drops, parity_errors_total, foreign_frames,
                   fcs_errors[1], fcs_errors[0], incomplete_slots, zero_slots_total, default_slots_total}),
     .destination_clock(ctl_clock), .destination_reset(ctl_reset),
