@@ -115,7 +115,7 @@ def plant_hierarchy(netlist):
 
 
 def plant_ebr(netlist, mode):
-    netlist.cell("uplink.buffer.group[7].bank[2].block", "PDPW16KD",
+    netlist.cell("uplink.buffer.group[15].bank[2].block", "PDPW16KD",
                  {"CLKR": ["clock"], "ADR0": ["timer.count"], "DO0": ["uplink.buffer.bank_data"]}, {"REGMODE": mode})
     netlist.register("uplink.word_TRELLIS_FF_Q", "uplink.buffer.bank_data", "uplink.word")
     netlist.register("uplink.frame_TRELLIS_FF_Q", "uplink.word", "uplink.frame")

@@ -162,8 +162,8 @@ module qru_top
   );
 
   // slot timer
-  logic [3:0] table_address, table_address_timer;
-  logic [16+SLOT_CONFIG_BITS-1:0] table_entry;
+  logic [3:0] table_address_timer;
+  logic [16+SLOT_CONFIG_BITS-1:0] table_entry, table_entry_read;
   logic [1:0] link_up;
   logic [N-1:0] rx_boundary, rx_enable, tx_boundary, tx_enable, tx_slot_zeroed;
   // per-sample error pulses and the direction bits of the chain buses have no register of their own
@@ -184,18 +184,31 @@ module qru_top
   logic timer_running, pps_aligned;
   logic [SLOT_BITS-1:0] current_slot, next_pps_slot;
 
-  // the strobe toggles freely from the release of the adc reset copy, so an inverted register copy on
-  // another copy of the same reset matches it cycle for cycle; the timer and the dac take such a copy
-  // beside them instead of the strobe from the converter strip
+  // the strobe toggles freely from the release of the adc reset copy, so a register copy held at one
+  // by another copy of the same reset, inverted, matches it cycle for cycle; the timer and the dac take
+  // such a copy beside them instead of the strobe from the converter strip
   logic timer_strobe, dac_strobe, dac_strobe_reset;
 
   reset_sync dac_strobe_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(dac_strobe_reset));
 
-  (* keep *)
-  always_ff @(posedge conv_clock) begin
-    timer_strobe <= !timer_reset && !strobe;
-    dac_strobe <= !dac_strobe_reset && !strobe;
+  if (1) begin : timer_strobe_copy
+    logic held;
+
+    always_ff @(posedge conv_clock or posedge timer_reset)
+      if (timer_reset) held <= 1'b1;
+      else held <= strobe;
   end
+
+  if (1) begin : dac_strobe_copy
+    logic held;
+
+    always_ff @(posedge conv_clock or posedge dac_strobe_reset)
+      if (dac_strobe_reset) held <= 1'b1;
+      else held <= strobe;
+  end
+
+  assign timer_strobe = !timer_strobe_copy.held;
+  assign dac_strobe = !dac_strobe_copy.held;
 
   slot_timer #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) timer (
     .clock(conv_clock), .reset(timer_reset), .strobe(timer_strobe), .pps(pps),
@@ -214,9 +227,16 @@ module qru_top
     .next_pps_slot(next_pps_slot)
   );
 
-  // the look-ahead table sits with the downlink engine, so its read address is registered there
-  always_ff @(posedge conv_clock)
-    table_address <= table_address_timer;
+  // the look-ahead table sits with the downlink engine, so its read address and data are registered
+  // beside it; the timer holds the address for the whole slot and samples the entry long after
+  if (1) begin : table_port
+    logic [3:0] address;
+
+    always_ff @(posedge conv_clock) begin
+      address <= table_address_timer;
+      table_entry <= table_entry_read;
+    end
+  end
 
   // slot event into sys
   logic slot_event;
@@ -280,19 +300,27 @@ module qru_top
     .destination_data(conv_counts), .destination_fresh()
   );
 
+  // the difference and the sum take a cycle each, so that no cycle holds more than one carry chain
+  logic [31:0] zero_slots_added;
+  logic [15:0] default_slots_added;
+
   always_ff @(posedge sys_clock or posedge conv_counters_destination_reset)
     if (conv_counters_destination_reset) begin
       zero_slots_seen <= '0;
+      zero_slots_added <= '0;
       zero_slots_total <= '0;
       default_slots_seen <= '0;
+      default_slots_added <= '0;
       default_slots_total <= '0;
     end else begin
       zero_slots_seen <= conv_counts[47:16];
       default_slots_seen <= conv_counts[15:0];
-      zero_slots_total <= zero_slots_total + ((conv_counts[47:16] >= zero_slots_seen)
-                          ? conv_counts[47:16] - zero_slots_seen : conv_counts[47:16]);
-      default_slots_total <= default_slots_total + ((conv_counts[15:0] >= default_slots_seen)
-                             ? conv_counts[15:0] - default_slots_seen : conv_counts[15:0]);
+      zero_slots_added <= (conv_counts[47:16] >= zero_slots_seen) ? conv_counts[47:16] - zero_slots_seen
+                                                                  : conv_counts[47:16];
+      default_slots_added <= (conv_counts[15:0] >= default_slots_seen) ? conv_counts[15:0] - default_slots_seen
+                                                                       : conv_counts[15:0];
+      zero_slots_total <= zero_slots_total + zero_slots_added;
+      default_slots_total <= default_slots_total + default_slots_added;
     end
 
   assign event_bundle = {slot_event, slot_event_number, slot_event_flags, slot_event_direction,
@@ -350,13 +378,21 @@ module qru_top
     // the converter strobe toggles freely from reset, so an inverted register copy matches it cycle for
     // cycle; both copies of the conv reset release in the same cycle as the strobe's own
     logic rx_strobe_local, tx_strobe_local;
+    logic rx_strobe_held, tx_strobe_held;
 
     // kept, because the copies of every chain have equal inputs and would otherwise be merged into one
     (* keep *)
-    always_ff @(posedge conv_clock) begin
-      rx_strobe_local <= !rx_reset && !strobe;
-      tx_strobe_local <= !tx_reset && !strobe;
-    end
+    always_ff @(posedge conv_clock or posedge rx_reset)
+      if (rx_reset) rx_strobe_held <= 1'b1;
+      else rx_strobe_held <= strobe;
+
+    (* keep *)
+    always_ff @(posedge conv_clock or posedge tx_reset)
+      if (tx_reset) tx_strobe_held <= 1'b1;
+      else tx_strobe_held <= strobe;
+
+    assign rx_strobe_local = !rx_strobe_held;
+    assign tx_strobe_local = !tx_strobe_held;
 
     (* keep *)
     always_ff @(posedge conv_clock or posedge rx_reset)
@@ -515,6 +551,7 @@ module qru_top
     logic [47:0] local_address, server_address;
     logic [15:0] guard;
 
+    (* keep *)
     always_ff @(posedge sys_clock) begin
       local_address <= local_mac;
       server_address <= server_mac;
@@ -577,6 +614,8 @@ module qru_top
     logic [SLOT_CONFIG_BITS-1:0] default_slot;
     logic [1:0] link;
 
+    // kept, because the uplink's copy of the local address has the same input and would absorb this one
+    (* keep *)
     always_ff @(posedge sys_clock) begin
       link <= link_up;
       local_address <= local_mac;
@@ -600,8 +639,8 @@ module qru_top
     .read_data_valid(read_data_valid), .read_data(read_data), .read_parity_error(read_parity_error),
     .prefetch_data(prefetch_data), .prefetch_write(prefetch_write),
     .prefetch_full(prefetch_full), .prefetch_count(prefetch_count),
-    .conv_clock(conv_clock), .conv_reset(downlink_conv_reset), .table_address(table_address),
-    .table_entry(table_entry),
+    .conv_clock(conv_clock), .conv_reset(downlink_conv_reset), .table_address(table_port.address),
+    .table_entry(table_entry_read),
     .frame_drops(frame_drops), .control_drops(control_drops), .foreign_frames(foreign_frames),
     .incomplete_slots(incomplete_slots), .fcs_errors()
   );

@@ -299,7 +299,9 @@ module slot_buffer #(
     logic [35:0]             chain;
 
     // a row's first group takes the request from the lead registers directly, so that no net of its own
-    // names them and they keep their place in the top band
+    // names them and they keep their place in the top band. The request registers are kept, because a
+    // group of one row holds the same request as a group of the other a few cycles on, and merged they
+    // would span both rows
     if (g == 0 || g == UPPER_GROUPS) begin : head
       localparam int SOURCE = UPPER ? LEAD - 1 : 0;
 
@@ -308,10 +310,12 @@ module slot_buffer #(
         if (read_reset[!UPPER]) hold <= 1'b1;
         else hold <= 1'b0;
 
+      (* keep *)
       always_ff @(posedge sys_clock or posedge hold)
         if (hold) request_valid <= 1'b0;
         else request_valid <= lead_valid[SOURCE];
 
+      (* keep *)
       always_ff @(posedge sys_clock) begin
         request_antenna <= lead_antenna[ANTENNA_BITS*SOURCE +: ANTENNA_BITS];
         request_bank <= lead_bank[UPPER_BITS*SOURCE +: UPPER_BITS];
@@ -325,10 +329,12 @@ module slot_buffer #(
         if (group[g-1].hold) hold <= 1'b1;
         else hold <= 1'b0;
 
+      (* keep *)
       always_ff @(posedge sys_clock or posedge hold)
         if (hold) request_valid <= 1'b0;
         else request_valid <= group[g-1].request_valid;
 
+      (* keep *)
       always_ff @(posedge sys_clock) begin
         request_antenna <= group[g-1].request_antenna;
         request_bank <= group[g-1].request_bank;
