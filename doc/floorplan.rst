@@ -132,23 +132,23 @@ reset from another region  register                LSR or RST, both ends outside
 
 A registered connection between two regions whose centres lie more than 63 tiles apart (columns plus rows, half the width of the die) is listed as a long hop. Long hops are warnings, because whether a register stage sits in the middle can only be judged after placement.
 
-``flow/region_crossings_allow.csv`` lists the connections that are allowed, each with its rule, a pattern on the signal name, patterns on the driving and loading cells and a reason. A cell pattern is a cell name, ``type:`` and a cell type, a source location (any pattern containing ``.sv:``, matched against the location that Yosys keeps), or ``crossing:`` and the name of a row of ``flow/crossings.csv``, whose instance pattern is then used. The entries are the first stages of the reset and two-flop synchronizers of ``flow/crossings.csv``, the board reset and PLL locks ahead of the reset synchronizers, the delay controls of the ADC lanes and the PHY reset pin. An entry without a reason is an error, and an entry that matches nothing in the netlists checked fails the check.
+``flow/region_crossings_allow.csv`` lists the connections that are allowed, each with its rule, a pattern on the signal name, patterns on the driving and loading cells and a reason. A cell pattern is a cell name, ``type:`` and a cell type, a source location (any pattern containing ``.sv:``, matched against the location that Yosys keeps), or ``crossing:`` and the name of a row of ``flow/crossings.csv``, whose instance pattern is then used. The entries are the first stages of the reset and two-flop synchronizers of ``flow/crossings.csv``, the first write stage and first read group of EBR row 46, which are that row's reset copies, the board reset and PLL locks ahead of the reset synchronizers, the delay controls of the ADC lanes and the PHY reset pin. An entry without a reason is an error, and an entry that matches nothing in the netlists checked fails the check.
 
 The report (``--report``) groups the findings by signal, with the suffixes that Yosys appends to derived names removed, and by unit and region at each end. Each group gives its nets, its loads, the RTL file and line of the cells at both ends and an example. A region given by a follow rule is marked, for example ``top, by loads``. A table by signal leads the report, and the allowed connections and the long hops follow the findings. The check exits with 1 on any finding that is not allowed or a stale entry, and with 2 when it cannot read its inputs.
 
-``--self-test`` builds small netlists and plants every kind of fault in them (16 cases). ``--plant`` rewires one registered crossing of each real netlist through a new LUT and fails unless the check then finds it. CI runs the self-test as the ``region-crossings-test`` suite of ``flow/run_tests.py``, and ``flow/ci.sh`` runs the check with ``--plant`` on both netlists after synthesis and writes ``build/region-crossings.md``. The check takes 5 to 7 s per variant, and 17 s for both with the planted crossing. While the netlists still break the rule, ``tests/known_misses.txt`` lists both variants, so CI prints the figures and the report but does not count them. A missed planted crossing, a stale entry or a check that cannot run always counts. The release runs the check as a judged row.
+``--self-test`` builds small netlists and plants every kind of fault in them (16 cases). ``--plant`` rewires one registered crossing of each real netlist through a new LUT and fails unless the check then finds it. CI runs the self-test as the ``region-crossings-test`` suite of ``flow/run_tests.py``, and ``flow/ci.sh`` runs the check with ``--plant`` on both netlists after synthesis and writes ``build/region-crossings.md``. The check takes 5 to 7 s per variant, and 17 s for both with the planted crossing. A finding, a missed planted crossing, a stale entry or a check that cannot run fails CI. The release runs the check as a judged row.
 
-At commit 58ad09f the check finds these groups and nets (``runs/region-crossings.md``).
+The check found these groups and nets on the first netlists with instance paths (commit cd999d9) and finds none from commit 9184159 on (``runs/region-crossings.md``).
 
-========================== ========= ======= ========= =======
-Rule                       Groups A  Nets A  Groups B  Nets B
-========================== ========= ======= ========= =======
-logic on both sides        52        71      34        44
-logic before the crossing  27        35      15        19
-logic after the crossing   106       393     83        287
-reset from another region  35        35      24        24
-all                        220       534     156       374
-========================== ========= ======= ========= =======
+========================== ========= ======= ========= ======= ========= =========
+Rule                       Groups A  Nets A  Groups B  Nets B  9184159 A 9184159 B
+========================== ========= ======= ========= ======= ========= =========
+logic on both sides        15        23      9         16      0         0
+logic before the crossing  16        16      12        12      0         0
+logic after the crossing   47        226     39        216     0         0
+reset from another region  9         9       9         9       0         0
+all                        87        274     69        253     0         0
+========================== ========= ======= ========= ======= ========= =========
 
 Results
 -------

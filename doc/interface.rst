@@ -175,43 +175,43 @@ Register map
 
 Registers are 32 bits at byte addresses. Both variants have the same map. Per-antenna registers of antennas 2 and 3 read as zero and ignore writes in variant B. Configuration registers are held in the ctl domain, which a lost converter clock does not reset, and are copied to the other domains after each of their resets ends. Status and counters are snapshots copied into the ctl domain by handshake about every microsecond.
 
-======= ==================== ====== ========= ================================================================
-Address Name                 Access Reset     Contents
-======= ==================== ====== ========= ================================================================
-0x0000  ID                   RO     0x51520001 engine identifier
-0x0004  VARIANT              RO     4 or 2    number of antennas
-0x0008  CONTROL              RW     0         bit 0 timer enable, bit 1 free-running start, bit 2 PHY reset
-0x000C  START_SFN            RW     0         SFN [9:0] and slot [20:16] of the first slot at start
-0x0010  STATUS               RO     —         bit 0 conv clock present, bit 1 lanes trained, bit 2 timer running,
-                                              bit 3 PPS aligned, bit 4 port 0 up, bit 5 port 1 up,
-                                              bit 6 DAC crossing started, bit 7 snapshot stale
-0x0014  CURRENT_SLOT         RO     —         absolute slot number [14:0]
-0x0020  LOCAL_MAC_HIGH       RW     0x0200    local address bytes 0 and 1
-0x0024  LOCAL_MAC_LOW        RW     0x00000001 local address bytes 2 to 5
-0x0028  SERVER_MAC_HIGH      RW     0xFFFF    server address bytes 0 and 1
-0x002C  SERVER_MAC_LOW       RW     0xFFFFFFFF server address bytes 2 to 5
-0x0030  DECISION_LEAD        RW     8000      downlink decision lead in sys cycles
-0x0034  UPLINK_GUARD         RW     8000      latest fragment start before the overwrite, in sys cycles
-0x0040  DEFAULT_SLOT         RW     0x00F3    direction [1:0], antenna mask [7:4]
-0x0044  DEFAULT_FREQUENCY    RW     0         NCO frequency word
-0x0048  DEFAULT_PHASE        RW     0         NCO phase [15:0]
-0x0080  RX_DELAY a           RW     0         receive delay of antenna a in converter samples [8:0], at 0x80 + 4a
-0x0090  TX_ADVANCE a         RW     0         transmit advance of antenna a in converter samples [8:0], at 0x90 + 4a
-0x00C0  LANE_STATUS c        RO     —         converter c: bit 0 trained, [14:8] input delay, [18:16] bit slip
-0x0100  ZERO_SLOTS           RO     0         downlink slots transmitted as zeros
-0x0104  FRAME_DROPS          RO     0         downlink frames dropped
-0x0108  CONTROL_DROPS        RO     0         control packets dropped
-0x010C  UPLINK_DROPS         RO     0         uplink fragments dropped
-0x0110  DEFAULT_SLOTS        RO     0         slots run on the default configuration
-0x0114  PARITY_ERRORS        RO     0         SRAM and slot buffer parity errors
-0x0118  FCS_ERRORS p         RO     0         frames with a bad FCS on port p, at 0x118 + 4p
-0x0120  FOREIGN_FRAMES       RO     0         frames discarded as foreign
-0x0124  PPS_COUNT            RO     0         1PPS edges seen in the ctl domain
-0x0128  INCOMPLETE_SLOTS     RO     0         downlink slots found incomplete at the decision
-0x0200  MDIO_COMMAND         RW     0         write starts a clause 22 cycle: [27:26] op, [25:21] PHY,
-                                              [20:16] register, [15:0] data
-0x0204  MDIO_STATUS          RO     0         bit 31 busy, [15:0] read data
-======= ==================== ====== ========= ================================================================
+======= ==================== ====== ========== ================================================================
+Address Name                 Access Reset      Contents
+======= ==================== ====== ========== ================================================================
+0x0000  ID                   RO     0x51520001  engine identifier
+0x0004  VARIANT              RO     4 or 2     number of antennas
+0x0008  CONTROL              RW     0          bit 0 timer enable, bit 1 free-running start, bit 2 PHY reset
+0x000C  START_SFN            RW     0          SFN [9:0] and slot [20:16] of the first slot at start
+0x0010  STATUS               RO     —          bit 0 conv clock present, bit 1 lanes trained, bit 2 timer running,
+                                               bit 3 PPS aligned, bit 4 port 0 up, bit 5 port 1 up,
+                                               bit 6 DAC crossing started, bit 7 snapshot stale
+0x0014  CURRENT_SLOT         RO     —          absolute slot number [14:0]
+0x0020  LOCAL_MAC_HIGH       RW     0x0200     local address bytes 0 and 1
+0x0024  LOCAL_MAC_LOW        RW     0x00000001  local address bytes 2 to 5
+0x0028  SERVER_MAC_HIGH      RW     0xFFFF     server address bytes 0 and 1
+0x002C  SERVER_MAC_LOW       RW     0xFFFFFFFF  server address bytes 2 to 5
+0x0030  DECISION_LEAD        RW     8000       downlink decision lead in sys cycles
+0x0034  UPLINK_GUARD         RW     8000       latest fragment start before the overwrite, in sys cycles
+0x0040  DEFAULT_SLOT         RW     0x00F3     direction [1:0], antenna mask [7:4]
+0x0044  DEFAULT_FREQUENCY    RW     0          NCO frequency word
+0x0048  DEFAULT_PHASE        RW     0          NCO phase [15:0]
+0x0080  RX_DELAY a           RW     0          receive delay of antenna a in converter samples [8:0], at 0x80 + 4a
+0x0090  TX_ADVANCE a         RW     0          transmit advance of antenna a in converter samples [8:0], at 0x90 + 4a
+0x00C0  LANE_STATUS c        RO     —          converter c: bit 0 trained, [14:8] input delay, [18:16] bit slip
+0x0100  ZERO_SLOTS           RO     0          downlink slots transmitted as zeros
+0x0104  FRAME_DROPS          RO     0          downlink frames dropped
+0x0108  CONTROL_DROPS        RO     0          control packets dropped
+0x010C  UPLINK_DROPS         RO     0          uplink fragments dropped
+0x0110  DEFAULT_SLOTS        RO     0          slots run on the default configuration
+0x0114  PARITY_ERRORS        RO     0          SRAM and slot buffer parity errors
+0x0118  FCS_ERRORS p         RO     0          frames with a bad FCS on port p, at 0x118 + 4p
+0x0120  FOREIGN_FRAMES       RO     0          frames discarded as foreign
+0x0124  PPS_COUNT            RO     0          1PPS edges seen in the ctl domain
+0x0128  INCOMPLETE_SLOTS     RO     0          downlink slots found incomplete at the decision
+0x0200  MDIO_COMMAND         RW     0          write starts a clause 22 cycle: [27:26] op, [25:21] PHY,
+                                               [20:16] register, [15:0] data
+0x0204  MDIO_STATUS          RO     0          bit 31 busy, [15:0] read data
+======= ==================== ====== ========== ================================================================
 
 Unlisted addresses read as zero and ignore writes.
 

@@ -66,3 +66,15 @@ Synthesis with the hierarchy kept gives 25,974 LUT sites and 36,716 flip-flops i
 | `*.transfer.source_valid`, `*.source_ready` of the clock crossings | crossing source sides | 12 | the source side handshake of each crossing, which the rules place by its loads |
 | `clocks.*` | control, timer and right | 10 | the clock sequencer of `board_clocks`, which has no region of its own |
 | RGMII `receive_pins`, `transmit_pins.line_error` | pins and top | 6 | logic straight after the receive DDR registers and before the transmit DDR register |
+
+## Clean at 9184159
+
+After the slot buffer's read chain and reset chains (76bdc76), the timer's registered outputs (bcbc796 and the `table_port` registers), the region links of the downlink (c095f22), the registered glue, crossing resets and RGMII pin registers (which took A from 87 to 46 groups on their own), and `keep` on two sets of registers that Yosys had merged across regions, the check finds nothing on either variant:
+
+```
+variant A: 0 groups (logic on both sides 0, logic before the crossing 0, logic after the crossing 0, reset from another region 0), 0 nets, 1135 nets on long hops (warnings), 6.4 s
+variant B: 0 groups (logic on both sides 0, logic before the crossing 0, logic after the crossing 0, reset from another region 0), 0 nets, 948 nets on long hops (warnings), 3.8 s
+region crossings: clean, A 0 groups (0 nets), B 0 groups (0 nets)
+```
+
+The allow list gained two entries: the first write stage and the first read group of EBR row 46 are that row's reset copies, set asynchronously by a register in the top band and released a cycle later in their own clock. The self-test's planted EBR moved to a group that lies in row 46 under the new group rule. Long hops are still warnings, 1,135 in A and 948 in B; the longest is the converter strobe from the left strip to the DAC strip (164 tiles between region centres).
