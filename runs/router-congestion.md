@@ -40,3 +40,18 @@ Run 13 (commit 92ce34b) passes the writes and the reads along the banks instead 
 Seed 2 of run 13 still circled (920 overused at iteration 129, 2,034 overuse in total), all of it in one column of the die (columns 36 to 54, rows 24 to 78) where the placer had stacked slot buffer banks of three EBR rows, again mostly slot buffer nets (group selects 410, bank outputs 406, write chain 361). The floorplan now binds half of the banks to EBR row 22 and half to row 46 (`runs/floorplan-2.md`), so no placement can stack them like this.
 
 The worst sys path of run 13 seed 1 was the new bank number (antenna x 15 + upper address bits) added and compared in the select stage, 10.30 ns in 25 steps. Commit 19f7b55 compares the antenna and bank fields with constants instead. The next sys path is the downlink claim step.
+
+## A seed 2 of the release at befa9b6
+
+In the release run at befa9b6, A seed 2 was stopped at the 80-minute limit with router2 circling at about 1,000 overused wires from iteration 28 on. The same netlist, constraints and seed were placed and routed again with `--router2-heatmap` (placement is repeatable for a seed) and stopped at iteration 39, where it was circling at 1,004 overused wires as before. The heatmaps by coordinate put the overuse in the upper right pocket of the DSP region and the control region beside it:
+
+| Iteration | Overuse | Columns 75 to 124, rows 24 to 43 | of which the DSP pocket (75 to 98) | control region (99 to 124) |
+|---|---|---|---|---|
+| 10 | 6,525 | 3,471 (53%) | 2,576 | 895 |
+| 20 | 2,564 | 1,851 (72%) | 1,473 | 378 |
+| 29 | 1,996 | 1,624 (81%) | 1,300 | 324 |
+| 39 | 2,010 | 1,722 (86%) | 1,391 | 331 |
+
+By net at iteration 29, 1,379 of the 2,008 overused wires carried nets of the chains (mostly TX interpolator nets of chains 1 and 2, whose stripes reach into that pocket), and most of the rest were configuration and status buses of the control region (`registers.start_slot`, `conv_configuration.transfer.held`, `sys_status`), the timer's boundary nets and slot buffer group nets. The pocket lies between the timer and the control region and above the slot band, so a TX stripe that includes it has a second piece below the slot band, and its cells, the configuration buses and the timer's outputs all cross the same few columns. In that netlist several reader and timer registers were also placed in the TX stripes by names taken from neighbouring nets.
+
+What changed since: synthesis keeps the instance paths (3b7a976), so no reader or timer cell is placed in a chain stripe by a borrowed name; the timer's outputs leave it as registers and the chains take plain copies (bcbc796); configuration and status crossings take reset copies with their sides (218e33c). The stripes themselves still reach into the pocket. The release run at 9184159 is the first to show whether this was enough.
