@@ -100,3 +100,7 @@ A short Icarus run of the three units after reset showed no unknown value on any
 - Only port 0 was placed on its pins. Port 1 uses the same cells in bank 1.
 - The cycle in which the SRAM read data is sampled depends on the latency of the silicon `IDDRX1F` and `ODDRX1F`, which the simulation models in `tb/prims` only assume, and on the board. `CAPTURE_CYCLES`, `CAPTURE_FALLING` and `INPUT_DELAY_TAPS` must be confirmed at bring-up.
 - The 25 ps `DELAYG` tap is assumed. The packer accepts `DELAYG` on the bottom-edge and left-edge pins used, which was not checked against silicon.
+
+## At bb3e255, after the RGMII pin registers
+
+The RX_CTL halves are now registered as they leave the I/O cell and the falling TX_CTL value has a register of its own (218e33c). `flow/ooc/mac/run.sh` seed 1 on commit bb3e255: `ethernet_mac` out of context sys 197.01 and rx 204.71 MHz, pinned sys 197.12 and rx 215.19 MHz; `sram_controller` out of context 201.33 and pinned 175.99 MHz; `mdio_master` 320.31 MHz. Every clock still clears its target. Seeds 2 and 3 were not run.
