@@ -705,7 +705,7 @@ Four-state run
 
 ``tb/fourstate/run.sh`` runs ``qru_top`` under Icarus Verilog 13 for both variants with ``SLOT_CYCLES`` = 3,072. The stimulus is the 25 MHz oscillator, four converters sending a ramp on their lanes with the frame clock, two PHYs in idle with in-band status up at 1000 Mb/s, and ``reset_n`` released at 2 us. The testbench reads the ID register over SPI, starts the timer free-running, sends one 64-byte frame of a foreign EtherType on each port and stops at 100 us. A small SRAM returns zeros.
 
-Each monitored signal is sampled on the rising edge of its domain clock once that domain's reset has been low for 8 cycles. A reset that is itself unknown counts as held. A signal fails if it is ever X or Z while checked, and it also fails if it was never checked. The data lanes ``dac_data``, ``rgmii0_txd``, ``rgmii1_txd`` and ``sram_dq`` are left out because they carry payload.
+CI runs it too, as the ``four-state`` suite of ``flow/run_tests.py``, because it names signals inside ``qru_top`` and breaks when one is renamed. Each monitored signal is sampled on the rising edge of its domain clock once that domain's reset has been low for 8 cycles. A reset that is itself unknown counts as held. A signal fails if it is ever X or Z while checked, and it also fails if it was never checked. The data lanes ``dac_data``, ``rgmii0_txd``, ``rgmii1_txd`` and ``sram_dq`` are left out because they carry payload.
 
 ====== =====================================================================================================================
 Domain Signals

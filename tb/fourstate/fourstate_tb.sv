@@ -196,7 +196,7 @@ module fourstate_tb;
   unknown_monitor #(.NAME("timer_running"), .DOMAIN("conv")) c3 (conv_clock, conv_reset, 1'b1, dut.timer_running);
   unknown_monitor #(.NAME("slot_event"), .DOMAIN("conv")) c4 (conv_clock, conv_reset, 1'b1, dut.slot_event_conv);
   unknown_monitor #(.WIDTH(4), .NAME("table_address"), .DOMAIN("conv")) c5 (conv_clock, conv_reset, 1'b1,
-                                                                            dut.table_address);
+                                                                            dut.table_port.address);
   unknown_monitor #(.WIDTH(2 * ANTENNAS), .NAME("rx_boundary, rx_enable"), .DOMAIN("conv")) c6 (
     conv_clock, conv_reset, 1'b1, {dut.rx_boundary, dut.rx_enable});
   unknown_monitor #(.WIDTH(2 * ANTENNAS), .NAME("tx_boundary, tx_enable"), .DOMAIN("conv")) c7 (
