@@ -97,7 +97,7 @@ A dac reset alone follows a loss of lock in the lower-right PLL while conv runs.
 Uplink reset copies
 ~~~~~~~~~~~~~~~~~~~
 
-The uplink engine takes ``uplink_conv_reset`` and ``uplink_sys_reset``, the copies of conv and sys reset that ``qru_top`` registers for it in the top band. Inside the slot buffer, every register stage of a write port and every group of a read chain has its own copy, one flip-flop set asynchronously by the copy before it and released on the next edge of its clock. Assertion therefore reaches every copy at once, and each copy stays asserted at least one cycle longer than the copy before it. The release moves along each chain one stage per cycle, in the order of the words and requests that follow it. The copies of EBR row 46 are reached through one flip-flop in the top band, so no reset net leaves the top band except into the input of a copy. One flip-flop per copy is enough because its input is already released in step with its clock.
+The uplink engine takes ``uplink_conv_reset`` and ``uplink_sys_reset``, the copies of conv and sys reset that ``qru_top`` registers for it in the top band. Inside the slot buffer, every register stage of a write port and every group of a read chain has its own copy, one flip-flop set asynchronously by the copy before it and released on the next edge of its clock. Assertion therefore reaches every copy at once, and each copy stays asserted at least one cycle longer than the copy before it. The release moves along each chain one stage per cycle, in the order of the words and requests that follow it. The write copies of EBR row 46 are reached through one flip-flop in the top band, and the read copies of row 22 through one more flip-flop there, because a read request reaches row 46 first. No reset net leaves the top band except into the input of a copy. One flip-flop per copy is enough because its input is already released in step with its clock.
 
 =============== =========================================== ====== ================================================
 Region          Reset copy                                  Stages Released
@@ -109,12 +109,12 @@ top             ``lower_write_reset``                       1      1 conv cycle 
 slots, row 46   ``write_port[a].stage[s].hold``, a ≥ N/2    1 each s + 2 conv cycles after ``uplink_conv_reset``
 top             ``uplink_sys_reset_copy`` (``qru_top``),    3      3 sys cycles after sys reset
                 lead registers, merge, framers, streams
-top, row 22     ``group[k].hold``, k < G                    1 each k + 1 sys cycles after ``uplink_sys_reset``
-top             ``read_reset[1]``                           1      1 sys cycle after ``uplink_sys_reset``
-slots, row 46   ``group[G + k].hold``                       1 each k + 2 sys cycles after ``uplink_sys_reset``
+top             ``read_reset[0]``                           1      1 sys cycle after ``uplink_sys_reset``
+top, row 22     ``group[k].hold``, k < G                    1 each k + 2 sys cycles after ``uplink_sys_reset``
+slots, row 46   ``group[G + k].hold``                       1 each k + 1 sys cycles after ``uplink_sys_reset``
 =============== =========================================== ====== ================================================
 
-Here s is the bank stage of a write port, N the number of antennas, and G the number of groups in a row (8 at full size). Counted from the release of the ``qru_top`` copy, a word taken in the first conv cycle reaches stage s in cycle s + 3, and a read issued in the first sys cycle reaches group k of row 46 in cycle k + 3 and group k of row 22 in cycle k + 4, so every stage is out of reset before the first transfer reaches it.
+Here s is the bank stage of a write port, N the number of antennas, and G the number of groups in a row (8 at full size). Counted from the release of the ``qru_top`` copy, a word taken in the first conv cycle reaches stage s in cycle s + 3, and a read issued in the first sys cycle reaches group k of row 46 in cycle k + 2 and group k of row 22 in cycle k + 3, so every stage is out of reset before the first transfer reaches it.
 
 Converter gearing
 -----------------
@@ -347,11 +347,9 @@ Mechanism           Rule
 ``reset_sync``      ends on the asynchronous set or reset of a flip-flop in ``reset_sync``
 ``memory``          a block RAM or distributed RAM written on one clock and read on the other, behind pointers, a handshake or the slot schedule
 ``interface``       a pad into an I/O register, covered by the interface budgets
-``same_clock``      ends on the reset of an EBR read port, which runs on the start register's own clock but which nextpnr
-                    times against the EBR's write clock. Bounded.
 =================== ========================================================================================================
 
-For a bounded mechanism the delay of a path runs from the clock pin of the start register to the data input of the end register: clock-to-out, wires and logic, in the slow corner. Skew is the spread of these delays across the registers that load one word (those sharing clock, set/reset and clock enable), taken within each corner. Both must be below the bound, which is one period of the faster of the two clocks, and for ``same_clock`` one period of the read clock less 1 ns for the pin's setup. That is 8.000 ns wherever sys or a receive clock takes part and 8.138 ns between conv, dac and ctl, which is never more than the destination period in the crossing table above.
+For a bounded mechanism the delay of a path runs from the clock pin of the start register to the data input of the end register: clock-to-out, wires and logic, in the slow corner. Skew is the spread of these delays across the registers that load one word (those sharing clock, set/reset and clock enable), taken within each corner. Both must be below the bound, which is one period of the faster of the two clocks. That is 8.000 ns wherever sys or a receive clock takes part and 8.138 ns between conv, dac and ctl, which is never more than the destination period in the crossing table above.
 
 The list follows that table, with three rows that it does not have: the link state from sys into the slot timer, the timer running flag into ctl and the MDIO input. The table's bit clocks of converters 1 to 3 have no row, because the top level leaves ``bit_clock_active`` open and synthesis removes those cells. Yosys can merge ``reset_sync`` instances that share a clock and an input, so one synchronizer may serve several crossings of the table.
 

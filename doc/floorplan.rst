@@ -31,7 +31,7 @@ dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(98,43)       RX and TX chains,
 
 The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. Each row has a read chain of its own through groups of 4 banks. A read request passes the groups of a row one per cycle, and each group ORs the words of its banks into the chain, so only a request, one word and a reset copy run between neighbouring groups. The request reaches row 46 from a register in the top band, and the last word of row 46 comes back to a register there, beside the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. Inside the bottom band the frame receivers and the reader reach the SRAM controller through region links of three stages (Interface chapter, Region link), so none of their handshakes closes in one cycle along the band, which is 119 columns wide with the controller near its left end. The TX chains sit on the right of the DSP region towards the DAC strip.
 
-The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank clears, group registers and reset copies of its banks in the 4 logic rows beside row 46. Every group lies in one row, because the groups are counted along row 22 and then along row 46.
+The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Every group lies in one row, because the groups are counted along row 22 and then along row 46.
 
 The register file runs on the 50 MHz ctl clock and reaches every other unit through synchronized crossings, so its region sits at the right edge beside bank 2, which carries the SPI, 1PPS, reset and oscillator pins, at under 50% of its flip-flop sites, away from the traffic between the chains and the shell. The timer drives per-chain copies of its boundaries and settings in every chain, so it sits in the middle of the DSP region above the slot band. Counting each of its connections by the distance between region centres, this position comes to about 97,000 tile-connections in A, against 114,000 in the middle of the bottom band and 135,000 to 161,000 at the edges.
 
@@ -55,7 +55,7 @@ Most cells take the region of their unit by name. The others follow the cells th
 - The cells of ``board_clocks`` go to the control region, where the sequencers run on ctl beside the oscillator and reset pins. The conv and sys reset synchronizers are the exception and go to the timer region in the middle of the die, which is nearest to their copies in every other region. The dac reset synchronizer goes to the right strip, beside the DAC gearing that it resets.
 - A register named after a reset copy's ``reset_in`` is the register of the reset's source (Yosys named it after one of its loads), and goes where most of its loads are. So does a flip-flop whose every connection lies in another region, and a logic cell whose every load does, because Yosys often names a logic cell after a register two stages on (for example timer logic named after a chain's boundary register).
 - The registers of ``qru_top`` that belong to no unit (the received-stream stages, the slot counters, the boundary fan-out) go where most of their loads are.
-- A slot buffer write port goes with its antenna's banks, and a group of the read chain, with its banks, request stage, bank clears and reset copy, to its row.
+- A slot buffer write port goes with its antenna's banks, and a group of the read chain, with its banks, request stage, bank selects and reset copy, to its row.
 
 A cell goes by the cells placed by their own unit when it has such neighbours, and otherwise by neighbours that were placed by these rules. In A at commit 82416a4, 51,068 cells of the netlist are placed by their unit, 2,366 by their loads and 204 by their drivers, and none is left free. Until cd999d9 the front end flattened the design despite ``-noflatten``, and abc named most cells after a neighbouring net, so that reader and timer registers named after chain registers were placed in the chain stripes. Synthesis now reads the design with ``read_slang --keep-hierarchy``, keeps it through ``synth_ecp5`` and flattens it only before writing the netlist, so every cell inside a unit carries its instance path and only the cells of ``qru_top`` itself have names taken from a net.
 

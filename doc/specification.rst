@@ -69,7 +69,7 @@ Start. The timer waits until the timer enable bit is set and a fresh copy of its
 
 The start is decided one cycle before it is taken, and the first stage of the 1PPS synchronizer must not feed logic, so the timer uses the edge two cycles after its two-flop synchronizer. Cycle 0 of the first slot is the first strobe cycle that begins at least four conv cycles after the conv edge that first samples 1PPS high. This is one converter sample later than a start taken straight from the synchronizer, in either phase of the edge.
 
-PPS alignment. Because 1 s holds exactly 2,000 slots, every 2,000th boundary falls on a PPS edge when the converter clock is locked to the same reference. The timer checks each edge against a window of the last four cycles of every 2,000th slot and clears the aligned flag if one misses it. It does not re-align a running timeline.
+PPS alignment. Because 1 s holds exactly 2,000 slots, every 2,000th boundary falls on a PPS edge when the converter clock is locked to the same reference. The timer checks each edge against a window from the fourth-last cycle of every 2,000th slot to cycle 1 of the slot after it, and clears the aligned flag if one misses it. An aligned edge is seen in cycle S − 1 or S − 2 of that slot, depending on the strobe phase at the start, so the window leaves at least two cycles each way. An edge seen in cycle 0 or 1 gives the same next PPS slot as one seen a few cycles before that boundary. It does not re-align a running timeline.
 
 Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts (it takes the value from conv while the timer runs, and adds 2,000 at every edge while it does not). After the clock returns and the lanes have trained, the timer starts on the next PPS edge with that slot number and the first tick carries the resumed flag. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
 

@@ -81,7 +81,7 @@ Crossbar
 
 Both streams read the buffer through the one read port of each EBR. Stream 0 issues its reads only in even sys cycles and stream 1 only in odd ones, counted from the end of sys reset, so the two never meet on a port. A stream needs one word per 4 cycles at line rate and is offered one slot every 2 cycles. The banks are ``PDPW16KD`` cells instantiated with their output register (``REGMODE`` OUTREG), because synthesis does not infer it and without it the clock-to-output time of 4.3 ns leaves too little of the 6 ns target period.
 
-The first half of the antennas has its banks in EBR row 22 and the others in row 46, and each row has a read chain of its own. The banks of a row form groups of 4 in bank order, G groups per row (8 in both variants, 1 at 3,072 cycles), and a read passes the groups of a row one per sys cycle. Every bank reads the address as the request passes. A clear register beside each bank, decoded from the request, holds the block's output register in reset (``RST``, ``RESETMODE`` SYNC) unless the read is for that bank, so an unselected bank delivers zero. A group therefore ORs the words of its banks into the 36-bit chain word from the group before it, in one register stage and without a select. Only the request (valid, antenna, bank within the antenna, 9 address bits), the chain word and the group's reset copy run between neighbouring groups.
+The first half of the antennas has its banks in EBR row 22 and the others in row 46, and each row has a read chain of its own. The banks of a row form groups of 4 in bank order, G groups per row (8 in both variants, 1 at 3,072 cycles), and a read passes the groups of a row one per sys cycle. Every bank reads the address as the request passes. A select register beside each bank, decoded from the request, is registered again beside the bank's output register, and gates that bank's word, so an unselected bank adds zero. A group therefore ORs the gated words of its 4 banks into the 36-bit chain word from the group before it, in one register stage with two levels of logic. Only the request (valid, antenna, bank within the antenna, 9 address bits), the chain word and the group's reset copy run between neighbouring groups.
 
 The request enters through two lead registers in the top band. The first lead register feeds the first group of row 46 and the second feeds the first group of row 22, so row 22 starts one cycle later. The last chain word of row 46 is registered again in the top band, where it arrives together with the last chain word of row 22. The two words are ORed into one register and the parity is checked in the next cycle. Every signal between the rows thus leaves a register and enters one without logic. The read latency is G + 7 cycles, 15 at full size and 8 at 3,072 cycles.
 
@@ -93,15 +93,15 @@ Cycle     Read pipeline
 2         second lead register, request register of group 0 of row 46
 3         request register of group 0 of row 22
 r + k     request register of group k of its row (r = 2 in row 46, 3 in row 22)
-r + k + 1 group k's banks latch the address, their clear registers follow the request
-r + k + 2 block output registers, zero except in the selected bank
-r + k + 3 chain register of group k, its banks' words ORed into the word of group k − 1
+r + k + 1 group k's banks latch the address, their select registers follow the request
+r + k + 2 block output registers, and the select registers again beside them
+r + k + 3 chain register of group k, its selected bank's word ORed into the word of group k − 1
 G + 5     last chain word of row 46 registered in the top band
 G + 6     last words of both rows ORed into one register
 G + 7     byte parity checked, word and error flag registered and returned to the stream
 ========= ==================================================================================
 
-Note that a bank can be read in the cycle after a read of another bank, while its output register is cleared. The chain is correct only if ``RST`` clears the output register alone in OUTREG mode and the address latch goes on reading. Neither the cell library of Yosys nor the packer of nextpnr describes this case, and it has not been checked on a device. The ``PDPW16KD`` model follows it. nextpnr 0.11.1 also times ``RST`` of a ``PDPW16KD`` against the write clock, so the path from a clear register to its bank appears as a sys to conv path and is not checked against sys.
+The words are gated in the fabric rather than by clearing each bank's output register with ``RST``. nextpnr 0.11.1 splits the one ``RST`` pin of a ``PDPW16KD`` between the two halves of the block and times one half against the write clock, and no description at hand says that the reset of the upper half acts on the read clock.
 
 A word whose parity does not match counts once in ``parity_errors`` and is sent unchanged. Each framer keeps the words in an 8-entry FIFO and issues a read only while its FIFO and the reads in flight hold fewer than 8 words. Word w of the slot is antenna w mod N, sample w div N, so a framer reads the antennas in turn and steps the address after the last antenna.
 

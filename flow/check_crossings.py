@@ -8,8 +8,8 @@ from collections import defaultdict
 from check_hold import FAST, SLOW, Design, InputError, early, late, untimed_cells
 
 MECHANISMS = {"two_flop", "reset_sync", "gray", "handshake_data", "snapshot_data", "stable_data", "memory",
-              "interface", "same_clock"}
-BOUNDED = {"gray", "handshake_data", "snapshot_data", "stable_data", "same_clock"}
+              "interface"}
+BOUNDED = {"gray", "handshake_data", "snapshot_data", "stable_data"}
 COLUMNS = ["crossing", "source_clock", "destination_clock", "mechanism", "source_instance",
            "destination_instance", "bound_ns", "note"]
 
@@ -310,12 +310,6 @@ def structure_problem(analysis, row, end, domain, sources):
     if mechanism == "interface":
         return None if kind in ("IOLOGIC", "SIOLOGIC") else "an interface crossing must end in an i/o register"
     if mechanism == "memory":
-        return None
-    # nextpnr times the reset of a pseudo dual-port EBR against its write clock, although it acts on the
-    # output register of the read port; the bound then stands in for the read clock's own check
-    if mechanism == "same_clock":
-        if kind != "DP16KD" or not port.startswith("RST"):
-            return "only the reset of an EBR read port is timed against the wrong clock"
         return None
     if mechanism == "reset_sync":
         if port != "LSR" or design.cells[cell].parameters.get("SRMODE") != "ASYNC":

@@ -226,7 +226,7 @@ def unit_rule(cell_name, antennas, units=UNITS):
             return None, "drivers" if source_side else "loads"
         # the slot buffer banks of the first half of the antennas use EBR row 22, the others row 46. A
         # write port's stages and reset copies go with its antenna's banks. The groups of 4 banks are
-        # numbered along row 22 and then along row 46, and a group's banks, request stage, bank clears,
+        # numbered along row 22 and then along row 46, and a group's banks, request stage, bank selects,
         # reset copy and link of the read chain all go to its row.
         match = re.match(r"uplink\.buffer\.group\[(\d+)\]\.", cell_name)
         if match:

@@ -325,11 +325,16 @@ module slot_timer
           else slots_since_pps <= slots_since_pps + 1'b1;
         end
 
-        // an aligned edge lands in the last four cycles of every SLOTS_PER_PPS-th slot
+        // an aligned edge lands between the last four cycles of every SLOTS_PER_PPS-th slot and the second
+        // cycle of the next. The edge that starts a timeline is seen two or three cycles before cycle 0,
+        // so an aligned edge falls on S - 1 or S - 2 depending on the strobe phase, and the window leaves
+        // at least two cycles each way.
         if (pps_edge) begin
-          if (!(cycle >= CYCLE_BITS'(SLOT_CYCLES - 4) && slots_since_pps == PPS_BITS'(SLOTS_PER_PPS - 1)))
+          if (!(cycle >= CYCLE_BITS'(SLOT_CYCLES - 4) && slots_since_pps == PPS_BITS'(SLOTS_PER_PPS - 1))
+              && !(cycle <= CYCLE_BITS'(1) && slots_since_pps == '0))
             pps_aligned <= 1'b0;
-          next_pps_slot <= slot_add(slot_next(slot_number), SLOTS_PER_PPS);
+          if (cycle <= CYCLE_BITS'(1)) next_pps_slot <= slot_add(slot_number, SLOTS_PER_PPS);
+          else next_pps_slot <= slot_add(slot_next(slot_number), SLOTS_PER_PPS);
         end
 
         if (slot_event) resumed_pending <= 1'b0;

@@ -256,8 +256,8 @@ module slot_buffer #(
   end
 
   // read requests pass the groups of a row one per cycle. Every bank reads the address as the request goes
-  // by, and its output register is held in reset unless the request is for that bank, so a group ORs its
-  // words into the row's chain without a select
+  // by, and a register beside each bank says whether the word now in its output register was asked for, so
+  // a group ORs only a few gated words into the row's chain
   logic [LEAD-1:0]              lead_valid;
   logic [ANTENNA_BITS*LEAD-1:0] lead_antenna;
   logic [UPPER_BITS*LEAD-1:0]   lead_bank;
@@ -274,13 +274,14 @@ module slot_buffer #(
     lead_address <= (9*LEAD)'({lead_address, read_address[8:0]});
   end
 
-  // the upper row's first group takes sys reset, the lower row's a copy registered in the top band
-  assign read_reset[0] = sys_reset;
+  // the lower row's first group takes sys reset and the upper row's a copy one cycle later, because a
+  // request reaches the lower row first
+  assign read_reset[1] = sys_reset;
 
   (* keep *)
   always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) read_reset[1] <= 1'b1;
-    else read_reset[1] <= 1'b0;
+    if (sys_reset) read_reset[0] <= 1'b1;
+    else read_reset[0] <= 1'b0;
 
   for (genvar g = 0; g < GROUPS; g++) begin : group
     localparam bit UPPER = g < UPPER_GROUPS;
@@ -292,7 +293,8 @@ module slot_buffer #(
     logic [ANTENNA_BITS-1:0] request_antenna;
     logic [UPPER_BITS-1:0]   request_bank;
     logic [8:0]              request_address;
-    logic [MEMBERS-1:0]      clear;
+    logic [MEMBERS-1:0]      selected;
+    logic [MEMBERS-1:0]      passed;
     logic [36*MEMBERS-1:0]   bank_data;
     logic [35:0]             previous_chain;
     logic [35:0]             combined;
@@ -344,14 +346,19 @@ module slot_buffer #(
       assign previous_chain = group[g-1].chain;
     end
 
-    // the clear is registered with the block's address latch, so it reaches the output register with its read
+    // the select is registered with the block's address latch and again with its output register, so that
+    // it gates the word it belongs to
     always_ff @(posedge sys_clock or posedge hold)
-      if (hold) clear <= '1;
-      else
+      if (hold) begin
+        selected <= '0;
+        passed <= '0;
+      end else begin
         for (int member = 0; member < MEMBERS; member++)
-          clear[member] <= !(request_valid
-                             && int'(request_antenna) == (FIRST + member) / BANKS_PER_ANTENNA
-                             && int'(request_bank) == (FIRST + member) % BANKS_PER_ANTENNA);
+          selected[member] <= request_valid
+                              && int'(request_antenna) == (FIRST + member) / BANKS_PER_ANTENNA
+                              && int'(request_bank) == (FIRST + member) % BANKS_PER_ANTENNA;
+        passed <= selected;
+      end
 
     for (genvar member = 0; member < MEMBERS; member++) begin : bank
       localparam int INDEX = FIRST + member;
@@ -366,14 +373,14 @@ module slot_buffer #(
       slot_buffer_bank block (
         .write_clock(conv_clock), .write_enable(enable), .write_address(stage_address[8:0]),
         .write_data(write_port[ANTENNA].stage[STAGE].word),
-        .read_clock(sys_clock), .read_address(request_address), .read_clear(clear[member]),
+        .read_clock(sys_clock), .read_address(request_address),
         .read_data(bank_data[36*member +: 36])
       );
     end
 
     always_comb begin
       combined = previous_chain;
-      for (int member = 0; member < MEMBERS; member++) combined |= bank_data[36*member +: 36];
+      for (int member = 0; member < MEMBERS; member++) combined |= bank_data[36*member +: 36] & {36{passed[member]}};
     end
 
     always_ff @(posedge sys_clock)

@@ -6,13 +6,10 @@ module slot_buffer_bank (
 
   input  logic        read_clock,
   input  logic [8:0]  read_address,
-  input  logic        read_clear,
   output logic [35:0] read_data
 );
 
-  // instantiated because synthesis does not infer the output register, which cuts clock-to-output from 4.3 ns to 0.7 ns.
-  // RST (RESETMODE SYNC) is taken to clear only the output register while the address latch keeps loading, so a bank
-  // can be read in the cycle after it was cleared. This has not been checked on a device.
+  // instantiated because synthesis does not infer the output register, which cuts clock-to-output from 4.3 ns to 0.7 ns
   PDPW16KD #(
     .DATA_WIDTH_W(36), .DATA_WIDTH_R(36), .REGMODE("OUTREG"), .RESETMODE("SYNC"), .GSR("DISABLED"),
     .CSDECODE_W("0b000"), .CSDECODE_R("0b000")
@@ -27,7 +24,7 @@ module slot_buffer_bank (
     .DI18(write_data[18]), .DI19(write_data[19]), .DI20(write_data[20]), .DI21(write_data[21]), .DI22(write_data[22]), .DI23(write_data[23]),
     .DI24(write_data[24]), .DI25(write_data[25]), .DI26(write_data[26]), .DI27(write_data[27]), .DI28(write_data[28]), .DI29(write_data[29]),
     .DI30(write_data[30]), .DI31(write_data[31]), .DI32(write_data[32]), .DI33(write_data[33]), .DI34(write_data[34]), .DI35(write_data[35]),
-    .CLKR(read_clock), .CER(1'b1), .OCER(1'b1), .RST(read_clear), .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
+    .CLKR(read_clock), .CER(1'b1), .OCER(1'b1), .RST(1'b0), .CSR0(1'b0), .CSR1(1'b0), .CSR2(1'b0),
     .ADR0(1'b0), .ADR1(1'b0), .ADR2(1'b0), .ADR3(1'b0), .ADR4(1'b0),
     .ADR5(read_address[0]), .ADR6(read_address[1]), .ADR7(read_address[2]), .ADR8(read_address[3]), .ADR9(read_address[4]),
     .ADR10(read_address[5]), .ADR11(read_address[6]), .ADR12(read_address[7]), .ADR13(read_address[8]),
