@@ -99,7 +99,7 @@ DISCARD     the claim was refused. The buffer is emptied and the rest of the fra
 COMMIT      the frame has ended, the last word has left the SRAM controller and the commit is raised
 =========== ==============================================================================================
 
-Words arrive at most one in 4 cycles, and the port's write link takes a word whenever it holds a credit, so the buffer holds no more than the few words that arrive while the claim is pending. The commit waits until the SRAM controller has queued the last word. A word still queued there counts as written, because reads look it up and later writes leave after it (SRAM controller chapter, Requests that meet). A word inside the write link is not looked up, so the receiver counts the words it has handed to the link until ``write_queued`` reports each of them (SRAM links below). When the controller takes the last word at once, the commit is raised 13 cycles after the last payload byte. The next header of the same port completes at least 30 cycles after a frame end, which is more than the commit needs. A header that nevertheless finds its writer busy is dropped and counted.
+Words arrive at most one in 4 cycles, and the port's write link takes a word whenever it holds a credit, so the buffer holds no more than the few words that arrive while the claim is pending. The commit waits until the SRAM controller has queued the last word. A word still queued there counts as written, because reads look it up and later writes leave after it (SRAM controller chapter, Requests that meet). A word inside the write link is not looked up, so the receiver counts the words it has handed to the link until ``write_queued`` reports each of them (SRAM links below). When the controller takes the last word at once, the commit is raised 14 cycles after the last payload byte (13 measured in simulation before the output register of the links added one). The next header of the same port completes at least 30 cycles after a frame end, which is more than the commit needs. A header that nevertheless finds its writer busy is dropped and counted.
 
 Acceptance
 ----------
@@ -180,13 +180,13 @@ The receivers and the reader reach the SRAM controller through region links (Int
 ==================================================== ======
 Path                                                 Cycles
 ==================================================== ======
-read offered by the reader to ``read_valid``         4
+read offered by the reader to ``read_valid``         5
 ``read_data_valid`` to the reader                    2
-write handed to the link to ``write_valid[p]``       4
+write handed to the link to ``write_valid[p]``       5
 write taken by the controller to ``write_queued[p]`` 3
 ==================================================== ======
 
-``write_queued[p]`` is a registered copy of the controller's take (``write_valid[p]`` and ``write_ready[p]``), delayed by one stage per link stage, and lets the receiver commit only after the controller has queued every word of the frame. The links add 6 cycles to the first read of a slot and none to the read rate, so the decision lead and the FIFO deadlines of the SRAM controller chapter keep their margins.
+``write_queued[p]`` is a registered copy of the controller's take (``write_valid[p]`` and ``write_ready[p]``), delayed by one stage per link stage, and lets the receiver commit only after the controller has queued every word of the frame. The links add 7 cycles to the first read of a slot and none to the read rate, so the decision lead and the FIFO deadlines of the SRAM controller chapter keep their margins.
 
 Look-ahead table
 ----------------

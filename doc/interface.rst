@@ -247,7 +247,7 @@ Parameter      Default         Meaning
 ============== =============== ==================================================================
 ``WIDTH``      1               bits per word
 ``STAGES``     1               register stages each way, at least 1
-``DEPTH``      2 x STAGES + 4  receive FIFO entries and credits, at least 2 x STAGES + 2
+``DEPTH``      2 x STAGES + 4  receive FIFO entries and credits, one word a cycle from 2 x STAGES + 2
 ============== =============== ==================================================================
 
 ====================== ==== ==================================================================
@@ -263,7 +263,7 @@ Port                   Dir  Meaning
 ``destination_data``   out  the oldest word in the FIFO, zero while ``destination_valid`` is low
 ====================== ==== ==================================================================
 
-A word is taken in a cycle in which ``source_valid`` and ``source_ready`` are both high. Words leave the destination in the order they were taken, and none is lost, duplicated or changed. The destination handshake is an ordinary valid/ready handshake, so ``destination_valid`` stays high and ``destination_data`` unchanged until the word is taken. A word taken in cycle t raises ``destination_valid`` in cycle t + STAGES + 1 at the earliest. No input reaches ``source_ready`` or ``destination_valid`` without a register, and no path runs from the source ports to the destination ports or back.
+A word is taken in a cycle in which ``source_valid`` and ``source_ready`` are both high. Words leave the destination in the order they were taken, and none is lost, duplicated or changed. The destination handshake is an ordinary valid/ready handshake, so ``destination_valid`` stays high and ``destination_data`` unchanged until the word is taken. A word taken in cycle t raises ``destination_valid`` in cycle t + STAGES + 2 at the earliest, from an output register, so the logic behind the link starts from a flip-flop. No input reaches ``source_ready`` or ``destination_valid`` without a register, and no path runs from the source ports to the destination ports or back.
 
 A credit spent in cycle t is back in cycle t + 2 x STAGES + 2 when the destination takes the word at once, so a link of at least that ``DEPTH`` sustains one word per cycle with ``destination_ready`` held high. The default leaves two entries of slack. ``source_ready`` rises in the second cycle after ``reset`` ends, counted as the SRAM controller chapter counts, so a source that holds ``source_valid`` through the release makes its first transfer in that cycle. A reset empties the link and returns every credit, and the words inside are lost, so both ends must share the reset.
 

@@ -12,7 +12,7 @@ SHELL = {
     "timer": [(57, 24, 74, 43)],
     "left": [(2, 2, 7, 21), (2, 23, 7, 43)],
     "right": [(121, 44, 124, 93)],
-    "bottom": [(8, 82, 120, 93), (2, 49, 7, 93)],
+    "bottom": [(8, 82, 64, 93), (2, 49, 7, 93)],
 }
 
 # the chains take what the shell leaves, on both sides of the slot band

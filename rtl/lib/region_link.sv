@@ -1,7 +1,7 @@
 module region_link #(
   parameter int WIDTH = 1,
   parameter int STAGES = 1,          // register stages on the way there (>= 1), the credit return has the same count
-  parameter int DEPTH = 2*STAGES + 4 // receive FIFO entries; from the credit round trip up, one transfer a cycle is sustained
+  parameter int DEPTH = 2*STAGES + 4 // receive FIFO entries besides the output register; from the credit round trip up, one transfer a cycle is sustained
 ) (
   input  logic             clock,
   input  logic             reset,            // asynchronous assert, released synchronously by the caller
@@ -14,7 +14,7 @@ module region_link #(
 );
 
   // placement by name: credits, source_ready, forward[0] and credit[STAGES-1] go beside the source;
-  // memory, the pointers, count, destination_valid, forward[STAGES-1] and credit[0] beside the
+  // memory, the pointers, count, the output register, forward[STAGES-1] and credit[0] beside the
   // destination; the stages between spread along the way. With one stage forward[0] and credit[0] sit at
   // opposite ends with logic on the hop, so a link between regions needs at least two.
 
@@ -32,6 +32,7 @@ module region_link #(
 
   logic take;
   logic pop;
+  logic load;
 
   assign take = source_valid && source_ready;
   assign pop = destination_valid && destination_ready;
@@ -65,7 +66,7 @@ module region_link #(
     if (k == 0) begin : first
       always_ff @(posedge clock or posedge reset)
         if (reset) returned <= 1'b0;
-        else returned <= pop;
+        else returned <= load;
     end else begin : later
       always_ff @(posedge clock or posedge reset)
         if (reset) returned <= 1'b0;
@@ -88,16 +89,16 @@ module region_link #(
       source_ready <= credits_next != '0;
     end
 
-  // destination side
+  // destination side: the word on offer sits in an output register, so the logic behind the link starts
+  // from a flip-flop. A credit returns when its word moves into that register.
   logic [WIDTH-1:0] memory [DEPTH];
   pointer_t write_pointer;
   pointer_t read_pointer;
   count_t count;
-  count_t count_next;
   logic arrive;
 
   assign arrive = forward[STAGES-1].valid;
-  assign count_next = count + count_t'(arrive) - count_t'(pop);
+  assign load = count != '0 && (!destination_valid || destination_ready);
 
   function automatic pointer_t advance(input pointer_t pointer);
     return pointer == pointer_t'(DEPTH - 1) ? '0 : pointer + 1'b1;
@@ -109,17 +110,17 @@ module region_link #(
       read_pointer <= '0;
       count <= '0;
       destination_valid <= 1'b0;
+      destination_data <= '0;
     end else begin
       if (arrive) write_pointer <= advance(write_pointer);
-      if (pop) read_pointer <= advance(read_pointer);
-      count <= count_next;
-      destination_valid <= count_next != '0;
+      if (load) read_pointer <= advance(read_pointer);
+      count <= count + count_t'(arrive) - count_t'(load);
+      if (load) destination_data <= memory[read_pointer];
+      if (load) destination_valid <= 1'b1;
+      else if (pop) destination_valid <= 1'b0;
     end
 
   always_ff @(posedge clock)
     if (arrive) memory[write_pointer] <= forward[STAGES-1].data;
-
-  // the memory has no reset, so its word is masked while nothing is offered
-  assign destination_data = destination_valid ? memory[read_pointer] : '0;
 
 endmodule

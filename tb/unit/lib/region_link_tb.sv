@@ -7,7 +7,7 @@ module region_link_tb;
 
   localparam int WIDTH = 24;
   localparam int PERIOD = 8000;
-  localparam int LATENCY = STAGES + 1;
+  localparam int LATENCY = STAGES + 2;
 
   // the full rate is owed only from the default depth up, and after a start-up of a few cycles
   localparam bit FULL_RATE = DEPTH >= 2 * STAGES + 4;
