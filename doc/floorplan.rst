@@ -23,7 +23,7 @@ timer   (57,24)-(74,43)                                        slot timer, the c
 left    (2,2)-(7,21), (2,23)-(7,43)                            ADC gearing and training, beside bank 7
 right   (121,44)-(124,93)                                      DAC crossing and gearing, dac reset synchronizer,
                                                                beside bank 3
-bottom  (8,82)-(120,93), (2,49)-(7,93)                         frame receivers, ring, reader and its prefetch
+bottom  (8,82)-(64,93), (2,49)-(7,93)                          frame receivers, ring, reader and its prefetch
                                                                registers, look-ahead table, SRAM controller,
                                                                downlink configuration copy and slot event
 dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(98,43)       RX and TX chains, prefetch FIFOs and their registers
