@@ -66,6 +66,7 @@ module control_registers
   logic [15:0] address;
   logic [31:0] write_data;
   logic [31:0] read_data;
+  logic [31:0] read_selected;
 
   spi_target spi (
     .clock(clock), .reset(reset),
@@ -163,44 +164,49 @@ module control_registers
                    &lanes_trained[ANTENNAS-1:0], conv_clock_present};
 
   always_comb begin
-    read_data = '0;
+    read_selected = '0;
     case (address)
-      16'h0000: read_data = 32'h5152_0001;
-      16'h0004: read_data = 32'(ANTENNAS);
-      16'h0008: read_data = {29'b0, control};
-      16'h000C: read_data = {11'b0, start_register};
-      16'h0010: read_data = status;
-      16'h0014: read_data = {17'b0, current_slot};
-      16'h0020: read_data = {16'b0, local_mac[47:32]};
-      16'h0024: read_data = local_mac[31:0];
-      16'h0028: read_data = {16'b0, server_mac[47:32]};
-      16'h002C: read_data = server_mac[31:0];
-      16'h0030: read_data = {16'b0, decision_lead};
-      16'h0034: read_data = {16'b0, uplink_guard};
-      16'h0040: read_data = {24'b0, default_slot};
-      16'h0044: read_data = default_frequency;
-      16'h0048: read_data = {16'b0, default_phase};
-      16'h0100: read_data = zero_slots;
-      16'h0104: read_data = frame_drops;
-      16'h0108: read_data = {16'b0, control_drops};
-      16'h010C: read_data = {16'b0, uplink_drops};
-      16'h0110: read_data = {16'b0, default_slots};
-      16'h0114: read_data = {16'b0, parity_errors};
-      16'h0118: read_data = {16'b0, fcs_errors[15:0]};
-      16'h011C: read_data = {16'b0, fcs_errors[31:16]};
-      16'h0120: read_data = {16'b0, foreign_frames};
-      16'h0124: read_data = pps_count;
-      16'h0128: read_data = {16'b0, incomplete_slots};
-      16'h0200: read_data = mdio_command;
-      16'h0204: read_data = {mdio_busy, 15'b0, mdio_read_data};
+      16'h0000: read_selected = 32'h5152_0001;
+      16'h0004: read_selected = 32'(ANTENNAS);
+      16'h0008: read_selected = {29'b0, control};
+      16'h000C: read_selected = {11'b0, start_register};
+      16'h0010: read_selected = status;
+      16'h0014: read_selected = {17'b0, current_slot};
+      16'h0020: read_selected = {16'b0, local_mac[47:32]};
+      16'h0024: read_selected = local_mac[31:0];
+      16'h0028: read_selected = {16'b0, server_mac[47:32]};
+      16'h002C: read_selected = server_mac[31:0];
+      16'h0030: read_selected = {16'b0, decision_lead};
+      16'h0034: read_selected = {16'b0, uplink_guard};
+      16'h0040: read_selected = {24'b0, default_slot};
+      16'h0044: read_selected = default_frequency;
+      16'h0048: read_selected = {16'b0, default_phase};
+      16'h0100: read_selected = zero_slots;
+      16'h0104: read_selected = frame_drops;
+      16'h0108: read_selected = {16'b0, control_drops};
+      16'h010C: read_selected = {16'b0, uplink_drops};
+      16'h0110: read_selected = {16'b0, default_slots};
+      16'h0114: read_selected = {16'b0, parity_errors};
+      16'h0118: read_selected = {16'b0, fcs_errors[15:0]};
+      16'h011C: read_selected = {16'b0, fcs_errors[31:16]};
+      16'h0120: read_selected = {16'b0, foreign_frames};
+      16'h0124: read_selected = pps_count;
+      16'h0128: read_selected = {16'b0, incomplete_slots};
+      16'h0200: read_selected = mdio_command;
+      16'h0204: read_selected = {mdio_busy, 15'b0, mdio_read_data};
       default: ;
     endcase
     for (int a = 0; a < ANTENNAS; a++) begin
-      if (address == 16'(16'h0080 + 4 * a)) read_data = {23'b0, rx_delay[9*a+:9]};
-      if (address == 16'(16'h0090 + 4 * a)) read_data = {23'b0, tx_advance[9*a+:9]};
+      if (address == 16'(16'h0080 + 4 * a)) read_selected = {23'b0, rx_delay[9*a+:9]};
+      if (address == 16'(16'h0090 + 4 * a)) read_selected = {23'b0, tx_advance[9*a+:9]};
     end
     for (int c = 0; c < 4; c++)
-      if (address == 16'(16'h00C0 + 4 * c) && c < ANTENNAS) read_data = {13'b0, lane_status[19*c+:19]};
+      if (address == 16'(16'h00C0 + 4 * c) && c < ANTENNAS) read_selected = {13'b0, lane_status[19*c+:19]};
   end
+
+  // the word is shifted out 5 SPI bits after the address is complete, at least 50 ctl cycles, so the mux
+  // is registered
+  always_ff @(posedge clock)
+    read_data <= read_selected;
 
 endmodule
