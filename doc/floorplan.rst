@@ -23,19 +23,19 @@ timer   (57,24)-(74,43)                                        slot timer, the c
 left    (2,2)-(7,21), (2,23)-(7,43)                            ADC gearing and training, beside bank 7
 right   (121,44)-(124,93)                                      DAC crossing and gearing, dac reset synchronizer,
                                                                beside bank 3
-bottom  (8,82)-(64,93), (2,49)-(7,93)                          frame receivers, ring, reader and its prefetch
+bottom  (8,82)-(120,93), (2,49)-(7,93)                         frame receivers, ring, reader and its prefetch
                                                                registers, look-ahead table, SRAM controller,
                                                                downlink configuration copy and slot event
 dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(98,43)       RX and TX chains, prefetch FIFOs and their registers
 ======= ====================================================== =====================================================
 
-The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. Each row has a read chain of its own through groups of 4 banks. A read request passes the groups of a row one per cycle, and each group ORs the words of its banks into the chain, so only a request, one word and a reset copy run between neighbouring groups. The request reaches row 46 from a register in the top band, and the last word of row 46 comes back to a register there, beside the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. Inside the bottom band the frame receivers and the reader reach the SRAM controller through region links of three stages (Interface chapter, Region link), so none of their handshakes closes in one cycle. The bottom band ends at column 64, beside the SRAM controller in the left strip. Spread over all 113 columns, the downlink engine's own paths were 85 to 91% routing in the release run at 9184159, and the units it talks to across the die (the MAC streams, the TX chains' prefetch FIFOs and the SRAM pins of bank 4) are reached through registered stages. The TX chains sit on the right of the DSP region towards the DAC strip.
+The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. Each row has a read chain of its own through groups of 4 banks. A read request passes the groups of a row one per cycle, and each group ORs the words of its banks into the chain, so only a request, one word and a reset copy run between neighbouring groups. The request reaches row 46 from a register in the top band, and the last word of row 46 comes back to a register there, beside the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. Inside the bottom band the frame receivers and the reader reach the SRAM controller through region links of three stages (Interface chapter, Region link), so none of their handshakes closes in one cycle. The TX chains sit on the right of the DSP region towards the DAC strip.
 
 The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Every group lies in one row, because the groups are counted along row 22 and then along row 46.
 
 The register file runs on the 50 MHz ctl clock and reaches every other unit through synchronized crossings, so its region sits at the right edge beside bank 2, which carries the SPI, 1PPS, reset and oscillator pins, at under 50% of its flip-flop sites, away from the traffic between the chains and the shell. The timer drives per-chain copies of its boundaries and settings in every chain, so it sits in the middle of the DSP region above the slot band. Counting each of its connections by the distance between region centres, this position comes to about 97,000 tile-connections in A, against 114,000 in the middle of the bottom band and 135,000 to 161,000 at the edges.
 
-Inside the DSP region each chain side gets a stripe of whole columns, the RX sides from the left and the TX sides after them. A stripe spans both parts of the DSP region, above and below the slot band, and only its lower part holds EBRs (row 70). Seven tenths of the cut follow the logic tiles, shared 4:3 between an RX and a TX side because an RX side holds more flip-flops, and three tenths follow the multipliers, shared evenly, because the columns near the middle of the die have none. An even split of the multipliers alone left one TX stripe of A at 76% of its flip-flop sites, where a prefetch register on the sys clock found no tile to legalise into (``runs/floorplan-2.md``). The stripes depend on the variant and are not part of the shell. ``CHAIN_STRIPES=0`` constrains the chains to the DSP region as a whole.
+Inside the DSP region each chain side gets a stripe of whole columns, the RX sides from the left and the TX sides after them. A stripe spans both parts of the DSP region, above and below the slot band, and only its lower part holds EBRs (row 70). Seven tenths of the cut follow the logic tiles, shared 4:3 between an RX and a TX side because an RX side holds more flip-flops, and three tenths follow the multipliers, shared evenly, because the columns near the middle of the die have none. An even split of the multipliers alone left one TX stripe of A at 76% of its flip-flop sites, where a prefetch register on the sys clock found no tile to legalise into (``runs/floorplan-2.md``). The stripes depend on the variant and are not part of the shell. ``CHAIN_STRIPES=0`` constrains the chains to the DSP region as a whole. The prefetch FIFO of each TX chain, the TX gate that reads it, its registered boundary and its reset copies keep to rows 59 to 81 of their TX stripe (``chain<a>_fifo``), around EBR row 70 where the FIFO's block RAM sits and next to the bottom band that fills it. Spread over the whole stripe, the FIFO-to-gate paths of A reached 10.7 ns at 85% routing in the release run at 9184159.
 
 ========= ================================================ ================================================
 Variant   RX stripes (columns)                             TX stripes (columns)

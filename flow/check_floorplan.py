@@ -92,7 +92,8 @@ def read_netlist(path):
 
 def demand(cells, regions, units):
     antennas = len({name[:name.index("]")] for name in cells if name.startswith("chain[")})
-    stripes = plan.chain_stripes(antennas) if antennas and units is plan.UNITS else {}
+    stripes = ({name: rectangles for name, rectangles in plan.regions(antennas).items() if name not in plan.REGIONS}
+               if antennas and units is plan.UNITS else {})
     assigned = plan.assign(cells, antennas, units, stripes)
     needs = collections.defaultdict(collections.Counter)
     rules = collections.Counter()

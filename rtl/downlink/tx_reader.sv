@@ -183,11 +183,10 @@ module tx_reader #(
         prefetch_data[14:0] <= active_slot;
         return_antenna <= '0;
       end else if (read_data_valid) begin
+        // the word is taken even when it is dropped, so that the drop decision only reaches the write
         return_antenna <= return_antenna == ANTENNA_BITS'(ANTENNAS - 1) ? '0 : return_antenna + 1'b1;
-        if (!dropped) begin
-          prefetch_write <= ANTENNAS'(1) << return_antenna;
-          prefetch_data <= {1'b0, read_parity_error, 2'b00, read_data};
-        end
+        prefetch_data <= {1'b0, read_parity_error, 2'b00, read_data};
+        if (!dropped) prefetch_write <= ANTENNAS'(1) << return_antenna;
       end
     end
 

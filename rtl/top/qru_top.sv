@@ -368,6 +368,12 @@ module qru_top
     reset_sync tx_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(tx_reset));
     reset_sync fifo_write_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(fifo_write_reset));
 
+    // the fifo's read side and the tx gate sit in rows of their own beside the fifo's block RAM, so they
+    // take a conv reset copy there, released in the same cycle as the chain's own
+    logic fifo_read_reset;
+
+    reset_sync fifo_read_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(fifo_read_reset));
+
     // boundary and its settings registered beside the chain; the timer sends them one cycle ahead from
     // registers of its own, and nothing lies between those and these copies
     logic rx_boundary_local, rx_enable_local, tx_boundary_local, tx_enable_local, tx_link_up_local;
@@ -400,8 +406,8 @@ module qru_top
       else rx_boundary_local <= rx_boundary[a];
 
     (* keep *)
-    always_ff @(posedge conv_clock or posedge tx_reset)
-      if (tx_reset) tx_boundary_local <= 1'b0;
+    always_ff @(posedge conv_clock or posedge fifo_read_reset)
+      if (fifo_read_reset) tx_boundary_local <= 1'b0;
       else tx_boundary_local <= tx_boundary[a];
 
     (* keep *)
@@ -466,7 +472,7 @@ module qru_top
       .write_clock(sys_clock), .write_reset(fifo_write_reset),
       .write_enable(prefetch_input.write), .write_data(prefetch_input.data),
       .write_full(fifo_full), .write_count(fifo_count),
-      .read_clock(conv_clock), .read_reset(tx_reset),
+      .read_clock(conv_clock), .read_reset(fifo_read_reset),
       .read_enable(fifo_read), .read_data(fifo_data), .read_empty(fifo_empty)
     );
 
