@@ -139,14 +139,14 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - The slot buffer takes a read in the first sys cycle after ``uplink_sys_reset`` is released, but group 0 of EBR row 46 leaves its reset only at the edge that would latch that read, so the request is lost in that row while its tag goes on. In variant A at 3,072 cycles a read of antenna 2, sample 7, in that cycle returned ``data_valid`` 8 cycles later with the word 0 and no parity error, and reads in the second and third cycles returned their words. The Uplink reset copies section says that such a read reaches group k of row 46 in cycle k + 3, but it gets there in cycle k + 2. The framers cannot raise ``read_valid`` before the third cycle, so no frame is affected today.
      - low
      - Give the row that the request reaches first the copy that is released first. Group 0 of row 46 takes its hold from ``uplink_sys_reset`` and group 0 of row 22 from ``read_reset[1]``, so every group leaves reset a cycle before the first read reaches it, in both rows. The allowed reset entry of the region check then names ``uplink_sys_reset`` for row 46. Correct the cycle counts of the Uplink reset copies section to match. With the two resets swapped, the same reads returned their words in variant A at both slot lengths.
-     - uplink unit bench, first reads after a sys reset in both rows
-     - fixed; the bench case is being added
+     - uplink unit bench, case ``first_read``: reads in each of the first three sys cycles after four resets, in both rows, both variants and both slot lengths (fails on 9184159 in all four runs)
+     - fixed
    * - C2
      - An aligned 1PPS edge reaches the window check in cycle S − 1 of every 2,000th slot when the edge detector fired in a strobe cycle at the start, and in cycle S − 2 when it did not, because the start takes two or three cycles after it. The window covers cycles S − 4 to S − 1, so there is no margin for a late edge in the first phase. With edges two slots apart at 3,072 cycles, an edge one conv cycle (8.1 ns) late cleared the aligned flag in the first phase and not in the second, and edges up to three cycles early passed in both. A 1PPS edge near a conv edge, or with a few ns of jitter, therefore clears the flag after about half of all starts. The timer at commit 58ad09f behaves the same, so the later start did not cause this.
      - low
      - Extend the window into the next slot, from cycle S − 4 of the 2,000th slot to cycle 1 of the following one, which gives at least two cycles each way in both phases, and derive the window in the specification from the start rule.
-     - top-level case with 1PPS edges up to three cycles early and two late in both phases
-     - fixed; the case is being added
+     - top-level case ``pps_jitter``: 1PPS edges up to three cycles early and late in both phases, with one just outside the window in each (fails on 9184159 with 136 errors in A and in B)
+     - fixed
    * - C3
      - The Region link section says that ``source_ready`` rises in the first cycle after ``reset`` ends. With the reset released by a synchronizer just after an edge, ``source_ready`` is low in that cycle and rises in the second (three stages, simulated). The SRAM controller chapter counts the same cycle as the first after reset and keeps its ready signals low in it, so a bench written from both chapters expects a take in a cycle where the link refuses it. No word is lost, because the port only refuses.
      - low

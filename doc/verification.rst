@@ -146,10 +146,10 @@ Running
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
 and every case (or those in ``CASES``) three at a time, and ends with a line ``N passed, N
 failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both variants
-and runs all seventeen cases on each in one pool with one summary, the cases with the longest
+and runs all eighteen cases on each in one pool with one summary, the cases with the longest
 time limit first. It is kept outside CI. ``make -C tb/top run-all`` is the CI run. It runs
-``normal`` on both variants and every other case on one of them, which keeps it within the time
-that twelve cases of A and six of B took before.
+``normal`` on both variants and every other case but ``pps_jitter`` on one of them, which keeps
+it within the time that twelve cases of A and six of B took before.
 
 ======= ============================================================================================
 Variant Cases run by ``run-all``
@@ -281,6 +281,14 @@ Case                 What it does and checks                                    
                      Edge phase, first tick within 4 us, PPS flag, the strobe phase
                      checks on every chain boundary and DAC sample, exact uplink and
                      DAC samples in both timelines.
+``pps_jitter``       Two timelines started on 1PPS as in ``pps_phase``, without         C2
+                     downlink data. Six later edges per timeline, one PPS period apart
+                     counted in conv cycles from the start edge, moved by -3, -2, -1,
+                     +1, +2 and +3 cycles in the first timeline and by -2, -1, +1, +2,
+                     +3 and -3 in the second, so the last edge of each just misses the
+                     window. STATUS PPS aligned after every edge, the PPS flag of every
+                     tick (clear from the first slot that begins after the missed
+                     edge), and the next PPS slot after every edge inside the window.
 ``late_fragment``    The last fragment of a slot ends after the latest decision time.
                      In the first slot its header arrives 1 us before the earliest
                      decision, so it is claimed and in flight at the decision. In the
@@ -309,6 +317,15 @@ together by stopping the ADC clock, and each rx domain alone by stopping that PH
 clock. The sys and ctl domains are reset only with all the others through ``reset_n``. No board
 input resets dac alone, so ``dac_reset`` forces the lock output of the DAC PLL low, which stands
 for a loss of lock inside that PLL.
+
+In ``pps_jitter`` an aligned edge is seen in cycle S − 1 of the slot before a PPS boundary in the
+first timeline and in cycle S − 2 in the second, because the start edge came between strobes in
+the first and in a strobe cycle in the second. The window of the specification, from cycle S − 4
+to cycle 1 of the next slot, therefore takes offsets of -3 to +2 in the first timeline and -2 to
++3 in the second. The next PPS slot has no register of its own. The case reads it at the
+``next_pps_slot`` output of the timer, which the ctl domain takes as the slot of a restart, and it
+must be the boundary one PPS period after the edge's own (slot + 16) for every edge inside the
+window, early or late.
 
 Status
 ------
@@ -340,7 +357,12 @@ Case                 Simulated   A       B       CI      Notes
 ``receive_resets``   724 us      73 s    67 s    B
 ``conv_reset``       1,248 us    116 s   116 s   B
 ``dac_reset``        724 us      73 s    68 s    B
+``pps_jitter``       5,547 us    404 s   429 s   none    run alone, see below
 ==================== =========== ======= ======= ======= ====================================
+
+``pps_jitter`` was added after that run and was run alone on each variant, with a load average of
+16 to 19. It is kept out of ``run-all``, because it takes longer than any two other cases
+together.
 
 The CI set was timed against the one it replaced, twelve cases of A and six of B. Each whole
 ``run-all`` (both builds, the checker test and the cases) was run twice on the same tree.
@@ -378,7 +400,15 @@ DAC reader not restarted by a dac reset          ``dac_reset``      DAC crossing
                                                                     reset, no restart counted. The checker
                                                                     passes, because the slot of the outage is
                                                                     not compared.
+1PPS window of the last four cycles of the slot  ``pps_jitter``     edges seen in cycle 0 or 1 (+1 and +2 in the
+only                                                                first timeline, +2 in the second) cleared
+                                                                    STATUS PPS aligned and the tick flag, and
+                                                                    gave a next PPS slot one too high (6081,
+                                                                    expected 6080)
 ================================================ ================== ============================================
+
+The ``pps_jitter`` row was run on the RTL of commit 9184159, whose timer had that window, with
+the testbench described here.
 
 The ``conv_reset`` fault stops every case at bring-up, so it does not single out the write at the
 end of the reset. A fault that only loses a copy near the end of the reset is repaired by the next
@@ -650,8 +680,9 @@ against the strobe of the DAC crossing          only where it changes a word or 
 rx reset given to the PHY models                none. A PHY model cannot start a frame in the first receive cycle
                                                 after an rx reset.
 1PPS edge placed against the strobe             none
-cases ``pps_phase``, ``receive_resets``,        none
-``conv_reset`` and ``dac_reset``
+cases ``pps_phase``, ``pps_jitter``,            none
+``receive_resets``, ``conv_reset`` and
+``dac_reset``
 =============================================== ===================================================================
 
 Every other check of the testbench and the checker runs on the netlist. So that a case cannot pass on a run that compared little or nothing, the script also reads what each case judged at the pins and fails the case where a figure falls short. Each row below adds one count to the closing line.

@@ -885,6 +885,105 @@
     end_run();
   endtask
 
+  // later 1PPS edges moved off their nominal place, counted in conv cycles from the edge that started the
+  // timeline. An aligned edge is seen in cycle S - 1 of the slot before a PPS boundary after a start on an
+  // edge between strobes (phase 0) and in cycle S - 2 after one in a strobe cycle (phase 1). The flag must
+  // hold for an edge seen from cycle S - 4 to cycle 1 of the next slot, and the last edge of each timeline
+  // falls just outside that window.
+  localparam int PPS_CYCLES = SLOTS_PER_PPS * SLOT_CYCLES;
+  localparam int PPS_HIGH_CYCLES = 2458;  // 20 us
+  localparam int JITTER_EDGES = 6;
+
+  int jitter_offset[2][JITTER_EDGES] = '{'{-3, -2, -1, 1, 2, 3}, '{-2, -1, 1, 2, 3, -3}};
+  int jitter_start_slot;
+  event jitter_edge;
+
+  function automatic int seen_cycle(input int phase, input int offset);
+    return (phase == 0 ? -1 : -2) + offset;
+  endfunction
+
+  function automatic bit in_window(input int phase, input int offset);
+    return seen_cycle(phase, offset) >= -4 && seen_cycle(phase, offset) <= 1;
+  endfunction
+
+  function automatic int jitter_boundary(input int edge_number);
+    return slot_after(jitter_start_slot, (edge_number + 1) * SLOTS_PER_PPS);
+  endfunction
+
+  task automatic drive_jitter_edges(input int phase);
+    int position = 0;
+
+    // start edge, once the enable has reached the timer
+    wait (dut.timer.enable_held);
+    #(10.0 * MICROSECOND);
+    place_pps_edge();
+    raise_pps();
+
+    for (int k = 0; k < JITTER_EDGES; k++) begin
+      int target = (k + 1) * PPS_CYCLES + jitter_offset[phase][k];
+      repeat (PPS_HIGH_CYCLES) @(posedge conv_clock_seen);
+      pps = 0;
+      repeat (target - position - PPS_HIGH_CYCLES) @(posedge conv_clock_seen);
+      #(CONV_HALF_PERIOD);
+      if (!in_window(phase, jitter_offset[phase][k]))
+        aligned_lost_slot = seen_cycle(phase, jitter_offset[phase][k]) < 0 ? jitter_boundary(k)
+                            : slot_after(jitter_boundary(k), 1);
+      raise_pps();
+      position = target;
+      -> jitter_edge;
+    end
+    repeat (PPS_HIGH_CYCLES) @(posedge conv_clock_seen);
+    pps = 0;
+  endtask
+
+  task automatic case_pps_jitter();
+    logic [31:0] status;
+    bring_up("mixed");
+    wait_ready();
+    pps_by_case = 1;
+    for (int phase = 0; phase < 2; phase++) begin
+      pps_phase = phase;
+      jitter_start_slot = slot_of(300 + 100 * phase, 0);
+      fork
+        drive_jitter_edges(phase);
+      join_none
+      start_timer(300 + 100 * phase, 0, 1);
+      check(pps_edge_strobe.size() != 0 && pps_edge_strobe[$] == phase,
+            $sformatf("PPS edge that started timeline %0d came with strobe %0d, expected %0d", phase,
+                      pps_edge_strobe.size() != 0 ? pps_edge_strobe[$] : -1, phase));
+
+      for (int k = 0; k < JITTER_EDGES; k++) begin
+        int offset = jitter_offset[phase][k];
+        bit aligned_expected = in_window(phase, offset);
+        @(jitter_edge);
+        #(2.0 * MICROSECOND);
+        if (aligned_expected)
+          check(dut.timer.next_pps_slot == SLOT_BITS'(jitter_boundary(k + 1)),
+                $sformatf("edge at offset %0d in phase %0d: next PPS slot %0d, expected %0d", offset, phase,
+                          dut.timer.next_pps_slot, jitter_boundary(k + 1)));
+        register_read(REG_STATUS, status);
+        check(status[STATUS_PPS_ALIGNED] == aligned_expected,
+              $sformatf("edge at offset %0d in phase %0d, seen %0d cycles from the boundary: STATUS PPS aligned %b",
+                        offset, phase, seen_cycle(phase, offset), status[STATUS_PPS_ALIGNED]));
+        note($sformatf("edge at offset %0d in phase %0d, seen %0d cycles from the boundary: STATUS 0x%h, next PPS slot %0d",
+                       offset, phase, seen_cycle(phase, offset), status, dut.timer.next_pps_slot));
+      end
+
+      // the ticks up to the cleared flag and after it
+      wait_slots(3);
+      check(plans.exists(aligned_lost_slot) && plans[aligned_lost_slot].seen
+            && !plans[aligned_lost_slot].flags[TICK_FLAG_PPS_ALIGNED]
+            && plans[slot_after(aligned_lost_slot, -1)].flags[TICK_FLAG_PPS_ALIGNED],
+            $sformatf("timeline %0d: PPS aligned flag not cleared from the tick of slot %0d", phase,
+                      aligned_lost_slot));
+      if (phase == 0) begin
+        #(SLOT_TIME / 2.0);
+        stop_timer();
+      end
+    end
+    end_run();
+  endtask
+
 `endif
 
   // the last fragment of a slot ends after the latest decision time. In the first slot its header comes
@@ -1136,6 +1235,7 @@
 
 `ifndef NETLIST_ANTENNAS
   `CASE_PROCESS(pps_phase)
+  `CASE_PROCESS(pps_jitter)
   `CASE_PROCESS(receive_resets)
   `CASE_PROCESS(conv_reset)
   `CASE_PROCESS(dac_reset)

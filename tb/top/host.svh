@@ -76,6 +76,8 @@
   longint last_counter[5];
   logic [31:0] last_tick_counter[5];
   bit ticks_allowed = 1;
+  // first slot whose ticks show the timer no longer aligned to 1PPS, or -1
+  int aligned_lost_slot = -1;
 
   // drops the host caused on purpose
   int frame_drops_low = 0, frame_drops_high = 0;
@@ -304,6 +306,7 @@
     sequence_expected = '{-1, -1};
     first_serve = 1;
     current_slot = -1;
+    aligned_lost_slot = -1;
   endtask
 
   // receive side
@@ -449,6 +452,10 @@
     end
   endtask
 
+  function automatic bit aligned_lost(input int m);
+    return aligned_lost_slot >= 0 && slot_gap(aligned_lost_slot, m) < SLOT_COUNT / 2;
+  endfunction
+
   task automatic process_tick(input received_frame frame);
     int port = frame.port;
     int sfn = get16(frame.data, 18);
@@ -482,7 +489,7 @@
     tick_count[port]++;
 
     // flags
-    check(flags[TICK_FLAG_PPS_ALIGNED] == start_on_pps,
+    check(flags[TICK_FLAG_PPS_ALIGNED] == (start_on_pps && !aligned_lost(m)),
           $sformatf("port %0d: tick %0d PPS aligned flag %b", port, m, flags[TICK_FLAG_PPS_ALIGNED]));
     check(flags[TICK_FLAG_FREE_RUN] == !start_on_pps,
           $sformatf("port %0d: tick %0d free-running flag %b", port, m, flags[TICK_FLAG_FREE_RUN]));

@@ -280,17 +280,24 @@ module qru_top_tb;
     #(rise + CONV_HALF_PERIOD - $realtime);
   endtask
 
+  task automatic raise_pps();
+    pps = 1;
+    pps_edges++;
+    pps_edge_time.push_back($realtime);
+    pps_edge_strobe.push_back(pps_phase >= 0 ? int'(strobe_seen) : -1);
+  endtask
+
+  // a case that places its own edges keeps this source off
+  bit pps_by_case = 0;
+
   initial begin
     realtime next_edge;
-    wait (pps_enable);
+    wait (pps_enable && !pps_by_case);
     next_edge = pps_first_edge;
     forever begin
       #(next_edge - $realtime);
       if (pps_phase >= 0) place_pps_edge();
-      pps = 1;
-      pps_edges++;
-      pps_edge_time.push_back($realtime);
-      pps_edge_strobe.push_back(pps_phase >= 0 ? int'(strobe_seen) : -1);
+      raise_pps();
       #(20.0 * MICROSECOND);
       pps = 0;
       next_edge = next_edge + pps_period();

@@ -17,6 +17,7 @@ SIMULATED_LIMIT = {
     "conv_reset": 2500,
     "config_retention": 2000,
     "pps_phase": 2000,
+    "pps_jitter": 6000,
     "resets": 3000,
     "link_loss": 2500,
 }

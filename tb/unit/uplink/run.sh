@@ -18,7 +18,8 @@ sources="$model $rtl/qru_pkg.sv $rtl/uplink/uplink_pkg.sv $rtl/lib/sync_bit.sv $
   $rtl/lib/handshake_sync.sv $rtl/uplink/slot_buffer_bank.sv $rtl/uplink/slot_buffer.sv
   $rtl/uplink/uplink_scheduler.sv $rtl/uplink/uplink_framer.sv $rtl/uplink/uplink_stream_pipe.sv
   $rtl/uplink/uplink_stream_fifo.sv $rtl/uplink/uplink_engine.sv"
-short_cases="basic directions stall stall1 link guard late parity short incomplete wrap timeline conv_reset sys_reset"
+short_cases="basic directions stall stall1 link guard late parity short incomplete wrap timeline conv_reset sys_reset
+  first_read"
 
 passed=0
 failed=0
@@ -48,8 +49,8 @@ run_config() {
 
 run_config a_short "$short_cases" -GANTENNAS=4 -GSLOT_CYCLES=3072
 run_config b_short "$short_cases" -GANTENNAS=2 -GSLOT_CYCLES=3072
-run_config a_full "long basic" -GANTENNAS=4 -GSLOT_CYCLES=61440
-run_config b_full "long basic" -GANTENNAS=2 -GSLOT_CYCLES=61440
+run_config a_full "long basic first_read" -GANTENNAS=4 -GSLOT_CYCLES=61440
+run_config b_full "long basic first_read" -GANTENNAS=2 -GSLOT_CYCLES=61440
 
 # four-state run: no unknown output after reset
 for antennas in 4 2; do

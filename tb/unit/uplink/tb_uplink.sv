@@ -190,6 +190,13 @@ module tb_uplink #(
     end
   end
 
+  // read port of the slot buffer, taken over by the first_read case
+  localparam int ANTENNA_BITS = uplink_pkg::antenna_bits(N);
+  localparam int ADDRESS_BITS = uplink_pkg::address_bits(N, SLOT_CYCLES);
+  logic                    forced_valid = 1'b0;
+  logic [ANTENNA_BITS-1:0] forced_antenna = '0;
+  logic [ADDRESS_BITS-1:0] forced_address = '0;
+
   // slot events in sys
   longint sys_time = 0;
   logic [2:0] boundary_sync = '0;
@@ -690,6 +697,79 @@ module tb_uplink #(
           got = received.exists(slot_add(first_slot, i)) ? received[slot_add(first_slot, i)] : 0;
           expect_equal($sformatf("fragments of slot %0d", slot_add(first_slot, i)), got, 8);
         end
+      end
+
+      "first_read": begin
+        // sys reset in mid-traffic, then reads of row 46 and row 22 in the first three cycles after each
+        // release, issued on the buffer's read port past the streams. Slot m lies in half m mod 2, and
+        // conv goes on writing the other half while sys is in reset.
+        int upper_antennas = N / 2;
+        int pattern [4][3] = '{'{1, 1, 1}, '{0, 0, 0}, '{1, 0, 1}, '{0, 1, 0}};
+        int read_count = 0;
+        logic [31:0] expected [$];
+        logic [31:0] returned [$];
+
+        fork
+          forever begin
+            @(posedge sys_clock);
+            if (dut.data_valid) begin
+              returned.push_back(dut.data);
+              if (dut.data_parity_error) fail("parity error on a read after the sys reset");
+            end
+          end
+        join_none
+
+        foreach (pattern[p]) begin
+          int stable_slot;
+          wait_events(2);
+          wait_sys(SLOT_SYS / 4);
+          stable_slot = slot_add(last_event, -1);
+          @(posedge sys_clock);
+          while (!dut.read_valid) @(posedge sys_clock);
+          @(negedge sys_clock) begin
+            sys_reset = 1'b1;
+            timeline_valid = 1'b0;
+          end
+          wait_sys(30);
+          returned.delete();
+          expected.delete();
+          force dut.read_valid = forced_valid;
+          force dut.read_stream = 1'b0;
+          force dut.read_antenna = forced_antenna;
+          force dut.read_address = forced_address;
+
+          for (int c = 0; c < 3; c++) begin
+            int antenna;
+            int sample;
+            antenna = pattern[p][c] ? upper_antennas + (p + c) % (N - upper_antennas) : (p + c) % upper_antennas;
+            sample = (SAMPLES / 3 * c + 7 * p + 1) % SAMPLES;
+            @(negedge sys_clock);
+            if (c == 0) sys_reset = 1'b0;
+            forced_valid = 1'b1;
+            forced_antenna = ANTENNA_BITS'(antenna);
+            forced_address = ADDRESS_BITS'((stable_slot % 2) * SAMPLES + sample);
+            expected.push_back(sample_value(stable_slot, antenna, sample));
+          end
+          @(negedge sys_clock) forced_valid = 1'b0;
+          wait_sys(40);
+
+          expect_equal($sformatf("words returned after reset %0d", p), returned.size(), 3);
+          foreach (expected[c])
+            if (c < returned.size())
+              expect_equal($sformatf("word of read %0d after reset %0d (row %0d)", c, p, pattern[p][c] ? 46 : 22),
+                           returned[c], expected[c]);
+          read_count += returned.size();
+
+          // the words also reached stream 0's framer, which did not ask for them, so a second reset clears it
+          @(negedge sys_clock) sys_reset = 1'b1;
+          release dut.read_valid;
+          release dut.read_stream;
+          release dut.read_antenna;
+          release dut.read_address;
+          wait_sys(4);
+          @(negedge sys_clock) sys_reset = 1'b0;
+        end
+        $display("first_read: %0d words read in the first three cycles after 4 sys resets", read_count);
       end
 
       "incomplete": begin
