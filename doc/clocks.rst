@@ -88,6 +88,26 @@ rx0, rx1    set by the MAC's receive clock monitor                              
 
 Every unit and every conv or sys side of a clock crossing takes its own copy of the conv or sys reset (a ``reset_sync`` in ``qru_top``), so that each floorplan region takes its resets from a register of its own. A copy asserts with the domain reset and releases three cycles of its clock later. The ctl units and the DAC gearing use ``ctl_reset`` and ``dac_reset`` directly, because their synchronizers are placed beside them.
 
+The copies by floorplan region, each one ``reset_sync`` that asserts with its domain reset and releases three cycles of its own clock later, so that every copy of one domain releases in the same cycle. A copy marked "by loads" goes to the region of the cells it resets.
+
+========= ==================================================================================================
+Region    Reset copies
+========= ==================================================================================================
+left      ``adc_reset_copy`` (conv)
+timer     ``timer_reset_copy``, the conv sides of ``conv_configuration``, ``conv_status``, ``conv_counters`` and
+          ``slot_event_crossing`` (conv); the conv and sys reset synchronizers of ``board_clocks``
+stripes   ``chain[a].rx_reset_copy``, ``chain[a].tx_reset_copy`` (conv), by loads
+FIFO rows ``chain[a].fifo_read_reset_copy`` (conv) and ``chain[a].fifo_write_reset_copy`` (sys), by loads
+right     ``dac_conv_reset_copy``, ``dac_strobe_reset_copy`` (conv) and the dac reset synchronizer
+top       ``uplink_conv_reset_copy``, ``uplink_sys_reset_copy``, ``port0_reset_copy``, ``port1_reset_copy``;
+          the slot buffer's chains below take theirs from the uplink copies
+slots     the slot buffer stages and groups of EBR row 46 (Uplink reset copies)
+bottom    ``downlink_conv_reset_copy``, ``downlink_sys_reset_copy``, ``memory_reset_copy``
+any       the sys sides of ``conv_counters``, ``slot_event_crossing``, ``sys_configuration`` and ``sys_status``,
+          each with the cells that its side serves
+control   ``ctl_reset`` from its synchronizer in the region
+========= ==================================================================================================
+
 sys and ctl share their cause, so neither is ever reset alone. ``transmit_clock`` has no reset, because its only cells have constant inputs. A ctl reset also holds conv and dac until the sequencers have started them again.
 
 A conv reset comes from a lost converter clock and always takes dac with it. While it lasts, the strobe stops, ``adc_samples`` and ``trained`` read as zero, and every crossing out of conv is emptied or cleared (the shared library holds FIFOs empty and clears handshakes while either side is in reset). After the release, each converter trains again from tap 0, and its samples stay zero until it is trained. The DAC crossing starts again from empty.

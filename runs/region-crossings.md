@@ -1,6 +1,6 @@
 # Region crossings of the synthesized netlists at 58ad09f
 
-Every limiting path of the floorplanned release runs ran between units, so the closure rule of the floorplan now has a netlist check, `flow/check_region_crossings.py` (`doc/floorplan.rst`). Its first run was on the netlists of commit 58ad09f, synthesized with `make synth VARIANT=A` (96 s) and `make synth VARIANT=B` (75 s), Yosys 0.69:
+Every limiting path of the floorplanned release runs ran between units, so the closure rule of the floorplan now has a netlist check, `flow/check_region_crossings.py` (`doc/floorplan.rst`). Its first run was on the netlists of commit 58ad09f, whose RTL is that of the release run at befa9b6, synthesized with `make synth VARIANT=A` (96 s) and `make synth VARIANT=B` (75 s), Yosys 0.69:
 
 ```
 python3 flow/check_region_crossings.py --plant --report build/region-crossings.md A=build/A/synth/qru.json B=build/B/synth/qru.json
