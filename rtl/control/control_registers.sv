@@ -66,7 +66,71 @@ module control_registers
   logic [15:0] address;
   logic [31:0] write_data;
   logic [31:0] read_data;
-  logic [31:0] read_selected;
+
+  // register map entries, decoded from the address into registered hits that writes and reads both use.
+  // The address is complete from bit 23 of a frame until the frame ends, and a write strobe comes at its
+  // end, so the hits are always those of the current address by then.
+  localparam int ID = 0, VARIANT = 1, CONTROL = 2, START = 3, STATUS = 4, CURRENT_SLOT = 5, LOCAL_HIGH = 6,
+                 LOCAL_LOW = 7, SERVER_HIGH = 8, SERVER_LOW = 9, LEAD = 10, GUARD = 11, DEFAULT_SLOT = 12,
+                 DEFAULT_FREQUENCY = 13, DEFAULT_PHASE = 14, ZERO_SLOTS = 15, FRAME_DROPS = 16, CONTROL_DROPS = 17,
+                 UPLINK_DROPS = 18, DEFAULT_SLOTS = 19, PARITY_ERRORS = 20, FCS_LOW = 21, FCS_HIGH = 22,
+                 FOREIGN_FRAMES = 23, PPS_COUNT = 24, INCOMPLETE_SLOTS = 25, MDIO_COMMAND = 26, MDIO_STATUS = 27,
+                 RX_DELAY = 28, TX_ADVANCE = RX_DELAY + ANTENNAS, LANE_STATUS = TX_ADVANCE + ANTENNAS,
+                 ENTRIES = LANE_STATUS + ANTENNAS;
+  localparam int GROUP = 8;
+  localparam int GROUPS = (ENTRIES + GROUP - 1) / GROUP;
+
+  function automatic logic [15:0] entry_address(input int k);
+    case (k)
+      ID: return 16'h0000;
+      VARIANT: return 16'h0004;
+      CONTROL: return 16'h0008;
+      START: return 16'h000C;
+      STATUS: return 16'h0010;
+      CURRENT_SLOT: return 16'h0014;
+      LOCAL_HIGH: return 16'h0020;
+      LOCAL_LOW: return 16'h0024;
+      SERVER_HIGH: return 16'h0028;
+      SERVER_LOW: return 16'h002C;
+      LEAD: return 16'h0030;
+      GUARD: return 16'h0034;
+      DEFAULT_SLOT: return 16'h0040;
+      DEFAULT_FREQUENCY: return 16'h0044;
+      DEFAULT_PHASE: return 16'h0048;
+      ZERO_SLOTS: return 16'h0100;
+      FRAME_DROPS: return 16'h0104;
+      CONTROL_DROPS: return 16'h0108;
+      UPLINK_DROPS: return 16'h010C;
+      DEFAULT_SLOTS: return 16'h0110;
+      PARITY_ERRORS: return 16'h0114;
+      FCS_LOW: return 16'h0118;
+      FCS_HIGH: return 16'h011C;
+      FOREIGN_FRAMES: return 16'h0120;
+      PPS_COUNT: return 16'h0124;
+      INCOMPLETE_SLOTS: return 16'h0128;
+      MDIO_COMMAND: return 16'h0200;
+      MDIO_STATUS: return 16'h0204;
+      default:
+        if (k < TX_ADVANCE) return 16'(16'h0080 + 4 * (k - RX_DELAY));
+        else if (k < LANE_STATUS) return 16'(16'h0090 + 4 * (k - TX_ADVANCE));
+        else return 16'(16'h00C0 + 4 * (k - LANE_STATUS));
+    endcase
+  endfunction
+
+  logic [ENTRIES-1:0] hit;
+  logic [31:0] entry_value [ENTRIES];
+
+  always_ff @(posedge clock)
+    for (int k = 0; k < ENTRIES; k++) hit[k] <= address == entry_address(k);
+
+`ifndef SYNTHESIS
+  logic [15:0] address_before;
+
+  always_ff @(posedge clock) begin
+    address_before <= address;
+    if (write_strobe && address != address_before) $error("control_registers: write strobe in the cycle the address changed");
+  end
+`endif
 
   spi_target spi (
     .clock(clock), .reset(reset),
@@ -106,27 +170,24 @@ module control_registers
     end else begin
       mdio_start <= 1'b0;
       if (write_strobe) begin
-        case (address)
-          16'h0008: control <= write_data[2:0];
-          16'h000C: start_register <= {write_data[20:16], 6'b0, write_data[9:0]};
-          16'h0020: local_mac[47:32] <= write_data[15:0];
-          16'h0024: local_mac[31:0] <= write_data;
-          16'h0028: server_mac[47:32] <= write_data[15:0];
-          16'h002C: server_mac[31:0] <= write_data;
-          16'h0030: decision_lead <= write_data[15:0];
-          16'h0034: uplink_guard <= write_data[15:0];
-          16'h0040: default_slot <= {write_data[7:4], 2'b0, write_data[1:0]};
-          16'h0044: default_frequency <= write_data;
-          16'h0048: default_phase <= write_data[15:0];
-          16'h0200: if (!mdio_busy) begin
-            mdio_command <= write_data;
-            mdio_start <= 1'b1;
-          end
-          default: ;
-        endcase
+        if (hit[CONTROL]) control <= write_data[2:0];
+        if (hit[START]) start_register <= {write_data[20:16], 6'b0, write_data[9:0]};
+        if (hit[LOCAL_HIGH]) local_mac[47:32] <= write_data[15:0];
+        if (hit[LOCAL_LOW]) local_mac[31:0] <= write_data;
+        if (hit[SERVER_HIGH]) server_mac[47:32] <= write_data[15:0];
+        if (hit[SERVER_LOW]) server_mac[31:0] <= write_data;
+        if (hit[LEAD]) decision_lead <= write_data[15:0];
+        if (hit[GUARD]) uplink_guard <= write_data[15:0];
+        if (hit[DEFAULT_SLOT]) default_slot <= {write_data[7:4], 2'b0, write_data[1:0]};
+        if (hit[DEFAULT_FREQUENCY]) default_frequency <= write_data;
+        if (hit[DEFAULT_PHASE]) default_phase <= write_data[15:0];
+        if (hit[MDIO_COMMAND] && !mdio_busy) begin
+          mdio_command <= write_data;
+          mdio_start <= 1'b1;
+        end
         for (int a = 0; a < ANTENNAS; a++) begin
-          if (address == 16'(16'h0080 + 4 * a)) rx_delay[9*a+:9] <= write_data[8:0];
-          if (address == 16'(16'h0090 + 4 * a)) tx_advance[9*a+:9] <= write_data[8:0];
+          if (hit[RX_DELAY + a]) rx_delay[9*a+:9] <= write_data[8:0];
+          if (hit[TX_ADVANCE + a]) tx_advance[9*a+:9] <= write_data[8:0];
         end
       end
     end
@@ -164,49 +225,63 @@ module control_registers
                    &lanes_trained[ANTENNAS-1:0], conv_clock_present};
 
   always_comb begin
-    read_selected = '0;
-    case (address)
-      16'h0000: read_selected = 32'h5152_0001;
-      16'h0004: read_selected = 32'(ANTENNAS);
-      16'h0008: read_selected = {29'b0, control};
-      16'h000C: read_selected = {11'b0, start_register};
-      16'h0010: read_selected = status;
-      16'h0014: read_selected = {17'b0, current_slot};
-      16'h0020: read_selected = {16'b0, local_mac[47:32]};
-      16'h0024: read_selected = local_mac[31:0];
-      16'h0028: read_selected = {16'b0, server_mac[47:32]};
-      16'h002C: read_selected = server_mac[31:0];
-      16'h0030: read_selected = {16'b0, decision_lead};
-      16'h0034: read_selected = {16'b0, uplink_guard};
-      16'h0040: read_selected = {24'b0, default_slot};
-      16'h0044: read_selected = default_frequency;
-      16'h0048: read_selected = {16'b0, default_phase};
-      16'h0100: read_selected = zero_slots;
-      16'h0104: read_selected = frame_drops;
-      16'h0108: read_selected = {16'b0, control_drops};
-      16'h010C: read_selected = {16'b0, uplink_drops};
-      16'h0110: read_selected = {16'b0, default_slots};
-      16'h0114: read_selected = {16'b0, parity_errors};
-      16'h0118: read_selected = {16'b0, fcs_errors[15:0]};
-      16'h011C: read_selected = {16'b0, fcs_errors[31:16]};
-      16'h0120: read_selected = {16'b0, foreign_frames};
-      16'h0124: read_selected = pps_count;
-      16'h0128: read_selected = {16'b0, incomplete_slots};
-      16'h0200: read_selected = mdio_command;
-      16'h0204: read_selected = {mdio_busy, 15'b0, mdio_read_data};
-      default: ;
-    endcase
+    for (int k = 0; k < ENTRIES; k++) entry_value[k] = '0;
+    entry_value[ID] = 32'h5152_0001;
+    entry_value[VARIANT] = 32'(ANTENNAS);
+    entry_value[CONTROL] = {29'b0, control};
+    entry_value[START] = {11'b0, start_register};
+    entry_value[STATUS] = status;
+    entry_value[CURRENT_SLOT] = {17'b0, current_slot};
+    entry_value[LOCAL_HIGH] = {16'b0, local_mac[47:32]};
+    entry_value[LOCAL_LOW] = local_mac[31:0];
+    entry_value[SERVER_HIGH] = {16'b0, server_mac[47:32]};
+    entry_value[SERVER_LOW] = server_mac[31:0];
+    entry_value[LEAD] = {16'b0, decision_lead};
+    entry_value[GUARD] = {16'b0, uplink_guard};
+    entry_value[DEFAULT_SLOT] = {24'b0, default_slot};
+    entry_value[DEFAULT_FREQUENCY] = default_frequency;
+    entry_value[DEFAULT_PHASE] = {16'b0, default_phase};
+    entry_value[ZERO_SLOTS] = zero_slots;
+    entry_value[FRAME_DROPS] = frame_drops;
+    entry_value[CONTROL_DROPS] = {16'b0, control_drops};
+    entry_value[UPLINK_DROPS] = {16'b0, uplink_drops};
+    entry_value[DEFAULT_SLOTS] = {16'b0, default_slots};
+    entry_value[PARITY_ERRORS] = {16'b0, parity_errors};
+    entry_value[FCS_LOW] = {16'b0, fcs_errors[15:0]};
+    entry_value[FCS_HIGH] = {16'b0, fcs_errors[31:16]};
+    entry_value[FOREIGN_FRAMES] = {16'b0, foreign_frames};
+    entry_value[PPS_COUNT] = pps_count;
+    entry_value[INCOMPLETE_SLOTS] = {16'b0, incomplete_slots};
+    entry_value[MDIO_COMMAND] = mdio_command;
+    entry_value[MDIO_STATUS] = {mdio_busy, 15'b0, mdio_read_data};
     for (int a = 0; a < ANTENNAS; a++) begin
-      if (address == 16'(16'h0080 + 4 * a)) read_selected = {23'b0, rx_delay[9*a+:9]};
-      if (address == 16'(16'h0090 + 4 * a)) read_selected = {23'b0, tx_advance[9*a+:9]};
+      entry_value[RX_DELAY + a] = {23'b0, rx_delay[9*a+:9]};
+      entry_value[TX_ADVANCE + a] = {23'b0, tx_advance[9*a+:9]};
+      entry_value[LANE_STATUS + a] = {13'b0, lane_status[19*a+:19]};
     end
-    for (int c = 0; c < 4; c++)
-      if (address == 16'(16'h00C0 + 4 * c) && c < ANTENNAS) read_selected = {13'b0, lane_status[19*c+:19]};
   end
 
-  // the word is shifted out 5 SPI bits after the address is complete, at least 50 ctl cycles, so the mux
-  // is registered
-  always_ff @(posedge clock)
-    read_data <= read_selected;
+  // the word is shifted out 5 SPI bits after the address is complete, at least 50 ctl cycles, so the read
+  // takes three register stages: the address decode, an OR over groups of 8 registers, and the last OR
+  logic [31:0] group_value [GROUPS];
+  logic [31:0] partial [GROUPS];
+  logic [31:0] combined;
+
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      group_value[g] = '0;
+      for (int k = GROUP * g; k < GROUP * g + GROUP && k < ENTRIES; k++)
+        if (hit[k]) group_value[g] = group_value[g] | entry_value[k];
+    end
+
+  always_comb begin
+    combined = '0;
+    for (int g = 0; g < GROUPS; g++) combined = combined | partial[g];
+  end
+
+  always_ff @(posedge clock) begin
+    for (int g = 0; g < GROUPS; g++) partial[g] <= group_value[g];
+    read_data <= combined;
+  end
 
 endmodule
