@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). No requirement was eased.
+The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). No requirement was eased.
 
 The package bonds only 27 pins on the bottom edge and 13 of them are configuration pins, so the SRAM cannot sit on the bottom edge alone. This was known before the review and is recorded in the pin and bank plan.
 
@@ -152,4 +152,10 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - low
      - State that ``source_ready`` rises in the second cycle after ``reset`` ends, in the counting of the SRAM controller chapter, and check it in the region link bench with ``source_valid`` held high through the release.
      - region link bench (the first take after release is not yet checked)
+     - documentation fixed
+   * - C4
+     - The Region link section says that ``destination_data`` is zero while ``destination_valid`` is low. With the output register the word stays in ``destination_data`` after it is taken. A word w taken in cycle t is offered in t + 5 (three stages) and taken at once, and in t + 6 ``destination_valid`` is low with w still on ``destination_data``. A run of 20,000 cycles of random traffic and stalls (three stages, ten entries) ended with 180 such cycles while the link drained, against none at 9184159. The SRAM controller uses the write words only with ``write_valid`` and discards the lookup of a read address that is not granted, so no SRAM access changes. The placement table of the same section lists ``destination_valid`` but not the output register.
+     - low
+     - The contract now says that ``destination_data`` keeps the last word while ``destination_valid`` is low, as every user of the link reads the word only with ``destination_valid``, and the placement table lists ``destination_data``. Clearing the register would add logic in front of the SRAM controller's queue lookup that the output register was added to remove.
+     - region link bench (no zero check, as the contract no longer asks for one)
      - documentation fixed

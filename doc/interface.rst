@@ -260,7 +260,7 @@ Port                   Dir  Meaning
 ``source_data``        in   the word offered
 ``destination_valid``  out  the FIFO holds a word. A register
 ``destination_ready``  in   the destination takes the word when both are high
-``destination_data``   out  the oldest word in the FIFO, zero while ``destination_valid`` is low
+``destination_data``   out  the word on offer, from the output register; it keeps the last word while ``destination_valid`` is low
 ====================== ==== ==================================================================
 
 A word is taken in a cycle in which ``source_valid`` and ``source_ready`` are both high. Words leave the destination in the order they were taken, and none is lost, duplicated or changed. The destination handshake is an ordinary valid/ready handshake, so ``destination_valid`` stays high and ``destination_data`` unchanged until the word is taken. A word taken in cycle t raises ``destination_valid`` in cycle t + STAGES + 2 at the earliest, from an output register, so the logic behind the link starts from a flip-flop. No input reaches ``source_ready`` or ``destination_valid`` without a register, and no path runs from the source ports to the destination ports or back.
@@ -275,7 +275,7 @@ Cells                                                                           
 ``credits``, ``source_ready``, ``forward[0]``, ``credit[STAGES-1]``               beside the source
 ``forward[k]`` and ``credit[k]`` for 0 < k < STAGES − 1                           along the way
 ``memory``, ``write_pointer``, ``read_pointer``, ``count``, ``destination_valid`` beside the destination
-``forward[STAGES-1]``, ``credit[0]``                                              beside the destination
+``destination_data``, ``forward[STAGES-1]``, ``credit[0]``                        beside the destination
 ================================================================================= ======================
 
 With one stage, ``forward[0]`` and ``credit[0]`` lie at opposite ends, so one hop in each direction carries logic. A link between regions therefore needs at least two stages, and a hop longer than about half the die needs a third, which lands between the ends.
