@@ -14,12 +14,15 @@ export PLACEMENT_OUT="$out/placement.csv"
 placement="--placer static"
 if [ "${FLOORPLAN:-1}" = 1 ]; then placement="--pre-place flow/floorplan.py --placer heap --placer-heap-cell-placement-timeout 0"; fi
 
+# router1, because router2 circled for hundreds of iterations on most floorplanned seeds of A, where router1
+# finished in 10 minutes with better timing (runs/router-congestion.md)
+
 # nextpnr exits with an error when a clock misses, after writing the routed netlist, so the picture is
 # drawn first and only a run that meets every clock is packed
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth" --lpf constr/pins.lpf --lpf constr/clocks.lpf \
-  $placement --router router2 --seed "$seed" "$@" \
+  $placement --router router1 --seed "$seed" "$@" \
   --post-route flow/dump_placement.py --write "$out/routed.json" --sdf "$out/routed.sdf" \
   --textcfg "$out/qru.config" --report "$out/report.json" --log "$out/pnr.log" || status=$?
 

@@ -55,3 +55,16 @@ In the release run at befa9b6, A seed 2 was stopped at the 80-minute limit with 
 By net at iteration 29, 1,379 of the 2,008 overused wires carried nets of the chains (mostly TX interpolator nets of chains 1 and 2, whose stripes reach into that pocket), and most of the rest were configuration and status buses of the control region (`registers.start_slot`, `conv_configuration.transfer.held`, `sys_status`), the timer's boundary nets and slot buffer group nets. The pocket lies between the timer and the control region and above the slot band, so a TX stripe that includes it has a second piece below the slot band, and its cells, the configuration buses and the timer's outputs all cross the same few columns. In that netlist several reader and timer registers were also placed in the TX stripes by names taken from neighbouring nets.
 
 What changed since: synthesis keeps the instance paths (3b7a976), so no reader or timer cell is placed in a chain stripe by a borrowed name; the timer's outputs leave it as registers and the chains take plain copies (bcbc796); configuration and status crossings take reset copies with their sides (218e33c). The stripes themselves still reach into the pocket. The release run at 9184159 is the first to show whether this was enough.
+
+## router1 against router2 at 9184159
+
+In the release run at 9184159 router2 needed 540, 275 and 1,469 iterations on A seeds 1 to 3, circling at 8 to 20 overused wires for most of them, and A seed 4 did not finish in 90 minutes (1,000 to 1,600 overused wires from iteration 30). The flow had used router2 since the first full-size runs. A seed 3 of that run was placed again from the same netlist, constraints and seed and routed with router1, nextpnr's default for the ECP5 (`--router router1`, otherwise the options of `flow/pnr.sh`):
+
+| A seed 3, 9184159 | router2 (release) | router1 |
+|---|---|---|
+| routing | 1,469 iterations | 151,372 arcs in 620 s, no overuse left |
+| conv, 122.94 MHz | 129.55 | 137.93 |
+| sys, 125 MHz | 83.88 | 88.20 |
+| ctl, 50 MHz | 40.23 | 146.09 |
+
+router1 finished where router2 circled and gave better timing on every clock, most of all on ctl, where router2 had left the register file's paths at 94 to 97% routing. `flow/pnr.sh` uses router1 from the commit after c6a7a71.
