@@ -177,25 +177,10 @@ def chain_stripes(antennas, dsp=DSP):
     return stripes
 
 
-# the prefetch FIFO of a TX chain and the gate that reads it keep to the rows of the stripe around EBR
-# row 70, where the FIFO's block RAM sits, because spread over the whole stripe their paths were 85 to 90%
-# routing, and these rows face the bottom band that feeds the FIFO
-FIFO_ROWS = (59, 81)
-FIFO_UNITS = ("prefetch", "tx.gate", "fifo_write_reset_copy", "fifo_read_reset_copy", "tx_boundary_local")
-
-
-def clip_rows(rectangles, first, last):
-    return [(x0, max(y0, first), x1, min(y1, last)) for (x0, y0, x1, y1) in rectangles
-            if y0 <= last and y1 >= first]
-
-
 def regions(antennas, stripes=True):
     result = dict(REGIONS)
     if stripes and antennas:
-        stripe_set = chain_stripes(antennas)
-        result.update(stripe_set)
-        for antenna in range(antennas):
-            result[f"chain{antenna}_fifo"] = clip_rows(stripe_set[f"chain{antenna}_tx"], *FIFO_ROWS)
+        result.update(chain_stripes(antennas))
     return result
 
 
@@ -205,8 +190,6 @@ def chain_region(cell_name, regions):
     antenna = cell_name[len("chain["):cell_name.index("]")]
     rest = cell_name[cell_name.index("]") + 2:]
     side = "rx" if rest.startswith("rx") else "tx"
-    if side == "tx" and rest.startswith(FIFO_UNITS) and f"chain{antenna}_fifo" in regions:
-        return f"chain{antenna}_fifo"
     stripe = f"chain{antenna}_{side}"
     return stripe if stripe in regions else None
 

@@ -368,8 +368,8 @@ module qru_top
     reset_sync tx_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(tx_reset));
     reset_sync fifo_write_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(fifo_write_reset));
 
-    // the fifo's read side and the tx boundary copy sit in rows of their own beside the fifo's block RAM,
-    // so they take a conv reset copy there, released in the same cycle as the chain's own
+    // the fifo's read side and the tx boundary copy take a conv reset copy of their own, released in the
+    // same cycle as the chain's
     logic fifo_read_reset;
 
     reset_sync fifo_read_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(fifo_read_reset));
