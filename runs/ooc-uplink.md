@@ -105,3 +105,16 @@ Rounds 1 to 7 are seed 1 and were run with the script of their time. Placement a
 - The `PDPW16KD` simulation model (`tb/unit/uplink/PDPW16KD.sv`) follows the usual output register timing of the block, one cycle after the address register. It was not compared with the hardware or with a vendor model.
 - The crossing paths (1.13 ns conv to sys, 0.94 ns sys to conv) are reported but not constrained. They are the handshake's held data and toggles.
 - `STREAM_STAGES` values 0 and 8 were simulated (the 14 short variant A cases, the full-size basic case of variant A and the sys reset case of variant B) but not placed.
+
+## At 0ebe83f, read chain gated in the fabric
+
+After the slot buffer's read chain, its reset chains and the fabric gating of the bank words (76bdc76, 9d68cd0), `flow/ooc/uplink/run.sh` was run on commit 0ebe83f, beside a release run:
+
+| Run | conv MHz | sys MHz |
+|---|---|---|
+| A, seed 1 | 181.03 | 173.10 |
+| B, seed 1 | 152.07 | 194.17 |
+| B, seed 2 | 194.02 | 180.77 |
+| B, seed 3 | 134.63 | 182.82 |
+
+sys clears 167 MHz on every run and conv clears 164 MHz on A and on B seed 2, but not on B seeds 1 and 3. On B seed 1 the limiting conv path is a write stage's address compare into its bank's write enable, placed at row 73 beside the stage, and from there to the block RAM at row 22 (4.41 ns of wire, 6.58 ns in all): without the floorplan the static placer puts some banks far from their write stages. In the floorplanned full-size runs each antenna's banks and stages share one EBR row, and conv reached 140.35 to 152.39 MHz on B (`runs/release-9722e21.md`). At 76bdc76, before the fabric gating, B gave 172.00 and 173.85 MHz on seeds 1 and 2.
