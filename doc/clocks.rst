@@ -96,15 +96,16 @@ Region    Reset copies
 left      ``adc_reset_copy`` (conv)
 timer     ``timer_reset_copy``, the conv sides of ``conv_configuration``, ``conv_status``, ``conv_counters`` and
           ``slot_event_crossing`` (conv); the conv and sys reset synchronizers of ``board_clocks``
-stripes   ``chain[a].rx_reset_copy``, ``chain[a].tx_reset_copy`` (conv), by loads
-FIFO rows ``chain[a].fifo_read_reset_copy`` (conv) and ``chain[a].fifo_write_reset_copy`` (sys), by loads
-right     ``dac_conv_reset_copy``, ``dac_strobe_reset_copy`` (conv) and the dac reset synchronizer
+RX stripe ``chain[a].rx_reset_copy`` (conv)
+TX stripe ``chain[a].tx_reset_copy`` and ``chain[a].fifo_read_reset_copy`` (conv), ``chain[a].fifo_write_reset_copy``
+          (sys)
+right     ``dac_conv_reset_copy``, ``dac_strobe_reset_copy`` (conv, by loads) and the dac reset synchronizer
 top       ``uplink_conv_reset_copy``, ``uplink_sys_reset_copy``, ``port0_reset_copy``, ``port1_reset_copy``;
           the slot buffer's chains below take theirs from the uplink copies
 slots     the slot buffer stages and groups of EBR row 46 (Uplink reset copies)
 bottom    ``downlink_conv_reset_copy``, ``downlink_sys_reset_copy``, ``memory_reset_copy``
-any       the sys sides of ``conv_counters``, ``slot_event_crossing``, ``sys_configuration`` and ``sys_status``,
-          each with the cells that its side serves
+any       the sys sides of ``conv_counters``, ``slot_event_crossing``, ``sys_configuration`` (by loads) and
+          ``sys_status`` (by drivers), each with the cells that its side serves
 control   ``ctl_reset`` from its synchronizer in the region
 ========= ==================================================================================================
 
@@ -168,7 +169,7 @@ The DAC side carries all DACs' samples through one ``async_fifo`` of 16 entries 
 Clock crossings
 ---------------
 
-The bound is what the routed delay of the crossing must meet. For Gray-coded pointers and handshake data it applies to the skew between the bits, and it is one period of the destination clock. A two-flop synchronizer or a reset synchronizer needs no bound beyond its settling time.
+The bound is what the routed delay of the crossing must meet. For Gray-coded pointers, handshake, snapshot and stable data it applies to the delay of every bit and to the skew between the bits, and it is one period of the faster of the two clocks (Crossings below). A two-flop synchronizer or a reset synchronizer needs no bound beyond its settling time.
 
 ================================= =============== ========================================================= ==================================
 Crossing                          From, to        Mechanism                                                 Bound
@@ -184,13 +185,13 @@ Timer running                     conv, ctl       two-flop synchronizer, beside 
 Conv counters (zero, default)     conv, sys       ``snapshot_sync``, totals kept in sys                     8.0 ns
 Link state for the TX gates       sys, conv       two-flop synchronizer per port                            none
 MDIO input                        pin, ctl        two-flop synchronizer                                     none
-Prefetch data, per antenna        sys, conv       ``async_fifo`` 36 x 512, Gray pointers                    8.1 ns into conv, 8.0 ns into sys
-Look-ahead table                  sys, conv       dual-clock table, read only two or more slots ahead       8.1 ns
+Prefetch data, per antenna        sys, conv       ``async_fifo`` 36 x 512, Gray pointers                    8.0 ns each way
+Look-ahead table                  sys, conv       dual-clock table, read only two or more slots ahead       8.0 ns on the valid bits
 Receive data, per port            rx, sys         dual-clock FIFO, Gray pointers                            8.0 ns each way
 In-band link status               rx, sys         two-flop synchronizer                                     none
 Receive clock monitor and reset   rx, sys         toggle into sys, reset synchronizer into rx               none
 Configuration                     ctl, conv/sys   ``snapshot_sync``                                         8.1 ns into conv, 8.0 ns into sys
-Status and counters               conv/sys, ctl   ``snapshot_sync``                                         8.0 ns (one period of the faster clock)
+Status and counters               conv/sys, ctl   ``snapshot_sync``                                         8.1 ns from conv, 8.0 ns from sys
 DAC started                       dac, ctl        two-flop synchronizer                                     none
 1PPS                              pin, conv/ctl   two-flop synchronizer and edge detect                     none
 SPI                               pins, ctl       two-flop synchronizers                                    none
@@ -200,6 +201,8 @@ Domain hold                       ctl, conv/dac   registered hold into a reset s
 Edge clock stop, divider reset    ctl, cells      registered, steps at least 4 ctl cycles apart             none
 Board reset and system PLL lock   pin, sys/ctl    reset synchronizers                                       none
 ADC lanes                         pins, conv      DELAYF and IDDRX2F, trained per converter                 none in the fabric
+RGMII receive pins                pins, rx        IDDRX1F on the receive clock                              none in the fabric
+SRAM read data                    pins, sys       DELAYG and IDDRX1F                                        none in the fabric
 Bit clocks of converters 1 to 3   pins            received, unused (their activity output is left open)     none
 DAC lanes and frame clocks        dac, pins       ODDRX2F                                                   none in the fabric
 RGMII TXC                         transmit, pins  ODDRX1F with constant inputs, nothing comes from sys      none in the fabric
@@ -369,9 +372,9 @@ Mechanism           Rule
 ``interface``       a pad into an I/O register, covered by the interface budgets
 =================== ========================================================================================================
 
-For a bounded mechanism the delay of a path runs from the clock pin of the start register to the data input of the end register: clock-to-out, wires and logic, in the slow corner. Skew is the spread of these delays across the registers that load one word (those sharing clock, set/reset and clock enable), taken within each corner. Both must be below the bound, which is one period of the faster of the two clocks. That is 8.000 ns wherever sys or a receive clock takes part and 8.138 ns between conv, dac and ctl, which is never more than the destination period in the crossing table above.
+For a bounded mechanism the delay of a path runs from the clock pin of the start register to the data input of the end register: clock-to-out, wires and logic, in the slow corner. Skew is the spread of these delays across the registers that load one word (those sharing clock, set/reset and clock enable), taken within each corner. Both must be below the bound, which is one period of the faster of the two clocks. That is 8.000 ns wherever sys or a receive clock takes part and 8.138 ns between conv, dac and ctl, as the crossing table above gives them.
 
-The list follows that table, with three rows that it does not have: the link state from sys into the slot timer, the timer running flag into ctl and the MDIO input. The table's bit clocks of converters 1 to 3 have no row, because the top level leaves ``bit_clock_active`` open and synthesis removes those cells. Yosys can merge ``reset_sync`` instances that share a clock and an input, so one synchronizer may serve several crossings of the table.
+The list follows that table. The table's bit clocks of converters 1 to 3 have no row, because the top level leaves ``bit_clock_active`` open and synthesis removes those cells. Every ``reset_sync`` carries ``keep``, so Yosys merges none of them and each crossing of the table keeps its own synchronizer.
 
 The check does not cover signals that end on pins other than register inputs: the edge clock stop, the divider reset, the PLL inputs and the output pads. It does not compute a synchronizer's MTBF, and it does not bound the write-to-read timing inside a RAM, which the pointers and handshakes protect.
 
