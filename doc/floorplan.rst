@@ -3,7 +3,7 @@ Floorplan
 
 The die has 126 columns and 95 rows in nextpnr's grid. Logic tiles fill columns 2 to 124 of rows 2 to 93, with 8 LUTs and 8 flip-flops each, except in rows 10, 34 and 58, which hold the multipliers (52 each), and rows 22, 46, 70 and 82, which hold the EBRs (52 each). Both images use one shell floorplan. The converter I/O, the MACs, the slot buffers and packet engine, the SRAM controller, the timer and the register file are constrained to the same regions in A and B, and only the contents of the DSP region change.
 
-The regions are rectangles of (column, row) corners in ``flow/floorplan_regions.py``, together with the rules that give each cell its region. The placement constraints (``flow/floorplan.py``, run by nextpnr before placement in every run of ``flow/pnr.sh`` unless ``FLOORPLAN=0``), the budget check (``flow/check_floorplan.py``), the placement check (``flow/check_placement.py``), the region crossing check (``flow/check_region_crossings.py``) and the placement picture (``flow/placement_picture.py``) all read that file.
+The regions are rectangles of (column, row) corners in ``flow/floorplan_regions.py``, together with the rules that give each cell its region. The placement constraints (``flow/floorplan.py``, run by nextpnr before placement in every run of ``flow/pnr.sh`` unless ``FLOORPLAN=0``), the budget check (``flow/check_floorplan.py``), the placement check (``flow/check_placement.py``), the region crossing check (``flow/check_region_crossings.py``) and the placement picture (``flow/placement_picture.py``) all read that file. With the regions, ``flow/pnr.sh`` runs nextpnr's heap placer without its limit of attempts per cell, because the static placer hangs in legalisation with regions, and routes with router1.
 
 Regions
 -------
@@ -33,7 +33,7 @@ The regions follow the data flow, so that only narrow registered streams cross b
 
 The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Every group lies in one row, because the groups are counted along row 22 and then along row 46.
 
-The register file runs on the 50 MHz ctl clock and reaches every other unit through synchronized crossings, so its region sits at the right edge beside bank 2, which carries the SPI, 1PPS, reset and oscillator pins, at under 50% of its flip-flop sites, away from the traffic between the chains and the shell. The timer drives per-chain copies of its boundaries and settings in every chain, so it sits in the middle of the DSP region above the slot band. Counting each of its connections by the distance between region centres, this position comes to about 97,000 tile-connections in A, against 114,000 in the middle of the bottom band and 135,000 to 161,000 at the edges.
+The register file runs on the 50 MHz ctl clock and reaches every other unit through synchronized crossings, so its region sits at the right edge beside bank 2, which carries the SPI, 1PPS, reset and oscillator pins, at 60% of its flip-flop sites in A with growth and spare, away from the traffic between the chains and the shell. The timer drives per-chain copies of its boundaries and settings in every chain, so it sits in the middle of the DSP region above the slot band. Counting each of its connections by the distance between region centres, this position comes to about 97,000 tile-connections in A, against 114,000 in the middle of the bottom band and 135,000 to 161,000 at the edges.
 
 Inside the DSP region each chain side gets a stripe of whole columns, the RX sides from the left and the TX sides after them. A stripe spans both parts of the DSP region, above and below the slot band, and only its lower part holds EBRs (row 70). Seven tenths of the cut follow the logic tiles, shared 4:3 between an RX and a TX side because an RX side holds more flip-flops, and three tenths follow the multipliers, shared evenly, because the columns near the middle of the die have none. An even split of the multipliers alone left one TX stripe of A at 76% of its flip-flop sites, where a prefetch register on the sys clock found no tile to legalise into (``runs/floorplan-2.md``). The stripes depend on the variant and are not part of the shell. ``CHAIN_STRIPES=0`` constrains the chains to the DSP region as a whole. Keeping each TX chain's prefetch FIFO and gate to rows 59 to 81 of its stripe, around EBR row 70, was tried at c6a7a71 and 9722e21. It placed B, but the heap placer's legaliser never finished the first iteration for A (over an hour, against under four minutes without it), so the FIFO and gate take their whole stripe.
 
@@ -57,29 +57,29 @@ Most cells take the region of their unit by name. The others follow the cells th
 - The registers of ``qru_top`` that belong to no unit (the received-stream stages, the slot counters, the boundary fan-out) go where most of their loads are.
 - A slot buffer write port goes with its antenna's banks, and a group of the read chain, with its banks, request stage, bank selects and reset copy, to its row.
 
-A cell goes by the cells placed by their own unit when it has such neighbours, and otherwise by neighbours that were placed by these rules. In A at commit 82416a4, 51,068 cells of the netlist are placed by their unit, 2,366 by their loads and 204 by their drivers, and none is left free. Until cd999d9 the front end flattened the design despite ``-noflatten``, and abc named most cells after a neighbouring net, so that reader and timer registers named after chain registers were placed in the chain stripes. Synthesis now reads the design with ``read_slang --keep-hierarchy``, keeps it through ``synth_ecp5`` and flattens it only before writing the netlist, so every cell inside a unit carries its instance path and only the cells of ``qru_top`` itself have names taken from a net.
+A cell goes by the cells placed by their own unit when it has such neighbours, and otherwise by neighbours that were placed by these rules. In A at commit 6d6240b, 58,786 cells of the netlist are placed by their unit, 998 by their loads and 208 by their drivers, and none is left free. Until cd999d9 the front end flattened the design despite ``-noflatten``, and abc named most cells after a neighbouring net, so that reader and timer registers named after chain registers were placed in the chain stripes. Synthesis now reads the design with ``read_slang --keep-hierarchy``, keeps it through ``synth_ecp5`` and flattens it only before writing the netlist, so every cell inside a unit carries its instance path and only the cells of ``qru_top`` itself have names taken from a net.
 
 Budget
 ------
 
 ``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe. The unit estimates of the specification are printed beside the netlist figures.
 
-The figures below are from the netlists of commit 82416a4. Each entry is the need with growth and spare against the sites of the region, and the last column is the share of flip-flop sites used.
+The figures below are from the netlists of commit 6d6240b. Each entry is the need with growth and spare against the sites of the region, and the last column is the share of flip-flop sites used.
 
-======= =============== =============== ====== ====== ===== =============== =============== ====== ====== =====
-Region  LUTs A          FFs A           EBRs A Mult A Use A LUTs B          FFs B           EBRs B Mult B Use B
-======= =============== =============== ====== ====== ===== =============== =============== ====== ====== =====
-top     4,270 / 18,720  5,769 / 18,720  37/52  0/50   31%   4,119 / 18,720  5,440 / 18,720  37/52  0/50   29%
-slots   1,037 / 3,808   2,227 / 3,808   35/52  0/0    58%   1,038 / 3,808   2,261 / 3,808   35/52  0/0    59%
-control 957 / 3,952     1,716 / 3,952   0/0    0/10   43%   938 / 3,952     1,565 / 3,952   0/0    0/10   40%
-timer   576 / 2,736     943 / 2,736     0/0    0/8    34%   586 / 2,736     868 / 2,736     0/0    0/8    32%
-left    1,173 / 1,872   735 / 1,872     0/0    0/4    39%   625 / 1,872     387 / 1,872     0/0    0/4    21%
-right   365 / 1,472     378 / 1,472     0/0    0/0    26%   255 / 1,472     249 / 1,472     0/0    0/0    17%
-bottom  3,456 / 11,960  3,162 / 11,960  0/54   0/2    26%   3,449 / 11,960  3,151 / 11,960  0/54   0/2    26%
-dsp     18,234 / 39,120 26,581 / 39,120 26/50  41/82  68%   9,012 / 39,120  12,926 / 39,120 13/50  26/82  33%
-======= =============== =============== ====== ====== ===== =============== =============== ====== ====== =====
+======= =============== =============== ====== ====== ===== ============== =============== ====== ====== =====
+Region  LUTs A          FFs A           EBRs A Mult A Use A LUTs B         FFs B           EBRs B Mult B Use B
+======= =============== =============== ====== ====== ===== ============== =============== ====== ====== =====
+top     4,541 / 18,720  6,135 / 18,720  37/52  0/50   33%   4,285 / 18,720 5,773 / 18,720  37/52  0/50   31%
+slots   1,076 / 3,808   2,317 / 3,808   35/52  0/0    61%   1,065 / 3,808  2,351 / 3,808   35/52  0/0    62%
+control 1,230 / 3,952   2,381 / 3,952   0/0    0/10   60%   1,143 / 3,952  2,283 / 3,952   0/0    0/10   58%
+timer   1,061 / 2,736   1,742 / 2,736   0/0    0/8    64%   873 / 2,736    1,487 / 2,736   0/0    0/8    54%
+left    1,210 / 1,872   738 / 1,872     0/0    0/4    39%   590 / 1,872    365 / 1,872     0/0    0/4    19%
+right   294 / 1,472     348 / 1,472     0/0    0/0    24%   294 / 1,472    348 / 1,472     0/0    0/0    24%
+bottom  5,335 / 11,960  5,304 / 11,960  0/54   0/2    44%   5,171 / 11,960 5,226 / 11,960  0/54   0/2    44%
+dsp     17,963 / 39,120 28,063 / 39,120 26/50  41/82  72%   8,739 / 39,120 13,723 / 39,120 13/50  26/82  35%
+======= =============== =============== ====== ====== ===== ============== =============== ====== ====== =====
 
-Every stripe holds its chain side. The fullest are the RX stripes of A (3,650 flip-flop sites against 5,200, 70%), and the first TX stripe of A has 7 multiplier sites for the 6 its side needs. The slot band is the fullest shell region, at 58% of its flip-flop sites in 4 logic rows, and the heap placer's strict legaliser gives up on a flip-flop there after its default 10,000 attempts, so the floorplanned flow runs it without that limit (``runs/floorplan-2.md``).
+Every stripe holds its chain side. The fullest are the TX stripes of A (3,412 flip-flop sites against 4,344 to 4,712, up to 79%), and the first TX stripe of A has 7 multiplier sites for the 6 its side needs. The fullest shell regions are the timer of A, at 64% of its flip-flop sites, and the slot band, at 61% in A and 62% in B in 4 logic rows. In the slot band the heap placer's strict legaliser gives up on a flip-flop there after its default 10,000 attempts, so the floorplanned flow runs it without that limit (``runs/floorplan-2.md``).
 
 The DSP region cannot hold the chains of the unit estimates. These give 100 multipliers for A and 92 for B, 127 and 117 with the gain change and the spare (100 x 1.10 x 1.15 = 126.5), against 82 multiplier sites in the DSP region, and 41,492 LUT sites for A against 39,120. The 127 multipliers are 81% of the 156 on the die, so no DSP region that leaves multiplier row 10 to the top band can hold them, and the top band needs row 22 for the slot buffer. The synthesized chains use 32 multipliers in A and 20 in B, because they time-share each multiplier between taps, and the region holds chains of up to 64 multipliers (82 / 1.265). The estimates also do not fit the top band's EBRs (56 against 52), the timer's and the control region's tables (no EBR sites) and the ADC strip (1,955 LUT sites against 1,872).
 
@@ -136,9 +136,9 @@ A registered connection between two regions whose centres lie more than 63 tiles
 
 The report (``--report``) groups the findings by signal, with the suffixes that Yosys appends to derived names removed, and by unit and region at each end. Each group gives its nets, its loads, the RTL file and line of the cells at both ends and an example. A region given by a follow rule is marked, for example ``top, by loads``. A table by signal leads the report, and the allowed connections and the long hops follow the findings. The check exits with 1 on any finding that is not allowed or a stale entry, and with 2 when it cannot read its inputs.
 
-``--self-test`` builds small netlists and plants every kind of fault in them (16 cases). ``--plant`` rewires one registered crossing of each real netlist through a new LUT and fails unless the check then finds it. CI runs the self-test as the ``region-crossings-test`` suite of ``flow/run_tests.py``, and ``flow/ci.sh`` runs the check with ``--plant`` on both netlists after synthesis and writes ``build/region-crossings.md``. The check takes 5 to 7 s per variant, and 17 s for both with the planted crossing. A finding, a missed planted crossing, a stale entry or a check that cannot run fails CI. The release runs the check as a judged row.
+``--self-test`` builds small netlists and plants every kind of fault in them (16 cases). ``--plant`` rewires one registered crossing of each real netlist through a new LUT and fails unless the check then finds it. CI runs the self-test as the ``region-crossings-test`` suite of ``flow/run_tests.py``, and ``flow/ci.sh`` runs the check with ``--plant`` on both netlists after synthesis and writes ``build/region-crossings.md``. The check takes about 10 s per variant, and under 30 s for both with the planted crossing. A finding fails CI unless its variant is listed in ``tests/known_misses.txt``, and a missed planted crossing, a stale entry or a check that cannot run always fails it. The release runs the check as a judged row.
 
-The check found these groups and nets on the first netlists with instance paths (commit cd999d9) and finds none from commit 9184159 on (``runs/region-crossings.md``).
+The check found these groups and nets on the first netlists with instance paths (commit cd999d9). It finds none from commit 9184159 on (``runs/region-crossings.md``), and none on the netlists of 6d6240b with the planted crossing caught in both.
 
 ========================== ========= ======= ========= ======= ========= =========
 Rule                       Groups A  Nets A  Groups B  Nets B  9184159 A 9184159 B
