@@ -173,7 +173,7 @@ an SPI read of a domain in reset or stopped    answered from the ctl-domain snap
 Register map
 ------------
 
-Registers are 32 bits at byte addresses. Both variants have the same map. Per-antenna registers of antennas 2 and 3 read as zero and ignore writes in variant B. Configuration registers are held in the ctl domain, which a lost converter clock does not reset, and are copied to the other domains after each of their resets ends. Status and counters are snapshots copied into the ctl domain by handshake about every microsecond.
+Registers are 32 bits at byte addresses. Both variants have the same map. Per-antenna registers of antennas 2 and 3 read as zero and ignore writes in variant B. Configuration registers are held in the ctl domain, which a lost converter clock does not reset. They are copied to the other domains continuously, one handshake at a time, so a domain holds them again within about 0.1 us after its reset ends. Status and counters are snapshots copied into the ctl domain in the same way, about every 0.1 us.
 
 ======= ==================== ====== ========== ================================================================
 Address Name                 Access Reset      Contents
@@ -226,11 +226,26 @@ Byte       Write frame / read frame
 0          command, 0x01 write or 0x02 read
 1, 2       byte address, big-endian
 3 to 6     write: data, big-endian
-3          read: dummy, MISO undefined
+3          read: dummy, MISO low
 4 to 7     read: data, big-endian
 ========== ==================================================================
 
-A write takes effect when the last data bit is received. A frame cut short does nothing.
+A write takes effect when the last data bit is received. A frame cut short does nothing. A read takes the register value during the dummy byte, about when its fifth bit arrives. The address decode and the read multiplexer take three ctl cycles, which the five SCK periods after the address leave at any SCK up to 5 MHz.
+
+MISO is driven at all times and is low between frames and outside the data bytes of a read, so the engine needs a MISO line of its own or a buffer on the board.
+
+SCK, chip select and MOSI each pass a two-flop synchronizer on the ctl clock (20 ns). MOSI is taken at the first ctl edge that sees SCK high, and MISO changes from a register two ctl cycles after the first ctl edge that sees SCK low. The controller must therefore keep MOSI valid for at least 40 ns after each rising SCK edge, drop chip select at least 40 ns before the first rising edge, raise it at least 40 ns after the last one, and hold it high for at least 40 ns between frames. The MISO budget at 5 MHz with a 50% duty cycle is the following. Figures marked assumed are not set by the design and must be checked against the board and the board controller.
+
+=============================================================== ========== =========================================
+Item                                                            Value      Source
+=============================================================== ========== =========================================
+SCK low time                                                    100 ns     5 MHz, 50% duty cycle
+MISO change after the falling SCK edge at the FPGA pin, latest  60 ns      synchronizer, edge detect, register
+``spi_miso`` clock to output and LVCMOS33 driver                5 ns       assumed
+board flight time of SCK and of MISO                            1 ns each  assumed
+setup time of the controller on MISO                            10 ns      assumed
+margin                                                          23 ns      100 − 60 − 5 − 2 − 10
+=============================================================== ========== =========================================
 
 MDIO
 ----
@@ -240,7 +255,7 @@ The engine is the MDIO master for both PHYs at MDC = 2.5 MHz. A write to MDIO_CO
 Region link
 -----------
 
-Units in different floorplan regions, or far apart in one region, are joined by a region link (``region_link``). It carries words from a source to a destination through ``STAGES`` register stages and returns a credit for every word the destination takes through as many stages. Each stage is a plain flip-flop, so no logic lies between the two ends and no handshake closes across the link in one cycle. The source starts with one credit per entry of the receive FIFO at the destination and offers nothing while it has none.
+A region link (``region_link``) joins a valid/ready port to a unit that sits too far away for its handshake to close in one cycle. The downlink engine has three, all inside the bottom band: the write ports of the two frame receivers (50 bits) and the read port of the TX reader (18 bits) reach the SRAM controller through links of three stages, and the read data comes back to the reader through two more register stages after the controller's own output register. A link carries words from a source to a destination through ``STAGES`` register stages and returns a credit for every word the destination takes through as many stages. Each stage is a plain flip-flop, so no logic lies between the two ends and no handshake closes across the link in one cycle. The source starts with one credit per entry of the receive FIFO at the destination and offers nothing while it has none.
 
 ============== =============== ==================================================================
 Parameter      Default         Meaning
@@ -267,15 +282,15 @@ A word is taken in a cycle in which ``source_valid`` and ``source_ready`` are bo
 
 A credit spent in cycle t is back in cycle t + 2 x STAGES + 2 when the destination takes the word at once, so a link of at least that ``DEPTH`` sustains one word per cycle with ``destination_ready`` held high. The default leaves two entries of slack. ``source_ready`` rises in the second cycle after ``reset`` ends, counted as the SRAM controller chapter counts, so a source that holds ``source_valid`` through the release makes its first transfer in that cycle. A reset empties the link and returns every credit, and the words inside are lost, so both ends must share the reset.
 
-The placement rules find the cells of a link by their names inside the instance.
+The cells of a link belong to its ends as listed below. The floorplan has no rule for these names. It places every cell of a link with the unit that instantiates it, so the three links of the downlink engine lie in the bottom band, and nextpnr places their stages within it.
 
 ================================================================================= ======================
-Cells                                                                             Placed
+Cells                                                                             End
 ================================================================================= ======================
-``credits``, ``source_ready``, ``forward[0]``, ``credit[STAGES-1]``               beside the source
-``forward[k]`` and ``credit[k]`` for 0 < k < STAGES − 1                           along the way
-``memory``, ``write_pointer``, ``read_pointer``, ``count``, ``destination_valid`` beside the destination
-``destination_data``, ``forward[STAGES-1]``, ``credit[0]``                        beside the destination
+``credits``, ``source_ready``, ``forward[0]``, ``credit[STAGES-1]``               source
+``forward[k]`` and ``credit[k]`` for 0 < k < STAGES − 1                           between the ends
+``memory``, ``write_pointer``, ``read_pointer``, ``count``, ``destination_valid`` destination
+``destination_data``, ``forward[STAGES-1]``, ``credit[0]``                        destination
 ================================================================================= ======================
 
-With one stage, ``forward[0]`` and ``credit[0]`` lie at opposite ends, so one hop in each direction carries logic. A link between regions therefore needs at least two stages, and a hop longer than about half the die needs a third, which lands between the ends.
+With one stage, ``forward[0]`` and ``credit[0]`` lie at opposite ends, so one hop in each direction carries logic. A link between regions therefore needs at least two stages, and a hop longer than about half the die needs a third between the ends.

@@ -13,10 +13,10 @@ module region_link #(
   output logic [WIDTH-1:0] destination_data
 );
 
-  // placement by name: credits, source_ready, forward[0] and credit[STAGES-1] go beside the source;
-  // memory, the pointers, count, the output register, forward[STAGES-1] and credit[0] beside the
-  // destination; the stages between spread along the way. With one stage forward[0] and credit[0] sit at
-  // opposite ends with logic on the hop, so a link between regions needs at least two.
+  // credits, source_ready, forward[0] and credit[STAGES-1] belong to the source end; memory, the pointers,
+  // count, the output register, forward[STAGES-1] and credit[0] to the destination end; the stages between
+  // can spread along the way. With one stage forward[0] and credit[0] sit at opposite ends with logic on
+  // the hop, so a link between regions needs at least two.
 
   localparam int POINTER_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
