@@ -625,7 +625,7 @@ Release checks
 
 A release is judged by ``make release``, which runs ``flow/release.sh``. The script clones the current commit of the working repository into a fresh folder, ``/var/cache/quesnel-ru/release/<commit>``, so only committed files take part, and runs every full-size check there. Implementation and simulation run side by side. Synthesis of both variants comes first, then place and route of both variants on seeds 1 to 4, eight nextpnr runs at once by default. The simulation checks run two at a time. ``RELEASE_PNR_JOBS``, ``RELEASE_SIM_JOBS`` and ``RELEASE_THREADS`` (the simulations each check runs at once, 3 by default) lower these counts on a shared machine. A place and route run that has not finished after two hours is stopped and fails, so that a router that does not converge cannot hold the release (``RELEASE_PNR_LIMIT`` in seconds).
 
-Every check runs even after another has failed. The script writes ``runs/release-<short commit>.md`` in the clone and copies it to ``runs/`` of the working repository. The record has a table of every check with its result and figure, the achieved frequency of every clock on every seed, the utilization, the coverage, the rates and the run times. A run stopped by the limit writes no report, so its frequencies come from the log and are the estimate after placement, marked as such. nextpnr exits with an error when a clock misses its constraint, and ``flow/pnr.sh`` then stops before ``ecppack``. The script exits with 1 if any judged check failed.
+Every check runs even after another has failed. The script writes ``runs/release-<short commit>.md`` in the clone and copies it to ``runs/`` of the working repository. The record has a table of every check with its result and figure, the three worst setup path groups of every seed, the achieved frequency of every clock on every seed, the utilization, the coverage, the rates and the run times. A run stopped by the limit writes no report, so its frequencies come from the log and are the estimate after placement, marked as such. nextpnr exits with an error when a clock misses its constraint, and ``flow/pnr.sh`` then stops before ``ecppack``. The script exits with 1 if any judged check failed.
 
 ========================= ============================================== ==========================================================
 Check                     Command                                        Passes when
@@ -633,16 +633,19 @@ Check                     Command                                        Passes 
 flow options              ``grep`` of ``Makefile`` and ``flow/pnr.sh``   neither ``allow-fail`` nor ``allow-unconstrained`` appears
 pins                      ``python3 flow/pinplan.py --check``            it exits with 0
 floorplan                 ``flow/check_floorplan.py`` on both netlists   it exits with 0
-region crossings          ``flow/check_region_crossings.py --plant``     no finding outside the allow list, planted one found
-                          on both netlists
+region crossings          ``flow/check_region_crossings.py --plant``     no finding outside the allow list, no stale allow entry,
+                          on both netlists                               and the planted crossing found in both
 test suites               ``flow/run_tests.py``                          no suite fails
 top-level cases           ``make -C tb/top run-release``                 every case passes on both variants
 Murphi models             ``make model``                                 it exits with 0
 synthesis                 ``make synth VARIANT=A`` and ``B``             it exits with 0 and the cell counts fit the device
-place and route, per seed ``flow/pnr.sh``, floorplan regions on          nextpnr routes and meets every clock
+place and route, per seed ``flow/pnr.sh``, floorplan regions on, heap    nextpnr routes and meets every clock
+                          placer, router1
 clocks, per seed          ``flow/report_pnr.py``                         every clock meets its constraint
 paths, per seed           ``flow/report_paths.py``                       its worst path of every clock is nextpnr's within 0.1 ns
-hold, per seed            ``flow/check_hold.py``                         it exits with 0
+                                                                         (reported, not part of a seed's closure)
+hold, per seed            ``flow/check_hold.py``                         it exits with 0, with the assumed clock skew and derate of
+                                                                         the Clocks and resets chapter (Hold) applied
 crossings, per seed       ``flow/check_crossings.py``                    it exits with 0 on ``flow/crossings.csv``
 regions, per seed         ``flow/check_placement.py``                    every shell cell lies in its floorplan region
 shell regions, A and B    ``flow/check_placement.py`` on both seeds 1    both placed with the same shell regions
