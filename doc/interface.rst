@@ -165,7 +165,11 @@ a header in the cycle of a restart flush       refused
 a decision in the cycle of a restart flush     has no effect
 a register write racing a hardware update      configuration registers are written only by SPI; counters and
                                                status are written only by hardware and ignore SPI writes
-a configuration write while a slot runs        the chains and timer pick it up at their next slot boundary
+a configuration write while a slot runs        the timer takes delays, advances and the default slot at a
+                                               later slot boundary. Clearing the timer enable stops the
+                                               timeline at once. The addresses and UPLINK_GUARD apply in sys
+                                               as soon as their copy arrives, DECISION_LEAD from the next
+                                               slot event
 an SPI read of a domain in reset or stopped    answered from the ctl-domain snapshot with the stale bit set in
                                                STATUS; nothing is queued for the stopped domain
 ============================================== ===============================================================
