@@ -79,11 +79,11 @@ Every domain has its own active-high reset, asserted asynchronously and released
 =========== ====================================================================== =================================
 Reset       Asserted while                                                         Also asserts
 =========== ====================================================================== =================================
-sys_reset   ``reset_n`` is low or the upper-right PLL is unlocked                  -
+sys_reset   ``reset_n`` is low or the upper-right PLL is unlocked                  rx0 and rx1, through the MACs
 ctl_reset   ``reset_n`` is low or the upper-right PLL is unlocked                  conv and dac, through the hold
 conv_reset  the conv sequencer is not in RUN                                       dac, through the dac sequencer
 dac_reset   conv is held, or the dac sequencer is not in RUN                       -
-rx0, rx1    set by the MAC's receive clock monitor                                 -
+rx0, rx1    the MAC's receive clock monitor sees no receive clock, or sys is reset -
 =========== ====================================================================== =================================
 
 Every unit and every conv or sys side of a clock crossing takes its own copy of the conv or sys reset (a ``reset_sync`` in ``qru_top``), so that each floorplan region takes its resets from a register of its own. A copy asserts with the domain reset and releases three cycles of its clock later. The ctl units and the DAC gearing use ``ctl_reset`` and ``dac_reset`` directly, because their synchronizers are placed beside them.
@@ -109,7 +109,7 @@ any       the sys sides of ``conv_counters``, ``slot_event_crossing``, ``sys_con
 control   ``ctl_reset`` from its synchronizer in the region
 ========= ==================================================================================================
 
-sys and ctl share their cause, so neither is ever reset alone. ``transmit_clock`` has no reset, because its only cells have constant inputs. A ctl reset also holds conv and dac until the sequencers have started them again.
+sys and ctl share their cause, so neither is ever reset alone. ``phy_reset_n`` is low while ``ctl_reset`` is asserted and while CONTROL bit 2 is set. ``transmit_clock`` has no reset, because its only cells have constant inputs. A ctl reset also holds conv and dac until the sequencers have started them again.
 
 A conv reset comes from a lost converter clock and always takes dac with it. While it lasts, the strobe stops, ``adc_samples`` and ``trained`` read as zero, and every crossing out of conv is emptied or cleared (the shared library holds FIFOs empty and clears handshakes while either side is in reset). After the release, each converter trains again from tap 0, and its samples stay zero until it is trained. The DAC crossing starts again from empty.
 
