@@ -29,7 +29,7 @@ bottom  (8,82)-(120,93), (2,49)-(7,93)                         frame receivers, 
 dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(98,43)       RX and TX chains, prefetch FIFOs and their registers
 ======= ====================================================== =====================================================
 
-The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. Each row has a read chain of its own through groups of 4 banks. A read request passes the groups of a row one per cycle, and each group ORs the words of its banks into the chain, so only a request, one word and a reset copy run between neighbouring groups. The request reaches row 46 from a register in the top band, and the last word of row 46 comes back to a register there, beside the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. Inside the bottom band the frame receivers and the reader reach the SRAM controller through region links of three stages (Interface chapter, Region link), so none of their handshakes closes in one cycle. The TX chains sit on the right of the DSP region towards the DAC strip.
+The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. Each row has a read chain of its own through groups of 4 banks. A read request passes the groups of a row one per cycle, and each group ORs the words of its banks into the chain, each gated in the fabric by a registered select of its bank, so only a request, one word and a reset copy run between neighbouring groups. The request reaches row 46 from a register in the top band, and the last word of row 46 comes back to a register there, beside the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. Inside the bottom band the frame receivers and the reader reach the SRAM controller through region links of three stages (Interface chapter, Region link), so none of their handshakes closes in one cycle. The TX chains sit on the right of the DSP region towards the DAC strip.
 
 The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Every group lies in one row, because the groups are counted along row 22 and then along row 46.
 
