@@ -227,8 +227,9 @@ module qru_top
     .next_pps_slot(next_pps_slot)
   );
 
-  // the look-ahead table sits with the downlink engine, so its read address and data are registered
-  // beside it; the timer holds the address for the whole slot and samples the entry long after
+  // the look-ahead table sits with the downlink engine, so its read address is registered beside it; the
+  // entry leaves a register in the table and is registered again here, which follows its loads into the
+  // timer region. The timer holds the address for the whole slot and samples the entry long after.
   if (1) begin : table_port
     logic [3:0] address;
 
