@@ -251,6 +251,11 @@ setup time of the controller on MISO                            10 ns      assum
 margin                                                          23 ns      100 − 60 − 5 − 2 − 10
 =============================================================== ========== =========================================
 
+1PPS and reset
+--------------
+
+``pps`` is used at its rising edge only. It passes a two-flop synchronizer in conv and another in ctl, so it must stay high and low for at least 40 ns each. The start of a timeline and the alignment window that follow from the edge are given in the Specification chapter (Slot timer). ``reset_n`` is asynchronous and low active. It resets sys and ctl, through them every other domain, and holds ``phy_reset_n`` low.
+
 MDIO
 ----
 
