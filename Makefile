@@ -21,6 +21,7 @@ PNR := $(BUILD)/$(VARIANT)/seed$(SEED)
 all: lint test synth pack
 
 lint:
+	@mkdir -p $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal --timescale 1ns/1ps flow/lint.vlt $(PRIMS) $(RTL) --top-module qru_top -GANTENNAS=4 2>&1 | tee $(BUILD)/lint-A.log
 	verilator --lint-only -Wall -Wno-fatal --timescale 1ns/1ps flow/lint.vlt $(PRIMS) $(RTL) --top-module qru_top -GANTENNAS=2 2>&1 | tee $(BUILD)/lint-B.log
 	flow/check_lint.py $(BUILD)/lint-A.log $(BUILD)/lint-B.log
