@@ -166,6 +166,66 @@ The bit clocks of converters 1 to 3 are sampled by an IDDRX2F of their own. ``bi
 
 The DAC side carries all DACs' samples through one ``async_fifo`` of 16 entries of 64 bits, written on every strobe. The reader starts when the write side counts 8 entries, fetches one entry every other dac cycle and never re-centres. In simulation the write side counted 10 to 11 entries while streaming. A fetch from an empty crossing sends zeros and sets the sticky ``underflow``. Each entry leaves in two dac cycles through ODDRX2F gearing, with D0 sent first. Lane 2d sends bits 15 to 12 and then 11 to 8 of DAC d, lane 2d+1 sends bits 7 to 4 and then 3 to 0, and the frame clock sends 1111 and then 0000. In variant B, DACs 2 and 3 send zeros with their frame clocks running. The crossing latency is fixed while it runs and can differ by one sample after each restart.
 
+ADC timing budget
+~~~~~~~~~~~~~~~~~
+
+Each converter's sampling point is found once by the sweep on its frame lane and then held. The sweep spans 128 taps of an assumed 25 ps, which is 3.200 ns or 1.57 UI, so it contains a whole eye of up to 1.165 ns (the sweep less one UI) wherever the eye falls. The bit offset then takes out whole bits. Training therefore absorbs every static phase between a converter's lanes and the edge clock. This includes the path from ADC 0's bit clock on C2 through the input buffer, ``conv_pll``, ECLKSYNCB and the edge clock tree to the IDDRX2F cells, which is not compensated because the PLL takes its feedback from CLKOP ahead of ECLKSYNCB. For converters 1 to 3 it also includes the board's distribution of the converter clock. A wider eye can be cut by either end of the sweep. The chosen tap then lies off the eye centre by at most a quarter of the excess (0.06 ns for a 1.4 ns eye), and more margin is left than the table assumes.
+
+Training cannot take out a skew between the frame lane and the data lanes, because one delay setting serves all three, nor jitter, nor any drift after training. The times below run from the trained sampling point to either edge of a data lane's eye, and every item takes from setup and from hold alike. Figures marked assumed must be checked against the converters and the board fitted.
+
+================================================================== ================ ==================================
+Item                                                               Value            Source
+================================================================== ================ ==================================
+unit interval (UI) at 491.52 Mb/s                                  2.035 ns         bit rate
+DELAYF tap                                                         25 ps            assumed, Lattice ECP5 simulation library
+sweep of 128 taps                                                  3.200 ns         with the assumed tap
+narrowest window accepted, 16 taps                                 0.400 ns         ``MIN_WINDOW``
+sampling point to the nominal bit edges                            1.017 ns         half a UI
+centring on the frame lane, tap resolution                         ±0.025 ns        training, one tap
+transition time, duty cycle and jitter of each converter lane      ±0.150 ns        assumed
+data lane against frame lane at the converter pins                 ±0.100 ns        assumed
+trace mismatch, data lane against frame lane                       ±0.100 ns        assumed
+input buffer and delay line mismatch between lanes at one tap      ±0.050 ns        assumed
+jitter and duty cycle error of the conv edge clock                 ±0.100 ns        assumed
+valid time on either side after training                           0.492 ns         difference
+IDDRX2F setup and hold at the pin                                  0.320, 0.320 ns  assumed, ECP5 data sheet
+margin after training, setup and hold                              0.172 ns
+drift of the delay line and the edge clock path after training     ±0.100 ns        assumed
+drift of the converter lanes against ADC 0's bit clock             ±0.100 ns        assumed
+margin at the worst drift, setup and hold                          -0.028 ns
+================================================================== ================ ==================================
+
+The IDDRX2F figure is the data sheet value for a centred X2 receive interface at 400 MHz, as the ECP5 and ECP5-5G High-Speed I/O Interface technical note quotes it, and no run of this project checks it. The Trellis cell data for speed grade 8, from which nextpnr 0.11.1 takes its delays, gives 0.284 ns of setup and 0.098 ns of hold at the cell's data input and 0.437 ns through the LVDS input buffer on every pin, but it has no figures for DELAYF or the edge clock tree. The data sheet value is taken because it applies at the pin.
+
+A converter trains once after a conv reset and keeps its tap while it stays trained, so the assumed drift uses up the margin after training and leaves -0.028 ns. Training starts again only on a frame error, from tap 0, and the converter's samples read zero until it has finished, up to about 85 us later. The data lanes are not watched. A data lane that drifts out of its eye first gives bad samples and no error. The frame lane carries runs of four equal bits, so its eye is wider than that of a data lane with random data, and the 16-tap window that training requires says little about the eye of the data lanes.
+
+DAC timing budget
+~~~~~~~~~~~~~~~~~
+
+Every DAC data lane and every ``dac_clock`` pin leaves through an ODDRX2F on the bank 3 edge clock, loaded in the same dac cycle. The forwarded clock is the frame pattern 11110000 at 491.52 Mb/s, a 61.44 MHz square wave at the sample rate. Its rising edge leaves with bit 15 on lane 2d and bit 7 on lane 2d+1, and its falling edge with bits 11 and 3, so both of its edges fall on bit boundaries. Both edges are launched as D0 by one edge of the edge clock, while half of the bit boundaries are launched by the other edge. A duty cycle error of the edge clock therefore moves those boundaries against the forwarded clock.
+
+The forwarded clock runs at one eighth of the bit rate, so a DAC cannot latch its data on the forwarded edges themselves. The budget assumes a DAC that derives its bit timing from the rising edge of its clock pin and samples each bit in its middle, which is how the testbench's ``dac_sink`` decodes the lanes. The times below run from that sampling point to either edge of the data eye at the DAC pins. The assumed figures must likewise be checked against the DACs and the board.
+
+================================================================== ================ ==================================
+Item                                                               Value            Source
+================================================================== ================ ==================================
+unit interval (UI) at 491.52 Mb/s                                  2.035 ns         bit rate
+forwarded clock period, 8 UI                                       16.276 ns        frame pattern
+DAC sampling point to the nominal bit edges                        1.017 ns         half a UI
+data against the clock at the FPGA pins, one edge clock            ±0.160 ns        assumed, ECP5 data sheet
+edge clock duty cycle error, on half of the bit boundaries         ±0.100 ns        assumed
+trace mismatch, data lane against its clock                        ±0.100 ns        assumed
+dac edge clock jitter that the DAC does not follow                 ±0.100 ns        assumed
+DAC sampling phase against the rising edge of its clock pin        ±0.150 ns        assumed
+valid time on either side of the DAC sampling point                0.407 ns         difference
+DAC setup and hold                                                 0.300, 0.300 ns  assumed
+margin, setup and hold                                             0.107 ns
+================================================================== ================ ==================================
+
+The output figure is the data sheet value for an edge-aligned X2 transmit interface at 400 MHz (data invalid before and after the clock), as the ECP5 and ECP5-5G High-Speed I/O Interface technical note quotes it, and no run of this project checks it. The Trellis cell data gives the same ODDRX2F delay (0.973 to 0.977 ns from the edge clock) and LVDS driver delay (0.957 to 0.959 ns) for every pin and has no figures for the edge clock tree. The edge clock comes from ``dac_pll``, whose reference passes through the primary clock network (PLL sites and inputs), and its jitter has not been measured.
+
+A DAC that latched its data on the edges of the forwarded clock would sample on a bit boundary. The edge clock jitter is then common to data and clock, and the remaining 0.360 ns of skew and the assumed DAC setup and hold leave a margin of -0.660 ns. Such a DAC needs a bit-rate clock placed half a UI from the data, which ODDRX2F cannot produce on one edge clock because it moves its output only in whole bits.
+
 Clock crossings
 ---------------
 
