@@ -127,7 +127,8 @@ def outcome(name):
         status, seconds = open(f"{results}/{name}.result").read().split()
     except (OSError, ValueError):
         return "not run", 0, "no result"
-    lines = [line.strip() for line in open(f"{results}/{name}.log", errors="replace") if line.strip()]
+    lines = [line.strip() for line in open(f"{results}/{name}.log", errors="replace")
+             if line.strip() and not re.match(r"make\[\d+\]: (Entering|Leaving) directory", line)]
     counts = [line for line in lines if COUNT.match(line)]
     sizes = [f"{match.group(1)} {match.group(2)} of {match.group(3)}" for match in
              (re.match(r"(LUT sites|flip-flops|EBRs|multipliers)\s+(\d+)\s+(\d+)", line) for line in lines) if match]
