@@ -36,39 +36,48 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 
 ## Status
 
-Every figure names the commit and the run record under `runs/` that made it. The release run of commit befa9b6 (`runs/release-befa9b6.md`) is the latest full-size record, after the one at 47659dc (`runs/release-47659dc.md`). The commits after befa9b6 change documents and the order in which `flow/pnr.sh` draws its placement picture. A fresh clone of b29116c passes the CI command `.ci/run` with an empty HOME (75,247 checks).
+Release 1.0 is commit d56af60. Its release run (`runs/release-d56af60.md`) ran every release check of `doc/verification.rst` from a clean checkout of that commit. The commits after it add that record, this status, the converter timing budgets (`doc/clocks.rst`), a fix to `.ci/run` and one to the record step of `flow/release.sh`; none of them changes the RTL, the constraints or the place and route flow. A fresh clone of d84e5d8 passes the CI command `.ci/run` with an empty HOME: 166,234 checks passed, 0 failed, in 18 min 4 s at nice 19 beside four place and route runs (`runs/release-d56af60.md`, Notes).
+
+Neither image is timing-closed. Variant B misses the sys clock on its committed seed by 0.06 ns and meets every clock on seed 3. Variant A was not placed within the release run's 2-hour limit on any seed, because the heap placer's legalisation in the floorplan regions takes up to 22 minutes per iteration on its netlist, so it has no routed figure from the release. Both are listed below with their best figures and causes.
 
 | Target | Status | Figure | Commit, run |
 |---|---|---|---|
 | 70 dB alias rejection, 0.1 dB ripple (bit-exact model) | met | A 73.3 dB, 0.006 dB; B 81.1 dB, 0.003 dB; NCO spur −74.4 dBc | c0db4c6, `runs/model-figures.md` |
 | RX and TX chains bit-exact against the model | met | 22 unit cases, both variants, discard rate of the gate modelled | eb68eaa, `runs/ooc-dsp.md` |
-| Murphi ring models | met | 2.81 M and 1.56 M states, 13 planted faults caught | 8f898e0, `runs/model-ring.md` |
-| each unit alone a third above its clock | met | DSP 182 MHz and more on conv, downlink 179.9 MHz, SRAM controller 199.6 MHz on sys | `runs/ooc-dsp.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md` |
-| top-level testbench, data both ways, bit-exact | met | 17 cases pass on both variants | befa9b6, `runs/release-befa9b6.md`, `runs/top-tests.md` |
-| conv clock, 122.88 MHz, in the full design | not met on seed 1 | release at befa9b6: met on A seeds 3 and 4 (124.63, 124.46 MHz) and B seed 3 (124.56 MHz), seed 1 111.94 MHz (A) and 97.08 MHz (B) | `runs/release-befa9b6.md` |
-| sys clock, 125 MHz, in the full design | not met | release at befa9b6: best 101.86 MHz (A seed 3) and 109.28 MHz (B seed 4) | `runs/release-befa9b6.md` |
-| dac, rx0, rx1, ctl clocks in the full design | met | dac at least 179.9, rx0 152.5, rx1 154.4 and ctl 59.4 MHz on every routed seed of both variants | `runs/release-befa9b6.md` |
-| hold | met on every routed seed | no violation on any routed seed of befa9b6 with the assumed clock skew and derate of doc/clocks.rst applied by the check, smallest margin 0.074 ns | `runs/release-befa9b6.md`, `runs/paths-befa9b6.md` |
-| every clock crossing listed, synchronized and bounded | met on every routed seed | 49 of 49 | `runs/release-befa9b6.md` |
-| one shell floorplan for both variants | met on every routed seed | every shell cell in its region, A and B in the same shell regions | `runs/release-befa9b6.md`, `runs/floorplan-2.md` |
-| every connection between regions registered at both ends | not met | A 220 groups (534 nets), B 156 groups (374 nets) in the synthesized netlists | 58ad09f, `runs/region-crossings.md` |
-| every port with its pin and I/O standard | met | 124 ports, checked against the chip database | `constr/pins.lpf`, `doc/pins.rst` |
+| Murphi ring models | met | 2,813,185 and 1,558,216 states, 13 planted faults caught | d56af60, `runs/release-d56af60.md` |
+| each unit alone a third above its clock | met except the uplink on B | timer 188.68 (A) and 190.84 MHz (B) on conv; downlink at least 175.50 MHz on sys; SRAM controller 199.60 MHz; MACs 197.01 MHz on sys; uplink A 181.03 MHz conv and 173.10 MHz sys; uplink B conv 152.07, 194.02 and 134.63 MHz on seeds 1 to 3 against 164 | `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
+| top-level testbench, data both ways, bit-exact | met | 36 cases (18 per variant) | d56af60, `runs/release-d56af60.md` |
+| conv clock, 122.88 MHz, in the full design | met on every routed seed | B 140.29 to 157.41 MHz; A not routed in the release run | d56af60, `runs/release-d56af60.md` |
+| sys clock, 125 MHz, in the full design | not met | B seed 1 124.02 MHz, seed 3 129.94 MHz (met), seeds 2 and 4 120.19 and 116.82 MHz; A not routed in the release run | d56af60, `runs/release-d56af60.md` |
+| dac, rx0, rx1, ctl clocks in the full design | met on every routed seed | B: dac at least 230.41, rx at least 181.62, ctl at least 207.56 MHz; A not routed in the release run | d56af60, `runs/release-d56af60.md` |
+| hold with the assumed clock skew and derate | met on every routed seed | no violation, smallest margin after skew and derate 0.074 ns (B); A not routed | d56af60, `runs/release-d56af60.md` |
+| every clock crossing listed, synchronized and bounded | met on every routed seed | 49 of 49 | d56af60, `runs/release-d56af60.md` |
+| every connection between regions registered at both ends | met | A 0 groups, B 0 groups in the synthesized netlists; a planted LUT caught in each | d56af60, `runs/release-d56af60.md`, `runs/region-crossings.md` |
+| one shell floorplan for both variants | not checked at release | the check compares A and B seed 1 and A seed 1 was not placed; it passed on the two placements at 9184159 | 9184159, `runs/release-9184159.md` |
+| bitstream | not met | nextpnr ends with an error on B seed 1's sys miss, so no bitstream is written from the committed seed; B seed 3 packs; no A seed was routed | d56af60, `runs/release-d56af60.md` |
+| every port with its pin and I/O standard | met | 124 ports, checked against the chip database | d56af60, `doc/pins.rst` |
+| line coverage from the top-level testbench | met | 95.8% against 90% | d56af60, `runs/release-d56af60.md` |
+| gate-level smoke test, four-state run | met | 10 and 88 checks passed | d56af60, `runs/release-d56af60.md` |
+| full-length rates | met | every whole slot 61,440 bytes of IQ each way, 983.04 Mb/s, both variants | d56af60, `runs/release-d56af60.md` |
 | RGMII transmit timing | met on assumed figures | TXC centred by a 2 ns PLL phase, 0.32 ns margin | ac4702b, `doc/mac.rst` |
 | SRAM DQ hand-over | met on assumed figures | a deselect cycle at every turn, gaps 4.1 ns (write to read) and 7.3 ns (read to write), checked at the pins by the unit bench | 77bab74, `doc/sram.rst` |
-| release checks | not met | every simulation check, pins, floorplan budget and the shell regions pass; conv is met on A seeds 3 and 4 and B seed 3 but not on seed 1, sys is missed on every seed, so no bitstream is written; A seed 2 did not finish routing in 80 minutes | befa9b6, `runs/release-befa9b6.md` |
+| ADC and DAC LVDS timing | budgets on assumed figures | ADC 0.172 ns after training, −0.028 ns at the assumed drift; DAC 0.107 ns for a DAC that times its bits from the forwarded clock | 32d17e9, `doc/clocks.rst` |
 
-The design is far smaller than the unit estimates (52,600 LUTs, 122 EBRs and 100 multipliers for A): the chains time-share each multiplier between taps and add symmetric taps first. Nothing was padded or cut to match an estimate.
+The design is far smaller than the unit estimates (about 53,000 LUTs for A, while A packs into 28,837 LUT4 cells, 82 EBRs and 32 multipliers at d56af60): the chains time-share each multiplier between taps and add symmetric taps first. Nothing was padded or cut to match an estimate.
 
 ## Known issues
 
-- conv and sys are not met in the full design. The attempts since the first records were the TX gate's pop decided a cycle ahead (adfafe9), the prefetch FIFO's registered full flag (eb68eaa), the slot buffer's writes and reads passed along the banks (92ce34b, 9add62d), the reader interface registered at both ends (50b1eab, d367c97), local strobe copies for the timer and the DAC (9add62d), the downlink claim pipelined by one stage (8f898e0) and hierarchical synthesis so that the floorplan places cells by their instance (6e394c6). In the release run at befa9b6 conv meets 122.94 MHz on A seeds 3 and 4 and B seed 3 but not on seed 1 (111.94 and 97.08 MHz), limited by the timer's boundary logic reaching the chain copies (8.9 ns, 17 steps) and the uplink conv reset net reaching the slot buffer write chains in both EBR rows (10.3 ns). sys reaches at best 101.86 MHz (A) and 109.28 MHz (B), limited by each slot buffer group's 8-way AND-OR of bank words (9.8 to 10.1 ns) and the TX reader's space decision (9.2 ns). Every unit alone still clears its third-above target.
-- Variant A loses conv timing on most seeds in the floorplan against an unconstrained placement (119.19 MHz on seed 1 of the release at 47659dc against 129.63 MHz without regions), because the floorplan's wire length is 31 to 38% longer, and its results vary widely between seeds (82.6 to 124.6 MHz over the two release runs). A needs the heap placer without a limit on legalisation attempts, which takes up to 13 minutes.
-- router2 can circle on a few wires: run 15 seed 2 (unconstrained) kept two nets on one wire for 400 iterations, and an earlier region set stopped one floorplanned run in the corner where the control region, the top band and the upper TX stripes meet (`runs/router-congestion.md`, `runs/floorplan-2.md`). In the release run at 47659dc all eight floorplanned seeds routed to the end; at befa9b6 A seed 2 was stopped at the 80-minute limit with router2 circling.
+- sys is not met in the full design. This was the third round of fixes for it: every connection between regions is registered at both ends, the timer's outputs are decided a cycle ahead, the slot buffer's read is ORed along registered chains with each bank's word gated by a registered select, the TX reader and both frame receivers reach the SRAM controller through credit links, and each region takes its resets from its own registered copy. B's committed seed 1 reaches 124.02 MHz. Its limiting path (8.06 ns, 7 levels, 79% routing, `runs/release-d56af60.md`) starts at the ring's staged slot event near (74,89), crosses 58 columns of the bottom band to the commit gating near (15,84), and runs through the commit drop and the drop counter's adder into the frame-drop count. The next step would be to count a commit drop from a register, one cycle later, which the ring's pipeline does not see. The sys design is not changed again after the third attempt.
+- No seed of A was placed within the release run's 2-hour limit (`runs/release-d56af60.md`). The heap placer runs without its limit on legalisation attempts, because the slot buffer band needs more than the default (`runs/floorplan-2.md`), and on A one legalisation took up to 1,342 s. Seed 4 had routed for 10 minutes when it was stopped. In an earlier run of the same RTL at 0ebe83f with fewer runs beside it, A seeds 2 to 4 finished in 90 minutes, but that machine was stopped before its record was written.
+- The uplink engine alone misses the third-above conv target on B seeds 1 and 3 (152.07 and 134.63 MHz against 164 MHz, `runs/ooc-uplink.md`): without the floorplan the static placer puts some slot buffer banks far from their write stages. In the floorplanned full design each antenna's banks and stages share one EBR row and conv reaches 140.29 MHz or more on B.
+- The region check warns of 1,135 nets in A and 948 in B that hop further than its long-hop distance (`flow/check_region_crossings.py`). They are registered at both ends, but only some have a middle register. Warnings do not fail the check.
+- nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate of the data path (`doc/clocks.rst`). These figures are not in the timing database.
+- The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). With the assumed drift the ADC budget is 0.028 ns short: a converter trains once after a conv reset, on its frame lane only, and the data lanes are not watched afterwards. The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock, and must be checked against the DAC fitted.
+- `spi_miso` is driven at all times, so the MISO line cannot be shared with another device without a buffer (`doc/interface.rst`).
 - The DSP region holds the synthesized chains of both variants with the later gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
-- The synthesized netlists break the closure rule of the floorplan: `flow/check_region_crossings.py` finds 87 groups (274 nets) of connections in A and 69 groups (253 nets) in B that carry logic between regions or take a reset from another region, on the netlists of cd999d9 synthesized with the hierarchy kept (`runs/region-crossings.md`, `doc/floorplan.rst`). CI lists both variants in `tests/known_misses.txt` and prints the figures, and the release counts the check.
-- nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate of the data path (`doc/clocks.rst`). These figures are not in the timing database. On the routed seeds of befa9b6 the smallest margin after them is 0.074 ns, a flip-flop hop with no logic into the next tap column.
-- The RGMII transmit margin (0.32 ns) and the SRAM hand-over gaps rest on assumed PHY, board, clock-tree and SRAM figures, marked in `doc/mac.rst` and `doc/sram.rst`.
+- The floorplan's rules for `timer_strobe_copy.` and `dac_strobe_copy.` in `flow/floorplan_regions.py` match no cell, because synthesis names those registers `timer_strobe` and `dac_strobe`. The registers still land in their regions, placed by their loads.
 - The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`).
 - The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously.
+- The gate-level smoke test runs `nco_switch` and `normal` on the netlist of variant A only and judges what is seen at the ports. The checks and cases that name signals inside `qru_top` (strobe phases, the 1PPS cases, the reset cases) run at RTL level only (`doc/verification.rst`, Gate-level smoke test).
 - A planted fault in the floorplan files would fail its baseline, because `flow/plant_faults.py` runs the floorplan check without netlists. No row of the table is in those files today.
 - The later per-slot gain and received-power report are not built. Their fields are reserved in the control packet and the tick.

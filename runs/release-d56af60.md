@@ -146,3 +146,5 @@ A register of the ring's slot event stage near (74,89) gates the commits at the 
 No A seed finished in the 2-hour limit. Seeds 1 to 3 were still in the heap placer's analytical iterations (12, 14 and 12 of them), where a single legalisation took up to 1,135 s, and seed 4 had been routing for 601 s with router1. Eight nextpnr runs shared the 15 cores with the simulation checks and, from 12:30, a CI run in another clone. In the run at 0ebe83f, with the same netlist and without the CI run, A seeds 2 to 4 finished inside 90 minutes. The four A seeds were started again at 13:18 from the same clone and netlist with `flow/pnr.sh` and no limit (`build/A-long/` of the clone), and their results are below.
 
 The Murphi figure above reads `plant commit-answer-mask: caught`. The script's record step first took make's closing "Leaving directory" line as the figure, because `make release` runs the model through make. The record step now skips those lines (flow/release.sh), and this record was written again with it from the same results.
+
+While A placed, `.ci/run` was run in a fresh clone of d84e5d8 with an empty HOME at nice 19: lint, every test suite, synthesis and packing of both variants, the floorplan budget and the region crossings passed, 166,234 checks passed and 0 failed, in 1,084 s. An earlier attempt on a clone of 32d17e9 stopped at `pip install numpy`, which Debian 13's Python refuses, so `.ci/run` now installs NumPy with pip only where `import numpy` fails (d84e5d8).
