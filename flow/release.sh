@@ -12,7 +12,7 @@ work=${RELEASE_DIR:-/var/cache/quesnel-ru/release}/$commit
 pnr_jobs=${RELEASE_PNR_JOBS:-8}
 sim_jobs=${RELEASE_SIM_JOBS:-2}
 threads=${RELEASE_THREADS:-3}
-pnr_limit=${RELEASE_PNR_LIMIT:-7200}
+pnr_limit=${RELEASE_PNR_LIMIT:-14400}
 started=$(date -u +"%Y-%m-%d %H:%M UTC")
 begin=$SECONDS
 
