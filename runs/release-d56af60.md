@@ -148,3 +148,43 @@ No A seed finished in the 2-hour limit. Seeds 1 to 3 were still in the heap plac
 The Murphi figure above reads `plant commit-answer-mask: caught`. The script's record step first took make's closing "Leaving directory" line as the figure, because `make release` runs the model through make. The record step now skips those lines (flow/release.sh), and this record was written again with it from the same results.
 
 While A placed, `.ci/run` was run in a fresh clone of d84e5d8 with an empty HOME at nice 19: lint, every test suite, synthesis and packing of both variants, the floorplan budget and the region crossings passed, 166,234 checks passed and 0 failed, in 1,084 s. An earlier attempt on a clone of 32d17e9 stopped at `pip install numpy`, which Debian 13's Python refuses, so `.ci/run` now installs NumPy with pip only where `import numpy` fails (d84e5d8).
+
+## A without the limit
+
+The four A seeds were run again from the release clone and its synthesized netlist with `flow/pnr.sh build/A/synth/qru.json build/A-long/seedN N`, which is the release's command without `timeout`, and the release's per-seed checks were run on the results by hand with the same commands. The heap placer repeated the release run's figures iteration for iteration (A seed 4: legal wirelength 882287, 693030, 625850 and on), so these are the results that the release would have reached with a longer limit.
+
+A seed 4 finished after 8,013 s: HeAP placement, annealing and 914 s of router1. It meets every clock and passes hold with the assumed skew and derate (smallest margin 0.074 ns), the crossings (49 of 49), the regions (67,420 cells judged, 0 out of place) and packs its bitstream. The only sys group below 10% of the period is the TX reader's pending-play flag into the enable of its read-data valid register (7.50 ns, 3 levels, 88% routing).
+
+| A seed 4 | Target | MHz |
+|---|---|---|
+| conv_clock | 122.94 | 147.75 |
+| ctl_clock | 50.00 | 220.60 |
+| dac_clock_domain | 122.94 | 258.73 |
+| rgmii0_rxc | 125.00 | 197.24 |
+| rgmii1_rxc | 125.00 | 196.85 |
+| sys_clock | 125.00 | 133.42 |
+
+## Before and after
+
+sys and conv in MHz per seed over the release runs of this round (targets 125.00 and 122.94). A figure marked (placed) is the estimate after placement of a run that did not finish routing; "not placed" is a run stopped in the placer.
+
+| Variant, clock | Seed | befa9b6 | 9184159 | 9722e21 | d56af60 |
+|---|---|---|---|---|---|
+| A sys | 1 | 62.56 | 81.29 | not placed | not placed |
+| A sys | 2 | 81.91 (placed) | 77.08 | not placed | not placed |
+| A sys | 3 | 101.86 | 83.88 | not placed | not placed |
+| A sys | 4 | 98.58 | 68.40 (placed) | not placed | 133.42 without the limit |
+| A conv | 1 | 111.94 | 92.44 | not placed | not placed |
+| A conv | 2 | 109.81 (placed) | 93.41 | not placed | not placed |
+| A conv | 3 | 124.63 | 129.55 | not placed | not placed |
+| A conv | 4 | 124.46 | 108.71 (placed) | not placed | 147.75 without the limit |
+| B sys | 1 | 105.93 | 91.58 | 106.54 | 124.02 |
+| B sys | 2 | 98.34 | 85.22 | 126.26 | 120.19 |
+| B sys | 3 | 108.87 | 92.56 | 138.26 | 129.94 |
+| B sys | 4 | 109.28 | 75.39 | 136.00 | 116.82 |
+| B conv | 1 | 97.08 | 147.91 | 152.39 | 140.29 |
+| B conv | 2 | 118.72 | 139.82 | 140.35 | 155.47 |
+| B conv | 3 | 124.56 | 145.73 | 141.32 | 147.28 |
+| B conv | 4 | 118.67 | 149.90 | 149.72 | 157.41 |
+
+Removing the FIFO rows region (0ebe83f) let A be placed again, and B's seed 1 gained 17.5 MHz on sys while seeds 2 and 4 lost 6 and 19 MHz against 9722e21.
