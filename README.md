@@ -38,7 +38,7 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 
 Release 1.0 is commit d56af60. Its release run (`runs/release-d56af60.md`) ran every release check of `doc/verification.rst` from a clean checkout of that commit. The commits after it add that record, this status, the converter timing budgets (`doc/clocks.rst`), a fix to `.ci/run`, and the record step and a longer time limit in `flow/release.sh`; none of them changes the RTL, the constraints or the place and route flow. A fresh clone of d84e5d8 passes the CI command `.ci/run` with an empty HOME: 166,234 checks passed, 0 failed, in 18 min 4 s at nice 19 beside four place and route runs (`runs/release-d56af60.md`, Notes).
 
-Neither image is timing-closed. Variant B misses the sys clock on its committed seed by 0.06 ns and meets every clock on seed 3. Variant A was not placed within the release run's 2-hour limit on any seed, because the heap placer's legalisation in the floorplan regions takes up to 22 minutes per iteration on its netlist. Run again from the release clone without the limit, A seed 4 meets every clock, hold, the crossings and the regions and packs (`runs/release-d56af60.md`, A without the limit), so A lacks its committed seed 1. Both are listed below with their best figures and causes.
+Neither image is timing-closed. Variant B misses the sys clock on its committed seed by 0.06 ns and meets every clock on seed 3. Variant A was not placed within the release run's 2-hour limit on any seed, because the heap placer's legalisation in the floorplan regions takes up to 22 minutes per iteration on its netlist. Run again from the release clone without the limit, A seeds 2, 3 and 4 meet every clock, hold, the crossings and the regions and pack, but the committed seed 1 was still in router1 after 39 minutes of routing when this status was written (`runs/release-d56af60.md`, A without the limit), so A does not close. Both are listed below with their best figures and causes.
 
 | Target | Status | Figure | Commit, run |
 |---|---|---|---|
@@ -47,14 +47,14 @@ Neither image is timing-closed. Variant B misses the sys clock on its committed 
 | Murphi ring models | met | 2,813,185 and 1,558,216 states, 13 planted faults caught | d56af60, `runs/release-d56af60.md` |
 | each unit alone a third above its clock | met except the uplink on B | timer 188.68 (A) and 190.84 MHz (B) on conv; downlink at least 175.50 MHz on sys; SRAM controller 199.60 MHz; MACs 197.01 MHz on sys; uplink A 181.03 MHz conv and 173.10 MHz sys; uplink B conv 152.07, 194.02 and 134.63 MHz on seeds 1 to 3 against 164 | `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
 | top-level testbench, data both ways, bit-exact | met | 36 cases (18 per variant) | d56af60, `runs/release-d56af60.md` |
-| conv clock, 122.88 MHz, in the full design | met on every routed seed | B 140.29 to 157.41 MHz; A seed 4 147.75 MHz without the release limit | d56af60, `runs/release-d56af60.md` |
-| sys clock, 125 MHz, in the full design | not met | B seed 1 124.02 MHz, seed 3 129.94 MHz (met), seeds 2 and 4 120.19 and 116.82 MHz; A seed 4 133.42 MHz (met) without the release limit, A seed 1 not routed | d56af60, `runs/release-d56af60.md` |
-| dac, rx0, rx1, ctl clocks in the full design | met on every routed seed | B: dac at least 230.41, rx at least 181.62, ctl at least 207.56 MHz; A seed 4 dac 258.73, rx 196.85, ctl 220.60 MHz | d56af60, `runs/release-d56af60.md` |
-| hold with the assumed clock skew and derate | met on every routed seed | no violation, smallest margin after skew and derate 0.074 ns (B, and A seed 4) | d56af60, `runs/release-d56af60.md` |
+| conv clock, 122.88 MHz, in the full design | met on every routed seed | B 140.29 to 157.41 MHz; A seeds 2 to 4 138.77 to 147.75 MHz without the release limit, seed 1 not routed | d56af60, `runs/release-d56af60.md` |
+| sys clock, 125 MHz, in the full design | not met | B seed 1 124.02 MHz, seed 3 129.94 MHz (met), seeds 2 and 4 120.19 and 116.82 MHz; A seeds 2 to 4 133.42 to 143.33 MHz (met) without the release limit, seed 1 not routed (92.60 MHz estimated after placement) | d56af60, `runs/release-d56af60.md` |
+| dac, rx0, rx1, ctl clocks in the full design | met on every routed seed | B: dac at least 230.41, rx at least 181.62, ctl at least 207.56 MHz; A seeds 2 to 4 dac at least 206.44, rx at least 193.80, ctl at least 209.60 MHz | d56af60, `runs/release-d56af60.md` |
+| hold with the assumed clock skew and derate | met on every routed seed | no violation, smallest margin after skew and derate 0.074 ns (B, and A seeds 2 to 4) | d56af60, `runs/release-d56af60.md` |
 | every clock crossing listed, synchronized and bounded | met on every routed seed | 49 of 49 | d56af60, `runs/release-d56af60.md` |
 | every connection between regions registered at both ends | met | A 0 groups, B 0 groups in the synthesized netlists; a planted LUT caught in each | d56af60, `runs/release-d56af60.md`, `runs/region-crossings.md` |
 | one shell floorplan for both variants | not checked at release | the check compares A and B seed 1 and A seed 1 was not placed; it passed on the two placements at 9184159 | 9184159, `runs/release-9184159.md` |
-| bitstream | not met | nextpnr ends with an error on B seed 1's sys miss, so no bitstream is written from the committed seed; B seed 3 packs, and A seed 4 without the release limit | d56af60, `runs/release-d56af60.md` |
+| bitstream | not met | nextpnr ends with an error on B seed 1's sys miss, so no bitstream is written from the committed seed; B seed 3 packs, and A seeds 2 to 4 without the release limit | d56af60, `runs/release-d56af60.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | d56af60, `doc/pins.rst` |
 | line coverage from the top-level testbench | met | 95.8% against 90% | d56af60, `runs/release-d56af60.md` |
 | gate-level smoke test, four-state run | met | 10 and 88 checks passed | d56af60, `runs/release-d56af60.md` |
@@ -68,7 +68,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 ## Known issues
 
 - sys is not met in the full design. This was the third round of fixes for it: every connection between regions is registered at both ends, the timer's outputs are decided a cycle ahead, the slot buffer's read is ORed along registered chains with each bank's word gated by a registered select, the TX reader and both frame receivers reach the SRAM controller through credit links, and each region takes its resets from its own registered copy. B's committed seed 1 reaches 124.02 MHz. Its limiting path (8.06 ns, 7 levels, 79% routing, `runs/release-d56af60.md`) starts at the ring's staged slot event near (74,89), crosses 58 columns of the bottom band to the commit gating near (15,84), and runs through the commit drop and the drop counter's adder into the frame-drop count. The next step would be to count a commit drop from a register, one cycle later, which the ring's pipeline does not see. The sys design is not changed again after the third attempt.
-- No seed of A was placed within the release run's 2-hour limit (`runs/release-d56af60.md`). The heap placer runs without its limit on legalisation attempts, because the slot buffer band needs more than the default (`runs/floorplan-2.md`), and on A one legalisation took up to 1,342 s. Seed 4 had routed for 10 minutes when it was stopped. In an earlier run of the same RTL at 0ebe83f with fewer runs beside it, A seeds 2 to 4 finished in 90 minutes, but that machine was stopped before its record was written.
+- No seed of A was placed within the release run's 2-hour limit (`runs/release-d56af60.md`). The heap placer runs without its limit on legalisation attempts, because the slot buffer band needs more than the default (`runs/floorplan-2.md`), and on A one legalisation took up to 1,342 s. Seed 4 had routed for 10 minutes when it was stopped. Run again without the limit, seeds 2 to 4 took 8,013 to 10,560 s and close, and seed 1 left the placer after 24 analytical iterations and had not finished routing after 2,321 s. The release's limit is now four hours (`flow/release.sh`), which seeds 2 to 4 would have met.
 - The uplink engine alone misses the third-above conv target on B seeds 1 and 3 (152.07 and 134.63 MHz against 164 MHz, `runs/ooc-uplink.md`): without the floorplan the static placer puts some slot buffer banks far from their write stages. In the floorplanned full design each antenna's banks and stages share one EBR row and conv reaches 140.29 MHz or more on B.
 - The region check warns of 1,135 nets in A and 948 in B that hop further than its long-hop distance (`flow/check_region_crossings.py`). They are registered at both ends, but only some have a middle register. Warnings do not fail the check.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate of the data path (`doc/clocks.rst`). These figures are not in the timing database.

@@ -155,14 +155,16 @@ The four A seeds were run again from the release clone and its synthesized netli
 
 A seed 4 finished after 8,013 s: HeAP placement, annealing and 914 s of router1. It meets every clock and passes hold with the assumed skew and derate (smallest margin 0.074 ns), the crossings (49 of 49), the regions (67,420 cells judged, 0 out of place) and packs its bitstream. The only sys group below 10% of the period is the TX reader's pending-play flag into the enable of its read-data valid register (7.50 ns, 3 levels, 88% routing).
 
-| A seed 4 | Target | MHz |
-|---|---|---|
-| conv_clock | 122.94 | 147.75 |
-| ctl_clock | 50.00 | 220.60 |
-| dac_clock_domain | 122.94 | 258.73 |
-| rgmii0_rxc | 125.00 | 197.24 |
-| rgmii1_rxc | 125.00 | 196.85 |
-| sys_clock | 125.00 | 133.42 |
+Seeds 2 and 3 finished after 10,560 s and 10,487 s and close in the same way, with 0.074 ns as their smallest hold margin after skew and derate, 49 of 49 crossings and every cell in its region, and both pack. Seed 3's only sys group below 10% is the ring's slot start number into the reader's prefetch write (7.46 ns, 6 levels, 80% routing), and seed 2 has none. Seed 1, the committed seed, left the placer after 24 analytical iterations with an estimate of 92.60 MHz on sys and 95.23 MHz on conv, and router1 was still routing it after 2,321 s with its time per 1,000 iterations rising from 4 s to 270 s, when this record was written at 16:45 UTC. So A has no result for its committed seed, and A does not close.
+
+| Clock | Target | A seed 2 | A seed 3 | A seed 4 |
+|---|---|---|---|---|
+| conv_clock | 122.94 | 138.77 | 143.80 | 147.75 |
+| ctl_clock | 50.00 | 223.11 | 209.60 | 220.60 |
+| dac_clock_domain | 122.94 | 250.44 | 206.44 | 258.73 |
+| rgmii0_rxc | 125.00 | 199.12 | 195.12 | 197.24 |
+| rgmii1_rxc | 125.00 | 218.34 | 193.80 | 196.85 |
+| sys_clock | 125.00 | 143.33 | 134.01 | 133.42 |
 
 ## Before and after
 
@@ -170,13 +172,13 @@ sys and conv in MHz per seed over the release runs of this round (targets 125.00
 
 | Variant, clock | Seed | befa9b6 | 9184159 | 9722e21 | d56af60 |
 |---|---|---|---|---|---|
-| A sys | 1 | 62.56 | 81.29 | not placed | not placed |
-| A sys | 2 | 81.91 (placed) | 77.08 | not placed | not placed |
-| A sys | 3 | 101.86 | 83.88 | not placed | not placed |
+| A sys | 1 | 62.56 | 81.29 | not placed | 92.60 (placed), routing |
+| A sys | 2 | 81.91 (placed) | 77.08 | not placed | 143.33 without the limit |
+| A sys | 3 | 101.86 | 83.88 | not placed | 134.01 without the limit |
 | A sys | 4 | 98.58 | 68.40 (placed) | not placed | 133.42 without the limit |
-| A conv | 1 | 111.94 | 92.44 | not placed | not placed |
-| A conv | 2 | 109.81 (placed) | 93.41 | not placed | not placed |
-| A conv | 3 | 124.63 | 129.55 | not placed | not placed |
+| A conv | 1 | 111.94 | 92.44 | not placed | 95.23 (placed), routing |
+| A conv | 2 | 109.81 (placed) | 93.41 | not placed | 138.77 without the limit |
+| A conv | 3 | 124.63 | 129.55 | not placed | 143.80 without the limit |
 | A conv | 4 | 124.46 | 108.71 (placed) | not placed | 147.75 without the limit |
 | B sys | 1 | 105.93 | 91.58 | 106.54 | 124.02 |
 | B sys | 2 | 98.34 | 85.22 | 126.26 | 120.19 |
