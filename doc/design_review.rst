@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). No requirement was eased.
+The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). A sixth round added rows G1 to G7 for the per-slot gain and received power, judged on the specification of the change before its RTL was written. No requirement was eased.
 
 The package bonds only 27 pins on the bottom edge and 13 of them are configuration pins, so the SRAM cannot sit on the bottom edge alone. This was known before the review and is recorded in the pin and bank plan.
 
@@ -159,3 +159,45 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - The contract now says that ``destination_data`` keeps the last word while ``destination_valid`` is low, as every user of the link reads the word only with ``destination_valid``, and the placement table lists ``destination_data``. Clearing the register would add logic in front of the SRAM controller's queue lookup that the output register was added to remove.
      - region link bench (no zero check, as the contract no longer asks for one)
      - documentation fixed
+   * - G1
+     - Clearing the timer enable stops the timeline without a reset while the decimators run on, so the window between two flags can span 0.9 s (6.9 million samples in A). A 43-bit sum wraps for any tone above about −29 dBFS and the wrapped value is reported as valid. A receive delay raised from 0 to 511 adds 64 samples to one window that would still count as whole.
+     - high
+     - The sum stops after exactly S samples. A record is whole only with exactly S samples to the next flag, the timeline running and the delay unchanged over the boundaries around it, and no reset.
+     - RX unit cases with the timer stopped and started mid-slot and the delay changed 0 to 511 and back, full-scale tone; top-level case with a timer stop
+     - open
+   * - G2
+     - Sys keeps only the latest power per antenna. After a timer stop and restart, a lost converter clock (window n0 closes after tick n0 + 1) or a sys reset alone mid-slot, a tick carries a stale or zero value with the flag set.
+     - medium
+     - Each record crosses with its slot number and whole bit. Flag 5 of tick n is set only when every fitted antenna's record is tagged n − 2 and whole, and a sys reset empties the records.
+     - top-level cases with a lost converter clock and restart, a sys reset alone, a conv reset alone and a timer stop, flag and powers against the model in every tick
+     - open
+   * - G3
+     - The gain multiply and its limit delay the flagged sample by at least 4 cycles, so advances calibrated on release 1.0 fall two converter samples short. A testbench that finds the latency from the first non-zero sample does not notice, and bypassing the multiply at g = 0 would misalign antennas with different gains.
+     - medium
+     - The multiply stays in the path for every gain (G = 10 cycles), and the timer sends each TX boundary G cycles earlier, so the DAC latency after the nominal boundary stays 152 (A) and 90 (B).
+     - TX unit and top-level checks of the DAC latency as a fixed figure at advances 0, 1 and 511, with zero and non-zero gains on different antennas in one slot
+     - open
+   * - G4
+     - Choosing the committed seed from a run of the candidate turns the bar into any two of four seeds. At release 1.0 variant A would have passed by committing seed 2 while seed 1 had not finished routing.
+     - medium
+     - Seed 1 stays the committed seed of both variants.
+     - release run, seed 1 and one of seeds 2 to 4 closing on each variant, all four reported
+     - open
+   * - G5
+     - Floor rounding biases the gained samples by −0.5 LSB on I and Q, which the mixer turns into a tone at the carrier centre about 53 dB below a full-scale tone taken down by 40 dB. The largest boost is 6.02 dB, not under 6 dB.
+     - low
+     - y = sat16(x + ((x × g + 2^14) >>> 15)), so g = 0 stays exactly unity and g = −32,768 exactly zero.
+     - model and TX unit cases at g = −16,384, 1, −32,768, 0 and 32,767 with x = ±1 and full scale; model figure of the carrier-centre spur with a gain applied
+     - open
+   * - G6
+     - With every TX boundary moved G cycles ahead of the nominal one, a chain at advance 0 no longer has a boundary for the first slot of a timeline, which release 1.0 gave it at the start.
+     - low
+     - Every chain sends the first slot of a timeline as zeros and counts it, as a chain with an advance did before. The ring cannot hold data for that slot, so release 1.0 sent it as zeros too and the output and the count do not change.
+     - every top-level case of release 1.0 with zero gains, unchanged
+     - open
+   * - G7
+     - A receive delay changed by fewer than R converter samples leaves S samples between the two flags, so a whole bit judged on the count alone passes windows whose samples around the moved boundary are not specified.
+     - low
+     - The timer sends a steady bit with each RX boundary, and a window is whole only when its opening and closing boundaries are both steady.
+     - RX unit case with the delay changed by one sample
+     - open

@@ -22,7 +22,7 @@ S is ``SLOT_CYCLES``/(4 x ``ANTENNAS``). All values are two's complement.
 Strobes and boundaries
 ----------------------
 
-``strobe`` is high in every second conv cycle and marks one converter sample (61.44 Msps). A chain's ``boundary`` input pulses for one cycle, always on a strobe cycle, at that chain's own slot boundary. The slot timer has already moved it by the antenna's receive delay or transmit advance in whole converter samples. ``boundary_slot``, ``boundary_enable``, ``boundary_link_up``, ``boundary_frequency`` and ``boundary_phase`` are valid in the boundary cycle only and must be captured there.
+``strobe`` is high in every second conv cycle and marks one converter sample (61.44 Msps). A chain's ``boundary`` input pulses for one cycle, always on a strobe cycle, at that chain's own slot boundary. The slot timer has already moved it by the antenna's receive delay or transmit advance in whole converter samples. ``boundary_slot``, ``boundary_enable``, ``boundary_link_up``, ``boundary_frequency``, ``boundary_phase``, ``boundary_gain`` (transmit) and ``boundary_steady`` (receive) are valid in the boundary cycle only and must be captured there.
 
 A chain derives every lower-rate strobe from its own boundary: the decimation and interpolation phase of each stage and the IQ-rate strobe. Two chains whose boundaries are 2 cycles apart therefore produce outputs exactly one converter sample apart. A slot-start flag travels with the first sample of each slot through every stage, and each per-slot setting takes effect where the flag reaches the unit that applies it.
 
@@ -94,7 +94,23 @@ At its boundary for slot m the gate looks at the head of the FIFO once. If the h
 
 In every other case the slot is sent as zeros and ``slot_zeroed`` pulses once. These cases are a head that is not a marker, a marker for another slot, a silent marker, enable clear, ``boundary_link_up`` clear and an empty FIFO. The gate then discards, popping at most one entry every second cycle, until the head is a marker for one of slots m + 1 to m + 15 (mod 20,480) or the next boundary comes. Discarding goes on through an empty FIFO, because the rest of a late slot can still be arriving, and an early stop would leave its words at the head and lose the next slot too. A marker for slot m met while discarding is late and is discarded with its data. One bad slot is thus followed by correct ones.
 
-The gate's output u[j] (j = 0 to S − 1, u[0] flagged) feeds the interpolators. A zeroed slot feeds S zero samples, but its flag still travels and the NCO still loads. Before the first boundary after reset the gate feeds zeros.
+The gate's output feeds the gain stage, and the gain stage's output u[j] (j = 0 to S − 1, u[0] flagged) feeds the interpolators. A zeroed slot feeds S zero samples, but its flag still travels and the NCO and the gain still load. Before the first boundary after reset the gate feeds zeros.
+
+The gain stage takes each gate sample x and gives u = sat16(x + ((x × g + 2^14) >>> 15)) on I and Q separately, with the rounding and the limit of the Control body section of the Interface chapter. The gain g is captured at the boundary as ``boundary_gain`` and loads at the sample that carries the flag, so every sample of a slot uses that slot's gain. Reset sets the gain to 0. The multiply is made for every gain, including 0, so every sample is delayed by exactly G = 10 conv cycles in both variants and antennas with different gains stay aligned. ``gain_saturated`` pulses once for every sample in which I or Q was limited.
+
+Received power
+--------------
+
+Each receive chain measures the power of the last stage's output, before the gate, so the direction and the mask do not affect it. A sample with the flag opens a window, and the window sums I² + Q² of exactly S samples, the flagged one first. Later samples before the next flag are not summed. The sum takes 43 bits in A and 44 in B. The next flagged sample closes the window, and the chain then divides the sum by S (floor) and latches the record: the 32-bit power, the slot number captured at the boundary that opened the window, and the whole bit.
+
+The whole bit needs exactly S samples between the two flags, ``boundary_steady`` set at both the opening and the closing boundary, and no reset in between. ``boundary_steady`` is set by the timer when the chain's previous boundary came exactly ``SLOT_CYCLES`` earlier (Slot timer section of the Specification chapter). A reset clears the sum and the record, and no window is open until the first flag after it.
+
+The record leaves the chain through a handshake crossing into sys (``power_crossing``), whose holding register changes only when a record is latched, at most once a slot in steady operation. The Received power section of the Interface chapter gives the tick fields and flag 5 built from it.
+
+Saturation counts
+-----------------
+
+Each transmit chain counts the samples that its gain stage limited in a 32-bit counter that wraps and is cleared by reset. The counter is read as TX_SATURATIONS.
 
 ============== ============================================================== ======== ============
 Step           Operation                                                      Width    Rounding
@@ -115,7 +131,7 @@ The latency is fixed and counted in conv cycles. For the receive chain it runs f
 Chain      Variant A (cycles)    Variant B (cycles)    Path
 ========== ===================== ===================== =================================
 rx_chain   145                   84                    boundary to ``iq_first``
-tx_chain   152                   90                    boundary to flagged DAC sample
+tx_chain   162                   100                   boundary to flagged DAC sample
 ========== ===================== ===================== =================================
 
 The totals are made up as below. A decimating stage with M unique coefficients, input period P cycles and n products per multiplier per output takes (2M − 1)P + n + 6 cycles, because its flagged output waits for the 2M − 1 inputs after the centre. An interpolating stage takes MP + n + 7 − P/2 cycles, because the flagged input leaves as the even output of the job that the input M samples later starts.
@@ -135,12 +151,16 @@ total                           145          84
 Transmit part                   Variant A    Variant B
 =============================== ============ ============
 gate, sample pick and register  3            3
+gain stage                      10           10
 first (sharp) interpolator      89           57
 second interpolator             33           20
 third interpolator              17
 NCO and mixer                   9            9
 ``dac_sample`` register         1            1
-total                           152          90
+total                           162          100
+=============================== ============ ============
+
+The timer sends each TX boundary G = 10 cycles earlier than release 1.0 did, so the flagged sample still leaves the DAC 152 cycles (A) or 90 (B) after the nominal boundary at advance 0. The testbenches check these figures as fixed latencies, not from the first non-zero sample.
 =============================== ============ ============
 
 Filter design

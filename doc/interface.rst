@@ -79,7 +79,7 @@ A tick is sent on both ports at every slot boundary and names the slot that has 
 ====== ===== ==================================================================
 Offset Bytes Field
 ====== ===== ==================================================================
-0      16    received power of antennas 0 to 3, 32 bits each, reserved, sent as 0
+0      16    received power of antennas 0 to 3 in slot n − 2, 32 bits each (Received power)
 16     4     downlink slots transmitted as zeros
 20     4     downlink frames dropped
 24     2     control packets dropped
@@ -97,9 +97,10 @@ Flag  Meaning
 2     port 0 is up
 3     port 1 is up
 4     the timeline was started free-running, without 1PPS (set in every tick of it)
+5     the received powers are whole records of slot n − 2 on every fitted antenna
 ===== ================================================================
 
-Flags 5 to 7 are sent as 0.
+Flags 6 and 7 are sent as 0. A tick names slot n in its engine header.
 
 IQ and control flags
 --------------------
@@ -118,9 +119,34 @@ Offset Bytes Field
 1      1     antenna mask, bit a for antenna a (bits 2 and 3 ignored in variant B)
 2      4     NCO frequency word, f = word × 61.44 MHz / 2^32 (two's complement)
 6      2     NCO phase, φ = phase × 2π / 65,536
-8      8     four 16-bit per-antenna gains, reserved, sent as 0 and ignored
+8      8     transmit gain of antennas 0 to 3, 16 bits each, antenna 0 first (ignored for antennas 2 and 3 in variant B)
 16     14    reserved, sent as 0 and ignored
 ====== ===== ===================================================================
+
+A gain word g is two's complement and scales the antenna's transmitted IQ samples by 1 + g/32,768. A gain of 0 is exactly unity, −32,768 is exactly zero and 32,767 is the largest boost, 6.02 dB. Each sample x, I and Q separately, becomes
+
+    y = sat16(x + ((x × g + 2^14) >>> 15))
+
+where >>> is an arithmetic shift, so the product is rounded half up, and sat16 limits the result to −32,768 and 32,767. A result that had to be limited on I or Q counts one saturation of the sample in TX_SATURATIONS. A host that sends the gains as zero gets the output of release 1.0, bit for bit and cycle for cycle. The gains of a slot take effect in each TX chain at the first sample of the slot, so they follow the antenna's transmit advance. A slot without a valid control entry uses the DEFAULT_GAIN registers.
+
+Received power
+--------------
+
+Each RX chain measures the power of its decimated 16-bit output over a window of exactly S samples (3,840 in A and 7,680 in B, ``SLOT_CYCLES``/(4 x ``ANTENNAS``) in a shortened build). The window of slot m starts at the first sample of slot m, which follows the antenna's receive delay, and is measured whatever the slot's direction and antenna mask. The chain sums I² + Q² over the window and reports
+
+    P = floor(Σ (I² + Q²) / S)
+
+as an unsigned 32-bit mean power per sample in LSB². A full-scale sample gives at most 2^31, so P never overflows. A complex tone of amplitude 32,768 reads 2^30, which is 0 dBFS, and a reading converts as 10 log10(P / 2^30) dBFS. The sum stops after S samples. If the next slot's first sample comes late, the samples in between are not counted.
+
+A window is closed by the first sample of the next slot, and its record holds P, the absolute slot number m and a whole bit. The record is whole only when all of the following hold:
+
+- exactly S samples came between the first sample of slot m and the first sample of the next slot,
+- the timeline ran without a stop from the chain boundary before slot m's to the one that closes the window, and the antenna's receive delay was the same at those three boundaries,
+- no conv reset came since the chain boundary before slot m's.
+
+The first window after a timeline start or a conv reset is therefore never whole, and neither is the window before or after a change of receive delay. A record reaches sys at most 200 conv cycles after the first sample of the next slot leaves the last decimator, which at the largest receive delay is about 1,400 conv cycles after the nominal boundary of slot m + 1.
+
+The tick of slot n carries the power of each antenna's latest record if that record is tagged n − 2, and zero otherwise. Slot n − 1 cannot be sent, because its window closes at least 84 conv cycles after boundary n. Flag 5 is set only when every fitted antenna's record is tagged n − 2 and whole, so a value from before a restart, a timer stop, a conv reset or a sys reset is never flagged. A sys reset empties the records in sys, so the ticks carry zeros with flag 5 clear until new records arrive. Variant B sends zero for antennas 2 and 3, and they do not take part in flag 5. The power of a record that is not whole is sent but not specified, because the samples around a moved boundary are not specified (DSP chains chapter). The testbenches compare it only for whole records.
 
 Frame acceptance
 ----------------
@@ -165,7 +191,8 @@ a header in the cycle of a restart flush       refused
 a decision in the cycle of a restart flush     has no effect
 a register write racing a hardware update      configuration registers are written only by SPI; counters and
                                                status are written only by hardware and ignore SPI writes
-a configuration write while a slot runs        the timer takes delays, advances and the default slot at a
+a configuration write while a slot runs        the timer takes delays, advances, the default slot and the
+                                               default gains at a
                                                later slot boundary. Clearing the timer enable stops the
                                                timeline at once. The addresses and UPLINK_GUARD apply in sys
                                                as soon as their copy arrives, DECISION_LEAD from the next
@@ -201,6 +228,8 @@ Address Name                 Access Reset      Contents
 0x0048  DEFAULT_PHASE        RW     0          NCO phase [15:0]
 0x0080  RX_DELAY a           RW     0          receive delay of antenna a in converter samples [8:0], at 0x80 + 4a
 0x0090  TX_ADVANCE a         RW     0          transmit advance of antenna a in converter samples [8:0], at 0x90 + 4a
+0x00A0  DEFAULT_GAIN a       RW     0          transmit gain of antenna a [15:0] for slots on the default configuration,
+                                               at 0xA0 + 4a
 0x00C0  LANE_STATUS c        RO     —          converter c: bit 0 trained, [14:8] input delay, [18:16] bit slip
 0x0100  ZERO_SLOTS           RO     0          downlink slots transmitted as zeros
 0x0104  FRAME_DROPS          RO     0          downlink frames dropped
@@ -212,12 +241,15 @@ Address Name                 Access Reset      Contents
 0x0120  FOREIGN_FRAMES       RO     0          frames discarded as foreign
 0x0124  PPS_COUNT            RO     0          1PPS edges seen in the ctl domain
 0x0128  INCOMPLETE_SLOTS     RO     0          downlink slots found incomplete at the decision
+0x0140  RX_POWER a           RO     0          received power of antenna a sent in the latest tick, at 0x140 + 4a
+0x0150  RX_POWER_SLOT        RO     0          [14:0] slot whose powers the latest tick sent (n − 2), bit 16 its flag 5
+0x0160  TX_SATURATIONS a     RO     0          gained samples of antenna a limited on I or Q, at 0x160 + 4a
 0x0200  MDIO_COMMAND         RW     0          write starts a clause 22 cycle: [27:26] op, [25:21] PHY,
                                                [20:16] register, [15:0] data
 0x0204  MDIO_STATUS          RO     0          bit 31 busy, [15:0] read data
 ======= ==================== ====== ========== ================================================================
 
-Unlisted addresses read as zero and ignore writes.
+Unlisted addresses read as zero and ignore writes. RX_POWER and RX_POWER_SLOT change when a tick is sent and are empty after a sys reset until the next tick. TX_SATURATIONS is counted in conv, wraps, and is cleared by a conv reset, unlike the tick counters.
 
 SPI
 ---

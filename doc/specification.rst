@@ -73,12 +73,12 @@ PPS alignment. Because 1 s holds exactly 2,000 slots, every 2,000th boundary fal
 
 Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts (it takes the value from conv while the timer runs, and adds 2,000 at every edge while it does not). After the clock returns and the lanes have trained, the timer starts on the next PPS edge with that slot number and the first tick carries the resumed flag. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
 
-Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] cycles before the nominal boundary with slot n+1's configuration. Delay and advance are in converter samples, at most 511, and are latched at each nominal boundary. The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. The timer decides each boundary and its enable one cycle ahead and sends them from its own registers, and each chain takes a plain registered copy beside it, so the boundary reaches the chain in the cycle it is due with no logic between the two regions.
+Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] + G cycles before the nominal boundary with slot n+1's configuration, where G is the delay of the chain's gain stage (10 conv cycles in both variants). The gain stage therefore leaves the DAC timing of release 1.0 unchanged: the flagged sample of a slot leaves the DAC 152 conv cycles (A) or 90 (B) after the nominal boundary, less 2 x TX_ADVANCE[a]. Delay and advance are in converter samples, at most 511, and are latched at each nominal boundary. The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. Because every TX boundary now lies at least G cycles ahead of the nominal one, no TX chain has a boundary for the first slot of a timeline. Every enabled chain sends that slot as zeros and it is counted in ZERO_SLOTS. In release 1.0 this held for a chain with an advance, while a chain at advance 0 took the first slot at the start, where the ring cannot yet hold its data, so the output and the count are the same. Each RX boundary is sent with a steady bit, set when the timeline has run without a stop since the previous nominal boundary and the chain's receive delay is the one latched there, so the boundary is exactly ``SLOT_CYCLES`` after the chain's previous one. The timer decides each boundary and its settings one cycle ahead and sends them from its own registers, and each chain takes a plain registered copy beside it, so the boundary reaches the chain in the cycle it is due with no logic between the two regions.
 
 Slot configuration
 ------------------
 
-A slot's configuration is its direction (uplink, downlink, both or neither), an antenna mask, a 32-bit NCO frequency word and a 16-bit NCO phase. The timer reads the look-ahead table entry for slot n+1 1,536 cycles before the boundary, which is before the earliest TX boundary at the largest advance. An entry is used only if it is valid and its tag equals n+1. Otherwise the slot runs on the default configuration from registers and is counted.
+A slot's configuration is its direction (uplink, downlink, both or neither), an antenna mask, a 32-bit NCO frequency word, a 16-bit NCO phase and a 16-bit transmit gain per antenna. The timer reads the look-ahead table entry for slot n+1 1,536 cycles before the boundary, which is before the earliest TX boundary at the largest advance. An entry is used only if it is valid and its tag equals n+1. Otherwise the slot runs on the default configuration from registers and is counted.
 
 A control packet for slot m is accepted when m − n is 2 to 15, where n is the current slot as sys sees it. The table is therefore never written at the entry that the timer reads. The two-slot look-ahead follows the reference scheme (section 3.5).
 
@@ -112,6 +112,7 @@ uplink fragment after the guard or port down dropped                          UP
 slot without a valid control entry           default configuration            DEFAULT_SLOTS
 parity error in the SRAM or slot buffer      sample used as zero (SRAM) or    PARITY_ERRORS
                                              sent as read (slot buffer)
+gained sample limited on I or Q              sample sent at the limit         TX_SATURATIONS
 ============================================ ================================ ================
 
 ZERO_SLOTS counts a downlink slot once when at least one enabled antenna sent it as zeros. It is taken 16 cycles after the boundary, so a slot appears in the tick after the one that starts it.
@@ -146,12 +147,14 @@ conv      stops the timer, so ticks stop and timeline_valid falls in sys. The ch
           never reported complete), the prefetch FIFOs and the DAC crossing are emptied, and the sys side flushes its ring
           state as for a restart. Configuration survives in ctl and is copied into conv after the reset
           ends, so a register write that arrives as it ends is used by the restarted timeline. The timer
-          restarts on the next PPS edge.
+          restarts on the next PPS edge. The chains' power records and TX_SATURATIONS are cleared, and
+          the first window after the restart is not whole.
 dac       stops the DAC gearing and empties the DAC crossing, which restarts once after the reset ends. All
           DACs resume on one sample. The chains, ticks and counters run on.
 sys       clears the packet engine, the ring bitmaps, the reader and the SRAM controller. Frames in
           flight are lost, the prefetch FIFOs are emptied, and the next slots without data are sent
-          as zeros. The conv timeline runs on.
+          as zeros. The power records in sys are emptied, so ticks carry zero powers with flag 5 clear
+          until each fitted chain has sent a record of slot n − 2. The conv timeline runs on.
 rx0, rx1  empties that port's receive FIFO and aborts its partial frame. The port is down until its clock
           and in-band status come back. A frame that starts after RX_DV has been low is taken whole, even
           in the first receive cycle after the reset ends.
