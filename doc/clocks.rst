@@ -240,6 +240,7 @@ conv reset into the DAC reader    conv, dac       reset synchronizer            
 FIFO and handshake peer resets    each side       reset synchronizers inside the library cells              none
 Uplink buffer data                conv, sys       dual-clock EBRs, read after the slot-complete handshake   8.0 ns on the handshake data
 Slot event bundle (ticks)         conv, sys       ``handshake_sync``                                        8.0 ns
+Power records, per antenna        conv, sys       ``handshake_sync``, holding register per record           8.0 ns
 Timer running                     conv, sys       two-flop synchronizer                                     none
 Timer running                     conv, ctl       two-flop synchronizer, beside the status snapshot         none
 Conv counters (zero, default)     conv, sys       ``snapshot_sync``, totals kept in sys                     8.0 ns

@@ -192,8 +192,8 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
    * - G6
      - With every TX boundary moved G cycles ahead of the nominal one, a chain at advance 0 no longer has a boundary for the first slot of a timeline, which release 1.0 gave it at the start.
      - low
-     - Every chain sends the first slot of a timeline as zeros and counts it, as a chain with an advance did before. The ring cannot hold data for that slot, so release 1.0 sent it as zeros too and the output and the count do not change.
-     - every top-level case of release 1.0 with zero gains, unchanged
+     - Every TX chain gets a boundary in the start cycle with its enable clear, so it sends the first slot as zeros and discards stale FIFO entries, as a chain at advance 0 did in release 1.0. A stop in the last 2 x TX_ADVANCE + G cycles of a slot now lets the next slot's boundary through, which the specification states.
+     - every top-level case of release 1.0 with zero gains, unchanged; top-level case with a timer stop and a free-running restart 20 us later with a slot playing
      - open
    * - G7
      - A receive delay changed by fewer than R converter samples leaves S samples between the two flags, so a whole bit judged on the count alone passes windows whose samples around the moved boundary are not specified.

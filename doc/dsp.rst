@@ -96,14 +96,14 @@ In every other case the slot is sent as zeros and ``slot_zeroed`` pulses once. T
 
 The gate's output feeds the gain stage, and the gain stage's output u[j] (j = 0 to S − 1, u[0] flagged) feeds the interpolators. A zeroed slot feeds S zero samples, but its flag still travels and the NCO and the gain still load. Before the first boundary after reset the gate feeds zeros.
 
-The gain stage takes each gate sample x and gives u = sat16(x + ((x × g + 2^14) >>> 15)) on I and Q separately, with the rounding and the limit of the Control body section of the Interface chapter. The gain g is captured at the boundary as ``boundary_gain`` and loads at the sample that carries the flag, so every sample of a slot uses that slot's gain. Reset sets the gain to 0. The multiply is made for every gain, including 0, so every sample is delayed by exactly G = 10 conv cycles in both variants and antennas with different gains stay aligned. ``gain_saturated`` pulses once for every sample in which I or Q was limited.
+The gain stage takes each gate sample x and gives u = sat16(x + ((x × g + 2^14) >>> 15)) on I and Q separately, with the rounding and the limit of the Control body section of the Interface chapter. The gain g is captured at the boundary as ``boundary_gain`` and loads at the sample that carries the flag, so every sample of a slot uses that slot's gain. Reset sets the gain to 0. The multiply is made for every gain, including 0, so every sample is delayed by exactly G = 10 conv cycles in both variants and antennas with different gains stay aligned. ``gain_saturated`` pulses once for every sample in which I or Q was limited. Note that g = 1 limits x = 32,767 to itself and still counts it.
 
 Received power
 --------------
 
 Each receive chain measures the power of the last stage's output, before the gate, so the direction and the mask do not affect it. A sample with the flag opens a window, and the window sums I² + Q² of exactly S samples, the flagged one first. Later samples before the next flag are not summed. The sum takes 43 bits in A and 44 in B. The next flagged sample closes the window, and the chain then divides the sum by S (floor) and latches the record: the 32-bit power, the slot number captured at the boundary that opened the window, and the whole bit.
 
-The whole bit needs exactly S samples between the two flags, ``boundary_steady`` set at both the opening and the closing boundary, and no reset in between. ``boundary_steady`` is set by the timer when the chain's previous boundary came exactly ``SLOT_CYCLES`` earlier (Slot timer section of the Specification chapter). A reset clears the sum and the record, and no window is open until the first flag after it.
+The whole bit needs exactly S samples between the two flags, ``boundary_steady`` set at both the opening and the closing boundary, and no reset in between. ``boundary_steady`` is set by the timer as the Slot timer section of the Specification chapter defines, so a steady boundary comes exactly ``SLOT_CYCLES`` after the chain's previous one. A reset clears the sum and the record, and no window is open until the first flag after it.
 
 The record leaves the chain through a handshake crossing into sys (``power_crossing``), whose holding register changes only when a record is latched, at most once a slot in steady operation. The Received power section of the Interface chapter gives the tick fields and flag 5 built from it.
 

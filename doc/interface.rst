@@ -79,7 +79,7 @@ A tick is sent on both ports at every slot boundary and names the slot that has 
 ====== ===== ==================================================================
 Offset Bytes Field
 ====== ===== ==================================================================
-0      16    received power of antennas 0 to 3 in slot n − 2, 32 bits each (Received power)
+0      16    received power of antennas 0 to 3 in slot n − 2, 32 bits each, antenna 0 first (Received power)
 16     4     downlink slots transmitted as zeros
 20     4     downlink frames dropped
 24     2     control packets dropped
@@ -138,15 +138,9 @@ Each RX chain measures the power of its decimated 16-bit output over a window of
 
 as an unsigned 32-bit mean power per sample in LSB². A full-scale sample gives at most 2^31, so P never overflows. A complex tone of amplitude 32,768 reads 2^30, which is 0 dBFS, and a reading converts as 10 log10(P / 2^30) dBFS. The sum stops after S samples. If the next slot's first sample comes late, the samples in between are not counted.
 
-A window is closed by the first sample of the next slot, and its record holds P, the absolute slot number m and a whole bit. The record is whole only when all of the following hold:
+A window is closed by the first sample of the next slot, and its record holds P, the absolute slot number m and a whole bit. The record is whole only when exactly S samples came between the two flagged samples, both the chain boundary that opened the window and the one that closed it are steady, and no conv reset came in between. A boundary is steady as defined in the Slot timer section of the Specification chapter. The first window of a timeline is therefore never whole, nor are the windows on either side of a change of receive delay, nor the window in which the timer stopped. A record reaches sys at most 200 conv cycles after the first sample of the next slot leaves the last decimator, which at the largest receive delay is about 1,400 conv cycles after the nominal boundary of slot m + 1. A record latched while sys is in reset is lost and is not sent again.
 
-- exactly S samples came between the first sample of slot m and the first sample of the next slot,
-- the timeline ran without a stop from the chain boundary before slot m's to the one that closes the window, and the antenna's receive delay was the same at those three boundaries,
-- no conv reset came since the chain boundary before slot m's.
-
-The first window after a timeline start or a conv reset is therefore never whole, and neither is the window before or after a change of receive delay. A record reaches sys at most 200 conv cycles after the first sample of the next slot leaves the last decimator, which at the largest receive delay is about 1,400 conv cycles after the nominal boundary of slot m + 1.
-
-The tick of slot n carries the power of each antenna's latest record if that record is tagged n − 2, and zero otherwise. Slot n − 1 cannot be sent, because its window closes at least 84 conv cycles after boundary n. Flag 5 is set only when every fitted antenna's record is tagged n − 2 and whole, so a value from before a restart, a timer stop, a conv reset or a sys reset is never flagged. A sys reset empties the records in sys, so the ticks carry zeros with flag 5 clear until new records arrive. Variant B sends zero for antennas 2 and 3, and they do not take part in flag 5. The power of a record that is not whole is sent but not specified, because the samples around a moved boundary are not specified (DSP chains chapter). The testbenches compare it only for whole records.
+The sys domain keeps each antenna's latest record. The records are emptied by a sys reset and while the timer is not running as sys sees it, which covers a timer stop, a conv reset and a lost converter clock. At every slot event sys takes the tick's powers and flag 5, whether a port sends the tick or not. The tick of slot n carries the power of each antenna's latest record if that record is tagged n − 2, and zero otherwise. Slot n − 1 cannot be sent, because its window closes at least 144 conv cycles (A) or 83 (B) after boundary n. Flag 5 is set only when every fitted antenna's record is tagged n − 2 and whole, so a value from before a restart, a timer stop, a conv reset or a sys reset is never flagged. Variant B sends zero for antennas 2 and 3, and they do not take part in flag 5. The power of a record that is not whole is sent but not specified, because the samples around a moved boundary are not specified (DSP chains chapter). The testbenches compare it only for whole records.
 
 Frame acceptance
 ----------------
@@ -249,7 +243,7 @@ Address Name                 Access Reset      Contents
 0x0204  MDIO_STATUS          RO     0          bit 31 busy, [15:0] read data
 ======= ==================== ====== ========== ================================================================
 
-Unlisted addresses read as zero and ignore writes. RX_POWER and RX_POWER_SLOT change when a tick is sent and are empty after a sys reset until the next tick. TX_SATURATIONS is counted in conv, wraps, and is cleared by a conv reset, unlike the tick counters.
+Unlisted addresses read as zero and ignore writes. RX_POWER and RX_POWER_SLOT take the tick's powers, slot n − 2 and flag 5 at every slot event, whether a port sends the tick or not, and read zero after a sys reset until the next slot event. TX_SATURATIONS is counted in conv, wraps, and is cleared by a conv reset, unlike the tick counters.
 
 SPI
 ---

@@ -165,7 +165,7 @@ payload length            4 x ``SLOT_CYCLES``/32            30
 body                      words kF to kF + F − 1, LSB first  the tick body
 ========================= ================================= ===============================
 
-The sequence number is kept per port from 0 after sys reset and steps by one for every frame sent on that port, tick or IQ. Tick flag bits 0, 1 and 4 are copied from ``slot_event_flags``, bits 2 and 3 are ``link_up`` at the slot event and bits 5 to 7 are zero. The tick body holds 16 zero bytes and then ``slot_event_zero_slots``, ``frame_drops``, ``control_drops``, ``uplink_drops`` and ``slot_event_default_slots``. They are taken in the cycle of the ``slot_event`` pulse, except ``uplink_drops``, which is taken one cycle later. A framer copies every field at the start of its frame, so a frame never mixes two slots' values.
+The sequence number is kept per port from 0 after sys reset and steps by one for every frame sent on that port, tick or IQ. Tick flag bits 0, 1 and 4 are copied from ``slot_event_flags``, bits 2 and 3 are ``link_up`` at the slot event, bit 5 is the power flag and bits 6 and 7 are zero. The tick body holds the four received powers (Interface chapter, Received power) and then ``slot_event_zero_slots``, ``frame_drops``, ``control_drops``, ``uplink_drops`` and ``slot_event_default_slots``. They are taken in the cycle of the ``slot_event`` pulse, except ``uplink_drops``, which is taken one cycle later. A framer copies every field at the start of its frame, so a frame never mixes two slots' values.
 
 Streams to the MACs
 -------------------
