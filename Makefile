@@ -50,7 +50,7 @@ pnr: synth
 	  -- flow/pnr.sh $(SYNTH)/qru.json $(PNR) $(SEED) $(PNR_OPTIONS)
 	flow/report_pnr.py $(PNR)/report.json $(PNR)/pnr.log
 	python3 flow/report_paths.py $(PNR) --label "$(VARIANT) seed $(SEED)"
-	python3 flow/check_hold.py $(PNR)/routed.json $(PNR)/routed.sdf
+	python3 flow/check_hold.py $(PNR)/routed.json $(PNR)/routed.sdf flow/crossings.csv
 	python3 flow/check_crossings.py $(PNR)/routed.json $(PNR)/routed.sdf flow/crossings.csv
 	python3 flow/check_placement.py $(PNR)
 

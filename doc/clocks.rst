@@ -351,7 +351,7 @@ nextpnr-ecp5 0.11.1 times setup only and ignores ``set_false_path``, so hold and
 
 .. code-block:: sh
 
-   python3 flow/check_hold.py routed.json routed.sdf
+   python3 flow/check_hold.py routed.json routed.sdf flow/crossings.csv
    python3 flow/check_crossings.py routed.json routed.sdf flow/crossings.csv
 
 The SDF must describe exactly the cells and connections of the netlist, and every line of it must be understood. A truncated file or a connection without a routed delay stops both checks. A cell type or a register pin that the SDF gives no figures for, and that is not excluded below with its reason, fails the hold check and stops the crossing check.
@@ -364,6 +364,10 @@ A clock is identified by the root of its tree: a PLL output, a ``CLKDIVF`` outpu
 ``slack = launch clock arrival + clock-to-out + wires + logic - (capture clock arrival + hold)``
 
 with the early figures on the data path and the launch clock and the late figures on the capture clock. The two corners are the minimum and the maximum columns of the SDF triples, and a check is made within one corner only. A negative slack anywhere, with or without the assumed skew and derate below, fails its clock. Paths between different clocks are left to the crossing check.
+
+An endpoint that no register of its own clock reaches has no hold check, and the script accounts for each one. It follows the endpoint's fan-in back to its starts as the crossing check does, and matches every start against ``flow/crossings.csv`` (the third argument, this file by default) by the same rules. The endpoint is the load of a listed crossing when every start matches a row, and a pad input when its only starts are pads without a row. Any other endpoint fails the check and is printed with its starts. The table gives the count of each kind per clock and the endpoints per crossing.
+
+Unused data bits of a distributed RAM reach its ``WD`` inputs as constants through the ``TRELLIS_RAMW`` cell, which copies one input to each output. These inputs are counted as tied and not timed, as a constant input is.
 
 The following are not timed, and the script carries each reason:
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Hold check of a design routed by nextpnr-ecp5, from its routed netlist and its sdf."""
+import fnmatch
 import heapq
 import json
 import os
@@ -54,6 +55,9 @@ CLOCK_TREE = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/globals.json"
 
 # a skewed search stops this far above the latest required time; anything later passes by more
 SKEW_SEARCH_MARGIN = 1000.0
+
+CROSSINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "crossings.csv")
+SHOWN_UNEXPLAINED = 20
 
 
 class InputError(Exception):
@@ -390,6 +394,15 @@ class Design:
         driver = self.driver(cell, port)
         return driver is None or self.is_constant_cell(driver[0])
 
+    def is_tied(self, cell, port):
+        """Constant, directly or through the write port of a distributed ram, which copies one input."""
+        if self.is_constant(cell, port):
+            return True
+        driver = self.driver(cell, port)
+        if self.cells[driver[0]].type == "TRELLIS_RAMW" and driver[1] in RAMW_INPUTS:
+            return self.is_constant(driver[0], RAMW_INPUTS[driver[1]])
+        return False
+
     def is_constant_cell(self, name):
         # nextpnr drives constants from lut cells without inputs ($PACKER_GND, $PACKER_VCC)
         cell = self.cells[name]
@@ -474,14 +487,19 @@ def launches(design):
 
 
 def endpoints(design):
-    """Register inputs with a hold check: (pin, clock pin, edge, hold per corner)."""
+    """Register inputs with a hold check: (pin, clock pin, edge, hold per corner), and the count of tied ones."""
     found = []
+    tied = 0
     for name, timing in design.timing.items():
         for (port, clock_port, edge), hold in timing.checks.items():
             if design.is_constant(name, port):
                 continue
+            # unused data bits of a distributed ram reach it as constants through its write port cell
+            if design.is_tied(name, port):
+                tied += 1
+                continue
             found.append(((name, port), clock_port, edge, hold))
-    return found
+    return found, tied
 
 
 def earliest_arrivals(fanout, sources, corner, scale=1.0, limit=float("inf")):
@@ -569,7 +587,8 @@ def analyse(design, tree):
 
     capture = defaultdict(list)
     unclocked = 0
-    for pin, clock_port, edge, hold in endpoints(design):
+    found, tied = endpoints(design)
+    for pin, clock_port, edge, hold in found:
         clock = design.clock(pin[0], clock_port)
         if clock is None:
             unclocked += 1
@@ -579,7 +598,7 @@ def analyse(design, tree):
     results = {}
     for root in sorted(capture, key=design.clock_name):
         summary = {"endpoints": 0, "unreached": 0, "violations": 0, "worst": None, "skewed": None,
-                   "failures": [], "opposite_edge": 0}
+                   "failures": [], "opposite_edge": 0, "unreached_pins": []}
         summary["spread"] = max(max(clock_at[corner][1] for _, _, clock_at, _ in capture[root])
                                 - min(clock_at[corner][0] for _, _, clock_at, _ in capture[root])
                                 for corner, _ in CORNERS)
@@ -625,6 +644,7 @@ def analyse(design, tree):
                         worst_here = (slack, corner_name, start, pin, arrival[pin], required, steps)
             if not reached:
                 summary["unreached"] += 1
+                summary["unreached_pins"].append(pin)
                 continue
             summary["endpoints"] += 1
             if summary["worst"] is None or worst_here[0] < summary["worst"][0]:
@@ -650,13 +670,70 @@ def analyse(design, tree):
                 summary["violations"] += 1
                 summary["failures"].append(skewed_here)
         results[root] = summary
-    return results, unclocked
+    return results, unclocked, tied
+
+
+def explain_unreached(design, results, crossings_path):
+    """Sort every endpoint that no register of its own clock reaches by what does reach it.
+
+    An endpoint is the load of a listed crossing when every start in its fan-in matches a row of the crossing
+    list, as the crossing check matches them, and a pad input when its only starts are pads. Anything else is
+    returned as unexplained, with its starts.
+    """
+    # imported here because the crossing check imports this script
+    import check_crossings
+
+    rows = check_crossings.read_crossings(crossings_path)
+    analysis = check_crossings.CrossingAnalysis(design)
+
+    def matching_row(source, pin, end):
+        for row in rows:
+            if ((source.kind == "memory") == (row["mechanism"] == "memory")
+                    and fnmatch.fnmatchcase(source.domain, row["source_clock"])
+                    and fnmatch.fnmatchcase(analysis.domain(end_root), row["destination_clock"])
+                    and any(fnmatch.fnmatchcase(name, row["source_instance"]) for name in analysis.source_names(pin))
+                    and any(fnmatch.fnmatchcase(name, row["destination_instance"])
+                            for name in analysis.destination_names(end[0]))):
+                return row
+        return None
+
+    explained = {}
+    for end_root, summary in results.items():
+        counts = {"crossing": 0, "pad": 0, "neither": 0}
+        by_crossing = defaultdict(int)
+        unexplained = []
+        for end in summary["unreached_pins"]:
+            starts = analysis.cone(end)
+            names = set()
+            pads = unmatched = 0
+            for pin in starts:
+                source = analysis.sources[pin]
+                row = matching_row(source, pin, end)
+                if row is not None:
+                    names.add(row["crossing"])
+                elif source.kind == "pin":
+                    pads += 1
+                else:
+                    unmatched += 1
+            if not starts or unmatched:
+                counts["neither"] += 1
+                unexplained.append((end, sorted(f"{analysis.label(*pin)} ({analysis.sources[pin].domain})"
+                                                for pin in starts)))
+            elif pads == len(starts):
+                counts["pad"] += 1
+            else:
+                counts["crossing"] += 1
+                for name in names:
+                    by_crossing[name] += 1
+        explained[end_root] = (counts, by_crossing, unexplained)
+    return explained
 
 
 def main(argv):
-    if len(argv) != 3:
-        print("usage: check_hold.py routed.json routed.sdf", file=sys.stderr)
+    if len(argv) not in (3, 4):
+        print("usage: check_hold.py routed.json routed.sdf [crossings.csv]", file=sys.stderr)
         return 2
+    crossings_path = argv[3] if len(argv) == 4 else CROSSINGS
     try:
         design = Design(argv[1], argv[2])
         tree = read_clock_tree()
@@ -665,10 +742,21 @@ def main(argv):
         print(f"check_hold.py: {error}", file=sys.stderr)
         return 2
 
-    results, unclocked = analyse(design, tree)
+    results, unclocked, tied = analyse(design, tree)
     untimed, excluded = untimed_cells(design)
     if not results:
         print("check_hold.py: no clock has a hold endpoint", file=sys.stderr)
+        return 2
+    try:
+        explained = explain_unreached(design, results, crossings_path)
+    except (OSError, ValueError) as error:
+        print(f"check_hold.py: {crossings_path}: {error}", file=sys.stderr)
+        return 2
+    except Exception as error:
+        # the crossing check raises its own copy of InputError when this script runs as __main__
+        if type(error).__name__ != "InputError":
+            raise
+        print(f"check_hold.py: {error}", file=sys.stderr)
         return 2
 
     passed = failed = 0
@@ -720,6 +808,31 @@ def main(argv):
             print(f"{'':24s} {'':>43s}  ({places[0]}) -> ({places[1]})")
 
     print()
+    print(f"no path: endpoints that no register of their own clock reaches, by what reaches them "
+          f"({crossings_path})")
+    print(f"{'clock':36s} {'no path':>8s} {'crossing':>9s} {'pad':>6s} {'neither':>8s}")
+    unexplained = []
+    for root, summary in results.items():
+        counts, by_crossing, missing = explained[root]
+        print(f"{design.clock_name(root):36s} {summary['unreached']:8d} {counts['crossing']:9d} {counts['pad']:6d} "
+              f"{counts['neither']:8d}")
+        if by_crossing:
+            print(f"{'':36s} " + ", ".join(f"{name} {count}" for name, count in sorted(by_crossing.items())))
+        unexplained += [(root, end, starts) for end, starts in missing]
+    if unexplained:
+        print(f"NEITHER a listed crossing nor a pad input ({len(unexplained)}):")
+        for root, end, starts in unexplained[:SHOWN_UNEXPLAINED]:
+            print(f"    {design.clock_name(root)}: {'/'.join(end)} from {', '.join(starts) or 'no start'}")
+        if len(unexplained) > SHOWN_UNEXPLAINED:
+            print(f"    and {len(unexplained) - SHOWN_UNEXPLAINED} more")
+        failed += 1
+    else:
+        print("every endpoint without a path from its own clock is the load of a listed crossing or a pad input")
+        passed += 1
+
+    print()
+    if tied:
+        print(f"{tied} checked pins are tied to a constant through a distributed ram write port and were not timed")
     if unclocked:
         print(f"{unclocked} checked pins have no clock on their clock pin and were not timed")
     for (kind, reason), count in sorted(excluded.items()):

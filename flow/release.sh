@@ -54,7 +54,7 @@ place_and_route() {
   check pnr-$variant-$seed timeout "$pnr_limit" flow/pnr.sh build/$variant/synth/qru.json "$out" "$seed"
   check timing-$variant-$seed python3 flow/report_pnr.py "$out/report.json" "$out/pnr.log"
   check paths-$variant-$seed python3 flow/report_paths.py "$out" --label "$variant seed $seed"
-  check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf"
+  check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf" flow/crossings.csv
   check crossings-$variant-$seed python3 flow/check_crossings.py "$out/routed.json" "$out/routed.sdf" \
     flow/crossings.csv
   check placement-$variant-$seed python3 flow/check_placement.py "$out"
