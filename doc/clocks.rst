@@ -384,21 +384,23 @@ Apart from the assumed skew and derate below, the check does not model on-chip v
 
 The timing model has no figures for the primary clock network. The speed grade 8 data of the Trellis database, from which nextpnr 0.11.1 takes its delays, has 371 interconnect classes, all of them for general routing (span wires and the inputs and outputs of slices and block RAMs), and no cell entry for the ``DCCA`` or the clock tree. The chip database describes the tree of the LFE5U-85F only by its shape: four quadrants split between columns 67 and 68 and between rows 46 and 47, six tap columns that each serve 18 to 24 columns, and twelve spine tiles. The routed SDF carries 0.150 ns from a PLL or ``CLKDIVF`` output to its ``DCCA``, 0.250 ns from a clock pin, and 0 ns through the ``DCCA`` and on to every load. The clock spread that the check reports is therefore zero by construction, and the worst slack is all that is left for the skew of the primary clock network and for on-chip variation.
 
-The table takes the 77,559 hold checks of run 9, seed 3 (commit 5120a40, worst slack 0.317 ns), sorts them by where their launch and capture cells sit in the tree, and takes off an assumed clock skew for each kind and an assumed early derate of 10% of the data path (clock to output, wires and logic), both in the fast corner. Neither figure is in the database. Two loads in one tap column share the whole tree down to the tap, so a smaller skew is assumed for them.
+The table takes the 60,526 hold checks of B seed 3 in the release run of commit d56af60 (``runs/release-d56af60.md``, worst slack 0.394 ns), sorts them by where the launch of each check's worst path and its capture cell sit in the tree, and takes off an assumed clock skew for each kind and an assumed early derate of 10% of the data path (clock to output, wires and logic), both in the fast corner. Neither figure is in the database. Two loads in one tap column share the whole tree down to the tap, so a smaller skew is assumed for them.
 
 ================================ ====== =========== ============= =============== ========
 Launch and capture               Checks Worst slack Skew, assumed Derate, assumed Margin
 ================================ ====== =========== ============= =============== ========
-same quadrant and tap column     51,789 0.317 ns    0.150 ns      0.040 ns        0.127 ns
-same quadrant, other tap columns 13,023 0.437 ns    0.300 ns      0.063 ns        0.074 ns
-different quadrants              12,747 0.437 ns    0.300 ns      0.063 ns        0.074 ns
+same quadrant and tap column     42,587 0.394 ns    0.150 ns      0.059 ns        0.185 ns
+same quadrant, other tap columns 10,202 0.437 ns    0.300 ns      0.063 ns        0.074 ns
+different quadrants               7,737 0.441 ns    0.300 ns      0.064 ns        0.077 ns
 ================================ ====== =========== ============= =============== ========
 
-The worst check of the first row runs from a receive FIFO read pointer to the address of its block RAM one tile away (X49/Y21 to X49/Y22). If the device-wide 0.300 ns applied to it too, it would miss by 0.023 ns, because with the derate its slack covers at most 0.277 ns of skew.
+The worst check of the first row runs between two flip-flops of a frame receiver in one tile (X21/Y87). The other six routed seeds of release 1.0 have a worse one, 0.317 ns on sys from a slot buffer group's request address to the address of its block RAM in the same tap column. If the device-wide 0.300 ns applied to such a check too, it would miss by about 0.023 ns, because with the derate its slack covers at most 0.277 ns of skew.
 
 ``flow/check_hold.py`` applies the assumed skew and derate of the table to every check and fails a check whose slack after them is negative. The skew is 0.150 ns where the launch and the capture register lie in one quadrant and one tap column, and the device-wide 0.300 ns everywhere else, including any register whose place in the tree is not known. The place comes from the cell's location in the routed netlist and the quadrants and tap columns of the Trellis database (``database/ECP5/LFE5U-85F/globals.json``). The check fails with 2 when that file cannot be read. The derate is 10% of the data path, in both corners. Because the skew depends on where the launch sits, the earliest arrival is searched separately from the launches of each quadrant and tap column, with every data delay scaled by 0.9, so that the worst pair is found even where it is not the earliest path. The table gives the worst slack with and without the figures, and every check that fails with them is printed with both cells, their units, regions and locations.
 
-On the seven routed seeds of the release run at befa9b6 no check fails with the figures applied. The smallest margin is 0.074 to 0.077 ns on conv and sys, in each case a flip-flop driving the ``M`` input of its neighbour in the next tap column (X44/Y71 to X43/Y71 in A seed 1), and 0.077 to 0.185 ns on ctl, dac and the receive clocks. The block RAM address checks of 0.317 ns, like the worst check of run 9, lie within one tap column in these runs. With the wire of the A seed 1 pair shortened by hand from 306 to 100 ps in a copy of the SDF, the check passes without the figures (0.233 ns) and fails with them (-0.110 ns, 0.300 ns of skew and 0.043 ns of derate).
+Release 1.0 (commit d56af60, ``runs/release-d56af60.md``) has seven routed seeds: B seeds 1 to 4 of the release run and A seeds 2 to 4, which were routed from the same clone without the release's time limit (section A without the limit). No check fails on any of them with the figures applied. The smallest margin is 0.074 ns on conv in every seed and 0.074 to 0.080 ns on sys, where a flip-flop drives the ``M`` input of a neighbour across a tap column or quadrant boundary (X87/Y86 to X86/Y86 on sys in B seed 3). It is 0.074 to 0.185 ns on ctl and the receive clocks and 0.185 to 0.187 ns on dac. The worst slack without the figures is 0.317 ns on sys and 0.394 ns on every other clock, except 0.394 ns on sys in B seed 3 and 0.396 ns on dac in A seeds 3 and 4. A check of the check was made on A seed 1 of an earlier release run (befa9b6): with the wire of its worst pair shortened by hand from 306 to 100 ps in a copy of the SDF, the check passed without the figures (0.233 ns) and failed with them (-0.110 ns, 0.300 ns of skew and 0.043 ns of derate).
+
+The endpoints that no register of their own clock reaches were counted on these seven seeds with the script of commit 03f9a53. Every one is the load of a listed crossing, none is a bare pad input, and 311 (B) or 279 (A) distributed RAM inputs are tied. Removing the row ``sys status data`` from a copy of the list made the check fail on B seed 3, naming the 194 ctl endpoints that the row covers.
 
 Crossings
 ~~~~~~~~~
