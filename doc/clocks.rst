@@ -140,9 +140,9 @@ Here s is the bank stage of a write port, N the number of antennas, and G the nu
 Converter gearing
 -----------------
 
-Each ADC lane passes through a DELAYF and an IDDRX2F, which deserializes four bits per conv cycle with Q0 the earliest bit. A DELAYF has 128 taps of about 25 ps. As in Lattice's simulation library for the ECP5, the delay moves one tap on each falling edge of ``MOVE``, upward while ``DIRECTION`` is low, and ``LOADN`` low returns it to tap 0. The receiver ties ``DIRECTION`` low and only ever moves upward.
+Each ADC lane passes through a DELAYF and an IDDRX2F, which deserializes four bits per conv cycle with Q0 the earliest bit. A DELAYF has 128 taps of about 25 ps. As in Lattice's simulation library for the ECP5, the delay moves one tap on each falling edge of ``MOVE``, upward while ``DIRECTION`` is low and downward while it is high, and ``LOADN`` low returns it to tap 0. The receiver changes ``DIRECTION`` only in a cycle without a move pulse.
 
-Each converter trains on its frame lane, and the same delay controls drive its two data lanes.
+Each converter trains on its frame lane. The frame lane has a delay control of its own, and its two data lanes share a second one. Both receive the same moves during training, so the data lanes end on the frame lane's tap.
 
 1. Every tap from 0 to 127 is tried. After 8 cycles to settle, the lane is watched for 64 words. A tap is good when every 8-bit window of two words is a rotation of 11110000 and every word repeats two words later.
 2. The longest run of good taps must be at least 16 taps long, or the sweep starts again. The delay is set to the start of that run plus half its length.
@@ -151,13 +151,22 @@ Each converter trains on its frame lane, and the same delay controls drive its t
 
 A sweep takes 128 x 76 conv cycles, and training ends within about 85 us of the conv reset. All converters train at the same time.
 
+A trained converter keeps tracking the eye of its frame lane, which carries no sample bits and can therefore be moved while the data lanes run. Each round has the following steps.
+
+1. With the frame lane on the data lanes' tap, the frame must read 11110000 in the trained window for 72 conv cycles, the first 8 of which are not judged. A frame error starts the whole training again.
+2. The frame lane alone is moved downward one tap at a time, and each tap is judged as in the sweep (8 cycles to settle, 64 words watched). The first tap that fails gives the distance to the lower edge. The end of the delay range counts as an edge one tap beyond it.
+3. The frame lane returns to the data lanes' tap, and the upper edge is found in the same way.
+4. If one edge lies more than one tap farther away than the other, all three lanes move one tap toward it, and LANE_STATUS shows the new tap.
+
+Taps lying more than 4 taps inside the edge found in the previous round are passed without being judged, which keeps a round to about 1,200 conv cycles (10 us) for a frame eye of 60 taps. If the first tap judged already fails, that side is searched again from the data lanes' tap. The data lanes therefore follow a drift of up to one tap per round, and they never move by more than one tap at a time.
+
 The 16-bit sample of converter c is the matching window of lane 2c (bits 15 to 8, most significant first) above that of lane 2c+1. ``strobe`` toggles from the end of conv reset, and every converter's sample is placed on the first strobe cycle that starts at least three conv cycles after the gearing delivers the word holding its last bit. The strobe that carries a sample therefore starts three or four cycles after that word, depending only on the sample's phase. In simulation the gearing delivers a word on the divided clock edge under the edge clock edge that samples its last bit. The device gearing adds its own fixed delay, which the receive delay register covers.
 
 ================ ==============================================================================
 LANE_STATUS bits Meaning
 ================ ==============================================================================
 0                trained, and the sample is valid on the strobe
-14:8             delay tap
+14:8             delay tap of the data lanes
 18:16            bit slip: bit 18 is set when the sample completes in the cycle before the strobe,
                  bits 17:16 are the bit offset of the window
 ================ ==============================================================================
@@ -169,9 +178,9 @@ The DAC side carries all DACs' samples through one ``async_fifo`` of 16 entries 
 ADC timing budget
 ~~~~~~~~~~~~~~~~~
 
-Each converter's sampling point is found once by the sweep on its frame lane and then held. The sweep spans 128 taps of an assumed 25 ps, which is 3.200 ns or 1.57 UI, so it contains a whole eye of up to 1.165 ns (the sweep less one UI) wherever the eye falls. The bit offset then takes out whole bits. Training therefore absorbs every static phase between a converter's lanes and the edge clock. This includes the path from ADC 0's bit clock on C2 through the input buffer, ``conv_pll``, ECLKSYNCB and the edge clock tree to the IDDRX2F cells, which is not compensated because the PLL takes its feedback from CLKOP ahead of ECLKSYNCB. For converters 1 to 3 it also includes the board's distribution of the converter clock. A wider eye can be cut by either end of the sweep. The chosen tap then lies off the eye centre by at most a quarter of the excess (0.06 ns for a 1.4 ns eye), and more margin is left than the table assumes.
+Each converter's sampling point is found by the sweep on its frame lane and then kept in the middle of the frame lane's eye by the tracking rounds. The sweep spans 128 taps of an assumed 25 ps, which is 3.200 ns or 1.57 UI, so it contains a whole eye of up to 1.165 ns (the sweep less one UI) wherever the eye falls. The bit offset then takes out whole bits. Training therefore absorbs every static phase between a converter's lanes and the edge clock. This includes the path from ADC 0's bit clock on C2 through the input buffer, ``conv_pll``, ECLKSYNCB and the edge clock tree to the IDDRX2F cells, which is not compensated because the PLL takes its feedback from CLKOP ahead of ECLKSYNCB. For converters 1 to 3 it also includes the board's distribution of the converter clock. A wider eye can be cut by either end of the sweep. The chosen tap then lies off the eye centre by at most a quarter of the excess (0.06 ns for a 1.4 ns eye), and more margin is left than the table assumes.
 
-Training cannot take out a skew between the frame lane and the data lanes, because one delay setting serves all three, nor jitter, nor any drift after training. The times below run from the trained sampling point to either edge of a data lane's eye, and every item takes from setup and from hold alike. Figures marked assumed must be checked against the converters and the board fitted.
+Training cannot take out a skew between the frame lane and the data lanes, because the data lanes take the frame lane's tap, nor jitter. Tracking takes out a drift that moves all three lanes of a converter together, which is how the delay lines, the edge clock path and a converter's own clock drift, but not a drift of the data lanes against their frame lane. The times below run from the sampling point to either edge of a data lane's eye, and every item takes from setup and from hold alike. Figures marked assumed must be checked against the converters and the board fitted.
 
 ================================================================== ================ ==================================
 Item                                                               Value            Source
@@ -190,14 +199,21 @@ jitter and duty cycle error of the conv edge clock                 ±0.100 ns   
 valid time on either side after training                           0.492 ns         difference
 IDDRX2F setup and hold at the pin                                  0.320, 0.320 ns  assumed, ECP5 data sheet
 margin after training, setup and hold                              0.172 ns
-drift of the delay line and the edge clock path after training     ±0.100 ns        assumed
-drift of the converter lanes against ADC 0's bit clock             ±0.100 ns        assumed
-margin at the worst drift, setup and hold                          -0.028 ns
+drift of the delay line and the edge clock path after training     ±0.100 ns        assumed, followed by tracking
+drift of the converter lanes against ADC 0's bit clock             ±0.100 ns        assumed, followed by tracking
+tracking, move rule and edge resolution beyond the training's tap  ±0.025 ns        tracking, one tap
+tracking lag, a drift of less than one tap per round               ±0.025 ns        assumed drift rate, one tap
+drift of the data lanes against their frame lane                   ±0.020 ns        assumed
+margin at the worst drift, setup and hold                          0.102 ns
 ================================================================== ================ ==================================
 
 The IDDRX2F figure is the data sheet value for a centred X2 receive interface at 400 MHz, as the ECP5 and ECP5-5G High-Speed I/O Interface technical note quotes it, and no run of this project checks it. The Trellis cell data for speed grade 8, from which nextpnr 0.11.1 takes its delays, gives 0.284 ns of setup and 0.098 ns of hold at the cell's data input and 0.437 ns through the LVDS input buffer on every pin, but it has no figures for DELAYF or the edge clock tree. The data sheet value is taken because it applies at the pin.
 
-A converter trains once after a conv reset and keeps its tap while it stays trained, so the assumed drift uses up the margin after training and leaves -0.028 ns. Training starts again only on a frame error, from tap 0, and the converter's samples read zero until it has finished, up to about 85 us later. The data lanes are not watched. A data lane that drifts out of its eye first gives bad samples and no error. The frame lane carries runs of four equal bits, so its eye is wider than that of a data lane with random data, and the 16-tap window that training requires says little about the eye of the data lanes.
+Tracking holds the tap within one tap of the middle of the edges it measured, and each edge is found to one tap, so the tap lies up to two taps from the middle of the frame lane's eye where training left it within one. A round takes about 10 us, so a drift of less than one tap (25 ps) per round is followed with a lag of at most one tap. That rate is assumed. With both drifts of the table followed, 0.102 ns is left on either side. Without tracking the same drifts leave -0.028 ns.
+
+The common drift can be followed as far as the end of the delay range. Training places the tap at least 8 taps (0.200 ns, half of ``MIN_WINDOW``) from either end, which covers the assumed ±0.200 ns. A larger drift holds the tap at the end of the range, where the frame lane eventually shows an error and training starts again. Training starts again only on a frame error, from tap 0, and the converter's samples read zero until it has finished, up to about 85 us later.
+
+The data lanes themselves are not watched. A data lane that drifts out of its eye against its frame lane first gives bad samples and no error. The frame lane carries runs of four equal bits, so its eye is wider than that of a data lane with random data, and the 16-tap window that training requires says little about the eye of the data lanes.
 
 DAC timing budget
 ~~~~~~~~~~~~~~~~~
@@ -260,7 +276,7 @@ Clock taps, conv and dac          conv/dac, ctl   bit 3 of a counter, two-flop s
 Domain hold                       ctl, conv/dac   registered hold into a reset synchronizer                 none
 Edge clock stop, divider reset    ctl, cells      registered, steps at least 4 ctl cycles apart             none
 Board reset and system PLL lock   pin, sys/ctl    reset synchronizers                                       none
-ADC lanes                         pins, conv      DELAYF and IDDRX2F, trained per converter                 none in the fabric
+ADC lanes                         pins, conv      DELAYF and IDDRX2F, trained and tracked per converter     none in the fabric
 RGMII receive pins                pins, rx        IDDRX1F on the receive clock                              none in the fabric
 SRAM read data                    pins, sys       DELAYG and IDDRX1F                                        none in the fabric
 Bit clocks of converters 1 to 3   pins            received, unused (their activity output is left open)     none

@@ -197,9 +197,21 @@ in its place and made no measurable difference.
 
 The zero-delay build leaves out the lane skews and the delays themselves. This costs no check at
 this level, because the primitive models have no setup or hold window. In both builds every tap
-captures the same bits, and training settles on tap 64 on every converter. The delay search
-against skew and jitter is checked only by the converter I/O unit test (``tb/unit/io``). ``make
+captures the same bits, and training settles on tap 64 on every converter. The tracking rounds
+find no edge within the delay range there, so the tap stays at 64. The delay search against skew
+and jitter, and the tracking of a drifting converter, are checked only by the converter I/O unit
+test (``tb/unit/io``). ``make
 -C tb/top run-all DELAY_CELLS=timed`` runs the suite with the timed cells and is kept outside CI.
+
+That test sends every lane with 120 ps of jitter and a fixed skew of up to 50 ps per lane. After
+its third training it drifts all lanes of every fitted converter by 400 ps (16 taps), 1 ps per
+microsecond, toward the middle of the delay range, while it compares 25,400 samples of each
+converter with those sent. Every sample must be exact, LANE_STATUS must show the tap moved by
+16 taps against the drift within 6 taps, and the sampling point must stay at least 700 ps from
+the nearest bit edge throughout. On seeds 1 to 3 of both variants the taps moved by 12 to 17
+and the sampling point stayed 875 ps or more from the nearest edge.
+With the move step of the tracking disabled, seed 1 of variant A failed on every converter: the
+taps stayed put and the sampling point came within 594 to 684 ps of an edge.
 
 The figures below come from one ``run-all`` of the twelve cases of A and the six of B in each
 build on the shared machine, with a load average of 6 to 15 from other jobs.

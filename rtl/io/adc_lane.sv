@@ -5,6 +5,7 @@ module adc_lane (
   input  logic serial,
   input  logic delay_reset,
   input  logic delay_move,
+  input  logic delay_direction,
   output logic [3:0] nibble
 );
 
@@ -12,7 +13,7 @@ module adc_lane (
   logic [3:0] word;
 
   DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
-    .A(serial), .LOADN(!delay_reset), .MOVE(delay_move), .DIRECTION(1'b0), .Z(delayed), .CFLAG()
+    .A(serial), .LOADN(!delay_reset), .MOVE(delay_move), .DIRECTION(delay_direction), .Z(delayed), .CFLAG()
   );
 
   IDDRX2F gearing (

@@ -34,7 +34,9 @@ module adc_receiver #(
   for (genvar c = 0; c < 4; c++) begin : converter
     if (c < ANTENNAS) begin : fitted
       logic delay_reset;
-      logic delay_move;
+      logic frame_move;
+      logic data_move;
+      logic direction;
       logic [3:0] frame_nibble;
       logic [3:0] high_nibble;
       logic [3:0] low_nibble;
@@ -53,17 +55,17 @@ module adc_receiver #(
 
       adc_lane frame_lane (
         .clock(clock), .edge_clock(edge_clock), .reset(reset), .serial(adc_frame_clock[c]),
-        .delay_reset(delay_reset), .delay_move(delay_move), .nibble(frame_nibble)
+        .delay_reset(delay_reset), .delay_move(frame_move), .delay_direction(direction), .nibble(frame_nibble)
       );
 
       adc_lane high_lane (
         .clock(clock), .edge_clock(edge_clock), .reset(reset), .serial(adc_data[2*c]),
-        .delay_reset(delay_reset), .delay_move(delay_move), .nibble(high_nibble)
+        .delay_reset(delay_reset), .delay_move(data_move), .delay_direction(direction), .nibble(high_nibble)
       );
 
       adc_lane low_lane (
         .clock(clock), .edge_clock(edge_clock), .reset(reset), .serial(adc_data[2*c+1]),
-        .delay_reset(delay_reset), .delay_move(delay_move), .nibble(low_nibble)
+        .delay_reset(delay_reset), .delay_move(data_move), .delay_direction(direction), .nibble(low_nibble)
       );
 
       always_ff @(posedge clock or posedge reset)
@@ -81,8 +83,8 @@ module adc_receiver #(
         .SETTLE_CYCLES(SETTLE_CYCLES), .OBSERVE_CYCLES(OBSERVE_CYCLES), .MIN_WINDOW(MIN_WINDOW)
       ) training (
         .clock(clock), .reset(reset), .strobe(strobe), .frame_history(frame_history),
-        .delay_reset(delay_reset), .delay_move(delay_move),
-        .trained(locked), .tap(tap), .offset(offset), .late(late)
+        .delay_reset(delay_reset), .frame_move(frame_move), .data_move(data_move),
+        .direction(direction), .trained(locked), .tap(tap), .offset(offset), .late(late)
       );
 
       // re-timing to the strobe

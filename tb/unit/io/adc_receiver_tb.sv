@@ -12,6 +12,10 @@ module adc_receiver_tb;
   localparam int TAP_PS = 25;
   localparam int MIN_MARGIN_PS = 700;
   localparam int CHECK_STROBES = 1500;
+  localparam int DRIFT_PS = 400;
+  localparam int DRIFT_STEP_TIME_PS = 1000000;
+  localparam int DRIFT_STROBES = DRIFT_PS * (DRIFT_STEP_TIME_PS / (8 * BIT_PS)) + 1000;
+  localparam int TRACKING_TOLERANCE_TAPS = 6;
   localparam logic [3:0] FITTED = 4'((1 << ANTENNAS) - 1);
 
   int passed = 0;
@@ -94,11 +98,13 @@ module adc_receiver_tb;
   int data_phase [4];
   int bit_offset [4];
   int lane_skew [4][3];
+  int drift [4];
 
   task automatic randomize_converters();
     for (int c = 0; c < 4; c++) begin
       data_phase[c] = int'(next_random() % BIT_PS);
       bit_offset[c] = int'(next_random() % 8);
+      drift[c] = 0;
       for (int lane = 0; lane < 3; lane++)
         lane_skew[c][lane] = int'(next_random() % (2 * LANE_SKEW_PS + 1)) - LANE_SKEW_PS;
     end
@@ -147,12 +153,12 @@ module adc_receiver_tb;
         longint due;
         n = 1;
         forever begin
-          due = n * BIT_PS + data_phase[c];
+          due = n * BIT_PS + data_phase[c] + drift[c];
           if (lane < 3)
             due += lane_skew[c][lane] + longint'(next_random() % (2 * JITTER_PS + 1)) - JITTER_PS;
           if (longint'($time) < due) #(due - longint'($time));
           if (running) lanes[lane] = (lane < 3) ? lane_bit(c, lane, n) : (n % 2 == 0);
-          n = (longint'($time) - data_phase[c] + JITTER_PS + LANE_SKEW_PS) / BIT_PS + 1;
+          n = (longint'($time) - data_phase[c] - drift[c] + JITTER_PS + LANE_SKEW_PS) / BIT_PS + 1;
         end
       end
     end
@@ -171,14 +177,14 @@ module adc_receiver_tb;
     int tap;
     int position;
     tap = int'(lane_status[19 * c + 8 +: 7]);
-    position = (-tap * TAP_PS - data_phase[c]) % BIT_PS;
+    position = (-tap * TAP_PS - data_phase[c] - drift[c]) % BIT_PS;
     if (position < 0) position += BIT_PS;
     return (position < BIT_PS - position) ? position : BIT_PS - position;
   endfunction
 
   // The sample on each strobe: in sequence per converter, and each on the first strobe that starts at least three
   // cycles after the word that completes it, so that strobe starts three or four cycles after the word.
-  task automatic check_samples(input string label);
+  task automatic check_samples(input string label, input int strobes);
     longint first_index [4];
     longint index [4];
     bit found [4];
@@ -196,7 +202,7 @@ module adc_receiver_tb;
       mismatches[c] = 0;
     end
 
-    for (int s = 0; s < CHECK_STROBES; s++) begin
+    for (int s = 0; s < strobes; s++) begin
       do @(negedge conv_clock); while (!strobe);
       for (int c = 0; c < ANTENNAS; c++) begin
         logic [15:0] value;
@@ -219,7 +225,7 @@ module adc_receiver_tb;
           longint sampled_at;
           longint word_edge;
           real latency;
-          last_bit = (8 * index[c] + 7 + bit_offset[c]) * BIT_PS + data_phase[c] +
+          last_bit = (8 * index[c] + 7 + bit_offset[c]) * BIT_PS + data_phase[c] + drift[c] +
                      longint'(lane_status[19 * c + 8 +: 7]) * TAP_PS;
           sampled_at = (last_bit / BIT_PS + 1) * BIT_PS;
           word_edge = conv_edge + (sampled_at - conv_edge + 4 * BIT_PS - 1) / (4 * BIT_PS) * (4 * BIT_PS);
@@ -233,7 +239,7 @@ module adc_receiver_tb;
     for (int c = 0; c < ANTENNAS; c++) begin
       check(found[c], $sformatf("%s: converter %0d sample found in the expected stream", label, c));
       check(found[c] && mismatches[c] == 0,
-            $sformatf("%s: converter %0d, %0d of %0d samples wrong", label, c, mismatches[c], CHECK_STROBES));
+            $sformatf("%s: converter %0d, %0d of %0d samples wrong", label, c, mismatches[c], strobes));
     end
     check(latency_low > real'(14 * BIT_PS - 1) && latency_high < real'(18 * BIT_PS + 1),
           $sformatf("%s: the strobe carrying a sample starts %0.0f to %0.0f ps after the word that completes it, %0d or %0d allowed",
@@ -269,7 +275,56 @@ module adc_receiver_tb;
       check(trained[c] == 1'b0 && adc_samples[16 * c +: 16] == 16'h0 && lane_status[19 * c +: 19] == '0,
             $sformatf("%s: unfitted converter %0d reads as zero", label, c));
     end
-    check_samples(label);
+    check_samples(label, CHECK_STROBES);
+  endtask
+
+  // Every converter's lanes drift together against the bit clock of adc 0 by DRIFT_PS, toward the middle of
+  // the delay range, one picosecond at a time. The tap must follow and every sample stay exact.
+  task automatic run_drift(input string label);
+    int start_tap [4];
+    int sign [4];
+    int least_margin [4];
+    bit drifting;
+
+    for (int c = 0; c < ANTENNAS; c++) begin
+      start_tap[c] = int'(lane_status[19 * c + 8 +: 7]);
+      sign[c] = (start_tap[c] >= 64) ? 1 : -1;
+      least_margin[c] = eye_margin(c);
+    end
+    $display("%s: taps %0d %0d %0d %0d before, drift %0d ps", label, start_tap[0], start_tap[1], start_tap[2],
+             start_tap[3], DRIFT_PS);
+
+    drifting = 1'b1;
+    fork
+      begin
+        for (int step = 0; step < DRIFT_PS; step++) begin
+          #(DRIFT_STEP_TIME_PS);
+          for (int c = 0; c < ANTENNAS; c++) drift[c] += sign[c];
+        end
+        drifting = 1'b0;
+      end
+      while (drifting) begin
+        #(100000);
+        for (int c = 0; c < ANTENNAS; c++)
+          if (eye_margin(c) < least_margin[c]) least_margin[c] = eye_margin(c);
+      end
+      check_samples(label, DRIFT_STROBES);
+    join
+
+    $display("%s: taps %0d %0d %0d %0d after, least margin %0d %0d %0d %0d ps", label, lane_status[8 +: 7],
+             lane_status[27 +: 7], lane_status[46 +: 7], lane_status[65 +: 7], least_margin[0], least_margin[1],
+             least_margin[2], least_margin[3]);
+    for (int c = 0; c < ANTENNAS; c++) begin
+      int moved;
+      moved = int'(lane_status[19 * c + 8 +: 7]) - start_tap[c];
+      check(trained[c] && moved * TAP_PS * sign[c] <= -(DRIFT_PS - TRACKING_TOLERANCE_TAPS * TAP_PS)
+            && moved * TAP_PS * sign[c] >= -(DRIFT_PS + TRACKING_TOLERANCE_TAPS * TAP_PS),
+            $sformatf("%s: converter %0d delay moved by %0d taps for %0d ps of drift (tap %0d to %0d)", label, c,
+                      moved, sign[c] * DRIFT_PS, start_tap[c], lane_status[19 * c + 8 +: 7]));
+      check(least_margin[c] >= MIN_MARGIN_PS,
+            $sformatf("%s: converter %0d sampled at least %0d ps from the nearest edge while drifting", label, c,
+                      least_margin[c]));
+    end
   endtask
 
   // clock sanity: sys and ctl from the oscillator, conv and dac at half the bit clock
@@ -305,6 +360,7 @@ module adc_receiver_tb;
       #(500000);
       reset_n = 1'b1;
       run_scenario($sformatf("scenario %0d", s));
+      if (s == 3) run_drift("drift");
       if (s == 1) begin
         check_period("conv clock", 0, 2 * 2 * BIT_PS);
         check_period("dac clock", 1, 2 * 2 * BIT_PS);
