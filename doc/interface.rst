@@ -236,7 +236,7 @@ Byte       Write frame / read frame
 
 A write takes effect when the last data bit is received. A frame cut short does nothing. A read takes the register value during the dummy byte, about when its fifth bit arrives. The address decode and the read multiplexer take three ctl cycles, which the five SCK periods after the address leave at any SCK up to 5 MHz.
 
-MISO is driven at all times and is low between frames and outside the data bytes of a read, so the engine needs a MISO line of its own or a buffer on the board.
+MISO is high impedance while chip select is high, so the engine can share the MISO line with other targets. Chip select drives the tristate control of the ``spi_miso`` pad directly, without passing the synchronizer, so MISO is released and driven again within the pad and routing delays of the chip select edges. These delays are not timed by the flow. While chip select is low, MISO is low outside the data bytes of a read. A pull resistor on the board is needed only if the controller must see a defined level between frames.
 
 SCK, chip select and MOSI each pass a two-flop synchronizer on the ctl clock (20 ns). MOSI is taken at the first ctl edge that sees SCK high, and MISO changes from a register two ctl cycles after the first ctl edge that sees SCK low. The controller must therefore keep MOSI valid for at least 40 ns after each rising SCK edge, drop chip select at least 40 ns before the first rising edge, raise it at least 40 ns after the last one, and hold it high for at least 40 ns between frames. The MISO budget at 5 MHz with a 50% duty cycle is the following. Figures marked assumed are not set by the design and must be checked against the board and the board controller.
 

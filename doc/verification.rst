@@ -756,7 +756,7 @@ CI runs it too, as the ``four-state`` suite of ``flow/run_tests.py``, because it
 ====== =====================================================================================================================
 Domain Signals
 ====== =====================================================================================================================
-ctl    ``spi_miso``, ``mdc``, ``mdio`` (pulled up), ``phy_reset_n``, the clock monitor status, MDIO start and busy, the timer
+ctl    ``mdc``, ``mdio`` (pulled up), ``phy_reset_n``, the clock monitor status, MDIO start and busy, the timer
        and PHY reset controls, ``link_up`` in ctl
 sys    ``rgmii*_txc``, ``rgmii*_tx_ctl``, every SRAM control and address pin, ``slot_event``, ``timeline_valid``, ``link_up``,
        MAC transmit valid and ready, MAC receive valid, last and good, FCS error, underrun and overflow pulses, SRAM write and
@@ -767,6 +767,8 @@ dac    ``dac_clock``
 ====== =====================================================================================================================
 
 MAC transmit ``last`` is checked only while ``valid`` is high. It comes from the memory of the uplink stream buffer, which has no reset, and it is unknown while idle until that location is first written.
+
+``spi_miso`` is judged at the pin 1 ns after every ctl edge once ctl is out of reset, because chip select changes on ctl edges in this testbench and the pad follows it without a clock. It must be high impedance in every such sample while ``spi_cs_n`` is high and a known level in every sample while it is low, and both must occur. The ID register read over SPI must return 0x51520001. Each of the two adds one count.
 
 The run ends with ``N passed, N failed``, one count per signal and variant. The plusarg ``+inject_unknown`` (``FOURSTATE_PLUSARGS=+inject_unknown``) forces the port 0 transmit valid to X for 100 ns, and the run must then fail.
 

@@ -731,9 +731,11 @@ module qru_top
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] mdio_read_data;
 
+  logic spi_miso_data;
+
   control_registers #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) registers (
     .clock(ctl_clock), .reset(ctl_reset),
-    .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .pps(pps),
+    .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso_data), .pps(pps),
     .timer_enable(timer_enable_ctl), .free_run(free_run_ctl), .phy_reset(phy_reset_ctl),
     .start_slot(start_slot_ctl), .resume(resume_ctl), .resume_slot(resume_slot_ctl),
     .rx_delay(rx_delay_ctl), .tx_advance(tx_advance_ctl), .default_config(default_config_ctl),
@@ -748,6 +750,9 @@ module qru_top
     .parity_errors(parity_errors_ctl), .fcs_errors(fcs_errors_ctl), .foreign_frames(foreign_frames_ctl),
     .incomplete_slots(incomplete_slots_ctl)
   );
+
+  // chip select drives the pad's tristate control directly, so MISO is released as soon as it rises
+  OBZ spi_miso_pad (.I(spi_miso_data), .T(spi_cs_n), .O(spi_miso));
 
   mdio_master management (
     .clock(ctl_clock), .reset(ctl_reset),

@@ -119,6 +119,8 @@ module fourstate_tb;
     #400000;
   endtask
 
+  logic [31:0] identity = 'x;
+
   // stimulus
   initial begin
     logic [31:0] value;
@@ -128,6 +130,7 @@ module fourstate_tb;
     #5000000;
     spi_frame(8'h02, 16'h0000, 0, value);
     $display("%0.3f us: ID reads %h", $realtime / 1.0e6, value);
+    identity = value;
     spi_frame(8'h01, 16'h0008, 32'h3, value);
     wait (dut.timer_running === 1'b1);
     $display("%0.3f us: timer running", $realtime / 1.0e6);
@@ -164,8 +167,45 @@ module fourstate_tb;
   wire sys_clock = dut.sys_clock, sys_reset = dut.sys_reset;
   wire ctl_clock = dut.ctl_clock, ctl_reset = dut.ctl_reset;
 
+  // spi_miso at the pin: released while chip select is high, a known level while it is low. It is sampled 1 ns
+  // after each ctl edge, because chip select changes on ctl edges here and the pad follows it without a clock.
+  int miso_released = 0;
+  int miso_driven = 0;
+  int miso_wrong = 0;
+  realtime miso_first_wrong = 0.0;
+
+  always @(posedge ctl_clock) begin
+    #1000;
+    if (ctl_reset === 1'b0) begin
+      if (spi_cs_n === 1'b1 && spi_miso === 1'bz) miso_released++;
+      else if (spi_cs_n === 1'b0 && !$isunknown(spi_miso)) miso_driven++;
+      else begin
+        if (miso_wrong == 0) miso_first_wrong = $realtime;
+        miso_wrong++;
+      end
+    end
+  end
+
+  always @(report) begin
+    if (miso_wrong == 0 && miso_released > 0 && miso_driven > 0) begin
+      $display("PASS ctl   spi_miso high impedance while spi_cs_n is high in %0d cycles, driven in %0d", miso_released,
+               miso_driven);
+      passed++;
+    end else begin
+      $display("FAIL ctl   spi_miso wrong in %0d cycles, first at %0.3f us (released in %0d, driven in %0d)", miso_wrong,
+               miso_first_wrong / 1.0e6, miso_released, miso_driven);
+      failed++;
+    end
+    if (identity === 32'h5152_0001) begin
+      $display("PASS ctl   ID read over SPI as %h", identity);
+      passed++;
+    end else begin
+      $display("FAIL ctl   ID read over SPI as %h, expected 51520001", identity);
+      failed++;
+    end
+  end
+
   // control outputs; dac_data, rgmii*_txd and sram_dq carry payload and are left out
-  unknown_monitor #(.NAME("spi_miso")) o1 (ctl_clock, ctl_reset, 1'b1, spi_miso);
   unknown_monitor #(.NAME("mdc")) o2 (ctl_clock, ctl_reset, 1'b1, mdc);
   unknown_monitor #(.NAME("mdio")) o3 (ctl_clock, ctl_reset, 1'b1, mdio);
   unknown_monitor #(.NAME("phy_reset_n")) o4 (ctl_clock, ctl_reset, 1'b1, phy_reset_n);
