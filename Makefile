@@ -16,7 +16,7 @@ CONSTRAINTS := constr/pins.lpf constr/clocks.lpf flow/floorplan.py flow/floorpla
 SYNTH := $(BUILD)/$(VARIANT)/synth
 PNR := $(BUILD)/$(VARIANT)/seed$(SEED)
 
-.PHONY: all lint test synth pack pnr seeds release model pins clean ci
+.PHONY: all lint test synth pack pnr seeds release model pins gate clean ci
 
 all: lint test synth pack
 
@@ -59,6 +59,11 @@ seeds: synth
 
 release:
 	flow/release.sh
+
+gate:
+	status=0; for variant in A B; do \
+	  python3 tb/gate/run.py --variant $$variant --out $(BUILD)/gate/$$variant || status=1; \
+	done; exit $$status
 
 model:
 	murphi/run.sh

@@ -664,7 +664,7 @@ shell regions, A and B    ``flow/check_placement.py`` on both seeds 1    both pl
 bitstream, per seed       ``ecppack`` in ``flow/pnr.sh``                 ``qru.bit`` is written
 four-state run            ``tb/fourstate/run.sh A B``                    no monitored signal is unknown
 coverage                  ``flow/coverage.py``                           line coverage of ``rtl/`` is at least 90%
-gate-level smoke test     ``tb/gate/run.py``                             both cases pass on the netlist with their figures
+gate-level smoke test     ``tb/gate/run.py``, variants A and B           both cases pass on each netlist with their figures
 full-length rates         ``tb/rates/run.py``                            every whole slot carries 61,440 bytes each way
 ========================= ============================================== ==========================================================
 
@@ -682,7 +682,7 @@ Coverage
 Gate-level smoke test
 ---------------------
 
-``tb/gate/run.py`` synthesizes ``qru_top`` for variant A with ``SLOT_CYCLES`` = 3,072 and ``SLOTS_PER_PPS`` = 16, the values of the top-level testbench, renames the top ``qru_top_netlist`` and writes it with ``write_verilog -noattr``. ``tb/gate/qru_top_gate.sv`` stands in for ``qru_top`` and stops the run if the testbench asks for other parameters. The testbench is built with Verilator from the file lists of ``tb/top/Makefile`` and runs two cases side by side. ``nco_switch`` is the shortest case that moves data both ways, and ``normal`` adds the reset value of every register, shuffled fragments and stalls. Each case must pass as at RTL level: the simulator exits with 0, the testbench reports a pass and ``tb/top/check_top.py`` reports a pass.
+``tb/gate/run.py --variant A`` (or ``B``) synthesizes ``qru_top`` for that variant with ``SLOT_CYCLES`` = 3,072 and ``SLOTS_PER_PPS`` = 16, the values of the top-level testbench, renames the top ``qru_top_netlist`` and writes it with ``write_verilog -noattr``. ``tb/gate/qru_top_gate.sv`` stands in for ``qru_top`` and stops the run if the testbench asks for other parameters. The testbench is built with Verilator from the file lists of ``tb/top/Makefile`` and runs two cases side by side. ``nco_switch`` is the shortest case that moves data both ways, and ``normal`` adds the reset value of every register, shuffled fragments and stalls. Each case must pass as at RTL level: the simulator exits with 0, the testbench reports a pass and ``tb/top/check_top.py`` reports a pass. ``make gate`` runs both variants, in ``build/gate/A`` and ``build/gate/B``, and fails if either fails. The release runs them as two checks.
 
 On the netlist the testbench sees only the ports of ``qru_top``. The build defines ``NETLIST_ANTENNAS``, which leaves out every check and case that names a signal inside it.
 
@@ -721,15 +721,17 @@ Sixteen reads is the least that either case makes: the identity, one status read
 
 ``--netlist FILE`` reuses a netlist instead of synthesizing, ``--case`` (repeated) runs other cases, and ``--invert 'dac_data[3]'`` inverts one output bit at the boundary of the netlist. Every reference to the port inside the netlist then moves to a new net, and the port is driven from that net through an inverter.
 
-On the netlist of variant A both cases passed with these figures. The whole run took 11 min 56 s on the shared machine, of which synthesis took 133 s, the Verilator build 375 s and the two cases 128 s and 205 s side by side.
+On the netlists of both variants, synthesized from the RTL of commit 90c99da, both cases passed with these figures. The two variants ran side by side on the shared machine. Variant A took 23 min (synthesis 228 s, Verilator build 718 s, cases 247 s and 428 s side by side) and variant B 15 min (164 s, 368 s, 221 s and 389 s).
 
-============== ============= ============ ============================ ========= ================
-Case           Ticks per     Uplink words DAC samples per DAC          SPI reads Testbench checks
-               port                       (non-zero in the model)
-============== ============= ============ ============================ ========= ================
-``nco_switch`` 12            7,680        16,896 (13,861 to 13,863)    19        1,762
-``normal``     12            7,680        16,896 (13,860 to 13,864)    40        1,786
-============== ============= ============ ============================ ========= ================
+======= ============== ============= ============ ============================ ========= ================
+Variant Case           Ticks per     Uplink words DAC samples per DAC          SPI reads Testbench checks
+                       port                       (non-zero in the model)
+======= ============== ============= ============ ============================ ========= ================
+A       ``nco_switch`` 12            7,680        16,896 (13,861 to 13,863)    19        1,762
+A       ``normal``     12            7,680        16,896 (13,860 to 13,864)    40        1,786
+B       ``nco_switch`` 12            7,680        16,896 (13,842 to 13,843)    19        1,762
+B       ``normal``     12            7,680        16,896 (13,843)              40        1,786
+======= ============== ============= ============ ============================ ========= ================
 
 Each cell type of the netlist takes its model from the first of these places that has one:
 

@@ -89,7 +89,8 @@ place_and_route() {
   queue "$sim_jobs" toplevel make -C tb/top run-release
   queue "$sim_jobs" fourstate bash tb/fourstate/run.sh A B
   queue "$sim_jobs" coverage python3 flow/coverage.py --out build/coverage --jobs "$threads"
-  queue "$sim_jobs" gate python3 tb/gate/run.py --out build/gate --jobs "$threads"
+  queue "$sim_jobs" gate-A python3 tb/gate/run.py --variant A --out build/gate/A --jobs "$threads"
+  queue "$sim_jobs" gate-B python3 tb/gate/run.py --variant B --out build/gate/B --jobs "$threads"
   queue "$sim_jobs" rates python3 tb/rates/run.py --out build/rates --jobs "$threads"
   wait
 ) &
@@ -155,7 +156,7 @@ for variant in "AB":
     for seed in "1234":
         checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "paths", "hold", "crossings",
                                                               "placement", "bitstream")]
-checks += ["toplevel", "fourstate", "coverage", "gate", "rates"]
+checks += ["toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates"]
 outcomes = {name: outcome(name) for name in checks}
 
 # closure: a seed closes when its clocks, hold, crossings and regions all pass
@@ -172,7 +173,7 @@ for variant in "AB":
     verdicts[f"bitstream-{variant}"] = (packed, "seed 1 packs" if packed == "pass" else "no bitstream from seed 1")
 
 judged = ["options", "pins", "floorplan", "region-crossings", "tests", "model", "synth-A", "synth-B", "placement-shell",
-          "toplevel", "fourstate", "coverage", "gate", "rates"]
+          "toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates"]
 failed = [name for name in judged if outcomes[name][0] != "pass"]
 failed += [name for name, (status, _) in verdicts.items() if status != "pass"]
 
@@ -193,7 +194,8 @@ names = {"options": "no allow-fail or allow-unconstrained option", "pins": "ever
          "synth-A": "synthesis of variant A", "synth-B": "synthesis of variant B",
          "floorplan": "floorplan budget", "tests": "test suites", "model": "Murphi models",
          "region-crossings": "every connection between regions registered at both ends",
-         "fourstate": "four-state run (Icarus)", "coverage": "line coverage of rtl/", "gate": "gate-level smoke test",
+         "fourstate": "four-state run (Icarus)", "coverage": "line coverage of rtl/", "gate-A": "gate-level smoke test, variant A",
+         "gate-B": "gate-level smoke test, variant B",
          "rates": "full-length rates",
          "placement-shell": "shell cells of A and B in the same regions (seed 1)",
          "toplevel": "every top-level case on both variants"}
@@ -321,7 +323,7 @@ except (OSError, ValueError):
 print("## Times\n")
 print("| Check | Time |")
 print("|---|---|")
-for name in ["tests", "model", "synth-A", "synth-B", "fourstate", "coverage", "gate", "rates"]:
+for name in ["tests", "model", "synth-A", "synth-B", "fourstate", "coverage", "gate-A", "gate-B", "rates"]:
     print(f"| {name} | {minutes(outcomes[name][1])} |")
 print("\nThe logs are in `build/release/` of the clone, under `/var/cache/quesnel-ru/release/`.")
 sys.exit(1 if failed else 0)

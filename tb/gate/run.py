@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate-level smoke test: the top-level testbench on the synthesized netlist of variant A."""
+"""Gate-level smoke test: the top-level testbench on the synthesized netlist of one variant."""
 
 import argparse
 import concurrent.futures
@@ -12,7 +12,7 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.join(ROOT, "tb", "gate")
 
-ANTENNAS = 4
+VARIANTS = {"A": 4, "B": 2}
 SLOT_CYCLES = 3072
 SLOTS_PER_PPS = 16
 WALL_LIMIT = 4 * 3600
@@ -39,12 +39,12 @@ def make_variable(makefile, name, *assignments):
     return result.stdout.split()
 
 
-def synthesize(out, datdir):
+def synthesize(out, datdir, antennas):
     rtl = make_variable("Makefile", "RTL")
     netlist = os.path.join(out, "qru_netlist.v")
     if os.path.exists(netlist):
         os.remove(netlist)
-    script = (f"read_slang -D SYNTHESIS -v {datdir}/ecp5/cells_bb.v -G ANTENNAS={ANTENNAS} "
+    script = (f"read_slang -D SYNTHESIS -v {datdir}/ecp5/cells_bb.v -G ANTENNAS={antennas} "
               f"-G SLOT_CYCLES={SLOT_CYCLES} -G SLOTS_PER_PPS={SLOTS_PER_PPS} --top qru_top {' '.join(rtl)}; "
               f"synth_ecp5 -nowidelut -top qru_top; "
               f"rename qru_top qru_top_netlist; "
@@ -209,8 +209,8 @@ def invert_output(netlist, target, report):
     report.append(f"planted fault: {target} inverted at the netlist output ({moved} references moved)")
 
 
-def build(out, netlist, chosen, datdir, jobs):
-    assignments = [f"ANTENNAS={ANTENNAS}", f"SLOT_CYCLES={SLOT_CYCLES}", f"SLOTS_PER_PPS={SLOTS_PER_PPS}",
+def build(out, netlist, chosen, datdir, jobs, antennas):
+    assignments = [f"ANTENNAS={antennas}", f"SLOT_CYCLES={SLOT_CYCLES}", f"SLOTS_PER_PPS={SLOTS_PER_PPS}",
                    f"JOBS={jobs}"]
     flags = make_variable("tb/top/Makefile", "VERILATOR_FLAGS", *assignments)
     packages = make_variable("tb/top/Makefile", "RTL_PACKAGES", *assignments)
@@ -221,7 +221,7 @@ def build(out, netlist, chosen, datdir, jobs):
     # build. Verilator keeps the first declaration of a module and discards later ones with MODDUP,
     # so the project's models are read before it.
     command = (["verilator", *flags, "--timescale", "1ps/1ps", f"-I{datdir}/ecp5", "-DNO_INCLUDES",
-                f"-DNETLIST_ANTENNAS={ANTENNAS}", f"-DNETLIST_SLOT_CYCLES={SLOT_CYCLES}",
+                f"-DNETLIST_ANTENNAS={antennas}", f"-DNETLIST_SLOT_CYCLES={SLOT_CYCLES}",
                 f"-DNETLIST_SLOTS_PER_PPS={SLOTS_PER_PPS}", "--Mdir", f"{out}/obj", "-o", "qru_gate_tb",
                 *models, f"{datdir}/ecp5/cells_sim.v", netlist, os.path.join(HERE, "qru_top_gate.sv"),
                 *packages, *testbench])
@@ -239,7 +239,8 @@ def build(out, netlist, chosen, datdir, jobs):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "gate"))
+    parser.add_argument("--variant", choices=sorted(VARIANTS), default="A")
+    parser.add_argument("--out", help="work folder (default build/gate/VARIANT)")
     parser.add_argument("--case", action="append", help="a case to run, more than once for several "
                         "(default nco_switch and normal)")
     parser.add_argument("--jobs", type=int, default=3)
@@ -248,7 +249,8 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for the simulator")
     args = parser.parse_args()
     cases = args.case or ["nco_switch", "normal"]
-    out = os.path.abspath(args.out)
+    antennas = VARIANTS[args.variant]
+    out = os.path.abspath(args.out or os.path.join(ROOT, "build", "gate", args.variant))
     os.makedirs(out, exist_ok=True)
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
     if not os.path.isfile(f"{datdir}/ecp5/cells_sim.v"):
@@ -256,7 +258,7 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    report = []
+    report = [f"variant {args.variant}, {antennas} antennas"]
     started = time.time()
     try:
         if args.netlist:
@@ -265,7 +267,7 @@ def main():
                 with open(args.netlist) as source, open(netlist, "w") as copy:
                     copy.write(source.read())
         else:
-            netlist = synthesize(out, datdir)
+            netlist = synthesize(out, datdir, antennas)
             report.append(f"synthesis {time.time() - started:.0f} s")
         if args.invert:
             invert_output(netlist, args.invert, report)
@@ -274,7 +276,7 @@ def main():
             report.append(f"model {cell}: {os.path.relpath(path, ROOT) if path != 'yosys' else 'cells_sim.v'}")
         drop_default_parameters(netlist, chosen, datdir, report)
         built = time.time()
-        simulator = build(out, netlist, chosen, datdir, args.jobs)
+        simulator = build(out, netlist, chosen, datdir, args.jobs, antennas)
         report.append(f"build {time.time() - built:.0f} s")
     except (HarnessError, OSError) as error:
         print("\n".join(report))
@@ -285,7 +287,7 @@ def main():
 
     def run_and_judge(case):
         try:
-            return run_case(case, simulator, os.path.join(out, "cases"), args.plusarg)
+            return run_case(case, simulator, os.path.join(out, "cases"), args.plusarg, antennas)
         except (ImportError, AttributeError, OSError) as error:
             return [f"FAIL gate-level {case}: the case could not be run: {error}"], 0, 1
 
@@ -299,7 +301,7 @@ def main():
     return 0 if failed == 0 else 1
 
 
-def run_case(case, simulator, work, plusargs):
+def run_case(case, simulator, work, plusargs, antennas):
     """The case with the plusargs, testbench verdict and checker of the RTL-level runs, then the port figures."""
     sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
     import run_cases
@@ -328,13 +330,13 @@ def run_case(case, simulator, work, plusargs):
     passed = status == 0 and testbench == "PASS" and checker == "PASS"
     lines = [f"{'PASS' if passed else 'FAIL'} gate-level {case} (simulator exit {status}, testbench "
              f"{testbench or 'no result'}, checker {checker or 'not run'}, {time.time() - started:.0f} s)"]
-    figures = judge_ports(directory)
+    figures = judge_ports(directory, antennas)
     lines += [f"{'PASS' if good else 'FAIL'} gate-level {case} {text}" for good, text in figures]
     good = int(passed) + sum(1 for ok, _ in figures if ok)
     return lines, good, 1 + len(figures) - good
 
 
-def judge_ports(directory):
+def judge_ports(directory, antennas):
     """What the case compared at the ports of the netlist, each against its least figure.
 
     The figures come from the logs of the testbench, which reads only the pins, and from the checker's
@@ -365,11 +367,11 @@ def judge_ports(directory):
                     f"RGMII uplink frames: {frames} received, {words} IQ words compared with the model, {differ} "
                     f"differ (at least {MIN_UPLINK_WORDS})"))
 
-    samples = [0] * ANTENNAS
-    nonzero = [0] * ANTENNAS
+    samples = [0] * antennas
+    nonzero = [0] * antennas
     for antenna, count, active in re.findall(r"^timeline \d+ DAC (\d): (\d+) samples compared, (\d+) of them",
                                              checker, re.M):
-        if int(antenna) < ANTENNAS:
+        if int(antenna) < antennas:
             samples[int(antenna)] += int(count)
             nonzero[int(antenna)] += int(active)
     dac_failures = re.findall(r"^ERROR (?:DAC|timeline \d+: DAC)", checker, re.M)
