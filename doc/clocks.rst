@@ -363,7 +363,7 @@ underflow              out dac    sticky, a fetch found the crossing empty
 Routed checks
 -------------
 
-nextpnr-ecp5 0.11.1 times setup only and ignores ``set_false_path``, so hold and the clock crossings are checked by two scripts of the project on the routed design. Both read the routed netlist and the SDF written by the same nextpnr run, which therefore needs ``--write routed.json --sdf routed.sdf`` in addition to the usual options (``--sdf-cvc`` must not be given, because it changes the name format). Each prints a table with one line per clock or per listed crossing and one more result (every cell timed, no unlisted crossing), ends with ``N passed, N failed`` and exits with 1 on a failure and 2 on an input it cannot use.
+nextpnr-ecp5 0.11.1 times setup only and ignores ``set_false_path``, so hold and the clock crossings are checked by two scripts of the project on the routed design. Both read the routed netlist and the SDF written by the same nextpnr run, which therefore needs ``--write routed.json --sdf routed.sdf`` in addition to the usual options (``--sdf-cvc`` must not be given, because it changes the name format). Each prints a table with one line per clock or per listed crossing and further results (every cell timed, every hold endpoint without a path of its own clock accounted for, no unlisted crossing), ends with ``N passed, N failed`` and exits with 1 on a failure and 2 on an input it cannot use.
 
 .. code-block:: sh
 
