@@ -16,7 +16,7 @@ CONSTRAINTS := constr/pins.lpf constr/clocks.lpf flow/floorplan.py flow/floorpla
 SYNTH := $(BUILD)/$(VARIANT)/synth
 PNR := $(BUILD)/$(VARIANT)/seed$(SEED)
 
-.PHONY: all lint test synth pack pnr seeds release model pins clean ci
+.PHONY: all lint test synth pack pnr seeds release model pins gate clean ci
 
 all: lint test synth pack
 
@@ -50,7 +50,7 @@ pnr: synth
 	  -- flow/pnr.sh $(SYNTH)/qru.json $(PNR) $(SEED) $(PNR_OPTIONS)
 	flow/report_pnr.py $(PNR)/report.json $(PNR)/pnr.log
 	python3 flow/report_paths.py $(PNR) --label "$(VARIANT) seed $(SEED)"
-	python3 flow/check_hold.py $(PNR)/routed.json $(PNR)/routed.sdf
+	python3 flow/check_hold.py $(PNR)/routed.json $(PNR)/routed.sdf flow/crossings.csv
 	python3 flow/check_crossings.py $(PNR)/routed.json $(PNR)/routed.sdf flow/crossings.csv
 	python3 flow/check_placement.py $(PNR)
 
@@ -59,6 +59,11 @@ seeds: synth
 
 release:
 	flow/release.sh
+
+gate:
+	status=0; for variant in A B; do \
+	  python3 tb/gate/run.py --variant $$variant --out $(BUILD)/gate/$$variant || status=1; \
+	done; exit $$status
 
 model:
 	murphi/run.sh

@@ -140,9 +140,9 @@ Here s is the bank stage of a write port, N the number of antennas, and G the nu
 Converter gearing
 -----------------
 
-Each ADC lane passes through a DELAYF and an IDDRX2F, which deserializes four bits per conv cycle with Q0 the earliest bit. A DELAYF has 128 taps of about 25 ps. As in Lattice's simulation library for the ECP5, the delay moves one tap on each falling edge of ``MOVE``, upward while ``DIRECTION`` is low, and ``LOADN`` low returns it to tap 0. The receiver ties ``DIRECTION`` low and only ever moves upward.
+Each ADC lane passes through a DELAYF and an IDDRX2F, which deserializes four bits per conv cycle with Q0 the earliest bit. A DELAYF has 128 taps of about 25 ps. As in Lattice's simulation library for the ECP5, the delay moves one tap on each falling edge of ``MOVE``, upward while ``DIRECTION`` is low and downward while it is high, and ``LOADN`` low returns it to tap 0. The receiver changes ``DIRECTION`` only in a cycle without a move pulse.
 
-Each converter trains on its frame lane, and the same delay controls drive its two data lanes.
+Each converter trains on its frame lane. The frame lane has a delay control of its own, and its two data lanes share a second one. Both receive the same moves during training, so the data lanes end on the frame lane's tap.
 
 1. Every tap from 0 to 127 is tried. After 8 cycles to settle, the lane is watched for 64 words. A tap is good when every 8-bit window of two words is a rotation of 11110000 and every word repeats two words later.
 2. The longest run of good taps must be at least 16 taps long, or the sweep starts again. The delay is set to the start of that run plus half its length.
@@ -151,13 +151,22 @@ Each converter trains on its frame lane, and the same delay controls drive its t
 
 A sweep takes 128 x 76 conv cycles, and training ends within about 85 us of the conv reset. All converters train at the same time.
 
+A trained converter keeps tracking the eye of its frame lane, which carries no sample bits and can therefore be moved while the data lanes run. Each round has the following steps.
+
+1. With the frame lane on the data lanes' tap, the frame must read 11110000 in the trained window for 72 conv cycles, the first 8 of which are not judged. A frame error starts the whole training again.
+2. The frame lane alone is moved downward one tap at a time, and each tap is judged as in the sweep (8 cycles to settle, 64 words watched). The first tap that fails gives the distance to the lower edge. The end of the delay range counts as an edge one tap beyond it.
+3. The frame lane returns to the data lanes' tap, and the upper edge is found in the same way.
+4. If one edge lies more than one tap farther away than the other, all three lanes move one tap toward it, and LANE_STATUS shows the new tap.
+
+Taps lying more than 4 taps inside the edge found in the previous round are passed without being judged, which keeps a round to about 1,200 conv cycles (10 us) for a frame eye of 60 taps. If the first tap judged already fails, that side is searched again from the data lanes' tap. The data lanes therefore follow a drift of up to one tap per round, and they never move by more than one tap at a time.
+
 The 16-bit sample of converter c is the matching window of lane 2c (bits 15 to 8, most significant first) above that of lane 2c+1. ``strobe`` toggles from the end of conv reset, and every converter's sample is placed on the first strobe cycle that starts at least three conv cycles after the gearing delivers the word holding its last bit. The strobe that carries a sample therefore starts three or four cycles after that word, depending only on the sample's phase. In simulation the gearing delivers a word on the divided clock edge under the edge clock edge that samples its last bit. The device gearing adds its own fixed delay, which the receive delay register covers.
 
 ================ ==============================================================================
 LANE_STATUS bits Meaning
 ================ ==============================================================================
 0                trained, and the sample is valid on the strobe
-14:8             delay tap
+14:8             delay tap of the data lanes
 18:16            bit slip: bit 18 is set when the sample completes in the cycle before the strobe,
                  bits 17:16 are the bit offset of the window
 ================ ==============================================================================
@@ -169,9 +178,9 @@ The DAC side carries all DACs' samples through one ``async_fifo`` of 16 entries 
 ADC timing budget
 ~~~~~~~~~~~~~~~~~
 
-Each converter's sampling point is found once by the sweep on its frame lane and then held. The sweep spans 128 taps of an assumed 25 ps, which is 3.200 ns or 1.57 UI, so it contains a whole eye of up to 1.165 ns (the sweep less one UI) wherever the eye falls. The bit offset then takes out whole bits. Training therefore absorbs every static phase between a converter's lanes and the edge clock. This includes the path from ADC 0's bit clock on C2 through the input buffer, ``conv_pll``, ECLKSYNCB and the edge clock tree to the IDDRX2F cells, which is not compensated because the PLL takes its feedback from CLKOP ahead of ECLKSYNCB. For converters 1 to 3 it also includes the board's distribution of the converter clock. A wider eye can be cut by either end of the sweep. The chosen tap then lies off the eye centre by at most a quarter of the excess (0.06 ns for a 1.4 ns eye), and more margin is left than the table assumes.
+Each converter's sampling point is found by the sweep on its frame lane and then kept in the middle of the frame lane's eye by the tracking rounds. The sweep spans 128 taps of an assumed 25 ps, which is 3.200 ns or 1.57 UI, so it contains a whole eye of up to 1.165 ns (the sweep less one UI) wherever the eye falls. The bit offset then takes out whole bits. Training therefore absorbs every static phase between a converter's lanes and the edge clock. This includes the path from ADC 0's bit clock on C2 through the input buffer, ``conv_pll``, ECLKSYNCB and the edge clock tree to the IDDRX2F cells, which is not compensated because the PLL takes its feedback from CLKOP ahead of ECLKSYNCB. For converters 1 to 3 it also includes the board's distribution of the converter clock. A wider eye can be cut by either end of the sweep. The chosen tap then lies off the eye centre by at most a quarter of the excess (0.06 ns for a 1.4 ns eye), and more margin is left than the table assumes.
 
-Training cannot take out a skew between the frame lane and the data lanes, because one delay setting serves all three, nor jitter, nor any drift after training. The times below run from the trained sampling point to either edge of a data lane's eye, and every item takes from setup and from hold alike. Figures marked assumed must be checked against the converters and the board fitted.
+Training cannot take out a skew between the frame lane and the data lanes, because the data lanes take the frame lane's tap, nor jitter. Tracking takes out a drift that moves all three lanes of a converter together, which is how the delay lines, the edge clock path and a converter's own clock drift, but not a drift of the data lanes against their frame lane. The times below run from the sampling point to either edge of a data lane's eye, and every item takes from setup and from hold alike. Figures marked assumed must be checked against the converters and the board fitted.
 
 ================================================================== ================ ==================================
 Item                                                               Value            Source
@@ -190,14 +199,21 @@ jitter and duty cycle error of the conv edge clock                 ±0.100 ns   
 valid time on either side after training                           0.492 ns         difference
 IDDRX2F setup and hold at the pin                                  0.320, 0.320 ns  assumed, ECP5 data sheet
 margin after training, setup and hold                              0.172 ns
-drift of the delay line and the edge clock path after training     ±0.100 ns        assumed
-drift of the converter lanes against ADC 0's bit clock             ±0.100 ns        assumed
-margin at the worst drift, setup and hold                          -0.028 ns
+drift of the delay line and the edge clock path after training     ±0.100 ns        assumed, followed by tracking
+drift of the converter lanes against ADC 0's bit clock             ±0.100 ns        assumed, followed by tracking
+tracking, move rule and edge resolution beyond the training's tap  ±0.025 ns        tracking, one tap
+tracking lag, a drift of less than one tap per round               ±0.025 ns        assumed drift rate, one tap
+drift of the data lanes against their frame lane                   ±0.020 ns        assumed
+margin at the worst drift, setup and hold                          0.102 ns
 ================================================================== ================ ==================================
 
 The IDDRX2F figure is the data sheet value for a centred X2 receive interface at 400 MHz, as the ECP5 and ECP5-5G High-Speed I/O Interface technical note quotes it, and no run of this project checks it. The Trellis cell data for speed grade 8, from which nextpnr 0.11.1 takes its delays, gives 0.284 ns of setup and 0.098 ns of hold at the cell's data input and 0.437 ns through the LVDS input buffer on every pin, but it has no figures for DELAYF or the edge clock tree. The data sheet value is taken because it applies at the pin.
 
-A converter trains once after a conv reset and keeps its tap while it stays trained, so the assumed drift uses up the margin after training and leaves -0.028 ns. Training starts again only on a frame error, from tap 0, and the converter's samples read zero until it has finished, up to about 85 us later. The data lanes are not watched. A data lane that drifts out of its eye first gives bad samples and no error. The frame lane carries runs of four equal bits, so its eye is wider than that of a data lane with random data, and the 16-tap window that training requires says little about the eye of the data lanes.
+Tracking holds the tap within one tap of the middle of the edges it measured, and each edge is found to one tap, so the tap lies up to two taps from the middle of the frame lane's eye where training left it within one. A round takes about 10 us, so a drift of less than one tap (25 ps) per round is followed with a lag of at most one tap. That rate is assumed. With both drifts of the table followed, 0.102 ns is left on either side. Without tracking the same drifts leave -0.028 ns.
+
+The common drift can be followed as far as the end of the delay range. Training places the tap at least 8 taps (0.200 ns, half of ``MIN_WINDOW``) from either end, which covers the assumed ±0.200 ns. A larger drift holds the tap at the end of the range, where the frame lane eventually shows an error and training starts again. Training starts again only on a frame error, from tap 0, and the converter's samples read zero until it has finished, up to about 85 us later.
+
+The data lanes themselves are not watched. A data lane that drifts out of its eye against its frame lane first gives bad samples and no error. The frame lane carries runs of four equal bits, so its eye is wider than that of a data lane with random data, and the 16-tap window that training requires says little about the eye of the data lanes.
 
 DAC timing budget
 ~~~~~~~~~~~~~~~~~
@@ -261,7 +277,7 @@ Clock taps, conv and dac          conv/dac, ctl   bit 3 of a counter, two-flop s
 Domain hold                       ctl, conv/dac   registered hold into a reset synchronizer                 none
 Edge clock stop, divider reset    ctl, cells      registered, steps at least 4 ctl cycles apart             none
 Board reset and system PLL lock   pin, sys/ctl    reset synchronizers                                       none
-ADC lanes                         pins, conv      DELAYF and IDDRX2F, trained per converter                 none in the fabric
+ADC lanes                         pins, conv      DELAYF and IDDRX2F, trained and tracked per converter     none in the fabric
 RGMII receive pins                pins, rx        IDDRX1F on the receive clock                              none in the fabric
 SRAM read data                    pins, sys       DELAYG and IDDRX1F                                        none in the fabric
 Bit clocks of converters 1 to 3   pins            received, unused (their activity output is left open)     none
@@ -348,11 +364,11 @@ underflow              out dac    sticky, a fetch found the crossing empty
 Routed checks
 -------------
 
-nextpnr-ecp5 0.11.1 times setup only and ignores ``set_false_path``, so hold and the clock crossings are checked by two scripts of the project on the routed design. Both read the routed netlist and the SDF written by the same nextpnr run, which therefore needs ``--write routed.json --sdf routed.sdf`` in addition to the usual options (``--sdf-cvc`` must not be given, because it changes the name format). Each prints a table with one line per clock or per listed crossing and one more result (every cell timed, no unlisted crossing), ends with ``N passed, N failed`` and exits with 1 on a failure and 2 on an input it cannot use.
+nextpnr-ecp5 0.11.1 times setup only and ignores ``set_false_path``, so hold and the clock crossings are checked by two scripts of the project on the routed design. Both read the routed netlist and the SDF written by the same nextpnr run, which therefore needs ``--write routed.json --sdf routed.sdf`` in addition to the usual options (``--sdf-cvc`` must not be given, because it changes the name format). Each prints a table with one line per clock or per listed crossing and further results (every cell timed, every hold endpoint without a path of its own clock accounted for, no unlisted crossing), ends with ``N passed, N failed`` and exits with 1 on a failure and 2 on an input it cannot use.
 
 .. code-block:: sh
 
-   python3 flow/check_hold.py routed.json routed.sdf
+   python3 flow/check_hold.py routed.json routed.sdf flow/crossings.csv
    python3 flow/check_crossings.py routed.json routed.sdf flow/crossings.csv
 
 The SDF must describe exactly the cells and connections of the netlist, and every line of it must be understood. A truncated file or a connection without a routed delay stops both checks. A cell type or a register pin that the SDF gives no figures for, and that is not excluded below with its reason, fails the hold check and stops the crossing check.
@@ -365,6 +381,10 @@ A clock is identified by the root of its tree: a PLL output, a ``CLKDIVF`` outpu
 ``slack = launch clock arrival + clock-to-out + wires + logic - (capture clock arrival + hold)``
 
 with the early figures on the data path and the launch clock and the late figures on the capture clock. The two corners are the minimum and the maximum columns of the SDF triples, and a check is made within one corner only. A negative slack anywhere, with or without the assumed skew and derate below, fails its clock. Paths between different clocks are left to the crossing check.
+
+An endpoint that no register of its own clock reaches has no hold check, and the script accounts for each one. It follows the endpoint's fan-in back to its starts as the crossing check does, and matches every start against ``flow/crossings.csv`` (the third argument, this file by default) by the same rules. The endpoint is the load of a listed crossing when every start matches a row, and a pad input when its only starts are pads without a row. Any other endpoint fails the check and is printed with its starts. The table gives the count of each kind per clock and the endpoints per crossing.
+
+Unused data bits of a distributed RAM reach its ``WD`` inputs as constants through the ``TRELLIS_RAMW`` cell, which copies one input to each output. These inputs are counted as tied and not timed, as a constant input is.
 
 The following are not timed, and the script carries each reason:
 
@@ -381,21 +401,23 @@ Apart from the assumed skew and derate below, the check does not model on-chip v
 
 The timing model has no figures for the primary clock network. The speed grade 8 data of the Trellis database, from which nextpnr 0.11.1 takes its delays, has 371 interconnect classes, all of them for general routing (span wires and the inputs and outputs of slices and block RAMs), and no cell entry for the ``DCCA`` or the clock tree. The chip database describes the tree of the LFE5U-85F only by its shape: four quadrants split between columns 67 and 68 and between rows 46 and 47, six tap columns that each serve 18 to 24 columns, and twelve spine tiles. The routed SDF carries 0.150 ns from a PLL or ``CLKDIVF`` output to its ``DCCA``, 0.250 ns from a clock pin, and 0 ns through the ``DCCA`` and on to every load. The clock spread that the check reports is therefore zero by construction, and the worst slack is all that is left for the skew of the primary clock network and for on-chip variation.
 
-The table takes the 77,559 hold checks of run 9, seed 3 (commit 5120a40, worst slack 0.317 ns), sorts them by where their launch and capture cells sit in the tree, and takes off an assumed clock skew for each kind and an assumed early derate of 10% of the data path (clock to output, wires and logic), both in the fast corner. Neither figure is in the database. Two loads in one tap column share the whole tree down to the tap, so a smaller skew is assumed for them.
+The table takes the 60,526 hold checks of B seed 3 in the release run of commit d56af60 (``runs/release-d56af60.md``, worst slack 0.394 ns), sorts them by where the launch of each check's worst path and its capture cell sit in the tree, and takes off an assumed clock skew for each kind and an assumed early derate of 10% of the data path (clock to output, wires and logic), both in the fast corner. Neither figure is in the database. Two loads in one tap column share the whole tree down to the tap, so a smaller skew is assumed for them.
 
 ================================ ====== =========== ============= =============== ========
 Launch and capture               Checks Worst slack Skew, assumed Derate, assumed Margin
 ================================ ====== =========== ============= =============== ========
-same quadrant and tap column     51,789 0.317 ns    0.150 ns      0.040 ns        0.127 ns
-same quadrant, other tap columns 13,023 0.437 ns    0.300 ns      0.063 ns        0.074 ns
-different quadrants              12,747 0.437 ns    0.300 ns      0.063 ns        0.074 ns
+same quadrant and tap column     42,587 0.394 ns    0.150 ns      0.059 ns        0.185 ns
+same quadrant, other tap columns 10,202 0.437 ns    0.300 ns      0.063 ns        0.074 ns
+different quadrants               7,737 0.441 ns    0.300 ns      0.064 ns        0.077 ns
 ================================ ====== =========== ============= =============== ========
 
-The worst check of the first row runs from a receive FIFO read pointer to the address of its block RAM one tile away (X49/Y21 to X49/Y22). If the device-wide 0.300 ns applied to it too, it would miss by 0.023 ns, because with the derate its slack covers at most 0.277 ns of skew.
+The worst check of the first row runs between two flip-flops of a frame receiver in one tile (X21/Y87). The other six routed seeds of release 1.0 have a worse one, 0.317 ns on sys from a slot buffer group's request address to the address of its block RAM in the same tap column. If the device-wide 0.300 ns applied to such a check too, it would miss by about 0.023 ns, because with the derate its slack covers at most 0.277 ns of skew.
 
 ``flow/check_hold.py`` applies the assumed skew and derate of the table to every check and fails a check whose slack after them is negative. The skew is 0.150 ns where the launch and the capture register lie in one quadrant and one tap column, and the device-wide 0.300 ns everywhere else, including any register whose place in the tree is not known. The place comes from the cell's location in the routed netlist and the quadrants and tap columns of the Trellis database (``database/ECP5/LFE5U-85F/globals.json``). The check fails with 2 when that file cannot be read. The derate is 10% of the data path, in both corners. Because the skew depends on where the launch sits, the earliest arrival is searched separately from the launches of each quadrant and tap column, with every data delay scaled by 0.9, so that the worst pair is found even where it is not the earliest path. The table gives the worst slack with and without the figures, and every check that fails with them is printed with both cells, their units, regions and locations.
 
-On the seven routed seeds of the release run at befa9b6 no check fails with the figures applied. The smallest margin is 0.074 to 0.077 ns on conv and sys, in each case a flip-flop driving the ``M`` input of its neighbour in the next tap column (X44/Y71 to X43/Y71 in A seed 1), and 0.077 to 0.185 ns on ctl, dac and the receive clocks. The block RAM address checks of 0.317 ns, like the worst check of run 9, lie within one tap column in these runs. With the wire of the A seed 1 pair shortened by hand from 306 to 100 ps in a copy of the SDF, the check passes without the figures (0.233 ns) and fails with them (-0.110 ns, 0.300 ns of skew and 0.043 ns of derate).
+Release 1.0 (commit d56af60, ``runs/release-d56af60.md``) has seven routed seeds: B seeds 1 to 4 of the release run and A seeds 2 to 4, which were routed from the same clone without the release's time limit (section A without the limit). No check fails on any of them with the figures applied. The smallest margin is 0.074 ns on conv in every seed and 0.074 to 0.080 ns on sys, where a flip-flop drives the ``M`` input of a neighbour across a tap column or quadrant boundary (X87/Y86 to X86/Y86 on sys in B seed 3). It is 0.074 to 0.185 ns on ctl and the receive clocks and 0.185 to 0.187 ns on dac. The worst slack without the figures is 0.317 ns on sys and 0.394 ns on every other clock, except 0.394 ns on sys in B seed 3 and 0.396 ns on dac in A seeds 3 and 4. A check of the check was made on A seed 1 of an earlier release run (befa9b6): with the wire of its worst pair shortened by hand from 306 to 100 ps in a copy of the SDF, the check passed without the figures (0.233 ns) and failed with them (-0.110 ns, 0.300 ns of skew and 0.043 ns of derate).
+
+The endpoints that no register of their own clock reaches were counted on these seven seeds with the script of commit 03f9a53. Every one is the load of a listed crossing, none is a bare pad input, and 311 (B) or 279 (A) distributed RAM inputs are tied. Removing the row ``sys status data`` from a copy of the list made the check fail on B seed 3, naming the 194 ctl endpoints that the row covers.
 
 Crossings
 ~~~~~~~~~

@@ -197,9 +197,21 @@ in its place and made no measurable difference.
 
 The zero-delay build leaves out the lane skews and the delays themselves. This costs no check at
 this level, because the primitive models have no setup or hold window. In both builds every tap
-captures the same bits, and training settles on tap 64 on every converter. The delay search
-against skew and jitter is checked only by the converter I/O unit test (``tb/unit/io``). ``make
+captures the same bits, and training settles on tap 64 on every converter. The tracking rounds
+find no edge within the delay range there, so the tap stays at 64. The delay search against skew
+and jitter, and the tracking of a drifting converter, are checked only by the converter I/O unit
+test (``tb/unit/io``). ``make
 -C tb/top run-all DELAY_CELLS=timed`` runs the suite with the timed cells and is kept outside CI.
+
+That test sends every lane with 120 ps of jitter and a fixed skew of up to 50 ps per lane. After
+its third training it drifts all lanes of every fitted converter by 400 ps (16 taps), 1 ps per
+microsecond, toward the middle of the delay range, while it compares 25,400 samples of each
+converter with those sent. Every sample must be exact, LANE_STATUS must show the tap moved by
+16 taps against the drift within 6 taps, and the sampling point must stay at least 700 ps from
+the nearest bit edge throughout. On seeds 1 to 3 of both variants the taps moved by 12 to 17
+and the sampling point stayed 875 ps or more from the nearest edge.
+With the move step of the tracking disabled, seed 1 of variant A failed on every converter: the
+taps stayed put and the sampling point came within 594 to 684 ps of an edge.
 
 The figures below come from one ``run-all`` of the twelve cases of A and the six of B in each
 build on the shared machine, with a load average of 6 to 15 from other jobs.
@@ -652,7 +664,7 @@ shell regions, A and B    ``flow/check_placement.py`` on both seeds 1    both pl
 bitstream, per seed       ``ecppack`` in ``flow/pnr.sh``                 ``qru.bit`` is written
 four-state run            ``tb/fourstate/run.sh A B``                    no monitored signal is unknown
 coverage                  ``flow/coverage.py``                           line coverage of ``rtl/`` is at least 90%
-gate-level smoke test     ``tb/gate/run.py``                             both cases pass on the netlist with their figures
+gate-level smoke test     ``tb/gate/run.py``, variants A and B           both cases pass on each netlist with their figures
 full-length rates         ``tb/rates/run.py``                            every whole slot carries 61,440 bytes each way
 ========================= ============================================== ==========================================================
 
@@ -670,7 +682,7 @@ Coverage
 Gate-level smoke test
 ---------------------
 
-``tb/gate/run.py`` synthesizes ``qru_top`` for variant A with ``SLOT_CYCLES`` = 3,072 and ``SLOTS_PER_PPS`` = 16, the values of the top-level testbench, renames the top ``qru_top_netlist`` and writes it with ``write_verilog -noattr``. ``tb/gate/qru_top_gate.sv`` stands in for ``qru_top`` and stops the run if the testbench asks for other parameters. The testbench is built with Verilator from the file lists of ``tb/top/Makefile`` and runs two cases side by side. ``nco_switch`` is the shortest case that moves data both ways, and ``normal`` adds the reset value of every register, shuffled fragments and stalls. Each case must pass as at RTL level: the simulator exits with 0, the testbench reports a pass and ``tb/top/check_top.py`` reports a pass.
+``tb/gate/run.py --variant A`` (or ``B``) synthesizes ``qru_top`` for that variant with ``SLOT_CYCLES`` = 3,072 and ``SLOTS_PER_PPS`` = 16, the values of the top-level testbench, renames the top ``qru_top_netlist`` and writes it with ``write_verilog -noattr``. ``tb/gate/qru_top_gate.sv`` stands in for ``qru_top`` and stops the run if the testbench asks for other parameters. The testbench is built with Verilator from the file lists of ``tb/top/Makefile`` and runs two cases side by side. ``nco_switch`` is the shortest case that moves data both ways, and ``normal`` adds the reset value of every register, shuffled fragments and stalls. Each case must pass as at RTL level: the simulator exits with 0, the testbench reports a pass and ``tb/top/check_top.py`` reports a pass. ``make gate`` runs both variants, in ``build/gate/A`` and ``build/gate/B``, and fails if either fails. The release runs them as two checks.
 
 On the netlist the testbench sees only the ports of ``qru_top``. The build defines ``NETLIST_ANTENNAS``, which leaves out every check and case that names a signal inside it.
 
@@ -709,15 +721,17 @@ Sixteen reads is the least that either case makes: the identity, one status read
 
 ``--netlist FILE`` reuses a netlist instead of synthesizing, ``--case`` (repeated) runs other cases, and ``--invert 'dac_data[3]'`` inverts one output bit at the boundary of the netlist. Every reference to the port inside the netlist then moves to a new net, and the port is driven from that net through an inverter.
 
-On the netlist of variant A both cases passed with these figures. The whole run took 11 min 56 s on the shared machine, of which synthesis took 133 s, the Verilator build 375 s and the two cases 128 s and 205 s side by side.
+On the netlists of both variants, synthesized from the RTL of commit 90c99da, both cases passed with these figures. The two variants ran side by side on the shared machine. Variant A took 23 min (synthesis 228 s, Verilator build 718 s, cases 247 s and 428 s side by side) and variant B 15 min (164 s, 368 s, 221 s and 389 s).
 
-============== ============= ============ ============================ ========= ================
-Case           Ticks per     Uplink words DAC samples per DAC          SPI reads Testbench checks
-               port                       (non-zero in the model)
-============== ============= ============ ============================ ========= ================
-``nco_switch`` 12            7,680        16,896 (13,861 to 13,863)    19        1,762
-``normal``     12            7,680        16,896 (13,860 to 13,864)    40        1,786
-============== ============= ============ ============================ ========= ================
+======= ============== ============= ============ ============================ ========= ================
+Variant Case           Ticks per     Uplink words DAC samples per DAC          SPI reads Testbench checks
+                       port                       (non-zero in the model)
+======= ============== ============= ============ ============================ ========= ================
+A       ``nco_switch`` 12            7,680        16,896 (13,861 to 13,863)    19        1,762
+A       ``normal``     12            7,680        16,896 (13,860 to 13,864)    40        1,786
+B       ``nco_switch`` 12            7,680        16,896 (13,842 to 13,843)    19        1,762
+B       ``normal``     12            7,680        16,896 (13,843)              40        1,786
+======= ============== ============= ============ ============================ ========= ================
 
 Each cell type of the netlist takes its model from the first of these places that has one:
 
@@ -744,7 +758,7 @@ CI runs it too, as the ``four-state`` suite of ``flow/run_tests.py``, because it
 ====== =====================================================================================================================
 Domain Signals
 ====== =====================================================================================================================
-ctl    ``spi_miso``, ``mdc``, ``mdio`` (pulled up), ``phy_reset_n``, the clock monitor status, MDIO start and busy, the timer
+ctl    ``mdc``, ``mdio`` (pulled up), ``phy_reset_n``, the clock monitor status, MDIO start and busy, the timer
        and PHY reset controls, ``link_up`` in ctl
 sys    ``rgmii*_txc``, ``rgmii*_tx_ctl``, every SRAM control and address pin, ``slot_event``, ``timeline_valid``, ``link_up``,
        MAC transmit valid and ready, MAC receive valid, last and good, FCS error, underrun and overflow pulses, SRAM write and
@@ -755,6 +769,8 @@ dac    ``dac_clock``
 ====== =====================================================================================================================
 
 MAC transmit ``last`` is checked only while ``valid`` is high. It comes from the memory of the uplink stream buffer, which has no reset, and it is unknown while idle until that location is first written.
+
+``spi_miso`` is judged at the pin 1 ns after every ctl edge once ctl is out of reset, because chip select changes on ctl edges in this testbench and the pad follows it without a clock. It must be high impedance in every such sample while ``spi_cs_n`` is high and a known level in every sample while it is low, and both must occur. The ID register read over SPI must return 0x51520001. Each of the two adds one count.
 
 The run ends with ``N passed, N failed``, one count per signal and variant. The plusarg ``+inject_unknown`` (``FOURSTATE_PLUSARGS=+inject_unknown``) forces the port 0 transmit valid to X for 100 ns, and the run must then fail.
 
@@ -770,6 +786,6 @@ For each direction the IQ payload is summed per slot, by the SFN and slot in the
 Checking the checks
 -------------------
 
-Each check was seen to fail on a bad input: ``coverage.py --info`` on an lcov file with half the lines hit, ``run.py --judge`` on a frame log with one fragment removed, the four-state run with ``+inject_unknown``, the gate-level test on a netlist whose antenna 0 sine table had bit 0 of every row inverted (the checker found no uplink slot of antenna 0 matching the model), the gate-level test with bit 3 of ``dac_data`` inverted at the netlist output (``--invert 'dac_data[3]'``, ``nco_switch`` only), and the record of ``release.sh`` on results with a failing hold check on seed 1.
+Each check was seen to fail on a bad input: ``coverage.py --info`` on an lcov file with half the lines hit, ``run.py --judge`` on a frame log with one fragment removed, the four-state run with ``+inject_unknown``, the gate-level test on a netlist whose antenna 0 sine table had bit 0 of every row inverted (the checker found no uplink slot of antenna 0 matching the model), the gate-level test with bit 3 of ``dac_data`` inverted at the netlist output (``--invert 'dac_data[3]'``, ``nco_switch`` only), the record of ``release.sh`` on results with a failing hold check on seed 1, the hold check on B seed 3 of d56af60 with the row ``sys status data`` removed from a copy of ``flow/crossings.csv`` (it named the 194 ctl endpoints of that crossing and failed), and the converter I/O test with the move step of the eye tracking disabled (Delay cells above).
 
 In the inverted DAC lane run the testbench passed, because the DAC sink checks only the frame clocks. The checker found all 16,896 samples of DAC 1 different from the model (expected 0, got 255 at the first), so the case and its DAC row failed and the run ended with ``3 passed, 2 failed``.
