@@ -49,6 +49,7 @@ package qru_pkg;
   localparam int TICK_FLAG_LINK0_UP = 2;
   localparam int TICK_FLAG_LINK1_UP = 3;
   localparam int TICK_FLAG_FREE_RUN = 4;
+  localparam int TICK_FLAG_POWER = 5;
 
   // control direction bits
   localparam int DIRECTION_UPLINK = 0;
@@ -60,13 +61,18 @@ package qru_pkg;
   localparam int PREFETCH_ERROR = 34;
   localparam int PREFETCH_SILENT = 16;
 
-  // slot configuration as applied by the timer
+  // slot configuration as applied by the timer, gains with antenna 0 in the low word
   typedef struct packed {
     logic [1:0] direction;
     logic [3:0] antenna_mask;
     logic [31:0] nco_frequency;
     logic [15:0] nco_phase;
+    logic [3:0][15:0] gain;
   } slot_config_t;
+
+  // conv cycles through the transmit gain stage (gain_stage DELAY); the timer sends every tx boundary
+  // this much earlier
+  localparam int GAIN_DELAY = 10;
 
   localparam int SLOT_CONFIG_BITS = $bits(slot_config_t);
 

@@ -56,7 +56,11 @@ module control_registers
   input  logic [15:0] parity_errors,
   input  logic [31:0] fcs_errors,
   input  logic [15:0] foreign_frames,
-  input  logic [15:0] incomplete_slots
+  input  logic [15:0] incomplete_slots,
+  input  logic [32*ANTENNAS-1:0] rx_power,
+  input  logic [SLOT_BITS-1:0] rx_power_slot,
+  input  logic rx_power_whole,
+  input  logic [32*ANTENNAS-1:0] tx_saturations
 );
 
   localparam int SYS_SLOT = SLOT_CYCLES / 3072 * 3125;
@@ -76,7 +80,9 @@ module control_registers
                  UPLINK_DROPS = 18, DEFAULT_SLOTS = 19, PARITY_ERRORS = 20, FCS_LOW = 21, FCS_HIGH = 22,
                  FOREIGN_FRAMES = 23, PPS_COUNT = 24, INCOMPLETE_SLOTS = 25, MDIO_COMMAND = 26, MDIO_STATUS = 27,
                  RX_DELAY = 28, TX_ADVANCE = RX_DELAY + ANTENNAS, LANE_STATUS = TX_ADVANCE + ANTENNAS,
-                 ENTRIES = LANE_STATUS + ANTENNAS;
+                 DEFAULT_GAIN = LANE_STATUS + ANTENNAS, RX_POWER = DEFAULT_GAIN + ANTENNAS,
+                 RX_POWER_SLOT = RX_POWER + ANTENNAS, TX_SATURATIONS = RX_POWER_SLOT + 1,
+                 ENTRIES = TX_SATURATIONS + ANTENNAS;
   localparam int GROUP = 8;
   localparam int GROUPS = (ENTRIES + GROUP - 1) / GROUP;
 
@@ -113,7 +119,11 @@ module control_registers
       default:
         if (k < TX_ADVANCE) return 16'(16'h0080 + 4 * (k - RX_DELAY));
         else if (k < LANE_STATUS) return 16'(16'h0090 + 4 * (k - TX_ADVANCE));
-        else return 16'(16'h00C0 + 4 * (k - LANE_STATUS));
+        else if (k < DEFAULT_GAIN) return 16'(16'h00C0 + 4 * (k - LANE_STATUS));
+        else if (k < RX_POWER) return 16'(16'h00A0 + 4 * (k - DEFAULT_GAIN));
+        else if (k < RX_POWER_SLOT) return 16'(16'h0140 + 4 * (k - RX_POWER));
+        else if (k == RX_POWER_SLOT) return 16'h0150;
+        else return 16'(16'h0160 + 4 * (k - TX_SATURATIONS));
     endcase
   endfunction
 
@@ -144,13 +154,21 @@ module control_registers
   logic [7:0] default_slot;
   logic [31:0] default_frequency;
   logic [15:0] default_phase;
+  logic [16*ANTENNAS-1:0] default_gain;
 
   assign timer_enable = control[0];
   assign free_run = control[1];
   assign phy_reset = control[2];
   // sfn x 20 as two shifts, so no multiplier is used for a constant
   assign start_slot = 15'({start_register[9:0], 4'b0}) + 15'({start_register[9:0], 2'b0}) + 15'(start_register[20:16]);
-  assign default_config = {default_slot[1:0], default_slot[7:4], default_frequency, default_phase};
+  always_comb begin
+    default_config = '0;
+    default_config.direction = default_slot[1:0];
+    default_config.antenna_mask = default_slot[7:4];
+    default_config.nco_frequency = default_frequency;
+    default_config.nco_phase = default_phase;
+    default_config.gain = 64'(default_gain);
+  end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -165,6 +183,7 @@ module control_registers
       default_phase <= '0;
       rx_delay <= '0;
       tx_advance <= '0;
+      default_gain <= '0;
       mdio_start <= 1'b0;
       mdio_command <= '0;
     end else begin
@@ -188,6 +207,7 @@ module control_registers
         for (int a = 0; a < ANTENNAS; a++) begin
           if (hit[RX_DELAY + a]) rx_delay[9*a+:9] <= write_data[8:0];
           if (hit[TX_ADVANCE + a]) tx_advance[9*a+:9] <= write_data[8:0];
+          if (hit[DEFAULT_GAIN + a]) default_gain[16*a+:16] <= write_data[15:0];
         end
       end
     end
@@ -258,7 +278,11 @@ module control_registers
       entry_value[RX_DELAY + a] = {23'b0, rx_delay[9*a+:9]};
       entry_value[TX_ADVANCE + a] = {23'b0, tx_advance[9*a+:9]};
       entry_value[LANE_STATUS + a] = {13'b0, lane_status[19*a+:19]};
+      entry_value[DEFAULT_GAIN + a] = {16'b0, default_gain[16*a+:16]};
+      entry_value[RX_POWER + a] = rx_power[32*a+:32];
+      entry_value[TX_SATURATIONS + a] = tx_saturations[32*a+:32];
     end
+    entry_value[RX_POWER_SLOT] = {15'b0, rx_power_whole, 1'b0, rx_power_slot};
   end
 
   // the word is shifted out 5 SPI bits after the address is complete, at least 50 ctl cycles, so the read

@@ -30,6 +30,7 @@ module slot_timer
   // chain boundaries and settings, registered one cycle ahead of each chain's own copy
   output logic [ANTENNAS-1:0] rx_boundary,
   output logic [ANTENNAS-1:0] rx_enable,
+  output logic [ANTENNAS-1:0] rx_steady,
   output logic [SLOT_BITS-1:0] rx_slot,
   output slot_config_t rx_config,
   output logic [ANTENNAS-1:0] tx_boundary,
@@ -182,7 +183,8 @@ module slot_timer
   assign table_address = slot_following[3:0];
 
   // each chain's boundary is decided two cycles before the chain sees it. receive points are latched with
-  // the settings two cycles before the nominal boundary, transmit points at it
+  // the settings two cycles before the nominal boundary, transmit points at it. Every transmit boundary
+  // lies GAIN_DELAY cycles ahead of the advanced one, which the gain stage takes back.
   logic [CYCLE_BITS-1:0] rx_point [ANTENNAS];
   logic [CYCLE_BITS-1:0] tx_point [ANTENNAS];
   logic [CYCLE_BITS-1:0] tx_point_next [ANTENNAS];
@@ -200,7 +202,7 @@ module slot_timer
   endfunction
 
   function automatic logic [CYCLE_BITS:0] transmit_boundary(input logic [8:0] advance);
-    return (advance == '0) ? '0 : (CYCLE_BITS+1)'(SLOT_CYCLES) - (CYCLE_BITS+1)'({advance, 1'b0});
+    return (CYCLE_BITS+1)'(SLOT_CYCLES - GAIN_DELAY) - (CYCLE_BITS+1)'({advance, 1'b0});
   endfunction
 
   // chain enables of each setting the buses can take, registered with the buses
@@ -264,9 +266,8 @@ module slot_timer
           tx_point_next[a] <= decision_point(transmit_boundary(tx_advance_held[9*a+:9]));
         end
 
-      // a transmit point at zero advance is the last cycle, still ahead at the handover, so new transmit
-      // points wait for the nominal boundary. taken at the handover, a change of advance from zero lost that
-      // boundary and a change to zero sent it twice.
+      // new transmit points wait for the nominal boundary, so that a change of advance never moves a
+      // boundary into or out of the slot that is running
       for (int a = 0; a < ANTENNAS; a++)
         if (start_now)
           tx_point[a] <= decision_point(transmit_boundary(tx_advance_held[9*a+:9]));
@@ -341,6 +342,15 @@ module slot_timer
       end
     end
 
+  // a receive boundary is steady when the timeline ran through the previous nominal boundary and the
+  // chain's delay is the one latched there, so that it comes exactly a slot after the chain's last one
+  always_ff @(posedge clock or posedge reset)
+    if (reset) rx_steady <= '0;
+    else if (!continuing) rx_steady <= '0;
+    else if (handover)
+      for (int a = 0; a < ANTENNAS; a++)
+        rx_steady[a] <= rx_point[a] == decision_point((CYCLE_BITS+1)'({rx_delay_held[9*a+:9], 1'b0}));
+
   // chain boundaries, registered from a decision one cycle earlier. the new receive point is not yet in
   // rx_point at the handover, so a zero delay is taken from the settings there.
   always_ff @(posedge clock or posedge reset)
@@ -352,16 +362,20 @@ module slot_timer
         rx_boundary[a] <= (continuing && enable &&
                            (handover ? rx_delay_held[9*a+:9] == '0 : cycle == rx_point[a])) ||
                           (start_ahead && rx_delay[9*a+:9] == '0);
-        tx_boundary[a] <= (continuing && enable && cycle == tx_point[a]) ||
-                          (start_ahead && tx_advance[9*a+:9] == '0);
+        tx_boundary[a] <= continuing && enable && cycle == tx_point[a];
       end
 
-  // chain buses; while stopped they already hold the start slot
+  // chain buses; while stopped they already hold the start slot. Only the tx chains of fitted antennas
+  // take a gain.
+  localparam logic [63:0] FITTED_GAINS = {64{1'b1}} >> (64 - 16 * ANTENNAS);
+
   always_comb begin
     rx_slot = rx_slot_held;
     rx_config = rx_config_held;
+    rx_config.gain = '0;
     tx_slot = tx_slot_held;
     tx_config = tx_config_held;
+    tx_config.gain = tx_config_held.gain & FITTED_GAINS;
   end
 
   // zeroed downlink slots, counted once per slot after every gate has decided
@@ -378,10 +392,9 @@ module slot_timer
         if (tx_boundary[a]) tx_enable_held[a] <= tx_enable[a];
       if (|(tx_slot_zeroed_held & tx_enable_held)) zeroed_this_slot <= 1'b1;
 
-      // a chain with an advance has no boundary for the first slot of a timeline and sends it as zeros
-      // without a gate decision, so the slot is counted here
-      for (int a = 0; a < ANTENNAS; a++)
-        if (start_now && tx_enable[a] && tx_advance_held[9*a+:9] != '0) zeroed_this_slot <= 1'b1;
+      // no chain has a boundary for the first slot of a timeline, so it is sent as zeros without a gate
+      // decision and counted here
+      if (start_now && |tx_enable) zeroed_this_slot <= 1'b1;
       if (running && cycle == CYCLE_BITS'(16)) begin
         if (zeroed_this_slot || |(tx_slot_zeroed_held & tx_enable_held)) zero_slots <= zero_slots + 1'b1;
         zeroed_this_slot <= 1'b0;

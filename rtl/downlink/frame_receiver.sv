@@ -262,24 +262,32 @@ module frame_receiver #(
     end
   end
 
-  // control body, offsets 0 to 7
-  logic [3:0] body_offset;
+  // control body, offsets 0 to 15
+  logic [4:0] body_offset;
 
   always_ff @(posedge clock)
     if (rx_valid && (rx_last || !in_payload)) body_offset <= '0;
-    else if (rx_valid && !body_offset[3]) body_offset <= body_offset + 1'b1;
+    else if (rx_valid && !body_offset[4]) body_offset <= body_offset + 1'b1;
 
   always_ff @(posedge clock)
     if (rx_valid && in_payload)
       case (body_offset)
-        4'd0: commit_config.direction <= rx_data[1:0];
-        4'd1: commit_config.antenna_mask <= rx_data[3:0];
-        4'd2: commit_config.nco_frequency[31:24] <= rx_data;
-        4'd3: commit_config.nco_frequency[23:16] <= rx_data;
-        4'd4: commit_config.nco_frequency[15:8] <= rx_data;
-        4'd5: commit_config.nco_frequency[7:0] <= rx_data;
-        4'd6: commit_config.nco_phase[15:8] <= rx_data;
-        4'd7: commit_config.nco_phase[7:0] <= rx_data;
+        5'd0: commit_config.direction <= rx_data[1:0];
+        5'd1: commit_config.antenna_mask <= rx_data[3:0];
+        5'd2: commit_config.nco_frequency[31:24] <= rx_data;
+        5'd3: commit_config.nco_frequency[23:16] <= rx_data;
+        5'd4: commit_config.nco_frequency[15:8] <= rx_data;
+        5'd5: commit_config.nco_frequency[7:0] <= rx_data;
+        5'd6: commit_config.nco_phase[15:8] <= rx_data;
+        5'd7: commit_config.nco_phase[7:0] <= rx_data;
+        5'd8: commit_config.gain[0][15:8] <= rx_data;
+        5'd9: commit_config.gain[0][7:0] <= rx_data;
+        5'd10: commit_config.gain[1][15:8] <= rx_data;
+        5'd11: commit_config.gain[1][7:0] <= rx_data;
+        5'd12: commit_config.gain[2][15:8] <= rx_data;
+        5'd13: commit_config.gain[2][7:0] <= rx_data;
+        5'd14: commit_config.gain[3][15:8] <= rx_data;
+        5'd15: commit_config.gain[3][7:0] <= rx_data;
         default: ;
       endcase
 

@@ -9,12 +9,17 @@ module rx_chain #(
   input  logic        boundary,
   input  logic [14:0] boundary_slot,
   input  logic        boundary_enable,
+  input  logic        boundary_steady,
   input  logic [31:0] boundary_frequency,
   input  logic [15:0] boundary_phase,
   output logic [31:0] iq,
   output logic        iq_valid,
   output logic        iq_first,
-  output logic [14:0] iq_slot
+  output logic [14:0] iq_slot,
+  output logic        power_valid,
+  output logic [31:0] power,
+  output logic [14:0] power_slot,
+  output logic        power_whole
 );
 
   localparam int STAGES = dsp_coefficients_pkg::stage_count(ANTENNAS);
@@ -26,6 +31,7 @@ module rx_chain #(
   logic nco_reset;
   logic mixer_reset;
   logic gate_reset;
+  logic power_reset;
   logic [STAGES-1:0] stage_reset;
 
   (* keep *)
@@ -33,6 +39,7 @@ module rx_chain #(
     nco_reset <= reset;
     mixer_reset <= reset;
     gate_reset <= reset;
+    power_reset <= reset;
     stage_reset <= {STAGES{reset}};
   end
 
@@ -133,6 +140,7 @@ module rx_chain #(
   // gate, S words from each flagged output
   logic [14:0]           pending_slot;
   logic                  pending_enable;
+  logic                  pending_steady;
   logic                  slot_enable;
   logic [COUNT_BITS-1:0] emitted;
   logic [31:0]           word;
@@ -143,6 +151,7 @@ module rx_chain #(
     if (gate_reset) begin
       pending_slot <= '0;
       pending_enable <= 1'b0;
+      pending_steady <= 1'b0;
       slot_enable <= 1'b0;
       emitted <= COUNT_BITS'(WORDS);
       iq <= '0;
@@ -153,6 +162,7 @@ module rx_chain #(
       if (boundary) begin
         pending_slot <= boundary_slot;
         pending_enable <= boundary_enable;
+        pending_steady <= boundary_steady;
       end
 
       iq_valid <= 1'b0;
@@ -170,5 +180,24 @@ module rx_chain #(
         iq_valid <= 1'b1;
       end
     end
+
+  // received power of the last stage's output, whatever the slot's direction and mask
+  power_meter #(
+    .ANTENNAS    (ANTENNAS),
+    .SLOT_CYCLES (SLOT_CYCLES)
+  ) meter (
+    .clock         (clock),
+    .reset         (power_reset),
+    .sample_valid  (stage_valid[STAGES]),
+    .sample_first  (stage_first[STAGES]),
+    .sample_i      (stage_i[STAGES][15:0]),
+    .sample_q      (stage_q[STAGES][15:0]),
+    .window_slot   (pending_slot),
+    .window_steady (pending_steady),
+    .record_valid  (power_valid),
+    .record_power  (power),
+    .record_slot   (power_slot),
+    .record_whole  (power_whole)
+  );
 
 endmodule

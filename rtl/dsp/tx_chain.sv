@@ -11,12 +11,14 @@ module tx_chain #(
   input  logic        boundary_link_up,
   input  logic [31:0] boundary_frequency,
   input  logic [15:0] boundary_phase,
+  input  logic [15:0] boundary_gain,
   input  logic [35:0] prefetch_data,
   input  logic        prefetch_empty,
   output logic        prefetch_read,
   output logic [15:0] dac_sample,
   output logic        slot_zeroed,
-  output logic        sample_error
+  output logic        sample_error,
+  output logic [31:0] saturations
 );
 
   localparam int STAGES = dsp_coefficients_pkg::stage_count(ANTENNAS);
@@ -27,6 +29,7 @@ module tx_chain #(
   logic nco_reset;
   logic mixer_reset;
   logic gate_reset;
+  logic gain_reset;
   logic [STAGES-1:0] stage_reset;
 
   (* keep *)
@@ -34,6 +37,7 @@ module tx_chain #(
     nco_reset <= reset;
     mixer_reset <= reset;
     gate_reset <= reset;
+    gain_reset <= reset;
     stage_reset <= {STAGES{reset}};
   end
 
@@ -64,16 +68,43 @@ module tx_chain #(
     .sample_error     (sample_error)
   );
 
+  // gain, in the path for every gain so that the latency never changes
+  logic               gained_valid;
+  logic               gained_first;
+  logic signed [15:0] gained_i;
+  logic signed [15:0] gained_q;
+  logic               gain_saturated;
+
+  gain_stage gain_control (
+    .clock          (clock),
+    .reset          (gain_reset),
+    .boundary       (boundary),
+    .boundary_gain  (boundary_gain),
+    .input_valid    (gate_valid),
+    .input_first    (gate_first),
+    .input_i        (gate_i),
+    .input_q        (gate_q),
+    .output_valid   (gained_valid),
+    .output_first   (gained_first),
+    .output_i       (gained_i),
+    .output_q       (gained_q),
+    .gain_saturated (gain_saturated)
+  );
+
+  always_ff @(posedge clock)
+    if (gain_reset) saturations <= '0;
+    else if (gain_saturated) saturations <= saturations + 1'b1;
+
   // interpolators, sharpest stage first
   logic [STAGES:0]       stage_valid;
   logic [STAGES:0]       stage_first;
   logic [STAGES:0][17:0] stage_i;
   logic [STAGES:0][17:0] stage_q;
 
-  assign stage_valid[0] = gate_valid;
-  assign stage_first[0] = gate_first;
-  assign stage_i[0] = 18'(gate_i);
-  assign stage_q[0] = 18'(gate_q);
+  assign stage_valid[0] = gained_valid;
+  assign stage_first[0] = gained_first;
+  assign stage_i[0] = 18'(gained_i);
+  assign stage_q[0] = 18'(gained_q);
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     halfband_interpolator #(

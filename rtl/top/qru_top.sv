@@ -120,7 +120,9 @@ module qru_top
   logic [15:0] decision_lead_ctl, uplink_guard_ctl;
 
   localparam int CONV_CONFIG_BITS = 1 + 1 + SLOT_BITS + 1 + SLOT_BITS + 18 * N + SLOT_CONFIG_BITS;
-  localparam int SYS_CONFIG_BITS = 48 + 48 + 16 + 16 + SLOT_CONFIG_BITS;
+  localparam int GAIN_BITS = $bits(default_config_ctl.gain);
+  localparam int SYS_SLOT_BITS = SLOT_CONFIG_BITS - GAIN_BITS;
+  localparam int SYS_CONFIG_BITS = 48 + 48 + 16 + 16 + SYS_SLOT_BITS;
 
   logic timer_enable, free_run, resume;
   logic [SLOT_BITS-1:0] start_slot, resume_slot;
@@ -147,7 +149,7 @@ module qru_top
 
   logic [47:0] local_mac, server_mac;
   logic [15:0] decision_lead, uplink_guard;
-  slot_config_t default_config_sys;
+  logic [SYS_SLOT_BITS-1:0] default_config_sys;
   logic sys_configuration_reset;
 
   reset_sync sys_configuration_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset),
@@ -155,7 +157,8 @@ module qru_top
 
   snapshot_sync #(.WIDTH(SYS_CONFIG_BITS)) sys_configuration (
     .source_clock(ctl_clock), .source_reset(ctl_reset),
-    .source_data({local_mac_ctl, server_mac_ctl, decision_lead_ctl, uplink_guard_ctl, default_config_ctl}),
+    .source_data({local_mac_ctl, server_mac_ctl, decision_lead_ctl, uplink_guard_ctl,
+                  default_config_ctl[SLOT_CONFIG_BITS-1:GAIN_BITS]}),
     .destination_clock(sys_clock), .destination_reset(sys_configuration_reset),
     .destination_data({local_mac, server_mac, decision_lead, uplink_guard, default_config_sys}),
     .destination_fresh()
@@ -165,7 +168,7 @@ module qru_top
   logic [3:0] table_address_timer;
   logic [16+SLOT_CONFIG_BITS-1:0] table_entry, table_entry_read;
   logic [1:0] link_up;
-  logic [N-1:0] rx_boundary, rx_enable, tx_boundary, tx_enable, tx_slot_zeroed;
+  logic [N-1:0] rx_boundary, rx_enable, rx_steady, tx_boundary, tx_enable, tx_slot_zeroed;
   // per-sample error pulses and the direction bits of the chain buses have no register of their own
   /* verilator lint_off UNUSEDSIGNAL */
   logic [N-1:0] tx_sample_error;
@@ -217,7 +220,8 @@ module qru_top
     .rx_delay(rx_delay), .tx_advance(tx_advance), .default_config(default_config_conv),
     .table_address(table_address_timer), .table_entry(table_entry),
     .link_up_sys(link_up),
-    .rx_boundary(rx_boundary), .rx_enable(rx_enable), .rx_slot(rx_slot), .rx_config(rx_config),
+    .rx_boundary(rx_boundary), .rx_enable(rx_enable), .rx_steady(rx_steady), .rx_slot(rx_slot),
+    .rx_config(rx_config),
     .tx_boundary(tx_boundary), .tx_enable(tx_enable), .tx_slot(tx_slot), .tx_config(tx_config),
     .tx_link_up(tx_link_up), .tx_slot_zeroed(tx_slot_zeroed),
     .slot_event(slot_event_conv), .slot_event_number(slot_event_number_conv),
@@ -344,6 +348,51 @@ module qru_top
   assign uplink_timeline_valid = uplink_running && (uplink_timeline || uplink_slot_event);
   assign downlink_timeline_valid = downlink_running && (downlink_timeline || downlink_slot_event);
 
+  // received powers of the tick. The tick of slot n sends each antenna's latest record if it belongs to
+  // slot n - 2, and flag 5 when every fitted antenna's does and is whole. The first slot event of a
+  // timeline sends none and empties the records, because none of them can belong to it. The match of
+  // each record with n - 2 is made beside it and registered here a few cycles before the event.
+  logic [32*N-1:0] uplink_event_powers;
+  logic uplink_event_power_whole;
+  logic [SLOT_BITS-1:0] uplink_event_power_slot, uplink_event_power_target;
+  logic [N-1:0] uplink_event_power_match, uplink_event_power_whole_match;
+  logic uplink_event_power_restart, uplink_event_power_next;
+  logic [32*N-1:0] record_value;
+  logic [N-1:0] record_match, record_whole;
+  logic power_restart;
+  logic [SLOT_BITS-1:0] power_target;
+
+  always_ff @(posedge sys_clock) begin
+    uplink_event_power_match <= record_match;
+    uplink_event_power_whole_match <= record_whole;
+  end
+
+  always_ff @(posedge sys_clock)
+    for (int a = 0; a < N; a++)
+      if (uplink_sys_reset || uplink_slot_event && (!uplink_timeline || !uplink_event_power_match[a]))
+        uplink_event_powers[32*a+:32] <= '0;
+      else if (uplink_slot_event) uplink_event_powers[32*a+:32] <= record_value[32*a+:32];
+
+  always_ff @(posedge sys_clock or posedge uplink_sys_reset)
+    if (uplink_sys_reset) begin
+      uplink_event_power_whole <= 1'b0;
+      uplink_event_power_slot <= '0;
+      uplink_event_power_restart <= 1'b0;
+      uplink_event_power_next <= 1'b0;
+      uplink_event_power_target <= '0;
+    end else begin
+      if (uplink_slot_event) begin
+        uplink_event_power_whole <= uplink_timeline && &uplink_event_power_whole_match;
+        uplink_event_power_slot <= slot_add(uplink_slot_number, SLOT_COUNT - 2);
+      end
+      uplink_event_power_restart <= uplink_slot_event && !uplink_timeline;
+      uplink_event_power_next <= uplink_slot_event;
+      if (uplink_event_power_next) uplink_event_power_target <= slot_next(uplink_event_power_slot);
+    end
+
+  assign power_restart = uplink_event_power_restart;
+  assign power_target = uplink_event_power_target;
+
   // dsp region
   logic [32*N-1:0] uplink_iq;
   logic [N-1:0] uplink_valid, uplink_first;
@@ -354,6 +403,7 @@ module qru_top
   logic [10*N-1:0] prefetch_count, prefetch_count_sent;
 
   logic [15:0] dac_lane_sample [N];
+  logic [32*N-1:0] tx_saturations;
 
   always_comb begin
     dac_samples = '0;
@@ -377,10 +427,10 @@ module qru_top
 
     // boundary and its settings registered beside the chain; the timer sends them one cycle ahead from
     // registers of its own, and nothing lies between those and these copies
-    logic rx_boundary_local, rx_enable_local, tx_boundary_local, tx_enable_local, tx_link_up_local;
+    logic rx_boundary_local, rx_enable_local, rx_steady_local, tx_boundary_local, tx_enable_local, tx_link_up_local;
     logic [SLOT_BITS-1:0] rx_slot_local, tx_slot_local;
     logic [31:0] rx_frequency_local, tx_frequency_local;
-    logic [15:0] rx_phase_local, tx_phase_local;
+    logic [15:0] rx_phase_local, tx_phase_local, tx_gain_local;
 
     // the converter strobe toggles freely from reset, so an inverted register copy matches it cycle for
     // cycle; both copies of the conv reset release in the same cycle as the strobe's own
@@ -414,6 +464,7 @@ module qru_top
     (* keep *)
     always_ff @(posedge conv_clock) begin
       rx_enable_local <= rx_enable[a];
+      rx_steady_local <= rx_steady[a];
       rx_slot_local <= rx_slot;
       rx_frequency_local <= rx_config.nco_frequency;
       rx_phase_local <= rx_config.nco_phase;
@@ -422,15 +473,36 @@ module qru_top
       tx_slot_local <= tx_slot;
       tx_frequency_local <= tx_config.nco_frequency;
       tx_phase_local <= tx_config.nco_phase;
+      tx_gain_local <= tx_config.gain[a];
     end
+
+    logic power_valid, power_whole;
+    logic [31:0] power;
+    logic [SLOT_BITS-1:0] power_slot;
 
     rx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) rx (
       .clock(conv_clock), .reset(rx_reset), .strobe(rx_strobe_local),
       .adc_sample(adc_samples[16*a+:16]),
       .boundary(rx_boundary_local), .boundary_slot(rx_slot_local), .boundary_enable(rx_enable_local),
+      .boundary_steady(rx_steady_local),
       .boundary_frequency(rx_frequency_local), .boundary_phase(rx_phase_local),
       .iq(uplink_iq[32*a+:32]), .iq_valid(uplink_valid[a]), .iq_first(uplink_first[a]),
-      .iq_slot(uplink_slot[15*a+:15])
+      .iq_slot(uplink_slot[15*a+:15]),
+      .power_valid(power_valid), .power(power), .power_slot(power_slot), .power_whole(power_whole)
+    );
+
+    // received power into sys. Both sides of the crossing and the record stay beside the rx chain, and
+    // the tick takes registered copies of the record and of its match with slot n - 2.
+    logic rx_power_sys_reset;
+
+    reset_sync rx_power_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(rx_power_sys_reset));
+
+    power_record rx_power (
+      .conv_clock(conv_clock), .conv_reset(rx_reset),
+      .record_valid(power_valid), .record_power(power), .record_slot(power_slot), .record_whole(power_whole),
+      .sys_clock(sys_clock), .sys_reset(rx_power_sys_reset),
+      .restart(power_restart), .target(power_target),
+      .power(record_value[32*a+:32]), .match(record_match[a]), .whole_match(record_whole[a])
     );
 
     // the reader sits in the bottom band, so its writes and the fifo level are registered at both ends
@@ -482,8 +554,10 @@ module qru_top
       .boundary(tx_boundary_local), .boundary_slot(tx_slot_local), .boundary_enable(tx_enable_local),
       .boundary_link_up(tx_link_up_local),
       .boundary_frequency(tx_frequency_local), .boundary_phase(tx_phase_local),
+      .boundary_gain(tx_gain_local),
       .prefetch_data(fifo_data), .prefetch_empty(fifo_empty), .prefetch_read(fifo_read),
-      .dac_sample(dac_lane_sample[a]), .slot_zeroed(tx_slot_zeroed[a]), .sample_error(tx_sample_error[a])
+      .dac_sample(dac_lane_sample[a]), .slot_zeroed(tx_slot_zeroed[a]), .sample_error(tx_sample_error[a]),
+      .saturations(tx_saturations[32*a+:32])
     );
   end
 
@@ -573,6 +647,7 @@ module qru_top
     .slot_event(uplink_slot_event), .slot_event_number(uplink_slot_number), .slot_event_flags(uplink_slot_flags),
     .slot_event_direction(uplink_slot_direction), .slot_event_zero_slots(uplink_zero_slots),
     .slot_event_default_slots(uplink_default_slots),
+    .slot_event_powers(uplink_event_powers), .slot_event_power_whole(uplink_event_power_whole),
     .timeline_valid(uplink_timeline_valid), .link_up(link_up),
     .local_mac(uplink_configuration.local_address), .server_mac(uplink_configuration.server_address),
     .uplink_guard(uplink_configuration.guard),
@@ -618,7 +693,7 @@ module qru_top
   if (1) begin : downlink_configuration
     logic [47:0] local_address;
     logic [15:0] lead;
-    logic [SLOT_CONFIG_BITS-1:0] default_slot;
+    logic [SYS_SLOT_BITS-1:0] default_slot;
     logic [1:0] link;
 
     // kept, because the uplink's copy of the local address has the same input and would absorb this one
@@ -640,7 +715,8 @@ module qru_top
     .slot_event(downlink_slot_event), .slot_event_number(downlink_slot_number),
     .timeline_valid(downlink_timeline_valid),
     .link_up(downlink_configuration.link), .local_mac(downlink_configuration.local_address),
-    .decision_lead(downlink_configuration.lead), .default_config(downlink_configuration.default_slot),
+    .decision_lead(downlink_configuration.lead),
+    .default_config({downlink_configuration.default_slot, GAIN_BITS'(0)}),
     .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
     .read_valid(read_valid), .read_ready(read_ready), .read_address(read_address),
     .read_data_valid(read_data_valid), .read_data(read_data), .read_parity_error(read_parity_error),
@@ -677,8 +753,9 @@ module qru_top
   assign parity_errors_total = uplink_parity_errors + memory_parity_errors;
 
   // status into ctl
-  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76;
+  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76 + 32 * N;
   localparam int SYS_STATUS_BITS = 2 + 32 + 16 * 4 + 32 + 16 + 32 + 16;
+  localparam int POWER_STATUS_BITS = 32 * N + SLOT_BITS + 1;
 
   logic conv_running_ctl, pps_aligned_ctl, dac_started_ctl;
   logic [SLOT_BITS-1:0] current_slot_ctl, next_pps_slot_ctl;
@@ -689,6 +766,9 @@ module qru_top
   logic [1:0] link_up_ctl;
   logic [31:0] frame_drops_ctl, fcs_errors_ctl;
   logic [15:0] control_drops_ctl, uplink_drops_ctl, parity_errors_ctl, foreign_frames_ctl, incomplete_slots_ctl;
+  logic [32*N-1:0] tx_saturations_ctl, rx_power_ctl;
+  logic [SLOT_BITS-1:0] rx_power_slot_ctl;
+  logic rx_power_whole_ctl;
   logic conv_running_raw;
   logic conv_running_live;
 
@@ -698,10 +778,11 @@ module qru_top
 
   snapshot_sync #(.WIDTH(CONV_STATUS_BITS)) conv_status (
     .source_clock(conv_clock), .source_reset(conv_status_reset),
-    .source_data({timer_running, pps_aligned, current_slot, next_pps_slot, lanes_trained, lane_status}),
+    .source_data({timer_running, pps_aligned, current_slot, next_pps_slot, lanes_trained, lane_status,
+                  tx_saturations}),
     .destination_clock(ctl_clock), .destination_reset(ctl_reset),
     .destination_data({conv_running_raw, pps_aligned_ctl, current_slot_ctl, next_pps_slot_ctl, lanes_trained_ctl,
-                       lane_status_ctl}),
+                       lane_status_ctl, tx_saturations_ctl}),
     .destination_fresh()
   );
 
@@ -721,6 +802,20 @@ module qru_top
     .destination_clock(ctl_clock), .destination_reset(ctl_reset),
     .destination_data({link_up_ctl, frame_drops_ctl, control_drops_ctl, uplink_drops_ctl, parity_errors_ctl,
                        foreign_frames_ctl, fcs_errors_ctl, incomplete_slots_ctl, zero_slots_ctl, default_slots_ctl}),
+    .destination_fresh()
+  );
+
+  // the powers of the latest tick have a snapshot of their own, whose sys side stays beside the tick in the
+  // top band, so that the other status keeps its place
+  logic power_status_reset;
+
+  reset_sync power_status_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset), .reset(power_status_reset));
+
+  snapshot_sync #(.WIDTH(POWER_STATUS_BITS)) power_status (
+    .source_clock(sys_clock), .source_reset(power_status_reset),
+    .source_data({uplink_event_powers, uplink_event_power_slot, uplink_event_power_whole}),
+    .destination_clock(ctl_clock), .destination_reset(ctl_reset),
+    .destination_data({rx_power_ctl, rx_power_slot_ctl, rx_power_whole_ctl}),
     .destination_fresh()
   );
 
@@ -746,7 +841,9 @@ module qru_top
     .link_up(link_up_ctl), .zero_slots(zero_slots_ctl), .frame_drops(frame_drops_ctl),
     .control_drops(control_drops_ctl), .uplink_drops(uplink_drops_ctl), .default_slots(default_slots_ctl),
     .parity_errors(parity_errors_ctl), .fcs_errors(fcs_errors_ctl), .foreign_frames(foreign_frames_ctl),
-    .incomplete_slots(incomplete_slots_ctl)
+    .incomplete_slots(incomplete_slots_ctl),
+    .rx_power(rx_power_ctl), .rx_power_slot(rx_power_slot_ctl), .rx_power_whole(rx_power_whole_ctl),
+    .tx_saturations(tx_saturations_ctl)
   );
 
   mdio_master management (

@@ -18,6 +18,8 @@ module uplink_engine #(
   input  logic [1:0]             slot_event_direction,
   input  logic [31:0]            slot_event_zero_slots,
   input  logic [15:0]            slot_event_default_slots,
+  input  logic [32*ANTENNAS-1:0] slot_event_powers,
+  input  logic                   slot_event_power_whole,
   input  logic                   timeline_valid,
   input  logic [1:0]             link_up,
   input  logic [47:0]            local_mac,
@@ -43,7 +45,8 @@ module uplink_engine #(
   localparam int ADDRESS_BITS = uplink_pkg::address_bits(ANTENNAS, SLOT_CYCLES);
   localparam int CREDITS = uplink_pkg::stream_credits(STREAM_STAGES);
 
-  // sys inputs, registered once
+  // sys inputs, registered once. The received powers and their flag come from registers that change a
+  // cycle after the event, and the scheduler and the framers take them directly.
   logic        event_valid;
   logic [14:0] event_number;
   logic [7:0]  event_flags;
@@ -128,7 +131,7 @@ module uplink_engine #(
     .clock(sys_clock), .reset(sys_reset),
     .slot_event(event_valid), .slot_event_number(event_number), .slot_event_flags(event_flags),
     .slot_event_direction(event_direction), .slot_event_zero_slots(event_zero_slots),
-    .slot_event_default_slots(event_default_slots),
+    .slot_event_default_slots(event_default_slots), .slot_event_power_whole(slot_event_power_whole),
     .timeline_valid(timeline), .link_up(links), .uplink_guard(guard),
     .frame_drops(downlink_frame_drops), .control_drops(downlink_control_drops),
     .complete_valid, .complete_slot,
@@ -169,6 +172,14 @@ module uplink_engine #(
   assign read_address = stream_read_valid[1] ? stream_read_address[ADDRESS_BITS +: ADDRESS_BITS]
                                              : stream_read_address[0 +: ADDRESS_BITS];
 
+  // tick body powers, antenna 0 first; unfitted antennas send zero
+  logic [127:0] tick_powers;
+
+  always_comb begin
+    tick_powers = '0;
+    for (int a = 0; a < ANTENNAS; a++) tick_powers[127 - 32 * a -: 32] = slot_event_powers[32 * a +: 32];
+  end
+
   // frame streams, each climbing to its mac through the stage registers
   for (genvar p = 0; p < 2; p++) begin : port
     uplink_framer #(
@@ -180,6 +191,7 @@ module uplink_engine #(
       .start_address(start_address[ADDRESS_BITS*p +: ADDRESS_BITS]),
       .iq_sfn, .iq_slot_index, .tick_sfn, .tick_slot_index, .tick_flags,
       .tick_zero_slots, .tick_frame_drops, .tick_control_drops, .tick_uplink_drops, .tick_default_slots,
+      .tick_powers(tick_powers),
       .idle(framer_idle[p]), .tick_done(framer_tick_done[p]),
       .phase,
       .read_valid(stream_read_valid[p]),

@@ -25,6 +25,7 @@ module uplink_framer #(
   input  logic [15:0]             tick_control_drops,
   input  logic [15:0]             tick_uplink_drops,
   input  logic [15:0]             tick_default_slots,
+  input  logic [127:0]            tick_powers,
   output logic                    idle,
   output logic                    tick_done,
 
@@ -67,6 +68,7 @@ module uplink_framer #(
   logic [15:0] control_drops;
   logic [15:0] uplink_drops;
   logic [15:0] default_slots;
+  logic [127:0] powers;
   logic [15:0] sequence_number;
   logic [15:0] checksum;
   logic [15:0] payload_length;
@@ -83,6 +85,7 @@ module uplink_framer #(
       control_drops <= tick_control_drops;
       uplink_drops <= tick_uplink_drops;
       default_slots <= tick_default_slots;
+      powers <= tick_powers;
       payload_length <= start_tick ? 16'(qru_pkg::SHORT_BODY_BYTES) : 16'(4 * FRAGMENT_WORDS);
     end
 
@@ -259,7 +262,7 @@ module uplink_framer #(
     is_tick ? 8'd1 : 8'(qru_pkg::FRAGMENTS),
     8'h00,
     payload_length, sequence_number, checksum,
-    128'd0,
+    powers,
     zero_slots, frame_drops, control_drops, uplink_drops, default_slots
   };
 

@@ -12,6 +12,7 @@ module uplink_scheduler #(
   input  logic [1:0]                slot_event_direction,
   input  logic [31:0]               slot_event_zero_slots,
   input  logic [15:0]               slot_event_default_slots,
+  input  logic                      slot_event_power_whole,
   input  logic                      timeline_valid,
   input  logic [1:0]                link_up,
   input  logic [15:0]               uplink_guard,
@@ -63,7 +64,7 @@ module uplink_scheduler #(
       event_number <= slot_event_number;
       event_links <= link_up;
       event_uplink <= slot_event_direction[qru_pkg::DIRECTION_UPLINK];
-      tick_flags <= {3'b000, slot_event_flags[qru_pkg::TICK_FLAG_FREE_RUN], link_up,
+      tick_flags <= {2'b00, slot_event_power_whole, slot_event_flags[qru_pkg::TICK_FLAG_FREE_RUN], link_up,
                      slot_event_flags[qru_pkg::TICK_FLAG_PPS_ALIGNED], slot_event_flags[qru_pkg::TICK_FLAG_RESUMED]};
       tick_zero_slots <= slot_event_zero_slots;
       tick_default_slots <= slot_event_default_slots;

@@ -475,9 +475,9 @@
     check(frame.data[21] == 0 && frame.data[22] == 1 && get16(frame.data, 24) == SHORT_BODY_BYTES,
           $sformatf("port %0d: tick %0d index %0d count %0d length %0d", port, m, frame.data[21],
                     frame.data[22], get16(frame.data, 24)));
-    for (int n = 30; n < 46; n++) power_zero &= frame.data[n] == 0;
-    check(power_zero, $sformatf("port %0d: tick %0d reserved power field not zero", port, m));
-    check(flags[7:5] == 0, $sformatf("port %0d: tick %0d flags %b", port, m, flags));
+    for (int n = 30 + 4 * ANTENNAS; n < 46; n++) power_zero &= frame.data[n] == 0;
+    check(power_zero, $sformatf("port %0d: tick %0d power field of an unfitted antenna not zero", port, m));
+    check(flags[7:6] == 0, $sformatf("port %0d: tick %0d flags %b", port, m, flags));
 
     // numbering
     // a port that may be down may also miss ticks

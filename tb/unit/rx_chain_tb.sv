@@ -38,12 +38,17 @@ module rx_chain_tb #(
       .boundary           (boundary[n]),
       .boundary_slot      (boundary_slot[n]),
       .boundary_enable    (boundary_enable[n]),
+      .boundary_steady    (1'b0),
       .boundary_frequency (boundary_frequency[n]),
       .boundary_phase     (boundary_phase[n]),
       .iq                 (iq[n]),
       .iq_valid           (iq_valid[n]),
       .iq_first           (iq_first[n]),
-      .iq_slot            (iq_slot[n])
+      .iq_slot            (iq_slot[n]),
+      .power_valid        (),
+      .power              (),
+      .power_slot         (),
+      .power_whole        ()
     );
   end
 

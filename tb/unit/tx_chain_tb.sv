@@ -42,12 +42,14 @@ module tx_chain_tb #(
       .boundary_link_up   (boundary_link_up[n]),
       .boundary_frequency (boundary_frequency[n]),
       .boundary_phase     (boundary_phase[n]),
+      .boundary_gain      (16'h0000),
       .prefetch_data      (prefetch_data[n]),
       .prefetch_empty     (prefetch_empty[n]),
       .prefetch_read      (prefetch_read[n]),
       .dac_sample         (dac_sample[n]),
       .slot_zeroed        (slot_zeroed[n]),
-      .sample_error       (sample_error[n])
+      .sample_error       (sample_error[n]),
+      .saturations        ()
     );
   end
 

@@ -10,9 +10,11 @@ module tx_prefetch #(
   input  logic        boundary_link_up,
   input  logic [31:0] boundary_frequency,
   input  logic [15:0] boundary_phase,
+  input  logic [15:0] boundary_gain,
   output logic [15:0] dac_sample,
   output logic        slot_zeroed,
   output logic        sample_error,
+  output logic [31:0] saturations,
 
   input  logic        write_clock,
   input  logic        write_reset,
@@ -30,6 +32,7 @@ module tx_prefetch #(
   logic        link_up_local;
   logic [31:0] frequency_local;
   logic [15:0] phase_local;
+  logic [15:0] gain_local;
   logic        strobe_local;
 
   always_ff @(posedge clock) begin
@@ -39,6 +42,7 @@ module tx_prefetch #(
     link_up_local <= boundary_link_up;
     frequency_local <= boundary_frequency;
     phase_local <= boundary_phase;
+    gain_local <= boundary_gain;
     strobe_local <= !reset && !strobe;
   end
 
@@ -70,12 +74,14 @@ module tx_prefetch #(
     .boundary_link_up   (link_up_local),
     .boundary_frequency (frequency_local),
     .boundary_phase     (phase_local),
+    .boundary_gain      (gain_local),
     .prefetch_data      (fifo_data),
     .prefetch_empty     (fifo_empty),
     .prefetch_read      (fifo_read),
     .dac_sample         (dac_sample),
     .slot_zeroed        (slot_zeroed),
-    .sample_error       (sample_error)
+    .sample_error       (sample_error),
+    .saturations        (saturations)
   );
 
 endmodule

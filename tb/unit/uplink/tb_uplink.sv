@@ -51,7 +51,7 @@ module tb_uplink #(
     .conv_clock, .conv_reset, .iq, .iq_valid, .iq_first, .iq_slot,
     .sys_clock, .sys_reset,
     .slot_event, .slot_event_number, .slot_event_flags, .slot_event_direction,
-    .slot_event_zero_slots, .slot_event_default_slots,
+    .slot_event_zero_slots, .slot_event_default_slots, .slot_event_powers('0), .slot_event_power_whole(1'b0),
     .timeline_valid, .link_up, .local_mac(LOCAL_MAC), .server_mac(SERVER_MAC), .uplink_guard,
     .frame_drops, .control_drops,
     .tx0_data(tx_data[0]), .tx0_valid(tx_valid[0]), .tx0_last(tx_last[0]), .tx0_ready(tx_ready[0]),

@@ -1,0 +1,214 @@
+module power_meter #(
+  parameter int ANTENNAS = 4,
+  parameter int SLOT_CYCLES = 61440
+) (
+  input  logic               clock,
+  input  logic               reset,
+  input  logic               sample_valid,
+  input  logic               sample_first,
+  input  logic signed [15:0] sample_i,
+  input  logic signed [15:0] sample_q,
+  input  logic [14:0]        window_slot,
+  input  logic               window_steady,
+  output logic               record_valid,
+  output logic [31:0]        record_power,
+  output logic [14:0]        record_slot,
+  output logic               record_whole
+);
+
+  localparam int PERIOD = 4 * ANTENNAS;
+  localparam int WINDOW = SLOT_CYCLES / PERIOD;
+  localparam int COUNT_BITS = $clog2(WINDOW + 1);
+  localparam int SUM_BITS = 31 + $clog2(WINDOW);
+
+  // the window length is an odd factor times a power of two, so the mean is a shift and a serial division
+  // by the odd factor
+  function automatic int power_of_two(input int value);
+    int shift;
+    shift = 0;
+    while (value % 2 == 0) begin
+      value = value / 2;
+      shift++;
+    end
+    return shift;
+  endfunction
+
+  localparam int SHIFT = power_of_two(WINDOW);
+  localparam int DIVISOR = WINDOW >> SHIFT;
+  localparam int DIVIDEND_BITS = SUM_BITS - SHIFT;
+  localparam int REMAINDER_BITS = $clog2(DIVISOR);
+  localparam int STEP_BITS = $clog2(DIVIDEND_BITS + 1);
+
+  // one multiplier takes I and then Q where the sample period allows both, and each rail has its own
+  // otherwise
+  localparam bit SHARED = PERIOD >= 16;
+  localparam int SQUARE_DELAY = SHARED ? 17 : 9;
+  localparam int CLOSE = 5;
+
+  // window of the flagged sample and its count
+  logic                  open;
+  logic [14:0]           slot;
+  logic                  steady;
+  logic [COUNT_BITS-1:0] count;
+  logic                  over;
+  logic                  counted;
+  logic                  full;
+  logic                  closing_open;
+  logic [14:0]           closing_slot;
+  logic                  closing_whole;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      open <= 1'b0;
+      slot <= '0;
+      steady <= 1'b0;
+      count <= '0;
+      over <= 1'b0;
+      closing_open <= 1'b0;
+      closing_slot <= '0;
+      closing_whole <= 1'b0;
+    end else begin
+      if (sample_valid && sample_first) begin
+        closing_open <= open;
+        closing_slot <= slot;
+        closing_whole <= open && steady && window_steady && !over && full;
+        open <= 1'b1;
+        slot <= window_slot;
+        steady <= window_steady;
+        count <= COUNT_BITS'(1);
+        over <= 1'b0;
+      end else if (sample_valid && open) begin
+        if (full) over <= 1'b1;
+        else count <= count + 1'b1;
+      end
+    end
+
+  assign full = count == COUNT_BITS'(WINDOW);
+  assign counted = sample_valid && (sample_first || open && !full);
+
+  // squares, each tagged with its sample's count and flag; bit k is set in the (k+1)-th cycle after it
+  logic [SQUARE_DELAY-1:0] counted_line;
+  logic [CLOSE:0]          first_line;
+  logic                    term_valid;
+  logic [31:0]             term;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      counted_line <= '0;
+      first_line <= '0;
+    end else begin
+      counted_line <= {counted_line[SQUARE_DELAY-2:0], counted};
+      first_line <= {first_line[CLOSE-1:0], sample_valid && sample_first};
+    end
+
+  if (SHARED) begin : g_shared
+    logic signed [15:0] held_q;
+    logic               start_q;
+    logic               done;
+    logic signed [31:0] square;
+
+    always_ff @(posedge clock)
+      if (sample_valid) held_q <= sample_q;
+
+    assign start_q = counted_line[7];
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    serial_multiplier #(.LOW_BITS(16), .OFFSET(0)) multiply (
+      .clock(clock), .reset(reset), .start(sample_valid || start_q),
+      .multiplicand(sample_valid ? sample_i : held_q), .multiplier(sample_valid ? sample_i : held_q),
+      .held(), .done(done), .product(square)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // the I square follows its sample by 9 cycles and the Q square by 17
+    always_ff @(posedge clock)
+      if (reset) term_valid <= 1'b0;
+      else term_valid <= done && (counted_line[8] || counted_line[16]);
+
+    always_ff @(posedge clock)
+      term <= square;
+  end else begin : g_split
+    logic               done;
+    logic signed [31:0] square_i;
+    logic signed [31:0] square_q;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    serial_multiplier #(.LOW_BITS(16), .OFFSET(0)) multiply_i (
+      .clock(clock), .reset(reset), .start(sample_valid),
+      .multiplicand(sample_i), .multiplier(sample_i),
+      .held(), .done(done), .product(square_i)
+    );
+
+    serial_multiplier #(.LOW_BITS(16), .OFFSET(0)) multiply_q (
+      .clock(clock), .reset(reset), .start(sample_valid),
+      .multiplicand(sample_q), .multiplier(sample_q),
+      .held(), .done(), .product(square_q)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    always_ff @(posedge clock)
+      if (reset) term_valid <= 1'b0;
+      else term_valid <= done && counted_line[8];
+
+    always_ff @(posedge clock)
+      term <= square_i + square_q;
+  end
+
+  // sum of the window; it moves to the divider between the last square of one window and the first of
+  // the next, which arrive at least 8 cycles apart
+
+  logic [SUM_BITS-1:0] sum;
+  logic                close;
+
+  assign close = first_line[CLOSE];
+
+  always_ff @(posedge clock)
+    if (reset || close) sum <= '0;
+    else if (term_valid) sum <= sum + SUM_BITS'(term);
+
+  // restoring division of sum >> SHIFT by DIVISOR, one quotient bit a cycle into the dividend's place
+  logic                      dividing;
+  logic [STEP_BITS-1:0]      step;
+  logic [DIVIDEND_BITS-1:0]  dividend;
+  logic [REMAINDER_BITS-1:0] remainder;
+  logic [REMAINDER_BITS:0]   trial;
+  logic                      fits;
+
+  assign trial = {remainder, dividend[DIVIDEND_BITS-1]};
+  assign fits = trial >= (REMAINDER_BITS+1)'(DIVISOR);
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      dividing <= 1'b0;
+      step <= '0;
+      record_valid <= 1'b0;
+      record_power <= '0;
+      record_slot <= '0;
+      record_whole <= 1'b0;
+    end else begin
+      record_valid <= 1'b0;
+      if (close) begin
+        dividing <= closing_open;
+        step <= '0;
+      end else if (dividing) begin
+        step <= step + 1'b1;
+        if (step == STEP_BITS'(DIVIDEND_BITS - 1)) begin
+          dividing <= 1'b0;
+          record_valid <= 1'b1;
+          record_power <= 32'({dividend[DIVIDEND_BITS-2:0], fits});
+          record_slot <= closing_slot;
+          record_whole <= closing_whole;
+        end
+      end
+    end
+
+  always_ff @(posedge clock)
+    if (close) begin
+      dividend <= sum[SUM_BITS-1:SHIFT];
+      remainder <= '0;
+    end else if (dividing) begin
+      dividend <= {dividend[DIVIDEND_BITS-2:0], fits};
+      remainder <= fits ? REMAINDER_BITS'(trial - (REMAINDER_BITS+1)'(DIVISOR)) : trial[REMAINDER_BITS-1:0];
+    end
+
+endmodule

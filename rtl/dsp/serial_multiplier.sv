@@ -1,0 +1,98 @@
+module serial_multiplier #(
+  parameter int LOW_BITS = 16,
+  parameter int OFFSET = 0
+) (
+  input  logic               clock,
+  input  logic               reset,
+  input  logic               start,
+  input  logic signed [15:0] multiplicand,
+  input  logic signed [15:0] multiplier,
+  output logic signed [15:0] held,
+  output logic               done,
+  output logic signed [31:0] product
+);
+
+  // radix-4 Booth, least significant digit first: eight steps of one 19-bit addition each, so a product
+  // is ready eight cycles after its operands and the next may start in the cycle it finishes. partial
+  // holds the sum above the bits already final, and OFFSET is added to the product.
+  localparam int STEPS = 8;
+  localparam int WIDTH = 19;
+
+  logic [2:0]               step;
+  logic                     busy;
+  logic [15:0]              digits;
+  logic                     take_one;
+  logic                     take_two;
+  logic                     negative;
+  logic signed [WIDTH-1:0]  partial;
+  logic [LOW_BITS-1:0]      low;
+
+  function automatic logic [2:0] booth(input logic [2:0] triple);
+    // one, two, negative
+    case (triple)
+      3'b001, 3'b010: return 3'b100;
+      3'b011: return 3'b010;
+      3'b100: return 3'b011;
+      3'b101, 3'b110: return 3'b101;
+      default: return 3'b000;
+    endcase
+  endfunction
+
+  // operand of this step and the sum, whose two lowest bits are final
+  logic signed [WIDTH-1:0] operand;
+  logic signed [WIDTH-1:0] total;
+
+  always_comb begin
+    operand = '0;
+    if (take_one) operand = WIDTH'(held);
+    else if (take_two) operand = WIDTH'(held) <<< 1;
+    if (negative) operand = ~operand;
+  end
+
+  assign total = partial + operand + WIDTH'(negative);
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      step <= '0;
+      busy <= 1'b0;
+      done <= 1'b0;
+      take_one <= 1'b0;
+      take_two <= 1'b0;
+      negative <= 1'b0;
+    end else begin
+      done <= busy && step == 3'(STEPS - 1);
+      if (start) begin
+        step <= '0;
+        busy <= 1'b1;
+        {take_one, take_two, negative} <= booth({multiplier[1:0], 1'b0});
+      end else if (busy) begin
+        step <= step + 1'b1;
+        if (step == 3'(STEPS - 1)) busy <= 1'b0;
+        {take_one, take_two, negative} <= booth(digits[2:0]);
+      end
+    end
+
+  // each digit's bits move down two places a step
+  always_ff @(posedge clock)
+    if (start) digits <= {multiplier[15], multiplier[15:1]};
+    else digits <= {2'b00, digits[15:2]};
+
+  always_ff @(posedge clock)
+    if (start) held <= multiplicand;
+
+  // the upper half is kept at the last step, because a product may start in the cycle another finishes
+  logic signed [15:0] high;
+
+  always_ff @(posedge clock)
+    if (start) partial <= WIDTH'(OFFSET);
+    else if (busy) partial <= total >>> 2;
+
+  always_ff @(posedge clock)
+    if (busy) begin
+      low <= LOW_BITS'({total[1:0], low} >> 2);
+      if (step == 3'(STEPS - 1)) high <= 16'(total >>> 2);
+    end
+
+  assign product = {high, 16'(low) << (16 - LOW_BITS)};
+
+endmodule
