@@ -288,7 +288,7 @@ module slot_timer
         rx_enable <= default_rx_enable;
         tx_slot_held <= start_number;
         tx_config_held <= default_held;
-        tx_enable <= default_tx_enable;
+        tx_enable <= '0;
         next_default <= 1'b1;
         default_slots <= default_slots + 1'b1;
         next_pps_slot <= slot_add(start_number, SLOTS_PER_PPS);
@@ -300,7 +300,7 @@ module slot_timer
         rx_enable <= default_rx_enable;
         tx_slot_held <= start_number;
         tx_config_held <= default_held;
-        tx_enable <= default_tx_enable;
+        tx_enable <= '0;
       end else begin
         cycle <= last_cycle ? '0 : cycle + 1'b1;
 
@@ -352,7 +352,8 @@ module slot_timer
         rx_steady[a] <= rx_point[a] == decision_point((CYCLE_BITS+1)'({rx_delay_held[9*a+:9], 1'b0}));
 
   // chain boundaries, registered from a decision one cycle earlier. the new receive point is not yet in
-  // rx_point at the handover, so a zero delay is taken from the settings there.
+  // rx_point at the handover, so a zero delay is taken from the settings there. Every tx chain gets a
+  // boundary at the start, sent with its enable clear.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       rx_boundary <= '0;
@@ -362,7 +363,7 @@ module slot_timer
         rx_boundary[a] <= (continuing && enable &&
                            (handover ? rx_delay_held[9*a+:9] == '0 : cycle == rx_point[a])) ||
                           (start_ahead && rx_delay[9*a+:9] == '0);
-        tx_boundary[a] <= continuing && enable && cycle == tx_point[a];
+        tx_boundary[a] <= (continuing && enable && cycle == tx_point[a]) || start_ahead;
       end
 
   // chain buses; while stopped they already hold the start slot. Only the tx chains of fitted antennas
@@ -392,9 +393,9 @@ module slot_timer
         if (tx_boundary[a]) tx_enable_held[a] <= tx_enable[a];
       if (|(tx_slot_zeroed_held & tx_enable_held)) zeroed_this_slot <= 1'b1;
 
-      // no chain has a boundary for the first slot of a timeline, so it is sent as zeros without a gate
-      // decision and counted here
-      if (start_now && |tx_enable) zeroed_this_slot <= 1'b1;
+      // every tx chain takes the first slot of a timeline at the start with its enable clear, because no
+      // boundary can lie ahead of it, so the slot is counted here when its configuration enables a chain
+      if (start_now && |default_tx_enable) zeroed_this_slot <= 1'b1;
       if (running && cycle == CYCLE_BITS'(16)) begin
         if (zeroed_this_slot || |(tx_slot_zeroed_held & tx_enable_held)) zero_slots <= zero_slots + 1'b1;
         zeroed_this_slot <= 1'b0;

@@ -26,8 +26,9 @@ module power_record (
     .destination_valid(arrived), .destination_data(arrived_data)
   );
 
-  // latest record and its match with the slot that the next tick reports; both inputs from the tick are
-  // registered here first, because the tick sits in another region
+  // latest record and its match with the slot that the next tick reports. restart holds the record empty
+  // while the timer is stopped; it and the target are registered here first, because the tick sits in
+  // another region
   logic        present;
   logic        whole;
   logic [14:0] slot;

@@ -349,9 +349,9 @@ module qru_top
   assign downlink_timeline_valid = downlink_running && (downlink_timeline || downlink_slot_event);
 
   // received powers of the tick. The tick of slot n sends each antenna's latest record if it belongs to
-  // slot n - 2, and flag 5 when every fitted antenna's does and is whole. The first slot event of a
-  // timeline sends none and empties the records, because none of them can belong to it. The match of
-  // each record with n - 2 is made beside it and registered here a few cycles before the event.
+  // slot n - 2, and flag 5 when every fitted antenna's does and is whole. The records are emptied while
+  // the timer is not running as sys sees it. The match of each record with n - 2 is made beside it and
+  // registered here a few cycles before the event.
   logic [32*N-1:0] uplink_event_powers;
   logic uplink_event_power_whole;
   logic [SLOT_BITS-1:0] uplink_event_power_slot, uplink_event_power_target;
@@ -369,7 +369,7 @@ module qru_top
 
   always_ff @(posedge sys_clock)
     for (int a = 0; a < N; a++)
-      if (uplink_sys_reset || uplink_slot_event && (!uplink_timeline || !uplink_event_power_match[a]))
+      if (uplink_sys_reset || uplink_slot_event && !uplink_event_power_match[a])
         uplink_event_powers[32*a+:32] <= '0;
       else if (uplink_slot_event) uplink_event_powers[32*a+:32] <= record_value[32*a+:32];
 
@@ -382,10 +382,10 @@ module qru_top
       uplink_event_power_target <= '0;
     end else begin
       if (uplink_slot_event) begin
-        uplink_event_power_whole <= uplink_timeline && &uplink_event_power_whole_match;
+        uplink_event_power_whole <= &uplink_event_power_whole_match;
         uplink_event_power_slot <= slot_add(uplink_slot_number, SLOT_COUNT - 2);
       end
-      uplink_event_power_restart <= uplink_slot_event && !uplink_timeline;
+      uplink_event_power_restart <= !uplink_running;
       uplink_event_power_next <= uplink_slot_event;
       if (uplink_event_power_next) uplink_event_power_target <= slot_next(uplink_event_power_slot);
     end
