@@ -1,15 +1,25 @@
 #!/usr/bin/env python3
-"""Read the synthesis cell counts and compare them with the device and the unit estimates."""
+"""Read the synthesis cell counts and compare them with the device and the unit estimates, and the growth
+since the baseline release with a tenth of the units that the gain and received power touch."""
+import csv
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import count_resources  # noqa: E402
 
 DEVICE = {"LUT4": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "MULT18X18D": 156}
 ESTIMATE = {"A": {"LUT4": 52600, "DP16KD": 122, "MULT18X18D": 100},
             "B": {"LUT4": 47000, "DP16KD": 118, "MULT18X18D": 92}}
 
-if len(sys.argv) != 3 or sys.argv[1] not in ESTIMATE:
-    sys.exit("check_synth.py: usage: check_synth.py A|B utilization.txt")
+BASELINE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "resource_baseline.csv")
+GROWTH_SHARE = 0.1
+
+if len(sys.argv) not in (3, 4) or sys.argv[1] not in ESTIMATE:
+    sys.exit("check_synth.py: usage: check_synth.py A|B utilization.txt [netlist, qru.json beside it by default]")
 variant, path = sys.argv[1], sys.argv[2]
+netlist = sys.argv[3] if len(sys.argv) == 4 else os.path.join(os.path.dirname(path), "qru.json")
 try:
     text = open(path).read()
 except OSError as error:
@@ -44,4 +54,24 @@ for name, used, capacity, estimate in rows:
     if used > capacity:
         failed = True
         print(f"check_synth.py: {name} over the device capacity")
+
+# growth over the baseline, against a tenth of the touched units there
+try:
+    rows = [row for row in csv.DictReader(line for line in open(BASELINE) if not line.startswith("#"))
+            if row["variant"] == variant]
+except (OSError, KeyError) as error:
+    sys.exit(f"check_synth.py: cannot read {BASELINE}: {error}")
+baseline = {row["unit"]: {resource: int(row[resource]) for resource in count_resources.RESOURCES} for row in rows}
+if "touched" not in baseline or "design" not in baseline:
+    sys.exit(f"check_synth.py: {BASELINE} has no touched and design rows for variant {variant}")
+now = count_resources.count(netlist)
+print(f"growth over the baseline ({os.path.basename(BASELINE)}), allowed a tenth of the touched units")
+print(f"  {'':12s}{'baseline':>10s}{'now':>10s}{'growth':>10s}{'allowed':>10s}")
+for resource, label in (("luts", "LUTs"), ("ebrs", "EBRs"), ("multipliers", "multipliers")):
+    growth = now["design"][resource] - baseline["design"][resource]
+    allowed = GROWTH_SHARE * baseline["touched"][resource]
+    print(f"  {label:12s}{baseline['design'][resource]:10d}{now['design'][resource]:10d}{growth:10d}{allowed:10.1f}")
+    if growth > allowed:
+        failed = True
+        print(f"check_synth.py: {label} grew by {growth}, more than a tenth of the touched units ({allowed:.1f})")
 sys.exit(1 if failed else 0)
