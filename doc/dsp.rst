@@ -105,7 +105,7 @@ Each receive chain measures the power of the last stage's output, before the gat
 
 The whole bit needs exactly S samples between the two flags, ``boundary_steady`` set at both the opening and the closing boundary, and no reset in between. ``boundary_steady`` is set by the timer as the Slot timer section of the Specification chapter defines, so a steady boundary comes exactly ``SLOT_CYCLES`` after the chain's previous one. A reset clears the sum and the record, and no window is open until the first flag after it.
 
-The record leaves the chain through a handshake crossing into sys (``power_crossing``), whose holding register changes only when a record is latched, at most once a slot in steady operation. The Received power section of the Interface chapter gives the tick fields and flag 5 built from it.
+The record leaves the chain through a handshake crossing into sys (``crossing`` in the ``power_record`` beside each chain, ``chain[a].rx_power`` in ``qru_top``), whose holding register changes only when a record is latched, at most once a slot in steady operation. The Received power section of the Interface chapter gives the tick fields and flag 5 built from it.
 
 Saturation counts
 -----------------
@@ -161,7 +161,6 @@ total                           162          100
 =============================== ============ ============
 
 The timer sends each TX boundary G = 10 cycles earlier than release 1.0 did, so the flagged sample still leaves the DAC 152 cycles (A) or 90 (B) after the nominal boundary at advance 0. The testbenches check these figures as fixed latencies, not from the first non-zero sample.
-=============================== ============ ============
 
 Filter design
 -------------
@@ -294,6 +293,10 @@ Module                    Contents
 ``halfband_mac``          time-shared multiply-accumulate of one stage, both rails
 ``nco``                   phase accumulator, quarter-wave folding, ``nco_table``
 ``dsp_multiplier``        18 x 18 signed multiplier with registered operands and product
+``gain_stage``            transmit gain of both rails, its limit and the G = 10 cycle delay
+``power_meter``           window count, squares, sum and division of the received power
+``serial_multiplier``     16 x 16 signed radix-4 Booth multiplier in the fabric, 8 steps
+``power_record``          crossing of the power record into sys, latest record and its match
 ========================= =====================================================================
 
 Multipliers
@@ -323,6 +326,15 @@ B        transmit mixer            2          2          1             2
 ======== ==================== ==== ========== ========== ============= =========
 
 P is the input period and n the products per multiplier per output. A chain therefore uses 4 multipliers in variant A and 5 in variant B, in each direction.
+
+Gain and power multiplies
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain and the squares of the received power use no multiplier block. Each is a ``serial_multiplier``, which adds one radix-4 Booth digit of the multiplier per cycle into a 19-bit partial sum, least significant digit first, and shifts two final product bits out. A product is complete 8 cycles after its operands are taken, and the next product can start in that cycle, so one multiplier serves one rail at the IQ rate of B. The operand selection and the partial sum each take one LUT level and a carry chain, with the digit decoded one cycle ahead.
+
+The gain stage starts both rails' multiplies on the gate sample, with the product offset by 2^14, so the sum after the last step is x × g + 2^14. The cycle after it adds x to bits 31 to 15 of the product, and the output register takes the limited result, which gives G = 8 + 1 + 1 = 10 cycles. The gain register is loaded at the boundary. No gate sample starts between a boundary and its flagged sample, and every multiply keeps the Booth digits that it started with, so the last sample of a slot still uses that slot's gain in B, where its multiply ends after the next boundary. A gate sample that follows the previous one by fewer than 8 cycles, which happens only at an irregular boundary, restarts the multiplies, and the earlier sample leaves on time with an unspecified value.
+
+The power meter squares each output of the last stage, I and Q on one multiplier in A, one after the other, and on one multiplier each in B. It adds every square of a counted sample to the window sum. Six cycles after a flagged sample, between the last square of the old window and the first of the new one, the sum moves to the divider and is cleared. The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 42 conv cycles after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
 
 NCO
 ~~~

@@ -163,3 +163,33 @@ rx0, rx1  empties that port's receive FIFO and aborts its partial frame. The por
 ctl       returns every register to its reset value, so the timer stops (its enable clears) and the
           PHYs are reset.
 ========= ================================================================================================
+
+Resources
+---------
+
+The per-slot gain and the received power must grow each variant by no more than a tenth of the LUTs, EBRs and multipliers of the units they touch. These are the RX chains, the TX chains with their prefetch FIFOs, the timer, the look-ahead table, the register file and the tick framers. ``flow/count_resources.py`` counts them by instance path in a synthesized netlist, a LUT4 as one LUT, a CCU2C as two and a 16x4 distributed RAM as four. ``flow/resource_baseline.csv`` holds its counts of release 1.0 (commit d56af60), and ``flow/check_synth.py`` fails when the whole design of a variant has grown by more than a tenth of the touched units there. The unit estimates are those of the requirements for the RX chains, the TX chains and the slot timer, control tables and register bus. The tick framers have no estimate of their own, because the requirements count them in the packet engine.
+
+=========== ======= ================= ======= ======== ================= =======
+Resource    Variant Touched, d56af60  Tenth   Growth   Touched, estimate Tenth
+=========== ======= ================= ======= ======== ================= =======
+LUTs        A       17,058            1,706   2,860    35,800            3,580
+LUTs        B       9,551             955     1,819    30,200            3,020
+EBRs        A       20                2       0        28                2.8
+EBRs        B       10                1       0        24                2.4
+Multipliers A       32                3       0        100               10
+Multipliers B       20                2       0        92                9.2
+=========== ======= ================= ======= ======== ================= =======
+
+The growth is that of the synthesized netlists of commit 68266b0 (``make synth``). It stays within a tenth of the unit estimates but not of the netlist figures, so ``make synth`` fails its check in both variants. The gain and the squares use no multiplier block, and the look-ahead table stays in distributed RAM.
+
+================================================ ======= ======
+LUT growth                                       A       B
+================================================ ======= ======
+RX chains (power meter)                          896     646
+TX chains (gain stage, saturation count)         1,052   518
+timer                                            84      38
+look-ahead table (gains in distributed RAM)      64      64
+register file                                    255     129
+tick framers (powers in the tick body)           275     218
+frame receivers, records and tick powers in sys  234     206
+================================================ ======= ======

@@ -4,6 +4,31 @@ Each chain was synthesized and placed alone for both variants at the unit target
 
 The `prefetch` run places `tx_chain` behind its prefetch FIFO (`async_fifo`, 512 x 36) with the boundary inputs registered beside the chain, as in the top level (`flow/ooc/dsp/tx_prefetch.sv`). In the `tx` run the gate's FIFO ports have no register on the far side, so nextpnr times neither the gate's head compares nor its pop into the FIFO. The `prefetch` run times both, and its FIFO write clock is held to the sys unit target of 167 MHz (`flow/ooc/dsp/prefetch_clocks.lpf`).
 
+## Gain stage and power meter
+
+At 2520899 each TX chain has the gain stage between its gate and first interpolator and each RX chain the power meter on its last stage output, both built on `serial_multiplier` in the fabric. `flow/ooc/dsp/run.sh` reads the three new sources, and `flow/ooc/dsp/tx_prefetch.sv` registers `boundary_gain` beside the chain like the other boundary settings. Every run meets 164 MHz on seeds 1 and 2. The chains are still limited by the NCO table read, except tx_chain B on seed 1, whose worst path runs from the gain product through the sum and the limit check into the saturation pulse:
+
+```
+    clk-to-q  0.40  0.40 Source gain_control.multiply_i.high_TRELLIS_FF_Q.Q
+     routing  0.81  1.21 Net gain_control.product_i[16] (65,52) -> (65,53)
+  ...
+       setup  0.00  4.83 Source gain_control.gain_saturated_TRELLIS_FF_Q.DI
+  1.98 ns logic, 2.86 ns routing
+```
+
+| Chain | Variant | Fmax before, seed 1 and 2 (MHz) | Fmax after, seed 1 and 2 (MHz) | LUT4 before | LUT4 after | FF before | FF after |
+|---|---|---|---|---|---|---|---|
+| rx_chain | A | 200.40, 200.60 | 203.71, 208.59 | 1,592 | 1,813 | 2,779 | 3,126 |
+| rx_chain | B | 207.64, 204.75 | 207.43, 204.42 | 1,542 | 1,858 | 2,719 | 3,131 |
+| tx_chain | A | 204.29, 209.34 | 206.27, 209.07 | 1,735 | 1,976 | 2,047 | 2,310 |
+| tx_chain | B | 201.86, 203.17 | 206.95, 208.59 | 1,746 | 1,988 | 1,962 | 2,225 |
+| tx_prefetch | A | 194.86, 195.85 | 195.69, 190.77 | 1,844 | 2,080 | 2,254 | 2,536 |
+| tx_prefetch | B | 195.50, 194.63 | 195.24, 196.27 | 1,855 | 2,084 | 2,169 | 2,451 |
+
+The "before" figures are those of the tables below (the `tx_prefetch` ones after the full flag change). LUT4 counts each CCU2C as two, from the synthesis of seed 1. The FIFO write clock of `tx_prefetch` reached 218.77 and 218.39 MHz (A) and 241.55 and 227.48 MHz (B) against 167 MHz. No multiplier block or EBR was added. The runs were made with `SEED=n OUT=build/ooc/seedn flow/ooc/dsp/run.sh rx|tx|prefetch a|b`, four at a time on a shared machine, and hold was not reported.
+
+## Chains of release 1.0
+
 | Chain | Variant | Fmax, seed 1 and 2 (MHz) | LUT4, synthesis | TRELLIS_COMB, packed | FF | MULT18X18D | DP16KD | Synthesis, place and route |
 |---|---|---|---|---|---|---|---|---|
 | rx_chain | A | 200.40, 200.60 | 1,592 | 1,738 | 2,779 | 4 | 2 | 10 s, 56 s |

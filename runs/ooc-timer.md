@@ -10,3 +10,15 @@ After the timer's outputs became registers decided a cycle ahead (bcbc796), at c
 | 2 (B) | 190.84 | 164.02 |
 
 Before the change, with the same settings run from a script that was not committed, the timer reached 179.66, 179.73 and 177.37 MHz (A, seeds 1 to 3) and 178.00 MHz (B, seed 1). After it, seeds 2 and 3 gave 186.71 and 186.36 MHz in A and 171.79 and 193.27 MHz in B. The change costs 47 LUT4 and 254 flip-flops in A, mostly the timer's own copy of its settings.
+
+## Per-slot gain and steady bits
+
+At 68266b0 the timer also carries the gains in its look-ahead entry, default copy and TX bus, sends every TX boundary 10 cycles earlier and every TX chain a boundary at the start, and registers a steady bit per RX chain. Each run still meets 164 MHz:
+
+| Antennas | conv MHz, seed 1 | conv MHz, seed 2 | Target |
+|---|---|---|---|
+| 4 (A) | 164.34 | 176.74 | 164.02 |
+| 2 (B) | 175.04 | 170.71 | 164.02 |
+
+A seed 1 meets the target by 0.32 MHz, about 0.01 ns. Its worst path is one that this change did not touch, from the current slot through `slot_next` and `slot_add` into `next_pps_slot`, 6.09 ns long with 2.53 ns of logic and 3.56 ns of routing. The timer grew from 753 to 983 flip-flops and by 84 LUTs in the full design of A, and the path is mostly routing across it. The runs were made with `flow/ooc/timer/run.sh OUT SEED ANTENNAS`. The margin on A seed 1 is too thin to rely on. Registering `slot_next(slot_number)` a cycle ahead would shorten the path and was not tried.
+
