@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Read the synthesis cell counts and compare them with the device and the unit estimates, and the growth
-since the baseline release with a tenth of the units that the gain and received power touch."""
+since the baseline release of the units that the gain and received power touch, and of the instances that
+they add, with a tenth of the touched units."""
 import csv
 import os
 import re
@@ -62,15 +63,20 @@ try:
 except (OSError, KeyError) as error:
     sys.exit(f"check_synth.py: cannot read {BASELINE}: {error}")
 baseline = {row["unit"]: {resource: int(row[resource]) for resource in count_resources.RESOURCES} for row in rows}
-if "touched" not in baseline or "design" not in baseline:
-    sys.exit(f"check_synth.py: {BASELINE} has no touched and design rows for variant {variant}")
+if any(unit not in baseline for unit in ("touched", "checked", "design")):
+    sys.exit(f"check_synth.py: {BASELINE} has no touched, checked and design rows for variant {variant}")
 now = count_resources.count(netlist)
+
+# the checked growth is that of the touched units and of the instances that the change adds beside them, so
+# that other work on the design does not count against it; the whole design's growth is shown beside it
 print(f"growth over the baseline ({os.path.basename(BASELINE)}), allowed a tenth of the touched units")
-print(f"  {'':12s}{'baseline':>10s}{'now':>10s}{'growth':>10s}{'allowed':>10s}")
+print(f"  {'':12s}{'baseline':>10s}{'now':>10s}{'growth':>10s}{'allowed':>10s}{'design':>10s}")
 for resource, label in (("luts", "LUTs"), ("ebrs", "EBRs"), ("multipliers", "multipliers")):
-    growth = now["design"][resource] - baseline["design"][resource]
+    growth = now["checked"][resource] - baseline["checked"][resource]
+    design_growth = now["design"][resource] - baseline["design"][resource]
     allowed = GROWTH_SHARE * baseline["touched"][resource]
-    print(f"  {label:12s}{baseline['design'][resource]:10d}{now['design'][resource]:10d}{growth:10d}{allowed:10.1f}")
+    print(f"  {label:12s}{baseline['checked'][resource]:10d}{now['checked'][resource]:10d}{growth:10d}"
+          f"{allowed:10.1f}{design_growth:10d}")
     if growth > allowed:
         failed = True
         print(f"check_synth.py: {label} grew by {growth}, more than a tenth of the touched units ({allowed:.1f})")

@@ -21,6 +21,15 @@ UNITS = [
     ("register file", r"registers\."),
     ("tick framers", r"uplink\.port\[\d+\]\.framer\."),
 ]
+# instances outside those units that the gain and received power add or change; their growth is checked
+# with the units', but they are not part of the share it is checked against
+ADDED = [
+    ("frame receivers", r"downlink\.port\[\d+\]\.receiver\."),
+    ("power records", r"chain\[\d+\]\.rx_power"),
+    ("tick power latch", r"uplink_event_power"),
+    ("power status", r"power_status"),
+    ("conv status", r"conv_status[._]"),
+]
 RESOURCES = ("luts", "lut_ram", "ebrs", "multipliers")
 RAM_LUTS = 4
 
@@ -31,7 +40,8 @@ def cell_resources(kind):
 
 
 def count(path):
-    """Return {unit: {resource: n}} with the touched units, "touched" for their sum and "design"."""
+    """Return {unit: {resource: n}} with the touched units, "touched" for their sum, the added instances,
+    "checked" for the sum of both and "design"."""
     try:
         netlist = json.load(open(path))
     except (OSError, ValueError) as error:
@@ -40,8 +50,10 @@ def count(path):
     top = [module for module in modules.values() if module.get("attributes", {}).get("top")]
     if len(top) != 1:
         sys.exit(f"count_resources.py: {path} has no single top module")
-    patterns = [(name, re.compile(pattern)) for name, pattern in UNITS]
-    totals = {name: dict.fromkeys(RESOURCES, 0) for name, _ in UNITS + [("touched", ""), ("design", "")]}
+    patterns = [(name, re.compile(pattern)) for name, pattern in UNITS + ADDED]
+    touched = {name for name, _ in UNITS}
+    names = [name for name, _ in UNITS] + ["touched"] + [name for name, _ in ADDED] + ["checked", "design"]
+    totals = {name: dict.fromkeys(RESOURCES, 0) for name in names}
     for name, cell in top[0]["cells"].items():
         weights = cell_resources(cell["type"])
         if not weights:
@@ -52,7 +64,9 @@ def count(path):
             if pattern.match(name):
                 for resource, weight in zip(RESOURCES, weights):
                     totals[unit][resource] += weight
-                    totals["touched"][resource] += weight
+                    totals["checked"][resource] += weight
+                    if unit in touched:
+                        totals["touched"][resource] += weight
                 break
     return totals
 
