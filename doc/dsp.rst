@@ -250,11 +250,24 @@ File            Line format                 Contents
 count.hex       32 bits                     record length, boundaries, words or entries, two-instance flag, and for TX the zeroed slots and errors
 adc.hex         16 bits                     ADC sample per converter sample
 boundary.hex    104 bits                    converter sample [103:72], link_up [65], enable [64], slot [62:48], frequency [47:16], phase [15:0]
+steady.hex      1 bit                       ``boundary_steady`` per boundary
 expected.hex    48 bits                     first [47], slot [46:32], IQ word [31:0]
+unspecified.hex 1 bit                       per expected word, set where the word lies near a boundary that moved a stage phase (only in cases that have one)
+power.hex       48 bits                     per closing boundary: whole [47], slot [46:32], power [31:0]
 fifo.hex        68 bits                     push cycle [67:36], entry [35:0]
+gain.hex        32 bits                     per boundary: saturated samples of the slot [31:16], ``boundary_gain`` [15:0]
 dac.hex         16 bits                     expected DAC sample per converter sample, the flag of the first boundary at its own sample index
 events.hex      20 bits                     per boundary: zeroed [16], sample errors [15:0]
+pair.hex        32 bits                     cycle delay of the first and of the second instance (only in pair cases)
+gain1.hex       32 bits                     as gain.hex, for the second instance of a pair case
+dac1.hex        16 bits                     as dac.hex, for the second instance of a pair case
 =============== =========================== ==========================================================
+
+The files added for the gain and the power leave every older file as it was, so the vectors of the cases before them are unchanged. The power and gain cases draw their random data from a generator of their own for the same reason.
+
+In a pair case each instance gets the whole stimulus delayed by its own number of cycles and the boundaries with its own gains, and its DAC stream is compared with its own file. A delay of 2 cycles more stands for an advance one converter sample smaller. The first and last eight samples of every transmit slot in the vectors stay below the gain limit, and ``make_vectors.py`` checks this, so that each ``gain_saturated`` pulse can be counted against its slot in a window that starts four IQ samples after the boundary. It also checks that ``tx_gain_rounding`` tells the specified gain stage apart from floor rounding and from a wrap in every slot where their outputs differ.
+
+Boundaries that are not a multiple of 2R cycles apart are modelled with the job rule of the decimators (Halfband stages under Structure). A job starts on every input at an odd index from the latest flag and is centred 2M − 1 inputs back, so the count of words between two flags follows from the rule. Words whose filter windows reach a flag that moved a stage phase are marked in ``unspecified.hex`` and compared for their flag and slot only.
 
 The model leaves two details of the transmit gate to the RTL, the cycle of each pop within its IQ-rate strobe and the start of discarding. It takes the discard rate as a parameter (``discard_rate``, 2 by default as in the RTL) and decides each discard in a cycle that is a multiple of the rate after the boundary. ``make_vectors.py`` makes the vectors at the RTL's rate and checks that every transmit vector gives the same result for pop offsets up to 2R + 5 cycles, discard delays up to 16 cycles and a discard rate of 1. The committed vectors are the same at rates 1 and 2. The first slot of every transmit case is disabled and the ADC input is zero before the first receive boundary, so no vector depends on the stage phases or the NCO before the first boundary.
 
@@ -274,9 +287,14 @@ tx_silent_marker    a silent marker between good slots
 tx_link_down        ``boundary_link_up`` low for one slot with its data in the FIFO
 tx_errors           error entries, an underrun, a missing slot and a disabled slot
 tx_full_scale       full-scale IQ driving the mixer into saturation
+rx_power_delay      receive delays 0, 1, 511, 0, 1 and 0 samples, changed between slots by 1, 510, 511 and 1 sample, every fourth slot disabled. Power records of every slot, whole at each delay where three boundaries are steady
+rx_power_stop       full-scale square wave, the timeline stopped in a slot and restarted three slots later on the old grid, then stopped again and restarted 777 samples off it. Whole bits clear for the slot before each stop and the first slot after each restart, exact powers near 2^31 elsewhere
+tx_gain_slots       two instances at advances 0 and 1 with different gains in every slot, among them 0, −32,768, −16,384 and 32,767
+tx_gain_advance     two instances at advances 0 and 511 with different gains
+tx_gain_rounding    x = +1, −1 and full scale on I and Q under g = 0, −32,768, −16,384, 1 and 32,767, the second instance at the same advance with the gains in reverse order
 =================== ===========================================================================================
 
-Every IQ word is compared with its first flag and slot, and the receive latency must be the same for every slot. Every DAC sample is compared after the transmit latency is found from the first non-zero sample, or set with ``+tx_latency=N``. ``slot_zeroed`` and ``sample_error`` pulses are counted per slot and a read of an empty FIFO fails the case.
+Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Every DAC sample is compared at the fixed transmit latency, 162 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed``, ``sample_error`` and ``gain_saturated`` pulses are counted per slot and a read of an empty FIFO fails the case.
 
 Structure
 ---------

@@ -26,6 +26,17 @@ class Boundary:
     frequency: int
     phase: int
     link_up: bool = True
+    gain: int = 0
+    steady: bool = True
+
+
+@dataclass
+class PowerRecord:
+    power: int
+    slot: int
+    whole: bool
+    count: int
+    specified: bool
 
 
 def samples_per_slot(antennas, slot_cycles):
@@ -41,8 +52,8 @@ def stage_taps(antennas, stage):
     return np.array(coefficients.full_taps(coefficients.STAGES[antennas][stage]), dtype=np.int64)
 
 
-def check_boundaries(antennas, boundaries):
-    step = coefficients.rate_change(antennas)
+def check_boundaries(antennas, boundaries, steps=False):
+    step = 1 if steps else coefficients.rate_change(antennas)
     for before, after in zip(boundaries, boundaries[1:]):
         if after.sample <= before.sample or (after.sample - before.sample) % step:
             raise ValueError("boundaries must be increasing multiples of the rate change apart")
@@ -52,20 +63,30 @@ def load_points(boundaries):
     return [(b.sample, b.frequency, b.phase) for b in boundaries]
 
 
-def decimation_centres(length, flags):
+def decimation_centres(length, flags, span):
     """Input indices that a decimating stage is centred on.
 
-    The phase follows the most recent flag and the first flag extends back to
-    the start of the record.
+    A job starts on each input at an odd index from the latest flag and is
+    centred span inputs back. Centres of the old phase whose job input comes
+    after the next flag are never computed, and the new phase adds centres at
+    even offsets before that flag. The first flag extends back to the start of
+    the record. With flags an even number of inputs apart this is every second
+    input.
     """
     if not flags:
         return np.zeros(0, dtype=np.int64)
     first = flags[0]
-    centres = list(range(first % 2, first, 2))
+    centres = []
     for n, flag in enumerate(flags):
-        stop = flags[n + 1] if n + 1 < len(flags) else length
-        centres.extend(range(flag, stop, 2))
+        start = first % 2 if n == 0 else flag - span + 1
+        stop = flags[n + 1] - span if n + 1 < len(flags) else length
+        centres.extend(range(start, stop, 2))
     return np.array(centres, dtype=np.int64)
+
+
+def step_flags(flags):
+    """Flags that moved the stage phase (an odd number of inputs after the previous one)."""
+    return [after for before, after in zip(flags, flags[1:]) if (after - before) % 2]
 
 
 def decimate(values, flags, taps, shift, bits, exact=True):
@@ -75,7 +96,7 @@ def decimate(values, flags, taps, shift, bits, exact=True):
     zero. Outputs whose window runs past the record are left out.
     """
     span = len(taps) // 2
-    centres = decimation_centres(len(values), flags)
+    centres = decimation_centres(len(values), flags, span)
     centres = centres[centres + span < len(values)]
     if exact:
         full = np.convolve(values.astype(np.int64), taps)
@@ -96,11 +117,26 @@ class RxResult:
     i: np.ndarray
     q: np.ndarray
     position: np.ndarray
+    unspecified: np.ndarray = None
 
 
-def rx_stages(antennas, adc, boundaries, exact=True):
-    """Mixer and decimators; returns the last-stage I, Q, flags and positions."""
-    check_boundaries(antennas, boundaries)
+def spread(mask, span):
+    """Mask of the outputs whose window of span either side holds a marked input."""
+    counts = np.concatenate([[0], np.cumsum(mask.astype(np.int64))])
+    index = np.arange(len(mask))
+    low = np.clip(index - span, 0, len(mask))
+    high = np.clip(index + span + 1, 0, len(mask))
+    return counts[high] - counts[low] > 0
+
+
+def rx_stages(antennas, adc, boundaries, exact=True, steps=False, detail=False):
+    """Mixer and decimators; returns the last-stage I, Q, flags and positions.
+
+    With steps, boundaries may be any number of converter samples apart. The
+    outputs whose filter windows reach a flag that moved a stage phase are not
+    specified, and detail adds their mask as a fifth value.
+    """
+    check_boundaries(antennas, boundaries, steps)
     adc = np.asarray(adc, dtype=np.int64)
     count = len(adc)
     sine, cosine = nco_sin_cos(nco_phases(count, load_points(boundaries)))
@@ -114,13 +150,21 @@ def rx_stages(antennas, adc, boundaries, exact=True):
 
     flags = [b.sample for b in boundaries if b.sample < count]
     position = np.arange(count)
+    unspecified = np.zeros(count, dtype=bool)
     stages = len(coefficients.STAGES[antennas])
     for stage in range(stages):
         taps = stage_taps(antennas, stage)
+        span = len(taps) // 2
         bits = 16 if stage == stages - 1 else 18
+        moved = np.zeros(len(i), dtype=bool)
+        moved[step_flags(flags)] = True
+        marked = spread(unspecified | moved, span)
         i_out, out_flags, centres = decimate(i, flags, taps, 17, bits, exact)
         q_out, _, _ = decimate(q, flags, taps, 17, bits, exact)
         i, q, flags, position = i_out, q_out, out_flags, position[centres]
+        unspecified = marked[centres]
+    if detail:
+        return i, q, flags, position, unspecified
     return i, q, flags, position
 
 
@@ -145,18 +189,46 @@ def rx_gate(antennas, slot_cycles, i, q, flags, position, boundaries):
     return gated_i, gated_q, keep, np.concatenate(first), np.concatenate(slots)
 
 
-def rx_chain(antennas, slot_cycles, adc, boundaries):
+def rx_chain(antennas, slot_cycles, adc, boundaries, steps=False):
     """Bit-exact receive chain.
 
     adc holds one 16-bit sample per converter sample from the first strobe
     after reset. Each boundary names its converter sample index. Returns the
     gated IQ words in order. The last slot is cut where the record ends.
     """
-    i, q, flags, position = rx_stages(antennas, adc, boundaries, exact=True)
+    i, q, flags, position, unspecified = rx_stages(antennas, adc, boundaries, exact=True, steps=steps,
+                                                   detail=True)
     gated_i, gated_q, keep, first, slots = rx_gate(antennas, slot_cycles, i, q, flags, position,
                                                     boundaries)
     iq = ((gated_q.astype(np.int64) & 0xFFFF) << 16) | (gated_i.astype(np.int64) & 0xFFFF)
-    return RxResult(iq, first, slots, gated_i, gated_q, position[keep])
+    return RxResult(iq, first, slots, gated_i, gated_q, position[keep], unspecified[keep])
+
+
+def power_records(antennas, slot_cycles, i, q, flags, unspecified, boundaries):
+    """Power record of every window that a later flag closes.
+
+    The window sums I^2 + Q^2 of at most S samples from its flag, and the
+    mean is floor(sum / S). A record is whole when the next flag came exactly
+    S samples later and both boundaries were steady. specified is False when
+    a summed sample lies near a moved stage phase.
+    """
+    words = samples_per_slot(antennas, slot_cycles)
+    energy = i.astype(np.int64) ** 2 + q.astype(np.int64) ** 2
+    records = []
+    for n in range(len(flags) - 1):
+        start, close = flags[n], flags[n + 1]
+        stop = min(close, start + words)
+        total = int(energy[start:stop].sum())
+        whole = close - start == words and boundaries[n].steady and boundaries[n + 1].steady
+        records.append(PowerRecord(total // words, boundaries[n].slot, bool(whole), close - start,
+                                   not unspecified[start:stop].any()))
+    return records
+
+
+def rx_power(antennas, slot_cycles, adc, boundaries):
+    """Bit-exact power records of the receive chain for an ADC record from reset."""
+    i, q, flags, _, unspecified = rx_stages(antennas, adc, boundaries, exact=True, steps=True, detail=True)
+    return power_records(antennas, slot_cycles, i, q, flags, unspecified, boundaries)
 
 
 def rx_float(antennas, slot_cycles, adc, boundaries):
@@ -331,6 +403,25 @@ def tx_gate(antennas, slot_cycles, entries, boundaries, cycle_of_sample, pop_off
     return result
 
 
+def gain_stage(values, gain, rounding="half-up", limit=True):
+    """Per-sample gain y = sat16(x + ((x g + 2^14) >>> 15)); returns y and the limited mask.
+
+    rounding="floor" drops the 2^14 and limit=False wraps instead of limiting.
+    Both exist only to show that a figure or a vector tells them apart.
+    """
+    values = np.asarray(values, dtype=np.int64)
+    product = values * np.asarray(gain, dtype=np.int64)
+    if rounding == "half-up":
+        product = product + (1 << 14)
+    elif rounding != "floor":
+        raise ValueError(f"unknown rounding {rounding}")
+    result = values + (product >> 15)
+    limited = (result > 32767) | (result < -32768)
+    if not limit:
+        return ((result + 32768) & 0xFFFF) - 32768, limited
+    return saturate(result, 16), limited
+
+
 @dataclass
 class TxResult:
     dac: np.ndarray
@@ -339,12 +430,15 @@ class TxResult:
     gated_i: np.ndarray
     gated_q: np.ndarray
     popped: int
+    saturations: list = field(default_factory=list)
+    limited: np.ndarray = None
 
 
 def tx_chain(antennas, slot_cycles, entries, boundaries, count, cycle_of_sample=None,
-             pop_offset=0, discard_delay=1, discard_rate=DISCARD_RATE):
+             pop_offset=0, discard_delay=1, discard_rate=DISCARD_RATE, rounding="half-up", limit=True):
     """Bit-exact transmit chain from prefetch entries to DAC samples.
 
+    Each slot's gate output passes the gain stage with its boundary's gain.
     Returns count DAC samples indexed by converter sample. The slot's flagged
     DAC sample is at the converter sample of its boundary; the RTL adds its own
     fixed latency. Slots must be back to back, as the slot timer runs them.
@@ -359,6 +453,11 @@ def tx_chain(antennas, slot_cycles, entries, boundaries, count, cycle_of_sample=
             raise ValueError("transmit boundaries must be one slot apart")
     gate = tx_gate(antennas, slot_cycles, entries, boundaries, cycle_of_sample, pop_offset,
                    discard_delay, discard_rate)
+    gains = np.repeat(np.array([b.gain for b in boundaries], dtype=np.int64), words)
+    gained_i, limited_i = gain_stage(gate.i, gains, rounding, limit)
+    gained_q, limited_q = gain_stage(gate.q, gains, rounding, limit)
+    limited = limited_i | limited_q
+    saturations = [int(v) for v in limited.reshape(len(boundaries), words).sum(axis=1)] if boundaries else []
     first = boundaries[0].sample if boundaries else 0
-    dac = tx_datapath(antennas, gate.i, gate.q, first, boundaries, count)
-    return TxResult(dac, gate.zeroed, gate.errors, gate.i, gate.q, gate.popped)
+    dac = tx_datapath(antennas, gained_i, gained_q, first, boundaries, count)
+    return TxResult(dac, gate.zeroed, gate.errors, gate.i, gate.q, gate.popped, saturations, limited)

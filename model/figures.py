@@ -240,3 +240,63 @@ def awkward_words():
         for whole in (1, 37, 1000, (1 << nco.ADDRESS_BITS) - 1):
             words.append((whole * step + fraction) & 0xFFFFFFFF)
     return words
+
+
+def gain_spur(antennas, gain, rounding="half-up", tone_mhz=1.0, nco_bin=1540):
+    """Carrier-centre spur of a full-scale IQ tone through the gain stage and the transmit chain.
+
+    Returns the tone level after the gain in dBFS and the level at the
+    carrier centre (the NCO frequency) in dBc, both from coherent DAC bins.
+    """
+    from .chain import gain_stage
+    rate = coefficients.rate_change(antennas)
+    length = RECORD // rate
+    warm = WARMUP // rate
+    tone_bin = int(round(tone_mhz * length / coefficients.output_rate_mhz(antennas)))
+    j = np.arange(warm + length + 64)
+    phase = 2 * np.pi * tone_bin * j / length
+    iq_i, _ = gain_stage(np.round(32767 * np.cos(phase)).astype(np.int64), gain, rounding)
+    iq_q, _ = gain_stage(np.round(32767 * np.sin(phase)).astype(np.int64), gain, rounding)
+    count = (warm + length + 64) * rate
+    boundary = Boundary(0, 0, True, word_of_bin(nco_bin), 0)
+    dac = tx_datapath(antennas, iq_i, iq_q, 0, [boundary], count)
+    spectrum = np.fft.fft(dac[warm * rate:warm * rate + RECORD].astype(np.float64)) / RECORD
+    tone = abs(spectrum[(nco_bin + tone_bin) % RECORD])
+    centre = abs(spectrum[nco_bin % RECORD])
+    return 20 * np.log10(2 * tone / 32768), 20 * np.log10(max(centre, 1e-12) / tone)
+
+
+def power_reading(level_db, words, frequency=0.091):
+    """Reading in dBFS of a complex tone at level_db dBFS, quantized to 16 bits, over one window."""
+    amplitude = 32768 * 10 ** (level_db / 20)
+    j = np.arange(words)
+    i = np.clip(np.round(amplitude * np.cos(2 * np.pi * frequency * j + 0.3)), -32768, 32767).astype(np.int64)
+    q = np.clip(np.round(amplitude * np.sin(2 * np.pi * frequency * j + 0.3)), -32768, 32767).astype(np.int64)
+    power = int((i * i + q * q).sum()) // words
+    return 10 * np.log10(power / (1 << 30)), power
+
+
+def chain_power_reading(antennas, level_db, slot_cycles=61440, offset_mhz=0.7):
+    """Reading of the bit-exact receive chain for a real ADC tone whose in-band half is at level_db.
+
+    The mixer's shift of 14 doubles the signal, so the in-band half of a real
+    tone leaves the chain at the ADC amplitude, and the other half falls in
+    the stopband. Returns the reading of the second window in dBFS and the
+    passband gain of the cascade and the table at the tone, in dB.
+    """
+    from .chain import rx_power
+    rate = coefficients.rate_change(antennas)
+    slot = slot_cycles // 2
+    intermediate = 12.0 if antennas == 4 else 10.0
+    count = 3 * slot + 1024
+    n = np.arange(count)
+    amplitude = 32768 * 10 ** (level_db / 20)
+    frequency = (intermediate + offset_mhz) / coefficients.CONVERTER_RATE_MHZ
+    adc = np.clip(np.round(amplitude * np.cos(2 * np.pi * frequency * n + 0.5)), -32768, 32767).astype(np.int64)
+    word = int(round(intermediate / coefficients.CONVERTER_RATE_MHZ * (1 << 32))) & 0xFFFFFFFF
+    boundaries = [Boundary(256 + k * slot, k, True, word, 0, steady=k > 0) for k in range(3)]
+    records = rx_power(antennas, slot_cycles, adc, boundaries)
+    if not records[1].whole or slot % rate:
+        raise RuntimeError("the second window is not whole")
+    passband = 20 * np.log10(chain_response(antennas, offset_mhz)) + 20 * np.log10(32767 / 32768)
+    return 10 * np.log10(records[1].power / (1 << 30)), passband

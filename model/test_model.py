@@ -15,9 +15,11 @@ from model import chain, coefficients, design, figures, generate_rtl, nco  # noq
 
 REJECTION_DB = 70.0
 RIPPLE_DB = 0.1
+READING_DB = 0.1
 
 results = []
 figure_rows = []
+gain_rows = []
 
 
 def check(name, passed, detail):
@@ -227,6 +229,88 @@ def gate_checks():
         check(f"TX gate model, {label}", ok, f"zeroed {result.zeroed}, errors {result.errors}")
 
 
+def gain_checks():
+    # y and the limit flag for x = +1, -1 and full scale under the gains the interface names
+    expected = {
+        0: [(1, 0), (-1, 0), (32767, 0), (-32768, 0)],
+        -32768: [(0, 0), (0, 0), (0, 0), (0, 0)],
+        -16384: [(1, 0), (0, 0), (16384, 0), (-16384, 0)],
+        1: [(1, 0), (-1, 0), (32767, 1), (-32768, 1)],
+        32767: [(2, 0), (-2, 0), (32767, 1), (-32768, 1)],
+    }
+    values = np.array([1, -1, 32767, -32768])
+    for gain, wanted in expected.items():
+        result, limited = chain.gain_stage(values, gain)
+        got = [(int(y), int(f)) for y, f in zip(result, limited)]
+        check(f"gain stage at g = {gain}", got == wanted, f"{got}")
+
+    rng = np.random.default_rng(5)
+    x = rng.integers(-32768, 32768, 100000)
+    same = np.array_equal(chain.gain_stage(x, 0)[0], x) and not chain.gain_stage(x, -32768)[0].any()
+    check("gain stage unity at 0 and zero at -32768", same, "over 100,000 random samples")
+
+
+def power_checks():
+    slot_cycles = 3072
+    for antennas in (4, 2):
+        name = coefficients.variant_name(antennas)
+        words = chain.samples_per_slot(antennas, slot_cycles)
+        length = slot_cycles // 2
+        count = 64 + 9 * length + 2048
+        rng = np.random.default_rng(antennas)
+        adc = rng.integers(-32768, 32768, count)
+        adc[:64] = 0
+
+        # delay steps of 1 and 511 samples up and down, then a stop of three slots
+        offsets = [0, 0, 0, 1, 1, 1, 511, 511, 0, 0]
+        positions = [0, 1, 2, 3, 4, 5, 6, 7, 8, 9]
+        boundaries = []
+        for k, (position, offset) in enumerate(zip(positions, offsets)):
+            steady = k > 0 and offsets[k - 1] == offset
+            boundaries.append(chain.Boundary(64 + position * length + offset, k, True, 0x1F000000, 0,
+                                             steady=steady))
+        records = chain.rx_power(antennas, slot_cycles, adc, boundaries)
+        whole = [r.whole for r in records]
+        wanted = [False, True, False, False, True, False, False, False, False]
+        check(f"variant {name} power whole bits over delay steps", whole == wanted, f"{whole}")
+        counts = [r.count for r in records]
+        check(f"variant {name} power window counts", counts[2] == words and counts[5] > words
+              and counts[7] < words, f"samples between flags {counts}")
+
+        stopped = [chain.Boundary(64 + k * length, k, True, 0x1F000000, 0, steady=k == 1)
+                   for k in range(2)] + [chain.Boundary(64 + 6 * length + 5, 9, True, 0x1F000000, 0, steady=False)]
+        square = np.where(np.arange(count) % 5 < 2, 32767, -32768)
+        square[:64] = 0
+        records = chain.rx_power(antennas, slot_cycles, square, stopped)
+        ok = all(r.power <= 1 << 31 for r in records) and not records[1].whole and records[1].count > 4 * words
+        check(f"variant {name} power window stops after S samples", ok,
+              f"records {[r.power for r in records]}, window of {records[1].count} samples")
+
+
+def gain_power_figures():
+    for antennas in (4, 2):
+        name = coefficients.variant_name(antennas)
+        for gain, label in ((-16384, "-16,384 (-6.02 dB)"), (-32440, "-32,440 (-40.0 dB)")):
+            level, spur = figures.gain_spur(antennas, gain)
+            _, floor_spur = figures.gain_spur(antennas, gain, "floor")
+            text = (f"{spur:.1f} dBc with half-up rounding, {floor_spur:.1f} dBc with floor rounding "
+                    f"(tone at {level:.2f} dBFS)")
+            check(f"variant {name} carrier-centre spur at g = {gain}", np.isfinite(spur), text)
+            gain_rows.append((name, f"carrier-centre spur, full-scale tone, g = {label}", text, "no target"))
+
+        words = chain.samples_per_slot(antennas, 61440)
+        for level in (0, -20, -40, -60):
+            direct, _ = figures.power_reading(level, words)
+            through, passband = figures.chain_power_reading(antennas, level)
+            error = max(abs(direct - level), abs(through - level))
+            passed = error <= READING_DB
+            text = (f"{direct:.4f} dBFS from the window alone, {through:.4f} dBFS through the receive chain "
+                    f"(passband {passband:+.4f} dB)")
+            check(f"variant {name} power reading at {level} dBFS", passed, text)
+            gain_rows.append((name, f"power reading, tone at {level} dBFS", text,
+                              f"{'pass' if passed else 'fail'} (within {READING_DB:g} dB)"))
+
+
 def write_figures(path):
     lines = ["# Model figures", "",
              "Made by `python3 model/test_model.py --record runs/model-figures.md` from the committed "
@@ -235,7 +319,19 @@ def write_figures(path):
     for variant, direction, label, text, passed in figure_rows:
         lines.append(f"| {variant} | {direction} | {label} | {text} | {'pass' if passed else 'fail'} |")
     failing = [label for _, _, label, _, passed in figure_rows if not passed]
-    lines.append("")
+    lines += ["", "The transmit gain and the received power give the figures below. The spur is the DAC level at the "
+              "NCO frequency against the tone, a 1 MHz IQ tone of amplitude 32,767 through the gain stage and the "
+              "transmit chain. A power reading is 10 log10(P / 2^30) over one full-length window "
+              f"(S = {chain.samples_per_slot(4, 61440):,} in A, {chain.samples_per_slot(2, 61440):,} in B), "
+              "for a complex tone of 16-bit samples into the window and for a real ADC tone through the receive "
+              "chain.", "",
+              "| Variant | Figure | Value | Result |", "|---|---|---|---|"]
+    for variant, label, text, verdict in gain_rows:
+        lines.append(f"| {variant} | {label} | {text} | {verdict} |")
+    lines += ["", "At g = -16,384 every product is a whole or a half LSB. Half-up rounding moves the odd samples up by "
+              "half an LSB and floor rounding moves them down by as much, so the two spurs are equal. At "
+              "g = -32,440 the products fall evenly between LSBs, and floor rounding leaves its mean bias of half "
+              "an LSB on I and Q.", ""]
     if failing:
         lines += [f"Not met: {', '.join(failing)}. The cause and its effect on each chain are in the Figures "
                   "section of the DSP chains chapter.", ""]
@@ -259,7 +355,7 @@ def main():
         print(f"using stage sets from {args.coefficients}")
 
     for step in (generated_files, coefficient_rules, band_figures, nco_checks, float_comparison,
-                 alignment_checks, gate_checks):
+                 alignment_checks, gate_checks, gain_checks, power_checks, gain_power_figures):
         try:
             step()
         except Exception as error:  # a check that cannot run is a failure

@@ -11,6 +11,11 @@ module rx_chain_tb #(
   // longest latency the testbench waits for after the last sample
   localparam int LATENCY_LIMIT = 4096;
 
+  // boundary to iq_first, and the latest a power record may follow its closing boundary
+  localparam int LATENCY = (ANTENNAS == 4) ? 145 : 84;
+  localparam int RECORD_LIMIT = LATENCY + 200;
+  localparam logic [31:0] POWER_LIMIT = 32'h8000_0000;
+
   logic clock;
   initial clock = 1'b0;
   always #4 clock = ~clock;
@@ -23,10 +28,15 @@ module rx_chain_tb #(
   logic        boundary_enable [2];
   logic [31:0] boundary_frequency [2];
   logic [15:0] boundary_phase [2];
+  logic        boundary_steady [2];
   logic [31:0] iq            [2];
   logic        iq_valid      [2];
   logic        iq_first      [2];
   logic [14:0] iq_slot       [2];
+  logic        power_valid   [2];
+  logic [31:0] power         [2];
+  logic [14:0] power_slot    [2];
+  logic        power_whole   [2];
 
   // instance 1 sees the stimulus of instance 0 one converter sample later
   for (genvar n = 0; n < 2; n++) begin : g_chain
@@ -40,10 +50,15 @@ module rx_chain_tb #(
       .boundary_enable    (boundary_enable[n]),
       .boundary_frequency (boundary_frequency[n]),
       .boundary_phase     (boundary_phase[n]),
+      .boundary_steady    (boundary_steady[n]),
       .iq                 (iq[n]),
       .iq_valid           (iq_valid[n]),
       .iq_first           (iq_first[n]),
-      .iq_slot            (iq_slot[n])
+      .iq_slot            (iq_slot[n]),
+      .power_valid        (power_valid[n]),
+      .power              (power[n]),
+      .power_slot         (power_slot[n]),
+      .power_whole        (power_whole[n])
     );
   end
 
@@ -51,8 +66,13 @@ module rx_chain_tb #(
   logic [15:0]  adc_memory [MAX_SAMPLES];
   logic [103:0] boundary_memory [MAX_BOUNDARIES];
   logic [47:0]  expected_memory [MAX_WORDS];
+  logic [0:0]   steady_memory [MAX_BOUNDARIES];
+  logic [47:0]  power_memory [MAX_BOUNDARIES];
+  logic [0:0]   unspecified_memory [MAX_WORDS];
 
   int valid_cycle [2][MAX_WORDS];
+  logic [47:0] record [2][MAX_BOUNDARIES];
+  int record_cycle [2][MAX_BOUNDARIES];
 
   int passed = 0;
   int failed = 0;
@@ -79,12 +99,16 @@ module rx_chain_tb #(
     int mismatches [2];
     int latency [2];
     int extra [2];
+    int records [2];
+    int record_errors [2];
     int latency_errors, shift_errors;
+    int whole_records, open_records, open_equal, unspecified_words;
     string report;
 
     directory = {vectors, "/", name};
     if (!file_exists({directory, "/count.hex"}) || !file_exists({directory, "/adc.hex"})
-        || !file_exists({directory, "/boundary.hex"}) || !file_exists({directory, "/expected.hex"})) begin
+        || !file_exists({directory, "/boundary.hex"}) || !file_exists({directory, "/expected.hex"})
+        || !file_exists({directory, "/steady.hex"}) || !file_exists({directory, "/power.hex"})) begin
       $display("FAIL %s: vector files missing in %s", name, directory);
       failed++;
       return;
@@ -93,6 +117,13 @@ module rx_chain_tb #(
     $readmemh({directory, "/adc.hex"}, adc_memory);
     $readmemh({directory, "/boundary.hex"}, boundary_memory);
     $readmemh({directory, "/expected.hex"}, expected_memory);
+    $readmemh({directory, "/steady.hex"}, steady_memory);
+    $readmemh({directory, "/power.hex"}, power_memory);
+
+    // words near a boundary that moved a stage phase are compared for their flag and slot only
+    for (int w = 0; w < MAX_WORDS; w++) unspecified_memory[w] = 1'b0;
+    if (file_exists({directory, "/unspecified.hex"}))
+      $readmemh({directory, "/unspecified.hex"}, unspecified_memory);
     samples = int'(counts[0]);
     boundaries = int'(counts[1]);
     words = int'(counts[2]);
@@ -109,6 +140,8 @@ module rx_chain_tb #(
       mismatches[n] = 0;
       latency[n] = -1;
       extra[n] = 0;
+      records[n] = 0;
+      record_errors[n] = 0;
     end
     latency_errors = 0;
     shift_errors = 0;
@@ -130,6 +163,7 @@ module rx_chain_tb #(
       boundary_enable[0] = (k >= 0) ? boundary_memory[k][64] : 1'($urandom);
       boundary_frequency[0] = (k >= 0) ? boundary_memory[k][47:16] : $urandom;
       boundary_phase[0] = (k >= 0) ? boundary_memory[k][15:0] : 16'($urandom);
+      boundary_steady[0] = (k >= 0) ? steady_memory[k][0] : 1'($urandom);
 
       // instance 1 gets the same stimulus two cycles later
       if (cycle >= 2 && (cycle - 2) / 2 < samples && strobe)
@@ -142,9 +176,18 @@ module rx_chain_tb #(
       boundary_enable[1] = (k >= 0) ? boundary_memory[k][64] : 1'($urandom);
       boundary_frequency[1] = (k >= 0) ? boundary_memory[k][47:16] : $urandom;
       boundary_phase[1] = (k >= 0) ? boundary_memory[k][15:0] : 16'($urandom);
+      boundary_steady[1] = (k >= 0) ? steady_memory[k][0] : 1'($urandom);
 
       #1;
       if (reset) continue;
+      for (int n = 0; n < 2; n++)
+        if (power_valid[n] === 1'b1) begin
+          if (records[n] < MAX_BOUNDARIES) begin
+            record[n][records[n]] = {power_whole[n], power_slot[n], power[n]};
+            record_cycle[n][records[n]] = cycle - 2 * n;
+          end
+          records[n]++;
+        end
       for (int n = 0; n < 2; n++) begin
         if (iq_valid[n] !== 1'b1) continue;
         if (received[n] >= words) begin
@@ -156,6 +199,7 @@ module rx_chain_tb #(
           logic [47:0] got;
           want = expected_memory[received[n]];
           got = {iq_first[n], iq_slot[n], iq[n]};
+          if (unspecified_memory[received[n]] == 1'b1) got[31:0] = want[31:0];
           if (got !== want) begin
             if (mismatches[n] == 0)
               report = {report, $sformatf("\n     instance %0d first mismatch at word %0d (cycle %0d): expected iq %08h first %0d slot %0d, got iq %08h first %0d slot %0d",
@@ -188,19 +232,60 @@ module rx_chain_tb #(
     if (dual != 0)
       for (int w = 0; w < received[0] && w < received[1] && w < words; w++)
         if (valid_cycle[1][w] != valid_cycle[0][w] + 2) shift_errors++;
+    if (latency[0] != LATENCY) latency_errors++;
 
-    if (received[0] != words || mismatches[0] != 0 || extra[0] != 0 || latency_errors != 0
-        || (dual != 0 && (received[1] != words || mismatches[1] != 0 || extra[1] != 0 || shift_errors != 0))) begin
-      $display("FAIL %s: instance 0 %0d of %0d words, %0d mismatches, %0d extra; instance 1 %0d words, %0d mismatches, %0d extra; %0d latency changes, %0d words not two cycles apart, latency %0d cycles%s",
-               name, received[0], words, mismatches[0], extra[0], received[1], mismatches[1], extra[1],
-               latency_errors, shift_errors, latency[0], report);
+    // power records: one per closing boundary, in order, the power compared only when whole
+    whole_records = 0;
+    open_records = 0;
+    open_equal = 0;
+    unspecified_words = 0;
+    for (int w = 0; w < words; w++) if (unspecified_memory[w] == 1'b1) unspecified_words++;
+    for (int k = 0; k + 1 < boundaries; k++)
+      if (power_memory[k][47]) whole_records++;
+      else begin
+        open_records++;
+        if (records[0] > k && record[0][k][31:0] == power_memory[k][31:0]) open_equal++;
+      end
+    for (int n = 0; n < 2; n++) begin
+      if (n == 1 && dual == 0) continue;
+      if (records[n] != boundaries - 1) begin
+        report = {report, $sformatf("\n     instance %0d: %0d power records, expected %0d", n, records[n],
+                                    boundaries - 1)};
+        record_errors[n]++;
+      end
+      for (int k = 0; k < records[n] && k + 1 < boundaries; k++) begin
+        logic [47:0] want;
+        logic [47:0] got;
+        int closing, late;
+        want = power_memory[k];
+        got = record[n][k];
+        closing = 2 * int'(boundary_memory[k + 1][103:72]);
+        late = record_cycle[n][k] - closing;
+        if (got[47:32] !== want[47:32] || (want[47] && got[31:0] !== want[31:0]) || got[31:0] > POWER_LIMIT
+            || late <= 0 || late > RECORD_LIMIT) begin
+          if (record_errors[n] == 0)
+            report = {report, $sformatf("\n     instance %0d record %0d (cycle %0d, %0d after its closing boundary): expected slot %0d whole %0d power %0d, got slot %0d whole %0d power %0d",
+                                        n, k, record_cycle[n][k], late, want[46:32], want[47], want[31:0],
+                                        got[46:32], got[47], got[31:0])};
+          record_errors[n]++;
+        end
+      end
+    end
+
+    if (received[0] != words || mismatches[0] != 0 || extra[0] != 0 || latency_errors != 0 || record_errors[0] != 0
+        || (dual != 0 && (received[1] != words || mismatches[1] != 0 || extra[1] != 0 || shift_errors != 0
+                          || record_errors[1] != 0))) begin
+      $display("FAIL %s: instance 0 %0d of %0d words, %0d mismatches, %0d extra, %0d record errors; instance 1 %0d words, %0d mismatches, %0d extra, %0d record errors; %0d latency errors, %0d words not two cycles apart, latency %0d cycles (%0d specified)%s",
+               name, received[0], words, mismatches[0], extra[0], record_errors[0], received[1], mismatches[1],
+               extra[1], record_errors[1], latency_errors, shift_errors, latency[0], LATENCY, report);
       failed++;
     end else begin
       string suffix;
       suffix = "";
-      if (dual != 0) suffix = ", second instance exact and two cycles later";
-      $display("PASS %s: %0d words exact, latency %0d cycles%s", name, words, latency[0],
-               suffix);
+      if (unspecified_words != 0) suffix = $sformatf(" (%0d near a moved phase by flag and slot only)", unspecified_words);
+      if (dual != 0) suffix = {suffix, ", second instance exact and two cycles later"};
+      $display("PASS %s: %0d words exact%s, latency %0d cycles, %0d power records with %0d whole exact (%0d of the other %0d equal the model)",
+               name, words, suffix, latency[0], boundaries - 1, whole_records, open_equal, open_records);
       passed++;
     end
   endtask
@@ -215,6 +300,8 @@ module rx_chain_tb #(
     run_case("rx_offset");
     run_case("rx_full_scale");
     run_case("rx_slot_length");
+    run_case("rx_power_delay");
+    run_case("rx_power_stop");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "rx_chain_tb failed");

@@ -11,6 +11,13 @@ module tx_chain_tb #(
   // longest latency the testbench waits for after the last sample
   localparam int LATENCY_LIMIT = 4096;
 
+  // boundary to the flagged DAC sample, gain stage included
+  localparam int LATENCY = (ANTENNAS == 4) ? 162 : 100;
+
+  // saturation pulses count against the slot whose window starts four IQ samples after its boundary;
+  // the vectors keep the first and last eight samples of every slot below the limit
+  localparam int SATURATION_SHIFT = 16 * ANTENNAS;
+
   logic clock;
   initial clock = 1'b0;
   always #4 clock = ~clock;
@@ -23,14 +30,17 @@ module tx_chain_tb #(
   logic        boundary_link_up   [2];
   logic [31:0] boundary_frequency [2];
   logic [15:0] boundary_phase     [2];
+  logic [15:0] boundary_gain      [2];
   logic [35:0] prefetch_data      [2];
   logic        prefetch_empty     [2];
   logic        prefetch_read      [2];
   logic [15:0] dac_sample         [2];
   logic        slot_zeroed        [2];
   logic        sample_error       [2];
+  logic        gain_saturated     [2];
 
-  // instance 1 sees the stimulus of instance 0 two cycles later
+  // instance 1 sees the stimulus of instance 0 two cycles later, or each instance has its own delay
+  // and gains where the case has a pair file
   for (genvar n = 0; n < 2; n++) begin : g_chain
     tx_chain #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES)) chain (
       .clock              (clock),
@@ -42,12 +52,14 @@ module tx_chain_tb #(
       .boundary_link_up   (boundary_link_up[n]),
       .boundary_frequency (boundary_frequency[n]),
       .boundary_phase     (boundary_phase[n]),
+      .boundary_gain      (boundary_gain[n]),
       .prefetch_data      (prefetch_data[n]),
       .prefetch_empty     (prefetch_empty[n]),
       .prefetch_read      (prefetch_read[n]),
       .dac_sample         (dac_sample[n]),
       .slot_zeroed        (slot_zeroed[n]),
-      .sample_error       (sample_error[n])
+      .sample_error       (sample_error[n]),
+      .gain_saturated     (gain_saturated[n])
     );
   end
 
@@ -55,13 +67,18 @@ module tx_chain_tb #(
   logic [67:0]  fifo_memory [MAX_ENTRIES];
   logic [103:0] boundary_memory [MAX_BOUNDARIES];
   logic [15:0]  dac_memory [MAX_SAMPLES];
+  logic [15:0]  second_dac_memory [MAX_SAMPLES];
   logic [19:0]  event_memory [MAX_BOUNDARIES];
+  logic [31:0]  gain_memory [MAX_BOUNDARIES];
+  logic [31:0]  second_gain_memory [MAX_BOUNDARIES];
+  logic [31:0]  pair_memory [2];
 
   // DAC output of each instance in every strobe cycle
   logic [15:0] captured [2][MAX_SAMPLES + LATENCY_LIMIT];
   int boundary_cycle [MAX_BOUNDARIES];
   int zeroed_count [2][MAX_BOUNDARIES];
   int error_count [2][MAX_BOUNDARIES];
+  int saturation_count [2][MAX_BOUNDARIES];
 
   int passed = 0;
   int failed = 0;
@@ -91,22 +108,44 @@ module tx_chain_tb #(
     return window;
   endfunction
 
+  function automatic logic [15:0] expected_dac(input int n, input int p);
+    return (n == 0) ? dac_memory[p] : second_dac_memory[p];
+  endfunction
+
+  function automatic logic [31:0] gain_entry(input int n, input int k);
+    return (n == 0) ? gain_memory[k] : second_gain_memory[k];
+  endfunction
+
+  // latency at which the captured stream matches the expected one, for the failure report only
+  function automatic int matching_latency(input int n, input int samples, input int delay);
+    for (int candidate = 0; candidate < LATENCY_LIMIT; candidate += 2) begin
+      int c0, equal;
+      c0 = (delay + candidate) / 2;
+      equal = 1;
+      for (int p = 0; p < samples && equal != 0; p++)
+        if (captured[n][p + c0] !== expected_dac(n, p)) equal = 0;
+      if (equal != 0) return candidate;
+    end
+    return -1;
+  endfunction
+
   task automatic run_case(input string name);
     string directory;
-    int samples, boundaries, entries, dual, total, expected_zeroed, expected_errors;
+    int samples, boundaries, entries, dual, pair, total, expected_zeroed, expected_errors;
     int head [2];
+    int delay [2];
     int empty_reads [2];
     int latency [2];
     int mismatches [2];
     int event_errors [2];
-    int first_nonzero_expected;
-    int shift_errors;
+    int saturation_errors [2];
+    int expected_saturations [2];
     string report;
 
     directory = {vectors, "/", name};
     if (!file_exists({directory, "/count.hex"}) || !file_exists({directory, "/fifo.hex"})
         || !file_exists({directory, "/boundary.hex"}) || !file_exists({directory, "/dac.hex"})
-        || !file_exists({directory, "/events.hex"})) begin
+        || !file_exists({directory, "/events.hex"}) || !file_exists({directory, "/gain.hex"})) begin
       $display("FAIL %s: vector files missing in %s", name, directory);
       failed++;
       return;
@@ -116,6 +155,7 @@ module tx_chain_tb #(
     $readmemh({directory, "/boundary.hex"}, boundary_memory);
     $readmemh({directory, "/dac.hex"}, dac_memory);
     $readmemh({directory, "/events.hex"}, event_memory);
+    $readmemh({directory, "/gain.hex"}, gain_memory);
     samples = int'(counts[0]);
     boundaries = int'(counts[1]);
     entries = int'(counts[2]);
@@ -129,18 +169,36 @@ module tx_chain_tb #(
       return;
     end
 
+    // a pair case gives both delays and the second instance's gains and DAC stream
+    pair = int'(file_exists({directory, "/pair.hex"}));
+    if (pair != 0) begin
+      $readmemh({directory, "/pair.hex"}, pair_memory);
+      $readmemh({directory, "/gain1.hex"}, second_gain_memory);
+      $readmemh({directory, "/dac1.hex"}, second_dac_memory);
+      delay[0] = int'(pair_memory[0]);
+      delay[1] = int'(pair_memory[1]);
+    end else begin
+      for (int k = 0; k < boundaries; k++) second_gain_memory[k] = gain_memory[k];
+      for (int p = 0; p < samples; p++) second_dac_memory[p] = dac_memory[p];
+      delay[0] = 0;
+      delay[1] = 2;
+    end
+
     for (int k = 0; k < boundaries; k++) boundary_cycle[k] = 2 * int'(boundary_memory[k][103:72]);
     for (int n = 0; n < 2; n++) begin
       head[n] = 0;
       empty_reads[n] = 0;
       mismatches[n] = 0;
       event_errors[n] = 0;
+      saturation_errors[n] = 0;
+      expected_saturations[n] = 0;
       for (int k = 0; k < boundaries; k++) begin
         zeroed_count[n][k] = 0;
         error_count[n][k] = 0;
+        saturation_count[n][k] = 0;
+        expected_saturations[n] += int'(gain_entry(n, k) >> 16);
       end
     end
-    shift_errors = 0;
     report = "";
     total = 2 * samples + LATENCY_LIMIT;
 
@@ -151,18 +209,17 @@ module tx_chain_tb #(
 
       for (int n = 0; n < 2; n++) begin
         int k;
-        int delay;
-        delay = 2 * n;
-        k = (cycle >= delay) ? boundary_index_at(cycle - delay, boundaries) : -1;
+        k = (cycle >= delay[n]) ? boundary_index_at(cycle - delay[n], boundaries) : -1;
         boundary[n] = (k >= 0);
         boundary_slot[n] = (k >= 0) ? boundary_memory[k][62:48] : 15'($urandom);
         boundary_enable[n] = (k >= 0) ? boundary_memory[k][64] : 1'($urandom);
         boundary_link_up[n] = (k >= 0) ? boundary_memory[k][65] : 1'($urandom);
         boundary_frequency[n] = (k >= 0) ? boundary_memory[k][47:16] : $urandom;
         boundary_phase[n] = (k >= 0) ? boundary_memory[k][15:0] : 16'($urandom);
+        boundary_gain[n] = (k >= 0) ? gain_entry(n, k) & 16'hFFFF : 16'($urandom);
 
         // first-word-fall-through view: an entry can be read from the cycle after its push
-        if (!reset && head[n] < entries && int'(fifo_memory[head[n]][67:36]) + delay < cycle) begin
+        if (!reset && head[n] < entries && int'(fifo_memory[head[n]][67:36]) + delay[n] < cycle) begin
           prefetch_empty[n] = 1'b0;
           prefetch_data[n] = fifo_memory[head[n]][35:0];
         end else begin
@@ -180,7 +237,7 @@ module tx_chain_tb #(
           else head[n]++;
         end
         if (strobe) captured[n][cycle / 2] = dac_sample[n];
-        window = window_at(cycle - 2 * n, boundaries);
+        window = window_at(cycle - delay[n], boundaries);
         if (slot_zeroed[n] === 1'b1) begin
           if (window < 0) event_errors[n]++;
           else zeroed_count[n][window]++;
@@ -189,33 +246,21 @@ module tx_chain_tb #(
           if (window < 0) event_errors[n]++;
           else error_count[n][window]++;
         end
+        window = window_at(cycle - delay[n] - SATURATION_SHIFT, boundaries);
+        if (gain_saturated[n] === 1'b1) begin
+          if (window < 0) saturation_errors[n]++;
+          else saturation_count[n][window]++;
+        end
       end
     end
 
-    // the flagged sample of the first slot fixes the latency unless it is given
-    first_nonzero_expected = -1;
-    for (int p = 0; p < samples && first_nonzero_expected < 0; p++)
-      if (dac_memory[p] != 16'h0000) first_nonzero_expected = p;
+    // the flagged DAC sample of every slot comes exactly LATENCY cycles after its boundary
     for (int n = 0; n < 2; n++) begin
-      latency[n] = -1;
-      if (forced_latency >= 0) begin
-        latency[n] = forced_latency + 2 * n;
-      end else if (first_nonzero_expected >= 0) begin
-        for (int c = 0; c < total / 2 && latency[n] < 0; c++)
-          if (captured[n][c] !== 16'h0000) latency[n] = 2 * (c - first_nonzero_expected);
-      end
-    end
-
-    for (int n = 0; n < 2; n++) begin
-      if (n == 1 && dual == 0) continue;
-      if (latency[n] < 0 || latency[n] % 2 != 0) begin
-        report = {report, $sformatf("\n     instance %0d: no latency found", n)};
-        mismatches[n]++;
-        continue;
-      end
+      latency[n] = (forced_latency >= 0) ? forced_latency : LATENCY;
+      if (n == 1 && dual == 0 && pair == 0) continue;
 
       // before the first expected sample the output must rest at zero
-      for (int c = 0; c < latency[n] / 2; c++)
+      for (int c = 0; c < (delay[n] + latency[n]) / 2; c++)
         if (captured[n][c] !== 16'h0000) begin
           if (mismatches[n] == 0)
             report = {report, $sformatf("\n     instance %0d first mismatch at cycle %0d before sample 0: expected 0000, got %04h",
@@ -224,40 +269,56 @@ module tx_chain_tb #(
         end
       for (int p = 0; p < samples; p++) begin
         int c;
-        c = p + latency[n] / 2;
-        if (captured[n][c] !== dac_memory[p]) begin
+        c = p + (delay[n] + latency[n]) / 2;
+        if (captured[n][c] !== expected_dac(n, p)) begin
           if (mismatches[n] == 0)
             report = {report, $sformatf("\n     instance %0d first mismatch at sample %0d (%0d samples after boundary 0, cycle %0d): expected %04h, got %04h",
-                                        n, p, p - boundary_cycle[0] / 2, 2 * c, dac_memory[p], captured[n][c])};
+                                        n, p, p - boundary_cycle[0] / 2, 2 * c, expected_dac(n, p), captured[n][c])};
           mismatches[n]++;
         end
       end
+      if (mismatches[n] != 0)
+        report = {report, $sformatf("\n     instance %0d stream matches at a latency of %0d cycles (-1: at none), %0d specified",
+                                    n, matching_latency(n, samples, delay[n]), LATENCY)};
 
-      for (int k = 0; k < boundaries; k++)
+      for (int k = 0; k < boundaries; k++) begin
         if (zeroed_count[n][k] != int'(event_memory[k][16]) || error_count[n][k] != int'(event_memory[k][15:0])) begin
           if (event_errors[n] == 0)
             report = {report, $sformatf("\n     instance %0d slot %0d: expected zeroed %0d errors %0d, got zeroed %0d errors %0d",
                                         n, k, event_memory[k][16], event_memory[k][15:0], zeroed_count[n][k], error_count[n][k])};
           event_errors[n]++;
         end
+        if (saturation_count[n][k] != int'(gain_entry(n, k) >> 16)) begin
+          if (saturation_errors[n] == 0)
+            report = {report, $sformatf("\n     instance %0d slot %0d (gain %0d): expected %0d saturations, got %0d",
+                                        n, k, $signed(16'(gain_entry(n, k))), gain_entry(n, k) >> 16,
+                                        saturation_count[n][k])};
+          saturation_errors[n]++;
+        end
+      end
       if (empty_reads[n] != 0)
         report = {report, $sformatf("\n     instance %0d read the FIFO %0d times while empty", n, empty_reads[n])};
     end
-    if (dual != 0 && latency[1] != latency[0] + 2) shift_errors++;
 
-    if (mismatches[0] != 0 || event_errors[0] != 0 || empty_reads[0] != 0
-        || (dual != 0 && (mismatches[1] != 0 || event_errors[1] != 0 || empty_reads[1] != 0 || shift_errors != 0))) begin
-      $display("FAIL %s: %0d DAC mismatches, %0d event errors; second instance %0d mismatches, %0d event errors; latency %0d and %0d cycles (%0d zeroed and %0d errors expected)%s",
-               name, mismatches[0], event_errors[0], mismatches[1], event_errors[1], latency[0], latency[1],
-               expected_zeroed, expected_errors, report);
+    if (mismatches[0] != 0 || event_errors[0] != 0 || saturation_errors[0] != 0 || empty_reads[0] != 0
+        || ((dual != 0 || pair != 0) && (mismatches[1] != 0 || event_errors[1] != 0 || saturation_errors[1] != 0
+                                         || empty_reads[1] != 0))) begin
+      $display("FAIL %s: %0d DAC mismatches, %0d event errors, %0d saturation errors; second instance %0d mismatches, %0d event errors, %0d saturation errors; latency %0d cycles (%0d zeroed, %0d errors, %0d and %0d saturations expected)%s",
+               name, mismatches[0], event_errors[0], saturation_errors[0], mismatches[1], event_errors[1],
+               saturation_errors[1], latency[0], expected_zeroed, expected_errors, expected_saturations[0],
+               expected_saturations[1], report);
       failed++;
     end else begin
       string suffix;
       suffix = "";
       if (dual != 0) suffix = ", second instance exact and two cycles later";
-      $display("PASS %s: %0d DAC samples exact, %0d zeroed, %0d errors, latency %0d cycles%s", name, samples,
-               expected_zeroed, expected_errors, latency[0],
-               suffix);
+      if (pair != 0 && delay[1] == delay[0])
+        suffix = ", second instance exact with its own gains in the same cycles";
+      else if (pair != 0)
+        suffix = $sformatf(", second instance exact with its own gains %0d cycles %s", delay[1] > delay[0] ?
+                           delay[1] - delay[0] : delay[0] - delay[1], delay[1] > delay[0] ? "later" : "earlier");
+      $display("PASS %s: %0d DAC samples exact, %0d zeroed, %0d errors, %0d saturations, latency %0d cycles%s", name,
+               samples, expected_zeroed, expected_errors, expected_saturations[0], latency[0], suffix);
       passed++;
     end
   endtask
@@ -276,6 +337,9 @@ module tx_chain_tb #(
     run_case("tx_link_down");
     run_case("tx_errors");
     run_case("tx_full_scale");
+    run_case("tx_gain_slots");
+    run_case("tx_gain_advance");
+    run_case("tx_gain_rounding");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "tx_chain_tb failed");
