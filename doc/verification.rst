@@ -77,7 +77,9 @@ host                         sends, on the tick of slot n, the control packet fo
 ============================ ==================================================================
 
 The slot settings that the host sends cycle through ``tests/cases/top/slot_settings.txt`` by
-slot number, so that every boundary changes the NCO frequency and phase.
+slot number, so that every boundary changes the NCO frequency and phase. A row may add the four
+transmit gains, and a row without them sends zero gains. Downlink words of generation 100 and later
+use the whole 16-bit range instead of ±12,000, so that a gain can reach the limit.
 
 Checks on every run
 -------------------
@@ -91,7 +93,8 @@ Ethernet and engine header destination is the server address register, source th
 tick                       64 bytes, once per slot on each port with consecutive slot numbers
                            (SFN wrap included), reserved fields zero, flags as the case
                            expects, counters within the range the case allows and never
-                           decreasing
+                           decreasing. Both ports carry the same powers and flag 5, and the
+                           powers of unfitted antennas are zero.
 tick timing                on each port the tick SFD stays within 1 us of a fixed grid for the
                            whole timeline. The checker measures 0 to 2 us after the boundary
                            as seen at the ADC pins.
@@ -106,6 +109,10 @@ strobe phase               every RX and TX chain boundary comes in a strobe cycl
                            strobe equals the strobe that writes the DAC crossing. These are
                            read from the ``rx_chain``, ``tx_chain`` and ``qru_top`` signals
                            of those names.
+tick powers                checker: every tick's four powers and flag 5 against the model
+chain timing               checker: every chain boundary against the nominal boundary, and
+                           each TX chain's ``dac_sample`` against the model at the fixed
+                           latency
 ========================== ====================================================================
 
 The checker aligns the model once per timeline. The ADC sample at the nominal boundary of the
@@ -121,7 +128,32 @@ to be skipped.
 
 The receive boundary of slot m uses the delay latched at the nominal boundary of m. The transmit
 boundary of slot m comes before that nominal boundary, so it uses the advance latched at the
-nominal boundary of m − 1. The schedule records both per slot.
+nominal boundary of m − 1. The schedule records both per slot, together with the gains that the
+slot runs with, from its control entry or from DEFAULT_GAIN. The model applies each slot's gain
+to the downlink IQ of that slot before the interpolators.
+
+The powers of every tick are checked against power records of the model, made from the logged
+ADC samples at the uplink alignment with each antenna's receive delay. A boundary is steady when
+its slot follows the previous one in the timeline with the same delay. The tick of slot n must
+carry the record of slot n − 2 when both n − 2 and n − 1 belong to its timeline, with flag 5 set
+exactly when the record is whole on every fitted antenna, and the power compared when the record
+is whole. The first two ticks of a timeline and the ticks that the schedule marks with
+``powers_cleared`` must carry zero powers with flag 5 clear. A tick whose slot n − 2 also ran in
+an earlier timeline is not judged, because a record of that slot may still be held.
+
+The testbench logs, by conv strobe index, every RX and TX chain boundary and every ``dac_sample`` of
+the TX chains (``chains.txt`` and ``chain_dac.txt``). The checker takes the nominal boundary of each
+slot from the RX boundary of antenna 0, less its delay, and requires the slots of a timeline to be
+exactly one slot apart, every RX boundary at the nominal boundary plus the antenna's delay and every
+TX boundary at the nominal boundary less the advance and the gain stage's 10 cycles. No TX chain may
+have a boundary in the first slot of a timeline. Every chain DAC sample from the second slot to the
+last but one must equal the model with the flagged sample of each slot 152 cycles (A) or 90 (B) after
+the nominal boundary, less twice the advance. This ties the latency to the timer, whatever the DAC
+pins add, and the pins are still compared at the offset found by search. The netlist build has no
+such logs and leaves these checks out.
+
+Where a case reads TX_SATURATIONS, the counts go to the schedule and must equal the limited
+samples of the model's gain stage, summed over the slots that went out as data.
 
 A slot is expected as data when all eight fragments were sent, both links were up and its
 configuration enables the antenna. The testbench cannot see the decision, so it bounds its time
@@ -133,12 +165,15 @@ decision time is expected as zeros, and one whose last fragment leaves less than
 may go out either way. The simulation log names every such slot, and the zero-slot counter is
 checked against the same expectations.
 
-``tb/top/test_check_top.py`` checks the checker. It builds a run from the model itself, which
-must pass, and a copy with a DAC outage of 300 samples after which every DAC comes back one
-sample late, which must pass when the schedule marks the restart. Seven copies with one fault
-each must all fail: the same outage unmarked, the outage with only DAC 1 late after it, an
-uplink word, a DAC sample, one DAC late by a sample, a data slot expected as zeros and a late
-tick.
+``tb/top/test_check_top.py`` checks the checker. It builds a run from the model itself, with a
+gain on every antenna in every slot, tick powers and chain logs, which must pass, and a copy with
+a DAC outage of 300 samples after which every DAC comes back one sample late, which must pass when
+the schedule marks the restart. Fourteen copies with one fault each must all fail: the same outage
+unmarked, the outage with only DAC 1 late after it, an uplink word, a DAC sample, one DAC late by a
+sample, a data slot expected as zeros, a late tick, a whole power off by one, flag 5 on a record
+that is not whole, a power in the second tick of a timeline, a slot gain one lower than the one
+sent, a TX boundary one sample late, every chain DAC sample two cycles late and a saturation count
+one high.
 
 Running
 -------
@@ -146,7 +181,7 @@ Running
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
 and every case (or those in ``CASES``) three at a time, and ends with a line ``N passed, N
 failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both variants
-and runs all eighteen cases on each in one pool with one summary, the cases with the longest
+and runs all twenty cases on each in one pool with one summary, the cases with the longest
 time limit first. It is kept outside CI. ``make -C tb/top run-all`` is the CI run. It runs
 ``normal`` on both variants and every other case but ``pps_jitter`` on one of them, which keeps
 it within the time that twelve cases of A and six of B took before.
@@ -155,9 +190,9 @@ it within the time that twelve cases of A and six of B took before.
 Variant Cases run by ``run-all``
 ======= ============================================================================================
 A       ``normal``, ``nco_switch``, ``acceptance``, ``duplicates``, ``link_loss``, ``conv_restart``,
-        ``config_retention``, ``tx_advance``, ``late_fragment``
+        ``config_retention``, ``tx_advance``, ``late_fragment``, ``gain_slots``
 B       ``normal``, ``tick_timing``, ``incomplete``, ``pps_wrap``, ``resets``, ``pps_phase``,
-        ``receive_resets``, ``conv_reset``, ``dac_reset``
+        ``receive_resets``, ``conv_reset``, ``dac_reset``, ``gain_slots``, ``power_resets``
 ======= ============================================================================================
 
 Each line of the summary gives the simulated and the wall time of the case. ``full`` runs the
@@ -310,13 +345,37 @@ Case                 What it does and checks                                    
                      conv is not reset, the crossing never runs empty, and from the
                      next slot every DAC matches the model with one new offset. Ticks,
                      counters and uplink run on.
+``gain_slots``       Gains that change in every slot on every antenna, among them 0,    G3, G5
+                     −32,768, −16,384, 1 and 32,767, at advances 0, 1, 511 and 37 (1
+                     and 511 in B) and receive delays 0, 3, 511 and 100 (511 and 1),
+                     DECISION_LEAD 1,600. Two slots without a control entry run on
+                     DEFAULT_GAIN, two rows mask one antenna off, and the downlink
+                     data uses the whole 16-bit range. Exact DAC samples at the pins
+                     and at the fixed chain latency, chain boundaries, every tick's
+                     powers, DEFAULT_GAIN readback, the RX_POWER registers against
+                     the latest tick and TX_SATURATIONS against the model.
+``power_resets``     Receive delays 0, 5, 64 and 33 (7 and 64), every slot on the       G1, G2
+                     default configuration. A timer stop in the middle of a slot and a
+                     new timeline, then sys reset alone for 2 us, a quarter slot after
+                     a boundary, forced on the sys reset net. Every tick's powers and
+                     flag 5, zeros with flag 5 clear in the tick after the reset,
+                     RX_POWER_SLOT empty right after it, the RX_POWER registers
+                     against the latest tick before and after.
 ==================== ================================================================== ========
+
+Every case checks the powers and flag 5 of every tick, so ``conv_restart`` covers a lost
+converter clock and the restart on PPS, and ``conv_reset`` a conv reset in the middle of a slot.
+The board resets conv only together with dac, by the lost ADC clock, so these two cases stand for
+the conv reset without a reset of sys.
 
 The board gives the testbench these ways to reset domains. The conv and dac domains are reset
 together by stopping the ADC clock, and each rx domain alone by stopping that PHY's receive
 clock. The sys and ctl domains are reset only with all the others through ``reset_n``. No board
 input resets dac alone, so ``dac_reset`` forces the lock output of the DAC PLL low, which stands
-for a loss of lock inside that PLL.
+for a loss of lock inside that PLL. No board input resets sys alone either, so ``power_resets``
+forces the ``sys_reset`` output of ``board_clocks`` high for 2 us. The case sends no control
+packets, because the reset may empty the look-ahead table and the slots after it would then run
+on an unknown configuration.
 
 In ``pps_jitter`` an aligned edge is seen in cycle S − 1 of the slot before a PPS boundary in the
 first timeline and in cycle S − 2 in the second, because the start edge came between strobes in

@@ -16,14 +16,15 @@ SIMULATOR := $(WORK)/obj/qru_top_tb
 
 CASES_ALL := normal pps_wrap nco_switch tick_timing acceptance duplicates incomplete link_loss \
              conv_restart config_retention resets tx_advance pps_phase late_fragment receive_resets \
-             conv_reset dac_reset pps_jitter
+             conv_reset dac_reset pps_jitter gain_slots power_resets
 CASES ?= $(CASES_ALL)
 
 # CI runs normal on both variants and every other case on one, to stay within its time; run-release
 # runs every case on both
 CASES_CI_4 := normal nco_switch acceptance duplicates link_loss conv_restart config_retention tx_advance \
-              late_fragment
-CASES_CI_2 := normal tick_timing incomplete pps_wrap resets pps_phase receive_resets conv_reset dac_reset
+              late_fragment gain_slots
+CASES_CI_2 := normal tick_timing incomplete pps_wrap resets pps_phase receive_resets conv_reset dac_reset \
+              gain_slots power_resets
 
 RTL_PACKAGES := $(REPO)/rtl/qru_pkg.sv $(filter-out $(REPO)/rtl/qru_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*_pkg.sv $(REPO)/rtl/*/*_pkg.sv)))
 RTL_SOURCES := $(filter-out %_pkg.sv,$(sort $(wildcard $(REPO)/rtl/*/*.sv)))

@@ -10,6 +10,11 @@
       $fatal(1, "cannot write logs to %s", out_directory);
     $fwrite(schedule_file, "case %s\nantennas %0d\nslot_cycles %0d\n", case_name, ANTENNAS,
             SLOT_CYCLES);
+`ifndef NETLIST_ANTENNAS
+    chain_file = $fopen({out_directory, "/chains.txt"}, "w");
+    chain_dac_file = $fopen({out_directory, "/chain_dac.txt"}, "w");
+    if (chain_file == 0 || chain_dac_file == 0) $fatal(1, "cannot write logs to %s", out_directory);
+`endif
   endtask
 
   task automatic wait_for_id();
@@ -83,6 +88,11 @@
     default_phase = setting.phase;
   endtask
 
+  task automatic write_default_gains(input logic [63:0] gains);
+    for (int a = 0; a < 4; a++) register_write(REG_DEFAULT_GAIN + 16'(4 * a), {16'h0, gains[16*a +: 16]});
+    default_gains = gains;
+  endtask
+
   task automatic check_configuration(input string when);
     for (int a = 0; a < 4; a++) begin
       expect_register(REG_RX_DELAY + 16'(4 * a), a < ANTENNAS ? 32'(rx_delay[a]) : 0,
@@ -94,6 +104,9 @@
                     {"DEFAULT_SLOT ", when});
     expect_register(REG_DEFAULT_FREQUENCY, default_frequency, {"DEFAULT_FREQUENCY ", when});
     expect_register(REG_DEFAULT_PHASE, {16'h0, default_phase}, {"DEFAULT_PHASE ", when});
+    for (int a = 0; a < 4; a++)
+      expect_register(REG_DEFAULT_GAIN + 16'(4 * a), {16'h0, default_gains[16*a +: 16]},
+                      $sformatf("DEFAULT_GAIN %0d %s", a, when));
     expect_register(REG_SERVER_MAC_HIGH, {16'h0, server_address[47:32]}, {"SERVER_MAC_HIGH ", when});
     expect_register(REG_SERVER_MAC_LOW, server_address[31:0], {"SERVER_MAC_LOW ", when});
   endtask
@@ -220,6 +233,8 @@
     default_mask = 4'hF;
     default_frequency = 0;
     default_phase = 0;
+    default_gains = 0;
+    power_tick_seen = 0;
   endtask
 
   task automatic wait_idle(input int port);
@@ -268,6 +283,14 @@
     end
     expect_register(REG_ZERO_SLOTS, 0, "ZERO_SLOTS");
     expect_register(REG_FRAME_DROPS, 0, "FRAME_DROPS");
+    for (int a = 0; a < 4; a++) begin
+      expect_register(REG_DEFAULT_GAIN + 16'(4 * a), 0, $sformatf("DEFAULT_GAIN %0d", a));
+      expect_register(REG_RX_POWER + 16'(4 * a), 0, $sformatf("RX_POWER %0d", a));
+      expect_register(REG_TX_SATURATIONS + 16'(4 * a), 0, $sformatf("TX_SATURATIONS %0d", a));
+    end
+    expect_register(REG_RX_POWER_SLOT, 0, "RX_POWER_SLOT");
+    register_write(REG_RX_POWER, 32'h1234_5678);
+    expect_register(REG_RX_POWER, 0, "RX_POWER 0 after an SPI write");
     expect_register(16'h0300, 0, "unlisted address 0x300");
     register_write(16'h0300, 32'hDEAD_BEEF);
     expect_register(16'h0300, 0, "unlisted address 0x300 after a write");
@@ -430,6 +453,7 @@
           junk.mask = 4'hF;
           junk.frequency = 32'h1357_9BDF;
           junk.phase = 16'h4321;
+          junk.gains = 64'h7FFF_8000_1234_4321;
           queue_frame(0, control_frame(control_header(23), junk, SHORT_BODY_BYTES));
           queue_frame(0, control_frame(control_header(slot_after(n, 16)), junk, SHORT_BODY_BYTES));
           header = control_header(26);
@@ -847,6 +871,154 @@
     end_run();
   endtask
 
+  // one RX_POWER register (index 0 to 3) or RX_POWER_SLOT (index 4) against the latest tick. A read takes
+  // longer than half a short slot, so one that saw a new tick arrive is not judged.
+  task automatic read_power_register(input int index, input string when);
+    logic [31:0] value, expected;
+    int ticked = slots_ticked;
+    logic [15:0] address = index < 4 ? REG_RX_POWER + 16'(4 * index) : REG_RX_POWER_SLOT;
+    register_read(address, value);
+    if (slots_ticked != ticked) begin
+      note($sformatf("register 0x%h read across a tick, not judged (%s)", address, when));
+      return;
+    end
+    if (!power_tick_seen) expected = 0;
+    else if (index < 4) expected = tick_powers[index];
+    else expected = {15'h0, tick_power_flag, 1'b0, 15'(tick_power_slot)};
+    check(value == expected, $sformatf("register 0x%h reads 0x%h, the latest tick sent 0x%h (%s)", address, value,
+                                       expected, when));
+  endtask
+
+  // every power register once, each read started just after a tick
+  task automatic check_power_registers(input string when);
+    for (int index = 4; index >= 0; index--) begin
+      wait_slots(1);
+      #(2.0 * MICROSECOND);
+      read_power_register(index, when);
+    end
+  endtask
+
+  // the saturation counts go to the schedule, where the checker compares them with the model
+  task automatic record_saturations();
+    logic [31:0] value;
+    for (int a = 0; a < 4; a++) begin
+      register_read(REG_TX_SATURATIONS + 16'(4 * a), value);
+      if (a >= ANTENNAS) check(value == 0, $sformatf("TX_SATURATIONS %0d of an unfitted antenna reads %0d", a, value));
+      else $fwrite(schedule_file, "saturations %0d %0d\n", a, value);
+    end
+  endtask
+
+  // gains that change in every slot on every antenna, at advances 0, 1, 511 and 37 (1 and 511 in B), two
+  // slots on DEFAULT_GAIN without a control entry and an antenna masked off in some slots. Full-scale
+  // downlink data makes the boosted slots reach the limit.
+  task automatic case_gain_slots();
+    int receive[4] = '{0, 3, 511, 100};
+    int transmit[4] = '{0, 1, 511, 37};
+    int first;
+    if (ANTENNAS == 2) begin
+      receive = '{511, 1, 0, 0};
+      transmit = '{1, 511, 0, 0};
+    end
+    bring_up("gains");
+
+    // an advance of 511 samples needs the slot decided more than 1,022 conv cycles before the boundary
+    register_write(REG_DECISION_LEAD, 32'(4 * DEFAULT_LEAD));
+    decision_lead = 4 * DEFAULT_LEAD;
+    write_delays(receive, transmit);
+    write_default_gains(64'hB1E0_0001_7FFF_C000);
+    check_configuration("before the start");
+    generation = FULL_SCALE_GENERATION;
+    wait_ready();
+    serving = 1;
+    start_timer(230, 0, 0);
+    first = current_slot;
+    for (int k = 4; k <= 7; k += 3) begin
+      touch(slot_after(first, k));
+      plans[slot_after(first, k)].skip_control = 1;
+    end
+    check_power_registers("in the first five slots");
+    check_power_registers("in the next five slots");
+    end_run();
+    record_saturations();
+  endtask
+
+  // the powers of every tick through a timer stop and start and a reset of sys alone in the middle of a slot.
+  // sys shares its reset with ctl on the board, so the reset is forced on the sys reset net. The ticks just
+  // after it must carry zero powers with flag 5 clear, and the registers must be empty until the next tick.
+  task automatic case_power_resets();
+    int receive[4] = '{0, 5, 64, 33};
+    int transmit[4] = '{0, 0, 0, 0};
+    setting_t default_setting;
+    int n;
+    if (ANTENNAS == 2) receive = '{7, 64, 0, 0};
+
+    // every slot runs on the default configuration, because a sys reset may empty the look-ahead table
+    default_setting.direction = 2'b11;
+    default_setting.mask = 4'hF;
+    default_setting.frequency = 32'h3F80_0000;
+    default_setting.phase = 16'h1357;
+    default_setting.gains = 0;
+    send_controls = 0;
+    bring_up("mixed");
+    write_delays(receive, transmit);
+    write_default_slot(default_setting);
+    wait_ready();
+    serving = 1;
+    start_timer(400, 0, 0);
+    wait_slots(2);
+    check_power_registers("before the timer stop");
+
+    // timer stop in the middle of a slot, then a new timeline
+    serving = 0;
+    wait_slots(2);
+    #(0.45 * SLOT_TIME);
+    stop_timer();
+    serving = 1;
+    start_timer(900, 3, 0);
+    wait_slots(4);
+
+`ifndef NETLIST_ANTENNAS
+    // sys reset alone a quarter slot after a boundary, when the records of the slot before have reached sys;
+    // RX_POWER_SLOT is read before the next tick
+    n = current_slot;
+    #(0.25 * SLOT_TIME);
+    serving = 0;
+    for (int m = -1; m < 4; m++) begin
+      int s = slot_after(n, m);
+      touch(s);
+      plans[s].uplink_gap_ports = 3;
+      if (m > 0) begin
+        for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_EITHER;
+        plans[s].zero_kind = 2;
+      end
+    end
+    link_expect = '{2, 2};
+    tick_gap_allowed = '{1, 1};
+    phy0.tolerate_errors = 1;
+    phy1.tolerate_errors = 1;
+    uplink_drops_high += 16;
+    frame_drops_high += 16;
+    force dut.sys_reset = 1'b1;
+    #(2.0 * MICROSECOND);
+    release dut.sys_reset;
+    $fwrite(schedule_file, "powers_cleared %0d\n", slot_after(n, 1));
+    sequence_expected = '{-1, -1};
+    last_tick_counter = '{0, 0, 0, 0, 0};
+    frame_drops_low = 0;
+    power_tick_seen = 0;
+    read_power_register(4, "after the sys reset");
+    wait_slots(1);
+    check(current_slot == slot_after(n, 1), $sformatf("tick %0d follows the sys reset in slot %0d", current_slot, n));
+    phy0.tolerate_errors = 0;
+    phy1.tolerate_errors = 0;
+    serving = 1;
+    wait_slots(2);
+    link_expect = '{1, 1};
+    check_power_registers("after the sys reset");
+`endif
+    end_run();
+  endtask
+
 `ifndef NETLIST_ANTENNAS
   // two timelines started on 1PPS, the first edge in a cycle between strobes and the second in a strobe
   // cycle, with odd delays and advances so that the chains' boundaries fall on both conv cycle phases
@@ -1232,6 +1404,8 @@
   `CASE_PROCESS(resets)
   `CASE_PROCESS(tx_advance)
   `CASE_PROCESS(late_fragment)
+  `CASE_PROCESS(gain_slots)
+  `CASE_PROCESS(power_resets)
 
 `ifndef NETLIST_ANTENNAS
   `CASE_PROCESS(pps_phase)
@@ -1305,7 +1479,9 @@
       for (int a = 0; a < ANTENNAS; a++) $fwrite(schedule_file, " %0d", plans[m].tx_advance[a]);
       for (int a = 0; a < ANTENNAS; a++)
         $fwrite(schedule_file, " %s", expectation_name(downlink_expectation(m, a)));
-      $fwrite(schedule_file, " %0d\n", !plans[m].uplink_skip && plans[m].uplink_gap_ports == 0);
+      $fwrite(schedule_file, " %0d", !plans[m].uplink_skip && plans[m].uplink_gap_ports == 0);
+      for (int a = 0; a < ANTENNAS; a++) $fwrite(schedule_file, " %0d", $signed(setting.gains[16*a +: 16]));
+      $fwrite(schedule_file, "\n");
       if (plans[m].complete) begin
         $fwrite(schedule_file, "downlink %0d", m);
         for (int w = 0; w < SLOT_WORDS; w++)
@@ -1356,6 +1532,12 @@
     $fclose(schedule_file);
     $fclose(tick_file);
     $fclose(uplink_file);
+`ifndef NETLIST_ANTENNAS
+    $fclose(chain_file);
+    $fclose(chain_dac_file);
+    chain_file = 0;
+    chain_dac_file = 0;
+`endif
     $display("SUMMARY simulated %0.0f us ticks %0d/%0d uplink frames %0d SRAM writes %0d reads %0d DAC samples %0d SPI reads %0d",
              $realtime / MICROSECOND, tick_count[0], tick_count[1], uplink_seen.size(), sram.writes, sram.reads,
              dac.sample_index, spi_reads);

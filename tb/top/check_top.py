@@ -20,6 +20,9 @@ MAX_COMBINATIONS = 64
 SEARCH_WORDS = 24
 ALIGN_TRIES = 6
 ALIGN_MARGIN = 128
+# nominal boundary to the flagged sample at the chain's DAC output, and the gain stage's delay, in conv cycles
+DAC_LATENCY = {4: 152, 2: 90}
+GAIN_DELAY = 10
 
 
 def signed16(values):
@@ -37,6 +40,8 @@ class Run:
         self.ticks = []
         self.uplink = {}
         self.dac_restarts = set()
+        self.powers_cleared = set()
+        self.saturations = {}
         self.case = None
         self.antennas = None
         self.slot_cycles = None
@@ -45,6 +50,8 @@ class Run:
         self.read_uplink()
         self.adc = self.read_samples("adc.txt")
         self.dac = self.read_samples("dac.txt")
+        self.chain_boundaries = self.read_chain_boundaries()
+        self.chain_dac = self.read_samples("chain_dac.txt") if os.path.exists(self.path("chain_dac.txt")) else None
 
     def path(self, name):
         return os.path.join(self.directory, name)
@@ -70,6 +77,10 @@ class Run:
                     self.read_slot(fields)
                 elif kind == "dac_restart":
                     self.dac_restarts.add(int(fields[1]))
+                elif kind == "powers_cleared":
+                    self.powers_cleared.add(int(fields[1]))
+                elif kind == "saturations":
+                    self.saturations[int(fields[1])] = int(fields[2])
                 elif kind == "downlink":
                     self.downlink[int(fields[1])] = np.array([int(w, 16) for w in fields[2:]],
                                                              dtype=np.int64)
@@ -92,8 +103,9 @@ class Run:
             "tx_advance": [int(v) for v in fields[7 + n:7 + 2 * n]],
             "downlink": fields[7 + 2 * n:7 + 3 * n],
             "uplink_whole": fields[7 + 3 * n] == "1",
+            "gain": [int(v) for v in fields[8 + 3 * n:8 + 4 * n]] or [0] * n,
         }
-        if len(fields) != 8 + 3 * n:
+        if len(fields) not in (8 + 3 * n, 8 + 4 * n):
             raise ValueError(f"slot line has {len(fields)} fields")
         self.slots[slot] = entry
         self.order.append(slot)
@@ -104,11 +116,12 @@ class Run:
                 fields = line.split()
                 if not fields:
                     continue
-                if fields[0] != "tick" or len(fields) != 13:
+                if fields[0] != "tick" or len(fields) not in (13, 17):
                     raise ValueError(f"tick line not understood: {line.strip()}")
                 self.ticks.append({
                     "port": int(fields[1]), "slot": int(fields[2]), "timeline": int(fields[3]),
                     "flags": int(fields[4]), "adc": int(fields[10]), "dac": int(fields[11]),
+                    "powers": [int(v) for v in fields[13:17]] if len(fields) == 17 else None,
                 })
 
     def read_uplink(self):
@@ -122,6 +135,22 @@ class Run:
                 slot, fragment = int(fields[1]), int(fields[2])
                 words = np.array([int(w, 16) for w in fields[5:]], dtype=np.int64)
                 self.uplink[(slot, fragment)] = words
+
+    def read_chain_boundaries(self):
+        """Conv strobe index of every chain boundary, as lists per (direction, antenna, slot)."""
+        boundaries = {}
+        if not os.path.exists(self.path("chains.txt")):
+            return None
+        with open(self.path("chains.txt")) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] not in ("rx", "tx") or len(fields) != 4:
+                    raise ValueError(f"chain line not understood: {line.strip()}")
+                key = (fields[0], int(fields[1]), int(fields[2]))
+                boundaries.setdefault(key, []).append(int(fields[3]))
+        return boundaries
 
     def read_samples(self, name):
         rows = np.loadtxt(self.path(name), dtype=str, ndmin=2)
@@ -171,6 +200,7 @@ class Checker:
         self.fragment_words = self.words // FRAGMENTS
         self.failures = []
         self.notes = []
+        self.chain_cursor = -1
 
     def fail(self, message):
         self.failures.append(message)
@@ -315,6 +345,7 @@ class Checker:
 
     # downlink
     def tx_options(self, slot, antenna):
+        """Gained IQ and the limited samples of each way the slot may go out: zeros, data or either."""
         entry = self.run.slots[slot]
         expectation = entry["downlink"][antenna]
         zero = np.zeros(self.samples, dtype=np.int64)
@@ -322,16 +353,19 @@ class Checker:
         if slot in self.run.downlink:
             words = self.run.downlink[slot][antenna::self.n]
             if self.enabled(entry, antenna, 1):
-                data = (signed16(words), signed16(words >> 16))
+                gain = entry["gain"][antenna]
+                values_i, limited_i = chain.gain_stage(signed16(words), gain)
+                values_q, limited_q = chain.gain_stage(signed16(words >> 16), gain)
+                data = (values_i, values_q, int(np.count_nonzero(limited_i | limited_q)))
             else:
-                data = (zero, zero)
+                data = (zero, zero, 0)
         if expectation == "data":
             if data is None:
                 raise ValueError(f"slot {slot} expects data but none was sent")
             return [data]
         if expectation == "zero":
-            return [(zero, zero)]
-        options = [(zero, zero)]
+            return [(zero, zero, 0)]
+        options = [(zero, zero, 0)]
         if data is not None:
             options.append(data)
         return options
@@ -350,7 +384,7 @@ class Checker:
             if (positions[j] - first) % self.rate:
                 raise ValueError("a transmit advance change is not a whole IQ sample")
             offset = (positions[j] - first) // self.rate
-            values_i, values_q = choices[j]
+            values_i, values_q = choices[j][:2]
             stream_i[offset:offset + self.samples] = values_i
             stream_q[offset:offset + self.samples] = values_q
             stream_i[offset + self.samples:] = 0
@@ -425,11 +459,17 @@ class Checker:
         return segments
 
     def check_downlink(self, timeline, slots):
+        """Compare the DAC pins with the model; returns the slot choices that matched, per antenna."""
         dac, first_index = self.run.dac
         padding = self.slot_samples
+        chosen = {}
         segments = self.dac_segments(timeline, slots, padding)
         if not segments:
-            return
+            for antenna in range(self.n):
+                options = [self.tx_options(slot, antenna) for slot in slots]
+                if all(len(o) == 1 for o in options):
+                    chosen[antenna] = [o[0] for o in options]
+            return chosen
 
         total = 0
         for antenna in range(self.n):
@@ -471,10 +511,11 @@ class Checker:
                         s = bad[0]
                         first_bad = (low + s, offset, expected[s], got[s])
                 if best is None or bad_count < best[0]:
-                    best = (bad_count, first_bad, compared, combination, positions, nonzero)
+                    best = (bad_count, first_bad, compared, combination, positions, nonzero, picked)
                 if bad_count == 0:
                     break
-            count, first_bad, compared, combination, positions, nonzero = best
+            count, first_bad, compared, combination, positions, nonzero, picked = best
+            chosen[antenna] = picked
             total += compared
             self.note(f"timeline {timeline} DAC {antenna}: {compared} samples compared, {nonzero} of them "
                       "non-zero in the model")
@@ -489,6 +530,145 @@ class Checker:
                                     for j, c in zip(variable, combination))
                 self.note(f"DAC {antenna}: undecided slots played as {decided}")
         self.note(f"timeline {timeline}: {total} DAC samples compared per antenna set")
+        return chosen
+
+    # chain boundaries and the chain DAC output at the fixed latency
+    def chain_index(self, direction, antenna, slot, near=None):
+        indices = self.run.chain_boundaries.get((direction, antenna, slot), [])
+        if near is not None:
+            indices = [i for i in indices if abs(i - near) < self.slot_samples // 2]
+        else:
+            # the first slot of a timeline takes the first boundary after the previous timeline's
+            indices = [i for i in indices if i > self.chain_cursor][:1]
+        return indices[0] if len(indices) == 1 else None
+
+    def check_chain_timing(self, timeline, slots, chosen):
+        if self.run.chain_boundaries is None or self.run.chain_dac is None:
+            self.note(f"timeline {timeline}: no chain log, chain timing not checked")
+            return
+        nominal = []
+        for k, slot in enumerate(slots):
+            delay = self.run.slots[slot]["rx_delay"][0]
+            near = nominal[0] + k * self.slot_samples if nominal and nominal[0] is not None else None
+            index = self.chain_index("rx", 0, slot, near)
+            nominal.append(None if index is None else index - delay)
+        if nominal[0] is None:
+            self.fail(f"timeline {timeline}: no RX boundary of slot {slots[0]} on antenna 0")
+            return
+        late = 0
+        for k, slot in enumerate(slots):
+            expected = nominal[0] + k * self.slot_samples
+            if nominal[k] != expected:
+                self.fail(f"timeline {timeline}: nominal boundary of slot {slot} from RX 0 at strobe "
+                          f"{nominal[k]}, expected {expected}")
+                return
+            entry = self.run.slots[slot]
+            for antenna in range(self.n):
+                rx = self.chain_index("rx", antenna, slot, expected)
+                if rx != expected + entry["rx_delay"][antenna]:
+                    self.fail(f"RX {antenna} boundary of slot {slot} at strobe {rx}, expected "
+                              f"{expected + entry['rx_delay'][antenna]}")
+                if k == 0:
+                    continue
+                tx = self.chain_index("tx", antenna, slot, expected)
+                wanted = expected - entry["tx_advance"][antenna] - GAIN_DELAY // 2
+                if tx != wanted:
+                    late += 1
+                    self.fail(f"TX {antenna} boundary of slot {slot} at strobe {tx}, expected {wanted} "
+                              f"({entry['tx_advance'][antenna]} samples of advance and {GAIN_DELAY} cycles "
+                              "of gain stage before the nominal boundary)")
+            if k == 0 and any(self.chain_index("tx", a, slot, expected) is not None for a in range(self.n)):
+                self.fail(f"timeline {timeline}: a TX chain has a boundary for the first slot {slot}")
+
+        # the flagged sample of slot k leaves the chain at the nominal boundary plus the latency, less the advance
+        samples, first_index = self.run.chain_dac
+        padding = self.slot_samples
+        latency = DAC_LATENCY[self.n] // 2
+        compared = 0
+        for antenna in range(self.n):
+            if antenna not in chosen:
+                self.note(f"timeline {timeline}: chain DAC {antenna} has undecided slots, not compared")
+                continue
+            model, positions = self.tx_model(antenna, slots, chosen[antenna], padding)
+            offset = nominal[0] - padding + latency
+            low, high = positions[1], positions[-1]
+            mask = np.ones(high - low, dtype=bool)
+            for j in range(1, len(slots) - 1):
+                if self.run.slots[slots[j]]["downlink"][antenna] == "skip":
+                    mask[positions[j] - low:positions[j + 1] - low] = False
+            start = low + offset - first_index
+            stop = min(high + offset - first_index, len(samples))
+            if start < 0 or stop <= start:
+                self.fail(f"timeline {timeline}: chain DAC record does not cover the timeline")
+                return
+            expected = model[low:low + stop - start]
+            got = samples[start:stop, antenna]
+            mask = mask[:stop - start]
+            bad = np.nonzero(mask & (expected != got))[0]
+            compared += int(mask.sum())
+            if len(bad):
+                s = bad[0]
+                slot_index = max(j for j in range(len(slots)) if positions[j] <= low + s)
+                self.fail(f"chain DAC {antenna}: {len(bad)} of {int(mask.sum())} samples differ at the fixed "
+                          f"latency of {DAC_LATENCY[self.n]} cycles, first in slot {slots[slot_index]} at sample "
+                          f"{low + s - positions[slot_index]}: expected {expected[s]}, got {got[s]}")
+        self.chain_cursor = nominal[-1]
+        self.note(f"timeline {timeline}: chain boundaries checked, {compared} chain DAC samples compared at "
+                  f"{DAC_LATENCY[self.n]} cycles after the nominal boundary")
+
+    # received power in the ticks
+    def check_powers(self, timeline, slots, nominal_of, earlier):
+        ticks = [t for t in self.run.ticks if t["timeline"] == timeline and t["slot"] in slots]
+        if not ticks or ticks[0]["powers"] is None:
+            return
+        adc, first_index = self.run.adc
+        records = {}
+        for antenna in range(self.n):
+            start = nominal_of(0) + self.run.slots[slots[0]]["rx_delay"][antenna] - RX_LEAD
+            stop = min(nominal_of(len(slots) - 1) + 2 * self.slot_samples, first_index + len(adc))
+            record = adc[start - first_index:stop - first_index, antenna]
+            boundaries = []
+            for k, slot in enumerate(slots):
+                entry = self.run.slots[slot]
+                delay = entry["rx_delay"][antenna]
+                steady = k > 0 and delay == self.run.slots[slots[k - 1]]["rx_delay"][antenna]
+                boundaries.append(chain.Boundary(nominal_of(k) + delay - start, slot, self.enabled(entry, antenna, 0),
+                                                 entry["frequency"], entry["phase"], steady=steady))
+            records[antenna] = chain.rx_power(self.n, self.run.slot_cycles, record, boundaries)
+        compared = flagged = 0
+        for tick in ticks:
+            k = slots.index(tick["slot"])
+            label = f"port {tick['port']} tick {tick['slot']}"
+            flag = bool(tick["flags"] >> 5 & 1)
+            if tick["slot"] in self.run.powers_cleared or k < 2:
+                if k < 2 and (tick["slot"] - 2) % 20480 in earlier:
+                    self.note(f"{label}: slot n - 2 also ran in an earlier timeline, not compared")
+                    continue
+                if flag or any(tick["powers"][:self.n]):
+                    self.fail(f"{label}: powers {tick['powers'][:self.n]} flag 5 {int(flag)}, expected zeros "
+                              "with flag 5 clear")
+                compared += 1
+                continue
+            wanted = [records[a][k - 2] for a in range(self.n)]
+            whole = all(r.whole for r in wanted)
+            flagged += whole
+            if flag != whole:
+                self.fail(f"{label}: flag 5 {int(flag)}, expected {int(whole)} (whole bits "
+                          f"{[int(r.whole) for r in wanted]})")
+            for a, r in enumerate(wanted):
+                if r.whole and tick["powers"][a] != r.power:
+                    self.fail(f"{label} antenna {a}: power {tick['powers'][a]}, expected {r.power} of slot {r.slot}")
+            compared += 1
+        self.note(f"timeline {timeline}: powers of {compared} ticks compared, {flagged} with flag 5 expected")
+
+    def check_saturations(self, chosen_all):
+        for antenna, value in sorted(self.run.saturations.items()):
+            picks = [p for timeline_picks in chosen_all for p in timeline_picks.get(antenna, [])]
+            expected = sum(p[2] for p in picks)
+            if value != expected:
+                self.fail(f"TX_SATURATIONS {antenna} reads {value}, the model counts {expected}")
+            else:
+                self.note(f"TX_SATURATIONS {antenna} reads {value} as the model counts")
 
     def check_ticks(self, timeline, slots, nominal_of):
         latencies = {0: [], 1: []}
@@ -511,14 +691,22 @@ class Checker:
         groups = self.run.timeline_slots()
         if not groups:
             self.fail("no timeline in the schedule")
+        chosen_all = []
+        earlier = set()
         for timeline, slots in groups.items():
             if len(slots) < 3:
                 self.note(f"timeline {timeline}: only {len(slots)} slots, not compared")
+                earlier.update(slots)
                 continue
             nominal_of = self.check_uplink(timeline, slots)
             if nominal_of is not None:
                 self.check_ticks(timeline, slots, nominal_of)
-            self.check_downlink(timeline, slots)
+                self.check_powers(timeline, slots, nominal_of, earlier)
+            chosen = self.check_downlink(timeline, slots)
+            chosen_all.append(chosen)
+            self.check_chain_timing(timeline, slots, chosen)
+            earlier.update(slots)
+        self.check_saturations(chosen_all)
         return not self.failures
 
 

@@ -18,13 +18,20 @@
     int rx_delay[4];
     int tx_advance[4];
     realtime tick_time;
+    logic [63:0] gains;
+    bit skip_control;
+    bit has_powers;
+    bit power_flag;
+    logic [31:0] powers[4];
   } slot_plan_t;
 
+  // gains[16a +: 16] is the transmit gain of antenna a
   typedef struct packed {
     logic [1:0] direction;
     logic [3:0] mask;
     logic [31:0] frequency;
     logic [15:0] phase;
+    logic [63:0] gains;
   } setting_t;
 
   slot_plan_t plans[int];
@@ -42,6 +49,7 @@
   logic [3:0] default_mask = 4'hF;
   logic [31:0] default_frequency = 0;
   logic [15:0] default_phase = 0;
+  logic [63:0] default_gains = 0;
   logic [47:0] server_address = BROADCAST_ADDRESS;
 
   int rx_delay[4] = '{0, 0, 0, 0};
@@ -79,6 +87,13 @@
   // first slot whose ticks show the timer no longer aligned to 1PPS, or -1
   int aligned_lost_slot = -1;
 
+  // powers, slot and flag 5 of the latest tick, which the RX_POWER registers must show
+  int slots_ticked = 0;
+  bit power_tick_seen = 0;
+  logic [31:0] tick_powers[4];
+  int tick_power_slot;
+  bit tick_power_flag;
+
   // drops the host caused on purpose
   int frame_drops_low = 0, frame_drops_high = 0;
   int control_drops_low = 0, control_drops_high = 0;
@@ -110,7 +125,12 @@
     plan.has_flags = 0;
     plan.flags = 0;
     plan.tick_time = 0.0;
+    plan.gains = 0;
+    plan.skip_control = 0;
+    plan.has_powers = 0;
+    plan.power_flag = 0;
     for (int a = 0; a < 4; a++) begin
+      plan.powers[a] = 0;
       plan.downlink[a] = -1;
       plan.rx_delay[a] = 0;
       plan.tx_advance[a] = 0;
@@ -130,11 +150,13 @@
       setting.mask = plans[m].mask;
       setting.frequency = plans[m].frequency;
       setting.phase = plans[m].phase;
+      setting.gains = plans[m].gains;
     end else begin
       setting.direction = default_direction;
       setting.mask = default_mask;
       setting.frequency = default_frequency;
       setting.phase = default_phase;
+      setting.gains = default_gains;
     end
     return setting;
   endfunction
@@ -152,6 +174,7 @@
     int direction, mask;
     logic [31:0] frequency;
     logic [31:0] phase;
+    logic [31:0] gain[4];
     setting_t setting;
     settings = {};
     file = $fopen(path, "r");
@@ -162,11 +185,17 @@
       if (line.len() < 2 || line[0] == "#") continue;
       count = $sscanf(line, "%s %d %h %h %h", name, direction, mask, frequency, phase);
       if (count != 5) $fatal(1, "bad line in %s: %s", path, line);
+
+      // the four gains are optional
+      if ($sscanf(line, "%s %d %h %h %h %h %h %h %h", name, direction, mask, frequency, phase, gain[0], gain[1],
+                  gain[2], gain[3]) != 9)
+        gain = '{0, 0, 0, 0};
       if (name != set_name) continue;
       setting.direction = direction[1:0];
       setting.mask = mask[3:0];
       setting.frequency = frequency;
       setting.phase = phase[15:0];
+      for (int a = 0; a < 4; a++) setting.gains[16*a +: 16] = gain[a][15:0];
       settings.push_back(setting);
     end
     $fclose(file);
@@ -214,6 +243,7 @@
     put8(body, int'(setting.mask));
     put32(body, setting.frequency);
     put16(body, int'(setting.phase));
+    for (int a = 0; a < 4; a++) put16(body, int'(setting.gains[16*a +: 16]));
     while (body.size() < body_bytes) body.push_back(0);
     for (int n = 0; n < body_bytes; n++) frame.data.push_back(body[n]);
     frame.label = $sformatf("control %0d", header.sfn * SLOTS_PER_FRAME + header.slot);
@@ -241,15 +271,19 @@
     return preferred;
   endfunction
 
+  bit send_controls = 1;
+
   task automatic send_control(input int m);
     setting_t setting = setting_for(m);
-    queue_frame(live_port(m % 2), control_frame(control_header(m), setting, SHORT_BODY_BYTES));
     touch(m);
+    if (plans[m].skip_control || !send_controls) return;
+    queue_frame(live_port(m % 2), control_frame(control_header(m), setting, SHORT_BODY_BYTES));
     plans[m].control = 1;
     plans[m].direction = setting.direction;
     plans[m].mask = setting.mask;
     plans[m].frequency = setting.frequency;
     plans[m].phase = setting.phase;
+    plans[m].gains = setting.gains;
   endtask
 
   task automatic send_downlink(input int m, input int data_generation, input int skip = -1);
@@ -463,7 +497,7 @@
     int m = slot_of(sfn, slot);
     logic [7:0] flags = frame.data[17];
     logic [31:0] counter[5];
-    bit power_zero = 1;
+    logic [31:0] powers[4];
     longint grid;
 
     check(ticks_allowed, $sformatf("port %0d: tick %0d while none may be sent", port, m));
@@ -475,9 +509,11 @@
     check(frame.data[21] == 0 && frame.data[22] == 1 && get16(frame.data, 24) == SHORT_BODY_BYTES,
           $sformatf("port %0d: tick %0d index %0d count %0d length %0d", port, m, frame.data[21],
                     frame.data[22], get16(frame.data, 24)));
-    for (int n = 30; n < 46; n++) power_zero &= frame.data[n] == 0;
-    check(power_zero, $sformatf("port %0d: tick %0d reserved power field not zero", port, m));
-    check(flags[7:5] == 0, $sformatf("port %0d: tick %0d flags %b", port, m, flags));
+    for (int a = 0; a < 4; a++) powers[a] = get32(frame.data, 30 + 4 * a);
+    for (int a = ANTENNAS; a < 4; a++)
+      check(powers[a] == 0, $sformatf("port %0d: tick %0d power of unfitted antenna %0d is %0d", port, m, a,
+                                      powers[a]));
+    check(flags[7:6] == 0, $sformatf("port %0d: tick %0d flags %b", port, m, flags));
 
     // numbering
     // a port that may be down may also miss ticks
@@ -525,6 +561,7 @@
       end
       latched_tx_advance = applied_tx_advance;
       plans[m].tick_time = frame.sfd_time;
+      slots_ticked++;
       current_slot = m;
       -> slot_started;
     end
@@ -532,6 +569,20 @@
       plans[m].has_flags = 1;
       plans[m].flags = flags;
     end
+
+    // both ports carry the same powers and flag 5
+    if (plans[m].has_powers) begin
+      check(powers == plans[m].powers && flags[TICK_FLAG_WHOLE_POWERS] == plans[m].power_flag,
+            $sformatf("port %0d: tick %0d powers or flag 5 differ between the ports", port, m));
+    end else begin
+      plans[m].has_powers = 1;
+      plans[m].power_flag = flags[TICK_FLAG_WHOLE_POWERS];
+      plans[m].powers = powers;
+    end
+    power_tick_seen = 1;
+    tick_powers = powers;
+    tick_power_slot = slot_after(m, -2);
+    tick_power_flag = flags[TICK_FLAG_WHOLE_POWERS];
 
     // tick grid on this port within the timeline
     grid = frame.adc_index - longint'(slot_gap(timeline_first[timeline], m)) * SLOT_SAMPLES;
@@ -554,9 +605,9 @@
     check_counters(port, m, counter);
     last_tick_counter = counter;
 
-    $fwrite(tick_file, "tick %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0.0f\n", port, m, timeline,
-            flags, counter[0], counter[1], counter[2], counter[3], counter[4], frame.adc_index,
-            frame.dac_index, frame.sfd_time);
+    $fwrite(tick_file, "tick %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0.0f %0d %0d %0d %0d\n", port, m,
+            timeline, flags, counter[0], counter[1], counter[2], counter[3], counter[4], frame.adc_index,
+            frame.dac_index, frame.sfd_time, powers[0], powers[1], powers[2], powers[3]);
   endtask
 
   task automatic process_uplink(input received_frame frame);

@@ -27,6 +27,7 @@ package qru_tb_pkg;
   localparam logic [15:0] REG_DEFAULT_PHASE = 16'h0048;
   localparam logic [15:0] REG_RX_DELAY = 16'h0080;
   localparam logic [15:0] REG_TX_ADVANCE = 16'h0090;
+  localparam logic [15:0] REG_DEFAULT_GAIN = 16'h00A0;
   localparam logic [15:0] REG_LANE_STATUS = 16'h00C0;
   localparam logic [15:0] REG_ZERO_SLOTS = 16'h0100;
   localparam logic [15:0] REG_FRAME_DROPS = 16'h0104;
@@ -38,6 +39,12 @@ package qru_tb_pkg;
   localparam logic [15:0] REG_FOREIGN_FRAMES = 16'h0120;
   localparam logic [15:0] REG_PPS_COUNT = 16'h0124;
   localparam logic [15:0] REG_INCOMPLETE_SLOTS = 16'h0128;
+  localparam logic [15:0] REG_RX_POWER = 16'h0140;
+  localparam logic [15:0] REG_RX_POWER_SLOT = 16'h0150;
+  localparam logic [15:0] REG_TX_SATURATIONS = 16'h0160;
+
+  // tick flag 5, named apart from the design package's own constant
+  localparam int TICK_FLAG_WHOLE_POWERS = 5;
 
   localparam int CONTROL_TIMER_ENABLE = 0;
   localparam int CONTROL_FREE_RUNNING = 1;
@@ -216,11 +223,15 @@ package qru_tb_pkg;
     return x;
   endfunction
 
+  // generations from this one on use the whole 16-bit range, so that a gain can reach the limit
+  localparam int FULL_SCALE_GENERATION = 100;
+
   // iq word {Q, I} with both rails within +-12000, a deterministic function of its place
   function automatic logic [31:0] downlink_word(input int slot, input int word, input int generation);
     logic [31:0] hash = mix32(32'(slot) * 32'd7919 ^ 32'(word) * 32'd104729 ^ 32'(generation) * 32'd15485863);
     int i_value = int'(hash[15:0]) % 24001 - 12000;
     int q_value = int'(hash[31:16]) % 24001 - 12000;
+    if (generation >= FULL_SCALE_GENERATION) return hash;
     return {q_value[15:0], i_value[15:0]};
   endfunction
 

@@ -336,6 +336,34 @@ module qru_top_tb;
       last_dac_sample = dut.chain[a].tx.dac_sample;
     end
   end
+
+  // chain boundaries and chain DAC samples by conv strobe index, for the fixed latency checks of the checker
+  int chain_file = 0;
+  int chain_dac_file = 0;
+  longint strobe_index = 0;
+  logic [15:0] chain_dac_sample[ANTENNAS];
+
+  always @(posedge dut.conv_clock) begin
+    if (dut.strobe) begin
+      if (chain_dac_file != 0) begin
+        $fwrite(chain_dac_file, "%0d", strobe_index);
+        for (int a = 0; a < 4; a++) $fwrite(chain_dac_file, " %h", a < ANTENNAS ? chain_dac_sample[a] : 16'h0);
+        $fwrite(chain_dac_file, "\n");
+      end
+      strobe_index <= strobe_index + 1;
+    end
+  end
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : chain_log
+    assign chain_dac_sample[a] = dut.chain[a].tx.dac_sample;
+
+    always @(posedge dut.conv_clock) begin
+      if (chain_file != 0 && dut.chain[a].rx.boundary)
+        $fwrite(chain_file, "rx %0d %0d %0d\n", a, dut.chain[a].rx.boundary_slot, strobe_index);
+      if (chain_file != 0 && dut.chain[a].tx.boundary)
+        $fwrite(chain_file, "tx %0d %0d %0d\n", a, dut.chain[a].tx.boundary_slot, strobe_index);
+    end
+  end
 `endif
 
   `include "host.svh"

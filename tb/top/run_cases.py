@@ -20,6 +20,7 @@ SIMULATED_LIMIT = {
     "pps_jitter": 6000,
     "resets": 3000,
     "link_loss": 2500,
+    "power_resets": 2500,
 }
 DEFAULT_LIMIT = 1500
 WALL_LIMIT = 900

@@ -23,6 +23,12 @@ PHASES = [0x0000, 0x1234, 0x8000, 0xC001, 0x4444, 0xF00D]
 ADC_BOUNDARY = 3000
 DAC_OFFSET = 2777
 TICK_LATENCY = 30
+# conv strobe index of the first nominal boundary in the chain logs
+CHAIN_NOMINAL = 5000
+GAINS = [[0, 0, 0, 0], [-16384, 32767, 0, 1], [32767, -32768, 1, -16384], [0, 20000, -7000, 32767],
+         [-1, 0, 32767, -20000], [12345, -32768, 0, 0]]
+# slot whose downlink rails use the whole 16-bit range, so that the boosted antennas reach the limit
+LOUD_SLOT = 2
 
 
 def write_run(directory, antennas, seed):
@@ -40,12 +46,14 @@ def write_run(directory, antennas, seed):
         for n, row in enumerate(adc):
             handle.write(f"{n} " + " ".join(f"{v & 0xFFFF:04x}" for v in row) + "\n")
 
-    # uplink from the receive model, each antenna on its own delayed boundaries
+    # uplink and power records from the receive model, each antenna on its own delayed boundaries
     uplink = np.zeros((SLOTS, words), dtype=np.int64)
+    records = []
     for a in range(antennas):
         boundaries = [chain.Boundary(ADC_BOUNDARY + j * SLOT_SAMPLES + rx_delay[a], slot, True,
-                                     FREQUENCIES[j], PHASES[j]) for j, slot in enumerate(slots)]
+                                     FREQUENCIES[j], PHASES[j], steady=j > 0) for j, slot in enumerate(slots)]
         result = chain.rx_chain(antennas, SLOT_CYCLES, adc[:, a], boundaries)
+        records.append(chain.rx_power(antennas, SLOT_CYCLES, adc[:, a], boundaries))
         for j, slot in enumerate(slots):
             uplink[j, a::antennas] = result.iq[result.slot == slot][:samples]
     with open(os.path.join(directory, "uplink.txt"), "w") as handle:
@@ -57,9 +65,13 @@ def write_run(directory, antennas, seed):
 
     # downlink through the model's own gate from prefetch entries; the first slot has none
     rails = random.integers(-12000, 12000, size=(2, SLOTS, words))
+    rails[:, LOUD_SLOT] = random.integers(-32768, 32768, size=(2, words))
     downlink = ((rails[1] & 0xFFFF) << 16) | (rails[0] & 0xFFFF)
     count = 2 * SLOT_SAMPLES + SLOTS * SLOT_SAMPLES
     dac = np.zeros((count + DAC_OFFSET, 4), dtype=np.int64)
+    latency = check_top.DAC_LATENCY[antennas] // 2
+    chain_dac = np.zeros((CHAIN_NOMINAL + latency + SLOTS * SLOT_SAMPLES, 4), dtype=np.int64)
+    saturations = []
     for a in range(antennas):
         entries = []
         for j, slot in enumerate(slots[1:], start=1):
@@ -68,19 +80,38 @@ def write_run(directory, antennas, seed):
                 entries.append((0, chain.data_entry(check_top.signed16(w & 0xFFFF),
                                                     check_top.signed16(w >> 16))))
         boundaries = [chain.Boundary(SLOT_SAMPLES + j * SLOT_SAMPLES - tx_advance[a], slot, True,
-                                     FREQUENCIES[j], PHASES[j]) for j, slot in enumerate(slots)]
+                                     FREQUENCIES[j], PHASES[j], gain=GAINS[j][a]) for j, slot in enumerate(slots)]
         result = chain.tx_chain(antennas, SLOT_CYCLES, entries, boundaries, count)
         dac[DAC_OFFSET:, a] = result.dac
+        shift = CHAIN_NOMINAL + latency - SLOT_SAMPLES
+        chain_dac[shift:, a] = result.dac[:len(chain_dac) - shift]
+        saturations.append(sum(result.saturations))
     with open(os.path.join(directory, "dac.txt"), "w") as handle:
         for n, row in enumerate(dac):
             handle.write(f"{n} " + " ".join(f"{v & 0xFFFF:04x}" for v in row) + "\n")
+    with open(os.path.join(directory, "chain_dac.txt"), "w") as handle:
+        for n, row in enumerate(chain_dac):
+            handle.write(f"{n} " + " ".join(f"{v & 0xFFFF:04x}" for v in row) + "\n")
+    with open(os.path.join(directory, "chains.txt"), "w") as handle:
+        for j, slot in enumerate(slots):
+            for a in range(antennas):
+                handle.write(f"rx {a} {slot} {CHAIN_NOMINAL + j * SLOT_SAMPLES + rx_delay[a]}\n")
+                if j:
+                    handle.write(f"tx {a} {slot} {CHAIN_NOMINAL + j * SLOT_SAMPLES - tx_advance[a] - 5}\n")
 
+    # tick j carries the records of slot j - 2, flag 5 when all are whole
     with open(os.path.join(directory, "ticks.txt"), "w") as handle:
         for j, slot in enumerate(slots):
             adc_index = ADC_BOUNDARY + j * SLOT_SAMPLES + TICK_LATENCY
             dac_index = DAC_OFFSET + SLOT_SAMPLES + j * SLOT_SAMPLES + TICK_LATENCY
+            powers = [0, 0, 0, 0]
+            flags = 28
+            if j >= 2:
+                powers[:antennas] = [records[a][j - 2].power for a in range(antennas)]
+                flags |= 32 * all(records[a][j - 2].whole for a in range(antennas))
             for port in range(2):
-                handle.write(f"tick {port} {slot} 0 28 0 0 0 0 0 {adc_index} {dac_index} 0\n")
+                handle.write(f"tick {port} {slot} 0 {flags} 0 0 0 0 0 {adc_index} {dac_index} 0 "
+                             + " ".join(str(v) for v in powers) + "\n")
 
     with open(os.path.join(directory, "schedule.txt"), "w") as handle:
         handle.write(f"case self_test\nantennas {antennas}\nslot_cycles {SLOT_CYCLES}\n")
@@ -90,9 +121,12 @@ def write_run(directory, antennas, seed):
             handle.write(f"slot {slot} {j} 3 f {FREQUENCIES[j]:08x} {PHASES[j]:04x} "
                          + " ".join(str(v) for v in rx_delay) + " "
                          + " ".join(str(v) for v in tx_advance) + " "
-                         + " ".join([expectation] * antennas) + " 1\n")
+                         + " ".join([expectation] * antennas) + " 1 "
+                         + " ".join(str(g) for g in GAINS[j][:antennas]) + "\n")
             if j:
                 handle.write(f"downlink {slot} " + " ".join(f"{w:08x}" for w in downlink[j]) + "\n")
+        for a in range(antennas):
+            handle.write(f"saturations {a} {saturations[a]}\n")
 
 
 def edit_line(path, match, change):
@@ -191,6 +225,60 @@ def dac_outage_one_lagging(directory):
     dac_outage(directory, lag_antenna=1)
 
 
+def edit_tick(directory, slot, change):
+    path = os.path.join(directory, "ticks.txt")
+    lines = []
+    for line in open(path):
+        fields = line.split()
+        if int(fields[2]) == slot:
+            change(fields)
+        lines.append(" ".join(fields) + "\n")
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+
+
+def power_off_by_one(directory):
+    def change(fields):
+        fields[14] = str(int(fields[14]) + 1)
+    edit_tick(directory, FIRST_SLOT + 4, change)
+
+
+def flag_on_first_record(directory):
+    def change(fields):
+        fields[4] = str(int(fields[4]) | 32)
+    edit_tick(directory, FIRST_SLOT + 2, change)
+
+
+def power_on_second_tick(directory):
+    def change(fields):
+        fields[13] = "1234"
+    edit_tick(directory, FIRST_SLOT + 1, change)
+
+
+def gain_changed(directory):
+    edit_line(os.path.join(directory, "schedule.txt"), f"slot {FIRST_SLOT + 3} ",
+              lambda line: line.rsplit(" ", 1)[0] + " " + str(int(line.split()[-1]) - 1) + "\n")
+
+
+def tx_boundary_late(directory):
+    edit_line(os.path.join(directory, "chains.txt"), f"tx 1 {FIRST_SLOT + 2} ",
+              lambda line: line.rsplit(" ", 1)[0] + " " + str(int(line.split()[-1]) + 1) + "\n")
+
+
+def chain_dac_late(directory):
+    path = os.path.join(directory, "chain_dac.txt")
+    rows = [line.split() for line in open(path)]
+    for n in range(len(rows) - 1, 0, -1):
+        rows[n][1:] = rows[n - 1][1:]
+    with open(path, "w") as handle:
+        handle.writelines(" ".join(row) + "\n" for row in rows)
+
+
+def saturations_off(directory):
+    edit_line(os.path.join(directory, "schedule.txt"), "saturations 0 ",
+              lambda line: f"saturations 0 {int(line.split()[2]) + 1}\n")
+
+
 ACCEPTED = [
     ("DAC crossing restart marked in the schedule", dac_outage),
 ]
@@ -203,6 +291,13 @@ FAULTS = [
     ("DAC 1 one sample late", delay_one_dac),
     ("a slot with data expected as zeros", expect_zero_slot),
     ("a tick 200 samples late", late_tick),
+    ("a whole power off by one", power_off_by_one),
+    ("flag 5 on a record that is not whole", flag_on_first_record),
+    ("a power in the second tick of a timeline", power_on_second_tick),
+    ("a slot gain one lower than the one sent", gain_changed),
+    ("a TX boundary one sample late", tx_boundary_late),
+    ("every chain DAC sample two cycles late", chain_dac_late),
+    ("a saturation count one high", saturations_off),
 ]
 
 
