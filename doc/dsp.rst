@@ -265,7 +265,7 @@ dac1.hex        16 bits                     as dac.hex, for the second instance 
 
 The files added for the gain and the power leave every older file as it was, so the vectors of the cases before them are unchanged. The power and gain cases draw their random data from a generator of their own for the same reason.
 
-In a pair case each instance gets the whole stimulus delayed by its own number of cycles and the boundaries with its own gains, and its DAC stream is compared with its own file. A delay of 2 cycles more stands for an advance one converter sample smaller. The first and last eight samples of every transmit slot in the vectors stay below the gain limit, and ``make_vectors.py`` checks this, so that each ``gain_saturated`` pulse can be counted against its slot in a window that starts four IQ samples after the boundary. It also checks that ``tx_gain_rounding`` tells the specified gain stage apart from floor rounding and from a wrap in every slot where their outputs differ.
+In a pair case each instance gets the whole stimulus delayed by its own number of cycles and the boundaries with its own gains, and its DAC stream is compared with its own file. A delay of 2 cycles more stands for an advance one converter sample smaller. The first and last eight samples of every transmit slot in the vectors stay below the gain limit, and ``make_vectors.py`` checks this, so that each step of the saturation count can be counted against its slot in a window that starts four IQ samples after the boundary. It also checks that ``tx_gain_rounding`` tells the specified gain stage apart from floor rounding and from a wrap in every slot where their outputs differ.
 
 Boundaries that are not a multiple of 2R cycles apart are modelled with the job rule of the decimators (Halfband stages under Structure). A job starts on every input at an odd index from the latest flag and is centred 2M − 1 inputs back, so the count of words between two flags follows from the rule. Words whose filter windows reach a flag that moved a stage phase are marked in ``unspecified.hex`` and compared for their flag and slot only.
 
@@ -294,7 +294,7 @@ tx_gain_advance     two instances at advances 0 and 511 with different gains
 tx_gain_rounding    x = +1, −1 and full scale on I and Q under g = 0, −32,768, −16,384, 1 and 32,767, the second instance at the same advance with the gains in reverse order
 =================== ===========================================================================================
 
-Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Every DAC sample is compared at the fixed transmit latency, 162 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed``, ``sample_error`` and ``gain_saturated`` pulses are counted per slot and a read of an empty FIFO fails the case.
+Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Every DAC sample is compared at the fixed transmit latency, 162 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed`` and ``sample_error`` pulses and the steps of the chain's ``saturations`` count are counted per slot, the count must start at zero and step by one at most, and a read of an empty FIFO fails the case.
 
 Structure
 ---------

@@ -14,8 +14,8 @@ module tx_chain_tb #(
   // boundary to the flagged DAC sample, gain stage included
   localparam int LATENCY = (ANTENNAS == 4) ? 162 : 100;
 
-  // saturation pulses count against the slot whose window starts four IQ samples after its boundary;
-  // the vectors keep the first and last eight samples of every slot below the limit
+  // saturations count against the slot whose window starts four IQ samples after its boundary; the vectors
+  // keep the first and last eight samples of every slot below the limit
   localparam int SATURATION_SHIFT = 16 * ANTENNAS;
 
   logic clock;
@@ -37,7 +37,8 @@ module tx_chain_tb #(
   logic [15:0] dac_sample         [2];
   logic        slot_zeroed        [2];
   logic        sample_error       [2];
-  logic        gain_saturated     [2];
+  logic [31:0] saturations        [2];
+  logic [31:0] last_saturations   [2];
 
   // instance 1 sees the stimulus of instance 0 two cycles later, or each instance has its own delay
   // and gains where the case has a pair file
@@ -59,7 +60,7 @@ module tx_chain_tb #(
       .dac_sample         (dac_sample[n]),
       .slot_zeroed        (slot_zeroed[n]),
       .sample_error       (sample_error[n]),
-      .gain_saturated     (gain_saturated[n])
+      .saturations        (saturations[n])
     );
   end
 
@@ -206,6 +207,11 @@ module tx_chain_tb #(
       @(negedge clock);
       reset = (cycle < 0);
       strobe = ((cycle & 1) == 0);
+      if (cycle == 0)
+        for (int n = 0; n < 2; n++) begin
+          if (saturations[n] !== 32'd0) saturation_errors[n]++;
+          last_saturations[n] = 32'd0;
+        end
 
       for (int n = 0; n < 2; n++) begin
         int k;
@@ -246,11 +252,13 @@ module tx_chain_tb #(
           if (window < 0) event_errors[n]++;
           else error_count[n][window]++;
         end
+        // the count may step by one per cycle at most
         window = window_at(cycle - delay[n] - SATURATION_SHIFT, boundaries);
-        if (gain_saturated[n] === 1'b1) begin
-          if (window < 0) saturation_errors[n]++;
+        if (saturations[n] !== last_saturations[n]) begin
+          if (window < 0 || saturations[n] !== last_saturations[n] + 32'd1) saturation_errors[n]++;
           else saturation_count[n][window]++;
         end
+        last_saturations[n] = saturations[n];
       end
     end
 
