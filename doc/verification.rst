@@ -138,15 +138,16 @@ its slot follows the previous one in the timeline with the same delay. The tick 
 carry the record of slot n − 2 when both n − 2 and n − 1 belong to its timeline, with flag 5 set
 exactly when the record is whole on every fitted antenna, and the power compared when the record
 is whole. The first two ticks of a timeline and the ticks that the schedule marks with
-``powers_cleared`` must carry zero powers with flag 5 clear. A tick whose slot n − 2 also ran in
-an earlier timeline is not judged, because a record of that slot may still be held.
+``powers_cleared`` must carry zero powers with flag 5 clear, because sys empties its records while
+the timer is stopped and at a sys reset.
 
 The testbench logs, by conv strobe index, every RX and TX chain boundary and every ``dac_sample`` of
 the TX chains (``chains.txt`` and ``chain_dac.txt``). The checker takes the nominal boundary of each
 slot from the RX boundary of antenna 0, less its delay, and requires the slots of a timeline to be
 exactly one slot apart, every RX boundary at the nominal boundary plus the antenna's delay and every
-TX boundary at the nominal boundary less the advance and the gain stage's 10 cycles. No TX chain may
-have a boundary in the first slot of a timeline. Every chain DAC sample from the second slot to the
+TX boundary at the nominal boundary less the advance and the gain stage's 10 cycles. The first slot of
+a timeline must give every TX chain one boundary in the start cycle, taken as the first nominal
+boundary, with the enable clear. Every chain DAC sample from the second slot to the
 last but one must equal the model with the flagged sample of each slot 152 cycles (A) or 90 (B) after
 the nominal boundary, less twice the advance. This ties the latency to the timer, whatever the DAC
 pins add, and the pins are still compared at the offset found by search. The netlist build has no
@@ -168,12 +169,12 @@ checked against the same expectations.
 ``tb/top/test_check_top.py`` checks the checker. It builds a run from the model itself, with a
 gain on every antenna in every slot, tick powers and chain logs, which must pass, and a copy with
 a DAC outage of 300 samples after which every DAC comes back one sample late, which must pass when
-the schedule marks the restart. Fourteen copies with one fault each must all fail: the same outage
+the schedule marks the restart. Fifteen copies with one fault each must all fail: the same outage
 unmarked, the outage with only DAC 1 late after it, an uplink word, a DAC sample, one DAC late by a
 sample, a data slot expected as zeros, a late tick, a whole power off by one, flag 5 on a record
 that is not whole, a power in the second tick of a timeline, a slot gain one lower than the one
-sent, a TX boundary one sample late, every chain DAC sample two cycles late and a saturation count
-one high.
+sent, a TX boundary one sample late, no start boundary on TX 0, every chain DAC sample two cycles
+late and a saturation count one high.
 
 Running
 -------

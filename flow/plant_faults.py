@@ -535,6 +535,24 @@ def eligible_lines(root):
 
 # draw
 
+def changed_lines(commit):
+    """Line numbers of the working tree that differ from commit, per file."""
+    result = subprocess.run(["git", "-C", ROOT, "diff", "-U0", "--no-color", commit, "--"], capture_output=True,
+                            text=True)
+    if result.returncode != 0:
+        raise FaultError(f"git diff against {commit} failed: {result.stderr.strip()}")
+    changed = collections.defaultdict(set)
+    name = None
+    for line in result.stdout.splitlines():
+        if line.startswith("+++ "):
+            name = line[6:] if line.startswith("+++ b/") else None
+        hunk = re.match(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", line)
+        if hunk and name:
+            start, count = int(hunk.group(1)), int(hunk.group(2) or 1)
+            changed[name].update(range(start, start + count))
+    return changed
+
+
 def draw(arguments):
     table = arguments.table
     rows = read_table(table)
@@ -544,10 +562,13 @@ def draw(arguments):
         raise FaultError("--count must be at least 1")
 
     taken = {(row["file"], row["original"].strip()) for row in rows}
+    changed = changed_lines(arguments.changed_since) if arguments.changed_since else None
     rtl_pool, other_pool = [], []
     for kind, name, number, mutations, check in eligible_lines(ROOT):
         text = read_lines(os.path.join(ROOT, name))[number - 1]
         if (name, text.strip()) in taken:
+            continue
+        if changed is not None and number not in changed.get(name, ()):
             continue
         if arguments.ci and not CHECKS[check].ci:
             continue
@@ -946,6 +967,8 @@ def main():
     draw_parser.add_argument("--ci", action="store_true", help="draw only lines whose check runs in CI")
     draw_parser.add_argument("--kind", choices=["mixed", "rtl", "constraint-flow"], default="mixed",
                              help="mixed puts a third of the draw, at least one row, in constraints or flow")
+    draw_parser.add_argument("--changed-since", metavar="COMMIT",
+                             help="draw only lines that differ from COMMIT in the working tree")
 
     equivalent_parser = commands.add_parser("equivalent", help="record why a fault is equivalent")
     equivalent_parser.add_argument("--id", required=True)

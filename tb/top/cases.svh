@@ -983,10 +983,13 @@
     n = current_slot;
     #(0.25 * SLOT_TIME);
     serving = 0;
+    // the prefetch FIFOs empty in the reset, so slot n turns to zeros part way through
     for (int m = -1; m < 4; m++) begin
       int s = slot_after(n, m);
       touch(s);
       plans[s].uplink_gap_ports = 3;
+      if (m == 0)
+        for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_SKIP;
       if (m > 0) begin
         for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_EITHER;
         plans[s].zero_kind = 2;

@@ -137,8 +137,10 @@ class Run:
                 self.uplink[(slot, fragment)] = words
 
     def read_chain_boundaries(self):
-        """Conv strobe index of every chain boundary, as lists per (direction, antenna, slot)."""
+        """Conv strobe index of every chain boundary, as lists per (direction, antenna, slot), and the
+        enable of every TX boundary by (antenna, index)."""
         boundaries = {}
+        self.tx_enables = {}
         if not os.path.exists(self.path("chains.txt")):
             return None
         with open(self.path("chains.txt")) as handle:
@@ -146,10 +148,12 @@ class Run:
                 fields = line.split()
                 if not fields:
                     continue
-                if fields[0] not in ("rx", "tx") or len(fields) != 4:
+                if (fields[0], len(fields)) not in (("rx", 4), ("tx", 5)):
                     raise ValueError(f"chain line not understood: {line.strip()}")
                 key = (fields[0], int(fields[1]), int(fields[2]))
                 boundaries.setdefault(key, []).append(int(fields[3]))
+                if fields[0] == "tx":
+                    self.tx_enables[(int(fields[1]), int(fields[3]))] = fields[4] == "1"
         return boundaries
 
     def read_samples(self, name):
@@ -568,17 +572,19 @@ class Checker:
                 if rx != expected + entry["rx_delay"][antenna]:
                     self.fail(f"RX {antenna} boundary of slot {slot} at strobe {rx}, expected "
                               f"{expected + entry['rx_delay'][antenna]}")
-                if k == 0:
-                    continue
                 tx = self.chain_index("tx", antenna, slot, expected)
+                if k == 0:
+                    # the start cycle gives every TX chain a boundary with its enable clear
+                    if tx != expected or self.run.tx_enables.get((antenna, tx)):
+                        self.fail(f"TX {antenna} start boundary of slot {slot} at strobe {tx}, expected {expected} "
+                                  f"with the enable clear")
+                    continue
                 wanted = expected - entry["tx_advance"][antenna] - GAIN_DELAY // 2
                 if tx != wanted:
                     late += 1
                     self.fail(f"TX {antenna} boundary of slot {slot} at strobe {tx}, expected {wanted} "
                               f"({entry['tx_advance'][antenna]} samples of advance and {GAIN_DELAY} cycles "
                               "of gain stage before the nominal boundary)")
-            if k == 0 and any(self.chain_index("tx", a, slot, expected) is not None for a in range(self.n)):
-                self.fail(f"timeline {timeline}: a TX chain has a boundary for the first slot {slot}")
 
         # the flagged sample of slot k leaves the chain at the nominal boundary plus the latency, less the advance
         samples, first_index = self.run.chain_dac
@@ -617,7 +623,7 @@ class Checker:
                   f"{DAC_LATENCY[self.n]} cycles after the nominal boundary")
 
     # received power in the ticks
-    def check_powers(self, timeline, slots, nominal_of, earlier):
+    def check_powers(self, timeline, slots, nominal_of):
         ticks = [t for t in self.run.ticks if t["timeline"] == timeline and t["slot"] in slots]
         if not ticks or ticks[0]["powers"] is None:
             return
@@ -641,9 +647,6 @@ class Checker:
             label = f"port {tick['port']} tick {tick['slot']}"
             flag = bool(tick["flags"] >> 5 & 1)
             if tick["slot"] in self.run.powers_cleared or k < 2:
-                if k < 2 and (tick["slot"] - 2) % 20480 in earlier:
-                    self.note(f"{label}: slot n - 2 also ran in an earlier timeline, not compared")
-                    continue
                 if flag or any(tick["powers"][:self.n]):
                     self.fail(f"{label}: powers {tick['powers'][:self.n]} flag 5 {int(flag)}, expected zeros "
                               "with flag 5 clear")
@@ -692,20 +695,17 @@ class Checker:
         if not groups:
             self.fail("no timeline in the schedule")
         chosen_all = []
-        earlier = set()
         for timeline, slots in groups.items():
             if len(slots) < 3:
                 self.note(f"timeline {timeline}: only {len(slots)} slots, not compared")
-                earlier.update(slots)
                 continue
             nominal_of = self.check_uplink(timeline, slots)
             if nominal_of is not None:
                 self.check_ticks(timeline, slots, nominal_of)
-                self.check_powers(timeline, slots, nominal_of, earlier)
+                self.check_powers(timeline, slots, nominal_of)
             chosen = self.check_downlink(timeline, slots)
             chosen_all.append(chosen)
             self.check_chain_timing(timeline, slots, chosen)
-            earlier.update(slots)
         self.check_saturations(chosen_all)
         return not self.failures
 

@@ -361,7 +361,8 @@ module qru_top_tb;
       if (chain_file != 0 && dut.chain[a].rx.boundary)
         $fwrite(chain_file, "rx %0d %0d %0d\n", a, dut.chain[a].rx.boundary_slot, strobe_index);
       if (chain_file != 0 && dut.chain[a].tx.boundary)
-        $fwrite(chain_file, "tx %0d %0d %0d\n", a, dut.chain[a].tx.boundary_slot, strobe_index);
+        $fwrite(chain_file, "tx %0d %0d %0d %0d\n", a, dut.chain[a].tx.boundary_slot, strobe_index,
+                dut.chain[a].tx.boundary_enable);
     end
   end
 `endif

@@ -97,7 +97,9 @@ def write_run(directory, antennas, seed):
             for a in range(antennas):
                 handle.write(f"rx {a} {slot} {CHAIN_NOMINAL + j * SLOT_SAMPLES + rx_delay[a]}\n")
                 if j:
-                    handle.write(f"tx {a} {slot} {CHAIN_NOMINAL + j * SLOT_SAMPLES - tx_advance[a] - 5}\n")
+                    handle.write(f"tx {a} {slot} {CHAIN_NOMINAL + j * SLOT_SAMPLES - tx_advance[a] - 5} 1\n")
+                else:
+                    handle.write(f"tx {a} {slot} {CHAIN_NOMINAL} 0\n")
 
     # tick j carries the records of slot j - 2, flag 5 when all are whole
     with open(os.path.join(directory, "ticks.txt"), "w") as handle:
@@ -261,8 +263,18 @@ def gain_changed(directory):
 
 
 def tx_boundary_late(directory):
-    edit_line(os.path.join(directory, "chains.txt"), f"tx 1 {FIRST_SLOT + 2} ",
-              lambda line: line.rsplit(" ", 1)[0] + " " + str(int(line.split()[-1]) + 1) + "\n")
+    def change(line):
+        fields = line.split()
+        fields[3] = str(int(fields[3]) + 1)
+        return " ".join(fields) + "\n"
+    edit_line(os.path.join(directory, "chains.txt"), f"tx 1 {FIRST_SLOT + 2} ", change)
+
+
+def no_start_boundary(directory):
+    path = os.path.join(directory, "chains.txt")
+    lines = [line for line in open(path) if not line.startswith(f"tx 0 {FIRST_SLOT} ")]
+    with open(path, "w") as handle:
+        handle.writelines(lines)
 
 
 def chain_dac_late(directory):
@@ -296,6 +308,7 @@ FAULTS = [
     ("a power in the second tick of a timeline", power_on_second_tick),
     ("a slot gain one lower than the one sent", gain_changed),
     ("a TX boundary one sample late", tx_boundary_late),
+    ("no start boundary on TX 0", no_start_boundary),
     ("every chain DAC sample two cycles late", chain_dac_late),
     ("a saturation count one high", saturations_off),
 ]
