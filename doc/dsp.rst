@@ -110,7 +110,7 @@ The record leaves the chain through a handshake crossing into sys (``crossing`` 
 Saturation counts
 -----------------
 
-Each transmit chain counts the samples that its gain stage limited in a 32-bit counter that wraps and is cleared by reset. The counter is read as TX_SATURATIONS.
+Each transmit chain counts the samples that its gain stage limited in a 16-bit counter that wraps and is cleared by reset. The counter is read as TX_SATURATIONS.
 
 ============== ============================================================== ======== ============
 Step           Operation                                                      Width    Rounding

@@ -237,13 +237,13 @@ Address Name                 Access Reset      Contents
 0x0128  INCOMPLETE_SLOTS     RO     0          downlink slots found incomplete at the decision
 0x0140  RX_POWER a           RO     0          received power of antenna a sent in the latest tick, at 0x140 + 4a
 0x0150  RX_POWER_SLOT        RO     0          [14:0] slot whose powers the latest tick sent (n − 2), bit 16 its flag 5
-0x0160  TX_SATURATIONS a     RO     0          gained samples of antenna a limited on I or Q, at 0x160 + 4a
+0x0160  TX_SATURATIONS a     RO     0          gained samples of antenna a limited on I or Q [15:0], at 0x160 + 4a
 0x0200  MDIO_COMMAND         RW     0          write starts a clause 22 cycle: [27:26] op, [25:21] PHY,
                                                [20:16] register, [15:0] data
 0x0204  MDIO_STATUS          RO     0          bit 31 busy, [15:0] read data
 ======= ==================== ====== ========== ================================================================
 
-Unlisted addresses read as zero and ignore writes. RX_POWER and RX_POWER_SLOT take the tick's powers, slot n − 2 and flag 5 at every slot event, whether a port sends the tick or not, and read zero after a sys reset until the next slot event. TX_SATURATIONS is counted in conv, wraps, and is cleared by a conv reset, unlike the tick counters.
+Unlisted addresses read as zero and ignore writes. RX_POWER and RX_POWER_SLOT take the tick's powers, slot n − 2 and flag 5 at every slot event, whether a port sends the tick or not, and read zero after a sys reset until the next slot event. TX_SATURATIONS is a 16-bit count in conv, which wraps and is cleared by a conv reset, unlike the tick counters.
 
 SPI
 ---

@@ -60,7 +60,7 @@ module control_registers
   input  logic [32*ANTENNAS-1:0] rx_power,
   input  logic [SLOT_BITS-1:0] rx_power_slot,
   input  logic rx_power_whole,
-  input  logic [32*ANTENNAS-1:0] tx_saturations
+  input  logic [16*ANTENNAS-1:0] tx_saturations
 );
 
   localparam int SYS_SLOT = SLOT_CYCLES / 3072 * 3125;
@@ -280,7 +280,7 @@ module control_registers
       entry_value[LANE_STATUS + a] = {13'b0, lane_status[19*a+:19]};
       entry_value[DEFAULT_GAIN + a] = {16'b0, default_gain[16*a+:16]};
       entry_value[RX_POWER + a] = rx_power[32*a+:32];
-      entry_value[TX_SATURATIONS + a] = tx_saturations[32*a+:32];
+      entry_value[TX_SATURATIONS + a] = {16'b0, tx_saturations[16*a+:16]};
     end
     entry_value[RX_POWER_SLOT] = {15'b0, rx_power_whole, 1'b0, rx_power_slot};
   end

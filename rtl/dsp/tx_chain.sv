@@ -18,7 +18,7 @@ module tx_chain #(
   output logic [15:0] dac_sample,
   output logic        slot_zeroed,
   output logic        sample_error,
-  output logic [31:0] saturations
+  output logic [15:0] saturations
 );
 
   localparam int STAGES = dsp_coefficients_pkg::stage_count(ANTENNAS);

@@ -403,7 +403,7 @@ module qru_top
   logic [10*N-1:0] prefetch_count, prefetch_count_sent;
 
   logic [15:0] dac_lane_sample [N];
-  logic [32*N-1:0] tx_saturations;
+  logic [16*N-1:0] tx_saturations;
 
   always_comb begin
     dac_samples = '0;
@@ -557,7 +557,7 @@ module qru_top
       .boundary_gain(tx_gain_local),
       .prefetch_data(fifo_data), .prefetch_empty(fifo_empty), .prefetch_read(fifo_read),
       .dac_sample(dac_lane_sample[a]), .slot_zeroed(tx_slot_zeroed[a]), .sample_error(tx_sample_error[a]),
-      .saturations(tx_saturations[32*a+:32])
+      .saturations(tx_saturations[16*a+:16])
     );
   end
 
@@ -753,7 +753,7 @@ module qru_top
   assign parity_errors_total = uplink_parity_errors + memory_parity_errors;
 
   // status into ctl
-  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76 + 32 * N;
+  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76 + 16 * N;
   localparam int SYS_STATUS_BITS = 2 + 32 + 16 * 4 + 32 + 16 + 32 + 16;
   localparam int POWER_STATUS_BITS = 32 * N + SLOT_BITS + 1;
 
@@ -766,7 +766,8 @@ module qru_top
   logic [1:0] link_up_ctl;
   logic [31:0] frame_drops_ctl, fcs_errors_ctl;
   logic [15:0] control_drops_ctl, uplink_drops_ctl, parity_errors_ctl, foreign_frames_ctl, incomplete_slots_ctl;
-  logic [32*N-1:0] tx_saturations_ctl, rx_power_ctl;
+  logic [16*N-1:0] tx_saturations_ctl;
+  logic [32*N-1:0] rx_power_ctl;
   logic [SLOT_BITS-1:0] rx_power_slot_ctl;
   logic rx_power_whole_ctl;
   logic conv_running_raw;

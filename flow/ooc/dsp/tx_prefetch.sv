@@ -14,7 +14,7 @@ module tx_prefetch #(
   output logic [15:0] dac_sample,
   output logic        slot_zeroed,
   output logic        sample_error,
-  output logic [31:0] saturations,
+  output logic [15:0] saturations,
 
   input  logic        write_clock,
   input  logic        write_reset,
