@@ -39,11 +39,11 @@ module power_meter #(
   localparam int REMAINDER_BITS = $clog2(DIVISOR);
   localparam int STEP_BITS = $clog2(DIVIDEND_BITS + 1);
 
-  // one multiplier takes I and then Q where the sample period allows both, and each rail has its own
-  // otherwise
+  // a serial multiplier takes I and then Q in A, and a MULT18X18D does the same in B, where the samples come
+  // twice as fast
   localparam bit SHARED = PERIOD >= 16;
-  localparam int SQUARE_DELAY = SHARED ? 17 : 9;
-  localparam int CLOSE = 5;
+  localparam int SQUARE_DELAY = SHARED ? 17 : 3;
+  localparam int CLOSE = SHARED ? 5 : 1;
 
   // window of the flagged sample and its count
   logic                  open;
@@ -127,31 +127,32 @@ module power_meter #(
 
     always_ff @(posedge clock)
       term <= square;
-  end else begin : g_split
-    logic               done;
-    logic signed [31:0] square_i;
-    logic signed [31:0] square_q;
+  end else begin : g_block
+    logic signed [15:0] held_q;
+    logic signed [15:0] operand;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [35:0] square;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    serial_multiplier #(.LOW_BITS(16), .OFFSET(0)) multiply_i (
-      .clock(clock), .reset(reset), .start(sample_valid),
-      .multiplicand(sample_i), .multiplier(sample_i),
-      .held(), .done(done), .product(square_i)
+    always_ff @(posedge clock)
+      if (sample_valid) held_q <= sample_q;
+
+    assign operand = sample_valid ? sample_i : held_q;
+
+    dsp_multiplier multiply (
+      .clock   (clock),
+      .a       (18'(operand)),
+      .b       (18'(operand)),
+      .product (square)
     );
 
-    serial_multiplier #(.LOW_BITS(16), .OFFSET(0)) multiply_q (
-      .clock(clock), .reset(reset), .start(sample_valid),
-      .multiplicand(sample_q), .multiplier(sample_q),
-      .held(), .done(), .product(square_q)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
-
+    // the I square follows its sample by 2 cycles and the Q square by 3
     always_ff @(posedge clock)
       if (reset) term_valid <= 1'b0;
-      else term_valid <= done && counted_line[8];
+      else term_valid <= counted_line[1] || counted_line[2];
 
     always_ff @(posedge clock)
-      term <= square_i + square_q;
+      term <= square[31:0];
   end
 
   // sum of the window; it moves to the divider between the last square of one window and the first of
