@@ -308,12 +308,13 @@ Module                    Contents
 ``tx_gate``               slot decision, prefetch FIFO reading, IQ-rate phase
 ``halfband_decimator``    history, pre-adders and output phase of one decimating stage
 ``halfband_interpolator`` history, pre-adders and output order of one interpolating stage
-``halfband_mac``          time-shared multiply-accumulate of one stage, both rails
+``halfband_mac``          time-shared multiply-accumulate of one stage, both rails, and in B the
+                          gain products in the first transmit stage's idle cycles
 ``nco``                   phase accumulator, quarter-wave folding, ``nco_table``
 ``dsp_multiplier``        18 x 18 signed multiplier with registered operands and product
 ``gain_stage``            transmit gain of both rails, its limit and the G = 10 cycle delay
 ``power_meter``           window count, squares, sum and division of the received power
-``serial_multiplier``     16 x 16 signed radix-4 Booth multiplier in the fabric, 8 steps
+``serial_multiplier``     16 or 17 x 16 signed radix-4 Booth multiplier in the fabric, 8 steps
 ``power_record``          crossing of the power record into sys, latest record and its match
 ========================= =====================================================================
 
@@ -343,16 +344,18 @@ B        transmit stage 1     3    4          4          2             3
 B        transmit mixer            2          2          1             2
 ======== ==================== ==== ========== ========== ============= =========
 
-P is the input period and n the products per multiplier per output. A chain therefore uses 4 multipliers in variant A and 5 in variant B, in each direction.
+P is the input period and n the products per multiplier per output. A chain therefore uses 4 multipliers in variant A and 5 in variant B, in each direction, and the power meter adds a sixth to each receive chain of B.
 
 Gain and power multiplies
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The gain and the squares of the received power use no multiplier block. Each is a ``serial_multiplier``, which adds one radix-4 Booth digit of the multiplier per cycle into a 19-bit partial sum, least significant digit first, and shifts two final product bits out. A product is complete 8 cycles after its operands are taken, and the next product can start in that cycle, so one multiplier serves one rail at the IQ rate of B. The operand selection and the partial sum each take one LUT level and a carry chain, with the digit decoded one cycle ahead.
+The gain stage multiplies each rail by F = g + 2^15, which is g with its sign bit inverted, read as an unsigned 16-bit number. For every x and g, x + ((x × g + 2^14) >>> 15) equals (x × F + 2^14) >>> 15, so no addition of x follows the product and the result is bits 32 to 15 of x × F + 2^14, limited to 16 bits.
 
-The gain stage starts both rails' multiplies on the gate sample, with the product offset by 2^14, so the sum after the last step is x × g + 2^14. The cycle after it adds x to bits 31 to 15 of the product, and the output register takes the limited result, which gives G = 8 + 1 + 1 = 10 cycles. The gain register is loaded at the boundary. No gate sample starts between a boundary and its flagged sample, and every multiply keeps the Booth digits that it started with, so the last sample of a slot still uses that slot's gain in B, where its multiply ends after the next boundary. A gate sample that follows the previous one by fewer than 8 cycles, which happens only at an irregular boundary, restarts the multiplies, and the earlier sample leaves on time with an unspecified value.
+In A each rail has a ``serial_multiplier``, which adds one radix-4 Booth digit of the sample per cycle into a 20-bit partial sum that starts at 2^14, least significant digit first, and shifts the final product bits out. A product is complete 8 cycles after the sample, and the next can start in that cycle. The output register takes the limited result in the cycle after, which gives G = 1 + 8 + 1 = 10 cycles. The gain register is loaded at the boundary. No gate sample starts between a boundary and its flagged sample, and every multiply keeps the factor it started with. A gate sample that follows the previous one by fewer than 8 cycles, which happens only at an irregular boundary, restarts the multiplies, and the earlier sample leaves on time with an unspecified value.
 
-The power meter squares each output of the last stage, I and Q on one multiplier in A, one after the other, and on one multiplier each in B. It adds every square of a counted sample to the window sum. Six cycles after a flagged sample, between the last square of the old window and the first of the new one, the sum moves to the divider and is cleared. The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 42 conv cycles after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
+In B the two products are made on the multipliers of transmit stage 0, one per rail, in cycles in which the stage's own job leaves them idle (``aux_request`` and ``aux_grant`` of ``halfband_mac``). Each of them is busy 6 cycles of every 8. The stage holds the sample and F from the gate sample on, and a multiplier takes the product in its first idle cycle from the cycle after the sample. Three cycles later the stage's term register holds 2 × x × F + 2^15, and the gain stage takes bits 33 to 16, limited, straight into its output register, which the first stage reads only with ``output_valid``. In steady operation the products are taken 2 cycles after the sample. Gate samples always fall on strobe cycles, so an irregular boundary puts an even number of cycles from 2 to 14 between two of them, and in each case an idle cycle comes within 6 cycles of the sample, in time for the output 10 cycles after it. A sample that follows the previous one by fewer than 8 cycles takes over the request, and the earlier one leaves with an unspecified value as in A. The stage's own products and results do not change. Transmit stage 0 of A has one multiplier, whose single idle cycle within 6 cycles of a sample cannot serve both rails, so A keeps the serial multipliers.
+
+The power meter squares each output of the last stage and adds every square of a counted sample to the window sum. In A one ``serial_multiplier`` takes I and then Q, and six cycles after a flagged sample, between the last square of the old window and the first of the new one, the sum moves to the divider and is cleared. In B a ``dsp_multiplier`` takes I with the sample and Q in the next cycle, its squares are added 3 and 4 cycles after the sample, and the sum moves two cycles after a flagged sample. The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 42 conv cycles (A) or 38 (B) after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
 
 NCO
 ~~~

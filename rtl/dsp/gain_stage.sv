@@ -1,4 +1,6 @@
-module gain_stage (
+module gain_stage #(
+  parameter bit BORROW = 1'b0
+) (
   input  logic               clock,
   input  logic               reset,
   input  logic               boundary,
@@ -11,14 +13,23 @@ module gain_stage (
   output logic               output_first,
   output logic signed [15:0] output_i,
   output logic signed [15:0] output_q,
-  output logic               gain_saturated
+  output logic               gain_saturated,
+
+  // the first interpolator's multipliers, one a rail, in their idle cycles
+  output logic [1:0]         mac_request,
+  output logic [1:0][17:0]   mac_a,
+  output logic [1:0][17:0]   mac_b,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]         mac_grant,
+  input  logic [1:0][39:0]   mac_term
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // eight multiply steps, the sum and the output register; the timer's GAIN_DELAY is this figure
+  // sample, eight multiply steps and the output register; the timer's GAIN_DELAY is this figure
   localparam int DELAY = 10;
 
   // the gain changes at the boundary, because no sample starts between a boundary and its flagged
-  // sample and every multiply keeps the digits it started with
+  // sample and every multiply keeps the factor it started with
   logic [15:0] gain;
 
   always_ff @(posedge clock)
@@ -38,67 +49,132 @@ module gain_stage (
       first_line <= {first_line[DELAY-3:0], input_valid && input_first};
     end
 
-  // x * g + 2^14 on each rail
-  logic signed [15:0] held_i;
-  logic signed [15:0] held_q;
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
+  // x + ((x * g + 2^14) >>> 15) is (x * (g + 2^15) + 2^14) >>> 15, so each rail multiplies the sample by
+  // the gain with its sign bit inverted, an unsigned 16-bit factor, and needs no addition after it
+  logic signed [16:0] factor;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  serial_multiplier #(.LOW_BITS(2), .OFFSET(1 << 14)) multiply_i (
-    .clock(clock), .reset(reset), .start(input_valid),
-    .multiplicand(input_i), .multiplier(gain),
-    .held(held_i), .done(), .product(product_i)
-  );
-
-  serial_multiplier #(.LOW_BITS(2), .OFFSET(1 << 14)) multiply_q (
-    .clock(clock), .reset(reset), .start(input_valid),
-    .multiplicand(input_q), .multiplier(gain),
-    .held(held_q), .done(), .product(product_q)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  // the sample is copied in the multiply's last cycle, which can be the next sample's first
-  logic signed [15:0] sample_i;
-  logic signed [15:0] sample_q;
-
-  always_ff @(posedge clock)
-    if (valid_line[DELAY-3]) begin
-      sample_i <= held_i;
-      sample_q <= held_q;
-    end
-
-  // x + ((x * g + 2^14) >>> 15), limited to 16 bits
-  logic signed [17:0] sum_i;
-  logic signed [17:0] sum_q;
-  logic               limited_i;
-  logic               limited_q;
-
-  assign sum_i = 18'(sample_i) + 18'(product_i >>> 15);
-  assign sum_q = 18'(sample_q) + 18'(product_q >>> 15);
-  assign limited_i = sum_i[17:15] != {3{sum_i[17]}};
-  assign limited_q = sum_q[17:15] != {3{sum_q[17]}};
+  assign factor = {1'b0, ~gain[15], gain[14:0]};
 
   function automatic logic signed [15:0] limit(input logic signed [17:0] value);
     if (value[17:15] == {3{value[17]}}) return value[15:0];
     return value[17] ? 16'sh8000 : 16'sh7FFF;
   endfunction
 
+  function automatic logic limited(input logic [2:0] top);
+    return top != {3{top[2]}};
+  endfunction
+
+  logic limited_i;
+  logic limited_q;
+
   always_ff @(posedge clock)
     if (reset) begin
       output_valid <= 1'b0;
       output_first <= 1'b0;
-      output_i <= '0;
-      output_q <= '0;
       gain_saturated <= 1'b0;
     end else begin
       output_valid <= valid_line[DELAY-2];
       output_first <= first_line[DELAY-2];
       gain_saturated <= valid_line[DELAY-2] && (limited_i || limited_q);
-      if (valid_line[DELAY-2]) begin
-        output_i <= limit(sum_i);
-        output_q <= limit(sum_q);
-      end
     end
+
+  if (!BORROW) begin : g_serial
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [32:0] product_i;
+    logic signed [32:0] product_q;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    serial_multiplier #(.LOW_BITS(1), .OFFSET(1 << 14), .MULTIPLICAND_BITS(17)) multiply_i (
+      .clock(clock), .reset(reset), .start(input_valid),
+      .multiplicand(factor), .multiplier(input_i),
+      .held(), .done(), .product(product_i)
+    );
+
+    serial_multiplier #(.LOW_BITS(1), .OFFSET(1 << 14), .MULTIPLICAND_BITS(17)) multiply_q (
+      .clock(clock), .reset(reset), .start(input_valid),
+      .multiplicand(factor), .multiplier(input_q),
+      .held(), .done(), .product(product_q)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign limited_i = limited(product_i[32:30]);
+    assign limited_q = limited(product_q[32:30]);
+
+    always_ff @(posedge clock)
+      if (reset) begin
+        output_i <= '0;
+        output_q <= '0;
+      end else begin
+        if (valid_line[DELAY-2]) begin
+          output_i <= limit(product_i[32:15]);
+          output_q <= limit(product_q[32:15]);
+        end
+      end
+
+    assign mac_request = '0;
+    assign mac_a = '0;
+    assign mac_b = '0;
+  end else begin : g_borrow
+    // Each rail asks for one product from the sample on, and a lane grants it in a cycle in which it is idle,
+    // at the latest 6 cycles after the sample, so the term is ready by the output cycle. The output register
+    // takes the result when the term comes, because the next stage reads it only with output_valid.
+    logic signed [15:0] held_i;
+    logic signed [15:0] held_q;
+    logic signed [16:0] held_factor;
+    logic [1:0]         pending;
+    logic [1:0][2:0]    grant_line;
+    logic [1:0]         limited_held;
+
+    always_ff @(posedge clock)
+      if (input_valid) begin
+        held_i <= input_i;
+        held_q <= input_q;
+        held_factor <= factor;
+      end
+
+    always_ff @(posedge clock)
+      if (reset) begin
+        pending <= '0;
+        grant_line <= '0;
+      end else
+        for (int r = 0; r < 2; r++) begin
+          grant_line[r] <= {grant_line[r][1:0], mac_grant[r]};
+          if (input_valid) pending[r] <= 1'b1;
+          else if (mac_grant[r]) pending[r] <= 1'b0;
+        end
+
+    assign mac_request = pending;
+    assign mac_a[0] = 18'(held_i);
+    assign mac_a[1] = 18'(held_q);
+    assign mac_b[0] = 18'(held_factor);
+    assign mac_b[1] = 18'(held_factor);
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0][39:0] term;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign term = mac_term;
+
+    always_ff @(posedge clock)
+      if (reset) begin
+        output_i <= '0;
+        output_q <= '0;
+        limited_held <= '0;
+      end else begin
+        if (grant_line[0][2]) begin
+          output_i <= limit(term[0][33:16]);
+          limited_held[0] <= limited(term[0][33:31]);
+        end
+        if (grant_line[1][2]) begin
+          output_q <= limit(term[1][33:16]);
+          limited_held[1] <= limited(term[1][33:31]);
+        end
+      end
+
+    // a term that comes in the last cycle is limited on its way to the flag
+    assign limited_i = grant_line[0][2] ? limited(term[0][33:31]) : limited_held[0];
+    assign limited_q = grant_line[1][2] ? limited(term[1][33:31]) : limited_held[1];
+  end
 
 endmodule

@@ -64,6 +64,7 @@ module halfband_decimator #(
   assign base_i = {line_i[CENTER][17], line_i[CENTER]} + 19'sd1;
   assign base_q = {line_q[CENTER][17], line_q[CENTER]} + 19'sd1;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   halfband_mac #(
     .ANTENNAS    (ANTENNAS),
     .STAGE       (STAGE),
@@ -83,7 +84,13 @@ module halfband_decimator #(
     .result_valid (output_valid),
     .result_tag   (output_first),
     .result_i     (output_i),
-    .result_q     (output_q)
+    .result_q     (output_q),
+    .aux_request  (2'b00),
+    .aux_a        ('0),
+    .aux_b        ('0),
+    .aux_grant    (),
+    .aux_term     ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

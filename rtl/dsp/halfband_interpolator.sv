@@ -1,7 +1,8 @@
 module halfband_interpolator #(
   parameter int ANTENNAS = 4,
   parameter int STAGE = 0,
-  parameter int INPUT_PERIOD = 16
+  parameter int INPUT_PERIOD = 16,
+  parameter bit AUX = 1'b0
 ) (
   input  logic               clock,
   input  logic               reset,
@@ -12,7 +13,12 @@ module halfband_interpolator #(
   output logic               output_valid,
   output logic               output_first,
   output logic signed [17:0] output_i,
-  output logic signed [17:0] output_q
+  output logic signed [17:0] output_q,
+  input  logic [1:0]         aux_request,
+  input  logic [1:0][17:0]   aux_a,
+  input  logic [1:0][17:0]   aux_b,
+  output logic [1:0]         aux_grant,
+  output logic [1:0][39:0]   aux_term
 );
 
   localparam int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE);
@@ -73,7 +79,8 @@ module halfband_interpolator #(
     .SHARED      (SHARED),
     .SHIFT       (16),
     .BASE_SHIFT  (15),
-    .OUTPUT_BITS (18)
+    .OUTPUT_BITS (18),
+    .AUX         (AUX)
   ) mac (
     .clock        (clock),
     .reset        (reset),
@@ -86,7 +93,12 @@ module halfband_interpolator #(
     .result_valid (odd_valid),
     .result_tag   (),
     .result_i     (odd_i),
-    .result_q     (odd_q)
+    .result_q     (odd_q),
+    .aux_request  (aux_request),
+    .aux_a        (aux_a),
+    .aux_b        (aux_b),
+    .aux_grant    (aux_grant),
+    .aux_term     (aux_term)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

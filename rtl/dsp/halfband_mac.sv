@@ -5,6 +5,7 @@ module halfband_mac #(
   parameter int SHIFT = 17,
   parameter int BASE_SHIFT = 16,
   parameter int OUTPUT_BITS = 18,
+  parameter bit AUX = 1'b0,
   parameter int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE)
 ) (
   input  logic                          clock,
@@ -18,7 +19,16 @@ module halfband_mac #(
   output logic                          result_valid,
   output logic                          result_tag,
   output logic signed [OUTPUT_BITS-1:0] result_i,
-  output logic signed [OUTPUT_BITS-1:0] result_q
+  output logic signed [OUTPUT_BITS-1:0] result_q,
+
+  // a product of another unit in a cycle in which the lane is idle
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]                    aux_request,
+  input  logic [1:0][17:0]              aux_a,
+  input  logic [1:0][17:0]              aux_b,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]                    aux_grant,
+  output logic [1:0][39:0]              aux_term
 );
 
   localparam int PRODUCTS = SHARED ? 2 * UNIQUE : UNIQUE;
@@ -106,9 +116,16 @@ module halfband_mac #(
 
     assign coefficient = busy ? COEFFICIENTS[18*position +: 18] : '0;
 
+    // a granted product leaves the term register three cycles later as 2ab + 2^15, so that bits 16 and up
+    // are ab rounded half up at bit 15
+    logic grant;
+
+    assign grant = AUX && aux_request[lane] && !busy;
+    assign aux_grant[lane] = grant;
+
     always_ff @(posedge clock) begin
-      operand_low <= rotator[0][0];
-      operand_coefficient <= coefficient;
+      operand_low <= grant || rotator[0][0];
+      operand_coefficient <= grant ? 18'sd32768 : coefficient;
       operand_base <= base_current;
     end
 
@@ -119,10 +136,11 @@ module halfband_mac #(
     logic signed [18:0] product_base;
     logic product_valid, product_first, product_last, product_rail;
 
+    // an idle lane multiplies by aux_b whether granted or not, because only a granted product is used
     dsp_multiplier multiplier (
       .clock   (clock),
-      .a       (rotator[0][18:1]),
-      .b       (coefficient),
+      .a       (grant ? aux_a[lane] : rotator[0][18:1]),
+      .b       (busy || !AUX ? coefficient : aux_b[lane]),
       .product (product)
     );
 
@@ -139,6 +157,8 @@ module halfband_mac #(
       term <= (ACCUMULATOR_BITS'(product) <<< 1) + ACCUMULATOR_BITS'(correction);
       term_base <= product_base;
     end
+
+    assign aux_term[lane] = term;
 
     // accumulate
     logic signed [ACCUMULATOR_BITS-1:0] accumulator;
@@ -192,6 +212,11 @@ module halfband_mac #(
 
     assign lane_done[lane] = accumulator_last && accumulator_rail;
 
+  end
+
+  if (LANES == 1) begin : g_single
+    assign aux_grant[1] = 1'b0;
+    assign aux_term[1] = '0;
   end
 
   // in the shared lane the I result is held while the Q rail runs

@@ -1,22 +1,23 @@
 module serial_multiplier #(
   parameter int LOW_BITS = 16,
-  parameter int OFFSET = 0
+  parameter int OFFSET = 0,
+  parameter int MULTIPLICAND_BITS = 16
 ) (
-  input  logic               clock,
-  input  logic               reset,
-  input  logic               start,
-  input  logic signed [15:0] multiplicand,
-  input  logic signed [15:0] multiplier,
-  output logic signed [15:0] held,
-  output logic               done,
-  output logic signed [31:0] product
+  input  logic                                     clock,
+  input  logic                                     reset,
+  input  logic                                     start,
+  input  logic signed [MULTIPLICAND_BITS-1:0]      multiplicand,
+  input  logic signed [15:0]                       multiplier,
+  output logic signed [MULTIPLICAND_BITS-1:0]      held,
+  output logic                                     done,
+  output logic signed [MULTIPLICAND_BITS+15:0]     product
 );
 
-  // radix-4 Booth, least significant digit first: eight steps of one 19-bit addition each, so a product
+  // radix-4 Booth, least significant digit first: eight steps of one addition each, so a product
   // is ready eight cycles after its operands and the next may start in the cycle it finishes. partial
   // holds the sum above the bits already final, and OFFSET is added to the product.
   localparam int STEPS = 8;
-  localparam int WIDTH = 19;
+  localparam int WIDTH = MULTIPLICAND_BITS + 3;
 
   logic [2:0]               step;
   logic                     busy;
@@ -81,7 +82,7 @@ module serial_multiplier #(
     if (start) held <= multiplicand;
 
   // the upper half is kept at the last step, because a product may start in the cycle another finishes
-  logic signed [15:0] high;
+  logic signed [MULTIPLICAND_BITS-1:0] high;
 
   always_ff @(posedge clock)
     if (start) partial <= WIDTH'(OFFSET);
@@ -90,7 +91,7 @@ module serial_multiplier #(
   always_ff @(posedge clock)
     if (busy) begin
       low <= LOW_BITS'({total[1:0], low} >> 2);
-      if (step == 3'(STEPS - 1)) high <= 16'(total >>> 2);
+      if (step == 3'(STEPS - 1)) high <= MULTIPLICAND_BITS'(total >>> 2);
     end
 
   assign product = {high, 16'(low) << (16 - LOW_BITS)};

@@ -75,7 +75,18 @@ module tx_chain #(
   logic signed [15:0] gained_q;
   logic               gain_saturated;
 
-  gain_stage gain_control (
+  // in B the gain takes its products from the first interpolator's two lanes, which are idle in 2 of every 8
+  // cycles; in A that stage has one lane with a single idle cycle in time, and the gain keeps its own
+  localparam int FIRST_UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGES - 1);
+  localparam bit BORROW = 2 * FIRST_UNIQUE > PERIOD;
+
+  logic [1:0]       gain_request;
+  logic [1:0][17:0] gain_a;
+  logic [1:0][17:0] gain_b;
+  logic [1:0]       gain_grant;
+  logic [1:0][39:0] gain_term;
+
+  gain_stage #(.BORROW(BORROW)) gain_control (
     .clock          (clock),
     .reset          (gain_reset),
     .boundary       (boundary),
@@ -88,7 +99,12 @@ module tx_chain #(
     .output_first   (gained_first),
     .output_i       (gained_i),
     .output_q       (gained_q),
-    .gain_saturated (gain_saturated)
+    .gain_saturated (gain_saturated),
+    .mac_request    (gain_request),
+    .mac_a          (gain_a),
+    .mac_b          (gain_b),
+    .mac_grant      (gain_grant),
+    .mac_term       (gain_term)
   );
 
   always_ff @(posedge clock)
@@ -107,10 +123,18 @@ module tx_chain #(
   assign stage_q[0] = 18'(gained_q);
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    localparam bit AUX = BORROW && s == 0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0]       aux_grant;
+    logic [1:0][39:0] aux_term;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     halfband_interpolator #(
       .ANTENNAS     (ANTENNAS),
       .STAGE        (STAGES - 1 - s),
-      .INPUT_PERIOD (PERIOD >> s)
+      .INPUT_PERIOD (PERIOD >> s),
+      .AUX          (AUX)
     ) interpolator (
       .clock        (clock),
       .reset        (stage_reset[s]),
@@ -121,8 +145,18 @@ module tx_chain #(
       .output_valid (stage_valid[s+1]),
       .output_first (stage_first[s+1]),
       .output_i     (stage_i[s+1]),
-      .output_q     (stage_q[s+1])
+      .output_q     (stage_q[s+1]),
+      .aux_request  (AUX ? gain_request : 2'b00),
+      .aux_a        (gain_a),
+      .aux_b        (gain_b),
+      .aux_grant    (aux_grant),
+      .aux_term     (aux_term)
     );
+
+    if (s == 0) begin : g_gain_port
+      assign gain_grant = aux_grant;
+      assign gain_term = aux_term;
+    end
   end
 
   // nco settings wait for the flagged sample to reach the mixer
