@@ -189,7 +189,7 @@ module downlink_engine #(
     .incomplete_slot(incomplete_slot)
   );
 
-  lookahead_table table_memory (
+  lookahead_table #(.ANTENNAS(ANTENNAS)) table_memory (
     .sys_clock(sys_clock),
     .sys_reset(sys_reset),
     .write_enable(table_write),

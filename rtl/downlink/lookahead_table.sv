@@ -1,10 +1,15 @@
-module lookahead_table (
+module lookahead_table #(
+  parameter int ANTENNAS = 4
+) (
   input  logic sys_clock,
   input  logic sys_reset,
   input  logic write_enable,
   input  logic [3:0] write_address,
   input  logic [14:0] write_slot,
+  // the gains of unfitted antennas are not kept
+  /* verilator lint_off UNUSEDSIGNAL */
   input  qru_pkg::slot_config_t write_config,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic clear,
   input  logic [3:0] lookup_address,
   output logic lookup_valid,
@@ -19,9 +24,15 @@ module lookahead_table (
 
   import qru_pkg::*;
 
+  // the gains of fitted antennas are kept in block RAM, and the rest of the entry in LUT RAM
+  localparam int GAIN_BITS = 16 * ANTENNAS;
+  localparam int ALL_GAIN_BITS = $bits(write_config.gain);
+  localparam int HEAD_BITS = SLOT_BITS + SLOT_CONFIG_BITS - ALL_GAIN_BITS;
+
   logic [15:0] valid;
-  (* ram_style = "distributed" *) logic [15+SLOT_CONFIG_BITS-1:0] entries [16];
+  (* ram_style = "distributed" *) logic [HEAD_BITS-1:0] entries [16];
   (* ram_style = "distributed" *) logic [15:0] decision_entries [16];
+  (* ram_style = "block" *) logic [GAIN_BITS-1:0] gains [16];
 
   always_ff @(posedge sys_clock or posedge sys_reset)
     if (sys_reset) valid <= '0;
@@ -30,17 +41,27 @@ module lookahead_table (
 
   always_ff @(posedge sys_clock)
     if (write_enable) begin
-      entries[write_address] <= {write_slot, write_config};
+      entries[write_address] <= {write_slot, write_config[SLOT_CONFIG_BITS-1:ALL_GAIN_BITS]};
       decision_entries[write_address] <= {write_slot, write_config.direction[DIRECTION_DOWNLINK]};
+      gains[write_address] <= write_config[GAIN_BITS-1:0];
     end
 
   assign lookup_valid = valid[lookup_address];
   assign {lookup_slot, lookup_downlink} = decision_entries[lookup_address];
 
   // valid crosses into conv unsynchronized: an entry is written only while it is outside the window the
-  // timer reads, and the bits are cleared only while the timer is stopped
+  // timer reads, and the bits are cleared only while the timer is stopped. The gains have no reset, because
+  // the timer takes them only with a valid entry.
+  logic [HEAD_BITS:0]    head_read;
+  logic [GAIN_BITS-1:0]  gain_read;
+
   always_ff @(posedge conv_clock or posedge conv_reset)
-    if (conv_reset) table_entry <= '0;
-    else table_entry <= {valid[table_address], entries[table_address]};
+    if (conv_reset) head_read <= '0;
+    else head_read <= {valid[table_address], entries[table_address]};
+
+  always_ff @(posedge conv_clock)
+    gain_read <= gains[table_address];
+
+  assign table_entry = {head_read, ALL_GAIN_BITS'(gain_read)};
 
 endmodule
