@@ -27,6 +27,7 @@ ADDED = [
     ("frame receivers", r"downlink\.port\[\d+\]\.receiver\."),
     ("power records", r"chain\[\d+\]\.rx_power"),
     ("tick power latch", r"uplink_event_power"),
+    ("tick power fill", r"uplink\.tick_power"),
     ("power status", r"power_status"),
     ("conv status", r"conv_status[._]"),
 ]

@@ -172,12 +172,40 @@ module uplink_engine #(
   assign read_address = stream_read_valid[1] ? stream_read_address[ADDRESS_BITS +: ADDRESS_BITS]
                                              : stream_read_address[0 +: ADDRESS_BITS];
 
-  // tick body powers, antenna 0 first; unfitted antennas send zero
-  logic [127:0] tick_powers;
+  // tick body powers, antenna 0 first; unfitted antennas send zero. Sixteen cycles after each slot event the
+  // bytes are written into each framer's byte RAM, whose address is the byte's frame position modulo 16,
+  // long before a tick that the event starts reaches them.
+  localparam int POWER_POSITION = qru_pkg::ETH_HEADER_BYTES + qru_pkg::ENGINE_HEADER_BYTES;
+
+  logic [127:0]     tick_powers;
+  logic [15:0][7:0] tick_power_bytes;
+  logic             tick_power_filling;
+  logic [3:0]       tick_power_step;
+  logic             tick_power_write;
+  logic [3:0]       tick_power_address;
+  logic [7:0]       tick_power_byte;
 
   always_comb begin
     tick_powers = '0;
     for (int a = 0; a < ANTENNAS; a++) tick_powers[127 - 32 * a -: 32] = slot_event_powers[32 * a +: 32];
+    for (int k = 0; k < 16; k++) tick_power_bytes[(POWER_POSITION + k) % 16] = tick_powers[127 - 8 * k -: 8];
+  end
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) begin
+      tick_power_filling <= 1'b0;
+      tick_power_step <= '0;
+      tick_power_write <= 1'b0;
+    end else begin
+      if (event_valid) tick_power_filling <= 1'b1;
+      else if (tick_power_step == 4'd15) tick_power_filling <= 1'b0;
+      if (tick_power_filling) tick_power_step <= tick_power_step + 1'b1;
+      tick_power_write <= tick_power_filling;
+    end
+
+  always_ff @(posedge sys_clock) begin
+    tick_power_address <= tick_power_step;
+    tick_power_byte <= tick_power_bytes[tick_power_step];
   end
 
   // frame streams, each climbing to its mac through the stage registers
@@ -191,7 +219,7 @@ module uplink_engine #(
       .start_address(start_address[ADDRESS_BITS*p +: ADDRESS_BITS]),
       .iq_sfn, .iq_slot_index, .tick_sfn, .tick_slot_index, .tick_flags,
       .tick_zero_slots, .tick_frame_drops, .tick_control_drops, .tick_uplink_drops, .tick_default_slots,
-      .tick_powers(tick_powers),
+      .power_write(tick_power_write), .power_address(tick_power_address), .power_byte(tick_power_byte),
       .idle(framer_idle[p]), .tick_done(framer_tick_done[p]),
       .phase,
       .read_valid(stream_read_valid[p]),

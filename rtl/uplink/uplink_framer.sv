@@ -25,7 +25,9 @@ module uplink_framer #(
   input  logic [15:0]             tick_control_drops,
   input  logic [15:0]             tick_uplink_drops,
   input  logic [15:0]             tick_default_slots,
-  input  logic [127:0]            tick_powers,
+  input  logic                    power_write,
+  input  logic [3:0]              power_address,
+  input  logic [7:0]              power_byte,
   output logic                    idle,
   output logic                    tick_done,
 
@@ -68,7 +70,6 @@ module uplink_framer #(
   logic [15:0] control_drops;
   logic [15:0] uplink_drops;
   logic [15:0] default_slots;
-  logic [127:0] powers;
   logic [15:0] sequence_number;
   logic [15:0] checksum;
   logic [15:0] payload_length;
@@ -85,7 +86,6 @@ module uplink_framer #(
       control_drops <= tick_control_drops;
       uplink_drops <= tick_uplink_drops;
       default_slots <= tick_default_slots;
-      powers <= tick_powers;
       payload_length <= start_tick ? 16'(qru_pkg::SHORT_BODY_BYTES) : 16'(4 * FRAGMENT_WORDS);
     end
 
@@ -262,7 +262,7 @@ module uplink_framer #(
     is_tick ? 8'd1 : 8'(qru_pkg::FRAGMENTS),
     8'h00,
     payload_length, sequence_number, checksum,
-    powers,
+    128'd0,
     zero_slots, frame_drops, control_drops, uplink_drops, default_slots
   };
 
@@ -290,12 +290,28 @@ module uplink_framer #(
       byte_last <= chosen_last;
     end
 
+  // tick body powers, kept in LUT RAM at their frame position modulo 16 and ORed into the zero header bytes
+  localparam int POWER_POSITION = qru_pkg::ETH_HEADER_BYTES + qru_pkg::ENGINE_HEADER_BYTES;
+
+  (* ram_style = "distributed" *) logic [7:0] power_bytes [16];
+  logic                                   power_position;
+  logic [7:0]                             chosen_power;
+
+  always_ff @(posedge clock)
+    if (power_write) power_bytes[power_address] <= power_byte;
+
+  assign power_position = position >= POSITION_BITS'(POWER_POSITION) && position < POSITION_BITS'(POWER_POSITION + 16);
+
+  always_ff @(posedge clock)
+    if (!(in_header && power_position)) chosen_power <= '0;
+    else chosen_power <= power_bytes[position[3:0]];
+
   // iq words leave least significant byte first
   always_ff @(posedge clock) begin
     chosen_header <= in_header;
     chosen_position <= position[5:0];
     chosen_payload <= head[8*lane +: 8];
-    byte_data <= chosen_header ? frame_head[chosen_position] : chosen_payload;
+    byte_data <= chosen_header ? frame_head[chosen_position] | chosen_power : chosen_payload;
   end
 
 endmodule
