@@ -343,13 +343,20 @@ module slot_timer
     end
 
   // a receive boundary is steady when the timeline ran through the previous nominal boundary and the
-  // chain's delay is the one latched there, so that it comes exactly a slot after the chain's last one
+  // chain's delay is the one latched there, so that it comes exactly a slot after the chain's last one.
+  // The delays are compared rather than the points, which follow them one to one.
+  logic [9*ANTENNAS-1:0] rx_point_delay;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) rx_point_delay <= '0;
+    else if (start_now || handover) rx_point_delay <= rx_delay_held;
+
   always_ff @(posedge clock or posedge reset)
     if (reset) rx_steady <= '0;
     else if (!continuing) rx_steady <= '0;
     else if (handover)
       for (int a = 0; a < ANTENNAS; a++)
-        rx_steady[a] <= rx_point[a] == decision_point((CYCLE_BITS+1)'({rx_delay_held[9*a+:9], 1'b0}));
+        rx_steady[a] <= rx_point_delay[9*a+:9] == rx_delay_held[9*a+:9];
 
   // chain boundaries, registered from a decision one cycle earlier. the new receive point is not yet in
   // rx_point at the handover, so a zero delay is taken from the settings there. Every tx chain gets a

@@ -269,27 +269,39 @@ module frame_receiver #(
     if (rx_valid && (rx_last || !in_payload)) body_offset <= '0;
     else if (rx_valid && !body_offset[4]) body_offset <= body_offset + 1'b1;
 
+  logic [1:0]  body_direction;
+  logic [3:0]  body_mask;
+  logic [31:0] body_frequency;
+  logic [15:0] body_phase;
+
   always_ff @(posedge clock)
     if (rx_valid && in_payload)
       case (body_offset)
-        5'd0: commit_config.direction <= rx_data[1:0];
-        5'd1: commit_config.antenna_mask <= rx_data[3:0];
-        5'd2: commit_config.nco_frequency[31:24] <= rx_data;
-        5'd3: commit_config.nco_frequency[23:16] <= rx_data;
-        5'd4: commit_config.nco_frequency[15:8] <= rx_data;
-        5'd5: commit_config.nco_frequency[7:0] <= rx_data;
-        5'd6: commit_config.nco_phase[15:8] <= rx_data;
-        5'd7: commit_config.nco_phase[7:0] <= rx_data;
-        5'd8: commit_config.gain[0][15:8] <= rx_data;
-        5'd9: commit_config.gain[0][7:0] <= rx_data;
-        5'd10: commit_config.gain[1][15:8] <= rx_data;
-        5'd11: commit_config.gain[1][7:0] <= rx_data;
-        5'd12: commit_config.gain[2][15:8] <= rx_data;
-        5'd13: commit_config.gain[2][7:0] <= rx_data;
-        5'd14: commit_config.gain[3][15:8] <= rx_data;
-        5'd15: commit_config.gain[3][7:0] <= rx_data;
+        5'd0: body_direction <= rx_data[1:0];
+        5'd1: body_mask <= rx_data[3:0];
+        5'd2: body_frequency[31:24] <= rx_data;
+        5'd3: body_frequency[23:16] <= rx_data;
+        5'd4: body_frequency[15:8] <= rx_data;
+        5'd5: body_frequency[7:0] <= rx_data;
+        5'd6: body_phase[15:8] <= rx_data;
+        5'd7: body_phase[7:0] <= rx_data;
         default: ;
       endcase
+
+  // gains, offsets 8 to 15, shifted in from the top so that antenna 0 ends in the low word, each gain with
+  // its bytes swapped
+  logic [63:0] gain_bytes;
+
+  always_ff @(posedge clock)
+    if (rx_valid && in_payload && body_offset[4:3] == 2'b01) gain_bytes <= {rx_data, gain_bytes[63:8]};
+
+  always_comb begin
+    commit_config.direction = body_direction;
+    commit_config.antenna_mask = body_mask;
+    commit_config.nco_frequency = body_frequency;
+    commit_config.nco_phase = body_phase;
+    for (int a = 0; a < 4; a++) commit_config.gain[a] = {gain_bytes[16*a+:8], gain_bytes[16*a+8+:8]};
+  end
 
   // payload words, least significant byte first
   logic [23:0] word_bytes;

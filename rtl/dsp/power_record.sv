@@ -34,6 +34,7 @@ module power_record (
   logic [14:0] slot;
   logic        restart_held;
   logic [14:0] target_held;
+  logic        same_slot;
 
   always_ff @(posedge sys_clock or posedge sys_reset)
     if (sys_reset) begin
@@ -43,6 +44,7 @@ module power_record (
       power <= '0;
       restart_held <= 1'b0;
       target_held <= '0;
+      same_slot <= 1'b0;
       match <= 1'b0;
       whole_match <= 1'b0;
     end else begin
@@ -51,8 +53,9 @@ module power_record (
       if (restart_held) present <= 1'b0;
       else if (arrived) present <= 1'b1;
       if (arrived) {whole, slot, power} <= arrived_data;
-      match <= present && slot == target_held;
-      whole_match <= present && whole && slot == target_held;
+      same_slot <= slot == target_held;
+      match <= present && same_slot;
+      whole_match <= present && whole && same_slot;
     end
 
 endmodule

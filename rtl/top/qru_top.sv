@@ -356,11 +356,21 @@ module qru_top
   logic uplink_event_power_whole;
   logic [SLOT_BITS-1:0] uplink_event_power_slot, uplink_event_power_target;
   logic [N-1:0] uplink_event_power_match, uplink_event_power_whole_match;
-  logic uplink_event_power_restart, uplink_event_power_next;
+  logic uplink_event_power_restart;
   logic [32*N-1:0] record_value;
   logic [N-1:0] record_match, record_whole;
   logic power_restart;
   logic [SLOT_BITS-1:0] power_target;
+
+  // one or two slots back is a decrement, and below slot 0 the 15-bit result is 2^15 - SLOT_COUNT too high.
+  // Those are bits 13 and 12, which the two wrapped values both have set, so they are cleared instead.
+  localparam logic [SLOT_BITS-1:0] SLOT_WRAP = SLOT_BITS'((1 << SLOT_BITS) - SLOT_COUNT);
+
+  function automatic logic [SLOT_BITS-1:0] slot_back(input logic [SLOT_BITS-1:0] slot, input logic [1:0] step);
+    logic [SLOT_BITS:0] difference;
+    difference = {1'b0, slot} - (SLOT_BITS+1)'(step);
+    return difference[SLOT_BITS-1:0] & ~(difference[SLOT_BITS] ? SLOT_WRAP : '0);
+  endfunction
 
   always_ff @(posedge sys_clock) begin
     uplink_event_power_match <= record_match;
@@ -378,16 +388,14 @@ module qru_top
       uplink_event_power_whole <= 1'b0;
       uplink_event_power_slot <= '0;
       uplink_event_power_restart <= 1'b0;
-      uplink_event_power_next <= 1'b0;
       uplink_event_power_target <= '0;
     end else begin
       if (uplink_slot_event) begin
         uplink_event_power_whole <= &uplink_event_power_whole_match;
-        uplink_event_power_slot <= slot_add(uplink_slot_number, SLOT_COUNT - 2);
+        uplink_event_power_slot <= slot_back(uplink_slot_number, 2'd2);
+        uplink_event_power_target <= slot_back(uplink_slot_number, 2'd1);
       end
       uplink_event_power_restart <= !uplink_running;
-      uplink_event_power_next <= uplink_slot_event;
-      if (uplink_event_power_next) uplink_event_power_target <= slot_next(uplink_event_power_slot);
     end
 
   assign power_restart = uplink_event_power_restart;
