@@ -50,10 +50,12 @@ module lookahead_table #(
   assign {lookup_slot, lookup_downlink} = decision_entries[lookup_address];
 
   // valid crosses into conv unsynchronized: an entry is written only while it is outside the window the
-  // timer reads, and the bits are cleared only while the timer is stopped. The gains have no reset, because
-  // the timer takes them only with a valid entry.
+  // timer reads, and the bits are cleared only while the timer is stopped. The gains leave the block RAM
+  // through a flip-flop of their own, because the entry crosses into the timer region, so they follow the
+  // rest of the entry by a cycle. The timer holds the address for a whole slot.
   logic [HEAD_BITS:0]    head_read;
   logic [GAIN_BITS-1:0]  gain_read;
+  logic [GAIN_BITS-1:0]  gain_entry;
 
   always_ff @(posedge conv_clock or posedge conv_reset)
     if (conv_reset) head_read <= '0;
@@ -62,6 +64,10 @@ module lookahead_table #(
   always_ff @(posedge conv_clock)
     gain_read <= gains[table_address];
 
-  assign table_entry = {head_read, ALL_GAIN_BITS'(gain_read)};
+  always_ff @(posedge conv_clock or posedge conv_reset)
+    if (conv_reset) gain_entry <= '0;
+    else gain_entry <= gain_read;
+
+  assign table_entry = {head_read, ALL_GAIN_BITS'(gain_entry)};
 
 endmodule
