@@ -308,8 +308,8 @@ Module                    Contents
 ``tx_gate``               slot decision, prefetch FIFO reading, IQ-rate phase
 ``halfband_decimator``    history, pre-adders and output phase of one decimating stage
 ``halfband_interpolator`` history, pre-adders and output order of one interpolating stage
-``halfband_mac``          time-shared multiply-accumulate of one stage, both rails, and in B the
-                          gain products in the first transmit stage's idle cycles
+``halfband_mac``          time-shared multiply-accumulate of one stage, both rails, and other units'
+                          products in its idle cycles (B gain, A power squares)
 ``nco``                   phase accumulator, quarter-wave folding, ``nco_table``
 ``dsp_multiplier``        18 x 18 signed multiplier with registered operands and product
 ``gain_stage``            transmit gain of both rails, its limit and the G = 10 cycle delay
@@ -351,11 +351,11 @@ Gain and power multiplies
 
 The gain stage multiplies each rail by F = g + 2^15, which is g with its sign bit inverted, read as an unsigned 16-bit number. For every x and g, x + ((x × g + 2^14) >>> 15) equals (x × F + 2^14) >>> 15, so no addition of x follows the product and the result is bits 32 to 15 of x × F + 2^14, limited to 16 bits.
 
-In A each rail has a ``serial_multiplier``, which adds one radix-4 Booth digit of the sample per cycle into a 20-bit partial sum that starts at 2^14, least significant digit first, and shifts the final product bits out. A product is complete 8 cycles after the sample, and the next can start in that cycle. The output register takes the limited result in the cycle after, which gives G = 1 + 8 + 1 = 10 cycles. The gain register is loaded at the boundary. No gate sample starts between a boundary and its flagged sample, and every multiply keeps the factor it started with. A gate sample that follows the previous one by fewer than 8 cycles, which happens only at an irregular boundary, restarts the multiplies, and the earlier sample leaves on time with an unspecified value.
+In A each rail of the gain has a ``serial_multiplier``, which adds one radix-4 Booth digit of the sample per cycle into a 20-bit partial sum that starts at 2^14, least significant digit first, and shifts the final product bits out. A product is complete 8 cycles after the sample, and the next can start in that cycle. The output register takes the limited result in the cycle after, which gives G = 1 + 8 + 1 = 10 cycles. The gain register is loaded at the boundary. No gate sample starts between a boundary and its flagged sample, and every multiply keeps the factor it started with. A gate sample that follows the previous one by fewer than 8 cycles, which happens only at an irregular boundary, restarts the multiplies, and the earlier sample leaves on time with an unspecified value.
 
 In B the two products are made on the multipliers of transmit stage 0, one per rail, in cycles in which the stage's own job leaves them idle (``aux_request`` and ``aux_grant`` of ``halfband_mac``). Each of them is busy 6 cycles of every 8. The stage holds the sample and F from the gate sample on, and a multiplier takes the product in its first idle cycle from the cycle after the sample. Three cycles later the stage's term register holds 2 × x × F + 2^15, and the gain stage takes bits 33 to 16, limited, straight into its output register, which the first stage reads only with ``output_valid``. In steady operation the products are taken 2 cycles after the sample. Gate samples always fall on strobe cycles, so an irregular boundary puts an even number of cycles from 2 to 14 between two of them, and in each case an idle cycle comes within 6 cycles of the sample, in time for the output 10 cycles after it. A sample that follows the previous one by fewer than 8 cycles takes over the request, and the earlier one leaves with an unspecified value as in A. The stage's own products and results do not change. Transmit stage 0 of A has one multiplier, whose single idle cycle within 6 cycles of a sample cannot serve both rails, so A keeps the serial multipliers.
 
-The power meter squares each output of the last stage and adds every square of a counted sample to the window sum. In A one ``serial_multiplier`` takes I and then Q, and six cycles after a flagged sample, between the last square of the old window and the first of the new one, the sum moves to the divider and is cleared. In B a ``dsp_multiplier`` takes I with the sample and Q in the next cycle, its squares are added 3 and 4 cycles after the sample, and the sum moves two cycles after a flagged sample. The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 42 conv cycles (A) or 38 (B) after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
+The power meter squares each output of the last stage and adds every square of a counted sample to the window sum. In A the squares are made on the last receive stage's multiplier, which its jobs leave idle 6 cycles of every 16, with the aux port of ``halfband_mac`` and no offset. In steady operation the multiplier takes I 1 cycle and Q 12 cycles after the sample, and the squares reach the sum 5 and 16 cycles after it. In B a ``dsp_multiplier`` takes I with the sample and Q in the next cycle, and the squares reach the sum 3 and 4 cycles after it. Between the previous sample's Q square and the flagged sample's I square, 3 cycles (A) or 2 (B) after the flagged sample, the sum moves to the divider and is cleared. After a boundary that moves the stage's job phase the squares can fall into the other window, but such a boundary is not steady and its windows are not whole. The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 39 conv cycles (A) or 38 (B) after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
 
 NCO
 ~~~

@@ -2,7 +2,8 @@ module halfband_decimator #(
   parameter int ANTENNAS = 4,
   parameter int STAGE = 0,
   parameter int INPUT_PERIOD = 2,
-  parameter int OUTPUT_BITS = 18
+  parameter int OUTPUT_BITS = 18,
+  parameter bit AUX = 1'b0
 ) (
   input  logic                          clock,
   input  logic                          reset,
@@ -13,7 +14,12 @@ module halfband_decimator #(
   output logic                          output_valid,
   output logic                          output_first,
   output logic signed [OUTPUT_BITS-1:0] output_i,
-  output logic signed [OUTPUT_BITS-1:0] output_q
+  output logic signed [OUTPUT_BITS-1:0] output_q,
+  input  logic [1:0]                    aux_request,
+  input  logic [1:0][17:0]              aux_a,
+  input  logic [1:0][17:0]              aux_b,
+  output logic [1:0]                    aux_grant,
+  output logic [1:0][39:0]              aux_term
 );
 
   localparam int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE);
@@ -64,14 +70,15 @@ module halfband_decimator #(
   assign base_i = {line_i[CENTER][17], line_i[CENTER]} + 19'sd1;
   assign base_q = {line_q[CENTER][17], line_q[CENTER]} + 19'sd1;
 
-  /* verilator lint_off PINCONNECTEMPTY */
   halfband_mac #(
     .ANTENNAS    (ANTENNAS),
     .STAGE       (STAGE),
     .SHARED      (SHARED),
     .SHIFT       (17),
     .BASE_SHIFT  (16),
-    .OUTPUT_BITS (OUTPUT_BITS)
+    .OUTPUT_BITS (OUTPUT_BITS),
+    .AUX         (AUX),
+    .AUX_OFFSET  (18'sd0)
   ) mac (
     .clock        (clock),
     .reset        (reset),
@@ -85,12 +92,11 @@ module halfband_decimator #(
     .result_tag   (output_first),
     .result_i     (output_i),
     .result_q     (output_q),
-    .aux_request  (2'b00),
-    .aux_a        ('0),
-    .aux_b        ('0),
-    .aux_grant    (),
-    .aux_term     ()
+    .aux_request  (aux_request),
+    .aux_a        (aux_a),
+    .aux_b        (aux_b),
+    .aux_grant    (aux_grant),
+    .aux_term     (aux_term)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

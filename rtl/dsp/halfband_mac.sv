@@ -6,6 +6,7 @@ module halfband_mac #(
   parameter int BASE_SHIFT = 16,
   parameter int OUTPUT_BITS = 18,
   parameter bit AUX = 1'b0,
+  parameter logic signed [17:0] AUX_OFFSET = 18'sd32768,
   parameter int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE)
 ) (
   input  logic                          clock,
@@ -116,8 +117,8 @@ module halfband_mac #(
 
     assign coefficient = busy ? COEFFICIENTS[18*position +: 18] : '0;
 
-    // a granted product leaves the term register three cycles later as 2ab + 2^15, so that bits 16 and up
-    // are ab rounded half up at bit 15
+    // a granted product leaves the term register three cycles later as 2ab + AUX_OFFSET, which with 2^15
+    // makes bits 16 and up ab rounded half up at bit 15
     logic grant;
 
     assign grant = AUX && aux_request[lane] && !busy;
@@ -125,7 +126,7 @@ module halfband_mac #(
 
     always_ff @(posedge clock) begin
       operand_low <= grant || rotator[0][0];
-      operand_coefficient <= grant ? 18'sd32768 : coefficient;
+      operand_coefficient <= grant ? AUX_OFFSET : coefficient;
       operand_base <= base_current;
     end
 

@@ -13,7 +13,14 @@ module power_meter #(
   output logic               record_valid,
   output logic [31:0]        record_power,
   output logic [14:0]        record_slot,
-  output logic               record_whole
+  output logic               record_whole,
+  output logic [1:0]         mac_request,
+  output logic [1:0][17:0]   mac_a,
+  output logic [1:0][17:0]   mac_b,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]         mac_grant,
+  input  logic [1:0][39:0]   mac_term
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
   localparam int PERIOD = 4 * ANTENNAS;
@@ -39,11 +46,11 @@ module power_meter #(
   localparam int REMAINDER_BITS = $clog2(DIVISOR);
   localparam int STEP_BITS = $clog2(DIVIDEND_BITS + 1);
 
-  // a serial multiplier takes I and then Q in A, and a MULT18X18D does the same in B, where the samples come
-  // twice as fast
+  // In A the last stage's multiplier takes I and then Q in cycles that its jobs leave idle, the first one
+  // right after the sample, and in B, where the samples come twice as fast, a MULT18X18D does. The sum
+  // moves to the divider after the previous sample's Q square and before the flagged sample's I square.
   localparam bit SHARED = PERIOD >= 16;
-  localparam int SQUARE_DELAY = SHARED ? 17 : 3;
-  localparam int CLOSE = SHARED ? 5 : 1;
+  localparam int CLOSE = SHARED ? 2 : 1;
 
   // window of the flagged sample and its count
   logic                  open;
@@ -86,48 +93,55 @@ module power_meter #(
   assign full = count == COUNT_BITS'(WINDOW);
   assign counted = sample_valid && (sample_first || open && !full);
 
-  // squares, each tagged with its sample's count and flag; bit k is set in the (k+1)-th cycle after it
-  logic [SQUARE_DELAY-1:0] counted_line;
+  // squares of the counted samples; bit k of a line is set in the (k+1)-th cycle after its sample
   logic [CLOSE:0]          first_line;
   logic                    term_valid;
   logic [31:0]             term;
 
   always_ff @(posedge clock)
     if (reset) begin
-      counted_line <= '0;
       first_line <= '0;
     end else begin
-      counted_line <= {counted_line[SQUARE_DELAY-2:0], counted};
       first_line <= {first_line[CLOSE-1:0], sample_valid && sample_first};
     end
 
-  if (SHARED) begin : g_shared
+  if (SHARED) begin : g_lane
+    // a granted square is in the lane's term register 3 cycles later, as 2x^2
+    logic signed [15:0] held_i;
     logic signed [15:0] held_q;
-    logic               start_q;
-    logic               done;
-    logic signed [31:0] square;
+    logic signed [15:0] operand;
+    logic [1:0]         pending;
+    logic [2:0]         grant_line;
 
     always_ff @(posedge clock)
-      if (sample_valid) held_q <= sample_q;
+      if (sample_valid) begin
+        held_i <= sample_i;
+        held_q <= sample_q;
+      end
 
-    assign start_q = counted_line[7];
+    always_ff @(posedge clock)
+      if (reset) begin
+        pending <= '0;
+        grant_line <= '0;
+      end else begin
+        grant_line <= {grant_line[1:0], mac_grant[0]};
+        if (counted) pending <= 2'b11;
+        else if (mac_grant[0]) pending <= pending[0] ? {pending[1], 1'b0} : 2'b00;
+      end
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    serial_multiplier #(.LOW_BITS(16), .OFFSET(0)) multiply (
-      .clock(clock), .reset(reset), .start(sample_valid || start_q),
-      .multiplicand(sample_valid ? sample_i : held_q), .multiplier(sample_valid ? sample_i : held_q),
-      .held(), .done(done), .product(square)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    assign operand = pending[0] ? held_i : held_q;
+    assign mac_request = {1'b0, |pending};
+    assign mac_a = {18'd0, 18'(operand)};
+    assign mac_b = {18'd0, 18'(operand)};
 
-    // the I square follows its sample by 9 cycles and the Q square by 17
     always_ff @(posedge clock)
       if (reset) term_valid <= 1'b0;
-      else term_valid <= done && (counted_line[8] || counted_line[16]);
+      else term_valid <= grant_line[2];
 
     always_ff @(posedge clock)
-      term <= square;
+      term <= mac_term[0][32:1];
   end else begin : g_block
+    logic [2:0]         counted_line;
     logic signed [15:0] held_q;
     logic signed [15:0] operand;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -136,6 +150,10 @@ module power_meter #(
 
     always_ff @(posedge clock)
       if (sample_valid) held_q <= sample_q;
+
+    always_ff @(posedge clock)
+      if (reset) counted_line <= '0;
+      else counted_line <= {counted_line[1:0], counted};
 
     assign operand = sample_valid ? sample_i : held_q;
 
@@ -153,6 +171,10 @@ module power_meter #(
 
     always_ff @(posedge clock)
       term <= square[31:0];
+
+    assign mac_request = '0;
+    assign mac_a = '0;
+    assign mac_b = '0;
   end
 
   // sum of the window; it moves to the divider between the last square of one window and the first of

@@ -109,17 +109,32 @@ module rx_chain #(
   assign stage_i[0] = mixed_i;
   assign stage_q[0] = mixed_q;
 
+  // in A the power meter squares on the last stage's multiplier, which its jobs leave idle 6 cycles of 16
+  localparam bit LANE_SQUARES = 4 * ANTENNAS >= 16;
+
+  logic [1:0]       square_request;
+  logic [1:0][17:0] square_a;
+  logic [1:0][17:0] square_b;
+  logic [1:0]       square_grant;
+  logic [1:0][39:0] square_term;
+
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int BITS = (s == STAGES - 1) ? 16 : 18;
 
     logic signed [BITS-1:0] output_i;
     logic signed [BITS-1:0] output_q;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [1:0]       aux_grant;
+    logic [1:0][39:0] aux_term;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     halfband_decimator #(
       .ANTENNAS     (ANTENNAS),
       .STAGE        (s),
       .INPUT_PERIOD (2 << s),
-      .OUTPUT_BITS  (BITS)
+      .OUTPUT_BITS  (BITS),
+      .AUX          (LANE_SQUARES && s == STAGES - 1)
     ) decimator (
       .clock        (clock),
       .reset        (stage_reset[s]),
@@ -130,8 +145,18 @@ module rx_chain #(
       .output_valid (stage_valid[s+1]),
       .output_first (stage_first[s+1]),
       .output_i     (output_i),
-      .output_q     (output_q)
+      .output_q     (output_q),
+      .aux_request  (s == STAGES - 1 ? square_request : 2'b00),
+      .aux_a        (square_a),
+      .aux_b        (square_b),
+      .aux_grant    (aux_grant),
+      .aux_term     (aux_term)
     );
+
+    if (s == STAGES - 1) begin : g_square_port
+      assign square_grant = aux_grant;
+      assign square_term = aux_term;
+    end
 
     assign stage_i[s+1] = 18'(output_i);
     assign stage_q[s+1] = 18'(output_q);
@@ -197,7 +222,12 @@ module rx_chain #(
     .record_valid  (power_valid),
     .record_power  (power),
     .record_slot   (power_slot),
-    .record_whole  (power_whole)
+    .record_whole  (power_whole),
+    .mac_request   (square_request),
+    .mac_a         (square_a),
+    .mac_b         (square_b),
+    .mac_grant     (square_grant),
+    .mac_term      (square_term)
   );
 
 endmodule
