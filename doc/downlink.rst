@@ -191,9 +191,9 @@ write taken by the controller to ``write_queued[p]`` 3
 Look-ahead table
 ----------------
 
-The table has 16 entries indexed by m mod 16. Each holds the slot tag and the ``slot_config_t`` of the body (direction, antenna mask, NCO frequency and phase) in LUT RAM, with a second small copy of the tag and downlink bit for the decision. The valid bits are flip-flops, so that a restart clears them in one cycle. A control commit writes the entry and sets its valid bit. A later commit for the same entry overwrites it, so of two control packets for one slot the later one is kept.
+The table has 16 entries indexed by m mod 16. Each holds the slot tag and the ``slot_config_t`` of the body (direction, antenna mask, NCO frequency and phase) in LUT RAM, with a second small copy of the tag and downlink bit for the decision. The gains of the fitted antennas are kept in block RAM, 2 EBRs in A and 1 in B. The valid bits are flip-flops, so that a restart clears them in one cycle. A control commit writes the entry and sets its valid bit. A later commit for the same entry overwrites it, so of two control packets for one slot the later one is kept.
 
-The conv port reads ``{valid, tag, configuration}`` of ``table_address`` into a register, so ``table_entry`` follows the address by one conv cycle. The valid bits and the LUT RAM are read across the clock domains without synchronizers. A control packet is accepted only for m − n of 2 to 15 and written at its frame end, a few dozen cycles later. The timer reads the entry of slot n + 1 in the last 1,536 conv cycles of slot n, and no other slot of the window shares that entry, so a write and a read of one entry are always more than half a slot apart. The valid bits are cleared only while ``timeline_valid`` is low, which is while the timer is stopped or conv is in reset. The read path must still be shorter than a conv period in the routed design, which the out-of-context run reports.
+The conv port reads ``{valid, tag, configuration}`` of ``table_address`` into a register, so ``table_entry`` follows the address by one conv cycle. The gains are read from the block RAM on conv and leave through a register of their own, so they follow by two cycles, and gains of unfitted antennas read as zero. The valid bits, the LUT RAM and the block RAM are read across the clock domains without synchronizers. A control packet is accepted only for m − n of 2 to 15 and written at its frame end, a few dozen cycles later. The timer reads the entry of slot n + 1 in the last 1,536 conv cycles of slot n, and no other slot of the window shares that entry, so a write and a read of one entry are always more than half a slot apart. The valid bits are cleared only while ``timeline_valid`` is low, which is while the timer is stopped or conv is in reset. The read path must still be shorter than a conv period in the routed design, which the out-of-context run reports.
 
 Counters
 --------

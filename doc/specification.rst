@@ -167,29 +167,50 @@ ctl       returns every register to its reset value, so the timer stops (its ena
 Resources
 ---------
 
-The per-slot gain and the received power must grow each variant by no more than a tenth of the LUTs, EBRs and multipliers of the units they touch. These are the RX chains, the TX chains with their prefetch FIFOs, the timer, the look-ahead table, the register file and the tick framers. ``flow/count_resources.py`` counts them by instance path in a synthesized netlist, a LUT4 as one LUT, a CCU2C as two and a 16x4 distributed RAM as four. ``flow/resource_baseline.csv`` holds its counts of release 1.0 (commit d56af60), and ``flow/check_synth.py`` fails when the whole design of a variant has grown by more than a tenth of the touched units there. The unit estimates are those of the requirements for the RX chains, the TX chains and the slot timer, control tables and register bus. The tick framers have no estimate of their own, because the requirements count them in the packet engine.
+The per-slot gain and the received power must grow each variant by no more than a tenth of the LUTs, EBRs and multipliers of the units they touch. These are the RX chains, the TX chains with their prefetch FIFOs, the timer, the look-ahead table, the register file and the tick framers. ``flow/count_resources.py`` counts them by instance path in a synthesized netlist, a LUT4 as one LUT, a CCU2C as two and a 16x4 distributed RAM as four. ``flow/resource_baseline.csv`` holds its counts of release 1.0 (commit d56af60). The unit estimates are those of the requirements for the RX chains, the TX chains and the slot timer, control tables and register bus. The tick framers have no estimate of their own, because the requirements count them in the packet engine.
 
-=========== ======= ================= ======= ======== ================= =======
-Resource    Variant Touched, d56af60  Tenth   Growth   Touched, estimate Tenth
-=========== ======= ================= ======= ======== ================= =======
-LUTs        A       17,058            1,706   2,860    35,800            3,580
-LUTs        B       9,551             955     1,819    30,200            3,020
-EBRs        A       20                2       0        28                2.8
-EBRs        B       10                1       0        24                2.4
-Multipliers A       32                3       0        100               10
-Multipliers B       20                2       0        92                9.2
-=========== ======= ================= ======= ======== ================= =======
+The checked growth is that of the touched units together with the instances that the change adds or alters outside them, each compared with its own count at release 1.0:
 
-The growth is that of the synthesized netlists of commit 68266b0 (``make synth``). It stays within a tenth of the unit estimates but not of the netlist figures, so ``make synth`` fails its check in both variants. The gain and the squares use no multiplier block, and the look-ahead table stays in distributed RAM.
+============================ =========================================== =====================================
+Instances                    Instance path prefix                        Contents
+============================ =========================================== =====================================
+frame receivers              ``downlink.port[p].receiver.``              gain bytes of the control body
+power records                ``chain[a].rx_power``                       sys crossing, latest record, match
+tick power latch             ``uplink_event_power``                      powers and flag 5 taken at the event
+tick power fill              ``uplink.tick_power``                       writes of the powers into the framers
+power status                 ``power_status``                            snapshot of the powers into ctl
+conv status                  ``conv_status``                             snapshot with the saturation counts
+============================ =========================================== =====================================
+
+Work after release 1.0 that touches none of these (the ADC lanes, the downlink engine) therefore does not count against the change. ``flow/check_synth.py`` fails when the checked growth of a variant passes a tenth of the touched units there, and prints the growth of the whole design beside it for information.
+
+=========== ======= ================= ======= ======== ============= ================= =======
+Resource    Variant Touched, d56af60  Tenth   Growth   Whole design  Touched, estimate Tenth
+=========== ======= ================= ======= ======== ============= ================= =======
+LUTs        A       17,058            1,706   2,271    2,287         35,800            3,580
+LUTs        B       9,551             955     930      997           30,200            3,020
+EBRs        A       20                2       2        2             28                2.8
+EBRs        B       10                1       1        1             24                2.4
+Multipliers A       32                3       0        0             100               10
+Multipliers B       20                2       2        2             92                9.2
+=========== ======= ================= ======= ======== ============= ================= =======
+
+The growth is that of the synthesized netlists of commit 2a6153e (``make synth``). B stays within a tenth of the touched units. A does not, by 565 LUTs, so ``make synth`` fails its check in A. Both stay within a tenth of the unit estimates. The gains of the look-ahead table take 2 EBRs in A and 1 in B, and the power meters of B take one MULT18X18D each. The power meters of A square on the last receive stage's multiplier and the gain of B on the first transmit stage's, in cycles that those stages leave idle.
 
 ================================================ ======= ======
 LUT growth                                       A       B
 ================================================ ======= ======
-RX chains (power meter)                          896     646
-TX chains (gain stage, saturation count)         1,052   518
-timer                                            84      38
-look-ahead table (gains in distributed RAM)      64      64
-register file                                    255     129
-tick framers (powers in the tick body)           275     218
-frame receivers, records and tick powers in sys  234     206
+RX chains (power meter)                          740     292
+TX chains (gain stage, saturation count)         880     270
+timer                                            89      36
+look-ahead table (gains in block RAM)            0       0
+register file                                    217     108
+tick framers (power byte RAM)                    83      81
+frame receivers                                  6       −1
+power records                                    80      40
+tick power latch                                 44      42
+tick power fill                                  126     56
+power status and conv status snapshots           6       6
 ================================================ ======= ======
+
+In A each TX chain keeps two serial multipliers for its gain, about 160 of the 220 LUTs that it grew. A may add three multiplier blocks for four chains, and its first transmit stage has only one idle multiplier cycle in time for the gain, so neither way of B is open to it. The steps of the reduction and their measured savings are recorded in ``runs/gain-resources.md``.

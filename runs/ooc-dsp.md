@@ -4,6 +4,31 @@ Each chain was synthesized and placed alone for both variants at the unit target
 
 The `prefetch` run places `tx_chain` behind its prefetch FIFO (`async_fifo`, 512 x 36) with the boundary inputs registered beside the chain, as in the top level (`flow/ooc/dsp/tx_prefetch.sv`). In the `tx` run the gate's FIFO ports have no register on the far side, so nextpnr times neither the gate's head compares nor its pop into the FIFO. The `prefetch` run times both, and its FIFO write clock is held to the sys unit target of 167 MHz (`flow/ooc/dsp/prefetch_clocks.lpf`).
 
+## Gain and power reduced
+
+At 2a6153e the gain of B is made on the idle cycles of transmit stage 0's two multipliers and the power of A on those of the last receive stage, and each power meter of B squares on its own MULT18X18D. In A the gain multiplies by g + 2^15 and has no sum after the product. The saturation count is 16 bits. The rx_chain runs are of 2a6153e, and the tx_chain and tx_prefetch runs of 040db3e, whose transmit sources differ from 2a6153e only by a parameter default. Every run meets 164 MHz on seeds 1 and 2:
+
+| Chain | Variant | Fmax at 68266b0, seed 1 and 2 (MHz) | Fmax at 040db3e, seed 1 and 2 (MHz) | LUT4 before | LUT4 after | FF before | FF after | MULT18X18D after |
+|---|---|---|---|---|---|---|---|---|
+| rx_chain | A | 203.71, 208.59 | 207.81, 199.72 | 1,813 | 1,775 | 3,126 | 3,039 | 4 |
+| rx_chain | B | 207.43, 204.42 | 208.99, 209.21 | 1,858 | 1,686 | 3,131 | 2,962 | 6 |
+| tx_chain | A | 206.27, 209.07 | 208.99, 208.03 | 1,976 | 1,951 | 2,310 | 2,265 | 4 |
+| tx_chain | B | 206.95, 208.59 | 197.71, 197.08 | 1,988 | 1,868 | 2,225 | 2,110 | 5 |
+| tx_prefetch | A | 195.69, 190.77 | 197.08, 194.93 | 2,080 | 2,056 | 2,536 | 2,491 | 4 |
+| tx_prefetch | B | 195.24, 196.27 | 195.27, 195.16 | 2,084 | 1,972 | 2,451 | 2,336 | 5 |
+
+tx_chain B seed 2 is now limited by the new operand select of transmit stage 0, from the lane's position counter through its idle test and the grant into the multiplier's A input, 1.16 ns of logic and 3.92 ns of routing:
+
+```
+    clk-to-q  0.40  0.40 Source g_stage[0].interpolator.mac.g_lane[1].position_TRELLIS_FF_Q_2.Q
+     routing  0.72  1.12 Net g_stage[0].interpolator.mac.g_lane[1].position[1] (65,57) -> (65,59)
+  ...
+     routing  1.11  5.03 Net g_stage[0].interpolator.mac.g_lane[1].multiplier.a[8] (69,62) -> (69,58)
+       setup  0.04  5.07 Source g_stage[0].interpolator.mac.g_lane[1].multiplier.multiplier.A8
+```
+
+Every other run is limited by the NCO table read, as before. The FIFO write clock of `tx_prefetch` reached 268.89 and 250.56 MHz (A) and 236.69 and 274.57 MHz (B) against 167 MHz. The runs were made with `SEED=n OUT=dir flow/ooc/dsp/run.sh rx|tx|prefetch a|b` in clean clones of 040db3e and 2a6153e, four at a time on a shared machine, and hold was not reported.
+
 ## Gain stage and power meter
 
 At 2520899 each TX chain has the gain stage between its gate and first interpolator and each RX chain the power meter on its last stage output, both built on `serial_multiplier` in the fabric. `flow/ooc/dsp/run.sh` reads the three new sources, and `flow/ooc/dsp/tx_prefetch.sv` registers `boundary_gain` beside the chain like the other boundary settings. Every run meets 164 MHz on seeds 1 and 2. The chains are still limited by the NCO table read, except tx_chain B on seed 1, whose worst path runs from the gain product through the sum and the limit check into the saturation pulse:

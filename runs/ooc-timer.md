@@ -22,3 +22,13 @@ At 68266b0 the timer also carries the gains in its look-ahead entry, default cop
 
 A seed 1 meets the target by 0.32 MHz, about 0.01 ns. Its worst path is one that this change did not touch, from the current slot through `slot_next` and `slot_add` into `next_pps_slot`, 6.09 ns long with 2.53 ns of logic and 3.56 ns of routing. The timer grew from 753 to 983 flip-flops and by 84 LUTs in the full design of A, and the path is mostly routing across it. The runs were made with `flow/ooc/timer/run.sh OUT SEED ANTENNAS`. The margin on A seed 1 is too thin to rely on. Registering `slot_next(slot_number)` a cycle ahead would shorten the path and was not tried.
 
+## Steady bits from the delays
+
+At 040db3e the timer compares each RX delay with the one latched with its receive point, instead of recomputing the point for the steady bit, and keeps the 9-bit delays of the points (36 flip-flops in A). Each run still meets 164 MHz:
+
+| Antennas | conv MHz, seed 1 | conv MHz, seed 2 | Target |
+|---|---|---|---|
+| 4 (A) | 167.28 | 174.46 | 164.02 |
+| 2 (B) | 170.36 | 184.64 | 164.02 |
+
+The timer alone has 639 LUT4, 143 CCU2C and 1,019 flip-flops in A, and 481, 123 and 757 in B. The runs were made with `flow/ooc/timer/run.sh OUT SEED ANTENNAS` in a clean clone of 040db3e. In the full design the change was within synthesis noise (`runs/gain-resources.md`).

@@ -1,0 +1,78 @@
+# Resource growth of the per-slot gain and the received power
+
+At 68266b0 the gain and the power grew the synthesized netlists by 2,860 LUTs in A and 1,819 in B over release 1.0 (d56af60), against a tenth of the touched units of 1,706 and 955 (Resources section of the Specification chapter). No EBR or multiplier block was added. Most of it was fabric multiplication: two `serial_multiplier` instances in each gain stage and one (A) or two (B) in each power meter, about 80 LUTs each, then the tick framers' copy of the 128 power bits and its byte mux (137 LUTs a framer in A), the new registers' read mux, the gains in the look-ahead table's LUT RAM (64) and the 32-bit saturation counters.
+
+## Measure
+
+The check compared the whole design's totals, so other work after d56af60 would have counted against the change. A fresh synthesis of d56af60 gave the same unit counts as the committed baseline, and comparing it with 68266b0 showed 66 LUTs of growth in the untouched downlink ring (B) and a few in the clock sequencers, all of it from abc's restructuring. `flow/check_synth.py` now checks the touched units plus the instances that the change adds or alters beside them (frame receivers, power records, tick power latch and fill, power and conv status snapshots), each against its own d56af60 count, and prints the whole design's growth beside it. On 68266b0 that gives 2,847 LUTs (A) and 1,755 (B).
+
+## Steps
+
+Each row is a synthesis of both variants with `make synth` (yosys 0.69, `-nowidelut`) on the working tree after the step, counted by `flow/count_resources.py`. The figures are the checked LUT growth. Neighbouring unit counts move by a few LUTs between runs of unchanged logic, so a saving under about 10 LUTs is within that noise.
+
+| Step | Commit | A | B |
+|---|---|---|---|
+| start | 68266b0 | 2,847 | 1,755 |
+| TX_SATURATIONS 16 bits; B meter squares on a MULT18X18D per chain | e90e911, 64890c1 | 2,746 | 1,361 |
+| gain as x (g + 2^15), no sum after the product; look-ahead gains in block RAM | 960e1be, 9ee2e0e | 2,573 | 1,246 |
+| tick powers in a 16 x 8 LUT RAM per framer, filled after the event | 1666f25 | 2,504 | 1,162 |
+| B gain on the idle cycles of transmit stage 0's two multipliers | 960e1be | 2,504 | 993 |
+| idle lane multiplies by aux_b; gain bytes shifted in; RX delay compare | 960e1be, 60fe633 | 2,476 | 969 |
+| record slot compare registered once; n - 2 and n - 1 as decrements | 60fe633 | 2,427 | 928 |
+| gains leave the table through a flip-flop | 040db3e | 2,427 | 928 |
+| A meter squares on the idle cycles of the last receive stage's multiplier | 2a6153e | 2,271 | 930 |
+
+The savings by unit, 68266b0 to 2a6153e:
+
+| Unit | A before | A after | B before | B after |
+|---|---|---|---|---|
+| RX chains | 896 | 740 | 646 | 292 |
+| TX chains | 1,052 | 880 | 518 | 270 |
+| timer | 84 | 89 | 38 | 36 |
+| look-ahead table | 64 | 0 | 64 | 0 |
+| register file | 255 | 217 | 129 | 108 |
+| tick framers | 275 | 83 | 218 | 81 |
+| frame receivers | 47 | 6 | 30 | −1 |
+| power records | 120 | 80 | 60 | 40 |
+| tick power latch | 48 | 44 | 46 | 42 |
+| tick power fill | | 126 | | 56 |
+| power and conv status | 6 | 6 | 6 | 6 |
+| checked | 2,847 | 2,271 | 1,755 | 930 |
+| whole design | 2,860 | 2,287 | 1,819 | 997 |
+
+The final check output:
+
+```
+variant A
+                baseline       now    growth   allowed    design
+  LUTs             18242     20513      2271    1705.8      2287
+check_synth.py: LUTs grew by 2271, more than a tenth of the touched units (1705.8)
+  EBRs                20        22         2       2.0         2
+  multipliers         32        32         0       3.2         0
+variant B
+  LUTs             10745     11675       930     955.1       997
+  EBRs                10        11         1       1.0         1
+  multipliers         20        22         2       2.0         2
+```
+
+B passes with 25 LUTs to spare. A fails by 565 LUTs.
+
+## What failed on the way
+
+The first trial of the A meter on the stage's multiplier kept the hand-over to the divider 6 cycles after the flagged sample. The stage takes the I square in the cycle after the sample, and it reached the sum 5 cycles after it, in the old window, so four of the six RX cases of A failed on their whole records (`rx_power_stop`: expected power 1662109227, got 1657122911). With the hand-over 3 cycles after the flagged sample all 12 RX cases pass.
+
+The first block RAM version of the look-ahead gains read the gains straight out of the DP16KD into the timer region, and `flow/check_region_crossings.py` found them as logic before the crossing (64 nets in A, 32 in B, `table_entry_read`, bottom to timer). The gains now leave through a conv flip-flop in the table (040db3e), a cycle after the rest of the entry, and the check is clean on both netlists with its planted crossing caught. The floorplan budget fits.
+
+## Steps not taken for A
+
+| Step | Estimated saving in A | Why not taken |
+|---|---|---|
+| A gain on transmit stage 0's multiplier | about 110 a chain | the stage has one multiplier for both rails and only one idle cycle within 6 cycles of a gate sample |
+| A gain on transmit stage 1's multiplier, with stage 0's idle cycle | about 110 a chain | in steady state stage 1 is idle 2 and 3 cycles after a sample, but after a moved boundary with gate samples 4 or 12 cycles apart the two stages together leave one idle cycle, so the flagged sample would miss its product |
+| MULT18X18D per chain for the gain or the squares | 160 or 80 a chain | A may add 3 blocks and has 4 chains |
+| a byte serial source for the tick powers | up to 120 of the 126 of the fill | the records arrive in parallel, so a shift path costs a 2:1 mux per bit, as much as the byte mux |
+
+## Not checked
+
+- The step figures come from one synthesis each. Place and route of the full design was not run for this change.
+- The test suites were run with `flow/run_tests.py` in clean clones: at 040db3e the model, converter I/O, MAC, SRAM, downlink, uplink, async FIFO and region link suites, and at 2a6153e the DSP unit benches (with the gain and power vectors merged at b0aae2c), the top-level cases, the four-state run, the pin plan, the floorplan and region crossing self-tests and the planted faults. Out-of-context figures of the chains and the timer are in `runs/ooc-dsp.md` and `runs/ooc-timer.md`.
