@@ -300,7 +300,8 @@ module frame_receiver #(
     commit_config.antenna_mask = body_mask;
     commit_config.nco_frequency = body_frequency;
     commit_config.nco_phase = body_phase;
-    for (int a = 0; a < 4; a++) commit_config.gain[a] = {gain_bytes[16*a+:8], gain_bytes[16*a+8+:8]};
+    commit_config.gain = {gain_bytes[55:48], gain_bytes[63:56], gain_bytes[39:32], gain_bytes[47:40],
+                          gain_bytes[23:16], gain_bytes[31:24], gain_bytes[7:0], gain_bytes[15:8]};
   end
 
   // payload words, least significant byte first

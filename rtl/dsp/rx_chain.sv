@@ -118,23 +118,27 @@ module rx_chain #(
   logic [1:0]       square_grant;
   logic [1:0][39:0] square_term;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STAGES-1:0][1:0]       stage_grant;
+  logic [STAGES-1:0][1:0][39:0] stage_term;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign square_grant = stage_grant[STAGES-1];
+  assign square_term = stage_term[STAGES-1];
+
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int BITS = (s == STAGES - 1) ? 16 : 18;
+    localparam bit AUX = LANE_SQUARES && s == STAGES - 1;
 
     logic signed [BITS-1:0] output_i;
     logic signed [BITS-1:0] output_q;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0]       aux_grant;
-    logic [1:0][39:0] aux_term;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     halfband_decimator #(
       .ANTENNAS     (ANTENNAS),
       .STAGE        (s),
       .INPUT_PERIOD (2 << s),
       .OUTPUT_BITS  (BITS),
-      .AUX          (LANE_SQUARES && s == STAGES - 1)
+      .AUX          (AUX)
     ) decimator (
       .clock        (clock),
       .reset        (stage_reset[s]),
@@ -146,17 +150,12 @@ module rx_chain #(
       .output_first (stage_first[s+1]),
       .output_i     (output_i),
       .output_q     (output_q),
-      .aux_request  (s == STAGES - 1 ? square_request : 2'b00),
+      .aux_request  (AUX ? square_request : 2'b00),
       .aux_a        (square_a),
       .aux_b        (square_b),
-      .aux_grant    (aux_grant),
-      .aux_term     (aux_term)
+      .aux_grant    (stage_grant[s]),
+      .aux_term     (stage_term[s])
     );
-
-    if (s == STAGES - 1) begin : g_square_port
-      assign square_grant = aux_grant;
-      assign square_term = aux_term;
-    end
 
     assign stage_i[s+1] = 18'(output_i);
     assign stage_q[s+1] = 18'(output_q);

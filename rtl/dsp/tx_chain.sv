@@ -86,6 +86,14 @@ module tx_chain #(
   logic [1:0]       gain_grant;
   logic [1:0][39:0] gain_term;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STAGES-1:0][1:0]       stage_grant;
+  logic [STAGES-1:0][1:0][39:0] stage_term;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign gain_grant = stage_grant[0];
+  assign gain_term = stage_term[0];
+
   gain_stage #(.BORROW(BORROW)) gain_control (
     .clock          (clock),
     .reset          (gain_reset),
@@ -125,11 +133,6 @@ module tx_chain #(
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam bit AUX = BORROW && s == 0;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0]       aux_grant;
-    logic [1:0][39:0] aux_term;
-    /* verilator lint_on UNUSEDSIGNAL */
-
     halfband_interpolator #(
       .ANTENNAS     (ANTENNAS),
       .STAGE        (STAGES - 1 - s),
@@ -149,14 +152,9 @@ module tx_chain #(
       .aux_request  (AUX ? gain_request : 2'b00),
       .aux_a        (gain_a),
       .aux_b        (gain_b),
-      .aux_grant    (aux_grant),
-      .aux_term     (aux_term)
+      .aux_grant    (stage_grant[s]),
+      .aux_term     (stage_term[s])
     );
-
-    if (s == 0) begin : g_gain_port
-      assign gain_grant = aux_grant;
-      assign gain_term = aux_term;
-    end
   end
 
   // nco settings wait for the flagged sample to reach the mixer
