@@ -137,12 +137,10 @@ module gain_stage #(
       if (reset) begin
         pending <= '0;
         grant_line <= '0;
-      end else
-        for (int r = 0; r < 2; r++) begin
-          grant_line[r] <= {grant_line[r][1:0], mac_grant[r]};
-          if (input_valid) pending[r] <= 1'b1;
-          else if (mac_grant[r]) pending[r] <= 1'b0;
-        end
+      end else begin
+        grant_line <= {grant_line[1][1:0], mac_grant[1], grant_line[0][1:0], mac_grant[0]};
+        pending <= input_valid ? 2'b11 : pending & ~mac_grant;
+      end
 
     assign mac_request = pending;
     assign mac_a[0] = 18'(held_i);
