@@ -75,4 +75,6 @@ The first block RAM version of the look-ahead gains read the gains straight out 
 ## Not checked
 
 - The step figures come from one synthesis each. Place and route of the full design was not run for this change.
-- The test suites were run with `flow/run_tests.py` in clean clones: at 040db3e the model, converter I/O, MAC, SRAM, downlink, uplink, async FIFO and region link suites, and at 2a6153e the DSP unit benches (with the gain and power vectors merged at b0aae2c), the top-level cases, the four-state run, the pin plan, the floorplan and region crossing self-tests and the planted faults. Out-of-context figures of the chains and the timer are in `runs/ooc-dsp.md` and `runs/ooc-timer.md`.
+- The test suites were run with `flow/run_tests.py` in clean clones: at 040db3e the model, converter I/O, MAC, SRAM, downlink, uplink, async FIFO and region link suites, and at 2a6153e the DSP unit benches, the top-level cases, the four-state run, the pin plan, the floorplan and region crossing self-tests and the planted faults (107 passed, 4 failed). The DSP unit benches include the gain and power vectors merged at b0aae2c. Out-of-context figures of the chains and the timer are in `runs/ooc-dsp.md` and `runs/ooc-timer.md`.
+- The four-state run failed at 2a6153e, because Icarus could not elaborate three constructs of the change (genvar selects after a nested generate block, an indexed struct member loop, a loop over packed rails in the gain stage). They were rewritten without a change of logic (a3b5cfd, da2cbaa), after which the four-state run passes in both variants, the DSP unit benches and the downlink bench pass, and a synthesis of a3b5cfd gives 2,275 LUTs (A) and 928 (B).
+- Two top-level cases of B fail at 2a6153e exactly as they fail at b0aae2c, before any change of this reduction: `power_resets` (16 DAC samples of each antenna read 0 at the start of slot 18008 after the sys reset) and `gain_slots` (DEFAULT_GAIN 2 and 3 read 0 in B, which has no registers for unfitted antennas). Every other top-level case passes.
