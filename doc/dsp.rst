@@ -105,12 +105,12 @@ Each receive chain measures the power of the last stage's output, before the gat
 
 The whole bit needs exactly S samples between the two flags, ``boundary_steady`` set at both the opening and the closing boundary, and no reset in between. ``boundary_steady`` is set by the timer as the Slot timer section of the Specification chapter defines, so a steady boundary comes exactly ``SLOT_CYCLES`` after the chain's previous one. A reset clears the sum and the record, and no window is open until the first flag after it.
 
-The record leaves the chain through a handshake crossing into sys (``power_crossing``), whose holding register changes only when a record is latched, at most once a slot in steady operation. The Received power section of the Interface chapter gives the tick fields and flag 5 built from it.
+The record leaves the chain through a handshake crossing into sys (``crossing`` in the ``power_record`` beside each chain, ``chain[a].rx_power`` in ``qru_top``), whose holding register changes only when a record is latched, at most once a slot in steady operation. The Received power section of the Interface chapter gives the tick fields and flag 5 built from it.
 
 Saturation counts
 -----------------
 
-Each transmit chain counts the samples that its gain stage limited in a 32-bit counter that wraps and is cleared by reset. The counter is read as TX_SATURATIONS.
+Each transmit chain counts the samples that its gain stage limited in a 16-bit counter that wraps and is cleared by reset. The counter is read as TX_SATURATIONS.
 
 ============== ============================================================== ======== ============
 Step           Operation                                                      Width    Rounding
@@ -161,7 +161,6 @@ total                           162          100
 =============================== ============ ============
 
 The timer sends each TX boundary G = 10 cycles earlier than release 1.0 did, so the flagged sample still leaves the DAC 152 cycles (A) or 90 (B) after the nominal boundary at advance 0. The testbenches check these figures as fixed latencies, not from the first non-zero sample.
-=============================== ============ ============
 
 Filter design
 -------------
@@ -250,11 +249,24 @@ File            Line format                 Contents
 count.hex       32 bits                     record length, boundaries, words or entries, two-instance flag, and for TX the zeroed slots and errors
 adc.hex         16 bits                     ADC sample per converter sample
 boundary.hex    104 bits                    converter sample [103:72], link_up [65], enable [64], slot [62:48], frequency [47:16], phase [15:0]
+steady.hex      1 bit                       ``boundary_steady`` per boundary
 expected.hex    48 bits                     first [47], slot [46:32], IQ word [31:0]
+unspecified.hex 1 bit                       per expected word, set where the word lies near a boundary that moved a stage phase (only in cases that have one)
+power.hex       48 bits                     per closing boundary: whole [47], slot [46:32], power [31:0]
 fifo.hex        68 bits                     push cycle [67:36], entry [35:0]
+gain.hex        32 bits                     per boundary: saturated samples of the slot [31:16], ``boundary_gain`` [15:0]
 dac.hex         16 bits                     expected DAC sample per converter sample, the flag of the first boundary at its own sample index
 events.hex      20 bits                     per boundary: zeroed [16], sample errors [15:0]
+pair.hex        32 bits                     cycle delay of the first and of the second instance (only in pair cases)
+gain1.hex       32 bits                     as gain.hex, for the second instance of a pair case
+dac1.hex        16 bits                     as dac.hex, for the second instance of a pair case
 =============== =========================== ==========================================================
+
+The files added for the gain and the power leave every older file as it was, so the vectors of the cases before them are unchanged. The power and gain cases draw their random data from a generator of their own for the same reason.
+
+In a pair case each instance gets the whole stimulus delayed by its own number of cycles and the boundaries with its own gains, and its DAC stream is compared with its own file. A delay of 2 cycles more stands for an advance one converter sample smaller. The first and last eight samples of every transmit slot in the vectors stay below the gain limit, and ``make_vectors.py`` checks this, so that each step of the saturation count can be counted against its slot in a window that starts four IQ samples after the boundary. It also checks that ``tx_gain_rounding`` tells the specified gain stage apart from floor rounding and from a wrap in every slot where their outputs differ.
+
+Boundaries that are not a multiple of 2R cycles apart are modelled with the job rule of the decimators (Halfband stages under Structure). A job starts on every input at an odd index from the latest flag and is centred 2M − 1 inputs back, so the count of words between two flags follows from the rule. Words whose filter windows reach a flag that moved a stage phase are marked in ``unspecified.hex`` and compared for their flag and slot only.
 
 The model leaves two details of the transmit gate to the RTL, the cycle of each pop within its IQ-rate strobe and the start of discarding. It takes the discard rate as a parameter (``discard_rate``, 2 by default as in the RTL) and decides each discard in a cycle that is a multiple of the rate after the boundary. ``make_vectors.py`` makes the vectors at the RTL's rate and checks that every transmit vector gives the same result for pop offsets up to 2R + 5 cycles, discard delays up to 16 cycles and a discard rate of 1. The committed vectors are the same at rates 1 and 2. The first slot of every transmit case is disabled and the ADC input is zero before the first receive boundary, so no vector depends on the stage phases or the NCO before the first boundary.
 
@@ -274,9 +286,14 @@ tx_silent_marker    a silent marker between good slots
 tx_link_down        ``boundary_link_up`` low for one slot with its data in the FIFO
 tx_errors           error entries, an underrun, a missing slot and a disabled slot
 tx_full_scale       full-scale IQ driving the mixer into saturation
+rx_power_delay      receive delays 0, 1, 511, 0, 1 and 0 samples, changed between slots by 1, 510, 511 and 1 sample, every fourth slot disabled. Power records of every slot, whole at each delay where three boundaries are steady
+rx_power_stop       full-scale square wave, the timeline stopped in a slot and restarted three slots later on the old grid, then stopped again and restarted 777 samples off it. Whole bits clear for the slot before each stop and the first slot after each restart, exact powers near 2^31 elsewhere
+tx_gain_slots       two instances at advances 0 and 1 with different gains in every slot, among them 0, −32,768, −16,384 and 32,767
+tx_gain_advance     two instances at advances 0 and 511 with different gains
+tx_gain_rounding    x = +1, −1 and full scale on I and Q under g = 0, −32,768, −16,384, 1 and 32,767, the second instance at the same advance with the gains in reverse order
 =================== ===========================================================================================
 
-Every IQ word is compared with its first flag and slot, and the receive latency must be the same for every slot. Every DAC sample is compared after the transmit latency is found from the first non-zero sample, or set with ``+tx_latency=N``. ``slot_zeroed`` and ``sample_error`` pulses are counted per slot and a read of an empty FIFO fails the case.
+Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Every DAC sample is compared at the fixed transmit latency, 162 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed`` and ``sample_error`` pulses and the steps of the chain's ``saturations`` count are counted per slot, the count must start at zero and step by one at most, and a read of an empty FIFO fails the case.
 
 Structure
 ---------
@@ -291,9 +308,14 @@ Module                    Contents
 ``tx_gate``               slot decision, prefetch FIFO reading, IQ-rate phase
 ``halfband_decimator``    history, pre-adders and output phase of one decimating stage
 ``halfband_interpolator`` history, pre-adders and output order of one interpolating stage
-``halfband_mac``          time-shared multiply-accumulate of one stage, both rails
+``halfband_mac``          time-shared multiply-accumulate of one stage, both rails, and other units'
+                          products in its idle cycles (B gain, A power squares)
 ``nco``                   phase accumulator, quarter-wave folding, ``nco_table``
 ``dsp_multiplier``        18 x 18 signed multiplier with registered operands and product
+``gain_stage``            transmit gain of both rails, its limit and the G = 10 cycle delay
+``power_meter``           window count, squares, sum and division of the received power
+``serial_multiplier``     16 or 17 x 16 signed radix-4 Booth multiplier in the fabric, 8 steps
+``power_record``          crossing of the power record into sys, latest record and its match
 ========================= =====================================================================
 
 Multipliers
@@ -322,7 +344,18 @@ B        transmit stage 1     3    4          4          2             3
 B        transmit mixer            2          2          1             2
 ======== ==================== ==== ========== ========== ============= =========
 
-P is the input period and n the products per multiplier per output. A chain therefore uses 4 multipliers in variant A and 5 in variant B, in each direction.
+P is the input period and n the products per multiplier per output. A chain therefore uses 4 multipliers in variant A and 5 in variant B, in each direction, and the power meter adds a sixth to each receive chain of B.
+
+Gain and power multiplies
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gain stage multiplies each rail by F = g + 2^15, which is g with its sign bit inverted, read as an unsigned 16-bit number. For every x and g, x + ((x × g + 2^14) >>> 15) equals (x × F + 2^14) >>> 15, so no addition of x follows the product and the result is bits 32 to 15 of x × F + 2^14, limited to 16 bits.
+
+In A each rail of the gain has a ``serial_multiplier``, which adds one radix-4 Booth digit of the sample per cycle into a 20-bit partial sum that starts at 2^14, least significant digit first, and shifts the final product bits out. A product is complete 8 cycles after the sample, and the next can start in that cycle. The output register takes the limited result in the cycle after, which gives G = 1 + 8 + 1 = 10 cycles. The gain register is loaded at the boundary. No gate sample starts between a boundary and its flagged sample, and every multiply keeps the factor it started with. A gate sample that follows the previous one by fewer than 8 cycles, which happens only at an irregular boundary, restarts the multiplies, and the earlier sample leaves on time with an unspecified value.
+
+In B the two products are made on the multipliers of transmit stage 0, one per rail, in cycles in which the stage's own job leaves them idle (``aux_request`` and ``aux_grant`` of ``halfband_mac``). Each of them is busy 6 cycles of every 8. The stage holds the sample and F from the gate sample on, and a multiplier takes the product in its first idle cycle from the cycle after the sample. Three cycles later the stage's term register holds 2 × x × F + 2^15, and the gain stage takes bits 33 to 16, limited, straight into its output register, which the first stage reads only with ``output_valid``. In steady operation the products are taken 2 cycles after the sample. Gate samples always fall on strobe cycles, so an irregular boundary puts an even number of cycles from 2 to 14 between two of them, and in each case an idle cycle comes within 6 cycles of the sample, in time for the output 10 cycles after it. A sample that follows the previous one by fewer than 8 cycles takes over the request, and the earlier one leaves with an unspecified value as in A. The stage's own products and results do not change. Transmit stage 0 of A has one multiplier, whose single idle cycle within 6 cycles of a sample cannot serve both rails, so A keeps the serial multipliers.
+
+The power meter squares each output of the last stage and adds every square of a counted sample to the window sum. In A the squares are made on the last receive stage's multiplier, which its jobs leave idle 6 cycles of every 16, with the aux port of ``halfband_mac`` and no offset. In steady operation the multiplier takes I 1 cycle and Q 12 cycles after the sample, and the squares reach the sum 5 and 16 cycles after it. In B a ``dsp_multiplier`` takes I with the sample and Q in the next cycle, and the squares reach the sum 3 and 4 cycles after it. Between the previous sample's Q square and the flagged sample's I square, 3 cycles (A) or 2 (B) after the flagged sample, the sum moves to the divider and is cleared. After a boundary that moves the stage's job phase the squares can fall into the other window, but such a boundary is not steady and its windows are not whole. The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 39 conv cycles (A) or 38 (B) after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
 
 NCO
 ~~~

@@ -262,26 +262,47 @@ module frame_receiver #(
     end
   end
 
-  // control body, offsets 0 to 7
-  logic [3:0] body_offset;
+  // control body, offsets 0 to 15
+  logic [4:0] body_offset;
 
   always_ff @(posedge clock)
     if (rx_valid && (rx_last || !in_payload)) body_offset <= '0;
-    else if (rx_valid && !body_offset[3]) body_offset <= body_offset + 1'b1;
+    else if (rx_valid && !body_offset[4]) body_offset <= body_offset + 1'b1;
+
+  logic [1:0]  body_direction;
+  logic [3:0]  body_mask;
+  logic [31:0] body_frequency;
+  logic [15:0] body_phase;
 
   always_ff @(posedge clock)
     if (rx_valid && in_payload)
       case (body_offset)
-        4'd0: commit_config.direction <= rx_data[1:0];
-        4'd1: commit_config.antenna_mask <= rx_data[3:0];
-        4'd2: commit_config.nco_frequency[31:24] <= rx_data;
-        4'd3: commit_config.nco_frequency[23:16] <= rx_data;
-        4'd4: commit_config.nco_frequency[15:8] <= rx_data;
-        4'd5: commit_config.nco_frequency[7:0] <= rx_data;
-        4'd6: commit_config.nco_phase[15:8] <= rx_data;
-        4'd7: commit_config.nco_phase[7:0] <= rx_data;
+        5'd0: body_direction <= rx_data[1:0];
+        5'd1: body_mask <= rx_data[3:0];
+        5'd2: body_frequency[31:24] <= rx_data;
+        5'd3: body_frequency[23:16] <= rx_data;
+        5'd4: body_frequency[15:8] <= rx_data;
+        5'd5: body_frequency[7:0] <= rx_data;
+        5'd6: body_phase[15:8] <= rx_data;
+        5'd7: body_phase[7:0] <= rx_data;
         default: ;
       endcase
+
+  // gains, offsets 8 to 15, shifted in from the top so that antenna 0 ends in the low word, each gain with
+  // its bytes swapped
+  logic [63:0] gain_bytes;
+
+  always_ff @(posedge clock)
+    if (rx_valid && in_payload && body_offset[4:3] == 2'b01) gain_bytes <= {rx_data, gain_bytes[63:8]};
+
+  always_comb begin
+    commit_config.direction = body_direction;
+    commit_config.antenna_mask = body_mask;
+    commit_config.nco_frequency = body_frequency;
+    commit_config.nco_phase = body_phase;
+    commit_config.gain = {gain_bytes[55:48], gain_bytes[63:56], gain_bytes[39:32], gain_bytes[47:40],
+                          gain_bytes[23:16], gain_bytes[31:24], gain_bytes[7:0], gain_bytes[15:8]};
+  end
 
   // payload words, least significant byte first
   logic [23:0] word_bytes;

@@ -2,7 +2,8 @@ module halfband_decimator #(
   parameter int ANTENNAS = 4,
   parameter int STAGE = 0,
   parameter int INPUT_PERIOD = 2,
-  parameter int OUTPUT_BITS = 18
+  parameter int OUTPUT_BITS = 18,
+  parameter bit AUX = 1'b0
 ) (
   input  logic                          clock,
   input  logic                          reset,
@@ -13,7 +14,12 @@ module halfband_decimator #(
   output logic                          output_valid,
   output logic                          output_first,
   output logic signed [OUTPUT_BITS-1:0] output_i,
-  output logic signed [OUTPUT_BITS-1:0] output_q
+  output logic signed [OUTPUT_BITS-1:0] output_q,
+  input  logic [1:0]                    aux_request,
+  input  logic [1:0][17:0]              aux_a,
+  input  logic [1:0][17:0]              aux_b,
+  output logic [1:0]                    aux_grant,
+  output logic [1:0][39:0]              aux_term
 );
 
   localparam int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE);
@@ -70,7 +76,9 @@ module halfband_decimator #(
     .SHARED      (SHARED),
     .SHIFT       (17),
     .BASE_SHIFT  (16),
-    .OUTPUT_BITS (OUTPUT_BITS)
+    .OUTPUT_BITS (OUTPUT_BITS),
+    .AUX         (AUX),
+    .AUX_OFFSET  (18'sd0)
   ) mac (
     .clock        (clock),
     .reset        (reset),
@@ -83,7 +91,12 @@ module halfband_decimator #(
     .result_valid (output_valid),
     .result_tag   (output_first),
     .result_i     (output_i),
-    .result_q     (output_q)
+    .result_q     (output_q),
+    .aux_request  (aux_request),
+    .aux_a        (aux_a),
+    .aux_b        (aux_b),
+    .aux_grant    (aux_grant),
+    .aux_term     (aux_term)
   );
 
 endmodule

@@ -9,12 +9,17 @@ module rx_chain #(
   input  logic        boundary,
   input  logic [14:0] boundary_slot,
   input  logic        boundary_enable,
+  input  logic        boundary_steady,
   input  logic [31:0] boundary_frequency,
   input  logic [15:0] boundary_phase,
   output logic [31:0] iq,
   output logic        iq_valid,
   output logic        iq_first,
-  output logic [14:0] iq_slot
+  output logic [14:0] iq_slot,
+  output logic        power_valid,
+  output logic [31:0] power,
+  output logic [14:0] power_slot,
+  output logic        power_whole
 );
 
   localparam int STAGES = dsp_coefficients_pkg::stage_count(ANTENNAS);
@@ -26,6 +31,7 @@ module rx_chain #(
   logic nco_reset;
   logic mixer_reset;
   logic gate_reset;
+  logic power_reset;
   logic [STAGES-1:0] stage_reset;
 
   (* keep *)
@@ -33,6 +39,7 @@ module rx_chain #(
     nco_reset <= reset;
     mixer_reset <= reset;
     gate_reset <= reset;
+    power_reset <= reset;
     stage_reset <= {STAGES{reset}};
   end
 
@@ -102,8 +109,26 @@ module rx_chain #(
   assign stage_i[0] = mixed_i;
   assign stage_q[0] = mixed_q;
 
+  // in A the power meter squares on the last stage's multiplier, which its jobs leave idle 6 cycles of 16
+  localparam bit LANE_SQUARES = 4 * ANTENNAS >= 16;
+
+  logic [1:0]       square_request;
+  logic [1:0][17:0] square_a;
+  logic [1:0][17:0] square_b;
+  logic [1:0]       square_grant;
+  logic [1:0][39:0] square_term;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [STAGES-1:0][1:0]       stage_grant;
+  logic [STAGES-1:0][1:0][39:0] stage_term;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign square_grant = stage_grant[STAGES-1];
+  assign square_term = stage_term[STAGES-1];
+
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
     localparam int BITS = (s == STAGES - 1) ? 16 : 18;
+    localparam bit AUX = LANE_SQUARES && s == STAGES - 1;
 
     logic signed [BITS-1:0] output_i;
     logic signed [BITS-1:0] output_q;
@@ -112,7 +137,8 @@ module rx_chain #(
       .ANTENNAS     (ANTENNAS),
       .STAGE        (s),
       .INPUT_PERIOD (2 << s),
-      .OUTPUT_BITS  (BITS)
+      .OUTPUT_BITS  (BITS),
+      .AUX          (AUX)
     ) decimator (
       .clock        (clock),
       .reset        (stage_reset[s]),
@@ -123,7 +149,12 @@ module rx_chain #(
       .output_valid (stage_valid[s+1]),
       .output_first (stage_first[s+1]),
       .output_i     (output_i),
-      .output_q     (output_q)
+      .output_q     (output_q),
+      .aux_request  (AUX ? square_request : 2'b00),
+      .aux_a        (square_a),
+      .aux_b        (square_b),
+      .aux_grant    (stage_grant[s]),
+      .aux_term     (stage_term[s])
     );
 
     assign stage_i[s+1] = 18'(output_i);
@@ -133,6 +164,7 @@ module rx_chain #(
   // gate, S words from each flagged output
   logic [14:0]           pending_slot;
   logic                  pending_enable;
+  logic                  pending_steady;
   logic                  slot_enable;
   logic [COUNT_BITS-1:0] emitted;
   logic [31:0]           word;
@@ -143,6 +175,7 @@ module rx_chain #(
     if (gate_reset) begin
       pending_slot <= '0;
       pending_enable <= 1'b0;
+      pending_steady <= 1'b0;
       slot_enable <= 1'b0;
       emitted <= COUNT_BITS'(WORDS);
       iq <= '0;
@@ -153,6 +186,7 @@ module rx_chain #(
       if (boundary) begin
         pending_slot <= boundary_slot;
         pending_enable <= boundary_enable;
+        pending_steady <= boundary_steady;
       end
 
       iq_valid <= 1'b0;
@@ -170,5 +204,29 @@ module rx_chain #(
         iq_valid <= 1'b1;
       end
     end
+
+  // received power of the last stage's output, whatever the slot's direction and mask
+  power_meter #(
+    .ANTENNAS    (ANTENNAS),
+    .SLOT_CYCLES (SLOT_CYCLES)
+  ) meter (
+    .clock         (clock),
+    .reset         (power_reset),
+    .sample_valid  (stage_valid[STAGES]),
+    .sample_first  (stage_first[STAGES]),
+    .sample_i      (stage_i[STAGES][15:0]),
+    .sample_q      (stage_q[STAGES][15:0]),
+    .window_slot   (pending_slot),
+    .window_steady (pending_steady),
+    .record_valid  (power_valid),
+    .record_power  (power),
+    .record_slot   (power_slot),
+    .record_whole  (power_whole),
+    .mac_request   (square_request),
+    .mac_a         (square_a),
+    .mac_b         (square_b),
+    .mac_grant     (square_grant),
+    .mac_term      (square_term)
+  );
 
 endmodule
