@@ -105,7 +105,7 @@
     expect_register(REG_DEFAULT_FREQUENCY, default_frequency, {"DEFAULT_FREQUENCY ", when});
     expect_register(REG_DEFAULT_PHASE, {16'h0, default_phase}, {"DEFAULT_PHASE ", when});
     for (int a = 0; a < 4; a++)
-      expect_register(REG_DEFAULT_GAIN + 16'(4 * a), {16'h0, default_gains[16*a +: 16]},
+      expect_register(REG_DEFAULT_GAIN + 16'(4 * a), a < ANTENNAS ? {16'h0, default_gains[16*a +: 16]} : 0,
                       $sformatf("DEFAULT_GAIN %0d %s", a, when));
     expect_register(REG_SERVER_MAC_HIGH, {16'h0, server_address[47:32]}, {"SERVER_MAC_HIGH ", when});
     expect_register(REG_SERVER_MAC_LOW, server_address[31:0], {"SERVER_MAC_LOW ", when});
@@ -983,17 +983,17 @@
     n = current_slot;
     #(0.25 * SLOT_TIME);
     serving = 0;
-    // the prefetch FIFOs empty in the reset, so slot n turns to zeros part way through
+    // the prefetch FIFOs empty in the reset, so slot n turns to zeros part way through. Its filter tail
+    // runs into n + 1, which is skipped as well.
     for (int m = -1; m < 4; m++) begin
       int s = slot_after(n, m);
       touch(s);
       plans[s].uplink_gap_ports = 3;
-      if (m == 0)
+      if (m == 0 || m == 1)
         for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_SKIP;
-      if (m > 0) begin
+      if (m > 1)
         for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_EITHER;
-        plans[s].zero_kind = 2;
-      end
+      if (m > 0) plans[s].zero_kind = 2;
     end
     link_expect = '{2, 2};
     tick_gap_allowed = '{1, 1};

@@ -16,9 +16,16 @@ module rx_chain_tb #(
   localparam int RECORD_LIMIT = LATENCY + 200;
   localparam logic [31:0] POWER_LIMIT = 32'h8000_0000;
 
+  localparam int CROSSING_WAIT = 263;
+
   logic clock;
   initial clock = 1'b0;
   always #4 clock = ~clock;
+
+  // sys clock for the power records, unrelated to the conv clock
+  logic sys_clock;
+  initial sys_clock = 1'b0;
+  always #3.5 sys_clock = ~sys_clock;
 
   logic        reset;
   logic        strobe;
@@ -37,6 +44,11 @@ module rx_chain_tb #(
   logic [31:0] power         [2];
   logic [14:0] power_slot    [2];
   logic        power_whole   [2];
+  logic        restart;
+  logic [14:0] target        [2];
+  logic [31:0] held_power    [2];
+  logic        match         [2];
+  logic        whole_match   [2];
 
   // instance 1 sees the stimulus of instance 0 one converter sample later
   for (genvar n = 0; n < 2; n++) begin : g_chain
@@ -60,6 +72,22 @@ module rx_chain_tb #(
       .power_slot         (power_slot[n]),
       .power_whole        (power_whole[n])
     );
+
+    power_record record_sys (
+      .conv_clock   (clock),
+      .conv_reset   (reset),
+      .record_valid (power_valid[n]),
+      .record_power (power[n]),
+      .record_slot  (power_slot[n]),
+      .record_whole (power_whole[n]),
+      .sys_clock    (sys_clock),
+      .sys_reset    (reset),
+      .restart      (restart),
+      .target       (target[n]),
+      .power        (held_power[n]),
+      .match        (match[n]),
+      .whole_match  (whole_match[n])
+    );
   end
 
   logic [31:0]  counts [4];
@@ -73,6 +101,49 @@ module rx_chain_tb #(
   int valid_cycle [2][MAX_WORDS];
   logic [47:0] record [2][MAX_BOUNDARIES];
   int record_cycle [2][MAX_BOUNDARIES];
+
+  // each record must reach sys and match the slot that a tick would ask for, and no other
+  int record_seen [2];
+  int sys_errors [2];
+  bit sys_checks;
+  string sys_report;
+
+  for (genvar n = 0; n < 2; n++) begin : g_sys_check
+    initial begin
+      int done_count;
+      target[n] = '0;
+      forever begin
+        @(posedge sys_clock);
+        if (!sys_checks) begin
+          done_count = 0;
+          continue;
+        end
+        if (record_seen[n] > done_count && done_count < MAX_BOUNDARIES) begin
+          logic [47:0] wanted;
+          wanted = record[n][done_count];
+          done_count++;
+          repeat (CROSSING_WAIT) @(posedge sys_clock);
+          target[n] = wanted[46:32];
+          repeat (3) @(posedge sys_clock);
+          if (match[n] !== 1'b1 || whole_match[n] !== wanted[47] || held_power[n] !== wanted[31:0]) begin
+            if (sys_errors[n] == 0)
+              sys_report = {sys_report, $sformatf("\n     instance %0d record %0d in sys: match %0d whole %0d power %0d, expected slot %0d whole %0d power %0d",
+                                                  n, done_count - 1, match[n], whole_match[n], held_power[n],
+                                                  wanted[46:32], wanted[47], wanted[31:0])};
+            sys_errors[n]++;
+          end
+          target[n] = ~wanted[46:32];
+          repeat (3) @(posedge sys_clock);
+          if (match[n] !== 1'b0 || whole_match[n] !== 1'b0) begin
+            if (sys_errors[n] == 0)
+              sys_report = {sys_report, $sformatf("\n     instance %0d record %0d in sys matches slot %0d", n,
+                                                  done_count - 1, target[n])};
+            sys_errors[n]++;
+          end
+        end
+      end
+    end
+  end
 
   int passed = 0;
   int failed = 0;
@@ -142,7 +213,12 @@ module rx_chain_tb #(
       extra[n] = 0;
       records[n] = 0;
       record_errors[n] = 0;
+      record_seen[n] = 0;
+      sys_errors[n] = 0;
     end
+    sys_report = "";
+    restart = 1'b0;
+    sys_checks = 1'b1;
     latency_errors = 0;
     shift_errors = 0;
     report = "";
@@ -187,6 +263,7 @@ module rx_chain_tb #(
             record_cycle[n][records[n]] = cycle - 2 * n;
           end
           records[n]++;
+          record_seen[n] = records[n];
         end
       for (int n = 0; n < 2; n++) begin
         if (iq_valid[n] !== 1'b1) continue;
@@ -233,6 +310,22 @@ module rx_chain_tb #(
       for (int w = 0; w < received[0] && w < received[1] && w < words; w++)
         if (valid_cycle[1][w] != valid_cycle[0][w] + 2) shift_errors++;
     if (latency[0] != LATENCY) latency_errors++;
+
+    // a restart empties the records in sys
+    sys_checks = 1'b0;
+    @(posedge sys_clock);
+    restart = 1'b1;
+    repeat (2) @(posedge sys_clock);
+    restart = 1'b0;
+    for (int n = 0; n < 2; n++) if (records[n] > 0) target[n] = record[n][records[n] - 1][46:32];
+    repeat (4) @(posedge sys_clock);
+    for (int n = 0; n < 2; n++)
+      if (match[n] !== 1'b0 || whole_match[n] !== 1'b0) begin
+        sys_report = {sys_report, $sformatf("\n     instance %0d: a record still matches after a restart", n)};
+        sys_errors[n]++;
+      end
+    for (int n = 0; n < 2; n++) record_errors[n] += sys_errors[n];
+    report = {report, sys_report};
 
     // power records: one per closing boundary, in order, the power compared only when whole
     whole_records = 0;
@@ -284,7 +377,7 @@ module rx_chain_tb #(
       suffix = "";
       if (unspecified_words != 0) suffix = $sformatf(" (%0d near a moved phase by flag and slot only)", unspecified_words);
       if (dual != 0) suffix = {suffix, ", second instance exact and two cycles later"};
-      $display("PASS %s: %0d words exact%s, latency %0d cycles, %0d power records with %0d whole exact (%0d of the other %0d equal the model)",
+      $display("PASS %s: %0d words exact%s, latency %0d cycles, %0d power records with %0d whole exact (%0d of the other %0d equal the model), each matched in sys",
                name, words, suffix, latency[0], boundaries - 1, whole_records, open_equal, open_records);
       passed++;
     end
