@@ -390,6 +390,13 @@ window, early or late.
 Status
 ------
 
+With the gain and power RTL, at commit 8600726, every case fails on both variants, on one check
+only: no TX chain has a boundary in the start cycle of a timeline (Chain boundaries in the Slot
+timer section of the Specification chapter). Every other check of every case passes, the testbench
+verdicts, the powers and flag 5 of every tick and the chain DAC samples at the fixed latency
+included. The run and its figures are in ``runs/top-tests.md``. The rest of this section is the
+state of release 1.0, before the gain and the power.
+
 Every case passes on both variants. The figures come from one ``make -C tb/top run-release`` on the
 tree of commit 92ce34b with the testbench described here, in the zero-delay build, on the shared
 machine with a load average of 9 to 16 from other jobs. It took 17 min 53 s, the checker test
@@ -639,7 +646,7 @@ Drawing
    python3 flow/plant_faults.py draw --count 3 --seed 11 --ci
    python3 flow/plant_faults.py draw --count 6 --seed 12
 
-A draw picks lines uniformly from the eligible lines not yet in the table, then an operator uniformly from those that apply to the line, then one of its sites. A third of a draw, and at least one row, comes from constraint and flow lines. ``--kind rtl`` or ``--kind constraint-flow`` restricts a draw to one side, which is how a replacement for an equivalent fault is drawn. With ``--ci`` only lines whose check is marked for CI are drawn, and the rows join the CI set. A seed is used once. The draw depends on the tree at the time, so the table, not the seed, is the record.
+A draw picks lines uniformly from the eligible lines not yet in the table, then an operator uniformly from those that apply to the line, then one of its sites. A third of a draw, and at least one row, comes from constraint and flow lines. ``--kind rtl`` or ``--kind constraint-flow`` restricts a draw to one side, which is how a replacement for an equivalent fault is drawn. ``--changed-since COMMIT`` restricts it to the lines that differ from that commit in the working tree, so that a change can be given faults of its own (F017 to F022 were drawn this way over the gain and power RTL, against commit 9f3c427). With ``--ci`` only lines whose check is marked for CI are drawn, and the rows join the CI set. A seed is used once. The draw depends on the tree at the time, so the table, not the seed, is the record.
 
 Running
 -------

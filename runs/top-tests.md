@@ -111,3 +111,87 @@ Each new check was seen to fail once on a planted fault in variant A at 92ce34b:
 The dac domain cannot be reset alone by the board, because its PLL takes the conv clock as reference, so `dac_reset` forces the DAC PLL lock low for 2 us instead. sys and ctl share the board reset. The specification's resets section says both. The `conv_reset` fault fails at bring-up rather than at the write in the first cycle, because the configuration is copied into conv continuously and no local fault loses only that write.
 
 CI (`run-all`) runs `normal` on both variants and every other case on one of them, in 9 min 22 s to 9 min 42 s against 9 min 02 s to 10 min 27 s before. The testbench reads a few signals inside `qru_top` by name (the chain strobes and boundaries, the rx reset, the DAC PLL lock and the DAC crossing status); these checks are compiled out of the gate-level run. Not run here: full-length slots and the timed delay cells for the six older cases on B. At 9add62d (the slot buffer chain, the local strobes) the CI set passed 18 of 18 before the new cases landed.
+
+## Gain and received power
+
+The testbench now sends the per-antenna gains in every control packet, writes DEFAULT_GAIN, checks the powers and flag 5 of every tick against power records of the model, checks every chain boundary against the nominal boundary and every TX chain's `dac_sample` against the model at the fixed latency of 152 cycles (A) or 90 (B), and reads RX_POWER, RX_POWER_SLOT and TX_SATURATIONS. Two cases were added, `gain_slots` and `power_resets`. The suite was first run on the release 1.0 RTL, where the new checks must fail, and then on the tree of commit 8600726, which holds the gain and power RTL of commit 2520899 merged with the testbench, in `make -C tb/top run-release` (all 20 cases on both variants, four at a time, load average 7 to 10 from other jobs). It took 29 min 51 s.
+
+On the release 1.0 RTL `normal` passed every older check and failed the new ones as it must:
+
+```
+ERROR port 0 tick 2010: flag 5 0, expected 1 (whole bits [1, 1, 1, 1])
+ERROR TX 0 boundary of slot 2008 at strobe 45119, expected 45114 (0 samples of advance and 10 cycles of gain stage before the nominal boundary)
+```
+
+### Results at 8600726
+
+| Case | Simulated | A | B | New checks judged on A (ticks, with flag 5 expected) |
+|---|---|---|---|---|
+| `normal` | 1,257 us | fail, 152 s | fail, 160 s | 24, 18 |
+| `pps_wrap` | 709 us | fail, 107 s | fail, 78 s | 26, 20 |
+| `nco_switch` | 674 us | fail, 73 s | fail, 80 s | 24, 18 |
+| `tick_timing` | 1,096 us | fail, 136 s | fail, 160 s | 44, 32 |
+| `acceptance` | 749 us | fail, 107 s | fail, 105 s | 30, 24 |
+| `duplicates` | 699 us | fail, 90 s | fail, 105 s | 26, 20 |
+| `incomplete` | 724 us | fail, 82 s | fail, 97 s | 28, 22 |
+| `link_loss` | 1,067 us | fail, 151 s | fail, 138 s | 51, 45 |
+| `conv_restart` | 1,410 us | fail, 209 s | fail, 164 s | 48, 36 |
+| `config_retention` | 1,428 us | fail, 179 s | fail, 161 s | 20, 14 |
+| `resets` | 1,150 us | fail, 181 s | fail, 172 s | 34, 16 |
+| `tx_advance` | 774 us | fail, 97 s | fail, 112 s | 32, 26 |
+| `pps_phase` | 1,073 us | fail, 162 s | fail, 137 s | 40, 28 |
+| `late_fragment` | 724 us | fail, 104 s | fail, 116 s | 28, 22 |
+| `receive_resets` | 724 us | fail, 108 s | fail, 112 s | 28, 22 |
+| `conv_reset` | 1,323 us | fail, 190 s | fail, 184 s | 48, 36 |
+| `dac_reset` | 724 us | fail, 113 s | fail, 113 s | 28, 22 |
+| `pps_jitter` | 5,547 us | fail, 834 s | fail, 743 s | 406, 394 |
+| `gain_slots` | 1,103 us | fail, 152 s | fail, 165 s | 28, 22 |
+| `power_resets` | 1,175 us | fail, 165 s | fail, 161 s | 52, 38 |
+
+The checker test passed 34 of 34. Every testbench verdict is a pass, and in all 40 runs the checker reports one kind of error only, the missing start boundary below. Every other comparison matches exactly: uplink words, DAC samples at the pins, chain DAC samples at 152 and 90 cycles, the chain boundaries of every later slot, the powers and flag 5 of every tick (zeros in the first two ticks of each timeline and after the sys reset), and in `gain_slots` TX_SATURATIONS (282, 550, 558 and 143 on A, 556 and 1,098 on B, as the model counts) and the RX_POWER registers.
+
+### Start boundary of the TX chains
+
+```
+ERROR TX 0 start boundary of slot 2007 at strobe None, expected 43583 with the enable clear
+```
+
+The Slot timer section of the Specification chapter gives every TX chain a boundary in the start cycle with its enable clear, so that the first slot is sent as zeros and stale FIFO entries are discarded. The RTL gives no TX chain a boundary before that of the second slot (strobe 45114 for slot 2008 in `normal` of A, 5 samples before the nominal boundary at 45119, as specified). Its slot timer follows the earlier text of the specification, in which no chain had a boundary for the first slot. The DAC output matches the model in every case, because every first slot is sent as zeros either way, so the difference shows only in the chain boundary log and in what a chain with an advance does with its gate at a start. Every case fails on it, each timeline once per antenna. The check was not relaxed. Until the timer gives the start boundary, the `top` check of the planted faults fails on the unmodified tree, and F020 cannot be judged.
+
+### Testbench faults found on the way
+
+`power_resets` first expected the slot of the sys reset as data. The reset empties the prefetch FIFOs, so that slot turns to zeros part way through (from sample 401 of slot 18007 on A), and its filter tail runs into the next slot. Both slots are now skipped, and the chain output was seen to go to zero there:
+
+```
+ERROR chain DAC 0: 1160 of 21504 samples differ at the fixed latency of 152 cycles, first in slot 18007 at sample 401: expected -8287, got -8289
+```
+
+`gain_slots` on B expected the written DEFAULT_GAIN of antennas 2 and 3, which the register map makes read as zero in variant B. The sys reset was also moved from 0.4 to a quarter of a slot after the boundary and the receive delays of `power_resets` kept to 64 samples, so that the records of the slot before are in sys at the reset and RX_POWER_SLOT can be read before the next tick in a short slot.
+
+### Planted faults of the change
+
+Rows F017 to F024 were drawn with `draw --changed-since 9f3c427 --kind rtl` over the lines of the gain and power RTL after it was merged: F017 with seed 21 and `--ci`, F018 to F022 with seed 22, then F022 and F023 with seed 23 and F024 with seed 24 in place of the rows below. The first F022 (an index one past `counted_line` in `power_meter.sv`) did not build and was pruned, so its id was drawn again.
+
+| Row | Line | Check | Result |
+|---|---|---|---|
+| F017 | `gain_stage.sv`, output load condition inverted | dsp-chains (CI) | caught |
+| F018 | `frame_receiver.sv`, high byte of the antenna 0 gain stuck at 0 | downlink | missed |
+| F019 | `gain_stage.sv`, reset value of `output_i` | dsp-chains | equivalent |
+| F020 | `control_registers.sv`, default slot direction from bit 1 only | top | cannot run |
+| F021 | `power_record.sv`, requested slot stuck at all ones | dsp-chains | missed, then caught |
+| F022 | `tx_chain.sv`, Q into the first interpolator stuck at 0 | dsp-chains | caught |
+| F023 | `power_meter.sv`, square line one stage longer in variant B | dsp-chains | equivalent |
+| F024 | `serial_multiplier.sv`, Booth digit stuck at 0 | dsp-chains | caught |
+
+F021 was missed at first because `power_record` is built only into `qru_top`, and the DSP testbench did not contain it. The receive testbench now passes each chain's records through a `power_record` on a sys clock of its own and checks the match, and F021 was then caught. F019 and F023 were shown equivalent by reading, as the table says. F018 is missed by the downlink unit testbench, which sends no control body with gains. The same fault planted in a scratch copy and run in `gain_slots` on A is caught at the top level:
+
+```
+ERROR DAC 0: 5940 of 19968 samples differ, first in slot 4604 at sample 1497 of the slot (DAC sample 35282): expected -4229, got -4228
+ERROR TX_SATURATIONS 0 reads 5, the model counts 282
+```
+
+The downlink testbench needs a gain case for the row to be caught by its own check.
+
+### Not run
+
+The timed delay cells, full-length slots, coverage, the gate-level smoke test and the four-state run with the new cases were not run for this record (the four-state suite of `flow/run_tests.py` passed 88 of 88). `run-all` took 1,281 s in `flow/run_tests.py` with other jobs on the machine, against 9 to 10 minutes before the two cases were added. The case of the design review for a timer stop with a free-running restart 20 us later while a slot plays (row G6) was not written.
