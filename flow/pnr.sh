@@ -7,6 +7,7 @@ seed=$3
 shift 3
 mkdir -p "$out"
 export PLACEMENT_OUT="$out/placement.csv"
+rm -f "$out/pnr.log" "$out/route-router1.log" "$out/route-router2.log"
 
 # the floorplan regions are on unless FLOORPLAN=0. The static placer hangs in legalisation with regions,
 # so the heap placer is used, and without a limit on its attempts per cell, because the slot buffer band
@@ -14,17 +15,42 @@ export PLACEMENT_OUT="$out/placement.csv"
 placement="--placer static"
 if [ "${FLOORPLAN:-1}" = 1 ]; then placement="--pre-place flow/floorplan.py --placer heap --placer-heap-cell-placement-timeout 0"; fi
 
-# router1, because router2 circled for hundreds of iterations on most floorplanned seeds of A, where router1
-# finished in 10 minutes with better timing (runs/router-congestion.md)
-
-# nextpnr exits with an error when a clock misses, after writing the routed netlist, so the picture is
-# drawn first and only a run that meets every clock is packed
-status=0
+# place
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth" --lpf constr/pins.lpf --lpf constr/clocks.lpf \
-  $placement --router router1 --seed "$seed" "$@" \
-  --post-route flow/dump_placement.py --write "$out/routed.json" --sdf "$out/routed.sdf" \
-  --textcfg "$out/qru.config" --report "$out/report.json" --log "$out/pnr.log" || status=$?
+  $placement --seed "$seed" "$@" --no-route --write "$out/placed.json" --log "$out/place.log"
+cp "$out/place.log" "$out/pnr.log"
+
+# a placed netlist is routed without packing again, so the clocks that the packer derived from the PLLs
+# are constrained by name, with the targets that the placer used
+python3 flow/route_clocks.py "$out/place.log" > "$out/route_clocks.lpf"
+
+# router1 first, because router2 circled for hundreds of iterations on most floorplanned seeds of A at
+# 9184159. router1 in turn stalled on A seed 1 of d56af60 where router2 finished in 3 minutes
+# (runs/router-a1.md), so a router1 run that passes ROUTE_LIMIT seconds is replaced by router2 on the
+# same placement. nextpnr exits with an error when a clock misses, after writing the routed netlist, so
+# the picture is drawn first and only a run that meets every clock is packed
+route() {
+  python3 flow/route_clocks.py --router "$1" "$out/placed.json" "$out/placed-$1.json"
+  timeout "$2" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+    --json "$out/placed-$1.json" --no-pack --no-place \
+    --lpf constr/pins.lpf --lpf constr/clocks.lpf --lpf "$out/route_clocks.lpf" --seed "$seed" \
+    --post-route flow/dump_placement.py --write "$out/routed.json" --sdf "$out/routed.sdf" \
+    --textcfg "$out/qru.config" --report "$out/report.json" --log "$out/route-$1.log"
+}
+
+status=0
+router=router1
+route router1 "${ROUTE_LIMIT:-1800}" || status=$?
+cat "$out/route-router1.log" >> "$out/pnr.log"
+if [ "$status" = 124 ]; then
+  echo "router1 passed ${ROUTE_LIMIT:-1800} s, routing again with router2" | tee -a "$out/pnr.log"
+  router=router2
+  status=0
+  route router2 "${ROUTE_LIMIT:-1800}" || status=$?
+  cat "$out/route-router2.log" >> "$out/pnr.log"
+fi
+python3 flow/route_clocks.py --check "$out/place.log" "$out/route-$router.log"
 
 if [ -s "$out/placement.csv" ]; then
   python3 flow/placement_picture.py "$out/placement.csv" "$out/placement.png"
