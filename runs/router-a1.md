@@ -47,3 +47,5 @@ router2's heatmaps show no hot spot. The overuse at iteration 5 (9,397) is sprea
 ## Fix
 
 `flow/pnr.sh` now places and routes in two runs of nextpnr. The placed netlist is routed with router1, and a router1 run that passes `ROUTE_LIMIT` seconds (30 minutes unless set) is replaced by router2 on the same placement, so the placement time is not spent again. The route run constrains the clocks by the names and targets that the placer timed (`flow/route_clocks.py`), and the flow fails unless the routed report times every placed clock against the same target.
+
+The check was seen to fail on a bad input: given the log of the router2 run without clock targets, `route_clocks.py --check` names all six clocks as routed against 12 MHz and exits 1, and on the run with the targets it passes. The two-run flow was tried on the placed netlist of A seed 1 with `ROUTE_LIMIT=400`: router1 was stopped at 400 s, router2 routed in 165 s plus router1's legality pass, the check passed, sys reached 109.63 and conv 122.23 MHz (both missed, as the placement estimate said), and `report_pnr.py` and `report_paths.py` read the outputs. No full run of the two-run flow had been made when this was written.
