@@ -54,8 +54,11 @@ Most cells take the region of their unit by name. The others follow the cells th
 - The conv side of a crossing goes to the timer and the ctl side to the control region. A sys side goes, as a whole, beside the cells it serves, by the loads of a destination side and the drivers of a source side. A conv or sys side takes its reset from a copy named after the crossing and the domain (``conv_status_conv_reset_copy``), which goes with its side. The ctl sides use ``ctl_reset`` itself, because its synchronizer lies in the control region.
 - The cells of ``board_clocks`` go to the control region, where the sequencers run on ctl beside the oscillator and reset pins. The conv and sys reset synchronizers are the exception and go to the timer region in the middle of the die, which is nearest to their copies in every other region. The dac reset synchronizer goes to the right strip, beside the DAC gearing that it resets.
 - A register named after a reset copy's ``reset_in`` is the register of the reset's source (Yosys named it after one of its loads), and goes where most of its loads are. So does a flip-flop whose every connection lies in another region, and a logic cell whose every load does, because Yosys often names a logic cell after a register two stages on (for example timer logic named after a chain's boundary register).
-- The registers of ``qru_top`` that belong to no unit (the received-stream stages, the slot counter totals, the status counters, the look-ahead entry and the strobe copies of the timer and the DAC) go where most of their loads are.
+- The registers of ``qru_top`` that belong to no unit (the received-stream stages, the slot counter totals, the status counters and the look-ahead entry) go where most of their loads are.
+- The strobe copies of the timer and the DAC lose their block names in synthesis, and each register is named after the inverter that it drives (``timer_strobe_LUT4_Z_D_TRELLIS_FF_Q``). Their rules match those names.
 - A slot buffer write port goes with its antenna's banks, and a group of the read chain, with its banks, request stage, bank selects and reset copy, to its row.
+
+Every name rule must match a cell of the netlist. A rule that matches nothing has lost its cells to a renaming, which would leave them to the follow rules, so ``flow/floorplan.py`` stops nextpnr before placement with the stale rules named, and ``flow/check_floorplan.py`` fails on them for each netlist it reads, as a stale allow entry fails the region check.
 
 A cell goes by the cells placed by their own unit when it has such neighbours, and otherwise by neighbours that were placed by these rules. In A at commit 6d6240b, 58,786 cells of the netlist are placed by their unit, 998 by their loads and 208 by their drivers, and none is left free. Until cd999d9 the front end flattened the design despite ``-noflatten``, and abc named most cells after a neighbouring net, so that reader and timer registers named after chain registers were placed in the chain stripes. Synthesis now reads the design with ``read_slang --keep-hierarchy``, keeps it through ``synth_ecp5`` and flattens it only before writing the netlist, so every cell inside a unit carries its instance path and only the cells of ``qru_top`` itself have names taken from a net.
 

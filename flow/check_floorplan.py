@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Check that every region of the floorplan holds its cells with their growth and spare.
+"""Check that every region of the floorplan holds its cells with their growth and spare, and that every
+name rule of the plan matches a cell.
 
 usage: check_floorplan.py [--before-review] [--netlist VARIANT=qru.json ...] [--sites device-sites.json]
 """
@@ -145,11 +146,15 @@ def main():
     if not netlists and not arguments.before_review:
         netlists = ["A=build/A/synth/qru.json", "B=build/B/synth/qru.json"]
     judged = {}
+    stale = []
     for item in netlists:
         if "=" not in item:
             sys.exit(f"check_floorplan.py: --netlist takes VARIANT=path, not {item}")
         variant, path = item.split("=", 1)
-        judged[variant] = demand(read_netlist(path), regions, units)
+        cells = read_netlist(path)
+        stale += [f"variant {variant}: the rule {prefix} of flow/floorplan_regions.py matches no cell"
+                  for prefix in plan.stale_rules(cells, units)]
+        judged[variant] = demand(cells, regions, units)
 
     header = f"{'':18s}" + "".join(f"{kind + ' need/have':>18s}" for kind in KINDS) + f"{'FF use':>9s}"
     for variant, (needs, stripes, rules) in judged.items():
@@ -197,9 +202,12 @@ def main():
 
     for reason in failed:
         print("SHORT:", reason)
-    print("floorplan budget:", "SHORT" if failed else "fits",
+    for reason in stale:
+        print("STALE:", reason)
+    verdict = "SHORT" if failed else "STALE RULES" if stale else "fits"
+    print("floorplan budget:", verdict,
           "(synthesized netlists " + ", ".join(judged) + ")" if judged else "(unit estimates)")
-    return 1 if failed else 0
+    return 1 if failed or stale else 0
 
 
 if __name__ == "__main__":

@@ -15,6 +15,13 @@ CONSTANTS = {"$PACKER_GND_NET", "$PACKER_VCC_NET"}
 cells = {}
 for name, cell in ctx.cells:
     cells[name] = cell
+
+# a rule that matches nothing has lost its cells to a renaming, so they would be placed by their neighbours
+stale = plan.stale_rules(cells)
+if stale:
+    print("floorplan: ERROR: these rules of flow/floorplan_regions.py match no cell of the netlist: "
+          + ", ".join(stale), flush=True)
+    sys.exit(1)
 chains = {name[:name.index("]")] for name in cells if name.startswith("chain[")}
 antennas = len(chains)
 regions = plan.regions(antennas, os.environ.get("CHAIN_STRIPES", "1") == "1")

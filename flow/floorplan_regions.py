@@ -48,8 +48,10 @@ UNITS = [
     ("memory_reset_copy.", "bottom"),
     ("timer.", "timer"),
     ("timer_reset_copy.", "timer"),
-    ("timer_strobe_copy.", "timer"),
-    ("dac_strobe_copy.", "right"),
+    # the strobe copies lose their block names in synthesis, and each register takes the name of the
+    # inverter that it drives
+    ("timer_strobe_LUT4_Z", "timer"),
+    ("dac_strobe_LUT4_Z", "right"),
     ("registers.", "control"),
     ("management.", "control"),
     ("conv_running_sync.", "control"),
@@ -238,6 +240,14 @@ def unit_rule(cell_name, antennas, units=UNITS):
         if cell_name.startswith(prefix):
             return region, "unit"
     return None, "loads"
+
+
+def stale_rules(cell_names, units=UNITS):
+    """Name rules that match no cell: unit prefixes and crossings."""
+    prefixes = [prefix for prefix, _ in units]
+    if units is UNITS:
+        prefixes += list(CROSSINGS)
+    return [prefix for prefix in prefixes if not any(name.startswith(prefix) for name in cell_names)]
 
 
 def crossing_side(cell_name):
