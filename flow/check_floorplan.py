@@ -95,7 +95,7 @@ def demand(cells, regions, units):
     antennas = len({name[:name.index("]")] for name in cells if name.startswith("chain[")})
     stripes = ({name: rectangles for name, rectangles in plan.regions(antennas).items() if name not in plan.REGIONS}
                if antennas and units is plan.UNITS else {})
-    assigned = plan.assign(cells, antennas, units, stripes)
+    assigned = plan.assign(cells, antennas, units, stripes, subregions=units is plan.UNITS)
     needs = collections.defaultdict(collections.Counter)
     rules = collections.Counter()
     for name, (kind, _, _, _) in cells.items():
@@ -106,6 +106,9 @@ def demand(cells, regions, units):
         if region in stripes:
             needs[region][kind_of_site] += weight
             region = "dsp"
+        elif region in plan.SUBREGIONS:
+            needs[region][kind_of_site] += weight
+            region = plan.SUBREGIONS[region][0]
         needs[region if region in regions else None][kind_of_site] += weight
         rules[rule] += 1
     return needs, stripes, rules
@@ -141,6 +144,16 @@ def main():
         if len(inside) > 1:
             failed.append(f"regions {' and '.join(inside)} share the site at ({x}, {y})")
             break
+    subregions = {} if arguments.before_review else plan.SUBREGIONS
+    for name, (parent, rectangles) in subregions.items():
+        for x0, y0, x1, y1 in rectangles:
+            if not all(plan.contains(regions[parent], x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)):
+                failed.append(f"sub-region {name} leaves its region {parent}")
+    for kind, x, y in sites:
+        inside = [name for name, (_, rectangles) in subregions.items() if plan.contains(rectangles, x, y)]
+        if len(inside) > 1:
+            failed.append(f"sub-regions {' and '.join(inside)} share the site at ({x}, {y})")
+            break
 
     netlists = arguments.netlist
     if not netlists and not arguments.before_review:
@@ -160,16 +173,17 @@ def main():
     for variant, (needs, stripes, rules) in judged.items():
         print(f"variant {variant}, synthesized netlist, with growth and spare")
         print(header)
-        for name, rectangles in list(regions.items()) + list(stripes.items()):
+        inner = {name: rectangles for name, (_, rectangles) in subregions.items()}
+        for name, rectangles in list(regions.items()) + list(stripes.items()) + list(inner.items()):
             sites_here = have[name] if name in have else capacity(rectangles, sites)
-            growth = plan.GROWTH.get("dsp" if name in stripes else name, 1.0)
+            growth = plan.GROWTH.get("dsp" if name in stripes else subregions.get(name, (name,))[0], 1.0)
             needed = {kind: math.ceil(needs[name][kind] * growth * plan.SPARE - 1e-9) for kind in KINDS}
             short = [kind for kind in KINDS if needed[kind] > sites_here[kind]]
             # EBR rows are kept below full for the routing beside them
             row_limit = math.floor(plan.EBR_ROW_SHARE * sites_here["EBR"])
-            crowded = name not in stripes and math.ceil(needs[name]["EBR"] * growth - 1e-9) > row_limit
+            crowded = name in regions and math.ceil(needs[name]["EBR"] * growth - 1e-9) > row_limit
             use = f"{needed['FF'] / sites_here['FF']:.0%}" if sites_here["FF"] else "-"
-            label = f"  {name}" if name in stripes else name
+            label = name if name in regions else f"  {name}"
             marks = {kind: "!" if kind in short or (kind == "EBR" and crowded) else " " for kind in KINDS}
             print(f"{label:18s}" + "".join(f"{needed[kind]:>10d}/{sites_here[kind]:<7d}{marks[kind]}"
                                             for kind in KINDS) + f"{use:>9s}")

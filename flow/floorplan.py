@@ -24,8 +24,10 @@ if stale:
     sys.exit(1)
 chains = {name[:name.index("]")] for name in cells if name.startswith("chain[")}
 antennas = len(chains)
-regions = plan.regions(antennas, os.environ.get("CHAIN_STRIPES", "1") == "1")
-stripes = {name: rectangles for name, rectangles in regions.items() if name not in plan.REGIONS}
+subregions = os.environ.get("SUBREGIONS", "1") == "1"
+regions = plan.regions(antennas, os.environ.get("CHAIN_STRIPES", "1") == "1", subregions)
+stripes = {name: rectangles for name, rectangles in regions.items()
+           if name not in plan.REGIONS and name not in plan.SUBREGIONS}
 
 
 def source(cell, port):
@@ -58,7 +60,7 @@ for name, cell in cells.items():
 for name, (kind, loads, drivers, outputs) in netlist.items():
     netlist[name] = (kind, [other for other in loads if other in netlist],
                      [other for other in drivers if other in netlist], outputs)
-assigned = plan.assign(netlist, antennas, stripes=stripes)
+assigned = plan.assign(netlist, antennas, stripes=stripes, subregions=subregions)
 
 # clusters of the packer
 # The Python API does not expose the packer's clusters, so they are rebuilt from the dedicated

@@ -20,6 +20,29 @@ DSP = [(8, 49, 120, 81), (8, 24, 56, 43), (75, 24, 98, 43)]
 
 REGIONS = dict(SHELL, dsp=DSP)
 
+# sub-regions of the bottom band, the same in both variants. The ring, with the claim and commit logic,
+# the reader and the look-ahead table talk to each other in one cycle, so they share 40 columns in the
+# middle of the band, below the timer and the TX stripes. The frame receivers take the columns between
+# them and the SRAM controller, which keeps the lower part of the left strip beside its data pins and the
+# corner of the band. Receivers, reader and controller reach each other through region links. Only the
+# cells of these units are held to a sub-region, and every other cell of the band may use its sites.
+SUBREGIONS = {
+    "engine": ("bottom", [(46, 82, 85, 93)]),
+    "receive": ("bottom", [(18, 82, 45, 93)]),
+    "memory": ("bottom", [(2, 60, 7, 93), (8, 82, 17, 93)]),
+}
+
+# first match wins. The SRAM address register drives pins along the whole bottom edge, so it stays free
+# to sit between them and the controller.
+SUBREGION_UNITS = [
+    ("downlink.ring.", "engine"),
+    ("downlink.reader.", "engine"),
+    ("downlink.table_memory.", "engine"),
+    ("downlink.port[", "receive"),
+    ("memory.command_address", None),
+    ("memory.", "memory"),
+]
+
 # cell name prefixes of the flattened netlist, first match wins
 UNITS = [
     ("adc.", "left"),
@@ -179,11 +202,20 @@ def chain_stripes(antennas, dsp=DSP):
     return stripes
 
 
-def regions(antennas, stripes=True):
+def regions(antennas, stripes=True, subregions=False):
     result = dict(REGIONS)
     if stripes and antennas:
         result.update(chain_stripes(antennas))
+    if subregions:
+        result.update({name: rectangles for name, (_, rectangles) in SUBREGIONS.items()})
     return result
+
+
+def subregion(cell_name, region):
+    for prefix, name in SUBREGION_UNITS:
+        if cell_name.startswith(prefix):
+            return name if name and SUBREGIONS[name][0] == region else None
+    return None
 
 
 def chain_region(cell_name, regions):
@@ -243,10 +275,10 @@ def unit_rule(cell_name, antennas, units=UNITS):
 
 
 def stale_rules(cell_names, units=UNITS):
-    """Name rules that match no cell: unit prefixes and crossings."""
+    """Name rules that match no cell: unit prefixes, crossings and sub-region prefixes."""
     prefixes = [prefix for prefix, _ in units]
     if units is UNITS:
-        prefixes += list(CROSSINGS)
+        prefixes += list(CROSSINGS) + [prefix for prefix, _ in SUBREGION_UNITS]
     return [prefix for prefix in prefixes if not any(name.startswith(prefix) for name in cell_names)]
 
 
@@ -260,11 +292,13 @@ def crossing_side(cell_name):
     return None
 
 
-def assign(cells, antennas, units=UNITS, stripes=None):
+def assign(cells, antennas, units=UNITS, stripes=None, subregions=False):
     """Give every cell a region and the rule that chose it.
 
     cells maps a name to (type, loads, drivers, outputs): the names of the cells that its outputs drive
-    and that drive its inputs, clocks and constants left out, and the names of its output nets.
+    and that drive its inputs, clocks and constants left out, and the names of its output nets. With
+    subregions, a cell placed by its unit in the parent of a sub-region of that unit gets the sub-region
+    and the rule "subregion".
     """
     stripes = stripes or {}
     result = {}
@@ -328,4 +362,9 @@ def assign(cells, antennas, units=UNITS, stripes=None):
                         break
             if not changed:
                 break
+    if subregions and units is UNITS:
+        for name, (region, rule) in result.items():
+            inner = subregion(name, region) if rule == "unit" else None
+            if inner:
+                result[name] = (inner, "subregion")
     return {name: (region, rule if region else "free") for name, (region, rule) in result.items()}
