@@ -1,0 +1,166 @@
+#!/usr/bin/env python3
+"""Routed connections longer than half the die on paths with less than a tenth of their period in slack.
+
+usage: long_hops.py RUN [RUN ...] [--label NAME ...] [--slack SHARE] [--csv FILE] [--markdown FILE]
+
+A connection runs from a net's driver to one of its sinks. Its length is the distance between the two
+bels, counted as a share of the die: columns over 126 plus rows over 95, so that half the width (63
+columns), half the height (47.5 rows) or any mix of them adding to one half is the limit. Its slack is
+the least slack of any register-to-register path of one clock through it, from the routed SDF at the
+slow corner, as flow/report_paths.py times them. A connection is listed when its slack is below a tenth
+of the period, or the share that --slack gives.
+"""
+import argparse
+import csv
+import json
+import os
+import sys
+from collections import defaultdict
+
+from check_hold import SLOW, Design, InputError, late, read_regions, region_at, unit_of
+from report_paths import NEAR, build_graph, endpoints, launches, latest_arrivals, read_periods, topological_order
+
+COLUMNS, ROWS = 126, 95
+LIMIT = 0.5
+
+
+def die_share(first, second):
+    return abs(first[0] - second[0]) / COLUMNS + abs(first[1] - second[1]) / ROWS
+
+
+def clock_names(design, periods, found):
+    names = {}
+    for (cell, _), root, _, _, _, clock_port in found:
+        if root in names:
+            continue
+        net = design.net_of(cell, clock_port)
+        known = sorted(set(net.names if net else ()) & periods.keys())
+        names[root] = known[0] if len(known) == 1 else design.clock_name(root)
+    return names
+
+
+def connection_slacks(design, periods):
+    """Least slack of every driver-to-sink connection over the same-clock paths through it."""
+    fanout = build_graph(design)
+    order = topological_order(fanout)
+    found, _ = endpoints(design)
+    names = clock_names(design, periods, found)
+    by_root = defaultdict(list)
+    for entry in found:
+        by_root[entry[1]].append(entry)
+
+    worst = {}
+    for (root, edge), sources in launches(design).items():
+        clock = names.get(root)
+        if clock not in periods or root not in by_root:
+            continue
+        period = periods[clock]
+        arrival, _ = latest_arrivals(order, fanout, sources)
+
+        required = {}
+        for pin, _, capture_edge, capture_at, setup, _ in by_root[root]:
+            if pin not in arrival:
+                continue
+            share = 1.0 if capture_edge == edge else 0.5
+            required[pin] = min(required.get(pin, float("inf")), capture_at + share * period - setup)
+        for pin in reversed(order):
+            for target, delay in fanout.get(pin, ()):
+                if target in required:
+                    at = required[target] - delay
+                    if at < required.get(pin, float("inf")):
+                        required[pin] = at
+
+        for net in design.nets.values():
+            if net.driver is None or net.driver not in arrival:
+                continue
+            for user in net.users:
+                if user not in required:
+                    continue
+                slack = required[user] - arrival[net.driver] - late(design.interconnect[net.driver + user], SLOW)
+                key = net.driver + user
+                if key not in worst or slack < worst[key][0]:
+                    worst[key] = (slack, clock, period)
+    return worst
+
+
+def long_hops(run, label, near=NEAR):
+    periods = read_periods(os.path.join(run, "report.json"))
+    design = Design(os.path.join(run, "routed.json"), os.path.join(run, "routed.sdf"))
+    regions, _ = read_regions(run)
+    rows = []
+    for (driver, driver_port, sink, sink_port), (slack, clock, period) in connection_slacks(design, periods).items():
+        if slack >= near * period:
+            continue
+        start, end = design.cells[driver].location, design.cells[sink].location
+        if start is None or end is None or die_share(start, end) <= LIMIT:
+            continue
+        net = design.net_of(driver, driver_port)
+        wire = late(design.interconnect[(driver, driver_port, sink, sink_port)], SLOW)
+        rows.append({"run": label, "clock": clock, "net": net.name if net else driver, "slack_ns": slack / 1000,
+                     "wire_ns": wire / 1000, "share": die_share(start, end),
+                     "driver": f"{driver}/{driver_port}", "driver_xy": f"{start[0]},{start[1]}",
+                     "driver_unit": unit_of(driver), "driver_region": region_at(regions, start),
+                     "sink": f"{sink}/{sink_port}", "sink_xy": f"{end[0]},{end[1]}",
+                     "sink_unit": unit_of(sink), "sink_region": region_at(regions, end)})
+    return sorted(rows, key=lambda row: row["slack_ns"])
+
+
+def by_net(rows):
+    """One line per run and net, with its number of long sinks and its worst connection."""
+    nets = {}
+    for row in rows:
+        key = (row["run"], row["net"])
+        if key not in nets:
+            nets[key] = dict(row, sinks=0)
+        nets[key]["sinks"] += 1
+    return sorted(nets.values(), key=lambda row: (row["run"], row["slack_ns"]))
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("runs", nargs="+", help="place and route folders with routed.json, routed.sdf and report.json")
+    parser.add_argument("--label", action="append", default=[], help="name of each run, in order")
+    parser.add_argument("--slack", type=float, default=NEAR, help="share of the period below which a path counts")
+    parser.add_argument("--csv", help="every long connection, one a line")
+    parser.add_argument("--markdown", help="table by net")
+    arguments = parser.parse_args(argv[1:])
+
+    rows = []
+    for index, run in enumerate(arguments.runs):
+        label = arguments.label[index] if index < len(arguments.label) else os.path.relpath(run)
+        try:
+            found = long_hops(run, label, arguments.slack)
+        except (OSError, InputError) as error:
+            print(f"long_hops.py: {run}: {error}", file=sys.stderr)
+            return 2
+        print(f"{label}: {len(found)} connections over half the die with less than {arguments.slack:.0%} slack, "
+              f"on {len({row['net'] for row in found})} nets")
+        rows += found
+
+    if arguments.csv:
+        with open(arguments.csv, "w", newline="") as handle:
+            fields = ["run", "clock", "net", "slack_ns", "wire_ns", "share", "driver", "driver_xy", "driver_unit",
+                      "driver_region", "sink", "sink_xy", "sink_unit", "sink_region"]
+            writer = csv.DictWriter(handle, fieldnames=fields)
+            writer.writeheader()
+            for row in rows:
+                writer.writerow({key: f"{value:.3f}" if isinstance(value, float) else value
+                                 for key, value in row.items()})
+
+    table = ["| Run | Clock | Net | Sinks | Slack | Wire | Share | From (region) | To (region) |",
+             "|---|---|---|---|---|---|---|---|---|"]
+    for row in by_net(rows):
+        table.append(f"| {row['run']} | {row['clock'].replace('$glbnet$', '')} | `{row['net']}` | {row['sinks']} "
+                     f"| {row['slack_ns']:.2f} ns | {row['wire_ns']:.2f} ns | {row['share']:.2f} "
+                     f"| {row['driver_unit']} ({row['driver_region']}, {row['driver_xy']}) "
+                     f"| {row['sink_unit']} ({row['sink_region']}, {row['sink_xy']}) |")
+    if arguments.markdown:
+        with open(arguments.markdown, "w") as handle:
+            handle.write("\n".join(table) + "\n")
+    else:
+        print("\n".join(table))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,35 @@
+# Long hops in the routed runs of d56af60
+
+`flow/long_hops.py` lists every routed connection, from a net's driver to one of its sinks, that is longer than half the die and lies on a register-to-register path with less than a tenth of its period in slack. It was run on the seven routed seeds of release 1.0 (`runs/release-d56af60.md`), whose outputs are kept in the release clone:
+
+```
+python3 flow/long_hops.py B/seed1 B/seed2 B/seed3 B/seed4 A-long/seed2 A-long/seed3 A-long/seed4 \
+  --label "B seed 1" ... --csv long-hops.csv --markdown long-hops.md
+```
+
+The length of a connection is the distance between the driver's and the sink's bel as a share of the die, columns over 126 plus rows over 95, and a connection counts when the share is above one half. Half the width (63 columns) and half the height (47.5 rows) both reach the limit alone, and a diagonal hop reaches it with any mix that adds to one half. The slack of a connection is the least slack of the same-clock paths through it, with the arrival and required times of `flow/report_paths.py` from the routed SDF at the slow corner. A B seed takes about 35 s.
+
+| Run | Connections | Nets |
+|---|---|---|
+| B seed 1 | 1 | 1 |
+| B seed 2 | 0 | 0 |
+| B seed 3 | 0 | 0 |
+| B seed 4 | 8 | 7 |
+| A seed 2 | 0 | 0 |
+| A seed 3 | 0 | 0 |
+| A seed 4 | 0 | 0 |
+
+Every connection found lies in the bottom band, inside one unit: the ring, the first write queue of the SRAM controller and the second frame receiver. None is a register-to-register hop between units, and none lies in the DSP chains, the control and timer regions, the uplink or `qru_top`. Each one is a unit spread between the left strip of the bottom region and the middle of the band, so the fix is to hold the unit together (Floorplan chapter, sub-regions of the bottom band) rather than a middle register.
+
+| Run | Net | Slack | Wire | Share | From | To |
+|---|---|---|---|---|---|---|
+| B seed 1 | `downlink.ring.slot_event_LUT4_D_Z[0]` | -0.06 ns | 2.99 ns | 0.51 | ring (73,89) | ring commit step (15,84) |
+| B seed 4 | `memory.write_ports[0].queue.address[5][13]` | -0.56 ns | 3.21 ns | 0.55 | queue address register (5,61) | queue lookup compare (40,87) |
+| B seed 4 | `memory.write_ports[0].queue.tail_..._C[1]` | -0.56 ns | 2.76 ns | 0.52 | queue lookup compare (27,86) | queue match register (7,52) |
+| B seed 4 | `memory.write_ports[0].queue.below_tail_..._C[3]` | 0.02 ns | 2.92 ns | 0.52 | queue lookup (30,84) | queue match register (7,52) |
+| B seed 4 | `memory.write_ports[0].queue.address[5][7]` | 0.34 ns | 2.94 ns | 0.59 | queue address register (5,57) | queue lookup compare (40,87) |
+| B seed 4 | `downlink.ring.held_busy_..._Z[2]` | 0.35 ns | 2.87 ns | 0.51 | ring claim check (44,85) | ring grant, revoke (5,66), 2 sinks |
+| B seed 4 | `downlink.port[1].receiver.end_seen_TRELLIS_FF_DI_Q[1]` | 0.52 ns | 3.91 ns | 0.74 | receiver register (2,74) | receiver drop output beside the drop count (81,85) |
+| B seed 4 | `memory.write_ports[0].queue.tail_..._C[2]` | 0.64 ns | 3.06 ns | 0.54 | queue lookup (33,84) | queue match register (7,52) |
+
+The two connections at -0.56 ns are the limiting path of B seed 4, and the one at -0.06 ns is that of B seed 1. The receiver's drop output was placed beside the frame-drop count, 79 columns from the receiver, because the count took it without a register. It is now registered in the engine before the count.
