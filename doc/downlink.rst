@@ -168,9 +168,9 @@ TX reader
 
 Decided slots are streamed strictly in order. A decision goes into a one-entry queue and the reader takes it when it is idle. For each slot the reader writes a marker into every FIFO in one cycle (all ``prefetch_write`` bits set) and then, if the slot is played, reads its 15,360 words from word 0 of its entry, word w going to antenna w mod N. The marker waits until every earlier read has been written, so each FIFO sees the slots in order.
 
-A read counts against its FIFO from its issue until its word leaves the reader, after which ``prefetch_count`` holds it. The FIFOs sit with the chains, so the words and the FIFO's count and full flag are registered at both ends of the interface (two stages each way), and a word reaches the count five cycles after it leaves the reader. The space decision uses registers only. The count of each FIFO plus its outstanding reads is registered as a level, the level is compared with ``SPACE_LIMIT`` (500) in the next cycle, and that result, with ``prefetch_full`` low, lets a read for antenna a be offered. The level sampled in cycle u lacks at most the 5 entries written into the FIFO in cycles u − 4 to u, and reads or a marker started in cycles u to u + 2 pass the compare on older figures, at most one per cycle. A FIFO therefore never holds more than 499 + 5 + 3 = 507 of its 512 entries and is never written while full. A full FIFO stalls the reader. A returned word is written with ``read_parity_error`` in bit 34.
+A read counts against its FIFO from its issue until its word leaves the reader, after which ``prefetch_count`` holds it. The FIFOs sit with the chains, so the words and the FIFO's count and full flag are registered at both ends of the interface (two stages each way), and a word reaches the count five cycles after it leaves the reader. The space decision uses registers only. The count of each FIFO plus its outstanding reads is registered as a level, the level is compared with ``SPACE_LIMIT`` (500) in the next cycle, and a read is offered only while every FIFO passes the compare with ``prefetch_full`` low. The reads rotate over the antennas and the FIFOs drain together, so waiting for all of them costs no throughput, and ``read_valid`` is then one gate from two flip-flops. The level sampled in cycle u lacks at most the 5 entries written into the FIFO in cycles u − 4 to u, and reads or a marker started in cycles u to u + 2 pass the compare on older figures, at most one per cycle. A FIFO therefore never holds more than 499 + 5 + 3 = 507 of its 512 entries and is never written while full. A full FIFO stalls the reader. A returned word is written with ``read_parity_error`` in bit 34.
 
-At a slot event the reader stops a slot that has not finished, because its entry is reused from then on. The words of its reads that have not yet returned are dropped, because the read link can deliver such a read to the SRAM controller after a write of the new slot to the same address. At the rates above this happens only when the SRAM read stream stalls for a long time, and the dropped words would arrive after the TX gates had passed the slot boundary and discarded them in any case.
+At a slot event the reader stops a slot that has not finished, because its entry is reused from then on. The ring gives the reader the number of a slot that may start in the next cycle, so the reader compares it with its active slot a cycle ahead, and the cut-off itself is one gate from flip-flops in the cycle of ``slot_start``. The words of its reads that have not yet returned are dropped, because the read link can deliver such a read to the SRAM controller after a write of the new slot to the same address. At the rates above this happens only when the SRAM read stream stalls for a long time, and the dropped words would arrive after the TX gates had passed the slot boundary and discarded them in any case.
 
 SRAM links
 ----------
@@ -198,7 +198,7 @@ The conv port reads ``{valid, tag, configuration}`` of ``table_address`` into a 
 Counters
 --------
 
-All counters wrap, are cleared only by ``sys_reset`` and count an event one cycle after it.
+All counters wrap and are cleared only by ``sys_reset``. Events are counted from registers, and the drops of one cycle are added as a registered count, so a frame drop reaches ``frame_drops`` three or four cycles after the check that makes it.
 
 ======================== ===========================================================================================
 Counter                  Counts

@@ -87,7 +87,7 @@ Offset Bytes Field
 28     2     slots run on the default configuration
 ====== ===== ==================================================================
 
-The counters wrap and are never cleared, not even by a lost converter clock. The same values are readable as registers. A downlink slot sent as zeros is counted 16 conv cycles after its boundary, so it appears in the tick of the following slot.
+The counters wrap and are never cleared, not even by a lost converter clock. The same values are readable as registers. A downlink slot sent as zeros is counted 16 conv cycles after its boundary, so it appears in the tick of the following slot. A dropped downlink frame is counted three or four sys cycles after the check that drops it, and appears in the first tick whose counters are sampled after that.
 
 ===== ================================================================
 Flag  Meaning

@@ -76,7 +76,7 @@ The commit is taken when the frame has ended and its last word has been written 
 * the claim is not revoked,
 * no slot event or flush clears the entry in the same cycle.
 
-The in-flight bit is cleared in every case. A frame that fails the commit is counted in FRAME_DROPS, and also in FCS_ERRORS of its port when the FCS is bad.
+The in-flight bit is cleared in every case. A frame that fails the commit is counted in FRAME_DROPS, and also in FCS_ERRORS of its port when the FCS is bad. The drop leaves the ring from a register in the cycle after the commit, as a refused claim does, so FRAME_DROPS counts it three cycles after the commit is taken.
 
 A commit request goes through the same request stage as a claim. With commit_request raised in cycle c, the ring takes the commit in c+1 at the earliest, sets the complete bit and clears the in-flight bit at the end of c+2, and answers with a registered commit_done, which the receiver sees in c+2. Commits wait in the cycle a slot event arrives and the cycle it is acted on, and from two cycles before a decision until the decision is taken. The receiver keeps the request raised until it sees the answer, so the request stage masks it in the cycle the commit is taken, from the claim step, and in the cycle after, from commit_done. Without either mask the commit is taken twice and a failed frame is counted twice.
 
@@ -146,6 +146,8 @@ A frame in flight when its entry is cleared for reuse is handled in the same way
 The reader cannot read a fragment while a duplicate or late copy of its slot writes it. A slot is read only if all its fragments were complete at the decision, a complete fragment cannot be claimed, and a decided slot accepts nothing. Frames for slot m + 16 can claim the entry only from the third cycle after slot event m + 1 is acted on, and the reader is cut off from slot m one cycle after it.
 
 The models treat a read as taken by the SRAM and played in the cycle the reader makes it. In the RTL a read passes a region link of several cycles and can wait there for a write burst, so the SRAM controller may take it after the cut-off, and after the first write of a frame for slot m + 16 to the same address. The reader therefore drops the words of every read still outstanding at the cut-off, so every word written into a prefetch FIFO was read by the controller before the cut-off, as the models assume. The commit keeps their view in the same way. It waits until the controller has queued the frame's last word, so a word that the models count as written is found by every later read (Downlink engine chapter, SRAM links). Neither model changes.
+
+Neither model has the drop counters or the reader's space decision, so the registered commit drop and the reader's wait for space in every FIFO leave them as they are. The reader compares the slot number for the cut-off a cycle ahead, from the number that the ring will start, and still stops in the cycle after the slot event is acted on, which is the cycle the pipeline model gives it.
 
 Port 0 first is enough only if port 1's claim is compared with port 0's grant in the same cycle. Without the comparison both ports claim the fragment when they are served in the same cycle (fault ``port0-bypass``). A claim served later sees the other port's claim from the register that follows its next state. A claim served in the two cycles after a complete bit was set must wait, because neither that register nor the two-stage bitmap read shows the fragment as taken then (fault ``claim-bitmap-wait``).
 

@@ -141,7 +141,7 @@ module downlink_engine #(
   logic [14:0] decision_slot;
   logic decision_play;
   logic slot_start;
-  logic [14:0] slot_start_number;
+  logic [14:0] upcoming_start_number;
   logic reader_abort;
   logic [1:0] claim_frame_drop;
   logic [1:0] claim_control_drop;
@@ -181,7 +181,7 @@ module downlink_engine #(
     .decision_slot(decision_slot),
     .decision_play(decision_play),
     .slot_start(slot_start),
-    .slot_start_number(slot_start_number),
+    .upcoming_start_number(upcoming_start_number),
     .reader_abort(reader_abort),
     .claim_frame_drop(claim_frame_drop),
     .claim_control_drop(claim_control_drop),
@@ -267,7 +267,7 @@ module downlink_engine #(
     .decision_slot(decision_slot),
     .decision_play(decision_play),
     .slot_start(slot_start),
-    .slot_start_number(slot_start_number),
+    .upcoming_start_number(upcoming_start_number),
     .abort(reader_abort),
     .read_valid(reader_read_valid),
     .read_ready(reader_read_ready),
@@ -292,7 +292,14 @@ module downlink_engine #(
     for (int i = 0; i < 6; i++) count_ones = count_ones + 3'(events[i]);
   endfunction
 
-  // events are counted a cycle after they happen
+  // drops are counted from registers, the receivers' here and the ring's in the ring, so that no path runs
+  // from the ring's commit logic into the count
+  logic [1:0] header_frame_drop_seen;
+
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) header_frame_drop_seen <= '0;
+    else header_frame_drop_seen <= header_frame_drop;
+
   always_ff @(posedge sys_clock or posedge sys_reset)
     if (sys_reset) begin
       frame_drop_events <= '0;
@@ -300,7 +307,7 @@ module downlink_engine #(
       foreign_events <= '0;
       fcs_events <= '0;
     end else begin
-      frame_drop_events <= count_ones({header_frame_drop, claim_frame_drop, commit_drop});
+      frame_drop_events <= count_ones({header_frame_drop_seen, claim_frame_drop, commit_drop});
       control_drop_events <= 2'(count_ones({2'b00, header_control_drop, claim_control_drop}));
       foreign_events <= 2'(count_ones({4'b0000, foreign_frame}));
       fcs_events <= 2'(count_ones({4'b0000, fcs_error}));

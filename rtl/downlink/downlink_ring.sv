@@ -43,7 +43,7 @@ module downlink_ring #(
   output logic [14:0] decision_slot,
   output logic decision_play,
   output logic slot_start,
-  output logic [14:0] slot_start_number,
+  output logic [14:0] upcoming_start_number,
   output logic reader_abort,
 
   // counter events
@@ -247,11 +247,16 @@ module downlink_ring #(
   assign commit_now[1] = commit_pending[1] && !commits_blocked
                          && !(commit_now[0] && request_control[0] && request_control[1]);
   assign commit_success = commit_now & request_good & ~owner_revoked & {2{live && timeline_valid}};
-  assign commit_drop = commit_now & ~commit_success;
 
+  // a commit drop is registered like the claim drops, so that the drop count starts from flip-flops
   always_ff @(posedge clock or posedge reset)
-    if (reset) commit_done <= '0;
-    else commit_done <= commit_now;
+    if (reset) begin
+      commit_done <= '0;
+      commit_drop <= '0;
+    end else begin
+      commit_done <= commit_now;
+      commit_drop <= commit_now & ~commit_success;
+    end
 
   // the table is written in the cycle after the commit. the configuration comes straight from the receiver,
   // where it stays unchanged until the payload of its next frame
@@ -306,6 +311,10 @@ module downlink_ring #(
   assign table_clear = !timeline_valid || timeline_start;
   assign reader_abort = !timeline_valid || timeline_start;
 
+  // the slot that starts in the next cycle if slot_start is raised then, so the reader can compare it a
+  // cycle ahead
+  assign upcoming_start_number = event_number;
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       live <= 1'b0;
@@ -327,7 +336,6 @@ module downlink_ring #(
       decision_slot <= '0;
       decision_play <= 1'b0;
       slot_start <= 1'b0;
-      slot_start_number <= '0;
       incomplete_slot <= 1'b0;
     end else begin
       event_hold <= event_now;
@@ -380,7 +388,6 @@ module downlink_ring #(
           for (int p = 0; p < 2; p++)
             if (owner_active[p] && !request_control[p] && claim_entry[p] == reused_entry) owner_revoked[p] <= 1'b1;
           slot_start <= 1'b1;
-          slot_start_number <= event_number;
         end
       end
     end

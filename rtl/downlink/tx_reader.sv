@@ -9,7 +9,7 @@ module tx_reader #(
   input  logic [14:0] decision_slot,
   input  logic decision_play,
   input  logic slot_start,
-  input  logic [14:0] slot_start_number,
+  input  logic [14:0] upcoming_start_number,
   input  logic abort,
 
   output logic read_valid,
@@ -53,35 +53,49 @@ module tx_reader #(
   logic [ANTENNA_BITS-1:0] issue_antenna;
   logic [ANTENNA_BITS-1:0] return_antenna;
   logic [ANTENNAS-1:0][9:0] outstanding;
-  logic [ANTENNAS-1:0] space;
+  logic space;
   logic discard;
   logic idle_pipeline;
   logic marker_write;
   logic issue;
   logic cut_off;
 
-  // fifo space, summed in one cycle and compared in the next, from registers only
+  // fifo space, summed in one cycle and compared in the next, from registers only. Reads wait while any
+  // fifo is short of space, which costs nothing because the reads rotate over the fifos and these drain
+  // together, and it leaves read_valid one gate from flip-flops.
   logic [ANTENNAS-1:0][10:0] level;
+  logic [ANTENNAS-1:0] room;
+
+  always_comb
+    for (int a = 0; a < ANTENNAS; a++) room[a] = !prefetch_full[a] && level[a] < SPACE_LIMIT;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       level <= '0;
-      space <= '0;
-    end else
-      for (int a = 0; a < ANTENNAS; a++) begin
-        level[a] <= {1'b0, prefetch_count[10*a +: 10]} + {1'b0, outstanding[a]};
-        space[a] <= !prefetch_full[a] && level[a] < SPACE_LIMIT;
-      end
+      space <= 1'b0;
+    end else begin
+      for (int a = 0; a < ANTENNAS; a++) level[a] <= {1'b0, prefetch_count[10*a +: 10]} + {1'b0, outstanding[a]};
+      space <= &room;
+    end
 
   // the marker waits until every earlier read has been written, so that it follows them in each fifo
   always_ff @(posedge clock or posedge reset)
     if (reset) idle_pipeline <= 1'b0;
     else idle_pipeline <= outstanding == '0 && !discard;
 
-  assign marker_write = state == MARKER && idle_pipeline && &space;
-  assign read_valid = state == STREAM && space[issue_antenna];
+  assign marker_write = state == MARKER && idle_pipeline && space;
+  assign read_valid = state == STREAM && space;
   assign issue = read_valid && read_ready;
-  assign cut_off = slot_start && state != IDLE && active_slot != slot_start_number;
+
+  // the slot compare of the cut-off is made a cycle ahead, against the slot that will be active then
+  logic start_differs;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) start_differs <= 1'b0;
+    else if (state == IDLE && pending_valid) start_differs <= pending_slot != upcoming_start_number;
+    else start_differs <= active_slot != upcoming_start_number;
+
+  assign cut_off = slot_start && state != IDLE && start_differs;
 
   // slot sequence
   always_ff @(posedge clock or posedge reset)

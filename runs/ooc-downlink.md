@@ -8,6 +8,35 @@ flow/ooc/downlink/run.sh OUT ANTENNAS SEED
 
 which runs `yosys -p "read_slang -G ANTENNAS=N --top downlink_engine ...; synth_ecp5 -nowidelut -top downlink_engine -json ..."` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed SEED --lpf flow/ooc/downlink/clocks.lpf --lpf-allow-unconstrained`. nextpnr 0.11.1 stops on unconstrained ports even with `--out-of-context`, which inserts no I/O cells (the utilisation shows 0 TRELLIS_IO), so the unit run needs `--lpf-allow-unconstrained`. The option is for this unit run only and does not belong in the full-chip flow. A missed clock ends nextpnr with `ERROR: Max frequency ... FAIL`, so a failing run cannot pass unnoticed. Synthesis and place and route take 42 s.
 
+## Registered drop count, early cut-off compare and one space flag
+
+In the routed B runs of d56af60 three sys groups of the engine missed 125 MHz (`runs/release-d56af60.md`, `runs/downlink-closure.md`). On seed 1 the ring's decision hold-off gated the commit step at the far end of the band, and the commit drop ran on through the three-input drop count into the frame-drop events register (8.06 ns, 7 levels, 6.41 ns of wire). On seed 2 the reader compared its active slot with `slot_start_number` in the cycle of `slot_start` and drove 49 enables from it (8.32 ns, 6 levels). On seed 4 the reader's per-antenna space flags went through the antenna select into `read_valid` and the read link's credit count (8.10 ns, 6 levels).
+
+The ring now registers `commit_drop` as it registers the claim drops, and the engine registers the receivers' frame drops before the count, so every input of the drop count is a flip-flop. The ring gives the reader `upcoming_start_number`, the slot that `slot_start` would start in the next cycle, and the reader compares it a cycle ahead with the slot that will then be active, so the cut-off is one gate from three flip-flops. The reader keeps one `space` flag, set while every FIFO passes the compare, and offers a read from it and the state alone. A commit drop and a header drop reach `frame_drops` one cycle later than before.
+
+Both columns were made with `flow/ooc/downlink/run.sh OUT ANTENNAS SEED`, before in the release clone of d56af60 and after in this tree.
+
+| Variant | Seed | sys Fmax before | sys Fmax after | Worst path after | sys to conv after |
+|---|---|---|---|---|---|
+| A | 1 | 181.26 MHz | 184.16 MHz | ring event stage into a prefetch write enable, 5.43 ns | 2.73 ns |
+| A | 2 | 173.82 MHz | 183.08 MHz | port 1 buffer write pointer into its read pointer, 5.46 ns | 3.23 ns |
+| B | 1 | 179.66 MHz | 176.30 MHz | ring request slot into the IQ window check, 5.67 ns | 3.07 ns |
+| B | 2 | 174.00 MHz | 187.06 MHz | port 1 frame end into its next SRAM address, 5.35 ns | 2.92 ns |
+
+| Count (A / B) | Before | After |
+|---|---|---|
+| LUT4, nextpnr total | 3,263 / 3,142 | 3,397 / 3,260 |
+| flip-flops | 2,533 / 2,489 | 2,520 / 2,478 |
+| LUT RAM (DPR16X4) | 69 / 69 | 69 / 69 |
+
+Every run keeps more than a third of margin over 125 MHz (166.7 MHz). Before the change both A seeds and B seed 2 had the reader's pending-play enable as their worst path, from the read return stage (5.75 ns), and it is gone from the four runs after it. The LUT count grew by 118 in both variants, mostly in the reader, where the cut-off compare is now made for the pending and the active slot and the two compares map to carry chains. The unit run places the engine alone with the static placer, so it does not show the spread along the bottom band that limited the full design.
+
+| Bench | Result |
+|---|---|
+| `bash tb/unit/downlink/run.sh OUT 4` | 1444 passed, 0 failed |
+| `bash tb/unit/downlink/run.sh OUT 2` | 818 passed, 0 failed |
+| `make lint` | `lint: 0 messages in rtl/` |
+
 ## Region links to the SRAM controller
 
 In the floorplanned full-size runs sys reached 62 to 109 MHz, and two of the worst paths ran from the TX reader through the SRAM controller's read handshake and back into the reader's space decision (`runs/release-47659dc.md`, `runs/release-befa9b6.md`):
