@@ -75,7 +75,7 @@ A cell goes by the cells placed by their own unit when it has such neighbours, a
 Budget
 ------
 
-``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe, and each sub-region of the bottom band its cells with 15% spare. The sub-regions must lie inside the bottom region and share no site. With spare, the netlists of the first commit with sub-regions need 2,008 (A) and 1,878 (B) of the 3,520 LUT sites of the engine sub-region, 1,392 and 1,403 of the 2,464 of the receive sub-region, and 1,218 and 1,236 of the 2,416 of the memory sub-region. The unit estimates of the specification are printed beside the netlist figures.
+``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe, and each sub-region of the bottom band its cells with 15% spare. The sub-regions must lie inside the bottom region and share no site. With spare, the netlists of commit 2d67e3d need 2,008 (A) and 1,878 (B) of the 3,520 LUT sites of the engine sub-region, 1,392 and 1,403 of the 2,464 of the receive sub-region, and 1,218 and 1,236 of the 2,416 of the memory sub-region. The unit estimates of the specification are printed beside the netlist figures.
 
 The figures below are from the netlists of commit 6d6240b. Each entry is the need with growth and spare against the sites of the region, and the last column is the share of flip-flop sites used.
 
@@ -166,4 +166,11 @@ all                        87        274     69        253     0         0
 Results
 -------
 
-With the regions, both seeds of both variants at commit 82416a4 legalised, annealed and routed, hold passed, all 49 crossings passed and every cell lay in its region (``runs/floorplan-2.md``, round 4). The wire length after placement was 31 to 38% above an unconstrained placement of the same netlist in A, and 49 to 59% in B. conv reached 132.49 and 139.86 MHz in B and 81.91 and 116.95 MHz in A. sys reached 63.39 to 108.93 MHz and is not met in any run. The last congestion to clear lies where the control region, the top band and the upper TX stripes meet.
+The release run of release 1.0 (commit d56af60, ``runs/release-d56af60.md``) placed and routed every B seed within its limit. B met every clock on seed 3 (sys 129.94 MHz, conv 147.28 MHz) and packed its bitstream. On the committed seed 1 every clock but sys was met, and sys reached 124.02 MHz against 125 MHz, so B does not close. Seeds 2 and 4 missed sys at 120.19 and 116.82 MHz. The worst sys groups of B all lay in the bottom band, in the ring, the reader and the SRAM controller's write queues, with 80 to 87% of their delay in routing. No A seed finished within the release limit of two hours. Without the limit, A seeds 2, 3 and 4 met every clock (sys 143.33, 134.01 and 133.42 MHz, conv 138.77, 143.80 and 147.75 MHz) and packed, and the committed seed 1 was still routing with router1 when the record was written, after a placement estimate of 92.60 MHz on sys. On every routed seed hold passed with the assumed skew and derate (smallest margin 0.074 ns), all 49 crossings passed and every cell lay in its region. The shell check of the release failed only because A seed 1 had no placement to compare.
+
+=================== ======= ======= ======= =======
+sys (MHz)           seed 1  seed 2  seed 3  seed 4
+=================== ======= ======= ======= =======
+A, without limit    -       143.33  134.01  133.42
+B                   124.02  120.19  129.94  116.82
+=================== ======= ======= ======= =======

@@ -14,7 +14,7 @@ In the routed B runs of d56af60 three sys groups of the engine missed 125 MHz (`
 
 The ring now registers `commit_drop` as it registers the claim drops, and the engine registers the receivers' frame drops before the count, so every input of the drop count is a flip-flop. The ring gives the reader `upcoming_start_number`, the slot that `slot_start` would start in the next cycle, and the reader compares it a cycle ahead with the slot that will then be active, so the cut-off is one gate from three flip-flops. The reader keeps one `space` flag, set while every FIFO passes the compare, and offers a read from it and the state alone. A commit drop and a header drop reach `frame_drops` one cycle later than before.
 
-Both columns were made with `flow/ooc/downlink/run.sh OUT ANTENNAS SEED`, before in the release clone of d56af60 and after in this tree.
+Both columns were made with `flow/ooc/downlink/run.sh OUT ANTENNAS SEED`, before in the release clone of d56af60 and after on 2d67e3d.
 
 | Variant | Seed | sys Fmax before | sys Fmax after | Worst path after | sys to conv after |
 |---|---|---|---|---|---|
