@@ -44,15 +44,18 @@ A         8-20, 21-33, 34-46, 47-62                        63-78, 79-89, 90-101,
 B         8-33, 34-62                                      63-89, 90-120
 ========= ================================================ ================================================
 
-Inside the bottom band three sub-regions keep the units that talk in one cycle close together. They are the same in both variants, lie inside the bottom region and leave its outline, and the shell, unchanged. The ring with the claim and commit logic, the reader and the look-ahead table take 40 columns in the middle of the band, below the timer and the TX stripes that they serve. The frame receivers take the 28 columns between them and the SRAM controller, and the controller keeps the left strip from row 60 down and the corner of the band, beside its data pins on bank 6. The ring registers the receivers' requests and its answers, and the receivers and the reader reach the controller through region links, so no handshake closes in one cycle between sub-regions. Only the cells of these units are held to a sub-region, and other cells of the bottom region may use its sites. The SRAM address register drives pins along the whole bottom edge and stays free in the band. ``SUBREGIONS=0`` places without them.
+The bottom region is divided into four sub-regions, the same in both variants, which keep the units that talk in one cycle close together. They lie inside the bottom region and leave its outline, and the shell, unchanged. The ring with the claim and commit logic, the reader and the look-ahead table take 40 columns of the band, below the timer and the TX stripes that they serve. The frame receivers take 26 columns between them and the SRAM controller, and the controller keeps the left strip from row 60 down and the corner of the band, beside its data pins on bank 6. Every other cell of the bottom region goes to the corridors: a gap on each side of the receivers for the region links and the read return stages, the right end of the band for the sys sides of the crossings, the counters and the prefetch registers, and the top of the left strip. The SRAM address register drives pins along the whole bottom edge and goes to the corridors as well. The ring registers the receivers' requests and its answers, and the receivers and the reader reach the controller through region links, so no handshake closes in one cycle between sub-regions. ``SUBREGIONS=0`` places without them.
 
-========== ============================= =================================================================
-Sub-region Rectangles                    Cells
-========== ============================= =================================================================
-engine     (46,82)-(85,93)               ``downlink.ring``, ``downlink.reader``, ``downlink.table_memory``
-receive    (18,82)-(45,93)               ``downlink.port[0]``, ``downlink.port[1]``
-memory     (2,60)-(7,93), (8,82)-(17,93) ``memory`` except ``command_address``
-========== ============================= =================================================================
+The sub-regions share no site. With sub-regions inside a bottom region that held the other cells, two B runs each left 3 receiver flip-flops one to four columns outside the receive sub-region, in slices with carry cells of the free bottom cells (``runs/downlink-closure.md``). The likely cause is the annealer's position swap, which in the nextpnr source tests the region of the cell that it moves but not that of the cell it displaces into the old site. Disjoint regions give every site one owner, so a swap can only exchange cells that may both use it.
+
+========== ================================================================= =================================================================
+Sub-region Rectangles                                                        Cells
+========== ================================================================= =================================================================
+engine     (54,82)-(93,93)                                                   ``downlink.ring``, ``downlink.reader``, ``downlink.table_memory``
+receive    (24,82)-(49,93)                                                   ``downlink.port[0]``, ``downlink.port[1]``
+memory     (2,60)-(7,93), (8,82)-(15,93)                                     ``memory`` except ``command_address``
+corridors  (16,82)-(23,93), (50,82)-(53,93), (94,82)-(120,93), (2,49)-(7,59) every other cell of the bottom region
+========== ================================================================= =================================================================
 
 I/O cells, PLLs, edge clock buffers and dividers are placed by the pin plan.
 
@@ -75,7 +78,7 @@ A cell goes by the cells placed by their own unit when it has such neighbours, a
 Budget
 ------
 
-``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe, and each sub-region of the bottom band its cells with 15% spare. The sub-regions must lie inside the bottom region and share no site. With spare, the netlists of commit 2d67e3d need 2,008 (A) and 1,878 (B) of the 3,520 LUT sites of the engine sub-region, 1,392 and 1,403 of the 2,464 of the receive sub-region, and 1,218 and 1,236 of the 2,416 of the memory sub-region. The unit estimates of the specification are printed beside the netlist figures.
+``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe, and each sub-region of the bottom band its cells with 15% spare. The sub-regions must lie inside the bottom region and share no site. With spare, the netlists of commit 2d67e3d need 2,008 (A) and 1,878 (B) of the 3,520 LUT sites of the engine sub-region, 1,392 and 1,403 of the 2,288 of the receive sub-region, 1,218 and 1,236 of the 2,240 of the memory sub-region, and 2,314 and 2,287 of the 3,912 flip-flop sites of the corridors. The unit estimates of the specification are printed beside the netlist figures.
 
 The figures below are from the netlists of commit 6d6240b. Each entry is the need with growth and spare against the sites of the region, and the last column is the share of flip-flop sites used.
 
@@ -114,7 +117,7 @@ Placement check
 - every run given has a ``regions.json`` whose shell regions are those of ``flow/floorplan_regions.py``, and all runs given used the same ones;
 - every cell lies in the region it was given, every flip-flop, RAM and multiplier given a region by its name has its unit's region, and none of them was left without one.
 
-The cells given a region by the other rules are counted in its output. A cell held to a sub-region is recorded with the rule ``subregion`` and judged against the rectangles of its sub-region in ``regions.json``.
+The cells given a region by the other rules are counted in its output. A cell held to a sub-region by its unit is recorded with the rule ``subregion``, a cell that follows others into the bottom region keeps its rule, and both are judged against the rectangles of their sub-region in ``regions.json``.
 
 Region crossings
 ----------------

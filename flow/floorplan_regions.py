@@ -21,27 +21,32 @@ DSP = [(8, 49, 120, 81), (8, 24, 56, 43), (75, 24, 98, 43)]
 REGIONS = dict(SHELL, dsp=DSP)
 
 # sub-regions of the bottom band, the same in both variants. The ring, with the claim and commit logic,
-# the reader and the look-ahead table talk to each other in one cycle, so they share 40 columns in the
-# middle of the band, below the timer and the TX stripes. The frame receivers take the columns between
-# them and the SRAM controller, which keeps the lower part of the left strip beside its data pins and the
-# corner of the band. Receivers, reader and controller reach each other through region links. Only the
-# cells of these units are held to a sub-region, and every other cell of the band may use its sites.
+# the reader and the look-ahead table talk to each other in one cycle, so they share 40 columns of the
+# band, below the timer and the TX stripes. The frame receivers take the columns between them and the SRAM
+# controller, which keeps the lower part of the left strip beside its data pins and the corner of the band.
+# Every other cell of the bottom region goes to the corridors: a gap on each side of the receivers for the
+# region links and read return stages, the right end of the band for the crossings, counters and prefetch
+# registers, and the top of the left strip. The sub-regions share no site, because the annealer swaps a
+# cell into a neighbour's old site without checking the neighbour's region, so overlapping regions let
+# cells stray.
 SUBREGIONS = {
-    "engine": ("bottom", [(46, 82, 85, 93)]),
-    "receive": ("bottom", [(18, 82, 45, 93)]),
-    "memory": ("bottom", [(2, 60, 7, 93), (8, 82, 17, 93)]),
+    "engine": ("bottom", [(54, 82, 93, 93)]),
+    "receive": ("bottom", [(24, 82, 49, 93)]),
+    "memory": ("bottom", [(2, 60, 7, 93), (8, 82, 15, 93)]),
+    "corridors": ("bottom", [(16, 82, 23, 93), (50, 82, 53, 93), (94, 82, 120, 93), (2, 49, 7, 59)]),
 }
 
-# first match wins. The SRAM address register drives pins along the whole bottom edge, so it stays free
-# to sit between them and the controller.
+# first match wins, and a bottom cell that matches none goes to the corridors. The SRAM address register
+# drives pins along the whole bottom edge, so it stays in the corridors, between them and the controller.
 SUBREGION_UNITS = [
     ("downlink.ring.", "engine"),
     ("downlink.reader.", "engine"),
     ("downlink.table_memory.", "engine"),
     ("downlink.port[", "receive"),
-    ("memory.command_address", None),
+    ("memory.command_address", "corridors"),
     ("memory.", "memory"),
 ]
+SUBREGION_DEFAULT = {"bottom": "corridors"}
 
 # cell name prefixes of the flattened netlist, first match wins
 UNITS = [
@@ -213,9 +218,9 @@ def regions(antennas, stripes=True, subregions=False):
 
 def subregion(cell_name, region):
     for prefix, name in SUBREGION_UNITS:
-        if cell_name.startswith(prefix):
-            return name if name and SUBREGIONS[name][0] == region else None
-    return None
+        if cell_name.startswith(prefix) and SUBREGIONS[name][0] == region:
+            return name
+    return SUBREGION_DEFAULT.get(region)
 
 
 def chain_region(cell_name, regions):
@@ -298,7 +303,7 @@ def assign(cells, antennas, units=UNITS, stripes=None, subregions=False):
     cells maps a name to (type, loads, drivers, outputs): the names of the cells that its outputs drive
     and that drive its inputs, clocks and constants left out, and the names of its output nets. With
     subregions, a cell placed by its unit in the parent of a sub-region of that unit gets the sub-region
-    and the rule "subregion".
+    and the rule "subregion", and a cell that follows others into that region gets its default sub-region.
     """
     stripes = stripes or {}
     result = {}
@@ -364,7 +369,10 @@ def assign(cells, antennas, units=UNITS, stripes=None, subregions=False):
                 break
     if subregions and units is UNITS:
         for name, (region, rule) in result.items():
-            inner = subregion(name, region) if rule == "unit" else None
-            if inner:
-                result[name] = (inner, "subregion")
+            if rule == "unit":
+                inner = subregion(name, region)
+                if inner:
+                    result[name] = (inner, "subregion")
+            elif region in SUBREGION_DEFAULT:
+                result[name] = (SUBREGION_DEFAULT[region], rule)
     return {name: (region, rule if region else "free") for name, (region, rule) in result.items()}
