@@ -44,6 +44,19 @@ A         8-20, 21-33, 34-46, 47-62                        63-78, 79-89, 90-101,
 B         8-33, 34-62                                      63-89, 90-120
 ========= ================================================ ================================================
 
+The bottom region is divided into four sub-regions, the same in both variants, which keep the units that talk in one cycle close together. They lie inside the bottom region and leave its outline, and the shell, unchanged. The ring with the claim and commit logic, the reader and the look-ahead table take 40 columns of the band, below the timer and the TX stripes that they serve. The frame receivers take 26 columns between them and the SRAM controller, and the controller keeps the left strip from row 60 down and the corner of the band, beside its data pins on bank 6. Every other cell of the bottom region goes to the corridors: a gap on each side of the receivers for the region links and the read return stages, the right end of the band for the sys sides of the crossings, the counters and the prefetch registers, and the top of the left strip. The SRAM address register drives pins along the whole bottom edge and goes to the corridors as well. The ring registers the receivers' requests and its answers, and the receivers and the reader reach the controller through region links, so no handshake closes in one cycle between sub-regions. ``SUBREGIONS=0`` places without them.
+
+The sub-regions share no site. With sub-regions inside a bottom region that held the other cells, two B runs each left 3 receiver flip-flops one to four columns outside the receive sub-region, in slices with carry cells of the free bottom cells (``runs/downlink-closure.md``). The likely cause is the annealer's position swap, which in the nextpnr source tests the region of the cell that it moves but not that of the cell it displaces into the old site. Disjoint regions give every site one owner, so a swap can only exchange cells that may both use it.
+
+========== ================================================================= =================================================================
+Sub-region Rectangles                                                        Cells
+========== ================================================================= =================================================================
+engine     (54,82)-(93,93)                                                   ``downlink.ring``, ``downlink.reader``, ``downlink.table_memory``
+receive    (24,82)-(49,93)                                                   ``downlink.port[0]``, ``downlink.port[1]``
+memory     (2,60)-(7,93), (8,82)-(15,93)                                     ``memory`` except ``command_address``
+corridors  (16,82)-(23,93), (50,82)-(53,93), (94,82)-(120,93), (2,49)-(7,59) every other cell of the bottom region
+========== ================================================================= =================================================================
+
 I/O cells, PLLs, edge clock buffers and dividers are placed by the pin plan.
 
 Cell rules
@@ -54,15 +67,18 @@ Most cells take the region of their unit by name. The others follow the cells th
 - The conv side of a crossing goes to the timer and the ctl side to the control region. A sys side goes, as a whole, beside the cells it serves, by the loads of a destination side and the drivers of a source side. A conv or sys side takes its reset from a copy named after the crossing and the domain (``conv_status_conv_reset_copy``), which goes with its side. The ctl sides use ``ctl_reset`` itself, because its synchronizer lies in the control region.
 - The cells of ``board_clocks`` go to the control region, where the sequencers run on ctl beside the oscillator and reset pins. The conv and sys reset synchronizers are the exception and go to the timer region in the middle of the die, which is nearest to their copies in every other region. The dac reset synchronizer goes to the right strip, beside the DAC gearing that it resets.
 - A register named after a reset copy's ``reset_in`` is the register of the reset's source (Yosys named it after one of its loads), and goes where most of its loads are. So does a flip-flop whose every connection lies in another region, and a logic cell whose every load does, because Yosys often names a logic cell after a register two stages on (for example timer logic named after a chain's boundary register).
-- The registers of ``qru_top`` that belong to no unit (the received-stream stages, the slot counter totals, the status counters, the look-ahead entry and the strobe copies of the timer and the DAC) go where most of their loads are.
+- The registers of ``qru_top`` that belong to no unit (the received-stream stages, the slot counter totals, the status counters and the look-ahead entry) go where most of their loads are.
+- The strobe copies of the timer and the DAC lose their block names in synthesis, and each register is named after the inverter that it drives (``timer_strobe_LUT4_Z_D_TRELLIS_FF_Q``). Their rules match those names.
 - A slot buffer write port goes with its antenna's banks, and a group of the read chain, with its banks, request stage, bank selects and reset copy, to its row.
+
+Every name rule must match a cell of the netlist. A rule that matches nothing has lost its cells to a renaming, which would leave them to the follow rules, so ``flow/floorplan.py`` stops nextpnr before placement with the stale rules named, and ``flow/check_floorplan.py`` fails on them for each netlist it reads, as a stale allow entry fails the region check.
 
 A cell goes by the cells placed by their own unit when it has such neighbours, and otherwise by neighbours that were placed by these rules. In A at commit 6d6240b, 58,786 cells of the netlist are placed by their unit, 998 by their loads and 208 by their drivers, and none is left free. Until cd999d9 the front end flattened the design despite ``-noflatten``, and abc named most cells after a neighbouring net, so that reader and timer registers named after chain registers were placed in the chain stripes. Synthesis now reads the design with ``read_slang --keep-hierarchy``, keeps it through ``synth_ecp5`` and flattens it only before writing the netlist, so every cell inside a unit carries its instance path and only the cells of ``qru_top`` itself have names taken from a net.
 
 Budget
 ------
 
-``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe. The unit estimates of the specification are printed beside the netlist figures.
+``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe, and each sub-region of the bottom band its cells with 15% spare. The sub-regions must lie inside the bottom region and share no site. With spare, the netlists of commit 2d67e3d need 2,008 (A) and 1,878 (B) of the 3,520 LUT sites of the engine sub-region, 1,392 and 1,403 of the 2,288 of the receive sub-region, 1,218 and 1,236 of the 2,240 of the memory sub-region, and 2,314 and 2,287 of the 3,912 flip-flop sites of the corridors. The unit estimates of the specification are printed beside the netlist figures.
 
 The figures below are from the netlists of commit 6d6240b. Each entry is the need with growth and spare against the sites of the region, and the last column is the share of flip-flop sites used.
 
@@ -101,7 +117,7 @@ Placement check
 - every run given has a ``regions.json`` whose shell regions are those of ``flow/floorplan_regions.py``, and all runs given used the same ones;
 - every cell lies in the region it was given, every flip-flop, RAM and multiplier given a region by its name has its unit's region, and none of them was left without one.
 
-The cells given a region by the other rules are counted in its output.
+The cells given a region by the other rules are counted in its output. A cell held to a sub-region by its unit is recorded with the rule ``subregion``, a cell that follows others into the bottom region keeps its rule, and both are judged against the rectangles of their sub-region in ``regions.json``.
 
 Region crossings
 ----------------
@@ -153,4 +169,11 @@ all                        87        274     69        253     0         0
 Results
 -------
 
-With the regions, both seeds of both variants at commit 82416a4 legalised, annealed and routed, hold passed, all 49 crossings passed and every cell lay in its region (``runs/floorplan-2.md``, round 4). The wire length after placement was 31 to 38% above an unconstrained placement of the same netlist in A, and 49 to 59% in B. conv reached 132.49 and 139.86 MHz in B and 81.91 and 116.95 MHz in A. sys reached 63.39 to 108.93 MHz and is not met in any run. The last congestion to clear lies where the control region, the top band and the upper TX stripes meet.
+The release run of release 1.0 (commit d56af60, ``runs/release-d56af60.md``) placed and routed every B seed within its limit. B met every clock on seed 3 (sys 129.94 MHz, conv 147.28 MHz) and packed its bitstream. On the committed seed 1 every clock but sys was met, and sys reached 124.02 MHz against 125 MHz, so B does not close. Seeds 2 and 4 missed sys at 120.19 and 116.82 MHz. The worst sys groups of B all lay in the bottom band, in the ring, the reader and the SRAM controller's write queues, with 80 to 87% of their delay in routing. No A seed finished within the release limit of two hours. Without the limit, A seeds 2, 3 and 4 met every clock (sys 143.33, 134.01 and 133.42 MHz, conv 138.77, 143.80 and 147.75 MHz) and packed, and the committed seed 1 was still routing with router1 when the record was written, after a placement estimate of 92.60 MHz on sys. On every routed seed hold passed with the assumed skew and derate (smallest margin 0.074 ns), all 49 crossings passed and every cell lay in its region. The shell check of the release failed only because A seed 1 had no placement to compare.
+
+=================== ======= ======= ======= =======
+sys (MHz)           seed 1  seed 2  seed 3  seed 4
+=================== ======= ======= ======= =======
+A, without limit    -       143.33  134.01  133.42
+B                   124.02  120.19  129.94  116.82
+=================== ======= ======= ======= =======

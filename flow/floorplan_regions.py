@@ -20,6 +20,34 @@ DSP = [(8, 49, 120, 81), (8, 24, 56, 43), (75, 24, 98, 43)]
 
 REGIONS = dict(SHELL, dsp=DSP)
 
+# sub-regions of the bottom band, the same in both variants. The ring, with the claim and commit logic,
+# the reader and the look-ahead table talk to each other in one cycle, so they share 40 columns of the
+# band, below the timer and the TX stripes. The frame receivers take the columns between them and the SRAM
+# controller, which keeps the lower part of the left strip beside its data pins and the corner of the band.
+# Every other cell of the bottom region goes to the corridors: a gap on each side of the receivers for the
+# region links and read return stages, the right end of the band for the crossings, counters and prefetch
+# registers, and the top of the left strip. The sub-regions share no site, because the annealer swaps a
+# cell into a neighbour's old site without checking the neighbour's region, so overlapping regions let
+# cells stray.
+SUBREGIONS = {
+    "engine": ("bottom", [(54, 82, 93, 93)]),
+    "receive": ("bottom", [(24, 82, 49, 93)]),
+    "memory": ("bottom", [(2, 60, 7, 93), (8, 82, 15, 93)]),
+    "corridors": ("bottom", [(16, 82, 23, 93), (50, 82, 53, 93), (94, 82, 120, 93), (2, 49, 7, 59)]),
+}
+
+# first match wins, and a bottom cell that matches none goes to the corridors. The SRAM address register
+# drives pins along the whole bottom edge, so it stays in the corridors, between them and the controller.
+SUBREGION_UNITS = [
+    ("downlink.ring.", "engine"),
+    ("downlink.reader.", "engine"),
+    ("downlink.table_memory.", "engine"),
+    ("downlink.port[", "receive"),
+    ("memory.command_address", "corridors"),
+    ("memory.", "memory"),
+]
+SUBREGION_DEFAULT = {"bottom": "corridors"}
+
 # cell name prefixes of the flattened netlist, first match wins
 UNITS = [
     ("adc.", "left"),
@@ -48,8 +76,10 @@ UNITS = [
     ("memory_reset_copy.", "bottom"),
     ("timer.", "timer"),
     ("timer_reset_copy.", "timer"),
-    ("timer_strobe_copy.", "timer"),
-    ("dac_strobe_copy.", "right"),
+    # the strobe copies lose their block names in synthesis, and each register takes the name of the
+    # inverter that it drives
+    ("timer_strobe_LUT4_Z", "timer"),
+    ("dac_strobe_LUT4_Z", "right"),
     ("registers.", "control"),
     ("management.", "control"),
     ("conv_running_sync.", "control"),
@@ -177,11 +207,20 @@ def chain_stripes(antennas, dsp=DSP):
     return stripes
 
 
-def regions(antennas, stripes=True):
+def regions(antennas, stripes=True, subregions=False):
     result = dict(REGIONS)
     if stripes and antennas:
         result.update(chain_stripes(antennas))
+    if subregions:
+        result.update({name: rectangles for name, (_, rectangles) in SUBREGIONS.items()})
     return result
+
+
+def subregion(cell_name, region):
+    for prefix, name in SUBREGION_UNITS:
+        if cell_name.startswith(prefix) and SUBREGIONS[name][0] == region:
+            return name
+    return SUBREGION_DEFAULT.get(region)
 
 
 def chain_region(cell_name, regions):
@@ -240,6 +279,14 @@ def unit_rule(cell_name, antennas, units=UNITS):
     return None, "loads"
 
 
+def stale_rules(cell_names, units=UNITS):
+    """Name rules that match no cell: unit prefixes, crossings and sub-region prefixes."""
+    prefixes = [prefix for prefix, _ in units]
+    if units is UNITS:
+        prefixes += list(CROSSINGS) + [prefix for prefix, _ in SUBREGION_UNITS]
+    return [prefix for prefix in prefixes if not any(name.startswith(prefix) for name in cell_names)]
+
+
 def crossing_side(cell_name):
     for prefix, domains in CROSSINGS.items():
         if cell_name.startswith(prefix):
@@ -250,11 +297,13 @@ def crossing_side(cell_name):
     return None
 
 
-def assign(cells, antennas, units=UNITS, stripes=None):
+def assign(cells, antennas, units=UNITS, stripes=None, subregions=False):
     """Give every cell a region and the rule that chose it.
 
     cells maps a name to (type, loads, drivers, outputs): the names of the cells that its outputs drive
-    and that drive its inputs, clocks and constants left out, and the names of its output nets.
+    and that drive its inputs, clocks and constants left out, and the names of its output nets. With
+    subregions, a cell placed by its unit in the parent of a sub-region of that unit gets the sub-region
+    and the rule "subregion", and a cell that follows others into that region gets its default sub-region.
     """
     stripes = stripes or {}
     result = {}
@@ -318,4 +367,12 @@ def assign(cells, antennas, units=UNITS, stripes=None):
                         break
             if not changed:
                 break
+    if subregions and units is UNITS:
+        for name, (region, rule) in result.items():
+            if rule == "unit":
+                inner = subregion(name, region)
+                if inner:
+                    result[name] = (inner, "subregion")
+            elif region in SUBREGION_DEFAULT:
+                result[name] = (SUBREGION_DEFAULT[region], rule)
     return {name: (region, rule if region else "free") for name, (region, rule) in result.items()}
