@@ -155,11 +155,15 @@ LOGIC = ("LUT4", "CCU2C", "TRELLIS_COMB")
 
 # inside the dsp region every chain side gets a stripe of whole columns, the rx sides on the left
 # beside the converter strip, the tx sides on the right towards the DACs. Seven tenths of the cut follow
-# the logic tiles, shared 4:3 because an rx side holds more flip-flops than a tx side in both variants,
-# and three tenths follow the multipliers, shared evenly, because the columns near the middle of the die
-# have none.
-STRIPE_WEIGHT = {"rx": 4, "tx": 3}
+# the logic tiles and three tenths the multipliers, because the columns near the middle of the die have
+# none. Both sides get the same share of logic tiles: an ECP5 tile takes flip-flops of one clock and LSR
+# net only, and packed by control set a tx side needs about as many tiles as an rx side (352 and 365 in
+# A at d56af60). The 4:3 share that an rx side's larger flip-flop count gave left the tx stripes with 85
+# to 93% of their tiles holding flip-flops, where the legaliser spent most of A's placement time
+# (runs/router-a1.md).
+STRIPE_WEIGHT = {"rx": 10, "tx": 9}
 STRIPE_LOGIC_SHARE = 0.7
+MIN_PIECE = 3
 
 
 def contains(rectangles, x, y):
@@ -204,6 +208,22 @@ def chain_stripes(antennas, dsp=DSP):
             right = min(range(left, last), key=lambda x: abs(filled[x] - target))
         stripes[f"chain{antenna}_{side}"] = clip(dsp, left, right)
         left = right + 1
+
+    # a piece of a stripe narrower than MIN_PIECE columns goes to the neighbour that shares its rectangle,
+    # because a sliver beside the timer region only stretches the stripe's bounding box
+    names = list(stripes)
+    for index, name in enumerate(names):
+        for piece in list(stripes[name]):
+            if piece[2] - piece[0] + 1 >= MIN_PIECE:
+                continue
+            for other in names[index - 1:index] + names[index + 1:index + 2]:
+                joined = [p for p in stripes[other]
+                          if p[1] == piece[1] and p[3] == piece[3] and (p[2] + 1 == piece[0] or piece[2] + 1 == p[0])]
+                if joined:
+                    stripes[name].remove(piece)
+                    p = joined[0]
+                    stripes[other][stripes[other].index(p)] = (min(p[0], piece[0]), p[1], max(p[2], piece[2]), p[3])
+                    break
     return stripes
 
 
