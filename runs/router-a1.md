@@ -29,7 +29,7 @@ Almost all of the time goes to legalising flip-flops. An ECP5 logic tile holds 8
 
 The TX stripes are the tightest: about 60% of their flip-flop sites are used, but the placer spreads them over 85 to 93% of the tiles, so a flip-flop of another control set finds few tiles open and the legaliser's random search takes long. Most of the small control sets in a chain are not resets at all. Synthesis maps a synchronous clear of a few registers (each halfband lane's rotator, 19 flip-flops; its correction and position registers, 1 to 13) onto the LSR pin with a logic net, so each becomes a control set of its own in every chain.
 
-Two causes follow, and two fixes: the TX stripes get the share of the DSP region that their tile need calls for (they got 3 parts to the RX stripes' 4, from an older flip-flop count, while their packed need is about the same), and the logic-driven clears are to be kept off LSR (not done in this round, see the README's known issues).
+Two causes follow, and two fixes. The stripes are now shared by the chains' flip-flop need (10 parts rx to 9 tx, from 4,164 and 3,734 flip-flops with growth and spare in A with the gain and power change) instead of 4 to 3, which had left the TX stripes the tightest. The logic-driven clears are to be kept off LSR, which was not done in this round (README, Known issues). Whether the new shares shorten the placement has not yet been measured.
 
 ## Router1
 
