@@ -174,7 +174,7 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
    * - G3
      - The gain multiply and its limit delay the flagged sample by at least 4 cycles, so advances calibrated on release 1.0 fall two converter samples short. A testbench that finds the latency from the first non-zero sample does not notice, and bypassing the multiply at g = 0 would misalign antennas with different gains.
      - medium
-     - The multiply stays in the path for every gain (G = 10 cycles), and the timer sends each TX boundary G cycles earlier, so the DAC latency after the nominal boundary stays 152 (A) and 90 (B).
+     - The multiply stays in the path for every gain (G = 18 cycles in A and 10 in B), and the timer sends each TX boundary G cycles earlier, so the DAC latency after the nominal boundary stays 152 (A) and 90 (B).
      - TX unit and top-level checks of the DAC latency as a fixed figure at advances 0, 1 and 511, with zero and non-zero gains on different antennas in one slot
      - open
    * - G4

@@ -146,17 +146,17 @@ The decision reads the table entry and the complete bits through registers over 
 Decision lead
 -------------
 
-The lead must let the reader write the marker of slot n + 1 and fill the prefetch FIFOs before the earliest TX boundary, which the largest transmit advance of 511 converter samples and the gain stage's 10 cycles put 1,032 conv cycles (8.40 us, 1,050 sys cycles) before the slot boundary. The worst case is a slot that follows a silent slot, when the FIFOs are empty, while both write ports are busy and the reader gets one SRAM cycle in 3. Times are in sys cycles.
+The lead must let the reader write the marker of slot n + 1 and fill the prefetch FIFOs before the earliest TX boundary, which the largest transmit advance of 511 converter samples and the gain stage's G cycles put 1,040 conv cycles (A, G = 18, 8.46 us, 1,058 sys cycles) or 1,032 (B, G = 10, 8.40 us, 1,050 sys cycles) before the slot boundary. The worst case is a slot that follows a silent slot, when the FIFOs are empty, while both write ports are busy and the reader gets one SRAM cycle in 3. Times are in sys cycles.
 
 ===================================================== ================= =================
 Term                                                  A                 B
 ===================================================== ================= =================
 words to fill every FIFO (512 entries x N)            2,048             1,024
 fill time at one read in 3 cycles                     6,144 (49.2 us)   3,072 (24.6 us)
-largest transmit advance and gain stage              1,050 (8.4 us)    1,050 (8.4 us)
-lead needed                                           7,194 (57.6 us)   4,122 (33.0 us)
+largest transmit advance and gain stage              1,058 (8.5 us)    1,050 (8.4 us)
+lead needed                                           7,202 (57.6 us)   4,122 (33.0 us)
 reset value 62,500 x 16/125                           8,000 (64 us)     8,000 (64 us)
-margin                                                806 (6.4 us)      3,878 (31.0 us)
+margin                                                798 (6.4 us)      3,878 (31.0 us)
 ===================================================== ================= =================
 
 Once a FIFO has started, the reader keeps ahead of the TX chain even at one read in 3 cycles. Each antenna gets 41.7/N million words per second against a demand of 7.68 (A) and 15.36 (B) million, which leaves 36% in both variants. B drains a FIFO twice as fast per antenna, so 512 entries last 33.3 us instead of 66.7 us. The reader of B is therefore still writing slot n when slot n + 1 is decided and queues the decision. It writes the marker of n + 1 right after the last word of n, about 33 us before the boundary, which is still ahead of the earliest TX boundary. The reset value is enough for both variants.

@@ -96,7 +96,7 @@ In every other case the slot is sent as zeros and ``slot_zeroed`` pulses once. T
 
 The gate's output feeds the gain stage, and the gain stage's output u[j] (j = 0 to S − 1, u[0] flagged) feeds the interpolators. A zeroed slot feeds S zero samples, but its flag still travels and the NCO and the gain still load. Before the first boundary after reset the gate feeds zeros.
 
-The gain stage takes each gate sample x and gives u = sat16(x + ((x × g + 2^14) >>> 15)) on I and Q separately, with the rounding and the limit of the Control body section of the Interface chapter. The gain g is captured at the boundary as ``boundary_gain`` and loads at the sample that carries the flag, so every sample of a slot uses that slot's gain. Reset sets the gain to 0. The multiply is made for every gain, including 0, so every sample is delayed by exactly G = 10 conv cycles in both variants and antennas with different gains stay aligned. ``gain_saturated`` pulses once for every sample in which I or Q was limited. Note that g = 1 limits x = 32,767 to itself and still counts it.
+The gain stage takes each gate sample x and gives u = sat16(x + ((x × g + 2^14) >>> 15)) on I and Q separately, with the rounding and the limit of the Control body section of the Interface chapter. The gain g is captured at the boundary as ``boundary_gain`` and loads at the sample that carries the flag, so every sample of a slot uses that slot's gain. Reset sets the gain to 0. The multiply is made for every gain, including 0, so every sample is delayed by exactly G conv cycles (18 in A and 10 in B) and antennas with different gains stay aligned. ``gain_saturated`` pulses once for every sample in which I or Q was limited. Note that g = 1 limits x = 32,767 to itself and still counts it.
 
 Received power
 --------------
@@ -131,7 +131,7 @@ The latency is fixed and counted in conv cycles. For the receive chain it runs f
 Chain      Variant A (cycles)    Variant B (cycles)    Path
 ========== ===================== ===================== =================================
 rx_chain   145                   84                    boundary to ``iq_first``
-tx_chain   162                   100                   boundary to flagged DAC sample
+tx_chain   170                   100                   boundary to flagged DAC sample
 ========== ===================== ===================== =================================
 
 The totals are made up as below. A decimating stage with M unique coefficients, input period P cycles and n products per multiplier per output takes (2M − 1)P + n + 6 cycles, because its flagged output waits for the 2M − 1 inputs after the centre. An interpolating stage takes MP + n + 7 − P/2 cycles, because the flagged input leaves as the even output of the job that the input M samples later starts.
@@ -151,16 +151,16 @@ total                           145          84
 Transmit part                   Variant A    Variant B
 =============================== ============ ============
 gate, sample pick and register  3            3
-gain stage                      10           10
+gain stage                      18           10
 first (sharp) interpolator      89           57
 second interpolator             33           20
 third interpolator              17
 NCO and mixer                   9            9
 ``dac_sample`` register         1            1
-total                           162          100
+total                           170          100
 =============================== ============ ============
 
-The timer sends each TX boundary G = 10 cycles earlier than release 1.0 did, so the flagged sample still leaves the DAC 152 cycles (A) or 90 (B) after the nominal boundary at advance 0. The testbenches check these figures as fixed latencies, not from the first non-zero sample.
+The timer sends each TX boundary G cycles earlier than release 1.0 did, so the flagged sample still leaves the DAC 152 cycles (A) or 90 (B) after the nominal boundary at advance 0. The testbenches check these figures as fixed latencies, not from the first non-zero sample.
 
 Filter design
 -------------
@@ -293,7 +293,7 @@ tx_gain_advance     two instances at advances 0 and 511 with different gains
 tx_gain_rounding    x = +1, −1 and full scale on I and Q under g = 0, −32,768, −16,384, 1 and 32,767, the second instance at the same advance with the gains in reverse order
 =================== ===========================================================================================
 
-Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Each chain's records also pass a ``power_record`` on a sys clock of its own (7 ns), and 263 sys cycles after each record the testbench asks for its slot, which must match with the record's whole bit and power, and for another slot, which must not. A restart at the end of the case must leave nothing that matches. ``make -f tb/unit/Makefile.dsp`` builds the library cells of the crossing with the receive testbench. Every DAC sample is compared at the fixed transmit latency, 162 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed`` and ``sample_error`` pulses and the steps of the chain's ``saturations`` count are counted per slot, the count must start at zero and step by one at most, and a read of an empty FIFO fails the case.
+Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Each chain's records also pass a ``power_record`` on a sys clock of its own (7 ns), and 263 sys cycles after each record the testbench asks for its slot, which must match with the record's whole bit and power, and for another slot, which must not. A restart at the end of the case must leave nothing that matches. ``make -f tb/unit/Makefile.dsp`` builds the library cells of the crossing with the receive testbench. Every DAC sample is compared at the fixed transmit latency, 170 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed`` and ``sample_error`` pulses and the steps of the chain's ``saturations`` count are counted per slot, the count must start at zero and step by one at most, and a read of an empty FIFO fails the case.
 
 Structure
 ---------
@@ -312,9 +312,9 @@ Module                    Contents
                           products in its idle cycles (B gain, A power squares)
 ``nco``                   phase accumulator, quarter-wave folding, ``nco_table``
 ``dsp_multiplier``        18 x 18 signed multiplier with registered operands and product
-``gain_stage``            transmit gain of both rails, its limit and the G = 10 cycle delay
+``gain_stage``            transmit gain of both rails, its limit and the delay G
 ``power_meter``           window count, squares, sum and division of the received power
-``serial_multiplier``     16 or 17 x 16 signed radix-4 Booth multiplier in the fabric, 8 steps
+``serial_multiplier``     16 or 17 x 16 signed radix-4 Booth multiplier in the fabric, 8 steps a word
 ``power_record``          crossing of the power record into sys, latest record and its match
 ========================= =====================================================================
 
@@ -351,9 +351,9 @@ Gain and power multiplies
 
 The gain stage multiplies each rail by F = g + 2^15, which is g with its sign bit inverted, read as an unsigned 16-bit number. For every x and g, x + ((x × g + 2^14) >>> 15) equals (x × F + 2^14) >>> 15, so no addition of x follows the product and the result is bits 32 to 15 of x × F + 2^14, limited to 16 bits.
 
-In A each rail of the gain has a ``serial_multiplier``, which adds one radix-4 Booth digit of the sample per cycle into a 20-bit partial sum that starts at 2^14, least significant digit first, and shifts the final product bits out. A product is complete 8 cycles after the sample, and the next can start in that cycle. The output register takes the limited result in the cycle after, which gives G = 1 + 8 + 1 = 10 cycles. The gain register is loaded at the boundary. No gate sample starts between a boundary and its flagged sample, and every multiply keeps the factor it started with. A gate sample that follows the previous one by fewer than 8 cycles, which happens only at an irregular boundary, restarts the multiplies, and the earlier sample leaves on time with an unspecified value.
+In A one ``serial_multiplier`` makes both products of a sample, I and then Q, in the 16 cycles between two gate samples. It adds one radix-4 Booth digit per cycle into a 20-bit partial sum that starts at 2^14, least significant digit first, and shifts the final product bits out. F is held at the gate sample, and the Q digits wait in the upper half of the 32-bit digit register while the I digits are used. The I product is complete 8 cycles after the sample and goes, limited, into ``output_i`` at once, because the Q product takes its place in the next cycle. The Q product is complete 16 cycles after the sample, and the output register takes it in the cycle after, which gives G = 1 + 16 + 1 = 18 cycles. G is even, so boundaries and gate samples stay on strobe cycles. The gain register is loaded at the boundary, and neither product of the sample before it uses the new gain, because the multiplier holds F from the sample on. A gate sample that follows the previous one by fewer than 16 cycles, which happens only at an irregular boundary, restarts the multiplier, and the earlier sample leaves on time with an unspecified value. A sample that is followed 16 cycles later or more is always exact, so every sample of a slot after a regular boundary is, the flagged one included.
 
-In B the two products are made on the multipliers of transmit stage 0, one per rail, in cycles in which the stage's own job leaves them idle (``aux_request`` and ``aux_grant`` of ``halfband_mac``). Each of them is busy 6 cycles of every 8. The stage holds the sample and F from the gate sample on, and a multiplier takes the product in its first idle cycle from the cycle after the sample. Three cycles later the stage's term register holds 2 × x × F + 2^15, and the gain stage takes bits 33 to 16, limited, straight into its output register, which the first stage reads only with ``output_valid``. In steady operation the products are taken 2 cycles after the sample. Gate samples always fall on strobe cycles, so an irregular boundary puts an even number of cycles from 2 to 14 between two of them, and in each case an idle cycle comes within 6 cycles of the sample, in time for the output 10 cycles after it. A sample that follows the previous one by fewer than 8 cycles takes over the request, and the earlier one leaves with an unspecified value as in A. The stage's own products and results do not change. Transmit stage 0 of A has one multiplier, whose single idle cycle within 6 cycles of a sample cannot serve both rails, so A keeps the serial multipliers.
+In B the two products are made on the multipliers of transmit stage 0, one per rail, in cycles in which the stage's own job leaves them idle (``aux_request`` and ``aux_grant`` of ``halfband_mac``). Each of them is busy 6 cycles of every 8. The stage holds the sample and F from the gate sample on, and a multiplier takes the product in its first idle cycle from the cycle after the sample. Three cycles later the stage's term register holds 2 × x × F + 2^15, and the gain stage takes bits 33 to 16, limited, straight into its output register, which the first stage reads only with ``output_valid``. In steady operation the products are taken 2 cycles after the sample. Gate samples always fall on strobe cycles, so an irregular boundary puts an even number of cycles from 2 to 14 between two of them, and in each case an idle cycle comes within 6 cycles of the sample, in time for the output 10 cycles after it. A sample that follows the previous one by fewer than 8 cycles takes over the request, and the earlier one leaves with an unspecified value as in A. The stage's own products and results do not change. Transmit stage 0 of A has one multiplier, whose single idle cycle within 6 cycles of a sample cannot serve both rails, so A keeps its serial multiplier.
 
 The power meter squares each output of the last stage and adds every square of a counted sample to the window sum. In A the squares are made on the last receive stage's multiplier, which its jobs leave idle 6 cycles of every 16, with the aux port of ``halfband_mac`` and no offset. In steady operation the multiplier takes I 1 cycle and Q 12 cycles after the sample, and the squares reach the sum 5 and 16 cycles after it. In B a ``dsp_multiplier`` takes I with the sample and Q in the next cycle, and the squares reach the sum 3 and 4 cycles after it. Between the previous sample's Q square and the flagged sample's I square, 3 cycles (A) or 2 (B) after the flagged sample, the sum moves to the divider and is cleared. After a boundary that moves the stage's job phase the squares can fall into the other window, but such a boundary is not steady and its windows are not whole. The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 39 conv cycles (A) or 38 (B) after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
 

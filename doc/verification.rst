@@ -145,9 +145,9 @@ The testbench logs, by conv strobe index, every RX and TX chain boundary and eve
 the TX chains (``chains.txt`` and ``chain_dac.txt``). The checker takes the nominal boundary of each
 slot from the RX boundary of antenna 0, less its delay, and requires the slots of a timeline to be
 exactly one slot apart, every RX boundary at the nominal boundary plus the antenna's delay and every
-TX boundary at the nominal boundary less the advance and the gain stage's 10 cycles. The first slot of
-a timeline must give every TX chain one boundary in the start cycle, taken as the first nominal
-boundary, with the enable clear. Every chain DAC sample from the second slot to the
+TX boundary at the nominal boundary less the advance and the gain stage's G cycles (18 in A, 10 in
+B). The first slot of a timeline must give every TX chain one boundary in the start cycle, taken as
+the first nominal boundary, with the enable clear. Every chain DAC sample from the second slot to the
 last but one must equal the model with the flagged sample of each slot 152 cycles (A) or 90 (B) after
 the nominal boundary, less twice the advance. This ties the latency to the timer, whatever the DAC
 pins add, and the pins are still compared at the offset found by search. The netlist build has no

@@ -72,7 +72,9 @@ package qru_pkg;
 
   // conv cycles through the transmit gain stage (gain_stage DELAY); the timer sends every tx boundary
   // this much earlier
-  localparam int GAIN_DELAY = 10;
+  function automatic int gain_delay(input int antennas);
+    return (antennas == 4) ? 18 : 10;
+  endfunction
 
   localparam int SLOT_CONFIG_BITS = $bits(slot_config_t);
 

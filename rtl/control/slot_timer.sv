@@ -182,6 +182,8 @@ module slot_timer
 
   assign table_address = slot_following[3:0];
 
+  localparam int GAIN_DELAY = gain_delay(ANTENNAS);
+
   // each chain's boundary is decided two cycles before the chain sees it. receive points are latched with
   // the settings two cycles before the nominal boundary, transmit points at it. Every transmit boundary
   // lies GAIN_DELAY cycles ahead of the advanced one, which the gain stage takes back.

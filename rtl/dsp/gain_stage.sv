@@ -25,8 +25,9 @@ module gain_stage #(
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // sample, eight multiply steps and the output register; the timer's GAIN_DELAY is this figure
-  localparam int DELAY = 10;
+  // A: sample, eight multiply steps for I and eight for Q and the output register. B: sample, eight
+  // cycles to the borrowed product and the output register. The timer's gain_delay is this figure.
+  localparam int DELAY = BORROW ? 10 : 18;
 
   // the gain changes at the boundary, because no sample starts between a boundary and its flagged
   // sample and every multiply keeps the factor it started with
@@ -79,38 +80,44 @@ module gain_stage #(
     end
 
   if (!BORROW) begin : g_serial
+    // One multiplier takes I and then Q of each sample with the factor it held at the sample. The
+    // output register takes I when its product is ready, because Q overwrites it 8 cycles later. A sample
+    // that comes before both products are made restarts the multiplier, and the earlier sample leaves
+    // on time with an unspecified value.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [32:0] product_i;
-    logic signed [32:0] product_q;
+    logic [1:0]         done;
+    logic signed [32:0] product;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [15:0] result;
+    logic               limited_held;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    serial_multiplier #(.LOW_BITS(1), .OFFSET(1 << 14), .MULTIPLICAND_BITS(17)) multiply_i (
+    serial_multiplier #(.WORDS(2), .LOW_BITS(1), .OFFSET(1 << 14), .MULTIPLICAND_BITS(17)) multiply (
       .clock(clock), .reset(reset), .start(input_valid),
-      .multiplicand(factor), .multiplier(input_i),
-      .held(), .done(), .product(product_i)
-    );
-
-    serial_multiplier #(.LOW_BITS(1), .OFFSET(1 << 14), .MULTIPLICAND_BITS(17)) multiply_q (
-      .clock(clock), .reset(reset), .start(input_valid),
-      .multiplicand(factor), .multiplier(input_q),
-      .held(), .done(), .product(product_q)
+      .multiplicand(factor), .multiplier({input_q, input_i}),
+      .held(), .done(done), .product(product)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign limited_i = limited(product_i[32:30]);
-    assign limited_q = limited(product_q[32:30]);
+    assign result = limit(product[32:15]);
 
     always_ff @(posedge clock)
       if (reset) begin
         output_i <= '0;
         output_q <= '0;
+        limited_held <= 1'b0;
       end else begin
+        if (done[0]) begin
+          output_i <= result;
+          limited_held <= limited(product[32:30]);
+        end
         if (valid_line[DELAY-2]) begin
-          output_i <= limit(product_i[32:15]);
-          output_q <= limit(product_q[32:15]);
+          output_q <= result;
         end
       end
+
+    assign limited_i = limited_held;
+    assign limited_q = limited(product[32:30]);
 
     assign mac_request = '0;
     assign mac_a = '0;

@@ -22,7 +22,7 @@ ALIGN_TRIES = 6
 ALIGN_MARGIN = 128
 # nominal boundary to the flagged sample at the chain's DAC output, and the gain stage's delay, in conv cycles
 DAC_LATENCY = {4: 152, 2: 90}
-GAIN_DELAY = 10
+GAIN_DELAY = {4: 18, 2: 10}
 
 
 def signed16(values):
@@ -579,11 +579,11 @@ class Checker:
                         self.fail(f"TX {antenna} start boundary of slot {slot} at strobe {tx}, expected {expected} "
                                   f"with the enable clear")
                     continue
-                wanted = expected - entry["tx_advance"][antenna] - GAIN_DELAY // 2
+                wanted = expected - entry["tx_advance"][antenna] - GAIN_DELAY[self.n] // 2
                 if tx != wanted:
                     late += 1
                     self.fail(f"TX {antenna} boundary of slot {slot} at strobe {tx}, expected {wanted} "
-                              f"({entry['tx_advance'][antenna]} samples of advance and {GAIN_DELAY} cycles "
+                              f"({entry['tx_advance'][antenna]} samples of advance and {GAIN_DELAY[self.n]} cycles "
                               "of gain stage before the nominal boundary)")
 
         # the flagged sample of slot k leaves the chain at the nominal boundary plus the latency, less the advance

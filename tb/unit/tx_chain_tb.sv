@@ -12,7 +12,7 @@ module tx_chain_tb #(
   localparam int LATENCY_LIMIT = 4096;
 
   // boundary to the flagged DAC sample, gain stage included
-  localparam int LATENCY = (ANTENNAS == 4) ? 162 : 100;
+  localparam int LATENCY = (ANTENNAS == 4) ? 170 : 100;
 
   // saturations count against the slot whose window starts four IQ samples after its boundary; the vectors
   // keep the first and last eight samples of every slot below the limit
