@@ -92,12 +92,13 @@ def write_run(directory, antennas, seed):
     with open(os.path.join(directory, "chain_dac.txt"), "w") as handle:
         for n, row in enumerate(chain_dac):
             handle.write(f"{n} " + " ".join(f"{v & 0xFFFF:04x}" for v in row) + "\n")
+    gain_lead = check_top.GAIN_DELAY[antennas] // 2
     with open(os.path.join(directory, "chains.txt"), "w") as handle:
         for j, slot in enumerate(slots):
             for a in range(antennas):
                 handle.write(f"rx {a} {slot} {CHAIN_NOMINAL + j * SLOT_SAMPLES + rx_delay[a]}\n")
                 if j:
-                    handle.write(f"tx {a} {slot} {CHAIN_NOMINAL + j * SLOT_SAMPLES - tx_advance[a] - 5} 1\n")
+                    handle.write(f"tx {a} {slot} {CHAIN_NOMINAL + j * SLOT_SAMPLES - tx_advance[a] - gain_lead} 1\n")
                 else:
                     handle.write(f"tx {a} {slot} {CHAIN_NOMINAL} 0\n")
 

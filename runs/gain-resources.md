@@ -63,6 +63,39 @@ The first trial of the A meter on the stage's multiplier kept the hand-over to t
 
 The first block RAM version of the look-ahead gains read the gains straight out of the DP16KD into the timer region, and `flow/check_region_crossings.py` found them as logic before the crossing (64 nets in A, 32 in B, `table_entry_read`, bottom to timer). The gains now leave through a conv flip-flop in the table (040db3e), a cycle after the rest of the entry, and the check is clean on both netlists with its planted crossing caught. The floorplan budget fits.
 
+## One multiplier for both rails of A
+
+A has 16 conv cycles between gate samples, so at 5252c86 each gain stage of A makes I and then Q on one `serial_multiplier` (8 + 8 steps) instead of one multiplier per rail. The multiplier takes F at the sample and keeps it for both products, and the Q digits wait in the upper half of a 32-bit digit register. The I product goes, limited, into `output_i` 9 cycles after the sample, and the Q product into `output_q` 17 cycles after it, so the gain stage delay G of A rose from 10 to 18 cycles. The timer sends the TX boundaries of A 18 cycles early (`gain_delay` in `qru_pkg`), so the DAC latency after the nominal boundary stays 152 cycles. B keeps G = 10.
+
+A gate sample that comes less than 16 cycles after the previous one restarts the multiplier, and the earlier sample leaves with an unspecified value. Gate samples come 16 cycles apart except at a boundary that moves the IQ-rate phase, where the DSP chapter leaves the outputs unspecified. A throwaway testbench of `gain_stage` alone (not committed) drove 200,000 samples at random even spacings of 2 to 20 cycles, a quarter of them irregular, with gains loaded at a boundary 3 cycles before every seventh sample, as the gate gives them. Every sample followed by the next one 16 or more cycles later was exact (165,191 samples, 0 errors), and with the exactness threshold lowered to 8 cycles it reported 18,895 mismatches.
+
+| Synthesis | Commit | A | B |
+|---|---|---|---|
+| before, fresh synthesis | 6424c34 | 2,275 | 930 (at 2a6153e) |
+| one multiplier for both rails of A | 5252c86 | 1,969 | 936 |
+
+| Unit of A | before | after |
+|---|---|---|
+| TX chains | 884 | 564 |
+| timer | 89 | 103 |
+| checked | 2,275 | 1,969 |
+| whole design | 3,218 | 2,912 |
+
+The TX chains of A saved 320 LUTs, 80 a chain, and the timer grew by 14 with only its constant changed, which is synthesis noise. Out of context, `gain_stage` of A fell from 195 to 121 LUTs (10 CCU2C and 101 LUT4 against 20 and 155), of which the multiplier is 102. The multiplier that went was about 80 LUTs and one of the two limits about 18, and the 32-bit digit register and the 4-bit step count cost about 18 more than the 16-bit ones. B's logic is unchanged and its 6 LUTs more are noise in units that the change does not reach (frame receivers 9 against −1). A still fails its check by 263 LUTs:
+
+```
+variant A
+                baseline       now    growth   allowed    design
+  LUTs             18242     20211      1969    1705.8      2912
+check_synth.py: LUTs grew by 1969, more than a tenth of the touched units (1705.8)
+variant B
+  LUTs             10745     11681       936     955.1      1474
+```
+
+The whole-design column includes work merged after 2a6153e that touches none of the checked units.
+
+The saving had been estimated at 160 LUTs a chain, the figure of both multipliers together, but only one of them can go, so the saving is half of that. A further step would put the Booth operand select into the carry chain's LUTs (a CCU2C half computes the sum bit from 4 inputs, and the select needs 5 only while the two and one choices are separate), about 20 LUTs a chain. It was not tried.
+
 ## Steps not taken for A
 
 | Step | Estimated saving in A | Why not taken |

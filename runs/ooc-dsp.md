@@ -4,6 +4,22 @@ Each chain was synthesized and placed alone for both variants at the unit target
 
 The `prefetch` run places `tx_chain` behind its prefetch FIFO (`async_fifo`, 512 x 36) with the boundary inputs registered beside the chain, as in the top level (`flow/ooc/dsp/tx_prefetch.sv`). In the `tx` run the gate's FIFO ports have no register on the far side, so nextpnr times neither the gate's head compares nor its pop into the FIFO. The `prefetch` run times both, and its FIFO write clock is held to the sys unit target of 167 MHz (`flow/ooc/dsp/prefetch_clocks.lpf`).
 
+## One gain multiplier in A
+
+At 5252c86 the gain stage of A makes I and then Q on one `serial_multiplier`. Only `tx_chain` A changed, and it meets 164 MHz on seeds 1 and 2, still limited by the NCO table read:
+
+| Chain | Variant | Fmax at 040db3e, seed 1 and 2 (MHz) | Fmax at 5252c86, seed 1 and 2 (MHz) | LUT4 before | LUT4 after | FF before | FF after |
+|---|---|---|---|---|---|---|---|
+| tx_chain | A | 208.99, 208.03 | 203.71, 206.91 | 1,951 | 1,873 | 2,265 | 2,242 |
+
+```
+    clk-to-q  4.10  4.10 Source oscillator.sine_table.data_DP16KD_DOA8.DOA4
+     routing  0.81  4.91 Net oscillator.table_data[4] (62,46) -> (62,47)
+       setup  0.00  4.91 Source oscillator.magnitude_TRELLIS_FF_Q_4.M
+```
+
+The runs were made with `SEED=n OUT=dir flow/ooc/dsp/run.sh tx a` in the working tree of 5252c86 on a shared machine, and hold was not reported. The `prefetch` run and the B chains were not repeated.
+
 ## Gain and power reduced
 
 At 2a6153e the gain of B is made on the idle cycles of transmit stage 0's two multipliers and the power of A on those of the last receive stage, and each power meter of B squares on its own MULT18X18D. In A the gain multiplies by g + 2^15 and has no sum after the product. The saturation count is 16 bits. The rx_chain runs are of 2a6153e, and the tx_chain and tx_prefetch runs of 040db3e, whose transmit sources differ from 2a6153e only by a parameter default. Every run meets 164 MHz on seeds 1 and 2:
