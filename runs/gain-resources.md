@@ -94,6 +94,8 @@ variant B
 
 The whole-design column includes work merged after 2a6153e that touches none of the checked units.
 
+Tests of 5252c86 and 8c7019f in the working tree: lint is clean in both variants, the DSP unit benches pass (32, the TX bench of A at 170 cycles), the four-state run passes (90), and the planted faults on the changed lines give F017 and F024 caught and F019 missed as before, still equivalent. The top-level checker's self-test first failed in A, because it wrote the TX boundaries 5 samples before the nominal ones instead of taking G per variant, and passes after 8c7019f. The CI set of top-level cases passes in both variants (`flow/run_tests.py top-level`, 55 passed, 0 failed, among them `gain_slots` of A and B and `tx_advance` of A). The region crossing check is clean on both netlists with its planted crossings caught. The floorplan budget check reports the left region of A short (2,279 LUTs against 1,872) on these netlists and on a fresh synthesis of 6424c34 alike, so that shortfall does not come from this change. Place and route of the full design was not run.
+
 The saving had been estimated at 160 LUTs a chain, the figure of both multipliers together, but only one of them can go, so the saving is half of that. A further step would put the Booth operand select into the carry chain's LUTs (a CCU2C half computes the sum bit from 4 inputs, and the select needs 5 only while the two and one choices are separate), about 20 LUTs a chain. It was not tried.
 
 ## Steps not taken for A
