@@ -73,7 +73,7 @@ PPS alignment. Because 1 s holds exactly 2,000 slots, every 2,000th boundary fal
 
 Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts (it takes the value from conv while the timer runs, and adds 2,000 at every edge while it does not). After the clock returns and the lanes have trained, the timer starts on the next PPS edge with that slot number and the first tick carries the resumed flag. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
 
-Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] + G cycles before the nominal boundary with slot n+1's configuration, where G is the delay of the chain's gain stage (10 conv cycles in both variants). The gain stage therefore leaves the DAC timing of release 1.0 unchanged: the flagged sample of a slot leaves the DAC 152 conv cycles (A) or 90 (B) after the nominal boundary, less 2 x TX_ADVANCE[a]. Delay and advance are in converter samples, at most 511, and are latched at each nominal boundary. The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. Every TX boundary lies at least G cycles ahead of the nominal one, so the first slot of a timeline cannot have one in time. Instead every TX chain gets a boundary in the start cycle with its enable clear, so it sends the first slot as zeros and discards stale FIFO entries. The slot is counted in ZERO_SLOTS when its configuration enables a TX chain, as before. Each RX boundary is sent with a steady bit. A boundary is steady when the chain's previous boundary belongs to the same timeline with no stop, start or conv reset in between, and the receive delays latched at the two nominal boundaries are equal. The first boundary of a timeline is never steady.
+Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] + G cycles before the nominal boundary with slot n+1's configuration, where G is the delay of the chain's gain stage (18 conv cycles in A and 10 in B). The gain stage therefore leaves the DAC timing of release 1.0 unchanged: the flagged sample of a slot leaves the DAC 152 conv cycles (A) or 90 (B) after the nominal boundary, less 2 x TX_ADVANCE[a]. Delay and advance are in converter samples, at most 511, and are latched at each nominal boundary. The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. Every TX boundary lies at least G cycles ahead of the nominal one, so the first slot of a timeline cannot have one in time. Instead every TX chain gets a boundary in the start cycle with its enable clear, so it sends the first slot as zeros and discards stale FIFO entries. The slot is counted in ZERO_SLOTS when its configuration enables a TX chain, as before. Each RX boundary is sent with a steady bit. A boundary is steady when the chain's previous boundary belongs to the same timeline with no stop, start or conv reset in between, and the receive delays latched at the two nominal boundaries are equal. The first boundary of a timeline is never steady.
 
 With every gain at zero the DAC outputs are those of release 1.0, bit for bit and cycle for cycle, with two exceptions that follow from the earlier boundaries. A timer stop in the last 2 x TX_ADVANCE[a] + G cycles of a slot comes after chain a's boundary for the next slot, which the chain then sends, where release 1.0 did so only for a stop in the last 2 x TX_ADVANCE[a] cycles. A chain with an advance had no boundary at the start in release 1.0 and went on with whatever its gate held, where it now sends zeros. The timer decides each boundary and its settings one cycle ahead and sends them from its own registers, and each chain takes a plain registered copy beside it, so the boundary reaches the chain in the cycle it is due with no logic between the two regions.
 
@@ -187,30 +187,30 @@ Work after release 1.0 that touches none of these (the ADC lanes, the downlink e
 =========== ======= ================= ======= ======== ============= ================= =======
 Resource    Variant Touched, d56af60  Tenth   Growth   Whole design  Touched, estimate Tenth
 =========== ======= ================= ======= ======== ============= ================= =======
-LUTs        A       17,058            1,706   2,271    2,287         35,800            3,580
-LUTs        B       9,551             955     930      997           30,200            3,020
+LUTs        A       17,058            1,706   1,969    2,912         35,800            3,580
+LUTs        B       9,551             955     936      1,474         30,200            3,020
 EBRs        A       20                2       2        2             28                2.8
 EBRs        B       10                1       1        1             24                2.4
 Multipliers A       32                3       0        0             100               10
 Multipliers B       20                2       2        2             92                9.2
 =========== ======= ================= ======= ======== ============= ================= =======
 
-The growth is that of the synthesized netlists of commit 2a6153e (``make synth``). B stays within a tenth of the touched units. A does not, by 565 LUTs, so ``make synth`` fails its check in A. Both stay within a tenth of the unit estimates. The gains of the look-ahead table take 2 EBRs in A and 1 in B, and the power meters of B take one MULT18X18D each. The power meters of A square on the last receive stage's multiplier and the gain of B on the first transmit stage's, in cycles that those stages leave idle.
+The growth is that of the synthesized netlists of commit 5252c86 (``make synth``). The whole design also grew by work merged since release 1.0 that touches none of the units. B stays within a tenth of the touched units. A does not, by 263 LUTs, so ``make synth`` fails its check in A. Both stay within a tenth of the unit estimates. The gains of the look-ahead table take 2 EBRs in A and 1 in B, and the power meters of B take one MULT18X18D each. The power meters of A square on the last receive stage's multiplier and the gain of B on the first transmit stage's, in cycles that those stages leave idle.
 
 ================================================ ======= ======
 LUT growth                                       A       B
 ================================================ ======= ======
 RX chains (power meter)                          740     292
-TX chains (gain stage, saturation count)         880     270
-timer                                            89      36
+TX chains (gain stage, saturation count)         564     266
+timer                                            103     36
 look-ahead table (gains in block RAM)            0       0
 register file                                    217     108
 tick framers (power byte RAM)                    83      81
-frame receivers                                  6       −1
+frame receivers                                  6       9
 power records                                    80      40
 tick power latch                                 44      42
 tick power fill                                  126     56
 power status and conv status snapshots           6       6
 ================================================ ======= ======
 
-In A each TX chain keeps two serial multipliers for its gain, about 160 of the 220 LUTs that it grew. A may add three multiplier blocks for four chains, and its first transmit stage has only one idle multiplier cycle in time for the gain, so neither way of B is open to it. The steps of the reduction and their measured savings are recorded in ``runs/gain-resources.md``.
+In A each TX chain makes its gain on one serial multiplier, I and then Q, which costs 8 cycles of gain stage delay (G = 18 against 10 in B) and saved about 80 LUTs a chain over one multiplier per rail. The multiplier and its limit are about 120 of the 141 LUTs that a chain of A grew. A may add three multiplier blocks for four chains, and its first transmit stage has only one idle multiplier cycle in time for the gain, so neither way of B is open to it. The steps of the reduction and their measured savings are recorded in ``runs/gain-resources.md``.
