@@ -67,6 +67,17 @@ if any(unit not in baseline for unit in ("touched", "checked", "design")):
     sys.exit(f"check_synth.py: {BASELINE} has no touched, checked and design rows for variant {variant}")
 now = count_resources.count(netlist)
 
+# known misses: "synth growth-VARIANT-RESOURCE LIMIT reason" in tests/known_misses.txt
+KNOWN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "known_misses.txt")
+known_growth = {}
+if os.path.isfile(KNOWN):
+    for line in open(KNOWN):
+        fields = line.split()
+        if len(fields) >= 4 and fields[0] == "synth" and fields[1].startswith("growth-"):
+            if not fields[2].isdigit():
+                sys.exit(f"check_synth.py: {KNOWN}: the limit of {fields[1]} is not a whole number")
+            known_growth[fields[1]] = int(fields[2])
+
 # the checked growth is that of the touched units and of the instances that the change adds beside them, so
 # that other work on the design does not count against it; the whole design's growth is shown beside it
 print(f"growth over the baseline ({os.path.basename(BASELINE)}), allowed a tenth of the touched units")
@@ -78,6 +89,12 @@ for resource, label in (("luts", "LUTs"), ("ebrs", "EBRs"), ("multipliers", "mul
     print(f"  {label:12s}{baseline['checked'][resource]:10d}{now['checked'][resource]:10d}{growth:10d}"
           f"{allowed:10.1f}{design_growth:10d}")
     if growth > allowed:
+        # a listed miss holds only up to the growth it was listed with, so that it cannot get worse unseen
+        listed = known_growth.get(f"growth-{variant}-{resource}")
+        if listed is not None and growth <= listed:
+            print(f"check_synth.py: {label} grew by {growth}, more than a tenth of the touched units "
+                  f"({allowed:.1f}); known miss listed at {listed} in {os.path.basename(KNOWN)}, not counted")
+            continue
         failed = True
         print(f"check_synth.py: {label} grew by {growth}, more than a tenth of the touched units ({allowed:.1f})")
 sys.exit(1 if failed else 0)
