@@ -983,14 +983,16 @@
     n = current_slot;
     #(0.25 * SLOT_TIME);
     serving = 0;
-    // the prefetch FIFOs empty in the reset, so slot n turns to zeros part way through. Its filter tail
-    // runs into n + 1, which is skipped as well.
+    // the prefetch FIFOs empty in the reset, so slot n turns to zeros part way through. The engine then
+    // waits for the slot event of n + 1, which is never decided and goes out as zeros.
     for (int m = -1; m < 4; m++) begin
       int s = slot_after(n, m);
       touch(s);
       plans[s].uplink_gap_ports = 3;
-      if (m == 0 || m == 1)
-        for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_SKIP;
+      if (m == 0)
+        for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_CUT;
+      if (m == 1)
+        for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_ZERO;
       if (m > 1)
         for (int a = 0; a < 4; a++) plans[s].downlink[a] = EXPECT_EITHER;
       if (m > 0) plans[s].zero_kind = 2;
@@ -1465,6 +1467,7 @@
       EXPECT_DATA: return "data";
       EXPECT_ZERO: return "zero";
       EXPECT_EITHER: return "either";
+      EXPECT_CUT: return "cut";
       default: return "skip";
     endcase
   endfunction

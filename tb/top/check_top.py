@@ -23,6 +23,8 @@ ALIGN_MARGIN = 128
 # nominal boundary to the flagged sample at the chain's DAC output, and the gain stage's delay, in conv cycles
 DAC_LATENCY = {4: 152, 2: 90}
 GAIN_DELAY = 10
+# downlink expectations whose own slot is not compared
+MASKED = ("skip", "cut")
 
 
 def signed16(values):
@@ -369,6 +371,13 @@ class Checker:
             return [data]
         if expectation == "zero":
             return [(zero, zero, 0)]
+        if expectation == "cut":
+            # data up to an unknown sample, zeros after it; the slot's own samples are masked, so any cut
+            # more than a filter span from both ends gives the same samples outside it
+            if data is None or data[2]:
+                raise ValueError(f"slot {slot} is cut, and needs data without limited samples")
+            keep = np.arange(self.samples) < self.samples // 2
+            return [(np.where(keep, data[0], 0), np.where(keep, data[1], 0), 0)]
         options = [(zero, zero, 0)]
         if data is not None:
             options.append(data)
@@ -478,7 +487,7 @@ class Checker:
         total = 0
         for antenna in range(self.n):
             options = [self.tx_options(slot, antenna) for slot in slots]
-            skips = [self.run.slots[s]["downlink"][antenna] == "skip" for s in slots]
+            skips = [self.run.slots[s]["downlink"][antenna] in MASKED for s in slots]
             variable = [j for j, o in enumerate(options) if len(o) > 1]
             combinations = list(itertools.product(*[range(len(options[j])) for j in variable]))
             if len(combinations) > MAX_COMBINATIONS:
@@ -600,7 +609,7 @@ class Checker:
             low, high = positions[1], positions[-1]
             mask = np.ones(high - low, dtype=bool)
             for j in range(1, len(slots) - 1):
-                if self.run.slots[slots[j]]["downlink"][antenna] == "skip":
+                if self.run.slots[slots[j]]["downlink"][antenna] in MASKED:
                     mask[positions[j] - low:positions[j + 1] - low] = False
             start = low + offset - first_index
             stop = min(high + offset - first_index, len(samples))

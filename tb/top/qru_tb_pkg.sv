@@ -60,7 +60,7 @@ package qru_tb_pkg;
   localparam int STATUS_STALE = 7;
 
   // expected outcome of a slot at the converters
-  typedef enum int {EXPECT_DATA, EXPECT_ZERO, EXPECT_EITHER, EXPECT_SKIP} expectation_t;
+  typedef enum int {EXPECT_DATA, EXPECT_ZERO, EXPECT_EITHER, EXPECT_SKIP, EXPECT_CUT} expectation_t;
 
   typedef byte unsigned byte_queue_t[$];
 

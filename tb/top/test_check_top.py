@@ -176,6 +176,11 @@ def expect_zero_slot(directory):
               lambda line: line.replace(" data", " zero"))
 
 
+def whole_slot_expected_cut(directory):
+    edit_line(os.path.join(directory, "schedule.txt"), f"slot {FIRST_SLOT + 3} ",
+              lambda line: line.replace(" data", " cut"))
+
+
 def late_tick(directory):
     def change(line):
         fields = line.split()
@@ -302,6 +307,7 @@ FAULTS = [
     ("one DAC sample off by one LSB", nudge_dac_sample),
     ("DAC 1 one sample late", delay_one_dac),
     ("a slot with data expected as zeros", expect_zero_slot),
+    ("a whole slot expected cut part way", whole_slot_expected_cut),
     ("a tick 200 samples late", late_tick),
     ("a whole power off by one", power_off_by_one),
     ("flag 5 on a record that is not whole", flag_on_first_record),
