@@ -16,13 +16,13 @@ SIMULATOR := $(WORK)/obj/qru_top_tb
 
 CASES_ALL := normal pps_wrap nco_switch tick_timing acceptance duplicates incomplete link_loss \
              conv_restart config_retention resets tx_advance pps_phase late_fragment receive_resets \
-             conv_reset dac_reset pps_jitter gain_slots power_resets
+             conv_reset dac_reset pps_jitter gain_slots power_resets stop_restart
 CASES ?= $(CASES_ALL)
 
 # CI runs normal on both variants and every other case on one, to stay within its time; run-release
 # runs every case on both
 CASES_CI_4 := normal nco_switch acceptance duplicates link_loss conv_restart config_retention tx_advance \
-              late_fragment gain_slots
+              late_fragment gain_slots stop_restart
 CASES_CI_2 := normal tick_timing incomplete pps_wrap resets pps_phase receive_resets conv_reset dac_reset \
               gain_slots power_resets
 

@@ -1024,6 +1024,55 @@
     end_run();
   endtask
 
+  // a timer stop late in a slot that every antenna plays, after the next slot is decided and its marker
+  // and first words are in the prefetch FIFOs, then a free-running start about 20 us later. The start
+  // gives every TX chain a boundary with its enable clear, so the first slot of the new timeline is zeros
+  // and counted, the stale entries are discarded, and the slot after it plays the data sent for it.
+  task automatic case_stop_restart();
+    int n, first;
+    realtime stop_time;
+    bring_up("mixed");
+    wait_ready();
+    serving = 1;
+    start_timer(300, 0, 0);
+    wait_slots(3);
+
+    // the serve of the last tick sent slot n + 1, so nothing is on the wire at the stop
+    serving = 0;
+    wait_slots(1);
+    n = current_slot;
+    fork
+      held_register_write(REG_CONTROL, 32'h0);
+      begin
+        #(0.9 * SLOT_TIME);
+        check(spi_holding, "CONTROL write not waiting for its release");
+        spi_release = 1;
+        stop_time = $realtime;
+      end
+    join
+`ifndef NETLIST_ANTENNAS
+    // slot n has ended by then and the start is still some microseconds away
+    fork
+      begin
+        #(15.0 * MICROSECOND);
+        check(!dut.chain[0].fifo_empty && !dut.chain[1].fifo_empty,
+              $sformatf("a prefetch FIFO is empty after the stop in slot %0d, the case needs stale entries", n));
+      end
+    join_none
+`endif
+
+    // slot n + 1 never starts, and the new timeline is numbered far from it
+    start_timer(700, 0, 0);
+    first = current_slot;
+    note($sformatf("timer stopped in slot %0d, restarted %0.2f us later", n,
+                   (plans[first].tick_time - stop_time) / MICROSECOND));
+    send_downlink(slot_after(first, 1), generation);
+    send_downlink(slot_after(first, 2), generation);
+    serving = 1;
+    wait_slots(6);
+    end_run();
+  endtask
+
 `ifndef NETLIST_ANTENNAS
   // two timelines started on 1PPS, the first edge in a cycle between strobes and the second in a strobe
   // cycle, with odd delays and advances so that the chains' boundaries fall on both conv cycle phases
@@ -1411,6 +1460,7 @@
   `CASE_PROCESS(late_fragment)
   `CASE_PROCESS(gain_slots)
   `CASE_PROCESS(power_resets)
+  `CASE_PROCESS(stop_restart)
 
 `ifndef NETLIST_ANTENNAS
   `CASE_PROCESS(pps_phase)

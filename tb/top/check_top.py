@@ -9,7 +9,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
-from model import chain  # noqa: E402
+from model import chain, coefficients  # noqa: E402
 
 FRAGMENTS = 8
 # a tick must leave within 2 us of its slot boundary (converter samples at 61.44 Msps)
@@ -207,6 +207,10 @@ class Checker:
         self.failures = []
         self.notes = []
         self.chain_cursor = -1
+        # DAC samples either side of an IQ sample that reach the output through the interpolators
+        stages = len(coefficients.STAGES[self.n])
+        self.reach = sum(len(chain.stage_taps(self.n, stages - 1 - k)) // 2 * 2 ** (stages - 1 - k)
+                         for k in range(stages))
 
     def fail(self, message):
         self.failures.append(message)
@@ -350,6 +354,22 @@ class Checker:
         return nominal_of
 
     # downlink
+    def step_mask(self, positions, low, length):
+        """Compared samples from model sample low on, without those around the second TX boundary.
+
+        The start boundary and the next one are SLOT_CYCLES - G - 2 x advance cycles apart, which is not
+        a whole number of IQ samples, and the outputs whose filter windows span that step are not specified.
+        A stage that meets the step restarts its job, so the IQ samples either side of the two next to the
+        step are counted into it as well.
+        """
+        mask = np.ones(length, dtype=bool)
+        if len(positions) > 1:
+            first = max(positions[1] - 2 * self.rate - self.reach - low, 0)
+            last = min(positions[1] + self.rate + self.reach + 1 - low, length)
+            if last > first:
+                mask[first:last] = False
+        return mask
+
     def tx_options(self, slot, antenna):
         """Gained IQ and the limited samples of each way the slot may go out: zeros, data or either."""
         entry = self.run.slots[slot]
@@ -504,7 +524,7 @@ class Checker:
                 for start_j, stop_j, offset in segments:
                     low = positions[start_j]
                     high = positions[stop_j]
-                    mask = np.ones(high - low, dtype=bool)
+                    mask = self.step_mask(positions, low, high - low)
                     for j in range(start_j, stop_j):
                         if skips[j]:
                             mask[positions[j] - low:positions[j + 1] - low] = False
@@ -607,7 +627,7 @@ class Checker:
             model, positions = self.tx_model(antenna, slots, chosen[antenna], padding)
             offset = nominal[0] - padding + latency
             low, high = positions[1], positions[-1]
-            mask = np.ones(high - low, dtype=bool)
+            mask = self.step_mask(positions, low, high - low)
             for j in range(1, len(slots) - 1):
                 if self.run.slots[slots[j]]["downlink"][antenna] in MASKED:
                     mask[positions[j] - low:positions[j + 1] - low] = False
