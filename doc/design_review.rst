@@ -194,7 +194,7 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - low
      - Every TX chain gets a boundary in the start cycle with its enable clear, so it sends the first slot as zeros and discards stale FIFO entries, as a chain at advance 0 did in release 1.0. A stop in the last 2 x TX_ADVANCE + G cycles of a slot now lets the next slot's boundary through, which the specification states.
      - every top-level case of release 1.0 with zero gains, unchanged; top-level case with a timer stop and a free-running restart 20 us later with a slot playing
-     - open
+     - passing (``stop_restart`` on both variants at 126e600)
    * - G7
      - A receive delay changed by fewer than R converter samples leaves S samples between the two flags, so a whole bit judged on the count alone passes windows whose samples around the moved boundary are not specified.
      - low

@@ -126,6 +126,18 @@ the schedule marks a restart of the DAC crossing within a timeline. The DAC alig
 again from the slot it names, with one offset for every antenna, and the slot before it is marked
 to be skipped.
 
+A slot that turns to zeros part way through, because a reset emptied the prefetch FIFOs, is marked
+``cut``. Its own samples are not compared. The model plays its data for the first half of the slot
+and zeros after, so the filter precursor in the slot before and the tail in the slot after are
+judged exactly, which holds for any cut point more than one filter span from both ends of the slot.
+
+The first TX boundary of a timeline comes in the start cycle and the second one G + 2 x TX_ADVANCE
+cycles before the nominal boundary, so the two are not a whole number of IQ samples apart. The DSP
+chapter leaves the outputs whose filter windows span such a step unspecified. The checker therefore
+leaves out the DAC samples from two IQ samples before the flagged sample of the second slot to one
+IQ sample after it, widened on each side by the reach of the interpolators (49 DAC samples in A, 27
+in B). Every other sample of the first two slots is compared.
+
 The receive boundary of slot m uses the delay latched at the nominal boundary of m. The transmit
 boundary of slot m comes before that nominal boundary, so it uses the advance latched at the
 nominal boundary of m − 1. The schedule records both per slot, together with the gains that the
@@ -182,7 +194,7 @@ Running
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
 and every case (or those in ``CASES``) three at a time, and ends with a line ``N passed, N
 failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both variants
-and runs all twenty cases on each in one pool with one summary, the cases with the longest
+and runs all twenty-one cases on each in one pool with one summary, the cases with the longest
 time limit first. It is kept outside CI. ``make -C tb/top run-all`` is the CI run. It runs
 ``normal`` on both variants and every other case but ``pps_jitter`` on one of them, which keeps
 it within the time that twelve cases of A and six of B took before.
@@ -191,7 +203,7 @@ it within the time that twelve cases of A and six of B took before.
 Variant Cases run by ``run-all``
 ======= ============================================================================================
 A       ``normal``, ``nco_switch``, ``acceptance``, ``duplicates``, ``link_loss``, ``conv_restart``,
-        ``config_retention``, ``tx_advance``, ``late_fragment``, ``gain_slots``
+        ``config_retention``, ``tx_advance``, ``late_fragment``, ``gain_slots``, ``stop_restart``
 B       ``normal``, ``tick_timing``, ``incomplete``, ``pps_wrap``, ``resets``, ``pps_phase``,
         ``receive_resets``, ``conv_reset``, ``dac_reset``, ``gain_slots``, ``power_resets``
 ======= ============================================================================================
@@ -373,7 +385,16 @@ Case                 What it does and checks                                    
                      a boundary, forced on the sys reset net. Every tick's powers and
                      flag 5, zeros with flag 5 clear in the tick after the reset,
                      RX_POWER_SLOT empty right after it, the RX_POWER registers
-                     against the latest tick before and after.
+                     against the latest tick before and after. The slot of the reset
+                     is cut, and the next slot, which the engine never decides, is
+                     zeros on every antenna.
+``stop_restart``     Timer enable cleared 0.9 slot after a tick, once the next slot is  G6
+                     decided and its marker and first words are in every prefetch
+                     FIFO, then a free-running start at another SFN about 24 us later,
+                     with the second slot of the new timeline sent at its first tick.
+                     Stale FIFO entries at the start, every TX chain's start boundary
+                     with the enable clear, the first slot zeros on every antenna and
+                     counted in ZERO_SLOTS, the next slots exact.
 ==================== ================================================================== ========
 
 Every case checks the powers and flag 5 of every tick, so ``conv_restart`` covers a lost
@@ -658,7 +679,7 @@ Drawing
    python3 flow/plant_faults.py draw --count 3 --seed 11 --ci
    python3 flow/plant_faults.py draw --count 6 --seed 12
 
-A draw picks lines uniformly from the eligible lines not yet in the table, then an operator uniformly from those that apply to the line, then one of its sites. A third of a draw, and at least one row, comes from constraint and flow lines. ``--kind rtl`` or ``--kind constraint-flow`` restricts a draw to one side, which is how a replacement for an equivalent fault is drawn. ``--changed-since COMMIT`` restricts it to the lines that differ from that commit in the working tree, so that a change can be given faults of its own (F017 to F022 were drawn this way over the gain and power RTL, against commit 9f3c427). With ``--ci`` only lines whose check is marked for CI are drawn, and the rows join the CI set. A seed is used once. The draw depends on the tree at the time, so the table, not the seed, is the record.
+A draw picks lines uniformly from the eligible lines not yet in the table, then an operator uniformly from those that apply to the line, then one of its sites. A third of a draw, and at least one row, comes from constraint and flow lines. ``--kind rtl`` or ``--kind constraint-flow`` restricts a draw to one side, which is how a replacement for an equivalent fault is drawn. ``--changed-since COMMIT`` restricts it to the lines that differ from that commit in the working tree, so that a change can be given faults of its own (F017 to F022 were drawn this way over the gain and power RTL, against commit 9f3c427, and F025 later in place of F018, whose line had gone). With ``--ci`` only lines whose check is marked for CI are drawn, and the rows join the CI set. A seed is used once. The draw depends on the tree at the time, so the table, not the seed, is the record.
 
 Running
 -------

@@ -152,3 +152,35 @@ F010  caught         rtl/dsp/halfband_mac.sv:139  stuck-at  dsp-chains: exit 2, 
 F016  caught         rtl/mac/mac_receive.sv:45  stuck-at  mac: exit 1, 17 s
 3 passed, 0 failed
 ```
+
+## After the merge of the gain and power change
+
+Two rows of the change's draw were checked against the merged tree. The line of F018 (`5'd8: commit_config.gain[0][15:8] <= rx_data;` in `frame_receiver`) is gone, because the gain bytes are now shifted into one register and assigned as a concatenation. `prune --ids F018 F022` removed F018 and refused F022:
+
+```
+F018 removed: its line is gone
+F022 stays: its line is present and the fault builds
+```
+
+F022 (`assign stage_q[0] = 18'(gained_q);`) has moved from line 107 to line 131 of `tx_chain.sv` and is found by its text. F025 was drawn in place of F018 with `draw --count 1 --seed 25 --kind rtl --changed-since 9f3c427`, and the table was committed (55368f2) before the run. `run --ids F022 F025`:
+
+```
+check dsp-chains   passes on the unmodified tree (212 s)
+F022  caught         rtl/dsp/tx_chain.sv:107  stuck-at  dsp-chains: exit 2, 199 s (now line 131)
+F025  caught         rtl/dsp/power_meter.sv:218  constant-off-by-one  dsp-chains: exit 2, 90 s
+2 passed, 0 failed
+```
+
+F025 ends the power division one quotient bit early (`DIVIDEND_BITS - 2`). The receive testbench fails four of its six cases on power record errors, with every IQ word still exact:
+
+```
+FAIL rx_power_delay: instance 0 3007 of 3007 words, 0 mismatches, 0 extra, 5 record errors; ...
+```
+
+| Row | Line | Check | CI | Result |
+|---|---|---|---|---|
+| F018 | `frame_receiver.sv`, high byte of the antenna 0 gain | downlink | no | removed, line gone |
+| F022 | `tx_chain.sv`, Q into the first interpolator stuck at 0 | dsp-chains | no | caught |
+| F025 | `power_meter.sv`, division one step short | dsp-chains | no | caught |
+
+The other rows were not run again for this record. F020, whose check is the whole top-level `run-all`, could not be judged while that run failed on the missing start boundary. The timer now gives it, but F020 was not run here.

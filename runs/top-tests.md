@@ -195,3 +195,46 @@ The downlink testbench needs a gain case for the row to be caught by its own che
 ### Not run
 
 The timed delay cells, full-length slots, coverage, the gate-level smoke test and the four-state run with the new cases were not run for this record (the four-state suite of `flow/run_tests.py` passed 88 of 88). `run-all` took 1,281 s in `flow/run_tests.py` with other jobs on the machine, against 9 to 10 minutes before the two cases were added. The case of the design review for a timer stop with a free-running restart 20 us later while a slot plays (row G6) was not written.
+
+## After the merge of the gain and power RTL with its testbench
+
+### power_resets: the slot cut by a sys reset
+
+`power_resets` of B had failed since the testbench met the gain and power RTL:
+
+```
+ERROR DAC 0: 16 of 23040 samples differ, first in slot 18008 at sample 1 of the slot (DAC sample 39944): expected 880, got 0
+ERROR chain DAC 0: 16 of 19968 samples differ at the fixed latency of 90 cycles, first in slot 18008 at sample 1: expected 880, got 0
+```
+
+The sys reset comes a quarter slot into slot 18007 (n). It empties the prefetch FIFOs, so the gates underrun and send the rest of n as zeros, which the Transmit chain section of the DSP chapter requires. After the reset the engine waits for a slot event, as the Restart and resets section of the Downlink chapter states, so n + 1 (18008) is never decided, gets no marker and goes out as zeros. The RTL does both. The checker could only play slot n as all data or all zeros. All zeros missed its precursor in the last samples of n − 1, and all data left a filter tail in the first 16 samples of n + 1 (27 DAC samples of interpolator reach in B), where the engine sends zeros. A later testbench change had skipped n + 1 whole to pass, which left the zeros that the specification promises for n + 1 unchecked.
+
+The schedule can now mark a slot `cut`. Its own samples are not compared, and the model plays its data for the first half of the slot and zeros after, which gives the exact precursor and tail for any cut more than a filter span from the ends. `power_resets` expects n cut and n + 1 zeros. The same simulation output, judged three ways:
+
+| Expectation for 18007, 18008 | B, this tree | B, release 1.0 RTL |
+|---|---|---|
+| skip, either (before) | 16 samples differ per DAC | 16 samples differ per DAC |
+| skip, skip | pass, 18008 not compared | pass, 18008 not compared |
+| cut, zero (now) | pass, 39,872 chain samples compared in the second timeline | no DAC or chain DAC sample differs |
+
+The release 1.0 run used the RTL of d56af60 with this testbench and the same stimulus. It fails the power and chain boundary checks, as it must (`flag 5 0, expected 1`, `TX 0 boundary of slot 8001 at strobe 13831, expected 13826`), and its DAC samples behave exactly as above, so the cut slot is not new with the gain and power change. `power_resets` passes on both variants with the new expectation, and the checker self-test rejects a whole slot expected as cut (36 of 36).
+
+### stop_restart: timer stop and free-running restart (design review G6)
+
+The timer enable is cleared 0.9 slot after a tick, after the decision of slot n + 1, so its marker and first words are in every prefetch FIFO. The stop took effect in slot 6004, and a free-running start at SFN 700 followed 24.1 us later. The testbench sends the second slot of the new timeline at its first tick. At the start the FIFOs of antennas 0 and 1 were not empty, every TX chain took its start boundary with the enable clear, slot 14000 was zeros and counted, and 14001 on played their data.
+
+The first run failed in B only:
+
+```
+ERROR DAC 0: 39 of 13824 samples differ, first in slot 14000 at sample 1515 of the slot (DAC sample 18263): expected 22, got 20
+ERROR chain DAC 0: 23 of 12288 samples differ at the fixed latency of 90 cycles, first in slot 14001 at sample 1: expected -11170, got -14874
+```
+
+The start boundary comes in the start cycle and the TX boundary of the second slot G cycles before the nominal boundary, 3,062 cycles later at advance 0, which is not a multiple of 2R (8 in B, 16 in A). The DSP chapter (Strobes and boundaries, Irregular boundaries) leaves the outputs across such a step unspecified, and in B the first interpolator restarts its job and the gain's aux request there. Every earlier case sent no data for the second slot of a timeline, so the step only ever met zeros. The checker now leaves out the DAC samples within the interpolator reach (49 DAC samples in A, 27 in B) of the IQ samples next to the step, and compares every other sample of the two slots. A passed before and after the change.
+
+| Variant | `stop_restart` | `power_resets` |
+|---|---|---|
+| A | pass, 771 us simulated, 120 s | pass, 1,175 us, 204 s |
+| B | pass, 771 us, 110 s | pass, 1,175 us, 176 s |
+
+Note that the Slot timer section of the specification says the DAC outputs at zero gain equal those of release 1.0 with two exceptions. Release 1.0 gave a chain at advance 0 its start boundary at the start as well, but the next one a whole slot later, so this step is a third difference, seen only when the second slot of a timeline carries data. The specification does not list it.
