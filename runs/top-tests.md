@@ -232,6 +232,14 @@ ERROR chain DAC 0: 23 of 12288 samples differ at the fixed latency of 90 cycles,
 
 The start boundary comes in the start cycle and the TX boundary of the second slot G cycles before the nominal boundary, 3,062 cycles later at advance 0, which is not a multiple of 2R (8 in B, 16 in A). The DSP chapter (Strobes and boundaries, Irregular boundaries) leaves the outputs across such a step unspecified, and in B the first interpolator restarts its job and the gain's aux request there. Every earlier case sent no data for the second slot of a timeline, so the step only ever met zeros. The checker now leaves out the DAC samples within the interpolator reach (49 DAC samples in A, 27 in B) of the IQ samples next to the step, and compares every other sample of the two slots. A passed before and after the change.
 
+The case was seen to fail in B on a scratch copy whose timer gives no start boundary (`|| start_ahead` left out of the TX boundary in `slot_timer`). The stale marker of slot 6005 is then at the head at the boundary of 14001, which goes out as zeros and is counted:
+
+```
+ERROR port 0 tick 14002: zero slots 4, expected 3 to 3
+ERROR DAC 0: 1519 of 13824 samples differ, first in slot 14001 at sample 32 of the slot (DAC sample 18192): expected -7481, got 0
+ERROR TX 0 start boundary of slot 14000 at strobe None, expected 16754 with the enable clear
+```
+
 | Variant | `stop_restart` | `power_resets` |
 |---|---|---|
 | A | pass, 771 us simulated, 120 s | pass, 1,175 us, 204 s |
