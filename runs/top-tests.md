@@ -246,3 +246,22 @@ ERROR TX 0 start boundary of slot 14000 at strobe None, expected 16754 with the 
 | B | pass, 771 us, 110 s | pass, 1,175 us, 176 s |
 
 Note that the Slot timer section of the specification says the DAC outputs at zero gain equal those of release 1.0 with two exceptions. Release 1.0 gave a chain at advance 0 its start boundary at the start as well, but the next one a whole slot later, so this step is a third difference, seen only when the second slot of a timeline carries data. The specification does not list it.
+
+### CI time
+
+`make ci` was timed at `nice -n 19` on commit 71821f0 from an empty build folder, with other jobs holding the load average at 14 to 17 on 15 cores. It took 28 min 47 s against an aim of 20 minutes:
+
+```
+top-level                    58 passed    0 failed  exit 0 (1403 s)
+166378 passed, 0 failed
+lint exit 0, tests exit 0, synthesis and packing exit 2 and 0, floorplan exit 1, region crossings exit 0
+166381 passed, 2 failed
+```
+
+The top-level suite sets the time. It starts about 260 s into the test run, when the converter I/O suite frees its worker, and takes 1,403 s: two Verilator builds one after the other, the checker self-test, and 22 cases three at a time that add up to 3,105 s of wall time (87 to 205 s each, `conv_restart` of A the longest, `stop_restart` 106 s). The other suites end within 7 minutes, and synthesis runs beside them. Running four to six cases at a time, or moving the longest cases to `run-release`, are the ways back to 20 minutes. Neither was tried.
+
+The two failures are not in the test suites. Synthesis of A fails its resource growth check (`LUTs grew by 2275, more than a tenth of the touched units (1705.8)`, as in `runs/gain-resources.md`), and the floorplan budget finds the left region of A short of LUTs (2,279 needed with growth and spare against 1,872). Neither is in the known-issues list of the README.
+
+### Not run
+
+`run-release` was not run for this record. Of the cases outside the CI set, only `power_resets` on A and `stop_restart` on B were run, in the runs above. The timed delay cells, full-length slots, coverage and the gate-level smoke test were not run.
