@@ -75,7 +75,7 @@ Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks s
 
 Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] + G cycles before the nominal boundary with slot n+1's configuration, where G is the delay of the chain's gain stage (18 conv cycles in A and 10 in B). The gain stage therefore leaves the DAC timing of release 1.0 unchanged: the flagged sample of a slot leaves the DAC 152 conv cycles (A) or 90 (B) after the nominal boundary, less 2 x TX_ADVANCE[a]. Delay and advance are in converter samples, at most 511, and are latched at each nominal boundary. The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. Every TX boundary lies at least G cycles ahead of the nominal one, so the first slot of a timeline cannot have one in time. Instead every TX chain gets a boundary in the start cycle with its enable clear, so it sends the first slot as zeros and discards stale FIFO entries. The slot is counted in ZERO_SLOTS when its configuration enables a TX chain, as before. Each RX boundary is sent with a steady bit. A boundary is steady when the chain's previous boundary belongs to the same timeline with no stop, start or conv reset in between, and the receive delays latched at the two nominal boundaries are equal. The first boundary of a timeline is never steady.
 
-With every gain at zero the DAC outputs are those of release 1.0, bit for bit and cycle for cycle, with two exceptions that follow from the earlier boundaries. A timer stop in the last 2 x TX_ADVANCE[a] + G cycles of a slot comes after chain a's boundary for the next slot, which the chain then sends, where release 1.0 did so only for a stop in the last 2 x TX_ADVANCE[a] cycles. A chain with an advance had no boundary at the start in release 1.0 and went on with whatever its gate held, where it now sends zeros. The timer decides each boundary and its settings one cycle ahead and sends them from its own registers, and each chain takes a plain registered copy beside it, so the boundary reaches the chain in the cycle it is due with no logic between the two regions.
+With every gain at zero the DAC outputs are those of release 1.0, bit for bit and cycle for cycle, with three exceptions that follow from the earlier boundaries. A timer stop in the last 2 x TX_ADVANCE[a] + G cycles of a slot comes after chain a's boundary for the next slot, which the chain then sends, where release 1.0 did so only for a stop in the last 2 x TX_ADVANCE[a] cycles. A chain with an advance had no boundary at the start in release 1.0 and went on with whatever its gate held, where it now sends zeros. The start boundary and the chain's next boundary are 2 x TX_ADVANCE[a] + G cycles less than a slot apart, which is not a whole number of IQ samples, so the outputs whose filter windows span the second boundary of a timeline are not specified (DSP chains chapter), where release 1.0 had no such step at advance 0. The timer decides each boundary and its settings one cycle ahead and sends them from its own registers, and each chain takes a plain registered copy beside it, so the boundary reaches the chain in the cycle it is due with no logic between the two regions.
 
 Slot configuration
 ------------------
