@@ -144,21 +144,23 @@ Each ADC lane passes through a DELAYF and an IDDRX2F, which deserializes four bi
 
 Each converter trains on its frame lane. The frame lane has a delay control of its own, and its two data lanes share a second one. Both receive the same moves during training, so the data lanes end on the frame lane's tap.
 
+One controller (``adc_training``) trains and tracks every fitted converter. The sweep of step 1 below is made on every converter that is not trained at once, and each converter judges its own frame lane and keeps its own widest window. Every later step is made for one converter at a time, the converter in turn, and only its delay lines receive those moves and delay resets. The controller keeps each converter's tap, bit offset, phase and last edges between turns. The delay lines, the gearing, the lane histories and the re-timing of the samples stay with each converter.
+
 1. Every tap from 0 to 127 is tried. After 8 cycles to settle, the lane is watched for 64 words. A tap is good when every 8-bit window of two words is a rotation of 11110000 and every word repeats two words later.
-2. The longest run of good taps must be at least 16 taps long, or the sweep starts again. The delay is set to the start of that run plus half its length.
+2. The longest run of good taps must be at least 16 taps long, or the converter is swept again on its next turn. The delay is set to the start of that run plus half its length.
 3. The four 8-bit windows of an 11-bit history of the frame lane are compared with 11110000. The window that matches gives the bit offset (0 to 3), and the cycle in which it matches gives the phase of the converter against the strobe.
-4. The frame must then read 11110000 in that window once per sample for 64 more words, after which the converter is trained. A frame error while trained starts the whole training again.
+4. The frame must then read 11110000 in that window once per sample for 64 more words, after which the converter is trained.
 
-A sweep takes 128 x 76 conv cycles, and training ends within about 85 us of the conv reset. All converters train at the same time.
+A sweep takes 128 x 76 conv cycles. After the conv reset all converters are swept together and then take steps 2 to 4 in the order 0, 1, 2, 3, each in up to about 400 conv cycles, so every fitted converter is trained within about 95 us of the conv reset. A converter that is trained already delivers samples while the next one takes its steps. A converter that fails step 2, 3 or 4 passes the turn on and is swept again on its next turn, so a converter without a signal does not hold up the others.
 
-A trained converter keeps tracking the eye of its frame lane, which carries no sample bits and can therefore be moved while the data lanes run. Each round has the following steps.
+The turn then passes round the fitted converters. A converter that is not trained is trained in its turn, and a trained converter gets one tracking round of the eye of its frame lane, which carries no sample bits and can therefore be moved while the data lanes run. Each round has the following steps.
 
-1. With the frame lane on the data lanes' tap, the frame must read 11110000 in the trained window for 72 conv cycles, the first 8 of which are not judged. A frame error starts the whole training again.
+1. With the frame lane on the data lanes' tap, the frame must read 11110000 in the trained window for 72 conv cycles, the first 8 of which are not judged. A frame error clears the converter's trained flag and starts its whole training at once, in the same turn.
 2. The frame lane alone is moved downward one tap at a time, and each tap is judged as in the sweep (8 cycles to settle, 64 words watched). The first tap that fails gives the distance to the lower edge. The end of the delay range counts as an edge one tap beyond it.
 3. The frame lane returns to the data lanes' tap, and the upper edge is found in the same way.
-4. If one edge lies more than one tap farther away than the other, all three lanes move one tap toward it, and LANE_STATUS shows the new tap.
+4. While one edge lies more than one tap farther away than the other, all three lanes move one tap toward it, 3 conv cycles apart, and LANE_STATUS shows each new tap. The stored edges move with the tap, so they stay relative to it for the next round.
 
-Taps lying more than 4 taps inside the edge found in the previous round are passed without being judged, which keeps a round to about 1,200 conv cycles (10 us) for a frame eye of 60 taps. If the first tap judged already fails, that side is searched again from the data lanes' tap. The data lanes therefore follow a drift of up to one tap per round, and they never move by more than one tap at a time.
+Taps lying more than 4 taps inside the edge found in the previous round are passed without being judged, which keeps a round to about 1,200 conv cycles (10 us) for a frame eye of 60 taps. If the first tap judged already fails, that side is searched again, passing the taps more than 4 inside the one that failed. A converter's turn comes round once every 4 rounds in variant A (about 40 us) and every 2 rounds in B (about 20 us). The first round after training has no edges to start from and judges every tap out to both edges, which takes about 47 us for a frame eye of 73 taps. The data lanes can move several taps in one round, one tap at a time, which is how they keep up with a drift of more than one tap per turn.
 
 The 16-bit sample of converter c is the matching window of lane 2c (bits 15 to 8, most significant first) above that of lane 2c+1. ``strobe`` toggles from the end of conv reset, and every converter's sample is placed on the first strobe cycle that starts at least three conv cycles after the gearing delivers the word holding its last bit. The strobe that carries a sample therefore starts three or four cycles after that word, depending only on the sample's phase. In simulation the gearing delivers a word on the divided clock edge under the edge clock edge that samples its last bit. The device gearing adds its own fixed delay, which the receive delay register covers.
 
@@ -202,16 +204,20 @@ margin after training, setup and hold                              0.172 ns
 drift of the delay line and the edge clock path after training     ±0.100 ns        assumed, followed by tracking
 drift of the converter lanes against ADC 0's bit clock             ±0.100 ns        assumed, followed by tracking
 tracking, move rule and edge resolution beyond the training's tap  ±0.025 ns        tracking, one tap
-tracking lag, a drift of less than one tap per round               ±0.025 ns        assumed drift rate, one tap
+tracking lag in A, 2.5 ps/us over one turn and one round (50 us)   ±0.125 ns        assumed drift rate
+tracking lag in B, 2.5 ps/us over one turn and one round (30 us)   ±0.075 ns        assumed drift rate
 drift of the data lanes against their frame lane                   ±0.020 ns        assumed
-margin at the worst drift, setup and hold                          0.102 ns
+margin at the worst drift in A, setup and hold                     0.002 ns
+margin at the worst drift in B, setup and hold                     0.052 ns
 ================================================================== ================ ==================================
 
 The IDDRX2F figure is the data sheet value for a centred X2 receive interface at 400 MHz, as the ECP5 and ECP5-5G High-Speed I/O Interface technical note quotes it, and no run of this project checks it. The Trellis cell data for speed grade 8, from which nextpnr 0.11.1 takes its delays, gives 0.284 ns of setup and 0.098 ns of hold at the cell's data input and 0.437 ns through the LVDS input buffer on every pin, but it has no figures for DELAYF or the edge clock tree. The data sheet value is taken because it applies at the pin.
 
-Tracking holds the tap within one tap of the middle of the edges it measured, and each edge is found to one tap, so the tap lies up to two taps from the middle of the frame lane's eye where training left it within one. A round takes about 10 us, so a drift of less than one tap (25 ps) per round is followed with a lag of at most one tap. That rate is assumed. With both drifts of the table followed, 0.102 ns is left on either side. Without tracking the same drifts leave -0.028 ns.
+Tracking holds the tap within one tap of the middle of the edges it measured, and each edge is found to one tap, so the tap lies up to two taps from the middle of the frame lane's eye where training left it within one. The drift is assumed slower than one tap (25 ps) per 10 us round, 2.5 ps/us. A converter's tap is set at the end of its round from the edges found during that round and is not set again until its next turn, so the tap lags the eye by the drift over one turn and one round. With both drifts of the table followed, this leaves 0.002 ns on either side in variant A and 0.052 ns in B. Without tracking the same drifts leave -0.028 ns.
 
-The common drift can be followed as far as the end of the delay range. Training places the tap at least 8 taps (0.200 ns, half of ``MIN_WINDOW``) from either end, which covers the assumed ±0.200 ns. A larger drift holds the tap at the end of the range, where the frame lane eventually shows an error and training starts again. Training starts again only on a frame error, from tap 0, and the converter's samples read zero until it has finished, up to about 85 us later.
+The margin of A is therefore positive only just at the assumed rate, which is the cost of sharing one controller between four converters. At that rate an edge of A also moves by up to 4 taps between turns, the guard of the skipped taps. A faster drift makes rounds search a side again, which lengthens the turn and leaves a negative margin. A margin of 0.050 ns in A needs a drift below 1.5 ps/us.
+
+The common drift can be followed as far as the end of the delay range. Training places the tap at least 8 taps (0.200 ns, half of ``MIN_WINDOW``) from either end, which covers the assumed ±0.200 ns. A larger drift holds the tap at the end of the range, where the frame lane eventually shows an error and training starts again. Training starts again only on a frame error, from tap 0, and the converter's samples read zero until it has finished, about 85 us later. The error is seen in step 1 of the converter's next round, up to one turn (about 40 us in A) after the lanes fail.
 
 The data lanes themselves are not watched. A data lane that drifts out of its eye against its frame lane first gives bad samples and no error. The frame lane carries runs of four equal bits, so its eye is wider than that of a data lane with random data, and the 16-tap window that training requires says little about the eye of the data lanes.
 
@@ -277,7 +283,7 @@ Clock taps, conv and dac          conv/dac, ctl   bit 3 of a counter, two-flop s
 Domain hold                       ctl, conv/dac   registered hold into a reset synchronizer                 none
 Edge clock stop, divider reset    ctl, cells      registered, steps at least 4 ctl cycles apart             none
 Board reset and system PLL lock   pin, sys/ctl    reset synchronizers                                       none
-ADC lanes                         pins, conv      DELAYF and IDDRX2F, trained and tracked per converter     none in the fabric
+ADC lanes                         pins, conv      DELAYF and IDDRX2F, each converter trained and tracked    none in the fabric
 RGMII receive pins                pins, rx        IDDRX1F on the receive clock                              none in the fabric
 SRAM read data                    pins, sys       DELAYG and IDDRX1F                                        none in the fabric
 Bit clocks of converters 1 to 3   pins            received, unused (their activity output is left open)     none

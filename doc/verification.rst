@@ -242,12 +242,20 @@ test (``tb/unit/io``). ``make
 That test sends every lane with 120 ps of jitter and a fixed skew of up to 50 ps per lane. After
 its third training it drifts all lanes of every fitted converter by 400 ps (16 taps), 1 ps per
 microsecond, toward the middle of the delay range, while it compares 25,400 samples of each
-converter with those sent. Every sample must be exact, LANE_STATUS must show the tap moved by
-16 taps against the drift within 6 taps, and the sampling point must stay at least 700 ps from
-the nearest bit edge throughout. On seeds 1 to 3 of both variants the taps moved by 12 to 17
-and the sampling point stayed 875 ps or more from the nearest edge.
-With the move step of the tracking disabled, seed 1 of variant A failed on every converter: the
-taps stayed put and the sampling point came within 594 to 684 ps of an edge.
+converter with those sent. Every sample must be exact, the sampling point must stay at least
+700 ps from the nearest bit edge throughout, and at the end the tap must have moved with the
+drift and left the sampling point within 6 taps (150 ps) of the middle of the data eye. The tap
+is judged by where it ends and not by how far it moved. A training window cut by the end of the
+sweep leaves the start tap off the eye centre, and the tap then moves less than the drift.
+
+On seeds 1 to 8 of both variants every check passed. The sampling point ended 959 to 1,017 ps
+from the nearest edge and stayed 850 ps or more from it while drifting. With the move step of
+the tracking disabled, seed 1 of variant A failed on every converter: the taps stayed put, the
+sampling point ended 342 to 408 ps from the middle of the eye and came within 609 to 675 ps of
+an edge. The bench watches 16 words per tap (``OBSERVE_CYCLES``), so its rounds are shorter than
+those of the design. A run of seed 1 of A with the 64 words of the design also compared every
+sample exactly, with the sampling point 862 ps or more from the nearest edge
+(``runs/adc-shared-training.md``).
 
 The figures below come from one ``run-all`` of the twelve cases of A and the six of B in each
 build on the shared machine, with a load average of 6 to 15 from other jobs.

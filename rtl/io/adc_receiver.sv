@@ -31,12 +31,27 @@ module adc_receiver #(
   assign unused_bit_clock = adc_bit_clock[0];
   assign bit_clock_active[0] = !reset;
 
+  // one controller: the converters are swept together, then aligned and tracked in turn
+  logic [12*ANTENNAS-1:0] frame_histories;
+  logic [ANTENNAS-1:0] delay_reset;
+  logic [ANTENNAS-1:0] frame_move;
+  logic [ANTENNAS-1:0] data_move;
+  logic direction;
+  logic [ANTENNAS-1:0] trained_lanes;
+  logic [7*ANTENNAS-1:0] taps;
+  logic [2*ANTENNAS-1:0] offsets;
+  logic [ANTENNAS-1:0] lates;
+
+  adc_training #(
+    .CONVERTERS(ANTENNAS), .SETTLE_CYCLES(SETTLE_CYCLES), .OBSERVE_CYCLES(OBSERVE_CYCLES), .MIN_WINDOW(MIN_WINDOW)
+  ) training (
+    .clock(clock), .reset(reset), .strobe(strobe), .frame_history(frame_histories),
+    .delay_reset(delay_reset), .frame_move(frame_move), .data_move(data_move), .direction(direction),
+    .trained(trained_lanes), .tap(taps), .offset(offsets), .late(lates)
+  );
+
   for (genvar c = 0; c < 4; c++) begin : converter
     if (c < ANTENNAS) begin : fitted
-      logic delay_reset;
-      logic frame_move;
-      logic data_move;
-      logic direction;
       logic [3:0] frame_nibble;
       logic [3:0] high_nibble;
       logic [3:0] low_nibble;
@@ -55,17 +70,17 @@ module adc_receiver #(
 
       adc_lane frame_lane (
         .clock(clock), .edge_clock(edge_clock), .reset(reset), .serial(adc_frame_clock[c]),
-        .delay_reset(delay_reset), .delay_move(frame_move), .delay_direction(direction), .nibble(frame_nibble)
+        .delay_reset(delay_reset[c]), .delay_move(frame_move[c]), .delay_direction(direction), .nibble(frame_nibble)
       );
 
       adc_lane high_lane (
         .clock(clock), .edge_clock(edge_clock), .reset(reset), .serial(adc_data[2*c]),
-        .delay_reset(delay_reset), .delay_move(data_move), .delay_direction(direction), .nibble(high_nibble)
+        .delay_reset(delay_reset[c]), .delay_move(data_move[c]), .delay_direction(direction), .nibble(high_nibble)
       );
 
       adc_lane low_lane (
         .clock(clock), .edge_clock(edge_clock), .reset(reset), .serial(adc_data[2*c+1]),
-        .delay_reset(delay_reset), .delay_move(data_move), .delay_direction(direction), .nibble(low_nibble)
+        .delay_reset(delay_reset[c]), .delay_move(data_move[c]), .delay_direction(direction), .nibble(low_nibble)
       );
 
       always_ff @(posedge clock or posedge reset)
@@ -79,13 +94,11 @@ module adc_receiver #(
           low_history <= {low_history[6:0], low_nibble};
         end
 
-      adc_training #(
-        .SETTLE_CYCLES(SETTLE_CYCLES), .OBSERVE_CYCLES(OBSERVE_CYCLES), .MIN_WINDOW(MIN_WINDOW)
-      ) training (
-        .clock(clock), .reset(reset), .strobe(strobe), .frame_history(frame_history),
-        .delay_reset(delay_reset), .frame_move(frame_move), .data_move(data_move),
-        .direction(direction), .trained(locked), .tap(tap), .offset(offset), .late(late)
-      );
+      assign frame_histories[12*c +: 12] = frame_history;
+      assign locked = trained_lanes[c];
+      assign tap = taps[7*c +: 7];
+      assign offset = offsets[2*c +: 2];
+      assign late = lates[c];
 
       // re-timing to the strobe
       assign complete = strobe != late;

@@ -1,4 +1,5 @@
 module adc_training #(
+  parameter int CONVERTERS = 4,
   parameter int SETTLE_CYCLES = 8,
   parameter int OBSERVE_CYCLES = 64,
   parameter int MIN_WINDOW = 16
@@ -6,15 +7,15 @@ module adc_training #(
   input  logic clock,
   input  logic reset,
   input  logic strobe,
-  input  logic [11:0] frame_history,
-  output logic delay_reset,
-  output logic frame_move,
-  output logic data_move,
+  input  logic [12*CONVERTERS-1:0] frame_history,
+  output logic [CONVERTERS-1:0] delay_reset,
+  output logic [CONVERTERS-1:0] frame_move,
+  output logic [CONVERTERS-1:0] data_move,
   output logic direction,
-  output logic trained,
-  output logic [6:0] tap,
-  output logic [1:0] offset,
-  output logic late
+  output logic [CONVERTERS-1:0] trained,
+  output logic [7*CONVERTERS-1:0] tap,
+  output logic [2*CONVERTERS-1:0] offset,
+  output logic [CONVERTERS-1:0] late
 );
 
   localparam int TAPS = 128;
@@ -26,8 +27,17 @@ module adc_training #(
   typedef enum logic [4:0] {
     LOAD, SETTLE, OBSERVE, SCORE, RECORD, STEP, CENTRE_LOAD, CENTRE_STEP, CENTRE_WAIT, ALIGN, VERIFY, LOCKED,
     SCAN_TURN, SCAN_STEP, SCAN_SKIP_WAIT, SCAN_SETTLE, SCAN_OBSERVE, SCAN_SCORE, SCAN_BACK, SCAN_RETURN,
-    SCAN_RETURN_WAIT, FOLLOW, FOLLOW_MOVE, FOLLOW_WAIT
+    SCAN_RETURN_WAIT, FOLLOW, FOLLOW_MOVE, FOLLOW_WAIT, NEXT
   } training_state_t;
+
+  // state that each converter keeps between its turns
+  typedef struct packed {
+    logic [6:0] tap;
+    logic [1:0] offset;
+    logic late;
+    logic [7:0] below;
+    logic [7:0] above;
+  } converter_state_t;
 
   function automatic logic frame_rotation(input logic [7:0] window);
     logic found;
@@ -39,9 +49,15 @@ module adc_training #(
 
   training_state_t state;
   logic [COUNT_BITS-1:0] count;
-  logic failed;
-  logic [7:0] run_length;
-  logic [6:0] run_start;
+  logic [CONVERTERS-1:0] turn;
+  converter_state_t current;
+  converter_state_t waiting [CONVERTERS-1];
+
+  logic [CONVERTERS-1:0] sweeping;
+  logic [CONVERTERS-1:0] swept;
+  logic [CONVERTERS-1:0] failed;
+  logic [8*CONVERTERS-1:0] best_lengths;
+  logic [7*CONVERTERS-1:0] best_starts;
   logic [7:0] best_length;
   logic [6:0] best_start;
   logic [6:0] target;
@@ -49,8 +65,6 @@ module adc_training #(
   // eye tracking on the frame lane
   logic [6:0] probe;
   logic [7:0] distance;
-  logic [7:0] below;
-  logic [7:0] above;
   logic [7:0] last_edge;
   logic [7:0] skip;
   logic upward;
@@ -58,86 +72,159 @@ module adc_training #(
   logic at_end;
   logic first_look;
 
-  logic stable;
-  logic stable_registered;
+  logic [11:0] history;
+  logic clear_failed;
+  logic judge;
   logic [3:0] match;
   logic complete;
   logic frame_error;
+  logic next_trained;
+  logic next_swept;
 
-  // tap and alignment checks
-  assign stable = frame_history[3:0] == frame_history[11:8] && frame_rotation(frame_history[7:0]);
-
-  for (genvar j = 0; j < 4; j++) begin : window
-    assign match[j] = frame_history[j +: 8] == FRAME;
+  // frame lane of the converter in turn
+  always_comb begin
+    history = '0;
+    for (int c = 0; c < CONVERTERS; c++)
+      if (turn[c]) history = history | frame_history[12*c +: 12];
   end
 
-  assign complete = strobe != late;
-  assign at_end = upward ? probe == 7'(TAPS - 1) : probe == 7'd0;
-  assign last_edge = upward ? above : below;
-  assign first_look = skip != 0 && distance == skip + 1'b1;
+  // Every converter judges its own frame lane, so that all converters that are not trained sweep together.
+  // The check is registered, so every decision below acts one cycle after its word.
+  assign clear_failed = state == SETTLE || state == SCAN_SETTLE;
+  assign judge = (state == OBSERVE || state == SCAN_OBSERVE) && count != 0;
 
-  // both checks are registered, so every decision below acts one cycle after its word
+  for (genvar c = 0; c < CONVERTERS; c++) begin : judging
+    logic [11:0] own_history;
+    logic stable;
+    logic stable_registered;
+    logic lane_failed;
+    logic [7:0] run_length;
+    logic [6:0] run_start;
+    logic [7:0] widest_length;
+    logic [6:0] widest_start;
+
+    assign failed[c] = lane_failed;
+    assign best_lengths[8*c +: 8] = widest_length;
+    assign best_starts[7*c +: 7] = widest_start;
+    assign own_history = frame_history[12*c +: 12];
+    assign stable = own_history[3:0] == own_history[11:8] && frame_rotation(own_history[7:0]);
+
+    always_ff @(posedge clock or posedge reset)
+      if (reset) begin
+        stable_registered <= 1'b0;
+        lane_failed <= 1'b0;
+        run_length <= '0;
+        run_start <= '0;
+        widest_length <= '0;
+        widest_start <= '0;
+      end else begin
+        stable_registered <= stable;
+        if (clear_failed) lane_failed <= 1'b0;
+        else if (judge && !stable_registered) lane_failed <= 1'b1;
+
+        // longest run of good taps
+        if (state == LOAD) begin
+          run_length <= '0;
+          widest_length <= '0;
+        end else if (state == SCORE) begin
+          if (lane_failed) run_length <= '0;
+          else begin
+            run_length <= run_length + 1'b1;
+            if (run_length == 0) run_start <= current.tap;
+          end
+        end else if (state == RECORD && run_length > widest_length) begin
+          widest_length <= run_length;
+          widest_start <= run_start;
+        end
+      end
+  end
+
+  always_comb begin
+    best_length = '0;
+    best_start = '0;
+    for (int c = 0; c < CONVERTERS; c++)
+      if (turn[c]) begin
+        best_length = best_length | best_lengths[8*c +: 8];
+        best_start = best_start | best_starts[7*c +: 7];
+      end
+  end
+
+  // alignment checks
+  for (genvar j = 0; j < 4; j++) begin : window
+    assign match[j] = history[j +: 8] == FRAME;
+  end
+
+  assign complete = strobe != current.late;
+  assign at_end = upward ? probe == 7'(TAPS - 1) : probe == 7'd0;
+  assign last_edge = upward ? current.above : current.below;
+  assign first_look = skip != 0 && distance == skip + 1'b1;
+  assign next_trained = |(trained & {turn[CONVERTERS-2:0], turn[CONVERTERS-1]});
+  assign next_swept = |(swept & {turn[CONVERTERS-2:0], turn[CONVERTERS-1]});
+
   always_ff @(posedge clock or posedge reset)
-    if (reset) begin
-      stable_registered <= 1'b0;
-      frame_error <= 1'b0;
-    end else begin
-      stable_registered <= stable;
-      frame_error <= complete && frame_history[4'(offset) +: 8] != FRAME;
-    end
+    if (reset) frame_error <= 1'b0;
+    else frame_error <= complete && history[4'(current.offset) +: 8] != FRAME;
+
+  // lane status of every converter, taken while it has the turn
+  for (genvar c = 0; c < CONVERTERS; c++) begin : status
+    always_ff @(posedge clock or posedge reset)
+      if (reset) begin
+        tap[7*c +: 7] <= '0;
+        offset[2*c +: 2] <= '0;
+        late[c] <= 1'b0;
+      end else if (turn[c]) begin
+        tap[7*c +: 7] <= current.tap;
+        offset[2*c +: 2] <= current.offset;
+        late[c] <= current.late;
+      end
+  end
 
   // DIRECTION is only changed in a cycle without a move pulse, because the delay line takes it on the falling
-  // edge of MOVE
+  // edge of MOVE. A move or a delay reset reaches the converter in turn only, and the turn never passes in the
+  // cycle after one.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       state <= LOAD;
       count <= '0;
-      failed <= 1'b0;
-      run_length <= '0;
-      run_start <= '0;
-      best_length <= '0;
-      best_start <= '0;
+      turn <= CONVERTERS'(1);
+      current <= '0;
+      for (int c = 0; c < CONVERTERS - 1; c++) waiting[c] <= '0;
+      sweeping <= '0;
+      swept <= '0;
       target <= '0;
-      tap <= '0;
-      offset <= '0;
-      late <= 1'b0;
-      delay_reset <= 1'b1;
-      frame_move <= 1'b0;
-      data_move <= 1'b0;
+      delay_reset <= '1;
+      frame_move <= '0;
+      data_move <= '0;
       direction <= 1'b0;
-      trained <= 1'b0;
+      trained <= '0;
       probe <= '0;
       distance <= '0;
-      below <= '0;
-      above <= '0;
       skip <= '0;
       upward <= 1'b0;
       retry <= 1'b0;
     end else begin
       count <= count + 1'b1;
-      frame_move <= 1'b0;
-      data_move <= 1'b0;
+      frame_move <= '0;
+      data_move <= '0;
       case (state)
 
-        // delay sweep, all three lanes together
+        // delay sweep, all three lanes of every converter that is not trained together
         LOAD: begin
-          delay_reset <= 1'b1;
+          sweeping <= ~trained | turn;
+          delay_reset <= ~trained | turn;
           direction <= 1'b0;
-          tap <= '0;
-          run_length <= '0;
-          best_length <= '0;
-          below <= '0;
-          above <= '0;
-          trained <= 1'b0;
+          current.tap <= '0;
+          current.below <= '0;
+          current.above <= '0;
+          trained <= trained & ~turn;
           if (count == COUNT_BITS'(3)) begin
             state <= SETTLE;
             count <= '0;
-            delay_reset <= 1'b0;
+            delay_reset <= '0;
           end
         end
 
         SETTLE: begin
-          failed <= 1'b0;
           if (count == COUNT_BITS'(SETTLE_CYCLES - 1)) begin
             state <= OBSERVE;
             count <= '0;
@@ -145,64 +232,56 @@ module adc_training #(
         end
 
         OBSERVE: begin
-          if (count != 0 && !stable_registered) failed <= 1'b1;
           if (count == COUNT_BITS'(OBSERVE_CYCLES)) begin
             state <= SCORE;
             count <= '0;
           end
         end
 
-        SCORE: begin
-          if (failed) run_length <= '0;
-          else begin
-            run_length <= run_length + 1'b1;
-            if (run_length == 0) run_start <= tap;
-          end
-          state <= RECORD;
-        end
+        SCORE: state <= RECORD;
 
         RECORD: begin
           count <= '0;
-          if (run_length > best_length) begin
-            best_length <= run_length;
-            best_start <= run_start;
-          end
-          if (tap == 7'(TAPS - 1)) state <= CENTRE_LOAD;
-          else state <= STEP;
+          if (current.tap == 7'(TAPS - 1)) begin
+            swept <= swept | sweeping;
+            state <= CENTRE_LOAD;
+          end else state <= STEP;
         end
 
         STEP: begin
-          frame_move <= 1'b1;
-          data_move <= 1'b1;
-          tap <= tap + 1'b1;
+          frame_move <= sweeping;
+          data_move <= sweeping;
+          current.tap <= current.tap + 1'b1;
           count <= '0;
           state <= SETTLE;
         end
 
-        // centre of the widest window
+        // Centre of the widest window, for the converter in turn. The others that were swept wait for their
+        // turns, and a converter that fails is swept again on its next turn.
         CENTRE_LOAD: begin
           if (best_length < 8'(MIN_WINDOW)) begin
-            state <= LOAD;
+            swept <= swept & ~turn;
+            state <= NEXT;
             count <= '0;
           end else begin
-            delay_reset <= 1'b1;
-            tap <= '0;
+            delay_reset <= turn;
+            current.tap <= '0;
             target <= best_start + best_length[7:1];
             if (count == COUNT_BITS'(3)) begin
               state <= CENTRE_STEP;
               count <= '0;
-              delay_reset <= 1'b0;
+              delay_reset <= '0;
             end
           end
         end
 
         CENTRE_STEP: begin
           count <= '0;
-          if (tap == target) state <= ALIGN;
+          if (current.tap == target) state <= ALIGN;
           else begin
-            frame_move <= 1'b1;
-            data_move <= 1'b1;
-            tap <= tap + 1'b1;
+            frame_move <= turn;
+            data_move <= turn;
+            current.tap <= current.tap + 1'b1;
             state <= CENTRE_WAIT;
           end
         end
@@ -218,12 +297,13 @@ module adc_training #(
         ALIGN: begin
           if (count >= COUNT_BITS'(SETTLE_CYCLES)) begin
             if (|match) begin
-              offset <= match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
-              late <= !strobe;
+              current.offset <= match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
+              current.late <= !strobe;
               state <= VERIFY;
               count <= '0;
             end else if (count == COUNT_BITS'(SETTLE_CYCLES + 3)) begin
-              state <= LOAD;
+              swept <= swept & ~turn;
+              state <= NEXT;
               count <= '0;
             end
           end
@@ -231,21 +311,23 @@ module adc_training #(
 
         VERIFY: begin
           if (count != 0 && frame_error) begin
-            state <= LOAD;
+            swept <= swept & ~turn;
+            state <= NEXT;
             count <= '0;
           end else if (count == COUNT_BITS'(OBSERVE_CYCLES - 1)) begin
-            state <= LOCKED;
+            swept <= swept & ~turn;
+            state <= NEXT;
             count <= '0;
-            trained <= 1'b1;
+            trained <= trained | turn;
           end
         end
 
-        // trained: the frame lane sits at the data lanes' tap, and any frame error starts again
+        // trained: the frame lane sits at the data lanes' tap, and a frame error starts the training again
         LOCKED: begin
           if (count > COUNT_BITS'(SETTLE_CYCLES) && frame_error) begin
             state <= LOAD;
             count <= '0;
-            trained <= 1'b0;
+            trained <= trained & ~turn;
           end else if (count == COUNT_BITS'(SETTLE_CYCLES + OBSERVE_CYCLES)) begin
             state <= SCAN_TURN;
             count <= '0;
@@ -255,11 +337,11 @@ module adc_training #(
 
         // Move the frame lane alone away from the data lanes' tap until its pattern fails, once downward and
         // once upward. The frame lane carries no sample bits, so the data lanes are not disturbed. Taps more
-        // than GUARD inside the edge found last time are passed without a look, and if the first tap looked at
-        // already fails, that side is searched again from the data lanes' tap.
+        // than GUARD inside the edge found last time are passed without a look. If the first tap looked at
+        // already fails, that side is searched again, passing the taps more than GUARD inside the failed one.
         SCAN_TURN: begin
           direction <= !upward;
-          probe <= tap;
+          probe <= current.tap;
           distance <= '0;
           skip <= (last_edge > 8'(GUARD + 1)) ? last_edge - 8'(GUARD + 1) : '0;
           retry <= 1'b0;
@@ -270,11 +352,11 @@ module adc_training #(
         SCAN_STEP: begin
           count <= '0;
           if (at_end) begin
-            if (upward) above <= distance + 1'b1;
-            else below <= distance + 1'b1;
+            if (upward) current.above <= distance + 1'b1;
+            else current.below <= distance + 1'b1;
             state <= SCAN_BACK;
           end else begin
-            frame_move <= 1'b1;
+            frame_move <= turn;
             probe <= upward ? probe + 1'b1 : probe - 1'b1;
             distance <= distance + 1'b1;
             if (distance < skip) state <= SCAN_SKIP_WAIT;
@@ -290,7 +372,6 @@ module adc_training #(
         end
 
         SCAN_SETTLE: begin
-          failed <= 1'b0;
           if (count == COUNT_BITS'(SETTLE_CYCLES - 1)) begin
             state <= SCAN_OBSERVE;
             count <= '0;
@@ -298,7 +379,6 @@ module adc_training #(
         end
 
         SCAN_OBSERVE: begin
-          if (count != 0 && !stable_registered) failed <= 1'b1;
           if (count == COUNT_BITS'(OBSERVE_CYCLES)) begin
             state <= SCAN_SCORE;
             count <= '0;
@@ -307,10 +387,10 @@ module adc_training #(
 
         SCAN_SCORE: begin
           count <= '0;
-          if (failed) begin
+          if (|(failed & turn)) begin
             retry <= first_look;
-            if (upward) above <= first_look ? 8'd0 : distance;
-            else below <= first_look ? 8'd0 : distance;
+            if (upward) current.above <= distance;
+            else current.below <= distance;
             state <= SCAN_BACK;
           end else state <= SCAN_STEP;
         end
@@ -323,8 +403,8 @@ module adc_training #(
 
         SCAN_RETURN: begin
           count <= '0;
-          if (probe != tap) begin
-            frame_move <= 1'b1;
+          if (probe != current.tap) begin
+            frame_move <= turn;
             probe <= upward ? probe - 1'b1 : probe + 1'b1;
             state <= SCAN_RETURN_WAIT;
           end else if (retry) state <= SCAN_TURN;
@@ -341,31 +421,52 @@ module adc_training #(
           end
         end
 
-        // one tap toward the middle of the frame lane's eye, for all three lanes
+        // All three lanes step one tap at a time toward the middle of the frame lane's eye until the two edges
+        // lie within a tap of each other. The edges are kept relative to the new tap for the next round's skip.
         FOLLOW: begin
           count <= '0;
-          if (above > below + 8'd1 && tap != 7'(TAPS - 1)) begin
+          if (current.above > current.below + 8'd1 && current.tap != 7'(TAPS - 1)) begin
             direction <= 1'b0;
             state <= FOLLOW_MOVE;
-          end else if (below > above + 8'd1 && tap != 7'd0) begin
+          end else if (current.below > current.above + 8'd1 && current.tap != 7'd0) begin
             direction <= 1'b1;
             state <= FOLLOW_MOVE;
-          end else state <= LOCKED;
+          end else state <= NEXT;
         end
 
         FOLLOW_MOVE: begin
           count <= '0;
-          frame_move <= 1'b1;
-          data_move <= 1'b1;
-          tap <= direction ? tap - 1'b1 : tap + 1'b1;
+          frame_move <= turn;
+          data_move <= turn;
+          if (direction) begin
+            current.tap <= current.tap - 1'b1;
+            current.below <= current.below - 1'b1;
+            current.above <= current.above + 1'b1;
+          end else begin
+            current.tap <= current.tap + 1'b1;
+            current.below <= current.below + 1'b1;
+            current.above <= current.above - 1'b1;
+          end
           state <= FOLLOW_WAIT;
         end
 
-        default: begin
+        FOLLOW_WAIT: begin
           if (count == COUNT_BITS'(1)) begin
-            state <= LOCKED;
+            state <= FOLLOW;
             count <= '0;
           end
+        end
+
+        // the next converter: a tracking round if it is trained, its centre if it was swept, a sweep otherwise
+        default: begin
+          count <= '0;
+          turn <= {turn[CONVERTERS-2:0], turn[CONVERTERS-1]};
+          current <= waiting[0];
+          for (int c = 0; c < CONVERTERS - 2; c++) waiting[c] <= waiting[c+1];
+          waiting[CONVERTERS-2] <= current;
+          if (next_trained) state <= LOCKED;
+          else if (next_swept) state <= CENTRE_LOAD;
+          else state <= LOAD;
         end
       endcase
     end

@@ -311,16 +311,19 @@ module adc_receiver_tb;
       check_samples(label, DRIFT_STROBES);
     join
 
-    $display("%s: taps %0d %0d %0d %0d after, least margin %0d %0d %0d %0d ps", label, lane_status[8 +: 7],
-             lane_status[27 +: 7], lane_status[46 +: 7], lane_status[65 +: 7], least_margin[0], least_margin[1],
-             least_margin[2], least_margin[3]);
+    $display("%s: taps %0d %0d %0d %0d after, least margin %0d %0d %0d %0d ps, final margin %0d %0d %0d %0d ps", label,
+             lane_status[8 +: 7], lane_status[27 +: 7], lane_status[46 +: 7], lane_status[65 +: 7], least_margin[0],
+             least_margin[1], least_margin[2], least_margin[3], eye_margin(0), eye_margin(1), eye_margin(2),
+             eye_margin(3));
+    // The tap is judged by where it leaves the sampling point and not by how far it moved, because a start
+    // tap centred in a window that the end of the sweep cut is off the eye centre and moves less than the drift.
     for (int c = 0; c < ANTENNAS; c++) begin
       int moved;
       moved = int'(lane_status[19 * c + 8 +: 7]) - start_tap[c];
-      check(trained[c] && moved * TAP_PS * sign[c] <= -(DRIFT_PS - TRACKING_TOLERANCE_TAPS * TAP_PS)
-            && moved * TAP_PS * sign[c] >= -(DRIFT_PS + TRACKING_TOLERANCE_TAPS * TAP_PS),
-            $sformatf("%s: converter %0d delay moved by %0d taps for %0d ps of drift (tap %0d to %0d)", label, c,
-                      moved, sign[c] * DRIFT_PS, start_tap[c], lane_status[19 * c + 8 +: 7]));
+      check(trained[c] && moved * sign[c] < 0 && BIT_PS / 2 - eye_margin(c) <= TRACKING_TOLERANCE_TAPS * TAP_PS,
+            $sformatf("%s: converter %0d samples %0d ps from the middle of the eye after %0d ps of drift (tap %0d to %0d)",
+                      label, c, BIT_PS / 2 - eye_margin(c), sign[c] * DRIFT_PS, start_tap[c],
+                      lane_status[19 * c + 8 +: 7]));
       check(least_margin[c] >= MIN_MARGIN_PS,
             $sformatf("%s: converter %0d sampled at least %0d ps from the nearest edge while drifting", label, c,
                       least_margin[c]));
