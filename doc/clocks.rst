@@ -151,7 +151,7 @@ One controller (``adc_training``) trains and tracks every fitted converter. The 
 3. The four 8-bit windows of an 11-bit history of the frame lane are compared with 11110000. The window that matches gives the bit offset (0 to 3), and the cycle in which it matches gives the phase of the converter against the strobe.
 4. The frame must then read 11110000 in that window once per sample for 64 more words, after which the converter is trained.
 
-A sweep takes 128 x 76 conv cycles. After the conv reset all converters are swept together and then take steps 2 to 4 in the order 0, 1, 2, 3, each in up to about 400 conv cycles, so every fitted converter is trained within about 95 us of the conv reset. A converter that is trained already delivers samples while the next one takes its steps. A converter that fails step 2, 3 or 4 passes the turn on and is swept again on its next turn, so a converter without a signal does not hold up the others.
+A sweep takes 128 x 76 conv cycles. After the conv reset all converters are swept together and then take steps 2 to 4 in the order 0, 1, 2, 3, each in up to about 460 conv cycles, so every fitted converter is trained within about 95 us of the conv reset. During the sweep only the converter in turn shows the swept tap in LANE_STATUS, and the others keep their last tap. A converter that is trained already delivers samples while the next one takes its steps. A converter that fails step 2, 3 or 4 passes the turn on and is swept again on its next turn, so a converter without a signal does not hold up the others.
 
 The turn then passes round the fitted converters. A converter that is not trained is trained in its turn, and a trained converter gets one tracking round of the eye of its frame lane, which carries no sample bits and can therefore be moved while the data lanes run. Each round has the following steps.
 

@@ -26,6 +26,15 @@ Each training instance took about 408 LUTs. Most of it was its sequencer: a 24-s
 
 One `adc_training` serves all fitted converters (`doc/clocks.rst`, Converter gearing). The sweep is made on every converter that is not trained at once, each judging its own frame lane and keeping its own widest window. Centring, word alignment, the check and the tracking rounds are made for one converter at a time, in turn, with the turn kept as a one-hot vector and the state of the waiting converters in a ring of registers, so the converter in turn needs no multiplexer except for its frame history and widest window. Delay moves and delay resets reach only the converters they are meant for. A converter that fails training passes the turn on.
 
+A first version also swept one converter after another, which put the end of training about 330 us after the conv reset in A. The top-level case `conv_restart` of A failed with it, because the timer resumes on the next PPS of the shortened slots (400 us apart) whether or not the lanes are trained:
+
+```
+ERROR uplink slot 217 antenna 3: 133 of 192 words differ, first at sample 0: expected 12fdfb83, got 00000000
+RESULT conv_restart checker FAIL
+```
+
+The sweep was then made common to every converter that is not trained, which brought the end of training back to within a few microseconds of what it was.
+
 Sharing makes a converter's turn four rounds long in A, about 40 us, so the tracking now moves the lanes one tap at a time until the two edges lie within a tap of each other, instead of one tap per round, and keeps the stored edges relative to the new tap. A side whose first judged tap fails is searched again passing the taps more than 4 inside the failed one, not from the data lanes' tap. With the full search, a run of the converter bench with the 64-word watch of the design fell into rounds of about 30 us (turns of about 120 us) at 1 ps/us of drift, because every turn moved an edge past the guard. With the change the same run kept rounds of about 10 us.
 
 ## Results
@@ -51,4 +60,4 @@ Converter bench (`tb/unit/io`, `OBSERVE_CYCLES` 16), seeds 1 to 8 of both varian
 
 The same bench built with `OBSERVE_CYCLES` 64 (outside the suite) on seed 1 of A: 113 passed, 0 failed. Every converter was trained 92.4 us after the start of the run, against 85.3 us with a controller per converter. The first round after training judges every tap out to both edges and took about 47 us, and the later rounds took 9.5 to 15 us while drifting, 10 us in most. The sampling point stayed 862 ps or more from an edge.
 
-Other runs on the working tree: `make lint` 0 messages, converter I/O suite 648 passed, 0 failed, four-state run 90 passed, 0 failed.
+Other runs on the working tree: `make lint` 0 messages, converter I/O suite 648 passed, 0 failed, four-state run 90 passed, 0 failed, and `make -C tb/top run-all` 21 passed, 0 failed (10 cases of A and 11 of B, `conv_restart` included), as on c154b17. Not run for this change: place and route, the timed delay cells at the top level and the gate-level test.
