@@ -164,31 +164,31 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - high
      - The sum stops after exactly S samples. A record is whole only with exactly S samples to the next flag, the timeline running and the delay unchanged over the boundaries around it, and no reset.
      - RX unit cases with the timer stopped and started mid-slot and the delay changed 0 to 511 and back, full-scale tone; top-level case with a timer stop
-     - open
+     - passing (RX unit cases ``rx_power_stop`` and ``rx_power_delay``, top-level ``power_resets``, at 95fd880)
    * - G2
      - Sys keeps only the latest power per antenna. After a timer stop and restart, a lost converter clock (window n0 closes after tick n0 + 1) or a sys reset alone mid-slot, a tick carries a stale or zero value with the flag set.
      - medium
      - Each record crosses with its slot number and whole bit. Flag 5 of tick n is set only when every fitted antenna's record is tagged n − 2 and whole, and a sys reset empties the records.
      - top-level cases with a lost converter clock and restart, a sys reset alone, a conv reset alone and a timer stop, flag and powers against the model in every tick
-     - open
+     - passing (top-level ``power_resets``, ``conv_restart`` and ``conv_reset``, every tick's powers and flag 5, at 95fd880)
    * - G3
      - The gain multiply and its limit delay the flagged sample by at least 4 cycles, so advances calibrated on release 1.0 fall two converter samples short. A testbench that finds the latency from the first non-zero sample does not notice, and bypassing the multiply at g = 0 would misalign antennas with different gains.
      - medium
      - The multiply stays in the path for every gain (G = 18 cycles in A and 10 in B), and the timer sends each TX boundary G cycles earlier, so the DAC latency after the nominal boundary stays 152 (A) and 90 (B).
      - TX unit and top-level checks of the DAC latency as a fixed figure at advances 0, 1 and 511, with zero and non-zero gains on different antennas in one slot
-     - open
+     - passing (TX unit cases ``tx_gain_slots`` and ``tx_gain_advance`` at 170 and 100 cycles, top-level ``gain_slots`` at 152 and 90, at 95fd880)
    * - G4
      - Choosing the committed seed from a run of the candidate turns the bar into any two of four seeds. At release 1.0 variant A would have passed by committing seed 2 while seed 1 had not finished routing.
      - medium
      - Seed 1 stays the committed seed of both variants.
      - release run, seed 1 and one of seeds 2 to 4 closing on each variant, all four reported
-     - open
+     - open (no release run yet)
    * - G5
      - Floor rounding biases the gained samples by −0.5 LSB on I and Q, which the mixer turns into a tone at the carrier centre about 53 dB below a full-scale tone taken down by 40 dB. The largest boost is 6.02 dB, not under 6 dB.
      - low
      - y = sat16(x + ((x × g + 2^14) >>> 15)), so g = 0 stays exactly unity and g = −32,768 exactly zero.
      - model and TX unit cases at g = −16,384, 1, −32,768, 0 and 32,767 with x = ±1 and full scale; model figure of the carrier-centre spur with a gain applied
-     - open
+     - passing (``tx_gain_rounding``; spur −92.3 dBc in A at g = −16,384, ``runs/model-figures.md``)
    * - G6
      - With every TX boundary moved G cycles ahead of the nominal one, a chain at advance 0 no longer has a boundary for the first slot of a timeline, which release 1.0 gave it at the start.
      - low
@@ -200,4 +200,4 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - low
      - The timer sends a steady bit with each RX boundary, and a window is whole only when its opening and closing boundaries are both steady.
      - RX unit case with the delay changed by one sample
-     - open
+     - passing (``rx_power_delay`` with changes of 1, 510 and 511 samples, at 95fd880)
