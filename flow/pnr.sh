@@ -25,6 +25,7 @@ cp "$out/place.log" "$out/pnr.log"
 # are constrained by name, with the targets that the placer used
 python3 flow/route_clocks.py "$out/place.log" > "$out/route_clocks.lpf"
 
+# cells that the annealer left outside their region are put back before routing (flow/region_repair.py).
 # router1 first, because router2 circled for hundreds of iterations on most floorplanned seeds of A at
 # 9184159. router1 in turn stalled on A seed 1 of d56af60 where router2 finished in 3 minutes
 # (runs/router-a1.md), so a router1 run that passes ROUTE_LIMIT seconds is replaced by router2 on the
@@ -35,7 +36,7 @@ route() {
   timeout "$2" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
     --json "$out/placed-$1.json" --no-pack --no-place \
     --lpf constr/pins.lpf --lpf constr/clocks.lpf --lpf "$out/route_clocks.lpf" --seed "$seed" \
-    --post-route flow/dump_placement.py --write "$out/routed.json" --sdf "$out/routed.sdf" \
+    --pre-route flow/region_repair.py --post-route flow/dump_placement.py --write "$out/routed.json" --sdf "$out/routed.sdf" \
     --textcfg "$out/qru.config" --report "$out/report.json" --log "$out/route-$1.log"
 }
 
