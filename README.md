@@ -26,58 +26,78 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 | `make ci` | the test command: lint, every test suite, synthesis and packing of both variants, floorplan budget, region crossings |
 | `make test` | the test suites only (`flow/run_tests.py`) |
 | `make synth pack VARIANT=A` | synthesis and packing of one variant |
-| `make pnr VARIANT=A SEED=1` | place and route in the floorplan regions on the real pins, timing report, hold, crossing and region checks, placement picture, bitstream (`FLOORPLAN=0` places without the regions) |
+| `make pnr VARIANT=A SEED=1` | place, then route the placed netlist with router1 (router2 on the same placement if router1 passes `ROUTE_LIMIT` seconds), in the floorplan regions on the real pins; timing report, hold, crossing and region checks, placement picture, bitstream (`FLOORPLAN=0` places without the regions) |
 | `make seeds VARIANT=A` | four seeds side by side |
 | `make -C tb/top run-release` | every top-level case on both variants (CI runs a subset) |
 | `make model` | the Murphi ring models and their planted faults |
+| `make gate` | the gate-level smoke test on the synthesized netlists of both variants |
 | `make release` | every full-size run from a clean checkout of the current commit (`flow/release.sh`), recorded in `runs/release-<commit>.md` |
 
 `build/` holds every output. Stages are redone when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 is commit d56af60. Its release run (`runs/release-d56af60.md`) ran every release check of `doc/verification.rst` from a clean checkout of that commit. The commits after it add that record, this status, the converter timing budgets (`doc/clocks.rst`), a fix to `.ci/run`, and the record step and a longer time limit in `flow/release.sh`; none of them changes the RTL, the constraints or the place and route flow. A fresh clone of d84e5d8 passes the CI command `.ci/run` with an empty HOME: 166,234 checks passed, 0 failed, in 18 min 4 s at nice 19 beside four place and route runs (`runs/release-d56af60.md`, Notes).
+Release 1.0 is commit d56af60 (`runs/release-d56af60.md`). Release 1.1 has not been run. The commits since release 1.0 add the per-slot transmit gain and the received power in the tick, and a round of closure changes. Both are listed below with the commit and run of each figure.
 
-Neither image is timing-closed. Variant B misses the sys clock on its committed seed by 0.06 ns and meets every clock on seed 3. Variant A was not placed within the release run's 2-hour limit on any seed, because the heap placer's legalisation in the floorplan regions takes up to 22 minutes per iteration on its netlist. Run again from the release clone without the limit, A seeds 2, 3 and 4 meet every clock, hold, the crossings and the regions and pack, but the committed seed 1 was still in router1 after 39 minutes of routing when this status was written (`runs/release-d56af60.md`, A without the limit), so A does not close. Both are listed below with their best figures and causes.
+Per-slot gain and received power, as built. Each control packet carries four 16-bit per-antenna gains (with four DEFAULT_GAIN registers for slots on the default configuration), which each TX chain applies ahead of its first interpolator, y = sat16(x + ((x × g + 2^14) >>> 15)), with the TX boundaries sent earlier by the gain stage's delay so that the DAC latency after the nominal boundary is that of release 1.0. Each RX chain measures the mean I² + Q² over exactly one slot's samples, and the tick of slot n carries each antenna's power of slot n − 2 with flag 5 set only when every fitted antenna's record of that slot is whole. The interface is in `doc/interface.rst` (Control body, Received power, registers), the timing in `doc/specification.rst` and `doc/dsp.rst`, and the review rows G1 to G7 in `doc/design_review.rst`.
+
+Closure changes. The downlink engine counts drops from registers, compares the reader's cut-off a cycle ahead and keeps one registered space flag (2d67e3d), and the bottom band is divided into disjoint sub-regions for the downlink engine, the frame receivers and the SRAM controller (a2c49b2). Place and route now runs in two steps, so that router2 can take over on the same placement when router1 stalls (6dd3780, `runs/router-a1.md`), and cells that the annealer leaves outside their region are put back before routing (b1c16bd). The chain stripes are shared by flip-flop need (c154b17). The ADC lanes are all trained and then tracked on the frame lane's pattern by one controller shared by every fitted converter (6762852, 7566a80). `spi_miso` is released while chip select is high (90c99da). The gate-level smoke test runs on both variants (1590331), the hold check names every endpoint that is neither the load of a listed crossing nor a pad input (03f9a53), and a floorplan rule that matches no cell fails the floorplan step (5a3288d).
 
 | Target | Status | Figure | Commit, run |
 |---|---|---|---|
 | 70 dB alias rejection, 0.1 dB ripple (bit-exact model) | met | A 73.3 dB, 0.006 dB; B 81.1 dB, 0.003 dB; NCO spur −74.4 dBc | c0db4c6, `runs/model-figures.md` |
-| RX and TX chains bit-exact against the model | met | 22 unit cases, both variants, discard rate of the gate modelled | eb68eaa, `runs/ooc-dsp.md` |
-| Murphi ring models | met | 2,813,185 and 1,558,216 states, 13 planted faults caught | d56af60, `runs/release-d56af60.md` |
-| each unit alone a third above its clock | met except the uplink on B | timer 188.68 (A) and 190.84 MHz (B) on conv; downlink at least 175.50 MHz on sys; SRAM controller 199.60 MHz; MACs 197.01 MHz on sys; uplink A 181.03 MHz conv and 173.10 MHz sys; uplink B conv 152.07, 194.02 and 134.63 MHz on seeds 1 to 3 against 164 | `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
-| top-level testbench, data both ways, bit-exact | met | 36 cases (18 per variant) | d56af60, `runs/release-d56af60.md` |
-| conv clock, 122.88 MHz, in the full design | met on every routed seed | B 140.29 to 157.41 MHz; A seeds 2 to 4 138.77 to 147.75 MHz without the release limit, seed 1 not routed | d56af60, `runs/release-d56af60.md` |
-| sys clock, 125 MHz, in the full design | not met | B seed 1 124.02 MHz, seed 3 129.94 MHz (met), seeds 2 and 4 120.19 and 116.82 MHz; A seeds 2 to 4 133.42 to 143.33 MHz (met) without the release limit, seed 1 not routed (92.60 MHz estimated after placement) | d56af60, `runs/release-d56af60.md` |
-| dac, rx0, rx1, ctl clocks in the full design | met on every routed seed | B: dac at least 230.41, rx at least 181.62, ctl at least 207.56 MHz; A seeds 2 to 4 dac at least 206.44, rx at least 193.80, ctl at least 209.60 MHz | d56af60, `runs/release-d56af60.md` |
-| hold with the assumed clock skew and derate | met on every routed seed | no violation, smallest margin after skew and derate 0.074 ns (B, and A seeds 2 to 4) | d56af60, `runs/release-d56af60.md` |
-| every clock crossing listed, synchronized and bounded | met on every routed seed | 49 of 49 | d56af60, `runs/release-d56af60.md` |
-| every connection between regions registered at both ends | met | A 0 groups, B 0 groups in the synthesized netlists; a planted LUT caught in each | d56af60, `runs/release-d56af60.md`, `runs/region-crossings.md` |
-| one shell floorplan for both variants | not checked at release | the check compares A and B seed 1 and A seed 1 was not placed; it passed on the two placements at 9184159 | 9184159, `runs/release-9184159.md` |
-| bitstream | not met | nextpnr ends with an error on B seed 1's sys miss, so no bitstream is written from the committed seed; B seed 3 packs, and A seeds 2 to 4 without the release limit | d56af60, `runs/release-d56af60.md` |
+| gain: rounding half up, carrier-centre spur | met | full-scale tone at g = −16,384: −92.3 dBc (A), −92.9 dBc (B); at g = −32,440 (−40 dB) −101.7 and −106.6 dBc against −53.4 and −53.3 dBc with floor rounding | 83f1544, `runs/model-figures.md` |
+| received power, −60 dBFS reading within 0.1 dB | met | through the receive chain −59.9990 dBFS (A) and −59.9909 dBFS (B); 0, −20 and −40 dBFS within 0.003 dB | 83f1544, `runs/model-figures.md` |
+| RX and TX chains bit-exact against the model, with gains and power records | met | 32 unit cases (both variants) | 3a29a33, `runs/full-c154b17.md` |
+| gain and power within a tenth of the touched units | met in B, not met in A | LUT growth B 930 of 955, A 1,980 of 1,706; EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | 3bcd73c, `runs/gain-resources.md` |
+| Murphi ring models | met at release 1.0 | 2,813,185 and 1,558,216 states, 13 planted faults caught; at 95fd880 the pipeline model passed and the message model was stopped at its 300 s limit on a loaded machine, which counts as a failure | d56af60, `runs/release-d56af60.md`, `runs/full-c154b17.md` |
+| each unit alone a third above its clock | met except the uplink on B | on seeds 1 and 2, RX chains A 199.72, B 208.99 MHz or more; TX chains A 203.71, B 197.08 MHz or more; TX with prefetch A 194.93, B 195.16 MHz or more; timer A 167.28, B 170.36 MHz or more (164 MHz target); downlink at least 176.30 MHz on sys (166.7 target); SRAM controller 199.60 MHz; MACs 197.01 MHz; uplink B conv 152.07 and 134.63 MHz on seeds 1 and 3 | `runs/ooc-dsp.md`, `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
+| top-level testbench, data both ways, bit-exact | met | every CI case of both variants (22 cases, 36 checker self-tests); `run-release` (all cases) not run on the integrated design | 3a29a33, `runs/full-c154b17.md` |
+| sys and conv clocks in the full design | not met on the committed seed | B seed 1 not placed, seed 4 closes, seed 3 misses sys by 0.001 ns; A still placing (table below) | c154b17, `runs/full-c154b17.md` |
+| hold with the assumed clock skew and derate | met on every routed seed | smallest margin after skew and derate 0.074 ns | c154b17, `runs/full-c154b17.md` |
+| every clock crossing listed, synchronized and bounded | met on every routed seed | every listed crossing on B seeds 3 and 4, with the power records and the look-ahead gain RAM added | c154b17, `runs/full-c154b17.md` |
+| every connection between regions registered at both ends | met | A and B 0 groups in the synthesized netlists, a planted LUT caught in each | 7566a80 |
+| one shell floorplan for both variants | not checked since release 1.0 | the check compares A and B seed 1 | 9184159, `runs/release-9184159.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | d56af60, `doc/pins.rst` |
-| line coverage from the top-level testbench | met | 95.8% against 90% | d56af60, `runs/release-d56af60.md` |
-| gate-level smoke test, four-state run | met | 10 and 88 checks passed | d56af60, `runs/release-d56af60.md` |
-| full-length rates | met | every whole slot 61,440 bytes of IQ each way, 983.04 Mb/s, both variants | d56af60, `runs/release-d56af60.md` |
+| line coverage from the top-level testbench | met at release 1.0 | 95.8% against 90%; the run on the gain and power change is below | d56af60, `runs/release-d56af60.md` |
+| gate-level smoke test, four-state run | met | gate level 10 and 10 checks (A and B) at 1590331, before the gain change; four-state 90 checks at 3a29a33 | 1590331, 3a29a33, `runs/full-c154b17.md` |
+| full-length rates | met | every whole slot 61,440 bytes of IQ each way, 983.04 Mb/s, both variants, with the gain and power change | 95fd880, `runs/full-c154b17.md` |
 | RGMII transmit timing | met on assumed figures | TXC centred by a 2 ns PLL phase, 0.32 ns margin | ac4702b, `doc/mac.rst` |
-| SRAM DQ hand-over | met on assumed figures | a deselect cycle at every turn, gaps 4.1 ns (write to read) and 7.3 ns (read to write), checked at the pins by the unit bench | 77bab74, `doc/sram.rst` |
-| ADC and DAC LVDS timing | budgets on assumed figures | ADC 0.172 ns after training, −0.028 ns at the assumed drift; DAC 0.107 ns for a DAC that times its bits from the forwarded clock | 32d17e9, `doc/clocks.rst` |
+| SRAM DQ hand-over | met on assumed figures | a deselect cycle at every turn, gaps 4.1 ns and 7.3 ns | 77bab74, `doc/sram.rst` |
+| ADC and DAC LVDS timing | budgets on assumed figures | ADC +0.002 ns (A) and +0.052 ns (B) at the assumed drift with tracking; DAC 0.107 ns for a DAC that times its bits from the forwarded clock | 7566a80, `doc/clocks.rst` |
 
-The design is far smaller than the unit estimates (about 53,000 LUTs for A, while A packs into 28,837 LUT4 cells, 82 EBRs and 32 multipliers at d56af60): the chains time-share each multiplier between taps and add symmetric taps first. Nothing was padded or cut to match an estimate.
+Full-size runs of the integrated design (place and route with the two-step flow, outside a release run, four runs of each variant side by side with other work on the machine):
+
+| Run | Result | sys (MHz) | conv (MHz) | Commit, run |
+|---|---|---|---|---|
+| B seed 1 (committed) | not placed: the heap legaliser gave up at iteration 14 | - | - | c154b17, `runs/full-c154b17.md` |
+| B seed 2 | still placing when this status was written | | | c154b17 |
+| B seed 3 | routed; sys missed by 0.001 ns, hold, crossings and regions pass | 124.98 | 151.70 | c154b17, `runs/full-c154b17.md` |
+| B seed 4 | closes: every clock, hold (0.074 ns), crossings, regions after the repair, bitstream | 148.59 | 146.76 | c154b17, `runs/full-c154b17.md` |
+| A seeds 1 to 4 | still placing when this status was written | | | 3bcd73c |
+| B seeds 1 and 2 without the gain change | close (every clock, hold, crossings, regions, bitstreams) | 147.93 and 146.54 | 169.78 and 145.03 | a2c49b2, `runs/downlink-closure.md` |
+| A seed 1 without the gain change, overlapping sub-regions | every clock met, packed, one cell outside its sub-region | 147.06 | 140.67 | e8bb583 and 2d67e3d, `runs/downlink-closure.md` |
+
+Against release 1.0 (`runs/release-d56af60.md`), B's sys on seeds 1 to 4 was 124.02, 120.19, 129.94 and 116.82 MHz, and A's seed 1 never finished routing.
+
+The design is far smaller than the unit estimates (about 53,000 LUTs for A, while A synthesizes to 18,356 LUT4 and 4,818 carry cells, 84 EBRs and 32 multipliers at 3bcd73c): the chains time-share each multiplier between taps and add symmetric taps first. Nothing was padded or cut to match an estimate.
 
 ## Known issues
 
-- sys is not met in the full design. This was the third round of fixes for it: every connection between regions is registered at both ends, the timer's outputs are decided a cycle ahead, the slot buffer's read is ORed along registered chains with each bank's word gated by a registered select, the TX reader and both frame receivers reach the SRAM controller through credit links, and each region takes its resets from its own registered copy. B's committed seed 1 reaches 124.02 MHz. Its limiting path (8.06 ns, 7 levels, 79% routing, `runs/release-d56af60.md`) starts at the ring's staged slot event near (74,89), crosses 58 columns of the bottom band to the commit gating near (15,84), and runs through the commit drop and the drop counter's adder into the frame-drop count. The next step would be to count a commit drop from a register, one cycle later, which the ring's pipeline does not see. The sys design is not changed again after the third attempt.
-- No seed of A was placed within the release run's 2-hour limit (`runs/release-d56af60.md`). The heap placer runs without its limit on legalisation attempts, because the slot buffer band needs more than the default (`runs/floorplan-2.md`), and on A one legalisation took up to 1,342 s. Seed 4 had routed for 10 minutes when it was stopped. Run again without the limit, seeds 2 to 4 took 8,013 to 10,560 s and close, and seed 1 left the placer after 24 analytical iterations and had not finished routing after 2,321 s. The release's limit is now four hours (`flow/release.sh`), which seeds 2 to 4 would have met.
-- The uplink engine alone misses the third-above conv target on B seeds 1 and 3 (152.07 and 134.63 MHz against 164 MHz, `runs/ooc-uplink.md`): without the floorplan the static placer puts some slot buffer banks far from their write stages. In the floorplanned full design each antenna's banks and stages share one EBR row and conv reaches 140.29 MHz or more on B.
-- The region check warns of 1,135 nets in A and 948 in B that hop further than its long-hop distance (`flow/check_region_crossings.py`). They are registered at both ends, but only some have a middle register. Warnings do not fail the check.
-- nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate of the data path (`doc/clocks.rst`). These figures are not in the timing database.
-- The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). With the assumed drift the ADC budget is 0.028 ns short: a converter trains once after a conv reset, on its frame lane only, and the data lanes are not watched afterwards. The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock, and must be checked against the DAC fitted.
-- `spi_miso` is driven at all times, so the MISO line cannot be shared with another device without a buffer (`doc/interface.rst`).
-- The DSP region holds the synthesized chains of both variants with the later gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
-- The floorplan's rules for `timer_strobe_copy.` and `dac_strobe_copy.` in `flow/floorplan_regions.py` match no cell, because synthesis names those registers `timer_strobe` and `dac_strobe`. The registers still land in their regions, placed by their loads.
-- The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`).
-- The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously.
-- The gate-level smoke test runs `nco_switch` and `normal` on the netlist of variant A only and judges what is seen at the ports. The checks and cases that name signals inside `qru_top` (strobe phases, the 1PPS cases, the reset cases) run at RTL level only (`doc/verification.rst`, Gate-level smoke test).
-- A planted fault in the floorplan files would fail its baseline, because `flow/plant_faults.py` runs the floorplan check without netlists. No row of the table is in those files today.
-- The later per-slot gain and received-power report are not built. Their fields are reserved in the control packet and the tick.
+- Release 1.1 has not been run. The gain and power change and the closure changes have been placed and routed only in the runs above, outside a release run, and A's seeds with the change were still running when this status was written.
+- The gain and power change grows variant A by 1,980 LUTs against a tenth of the touched units, 1,706 (`flow/check_synth.py`; listed in `tests/known_misses.txt` with that figure, so the check fails again if the growth rises). Three attempts were made (`runs/gain-resources.md`): the first design took 2,847 LUTs; the second moved the tick powers into a byte RAM per framer, the look-ahead gains into an EBR, made the power squares of A use the last receive stage's idle multiplier cycles and trimmed the sys side (2,275); the third shares one serial multiplier between I and Q in A's gain stage (1,969). What remains is mostly A's gain multiply, one fabric multiplier of about 80 LUTs in each of four chains, because the first interpolator's multiplier has only one idle cycle per sample, A may add only three multiplier blocks for four chains, and the tick framers' byte select. B grows by 930 of 955.
+- Variant A's placement time is not yet measured with the new stripe shares. At d56af60 the heap placer spent 8,708 of 9,149 s legalising flip-flops (`runs/router-a1.md`): an ECP5 tile takes flip-flops of one clock and LSR net, and synthesis maps small synchronous clears (each halfband lane's rotator, correction and position registers) onto LSR with logic nets, which gives every chain 12 to 27 small control sets. Keeping those clears off LSR has not been done.
+- The two-step route (router1, then router2 on the same placement after `ROUTE_LIMIT`) has been used on the runs above and on the placed A seed 1 of d56af60; no A seed has yet gone through it from placement to bitstream. Routing a placed netlist loses the clock targets that the packer derives from the PLLs, so the route step names them from the placement log, and `flow/route_clocks.py` fails a run whose routed report does not time every placed clock against the same target.
+- The ADC budget holds at the assumed drift only just in A, +0.002 ns (`doc/clocks.rst`): with one tracking controller for four converters, each converter's turn comes about every 40 us, and the lag term grows with it. A faster drift than assumed makes the margin negative. The data lanes are trained with the frame lane and follow its tap; their skew against it is an assumed figure.
+- The uplink engine alone misses the third-above conv target on B seeds 1 and 3 (152.07 and 134.63 MHz against 164 MHz, `runs/ooc-uplink.md`): without the floorplan the static placer puts some slot buffer banks far from their write stages. In the floorplanned full design conv is 145 MHz or more on B.
+- The timer alone clears the third-above target by 3.28 MHz in A (167.28 MHz on seed 1, `runs/ooc-timer.md`), on a 1PPS slot-arithmetic path that the gain change did not touch. It was not timed again after the gain stage's delay of A became 18 cycles.
+- No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of d56af60 or in the downlink runs (`runs/long-hops.md`). Near it, with under 20% slack: the conv `strobe` from the converter strip to chain 3's TX copy, an RX NCO table output across the slot band, and the one `downlink_sys_reset` copy that drives the whole bottom band. None has a middle register yet. The region check still warns of long hops that are registered at both ends.
+- nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate (`doc/clocks.rst`). These figures are not in the timing database.
+- The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
+- The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
+- With every gain at zero the DAC output equals release 1.0's except in three stated cases around a timer stop and a timeline start (`doc/specification.rst`, Chain boundaries); the second TX boundary of a timeline now moves the stage phases, so the outputs around it are not specified.
+- The CI command took 28 min 47 s at nice 19 on a machine loaded with other runs (load 14 to 17 on 15 cores), against the twenty-minute aim; the top-level suite takes 1,403 s of it. It was 18 min 4 s at release 1.0.
+- The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`). The look-ahead gains are therefore outside both models.
+- The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously. The board cannot reset conv without dac, so the tick powers through a conv reset are checked in the `conv_reset` and `conv_restart` cases, which reset both.
+- The gate-level smoke test runs `nco_switch` and `normal` and judges what is seen at the ports. The checks and cases that name signals inside `qru_top` run at RTL level only (`doc/verification.rst`, Gate-level smoke test).
+- A planted fault in the floorplan files would fail its baseline, because `flow/plant_faults.py` runs the floorplan check without netlists. No row of the table is in those files today. Planted fault F020 of the gain and power rows has not been run.

@@ -1,0 +1,49 @@
+# Full-size runs of the design with the gain and power change
+
+Four seeds of B were placed and routed from the netlist of commit c154b17 (the gain and power change, the downlink closure changes with the disjoint bottom sub-regions, the stripe shares of 10:9, the two-step route of `flow/pnr.sh`), and four seeds of A from the netlist of 3bcd73c plus its known-miss entry (the same, with A's shared gain multiplier and the shared converter training). These are not release runs: they ran side by side with each other, with coverage, gate-level and test runs and with helper work, at load 10 to 21 on 15 cores. The checks are those of the release (`report_pnr.py`, `report_paths.py`, `check_hold.py`, `check_crossings.py`, `check_placement.py`).
+
+| Run | Placed | sys (MHz) | conv (MHz) | Hold | Crossings | Placement | Bitstream | Time |
+|---|---|---|---|---|---|---|---|---|
+| B seed 1 | no: the heap legaliser gave up at iteration 14 | - | - | - | - | - | - | 4,155 s |
+| B seed 2 | still placing at 22:50 UTC | | | | | | | |
+| B seed 3 | yes | 124.98 (missed by 0.001 ns) | 151.70 | pass, 0.074 ns | pass | pass | no (clock missed) | 4,273 s |
+| B seed 4 | yes | 148.59 | 146.76 | pass, 0.074 ns | pass | pass after repair | yes | 2,989 s, routed again 6 min |
+| A seeds 1 to 4 | still placing at 22:50 UTC (iterations 2 to 3) | | | | | | | |
+
+B seed 1 stopped in placement:
+
+```
+Info:     at iteration #14, type ALL: wirelen solved = 228957, spread = 376961, legal = 466383; time = 48.32s
+ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
+```
+
+The heap legaliser counts every attempt over all cells and gives up past eight attempts per cell, whatever `--placer-heap-cell-placement-timeout` says. B uses about 40% of the DSP region, so this is the same flip-flop control-set pressure that took 8,708 s of A's placement at d56af60 (`runs/router-a1.md`), in some region that this log does not name. The cause was not found in this round. The next step is a placement of B seed 1 with `--debug-placer`, which names each cell as it is legalised, to find the region, and then to keep the small synchronous clears off LSR.
+
+B seed 4 first routed with two flip-flops of chain 0's receive stripe (`chain[0].rx_slot_local`) one column outside it, at (32, 28) and (32, 30), so the placement check failed. The annealer swaps cells without checking the region of the cell it displaces. `flow/region_repair.py`, now run before routing, moved both to free legal sites inside the stripe, and the route step run again on the same placement gave the figures above, with every check passing.
+
+B seed 3 misses sys by 0.02 MHz on the reader's prefetch space flag into the read link's ready input, 8.00 ns in 6 levels:
+
+```
+| sys_clock | downlink.reader (bottom) | downlink.read_link (bottom) | 2 | 8.00 ns | -0.00 ns | 6 | 82% |
+  downlink.reader.prefetch_full -> downlink.read_link.source_ready
+```
+
+That is the path that the one registered space flag of 2d67e3d shortened. It still ends in the read link's credit logic in the same cycle.
+
+The smallest hold margin after the assumed skew and derate is 0.074 ns on conv in both routed seeds (`chain[1].rx.pending_slot -> chain[1].rx.meter.slot`, skew 0.300 ns).
+
+## Other runs of this round
+
+`flow/run_tests.py` on commit 3a29a33 (the integrated design with the shared converter training) passed every suite, 166,378 checks and 0 failures, in 1,348 s at nice 5 beside the place and route runs:
+
+```
+dsp-chains                   32 passed    0 failed  exit 0 (245 s)
+converter-io                648 passed    0 failed  exit 0 (160 s)
+downlink                   1444 passed    0 failed  exit 0 (106 s)
+top-level                    58 passed    0 failed  exit 0 (1187 s)
+four-state                   90 passed    0 failed  exit 0 (123 s)
+planted-faults                4 passed    0 failed  exit 0 (225 s)
+166378 passed, 0 failed
+```
+
+On commit 95fd880 (the gain and power change before the shared converter training) the full-length rate runs passed in both variants (2 passed, 61,440 bytes of IQ per slot each way, 983.04 Mb/s), in 1,563 s. `make model` failed there: the pipeline model passed (1,558,216 states, 240 s), but the message model was stopped at its 300 s limit with the machine at load 21 on 15 cores, where it took less than that at release 1.0. It counts as a failure until it is run again on a machine that is not loaded.
