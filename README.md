@@ -53,13 +53,13 @@ Closure changes. The downlink engine counts drops from registers, compares the r
 | Murphi ring models | met at release 1.0 | 2,813,185 and 1,558,216 states, 13 planted faults caught; at 95fd880 the pipeline model passed and the message model was stopped at its 300 s limit on a loaded machine, which counts as a failure | d56af60, `runs/release-d56af60.md`, `runs/full-c154b17.md` |
 | each unit alone a third above its clock | met except the uplink on B | on seeds 1 and 2, RX chains A 199.72, B 208.99 MHz or more; TX chains A 203.71, B 197.08 MHz or more; TX with prefetch A 194.93, B 195.16 MHz or more; timer A 167.28, B 170.36 MHz or more (164 MHz target); downlink at least 176.30 MHz on sys (166.7 target); SRAM controller 199.60 MHz; MACs 197.01 MHz; uplink B conv 152.07 and 134.63 MHz on seeds 1 and 3 | `runs/ooc-dsp.md`, `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
 | top-level testbench, data both ways, bit-exact | met | every CI case of both variants (22 cases, 36 checker self-tests); `run-release` (all cases) not run on the integrated design | 3a29a33, `runs/full-c154b17.md` |
-| sys and conv clocks in the full design | not met on the committed seed | B seed 1 not placed, seed 4 closes, seed 3 misses sys by 0.001 ns; A still placing (table below) | c154b17, `runs/full-c154b17.md` |
+| sys and conv clocks in the full design | not met on the committed seed | B seed 1 not placed, seeds 2 and 4 close, seed 3 misses sys by 0.001 ns; A still placing (table below) | c154b17, `runs/full-c154b17.md` |
 | hold with the assumed clock skew and derate | met on every routed seed | smallest margin after skew and derate 0.074 ns | c154b17, `runs/full-c154b17.md` |
-| every clock crossing listed, synchronized and bounded | met on every routed seed | every listed crossing on B seeds 3 and 4, with the power records and the look-ahead gain RAM added | c154b17, `runs/full-c154b17.md` |
+| every clock crossing listed, synchronized and bounded | met on every routed seed | every listed crossing on B seeds 2 to 4, with the power records and the look-ahead gain RAM added | c154b17, `runs/full-c154b17.md` |
 | every connection between regions registered at both ends | met | A and B 0 groups in the synthesized netlists, a planted LUT caught in each | 7566a80 |
 | one shell floorplan for both variants | not checked since release 1.0 | the check compares A and B seed 1 | 9184159, `runs/release-9184159.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | d56af60, `doc/pins.rst` |
-| line coverage from the top-level testbench | met at release 1.0 | 95.8% against 90%; the run on the gain and power change is below | d56af60, `runs/release-d56af60.md` |
+| line coverage from the top-level testbench | met | 95.1% against 90% with the gain and power change | 95fd880, `runs/full-c154b17.md` |
 | gate-level smoke test, four-state run | met | gate level 10 and 10 checks (A and B) at 1590331, before the gain change; four-state 90 checks at 3a29a33 | 1590331, 3a29a33, `runs/full-c154b17.md` |
 | full-length rates | met | every whole slot 61,440 bytes of IQ each way, 983.04 Mb/s, both variants, with the gain and power change | 95fd880, `runs/full-c154b17.md` |
 | RGMII transmit timing | met on assumed figures | TXC centred by a 2 ns PLL phase, 0.32 ns margin | ac4702b, `doc/mac.rst` |
@@ -71,7 +71,7 @@ Full-size runs of the integrated design (place and route with the two-step flow,
 | Run | Result | sys (MHz) | conv (MHz) | Commit, run |
 |---|---|---|---|---|
 | B seed 1 (committed) | not placed: the heap legaliser gave up at iteration 14 | - | - | c154b17, `runs/full-c154b17.md` |
-| B seed 2 | still placing when this status was written | | | c154b17 |
+| B seed 2 | closes: every clock, hold (0.074 ns), crossings, regions, bitstream, no endpoint below a tenth of its period | 141.78 | 144.91 | c154b17, `runs/full-c154b17.md` |
 | B seed 3 | routed; sys missed by 0.001 ns, hold, crossings and regions pass | 124.98 | 151.70 | c154b17, `runs/full-c154b17.md` |
 | B seed 4 | closes: every clock, hold (0.074 ns), crossings, regions after the repair, bitstream | 148.59 | 146.76 | c154b17, `runs/full-c154b17.md` |
 | A seeds 1 to 4 | still placing when this status was written | | | 3bcd73c |

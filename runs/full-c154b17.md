@@ -5,7 +5,7 @@ Four seeds of B were placed and routed from the netlist of commit c154b17 (the g
 | Run | Placed | sys (MHz) | conv (MHz) | Hold | Crossings | Placement | Bitstream | Time |
 |---|---|---|---|---|---|---|---|---|
 | B seed 1 | no: the heap legaliser gave up at iteration 14 | - | - | - | - | - | - | 4,155 s |
-| B seed 2 | still placing at 22:50 UTC | | | | | | | |
+| B seed 2 | yes | 141.78 | 144.91 | pass, 0.074 ns | pass | pass (repair found none outside) | yes | 4,890 s |
 | B seed 3 | yes | 124.98 (missed by 0.001 ns) | 151.70 | pass, 0.074 ns | pass | pass | no (clock missed) | 4,273 s |
 | B seed 4 | yes | 148.59 | 146.76 | pass, 0.074 ns | pass | pass after repair | yes | 2,989 s, routed again 6 min |
 | A seeds 1 to 4 | still placing at 22:50 UTC (iterations 2 to 3) | | | | | | | |
@@ -21,7 +21,7 @@ The heap legaliser counts every attempt over all cells and gives up past eight a
 
 B seed 4 first routed with two flip-flops of chain 0's receive stripe (`chain[0].rx_slot_local`) one column outside it, at (32, 28) and (32, 30), so the placement check failed. The annealer swaps cells without checking the region of the cell it displaces. `flow/region_repair.py`, now run before routing, moved both to free legal sites inside the stripe, and the route step run again on the same placement gave the figures above, with every check passing.
 
-B seed 3 misses sys by 0.02 MHz on the reader's prefetch space flag into the read link's ready input, 8.00 ns in 6 levels:
+B seed 2 has no endpoint below a tenth of its period. B seed 3 misses sys by 0.02 MHz on the reader's prefetch space flag into the read link's ready input, 8.00 ns in 6 levels:
 
 ```
 | sys_clock | downlink.reader (bottom) | downlink.read_link (bottom) | 2 | 8.00 ns | -0.00 ns | 6 | 82% |
@@ -46,6 +46,6 @@ planted-faults                4 passed    0 failed  exit 0 (225 s)
 166378 passed, 0 failed
 ```
 
-On commit 95fd880 (the gain and power change before the shared converter training) the full-length rate runs passed in both variants (2 passed, 61,440 bytes of IQ per slot each way, 983.04 Mb/s), in 1,563 s. `make model` failed there: the pipeline model passed (1,558,216 states, 240 s), but the message model was stopped at its 300 s limit with the machine at load 21 on 15 cores, where it took less than that at release 1.0. It counts as a failure until it is run again on a machine that is not loaded.
+On commit 95fd880 (the gain and power change before the shared converter training) line coverage from the top-level testbench was 95.1% against 90% (`flow/coverage.py`, 2,855 s), the four-state run passed 90 checks, and the full-length rate runs passed in both variants (2 passed, 61,440 bytes of IQ per slot each way, 983.04 Mb/s), in 1,563 s. `make model` failed there: the pipeline model passed (1,558,216 states, 240 s), but the message model was stopped at its 300 s limit with the machine at load 21 on 15 cores, where it took less than that at release 1.0. It counts as a failure until it is run again on a machine that is not loaded.
 
 The placement of B seed 4 after the repair is `runs/placement-b-c154b17.png` (`flow/placement_picture.py` from its `placement.csv`).
