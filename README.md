@@ -96,7 +96,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
 - With every gain at zero the DAC output equals release 1.0's except in three stated cases around a timer stop and a timeline start (`doc/specification.rst`, Chain boundaries); the second TX boundary of a timeline now moves the stage phases, so the outputs around it are not specified.
-- The CI command took 28 min 47 s at nice 19 on a machine loaded with other runs (load 14 to 17 on 15 cores), against the twenty-minute aim; the top-level suite takes 1,403 s of it. It was 18 min 4 s at release 1.0.
+- The CI command `.ci/run` passes from a fresh clone of b1c16bd with an empty HOME (166,383 checks passed, 0 failed), but took 25 min 55 s at nice 19 beside eight place and route runs and other work, against the twenty-minute aim. The top-level suite takes most of it (1,187 s in the test run at 3a29a33). It was 18 min 4 s at release 1.0 (`runs/full-c154b17.md`).
 - The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`). The look-ahead gains are therefore outside both models.
 - The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously. The board cannot reset conv without dac, so the tick powers through a conv reset are checked in the `conv_reset` and `conv_restart` cases, which reset both.
 - The gate-level smoke test runs `nco_switch` and `normal` and judges what is seen at the ports. The checks and cases that name signals inside `qru_top` run at RTL level only (`doc/verification.rst`, Gate-level smoke test).

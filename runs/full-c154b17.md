@@ -49,3 +49,5 @@ planted-faults                4 passed    0 failed  exit 0 (225 s)
 On commit 95fd880 (the gain and power change before the shared converter training) line coverage from the top-level testbench was 95.1% against 90% (`flow/coverage.py`, 2,855 s), the four-state run passed 90 checks, and the full-length rate runs passed in both variants (2 passed, 61,440 bytes of IQ per slot each way, 983.04 Mb/s), in 1,563 s. `make model` failed there: the pipeline model passed (1,558,216 states, 240 s), but the message model was stopped at its 300 s limit with the machine at load 21 on 15 cores, where it took less than that at release 1.0. It counts as a failure until it is run again on a machine that is not loaded.
 
 The placement of B seed 4 after the repair is `runs/placement-b-c154b17.png` (`flow/placement_picture.py` from its `placement.csv`).
+
+A fresh clone of b1c16bd passed `.ci/run` with an empty HOME at nice 19, beside the place and route runs: lint, every test suite (166,383 passed, 0 failed), synthesis and packing of both variants (A's growth reported as its listed known miss), the floorplan budget and the region crossings (0 groups in A and B, planted LUTs caught), in 1,555 s. The gate-level smoke test on the netlist of 95fd880 passed 10 checks in B.
