@@ -3,7 +3,7 @@ Floorplan
 
 The die has 126 columns and 95 rows in nextpnr's grid. Logic tiles fill columns 2 to 124 of rows 2 to 93, with 8 LUTs and 8 flip-flops each, except in rows 10, 34 and 58, which hold the multipliers (52 each), and rows 22, 46, 70 and 82, which hold the EBRs (52 each). Both images use one shell floorplan. The converter I/O, the MACs, the slot buffers and packet engine, the SRAM controller, the timer and the register file are constrained to the same regions in A and B, and only the contents of the DSP region change.
 
-The regions are rectangles of (column, row) corners in ``flow/floorplan_regions.py``, together with the rules that give each cell its region. The placement constraints (``flow/floorplan.py``, run by nextpnr before placement in every run of ``flow/pnr.sh`` unless ``FLOORPLAN=0``), the budget check (``flow/check_floorplan.py``), the placement check (``flow/check_placement.py``), the region crossing check (``flow/check_region_crossings.py``) and the placement picture (``flow/placement_picture.py``) all read that file. With the regions, ``flow/pnr.sh`` runs nextpnr's heap placer without its limit of attempts per cell, because the static placer hangs in legalisation with regions, and routes with router1.
+The regions are rectangles of (column, row) corners in ``flow/floorplan_regions.py``, together with the rules that give each cell its region. The placement constraints (``flow/floorplan.py``, run by nextpnr before placement in every run of ``flow/pnr.sh`` unless ``FLOORPLAN=0``), the budget check (``flow/check_floorplan.py``), the placement check (``flow/check_placement.py``), the region crossing check (``flow/check_region_crossings.py``) and the placement picture (``flow/placement_picture.py``) all read that file. With the regions, ``flow/pnr.sh`` runs nextpnr's heap placer without its limit of attempts per cell, because the static placer hangs in legalisation with regions. The placed netlist is then routed in a second run of nextpnr, with router1, and with router2 on the same placement when router1 passes ``ROUTE_LIMIT`` seconds (30 minutes unless set). Before routing, ``flow/region_repair.py`` puts back any cell that the annealer left outside its region, because the annealer checks the region of the cell it moves but not that of the cell it displaces.
 
 Regions
 -------
