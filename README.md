@@ -60,7 +60,7 @@ Closure changes. The downlink engine counts drops from registers, compares the r
 | one shell floorplan for both variants | not checked since release 1.0 | the check compares A and B seed 1 | 9184159, `runs/release-9184159.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | d56af60, `doc/pins.rst` |
 | line coverage from the top-level testbench | met | 95.1% against 90% with the gain and power change | 95fd880, `runs/full-c154b17.md` |
-| gate-level smoke test, four-state run | met | gate level 10 and 10 checks (A and B) at 1590331, before the gain change; four-state 90 checks at 3a29a33 | 1590331, 3a29a33, `runs/full-c154b17.md` |
+| gate-level smoke test, four-state run | met | gate level 10 and 10 checks (A and B) with the gain and power change; four-state 90 checks | 95fd880 and 3a29a33, `runs/full-c154b17.md` |
 | full-length rates | met | every whole slot 61,440 bytes of IQ each way, 983.04 Mb/s, both variants, with the gain and power change | 95fd880, `runs/full-c154b17.md` |
 | RGMII transmit timing | met on assumed figures | TXC centred by a 2 ns PLL phase, 0.32 ns margin | ac4702b, `doc/mac.rst` |
 | SRAM DQ hand-over | met on assumed figures | a deselect cycle at every turn, gaps 4.1 ns and 7.3 ns | 77bab74, `doc/sram.rst` |
@@ -86,7 +86,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 
 - Release 1.1 has not been run. The gain and power change and the closure changes have been placed and routed only in the runs above, outside a release run, and A's seeds with the change were still running when this status was written.
 - The gain and power change grows variant A by 1,980 LUTs against a tenth of the touched units, 1,706 (`flow/check_synth.py`; listed in `tests/known_misses.txt` with that figure, so the check fails again if the growth rises). Three attempts were made (`runs/gain-resources.md`): the first design took 2,847 LUTs; the second moved the tick powers into a byte RAM per framer, the look-ahead gains into an EBR, made the power squares of A use the last receive stage's idle multiplier cycles and trimmed the sys side (2,275); the third shares one serial multiplier between I and Q in A's gain stage (1,969). What remains is mostly A's gain multiply, one fabric multiplier of about 80 LUTs in each of four chains, because the first interpolator's multiplier has only one idle cycle per sample, A may add only three multiplier blocks for four chains, and the tick framers' byte select. B grows by 930 of 955.
-- Variant A's placement time is not yet measured with the new stripe shares. At d56af60 the heap placer spent 8,708 of 9,149 s legalising flip-flops (`runs/router-a1.md`): an ECP5 tile takes flip-flops of one clock and LSR net, and synthesis maps small synchronous clears (each halfband lane's rotator, correction and position registers) onto LSR with logic nets, which gives every chain 12 to 27 small control sets. Keeping those clears off LSR has not been done.
+- Variant A's placement time is still long with the new stripe shares: the four A seeds of 3bcd73c took 100 to 240 s for each of their first heap iterations, against 166 to 1,239 s at d56af60, but seed 3 then took 1,013 s for one iteration and seed 1 more than 25 minutes for its fourth. At d56af60 the heap placer spent 8,708 of 9,149 s legalising flip-flops (`runs/router-a1.md`): an ECP5 tile takes flip-flops of one clock and LSR net, and synthesis maps small synchronous clears (each halfband lane's rotator, correction and position registers) onto LSR with logic nets, which gives every chain 12 to 27 small control sets. Keeping those clears off LSR has not been done.
 - The two-step route (router1, then router2 on the same placement after `ROUTE_LIMIT`) has been used on the runs above and on the placed A seed 1 of d56af60; no A seed has yet gone through it from placement to bitstream. Routing a placed netlist loses the clock targets that the packer derives from the PLLs, so the route step names them from the placement log, and `flow/route_clocks.py` fails a run whose routed report does not time every placed clock against the same target.
 - The ADC budget holds at the assumed drift only just in A, +0.002 ns (`doc/clocks.rst`): with one tracking controller for four converters, each converter's turn comes about every 40 us, and the lag term grows with it. A faster drift than assumed makes the margin negative. The data lanes are trained with the frame lane and follow its tap; their skew against it is an assumed figure.
 - The uplink engine alone misses the third-above conv target on B seeds 1 and 3 (152.07 and 134.63 MHz against 164 MHz, `runs/ooc-uplink.md`): without the floorplan the static placer puts some slot buffer banks far from their write stages. In the floorplanned full design conv is 145 MHz or more on B.

@@ -8,7 +8,7 @@ Four seeds of B were placed and routed from the netlist of commit c154b17 (the g
 | B seed 2 | yes | 141.78 | 144.91 | pass, 0.074 ns | pass | pass (repair found none outside) | yes | 4,890 s |
 | B seed 3 | yes | 124.98 (missed by 0.001 ns) | 151.70 | pass, 0.074 ns | pass | pass | no (clock missed) | 4,273 s |
 | B seed 4 | yes | 148.59 | 146.76 | pass, 0.074 ns | pass | pass after repair | yes | 2,989 s, routed again 6 min |
-| A seeds 1 to 4 | still placing at 22:50 UTC (iterations 2 to 3) | | | | | | | |
+| A seeds 1 to 4 | still placing at 23:10 UTC: first heap iterations 100 to 240 s each (166 to 1,239 s at d56af60), then seed 3 took 1,013 s for its third and seed 1 more than 25 minutes for its fourth | | | | | | | |
 
 B seed 1 stopped in placement:
 
@@ -50,4 +50,4 @@ On commit 95fd880 (the gain and power change before the shared converter trainin
 
 The placement of B seed 4 after the repair is `runs/placement-b-c154b17.png` (`flow/placement_picture.py` from its `placement.csv`).
 
-A fresh clone of b1c16bd passed `.ci/run` with an empty HOME at nice 19, beside the place and route runs: lint, every test suite (166,383 passed, 0 failed), synthesis and packing of both variants (A's growth reported as its listed known miss), the floorplan budget and the region crossings (0 groups in A and B, planted LUTs caught), in 1,555 s. The gate-level smoke test on the netlist of 95fd880 passed 10 checks in B.
+A fresh clone of b1c16bd passed `.ci/run` with an empty HOME at nice 19, beside the place and route runs: lint, every test suite (166,383 passed, 0 failed), synthesis and packing of both variants (A's growth reported as its listed known miss), the floorplan budget and the region crossings (0 groups in A and B, planted LUTs caught), in 1,555 s. The gate-level smoke test on the netlists of 95fd880 passed 10 checks in A and 10 in B.
