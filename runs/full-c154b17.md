@@ -8,16 +8,19 @@ Four seeds of B were placed and routed from the netlist of commit c154b17 (the g
 | B seed 2 | yes | 141.78 | 144.91 | pass, 0.074 ns | pass | pass (repair found none outside) | yes | 4,890 s |
 | B seed 3 | yes | 124.98 (missed by 0.001 ns) | 151.70 | pass, 0.074 ns | pass | pass | no (clock missed) | 4,273 s |
 | B seed 4 | yes | 148.59 | 146.76 | pass, 0.074 ns | pass | pass after repair | yes | 2,989 s, routed again 6 min |
-| A seeds 1 to 4 | still placing at 23:10 UTC: first heap iterations 100 to 240 s each (166 to 1,239 s at d56af60), then seed 3 took 1,013 s for its third and seed 1 more than 25 minutes for its fourth | | | | | | | |
+| A seed 1 | still placing at 23:15 UTC (fourth heap iteration) | | | | | | | |
+| A seed 2 | no: the heap legaliser gave up | - | - | - | - | - | - | 1,946 s |
+| A seed 3 | still placing at 23:15 UTC (fifth heap iteration) | | | | | | | |
+| A seed 4 | no: the heap legaliser gave up | - | - | - | - | - | - | 2,031 s |
 
-B seed 1 stopped in placement:
+B seed 1, A seed 2 and A seed 4 stopped in placement with the same error (B seed 1 shown):
 
 ```
 Info:     at iteration #14, type ALL: wirelen solved = 228957, spread = 376961, legal = 466383; time = 48.32s
 ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
 ```
 
-The heap legaliser counts every attempt over all cells and gives up past eight attempts per cell, whatever `--placer-heap-cell-placement-timeout` says. B uses about 40% of the DSP region, so this is the same flip-flop control-set pressure that took 8,708 s of A's placement at d56af60 (`runs/router-a1.md`), in some region that this log does not name. The cause was not found in this round. The next step is a placement of B seed 1 with `--debug-placer`, which names each cell as it is legalised, to find the region, and then to keep the small synchronous clears off LSR.
+The heap legaliser counts every attempt over all cells and gives up past eight attempts per cell, whatever `--placer-heap-cell-placement-timeout` says. No run of release 1.0 and none of the downlink runs without the gain change (`runs/downlink-closure.md`) stopped this way. Between those and these runs came the gain and power change, which grows the timer and control regions of A to 67 and 69% of their flip-flop sites before spare, and the stripe shares of 10:9, which narrow A's RX stripes (69% of their flip-flop sites). Which of the two is the cause was not separated. B uses about 40% of the DSP region, so its failure points at the shell regions or at the same flip-flop control-set pressure that took 8,708 s of A's placement at d56af60 (`runs/router-a1.md`), in some region that this log does not name. The cause was not found in this round. The next step is a placement of B seed 1 with `--debug-placer`, which names each cell as it is legalised, to find the region, and then to keep the small synchronous clears off LSR.
 
 B seed 4 first routed with two flip-flops of chain 0's receive stripe (`chain[0].rx_slot_local`) one column outside it, at (32, 28) and (32, 30), so the placement check failed. The annealer swaps cells without checking the region of the cell it displaces. `flow/region_repair.py`, now run before routing, moved both to free legal sites inside the stripe, and the route step run again on the same placement gave the figures above, with every check passing.
 
