@@ -51,7 +51,7 @@ Closure changes. The downlink engine counts drops from registers, compares the r
 | RX and TX chains bit-exact against the model, with gains and power records | met | 32 unit cases (both variants) | 3a29a33, `runs/full-c154b17.md` |
 | gain and power within a tenth of the touched units | met in B, not met in A | LUT growth B 930 of 955, A 1,980 of 1,706; EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | 3bcd73c, `runs/gain-resources.md` |
 | Murphi ring models | met at release 1.0 | 2,813,185 and 1,558,216 states, 13 planted faults caught; at 95fd880 the pipeline model passed and the message model was stopped at its 300 s limit on a loaded machine, which counts as a failure | d56af60, `runs/release-d56af60.md`, `runs/full-c154b17.md` |
-| each unit alone a third above its clock | met except the uplink on B | on seeds 1 and 2, RX chains A 199.72, B 208.99 MHz or more; TX chains A 203.71, B 197.08 MHz or more; TX with prefetch A 194.93, B 195.16 MHz or more; timer A 167.28, B 170.36 MHz or more (164 MHz target); downlink at least 176.30 MHz on sys (166.7 target); SRAM controller 199.60 MHz; MACs 197.01 MHz; uplink B conv 152.07 and 134.63 MHz on seeds 1 and 3 | `runs/ooc-dsp.md`, `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
+| each unit alone a third above its clock | met except the uplink on B | on seeds 1 and 2, RX chains A 199.72, B 208.99 MHz or more; TX chains A 203.71, B 197.08 MHz or more; TX with prefetch A 194.93, B 195.16 MHz or more; timer A 173.58 (at c440156), B 170.36 MHz or more (164 MHz target); downlink at least 176.30 MHz on sys (166.7 target); SRAM controller 199.60 MHz; MACs 197.01 MHz; uplink B conv 152.07 and 134.63 MHz on seeds 1 and 3 | `runs/ooc-dsp.md`, `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
 | top-level testbench, data both ways, bit-exact | met | every CI case of both variants (22 cases, 36 checker self-tests); `run-release` (all cases) not run on the integrated design | 3a29a33, `runs/full-c154b17.md` |
 | sys and conv clocks in the full design | not met on the committed seed | B seed 1 not placed, seeds 2 and 4 close, seed 3 misses sys by 0.001 ns; A seeds 2 and 4 not placed, 1 and 3 still placing (table below) | c154b17, `runs/full-c154b17.md` |
 | hold with the assumed clock skew and derate | met on every routed seed | smallest margin after skew and derate 0.074 ns | c154b17, `runs/full-c154b17.md` |
@@ -92,7 +92,6 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The two-step route (router1, then router2 on the same placement after `ROUTE_LIMIT`) has been used on the runs above and on the placed A seed 1 of d56af60; no A seed has yet gone through it from placement to bitstream. Routing a placed netlist loses the clock targets that the packer derives from the PLLs, so the route step names them from the placement log, and `flow/route_clocks.py` fails a run whose routed report does not time every placed clock against the same target.
 - The ADC budget holds at the assumed drift only just in A, +0.002 ns (`doc/clocks.rst`): with one tracking controller for four converters, each converter's turn comes about every 40 us, and the lag term grows with it. A faster drift than assumed makes the margin negative. The data lanes are trained with the frame lane and follow its tap; their skew against it is an assumed figure.
 - The uplink engine alone misses the third-above conv target on B seeds 1 and 3 (152.07 and 134.63 MHz against 164 MHz, `runs/ooc-uplink.md`): without the floorplan the static placer puts some slot buffer banks far from their write stages. In the floorplanned full design conv is 145 MHz or more on B.
-- The timer alone clears the third-above target by 3.28 MHz in A (167.28 MHz on seed 1, `runs/ooc-timer.md`), on a 1PPS slot-arithmetic path that the gain change did not touch. It was not timed again after the gain stage's delay of A became 18 cycles.
 - No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of d56af60 or in the downlink runs (`runs/long-hops.md`). Near it, with under 20% slack: the conv `strobe` from the converter strip to chain 3's TX copy, an RX NCO table output across the slot band, and the one `downlink_sys_reset` copy that drives the whole bottom band. None has a middle register yet. The region check still warns of long hops that are registered at both ends.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate (`doc/clocks.rst`). These figures are not in the timing database.
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.

@@ -32,3 +32,5 @@ At 040db3e the timer compares each RX delay with the one latched with its receiv
 | 2 (B) | 170.36 | 184.64 | 164.02 |
 
 The timer alone has 639 LUT4, 143 CCU2C and 1,019 flip-flops in A, and 481, 123 and 757 in B. The runs were made with `flow/ooc/timer/run.sh OUT SEED ANTENNAS` in a clean clone of 040db3e. In the full design the change was within synthesis noise (`runs/gain-resources.md`).
+
+After the gain stage of A became 18 cycles (5252c86, the timer's TX lead per variant from `qru_pkg::gain_delay`), the timer of A was timed again with `flow/ooc/timer/run.sh OUT SEED 4` from a clone of c440156: 173.58 MHz on seed 1 and 181.26 MHz on seed 2 against 164.02 MHz. B was not timed again, because its lead did not change.
