@@ -50,7 +50,7 @@ Closure changes. The downlink engine counts drops from registers, compares the r
 | received power, −60 dBFS reading within 0.1 dB | met | through the receive chain −59.9990 dBFS (A) and −59.9909 dBFS (B); 0, −20 and −40 dBFS within 0.003 dB | 83f1544, `runs/model-figures.md` |
 | RX and TX chains bit-exact against the model, with gains and power records | met | 32 unit cases (both variants) | 3a29a33, `runs/full-c154b17.md` |
 | gain and power within a tenth of the touched units | met in B, not met in A | LUT growth B 930 of 955, A 1,980 of 1,706; EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | 3bcd73c, `runs/gain-resources.md` |
-| Murphi ring models | met at release 1.0 | 2,813,185 and 1,558,216 states, 13 planted faults caught; at 95fd880 the pipeline model passed and the message model was stopped at its 300 s limit on a loaded machine, which counts as a failure | d56af60, `runs/release-d56af60.md`, `runs/full-c154b17.md` |
+| Murphi ring models | met | 2,813,185 and 1,558,216 states (214 s and 147 s), 13 planted faults caught; a run at 95fd880 on a machine at load 21 stopped the message model at its 300 s limit | c440156, `runs/full-c154b17.md` |
 | each unit alone a third above its clock | met except the uplink on B | on seeds 1 and 2, RX chains A 199.72, B 208.99 MHz or more; TX chains A 203.71, B 197.08 MHz or more; TX with prefetch A 194.93, B 195.16 MHz or more; timer A 173.58 (at c440156), B 170.36 MHz or more (164 MHz target); downlink at least 176.30 MHz on sys (166.7 target); SRAM controller 199.60 MHz; MACs 197.01 MHz; uplink B conv 152.07 and 134.63 MHz on seeds 1 and 3 | `runs/ooc-dsp.md`, `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
 | top-level testbench, data both ways, bit-exact | met | every CI case of both variants (22 cases, 36 checker self-tests); `run-release` (all cases) not run on the integrated design | 3a29a33, `runs/full-c154b17.md` |
 | sys and conv clocks in the full design | not met on the committed seed | B seed 1 not placed, seeds 2 and 4 close, seed 3 misses sys by 0.001 ns; A seeds 2 and 4 not placed, 1 and 3 still placing (table below) | c154b17, `runs/full-c154b17.md` |

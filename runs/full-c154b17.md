@@ -49,7 +49,7 @@ planted-faults                4 passed    0 failed  exit 0 (225 s)
 166378 passed, 0 failed
 ```
 
-On commit 95fd880 (the gain and power change before the shared converter training) line coverage from the top-level testbench was 95.1% against 90% (`flow/coverage.py`, 2,855 s), the four-state run passed 90 checks, and the full-length rate runs passed in both variants (2 passed, 61,440 bytes of IQ per slot each way, 983.04 Mb/s), in 1,563 s. `make model` failed there: the pipeline model passed (1,558,216 states, 240 s), but the message model was stopped at its 300 s limit with the machine at load 21 on 15 cores, where it took less than that at release 1.0. It counts as a failure until it is run again on a machine that is not loaded.
+On commit 95fd880 (the gain and power change before the shared converter training) line coverage from the top-level testbench was 95.1% against 90% (`flow/coverage.py`, 2,855 s), the four-state run passed 90 checks, and the full-length rate runs passed in both variants (2 passed, 61,440 bytes of IQ per slot each way, 983.04 Mb/s), in 1,563 s. `make model` failed there: the pipeline model passed (1,558,216 states, 240 s), but the message model was stopped at its 300 s limit with the machine at load 21 on 15 cores, where it took less than that at release 1.0. It counted as a failure. Run again on commit c440156 at load 2 to 8, `make model` passed: the message model with 2,813,185 states in 214 s, the pipeline model with 1,558,216 states in 147 s, and all 13 planted faults caught (778 s in all).
 
 The placement of B seed 4 after the repair is `runs/placement-b-c154b17.png` (`flow/placement_picture.py` from its `placement.csv`).
 
