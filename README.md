@@ -49,14 +49,14 @@ Closure changes. The downlink engine counts drops from registers, compares the r
 | gain: rounding half up, carrier-centre spur | met | full-scale tone at g = −16,384: −92.3 dBc (A), −92.9 dBc (B); at g = −32,440 (−40 dB) −101.7 and −106.6 dBc against −53.4 and −53.3 dBc with floor rounding | 83f1544, `runs/model-figures.md` |
 | received power, −60 dBFS reading within 0.1 dB | met | through the receive chain −59.9990 dBFS (A) and −59.9909 dBFS (B); 0, −20 and −40 dBFS within 0.003 dB | 83f1544, `runs/model-figures.md` |
 | RX and TX chains bit-exact against the model, with gains and power records | met | 32 unit cases (both variants) | 3a29a33, `runs/full-c154b17.md` |
-| gain and power within a tenth of the touched units | met in B, not met in A | LUT growth B 930 of 955, A 1,980 of 1,706; EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | 3bcd73c, `runs/gain-resources.md` |
+| gain and power within a tenth of the touched units | met in B, not met in A | LUT growth B 930 of 955, A 1,980 of 1,706; EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | b1c16bd, `runs/full-c154b17.md`, `runs/gain-resources.md` |
 | Murphi ring models | met | 2,813,185 and 1,558,216 states (214 s and 147 s), 13 planted faults caught; a run at 95fd880 on a machine at load 21 stopped the message model at its 300 s limit | c440156, `runs/full-c154b17.md` |
 | each unit alone a third above its clock | met except the uplink on B | on seeds 1 and 2, RX chains A 199.72, B 208.99 MHz or more; TX chains A 203.71, B 197.08 MHz or more; TX with prefetch A 194.93, B 195.16 MHz or more; timer A 173.58 (at c440156), B 170.36 MHz or more (164 MHz target); downlink at least 176.30 MHz on sys (166.7 target); SRAM controller 199.60 MHz; MACs 197.01 MHz; uplink B conv 152.07 and 134.63 MHz on seeds 1 and 3 | `runs/ooc-dsp.md`, `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
 | top-level testbench, data both ways, bit-exact | met | every CI case of both variants (22 cases, 36 checker self-tests); `run-release` (all cases) not run on the integrated design | 3a29a33, `runs/full-c154b17.md` |
 | sys and conv clocks in the full design | not met on the committed seed | B seed 1 not placed, seeds 2 and 4 close, seed 3 misses sys by 0.001 ns; A seeds 2 and 4 not placed, 1 and 3 still placing (table below) | c154b17, `runs/full-c154b17.md` |
 | hold with the assumed clock skew and derate | met on every routed seed | smallest margin after skew and derate 0.074 ns | c154b17, `runs/full-c154b17.md` |
 | every clock crossing listed, synchronized and bounded | met on every routed seed | every listed crossing on B seeds 2 to 4, with the power records and the look-ahead gain RAM added | c154b17, `runs/full-c154b17.md` |
-| every connection between regions registered at both ends | met | A and B 0 groups in the synthesized netlists, a planted LUT caught in each | 7566a80 |
+| every connection between regions registered at both ends | met | A and B 0 groups in the synthesized netlists, a planted LUT caught in each | b1c16bd, `runs/full-c154b17.md` |
 | one shell floorplan for both variants | not checked since release 1.0 | the check compares A and B seed 1 | 9184159, `runs/release-9184159.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | d56af60, `doc/pins.rst` |
 | line coverage from the top-level testbench | met | 95.1% against 90% with the gain and power change | 95fd880, `runs/full-c154b17.md` |
