@@ -20,7 +20,15 @@ Info:     at iteration #14, type ALL: wirelen solved = 228957, spread = 376961, 
 ERROR: Unable to find legal placement for all cells, design is probably at utilisation limit.
 ```
 
-The heap legaliser counts every attempt over all cells and gives up past eight attempts per cell, whatever `--placer-heap-cell-placement-timeout` says. No run of release 1.0 and none of the downlink runs without the gain change (`runs/downlink-closure.md`) stopped this way. Between those and these runs came the gain and power change, which grows the timer and control regions of A to 67 and 69% of their flip-flop sites before spare, and the stripe shares of 10:9, which narrow A's RX stripes (69% of their flip-flop sites). Which of the two is the cause was not separated. B uses about 40% of the DSP region, so its failure points at the shell regions or at the same flip-flop control-set pressure that took 8,708 s of A's placement at d56af60 (`runs/router-a1.md`), in some region that this log does not name. The cause was not found in this round. The next step is a placement of B seed 1 with `--debug-placer`, which names each cell as it is legalised, to find the region, and then to keep the small synchronous clears off LSR.
+The heap legaliser counts every attempt over all cells and gives up past eight attempts per cell, whatever `--placer-heap-cell-placement-timeout` says. No run of release 1.0 and none of the downlink runs without the gain change (`runs/downlink-closure.md`) stopped this way. Between those and these runs came the gain and power change, which grows the timer and control regions of A to 67 and 69% of their flip-flop sites before spare, and the stripe shares of 10:9, which narrow A's RX stripes (69% of their flip-flop sites). Which of the two is the cause was not separated. B uses about 40% of the DSP region, so its failure points at the shell regions or at the same flip-flop control-set pressure that took 8,708 s of A's placement at d56af60 (`runs/router-a1.md`), in some region that this log does not name. B seed 1 was placed again with `--debug-placer`, which names every cell as the legaliser takes it. The placement is the same (the legal wirelength of every iteration matches). In its seventh iteration the legaliser made 199,686 attempts on 10,436 cells, and three flip-flops of the uplink slot buffer's write chain took a quarter of them:
+
+```
+16915 TRELLIS_FF uplink.buffer.write_port[1].stage[9].valid_TRELLIS_FF_Q
+16903 TRELLIS_FF uplink.buffer.write_port[1].stage[1].hold_TRELLIS_FF_Q
+15823 TRELLIS_FF uplink.buffer.write_port[1].stage[13].valid_TRELLIS_FF_Q
+```
+
+Every stage of a write chain has its own registered reset copy (`hold`), which clears the stage's two control flip-flops asynchronously. Each stage is therefore a control set of two flip-flops, 29 of them per write port, and each needs a tile of its own in the slots band, four logic rows high, where 70% of the tiles already hold flip-flops (B seed 2's placement). Of the 31 control sets of write port 1, 29 hold two flip-flops. This is a cause in the shell, not in the gain change or the stripes, and it explains why the failure is a matter of seed. The fix is to clear those flip-flops from their data input or to give a reset copy to a group of stages, so that the band holds a few large control sets. The rerun had not reached iteration 14, where the first run gave up, when this was written.
 
 B seed 4 first routed with two flip-flops of chain 0's receive stripe (`chain[0].rx_slot_local`) one column outside it, at (32, 28) and (32, 30), so the placement check failed. The annealer swaps cells without checking the region of the cell it displaces. `flow/region_repair.py`, now run before routing, moved both to free legal sites inside the stripe, and the route step run again on the same placement gave the figures above, with every check passing.
 
