@@ -53,7 +53,7 @@ Closure changes. The downlink engine counts drops from registers, compares the r
 | Murphi ring models | met | 2,813,185 and 1,558,216 states (214 s and 147 s), 13 planted faults caught; a run at 95fd880 on a machine at load 21 stopped the message model at its 300 s limit | c440156, `runs/full-c154b17.md` |
 | each unit alone a third above its clock | met except the uplink on B | on seeds 1 and 2, RX chains A 199.72, B 208.99 MHz or more; TX chains A 203.71, B 197.08 MHz or more; TX with prefetch A 194.93, B 195.16 MHz or more; timer A 173.58 (at c440156), B 170.36 MHz or more (164 MHz target); downlink at least 176.30 MHz on sys (166.7 target); SRAM controller 199.60 MHz; MACs 197.01 MHz; uplink B conv 152.07 and 134.63 MHz on seeds 1 and 3 | `runs/ooc-dsp.md`, `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
 | top-level testbench, data both ways, bit-exact | met | every CI case of both variants (22 cases, 36 checker self-tests); `run-release` (all cases) not run on the integrated design | 3a29a33, `runs/full-c154b17.md` |
-| sys and conv clocks in the full design | not met on the committed seed | B seed 1 not placed, seeds 2 and 4 close, seed 3 misses sys by 0.001 ns; A seeds 2 and 4 not placed, 1 and 3 still placing (table below) | c154b17, `runs/full-c154b17.md` |
+| sys and conv clocks in the full design | not met on the committed seed | B seed 1 not placed, seeds 2 and 4 close, seed 3 misses sys by 0.001 ns; A seeds 1, 2 and 4 not placed, seed 3 still placing (table below) | c154b17, `runs/full-c154b17.md` |
 | hold with the assumed clock skew and derate | met on every routed seed | smallest margin after skew and derate 0.074 ns | c154b17, `runs/full-c154b17.md` |
 | every clock crossing listed, synchronized and bounded | met on every routed seed | every listed crossing on B seeds 2 to 4, with the power records and the look-ahead gain RAM added | c154b17, `runs/full-c154b17.md` |
 | every connection between regions registered at both ends | met | A and B 0 groups in the synthesized netlists, a planted LUT caught in each | b1c16bd, `runs/full-c154b17.md` |
@@ -74,8 +74,8 @@ Full-size runs of the integrated design (place and route with the two-step flow,
 | B seed 2 | closes: every clock, hold (0.074 ns), crossings, regions, bitstream, no endpoint below a tenth of its period | 141.78 | 144.91 | c154b17, `runs/full-c154b17.md` |
 | B seed 3 | routed; sys missed by 0.001 ns, hold, crossings and regions pass | 124.98 | 151.70 | c154b17, `runs/full-c154b17.md` |
 | B seed 4 | closes: every clock, hold (0.074 ns), crossings, regions after the repair, bitstream | 148.59 | 146.76 | c154b17, `runs/full-c154b17.md` |
-| A seeds 2 and 4 | not placed: the heap legaliser gave up | - | - | 3bcd73c, `runs/full-c154b17.md` |
-| A seeds 1 and 3 | still placing when this status was written | | | 3bcd73c |
+| A seeds 1, 2 and 4 | not placed: the heap legaliser gave up | - | - | 3bcd73c, `runs/full-c154b17.md` |
+| A seed 3 | still placing when this status was written | | | 3bcd73c |
 | B seeds 1 and 2 without the gain change | close (every clock, hold, crossings, regions, bitstreams) | 147.93 and 146.54 | 169.78 and 145.03 | a2c49b2, `runs/downlink-closure.md` |
 | A seed 1 without the gain change, overlapping sub-regions | every clock met, packed, one cell outside its sub-region | 147.06 | 140.67 | e8bb583 and 2d67e3d, `runs/downlink-closure.md` |
 
@@ -85,7 +85,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 
 ## Known issues
 
-- Three of the eight runs of the integrated design stopped in placement: B seed 1 (the committed seed), A seeds 2 and 4. The heap legaliser gave up ("Unable to find legal placement for all cells"), which no run of release 1.0 did. A placement of B seed 1 again with `--debug-placer` shows the legaliser churning on the uplink slot buffer's write-chain flip-flops in the slots band: every write stage has its own reset copy that clears two flip-flops, so each stage is a control set of two that needs a tile of its own in a four-row band (`runs/full-c154b17.md`). The fix (clearing those flip-flops from their data input, or one reset copy per group of stages) is not made yet. This blocks release 1.1.
+- Four of the eight runs of the integrated design stopped in placement: B seed 1 (the committed seed) and A seeds 1, 2 and 4. The heap legaliser gave up ("Unable to find legal placement for all cells"), which no run of release 1.0 did. A placement of B seed 1 again with `--debug-placer` shows the legaliser churning on the uplink slot buffer's write-chain flip-flops in the slots band: every write stage has its own reset copy that clears two flip-flops, so each stage is a control set of two that needs a tile of its own in a four-row band (`runs/full-c154b17.md`). The fix (clearing those flip-flops from their data input, or one reset copy per group of stages) is not made yet. This blocks release 1.1.
 - Release 1.1 has not been run. The gain and power change and the closure changes have been placed and routed only in the runs above, outside a release run, and A's seeds with the change were still running when this status was written.
 - The gain and power change grows variant A by 1,980 LUTs against a tenth of the touched units, 1,706 (`flow/check_synth.py`; listed in `tests/known_misses.txt` with that figure, so the check fails again if the growth rises). Three attempts were made (`runs/gain-resources.md`): the first design took 2,847 LUTs; the second moved the tick powers into a byte RAM per framer, the look-ahead gains into an EBR, made the power squares of A use the last receive stage's idle multiplier cycles and trimmed the sys side (2,275); the third shares one serial multiplier between I and Q in A's gain stage (1,969). What remains is mostly A's gain multiply, one fabric multiplier of about 80 LUTs in each of four chains, because the first interpolator's multiplier has only one idle cycle per sample, A may add only three multiplier blocks for four chains, and the tick framers' byte select. B grows by 930 of 955.
 - Variant A's placement time is still long with the new stripe shares: the four A seeds of 3bcd73c took 100 to 240 s for each of their first heap iterations, against 166 to 1,239 s at d56af60, but seed 3 then took 1,013 s for one iteration and seed 1 more than 25 minutes for its fourth. At d56af60 the heap placer spent 8,708 of 9,149 s legalising flip-flops (`runs/router-a1.md`): an ECP5 tile takes flip-flops of one clock and LSR net, and synthesis maps small synchronous clears (each halfband lane's rotator, correction and position registers) onto LSR with logic nets, which gives every chain 12 to 27 small control sets. Keeping those clears off LSR has not been done.

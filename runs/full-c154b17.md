@@ -8,12 +8,12 @@ Four seeds of B were placed and routed from the netlist of commit c154b17 (the g
 | B seed 2 | yes | 141.78 | 144.91 | pass, 0.074 ns | pass | pass (repair found none outside) | yes | 4,890 s |
 | B seed 3 | yes | 124.98 (missed by 0.001 ns) | 151.70 | pass, 0.074 ns | pass | pass | no (clock missed) | 4,273 s |
 | B seed 4 | yes | 148.59 | 146.76 | pass, 0.074 ns | pass | pass after repair | yes | 2,989 s, routed again 6 min |
-| A seed 1 | still placing at 23:15 UTC (fourth heap iteration) | | | | | | | |
+| A seed 1 | no: the heap legaliser gave up | - | - | - | - | - | - | 2,707 s |
 | A seed 2 | no: the heap legaliser gave up | - | - | - | - | - | - | 1,946 s |
 | A seed 3 | still placing at 23:15 UTC (fifth heap iteration) | | | | | | | |
 | A seed 4 | no: the heap legaliser gave up | - | - | - | - | - | - | 2,031 s |
 
-B seed 1, A seed 2 and A seed 4 stopped in placement with the same error (B seed 1 shown):
+B seed 1 and A seeds 1, 2 and 4 stopped in placement with the same error (B seed 1 shown):
 
 ```
 Info:     at iteration #14, type ALL: wirelen solved = 228957, spread = 376961, legal = 466383; time = 48.32s
