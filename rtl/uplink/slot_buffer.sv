@@ -206,9 +206,13 @@ module slot_buffer #(
     .destination_valid(complete_valid), .destination_data(complete_slot)
   );
 
-  // write ports: the word passes the antenna's banks one per cycle. Each stage takes its reset from the
-  // stage before it, so the reset is released along the banks ahead of the first word, and the antennas
-  // of EBR row 46 reach theirs through one register in the top band.
+  // write ports: the word passes the antenna's banks one per cycle. Each group of RESET_STAGES stages takes
+  // its reset from the group before it, so the reset is released along the banks ahead of the first word,
+  // and the antennas of EBR row 46 reach theirs through one register in the top band. A reset copy per
+  // stage made every stage a control set of two flip-flops, each needing a logic tile of its own in the
+  // slots band, where the placer's legaliser then gave up (runs/full-c154b17.md).
+  localparam int RESET_STAGES = 8;
+
   logic lower_write_reset;
 
   (* keep *)
@@ -239,10 +243,15 @@ module slot_buffer #(
         assign previous_word = stage[s-1].word;
       end
 
-      (* keep *)
-      always_ff @(posedge conv_clock or posedge previous_reset)
-        if (previous_reset) hold <= 1'b1;
-        else hold <= 1'b0;
+      // the first stage of a group keeps the reset copy, the others share it
+      if (s % RESET_STAGES == 0) begin : copy
+        (* keep *)
+        always_ff @(posedge conv_clock or posedge previous_reset)
+          if (previous_reset) hold <= 1'b1;
+          else hold <= 1'b0;
+      end else begin : shared
+        assign hold = previous_reset;
+      end
 
       always_ff @(posedge conv_clock or posedge hold)
         if (hold) valid <= 1'b0;
