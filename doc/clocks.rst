@@ -118,16 +118,16 @@ A dac reset alone follows a loss of lock in the lower-right PLL while conv runs.
 Uplink reset copies
 ~~~~~~~~~~~~~~~~~~~
 
-The uplink engine takes ``uplink_conv_reset`` and ``uplink_sys_reset``, the copies of conv and sys reset that ``qru_top`` registers for it in the top band. Inside the slot buffer, every register stage of a write port and every group of a read chain has its own copy, one flip-flop set asynchronously by the copy before it and released on the next edge of its clock. Assertion therefore reaches every copy at once, and each copy stays asserted at least one cycle longer than the copy before it. The release moves along each chain one stage per cycle, in the order of the words and requests that follow it. The write copies of EBR row 46 are reached through one flip-flop in the top band, and the read copies of row 22 through one more flip-flop there, because a read request reaches row 46 first. No reset net leaves the top band except into the input of a copy. One flip-flop per copy is enough because its input is already released in step with its clock.
+The uplink engine takes ``uplink_conv_reset`` and ``uplink_sys_reset``, the copies of conv and sys reset that ``qru_top`` registers for it in the top band. Inside the slot buffer, every group of eight register stages of a write port and every group of a read chain has its own copy, one flip-flop set asynchronously by the copy before it and released on the next edge of its clock. Assertion therefore reaches every copy at once, and each copy stays asserted at least one cycle longer than the copy before it. The release moves along each chain one copy per cycle, in the order of the words and requests that follow it, so a write group is released seven cycles or more before the first word reaches its last stage. A copy per write stage made every stage a control set of two flip-flops, each needing a logic tile of its own in the slots band, where the placer's legaliser gave up (``runs/full-c154b17.md``). The write copies of EBR row 46 are reached through one flip-flop in the top band, and the read copies of row 22 through one more flip-flop there, because a read request reaches row 46 first. No reset net leaves the top band except into the input of a copy. One flip-flop per copy is enough because its input is already released in step with its clock.
 
 =============== =========================================== ====== ================================================
 Region          Reset copy                                  Stages Released
 =============== =========================================== ====== ================================================
 top             ``uplink_conv_reset_copy`` (``qru_top``),   3      3 conv cycles after conv reset
                 IQ inputs, slot tracking, completion
-top, row 22     ``write_port[a].stage[s].hold``, a < N/2    1 each s + 1 conv cycles after ``uplink_conv_reset``
+top, row 22     ``write_port[a].stage[8j].hold``, a < N/2   1 each j + 1 conv cycles after ``uplink_conv_reset``
 top             ``lower_write_reset``                       1      1 conv cycle after ``uplink_conv_reset``
-slots, row 46   ``write_port[a].stage[s].hold``, a ≥ N/2    1 each s + 2 conv cycles after ``uplink_conv_reset``
+slots, row 46   ``write_port[a].stage[8j].hold``, a ≥ N/2   1 each j + 2 conv cycles after ``uplink_conv_reset``
 top             ``uplink_sys_reset_copy`` (``qru_top``),    3      3 sys cycles after sys reset
                 lead registers, merge, framers, streams
 top             ``read_reset[0]``                           1      1 sys cycle after ``uplink_sys_reset``
