@@ -28,7 +28,7 @@ The heap legaliser counts every attempt over all cells and gives up past eight a
 15823 TRELLIS_FF uplink.buffer.write_port[1].stage[13].valid_TRELLIS_FF_Q
 ```
 
-Every stage of a write chain has its own registered reset copy (`hold`), which clears the stage's two control flip-flops asynchronously. Each stage is therefore a control set of two flip-flops, 29 of them per write port, and each needs a tile of its own in the slots band, four logic rows high, where 70% of the tiles already hold flip-flops (B seed 2's placement). Of the 31 control sets of write port 1, 29 hold two flip-flops. This is a cause in the shell, not in the gain change or the stripes, and it explains why the failure is a matter of seed. The fix is to clear those flip-flops from their data input or to give a reset copy to a group of stages, so that the band holds a few large control sets. The rerun had not reached iteration 14, where the first run gave up, when this was written.
+Every stage of a write chain has its own registered reset copy (`hold`), which clears the stage's two control flip-flops asynchronously. Each stage is therefore a control set of two flip-flops, 29 of them per write port, and each needs a tile of its own in the slots band, four logic rows high, where 70% of the tiles already hold flip-flops (B seed 2's placement). Of the 31 control sets of write port 1, 29 hold two flip-flops. This is a cause in the shell, not in the gain change or the stripes, and it explains why the failure is a matter of seed. The fix is to give a reset copy to a group of stages, so that the band holds a few large control sets; commit ec02ef0 does so with one copy per eight stages. The rerun had not reached iteration 14, where the first run gave up, when this was written.
 
 B seed 4 first routed with two flip-flops of chain 0's receive stripe (`chain[0].rx_slot_local`) one column outside it, at (32, 28) and (32, 30), so the placement check failed. The annealer swaps cells without checking the region of the cell it displaces. `flow/region_repair.py`, now run before routing, moved both to free legal sites inside the stripe, and the route step run again on the same placement gave the figures above, with every check passing.
 
