@@ -85,7 +85,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 
 ## Known issues
 
-- Four of the eight runs of the integrated design stopped in placement: B seed 1 (the committed seed) and A seeds 1, 2 and 4. The heap legaliser gave up ("Unable to find legal placement for all cells"), which no run of release 1.0 did. A placement of B seed 1 again with `--debug-placer` shows the legaliser churning on the uplink slot buffer's write-chain flip-flops in the slots band: every write stage has its own reset copy that clears two flip-flops, so each stage is a control set of two that needs a tile of its own in a four-row band (`runs/full-c154b17.md`). The write chains now take one reset copy per group of eight stages (ec02ef0, 6 control sets instead of 31 in write port 1 of B); whether that lets every seed be placed has not been measured yet. Until it has, this blocks release 1.1.
+- Four of the eight runs of the integrated design stopped in placement: B seed 1 (the committed seed) and A seeds 1, 2 and 4. The heap legaliser gave up ("Unable to find legal placement for all cells"), which no run of release 1.0 did. A placement of B seed 1 again with `--debug-placer` shows the legaliser churning on the uplink slot buffer's write-chain flip-flops in the slots band: every write stage has its own reset copy that clears two flip-flops, so each stage is a control set of two that needs a tile of its own in a four-row band (`runs/full-c154b17.md`). The write chains now take one reset copy per group of eight stages (ec02ef0, 6 control sets instead of 31 in write port 1 of B), but B seed 1 placed from that netlist stopped with the same error in its twelfth iteration, so the cause is wider than those stages. This blocks release 1.1.
 - Release 1.1 has not been run. The gain and power change and the closure changes have been placed and routed only in the runs above, outside a release run, and A's seeds with the change were still running when this status was written.
 - The gain and power change grows variant A by 1,980 LUTs against a tenth of the touched units, 1,706 (`flow/check_synth.py`; listed in `tests/known_misses.txt` with that figure, so the check fails again if the growth rises). Three attempts were made (`runs/gain-resources.md`): the first design took 2,847 LUTs; the second moved the tick powers into a byte RAM per framer, the look-ahead gains into an EBR, made the power squares of A use the last receive stage's idle multiplier cycles and trimmed the sys side (2,275); the third shares one serial multiplier between I and Q in A's gain stage (1,969). What remains is mostly A's gain multiply, one fabric multiplier of about 80 LUTs in each of four chains, because the first interpolator's multiplier has only one idle cycle per sample, A may add only three multiplier blocks for four chains, and the tick framers' byte select. B grows by 930 of 955.
 - Variant A's placement time is still long with the new stripe shares: the four A seeds of 3bcd73c took 100 to 240 s for each of their first heap iterations, against 166 to 1,239 s at d56af60, but seed 3 then took 1,013 s for one iteration and seed 1 more than 25 minutes for its fourth. At d56af60 the heap placer spent 8,708 of 9,149 s legalising flip-flops (`runs/router-a1.md`): an ECP5 tile takes flip-flops of one clock and LSR net, and synthesis maps small synchronous clears (each halfband lane's rotator, correction and position registers) onto LSR with logic nets, which gives every chain 12 to 27 small control sets. Keeping those clears off LSR has not been done.
