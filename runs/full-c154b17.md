@@ -63,4 +63,4 @@ The placement of B seed 4 after the repair is `runs/placement-b-c154b17.png` (`f
 
 A fresh clone of b1c16bd passed `.ci/run` with an empty HOME at nice 19, beside the place and route runs: lint, every test suite (166,383 passed, 0 failed), synthesis and packing of both variants (growth over release 1.0: A 1,980 LUTs against 1,706, reported as its listed known miss, B 930 against 955; EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2), the floorplan budget and the region crossings (0 groups in A and B, planted LUTs caught), in 1,555 s. The gate-level smoke test on the netlists of 95fd880 passed 10 checks in A and 10 in B.
 
-B seed 1 was placed again from the netlist of ec02ef0, with the write chains' reset copies per group of eight stages. It stopped with the same error in its twelfth heap iteration, after 2,960 s (iterations 1 to 11 took 130 to 520 s each). The reset groups alone therefore do not let B seed 1 be placed, and where the legaliser churns in that netlist was not yet known when this was written.
+B seed 1 was placed again from the netlist of ec02ef0, with the write chains' reset copies per group of eight stages. It stopped with the same error in its twelfth heap iteration, after 3,552 s (iterations 1 to 11 took 130 to 520 s each). The reset groups alone therefore do not let B seed 1 be placed, and where the legaliser churns in that netlist was not yet known when this was written.
