@@ -118,7 +118,7 @@ A dac reset alone follows a loss of lock in the lower-right PLL while conv runs.
 Uplink reset copies
 ~~~~~~~~~~~~~~~~~~~
 
-The uplink engine takes ``uplink_conv_reset`` and ``uplink_sys_reset``, the copies of conv and sys reset that ``qru_top`` registers for it in the top band. Inside the slot buffer, every group of eight register stages of a write port and every group of a read chain has its own copy, one flip-flop set asynchronously by the copy before it and released on the next edge of its clock. Assertion therefore reaches every copy at once, and each copy stays asserted at least one cycle longer than the copy before it. The release moves along each chain one copy per cycle, in the order of the words and requests that follow it, so a write group is released seven cycles or more before the first word reaches its last stage. A copy per write stage made every stage a control set of two flip-flops, each needing a logic tile of its own in the slots band, where the placer's legaliser gave up (``runs/full-c154b17.md``). The write copies of EBR row 46 are reached through one flip-flop in the top band, and the read copies of row 22 through one more flip-flop there, because a read request reaches row 46 first. No reset net leaves the top band except into the input of a copy. One flip-flop per copy is enough because its input is already released in step with its clock.
+The uplink engine takes ``uplink_conv_reset`` and ``uplink_sys_reset``, the copies of conv and sys reset that ``qru_top`` registers for it in the top band. Inside the slot buffer, every group of four register stages of a write port and every group of a read chain has its own copy, one flip-flop set asynchronously by the copy before it and released on the next edge of its clock. Assertion therefore reaches every copy at once, and each copy stays asserted at least one cycle longer than the copy before it. The release moves along each chain one copy per cycle, in the order of the words and requests that follow it, so a write group is released three cycles or more before the first word reaches its last stage. A copy clears every flip-flop of its group, the word, address and chain registers as well as the valid and select flags, and sets the next group's copy, so that a group is one control set (one clock and LSR net) of 60 to 210 flip-flops. A copy per write stage made every stage a control set of two flip-flops, each needing a logic tile of its own in the slots band, where the placer's legaliser gave up (``runs/full-c154b17.md``), and a copy per eight stages with the word registers on no reset still left it churning there (``runs/slot-band-legaliser.md``). The write copies of EBR row 46 are reached through one flip-flop in the top band, and the read copies of row 22 through one more flip-flop there, because a read request reaches row 46 first. No reset net leaves the top band except into the input of a copy. One flip-flop per copy is enough because its input is already released in step with its clock.
 
 =============== =========================================== ====== ================================================
 Region          Reset copy                                  Stages Released

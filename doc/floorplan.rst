@@ -31,7 +31,7 @@ dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(98,43)       RX and TX chains,
 
 The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. Each row has a read chain of its own through groups of 4 banks. A read request passes the groups of a row one per cycle, and each group ORs the words of its banks into the chain, each gated in the fabric by a registered select of its bank, so only a request, one word and a reset copy run between neighbouring groups. The request reaches row 46 from a register in the top band, and the last word of row 46 comes back to a register there, beside the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. Inside the bottom band the frame receivers and the reader reach the SRAM controller through region links of three stages (Interface chapter, Region link), so none of their handshakes closes in one cycle. The TX chains sit on the right of the DSP region towards the DAC strip.
 
-The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Every group lies in one row, because the groups are counted along row 22 and then along row 46.
+The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Because HeAP's spreader does not keep cells inside their regions, the legaliser spent most of every heap iteration bringing the write stages back into this band, and gave up on some seeds (``runs/slot-band-legaliser.md``). ``flow/slot_band.py``, run by nextpnr after ``flow/floorplan.py``, therefore gives the band's regular part fixed sites: the 30 banks of row 46 on evenly spaced EBR sites in bank order, and each write group's flip-flops, one control set, in whole logic tiles of rows 47 and 48 centred on the banks that it writes. The read groups, the logic and the two reset copies that start the row are placed by the placer. Every group lies in one row, because the groups are counted along row 22 and then along row 46.
 
 The register file runs on the 50 MHz ctl clock and reaches every other unit through synchronized crossings, so its region sits at the right edge beside bank 2, which carries the SPI, 1PPS, reset and oscillator pins, at 60% of its flip-flop sites in A with growth and spare, away from the traffic between the chains and the shell. The timer drives per-chain copies of its boundaries and settings in every chain, so it sits in the middle of the DSP region above the slot band. Counting each of its connections by the distance between region centres, this position comes to about 97,000 tile-connections in A, against 114,000 in the middle of the bottom band and 135,000 to 161,000 at the edges.
 
@@ -44,7 +44,7 @@ A         8-20, 21-33, 34-46, 47-62                        63-78, 79-89, 90-101,
 B         8-33, 34-62                                      63-89, 90-120
 ========= ================================================ ================================================
 
-The bottom region is divided into four sub-regions, the same in both variants, which keep the units that talk in one cycle close together. They lie inside the bottom region and leave its outline, and the shell, unchanged. The ring with the claim and commit logic, the reader and the look-ahead table take 40 columns of the band, below the timer and the TX stripes that they serve. The frame receivers take 26 columns between them and the SRAM controller, and the controller keeps the left strip from row 60 down and the corner of the band, beside its data pins on bank 6. Every other cell of the bottom region goes to the corridors: a gap on each side of the receivers for the region links and the read return stages, the right end of the band for the sys sides of the crossings, the counters and the prefetch registers, and the top of the left strip. The SRAM address register drives pins along the whole bottom edge and goes to the corridors as well. The ring registers the receivers' requests and its answers, and the receivers and the reader reach the controller through region links, so no handshake closes in one cycle between sub-regions. ``SUBREGIONS=0`` places without them.
+The bottom region is divided into five sub-regions, the same in both variants, which keep the units that talk in one cycle close together. They lie inside the bottom region and leave its outline, and the shell, unchanged. The ring with the claim and commit logic, the reader and the look-ahead table take 40 columns of the band, below the timer and the TX stripes that they serve. The frame receivers take 22 columns between them and the SRAM controller, and the controller keeps the left strip from row 60 down and the corner of the band, beside its data pins on bank 6. The receivers' region links to the controller take the 12 columns between the two. In the corridors they had been spread over four pieces whose bounding box is the whole band, and the legaliser spent most of a heap iteration of A on them (``runs/slot-band-legaliser.md``). Every other cell of the bottom region goes to the corridors: a gap right of the receivers for the reader's region link and the read return stages, the right end of the band for the sys sides of the crossings, the counters and the prefetch registers, and the top of the left strip. The SRAM address register drives pins along the whole bottom edge and goes to the corridors as well. The ring registers the receivers' requests and its answers, and the receivers and the reader reach the controller through region links, so no handshake closes in one cycle between sub-regions. ``SUBREGIONS=0`` places without them.
 
 The sub-regions share no site. With sub-regions inside a bottom region that held the other cells, two B runs each left 3 receiver flip-flops one to four columns outside the receive sub-region, in slices with carry cells of the free bottom cells (``runs/downlink-closure.md``). The likely cause is the annealer's position swap, which in the nextpnr source tests the region of the cell that it moves but not that of the cell it displaces into the old site. Disjoint regions give every site one owner, so a swap can only exchange cells that may both use it.
 
@@ -52,9 +52,10 @@ The sub-regions share no site. With sub-regions inside a bottom region that held
 Sub-region Rectangles                                                        Cells
 ========== ================================================================= =================================================================
 engine     (54,82)-(93,93)                                                   ``downlink.ring``, ``downlink.reader``, ``downlink.table_memory``
-receive    (24,82)-(49,93)                                                   ``downlink.port[0]``, ``downlink.port[1]``
+receive    (28,82)-(49,93)                                                   ``downlink.port[0]``, ``downlink.port[1]``
 memory     (2,60)-(7,93), (8,82)-(15,93)                                     ``memory`` except ``command_address``
-corridors  (16,82)-(23,93), (50,82)-(53,93), (94,82)-(120,93), (2,49)-(7,59) every other cell of the bottom region
+links      (16,82)-(27,93)                                                   ``downlink.write_path[0]``, ``downlink.write_path[1]``
+corridors  (50,82)-(53,93), (94,82)-(120,93), (2,49)-(7,59)                  every other cell of the bottom region
 ========== ================================================================= =================================================================
 
 I/O cells, PLLs, edge clock buffers and dividers are placed by the pin plan.

@@ -57,7 +57,7 @@ Every sys input is registered once on entry. The tx outputs come straight from r
 Slot buffer
 -----------
 
-Every antenna writes a separate group of EBRs in 512 x 36 mode through a separate write port. A stored word is the IQ word in bits 31:0 and ``qru_pkg::byte_parity`` of it in bits 35:32, computed in conv. Sample s of slot m of antenna a is written at address (m mod 2) x S + s of that antenna's group, where S = ``SLOT_CYCLES``/(4 x ``ANTENNAS``). Address bits 8:0 select the word in a bank and the bits above select the bank, so bank b of antenna a is EBR a x B + b, with B banks per antenna. The word, its address and its valid flag pass the antenna's banks one per conv cycle, through a register beside each bank, so that only these 46 bits run from one bank to the next and no write net runs the length of an EBR row. Bank b of an antenna takes its word b + 1 cycles after the port. Each group of eight stages of a write port also takes its reset from the group before it, so the conv reset is released along the banks ahead of the first word (Clocks and resets, Uplink reset copies). A slot's end is delayed by B + 1 cycles, so that it is reported only after the last bank has its word.
+Every antenna writes a separate group of EBRs in 512 x 36 mode through a separate write port. A stored word is the IQ word in bits 31:0 and ``qru_pkg::byte_parity`` of it in bits 35:32, computed in conv. Sample s of slot m of antenna a is written at address (m mod 2) x S + s of that antenna's group, where S = ``SLOT_CYCLES``/(4 x ``ANTENNAS``). Address bits 8:0 select the word in a bank and the bits above select the bank, so bank b of antenna a is EBR a x B + b, with B banks per antenna. The word, its address and its valid flag pass the antenna's banks one per conv cycle, through a register beside each bank, so that only these 46 bits run from one bank to the next and no write net runs the length of an EBR row. Bank b of an antenna takes its word b + 1 cycles after the port. Each group of four stages of a write port also takes its reset from the group before it, so the conv reset is released along the banks ahead of the first word, and the reset clears the group's words and addresses with its valid flags (Clocks and resets, Uplink reset copies). A slot's end is delayed by B + 1 cycles, so that it is reported only after the last bank has its word.
 
 ============================== ============ ============ =============== ===============
 Quantity                       A            B            A, 3,072 cycles B, 3,072 cycles

@@ -29,11 +29,15 @@ REGIONS = dict(SHELL, dsp=DSP)
 # registers, and the top of the left strip. The sub-regions share no site, because the annealer swaps a
 # cell into a neighbour's old site without checking the neighbour's region, so overlapping regions let
 # cells stray.
+# The receivers' region links to the controller take the gap between them as a sub-region of their own:
+# in the corridors they were scattered over four pieces whose bounding box is the whole band, and the
+# legaliser spent 75,000 calls of one heap iteration of A seed 1 on them (runs/slot-band-legaliser.md).
 SUBREGIONS = {
     "engine": ("bottom", [(54, 82, 93, 93)]),
-    "receive": ("bottom", [(24, 82, 49, 93)]),
+    "receive": ("bottom", [(28, 82, 49, 93)]),
     "memory": ("bottom", [(2, 60, 7, 93), (8, 82, 15, 93)]),
-    "corridors": ("bottom", [(16, 82, 23, 93), (50, 82, 53, 93), (94, 82, 120, 93), (2, 49, 7, 59)]),
+    "links": ("bottom", [(16, 82, 27, 93)]),
+    "corridors": ("bottom", [(50, 82, 53, 93), (94, 82, 120, 93), (2, 49, 7, 59)]),
 }
 
 # first match wins, and a bottom cell that matches none goes to the corridors. The SRAM address register
@@ -43,6 +47,7 @@ SUBREGION_UNITS = [
     ("downlink.reader.", "engine"),
     ("downlink.table_memory.", "engine"),
     ("downlink.port[", "receive"),
+    ("downlink.write_path[", "links"),
     ("memory.command_address", "corridors"),
     ("memory.", "memory"),
 ]
@@ -104,6 +109,7 @@ CROSSINGS = {
     "sys_status.": ("sys", "ctl"),
     "conv_counters.": ("conv", "sys"),
     "slot_event_crossing.": ("conv", "sys"),
+    "power_status.": ("sys", "ctl"),
 }
 SOURCE_SIDE = {"held", "request", "source_valid", "source_ready", "acknowledge_sync", "source_peer",
                "source_local_reset"}

@@ -208,10 +208,13 @@ module slot_buffer #(
 
   // write ports: the word passes the antenna's banks one per cycle. Each group of RESET_STAGES stages takes
   // its reset from the group before it, so the reset is released along the banks ahead of the first word,
-  // and the antennas of EBR row 46 reach theirs through one register in the top band. A reset copy per
-  // stage made every stage a control set of two flip-flops, each needing a logic tile of its own in the
-  // slots band, where the placer's legaliser then gave up (runs/full-c154b17.md).
-  localparam int RESET_STAGES = 8;
+  // and the antennas of EBR row 46 reach theirs through one register in the top band. Every flip-flop of a
+  // group, its word and address registers too, is cleared by the group's copy, and the next group's copy is
+  // set by it, so a group is one control set (one clock and LSR net per logic tile) of about 200
+  // flip-flops. Small control sets among the word registers of the 4-row slots band made the placer's
+  // legaliser give up: a copy per stage (two flip-flops each) and then per eight stages, with the words
+  // beside them on no reset (runs/slot-band-legaliser.md).
+  localparam int RESET_STAGES = 4;
 
   logic lower_write_reset;
 
@@ -254,13 +257,15 @@ module slot_buffer #(
       end
 
       always_ff @(posedge conv_clock or posedge hold)
-        if (hold) valid <= 1'b0;
-        else valid <= previous_valid;
-
-      always_ff @(posedge conv_clock) begin
-        address <= previous_address;
-        word <= previous_word;
-      end
+        if (hold) begin
+          valid <= 1'b0;
+          address <= '0;
+          word <= '0;
+        end else begin
+          valid <= previous_valid;
+          address <= previous_address;
+          word <= previous_word;
+        end
     end
   end
 
@@ -323,15 +328,17 @@ module slot_buffer #(
 
       (* keep *)
       always_ff @(posedge sys_clock or posedge hold)
-        if (hold) request_valid <= 1'b0;
-        else request_valid <= lead_valid[SOURCE];
-
-      (* keep *)
-      always_ff @(posedge sys_clock) begin
-        request_antenna <= lead_antenna[ANTENNA_BITS*SOURCE +: ANTENNA_BITS];
-        request_bank <= lead_bank[UPPER_BITS*SOURCE +: UPPER_BITS];
-        request_address <= lead_address[9*SOURCE +: 9];
-      end
+        if (hold) begin
+          request_valid <= 1'b0;
+          request_antenna <= '0;
+          request_bank <= '0;
+          request_address <= '0;
+        end else begin
+          request_valid <= lead_valid[SOURCE];
+          request_antenna <= lead_antenna[ANTENNA_BITS*SOURCE +: ANTENNA_BITS];
+          request_bank <= lead_bank[UPPER_BITS*SOURCE +: UPPER_BITS];
+          request_address <= lead_address[9*SOURCE +: 9];
+        end
 
       assign previous_chain = '0;
     end else begin : link
@@ -342,15 +349,17 @@ module slot_buffer #(
 
       (* keep *)
       always_ff @(posedge sys_clock or posedge hold)
-        if (hold) request_valid <= 1'b0;
-        else request_valid <= group[g-1].request_valid;
-
-      (* keep *)
-      always_ff @(posedge sys_clock) begin
-        request_antenna <= group[g-1].request_antenna;
-        request_bank <= group[g-1].request_bank;
-        request_address <= group[g-1].request_address;
-      end
+        if (hold) begin
+          request_valid <= 1'b0;
+          request_antenna <= '0;
+          request_bank <= '0;
+          request_address <= '0;
+        end else begin
+          request_valid <= group[g-1].request_valid;
+          request_antenna <= group[g-1].request_antenna;
+          request_bank <= group[g-1].request_bank;
+          request_address <= group[g-1].request_address;
+        end
 
       assign previous_chain = group[g-1].chain;
     end
@@ -392,8 +401,10 @@ module slot_buffer #(
       for (int member = 0; member < MEMBERS; member++) combined |= bank_data[36*member +: 36] & {36{passed[member]}};
     end
 
-    always_ff @(posedge sys_clock)
-      chain <= combined;
+    // the chain word is cleared with the group, so that the group's flip-flops share one control set
+    always_ff @(posedge sys_clock or posedge hold)
+      if (hold) chain <= '0;
+      else chain <= combined;
   end
 
   // the lower row's word lands in the top band before it meets the upper row's

@@ -1,0 +1,41 @@
+# Where the heap legaliser churned, and the fixes
+
+B seed 1 (c154b17, ec02ef0) and A seeds 1, 2 and 4 (3bcd73c) stopped in placement with "Unable to find legal placement for all cells". In nextpnr 0.11.1 the strict legaliser counts every call that legalises a cell, and a cell ripped up by another is legalised again. Past eight calls per cell of the netlist in one heap iteration it gives up, whatever `--placer-heap-cell-placement-timeout` says. HeAP's spreader does not know the floorplan regions. It spreads a region's cells into the rows around it, and the legaliser, which searches only inside the region, has to bring them back. Where a region is thin or its cells are pulled to one edge, they rip each other up, again and again.
+
+Each run below placed seed 1 with `--debug-placer`, which logs every call by cell name, from the netlist of the design at the commit or working tree named (`synth_ecp5 -nowidelut`, the same flags as `make synth`). The calls were counted per heap iteration, and each cell was given its region and control set (clock, LSR net and mode) by the floorplan rules, through a pre-place script run after `flow/floorplan.py`. The scripts of this analysis are not in the repository. "Extra calls" are the calls beyond the first per cell.
+
+## The slots band
+
+Netlist of 3de0e38, the head when this round started:
+
+| Run | Iterations (time each) | Calls per iteration | Extra calls in the slots band |
+|---|---|---|---|
+| B seed 1 | 1 to 6: 103 to 159 s | 187,270 to 198,096 on 32,584 cells | 159,200 of iteration 3, 164,799 of iteration 6 |
+| A seed 1 | 1, 2: 162 s, 76 s | 288,903, 208,687 on 47,526 cells | 174,140 of the first 28,183 cells of iteration 3 |
+
+In B the extra calls were all on write port 1's stages in the 4-row slots band: its word and address registers (no reset, 133,237 calls in iteration 3) and the valid flags of the stage group whose reset copy was `stage[8]` (24,604). In A they were on the read groups' select flags (`group[8].selected`, 16,000 calls each) and on the write stage words of ports 2 and 3. The band held 16 control sets, 14 of them of 5 to 10 flip-flops, each a reset copy with the few flags that it clears, beside the word registers on no reset.
+
+First fix, in the slot buffer: each reset copy now clears every flip-flop of its group, the words, addresses and chain registers as well as the flags, and it sets the next group's copy. A write group has four stages. A group is then one control set of 56 to 205 flip-flops, and the band has 16 such sets and two single copies that start the row. This changed 2 LUTs in B and none in A. `tb/unit/uplink` passed (38 of 38) and `flow/run_tests.py` passed every suite (166,378 checks, 0 failures) on the working tree with this change. The placement did not improve:
+
+| Run | Iterations (time each) | Calls per iteration | Extra calls in the slots band |
+|---|---|---|---|
+| B seed 1 | 1 to 4: 120 to 140 s | 195,291 to 219,020 | 91,705 of the first 9,548 cells of iteration 4, on the write groups `stage[20]` and `stage[4]` |
+| A seed 1 | 1 to 3: 206, 97, 165 s | 312,930, 226,823, 389,869 on 47,558 cells | 205,355 of the first 14,105 cells of iteration 4, on the write groups of ports 2 and 3 |
+
+The churn is therefore not the small control sets alone but the write stages in a band that the spreader does not hold them in: 30 stages of 51 to 53 flip-flops each, about 1,530 flip-flops in a band of 476 logic tiles.
+
+Second fix, `flow/slot_band.py`, a pre-place script run after `flow/floorplan.py`: the 30 banks of EBR row 46 go on evenly spaced EBR sites of the row in bank order, and the flip-flops of each write group fill whole logic tiles of rows 47 and 48, centred on the banks that the group writes (1,535 flip-flops in B and 1,502 in A, in 8 sets, on columns 5 to 120). The two copies that start the row, the read groups and all logic stay with the placer.
+
+| Run | Iterations (time each) | Calls per iteration | Extra calls in the slots band |
+|---|---|---|---|
+| B seed 1 | 2 to 18: 13 to 98 s, most 25 to 50 s | 96,139 to 139,118 | under 60 per iteration |
+| A seed 1 | 1 to 3: 160, 212, 246 s | 273,214, 242,264, about 215,000 | under 60 per iteration |
+
+## Other regions of A
+
+With the band fixed, A's extra calls of iteration 3 went to the corridors (86,257, of which 75,243 on the receivers' region links to the SRAM controller, `downlink.write_path[*].link`), to the control region (74,733, of which 45,668 on the sys side of the power snapshot `power_status` and 26,565 on the register file's `ctl_reset` set) and to chain 2's receive stripe (29,748, on its first decimator's delay line).
+
+- The power snapshot's sys side was meant to stay beside the tick in the top band (the comment at its instance in `qru_top`), but `power_status` was not among the floorplan's crossings, so its sys side followed its loads into the control region: 148 flip-flops in A and 84 in B. It is now a crossing of the floorplan, and its sys side goes with its drivers, to the top band. The control region's flip-flops need 327 of its 494 tiles in A (66%, from 70%) and 284 in B (57%, from 60%).
+- The corridors were four pieces, one of them 4 columns wide, whose bounding box is the whole band, so the legaliser's random search mostly fell outside them. The region links (454 flip-flops) now take a sub-region of their own, columns 16 to 27 of the band, between the controller and the receivers (44% of its tiles), and the receivers keep columns 28 to 49 (51%).
+
+The region-crossing check stayed clean in both variants with both changes (0 groups, planted LUTs caught), and the floorplan budget fits.
