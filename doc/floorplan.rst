@@ -44,9 +44,9 @@ A         8-20, 21-33, 34-46, 47-62                        63-78, 79-89, 90-101,
 B         8-33, 34-62                                      63-89, 90-120
 ========= ================================================ ================================================
 
-The bottom region is divided into five sub-regions, the same in both variants, which keep the units that talk in one cycle close together. They lie inside the bottom region and leave its outline, and the shell, unchanged. The ring with the claim and commit logic, the reader and the look-ahead table take 40 columns of the band, below the timer and the TX stripes that they serve. The frame receivers take 22 columns between them and the SRAM controller, and the controller keeps the left strip from row 60 down and the corner of the band, beside its data pins on bank 6. The receivers' region links to the controller take the 12 columns between the two. In the corridors they had been spread over four pieces whose bounding box is the whole band, and the legaliser spent most of a heap iteration of A on them (``runs/slot-band-legaliser.md``). Every other cell of the bottom region goes to the corridors: a gap right of the receivers for the reader's region link and the read return stages, the right end of the band for the sys sides of the crossings, the counters and the prefetch registers, and the top of the left strip. The SRAM address register drives pins along the whole bottom edge and goes to the corridors as well. The ring registers the receivers' requests and its answers, and the receivers and the reader reach the controller through region links, so no handshake closes in one cycle between sub-regions. ``SUBREGIONS=0`` places without them.
+The bottom region holds four sub-regions, the same in both variants, which keep the units that talk in one cycle close together. They lie inside the bottom region and leave its outline, and the shell, unchanged. The ring with the claim and commit logic, the reader and the look-ahead table take 40 columns of the band, below the timer and the TX stripes that they serve. The frame receivers take 22 columns between them and the SRAM controller, and the controller keeps the left strip from row 60 down and the corner of the band, beside its data pins on bank 6. The receivers' region links to the controller take the 12 columns between the two. Every other cell of the bottom region, the SRAM address register among them, may use any site of the bottom region. The ring registers the receivers' requests and its answers, and the receivers and the reader reach the controller through region links, so no handshake closes in one cycle between sub-regions. ``SUBREGIONS=0`` places without them.
 
-The sub-regions share no site. With sub-regions inside a bottom region that held the other cells, two B runs each left 3 receiver flip-flops one to four columns outside the receive sub-region, in slices with carry cells of the free bottom cells (``runs/downlink-closure.md``). The likely cause is the annealer's position swap, which in the nextpnr source tests the region of the cell that it moves but not that of the cell it displaces into the old site. Disjoint regions give every site one owner, so a swap can only exchange cells that may both use it.
+The sub-regions share no site with each other, but the bottom region's other cells may use theirs. Until b161185 those cells went to a fifth sub-region, the corridors: the four pieces of the band left between the others (columns 16 to 23 and 50 to 53, the right end of the band and the top of the left strip). HeAP's legaliser searches for a site in a window clamped to a region's bounding box, which for the corridors was the whole band and strip, so most of its tries fell outside the pieces, and in A seed 1 it spent 86,000 extra calls of one heap iteration on those cells, and 136,000 of part of one with the region links taken out (``runs/slot-band-legaliser.md``). The disjoint sub-regions had been drawn because the annealer's position swap, in the nextpnr source, tests the region of the cell that it moves but not that of the cell it displaces into the old site, and two B runs each left 3 receiver flip-flops one to four columns outside the receive sub-region (``runs/downlink-closure.md``). ``flow/region_repair.py`` now moves such cells back before routing, and the placement check fails any that remain.
 
 ========== ================================================================= =================================================================
 Sub-region Rectangles                                                        Cells
@@ -55,7 +55,6 @@ engine     (54,82)-(93,93)                                                   ``d
 receive    (28,82)-(49,93)                                                   ``downlink.port[0]``, ``downlink.port[1]``
 memory     (2,60)-(7,93), (8,82)-(15,93)                                     ``memory`` except ``command_address``
 links      (16,82)-(27,93)                                                   ``downlink.write_path[0]``, ``downlink.write_path[1]``
-corridors  (50,82)-(53,93), (94,82)-(120,93), (2,49)-(7,59)                  every other cell of the bottom region
 ========== ================================================================= =================================================================
 
 I/O cells, PLLs, edge clock buffers and dividers are placed by the pin plan.
@@ -79,7 +78,7 @@ A cell goes by the cells placed by their own unit when it has such neighbours, a
 Budget
 ------
 
-``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe, and each sub-region of the bottom band its cells with 15% spare. The sub-regions must lie inside the bottom region and share no site. With spare, the netlists of commit 2d67e3d need 2,008 (A) and 1,878 (B) of the 3,520 LUT sites of the engine sub-region, 1,392 and 1,403 of the 2,288 of the receive sub-region, 1,218 and 1,236 of the 2,240 of the memory sub-region, and 2,314 and 2,287 of the 3,912 flip-flop sites of the corridors. The unit estimates of the specification are printed beside the netlist figures.
+``flow/check_floorplan.py`` counts the LUT, EBR and multiplier sites of every region from the chip database through nextpnr, and takes as many flip-flop sites as LUT sites. It also fails when the multiplier columns and the hard rows that ``flow/floorplan_regions.py`` assumes are not the device's, or when two regions share a site. The demand comes from the synthesized netlists of both variants, with the rules above. A LUT4 fills one LUT site, a CCU2C two and a 16x4 distributed RAM six (four for the RAM and two for its write port). The DSP, timer and control regions must hold their cells with the later gain change (a tenth) and 15% spare, and the other regions with 15% spare. No region may need more than 65% of its EBR sites, without the spare. Each chain side must also fit its stripe, and each sub-region of the bottom band its cells with 15% spare. The sub-regions must lie inside the bottom region and share no site. With spare, the netlists of commit 2d67e3d need 2,008 (A) and 1,878 (B) of the 3,520 LUT sites of the engine sub-region, 1,392 and 1,403 of the 2,288 of the receive sub-region, and 1,218 and 1,236 of the 2,240 of the memory sub-region (the receive and corridor figures are of the sub-regions of that commit). The unit estimates of the specification are printed beside the netlist figures.
 
 The figures below are from the netlists of commit 6d6240b. Each entry is the need with growth and spare against the sites of the region, and the last column is the share of flip-flop sites used.
 

@@ -23,35 +23,34 @@ REGIONS = dict(SHELL, dsp=DSP)
 # sub-regions of the bottom band, the same in both variants. The ring, with the claim and commit logic,
 # the reader and the look-ahead table talk to each other in one cycle, so they share 40 columns of the
 # band, below the timer and the TX stripes. The frame receivers take the columns between them and the SRAM
-# controller, which keeps the lower part of the left strip beside its data pins and the corner of the band.
-# Every other cell of the bottom region goes to the corridors: a gap on each side of the receivers for the
-# region links and read return stages, the right end of the band for the crossings, counters and prefetch
-# registers, and the top of the left strip. The sub-regions share no site, because the annealer swaps a
-# cell into a neighbour's old site without checking the neighbour's region, so overlapping regions let
-# cells stray.
-# The receivers' region links to the controller take the gap between them as a sub-region of their own:
-# in the corridors they were scattered over four pieces whose bounding box is the whole band, and the
-# legaliser spent 75,000 calls of one heap iteration of A seed 1 on them (runs/slot-band-legaliser.md).
+# controller, which keeps the lower part of the left strip beside its data pins and the corner of the band,
+# and the receivers' region links to the controller take the columns between the two. Every other cell of
+# the bottom region stays in the bottom region as a whole. It went to a sub-region of four pieces left
+# over between these, whose bounding box is the whole band, and there the legaliser spent 136,000 calls
+# of part of one heap iteration of A seed 1 searching for sites (runs/slot-band-legaliser.md). The annealer
+# can swap a sub-region's cell into a site of the bottom region outside it, because it checks the region
+# of the cell that it moves but not of the one it displaces; flow/region_repair.py puts such cells back
+# before routing.
 SUBREGIONS = {
     "engine": ("bottom", [(54, 82, 93, 93)]),
     "receive": ("bottom", [(28, 82, 49, 93)]),
     "memory": ("bottom", [(2, 60, 7, 93), (8, 82, 15, 93)]),
     "links": ("bottom", [(16, 82, 27, 93)]),
-    "corridors": ("bottom", [(50, 82, 53, 93), (94, 82, 120, 93), (2, 49, 7, 59)]),
 }
 
-# first match wins, and a bottom cell that matches none goes to the corridors. The SRAM address register
-# drives pins along the whole bottom edge, so it stays in the corridors, between them and the controller.
+# first match wins, and a bottom cell that matches none stays in the bottom region; so does the SRAM address
+# register (None), which drives pins along the whole bottom edge.
 SUBREGION_UNITS = [
     ("downlink.ring.", "engine"),
     ("downlink.reader.", "engine"),
     ("downlink.table_memory.", "engine"),
+    ("table_entry", "engine"),
     ("downlink.port[", "receive"),
     ("downlink.write_path[", "links"),
-    ("memory.command_address", "corridors"),
+    ("memory.command_address", None),
     ("memory.", "memory"),
 ]
-SUBREGION_DEFAULT = {"bottom": "corridors"}
+SUBREGION_DEFAULT = {}
 
 # cell name prefixes of the flattened netlist, first match wins
 UNITS = [
@@ -75,6 +74,10 @@ UNITS = [
     ("downlink_prefetch_level.", "bottom"),
     ("downlink_conv_reset_copy.", "bottom"),
     ("table_port.", "bottom"),
+    # the look-ahead entry register is sampled by the timer long after its address is set; it stays beside
+    # the table, because in the timer region it filled 134 of the flip-flop sites that the legaliser
+    # needed there (runs/slot-band-legaliser.md)
+    ("table_entry", "bottom"),
     ("downlink_sys_reset_copy.", "bottom"),
     ("downlink_event_", "bottom"),
     ("memory.", "bottom"),
@@ -244,7 +247,7 @@ def regions(antennas, stripes=True, subregions=False):
 
 def subregion(cell_name, region):
     for prefix, name in SUBREGION_UNITS:
-        if cell_name.startswith(prefix) and SUBREGIONS[name][0] == region:
+        if cell_name.startswith(prefix) and (name is None or SUBREGIONS[name][0] == region):
             return name
     return SUBREGION_DEFAULT.get(region)
 

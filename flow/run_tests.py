@@ -22,7 +22,7 @@ SUITES = [
     ("uplink", ["bash", "tb/unit/uplink/run.sh"], 900),
     ("async-fifo", ["python3", "tb/unit/lib/run.py", "async_fifo"], 900),
     ("region-link", ["python3", "tb/unit/lib/run.py", "region_link"], 900),
-    ("top-level", ["make", "--no-print-directory", "-C", "tb/top", "run-all"], 2400),
+    ("top-level", ["make", "--no-print-directory", "-C", "tb/top", "run-all", "CASE_JOBS=6"], 2400),
     ("four-state", ["bash", "tb/fourstate/run.sh", "A", "B"], 900),
     ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300, "exit"),
     ("floorplan-before-review", ["python3", "flow/check_floorplan.py", "--before-review"], 300, "must-fail"),

@@ -232,8 +232,9 @@ module qru_top
   );
 
   // the look-ahead table sits with the downlink engine, so its read address is registered beside it; the
-  // entry leaves a register in the table and is registered again here, which follows its loads into the
-  // timer region. The timer holds the address for the whole slot and samples the entry long after.
+  // entry leaves a register in the table and is registered again here, beside the table as well, and the
+  // timer takes it from there. The timer holds the address for the whole slot and samples the entry long
+  // after.
   if (1) begin : table_port
     logic [3:0] address;
 

@@ -5,6 +5,8 @@ ANTENNAS ?= 4
 SLOT_CYCLES ?= 3072
 SLOTS_PER_PPS ?= 16
 JOBS ?= 3
+# simulations run side by side (flow/run_tests.py asks for 6, because CI's time is mostly these)
+CASE_JOBS ?= $(JOBS)
 OPTIMIZE ?= -O1
 BUILD ?= $(REPO)/build/tb_top
 # zero passes the ADC lanes through their delay cells at once and has the ADC source change its bits
@@ -47,11 +49,11 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODL
 comma := ,
 empty :=
 space := $(empty) $(empty)
-RUN_FLAGS := --jobs $(JOBS) --slot-cycles $(SLOT_CYCLES) \
+RUN_FLAGS := --jobs $(CASE_JOBS) --slot-cycles $(SLOT_CYCLES) \
              --settings $(REPO)/tests/cases/top/slot_settings.txt \
              --adc-tones $(REPO)/tests/cases/top/adc_tones.txt $(foreach p,$(PLUSARGS),--plusarg=$(p))
 
-.PHONY: build run run-all run-release full clean
+.PHONY: build build-4 build-2 run run-all run-release full clean
 
 build: $(SIMULATOR)
 
@@ -71,9 +73,12 @@ run-all: CASES_2 = $(CASES_CI_2)
 run-release: CASES_4 = $(CASES_ALL)
 run-release: CASES_2 = $(CASES_ALL)
 
+build-4 build-2:
+	$(MAKE) -f $(HERE)/Makefile build ANTENNAS=$(subst build-,,$@)
+
+# the two simulators are built side by side
 run-all run-release:
-	$(MAKE) -f $(HERE)/Makefile build ANTENNAS=4
-	$(MAKE) -f $(HERE)/Makefile build ANTENNAS=2
+	$(MAKE) -f $(HERE)/Makefile -j2 build-4 build-2
 	python3 $(HERE)/test_check_top.py
 	python3 $(HERE)/run_cases.py $(RUN_FLAGS) \
 	  --variant $(call work,4)/obj/qru_top_tb $(call work,4) $(subst $(space),$(comma),$(strip $(CASES_4))) \
