@@ -39,3 +39,12 @@ With the band fixed, A's extra calls of iteration 3 went to the corridors (86,25
 - The corridors were four pieces, one of them 4 columns wide, whose bounding box is the whole band, so the legaliser's random search mostly fell outside them. The region links (454 flip-flops) now take a sub-region of their own, columns 16 to 27 of the band, between the controller and the receivers (44% of its tiles), and the receivers keep columns 28 to 49 (51%).
 
 The region-crossing check stayed clean in both variants with both changes (0 groups, planted LUTs caught), and the floorplan budget fits.
+
+## After b161185
+
+A release run of b161185 was started (`make release`) and stopped after 25 minutes, when a placement of A seed 1 from the same netlist and rules with `--debug-placer` had made 422,117 calls on the first 26,658 cells of its second heap iteration. The extra calls went to the timer region (190,683, all on the 188 flip-flops of the `conv_configuration_reset` set, the conv side of the configuration crossing) and to the corridors (135,905, on the sys sides of the status crossing, the slot event crossing and the downlink's reset copy). In the stopped release the four B seeds had reached heap iterations 11 to 21 and the four A seeds iterations 1 to 3; its model and test checks had passed.
+
+Two more changes followed, tried first on A seed 1 with `--debug-placer` (the corridors change alone, and with `--placer-heap-alpha 0.3`):
+
+- The corridors were four pieces of the bottom band whose bounding box is the whole band and the left strip. The legaliser picks its tries in a window clamped to that box, so most of them fell outside the pieces. The bottom region's other cells now may use any site of the bottom region, around the four sub-regions. The first heap iteration took 206,254 calls instead of 264,296, and the first 26,666 cells of the second 237,252 instead of 422,117, with under 1,200 extra calls in the bottom band. A larger anchor weight (`--placer-heap-alpha 0.3`) gave about the same counts and was not kept.
+- What remained was the timer region: its flip-flops needed 245 of its 342 tiles in A (72%), and the 188 flip-flops of the configuration crossing's conv side ripped each other up (about 170 calls each in the last 30,000 of the log). The look-ahead entry register of `qru_top`, which the timer samples long after it sets the address, had followed its loads into the timer (134 flip-flops). It now stays beside the table in the engine sub-region, and the timer's flip-flops need 228 of its tiles (67%).
