@@ -12,7 +12,7 @@ endif
 RTL := rtl/qru_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv)) \
        $(sort $(filter-out %_pkg.sv,$(wildcard rtl/lib/*.sv rtl/*/*.sv)))
 PRIMS := $(sort $(wildcard tb/prims/*.v tb/prims/*.sv))
-CONSTRAINTS := constr/pins.lpf constr/clocks.lpf flow/floorplan.py flow/floorplan_regions.py flow/slot_band.py
+CONSTRAINTS := constr/pins.lpf constr/clocks.lpf flow/floorplan.py flow/floorplan_regions.py flow/slot_band.py flow/bus_sites.py
 SYNTH := $(BUILD)/$(VARIANT)/synth
 PNR := $(BUILD)/$(VARIANT)/seed$(SEED)
 

@@ -12,12 +12,13 @@ rm -f "$out/pnr.log" "$out/route-router1.log" "$out/route-router2.log"
 # the floorplan regions are on unless FLOORPLAN=0. The static placer hangs in legalisation with regions,
 # so the heap placer is used, and without a limit on its attempts per cell, because the slot buffer band
 # at EBR row 46 took more than the default 10,000 (runs/floorplan-2.md)
-# The slot buffer's banks of EBR row 46 and their write stages get fixed sites (flow/slot_band.py), because
-# the legaliser spent most of every heap iteration bringing them back into the 4-row slots band
-# (runs/slot-band-legaliser.md)
+# The slot buffer's banks and write stages (flow/slot_band.py) and the wide registers of the crossings between
+# the register file and the timer (flow/bus_sites.py) get fixed sites, because the legaliser spent most of
+# its heap iterations ripping them up against each other (runs/slot-band-legaliser.md)
 placement="--placer static"
 if [ "${FLOORPLAN:-1}" = 1 ]; then
-  placement="--pre-place flow/floorplan.py --pre-place flow/slot_band.py --placer heap --placer-heap-cell-placement-timeout 0"
+  placement="--pre-place flow/floorplan.py --pre-place flow/slot_band.py --pre-place flow/bus_sites.py"
+  placement="$placement --placer heap --placer-heap-cell-placement-timeout 0"
 fi
 
 # place

@@ -1,5 +1,5 @@
-# nextpnr pre-place script, run after flow/floorplan.py: fixed sites for the slot buffer banks of EBR row 46
-# and for the register stages of their write ports.
+# nextpnr pre-place script, run after flow/floorplan.py: fixed sites for the slot buffer banks of EBR rows 46
+# and 22 and for the register stages of their write ports.
 #
 # The slots band is 4 logic rows high. HeAP's spreader does not know the floorplan regions, so it spreads the
 # band's cells into the rows around it, and the legaliser then has to bring them back into the band, where
@@ -9,13 +9,13 @@
 # here: the 30 banks of the row on evenly spaced EBR sites in bank order, and the flip-flops of each reset
 # group of stages (one control set: clock and LSR net) in whole logic tiles of rows 47 and 48, centred on the
 # banks that the group writes. The read groups, their logic and the reset copies that start a row stay with
-# the placer.
+# the placer. Row 22 lies at the lower edge of the top band, where its write stages churned the same way in A
+# (80,000 extra calls in one iteration), so its banks and stages, in rows 21 and 20 above it, are placed alike.
 import collections
 import re
 
-BAND_ROW = 46
-STAGE_ROWS = (47, 48)
-FIRST_COLUMN, LAST_COLUMN = 2, 120
+# EBR row, the region of its banks and write stages, the logic rows of the stages, and the columns
+ROWS = [(46, "slots", (47, 48), 2, 120), (22, "top", (21, 20), 8, 124)]
 
 cells = {}
 for name, cell in ctx.cells:
@@ -34,106 +34,115 @@ def net_name(cell, port):
 
 
 # sites of the device
-ebr_sites = {}
-ff_sites = collections.defaultdict(list)
+all_ebr_sites = collections.defaultdict(dict)
+all_ff_sites = collections.defaultdict(list)
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     location = ctx.getBelLocation(bel)
-    if kind == "DP16KD" and location.y == BAND_ROW:
-        ebr_sites[location.x] = bel
-    elif kind == "TRELLIS_FF" and location.y in STAGE_ROWS:
-        ff_sites[(location.x, location.y)].append((location.z, bel))
-for tile in ff_sites:
-    ff_sites[tile].sort()
-
-# the banks of the row, in bank order
-banks = []
-for name, cell in cells.items():
-    match = re.match(r"uplink\.buffer\.group\[(\d+)\]\.bank\[(\d+)\]\.", name)
-    if match and cell.type == "DP16KD" and region(cell) == "slots":
-        banks.append(((int(match.group(1)), int(match.group(2))), name))
-banks.sort()
-if not banks:
-    print("slot_band: ERROR: no slot buffer bank of the slots band found", flush=True)
-    raise SystemExit(1)
-columns = sorted(ebr_sites)
-if len(banks) > len(columns):
-    print(f"slot_band: ERROR: {len(banks)} banks for {len(columns)} EBR sites", flush=True)
-    raise SystemExit(1)
-bank_column = []
-for index, (_, name) in enumerate(banks):
-    position = round(index * (len(columns) - 1) / max(1, len(banks) - 1))
-    x = columns[position]
-    cells[name].setAttr("BEL", ebr_sites[x])
-    bank_column.append(x)
-
-# write stages of the row: antenna a, stage s writes bank s of antenna a; the row's banks are numbered from
-# its first antenna on, as the groups are
-stages = collections.defaultdict(list)
-for name, cell in cells.items():
-    match = re.match(r"uplink\.buffer\.write_port\[(\d+)\]\.stage\[(\d+)\]\.", name)
-    if match and cell.type == "TRELLIS_FF" and region(cell) == "slots":
-        stages[(int(match.group(1)), int(match.group(2)))].append(name)
-antennas = sorted({antenna for antenna, _ in stages})
-per_antenna = len(banks) // max(1, len(antennas))
-if not stages or per_antenna * len(antennas) != len(banks):
-    print(f"slot_band: ERROR: {len(stages)} write stages in the band for {len(banks)} banks", flush=True)
-    raise SystemExit(1)
+    if kind == "DP16KD":
+        all_ebr_sites[location.y][location.x] = bel
+    elif kind == "TRELLIS_FF":
+        all_ff_sites[(location.x, location.y)].append((location.z, bel))
+for tile in all_ff_sites:
+    all_ff_sites[tile].sort()
 
 
-def bank_of(antenna, stage):
-    return antennas.index(antenna) * per_antenna + stage
+def place_row(BAND_ROW, REGION, STAGE_ROWS, FIRST_COLUMN, LAST_COLUMN):
+    ebr_sites = all_ebr_sites[BAND_ROW]
+    ff_sites = all_ff_sites
 
+    # the banks of the row, in bank order
+    banks = []
+    for name, cell in cells.items():
+        match = re.match(r"uplink\.buffer\.group\[(\d+)\]\.bank\[(\d+)\]\.", name)
+        if match and cell.type == "DP16KD" and region(cell) == REGION:
+            banks.append(((int(match.group(1)), int(match.group(2))), name))
+    banks.sort()
+    if not banks:
+        print("slot_band: ERROR: no slot buffer bank of the slots band found", flush=True)
+        raise SystemExit(1)
+    columns = sorted(ebr_sites)
+    if len(banks) > len(columns):
+        print(f"slot_band: ERROR: {len(banks)} banks for {len(columns)} EBR sites", flush=True)
+        raise SystemExit(1)
+    bank_column = []
+    for index, (_, name) in enumerate(banks):
+        position = round(index * (len(columns) - 1) / max(1, len(banks) - 1))
+        x = columns[position]
+        cells[name].setAttr("BEL", ebr_sites[x])
+        bank_column.append(x)
 
-# control sets: the flip-flops of one clock, LSR net and mode. A set that does not fill a tile stays with
-# the placer (a row's first reset copy)
-sets = collections.defaultdict(list)
-for key, names in stages.items():
-    for name in names:
-        cell = cells[name]
-        control = (net_name(cell, "CLK"), net_name(cell, "LSR"), str(cell.params["SRMODE"]) if "SRMODE" in cell.params else "",
-                   net_name(cell, "CE"))
-        sets[control].append((bank_of(*key), name))
-groups = []
-for control, members in sets.items():
-    if len(members) < 8:
-        continue
-    members.sort(key=lambda item: (item[0], item[1]))
-    first_bank = min(bank for bank, _ in members)
-    last_bank = max(bank for bank, _ in members)
-    centre = (bank_column[first_bank] + bank_column[last_bank]) / 2
-    groups.append((centre, members))
-groups.sort(key=lambda group: group[0])
-
-# each set takes whole tiles, two rows high, centred on its banks, pushed right past the set before it and
-# back left from the end of the band if the row is full
-widths = [-(-len(members) // (8 * len(STAGE_ROWS))) for _, members in groups]
-starts = []
-cursor = FIRST_COLUMN
-for (centre, _), width in zip(groups, widths):
-    start = max(cursor, round(centre - width / 2))
-    starts.append(start)
-    cursor = start + width
-overflow = cursor - (LAST_COLUMN + 1)
-if overflow > 0:
-    limit = LAST_COLUMN + 1
-    for index in reversed(range(len(groups))):
-        starts[index] = min(starts[index], limit - widths[index])
-        limit = starts[index]
-    if starts[0] < FIRST_COLUMN:
-        print(f"slot_band: ERROR: the write stages need {sum(widths)} columns of rows {STAGE_ROWS}", flush=True)
+    # write stages of the row: antenna a, stage s writes bank s of antenna a; the row's banks are numbered from
+    # its first antenna on, as the groups are
+    stages = collections.defaultdict(list)
+    for name, cell in cells.items():
+        match = re.match(r"uplink\.buffer\.write_port\[(\d+)\]\.stage\[(\d+)\]\.", name)
+        if match and cell.type == "TRELLIS_FF" and region(cell) == REGION:
+            stages[(int(match.group(1)), int(match.group(2)))].append(name)
+    antennas = sorted({antenna for antenna, _ in stages})
+    per_antenna = len(banks) // max(1, len(antennas))
+    if not stages or per_antenna * len(antennas) != len(banks):
+        print(f"slot_band: ERROR: {len(stages)} write stages in the band for {len(banks)} banks", flush=True)
         raise SystemExit(1)
 
-placed = 0
-for (centre, members), start, width in zip(groups, starts, widths):
-    sites = [bel for x in range(start, start + width) for y in STAGE_ROWS for _, bel in ff_sites[(x, y)]]
-    if len(sites) < len(members):
-        print(f"slot_band: ERROR: {len(members)} flip-flops for {len(sites)} sites at column {start}", flush=True)
-        raise SystemExit(1)
-    for (_, name), bel in zip(members, sites):
-        cells[name].setAttr("BEL", bel)
-        placed += 1
-left = sum(len(members) for members in sets.values()) - placed
-print(f"slot_band: {len(banks)} banks on EBR sites of row {BAND_ROW}, {placed} write stage flip-flops in "
-      f"{len(groups)} control sets on columns {starts[0]} to {starts[-1] + widths[-1] - 1} of rows "
-      f"{STAGE_ROWS[0]} and {STAGE_ROWS[1]}, {left} left to the placer", flush=True)
+
+    def bank_of(antenna, stage):
+        return antennas.index(antenna) * per_antenna + stage
+
+
+    # control sets: the flip-flops of one clock, LSR net and mode. A set that does not fill a tile stays with
+    # the placer (a row's first reset copy)
+    sets = collections.defaultdict(list)
+    for key, names in stages.items():
+        for name in names:
+            cell = cells[name]
+            control = (net_name(cell, "CLK"), net_name(cell, "LSR"), str(cell.params["SRMODE"]) if "SRMODE" in cell.params else "",
+                       net_name(cell, "CE"))
+            sets[control].append((bank_of(*key), name))
+    groups = []
+    for control, members in sets.items():
+        if len(members) < 8:
+            continue
+        members.sort(key=lambda item: (item[0], item[1]))
+        first_bank = min(bank for bank, _ in members)
+        last_bank = max(bank for bank, _ in members)
+        centre = (bank_column[first_bank] + bank_column[last_bank]) / 2
+        groups.append((centre, members))
+    groups.sort(key=lambda group: group[0])
+
+    # each set takes whole tiles, two rows high, centred on its banks, pushed right past the set before it and
+    # back left from the end of the band if the row is full
+    widths = [-(-len(members) // (8 * len(STAGE_ROWS))) for _, members in groups]
+    starts = []
+    cursor = FIRST_COLUMN
+    for (centre, _), width in zip(groups, widths):
+        start = max(cursor, round(centre - width / 2))
+        starts.append(start)
+        cursor = start + width
+    overflow = cursor - (LAST_COLUMN + 1)
+    if overflow > 0:
+        limit = LAST_COLUMN + 1
+        for index in reversed(range(len(groups))):
+            starts[index] = min(starts[index], limit - widths[index])
+            limit = starts[index]
+        if starts[0] < FIRST_COLUMN:
+            print(f"slot_band: ERROR: the write stages need {sum(widths)} columns of rows {STAGE_ROWS}", flush=True)
+            raise SystemExit(1)
+
+    placed = 0
+    for (centre, members), start, width in zip(groups, starts, widths):
+        sites = [bel for x in range(start, start + width) for y in STAGE_ROWS for _, bel in ff_sites[(x, y)]]
+        if len(sites) < len(members):
+            print(f"slot_band: ERROR: {len(members)} flip-flops for {len(sites)} sites at column {start}", flush=True)
+            raise SystemExit(1)
+        for (_, name), bel in zip(members, sites):
+            cells[name].setAttr("BEL", bel)
+            placed += 1
+    left = sum(len(members) for members in sets.values()) - placed
+    print(f"slot_band: {len(banks)} banks on EBR sites of row {BAND_ROW}, {placed} write stage flip-flops in "
+          f"{len(groups)} control sets on columns {starts[0]} to {starts[-1] + widths[-1] - 1} of rows "
+          f"{STAGE_ROWS[0]} and {STAGE_ROWS[1]}, {left} left to the placer", flush=True)
+
+
+for row in ROWS:
+    place_row(*row)
