@@ -48,3 +48,9 @@ Two more changes followed, tried first on A seed 1 with `--debug-placer` (the co
 
 - The corridors were four pieces of the bottom band whose bounding box is the whole band and the left strip. The legaliser picks its tries in a window clamped to that box, so most of them fell outside the pieces. The bottom region's other cells now may use any site of the bottom region, around the four sub-regions. The first heap iteration took 206,254 calls instead of 264,296, and the first 26,666 cells of the second 237,252 instead of 422,117, with under 1,200 extra calls in the bottom band. A larger anchor weight (`--placer-heap-alpha 0.3`) gave about the same counts and was not kept.
 - What remained was the timer region: its flip-flops needed 245 of its 342 tiles in A (72%), and the 188 flip-flops of the configuration crossing's conv side ripped each other up (about 170 calls each in the last 30,000 of the log). The look-ahead entry register of `qru_top`, which the timer samples long after it sets the address, had followed its loads into the timer (134 flip-flops). It now stays beside the table in the engine sub-region, and the timer's flip-flops need 228 of its tiles (67%).
+
+## After c807424
+
+In the release run of c807424, B seed 1 placed in 580 s of heap placement and closed (sys 151.29, conv 149.88 MHz), but A seed 1 stopped in its eighth heap iteration with the legaliser's error after 595,113 calls, the limit. A placement of A seed 1 from the same netlist and rules with `--debug-placer` (the same legal wirelength at every iteration, 636,643 at the seventh) shows where: of the calls in that iteration, 216,614 went to the 188 flip-flops of the configuration crossing's conv side (`conv_configuration.destination_data`, about 1,390 each), and 86,011 to the crossing's ctl side (`conv_configuration.transfer.held`) in the control region. Its earlier iterations took 55 to 430 s and 161,064 to 241,888 calls each. In its second iteration 80,530 extra calls had gone to the top band, to EBR row 22's write stages and the cells around them.
+
+The configuration and status crossings between the register file and the timer each move about 200 bits through three registers of about 200 flip-flops, each one control set. Their wires pull each register to the edge of its region that faces the other region, 25 columns apart across the DSP region. `flow/bus_sites.py` now places these registers in whole tiles, in the crossing's bit order (traced from the first register through each flip-flop's data input), from the facing edges: columns 74 to 70 of the timer and 99 to 102 of the control region (1,197 flip-flops in A, 993 in B). `flow/slot_band.py` places EBR row 22's banks and write stages as it does row 46's, the stages in rows 21 and 20 of the top band. These two changes are in b7b0978, which had not been placed in full when it was committed.
