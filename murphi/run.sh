@@ -3,7 +3,9 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 scratch=${MODEL_SCRATCH:-/var/cache/quesnel-ru/murphi}
-limit=${MODEL_TIME_LIMIT:-300}
+# the message model takes 214 s at load 2 to 8; it ran out of 300 s at load 21 to 25 in two runs beside
+# place and route (runs/full-c154b17.md, the release run of b7b0978)
+limit=${MODEL_TIME_LIMIT:-900}
 threads=${MODEL_THREADS:-3}
 models="ring_message ring_pipeline"
 

@@ -23,6 +23,9 @@ SIMULATED_LIMIT = {
     "power_resets": 2500,
 }
 DEFAULT_LIMIT = 1500
+# wall-clock seconds per 1,500 us of simulated limit. pps_jitter took 684 to 720 s of its 900 s at load 18 to
+# 25 in the release run of c807424 and ran out at load 25 in that of b7b0978, so a case's wall limit grows
+# with its simulated limit
 WALL_LIMIT = 900
 
 
@@ -45,7 +48,7 @@ def run_case(job, args):
     with open(os.path.join(directory, "sim.log"), "w") as log:
         try:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=WALL_LIMIT * scale).returncode
+                                    timeout=WALL_LIMIT * scale * max(1, SIMULATED_LIMIT.get(case, DEFAULT_LIMIT) / DEFAULT_LIMIT)).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
     with open(os.path.join(directory, "sim.log")) as log:
@@ -58,7 +61,7 @@ def run_case(job, args):
         with open(os.path.join(directory, "check.log"), "w") as log:
             try:
                 subprocess.run([sys.executable, os.path.join(HERE, "check_top.py"), directory],
-                               stdout=log, stderr=subprocess.STDOUT, timeout=WALL_LIMIT * scale)
+                               stdout=log, stderr=subprocess.STDOUT, timeout=WALL_LIMIT * scale * max(1, SIMULATED_LIMIT.get(case, DEFAULT_LIMIT) / DEFAULT_LIMIT))
             except subprocess.TimeoutExpired:
                 pass
         with open(os.path.join(directory, "check.log")) as log:
