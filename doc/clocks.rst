@@ -421,7 +421,7 @@ The worst check of the first row runs between two flip-flops of a frame receiver
 
 ``flow/check_hold.py`` applies the assumed skew and derate of the table to every check and fails a check whose slack after them is negative. The skew is 0.150 ns where the launch and the capture register lie in one quadrant and one tap column, and the device-wide 0.300 ns everywhere else, including any register whose place in the tree is not known. The place comes from the cell's location in the routed netlist and the quadrants and tap columns of the Trellis database (``database/ECP5/LFE5U-85F/globals.json``). The check fails with 2 when that file cannot be read. The derate is 10% of the data path, in both corners. Because the skew depends on where the launch sits, the earliest arrival is searched separately from the launches of each quadrant and tap column, with every data delay scaled by 0.9, so that the worst pair is found even where it is not the earliest path. The table gives the worst slack with and without the figures, and every check that fails with them is printed with both cells, their units, regions and locations.
 
-Release 1.0 (commit d56af60, ``runs/release-d56af60.md``) has seven routed seeds: B seeds 1 to 4 of the release run and A seeds 2 to 4, which were routed from the same clone without the release's time limit (section A without the limit). No check fails on any of them with the figures applied. The smallest margin is 0.074 ns on conv in every seed and 0.074 to 0.080 ns on sys, where a flip-flop drives the ``M`` input of a neighbour across a tap column or quadrant boundary (X87/Y86 to X86/Y86 on sys in B seed 3). It is 0.074 to 0.185 ns on ctl and the receive clocks and 0.185 to 0.187 ns on dac. The worst slack without the figures is 0.317 ns on sys and 0.394 ns on every other clock, except 0.394 ns on sys in B seed 3 and 0.396 ns on dac in A seeds 3 and 4. A check of the check was made on A seed 1 of an earlier release run (befa9b6): with the wire of its worst pair shortened by hand from 306 to 100 ps in a copy of the SDF, the check passed without the figures (0.233 ns) and failed with them (-0.110 ns, 0.300 ns of skew and 0.043 ns of derate).
+Release 1.1 (commit b7b0978, ``runs/release-b7b0978.md``) has seven routed seeds: B seeds 1 to 4 and A seeds 1, 2 and 4. No check fails on any of them with the figures applied. The smallest margin is 0.074 ns on conv in every seed and 0.074 to 0.080 ns on sys, where a flip-flop drives the ``M`` input of a neighbour across a tap column or quadrant boundary. It is 0.074 to 0.185 ns on ctl and the receive clocks and 0.185 to 0.187 ns on dac. The worst slack without the figures is 0.317 ns on sys and 0.394 ns on every other clock, except 0.396 ns on dac in B seed 2. Release 1.0 (commit d56af60) gave the same figures on its seven routed seeds. A check of the check was made on A seed 1 of an earlier release run (befa9b6): with the wire of its worst pair shortened by hand from 306 to 100 ps in a copy of the SDF, the check passed without the figures (0.233 ns) and failed with them (-0.110 ns, 0.300 ns of skew and 0.043 ns of derate).
 
 The endpoints that no register of their own clock reaches were counted on these seven seeds with the script of commit 03f9a53. Every one is the load of a listed crossing, none is a bare pad input, and 311 (B) or 279 (A) distributed RAM inputs are tied. Removing the row ``sys status data`` from a copy of the list made the check fail on B seed 3, naming the 194 ctl endpoints that the row covers.
 

@@ -54,3 +54,7 @@ Two more changes followed, tried first on A seed 1 with `--debug-placer` (the co
 In the release run of c807424, B seed 1 placed in 580 s of heap placement and closed (sys 151.29, conv 149.88 MHz), but A seed 1 stopped in its eighth heap iteration with the legaliser's error after 595,113 calls, the limit. A placement of A seed 1 from the same netlist and rules with `--debug-placer` (the same legal wirelength at every iteration, 636,643 at the seventh) shows where: of the calls in that iteration, 216,614 went to the 188 flip-flops of the configuration crossing's conv side (`conv_configuration.destination_data`, about 1,390 each), and 86,011 to the crossing's ctl side (`conv_configuration.transfer.held`) in the control region. Its earlier iterations took 55 to 430 s and 161,064 to 241,888 calls each. In its second iteration 80,530 extra calls had gone to the top band, to EBR row 22's write stages and the cells around them.
 
 The configuration and status crossings between the register file and the timer each move about 200 bits through three registers of about 200 flip-flops, each one control set. Their wires pull each register to the edge of its region that faces the other region, 25 columns apart across the DSP region. `flow/bus_sites.py` now places these registers in whole tiles, in the crossing's bit order (traced from the first register through each flip-flop's data input), from the facing edges: columns 74 to 70 of the timer and 99 to 102 of the control region (1,197 flip-flops in A, 993 in B). `flow/slot_band.py` places EBR row 22's banks and write stages as it does row 46's, the stages in rows 21 and 20 of the top band. These two changes are in b7b0978, which had not been placed in full when it was committed.
+
+## The release run of b7b0978
+
+With both fixed-site scripts, every B seed of the release run (`runs/release-b7b0978.md`) took 482 to 596 s of heap placement (B seed 1 of c154b17 stopped after 4,155 s), and A seeds 1, 2 and 4 took 1,690, 1,816 and 1,216 s. A placement of A seed 1 from the same netlist and rules with `--debug-placer` made 184,621 to 186,538 calls in each of its heap iterations 2 to 9, on 43,310 cells (the fixed ones are no longer legalised), each iteration in 78 to 129 s, against 161,064 to 595,113 calls before bus_sites.py. A seed 3 was still in its eleventh heap iteration an hour after its tenth. A placement of A seed 3 from the release's netlist with `--debug-placer` follows the same iterations (legal wirelength 579,097 at the seventh in both), and in its eleventh iteration 121,968 of the first 173,299 calls went to the control region: the register file's `ctl_reset` set (52,230), and small control sets whose LSR is driven by logic, `registers.partial[6]` (33,973), `clocks.system_down` (22,055) and `registers.partial[0]` (12,067). These are the synchronous clears that synthesis maps onto LSR, and they are not fixed yet.
