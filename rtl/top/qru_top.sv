@@ -306,9 +306,17 @@ module qru_top
     .destination_data(conv_counts), .destination_fresh()
   );
 
-  // the difference and the sum take a cycle each, so that no cycle holds more than one carry chain
+  // the difference and the sum take a cycle each, so that no cycle holds more than one carry chain. The
+  // difference is taken one bit wider and its borrow says whether the count went down, because a separate
+  // compare put a second carry chain in front of the first (A seed 4 of the release run of b7b0978 missed
+  // sys by 0.168 ns there, 22 levels)
   logic [31:0] zero_slots_added;
   logic [15:0] default_slots_added;
+  logic [32:0] zero_slots_difference;
+  logic [16:0] default_slots_difference;
+
+  assign zero_slots_difference = {1'b0, conv_counts[47:16]} - {1'b0, zero_slots_seen};
+  assign default_slots_difference = {1'b0, conv_counts[15:0]} - {1'b0, default_slots_seen};
 
   always_ff @(posedge sys_clock or posedge conv_counters_destination_reset)
     if (conv_counters_destination_reset) begin
@@ -321,10 +329,8 @@ module qru_top
     end else begin
       zero_slots_seen <= conv_counts[47:16];
       default_slots_seen <= conv_counts[15:0];
-      zero_slots_added <= (conv_counts[47:16] >= zero_slots_seen) ? conv_counts[47:16] - zero_slots_seen
-                                                                  : conv_counts[47:16];
-      default_slots_added <= (conv_counts[15:0] >= default_slots_seen) ? conv_counts[15:0] - default_slots_seen
-                                                                       : conv_counts[15:0];
+      zero_slots_added <= zero_slots_difference[32] ? conv_counts[47:16] : zero_slots_difference[31:0];
+      default_slots_added <= default_slots_difference[16] ? conv_counts[15:0] : default_slots_difference[15:0];
       zero_slots_total <= zero_slots_total + zero_slots_added;
       default_slots_total <= default_slots_total + default_slots_added;
     end
