@@ -192,10 +192,12 @@ Running
 -------
 
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
-and every case (or those in ``CASES``) three at a time, and ends with a line ``N passed, N
-failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both variants
-and runs all twenty-one cases on each in one pool with one summary, the cases with the longest
-time limit first. It is kept outside CI. ``make -C tb/top run-all`` is the CI run. It runs
+and every case (or those in ``CASES``) three at a time (``CASE_JOBS``), and ends with a line ``N
+passed, N failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both
+variants at once and runs all twenty-one cases on each in one pool with one summary, the cases with
+the longest time limit first. A case's wall-clock limit is 900 s for each 1,500 us of its simulated
+limit. It is kept outside CI. ``make -C tb/top run-all`` is the CI run; ``flow/run_tests.py`` runs it
+with six cases at a time. It runs
 ``normal`` on both variants and every other case but ``pps_jitter`` on one of them, which keeps
 it within the time that twelve cases of A and six of B took before.
 
