@@ -89,7 +89,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 
 ## Known issues
 
-- Release 1.1 does not meet every release check: A seed 4 misses sys at 122.43 MHz (−0.168 ns), on the slot counter totals' carry chains (`conv_counters.destination_data` into `zero_slots_total`, 8.17 ns in 47 steps: a 32-bit compare and a 32-bit subtraction in series). After the release the compare was replaced by the borrow of a subtraction one bit wider, one carry chain per cycle (39f8e43); the test suites pass with it (166,378 checks), and it has not been placed and routed in full. A seed 3 was not routed: it was still in its eleventh heap iteration after 111 minutes and was stopped by hand, because at its pace the legaliser would reach its limit of about 595,000 calls only after the run's 4-hour limit (next item). The bar of the closure (seed 1 and one other closing, all four seeds routed within the limit) is therefore met by B and not by A, whose seeds 1 and 2 close. Two simulation checks of the release ran out of time because a second release run shared the machine (load 25 on 15 cores): the message model at its 300 s limit and the top-level case `pps_jitter` at its 900 s wall limit in both variants (684 to 720 s in the release run of c807424 at load 18 to 25). Both passed when run again in the release clone at load 2 to 3, outside the release run (`runs/release-b7b0978.md`). The limits now grow with the case (84049fd).
+- Release 1.1 does not meet every release check: A seed 4 misses sys at 122.43 MHz (−0.168 ns), on the slot counter totals' carry chains (`conv_counters.destination_data` into `zero_slots_total`, 8.17 ns in 47 steps: a 32-bit compare and a 32-bit subtraction in series). After the release the compare was replaced by the borrow of a subtraction one bit wider, one carry chain per cycle (39f8e43); the test suites pass with it (166,378 checks), and it has not been placed and routed in full: a placement of A seed 4 with it stayed in its twelfth heap iteration for over 30 minutes, the stall of the next item, and was stopped unrouted. A seed 3 was not routed: it was still in its eleventh heap iteration after 111 minutes and was stopped by hand, because at its pace the legaliser would reach its limit of about 595,000 calls only after the run's 4-hour limit (next item). The bar of the closure (seed 1 and one other closing, all four seeds routed within the limit) is therefore met by B and not by A, whose seeds 1 and 2 close. Two simulation checks of the release ran out of time because a second release run shared the machine (load 25 on 15 cores): the message model at its 300 s limit and the top-level case `pps_jitter` at its 900 s wall limit in both variants (684 to 720 s in the release run of c807424 at load 18 to 25). Both passed when run again in the release clone at load 2 to 3, outside the release run (`runs/release-b7b0978.md`). The limits now grow with the case (84049fd).
 - The heap legaliser still churns in A's control region: in the eleventh iteration of A seed 3 (a placement of the release netlist with `--debug-placer`) 121,968 of 173,299 calls went to it, to the register file's `ctl_reset` set and to small sets whose LSR is driven by logic (`registers.partial[6]`, `registers.partial[0]`, `clocks.system_down`). Synthesis maps small synchronous clears onto LSR with a logic net, so each is a control set of its own that needs tiles of its own; keeping those clears off LSR has not been done. Chain stripes see the same on a smaller scale (`chain[2].tx.stage_reset[0]`, 37,201 extra calls in an iteration of A seed 3). The legaliser gives up at eight calls per cell of an iteration (about 595,000 in A).
 - The fixed sites of `flow/slot_band.py` and `flow/bus_sites.py` are drawn for these registers by name; a renamed or regrown register fails the script (it stops nextpnr) rather than going unplaced, but a new wide crossing between two regions is not placed by them.
 - The gain and power change grows variant A by 1,980 LUTs against a tenth of the touched units, 1,706 (`flow/check_synth.py`; listed in `tests/known_misses.txt` with that figure, so the check fails again if the growth rises). Three attempts were made (`runs/gain-resources.md`): the first design took 2,847 LUTs; the second moved the tick powers into a byte RAM per framer, the look-ahead gains into an EBR, made the power squares of A use the last receive stage's idle multiplier cycles and trimmed the sys side (2,275); the third shares one serial multiplier between I and Q in A's gain stage (1,969). What remains is mostly A's gain multiply, one fabric multiplier of about 80 LUTs in each of four chains, because the first interpolator's multiplier has only one idle cycle per sample, A may add only three multiplier blocks for four chains, and the tick framers' byte select. B grows by 930 of 955.
