@@ -51,7 +51,11 @@ queue() {
 place_and_route() {
   local variant=$1 seed=$2
   local out=build/$variant/seed$seed
-  check pnr-$variant-$seed timeout "$pnr_limit" flow/pnr.sh build/$variant/synth/qru.json "$out" "$seed"
+  local options=()
+  # A's placements log every legaliser call, which flow/legaliser_calls.py counts per region and heap
+  # iteration; the log changes no placement
+  if [ "$variant" = A ]; then options=(--debug-placer); fi
+  check pnr-$variant-$seed timeout "$pnr_limit" flow/pnr.sh build/$variant/synth/qru.json "$out" "$seed" "${options[@]}"
   check timing-$variant-$seed python3 flow/report_pnr.py "$out/report.json" "$out/pnr.log"
   check paths-$variant-$seed python3 flow/report_paths.py "$out" --label "$variant seed $seed"
   check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf" flow/crossings.csv

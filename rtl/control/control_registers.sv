@@ -291,11 +291,13 @@ module control_registers
   logic [31:0] partial [GROUPS];
   logic [31:0] combined;
 
+  // an AND-OR rather than a select, so that synthesis finds no clear in the group registers: a clear would
+  // take each group's hits as its own LSR net, and those small control sets crowded the control region
   always_comb
     for (int g = 0; g < GROUPS; g++) begin
       group_value[g] = '0;
       for (int k = GROUP * g; k < GROUP * g + GROUP && k < ENTRIES; k++)
-        if (hit[k]) group_value[g] = group_value[g] | entry_value[k];
+        group_value[g] = group_value[g] | (entry_value[k] & {32{hit[k]}});
     end
 
   always_comb begin
