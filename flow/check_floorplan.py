@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Check that every region of the floorplan holds its cells with their growth and spare, and that every
-name rule of the plan matches a cell.
+"""Check that every region of the floorplan holds its cells with their growth and spare, that its flip-flops
+packed by control set leave the headroom of its logic tiles, and that every name rule of the plan matches a cell.
 
 usage: check_floorplan.py [--before-review] [--netlist VARIANT=qru.json ...] [--sites device-sites.json]
+                          [--control-sets REGION ...]
 """
 import argparse
 import collections
@@ -23,6 +24,7 @@ SITES = {"TRELLIS_COMB": "LUT", "DP16KD": "EBR", "MULT18X18D": "MULT"}
 WEIGHTS = {"LUT4": ("LUT", 1), "CCU2C": ("LUT", 2), "TRELLIS_DPR16X4": ("LUT", 6), "DP16KD": ("EBR", 1),
            "PDPW16KD": ("EBR", 1), "MULT18X18D": ("MULT", 1), "TRELLIS_FF": ("FF", 1)}
 CLOCK_PORTS = {"CLK", "WCK", "CLKA", "CLKB", "CLKW", "CLKR"}
+KNOWN_MISSES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "known_misses.txt")
 
 
 def load_sites(path):
@@ -75,7 +77,10 @@ def read_netlist(path):
                 else:
                     users[bit].append(name)
     cells = {}
+    controls = {}
     for name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_FF":
+            controls[name] = control_set(cell, names)
         directions = cell.get("port_directions", {})
         loads, inputs, outputs = [], [], []
         for port, bits in cell["connections"].items():
@@ -88,7 +93,64 @@ def read_netlist(path):
                 elif bit in drivers:
                     inputs.append(drivers[bit])
         cells[name] = (cell["type"], loads, inputs, outputs)
-    return cells
+    return cells, controls
+
+
+def net_label(bit, names):
+    if not isinstance(bit, int):
+        return f"constant {bit}"
+    return min(names.get(bit) or [f"net {bit}"], key=lambda name: ("$" in name, len(name), name))
+
+
+def control_set(cell, names):
+    """The settings of a flip-flop that nextpnr-ecp5 requires to be equal within a tile and within a slice:
+    (clock, LSR, clock inverted, LSR inverted, asynchronous) and (CE, CE inverted, GSR)."""
+    parameters = {key: str(value).strip() for key, value in cell.get("parameters", {}).items()}
+    connections = cell["connections"]
+
+    def bit(port):
+        bits = connections.get(port) or [None]
+        return bits[0]
+
+    clock = bit("CLK")
+    clock_inverted = parameters.get("CLKMUX", "CLK") in ("INV", "0")
+    lsr_inverted = parameters.get("LSRMUX", "LSR") == "INV"
+    lsr = bit("LSR")
+    # the packer disconnects an LSR tied to its inactive level, so every such flip-flop has no LSR net
+    if lsr is None or lsr == ("1" if lsr_inverted else "0"):
+        lsr = None
+    asynchronous = parameters.get("SRMODE", "LSR_OVER_CE") == "ASYNC"
+    enable_mux = parameters.get("CEMUX", "CE")
+    enable = bit("CE")
+    if enable_mux in ("0", "1") or enable is None or not isinstance(enable, int):
+        enable, enable_inverted = None, enable_mux == "0"
+    else:
+        enable_inverted = enable_mux == "INV"
+    gsr = parameters.get("GSR", "ENABLED") == "ENABLED"
+    tile = (net_label(clock, names) if clock is not None else None, clock_inverted,
+            net_label(lsr, names) if lsr is not None else None, lsr_inverted, asynchronous)
+    return tile, (net_label(enable, names) if enable is not None else None, enable_inverted, gsr)
+
+
+def tiles_needed(flip_flops):
+    """Logic tiles that flip-flops need at best: a slice takes two of one control set, and a tile four slices
+    of one clock, LSR net and mode."""
+    slices = collections.defaultdict(collections.Counter)
+    for tile, slice_key in flip_flops:
+        slices[tile][slice_key] += 1
+    per_tile = {tile: math.ceil(sum(math.ceil(count / 2) for count in counts.values()) / 4)
+                for tile, counts in slices.items()}
+    return sum(per_tile.values()), per_tile, slices
+
+
+def known_misses(path=KNOWN_MISSES):
+    misses = {}
+    if os.path.isfile(path):
+        for line in open(path):
+            words = line.split(None, 2)
+            if len(words) >= 3 and not line.startswith("#") and words[0] == "floorplan":
+                misses[words[1]] = words[2].strip()
+    return misses
 
 
 def demand(cells, regions, units):
@@ -111,7 +173,25 @@ def demand(cells, regions, units):
             region = plan.SUBREGIONS[region][0]
         needs[region if region in regions else None][kind_of_site] += weight
         rules[rule] += 1
-    return needs, stripes, rules
+    return needs, stripes, rules, assigned
+
+
+def enclosing(region, stripes):
+    """The region itself and the regions that hold it."""
+    if region in stripes:
+        return [region, "dsp"]
+    if region in plan.SUBREGIONS:
+        return [region, plan.SUBREGIONS[region][0]]
+    return [region]
+
+
+def flip_flops_by_region(controls, assigned, stripes):
+    result = collections.defaultdict(list)
+    for name, keys in controls.items():
+        region = assigned.get(name, (None, None))[0]
+        for name_of_region in enclosing(region, stripes) if region else [None]:
+            result[name_of_region].append(keys)
+    return result
 
 
 def main():
@@ -120,6 +200,8 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], help="VARIANT=qru.json, by default both "
                         "variants under build/ (with --before-review, its unit estimates instead)")
     parser.add_argument("--sites", default="build/device-sites.json")
+    parser.add_argument("--control-sets", nargs="+", default=[], metavar="REGION",
+                        help="list the control sets of these regions by the tiles they need")
     arguments = parser.parse_args()
 
     if arguments.before_review:
@@ -164,13 +246,13 @@ def main():
         if "=" not in item:
             sys.exit(f"check_floorplan.py: --netlist takes VARIANT=path, not {item}")
         variant, path = item.split("=", 1)
-        cells = read_netlist(path)
+        cells, controls = read_netlist(path)
         stale += [f"variant {variant}: the rule {prefix} of flow/floorplan_regions.py matches no cell"
                   for prefix in plan.stale_rules(cells, units)]
-        judged[variant] = demand(cells, regions, units)
+        judged[variant] = demand(cells, regions, units) + (controls,)
 
     header = f"{'':18s}" + "".join(f"{kind + ' need/have':>18s}" for kind in KINDS) + f"{'FF use':>9s}"
-    for variant, (needs, stripes, rules) in judged.items():
+    for variant, (needs, stripes, rules, _, _) in judged.items():
         print(f"variant {variant}, synthesized netlist, with growth and spare")
         print(header)
         inner = {name: rectangles for name, (_, rectangles) in subregions.items()}
@@ -197,6 +279,63 @@ def main():
               f"{free['EBR']} EBRs, {free['MULT']} multipliers")
         print()
 
+    # flip-flops packed by control set, without growth and spare, against the headroom of the logic tiles
+    misses = known_misses()
+    crowded_regions = []
+    for variant, (_, stripes, _, assigned, controls) in judged.items():
+        by_region = flip_flops_by_region(controls, assigned, stripes)
+        print(f"variant {variant}, flip-flops packed by control set, headroom {plan.TILE_HEADROOM:.0%} of the "
+              f"logic tiles")
+        print(f"{'':18s}{'flip-flops':>11s}{'control sets':>14s}{'tiles needed':>14s}{'tiles':>7s}{'use':>6s}")
+        inner = {name: rectangles for name, (_, rectangles) in subregions.items()}
+        for name, rectangles in list(regions.items()) + list(stripes.items()) + list(inner.items()):
+            sites_here = have[name] if name in have else capacity(rectangles, sites)
+            tiles = sites_here["LUT"] // 8
+            flip_flops = by_region[name]
+            count, _, _ = tiles_needed(flip_flops)
+            over = count > plan.TILE_HEADROOM * tiles
+            label = name if name in regions else f"  {name}"
+            print(f"{label:18s}{len(flip_flops):>11d}{len(set(flip_flops)):>14d}{count:>14d}{tiles:>7d}"
+                  f"{count / tiles:>6.0%}{' !' if over else ''}")
+            if over:
+                crowded_regions.append((f"tiles-{variant}-{name}", f"variant {variant}: {name} needs {count} of its "
+                                        f"{tiles} logic tiles ({count / tiles:.0%}) for its flip-flops packed by "
+                                        f"control set, above the headroom of {plan.TILE_HEADROOM:.0%}"))
+        print(f"flip-flops outside every region: {len(by_region[None])}")
+
+        # planted: single flip-flops on LSR nets of their own, which the count must find too many for the
+        # control region
+        tiles = have["control"]["LUT"] // 8
+        planted = {f"registers.planted_crowd_{index}": ("TRELLIS_FF", [], [], [])
+                   for index in range(math.floor(plan.TILE_HEADROOM * tiles) + 1)}
+        places = plan.assign(planted, 0, units)
+        crowd = list(by_region["control"]) + [(("planted", False, name, False, True), (None, False, False))
+                                              for name in planted if places[name][0] == "control"]
+        if tiles_needed(crowd)[0] <= plan.TILE_HEADROOM * tiles:
+            failed.append(f"variant {variant}: {len(planted)} planted control sets in the control region were "
+                          f"not found above the headroom")
+        else:
+            print(f"planted: {len(planted)} control sets of one flip-flop in the control region caught")
+
+        for name in arguments.control_sets:
+            if name not in by_region:
+                sys.exit(f"check_floorplan.py: no flip-flop of variant {variant} lies in region {name}")
+            _, per_tile, slices = tiles_needed(by_region[name])
+            print(f"variant {variant}, control sets of {name} by the tiles they need")
+            print(f"  {'tiles':>5s} {'flip-flops':>10s} {'CE nets':>7s}  clock / LSR / mode / CE")
+            for key, count in sorted(per_tile.items(), key=lambda item: (-item[1], str(item[0])))[:12]:
+                clock, clock_inverted, lsr, lsr_inverted, asynchronous = key
+                enables = collections.Counter()
+                for (enable, _, _), count_here in slices[key].items():
+                    enables[enable or "none"] += count_here
+                mode = "async" if asynchronous else "sync"
+                widest = enables.most_common(1)[0]
+                shown = f"{widest[0]}" + (f" ({widest[1]} flip-flops) and others" if len(enables) > 1 else "")
+                print(f"  {count:>5d} {sum(slices[key].values()):>10d} {len(enables):>7d}  "
+                      f"{clock}{' inverted' if clock_inverted else ''} / {lsr or 'none'}{' inverted' if lsr_inverted else ''}"
+                      f" / {mode} / {shown}")
+        print()
+
     for variant, figures in estimates.items():
         print(f"variant {variant}, unit estimates, with growth and spare" + ("" if judged else " (judged)"))
         print(f"{'':18s}" + "".join(f"{kind + ' need/have':>18s}" for kind in ("LUT", "EBR", "MULT")))
@@ -216,9 +355,22 @@ def main():
 
     for reason in failed:
         print("SHORT:", reason)
+    listed = []
+    for case, reason in crowded_regions:
+        if case in misses:
+            listed.append(case)
+            print(f"FAIL floorplan {case}: {reason} (listed in tests/known_misses.txt, not counted)")
+        else:
+            failed.append(reason)
+            print(f"FAIL floorplan {case}: {reason}")
+    for case in sorted(set(misses) - {case for case, _ in crowded_regions}):
+        if case.startswith("tiles-") and case.split("-")[1] in judged:
+            print(f"NOTE: {case} is listed in tests/known_misses.txt but is within the headroom now")
     for reason in stale:
         print("STALE:", reason)
     verdict = "SHORT" if failed else "STALE RULES" if stale else "fits"
+    if listed and verdict == "fits":
+        verdict = f"fits, except the known misses {', '.join(listed)}"
     print("floorplan budget:", verdict,
           "(synthesized netlists " + ", ".join(judged) + ")" if judged else "(unit estimates)")
     return 1 if failed or stale else 0

@@ -133,6 +133,10 @@ SPARE = 1.15
 GROWTH = {"dsp": 1.10, "control": 1.10, "timer": 1.10}
 EBR_ROW_SHARE = 0.65
 
+# a region's flip-flops, packed by control set, need at most this share of its logic tiles; the heap
+# legaliser churned above it (the derivation is in the Floorplan chapter, Budget)
+TILE_HEADROOM = 0.60
+
 # the plan before review: slot buffers, packet engine and timer in the top band (finding R6)
 REGIONS_BEFORE_REVIEW = {
     "top": [(2, 2, 124, 22)],
