@@ -37,7 +37,7 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 
 ## Status
 
-Release 1.1 is the release run of commit b7b0978 (`runs/release-b7b0978.md`, started 2026-12-22 03:26 UTC). B closes on all four seeds and packs its bitstream from seed 1. A closes on seeds 1 and 2 and packs from seed 1, but seed 4 misses sys and seed 3 was not routed, so A misses the bar that all four seeds route within the limit. Two simulation checks of the run ran out of time on a machine shared with a second release run and passed when run again (Known issues). Release 1.0 is commit d56af60 (`runs/release-d56af60.md`). Release 1.1 adds the per-slot transmit gain and the received power in the tick, and the closure changes listed below, each with the commit and run of its figures.
+Release 1.2 is the release run of commit a1261c9 (`runs/release-a1261c9.md`, started 2026-12-22 14:27 UTC, 103 min, no run stopped by hand). Every seed of both variants places, routes, meets every clock, hold, the crossings and the regions, and packs, and every simulation check passed inside the run. One release check failed: the synthesis check of B, whose LUT growth of 967 exceeds its allowance of 955.1 by the LUTs that the register file's read-out took when its clears left LSR (Known issues). Release 1.2 adds, after release 1.1 (b7b0978, `runs/release-b7b0978.md`), the slot counter totals from the borrow of one wider subtraction (39f8e43), the register file read-out without logic-driven LSR (a1261c9), the count of A's legaliser calls per region (`runs/legaliser-calls-a1261c9.md`) and the floorplan budget by control set (18e698c, after the release). Release 1.0 is commit d56af60 (`runs/release-d56af60.md`).
 
 Per-slot gain and received power, as built. Each control packet carries four 16-bit per-antenna gains (with four DEFAULT_GAIN registers for slots on the default configuration), which each TX chain applies ahead of its first interpolator, y = sat16(x + ((x × g + 2^14) >>> 15)), with the TX boundaries sent earlier by the gain stage's delay so that the DAC latency after the nominal boundary is that of release 1.0. Each RX chain measures the mean I² + Q² over exactly one slot's samples, and the tick of slot n carries each antenna's power of slot n − 2 with flag 5 set only when every fitted antenna's record of that slot is whole. The interface is in `doc/interface.rst` (Control body, Received power, registers), the timing in `doc/specification.rst` and `doc/dsp.rst`, and the review rows G1 to G7 in `doc/design_review.rst`.
 
@@ -50,16 +50,16 @@ Placement (`runs/slot-band-legaliser.md`). nextpnr's heap legaliser gave up on B
 | 70 dB alias rejection, 0.1 dB ripple (bit-exact model) | met | A 73.3 dB, 0.006 dB; B 81.1 dB, 0.003 dB; NCO spur −74.4 dBc | c0db4c6, `runs/model-figures.md` |
 | gain: rounding half up, carrier-centre spur | met | full-scale tone at g = −16,384: −92.3 dBc (A), −92.9 dBc (B); at g = −32,440 (−40 dB) −101.7 and −106.6 dBc against −53.4 and −53.3 dBc with floor rounding | 83f1544, `runs/model-figures.md` |
 | received power, −60 dBFS reading within 0.1 dB | met | through the receive chain −59.9990 dBFS (A) and −59.9909 dBFS (B); 0, −20 and −40 dBFS within 0.003 dB | 83f1544, `runs/model-figures.md` |
-| gain and power within a tenth of the touched units | met in B, not met in A | LUT growth B 930 of 955, A 1,980 of 1,706; EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | b7b0978, `runs/release-b7b0978.md`, `runs/gain-resources.md` |
-| sys and conv clocks, variant B | met on every seed | sys 155.11, 158.00, 150.20, 153.68 MHz; conv 145.26, 151.91, 162.58, 164.42 MHz (seeds 1 to 4) | b7b0978, `runs/release-b7b0978.md` |
-| sys and conv clocks, variant A | met on seeds 1 and 2 | seed 1 sys 150.17, conv 138.58 MHz; seed 2 sys 142.01, conv 142.47 MHz; seed 4 sys 122.43 MHz (missed), conv 146.54 MHz; seed 3 not routed: stopped by hand in its eleventh heap iteration after 111 minutes, at a pace that would not finish within the 4-hour limit | b7b0978, `runs/release-b7b0978.md` |
-| hold with the assumed clock skew and derate, crossings, regions | met on every routed seed | smallest hold margin after skew and derate 0.074 ns; every listed crossing; 0 cells out of place (A 74,138 and B 49,743 judged) | b7b0978, `runs/release-b7b0978.md` |
+| gain and power within a tenth of the touched units | not met | LUT growth A 1,997 of 1,706 and B 967 of 955 at a1261c9 (A 1,980 and B 930 at b7b0978); EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | a1261c9, `runs/release-a1261c9.md`, b7b0978, `runs/release-b7b0978.md`, `runs/gain-resources.md` |
+| sys and conv clocks, variant B | met on every seed | sys 130.11, 164.31, 140.10, 153.89 MHz; conv 162.92, 153.40, 148.68, 155.30 MHz (seeds 1 to 4) | a1261c9, `runs/release-a1261c9.md` |
+| sys and conv clocks, variant A | met on every seed | sys 151.17, 137.99, 152.56, 143.64 MHz; conv 146.67, 143.43, 132.63, 147.54 MHz (seeds 1 to 4); heap placement 1,181 to 1,406 s | a1261c9, `runs/release-a1261c9.md` |
+| hold with the assumed clock skew and derate, crossings, regions | met on every seed | every hold, crossing and region check of the eight seeds passed | a1261c9, `runs/release-a1261c9.md` |
 | one shell floorplan for both variants | met | the shell cells of A and B seed 1 in the same regions | b7b0978, `runs/release-b7b0978.md` |
 | every connection between regions registered at both ends | met | A and B 0 groups in the synthesized netlists, a planted LUT caught in each | b7b0978, `runs/release-b7b0978.md` |
 | each unit alone a third above its clock | met except the uplink on B | on seeds 1 and 2, RX chains A 199.72, B 208.99 MHz or more; TX chains A 203.71, B 197.08 MHz or more; TX with prefetch A 194.93, B 195.16 MHz or more; timer A 173.58 (at c440156), B 170.36 MHz or more (164 MHz target); downlink at least 176.30 MHz on sys (166.7 target); SRAM controller 199.60 MHz; MACs 197.01 MHz; uplink B conv 152.07 and 134.63 MHz on seeds 1 and 3 | `runs/ooc-dsp.md`, `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
 | test suites, RX and TX chains bit-exact against the model | met | 166,378 checks passed, 0 failed (`flow/run_tests.py`, with the 32 chain cases of both variants) | b7b0978, `runs/release-b7b0978.md` |
-| top-level testbench, every case on both variants | not met in the release run, met when run again | release run 40 of 42: `pps_jitter` ran out of its 900 s wall limit in both variants at load 25; run again in the release clone at load 2 to 3 it passed in A (541 s) and B (556 s); the CI subset passed from a fresh clone of 84049fd | b7b0978, `runs/release-b7b0978.md` |
-| Murphi ring models | not met in the release run, met when run again | release run: the message model ran out of its 300 s limit at load 25; run again in the release clone at load 2 to 3 with the same limit, 2,813,185 and 1,558,216 states (254 s and 160 s), 13 planted faults caught | b7b0978, `runs/release-b7b0978.md` |
+| top-level testbench, every case on both variants | met | 42 of 42 in the release run | a1261c9, `runs/release-a1261c9.md` |
+| Murphi ring models | met | both models and their planted faults in the release run (14 min 24 s) | a1261c9, `runs/release-a1261c9.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | b7b0978, `runs/release-b7b0978.md` |
 | line coverage from the top-level testbench | met | 94.9% against 90% | b7b0978, `runs/release-b7b0978.md` |
 | gate-level smoke test, four-state run | met | gate level 10 and 10 checks (A and B); four-state 90 checks | b7b0978, `runs/release-b7b0978.md` |
@@ -83,19 +83,20 @@ Against release 1.0 (`runs/release-d56af60.md`), sys and conv per seed in MHz:
 
 A's seeds of d56af60 were routed from the same clone without the release's two-hour limit; in the release itself none was placed within it.
 
-The placement of both variants' seed 1 in the release run is drawn in `runs/placement-a-b7b0978.png` and `runs/placement-b-b7b0978.png` (`flow/placement_picture.py`).
+The figures of release 1.2 against b7b0978, with each seed's heap placement time, are in `runs/release-a1261c9.md` (Notes). The placement of both variants' seed 1 in the release run of a1261c9 is drawn in `runs/placement-a-a1261c9.png` and `runs/placement-b-a1261c9.png` (`flow/placement_picture.py`).
 
 The design is far smaller than the unit estimates (about 53,000 LUTs for A, while A synthesizes to 18,356 LUT4 and 4,818 carry cells, 84 EBRs and 32 multipliers at 3bcd73c): the chains time-share each multiplier between taps and add symmetric taps first. Nothing was padded or cut to match an estimate.
 
 ## Known issues
 
-- Release 1.1 does not meet every release check: A seed 4 misses sys at 122.43 MHz (−0.168 ns), on the slot counter totals' carry chains (`conv_counters.destination_data` into `zero_slots_total`, 8.17 ns in 47 steps: a 32-bit compare and a 32-bit subtraction in series). After the release the compare was replaced by the borrow of a subtraction one bit wider, one carry chain per cycle (39f8e43); the test suites pass with it (166,378 checks), and it has not been placed and routed in full: a placement of A seed 4 with it stayed in its twelfth heap iteration for over 30 minutes, the stall of the next item, and was stopped unrouted. A seed 3 was not routed: it was still in its eleventh heap iteration after 111 minutes and was stopped by hand, because at its pace the legaliser would reach its limit of about 595,000 calls only after the run's 4-hour limit (next item). The bar of the closure (seed 1 and one other closing, all four seeds routed within the limit) is therefore met by B and not by A, whose seeds 1 and 2 close. Two simulation checks of the release ran out of time because a second release run shared the machine (load 25 on 15 cores): the message model at its 300 s limit and the top-level case `pps_jitter` at its 900 s wall limit in both variants (684 to 720 s in the release run of c807424 at load 18 to 25). Both passed when run again in the release clone at load 2 to 3, outside the release run (`runs/release-b7b0978.md`). The limits now grow with the case (84049fd).
-- The heap legaliser still churns in A's control region: in the eleventh iteration of A seed 3 (a placement of the release netlist with `--debug-placer`) 121,968 of 173,299 calls went to it, to the register file's `ctl_reset` set and to small sets whose LSR is driven by logic (`registers.partial[6]`, `registers.partial[0]`, `clocks.system_down`). Synthesis maps small synchronous clears onto LSR with a logic net, so each is a control set of its own that needs tiles of its own; keeping those clears off LSR has not been done. Chain stripes see the same on a smaller scale (`chain[2].tx.stage_reset[0]`, 37,201 extra calls in an iteration of A seed 3). The legaliser gives up at eight calls per cell of an iteration (about 595,000 in A).
-- The fixed sites of `flow/slot_band.py` and `flow/bus_sites.py` are drawn for these registers by name; a renamed or regrown register fails the script (it stops nextpnr) rather than going unplaced, but a new wide crossing between two regions is not placed by them.
-- The gain and power change grows variant A by 1,980 LUTs against a tenth of the touched units, 1,706 (`flow/check_synth.py`; listed in `tests/known_misses.txt` with that figure, so the check fails again if the growth rises). Three attempts were made (`runs/gain-resources.md`): the first design took 2,847 LUTs; the second moved the tick powers into a byte RAM per framer, the look-ahead gains into an EBR, made the power squares of A use the last receive stage's idle multiplier cycles and trimmed the sys side (2,275); the third shares one serial multiplier between I and Q in A's gain stage (1,969). What remains is mostly A's gain multiply, one fabric multiplier of about 80 LUTs in each of four chains, because the first interpolator's multiplier has only one idle cycle per sample, A may add only three multiplier blocks for four chains, and the tick framers' byte select. B grows by 930 of 955.
-- The ADC budget holds at the assumed drift only just in A, +0.002 ns (`doc/clocks.rst`): with one tracking controller for four converters, each converter's turn comes about every 40 us, and the lag term grows with it. A faster drift than assumed makes the margin negative. The data lanes are trained with the frame lane and follow its tap; their skew against it is an assumed figure.
+- Release 1.2 does not meet every release check: the synthesis check of B failed in the release run, B's LUT growth being 967 against 955.1 allowed (930 at b7b0978). The register file's read-out, made an AND-OR so that its group registers take no logic-driven LSR (a1261c9), added LUTs in both variants (17 in A). The growth is listed in `tests/known_misses.txt` after the run. The place-and-route limit of the run was 150 minutes (`RELEASE_PNR_LIMIT=9000`) instead of 240, to keep the whole run under three hours; no run came near it (A's runs took 39 to 43 minutes).
+- The heap legaliser still churns in A: every heap iteration of the four release seeds made 90,000 to 187,000 extra calls (2 to 4 per cell), moving between the control region, the RX and TX stripes and the engine sub-region, and in three of 48 iterations one region took more than half of the calls (`runs/legaliser-calls-a1261c9.md`). Every seed finished, in 1,181 to 1,406 s. The chain stripes' synchronous `stage_reset` sets were not changed.
+- The floorplan budget by control set fails ten regions of A against its 60% limit (control 66%, timer 67%, RX stripes 66 to 72%, TX stripes of chains 1 to 3 62 to 70%), listed as known misses (`runs/budget-control-sets.md`). All four A seeds placed regardless, so the limit, drawn from release 1.1's three observations, may be conservative.
+- The fixed sites of `flow/slot_band.py` and `flow/bus_sites.py` are drawn for these registers by name; a renamed or regrown register fails the script (it stops nextpnr) rather than going unplaced, but a new wide crossing between two regions is not placed by them, and the script does not yet fail on one.
+- The gain and power change grows variant A by 1,980 LUTs against a tenth of the touched units, 1,706 (`flow/check_synth.py`; listed in `tests/known_misses.txt` with that figure, so the check fails again if the growth rises). Three attempts were made (`runs/gain-resources.md`): the first design took 2,847 LUTs; the second moved the tick powers into a byte RAM per framer, the look-ahead gains into an EBR, made the power squares of A use the last receive stage's idle multiplier cycles and trimmed the sys side (2,275); the third shares one serial multiplier between I and Q in A's gain stage (1,969). What remains is mostly A's gain multiply, one fabric multiplier of about 80 LUTs in each of four chains, because the first interpolator's multiplier has only one idle cycle per sample, A may add only three multiplier blocks for four chains, and the tick framers' byte select. B grew by 930 of 955 at b7b0978 and by 967 at a1261c9 (first item).
+- The ADC budget holds at the assumed drift only just in A, +0.002 ns (`doc/clocks.rst`), and not at twice that drift (about −0.12 ns in A and −0.02 ns in B by the chapter's lag terms scaled, not simulated); no per-converter tracking has been built: with one tracking controller for four converters, each converter's turn comes about every 40 us, and the lag term grows with it. A faster drift than assumed makes the margin negative. The data lanes are trained with the frame lane and follow its tap; their skew against it is an assumed figure.
 - The uplink engine alone misses the third-above conv target on B seeds 1 and 3 (152.07 and 134.63 MHz against 164 MHz, `runs/ooc-uplink.md`): without the floorplan the static placer puts some slot buffer banks far from their write stages. In the floorplanned full design conv is 145 MHz or more on B.
-- No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of d56af60 or in the downlink runs (`runs/long-hops.md`). Near it, with under 20% slack: the conv `strobe` from the converter strip to chain 3's TX copy, an RX NCO table output across the slot band, and the one `downlink_sys_reset` copy that drives the whole bottom band. None has a middle register yet. The region check still warns of long hops that are registered at both ends.
+- No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of d56af60 or in the downlink runs (`runs/long-hops.md`). Near it, with under 20% slack: the conv `strobe` from the converter strip to chain 3's TX copy, an RX NCO table output across the slot band, and the one `downlink_sys_reset` copy that drives the whole bottom band. None has a middle register yet. The region check still warns of long hops that are registered at both ends. The long hops of the release 1.2 seeds were not listed again.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate (`doc/clocks.rst`). These figures are not in the timing database.
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
