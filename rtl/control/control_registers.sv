@@ -83,8 +83,6 @@ module control_registers
                  DEFAULT_GAIN = LANE_STATUS + ANTENNAS, RX_POWER = DEFAULT_GAIN + ANTENNAS,
                  RX_POWER_SLOT = RX_POWER + ANTENNAS, TX_SATURATIONS = RX_POWER_SLOT + 1,
                  ENTRIES = TX_SATURATIONS + ANTENNAS;
-  localparam int GROUP = 8;
-  localparam int GROUPS = (ENTRIES + GROUP - 1) / GROUP;
 
   function automatic logic [15:0] entry_address(input int k);
     case (k)
@@ -285,29 +283,11 @@ module control_registers
     entry_value[RX_POWER_SLOT] = {15'b0, rx_power_whole, 1'b0, rx_power_slot};
   end
 
-  // the word is shifted out 5 SPI bits after the address is complete, at least 50 ctl cycles, so the read
-  // takes three register stages: the address decode, an OR over groups of 8 registers, and the last OR
-  logic [31:0] group_value [GROUPS];
-  logic [31:0] partial [GROUPS];
-  logic [31:0] combined;
-
-  // an AND-OR rather than a select, so that synthesis finds no clear in the group registers: a clear would
-  // take each group's hits as its own LSR net, and those small control sets crowded the control region
-  always_comb
-    for (int g = 0; g < GROUPS; g++) begin
-      group_value[g] = '0;
-      for (int k = GROUP * g; k < GROUP * g + GROUP && k < ENTRIES; k++)
-        group_value[g] = group_value[g] | (entry_value[k] & {32{hit[k]}});
-    end
-
+  // read mux. the registered hits select the word straight into the SPI shift register without a pipeline
+  // stage, because the control region has no flip-flop tiles to spare for one
   always_comb begin
-    combined = '0;
-    for (int g = 0; g < GROUPS; g++) combined = combined | partial[g];
-  end
-
-  always_ff @(posedge clock) begin
-    for (int g = 0; g < GROUPS; g++) partial[g] <= group_value[g];
-    read_data <= combined;
+    read_data = '0;
+    for (int k = 0; k < ENTRIES; k++) read_data = read_data | (entry_value[k] & {32{hit[k]}});
   end
 
 endmodule

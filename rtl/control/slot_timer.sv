@@ -94,7 +94,8 @@ module slot_timer
     else tx_link_up <= &link_up_conv;
 
   // configuration copy. the timer runs on it, so that a decision taken a cycle ahead from the inputs
-  // sees exactly the settings of the cycle it decides for
+  // sees exactly the settings of the cycle it decides for. The default configuration has no copy, because
+  // no early decision reads it.
   logic enable_held;
   logic free_run_held;
   logic [SLOT_BITS-1:0] start_slot_held;
@@ -102,7 +103,6 @@ module slot_timer
   logic [SLOT_BITS-1:0] resume_slot_held;
   logic [9*ANTENNAS-1:0] rx_delay_held;
   logic [9*ANTENNAS-1:0] tx_advance_held;
-  slot_config_t default_held;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -113,7 +113,6 @@ module slot_timer
       resume_slot_held <= '0;
       rx_delay_held <= '0;
       tx_advance_held <= '0;
-      default_held <= '0;
     end else begin
       enable_held <= enable;
       free_run_held <= free_run;
@@ -122,19 +121,18 @@ module slot_timer
       resume_slot_held <= resume_slot;
       rx_delay_held <= rx_delay;
       tx_advance_held <= tx_advance;
-      default_held <= default_config;
     end
 
   // inputs from other regions
-  logic [16+SLOT_CONFIG_BITS-1:0] table_entry_held;
+  logic [15:0] entry_tag;
   logic [ANTENNAS-1:0] tx_slot_zeroed_held;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
-      table_entry_held <= '0;
+      entry_tag <= '0;
       tx_slot_zeroed_held <= '0;
     end else begin
-      table_entry_held <= table_entry;
+      entry_tag <= table_entry[SLOT_CONFIG_BITS+:16];
       tx_slot_zeroed_held <= tx_slot_zeroed;
     end
 
@@ -173,6 +171,7 @@ module slot_timer
     end
 
   // table fetch for the next slot, one stage to read and one to compare
+  logic fetch_ahead;
   logic fetch_read;
   logic fetch_apply;
   logic entry_match;
@@ -181,6 +180,13 @@ module slot_timer
   logic [SLOT_BITS-1:0] slot_following;
 
   assign table_address = slot_following[3:0];
+  assign fetch_ahead = running && cycle == CYCLE_BITS'(FETCH_CYCLE);
+
+  // the settings of the entry are taken straight from the table port, in the cycle whose tag the compare
+  // stage sees next, so that the match and the settings always come from one read
+  always_ff @(posedge clock or posedge reset)
+    if (reset) entry_config <= '0;
+    else if (fetch_ahead) entry_config <= table_entry[SLOT_CONFIG_BITS-1:0];
 
   localparam int GAIN_DELAY = gain_delay(ANTENNAS);
 
@@ -189,7 +195,6 @@ module slot_timer
   // lies GAIN_DELAY cycles ahead of the advanced one, which the gain stage takes back.
   logic [CYCLE_BITS-1:0] rx_point [ANTENNAS];
   logic [CYCLE_BITS-1:0] tx_point [ANTENNAS];
-  logic [CYCLE_BITS-1:0] tx_point_next [ANTENNAS];
   logic handover;
   logic [SLOT_BITS-1:0] rx_slot_held;
   logic [SLOT_BITS-1:0] tx_slot_held;
@@ -197,7 +202,7 @@ module slot_timer
   slot_config_t tx_config_held;
   slot_config_t fetched_config;
 
-  assign fetched_config = entry_match ? entry_config : default_held;
+  assign fetched_config = entry_match ? entry_config : default_config;
 
   function automatic logic [CYCLE_BITS-1:0] decision_point(input logic [CYCLE_BITS:0] boundary);
     return (boundary == '0) ? CYCLE_BITS'(SLOT_CYCLES - 2) : CYCLE_BITS'(boundary - 2'd2);
@@ -213,9 +218,10 @@ module slot_timer
   logic [ANTENNAS-1:0] fetched_tx_enable;
   logic [ANTENNAS-1:0] handover_rx_enable;
 
-  assign default_rx_enable = default_held.direction[DIRECTION_UPLINK] ? default_held.antenna_mask[ANTENNAS-1:0] : '0;
-  assign default_tx_enable = default_held.direction[DIRECTION_DOWNLINK] ? default_held.antenna_mask[ANTENNAS-1:0]
+  assign default_rx_enable = default_config.direction[DIRECTION_UPLINK] ? default_config.antenna_mask[ANTENNAS-1:0]
                                                                         : '0;
+  assign default_tx_enable = default_config.direction[DIRECTION_DOWNLINK] ? default_config.antenna_mask[ANTENNAS-1:0]
+                                                                          : '0;
   assign fetched_tx_enable = fetched_config.direction[DIRECTION_DOWNLINK] ? fetched_config.antenna_mask[ANTENNAS-1:0]
                                                                           : '0;
   assign handover_rx_enable = tx_config_held.direction[DIRECTION_UPLINK] ? tx_config_held.antenna_mask[ANTENNAS-1:0]
@@ -235,7 +241,6 @@ module slot_timer
       fetch_read <= 1'b0;
       fetch_apply <= 1'b0;
       entry_match <= 1'b0;
-      entry_config <= '0;
       slot_following <= '0;
       rx_slot_held <= '0;
       rx_config_held <= '0;
@@ -247,7 +252,6 @@ module slot_timer
       for (int a = 0; a < ANTENNAS; a++) begin
         rx_point[a] <= '0;
         tx_point[a] <= '0;
-        tx_point_next[a] <= '0;
       end
       default_slots <= '0;
       next_pps_slot <= '0;
@@ -256,25 +260,19 @@ module slot_timer
       last_cycle <= start_now ? 1'b0 : continuing ? handover : last_cycle;
       handover <= continuing && cycle == CYCLE_BITS'(SLOT_CYCLES - 3);
 
-      fetch_read <= running && (cycle == CYCLE_BITS'(FETCH_CYCLE));
+      fetch_read <= fetch_ahead;
       fetch_apply <= fetch_read;
-      entry_match <= table_entry_held[16+SLOT_CONFIG_BITS-1] &&
-                     table_entry_held[SLOT_CONFIG_BITS+:SLOT_BITS] == slot_following;
-      entry_config <= table_entry_held[SLOT_CONFIG_BITS-1:0];
+      entry_match <= entry_tag[15] && entry_tag[SLOT_BITS-1:0] == slot_following;
 
       if (start_now || handover)
-        for (int a = 0; a < ANTENNAS; a++) begin
+        for (int a = 0; a < ANTENNAS; a++)
           rx_point[a] <= decision_point((CYCLE_BITS+1)'({rx_delay_held[9*a+:9], 1'b0}));
-          tx_point_next[a] <= decision_point(transmit_boundary(tx_advance_held[9*a+:9]));
-        end
 
-      // new transmit points wait for the nominal boundary, so that a change of advance never moves a
-      // boundary into or out of the slot that is running
-      for (int a = 0; a < ANTENNAS; a++)
-        if (start_now)
+      // new transmit points are latched in the last cycle of a slot, so that a change of advance never
+      // moves a boundary into or out of the slot that is running
+      if (start_now || (running && last_cycle))
+        for (int a = 0; a < ANTENNAS; a++)
           tx_point[a] <= decision_point(transmit_boundary(tx_advance_held[9*a+:9]));
-        else if (running && last_cycle)
-          tx_point[a] <= tx_point_next[a];
 
       if (start_now) begin
         running <= 1'b1;
@@ -286,10 +284,10 @@ module slot_timer
         resumed_pending <= resume_held;
         started_free <= free_run_held && !resume_held;
         rx_slot_held <= start_number;
-        rx_config_held <= default_held;
+        rx_config_held <= default_config;
         rx_enable <= default_rx_enable;
         tx_slot_held <= start_number;
-        tx_config_held <= default_held;
+        tx_config_held <= default_config;
         tx_enable <= '0;
         next_default <= 1'b1;
         default_slots <= default_slots + 1'b1;
@@ -298,10 +296,10 @@ module slot_timer
         running <= 1'b0;
       end else if (!running) begin
         rx_slot_held <= start_number;
-        rx_config_held <= default_held;
+        rx_config_held <= default_config;
         rx_enable <= default_rx_enable;
         tx_slot_held <= start_number;
-        tx_config_held <= default_held;
+        tx_config_held <= default_config;
         tx_enable <= '0;
       end else begin
         cycle <= last_cycle ? '0 : cycle + 1'b1;

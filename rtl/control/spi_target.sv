@@ -31,8 +31,12 @@ module spi_target (
 
   logic [6:0] bit_count;
   logic [7:0] command;
-  logic [30:0] shift_in;
+  logic [31:0] shift_in;
   logic [31:0] shift_out;
+
+  // the write word is the shift register itself, which still holds it in the strobe cycle because two
+  // synchronized SCK rising edges are at least two ctl cycles apart
+  assign write_data = shift_in;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -42,7 +46,6 @@ module spi_target (
       shift_in <= '0;
       shift_out <= '0;
       address <= '0;
-      write_data <= '0;
       write_strobe <= 1'b0;
       spi_miso <= 1'b0;
     end else begin
@@ -54,16 +57,13 @@ module spi_target (
         spi_miso <= 1'b0;
       end else begin
         if (rising && bit_count != 7'd64) begin
-          shift_in <= {shift_in[29:0], mosi};
+          shift_in <= {shift_in[30:0], mosi};
           bit_count <= bit_count + 1'b1;
 
           // frame fields complete on the bit that fills them
           if (bit_count == 7'd7) command <= {shift_in[6:0], mosi};
           if (bit_count == 7'd23) address <= {shift_in[14:0], mosi};
-          if (bit_count == 7'd55 && command == COMMAND_WRITE) begin
-            write_data <= {shift_in[30:0], mosi};
-            write_strobe <= 1'b1;
-          end
+          if (bit_count == 7'd55 && command == COMMAND_WRITE) write_strobe <= 1'b1;
         end
 
         // read data is taken during the dummy byte and shifted out from the fifth byte
