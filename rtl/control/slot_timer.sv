@@ -191,7 +191,7 @@ module slot_timer
   localparam int GAIN_DELAY = gain_delay(ANTENNAS);
 
   // each chain's boundary is decided two cycles before the chain sees it. receive points are latched with
-  // the settings two cycles before the nominal boundary, transmit points at it. Every transmit boundary
+  // the settings two cycles before the nominal boundary, transmit points one cycle before. Every transmit boundary
   // lies GAIN_DELAY cycles ahead of the advanced one, which the gain stage takes back.
   logic [CYCLE_BITS-1:0] rx_point [ANTENNAS];
   logic [CYCLE_BITS-1:0] tx_point [ANTENNAS];
