@@ -48,10 +48,21 @@ floorplan budget: fits, except the known misses tiles-A-dsp, tiles-A-chain0_rx, 
 
 The slot timer lost 281 flip-flops in A and 195 in B, the register file 228 and 208, and the SPI target 31. The control and timer entries of A were taken out of the known misses, and the check exits with 0. A's control region keeps 3 tiles below the headroom (296). B's LUT growth is now within its tenth.
 
+The region crossings check (`python3 flow/check_region_crossings.py A=... B=...`) is clean on both netlists, with 1,464 (A) and 1,113 (B) nets on long hops as before. `make lint` gives no message in rtl/, `make -C tb/top run-all CASE_JOBS=2` passed 22 of 22 cases and `bash tb/fourstate/run.sh A B` 90 of 90 checks.
+
+The timer alone (`flow/ooc/timer/run.sh`, 164 MHz target) still meets its target, a little slower than the timer of 94db082 synthesized, placed and routed with the same commands:
+
+| Timer alone | LUT4 | CCU2C | Flip-flops | conv MHz, seed 1 | conv MHz, seed 2 |
+|---|---|---|---|---|---|
+| A, 94db082 | 643 | 143 | 1,019 | 173.58 | 181.26 |
+| A, d7d4e94 | 593 | 143 | 738 | 169.81 | 175.04 |
+| B, 94db082 | 481 | 123 | 757 | 170.36 | 184.64 |
+| B, d7d4e94 | 464 | 115 | 562 | 167.56 | 177.43 |
+
 ## Rejected
 
 Decoding the hits without a register would have removed the remaining 53 flip-flops without a reset from the control region, but the decode then merged into the read multiplexer and the write enables. B's LUT growth rose to 974, over 955.1, and A's to 2,069, so the change was not kept.
 
 ## Not checked
 
-No placement or routing was run on these netlists. The read path from the hit register through the AND-OR into the SPI shift register is now one ctl cycle (20 ns) long, with no timing figure yet. The flip-flops of the crossings, 59% of the control region, were not changed.
+No placement or routing of the whole design was run on these netlists, so the heap legaliser was not seen on them. The read path from the hit register through the AND-OR into the SPI shift register is now one ctl cycle (20 ns) long, with no timing figure yet. The SPI section of the Interface chapter still gives three ctl cycles for the address decode and the read multiplexer, where two are left. The flip-flops of the crossings, 59% of the control region, were not changed.
