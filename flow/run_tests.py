@@ -27,6 +27,7 @@ SUITES = [
     ("pin-plan", ["python3", "flow/pinplan.py", "--check"], 300, "exit"),
     ("floorplan-before-review", ["python3", "flow/check_floorplan.py", "--before-review"], 300, "must-fail"),
     ("region-crossings-test", ["python3", "flow/check_region_crossings.py", "--self-test"], 300),
+    ("bus-sites-test", ["python3", "flow/bus_sites.py", "--self-test"], 300),
     ("planted-faults", ["python3", "flow/plant_faults.py", "run", "--ci"], 900),
 ]
 
