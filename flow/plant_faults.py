@@ -35,6 +35,8 @@ CHECKS = {
     "pin plan": Check(["python3", "flow/pinplan.py", "--check"], "flow/pinplan.py", 120, False, True),
     "lint": Check(["make", "--no-print-directory", "lint"], "Makefile", 600, False, True),
     "floorplan": Check(["python3", "flow/check_floorplan.py"], "flow/check_floorplan.py", 600, False, True),
+    "pre-place": Check(["sh", "-c"], "flow/floorplan.py", 1800, False, False),
+    "bus-sites": Check(["python3", "flow/bus_sites.py", "--self-test"], "flow/bus_sites.py", 120, True, True),
     "dsp-chains": Check(["make", "--no-print-directory", "-f", "tb/unit/Makefile.dsp"], "tb/unit/Makefile.dsp",
                         900, True, True),
     "mac": Check(["bash", "tb/unit/mac/run.sh"], "tb/unit/mac/run.sh", 600, True, True),
@@ -54,7 +56,21 @@ RTL_CHECKS = [("rtl/dsp/", "dsp-chains"), ("rtl/mac/", "mac"), ("rtl/sram/", "sr
               ("rtl/io/", "converter-io"), ("rtl/uplink/", "uplink"), ("rtl/", "top")]
 CONSTRAINT_CHECKS = {"constr/pins.lpf": "pin plan", "constr/clocks.lpf": "pnr"}
 FLOW_CHECKS = {"flow/pinplan.py": "pin plan", "flow/check_synth.py": "synth check",
-               "flow/floorplan_regions.py": "floorplan", "flow/synth.sh": "synth check", "flow/pnr.sh": "pnr"}
+               "flow/floorplan_regions.py": "floorplan", "flow/synth.sh": "synth check", "flow/pnr.sh": "pnr",
+               "flow/slot_band.py": "pre-place", "flow/bus_sites.py": "bus-sites"}
+
+# These checks read the synthesized netlists. A fault in the flow scripts or the floorplan leaves them as they
+# are, so they are synthesized once from the tree (make synth) and every copy is given the same files.
+NETLIST_CHECKS = {"floorplan", "pre-place"}
+# the pre-place scripts of flow/pnr.sh on each netlist, stopped after them, with their reports required
+PRE_PLACE = ('for netlist in "$@"; do '
+             'nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" '
+             '--lpf constr/pins.lpf --lpf constr/clocks.lpf --pre-place flow/floorplan.py '
+             '--pre-place flow/slot_band.py --pre-place flow/bus_sites.py --pack-only --quiet '
+             '> build/pre-place.log 2>&1 || { tail -n 20 build/pre-place.log; exit 1; }; '
+             'grep "^slot_band: \|^bus_sites: " build/pre-place.log; '
+             'grep -q "^bus_sites: .* on fixed sites" build/pre-place.log '
+             '|| { echo "the pre-place scripts did not report"; exit 1; }; done')
 MAKE_TARGETS = {"lint": "lint", "synth": "synth check", "$(SYNTH)/qru.json": "synth check", "pack": "pack",
                 "pnr": "pnr", "seeds": "pnr"}
 MAKE_VARIABLES = {"VARIANT": "synth check", "ANTENNAS": "synth check", "SEED": "pnr", "SEEDS": "pnr"}
@@ -564,11 +580,17 @@ def draw(arguments):
     taken = {(row["file"], row["original"].strip()) for row in rows}
     changed = changed_lines(arguments.changed_since) if arguments.changed_since else None
     rtl_pool, other_pool = [], []
-    for kind, name, number, mutations, check in eligible_lines(ROOT):
+    eligible = eligible_lines(ROOT)
+    unknown = sorted(set(arguments.files or []) - {name for _, name, _, _, _ in eligible})
+    if unknown:
+        raise FaultError(f"no eligible line in {', '.join(unknown)}")
+    for kind, name, number, mutations, check in eligible:
         text = read_lines(os.path.join(ROOT, name))[number - 1]
         if (name, text.strip()) in taken:
             continue
         if changed is not None and number not in changed.get(name, ()):
+            continue
+        if arguments.files and name not in arguments.files:
             continue
         if arguments.ci and not CHECKS[check].ci:
             continue
@@ -683,6 +705,26 @@ def run_command(command, cwd, limit, log_path):
     return code, time.time() - started
 
 
+def check_command(name, netlists):
+    command = list(CHECKS[name].command)
+    if name == "floorplan":
+        command += [f"--netlist={variant}={path}" for variant, path in sorted(netlists.items())]
+    elif name == "pre-place":
+        command += [PRE_PLACE, "pre-place"] + [path for _, path in sorted(netlists.items())]
+    return command
+
+
+def missing_input(name, netlists, kind=None):
+    if name not in NETLIST_CHECKS:
+        return None
+    if kind == "rtl":
+        return f"check '{name}' reads netlists synthesized from the unmodified RTL, which do not hold an RTL fault"
+    absent = [path for path in netlists.values() if not os.path.isfile(path)]
+    if absent:
+        return f"check '{name}' needs the netlists {', '.join(absent)} (make synth VARIANT=A and B)"
+    return None
+
+
 def check_failed(check, code, log_path):
     with open(log_path, errors="replace") as handle:
         output = handle.read()
@@ -744,7 +786,7 @@ def parse_lpf(paths):
     return 1 if problems else 0
 
 
-def run_row(row, tree, work, keep):
+def run_row(row, tree, work, keep, netlists):
     copy = os.path.join(work, row["id"])
     logs = os.path.join(work, "logs")
     check = CHECKS[row["check"]]
@@ -758,8 +800,11 @@ def run_row(row, tree, work, keep):
             return "does not build", f"see {row['id']}.build.log" + note
         if not os.path.exists(os.path.join(copy, check.needs)) or not shutil.which(check.command[0]):
             return "cannot run", f"check '{row['check']}' needs {check.needs} and {check.command[0]}"
+        problem = missing_input(row["check"], netlists, row["kind"])
+        if problem:
+            return "cannot run", problem
         log_path = os.path.join(logs, f"{row['id']}.log")
-        code, elapsed = run_command(check.command, copy, check.limit, log_path)
+        code, elapsed = run_command(check_command(row["check"], netlists), copy, check.limit, log_path)
         if code is None:
             return "cannot run", f"check '{row['check']}' did not start"
         if code == "timeout":
@@ -774,7 +819,7 @@ def run_row(row, tree, work, keep):
             shutil.rmtree(copy, ignore_errors=True)
 
 
-def run_baseline(name, tree, work, keep):
+def run_baseline(name, tree, work, keep, netlists):
     copy = os.path.join(work, f"baseline-{name.replace(' ', '-')}")
     logs = os.path.join(work, "logs")
     check = CHECKS[name]
@@ -782,8 +827,11 @@ def run_baseline(name, tree, work, keep):
         make_copy(tree, copy)
         if not os.path.exists(os.path.join(copy, check.needs)) or not shutil.which(check.command[0]):
             return False, f"needs {check.needs} and {check.command[0]}"
+        problem = missing_input(name, netlists)
+        if problem:
+            return False, problem
         log_path = os.path.join(logs, f"baseline-{name.replace(' ', '-')}.log")
-        code, elapsed = run_command(check.command, copy, check.limit, log_path)
+        code, elapsed = run_command(check_command(name, netlists), copy, check.limit, log_path)
         if code is None or code == "timeout":
             return False, f"did not finish ({code or 'not started'})"
         if check_failed(check, code, log_path):
@@ -845,6 +893,13 @@ def run(arguments):
     else:
         to_run = rows
 
+    netlists = {}
+    for item in arguments.netlist or [f"{variant}={ROOT}/build/{variant}/synth/qru.json" for variant in "AB"]:
+        if "=" not in item:
+            raise FaultError(f"--netlist takes VARIANT=path, not {item}")
+        variant, path = item.split("=", 1)
+        netlists[variant] = os.path.abspath(path)
+
     work = os.path.abspath(arguments.work)
     os.makedirs(os.path.join(work, "logs"), exist_ok=True)
     started = time.time()
@@ -854,9 +909,9 @@ def run(arguments):
     broken_gates = run_gate_baseline(gates, tree, work, arguments.keep) if to_run else []
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        baseline_jobs = {name: pool.submit(run_baseline, name, tree, work, arguments.keep)
+        baseline_jobs = {name: pool.submit(run_baseline, name, tree, work, arguments.keep, netlists)
                          for name in sorted({row["check"] for row in to_run})}
-        row_jobs = {row["id"]: pool.submit(run_row, row, tree, work, arguments.keep) for row in to_run}
+        row_jobs = {row["id"]: pool.submit(run_row, row, tree, work, arguments.keep, netlists) for row in to_run}
         baselines = {name: job.result() for name, job in baseline_jobs.items()}
         results = {identifier: job.result() for identifier, job in row_jobs.items()}
 
@@ -969,6 +1024,7 @@ def main():
                              help="mixed puts a third of the draw, at least one row, in constraints or flow")
     draw_parser.add_argument("--changed-since", metavar="COMMIT",
                              help="draw only lines that differ from COMMIT in the working tree")
+    draw_parser.add_argument("--files", nargs="+", metavar="PATH", help="draw only lines of these files")
 
     equivalent_parser = commands.add_parser("equivalent", help="record why a fault is equivalent")
     equivalent_parser.add_argument("--id", required=True)
@@ -980,6 +1036,9 @@ def main():
     run_parser.add_argument("--jobs", type=int, default=3)
     run_parser.add_argument("--work", default=os.path.join(ROOT, "build", "faults"))
     run_parser.add_argument("--keep", action="store_true", help="keep the copies")
+    run_parser.add_argument("--netlist", action="append", default=[], metavar="VARIANT=qru.json",
+                            help="synthesized netlist for the floorplan and pre-place checks, by default both "
+                                 "variants under build/")
 
     prune_parser = commands.add_parser("prune", help="remove rows whose line is gone or that do not build")
     prune_parser.add_argument("--ids", nargs="+", required=True)
