@@ -25,12 +25,12 @@ import floorplan_regions as plan
 
 WIDE = 64
 
-# wide crossings whose sys side follows its cells into the top band, the bottom band or a chain stripe, none of
-# them one rectangle to fill from an edge; every seed of release 1.2 (a1261c9) placed them without fixed sites
+# wide crossings whose sys side follows its cells into the top or the bottom band, neither of them one
+# rectangle to fill from an edge; every seed of release 1.2 (a1261c9) placed them without fixed sites
 PLACER = {
-    "sys_configuration.": "sys side beside the MACs and the frame receivers, placed by the placer at release 1.2",
-    "sys_status.": "sys side beside the MACs and the frame receivers, placed by the placer at release 1.2",
-    "power_status.": "sys side beside the chains' power records, placed by the placer at release 1.2",
+    "sys_configuration.": "sys side with its loads in the bottom band, placed by the placer at release 1.2",
+    "sys_status.": "sys side with its drivers in the bottom band, placed by the placer at release 1.2",
+    "power_status.": "sys side with its drivers in the top band, placed by the placer at release 1.2",
 }
 
 # data registers of handshake_sync and snapshot_sync, in the order of the data path

@@ -62,11 +62,12 @@ FLOW_CHECKS = {"flow/pinplan.py": "pin plan", "flow/check_synth.py": "synth chec
 # These checks read the synthesized netlists. A fault in the flow scripts or the floorplan leaves them as they
 # are, so they are synthesized once from the tree (make synth) and every copy is given the same files.
 NETLIST_CHECKS = {"floorplan", "pre-place"}
-# the pre-place scripts of flow/pnr.sh on each netlist, stopped after them, with their reports required
-PRE_PLACE = ('for netlist in "$@"; do '
+# The pre-place scripts of flow/pnr.sh run on each netlist, and a last script stops nextpnr before placement.
+# nextpnr runs no pre-place script with --pack-only or --no-place, so those options cannot be used.
+PRE_PLACE = ('printf "raise SystemExit(0)\\n" > build/stop.py; for netlist in "$@"; do '
              'nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$netlist" '
              '--lpf constr/pins.lpf --lpf constr/clocks.lpf --pre-place flow/floorplan.py '
-             '--pre-place flow/slot_band.py --pre-place flow/bus_sites.py --pack-only --quiet '
+             '--pre-place flow/slot_band.py --pre-place flow/bus_sites.py --pre-place build/stop.py --quiet '
              '> build/pre-place.log 2>&1 || { tail -n 20 build/pre-place.log; exit 1; }; '
              'grep "^slot_band: \|^bus_sites: " build/pre-place.log; '
              'grep -q "^bus_sites: .* on fixed sites" build/pre-place.log '
