@@ -215,6 +215,15 @@ def place(cells, ff_sites, crossings=None, placer=None):
             messages.append(f"{prefix}: {len(members)} flip-flops ({traced} in the order of the crossing's first "
                             f"register) in region {region} up to tile {tiles[cursor - 1]}")
     messages.append(f"{placed_total} flip-flops on fixed sites")
+
+    # nextpnr finds two cells on one fixed site only when the placer binds them, so they are named here
+    owners = {}
+    for name, cell in cells.items():
+        if "BEL" in cell.attrs:
+            bel = str(cell.attrs["BEL"])
+            if bel in owners:
+                raise SiteError(f"{owners[bel]} and {name} have the same fixed site {bel}")
+            owners[bel] = name
     return messages
 
 
@@ -368,6 +377,13 @@ def self_test():
         return stops(cells, dict(plan.CROSSINGS, **{"gain_configuration.": ("ctl", "conv")}),
                      expected="has no room")
 
+    def shared_site():
+        cells = shell()
+        for name in ("planted_first", "planted_second"):
+            cells[name] = Cell(name, "slots", "conv_clock", "slots_reset")
+            cells[name].setAttr("BEL", "X8/Y47/FF0")
+        return stops(cells, expected="the same fixed site X8/Y47/FF0")
+
     case("the shell's crossings: the control and timer crossings placed bit beside bit, the others left", shell_placed)
     case("a planted wide crossing without sites stops the placement", planted_wide)
     case("a narrow crossing between two regions passes", planted_narrow)
@@ -376,6 +392,7 @@ def self_test():
     case("a wide crossing added to the plan between control and timer gets sites", planted_listed)
     case("a crossing left to the placer that is not in the netlist stops the placement", stale_entry)
     case("a crossing too wide for its region stops the placement", crowded)
+    case("two cells on one fixed site stop the placement", shared_site)
     passed = sum(results)
     print(f"bus_sites: {passed} passed, {len(results) - passed} failed")
     return 0 if passed == len(results) else 1
