@@ -470,13 +470,17 @@ def option_positions(code):
 def python_candidates(lines):
     candidates = []
     depth = 0
+    record = False
     for number, text in enumerate(lines, start=1):
         code = mask_script(text)
         if depth == 0 and not re.match(r"^[A-Z][A-Z0-9_]*\s*=", code):
             continue
+        # the plan from before the review must fail whatever its figures, so no check can catch a fault in it
+        if depth == 0:
+            record = bool(re.match(r"^\w+_BEFORE_REVIEW\s*=", code))
         depth += sum(code.count(char) for char in "([{") - sum(code.count(char) for char in ")]}")
         positions = [match.span(1) for match in NUMBER.finditer(code)]
-        if positions:
+        if positions and not record:
             candidates.append((number, number_mutations(text, positions)))
     return candidates
 
