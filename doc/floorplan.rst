@@ -31,7 +31,7 @@ dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(98,43)       RX and TX chains,
 
 The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. Each row has a read chain of its own through groups of 4 banks. A read request passes the groups of a row one per cycle, and each group ORs the words of its banks into the chain, each gated in the fabric by a registered select of its bank, so only a request, one word and a reset copy run between neighbouring groups. The request reaches row 46 from a register in the top band, and the last word of row 46 comes back to a register there, beside the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. Inside the bottom band the frame receivers and the reader reach the SRAM controller through region links of three stages (Interface chapter, Region link), so none of their handshakes closes in one cycle. The TX chains sit on the right of the DSP region towards the DAC strip.
 
-The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Because HeAP's spreader does not keep cells inside their regions, the legaliser spent most of every heap iteration bringing the write stages back into this band, and gave up on some seeds (``runs/slot-band-legaliser.md``). ``flow/slot_band.py``, run by nextpnr after ``flow/floorplan.py``, therefore gives the band's regular part fixed sites: the 30 banks of row 46 on evenly spaced EBR sites in bank order, and each write group's flip-flops, one control set, in whole logic tiles of rows 47 and 48 centred on the banks that it writes. Row 22, at the lower edge of the top band, churned the same way in A, so its banks and write stages are placed alike, the stages in rows 21 and 20. The read groups, the logic and the reset copies that start each row are placed by the placer. ``flow/bus_sites.py`` does the same for the wide registers of the two crossings between the register file and the timer (configuration and status, about 200 bits each): each register fills whole tiles, in the bit order of the crossing, from the edge of its region that faces the other region (columns 74 down to 70 of the timer, 99 up to 102 of the control region), because in A the legaliser ripped the flip-flops of these registers up against each other until it gave up. Every group lies in one row, because the groups are counted along row 22 and then along row 46.
+The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Because HeAP's spreader does not keep cells inside their regions, the legaliser spent most of every heap iteration bringing the write stages back into this band, and gave up on some seeds (``runs/slot-band-legaliser.md``). ``flow/slot_band.py``, run by nextpnr after ``flow/floorplan.py``, therefore gives the band's regular part fixed sites: the 30 banks of row 46 on evenly spaced EBR sites in bank order, and each write group's flip-flops, one control set, in whole logic tiles of rows 47 and 48 centred on the banks that it writes. Row 22, at the lower edge of the top band, churned the same way in A, so its banks and write stages are placed alike, the stages in rows 21 and 20. The read groups, the logic and the reset copies that start each row are placed by the placer. ``flow/bus_sites.py`` does the same for the wide registers of the two crossings between the register file and the timer (configuration and status, about 200 bits each): each register fills whole tiles, in the bit order of the crossing, from the edge of its region that faces the other region (columns 74 down to 70 of the timer, 99 up to 102 of the control region), because in A the legaliser ripped the flip-flops of these registers up against each other until it gave up. It takes the crossings from the plan's list, where both clock domains of these two have a region, and any other crossing of more than 64 bits between two regions stops nextpnr before placement unless it is left to the placer with a reason (``sys_configuration``, ``sys_status`` and ``power_status``, whose sys sides lie in the top or bottom band and were placed without fixed sites on every seed of release 1.2). Every group lies in one row, because the groups are counted along row 22 and then along row 46.
 
 The register file runs on the 50 MHz ctl clock and reaches every other unit through synchronized crossings, so its region sits at the right edge beside bank 2, which carries the SPI, 1PPS, reset and oscillator pins, at 60% of its flip-flop sites in A with growth and spare, away from the traffic between the chains and the shell. The timer drives per-chain copies of its boundaries and settings in every chain, so it sits in the middle of the DSP region above the slot band. Counting each of its connections by the distance between region centres, this position comes to about 97,000 tile-connections in A, against 114,000 in the middle of the bottom band and 135,000 to 161,000 at the edges.
 

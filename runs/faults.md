@@ -184,3 +184,57 @@ FAIL rx_power_delay: instance 0 3007 of 3007 words, 0 mismatches, 0 extra, 5 rec
 | F025 | `power_meter.sv`, division one step short | dsp-chains | no | caught |
 
 The other rows were not run again for this record. F020, whose check is the whole top-level `run-all`, could not be judged while that run failed on the missing start boundary. The timer now gives it, but F020 was not run here.
+
+## F020 on the top-level testbench
+
+F020 (`default_config.direction = default_slot[1:1];` in `control_registers`) was run alone with `JOBS=1 CASE_JOBS=2 python3 flow/plant_faults.py run --ids F020 --jobs 1` on two cores, from the tree of commit 94db082. The fault gives the default slot a one-bit direction, so a default slot with direction 2 or 3 takes another direction. Every one of the 22 cases of `run-all` fails in the testbench, and in `power_resets`, `gain_slots` (both variants) and `stop_restart` the checker fails as well. The checker's own self-test passes in the faulty copy, as it must.
+
+```
+check top          passes on the unmodified tree (848 s)
+FAIL antennas4_slot3072_zero normal (simulator exit 0, testbench FAIL, checker PASS, 1257 us simulated, 88 s)
+FAIL antennas2_slot3072_zero power_resets (simulator exit 0, testbench FAIL, checker FAIL, 1175 us simulated, 77 s)
+0 passed, 22 failed
+F020  caught         rtl/control/control_registers.sv:166  constant-off-by-one  top: exit 2, 894 s
+```
+
+## Faults in the floorplan and the fixed-site scripts
+
+The floorplan check reads the netlists from the build folder of the tree it runs in, which a fault's copy does not have, so its baseline failed and no row could be run against it. The floorplan and pre-place checks are now given netlists synthesized once from the unmodified tree (`make synth VARIANT=A` and `B`, commit 94db082), because a fault in these files changes no RTL. The pre-place check runs `flow/floorplan.py`, `flow/slot_band.py` and `flow/bus_sites.py` in nextpnr on both netlists and stops before placement. The bus-sites check is the self-test of `flow/bus_sites.py`. `draw --files` restricts a draw to named files. The rows were drawn and committed before each run, one file at a time:
+
+```
+python3 flow/plant_faults.py draw --files flow/slot_band.py --count 1 --seed 31 --kind constraint-flow
+python3 flow/plant_faults.py draw --files flow/bus_sites.py --count 1 --seed 32 --kind constraint-flow --ci
+python3 flow/plant_faults.py draw --files flow/floorplan_regions.py --count 3 --seed 33 --kind constraint-flow
+python3 flow/plant_faults.py run --ids F026 F027 F028 F029 F030 --jobs 2 --work build/faults-floorplan
+```
+
+The baselines passed (bus-sites 1 s, floorplan 12 s, pre-place 38 s). F027 (`WIDE = 65`) was caught by the self-test's case of a crossing of 65 bits. F026 puts both logic rows of the row-46 write stages in row 48, so two flip-flops share each site. The pre-place check missed it, because nextpnr finds a shared site only when the placer binds the fixed cells. A placement of B with the fault stopped after 21 s, before any heap iteration:
+
+```
+ERROR: Cell 'uplink.buffer.write_port[1].stage[9].word_TRELLIS_FF_Q_28' cannot be bound to bel 'X41/Y48/SLICED.FF1' since it is already bound to cell 'uplink.buffer.write_port[1].stage[9].word_TRELLIS_FF_Q_35'
+```
+
+`flow/bus_sites.py`, the last of the pre-place scripts, now stops nextpnr when two cells carry one fixed site, and the pre-place check catches F026 in 20 s:
+
+```
+bus_sites: ERROR: uplink.buffer.write_port[2].stage[10].word_TRELLIS_FF_Q_10 and uplink.buffer.write_port[2].stage[10].word_TRELLIS_FF_Q_18 have the same fixed site X43/Y48/SLICEC.FF0
+```
+
+F030 raises the B estimate of the control region's EBRs, which the check prints but judges only when it reads no netlist, and no run does that, so it is equivalent. F029 takes row 82 out of the memory sub-region's piece at columns 8 to 15. Row 82 holds EBRs only, and the sub-region needs none (0 of 8 sites before, 0 of 4 after), so it is equivalent as well. F031 (`SLOT_GROUP_BANKS = 5`) was drawn in their place with seed 34 and caught (`slots needs more EBRs than 65% of its sites (33)` in both variants). F032 and F033, drawn with seeds 34 and 35, changed the plan from before the review, which only `--before-review` reads. That check must fail and still fails, with one more finding each (`regions dsp and bottom share the site at (4, 46)`, `regions right and dsp share the site at (123, 47)`), so both are equivalent. The draw now leaves the constants named `*_BEFORE_REVIEW` out, and F034 was drawn with seed 36.
+
+F028 and F034 are real misses and stay listed. Either could only be judged by a full placement, which was not run. F028 gives the TX sides the same stripe weight as the RX sides, which narrows the RX stripes of A. The first RX stripe goes from 429 of 600 tiles (72%) to 429 of 550 (78%) for its flip-flops packed by control set. Every RX stripe of A is already a known miss of the headroom rule, listed by name without its figure, so a stripe that becomes more crowded is not counted. F034 takes column 16 out of the links sub-region, which then needs 58 of 121 tiles (48%) instead of 58 of 132, within every limit. Neither fault breaks a rule of the budget, and whether a placement would churn or miss timing with them has not been tried.
+
+| Fault | Line | Check | CI | First run | Last result |
+|---|---|---|---|---|---|
+| F020 | rtl/control/control_registers.sv:166 | top | no | caught | caught, 22 of 22 cases fail |
+| F026 | flow/slot_band.py:18 | pre-place | no | missed, caught by placement at binding | caught |
+| F027 | flow/bus_sites.py:26 | bus-sites | yes | caught | caught |
+| F028 | flow/floorplan_regions.py:177 | floorplan | no | missed | missed, needs a full placement |
+| F029 | flow/floorplan_regions.py:37 | floorplan | no | missed | missed, equivalent |
+| F030 | flow/floorplan_regions.py:126 | floorplan | no | missed | missed, equivalent |
+| F031 | flow/floorplan_regions.py:166 | floorplan | no | caught | caught |
+| F032 | flow/floorplan_regions.py:146 | floorplan | no | missed | missed, equivalent |
+| F033 | flow/floorplan_regions.py:145 | floorplan | no | missed | missed, equivalent |
+| F034 | flow/floorplan_regions.py:38 | floorplan | no | missed | missed, needs a full placement |
+
+The full table was not run again for this record. No placement or routing was run with F028 or F034, and the pnr check, which would place and route both variants, was not run for any row.
