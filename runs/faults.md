@@ -238,3 +238,13 @@ F028 and F034 are real misses and stay listed. Either could only be judged by a 
 | F034 | flow/floorplan_regions.py:38 | floorplan | no | missed | missed, needs a full placement |
 
 The full table was not run again for this record. No placement or routing was run with F028 or F034, and the pnr check, which would place and route both variants, was not run for any row.
+
+The CI set, now with F027, was run with `run --ci --jobs 1` after these changes, on one core:
+
+```
+F010  caught         rtl/dsp/halfband_mac.sv:139  stuck-at  dsp-chains: exit 2, 50 s (now line 158)
+F017  caught         rtl/dsp/gain_stage.sv:98  invert-condition  dsp-chains: exit 2, 105 s (now line 114)
+F027  caught         flow/bus_sites.py:26  setting-off-by-one  bus-sites: exit 1, 1 s
+planted faults: 311 s, logs in build/faults-ci/logs
+5 passed, 0 failed
+```
