@@ -25,8 +25,8 @@ import floorplan_regions as plan
 
 WIDE = 64
 
-# wide crossings whose sys side follows its cells into the top or the bottom band, neither of them one
-# rectangle to fill from an edge; every seed of release 1.2 (a1261c9) placed them without fixed sites
+# wide crossings whose sys side follows its cells into the top or the bottom band, neither of which is one
+# rectangle to fill from an edge. Every seed of release 1.2 (a1261c9) placed them without fixed sites.
 PLACER = {
     "sys_configuration.": "sys side with its loads in the bottom band, placed by the placer at release 1.2",
     "sys_status.": "sys side with its drivers in the bottom band, placed by the placer at release 1.2",
@@ -134,7 +134,7 @@ def plan_blocks(cells, registers, crossings, placer):
                          f"the placer ({placer[instance]})")
         else:
             raise SiteError(f"the crossing {instance[:-1]} moves {width} bits from region {source} to region "
-                            f"{destination} and has no fixed sites; tie both its clock domains to regions in "
+                            f"{destination} and has no fixed sites. Tie both its clock domains to regions in "
                             f"flow/floorplan_regions.py, or leave it to the placer in flow/bus_sites.py with a reason")
     stale = sorted(set(placer) - set(found))
     if stale:
