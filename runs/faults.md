@@ -248,3 +248,22 @@ F027  caught         flow/bus_sites.py:26  setting-off-by-one  bus-sites: exit 1
 planted faults: 311 s, logs in build/faults-ci/logs
 5 passed, 0 failed
 ```
+
+## Fixed sites of the crossings, before and after
+
+`flow/bus_sites.py` now takes its crossings from the plan's list and stops nextpnr on a crossing of more than 64 bits between two regions that has no fixed sites and is not left to the placer with a reason. Its placement was compared with that of the script at 94db082 on the netlists of 94db082. Each script ran after `flow/floorplan.py` and `flow/slot_band.py` in nextpnr, and a last script wrote every fixed site and stopped nextpnr before placement. The sites are identical in both variants (4,505 cells with fixed sites in A, 4,359 in B, 1,197 and 993 of them from the crossings). With the list of crossings left to the placer emptied, A stopped with exit 1 before placement:
+
+```
+bus_sites: ERROR: the crossing sys_configuration moves 182 bits from region control to region bottom and has no fixed sites; tie both its clock domains to regions in flow/floorplan_regions.py, or leave it to the placer in flow/bus_sites.py with a reason
+```
+
+| Crossing | Bits A / B | Regions | Sites |
+|---|---|---|---|
+| conv_configuration | 223 / 187 | control to timer | fixed, unchanged |
+| conv_status | 176 / 144 | timer to control | fixed, unchanged |
+| sys_configuration | 182 / 182 | control to bottom | left to the placer |
+| sys_status | 194 / 194 | bottom to control | left to the placer |
+| power_status | 144 / 80 | top to control | left to the placer |
+| conv_counters, slot_event_crossing, rx_power, complete_crossing | 48 or less | | under the limit |
+
+No placement was run with the new script, because its fixed sites are the same as before.
