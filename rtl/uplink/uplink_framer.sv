@@ -188,6 +188,7 @@ module uplink_framer #(
   logic [ANTENNA_BITS-1:0] antenna;
   logic [ADDRESS_BITS-1:0] address;
   logic                    request;
+  logic                    popped;
 
   assign request = (state != IDLE) && (words_left != 0) && (int'(reserved) < DEPTH) && (phase != STREAM);
 
@@ -200,9 +201,14 @@ module uplink_framer #(
       read_valid <= 1'b0;
       read_antenna <= '0;
       read_address <= '0;
+      popped <= 1'b0;
     end else begin
       read_valid <= request;
-      reserved <= reserved + (POINTER_BITS+1)'(request) - (POINTER_BITS+1)'(pop);
+
+      // a pop frees its reservation a cycle late, because the request logic is placed at the far end of the
+      // buffer's read chain from the word fifo; the count is then high by one word for a cycle at most
+      popped <= pop;
+      reserved <= reserved + (POINTER_BITS+1)'(request) - (POINTER_BITS+1)'(popped);
       if (state == IDLE && start) begin
         words_left <= start_tick ? '0 : WORD_BITS'(FRAGMENT_WORDS);
         antenna <= '0;
@@ -270,12 +276,17 @@ module uplink_framer #(
     assign frame_head[i] = head_fields[8*(TICK_BYTES - 1 - i) +: 8];
   end
 
-  // the byte is chosen in two steps, so that the header mux starts from a register
-  logic       chosen_valid;
-  logic       chosen_last;
-  logic       chosen_header;
-  logic [5:0] chosen_position;
-  logic [7:0] chosen_payload;
+  // the header byte is chosen in two register steps, a word of four bytes by the position and then the byte
+  // in it, because the whole 60-byte mux behind one register took seven logic levels
+  logic [15:0][31:0] head_words;
+  logic              chosen_valid;
+  logic              chosen_last;
+  logic              chosen_header;
+  logic [31:0]       chosen_word;
+  logic [1:0]        chosen_lane;
+  logic [7:0]        chosen_payload;
+
+  assign head_words = 512'(frame_head);
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -309,9 +320,10 @@ module uplink_framer #(
   // iq words leave least significant byte first
   always_ff @(posedge clock) begin
     chosen_header <= in_header;
-    chosen_position <= position[5:0];
+    chosen_word <= head_words[position[5:2]];
+    chosen_lane <= position[1:0];
     chosen_payload <= head[8*lane +: 8];
-    byte_data <= chosen_header ? frame_head[chosen_position] | chosen_power : chosen_payload;
+    byte_data <= chosen_header ? chosen_word[8*chosen_lane +: 8] | chosen_power : chosen_payload;
   end
 
 endmodule
