@@ -89,7 +89,19 @@ module uplink_framer #(
       payload_length <= start_tick ? 16'(qru_pkg::SHORT_BODY_BYTES) : 16'(4 * FRAGMENT_WORDS);
     end
 
-  // header checksum, one word per cycle while preparing, each word registered ahead of the adder
+  // header checksum, one word per cycle while preparing, each word registered ahead of the adder. The
+  // constant words of a frame kind (type, version, fragment count, payload length) enter as one
+  // precomputed word; their sum is below 2^16, and the ones' complement sum does not depend on the order
+  function automatic logic [15:0] constant_words(input bit tick);
+    int total;
+    total = tick ? int'(qru_pkg::TYPE_TICK) + 'h0100 + 'h0100 + qru_pkg::SHORT_BODY_BYTES
+                 : int'(qru_pkg::TYPE_UPLINK_IQ) + (qru_pkg::FRAGMENTS << 8) + 'h0100 + 4 * FRAGMENT_WORDS;
+    return 16'(total);
+  endfunction
+
+  localparam logic [15:0] TICK_CONSTANTS = constant_words(1'b1);
+  localparam logic [15:0] IQ_CONSTANTS = constant_words(1'b0);
+
   logic [2:0]  step;
   logic [15:0] header_word;
   logic [15:0] header_word_held;
@@ -98,13 +110,11 @@ module uplink_framer #(
 
   always_comb
     case (step)
-      3'd0: header_word = {8'h00, is_tick ? qru_pkg::TYPE_TICK[7:0] : qru_pkg::TYPE_UPLINK_IQ[7:0]};
-      3'd1: header_word = {qru_pkg::VERSION, flags};
+      3'd0: header_word = is_tick ? TICK_CONSTANTS : IQ_CONSTANTS;
+      3'd1: header_word = {8'h00, flags};
       3'd2: header_word = {6'b000000, sfn};
       3'd3: header_word = {3'b000, slot_index, 5'b00000, fragment};
-      3'd4: header_word = {is_tick ? 8'd1 : 8'(qru_pkg::FRAGMENTS), 8'h00};
-      3'd5: header_word = payload_length;
-      3'd6: header_word = sequence_number;
+      3'd4: header_word = sequence_number;
       default: header_word = '0;
     endcase
 
@@ -276,15 +286,14 @@ module uplink_framer #(
     assign frame_head[i] = head_fields[8*(TICK_BYTES - 1 - i) +: 8];
   end
 
-  // the header byte is chosen in two register steps, a word of four bytes by the position and then the byte
-  // in it, because the whole 60-byte mux behind one register took seven logic levels
+  // the byte is chosen in two register steps, a word of four bytes (a header word by the position, or the
+  // fifo head) and then the byte in it, because the whole 60-byte header mux behind one register took seven
+  // logic levels
   logic [15:0][31:0] head_words;
   logic              chosen_valid;
   logic              chosen_last;
-  logic              chosen_header;
   logic [31:0]       chosen_word;
   logic [1:0]        chosen_lane;
-  logic [7:0]        chosen_payload;
 
   assign head_words = 512'(frame_head);
 
@@ -319,11 +328,9 @@ module uplink_framer #(
 
   // iq words leave least significant byte first
   always_ff @(posedge clock) begin
-    chosen_header <= in_header;
-    chosen_word <= head_words[position[5:2]];
-    chosen_lane <= position[1:0];
-    chosen_payload <= head[8*lane +: 8];
-    byte_data <= chosen_header ? chosen_word[8*chosen_lane +: 8] | chosen_power : chosen_payload;
+    chosen_word <= in_header ? head_words[position[5:2]] : head;
+    chosen_lane <= in_header ? position[1:0] : lane;
+    byte_data <= chosen_word[8*chosen_lane +: 8] | chosen_power;
   end
 
 endmodule
