@@ -6,9 +6,9 @@ The uplink engine (``uplink_engine``) holds each received slot on chip for one s
 ================================= ======================== ========================================
 Instance                          Module                   Placement
 ================================= ======================== ========================================
-``buffer``                        ``slot_buffer``          EBR rows 70 and 82, bottom band
-``scheduler``                     ``uplink_scheduler``     bottom band, next to the buffer
-``port[p].framer``                ``uplink_framer``        bottom band, next to the buffer
+``buffer``                        ``slot_buffer``          EBR rows 22 (top band) and 46 (slots band)
+``scheduler``                     ``uplink_scheduler``     top band
+``port[p].framer``                ``uplink_framer``        top band
 ``port[p].pipe.staged.*[i]``      ``uplink_stream_pipe``   one stage about every 12 rows upwards
 ``port[p].mac_end``               ``uplink_stream_fifo``   top band, next to MAC p
 ================================= ======================== ========================================
@@ -103,7 +103,7 @@ G + 7     byte parity checked, word and error flag registered and returned to th
 
 The words are gated in the fabric rather than by clearing each bank's output register with ``RST``. nextpnr 0.11.1 splits the one ``RST`` pin of a ``PDPW16KD`` between the two halves of the block and times one half against the write clock, and no description at hand says that the reset of the upper half acts on the read clock.
 
-A word whose parity does not match counts once in ``parity_errors`` and is sent unchanged. Each framer keeps the words in an 8-entry FIFO and issues a read only while its FIFO and the reads in flight hold fewer than 8 words. Word w of the slot is antenna w mod N, sample w div N, so a framer reads the antennas in turn and steps the address after the last antenna.
+A word whose parity does not match counts once in ``parity_errors`` and is sent unchanged. Each framer keeps the words in an 8-entry FIFO and issues a read only while its FIFO and the reads in flight hold fewer than 8 words. A word taken from the FIFO frees its place for a read one cycle later, because the read requests leave at the first group of each row and the words come back from the last one, and the two sides of the framer are placed far apart. The round trip from a request to the freed place is then about 20 cycles (the read latency, the FIFO write, its head register, the delayed release and up to one cycle for the stream's turn), well inside the 32 cycles that 8 words last at line rate, so the FIFO never runs dry inside a frame. Word w of the slot is antenna w mod N, sample w div N, so a framer reads the antennas in turn and steps the address after the last antenna.
 
 Schedule
 --------
