@@ -184,7 +184,17 @@ routing  1.45  5.11 Net uplink.port[1].framer.fetch (80,15) -> (64,11)
 
 The worst conv path on every seed is the slot-complete record (`candidate_slot` to `pending_slot`, 4.43 to 5.39 ns).
 
-`bash tb/unit/uplink/run.sh` passed 38 of 38 at a147b36 and at 5d8bada, and `make -C tb/top run-all CASE_JOBS=2` passed 22 of 22 at 5d8bada. The checksum change was planted wrong (one constant word left out of the IQ frame's sum) in a copy of the RTL, and the unit testbench failed on it.
+The full design B was synthesized and placed and routed on seed 1 at a147b36 (`make synth VARIANT=B`, `flow/pnr.sh build/B/synth/qru.json build/B/seed1-final 1`). sys rose from 130.11 to 135.08 MHz and conv gave 159.59 MHz (162.92 at 94db082). Every clock met, and the placement check passed. The worst sys path is still a framer's word FIFO loop (7.40 ns), now on the FIFO side alone. Its `emit` logic sits beside the credit counter, which the returning credits of the MAC stream pull to the left, while the FIFO head sits at column 81:
+
+```
+routing  1.55  1.95 Net uplink.port[1].framer.pop_LUT4_D_Z_TRELLIS_FF_CE_Q[0] (81,9) -> (57,17)
+routing  1.67  4.44 Net uplink.port[1].framer.pop_LUT4_Z_D[3] (57,17) -> (81,9)
+routing  1.92  6.54 Net uplink.port[1].framer.fetch (81,9) -> (56,18)
+```
+
+Out of context no MAC pulls on the credit counter, so this part of the loop is shorter there (5.97 ns on B seed 1).
+
+`bash tb/unit/uplink/run.sh` passed 38 of 38 and `make -C tb/top run-all CASE_JOBS=2` passed 22 of 22, each at a147b36 and at 5d8bada. Two bugs were planted in copies of the RTL of a147b36. With one constant word left out of the IQ frame's checksum, the first two short cases of A failed on the checksum, and the run was stopped there. With the header byte taken by the payload lane, the short basic case of A failed on the MAC addresses (21 failures).
 
 The synthesis check of the full design counts the framers among the units of the gain change. Their LUTs grew by 4 in B (971 against the listed 967) and by 7 in A (2,004 against the listed 1,997), so both known misses now list the new figures. Of the LUT counts of the engine alone, B lost 4 and A gained 7.
 
@@ -194,4 +204,5 @@ The synthesis check of the full design counts the framers among the units of the
 - The MACs' pins do not pull on the framers and the stream stages out of context, and the engine's inputs and outputs are unplaced ports.
 - `flow/report_paths.py` cannot read these runs. Out of context the clock nets have no driver, so it finds no clocked register and stops (`no register input has a setup check`). The paths above are nextpnr's own critical paths.
 - Hold time, and the crossing paths of the slot-complete handshake, as before.
-- The full design at a147b36 was synthesized for both variants. A place and route of B seed 1 on it was started, and A was not placed.
+- The full design A at a147b36 was synthesized but not placed, and B was placed on seed 1 only.
+- The synthesis growth of A at 94db082 was not measured here. The listed 1,997 was taken as its figure, and 2,004 was measured at a147b36.
