@@ -190,62 +190,3 @@ B                   145.26  151.91  162.58  164.42
 =================== ======= ======= ======= =======
 
 In the release run of release 1.0 (commit d56af60, ``runs/release-d56af60.md``) B met every clock on seed 3 only (sys 124.02, 120.19, 129.94 and 116.82 MHz on seeds 1 to 4), and no A seed was placed within its two-hour limit.
-
-Region crossings
-----------------
-
-Every signal that passes between two regions must leave a register and enter registers with no logic on the way, and each region must take its resets from its own registered copy. ``flow/check_region_crossings.py`` checks this on the synthesized netlists, before place and route. A cell is judged in the region where the floorplan will place it. The check gives every cell its region by the cell rules above and then by the clusters that ``flow/floorplan.py`` rebuilds, which it derives from the synthesized netlist: a carry chain, and a logic cell whose only load is the DI input of a flip-flop. I/O cells, PLLs, clock dividers and the ports of ``qru_top`` form one more region, ``pins``.
-
-Every connection between two regions, except one into a clock pin, is judged by its two ends.
-
-====== ============================================================== ========================================================
-End    Register                                                       Logic
-====== ============================================================== ========================================================
-driver flip-flop, IDDR, EBR with its output register, multiplier with LUT, carry, distributed RAM read, EBR without its output
-       its output or pipeline register                                register, multiplier without them, pad, PLL, delay cell
-load   flip-flop DI, M, CE and LSR, every EBR input, distributed RAM  LUT, carry, distributed RAM read address, multiplier
-       write port, multiplier input with its input register, I/O cell input without its input register
-====== ============================================================== ========================================================
-
-A net into CE or LSR ends at the flip-flop and counts as a register input. A register that drives the LSR or RST pins of cells in another region breaks the rule for resets.
-
-========================== ======================= =======================================
-Rule                       Driver                  Load
-========================== ======================= =======================================
-logic before the crossing  logic                   register
-logic after the crossing   register                logic
-logic on both sides        logic                   logic
-reset from another region  register                LSR or RST, both ends outside ``pins``
-========================== ======================= =======================================
-
-A registered connection between two regions whose centres lie more than 63 tiles apart (columns plus rows, half the width of the die) is listed as a long hop. Long hops are warnings, because whether a register stage sits in the middle can only be judged after placement.
-
-``flow/region_crossings_allow.csv`` lists the connections that are allowed, each with its rule, a pattern on the signal name, patterns on the driving and loading cells and a reason. A cell pattern is a cell name, ``type:`` and a cell type, a source location (any pattern containing ``.sv:``, matched against the location that Yosys keeps), or ``crossing:`` and the name of a row of ``flow/crossings.csv``, whose instance pattern is then used. The entries are the first stages of the reset and two-flop synchronizers of ``flow/crossings.csv``, the first write stage and first read group of EBR row 46, which are that row's reset copies, the board reset and PLL locks ahead of the reset synchronizers, the delay controls of the ADC lanes and the PHY reset pin. An entry without a reason is an error, and an entry that matches nothing in the netlists checked fails the check.
-
-The report (``--report``) groups the findings by signal, with the suffixes that Yosys appends to derived names removed, and by unit and region at each end. Each group gives its nets, its loads, the RTL file and line of the cells at both ends and an example. A region given by a follow rule is marked, for example ``top, by loads``. A table by signal leads the report, and the allowed connections and the long hops follow the findings. The check exits with 1 on any finding that is not allowed or a stale entry, and with 2 when it cannot read its inputs.
-
-``--self-test`` builds small netlists and plants every kind of fault in them (16 cases). ``--plant`` rewires one registered crossing of each real netlist through a new LUT and fails unless the check then finds it. CI runs the self-test as the ``region-crossings-test`` suite of ``flow/run_tests.py``, and ``flow/ci.sh`` runs the check with ``--plant`` on both netlists after synthesis and writes ``build/region-crossings.md``. The check takes about 10 s per variant, and under 30 s for both with the planted crossing. A finding fails CI unless its variant is listed in ``tests/known_misses.txt``, and a missed planted crossing, a stale entry or a check that cannot run always fails it. The release runs the check as a judged row.
-
-The check found these groups and nets on the first netlists with instance paths (commit cd999d9). It finds none from commit 9184159 on (``runs/region-crossings.md``), and none on the netlists of 6d6240b with the planted crossing caught in both.
-
-========================== ========= ======= ========= ======= ========= =========
-Rule                       Groups A  Nets A  Groups B  Nets B  9184159 A 9184159 B
-========================== ========= ======= ========= ======= ========= =========
-logic on both sides        15        23      9         16      0         0
-logic before the crossing  16        16      12        12      0         0
-logic after the crossing   47        226     39        216     0         0
-reset from another region  9         9       9         9       0         0
-all                        87        274     69        253     0         0
-========================== ========= ======= ========= ======= ========= =========
-
-Results
--------
-
-The release run of release 1.0 (commit d56af60, ``runs/release-d56af60.md``) placed and routed every B seed within its limit. B met every clock on seed 3 (sys 129.94 MHz, conv 147.28 MHz) and packed its bitstream. On the committed seed 1 every clock but sys was met, and sys reached 124.02 MHz against 125 MHz, so B does not close. Seeds 2 and 4 missed sys at 120.19 and 116.82 MHz. The worst sys groups of B all lay in the bottom band, in the ring, the reader and the SRAM controller's write queues, with 80 to 87% of their delay in routing. No A seed finished within the release limit of two hours. Without the limit, A seeds 2, 3 and 4 met every clock (sys 143.33, 134.01 and 133.42 MHz, conv 138.77, 143.80 and 147.75 MHz) and packed, and the committed seed 1 was still routing with router1 when the record was written, after a placement estimate of 92.60 MHz on sys. On every routed seed hold passed with the assumed skew and derate (smallest margin 0.074 ns), all 49 crossings passed and every cell lay in its region. The shell check of the release failed only because A seed 1 had no placement to compare.
-
-=================== ======= ======= ======= =======
-sys (MHz)           seed 1  seed 2  seed 3  seed 4
-=================== ======= ======= ======= =======
-A, without limit    -       143.33  134.01  133.42
-B                   124.02  120.19  129.94  116.82
-=================== ======= ======= ======= =======

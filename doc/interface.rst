@@ -260,7 +260,7 @@ Byte       Write frame / read frame
 4 to 7     read: data, big-endian
 ========== ==================================================================
 
-A write takes effect when the last data bit is received. A frame cut short does nothing. A read takes the register value during the dummy byte, about when its fifth bit arrives. The address decode and the read multiplexer take three ctl cycles, which the five SCK periods after the address leave at any SCK up to 5 MHz.
+A write takes effect when the last data bit is received. A frame cut short does nothing. A read takes the register value during the dummy byte, about when its fifth bit arrives. The address decode and the read multiplexer take two ctl cycles, which the five SCK periods after the address leave at any SCK up to 5 MHz.
 
 MISO is high impedance while chip select is high, so the engine can share the MISO line with other targets. Chip select drives the tristate control of the ``spi_miso`` pad directly, without passing the synchronizer, so MISO is released and driven again within the pad and routing delays of the chip select edges. These delays are not timed by the flow. While chip select is low, MISO is low outside the data bytes of a read. A pull resistor on the board is needed only if the controller must see a defined level between frames.
 
