@@ -103,11 +103,14 @@ right     ``dac_conv_reset_copy``, ``dac_strobe_reset_copy`` (conv, by loads) an
 top       ``uplink_conv_reset_copy``, ``uplink_sys_reset_copy``, ``port0_reset_copy``, ``port1_reset_copy``;
           the slot buffer's chains below take theirs from the uplink copies
 slots     the slot buffer stages and groups of EBR row 46 (Uplink reset copies)
-bottom    ``downlink_conv_reset_copy``, ``downlink_sys_reset_copy``, ``memory_reset_copy``
+bottom    ``downlink_conv_reset_copy``, ``downlink_sys_reset_copy``, ``memory_reset_copy``; the sub-regions of the
+          band take theirs from the downlink sys copy (Downlink reset copies)
 any       the sys sides of ``conv_counters``, ``slot_event_crossing``, ``sys_configuration`` (by loads) and
           ``sys_status`` (by drivers), each with the cells that its side serves
 control   ``ctl_reset`` from its synchronizer in the region
 ========= ==================================================================================================
+
+Each chain takes two copies of the converter strobe, which toggles freely from the end of conv reset. The RX copy is an inverted register of the strobe, and the TX copy a register of the RX copy, so both equal the strobe cycle for cycle. The TX copy resets to 0 and the RX copy to 1, which keeps them equal to the strobe in the first cycles after the reset, because the adc, RX and TX copies of conv reset release in the same cycle. The RX stripe lies between the converter strip and the TX stripe, so the RX copy is the middle stage of the strobe's path to the TX chain.
 
 sys and ctl share their cause, so neither is ever reset alone. ``phy_reset_n`` is low while ``ctl_reset`` is asserted and while CONTROL bit 2 is set. ``transmit_clock`` has no reset, because its only cells have constant inputs. A ctl reset also holds conv and dac until the sequencers have started them again.
 
@@ -136,6 +139,24 @@ slots, row 46   ``group[G + k].hold``                       1 each k + 1 sys cyc
 =============== =========================================== ====== ================================================
 
 Here s is the bank stage of a write port, N the number of antennas, and G the number of groups in a row (8 at full size). Counted from the release of the ``qru_top`` copy, a word taken in the first conv cycle reaches stage s in cycle s + 3, and a read issued in the first sys cycle reaches group k of row 46 in cycle k + 2 and group k of row 22 in cycle k + 3, so every stage is out of reset before the first transfer reaches it.
+
+Downlink reset copies
+~~~~~~~~~~~~~~~~~~~~~
+
+``downlink_sys_reset_copy`` drives only the copies of the bottom band's sub-regions (Floorplan chapter), each one flip-flop set asynchronously with the copy before it and released on the next sys edge, as in the slot buffer. The SRAM controller keeps a ``reset_sync`` of its own. The release order is the order of the requests: the SRAM controller first, then the region links, the ring, reader and look-ahead table and the prefetch registers, and the frame receivers last, so that no claim, commit or write leaves a receiver before the ring and its link can take it. The frame receivers take MAC streams that cannot be stalled, but a MAC's first byte after a sys reset reaches them later than this (the MAC copies release with ``downlink_sys_reset``, and the streams pass two registers in ``qru_top``).
+
+=============== ========================================================= ====== ==========================================
+Sub-region      Reset copy                                                Stages Released
+=============== ========================================================= ====== ==========================================
+memory          ``memory_reset_copy`` (``qru_top``)                       3      3 sys cycles after sys reset
+bottom          ``downlink_sys_reset_copy`` (``qru_top``)                 3      3 sys cycles after sys reset
+links           ``downlink.write_path[p].reset_copy``                     1      1 sys cycle after ``downlink_sys_reset``
+engine          ``downlink.engine_reset``: ring, reader, look-ahead       1      1 sys cycle after ``downlink_sys_reset``
+                table, read link and return stages, drop counters
+bottom          ``downlink_prefetch_reset`` (``qru_top``), prefetch       1      1 sys cycle after ``downlink_sys_reset``
+                output and level registers
+receive         ``downlink.port[p].reset_copy``                           1      2 sys cycles after ``downlink_sys_reset``
+=============== ========================================================= ====== ==========================================
 
 Converter gearing
 -----------------

@@ -360,7 +360,7 @@ The power meter squares each output of the last stage and adds every square of a
 NCO
 ~~~
 
-The accumulator steps on every sample valid, which is every strobe in the receive chain and every output of the last interpolator in the transmit chain. ``nco_table`` has one read port and is read twice per sample, for cos in the cycle after the step and for −sin in the next. Its output goes straight into a register, because the DP16KD clock-to-out is about 4.1 ns, and the sign is applied one register later. The value is cos 4 cycles after the sample valid and −sin 5 cycles after, so samples must be at least 2 cycles apart. The mixers take −sin rather than sin, so both products of a sample are added. The 2048-entry table fills two DP16KD.
+The accumulator steps on every sample valid, which is every strobe in the receive chain and every output of the last interpolator in the transmit chain. ``nco_table`` has one read port and is read twice per sample, for cos in the cycle of the sample valid and for −sin in the next. The cos address is taken from the load phase or from a register that holds the accumulator plus the frequency word, which is updated in the cycle after each step. The −sin address of a phase is the complement of its cos address, so the second read takes the complement of the registered first address. The table output goes straight into a register, because the DP16KD clock-to-out is about 4.1 ns, then through a second register, because the table's EBR row and the mixer's multiplier can lie on opposite sides of the slot band, and the sign is applied one register later. The value is cos 4 cycles after the sample valid and −sin 5 cycles after, so samples must be at least 2 cycles apart. Outside those two cycles the value is not specified. The mixers take −sin rather than sin, so both products of a sample are added. The 2048-entry table fills two DP16KD.
 
 The receive mixer multiplies the held ADC sample by cos and then by −sin, and rounds each product to 18 bits as it leaves the multiplier. The transmit mixer multiplies I by cos and Q by −sin, adds both products and the rounding constant, and saturates to 16 bits. ``dac_sample`` is loaded on the clock edge that starts a strobe cycle.
 

@@ -42,6 +42,7 @@ SUBREGIONS = {
 # register (None), which drives pins along the whole bottom edge.
 SUBREGION_UNITS = [
     ("downlink.ring.", "engine"),
+    ("downlink.engine_reset", "engine"),
     ("downlink.reader.", "engine"),
     ("downlink.table_memory.", "engine"),
     ("table_entry", "engine"),
@@ -72,6 +73,7 @@ UNITS = [
     ("downlink_configuration.", "bottom"),
     ("downlink_prefetch_output.", "bottom"),
     ("downlink_prefetch_level.", "bottom"),
+    ("downlink_prefetch_reset", "bottom"),
     ("downlink_conv_reset_copy.", "bottom"),
     ("table_port.", "bottom"),
     # the look-ahead entry register is sampled by the timer long after its address is set; it stays beside

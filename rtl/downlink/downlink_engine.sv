@@ -94,11 +94,28 @@ module downlink_engine #(
   logic [1:0][31:0] receiver_write_data;
   logic [1:0] write_queued;
 
+  // reset copies by sub-region. Each is one flip-flop set with sys_reset and released one cycle after the
+  // copy that sets it, the ring and the region links first and the receivers a cycle later, so that no
+  // receiver can send a claim or a write before the ring and its link take it.
+  logic engine_reset;
+
+  (* keep *)
+  always_ff @(posedge sys_clock or posedge sys_reset)
+    if (sys_reset) engine_reset <= 1'b1;
+    else engine_reset <= 1'b0;
+
   // receivers
   for (genvar p = 0; p < 2; p++) begin : port
+    logic reset_copy;
+
+    (* keep *)
+    always_ff @(posedge sys_clock or posedge engine_reset)
+      if (engine_reset) reset_copy <= 1'b1;
+      else reset_copy <= 1'b0;
+
     frame_receiver #(.SLOT_CYCLES(SLOT_CYCLES)) receiver (
       .clock(sys_clock),
-      .reset(sys_reset),
+      .reset(reset_copy),
       .rx_data(rx_data[p]),
       .rx_valid(rx_valid[p]),
       .rx_last(rx_last[p]),
@@ -150,7 +167,7 @@ module downlink_engine #(
 
   downlink_ring #(.SLOT_CYCLES(SLOT_CYCLES)) ring (
     .clock(sys_clock),
-    .reset(sys_reset),
+    .reset(engine_reset),
     .claim_request(claim_request),
     .claim_control(claim_control),
     .claim_slot(claim_slot),
@@ -191,7 +208,7 @@ module downlink_engine #(
 
   lookahead_table #(.ANTENNAS(ANTENNAS)) table_memory (
     .sys_clock(sys_clock),
-    .sys_reset(sys_reset),
+    .sys_reset(engine_reset),
     .write_enable(table_write),
     .write_address(table_write_address),
     .write_slot(table_write_slot),
@@ -213,10 +230,16 @@ module downlink_engine #(
 
   for (genvar p = 0; p < 2; p++) begin : write_path
     logic [LINK_STAGES-1:0] queued;
+    logic reset_copy;
+
+    (* keep *)
+    always_ff @(posedge sys_clock or posedge sys_reset)
+      if (sys_reset) reset_copy <= 1'b1;
+      else reset_copy <= 1'b0;
 
     region_link #(.WIDTH(50), .STAGES(LINK_STAGES)) link (
       .clock(sys_clock),
-      .reset(sys_reset),
+      .reset(reset_copy),
       .source_valid(receiver_write_valid[p]),
       .source_ready(receiver_write_ready[p]),
       .source_data({receiver_write_address[p], receiver_write_data[p]}),
@@ -226,8 +249,8 @@ module downlink_engine #(
     );
 
     // each word the controller takes is reported back to its receiver for the commit
-    always_ff @(posedge sys_clock or posedge sys_reset)
-      if (sys_reset) queued <= '0;
+    always_ff @(posedge sys_clock or posedge reset_copy)
+      if (reset_copy) queued <= '0;
       else queued <= LINK_STAGES'({queued, write_valid[p] && write_ready[p]});
 
     assign write_queued[p] = queued[LINK_STAGES-1];
@@ -239,7 +262,7 @@ module downlink_engine #(
 
   region_link #(.WIDTH(18), .STAGES(LINK_STAGES)) read_link (
     .clock(sys_clock),
-    .reset(sys_reset),
+    .reset(engine_reset),
     .source_valid(reader_read_valid),
     .source_ready(reader_read_ready),
     .source_data(reader_read_address),
@@ -252,8 +275,8 @@ module downlink_engine #(
   logic [LINK_STAGES-2:0] return_valid;
   logic [LINK_STAGES-2:0][32:0] return_word;
 
-  always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) return_valid <= '0;
+  always_ff @(posedge sys_clock or posedge engine_reset)
+    if (engine_reset) return_valid <= '0;
     else return_valid <= (LINK_STAGES-1)'({return_valid, read_data_valid});
 
   always_ff @(posedge sys_clock)
@@ -262,7 +285,7 @@ module downlink_engine #(
   // playout
   tx_reader #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES)) reader (
     .clock(sys_clock),
-    .reset(sys_reset),
+    .reset(engine_reset),
     .decision_valid(decision_valid),
     .decision_slot(decision_slot),
     .decision_play(decision_play),
@@ -296,12 +319,12 @@ module downlink_engine #(
   // from the ring's commit logic into the count
   logic [1:0] header_frame_drop_seen;
 
-  always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) header_frame_drop_seen <= '0;
+  always_ff @(posedge sys_clock or posedge engine_reset)
+    if (engine_reset) header_frame_drop_seen <= '0;
     else header_frame_drop_seen <= header_frame_drop;
 
-  always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) begin
+  always_ff @(posedge sys_clock or posedge engine_reset)
+    if (engine_reset) begin
       frame_drop_events <= '0;
       control_drop_events <= '0;
       foreign_events <= '0;
@@ -313,8 +336,8 @@ module downlink_engine #(
       fcs_events <= 2'(count_ones({4'b0000, fcs_error}));
     end
 
-  always_ff @(posedge sys_clock or posedge sys_reset)
-    if (sys_reset) begin
+  always_ff @(posedge sys_clock or posedge engine_reset)
+    if (engine_reset) begin
       frame_drops <= '0;
       control_drops <= '0;
       foreign_frames <= '0;

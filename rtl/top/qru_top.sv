@@ -448,7 +448,9 @@ module qru_top
     logic [15:0] rx_phase_local, tx_phase_local, tx_gain_local;
 
     // the converter strobe toggles freely from reset, so an inverted register copy matches it cycle for
-    // cycle; both copies of the conv reset release in the same cycle as the strobe's own
+    // cycle, and so does a copy two registers on. The tx copy takes the rx copy, which lies between the
+    // converter strip and the tx stripe, as its middle stage. Its reset value of 0 keeps it equal to the
+    // strobe in the first cycle after the reset, because every conv reset copy releases in the same cycle.
     logic rx_strobe_local, tx_strobe_local;
     logic rx_strobe_held, tx_strobe_held;
 
@@ -460,11 +462,11 @@ module qru_top
 
     (* keep *)
     always_ff @(posedge conv_clock or posedge tx_reset)
-      if (tx_reset) tx_strobe_held <= 1'b1;
-      else tx_strobe_held <= strobe;
+      if (tx_reset) tx_strobe_held <= 1'b0;
+      else tx_strobe_held <= rx_strobe_held;
 
     assign rx_strobe_local = !rx_strobe_held;
-    assign tx_strobe_local = !tx_strobe_held;
+    assign tx_strobe_local = tx_strobe_held;
 
     (* keep *)
     always_ff @(posedge conv_clock or posedge rx_reset)
@@ -693,14 +695,23 @@ module qru_top
     rx1_stream[1] <= rx1_stream[0];
   end
 
+  // the downlink's copy feeds only the one-flip-flop copies of the bottom band's sub-regions, this one
+  // among them, each released a cycle after it (Clocks and resets, Downlink reset copies)
+  logic downlink_prefetch_reset;
+
+  (* keep *)
+  always_ff @(posedge sys_clock or posedge downlink_sys_reset)
+    if (downlink_sys_reset) downlink_prefetch_reset <= 1'b1;
+    else downlink_prefetch_reset <= 1'b0;
+
   // reader side of the prefetch interface, as instances so that the registers carry their own names
   register_stage #(.WIDTH(N + 36)) downlink_prefetch_output (
-    .clock(sys_clock), .reset(downlink_sys_reset),
+    .clock(sys_clock), .reset(downlink_prefetch_reset),
     .data_in({prefetch_write, prefetch_data}), .data_out({prefetch_write_sent, prefetch_data_sent})
   );
 
   register_stage #(.WIDTH(11 * N), .RESET_VALUE({{N{1'b1}}, {(10 * N){1'b0}}})) downlink_prefetch_level (
-    .clock(sys_clock), .reset(downlink_sys_reset),
+    .clock(sys_clock), .reset(downlink_prefetch_reset),
     .data_in({prefetch_full_sent, prefetch_count_sent}), .data_out({prefetch_full, prefetch_count})
   );
 
