@@ -51,7 +51,8 @@ The sub-regions share no site with each other, but the bottom region's other cel
 ========== ================================================================= =================================================================
 Sub-region Rectangles                                                        Cells
 ========== ================================================================= =================================================================
-engine     (54,82)-(93,93)                                                   ``downlink.ring``, ``downlink.reader``, ``downlink.table_memory``
+engine     (54,82)-(93,93)                                                   ``downlink.ring``, ``downlink.reader``, ``downlink.table_memory``,
+                                                                             ``downlink.engine_reset``
 receive    (28,82)-(49,93)                                                   ``downlink.port[0]``, ``downlink.port[1]``
 memory     (2,60)-(7,93), (8,82)-(15,93)                                     ``memory`` except ``command_address``
 links      (16,82)-(27,93)                                                   ``downlink.write_path[0]``, ``downlink.write_path[1]``
