@@ -80,7 +80,10 @@ module halfband_interpolator #(
     .SHIFT       (16),
     .BASE_SHIFT  (15),
     .OUTPUT_BITS (18),
-    .AUX         (AUX)
+    .AUX         (AUX),
+    .FIXED_BASE  (1'b1),
+    .BASE_VALUE  (19'sd1),
+    .TAGGED      (1'b0)
   ) mac (
     .clock        (clock),
     .reset        (reset),
@@ -88,8 +91,8 @@ module halfband_interpolator #(
     .start_tag    (1'b0),
     .sums_i       (sums_i),
     .sums_q       (sums_q),
-    .base_i       (19'sd1),
-    .base_q       (19'sd1),
+    .base_i       (19'sd0),
+    .base_q       (19'sd0),
     .result_valid (odd_valid),
     .result_tag   (),
     .result_i     (odd_i),

@@ -7,16 +7,24 @@ module halfband_mac #(
   parameter int OUTPUT_BITS = 18,
   parameter bit AUX = 1'b0,
   parameter logic signed [17:0] AUX_OFFSET = 18'sd32768,
+  parameter bit FIXED_BASE = 1'b0,
+  parameter logic signed [18:0] BASE_VALUE = 19'sd1,
+  parameter bit TAGGED = 1'b1,
   parameter int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE)
 ) (
   input  logic                          clock,
   input  logic                          reset,
   input  logic                          start,
-  input  logic                          start_tag,
   input  logic [UNIQUE-1:0][18:0]       sums_i,
   input  logic [UNIQUE-1:0][18:0]       sums_q,
+
+  // unused with a fixed base or without a tag
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                          start_tag,
   input  logic signed [18:0]            base_i,
   input  logic signed [18:0]            base_q,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   output logic                          result_valid,
   output logic                          result_tag,
   output logic signed [OUTPUT_BITS-1:0] result_i,
@@ -67,8 +75,6 @@ module halfband_mac #(
     logic [PRODUCTS-1:0][18:0] load;
     logic [PRODUCTS-1:0][18:0] rotator;
     logic [POSITION_BITS-1:0]  position;
-    logic signed [18:0]        base_current;
-    logic signed [18:0]        base_next;
 
     if (SHARED) begin : g_both_rails
       assign load = {sums_q, sums_i};
@@ -95,24 +101,16 @@ module halfband_mac #(
       else if (start) position <= '0;
       else if (busy) position <= position + 1'b1;
 
+    // the top element repeats instead of filling with zeros, which would give its flip-flops a reset net of
+    // their own; the rotator is read only while busy, by then always from a load
     always_ff @(posedge clock)
       if (start) rotator <= load;
-      else rotator <= rotator >> 19;
-
-    // the Q base waits in base_next while the I rail runs
-    always_ff @(posedge clock)
-      if (start) begin
-        base_current <= (lane == 1) ? base_q : base_i;
-        base_next <= base_q;
-      end else if (SHARED && position == POSITION_BITS'(UNIQUE - 1)) begin
-        base_current <= base_next;
-      end
+      else rotator <= {rotator[PRODUCTS-1], rotator[PRODUCTS-1:1]};
 
     // operand registers
     logic signed [17:0] coefficient;
     logic               operand_low;
     logic signed [17:0] operand_coefficient;
-    logic signed [18:0] operand_base;
     logic operand_valid, operand_first, operand_last, operand_rail;
 
     assign coefficient = busy ? COEFFICIENTS[18*position +: 18] : '0;
@@ -127,14 +125,12 @@ module halfband_mac #(
     always_ff @(posedge clock) begin
       operand_low <= grant || rotator[0][0];
       operand_coefficient <= grant ? AUX_OFFSET : coefficient;
-      operand_base <= base_current;
     end
 
     // a pair sum has 19 bits and the multiplier takes 18, so c*s is formed as
     // 2*c*(s >>> 1) plus s[0]*c
     logic signed [35:0] product;
     logic signed [17:0] correction;
-    logic signed [18:0] product_base;
     logic product_valid, product_first, product_last, product_rail;
 
     // an idle lane multiplies by aux_b whether granted or not, because only a granted product is used
@@ -145,18 +141,39 @@ module halfband_mac #(
       .product (product)
     );
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge clock)
       correction <= operand_low ? operand_coefficient : '0;
-      product_base <= operand_base;
-    end
 
     logic signed [ACCUMULATOR_BITS-1:0] term;
     logic signed [18:0] term_base;
     logic term_valid, term_first, term_last, term_rail;
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge clock)
       term <= (ACCUMULATOR_BITS'(product) <<< 1) + ACCUMULATOR_BITS'(correction);
-      term_base <= product_base;
+
+    // base, taken at the start and kept in step with the first term of its rail
+    if (FIXED_BASE) begin : g_fixed_base
+      assign term_base = BASE_VALUE;
+    end else begin : g_base
+      logic signed [18:0] base_current;
+      logic signed [18:0] base_next;
+      logic signed [18:0] operand_base;
+      logic signed [18:0] product_base;
+
+      // the Q base waits in base_next while the I rail runs
+      always_ff @(posedge clock)
+        if (start) begin
+          base_current <= (lane == 1) ? base_q : base_i;
+          base_next <= base_q;
+        end else if (SHARED && position == POSITION_BITS'(UNIQUE - 1)) begin
+          base_current <= base_next;
+        end
+
+      always_ff @(posedge clock) begin
+        operand_base <= base_current;
+        product_base <= operand_base;
+        term_base <= product_base;
+      end
     end
 
     assign aux_term[lane] = term;
@@ -237,12 +254,16 @@ module halfband_mac #(
     else result_valid <= |lane_done;
 
   // job tag
-  logic [LATENCY-1:0] tag_line;
+  if (TAGGED) begin : g_tag
+    logic [LATENCY-1:0] tag_line;
 
-  always_ff @(posedge clock)
-    if (reset) tag_line <= '0;
-    else tag_line <= {tag_line[LATENCY-2:0], start && start_tag};
+    always_ff @(posedge clock)
+      if (reset) tag_line <= '0;
+      else tag_line <= {tag_line[LATENCY-2:0], start && start_tag};
 
-  assign result_tag = tag_line[LATENCY-1];
+    assign result_tag = tag_line[LATENCY-1];
+  end else begin : g_untagged
+    assign result_tag = 1'b0;
+  end
 
 endmodule
