@@ -83,7 +83,8 @@ module halfband_interpolator #(
     .AUX         (AUX),
     .FIXED_BASE  (1'b1),
     .BASE_VALUE  (19'sd1),
-    .TAGGED      (1'b0)
+    .TAGGED      (1'b0),
+    .START_EVERY_INPUT (1'b1)
   ) mac (
     .clock        (clock),
     .reset        (reset),

@@ -10,6 +10,7 @@ module halfband_mac #(
   parameter bit FIXED_BASE = 1'b0,
   parameter logic signed [18:0] BASE_VALUE = 19'sd1,
   parameter bit TAGGED = 1'b1,
+  parameter bit START_EVERY_INPUT = 1'b0,
   parameter int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE)
 ) (
   input  logic                          clock,
@@ -73,7 +74,7 @@ module halfband_mac #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
     logic [PRODUCTS-1:0][18:0] load;
-    logic [PRODUCTS-1:0][18:0] rotator;
+    logic [18:0]               operand_sum;
     logic [POSITION_BITS-1:0]  position;
 
     if (SHARED) begin : g_both_rails
@@ -101,11 +102,30 @@ module halfband_mac #(
       else if (start) position <= '0;
       else if (busy) position <= position + 1'b1;
 
-    // the top element repeats instead of filling with zeros, which would give its flip-flops a reset net of
-    // their own; the rotator is read only while busy, by then always from a load
-    always_ff @(posedge clock)
-      if (start) rotator <= load;
-      else rotator <= {rotator[PRODUCTS-1], rotator[PRODUCTS-1:1]};
+    // The sums are needed as they were in the start cycle. Where every input is followed by a start, they can
+    // change only in a start cycle, so each one is picked a cycle ahead from the live sums. Otherwise a
+    // rotator holds them, and its top element repeats, because a zero fill would give its flip-flops a reset
+    // net of their own; either is read only while busy.
+    if (START_EVERY_INPUT) begin : g_pick
+      logic [18:0] next_sum;
+
+      always_comb begin
+        next_sum = load[0];
+        for (int e = 1; e < PRODUCTS; e++)
+          if (!start && position == POSITION_BITS'(e - 1)) next_sum = load[e];
+      end
+
+      always_ff @(posedge clock)
+        operand_sum <= next_sum;
+    end else begin : g_rotate
+      logic [PRODUCTS-1:0][18:0] rotator;
+
+      always_ff @(posedge clock)
+        if (start) rotator <= load;
+        else rotator <= {rotator[PRODUCTS-1], rotator[PRODUCTS-1:1]};
+
+      assign operand_sum = rotator[0];
+    end
 
     // operand registers
     logic signed [17:0] coefficient;
@@ -123,7 +143,7 @@ module halfband_mac #(
     assign aux_grant[lane] = grant;
 
     always_ff @(posedge clock) begin
-      operand_low <= grant || rotator[0][0];
+      operand_low <= grant || operand_sum[0];
       operand_coefficient <= grant ? AUX_OFFSET : coefficient;
     end
 
@@ -136,7 +156,7 @@ module halfband_mac #(
     // an idle lane multiplies by aux_b whether granted or not, because only a granted product is used
     dsp_multiplier multiplier (
       .clock   (clock),
-      .a       (grant ? aux_a[lane] : rotator[0][18:1]),
+      .a       (grant ? aux_a[lane] : operand_sum[18:1]),
       .b       (busy || !AUX ? coefficient : aux_b[lane]),
       .product (product)
     );
