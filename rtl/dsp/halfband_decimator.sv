@@ -54,13 +54,17 @@ module halfband_decimator #(
       end
     end
 
-  // pre-adders, element j pairs the taps at offsets +-(2M-1-2j)
-  logic [UNIQUE-1:0][18:0] sums_i;
-  logic [UNIQUE-1:0][18:0] sums_q;
+  // pairs, element j takes the taps at offsets +-(2M-1-2j)
+  logic [UNIQUE-1:0][17:0] near_i;
+  logic [UNIQUE-1:0][17:0] far_i;
+  logic [UNIQUE-1:0][17:0] near_q;
+  logic [UNIQUE-1:0][17:0] far_q;
 
   for (genvar j = 0; j < UNIQUE; j++) begin : g_pair
-    assign sums_i[j] = {line_i[2*j][17], line_i[2*j]} + {line_i[TAPS-1-2*j][17], line_i[TAPS-1-2*j]};
-    assign sums_q[j] = {line_q[2*j][17], line_q[2*j]} + {line_q[TAPS-1-2*j][17], line_q[TAPS-1-2*j]};
+    assign near_i[j] = line_i[2*j];
+    assign far_i[j] = line_i[TAPS-1-2*j];
+    assign near_q[j] = line_q[2*j];
+    assign far_q[j] = line_q[TAPS-1-2*j];
   end
 
   // centre tap 2^16 and the rounding constant 2^16 together are (x + 1) <<< 16
@@ -84,8 +88,10 @@ module halfband_decimator #(
     .reset        (reset),
     .start        (start),
     .start_tag    (line_first[CENTER]),
-    .sums_i       (sums_i),
-    .sums_q       (sums_q),
+    .near_i       (near_i),
+    .far_i        (far_i),
+    .near_q       (near_q),
+    .far_q        (far_q),
     .base_i       (base_i),
     .base_q       (base_q),
     .result_valid (output_valid),

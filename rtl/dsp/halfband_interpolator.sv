@@ -56,15 +56,17 @@ module halfband_interpolator #(
       end
     end
 
-  // pre-adders, element j pairs u[n+1-i] and u[n+i] for i = M-j
-  logic [UNIQUE-1:0][18:0] sums_i;
-  logic [UNIQUE-1:0][18:0] sums_q;
+  // pairs, element j pairs u[n+1-i] and u[n+i] for i = M-j
+  logic [UNIQUE-1:0][17:0] near_i;
+  logic [UNIQUE-1:0][17:0] far_i;
+  logic [UNIQUE-1:0][17:0] near_q;
+  logic [UNIQUE-1:0][17:0] far_q;
 
   for (genvar j = 0; j < UNIQUE; j++) begin : g_pair
-    assign sums_i[j] = {line_i[j][17], line_i[j]}
-                     + {line_i[2*UNIQUE-1-j][17], line_i[2*UNIQUE-1-j]};
-    assign sums_q[j] = {line_q[j][17], line_q[j]}
-                     + {line_q[2*UNIQUE-1-j][17], line_q[2*UNIQUE-1-j]};
+    assign near_i[j] = line_i[j];
+    assign far_i[j] = line_i[2*UNIQUE-1-j];
+    assign near_q[j] = line_q[j];
+    assign far_q[j] = line_q[2*UNIQUE-1-j];
   end
 
   logic               odd_valid;
@@ -90,8 +92,10 @@ module halfband_interpolator #(
     .reset        (reset),
     .start        (start),
     .start_tag    (1'b0),
-    .sums_i       (sums_i),
-    .sums_q       (sums_q),
+    .near_i       (near_i),
+    .far_i        (far_i),
+    .near_q       (near_q),
+    .far_q        (far_q),
     .base_i       (19'sd0),
     .base_q       (19'sd0),
     .result_valid (odd_valid),

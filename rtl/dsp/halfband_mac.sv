@@ -16,8 +16,10 @@ module halfband_mac #(
   input  logic                          clock,
   input  logic                          reset,
   input  logic                          start,
-  input  logic [UNIQUE-1:0][18:0]       sums_i,
-  input  logic [UNIQUE-1:0][18:0]       sums_q,
+  input  logic [UNIQUE-1:0][17:0]       near_i,
+  input  logic [UNIQUE-1:0][17:0]       far_i,
+  input  logic [UNIQUE-1:0][17:0]       near_q,
+  input  logic [UNIQUE-1:0][17:0]       far_q,
 
   // unused with a fixed base or without a tag
   /* verilator lint_off UNUSEDSIGNAL */
@@ -73,16 +75,20 @@ module halfband_mac #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
-    logic [PRODUCTS-1:0][18:0] load;
+    logic [PRODUCTS-1:0][17:0] near;
+    logic [PRODUCTS-1:0][17:0] far;
     logic [18:0]               operand_sum;
     logic [POSITION_BITS-1:0]  position;
 
     if (SHARED) begin : g_both_rails
-      assign load = {sums_q, sums_i};
+      assign near = {near_q, near_i};
+      assign far = {far_q, far_i};
     end else if (lane == 0) begin : g_rail_i
-      assign load = sums_i;
+      assign near = near_i;
+      assign far = far_i;
     end else begin : g_rail_q
-      assign load = sums_q;
+      assign near = near_q;
+      assign far = far_q;
     end
 
     // product sequence
@@ -102,23 +108,39 @@ module halfband_mac #(
       else if (start) position <= '0;
       else if (busy) position <= position + 1'b1;
 
-    // The sums are needed as they were in the start cycle. Where every input is followed by a start, they can
-    // change only in a start cycle, so each one is picked a cycle ahead from the live sums. Otherwise a
-    // rotator holds them, and its top element repeats, because a zero fill would give its flip-flops a reset
-    // net of their own; either is read only while busy.
+    // The pairs are needed as they were in the start cycle. Where every input is followed by a start, the
+    // taps can change only in a start cycle, so each pair is picked a cycle ahead from the live taps and
+    // added after its register. Otherwise a rotator holds the sums, and its top element repeats, because a
+    // zero fill would give its flip-flops a reset net of their own; either is read only while busy.
     if (START_EVERY_INPUT) begin : g_pick
-      logic [18:0] next_sum;
+      logic [17:0] next_near;
+      logic [17:0] next_far;
+      logic [17:0] picked_near;
+      logic [17:0] picked_far;
 
       always_comb begin
-        next_sum = load[0];
+        next_near = near[0];
+        next_far = far[0];
         for (int e = 1; e < PRODUCTS; e++)
-          if (!start && position == POSITION_BITS'(e - 1)) next_sum = load[e];
+          if (!start && position == POSITION_BITS'(e - 1)) begin
+            next_near = near[e];
+            next_far = far[e];
+          end
       end
 
-      always_ff @(posedge clock)
-        operand_sum <= next_sum;
+      always_ff @(posedge clock) begin
+        picked_near <= next_near;
+        picked_far <= next_far;
+      end
+
+      assign operand_sum = {picked_near[17], picked_near} + {picked_far[17], picked_far};
     end else begin : g_rotate
+      logic [PRODUCTS-1:0][18:0] load;
       logic [PRODUCTS-1:0][18:0] rotator;
+
+      for (genvar e = 0; e < PRODUCTS; e++) begin : g_sum
+        assign load[e] = {near[e][17], near[e]} + {far[e][17], far[e]};
+      end
 
       always_ff @(posedge clock)
         if (start) rotator <= load;
