@@ -306,8 +306,8 @@ Module                    Contents
 ``rx_chain``              NCO, mixer, decimators in receive order, gate
 ``tx_chain``              ``tx_gate``, interpolators in transmit order, NCO, mixer
 ``tx_gate``               slot decision, prefetch FIFO reading, IQ-rate phase
-``halfband_decimator``    history, pre-adders and output phase of one decimating stage
-``halfband_interpolator`` history, pre-adders and output order of one interpolating stage
+``halfband_decimator``    history, pair taps and output phase of one decimating stage  
+``halfband_interpolator`` history, pair taps and output order of one interpolating stage  
 ``halfband_mac``          time-shared multiply-accumulate of one stage, both rails, and other units'
                           products in its idle cycles (B gain, A power squares)
 ``nco``                   phase accumulator, quarter-wave folding, ``nco_table``
@@ -367,11 +367,43 @@ The receive mixer multiplies the held ADC sample by cos and then by −sin, and 
 Halfband stages
 ~~~~~~~~~~~~~~~
 
-A stage keeps its input history in a flip-flop shift register that moves on each input. When a job starts, all M pair sums of both rails are formed in parallel and loaded into a rotator, which hands one 19-bit sum per cycle to the multiplier. The multiplier takes 18 bits, so a sum s enters as s >>> 1 and its low bit adds the coefficient once more: c s = 2c (s >>> 1) + s[0] c. Each step has its own register (rotator, multiplier operands, product, term, accumulator, saturated result). The accumulator starts each rail from the centre tap and rounding term, which is (x + 1) <<< 16 for a decimator with centre sample x and 2^15 for an interpolator, so no separate addition is needed. A job's result is ready n + 5 cycles after it starts. The accumulator is 40 bits wide and never overflows.
+A stage keeps its input history in a flip-flop shift register that moves on each input, and hands the two taps of each coefficient pair to ``halfband_mac``. A job needs the pairs as they were in its start cycle and takes one 19-bit pair sum per cycle. The multiplier takes 18 bits, so a sum s enters as s >>> 1 and its low bit adds the coefficient once more: c s = 2c (s >>> 1) + s[0] c. Each step has its own register (pair, multiplier operands, product, term, accumulator, saturated result). The accumulator starts each rail from the centre tap and rounding term, which is (x + 1) <<< 16 for a decimator with centre sample x and 2^15 for an interpolator, so no separate addition is needed. A job's result is ready n + 5 cycles after it starts. The accumulator is 40 bits wide and never overflows.
+
+A decimator's history moves during a job, so its MAC adds all M pairs of both rails at the start and loads the sums into a rotator. An interpolator starts a job on every input, so its history can change only in a start cycle, and its MAC (``START_EVERY_INPUT``) picks the two taps of the next product from the live history one cycle ahead and adds them after the register. Both give the same sum in every busy cycle, the start cycle of a restarted job included, and neither is read while the lane is idle. The interpolator's MAC also takes its base as the constant 1 (``FIXED_BASE``) and carries no job tag (``TAGGED`` clear), because its odd outputs never carry the flag.
 
 A decimator starts a job when an input with an odd index arrives, the index being counted from the latest flagged sample to enter the stage. The sample 2M − 1 places back, which is the centre, then has an even index, and the flagged sample is always a centre. Counting from the flag's entry rather than from the centre keeps two jobs at least two inputs apart when a boundary moves by an odd number of stage inputs.
 
 An interpolator starts a job on every input and computes the odd output from the 2M newest inputs. The even output of the same job is the history sample M places back. It leaves half an input period before the odd output and is taken from wherever that sample sits in the history by then, so each stage emits evenly spaced outputs at twice its input rate.
+
+Reset and flip-flop budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reset clears every history, because the first job after a reset reads its whole window before the window is refilled, and samples before reset count as zero (Halfband stages above). The clear is a synchronous one from the chain's own ``stage_reset`` copy, which synthesis merges into one net for all stages of a chain. The pair registers, the rotator, the base pipeline, the terms and the accumulators have no reset, because each is loaded at a job start before it is read. The valid, first and last flags of the pipeline are reset. Taking the history clear off LSR would save at most one logic tile a stripe, since a chain has only a few clock and LSR sets, and it would change the first outputs after a reset.
+
+The floorplan budget packs each stripe's flip-flops by control set (Budget section of the Floorplan chapter), and in the chain stripes of A the count of flip-flops sets the need, with only 15 to 17 tiles lost to control sets. Each transmit stage dropped its rotator (n sums of 19 bits, against two tap registers of 18 bits), its base pipeline (five registers of 19 bits) and its job tag line, which takes 592 flip-flops off each transmit chain. A receive stage keeps its rotator, because its history moves during a job, and its base pipeline, because its jobs overlap in stage 0.
+
+The figures below are from ``python3 flow/check_floorplan.py --netlist A=build/A/synth/qru.json --netlist B=build/B/synth/qru.json`` on the netlists of ``make synth`` at commits 94db082 (before) and 2b04da7 (after). The tiles are logic tiles needed against the 60% headroom.
+
+============== ============ ============ ============ ============ =============
+Stripe (A)     Flip-flops   Flip-flops   Tiles needed Tiles needed Logic tiles
+               before       after        before       after
+============== ============ ============ ============ ============ =============
+chain 0 TX     2,910        2,318        383 (57%)    306 (45%)    677
+chain 1 TX     2,910        2,318        383 (70%)    306 (56%)    550
+chain 2 TX     2,910        2,318        383 (68%)    306 (54%)    562
+chain 3 TX     2,910        2,318        383 (62%)    306 (49%)    620
+chain 0 RX     3,291        3,291        429 (72%)    427 (71%)    600
+chain 1 RX     3,291        3,291        429 (72%)    427 (71%)    600
+chain 2 RX     3,291        3,291        429 (66%)    427 (66%)    650
+chain 3 RX     3,291        3,291        429 (68%)    427 (68%)    631
+DSP region     24,804       22,436       3,234 (66%)  2,920 (60%)  4,890
+============== ============ ============ ============ ============ =============
+
+In B the TX stripes went from 361 to 296 tiles (at most 31% and 25%), the RX stripes from 415 to 414 and the DSP region from 1,547 to 1,415 (32% to 29%). The DSP region of A is within the headroom by 14 tiles.
+
+The RX stripes of A stay above it. Their 3,291 flip-flops fill 412 tiles even when packed perfectly, against 360 to 390 allowed, and the decimator histories and rotators hold 1,712 of them. A decimator's history cannot lose its clear or its taps without changing outputs after a reset or after a boundary that moves the stage phase, so the RX stripes need a different history store or wider stripes.
+
+The same commits changed the checked LUT growth of ``flow/check_synth.py`` from 1,997 to 1,885 in A and from 967 to 899 in B. Out of context (``SEED=1 flow/ooc/dsp/run.sh tx|rx a|b``) the transmit chains reach 182.62 MHz (A) and 178.64 MHz (B) against the unit target of 164 MHz, limited by the pick of the first stage's next taps, and the receive chains 208.07 and 206.91 MHz.
 
 Transmit gate
 ~~~~~~~~~~~~~
@@ -397,4 +429,4 @@ Before the first boundary after reset the gate issues no samples. The stages kee
 Irregular boundaries
 ~~~~~~~~~~~~~~~~~~~~
 
-A boundary that moves the IQ-rate phase can deliver two transmit samples less than one stage period apart. The stage then restarts its rotator for the newer job, and the older job's odd output can be lost. If an even and an odd output fall in the same cycle, the even one is sent, because it may carry the flag. Nothing stalls, and every output whose filter window lies after the step is exact again. Out-of-context resource use and timing of each chain are recorded in ``runs/ooc-dsp.md``.
+A boundary that moves the IQ-rate phase can deliver two transmit samples less than one stage period apart. The stage then restarts its job for the newer sample, and the older job's odd output can be lost. If an even and an odd output fall in the same cycle, the even one is sent, because it may carry the flag. Nothing stalls, and every output whose filter window lies after the step is exact again. Out-of-context resource use and timing of each chain are recorded in ``runs/ooc-dsp.md``.
