@@ -7,16 +7,27 @@ module halfband_mac #(
   parameter int OUTPUT_BITS = 18,
   parameter bit AUX = 1'b0,
   parameter logic signed [17:0] AUX_OFFSET = 18'sd32768,
+  parameter bit FIXED_BASE = 1'b0,
+  parameter logic signed [18:0] BASE_VALUE = 19'sd1,
+  parameter bit TAGGED = 1'b1,
+  parameter bit START_EVERY_INPUT = 1'b0,
   parameter int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE)
 ) (
   input  logic                          clock,
   input  logic                          reset,
   input  logic                          start,
+  input  logic [UNIQUE-1:0][17:0]       near_i,
+  input  logic [UNIQUE-1:0][17:0]       far_i,
+  input  logic [UNIQUE-1:0][17:0]       near_q,
+  input  logic [UNIQUE-1:0][17:0]       far_q,
+
+  // unused with a fixed base or without a tag
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                          start_tag,
-  input  logic [UNIQUE-1:0][18:0]       sums_i,
-  input  logic [UNIQUE-1:0][18:0]       sums_q,
   input  logic signed [18:0]            base_i,
   input  logic signed [18:0]            base_q,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   output logic                          result_valid,
   output logic                          result_tag,
   output logic signed [OUTPUT_BITS-1:0] result_i,
@@ -64,18 +75,20 @@ module halfband_mac #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
-    logic [PRODUCTS-1:0][18:0] load;
-    logic [PRODUCTS-1:0][18:0] rotator;
+    logic [PRODUCTS-1:0][17:0] near;
+    logic [PRODUCTS-1:0][17:0] far;
+    logic [18:0]               operand_sum;
     logic [POSITION_BITS-1:0]  position;
-    logic signed [18:0]        base_current;
-    logic signed [18:0]        base_next;
 
     if (SHARED) begin : g_both_rails
-      assign load = {sums_q, sums_i};
+      assign near = {near_q, near_i};
+      assign far = {far_q, far_i};
     end else if (lane == 0) begin : g_rail_i
-      assign load = sums_i;
+      assign near = near_i;
+      assign far = far_i;
     end else begin : g_rail_q
-      assign load = sums_q;
+      assign near = near_q;
+      assign far = far_q;
     end
 
     // product sequence
@@ -95,24 +108,51 @@ module halfband_mac #(
       else if (start) position <= '0;
       else if (busy) position <= position + 1'b1;
 
-    always_ff @(posedge clock)
-      if (start) rotator <= load;
-      else rotator <= rotator >> 19;
+    // The pairs are needed as they were in the start cycle. Where every input is followed by a start, the
+    // taps can change only in a start cycle, so each pair is picked a cycle ahead from the live taps and
+    // added after its register. Otherwise a rotator holds the sums, and its top element repeats, because a
+    // zero fill would give its flip-flops a reset net of their own; either is read only while busy.
+    if (START_EVERY_INPUT) begin : g_pick
+      logic [17:0] next_near;
+      logic [17:0] next_far;
+      logic [17:0] picked_near;
+      logic [17:0] picked_far;
 
-    // the Q base waits in base_next while the I rail runs
-    always_ff @(posedge clock)
-      if (start) begin
-        base_current <= (lane == 1) ? base_q : base_i;
-        base_next <= base_q;
-      end else if (SHARED && position == POSITION_BITS'(UNIQUE - 1)) begin
-        base_current <= base_next;
+      always_comb begin
+        next_near = near[0];
+        next_far = far[0];
+        for (int e = 1; e < PRODUCTS; e++)
+          if (!start && position == POSITION_BITS'(e - 1)) begin
+            next_near = near[e];
+            next_far = far[e];
+          end
       end
+
+      always_ff @(posedge clock) begin
+        picked_near <= next_near;
+        picked_far <= next_far;
+      end
+
+      assign operand_sum = {picked_near[17], picked_near} + {picked_far[17], picked_far};
+    end else begin : g_rotate
+      logic [PRODUCTS-1:0][18:0] load;
+      logic [PRODUCTS-1:0][18:0] rotator;
+
+      for (genvar e = 0; e < PRODUCTS; e++) begin : g_sum
+        assign load[e] = {near[e][17], near[e]} + {far[e][17], far[e]};
+      end
+
+      always_ff @(posedge clock)
+        if (start) rotator <= load;
+        else rotator <= {rotator[PRODUCTS-1], rotator[PRODUCTS-1:1]};
+
+      assign operand_sum = rotator[0];
+    end
 
     // operand registers
     logic signed [17:0] coefficient;
     logic               operand_low;
     logic signed [17:0] operand_coefficient;
-    logic signed [18:0] operand_base;
     logic operand_valid, operand_first, operand_last, operand_rail;
 
     assign coefficient = busy ? COEFFICIENTS[18*position +: 18] : '0;
@@ -125,38 +165,57 @@ module halfband_mac #(
     assign aux_grant[lane] = grant;
 
     always_ff @(posedge clock) begin
-      operand_low <= grant || rotator[0][0];
+      operand_low <= grant || operand_sum[0];
       operand_coefficient <= grant ? AUX_OFFSET : coefficient;
-      operand_base <= base_current;
     end
 
     // a pair sum has 19 bits and the multiplier takes 18, so c*s is formed as
     // 2*c*(s >>> 1) plus s[0]*c
     logic signed [35:0] product;
     logic signed [17:0] correction;
-    logic signed [18:0] product_base;
     logic product_valid, product_first, product_last, product_rail;
 
     // an idle lane multiplies by aux_b whether granted or not, because only a granted product is used
     dsp_multiplier multiplier (
       .clock   (clock),
-      .a       (grant ? aux_a[lane] : rotator[0][18:1]),
+      .a       (grant ? aux_a[lane] : operand_sum[18:1]),
       .b       (busy || !AUX ? coefficient : aux_b[lane]),
       .product (product)
     );
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge clock)
       correction <= operand_low ? operand_coefficient : '0;
-      product_base <= operand_base;
-    end
 
     logic signed [ACCUMULATOR_BITS-1:0] term;
     logic signed [18:0] term_base;
     logic term_valid, term_first, term_last, term_rail;
 
-    always_ff @(posedge clock) begin
+    always_ff @(posedge clock)
       term <= (ACCUMULATOR_BITS'(product) <<< 1) + ACCUMULATOR_BITS'(correction);
-      term_base <= product_base;
+
+    // base, taken at the start and kept in step with the first term of its rail
+    if (FIXED_BASE) begin : g_fixed_base
+      assign term_base = BASE_VALUE;
+    end else begin : g_base
+      logic signed [18:0] base_current;
+      logic signed [18:0] base_next;
+      logic signed [18:0] operand_base;
+      logic signed [18:0] product_base;
+
+      // the Q base waits in base_next while the I rail runs
+      always_ff @(posedge clock)
+        if (start) begin
+          base_current <= (lane == 1) ? base_q : base_i;
+          base_next <= base_q;
+        end else if (SHARED && position == POSITION_BITS'(UNIQUE - 1)) begin
+          base_current <= base_next;
+        end
+
+      always_ff @(posedge clock) begin
+        operand_base <= base_current;
+        product_base <= operand_base;
+        term_base <= product_base;
+      end
     end
 
     assign aux_term[lane] = term;
@@ -237,12 +296,16 @@ module halfband_mac #(
     else result_valid <= |lane_done;
 
   // job tag
-  logic [LATENCY-1:0] tag_line;
+  if (TAGGED) begin : g_tag
+    logic [LATENCY-1:0] tag_line;
 
-  always_ff @(posedge clock)
-    if (reset) tag_line <= '0;
-    else tag_line <= {tag_line[LATENCY-2:0], start && start_tag};
+    always_ff @(posedge clock)
+      if (reset) tag_line <= '0;
+      else tag_line <= {tag_line[LATENCY-2:0], start && start_tag};
 
-  assign result_tag = tag_line[LATENCY-1];
+    assign result_tag = tag_line[LATENCY-1];
+  end else begin : g_untagged
+    assign result_tag = 1'b0;
+  end
 
 endmodule
