@@ -93,10 +93,10 @@ module uplink_framer #(
   // constant words of a frame kind (type, version, fragment count, payload length) enter as one
   // precomputed word; their sum is below 2^16, and the ones' complement sum does not depend on the order
   function automatic logic [15:0] constant_words(input bit tick);
-    int total;
-    total = tick ? int'(qru_pkg::TYPE_TICK) + 'h0100 + 'h0100 + qru_pkg::SHORT_BODY_BYTES
-                 : int'(qru_pkg::TYPE_UPLINK_IQ) + (qru_pkg::FRAGMENTS << 8) + 'h0100 + 4 * FRAGMENT_WORDS;
-    return 16'(total);
+    logic [15:0] total;
+    total = 16'(tick ? int'(qru_pkg::TYPE_TICK) + 'h0100 + 'h0100 + qru_pkg::SHORT_BODY_BYTES
+                     : int'(qru_pkg::TYPE_UPLINK_IQ) + (qru_pkg::FRAGMENTS << 8) + 'h0100 + 4 * FRAGMENT_WORDS);
+    return total;
   endfunction
 
   localparam logic [15:0] TICK_CONSTANTS = constant_words(1'b1);
