@@ -144,43 +144,75 @@ Each ADC lane passes through a DELAYF and an IDDRX2F, which deserializes four bi
 
 Each converter trains on its frame lane. The frame lane has a delay control of its own, and its two data lanes share a second one. Both receive the same moves during training, so the data lanes end on the frame lane's tap.
 
-One controller (``adc_training``) trains and tracks every fitted converter. The sweep of step 1 below is made on every converter that is not trained at once, and each converter judges its own frame lane and keeps its own widest window. Every later step is made for one converter at a time, the converter in turn, and only its delay lines receive those moves and delay resets. The controller keeps each converter's tap, bit offset, phase and last edges between turns. The delay lines, the gearing, the lane histories and the re-timing of the samples stay with each converter.
+One controller (``adc_training``) trains every fitted converter, and each trained converter is then kept in the middle of its frame lane's eye by a tracker of its own (``adc_tracker``). The sweep of step 1 below is made at once on every converter that is not trained, and each converter judges its own frame lane and keeps its own widest window. Every later step is made for one converter at a time, the converter in turn, and only its delay lines receive those moves and delay resets. The delay lines, the gearing, the lane histories, the tracker and the re-timing of the samples stay with each converter.
 
 1. Every tap from 0 to 127 is tried. After 8 cycles to settle, the lane is watched for 64 words. A tap is good when every 8-bit window of two words is a rotation of 11110000 and every word repeats two words later.
 2. The longest run of good taps must be at least 16 taps long, or the converter is swept again on its next turn. The delay is set to the start of that run plus half its length.
 3. The four 8-bit windows of an 11-bit history of the frame lane are compared with 11110000. The window that matches gives the bit offset (0 to 3), and the cycle in which it matches gives the phase of the converter against the strobe.
-4. The frame must then read 11110000 in that window once per sample for 64 more words, after which the converter is trained.
+4. The frame must then read 11110000 in that window once per sample for 64 more words, after which the converter is trained and its tracker takes over.
 
-A sweep takes 128 x 76 conv cycles. After the conv reset all converters are swept together and then take steps 2 to 4 in the order 0, 1, 2, 3, each in up to about 460 conv cycles, so every fitted converter is trained within about 95 us of the conv reset. During the sweep only the converter in turn shows the swept tap in LANE_STATUS, and the others keep their last tap. A converter that is trained already delivers samples while the next one takes its steps. A converter that fails step 2, 3 or 4 passes the turn on and is swept again on its next turn, so a converter without a signal does not hold up the others.
-
-The turn then passes round the fitted converters. A converter that is not trained is trained in its turn, and a trained converter gets one tracking round of the eye of its frame lane, which carries no sample bits and can therefore be moved while the data lanes run. Each round has the following steps.
-
-1. With the frame lane on the data lanes' tap, the frame must read 11110000 in the trained window for 72 conv cycles, the first 8 of which are not judged. A frame error clears the converter's trained flag and starts its whole training at once, in the same turn.
-2. The frame lane alone is moved downward one tap at a time, and each tap is judged as in the sweep (8 cycles to settle, 64 words watched). The first tap that fails gives the distance to the lower edge. The end of the delay range counts as an edge one tap beyond it.
-3. The frame lane returns to the data lanes' tap, and the upper edge is found in the same way.
-4. While one edge lies more than one tap farther away than the other, all three lanes move one tap toward it, 3 conv cycles apart, and LANE_STATUS shows each new tap. The stored edges move with the tap, so they stay relative to it for the next round.
-
-Taps lying more than 4 taps inside the edge found in the previous round are passed without being judged, which keeps a round to about 1,200 conv cycles (10 us) for a frame eye of 60 taps. If the first tap judged already fails, that side is searched again, passing the taps more than 4 inside the one that failed. A converter's turn comes round once every 4 rounds in variant A (about 40 us) and every 2 rounds in B (about 20 us). The first round after training has no edges to start from and judges every tap out to both edges, which takes about 47 us for a frame eye of 73 taps. The data lanes can move several taps in one round, one tap at a time, which is how they keep up with a drift of more than one tap per turn.
+A sweep takes 128 x 76 conv cycles. After the conv reset all converters are swept together and then take steps 2 to 4 in the order 0, 1, 2, 3, each in up to about 460 conv cycles, so every fitted converter is trained within about 95 us of the conv reset. Its samples become valid when its tracker has found the eye, normally about 20 us later (ADC tracking below). During the sweep only the converter in turn shows the swept tap in LANE_STATUS, and the others keep their last tap. A converter that fails step 2, 3 or 4 passes the turn on and is swept again on its next turn, so a converter without a signal does not hold up the others. The turn passes over trained converters and serves only those that still need training.
 
 The 16-bit sample of converter c is the matching window of lane 2c (bits 15 to 8, most significant first) above that of lane 2c+1. ``strobe`` toggles from the end of conv reset, and every converter's sample is placed on the first strobe cycle that starts at least three conv cycles after the gearing delivers the word holding its last bit. The strobe that carries a sample therefore starts three or four cycles after that word, depending only on the sample's phase. In simulation the gearing delivers a word on the divided clock edge under the edge clock edge that samples its last bit. The device gearing adds its own fixed delay, which the receive delay register covers.
 
 ================ ==============================================================================
 LANE_STATUS bits Meaning
 ================ ==============================================================================
-0                trained, and the sample is valid on the strobe
+0                trained and tracked, and the sample is valid on the strobe
+1                drift alarm, set when the tracker falls behind the eye, held until conv reset
 14:8             delay tap of the data lanes
 18:16            bit slip: bit 18 is set when the sample completes in the cycle before the strobe,
                  bits 17:16 are the bit offset of the window
 ================ ==============================================================================
 
+Bits 7:2 and 15 read as zero, and an unfitted converter reads as zero throughout.
+
 The bit clocks of converters 1 to 3 are sampled by an IDDRX2F of their own. ``bit_clock_active[c]`` is high while a word other than 0000 or 1111 has been seen within the last 64 cycles. Bit 0 is high whenever conv is out of reset, because ADC 0's bit clock drives conv.
 
 The DAC side carries all DACs' samples through one ``async_fifo`` of 16 entries of 64 bits, written on every strobe. The reader starts when the write side counts 8 entries, fetches one entry every other dac cycle and never re-centres. In simulation the write side counted 10 to 11 entries while streaming. A fetch from an empty crossing sends zeros and sets the sticky ``underflow``. Each entry leaves in two dac cycles through ODDRX2F gearing, with D0 sent first. Lane 2d sends bits 15 to 12 and then 11 to 8 of DAC d, lane 2d+1 sends bits 7 to 4 and then 3 to 0, and the frame clock sends 1111 and then 0000. In variant B, DACs 2 and 3 send zeros with their frame clocks running. The crossing latency is fixed while it runs and can differ by one sample after each restart.
 
+ADC tracking
+~~~~~~~~~~~~
+
+When step 4 ends, the converter's tracker takes over its frame lane's delay line and the moves of its data lanes. The tracker is a phase detector on the frame pattern. It keeps the data lanes on tap T and probes the frame lane alone at T - R and T + R, where the reach R lies one tap inside the last tap on each side at which the pattern holds. Each probe is judged as a tap of the sweep is, with 8 cycles to settle and 64 words watched. A probe whose position would lie beyond either end of the delay range counts as failed, as if the end of the range were an edge. Each tracker drives the ``DIRECTION`` input of its own converter's delay lines, and the controller's ``DIRECTION`` reaches a converter only while it is not trained.
+
+An update is one probe on each side. The order of the two probes alternates from one update to the next, so the frame lane crosses the eye once per update and starts each update on the side where the previous one ended. At the end of an update the tracker acts as follows.
+
+- If neither probe failed, nothing moves.
+- If exactly one probe failed, the eye has moved toward it. The data lanes and the frame lane move one tap away from it, so that T and both probe positions follow.
+- If both failed, the frame lane returns to T, and after 8 cycles the frame must read 11110000 in the trained window for 64 words. A frame error there clears the converter's trained flag and hands it back to the controller, which sweeps it again on its turn. Otherwise the eye has narrowed, and R is reduced by two taps.
+
+The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (9 taps at 5 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 11 taps at 5 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. After every update in which both probes pass, R grows by one tap. Corrections are made during the search as in tracking, and they take out the lag of the centre. The first update in which both probes fail ends the search, and the check at T then sets R two taps lower, one tap inside the last reach at which both passed. Only then are the converter's samples made valid. For a steady eye of 73 taps the search takes about 7 updates (20 us).
+
+=============================================== ============================ =====================================
+Figure                                          Value                        Derivation
+=============================================== ============================ =====================================
+update period P                                 6R + 153 conv cycles         two probes of 8 + 65 + 1 cycles, 2R moves 3 cycles apart,
+                                                                             5 cycles for direction, decision, correction and arrival
+update period, 73-tap eye (R = 35)              363 cycles, 2.95 us
+one tap per update                              8.5 ps/us                    25 ps / P
+time between the two probes of an update, Δ     6R + 76 conv cycles, 286     end of one observation to the end of the next
+longest time from a probe crossing to the move  P + Δ + 3, 652 cycles,       crossing just after the first probe of an update, seen
+                                                5.31 us                      by the second probe of the next one
+alarm run K                                     8 corrections
+largest drift rate tolerated, 73-tap eye        6.2 ps/us, A and B           K(1 - rP) ≥ 1 + w + rΔ
+largest drift rate tolerated, 81-tap eye (1 UI) 5.8 ps/us, A and B           the same, with R = 39
+=============================================== ============================ =====================================
+
+``drift_alarm`` rises when K = 8 consecutive updates each make a correction in the same direction. An update with no correction, a correction the other way, or a check at T ends the run. The alarm is raised in place of the eighth correction, and the converter is handed back as on a frame error. Its trained flag and LANE_STATUS bit 0 drop in the cycle after the decision, so every sample from the next strobe on reads zero. The alarm stays set until conv reset, so that it can still be read after the converter has trained again.
+
+K is derived as follows. With a drift rate r, each update adds rP to the lag of T behind the eye and a correction takes one tap off it. A run starts when the lag passes the threshold of a probe, and by then it can exceed that threshold by at most w + rΔ, because the probes on one side lie alternately P + Δ and P - Δ apart. Here w = 0.5 tap is allowed for the band in which a probe passes or fails at random, which is more than the bounded ±120 ps jitter of the testbench gives. A run of k corrections then needs k(1 - rP) < 1 + w + rΔ. At 5 ps/us and R = 35 (rP = 0.59 tap, rΔ = 0.47 tap) this allows at most 4, so a run of 8 does not occur. A run of 8 needs r > 6.5 taps / (8P + Δ), which is the tolerated rate of the table. The trackers work alone, so the rate is the same in A and B and does not depend on the number of converters.
+
+Between the tolerated rate and one tap per update the tracker still follows, but the alarm can trip. Above one tap per update the lag grows by rP - 1 tap every update, and the alarm comes at the eighth correction of the run, when the lag has grown by at most 7(rP - 1) taps beyond the lag of the budget below. Up to 10.6 ps/us this stays within the 0.102 ns that the budget leaves for lag, so no word is sampled outside the budget before the alarm. A faster drift can give wrong words before the alarm is raised.
+
+Near either end of the delay range the probe beyond the end counts as failed, which holds T at least R taps from the end. A drift that carries the eye farther makes both probes fail, R shrinks by two taps each time, and the check at T eventually fails and hands the converter back. Training then starts again from tap 0, and the converter's samples read zero until it has been trained and its search has ended, about 100 us later.
+
+A converter whose eye drifts faster than the tracker follows during the search never ends the search and is not made valid, and it raises no alarm.
+
 ADC timing budget
 ~~~~~~~~~~~~~~~~~
 
-Each converter's sampling point is found by the sweep on its frame lane and then kept in the middle of the frame lane's eye by the tracking rounds. The sweep spans 128 taps of an assumed 25 ps, which is 3.200 ns or 1.57 UI, so it contains a whole eye of up to 1.165 ns (the sweep less one UI) wherever the eye falls. The bit offset then takes out whole bits. Training therefore absorbs every static phase between a converter's lanes and the edge clock. This includes the path from ADC 0's bit clock on C2 through the input buffer, ``conv_pll``, ECLKSYNCB and the edge clock tree to the IDDRX2F cells, which is not compensated because the PLL takes its feedback from CLKOP ahead of ECLKSYNCB. For converters 1 to 3 it also includes the board's distribution of the converter clock. A wider eye can be cut by either end of the sweep. The chosen tap then lies off the eye centre by at most a quarter of the excess (0.06 ns for a 1.4 ns eye), and more margin is left than the table assumes.
+Each converter's sampling point is found by the sweep on its frame lane and then kept in the middle of the frame lane's eye by its tracker. The sweep spans 128 taps of an assumed 25 ps, which is 3.200 ns or 1.57 UI, so it contains a whole eye of up to 1.165 ns (the sweep less one UI) wherever the eye falls. The bit offset then takes out whole bits. Training therefore absorbs every static phase between a converter's lanes and the edge clock. This includes the path from ADC 0's bit clock on C2 through the input buffer, ``conv_pll``, ECLKSYNCB and the edge clock tree to the IDDRX2F cells, which is not compensated because the PLL takes its feedback from CLKOP ahead of ECLKSYNCB. For converters 1 to 3 it also includes the board's distribution of the converter clock. A wider eye can be cut by either end of the sweep. The chosen tap then lies off the eye centre by at most a quarter of the excess (0.06 ns for a 1.4 ns eye), and more margin is left than the table assumes.
 
 Training cannot take out a skew between the frame lane and the data lanes, because the data lanes take the frame lane's tap, nor jitter. Tracking takes out a drift that moves all three lanes of a converter together, which is how the delay lines, the edge clock path and a converter's own clock drift, but not a drift of the data lanes against their frame lane. The times below run from the sampling point to either edge of a data lane's eye, and every item takes from setup and from hold alike. Figures marked assumed must be checked against the converters and the board fitted.
 
@@ -203,21 +235,26 @@ IDDRX2F setup and hold at the pin                                  0.320, 0.320 
 margin after training, setup and hold                              0.172 ns
 drift of the delay line and the edge clock path after training     ±0.100 ns        assumed, followed by tracking
 drift of the converter lanes against ADC 0's bit clock             ±0.100 ns        assumed, followed by tracking
-tracking, move rule and edge resolution beyond the training's tap  ±0.025 ns        tracking, one tap
-tracking lag in A, 2.5 ps/us over one turn and one round (50 us)   ±0.125 ns        assumed drift rate
-tracking lag in B, 2.5 ps/us over one turn and one round (30 us)   ±0.075 ns        assumed drift rate
+tracking dead band, probes one tap inside the last good tap        ±0.050 ns        tracker, two taps
 drift of the data lanes against their frame lane                   ±0.020 ns        assumed
-margin at the worst drift in A, setup and hold                     0.002 ns
-margin at the worst drift in B, setup and hold                     0.052 ns
+margin before the tracking lag, setup and hold                     0.102 ns
 ================================================================== ================ ==================================
+
+The tracking lag is the drift over the longest time from a probe crossing to the move, 5.31 us for a 73-tap eye (ADC tracking above). Every converter has its own tracker, so both variants have the same figures.
+
+======================================= ============ =========== ===========
+Drift rate                              Lag          Margin in A Margin in B
+======================================= ============ =========== ===========
+2.5 ps/us (assumed)                     ±0.013 ns    0.089 ns    0.089 ns
+5 ps/us (twice the assumed rate)        ±0.027 ns    0.075 ns    0.075 ns
+6.2 ps/us (largest tolerated)           ±0.033 ns    0.069 ns    0.069 ns
+======================================= ============ =========== ===========
 
 The IDDRX2F figure is the data sheet value for a centred X2 receive interface at 400 MHz, as the ECP5 and ECP5-5G High-Speed I/O Interface technical note quotes it, and no run of this project checks it. The Trellis cell data for speed grade 8, from which nextpnr 0.11.1 takes its delays, gives 0.284 ns of setup and 0.098 ns of hold at the cell's data input and 0.437 ns through the LVDS input buffer on every pin, but it has no figures for DELAYF or the edge clock tree. The data sheet value is taken because it applies at the pin.
 
-Tracking holds the tap within one tap of the middle of the edges it measured, and each edge is found to one tap, so the tap lies up to two taps from the middle of the frame lane's eye where training left it within one. The drift is assumed slower than one tap (25 ps) per 10 us round, 2.5 ps/us. A converter's tap is set at the end of its round from the edges found during that round and is not set again until its next turn, so the tap lags the eye by the drift over one turn and one round. With both drifts of the table followed, this leaves 0.002 ns on either side in variant A and 0.052 ns in B. Without tracking the same drifts leave -0.028 ns.
+The dead band is two taps because a probe lies one tap inside the last good tap, which itself lies up to one tap inside the edge, so the eye can move up to two taps before a probe fails. Without tracking the same drifts leave -0.028 ns.
 
-The margin of A is therefore positive only just at the assumed rate, which is the cost of sharing one controller between four converters. At that rate an edge of A also moves by up to 4 taps between turns, the guard of the skipped taps. A faster drift makes rounds search a side again, which lengthens the turn and leaves a negative margin. A margin of 0.050 ns in A needs a drift below 1.5 ps/us.
-
-The common drift can be followed as far as the end of the delay range. Training places the tap at least 8 taps (0.200 ns, half of ``MIN_WINDOW``) from either end, which covers the assumed ±0.200 ns. A larger drift holds the tap at the end of the range, where the frame lane eventually shows an error and training starts again. Training starts again only on a frame error, from tap 0, and the converter's samples read zero until it has finished, about 85 us later. The error is seen in step 1 of the converter's next round, up to one turn (about 40 us in A) after the lanes fail.
+The common drift can be followed as far as the end of the delay range. Training places the tap at least 8 taps (0.200 ns, half of ``MIN_WINDOW``) from either end, which covers the assumed ±0.200 ns. A larger drift is handed back for training near the end of the range, as ADC tracking describes.
 
 The data lanes themselves are not watched. A data lane that drifts out of its eye against its frame lane first gives bad samples and no error. The frame lane carries runs of four equal bits, so its eye is wider than that of a data lane with random data, and the 16-tap window that training requires says little about the eye of the data lanes.
 

@@ -224,7 +224,8 @@ Address Name                 Access Reset      Contents
 0x0090  TX_ADVANCE a         RW     0          transmit advance of antenna a in converter samples [8:0], at 0x90 + 4a
 0x00A0  DEFAULT_GAIN a       RW     0          transmit gain of antenna a [15:0] for slots on the default configuration,
                                                at 0xA0 + 4a
-0x00C0  LANE_STATUS c        RO     —          converter c: bit 0 trained, [14:8] input delay, [18:16] bit slip
+0x00C0  LANE_STATUS c        RO     —          converter c: bit 0 trained, bit 1 drift alarm, [14:8] input delay,
+                                               [18:16] bit slip
 0x0100  ZERO_SLOTS           RO     0          downlink slots transmitted as zeros
 0x0104  FRAME_DROPS          RO     0          downlink frames dropped
 0x0108  CONTROL_DROPS        RO     0          control packets dropped
