@@ -31,8 +31,9 @@ module adc_receiver #(
   assign unused_bit_clock = adc_bit_clock[0];
   assign bit_clock_active[0] = !reset;
 
-  // one controller: the converters are swept together, then aligned and tracked in turn
+  // one controller: the converters are swept together, then aligned in turn
   logic [12*ANTENNAS-1:0] frame_histories;
+  logic [ANTENNAS-1:0] handbacks;
   logic [ANTENNAS-1:0] delay_reset;
   logic [ANTENNAS-1:0] frame_move;
   logic [ANTENNAS-1:0] data_move;
@@ -41,13 +42,14 @@ module adc_receiver #(
   logic [7*ANTENNAS-1:0] taps;
   logic [2*ANTENNAS-1:0] offsets;
   logic [ANTENNAS-1:0] lates;
+  logic [7*ANTENNAS-1:0] half_windows;
 
   adc_training #(
     .CONVERTERS(ANTENNAS), .SETTLE_CYCLES(SETTLE_CYCLES), .OBSERVE_CYCLES(OBSERVE_CYCLES), .MIN_WINDOW(MIN_WINDOW)
   ) training (
-    .clock(clock), .reset(reset), .strobe(strobe), .frame_history(frame_histories),
+    .clock(clock), .reset(reset), .strobe(strobe), .frame_history(frame_histories), .handback(handbacks),
     .delay_reset(delay_reset), .frame_move(frame_move), .data_move(data_move), .direction(direction),
-    .trained(trained_lanes), .tap(taps), .offset(offsets), .late(lates)
+    .trained(trained_lanes), .tap(taps), .offset(offsets), .late(lates), .half_widest(half_windows)
   );
 
   for (genvar c = 0; c < 4; c++) begin : converter
@@ -59,6 +61,13 @@ module adc_receiver #(
       logic [10:0] high_history;
       logic [10:0] low_history;
       logic locked;
+      logic tracked;
+      logic drift_alarm;
+      logic frame_tracker_move;
+      logic data_tracker_move;
+      logic tracker_direction;
+      logic lane_direction;
+      logic [6:0] tracker_tap;
       logic [6:0] tap;
       logic [1:0] offset;
       logic late;
@@ -68,19 +77,32 @@ module adc_receiver #(
       logic [15:0] sample;
       logic valid;
 
+      // the tracker owns the delay lines while the converter is trained, and training does not move them then
+      adc_tracker #(.SETTLE_CYCLES(SETTLE_CYCLES), .OBSERVE_CYCLES(OBSERVE_CYCLES)) tracker (
+        .clock(clock), .reset(reset), .strobe(strobe), .frame_history(frame_history), .trained(trained_lanes[c]),
+        .trained_tap(taps[7*c +: 7]), .half_window(half_windows[7*c +: 7]), .offset(offset), .late(late),
+        .frame_move(frame_tracker_move), .data_move(data_tracker_move), .direction(tracker_direction),
+        .tap(tracker_tap), .locked(tracked), .handback(handbacks[c]), .drift_alarm(drift_alarm)
+      );
+
+      assign lane_direction = trained_lanes[c] ? tracker_direction : direction;
+
       adc_lane frame_lane (
         .clock(clock), .edge_clock(edge_clock), .reset(reset), .serial(adc_frame_clock[c]),
-        .delay_reset(delay_reset[c]), .delay_move(frame_move[c]), .delay_direction(direction), .nibble(frame_nibble)
+        .delay_reset(delay_reset[c]), .delay_move(frame_move[c] || frame_tracker_move),
+        .delay_direction(lane_direction), .nibble(frame_nibble)
       );
 
       adc_lane high_lane (
         .clock(clock), .edge_clock(edge_clock), .reset(reset), .serial(adc_data[2*c]),
-        .delay_reset(delay_reset[c]), .delay_move(data_move[c]), .delay_direction(direction), .nibble(high_nibble)
+        .delay_reset(delay_reset[c]), .delay_move(data_move[c] || data_tracker_move),
+        .delay_direction(lane_direction), .nibble(high_nibble)
       );
 
       adc_lane low_lane (
         .clock(clock), .edge_clock(edge_clock), .reset(reset), .serial(adc_data[2*c+1]),
-        .delay_reset(delay_reset[c]), .delay_move(data_move[c]), .delay_direction(direction), .nibble(low_nibble)
+        .delay_reset(delay_reset[c]), .delay_move(data_move[c] || data_tracker_move),
+        .delay_direction(lane_direction), .nibble(low_nibble)
       );
 
       always_ff @(posedge clock or posedge reset)
@@ -95,8 +117,8 @@ module adc_receiver #(
         end
 
       assign frame_histories[12*c +: 12] = frame_history;
-      assign locked = trained_lanes[c];
-      assign tap = taps[7*c +: 7];
+      assign locked = trained_lanes[c] && tracked;
+      assign tap = trained_lanes[c] ? tracker_tap : taps[7*c +: 7];
       assign offset = offsets[2*c +: 2];
       assign late = lates[c];
 
@@ -119,7 +141,7 @@ module adc_receiver #(
 
       assign adc_samples[16*c +: 16] = sample;
       assign trained[c] = valid;
-      assign lane_status[19*c +: 19] = {late, offset, 1'b0, tap, 7'b0, valid};
+      assign lane_status[19*c +: 19] = {late, offset, 1'b0, tap, 6'b0, drift_alarm, valid};
 
       // bit clock monitor
       if (c > 0) begin : monitor

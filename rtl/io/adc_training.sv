@@ -8,6 +8,7 @@ module adc_training #(
   input  logic reset,
   input  logic strobe,
   input  logic [12*CONVERTERS-1:0] frame_history,
+  input  logic [CONVERTERS-1:0] handback,
   output logic [CONVERTERS-1:0] delay_reset,
   output logic [CONVERTERS-1:0] frame_move,
   output logic [CONVERTERS-1:0] data_move,
@@ -15,28 +16,23 @@ module adc_training #(
   output logic [CONVERTERS-1:0] trained,
   output logic [7*CONVERTERS-1:0] tap,
   output logic [2*CONVERTERS-1:0] offset,
-  output logic [CONVERTERS-1:0] late
+  output logic [CONVERTERS-1:0] late,
+  output logic [7*CONVERTERS-1:0] half_widest
 );
 
   localparam int TAPS = 128;
   localparam int COUNT_LIMIT = SETTLE_CYCLES + OBSERVE_CYCLES + 4;
   localparam int COUNT_BITS = $clog2(COUNT_LIMIT + 1);
   localparam logic [7:0] FRAME = 8'b1111_0000;
-  localparam int GUARD = 4;
 
-  typedef enum logic [4:0] {
-    LOAD, SETTLE, OBSERVE, SCORE, RECORD, STEP, CENTRE_LOAD, CENTRE_STEP, CENTRE_WAIT, ALIGN, VERIFY, LOCKED,
-    SCAN_TURN, SCAN_STEP, SCAN_SKIP_WAIT, SCAN_SETTLE, SCAN_OBSERVE, SCAN_SCORE, SCAN_BACK, SCAN_RETURN,
-    SCAN_RETURN_WAIT, FOLLOW, FOLLOW_MOVE, FOLLOW_WAIT, NEXT
+  typedef enum logic [3:0] {
+    LOAD, SETTLE, OBSERVE, SCORE, RECORD, STEP, CENTRE_LOAD, CENTRE_STEP, CENTRE_WAIT, ALIGN, VERIFY, NEXT
   } training_state_t;
 
-  // state that each converter keeps between its turns
   typedef struct packed {
     logic [6:0] tap;
     logic [1:0] offset;
     logic late;
-    logic [7:0] below;
-    logic [7:0] above;
   } converter_state_t;
 
   function automatic logic frame_rotation(input logic [7:0] window);
@@ -51,26 +47,14 @@ module adc_training #(
   logic [COUNT_BITS-1:0] count;
   logic [CONVERTERS-1:0] turn;
   converter_state_t current;
-  converter_state_t waiting [CONVERTERS-1];
 
   logic [CONVERTERS-1:0] sweeping;
   logic [CONVERTERS-1:0] swept;
-  logic [CONVERTERS-1:0] failed;
   logic [8*CONVERTERS-1:0] best_lengths;
   logic [7*CONVERTERS-1:0] best_starts;
   logic [7:0] best_length;
   logic [6:0] best_start;
   logic [6:0] target;
-
-  // eye tracking on the frame lane
-  logic [6:0] probe;
-  logic [7:0] distance;
-  logic [7:0] last_edge;
-  logic [7:0] skip;
-  logic upward;
-  logic retry;
-  logic at_end;
-  logic first_look;
 
   logic [11:0] history;
   logic clear_failed;
@@ -80,6 +64,7 @@ module adc_training #(
   logic frame_error;
   logic next_trained;
   logic next_swept;
+  logic verified;
 
   // frame lane of the converter in turn
   always_comb begin
@@ -90,8 +75,8 @@ module adc_training #(
 
   // Every converter judges its own frame lane, so that all converters that are not trained sweep together.
   // The check is registered, so every decision below acts one cycle after its word.
-  assign clear_failed = state == SETTLE || state == SCAN_SETTLE;
-  assign judge = (state == OBSERVE || state == SCAN_OBSERVE) && count != 0;
+  assign clear_failed = state == SETTLE;
+  assign judge = state == OBSERVE && count != 0;
 
   for (genvar c = 0; c < CONVERTERS; c++) begin : judging
     logic [11:0] own_history;
@@ -103,9 +88,9 @@ module adc_training #(
     logic [7:0] widest_length;
     logic [6:0] widest_start;
 
-    assign failed[c] = lane_failed;
     assign best_lengths[8*c +: 8] = widest_length;
     assign best_starts[7*c +: 7] = widest_start;
+    assign half_widest[7*c +: 7] = widest_length[7:1];
     assign own_history = frame_history[12*c +: 12];
     assign stable = own_history[3:0] == own_history[11:8] && frame_rotation(own_history[7:0]);
 
@@ -155,9 +140,6 @@ module adc_training #(
   end
 
   assign complete = strobe != current.late;
-  assign at_end = upward ? probe == 7'(TAPS - 1) : probe == 7'd0;
-  assign last_edge = upward ? current.above : current.below;
-  assign first_look = skip != 0 && distance == skip + 1'b1;
   assign next_trained = |(trained & {turn[CONVERTERS-2:0], turn[CONVERTERS-1]});
   assign next_swept = |(swept & {turn[CONVERTERS-2:0], turn[CONVERTERS-1]});
 
@@ -165,19 +147,28 @@ module adc_training #(
     if (reset) frame_error <= 1'b0;
     else frame_error <= complete && history[4'(current.offset) +: 8] != FRAME;
 
-  // lane status of every converter, taken while it has the turn
+  // Lane status of every converter, taken while it has the turn and is not trained. The turn passes over a
+  // trained converter, which keeps its offset and phase from training.
   for (genvar c = 0; c < CONVERTERS; c++) begin : status
     always_ff @(posedge clock or posedge reset)
       if (reset) begin
         tap[7*c +: 7] <= '0;
         offset[2*c +: 2] <= '0;
         late[c] <= 1'b0;
-      end else if (turn[c]) begin
+      end else if (turn[c] && !trained[c]) begin
         tap[7*c +: 7] <= current.tap;
         offset[2*c +: 2] <= current.offset;
         late[c] <= current.late;
       end
   end
+
+  // A tracker hands its converter back with a one-cycle pulse, and the flag is cleared in the next cycle.
+  // Training sets the flag only for the converter in turn, which is never tracked.
+  assign verified = state == VERIFY && !(count != 0 && frame_error) && count == COUNT_BITS'(OBSERVE_CYCLES - 1);
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) trained <= '0;
+    else trained <= (trained & ~handback) | (verified ? turn : '0);
 
   // DIRECTION is only changed in a cycle without a move pulse, because the delay line takes it on the falling
   // edge of MOVE. A move or a delay reset reaches the converter in turn only, and the turn never passes in the
@@ -188,7 +179,6 @@ module adc_training #(
       count <= '0;
       turn <= CONVERTERS'(1);
       current <= '0;
-      for (int c = 0; c < CONVERTERS - 1; c++) waiting[c] <= '0;
       sweeping <= '0;
       swept <= '0;
       target <= '0;
@@ -196,12 +186,6 @@ module adc_training #(
       frame_move <= '0;
       data_move <= '0;
       direction <= 1'b0;
-      trained <= '0;
-      probe <= '0;
-      distance <= '0;
-      skip <= '0;
-      upward <= 1'b0;
-      retry <= 1'b0;
     end else begin
       count <= count + 1'b1;
       frame_move <= '0;
@@ -214,9 +198,6 @@ module adc_training #(
           delay_reset <= ~trained | turn;
           direction <= 1'b0;
           current.tap <= '0;
-          current.below <= '0;
-          current.above <= '0;
-          trained <= trained & ~turn;
           if (count == COUNT_BITS'(3)) begin
             state <= SETTLE;
             count <= '0;
@@ -318,153 +299,14 @@ module adc_training #(
             swept <= swept & ~turn;
             state <= NEXT;
             count <= '0;
-            trained <= trained | turn;
           end
         end
 
-        // trained: the frame lane sits at the data lanes' tap, and a frame error starts the training again
-        LOCKED: begin
-          if (count > COUNT_BITS'(SETTLE_CYCLES) && frame_error) begin
-            state <= LOAD;
-            count <= '0;
-            trained <= trained & ~turn;
-          end else if (count == COUNT_BITS'(SETTLE_CYCLES + OBSERVE_CYCLES)) begin
-            state <= SCAN_TURN;
-            count <= '0;
-            upward <= 1'b0;
-          end
-        end
-
-        // Move the frame lane alone away from the data lanes' tap until its pattern fails, once downward and
-        // once upward. The frame lane carries no sample bits, so the data lanes are not disturbed. Taps more
-        // than GUARD inside the edge found last time are passed without a look. If the first tap looked at
-        // already fails, that side is searched again, passing the taps more than GUARD inside the failed one.
-        SCAN_TURN: begin
-          direction <= !upward;
-          probe <= current.tap;
-          distance <= '0;
-          skip <= (last_edge > 8'(GUARD + 1)) ? last_edge - 8'(GUARD + 1) : '0;
-          retry <= 1'b0;
-          count <= '0;
-          state <= SCAN_STEP;
-        end
-
-        SCAN_STEP: begin
-          count <= '0;
-          if (at_end) begin
-            if (upward) current.above <= distance + 1'b1;
-            else current.below <= distance + 1'b1;
-            state <= SCAN_BACK;
-          end else begin
-            frame_move <= turn;
-            probe <= upward ? probe + 1'b1 : probe - 1'b1;
-            distance <= distance + 1'b1;
-            if (distance < skip) state <= SCAN_SKIP_WAIT;
-            else state <= SCAN_SETTLE;
-          end
-        end
-
-        SCAN_SKIP_WAIT: begin
-          if (count == COUNT_BITS'(1)) begin
-            state <= SCAN_STEP;
-            count <= '0;
-          end
-        end
-
-        SCAN_SETTLE: begin
-          if (count == COUNT_BITS'(SETTLE_CYCLES - 1)) begin
-            state <= SCAN_OBSERVE;
-            count <= '0;
-          end
-        end
-
-        SCAN_OBSERVE: begin
-          if (count == COUNT_BITS'(OBSERVE_CYCLES)) begin
-            state <= SCAN_SCORE;
-            count <= '0;
-          end
-        end
-
-        SCAN_SCORE: begin
-          count <= '0;
-          if (|(failed & turn)) begin
-            retry <= first_look;
-            if (upward) current.above <= distance;
-            else current.below <= distance;
-            state <= SCAN_BACK;
-          end else state <= SCAN_STEP;
-        end
-
-        SCAN_BACK: begin
-          direction <= upward;
-          count <= '0;
-          state <= SCAN_RETURN;
-        end
-
-        SCAN_RETURN: begin
-          count <= '0;
-          if (probe != current.tap) begin
-            frame_move <= turn;
-            probe <= upward ? probe - 1'b1 : probe + 1'b1;
-            state <= SCAN_RETURN_WAIT;
-          end else if (retry) state <= SCAN_TURN;
-          else if (!upward) begin
-            upward <= 1'b1;
-            state <= SCAN_TURN;
-          end else state <= FOLLOW;
-        end
-
-        SCAN_RETURN_WAIT: begin
-          if (count == COUNT_BITS'(1)) begin
-            state <= SCAN_RETURN;
-            count <= '0;
-          end
-        end
-
-        // All three lanes step one tap at a time toward the middle of the frame lane's eye until the two edges
-        // lie within a tap of each other. The edges are kept relative to the new tap for the next round's skip.
-        FOLLOW: begin
-          count <= '0;
-          if (current.above > current.below + 8'd1 && current.tap != 7'(TAPS - 1)) begin
-            direction <= 1'b0;
-            state <= FOLLOW_MOVE;
-          end else if (current.below > current.above + 8'd1 && current.tap != 7'd0) begin
-            direction <= 1'b1;
-            state <= FOLLOW_MOVE;
-          end else state <= NEXT;
-        end
-
-        FOLLOW_MOVE: begin
-          count <= '0;
-          frame_move <= turn;
-          data_move <= turn;
-          if (direction) begin
-            current.tap <= current.tap - 1'b1;
-            current.below <= current.below - 1'b1;
-            current.above <= current.above + 1'b1;
-          end else begin
-            current.tap <= current.tap + 1'b1;
-            current.below <= current.below + 1'b1;
-            current.above <= current.above - 1'b1;
-          end
-          state <= FOLLOW_WAIT;
-        end
-
-        FOLLOW_WAIT: begin
-          if (count == COUNT_BITS'(1)) begin
-            state <= FOLLOW;
-            count <= '0;
-          end
-        end
-
-        // the next converter: a tracking round if it is trained, its centre if it was swept, a sweep otherwise
+        // the next converter: passed over if it is trained, its centre if it was swept, a sweep otherwise
         default: begin
           count <= '0;
           turn <= {turn[CONVERTERS-2:0], turn[CONVERTERS-1]};
-          current <= waiting[0];
-          for (int c = 0; c < CONVERTERS - 2; c++) waiting[c] <= waiting[c+1];
-          waiting[CONVERTERS-2] <= current;
-          if (next_trained) state <= LOCKED;
+          if (next_trained) state <= NEXT;
           else if (next_swept) state <= CENTRE_LOAD;
           else state <= LOAD;
         end

@@ -11,7 +11,7 @@ mkdir -p "$out"
 cd "$root"
 
 library="rtl/lib/reset_sync.sv rtl/lib/sync_bit.sv rtl/lib/async_fifo.sv"
-adc="$library rtl/io/adc_lane.sv rtl/io/adc_training.sv rtl/io/adc_receiver.sv"
+adc="$library rtl/io/adc_lane.sv rtl/io/adc_training.sv rtl/io/adc_tracker.sv rtl/io/adc_receiver.sv"
 dac="$library rtl/io/dac_lane.sv rtl/io/dac_transmitter.sv"
 datdir=$(yosys-config --datdir)
 

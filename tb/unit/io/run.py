@@ -13,7 +13,8 @@ PRIMS = ["tb/prims/EHXPLLL.sv", "tb/prims/ECLKSYNCB.sv", "tb/prims/CLKDIVF.sv", 
          "tb/prims/IDDRX2F.sv", "tb/prims/ODDRX2F.sv"]
 LIBRARY = ["rtl/lib/reset_sync.sv", "rtl/lib/sync_bit.sv", "rtl/lib/async_fifo.sv"]
 BENCHES = {
-    "adc_receiver_tb": PRIMS + LIBRARY + ["rtl/io/adc_lane.sv", "rtl/io/adc_training.sv", "rtl/io/adc_receiver.sv",
+    "adc_receiver_tb": PRIMS + LIBRARY + ["rtl/io/adc_lane.sv", "rtl/io/adc_training.sv", "rtl/io/adc_tracker.sv",
+                                          "rtl/io/adc_receiver.sv",
                                           "rtl/top/board_clocks.sv", "tb/unit/io/adc_receiver_tb.sv"],
     "dac_transmitter_tb": PRIMS + LIBRARY + ["rtl/io/dac_lane.sv", "rtl/io/dac_transmitter.sv",
                                              "tb/unit/io/dac_transmitter_tb.sv"],

@@ -1,0 +1,234 @@
+module adc_tracker #(
+  parameter int SETTLE_CYCLES = 8,
+  parameter int OBSERVE_CYCLES = 64,
+  parameter int ALARM_CORRECTIONS = 8
+) (
+  input  logic clock,
+  input  logic reset,
+  input  logic strobe,
+  input  logic [11:0] frame_history,
+  input  logic trained,
+  input  logic [6:0] trained_tap,
+  input  logic [6:0] half_window,
+  input  logic [1:0] offset,
+  input  logic late,
+  output logic frame_move,
+  output logic data_move,
+  output logic direction,
+  output logic [6:0] tap,
+  output logic locked,
+  output logic handback,
+  output logic drift_alarm
+);
+
+  localparam int COUNT_BITS = $clog2(SETTLE_CYCLES + OBSERVE_CYCLES + 4);
+  localparam logic [7:0] FRAME = 8'b1111_0000;
+  localparam int SEARCH_INSIDE = 6;
+  localparam int RUN_BITS = $clog2(ALARM_CORRECTIONS + 1);
+
+  typedef enum logic [2:0] {IDLE, TRAVEL, SETTLE, OBSERVE, SCORE, DECIDE, CORRECT} tracker_state_t;
+
+  function automatic logic frame_rotation(input logic [7:0] window_bits);
+    logic found;
+    found = 1'b0;
+    for (int r = 0; r < 8; r++)
+      if (window_bits == 8'((FRAME >> r) | (FRAME << (8 - r)))) found = 1'b1;
+    return found;
+  endfunction
+
+  tracker_state_t state;
+  logic [COUNT_BITS-1:0] count;
+  logic [6:0] position;
+  logic [5:0] reach;
+  logic high_side;
+  logic first;
+  logic checking;
+  logic searching;
+  logic earlier_failed;
+  logic [RUN_BITS-1:0] run;
+  logic run_upward;
+
+  logic [7:0] low_target;
+  logic [7:0] high_target;
+  logic beyond;
+  logic [6:0] target;
+  logic downward;
+  logic good;
+  logic good_registered;
+  logic failed;
+  logic probe_failed;
+  logic low_failed;
+  logic high_failed;
+
+  // probe positions, either end of the delay range counting as an edge
+  assign low_target = {1'b0, tap} - {2'b0, reach};
+  assign high_target = {1'b0, tap} + {2'b0, reach};
+  assign beyond = high_side ? high_target[7] : low_target[7];
+  assign target = checking ? tap : high_side ? (high_target[7] ? 7'd127 : high_target[6:0])
+                                             : (low_target[7] ? 7'd0 : low_target[6:0]);
+  assign downward = target < position;
+
+  // A probe needs the pattern in any rotation, as in the sweep. The check at T needs the trained window.
+  always_comb
+    if (checking) good = strobe == late || frame_history[4'(offset) +: 8] == FRAME;
+    else good = frame_history[3:0] == frame_history[11:8] && frame_rotation(frame_history[7:0]);
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      good_registered <= 1'b0;
+      failed <= 1'b0;
+    end else begin
+      good_registered <= good;
+      if (state == SETTLE) failed <= 1'b0;
+      else if (state == OBSERVE && count != 0 && !good_registered) failed <= 1'b1;
+    end
+
+  assign probe_failed = failed || beyond;
+  assign low_failed = high_side ? earlier_failed : probe_failed;
+  assign high_failed = high_side ? probe_failed : earlier_failed;
+
+  // DIRECTION changes only while no move pulse is high, because the delay line takes it on the falling edge of
+  // MOVE. Every path into TRAVEL passes a cycle without a pulse first.
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      state <= IDLE;
+      count <= '0;
+      tap <= '0;
+      position <= '0;
+      reach <= '0;
+      high_side <= 1'b0;
+      first <= 1'b1;
+      checking <= 1'b0;
+      searching <= 1'b0;
+      earlier_failed <= 1'b0;
+      run <= '0;
+      run_upward <= 1'b0;
+      frame_move <= 1'b0;
+      data_move <= 1'b0;
+      direction <= 1'b0;
+      locked <= 1'b0;
+      handback <= 1'b0;
+      drift_alarm <= 1'b0;
+    end else begin
+      count <= count + 1'b1;
+      frame_move <= 1'b0;
+      data_move <= 1'b0;
+      handback <= 1'b0;
+      case (state)
+
+        // take over from training, the frame lane still on the data lanes' tap
+        IDLE: begin
+          locked <= 1'b0;
+          count <= '0;
+          if (trained && !handback) begin
+            tap <= trained_tap;
+            position <= trained_tap;
+            reach <= (half_window > 7'(SEARCH_INSIDE)) ? 6'(half_window - 7'(SEARCH_INSIDE)) : 6'd1;
+            high_side <= 1'b0;
+            first <= 1'b1;
+            checking <= 1'b0;
+            searching <= 1'b1;
+            run <= '0;
+            state <= TRAVEL;
+          end
+        end
+
+        // frame lane alone, one tap every third cycle
+        TRAVEL: begin
+          if (position == target) begin
+            state <= SETTLE;
+            count <= '0;
+          end else if (direction != downward) begin
+            if (!frame_move && !data_move) direction <= downward;
+            count <= '0;
+          end else if (count == COUNT_BITS'(2)) begin
+            frame_move <= 1'b1;
+            position <= downward ? position - 1'b1 : position + 1'b1;
+            count <= '0;
+          end
+        end
+
+        SETTLE: begin
+          if (count == COUNT_BITS'(SETTLE_CYCLES - 1)) begin
+            state <= OBSERVE;
+            count <= '0;
+          end
+        end
+
+        OBSERVE: begin
+          if (count == COUNT_BITS'(OBSERVE_CYCLES)) begin
+            state <= SCORE;
+            count <= '0;
+          end
+        end
+
+        SCORE: begin
+          count <= '0;
+          if (checking) begin
+            checking <= 1'b0;
+            if (failed) begin
+              handback <= 1'b1;
+              locked <= 1'b0;
+              state <= IDLE;
+            end else begin
+              reach <= (reach > 6'd2) ? reach - 6'd2 : '0;
+              searching <= 1'b0;
+              locked <= 1'b1;
+              run <= '0;
+              first <= 1'b1;
+              state <= TRAVEL;
+            end
+          end else if (first) begin
+            earlier_failed <= probe_failed;
+            first <= 1'b0;
+            high_side <= !high_side;
+            state <= TRAVEL;
+          end else state <= DECIDE;
+        end
+
+        // both probes of the update judged, the second on the current side
+        DECIDE: begin
+          count <= '0;
+          first <= 1'b1;
+          if (low_failed && high_failed) begin
+            checking <= 1'b1;
+            run <= '0;
+            state <= TRAVEL;
+          end else if (low_failed || high_failed) begin
+            if (locked && run_upward == low_failed && run == RUN_BITS'(ALARM_CORRECTIONS - 1)) begin
+              drift_alarm <= 1'b1;
+              handback <= 1'b1;
+              locked <= 1'b0;
+              state <= IDLE;
+            end else begin
+              run <= (run_upward == low_failed && run != 0) ? run + 1'b1 : RUN_BITS'(1);
+              run_upward <= low_failed;
+              direction <= !low_failed;
+              state <= CORRECT;
+            end
+          end else begin
+            run <= '0;
+            if (searching && reach != 6'd63) reach <= reach + 1'b1;
+            state <= TRAVEL;
+          end
+        end
+
+        // all three lanes one tap away from the failed probe
+        CORRECT: begin
+          count <= '0;
+          if (direction ? tap != 7'd0 : tap != 7'd127) begin
+            data_move <= 1'b1;
+            tap <= direction ? tap - 1'b1 : tap + 1'b1;
+          end
+          if (direction ? position != 7'd0 : position != 7'd127) begin
+            frame_move <= 1'b1;
+            position <= direction ? position - 1'b1 : position + 1'b1;
+          end
+          state <= TRAVEL;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+endmodule
