@@ -199,13 +199,13 @@ largest drift rate tolerated, 73-tap eye        6.2 ps/us, A and B           K(1
 largest drift rate tolerated, 81-tap eye (1 UI) 5.8 ps/us, A and B           the same, with R = 39
 =============================================== ============================ =====================================
 
-``drift_alarm`` rises when K = 8 consecutive updates each make a correction in the same direction. An update with no correction, a correction the other way, or a check at T ends the run. The alarm is raised in place of the eighth correction, and the converter is handed back as on a frame error. Its trained flag and LANE_STATUS bit 0 drop in the cycle after the decision, so every sample from the next strobe on reads zero. The alarm stays set until conv reset, so that it can still be read after the converter has trained again.
+``drift_alarm`` rises when K = 8 consecutive updates each make a correction in the same direction. An update with no correction, a correction the other way, or a check at T ends the run. The alarm is raised in place of the eighth correction, and the converter is handed back as on a frame error. Its ``trained`` output and LANE_STATUS bit 0 drop at the next strobe, and its samples read zero from that strobe on. The alarm stays set until conv reset, so that it can still be read after the converter has trained again.
 
 K is derived as follows. With a drift rate r, each update adds rP to the lag of T behind the eye and a correction takes one tap off it. A run starts when the lag passes the threshold of a probe, and by then it can exceed that threshold by at most w + rΔ, because the probes on one side lie alternately P + Δ and P - Δ apart. Here w = 0.5 tap is allowed for the band in which a probe passes or fails at random, which is more than the bounded ±120 ps jitter of the testbench gives. A run of k corrections then needs k(1 - rP) < 1 + w + rΔ. At 5 ps/us and R = 35 (rP = 0.59 tap, rΔ = 0.47 tap) this allows at most 4, so a run of 8 does not occur. A run of 8 needs r > 6.5 taps / (8P + Δ), which is the tolerated rate of the table. The trackers work alone, so the rate is the same in A and B and does not depend on the number of converters.
 
 Between the tolerated rate and one tap per update the tracker still follows, but the alarm can trip. Above one tap per update the lag grows by rP - 1 tap every update, and the alarm comes at the eighth correction of the run, when the lag has grown by at most 7(rP - 1) taps beyond the lag of the budget below. Up to 10.6 ps/us this stays within the 0.102 ns that the budget leaves for lag, so no word is sampled outside the budget before the alarm. A faster drift can give wrong words before the alarm is raised.
 
-Near either end of the delay range the probe beyond the end counts as failed, which holds T at least R taps from the end. A drift that carries the eye farther makes both probes fail, R shrinks by two taps each time, and the check at T eventually fails and hands the converter back. Training then starts again from tap 0, and the converter's samples read zero until it has been trained and its search has ended, about 100 us later.
+Near either end of the delay range the probe beyond the end counts as failed, which holds T at least R taps from the end. While a probe lies within two taps of an end, R also grows after every update in which both probes pass, as in the search, so that T stays midway between the one real edge and the end of the range and follows that edge. In this state the data lanes can step one tap back and forth between updates. A drift that carries the eye farther past the end makes both probes fail, R shrinks by two taps each time, and the check at T eventually fails and hands the converter back. Training then starts again from tap 0, and the converter's samples read zero until it has been trained and its search has ended, about 100 us later.
 
 A converter whose eye drifts faster than the tracker follows during the search never ends the search and is not made valid, and it raises no alarm.
 

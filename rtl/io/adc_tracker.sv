@@ -51,6 +51,7 @@ module adc_tracker #(
   logic [7:0] low_target;
   logic [7:0] high_target;
   logic beyond;
+  logic at_end;
   logic [6:0] target;
   logic downward;
   logic good;
@@ -60,10 +61,12 @@ module adc_tracker #(
   logic low_failed;
   logic high_failed;
 
-  // probe positions, either end of the delay range counting as an edge
+  // Probe positions, either end of the delay range counting as an edge. Where the eye reaches past an end, the
+  // reach keeps growing whenever both probes pass, so that T follows the one real edge.
   assign low_target = {1'b0, tap} - {2'b0, reach};
   assign high_target = {1'b0, tap} + {2'b0, reach};
   assign beyond = high_side ? high_target[7] : low_target[7];
+  assign at_end = high_target >= 8'd126 || low_target[7] || low_target <= 8'd1;
   assign target = checking ? tap : high_side ? (high_target[7] ? 7'd127 : high_target[6:0])
                                              : (low_target[7] ? 7'd0 : low_target[6:0]);
   assign downward = target < position;
@@ -208,7 +211,7 @@ module adc_tracker #(
             end
           end else begin
             run <= '0;
-            if (searching && reach != 6'd63) reach <= reach + 1'b1;
+            if ((searching || at_end) && reach != 6'd63) reach <= reach + 1'b1;
             state <= TRAVEL;
           end
         end
