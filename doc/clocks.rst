@@ -187,13 +187,13 @@ The reach is found when the tracker takes over. The window measured by the sweep
 =============================================== ============================ =====================================
 Figure                                          Value                        Derivation
 =============================================== ============================ =====================================
-update period P                                 6R + 153 conv cycles         two probes of 8 + 65 + 1 cycles, 2R moves 3 cycles apart,
-                                                                             5 cycles for direction, decision, correction and arrival
-update period, 73-tap eye (R = 35)              363 cycles, 2.95 us
-one tap per update                              8.5 ps/us                    25 ps / P
-time between the two probes of an update, Δ     6R + 76 conv cycles, 286     end of one observation to the end of the next
-longest time from a probe crossing to the move  P + Δ + 3, 652 cycles,       crossing just after the first probe of an update, seen
-                                                5.31 us                      by the second probe of the next one
+update period P                                 6R + 156 conv cycles         two probes of 8 + 65 + 1 cycles, 2R moves 3 cycles apart,
+                                                                             8 cycles for direction, decision, correction and arrival
+update period, 73-tap eye (R = 35)              366 cycles, 2.98 us
+one tap per update                              8.4 ps/us                    25 ps / P
+time between the two probes of an update, Δ     6R + 78 conv cycles, 288     end of one observation to the end of the next
+longest time from a probe crossing to the move  P + Δ + 3, 657 cycles,       crossing just after the first probe of an update, seen
+                                                5.35 us                      by the second probe of the next one
 alarm run K                                     8 corrections
 largest drift rate tolerated, 73-tap eye        6.2 ps/us, A and B           K(1 - rP) ≥ 1 + w + rΔ
 largest drift rate tolerated, 81-tap eye (1 UI) 5.8 ps/us, A and B           the same, with R = 39
@@ -201,9 +201,9 @@ largest drift rate tolerated, 81-tap eye (1 UI) 5.8 ps/us, A and B           the
 
 ``drift_alarm`` rises when K = 8 consecutive updates each make a correction in the same direction. An update with no correction, a correction the other way, or a check at T ends the run. The alarm is raised in place of the eighth correction, and the converter is handed back as on a frame error. Its ``trained`` output and LANE_STATUS bit 0 drop at the next strobe, and its samples read zero from that strobe on. The alarm stays set until conv reset, so that it can still be read after the converter has trained again.
 
-K is derived as follows. With a drift rate r, each update adds rP to the lag of T behind the eye and a correction takes one tap off it. A run starts when the lag passes the threshold of a probe, and by then it can exceed that threshold by at most w + rΔ, because the probes on one side lie alternately P + Δ and P - Δ apart. Here w = 0.5 tap is allowed for the band in which a probe passes or fails at random, which is more than the bounded ±120 ps jitter of the testbench gives. A run of k corrections then needs k(1 - rP) < 1 + w + rΔ. At 5 ps/us and R = 35 (rP = 0.59 tap, rΔ = 0.47 tap) this allows at most 4, so a run of 8 does not occur. A run of 8 needs r > 6.5 taps / (8P + Δ), which is the tolerated rate of the table. The trackers work alone, so the rate is the same in A and B and does not depend on the number of converters.
+K is derived as follows. With a drift rate r, each update adds rP to the lag of T behind the eye and a correction takes one tap off it. A run starts when the lag passes the threshold of a probe, and by then it can exceed that threshold by at most w + rΔ, because the probes on one side lie alternately P + Δ and P - Δ apart. Here w = 0.5 tap is allowed for the band in which a probe passes or fails at random, which is more than the bounded ±120 ps jitter of the testbench gives. A run of k corrections then needs k(1 - rP) < 1 + w + rΔ. At 5 ps/us and R = 35 (rP = 0.60 tap, rΔ = 0.47 tap) this allows at most 4, so a run of 8 does not occur. A run of 8 needs r > 6.5 taps / (8P + Δ), which is the tolerated rate of the table. The trackers work alone, so the rate is the same in A and B and does not depend on the number of converters.
 
-Between the tolerated rate and one tap per update the tracker still follows, but the alarm can trip. Above one tap per update the lag grows by rP - 1 tap every update, and the alarm comes at the eighth correction of the run, when the lag has grown by at most 7(rP - 1) taps beyond the lag of the budget below. Up to 10.6 ps/us this stays within the 0.102 ns that the budget leaves for lag, so no word is sampled outside the budget before the alarm. A faster drift can give wrong words before the alarm is raised.
+Between the tolerated rate and one tap per update the tracker still follows, but the alarm can trip. Above one tap per update the lag grows by rP - 1 tap every update, and the alarm comes at the eighth correction of the run, when the lag has grown by at most 7(rP - 1) taps beyond the lag of the budget below. Up to 10.5 ps/us this stays within the 0.102 ns that the budget leaves for lag, so no word is sampled outside the budget before the alarm. A faster drift can give wrong words before the alarm is raised.
 
 Near either end of the delay range the probe beyond the end counts as failed, which holds T at least R taps from the end. While a probe lies within two taps of an end, R also grows after every update in which both probes pass, as in the search, so that T stays midway between the one real edge and the end of the range and follows that edge. In this state the data lanes can step one tap back and forth between updates. A drift that carries the eye farther past the end makes both probes fail, R shrinks by two taps each time, and the check at T eventually fails and hands the converter back. Training then starts again from tap 0, and the converter's samples read zero until it has been trained and its search has ended, about 100 us later.
 
@@ -240,7 +240,7 @@ drift of the data lanes against their frame lane                   ±0.020 ns   
 margin before the tracking lag, setup and hold                     0.102 ns
 ================================================================== ================ ==================================
 
-The tracking lag is the drift over the longest time from a probe crossing to the move, 5.31 us for a 73-tap eye (ADC tracking above). Every converter has its own tracker, so both variants have the same figures.
+The tracking lag is the drift over the longest time from a probe crossing to the move, 5.35 us for a 73-tap eye (ADC tracking above). Every converter has its own tracker, so both variants have the same figures.
 
 ======================================= ============ =========== ===========
 Drift rate                              Lag          Margin in A Margin in B

@@ -62,13 +62,23 @@ module adc_tracker #(
   logic high_failed;
 
   // Probe positions, either end of the delay range counting as an edge. Where the eye reaches past an end, the
-  // reach keeps growing whenever both probes pass, so that T follows the one real edge.
+  // reach keeps growing whenever both probes pass, so that T follows the one real edge. The positions are
+  // registered for timing, so TRAVEL waits one cycle on entry before it looks at them.
   assign low_target = {1'b0, tap} - {2'b0, reach};
   assign high_target = {1'b0, tap} + {2'b0, reach};
-  assign beyond = high_side ? high_target[7] : low_target[7];
-  assign at_end = high_target >= 8'd126 || low_target[7] || low_target <= 8'd1;
-  assign target = checking ? tap : high_side ? (high_target[7] ? 7'd127 : high_target[6:0])
-                                             : (low_target[7] ? 7'd0 : low_target[6:0]);
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      beyond <= 1'b0;
+      at_end <= 1'b0;
+      target <= '0;
+    end else begin
+      beyond <= high_side ? high_target[7] : low_target[7];
+      at_end <= high_target >= 8'd126 || low_target[7] || low_target <= 8'd1;
+      target <= checking ? tap : high_side ? (high_target[7] ? 7'd127 : high_target[6:0])
+                                           : (low_target[7] ? 7'd0 : low_target[6:0]);
+    end
+
   assign downward = target < position;
 
   // A probe needs the pattern in any rotation, as in the sweep. The check at T needs the trained window.
@@ -138,10 +148,10 @@ module adc_tracker #(
 
         // frame lane alone, one tap every third cycle
         TRAVEL: begin
-          if (position == target) begin
+          if (count != 0 && position == target) begin
             state <= SETTLE;
             count <= '0;
-          end else if (direction != downward) begin
+          end else if (count != 0 && direction != downward) begin
             if (!frame_move && !data_move) direction <= downward;
             count <= '0;
           end else if (count == COUNT_BITS'(2)) begin
