@@ -182,7 +182,7 @@ An update is one probe on each side. The order of the two probes alternates from
 - If exactly one probe failed, the eye has moved toward it. The data lanes and the frame lane move one tap away from it, so that T and both probe positions follow.
 - If both failed, the frame lane returns to T, and after 8 cycles the frame must read 11110000 in the trained window for 64 words. A frame error there clears the converter's trained flag and hands it back to the controller, which sweeps it again on its turn. Otherwise the eye has narrowed, and R is reduced by two taps.
 
-The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (9 taps at 5 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 11 taps at 5 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. After every update in which both probes pass, R grows by one tap. Corrections are made during the search as in tracking, and they take out the lag of the centre. The first update in which both probes fail ends the search, and the check at T then sets R two taps lower, one tap inside the last reach at which both passed. Only then are the converter's samples made valid. For a steady eye of 73 taps the search takes about 7 updates (20 us).
+The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (9 taps at 5 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 11 taps at 5 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. After every update in which both probes pass, R grows by one tap. Corrections are made during the search as in tracking, and they take out the lag of the centre. The first update in which both probes fail ends the search, and the check at T then sets R two taps lower, one tap inside the last reach at which both passed. Only then are the converter's samples made valid. An eye that fills the whole delay range, as with delay cells of no delay in simulation, never fails both probes at once, and its search ends when R reaches its largest value, 63. For a steady eye of 73 taps the search takes about 7 updates (20 us).
 
 =============================================== ============================ =====================================
 Figure                                          Value                        Derivation

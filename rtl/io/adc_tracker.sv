@@ -222,6 +222,10 @@ module adc_tracker #(
           end else begin
             run <= '0;
             if ((searching || at_end) && reach != 6'd63) reach <= reach + 1'b1;
+            else if (searching) begin
+              searching <= 1'b0;
+              locked <= 1'b1;
+            end
             state <= TRAVEL;
           end
         end
