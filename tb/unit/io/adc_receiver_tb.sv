@@ -16,6 +16,20 @@ module adc_receiver_tb;
   localparam int DRIFT_STEP_TIME_PS = 1000000;
   localparam int DRIFT_STROBES = DRIFT_PS * (DRIFT_STEP_TIME_PS / (8 * BIT_PS)) + 1000;
   localparam int TRACKING_TOLERANCE_TAPS = 6;
+  localparam int DRIFT_TICK_PS = 100000;
+  localparam int WANDER_RATE = 5;
+  localparam int WANDER_LEG_PS = 100000000;
+  localparam int WANDER_LEGS = 4;
+  localparam int RUNAWAY_RATE = 25;
+  localparam int RUNAWAY_PS = 40000000;
+  localparam int RETRAIN_LIMIT_PS = 400000000;
+  localparam int ALARM_HOLD_PS = 50000000;
+  localparam int ALARM_DROP_STROBES = 2;
+  // The timing budget leaves 0.172 ns after training, less 0.020 ns for the data lanes' drift against their frame
+  // lane, for tracking. Add one tap of centring and this bench's frame lane skew to get the farthest the sampling
+  // point may lie from the middle of the data eye while tracking at twice the assumed drift rate.
+  localparam int TRACKING_BUDGET_PS = 152;
+  localparam int TRACKING_MARGIN_PS = BIT_PS / 2 - TAP_PS - TRACKING_BUDGET_PS - LANE_SKEW_PS;
   localparam logic [3:0] FITTED = 4'((1 << ANTENNAS) - 1);
 
   int passed = 0;
@@ -84,7 +98,8 @@ module adc_receiver_tb;
     .conv_clock_lost_clear(conv_clock_lost_clear)
   );
 
-  adc_receiver #(.ANTENNAS(ANTENNAS), .OBSERVE_CYCLES(16)) dut (
+  // The design's own settle and observe cycles, because they set how fast the tracking can follow a drift.
+  adc_receiver #(.ANTENNAS(ANTENNAS)) dut (
     .clock(conv_clock), .edge_clock(conv_edge_clock), .reset(conv_reset),
     .adc_data(adc_data), .adc_bit_clock(adc_bit_clock), .adc_frame_clock(adc_frame_clock),
     .strobe(strobe), .adc_samples(adc_samples), .trained(trained), .lane_status(lane_status),
@@ -98,13 +113,34 @@ module adc_receiver_tb;
   int data_phase [4];
   int bit_offset [4];
   int lane_skew [4][3];
-  int drift [4];
+
+  // lane drift in fs and its rate in ps/us (fs/ns), lanes 0 to 2 frame, high and low data, lane 3 bit clock
+  longint drift_fs [4][4];
+  int drift_rate [4][4];
+
+  initial forever begin
+    #(DRIFT_TICK_PS);
+    for (int c = 0; c < 4; c++)
+      for (int lane = 0; lane < 4; lane++)
+        drift_fs[c][lane] += longint'(drift_rate[c][lane]) * longint'(DRIFT_TICK_PS / 1000);
+  end
+
+  function automatic int lane_drift(input int c, input int lane);
+    return int'(drift_fs[c][lane] / 1000);
+  endfunction
+
+  task automatic set_drift_rate(input int c, input int rate);
+    for (int lane = 0; lane < 4; lane++) drift_rate[c][lane] = rate;
+  endtask
 
   task automatic randomize_converters();
     for (int c = 0; c < 4; c++) begin
       data_phase[c] = int'(next_random() % BIT_PS);
       bit_offset[c] = int'(next_random() % 8);
-      drift[c] = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        drift_fs[c][lane] = 0;
+        drift_rate[c][lane] = 0;
+      end
       for (int lane = 0; lane < 3; lane++)
         lane_skew[c][lane] = int'(next_random() % (2 * LANE_SKEW_PS + 1)) - LANE_SKEW_PS;
     end
@@ -153,12 +189,12 @@ module adc_receiver_tb;
         longint due;
         n = 1;
         forever begin
-          due = n * BIT_PS + data_phase[c] + drift[c];
+          due = n * BIT_PS + data_phase[c] + lane_drift(c, lane);
           if (lane < 3)
             due += lane_skew[c][lane] + longint'(next_random() % (2 * JITTER_PS + 1)) - JITTER_PS;
           if (longint'($time) < due) #(due - longint'($time));
           if (running) lanes[lane] = (lane < 3) ? lane_bit(c, lane, n) : (n % 2 == 0);
-          n = (longint'($time) - data_phase[c] - drift[c] + JITTER_PS + LANE_SKEW_PS) / BIT_PS + 1;
+          n = (longint'($time) - data_phase[c] - lane_drift(c, lane) + JITTER_PS + LANE_SKEW_PS) / BIT_PS + 1;
         end
       end
     end
@@ -172,14 +208,20 @@ module adc_receiver_tb;
       for (int c = 0; c < 4; c++)
         if (!trained[c] && adc_samples[16 * c +: 16] != 16'h0000) zero_violations++;
 
-  // sampling point against the data eye, from the delay tap the receiver chose
+  // sampling point against the eyes of both data lanes, from the delay tap the receiver chose
   function automatic int eye_margin(input int c);
     int tap;
-    int position;
+    int least;
     tap = int'(lane_status[19 * c + 8 +: 7]);
-    position = (-tap * TAP_PS - data_phase[c] - drift[c]) % BIT_PS;
-    if (position < 0) position += BIT_PS;
-    return (position < BIT_PS - position) ? position : BIT_PS - position;
+    least = BIT_PS;
+    for (int lane = 1; lane < 3; lane++) begin
+      int position;
+      position = (-tap * TAP_PS - data_phase[c] - lane_drift(c, lane)) % BIT_PS;
+      if (position < 0) position += BIT_PS;
+      if (BIT_PS - position < position) position = BIT_PS - position;
+      if (position < least) least = position;
+    end
+    return least;
   endfunction
 
   // The sample on each strobe: in sequence per converter, and each on the first strobe that starts at least three
@@ -225,7 +267,7 @@ module adc_receiver_tb;
           longint sampled_at;
           longint word_edge;
           real latency;
-          last_bit = (8 * index[c] + 7 + bit_offset[c]) * BIT_PS + data_phase[c] + drift[c] +
+          last_bit = (8 * index[c] + 7 + bit_offset[c]) * BIT_PS + data_phase[c] + lane_drift(c, 1) +
                      longint'(lane_status[19 * c + 8 +: 7]) * TAP_PS;
           sampled_at = (last_bit / BIT_PS + 1) * BIT_PS;
           word_edge = conv_edge + (sampled_at - conv_edge + 4 * BIT_PS - 1) / (4 * BIT_PS) * (4 * BIT_PS);
@@ -270,6 +312,9 @@ module adc_receiver_tb;
             $sformatf("%s: converter %0d samples %0d ps from the nearest edge (tap %0d, phase %0d ps)",
                       label, c, eye_margin(c), lane_status[19 * c + 8 +: 7], data_phase[c]));
       check(bit_clock_active[c], $sformatf("%s: converter %0d bit clock seen", label, c));
+      check(lane_status[19 * c + 1] == 1'b0 && lane_status[19 * c + 2 +: 6] == '0 && lane_status[19 * c + 15] == 1'b0,
+            $sformatf("%s: converter %0d shows no drift alarm after the conv reset, and its unused status bits are zero (status %b)",
+                      label, c, lane_status[19 * c +: 19]));
     end
     for (int c = ANTENNAS; c < 4; c++) begin
       check(trained[c] == 1'b0 && adc_samples[16 * c +: 16] == 16'h0 && lane_status[19 * c +: 19] == '0,
@@ -297,10 +342,9 @@ module adc_receiver_tb;
     drifting = 1'b1;
     fork
       begin
-        for (int step = 0; step < DRIFT_PS; step++) begin
-          #(DRIFT_STEP_TIME_PS);
-          for (int c = 0; c < ANTENNAS; c++) drift[c] += sign[c];
-        end
+        for (int c = 0; c < ANTENNAS; c++) set_drift_rate(c, sign[c] * 1000000 / DRIFT_STEP_TIME_PS);
+        repeat (DRIFT_PS) #(DRIFT_STEP_TIME_PS);
+        for (int c = 0; c < ANTENNAS; c++) set_drift_rate(c, 0);
         drifting = 1'b0;
       end
       while (drifting) begin
@@ -328,6 +372,185 @@ module adc_receiver_tb;
             $sformatf("%s: converter %0d sampled at least %0d ps from the nearest edge while drifting", label, c,
                       least_margin[c]));
     end
+  endtask
+
+  // stream watch for the drift tests
+  bit watching = 1'b0;
+  int words_right [4];
+  int words_wrong [4];
+  int words_invalid [4];
+  int invalid_nonzero [4];
+  int stream_starts [4];
+  bit alarm_seen [4];
+  int valid_after_alarm [4];
+  int alarm_low_after_seen [4];
+  bit retrained [4];
+
+  // A valid word must be the next one of its converter's stream. After valid has been low the stream may restart
+  // at any sample near the one due, so a restart is counted and the first word is looked up as in check_samples.
+  task automatic watch_samples();
+    longint index [4];
+    bit synced [4];
+    bit dropping [4];
+    bit was_invalid [4];
+
+    for (int c = 0; c < 4; c++) begin
+      words_right[c] = 0;
+      words_wrong[c] = 0;
+      words_invalid[c] = 0;
+      invalid_nonzero[c] = 0;
+      stream_starts[c] = 0;
+      alarm_seen[c] = 1'b0;
+      valid_after_alarm[c] = 0;
+      alarm_low_after_seen[c] = 0;
+      retrained[c] = 1'b0;
+      synced[c] = 1'b0;
+      dropping[c] = 1'b0;
+      was_invalid[c] = 1'b0;
+    end
+
+    while (watching) begin
+      do @(negedge conv_clock); while (!strobe);
+      for (int c = 0; c < ANTENNAS; c++) begin
+        logic [15:0] value;
+        logic alarm;
+        value = adc_samples[16 * c +: 16];
+        alarm = lane_status[19 * c + 1];
+
+        if (alarm && !alarm_seen[c]) begin
+          alarm_seen[c] = 1'b1;
+          dropping[c] = trained[c];
+        end
+        if (!alarm && alarm_seen[c]) alarm_low_after_seen[c]++;
+
+        if (!trained[c]) begin
+          words_invalid[c]++;
+          if (value != 16'h0000) invalid_nonzero[c]++;
+          synced[c] = 1'b0;
+          dropping[c] = 1'b0;
+          was_invalid[c] = 1'b1;
+        end else begin
+          if (dropping[c]) valid_after_alarm[c]++;
+          if (was_invalid[c]) retrained[c] = 1'b1;
+          if (!synced[c]) begin
+            longint estimate;
+            estimate = ($time - data_phase[c]) / (8 * BIT_PS) - bit_offset[c] / 8;
+            for (longint k = estimate - 8; k <= estimate + 2 && !synced[c]; k++)
+              if (k >= 0 && sample_value(c, k, scenario) == value && sample_value(c, k + 1, scenario) != value) begin
+                synced[c] = 1'b1;
+                index[c] = k;
+              end
+            if (synced[c]) begin
+              stream_starts[c]++;
+              words_right[c]++;
+            end else words_wrong[c]++;
+          end else begin
+            index[c]++;
+            if (sample_value(c, index[c], scenario) == value) words_right[c]++;
+            else words_wrong[c]++;
+          end
+        end
+      end
+    end
+  endtask
+
+  // Every fitted converter wanders at WANDER_RATE, all lanes together, first toward the middle of the delay range
+  // and turning every WANDER_LEG_PS. A runaway converter, if one is given, drifts at RUNAWAY_RATE for RUNAWAY_PS
+  // instead, then stands still until it has trained again and for ALARM_HOLD_PS after.
+  int least_margin [4];
+  int wander_taps [4];
+
+  task automatic wander(input string label, input int runaway);
+    int direction [4];
+    realtime stopped;
+
+    for (int c = 0; c < ANTENNAS; c++) begin
+      wander_taps[c] = int'(lane_status[19 * c + 8 +: 7]);
+      direction[c] = (wander_taps[c] >= 64) ? 1 : -1;
+      least_margin[c] = eye_margin(c);
+    end
+    $display("%s: taps %0d %0d %0d %0d before, runaway converter %0d", label, wander_taps[0], wander_taps[1],
+             wander_taps[2], wander_taps[3], runaway);
+
+    watching = 1'b1;
+    fork
+      begin
+        if (runaway < 0) repeat (WANDER_LEGS) #(WANDER_LEG_PS);
+        else begin
+          set_drift_rate(runaway, direction[runaway] * RUNAWAY_RATE);
+          #(RUNAWAY_PS);
+          set_drift_rate(runaway, 0);
+          stopped = $realtime;
+          while (!retrained[runaway] && $realtime - stopped < real'(RETRAIN_LIMIT_PS)) #(DRIFT_TICK_PS);
+          #(ALARM_HOLD_PS);
+        end
+        watching = 1'b0;
+      end
+
+      begin
+        longint ticks;
+        ticks = 0;
+        while (watching) begin
+          if (ticks % (WANDER_LEG_PS / DRIFT_TICK_PS) == 0)
+            for (int c = 0; c < ANTENNAS; c++)
+              if (c != runaway)
+                set_drift_rate(c, ((ticks / (WANDER_LEG_PS / DRIFT_TICK_PS)) % 2 == 0 ? 1 : -1) * direction[c] *
+                               WANDER_RATE);
+          #(DRIFT_TICK_PS);
+          ticks++;
+          for (int c = 0; c < ANTENNAS; c++)
+            if (eye_margin(c) < least_margin[c]) least_margin[c] = eye_margin(c);
+        end
+        for (int c = 0; c < ANTENNAS; c++) set_drift_rate(c, 0);
+      end
+
+      watch_samples();
+    join
+
+    $display("%s: taps %0d %0d %0d %0d after, least margin %0d %0d %0d %0d ps, words %0d %0d %0d %0d", label,
+             lane_status[8 +: 7], lane_status[27 +: 7], lane_status[46 +: 7], lane_status[65 +: 7], least_margin[0],
+             least_margin[1], least_margin[2], least_margin[3], words_right[0], words_right[1], words_right[2],
+             words_right[3]);
+  endtask
+
+  task automatic check_followed(input string label, input int c);
+    check(words_wrong[c] == 0 && words_invalid[c] == 0 && stream_starts[c] == 1,
+          $sformatf("%s: converter %0d keeps every word (%0d right, %0d wrong, %0d not valid, stream started %0d times)",
+                    label, c, words_right[c], words_wrong[c], words_invalid[c], stream_starts[c]));
+    check(!alarm_seen[c], $sformatf("%s: converter %0d raises no drift alarm", label, c));
+    check(least_margin[c] >= TRACKING_MARGIN_PS,
+          $sformatf("%s: converter %0d sampled at least %0d ps from the nearest edge, %0d required",
+                    label, c, least_margin[c], TRACKING_MARGIN_PS));
+  endtask
+
+  task automatic run_wander(input string label);
+    wander(label, -1);
+    for (int c = 0; c < ANTENNAS; c++) check_followed(label, c);
+  endtask
+
+  // one converter drifts faster than tracking can follow, the others wander
+  task automatic run_runaway(input string label);
+    int runaway;
+    runaway = int'(next_random() % ANTENNAS);
+    wander(label, runaway);
+    for (int c = 0; c < ANTENNAS; c++)
+      if (c != runaway) check_followed(label, c);
+
+    check(alarm_seen[runaway], $sformatf("%s: converter %0d raises its drift alarm", label, runaway));
+    check(words_wrong[runaway] == 0,
+          $sformatf("%s: converter %0d, %0d of %0d valid words wrong", label, runaway, words_wrong[runaway],
+                    words_right[runaway] + words_wrong[runaway]));
+    check(invalid_nonzero[runaway] == 0,
+          $sformatf("%s: converter %0d, %0d of %0d words not zero while not valid", label, runaway,
+                    invalid_nonzero[runaway], words_invalid[runaway]));
+    check(alarm_seen[runaway] && valid_after_alarm[runaway] <= ALARM_DROP_STROBES,
+          $sformatf("%s: converter %0d drops valid with its drift alarm (alarm seen %b, then valid for %0d strobes, %0d allowed)",
+                    label, runaway, alarm_seen[runaway], valid_after_alarm[runaway], ALARM_DROP_STROBES));
+    check(retrained[runaway] && trained[runaway],
+          $sformatf("%s: converter %0d trained again after the drift stopped (trained %b)", label, runaway, trained));
+    check(alarm_seen[runaway] && alarm_low_after_seen[runaway] == 0 && lane_status[19 * runaway + 1],
+          $sformatf("%s: converter %0d alarm held after training again, low on %0d strobes", label, runaway,
+                    alarm_low_after_seen[runaway]));
   endtask
 
   // clock sanity: sys and ctl from the oscillator, conv and dac at half the bit clock
@@ -363,13 +586,15 @@ module adc_receiver_tb;
       #(500000);
       reset_n = 1'b1;
       run_scenario($sformatf("scenario %0d", s));
-      if (s == 3) run_drift("drift");
       if (s == 1) begin
         check_period("conv clock", 0, 2 * 2 * BIT_PS);
         check_period("dac clock", 1, 2 * 2 * BIT_PS);
         check_period("sys clock", 2, 8000);
         check_period("ctl clock", 3, 20000);
+        run_wander("wander");
       end
+      if (s == 2) run_runaway("runaway");
+      if (s == 3) run_drift("drift");
     end
 
     // converter clock lost in mid-traffic: conv held in reset, sys and ctl keep running
@@ -406,7 +631,7 @@ module adc_receiver_tb;
   end
 
   initial begin
-    #(2000000000);
+    repeat (4) #(1000000000);
     $display("FAIL: time-out");
     failed++;
     $display("%0d passed, %0d failed", passed, failed);

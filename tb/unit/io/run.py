@@ -12,9 +12,11 @@ COUNT = re.compile(r"^(\d+) passed, (\d+) failed\s*$")
 PRIMS = ["tb/prims/EHXPLLL.sv", "tb/prims/ECLKSYNCB.sv", "tb/prims/CLKDIVF.sv", "tb/prims/DELAYF.sv",
          "tb/prims/IDDRX2F.sv", "tb/prims/ODDRX2F.sv"]
 LIBRARY = ["rtl/lib/reset_sync.sv", "rtl/lib/sync_bit.sv", "rtl/lib/async_fifo.sv"]
+# the receiver takes the per-converter tracker once rtl/io/adc_tracker.sv exists
+TRACKER = ["rtl/io/adc_tracker.sv"] if os.path.exists(os.path.join(ROOT, "rtl/io/adc_tracker.sv")) else []
 BENCHES = {
-    "adc_receiver_tb": PRIMS + LIBRARY + ["rtl/io/adc_lane.sv", "rtl/io/adc_training.sv", "rtl/io/adc_receiver.sv",
-                                          "rtl/top/board_clocks.sv", "tb/unit/io/adc_receiver_tb.sv"],
+    "adc_receiver_tb": PRIMS + LIBRARY + ["rtl/io/adc_lane.sv", "rtl/io/adc_training.sv"] + TRACKER +
+                       ["rtl/io/adc_receiver.sv", "rtl/top/board_clocks.sv", "tb/unit/io/adc_receiver_tb.sv"],
     "dac_transmitter_tb": PRIMS + LIBRARY + ["rtl/io/dac_lane.sv", "rtl/io/dac_transmitter.sv",
                                              "tb/unit/io/dac_transmitter_tb.sv"],
 }
@@ -25,7 +27,7 @@ SEEDS = [1, 2, 3]
 def build(bench, variant):
     directory = os.path.join(BUILD, f"{bench}_{variant}")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ps/1ps", "-j", "4", "--top-module", bench, f"-GANTENNAS={VARIANTS[variant]}",
+               "--timescale", "1ps/1ps", "-j", "3", "--top-module", bench, f"-GANTENNAS={VARIANTS[variant]}",
                "--Mdir", directory] + BENCHES[bench]
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
