@@ -499,7 +499,7 @@ module adc_receiver_tb;
           #(DRIFT_TICK_PS);
           ticks++;
           for (int c = 0; c < ANTENNAS; c++)
-            if (eye_margin(c) < least_margin[c]) least_margin[c] = eye_margin(c);
+            if (trained[c] && eye_margin(c) < least_margin[c]) least_margin[c] = eye_margin(c);
         end
         for (int c = 0; c < ANTENNAS; c++) set_drift_rate(c, 0);
       end
