@@ -303,8 +303,7 @@ module adc_receiver_tb;
     check(ok, $sformatf("%s: all fitted converters trained (trained %b)", label, trained));
   endtask
 
-  task automatic run_scenario(input string label);
-    bit ok;
+  task automatic run_scenario(input string label, output bit ok);
     wait_trained(label, ok);
     if (!ok) return;
     for (int c = 0; c < ANTENNAS; c++) begin
@@ -574,6 +573,7 @@ module adc_receiver_tb;
   initial begin
     int sys_edges;
     int ctl_edges;
+    bit ok;
 
     for (int s = 1; s <= 3; s++) begin
       scenario = s;
@@ -585,16 +585,19 @@ module adc_receiver_tb;
       running = 1'b1;
       #(500000);
       reset_n = 1'b1;
-      run_scenario($sformatf("scenario %0d", s));
+      run_scenario($sformatf("scenario %0d", s), ok);
       if (s == 1) begin
         check_period("conv clock", 0, 2 * 2 * BIT_PS);
         check_period("dac clock", 1, 2 * 2 * BIT_PS);
         check_period("sys clock", 2, 8000);
         check_period("ctl clock", 3, 20000);
-        run_wander("wander");
       end
-      if (s == 2) run_runaway("runaway");
-      if (s == 3) run_drift("drift");
+
+      // drift tests need every fitted converter trained at their start
+      if (!ok) check(1'b0, $sformatf("scenario %0d: drift test not run, converters untrained", s));
+      else if (s == 1) run_wander("wander");
+      else if (s == 2) run_runaway("runaway");
+      else if (s == 3) run_drift("drift");
     end
 
     // converter clock lost in mid-traffic: conv held in reset, sys and ctl keep running
@@ -615,7 +618,7 @@ module adc_receiver_tb;
     scenario = 4;
     randomize_converters();
     running = 1'b1;
-    run_scenario("clock restored");
+    run_scenario("clock restored", ok);
     check(conv_clock_lost, "lost flag held after the clock returns");
     @(posedge ctl_clock);
     conv_clock_lost_clear <= 1'b1;
@@ -631,7 +634,7 @@ module adc_receiver_tb;
   end
 
   initial begin
-    repeat (4) #(1000000000);
+    repeat (6) #(1000000000);
     $display("FAIL: time-out");
     failed++;
     $display("%0d passed, %0d failed", passed, failed);

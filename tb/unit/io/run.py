@@ -21,7 +21,8 @@ BENCHES = {
                                              "tb/unit/io/dac_transmitter_tb.sv"],
 }
 VARIANTS = {"A": 4, "B": 2}
-SEEDS = [1, 2, 3]
+# each seed of the receiver bench drifts a different converter out of reach
+SEEDS = {"adc_receiver_tb": [1, 2, 3, 4], "dac_transmitter_tb": [1, 2, 3]}
 
 
 def build(bench, variant):
@@ -64,7 +65,7 @@ def main():
                 print(f"{bench} {variant}: {message}", flush=True)
                 total_failed += 1
                 continue
-            for seed in SEEDS:
+            for seed in SEEDS[bench]:
                 passed, failed, note, output = run(binary, seed)
                 total_passed += passed
                 total_failed += failed
