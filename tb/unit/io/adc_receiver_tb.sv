@@ -457,19 +457,19 @@ module adc_receiver_tb;
   // and turning every WANDER_LEG_PS. A runaway converter, if one is given, drifts at RUNAWAY_RATE for RUNAWAY_PS
   // instead, then stands still until it has trained again and for ALARM_HOLD_PS after.
   int least_margin [4];
-  int wander_taps [4];
 
   task automatic wander(input string label, input int runaway);
+    int start_tap [4];
     int direction [4];
     realtime stopped;
 
     for (int c = 0; c < ANTENNAS; c++) begin
-      wander_taps[c] = int'(lane_status[19 * c + 8 +: 7]);
-      direction[c] = (wander_taps[c] >= 64) ? 1 : -1;
+      start_tap[c] = int'(lane_status[19 * c + 8 +: 7]);
+      direction[c] = (start_tap[c] >= 64) ? 1 : -1;
       least_margin[c] = eye_margin(c);
     end
-    $display("%s: taps %0d %0d %0d %0d before, runaway converter %0d", label, wander_taps[0], wander_taps[1],
-             wander_taps[2], wander_taps[3], runaway);
+    $display("%s: taps %0d %0d %0d %0d before, runaway converter %0d", label, start_tap[0], start_tap[1],
+             start_tap[2], start_tap[3], runaway);
 
     watching = 1'b1;
     fork
