@@ -20,13 +20,14 @@ BENCHES = {
                                              "tb/unit/io/dac_transmitter_tb.sv"],
 }
 VARIANTS = {"A": 4, "B": 2}
-SEEDS = [1, 2, 3]
+# each seed of the receiver bench drifts a different converter out of reach
+SEEDS = {"adc_receiver_tb": [1, 2, 3, 4], "dac_transmitter_tb": [1, 2, 3]}
 
 
 def build(bench, variant):
     directory = os.path.join(BUILD, f"{bench}_{variant}")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ps/1ps", "-j", "4", "--top-module", bench, f"-GANTENNAS={VARIANTS[variant]}",
+               "--timescale", "1ps/1ps", "-j", "3", "--top-module", bench, f"-GANTENNAS={VARIANTS[variant]}",
                "--Mdir", directory] + BENCHES[bench]
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
@@ -63,7 +64,7 @@ def main():
                 print(f"{bench} {variant}: {message}", flush=True)
                 total_failed += 1
                 continue
-            for seed in SEEDS:
+            for seed in SEEDS[bench]:
                 passed, failed, note, output = run(binary, seed)
                 total_passed += passed
                 total_failed += failed
