@@ -24,17 +24,10 @@ module adc_tracker #(
   localparam int COUNT_BITS = $clog2(SETTLE_CYCLES + OBSERVE_CYCLES + 4);
   localparam logic [7:0] FRAME = 8'b1111_0000;
   localparam int SEARCH_INSIDE = 6;
+  localparam int CONFIRM_INSIDE = 3;
   localparam int RUN_BITS = $clog2(ALARM_CORRECTIONS + 1);
 
   typedef enum logic [2:0] {IDLE, TRAVEL, SETTLE, OBSERVE, SCORE, DECIDE, CORRECT} tracker_state_t;
-
-  function automatic logic frame_rotation(input logic [7:0] window_bits);
-    logic found;
-    found = 1'b0;
-    for (int r = 0; r < 8; r++)
-      if (window_bits == 8'((FRAME >> r) | (FRAME << (8 - r)))) found = 1'b1;
-    return found;
-  endfunction
 
   tracker_state_t state;
   logic [COUNT_BITS-1:0] count;
@@ -44,7 +37,10 @@ module adc_tracker #(
   logic first;
   logic checking;
   logic searching;
+  logic grown;
+  logic confirming;
   logic earlier_failed;
+  logic latest_failed;
   logic [RUN_BITS-1:0] run;
   logic run_upward;
 
@@ -81,10 +77,9 @@ module adc_tracker #(
 
   assign downward = target < position;
 
-  // A probe needs the pattern in any rotation, as in the sweep. The check at T needs the trained window.
-  always_comb
-    if (checking) good = strobe == late || frame_history[4'(offset) +: 8] == FRAME;
-    else good = frame_history[3:0] == frame_history[11:8] && frame_rotation(frame_history[7:0]);
+  // Probes and the check at T need the trained window, because a probe in the neighbouring eye sees the pattern
+  // rotated and must fail.
+  assign good = strobe == late || frame_history[4'(offset) +: 8] == FRAME;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -97,8 +92,8 @@ module adc_tracker #(
     end
 
   assign probe_failed = failed || beyond;
-  assign low_failed = high_side ? earlier_failed : probe_failed;
-  assign high_failed = high_side ? probe_failed : earlier_failed;
+  assign low_failed = high_side ? earlier_failed : latest_failed;
+  assign high_failed = high_side ? latest_failed : earlier_failed;
 
   // DIRECTION changes only while no move pulse is high, because the delay line takes it on the falling edge of
   // MOVE. Every path into TRAVEL passes a cycle without a pulse first.
@@ -113,7 +108,10 @@ module adc_tracker #(
       first <= 1'b1;
       checking <= 1'b0;
       searching <= 1'b0;
+      grown <= 1'b0;
+      confirming <= 1'b0;
       earlier_failed <= 1'b0;
+      latest_failed <= 1'b0;
       run <= '0;
       run_upward <= 1'b0;
       frame_move <= 1'b0;
@@ -141,6 +139,8 @@ module adc_tracker #(
             first <= 1'b1;
             checking <= 1'b0;
             searching <= 1'b1;
+            grown <= 1'b0;
+            confirming <= 1'b0;
             run <= '0;
             state <= TRAVEL;
           end
@@ -184,26 +184,58 @@ module adc_tracker #(
               locked <= 1'b0;
               state <= IDLE;
             end else begin
+              // A search that has not grown yet started wider than the eye, because the sweep's window can be
+              // stretched by a drift during the sweep, so it goes on with the smaller reach.
               reach <= (reach > 6'd2) ? reach - 6'd2 : '0;
-              searching <= 1'b0;
-              locked <= 1'b1;
+              searching <= searching && !grown;
+              locked <= !searching || grown;
               run <= '0;
               first <= 1'b1;
               state <= TRAVEL;
             end
+          end else if (confirming) begin
+            confirming <= 1'b0;
+            reach <= reach + 6'(CONFIRM_INSIDE);
+            if (failed && !beyond) begin
+              drift_alarm <= 1'b1;
+              handback <= 1'b1;
+              locked <= 1'b0;
+              state <= IDLE;
+            end else if (first) begin
+              earlier_failed <= 1'b1;
+              first <= 1'b0;
+              high_side <= !high_side;
+              state <= TRAVEL;
+            end else begin
+              latest_failed <= 1'b1;
+              state <= DECIDE;
+            end
+
+          // A failed probe is judged again a few taps further inside, so that a drift too fast to follow raises
+          // the alarm within one probe time whatever its rate.
+          end else if (failed && !beyond && locked && reach > 6'(CONFIRM_INSIDE)) begin
+            confirming <= 1'b1;
+            reach <= reach - 6'(CONFIRM_INSIDE);
+            state <= TRAVEL;
           end else if (first) begin
             earlier_failed <= probe_failed;
             first <= 1'b0;
             high_side <= !high_side;
             state <= TRAVEL;
-          end else state <= DECIDE;
+          end else begin
+            latest_failed <= probe_failed;
+            state <= DECIDE;
+          end
         end
 
         // both probes of the update judged, the second on the current side
+        // The search ends on the first failure after the reach has grown. With both probes failing it goes through
+        // the check at T. With one failing it goes there too and makes no correction, because on a steady eye of
+        // odd width T would otherwise step back and forth with one probe failing each time.
         DECIDE: begin
           count <= '0;
           first <= 1'b1;
-          if (low_failed && high_failed) begin
+          if ((low_failed && high_failed) || (searching && grown && (low_failed || high_failed))) begin
             checking <= 1'b1;
             run <= '0;
             state <= TRAVEL;
@@ -221,7 +253,10 @@ module adc_tracker #(
             end
           end else begin
             run <= '0;
-            if ((searching || at_end) && reach != 6'd63) reach <= reach + 1'b1;
+            if ((searching || at_end) && reach != 6'd63) begin
+              reach <= reach + 1'b1;
+              grown <= searching;
+            end
             else if (searching) begin
               searching <= 1'b0;
               locked <= 1'b1;
