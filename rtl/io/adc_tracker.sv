@@ -1,7 +1,6 @@
 module adc_tracker #(
   parameter int SETTLE_CYCLES = 8,
-  parameter int OBSERVE_CYCLES = 64,
-  parameter int ALARM_CORRECTIONS = 8
+  parameter int OBSERVE_CYCLES = 64
 ) (
   input  logic clock,
   input  logic reset,
@@ -25,7 +24,6 @@ module adc_tracker #(
   localparam logic [7:0] FRAME = 8'b1111_0000;
   localparam int SEARCH_INSIDE = 6;
   localparam int CONFIRM_INSIDE = 3;
-  localparam int RUN_BITS = $clog2(ALARM_CORRECTIONS + 1);
 
   typedef enum logic [2:0] {IDLE, TRAVEL, SETTLE, OBSERVE, SCORE, DECIDE, CORRECT} tracker_state_t;
 
@@ -41,8 +39,6 @@ module adc_tracker #(
   logic confirming;
   logic earlier_failed;
   logic latest_failed;
-  logic [RUN_BITS-1:0] run;
-  logic run_upward;
 
   logic [7:0] low_target;
   logic [7:0] high_target;
@@ -112,8 +108,6 @@ module adc_tracker #(
       confirming <= 1'b0;
       earlier_failed <= 1'b0;
       latest_failed <= 1'b0;
-      run <= '0;
-      run_upward <= 1'b0;
       frame_move <= 1'b0;
       data_move <= 1'b0;
       direction <= 1'b0;
@@ -141,7 +135,6 @@ module adc_tracker #(
             searching <= 1'b1;
             grown <= 1'b0;
             confirming <= 1'b0;
-            run <= '0;
             state <= TRAVEL;
           end
         end
@@ -189,7 +182,6 @@ module adc_tracker #(
               reach <= (reach > 6'd2) ? reach - 6'd2 : '0;
               searching <= searching && !grown;
               locked <= !searching || grown;
-              run <= '0;
               first <= 1'b1;
               state <= TRAVEL;
             end
@@ -228,8 +220,7 @@ module adc_tracker #(
           end
         end
 
-        // both probes of the update judged, the second on the current side
-        // The search ends on the first failure after the reach has grown. With both probes failing it goes through
+        // Both probes of the update are judged, the second on the current side. The search ends on the first failure after the reach has grown. With both probes failing it goes through
         // the check at T. With one failing it goes there too and makes no correction, because on a steady eye of
         // odd width T would otherwise step back and forth with one probe failing each time.
         DECIDE: begin
@@ -237,27 +228,15 @@ module adc_tracker #(
           first <= 1'b1;
           if ((low_failed && high_failed) || (searching && grown && (low_failed || high_failed))) begin
             checking <= 1'b1;
-            run <= '0;
             state <= TRAVEL;
           end else if (low_failed || high_failed) begin
-            if (locked && run_upward == low_failed && run == RUN_BITS'(ALARM_CORRECTIONS - 1)) begin
-              drift_alarm <= 1'b1;
-              handback <= 1'b1;
-              locked <= 1'b0;
-              state <= IDLE;
-            end else begin
-              run <= (run_upward == low_failed && run != 0) ? run + 1'b1 : RUN_BITS'(1);
-              run_upward <= low_failed;
-              direction <= !low_failed;
-              state <= CORRECT;
-            end
+            direction <= !low_failed;
+            state <= CORRECT;
           end else begin
-            run <= '0;
             if ((searching || at_end) && reach != 6'd63) begin
               reach <= reach + 1'b1;
               grown <= searching;
-            end
-            else if (searching) begin
+            end else if (searching) begin
               searching <= 1'b0;
               locked <= 1'b1;
             end
