@@ -176,13 +176,15 @@ ADC tracking
 
 When step 4 ends, the converter's tracker takes over its frame lane's delay line and the moves of its data lanes. The tracker is a phase detector on the frame pattern. It keeps the data lanes on tap T and probes the frame lane alone at T - R and T + R, where the reach R lies one tap inside the last tap on each side at which the pattern holds. Each probe is judged as a tap of the sweep is, with 8 cycles to settle and 64 words watched. A probe whose position would lie beyond either end of the delay range counts as failed, as if the end of the range were an edge. Each tracker drives the ``DIRECTION`` input of its own converter's delay lines, and the controller's ``DIRECTION`` reaches a converter only while it is not trained.
 
-An update is one probe on each side. The order of the two probes alternates from one update to the next, so the frame lane crosses the eye once per update and starts each update on the side where the previous one ended. At the end of an update the tracker acts as follows.
+An update is one probe on each side. The order of the two probes alternates from one update to the next, so the frame lane crosses the eye once per update and starts each update on the side where the previous one ended. Every probe is judged in the trained window (bit offset and phase from steps 3 and 4), as the check at T is, so a probe that lands in the neighbouring eye reads the pattern rotated and fails. A probe that fails while the converter is valid is judged once more 3 taps further inside on the same side (the confirmation). If the confirmation fails too, the eye has moved faster than the tracker follows, and the drift alarm is raised (below). A probe that failed because it lies beyond the end of the delay range is not confirmed, a confirmation beyond the end never raises the alarm, and with R of 3 taps or less no confirmation is made. At the end of an update the tracker acts as follows.
 
 - If neither probe failed, nothing moves.
 - If exactly one probe failed, the eye has moved toward it. The data lanes and the frame lane move one tap away from it, so that T and both probe positions follow.
 - If both failed, the frame lane returns to T, and after 8 cycles the frame must read 11110000 in the trained window for 64 words. A frame error there clears the converter's trained flag and hands it back to the controller, which sweeps it again on its turn. Otherwise the eye has narrowed, and R is reduced by two taps.
 
-The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (9 taps at 5 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 11 taps at 5 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. After every update in which both probes pass, R grows by one tap. Corrections are made during the search as in tracking, and they take out the lag of the centre. The first update in which both probes fail ends the search, and the check at T then sets R two taps lower, one tap inside the last reach at which both passed. Only then are the converter's samples made valid. An eye that fills the whole delay range, as with delay cells of no delay in simulation, never fails both probes at once, and its search ends when R reaches its largest value, 63. For a steady eye of 73 taps the search takes about 7 updates (20 us).
+The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (9 taps at 5 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 11 taps at 5 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. After every update in which both probes pass, R grows by one tap. Corrections are made during the search as in tracking, and they take out the lag of the centre. The first update with a failing probe after R has grown ends the search. It makes no correction, and the check at T then sets R two taps lower, one tap inside the last good tap of the narrower side. This rule is met by a steady eye of either width parity, where T would otherwise step back and forth between two taps with one probe failing in each update. Updates in which both probes fail before R has grown go through the check at T and reduce R by two taps, and the search goes on, because a drift during the sweep can stretch W beyond the eye. Only when the search has ended are the converter's samples made valid. An eye that fills the whole delay range, as with delay cells of no delay in simulation, ends its search when a probe first passes an end of the range, or when R reaches its largest value, 63. For a steady eye of 73 taps the search takes about 7 updates (20 us).
+
+The figures below are counted from the RTL for a conv cycle of 8.138 ns. A confirmation takes 87 cycles (direction, 3 moves, arrival, 8 to settle, 65 watched and the decision) and up to 11 more cycles of travel back, 98 in all.
 
 =============================================== ============================ =====================================
 Figure                                          Value                        Derivation
@@ -190,24 +192,24 @@ Figure                                          Value                        Der
 update period P                                 6R + 156 conv cycles         two probes of 8 + 65 + 1 cycles, 2R moves 3 cycles apart,
                                                                              8 cycles for direction, decision, correction and arrival
 update period, 73-tap eye (R = 35)              366 cycles, 2.98 us
-one tap per update                              8.4 ps/us                    25 ps / P
+confirmation C                                  98 conv cycles, 0.80 us      as above
+update with a correction, 73-tap eye            P + C = 464 cycles, 3.78 us
 time between the two probes of an update, Δ     6R + 78 conv cycles, 288     end of one observation to the end of the next
-longest time from a probe crossing to the move  P + Δ + 3, 657 cycles,       crossing just after the first probe of an update, seen
-                                                5.35 us                      by the second probe of the next one
-alarm run K                                     8 corrections
-largest drift rate tolerated, 73-tap eye        6.2 ps/us, A and B           K(1 - rP) ≥ 1 + w + rΔ
-largest drift rate tolerated, 81-tap eye (1 UI) 5.8 ps/us, A and B           the same, with R = 39
+longest time from a probe crossing to the move  P + Δ + C + 3, 755 cycles,   crossing just after the first probe of an update, seen
+                                                6.14 us                      by the second probe of the next one and confirmed
+largest drift rate tolerated, 73-tap eye        6.6 ps/us, A and B           one tap per update with a correction, 25 ps / (P + C)
+largest drift rate tolerated, 81-tap eye (1 UI) 6.3 ps/us, A and B           the same, with R = 39 (488 cycles)
 =============================================== ============================ =====================================
 
-``drift_alarm`` rises when K = 8 consecutive updates each make a correction in the same direction. An update with no correction, a correction the other way, or a check at T ends the run. The alarm is raised in place of the eighth correction, and the converter is handed back as on a frame error. Its ``trained`` output and LANE_STATUS bit 0 drop at the next strobe, and its samples read zero from that strobe on. The alarm stays set until conv reset, so that it can still be read after the converter has trained again.
+``drift_alarm`` rises when a confirmation fails, and the converter is handed back as on a frame error. Its ``trained`` output and LANE_STATUS bit 0 drop at the next strobe, and its samples read zero from that strobe on. The alarm stays set until conv reset, so that it can still be read after the converter has trained again. The trackers work alone, so every rate here is the same in A and B and does not depend on the number of converters.
 
-K is derived as follows. With a drift rate r, each update adds rP to the lag of T behind the eye and a correction takes one tap off it. A run starts when the lag passes the threshold of a probe, and by then it can exceed that threshold by at most w + rΔ, because the probes on one side lie alternately P + Δ and P - Δ apart. Here w = 0.5 tap is allowed for the band in which a probe passes or fails at random, which is more than the bounded ±120 ps jitter of the testbench gives. A run of k corrections then needs k(1 - rP) < 1 + w + rΔ. At 5 ps/us and R = 35 (rP = 0.60 tap, rΔ = 0.47 tap) this allows at most 4, so a run of 8 does not occur. A run of 8 needs r > 6.5 taps / (8P + Δ), which is the tolerated rate of the table. The trackers work alone, so the rate is the same in A and B and does not depend on the number of converters.
+The confirmation cannot fail at a tolerated rate. A probe fails once the eye has passed it, and by the time the failure is confirmed the eye can be past it by at most w + r(P + Δ + C), where r is the drift rate and w = 0.5 tap is allowed for the band in which a probe passes or fails at random (more than the bounded ±120 ps jitter of the testbench gives). The confirmation fails only beyond 3 - w = 2.5 taps. At 5 ps/us and R = 35 the excess is at most 1.7 taps, and the confirmation can fail only above 8.1 ps/us (7.7 ps/us with R = 39), which is above the tolerated rate. Up to the tolerated rate each correction takes out more than the drift of its update, so the lag does not build up.
 
-Between the tolerated rate and one tap per update the tracker still follows, but the alarm can trip. Above one tap per update the lag grows by rP - 1 tap every update, and the alarm comes at the eighth correction of the run, when the lag has grown by at most 7(rP - 1) taps beyond the lag of the budget below. Up to 10.5 ps/us this stays within the 0.102 ns that the budget leaves for lag, so no word is sampled outside the budget before the alarm. A faster drift can give wrong words before the alarm is raised.
+Above the tolerated rate the lag grows until a confirmation fails. When the last confirmation on the leading side passed, the eye was at most 3 + w = 3.5 taps past the probe, and the next one on that side follows within P + Δ + 2C (850 cycles, 6.92 us, at R = 35). The lag beyond the dead band before the alarm is therefore at most 0.088 ns + r x 6.92 us, whatever the rate. Up to 6.6 ps/us, the tolerated rate, no word is sampled outside the budget below before the alarm. Above it the lag before the alarm can exceed the 0.102 ns that the budget leaves for it (0.133 ns just above 6.6 ps/us, 0.26 ns at 25 ps/us), so under the assumed worst case of every other item of the budget a word can be wrong before the alarm. The converter testbench drifts one converter at 25 ps/us. In variant A, seeds 1 to 4, at commit ae3e0af, the confirmation raised the alarm every time, the runaway converter was sampled at least 797 ps from the nearest data edge, and no valid word was wrong.
 
 Near either end of the delay range the probe beyond the end counts as failed, which holds T at least R taps from the end. While a probe lies within two taps of an end, R also grows after every update in which both probes pass, as in the search, so that T stays midway between the one real edge and the end of the range and follows that edge. In this state the data lanes can step one tap back and forth between updates. A drift that carries the eye farther past the end makes both probes fail, R shrinks by two taps each time, and the check at T eventually fails and hands the converter back. Training then starts again from tap 0, and the converter's samples read zero until it has been trained and its search has ended, about 100 us later.
 
-A converter whose eye drifts faster than the tracker follows during the search never ends the search and is not made valid, and it raises no alarm.
+A converter whose eye drifts faster than one tap per update during the search corrects in every update, never grows R and so never ends the search. It is not made valid, and it raises no alarm.
 
 ADC timing budget
 ~~~~~~~~~~~~~~~~~
@@ -240,14 +242,14 @@ drift of the data lanes against their frame lane                   ±0.020 ns   
 margin before the tracking lag, setup and hold                     0.102 ns
 ================================================================== ================ ==================================
 
-The tracking lag is the drift over the longest time from a probe crossing to the move, 5.35 us for a 73-tap eye (ADC tracking above). Every converter has its own tracker, so both variants have the same figures.
+The tracking lag is the drift over the longest time from a probe crossing to the move, 6.14 us for a 73-tap eye (ADC tracking above). Every converter has its own tracker, so both variants have the same figures.
 
 ======================================= ============ =========== ===========
 Drift rate                              Lag          Margin in A Margin in B
 ======================================= ============ =========== ===========
-2.5 ps/us (assumed)                     ±0.013 ns    0.089 ns    0.089 ns
-5 ps/us (twice the assumed rate)        ±0.027 ns    0.075 ns    0.075 ns
-6.2 ps/us (largest tolerated)           ±0.033 ns    0.069 ns    0.069 ns
+2.5 ps/us (assumed)                     ±0.015 ns    0.087 ns    0.087 ns
+5 ps/us (twice the assumed rate)        ±0.031 ns    0.071 ns    0.071 ns
+6.6 ps/us (largest tolerated)           ±0.041 ns    0.061 ns    0.061 ns
 ======================================= ============ =========== ===========
 
 The IDDRX2F figure is the data sheet value for a centred X2 receive interface at 400 MHz, as the ECP5 and ECP5-5G High-Speed I/O Interface technical note quotes it, and no run of this project checks it. The Trellis cell data for speed grade 8, from which nextpnr 0.11.1 takes its delays, gives 0.284 ns of setup and 0.098 ns of hold at the cell's data input and 0.437 ns through the LVDS input buffer on every pin, but it has no figures for DELAYF or the edge clock tree. The data sheet value is taken because it applies at the pin.
@@ -386,6 +388,27 @@ adc_samples[63:0]     out converter c in bits 16c+15 to 16c, valid on strobe, ze
 trained[3:0]          out converter c trained, changes only at a strobe
 lane_status[75:0]     out converter c in bits 19c+18 to 19c, laid out as LANE_STATUS bits 18 to 0
 bit_clock_active[3:0] out bit clock seen toggling
+===================== === ============================================================================
+
+``adc_tracker`` is placed once per fitted converter inside ``adc_receiver`` and runs on conv. Its parameters ``SETTLE_CYCLES`` and ``OBSERVE_CYCLES`` come from the receiver.
+
+===================== === ============================================================================
+Port                  Dir Use
+===================== === ============================================================================
+clock, reset          in  conv clock and reset
+strobe                in  the receiver's strobe
+frame_history[11:0]   in  the converter's last three frame lane words
+trained               in  the converter is trained, the tracker takes over
+trained_tap[6:0]      in  tap chosen by training
+half_window[6:0]      in  half the sweep's widest window, the start of the reach search
+offset[1:0], late     in  trained bit offset and phase
+frame_move            out move pulse of the frame lane's delay line
+data_move             out move pulse of the data lanes' delay line
+direction             out ``DIRECTION`` of all three delay lines while trained
+tap[6:0]              out data lanes' tap T
+locked                out search ended, samples may be valid
+handback              out one-cycle pulse that returns the converter to training
+drift_alarm           out sticky until reset, a confirmation failed
 ===================== === ============================================================================
 
 ``dac_transmitter`` has parameters ``ANTENNAS`` and ``ADDRESS_BITS`` (4, a crossing of 16 entries).
