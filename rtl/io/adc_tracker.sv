@@ -204,7 +204,7 @@ module adc_tracker #(
             end
 
           // A failed probe is judged again a few taps further inside, so that a drift too fast to follow raises
-          // the alarm within one probe time whatever its rate.
+          // the alarm before the lag grows much past the probe.
           end else if (failed && !beyond && locked && reach > 6'(CONFIRM_INSIDE)) begin
             confirming <= 1'b1;
             reach <= reach - 6'(CONFIRM_INSIDE);
@@ -220,9 +220,9 @@ module adc_tracker #(
           end
         end
 
-        // Both probes of the update are judged, the second on the current side. The search ends on the first failure after the reach has grown. With both probes failing it goes through
-        // the check at T. With one failing it goes there too and makes no correction, because on a steady eye of
-        // odd width T would otherwise step back and forth with one probe failing each time.
+        // The search ends on the first failure after the reach has grown, through the check at T and without a
+        // correction even if only one probe failed, because on a steady eye of one width parity T would otherwise
+        // step back and forth between two taps with one probe failing each time.
         DECIDE: begin
           count <= '0;
           first <= 1'b1;
