@@ -13,19 +13,21 @@ PRIMS = ["tb/prims/EHXPLLL.sv", "tb/prims/ECLKSYNCB.sv", "tb/prims/CLKDIVF.sv", 
          "tb/prims/IDDRX2F.sv", "tb/prims/ODDRX2F.sv"]
 LIBRARY = ["rtl/lib/reset_sync.sv", "rtl/lib/sync_bit.sv", "rtl/lib/async_fifo.sv"]
 BENCHES = {
-    "adc_receiver_tb": PRIMS + LIBRARY + ["rtl/io/adc_lane.sv", "rtl/io/adc_training.sv", "rtl/io/adc_receiver.sv",
+    "adc_receiver_tb": PRIMS + LIBRARY + ["rtl/io/adc_lane.sv", "rtl/io/adc_training.sv", "rtl/io/adc_tracker.sv",
+                                          "rtl/io/adc_receiver.sv",
                                           "rtl/top/board_clocks.sv", "tb/unit/io/adc_receiver_tb.sv"],
     "dac_transmitter_tb": PRIMS + LIBRARY + ["rtl/io/dac_lane.sv", "rtl/io/dac_transmitter.sv",
                                              "tb/unit/io/dac_transmitter_tb.sv"],
 }
 VARIANTS = {"A": 4, "B": 2}
-SEEDS = [1, 2, 3]
+# each seed of the receiver bench drifts a different converter out of reach
+SEEDS = {"adc_receiver_tb": [1, 2, 3, 4], "dac_transmitter_tb": [1, 2, 3]}
 
 
 def build(bench, variant):
     directory = os.path.join(BUILD, f"{bench}_{variant}")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", "1ps/1ps", "-j", "4", "--top-module", bench, f"-GANTENNAS={VARIANTS[variant]}",
+               "--timescale", "1ps/1ps", "-j", "3", "--top-module", bench, f"-GANTENNAS={VARIANTS[variant]}",
                "--Mdir", directory] + BENCHES[bench]
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
@@ -62,7 +64,7 @@ def main():
                 print(f"{bench} {variant}: {message}", flush=True)
                 total_failed += 1
                 continue
-            for seed in SEEDS:
+            for seed in SEEDS[bench]:
                 passed, failed, note, output = run(binary, seed)
                 total_passed += passed
                 total_failed += failed

@@ -1,0 +1,265 @@
+module adc_tracker #(
+  parameter int SETTLE_CYCLES = 8,
+  parameter int OBSERVE_CYCLES = 64
+) (
+  input  logic clock,
+  input  logic reset,
+  input  logic strobe,
+  input  logic [11:0] frame_history,
+  input  logic trained,
+  input  logic [6:0] trained_tap,
+  input  logic [6:0] half_window,
+  input  logic [1:0] offset,
+  input  logic late,
+  output logic frame_move,
+  output logic data_move,
+  output logic direction,
+  output logic [6:0] tap,
+  output logic locked,
+  output logic handback,
+  output logic drift_alarm
+);
+
+  localparam int COUNT_BITS = $clog2(SETTLE_CYCLES + OBSERVE_CYCLES + 4);
+  localparam logic [7:0] FRAME = 8'b1111_0000;
+  localparam int SEARCH_INSIDE = 6;
+  localparam int CONFIRM_INSIDE = 3;
+
+  typedef enum logic [2:0] {IDLE, TRAVEL, SETTLE, OBSERVE, SCORE, DECIDE, CORRECT} tracker_state_t;
+
+  tracker_state_t state;
+  logic [COUNT_BITS-1:0] count;
+  logic [6:0] position;
+  logic [5:0] reach;
+  logic high_side;
+  logic first;
+  logic checking;
+  logic searching;
+  logic grown;
+  logic confirming;
+  logic earlier_failed;
+  logic latest_failed;
+
+  logic [7:0] low_target;
+  logic [7:0] high_target;
+  logic beyond;
+  logic at_end;
+  logic [6:0] target;
+  logic downward;
+  logic good;
+  logic good_registered;
+  logic failed;
+  logic probe_failed;
+  logic low_failed;
+  logic high_failed;
+
+  // Probe positions, either end of the delay range counting as an edge. Where the eye reaches past an end, the
+  // reach keeps growing whenever both probes pass, so that T follows the one real edge. The positions are
+  // registered for timing, so TRAVEL waits one cycle on entry before it looks at them.
+  assign low_target = {1'b0, tap} - {2'b0, reach};
+  assign high_target = {1'b0, tap} + {2'b0, reach};
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      beyond <= 1'b0;
+      at_end <= 1'b0;
+      target <= '0;
+    end else begin
+      beyond <= high_side ? high_target[7] : low_target[7];
+      at_end <= high_target >= 8'd126 || low_target[7] || low_target <= 8'd1;
+      target <= checking ? tap : high_side ? (high_target[7] ? 7'd127 : high_target[6:0])
+                                           : (low_target[7] ? 7'd0 : low_target[6:0]);
+    end
+
+  assign downward = target < position;
+
+  // Probes and the check at T need the trained window, because a probe in the neighbouring eye sees the pattern
+  // rotated and must fail.
+  assign good = strobe == late || frame_history[4'(offset) +: 8] == FRAME;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      good_registered <= 1'b0;
+      failed <= 1'b0;
+    end else begin
+      good_registered <= good;
+      if (state == SETTLE) failed <= 1'b0;
+      else if (state == OBSERVE && count != 0 && !good_registered) failed <= 1'b1;
+    end
+
+  assign probe_failed = failed || beyond;
+  assign low_failed = high_side ? earlier_failed : latest_failed;
+  assign high_failed = high_side ? latest_failed : earlier_failed;
+
+  // DIRECTION changes only while no move pulse is high, because the delay line takes it on the falling edge of
+  // MOVE. Every path into TRAVEL passes a cycle without a pulse first.
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      state <= IDLE;
+      count <= '0;
+      tap <= '0;
+      position <= '0;
+      reach <= '0;
+      high_side <= 1'b0;
+      first <= 1'b1;
+      checking <= 1'b0;
+      searching <= 1'b0;
+      grown <= 1'b0;
+      confirming <= 1'b0;
+      earlier_failed <= 1'b0;
+      latest_failed <= 1'b0;
+      frame_move <= 1'b0;
+      data_move <= 1'b0;
+      direction <= 1'b0;
+      locked <= 1'b0;
+      handback <= 1'b0;
+      drift_alarm <= 1'b0;
+    end else begin
+      count <= count + 1'b1;
+      frame_move <= 1'b0;
+      data_move <= 1'b0;
+      handback <= 1'b0;
+      case (state)
+
+        // take over from training, the frame lane still on the data lanes' tap
+        IDLE: begin
+          locked <= 1'b0;
+          count <= '0;
+          if (trained && !handback) begin
+            tap <= trained_tap;
+            position <= trained_tap;
+            reach <= (half_window > 7'(SEARCH_INSIDE)) ? 6'(half_window - 7'(SEARCH_INSIDE)) : 6'd1;
+            high_side <= 1'b0;
+            first <= 1'b1;
+            checking <= 1'b0;
+            searching <= 1'b1;
+            grown <= 1'b0;
+            confirming <= 1'b0;
+            state <= TRAVEL;
+          end
+        end
+
+        // frame lane alone, one tap every third cycle
+        TRAVEL: begin
+          if (count != 0 && position == target) begin
+            state <= SETTLE;
+            count <= '0;
+          end else if (count != 0 && direction != downward) begin
+            if (!frame_move && !data_move) direction <= downward;
+            count <= '0;
+          end else if (count == COUNT_BITS'(2)) begin
+            frame_move <= 1'b1;
+            position <= downward ? position - 1'b1 : position + 1'b1;
+            count <= '0;
+          end
+        end
+
+        SETTLE: begin
+          if (count == COUNT_BITS'(SETTLE_CYCLES - 1)) begin
+            state <= OBSERVE;
+            count <= '0;
+          end
+        end
+
+        OBSERVE: begin
+          if (count == COUNT_BITS'(OBSERVE_CYCLES)) begin
+            state <= SCORE;
+            count <= '0;
+          end
+        end
+
+        SCORE: begin
+          count <= '0;
+          if (checking) begin
+            checking <= 1'b0;
+            if (failed) begin
+              handback <= 1'b1;
+              locked <= 1'b0;
+              state <= IDLE;
+            end else begin
+              // A search that has not grown yet started wider than the eye, because the sweep's window can be
+              // stretched by a drift during the sweep, so it goes on with the smaller reach.
+              reach <= (reach > 6'd2) ? reach - 6'd2 : '0;
+              searching <= searching && !grown;
+              locked <= !searching || grown;
+              first <= 1'b1;
+              state <= TRAVEL;
+            end
+          end else if (confirming) begin
+            confirming <= 1'b0;
+            reach <= reach + 6'(CONFIRM_INSIDE);
+            if (failed && !beyond) begin
+              drift_alarm <= 1'b1;
+              handback <= 1'b1;
+              locked <= 1'b0;
+              state <= IDLE;
+            end else if (first) begin
+              earlier_failed <= 1'b1;
+              first <= 1'b0;
+              high_side <= !high_side;
+              state <= TRAVEL;
+            end else begin
+              latest_failed <= 1'b1;
+              state <= DECIDE;
+            end
+
+          // A failed probe is judged again a few taps further inside, so that a drift too fast to follow raises
+          // the alarm before the lag grows much past the probe.
+          end else if (failed && !beyond && locked && reach > 6'(CONFIRM_INSIDE)) begin
+            confirming <= 1'b1;
+            reach <= reach - 6'(CONFIRM_INSIDE);
+            state <= TRAVEL;
+          end else if (first) begin
+            earlier_failed <= probe_failed;
+            first <= 1'b0;
+            high_side <= !high_side;
+            state <= TRAVEL;
+          end else begin
+            latest_failed <= probe_failed;
+            state <= DECIDE;
+          end
+        end
+
+        // The search ends on the first failure after the reach has grown, through the check at T and without a
+        // correction even if only one probe failed, because on a steady eye of one width parity T would otherwise
+        // step back and forth between two taps with one probe failing each time.
+        DECIDE: begin
+          count <= '0;
+          first <= 1'b1;
+          if ((low_failed && high_failed) || (searching && grown && (low_failed || high_failed))) begin
+            checking <= 1'b1;
+            state <= TRAVEL;
+          end else if (low_failed || high_failed) begin
+            direction <= !low_failed;
+            state <= CORRECT;
+          end else begin
+            if ((searching || at_end) && reach != 6'd63) begin
+              reach <= reach + 1'b1;
+              grown <= searching;
+            end else if (searching) begin
+              searching <= 1'b0;
+              locked <= 1'b1;
+            end
+            state <= TRAVEL;
+          end
+        end
+
+        // all three lanes one tap away from the failed probe
+        CORRECT: begin
+          count <= '0;
+          if (direction ? tap != 7'd0 : tap != 7'd127) begin
+            data_move <= 1'b1;
+            tap <= direction ? tap - 1'b1 : tap + 1'b1;
+          end
+          if (direction ? position != 7'd0 : position != 7'd127) begin
+            frame_move <= 1'b1;
+            position <= direction ? position - 1'b1 : position + 1'b1;
+          end
+          state <= TRAVEL;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+endmodule
