@@ -11,8 +11,8 @@ Regions
 ======= ====================================================== =====================================================
 Region  Rectangles                                             Contents
 ======= ====================================================== =====================================================
-top     (8,2)-(124,23), EBR sites (4,22) and (6,22)            MACs and their FIFOs, crossbar, scheduler, framers,
-                                                               slot buffer banks of the first half of the antennas,
+top     (13,2)-(124,23), (8,20)-(12,23), EBR sites (4,22) and  MACs and their FIFOs, crossbar, scheduler, framers,
+        (6,22)                                                 slot buffer banks of the first half of the antennas,
                                                                uplink configuration copy and slot event
 slots   (2,44)-(120,48)                                        slot buffer banks of the other antennas, with their
                                                                write port copies, read selects and group registers
@@ -20,7 +20,7 @@ control (99,24)-(124,43)                                       register file, SP
                                                                ctl sides of the clock crossings
 timer   (57,24)-(74,43)                                        slot timer, the conv sides of the clock crossings, the
                                                                conv and sys reset synchronizers
-left    (2,2)-(7,21), (2,23)-(7,43)                            ADC gearing and training, beside bank 7
+left    (2,2)-(12,19), (2,20)-(7,21), (2,23)-(7,43)            ADC gearing, training and trackers, beside bank 7
 right   (121,44)-(124,93)                                      DAC crossing and gearing, dac reset synchronizer,
                                                                beside bank 3
 bottom  (8,82)-(120,93), (2,49)-(7,93)                         frame receivers, ring, reader and its prefetch
@@ -98,7 +98,9 @@ dsp     17,963 / 39,120 28,063 / 39,120 26/50  41/82  72%   8,739 / 39,120 13,72
 
 Every stripe holds its chain side. The fullest are the TX stripes of A (3,412 flip-flop sites against 4,344 to 4,712, up to 79%), and the first TX stripe of A has 7 multiplier sites for the 6 its side needs. The fullest shell regions are the timer of A, at 64% of its flip-flop sites, and the slot band, at 61% in A and 62% in B in 4 logic rows. In the slot band the heap placer's strict legaliser gives up on a flip-flop there after its default 10,000 attempts, so the floorplanned flow runs it without that limit (``runs/floorplan-2.md``).
 
-The DSP region cannot hold the chains of the unit estimates. These give 100 multipliers for A and 92 for B, 127 and 117 with the gain change and the spare (100 x 1.10 x 1.15 = 126.5), against 82 multiplier sites in the DSP region, and 41,492 LUT sites for A against 39,120. The 127 multipliers are 81% of the 156 on the die, so no DSP region that leaves multiplier row 10 to the top band can hold them, and the top band needs row 22 for the slot buffer. The synthesized chains use 32 multipliers in A and 20 in B, because they time-share each multiplier between taps, and the region holds chains of up to 64 multipliers (82 / 1.265). The estimates also do not fit the top band's EBRs (56 against 52), the timer's and the control region's tables (no EBR sites) and the ADC strip (1,955 LUT sites against 1,872).
+The DSP region cannot hold the chains of the unit estimates. These give 100 multipliers for A and 92 for B, 127 and 117 with the gain change and the spare (100 x 1.10 x 1.15 = 126.5), against 82 multiplier sites in the DSP region, and 41,492 LUT sites for A against 39,120. The 127 multipliers are 81% of the 156 on the die, so no DSP region that leaves multiplier row 10 to the top band can hold them, and the top band needs row 22 for the slot buffer. The synthesized chains use 32 multipliers in A and 20 in B, because they time-share each multiplier between taps, and the region holds chains of up to 64 multipliers (82 / 1.265). The estimates also do not fit the top band's EBRs (56 against 52) or the timer's and the control region's tables (no EBR sites).
+
+The ADC strip takes five more columns of the top band in rows 2 to 19 since every converter has a tracker of its own (Clocks chapter, ADC tracking). The ADC receiver of A needs 2,185 LUT sites with spare, against the 1,872 of the strip before, and the strip now has 2,552. Rows 20 and 21 of those columns stay in the top band for the write stages of EBR row 22. The strip also holds the unit estimate of 1,955 LUT sites.
 
 With ``--before-review`` the check judges the plan from before the design review, with the slot buffers, the packet engine and the timer in the top band, on its own unit estimates. It must fail, and it does: the top band needs 83 EBRs against 52, the ADC strip 2,875 LUT sites against 352 and the DSP region 127 multipliers against 104. The plan that the review of the floorplan rejected, with 72 EBR sites for the top region in rows 22 and 46, fails the EBR row limit (62 EBRs against 46).
 

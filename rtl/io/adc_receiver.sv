@@ -69,6 +69,7 @@ module adc_receiver #(
       logic lane_direction;
       logic [6:0] tracker_tap;
       logic [6:0] tap;
+      logic [6:0] status_tap;
       logic [1:0] offset;
       logic late;
       logic complete;
@@ -141,7 +142,12 @@ module adc_receiver #(
 
       assign adc_samples[16*c +: 16] = sample;
       assign trained[c] = valid;
-      assign lane_status[19*c +: 19] = {late, offset, 1'b0, tap, 6'b0, drift_alarm, valid};
+      // the tap is chosen between training and tracker, so it is registered before it leaves the strip
+      always_ff @(posedge clock or posedge reset)
+        if (reset) status_tap <= '0;
+        else status_tap <= tap;
+
+      assign lane_status[19*c +: 19] = {late, offset, 1'b0, status_tap, 6'b0, drift_alarm, valid};
 
       // bit clock monitor
       if (c > 0) begin : monitor
