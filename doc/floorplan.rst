@@ -100,7 +100,7 @@ Every stripe holds its chain side. The fullest are the TX stripes of A (3,412 fl
 
 The DSP region cannot hold the chains of the unit estimates. These give 100 multipliers for A and 92 for B, 127 and 117 with the gain change and the spare (100 x 1.10 x 1.15 = 126.5), against 82 multiplier sites in the DSP region, and 41,492 LUT sites for A against 39,120. The 127 multipliers are 81% of the 156 on the die, so no DSP region that leaves multiplier row 10 to the top band can hold them, and the top band needs row 22 for the slot buffer. The synthesized chains use 32 multipliers in A and 20 in B, because they time-share each multiplier between taps, and the region holds chains of up to 64 multipliers (82 / 1.265). The estimates also do not fit the top band's EBRs (56 against 52) or the timer's and the control region's tables (no EBR sites).
 
-The ADC strip takes five more columns of the top band in rows 2 to 19 since every converter has a tracker of its own (Clocks chapter, ADC tracking). The ADC receiver of A needs 2,185 LUT sites with spare, against the 1,872 of the strip before, and the strip now has 2,552. Rows 20 and 21 of those columns stay in the top band for the write stages of EBR row 22. The strip also holds the unit estimate of 1,955 LUT sites.
+The ADC strip takes five more columns of the top band in rows 2 to 19 since every converter has a tracker of its own (Clocks chapter, ADC tracking). The ADC receiver of A needs 2,309 LUT sites with spare at 4ca7c47, against the 1,872 of the strip before, and the strip now has 2,552. Rows 20 and 21 of those columns stay in the top band for the write stages of EBR row 22. The strip also holds the unit estimate of 1,955 LUT sites.
 
 With ``--before-review`` the check judges the plan from before the design review, with the slot buffers, the packet engine and the timer in the top band, on its own unit estimates. It must fail, and it does: the top band needs 83 EBRs against 52, the ADC strip 2,875 LUT sites against 352 and the DSP region 127 multipliers against 104. The plan that the review of the floorplan rejected, with 72 EBR sites for the top region in rows 22 and 46, fails the EBR row limit (62 EBRs against 46).
 
