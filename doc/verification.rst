@@ -247,29 +247,41 @@ in its place and made no measurable difference.
 
 The zero-delay build leaves out the lane skews and the delays themselves. This costs no check at
 this level, because the primitive models have no setup or hold window. In both builds every tap
-captures the same bits, and training settles on tap 64 on every converter. The tracking rounds
-find no edge within the delay range there, so the tap stays at 64. The delay search against skew
-and jitter, and the tracking of a drifting converter, are checked only by the converter I/O unit
-test (``tb/unit/io``). ``make
+captures the same bits, and training settles on tap 64 on every converter. The trackers find no
+edge within the delay range there, so their search ends at the largest reach and the tap stays at
+64. The delay search against skew and jitter, and the tracking of a drifting converter, are
+checked only by the converter I/O unit test (``tb/unit/io``). ``make
 -C tb/top run-all DELAY_CELLS=timed`` runs the suite with the timed cells and is kept outside CI.
 
-That test sends every lane with 120 ps of jitter and a fixed skew of up to 50 ps per lane. After
-its third training it drifts all lanes of every fitted converter by 400 ps (16 taps), 1 ps per
-microsecond, toward the middle of the delay range, while it compares 25,400 samples of each
-converter with those sent. Every sample must be exact, the sampling point must stay at least
-700 ps from the nearest bit edge throughout, and at the end the tap must have moved with the
-drift and left the sampling point within 6 taps (150 ps) of the middle of the data eye. The tap
-is judged by where it ends and not by how far it moved. A training window cut by the end of the
-sweep leaves the start tap off the eye centre, and the tap then moves less than the drift.
+That test sends every lane with 120 ps of jitter and a fixed skew of up to 50 ps per lane, and
+gives every lane a drift rate of its own, integrated every 100 ns. It watches 64 words per tap,
+as the design does, and runs seeds 1 to 4 of both variants. Every valid sample is compared with
+those sent, and a sample while its converter is not valid must read zero.
 
-On seeds 1 to 8 of both variants every check passed. The sampling point ended 959 to 1,017 ps
-from the nearest edge and stayed 850 ps or more from it while drifting. With the move step of
-the tracking disabled, seed 1 of variant A failed on every converter: the taps stayed put, the
-sampling point ended 342 to 408 ps from the middle of the eye and came within 609 to 675 ps of
-an edge. The bench watches 16 words per tap (``OBSERVE_CYCLES``), so its rounds are shorter than
-those of the design. A run of seed 1 of A with the 64 words of the design also compared every
-sample exactly, with the sampling point 862 ps or more from the nearest edge
-(``runs/adc-shared-training.md``).
+================= ==================================================================================
+Test              Drift and checks
+================= ==================================================================================
+drift             after the third training, every lane of every fitted converter drifts 400 ps at
+                  1 ps/us toward the middle of the delay range; every sample exact, the sampling point
+                  700 ps or more from the nearest bit edge throughout and within 6 taps (150 ps) of the
+                  middle of the data eye at the end
+wander            every fitted converter drifts at 5 ps/us, twice the assumed rate, for 400 us, turning
+                  every 100 us; no word lost or wrong, valid throughout, no drift alarm, the sampling
+                  point 790 ps or more from the nearest edge while valid
+runaway           one converter, chosen by the seed, drifts at 25 ps/us for 40 us while the others
+                  wander; its drift alarm rises, its valid flag drops within 2 strobes of the alarm,
+                  no valid word of it is wrong, and the others keep every word and raise no alarm
+alarm held        the runaway converter trains again with its alarm held on every strobe for 50 us
+                  after, and a conv reset clears the alarm of every converter
+================= ==================================================================================
+
+The drift test is judged by where the tap ends and not by how far it moved, because a training
+window cut by the end of the sweep leaves the start tap off the eye centre. The wander and runaway
+tests were written from the tracker's description in the Clocks chapter, apart from its RTL. On
+the shared tracking rounds of 94db082 they failed in every run, with the sampling point 373 ps
+from an edge in the wander test (A seed 1) and 7,417 wrong valid words of the runaway converter
+without an alarm. On the trackers every check of the four seeds of both variants passed
+(``runs/adc-tracker.md``).
 
 The figures below come from one ``run-all`` of the twelve cases of A and the six of B in each
 build on the shared machine, with a load average of 6 to 15 from other jobs.
