@@ -106,7 +106,7 @@ With ``--before-review`` the check judges the plan from before the design review
 
 Flip-flops are also counted by control set. In a logic tile of the ECP5 all eight flip-flops must share the clock net, the LSR net, the inversion of both and the set/reset mode, and the two flip-flops of a slice must also share the CE net (the tile rules of nextpnr-ecp5 0.11). The check packs each region's flip-flops by these rules, two per slice of a CE set and four slices per tile of a clock and LSR set, and fails a region whose flip-flops need more than 60% of its logic tiles. The count is a lower bound, since it ignores the LUTs that must sit beside their flip-flops. The limit lies between the fullest region that placed cleanly and the first that churned in the heap placer's strict legaliser at release 1.1: B's control region at 57%, A's control region at 66% and A's TX stripes at 62 to 70% by this count. Each check run also plants 297 control sets of one flip-flop in the control region and fails unless they are caught.
 
-On the netlists of commit a1261c9, ten regions of A were above the limit: the control region (326 of 494 tiles, 66%), the timer (67%), the four RX stripes (66 to 72%) and the TX stripes of chains 1 to 3 (62 to 70%), so the DSP region as a whole (66%). All four A seeds of that commit placed within the release run all the same (``runs/release-a1261c9.md``). The register file and the timer then dropped flip-flops that held copies of values kept elsewhere (``runs/control-timer-flip-flops.md``), and the interpolators their pair rotators (DSP chains chapter, Flip-flop budget). On the netlists of 4ca7c47 the control region needs 293 tiles (59%), the timer 193 (56%) and each TX stripe of A 314 (46 to 57%). The four RX stripes of A, at 435 tiles (67 to 72%), and through them the DSP region (2,984 of 4,890 tiles, 61%) remain above the limit and are listed as known misses, because their 3,351 flip-flops alone fill 419 tiles. Every region of B is within it, the control region at 51%. The figures of a1261c9 are in ``runs/budget-control-sets.md``.
+On the netlists of commit a1261c9, ten regions of A were above the limit: the control region (326 of 494 tiles, 66%), the timer (67%), the four RX stripes (66 to 72%) and the TX stripes of chains 1 to 3 (62 to 70%), so the DSP region as a whole (66%). All four A seeds of that commit placed within the release run all the same (``runs/release-a1261c9.md``). The register file and the timer then dropped flip-flops that held copies of values kept elsewhere (``runs/control-timer-flip-flops.md``), and the interpolators their pair rotators (DSP chains chapter, Reset and flip-flop budget). On the netlists of 4ca7c47 the control region needs 293 tiles (59%), the timer 193 (56%) and each TX stripe of A 314 (46 to 57%). The four RX stripes of A, at 435 tiles (67 to 72%), and through them the DSP region (2,984 of 4,890 tiles, 61%) remain above the limit and are listed as known misses, because their 3,351 flip-flops alone fill 419 tiles. Every region of B is within it, the control region at 51%. The figures of a1261c9 are in ``runs/budget-control-sets.md``.
 
 Clusters
 --------
