@@ -91,11 +91,10 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 
 - Release 1.2 does not meet every release check: the synthesis check of B failed in the release run, B's LUT growth being 967 against 955.1 allowed (930 at b7b0978). The register file's read-out, made an AND-OR so that its group registers take no logic-driven LSR (a1261c9), added LUTs in both variants (17 in A). The growth is listed in `tests/known_misses.txt` after the run. The place-and-route limit of the run was 150 minutes (`RELEASE_PNR_LIMIT=9000`) instead of 240, to keep the whole run under three hours; no run came near it (A's runs took 39 to 43 minutes).
 - The heap legaliser still churns in A: every heap iteration of the four release seeds made 90,000 to 187,000 extra calls (2 to 4 per cell), moving between the control region, the RX and TX stripes and the engine sub-region, and in three of 48 iterations one region took more than half of the calls (`runs/legaliser-calls-a1261c9.md`). Every seed finished, in 1,181 to 1,406 s. The chain stripes' synchronous `stage_reset` sets were not changed.
-- The floorplan budget by control set fails ten regions of A against its 60% limit (control 66%, timer 67%, RX stripes 66 to 72%, TX stripes of chains 1 to 3 62 to 70%), listed as known misses (`runs/budget-control-sets.md`). All four A seeds placed regardless, so the limit, drawn from release 1.1's three observations, may be conservative.
-- The fixed sites of `flow/slot_band.py` and `flow/bus_sites.py` are drawn for these registers by name; a renamed or regrown register fails the script (it stops nextpnr) rather than going unplaced, but a new wide crossing between two regions is not placed by them, and the script does not yet fail on one.
-- The gain and power change grows variant A by 1,980 LUTs against a tenth of the touched units, 1,706 (`flow/check_synth.py`; listed in `tests/known_misses.txt` with that figure, so the check fails again if the growth rises). Three attempts were made (`runs/gain-resources.md`): the first design took 2,847 LUTs; the second moved the tick powers into a byte RAM per framer, the look-ahead gains into an EBR, made the power squares of A use the last receive stage's idle multiplier cycles and trimmed the sys side (2,275); the third shares one serial multiplier between I and Q in A's gain stage (1,969). What remains is mostly A's gain multiply, one fabric multiplier of about 80 LUTs in each of four chains, because the first interpolator's multiplier has only one idle cycle per sample, A may add only three multiplier blocks for four chains, and the tick framers' byte select. B grew by 930 of 955 at b7b0978 and by 967 at a1261c9 (first item).
-- The ADC budget holds at the assumed drift only just in A, +0.002 ns (`doc/clocks.rst`), and not at twice that drift (about −0.12 ns in A and −0.02 ns in B by the chapter's lag terms scaled, not simulated); no per-converter tracking has been built: with one tracking controller for four converters, each converter's turn comes about every 40 us, and the lag term grows with it. A faster drift than assumed makes the margin negative. The data lanes are trained with the frame lane and follow its tap; their skew against it is an assumed figure.
-- The uplink engine alone misses the third-above conv target on B seeds 1 and 3 (152.07 and 134.63 MHz against 164 MHz, `runs/ooc-uplink.md`): without the floorplan the static placer puts some slot buffer banks far from their write stages. In the floorplanned full design conv is 145 MHz or more on B.
+- The floorplan budget by control set fails A's four RX stripes (435 tiles each, 67 to 72% against the 60% limit) and through them the DSP region (61%), listed as known misses. Their 3,351 flip-flops alone fill 419 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The control region of A is within the limit by 3 tiles (293 of 296). A region listed as a known miss is listed by name without its figure, so it can grow more crowded unseen: planted fault F028 took A's first RX stripe from 72% to 78% and the check still passed (`runs/faults.md`).
+- `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
+- ADC tracking (`doc/clocks.rst`, ADC tracking, `runs/adc-tracker.md`): every converter has its own tracker, and the budget holds with 0.071 ns at twice the assumed drift (5 ps/us) in both variants; the largest rate tracked is 6.6 ps/us. These figures are derived in the chapter from the RTL and not simulated at the limits. Above 6.6 ps/us the budget's worst case can give a wrong word before the drift alarm, because the same side is judged only every 6.9 us or so; at the bench's 25 ps/us no valid word was wrong. A converter drifting faster than one tap per update while its tracker is still searching is never made valid and raises no alarm. The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane, whose skew remains an assumed figure. The trackers cost about 270 LUTs per converter (c544bdb, before the fixes that the bench called for), so the ADC strip was widened by five columns in rows 2 to 19 of the top band (4ca7c47); this changes the shell regions of d56af60. The pinned out-of-context ADC run (`flow/ooc/io/run.sh`) fails to route the DAC PLL's edge clock, at 94db082 as well, so that script exits 1; the receiver alone meets 166.75 MHz against 164 MHz.
+- The uplink engine's out-of-context runs now place it in its regions with the slot band's fixed sites, and every clock clears its third-above target on seeds 1 to 3 of both variants after the framer's two-step byte choice (`runs/ooc-uplink.md`); B seed 1's sys clears 167 MHz by 0.03 ns. Out of context the top region holds no MAC cells, so it is less crowded than in the full design, where the framer's FIFO loop remained the worst sys path of a B seed 1 run (7.40 ns). `flow/report_paths.py` cannot read out-of-context runs, whose clock nets have no driver.
 - No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of d56af60 or in the downlink runs (`runs/long-hops.md`). Near it, with under 20% slack: the conv `strobe` from the converter strip to chain 3's TX copy, an RX NCO table output across the slot band, and the one `downlink_sys_reset` copy that drives the whole bottom band. None has a middle register yet. The region check still warns of long hops that are registered at both ends. The long hops of the release 1.2 seeds were not listed again.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate (`doc/clocks.rst`). These figures are not in the timing database.
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
@@ -105,4 +104,4 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`). The look-ahead gains are therefore outside both models.
 - The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously. The board cannot reset conv without dac, so the tick powers through a conv reset are checked in the `conv_reset` and `conv_restart` cases, which reset both.
 - The gate-level smoke test runs `nco_switch` and `normal` and judges what is seen at the ports. The checks and cases that name signals inside `qru_top` run at RTL level only (`doc/verification.rst`, Gate-level smoke test).
-- A planted fault in the floorplan files would fail its baseline, because `flow/plant_faults.py` runs the floorplan check without netlists. No row of the table is in those files today. Planted fault F020 of the gain and power rows has not been run.
+- Planted faults in the floorplan files run on netlists synthesized from the unmodified tree, with a pre-place check that runs the floorplan, slot band and bus site scripts in nextpnr and stops before placement. F026, F027 and F031 are caught; F029, F030, F032 and F033 are equivalent; F028 and F034 are missed by every check short of a full placement, and no placement was run for them. F020 is caught by the top-level suite (`runs/faults.md`). The rows F013 and F023 name lines whose text is gone from their files, so they can no longer be planted.
