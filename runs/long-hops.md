@@ -33,3 +33,29 @@ Every connection found lies in the bottom band, inside one unit: the ring, the f
 | B seed 4 | `memory.write_ports[0].queue.tail_..._C[2]` | 0.64 ns | 3.06 ns | 0.54 | queue lookup (33,84) | queue match register (7,52) |
 
 The two connections at -0.56 ns are the limiting path of B seed 4, and the one at -0.06 ns is that of B seed 1. The receiver's drop output was placed beside the frame-drop count, 79 columns from the receiver, because the count took it without a register. It is now registered in the engine before the count.
+
+## Release seeds of bb8a5d2, with the middle stages of ea2c062
+
+The same script, with a fifth of the period as the slack limit, on the routed seeds of the release run of bb8a5d2 (`runs/release-bb8a5d2.md`), in the release clone's `build/`:
+
+```
+python3 flow/long_hops.py B/seed1 B/seed2 B/seed3 B/seed4 A/seed2 A/seed4 --label "B seed 1" ... --slack 0.2
+python3 flow/long_hops.py A/seed1 --label "A seed 1" --slack 0.2
+```
+
+| Run | Clock | Net | Sinks | Slack | Wire | Share | From (region) | To (region) |
+|---|---|---|---|---|---|---|---|---|
+| A seed 1 | conv | `chain[2].rx.oscillator.table_data[9]` | 1 | 1.28 ns | 2.76 ns | 0.50 | chain[2].rx (chain2_rx, 40,70) | chain[2].rx (chain2_rx, 38,24) |
+| A seed 1 | conv | `chain[0].fifo_data[4]` | 1 | 1.62 ns | 2.80 ns | 0.53 | chain[0].prefetch (chain0_tx, 60,72) | chain[0].tx (chain0_tx, 75,33) |
+| A seed 4 | conv | `chain[0].rx.oscillator.table_data[6]` | 1 | 1.25 ns | 2.79 ns | 0.50 | chain[0].rx (chain0_rx, 15,70) | chain[0].rx (chain0_rx, 13,24) |
+| A seed 4 | conv | `strobe` | 1 | 1.34 ns | 6.40 ns | 1.30 | adc (left, 10,7) | qru_top (right, 123,45) |
+| B seed 4 | conv | `strobe` | 1 | 1.49 ns | 6.25 ns | 1.29 | adc (left, 12,19) | qru_top (right, 121,59) |
+
+B seeds 1 to 3 and A seed 2 have none. A seed 3 was not routed when this list was made. No connection longer than half the die lies on a path with under a tenth of its period in slack.
+
+The strobe to chain 3's TX copy and the downlink reset copies of ea2c062 no longer appear. Two hops remain or are new:
+
+- The NCO table output of an RX chain still crosses the slot band on A seeds 1 and 4. The table is in EBR row 70, below the band, and the placer puts both output registers of ea2c062 above it, beside the mixer at row 24, so the middle stage shortens nothing. Keeping the NCO's registers below the band would need a rule or fixed sites for them.
+- The converter strobe to the DAC strobe copy in the right strip crosses the whole die (a share of 1.3) with 1.34 and 1.49 ns of slack. The strobe register now sits in the five columns that the ADC strip took from the top band (4ca7c47), beside the trackers that read it, farther from the DAC strip than before (a share of 0.92 and about 3.1 ns at ea2c062). It has no middle stage.
+
+The prefetch output of chain 0 on A seed 1 runs from the prefetch FIFO at EBR row 70 to the TX chain above the band, inside its own stripe.
