@@ -176,6 +176,22 @@ all                        87        274     69        253     0         0
 Results
 -------
 
+The release run of release 1.3 (commit bb8a5d2, ``runs/release-bb8a5d2.md``) placed every seed of both variants and routed every seed but A seed 3 within its limit of 150 minutes. Every routed seed met every clock, passed hold with the assumed skew and derate, every listed crossing and the region check, and packed. A seed 3 placed in 760 s of heap placement but left router1 with about 44,800 overused wires and router2 with 1,200 to 1,400 until the limit. The heap placement of A took 569 to 993 s, after the flip-flops dropped in the register file, the timer and the TX chains (``runs/legaliser-calls-bb8a5d2.md``).
+
+=================== ======= ======= ======= =======
+sys (MHz)           seed 1  seed 2  seed 3  seed 4
+=================== ======= ======= ======= =======
+A                   156.84  149.39  -       159.87
+B                   162.89  158.30  150.06  152.74
+=================== ======= ======= ======= =======
+
+=================== ======= ======= ======= =======
+conv (MHz)          seed 1  seed 2  seed 3  seed 4
+=================== ======= ======= ======= =======
+A                   139.37  141.40  -       136.02
+B                   149.54  166.97  144.97  141.16
+=================== ======= ======= ======= =======
+
 The release run of release 1.1 (commit b7b0978, ``runs/release-b7b0978.md``) placed and routed every B seed and A seeds 1, 2 and 4 within its limit. B met every clock on all four seeds and packed every bitstream. A met every clock on seeds 1 and 2 and packed them, and seed 4 missed sys at 122.43 MHz, on the carry chain of the slot counter totals. A seed 3 was still in its eleventh heap iteration after 111 minutes and was stopped by hand, unrouted, because at its pace the legaliser would reach its limit only after the run's limit; its extra calls went to the control region's small control sets (``runs/slot-band-legaliser.md``). On every routed seed hold passed with the assumed skew and derate (smallest margin 0.074 ns), every listed crossing passed and every cell lay in its region. The heap placement took 482 to 596 s for B and 1,216 to 1,816 s for A's placed seeds, after the fixed sites of the slot band and of the crossings between the register file and the timer, and the bottom region's changes (``runs/slot-band-legaliser.md``).
 
 =================== ======= ======= ======= =======

@@ -37,11 +37,11 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 
 ## Status
 
-Release 1.2 is the release run of commit a1261c9 (`runs/release-a1261c9.md`, started 2026-12-22 14:27 UTC, 103 min, no run stopped by hand). Every seed of both variants places, routes, meets every clock, hold, the crossings and the regions, and packs, and every simulation check passed inside the run. One release check failed: the synthesis check of B, whose LUT growth of 967 exceeds its allowance of 955.1 by the LUTs that the register file's read-out took when its clears left LSR (Known issues). Release 1.2 adds, after release 1.1 (b7b0978, `runs/release-b7b0978.md`), the slot counter totals from the borrow of one wider subtraction (39f8e43), the register file read-out without logic-driven LSR (a1261c9), the count of A's legaliser calls per region (`runs/legaliser-calls-a1261c9.md`) and the floorplan budget by control set (18e698c, after the release). Release 1.0 is commit d56af60 (`runs/release-d56af60.md`).
+Release 1.3 is the release run of commit bb8a5d2 (`runs/release-bb8a5d2.md`, started 2026-12-22 20:50 UTC, `RELEASE_PNR_LIMIT=9000 make release`, no run stopped by hand). Every B seed and A seeds 1, 2 and 4 place, route, meet every clock, hold, the crossings and the regions, and pack, and every simulation check, the synthesis checks of both variants and the floorplan and region checks passed inside the run. A seed 3 placed in 16 minutes but did not route: router1 left about 45,000 overused wires after its 30 minutes and router2 stayed at 1,200 to 1,400 from its 57th iteration, until the run's 150-minute limit (Known issues). Release 1.3 adds, after release 1.2 (a1261c9, `runs/release-a1261c9.md`), a tracker per ADC converter with a drift alarm (`runs/adc-tracker.md`), the interpolators' pair picking, which takes 592 flip-flops off each TX chain, the register file and timer without duplicate copies (`runs/control-timer-flip-flops.md`), middle stages on the long hops (`runs/long-hops-ea2c062.md`), the uplink framer's two-step byte choice and its out-of-context run in its regions (`runs/ooc-uplink.md`), fixed crossing sites taken from the plan's list, and planted faults in the floorplan files. A's heap placement took 569 to 993 s against 1,181 to 1,406 s at a1261c9 (`runs/legaliser-calls-bb8a5d2.md`). Release 1.0 is commit d56af60 (`runs/release-d56af60.md`).
 
 Per-slot gain and received power, as built. Each control packet carries four 16-bit per-antenna gains (with four DEFAULT_GAIN registers for slots on the default configuration), which each TX chain applies ahead of its first interpolator, y = sat16(x + ((x × g + 2^14) >>> 15)), with the TX boundaries sent earlier by the gain stage's delay so that the DAC latency after the nominal boundary is that of release 1.0. Each RX chain measures the mean I² + Q² over exactly one slot's samples, and the tick of slot n carries each antenna's power of slot n − 2 with flag 5 set only when every fitted antenna's record of that slot is whole. The interface is in `doc/interface.rst` (Control body, Received power, registers), the timing in `doc/specification.rst` and `doc/dsp.rst`, and the review rows G1 to G7 in `doc/design_review.rst`.
 
-Closure changes. The downlink engine counts drops from registers, compares the reader's cut-off a cycle ahead and keeps one registered space flag (2d67e3d), and the bottom band holds sub-regions for the downlink engine, the frame receivers, their region links and the SRAM controller (a2c49b2, b161185, c807424). Place and route runs in two steps, so that router2 can take over on the same placement when router1 stalls (6dd3780, `runs/router-a1.md`), and cells that the annealer leaves outside their region are put back before routing (b1c16bd). The ADC lanes are all trained and then tracked on the frame lane's pattern by one controller shared by every fitted converter (6762852, 7566a80). `spi_miso` is released while chip select is high (90c99da). The gate-level smoke test runs on both variants (1590331), the hold check names every endpoint that is neither the load of a listed crossing nor a pad input (03f9a53), and a floorplan rule that matches no cell fails the floorplan step (5a3288d).
+Closure changes. The downlink engine counts drops from registers, compares the reader's cut-off a cycle ahead and keeps one registered space flag (2d67e3d), and the bottom band holds sub-regions for the downlink engine, the frame receivers, their region links and the SRAM controller (a2c49b2, b161185, c807424). Place and route runs in two steps, so that router2 can take over on the same placement when router1 stalls (6dd3780, `runs/router-a1.md`), and cells that the annealer leaves outside their region are put back before routing (b1c16bd). The ADC lanes are all trained by one controller shared by every fitted converter (6762852, 7566a80) and then tracked on the frame lane's pattern by a tracker of each converter's own (ae3e0af). `spi_miso` is released while chip select is high (90c99da). The gate-level smoke test runs on both variants (1590331), the hold check names every endpoint that is neither the load of a listed crossing nor a pad input (03f9a53), and a floorplan rule that matches no cell fails the floorplan step (5a3288d).
 
 Placement (`runs/slot-band-legaliser.md`). nextpnr's heap legaliser gave up on B seed 1 and A seeds 1, 2 and 4 of the design with the gain change, because it spent most of every iteration ripping cells up against each other where HeAP's spreader, which does not know the regions, had pushed them out of a thin or crowded region. Each slot buffer reset copy now clears every flip-flop of its group (b161185). The slot buffer's banks and write stages of both EBR rows (`flow/slot_band.py`) and the wide registers of the configuration and status crossings between the register file and the timer (`flow/bus_sites.py`) get fixed sites (b161185, b7b0978). The power snapshot's sys side leaves the control region, the look-ahead entry register the timer region, and the bottom region's other cells may use the whole region instead of four scattered pieces (b161185, c807424). In the release run every B seed took 482 to 596 s of heap placement, and A seeds 1, 2 and 4 took 1,216 to 1,816 s.
 
@@ -50,23 +50,23 @@ Placement (`runs/slot-band-legaliser.md`). nextpnr's heap legaliser gave up on B
 | 70 dB alias rejection, 0.1 dB ripple (bit-exact model) | met | A 73.3 dB, 0.006 dB; B 81.1 dB, 0.003 dB; NCO spur −74.4 dBc | c0db4c6, `runs/model-figures.md` |
 | gain: rounding half up, carrier-centre spur | met | full-scale tone at g = −16,384: −92.3 dBc (A), −92.9 dBc (B); at g = −32,440 (−40 dB) −101.7 and −106.6 dBc against −53.4 and −53.3 dBc with floor rounding | 83f1544, `runs/model-figures.md` |
 | received power, −60 dBFS reading within 0.1 dB | met | through the receive chain −59.9990 dBFS (A) and −59.9909 dBFS (B); 0, −20 and −40 dBFS within 0.003 dB | 83f1544, `runs/model-figures.md` |
-| gain and power within a tenth of the touched units | not met | LUT growth A 1,997 of 1,706 and B 967 of 955 at a1261c9 (A 1,980 and B 930 at b7b0978); EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | a1261c9, `runs/release-a1261c9.md`, b7b0978, `runs/release-b7b0978.md`, `runs/gain-resources.md` |
-| sys and conv clocks, variant B | met on every seed | sys 130.11, 164.31, 140.10, 153.89 MHz; conv 162.92, 153.40, 148.68, 155.30 MHz (seeds 1 to 4) | a1261c9, `runs/release-a1261c9.md` |
-| sys and conv clocks, variant A | met on every seed | sys 151.17, 137.99, 152.56, 143.64 MHz; conv 146.67, 143.43, 132.63, 147.54 MHz (seeds 1 to 4); heap placement 1,181 to 1,406 s | a1261c9, `runs/release-a1261c9.md` |
-| hold with the assumed clock skew and derate, crossings, regions | met on every seed | every hold, crossing and region check of the eight seeds passed | a1261c9, `runs/release-a1261c9.md` |
+| gain and power within a tenth of the touched units | met | LUT growth A 1,680 of 1,705.8 and B 804 of 955.1; EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | bb8a5d2, `runs/release-bb8a5d2.md`; earlier misses in `runs/gain-resources.md` |
+| sys and conv clocks, variant B | met on every seed | sys 162.89, 158.30, 150.06, 152.74 MHz; conv 149.54, 166.97, 144.97, 141.16 MHz (seeds 1 to 4) | bb8a5d2, `runs/release-bb8a5d2.md` |
+| sys and conv clocks, variant A | met on seeds 1, 2 and 4; seed 3 not routed within the limit | sys 156.84, 149.39, -, 159.87 MHz; conv 139.37, 141.40, -, 136.02 MHz (seeds 1 to 4); heap placement 569 to 993 s | bb8a5d2, `runs/release-bb8a5d2.md` |
+| hold with the assumed clock skew and derate, crossings, regions | met on every routed seed | every hold, crossing and region check of the seven routed seeds passed | bb8a5d2, `runs/release-bb8a5d2.md` |
 | one shell floorplan for both variants | met | the shell cells of A and B seed 1 in the same regions | b7b0978, `runs/release-b7b0978.md` |
 | every connection between regions registered at both ends | met | A and B 0 groups in the synthesized netlists, a planted LUT caught in each | b7b0978, `runs/release-b7b0978.md` |
-| each unit alone a third above its clock | met except the uplink on B | on seeds 1 and 2, RX chains A 199.72, B 208.99 MHz or more; TX chains A 203.71, B 197.08 MHz or more; TX with prefetch A 194.93, B 195.16 MHz or more; timer A 173.58 (at c440156), B 170.36 MHz or more (164 MHz target); downlink at least 176.30 MHz on sys (166.7 target); SRAM controller 199.60 MHz; MACs 197.01 MHz; uplink B conv 152.07 and 134.63 MHz on seeds 1 and 3 | `runs/ooc-dsp.md`, `runs/ooc-timer.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md`, `runs/ooc-uplink.md` |
-| test suites, RX and TX chains bit-exact against the model | met | 166,378 checks passed, 0 failed (`flow/run_tests.py`, with the 32 chain cases of both variants) | b7b0978, `runs/release-b7b0978.md` |
-| top-level testbench, every case on both variants | met | 42 of 42 in the release run | a1261c9, `runs/release-a1261c9.md` |
-| Murphi ring models | met | both models and their planted faults in the release run (14 min 24 s) | a1261c9, `runs/release-a1261c9.md` |
+| each unit alone a third above its clock | met | RX chains A 208.07, B 206.91 MHz; TX chains A 182.62, B 178.64 MHz (seed 1, 2b04da7); timer A 169.8, B 167.6 MHz or more (164 MHz target, d7d4e94); uplink in its regions, conv 185.60 and sys 167.64 MHz or more on seeds 1 to 3 of A and B (164 and 167 MHz targets, a147b36); ADC receiver 166.75 MHz (ae3e0af); downlink at least 176.30 MHz on sys; SRAM controller 199.60 MHz; MACs 197.01 MHz | `doc/dsp.rst`, `runs/control-timer-flip-flops.md`, `runs/ooc-uplink.md`, `runs/adc-tracker.md`, `runs/ooc-downlink.md`, `runs/ooc-sram.md`, `runs/ooc-mac.md` |
+| test suites, RX and TX chains bit-exact against the model | met | 166,836 checks passed, 0 failed (`flow/run_tests.py`, with the 32 chain cases of both variants) | bb8a5d2, `runs/release-bb8a5d2.md` |
+| top-level testbench, every case on both variants | met | 42 of 42 in the release run | bb8a5d2, `runs/release-bb8a5d2.md` |
+| Murphi ring models | met | both models and their planted faults in the release run | bb8a5d2, `runs/release-bb8a5d2.md` |
 | every port with its pin and I/O standard | met | 124 ports, checked against the chip database | b7b0978, `runs/release-b7b0978.md` |
-| line coverage from the top-level testbench | met | 94.9% against 90% | b7b0978, `runs/release-b7b0978.md` |
-| gate-level smoke test, four-state run | met | gate level 10 and 10 checks (A and B); four-state 90 checks | b7b0978, `runs/release-b7b0978.md` |
-| full-length rates | met | every whole slot 61,440 bytes of IQ each way, 983.04 Mb/s, both variants | b7b0978, `runs/release-b7b0978.md` |
+| line coverage from the top-level testbench | met | 94.3% against 90% | bb8a5d2, `runs/release-bb8a5d2.md` |
+| gate-level smoke test, four-state run | met | gate level 10 and 10 checks (A and B); four-state 90 checks | bb8a5d2, `runs/release-bb8a5d2.md` |
+| full-length rates | met | every whole slot 61,440 bytes of IQ each way, 983.04 Mb/s, both variants | bb8a5d2, `runs/release-bb8a5d2.md` |
 | RGMII transmit timing | met on assumed figures | TXC centred by a 2 ns PLL phase, 0.32 ns margin | ac4702b, `doc/mac.rst` |
 | SRAM DQ hand-over | met on assumed figures | a deselect cycle at every turn, gaps 4.1 ns and 7.3 ns | 77bab74, `doc/sram.rst` |
-| ADC and DAC LVDS timing | budgets on assumed figures | ADC +0.002 ns (A) and +0.052 ns (B) at the assumed drift with tracking; DAC 0.107 ns for a DAC that times its bits from the forwarded clock | 7566a80, `doc/clocks.rst` |
+| ADC and DAC LVDS timing | budgets on assumed figures | ADC 0.087 ns at the assumed 2.5 ps/us and 0.071 ns at 5 ps/us, both variants, a tracker per converter, 6.6 ps/us the largest rate tracked; DAC 0.107 ns for a DAC that times its bits from the forwarded clock | bca0e94, `doc/clocks.rst`, `runs/adc-tracker.md` |
 
 Against release 1.0 (`runs/release-d56af60.md`), sys and conv per seed in MHz:
 
@@ -83,24 +83,24 @@ Against release 1.0 (`runs/release-d56af60.md`), sys and conv per seed in MHz:
 
 A's seeds of d56af60 were routed from the same clone without the release's two-hour limit; in the release itself none was placed within it.
 
-The figures of release 1.2 against b7b0978, with each seed's heap placement time, are in `runs/release-a1261c9.md` (Notes). The placement of both variants' seed 1 in the release run of a1261c9 is drawn in `runs/placement-a-a1261c9.png` and `runs/placement-b-a1261c9.png` (`flow/placement_picture.py`).
+The figures of release 1.3 against a1261c9, with each seed's heap placement time, are in `runs/release-bb8a5d2.md` (Notes), and those of release 1.2 against b7b0978 in `runs/release-a1261c9.md`. The placement of both variants' seed 1 in the release run of bb8a5d2 is drawn in `runs/placement-a-bb8a5d2.png` and `runs/placement-b-bb8a5d2.png` (`flow/placement_picture.py`).
 
 The design is far smaller than the unit estimates (about 53,000 LUTs for A, while A synthesizes to 18,356 LUT4 and 4,818 carry cells, 84 EBRs and 32 multipliers at 3bcd73c): the chains time-share each multiplier between taps and add symmetric taps first. Nothing was padded or cut to match an estimate.
 
 ## Known issues
 
-- Release 1.2 does not meet every release check: the synthesis check of B failed in the release run, B's LUT growth being 967 against 955.1 allowed (930 at b7b0978). The register file's read-out, made an AND-OR so that its group registers take no logic-driven LSR (a1261c9), added LUTs in both variants (17 in A). The growth is listed in `tests/known_misses.txt` after the run. The place-and-route limit of the run was 150 minutes (`RELEASE_PNR_LIMIT=9000`) instead of 240, to keep the whole run under three hours; no run came near it (A's runs took 39 to 43 minutes).
-- The heap legaliser still churns in A: every heap iteration of the four release seeds made 90,000 to 187,000 extra calls (2 to 4 per cell), moving between the control region, the RX and TX stripes and the engine sub-region, and in three of 48 iterations one region took more than half of the calls (`runs/legaliser-calls-a1261c9.md`). Every seed finished, in 1,181 to 1,406 s. The chain stripes' synchronous `stage_reset` sets were not changed.
+- Release 1.3 does not meet the closure bar for A: seed 3 placed (heap placement 760 s) but did not route within the run's 150-minute limit (`RELEASE_PNR_LIMIT=9000`). Router1 stopped with about 44,800 overused wires after its 30 minutes, and router2 on the same placement stayed between 1,200 and 1,400 overused wires from its 57th iteration on. Its placement estimate (sys 119.98, conv 101.84 MHz) was no worse than those of the seeds that routed (sys 114.85 to 133.32, conv 93.03 to 103.15 MHz), and the cause of the congestion was not found: nextpnr's router logs give no location. On seeds 1 and 3 alike, the ADC strip's tiles in columns 6 to 11 and rows 12 to 17 hold a LUT on every site. A seed 3 was recorded, not run again.
+- The heap legaliser still churns in A, now in the RX stripes: every heap iteration of the four release seeds made 62,850 to 183,917 extra calls, and in 10 of 72 iterations one chain stripe took more than half of the calls, seven of them chain 3's RX stripe (`runs/legaliser-calls-bb8a5d2.md`). Heap placement took 569 to 993 s.
 - The floorplan budget by control set fails A's four RX stripes (435 tiles each, 67 to 72% against the 60% limit) and through them the DSP region (61%), listed as known misses. Their 3,351 flip-flops alone fill 419 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The control region of A is within the limit by 3 tiles (293 of 296). A region listed as a known miss is listed by name without its figure, so it can grow more crowded unseen: planted fault F028 took A's first RX stripe from 72% to 78% and the check still passed (`runs/faults.md`).
 - `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
 - ADC tracking (`doc/clocks.rst`, ADC tracking, `runs/adc-tracker.md`): every converter has its own tracker, and the budget holds with 0.071 ns at twice the assumed drift (5 ps/us) in both variants; the largest rate tracked is 6.6 ps/us. These figures are derived in the chapter from the RTL and not simulated at the limits. Above 6.6 ps/us the budget's worst case can give a wrong word before the drift alarm, because the same side is judged only every 6.9 us or so; at the bench's 25 ps/us no valid word was wrong. A converter drifting faster than one tap per update while its tracker is still searching is never made valid and raises no alarm. The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane, whose skew remains an assumed figure. The trackers cost about 270 LUTs per converter (c544bdb, before the fixes that the bench called for), so the ADC strip was widened by five columns in rows 2 to 19 of the top band (4ca7c47); this changes the shell regions of d56af60. The pinned out-of-context ADC run (`flow/ooc/io/run.sh`) fails to route the DAC PLL's edge clock, at 94db082 as well, so that script exits 1; the receiver alone meets 166.75 MHz against 164 MHz.
 - The uplink engine's out-of-context runs now place it in its regions with the slot band's fixed sites, and every clock clears its third-above target on seeds 1 to 3 of both variants after the framer's two-step byte choice (`runs/ooc-uplink.md`); B seed 1's sys clears 167 MHz by 0.03 ns. Out of context the top region holds no MAC cells, so it is less crowded than in the full design, where the framer's FIFO loop remained the worst sys path of a B seed 1 run (7.40 ns). `flow/report_paths.py` cannot read out-of-context runs, whose clock nets have no driver.
-- No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of d56af60 or in the downlink runs (`runs/long-hops.md`). Near it, with under 20% slack: the conv `strobe` from the converter strip to chain 3's TX copy, an RX NCO table output across the slot band, and the one `downlink_sys_reset` copy that drives the whole bottom band. None has a middle register yet. The region check still warns of long hops that are registered at both ends. The long hops of the release 1.2 seeds were not listed again.
+- No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of bb8a5d2 (`runs/long-hops.md`). With under 20%: an RX NCO table output still crosses the slot band on A seeds 1 and 4 (1.25 and 1.28 ns of slack), because the placer puts both of its output registers of ea2c062 above the band, beside the mixer, while the table's EBR lies below it; and the converter strobe to the DAC strobe copy crosses the whole die on A seed 4 and B seed 4 (1.34 and 1.49 ns), because the strobe register now sits in the ADC strip's new columns beside the trackers, and has no middle stage. The TX strobe copies and the downlink reset copies no longer appear. The region check still warns of long hops that are registered at both ends.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate (`doc/clocks.rst`). These figures are not in the timing database.
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
 - With every gain at zero the DAC output equals release 1.0's except in three stated cases around a timer stop and a timeline start (`doc/specification.rst`, Chain boundaries); the second TX boundary of a timeline now moves the stage phases, so the outputs around it are not specified.
-- `.ci/run` passed from a fresh clone of 84049fd with an empty HOME (166,383 checks passed, 0 failed) in 18 min 46 s, beside one place and route run of the release and a placement with `--debug-placer`. The top-level suite now builds both simulators at once and runs 6 cases side by side (c807424); at b1c16bd it had taken 25 min 55 s beside eight place and route runs. The twenty-minute aim has no margin on a machine shared with full-size runs.
+- `.ci/run` passed from a fresh clone of c74dbb6 with an empty HOME (166,841 checks passed, 0 failed) in 8 min 53 s, beside the last place and route run of the release. Later commits change only `README.md` and `runs/`. With other full-size runs on the machine it has taken up to 25 min 55 s (b1c16bd), so the twenty-minute aim has no margin on a shared machine.
 - The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`). The look-ahead gains are therefore outside both models.
 - The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously. The board cannot reset conv without dac, so the tick powers through a conv reset are checked in the `conv_reset` and `conv_restart` cases, which reset both.
 - The gate-level smoke test runs `nco_switch` and `normal` and judges what is seen at the ports. The checks and cases that name signals inside `qru_top` run at RTL level only (`doc/verification.rst`, Gate-level smoke test).
