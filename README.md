@@ -89,7 +89,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 
 ## Known issues
 
-- Release 1.3 does not meet the closure bar for A: seed 3 placed (heap placement 760 s) but did not route within the run's 150-minute limit (`RELEASE_PNR_LIMIT=9000`). Router1 stopped with about 44,800 overused wires after its 30 minutes, and router2 on the same placement stayed between 1,200 and 1,400 overused wires from its 57th iteration on. Its placement estimate (sys 119.98, conv 101.84 MHz) was no worse than those of the seeds that routed (sys 114.85 to 133.32, conv 93.03 to 103.15 MHz), and the cause of the congestion was not found: nextpnr's router logs give no location. On seeds 1 and 3 alike, the ADC strip's tiles in columns 6 to 11 and rows 12 to 17 hold a LUT on every site. A seed 3 was recorded, not run again.
+- Release 1.3 does not meet the closure bar for A: seed 3 placed (heap placement 760 s) but did not route within the run's 150-minute limit (`RELEASE_PNR_LIMIT=9000`). Router1 stopped with about 44,800 overused wires after its 30 minutes, and router2 on the same placement stayed between 1,200 and 1,400 overused wires from its 57th iteration on. Its placement estimate (sys 119.98, conv 101.84 MHz) was no worse than those of the seeds that routed (sys 114.85 to 133.32, conv 93.03 to 103.15 MHz), and the cause of the congestion was not found: nextpnr's router logs give no location, and a wire-demand estimate over the placed cells (each net's bounding box, 4 by 4 tile windows, a script outside the repository) peaks at 154 on seed 3 against 147 to 166 on the seeds that routed. On seeds 1 and 3 alike, the ADC strip's tiles in columns 6 to 11 and rows 12 to 17 hold a LUT on every site. A seed 3 was recorded, not run again.
 - The heap legaliser still churns in A, now in the RX stripes: every heap iteration of the four release seeds made 62,850 to 183,917 extra calls, and in 10 of 72 iterations one chain stripe took more than half of the calls, seven of them chain 3's RX stripe (`runs/legaliser-calls-bb8a5d2.md`). Heap placement took 569 to 993 s.
 - The floorplan budget by control set fails A's four RX stripes (435 tiles each, 67 to 72% against the 60% limit) and through them the DSP region (61%), listed as known misses. Their 3,351 flip-flops alone fill 419 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The control region of A is within the limit by 3 tiles (293 of 296). A region listed as a known miss is listed by name without its figure, so it can grow more crowded unseen: planted fault F028 took A's first RX stripe from 72% to 78% and the check still passed (`runs/faults.md`).
 - `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
