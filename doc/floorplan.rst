@@ -176,7 +176,7 @@ all                        87        274     69        253     0         0
 Results
 -------
 
-The release run of release 1.3 (commit bb8a5d2, ``runs/release-bb8a5d2.md``) placed every seed of both variants and routed every seed but A seed 3 within its limit of 150 minutes. Every routed seed met every clock, passed hold with the assumed skew and derate, every listed crossing and the region check, and packed. A seed 3 placed in 760 s of heap placement but left router1 with about 44,800 overused wires and router2 with 1,200 to 1,400 until the limit. The heap placement of A took 569 to 993 s, after the flip-flops dropped in the register file, the timer and the TX chains (``runs/legaliser-calls-bb8a5d2.md``).
+The release run of release 1.3 (commit bb8a5d2, ``runs/release-bb8a5d2.md``, 79 minutes) placed every seed of both variants and routed every seed but A seed 3. Every routed seed met every clock, passed hold with the assumed skew and derate, every listed crossing and the region check, and packed. A seed 3 placed in 760 s of heap placement, but router1 and router2 each reached the 30-minute route limit with wires overused (about 44,800 and 1,566). The heap placement of A took 569 to 993 s, after the flip-flops dropped in the register file, the timer and the TX chains (``runs/legaliser-calls-bb8a5d2.md``).
 
 =================== ======= ======= ======= =======
 sys (MHz)           seed 1  seed 2  seed 3  seed 4

@@ -37,7 +37,7 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 
 ## Status
 
-Release 1.3 is the release run of commit bb8a5d2 (`runs/release-bb8a5d2.md`, started 2026-12-22 20:50 UTC, `RELEASE_PNR_LIMIT=9000 make release`, no run stopped by hand). Every B seed and A seeds 1, 2 and 4 place, route, meet every clock, hold, the crossings and the regions, and pack, and every simulation check, the synthesis checks of both variants and the floorplan and region checks passed inside the run. A seed 3 placed in 16 minutes but did not route: router1 left about 45,000 overused wires after its 30 minutes and router2 stayed at 1,200 to 1,400 from its 57th iteration, until the run's 150-minute limit (Known issues). Release 1.3 adds, after release 1.2 (a1261c9, `runs/release-a1261c9.md`), a tracker per ADC converter with a drift alarm (`runs/adc-tracker.md`), the interpolators' pair picking, which takes 592 flip-flops off each TX chain, the register file and timer without duplicate copies (`runs/control-timer-flip-flops.md`), middle stages on the long hops (`runs/long-hops-ea2c062.md`), the uplink framer's two-step byte choice and its out-of-context run in its regions (`runs/ooc-uplink.md`), fixed crossing sites taken from the plan's list, and planted faults in the floorplan files. A's heap placement took 569 to 993 s against 1,181 to 1,406 s at a1261c9 (`runs/legaliser-calls-bb8a5d2.md`). Release 1.0 is commit d56af60 (`runs/release-d56af60.md`).
+Release 1.3 is the release run of commit bb8a5d2 (`runs/release-bb8a5d2.md`, started 2026-12-22 20:50 UTC, 79 min, `RELEASE_PNR_LIMIT=9000 make release`, no run stopped by hand). Every B seed and A seeds 1, 2 and 4 place, route, meet every clock, hold, the crossings and the regions, and pack, and every simulation check, the synthesis checks of both variants and the floorplan and region checks passed inside the run. A seed 3 placed in 16 minutes but did not route: router1 and then router2 each reached the flow's 30-minute route limit (`ROUTE_LIMIT`) with wires still overused, and the run failed after 77 minutes, within the release's 150-minute limit (Known issues). Every release check of the script passed, because they ask for seed 1 and one other seed of each variant, but the closure bar of all four seeds is missed for A. Release 1.3 adds, after release 1.2 (a1261c9, `runs/release-a1261c9.md`), a tracker per ADC converter with a drift alarm (`runs/adc-tracker.md`), the interpolators' pair picking, which takes 592 flip-flops off each TX chain, the register file and timer without duplicate copies (`runs/control-timer-flip-flops.md`), middle stages on the long hops (`runs/long-hops-ea2c062.md`), the uplink framer's two-step byte choice and its out-of-context run in its regions (`runs/ooc-uplink.md`), fixed crossing sites taken from the plan's list, and planted faults in the floorplan files. A's heap placement took 569 to 993 s against 1,181 to 1,406 s at a1261c9 (`runs/legaliser-calls-bb8a5d2.md`). Release 1.0 is commit d56af60 (`runs/release-d56af60.md`).
 
 Per-slot gain and received power, as built. Each control packet carries four 16-bit per-antenna gains (with four DEFAULT_GAIN registers for slots on the default configuration), which each TX chain applies ahead of its first interpolator, y = sat16(x + ((x × g + 2^14) >>> 15)), with the TX boundaries sent earlier by the gain stage's delay so that the DAC latency after the nominal boundary is that of release 1.0. Each RX chain measures the mean I² + Q² over exactly one slot's samples, and the tick of slot n carries each antenna's power of slot n − 2 with flag 5 set only when every fitted antenna's record of that slot is whole. The interface is in `doc/interface.rst` (Control body, Received power, registers), the timing in `doc/specification.rst` and `doc/dsp.rst`, and the review rows G1 to G7 in `doc/design_review.rst`.
 
@@ -52,7 +52,7 @@ Placement (`runs/slot-band-legaliser.md`). nextpnr's heap legaliser gave up on B
 | received power, −60 dBFS reading within 0.1 dB | met | through the receive chain −59.9990 dBFS (A) and −59.9909 dBFS (B); 0, −20 and −40 dBFS within 0.003 dB | 83f1544, `runs/model-figures.md` |
 | gain and power within a tenth of the touched units | met | LUT growth A 1,680 of 1,705.8 and B 804 of 955.1; EBRs A 2 of 2, B 1 of 1; multipliers A 0 of 3, B 2 of 2 | bb8a5d2, `runs/release-bb8a5d2.md`; earlier misses in `runs/gain-resources.md` |
 | sys and conv clocks, variant B | met on every seed | sys 162.89, 158.30, 150.06, 152.74 MHz; conv 149.54, 166.97, 144.97, 141.16 MHz (seeds 1 to 4) | bb8a5d2, `runs/release-bb8a5d2.md` |
-| sys and conv clocks, variant A | met on seeds 1, 2 and 4; seed 3 not routed within the limit | sys 156.84, 149.39, -, 159.87 MHz; conv 139.37, 141.40, -, 136.02 MHz (seeds 1 to 4); heap placement 569 to 993 s | bb8a5d2, `runs/release-bb8a5d2.md` |
+| sys and conv clocks, variant A | met on seeds 1, 2 and 4; seed 3 not routed (route limit) | sys 156.84, 149.39, -, 159.87 MHz; conv 139.37, 141.40, -, 136.02 MHz (seeds 1 to 4); heap placement 569 to 993 s | bb8a5d2, `runs/release-bb8a5d2.md` |
 | hold with the assumed clock skew and derate, crossings, regions | met on every routed seed | every hold, crossing and region check of the seven routed seeds passed | bb8a5d2, `runs/release-bb8a5d2.md` |
 | one shell floorplan for both variants | met | the shell cells of A and B seed 1 in the same regions | b7b0978, `runs/release-b7b0978.md` |
 | every connection between regions registered at both ends | met | A and B 0 groups in the synthesized netlists, a planted LUT caught in each | b7b0978, `runs/release-b7b0978.md` |
@@ -89,7 +89,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 
 ## Known issues
 
-- Release 1.3 does not meet the closure bar for A: seed 3 placed (heap placement 760 s) but did not route within the run's 150-minute limit (`RELEASE_PNR_LIMIT=9000`). Router1 stopped with about 44,800 overused wires after its 30 minutes, and router2 on the same placement stayed between 1,200 and 1,400 overused wires from its 57th iteration on. Its placement estimate (sys 119.98, conv 101.84 MHz) was no worse than those of the seeds that routed (sys 114.85 to 133.32, conv 93.03 to 103.15 MHz), and the cause of the congestion was not found: nextpnr's router logs give no location, and a wire-demand estimate over the placed cells (each net's bounding box, 4 by 4 tile windows, a script outside the repository) peaks at 154 on seed 3 against 147 to 166 on the seeds that routed. On seeds 1 and 3 alike, the ADC strip's tiles in columns 6 to 11 and rows 12 to 17 hold a LUT on every site. A seed 3 was recorded, not run again.
+- Release 1.3 does not meet the closure bar for A: seed 3 placed (heap placement 760 s) but did not route. Router1 stopped at the flow's 30-minute route limit (`ROUTE_LIMIT`) with about 44,800 overused wires, and router2 on the same placement at the same limit with 1,566, after lying between 1,200 and 1,570 from its 57th iteration to its 105th, so the run failed after 77 minutes. Its placement estimate (sys 119.98, conv 101.84 MHz) was no worse than those of the seeds that routed (sys 114.85 to 133.32, conv 93.03 to 103.15 MHz), and the cause of the congestion was not found: nextpnr's router logs give no location, and a wire-demand estimate over the placed cells (each net's bounding box, 4 by 4 tile windows, a script outside the repository) peaks at 154 on seed 3 against 147 to 166 on the seeds that routed. On seeds 1 and 3 alike, the ADC strip's tiles in columns 6 to 11 and rows 12 to 17 hold a LUT on every site. A seed 3 was recorded, not run again.
 - The heap legaliser still churns in A, now in the RX stripes: every heap iteration of the four release seeds made 62,850 to 183,917 extra calls, and in 10 of 72 iterations one chain stripe took more than half of the calls, seven of them chain 3's RX stripe (`runs/legaliser-calls-bb8a5d2.md`). Heap placement took 569 to 993 s.
 - The floorplan budget by control set fails A's four RX stripes (435 tiles each, 67 to 72% against the 60% limit) and through them the DSP region (61%), listed as known misses. Their 3,351 flip-flops alone fill 419 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The control region of A is within the limit by 3 tiles (293 of 296). A region listed as a known miss is listed by name without its figure, so it can grow more crowded unseen: planted fault F028 took A's first RX stripe from 72% to 78% and the check still passed (`runs/faults.md`).
 - `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
