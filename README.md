@@ -100,8 +100,8 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
 - With every gain at zero the DAC output equals release 1.0's except in three stated cases around a timer stop and a timeline start (`doc/specification.rst`, Chain boundaries); the second TX boundary of a timeline now moves the stage phases, so the outputs around it are not specified.
-- The timer reads the default configuration straight from its configuration snapshot and latches the transmit points in the last cycle of a slot (d7d4e94). At a timeline start the default configuration and the advance fields can therefore be taken one cycle after the other snapshot fields, and a change that lands in that cycle could mix an old and a new value for one slot. No test writes the configuration in that cycle. The timer alone still meets its clock out of context, at 169.8 MHz (A) and 167.6 MHz (B) against 173.6 and 170.4 before (`runs/control-timer-flip-flops.md`).
-- `.ci/run` passed from a fresh clone of c74dbb6 with an empty HOME (166,841 checks passed, 0 failed) in 8 min 53 s, beside the last place and route run of the release. Later commits change only `README.md` and `runs/`. With other full-size runs on the machine it has taken up to 25 min 55 s (b1c16bd), so the twenty-minute aim has no margin on a shared machine.
+- The timer reads the default configuration straight from its configuration snapshot and latches the transmit points in the last cycle of a slot (d7d4e94). At a timeline start the default configuration and the advance fields can therefore be taken one cycle after the other snapshot fields, and a change that lands in that cycle could mix an old and a new value for one slot. No test writes the configuration in that cycle. The timer alone still meets its clock out of context, on seed 1 at 169.8 MHz (A) and 167.6 MHz (B) against 173.6 and 170.4 before (`runs/control-timer-flip-flops.md`).
+- `.ci/run` passed from a fresh clone of e304250 with an empty HOME (166,841 checks passed, 0 failed) in 8 min 04 s on an otherwise idle machine, and from c74dbb6 in 8 min 53 s beside the last place and route run of the release. Later commits change only `README.md`. With other full-size runs on the machine it has taken up to 25 min 55 s (b1c16bd), so the twenty-minute aim has no margin on a shared machine.
 - The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`). The look-ahead gains are therefore outside both models.
 - The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously. The board cannot reset conv without dac, so the tick powers through a conv reset are checked in the `conv_reset` and `conv_restart` cases, which reset both.
 - The gate-level smoke test runs `nco_switch` and `normal` and judges what is seen at the ports. The checks and cases that name signals inside `qru_top` run at RTL level only (`doc/verification.rst`, Gate-level smoke test).
