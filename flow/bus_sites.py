@@ -309,6 +309,8 @@ def self_test():
         x, y, _ = cell.attrs["BEL"].split("/")
         return int(x[1:]), int(y[1:])
 
+    CONTROL_EDGE, TIMER_EDGE = plan.SHELL["control"][0][0], plan.SHELL["timer"][0][2]
+
     def shell_placed():
         cells = shell()
         place(cells, sites)
@@ -321,7 +323,7 @@ def self_test():
             end = f"_TRELLIS_FF_Q" + (f"_{index}" if index else "")
             held = location(cells["conv_configuration.transfer.held" + end])
             arrived = location(cells["conv_configuration.transfer.destination_data" + end])
-            if held[0] - 99 != 74 - arrived[0] or held[1] != arrived[1]:
+            if held[0] - CONTROL_EDGE != TIMER_EDGE - arrived[0] or held[1] != arrived[1]:
                 return f"bit {index} of conv_configuration lies at {held} and {arrived}"
         return None
 
@@ -363,7 +365,7 @@ def self_test():
         place(cells, sites, dict(plan.CROSSINGS, **{"gain_configuration.": ("ctl", "conv")}))
         held = location(cells["gain_configuration.transfer.held_TRELLIS_FF_Q"])
         arrived = location(cells["gain_configuration.destination_data_TRELLIS_FF_Q"])
-        if held[0] <= 99 or arrived[0] >= 74:
+        if held[0] <= CONTROL_EDGE or arrived[0] >= TIMER_EDGE:
             return f"the added crossing starts at {held} and {arrived}, not inside the shell's crossings"
         return None
 

@@ -8,7 +8,7 @@ import re
 SHELL = {
     "top": [(13, 2, 124, 23), (8, 20, 12, 23), (2, 22, 7, 22)],
     "slots": [(2, 44, 120, 48)],
-    "control": [(99, 24, 124, 43)],
+    "control": [(96, 24, 124, 43)],
     "timer": [(57, 24, 74, 43)],
     "left": [(2, 2, 12, 19), (2, 20, 7, 21), (2, 23, 7, 43)],
     "right": [(121, 44, 124, 93)],
@@ -16,7 +16,7 @@ SHELL = {
 }
 
 # the chains take what the shell leaves, on both sides of the slot band
-DSP = [(8, 49, 120, 81), (8, 24, 56, 43), (75, 24, 98, 43)]
+DSP = [(8, 49, 120, 81), (8, 24, 56, 43), (75, 24, 95, 43)]
 
 REGIONS = dict(SHELL, dsp=DSP)
 

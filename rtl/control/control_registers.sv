@@ -128,8 +128,20 @@ module control_registers
   logic [ENTRIES-1:0] hit;
   logic [31:0] entry_value [ENTRIES];
 
+  // decoded in two steps, the page of 256 bytes first and then the word within it, which the hits of a
+  // page share; the address stays put for the rest of the frame
+  localparam int PAGES = 3;
+
+  logic [PAGES-1:0] page_hit;
+  logic [5:0] word;
+
+  always_ff @(posedge clock) begin
+    for (int p = 0; p < PAGES; p++) page_hit[p] <= address[15:8] == 8'(p) && address[1:0] == 2'b00;
+    word <= address[7:2];
+  end
+
   always_ff @(posedge clock)
-    for (int k = 0; k < ENTRIES; k++) hit[k] <= address == entry_address(k);
+    for (int k = 0; k < ENTRIES; k++) hit[k] <= page_hit[entry_address(k) >> 8] && word == entry_address(k)[7:2];
 
 `ifndef SYNTHESIS
   logic [15:0] address_before;
@@ -283,11 +295,35 @@ module control_registers
     entry_value[RX_POWER_SLOT] = {15'b0, rx_power_whole, 1'b0, rx_power_slot};
   end
 
-  // read mux. the registered hits select the word straight into the SPI shift register without a pipeline
-  // stage, because the control region has no flip-flop tiles to spare for one
+  // read mux. The word is taken 5 SPI bits after the address is complete, at least 10 ctl cycles later, so
+  // after the two decode steps it is registered after an OR over groups of 8 entries and again after the
+  // last OR. Without these stages
+  // the whole mux was one cone of about 900 LUTs, which the placer packed into a few tiles of the control
+  // region where the router could not finish one seed of variant A (runs/congestion-bb8a5d2.md).
+  localparam int GROUP = 8;
+  localparam int GROUPS = (ENTRIES + GROUP - 1) / GROUP;
+
+  logic [31:0] group_value [GROUPS];
+  logic [31:0] partial [GROUPS];
+  logic [31:0] combined;
+
+  // an AND-OR rather than a select, so that synthesis finds no clear in the group registers: a clear would
+  // take each group's hits as its own LSR net, and those small control sets crowd the control region
+  always_comb
+    for (int g = 0; g < GROUPS; g++) begin
+      group_value[g] = '0;
+      for (int k = GROUP * g; k < GROUP * g + GROUP && k < ENTRIES; k++)
+        group_value[g] = group_value[g] | (entry_value[k] & {32{hit[k]}});
+    end
+
   always_comb begin
-    read_data = '0;
-    for (int k = 0; k < ENTRIES; k++) read_data = read_data | (entry_value[k] & {32{hit[k]}});
+    combined = '0;
+    for (int g = 0; g < GROUPS; g++) combined = combined | partial[g];
+  end
+
+  always_ff @(posedge clock) begin
+    for (int g = 0; g < GROUPS; g++) partial[g] <= group_value[g];
+    read_data <= combined;
   end
 
 endmodule
