@@ -3,13 +3,14 @@
 packed by control set leave the headroom of its logic tiles, and that every name rule of the plan matches a cell.
 
 usage: check_floorplan.py [--before-review] [--netlist VARIANT=qru.json ...] [--sites device-sites.json]
-                          [--control-sets REGION ...]
+                          [--control-sets REGION ...] [--known-misses known_misses.txt]
 """
 import argparse
 import collections
 import json
 import math
 import os
+import re
 import subprocess
 import sys
 
@@ -143,14 +144,40 @@ def tiles_needed(flip_flops):
     return sum(per_tile.values()), per_tile, slices
 
 
-def known_misses(path=KNOWN_MISSES):
-    misses = {}
-    if os.path.isfile(path):
-        for line in open(path):
-            words = line.split(None, 2)
-            if len(words) >= 3 and not line.startswith("#") and words[0] == "floorplan":
-                misses[words[1]] = words[2].strip()
-    return misses
+FIGURE = re.compile(r"^(\d+)/(\d+)$")
+SHARE = re.compile(r"^(\d+)%$")
+
+
+def share(needed, tiles):
+    return f"{needed / tiles:.0%}"
+
+
+def known_misses(path):
+    """Floorplan lines of the known misses, 'floorplan tiles-VARIANT-REGION NEEDED/TILES SHARE% reason', as
+    {case: (needed, tiles)}, and the lines that could not be read."""
+    misses, problems = {}, []
+    if not os.path.isfile(path):
+        return misses, problems
+    for number, line in enumerate(open(path), start=1):
+        words = line.split(None, 4)
+        if line.startswith("#") or not words or words[0] != "floorplan":
+            continue
+        where = f"{path} line {number}"
+        figure = FIGURE.match(words[2]) if len(words) > 2 else None
+        percent = SHARE.match(words[3]) if len(words) > 3 else None
+        if len(words) < 5 or len(words[1].split("-")) != 3 or not words[1].startswith("tiles-") or not figure \
+                or not percent:
+            problems.append(f"{where} is not 'floorplan tiles-VARIANT-REGION NEEDED/TILES SHARE% reason'")
+            continue
+        needed, tiles = int(figure.group(1)), int(figure.group(2))
+        if tiles == 0 or share(needed, tiles) != words[3]:
+            problems.append(f"{where}: {words[3]} is not the share of {needed} in {tiles} tiles")
+            continue
+        if words[1] in misses:
+            problems.append(f"{where}: {words[1]} is listed twice")
+            continue
+        misses[words[1]] = (needed, tiles)
+    return misses, problems
 
 
 def demand(cells, regions, units):
@@ -202,6 +229,8 @@ def main():
     parser.add_argument("--sites", default="build/device-sites.json")
     parser.add_argument("--control-sets", nargs="+", default=[], metavar="REGION",
                         help="list the control sets of these regions by the tiles they need")
+    parser.add_argument("--known-misses", default=KNOWN_MISSES, help="known misses with their figures, by "
+                        "default tests/known_misses.txt")
     arguments = parser.parse_args()
 
     if arguments.before_review:
@@ -280,7 +309,9 @@ def main():
         print()
 
     # flip-flops packed by control set, without growth and spare, against the headroom of the logic tiles
-    misses = known_misses()
+    misses_file = os.path.relpath(arguments.known_misses)
+    misses, unread = known_misses(misses_file)
+    failed += unread
     crowded_regions = []
     for variant, (_, stripes, _, assigned, controls) in judged.items():
         by_region = flip_flops_by_region(controls, assigned, stripes)
@@ -298,9 +329,10 @@ def main():
             print(f"{label:18s}{len(flip_flops):>11d}{len(set(flip_flops)):>14d}{count:>14d}{tiles:>7d}"
                   f"{count / tiles:>6.0%}{' !' if over else ''}")
             if over:
-                crowded_regions.append((f"tiles-{variant}-{name}", f"variant {variant}: {name} needs {count} of its "
-                                        f"{tiles} logic tiles ({count / tiles:.0%}) for its flip-flops packed by "
-                                        f"control set, above the headroom of {plan.TILE_HEADROOM:.0%}"))
+                crowded_regions.append((f"tiles-{variant}-{name}", count, tiles,
+                                        f"variant {variant}: {name} needs {count} of its {tiles} logic tiles "
+                                        f"({share(count, tiles)}) for its flip-flops packed by control set, above "
+                                        f"the headroom of {plan.TILE_HEADROOM:.0%}"))
         print(f"flip-flops outside every region: {len(by_region[None])}")
 
         # planted: single flip-flops on LSR nets of their own, which the count must find too many for the
@@ -355,17 +387,34 @@ def main():
 
     for reason in failed:
         print("SHORT:", reason)
+    # a listed region holds only at its listed figure, so that it cannot grow or lose tiles unseen
     listed = []
-    for case, reason in crowded_regions:
-        if case in misses:
-            listed.append(case)
-            print(f"FAIL floorplan {case}: {reason} (listed in tests/known_misses.txt, not counted)")
-        else:
+    for case, count, tiles, reason in crowded_regions:
+        if case not in misses:
             failed.append(reason)
             print(f"FAIL floorplan {case}: {reason}")
-    for case in sorted(set(misses) - {case for case, _ in crowded_regions}):
-        if case.startswith("tiles-") and case.split("-")[1] in judged:
-            print(f"NOTE: {case} is listed in tests/known_misses.txt but is within the headroom now")
+            continue
+        listed_count, listed_tiles = misses[case]
+        was = f"{listed_count}/{listed_tiles} {share(listed_count, listed_tiles)}"
+        now = f"{count}/{tiles} {share(count, tiles)}"
+        if count > listed_count or tiles < listed_tiles:
+            failed.append(f"{reason}, beyond its figure {was} in {misses_file}")
+            print(f"FAIL floorplan {case}: {reason}, beyond its figure {was} in {misses_file} (now {now})")
+            continue
+        listed.append(case)
+        print(f"FAIL floorplan {case}: {reason} (listed in {misses_file} at {was}, not counted)")
+        if count < listed_count or tiles > listed_tiles:
+            print(f"NOTE: {case} improved from {was} to {now}, so its figure in {misses_file} can be lowered")
+    crowded_cases = {case for case, _, _, _ in crowded_regions}
+    for case in sorted(set(misses) - crowded_cases):
+        _, variant, name = case.split("-")
+        if variant not in judged:
+            continue
+        if name not in regions and name not in judged[variant][1] and name not in subregions:
+            failed.append(f"{misses_file} lists {case}, but variant {variant} has no region {name}")
+            print(f"SHORT: {failed[-1]}")
+        else:
+            print(f"NOTE: {case} is listed in {misses_file} but is within the headroom now")
     for reason in stale:
         print("STALE:", reason)
     verdict = "SHORT" if failed else "STALE RULES" if stale else "fits"
