@@ -599,6 +599,10 @@ def draw(arguments):
             continue
         if arguments.ci and not CHECKS[check].ci:
             continue
+        if arguments.operator:
+            mutations = [(operator, mutated) for operator, mutated in mutations if operator == arguments.operator]
+            if not mutations:
+                continue
         (rtl_pool if kind == "rtl" else other_pool).append((kind, name, number, text, mutations, check))
 
     if arguments.kind == "rtl":
@@ -1030,6 +1034,8 @@ def main():
     draw_parser.add_argument("--changed-since", metavar="COMMIT",
                              help="draw only lines that differ from COMMIT in the working tree")
     draw_parser.add_argument("--files", nargs="+", metavar="PATH", help="draw only lines of these files")
+    draw_parser.add_argument("--operator", choices=RTL_OPERATORS + CONSTRAINT_OPERATORS + FLOW_OPERATORS,
+                             help="draw only this fault")
 
     equivalent_parser = commands.add_parser("equivalent", help="record why a fault is equivalent")
     equivalent_parser.add_argument("--id", required=True)
