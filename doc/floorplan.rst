@@ -108,6 +108,8 @@ Flip-flops are also counted by control set. In a logic tile of the ECP5 all eigh
 
 On the netlists of commit a1261c9, ten regions of A were above the limit: the control region (326 of 494 tiles, 66%), the timer (67%), the four RX stripes (66 to 72%) and the TX stripes of chains 1 to 3 (62 to 70%), so the DSP region as a whole (66%). All four A seeds of that commit placed within the release run all the same (``runs/release-a1261c9.md``). The register file and the timer then dropped flip-flops that held copies of values kept elsewhere (``runs/control-timer-flip-flops.md``), and the interpolators their pair rotators (DSP chains chapter, Reset and flip-flop budget). On the netlists of 4ca7c47 the control region needs 293 tiles (59%), the timer 193 (56%) and each TX stripe of A 314 (46 to 57%). The four RX stripes of A, at 435 tiles (67 to 72%), and through them the DSP region (2,984 of 4,890 tiles, 61%) remain above the limit and are listed as known misses, because their 3,351 flip-flops alone fill 419 tiles. Every region of B is within it, the control region at 51%. The figures of a1261c9 are in ``runs/budget-control-sets.md``.
 
+A region above the limit is a known miss only at the figure that ``tests/known_misses.txt`` gives it. The line holds the tiles the region needs, the tiles it has and their share, in front of the reason (``floorplan tiles-A-chain0_rx 435/600 72%``). The check fails a listed region again when it needs more tiles than its figure or has fewer tiles, because a stripe that loses columns to its neighbour is as crowded as one that gains flip-flops. A region that needs fewer tiles or has more is reported with its new figure and not failed, and its line can then be lowered. A floorplan line without a readable figure, with a share that does not follow from its two counts, listed twice, or naming a region that its variant does not have fails the check. The figures listed are those of the netlists of release 1.3 (bb8a5d2), from ``python3 flow/check_floorplan.py`` on both variants. When a change moves them, the failure prints the new figure, which replaces the old one in the line if the growth is accepted. ``--known-misses FILE`` reads another list.
+
 Clusters
 --------
 

@@ -707,7 +707,7 @@ Drawing
    python3 flow/plant_faults.py draw --count 3 --seed 11 --ci
    python3 flow/plant_faults.py draw --count 6 --seed 12
 
-A draw picks lines uniformly from the eligible lines not yet in the table, then an operator uniformly from those that apply to the line, then one of its sites. A third of a draw, and at least one row, comes from constraint and flow lines. ``--kind rtl`` or ``--kind constraint-flow`` restricts a draw to one side, which is how a replacement for an equivalent fault is drawn. ``--changed-since COMMIT`` restricts it to the lines that differ from that commit in the working tree, so that a change can be given faults of its own (F017 to F022 were drawn this way over the gain and power RTL, against commit 9f3c427, and F025 later in place of F018, whose line had gone). With ``--ci`` only lines whose check is marked for CI are drawn, and the rows join the CI set. ``--files`` restricts a draw to the eligible lines of the files named (F026 to F034 were drawn this way over the slot band and bus site scripts and the floorplan regions). A seed is used once. The draw depends on the tree at the time, so the table, not the seed, is the record.
+A draw picks lines uniformly from the eligible lines not yet in the table, then an operator uniformly from those that apply to the line, then one of its sites. A third of a draw, and at least one row, comes from constraint and flow lines. ``--kind rtl`` or ``--kind constraint-flow`` restricts a draw to one side, which is how a replacement for an equivalent fault is drawn. ``--changed-since COMMIT`` restricts it to the lines that differ from that commit in the working tree, so that a change can be given faults of its own (F017 to F022 were drawn this way over the gain and power RTL, against commit 9f3c427, and F025 later in place of F018, whose line had gone). With ``--ci`` only lines whose check is marked for CI are drawn, and the rows join the CI set. ``--files`` restricts a draw to the eligible lines of the files named (F026 to F034 were drawn this way over the slot band and bus site scripts and the floorplan regions). ``--operator`` restricts it to one operator, and F035 and F036 were drawn with it and ``--files`` as constant-off-by-one faults in ``slot_buffer.sv`` and ``power_meter.sv``, in place of F013 and F023, whose lines had gone. A seed is used once. The draw depends on the tree at the time, so the table, not the seed, is the record.
 
 Running
 -------
@@ -747,6 +747,52 @@ A missed fault is either a weakness of its check, which is then improved, or an 
 and a replacement is drawn with a new seed. A ``stuck-at`` fault on the reset value of a register that is reloaded before it is read is often equivalent.
 
 A row whose line is gone or whose fault does not build is removed with ``prune --ids``. The script removes a row only after it has found the line missing in the current tree, or seen the gate reject the fault while accepting the unmodified tree. It refuses every other row. A replacement must then be drawn.
+
+Results
+-------
+
+The table below gives the last result of every row, including the rows that have left the table. The runs behind them are recorded in ``runs/faults.md`` and ``runs/top-tests.md``. A result of a full placement is a placement of variant A on seed 1 with the heap placer and the options of ``flow/pnr.sh``, without routing, compared with the placement of the release run of bb8a5d2.
+
+===== ========================================= ======================= ============ === ===============================================
+Fault Line                                      Operator                Check        CI  Last result
+===== ========================================= ======================= ============ === ===============================================
+F001  ``constr/pins.lpf:102``                   move-locate             pin plan     yes caught
+F002  ``rtl/sram/sram_write_buffer.sv:26``      stuck-at                sram         yes removed, line gone
+F003  ``rtl/downlink/downlink_ring.sv:358``     stuck-at                downlink     yes equivalent, not run
+F004  ``constr/pins.lpf:28``                    drop-io-type            pin plan     no  caught
+F005  ``constr/pins.lpf:55``                    drop-io-type            pin plan     no  caught
+F006  ``rtl/control/slot_timer.sv:421``         stuck-at                top          no  missed, equivalent
+F007  ``rtl/dsp/halfband_mac.sv:292``           stuck-at                dsp-chains   no  caught
+F008  ``rtl/uplink/uplink_framer.sv:154``       stuck-at                uplink       no  missed, equivalent
+F009  ``rtl/downlink/downlink_ring.sv:323``     constant-off-by-one     downlink     no  caught
+F010  ``rtl/dsp/halfband_mac.sv:194``           stuck-at                dsp-chains   yes caught
+F011  ``rtl/downlink/frame_receiver.sv:374``    stuck-at                downlink     no  missed, equivalent
+F012  ``rtl/mac/mac_transmit.sv:83``            stuck-at                mac          no  caught
+F013  ``rtl/uplink/slot_buffer.sv:35``          constant-off-by-one     uplink       no  removed, line gone (F035 drawn in its place)
+F014  ``rtl/dsp/halfband_interpolator.sv:33``   constant-off-by-one     dsp-chains   no  missed, equivalent
+F015  ``rtl/downlink/frame_receiver.sv:240``    stuck-at                downlink     no  caught
+F016  ``rtl/mac/mac_receive.sv:45``             stuck-at                mac          yes caught
+F017  ``rtl/dsp/gain_stage.sv:114``             invert-condition        dsp-chains   yes caught
+F018  ``rtl/downlink/frame_receiver.sv:283``    stuck-at                downlink     no  removed, line gone
+F019  ``rtl/dsp/gain_stage.sv:106``             stuck-at                dsp-chains   no  equivalent
+F020  ``rtl/control/control_registers.sv:164``  constant-off-by-one     top          no  caught
+F021  ``rtl/dsp/power_record.sv:52``            stuck-at                dsp-chains   no  caught
+F022  ``rtl/dsp/tx_chain.sv:131``               stuck-at                dsp-chains   no  caught
+F023  ``rtl/dsp/power_meter.sv:45``             constant-off-by-one     dsp-chains   no  removed, line gone (F036 drawn in its place)
+F024  ``rtl/dsp/serial_multiplier.sv:79``       stuck-at                dsp-chains   no  caught
+F025  ``rtl/dsp/power_meter.sv:218``            constant-off-by-one     dsp-chains   no  caught
+F026  ``flow/slot_band.py:18``                  setting-off-by-one      pre-place    no  caught
+F027  ``flow/bus_sites.py:26``                  setting-off-by-one      bus-sites    yes caught
+F028  ``flow/floorplan_regions.py:179``         setting-off-by-one      floorplan    no  caught, PLACEMENT28
+F029  ``flow/floorplan_regions.py:37``          setting-off-by-one      floorplan    no  missed, equivalent
+F030  ``flow/floorplan_regions.py:128``         setting-off-by-one      floorplan    no  missed, equivalent
+F031  ``flow/floorplan_regions.py:168``         setting-off-by-one      floorplan    no  caught
+F032  ``flow/floorplan_regions.py:148``         setting-off-by-one      floorplan    no  missed, equivalent
+F033  ``flow/floorplan_regions.py:147``         setting-off-by-one      floorplan    no  missed, equivalent
+F034  ``flow/floorplan_regions.py:38``          setting-off-by-one      floorplan    no  missed, PLACEMENT34
+F035  ``rtl/uplink/slot_buffer.sv:433``         constant-off-by-one     uplink       no  caught
+F036  ``rtl/dsp/power_meter.sv:219``            constant-off-by-one     dsp-chains   no  caught
+===== ========================================= ======================= ============ === ===============================================
 
 Release checks
 ==============

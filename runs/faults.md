@@ -267,3 +267,108 @@ bus_sites: ERROR: the crossing sys_configuration moves 182 bits from region cont
 | conv_counters, slot_event_crossing, rx_power, complete_crossing | 48 or less | | under the limit |
 
 No placement was run with the new script, because its fixed sites are the same as before.
+
+## Known-miss figures of the floorplan budget
+
+F028 gives the TX sides the same stripe weight as the RX sides (`STRIPE_WEIGHT = {"rx": 10, "tx": 10}`), which narrows the RX stripes of chains 0, 2 and 3 of A. Every RX stripe of A was a known miss of the control-set headroom, listed by name alone, so the floorplan check passed with the fault while the first stripe went from 72% to 79%.
+
+Each floorplan line of `tests/known_misses.txt` now carries the figure at which the region is listed, as the tiles it needs, the tiles it has and their share, in front of the reason. `flow/check_floorplan.py` fails a listed region that needs more tiles or has fewer, and prints a note for one that needs fewer or has more, so that its figure can be lowered. A floorplan line without a readable figure, with a share that does not follow from its counts, listed twice, or naming a region that the variant does not have fails the check. The figures are those of the release 1.3 netlists of bb8a5d2, copied from the release run's build folder (the RTL, constraints and flow of 7049d4d are the same as at bb8a5d2):
+
+```
+floorplan tiles-A-dsp 2984/4890 61% A's DSP region is above the 60% headroom ...
+floorplan tiles-A-chain0_rx 435/600 72% A's chain 0 RX stripe is above the 60% headroom, ...
+```
+
+The check was run with `--known-misses` on copies of the list with one line changed. Every run read both netlists.
+
+| List | Exit | Output |
+|---|---|---|
+| as committed | 0 | `fits, except the known misses tiles-A-dsp, tiles-A-chain0_rx, ...` |
+| chain 0 RX at 434/600 72% | 1 | `beyond its figure 434/600 72% in build/misses/lower.txt (now 435/600 72%)` |
+| chain 0 RX at 435/601 72% | 1 | `beyond its figure 435/601 72% ...` |
+| chain 0 RX at 436/600 73% | 0 | `NOTE: tiles-A-chain0_rx improved from 436/600 73% to 435/600 72%, so its figure ... can be lowered` |
+| chain 0 RX at 435/600 70% | 1 | `70% is not the share of 435 in 600 tiles` |
+| chain 0 RX without a figure | 1 | `is not 'floorplan tiles-VARIANT-REGION NEEDED/TILES SHARE% reason'` |
+| a line for `tiles-A-chain9_rx` added | 1 | `lists tiles-A-chain9_rx, but variant A has no region chain9_rx` |
+| the chain 1 RX line twice | 1 | `tiles-A-chain1_rx is listed twice` |
+
+`python3 flow/plant_faults.py run --ids F026 F027 F028 F029 F030 F031 F032 F033 F034 --jobs 2` on the same netlists then caught F028, and gave every other row of the floorplan draw the result it had before:
+
+```
+check floorplan    passes on the unmodified tree (13 s)
+F028  caught         flow/floorplan_regions.py:179  setting-off-by-one  floorplan: exit 1, 11 s
+F034  missed         flow/floorplan_regions.py:38  setting-off-by-one  floorplan: exit 0, 14 s
+4 passed, 1 failed
+```
+
+```
+FAIL floorplan tiles-A-chain0_rx: variant A: chain0_rx needs 435 of its 550 logic tiles (79%) for its flip-flops packed by control set, above the headroom of 60%, beyond its figure 435/600 72% in tests/known_misses.txt (now 435/550 79%)
+```
+
+| Stripe of A, F028 | Before | After |
+|---|---|---|
+| chain0_rx | 435/600 72% | 435/550 79%, beyond its figure |
+| chain1_rx | 435/600 72% | 435/650 67% |
+| chain2_rx | 435/650 67% | 435/600 72%, beyond its figure |
+| chain3_rx | 435/631 69% | 435/588 74%, beyond its figure |
+| TX stripes | 314 of 550 to 677, 46 to 57% | 314 of 612 to 651, 48 to 51% |
+
+## F028 and F034 placed
+
+F028 and F034 were each placed once in a copy of the tree with the fault, on the release 1.3 netlist of A, with the placement command of `flow/pnr.sh` (pre-place scripts, heap placer without a cell timeout, seed 1) plus `--debug-placer`, as the release does for A, and `--no-route`. The two ran side by side on a shared machine (load 25 to 37 on 15 cores), so their times are not comparable with the release run. The release run of bb8a5d2 gives the placement without the fault, because a placement with the same netlist, seed and options is the same. `flow/legaliser_calls.py` counted the legaliser calls of each heap iteration by region, and `flow/check_placement.py` judged the placed cells against the regions of the run, before the region repair that precedes routing.
+
+```
+cd build/place/F028 && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/A/qru.json \
+  --lpf constr/pins.lpf --lpf constr/clocks.lpf --pre-place flow/floorplan.py --pre-place flow/slot_band.py \
+  --pre-place flow/bus_sites.py --placer heap --placer-heap-cell-placement-timeout 0 --seed 1 --debug-placer \
+  --no-route --write build/A/seed1/placed.json --log build/A/seed1/place.log
+```
+
+| A seed 1 | Release, no fault | F028 | F034 |
+|---|---|---|---|
+| heap placement | 697 s, 15 iterations | 618 s, 17 iterations | F034HEAP |
+| legaliser calls, all iterations | 2,676,107 | 2,564,833 | F034CALLS |
+| iterations with one region over half the calls | 0 | 0 | F034HALF |
+| region leading most iterations | chain2_rx (6 of 15) | chain3_rx (14 of 17) | F034LEAD |
+| legal wirelength after the last iteration | 558,780 | 560,109 | F034WIRE |
+| sys and conv estimate after placement | 114.85, 103.15 MHz | 120.38, 120.03 MHz | F034FREQ |
+| cells outside their region before repair | 14 | 0 | F034OUT |
+
+F028 placed without more churn than the release. Its legaliser spent fewer calls, no region took half of an iteration, and the RX stripe of chain 3 (74% by the budget) led the churn in place of chain 2's, which the fault widened. So a placement does not show the fault, and only the floorplan check catches it, through the figure of the stripe. F034PARA
+
+Routing was not run for either fault, and neither was the pnr check.
+
+## F013 and F023 replaced
+
+The lines of F013 (`GROUPS` in `slot_buffer.sv`) and F023 (`SQUARE_DELAY` in `power_meter.sv`) are gone. The slot buffer now counts the upper and lower groups apart, and the power meter of each variant squares on a multiplier. `prune --ids F013 F023` removed both rows (`its line is gone`). Their places were taken by draws over the same files and fault kind, with the new `--operator` option of `draw`, and the table was committed (98c4ffa) before the run:
+
+```
+python3 flow/plant_faults.py draw --files rtl/uplink/slot_buffer.sv --operator constant-off-by-one --kind rtl --count 1 --seed 37
+python3 flow/plant_faults.py draw --files rtl/dsp/power_meter.sv --operator constant-off-by-one --kind rtl --count 1 --seed 38
+python3 flow/plant_faults.py run --ids F035 F036 --jobs 1
+```
+
+```
+check dsp-chains   passes on the unmodified tree (97 s)
+check uplink       passes on the unmodified tree (79 s)
+F035  caught         rtl/uplink/slot_buffer.sv:433  constant-off-by-one  uplink: exit 1, 83 s
+F036  caught         rtl/dsp/power_meter.sv:219  constant-off-by-one  dsp-chains: exit 2, 49 s
+2 passed, 0 failed
+```
+
+F035 resets the slot buffer's parity error flag to one, so one parity error is counted after every sys reset. The uplink bench fails 8 of 38 cases (`FAIL basic: parity errors is 1, expected 0`). F036 keeps the power division running past its last quotient bit, and the receive testbench fails every power case on record errors with every IQ word still exact (`rx_power_delay: ... 146 record errors`).
+
+| Row | Before | After |
+|---|---|---|
+| F013 | missed, equivalent (its line is gone) | removed, line gone |
+| F023 | equivalent (its line is gone) | removed, line gone |
+| F035 | not drawn | caught, uplink |
+| F036 | not drawn | caught, dsp-chains |
+
+## Rows whose text differs from their line
+
+At 7049d4d every row's line number holds its `original` text, except F013 and F023 above. F009, F017 and F019 differ from their lines in indentation alone, which the run ignores, so they were left as they are.
+
+## Not run
+
+The CI set and the whole table were not run again for this record, and nor was the pnr check for any row. F028 and F034 were placed once, on A seed 1, and not routed.
