@@ -783,13 +783,13 @@ F024  ``rtl/dsp/serial_multiplier.sv:79``       stuck-at                dsp-chai
 F025  ``rtl/dsp/power_meter.sv:218``            constant-off-by-one     dsp-chains   no  caught
 F026  ``flow/slot_band.py:18``                  setting-off-by-one      pre-place    no  caught
 F027  ``flow/bus_sites.py:26``                  setting-off-by-one      bus-sites    yes caught
-F028  ``flow/floorplan_regions.py:179``         setting-off-by-one      floorplan    no  caught, PLACEMENT28
+F028  ``flow/floorplan_regions.py:179``         setting-off-by-one      floorplan    no  caught by its known-miss figure, not by a placement
 F029  ``flow/floorplan_regions.py:37``          setting-off-by-one      floorplan    no  missed, equivalent
 F030  ``flow/floorplan_regions.py:128``         setting-off-by-one      floorplan    no  missed, equivalent
 F031  ``flow/floorplan_regions.py:168``         setting-off-by-one      floorplan    no  caught
 F032  ``flow/floorplan_regions.py:148``         setting-off-by-one      floorplan    no  missed, equivalent
 F033  ``flow/floorplan_regions.py:147``         setting-off-by-one      floorplan    no  missed, equivalent
-F034  ``flow/floorplan_regions.py:38``          setting-off-by-one      floorplan    no  missed, PLACEMENT34
+F034  ``flow/floorplan_regions.py:38``          setting-off-by-one      floorplan    no  missed, by a full placement too
 F035  ``rtl/uplink/slot_buffer.sv:433``         constant-off-by-one     uplink       no  caught
 F036  ``rtl/dsp/power_meter.sv:219``            constant-off-by-one     dsp-chains   no  caught
 ===== ========================================= ======================= ============ === ===============================================

@@ -114,7 +114,7 @@ F010  caught         rtl/dsp/halfband_mac.sv:139  stuck-at  dsp-chains: exit 2, 
 | F010 | rtl/dsp/halfband_mac.sv:139 | stuck-at | dsp-chains | yes | caught |
 | F011 | rtl/downlink/frame_receiver.sv:346 | stuck-at | downlink | no | missed, equivalent |
 | F012 | rtl/mac/mac_transmit.sv:81 | stuck-at | mac | no | caught |
-| F013 | rtl/uplink/slot_buffer.sv:35 | constant-off-by-one | uplink | no | missed, equivalent |
+| F013 | rtl/uplink/slot_buffer.sv:35 | constant-off-by-one | uplink | no | removed, line gone |
 | F014 | rtl/dsp/halfband_interpolator.sv:27 | constant-off-by-one | dsp-chains | no | missed, equivalent |
 | F015 | rtl/downlink/frame_receiver.sv:239 | stuck-at | downlink | no | caught |
 
@@ -229,13 +229,13 @@ F028 and F034 are real misses and stay listed. Either could only be judged by a 
 | F020 | rtl/control/control_registers.sv:166 | top | no | caught | caught, 22 of 22 cases fail |
 | F026 | flow/slot_band.py:18 | pre-place | no | missed, caught by placement at binding | caught |
 | F027 | flow/bus_sites.py:26 | bus-sites | yes | caught | caught |
-| F028 | flow/floorplan_regions.py:177 | floorplan | no | missed | missed, needs a full placement |
+| F028 | flow/floorplan_regions.py:177 | floorplan | no | missed | caught by its known-miss figure, the placement shows nothing |
 | F029 | flow/floorplan_regions.py:37 | floorplan | no | missed | missed, equivalent |
 | F030 | flow/floorplan_regions.py:126 | floorplan | no | missed | missed, equivalent |
 | F031 | flow/floorplan_regions.py:166 | floorplan | no | caught | caught |
 | F032 | flow/floorplan_regions.py:146 | floorplan | no | missed | missed, equivalent |
 | F033 | flow/floorplan_regions.py:145 | floorplan | no | missed | missed, equivalent |
-| F034 | flow/floorplan_regions.py:38 | floorplan | no | missed | missed, needs a full placement |
+| F034 | flow/floorplan_regions.py:38 | floorplan | no | missed | missed, by a full placement too |
 
 The full table was not run again for this record. No placement or routing was run with F028 or F034, and the pnr check, which would place and route both variants, was not run for any row.
 
@@ -315,7 +315,7 @@ FAIL floorplan tiles-A-chain0_rx: variant A: chain0_rx needs 435 of its 550 logi
 
 ## F028 and F034 placed
 
-F028 and F034 were each placed once in a copy of the tree with the fault, on the release 1.3 netlist of A, with the placement command of `flow/pnr.sh` (pre-place scripts, heap placer without a cell timeout, seed 1) plus `--debug-placer`, as the release does for A, and `--no-route`. The two ran side by side on a shared machine (load 25 to 37 on 15 cores), so their times are not comparable with the release run. The release run of bb8a5d2 gives the placement without the fault, because a placement with the same netlist, seed and options is the same. `flow/legaliser_calls.py` counted the legaliser calls of each heap iteration by region, and `flow/check_placement.py` judged the placed cells against the regions of the run, before the region repair that precedes routing.
+F028 and F034 were each placed once in a copy of the tree with the fault, on the release 1.3 netlist of A, with the placement command of `flow/pnr.sh` (pre-place scripts, heap placer without a cell timeout, seed 1) plus `--debug-placer`, as the release does for A, and `--no-route`. The two ran side by side on a shared machine (load 25 to 37 on 15 cores), so their times are not comparable with the release run. The placement of A seed 1 in the release run of bb8a5d2, with the same netlist, seed and options, serves as the one without the fault, and was not repeated. F034's first heap iteration matches the release's exactly (legal wirelength 830,307, 184,245 calls). `flow/legaliser_calls.py` counted the legaliser calls of each heap iteration by region, and `flow/check_placement.py` judged the placed cells against the regions of the run, before the region repair that precedes routing.
 
 ```
 cd build/place/F028 && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json build/A/qru.json \
@@ -326,15 +326,15 @@ cd build/place/F028 && nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json bu
 
 | A seed 1 | Release, no fault | F028 | F034 |
 |---|---|---|---|
-| heap placement | 697 s, 15 iterations | 618 s, 17 iterations | F034HEAP |
-| legaliser calls, all iterations | 2,676,107 | 2,564,833 | F034CALLS |
-| iterations with one region over half the calls | 0 | 0 | F034HALF |
-| region leading most iterations | chain2_rx (6 of 15) | chain3_rx (14 of 17) | F034LEAD |
-| legal wirelength after the last iteration | 558,780 | 560,109 | F034WIRE |
-| sys and conv estimate after placement | 114.85, 103.15 MHz | 120.38, 120.03 MHz | F034FREQ |
-| cells outside their region before repair | 14 | 0 | F034OUT |
+| heap placement | 697 s, 15 iterations | 618 s, 17 iterations | 1,006 s, 20 iterations |
+| legaliser calls, all iterations | 2,676,107 | 2,564,833 | 3,436,019 |
+| iterations with one region over half the calls | 0 | 0 | 0 |
+| region leading most iterations | chain2_rx (6 of 15) | chain3_rx (14 of 17) | chain3_rx (9 of 20) |
+| legal wirelength after the last iteration | 558,780 | 560,109 | 559,313 |
+| sys and conv estimate after placement | 114.85, 103.15 MHz | 120.38, 120.03 MHz | 122.20, 102.49 MHz |
+| cells outside their region before repair | 14 (6 of links, 6 of memory, 2 others) | 0 | 10 (5 of links, 5 of memory) |
 
-F028 placed without more churn than the release. Its legaliser spent fewer calls, no region took half of an iteration, and the RX stripe of chain 3 (74% by the budget) led the churn in place of chain 2's, which the fault widened. So a placement does not show the fault, and only the floorplan check catches it, through the figure of the stripe. F034PARA
+F028 placed without more churn than the release. Its legaliser spent fewer calls, no region took half of an iteration, and the RX stripe of chain 3, narrowed by the fault from 69% to 74% by the budget, led 14 of the 17 iterations. The first RX stripe, the fullest at 79%, led none. So a placement does not show the fault, and only the floorplan check catches it, through the figure of the stripe. F034 takes column 16 out of the links sub-region, which then needs 59 of its 121 tiles (49%) instead of 59 of 132 (45%). Its placement took 20 heap iterations and 28% more legaliser calls than the release, but the calls went to the same RX stripes, TX stripe, engine and control region as there, and the links sub-region took 10,890 of them against 7,404. Before the region repair 5 cells of the links sub-region lay outside it, against 6 in the release, and each placement ends with cells outside their regions that the repair puts back. No check catches F034, and it stays a miss. With one column fewer the links sub-region still keeps spare in every limit of the budget, so the fault would only show in a placement that needed that column, which this one did not.
 
 Routing was not run for either fault, and neither was the pnr check.
 
@@ -356,7 +356,7 @@ F036  caught         rtl/dsp/power_meter.sv:219  constant-off-by-one  dsp-chains
 2 passed, 0 failed
 ```
 
-F035 resets the slot buffer's parity error flag to one, so one parity error is counted after every sys reset. The uplink bench fails 8 of 38 cases (`FAIL basic: parity errors is 1, expected 0`). F036 keeps the power division running past its last quotient bit, and the receive testbench fails every power case on record errors with every IQ word still exact (`rx_power_delay: ... 146 record errors`).
+F035 resets the slot buffer's parity error flag to one, so a parity error is counted as the sys reset ends. The uplink bench fails 8 of 38 cases (`FAIL basic: parity errors is 1, expected 0`). F036 keeps the power division running past its last quotient bit, and the receive testbench fails all six of its cases on power record errors with every IQ word still exact (`rx_power_delay: ... 146 record errors`).
 
 | Row | Before | After |
 |---|---|---|
@@ -371,4 +371,4 @@ At 7049d4d every row's line number holds its `original` text, except F013 and F0
 
 ## Not run
 
-The CI set and the whole table were not run again for this record, and nor was the pnr check for any row. F028 and F034 were placed once, on A seed 1, and not routed.
+The CI set was run again with `run --ci --jobs 2` and gave `5 passed, 0 failed` in 212 s (F001, F010, F016, F017 and F027 caught, F003 equivalent). The whole table was not run again for this record, and nor was the pnr check for any row. F028 and F034 were placed once, on A seed 1, and not routed.
