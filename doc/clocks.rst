@@ -181,12 +181,13 @@ LANE_STATUS bits Meaning
 ================ ==============================================================================
 0                trained and tracked, and the sample is valid on the strobe
 1                drift alarm, set when the tracker falls behind the eye, held until conv reset
+2                search time-out, set when the converter is not made valid in time, held until conv reset
 14:8             delay tap of the data lanes
 18:16            bit slip: bit 18 is set when the sample completes in the cycle before the strobe,
                  bits 17:16 are the bit offset of the window
 ================ ==============================================================================
 
-Bits 7:2 and 15 read as zero, and an unfitted converter reads as zero throughout.
+Bits 7:3 and 15 read as zero, and an unfitted converter reads as zero throughout.
 
 The bit clocks of converters 1 to 3 are sampled by an IDDRX2F of their own. ``bit_clock_active[c]`` is high while a word other than 0000 or 1111 has been seen within the last 64 cycles. Bit 0 is high whenever conv is out of reset, because ADC 0's bit clock drives conv.
 
@@ -230,7 +231,38 @@ Above the tolerated rate the lag grows until a confirmation fails. When the last
 
 Near either end of the delay range the probe beyond the end counts as failed, which holds T at least R taps from the end. While a probe lies within two taps of an end, R also grows after every update in which both probes pass, as in the search, so that T stays midway between the one real edge and the end of the range and follows that edge. In this state the data lanes can step one tap back and forth between updates. A drift that carries the eye farther past the end makes both probes fail, R shrinks by two taps each time, and the check at T eventually fails and hands the converter back. Training then starts again from tap 0, and the converter's samples read zero until it has been trained and its search has ended, about 100 us later.
 
-A converter whose eye drifts faster than one tap per update during the search corrects in every update, never grows R and so never ends the search. It is not made valid, and it raises no alarm.
+Search time-out
+~~~~~~~~~~~~~~~
+
+A converter whose eye drifts faster than one tap per update during the search corrects in every update, and R grows only in an update in which both probes pass. If that never happens, the search never ends and the converter is handed back only when the check at T fails. No confirmation is made before the converter is valid, so it raises no drift alarm either. Each tracker therefore counts the time in which its converter is not valid, in ticks of 1,024 conv cycles that the receiver shares among the trackers. The count is cleared while the converter is valid and has raised no drift alarm since conv reset. After an alarm it is only held while the converter is valid, because a converter that drifts too fast to track can still end a search and be valid for a few updates before each alarm. A hand-back does not clear the count, so a converter that is handed back from every search times out as well.
+
+When the count reaches 64 ticks, the converter has timed out. A converter that training holds at that moment sets ``search_timeout`` at once. A converter that the tracker holds is handed back at the end of the current probe, as on a frame error, and sets the flag in the same cycle. The flag is LANE_STATUS bit 2 and stays set until conv reset. The count then starts again from zero, and training retries the converter on its turns. If the converter later trains and its search ends, it is made valid and the flag stays set. A fitted converter that never trains, such as one without a signal, sets the flag too.
+
+The figures below are counted from the RTL for a conv cycle of 8.138 ns. The longest normal time without a valid converter is a hand-back just after a sweep has started, followed by the longest search with restarts.
+
+=============================================== ============================ =====================================
+Figure                                          Value                        Derivation
+=============================================== ============================ =====================================
+time-out, time not valid                        64,513 to 65,536 conv        64 ticks, the first one 1 to 1,024
+                                                cycles, 525.0 to 533.3 us    cycles after the count starts
+wait for the end of a probe                     up to 460 conv cycles        travel over 127 taps, 3 cycles each, 8 to settle,
+                                                                             65 watched, the decision
+latest rise of bit 2 after conv reset or a      65,996 conv cycles, 537.1 us the two above
+hand-back, without a valid converter since
+training of every converter after conv reset    about 11,600 conv cycles,    one sweep of 9,728 cycles, steps 2 to 4 of four
+                                                95 us                        converters of up to 460 cycles each
+training after a hand-back                      about 23,100 conv cycles,    a sweep without the converter, its own sweep,
+                                                188 us                       and steps 2 to 4 of up to four converters after each
+search of a steady 73-tap eye                   about 2,600 conv cycles,     about 7 updates
+                                                20 us
+search restarted from the largest start         about 17,200 conv cycles,    R from 58 (W = 128) down by 2 taps, each time an
+                                                140 us                       update with both probes failed (6R + 156), the check
+                                                                             at T (3R + 78) and travel to the next probe (3R)
+longest normal time without a valid converter   about 42,900 conv cycles,    training after a hand-back, the restarted search
+                                                349 us                       and the search of 7 updates
+=============================================== ============================ =====================================
+
+The shortest time-out is 176 updates of a 73-tap eye, 25 times the search of a steady eye and 1.5 times the longest normal time, so a converter that trains and tracks at up to the tolerated rate sets no flag. Its count is cleared whenever it is valid, and each hand-back from tracking starts a new count. A converter that is never made valid sets the flag within 537.1 us of the conv reset or of the hand-back after which it was last valid, which is within the 1 ms that the interface allows. A converter that is made valid between drift alarms sets it later by the time it was valid after its first alarm.
 
 ADC timing budget
 ~~~~~~~~~~~~~~~~~
@@ -418,6 +450,7 @@ Port                  Dir Use
 ===================== === ============================================================================
 clock, reset          in  conv clock and reset
 strobe                in  the receiver's strobe
+tick                  in  one cycle in 1,024, shared by the trackers, for the search time-out
 frame_history[11:0]   in  the converter's last three frame lane words
 trained               in  the converter is trained, the tracker takes over
 trained_tap[6:0]      in  tap chosen by training
@@ -430,6 +463,7 @@ tap[6:0]              out data lanes' tap T
 locked                out search ended, samples may be valid
 handback              out one-cycle pulse that returns the converter to training
 drift_alarm           out sticky until reset, a confirmation failed
+search_timeout        out sticky until reset, the converter was not made valid in time
 ===================== === ============================================================================
 
 ``dac_transmitter`` has parameters ``ANTENNAS`` and ``ADDRESS_BITS`` (4, a crossing of 16 entries).

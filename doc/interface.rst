@@ -224,8 +224,8 @@ Address Name                 Access Reset      Contents
 0x0090  TX_ADVANCE a         RW     0          transmit advance of antenna a in converter samples [8:0], at 0x90 + 4a
 0x00A0  DEFAULT_GAIN a       RW     0          transmit gain of antenna a [15:0] for slots on the default configuration,
                                                at 0xA0 + 4a
-0x00C0  LANE_STATUS c        RO     —          converter c: bit 0 trained, bit 1 drift alarm, [14:8] input delay,
-                                               [18:16] bit slip
+0x00C0  LANE_STATUS c        RO     —          converter c: bit 0 trained, bit 1 drift alarm, bit 2 search
+                                               time-out, [14:8] input delay, [18:16] bit slip, at 0xC0 + 4c
 0x0100  ZERO_SLOTS           RO     0          downlink slots transmitted as zeros
 0x0104  FRAME_DROPS          RO     0          downlink frames dropped
 0x0108  CONTROL_DROPS        RO     0          control packets dropped
@@ -244,7 +244,7 @@ Address Name                 Access Reset      Contents
 0x0204  MDIO_STATUS          RO     0          bit 31 busy, [15:0] read data
 ======= ==================== ====== ========== ================================================================
 
-Unlisted addresses read as zero and ignore writes. RX_POWER and RX_POWER_SLOT take the tick's powers, slot n − 2 and flag 5 at every slot event, whether a port sends the tick or not, and read zero after a sys reset until the next slot event. TX_SATURATIONS is a 16-bit count in conv, which wraps and is cleared by a conv reset, unlike the tick counters.
+Unlisted addresses read as zero and ignore writes. LANE_STATUS bits 1 and 2 are held until conv reset, bits 7:3 and 15 read as zero, and an unfitted converter reads as zero. Bit 2 is set when a converter has not been made valid within 1 ms of conv time after the conv reset or after a hand-back, where time in which it is valid after a drift alarm does not count (Clocks and resets, Search time-out). The converter is then not valid and training retries it, and if it is made valid later it keeps the flag. Bit 2 is never set for a converter that trains and tracks at up to the tolerated drift rate. RX_POWER and RX_POWER_SLOT take the tick's powers, slot n − 2 and flag 5 at every slot event, whether a port sends the tick or not, and read zero after a sys reset until the next slot event. TX_SATURATIONS is a 16-bit count in conv, which wraps and is cleared by a conv reset, unlike the tick counters.
 
 SPI
 ---

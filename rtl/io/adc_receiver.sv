@@ -26,6 +26,19 @@ module adc_receiver #(
     if (reset) strobe <= 1'b0;
     else strobe <= !strobe;
 
+  // time-out tick of the trackers, one cycle in 1,024
+  logic [9:0] tick_count;
+  logic tick;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      tick_count <= '0;
+      tick <= 1'b0;
+    end else begin
+      tick_count <= tick_count + 1'b1;
+      tick <= &tick_count;
+    end
+
   // adc 0's bit clock is the source of this clock, so it needs no monitor of its own
   logic unused_bit_clock;
   assign unused_bit_clock = adc_bit_clock[0];
@@ -63,6 +76,7 @@ module adc_receiver #(
       logic locked;
       logic tracked;
       logic drift_alarm;
+      logic search_timeout;
       logic frame_tracker_move;
       logic data_tracker_move;
       logic tracker_direction;
@@ -80,10 +94,12 @@ module adc_receiver #(
 
       // the tracker owns the delay lines while the converter is trained, and training does not move them then
       adc_tracker #(.SETTLE_CYCLES(SETTLE_CYCLES), .OBSERVE_CYCLES(OBSERVE_CYCLES)) tracker (
-        .clock(clock), .reset(reset), .strobe(strobe), .frame_history(frame_history), .trained(trained_lanes[c]),
+        .clock(clock), .reset(reset), .strobe(strobe), .tick(tick), .frame_history(frame_history),
+        .trained(trained_lanes[c]),
         .trained_tap(taps[7*c +: 7]), .half_window(half_windows[7*c +: 7]), .offset(offset), .late(late),
         .frame_move(frame_tracker_move), .data_move(data_tracker_move), .direction(tracker_direction),
-        .tap(tracker_tap), .locked(tracked), .handback(handbacks[c]), .drift_alarm(drift_alarm)
+        .tap(tracker_tap), .locked(tracked), .handback(handbacks[c]), .drift_alarm(drift_alarm),
+        .search_timeout(search_timeout)
       );
 
       assign lane_direction = trained_lanes[c] ? tracker_direction : direction;
@@ -147,7 +163,7 @@ module adc_receiver #(
         if (reset) status_tap <= '0;
         else status_tap <= tap;
 
-      assign lane_status[19*c +: 19] = {late, offset, 1'b0, status_tap, 6'b0, drift_alarm, valid};
+      assign lane_status[19*c +: 19] = {late, offset, 1'b0, status_tap, 5'b0, search_timeout, drift_alarm, valid};
 
       // bit clock monitor
       if (c > 0) begin : monitor

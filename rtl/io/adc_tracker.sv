@@ -5,6 +5,7 @@ module adc_tracker #(
   input  logic clock,
   input  logic reset,
   input  logic strobe,
+  input  logic tick,
   input  logic [11:0] frame_history,
   input  logic trained,
   input  logic [6:0] trained_tap,
@@ -17,13 +18,15 @@ module adc_tracker #(
   output logic [6:0] tap,
   output logic locked,
   output logic handback,
-  output logic drift_alarm
+  output logic drift_alarm,
+  output logic search_timeout
 );
 
   localparam int COUNT_BITS = $clog2(SETTLE_CYCLES + OBSERVE_CYCLES + 4);
   localparam logic [7:0] FRAME = 8'b1111_0000;
   localparam int SEARCH_INSIDE = 6;
   localparam int CONFIRM_INSIDE = 3;
+  localparam int WAIT_TICKS = 64;
 
   typedef enum logic [2:0] {IDLE, TRAVEL, SETTLE, OBSERVE, SCORE, DECIDE, CORRECT} tracker_state_t;
 
@@ -52,6 +55,9 @@ module adc_tracker #(
   logic probe_failed;
   logic low_failed;
   logic high_failed;
+  logic [$clog2(WAIT_TICKS):0] waiting;
+  logic expired;
+  logic timed_out;
 
   // Probe positions, either end of the delay range counting as an edge. Where the eye reaches past an end, the
   // reach keeps growing whenever both probes pass, so that T follows the one real edge. The positions are
@@ -91,6 +97,19 @@ module adc_tracker #(
   assign low_failed = high_side ? earlier_failed : latest_failed;
   assign high_failed = high_side ? latest_failed : earlier_failed;
 
+  // Ticks while the converter is not valid. The count is cleared while the converter is valid, but after a drift
+  // alarm it is only held then, so that a converter that is made valid for a few updates between alarms still
+  // times out. Other hand-backs keep the count too. An expired count waits for the end of a probe if the tracker
+  // holds the converter, and then starts again for the next attempt. An expiry in the cycle in which the search
+  // ends is dropped.
+  assign expired = waiting[$clog2(WAIT_TICKS)];
+  assign timed_out = expired && !locked && (state == SCORE || (state == IDLE && !(trained && !handback)));
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) waiting <= '0;
+    else if (timed_out || (locked && (!drift_alarm || expired))) waiting <= '0;
+    else if (tick && !locked && !expired) waiting <= waiting + 1'b1;
+
   // DIRECTION changes only while no move pulse is high, because the delay line takes it on the falling edge of
   // MOVE. Every path into TRAVEL passes a cycle without a pulse first.
   always_ff @(posedge clock or posedge reset)
@@ -114,6 +133,7 @@ module adc_tracker #(
       locked <= 1'b0;
       handback <= 1'b0;
       drift_alarm <= 1'b0;
+      search_timeout <= 1'b0;
     end else begin
       count <= count + 1'b1;
       frame_move <= 1'b0;
@@ -136,7 +156,7 @@ module adc_tracker #(
             grown <= 1'b0;
             confirming <= 1'b0;
             state <= TRAVEL;
-          end
+          end else if (timed_out) search_timeout <= 1'b1;
         end
 
         // frame lane alone, one tap every third cycle
@@ -168,9 +188,16 @@ module adc_tracker #(
           end
         end
 
+        // A time-out waits for the end of a probe, so that no move pulse is high when DIRECTION returns to
+        // training.
         SCORE: begin
           count <= '0;
-          if (checking) begin
+          if (timed_out) begin
+            search_timeout <= 1'b1;
+            handback <= 1'b1;
+            locked <= 1'b0;
+            state <= IDLE;
+          end else if (checking) begin
             checking <= 1'b0;
             if (failed) begin
               handback <= 1'b1;
