@@ -45,10 +45,18 @@ bit_clock=$(python3 -c "print(2 * $target)")
 echo "FREQUENCY PORT \"adc_bit_clock[0]\" $bit_clock MHz;" >> "$out/adc_pinned.lpf"
 echo "FREQUENCY PORT \"adc_bit_clock\" $bit_clock MHz;" >> "$out/dac_pinned.lpf"
 
+# The ADC run has no DAC pins to draw the DAC PLL's edge clock buffer and divider to bank 3, and the packer
+# otherwise puts them on the left, where the lower-right PLL cannot reach them. They go where the DAC pins put them.
+adc_sites="setattr -set BEL \"X126/Y47/ECLKSYNC0_BK3\" adc_pinned/clocks.dac_edge;
+  setattr -set BEL \"X126/Y46/CLKDIV0\" adc_pinned/clocks.dac_divider;"
+dac_sites=""
 for unit in adc dac; do
+  sites=${unit}_sites
   yosys -q -l "$out/${unit}_pinned_synth.log" -p "
     read_slang -D SYNTHESIS -v $datdir/ecp5/cells_bb.v ${!unit} rtl/top/board_clocks.sv $here/${unit}_pinned.sv --top ${unit}_pinned;
-    synth_ecp5 -nowidelut -top ${unit}_pinned -json $out/${unit}_pinned.json;
+    synth_ecp5 -nowidelut -top ${unit}_pinned;
+    ${!sites}
+    write_json $out/${unit}_pinned.json;
     tee -q -o $out/${unit}_pinned_utilization.txt stat"
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --placer static --seed "$seed" \
     --json "$out/${unit}_pinned.json" --lpf "$out/${unit}_pinned.lpf" \
