@@ -97,11 +97,9 @@ module adc_tracker #(
   assign low_failed = high_side ? earlier_failed : latest_failed;
   assign high_failed = high_side ? latest_failed : earlier_failed;
 
-  // Ticks while the converter is not valid. The count is cleared while the converter is valid, but after a drift
-  // alarm it is only held then, so that a converter that is made valid for a few updates between alarms still
-  // times out. Other hand-backs keep the count too. An expired count waits for the end of a probe if the tracker
-  // holds the converter, and then starts again for the next attempt. An expiry in the cycle in which the search
-  // ends is dropped.
+  // Ticks while the converter is not valid. After a drift alarm a valid converter only holds the count, so that one
+  // made valid for a few updates between alarms still times out, and no hand-back clears it. An expiry waits for
+  // the end of a probe while the tracker holds the converter, and is dropped if the search ends in the same cycle.
   assign expired = waiting[$clog2(WAIT_TICKS)];
   assign timed_out = expired && !locked && (state == SCORE || (state == IDLE && !(trained && !handback)));
 

@@ -45,8 +45,8 @@ bit_clock=$(python3 -c "print(2 * $target)")
 echo "FREQUENCY PORT \"adc_bit_clock[0]\" $bit_clock MHz;" >> "$out/adc_pinned.lpf"
 echo "FREQUENCY PORT \"adc_bit_clock\" $bit_clock MHz;" >> "$out/dac_pinned.lpf"
 
-# The ADC run has no DAC pins to draw the DAC PLL's edge clock buffer and divider to bank 3, and the packer
-# otherwise puts them on the left, where the lower-right PLL cannot reach them. They go where the DAC pins put them.
+# The ADC run has no DAC pins to tie the DAC PLL's edge clock buffer and divider to bank 3, and the packer then
+# puts them on the left, out of the lower-right PLL's reach. They are placed where the DAC pins put them.
 adc_sites="setattr -set BEL \"X126/Y47/ECLKSYNC0_BK3\" adc_pinned/clocks.dac_edge;
   setattr -set BEL \"X126/Y46/CLKDIV0\" adc_pinned/clocks.dac_divider;"
 dac_sites=""

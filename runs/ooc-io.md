@@ -42,3 +42,40 @@ The pinned runs placed `conv_pll` at X1/Y4 (EHXPLL_UL) on its dedicated input, `
 The report check at the end of the script was seen to fail by running it with a 260 MHz target (`flow/ooc/io/run.sh /var/cache/quesnel-ru/io/ooc-fail 1 260`), which exits 1 and marks four clocks FAILED.
 
 Not checked here: other seeds, the units inside the full design, the input setup and hold of the ADC lanes and the output skew of the DAC lanes (nextpnr does not time the gearing cells against the pins), and the routed skew of the crossings against their bounds in the full design. The out-of-context runs need `--lpf-allow-unconstrained` because their ports have no pins. The pinned runs do not.
+
+## Pinned ADC run with the DAC PLL placed by hand, and the search time-out
+
+At 7049d4d the script exited 1 for two reasons. The pinned ADC run stopped in the router:
+
+```
+ERROR: Unable to route edge clock source 'clocks.dac_pll_clock' to pin 'clocks.dac_edge.ECLKI' using dedicated routing.
+```
+
+`board_clocks` brings the DAC PLL into the ADC run, and that PLL is fixed at X124/Y94 (EHXPLL_LR). The packer ties an edge clock buffer to a bank through the I/O cells that use its edge clock. The ADC run has no DAC pins, so nothing tied `clocks.dac_edge`, and nextpnr put it at X0/Y46/ECLKSYNC1_BK7 with its divider at X0/Y46/CLKDIV1, on the left side, where the lower-right PLL has no dedicated route. The pinned DAC run was not affected, because its ODDRX2F cells take the DAC edge clock to bank 3. The script now sets the BEL attributes of `clocks.dac_edge` (X126/Y47/ECLKSYNC0_BK3) and `clocks.dac_divider` (X126/Y46/CLKDIV0) in the pinned ADC netlist before it is written, which are the sites that the DAC pins give them in the pinned DAC run.
+
+The receiver alone also missed its target on seed 1 (`ERROR: Max frequency for clock 'clock': 158.70 MHz (FAIL at 164.02 MHz)`). Its critical path ran through the tracker's confirmation reach (`reach - CONFIRM_INSIDE`) and six LUT levels of the tracker's state decode, 2.45 ns of logic and 3.85 ns of routing. No logic was changed for timing. With the search time-out of d793380 the same seed places differently and meets the target by 0.05 ns. The critical paths of seeds 2 and 3 still run through the confirmation reach, and that of seed 1 from a tracker register through seven LUT levels into a clock enable, with 4.39 ns of its 6.05 ns in routing. The receiver's margin out of context is therefore small and depends on the placement.
+
+The figures below were made at commit 0340e0f with `flow/ooc/io/run.sh build/ooc-io-v3-s<seed> <seed>`, seeds 1 to 3 side by side, with nextpnr 0.11.1 on a loaded machine. Every run reported each of its clocks and met it, and the script exited 0 on every seed. The before column is 7049d4d on seed 1 with the same command.
+
+| Run | Clock | Target | Before, seed 1 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| `adc_receiver` out of context | clock | 164.02 MHz | 158.70 MHz | 165.29 MHz | 169.69 MHz | 172.80 MHz |
+| `dac_transmitter` out of context | conv_clock | 164.02 MHz | 245.34 MHz | 245.34 MHz | 259.00 MHz | 236.52 MHz |
+| `dac_transmitter` out of context | dac_clock | 164.02 MHz | 242.78 MHz | 242.78 MHz | 262.88 MHz | 265.67 MHz |
+| `adc_receiver` pinned | conv | 164.04 MHz | not routed | 176.93 MHz | 172.03 MHz | 166.20 MHz |
+| `adc_receiver` pinned | ctl | 66.80 MHz | not routed | 195.24 MHz | 204.50 MHz | 187.69 MHz |
+| `adc_receiver` pinned | dac (clock monitor only) | 164.04 MHz | not routed | 737.46 MHz | 705.72 MHz | 737.46 MHz |
+| `dac_transmitter` pinned | conv | 164.04 MHz | 251.00 MHz | 251.00 MHz | 242.01 MHz | 243.07 MHz |
+| `dac_transmitter` pinned | dac | 164.04 MHz | 243.66 MHz | 243.66 MHz | 217.96 MHz | 233.54 MHz |
+| `dac_transmitter` pinned | ctl | 66.80 MHz | 215.52 MHz | 215.52 MHz | 205.13 MHz | 210.84 MHz |
+
+The DAC runs did not change, as their sources did not. The search time-out adds a shared tick counter to the receiver and a 7-bit count with its control to each tracker. Out of context in variant A (four converters) the receiver grew by 51 LUT4, 21 CCU2C and 43 flip-flops, which is about 12 LUT4, 4 CCU2C and 8 flip-flops per converter and 3 LUT4, 5 CCU2C and 11 flip-flops shared.
+
+| Run | LUT4 | Carry | Flip-flops |
+|---|---|---|---|
+| `adc_receiver` out of context, 7049d4d | 1,460 | 252 | 895 |
+| `adc_receiver` out of context, d793380 | 1,511 | 273 | 938 |
+| `adc_receiver` pinned, 7049d4d | 1,605 | 270 | 935 |
+| `adc_receiver` pinned, d793380 | 1,669 | 291 | 978 |
+
+Not checked here: seeds 2 and 3 of 7049d4d, variant B's receiver (the runs build A's four converters), the full design's ADC strip with the larger receiver, and the same items as before (input setup and hold at the ADC pins, DAC output skew and the routed crossings). The placement of the DAC clock cells in the ADC run is a setting of this run only. The full design places them through its DAC pins.
