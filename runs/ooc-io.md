@@ -51,31 +51,31 @@ At 7049d4d the script exited 1 for two reasons. The pinned ADC run stopped in th
 ERROR: Unable to route edge clock source 'clocks.dac_pll_clock' to pin 'clocks.dac_edge.ECLKI' using dedicated routing.
 ```
 
-`board_clocks` brings the DAC PLL into the ADC run, and that PLL is fixed at X124/Y94 (EHXPLL_LR). The packer ties an edge clock buffer to a bank through the I/O cells that use its edge clock. The ADC run has no DAC pins, so nothing tied `clocks.dac_edge`, and nextpnr put it at X0/Y46/ECLKSYNC1_BK7 with its divider at X0/Y46/CLKDIV1, on the left side, where the lower-right PLL has no dedicated route. The pinned DAC run was not affected, because its ODDRX2F cells take the DAC edge clock to bank 3. The script now sets the BEL attributes of `clocks.dac_edge` (X126/Y47/ECLKSYNC0_BK3) and `clocks.dac_divider` (X126/Y46/CLKDIV0) in the pinned ADC netlist before it is written, which are the sites that the DAC pins give them in the pinned DAC run.
+`board_clocks` brings the DAC PLL into the ADC run, and that PLL is fixed at X124/Y94 (EHXPLL_LR). The packer ties an edge clock buffer to a bank through the I/O cells that use its edge clock. The ADC run has no DAC pins, so nothing tied `clocks.dac_edge`, and nextpnr put it at X0/Y46/ECLKSYNC1_BK7 with its divider at X0/Y46/CLKDIV1, on the left side, where the lower-right PLL has no dedicated route. The pinned DAC run was not affected, because its ODDRX2F cells take the DAC edge clock to bank 3. The script now sets the BEL attributes of `clocks.dac_edge` (X126/Y47/ECLKSYNC0_BK3) and `clocks.dac_divider` (X126/Y46/CLKDIV0) in the pinned ADC netlist before it is written. These are the bank 3 sites that the DAC pins give them in the pinned DAC run (`Promoted 'dac_edge_clock' to bank 3 ECLK0.`).
 
-The receiver alone also missed its target on seed 1 (`ERROR: Max frequency for clock 'clock': 158.70 MHz (FAIL at 164.02 MHz)`). Its critical path ran through the tracker's confirmation reach (`reach - CONFIRM_INSIDE`) and six LUT levels of the tracker's state decode, 2.45 ns of logic and 3.85 ns of routing. No logic was changed for timing. With the search time-out of d793380 the same seed places differently and meets the target by 0.05 ns. The critical paths of seeds 2 and 3 still run through the confirmation reach, and that of seed 1 from a tracker register through seven LUT levels into a clock enable, with 4.39 ns of its 6.05 ns in routing. The receiver's margin out of context is therefore small and depends on the placement.
+The receiver alone also missed its target at 7049d4d, on seeds 1 to 3 (`ERROR: Max frequency for clock 'clock': 158.70 MHz (FAIL at 164.02 MHz)` on seed 1). Its critical path on seed 1 ran through the tracker's confirmation reach (`reach - CONFIRM_INSIDE`) and six LUT levels of the tracker's state decode, 2.45 ns of logic and 3.85 ns of routing. No logic was changed for timing. With the search time-out of d793380 the receiver synthesizes to 51 more LUT4, and on all three seeds it now meets the target, on seed 1 by 0.05 ns. The critical paths of seeds 2 and 3 still run through the confirmation reach, and that of seed 1 from a tracker register through seven LUT levels into a clock enable, with 4.39 ns of its 6.05 ns in routing. Why the same paths now place shorter was not analysed, so the receiver's margin out of context is small and should be taken as depending on the placement.
 
-The figures below were made at commit 0340e0f with `flow/ooc/io/run.sh build/ooc-io-v3-s<seed> <seed>`, seeds 1 to 3 side by side, with nextpnr 0.11.1 on a loaded machine. Every run reported each of its clocks and met it, and the script exited 0 on every seed. The before column is 7049d4d on seed 1 with the same command.
+The figures below were made with `flow/ooc/io/run.sh build/ooc-io-final-s<seed> <seed>`, seeds 1 to 3 side by side on a loaded machine (nextpnr 0.11.1), at 8532283 and in an archive of 7049d4d. At 8532283 every run reported each of its clocks and met it, and the script exited 0 on every seed. At 7049d4d it exited 1 on every seed.
 
-| Run | Clock | Target | Before, seed 1 | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|---|---|
-| `adc_receiver` out of context | clock | 164.02 MHz | 158.70 MHz | 165.29 MHz | 169.69 MHz | 172.80 MHz |
-| `dac_transmitter` out of context | conv_clock | 164.02 MHz | 245.34 MHz | 245.34 MHz | 259.00 MHz | 236.52 MHz |
-| `dac_transmitter` out of context | dac_clock | 164.02 MHz | 242.78 MHz | 242.78 MHz | 262.88 MHz | 265.67 MHz |
-| `adc_receiver` pinned | conv | 164.04 MHz | not routed | 176.93 MHz | 172.03 MHz | 166.20 MHz |
-| `adc_receiver` pinned | ctl | 66.80 MHz | not routed | 195.24 MHz | 204.50 MHz | 187.69 MHz |
-| `adc_receiver` pinned | dac (clock monitor only) | 164.04 MHz | not routed | 737.46 MHz | 705.72 MHz | 737.46 MHz |
-| `dac_transmitter` pinned | conv | 164.04 MHz | 251.00 MHz | 251.00 MHz | 242.01 MHz | 243.07 MHz |
-| `dac_transmitter` pinned | dac | 164.04 MHz | 243.66 MHz | 243.66 MHz | 217.96 MHz | 233.54 MHz |
-| `dac_transmitter` pinned | ctl | 66.80 MHz | 215.52 MHz | 215.52 MHz | 205.13 MHz | 210.84 MHz |
+| Run | Clock | Target (MHz) | 7049d4d seed 1 | 7049d4d seed 2 | 7049d4d seed 3 | 8532283 seed 1 | 8532283 seed 2 | 8532283 seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| `adc_receiver` out of context | clock | 164.02 | 158.70 | 151.42 | 156.84 | 165.29 | 169.69 | 172.80 |
+| `adc_receiver` pinned | conv | 164.04 | not routed | not routed | not routed | 176.93 | 172.03 | 166.20 |
+| `adc_receiver` pinned | ctl | 66.80 | not routed | not routed | not routed | 195.24 | 204.50 | 187.69 |
+| `adc_receiver` pinned | dac (clock monitor only) | 164.04 | not routed | not routed | not routed | 737.46 | 705.72 | 737.46 |
+| `dac_transmitter` out of context | conv_clock | 164.02 | 245.34 | 259.00 | 236.52 | 245.34 | 259.00 | 236.52 |
+| `dac_transmitter` out of context | dac_clock | 164.02 | 242.78 | 262.88 | 265.67 | 242.78 | 262.88 | 265.67 |
+| `dac_transmitter` pinned | conv | 164.04 | 251.00 | 242.01 | 243.07 | 251.00 | 242.01 | 243.07 |
+| `dac_transmitter` pinned | dac | 164.04 | 243.66 | 217.96 | 233.54 | 243.66 | 217.96 | 233.54 |
+| `dac_transmitter` pinned | ctl | 66.80 | 215.52 | 205.13 | 210.84 | 215.52 | 205.13 | 210.84 |
 
-The DAC runs did not change, as their sources did not. The search time-out adds a shared tick counter to the receiver and a 7-bit count with its control to each tracker. Out of context in variant A (four converters) the receiver grew by 51 LUT4, 21 CCU2C and 43 flip-flops, which is about 12 LUT4, 4 CCU2C and 8 flip-flops per converter and 3 LUT4, 5 CCU2C and 11 flip-flops shared.
+The DAC runs did not change, as their sources did not. The search time-out adds a shared tick counter to the receiver and a 7-bit count with its control to each tracker. Out of context in variant A (four converters) the receiver grew by 51 LUT4, 21 CCU2C and 43 flip-flops, which is about 12 LUT4, 4 CCU2C and 8 flip-flops per converter and 3 LUT4, 5 CCU2C and 11 flip-flops shared. In the synthesized full design of A (`make synth VARIANT=A`, then `flow/check_floorplan.py`) the ADC strip now needs 2,475 of its 2,552 LUT sites with growth and spare, against 2,309 at 7049d4d, and 123 of its 319 logic tiles for its flip-flops packed by control set, against 117.
 
 | Run | LUT4 | Carry | Flip-flops |
 |---|---|---|---|
 | `adc_receiver` out of context, 7049d4d | 1,460 | 252 | 895 |
-| `adc_receiver` out of context, d793380 | 1,511 | 273 | 938 |
+| `adc_receiver` out of context, 8532283 | 1,511 | 273 | 938 |
 | `adc_receiver` pinned, 7049d4d | 1,605 | 270 | 935 |
-| `adc_receiver` pinned, d793380 | 1,669 | 291 | 978 |
+| `adc_receiver` pinned, 8532283 | 1,669 | 291 | 978 |
 
-Not checked here: seeds 2 and 3 of 7049d4d, variant B's receiver (the runs build A's four converters), the full design's ADC strip with the larger receiver, and the same items as before (input setup and hold at the ADC pins, DAC output skew and the routed crossings). The placement of the DAC clock cells in the ADC run is a setting of this run only. The full design places them through its DAC pins.
+Not checked here: variant B's receiver (the runs build A's four converters), the full design's ADC strip with the larger receiver, and the same items as before (input setup and hold at the ADC pins, DAC output skew and the routed crossings). The placement of the DAC clock cells in the ADC run is a setting of this run only. The full design places them through its DAC pins.
