@@ -16,7 +16,7 @@ top     (13,2)-(124,23), (8,20)-(12,23), EBR sites (4,22) and  MACs and their FI
                                                                uplink configuration copy and slot event
 slots   (2,44)-(120,48)                                        slot buffer banks of the other antennas, with their
                                                                write port copies, read selects and group registers
-control (99,24)-(124,43)                                       register file, SPI target, MDIO, clock sequencers, the
+control (96,24)-(124,43)                                       register file, SPI target, MDIO, clock sequencers, the
                                                                ctl sides of the clock crossings
 timer   (57,24)-(74,43)                                        slot timer, the conv sides of the clock crossings, the
                                                                conv and sys reset synchronizers
@@ -26,12 +26,12 @@ right   (121,44)-(124,93)                                      DAC crossing and 
 bottom  (8,82)-(120,93), (2,49)-(7,93)                         frame receivers, ring, reader and its prefetch
                                                                registers, look-ahead table, SRAM controller,
                                                                downlink configuration copy and slot event
-dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(98,43)       RX and TX chains, prefetch FIFOs and their registers
+dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(95,43)       RX and TX chains, prefetch FIFOs and their registers
 ======= ====================================================== =====================================================
 
 The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. Each row has a read chain of its own through groups of 4 banks. A read request passes the groups of a row one per cycle, and each group ORs the words of its banks into the chain, each gated in the fabric by a registered select of its bank, so only a request, one word and a reset copy run between neighbouring groups. The request reaches row 46 from a register in the top band, and the last word of row 46 comes back to a register there, beside the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. Inside the bottom band the frame receivers and the reader reach the SRAM controller through region links of three stages (Interface chapter, Region link), so none of their handshakes closes in one cycle. The TX chains sit on the right of the DSP region towards the DAC strip.
 
-The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Because HeAP's spreader does not keep cells inside their regions, the legaliser spent most of every heap iteration bringing the write stages back into this band, and gave up on some seeds (``runs/slot-band-legaliser.md``). ``flow/slot_band.py``, run by nextpnr after ``flow/floorplan.py``, therefore gives the band's regular part fixed sites: the 30 banks of row 46 on evenly spaced EBR sites in bank order, and each write group's flip-flops, one control set, in whole logic tiles of rows 47 and 48 centred on the banks that it writes. Row 22, at the lower edge of the top band, churned the same way in A, so its banks and write stages are placed alike, the stages in rows 21 and 20. The read groups, the logic and the reset copies that start each row are placed by the placer. ``flow/bus_sites.py`` does the same for the wide registers of the two crossings between the register file and the timer (configuration and status, about 200 bits each): each register fills whole tiles, in the bit order of the crossing, from the edge of its region that faces the other region (columns 74 down to 70 of the timer, 99 up to 102 of the control region), because in A the legaliser ripped the flip-flops of these registers up against each other until it gave up. It takes the crossings from the plan's list, where both clock domains of these two have a region, and any other crossing of more than 64 bits between two regions stops nextpnr before placement unless it is left to the placer with a reason (``sys_configuration``, ``sys_status`` and ``power_status``, whose sys sides lie in the top or bottom band and were placed without fixed sites on every seed of release 1.2). Every group lies in one row, because the groups are counted along row 22 and then along row 46.
+The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into one row they filled it and made the router circle around it, so the plan keeps every EBR row below 65% of its sites. The slot buffer therefore takes all 104 EBR sites of rows 22 and 46. The banks of the first half of the antennas (A: 0 and 1, B: 0) are bound to row 22 and the others to row 46, 30 banks in each row, which with the MAC FIFOs uses 32 and 30 of the 52 sites. The slot band is 5 rows high, with the write port stages, bank selects, group registers and reset copies of its banks in the 4 logic rows beside row 46. Because HeAP's spreader does not keep cells inside their regions, the legaliser spent most of every heap iteration bringing the write stages back into this band, and gave up on some seeds (``runs/slot-band-legaliser.md``). ``flow/slot_band.py``, run by nextpnr after ``flow/floorplan.py``, therefore gives the band's regular part fixed sites: the 30 banks of row 46 on evenly spaced EBR sites in bank order, and each write group's flip-flops, one control set, in whole logic tiles of rows 47 and 48 centred on the banks that it writes. Row 22, at the lower edge of the top band, churned the same way in A, so its banks and write stages are placed alike, the stages in rows 21 and 20. The read groups, the logic and the reset copies that start each row are placed by the placer. ``flow/bus_sites.py`` does the same for the wide registers of the two crossings between the register file and the timer (configuration and status, about 200 bits each): each register fills whole tiles, in the bit order of the crossing, from the edge of its region that faces the other region (columns 74 down to 70 of the timer, 96 up to 99 of the control region), because in A the legaliser ripped the flip-flops of these registers up against each other until it gave up. It takes the crossings from the plan's list, where both clock domains of these two have a region, and any other crossing of more than 64 bits between two regions stops nextpnr before placement unless it is left to the placer with a reason (``sys_configuration``, ``sys_status`` and ``power_status``, whose sys sides lie in the top or bottom band and were placed without fixed sites on every seed of release 1.2). Every group lies in one row, because the groups are counted along row 22 and then along row 46.
 
 The register file runs on the 50 MHz ctl clock and reaches every other unit through synchronized crossings, so its region sits at the right edge beside bank 2, which carries the SPI, 1PPS, reset and oscillator pins, at 60% of its flip-flop sites in A with growth and spare, away from the traffic between the chains and the shell. The timer drives per-chain copies of its boundaries and settings in every chain, so it sits in the middle of the DSP region above the slot band. Counting each of its connections by the distance between region centres, this position comes to about 97,000 tile-connections in A, against 114,000 in the middle of the bottom band and 135,000 to 161,000 at the edges.
 
@@ -106,9 +106,9 @@ With ``--before-review`` the check judges the plan from before the design review
 
 Flip-flops are also counted by control set. In a logic tile of the ECP5 all eight flip-flops must share the clock net, the LSR net, the inversion of both and the set/reset mode, and the two flip-flops of a slice must also share the CE net (the tile rules of nextpnr-ecp5 0.11). The check packs each region's flip-flops by these rules, two per slice of a CE set and four slices per tile of a clock and LSR set, and fails a region whose flip-flops need more than 60% of its logic tiles. The count is a lower bound, since it ignores the LUTs that must sit beside their flip-flops. The limit lies between the fullest region that placed cleanly and the first that churned in the heap placer's strict legaliser at release 1.1: B's control region at 57%, A's control region at 66% and A's TX stripes at 62 to 70% by this count. Each check run also plants 297 control sets of one flip-flop in the control region and fails unless they are caught.
 
-On the netlists of commit a1261c9, ten regions of A were above the limit: the control region (326 of 494 tiles, 66%), the timer (67%), the four RX stripes (66 to 72%) and the TX stripes of chains 1 to 3 (62 to 70%), so the DSP region as a whole (66%). All four A seeds of that commit placed within the release run all the same (``runs/release-a1261c9.md``). The register file and the timer then dropped flip-flops that held copies of values kept elsewhere (``runs/control-timer-flip-flops.md``), and the interpolators their pair rotators (DSP chains chapter, Reset and flip-flop budget). On the netlists of 4ca7c47 the control region needs 293 tiles (59%), the timer 193 (56%) and each TX stripe of A 314 (46 to 57%). The four RX stripes of A, at 435 tiles (67 to 72%), and through them the DSP region (2,984 of 4,890 tiles, 61%) remain above the limit and are listed as known misses, because their 3,351 flip-flops alone fill 419 tiles. Every region of B is within it, the control region at 51%. The figures of a1261c9 are in ``runs/budget-control-sets.md``.
+On the netlists of commit a1261c9, ten regions of A were above the limit: the control region (326 of 494 tiles, 66%), the timer (67%), the four RX stripes (66 to 72%) and the TX stripes of chains 1 to 3 (62 to 70%), so the DSP region as a whole (66%). All four A seeds of that commit placed within the release run all the same (``runs/release-a1261c9.md``). The register file and the timer then dropped flip-flops that held copies of values kept elsewhere (``runs/control-timer-flip-flops.md``), and the interpolators their pair rotators (DSP chains chapter, Reset and flip-flop budget). On the netlists of 4ca7c47 the control region needs 293 tiles (59%), the timer 193 (56%) and each TX stripe of A 314 (46 to 57%). The four RX stripes of A, at 435 tiles (67 to 72%), and through them the DSP region (2,984 of 4,890 tiles, 61%) remain above the limit and are listed as known misses, because their 3,351 flip-flops alone fill 419 tiles. Every region of B is within it, the control region at 51%. The figures of a1261c9 are in ``runs/budget-control-sets.md``. Without its read stages, though, the register file's read word became one cone of about 900 LUTs, which the placer packed into a few tiles and where router1 and router2 both stopped on A seed 3 of release 1.3 (``runs/congestion-bb8a5d2.md``). The stages were put back at 34b6060, and the control region took three columns from the DSP region to hold their 237 flip-flops, so it needs 323 of 551 tiles (59%) in A. The DSP region of A then needs 2,984 of 4,833 tiles (62%) and chain 3's RX stripe 435 of 600 (72%).
 
-A region above the limit is a known miss only at the figure that ``tests/known_misses.txt`` gives it. The line holds the tiles the region needs, the tiles it has and their share, in front of the reason (``floorplan tiles-A-chain0_rx 435/600 72%``). The check fails a listed region again when it needs more tiles than its figure or has fewer tiles, because a stripe that loses columns to its neighbour is as crowded as one that gains flip-flops. A region that needs fewer tiles or has more is reported with its new figure and not failed, and its line can then be lowered. A floorplan line without a readable figure, with a share that does not follow from its two counts, listed twice, or naming a region that its variant does not have fails the check. The figures listed are those of the netlists of release 1.3 (bb8a5d2), from ``python3 flow/check_floorplan.py`` on both variants. When a change moves them, the failure prints the new figure, which replaces the old one in the line if the growth is accepted. ``--known-misses FILE`` reads another list.
+A region above the limit is a known miss only at the figure that ``tests/known_misses.txt`` gives it. The line holds the tiles the region needs, the tiles it has and their share, in front of the reason (``floorplan tiles-A-chain0_rx 435/600 72%``). The check fails a listed region again when it needs more tiles than its figure or has fewer tiles, because a stripe that loses columns to its neighbour is as crowded as one that gains flip-flops. A region that needs fewer tiles or has more is reported with its new figure and not failed, and its line can then be lowered. A floorplan line without a readable figure, with a share that does not follow from its two counts, listed twice, or naming a region that its variant does not have fails the check. The figures listed are those of the netlists of 34b6060, from ``python3 flow/check_floorplan.py`` on both variants. When a change moves them, the failure prints the new figure, which replaces the old one in the line if the growth is accepted. ``--known-misses FILE`` reads another list.
 
 Clusters
 --------
