@@ -25,6 +25,17 @@ module adc_receiver_tb;
   localparam int RETRAIN_LIMIT_PS = 400000000;
   localparam int ALARM_HOLD_PS = 50000000;
   localparam int ALARM_DROP_STROBES = 2;
+  localparam real TOLERATED_RATE = 6.6;
+  localparam real ABOVE_RATE = 8.0;
+  // Faster than one tap per search update at every reach: 25 ps over the shortest update (reach 1, 162 cycles,
+  // 1.318 us) is 19.0 ps/us.
+  localparam real TIMEOUT_RATE = 20.0;
+  localparam int TURN_PS = 100000000;
+  localparam longint CONV_CYCLES_PER_MS = 122880;
+  localparam longint TOLERATED_CYCLES = 7 * CONV_CYCLES_PER_MS / 10;
+  localparam longint ABOVE_CYCLES = 11 * CONV_CYCLES_PER_MS / 10;
+  localparam longint TIMEOUT_CASE_CYCLES = 12 * CONV_CYCLES_PER_MS / 10;
+  localparam real LEAST_TRACKING_US = 400.0;
   // The timing budget leaves 0.172 ns after training, less 0.020 ns for the data lanes' drift against their frame
   // lane, for tracking. Add one tap of centring and this bench's frame lane skew to get the farthest the sampling
   // point may lie from the middle of the data eye while tracking at twice the assumed drift rate.
@@ -114,7 +125,7 @@ module adc_receiver_tb;
   int bit_offset [4];
   int lane_skew [4][3];
 
-  // lane drift in fs and its rate in ps/us (fs/ns), lanes 0 to 2 frame, high and low data, lane 3 bit clock
+  // lane drift in fs and its rate in fs/us, lanes 0 to 2 frame, high and low data, lane 3 bit clock
   longint drift_fs [4][4];
   int drift_rate [4][4];
 
@@ -122,15 +133,22 @@ module adc_receiver_tb;
     #(DRIFT_TICK_PS);
     for (int c = 0; c < 4; c++)
       for (int lane = 0; lane < 4; lane++)
-        drift_fs[c][lane] += longint'(drift_rate[c][lane]) * longint'(DRIFT_TICK_PS / 1000);
+        drift_fs[c][lane] += longint'(drift_rate[c][lane]) * longint'(DRIFT_TICK_PS) / 1000000;
   end
 
   function automatic int lane_drift(input int c, input int lane);
     return int'(drift_fs[c][lane] / 1000);
   endfunction
 
+  // rates in ps/us
   task automatic set_drift_rate(input int c, input int rate);
-    for (int lane = 0; lane < 4; lane++) drift_rate[c][lane] = rate;
+    for (int lane = 0; lane < 4; lane++) drift_rate[c][lane] = 1000 * rate;
+  endtask
+
+  // A negative integer expression passed as a real argument came out as a large positive rate in Verilator
+  // 5.046, so integer rates keep an integer argument.
+  task automatic set_fine_drift_rate(input int c, input real rate);
+    for (int lane = 0; lane < 4; lane++) drift_rate[c][lane] = int'(rate * 1000.0);
   endtask
 
   task automatic randomize_converters();
@@ -200,6 +218,12 @@ module adc_receiver_tb;
     end
   end
 
+  longint conv_cycles = 0;
+
+  always @(posedge conv_clock or posedge conv_reset)
+    if (conv_reset) conv_cycles <= 0;
+    else conv_cycles <= conv_cycles + 1;
+
   // untrained converters must read as zero, every strobe
   int zero_violations = 0;
 
@@ -222,6 +246,17 @@ module adc_receiver_tb;
       if (position < least) least = position;
     end
     return least;
+  endfunction
+
+  // Near either end of the delay range the tracker holds the tap midway between the one real edge and the end,
+  // off the eye centre, so the margin is judged only while the data eye ends at least two taps inside the range.
+  function automatic bit eye_clear_of_ends(input int c);
+    int tap;
+    int position;
+    tap = int'(lane_status[19 * c + 8 +: 7]);
+    position = (-tap * TAP_PS - data_phase[c] - lane_drift(c, 1)) % BIT_PS;
+    if (position < 0) position += BIT_PS;
+    return tap - (BIT_PS - position) / TAP_PS >= 2 && tap + position / TAP_PS <= 125;
   endfunction
 
   // The sample on each strobe: in sequence per converter, and each on the first strobe that starts at least three
@@ -251,7 +286,7 @@ module adc_receiver_tb;
         value = adc_samples[16 * c +: 16];
         if (!found[c]) begin
           longint estimate;
-          estimate = ($time - data_phase[c]) / (8 * BIT_PS) - bit_offset[c] / 8;
+          estimate = (longint'($time) - data_phase[c] - lane_drift(c, 1)) / (8 * BIT_PS) - bit_offset[c] / 8;
           for (longint k = estimate - 8; k <= estimate + 2 && !found[c]; k++)
             if (k >= 0 && sample_value(c, k, scenario) == value && sample_value(c, k + 1, scenario) != value) begin
               found[c] = 1'b1;
@@ -384,6 +419,15 @@ module adc_receiver_tb;
   int valid_after_alarm [4];
   int alarm_low_after_seen [4];
   bit retrained [4];
+  int valid_drops [4];
+  longint first_valid_cycle [4];
+  int right_before_alarm [4];
+  int wrong_before_alarm [4];
+  int wrong_near_end [4];
+  bit timeout_seen [4];
+  longint timeout_cycle [4];
+  bit valid_at_timeout [4];
+  int timeout_low_after_seen [4];
 
   // A valid word must be the next one of its converter's stream. After valid has been low the stream may restart
   // at any sample near the one due, so a restart is counted and the first word is looked up as in check_samples.
@@ -392,6 +436,7 @@ module adc_receiver_tb;
     bit synced [4];
     bit dropping [4];
     bit was_invalid [4];
+    bit was_valid [4];
 
     for (int c = 0; c < 4; c++) begin
       words_right[c] = 0;
@@ -403,9 +448,19 @@ module adc_receiver_tb;
       valid_after_alarm[c] = 0;
       alarm_low_after_seen[c] = 0;
       retrained[c] = 1'b0;
+      valid_drops[c] = 0;
+      first_valid_cycle[c] = -1;
+      right_before_alarm[c] = 0;
+      wrong_before_alarm[c] = 0;
+      wrong_near_end[c] = 0;
+      timeout_seen[c] = 1'b0;
+      timeout_cycle[c] = -1;
+      valid_at_timeout[c] = 1'b0;
+      timeout_low_after_seen[c] = 0;
       synced[c] = 1'b0;
       dropping[c] = 1'b0;
       was_invalid[c] = 1'b0;
+      was_valid[c] = 1'b0;
     end
 
     while (watching) begin
@@ -413,8 +468,21 @@ module adc_receiver_tb;
       for (int c = 0; c < ANTENNAS; c++) begin
         logic [15:0] value;
         logic alarm;
+        logic timeout;
+        int right_before;
+        int wrong_before;
         value = adc_samples[16 * c +: 16];
         alarm = lane_status[19 * c + 1];
+        timeout = lane_status[19 * c + 2];
+        right_before = words_right[c];
+        wrong_before = words_wrong[c];
+
+        if (timeout && !timeout_seen[c]) begin
+          timeout_seen[c] = 1'b1;
+          timeout_cycle[c] = conv_cycles;
+          valid_at_timeout[c] = trained[c];
+        end
+        if (!timeout && timeout_seen[c]) timeout_low_after_seen[c]++;
 
         if (alarm && !alarm_seen[c]) begin
           alarm_seen[c] = 1'b1;
@@ -425,15 +493,19 @@ module adc_receiver_tb;
         if (!trained[c]) begin
           words_invalid[c]++;
           if (value != 16'h0000) invalid_nonzero[c]++;
+          if (was_valid[c]) valid_drops[c]++;
+          was_valid[c] = 1'b0;
           synced[c] = 1'b0;
           dropping[c] = 1'b0;
           was_invalid[c] = 1'b1;
         end else begin
           if (dropping[c]) valid_after_alarm[c]++;
           if (was_invalid[c]) retrained[c] = 1'b1;
+          if (first_valid_cycle[c] < 0) first_valid_cycle[c] = conv_cycles;
+          was_valid[c] = 1'b1;
           if (!synced[c]) begin
             longint estimate;
-            estimate = ($time - data_phase[c]) / (8 * BIT_PS) - bit_offset[c] / 8;
+            estimate = (longint'($time) - data_phase[c] - lane_drift(c, 1)) / (8 * BIT_PS) - bit_offset[c] / 8;
             for (longint k = estimate - 8; k <= estimate + 2 && !synced[c]; k++)
               if (k >= 0 && sample_value(c, k, scenario) == value && sample_value(c, k + 1, scenario) != value) begin
                 synced[c] = 1'b1;
@@ -447,6 +519,11 @@ module adc_receiver_tb;
             index[c]++;
             if (sample_value(c, index[c], scenario) == value) words_right[c]++;
             else words_wrong[c]++;
+          end
+          if (words_wrong[c] != wrong_before && !eye_clear_of_ends(c)) wrong_near_end[c]++;
+          if (!alarm_seen[c]) begin
+            right_before_alarm[c] += words_right[c] - right_before;
+            wrong_before_alarm[c] += words_wrong[c] - wrong_before;
           end
         end
       end
@@ -517,6 +594,7 @@ module adc_receiver_tb;
           $sformatf("%s: converter %0d keeps every word (%0d right, %0d wrong, %0d not valid, stream started %0d times)",
                     label, c, words_right[c], words_wrong[c], words_invalid[c], stream_starts[c]));
     check(!alarm_seen[c], $sformatf("%s: converter %0d raises no drift alarm", label, c));
+    check(!timeout_seen[c], $sformatf("%s: converter %0d raises no search time-out", label, c));
     check(least_margin[c] >= TRACKING_MARGIN_PS,
           $sformatf("%s: converter %0d sampled at least %0d ps from the nearest edge, %0d required",
                     label, c, least_margin[c], TRACKING_MARGIN_PS));
@@ -552,6 +630,204 @@ module adc_receiver_tb;
                     alarm_low_after_seen[runaway]));
   endtask
 
+  // drift from the conv reset on
+  real case_rate [4];
+  int case_sign [4];
+  bit case_steered [4];
+  bit case_turning [4];
+  int margin_ticks [4];
+
+  task automatic restart(input int s);
+    scenario = s;
+    randomize_converters();
+    $display("seed %0d scenario %0d: phase %0d %0d %0d %0d ps, offset %0d %0d %0d %0d bits", seed, s,
+             data_phase[0], data_phase[1], data_phase[2], data_phase[3],
+             bit_offset[0], bit_offset[1], bit_offset[2], bit_offset[3]);
+    reset_n = 1'b0;
+    running = 1'b1;
+    #(500000);
+    reset_n = 1'b1;
+    wait (conv_reset);
+    wait (!conv_reset);
+  endtask
+
+  // A steered converter is sent toward the middle of the delay range whenever it becomes valid, so that a drift
+  // it follows does not carry it straight to the end of the range. A turning one also turns every TURN_PS.
+  task automatic drift_from_reset(input string label, input longint cycles);
+    bit was_valid [4];
+    realtime turn_at [4];
+
+    for (int c = 0; c < ANTENNAS; c++) begin
+      set_fine_drift_rate(c, case_sign[c] * case_rate[c]);
+      was_valid[c] = 1'b0;
+      least_margin[c] = BIT_PS;
+      margin_ticks[c] = 0;
+    end
+    $display("%s: rates %0.1f %0.1f %0.1f %0.1f ps/us from the conv reset", label, case_sign[0] * case_rate[0],
+             case_sign[1] * case_rate[1], case_sign[2] * case_rate[2], case_sign[3] * case_rate[3]);
+
+    watching = 1'b1;
+    fork
+      begin
+        while (conv_cycles < cycles) begin
+          #(DRIFT_TICK_PS);
+          for (int c = 0; c < ANTENNAS; c++) begin
+            if (trained[c] && eye_clear_of_ends(c)) begin
+              margin_ticks[c]++;
+              if (eye_margin(c) < least_margin[c]) least_margin[c] = eye_margin(c);
+            end
+            if (case_steered[c] && trained[c] && !was_valid[c]) begin
+              case_sign[c] = (lane_status[19 * c + 8 +: 7] >= 64) ? 1 : -1;
+              set_fine_drift_rate(c, case_sign[c] * case_rate[c]);
+              turn_at[c] = $realtime + real'(TURN_PS);
+            end else if (case_turning[c] && trained[c] && $realtime >= turn_at[c]) begin
+              case_sign[c] = -case_sign[c];
+              set_fine_drift_rate(c, case_sign[c] * case_rate[c]);
+              turn_at[c] += real'(TURN_PS);
+            end
+            was_valid[c] = trained[c];
+          end
+        end
+        for (int c = 0; c < 4; c++) set_drift_rate(c, 0);
+        watching = 1'b0;
+      end
+
+      watch_samples();
+    join
+
+    for (int c = 0; c < ANTENNAS; c++)
+      $display("%s: converter %0d valid from %0.1f us, %0d right, %0d wrong (%0d before the alarm, %0d near a range end), %0d not valid, %0d drops, alarm %b, time-out %b at %0.1f us, tap %0d, least margin %0d ps over %0.1f us",
+               label, c, real'(first_valid_cycle[c]) * 1000.0 / real'(CONV_CYCLES_PER_MS), words_right[c],
+               words_wrong[c], wrong_before_alarm[c], wrong_near_end[c], words_invalid[c], valid_drops[c], alarm_seen[c],
+               timeout_seen[c], real'(timeout_cycle[c]) * 1000.0 / real'(CONV_CYCLES_PER_MS),
+               lane_status[19 * c + 8 +: 7], least_margin[c], real'(margin_ticks[c]) * real'(DRIFT_TICK_PS) / 1.0e6);
+  endtask
+
+  function automatic real tracking_us(input int c, input longint cycles);
+    return first_valid_cycle[c] < 0 ? 0.0 : real'(cycles - first_valid_cycle[c]) * 1000.0 / real'(CONV_CYCLES_PER_MS);
+  endfunction
+
+  // valid from its first valid word to the end, every word right and no flag
+  task automatic check_steady(input string label, input int c, input longint cycles);
+    check(first_valid_cycle[c] >= 0 && stream_starts[c] == 1 && valid_drops[c] == 0 && words_wrong[c] == 0,
+          $sformatf("%s: converter %0d valid without a break, every word right (%0d right, %0d wrong, %0d drops, stream started %0d times)",
+                    label, c, words_right[c], words_wrong[c], valid_drops[c], stream_starts[c]));
+    check(!alarm_seen[c], $sformatf("%s: converter %0d raises no drift alarm", label, c));
+    check(!timeout_seen[c], $sformatf("%s: converter %0d raises no search time-out (set at %0d cycles)", label, c,
+                                      timeout_cycle[c]));
+    check(invalid_nonzero[c] == 0, $sformatf("%s: converter %0d, %0d of %0d words not zero while not valid", label,
+                                             c, invalid_nonzero[c], words_invalid[c]));
+    check(least_margin[c] >= TRACKING_MARGIN_PS,
+          $sformatf("%s_margin: converter %0d sampled at least %0d ps from the nearest edge over %0.1f us valid and clear of the range ends, %0d required",
+                    label, c, least_margin[c], real'(margin_ticks[c]) * real'(DRIFT_TICK_PS) / 1.0e6,
+                    TRACKING_MARGIN_PS));
+  endtask
+
+  // every fitted converter at the largest tolerated rate, directions mixed
+  task automatic run_tolerated_rate(input string label);
+    restart(5);
+    for (int c = 0; c < ANTENNAS; c++) begin
+      case_rate[c] = TOLERATED_RATE;
+      case_sign[c] = ((c + seed) % 2 == 0) ? 1 : -1;
+      case_steered[c] = 1'b1;
+      case_turning[c] = 1'b1;
+    end
+    drift_from_reset(label, TOLERATED_CYCLES);
+
+    for (int c = 0; c < ANTENNAS; c++) begin
+      check_steady(label, c, TOLERATED_CYCLES);
+      check(tracking_us(c, TOLERATED_CYCLES) >= LEAST_TRACKING_US,
+            $sformatf("%s: converter %0d tracked for %0.1f us, %0.0f required", label, c,
+                      tracking_us(c, TOLERATED_CYCLES), LEAST_TRACKING_US));
+    end
+  endtask
+
+  // one converter just above the tolerated rate, the others still
+  task automatic run_above_rate(input string label);
+    int drifting;
+    restart(6);
+    drifting = int'(next_random() % ANTENNAS);
+    for (int c = 0; c < ANTENNAS; c++) begin
+      case_rate[c] = (c == drifting) ? ABOVE_RATE : 0.0;
+      case_sign[c] = (seed % 2 == 0) ? -1 : 1;
+      case_steered[c] = 1'b1;
+      case_turning[c] = 1'b0;
+    end
+    drift_from_reset(label, ABOVE_CYCLES);
+
+    for (int c = 0; c < ANTENNAS; c++)
+      if (c != drifting) check_steady(label, c, ABOVE_CYCLES);
+
+    check(wrong_before_alarm[drifting] == 0,
+          $sformatf("%s: converter %0d, %0d of %0d valid words before its alarm wrong", label, drifting,
+                    wrong_before_alarm[drifting], right_before_alarm[drifting] + wrong_before_alarm[drifting]));
+    check(words_wrong[drifting] == wrong_before_alarm[drifting],
+          $sformatf("%s: converter %0d, %0d of %0d valid words after its alarm wrong", label, drifting,
+                    words_wrong[drifting] - wrong_before_alarm[drifting],
+                    words_right[drifting] + words_wrong[drifting] - right_before_alarm[drifting] -
+                    wrong_before_alarm[drifting]));
+    check(invalid_nonzero[drifting] == 0,
+          $sformatf("%s: converter %0d, %0d of %0d words not zero while not valid", label, drifting,
+                    invalid_nonzero[drifting], words_invalid[drifting]));
+    if (alarm_seen[drifting]) begin
+      check(valid_after_alarm[drifting] <= ALARM_DROP_STROBES,
+            $sformatf("%s: converter %0d drops valid with its drift alarm (valid for %0d strobes after it, %0d allowed)",
+                      label, drifting, valid_after_alarm[drifting], ALARM_DROP_STROBES));
+      check(alarm_low_after_seen[drifting] == 0,
+            $sformatf("%s: converter %0d alarm held until the conv reset, low on %0d strobes", label, drifting,
+                      alarm_low_after_seen[drifting]));
+    end
+  endtask
+
+  // one converter faster than one tap per search update from the conv reset on, the others still
+  task automatic run_search_timeout(input string label);
+    int drifting;
+    bit ok;
+    bit cleared;
+    restart(7);
+    drifting = int'(next_random() % ANTENNAS);
+    for (int c = 0; c < ANTENNAS; c++) begin
+      case_rate[c] = (c == drifting) ? TIMEOUT_RATE : 0.0;
+      case_sign[c] = (seed % 2 == 0) ? 1 : -1;
+      case_steered[c] = 1'b0;
+      case_turning[c] = 1'b0;
+    end
+    drift_from_reset(label, TIMEOUT_CASE_CYCLES);
+
+    for (int c = 0; c < ANTENNAS; c++)
+      if (c != drifting) check_steady(label, c, TIMEOUT_CASE_CYCLES);
+
+    check(timeout_seen[drifting] && timeout_cycle[drifting] <= CONV_CYCLES_PER_MS,
+          $sformatf("%s: converter %0d sets its search time-out within 1 ms of the conv reset (seen %b, at %0d cycles, %0d allowed)",
+                    label, drifting, timeout_seen[drifting], timeout_cycle[drifting], CONV_CYCLES_PER_MS));
+    check(timeout_seen[drifting] && !valid_at_timeout[drifting],
+          $sformatf("%s: converter %0d not valid when its time-out is set (seen %b, valid %b)", label, drifting,
+                    timeout_seen[drifting], valid_at_timeout[drifting]));
+    check(timeout_seen[drifting] && timeout_low_after_seen[drifting] == 0 && lane_status[19 * drifting + 2],
+          $sformatf("%s: converter %0d time-out held until the conv reset, low on %0d strobes", label, drifting,
+                    timeout_low_after_seen[drifting]));
+    check(words_wrong[drifting] == 0,
+          $sformatf("%s: converter %0d, %0d of %0d valid words wrong", label, drifting, words_wrong[drifting],
+                    words_right[drifting] + words_wrong[drifting]));
+    check(invalid_nonzero[drifting] == 0,
+          $sformatf("%s: converter %0d, %0d of %0d words not zero while not valid", label, drifting,
+                    invalid_nonzero[drifting], words_invalid[drifting]));
+
+    // The conv reset clears the time-out and the drifted converter trains without it. Its drift of about 20 ns
+    // is taken back first, so that its samples line up with the others' again.
+    for (int lane = 0; lane < 4; lane++) drift_fs[drifting][lane] = 0;
+    reset_n = 1'b0;
+    #(500000);
+    reset_n = 1'b1;
+    wait (conv_reset);
+    wait (!conv_reset);
+    @(posedge conv_clock);
+    cleared = 1'b1;
+    for (int c = 0; c < 4; c++) if (lane_status[19 * c + 2]) cleared = 1'b0;
+    check(cleared, $sformatf("%s: no time-out after the conv reset (status %b)", label, lane_status));
+    run_scenario($sformatf("%s after the conv reset", label), ok);
+  endtask
+
   // clock sanity: sys and ctl from the oscillator, conv and dac at half the bit clock
   realtime period [4];
 
@@ -574,58 +850,71 @@ module adc_receiver_tb;
     int sys_edges;
     int ctl_edges;
     bit ok;
+    string only;
 
-    for (int s = 1; s <= 3; s++) begin
-      scenario = s;
-      randomize_converters();
-      $display("seed %0d scenario %0d: phase %0d %0d %0d %0d ps, offset %0d %0d %0d %0d bits", seed, s,
-               data_phase[0], data_phase[1], data_phase[2], data_phase[3],
-               bit_offset[0], bit_offset[1], bit_offset[2], bit_offset[3]);
-      reset_n = 1'b0;
-      running = 1'b1;
-      #(500000);
-      reset_n = 1'b1;
-      run_scenario($sformatf("scenario %0d", s), ok);
-      if (s == 1) begin
-        check_period("conv clock", 0, 2 * 2 * BIT_PS);
-        check_period("dac clock", 1, 2 * 2 * BIT_PS);
-        check_period("sys clock", 2, 8000);
-        check_period("ctl clock", 3, 20000);
+    // +case=NAME runs only that one of the cases that drift from the conv reset
+    only = "";
+    void'($value$plusargs("case=%s", only));
+    if (only != "" && only != "tolerated_rate" && only != "above_rate" && only != "search_timeout")
+      check(1'b0, $sformatf("unknown case %s", only));
+
+    if (only == "") begin
+      for (int s = 1; s <= 3; s++) begin
+        scenario = s;
+        randomize_converters();
+        $display("seed %0d scenario %0d: phase %0d %0d %0d %0d ps, offset %0d %0d %0d %0d bits", seed, s,
+                 data_phase[0], data_phase[1], data_phase[2], data_phase[3],
+                 bit_offset[0], bit_offset[1], bit_offset[2], bit_offset[3]);
+        reset_n = 1'b0;
+        running = 1'b1;
+        #(500000);
+        reset_n = 1'b1;
+        run_scenario($sformatf("scenario %0d", s), ok);
+        if (s == 1) begin
+          check_period("conv clock", 0, 2 * 2 * BIT_PS);
+          check_period("dac clock", 1, 2 * 2 * BIT_PS);
+          check_period("sys clock", 2, 8000);
+          check_period("ctl clock", 3, 20000);
+        end
+
+        // drift tests need every fitted converter trained at their start
+        if (!ok) check(1'b0, $sformatf("scenario %0d: drift test not run, converters untrained", s));
+        else if (s == 1) run_wander("wander");
+        else if (s == 2) run_runaway("runaway");
+        else if (s == 3) run_drift("drift");
       end
 
-      // drift tests need every fitted converter trained at their start
-      if (!ok) check(1'b0, $sformatf("scenario %0d: drift test not run, converters untrained", s));
-      else if (s == 1) run_wander("wander");
-      else if (s == 2) run_runaway("runaway");
-      else if (s == 3) run_drift("drift");
+      // converter clock lost in mid-traffic: conv held in reset, sys and ctl keep running
+      running = 1'b0;
+      #(3000000);
+      check(!conv_clock_present && conv_clock_lost && conv_reset && dac_reset,
+            $sformatf("clock lost: present %b lost %b conv reset %b dac reset %b",
+                      conv_clock_present, conv_clock_lost, conv_reset, dac_reset));
+      sys_edges = 0;
+      ctl_edges = 0;
+      fork
+        repeat (100) @(posedge sys_clock) sys_edges++;
+        repeat (40) @(posedge ctl_clock) ctl_edges++;
+      join
+      check(!sys_reset && !ctl_reset && sys_edges == 100 && ctl_edges == 40, "clock lost: sys and ctl unaffected");
+
+      // the clock returns with new phases and no board reset
+      scenario = 4;
+      randomize_converters();
+      running = 1'b1;
+      run_scenario("clock restored", ok);
+      check(conv_clock_lost, "lost flag held after the clock returns");
+      @(posedge ctl_clock);
+      conv_clock_lost_clear <= 1'b1;
+      @(posedge ctl_clock);
+      conv_clock_lost_clear <= 1'b0;
+      repeat (2) @(posedge ctl_clock);
+      check(!conv_clock_lost && conv_clock_present, "lost flag cleared, clock present");
     end
 
-    // converter clock lost in mid-traffic: conv held in reset, sys and ctl keep running
-    running = 1'b0;
-    #(3000000);
-    check(!conv_clock_present && conv_clock_lost && conv_reset && dac_reset,
-          $sformatf("clock lost: present %b lost %b conv reset %b dac reset %b",
-                    conv_clock_present, conv_clock_lost, conv_reset, dac_reset));
-    sys_edges = 0;
-    ctl_edges = 0;
-    fork
-      repeat (100) @(posedge sys_clock) sys_edges++;
-      repeat (40) @(posedge ctl_clock) ctl_edges++;
-    join
-    check(!sys_reset && !ctl_reset && sys_edges == 100 && ctl_edges == 40, "clock lost: sys and ctl unaffected");
-
-    // the clock returns with new phases and no board reset
-    scenario = 4;
-    randomize_converters();
-    running = 1'b1;
-    run_scenario("clock restored", ok);
-    check(conv_clock_lost, "lost flag held after the clock returns");
-    @(posedge ctl_clock);
-    conv_clock_lost_clear <= 1'b1;
-    @(posedge ctl_clock);
-    conv_clock_lost_clear <= 1'b0;
-    repeat (2) @(posedge ctl_clock);
-    check(!conv_clock_lost && conv_clock_present, "lost flag cleared, clock present");
+    if (only == "" || only == "tolerated_rate") run_tolerated_rate("tolerated_rate");
+    if (only == "" || only == "above_rate") run_above_rate("above_rate");
+    if (only == "" || only == "search_timeout") run_search_timeout("search_timeout");
 
     check(zero_violations == 0, $sformatf("%0d samples of untrained converters were not zero", zero_violations));
 
@@ -634,7 +923,7 @@ module adc_receiver_tb;
   end
 
   initial begin
-    repeat (6) #(1000000000);
+    repeat (10) #(1000000000);
     $display("FAIL: time-out");
     failed++;
     $display("%0d passed, %0d failed", passed, failed);
