@@ -424,6 +424,8 @@ module adc_receiver_tb;
   int right_before_alarm [4];
   int wrong_before_alarm [4];
   int wrong_near_end [4];
+  int alarm_tap [4];
+  bit alarm_near_end [4];
   bit timeout_seen [4];
   longint timeout_cycle [4];
   bit valid_at_timeout [4];
@@ -453,6 +455,8 @@ module adc_receiver_tb;
       right_before_alarm[c] = 0;
       wrong_before_alarm[c] = 0;
       wrong_near_end[c] = 0;
+      alarm_tap[c] = -1;
+      alarm_near_end[c] = 1'b0;
       timeout_seen[c] = 1'b0;
       timeout_cycle[c] = -1;
       valid_at_timeout[c] = 1'b0;
@@ -486,6 +490,8 @@ module adc_receiver_tb;
 
         if (alarm && !alarm_seen[c]) begin
           alarm_seen[c] = 1'b1;
+          alarm_tap[c] = int'(lane_status[19 * c + 8 +: 7]);
+          alarm_near_end[c] = !eye_clear_of_ends(c);
           dropping[c] = trained[c];
         end
         if (!alarm && alarm_seen[c]) alarm_low_after_seen[c]++;
@@ -696,10 +702,10 @@ module adc_receiver_tb;
     join
 
     for (int c = 0; c < ANTENNAS; c++)
-      $display("%s: converter %0d valid from %0.1f us, %0d right, %0d wrong (%0d before the alarm, %0d near a range end), %0d not valid, %0d drops, alarm %b, time-out %b at %0.1f us, tap %0d, least margin %0d ps over %0.1f us",
+      $display("%s: converter %0d valid from %0.1f us, %0d right, %0d wrong (%0d before the alarm, %0d near a range end), %0d not valid, %0d drops, alarm %b (tap %0d, near an end %b), time-out %b at %0.1f us, tap %0d, least margin %0d ps over %0.1f us",
                label, c, real'(first_valid_cycle[c]) * 1000.0 / real'(CONV_CYCLES_PER_MS), words_right[c],
                words_wrong[c], wrong_before_alarm[c], wrong_near_end[c], words_invalid[c], valid_drops[c], alarm_seen[c],
-               timeout_seen[c], real'(timeout_cycle[c]) * 1000.0 / real'(CONV_CYCLES_PER_MS),
+               alarm_tap[c], alarm_near_end[c], timeout_seen[c], real'(timeout_cycle[c]) * 1000.0 / real'(CONV_CYCLES_PER_MS),
                lane_status[19 * c + 8 +: 7], least_margin[c], real'(margin_ticks[c]) * real'(DRIFT_TICK_PS) / 1.0e6);
   endtask
 
