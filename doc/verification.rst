@@ -273,7 +273,27 @@ runaway           one converter, chosen by the seed, drifts at 25 ps/us for 40 u
                   no valid word of it is wrong, and the others keep every word and raise no alarm
 alarm held        the runaway converter trains again with its alarm held on every strobe for 50 us
                   after, and a conv reset clears the alarm of every converter
+tolerated_rate    from the conv reset, every fitted converter drifts at 6.6 ps/us for 700 us of conv
+                  time, the directions mixed, and once valid it is sent toward the middle of the delay
+                  range and turns every 100 us; every converter valid from its first valid word on for
+                  at least 400 us, every word right, no drift alarm and no search time-out
+above_rate        from the conv reset, one converter drifts at 8 ps/us for 1.1 ms and, once valid,
+                  runs straight on from the middle of the range; no valid word of it wrong before its
+                  alarm nor after it, valid dropped within 2 strobes of the alarm, the alarm held
+search_timeout    from the conv reset, one converter drifts at 20 ps/us for 1.2 ms; its LANE_STATUS
+                  bit 2 rises within 122,880 conv cycles (1 ms) while it is not valid, stays set and
+                  clears with the next conv reset, after which every converter trains with status
+                  bits 7:2 clear; no valid word of it wrong
 ================= ==================================================================================
+
+In the last three tests a still or followed converter must stay valid from its first valid word,
+with every word right and neither flag. Its sampling point must stay 790 ps or more from the
+nearest data edge while its data eye ends at least two taps inside the delay range, and this check
+is reported as ``tolerated_rate_margin`` or ``above_rate_margin``. Near an end of the range the
+tracker holds the tap midway between the one real edge and the end, so the margin is not judged
+there. The rate of 20 ps/us is faster than one tap per search update at every reach, because the
+shortest update (R = 1, 162 conv cycles) gives 25 ps in 1.318 us, which is 19.0 ps/us. The wander
+and runaway tests also require that no followed converter sets its time-out.
 
 The drift test is judged by where the tap ends and not by how far it moved, because a training
 window cut by the end of the sweep leaves the start tap off the eye centre. The wander and runaway
@@ -282,6 +302,23 @@ the shared tracking rounds of 94db082 they failed in every run, with the samplin
 from an edge in the wander test (A seed 1) and 7,417 wrong valid words of the runaway converter
 without an alarm. On the trackers every check of the four seeds of both variants passed
 (``runs/adc-tracker.md``).
+
+The tests from the conv reset were written from the Clocks chapter and the interface
+specification in the same way. On the RTL of 7049d4d, which has no bit 2, the search_timeout test
+failed on every run. With the search time-out of d793380 it passes on every run, with bit 2 rising
+533.4 to 675.5 us after the conv reset. The tolerated_rate and above_rate tests fail in part, and
+their misses are listed in ``tests/known_misses.txt`` (``runs/adc-drift-rate.md``, commit a0f1d26,
+``python3 tb/unit/io/run.py --jobs 4``). At 6.6 ps/us the search ends with the tap up to 15 taps
+off the eye centre, so 13 of 24 converters came within 636 to 779 ps of a data edge, and one
+converter raised its drift alarm where its eye met the end of the range. At 8 ps/us, and at
+5 ps/us in a copy of the test, a converter whose eye passes the end of the range gives wrong valid
+words until the check at T hands it back.
+
+``run.py --case NAME`` runs one of the three tests alone, and ``--jobs N`` runs the seeds side by
+side (2 by default). ``run.py --coverage DIR`` builds the receiver testbench with line coverage,
+runs every seed of both variants and reports the line coverage of ``rtl/io/``, and it fails if
+``adc_tracker.sv`` is below 80% or a run writes no data. The release's coverage is taken from the
+top-level testbench alone and does not include this figure.
 
 The figures below come from one ``run-all`` of the twelve cases of A and the six of B in each
 build on the shared machine, with a load average of 6 to 15 from other jobs.

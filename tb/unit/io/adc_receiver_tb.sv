@@ -27,8 +27,8 @@ module adc_receiver_tb;
   localparam int ALARM_DROP_STROBES = 2;
   localparam real TOLERATED_RATE = 6.6;
   localparam real ABOVE_RATE = 8.0;
-  // Faster than one tap per search update at every reach: 25 ps over the shortest update (reach 1, 162 cycles,
-  // 1.318 us) is 19.0 ps/us.
+  // Faster than one tap per search update at every reach, because 25 ps over the shortest update (reach 1,
+  // 162 cycles, 1.318 us) is 19.0 ps/us.
   localparam real TIMEOUT_RATE = 20.0;
   localparam int TURN_PS = 100000000;
   localparam longint CONV_CYCLES_PER_MS = 122880;
@@ -714,7 +714,7 @@ module adc_receiver_tb;
   endfunction
 
   // valid from its first valid word to the end, every word right and no flag
-  task automatic check_steady(input string label, input int c, input longint cycles);
+  task automatic check_steady(input string label, input int c);
     check(first_valid_cycle[c] >= 0 && stream_starts[c] == 1 && valid_drops[c] == 0 && words_wrong[c] == 0,
           $sformatf("%s: converter %0d valid without a break, every word right (%0d right, %0d wrong, %0d drops, stream started %0d times)",
                     label, c, words_right[c], words_wrong[c], valid_drops[c], stream_starts[c]));
@@ -741,7 +741,7 @@ module adc_receiver_tb;
     drift_from_reset(label, TOLERATED_CYCLES);
 
     for (int c = 0; c < ANTENNAS; c++) begin
-      check_steady(label, c, TOLERATED_CYCLES);
+      check_steady(label, c);
       check(tracking_us(c, TOLERATED_CYCLES) >= LEAST_TRACKING_US,
             $sformatf("%s: converter %0d tracked for %0.1f us, %0.0f required", label, c,
                       tracking_us(c, TOLERATED_CYCLES), LEAST_TRACKING_US));
@@ -762,7 +762,7 @@ module adc_receiver_tb;
     drift_from_reset(label, ABOVE_CYCLES);
 
     for (int c = 0; c < ANTENNAS; c++)
-      if (c != drifting) check_steady(label, c, ABOVE_CYCLES);
+      if (c != drifting) check_steady(label, c);
 
     check(wrong_before_alarm[drifting] == 0,
           $sformatf("%s: converter %0d, %0d of %0d valid words before its alarm wrong", label, drifting,
@@ -801,7 +801,7 @@ module adc_receiver_tb;
     drift_from_reset(label, TIMEOUT_CASE_CYCLES);
 
     for (int c = 0; c < ANTENNAS; c++)
-      if (c != drifting) check_steady(label, c, TIMEOUT_CASE_CYCLES);
+      if (c != drifting) check_steady(label, c);
 
     check(timeout_seen[drifting] && timeout_cycle[drifting] <= CONV_CYCLES_PER_MS,
           $sformatf("%s: converter %0d sets its search time-out within 1 ms of the conv reset (seen %b, at %0d cycles, %0d allowed)",

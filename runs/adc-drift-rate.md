@@ -1,0 +1,91 @@
+# Converter drift from the conv reset: tolerated rate, above it, and the search time-out
+
+The converter bench gained three cases that drift from the end of the conv reset on, through training, the search and tracking, where the older drift tests start from a trained converter (Clocks chapter, ADC tracking and Search time-out). `tolerated_rate` drifts every fitted converter at 6.6 ps/us with mixed directions for 700 us of conv time. `above_rate` drifts one converter at 8 ps/us for 1.1 ms while the others stand still. `search_timeout` drifts one converter at 20 ps/us for 1.2 ms, then applies a conv reset and trains every converter again. The rate of 20 ps/us is faster than one tap per search update at every reach, because the shortest update (R = 1, 162 conv cycles, 1.318 us) gives 25 ps in 19.0 ps/us. Every valid word is compared with the sent stream, and every word of a converter that is not valid must read zero.
+
+The cases run against the search time-out of d793380, merged for the run. The bench is a0f1d26 on top of that merge (b1996c9), run with `python3 tb/unit/io/run.py --jobs 4`, variants A and B, seeds 1 to 4.
+
+```
+adc_receiver_tb A seed 2: 248 passed, 5 failed (exit 0)
+FAIL A-2 tolerated_rate tolerated_rate: converter 1 raises no drift alarm
+FAIL A-2 above_rate above_rate: converter 1, 130 of 18900 valid words after its alarm wrong
+FAIL B-3 above_rate above_rate: converter 0, 784 of 41871 valid words before its alarm wrong
+1663 passed, 21 failed
+```
+
+| Case | Runs | Valid words checked | Wrong | Drift alarms | Time-outs | Failed checks |
+|---|---|---|---|---|---|---|
+| tolerated_rate | A and B, seeds 1 to 4, 24 converters | 798,769 | 0 | 1 (A seed 2, converter 1) | 0 | 2 |
+| tolerated_rate_margin | the same converters, while the eye ends two taps or more inside the delay range | | | | | 13 |
+| above_rate | 8 drifting converters, 16 still | 1,312,154 | 2,087, all on drifting converters near a range end | 6 (drifting converters only) | 0 | 6 |
+| search_timeout | 8 drifting converters, 16 still | 1,074,929 | 0 | 1 (A seed 2, drifting) | 8 (drifting converters only) | 0 |
+
+The wander and runaway tests now also require that no followed converter sets its time-out. They and the other older tests passed on every seed.
+
+## Search time-out
+
+Every drifting converter set LANE_STATUS bit 2 within 1 ms of the conv reset, was not valid when it rose, kept it to the end of the case and gave no wrong word. The bit read zero in the first conv cycle after the next conv reset, and every converter then trained with status bits 7:2 clear and every sample right. No still converter raised any flag.
+
+| Run | Converter | Bit 2 after the conv reset | Valid before it |
+|---|---|---|---|
+| A seed 1 | 2 | 533.4 us | never |
+| A seed 2 | 2 | 675.5 us | 573 words from 133.4 us, then a drift alarm |
+| A seed 3 | 1 | 533.4 us | never |
+| A seed 4 | 0 | 533.4 us | never |
+| B seed 1 | 0 | 536.0 us | never |
+| B seed 2 | 1 | 533.4 us | never |
+| B seed 3 | 0 | 533.4 us | never |
+| B seed 4 | 1 | 534.6 us | never |
+
+In A seed 2 the search ended although the eye moved faster than one tap per update, which was not traced further. The converter was valid until a confirmation failed, and bit 2 rose within 537.1 us of the hand-back that followed the alarm, as the chapter gives for a converter made valid between alarms.
+
+## Tolerated rate
+
+Every converter became valid, stayed valid once valid and gave only right words, and none set its time-out. Converters became valid 91.0 to 294.6 us after the conv reset, and each tracked for at least 405 us. Two results disagree with the chapter.
+
+In A seed 2, converter 1 raised its drift alarm at 6.6 ps/us, at tap 92, with its eye reaching past tap 127. A traced copy of the run on the RTL of 7049d4d, where the same alarm came, shows that it trained at about 85 us at tap 44 with R = 37 and searched until 295 us. In that time its tap climbed 47 taps against the eye's 38, and the search ended only when the eye met the end of the range. Near the end the tracker held T while the inner probe and its confirmation failed. The chapter says that the confirmation cannot fail at a tolerated rate and that a drift past the end is handed back through the check at T.
+
+In 13 of the 24 converters the sampling point came closer to a data edge than the budget allows, at 636 to 779 ps against 790 ps (1,017 ps less one tap, 152 ps of tracking and 50 ps of lane skew). All of them sat in the middle of the delay range. A traced converter (A seed 1, the case run alone on the RTL of 7049d4d) ended its search with R = 23 instead of about 35 and stayed at tap 43, 14 taps off the eye centre, with a margin of 650 ps. The chapter says that corrections during the search take out the lag of the centre. They do so only while one probe fails, at one tap per update less the drift of that update, about 0.2 tap per update at this rate. The search then ends at the first failing probe after R has grown, with R cut to the narrower side, and T keeps the offset because neither probe fails again. The same search is also much longer than the chapter's 20 us for a steady eye, up to about 208 us here, although still well inside the 525 us time-out.
+
+## Above the tolerated rate
+
+Six of the eight drifting converters gave wrong valid words, from 45 to 784, while the data eye ended within two taps of an end of the delay range. None was wrong in the middle of the range. In four runs the misses came before the converter's first alarm, and in two after it.
+
+| Run | Converter, rate | Valid words | Wrong before the alarm | Wrong after it | Alarm |
+|---|---|---|---|---|---|
+| A seed 1 | 2, +8 ps/us | 41,176 | 144 | 0 | tap 83 |
+| A seed 2 | 1, -8 ps/us | 30,450 | 0 | 130 | tap 87 |
+| A seed 3 | 3, +8 ps/us | 52,124 | 45 | 0 | none |
+| A seed 4 | 1, -8 ps/us | 41,687 | 0 | 0 | tap 74, eye at the range end |
+| B seed 1 | 1, +8 ps/us | 42,431 | 210 | 0 | tap 81 |
+| B seed 2 | 0, -8 ps/us | 48,330 | 0 | 0 | none |
+| B seed 3 | 0, +8 ps/us | 41,872 | 784 | 0 | tap 83 |
+| B seed 4 | 1, -8 ps/us | 37,954 | 0 | 774 | tap 78 |
+
+Once valid, the drifting converter is sent toward the middle of the range and then runs straight on, so it reaches the far end within about 350 us. There the probe beyond the end counts as failed and is not confirmed, T stays, and the converter stays valid while the eye passes it, until the check at T fails. The rate is not the cause. A copy of the bench with the rate of this case set to 5 ps/us gave 1,460 (A seed 1) and 1,225 (A seed 2) wrong valid words at the range end, with no alarm. The chapter says a drift past the end is handed back for training, but it does not say that words are lost on the way, and the interface allows no wrong word while the converter is valid. The still converters kept every word and raised no flag, and every drifting converter that raised an alarm dropped valid within two strobes and held the alarm.
+
+## Failing once on a bad input
+
+| Check | Bad input | Result |
+|---|---|---|
+| search_timeout | the RTL of 7049d4d, without bit 2 (bench a87e695) | 3 checks failed on each of the 8 runs (bit 2 not seen within 1 ms, not held, valid at its rise not judged) |
+| tolerated_rate, above_rate | a copy of the bench that expects converter 0's words with bit 0 inverted, A seed 1, each case alone | `converter 0 valid without a break, every word right (1 right, 26141 wrong, ...)`, and 61,237 wrong in above_rate |
+| tolerated_rate_margin | the design as it stands | fails in 13 converters (above) |
+| tracker coverage floor | the floor raised to 99% in a throwaway run on B seed 1 | `line coverage 98.1% against 99%: FAIL` |
+| tracker coverage data | the runs replaced by a stub that writes no data | `coverage: no data from .../B1.dat`, `0 passed, 1 failed` |
+
+## Tracker line coverage
+
+`python3 tb/unit/io/run.py --jobs 4 --coverage DIR` builds the receiver bench with line coverage, runs every seed of both variants, merges the data with `verilator_coverage` and reads it with the lcov reader of `flow/coverage.py`. The release figure comes from the top-level testbench alone, whose zero-delay cells give the trackers no edge, so the check at T, the confirmation, the alarm, the hand-back and the corrections are never reached there.
+
+| Source | Commit | `rtl/io/adc_tracker.sv` lines covered |
+|---|---|---|
+| top-level testbench, release coverage | bb8a5d2 | 102 of 149, 68.5% |
+| converter bench before these cases, built by hand with the same flags | 7049d4d | 143 of 149, 96.0% |
+| converter bench with these cases | a87e695 on 7049d4d | 146 of 149, 98.0% |
+| converter bench with these cases, search time-out | a0f1d26 on d793380 | 157 of 160, 98.1% |
+
+With the time-out, the search's growth of R was hit 2,164 times, the check at T 904 times, the drift alarm 17 times, the hand-back on a frame error at T 38 times and the time-out in the middle of a search 5 times. The time-out of a converter held by training shares its line with the branch before it, so line coverage does not show it apart, but bit 2 rose in every run of the search_timeout case. The three lines left at both commits are the end of a search at the largest reach (R = 63), which needs an eye wider than the delay range and is covered by the top-level testbench, and the `default` arm of the state machine, which no state reaches. The hand-back on a frame error at T after both probes failed was missing before these cases and is now hit.
+
+## Not checked
+
+The margin is not judged while the eye lies within two taps of an end of the delay range, where the tracker holds T off the eye centre by design. The bench has no data lane drifting against its frame lane, and its jitter is bounded at 120 ps. Only the receiver bench gives this coverage, and the release figure does not merge it.
