@@ -308,8 +308,8 @@ specification in the same way. On the RTL of 7049d4d, which has no bit 2, the se
 failed on every run. With the search time-out of d793380 it passes on every run, with bit 2 rising
 533.4 to 675.5 us after the conv reset. The tolerated_rate and above_rate tests fail in part, and
 their misses are listed in ``tests/known_misses.txt`` (``runs/adc-drift-rate.md``, commit a0f1d26,
-``python3 tb/unit/io/run.py --jobs 4``). At 6.6 ps/us the search ends with the tap up to 15 taps
-off the eye centre, so 13 of 24 converters came within 636 to 779 ps of a data edge, and one
+``python3 tb/unit/io/run.py --jobs 4``). At 6.6 ps/us the search ends with the tap 10 to 15 taps off
+the eye centre, so 13 of 24 converters came within 636 to 779 ps of a data edge, and one
 converter raised its drift alarm where its eye met the end of the range. At 8 ps/us, and at
 5 ps/us in a copy of the test, a converter whose eye passes the end of the range gives wrong valid
 words until the check at T hands it back.

@@ -2,7 +2,7 @@
 
 The converter bench gained three cases that drift from the end of the conv reset on, through training, the search and tracking, where the older drift tests start from a trained converter (Clocks chapter, ADC tracking and Search time-out). `tolerated_rate` drifts every fitted converter at 6.6 ps/us with mixed directions for 700 us of conv time. `above_rate` drifts one converter at 8 ps/us for 1.1 ms while the others stand still. `search_timeout` drifts one converter at 20 ps/us for 1.2 ms, then applies a conv reset and trains every converter again. The rate of 20 ps/us is faster than one tap per search update at every reach, because the shortest update (R = 1, 162 conv cycles, 1.318 us) gives 25 ps in 19.0 ps/us. Every valid word is compared with the sent stream, and every word of a converter that is not valid must read zero.
 
-The cases run against the search time-out of d793380, merged for the run. The bench is a0f1d26 on top of that merge (b1996c9), run with `python3 tb/unit/io/run.py --jobs 4`, variants A and B, seeds 1 to 4.
+The cases run against the search time-out of d793380, merged for the run. The bench is a0f1d26 on top of that merge (b1996c9), run with `python3 tb/unit/io/run.py --jobs 4`, variants A and B, seeds 1 to 4. The same command at 61d8948, where only comments and an unused argument of the bench changed, gave the same failures and counts. It takes 2 min with 4 jobs and about 3 min with the default 2.
 
 ```
 adc_receiver_tb A seed 2: 248 passed, 5 failed (exit 0)
@@ -44,7 +44,7 @@ Every converter became valid, stayed valid once valid and gave only right words,
 
 In A seed 2, converter 1 raised its drift alarm at 6.6 ps/us, at tap 92, with its eye reaching past tap 127. A traced copy of the run on the RTL of 7049d4d, where the same alarm came, shows that it trained at about 85 us at tap 44 with R = 37 and searched until 295 us. In that time its tap climbed 47 taps against the eye's 38, and the search ended only when the eye met the end of the range. Near the end the tracker held T while the inner probe and its confirmation failed. The chapter says that the confirmation cannot fail at a tolerated rate and that a drift past the end is handed back through the check at T.
 
-In 13 of the 24 converters the sampling point came closer to a data edge than the budget allows, at 636 to 779 ps against 790 ps (1,017 ps less one tap, 152 ps of tracking and 50 ps of lane skew). All of them sat in the middle of the delay range. A traced converter (A seed 1, the case run alone on the RTL of 7049d4d) ended its search with R = 23 instead of about 35 and stayed at tap 43, 14 taps off the eye centre, with a margin of 650 ps. The chapter says that corrections during the search take out the lag of the centre. They do so only while one probe fails, at one tap per update less the drift of that update, about 0.2 tap per update at this rate. The search then ends at the first failing probe after R has grown, with R cut to the narrower side, and T keeps the offset because neither probe fails again. The same search is also much longer than the chapter's 20 us for a steady eye, up to about 208 us here, although still well inside the 525 us time-out.
+In 13 of the 24 converters the sampling point came closer to a data edge than the budget allows, at 636 to 779 ps against 790 ps (1,017 ps less one tap, 152 ps of tracking and 50 ps of lane skew). All of them sat in the middle of the delay range. A traced copy of the case, run alone on A seeds 1 to 4 with the time-out merged, printed R and the data eye at the end of each search. R was 19 to 25 in all 16 converters, where a steady eye of 73 taps gives about 35. In the five whose data eye lay wholly inside the delay range, T lay 10 to 15 taps off the centre of the data eye (tap 69 against a centre at 54 for converter 2 of seed 2). The chapter says that corrections during the search take out the lag of the centre. They do so only while one probe fails, at one tap per update less the drift of that update, about 0.2 tap per update at this rate. The search then ends at the first failing probe after R has grown, with R cut to the narrower side, and T keeps the offset because neither probe fails again. The same search is also much longer than the chapter's 20 us for a steady eye, up to about 208 us here, although still well inside the 525 us time-out.
 
 ## Above the tolerated rate
 
