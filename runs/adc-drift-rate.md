@@ -1,4 +1,4 @@
-# Converter drift from the conv reset: tolerated rate, above it, and the search time-out
+# Converter drift from the conv reset, at and above the tolerated rate, and the search time-out
 
 The converter bench gained three cases that drift from the end of the conv reset on, through training, the search and tracking, where the older drift tests start from a trained converter (Clocks chapter, ADC tracking and Search time-out). `tolerated_rate` drifts every fitted converter at 6.6 ps/us with mixed directions for 700 us of conv time. `above_rate` drifts one converter at 8 ps/us for 1.1 ms while the others stand still. `search_timeout` drifts one converter at 20 ps/us for 1.2 ms, then applies a conv reset and trains every converter again. The rate of 20 ps/us is faster than one tap per search update at every reach, because the shortest update (R = 1, 162 conv cycles, 1.318 us) gives 25 ps in 19.0 ps/us. Every valid word is compared with the sent stream, and every word of a converter that is not valid must read zero.
 
@@ -70,8 +70,17 @@ Once valid, the drifting converter is sent toward the middle of the range and th
 | search_timeout | the RTL of 7049d4d, without bit 2 (bench a87e695) | 3 checks failed on each of the 8 runs (bit 2 not seen within 1 ms, not held, valid at its rise not judged) |
 | tolerated_rate, above_rate | a copy of the bench that expects converter 0's words with bit 0 inverted, A seed 1, each case alone | `converter 0 valid without a break, every word right (1 right, 26141 wrong, ...)`, and 61,237 wrong in above_rate |
 | tolerated_rate_margin | the design as it stands | fails in 13 converters (above) |
+| no search time-out (still and followed converters) | a copy of the bench that reads bit 0 as the time-out, search_timeout alone, A seed 1 | `converter 0 raises no search time-out (set at 12703 cycles)`, and the same for converters 2 and 3 |
+| not valid when bit 2 rises | a copy that expects the converter valid there | `converter 1 not valid when its time-out is set (seen 1, valid 1)` |
+| bit 2 held, and set within 1 ms | a copy of the tracker whose bit 2 follows the expiry for one cycle only | `sets its search time-out within 1 ms ... (seen 1, at 131467 cycles ...)`, `time-out held until the conv reset, low on 8001 strobes` |
+| bit 2 cleared by the conv reset | a copy of the tracker that resets bit 2 to 1 | `no time-out after the conv reset (status ...)`, and the status bits of every converter after training |
+| zero while not valid | a copy that counts zero words as the misses, tolerated_rate alone, A seed 1 | `converter 0, 16871 of 16871 words not zero while not valid`, and the same for the other three |
+| tracked for 400 us | a copy that requires 650 us | `converter 0 tracked for 425.4 us, 650 required`, and the same for the other three |
+| valid dropped with the alarm, alarm held | a copy that allows -1 strobes and counts the strobes with the alarm high, above_rate alone, A seed 1 | `drops valid with its drift alarm (valid for 1 strobes after it, -1 allowed)`, `alarm held until the conv reset, low on 51595 strobes` |
 | tracker coverage floor | the floor raised to 99% in a throwaway run on B seed 1 | `line coverage 98.1% against 99%: FAIL` |
 | tracker coverage data | the runs replaced by a stub that writes no data | `coverage: no data from .../B1.dat`, `0 passed, 1 failed` |
+
+The copies were built from the tree of 61d8948 with the time-out merged and run once each, and none of them was committed.
 
 ## Tracker line coverage
 
