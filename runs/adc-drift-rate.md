@@ -80,7 +80,7 @@ Once valid, the drifting converter is sent toward the middle of the range and th
 | tracker coverage floor | the floor raised to 99% in a throwaway run on B seed 1 | `line coverage 98.1% against 99%: FAIL` |
 | tracker coverage data | the runs replaced by a stub that writes no data | `coverage: no data from .../B1.dat`, `0 passed, 1 failed` |
 
-The copies were built from the tree of 61d8948 with the time-out merged and run once each, and none of them was committed.
+The copies were made of the tree with the time-out merged, between a0f1d26 and 61d8948, and run once each. None of them was committed.
 
 ## Tracker line coverage
 
