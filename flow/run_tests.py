@@ -17,6 +17,8 @@ SUITES = [
     ("dsp-chains", ["make", "--no-print-directory", "-f", "tb/unit/Makefile.dsp"], 1200),
     ("converter-io", ["python3", "tb/unit/io/run.py"], 900),
     ("mac", ["bash", "tb/unit/mac/run.sh"], 900),
+    ("mdio-master", ["bash", "tb/unit/mac/run_mdio_master.sh"], 900),
+    ("register-map", ["bash", "tb/unit/control/run.sh"], 900),
     ("sram", ["bash", "tb/unit/sram/run.sh"], 900),
     ("downlink", ["bash", "tb/unit/downlink/run.sh"], 900),
     ("uplink", ["bash", "tb/unit/uplink/run.sh"], 900),
