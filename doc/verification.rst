@@ -620,6 +620,88 @@ In every scenario the words must arrive in order, each once and unchanged, nothi
 
 A structure case for each pair reads the library with ``read_slang``, flattens the link, maps its memories to flip-flops and its logic to simple gates, and follows every combinational path in the netlist. It fails if any input reaches ``source_ready``, or if ``source_valid`` or ``source_data`` reaches ``destination_valid`` or ``destination_data``, without a flip-flop. A cell that is neither a flip-flop nor a simple gate also fails it. While ``rtl/lib/region_link.sv`` is not in the tree, the suite reports the single case ``missing``.
 
+Register and MDIO testbenches
+=============================
+
+Two testbenches reach the register file only through its SPI pins, as the board controller does. ``tb/unit/control/run.sh`` builds ``register_map_tb`` for variant A with ``SLOT_CYCLES`` = 61,440 and for variant B with 3,072, so that both reset values of DECISION_LEAD and UPLINK_GUARD (8,000 and 400) are read. ``tb/unit/mac/run_mdio_master.sh`` builds ``mdio_master_tb``. The suites ``register-map`` and ``mdio-master`` of ``flow/run_tests.py`` run them. Each run prints one line ``PASS`` or ``FAIL`` per case with the variant (or ``mdio``) and the case, and a closing count of the cases. A build failure, a time-out or a run without its count line counts as one more failure. Logs are kept in ``build/unit/control`` and ``build/unit/mdio_master``.
+
+The SPI controller (``tb/unit/control/spi_host.svh``) sends mode 0 frames in the format of the Interface chapter at 5 MHz. Each frame starts at a random phase against ctl, and chip select leads the first rising SCK edge and trails the last one by one half period. The expected values come from the register map table and the MDIO sections of the Interface and Gigabit MAC chapters, never from the RTL. No check depends on the number of ctl cycles between the address and the read word.
+
+Register map
+------------
+
+``register_map_tb`` instantiates ``control_registers`` alone and drives its status and counter ports directly. It keeps a copy of every writable register and compares each read with it. A read-only or unfitted register is compared with the value on its port.
+
+================ ==================================================================================================
+Case             Stimulus and check
+================ ==================================================================================================
+reset_values     every register of the map and every configuration output after reset, status inputs at zero
+read_write       three rounds of random legal values in every writable field, then a walking one through every
+                 field bit. Each write is read back, and the whole map and the configuration outputs are compared
+                 after each round. The start slot must equal SFN x 20 + slot.
+reserved_bits    every writable register written with all ones and then with zero. The bits outside its fields
+                 must read as zero.
+read_only        every read-only register, and the per-antenna registers of antennas 2 and 3 in B, written with
+                 ones, zeros and random words. Neither it nor any other register may change.
+unlisted         every byte address from 0x0000 to 0x03FF that is not in the map is read, every aligned one after
+                 a write of ones, and 200 random addresses above it are written and read. All must read zero,
+                 and the map must be unchanged.
+status_inputs    12 rounds of random status, counter, power and MDIO port values, each followed by a read of every
+                 read-only register. STATUS bit 1 is tried with all fitted converters trained, one not trained and
+                 only the unfitted ones trained (B).
+pps_count        37 pulses on ``pps``, each high and low for 40 to 500 ns. PPS_COUNT must read 37 and ignore a write.
+mdio_command     a command while MDIO busy is low gives one start with its fields. A command while busy is high and
+                 a write to MDIO_STATUS give none and leave MDIO_COMMAND unchanged.
+short_frames     write frames cut after 1 to 55 bits and read frames cut after 8 to 56 bits change nothing
+sck_rates        every writable register written and read at SCK half periods of 100 to 500 ns
+ctl_reset        a ctl reset in the 40th bit of a write frame and a write frame during the reset change nothing.
+                 Every register is at its reset value after the release, and PPS_COUNT is zero. A write frame whose
+                 chip select falls in the first ctl cycle after the release takes effect.
+miso_after_data  MISO low from 60 ns after the last falling SCK edge of a read until chip select rises
+miso_timing      every MISO change while chip select is low comes within 60 ns of a falling SCK edge, and MISO is
+                 low outside the data bytes of every read and through every write frame
+================ ==================================================================================================
+
+The LANE_STATUS ports are driven with bits 7:2 and 15 at zero, as the converter receiver drives them, so this testbench does not check that rule. The Interface chapter gives no width for DECISION_LEAD and UPLINK_GUARD, so only values up to one slot of sys cycles are written to them and their upper bits are not checked. The counters whose width the chapter does not give are checked at the width of their ports. At this level the stale bit of STATUS can only follow the converter clock, and the high impedance of MISO between frames is a property of the pad in ``qru_top``, which the four-state run checks.
+
+Two cases fail on both variants and are listed misses. In ``reserved_bits``, MDIO_COMMAND reads bits 31:28 back as written, where every other register reads the bits outside its fields as zero. In ``miso_after_data``, MISO keeps the last data bit of a read until chip select rises.
+
+MDIO
+----
+
+``mdio_master_tb`` joins ``control_registers`` and ``mdio_master`` as ``qru_top`` does, with a ``BB`` model on MDIO, a pull-up and two PHY models at addresses 1 and 22. A PHY model waits for 32 ones and the start bits, takes writes addressed to it, and answers reads addressed to it with the second turnaround bit and 16 data bits, each a set time after the rising MDC edge. A ctl reset also resets the PHY models, as ``phy_reset_n`` does on the board. Commands are written to MDIO_COMMAND over SPI and followed by polling MDIO_STATUS.
+
+The testbench records every rising MDC edge with the level and the driver of the line. The driver is found by pulling the line low for 1 ps and looking whether it follows, 50 ns before each rising edge, where both master and PHY bits are stable. Each frame must have exactly 64 rising edges and match its command in every bit: 32 ones, start 01, the op, the PHY and register addresses and the turnaround 10 with the data, all driven by the master. In a read the master must release the line from the first turnaround bit, and the PHY drives the rest. A read of an absent PHY must leave the line released to the end and return 0xFFFF.
+
+================== ================================================================================================
+Case               Stimulus and check
+================== ================================================================================================
+idle               MDIO_STATUS and MDIO_COMMAND are zero after reset, and MDC does not rise
+write_frame        six writes to both PHYs with random registers and data. The PHY must take each one.
+read_frame         reads of both PHYs with a PHY clock to output of 0, 1, 100, 200, 299 and 300 ns. MDIO_STATUS must
+                   show busy after the command and the PHY's register after it clears.
+absent_phy         a read at an address without a PHY, then a write
+other_ops          ops 00 and 11 go out as write frames with turnaround 10, and neither PHY takes them
+read_data_held     the read data in MDIO_STATUS stays unchanged while a read is busy and through later writes
+command_while_busy a second command during a frame is ignored. MDIO_COMMAND keeps the first one, no second frame
+                   follows, and the PHY sees only the first.
+start_while_busy   the master's own ``start`` pulsed in the middle of a frame with other fields applied, which must
+                   not change the frame
+ctl_reset          a ctl reset in a write frame must stop MDC low and release MDIO at once, and the frame must end
+                   at that edge. Reads in the first cycle after the release show MDIO_STATUS and MDIO_COMMAND at zero.
+                   After a reset in a read frame, a command in the first cycle after the release gives a whole frame.
+timing             every MDC high and low time within a frame is 200 ns, MDIO setup and hold by the master are at
+                   least 10 ns (clause 22), ``busy`` of the master rises in the cycle after each accepted start and
+                   stays high for exactly 1,280 ctl cycles
+================== ================================================================================================
+
+The run prints the shortest setup and hold it saw. MDIO changes with the falling MDC edge except at the end of a frame, where the master releases the line one ctl cycle before MDC falls, 180 ns after the last rising edge.
+
+Checks of the checks
+--------------------
+
+Each testbench was seen to fail on a bad input. ``+wrong_turnaround`` (``tb/unit/mac/run_mdio_master.sh +wrong_turnaround``) makes the MDIO testbench expect turnaround 01 on writes, and every case with a write frame fails. ``+flip_reset`` (``REGISTER_MAP_PLUSARGS=+flip_reset``) makes the register map testbench expect 0xF2 as the reset value of DEFAULT_SLOT, and ``reset_values`` and ``ctl_reset`` fail on both variants.
+
 Planted faults
 ==============
 

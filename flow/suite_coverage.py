@@ -25,7 +25,7 @@ FILE_THRESHOLD = 80.0
 SUITES = ["dsp-chains", "converter-io", "mac", "sram", "downlink", "uplink", "async-fifo", "region-link",
           "mdio-master", "register-map"]
 
-# Every Verilator build made by a suite gets --coverage-line, and its simulator is replaced by a script
+# every Verilator build made by a suite gets --coverage-line, and its simulator is replaced by a script
 # that adds a coverage file of its own to every run. The build's -j is held to the job limit.
 SHIM = r'''#!/usr/bin/env python3
 import os, stat, subprocess, sys
@@ -67,6 +67,20 @@ os.chmod(path, os.stat(path).st_mode | stat.S_IXUSR | stat.S_IXGRP | stat.S_IXOT
 '''
 
 
+def rebase(info):
+    """Point every source under an rtl/ folder at this tree's rtl/, so that runs made in other trees of the
+    same commit (a clone, the worktree of an earlier top-level run) count against the same files."""
+    lines = []
+    for line in open(info):
+        if line.startswith("SF:") and "rtl/" in line:
+            tail = "rtl/" + line[3:].strip().rsplit("rtl/", 1)[1]
+            if os.path.isfile(os.path.join(ROOT, tail)):
+                line = f"SF:{os.path.join(ROOT, tail)}\n"
+        lines.append(line)
+    with open(info, "w") as handle:
+        handle.writelines(lines)
+
+
 def table(info):
     report = []
     percent, rows, absent = coverage.judge(info, report)
@@ -77,8 +91,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "suite-coverage"))
     parser.add_argument("--jobs", type=int, default=3)
-    parser.add_argument("--top", help="use the coverage files of an earlier coverage.py run in this folder")
-    parser.add_argument("--suites", nargs="+", default=SUITES)
+    parser.add_argument("--top", help="use the coverage files of an earlier coverage.py run of the same RTL in "
+                                      "this folder")
+    parser.add_argument("--suites", nargs="*", default=SUITES)
     args = parser.parse_args()
     out = os.path.abspath(args.out)
     os.chdir(ROOT)
@@ -140,6 +155,7 @@ def main():
             failures.append(f"verilator_coverage failed on {label}: {merge.stderr.strip()[:300]}")
             continue
         try:
+            rebase(info)
             results[label] = table(info)
         except coverage.CoverageError as error:
             failures.append(f"{label}: {error}")

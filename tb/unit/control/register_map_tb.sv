@@ -93,7 +93,7 @@ module register_map_tb;
     .tx_saturations(tx_saturations)
   );
 
-  // register map: writable registers with reset value and field mask
+  // register map
   typedef struct {
     string       name;
     logic [31:0] reset_value;
@@ -170,10 +170,9 @@ module register_map_tb;
     foreach (writable[address]) shadow[address] = writable[address].reset_value;
   endfunction
 
-  // pps edges driven since the last ctl reset
   int pps_edges = 0;
 
-  // expected word of every address, from the shadow of the writable registers and the status inputs
+  // expected words
   function automatic logic [31:0] expected(input logic [15:0] address);
     logic [31:0] status;
 
@@ -223,7 +222,7 @@ module register_map_tb;
     foreach (unfitted[address]) read_check(address, when);
   endtask
 
-  // status inputs: random values, with the layout of LANE_STATUS (bits 7:2 and 15 zero) as its source gives it
+  // LANE_STATUS bits 7:2 and 15 stay zero, as the converter receiver drives them
   task automatic randomize_status();
     conv_clock_present = 1'($urandom);
     conv_running = 1'($urandom);
@@ -257,7 +256,6 @@ module register_map_tb;
     {fcs_errors, foreign_frames, incomplete_slots, rx_power, tx_saturations, mdio_read_data} = '0;
   endtask
 
-  // a legal random value for every field of a writable register
   function automatic logic [31:0] random_field(input logic [15:0] address);
     case (address)
       16'h000C: return {11'b0, 5'($urandom_range(0, 19)), 6'b0, 10'($urandom_range(0, 1023))};
@@ -266,7 +264,7 @@ module register_map_tb;
     endcase
   endfunction
 
-  // configuration outputs against the shadow
+  // configuration outputs
   task automatic check_outputs(input string when);
     logic [31:0] start;
     start = shadow[16'h000C];
@@ -290,13 +288,11 @@ module register_map_tb;
       check(default_config.gain[a] == '0, $sformatf("default gain of unfitted antenna %0d is zero %s", a, when));
   endtask
 
-  // mdio start pulses, counted in ctl
   int mdio_starts = 0;
 
   always @(posedge clock)
     if (mdio_start) mdio_starts++;
 
-  // a ctl reset returns the pps count to zero as well
   task automatic pps_pulses(input int count);
     for (int i = 0; i < count; i++) begin
       #($urandom_range(40000, 500000) * 1ps);
@@ -329,12 +325,10 @@ module register_map_tb;
     release_reset();
     repeat (4) @(posedge clock);
 
-    // every register after reset, status inputs at zero
     begin_case("reset_values");
     check_map("after reset");
     check_outputs("after reset");
 
-    // every writable field, with reserved bits written as zero
     begin_case("read_write");
     for (int round = 0; round < 3; round++) begin
       foreach (writable[address]) begin
@@ -355,7 +349,6 @@ module register_map_tb;
     end
     check_outputs("after the walking ones");
 
-    // every writable register with all 32 bits set, then cleared
     begin_case("reserved_bits");
     foreach (writable[address]) begin
       if (address == 16'h0030 || address == 16'h0034) continue;
@@ -368,7 +361,6 @@ module register_map_tb;
     end
     check_outputs("after the reserved bits");
 
-    // read-only and unfitted registers ignore writes, and nothing else changes
     begin_case("read_only");
     randomize_status();
     mdio_busy = 1'b0;
@@ -385,7 +377,6 @@ module register_map_tb;
     check_map("after writes to read-only registers");
     check_outputs("after writes to read-only registers");
 
-    // unlisted addresses read zero and ignore writes
     begin_case("unlisted");
     for (int a = 0; a < 16'h0400; a++) begin
       address = 16'(a);
@@ -401,7 +392,6 @@ module register_map_tb;
     check_map("after writes to unlisted addresses");
     check_outputs("after writes to unlisted addresses");
 
-    // status registers show the values driven in
     begin_case("status_inputs");
     for (int round = 0; round < 12; round++) begin
       randomize_status();
@@ -414,7 +404,6 @@ module register_map_tb;
     end
     clear_status();
 
-    // pps edges seen in ctl
     begin_case("pps_count");
     read_check(16'h0124, "before any edge");
     pps_pulses(37);
@@ -423,7 +412,6 @@ module register_map_tb;
     spi_write(16'h0124, 32'h0);
     read_check(16'h0124, "after a write to it");
 
-    // the command register takes a write only while the master is idle
     begin_case("mdio_command");
     mdio_busy = 1'b0;
     starts_before = mdio_starts;
@@ -445,7 +433,6 @@ module register_map_tb;
     check(mdio_starts == starts_before + 1, "no start for a write to MDIO_STATUS");
     read_check(16'h0204, "after a write to it");
 
-    // frames cut short change nothing
     begin_case("short_frames");
     for (int bits = 1; bits < 56; bits += (bits < 48 ? 7 : 1)) begin
       spi_frame(bits, {8'h01, 16'h0044, 32'h5A5A_A5A5, 8'h00}, received);
@@ -458,7 +445,6 @@ module register_map_tb;
     end
     check_map("after the short frames");
 
-    // reads and writes at slower and odd SCK rates
     begin_case("sck_rates");
     foreach (writable[address]) begin
       spi_half = ($urandom_range(0, 1) ? 100ns : 100ns + $urandom_range(1, 400000) * 1ps);
@@ -470,7 +456,6 @@ module register_map_tb;
     spi_half = 100ns;
     check_outputs("after the SCK rates");
 
-    // ctl reset in the middle of a write, a write during reset, and a write in the first cycle after it
     begin_case("ctl_reset");
     foreach (writable[address]) begin
       if (address == 16'h0200) continue;
@@ -501,7 +486,6 @@ module register_map_tb;
     check_map("after the ctl reset");
     check_outputs("after the ctl reset");
 
-    // MISO after the last data bit of a read, until chip select rises
     begin_case("miso_after_data");
     check(spi_high_after == 0, $sformatf("MISO high after the last data bit in %0d ctl cycles", spi_high_after));
 

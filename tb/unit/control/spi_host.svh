@@ -1,14 +1,13 @@
-// spi controller, mode 0, most significant bit first. The including module provides check().
+// spi controller, mode 0
 
 logic spi_sck = 1'b0;
 logic spi_cs_n = 1'b1;
 logic spi_mosi = 1'b0;
 wire  spi_miso;
 
-// half period of SCK, 100 ns is 5 MHz
 realtime spi_half = 100ns;
 
-// frame state for the MISO monitor
+// frame state
 bit        spi_read_frame = 1'b0;
 int        spi_rises = 0;
 int        spi_falls = 0;
@@ -24,7 +23,7 @@ task automatic spi_frame(input int bits, input logic [63:0] word, output logic [
   spi_rises = 0;
   spi_falls = 0;
 
-  // random phase against ctl, then chip select at least 40 ns ahead of the first edge
+  // random phase against ctl
   #($urandom_range(0, 19999) * 1ps);
   spi_mosi = word[63];
   spi_cs_n = 1'b0;
@@ -61,7 +60,7 @@ task automatic spi_read(input logic [15:0] address, output logic [31:0] data);
   data = received[31:0];
 endtask
 
-// MISO changes only in the first 60 ns after a falling SCK edge, and it is low outside the data bytes
+// miso monitor
 always @(spi_miso)
   if (!spi_cs_n) begin
     if (spi_falls == 0 || $realtime - spi_last_fall > 60ns) spi_late_changes++;

@@ -21,7 +21,7 @@ module mdio_phy #(
   initial
     for (int i = 0; i < 32; i++) registers[i] = 16'($urandom);
 
-  // a frame is given up on reset, as the board's PHY reset does
+  // frame parser, abandoned on reset
   bit aborted;
 
   task automatic rise();
@@ -52,7 +52,7 @@ module mdio_phy #(
     end
     if (header[9:5] != ADDRESS || !(header[11:10] inside {2'b01, 2'b10})) return;
 
-    // read: the second turnaround bit and the data follow each rising edge by the PHY's delay
+    // read answer
     if (header[11:10] == 2'b10) begin
       data = registers[header[4:0]];
       rise();
@@ -139,7 +139,7 @@ module mdio_master_tb;
 
   `include "spi_host.svh"
 
-  // register file and master, joined as in the top level, with a direct command port for the master alone
+  // register file and master as in qru_top, with a direct port for the master alone
   wire        mdio_start;
   wire [31:0] mdio_command;
   wire        busy;
@@ -179,7 +179,7 @@ module mdio_master_tb;
     .busy(busy), .read_data(read_data), .mdc(mdc), .mdio(mdio)
   );
 
-  // board pull-up, which the bench pulls down for a moment to see whether anything drives the line
+  // board pull-up
   logic pull = 1'b1;
   assign (weak0, weak1) mdio = pull;
 
@@ -190,7 +190,7 @@ module mdio_master_tb;
 
   wire phy_driving = phy_a.drive || phy_b.drive;
 
-  // every rising MDC edge: the level and who drives it, probed 5 ns later
+  // bits on the wire
   typedef enum { MASTER, RELEASED, PHY } driver_t;
 
   typedef struct {
@@ -215,9 +215,8 @@ module mdio_master_tb;
     end
   endtask
 
-  // Master bits are stable from the falling edge and PHY bits from 300 ns after the rising edge, so the
-  // line is probed 50 ns before each rising edge. The first edge of a frame has no falling edge before it
-  // and is probed 5 ns after it instead.
+  // the line is probed 50 ns before each rising edge, where master and PHY bits are both stable. The first
+  // edge of a frame has no falling edge before it, so it is probed 5 ns after the edge.
   wire_bit_t before_rise;
   realtime   before_rise_time = -1;
 
@@ -247,7 +246,7 @@ module mdio_master_tb;
     wire_bits.push_back(sample);
   end
 
-  // mdc high and low times, and mdio changes by the master against the rising edge
+  // mdc and mdio timing
   realtime last_rise = 0;
   realtime last_fall = 0;
   realtime last_master_change = 0;
@@ -295,7 +294,7 @@ module mdio_master_tb;
       end
     end
 
-  // busy of the master: high from the cycle after an accepted start for exactly 1,280 ctl cycles
+  // busy length
   int busy_cycles = 0;
   int busy_lengths[$];
   int late_busy = 0;
@@ -315,7 +314,6 @@ module mdio_master_tb;
       end
     end
 
-  // one frame against its command, bit by bit
   function automatic string bit_name(input int index);
     if (index < 32) return $sformatf("preamble %0d", index);
     if (index < 34) return $sformatf("start %0d", index - 32);
@@ -354,7 +352,7 @@ module mdio_master_tb;
     wire_bits.delete();
   endtask
 
-  // register accesses through SPI
+  // commands through SPI
   task automatic read_status(output logic [31:0] value);
     spi_read(16'h0204, value);
   endtask
@@ -428,7 +426,6 @@ module mdio_master_tb;
     check(value == 32'h0, $sformatf("MDIO_COMMAND after reset %08x", value));
     check(wire_bits.size() == 0 && !mdc, "no MDC edge after reset");
 
-    // writes to both PHYs
     begin_case("write_frame");
     for (int i = 0; i < 6; i++) begin
       logic [4:0] address = i % 2 ? PHY_B : PHY_A;
@@ -442,7 +439,6 @@ module mdio_master_tb;
       else check(phy_b.writes == writes_before + 1 && phy_b.registers[number] == data, "PHY B took the write");
     end
 
-    // reads at the PHY's shortest and longest clock to output
     begin_case("read_frame");
     foreach (delays[k]) begin
       phy_delay_ps = delays[k];
@@ -456,13 +452,11 @@ module mdio_master_tb;
     end
     phy_delay_ps = 150000;
 
-    // a read with no PHY at the address: the line stays released and reads ones from the pull-up
     begin_case("absent_phy");
     command(OP_READ, NO_PHY, 5'd2, 16'h0, "read of an absent PHY");
     command(OP_WRITE, PHY_A, 5'd2, 16'h1234, "write after an absent PHY");
     check(phy_a.registers[2] == 16'h1234, "PHY A took the write after the absent read");
 
-    // ops 00 and 11 go out as write frames, which the PHYs ignore
     begin_case("other_ops");
     writes_before = phy_a.writes;
     reads_before = phy_a.reads;
@@ -470,13 +464,11 @@ module mdio_master_tb;
     command(2'b11, PHY_A, 5'd4, 16'h5A3C, "op 11");
     check(phy_a.writes == writes_before && phy_a.reads == reads_before, "PHY A took no access for ops 00 and 11");
 
-    // read data held through write frames
     begin_case("read_data_held");
     command(OP_READ, PHY_B, 5'd7, 16'h0, "read before writes");
     command(OP_WRITE, PHY_B, 5'd8, 16'hFFFF, "write after the read");
     command(OP_WRITE, PHY_A, 5'd8, 16'h0000, "second write after the read");
 
-    // a command while busy is ignored, in the register file and in the master
     begin_case("command_while_busy");
     wire_bits.delete();
     data = phy_a.registers[10];
@@ -510,7 +502,6 @@ module mdio_master_tb;
     check_frame(OP_WRITE, PHY_B, 5'd11, 16'h0B0B, "start while busy");
     check(phy_b.registers[11] == 16'h0B0B, "PHY B took the first command");
 
-    // ctl reset in the middle of a write, then reads in the first cycle after it
     begin_case("ctl_reset");
     wire_bits.delete();
     spi_write(16'h0200, {4'b0, OP_WRITE, PHY_A, 5'd13, 16'h1313});
@@ -536,7 +527,7 @@ module mdio_master_tb;
     check(value == 32'h0, $sformatf("MDIO_COMMAND after the reset %08x", value));
     last_read = '0;
 
-    // reset in the middle of a read, then a command in the first cycle after it
+    // reset in a read, command right after
     spi_write(16'h0200, {4'b0, OP_READ, PHY_B, 5'd14, 16'h0});
     wait (wire_bits.size() == 20);
     reset = 1'b1;
