@@ -878,6 +878,8 @@ Coverage
 
 ``coverage.py --info FILE`` judges an existing lcov file without a run.
 
+``flow/suite_coverage.py`` adds the unit suites. It runs the Verilator suites of ``flow/run_tests.py`` other than the top level, one after another, with a ``verilator`` on the path that adds ``--coverage-line`` to each build and has each simulator write a coverage file of its own for every run. It then runs ``coverage.py`` for the top level, or takes the coverage files of an earlier run of the same RTL (``--top DIR``). It merges the top level alone and everything together, prints both figures for every file of ``rtl/`` and fails if a suite writes no coverage file or if any file is below 80%. It must run in a fresh clone, because a suite whose simulator is already built skips the build and then writes no coverage file. The file list, exclusions and counting are those of ``coverage.py``.
+
 Gate-level smoke test
 ---------------------
 
