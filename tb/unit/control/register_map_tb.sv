@@ -490,8 +490,9 @@ module register_map_tb;
     check(spi_high_after == 0, $sformatf("MISO high after the last data bit in %0d ctl cycles", spi_high_after));
 
     begin_case("miso_timing");
-    check(spi_late_changes == 0, $sformatf("%0d MISO changes later than 60 ns after SCK fell, latest %0t",
-                                           spi_late_changes, spi_latest_change));
+    check(spi_changes > 1000 && spi_late_changes == 0,
+          $sformatf("%0d of %0d MISO changes later than 60 ns after SCK fell, latest %0t", spi_late_changes,
+                    spi_changes, spi_latest_change));
     check(spi_high_outside == 0, $sformatf("MISO high outside the data bytes in %0d ctl cycles", spi_high_outside));
 
     finish();

@@ -13,6 +13,7 @@ int        spi_rises = 0;
 int        spi_falls = 0;
 realtime   spi_last_fall = 0;
 realtime   spi_low_from = 0;
+int        spi_changes = 0;
 int        spi_late_changes = 0;
 int        spi_high_outside = 0;
 int        spi_high_after = 0;
@@ -63,6 +64,7 @@ endtask
 // miso monitor
 always @(spi_miso)
   if (!spi_cs_n) begin
+    spi_changes++;
     if (spi_falls == 0 || $realtime - spi_last_fall > 60ns) spi_late_changes++;
     if ($realtime - spi_last_fall > spi_latest_change) spi_latest_change = $realtime - spi_last_fall;
   end
