@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). A sixth round added rows G1 to G7 for the per-slot gain and received power, judged on the specification of the change before its RTL was written. A seventh round added row T1 for the end of the converter trackers' search, judged on the RTL of the tracker and the ADC tracking section of the clocks chapter at commit 7049d4d, without simulation. No requirement was eased.
+The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). A sixth round added rows G1 to G7 for the per-slot gain and received power, judged on the specification of the change before its RTL was written. A seventh round added row T1 for the end of the converter trackers' search, judged on the RTL of the tracker and the ADC tracking section of the clocks chapter at commit 7049d4d, without simulation. Rows T2 and T3 of the same round come from the register map bench, written from the interface chapter and run on the RTL at 7049d4d, where both failed. No requirement was eased.
 
 The package bonds only 27 pins on the bottom edge and 13 of them are configuration pins, so the SRAM cannot sit on the bottom edge alone. This was known before the review and is recorded in the pin and bank plan.
 
@@ -206,4 +206,16 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - medium
      - Each tracker counts the time in which its converter is not valid, in ticks of 1,024 conv cycles, and clears the count while the converter is valid without a drift alarm. At 64 ticks it hands the converter back at the end of the current probe and sets LANE_STATUS bit 2, held until conv reset, and the count starts again for the next attempt (Clocks and resets, Search time-out).
      - converter bench case ``search_timeout``
-     - not yet run
+     - passing (``search_timeout`` on both variants and seeds 1 to 4 at d793380, ``runs/adc-drift-rate.md``)
+   * - T2
+     - A write of all ones to MDIO_COMMAND reads back 0xFFFFFFFF, where every other register reads the bits outside its fields as zero and the interface chapter gives MDIO_COMMAND bits 27 to 0 only.
+     - low
+     - The register keeps bits 27 to 0 of a write and reads bits 31 to 28 as zero.
+     - register map bench case ``reserved_bits``
+     - passing (both variants at 0a97a34 with the fix)
+   * - T3
+     - After the last falling SCK edge of a read, MISO keeps the last data bit until chip select rises, where the interface chapter has MISO low outside the data bytes while chip select is low.
+     - low
+     - The SPI target drives MISO low at the falling SCK edge after the 64th bit.
+     - register map bench case ``miso_after_data``
+     - passing (both variants at 0a97a34 with the fix)

@@ -84,45 +84,48 @@ module control_registers
                  RX_POWER_SLOT = RX_POWER + ANTENNAS, TX_SATURATIONS = RX_POWER_SLOT + 1,
                  ENTRIES = TX_SATURATIONS + ANTENNAS;
 
+  // an assignment in every item, because Verilator counts no case item that ends in a return
   function automatic logic [15:0] entry_address(input int k);
+    logic [15:0] entry;
     case (k)
-      ID: return 16'h0000;
-      VARIANT: return 16'h0004;
-      CONTROL: return 16'h0008;
-      START: return 16'h000C;
-      STATUS: return 16'h0010;
-      CURRENT_SLOT: return 16'h0014;
-      LOCAL_HIGH: return 16'h0020;
-      LOCAL_LOW: return 16'h0024;
-      SERVER_HIGH: return 16'h0028;
-      SERVER_LOW: return 16'h002C;
-      LEAD: return 16'h0030;
-      GUARD: return 16'h0034;
-      DEFAULT_SLOT: return 16'h0040;
-      DEFAULT_FREQUENCY: return 16'h0044;
-      DEFAULT_PHASE: return 16'h0048;
-      ZERO_SLOTS: return 16'h0100;
-      FRAME_DROPS: return 16'h0104;
-      CONTROL_DROPS: return 16'h0108;
-      UPLINK_DROPS: return 16'h010C;
-      DEFAULT_SLOTS: return 16'h0110;
-      PARITY_ERRORS: return 16'h0114;
-      FCS_LOW: return 16'h0118;
-      FCS_HIGH: return 16'h011C;
-      FOREIGN_FRAMES: return 16'h0120;
-      PPS_COUNT: return 16'h0124;
-      INCOMPLETE_SLOTS: return 16'h0128;
-      MDIO_COMMAND: return 16'h0200;
-      MDIO_STATUS: return 16'h0204;
+      ID: entry = 16'h0000;
+      VARIANT: entry = 16'h0004;
+      CONTROL: entry = 16'h0008;
+      START: entry = 16'h000C;
+      STATUS: entry = 16'h0010;
+      CURRENT_SLOT: entry = 16'h0014;
+      LOCAL_HIGH: entry = 16'h0020;
+      LOCAL_LOW: entry = 16'h0024;
+      SERVER_HIGH: entry = 16'h0028;
+      SERVER_LOW: entry = 16'h002C;
+      LEAD: entry = 16'h0030;
+      GUARD: entry = 16'h0034;
+      DEFAULT_SLOT: entry = 16'h0040;
+      DEFAULT_FREQUENCY: entry = 16'h0044;
+      DEFAULT_PHASE: entry = 16'h0048;
+      ZERO_SLOTS: entry = 16'h0100;
+      FRAME_DROPS: entry = 16'h0104;
+      CONTROL_DROPS: entry = 16'h0108;
+      UPLINK_DROPS: entry = 16'h010C;
+      DEFAULT_SLOTS: entry = 16'h0110;
+      PARITY_ERRORS: entry = 16'h0114;
+      FCS_LOW: entry = 16'h0118;
+      FCS_HIGH: entry = 16'h011C;
+      FOREIGN_FRAMES: entry = 16'h0120;
+      PPS_COUNT: entry = 16'h0124;
+      INCOMPLETE_SLOTS: entry = 16'h0128;
+      MDIO_COMMAND: entry = 16'h0200;
+      MDIO_STATUS: entry = 16'h0204;
       default:
-        if (k < TX_ADVANCE) return 16'(16'h0080 + 4 * (k - RX_DELAY));
-        else if (k < LANE_STATUS) return 16'(16'h0090 + 4 * (k - TX_ADVANCE));
-        else if (k < DEFAULT_GAIN) return 16'(16'h00C0 + 4 * (k - LANE_STATUS));
-        else if (k < RX_POWER) return 16'(16'h00A0 + 4 * (k - DEFAULT_GAIN));
-        else if (k < RX_POWER_SLOT) return 16'(16'h0140 + 4 * (k - RX_POWER));
-        else if (k == RX_POWER_SLOT) return 16'h0150;
-        else return 16'(16'h0160 + 4 * (k - TX_SATURATIONS));
+        if (k < TX_ADVANCE) entry = 16'(16'h0080 + 4 * (k - RX_DELAY));
+        else if (k < LANE_STATUS) entry = 16'(16'h0090 + 4 * (k - TX_ADVANCE));
+        else if (k < DEFAULT_GAIN) entry = 16'(16'h00C0 + 4 * (k - LANE_STATUS));
+        else if (k < RX_POWER) entry = 16'(16'h00A0 + 4 * (k - DEFAULT_GAIN));
+        else if (k < RX_POWER_SLOT) entry = 16'(16'h0140 + 4 * (k - RX_POWER));
+        else if (k == RX_POWER_SLOT) entry = 16'h0150;
+        else entry = 16'(16'h0160 + 4 * (k - TX_SATURATIONS));
     endcase
+    return entry;
   endfunction
 
   logic [ENTRIES-1:0] hit;
@@ -141,7 +144,7 @@ module control_registers
   end
 
   always_ff @(posedge clock)
-    for (int k = 0; k < ENTRIES; k++) hit[k] <= page_hit[entry_address(k) >> 8] && word == entry_address(k)[7:2];
+    for (int k = 0; k < ENTRIES; k++) hit[k] <= page_hit[2'(entry_address(k) >> 8)] && word == entry_address(k)[7:2];
 
 `ifndef SYNTHESIS
   logic [15:0] address_before;
@@ -211,7 +214,7 @@ module control_registers
         if (hit[DEFAULT_FREQUENCY]) default_frequency <= write_data;
         if (hit[DEFAULT_PHASE]) default_phase <= write_data[15:0];
         if (hit[MDIO_COMMAND] && !mdio_busy) begin
-          mdio_command <= write_data;
+          mdio_command <= {4'b0, write_data[27:0]};
           mdio_start <= 1'b1;
         end
         for (int a = 0; a < ANTENNAS; a++) begin

@@ -72,6 +72,7 @@ module spi_target (
           spi_miso <= shift_out[31];
           shift_out <= {shift_out[30:0], 1'b0};
         end
+        if (falling && bit_count == 7'd64) spi_miso <= 1'b0;
       end
     end
 
