@@ -92,7 +92,11 @@ place_and_route() {
   queue "$sim_jobs" model make model
   queue "$sim_jobs" toplevel make -C tb/top run-release
   queue "$sim_jobs" fourstate bash tb/fourstate/run.sh A B
-  queue "$sim_jobs" coverage python3 flow/coverage.py --out build/coverage --jobs "$threads"
+  # the unit suites' coverage is taken in a clone of its own, because their simulators must be built afresh
+  # with coverage while the test suites build theirs here
+  queue "$sim_jobs" coverage sh -c "python3 flow/coverage.py --out build/coverage --jobs $threads &&
+    git clone -q . build/suite-tree && cd build/suite-tree &&
+    python3 flow/suite_coverage.py --top ../coverage --out ../suite-coverage --jobs $threads"
   queue "$sim_jobs" gate-A python3 tb/gate/run.py --variant A --out build/gate/A --jobs "$threads"
   queue "$sim_jobs" gate-B python3 tb/gate/run.py --variant B --out build/gate/B --jobs "$threads"
   queue "$sim_jobs" rates python3 tb/rates/run.py --out build/rates --jobs "$threads"
@@ -304,10 +308,13 @@ for variant in "AB":
 print("## Simulation\n")
 try:
     summary = json.load(open("build/coverage/summary.json"))
-    files = sorted(summary["files"].items(), key=lambda item: item[1][0] / max(item[1][1], 1))[:5]
-    print(f"Line coverage of `rtl/` is {summary['percent']:.1f}% against {summary['threshold']:.0f}%. "
-          "The least covered files are " + ", ".join(f"`{name}` {100.0 * hit / lines:.0f}%"
-                                                     for name, (hit, lines) in files) + ".\n")
+    print(f"Line coverage of `rtl/` by the top-level testbench is {summary['percent']:.1f}% against "
+          f"{summary['threshold']:.0f}%.", end=" ")
+    suites = json.load(open("build/suite-coverage/summary.json"))
+    files = sorted(suites["files"].items(), key=lambda item: item[1][0] / max(item[1][1], 1))[:5]
+    print(f"With every unit suite it is {suites['percent']:.1f}%, and every file must reach "
+          f"{suites['threshold']:.0f}%. The least covered files are " +
+          ", ".join(f"`{name}` {100.0 * hit / lines:.1f}%" for name, (hit, lines) in files) + ".\n")
 except (OSError, ValueError, KeyError, ZeroDivisionError):
     print("Coverage wrote no summary.\n")
 try:

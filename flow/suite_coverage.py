@@ -177,7 +177,8 @@ def main():
         for name in low:
             failures.append(f"{name}: {100.0 * files[name][0] / files[name][1]:.1f}% of lines, "
                             f"below {FILE_THRESHOLD:.0f}%")
-        summary = {"threshold": FILE_THRESHOLD, "seconds": round(time.time() - started),
+        summary = {"threshold": FILE_THRESHOLD, "seconds": round(time.time() - started), "percent": percent,
+                   "top_percent": results.get("top", (0, 0.0))[1],
                    "files": {name: list(value) for name, value in files.items()},
                    "top_files": {name: list(value) for name, value in before.items()}}
         with open(os.path.join(out, "summary.json"), "w") as handle:
