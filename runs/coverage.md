@@ -136,3 +136,7 @@ Each new testbench was run once on a bad input.
 The top-level coverage files were reused from the worktree run and were not made again in the clone. The four-state, gate-level, model, pin plan, floorplan and planted-fault checks write no line coverage and are not counted. The full-length rates run is not counted either.
 
 At the register file's ports the testbench cannot check what its sources drive: LANE_STATUS bits 7:2 and 15, the stale bit of STATUS for a conv reset while the converter clock is present, and the high impedance of MISO between frames, which is in `qru_top`. The Interface chapter gives no width for DECISION_LEAD and UPLINK_GUARD, so their upper bits are not checked. A frame whose chip select is already low when a ctl reset ends was not tried.
+
+## After the register file's fixes (4d4016a)
+
+The address table of `control_registers.sv` was written with an assignment in every case item (3f305a6), and MDIO_COMMAND and MISO after the data were fixed against the interface chapter. `python3 flow/suite_coverage.py --suites register-map mdio-master --top <top-level run of 7049d4d> --jobs 4` in a fresh clone of 4d4016a gives `control_registers.sv` 196 of 196 lines, `spi_target.sv` 28 of 28 and `mdio_master.sv` 38 of 38, with both suites passing (26 and 10 checks). The run left out the other unit suites, so it failed on `adc_tracker.sv` at the top level's 68.5%, as it must. The release run merges every suite.
