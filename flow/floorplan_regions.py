@@ -86,10 +86,11 @@ UNITS = [
     ("memory_reset_copy.", "bottom"),
     ("timer.", "timer"),
     ("timer_reset_copy.", "timer"),
-    # the strobe copies lose their block names in synthesis, and each register takes the name of the
-    # inverter that it drives
+    # the timer's strobe copy is also the first stage of the dac copy, and its inverter takes the name of
+    # the timer's strobe in synthesis
+    ("timer_strobe_copy.", "timer"),
     ("timer_strobe_LUT4_Z", "timer"),
-    ("dac_strobe_LUT4_Z", "right"),
+    ("dac_strobe_copy.", "right"),
     ("registers.", "control"),
     ("management.", "control"),
     ("conv_running_sync.", "control"),

@@ -1,110 +1,15 @@
 #!/bin/bash
 # usage: flow/release.sh    (make release)
+#        flow/release.sh --record CLONE OUT.md    (the record of an earlier run in CLONE, nothing run again)
 # RELEASE_PNR_JOBS, RELEASE_SIM_JOBS and RELEASE_THREADS (per simulation check) lower the parallelism
 # on a shared machine, and RELEASE_PNR_LIMIT (seconds) ends a place and route run whose router does
 # not converge.
 set -u
 
-repo=$(git rev-parse --show-toplevel) || exit 2
-commit=$(git -C "$repo" rev-parse HEAD) || exit 2
-short=$(git -C "$repo" rev-parse --short HEAD)
-work=${RELEASE_DIR:-/var/cache/quesnel-ru/release}/$commit
-pnr_jobs=${RELEASE_PNR_JOBS:-8}
-sim_jobs=${RELEASE_SIM_JOBS:-2}
-threads=${RELEASE_THREADS:-3}
-pnr_limit=${RELEASE_PNR_LIMIT:-14400}
-started=$(date -u +"%Y-%m-%d %H:%M UTC")
-begin=$SECONDS
-
-# clean clone, so that only committed files take part
-if [ -n "$(git -C "$repo" status --porcelain --untracked-files=no)" ]; then
-  echo "release: the working tree has uncommitted changes; the run uses commit $short without them"
-fi
-rm -rf "$work"
-git clone --quiet --no-hardlinks "$repo" "$work" || exit 2
-git -C "$work" checkout --quiet --detach "$commit" || exit 2
-cd "$work" || exit 2
-results=build/release
-mkdir -p "$results"
-echo "release: commit $short in $work"
-
-# check NAME COMMAND...: the outcome, time and log of one check
-check() {
-  local name=$1 start=$SECONDS status=fail code
-  shift
-  "$@" > "$results/$name.log" 2>&1
-  code=$?
-  if [ $code -eq 0 ]; then status=pass; fi
-  if [ $code -eq 124 ]; then echo "timed out after $((SECONDS - start)) s" >> "$results/$name.log"; fi
-  echo "$status $((SECONDS - start))" > "$results/$name.result"
-  echo "release: $name $status after $((SECONDS - start)) s"
-}
-
-# queue LIMIT NAME COMMAND...: a check started in the background once fewer than LIMIT run
-queue() {
-  local limit=$1
-  shift
-  while [ "$(jobs -rp | wc -l)" -ge "$limit" ]; do wait -n; done
-  check "$@" &
-}
-
-place_and_route() {
-  local variant=$1 seed=$2
-  local out=build/$variant/seed$seed
-  local options=()
-  # A's placements log every legaliser call, which flow/legaliser_calls.py counts per region and heap
-  # iteration; the log changes no placement
-  if [ "$variant" = A ]; then options=(--debug-placer); fi
-  check pnr-$variant-$seed timeout "$pnr_limit" flow/pnr.sh build/$variant/synth/qru.json "$out" "$seed" "${options[@]}"
-  check timing-$variant-$seed python3 flow/report_pnr.py "$out/report.json" "$out/pnr.log"
-  check paths-$variant-$seed python3 flow/report_paths.py "$out" --label "$variant seed $seed"
-  check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf" flow/crossings.csv
-  check crossings-$variant-$seed python3 flow/check_crossings.py "$out/routed.json" "$out/routed.sdf" \
-    flow/crossings.csv
-  check placement-$variant-$seed python3 flow/check_placement.py "$out"
-  check bitstream-$variant-$seed test -s "$out/qru.bit"
-}
-
-# implementation: both syntheses, then eight place and route runs
-(
-  check synth-A make synth VARIANT=A &
-  check synth-B make synth VARIANT=B &
-  wait
-  check floorplan python3 flow/check_floorplan.py --netlist A=build/A/synth/qru.json --netlist B=build/B/synth/qru.json
-  check region-crossings python3 flow/check_region_crossings.py --plant --report "$results/region-crossings.md" \
-    A=build/A/synth/qru.json B=build/B/synth/qru.json
-  for variant in A B; do
-    for seed in 1 2 3 4; do
-      while [ "$(jobs -rp | wc -l)" -ge "$pnr_jobs" ]; do wait -n; done
-      place_and_route $variant $seed &
-    done
-  done
-  wait
-  check placement-shell python3 flow/check_placement.py build/A/seed1 build/B/seed1
-) &
-
-# simulation and the lighter checks
-(
-  check options sh -c 'test -f Makefile && test -f flow/pnr.sh &&
-    ! grep -n -e "allow-fail" -e "allow-unconstrained" Makefile flow/pnr.sh'
-  check pins python3 flow/pinplan.py --check
-  queue "$sim_jobs" tests flow/run_tests.py
-  queue "$sim_jobs" model make model
-  queue "$sim_jobs" toplevel make -C tb/top run-release
-  queue "$sim_jobs" fourstate bash tb/fourstate/run.sh A B
-  queue "$sim_jobs" coverage python3 flow/coverage.py --out build/coverage --jobs "$threads"
-  queue "$sim_jobs" gate-A python3 tb/gate/run.py --variant A --out build/gate/A --jobs "$threads"
-  queue "$sim_jobs" gate-B python3 tb/gate/run.py --variant B --out build/gate/B --jobs "$threads"
-  queue "$sim_jobs" rates python3 tb/rates/run.py --out build/rates --jobs "$threads"
-  wait
-) &
-
-wait
-echo "$((SECONDS - begin))" > "$results/total.seconds"
-
-# the record
-mkdir -p runs
-python3 - "$short" "$started" > "runs/release-$short.md" <<'EOF'
+# write_record SHORT STARTED: the record of the release run whose outputs lie under build/ of the current
+# folder, on stdout, with a nonzero exit when the release is not met
+write_record() {
+  python3 - "$@" <<'EOF'
 import csv
 import json
 import os
@@ -124,7 +29,14 @@ def routed(variant, seed):
         return "no log"
     if "Info: Routing complete." in log:
         return "yes"
-    return "timed out" if "timed out" in open(f"{results}/pnr-{variant}-{seed}.log", errors="replace").read() else "no"
+    try:
+        release_log = open(f"{results}/pnr-{variant}-{seed}.log", errors="replace").read()
+    except OSError:
+        release_log = ""
+    # the second router runs only after the first passed the route limit
+    if "timed out" in release_log or "routing again with router2" in log:
+        return "timed out"
+    return "no"
 
 
 def outcome(name):
@@ -163,16 +75,28 @@ for variant in "AB":
 checks += ["toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates"]
 outcomes = {name: outcome(name) for name in checks}
 
-# closure: a seed closes when its clocks, hold, crossings and regions all pass
+# closure: every seed of both variants must route within the route limit and pass its clocks, hold,
+# crossings and regions
+CLOSURE = {"timing": "clocks", "hold": "hold", "crossings": "crossings", "placement": "regions"}
 verdicts = {}
+open_seeds = []
 for variant in "AB":
-    closes = {seed: all(outcomes[f"{kind}-{variant}-{seed}"][0] == "pass"
-                        for kind in ("timing", "hold", "crossings", "placement"))
-              for seed in "1234"}
+    missed = {}
+    for seed in "1234":
+        state = routed(variant, seed)
+        failing = [label for kind, label in CLOSURE.items() if outcomes[f"{kind}-{variant}-{seed}"][0] != "pass"]
+        if state == "timed out":
+            missed[seed] = "not routed within the route limit"
+        elif state != "yes":
+            missed[seed] = "not routed" if state == "no" else "no place and route log"
+        elif failing:
+            missed[seed] = "fails " + ", ".join(failing)
+    open_seeds += [f"{variant} seed {seed} ({reason})" for seed, reason in missed.items()]
+    closing = [seed for seed in "1234" if seed not in missed]
     verdicts[f"closure-{variant}"] = (
-        "pass" if closes["1"] and any(closes[seed] for seed in "234") else "fail",
-        "seed 1 " + ("closes" if closes["1"] else "does not close") + ", other seeds closing: "
-        + (", ".join(seed for seed in "234" if closes[seed]) or "none"))
+        "fail" if missed else "pass",
+        "seeds closing: " + (", ".join(closing) or "none")
+        + "".join(f"; seed {seed} {reason}" for seed, reason in missed.items()))
     packed = outcomes[f"bitstream-{variant}-1"][0]
     verdicts[f"bitstream-{variant}"] = (packed, "seed 1 packs" if packed == "pass" else "no bitstream from seed 1")
 
@@ -186,7 +110,11 @@ print(f"`flow/release.sh` cloned commit {short} into a fresh folder and ran ever
       f"starting {started}. The run took {minutes(int(open(f'{results}/total.seconds').read()))}. "
       f"Tools: {version(['yosys', '-V'])}, {version(['nextpnr-ecp5', '--version'])}, "
       f"{version(['verilator', '--version'])}, {version(['iverilog', '-V'])}.\n")
-if failed:
+if open_seeds:
+    others = [name for name in failed if not name.startswith("closure-")]
+    print(f"The release is not met, because not every seed closes: {'; '.join(open_seeds)}."
+          + (f" Other checks failed: {', '.join(others)}." if others else "") + "\n")
+elif failed:
     print(f"The release is not met. Failed: {', '.join(failed)}.\n")
 else:
     print("Every release check passed.\n")
@@ -207,16 +135,16 @@ for name in judged[:9]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 for variant in "AB":
     status, detail = verdicts[f"closure-{variant}"]
-    print(f"| variant {variant}: clocks, hold, crossings and regions on seed 1 and one other | {status} | {detail} |")
+    print(f"| variant {variant}: clocks, hold, crossings and regions on every seed | {status} | {detail} |")
     status, detail = verdicts[f"bitstream-{variant}"]
     print(f"| variant {variant}: bitstream | {status} | {detail} |")
 for name in judged[9:]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 
 print("\n## Place and route by seed\n")
-print("A seed closes when its clocks, hold, crossings and regions pass. Seeds 2 to 4 count together: one of them must close. "
-      "nextpnr stops with an error when a clock misses its constraint, so the bitstream is only written for a run "
-      "that meets every clock.\n")
+print("A seed closes when it routes within the route limit and its clocks, hold, crossings and regions pass, and "
+      "every seed of both variants must close. nextpnr stops with an error when a clock misses its constraint, so "
+      "the bitstream is only written for a run that meets every clock.\n")
 print("| Run | Routed | Clocks | Paths | Hold | Crossings | Regions | Bitstream | Time |")
 print("|---|---|---|---|---|---|---|---|---|")
 for variant in "AB":
@@ -332,6 +260,123 @@ for name in ["tests", "model", "synth-A", "synth-B", "fourstate", "coverage", "g
 print("\nThe logs are in `build/release/` of the clone, under `/var/cache/quesnel-ru/release/`.")
 sys.exit(1 if failed else 0)
 EOF
+}
+
+if [ "${1:-}" = --record ]; then
+  if [ $# -ne 3 ] || [ ! -d "$2/build/release" ]; then
+    echo "release: usage: flow/release.sh --record CLONE OUT.md, with CLONE/build/release from an earlier run" >&2
+    exit 2
+  fi
+  out=$(realpath -m "$3")
+  cd "$2" || exit 2
+  short=$(git rev-parse --short HEAD) || exit 2
+  started=$(date -u -r .git/HEAD +"%Y-%m-%d %H:%M UTC")
+  write_record "$short" "$started" > "$out"
+  verdict=$?
+  echo "release: wrote $out"
+  exit $verdict
+fi
+
+repo=$(git rev-parse --show-toplevel) || exit 2
+commit=$(git -C "$repo" rev-parse HEAD) || exit 2
+short=$(git -C "$repo" rev-parse --short HEAD)
+work=${RELEASE_DIR:-/var/cache/quesnel-ru/release}/$commit
+pnr_jobs=${RELEASE_PNR_JOBS:-8}
+sim_jobs=${RELEASE_SIM_JOBS:-2}
+threads=${RELEASE_THREADS:-3}
+pnr_limit=${RELEASE_PNR_LIMIT:-14400}
+started=$(date -u +"%Y-%m-%d %H:%M UTC")
+begin=$SECONDS
+
+# clean clone, so that only committed files take part
+if [ -n "$(git -C "$repo" status --porcelain --untracked-files=no)" ]; then
+  echo "release: the working tree has uncommitted changes; the run uses commit $short without them"
+fi
+rm -rf "$work"
+git clone --quiet --no-hardlinks "$repo" "$work" || exit 2
+git -C "$work" checkout --quiet --detach "$commit" || exit 2
+cd "$work" || exit 2
+results=build/release
+mkdir -p "$results"
+echo "release: commit $short in $work"
+
+# check NAME COMMAND...: the outcome, time and log of one check
+check() {
+  local name=$1 start=$SECONDS status=fail code
+  shift
+  "$@" > "$results/$name.log" 2>&1
+  code=$?
+  if [ $code -eq 0 ]; then status=pass; fi
+  if [ $code -eq 124 ]; then echo "timed out after $((SECONDS - start)) s" >> "$results/$name.log"; fi
+  echo "$status $((SECONDS - start))" > "$results/$name.result"
+  echo "release: $name $status after $((SECONDS - start)) s"
+}
+
+# queue LIMIT NAME COMMAND...: a check started in the background once fewer than LIMIT run
+queue() {
+  local limit=$1
+  shift
+  while [ "$(jobs -rp | wc -l)" -ge "$limit" ]; do wait -n; done
+  check "$@" &
+}
+
+place_and_route() {
+  local variant=$1 seed=$2
+  local out=build/$variant/seed$seed
+  local options=()
+  # A's placements log every legaliser call, which flow/legaliser_calls.py counts per region and heap
+  # iteration; the log changes no placement
+  if [ "$variant" = A ]; then options=(--debug-placer); fi
+  check pnr-$variant-$seed timeout "$pnr_limit" flow/pnr.sh build/$variant/synth/qru.json "$out" "$seed" "${options[@]}"
+  check timing-$variant-$seed python3 flow/report_pnr.py "$out/report.json" "$out/pnr.log"
+  check paths-$variant-$seed python3 flow/report_paths.py "$out" --label "$variant seed $seed"
+  check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf" flow/crossings.csv
+  check crossings-$variant-$seed python3 flow/check_crossings.py "$out/routed.json" "$out/routed.sdf" \
+    flow/crossings.csv
+  check placement-$variant-$seed python3 flow/check_placement.py "$out"
+  check bitstream-$variant-$seed test -s "$out/qru.bit"
+}
+
+# implementation: both syntheses, then eight place and route runs
+(
+  check synth-A make synth VARIANT=A &
+  check synth-B make synth VARIANT=B &
+  wait
+  check floorplan python3 flow/check_floorplan.py --netlist A=build/A/synth/qru.json --netlist B=build/B/synth/qru.json
+  check region-crossings python3 flow/check_region_crossings.py --plant --report "$results/region-crossings.md" \
+    A=build/A/synth/qru.json B=build/B/synth/qru.json
+  for variant in A B; do
+    for seed in 1 2 3 4; do
+      while [ "$(jobs -rp | wc -l)" -ge "$pnr_jobs" ]; do wait -n; done
+      place_and_route $variant $seed &
+    done
+  done
+  wait
+  check placement-shell python3 flow/check_placement.py build/A/seed1 build/B/seed1
+) &
+
+# simulation and the lighter checks
+(
+  check options sh -c 'test -f Makefile && test -f flow/pnr.sh &&
+    ! grep -n -e "allow-fail" -e "allow-unconstrained" Makefile flow/pnr.sh'
+  check pins python3 flow/pinplan.py --check
+  queue "$sim_jobs" tests flow/run_tests.py
+  queue "$sim_jobs" model make model
+  queue "$sim_jobs" toplevel make -C tb/top run-release
+  queue "$sim_jobs" fourstate bash tb/fourstate/run.sh A B
+  queue "$sim_jobs" coverage python3 flow/coverage.py --out build/coverage --jobs "$threads"
+  queue "$sim_jobs" gate-A python3 tb/gate/run.py --variant A --out build/gate/A --jobs "$threads"
+  queue "$sim_jobs" gate-B python3 tb/gate/run.py --variant B --out build/gate/B --jobs "$threads"
+  queue "$sim_jobs" rates python3 tb/rates/run.py --out build/rates --jobs "$threads"
+  wait
+) &
+
+wait
+echo "$((SECONDS - begin))" > "$results/total.seconds"
+
+# the record
+mkdir -p runs
+write_record "$short" "$started" > "runs/release-$short.md"
 verdict=$?
 cp "runs/release-$short.md" "$repo/runs/release-$short.md"
 echo "release: wrote runs/release-$short.md"

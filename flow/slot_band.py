@@ -12,7 +12,12 @@
 # the placer. Row 22 lies at the lower edge of the top band, where its write stages churned the same way in A
 # (80,000 extra calls in one iteration), so its banks and stages, in rows 21 and 20 above it, are placed alike.
 import collections
+import os
 import re
+import sys
+
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+import floorplan_regions as plan
 
 # EBR row, the region of its banks and write stages, the logic rows of the stages, and the columns
 ROWS = [(46, "slots", (47, 48), 2, 120), (22, "top", (21, 20), 8, 124)]
@@ -146,3 +151,87 @@ def place_row(BAND_ROW, REGION, STAGE_ROWS, FIRST_COLUMN, LAST_COLUMN):
 
 for row in ROWS:
     place_row(*row)
+
+
+# The sine table of each RX chain's oscillator lies in EBR row 70, below the slot band, and its mixer most
+# often above it, where the placer also put the table's first output register, so that the slow EBR output
+# crossed the band (1.25 ns of slack on A seed 4 at bb8a5d2). The table's EBRs are fixed on the pair of EBR
+# sites of the chain's stripe nearest the middle of its columns above the band, and the register that they
+# drive on whole logic tiles of row 69 beside them, so that the band is crossed from that register.
+TABLE_ROW, TABLE_REGISTER_ROW = 70, 69
+
+
+def place_tables():
+    antennas = len({name[:name.index("]")] for name in cells if name.startswith("chain[")})
+    regions_in_force = plan.regions(antennas, os.environ.get("CHAIN_STRIPES", "1") == "1",
+                                    os.environ.get("SUBREGIONS", "1") == "1")
+    band_top = regions_in_force["slots"][0][1]
+    placed = []
+    for name, cell in cells.items():
+        match = re.match(r"chain\[(\d+)\]\.rx\.oscillator\.sine_table\.", name)
+        if not match or cell.type != "DP16KD":
+            continue
+        placed.append((int(match.group(1)), name))
+    if not placed:
+        print("slot_band: ERROR: no sine table EBR of an RX chain found", flush=True)
+        raise SystemExit(1)
+
+    tables = collections.defaultdict(list)
+    for antenna, name in sorted(placed):
+        tables[antenna].append(name)
+    for antenna, names in sorted(tables.items()):
+        stripe = region(cells[names[0]])
+        if stripe == "dsp":
+            print(f"slot_band: chain {antenna} sine table left to the placer, because the chains have no stripes",
+                  flush=True)
+            continue
+        rectangles = regions_in_force.get(stripe)
+        if not rectangles or any(region(cells[other]) != stripe for other in names):
+            print(f"slot_band: ERROR: the sine table of chain {antenna} has no single stripe", flush=True)
+            raise SystemExit(1)
+
+        # flip-flops on the table's outputs, in the order of the EBRs and their ports
+        registers = []
+        for table in names:
+            for port in sorted(cells[table].ports, key=lambda item: str(item.first)):
+                net = port.second.net
+                if net is None or net.driver.cell is None or net.driver.cell.name != table:
+                    continue
+                for user in net.users:
+                    if user.cell is not None and user.cell.type == "TRELLIS_FF":
+                        registers.append(user.cell.name)
+        controls = {(net_name(cells[flop], "CLK"), net_name(cells[flop], "LSR"), net_name(cells[flop], "CE"))
+                    for flop in registers}
+        if not registers or len(controls) != 1:
+            print(f"slot_band: ERROR: the sine table of chain {antenna} drives {len(registers)} flip-flops in "
+                  f"{len(controls)} control sets, not one register", flush=True)
+            raise SystemExit(1)
+
+        below = [r for r in rectangles if r[1] <= TABLE_ROW <= r[3]]
+        above = [r for r in rectangles if r[3] < band_top] or below
+        centre = sum(r[0] + r[2] for r in above) / (2 * len(above))
+        columns = sorted(x for x in all_ebr_sites[TABLE_ROW] if any(r[0] <= x <= r[2] for r in below))
+        if len(columns) < len(names):
+            print(f"slot_band: ERROR: {len(columns)} EBR sites in row {TABLE_ROW} of {stripe}", flush=True)
+            raise SystemExit(1)
+        first = min(range(len(columns) - len(names) + 1),
+                    key=lambda index: abs(sum(columns[index:index + len(names)]) / len(names) - centre))
+        chosen = columns[first:first + len(names)]
+        for table, x in zip(names, chosen):
+            cells[table].setAttr("BEL", all_ebr_sites[TABLE_ROW][x])
+
+        tiles = -(-len(registers) // 8)
+        start = min(max(chosen[0], min(r[0] for r in below)), max(r[2] for r in below) - tiles + 1)
+        sites = [bel for x in range(start, start + tiles) for _, bel in all_ff_sites[(x, TABLE_REGISTER_ROW)]]
+        if len(sites) < len(registers):
+            print(f"slot_band: ERROR: {len(registers)} flip-flops for {len(sites)} sites in row "
+                  f"{TABLE_REGISTER_ROW} of {stripe}", flush=True)
+            raise SystemExit(1)
+        for flop, bel in zip(registers, sites):
+            cells[flop].setAttr("BEL", bel)
+        print(f"slot_band: chain {antenna} sine table on EBR columns {', '.join(map(str, chosen))} of row "
+              f"{TABLE_ROW}, its {len(registers)} output flip-flops on columns {start} to {start + tiles - 1} of "
+              f"row {TABLE_REGISTER_ROW}", flush=True)
+
+
+place_tables()

@@ -118,15 +118,21 @@ module halfband_mac #(
       logic [17:0] picked_near;
       logic [17:0] picked_far;
 
-      always_comb begin
-        next_near = near[0];
-        next_far = far[0];
-        for (int e = 1; e < PRODUCTS; e++)
-          if (!start && position == POSITION_BITS'(e - 1)) begin
-            next_near = near[e];
-            next_far = far[e];
-          end
-      end
+      // The tap index is kept in a register of its own, the position plus one while that is still a
+      // product and 0 otherwise, because the compare and priority chain on the position register took six
+      // levels and missed a fifth of the period on A seed 4.
+      logic [POSITION_BITS-1:0] following;
+      logic [POSITION_BITS-1:0] index;
+
+      always_ff @(posedge clock)
+        if (reset) following <= '0;
+        else if (start) following <= POSITION_BITS'(1);
+        else if (following == '0 || following == POSITION_BITS'(PRODUCTS - 1)) following <= '0;
+        else following <= following + 1'b1;
+
+      assign index = start ? '0 : following;
+      assign next_near = near[index];
+      assign next_far = far[index];
 
       always_ff @(posedge clock) begin
         picked_near <= next_near;

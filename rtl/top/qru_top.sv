@@ -188,8 +188,8 @@ module qru_top
   logic [SLOT_BITS-1:0] current_slot, next_pps_slot;
 
   // the strobe toggles freely from the release of the adc reset copy, so a register copy held at one
-  // by another copy of the same reset, inverted, matches it cycle for cycle; the timer and the dac take
-  // such a copy beside them instead of the strobe from the converter strip
+  // by another copy of the same reset, inverted, matches it cycle for cycle; the timer takes such a copy
+  // beside it instead of the strobe from the converter strip
   logic timer_strobe, dac_strobe, dac_strobe_reset;
 
   reset_sync dac_strobe_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(dac_strobe_reset));
@@ -202,16 +202,25 @@ module qru_top
       else held <= strobe;
   end
 
+  // The dac copy is two registers on, with the timer's copy in the middle of the die as its first stage,
+  // because a single register crossed the whole die from the converter strip. As with the chains' tx
+  // copies, a reset value of 0 keeps it equal to the strobe in the first cycle after the reset.
   if (1) begin : dac_strobe_copy
     logic held;
 
     always_ff @(posedge conv_clock or posedge dac_strobe_reset)
-      if (dac_strobe_reset) held <= 1'b1;
-      else held <= strobe;
+      if (dac_strobe_reset) held <= 1'b0;
+      else held <= timer_strobe_copy.held;
   end
 
   assign timer_strobe = !timer_strobe_copy.held;
-  assign dac_strobe = !dac_strobe_copy.held;
+  assign dac_strobe = dac_strobe_copy.held;
+
+`ifndef SYNTHESIS
+  always @(posedge conv_clock)
+    if (!timer_reset && !dac_strobe_reset && dac_strobe != strobe)
+      $error("qru_top: dac strobe copy out of step with the converter strobe");
+`endif
 
   slot_timer #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) timer (
     .clock(conv_clock), .reset(timer_reset), .strobe(timer_strobe), .pps(pps),
