@@ -112,6 +112,8 @@ control   ``ctl_reset`` from its synchronizer in the region
 
 Each chain takes two copies of the converter strobe, which toggles freely from the end of conv reset. The RX copy is an inverted register of the strobe, and the TX copy a register of the RX copy, so both equal the strobe cycle for cycle. The TX copy resets to 0 and the RX copy to 1, which keeps them equal to the strobe in the first cycles after the reset, because the adc, RX and TX copies of conv reset release in the same cycle. The RX stripe lies between the converter strip and the TX stripe, so the RX copy is the middle stage of the strobe's path to the TX chain.
 
+The timer and the DAC crossing take their strobe in the same way. The timer's copy is an inverted register of the strobe, reset to 1, in the timer region in the middle of the die. The DAC copy registers the timer copy's flip-flop ahead of its inverter and resets to 0, as the TX copy does, and it lies in the right strip, so the timer's copy is the middle stage of the strobe's path across the die. A single register had placed the strobe's source in the converter strip and the copy beside the DAC gearing, a hop across the whole die with 1.34 ns of slack on A seed 4 of release 1.3. In simulation, ``qru_top`` reports an error in any cycle outside the timer and DAC strobe resets in which the DAC copy differs from the strobe.
+
 sys and ctl share their cause, so neither is ever reset alone. ``phy_reset_n`` is low while ``ctl_reset`` is asserted and while CONTROL bit 2 is set. ``transmit_clock`` has no reset, because its only cells have constant inputs. A ctl reset also holds conv and dac until the sequencers have started them again.
 
 A conv reset comes from a lost converter clock and always takes dac with it. While it lasts, the strobe stops, ``adc_samples`` and ``trained`` read as zero, and every crossing out of conv is emptied or cleared (the shared library holds FIFOs empty and clears handshakes while either side is in reset). After the release, each converter trains again from tap 0, and its samples stay zero until it is trained. The DAC crossing starts again from empty.

@@ -753,7 +753,7 @@ Release checks
 
 A release is judged by ``make release``, which runs ``flow/release.sh``. The script clones the current commit of the working repository into a fresh folder, ``/var/cache/quesnel-ru/release/<commit>``, so only committed files take part, and runs every full-size check there. Implementation and simulation run side by side. Synthesis of both variants comes first, then place and route of both variants on seeds 1 to 4, eight nextpnr runs at once by default. The simulation checks run two at a time. ``RELEASE_PNR_JOBS``, ``RELEASE_SIM_JOBS`` and ``RELEASE_THREADS`` (the simulations each check runs at once, 3 by default) lower these counts on a shared machine. A place and route run that has not finished after four hours (``RELEASE_PNR_LIMIT`` in seconds) is stopped and fails, so that a router that does not converge cannot hold the release. The heap placer alone took 103 minutes on A seed 4 at d56af60 with eight runs side by side.
 
-Every check runs even after another has failed. The script writes ``runs/release-<short commit>.md`` in the clone and copies it to ``runs/`` of the working repository. The record has a table of every check with its result and figure, the three worst setup path groups of every seed, the achieved frequency of every clock on every seed, the utilization, the coverage, the rates and the run times. A run stopped by the limit writes no report, so its frequencies come from the log and are the estimate after placement, marked as such. nextpnr exits with an error when a clock misses its constraint, and ``flow/pnr.sh`` then stops before ``ecppack``. The script exits with 1 if any judged check failed.
+Every check runs even after another has failed. The script writes ``runs/release-<short commit>.md`` in the clone and copies it to ``runs/`` of the working repository. The record has a table of every check with its result and figure, the three worst setup path groups of every seed, the achieved frequency of every clock on every seed, the utilization, the coverage, the rates and the run times. A run stopped by the limit writes no report, so its frequencies come from the log and are the estimate after placement, marked as such. nextpnr exits with an error when a clock misses its constraint, and ``flow/pnr.sh`` then stops before ``ecppack``. The script exits with 1 if any judged check failed, after writing the record. ``flow/release.sh --record CLONE OUT.md`` writes the record of an earlier run from the outputs in its clone, without running anything again.
 
 ========================= ============================================== ==========================================================
 Check                     Command                                        Passes when
@@ -785,7 +785,7 @@ gate-level smoke test     ``tb/gate/run.py``, variants A and B           both ca
 full-length rates         ``tb/rates/run.py``                            every whole slot carries 61,440 bytes each way
 ========================= ============================================== ==========================================================
 
-A seed closes a variant when its clocks, hold, crossings and regions all pass. Each variant must close on seed 1, the committed seed, and on at least one of seeds 2 to 4. These two verdicts and the seed 1 bitstream are what count for the place and route runs. Every seed is still reported, including those that fail.
+A seed closes when it routes within the route limit and its clocks, hold, crossings and regions all pass. Every seed, 1 to 4, of both variants must close, and seed 1 of each variant must pack. A seed that does not close fails the release, and the record's first paragraph names it with its reason. Every seed is still reported, including those that fail.
 
 Coverage
 --------

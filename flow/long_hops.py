@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 """Routed connections longer than half the die on paths with less than a tenth of their period in slack.
 
-usage: long_hops.py RUN [RUN ...] [--label NAME ...] [--slack SHARE] [--csv FILE] [--markdown FILE]
+usage: long_hops.py RUN [RUN ...] [--label NAME ...] [--slack SHARE] [--through PATTERN ...] [--csv FILE]
+                    [--markdown FILE]
 
 A connection runs from a net's driver to one of its sinks. Its length is the distance between the two
 bels, counted as a share of the die: columns over 126 plus rows over 95, so that half the width (63
 columns), half the height (47.5 rows) or any mix of them adding to one half is the limit. Its slack is
 the least slack of any register-to-register path of one clock through it, from the routed SDF at the
 slow corner, as flow/report_paths.py times them. A connection is listed when its slack is below a tenth
-of the period, or the share that --slack gives.
+of the period, or the share that --slack gives. A connection whose driver or sink cell matches a --through
+pattern (fnmatch) is listed whatever its length and slack, to follow a named hop from run to run.
 """
 import argparse
 import csv
+import fnmatch
 import json
 import os
 import sys
@@ -83,20 +86,23 @@ def connection_slacks(design, periods):
     return worst
 
 
-def long_hops(run, label, near=NEAR):
+def long_hops(run, label, near=NEAR, through=()):
     periods = read_periods(os.path.join(run, "report.json"))
     design = Design(os.path.join(run, "routed.json"), os.path.join(run, "routed.sdf"))
     regions, _ = read_regions(run)
     rows = []
     for (driver, driver_port, sink, sink_port), (slack, clock, period) in connection_slacks(design, periods).items():
-        if slack >= near * period:
-            continue
         start, end = design.cells[driver].location, design.cells[sink].location
-        if start is None or end is None or die_share(start, end) <= LIMIT:
+        named = any(fnmatch.fnmatchcase(cell, pattern) for pattern in through for cell in (driver, sink))
+        if start is None or end is None:
+            continue
+        if not named and (slack >= near * period or die_share(start, end) <= LIMIT):
             continue
         net = design.net_of(driver, driver_port)
         wire = late(design.interconnect[(driver, driver_port, sink, sink_port)], SLOW)
-        rows.append({"run": label, "clock": clock, "net": net.name if net else driver, "slack_ns": slack / 1000,
+        long = slack < near * period and die_share(start, end) > LIMIT
+        rows.append({"run": label, "clock": clock, "net": net.name if net else driver, "long": long,
+                     "slack_ns": slack / 1000,
                      "wire_ns": wire / 1000, "share": die_share(start, end),
                      "driver": f"{driver}/{driver_port}", "driver_xy": f"{start[0]},{start[1]}",
                      "driver_unit": unit_of(driver), "driver_region": region_at(regions, start),
@@ -121,6 +127,8 @@ def main(argv):
     parser.add_argument("runs", nargs="+", help="place and route folders with routed.json, routed.sdf and report.json")
     parser.add_argument("--label", action="append", default=[], help="name of each run, in order")
     parser.add_argument("--slack", type=float, default=NEAR, help="share of the period below which a path counts")
+    parser.add_argument("--through", action="append", default=[],
+                        help="cell name pattern whose connections are listed whatever their length and slack")
     parser.add_argument("--csv", help="every long connection, one a line")
     parser.add_argument("--markdown", help="table by net")
     arguments = parser.parse_args(argv[1:])
@@ -129,17 +137,19 @@ def main(argv):
     for index, run in enumerate(arguments.runs):
         label = arguments.label[index] if index < len(arguments.label) else os.path.relpath(run)
         try:
-            found = long_hops(run, label, arguments.slack)
+            found = long_hops(run, label, arguments.slack, arguments.through)
         except (OSError, InputError) as error:
             print(f"long_hops.py: {run}: {error}", file=sys.stderr)
             return 2
-        print(f"{label}: {len(found)} connections over half the die with less than {arguments.slack:.0%} slack, "
-              f"on {len({row['net'] for row in found})} nets")
+        long = [row for row in found if row["long"]]
+        print(f"{label}: {len(long)} connections over half the die with less than {arguments.slack:.0%} slack, "
+              f"on {len({row['net'] for row in long})} nets" + (f", and {len(found) - len(long)} other connections "
+                                                                   f"through the named cells" if arguments.through else ""))
         rows += found
 
     if arguments.csv:
         with open(arguments.csv, "w", newline="") as handle:
-            fields = ["run", "clock", "net", "slack_ns", "wire_ns", "share", "driver", "driver_xy", "driver_unit",
+            fields = ["run", "clock", "net", "long", "slack_ns", "wire_ns", "share", "driver", "driver_xy", "driver_unit",
                       "driver_region", "sink", "sink_xy", "sink_unit", "sink_region"]
             writer = csv.DictWriter(handle, fieldnames=fields)
             writer.writeheader()
