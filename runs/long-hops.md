@@ -59,3 +59,54 @@ The strobe to chain 3's TX copy and the downlink reset copies of ea2c062 no long
 - The converter strobe to the DAC strobe copy in the right strip crosses the whole die (a share of 1.3) with 1.34 and 1.49 ns of slack. The strobe register now sits in the five columns that the ADC strip took from the top band (4ca7c47), beside the trackers that read it, farther from the DAC strip than before (a share of 0.92 and about 3.1 ns at ea2c062). It has no middle stage.
 
 The prefetch output of chain 0 on A seed 1 runs from the prefetch FIFO at EBR row 70 to the TX chain above the band, inside its own stripe.
+
+## A seeds 1 and 4 and B seed 4 of 09394de
+
+Commit 09394de fixes the three hops above and the pick endpoint of A seed 4 (0.78 ns at bb8a5d2):
+
+- The two EBRs of each RX chain's sine table are fixed on a pair of row 70 sites in the middle of the stripe, and the 15 flip-flops of the table's first output register in whole logic tiles of row 69 beside them (`flow/slot_band.py`). The band is now crossed between the first and second output registers, or not at all where the placer keeps the mixer below the band.
+- The DAC strobe copy takes the timer's strobe register as its first stage and resets to 0, as the TX copies do, so it still equals the strobe in every cycle. The top-level bench stops on the error that `qru_top` reports when the two differ. With the copy planted back as one register of the strobe, the `normal` case of B failed at 5.24 us with `dac strobe copy out of step with the converter strobe`.
+- The interpolator MAC picks its next taps through a registered index instead of a compare and priority chain on its position register. The pick of chain 2's first TX stage went from six LUT levels to four.
+
+The runs were made in the working tree of 09394de, synthesized with `make synth VARIANT=A` and `B` and placed and routed side by side with `make pnr VARIANT=A SEED=1`, `SEED=4` and `make pnr VARIANT=B SEED=4` (about 46, 38 and 10 minutes, router1 alone on each). The lists come from `flow/long_hops.py` of d652917:
+
+```
+python3 flow/long_hops.py build/A/seed1 --label "A seed 1" --slack 0.2
+python3 flow/long_hops.py build/A/seed1 --label "A seed 1" --slack 0.2 --through 'timer_strobe_copy.held*' \
+  --through 'dac_strobe_copy.held*' --through 'chain?2?.tx.g_stage?0?.interpolator.mac.g_lane?*?.g_pick.picked_*' \
+  --through 'chain???.rx.oscillator.magnitude*' --through 'chain???.rx.oscillator.value*' --csv through-A1.csv
+```
+
+and likewise for A seed 4 and B seed 4. The figures before are from the same script on the release clone of bb8a5d2, with the old strobe register names (`timer_strobe_LUT4_Z_D*`, `dac_strobe_LUT4_Z_D*`).
+
+```
+A seed 1: 0 connections over half the die with less than 20% slack, on 0 nets
+A seed 4: 6 connections over half the die with less than 20% slack, on 6 nets
+B seed 4: 0 connections over half the die with less than 20% slack, on 0 nets
+```
+
+| Hop | Run | bb8a5d2 | 09394de |
+|---|---|---|---|
+| RX sine table to its first register, worst of the chains | A seed 1 | 1.27 ns, 2.77 ns wire | 3.23 ns, 0.81 ns wire |
+| | A seed 4 | 1.19 ns, 2.85 ns wire | 3.24 ns, 0.79 ns wire |
+| | B seed 4 | 2.09 ns, 1.94 ns wire | 3.24 ns, 0.79 ns wire |
+| Converter strobe to the DAC copy | A seed 1 | 2.25 ns, share 1.13 | 4.81 and 5.14 ns, shares 0.49 and 0.48 |
+| | A seed 4 | 1.34 ns, share 1.30 | 4.57 and 4.43 ns, shares 0.54 and 0.62 |
+| | B seed 4 | 1.49 ns, share 1.29 | 5.04 and 4.79 ns, shares 0.49 and 0.49 |
+| Chain 2 TX first stage, pick endpoint | A seed 1 | 1.13 ns | 2.73 ns |
+| | A seed 4 | 0.78 ns | 3.10 ns |
+| Worst conv path | A seed 1 | 0.96 ns | 1.29 ns |
+| | A seed 4 | 0.78 ns | 0.98 ns |
+| | B seed 4 | 1.05 ns | 2.29 ns |
+
+After the change the strobe takes two hops of about half the die each, with more than half the period in slack. Every run met every clock, and `flow/report_pnr.py`, `flow/report_paths.py`, `flow/check_hold.py`, `flow/check_crossings.py` and `flow/check_placement.py` passed on all three.
+
+The six connections left on A seed 4 are all one hop of chain 0's prefetch FIFO, from its EBR at (64,70) to its read register at (75,30), 1.11 to 1.33 ns:
+
+```
+| A seed 4 | conv_clock | `chain[0].prefetch.memory_data[28]` | 1 | 1.11 ns | 2.76 ns | 0.51 | chain[0].prefetch (chain0_tx, 64,70) | chain[0].prefetch (chain0_tx, 75,30) |
+```
+
+Its cause is the same as that of the prefetch output on A seed 1 at bb8a5d2. The FIFO's block RAM lies in row 70 below the band, and the placer puts its read register and fetch logic beside the TX gate above it. The same crossing, a little under half the die, sets the worst conv path of A seeds 1 and 4 (chain 1's `memory_data[20]` from (82,70) to (86,32) at 1.29 ns on seed 1, and chain 1's fetch logic from (78,54) to (86,28) at 0.98 ns on seed 4). It is not fixed here. A region for the FIFO and gate stopped A's heap placer at 9722e21 (Floorplan chapter), and fixed sites for the read register alone would leave the fetch logic across the band.
+
+A seed 1's sys clock went from 1.62 to 0.95 ns of slack, on the slot count totals in the bottom band (`conv_counts[0]` from (108,83) to (62,83)), which this change does not touch. Seeds 2 and 3 of either variant and B seed 1 were not run, and neither was the release run.
