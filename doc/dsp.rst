@@ -369,7 +369,7 @@ Halfband stages
 
 A stage keeps its input history in a flip-flop shift register that moves on each input, and hands the two taps of each coefficient pair to ``halfband_mac``. A job needs the pairs as they were in its start cycle and takes one 19-bit pair sum per cycle. The multiplier takes 18 bits, so a sum s enters as s >>> 1 and its low bit adds the coefficient once more: c s = 2c (s >>> 1) + s[0] c. Each step has its own register (pair, multiplier operands, product, term, accumulator, saturated result). The accumulator starts each rail from the centre tap and rounding term, which is (x + 1) <<< 16 for a decimator with centre sample x and 2^15 for an interpolator, so no separate addition is needed. A job's result is ready n + 5 cycles after it starts. The accumulator is 40 bits wide and never overflows.
 
-A decimator's history moves during a job, so its MAC adds all M pairs of both rails at the start and loads the sums into a rotator. An interpolator starts a job on every input, so its history can change only in a start cycle, and its MAC (``START_EVERY_INPUT``) picks the two taps of the next product from the live history one cycle ahead and adds them after the register. The pick is a multiplexer on a registered index (``following``), which holds the position plus one while that is still a product and 0 otherwise, and is forced to 0 in a start cycle. It replaced a compare on the position register followed by a priority chain, which took six logic levels and left A seed 4 of release 1.3 with 0.78 ns of slack in chain 2's first transmit stage. In the netlist of ``make synth VARIANT=A`` at 09394de the pick of chain 2's first transmit stage takes four LUT levels, and the checked LUT growth of ``flow/check_synth.py`` is 1,124 in A and 677 in B, against 1,680 and 804 at bb8a5d2. Both give the same sum in every busy cycle, the start cycle of a restarted job included, and neither is read while the lane is idle. The interpolator's MAC also takes its base as the constant 1 (``FIXED_BASE``) and carries no job tag (``TAGGED`` clear), because its odd outputs never carry the flag.
+A decimator's history moves during a job, so its MAC adds all M pairs of both rails at the start and loads the sums into a rotator. An interpolator starts a job on every input, so its history can change only in a start cycle, and its MAC (``START_EVERY_INPUT``) picks the two taps of the next product from the live history one cycle ahead and adds them after the register. The pick is a multiplexer on a registered index (``following``), which holds the position plus one while that is still a product and 0 otherwise, and is forced to 0 in a start cycle. It replaced a compare on the position register followed by a priority chain, which took six logic levels and left A seed 4 of release 1.3 with 0.78 ns of slack in chain 2's first transmit stage. In the netlist of ``make synth VARIANT=A`` at 09394de the pick of chain 2's first transmit stage takes four LUT levels, and the checked LUT growth of ``flow/check_synth.py`` is 1,124 in A and 677 in B, against 1,680 and 804 at bb8a5d2. Out of context (``SEED=1 flow/ooc/dsp/run.sh tx a``) the transmit chain of A then reaches 203.96 MHz, limited by the sine table's block RAM output into its first register. Both give the same sum in every busy cycle, the start cycle of a restarted job included, and neither is read while the lane is idle. The interpolator's MAC also takes its base as the constant 1 (``FIXED_BASE``) and carries no job tag (``TAGGED`` clear), because its odd outputs never carry the flag.
 
 A decimator starts a job when an input with an odd index arrives, the index being counted from the latest flagged sample to enter the stage. The sample 2M − 1 places back, which is the centre, then has an even index, and the flagged sample is always a centre. Counting from the flag's entry rather than from the centre keeps two jobs at least two inputs apart when a boundary moves by an odd number of stage inputs.
 

@@ -68,7 +68,7 @@ Commit 09394de fixes the three hops above and the pick endpoint of A seed 4 (0.7
 - The DAC strobe copy takes the timer's strobe register as its first stage and resets to 0, as the TX copies do, so it still equals the strobe in every cycle. The top-level bench stops on the error that `qru_top` reports when the two differ. With the copy planted back as one register of the strobe, the `normal` case of B failed at 5.24 us with `dac strobe copy out of step with the converter strobe`.
 - The interpolator MAC picks its next taps through a registered index instead of a compare and priority chain on its position register. The pick of chain 2's first TX stage went from six LUT levels to four.
 
-The runs were made in the working tree of 09394de, synthesized with `make synth VARIANT=A` and `B` and placed and routed side by side with `make pnr VARIANT=A SEED=1`, `SEED=4` and `make pnr VARIANT=B SEED=4` (about 46, 38 and 10 minutes, router1 alone on each). The lists come from `flow/long_hops.py` of d652917:
+The runs were made in the working tree of 09394de, synthesized with `make synth VARIANT=A` and `B` and placed and routed side by side with `make pnr VARIANT=A SEED=1`, `SEED=4` and `make pnr VARIANT=B SEED=4` (44, 36 and 8 minutes, router1 alone on each). The lists come from `flow/long_hops.py` of d652917:
 
 ```
 python3 flow/long_hops.py build/A/seed1 --label "A seed 1" --slack 0.2
