@@ -95,7 +95,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
 - ADC tracking (`doc/clocks.rst`, ADC tracking, `runs/adc-tracker.md`): every converter has its own tracker, and the budget holds with 0.071 ns at twice the assumed drift (5 ps/us) in both variants; the largest rate tracked is 6.6 ps/us. These figures are derived in the chapter from the RTL and not simulated at the limits. Above 6.6 ps/us the budget's worst case can give a wrong word before the drift alarm, because the same side is judged only every 6.9 us or so; at the bench's 25 ps/us no valid word was wrong. A converter drifting faster than one tap per update while its tracker is still searching is never made valid and raises no alarm. The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane, whose skew remains an assumed figure. The trackers cost about 270 LUTs per converter (c544bdb, before the fixes that the bench called for), so the ADC strip was widened by five columns in rows 2 to 19 of the top band (4ca7c47); this changes the shell regions of d56af60. The pinned out-of-context ADC run (`flow/ooc/io/run.sh`) fails to route the DAC PLL's edge clock, at 94db082 as well, so that script exits 1; the receiver alone meets 166.75 MHz against 164 MHz.
 - The uplink engine's out-of-context runs now place it in its regions with the slot band's fixed sites, and every clock clears its third-above target on seeds 1 to 3 of both variants after the framer's two-step byte choice (`runs/ooc-uplink.md`); B seed 1's sys clears 167 MHz by 0.03 ns. Out of context the top region holds no MAC cells, so it is less crowded than in the full design, where the framer's FIFO loop remained the worst sys path of a B seed 1 run (7.40 ns). `flow/report_paths.py` cannot read out-of-context runs, whose clock nets have no driver.
-- No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of bb8a5d2 (`runs/long-hops.md`). With under 20%: an RX NCO table output still crosses the slot band on A seeds 1 and 4 (1.25 and 1.28 ns of slack), because the placer puts both of its output registers of ea2c062 above the band, beside the mixer, while the table's EBR lies below it; and the converter strobe to the DAC strobe copy crosses the whole die on A seed 4 and B seed 4 (1.34 and 1.49 ns), because the strobe register now sits in the ADC strip's new columns beside the trackers, and has no middle stage. The TX strobe copies and the downlink reset copies no longer appear. The region check still warns of long hops that are registered at both ends.
+- No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of bb8a5d2 (`runs/long-hops.md`). At 09394de the RX sine tables and their first output register have fixed sites below the slot band, the DAC strobe copy takes the timer's copy as its middle stage, and the interpolator MAC picks its taps by a registered index. On A seeds 1 and 4 and B seed 4 the table, strobe and pick hops then have 2.73 ns of slack or more (1.19, 1.34 and 0.78 ns at bb8a5d2). One hop under 20% remains on A seed 4, chain 0's prefetch FIFO from its EBR below the band to its read register above it (1.11 ns), and the same crossing, just under half the die, sets the worst conv path of A seeds 1 and 4 (1.29 and 0.98 ns). The region check still warns of long hops that are registered at both ends.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate (`doc/clocks.rst`). These figures are not in the timing database.
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
