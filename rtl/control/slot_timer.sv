@@ -93,34 +93,20 @@ module slot_timer
     if (reset) tx_link_up <= 1'b0;
     else tx_link_up <= &link_up_conv;
 
-  // configuration copy. the timer runs on it, so that a decision taken a cycle ahead from the inputs
-  // sees exactly the settings of the cycle it decides for. The default configuration has no copy, because
-  // no early decision reads it.
+  // start controls, copied so that the start cycle sees what the decision a cycle ahead read
   logic enable_held;
   logic free_run_held;
-  logic [SLOT_BITS-1:0] start_slot_held;
   logic resume_held;
-  logic [SLOT_BITS-1:0] resume_slot_held;
-  logic [9*ANTENNAS-1:0] rx_delay_held;
-  logic [9*ANTENNAS-1:0] tx_advance_held;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       enable_held <= 1'b0;
       free_run_held <= 1'b0;
-      start_slot_held <= '0;
       resume_held <= 1'b0;
-      resume_slot_held <= '0;
-      rx_delay_held <= '0;
-      tx_advance_held <= '0;
     end else begin
       enable_held <= enable;
       free_run_held <= free_run;
-      start_slot_held <= start_slot;
       resume_held <= resume;
-      resume_slot_held <= resume_slot;
-      rx_delay_held <= rx_delay;
-      tx_advance_held <= tx_advance;
     end
 
   // inputs from other regions
@@ -149,7 +135,7 @@ module slot_timer
   logic continuing;
 
   assign current_slot = slot_number;
-  assign start_number = resume_held ? resume_slot_held : start_slot_held;
+  assign start_number = resume ? resume_slot : start_slot;
   assign continuing = running && enable_held;
 
   // the start is taken in the cycle before a strobe, so cycle 0 and every boundary fall on the converter
@@ -188,6 +174,21 @@ module slot_timer
     if (reset) entry_config <= '0;
     else if (fetch_ahead) entry_config <= table_entry[SLOT_CONFIG_BITS-1:0];
 
+  // delays and advances are taken in the cycle that takes the next slot's default configuration, the
+  // apply cycle or every cycle while stopped, so that a snapshot update never splits between the fields
+  // that one nominal boundary brings in
+  logic [9*ANTENNAS-1:0] rx_delay_held;
+  logic [9*ANTENNAS-1:0] tx_advance_held;
+
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      rx_delay_held <= '0;
+      tx_advance_held <= '0;
+    end else if (!continuing || fetch_apply) begin
+      rx_delay_held <= rx_delay;
+      tx_advance_held <= tx_advance;
+    end
+
   localparam int GAIN_DELAY = gain_delay(ANTENNAS);
 
   // each chain's boundary is decided two cycles before the chain sees it. receive points are latched with
@@ -214,14 +215,14 @@ module slot_timer
 
   // chain enables of each setting the buses can take, registered with the buses
   logic [ANTENNAS-1:0] default_rx_enable;
-  logic [ANTENNAS-1:0] default_tx_enable;
+  logic [ANTENNAS-1:0] start_tx_enable;
   logic [ANTENNAS-1:0] fetched_tx_enable;
   logic [ANTENNAS-1:0] handover_rx_enable;
 
   assign default_rx_enable = default_config.direction[DIRECTION_UPLINK] ? default_config.antenna_mask[ANTENNAS-1:0]
                                                                         : '0;
-  assign default_tx_enable = default_config.direction[DIRECTION_DOWNLINK] ? default_config.antenna_mask[ANTENNAS-1:0]
-                                                                          : '0;
+  assign start_tx_enable = tx_config_held.direction[DIRECTION_DOWNLINK] ? tx_config_held.antenna_mask[ANTENNAS-1:0]
+                                                                        : '0;
   assign fetched_tx_enable = fetched_config.direction[DIRECTION_DOWNLINK] ? fetched_config.antenna_mask[ANTENNAS-1:0]
                                                                           : '0;
   assign handover_rx_enable = tx_config_held.direction[DIRECTION_UPLINK] ? tx_config_held.antenna_mask[ANTENNAS-1:0]
@@ -274,27 +275,21 @@ module slot_timer
         for (int a = 0; a < ANTENNAS; a++)
           tx_point[a] <= decision_point(transmit_boundary(tx_advance_held[9*a+:9]));
 
+      // the buses keep at the start what they took in the cycle before it, with the other start settings
       if (start_now) begin
         running <= 1'b1;
         cycle <= '0;
-        slot_number <= start_number;
-        slot_following <= slot_next(start_number);
+        slot_number <= rx_slot_held;
+        slot_following <= slot_next(rx_slot_held);
         slots_since_pps <= '0;
         pps_aligned <= !(free_run_held && !resume_held);
         resumed_pending <= resume_held;
         started_free <= free_run_held && !resume_held;
-        rx_slot_held <= start_number;
-        rx_config_held <= default_config;
-        rx_enable <= default_rx_enable;
-        tx_slot_held <= start_number;
-        tx_config_held <= default_config;
-        tx_enable <= '0;
         next_default <= 1'b1;
         default_slots <= default_slots + 1'b1;
-        next_pps_slot <= slot_add(start_number, SLOTS_PER_PPS);
-      end else if (running && !enable_held) begin
+        next_pps_slot <= slot_add(rx_slot_held, SLOTS_PER_PPS);
+      end else if (!continuing) begin
         running <= 1'b0;
-      end else if (!running) begin
         rx_slot_held <= start_number;
         rx_config_held <= default_config;
         rx_enable <= default_rx_enable;
@@ -334,8 +329,9 @@ module slot_timer
           if (!(cycle >= CYCLE_BITS'(SLOT_CYCLES - 4) && slots_since_pps == PPS_BITS'(SLOTS_PER_PPS - 1))
               && !(cycle <= CYCLE_BITS'(1) && slots_since_pps == '0))
             pps_aligned <= 1'b0;
+          // slot_following equals slot_next(slot_number) while running, and keeps slot_next off this path
           if (cycle <= CYCLE_BITS'(1)) next_pps_slot <= slot_add(slot_number, SLOTS_PER_PPS);
-          else next_pps_slot <= slot_add(slot_next(slot_number), SLOTS_PER_PPS);
+          else next_pps_slot <= slot_add(slot_following, SLOTS_PER_PPS);
         end
 
         if (slot_event) resumed_pending <= 1'b0;
@@ -402,7 +398,7 @@ module slot_timer
 
       // every tx chain takes the first slot of a timeline at the start with its enable clear, because no
       // boundary can lie ahead of it, so the slot is counted here when its configuration enables a chain
-      if (start_now && |default_tx_enable) zeroed_this_slot <= 1'b1;
+      if (start_now && |start_tx_enable) zeroed_this_slot <= 1'b1;
       if (running && cycle == CYCLE_BITS'(16)) begin
         if (zeroed_this_slot || |(tx_slot_zeroed_held & tx_enable_held)) zero_slots <= zero_slots + 1'b1;
         zeroed_this_slot <= 1'b0;
