@@ -174,26 +174,17 @@ module slot_timer
     if (reset) entry_config <= '0;
     else if (fetch_ahead) entry_config <= table_entry[SLOT_CONFIG_BITS-1:0];
 
-  // delays and advances are taken in the cycle that takes the next slot's default configuration, the
-  // apply cycle or every cycle while stopped, so that a snapshot update never splits between the fields
-  // that one nominal boundary brings in
-  logic [9*ANTENNAS-1:0] rx_delay_held;
-  logic [9*ANTENNAS-1:0] tx_advance_held;
-
-  always_ff @(posedge clock or posedge reset)
-    if (reset) begin
-      rx_delay_held <= '0;
-      tx_advance_held <= '0;
-    end else if (!continuing || fetch_apply) begin
-      rx_delay_held <= rx_delay;
-      tx_advance_held <= tx_advance;
-    end
-
   localparam int GAIN_DELAY = gain_delay(ANTENNAS);
+  localparam int APPLY_CYCLE = FETCH_CYCLE + 2;
 
-  // each chain's boundary is decided two cycles before the chain sees it. receive points are latched with
-  // the settings two cycles before the nominal boundary, transmit points one cycle before. Every transmit boundary
-  // lies GAIN_DELAY cycles ahead of the advanced one, which the gain stage takes back.
+  // the apply cycle must follow the last receive decision of its slot and precede the first transmit
+  // decision, at a delay and an advance of 511
+  if (APPLY_CYCLE < 1020 || APPLY_CYCLE >= SLOT_CYCLES - GAIN_DELAY - 1024) begin : slot_too_short
+    $error("slot_timer: no apply cycle between the boundaries of a %0d-cycle slot", SLOT_CYCLES);
+  end
+
+  // each chain's boundary is decided two cycles before the chain sees it. Every transmit boundary lies
+  // GAIN_DELAY cycles ahead of the advanced one, which the gain stage takes back.
   logic [CYCLE_BITS-1:0] rx_point [ANTENNAS];
   logic [CYCLE_BITS-1:0] tx_point [ANTENNAS];
   logic handover;
@@ -265,15 +256,14 @@ module slot_timer
       fetch_apply <= fetch_read;
       entry_match <= entry_tag[15] && entry_tag[SLOT_BITS-1:0] == slot_following;
 
-      if (start_now || handover)
-        for (int a = 0; a < ANTENNAS; a++)
-          rx_point[a] <= decision_point((CYCLE_BITS+1)'({rx_delay_held[9*a+:9], 1'b0}));
-
-      // new transmit points are latched in the last cycle of a slot, so that a change of advance never
-      // moves a boundary into or out of the slot that is running
-      if (start_now || (running && last_cycle))
-        for (int a = 0; a < ANTENNAS; a++)
-          tx_point[a] <= decision_point(transmit_boundary(tx_advance_held[9*a+:9]));
+      // the points of the next slot are taken from the snapshot in the cycle that applies its settings,
+      // which comes after every receive boundary of this slot and before every transmit boundary, so no
+      // boundary is lost or doubled and the whole slot takes its settings from one snapshot word
+      if (start_ahead || fetch_apply)
+        for (int a = 0; a < ANTENNAS; a++) begin
+          rx_point[a] <= decision_point((CYCLE_BITS+1)'({rx_delay[9*a+:9], 1'b0}));
+          tx_point[a] <= decision_point(transmit_boundary(tx_advance[9*a+:9]));
+        end
 
       // the buses keep at the start what they took in the cycle before it, with the other start settings
       if (start_now) begin
@@ -339,33 +329,30 @@ module slot_timer
     end
 
   // a receive boundary is steady when the timeline ran through the previous nominal boundary and the
-  // chain's delay is the one latched there, so that it comes exactly a slot after the chain's last one.
+  // chain's delay is the one of its last boundary, so that it comes exactly a slot after that one.
   // The delays are compared rather than the points, which follow them one to one.
   logic [9*ANTENNAS-1:0] rx_point_delay;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) rx_point_delay <= '0;
-    else if (start_now || handover) rx_point_delay <= rx_delay_held;
+    else if (start_ahead || fetch_apply) rx_point_delay <= rx_delay;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) rx_steady <= '0;
     else if (!continuing) rx_steady <= '0;
-    else if (handover)
+    else if (fetch_apply)
       for (int a = 0; a < ANTENNAS; a++)
-        rx_steady[a] <= rx_point_delay[9*a+:9] == rx_delay_held[9*a+:9];
+        rx_steady[a] <= rx_point_delay[9*a+:9] == rx_delay[9*a+:9];
 
-  // chain boundaries, registered from a decision one cycle earlier. the new receive point is not yet in
-  // rx_point at the handover, so a zero delay is taken from the settings there. Every tx chain gets a
-  // boundary at the start, sent with its enable clear.
+  // chain boundaries, registered from a decision one cycle earlier. Every tx chain gets a boundary at the
+  // start, sent with its enable clear.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       rx_boundary <= '0;
       tx_boundary <= '0;
     end else
       for (int a = 0; a < ANTENNAS; a++) begin
-        rx_boundary[a] <= (continuing && enable &&
-                           (handover ? rx_delay_held[9*a+:9] == '0 : cycle == rx_point[a])) ||
-                          (start_ahead && rx_delay[9*a+:9] == '0);
+        rx_boundary[a] <= (continuing && enable && cycle == rx_point[a]) || (start_ahead && rx_delay[9*a+:9] == '0);
         tx_boundary[a] <= (continuing && enable && cycle == tx_point[a]) || start_ahead;
       end
 
