@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). A sixth round added rows G1 to G7 for the per-slot gain and received power, judged on the specification of the change before its RTL was written. A seventh round added row T1 for the timer's configuration snapshot after commit d7d4e94, judged on the RTL of the timer at commit 7049d4d and on a testbench of the timer alone, which is not kept, that changes every configuration field in one cycle, once in each cycle of a 256-cycle slot and of the cycles around a start. No requirement was eased.
+The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). A sixth round added rows G1 to G7 for the per-slot gain and received power, judged on the specification of the change before its RTL was written. A seventh round added row T1 for the timer's use of the configuration snapshot after commit d7d4e94, judged on the RTL of the timer at commit 7049d4d and on a testbench of the timer alone, not kept in the repository, that changes every configuration field in one chosen cycle and records the settings that each chain boundary and tick takes. No requirement was eased.
 
 The package bonds only 27 pins on the bottom edge and 13 of them are configuration pins, so the SRAM cannot sit on the bottom edge alone. This was known before the review and is recorded in the pin and bank plan.
 
@@ -202,8 +202,8 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - RX unit case with the delay changed by one sample
      - passing (``rx_power_delay`` with changes of 1, 510 and 511 samples, at 95fd880)
    * - T1
-     - At a start the RX chains at delay 0 and every TX chain take the first slot's default configuration one cycle before the other chains, the tick direction and ZERO_SLOTS, and its start slot one cycle before the tick. A snapshot that arrives in the start cycle gives one slot two default configurations, and one that arrives a cycle earlier gives it two slot numbers. While the timer runs, the default configuration for boundary n + 1 is taken in cycle S − 1,534 of slot n, the delays in cycle S − 3 and the advances in cycle S − 2. A snapshot that arrives in cycles S − 1,533 to S − 3 brings its delays and advances in at boundary n + 1 and its default configuration only at n + 2, and one in cycle S − 2 its advances without its delays.
+     - Slot n + 1 takes its default configuration from the snapshot of cycle S − 1,534 of slot n, its receive delays from cycle S − 3 and the advances that place its TX boundaries from cycle S − 2 of slot n − 1, so a snapshot that arrives between those cycles gives one slot old and new fields. At a start the RX chains at delay 0 and every TX chain take the first slot's default configuration one cycle before the other RX chains, the tick direction and ZERO_SLOTS, and its start slot one cycle before the tick. A snapshot that arrives in the start cycle gives the first slot two default configurations, and one that arrives a cycle earlier gives it two slot numbers.
      - low
-     - Every field that a nominal boundary brings in is taken from the snapshot of one cycle. While the timer runs, the delays and advances are held from cycle S − 1,534, with the default configuration. At a start the chain buses, the start slot and the first slot's settings keep what they took in the cycle in which the start is decided, so the copies of the start and resume slots are dropped (30 flip-flops fewer in both variants).
+     - Every field that a slot uses is taken from the snapshot of cycle S − 1,534 of the slot before it, where its look-ahead entry is applied. The receive and transmit points and the steady bits are loaded there straight from the snapshot, because that cycle lies after the last RX boundary and before the first TX boundary of the slot at any delay and advance, so the copies of the delays and advances are dropped. At a start the chain buses, the start slot and the points keep what they took in the cycle in which the start is decided. The timer has 102 flip-flops fewer in A and 66 in B. An advance that arrives before cycle S − 1,534 of slot n now places the TX boundary of slot n + 1, a slot earlier than before.
      - top-level case ``config_write_boundary``
      - not yet run

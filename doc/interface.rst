@@ -186,7 +186,7 @@ a decision in the cycle of a restart flush     has no effect
 a register write racing a hardware update      configuration registers are written only by SPI; counters and
                                                status are written only by hardware and ignore SPI writes
 a configuration write while a slot runs        the timer takes delays, advances, the default slot and the
-                                               default gains together from one snapshot, at the boundary
+                                               default gains together from one snapshot, for the slot
                                                given in the Specification chapter (Slot timer,
                                                Configuration). Clearing the timer enable stops the
                                                timeline at once. The addresses and UPLINK_GUARD apply in sys

@@ -73,11 +73,11 @@ PPS alignment. Because 1 s holds exactly 2,000 slots, every 2,000th boundary fal
 
 Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts (it takes the value from conv while the timer runs, and adds 2,000 at every edge while it does not). After the clock returns and the lanes have trained, the timer starts on the next PPS edge with that slot number and the first tick carries the resumed flag. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
 
-Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] + G cycles before the nominal boundary with slot n+1's configuration, where G is the delay of the chain's gain stage (18 conv cycles in A and 10 in B). The gain stage therefore leaves the DAC timing of release 1.0 unchanged: the flagged sample of a slot leaves the DAC 152 conv cycles (A) or 90 (B) after the nominal boundary, less 2 x TX_ADVANCE[a]. Delay and advance are in converter samples, at most 511, and take effect at a nominal boundary together with the slot's configuration (Configuration below). The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. Every TX boundary lies at least G cycles ahead of the nominal one, so the first slot of a timeline cannot have one in time. Instead every TX chain gets a boundary in the start cycle with its enable clear, so it sends the first slot as zeros and discards stale FIFO entries. The slot is counted in ZERO_SLOTS when its configuration enables a TX chain, as before. Each RX boundary is sent with a steady bit. A boundary is steady when the chain's previous boundary belongs to the same timeline with no stop, start or conv reset in between, and the receive delays latched at the two nominal boundaries are equal. The first boundary of a timeline is never steady.
+Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] + G cycles before the nominal boundary with slot n+1's configuration, where G is the delay of the chain's gain stage (18 conv cycles in A and 10 in B). The gain stage therefore leaves the DAC timing of release 1.0 unchanged: the flagged sample of a slot leaves the DAC 152 conv cycles (A) or 90 (B) after the nominal boundary, less 2 x TX_ADVANCE[a]. Delay and advance are in converter samples, at most 511, and are taken with the configuration of the slot whose boundaries they place (Configuration below). The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. Every TX boundary lies at least G cycles ahead of the nominal one, so the first slot of a timeline cannot have one in time. Instead every TX chain gets a boundary in the start cycle with its enable clear, so it sends the first slot as zeros and discards stale FIFO entries. The slot is counted in ZERO_SLOTS when its configuration enables a TX chain, as before. Each RX boundary is sent with a steady bit. A boundary is steady when the chain's previous boundary belongs to the same timeline with no stop, start or conv reset in between, and the receive delays of the two slots are equal. The first boundary of a timeline is never steady.
 
 With every gain at zero the DAC outputs are those of release 1.0, bit for bit and cycle for cycle, with three exceptions that follow from the earlier boundaries. A timer stop in the last 2 x TX_ADVANCE[a] + G cycles of a slot comes after chain a's boundary for the next slot, which the chain then sends, where release 1.0 did so only for a stop in the last 2 x TX_ADVANCE[a] cycles. A chain with an advance had no boundary at the start in release 1.0 and went on with whatever its gate held, where it now sends zeros. The start boundary and the chain's next boundary are 2 x TX_ADVANCE[a] + G cycles less than a slot apart, which is not a whole number of IQ samples, so the outputs whose filter windows span the second boundary of a timeline are not specified (DSP chains chapter), where release 1.0 had no such step at advance 0. The timer decides each boundary and its settings one cycle ahead and sends them from its own registers, and each chain takes a plain registered copy beside it, so the boundary reaches the chain in the cycle it is due with no logic between the two regions.
 
-Configuration. The timer reads the conv side of the configuration snapshot, which changes every field in the same conv cycle. Every field that a nominal boundary brings in is taken from the snapshot of one cycle: the default configuration with the default gains, the receive delays and the transmit advances. For boundary n + 1 this is cycle S − 1,534 of slot n, the cycle in which the look-ahead entry for slot n + 1 is applied. A snapshot present in that cycle takes effect at boundary n + 1, and one that arrives later takes effect at boundary n + 2. The delays taken for boundary n + 1 place the RX boundaries of slot n + 1, and the advances place the TX boundaries that lie in slot n + 1, which start slot n + 2. At a start the timer takes the start slot, the default configuration, the delays and the advances from the snapshot of the cycle in which it decides the start, two cycles before cycle 0 of the first slot. A snapshot that arrives one cycle before cycle 0 or later takes effect at the second boundary of the timeline. Each register write reaches conv in a snapshot of its own, so writes that must take effect together have to arrive by cycle S − 1,534 of the slot before their boundary. The timer enable is the exception to these rules, because clearing it stops the timeline at once.
+Configuration. The timer reads the conv side of the configuration snapshot, which changes every field in the same conv cycle. Every field that slot n + 1 uses is taken from the snapshot of one cycle, cycle S − 1,534 of slot n, in which the look-ahead entry for slot n + 1 is applied. These fields are the default configuration with the default gains, the receive delays, which place the RX boundaries of slot n + 1, and the transmit advances, which place its TX boundaries in slot n. In slots of 3,072 cycles or more this cycle comes after every RX boundary of slot n and before every TX boundary in slot n at any delay and advance, so a changed setting never loses or doubles a boundary. The timer refuses to elaborate for a shorter slot. A snapshot present in that cycle is used from slot n + 1, and one that arrives later from slot n + 2. The first slot of a timeline takes the start slot, the default configuration and the delays from the snapshot of the cycle in which the start is decided, two cycles before cycle 0, and the second slot takes its settings in cycle S − 1,534 of the first. Each register write reaches conv in a snapshot of its own, so writes that must take effect in one slot have to arrive by cycle S − 1,534 of the slot before it. The timer enable is the exception to these rules, because clearing it stops the timeline at once.
 
 Slot configuration
 ------------------

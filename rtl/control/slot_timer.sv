@@ -256,9 +256,8 @@ module slot_timer
       fetch_apply <= fetch_read;
       entry_match <= entry_tag[15] && entry_tag[SLOT_BITS-1:0] == slot_following;
 
-      // the points of the next slot are taken from the snapshot in the cycle that applies its settings,
-      // which comes after every receive boundary of this slot and before every transmit boundary, so no
-      // boundary is lost or doubled and the whole slot takes its settings from one snapshot word
+      // the next slot's points are taken from the snapshot in its apply cycle, which lies after every
+      // receive boundary of this slot and before every transmit boundary, so none is lost or doubled
       if (start_ahead || fetch_apply)
         for (int a = 0; a < ANTENNAS; a++) begin
           rx_point[a] <= decision_point((CYCLE_BITS+1)'({rx_delay[9*a+:9], 1'b0}));

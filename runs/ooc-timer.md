@@ -35,18 +35,27 @@ The timer alone has 639 LUT4, 143 CCU2C and 1,019 flip-flops in A, and 481, 123 
 
 After the gain stage of A became 18 cycles (5252c86, the timer's TX lead per variant from `qru_pkg::gain_delay`), the timer of A was timed again with `flow/ooc/timer/run.sh OUT SEED 4` from a clone of c440156: 173.58 MHz on seed 1 and 181.26 MHz on seed 2 against 164.02 MHz. B was not timed again, because its lead did not change.
 
-## One snapshot cycle per boundary
+## One snapshot cycle per slot
 
-At 31085f3 the timer takes the delays and advances in the cycle that applies the next slot's entry or default configuration, and the start slot from the snapshot word of the cycle that decides the start, so it no longer keeps copies of the start and resume slots. The next PPS slot is added to `slot_following` instead of `slot_next(slot_number)`, which is the same value while the timer runs. The runs were made with `flow/ooc/timer/run.sh OUT SEED ANTENNAS`, three seeds side by side, on 31085f3 and on an export of 7049d4d (`git archive`), with the same tools as above.
+At c3c6a67 the timer takes every field that a slot uses from the configuration snapshot in one cycle, the apply cycle of the slot before it (S − 1,534). The receive and transmit points and the steady bits are loaded there straight from the snapshot, and the first slot of a timeline takes its start slot, default configuration and points in the cycle that decides the start. The copies of the delays, advances, start slot and resume slot are gone. The next PPS slot is added to `slot_following` instead of `slot_next(slot_number)`, which is the same value while the timer runs. The runs were made with `flow/ooc/timer/run.sh OUT SEED ANTENNAS`, three seeds side by side, on c3c6a67 and on an export of 7049d4d (`git archive`), with the same tools as above.
 
 | Antennas | Commit | Seed 1 | Seed 2 | Seed 3 | Target |
 |---|---|---|---|---|---|
 | 4 (A) | 7049d4d | 169.81 | 175.04 | 175.69 | 164.02 |
-| 4 (A) | 31085f3 | 212.72 | 209.51 | 207.60 | 164.02 |
+| 4 (A) | c3c6a67 | 201.01 | 201.37 | 191.17 | 164.02 |
 | 2 (B) | 7049d4d | 167.56 | 177.43 | 174.52 | 164.02 |
-| 2 (B) | 31085f3 | 206.57 | 206.95 | 201.21 | 164.02 |
+| 2 (B) | c3c6a67 | 212.04 | 210.22 | 205.38 | 164.02 |
 
-The first version of the change kept `slot_next(slot_number)` on the PPS path and missed the target on A seed 3, at 163.61 MHz (182.08 and 181.85 MHz on seeds 1 and 2, 177.05, 175.04 and 179.50 MHz in B). Its worst path was the one named above, now with one more input at the start:
+| Timer alone | LUT4 | CCU2C | Flip-flops |
+|---|---|---|---|
+| A, 7049d4d | 593 | 143 | 738 |
+| A, c3c6a67 | 566 | 143 | 636 |
+| B, 7049d4d | 464 | 115 | 562 |
+| B, c3c6a67 | 446 | 107 | 496 |
+
+The script leaves the paths from the timer's inputs untimed, and the points are now loaded from the snapshot through the advance arithmetic. The same synthesis and placement were therefore run on a wrapper, not kept in the repository, that registers every input as the snapshot's conv side does. It gave 204.96, 206.31 and 209.25 MHz in A and 209.12, 221.14 and 183.25 MHz in B on seeds 1 to 3. On 7049d4d the wrapper gave 170.21, 164.18 and 161.06 MHz in A, the last one below the target on the path into `next_pps_slot`.
+
+Two earlier versions failed. The first kept `slot_next(slot_number)` on the PPS path and took copies of the delays and advances in the apply cycle. It missed the target on A seed 3, at 163.61 MHz, through the increment and the modulo addition into `next_pps_slot`:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source current_slot_TRELLIS_FF_Q_2.Q
@@ -54,19 +63,10 @@ Info:      setup  0.00  6.11 Source next_pps_slot_TRELLIS_FF_Q_14.DI
 ERROR: Max frequency for clock 'clock': 163.61 MHz (FAIL at 164.02 MHz)
 ```
 
-Without the increment the worst path of A seed 1 still ends in `next_pps_slot`, but through five LUTs and no carry chain:
+With `slot_following` on that path the second version (31085f3) reached 207.60 to 212.72 MHz in A. It still latched the transmit points in the last cycle of a slot, from the advances taken in its apply cycle, so an advance written in the second half of slot n moved the TX boundary of slot n + 3 instead of n + 2, and the top-level case `tx_advance` failed:
 
 ```
-Info:      setup  0.00  4.70 Source next_pps_slot_TRELLIS_FF_Q_3.DI
-Info: 1.29 ns logic, 3.41 ns routing
-Info: Max frequency for clock 'clock': 212.72 MHz (PASS at 164.02 MHz)
+ERROR TX 0 boundary of slot 1006 at strobe 19182, expected 19174 (8 samples of advance and 18 cycles of gain stage before the nominal boundary)
 ```
 
-| Timer alone | LUT4 | CCU2C | Flip-flops |
-|---|---|---|---|
-| A, 7049d4d | 593 | 143 | 738 |
-| A, 31085f3 | 603 | 135 | 708 |
-| B, 7049d4d | 464 | 115 | 562 |
-| B, 31085f3 | 461 | 107 | 532 |
-
-The 30 flip-flops are the copies of the start and resume slots. The held delays and advances (72 flip-flops in A, 36 in B) now share a clock enable, which is a new control set in the timer region. The full design was not synthesized for this record, so the region's tile count is not given here.
+Loading the transmit points in the apply cycle itself places the TX boundaries of slot n + 1 with the settings of slot n + 1 and restores the case. The full design was not synthesized or placed for this record, so the timer region's tile count is not given here.
