@@ -69,4 +69,17 @@ With `slot_following` on that path the second version (31085f3) reached 207.60 t
 ERROR TX 0 boundary of slot 1006 at strobe 19182, expected 19174 (8 samples of advance and 18 cycles of gain stage before the nominal boundary)
 ```
 
-Loading the transmit points in the apply cycle itself places the TX boundaries of slot n + 1 with the settings of slot n + 1 and restores the case. The full design was not synthesized or placed for this record, so the timer region's tile count is not given here.
+Loading the transmit points in the apply cycle itself places the TX boundaries of slot n + 1 with the settings of slot n + 1 and restores the case.
+
+In the full design the timer region lost 102 flip-flops in A and 66 in B and one control set, because the held delays and advances had a clock enable of their own. The netlists were made with `make synth VARIANT=A` on c3c6a67 and `VARIANT=B` on c6dfd06, whose RTL differs in a comment only, and with the same commands on the export of 7049d4d. The regions come from `python3 flow/check_floorplan.py --netlist A=build/A/synth/qru.json --netlist B=build/B/synth/qru.json`, which still fits except for the listed misses of A's DSP region.
+
+| Full design | Timer flip-flops | Control sets | Tiles needed | LUT growth (allowed) |
+|---|---|---|---|---|
+| A, 7049d4d | 1,484 | 37 | 193 / 342 (56%) | 1,680 (1,705.8) |
+| A, c3c6a67 | 1,382 | 36 | 180 / 342 (53%) | 1,669 (1,705.8) |
+| B, 7049d4d | 1,204 | 35 | 158 / 342 (46%) | 804 (955.1) |
+| B, c6dfd06 | 1,138 | 34 | 149 / 342 (44%) | 922 (955.1) |
+
+The timer itself lost 22 LUTs in A and 13 in B (`flow/count_resources.py`). B's growth rose by 118 all the same, because the first interpolator stage of each TX chain came out of synthesis with 721 LUT4 instead of 655, and the downlink engine with 20 more, although neither RTL changed. A second synthesis of each tree gave the same counts, so the difference is not run to run noise, and its cause was not found. B keeps 33 LUTs of its allowance. No placement or routing of the whole design was run on these netlists.
+
+`make -C tb/top run-all CASE_JOBS=3` passed 22 of 22 cases on c3c6a67, with 36 of 36 checker self-tests, and `bash tb/fourstate/run.sh A B` passed 90 of 90 checks on c6dfd06. `make lint` gives no message in rtl/. No top-level case yet writes the configuration near the apply cycle or the start. The rule was checked instead with a testbench of the timer alone (Icarus, 3,072-cycle slots, not kept in the repository) that changes every configuration field in one chosen cycle and records the settings that each chain boundary and tick takes. On c3c6a67 a change in cycle S − 1,534 of slot n or earlier reached slot n + 1 whole and a change one cycle later reached slot n + 2 whole, and at a start the split fell between the decision cycle and the start cycle, with no slot mixing old and new fields in 28 cycles tried. On 7049d4d 23 of the same 28 cycles gave a slot with old and new fields.
