@@ -80,6 +80,8 @@ In the full design the timer region lost 102 flip-flops in A and 66 in B and one
 | B, 7049d4d | 1,204 | 35 | 158 / 342 (46%) | 804 (955.1) |
 | B, c6dfd06 | 1,138 | 34 | 149 / 342 (44%) | 922 (955.1) |
 
-The timer itself lost 22 LUTs in A and 13 in B (`flow/count_resources.py`). B's growth rose by 118 all the same, because the first interpolator stage of each TX chain came out of synthesis with 721 LUT4 instead of 655, and the downlink engine with 20 more, although neither RTL changed. A second synthesis of each tree gave the same counts, so the difference is not run to run noise, and its cause was not found. B keeps 33 LUTs of its allowance. No placement or routing of the whole design was run on these netlists.
+The timer itself lost 22 LUTs in A and 13 in B (`flow/count_resources.py`). B's growth rose by 118 all the same, because the first interpolator stage of each TX chain came out of synthesis with 721 LUT4 instead of 655, and the downlink engine with 20 more, although neither RTL changed. A second synthesis of each tree gave the same counts, so the difference is not run to run noise, and its cause was not found. B keeps 33 LUTs of its allowance.
+
+`make pnr VARIANT=B SEED=1` on the netlist of c6dfd06 met every clock (conv 165.37 MHz against 122.94, sys 156.84 against 125.00), hold with the assumed skew, the 54 crossing checks and the placement check. Its worst conv path lies in a TX chain's mixer, with 2.09 ns of slack, so every path of the timer, those from the configuration snapshot into the points among them, has at least that much.
 
 `make -C tb/top run-all CASE_JOBS=3` passed 22 of 22 cases on c3c6a67, with 36 of 36 checker self-tests, and `bash tb/fourstate/run.sh A B` passed 90 of 90 checks on c6dfd06. `make lint` gives no message in rtl/. No top-level case yet writes the configuration near the apply cycle or the start. The rule was checked instead with a testbench of the timer alone (Icarus, 3,072-cycle slots, not kept in the repository) that changes every configuration field in one chosen cycle and records the settings that each chain boundary and tick takes. On c3c6a67 a change in cycle S − 1,534 of slot n or earlier reached slot n + 1 whole and a change one cycle later reached slot n + 2 whole, and at a start the split fell between the decision cycle and the start cycle, with no slot mixing old and new fields in 28 cycles tried. On 7049d4d 23 of the same 28 cycles gave a slot with old and new fields.
