@@ -84,6 +84,6 @@ The timer itself lost 22 LUTs in A and 13 in B (`flow/count_resources.py`). B's 
 
 `make pnr VARIANT=B SEED=1` on the netlist of c6dfd06 met every clock (conv 165.37 MHz against 122.94, sys 156.84 against 125.00), hold with the assumed skew, the 54 crossing checks and the placement check. Its worst conv path lies in a TX chain's mixer, with 2.09 ns of slack, so every path of the timer, those from the configuration snapshot into the points among them, has at least that much.
 
-`make pnr VARIANT=A SEED=1` on the netlist of c3c6a67 did not route. Heap placement took 519 s, and router1 reached the flow's 1,800 s limit with 27,258 wires still overused and falling, on a machine shared with other place-and-route and simulation runs (load average 25 half an hour before the run, 6.5 at its end). Router2 then stayed between about 1,000 and 1,250 overused wires from iteration 50 to 87, when the run was stopped after 61 minutes. Seed 1 of bb8a5d2, with the same timer RTL as 7049d4d, routed with router1 in the release run. Whether the change or the load caused this was not settled, and A was not placed on another seed.
+`make pnr VARIANT=A SEED=1` on the netlist of c3c6a67 did not route. Heap placement took 519 s, and router1 reached the flow's 1,800 s limit with 27,258 wires still overused and falling, on a machine shared with other place-and-route and simulation runs (load average 25 twenty minutes before the run, 6.5 at its end). Router2 then stayed between about 1,000 and 1,250 overused wires from iteration 50 to 87, when the run was stopped after 61 minutes. Seed 1 of bb8a5d2, with the same timer RTL as 7049d4d, routed with router1 in the release run. Whether the change or the load caused this was not settled, and A was not placed on another seed.
 
 `make -C tb/top run-all CASE_JOBS=3` passed 22 of 22 cases on c3c6a67, with 36 of 36 checker self-tests, and `bash tb/fourstate/run.sh A B` passed 90 of 90 checks on c6dfd06. `make lint` gives no message in rtl/. No top-level case yet writes the configuration near the apply cycle or the start. The rule was checked instead with a testbench of the timer alone (Icarus, 3,072-cycle slots, not kept in the repository) that changes every configuration field in one chosen cycle and records the settings that each chain boundary and tick takes. On c3c6a67 a change in cycle S − 1,534 of slot n or earlier reached slot n + 1 whole and a change one cycle later reached slot n + 2 whole, and at a start the split fell between the decision cycle and the start cycle, with no slot mixing old and new fields in 28 cycles tried. On 7049d4d 23 of the same 28 cycles gave a slot with old and new fields.
