@@ -77,7 +77,7 @@ Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2
 
 With every gain at zero the DAC outputs are those of release 1.0, bit for bit and cycle for cycle, with three exceptions that follow from the earlier boundaries. A timer stop in the last 2 x TX_ADVANCE[a] + G cycles of a slot comes after chain a's boundary for the next slot, which the chain then sends, where release 1.0 did so only for a stop in the last 2 x TX_ADVANCE[a] cycles. A chain with an advance had no boundary at the start in release 1.0 and went on with whatever its gate held, where it now sends zeros. The start boundary and the chain's next boundary are 2 x TX_ADVANCE[a] + G cycles less than a slot apart, which is not a whole number of IQ samples, so the outputs whose filter windows span the second boundary of a timeline are not specified (DSP chains chapter), where release 1.0 had no such step at advance 0. The timer decides each boundary and its settings one cycle ahead and sends them from its own registers, and each chain takes a plain registered copy beside it, so the boundary reaches the chain in the cycle it is due with no logic between the two regions.
 
-Configuration. The timer reads the conv side of the configuration snapshot, which changes every field in the same conv cycle. Every field that slot n + 1 uses is taken from the snapshot of one cycle, cycle S − 1,534 of slot n, in which the look-ahead entry for slot n + 1 is applied. These fields are the default configuration with the default gains, the receive delays, which place the RX boundaries of slot n + 1, and the transmit advances, which place its TX boundaries in slot n. In slots of 3,072 cycles or more this cycle comes after every RX boundary of slot n and before every TX boundary in slot n at any delay and advance, so a changed setting never loses or doubles a boundary. The timer refuses to elaborate for a shorter slot. A snapshot present in that cycle is used from slot n + 1, and one that arrives later from slot n + 2. The first slot of a timeline takes the start slot, the default configuration and the delays from the snapshot of the cycle in which the start is decided, two cycles before cycle 0, and the second slot takes its settings in cycle S − 1,534 of the first. Each register write reaches conv in a snapshot of its own, so writes that must take effect in one slot have to arrive by cycle S − 1,534 of the slot before it. The timer enable is the exception to these rules, because clearing it stops the timeline at once.
+Configuration. The timer reads the conv side of the configuration snapshot, which changes every field in the same conv cycle. Every field that slot n + 1 uses is taken from the snapshot of one cycle, cycle S − 1,534 of slot n, in which the look-ahead entry for slot n + 1 is applied. These fields are the default configuration with the default gains, the receive delays, which place the RX boundaries of slot n + 1, and the transmit advances, which place its TX boundaries in slot n. In slots of 3,072 cycles or more this cycle comes after every RX boundary of slot n and before every TX boundary in slot n at any delay and advance, so a changed setting never loses or doubles a boundary. The timer refuses to elaborate for a slot length at which it would not. A snapshot present in that cycle is used from slot n + 1, and one that arrives later from slot n + 2. The first slot of a timeline takes the start slot, the default configuration and the delays from the snapshot of the cycle in which the start is decided, two cycles before cycle 0, and the second slot takes its settings in cycle S − 1,534 of the first. Each register write reaches conv in a snapshot of its own, so writes that must take effect in one slot have to arrive by cycle S − 1,534 of the slot before it. The timer enable is the exception to these rules, because clearing it stops the timeline at once.
 
 Slot configuration
 ------------------
