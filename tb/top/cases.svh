@@ -1430,6 +1430,681 @@
   endtask
 `endif
 
+`ifndef NETLIST_ANTENNAS
+  // configuration writes landing in conv in a chosen cycle around a timeline start or a nominal boundary.
+  // The registers are numbered DEFAULT_SLOT, DEFAULT_FREQUENCY, DEFAULT_PHASE, DEFAULT_GAIN 0 to 3,
+  // RX_DELAY 0 to 3 and TX_ADVANCE 0 to 3. Offsets count conv cycles from cycle 0 of the slot to the
+  // first cycle in which conv holds the new value.
+  localparam int CONFIG_REGISTERS = 15;
+  localparam int OFFSET_LOW = -6;
+  localparam int OFFSET_HIGH = 3;
+  localparam int OFFSETS = OFFSET_HIGH - OFFSET_LOW + 1;
+
+  typedef enum int {USE_RX_ENABLE, USE_TX_ENABLE, USE_RX_FREQUENCY, USE_TX_FREQUENCY, USE_RX_PHASE, USE_TX_PHASE,
+                    USE_TX_GAIN, USE_RX_DELAY, USE_TX_ADVANCE, USE_UPLINK} use_kind_t;
+
+  typedef struct {
+    int register_index;
+    longint cycle;
+    logic [31:0] value;
+  } landing_t;
+
+  typedef struct {
+    longint cycle;
+    bit enable;
+    logic [31:0] frequency;
+    logic [15:0] phase;
+    logic [15:0] gain;
+  } chain_take_t;
+
+  // kind 0 is a timeline start and slot its first slot; kind 1 is the nominal boundary that starts slot
+  typedef struct {
+    int register_index;
+    int kind;
+    int slot;
+    longint cycle;
+    int offset;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+  } timed_write_t;
+
+  bit boundary_watch = 0;
+  longint conv_cycle = 0;
+  int strobe_parity = -1;
+  longint arrivals[$];
+  longint start_cycles[$];
+  longint nominal_cycle[int];
+  longint last_nominal_cycle = -1;
+  int last_nominal_slot = -1;
+  logic [31:0] conv_value[CONFIG_REGISTERS];
+  landing_t landings[$];
+  chain_take_t rx_takes[int];
+  chain_take_t tx_takes[int];
+  timed_write_t timed_writes[$];
+  logic [31:0] config_sets[2][CONFIG_REGISTERS];
+  logic [31:0] written[CONFIG_REGISTERS];
+  // parity of the offsets that configuration copies can reach, or -1 for both
+  int reachable_parity = -1;
+  // SPI release to the arrival that it aims at, in conv cycles, placing the register update in the middle of
+  // the handshake period before that arrival
+  int release_lead = 19;
+
+  function automatic logic [15:0] register_address(input int r);
+    if (r == 0) return REG_DEFAULT_SLOT;
+    if (r == 1) return REG_DEFAULT_FREQUENCY;
+    if (r == 2) return REG_DEFAULT_PHASE;
+    if (r < 7) return REG_DEFAULT_GAIN + 16'(4 * (r - 3));
+    if (r < 11) return REG_RX_DELAY + 16'(4 * (r - 7));
+    return REG_TX_ADVANCE + 16'(4 * (r - 11));
+  endfunction
+
+  function automatic string register_name(input int r);
+    if (r == 0) return "DEFAULT_SLOT";
+    if (r == 1) return "DEFAULT_FREQUENCY";
+    if (r == 2) return "DEFAULT_PHASE";
+    if (r < 7) return $sformatf("DEFAULT_GAIN %0d", r - 3);
+    if (r < 11) return $sformatf("RX_DELAY %0d", r - 7);
+    return $sformatf("TX_ADVANCE %0d", r - 11);
+  endfunction
+
+  function automatic int register_antenna(input int r);
+    return r < 3 ? -1 : r < 7 ? r - 3 : r < 11 ? r - 7 : r - 11;
+  endfunction
+
+  function automatic bit register_fitted(input int r);
+    return register_antenna(r) < ANTENNAS;
+  endfunction
+
+  // the register as conv holds it
+  function automatic logic [31:0] conv_register(input int r);
+    int a = register_antenna(r);
+    if (a >= ANTENNAS) return 0;
+    if (r == 0) return {24'h0, dut.default_config_conv.antenna_mask, 2'b00, dut.default_config_conv.direction};
+    if (r == 1) return dut.default_config_conv.nco_frequency;
+    if (r == 2) return {16'h0, dut.default_config_conv.nco_phase};
+    if (r < 7) return {16'h0, dut.default_config_conv.gain[a]};
+    if (r < 11) return {23'h0, dut.rx_delay[9*a +: 9]};
+    return {23'h0, dut.tx_advance[9*a +: 9]};
+  endfunction
+
+  // conv monitors
+  always @(posedge conv_clock_seen) conv_cycle <= conv_cycle + 1;
+
+  initial begin
+    bit arrived = 0;
+    wait (boundary_watch);
+    @(negedge conv_clock_seen);
+    for (int r = 0; r < CONFIG_REGISTERS; r++) begin
+      conv_value[r] = conv_register(r);
+      landings.push_back('{r, conv_cycle, conv_value[r]});
+    end
+    if (dut.timer.strobe) strobe_parity = int'(conv_cycle % 2);
+    else strobe_parity = int'((conv_cycle + 1) % 2);
+    forever begin
+      @(negedge conv_clock_seen);
+
+      // conv takes a new copy only in the cycle after an arrival
+      if (arrived)
+        for (int r = 0; r < CONFIG_REGISTERS; r++)
+          if (conv_register(r) != conv_value[r]) begin
+            conv_value[r] = conv_register(r);
+            landings.push_back('{r, conv_cycle, conv_value[r]});
+          end
+      arrived = dut.conv_configuration.arrived;
+      if (arrived) begin
+        arrivals.push_back(conv_cycle + 1);
+        if (arrivals.size() > 16) void'(arrivals.pop_front());
+      end
+      if (dut.timer.start_now) start_cycles.push_back(conv_cycle + 1);
+      if (dut.timer.slot_event) begin
+        nominal_cycle[int'(dut.timer.slot_number)] = conv_cycle;
+        last_nominal_cycle = conv_cycle;
+        last_nominal_slot = int'(dut.timer.slot_number);
+      end
+    end
+  end
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : chain_take
+    always @(negedge dut.conv_clock)
+      if (boundary_watch) begin
+        if (dut.chain[a].rx.boundary)
+          rx_takes[4 * int'(dut.chain[a].rx.boundary_slot) + a] = '{conv_cycle, dut.chain[a].rx.boundary_enable,
+                                                                   dut.chain[a].rx.boundary_frequency,
+                                                                   dut.chain[a].rx.boundary_phase, 16'h0};
+        if (dut.chain[a].tx.boundary)
+          tx_takes[4 * int'(dut.chain[a].tx.boundary_slot) + a] = '{conv_cycle, dut.chain[a].tx.boundary_enable,
+                                                                   dut.chain[a].tx.boundary_frequency,
+                                                                   dut.chain[a].tx.boundary_phase,
+                                                                   dut.chain[a].tx.boundary_gain};
+      end
+  end
+
+  function automatic bit reachable(input int offset);
+    return reachable_parity < 0 || ((offset % 2) + 2) % 2 == reachable_parity;
+  endfunction
+
+  // the copies arrive from a free-running handshake; in this testbench its round trip has kept every arrival
+  // in one phase of the strobe, so only every other offset from cycle 0 can be reached
+  task automatic find_reachable_parity();
+    int seen[2] = '{0, 0};
+    arrivals = {};
+    wait (arrivals.size() >= 16);
+    foreach (arrivals[n]) seen[((arrivals[n] - longint'(strobe_parity)) % 2 + 2) % 2]++;
+    reachable_parity = seen[0] == 0 ? 1 : seen[1] == 0 ? 0 : -1;
+    if (reachable_parity >= 0)
+      note($sformatf("configuration copies reach conv only at %0s offsets from cycle 0", reachable_parity ? "odd" : "even"));
+  endtask
+
+  task automatic wait_conv_cycle(input longint target);
+    while (conv_cycle < target) @(negedge conv_clock_seen);
+  endtask
+
+  function automatic real arrival_period();
+    return real'(arrivals[$] - arrivals[0]) / real'(arrivals.size() - 1);
+  endfunction
+
+  // the arrival that a held write aims at. Arrivals come from the free-running configuration handshake, so
+  // each one is predicted from the latest two or three periods ahead, which holds to a cycle or two. A start
+  // needs cycle 0 on a strobe cycle, so only an arrival of the right parity can land at a given offset.
+  function automatic longint start_arrival(input int wanted);
+    for (int j = 2; j <= 3; j++) begin
+      longint target = arrivals[$] + longint'($floor(real'(j) * arrival_period()));
+      if (target - conv_cycle < release_lead + 4) continue;
+      if ((target - longint'(wanted)) % 2 == longint'(strobe_parity)) return target;
+    end
+    return -1;
+  endfunction
+
+  task automatic hold_write(input int r, input logic [31:0] value);
+    fork
+      held_register_write(register_address(r), value);
+    join_none
+    wait (spi_holding);
+  endtask
+
+  function automatic landing_t last_landing(input int r);
+    landing_t found = landings[0];
+    for (int n = 0; n < landings.size(); n++)
+      if (landings[n].register_index == r) found = landings[n];
+    return found;
+  endfunction
+
+  // waits for the held write of r to land and returns its cycle
+  task automatic await_landing(input int r, input logic [31:0] value, output longint cycle);
+    realtime limit = $realtime + 20.0 * MICROSECOND;
+    while (last_landing(r).value != value && $realtime < limit) @(negedge conv_clock_seen);
+    if (last_landing(r).value != value) begin
+      fail($sformatf("%s = 0x%h never reached conv", register_name(r), value));
+      cycle = -1;
+    end else begin
+      cycle = last_landing(r).cycle;
+    end
+  endtask
+
+  task automatic plain_write(input int r, input logic [31:0] value);
+    register_write(register_address(r), value);
+    written[r] = value;
+  endtask
+
+  task automatic write_from_set(input int set_index, input int r);
+    plain_write(r, config_sets[set_index][r]);
+  endtask
+
+  // a start on a 1PPS edge placed so that the held write of r lands the given offset from cycle 0
+  task automatic start_with_landing(input int first, input int r, input logic [31:0] value, input int wanted);
+    longint target = -1, landed, cycle0;
+    int starts = start_cycles.size();
+    logic [31:0] old_value = written[r];
+    timed_write_t record;
+
+    hold_write(r, value);
+    arrivals = {};
+    for (int n = 0; n < 60 && target < 0; n++) begin
+      int count = arrivals.size();
+      wait (arrivals.size() != count);
+      if (arrivals.size() >= 6) target = start_arrival(wanted);
+    end
+    if (target < 0) begin
+      fail($sformatf("no configuration arrival can put cycle 0 %0d cycles after it", -wanted));
+      spi_release = 1;
+      return;
+    end
+    fork
+      begin
+        wait_conv_cycle(target - release_lead);
+        spi_release = 1;
+      end
+      begin
+        wait_conv_cycle(target - wanted - 5);
+        raise_pps();
+        fork
+          begin
+            #(20.0 * MICROSECOND);
+            pps = 0;
+          end
+        join_none
+      end
+    join
+    written[r] = value;
+    await_landing(r, value, landed);
+    for (int n = 0; n < 1250 && start_cycles.size() == starts; n++) @(negedge conv_clock_seen);
+    if (start_cycles.size() == starts) begin
+      fail("no timer start after the 1PPS edge");
+      return;
+    end
+    cycle0 = start_cycles[$];
+    record = '{r, 0, first, landed, int'(landed - cycle0), old_value, value};
+    timed_writes.push_back(record);
+    note($sformatf("start at slot %0d: %s lands %0d cycles from cycle 0 (aimed at %0d, arrival %0s)", first,
+                   register_name(r), record.offset, wanted, landed == target ? "as predicted"
+                   : $sformatf("%0d cycles from the prediction", landed - target)));
+  endtask
+
+  // the held write of r lands near the next nominal boundary that leaves time to aim, at an offset the
+  // arrivals allow, preferring the offset least covered so far
+  task automatic boundary_landing(input int r, input logic [31:0] value, inout int coverage[OFFSETS]);
+    longint boundary, target = -1, landed;
+    int m;
+    logic [31:0] old_value = written[r];
+    timed_write_t record;
+
+    hold_write(r, value);
+    boundary = last_nominal_cycle;
+    m = last_nominal_slot;
+    while (boundary < conv_cycle + 200) begin
+      boundary += SLOT_CYCLES;
+      m = slot_after(m, 1);
+    end
+    wait_conv_cycle(boundary - 120);
+    arrivals = {};
+    while (target < 0) begin
+      int count = arrivals.size();
+      int best = -1;
+      wait (arrivals.size() != count);
+      if (arrivals.size() < 6) continue;
+
+      // the least covered offset in the window among the next arrivals, or the first past it
+      for (int j = 2; j <= 3; j++) begin
+        longint candidate = arrivals[$] + longint'($floor(real'(j) * arrival_period()));
+        int offset = int'(candidate - boundary);
+        if (candidate - conv_cycle < release_lead + 4) continue;
+        if (offset >= OFFSET_LOW && offset <= OFFSET_HIGH
+            && (best < 0 || coverage[offset - OFFSET_LOW] < coverage[best - OFFSET_LOW])) begin
+          best = offset;
+          target = candidate;
+        end else if (offset > OFFSET_HIGH && target < 0) begin
+          target = candidate;
+        end
+      end
+    end
+    wait_conv_cycle(target - release_lead);
+    spi_release = 1;
+    written[r] = value;
+    await_landing(r, value, landed);
+    record = '{r, 1, m, landed, int'(landed - boundary), old_value, value};
+    timed_writes.push_back(record);
+    if (record.offset >= OFFSET_LOW && record.offset <= OFFSET_HIGH) coverage[record.offset - OFFSET_LOW]++;
+    note($sformatf("boundary of slot %0d: %s lands %0d cycles from cycle 0 (arrival %0s)", m, register_name(r),
+                   record.offset, landed == target ? "as predicted" : $sformatf("%0d cycles from the prediction",
+                                                                                landed - target)));
+  endtask
+
+  // a slot on which a transmit advance may grow can go out as zeros on that antenna and be counted
+  task automatic allow_zero_slots(input int m);
+    for (int k = 0; k <= 2; k++) begin
+      touch(slot_after(m, k));
+      plans[slot_after(m, k)].zero_kind = 2;
+    end
+  endtask
+
+  // value that a use of register r shows under register value v
+  function automatic logic [31:0] use_value(input use_kind_t kind, input int a, input logic [31:0] v);
+    case (kind)
+      USE_RX_ENABLE: return 32'(v[0] & v[4 + a]);
+      USE_TX_ENABLE: return 32'(v[1] & v[4 + a]);
+      USE_UPLINK: return 32'(v[0]);
+      USE_RX_FREQUENCY, USE_TX_FREQUENCY: return v;
+      USE_RX_DELAY, USE_TX_ADVANCE: return {23'h0, v[8:0]};
+      default: return {16'h0, v[15:0]};
+    endcase
+  endfunction
+
+  function automatic string use_name(input use_kind_t kind, input int a);
+    case (kind)
+      USE_RX_ENABLE: return $sformatf("RX %0d enable", a);
+      USE_TX_ENABLE: return $sformatf("TX %0d enable", a);
+      USE_RX_FREQUENCY: return $sformatf("RX %0d NCO frequency", a);
+      USE_TX_FREQUENCY: return $sformatf("TX %0d NCO frequency", a);
+      USE_RX_PHASE: return $sformatf("RX %0d NCO phase", a);
+      USE_TX_PHASE: return $sformatf("TX %0d NCO phase", a);
+      USE_TX_GAIN: return $sformatf("TX %0d gain", a);
+      USE_RX_DELAY: return $sformatf("RX %0d boundary", a);
+      USE_TX_ADVANCE: return $sformatf("TX %0d boundary", a);
+      default: return "uplink sent";
+    endcase
+  endfunction
+
+  function automatic logic [31:0] value_at(input int r, input longint cycle);
+    logic [31:0] value = 0;
+    for (int n = 0; n < landings.size(); n++)
+      if (landings[n].register_index == r && landings[n].cycle <= cycle) value = landings[n].value;
+    return value;
+  endfunction
+
+  // every use of every register in slot m must show one value, which conv held at some time between the
+  // nominal boundary before m and that of m. The resolved values go into the plan for the model.
+  logic [31:0] resolved[int][CONFIG_REGISTERS];
+  bit mixed[int][CONFIG_REGISTERS];
+
+  task automatic judge_slot(input int m, input bit first, input bit uplink_known);
+    longint low, high;
+    use_kind_t kinds[$];
+    int antennas[$], registers[$];
+    logic [31:0] observed[$];
+    logic [31:0] candidates[$];
+    chain_take_t take;
+
+    high = nominal_cycle[m] + 8;
+    low = first ? nominal_cycle[m] - 8 : nominal_cycle[slot_after(m, -1)] - 8;
+
+    for (int a = 0; a < ANTENNAS; a++) begin
+      if (!rx_takes.exists(4 * m + a)) begin
+        fail($sformatf("slot %0d: no RX %0d boundary", m, a));
+      end else begin
+        take = rx_takes[4 * m + a];
+        kinds.push_back(USE_RX_ENABLE); antennas.push_back(a); registers.push_back(0); observed.push_back(32'(take.enable));
+        kinds.push_back(USE_RX_DELAY); antennas.push_back(a); registers.push_back(7 + a);
+        observed.push_back(32'((take.cycle - nominal_cycle[m]) / 2));
+        if ((take.cycle - nominal_cycle[m]) % 2 != 0) fail($sformatf("slot %0d: RX %0d boundary off the strobe", m, a));
+        if (take.enable) begin
+          kinds.push_back(USE_RX_FREQUENCY); antennas.push_back(a); registers.push_back(1); observed.push_back(take.frequency);
+          kinds.push_back(USE_RX_PHASE); antennas.push_back(a); registers.push_back(2); observed.push_back(32'(take.phase));
+        end
+      end
+
+      // the start boundary of a timeline is sent with the enable clear and uses no setting
+      if (first) continue;
+      if (!tx_takes.exists(4 * m + a)) begin
+        fail($sformatf("slot %0d: no TX %0d boundary", m, a));
+        continue;
+      end
+      take = tx_takes[4 * m + a];
+      kinds.push_back(USE_TX_ENABLE); antennas.push_back(a); registers.push_back(0); observed.push_back(32'(take.enable));
+      kinds.push_back(USE_TX_ADVANCE); antennas.push_back(a); registers.push_back(11 + a);
+      observed.push_back(32'((nominal_cycle[m] - take.cycle - gain_delay(ANTENNAS)) / 2));
+      if (take.enable) begin
+        kinds.push_back(USE_TX_FREQUENCY); antennas.push_back(a); registers.push_back(1); observed.push_back(take.frequency);
+        kinds.push_back(USE_TX_PHASE); antennas.push_back(a); registers.push_back(2); observed.push_back(32'(take.phase));
+        kinds.push_back(USE_TX_GAIN); antennas.push_back(a); registers.push_back(3 + a); observed.push_back(32'(take.gain));
+      end
+    end
+    if (uplink_known) begin
+      bit sent = 0;
+      for (int k = 0; k < FRAGMENTS; k++) sent |= uplink_seen.exists(m * FRAGMENTS + k);
+      kinds.push_back(USE_UPLINK); antennas.push_back(0); registers.push_back(0); observed.push_back(32'(sent));
+    end
+
+    for (int r = 0; r < CONFIG_REGISTERS; r++) begin
+      int fitting = 0;
+      string detail = "";
+      if (!register_fitted(r)) continue;
+      candidates = {value_at(r, low)};
+      for (int n = 0; n < landings.size(); n++)
+        if (landings[n].register_index == r && landings[n].cycle > low && landings[n].cycle <= high)
+          candidates.push_back(landings[n].value);
+      resolved[m][r] = value_at(r, nominal_cycle[m]);
+      mixed[m][r] = 0;
+
+      foreach (candidates[c]) begin
+        bit fit = 1;
+        foreach (kinds[u])
+          if (registers[u] == r && observed[u] != use_value(kinds[u], antennas[u], candidates[c])) fit = 0;
+        if (fit) begin
+          fitting++;
+          resolved[m][r] = candidates[c];
+        end
+      end
+      if (fitting != 0) continue;
+
+      mixed[m][r] = 1;
+      foreach (kinds[u])
+        if (registers[u] == r) detail = {detail, $sformatf(", %s 0x%0h", use_name(kinds[u], antennas[u]), observed[u])};
+      fail($sformatf("slot %0d runs on a mix: %s is 0x%0h or 0x%0h around it, uses show %s", m, register_name(r),
+                     candidates[0], candidates[$], detail.substr(2, detail.len() - 1)));
+    end
+  endtask
+
+  // the plan takes the resolved values, and the first slot that moves a transmit boundary earlier goes out
+  // as zeros on that antenna
+  task automatic pin_slot(input int m, input bit first, input bit second);
+    touch(m);
+    plans[m].pinned = 1;
+    plans[m].direction = resolved[m][0][1:0];
+    plans[m].mask = resolved[m][0][7:4];
+    plans[m].frequency = resolved[m][1];
+    plans[m].phase = resolved[m][2][15:0];
+    for (int a = 0; a < ANTENNAS; a++) begin
+      plans[m].gains[16*a +: 16] = resolved[m][3 + a][15:0];
+      plans[m].rx_delay[a] = int'(resolved[m][7 + a][8:0]);
+      plans[m].tx_advance[a] = int'(resolved[m][11 + a][8:0]);
+    end
+    if (first || second) return;
+    for (int a = 0; a < ANTENNAS; a++)
+      if (resolved[m][11 + a][8:0] > resolved[slot_after(m, -1)][11 + a][8:0] && resolved[m][0][1] && resolved[m][0][4 + a])
+        plans[m].downlink[a] = EXPECT_ZERO;
+  endtask
+
+  // offset and register of the next start: every offset once with a default register at issue and once with
+  // a delay or an advance, then again for any that the arrivals missed. No offset left gives -100.
+  int default_turn, held_turn;
+
+  task automatic next_start(inout int plan[$], input int started[2][OFFSETS], output int wanted, output int issue,
+                            output bit held_class);
+    if (plan.size() == 0)
+      for (int offset = OFFSET_LOW; offset <= OFFSET_HIGH; offset++) begin
+        if (started[0][offset - OFFSET_LOW] == 0 && reachable(offset)) plan.push_back(offset);
+        if (started[1][offset - OFFSET_LOW] == 0 && reachable(offset)) plan.push_back(100 + offset);
+      end
+    if (plan.size() == 0) begin
+      wanted = -100;
+      return;
+    end
+    wanted = plan.pop_front();
+    held_class = wanted >= 50;
+    if (held_class) begin
+      wanted -= 100;
+      issue = held_turn % 2 == 0 ? 7 + (held_turn / 2) % ANTENNAS : 11 + (held_turn / 2) % ANTENNAS;
+      held_turn++;
+    end else begin
+      issue = default_turn % 3 == 2 ? 0 : 1 + default_turn % 3;
+      default_turn++;
+    end
+  endtask
+
+  // the test proper
+  task automatic case_config_write_boundary();
+    int start_plan[$], started[2][OFFSETS];
+    int rx_coverage[OFFSETS], tx_coverage[OFFSETS];
+    int timeline_first[$];
+    int subcases, limit, wanted, issue;
+    bit held_class;
+    int rx_set[2][4] = '{'{0, 3, 0, 7}, '{5, 0, 2, 0}};
+    int tx_set[2][4] = '{'{0, 8, 16, 24}, '{8, 0, 24, 16}};
+    logic [15:0] gain_set[2][4] = '{'{16'h0000, 16'h2000, 16'hC000, 16'h7FFF}, '{16'h4000, 16'hE000, 16'h1000, 16'h0000}};
+
+    // set 0 runs both directions on every antenna, set 1 downlink only with antenna 1 off; the downlink bit stays
+    // set, so the zero slot counts do not depend on the set
+    config_sets[0][0] = 32'h00F3;
+    config_sets[1][0] = 32'h00D2;
+    config_sets[0][1] = 32'h4080_0000;
+    config_sets[1][1] = 32'h3F40_0000;
+    config_sets[0][2] = 32'h1234;
+    config_sets[1][2] = 32'hC001;
+    if (ANTENNAS == 2) begin
+      tx_set = '{'{0, 4, 0, 0}, '{4, 0, 0, 0}};
+    end
+    for (int s = 0; s < 2; s++)
+      for (int a = 0; a < 4; a++) begin
+        config_sets[s][3 + a] = {16'h0, gain_set[s][a]};
+        config_sets[s][7 + a] = 32'(rx_set[s][a]);
+        config_sets[s][11 + a] = 32'(tx_set[s][a]);
+      end
+    for (int o = 0; o < OFFSETS; o++) begin
+      rx_coverage[o] = 0;
+      tx_coverage[o] = 0;
+      started[0][o] = 0;
+      started[1][o] = 0;
+    end
+
+    // every offset once with a default register at issue and once with a delay or an advance, then again
+    // for any offset that the arrivals missed
+    send_controls = 0;
+    bring_up("mixed");
+    boundary_watch = 1;
+    wait_ready();
+    find_reachable_parity();
+    for (int offset = OFFSET_LOW; offset <= OFFSET_HIGH; offset++)
+      if (reachable(offset)) begin
+        start_plan.push_back(offset);
+        start_plan.push_back(100 + offset);
+      end
+    if (!$value$plusargs("boundary_subcases=%d", limit)) limit = start_plan.size() + 6;
+    default_turn = 0;
+    held_turn = 0;
+    pps_by_case = 1;
+    for (int r = 0; r < CONFIG_REGISTERS; r++)
+      if (register_fitted(r)) plain_write(r, config_sets[1][r]);
+
+    next_start(start_plan, started, wanted, issue, held_class);
+    for (int r = 0; r < CONFIG_REGISTERS; r++)
+      if (register_fitted(r) && r != issue) plain_write(r, config_sets[0][r]);
+
+    for (subcases = 0; subcases < limit && wanted > -100; subcases++) begin
+      int first = slot_of(100 + 3 * subcases, 0);
+      int ticked;
+
+      // a timeline on set 0, started on a 1PPS edge with the register at issue landing near its start
+      register_write(REG_START_SFN, {11'h0, 5'd0, 6'h0, 10'(100 + 3 * subcases)});
+      start_on_pps = 1;
+      expect_discontinuity();
+      ticks_allowed = 1;
+      serving = 1;
+      register_write(REG_CONTROL, 32'h1);
+      #(2.0 * MICROSECOND);
+      start_with_landing(first, issue, config_sets[0][issue], wanted);
+      for (int n = 0; n < 400 && current_slot < 0; n++) #(0.01 * SLOT_TIME);
+      check(current_slot == first, $sformatf("first tick names slot %0d, expected %0d", current_slot, first));
+      timeline_first.push_back(first);
+      foreach (timed_writes[w])
+        if (timed_writes[w].kind == 0 && timed_writes[w].slot == first && timed_writes[w].offset >= OFFSET_LOW
+            && timed_writes[w].offset <= OFFSET_HIGH)
+          started[held_class][timed_writes[w].offset - OFFSET_LOW]++;
+
+      // set 1 while it runs, each delay and advance landing at a nominal boundary, then the default registers
+      wait_slots(1);
+      for (int a = 0; a < ANTENNAS; a++) begin
+        boundary_landing(7 + a, config_sets[1][7 + a], rx_coverage);
+        boundary_landing(11 + a, config_sets[1][11 + a], tx_coverage);
+        allow_zero_slots(timed_writes[$].slot);
+      end
+      for (int r = 0; r < 7; r++)
+        if (register_fitted(r)) write_from_set(1, r);
+      wait_slots(2);
+
+      // the timeline runs out on set 0 without downlink data, less the register at issue in the next start,
+      // and stops in the middle of a slot
+      next_start(start_plan, started, wanted, issue, held_class);
+      if (subcases + 1 == limit || wanted <= -100) break;
+      serving = 0;
+      ticked = slots_ticked;
+      for (int r = 0; r < CONFIG_REGISTERS; r++)
+        if (register_fitted(r) && r != issue) begin
+          if (r >= 11) allow_zero_slots(current_slot);
+          plain_write(r, config_sets[0][r]);
+        end
+      wait (slots_ticked >= ticked + 3);
+      wait_slots(1);
+      #(SLOT_TIME / 2.0);
+      register_write(REG_CONTROL, 32'h0);
+      #(5.0 * MICROSECOND);
+      ticks_allowed = 0;
+      expect_discontinuity();
+    end
+    end_run();
+    boundary_watch = 0;
+    judge_case(timeline_first);
+  endtask
+
+  // every slot of every timeline, then the offsets: writes that land in the same cycle relative to the same
+  // kind of boundary must all take effect at it or all after it
+  task automatic judge_case(input int firsts[$]);
+    string effect_name[3] = '{"old", "new", "mixed"};
+    int effects[2][OFFSETS][4][3];
+    for (int kind = 0; kind < 2; kind++)
+      for (int o = 0; o < OFFSETS; o++)
+        for (int group = 0; group < 4; group++)
+          for (int effect = 0; effect < 3; effect++) effects[kind][o][group][effect] = 0;
+
+    for (int n = epoch_start; n < slot_sequence.size(); n++) begin
+      int m = slot_sequence[n];
+      bit first = 0, second = 0, uplink_known;
+      foreach (firsts[t]) begin
+        first |= m == firsts[t];
+        second |= m == slot_after(firsts[t], 1);
+      end
+      if (!nominal_cycle.exists(m) || (!first && !nominal_cycle.exists(slot_after(m, -1)))) begin
+        fail($sformatf("slot %0d: nominal boundary not seen", m));
+        continue;
+      end
+      uplink_known = n + 3 < slot_sequence.size() && slot_sequence[n + 3] == slot_after(m, 3);
+      judge_slot(m, first, uplink_known);
+      pin_slot(m, first, second);
+    end
+
+    foreach (timed_writes[w]) begin
+      timed_write_t record = timed_writes[w];
+      int r = record.register_index;
+      int slot = record.slot;
+      int group, effect;
+      if (record.offset < OFFSET_LOW || record.offset > OFFSET_HIGH) continue;
+      // an advance latched at a boundary places the transmit boundary of the slot after it
+      if (r >= 11) slot = slot_after(slot, 1);
+      if (!resolved.exists(slot)) continue;
+      effect = mixed[slot][r] ? 2 : resolved[slot][r] == record.new_value;
+      group = record.kind == 1 ? (r >= 11 ? 3 : 2) : r < 7 ? 0 : 1;
+      effects[record.kind][record.offset - OFFSET_LOW][group][effect]++;
+      note($sformatf("%s at %s slot %0d, %0d cycles from cycle 0: slot %0d takes the %s value",
+                     register_name(r), record.kind == 0 ? "the start of" : "the boundary of", record.slot,
+                     record.offset, slot, effect_name[effect]));
+    end
+
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = OFFSET_LOW; offset <= OFFSET_HIGH; offset++) begin
+        int o = offset - OFFSET_LOW;
+        string line = "";
+        int seen_old = 0, seen_new = 0;
+        for (int group = kind * 2; group < kind * 2 + 2; group++) begin
+          int total = effects[kind][o][group][0] + effects[kind][o][group][1] + effects[kind][o][group][2];
+          string group_name = group == 0 ? "default" : group == 1 ? "delay or advance" : group == 2 ? "RX_DELAY"
+                              : "TX_ADVANCE";
+          line = {line, $sformatf(" %s %0d old %0d new %0d mixed,", group_name, effects[kind][o][group][0],
+                                  effects[kind][o][group][1], effects[kind][o][group][2])};
+          seen_old += effects[kind][o][group][0];
+          seen_new += effects[kind][o][group][1];
+          if (reachable(offset))
+            check(total != 0, $sformatf("%s, offset %0d: no %s write landed there", kind == 0 ? "start" : "boundary",
+                                        offset, group_name));
+        end
+        if (!reachable(offset))
+          line = {line, " not reachable in this testbench, not checked,"};
+        note($sformatf("OFFSET %s %0d:%s", kind == 0 ? "start" : "boundary", offset, line.substr(0, line.len() - 2)));
+        check(seen_old == 0 || seen_new == 0,
+              $sformatf("%s, offset %0d: writes landing in the same cycle take effect at different boundaries",
+                        kind == 0 ? "start" : "boundary", offset));
+      end
+  endtask
+`endif
+
   // every case runs in a process of its own, because Verilator inlines each called task into its caller
   // and one process holding all cases compiles as a single function of tens of thousands of lines
   bit case_go = 0;
@@ -1468,6 +2143,7 @@
   `CASE_PROCESS(receive_resets)
   `CASE_PROCESS(conv_reset)
   `CASE_PROCESS(dac_reset)
+  `CASE_PROCESS(config_write_boundary)
 `endif
 
   initial begin

@@ -23,6 +23,7 @@
     bit has_powers;
     bit power_flag;
     logic [31:0] powers[4];
+    bit pinned;
   } slot_plan_t;
 
   // gains[16a +: 16] is the transmit gain of antenna a
@@ -129,6 +130,7 @@
     plan.skip_control = 0;
     plan.has_powers = 0;
     plan.power_flag = 0;
+    plan.pinned = 0;
     for (int a = 0; a < 4; a++) begin
       plan.powers[a] = 0;
       plan.downlink[a] = -1;
@@ -145,7 +147,8 @@
   function automatic setting_t effective(input int m);
     setting_t setting;
     touch(m);
-    if (plans[m].control) begin
+    // a pinned slot carries the default configuration that it was found to run on
+    if (plans[m].control || plans[m].pinned) begin
       setting.direction = plans[m].direction;
       setting.mask = plans[m].mask;
       setting.frequency = plans[m].frequency;

@@ -21,6 +21,7 @@ SIMULATED_LIMIT = {
     "resets": 3000,
     "link_loss": 2500,
     "power_resets": 2500,
+    "config_write_boundary": 20000,
 }
 DEFAULT_LIMIT = 1500
 # wall-clock seconds per 1,500 us of simulated limit. pps_jitter took 684 to 720 s of its 900 s at load 18 to
