@@ -1795,6 +1795,7 @@
   // nominal boundary before m and that of m. The resolved values go into the plan for the model.
   logic [31:0] resolved[int][CONFIG_REGISTERS];
   bit mixed[int][CONFIG_REGISTERS];
+  bit used[int][CONFIG_REGISTERS];
 
   task automatic judge_slot(input int m, input bit first, input bit uplink_known);
     longint low, high;
@@ -1854,6 +1855,8 @@
           candidates.push_back(landings[n].value);
       resolved[m][r] = value_at(r, nominal_cycle[m]);
       mixed[m][r] = 0;
+      used[m][r] = 0;
+      foreach (kinds[u]) used[m][r] |= registers[u] == r;
 
       foreach (candidates[c]) begin
         bit fit = 1;
@@ -1924,11 +1927,11 @@
   // the test proper
   task automatic case_config_write_boundary();
     int start_plan[$], started[2][OFFSETS];
-    int rx_coverage[OFFSETS], tx_coverage[OFFSETS];
+    int rx_coverage[OFFSETS], tx_coverage[OFFSETS], default_coverage[OFFSETS];
     int timeline_first[$];
     int subcases, limit, wanted, issue;
     bit held_class;
-    int rx_set[2][4] = '{'{0, 3, 0, 7}, '{5, 0, 2, 0}};
+    int rx_set[2][4] = '{'{0, 8, 0, 16}, '{8, 0, 16, 0}};
     int tx_set[2][4] = '{'{0, 8, 16, 24}, '{8, 0, 24, 16}};
     logic [15:0] gain_set[2][4] = '{'{16'h0000, 16'h2000, 16'hC000, 16'h7FFF}, '{16'h4000, 16'hE000, 16'h1000, 16'h0000}};
 
@@ -1940,7 +1943,9 @@
     config_sets[1][1] = 32'h3F40_0000;
     config_sets[0][2] = 32'h1234;
     config_sets[1][2] = 32'hC001;
+    // the model takes a change of delay or advance only in whole IQ samples
     if (ANTENNAS == 2) begin
+      rx_set = '{'{0, 4, 0, 0}, '{4, 0, 0, 0}};
       tx_set = '{'{0, 4, 0, 0}, '{4, 0, 0, 0}};
     end
     for (int s = 0; s < 2; s++)
@@ -1952,6 +1957,7 @@
     for (int o = 0; o < OFFSETS; o++) begin
       rx_coverage[o] = 0;
       tx_coverage[o] = 0;
+      default_coverage[o] = 0;
       started[0][o] = 0;
       started[1][o] = 0;
     end
@@ -2000,15 +2006,15 @@
             && timed_writes[w].offset <= OFFSET_HIGH)
           started[held_class][timed_writes[w].offset - OFFSET_LOW]++;
 
-      // set 1 while it runs, each delay and advance landing at a nominal boundary, then the default registers
-      wait_slots(1);
+      // set 1 while it runs, each register landing at a nominal boundary
+      wait_slots(2);
       for (int a = 0; a < ANTENNAS; a++) begin
         boundary_landing(7 + a, config_sets[1][7 + a], rx_coverage);
         boundary_landing(11 + a, config_sets[1][11 + a], tx_coverage);
         allow_zero_slots(timed_writes[$].slot);
       end
       for (int r = 0; r < 7; r++)
-        if (register_fitted(r)) write_from_set(1, r);
+        if (register_fitted(r)) boundary_landing(r, config_sets[1][r], default_coverage);
       wait_slots(2);
 
       // the timeline runs out on set 0 without downlink data, less the register at issue in the next start,
@@ -2035,15 +2041,21 @@
     judge_case(timeline_first);
   endtask
 
-  // every slot of every timeline, then the offsets: writes that land in the same cycle relative to the same
-  // kind of boundary must all take effect at it or all after it
+  // every slot of every timeline, then the offsets. A slot takes every field from one instant, so writes
+  // that land at the same offset from the same kind of boundary must switch at one slot: every slot that uses
+  // the old value of any of them must come before every slot that uses the new value of any of them.
   task automatic judge_case(input int firsts[$]);
-    string effect_name[3] = '{"old", "new", "mixed"};
-    int effects[2][OFFSETS][4][3];
-    for (int kind = 0; kind < 2; kind++)
-      for (int o = 0; o < OFFSETS; o++)
-        for (int group = 0; group < 4; group++)
-          for (int effect = 0; effect < 3; effect++) effects[kind][o][group][effect] = 0;
+    string group_names[5] = '{"default", "delay or advance", "RX_DELAY", "TX_ADVANCE", "default"};
+    int last_old[2][OFFSETS], first_new[2][OFFSETS], writes[5][OFFSETS];
+    string detail[2][OFFSETS];
+    for (int o = 0; o < OFFSETS; o++) begin
+      for (int group = 0; group < 5; group++) writes[group][o] = 0;
+      for (int kind = 0; kind < 2; kind++) begin
+        last_old[kind][o] = -100;
+        first_new[kind][o] = 100;
+        detail[kind][o] = "";
+      end
+    end
 
     for (int n = epoch_start; n < slot_sequence.size(); n++) begin
       int m = slot_sequence[n];
@@ -2061,46 +2073,51 @@
       pin_slot(m, first, second);
     end
 
+    // slots from the write's own boundary on, up to the next write of the same register
     foreach (timed_writes[w]) begin
       timed_write_t record = timed_writes[w];
       int r = record.register_index;
-      int slot = record.slot;
-      int group, effect;
+      int o = record.offset - OFFSET_LOW;
+      int group = record.kind == 1 ? (r >= 11 ? 3 : r >= 7 ? 2 : 4) : r < 7 ? 0 : 1;
+      int old_slot = -100, new_slot = 100;
+      string seen = "", state;
       if (record.offset < OFFSET_LOW || record.offset > OFFSET_HIGH) continue;
-      // an advance latched at a boundary places the transmit boundary of the slot after it
-      if (r >= 11) slot = slot_after(slot, 1);
-      if (!resolved.exists(slot)) continue;
-      effect = mixed[slot][r] ? 2 : resolved[slot][r] == record.new_value;
-      group = record.kind == 1 ? (r >= 11 ? 3 : 2) : r < 7 ? 0 : 1;
-      effects[record.kind][record.offset - OFFSET_LOW][group][effect]++;
-      note($sformatf("%s at %s slot %0d, %0d cycles from cycle 0: slot %0d takes the %s value",
-                     register_name(r), record.kind == 0 ? "the start of" : "the boundary of", record.slot,
-                     record.offset, slot, effect_name[effect]));
+      writes[group][o]++;
+      for (int k = record.kind == 0 ? 0 : -1; k <= 2; k++) begin
+        int m = slot_after(record.slot, k);
+        if (!used.exists(m) || !used[m][r]) continue;
+        if (mixed[m][r] || resolved[m][r] == record.old_value) old_slot = k > old_slot ? k : old_slot;
+        if (mixed[m][r] || resolved[m][r] == record.new_value) new_slot = k < new_slot ? k : new_slot;
+        if (mixed[m][r]) state = "mixed";
+        else if (resolved[m][r] == record.new_value) state = "new";
+        else if (resolved[m][r] == record.old_value) state = "old";
+        else state = "other";
+        seen = {seen, $sformatf(" %0d:%s", k, state)};
+      end
+      if (old_slot > last_old[record.kind][o]) last_old[record.kind][o] = old_slot;
+      if (new_slot < first_new[record.kind][o]) first_new[record.kind][o] = new_slot;
+      if (seen.len() != 0) detail[record.kind][o] = {detail[record.kind][o], $sformatf(", %s%s", register_name(r), seen)};
+      note($sformatf("%s at %s slot %0d, %0d cycles from cycle 0, slots from it:%s", register_name(r),
+                     record.kind == 0 ? "the start of" : "the boundary of", record.slot, record.offset, seen));
     end
 
     for (int kind = 0; kind < 2; kind++)
       for (int offset = OFFSET_LOW; offset <= OFFSET_HIGH; offset++) begin
         int o = offset - OFFSET_LOW;
-        string line = "";
-        int seen_old = 0, seen_new = 0;
-        for (int group = kind * 2; group < kind * 2 + 2; group++) begin
-          int total = effects[kind][o][group][0] + effects[kind][o][group][1] + effects[kind][o][group][2];
-          string group_name = group == 0 ? "default" : group == 1 ? "delay or advance" : group == 2 ? "RX_DELAY"
-                              : "TX_ADVANCE";
-          line = {line, $sformatf(" %s %0d old %0d new %0d mixed,", group_name, effects[kind][o][group][0],
-                                  effects[kind][o][group][1], effects[kind][o][group][2])};
-          seen_old += effects[kind][o][group][0];
-          seen_new += effects[kind][o][group][1];
-          if (reachable(offset))
-            check(total != 0, $sformatf("%s, offset %0d: no %s write landed there", kind == 0 ? "start" : "boundary",
-                                        offset, group_name));
+        string name = kind == 0 ? "start" : "boundary";
+        if (!reachable(offset)) begin
+          note($sformatf("OFFSET %s %0d: not reachable in this testbench, not checked", name, offset));
+          continue;
         end
-        if (!reachable(offset))
-          line = {line, " not reachable in this testbench, not checked,"};
-        note($sformatf("OFFSET %s %0d:%s", kind == 0 ? "start" : "boundary", offset, line.substr(0, line.len() - 2)));
-        check(seen_old == 0 || seen_new == 0,
-              $sformatf("%s, offset %0d: writes landing in the same cycle take effect at different boundaries",
-                        kind == 0 ? "start" : "boundary", offset));
+        for (int group = kind == 0 ? 0 : 2; group < (kind == 0 ? 2 : 5); group++)
+          check(writes[group][o] != 0, $sformatf("%s, offset %0d: no %s write landed there", name, offset,
+                                                 group_names[group]));
+        note($sformatf("OFFSET %s %0d: %0s%s", name, offset,
+                       last_old[kind][o] < first_new[kind][o] ? "one switch" : "MIXED",
+                       detail[kind][o].len() > 0 ? {" (", detail[kind][o].substr(2, detail[kind][o].len() - 1), ")"} : ""));
+        check(last_old[kind][o] < first_new[kind][o],
+              $sformatf("%s, offset %0d: a slot uses the old value of one write after a slot that uses the new value of another",
+                        name, offset));
       end
   endtask
 `endif
