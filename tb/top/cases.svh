@@ -1877,8 +1877,8 @@
     end
   endtask
 
-  // the plan takes the resolved values, and the first slot that moves a transmit boundary earlier goes out
-  // as zeros on that antenna
+  // the plan takes the resolved values. The first slot that moves a transmit boundary earlier goes out as
+  // zeros on that antenna when the slot before it played data, whose last entries its gate then finds.
   task automatic pin_slot(input int m, input bit first, input bit second);
     touch(m);
     plans[m].pinned = 1;
@@ -1893,7 +1893,8 @@
     end
     if (first || second) return;
     for (int a = 0; a < ANTENNAS; a++)
-      if (resolved[m][11 + a][8:0] > resolved[slot_after(m, -1)][11 + a][8:0] && resolved[m][0][1] && resolved[m][0][4 + a])
+      if (resolved[m][11 + a][8:0] > resolved[slot_after(m, -1)][11 + a][8:0] && resolved[m][0][1] && resolved[m][0][4 + a]
+          && downlink_expectation(slot_after(m, -1), a) == EXPECT_DATA)
         plans[m].downlink[a] = EXPECT_ZERO;
   endtask
 

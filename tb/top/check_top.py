@@ -339,6 +339,11 @@ class Checker:
                 expected = model[slot]
                 if not valid.any():
                     continue
+                # the samples either side of a moved receive boundary are not specified
+                delays = [self.run.slots[s]["rx_delay"][antenna] for s in slots[k - 1:k + 2]]
+                if len(set(delays)) > 1:
+                    self.note(f"uplink slot {slot} antenna {antenna}: beside a change of receive delay, not compared")
+                    continue
                 if len(expected) < self.samples:
                     self.fail(f"uplink slot {slot} antenna {antenna}: model record too short")
                     continue
