@@ -194,12 +194,14 @@ Running
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
 and every case (or those in ``CASES``) three at a time (``CASE_JOBS``), and ends with a line ``N
 passed, N failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both
-variants at once and runs all twenty-one cases on each in one pool with one summary, the cases with
+variants at once and runs all twenty-two cases on each in one pool with one summary, the cases with
 the longest time limit first. A case's wall-clock limit is 900 s for each 1,500 us of its simulated
 limit. It is kept outside CI. ``make -C tb/top run-all`` is the CI run; ``flow/run_tests.py`` runs it
 with six cases at a time. It runs
-``normal`` on both variants and every other case but ``pps_jitter`` on one of them, which keeps
-it within the time that twelve cases of A and six of B took before.
+``normal`` on both variants and every other case but ``pps_jitter`` and ``config_write_boundary`` on
+one of them, which keeps it within the time that twelve cases of A and six of B took before.
+``config_write_boundary`` simulates 7.6 ms in A and 5.2 ms in B, which took 536 s and 358 s with the
+testbench of commit 78417ad.
 
 ======= ============================================================================================
 Variant Cases run by ``run-all``
@@ -301,123 +303,135 @@ Cases
 
 Each case is a separate run named after the case.
 
-==================== ================================================================== ========
-Case                 What it does and checks                                            Finding
-==================== ================================================================== ========
-``normal``           Free-running start at SFN 100 slot 7, eight slots served with      R4
-                     shuffled fragments and random stalls. Register resets, exact
-                     uplink and DAC samples, ticks and counters. In variant A both
-                     ports read the slot buffers at the same time.
-``pps_wrap``         Start on 1PPS at SFN 1023 slot 15, ten slots through the SFN wrap. R5
-                     First tick within 4 us of the PPS edge, PPS flag, CURRENT_SLOT,
-                     ring continuous across the wrap.
-``nco_switch``       Adjacent slots alternate between two NCO frequencies and phases in R1
-                     both directions, exact compare across every boundary.
-``tick_timing``      Seven slots at receive delay 0, then a new timeline at delays of   R2, R4
-                     64 to 88 samples. Tick before the first uplink frame of its slot
-                     on each port, tick latency and spread in both timelines.
-``acceptance``       One frame per bad field with good checksum and FCS: fragment index R9
-                     8, count 7, short and long payload length, slot 25, SFN 1024, type
-                     5, version 2, bad header checksum, bad FCS, received length short
-                     of the field, plus RX_ER, two foreign frames, a broadcast copy and
-                     three bad control packets. Each bad frame comes where an accepted
-                     one would corrupt a neighbour. Exact DAC samples of every slot,
-                     frame, control, FCS and foreign counts.
-``duplicates``       Copy B on port 1 starts 0.5 us after copy A on port 0 and fails    R10
-                     its FCS, and the same with the ports swapped. Identical copies
-                     started together at offsets of -8, 0 and +8 ns. A late copy with
-                     other data after the fragment is complete. The slot plays copy A,
-                     one drop per pair.
-``incomplete``       Three slots each miss one fragment (one only as a bad-FCS copy).   R9
-                     Zeros at the DACs, the zero-slot counter up by the next tick.
-``link_loss``        Port 1 loses its receive clock mid-frame for 100 us while the host R12
-                     fails over. Link flag, zeros, drop counts, clean frames after.
-                     Port 0 then fails after the decision of the next slot (decision
-                     lead 1,200) and stays down across its boundary, which must give a
-                     zero slot. Slots of the failover are judged by the arrival time
-                     of their fragments.
-``conv_restart``     Three complete slots queued, ADC clock stopped after three slot    R5, R11
-                     events for 30 us, timer restarts on the next PPS at slot + 16
-                     (same ring index). Resumed flag in the first tick only, first slot
-                     zero and counted, fresh data on the stale ring entries, no drops,
-                     conv clock absent in STATUS, PPS_COUNT.
-``config_retention`` Delays, advances and default slot set, ADC clock stopped before    R11
-                     the start, some of them written while it is stopped. Readback,
-                     then a PPS start whose default-configured slots must match the
-                     model with those settings. The first slot counts as zeros,
-                     although no chain has a boundary for it.
-``resets``           Port 1 receive clock stopped for 3 us after an odd and an even     R11
-                     number of frames, with the next frame in the first clock cycle.
-                     Board reset after an odd and an even number of slots, with an SPI
-                     write and a frame starting as reset_n rises. No extra tick, frame
-                     or register write.
-``tx_advance``       TX_ADVANCE of antenna 0 goes from 0 to 8 during slot n and back to R3
-                     0 four slots later. Slot n+1 of antenna 0 loses its last 16
-                     cycles, so at the boundary of n+2 its gate finds a data entry at
-                     the head and sends n+2 as zeros, which is counted. Every other
-                     slot is exact on every antenna, the shortened and the lengthened
-                     slot included.
-``pps_phase``        Receive delays 1, 4, 7 and 2, transmit advances 3, 0, 5 and 2.     S4
-                     Two timelines started on 1PPS, the first edge placed in the middle
-                     of a conv cycle between strobes, the second in a strobe cycle.
-                     Edge phase, first tick within 4 us, PPS flag, the strobe phase
-                     checks on every chain boundary and DAC sample, exact uplink and
-                     DAC samples in both timelines.
-``pps_jitter``       Two timelines started on 1PPS as in ``pps_phase``, without         C2
-                     downlink data. Six later edges per timeline, one PPS period apart
-                     counted in conv cycles from the start edge, moved by -3, -2, -1,
-                     +1, +2 and +3 cycles in the first timeline and by -2, -1, +1, +2,
-                     +3 and -3 in the second, so the last edge of each just misses the
-                     window. STATUS PPS aligned after every edge, the PPS flag of every
-                     tick (clear from the first slot that begins after the missed
-                     edge), and the next PPS slot after every edge inside the window.
-``late_fragment``    The last fragment of a slot ends after the latest decision time.
-                     In the first slot its header arrives 1 us before the earliest
-                     decision, so it is claimed and in flight at the decision. In the
-                     second its header arrives after the decision and is refused. Both
-                     slots are zeros on every antenna, ZERO_SLOTS counts them in the
-                     next ticks, INCOMPLETE_SLOTS rises by two and FRAME_DROPS by one.
-``receive_resets``   Each receive clock in turn stops for 2 us in the middle of a       R11, R12
-                     downlink frame, which resets that rx domain. A fragment starts in
-                     the first byte time after the rx reset ends and must be taken
-                     whole. A copy with other data follows and must be dropped. Exact
-                     drop counts, the slot plays the first copy.
-``conv_reset``       ADC clock stopped for 20 us a third of the way into a slot, with   R11, S2
-                     both directions busy. An RX_DELAY write holds its last SCK edge
-                     until the conv reset ends and then completes in that conv cycle.
-                     The timeline restarts on the next PPS at slot + 16 with the
-                     resumed flag and must use the new delay on every uplink slot.
-``dac_reset``        The DAC PLL's lock is forced low for 2 us while conv runs, which   R11
-                     resets dac alone. The DAC crossing restarts once within the slot,
-                     conv is not reset, the crossing never runs empty, and from the
-                     next slot every DAC matches the model with one new offset. Ticks,
-                     counters and uplink run on.
-``gain_slots``       Gains that change in every slot on every antenna, among them 0,    G3, G5
-                     −32,768, −16,384, 1 and 32,767, at advances 0, 1, 511 and 37 (1
-                     and 511 in B) and receive delays 0, 3, 511 and 100 (511 and 1),
-                     DECISION_LEAD 1,600. Two slots without a control entry run on
-                     DEFAULT_GAIN, two rows mask one antenna off, and the downlink
-                     data uses the whole 16-bit range. Exact DAC samples at the pins
-                     and at the fixed chain latency, chain boundaries, every tick's
-                     powers, DEFAULT_GAIN readback, the RX_POWER registers against
-                     the latest tick and TX_SATURATIONS against the model.
-``power_resets``     Receive delays 0, 5, 64 and 33 (7 and 64), every slot on the       G1, G2
-                     default configuration. A timer stop in the middle of a slot and a
-                     new timeline, then sys reset alone for 2 us, a quarter slot after
-                     a boundary, forced on the sys reset net. Every tick's powers and
-                     flag 5, zeros with flag 5 clear in the tick after the reset,
-                     RX_POWER_SLOT empty right after it, the RX_POWER registers
-                     against the latest tick before and after. The slot of the reset
-                     is cut, and the next slot, which the engine never decides, is
-                     zeros on every antenna.
-``stop_restart``     Timer enable cleared 0.9 slot after a tick, once the next slot is  G6
-                     decided and its marker and first words are in every prefetch
-                     FIFO, then a free-running start at another SFN about 24 us later,
-                     with the second slot of the new timeline sent at its first tick.
-                     Stale FIFO entries at the start, every TX chain's start boundary
-                     with the enable clear, the first slot zeros on every antenna and
-                     counted in ZERO_SLOTS, the next slots exact.
-==================== ================================================================== ========
+========================= ================================================================== ========
+Case                      What it does and checks                                            Finding
+========================= ================================================================== ========
+``normal``                Free-running start at SFN 100 slot 7, eight slots served with      R4
+                          shuffled fragments and random stalls. Register resets, exact
+                          uplink and DAC samples, ticks and counters. In variant A both
+                          ports read the slot buffers at the same time.
+``pps_wrap``              Start on 1PPS at SFN 1023 slot 15, ten slots through the SFN wrap. R5
+                          First tick within 4 us of the PPS edge, PPS flag, CURRENT_SLOT,
+                          ring continuous across the wrap.
+``nco_switch``            Adjacent slots alternate between two NCO frequencies and phases in R1
+                          both directions, exact compare across every boundary.
+``tick_timing``           Seven slots at receive delay 0, then a new timeline at delays of   R2, R4
+                          64 to 88 samples. Tick before the first uplink frame of its slot
+                          on each port, tick latency and spread in both timelines.
+``acceptance``            One frame per bad field with good checksum and FCS: fragment index R9
+                          8, count 7, short and long payload length, slot 25, SFN 1024, type
+                          5, version 2, bad header checksum, bad FCS, received length short
+                          of the field, plus RX_ER, two foreign frames, a broadcast copy and
+                          three bad control packets. Each bad frame comes where an accepted
+                          one would corrupt a neighbour. Exact DAC samples of every slot,
+                          frame, control, FCS and foreign counts.
+``duplicates``            Copy B on port 1 starts 0.5 us after copy A on port 0 and fails    R10
+                          its FCS, and the same with the ports swapped. Identical copies
+                          started together at offsets of -8, 0 and +8 ns. A late copy with
+                          other data after the fragment is complete. The slot plays copy A,
+                          one drop per pair.
+``incomplete``            Three slots each miss one fragment (one only as a bad-FCS copy).   R9
+                          Zeros at the DACs, the zero-slot counter up by the next tick.
+``link_loss``             Port 1 loses its receive clock mid-frame for 100 us while the host R12
+                          fails over. Link flag, zeros, drop counts, clean frames after.
+                          Port 0 then fails after the decision of the next slot (decision
+                          lead 1,200) and stays down across its boundary, which must give a
+                          zero slot. Slots of the failover are judged by the arrival time
+                          of their fragments.
+``conv_restart``          Three complete slots queued, ADC clock stopped after three slot    R5, R11
+                          events for 30 us, timer restarts on the next PPS at slot + 16
+                          (same ring index). Resumed flag in the first tick only, first slot
+                          zero and counted, fresh data on the stale ring entries, no drops,
+                          conv clock absent in STATUS, PPS_COUNT.
+``config_retention``      Delays, advances and default slot set, ADC clock stopped before    R11
+                          the start, some of them written while it is stopped. Readback,
+                          then a PPS start whose default-configured slots must match the
+                          model with those settings. The first slot counts as zeros,
+                          although no chain has a boundary for it.
+``resets``                Port 1 receive clock stopped for 3 us after an odd and an even     R11
+                          number of frames, with the next frame in the first clock cycle.
+                          Board reset after an odd and an even number of slots, with an SPI
+                          write and a frame starting as reset_n rises. No extra tick, frame
+                          or register write.
+``tx_advance``            TX_ADVANCE of antenna 0 goes from 0 to 8 during slot n and back to R3
+                          0 four slots later. Slot n+1 of antenna 0 loses its last 16
+                          cycles, so at the boundary of n+2 its gate finds a data entry at
+                          the head and sends n+2 as zeros, which is counted. Every other
+                          slot is exact on every antenna, the shortened and the lengthened
+                          slot included.
+``pps_phase``             Receive delays 1, 4, 7 and 2, transmit advances 3, 0, 5 and 2.     S4
+                          Two timelines started on 1PPS, the first edge placed in the middle
+                          of a conv cycle between strobes, the second in a strobe cycle.
+                          Edge phase, first tick within 4 us, PPS flag, the strobe phase
+                          checks on every chain boundary and DAC sample, exact uplink and
+                          DAC samples in both timelines.
+``pps_jitter``            Two timelines started on 1PPS as in ``pps_phase``, without         C2
+                          downlink data. Six later edges per timeline, one PPS period apart
+                          counted in conv cycles from the start edge, moved by -3, -2, -1,
+                          +1, +2 and +3 cycles in the first timeline and by -2, -1, +1, +2,
+                          +3 and -3 in the second, so the last edge of each just misses the
+                          window. STATUS PPS aligned after every edge, the PPS flag of every
+                          tick (clear from the first slot that begins after the missed
+                          edge), and the next PPS slot after every edge inside the window.
+``late_fragment``         The last fragment of a slot ends after the latest decision time.
+                          In the first slot its header arrives 1 us before the earliest
+                          decision, so it is claimed and in flight at the decision. In the
+                          second its header arrives after the decision and is refused. Both
+                          slots are zeros on every antenna, ZERO_SLOTS counts them in the
+                          next ticks, INCOMPLETE_SLOTS rises by two and FRAME_DROPS by one.
+``receive_resets``        Each receive clock in turn stops for 2 us in the middle of a       R11, R12
+                          downlink frame, which resets that rx domain. A fragment starts in
+                          the first byte time after the rx reset ends and must be taken
+                          whole. A copy with other data follows and must be dropped. Exact
+                          drop counts, the slot plays the first copy.
+``conv_reset``            ADC clock stopped for 20 us a third of the way into a slot, with   R11, S2
+                          both directions busy. An RX_DELAY write holds its last SCK edge
+                          until the conv reset ends and then completes in that conv cycle.
+                          The timeline restarts on the next PPS at slot + 16 with the
+                          resumed flag and must use the new delay on every uplink slot.
+``dac_reset``             The DAC PLL's lock is forced low for 2 us while conv runs, which   R11
+                          resets dac alone. The DAC crossing restarts once within the slot,
+                          conv is not reset, the crossing never runs empty, and from the
+                          next slot every DAC matches the model with one new offset. Ticks,
+                          counters and uplink run on.
+``gain_slots``            Gains that change in every slot on every antenna, among them 0,    G3, G5
+                          −32,768, −16,384, 1 and 32,767, at advances 0, 1, 511 and 37 (1
+                          and 511 in B) and receive delays 0, 3, 511 and 100 (511 and 1),
+                          DECISION_LEAD 1,600. Two slots without a control entry run on
+                          DEFAULT_GAIN, two rows mask one antenna off, and the downlink
+                          data uses the whole 16-bit range. Exact DAC samples at the pins
+                          and at the fixed chain latency, chain boundaries, every tick's
+                          powers, DEFAULT_GAIN readback, the RX_POWER registers against
+                          the latest tick and TX_SATURATIONS against the model.
+``power_resets``          Receive delays 0, 5, 64 and 33 (7 and 64), every slot on the       G1, G2
+                          default configuration. A timer stop in the middle of a slot and a
+                          new timeline, then sys reset alone for 2 us, a quarter slot after
+                          a boundary, forced on the sys reset net. Every tick's powers and
+                          flag 5, zeros with flag 5 clear in the tick after the reset,
+                          RX_POWER_SLOT empty right after it, the RX_POWER registers
+                          against the latest tick before and after. The slot of the reset
+                          is cut, and the next slot, which the engine never decides, is
+                          zeros on every antenna.
+``stop_restart``          Timer enable cleared 0.9 slot after a tick, once the next slot is  G6
+                          decided and its marker and first words are in every prefetch
+                          FIFO, then a free-running start at another SFN about 24 us later,
+                          with the second slot of the new timeline sent at its first tick.
+                          Stale FIFO entries at the start, every TX chain's start boundary
+                          with the enable clear, the first slot zeros on every antenna and
+                          counted in ZERO_SLOTS, the next slots exact.
+``config_write_boundary`` Two configuration sets differ in every default slot field, every
+                          gain, receive delay and transmit advance. For each offset from -6
+                          to +3 conv cycles that a copy can reach, a timeline starts on 1PPS
+                          with one register landing in conv at that offset from cycle 0,
+                          once a default register and once a delay or an advance. The other
+                          set is then written while the timeline runs, each register landing
+                          at such an offset from a nominal boundary. Every use of a register
+                          in a slot (each chain's enable, NCO, gain and boundary at its
+                          input, and whether the uplink was sent) shows one value, old or
+                          new, and writes landing at one offset switch at one slot. Exact
+                          uplink, DAC, ticks and chain timing against the model on the
+                          values found.
+========================= ================================================================== ========
 
 Every case checks the powers and flag 5 of every tick, so ``conv_restart`` covers a lost
 converter clock and the restart on PPS, and ``conv_reset`` a conv reset in the middle of a slot.
@@ -441,6 +455,21 @@ to cycle 1 of the next slot, therefore takes offsets of -3 to +2 in the first ti
 ``next_pps_slot`` output of the timer, which the ctl domain takes as the slot of a restart, and it
 must be the boundary one PPS period after the edge's own (slot + 16) for every edge inside the
 window, early or late.
+
+A board controller writes one register per SPI frame, and frames are at least 11.2 us apart, so no
+two registers reach conv in one configuration copy. ``config_write_boundary`` therefore lands one
+register at a time at a chosen offset and compares the registers that landed at the same offset
+from the same kind of boundary. Every slot that uses the old value of any of them must come before
+every slot that uses the new value of any of them. The uses of a slot are read at the chain inputs
+(``boundary_enable``, ``boundary_frequency``, ``boundary_phase``, ``boundary_gain`` and the cycle
+of the boundary) and from the uplink frames, and the model then checks the pins on the values
+found. The start boundary of every TX chain carries no setting and is not counted as a use.
+
+The case places each 1PPS edge and each SPI release from the arrivals of the configuration copy,
+which come from a free-running handshake every 10 to 12 conv cycles and are predicted two or three
+periods ahead. In this testbench every arrival has fallen in a cycle of one strobe phase, so a
+value can reach conv only at odd offsets from cycle 0. The case finds the phase at bring-up,
+places writes only at reachable offsets and reports the others as not checked.
 
 Status
 ------
@@ -535,6 +564,11 @@ the testbench described here.
 The ``conv_reset`` fault stops every case at bring-up, so it does not single out the write at the
 end of the reset. A fault that only loses a copy near the end of the reset is repaired by the next
 copy, because the configuration is copied into conv continuously.
+
+``config_write_boundary`` fails on both variants at commit 7049d4d, at the start offsets -1 and +1
+and at every boundary offset, and passes on both with the slot timer of commit c3c6a67. It is a
+known miss until that timer is merged. The offsets and the causes are in the top-level testbench
+record.
 
 The run record ``runs/top-tests.md`` gives the causes of the earlier failures.
 

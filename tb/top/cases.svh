@@ -1457,7 +1457,7 @@
     logic [15:0] gain;
   } chain_take_t;
 
-  // kind 0 is a timeline start and slot its first slot; kind 1 is the nominal boundary that starts slot
+  // kind 0 is a timeline start with slot its first slot, kind 1 the nominal boundary that starts slot
   typedef struct {
     int register_index;
     int kind;
@@ -1583,8 +1583,8 @@
     return reachable_parity < 0 || ((offset % 2) + 2) % 2 == reachable_parity;
   endfunction
 
-  // the copies arrive from a free-running handshake; in this testbench its round trip has kept every arrival
-  // in one phase of the strobe, so only every other offset from cycle 0 can be reached
+  // the copies arrive from a free-running handshake. In this testbench its round trip has kept every arrival
+  // in one phase of the strobe, so only every other offset from cycle 0 can be reached.
   task automatic find_reachable_parity();
     int seen[2] = '{0, 0};
     arrivals = {};
@@ -1936,8 +1936,8 @@
     int tx_set[2][4] = '{'{0, 8, 16, 24}, '{8, 0, 24, 16}};
     logic [15:0] gain_set[2][4] = '{'{16'h0000, 16'h2000, 16'hC000, 16'h7FFF}, '{16'h4000, 16'hE000, 16'h1000, 16'h0000}};
 
-    // set 0 runs both directions on every antenna, set 1 downlink only with antenna 1 off; the downlink bit stays
-    // set, so the zero slot counts do not depend on the set
+    // set 0 runs both directions on every antenna and set 1 downlink only with antenna 1 off. The downlink bit
+    // stays set, so the zero slot counts do not depend on the set.
     config_sets[0][0] = 32'h00F3;
     config_sets[1][0] = 32'h00D2;
     config_sets[0][1] = 32'h4080_0000;
@@ -1963,8 +1963,6 @@
       started[1][o] = 0;
     end
 
-    // every offset once with a default register at issue and once with a delay or an advance, then again
-    // for any offset that the arrivals missed
     send_controls = 0;
     bring_up("mixed");
     boundary_watch = 1;

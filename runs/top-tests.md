@@ -265,3 +265,72 @@ The two failures are not in the test suites. Synthesis of A fails its resource g
 ### Not run
 
 `run-release` was not run for this record. Of the cases outside the CI set, only `power_resets` on A and `stop_restart` on B were run, in the runs above. The timed delay cells, full-length slots, coverage and the gate-level smoke test were not run.
+
+## config_write_boundary: configuration writes at a slot boundary
+
+The case writes two configuration sets through SPI, one register per frame as the board controller does. The sets differ in every field that a slot takes from the registers:
+
+| Register | Set 0 | Set 1 |
+|---|---|---|
+| DEFAULT_SLOT | 0x00F3, both directions on every antenna | 0x00D2, downlink only, antenna 1 off |
+| DEFAULT_FREQUENCY | 0x40800000 | 0x3F400000 |
+| DEFAULT_PHASE | 0x1234 | 0xC001 |
+| DEFAULT_GAIN 0 to 3 | 0x0000, 0x2000, 0xC000, 0x7FFF | 0x4000, 0xE000, 0x1000, 0x0000 |
+| RX_DELAY 0 to 3 | 0, 8, 0, 16 (B 0, 4) | 8, 0, 16, 0 (B 4, 0) |
+| TX_ADVANCE 0 to 3 | 0, 8, 16, 24 (B 0, 4) | 8, 0, 24, 16 (B 4, 0) |
+
+Each write is held before its last SCK edge and released so that its copy reaches conv at a chosen offset from cycle 0, predicted from the arrivals of the configuration copies. Every timeline starts on a 1PPS edge placed for its offset with one set 0 register at issue, once a default register and once a delay or an advance. The timeline then takes set 1, each register landing near a nominal boundary at the offset the arrivals give, and runs out on set 0 without downlink data. Every slot is judged at the chain inputs and from its uplink frames. Every use of a register in a slot must show one value, old or new. For the writes that landed at one offset from the same kind of boundary, every slot that uses an old value must come before every slot that uses a new one. The checker then compares the uplink, the DAC pins, the chain timing and the ticks with the model on the values found.
+
+Every copy reached conv in a cycle of one strobe phase in both variants, with arrivals 10 to 12 conv cycles apart, so only the odd offsets from cycle 0 could be reached. The case covered -5, -3, -1, +1 and +3 at the start and at a boundary. The even offsets -6 to +2 were not checked.
+
+### Results
+
+| Offset | Start, 7049d4d | Boundary, 7049d4d | Start, fix | Boundary, fix |
+|---|---|---|---|---|
+| -5 | one switch | mixed | one switch | one switch |
+| -3 | one switch | mixed | one switch | one switch |
+| -1 | mixed, first slot split | mixed | one switch | one switch |
+| +1 | mixed | mixed | one switch | one switch |
+| +3 | one switch | mixed | one switch | one switch |
+
+A and B gave the same verdicts. The runs at 7049d4d failed with
+
+```
+ERROR slot 2240 runs on a mix: DEFAULT_SLOT is 0xd2 or 0xf3 around it, uses show RX 0 enable 0x0, RX 1 enable 0x1, RX 2 enable 0x0, RX 3 enable 0x1, uplink sent 0x1
+ERROR start, offset 1: a slot uses the old value of one write after a slot that uses the new value of another
+OFFSET start 1: MIXED (DEFAULT_FREQUENCY 0:old 1:new 2:new, TX_ADVANCE 1 1:old 2:new)
+OFFSET boundary -3: MIXED (... RX_DELAY 0 -1:old 0:new 1:new 2:new, TX_ADVANCE 0 -1:old 0:old 1:new 2:new ...)
+```
+
+At a timeline start the timer of 7049d4d reads the default configuration in the start cycle, one cycle after the start decision. A chain without receive delay takes its boundary in the start cycle from the bus that still holds the copy of the decision cycle, while the delayed chains and the uplink direction take the copy of the start cycle. A default register landing at -1 therefore splits the first slot between the antennas (0 and 2 against 1 and 3 above). The start latches the advances for the second slot, whose default configuration is read in the middle of the first, so an advance landing after the start gives the second slot an old advance with a new configuration. At a running boundary the timer latches slot n's receive delay at its own nominal boundary, its advance at the boundary before and its default configuration in the middle of slot n − 1, so a write near a boundary mixes a slot at every offset. This follows from the rule of that specification, which latches delays and advances at each nominal boundary, and not from d7d4e94 alone.
+
+The fix is the slot timer of commit c3c6a67 (branch wt-timer at 40a8a03, with 31085f3 and the comment change of c6dfd06). It takes every field of slot n + 1 from the copy of the apply cycle of slot n and the first slot from the copy of the start decision. Its `slot_timer.sv` was checked out into the worktree for the build only and taken out again. Both variants passed, testbench and checker:
+
+| Run | Simulated | Wall | Testbench | Checker |
+|---|---|---|---|---|
+| A, 7049d4d | 7,553 us | 586 s | fail, 8 errors | pass |
+| B, 7049d4d | 5,219 us | 358 s | fail, 8 errors | pass |
+| A, fix | 7,553 us | 536 s | pass | pass |
+| B, fix | 5,219 us | 355 s | pass | pass |
+
+The checker passes at 7049d4d as well. The split first slot goes out as zeros and its uplink words are not compared, and every other slot shows one value per register, which the pins match. All four runs used the testbench and checker of commit 78417ad.
+
+Commands, with three simulations on the shared machine at a load average of 5 to 26:
+
+```
+make -C tb/top run ANTENNAS=4 CASES=config_write_boundary
+make -C tb/top run ANTENNAS=2 CASES=config_write_boundary
+git checkout wt-timer -- rtl/control/slot_timer.sv
+make -C tb/top build ANTENNAS=4 BUILD=$PWD/build/tb_top_fix2
+make -C tb/top build ANTENNAS=2 BUILD=$PWD/build/tb_top_fix2
+git checkout HEAD -- rtl/control/slot_timer.sv
+python3 tb/top/run_cases.py --jobs 1 --slot-cycles 3072 --settings tests/cases/top/slot_settings.txt \
+  --adc-tones tests/cases/top/adc_tones.txt \
+  --variant build/tb_top_fix2/antennas4_slot3072_zero/obj/qru_top_tb build/tb_top_fix2/antennas4_slot3072_zero config_write_boundary
+```
+
+The first runs of the case expected zeros on a chain whose advance grew after a slot without data, and the checker compared the uplink slots on both sides of a change of receive delay, which the model refused (`model record too short`). A grown advance now zeros the next slot only after a slot that played data, as in `tx_advance`, and the checker leaves the uplink slots beside a change of receive delay uncompared, because the DSP chains chapter leaves their samples unspecified. The checker test still passes 36 of 36.
+
+### Not checked
+
+The even offsets were not reached, the cycle two before a nominal boundary among them. The first slot's uplink words are not compared with the model, because the checker leaves out the first slot of every timeline, so the split at -1 is seen at the chain inputs and in the uplink direction. Set 1 has no uplink, so its NCO settings reach the pins only on the TX side. Both sets keep the downlink bit of DEFAULT_SLOT set, so the sys copy of the default configuration, which the downlink decision reads, takes no part in the case. Full-length slots and the timed delay cells were not run. The case is outside `run-all` and is listed as a known miss while the timer of 7049d4d stands.
