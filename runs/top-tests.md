@@ -329,7 +329,7 @@ python3 tb/top/run_cases.py --jobs 1 --slot-cycles 3072 --settings tests/cases/t
   --variant build/tb_top_fix2/antennas4_slot3072_zero/obj/qru_top_tb build/tb_top_fix2/antennas4_slot3072_zero config_write_boundary
 ```
 
-The first runs of the case expected zeros on a chain whose advance grew after a slot without data, and the checker compared the uplink slots on both sides of a change of receive delay, which the model refused (`model record too short`). A grown advance now zeros the next slot only after a slot that played data, as in `tx_advance`, and the checker leaves the uplink slots beside a change of receive delay uncompared, because the DSP chains chapter leaves their samples unspecified. The checker test still passes 36 of 36.
+The first runs of the case expected zeros on a chain whose advance grew after a slot without data, and the checker compared the uplink slots on both sides of a change of receive delay, which the model refused (`model record too short`). A grown advance now zeros the next slot only after a slot that played data, as in `tx_advance`, and the checker leaves the uplink slots beside a change of receive delay uncompared, because the DSP chains chapter leaves their samples unspecified. The checker test still passes 36 of 36, and `normal`, `tx_advance` and `conv_reset` still pass on A at d8d4f6d with the changed testbench and checker (95, 57 and 96 s). No other case was rerun.
 
 ### Not checked
 
