@@ -1487,7 +1487,7 @@
   int reachable_parity = -1;
   // SPI release to the arrival that it aims at, in conv cycles, placing the register update in the middle of
   // the handshake period before that arrival
-  int release_lead = 19;
+  int release_ahead = 19;
 
   function automatic logic [15:0] register_address(input int r);
     if (r == 0) return REG_DEFAULT_SLOT;
@@ -1609,7 +1609,7 @@
   function automatic longint start_arrival(input int wanted);
     for (int j = 2; j <= 3; j++) begin
       longint target = arrivals[$] + longint'($floor(real'(j) * arrival_period()));
-      if (target - conv_cycle < release_lead + 4) continue;
+      if (target - conv_cycle < release_ahead + 4) continue;
       if ((target - longint'(wanted)) % 2 == longint'(strobe_parity)) return target;
     end
     return -1;
@@ -1671,7 +1671,7 @@
     end
     fork
       begin
-        wait_conv_cycle(target - release_lead);
+        wait_conv_cycle(target - release_ahead);
         spi_release = 1;
       end
       begin
@@ -1727,7 +1727,7 @@
       for (int j = 2; j <= 3; j++) begin
         longint candidate = arrivals[$] + longint'($floor(real'(j) * arrival_period()));
         int offset = int'(candidate - boundary);
-        if (candidate - conv_cycle < release_lead + 4) continue;
+        if (candidate - conv_cycle < release_ahead + 4) continue;
         if (offset >= OFFSET_LOW && offset <= OFFSET_HIGH
             && (best < 0 || coverage[offset - OFFSET_LOW] < coverage[best - OFFSET_LOW])) begin
           best = offset;
@@ -1737,7 +1737,7 @@
         end
       end
     end
-    wait_conv_cycle(target - release_lead);
+    wait_conv_cycle(target - release_ahead);
     spi_release = 1;
     written[r] = value;
     await_landing(r, value, landed);
@@ -1898,11 +1898,11 @@
         plans[m].downlink[a] = EXPECT_ZERO;
   endtask
 
-  // offset and register of the next start: every offset once with a default register at issue and once with
+  // offset and register of the next start: every offset once with a default register timed and once with
   // a delay or an advance, then again for any that the arrivals missed. No offset left gives -100.
   int default_turn, held_turn;
 
-  task automatic next_start(inout int plan[$], input int started[2][OFFSETS], output int wanted, output int issue,
+  task automatic next_start(inout int plan[$], input int started[2][OFFSETS], output int wanted, output int timed_register,
                             output bit held_class);
     if (plan.size() == 0)
       for (int offset = OFFSET_LOW; offset <= OFFSET_HIGH; offset++) begin
@@ -1917,10 +1917,10 @@
     held_class = wanted >= 50;
     if (held_class) begin
       wanted -= 100;
-      issue = held_turn % 2 == 0 ? 7 + (held_turn / 2) % ANTENNAS : 11 + (held_turn / 2) % ANTENNAS;
+      timed_register = held_turn % 2 == 0 ? 7 + (held_turn / 2) % ANTENNAS : 11 + (held_turn / 2) % ANTENNAS;
       held_turn++;
     end else begin
-      issue = default_turn % 3 == 2 ? 0 : 1 + default_turn % 3;
+      timed_register = default_turn % 3 == 2 ? 0 : 1 + default_turn % 3;
       default_turn++;
     end
   endtask
@@ -1930,7 +1930,7 @@
     int start_plan[$], started[2][OFFSETS];
     int rx_coverage[OFFSETS], tx_coverage[OFFSETS], default_coverage[OFFSETS];
     int timeline_first[$];
-    int subcases, limit, wanted, issue;
+    int subcases, limit, wanted, timed_register;
     bit held_class;
     int rx_set[2][4] = '{'{0, 8, 0, 16}, '{8, 0, 16, 0}};
     int tx_set[2][4] = '{'{0, 8, 16, 24}, '{8, 0, 24, 16}};
@@ -1980,15 +1980,15 @@
     for (int r = 0; r < CONFIG_REGISTERS; r++)
       if (register_fitted(r)) plain_write(r, config_sets[1][r]);
 
-    next_start(start_plan, started, wanted, issue, held_class);
+    next_start(start_plan, started, wanted, timed_register, held_class);
     for (int r = 0; r < CONFIG_REGISTERS; r++)
-      if (register_fitted(r) && r != issue) plain_write(r, config_sets[0][r]);
+      if (register_fitted(r) && r != timed_register) plain_write(r, config_sets[0][r]);
 
     for (subcases = 0; subcases < limit && wanted > -100; subcases++) begin
       int first = slot_of(100 + 3 * subcases, 0);
       int ticked;
 
-      // a timeline on set 0, started on a 1PPS edge with the register at issue landing near its start
+      // a timeline on set 0, started on a 1PPS edge with the timed register landing near its start
       register_write(REG_START_SFN, {11'h0, 5'd0, 6'h0, 10'(100 + 3 * subcases)});
       start_on_pps = 1;
       expect_discontinuity();
@@ -1996,7 +1996,7 @@
       serving = 1;
       register_write(REG_CONTROL, 32'h1);
       #(2.0 * MICROSECOND);
-      start_with_landing(first, issue, config_sets[0][issue], wanted);
+      start_with_landing(first, timed_register, config_sets[0][timed_register], wanted);
       for (int n = 0; n < 400 && current_slot < 0; n++) #(0.01 * SLOT_TIME);
       check(current_slot == first, $sformatf("first tick names slot %0d, expected %0d", current_slot, first));
       timeline_first.push_back(first);
@@ -2016,14 +2016,14 @@
         if (register_fitted(r)) boundary_landing(r, config_sets[1][r], default_coverage);
       wait_slots(2);
 
-      // the timeline runs out on set 0 without downlink data, less the register at issue in the next start,
+      // the timeline runs out on set 0 without downlink data, less the register timed in the next start,
       // and stops in the middle of a slot
-      next_start(start_plan, started, wanted, issue, held_class);
+      next_start(start_plan, started, wanted, timed_register, held_class);
       if (subcases + 1 == limit || wanted <= -100) break;
       serving = 0;
       ticked = slots_ticked;
       for (int r = 0; r < CONFIG_REGISTERS; r++)
-        if (register_fitted(r) && r != issue) begin
+        if (register_fitted(r) && r != timed_register) begin
           if (r >= 11) allow_zero_slots(current_slot);
           plain_write(r, config_sets[0][r]);
         end

@@ -279,7 +279,7 @@ The case writes two configuration sets through SPI, one register per frame as th
 | RX_DELAY 0 to 3 | 0, 8, 0, 16 (B 0, 4) | 8, 0, 16, 0 (B 4, 0) |
 | TX_ADVANCE 0 to 3 | 0, 8, 16, 24 (B 0, 4) | 8, 0, 24, 16 (B 4, 0) |
 
-Each write is held before its last SCK edge and released so that its copy reaches conv at a chosen offset from cycle 0, predicted from the arrivals of the configuration copies. Every timeline starts on a 1PPS edge placed for its offset with one set 0 register at issue, once a default register and once a delay or an advance. The timeline then takes set 1, each register landing near a nominal boundary at the offset the arrivals give, and runs out on set 0 without downlink data. Every slot is judged at the chain inputs and from its uplink frames. Every use of a register in a slot must show one value, old or new. For the writes that landed at one offset from the same kind of boundary, every slot that uses an old value must come before every slot that uses a new one. The checker then compares the uplink, the DAC pins, the chain timing and the ticks with the model on the values found.
+Each write is held before its last SCK edge and released so that its copy reaches conv at a chosen offset from cycle 0, predicted from the arrivals of the configuration copies. Every timeline starts on a 1PPS edge placed for its offset with one set 0 register timed to land there, once a default register and once a delay or an advance. The timeline then takes set 1, each register landing near a nominal boundary at the offset the arrivals give, and runs out on set 0 without downlink data. Every slot is judged at the chain inputs and from its uplink frames. Every use of a register in a slot must show one value, old or new. For the writes that landed at one offset from the same kind of boundary, every slot that uses an old value must come before every slot that uses a new one. The checker then compares the uplink, the DAC pins, the chain timing and the ticks with the model on the values found.
 
 Every copy reached conv in a cycle of one strobe phase in both variants, with arrivals 10 to 12 conv cycles apart, so only the odd offsets from cycle 0 could be reached. The case covered -5, -3, -1, +1 and +3 at the start and at a boundary. The even offsets -6 to +2 were not checked.
 
