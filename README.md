@@ -89,20 +89,21 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 
 ## Known issues
 
-- Release 1.3 does not meet the closure bar for A: seed 3 placed (heap placement 760 s) but did not route. Router1 stopped at the flow's 30-minute route limit (`ROUTE_LIMIT`) with about 44,800 overused wires, and router2 on the same placement at the same limit with 1,566, after lying between 1,200 and 1,570 from its 57th iteration to its 105th, so the run failed after 77 minutes. Its placement estimate (sys 119.98, conv 101.84 MHz) was no worse than those of the seeds that routed (sys 114.85 to 133.32, conv 93.03 to 103.15 MHz), and the cause of the congestion was not found: nextpnr's router logs give no location, and a wire-demand estimate over the placed cells (each net's bounding box, 4 by 4 tile windows, a script outside the repository) peaks at 154 on seed 3 against 147 to 166 on the seeds that routed. On seeds 1 and 3 alike, the ADC strip's tiles in columns 6 to 11 and rows 12 to 17 hold a LUT on every site. A seed 3 was recorded, not run again.
+- Release 1.3 did not meet the closure bar for A, because seed 3 did not route within the route limit. Router2's congestion heatmaps of that placement, and of seed 1 for comparison, put 71% and 79% of the overused wires in the control region, around the register file's read word, a single combinational cone of about 900 LUTs since d7d4e94 took out its read stages (`runs/congestion-bb8a5d2.md`, `flow/congestion.sh`). The stages were put back and the control region widened by three columns (34b6060). On that commit A seeds 1 and 3 routed in 265 and 231 s with router1 (sys 149.84 and 166.64, conv 141.60 and 143.99 MHz), and router2 on the new seed 3 placement converged in 67 iterations against 1,422 overused wires after 88 before, but with conv at 119.13 MHz, so router1 stays first. Release 1.4 is the judge of the fix on every seed.
 - The heap legaliser still churns in A, now in the RX stripes: every heap iteration of the four release seeds made 62,850 to 183,917 extra calls, and in 10 of 72 iterations one chain stripe took more than half of the calls, seven of them chain 3's RX stripe (`runs/legaliser-calls-bb8a5d2.md`). Heap placement took 569 to 993 s.
-- The floorplan budget by control set fails A's four RX stripes (435 tiles each, 67 to 72% against the 60% limit) and through them the DSP region (61%), listed as known misses. Their 3,351 flip-flops alone fill 419 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The control region of A is within the limit by 3 tiles (293 of 296). A region listed as a known miss is listed by name without its figure, so it can grow more crowded unseen: planted fault F028 took A's first RX stripe from 72% to 78% and the check still passed (`runs/faults.md`).
+- The floorplan budget by control set fails A's four RX stripes (435 tiles each, 67 to 72% against the 60% limit) and through them the DSP region (2,996 of 4,833 tiles, 62%), listed as known misses with these figures, which fail the check again if a region needs more tiles or has fewer (planted fault F028 is now caught this way). Their 3,351 flip-flops alone fill 419 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The RX stripes are not where the routers congested. The control region of A needs 322 of its 551 tiles (58%) after it took three columns from the DSP region, which moved chain 3's RX stripe from 631 to 600 tiles.
 - `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
 - ADC tracking (`doc/clocks.rst`, ADC tracking, `runs/adc-tracker.md`): every converter has its own tracker, and the budget holds with 0.071 ns at twice the assumed drift (5 ps/us) in both variants; the largest rate tracked is 6.6 ps/us. These figures are derived in the chapter from the RTL and not simulated at the limits. Above 6.6 ps/us the budget's worst case can give a wrong word before the drift alarm, because the same side is judged only every 6.9 us or so; at the bench's 25 ps/us no valid word was wrong. A converter drifting faster than one tap per update while its tracker is still searching is never made valid and raises no alarm. The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane, whose skew remains an assumed figure. The trackers cost about 270 LUTs per converter (c544bdb, before the fixes that the bench called for), so the ADC strip was widened by five columns in rows 2 to 19 of the top band (4ca7c47); this changes the shell regions of d56af60. The pinned out-of-context ADC run (`flow/ooc/io/run.sh`) fails to route the DAC PLL's edge clock, at 94db082 as well, so that script exits 1; the receiver alone meets 166.75 MHz against 164 MHz.
 - The uplink engine's out-of-context runs now place it in its regions with the slot band's fixed sites, and every clock clears its third-above target on seeds 1 to 3 of both variants after the framer's two-step byte choice (`runs/ooc-uplink.md`); B seed 1's sys clears 167 MHz by 0.03 ns. Out of context the top region holds no MAC cells, so it is less crowded than in the full design, where the framer's FIFO loop remained the worst sys path of a B seed 1 run (7.40 ns). `flow/report_paths.py` cannot read out-of-context runs, whose clock nets have no driver.
 - No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of bb8a5d2 (`runs/long-hops.md`). At 09394de the RX sine tables and their first output register have fixed sites below the slot band, the DAC strobe copy takes the timer's copy as its middle stage, and the interpolator MAC picks its taps by a registered index. On A seeds 1 and 4 and B seed 4 the table, strobe and pick hops then have 2.73 ns of slack or more (1.19, 1.34 and 0.78 ns at bb8a5d2). One hop under 20% remains on A seed 4, chain 0's prefetch FIFO from its EBR below the band to its read register above it (1.11 ns), and the same crossing, just under half the die, sets the worst conv path of A seeds 1 and 4 (1.29 and 0.98 ns). The region check still warns of long hops that are registered at both ends.
+- The register map and MDIO benches (`tb/unit/control`, `tb/unit/mac/mdio_master_tb.sv`) drive the register file through its SPI pins. They cannot check what the register file's sources drive (LANE_STATUS bits 7 to 3 and 15, the stale bit of STATUS), MISO's high impedance between frames, which is in `qru_top`, or the upper bits of DECISION_LEAD and UPLINK_GUARD, whose width the interface chapter does not give. The MDIO master releases the line 180 ns after the last rising MDC edge, one ctl cycle before MDC falls, where the MAC chapter says MDIO changes with the falling edge; this is inside clause 22's 10 ns hold and was left.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate (`doc/clocks.rst`). These figures are not in the timing database.
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
 - With every gain at zero the DAC output equals release 1.0's except in three stated cases around a timer stop and a timeline start (`doc/specification.rst`, Chain boundaries); the second TX boundary of a timeline now moves the stage phases, so the outputs around it are not specified.
-- The timer reads the default configuration straight from its configuration snapshot and latches the transmit points in the last cycle of a slot (d7d4e94). At a timeline start the default configuration and the advance fields can therefore be taken one cycle after the other snapshot fields, and a change that lands in that cycle could mix an old and a new value for one slot. No test writes the configuration in that cycle. The timer alone still meets its clock out of context, on seed 1 at 169.8 MHz (A) and 167.6 MHz (B) against 173.6 and 170.4 before (`runs/control-timer-flip-flops.md`).
+- The timer takes every field of a slot's configuration from the snapshot of one cycle, S − 1,534 of the slot before it, and at a timeline start from the cycle in which the start is decided (c3c6a67, `runs/ooc-timer.md`). The top-level case `config_write_boundary` fails at 7049d4d and passes on both variants with the fix, but its writes reach conv only at odd offsets from a boundary in this testbench, so even offsets are not checked, and its two configuration sets keep the downlink direction bit, so the downlink ring's own sys-side copy of the default direction, which it reads at DECISION_LEAD, is not exercised. A DEFAULT_SLOT write between that decision and cycle S − 1,534 can still give the ring and the TX enable different directions for one slot. Writes that must take effect in the same slot must all arrive by cycle S − 1,534 (`doc/specification.rst`, Slot timer).
 - `.ci/run` passed from a fresh clone of e304250 with an empty HOME (166,841 checks passed, 0 failed) in 8 min 04 s on an otherwise idle machine, and from c74dbb6 in 8 min 53 s beside the last place and route run of the release. Later commits change only `README.md`. With other full-size runs on the machine it has taken up to 25 min 55 s (b1c16bd), so the twenty-minute aim has no margin on a shared machine.
 - The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`). The look-ahead gains are therefore outside both models.
 - The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously. The board cannot reset conv without dac, so the tick powers through a conv reset are checked in the `conv_reset` and `conv_restart` cases, which reset both.
 - The gate-level smoke test runs `nco_switch` and `normal` and judges what is seen at the ports. The checks and cases that name signals inside `qru_top` run at RTL level only (`doc/verification.rst`, Gate-level smoke test).
-- Planted faults in the floorplan files run on netlists synthesized from the unmodified tree, with a pre-place check that runs the floorplan, slot band and bus site scripts in nextpnr and stops before placement. F026, F027 and F031 are caught; F029, F030, F032 and F033 are equivalent; F028 and F034 are missed by every check short of a full placement, and no placement was run for them. F020 is caught by the top-level suite (`runs/faults.md`). The rows F013 and F023 name lines whose text is gone from their files, so they can no longer be planted.
+- Planted faults in the floorplan files run on netlists synthesized from the unmodified tree, with a pre-place check that runs the floorplan, slot band and bus site scripts in nextpnr and stops before placement. F026, F027, F028 (by its known-miss figure) and F031 are caught; F029, F030, F032 and F033 are equivalent. F028 and F034 were placed once each on A seed 1 (618 and 1,006 s of heap placement, not routed), and no placement check caught either; F034 stays missed (`runs/faults.md`). F020 is caught by the top-level suite. The rows F013 and F023, whose lines were gone, were pruned and replaced by F035 and F036 of the same kind in the same files, drawn by `flow/plant_faults.py draw`, and both are caught.
