@@ -140,7 +140,10 @@ in B). Every other sample of the first two slots is compared.
 
 The receive boundary of slot m uses the delay latched at the nominal boundary of m. The transmit
 boundary of slot m comes before that nominal boundary, so it uses the advance latched at the
-nominal boundary of m − 1. The schedule records both per slot, together with the gains that the
+nominal boundary of m − 1. The timer takes both from the snapshot of cycle S − 1,534 of slot
+m − 1 (Specification, Slot timer). The two rules agree for every write that the cases make,
+because none lands between that cycle and the next nominal boundary, and a case that wrote there
+would fail against the model. The schedule records both per slot, together with the gains that the
 slot runs with, from its control entry or from DEFAULT_GAIN. The model applies each slot's gain
 to the downlink IQ of that slot before the interpolators.
 
