@@ -142,8 +142,8 @@ The receive boundary of slot m uses the delay latched at the nominal boundary of
 boundary of slot m comes before that nominal boundary, so it uses the advance latched at the
 nominal boundary of m − 1. The timer takes both from the snapshot of cycle S − 1,534 of slot
 m − 1 (Specification, Slot timer). The two rules agree for a delay that lands before that cycle
-and for an advance that lands after it, and the cases that change a delay or an advance while
-running write them there. ``config_write_boundary`` judges each slot by the values that its
+and for an advance that lands after it. ``tx_advance`` writes its advances after it, and every
+case passed against the model with the timer of c3c6a67. ``config_write_boundary`` judges each slot by the values that its
 chains show, not by this rule. The schedule records both per slot, together with the gains that the
 slot runs with, from its control entry or from DEFAULT_GAIN. The model applies each slot's gain
 to the downlink IQ of that slot before the interpolators.
