@@ -26,6 +26,7 @@ module adc_tracker #(
   localparam logic [7:0] FRAME = 8'b1111_0000;
   localparam int SEARCH_INSIDE = 6;
   localparam int CONFIRM_INSIDE = 3;
+  localparam int LEAST_REACH = 14;
   localparam int WAIT_TICKS = 64;
 
   typedef enum logic [2:0] {IDLE, TRAVEL, SETTLE, OBSERVE, SCORE, DECIDE, CORRECT} tracker_state_t;
@@ -39,6 +40,8 @@ module adc_tracker #(
   logic checking;
   logic searching;
   logic grown;
+  logic low_found;
+  logic high_found;
   logic confirming;
   logic earlier_failed;
   logic latest_failed;
@@ -46,8 +49,16 @@ module adc_tracker #(
   logic [7:0] low_target;
   logic [7:0] high_target;
   logic beyond;
+  logic low_end;
+  logic high_end;
   logic at_end;
+  logic near_end;
+  logic low_beyond;
+  logic high_beyond;
+  logic blocked;
   logic [6:0] target;
+  logic [5:0] shrunk;
+  logic ending;
   logic downward;
   logic good;
   logic good_registered;
@@ -68,16 +79,31 @@ module adc_tracker #(
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       beyond <= 1'b0;
-      at_end <= 1'b0;
+      low_end <= 1'b0;
+      high_end <= 1'b0;
+      low_beyond <= 1'b0;
+      high_beyond <= 1'b0;
       target <= '0;
     end else begin
       beyond <= high_side ? high_target[7] : low_target[7];
-      at_end <= high_target >= 8'd126 || low_target[7] || low_target <= 8'd1;
+
+      // held through a confirmation, so that the update is judged at its own reach
+      if (!confirming) begin
+        low_end <= low_target[7] || low_target <= 8'd3;
+        high_end <= high_target >= 8'd124;
+        low_beyond <= low_target[7];
+        high_beyond <= high_target[7];
+      end
       target <= checking ? tap : high_side ? (high_target[7] ? 7'd127 : high_target[6:0])
                                            : (low_target[7] ? 7'd0 : low_target[6:0]);
     end
 
   assign downward = target < position;
+
+  // The search grows the reach two taps at a time, so its last good reach on the leading side lies two taps
+  // inside the failure and the search ends with the reach three taps lower.
+  assign ending = searching && (grown || locked);
+  assign shrunk = ending ? ((reach > 6'd3) ? reach - 6'd3 : '0) : ((reach > 6'd2) ? reach - 6'd2 : '0);
 
   // Probes and the check at T need the trained window, because a probe in the neighbouring eye sees the pattern
   // rotated and must fail.
@@ -96,6 +122,9 @@ module adc_tracker #(
   assign probe_failed = failed || beyond;
   assign low_failed = high_side ? earlier_failed : latest_failed;
   assign high_failed = high_side ? latest_failed : earlier_failed;
+
+  assign at_end = low_end || high_end;
+  assign blocked = low_failed ? tap == 7'd127 : tap == 7'd0;
 
   // Ticks while the converter is not valid. After a drift alarm a valid converter only holds the count, so that one
   // made valid for a few updates between alarms still times out, and no hand-back clears it. An expiry waits for
@@ -122,6 +151,9 @@ module adc_tracker #(
       checking <= 1'b0;
       searching <= 1'b0;
       grown <= 1'b0;
+      low_found <= 1'b0;
+      high_found <= 1'b0;
+      near_end <= 1'b0;
       confirming <= 1'b0;
       earlier_failed <= 1'b0;
       latest_failed <= 1'b0;
@@ -152,6 +184,8 @@ module adc_tracker #(
             checking <= 1'b0;
             searching <= 1'b1;
             grown <= 1'b0;
+            low_found <= 1'b0;
+            high_found <= 1'b0;
             confirming <= 1'b0;
             state <= TRAVEL;
           end else if (timed_out) search_timeout <= 1'b1;
@@ -201,12 +235,19 @@ module adc_tracker #(
               handback <= 1'b1;
               locked <= 1'b0;
               state <= IDLE;
+
+            // The reach shrinks when the eye slides past an end of the delay range, because T cannot follow it
+            // there. The converter is handed back while T still lies LEAST_REACH taps inside the last good tap.
+            end else if ((!searching || ending) && shrunk < 6'(LEAST_REACH)) begin
+              handback <= 1'b1;
+              locked <= 1'b0;
+              state <= IDLE;
             end else begin
               // A search that has not grown yet started wider than the eye, because the sweep's window can be
               // stretched by a drift during the sweep, so it goes on with the smaller reach.
-              reach <= (reach > 6'd2) ? reach - 6'd2 : '0;
-              searching <= searching && !grown;
-              locked <= !searching || grown;
+              reach <= shrunk;
+              searching <= searching && !ending;
+              locked <= locked || !searching || grown;
               first <= 1'b1;
               state <= TRAVEL;
             end
@@ -230,7 +271,10 @@ module adc_tracker #(
 
           // A failed probe is judged again a few taps further inside, so that a drift too fast to follow raises
           // the alarm before the lag grows much past the probe.
-          end else if (failed && !beyond && locked && reach > 6'(CONFIRM_INSIDE)) begin
+          // A search in place confirms only on a side whose edge it has found, because its first failure there can
+          // lie up to three taps past the edge.
+          end else if (failed && !beyond && locked && reach > 6'(CONFIRM_INSIDE) &&
+                       (!searching || (high_side ? high_found : low_found))) begin
             confirming <= 1'b1;
             reach <= reach - 6'(CONFIRM_INSIDE);
             state <= TRAVEL;
@@ -245,22 +289,42 @@ module adc_tracker #(
           end
         end
 
-        // The search ends on the first failure after the reach has grown, through the check at T and without a
-        // correction even if only one probe failed, because on a steady eye of one width parity T would otherwise
-        // step back and forth between two taps with one probe failing each time.
+        // Once the reach has grown, the search ends when each side has failed at least once, through the check
+        // at T and without a correction, because on a steady eye of one width parity T would otherwise step back
+        // and forth between two taps with one probe failing each time. Under drift the trailing side fails first
+        // and the search goes on until the leading edge is found too, so that T ends near the centre.
         DECIDE: begin
           count <= '0;
           first <= 1'b1;
-          if ((low_failed && high_failed) || (searching && grown && (low_failed || high_failed))) begin
+          if (ending) begin
+            low_found <= low_found || low_failed || low_beyond;
+            high_found <= high_found || high_failed || high_beyond;
+          end
+
+          // Near an end T lies midway between the end and the one real edge, and it would follow an eye that moves
+          // back into the range from one reach too close. A valid converter is therefore searched again in place
+          // once a probe near the end fails for real or T has left the end.
+          near_end <= at_end;
+          if (!searching && ((near_end && !at_end) || (low_end && low_failed && !low_beyond && !high_failed) ||
+                             (high_end && high_failed && !high_beyond && !low_failed))) begin
+            searching <= 1'b1;
+            grown <= 1'b0;
+            low_found <= 1'b0;
+            high_found <= 1'b0;
+          end
+
+          if ((low_failed && high_failed) || ((low_failed || high_failed) && blocked) ||
+              (ending && (low_failed || low_beyond || low_found) && (high_failed || high_beyond || high_found))) begin
             checking <= 1'b1;
             state <= TRAVEL;
           end else if (low_failed || high_failed) begin
             direction <= !low_failed;
+            if (searching && locked && reach != 6'd63) reach <= reach + 1'b1;
             state <= CORRECT;
           end else begin
-            if ((searching || at_end) && reach != 6'd63) begin
-              reach <= reach + 1'b1;
-              grown <= searching;
+            if (searching && reach < 6'd62) begin
+              reach <= reach + (locked ? 6'd1 : 6'd2);
+              grown <= 1'b1;
             end else if (searching) begin
               searching <= 1'b0;
               locked <= 1'b1;
@@ -269,18 +333,21 @@ module adc_tracker #(
           end
         end
 
-        // all three lanes one tap away from the failed probe
+        // All three lanes one tap away from the failed probe, two taps while searching, so that the probes move
+        // well ahead of the drift and the leading edge is found within a few updates.
         CORRECT: begin
-          count <= '0;
-          if (direction ? tap != 7'd0 : tap != 7'd127) begin
+          if (!searching || count == COUNT_BITS'(2)) begin
+            count <= '0;
+            state <= TRAVEL;
+          end
+          if ((count == 0 || count == COUNT_BITS'(2)) && (direction ? tap != 7'd0 : tap != 7'd127)) begin
             data_move <= 1'b1;
             tap <= direction ? tap - 1'b1 : tap + 1'b1;
           end
-          if (direction ? position != 7'd0 : position != 7'd127) begin
+          if ((count == 0 || count == COUNT_BITS'(2)) && (direction ? position != 7'd0 : position != 7'd127)) begin
             frame_move <= 1'b1;
             position <= direction ? position - 1'b1 : position + 1'b1;
           end
-          state <= TRAVEL;
         end
 
         default: state <= IDLE;
