@@ -26,7 +26,7 @@ module adc_tracker #(
   localparam logic [7:0] FRAME = 8'b1111_0000;
   localparam int SEARCH_INSIDE = 6;
   localparam int CONFIRM_INSIDE = 3;
-  localparam int LEAST_REACH = 14;
+  localparam int LEAST_REACH = 12;
   localparam int WAIT_TICKS = 64;
 
   typedef enum logic [2:0] {IDLE, TRAVEL, SETTLE, OBSERVE, SCORE, DECIDE, CORRECT} tracker_state_t;
@@ -53,6 +53,7 @@ module adc_tracker #(
   logic high_end;
   logic at_end;
   logic near_end;
+  logic settled;
   logic low_beyond;
   logic high_beyond;
   logic blocked;
@@ -154,6 +155,7 @@ module adc_tracker #(
       low_found <= 1'b0;
       high_found <= 1'b0;
       near_end <= 1'b0;
+      settled <= 1'b0;
       confirming <= 1'b0;
       earlier_failed <= 1'b0;
       latest_failed <= 1'b0;
@@ -305,6 +307,7 @@ module adc_tracker #(
           // back into the range from one reach too close. A valid converter is therefore searched again in place
           // once a probe near the end fails for real or T has left the end.
           near_end <= at_end;
+          settled <= !(low_failed && !low_beyond) && !(high_failed && !high_beyond);
           if (!searching && ((near_end && !at_end) || (low_end && low_failed && !low_beyond && !high_failed) ||
                              (high_end && high_failed && !high_beyond && !low_failed))) begin
             searching <= 1'b1;
@@ -325,6 +328,12 @@ module adc_tracker #(
             if (searching && reach < 6'd62) begin
               reach <= reach + (locked ? 6'd1 : 6'd2);
               grown <= 1'b1;
+
+            // Near an end the reach grows so that T stays midway between the end and the real edge. It waits for
+            // a second update without a real failure, because a trailing probe pushed out at once can fail its
+            // confirmation.
+            end else if (at_end && settled && reach != 6'd63) begin
+              reach <= reach + 1'b1;
             end else if (searching) begin
               searching <= 1'b0;
               locked <= 1'b1;
