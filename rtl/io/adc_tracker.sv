@@ -101,8 +101,8 @@ module adc_tracker #(
 
   assign downward = target < position;
 
-  // The search grows the reach two taps at a time, so its last good reach on the leading side lies two taps
-  // inside the failure and the search ends with the reach three taps lower.
+  // A search moves its probes up to two taps at a time, so the last good reach can lie two taps inside the
+  // failure, and a search ends with the reach three taps lower.
   assign ending = searching && (grown || locked);
   assign shrunk = ending ? ((reach > 6'd3) ? reach - 6'd3 : '0) : ((reach > 6'd2) ? reach - 6'd2 : '0);
 
@@ -272,9 +272,8 @@ module adc_tracker #(
             end
 
           // A failed probe is judged again a few taps further inside, so that a drift too fast to follow raises
-          // the alarm before the lag grows much past the probe.
-          // A search in place confirms only on a side whose edge it has found, because its first failure there can
-          // lie up to three taps past the edge.
+          // the alarm before the lag grows much past the probe. A search in place confirms only on a side whose
+          // edge it has found, because its first failure there can lie up to three taps past the edge.
           end else if (failed && !beyond && locked && reach > 6'(CONFIRM_INSIDE) &&
                        (!searching || (high_side ? high_found : low_found))) begin
             confirming <= 1'b1;
