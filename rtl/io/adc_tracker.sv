@@ -58,6 +58,8 @@ module adc_tracker #(
   logic high_beyond;
   logic blocked;
   logic [6:0] target;
+  logic signed [2:0] step;
+  logic [6:0] stepped;
   logic [5:0] shrunk;
   logic ending;
   logic downward;
@@ -101,10 +103,16 @@ module adc_tracker #(
 
   assign downward = target < position;
 
-  // A search moves its probes up to two taps at a time, so the last good reach can lie two taps inside the
-  // failure, and a search ends with the reach three taps lower.
+  // One adder serves every change of the reach. A search moves its probes up to two taps at a time, so the last
+  // good reach can lie two taps inside the failure, and a search ends with the reach three taps lower.
   assign ending = searching && (grown || locked);
-  assign shrunk = ending ? ((reach > 6'd3) ? reach - 6'd3 : '0) : ((reach > 6'd2) ? reach - 6'd2 : '0);
+
+  always_comb
+    if (state == SCORE) step = checking ? (ending ? -3'sd3 : -3'sd2) : confirming ? 3'(CONFIRM_INSIDE) : -3'(CONFIRM_INSIDE);
+    else step = (searching && !locked && !low_failed && !high_failed) ? 3'sd2 : 3'sd1;
+
+  assign stepped = {1'b0, reach} + {{4{step[2]}}, step};
+  assign shrunk = stepped[6] ? '0 : stepped[5:0];
 
   // Probes and the check at T need the trained window, because a probe in the neighbouring eye sees the pattern
   // rotated and must fail.
@@ -255,7 +263,7 @@ module adc_tracker #(
             end
           end else if (confirming) begin
             confirming <= 1'b0;
-            reach <= reach + 6'(CONFIRM_INSIDE);
+            reach <= stepped[5:0];
             if (failed && !beyond) begin
               drift_alarm <= 1'b1;
               handback <= 1'b1;
@@ -277,7 +285,7 @@ module adc_tracker #(
           end else if (failed && !beyond && locked && reach > 6'(CONFIRM_INSIDE) &&
                        (!searching || (high_side ? high_found : low_found))) begin
             confirming <= 1'b1;
-            reach <= reach - 6'(CONFIRM_INSIDE);
+            reach <= stepped[5:0];
             state <= TRAVEL;
           end else if (first) begin
             earlier_failed <= probe_failed;
@@ -321,18 +329,18 @@ module adc_tracker #(
             state <= TRAVEL;
           end else if (low_failed || high_failed) begin
             direction <= !low_failed;
-            if (searching && locked && reach != 6'd63) reach <= reach + 1'b1;
+            if (searching && locked && reach != 6'd63) reach <= stepped[5:0];
             state <= CORRECT;
           end else begin
             if (searching && reach < 6'd62) begin
-              reach <= reach + (locked ? 6'd1 : 6'd2);
+              reach <= stepped[5:0];
               grown <= 1'b1;
 
             // Near an end the reach grows so that T stays midway between the end and the real edge. It waits for
             // a second update without a real failure, because a trailing probe pushed out at once can fail its
             // confirmation.
             end else if (at_end && settled && reach != 6'd63) begin
-              reach <= reach + 1'b1;
+              reach <= stepped[5:0];
             end else if (searching) begin
               searching <= 1'b0;
               locked <= 1'b1;
