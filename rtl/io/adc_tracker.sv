@@ -339,7 +339,7 @@ module adc_tracker #(
             // Near an end the reach grows so that T stays midway between the end and the real edge. It waits for
             // a second update without a real failure, because a trailing probe pushed out at once can fail its
             // confirmation.
-            end else if (at_end && settled && reach != 6'd63) begin
+            end else if (at_end && settled && !searching && reach != 6'd63) begin
               reach <= stepped[5:0];
             end else if (searching) begin
               searching <= 1'b0;
