@@ -62,6 +62,7 @@ module adc_tracker #(
   logic [6:0] stepped;
   logic [5:0] shrunk;
   logic ending;
+  logic narrow;
   logic downward;
   logic good;
   logic good_registered;
@@ -113,6 +114,11 @@ module adc_tracker #(
 
   assign stepped = {1'b0, reach} + {{4{step[2]}}, step};
   assign shrunk = stepped[6] ? '0 : stepped[5:0];
+
+  // Registered from the reach itself for timing. The reach and the search flags hold through the check at T.
+  always_ff @(posedge clock or posedge reset)
+    if (reset) narrow <= 1'b0;
+    else narrow <= ending ? reach < 6'(LEAST_REACH + 3) : reach < 6'(LEAST_REACH + 2);
 
   // Probes and the check at T need the trained window, because a probe in the neighbouring eye sees the pattern
   // rotated and must fail.
@@ -248,7 +254,7 @@ module adc_tracker #(
 
             // The reach shrinks when the eye slides past an end of the delay range, because T cannot follow it
             // there. The converter is handed back while T still lies LEAST_REACH taps inside the last good tap.
-            end else if ((!searching || ending) && shrunk < 6'(LEAST_REACH)) begin
+            end else if ((!searching || ending) && narrow) begin
               handback <= 1'b1;
               locked <= 1'b0;
               state <= IDLE;
