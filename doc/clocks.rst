@@ -172,7 +172,7 @@ One controller (``adc_training``) trains every fitted converter, and each traine
 3. The four 8-bit windows of an 11-bit history of the frame lane are compared with 11110000. The window that matches gives the bit offset (0 to 3), and the cycle in which it matches gives the phase of the converter against the strobe.
 4. The frame must then read 11110000 in that window once per sample for 64 more words, after which the converter is trained and its tracker takes over.
 
-A sweep takes 128 x 76 conv cycles. After the conv reset all converters are swept together and then take steps 2 to 4 in the order 0, 1, 2, 3, each in up to about 460 conv cycles, so every fitted converter is trained within about 95 us of the conv reset. Its samples become valid when its tracker has found the eye, normally about 20 us later (ADC tracking below). During the sweep only the converter in turn shows the swept tap in LANE_STATUS, and the others keep their last tap. A converter that fails step 2, 3 or 4 passes the turn on and is swept again on its next turn, so a converter without a signal does not hold up the others. The turn passes over trained converters and serves only those that still need training.
+A sweep takes 128 x 76 conv cycles. After the conv reset all converters are swept together and then take steps 2 to 4 in the order 0, 1, 2, 3, each in up to about 460 conv cycles, so every fitted converter is trained within about 95 us of the conv reset. Its samples become valid when its tracker has found the eye, normally about 17 us later (ADC tracking below). During the sweep only the converter in turn shows the swept tap in LANE_STATUS, and the others keep their last tap. A converter that fails step 2, 3 or 4 passes the turn on and is swept again on its next turn, so a converter without a signal does not hold up the others. The turn passes over trained converters and serves only those that still need training.
 
 The 16-bit sample of converter c is the matching window of lane 2c (bits 15 to 8, most significant first) above that of lane 2c+1. ``strobe`` toggles from the end of conv reset, and every converter's sample is placed on the first strobe cycle that starts at least three conv cycles after the gearing delivers the word holding its last bit. The strobe that carries a sample therefore starts three or four cycles after that word, depending only on the sample's phase. In simulation the gearing delivers a word on the divided clock edge under the edge clock edge that samples its last bit. The device gearing adds its own fixed delay, which the receive delay register covers.
 
@@ -196,7 +196,7 @@ The DAC side carries all DACs' samples through one ``async_fifo`` of 16 entries 
 ADC tracking
 ~~~~~~~~~~~~
 
-When step 4 ends, the converter's tracker takes over its frame lane's delay line and the moves of its data lanes. The tracker is a phase detector on the frame pattern. It keeps the data lanes on tap T and probes the frame lane alone at T - R and T + R, where the reach R lies one tap inside the last tap on each side at which the pattern holds. Each probe is judged as a tap of the sweep is, with 8 cycles to settle and 64 words watched. A probe whose position would lie beyond either end of the delay range counts as failed, as if the end of the range were an edge. Each tracker drives the ``DIRECTION`` input of its own converter's delay lines, and the controller's ``DIRECTION`` reaches a converter only while it is not trained.
+When step 4 ends, the converter's tracker takes over its frame lane's delay line and the moves of its data lanes. The tracker is a phase detector on the frame pattern. It keeps the data lanes on tap T and probes the frame lane alone at T - R and T + R, where the reach R lies one or two taps inside the last tap on each side at which the pattern holds. Each probe is judged as a tap of the sweep is, with 8 cycles to settle and 64 words watched. A probe whose position would lie beyond either end of the delay range counts as failed, as if the end of the range were an edge. Each tracker drives the ``DIRECTION`` input of its own converter's delay lines, and the controller's ``DIRECTION`` reaches a converter only while it is not trained.
 
 An update is one probe on each side. The order of the two probes alternates from one update to the next, so the frame lane crosses the eye once per update and starts each update on the side where the previous one ended. Every probe is judged in the trained window (bit offset and phase from steps 3 and 4), as the check at T is, so a probe that lands in the neighbouring eye reads the pattern rotated and fails. A probe that fails while the converter is valid is judged once more 3 taps further inside on the same side (the confirmation). If the confirmation fails too, the eye has moved faster than the tracker follows, and the drift alarm is raised (below). A probe that failed because it lies beyond the end of the delay range is not confirmed, a confirmation beyond the end never raises the alarm, and with R of 3 taps or less no confirmation is made. During a search in place (Delay range ends below) a probe is confirmed only on a side whose edge that search has already found, because its first failure there can lie up to three taps past the edge. At the end of an update the tracker acts as follows.
 
@@ -204,7 +204,7 @@ An update is one probe on each side. The order of the two probes alternates from
 - If exactly one probe failed, the eye has moved toward it. The data lanes and the frame lane move one tap away from it (two taps while searching), so that T and both probe positions follow. If T already lies at that end of the delay range, the update is taken as if both probes had failed.
 - If both failed, the frame lane returns to T, and after 8 cycles the frame must read 11110000 in the trained window for 64 words. A frame error there clears the converter's trained flag and hands it back to the controller, which sweeps it again on its turn. Otherwise the eye has narrowed, and R is reduced by two taps (three taps when a search ends). If R would then fall below 12 taps, the converter is handed back instead, as on a frame error but without an alarm.
 
-The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (12 taps at 6.6 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 15 taps at 6.6 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. The search moves in steps of two taps. After an update in which both probes pass, R grows by two taps, and after an update in which one probe fails, T moves two taps away from it. Either way the probe on the leading side moves outward by two taps in every update, so it catches up with an edge that drifts by less than two taps per update (16.6 ps/us at R = 35). Once R has grown, a side counts as found when its probe fails, and a probe beyond an end of the range counts as failed. The search ends with the update after which both sides have been found. That update makes no correction, and the check at T then sets R three taps below the reach that failed, which is one or two taps inside the last good tap. This rule is met by a steady eye of either width parity, where T would otherwise step back and forth between two taps with one probe failing in each update. Under drift the trailing side is found first, and the search goes on until the leading edge is found too, so that T ends near the centre of the eye. Updates in which both probes fail before R has grown go through the check at T and reduce R by two taps, and the search goes on, because a drift during the sweep can stretch W beyond the eye. Only when the search has ended with R of 12 taps or more are the converter's samples made valid. An eye that fills the whole delay range, as with delay cells of no delay in simulation, ends its search when both probes have passed an end of the range, or when R reaches 62 or 63. For a steady eye of 73 taps the search takes about 4 updates (12 us).
+The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (12 taps at 6.6 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 15 taps at 6.6 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. The search moves in steps of two taps. After an update in which both probes pass, R grows by two taps, and after an update in which one probe fails, T moves two taps away from it. Either way the probe on the leading side moves outward by two taps in every update, so it catches up with an edge that drifts by less than two taps per update (16.6 ps/us at R = 35). Once R has grown, a side counts as found when its probe fails, and a probe beyond an end of the range counts as failed. The search ends with the update after which both sides have been found. That update makes no correction, and the check at T then sets R three taps below the reach that failed, which is one or two taps inside the last good tap. This rule is met by a steady eye of either width parity, where T would otherwise step back and forth between two taps with one probe failing in each update. Under drift the trailing side is found first, and the search goes on until the leading edge is found too, so that T ends near the centre of the eye. Updates in which both probes fail before R has grown go through the check at T and reduce R by two taps, and the search goes on, because a drift during the sweep can stretch W beyond the eye. Only when the search has ended with R of 12 taps or more are the converter's samples made valid. An eye that fills the whole delay range, as with delay cells of no delay in simulation, ends its search when both probes have passed an end of the range, or when R reaches 62 or 63. For a steady eye of 73 taps the search takes about 5 updates (17 us).
 
 The figures below are counted from the RTL for a conv cycle of 8.138 ns. A confirmation takes 87 cycles (direction, 3 moves, arrival, 8 to settle, 65 watched and the decision) and up to 11 more cycles of travel back, 98 in all.
 
@@ -229,7 +229,7 @@ largest drift followed by a search, 73-tap eye  16.6 ps/us                   two
 
 The confirmation cannot fail at a tolerated rate. A probe fails once the eye has passed it, and by the time the failure is confirmed the eye can be past it by at most w + r(P + Δ + C), where r is the drift rate and w = 0.5 tap is allowed for the band in which a probe passes or fails at random (more than the bounded ±120 ps jitter of the testbench gives). The confirmation fails only beyond 3 - w = 2.5 taps. At 5 ps/us and R = 35 the excess is at most 1.7 taps, and the confirmation can fail only above 8.1 ps/us (7.7 ps/us with R = 39), which is above the tolerated rate. Up to the tolerated rate each correction takes out more than the drift of its update, so the lag does not build up.
 
-Above the tolerated rate the lag grows until a confirmation fails. When the last confirmation on the leading side passed, the eye was at most 3 + w = 3.5 taps past the probe, and the next one on that side follows within P + Δ + 2C (850 cycles, 6.92 us, at R = 35). The lag beyond the dead band before the alarm is therefore at most 0.088 ns + r x 6.92 us, whatever the rate. Up to 6.6 ps/us, the tolerated rate, no word is sampled outside the budget below before the alarm. Above it the lag before the alarm can exceed the 0.077 ns that the budget leaves for it (0.133 ns just above 6.6 ps/us, 0.26 ns at 25 ps/us), so under the assumed worst case of every other item of the budget a word can be wrong before the alarm. The converter testbench drifts one converter at 25 ps/us. In variant A, seeds 1 to 4, at commit ae3e0af, the confirmation raised the alarm every time, the runaway converter was sampled at least 797 ps from the nearest data edge, and no valid word was wrong.
+Above the tolerated rate the lag grows until a confirmation fails. When the last confirmation on the leading side passed, the eye was at most 3 + w = 3.5 taps past the probe, and the next one on that side follows within P + Δ + 2C (850 cycles, 6.92 us, at R = 35). The lag beyond the dead band before the alarm is therefore at most 0.088 ns + r x 6.92 us, whatever the rate. Up to 6.6 ps/us, the tolerated rate, no word is sampled outside the budget below before the alarm. Above it the lag before the alarm can exceed the 0.077 ns that the budget leaves for it (0.133 ns just above 6.6 ps/us, 0.26 ns at 25 ps/us), so under the assumed worst case of every other item of the budget a word can be wrong before the alarm. The converter testbench drifts one converter at 25 ps/us. In variant A, seeds 1 to 4, at commit ae3e0af, the confirmation raised the alarm every time, the runaway converter was sampled at least 797 ps from the nearest data edge, and no valid word was wrong. From the conv reset at 8 ps/us, at commit 10ae92a in A and B on seeds 1 to 4, every drifting converter raised its alarm at taps 44 to 76, and no valid word was wrong.
 
 Delay range ends
 ~~~~~~~~~~~~~~~~
@@ -238,7 +238,7 @@ Near either end of the delay range the probe beyond the end counts as failed, wh
 
 A valid converter is searched again in place when no probe lies within four taps of an end any more, or when the probe next to the end fails inside the range. Otherwise T would follow an eye that has come back into the range from one reach too close to its outer edge. The converter stays valid during this search. R grows by one tap after each update in which both probes pass, and with each correction of two taps R also grows by one tap, so that the trailing probe follows the drift one tap per update and the leading probe moves three taps. The search ends as the first one does, when both sides have been found, and R is set three taps lower.
 
-An eye that drifts out past an end brings its real edge toward T. The probe beyond the end keeps T where it is, so both probes fail and each check at T sets R two taps lower. The converter is handed back when R would fall below 12 taps, while T still lies at least 13 taps inside the last good tap on the real side (ADC timing budget below). A board controller sees LANE_STATUS bit 0 fall at the next strobe with bits 1 and 2 clear, and the converter's samples read zero from that strobe on. Training sweeps the converter on its next turn and picks the widest window, which is then the neighbouring eye one unit interval further into the range. Its samples are valid again after the training after a hand-back and a search, about 200 us (Search time-out below). An eye that drifts steadily in one direction at 6.6 ps/us is handed back once per unit interval of drift, every 308 us. A converter trained with its whole eye inside the range is handed back only after a common drift of at least 47 taps (1.2 ns), six times the assumed ±0.200 ns.
+An eye that drifts out past an end brings its real edge toward T. The probe beyond the end keeps T where it is, so both probes fail and each check at T sets R two taps lower. The converter is handed back when R would fall below 12 taps, while T still lies at least 13 taps inside the last good tap on the real side (ADC timing budget below). A board controller sees LANE_STATUS bit 0 fall at the next strobe with bits 1 and 2 clear, and the converter's samples read zero from that strobe on. Training sweeps the converter on its next turn and picks the widest window, which is then the neighbouring eye one unit interval further into the range. Its samples are valid again after the training after a hand-back and a search, up to about 205 us (Search time-out below). An eye that drifts steadily in one direction at 6.6 ps/us is handed back once per unit interval of drift, every 308 us. A converter trained with its whole eye inside the range is handed back only after a common drift of at least 47 taps (1.2 ns), six times the assumed ±0.200 ns.
 
 Search time-out
 ~~~~~~~~~~~~~~~
@@ -262,16 +262,16 @@ training of every converter after conv reset    about 11,600 conv cycles,    one
                                                 95 us                        converters of up to 460 cycles each
 training after a hand-back                      about 23,100 conv cycles,    a sweep without the converter, its own sweep,
                                                 188 us                       and steps 2 to 4 of up to four converters after each
-search of a steady 73-tap eye                   about 1,500 conv cycles,     about 4 updates
-                                                12 us
+search of a steady 73-tap eye                   about 2,100 conv cycles,     about 5 updates
+                                                17 us
 search restarted from the largest start         about 17,200 conv cycles,    R from 58 (W = 128) down by 2 taps, each time an
                                                 140 us                       update with both probes failed (6R + 156), the check
                                                                              at T (3R + 78) and travel to the next probe (3R)
-longest normal time without a valid converter   about 41,800 conv cycles,    training after a hand-back, the restarted search
-                                                340 us                       and the search of 4 updates
+longest normal time without a valid converter   about 42,400 conv cycles,    training after a hand-back, the restarted search
+                                                345 us                       and the search of 5 updates
 =============================================== ============================ =====================================
 
-The shortest time-out is 176 updates of a 73-tap eye, 44 times the search of a steady eye and 1.5 times the longest normal time, so a converter that trains and tracks at up to the tolerated rate sets no flag. Its count is cleared whenever it is valid, and each hand-back from tracking starts a new count. A converter that is never made valid sets the flag within 537.1 us of the conv reset or of the hand-back after which it was last valid, which is within the 1 ms that the interface allows. A converter that is made valid between drift alarms sets it later by the time it was valid after its first alarm.
+The shortest time-out is 176 updates of a 73-tap eye, 35 times the search of a steady eye and 1.5 times the longest normal time, so a converter that trains and tracks at up to the tolerated rate sets no flag. Its count is cleared whenever it is valid, and each hand-back from tracking starts a new count. A converter that is never made valid sets the flag within 537.1 us of the conv reset or of the hand-back after which it was last valid, which is within the 1 ms that the interface allows. A converter that is made valid between drift alarms sets it later by the time it was valid after its first alarm.
 
 ADC timing budget
 ~~~~~~~~~~~~~~~~~
@@ -313,6 +313,8 @@ Drift rate                              Lag          Margin in A Margin in B
 5 ps/us (twice the assumed rate)        ±0.031 ns    0.046 ns    0.046 ns
 6.6 ps/us (largest tolerated)           ±0.041 ns    0.036 ns    0.036 ns
 ======================================= ============ =========== ===========
+
+The converter testbench requires its sampling point 790 ps or more from the nearest data edge while tracking (1.017 ns less one tap, 0.152 ns of tracking and its own frame lane skew of 0.050 ns). At 6.6 ps/us from the conv reset, at commit 10ae92a in A and B on seeds 1 to 4, every converter kept at least 850 ps while its data eye lay two taps or more inside the delay range, and raised no alarm.
 
 The IDDRX2F figure is the data sheet value for a centred X2 receive interface at 400 MHz, as the ECP5 and ECP5-5G High-Speed I/O Interface technical note quotes it, and no run of this project checks it. The Trellis cell data for speed grade 8, from which nextpnr 0.11.1 takes its delays, gives 0.284 ns of setup and 0.098 ns of hold at the cell's data input and 0.437 ns through the LVDS input buffer on every pin, but it has no figures for DELAYF or the edge clock tree. The data sheet value is taken because it applies at the pin.
 

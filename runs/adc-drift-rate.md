@@ -98,3 +98,43 @@ With the time-out, the search's growth of R was hit 2,164 times, the check at T 
 ## Not checked
 
 The margin is not judged while the eye lies within two taps of an end of the delay range, where the tracker holds T off the eye centre by design. The bench has no data lane drifting against its frame lane, and its jitter is bounded at 120 ps. Only the receiver bench gives this coverage, and the release figure does not merge it.
+
+## Fix
+
+Three causes lay behind the misses. At an end of the delay range the probe beyond the end counted as failed and was never confirmed, so an eye drifting out past the end made both probes fail, and R shrank by two taps at each check at T while T stayed where it was. The check at T watches the frame lane, whose eye is wider than a data lane's, so the data lanes' edge crossed T before the check failed, and nothing else dropped valid. In the same state R grew after every update in which both probes passed, which pushed the trailing probe out by one tap while T could not follow. That is how the confirmation failed at 6.6 ps/us in A seed 2. The search ended at its first failing probe after R had grown, which under drift is always the trailing side, so T kept the lag of the sweep's centre. Its corrections were one tap per update against 0.8 tap of drift, which is also why it took up to 208 us.
+
+The tracker (`rtl/io/adc_tracker.sv`) now works as follows, and the Clocks chapter describes it (ADC tracking, Delay range ends, Search time-out, ADC timing budget).
+
+- The search moves in steps of two taps, both in R and in its corrections, and ends only when each side has failed at least once after R has grown (a probe beyond an end counts). R is then set three taps below the reach that failed.
+- A check at T that would leave R below 12 taps hands the converter back without an alarm, and so does an update whose correction is blocked by the end of the range. At that point T lies at least 13 taps inside the last good tap on the side of the real edge. The converter is not made valid if its search ends with less.
+- Near an end, R grows only after the search and only after a second update in a row without a real failure.
+- A valid converter whose probes leave the four taps next to an end, or whose probe next to the end fails inside the range, is searched again in place. It stays valid, R grows by one tap per passing update and by one with each two-tap correction, and a probe is confirmed only on a side that this search has already found.
+- The end-of-range flags are held through a confirmation. Before, DECIDE read them as computed for the reduced reach of the confirmation.
+- One adder makes every change of R, and the least-reach check is registered from R itself. With the check behind the adder the receiver out of context reached only 149.16, 143.23 and 138.56 MHz on seeds 1 to 3, against 164.02 MHz.
+
+The bench was run unchanged with `python3 tb/unit/io/run.py --jobs 4` at 10ae92a, variants A and B, seeds 1 to 4, and every check passed (`1688 passed, 0 failed`). The "before" column is the record above (a0f1d26 on d793380). The same command at d9ed9fb, the start of this branch, gave the same 21 failures (`1663 passed, 21 failed`).
+
+| Case | Before | After, 10ae92a |
+|---|---|---|
+| tolerated_rate | 2 failed checks, 798,769 valid words and none wrong, 1 drift alarm (A seed 2, converter 1), valid 91.0 to 294.6 us after the conv reset | 0 failed, 843,578 valid words and none wrong, no alarm, no time-out, no drop, valid 104.7 to 147.0 us after the conv reset |
+| tolerated_rate_margin | 13 failed checks, 636 to 779 ps from the nearest data edge | 0 failed, at least 850 ps (A seed 2, converter 1) |
+| above_rate | 6 failed checks, 2,087 of 1,312,154 valid words wrong, all at a range end, 6 alarms | 0 failed, none of 1,180,842 valid words wrong, an alarm on each of the 8 drifting converters, 4 of which later set bit 2 |
+| search_timeout | 0 failed, bit 2 on every drifting converter | 0 failed, bit 2 on every drifting converter, none of 1,085,116 valid words wrong |
+| wander, runaway, drift | passed | passed |
+
+In above_rate the drifting converter now raises its alarm in the middle of the range in every run, at taps 44 to 76, where before two runs reached the far end first and lost words there. After the alarm it is valid only between alarms, and in 4 runs that left it invalid long enough to set bit 2 (942.1 to 1,084.3 us), as the Search time-out section gives for a converter that is made valid between alarms. The bench does not judge bit 2 of that converter.
+
+A traced copy of the tracker, on A seeds 1 to 4 of tolerated_rate alone, printed each take-over and the end of each search, and a traced copy of the bench printed the sampling point when the converter became valid. Neither was committed. In the four converters whose eye lay clear of the range ends, the search took 50 to 56 us, ended with R = 34, and left T 3 to 38 ps from the centre of the data eye (margins of 979 to 1,014 ps). The others searched at an end, for up to 108 us. Each run made 6 to 23 searches in place while valid, with no alarm and no hand-back at the least reach.
+
+The receiver of A out of context (`synth_ecp5 -nowidelut`, as in `flow/ooc/io/run.sh`) and the ADC strip of the full design of A changed as follows.
+
+| Figure | d9ed9fb | 10ae92a |
+|---|---|---|
+| `adc_tracker` alone, LUT4, carry cells, flip-flops | 213, 53, 67 | 227, 52, 75 |
+| `adc_receiver` of A out of context, LUT4, carry cells, flip-flops | 1,511, 273, 938 | 1,611, 269, 970 |
+| the same, per converter | | +25 LUT4, -1 carry cell, +8 flip-flops |
+| `adc_receiver` out of context, seeds 1 to 3 (target 164.02 MHz) | 165.29, 169.69, 172.80 MHz (8532283) | 164.07, 177.43, 181.06 MHz |
+| ADC strip of A, LUT sites with growth and spare (`make synth VARIANT=A`, `flow/check_floorplan.py`) | 2,475 of 2,552 | 2,522 of 2,552 |
+| ADC strip of A, logic tiles for its flip-flops | 123 of 319 | 126 of 319 |
+
+Not run or not checked: variant B was not synthesized, the receiver out of context was placed and routed with nextpnr alone, without the rest of `flow/ooc/io/run.sh`, and seed 1 meets its target by 0.002 ns. No throwaway copy of the bench was run at 5 ps/us on the fix. A range-end hand-back was not seen in the bench's drift cases. The gap it leaves and how often it comes at the tolerated rate are derived in the Clocks chapter, not measured.
