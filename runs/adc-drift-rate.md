@@ -126,6 +126,8 @@ In above_rate the drifting converter now raises its alarm in the middle of the r
 
 A traced copy of the tracker, on A seeds 1 to 4 of tolerated_rate alone, printed each take-over and the end of each search, and a traced copy of the bench printed the sampling point when the converter became valid. Neither was committed. In the four converters whose eye lay clear of the range ends, the search took 50 to 56 us, ended with R = 34, and left T 3 to 38 ps from the centre of the data eye (margins of 979 to 1,014 ps). The others searched at an end, for up to 108 us. Each run made 6 to 23 searches in place while valid, with no alarm and no hand-back at the least reach.
 
+`python3 flow/run_tests.py converter-io` at 10ae92a gave `converter-io 1688 passed 0 failed exit 0 (156 s)`. `make -C tb/top run-all CASE_JOBS=3` (with `JOBS=2` for the two builds) passed its checker self-test (36) and all 22 cases of A and B at 10ae92a. At 4d0f493 it failed link_loss, conv_restart and resets, each with `ERROR engine not ready, STATUS 0x00000071`. With delay cells of no delay the eye fills the whole range, and a search that reached R = 62 with both probes passing stepped R by two past 63 through the growth near an end, so it never ended and the lanes never trained. fc72b82 allows that growth only after the search.
+
 The receiver of A out of context (`synth_ecp5 -nowidelut`, as in `flow/ooc/io/run.sh`) and the ADC strip of the full design of A changed as follows.
 
 | Figure | d9ed9fb | 10ae92a |
@@ -137,4 +139,14 @@ The receiver of A out of context (`synth_ecp5 -nowidelut`, as in `flow/ooc/io/ru
 | ADC strip of A, LUT sites with growth and spare (`make synth VARIANT=A`, `flow/check_floorplan.py`) | 2,475 of 2,552 | 2,522 of 2,552 |
 | ADC strip of A, logic tiles for its flip-flops | 123 of 319 | 126 of 319 |
 
-Not run or not checked: variant B was not synthesized, the receiver out of context was placed and routed with nextpnr alone, without the rest of `flow/ooc/io/run.sh`, and seed 1 meets its target by 0.002 ns. No throwaway copy of the bench was run at 5 ps/us on the fix. A range-end hand-back was not seen in the bench's drift cases. The gap it leaves and how often it comes at the tolerated rate are derived in the Clocks chapter, not measured.
+In the traced runs of the bench's own cases (A seed 1 with every case, and tolerated_rate on A seeds 1 to 4) every drop of valid came with a drift alarm. A throwaway copy of the bench with the rate of above_rate set to 5 ps/us, run with the traced tracker on A seeds 1 to 4 (case above_rate alone, not committed), sends the drifting converter straight on to a range end. Before the fix the same copy lost 1,460 and 1,225 valid words on seeds 1 and 2. On 10ae92a every run passed all 19 checks with no wrong word. Each drifting converter was handed back once at the least reach, with R going from 13 to 11 and T at tap 115, or at tap 12 at the low end, and no alarm. It was valid again 108 to 126 us later.
+
+```
+DBG [1].fitted.tracker t=665083422 tap=115 reach=13 lf=1 hf=1 lb=0 hb=1 s=0 g=1 lk=1 ae=1 ne=1 lfd=1 hfd=1
+DBG DROP c=1 t=666097174 tap=0 margin=474 alarm=0
+DBG VALID c=1 t=773897174 tap=79 margin=962 clear=1
+```
+
+The tap and margin in the DROP line are read after the hand-back, from the sweep.
+
+Not run or not checked: variant B was not synthesized, and the receiver out of context was placed and routed with nextpnr alone, without the rest of `flow/ooc/io/run.sh`. Seed 1 meets its target by 0.002 ns. How often a range-end hand-back comes at the tolerated rate is derived in the Clocks chapter, not measured. The line coverage run (`run.py --coverage`) was not repeated. `make lint` fails at this branch's start and at its end on two messages in the control register file (`rtl/control/control_registers.sv:144`, WIDTHTRUNC), which this work did not touch, and it reports nothing in `rtl/io/`.
