@@ -109,7 +109,8 @@ module adc_tracker #(
   assign ending = searching && (grown || locked);
 
   always_comb
-    if (state == SCORE) step = checking ? (ending ? -3'sd3 : -3'sd2) : confirming ? 3'(CONFIRM_INSIDE) : -3'(CONFIRM_INSIDE);
+    if (state == SCORE)
+      step = checking ? (ending ? -3'sd3 : -3'sd2) : confirming ? 3'(CONFIRM_INSIDE) : -3'(CONFIRM_INSIDE);
     else step = (searching && !locked && !low_failed && !high_failed) ? 3'sd2 : 3'sd1;
 
   assign stepped = {1'b0, reach} + {{4{step[2]}}, step};
