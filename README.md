@@ -93,7 +93,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The heap legaliser still churns in A, now in the RX stripes: every heap iteration of the four release seeds made 62,850 to 183,917 extra calls, and in 10 of 72 iterations one chain stripe took more than half of the calls, seven of them chain 3's RX stripe (`runs/legaliser-calls-bb8a5d2.md`). Heap placement took 569 to 993 s.
 - The floorplan budget by control set fails A's four RX stripes (435 tiles each, 67 to 72% against the 60% limit) and through them the DSP region (2,996 of 4,833 tiles, 62%), listed as known misses with these figures, which fail the check again if a region needs more tiles or has fewer (planted fault F028 is now caught this way). Their 3,351 flip-flops alone fill 419 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The RX stripes are not where the routers congested. The control region of A needs 322 of its 551 tiles (58%) after it took three columns from the DSP region, which moved chain 3's RX stripe from 631 to 600 tiles.
 - `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
-- ADC tracking (`doc/clocks.rst`, ADC tracking, `runs/adc-tracker.md`): every converter has its own tracker, and the budget holds with 0.071 ns at twice the assumed drift (5 ps/us) in both variants; the largest rate tracked is 6.6 ps/us. These figures are derived in the chapter from the RTL and not simulated at the limits. Above 6.6 ps/us the budget's worst case can give a wrong word before the drift alarm, because the same side is judged only every 6.9 us or so; at the bench's 25 ps/us no valid word was wrong. A converter drifting faster than one tap per update while its tracker is still searching is never made valid and raises no alarm. The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane, whose skew remains an assumed figure. The trackers cost about 270 LUTs per converter (c544bdb, before the fixes that the bench called for), so the ADC strip was widened by five columns in rows 2 to 19 of the top band (4ca7c47); this changes the shell regions of d56af60. The pinned out-of-context ADC run (`flow/ooc/io/run.sh`) fails to route the DAC PLL's edge clock, at 94db082 as well, so that script exits 1; the receiver alone meets 166.75 MHz against 164 MHz.
+- ADC tracking (`doc/clocks.rst`, ADC tracking, Delay range ends, Search time-out; `runs/adc-drift-rate.md`): the converter bench, written from the chapter, found at d9ed9fb that the search ended off centre under drift (636 to 779 ps from a data edge against the budget's 790 ps), that a converter raised its drift alarm at the tolerated 6.6 ps/us where its eye met the end of the delay range, and that an eye drifting past a range end gave wrong valid words with no alarm (at 8 ps/us, and at 5 ps/us in a copy of the test). With the search to both edges and the hand-back at the least reach of 10ae92a, every converter case passes on both variants and seeds 1 to 4 (1,688 passed): no valid word is wrong at 6.6 or 8 ps/us, the least margin at 6.6 ps/us is 850 ps, and no alarm is raised at or below it. What remains: the budget's margins are now 0.062, 0.046 and 0.036 ns at 2.5, 5 and 6.6 ps/us, and the 12-tap hand-back leaves 0.014 ns at the tolerated rate, assuming the data lanes jitter no more than their frame lane. A converter whose eye drifts steadily one way is handed back at a range end, without an alarm, and its samples read zero for up to about 205 us while it retrains; at 6.6 ps/us that comes once every 308 us after the first 1.2 ns of common drift, which is derived, not measured. A converter that does not become valid within 64 ticks of 1,024 conv cycles (525 to 533 us) sets LANE_STATUS bit 2, held until conv reset; one that is made valid briefly between drift alarms flags later than that. The trackers put A's ADC strip at 2,522 of its 2,552 LUT sites with growth and spare, and the receiver alone meets its out-of-context target on seed 1 by 0.002 ns (164.07 against 164.02 MHz; 177.43 and 181.06 on seeds 2 and 3). `flow/ooc/io/run.sh` now places the DAC clock buffer in bank 3 and exits 0 (`runs/ooc-io.md`). The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane.
 - The uplink engine's out-of-context runs now place it in its regions with the slot band's fixed sites, and every clock clears its third-above target on seeds 1 to 3 of both variants after the framer's two-step byte choice (`runs/ooc-uplink.md`); B seed 1's sys clears 167 MHz by 0.03 ns. Out of context the top region holds no MAC cells, so it is less crowded than in the full design, where the framer's FIFO loop remained the worst sys path of a B seed 1 run (7.40 ns). `flow/report_paths.py` cannot read out-of-context runs, whose clock nets have no driver.
 - No routed connection longer than half the die lies on a path with under 10% slack in the routed seeds of bb8a5d2 (`runs/long-hops.md`). At 09394de the RX sine tables and their first output register have fixed sites below the slot band, the DAC strobe copy takes the timer's copy as its middle stage, and the interpolator MAC picks its taps by a registered index. On A seeds 1 and 4 and B seed 4 the table, strobe and pick hops then have 2.73 ns of slack or more (1.19, 1.34 and 0.78 ns at bb8a5d2). One hop under 20% remains on A seed 4, chain 0's prefetch FIFO from its EBR below the band to its read register above it (1.11 ns), and the same crossing, just under half the die, sets the worst conv path of A seeds 1 and 4 (1.29 and 0.98 ns). The region check still warns of long hops that are registered at both ends.
 - The register map and MDIO benches (`tb/unit/control`, `tb/unit/mac/mdio_master_tb.sv`) drive the register file through its SPI pins. They cannot check what the register file's sources drive (LANE_STATUS bits 7 to 3 and 15, the stale bit of STATUS), MISO's high impedance between frames, which is in `qru_top`, or the upper bits of DECISION_LEAD and UPLINK_GUARD, whose width the interface chapter does not give. The MDIO master releases the line 180 ns after the last rising MDC edge, one ctl cycle before MDC falls, where the MAC chapter says MDIO changes with the falling edge; this is inside clause 22's 10 ns hold and was left.
