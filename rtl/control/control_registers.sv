@@ -128,6 +128,21 @@ module control_registers
     return entry;
   endfunction
 
+  // page and word of an entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [1:0] entry_page(input int k);
+    logic [15:0] entry;
+    entry = entry_address(k);
+    return entry[9:8];
+  endfunction
+
+  function automatic logic [5:0] entry_word(input int k);
+    logic [15:0] entry;
+    entry = entry_address(k);
+    return entry[7:2];
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic [ENTRIES-1:0] hit;
   logic [31:0] entry_value [ENTRIES];
 
@@ -144,7 +159,7 @@ module control_registers
   end
 
   always_ff @(posedge clock)
-    for (int k = 0; k < ENTRIES; k++) hit[k] <= page_hit[2'(entry_address(k) >> 8)] && word == entry_address(k)[7:2];
+    for (int k = 0; k < ENTRIES; k++) hit[k] <= page_hit[entry_page(k)] && word == entry_word(k);
 
 `ifndef SYNTHESIS
   logic [15:0] address_before;
