@@ -110,3 +110,20 @@ The six connections left on A seed 4 are all one hop of chain 0's prefetch FIFO,
 Its cause is the same as that of the prefetch output on A seed 1 at bb8a5d2. The FIFO's block RAM lies in row 70 below the band, and the placer puts its read register and fetch logic beside the TX gate above it. The same crossing, a little under half the die, sets the worst conv path of A seeds 1 and 4 (chain 1's `memory_data[20]` from (82,70) to (86,32) at 1.29 ns on seed 1, and chain 1's fetch logic from (78,54) to (86,28) at 0.98 ns on seed 4). It is not fixed here. A region for the FIFO and gate stopped A's heap placer at 9722e21 (Floorplan chapter), and fixed sites for the read register alone would leave the fetch logic across the band.
 
 A seed 1's sys clock went from 1.62 to 0.95 ns of slack, on the slot count totals in the bottom band (`conv_counts[0]` from (108,83) to (62,83)), which this change does not touch. Seeds 2 and 3 of either variant and B seed 1 were not run, and neither was the release run.
+
+## Release run of 3dd0fe9
+
+`flow/long_hops.py` on the eight routed seeds of the release run of 3dd0fe9 (`runs/release-3dd0fe9.md`), in the release clone's `build/`:
+
+```
+python3 flow/long_hops.py A/seed1 A/seed2 A/seed3 A/seed4 B/seed1 B/seed2 B/seed3 B/seed4 \
+  --label "A seed 1" --label "A seed 2" ... --slack 0.2 --markdown long-hops.md
+```
+
+One connection over half the die has less than 20% of its period in slack, on A seed 4:
+
+| Run | Clock | Net | Sinks | Slack | Wire | Share | From (region) | To (region) |
+|---|---|---|---|---|---|---|---|---|
+| A seed 4 | conv_clock | `chain[1].rx_strobe_local` | 1 | 1.37 ns | 3.11 ns | 0.60 | chain[1] (chain1_rx, 20,27) | chain[1].rx (chain1_rx, 27,79) |
+
+It is chain 1's local copy of the RX strobe, placed in the upper part of its stripe, above the slot band, while the load lies near the bottom of the stripe. Its slack is 17% of the 8.134 ns period, not under 10%. The copy register has no fixed site, and a stripe spans both sides of the band, so the placer may put it on either side. The prefetch FIFO hop of A seed 4 at 09394de, the NCO table outputs and the strobe to the DAC copy do not appear on any seed of this run. None of the other seven seeds has such a connection.
