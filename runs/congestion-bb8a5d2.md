@@ -32,6 +32,24 @@ The read path was put back in register stages (34b6060): the address is decoded 
 
 The LUT sites in use are not the discriminator: 8 by 8 tile windows at 100% exist on all four seeds of bb8a5d2 (ADC strip, bottom band), and no bound on them was added.
 
+## After the fix
+
+`flow/congestion.sh` was run on the placement of A seed 3 of the release run of 3dd0fe9 (`runs/release-3dd0fe9.md`, where router1 routed every seed). Router2 converged in 94 iterations, but with sys at 87.09 MHz, so router1 stays the flow's first router. The overused wires at the same iterations:
+
+| Iteration | bb8a5d2 seed 3 | 3dd0fe9 seed 3 |
+|---|---:|---:|
+| 5 | 6,854 | 6,140 |
+| 10 | 2,243 | 1,153 |
+| 20 | 1,471 | 125 |
+| 40 | 1,324 | 23 |
+| 80 | 1,314 | 1 |
+
+Over iterations 11 to 20 the overuse falls from 34,568 to 8,326 wire-iterations, and the control region's share from 77% to 14%. What is left is spread, with the largest part (48%) in the downlink engine's sub-region of the bottom band, which routed.
+
+![A seed 3 of bb8a5d2, iterations 11 to 20](congestion-a3-bb8a5d2-iterations-11-20.png)
+
+![A seed 3 of 3dd0fe9, iterations 11 to 20](congestion-a3-3dd0fe9.png)
+
 ## Not done
 
-The cone was not measured at a1261c9 with the heatmap, and router2's heatmap was not run on seeds 2 and 4. The fix is judged by the release run that follows.
+The cone was not measured at a1261c9 with the heatmap, and router2's heatmap was not run on seeds 2 and 4 of either release.
