@@ -135,7 +135,7 @@ Against release 1.3 (bb8a5d2), in MHz and seconds (`python3 flow/compare_release
 | B seed 3 | 150.06 | 152.74 | 144.97 | 154.08 | 275 s | 252 s | 104 s (router1) | 100 s (router1) |
 | B seed 4 | 152.74 | 160.00 | 141.16 | 162.00 | 328 s | 129 s | 124 s (router1) | 110 s (router1) |
 
-A's heap placement took 280 to 687 s against 569 to 993 s, and its routing 186 to 391 s against 213 to 814 s. The seeds of A spent 13 to 22 minutes in place and route. A seed 4's conv clock fell from 136.02 to 130.94 MHz, with its worst endpoints in the ADC training controller (0.50 ns) and converter 2's tracker (0.74 ns), after the tracker fix of 10ae92a filled the ADC strip to 2,522 of its 2,552 LUT sites with growth and spare. A seed 3's sys clock is 136.41 MHz, with 0.67 ns on three endpoints of the top level's slot count totals in the bottom band. B's sys clock fell on seeds 1 and 2, to 157.11 and 145.45 MHz, with no endpoint under a tenth of its period.
+A's heap placement took 280 to 687 s against 569 to 993 s, and its routing 186 to 391 s against 213 to 814 s. The seeds of A spent 12 min 48 s to 22 min 27 s in place and route. A seed 4's conv clock fell from 136.02 to 130.94 MHz, with its worst endpoints in the ADC training controller (0.50 ns) and converter 2's tracker (0.74 ns), after the tracker fix of 10ae92a filled the ADC strip to 2,522 of its 2,552 LUT sites with growth and spare. A seed 3's sys clock is 136.41 MHz, with 0.67 ns on three endpoints of the top level's slot count totals in the bottom band. B's sys clock fell on seeds 1 and 2, to 157.11 and 145.45 MHz, with no endpoint under a tenth of its period.
 
 Other changes since release 1.3 that this run covers: the timer takes each slot's configuration from one snapshot cycle (c3c6a67, top-level case `config_write_boundary`), the converter tracker has a search time-out (LANE_STATUS bit 2) and ends its search at both edges, with a hand-back before a range end (d793380, 10ae92a, `runs/adc-drift-rate.md`), MDIO_COMMAND and MISO follow the interface chapter (3f305a6), the RX sine tables and their first register have fixed sites, the DAC strobe copy has a middle stage and the interpolator MAC picks taps by a registered index (09394de, `runs/long-hops.md`), and the release judges the line coverage of every unit suite with the top level (98.5%, every file at least 88.6%).
 
