@@ -178,6 +178,22 @@ all                        87        274     69        253     0         0
 Results
 -------
 
+The release run of release 1.4 (commit 3dd0fe9, ``runs/release-3dd0fe9.md``, 64 minutes) placed, routed and closed every seed of both variants with router1, and packed every bitstream. A's heap placement took 280 to 687 s and its routing 186 to 391 s. The read stages of the register file and the wider control region took out the congestion that stopped A seed 3 in release 1.3 (``runs/congestion-bb8a5d2.md``).
+
+=================== ======= ======= ======= =======
+sys (MHz)           seed 1  seed 2  seed 3  seed 4
+=================== ======= ======= ======= =======
+A                   165.40  163.53  136.41  157.41
+B                   157.11  145.45  152.74  160.00
+=================== ======= ======= ======= =======
+
+=================== ======= ======= ======= =======
+conv (MHz)          seed 1  seed 2  seed 3  seed 4
+=================== ======= ======= ======= =======
+A                   141.42  144.93  139.45  130.94
+B                   168.04  162.39  154.08  162.00
+=================== ======= ======= ======= =======
+
 The release run of release 1.3 (commit bb8a5d2, ``runs/release-bb8a5d2.md``, 79 minutes) placed every seed of both variants and routed every seed but A seed 3. Every routed seed met every clock, passed hold with the assumed skew and derate, every listed crossing and the region check, and packed. A seed 3 placed in 760 s of heap placement, but router1 and router2 each reached the 30-minute route limit with wires overused (about 44,800 and 1,566). The heap placement of A took 569 to 993 s, after the flip-flops dropped in the register file, the timer and the TX chains (``runs/legaliser-calls-bb8a5d2.md``).
 
 =================== ======= ======= ======= =======
