@@ -103,7 +103,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
 - With every gain at zero the DAC output equals release 1.0's except in three stated cases around a timer stop and a timeline start (`doc/specification.rst`, Chain boundaries); the second TX boundary of a timeline now moves the stage phases, so the outputs around it are not specified.
 - The timer takes every field of a slot's configuration from the snapshot of one cycle, S − 1,534 of the slot before it, and at a timeline start from the cycle in which the start is decided (c3c6a67, `runs/ooc-timer.md`). The top-level case `config_write_boundary` fails at 7049d4d and passes on both variants with the fix, but its writes reach conv only at odd offsets from a boundary in this testbench, so even offsets are not checked, and its two configuration sets keep the downlink direction bit, so the downlink ring's own sys-side copy of the default direction, which it reads at DECISION_LEAD, is not exercised. A DEFAULT_SLOT write between that decision and cycle S − 1,534 can still give the ring and the TX enable different directions for one slot. Writes that must take effect in the same slot must all arrive by cycle S − 1,534 (`doc/specification.rst`, Slot timer).
-- `.ci/run` passed from a fresh clone of e304250 with an empty HOME (166,841 checks passed, 0 failed) in 8 min 04 s on an otherwise idle machine, and from c74dbb6 in 8 min 53 s beside the last place and route run of the release. Later commits change only `README.md`. With other full-size runs on the machine it has taken up to 25 min 55 s (b1c16bd), so the twenty-minute aim has no margin on a shared machine.
+- `.ci/run` passed from a fresh clone of 0056603 with an empty HOME (167,469 checks passed, 0 failed) in 11 min 34 s on an otherwise idle machine; later commits change only documents. It took 8 min 04 s at e304250, before the register map, MDIO and converter benches were added. With other full-size runs on the machine it has taken up to 25 min 55 s (b1c16bd), so the twenty-minute aim has no margin on a shared machine.
 - The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`). The look-ahead gains are therefore outside both models.
 - The `conv_reset` case's planted fault fails at bring-up, not at the write in the first cycle after the reset, because configuration is copied into conv continuously. The board cannot reset conv without dac, so the tick powers through a conv reset are checked in the `conv_reset` and `conv_restart` cases, which reset both.
 - The gate-level smoke test runs `nco_switch` and `normal` and judges what is seen at the ports. The checks and cases that name signals inside `qru_top` run at RTL level only (`doc/verification.rst`, Gate-level smoke test).
