@@ -31,6 +31,7 @@ The tools are Yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator, Icar
 | `make -C tb/top run-release` | every top-level case on both variants (CI runs a subset) |
 | `make model` | the Murphi ring models and their planted faults |
 | `make gate` | the gate-level smoke test on the synthesized netlists of both variants |
+| `flow/congestion.sh RUN SEED` | router2 with its congestion heatmaps on a placed run folder, then the overuse by region, tile and unit and a picture over the floorplan |
 | `make release` | every full-size run from a clean checkout of the current commit (`flow/release.sh`), recorded in `runs/release-<commit>.md` |
 
 `build/` holds every output. Stages are redone when the content of their inputs changes.
