@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). A sixth round added rows G1 to G7 for the per-slot gain and received power, judged on the specification of the change before its RTL was written. A seventh round added row T1 for the end of the converter trackers' search, judged on the RTL of the tracker and the ADC tracking section of the clocks chapter at commit 7049d4d, without simulation. Rows T2 and T3 of the same round come from the register map bench, written from the interface chapter and run on the RTL at 7049d4d, where both failed. Row T4 covers the timer's use of the configuration snapshot after commit d7d4e94, judged on the RTL of the timer at commit 7049d4d and on a testbench of the timer alone, not kept in the repository, that changes every configuration field in one chosen cycle and records the settings that each chain boundary and tick takes. No requirement was eased.
+The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). A sixth round added rows G1 to G7 for the per-slot gain and received power, judged on the specification of the change before its RTL was written. A seventh round added row T1 for the end of the converter trackers' search, judged on the RTL of the tracker and the ADC tracking section of the clocks chapter at commit 7049d4d, without simulation. Rows T2 and T3 of the same round come from the register map bench, written from the interface chapter and run on the RTL at 7049d4d, where both failed. Row T5 comes from the converter bench's drift cases, written from the clocks chapter and run on the tracker at d9ed9fb. Row T4 covers the timer's use of the configuration snapshot after commit d7d4e94, judged on the RTL of the timer at commit 7049d4d and on a testbench of the timer alone, not kept in the repository, that changes every configuration field in one chosen cycle and records the settings that each chain boundary and tick takes. No requirement was eased.
 
 The package bonds only 27 pins on the bottom edge and 13 of them are configuration pins, so the SRAM cannot sit on the bottom edge alone. This was known before the review and is recorded in the pin and bank plan.
 
@@ -225,3 +225,9 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - Every field that a slot uses is taken from the snapshot of cycle S − 1,534 of the slot before it, where its look-ahead entry is applied. The receive and transmit points and the steady bits are loaded there straight from the snapshot, because that cycle lies after the last RX boundary and before the first TX boundary of the slot at any delay and advance, so the copies of the delays and advances are dropped. At a start the chain buses, the start slot and the points keep what they took in the cycle in which the start is decided. The timer has 102 flip-flops fewer in A and 66 in B. An advance that arrives before cycle S − 1,534 of slot n now places the TX boundary of slot n + 1, a slot earlier than before.
      - top-level case ``config_write_boundary``
      - passing (both variants with the timer of c3c6a67, failing at 7049d4d at offsets −1 and +1 of a start and at every offset of a running boundary, ``runs/top-tests.md``)
+   * - T5
+     - Under a steady drift at the tolerated 6.6 ps/us the search ends with the tap 10 to 15 taps off the eye centre (636 to 779 ps from a data edge against the budget's 790 ps), a converter whose eye meets an end of the delay range raises its drift alarm, and an eye that drifts past an end gives wrong valid words with no alarm until the check at T fails (at 8 ps/us, and at 5 ps/us in a copy of the test).
+     - high
+     - The search moves two taps per correction and ends only when both sides have failed, and the reach is then set three taps lower. A converter is handed back without an alarm when its reach would fall below 12 taps or T reaches an end of the range, and a valid converter leaving a range end is searched again in place (Clocks and resets, Delay range ends).
+     - converter bench cases ``tolerated_rate``, ``tolerated_rate_margin`` and ``above_rate``
+     - passing (both variants, seeds 1 to 4, at 10ae92a and in the release run of 3dd0fe9; failing at d9ed9fb, ``runs/adc-drift-rate.md``)
