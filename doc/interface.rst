@@ -212,6 +212,8 @@ Address Name                 Access Reset      Contents
                                                bit 3 PPS aligned, bit 4 port 0 up, bit 5 port 1 up,
                                                bit 6 DAC crossing started, bit 7 snapshot stale
 0x0014  CURRENT_SLOT         RO     —          absolute slot number [14:0]
+0x0018  BUILD_ID             RO     per image  image identifier, also the bitstream's USERCODE
+0x001C  RELEASE              RO     per image  release number, major [15:8], minor [7:0]
 0x0020  LOCAL_MAC_HIGH       RW     0x0200     local address bytes 0 and 1
 0x0024  LOCAL_MAC_LOW        RW     0x00000001  local address bytes 2 to 5
 0x0028  SERVER_MAC_HIGH      RW     0xFFFF     server address bytes 0 and 1
@@ -221,6 +223,7 @@ Address Name                 Access Reset      Contents
 0x0040  DEFAULT_SLOT         RW     0x00F3     direction [1:0], antenna mask [7:4]
 0x0044  DEFAULT_FREQUENCY    RW     0          NCO frequency word
 0x0048  DEFAULT_PHASE        RW     0          NCO phase [15:0]
+0x004C  LOOPBACK             RW     0          loop bit of antenna a in bit a [3:0]
 0x0080  RX_DELAY a           RW     0          receive delay of antenna a in converter samples [8:0], at 0x80 + 4a
 0x0090  TX_ADVANCE a         RW     0          transmit advance of antenna a in converter samples [8:0], at 0x90 + 4a
 0x00A0  DEFAULT_GAIN a       RW     0          transmit gain of antenna a [15:0] for slots on the default configuration,
@@ -236,7 +239,7 @@ Address Name                 Access Reset      Contents
 0x0118  FCS_ERRORS p         RO     0          frames with a bad FCS on port p, at 0x118 + 4p
 0x0120  FOREIGN_FRAMES       RO     0          frames discarded as foreign
 0x0124  PPS_COUNT            RO     0          1PPS edges seen in the ctl domain
-0x0128  INCOMPLETE_SLOTS     RO     0          downlink slots found incomplete at the decision
+0x0128  INCOMPLETE_SLOTS     RO     0          downlink slots given a silent marker, and slots begun undecided
 0x0140  RX_POWER a           RO     0          received power of antenna a sent in the latest tick, at 0x140 + 4a
 0x0150  RX_POWER_SLOT        RO     0          [14:0] slot whose powers the latest tick sent (n − 2), bit 16 its flag 5
 0x0160  TX_SATURATIONS a     RO     0          gained samples of antenna a limited on I or Q [15:0], at 0x160 + 4a
@@ -245,7 +248,7 @@ Address Name                 Access Reset      Contents
 0x0204  MDIO_STATUS          RO     0          bit 31 busy, [15:0] read data
 ======= ==================== ====== ========== ================================================================
 
-Unlisted addresses read as zero and ignore writes. LANE_STATUS bits 1 and 2 are held until conv reset, bits 7:3 and 15 read as zero, and an unfitted converter reads as zero. Bit 2 is set when a converter has not been made valid within 1 ms of conv time after the conv reset or after a hand-back, where time in which it is valid after a drift alarm does not count (Clocks and resets, Search time-out). The converter is then not valid and training retries it, and if it is made valid later it keeps the flag. Bit 2 is never set for a converter that trains and tracks at up to the tolerated drift rate. RX_POWER and RX_POWER_SLOT take the tick's powers, slot n − 2 and flag 5 at every slot event, whether a port sends the tick or not, and read zero after a sys reset until the next slot event. TX_SATURATIONS is a 16-bit count in conv, which wraps and is cleared by a conv reset, unlike the tick counters.
+Unlisted addresses read as zero and ignore writes. LOOPBACK bits 3:2 read as zero and ignore writes in variant B. LANE_STATUS bits 1 and 2 are held until conv reset, bits 7:3 and 15 read as zero, and an unfitted converter reads as zero. Bit 2 is set when a converter has not been made valid within 1 ms of conv time after the conv reset or after a hand-back, where time in which it is valid after a drift alarm does not count (Clocks and resets, Search time-out). The converter is then not valid and training retries it, and if it is made valid later it keeps the flag. Bit 2 is never set for a converter that trains and tracks at up to the tolerated drift rate. RX_POWER and RX_POWER_SLOT take the tick's powers, slot n − 2 and flag 5 at every slot event, whether a port sends the tick or not, and read zero after a sys reset until the next slot event. TX_SATURATIONS is a 16-bit count in conv, which wraps and is cleared by a conv reset, unlike the tick counters.
 
 SPI
 ---

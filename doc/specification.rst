@@ -88,17 +88,30 @@ A control packet for slot m is accepted when m − n is 2 to 15, where n is the 
 
 The RX chain of antenna a is enabled in slot n when the direction includes uplink and mask bit a is set. The TX chain is enabled when the direction includes downlink and its mask bit is set. A disabled RX chain writes zeros into the slot buffer. A disabled TX chain sends zeros.
 
+The timer's snapshot is the only source of a slot's direction and mask. The downlink ring, the TX and RX gates and the counters all act on the configuration that the timer applies in cycle S − 1,534 of the slot before, so a DEFAULT_SLOT write can never give one slot two directions or two masks.
+
+The LOOPBACK register holds one bit per fitted antenna and belongs to the slot configuration. It is taken from the snapshot of cycle S − 1,534 with every other field, also when the slot runs on a look-ahead entry, because control packets carry no loop bits. Antenna a is looped in slot n when LOOPBACK[a] is set, the direction is both and mask bit a is set (Digital loopback below).
+
 Downlink
 --------
 
 Downlink fragments are written into the ring in the SRAM as they arrive and a slot is released to the TX chains only if all 8 fragments are complete. The acceptance order is in the Interface chapter and the ring rules (in-flight and complete bits, claim, commit, decision, reuse and restart) are in the Downlink ring chapter.
 
-The decision for slot n+1 is taken DECISION_LEAD sys cycles before its boundary (64 us at reset). The reader then writes a marker with the slot number into each antenna's prefetch FIFO and, if the slot is played, its words in wire order. Each TX gate checks at its own boundary that the head of its FIFO is the marker of its slot, that its slot is enabled and that both links are up. On any mismatch it sends zeros for the slot and discards entries until a marker of a coming slot is at the head. The exact gate rules are in the DSP chapter.
+The decision for slot n+1 is taken DECISION_LEAD sys cycles before its boundary (64 us at reset). The ring does not look at the slot's direction. It streams every slot whose 8 fragments are complete while both links are up, whatever its direction, and gives every other slot a silent marker. The reader writes a marker with the slot number into each antenna's prefetch FIFO, with the silent bit set when no data follows, and otherwise the slot's words in wire order. Each TX gate plays the data only if the timer enables its chain in that slot. It checks at its own boundary that the head of its FIFO is the marker of its slot, that the marker is not silent, that its slot is enabled and that both links are up. On any mismatch it sends zeros for the slot and discards entries until a marker of a coming slot is at the head. A disabled gate discards a streamed slot in the same way. The exact gate rules are in the DSP chapter. Streaming slots of every direction raises the SRAM's peak load to about 81% of its bandwidth.
 
 Uplink
 ------
 
 Each RX chain writes its slot into its own part of the slot buffer. Slot n is sent during slot n+1 as 8 fragments, fragment k on port k mod 2, starting at the later of two events: slot n complete in the buffer, and the tick of slot n+1 queued on both MACs. A pending tick always goes first at a frame boundary. No fragment of slot n starts later than UPLINK_GUARD sys cycles before slot n+2 begins, because slot n+2 overwrites that half of the buffer. The schedule and the crossbar are in the Uplink chapter.
+
+Digital loopback
+----------------
+
+The loop returns the downlink words of an antenna on its uplink without radiating, so that the server's link test can run before a radio front end is fitted. It works at the IQ level. In a looped slot the uplink words of antenna a are the downlink words of the same slot after the gain stage, word for word and in place: word k of the uplink slot is gained word k of the downlink slot, lined up by the slot-start flag, at any TX_ADVANCE and RX_DELAY. The words are taken at the TX gain stage's output and enter the uplink at the RX chain's gate in place of the decimated samples. A looped slot that the TX gate sends as zeros returns zeros.
+
+The TX chain runs as usual in a looped slot, but the DAC of a looped antenna carries the zero code. The switch follows the slot-start flag out of the mixer, as the NCO switch does, so a played slot before a looped one leaves the DAC whole and no sample of a looped slot reaches the antenna. The converters go on training and tracking, and LANE_STATUS reports them as usual. Received power is that of the decimated samples, whatever the loop.
+
+The TX chain leads the RX chain of the same slot by 2 x TX_ADVANCE + 2 x RX_DELAY conv cycles plus the RX chain's latency, up to 2,044 cycles plus that latency, which is about 150 words in A and 300 in B. Each fitted antenna therefore has a loop buffer of 512 words in one EBR. A looped RX slot whose first word does not find the first word of a looped TX slot at the head of the buffer sends zeros for the whole slot and empties the buffer.
 
 Zeros and counters
 ------------------
@@ -110,6 +123,10 @@ downlink slot incomplete at the decision     zeros on every enabled antenna   ZE
 any downlink slot while a link is down       zeros on every enabled antenna   ZERO_SLOTS
 prefetch marker missing, late or mismatched  zeros on that antenna            ZERO_SLOTS
 first slot after a restart                   zeros                            ZERO_SLOTS
+enabled gate finds its slot's marker silent  zeros on that antenna            INCOMPLETE_SLOTS
+slot that begins with no decision            zeros on every enabled antenna   INCOMPLETE_SLOTS
+looped slot                                  uplink words from the downlink,  none
+                                             zeros at the DAC
 frame failing an acceptance check            dropped before any write         FRAME_DROPS
 control packet failing its checks            dropped                          CONTROL_DROPS
 uplink fragment after the guard or port down dropped                          UPLINK_DROPS
@@ -120,6 +137,13 @@ gained sample limited on I or Q              sample sent at the limit         TX
 ============================================ ================================ ================
 
 ZERO_SLOTS counts a downlink slot once when at least one enabled antenna sent it as zeros. It is taken 16 cycles after the boundary, so a slot appears in the tick after the one that starts it.
+
+INCOMPLETE_SLOTS counts a slot once, not once per gate. In conv it is taken in the same cycle as ZERO_SLOTS, 16 cycles after the nominal boundary, from the slot's configuration and the results of the gates: the slot is counted when its configuration enables at least one TX chain and an enabled gate found the marker of its slot with the silent bit set, because the ring found a fragment missing or a link down at the decision. A slot that begins with no decision at all is counted in sys at its slot event, whatever its direction, as in release 1.4. These are the first slot of a timeline and the slot that follows a sys reset on its own. Such a slot has no marker, so it is never counted twice. The register reads the sum of the two counts, 16 bits wide, wrapping.
+
+Build identity
+--------------
+
+ID names the engine and is the same in every image. BUILD_ID names the image. It holds the first 32 bits of a SHA-256 hash over the committed files that the bitstream is made from (the RTL, the constraints, the floorplan and the flow settings) and over the variant's top-level parameters, so the two variants of one commit have different values. Documents and run records do not enter the hash. RELEASE holds the release number from the committed file ``RELEASE``. Both are set at synthesis as parameters of ``qru_top``, and simulation builds read zero unless the testbench sets them. The bitstream's USERCODE carries BUILD_ID, so a programmer tool and the register bus name the same image, and a 2T2R image cannot pass for a 4T4R one.
 
 Links
 -----
