@@ -3,7 +3,9 @@ module control_registers
 #(
   parameter int ANTENNAS = 4,
   parameter int SLOT_CYCLES = SLOT_CYCLES_FULL,
-  parameter int SLOTS_PER_PPS = 2000
+  parameter int SLOTS_PER_PPS = 2000,
+  parameter logic [31:0] BUILD_ID = '0,
+  parameter logic [15:0] RELEASE = '0
 ) (
   input  logic clock,
   input  logic reset,
@@ -24,6 +26,7 @@ module control_registers
   output logic [9*ANTENNAS-1:0] rx_delay,
   output logic [9*ANTENNAS-1:0] tx_advance,
   output slot_config_t default_config,
+  output logic [ANTENNAS-1:0] loopback,
   output logic [47:0] local_mac,
   output logic [47:0] server_mac,
   output logic [15:0] decision_lead,
@@ -82,7 +85,8 @@ module control_registers
                  RX_DELAY = 28, TX_ADVANCE = RX_DELAY + ANTENNAS, LANE_STATUS = TX_ADVANCE + ANTENNAS,
                  DEFAULT_GAIN = LANE_STATUS + ANTENNAS, RX_POWER = DEFAULT_GAIN + ANTENNAS,
                  RX_POWER_SLOT = RX_POWER + ANTENNAS, TX_SATURATIONS = RX_POWER_SLOT + 1,
-                 ENTRIES = TX_SATURATIONS + ANTENNAS;
+                 IMAGE = TX_SATURATIONS + ANTENNAS, RELEASE_NUMBER = IMAGE + 1, LOOPBACK = RELEASE_NUMBER + 1,
+                 ENTRIES = LOOPBACK + 1;
 
   // an assignment in every item, because Verilator counts no case item that ends in a return
   function automatic logic [15:0] entry_address(input int k);
@@ -94,6 +98,8 @@ module control_registers
       START: entry = 16'h000C;
       STATUS: entry = 16'h0010;
       CURRENT_SLOT: entry = 16'h0014;
+      IMAGE: entry = 16'h0018;
+      RELEASE_NUMBER: entry = 16'h001C;
       LOCAL_HIGH: entry = 16'h0020;
       LOCAL_LOW: entry = 16'h0024;
       SERVER_HIGH: entry = 16'h0028;
@@ -103,6 +109,7 @@ module control_registers
       DEFAULT_SLOT: entry = 16'h0040;
       DEFAULT_FREQUENCY: entry = 16'h0044;
       DEFAULT_PHASE: entry = 16'h0048;
+      LOOPBACK: entry = 16'h004C;
       ZERO_SLOTS: entry = 16'h0100;
       FRAME_DROPS: entry = 16'h0104;
       CONTROL_DROPS: entry = 16'h0108;
@@ -212,6 +219,7 @@ module control_registers
       rx_delay <= '0;
       tx_advance <= '0;
       default_gain <= '0;
+      loopback <= '0;
       mdio_start <= 1'b0;
       mdio_command <= '0;
     end else begin
@@ -228,6 +236,7 @@ module control_registers
         if (hit[DEFAULT_SLOT]) default_slot <= {write_data[7:4], 2'b0, write_data[1:0]};
         if (hit[DEFAULT_FREQUENCY]) default_frequency <= write_data;
         if (hit[DEFAULT_PHASE]) default_phase <= write_data[15:0];
+        if (hit[LOOPBACK]) loopback <= write_data[ANTENNAS-1:0];
         if (hit[MDIO_COMMAND] && !mdio_busy) begin
           mdio_command <= {4'b0, write_data[27:0]};
           mdio_start <= 1'b1;
@@ -289,6 +298,9 @@ module control_registers
     entry_value[DEFAULT_SLOT] = {24'b0, default_slot};
     entry_value[DEFAULT_FREQUENCY] = default_frequency;
     entry_value[DEFAULT_PHASE] = {16'b0, default_phase};
+    entry_value[IMAGE] = BUILD_ID;
+    entry_value[RELEASE_NUMBER] = {16'b0, RELEASE};
+    entry_value[LOOPBACK] = 32'(loopback);
     entry_value[ZERO_SLOTS] = zero_slots;
     entry_value[FRAME_DROPS] = frame_drops;
     entry_value[CONTROL_DROPS] = {16'b0, control_drops};

@@ -3,7 +3,9 @@ module qru_top
 #(
   parameter int ANTENNAS = 4,
   parameter int SLOT_CYCLES = SLOT_CYCLES_FULL,
-  parameter int SLOTS_PER_PPS = 2000
+  parameter int SLOTS_PER_PPS = 2000,
+  parameter logic [31:0] BUILD_ID = '0,
+  parameter logic [15:0] RELEASE = '0
 ) (
   input  logic clock_25m,
   input  logic reset_n,
@@ -116,10 +118,11 @@ module qru_top
   logic [SLOT_BITS-1:0] start_slot_ctl, resume_slot_ctl;
   logic [9*N-1:0] rx_delay_ctl, tx_advance_ctl;
   slot_config_t default_config_ctl;
+  logic [N-1:0] loopback_ctl;
   logic [47:0] local_mac_ctl, server_mac_ctl;
   logic [15:0] decision_lead_ctl, uplink_guard_ctl;
 
-  localparam int CONV_CONFIG_BITS = 1 + 1 + SLOT_BITS + 1 + SLOT_BITS + 18 * N + SLOT_CONFIG_BITS;
+  localparam int CONV_CONFIG_BITS = 1 + 1 + SLOT_BITS + 1 + SLOT_BITS + 18 * N + SLOT_CONFIG_BITS + N;
   localparam int GAIN_BITS = $bits(default_config_ctl.gain);
   localparam int SYS_SLOT_BITS = SLOT_CONFIG_BITS - GAIN_BITS;
   localparam int SYS_CONFIG_BITS = 48 + 48 + 16 + 16 + SYS_SLOT_BITS;
@@ -128,6 +131,9 @@ module qru_top
   logic [SLOT_BITS-1:0] start_slot, resume_slot;
   logic [9*N-1:0] rx_delay, tx_advance;
   slot_config_t default_config_conv;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [N-1:0] loopback_conv;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic conv_configuration_fresh;
 
   // the ctl sides of the crossings sit beside the ctl reset synchronizer, and every other side takes
@@ -140,10 +146,10 @@ module qru_top
   snapshot_sync #(.WIDTH(CONV_CONFIG_BITS)) conv_configuration (
     .source_clock(ctl_clock), .source_reset(ctl_reset),
     .source_data({timer_enable_ctl, free_run_ctl, start_slot_ctl, resume_ctl, resume_slot_ctl,
-                  rx_delay_ctl, tx_advance_ctl, default_config_ctl}),
+                  rx_delay_ctl, tx_advance_ctl, default_config_ctl, loopback_ctl}),
     .destination_clock(conv_clock), .destination_reset(conv_configuration_reset),
     .destination_data({timer_enable, free_run, start_slot, resume, resume_slot,
-                       rx_delay, tx_advance, default_config_conv}),
+                       rx_delay, tx_advance, default_config_conv, loopback_conv}),
     .destination_fresh(conv_configuration_fresh)
   );
 
@@ -864,12 +870,14 @@ module qru_top
 
   logic spi_miso_data;
 
-  control_registers #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) registers (
+  control_registers #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS), .BUILD_ID(BUILD_ID),
+                      .RELEASE(RELEASE)) registers (
     .clock(ctl_clock), .reset(ctl_reset),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso_data), .pps(pps),
     .timer_enable(timer_enable_ctl), .free_run(free_run_ctl), .phy_reset(phy_reset_ctl),
     .start_slot(start_slot_ctl), .resume(resume_ctl), .resume_slot(resume_slot_ctl),
     .rx_delay(rx_delay_ctl), .tx_advance(tx_advance_ctl), .default_config(default_config_ctl),
+    .loopback(loopback_ctl),
     .local_mac(local_mac_ctl), .server_mac(server_mac_ctl),
     .decision_lead(decision_lead_ctl), .uplink_guard(uplink_guard_ctl),
     .mdio_start(mdio_start), .mdio_command(mdio_command), .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
