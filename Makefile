@@ -13,6 +13,8 @@ RTL := rtl/qru_pkg.sv $(sort $(wildcard rtl/*/*_pkg.sv)) \
        $(sort $(filter-out %_pkg.sv,$(wildcard rtl/lib/*.sv rtl/*/*.sv)))
 PRIMS := $(sort $(wildcard tb/prims/*.v tb/prims/*.sv))
 CONSTRAINTS := constr/pins.lpf constr/clocks.lpf flow/floorplan.py flow/floorplan_regions.py flow/slot_band.py flow/bus_sites.py
+# BUILD_ID is hashed over these, so they are also what synthesis is redone for
+IMAGE_INPUTS := $(RTL) $(CONSTRAINTS) flow/synth.sh flow/pnr.sh flow/route_clocks.py flow/region_repair.py
 SYNTH := $(BUILD)/$(VARIANT)/synth
 PNR := $(BUILD)/$(VARIANT)/seed$(SEED)
 
@@ -36,7 +38,8 @@ synth: $(SYNTH)/qru.json
 
 $(SYNTH)/qru.json: FORCE
 	@mkdir -p $(SYNTH)
-	flow/cached.py $(SYNTH)/stamp $(SYNTH)/qru.json --inputs $(RTL) flow/synth.sh --key $(VARIANT) \
+	flow/cached.py $(SYNTH)/stamp $(SYNTH)/qru.json,$(SYNTH)/build_id.txt \
+	  --inputs $(IMAGE_INPUTS) RELEASE flow/build_id.py --key $(VARIANT) \
 	  -- flow/synth.sh $(VARIANT) $(SYNTH) $(RTL)
 	flow/check_synth.py $(VARIANT) $(SYNTH)/utilization.txt
 
@@ -46,7 +49,7 @@ pack: synth
 
 pnr: synth
 	flow/cached.py $(PNR)/stamp $(PNR)/qru.bit,$(PNR)/report.json,$(PNR)/routed.json \
-	  --inputs $(SYNTH)/qru.json $(CONSTRAINTS) flow/pnr.sh --key $(SEED) \
+	  --inputs $(SYNTH)/qru.json $(SYNTH)/build_id.txt $(CONSTRAINTS) flow/pnr.sh --key $(SEED) \
 	  -- flow/pnr.sh $(SYNTH)/qru.json $(PNR) $(SEED) $(PNR_OPTIONS)
 	flow/report_pnr.py $(PNR)/report.json $(PNR)/pnr.log
 	python3 flow/report_paths.py $(PNR) --label "$(VARIANT) seed $(SEED)"

@@ -9,6 +9,13 @@ mkdir -p "$out"
 export PLACEMENT_OUT="$out/placement.csv"
 rm -f "$out/pnr.log" "$out/route-router1.log" "$out/route-router2.log"
 
+# the USERCODE is the BUILD_ID that the netlist was synthesized with
+build_id=$(cat "$(dirname "$synth")/build_id.txt")
+if ! [[ "$build_id" =~ ^[0-9a-f]{8}$ ]]; then
+  echo "pnr.sh: no BUILD_ID beside $synth" >&2
+  exit 1
+fi
+
 # the floorplan regions are on unless FLOORPLAN=0. The static placer hangs in legalisation with regions,
 # so the heap placer is used, and without a limit on its attempts per cell, because the slot buffer band
 # at EBR row 46 took more than the default 10,000 (runs/floorplan-2.md)
@@ -64,4 +71,4 @@ if [ -s "$out/placement.csv" ]; then
 fi
 if [ "$status" != 0 ]; then exit "$status"; fi
 
-ecppack --compress "$out/qru.config" "$out/qru.bit"
+ecppack --compress --usercode "0x$build_id" "$out/qru.config" "$out/qru.bit"
