@@ -71,4 +71,5 @@ if [ -s "$out/placement.csv" ]; then
 fi
 if [ "$status" != 0 ]; then exit "$status"; fi
 
-ecppack --compress --usercode "0x$build_id" "$out/qru.config" "$out/qru.bit"
+# ecppack reads --usercode as a decimal number only
+ecppack --compress --usercode "$((16#$build_id))" "$out/qru.config" "$out/qru.bit"
