@@ -145,6 +145,8 @@ Build identity
 
 ID names the engine and is the same in every image. BUILD_ID names the image. It holds the first 32 bits of a SHA-256 hash over the committed files that the bitstream is made from (the RTL, the constraints, the floorplan and the flow settings) and over the variant's top-level parameters, so the two variants of one commit have different values. Documents and run records do not enter the hash. RELEASE holds the release number from the committed file ``RELEASE``. Both are set at synthesis as parameters of ``qru_top``, and simulation builds read zero unless the testbench sets them. The bitstream's USERCODE carries BUILD_ID, so a programmer tool and the register bus name the same image, and a 2T2R image cannot pass for a 4T4R one.
 
+The hashed text is a manifest. It has one line per input file, the file's own SHA-256 in hex, two spaces and its path, sorted by path, and then one line per parameter in the form ``NAME=VALUE``, ``ANTENNAS`` and then ``RELEASE`` (``ANTENNAS=2`` and ``RELEASE=16'h0105`` for variant B of release 1.5). The input files are ``IMAGE_INPUTS`` of the Makefile: the RTL, the two constraint files, the floorplan scripts and the flow scripts that synthesis, placement, routing and packing run. Scripts that only write reports or pictures are left out. Every input must be tracked by git and is read from the working tree, so a build with uncommitted edits gets a value that no commit has. ``RELEASE`` holds ``MAJOR.MINOR``, which is read as major in [15:8] and minor in [7:0] (1.5 reads 0x0105). ``flow/build_id.py`` computes the value, and its ``--manifest`` option prints the text, so the value can be repeated with ``sha256sum``.
+
 Links
 -----
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# lint, every test suite, and synthesis, packing, the floorplan budget and the region crossings of both variants
+# lint, every test suite, and synthesis, packing, BUILD_ID, the floorplan budget and the region crossings of both variants
 set -uo pipefail
 
 build=${BUILD:-build}
@@ -23,6 +23,18 @@ for variant in A B; do
   grep -A6 "^variant $variant" "$build/ci-synth-$variant.log" || tail -n 20 "$build/ci-synth-$variant.log"
 done
 
+# BUILD_ID of both netlists: the current value of flow/build_id.py, and different between the variants
+identity=0
+for variant in A B; do
+  expected=$(python3 flow/build_id.py $variant) || identity=1
+  found=$(cat "$build/$variant/synth/build_id.txt" 2>/dev/null) || identity=1
+  echo "BUILD_ID $variant: netlist ${found:-missing}, flow/build_id.py ${expected:-failed}"
+  if [ -z "$found" ] || [ "$found" != "$expected" ]; then identity=1; fi
+done
+if [ "$(cat "$build/A/synth/build_id.txt" 2>/dev/null)" = "$(cat "$build/B/synth/build_id.txt" 2>/dev/null)" ]; then
+  identity=1
+fi
+
 python3 flow/check_floorplan.py --netlist A="$build/A/synth/qru.json" --netlist B="$build/B/synth/qru.json"
 floorplan=$?
 
@@ -42,10 +54,10 @@ passed=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/ci-tests.log" | tail -
 failed=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/ci-tests.log" | tail -1 | cut -d' ' -f3)
 passed=${passed:-0}
 failed=${failed:-1}
-for result in $lint $(cat "$build/ci-synth-A.rc") $(cat "$build/ci-synth-B.rc") $floorplan $regions; do
+for result in $lint $(cat "$build/ci-synth-A.rc") $(cat "$build/ci-synth-B.rc") $identity $floorplan $regions; do
   if [ "$result" -eq 0 ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 done
 
-echo "lint exit $lint, tests exit $tests, synthesis and packing exit $(cat "$build/ci-synth-A.rc") and $(cat "$build/ci-synth-B.rc"), floorplan exit $floorplan, region crossings exit $regions"
+echo "lint exit $lint, tests exit $tests, synthesis and packing exit $(cat "$build/ci-synth-A.rc") and $(cat "$build/ci-synth-B.rc"), BUILD_ID exit $identity, floorplan exit $floorplan, region crossings exit $regions"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

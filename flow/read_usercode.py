@@ -227,11 +227,14 @@ def compare(items):
     if len(values) < 2:
         failures.append(f"values of {len(values)} variants, at least two are needed")
 
-    summary = ", ".join(f"{variant} 0x{found[0]:08x} in {len(found)} reads" for variant, found in sorted(values.items()))
+    summary = " and ".join(f"{variant} 0x{found[0]:08x} in {len(found)} reads" for variant, found in sorted(values.items()))
+    print(summary or "nothing read")
     for failure in failures:
         print(f"FAIL {failure}")
-    verdict = "differ between the variants and agree within each" if not failures else f"{len(failures)} failed"
-    print(f"build identity: {summary or 'nothing read'}, {verdict}")
+    if failures:
+        print(f"{len(failures)} failed, first {failures[0]}")
+    else:
+        print(f"{summary}, equal within a variant and different between variants")
     return 1 if failures else 0
 
 

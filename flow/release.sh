@@ -72,7 +72,7 @@ for variant in "AB":
     for seed in "1234":
         checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "paths", "hold", "crossings",
                                                               "placement", "bitstream")]
-checks += ["toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates"]
+checks += ["toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates", "identity"]
 outcomes = {name: outcome(name) for name in checks}
 
 # closure: every seed of both variants must route within the route limit and pass its clocks, hold,
@@ -101,7 +101,7 @@ for variant in "AB":
     verdicts[f"bitstream-{variant}"] = (packed, "seed 1 packs" if packed == "pass" else "no bitstream from seed 1")
 
 judged = ["options", "pins", "floorplan", "region-crossings", "tests", "model", "synth-A", "synth-B", "placement-shell",
-          "toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates"]
+          "toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates", "identity"]
 failed = [name for name in judged if outcomes[name][0] != "pass"]
 failed += [name for name, (status, _) in verdicts.items() if status != "pass"]
 
@@ -129,6 +129,7 @@ names = {"options": "no allow-fail or allow-unconstrained option", "pins": "ever
          "fourstate": "four-state run (Icarus)", "coverage": "line coverage of rtl/", "gate-A": "gate-level smoke test, variant A",
          "gate-B": "gate-level smoke test, variant B",
          "rates": "full-length rates",
+         "identity": "USERCODE of every bitstream and BUILD_ID of both gate-level tests",
          "placement-shell": "shell cells of A and B in the same regions (seed 1)",
          "toplevel": "every top-level case on both variants"}
 for name in judged[:9]:
@@ -379,6 +380,14 @@ place_and_route() {
 ) &
 
 wait
+
+# build identity: equal within a variant and different between the variants
+identity=()
+for variant in A B; do
+  for seed in 1 2 3 4; do identity+=("$variant=build/$variant/seed$seed/qru.bit"); done
+  identity+=("$variant=build/gate/$variant/identity.txt")
+done
+check identity python3 flow/read_usercode.py --compare "${identity[@]}"
 echo "$((SECONDS - begin))" > "$results/total.seconds"
 
 # the record

@@ -39,13 +39,24 @@ def make_variable(makefile, name, *assignments):
     return result.stdout.split()
 
 
-def synthesize(out, datdir, antennas):
+def image_identity(variant):
+    """BUILD_ID and RELEASE of the variant's image, as flow/build_id.py gives them to synthesis."""
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "build_id.py"), "--parameters", variant],
+                            cwd=ROOT, capture_output=True, text=True)
+    parameters = dict(item.split("=", 1) for item in result.stdout.split() if "=" in item)
+    if result.returncode != 0 or "BUILD_ID" not in parameters or "RELEASE" not in parameters:
+        raise HarnessError(f"flow/build_id.py gave no BUILD_ID: {result.stderr.strip()}")
+    return parameters["BUILD_ID"], parameters["RELEASE"]
+
+
+def synthesize(out, datdir, antennas, identity):
     rtl = make_variable("Makefile", "RTL")
     netlist = os.path.join(out, "qru_netlist.v")
     if os.path.exists(netlist):
         os.remove(netlist)
     script = (f"read_slang -D SYNTHESIS -v {datdir}/ecp5/cells_bb.v -G ANTENNAS={antennas} "
-              f"-G SLOT_CYCLES={SLOT_CYCLES} -G SLOTS_PER_PPS={SLOTS_PER_PPS} --top qru_top {' '.join(rtl)}; "
+              f"-G SLOT_CYCLES={SLOT_CYCLES} -G SLOTS_PER_PPS={SLOTS_PER_PPS} "
+              f"-G BUILD_ID={identity[0]} -G RELEASE={identity[1]} --top qru_top {' '.join(rtl)}; "
               f"synth_ecp5 -nowidelut -top qru_top; "
               f"rename qru_top qru_top_netlist; "
               f"tee -q -o {out}/cells.txt stat; "
@@ -260,14 +271,18 @@ def main():
 
     report = [f"variant {args.variant}, {antennas} antennas"]
     started = time.time()
+    if os.path.exists(os.path.join(out, "identity.txt")):
+        os.remove(os.path.join(out, "identity.txt"))
     try:
+        identity = image_identity(args.variant)
+        report.append(f"BUILD_ID {identity[0]}, RELEASE {identity[1]} (flow/build_id.py)")
         if args.netlist:
             netlist = os.path.join(out, "qru_netlist.v")
             if os.path.abspath(args.netlist) != netlist:
                 with open(args.netlist) as source, open(netlist, "w") as copy:
                     copy.write(source.read())
         else:
-            netlist = synthesize(out, datdir, antennas)
+            netlist = synthesize(out, datdir, antennas, identity)
             report.append(f"synthesis {time.time() - started:.0f} s")
         if args.invert:
             invert_output(netlist, args.invert, report)
@@ -287,7 +302,7 @@ def main():
 
     def run_and_judge(case):
         try:
-            return run_case(case, simulator, os.path.join(out, "cases"), args.plusarg, antennas)
+            return run_case(case, simulator, os.path.join(out, "cases"), args.plusarg, antennas, identity)
         except (ImportError, AttributeError, OSError) as error:
             return [f"FAIL gate-level {case}: the case could not be run: {error}"], 0, 1
 
@@ -297,11 +312,19 @@ def main():
             print("\n".join(lines), flush=True)
             passed += good
             failed += bad
+
+    # the values read over SPI, for the release's comparison with the bitstreams' USERCODE
+    with open(os.path.join(out, "identity.txt"), "w") as handle:
+        for case in cases:
+            log = os.path.join(out, "cases", case, "sim.log")
+            text = open(log, errors="replace").read() if os.path.exists(log) else ""
+            for build_id, release in re.findall(r"^IDENTITY BUILD_ID (0x[0-9a-f]{8}) RELEASE (0x[0-9a-f]{8})", text, re.M):
+                handle.write(f"{args.variant} {case} BUILD_ID {build_id} RELEASE {release}\n")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
 
 
-def run_case(case, simulator, work, plusargs, antennas):
+def run_case(case, simulator, work, plusargs, antennas, identity):
     """The case with the plusargs, testbench verdict and checker of the RTL-level runs, then the port figures."""
     sys.path.insert(0, os.path.join(ROOT, "tb", "top"))
     import run_cases
@@ -313,7 +336,7 @@ def run_case(case, simulator, work, plusargs, antennas):
     command = [simulator, f"+case={case}", f"+out={directory}",
                f"+settings={os.path.join(ROOT, 'tests', 'cases', 'top', 'slot_settings.txt')}",
                f"+adc_tones={os.path.join(ROOT, 'tests', 'cases', 'top', 'adc_tones.txt')}", f"+timeout_us={limit}",
-               *plusargs]
+               "+read_identity", *plusargs]
     started = time.time()
     with open(os.path.join(directory, "sim.log"), "w") as log:
         try:
@@ -330,13 +353,13 @@ def run_case(case, simulator, work, plusargs, antennas):
     passed = status == 0 and testbench == "PASS" and checker == "PASS"
     lines = [f"{'PASS' if passed else 'FAIL'} gate-level {case} (simulator exit {status}, testbench "
              f"{testbench or 'no result'}, checker {checker or 'not run'}, {time.time() - started:.0f} s)"]
-    figures = judge_ports(directory, antennas)
+    figures = judge_ports(directory, antennas, identity)
     lines += [f"{'PASS' if good else 'FAIL'} gate-level {case} {text}" for good, text in figures]
     good = int(passed) + sum(1 for ok, _ in figures if ok)
     return lines, good, 1 + len(figures) - good
 
 
-def judge_ports(directory, antennas):
+def judge_ports(directory, antennas, identity):
     """What the case compared at the ports of the netlist, each against its least figure.
 
     The figures come from the logs of the testbench, which reads only the pins, and from the checker's
@@ -387,6 +410,15 @@ def judge_ports(directory, antennas):
                     f"SPI register reads: {reads}, testbench {verdict.group(1) if verdict else 'no result'} with "
                     f"{verdict.group(2) if verdict else 0} checks and {verdict.group(3) if verdict else 0} errors "
                     f"(at least {MIN_SPI_READS} reads)"))
+
+    expected_id = int(identity[0].split("'h")[1], 16)
+    expected_release = int(identity[1].split("'h")[1], 16)
+    match = re.search(r"^IDENTITY BUILD_ID 0x([0-9a-f]{8}) RELEASE 0x([0-9a-f]{8})", simulation, re.M)
+    read = (int(match.group(1), 16), int(match.group(2), 16)) if match else None
+    figures.append((read == (expected_id, expected_release),
+                    f"build identity: BUILD_ID {f'0x{read[0]:08x}' if read else 'not read'}, RELEASE "
+                    f"{f'0x{read[1]:04x}' if read else 'not read'} over SPI (expected 0x{expected_id:08x} and "
+                    f"0x{expected_release:04x})"))
     return figures
 
 

@@ -17,11 +17,25 @@
 `endif
   endtask
 
+  // +read_identity reads BUILD_ID and RELEASE once, when the engine first answers
+  bit identity_read = 0;
+
+  task automatic read_identity();
+    logic [31:0] build_id, release_number;
+    identity_read = 1;
+    register_read(16'h0018, build_id);
+    register_read(16'h001C, release_number);
+    $display("IDENTITY BUILD_ID 0x%h RELEASE 0x%h", build_id, release_number);
+  endtask
+
   task automatic wait_for_id();
     logic [31:0] value;
     for (int n = 0; n < 40; n++) begin
       register_read(REG_ID, value);
-      if (value == ENGINE_ID) return;
+      if (value == ENGINE_ID) begin
+        if (!identity_read && $test$plusargs("read_identity")) read_identity();
+        return;
+      end
       #(5.0 * MICROSECOND);
     end
     fail($sformatf("ID register reads 0x%h, expected 0x%h", value, ENGINE_ID));
