@@ -988,9 +988,20 @@ four-state run            ``tb/fourstate/run.sh A B``                    no moni
 coverage                  ``flow/coverage.py``                           line coverage of ``rtl/`` is at least 90%
 gate-level smoke test     ``tb/gate/run.py``, variants A and B           both cases pass on each netlist with their figures
 full-length rates         ``tb/rates/run.py``                            every whole slot carries 61,440 bytes each way
+build identity            ``flow/read_usercode.py --compare`` on the     USERCODE and BUILD_ID agree within each variant and differ
+                          eight bitstreams and both gate-level tests     between the variants
 ========================= ============================================== ==========================================================
 
 A seed closes when it routes within the route limit and its clocks, hold, crossings and regions all pass. Every seed, 1 to 4, of both variants must close, and seed 1 of each variant must pack. A seed that does not close fails the release, and the record's first paragraph names it with its reason. Every seed is still reported, including those that fail.
+
+Build identity
+--------------
+
+``flow/pnr.sh`` packs every bitstream with the BUILD_ID of its netlist as USERCODE. ``flow/synth.sh`` writes that value to ``build_id.txt`` beside ``qru.json``, and ``flow/pnr.sh`` stops before placement when the file is missing. ``ecppack`` accepts ``--usercode`` only as a decimal number, so the script converts it.
+
+The build identity check runs after every other check. It reads the USERCODE of each of the eight bitstreams and the BUILD_ID values that both gate-level tests read over SPI (``build/gate/<variant>/identity.txt``), and fails unless all values of a variant are equal and the two variants differ. A missing bitstream, a gate-level test that read no value or a bitstream that cannot be parsed fails it, so a seed that does not pack also fails this check.
+
+``flow/read_usercode.py FILE.bit`` walks the command stream of the bitstream from the preamble to ``ISC_PROGRAM_DONE``. It decodes the length of every compressed frame, checks every CRC-16 of the stream and expects exactly one ``ISC_PROGRAM_USERCODE`` command. An unknown command, an IDCODE other than the LFE5U-85F's, a frame count other than 13,294, a CRC mismatch, a stream that ends early and a file without the USERCODE command are each an error. It takes about 2 s per bitstream.
 
 Coverage
 --------
@@ -1006,7 +1017,7 @@ Coverage
 Gate-level smoke test
 ---------------------
 
-``tb/gate/run.py --variant A`` (or ``B``) synthesizes ``qru_top`` for that variant with ``SLOT_CYCLES`` = 3,072 and ``SLOTS_PER_PPS`` = 16, the values of the top-level testbench, renames the top ``qru_top_netlist`` and writes it with ``write_verilog -noattr``. ``tb/gate/qru_top_gate.sv`` stands in for ``qru_top`` and stops the run if the testbench asks for other parameters. The testbench is built with Verilator from the file lists of ``tb/top/Makefile`` and runs two cases side by side. ``nco_switch`` is the shortest case that moves data both ways, and ``normal`` adds the reset value of every register, shuffled fragments and stalls. Each case must pass as at RTL level: the simulator exits with 0, the testbench reports a pass and ``tb/top/check_top.py`` reports a pass. ``make gate`` runs both variants, in ``build/gate/A`` and ``build/gate/B``, and fails if either fails. The release runs them as two checks.
+``tb/gate/run.py --variant A`` (or ``B``) synthesizes ``qru_top`` for that variant with ``SLOT_CYCLES`` = 3,072 and ``SLOTS_PER_PPS`` = 16, the values of the top-level testbench, and with the BUILD_ID and RELEASE of the variant's image from ``flow/build_id.py``, renames the top ``qru_top_netlist`` and writes it with ``write_verilog -noattr``. ``tb/gate/qru_top_gate.sv`` stands in for ``qru_top`` and stops the run if the testbench asks for other parameters. The testbench is built with Verilator from the file lists of ``tb/top/Makefile`` and runs two cases side by side. ``nco_switch`` is the shortest case that moves data both ways, and ``normal`` adds the reset value of every register, shuffled fragments and stalls. Each case must pass as at RTL level: the simulator exits with 0, the testbench reports a pass and ``tb/top/check_top.py`` reports a pass. ``make gate`` runs both variants, in ``build/gate/A`` and ``build/gate/B``, and fails if either fails. The release runs them as two checks.
 
 On the netlist the testbench sees only the ports of ``qru_top``. The build defines ``NETLIST_ANTENNAS``, which leaves out every check and case that names a signal inside it.
 
@@ -1039,9 +1050,13 @@ DAC            samples decoded from the lanes of each DAC and compared with     
                                                                                 in the model, no DAC error
 SPI            register reads, whose values the case checks (identity,          16 reads and a testbench pass
                status, counters and, in ``normal``, every reset value)
+SPI            BUILD_ID and RELEASE, read once when the ID register first       the values of ``flow/build_id.py``
+               answers                                                          for the variant
 ============== ================================================================ ==================================
 
 Sixteen reads is the least that either case makes: the identity, one status read and fourteen counters at the end.
+
+The plusarg ``+read_identity``, which only the gate-level test gives, makes the testbench read BUILD_ID and RELEASE after the first ID read that returns the engine's ID, and print them on a line starting with ``IDENTITY``. These two reads come before the case's own register writes and move the rest of the case by about 27 us (two 8-byte transfers at 5 MHz). The script writes the values read in every case to ``identity.txt``, which the release compares with the bitstreams. The netlist is synthesized with the short slot, so it is not the image that is packed. The test shows that the value given to synthesis reaches the register bus, and the release check shows that it is the value packed as USERCODE.
 
 ``--netlist FILE`` reuses a netlist instead of synthesizing, ``--case`` (repeated) runs other cases, and ``--invert 'dac_data[3]'`` inverts one output bit at the boundary of the netlist. Every reference to the port inside the netlist then moves to a new net, and the port is driven from that net through an inverter.
 

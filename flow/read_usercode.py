@@ -218,7 +218,7 @@ def compare(items):
 
     for variant, found in sorted(values.items()):
         if len(set(found)) > 1:
-            failures.append(f"{variant} has {len(set(found))} different values")
+            failures.append(f"{variant} has {len(set(found))} values, " + ", ".join(f"0x{value:08x}" for value in sorted(set(found))))
     first = {variant: found[0] for variant, found in values.items()}
     for variant in sorted(first):
         for other in sorted(first):
@@ -228,7 +228,6 @@ def compare(items):
         failures.append(f"values of {len(values)} variants, at least two are needed")
 
     summary = " and ".join(f"{variant} 0x{found[0]:08x} in {len(found)} reads" for variant, found in sorted(values.items()))
-    print(summary or "nothing read")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
