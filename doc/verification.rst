@@ -997,7 +997,7 @@ A seed closes when it routes within the route limit and its clocks, hold, crossi
 Build identity
 --------------
 
-``flow/pnr.sh`` packs every bitstream with the BUILD_ID of its netlist as USERCODE. ``flow/synth.sh`` writes that value to ``build_id.txt`` beside ``qru.json``, and ``flow/pnr.sh`` stops before placement when the file is missing. ``ecppack`` accepts ``--usercode`` only as a decimal number, so the script converts it.
+``flow/pnr.sh`` packs every bitstream with the BUILD_ID of its netlist as USERCODE. ``flow/synth.sh`` writes that value to ``build_id.txt`` beside ``qru.json``, and ``flow/pnr.sh`` stops before placement when the file is missing. ``ecppack`` accepts ``--usercode`` only as a decimal number, so the script converts it. CI packs without writing a bitstream, so ``flow/ci.sh`` compares ``build_id.txt`` of both netlists with ``flow/build_id.py`` instead, and fails when either differs or when A and B have the same value.
 
 The build identity check runs after every other check. It reads the USERCODE of each of the eight bitstreams and the BUILD_ID values that both gate-level tests read over SPI (``build/gate/<variant>/identity.txt``), and fails unless all values of a variant are equal and the two variants differ. A missing bitstream, a gate-level test that read no value or a bitstream that cannot be parsed fails it, so a seed that does not pack also fails this check.
 
