@@ -1125,6 +1125,6 @@ For each direction the IQ payload is summed per slot, by the SFN and slot in the
 Checking the checks
 -------------------
 
-Each check was seen to fail on a bad input: ``coverage.py --info`` on an lcov file with half the lines hit, ``run.py --judge`` on a frame log with one fragment removed, the four-state run with ``+inject_unknown``, the gate-level test on a netlist whose antenna 0 sine table had bit 0 of every row inverted (the checker found no uplink slot of antenna 0 matching the model), the gate-level test with bit 3 of ``dac_data`` inverted at the netlist output (``--invert 'dac_data[3]'``, ``nco_switch`` only), the record of ``release.sh`` on results with a failing hold check on seed 1, the hold check on B seed 3 of d56af60 with the row ``sys status data`` removed from a copy of ``flow/crossings.csv`` (it named the 194 ctl endpoints of that crossing and failed), the converter I/O test with the move step of the eye tracking disabled (Delay cells above), ``route_clocks.py --check`` on the log of a route run without clock targets (it named all six clocks as routed against 12 MHz), and ``check_synth.py`` with variant A's listed growth lowered below its measured figure.
+Each check was seen to fail on a bad input: ``coverage.py --info`` on an lcov file with half the lines hit, ``run.py --judge`` on a frame log with one fragment removed, the four-state run with ``+inject_unknown``, the gate-level test on a netlist whose antenna 0 sine table had bit 0 of every row inverted (the checker found no uplink slot of antenna 0 matching the model), the gate-level test with bit 3 of ``dac_data`` inverted at the netlist output (``--invert 'dac_data[3]'``, ``nco_switch`` only), the record of ``release.sh`` on results with a failing hold check on seed 1, the hold check on B seed 3 of d56af60 with the row ``sys status data`` removed from a copy of ``flow/crossings.csv`` (it named the 194 ctl endpoints of that crossing and failed), the converter I/O test with the move step of the eye tracking disabled (Delay cells above), ``route_clocks.py --check`` on the log of a route run without clock targets (it named all six clocks as routed against 12 MHz), and ``check_synth.py`` with variant A's listed growth lowered below its measured figure. The build identity check failed with a second bitstream of B seed 1 packed with A's BUILD_ID, and ``read_usercode.py`` failed on bitstreams with a frame byte or a USERCODE bit flipped, cut short, without the comment header or without the USERCODE command (``runs/build-id-check.md``).
 
 In the inverted DAC lane run the testbench passed, because the DAC sink checks only the frame clocks. The checker found all 16,896 samples of DAC 1 different from the model (expected 0, got 255 at the first), so the case and its DAC row failed and the run ended with ``3 passed, 2 failed``.
