@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Print BUILD_ID of a variant, or with --parameters every qru_top parameter that its image is built with.
-
-BUILD_ID is the first 32 bits of SHA-256 over a manifest of the image's inputs: one line
-"<SHA-256 of the content>  <path>" per file of IMAGE_INPUTS in the Makefile, sorted by path, then one
-line "NAME=VALUE" per parameter. The same manifest can be written with sha256sum.
-"""
+"""Print the BUILD_ID of a variant's image, the first 32 bits of SHA-256 over its manifest."""
 import argparse
 import hashlib
 import os
@@ -72,7 +67,7 @@ def manifest(variant):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("variant", choices=sorted(ANTENNAS))
     parser.add_argument("--parameters", action="store_true", help="print NAME=VALUE of every parameter")
     parser.add_argument("--manifest", action="store_true", help="print the hashed manifest")

@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
-"""Read the USERCODE of ECP5 bitstreams by walking their command stream, with every CRC checked.
+"""Read the USERCODE of ECP5 bitstreams, or with --compare judge it against BUILD_ID values by variant.
 
-usage: read_usercode.py FILE.bit...
-       read_usercode.py --compare VARIANT=FILE...
-
-With --compare, a .bit file gives its USERCODE and any other file the BUILD_ID values that it names
-(lines holding "BUILD_ID 0x..."). Every value of one variant must agree, and the variants must differ.
+With --compare, a .bit file gives its USERCODE and any other file the values on its "BUILD_ID 0x..." lines.
 """
 import re
 import sys
