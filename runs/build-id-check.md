@@ -36,6 +36,8 @@ PASS gate-level normal build identity: BUILD_ID 0xc32eb4dc, RELEASE 0x0105 over 
 A 0xe9cfd5ac in 3 reads and B 0xc32eb4dc in 3 reads, equal within a variant and different between variants
 ```
 
+Without `+read_identity` the top-level testbench runs as before. `make -C tb/top run ANTENNAS=2 CASES="normal nco_switch"` passed both cases on the RTL.
+
 The manifest of B hashed with `sha256sum` gives c32eb4dc too. It was written with a shell loop over `IMAGE_INPUTS` (`sha256sum` of each path in sorted order, then `ANTENNAS=2` and `RELEASE=16'h0105`).
 
 ## The check seen to fail
