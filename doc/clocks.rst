@@ -370,7 +370,7 @@ Slot event bundle (ticks)         conv, sys       ``handshake_sync``            
 Power records, per antenna        conv, sys       ``handshake_sync``, holding register per record           8.0 ns
 Timer running                     conv, sys       two-flop synchronizer                                     none
 Timer running                     conv, ctl       two-flop synchronizer, beside the status snapshot         none
-Conv counters (zero, default)     conv, sys       ``snapshot_sync``, totals kept in sys                     8.0 ns
+Conv slot counters                conv, sys       ``snapshot_sync``, totals kept in sys                     8.0 ns
 Link state for the TX gates       sys, conv       two-flop synchronizer per port                            none
 MDIO input                        pin, ctl        two-flop synchronizer                                     none
 Prefetch data, per antenna        sys, conv       ``async_fifo`` 36 x 512, Gray pointers                    8.0 ns each way

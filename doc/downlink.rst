@@ -1,7 +1,7 @@
 Downlink engine
 ===============
 
-The downlink engine (``downlink_engine``) takes downlink IQ and control frames from the receive ports of both MACs, writes IQ fragments into the 16-slot ring in the external SRAM, keeps the look-ahead table, decides one slot ahead whether each slot is played, and streams the played slots into the prefetch FIFO of each antenna. It runs on the sys clock. The read port of the look-ahead table is the only part on the conv clock. The ring rules that the engine implements (in-flight and complete bits, claim, commit, decision, reuse and restart) are those of the Downlink ring chapter.
+The downlink engine (``downlink_engine``) takes downlink IQ and control frames from the receive ports of both MACs, writes IQ fragments into the 16-slot ring in the external SRAM, keeps the look-ahead table, decides one slot ahead whether each slot is streamed, and streams those slots into the prefetch FIFO of each antenna. It runs on the sys clock. The read port of the look-ahead table is the only part on the conv clock. The ring rules that the engine implements (in-flight and complete bits, claim, commit, decision, reuse and restart) are those of the Downlink ring chapter.
 
 ==================== ====================== ==================================================================
 Instance             Module                 Contents
@@ -36,7 +36,6 @@ Port                               Dir    Clock  Meaning
 ``link_up[1:0]``                   in     sys    port p is up
 ``local_mac[47:0]``                in     sys    local address, bits 47:40 are the first byte on the wire
 ``decision_lead[15:0]``            in     sys    DECISION_LEAD in sys cycles
-``default_config``                 in     sys    default slot configuration. Only its downlink bit is used here
 ``write_valid[1:0]``               out    sys    SRAM write port p offers a word
 ``write_ready[1:0]``               in     sys    the word of port p is taken when both are high
 ``write_address[35:0]``            out    sys    word address of port p in bits 18p+17:18p
@@ -57,7 +56,7 @@ Port                               Dir    Clock  Meaning
 ``frame_drops[31:0]``              out    sys    downlink frames dropped
 ``control_drops[15:0]``            out    sys    control packets dropped
 ``foreign_frames[15:0]``           out    sys    frames discarded as foreign
-``incomplete_slots[15:0]``         out    sys    downlink slots given silent markers or never decided
+``incomplete_slots[15:0]``         out    sys    slots that began without a decision
 ``fcs_errors[15:0]``               out    sys    frames that ended with ``rxp_good`` low, both ports together
 ================================== ====== ====== ===================================================================
 
@@ -139,9 +138,9 @@ A slot event whose number does not follow n, or the first one after ``timeline_v
 Decision
 --------
 
-The decision for slot n + 1 is taken ``SLOT_CYCLES`` x 3,125/3,072 − DECISION_LEAD + 1 sys cycles after the slot event of slot n arrives, or 5 cycles after it when DECISION_LEAD is within 4 cycles of the slot length. The slot is played only if all 8 complete bits of its entry are set, both ``link_up`` bits are high and its configuration has the downlink bit. The configuration is the look-ahead entry of m mod 16 when it is valid and its tag is n + 1, else ``default_config``. A slot with the downlink bit that is not played is counted in ``incomplete_slots``, and so is a slot that starts without a decision. A slot without the downlink bit gets a silent marker and is not counted.
+The decision for slot n + 1 is taken ``SLOT_CYCLES`` x 3,125/3,072 − DECISION_LEAD + 1 sys cycles after the slot event of slot n arrives, or 5 cycles after it when DECISION_LEAD is within 4 cycles of the slot length. The slot is streamed when all 8 complete bits of its entry are set and both ``link_up`` bits are high. Every other slot gets a silent marker. The decision does not depend on the slot's direction or mask, which only the timer and the TX gates use, so an uplink-only slot whose fragments are complete is streamed and its gates discard it.
 
-The decision reads the table entry and the complete bits through registers over two cycles. Commits wait from two cycles before the decision, so it reads the bitmap as it stands when it is taken. A control packet for slot n + 1 can only have been accepted while slot n − 1 ran, so the table entry cannot change in these cycles.
+The decision reads the complete bits through registers over two cycles. Commits wait from two cycles before the decision, so it reads the bitmap as it stands when it is taken.
 
 Decision lead
 -------------
@@ -166,7 +165,7 @@ The lead scales with the slot length and the advance does not. With 3,072 cycles
 TX reader
 ---------
 
-Decided slots are streamed strictly in order. A decision goes into a one-entry queue and the reader takes it when it is idle. For each slot the reader writes a marker into every FIFO in one cycle (all ``prefetch_write`` bits set) and then, if the slot is played, reads its 15,360 words from word 0 of its entry, word w going to antenna w mod N. The marker waits until every earlier read has been written, so each FIFO sees the slots in order.
+Decided slots are streamed strictly in order. A decision goes into a one-entry queue and the reader takes it when it is idle. For each slot the reader writes a marker into every FIFO in one cycle (all ``prefetch_write`` bits set) and then, unless the marker is silent, reads its 15,360 words from word 0 of its entry, word w going to antenna w mod N. The marker waits until every earlier read has been written, so each FIFO sees the slots in order.
 
 A read counts against its FIFO from its issue until its word leaves the reader, after which ``prefetch_count`` holds it. The FIFOs sit with the chains, so the words and the FIFO's count and full flag are registered at both ends of the interface (two stages each way), and a word reaches the count five cycles after it leaves the reader. The space decision uses registers only. The count of each FIFO plus its outstanding reads is registered as a level, the level is compared with ``SPACE_LIMIT`` (500) in the next cycle, and a read is offered only while every FIFO passes the compare with ``prefetch_full`` low. The reads rotate over the antennas and the FIFOs drain together, so waiting for all of them costs no throughput, and ``read_valid`` is then one gate from two flip-flops. The level sampled in cycle u lacks at most the 5 entries written into the FIFO in cycles u − 4 to u, and reads or a marker started in cycles u to u + 2 pass the compare on older figures, at most one per cycle. A FIFO therefore never holds more than 499 + 5 + 3 = 507 of its 512 entries and is never written while full. A full FIFO stalls the reader. A returned word is written with ``read_parity_error`` in bit 34.
 
@@ -191,7 +190,7 @@ write taken by the controller to ``write_queued[p]`` 3
 Look-ahead table
 ----------------
 
-The table has 16 entries indexed by m mod 16. Each holds the slot tag and the ``slot_config_t`` of the body (direction, antenna mask, NCO frequency and phase) in LUT RAM, with a second small copy of the tag and downlink bit for the decision. The gains of the fitted antennas are kept in block RAM, 2 EBRs in A and 1 in B. The valid bits are flip-flops, so that a restart clears them in one cycle. A control commit writes the entry and sets its valid bit. A later commit for the same entry overwrites it, so of two control packets for one slot the later one is kept.
+The table has 16 entries indexed by m mod 16. Each holds the slot tag and the ``slot_config_t`` of the body (direction, antenna mask, NCO frequency and phase) in LUT RAM. Only the timer reads it. The gains of the fitted antennas are kept in block RAM, 2 EBRs in A and 1 in B. The valid bits are flip-flops, so that a restart clears them in one cycle. A control commit writes the entry and sets its valid bit. A later commit for the same entry overwrites it, so of two control packets for one slot the later one is kept.
 
 The conv port reads ``{valid, tag, configuration}`` of ``table_address`` into a register, so ``table_entry`` follows the address by one conv cycle. The gains are read from the block RAM on conv and leave through a register of their own, so they follow by two cycles, and gains of unfitted antennas read as zero. The valid bits, the LUT RAM and the block RAM are read across the clock domains without synchronizers. A control packet is accepted only for m − n of 2 to 15 and written at its frame end, a few dozen cycles later. The timer reads the entry of slot n + 1 in the last 1,536 conv cycles of slot n, and no other slot of the window shares that entry, so a write and a read of one entry are always more than half a slot apart. The valid bits are cleared only while ``timeline_valid`` is low, which is while the timer is stopped or conv is in reset. The read path must still be shorter than a conv period in the routed design, which the out-of-context run reports.
 
@@ -208,10 +207,12 @@ Counter                  Counts
                          writer busy
 ``control_drops``        control packets failing checks 4 or 5, including those received while no timeline is live
 ``foreign_frames``       destination or EtherType mismatch, and frames that end before their EtherType
-``incomplete_slots``     decided slots with the downlink bit that are not played, and slots that begin undecided
-                         (the first slot of every timeline)
+``incomplete_slots``     slots that begin undecided, whatever their direction (the first slot of every timeline,
+                         which includes the first slot after a sys reset)
 ``fcs_errors``           frames ending with ``rxp_good`` low on either port, foreign frames included
 ======================== ===========================================================================================
+
+The INCOMPLETE_SLOTS register reads ``incomplete_slots`` plus the timer's own count, which takes a slot in conv, 16 cycles after its nominal boundary, when an enabled TX gate found the silent marker of the slot (Zeros and counters in the specification). An undecided slot has no marker, so no slot is counted by both. The timer's count crosses into sys in one snapshot with ZERO_SLOTS and DEFAULT_SLOTS, and the top level keeps a running total of each of the three in two halves over four register stages. The sum with ``incomplete_slots`` takes one more register.
 
 ``fcs_errors`` cannot tell an FCS error from a MAC overflow or an aborted frame, and it adds both ports. The FCS_ERRORS registers of the Interface chapter count per port, so they must be fed from each MAC's ``rx_fcs_error``.
 
@@ -255,4 +256,4 @@ Verification
 
 ``tb/unit/downlink/run.sh [OUT] [ANTENNAS]`` builds and runs ``downlink_engine_tb`` under Verilator with 6,144 cycles per slot. It ends with ``N passed, N failed``. The testbench drives both receive ports byte by byte, generates the slot events itself, models the SRAM controller (round robin, fixed read latency of 7, random idle cycles, parity faults) and uses the project's ``async_fifo`` for the prefetch FIFOs, drained at the TX rate. A monitor checks every marker and every data word written into the FIFOs against the frames sent, that no FIFO is written while full and that nothing is written while the timeline is down. A second monitor checks that no claim or commit request of a receiver is answered twice or while it is not raised. The counters are compared at the end. The plus argument ``+trace`` prints every claim and commit.
 
-The run covers normal slots across the SFN wrap, a missing fragment, each bad header field with a good checksum, foreign frames, a broadcast control packet, bad FCS, short, long and header-only payloads, same-cycle and overlapping duplicates on either port, control packets (uplink only, two in one cycle, out of window, bad count), link down at the decision, a late fragment after the decision, a parity error, a restart with one slot being played, one queued complete and a frame in flight across it, the reuse of every ring entry, a reader held in its slot past the next slot event, a frame in flight across the reuse of its entry, flushes and slot events swept over the cycles around a commit, a claim and a decision, and a copy on one port whose claim is swept over the cycles around the commit of the copy on the other port, both ways round (the ring cases of the Downlink ring chapter that are marked for the unit level).
+The run covers normal slots across the SFN wrap, a missing fragment, each bad header field with a good checksum, foreign frames, a broadcast control packet, bad FCS, short, long and header-only payloads, same-cycle and overlapping duplicates on either port, control packets (uplink only, whose complete slot must still be streamed, two in one cycle, out of window, bad count), link down at the decision, a late fragment after the decision, a parity error, a restart with one slot being played, one queued complete and a frame in flight across it, the reuse of every ring entry, a reader held in its slot past the next slot event, a frame in flight across the reuse of its entry, flushes and slot events swept over the cycles around a commit, a claim and a decision, and a copy on one port whose claim is swept over the cycles around the commit of the copy on the other port, both ways round (the ring cases of the Downlink ring chapter that are marked for the unit level).

@@ -94,6 +94,8 @@ At its boundary for slot m the gate looks at the head of the FIFO once. If the h
 
 In every other case the slot is sent as zeros and ``slot_zeroed`` pulses once. These cases are a head that is not a marker, a marker for another slot, a silent marker, enable clear, ``boundary_link_up`` clear and an empty FIFO. The gate then discards, popping at most one entry every second cycle, until the head is a marker for one of slots m + 1 to m + 15 (mod 20,480) or the next boundary comes. Discarding goes on through an empty FIFO, because the rest of a late slot can still be arriving, and an early stop would leave its words at the head and lose the next slot too. A marker for slot m met while discarding is late and is discarded with its data. One bad slot is thus followed by correct ones.
 
+A slot whose enable is set and whose head at the boundary is the silent marker of slot m also pulses ``slot_silent``, in the same cycle as ``slot_zeroed``. The slot timer counts these pulses in INCOMPLETE_SLOTS, once per slot. A streamed slot meets a gate whose enable is clear when the direction has no downlink bit or the antenna is not in the mask, and that gate discards it like any other zeroed slot.
+
 The gate's output feeds the gain stage, and the gain stage's output u[j] (j = 0 to S − 1, u[0] flagged) feeds the interpolators. A zeroed slot feeds S zero samples, but its flag still travels and the NCO and the gain still load. Before the first boundary after reset the gate feeds zeros.
 
 The gain stage takes each gate sample x and gives u = sat16(x + ((x × g + 2^14) >>> 15)) on I and Q separately, with the rounding and the limit of the Control body section of the Interface chapter. The gain g is captured at the boundary as ``boundary_gain`` and loads at the sample that carries the flag, so every sample of a slot uses that slot's gain. Reset sets the gain to 0. The multiply is made for every gain, including 0, so every sample is delayed by exactly G conv cycles (18 in A and 10 in B) and antennas with different gains stay aligned. ``gain_saturated`` pulses once for every sample in which I or Q was limited. Note that g = 1 limits x = 32,767 to itself and still counts it.
@@ -418,7 +420,15 @@ sample j                    2 + 2Rj, the pick                             3 + 2R
 discarded entry             every even cycle from 2 on while discarding   the next one
 =========================== ============================================= ==============
 
-Cycles are counted from the boundary. In the boundary cycle the head is compared with ``boundary_slot`` and checked for a marker that is not silent, and both results are registered together with the enable and ``boundary_link_up``. The slot is decided from these registers in cycle 1, where the marker is popped and ``slot_zeroed`` is registered, so ``slot_zeroed`` pulses in cycle 2. Sample 0 is picked in cycle 2, and the FIFO must present the entry behind the marker in the cycle after the marker's pop. ``async_fifo`` does this when the entry has reached its block RAM stage, about three conv cycles after it was written, which holds while the FIFO is kept filled ahead of the gate. A picked entry stays at the head for one more cycle and is popped then.
+Cycles are counted from the boundary. In the boundary cycle the head is compared with ``boundary_slot`` and checked for a marker that is not silent, and both results are registered together with the enable and ``boundary_link_up``. The slot is decided from these registers in cycle 1, where the marker is popped and the slot results are registered. Sample 0 is picked in cycle 2, and the FIFO must present the entry behind the marker in the cycle after the marker's pop. ``async_fifo`` does this when the entry has reached its block RAM stage, about three conv cycles after it was written, which holds while the FIFO is kept filled ahead of the gate. A picked entry stays at the head for one more cycle and is popped then.
+
+=================== ================================================================= ================
+Result              Pulses when                                                       Cycle
+=================== ================================================================= ================
+``slot_zeroed``     the slot is sent as zeros for any reason other than an underrun   2
+``slot_silent``     the enable is set and the head is the silent marker of slot m     2
+``sample_error``    a data entry has the error bit, or the FIFO underruns             with the sample
+=================== ================================================================= ================
 
 When a marker for one of slots m + 1 to m + 15 reaches the head, discarding stops one cycle later from a register. Nothing can be popped in between, because the marker is not discarded and no slot is being sent. A zeroed slot can leave its marker and S data entries to discard within its 2RS cycles, so discarding must pop more often than once every 2R cycles. At one pop every second cycle they take 1/R of the slot.
 

@@ -1,7 +1,7 @@
 Downlink ring
 =============
 
-Downlink IQ frames are reassembled in a ring of 16 slot entries in the external SRAM. Slot m uses entry m mod 16. A fragment is written to the SRAM as it arrives on either port, and a small table of per-fragment bits in the sys domain records which fragments are being written, which are complete and whether the slot has been decided. The TX reader streams a slot from the SRAM only when the decision found all of its fragments complete. Every rule below holds in the sys domain, where n is the current slot and advances by one at each slot event.
+Downlink IQ frames are reassembled in a ring of 16 slot entries in the external SRAM. Slot m uses entry m mod 16. A fragment is written to the SRAM as it arrives on either port, and a small table of per-fragment bits in the sys domain records which fragments are being written, which are complete and whether the slot has been decided. The TX reader streams a slot from the SRAM only when the decision found all of its fragments complete and both links up. Every rule below holds in the sys domain, where n is the current slot and advances by one at each slot event.
 
 Entry layout
 ------------
@@ -83,7 +83,9 @@ A commit request goes through the same request stage as a claim. With commit_req
 Decision
 --------
 
-The decision for slot n+1 is taken DECISION_LEAD sys cycles before the expected boundary. It reads the complete bits of the entry through two registers and sets decided. Commits wait from two cycles before the decision, so it reads the bits as they stand when it is taken. The slot is played from the SRAM only if all 8 fragments are complete, both ports are up and the control entry has the downlink bit set. Otherwise it is transmitted as zeros and counted in ZERO_SLOTS. A fragment still in flight is not complete, so such a slot is transmitted as zeros. If the reader is still streaming slot n, slot n+1 is queued behind it.
+The decision for slot n+1 is taken DECISION_LEAD sys cycles before the expected boundary. It reads the complete bits of the entry through two registers and sets decided. Commits wait from two cycles before the decision, so it reads the bits as they stand when it is taken. The slot is streamed from the SRAM when all 8 fragments are complete and both ports are up, whatever its direction. Otherwise its marker is silent and no data follows. A fragment still in flight is not complete, so such a slot gets a silent marker. If the reader is still streaming slot n, slot n+1 is queued behind it.
+
+The ring never looks at the direction or the antenna mask. Both come from the timer's snapshot alone, and each TX gate plays a streamed slot only when the timer enables its chain. A gate that is not enabled discards the slot, and an enabled gate that finds the silent marker sends zeros, which the timer counts in INCOMPLETE_SLOTS once per slot.
 
 Reuse
 -----
@@ -100,7 +102,7 @@ An in-flight bit is cleared only by the commit of the frame that set it. A frame
 Restart
 -------
 
-When the converter timer restarts after a lost clock, the restart event flushes the ring before the new slot number is used. The flush clears the complete bits and decided flags of every entry, revokes every claim, aborts the TX reader, empties the prefetch FIFOs and clears the look-ahead table. In-flight bits are left to their frames as at reuse. No claim is granted from the flush cycle until the new slot number has arrived. The first slot after the restart is never decided, so it is transmitted as zeros and counted.
+When the converter timer restarts after a lost clock, the restart event flushes the ring before the new slot number is used. The flush clears the complete bits and decided flags of every entry, revokes every claim, aborts the TX reader, empties the prefetch FIFOs and clears the look-ahead table. In-flight bits are left to their frames as at reuse. No claim is granted from the flush cycle until the new slot number has arrived. The first slot after the restart is never decided, so it is transmitted as zeros and counted in INCOMPLETE_SLOTS.
 
 A decision in the cycle of a flush is overridden by the flush. The reader is not started and decided stays clear.
 
@@ -135,6 +137,7 @@ Two Murphi models in ``murphi/`` check the rules above and are run by ``murphi/r
 * ownership, meaning at most one frame writes a fragment region at a time and an in-flight bit is set exactly while its frame is being received,
 * data, meaning a complete fragment holds the payload of a good frame of the slot that owns the entry, and every word the reader plays is such a word,
 * order, meaning the reader reads only the current slot or, after its decision, the next one, and no frame writes the entry being read. The pipeline model also checks that no claim or commit request is answered twice or while it is not raised, and that the request stage holds the fields of the request it serves,
+* marker, in the message model only, meaning the marker of slot n+1 is silent exactly when the reader does not stream the slot, and a slot whose fragments are all complete at its decision while both links are up is streamed whatever its direction,
 * deadlock, meaning the model never gets stuck. The message model also checks that each slot is decided before it starts, and proves that all ports and the reader can always drain and that slots can always advance.
 
 The design questions were settled as follows.
@@ -169,6 +172,10 @@ reader-cut-off     message          reader not stopped at the slot event        
 flush-complete     message          flush leaves complete bits                       data: stale fragment complete after
                                                                                      restart
 resume             message          new slot number never taken                      deadlock after the flush
+decision-direction message          decision also needs the downlink bit             marker: complete slot of an uplink-only
+                                                                                     direction not streamed
+marker-silent      message          silent bit taken from the links alone            marker: incomplete slot with links up
+                                                                                     gets a marker that is not silent
 port0-bypass       pipeline         port 1 does not see port 0's grant               ownership: both ports served in one
                                                                                      cycle for fragment 0 of n+1
 commit-clear       pipeline         commits do not wait at a slot event              data: frame for n+1 across two slot
@@ -214,10 +221,10 @@ Both models hold the ring relative to the current slot, which merges states that
 * 16 entries, 8 fragments, 1,920 words and 20,480 slots,
 * time, so states that need a frame to span more than a slot are reached too,
 * the SRAM controller's write queues, so a write lands in the step that issues it, which is why the commit waits for the last word to be written,
-* the drop and zero-slot counters,
-* link state and the control entry. The message model takes them as one nondeterministic condition at the decision, and the pipeline model plays every slot that is complete at its decision,
+* the drop, zero-slot and incomplete-slot counters,
+* link state in the pipeline model, which plays every slot that is complete at its decision. The message model takes the link state and the slot's direction bit as free inputs of each decision, and its ring must ignore the direction,
 * control packets and the look-ahead table, in the pipeline model,
-* the prefetch FIFOs, the marker and the TX gate. The pipeline model's reader reads its slot in one step, from the cycle after the decision reaches it,
+* the prefetch FIFOs and the TX gate, and the marker in the pipeline model. The message model keeps the marker of slot n+1 as one silent bit. The pipeline model's reader reads its slot in one step, from the cycle after the decision reaches it,
 * out-of-range header fields and a bad FCS in the pipeline model. There the payload is one word taken at the frame end, and a frame cut short stands for every frame that fails its commit,
 * frames of the old timeline after the new slot number,
 * resets of the sys and rx domains, except that a port going down ends its frame as a frame cut short.
@@ -244,4 +251,6 @@ reuse_while_in_flight               reuse-in-flight, reuse-revoke,        unit
 copy claimed around a commit        claim-bitmap-wait                     unit
 no request answered twice           commit-served-mask,                   unit
                                     commit-answer-mask
+uplink-only slot streamed           decision-direction                    unit
+silent bit of every marker          marker-silent                         unit
 =================================== ===================================== ==========

@@ -59,6 +59,13 @@ var
   receiver: array [port_t] of receiver_t;
   reader: reader_t;
 
+  -- slot n+1 from its decision to its slot event: the marker's silent bit,
+  -- whether the reader has started on it, and the checks' own view of whether
+  -- it had to be streamed
+  next_silent: boolean;
+  next_streamed: boolean;
+  next_due: boolean;
+
 function position_of(distance: distance_t): position_t;
 begin
   return distance % ENTRY_COUNT;
@@ -86,6 +93,7 @@ end;
 
 procedure start_reader(distance: distance_t);
 begin
+  next_streamed := true;
   reader.active := true;
   reader.distance := distance;
   reader.fragment := 0;
@@ -160,6 +168,9 @@ begin
     clear_receiver(p);
   end;
   clear_reader();
+  undefine next_silent;
+  undefine next_streamed;
+  undefine next_due;
 end;
 
 -- header and claim
@@ -222,15 +233,21 @@ ruleset p: port_t do
   end;
 end;
 
--- allowed stands for both links up and downlink in the control entry
-ruleset allowed: boolean do
+-- the ring decides from the complete bits and the links alone. downlink is the
+-- slot's direction bit, which only the timer and the gates may use.
+ruleset links_up: boolean; downlink: boolean do
   rule "decision"
     timeline = BEFORE_DECISION
   ==>
+  var play: boolean;
   begin
     assert !ring[1].decided "slot decided twice";
     ring[1].decided := true;
-    if allowed & forall k: fragment_t do ring[1].complete[k] end then
+    next_due := links_up & forall k: fragment_t do ring[1].complete[k] end;
+    next_streamed := false;
+    play := links_up & forall k: fragment_t do ring[1].complete[k] end;
+    next_silent := !play;
+    if play then
       if reader.active then
         reader.pending := true;
       else
@@ -259,6 +276,11 @@ begin
     end;
   end;
   assert ring[0].decided "slot started undecided";
+  assert next_streamed = !next_silent "marker does not say whether data follows";
+  assert next_due -> next_streamed "complete slot with both links up not streamed";
+  undefine next_silent;
+  undefine next_streamed;
+  undefine next_due;
   clear_entry(ENTRY_COUNT - 1);
   forget_entry(ENTRY_COUNT - 1);
   timeline := BEFORE_DECISION;
@@ -298,6 +320,9 @@ begin
     forget_entry(i);
   end;
   clear_reader();
+  undefine next_silent;
+  undefine next_streamed;
+  undefine next_due;
   timeline := STOPPED;
 end;
 

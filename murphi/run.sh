@@ -17,6 +17,8 @@ reuse-in-flight     ring_message   s/^    ring\[i\]\.complete\[k\] := false;$/  
 reader-cut-off      ring_message   s/if reader\.active \& reader\.distance = SLOT_COUNT - 1 then/if false then/
 flush-complete      ring_message   s/^    clear_entry(i);$/    ring[i].decided := false;/
 resume              ring_message   /^    rotate(shift);$/{n;d;}
+decision-direction  ring_message   s/    play := links_up \& forall/    play := links_up \& downlink \& forall/
+marker-silent       ring_message   s/    next_silent := !play;/    next_silent := !links_up;/
 port0-bypass        ring_pipeline  s/    if accept_now\[0\] \& accept_now\[1\] then/    if false then/
 commit-clear        ring_pipeline  s/commits_blocked := arrived | event_staged | phase = AGE_FAR/commits_blocked := phase = AGE_FAR/
 claim-bitmap-wait   ring_pipeline  s/ | changed_once | changed_twice;/ | changed_once;/

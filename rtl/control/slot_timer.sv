@@ -39,6 +39,7 @@ module slot_timer
   output slot_config_t tx_config,
   output logic tx_link_up,
   input  logic [ANTENNAS-1:0] tx_slot_zeroed,
+  input  logic [ANTENNAS-1:0] tx_slot_silent,
 
   // slot event towards sys
   output logic slot_event,
@@ -46,6 +47,7 @@ module slot_timer
   output logic [7:0] slot_event_flags,
   output logic [1:0] slot_event_direction,
   output logic [31:0] zero_slots,
+  output logic [15:0] incomplete_slots,
   output logic [15:0] default_slots,
 
   // status
@@ -112,14 +114,17 @@ module slot_timer
   // inputs from other regions
   logic [15:0] entry_tag;
   logic [ANTENNAS-1:0] tx_slot_zeroed_held;
+  logic [ANTENNAS-1:0] tx_slot_silent_held;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       entry_tag <= '0;
       tx_slot_zeroed_held <= '0;
+      tx_slot_silent_held <= '0;
     end else begin
       entry_tag <= table_entry[SLOT_CONFIG_BITS+:16];
       tx_slot_zeroed_held <= tx_slot_zeroed;
+      tx_slot_silent_held <= tx_slot_silent;
     end
 
   // slot counter
@@ -368,26 +373,33 @@ module slot_timer
     tx_config.gain = tx_config_held.gain & FITTED_GAINS;
   end
 
-  // zeroed downlink slots, counted once per slot after every gate has decided
+  // zeroed and incomplete downlink slots, counted once per slot after every gate has decided
   logic [ANTENNAS-1:0] tx_enable_held;
   logic zeroed_this_slot;
+  logic silent_this_slot;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       tx_enable_held <= '0;
       zeroed_this_slot <= 1'b0;
+      silent_this_slot <= 1'b0;
       zero_slots <= '0;
+      incomplete_slots <= '0;
     end else begin
       for (int a = 0; a < ANTENNAS; a++)
         if (tx_boundary[a]) tx_enable_held[a] <= tx_enable[a];
       if (|(tx_slot_zeroed_held & tx_enable_held)) zeroed_this_slot <= 1'b1;
+      if (|(tx_slot_silent_held & tx_enable_held)) silent_this_slot <= 1'b1;
 
       // every tx chain takes the first slot of a timeline at the start with its enable clear, because no
-      // boundary can lie ahead of it, so the slot is counted here when its configuration enables a chain
+      // boundary can lie ahead of it, so the slot is counted here when its configuration enables a chain.
+      // It has no marker either, and sys counts it as incomplete.
       if (start_now && |start_tx_enable) zeroed_this_slot <= 1'b1;
       if (running && cycle == CYCLE_BITS'(16)) begin
         if (zeroed_this_slot || |(tx_slot_zeroed_held & tx_enable_held)) zero_slots <= zero_slots + 1'b1;
+        if (silent_this_slot || |(tx_slot_silent_held & tx_enable_held)) incomplete_slots <= incomplete_slots + 1'b1;
         zeroed_this_slot <= 1'b0;
+        silent_this_slot <= 1'b0;
       end
     end
 

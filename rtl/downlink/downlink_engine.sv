@@ -20,7 +20,6 @@ module downlink_engine #(
   input  logic [1:0] link_up,
   input  logic [47:0] local_mac,
   input  logic [15:0] decision_lead,
-  input  logic [qru_pkg::SLOT_CONFIG_BITS-1:0] default_config,
 
   // sram
   output logic [1:0] write_valid,
@@ -55,13 +54,6 @@ module downlink_engine #(
 );
 
   import qru_pkg::*;
-
-  // only the downlink bit of the default is needed here, the timer applies the rest in conv
-  /* verilator lint_off UNUSEDSIGNAL */
-  slot_config_t default_slot;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign default_slot = default_config;
 
   logic [1:0][7:0] rx_data;
   logic [1:0] rx_valid;
@@ -150,10 +142,6 @@ module downlink_engine #(
   logic [14:0] table_write_slot;
   slot_config_t table_write_config;
   logic table_clear;
-  logic [3:0] lookup_address;
-  logic lookup_valid;
-  logic [14:0] lookup_slot;
-  logic lookup_downlink;
   logic decision_valid;
   logic [14:0] decision_slot;
   logic decision_play;
@@ -184,16 +172,11 @@ module downlink_engine #(
     .timeline_valid(timeline_valid),
     .link_up(link_up),
     .decision_lead(decision_lead),
-    .default_downlink(default_slot.direction[DIRECTION_DOWNLINK]),
     .table_write(table_write),
     .table_write_address(table_write_address),
     .table_write_slot(table_write_slot),
     .table_write_config(table_write_config),
     .table_clear(table_clear),
-    .lookup_address(lookup_address),
-    .lookup_valid(lookup_valid),
-    .lookup_slot(lookup_slot),
-    .lookup_downlink(lookup_downlink),
     .decision_valid(decision_valid),
     .decision_slot(decision_slot),
     .decision_play(decision_play),
@@ -214,10 +197,6 @@ module downlink_engine #(
     .write_slot(table_write_slot),
     .write_config(table_write_config),
     .clear(table_clear),
-    .lookup_address(lookup_address),
-    .lookup_valid(lookup_valid),
-    .lookup_slot(lookup_slot),
-    .lookup_downlink(lookup_downlink),
     .conv_clock(conv_clock),
     .conv_reset(conv_reset),
     .table_address(table_address),

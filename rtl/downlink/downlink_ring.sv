@@ -25,7 +25,6 @@ module downlink_ring #(
   input  logic timeline_valid,
   input  logic [1:0] link_up,
   input  logic [15:0] decision_lead,
-  input  logic default_downlink,
 
   // look-ahead table
   output logic table_write,
@@ -33,10 +32,6 @@ module downlink_ring #(
   output logic [14:0] table_write_slot,
   output qru_pkg::slot_config_t table_write_config,
   output logic table_clear,
-  output logic [3:0] lookup_address,
-  input  logic lookup_valid,
-  input  logic [14:0] lookup_slot,
-  input  logic lookup_downlink,
 
   // reader
   output logic decision_valid,
@@ -275,31 +270,19 @@ module downlink_ring #(
                                      : commit_config[SLOT_CONFIG_BITS-1:0];
   end
 
-  // decision for the next slot
+  // decision for the next slot. The direction is left to the timer's snapshot and the gates, so a
+  // complete slot is streamed whatever its direction.
   logic all_complete;
   logic links_up;
-  logic downlink;
   logic play;
-
-  assign lookup_address = next_slot[3:0];
-  assign play = all_complete && links_up && downlink;
-
-  // the table entry of the next slot is read over two cycles, which is safe because it was last written
-  // while the slot before the current one ran
-  logic entry_valid;
-  logic [14:0] entry_slot;
-  logic entry_downlink;
-
   logic [15:0] entry_full;
+
+  assign play = all_complete && links_up;
 
   always_ff @(posedge clock) begin
     for (int e = 0; e < 16; e++) entry_full[e] <= &complete[8*e +: 8];
-    entry_valid <= lookup_valid;
-    entry_slot <= lookup_slot;
-    entry_downlink <= lookup_downlink;
     all_complete <= entry_full[next_slot[3:0]];
     links_up <= link_up == 2'b11;
-    downlink <= entry_valid && entry_slot == next_slot ? entry_downlink : default_downlink;
   end
 
   always_ff @(posedge clock or posedge reset)
@@ -365,7 +348,6 @@ module downlink_ring #(
         decision_valid <= 1'b1;
         decision_slot <= next_slot;
         decision_play <= play;
-        incomplete_slot <= downlink && !play;
       end
 
       if (!timeline_valid) begin

@@ -11,10 +11,6 @@ module lookahead_table #(
   input  qru_pkg::slot_config_t write_config,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic clear,
-  input  logic [3:0] lookup_address,
-  output logic lookup_valid,
-  output logic [14:0] lookup_slot,
-  output logic lookup_downlink,
 
   input  logic conv_clock,
   input  logic conv_reset,
@@ -31,7 +27,6 @@ module lookahead_table #(
 
   logic [15:0] valid;
   (* ram_style = "distributed" *) logic [HEAD_BITS-1:0] entries [16];
-  (* ram_style = "distributed" *) logic [15:0] decision_entries [16];
   (* ram_style = "block" *) logic [GAIN_BITS-1:0] gains [16];
 
   always_ff @(posedge sys_clock or posedge sys_reset)
@@ -42,12 +37,8 @@ module lookahead_table #(
   always_ff @(posedge sys_clock)
     if (write_enable) begin
       entries[write_address] <= {write_slot, write_config[SLOT_CONFIG_BITS-1:ALL_GAIN_BITS]};
-      decision_entries[write_address] <= {write_slot, write_config.direction[DIRECTION_DOWNLINK]};
       gains[write_address] <= write_config[GAIN_BITS-1:0];
     end
-
-  assign lookup_valid = valid[lookup_address];
-  assign {lookup_slot, lookup_downlink} = decision_entries[lookup_address];
 
   // valid crosses into conv unsynchronized: an entry is written only while it is outside the window the
   // timer reads, and the bits are cleared only while the timer is stopped. The gains leave the block RAM

@@ -17,6 +17,7 @@ module tx_chain #(
   output logic        prefetch_read,
   output logic [15:0] dac_sample,
   output logic        slot_zeroed,
+  output logic        slot_silent,
   output logic        sample_error,
   output logic [15:0] saturations
 );
@@ -65,6 +66,7 @@ module tx_chain #(
     .sample_i         (gate_i),
     .sample_q         (gate_q),
     .slot_zeroed      (slot_zeroed),
+    .slot_silent      (slot_silent),
     .sample_error     (sample_error)
   );
 

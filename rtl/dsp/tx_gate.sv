@@ -19,6 +19,7 @@ module tx_gate #(
   output logic signed [15:0] sample_i,
   output logic signed [15:0] sample_q,
   output logic               slot_zeroed,
+  output logic               slot_silent,
   output logic               sample_error
 );
 
@@ -49,6 +50,7 @@ module tx_gate #(
   logic                  first_pending;
   logic                  deciding;
   logic                  offered;
+  logic                  silent_offered;
   logic                  slot_match;
   logic                  pick_due;
   logic                  pick_data_due;
@@ -106,6 +108,7 @@ module tx_gate #(
     if (reset) begin
       deciding <= 1'b0;
       offered <= 1'b0;
+      silent_offered <= 1'b0;
       slot_match <= 1'b0;
       pick_due <= 1'b0;
       pick_data_due <= 1'b0;
@@ -115,6 +118,7 @@ module tx_gate #(
       deciding <= boundary;
 
       offered <= boundary && !prefetch_empty && head_marker && !head_silent && boundary_enable && boundary_link_up;
+      silent_offered <= boundary && !prefetch_empty && head_marker && head_silent && boundary_enable;
       slot_match <= head_slot == boundary_slot;
 
       // sending and remaining cannot change in the cycle before a pick, except by the boundary decision
@@ -178,6 +182,7 @@ module tx_gate #(
       sample_i <= '0;
       sample_q <= '0;
       slot_zeroed <= 1'b0;
+      slot_silent <= 1'b0;
       sample_error <= 1'b0;
     end else begin
       sample_valid <= pick;
@@ -185,6 +190,7 @@ module tx_gate #(
       sample_i <= (take && !head_error) ? prefetch_data[15:0] : '0;
       sample_q <= (take && !head_error) ? prefetch_data[31:16] : '0;
       slot_zeroed <= deciding && !accept;
+      slot_silent <= deciding && silent_offered && slot_match;
       sample_error <= (take && head_error) || shortfall;
     end
 

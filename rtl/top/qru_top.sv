@@ -123,9 +123,7 @@ module qru_top
   logic [15:0] decision_lead_ctl, uplink_guard_ctl;
 
   localparam int CONV_CONFIG_BITS = 1 + 1 + SLOT_BITS + 1 + SLOT_BITS + 18 * N + SLOT_CONFIG_BITS + N;
-  localparam int GAIN_BITS = $bits(default_config_ctl.gain);
-  localparam int SYS_SLOT_BITS = SLOT_CONFIG_BITS - GAIN_BITS;
-  localparam int SYS_CONFIG_BITS = 48 + 48 + 16 + 16 + SYS_SLOT_BITS;
+  localparam int SYS_CONFIG_BITS = 48 + 48 + 16 + 16;
 
   logic timer_enable, free_run, resume;
   logic [SLOT_BITS-1:0] start_slot, resume_slot;
@@ -155,7 +153,6 @@ module qru_top
 
   logic [47:0] local_mac, server_mac;
   logic [15:0] decision_lead, uplink_guard;
-  logic [SYS_SLOT_BITS-1:0] default_config_sys;
   logic sys_configuration_reset;
 
   reset_sync sys_configuration_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset),
@@ -163,10 +160,9 @@ module qru_top
 
   snapshot_sync #(.WIDTH(SYS_CONFIG_BITS)) sys_configuration (
     .source_clock(ctl_clock), .source_reset(ctl_reset),
-    .source_data({local_mac_ctl, server_mac_ctl, decision_lead_ctl, uplink_guard_ctl,
-                  default_config_ctl[SLOT_CONFIG_BITS-1:GAIN_BITS]}),
+    .source_data({local_mac_ctl, server_mac_ctl, decision_lead_ctl, uplink_guard_ctl}),
     .destination_clock(sys_clock), .destination_reset(sys_configuration_reset),
-    .destination_data({local_mac, server_mac, decision_lead, uplink_guard, default_config_sys}),
+    .destination_data({local_mac, server_mac, decision_lead, uplink_guard}),
     .destination_fresh()
   );
 
@@ -174,7 +170,7 @@ module qru_top
   logic [3:0] table_address_timer;
   logic [16+SLOT_CONFIG_BITS-1:0] table_entry, table_entry_read;
   logic [1:0] link_up;
-  logic [N-1:0] rx_boundary, rx_enable, rx_steady, tx_boundary, tx_enable, tx_slot_zeroed;
+  logic [N-1:0] rx_boundary, rx_enable, rx_steady, tx_boundary, tx_enable, tx_slot_zeroed, tx_slot_silent;
   // per-sample error pulses and the direction bits of the chain buses have no register of their own
   /* verilator lint_off UNUSEDSIGNAL */
   logic [N-1:0] tx_sample_error;
@@ -189,7 +185,7 @@ module qru_top
   logic [7:0] slot_event_flags_conv;
   logic [1:0] slot_event_direction_conv;
   logic [31:0] zero_slots;
-  logic [15:0] default_slots;
+  logic [15:0] default_slots, incomplete_slots_conv;
   logic timer_running, pps_aligned;
   logic [SLOT_BITS-1:0] current_slot, next_pps_slot;
 
@@ -238,10 +234,10 @@ module qru_top
     .rx_boundary(rx_boundary), .rx_enable(rx_enable), .rx_steady(rx_steady), .rx_slot(rx_slot),
     .rx_config(rx_config),
     .tx_boundary(tx_boundary), .tx_enable(tx_enable), .tx_slot(tx_slot), .tx_config(tx_config),
-    .tx_link_up(tx_link_up), .tx_slot_zeroed(tx_slot_zeroed),
+    .tx_link_up(tx_link_up), .tx_slot_zeroed(tx_slot_zeroed), .tx_slot_silent(tx_slot_silent),
     .slot_event(slot_event_conv), .slot_event_number(slot_event_number_conv),
     .slot_event_flags(slot_event_flags_conv), .slot_event_direction(slot_event_direction_conv),
-    .zero_slots(zero_slots), .default_slots(default_slots),
+    .zero_slots(zero_slots), .incomplete_slots(incomplete_slots_conv), .default_slots(default_slots),
     .running(timer_running), .pps_aligned(pps_aligned), .current_slot(current_slot),
     .next_pps_slot(next_pps_slot)
   );
@@ -305,9 +301,9 @@ module qru_top
 
   // the conv counters restart from zero with the conv domain, so sys keeps running totals that are never
   // cleared; a count below the last one means the conv side restarted
-  logic [47:0] conv_counts;
-  logic [31:0] zero_slots_seen, zero_slots_total;
-  logic [15:0] default_slots_seen, default_slots_total;
+  logic [63:0] conv_counts;
+  logic [31:0] zero_slots_total;
+  logic [15:0] default_slots_total, incomplete_slots_total;
   logic conv_counters_source_reset, conv_counters_destination_reset;
 
   reset_sync conv_counters_conv_reset_copy (.clock(conv_clock), .reset_in(conv_reset),
@@ -315,40 +311,67 @@ module qru_top
   reset_sync conv_counters_sys_reset_copy (.clock(sys_clock), .reset_in(sys_reset),
                                            .reset(conv_counters_destination_reset));
 
-  snapshot_sync #(.WIDTH(48)) conv_counters (
-    .source_clock(conv_clock), .source_reset(conv_counters_source_reset), .source_data({zero_slots, default_slots}),
+  snapshot_sync #(.WIDTH(64)) conv_counters (
+    .source_clock(conv_clock), .source_reset(conv_counters_source_reset),
+    .source_data({zero_slots, default_slots, incomplete_slots_conv}),
     .destination_clock(sys_clock), .destination_reset(conv_counters_destination_reset),
     .destination_data(conv_counts), .destination_fresh()
   );
 
-  // the difference and the sum take a cycle each, so that no cycle holds more than one carry chain. The
-  // difference is taken one bit wider and its borrow says whether the count went down, because a separate
-  // compare put a second carry chain in front of the first (A seed 4 of the release run of b7b0978 missed
-  // sys by 0.168 ns there, 22 levels)
-  logic [31:0] zero_slots_added;
-  logic [15:0] default_slots_added;
-  logic [32:0] zero_slots_difference;
-  logic [16:0] default_slots_difference;
+  // Every total is worked in two halves over four stages, so that no carry chain is longer than half a
+  // count (A seed 3 of release 1.4 had 17 levels and 0.67 ns here). The difference is taken one bit wider
+  // and its borrow says whether the count went down. All three totals take the same four cycles, so the
+  // tick always sees them from one snapshot.
+  for (genvar c = 0; c < 3; c++) begin : count_total
+    localparam int WIDTH = c == 0 ? 32 : 16;
+    localparam int HALF = WIDTH / 2;
+    localparam int OFFSET = c == 0 ? 32 : c == 1 ? 16 : 0;
 
-  assign zero_slots_difference = {1'b0, conv_counts[47:16]} - {1'b0, zero_slots_seen};
-  assign default_slots_difference = {1'b0, conv_counts[15:0]} - {1'b0, default_slots_seen};
+    logic [WIDTH-1:0] count, seen, added;
+    logic [HALF:0] low_difference, high_difference, high_result;
+    logic [HALF-1:0] low_total, low_shown, high_added, high_total;
+    logic low_carry;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [HALF:0] high_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge sys_clock or posedge conv_counters_destination_reset)
-    if (conv_counters_destination_reset) begin
-      zero_slots_seen <= '0;
-      zero_slots_added <= '0;
-      zero_slots_total <= '0;
-      default_slots_seen <= '0;
-      default_slots_added <= '0;
-      default_slots_total <= '0;
-    end else begin
-      zero_slots_seen <= conv_counts[47:16];
-      default_slots_seen <= conv_counts[15:0];
-      zero_slots_added <= zero_slots_difference[32] ? conv_counts[47:16] : zero_slots_difference[31:0];
-      default_slots_added <= default_slots_difference[16] ? conv_counts[15:0] : default_slots_difference[15:0];
-      zero_slots_total <= zero_slots_total + zero_slots_added;
-      default_slots_total <= default_slots_total + default_slots_added;
-    end
+    assign count = conv_counts[OFFSET +: WIDTH];
+
+    // in the second stage seen still holds the count that the differences were taken from
+    assign high_result = high_difference - (HALF+1)'(low_difference[HALF]);
+
+    // the low carry enters through a set bit below the high half, which keeps the sum one carry chain
+    assign high_sum = {high_total, 1'b1} + {high_added, low_carry};
+
+    always_ff @(posedge sys_clock or posedge conv_counters_destination_reset)
+      if (conv_counters_destination_reset) begin
+        seen <= '0;
+        low_difference <= '0;
+        high_difference <= '0;
+        added <= '0;
+        low_total <= '0;
+        low_carry <= 1'b0;
+        high_added <= '0;
+        high_total <= '0;
+        low_shown <= '0;
+      end else begin
+        seen <= count;
+        low_difference <= {1'b0, count[HALF-1:0]} - {1'b0, seen[HALF-1:0]};
+        high_difference <= {1'b0, count[WIDTH-1:HALF]} - {1'b0, seen[WIDTH-1:HALF]};
+
+        added <= high_result[HALF] ? seen : {high_result[HALF-1:0], low_difference[HALF-1:0]};
+
+        {low_carry, low_total} <= {1'b0, low_total} + {1'b0, added[HALF-1:0]};
+        high_added <= added[WIDTH-1:HALF];
+
+        high_total <= high_sum[HALF:1];
+        low_shown <= low_total;
+      end
+  end
+
+  assign zero_slots_total = {count_total[0].high_total, count_total[0].low_shown};
+  assign default_slots_total = {count_total[1].high_total, count_total[1].low_shown};
+  assign incomplete_slots_total = {count_total[2].high_total, count_total[2].low_shown};
 
   assign event_bundle = {slot_event, slot_event_number, slot_event_flags, slot_event_direction,
                          zero_slots_total, default_slots_total, timeline_valid, timer_running_sys};
@@ -588,7 +611,8 @@ module qru_top
       .boundary_frequency(tx_frequency_local), .boundary_phase(tx_phase_local),
       .boundary_gain(tx_gain_local),
       .prefetch_data(fifo_data), .prefetch_empty(fifo_empty), .prefetch_read(fifo_read),
-      .dac_sample(dac_lane_sample[a]), .slot_zeroed(tx_slot_zeroed[a]), .sample_error(tx_sample_error[a]),
+      .dac_sample(dac_lane_sample[a]), .slot_zeroed(tx_slot_zeroed[a]), .slot_silent(tx_slot_silent[a]),
+      .sample_error(tx_sample_error[a]),
       .saturations(tx_saturations[16*a+:16])
     );
   end
@@ -658,7 +682,7 @@ module qru_top
 
   // uplink
   logic [31:0] frame_drops;
-  logic [15:0] control_drops, foreign_frames, incomplete_slots, uplink_drops, parity_errors;
+  logic [15:0] control_drops, foreign_frames, undecided_slots, uplink_drops, parity_errors;
 
   if (1) begin : uplink_configuration
     logic [47:0] local_address, server_address;
@@ -734,7 +758,6 @@ module qru_top
   if (1) begin : downlink_configuration
     logic [47:0] local_address;
     logic [15:0] lead;
-    logic [SYS_SLOT_BITS-1:0] default_slot;
     logic [1:0] link;
 
     // kept, because the uplink's copy of the local address has the same input and would absorb this one
@@ -743,7 +766,6 @@ module qru_top
       link <= link_up;
       local_address <= local_mac;
       lead <= decision_lead;
-      default_slot <= default_config_sys;
     end
   end
 
@@ -757,7 +779,6 @@ module qru_top
     .timeline_valid(downlink_timeline_valid),
     .link_up(downlink_configuration.link), .local_mac(downlink_configuration.local_address),
     .decision_lead(downlink_configuration.lead),
-    .default_config({downlink_configuration.default_slot, GAIN_BITS'(0)}),
     .write_valid(write_valid), .write_ready(write_ready), .write_address(write_address), .write_data(write_data),
     .read_valid(read_valid), .read_ready(read_ready), .read_address(read_address),
     .read_data_valid(read_data_valid), .read_data(read_data), .read_parity_error(read_parity_error),
@@ -766,7 +787,7 @@ module qru_top
     .conv_clock(conv_clock), .conv_reset(downlink_conv_reset), .table_address(table_port.address),
     .table_entry(table_entry_read),
     .frame_drops(frame_drops), .control_drops(control_drops), .foreign_frames(foreign_frames),
-    .incomplete_slots(incomplete_slots), .fcs_errors()
+    .incomplete_slots(undecided_slots), .fcs_errors()
   );
 
   sram_controller memory (
@@ -792,6 +813,13 @@ module qru_top
     else if (read_data_valid && read_parity_error) memory_parity_errors <= memory_parity_errors + 1'b1;
 
   assign parity_errors_total = uplink_parity_errors + memory_parity_errors;
+
+  // incomplete slots, the conv total of silent markers and the downlink's count of undecided slots
+  logic [15:0] incomplete_slots;
+
+  always_ff @(posedge sys_clock or posedge sys_status_reset)
+    if (sys_status_reset) incomplete_slots <= '0;
+    else incomplete_slots <= incomplete_slots_total + undecided_slots;
 
   // status into ctl
   localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76 + 16 * N;

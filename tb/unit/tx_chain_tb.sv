@@ -36,6 +36,7 @@ module tx_chain_tb #(
   logic        prefetch_read      [2];
   logic [15:0] dac_sample         [2];
   logic        slot_zeroed        [2];
+  logic        slot_silent        [2];
   logic        sample_error       [2];
   logic [31:0] saturations        [2];
   logic [31:0] last_saturations   [2];
@@ -59,6 +60,7 @@ module tx_chain_tb #(
       .prefetch_read      (prefetch_read[n]),
       .dac_sample         (dac_sample[n]),
       .slot_zeroed        (slot_zeroed[n]),
+      .slot_silent        (slot_silent[n]),
       .sample_error       (sample_error[n]),
       .saturations        (saturations[n])
     );
@@ -80,6 +82,9 @@ module tx_chain_tb #(
   int zeroed_count [2][MAX_BOUNDARIES];
   int error_count [2][MAX_BOUNDARIES];
   int saturation_count [2][MAX_BOUNDARIES];
+  int silent_count [2][MAX_BOUNDARIES];
+  bit silent_expected [2][MAX_BOUNDARIES];
+  int silent_slots;
 
   int passed = 0;
   int failed = 0;
@@ -197,6 +202,8 @@ module tx_chain_tb #(
         zeroed_count[n][k] = 0;
         error_count[n][k] = 0;
         saturation_count[n][k] = 0;
+        silent_count[n][k] = 0;
+        silent_expected[n][k] = 1'b0;
         expected_saturations[n] += int'(gain_entry(n, k) >> 16);
       end
     end
@@ -232,6 +239,11 @@ module tx_chain_tb #(
           prefetch_empty[n] = 1'b1;
           prefetch_data[n] = {$urandom, 4'($urandom)};
         end
+
+        // an enabled gate that meets the silent marker of its slot reports it
+        if (k >= 0)
+          silent_expected[n][k] = !prefetch_empty[n] && prefetch_data[n][35] && prefetch_data[n][16]
+                                  && prefetch_data[n][14:0] == boundary_slot[n] && boundary_enable[n];
       end
 
       #1;
@@ -251,6 +263,10 @@ module tx_chain_tb #(
         if (sample_error[n] === 1'b1) begin
           if (window < 0) event_errors[n]++;
           else error_count[n][window]++;
+        end
+        if (slot_silent[n] === 1'b1) begin
+          if (window < 0 || slot_zeroed[n] !== 1'b1) event_errors[n]++;
+          else silent_count[n][window]++;
         end
         // the count may step by one per cycle at most
         window = window_at(cycle - delay[n] - SATURATION_SHIFT, boundaries);
@@ -296,6 +312,12 @@ module tx_chain_tb #(
                                         n, k, event_memory[k][16], event_memory[k][15:0], zeroed_count[n][k], error_count[n][k])};
           event_errors[n]++;
         end
+        if (silent_count[n][k] != int'(silent_expected[n][k])) begin
+          if (event_errors[n] == 0)
+            report = {report, $sformatf("\n     instance %0d slot %0d: expected silent %0d, got %0d",
+                                        n, k, silent_expected[n][k], silent_count[n][k])};
+          event_errors[n]++;
+        end
         if (saturation_count[n][k] != int'(gain_entry(n, k) >> 16)) begin
           if (saturation_errors[n] == 0)
             report = {report, $sformatf("\n     instance %0d slot %0d (gain %0d): expected %0d saturations, got %0d",
@@ -307,6 +329,9 @@ module tx_chain_tb #(
       if (empty_reads[n] != 0)
         report = {report, $sformatf("\n     instance %0d read the FIFO %0d times while empty", n, empty_reads[n])};
     end
+
+    silent_slots = 0;
+    for (int k = 0; k < boundaries; k++) silent_slots += int'(silent_expected[0][k]);
 
     if (mismatches[0] != 0 || event_errors[0] != 0 || saturation_errors[0] != 0 || empty_reads[0] != 0
         || ((dual != 0 || pair != 0) && (mismatches[1] != 0 || event_errors[1] != 0 || saturation_errors[1] != 0
@@ -325,8 +350,8 @@ module tx_chain_tb #(
       else if (pair != 0)
         suffix = $sformatf(", second instance exact with its own gains %0d cycles %s", delay[1] > delay[0] ?
                            delay[1] - delay[0] : delay[0] - delay[1], delay[1] > delay[0] ? "later" : "earlier");
-      $display("PASS %s: %0d DAC samples exact, %0d zeroed, %0d errors, %0d saturations, latency %0d cycles%s", name,
-               samples, expected_zeroed, expected_errors, expected_saturations[0], latency[0], suffix);
+      $display("PASS %s: %0d DAC samples exact, %0d zeroed, %0d silent, %0d errors, %0d saturations, latency %0d cycles%s",
+               name, samples, expected_zeroed, silent_slots, expected_errors, expected_saturations[0], latency[0], suffix);
       passed++;
     end
   endtask

@@ -35,7 +35,6 @@ module downlink_engine_tb;
   logic timeline_valid = 1'b0;
   logic [1:0] link_up = 2'b11;
   logic [15:0] decision_lead = 16'(LEAD);
-  slot_config_t default_config;
 
   logic [1:0] write_valid;
   logic [1:0] write_ready;
@@ -67,7 +66,6 @@ module downlink_engine_tb;
     .rx0_data(rx_data[0]), .rx0_valid(rx_valid[0]), .rx0_last(rx_last[0]), .rx0_good(rx_good[0]),
     .rx1_data(rx_data[1]), .rx1_valid(rx_valid[1]), .rx1_last(rx_last[1]), .rx1_good(rx_good[1]),
     .slot_event, .slot_event_number, .timeline_valid, .link_up, .local_mac(LOCAL_MAC), .decision_lead,
-    .default_config,
     .write_valid, .write_ready, .write_address, .write_data,
     .read_valid, .read_ready, .read_address, .read_data_valid, .read_data, .read_parity_error,
     .prefetch_data, .prefetch_write, .prefetch_full, .prefetch_count,
@@ -276,7 +274,6 @@ module downlink_engine_tb;
 
   // expectations per slot: 1 played, 0 silent
   int expect_play [int];
-  bit expect_counted [int];
   bit auto_silent = 1'b0;
   int fragment_pattern [int];
   int parity_word [int];
@@ -315,8 +312,7 @@ module downlink_engine_tb;
           int slot;
           slot = int'(prefetch_data[14:0]);
           close_slot(a);
-          if (!expect_play.exists(slot) && auto_silent) expect_slot(slot, 0, 1);
-          if (a == 0 && expect_counted.exists(slot) && expect_counted[slot]) expected_incomplete++;
+          if (!expect_play.exists(slot) && auto_silent) expect_slot(slot, 0);
           if (!expect_play.exists(slot)) begin
             check(1'b0, $sformatf("antenna %0d: unexpected marker for slot %0d", a, slot));
           end else begin
@@ -448,9 +444,8 @@ module downlink_engine_tb;
     return value;
   endfunction
 
-  function automatic void expect_slot(input int slot, input int play, input bit counted);
+  function automatic void expect_slot(input int slot, input int play);
     expect_play[slot] = play;
-    expect_counted[slot] = counted;
   endfunction
 
   // scenarios, each set up two slots ahead
@@ -459,7 +454,7 @@ module downlink_engine_tb;
     case (step)
       0, 1: begin
         send_slot(slot);
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
 
       // the mirror of 6, for the other port's in-flight check
@@ -472,12 +467,12 @@ module downlink_engine_tb;
         for (int k = 0; k < 8; k++) if (k != 4) enqueue(k % 2, iq_frame(slot, k, 1));
         expected_frame_drops += 1;
         expected_fcs += 1;
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
 
       2: begin
         send_slot(slot, 1, 5);
-        expect_slot(slot, 0, 1);
+        expect_slot(slot, 0);
       end
 
       // bad header fields, each followed by a good copy
@@ -508,7 +503,7 @@ module downlink_engine_tb;
         frame.ethertype = 'h0800;
         enqueue(1, frame);
         expected_foreign += 2;
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
 
       // failures found at the frame end
@@ -528,7 +523,7 @@ module downlink_engine_tb;
         end
         expected_frame_drops += 4;
         expected_fcs += 1;
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
 
       // the same fragment on both ports in one cycle
@@ -541,7 +536,7 @@ module downlink_engine_tb;
         enqueue(1, iq_frame(slot, 1, 1));
         for (int k = 3; k < 8; k++) enqueue(k % 2, iq_frame(slot, k, 1));
         expected_frame_drops += 1;
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
 
       // a corrupt copy overlaps a good one
@@ -554,7 +549,7 @@ module downlink_engine_tb;
         for (int k = 0; k < 8; k++) if (k != 3) enqueue(k % 2, iq_frame(slot, k, 1));
         expected_frame_drops += 1;
         expected_fcs += 1;
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
 
       // the corrupt copy comes first, the good one is refused while it is in flight and sent again
@@ -568,14 +563,14 @@ module downlink_engine_tb;
         for (int k = 0; k < 8; k++) if (k != 3) enqueue(k % 2, iq_frame(slot, k, 1));
         expected_frame_drops += 2;
         expected_fcs += 1;
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
 
-      // uplink-only slot
+      // uplink-only slot, streamed because the ring leaves the direction to the gates
       8: begin
         enqueue(0, control_frame(slot, setting(1, 1000)));
         send_slot(slot);
-        expect_slot(slot, 0, 0);
+        expect_slot(slot, 1);
       end
 
       // two control packets for one slot in one cycle
@@ -584,12 +579,12 @@ module downlink_engine_tb;
         enqueue(0, control_frame(slot, setting(1, 2000)));
         enqueue(1, control_frame(slot, setting(2, 3000)));
         send_slot(slot);
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
 
       10: begin
         send_slot(slot);
-        expect_slot(slot, 0, 1);
+        expect_slot(slot, 0);
       end
 
       // out of window and late
@@ -603,18 +598,18 @@ module downlink_engine_tb;
         enqueue(1, frame);
         expected_frame_drops += 2;
         expected_control_drops += 2;
-        expect_slot(slot, 0, 1);
+        expect_slot(slot, 0);
       end
 
       12: begin
         send_slot(slot);
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
         parity_word[slot] = 777 % SLOT_WORDS;
       end
 
       default: begin
         send_slot(slot, 3);
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
     endcase
   endtask
@@ -671,9 +666,9 @@ module downlink_engine_tb;
     resume = (slot + 2000) % SLOT_COUNT;
     resume_timeline(resume);
     send_slot((resume + 1) % SLOT_COUNT, 3);
-    expect_slot((resume + 1) % SLOT_COUNT, 1, 0);
+    expect_slot((resume + 1) % SLOT_COUNT, 1);
     send_slot((resume + 2) % SLOT_COUNT, 3);
-    expect_slot((resume + 2) % SLOT_COUNT, 1, 0);
+    expect_slot((resume + 2) % SLOT_COUNT, 1);
   endtask
 
   // cases after the restart
@@ -690,13 +685,13 @@ module downlink_engine_tb;
         fragment_pattern[slot * 8] = 3;
         send_slot(slot, 3, 0);
         expected_frame_drops += 1;
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
 
       // the reader is held in this slot past the next slot event
       4: begin
         send_slot(slot, 3);
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
         cut_expected[slot] = 1'b1;
         late_marker[(slot + 1) % SLOT_COUNT] = 1'b1;
         fork
@@ -712,17 +707,17 @@ module downlink_engine_tb;
         end
         enqueue(0, iq_frame(slot, 2, 3), 20, 20500);
         expected_frame_drops += 1;
-        expect_slot(slot, 0, 1);
+        expect_slot(slot, 0);
         fork
           reuse_in_flight(slot);
         join_none
       end
 
-      6, 7: expect_slot(slot, 0, 1);
+      6, 7: expect_slot(slot, 0);
 
       default: begin
         send_slot(slot, 3);
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
     endcase
   endtask
@@ -949,7 +944,7 @@ module downlink_engine_tb;
       wait_cycles(50);
       serve_delay = serve_at[1 - first] - start;
       for (int k = 0; k < 8; k++) if (k != 3 && k != 4) enqueue(k % 2, iq_frame(slot, k, 1));
-      expect_slot(slot, 1, 0);
+      expect_slot(slot, 1);
       for (int offset = -2; offset <= 5; offset++) begin
         int drops;
         int served;
@@ -967,7 +962,7 @@ module downlink_engine_tb;
                         1 - first, offset, first, serve_at[1 - first] - commit_at[first], int'(frame_drops) - drops));
         expected_frame_drops += 1;
         for (int k = 0; k < 8; k++) if (k != 3) enqueue(k % 2, iq_frame(slot, k, 1));
-        expect_slot(slot, 1, 0);
+        expect_slot(slot, 1);
       end
     end
     repeat (2) wait_event();
@@ -983,13 +978,13 @@ module downlink_engine_tb;
     for (int offset = -1; offset <= 1; offset++) begin
       wait_event();
       send_slot((current_slot + 2) % SLOT_COUNT);
-      expect_slot((current_slot + 2) % SLOT_COUNT, 1, 0);
+      expect_slot((current_slot + 2) % SLOT_COUNT, 1);
       wait_event();
       start = cycle;
       flush_at(start + delay - 1 + offset);
       restart_after_flush();
       send_slot((current_slot + 2) % SLOT_COUNT, 3);
-      expect_slot((current_slot + 2) % SLOT_COUNT, 1, 0);
+      expect_slot((current_slot + 2) % SLOT_COUNT, 1);
       wait_event();
     end
     repeat (2) wait_event();
@@ -997,7 +992,6 @@ module downlink_engine_tb;
 
   initial begin
 
-    default_config = setting(3, 0);
     if ($test$plusargs("no_stalls")) stall_percent = 0;
     if ($test$plusargs("trace")) trace = 1'b1;
     rx_valid = '0;
@@ -1015,7 +1009,7 @@ module downlink_engine_tb;
     slot_cycle = SLOT_SYS - 100;
     events_on = 1'b1;
     expected_incomplete += 1;
-    expect_slot((FIRST_SLOT + 1) % SLOT_COUNT, 0, 1);
+    expect_slot((FIRST_SLOT + 1) % SLOT_COUNT, 0);
 
     for (int step = 0; step < 15; step++) begin
       int slot;
@@ -1040,7 +1034,7 @@ module downlink_engine_tb;
       tail_scenario(step, (current_slot + 2) % SLOT_COUNT);
     end
     wait_event();
-    expect_slot((current_slot + 2) % SLOT_COUNT, 0, 1);
+    expect_slot((current_slot + 2) % SLOT_COUNT, 0);
     repeat (2) wait_event();
 
     // flushes on exact cycles need a repeatable pipeline

@@ -8,7 +8,7 @@ shift $(( $# > 2 ? 2 : $# ))
 mkdir -p "$out"
 cd "$root"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+verilator --binary --timing -j "${JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -GANTENNAS="$antennas" --top-module downlink_engine_tb -Mdir "$out/obj_$antennas" -o downlink_tb \
   rtl/qru_pkg.sv rtl/lib/reset_sync.sv rtl/lib/async_fifo.sv rtl/lib/region_link.sv \
   rtl/downlink/frame_receiver.sv rtl/downlink/downlink_ring.sv rtl/downlink/lookahead_table.sv \
