@@ -295,7 +295,7 @@ tx_gain_advance     two instances at advances 0 and 511 with different gains
 tx_gain_rounding    x = +1, −1 and full scale on I and Q under g = 0, −32,768, −16,384, 1 and 32,767, the second instance at the same advance with the gains in reverse order
 =================== ===========================================================================================
 
-Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Each chain's records also pass a ``power_record`` on a sys clock of its own (7 ns), and 263 sys cycles after each record the testbench asks for its slot, which must match with the record's whole bit and power, and for another slot, which must not. A restart at the end of the case must leave nothing that matches. ``make -f tb/unit/Makefile.dsp`` builds the library cells of the crossing with the receive testbench. Every DAC sample is compared at the fixed transmit latency, 170 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed`` and ``sample_error`` pulses and the steps of the chain's ``saturations`` count are counted per slot, the count must start at zero and step by one at most, and a read of an empty FIFO fails the case.
+Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Each chain's records also pass a ``power_record`` on a sys clock of its own (7 ns), and 263 sys cycles after each record the testbench asks for its slot, which must match with the record's whole bit and power, and for another slot, which must not. A restart at the end of the case must leave nothing that matches. ``make -f tb/unit/Makefile.dsp`` builds the library cells of the crossing with the receive testbench. Every DAC sample is compared at the fixed transmit latency, 170 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed`` and ``sample_error`` pulses and the steps of the chain's ``saturations`` count are counted per slot, the count must start at zero and step by one at most, and a read of an empty FIFO fails the case. A ``slot_silent`` pulse must come with ``slot_zeroed``, and its count per slot must be 1 exactly when the enable is set and the FIFO head at the boundary is the silent marker of that slot.
 
 Structure
 ---------

@@ -194,7 +194,7 @@ commit-answer-mask pipeline         commit request not masked while answered    
 =============== =============================================== ============ =========
 Model           Size                                            States       Result
 =============== =============================================== ============ =========
-ring_message    4 entries, window 1 to 3, 2 fragments of 2      2,813,185    pass
+ring_message    4 entries, window 1 to 3, 2 fragments of 2      2,914,833    pass
                 words, slots mod 8, 2 ports
 ring_pipeline   3 entries, window 1 to 2, 2 fragments of 1      1,558,216    pass
                 word, slots mod 6, 2 ports, port 1 fragment 0

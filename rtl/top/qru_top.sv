@@ -319,9 +319,9 @@ module qru_top
   );
 
   // Every total is worked in two halves over four stages, so that no carry chain is longer than half a
-  // count (A seed 3 of release 1.4 had 17 levels and 0.67 ns here). The difference is taken one bit wider
-  // and its borrow says whether the count went down. All three totals take the same four cycles, so the
-  // tick always sees them from one snapshot.
+  // count (A seed 3 of the release run of 3dd0fe9 had 17 levels and 0.67 ns of slack here). The
+  // difference is taken one bit wider and its borrow says whether the count went down. All three totals
+  // take the same four cycles, so the tick always sees them from one snapshot.
   for (genvar c = 0; c < 3; c++) begin : count_total
     localparam int WIDTH = c == 0 ? 32 : 16;
     localparam int HALF = WIDTH / 2;
