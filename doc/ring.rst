@@ -201,6 +201,8 @@ ring_pipeline   3 entries, window 1 to 2, 2 fragments of 1      1,558,216    pas
                 of n+1 only
 =============== =============================================== ============ =========
 
+The counts are from ``MODEL_THREADS=2 murphi/run.sh`` on the models of commit facb77d, which took 247 s and 178 s. ``murphi/run.sh --plants`` on the same commit caught all 15 planted faults.
+
 Model sizes and what they leave out
 -----------------------------------
 
