@@ -58,9 +58,18 @@ module adc_tracker #(
   logic high_beyond;
   logic blocked;
   logic [6:0] target;
-  logic signed [2:0] step;
-  logic [6:0] stepped;
-  logic [5:0] shrunk;
+  logic [5:0] probe_reach;
+  logic [5:0] inner_reach;
+  logic [5:0] grown_reach;
+  logic [6:0] lowered;
+  logic [5:0] shrunk_reach;
+  logic confirmable;
+  logic below_top;
+  logic below_full;
+  logic tap_at_top;
+  logic tap_at_bottom;
+  logic position_at_top;
+  logic position_at_bottom;
   logic ending;
   logic narrow;
   logic downward;
@@ -76,9 +85,11 @@ module adc_tracker #(
 
   // Probe positions, either end of the delay range counting as an edge. Where the eye reaches past an end, the
   // reach keeps growing whenever both probes pass, so that T follows the one real edge. The positions are
-  // registered for timing, so TRAVEL waits one cycle on entry before it looks at them.
-  assign low_target = {1'b0, tap} - {2'b0, reach};
-  assign high_target = {1'b0, tap} + {2'b0, reach};
+  // registered for timing, so TRAVEL waits one cycle on entry before it looks at them. A confirmation probes
+  // CONFIRM_INSIDE taps inside the reach and leaves the reach itself as it was.
+  assign probe_reach = confirming ? inner_reach : reach;
+  assign low_target = {1'b0, tap} - {2'b0, probe_reach};
+  assign high_target = {1'b0, tap} + {2'b0, probe_reach};
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -104,22 +115,45 @@ module adc_tracker #(
 
   assign downward = target < position;
 
-  // One adder serves every change of the reach. A search moves its probes up to two taps at a time, so the last
-  // good reach can lie two taps inside the failure, and a search ends with the reach three taps lower.
+  // Every new reach and every test of the reach is registered from the reach itself. The reach and the search
+  // flags hold through a probe and the check at T, so each is current when SCORE or DECIDE reads it. A search
+  // moves its probes up to two taps at a time, so the last good reach can lie two taps inside the failure, and a
+  // search ends with the reach three taps lower.
   assign ending = searching && (grown || locked);
+  assign lowered = {1'b0, reach} - {5'b0, 1'b1, ending};
 
-  always_comb
-    if (state == SCORE)
-      step = checking ? (ending ? -3'sd3 : -3'sd2) : confirming ? 3'(CONFIRM_INSIDE) : -3'(CONFIRM_INSIDE);
-    else step = (searching && !locked && !low_failed && !high_failed) ? 3'sd2 : 3'sd1;
-
-  assign stepped = {1'b0, reach} + {{4{step[2]}}, step};
-  assign shrunk = stepped[6] ? '0 : stepped[5:0];
-
-  // Registered from the reach itself for timing. The reach and the search flags hold through the check at T.
   always_ff @(posedge clock or posedge reset)
-    if (reset) narrow <= 1'b0;
-    else narrow <= ending ? reach < 6'(LEAST_REACH + 3) : reach < 6'(LEAST_REACH + 2);
+    if (reset) begin
+      inner_reach <= '0;
+      grown_reach <= '0;
+      shrunk_reach <= '0;
+      confirmable <= 1'b0;
+      below_top <= 1'b0;
+      below_full <= 1'b0;
+      narrow <= 1'b0;
+    end else begin
+      inner_reach <= reach - 6'(CONFIRM_INSIDE);
+      grown_reach <= reach + ((searching && !locked) ? 6'd2 : 6'd1);
+      shrunk_reach <= lowered[6] ? '0 : lowered[5:0];
+      confirmable <= reach > 6'(CONFIRM_INSIDE);
+      below_top <= reach < 6'd62;
+      below_full <= reach != 6'd63;
+      narrow <= ending ? reach < 6'(LEAST_REACH + 3) : reach < 6'(LEAST_REACH + 2);
+    end
+
+  // ends of the delay range
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      tap_at_top <= 1'b0;
+      tap_at_bottom <= 1'b0;
+      position_at_top <= 1'b0;
+      position_at_bottom <= 1'b0;
+    end else begin
+      tap_at_top <= tap == 7'd127;
+      tap_at_bottom <= tap == 7'd0;
+      position_at_top <= position == 7'd127;
+      position_at_bottom <= position == 7'd0;
+    end
 
   // Probes and the check at T need the trained window, because a probe in the neighbouring eye sees the pattern
   // rotated and must fail.
@@ -140,7 +174,7 @@ module adc_tracker #(
   assign high_failed = high_side ? latest_failed : earlier_failed;
 
   assign at_end = low_end || high_end;
-  assign blocked = low_failed ? tap == 7'd127 : tap == 7'd0;
+  assign blocked = low_failed ? tap_at_top : tap_at_bottom;
 
   // Ticks while the converter is not valid. After a drift alarm a valid converter only holds the count, so that one
   // made valid for a few updates between alarms still times out, and no hand-back clears it. An expiry waits for
@@ -262,7 +296,7 @@ module adc_tracker #(
             end else begin
               // A search that has not grown yet started wider than the eye, because the sweep's window can be
               // stretched by a drift during the sweep, so it goes on with the smaller reach.
-              reach <= shrunk;
+              reach <= shrunk_reach;
               searching <= searching && !ending;
               locked <= locked || !searching || grown;
               first <= 1'b1;
@@ -270,7 +304,6 @@ module adc_tracker #(
             end
           end else if (confirming) begin
             confirming <= 1'b0;
-            reach <= stepped[5:0];
             if (failed && !beyond) begin
               drift_alarm <= 1'b1;
               handback <= 1'b1;
@@ -289,10 +322,9 @@ module adc_tracker #(
           // A failed probe is judged again a few taps further inside, so that a drift too fast to follow raises
           // the alarm before the lag grows much past the probe. A search in place confirms only on a side whose
           // edge it has found, because its first failure there can lie up to three taps past the edge.
-          end else if (failed && !beyond && locked && reach > 6'(CONFIRM_INSIDE) &&
+          end else if (failed && !beyond && locked && confirmable &&
                        (!searching || (high_side ? high_found : low_found))) begin
             confirming <= 1'b1;
-            reach <= stepped[5:0];
             state <= TRAVEL;
           end else if (first) begin
             earlier_failed <= probe_failed;
@@ -336,18 +368,18 @@ module adc_tracker #(
             state <= TRAVEL;
           end else if (low_failed || high_failed) begin
             direction <= !low_failed;
-            if (searching && locked && reach != 6'd63) reach <= stepped[5:0];
+            if (searching && locked && below_full) reach <= grown_reach;
             state <= CORRECT;
           end else begin
-            if (searching && reach < 6'd62) begin
-              reach <= stepped[5:0];
+            if (searching && below_top) begin
+              reach <= grown_reach;
               grown <= 1'b1;
 
             // Near an end the reach grows so that T stays midway between the end and the real edge. It waits for
             // a second update without a real failure, because a trailing probe pushed out at once can fail its
             // confirmation.
-            end else if (at_end && settled && !searching && reach != 6'd63) begin
-              reach <= stepped[5:0];
+            end else if (at_end && settled && !searching && below_full) begin
+              reach <= grown_reach;
             end else if (searching) begin
               searching <= 1'b0;
               locked <= 1'b1;
@@ -363,11 +395,11 @@ module adc_tracker #(
             count <= '0;
             state <= TRAVEL;
           end
-          if ((count == 0 || count == COUNT_BITS'(2)) && (direction ? tap != 7'd0 : tap != 7'd127)) begin
+          if ((count == 0 || count == COUNT_BITS'(2)) && !(direction ? tap_at_bottom : tap_at_top)) begin
             data_move <= 1'b1;
             tap <= direction ? tap - 1'b1 : tap + 1'b1;
           end
-          if ((count == 0 || count == COUNT_BITS'(2)) && (direction ? position != 7'd0 : position != 7'd127)) begin
+          if ((count == 0 || count == COUNT_BITS'(2)) && !(direction ? position_at_bottom : position_at_top)) begin
             frame_move <= 1'b1;
             position <= direction ? position - 1'b1 : position + 1'b1;
           end

@@ -26,7 +26,7 @@ module adc_training #(
   localparam logic [7:0] FRAME = 8'b1111_0000;
 
   typedef enum logic [3:0] {
-    LOAD, SETTLE, OBSERVE, SCORE, RECORD, STEP, CENTRE_LOAD, CENTRE_STEP, CENTRE_WAIT, ALIGN, VERIFY, NEXT
+    LOAD, SETTLE, OBSERVE, SCORE, RECORD, STEP, SWEPT, CENTRE_LOAD, CENTRE_STEP, CENTRE_WAIT, ALIGN, VERIFY, NEXT
   } training_state_t;
 
   typedef struct packed {
@@ -52,15 +52,20 @@ module adc_training #(
   logic [CONVERTERS-1:0] swept;
   logic [8*CONVERTERS-1:0] best_lengths;
   logic [7*CONVERTERS-1:0] best_starts;
+  logic [CONVERTERS-1:0] wide_enough;
   logic [7:0] best_length;
   logic [6:0] best_start;
+  logic best_wide;
   logic [6:0] target;
+  logic at_target;
 
   logic [11:0] history;
   logic clear_failed;
   logic judge;
   logic [3:0] match;
+  logic [3:0] match_registered;
   logic complete;
+  logic complete_registered;
   logic frame_error;
   logic next_trained;
   logic next_swept;
@@ -122,6 +127,10 @@ module adc_training #(
           widest_start <= run_start;
         end
       end
+
+    always_ff @(posedge clock or posedge reset)
+      if (reset) wide_enough[c] <= 1'b0;
+      else wide_enough[c] <= widest_length >= 8'(MIN_WINDOW);
   end
 
   always_comb begin
@@ -134,7 +143,10 @@ module adc_training #(
       end
   end
 
-  // alignment checks
+  assign best_wide = |(wide_enough & turn);
+
+  // The four windows are compared in the cycle after their word, so alignment decides one cycle later than the
+  // word it matched, and the frame check picks its window from the registered matches.
   for (genvar j = 0; j < 4; j++) begin : window
     assign match[j] = history[j +: 8] == FRAME;
   end
@@ -144,8 +156,17 @@ module adc_training #(
   assign next_swept = |(swept & {turn[CONVERTERS-2:0], turn[CONVERTERS-1]});
 
   always_ff @(posedge clock or posedge reset)
-    if (reset) frame_error <= 1'b0;
-    else frame_error <= complete && history[4'(current.offset) +: 8] != FRAME;
+    if (reset) begin
+      match_registered <= '0;
+      complete_registered <= 1'b0;
+      at_target <= 1'b0;
+    end else begin
+      match_registered <= match;
+      complete_registered <= complete;
+      at_target <= current.tap == target;
+    end
+
+  assign frame_error = complete_registered && !match_registered[current.offset];
 
   // Lane status of every converter, taken while it has the turn and is not trained. The turn passes over a
   // trained converter, which keeps its offset and phase from training.
@@ -225,7 +246,7 @@ module adc_training #(
           count <= '0;
           if (current.tap == 7'(TAPS - 1)) begin
             swept <= swept | sweeping;
-            state <= CENTRE_LOAD;
+            state <= SWEPT;
           end else state <= STEP;
         end
 
@@ -237,10 +258,16 @@ module adc_training #(
           state <= SETTLE;
         end
 
+        // one cycle for the window check, which is registered from the last record
+        SWEPT: begin
+          count <= '0;
+          state <= CENTRE_LOAD;
+        end
+
         // Centre of the widest window, for the converter in turn. The others that were swept wait for their
         // turns, and a converter that fails is swept again on its next turn.
         CENTRE_LOAD: begin
-          if (best_length < 8'(MIN_WINDOW)) begin
+          if (!best_wide) begin
             swept <= swept & ~turn;
             state <= NEXT;
             count <= '0;
@@ -258,7 +285,7 @@ module adc_training #(
 
         CENTRE_STEP: begin
           count <= '0;
-          if (current.tap == target) state <= ALIGN;
+          if (at_target) state <= ALIGN;
           else begin
             frame_move <= turn;
             data_move <= turn;
@@ -274,15 +301,16 @@ module adc_training #(
           end
         end
 
-        // word alignment
+        // word alignment on the words of counts SETTLE_CYCLES to SETTLE_CYCLES + 3, one cycle after each
         ALIGN: begin
-          if (count >= COUNT_BITS'(SETTLE_CYCLES)) begin
-            if (|match) begin
-              current.offset <= match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
-              current.late <= !strobe;
+          if (count >= COUNT_BITS'(SETTLE_CYCLES + 1)) begin
+            if (|match_registered) begin
+              current.offset <= match_registered[0] ? 2'd0 : match_registered[1] ? 2'd1
+                                : match_registered[2] ? 2'd2 : 2'd3;
+              current.late <= strobe;
               state <= VERIFY;
               count <= '0;
-            end else if (count == COUNT_BITS'(SETTLE_CYCLES + 3)) begin
+            end else if (count == COUNT_BITS'(SETTLE_CYCLES + 4)) begin
               swept <= swept & ~turn;
               state <= NEXT;
               count <= '0;
