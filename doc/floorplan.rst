@@ -11,7 +11,7 @@ Regions
 ======= ====================================================== =====================================================
 Region  Rectangles                                             Contents
 ======= ====================================================== =====================================================
-top     (13,2)-(124,23), (8,20)-(12,23), EBR sites (4,22) and  MACs and their FIFOs, crossbar, scheduler, framers,
+top     (17,2)-(124,23), (8,20)-(16,23), EBR sites (4,22) and  MACs and their FIFOs, crossbar, scheduler, framers,
         (6,22)                                                 slot buffer banks of the first half of the antennas,
                                                                uplink configuration copy and slot event
 slots   (2,44)-(120,48)                                        slot buffer banks of the other antennas, with their
@@ -20,7 +20,7 @@ control (96,24)-(124,43)                                       register file, SP
                                                                ctl sides of the clock crossings
 timer   (57,24)-(74,43)                                        slot timer, the conv sides of the clock crossings, the
                                                                conv and sys reset synchronizers
-left    (2,2)-(12,19), (2,20)-(7,21), (2,23)-(7,43)            ADC gearing, training and trackers, beside bank 7
+left    (2,2)-(16,19), (2,20)-(7,21), (2,23)-(7,43)            ADC gearing, training and trackers, beside bank 7
 right   (121,44)-(124,93)                                      DAC crossing and gearing, dac reset synchronizer,
                                                                beside bank 3
 bottom  (8,82)-(120,93), (2,49)-(7,93)                         frame receivers, ring, reader and its prefetch
@@ -100,7 +100,7 @@ Every stripe holds its chain side. The fullest are the TX stripes of A (3,412 fl
 
 The DSP region cannot hold the chains of the unit estimates. These give 100 multipliers for A and 92 for B, 127 and 117 with the gain change and the spare (100 x 1.10 x 1.15 = 126.5), against 82 multiplier sites in the DSP region, and 41,492 LUT sites for A against 39,120. The 127 multipliers are 81% of the 156 on the die, so no DSP region that leaves multiplier row 10 to the top band can hold them, and the top band needs row 22 for the slot buffer. The synthesized chains use 32 multipliers in A and 20 in B, because they time-share each multiplier between taps, and the region holds chains of up to 64 multipliers (82 / 1.265). The estimates also do not fit the top band's EBRs (56 against 52) or the timer's and the control region's tables (no EBR sites).
 
-The ADC strip takes five more columns of the top band in rows 2 to 19 since every converter has a tracker of its own (Clocks chapter, ADC tracking). The ADC receiver of A needs 2,309 LUT sites with spare at 4ca7c47, against the 1,872 of the strip before, and the strip now has 2,552. Rows 20 and 21 of those columns stay in the top band for the write stages of EBR row 22. The strip also holds the unit estimate of 1,955 LUT sites.
+The ADC strip takes nine columns of the top band in rows 2 to 19, five since every converter has a tracker of its own (Clocks chapter, ADC tracking) and four since the training controller and the trackers register their window checks and reach steps. The ADC receiver of A needs 2,631 LUT sites with growth and spare on the netlist of 3424420 (``make synth VARIANT=A``, then ``flow/check_floorplan.py``), against 2,522 at release 1.4. The strip had 2,552 LUT sites and now has 3,096, which leaves it 85% full. At 99% the worst conv endpoints of release 1.4 (A seed 4) were in the training controller, with 81% of their delay in routing. Rows 20 and 21 of those columns stay in the top band for the write stages of EBR row 22. The strip also holds the unit estimate of 1,955 LUT sites.
 
 With ``--before-review`` the check judges the plan from before the design review, with the slot buffers, the packet engine and the timer in the top band, on its own unit estimates. It must fail, and it does: the top band needs 83 EBRs against 52, the ADC strip 2,875 LUT sites against 352 and the DSP region 127 multipliers against 104. The plan that the review of the floorplan rejected, with 72 EBR sites for the top region in rows 22 and 46, fails the EBR row limit (62 EBRs against 46).
 

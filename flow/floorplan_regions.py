@@ -6,11 +6,11 @@ import re
 # shell regions, the same in both variants. The slot buffer holds every EBR site of rows 22 (top) and
 # 46 (slots), half of the antennas' banks in each, so that neither row is more than 65% full.
 SHELL = {
-    "top": [(13, 2, 124, 23), (8, 20, 12, 23), (2, 22, 7, 22)],
+    "top": [(17, 2, 124, 23), (8, 20, 16, 23), (2, 22, 7, 22)],
     "slots": [(2, 44, 120, 48)],
     "control": [(96, 24, 124, 43)],
     "timer": [(57, 24, 74, 43)],
-    "left": [(2, 2, 12, 19), (2, 20, 7, 21), (2, 23, 7, 43)],
+    "left": [(2, 2, 16, 19), (2, 20, 7, 21), (2, 23, 7, 43)],
     "right": [(121, 44, 124, 93)],
     "bottom": [(8, 82, 120, 93), (2, 49, 7, 93)],
 }
