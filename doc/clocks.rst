@@ -174,6 +174,8 @@ One controller (``adc_training``) trains every fitted converter, and each traine
 3. The four 8-bit windows of an 11-bit history of the frame lane are compared with 11110000. The window that matches gives the bit offset (0 to 3), and the cycle in which it matches gives the phase of the converter against the strobe.
 4. The frame must then read 11110000 in that window once per sample for 64 more words, after which the converter is trained and its tracker takes over.
 
+The controller registers the widest-window test of every converter and the four window comparisons of the converter in turn, which keeps the converter select out of its state decisions. Since 3424420 step 2 therefore starts one cycle after the last tap of the sweep is recorded, in the cycle that a step to the next tap would take, and step 3 still compares the words of its cycles 8 to 11 but decides one cycle after the word that matched. A converter with no match leaves step 3 after 13 cycles instead of 12.
+
 A sweep takes 128 x 76 conv cycles. After the conv reset all converters are swept together and then take steps 2 to 4 in the order 0, 1, 2, 3, each in up to about 460 conv cycles, so every fitted converter is trained within about 95 us of the conv reset. Its samples become valid when its tracker has found the eye, normally about 17 us later (ADC tracking below). During the sweep only the converter in turn shows the swept tap in LANE_STATUS, and the others keep their last tap. A converter that fails step 2, 3 or 4 passes the turn on and is swept again on its next turn, so a converter without a signal does not hold up the others. The turn passes over trained converters and serves only those that still need training.
 
 The 16-bit sample of converter c is the matching window of lane 2c (bits 15 to 8, most significant first) above that of lane 2c+1. ``strobe`` toggles from the end of conv reset, and every converter's sample is placed on the first strobe cycle that starts at least three conv cycles after the gearing delivers the word holding its last bit. The strobe that carries a sample therefore starts three or four cycles after that word, depending only on the sample's phase. In simulation the gearing delivers a word on the divided clock edge under the edge clock edge that samples its last bit. The device gearing adds its own fixed delay, which the receive delay register covers.

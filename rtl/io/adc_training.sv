@@ -145,8 +145,8 @@ module adc_training #(
 
   assign best_wide = |(wide_enough & turn);
 
-  // The four windows are compared in the cycle after their word, so alignment decides one cycle later than the
-  // word it matched, and the frame check picks its window from the registered matches.
+  // The window matches are registered, so alignment decides one cycle after the word that matched, and the frame
+  // check picks its window from the registered matches.
   for (genvar j = 0; j < 4; j++) begin : window
     assign match[j] = history[j +: 8] == FRAME;
   end
@@ -301,7 +301,7 @@ module adc_training #(
           end
         end
 
-        // word alignment on the words of counts SETTLE_CYCLES to SETTLE_CYCLES + 3, one cycle after each
+        // word alignment, one cycle behind the words
         ALIGN: begin
           if (count >= COUNT_BITS'(SETTLE_CYCLES + 1)) begin
             if (|match_registered) begin
