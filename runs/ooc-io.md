@@ -79,3 +79,38 @@ The DAC runs did not change, as their sources did not. The search time-out adds 
 | `adc_receiver` pinned, 8532283 | 1,669 | 291 | 978 |
 
 Not checked here: variant B's receiver (the runs build A's four converters), the full design's ADC strip with the larger receiver, and the same items as before (input setup and hold at the ADC pins, DAC output skew and the routed crossings). The placement of the DAC clock cells in the ADC run is a setting of this run only. The full design places them through its DAC pins.
+
+## Registered reach steps and training checks
+
+The converter I/O sources of release 1.4 (3dd0fe9, unchanged at b943f99) left the receiver alone 0.002 ns above its target on seed 1, and the pinned ADC run missed conv on seed 3, so the script exited 1 on that seed:
+
+```
+adc_ooc     clock                  164.07 MHz  target  164.02  met      (seed 1)
+adc_pinned  $glbnet$conv_clock     163.69 MHz  target  164.04  FAILED   (seed 3)
+```
+
+Every one of these critical paths ran through a tracker's reach. On seed 1 it ran from a tracker register through the comparison of the reach with 62, in a carry chain, and four LUT levels of the DECIDE decode into the clock enable of the reach (6.09 ns, 1.98 ns of logic and 4.12 ns of routing). On seeds 2 and 3 it ran through the choice of step and the shared adder of the reach into its data input. The pinned run of seed 2 started at the training controller's converter select (4.55 ns of its 6.03 ns in routing).
+
+Since 3424420 every new reach (grown by one or two taps, shrunk by two or three) and every test of the reach (above 3, below 62, below 63 and the least-reach test) is a register loaded from the reach in every cycle. The reach does not change during a probe or the check at T, so each of these registers is current whenever SCORE or DECIDE reads it. A confirmation no longer lowers the reach by three taps and raises it again. It probes three taps inside the reach, from a registered copy, and the tracker moves its delay lines in the same cycles as before. The tests of the tap and of the frame lane's position against the ends of the delay range are registered as well. The training controller registers its widest-window test, its window matches and its centre comparison, which adds a cycle to steps 2 and 3 of training (Clocks chapter, Converter gearing). The converter bench and the top-level cases `normal`, `conv_restart` and `conv_reset` pass on both variants with the change (`runs/adc-closure.md`).
+
+The critical path out of context now runs from a tracker's confirmation flag through the probe reach select and the probe adder into the registered probe position, 5.11 to 5.19 ns with 1.91 ns of logic, which leaves at least 0.91 ns of the 6.10 ns period. The figures below were made with `flow/ooc/io/run.sh build/ooc-base/s<seed> <seed>` at b943f99 and `flow/ooc/io/run.sh build/ooc-io-final-s<seed> <seed>` at f83a215, seeds 1 to 3 side by side each time, with other runs on the machine. The script exited 0 on every seed at f83a215.
+
+| Run | Clock | Target (MHz) | b943f99 seed 1 | b943f99 seed 2 | b943f99 seed 3 | f83a215 seed 1 | f83a215 seed 2 | f83a215 seed 3 |
+|---|---|---|---|---|---|---|---|---|
+| `adc_receiver` out of context | clock | 164.02 | 164.07 | 177.43 | 181.06 | 192.83 | 195.85 | 193.39 |
+| `adc_receiver` pinned | conv | 164.04 | 171.44 | 165.98 | 163.69 | 200.56 | 197.20 | 197.36 |
+| `adc_receiver` pinned | ctl | 66.80 | 196.16 | 194.82 | 189.14 | 214.04 | 223.31 | 226.09 |
+| `adc_receiver` pinned | dac (clock monitor only) | 164.04 | 662.69 | 700.28 | 733.68 | 711.24 | 737.46 | 737.46 |
+
+Slack out of context at f83a215 is 0.91, 0.99 and 0.93 ns on seeds 1 to 3, against 0.002, 0.46 and 0.57 ns before. The DAC runs gave the figures of the table above, as their sources did not change.
+
+| Run | LUT4 | Carry | Flip-flops |
+|---|---|---|---|
+| `adc_receiver` out of context, b943f99 | 1,611 | 269 | 970 |
+| `adc_receiver` out of context, f83a215 | 1,652 | 296 | 1,080 |
+| `adc_receiver` pinned, b943f99 | 1,770 | 287 | 1,010 |
+| `adc_receiver` pinned, f83a215 | 1,824 | 314 | 1,120 |
+
+Synthesized with its hierarchy kept, each tracker grew by 10 to 19 LUT4, 6 CCU2C and 25 flip-flops, and the training controller by 11 LUT4, 3 CCU2C and 10 flip-flops. The ADC strip was widened to hold them (Floorplan chapter, Budget).
+
+Not checked here: variant B's receiver, seeds other than 1 to 3, and the items listed above for the earlier runs (input setup and hold at the ADC pins, DAC output skew and the routed crossings).
