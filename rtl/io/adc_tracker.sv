@@ -141,7 +141,8 @@ module adc_tracker #(
       narrow <= ending ? reach < 6'(LEAST_REACH + 3) : reach < 6'(LEAST_REACH + 2);
     end
 
-  // ends of the delay range
+  // Ends of the delay range, one cycle behind the tap and the position. CORRECT moves them at most every other
+  // cycle, so the flags are current whenever it reads them.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       tap_at_top <= 1'b0;

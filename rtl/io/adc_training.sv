@@ -155,6 +155,8 @@ module adc_training #(
   assign next_trained = |(trained & {turn[CONVERTERS-2:0], turn[CONVERTERS-1]});
   assign next_swept = |(swept & {turn[CONVERTERS-2:0], turn[CONVERTERS-1]});
 
+  // The centre comparison is a cycle behind the tap. CENTRE_STEP moves the tap at most every third cycle and is
+  // entered after a cycle without a move, so it reads the comparison of the current tap.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       match_registered <= '0;
