@@ -617,7 +617,11 @@ File                Content
                     share, both units, regions, cells and RTL lines
 ``path-groups.csv`` one row per group, with the number of endpoints and the worst path
 ``paths.md``        per clock the endpoints timed, missing and below 10% and the worst path against nextpnr's, the
-                    five worst groups of each clock, and the longest path between each pair of clocks
+                    five worst groups of each clock, the loop path, and the longest path between each pair of clocks
+``loop-paths.csv``  every endpoint on the loop path, whatever its slack, in the columns of ``paths.csv``
+``loop.json``       the number of loop cells and loop endpoints, and the worst loop slack of each clock
 =================== ================================================================================================
+
+The loop path has a group of its own in every report. A loop cell is a cell whose instance path contains ``loop`` (``chain[0].loop_buffer``), except the register file's LOOPBACK register, which only selects the loop. An endpoint belongs to the loop group when its worst path starts, passes or ends at a loop cell. The group gives, per clock, the loop endpoints, those missing or below 10% and the worst loop path. A run without loop cells says so in the group. A run with loop cells but no endpoint on a loop path exits with 1, and so does a run without loop cells when ``--expect-loop`` is given. ``--loop-cells NETLIST`` counts the loop cells of a synthesized netlist, and ``--loop`` changes the text that marks them. ``flow/long_hops.py`` takes the same rule and lists every connection from or to a loop cell that is longer than half the die, whatever its slack, with a line per run on the loop's connections.
 
 Logic levels count the LUT and carry steps of the worst path, and the routing share is its wire delay over its whole delay. Paths between clocks are listed but not judged, because the crossing check bounds them. ``make pnr`` runs the script after ``flow/report_pnr.py``, which it only reaches for a run that meets every clock, and ``flow/release.sh`` runs it on every seed and copies the three worst groups of each seed into the release record.

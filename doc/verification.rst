@@ -978,6 +978,9 @@ place and route, per seed ``flow/pnr.sh``, floorplan regions on, heap    nextpnr
 clocks, per seed          ``flow/report_pnr.py``                         every clock meets its constraint
 paths, per seed           ``flow/report_paths.py``                       its worst path of every clock is nextpnr's within 0.1 ns
                                                                          (reported, not part of a seed's closure)
+loop path, per variant    ``flow/report_paths.py --loop-cells`` on the   where the loop is expected, every seed's report has a loop
+                          netlist, then the loop group of every seed     group with timed endpoints, otherwise every seed's report
+                                                                         says that it found no loop cells
 hold, per seed            ``flow/check_hold.py``                         it exits with 0, with the assumed clock skew and derate of
                                                                          the Clocks and resets chapter (Hold) applied
 crossings, per seed       ``flow/check_crossings.py``                    it exits with 0 on ``flow/crossings.csv``
@@ -989,6 +992,8 @@ coverage                  ``flow/coverage.py``                           line co
 gate-level smoke test     ``tb/gate/run.py``, variants A and B           both cases pass on each netlist with their figures
 full-length rates         ``tb/rates/run.py``                            every whole slot carries 61,440 bytes each way
 ========================= ============================================== ==========================================================
+
+The loop is expected when the synthesized netlist of the variant has loop cells, when their count cannot be read, or when the release is run with ``RELEASE_LOOP=1``. The paths check of every seed is then run with ``--expect-loop``, and a seed without a loop group fails the loop row and the release. A netlist without loop cells gives the row ``not built``, which does not fail the release. ``RELEASE_LOOP=1`` is meant for the release that brings in the loop, so that a loop removed in synthesis fails instead of reading as not built.
 
 A seed closes when it routes within the route limit and its clocks, hold, crossings and regions all pass. Every seed, 1 to 4, of both variants must close, and seed 1 of each variant must pack. A seed that does not close fails the release, and the record's first paragraph names it with its reason. Every seed is still reported, including those that fail.
 

@@ -100,10 +100,42 @@ for variant in "AB":
     packed = outcomes[f"bitstream-{variant}-1"][0]
     verdicts[f"bitstream-{variant}"] = (packed, "seed 1 packs" if packed == "pass" else "no bitstream from seed 1")
 
+# loop path: expected when the netlist has loop cells, when their count could not be read, or with
+# RELEASE_LOOP=1. Then every seed's path report must hold a loop group with timed endpoints. Until then
+# the row says that the loop is not built, and every seed's report must say that it found no loop cells.
+for variant in "AB":
+    try:
+        counted = open(f"{results}/loop-cells-{variant}.log").read()
+        netlist_cells = int(re.match(r"(\d+) loop cells", counted).group(1))
+    except (OSError, AttributeError):
+        netlist_cells = None
+    expected = netlist_cells != 0 or os.path.exists(f"{results}/loop.expected")
+    figures, missing = [], []
+    for seed in "1234":
+        try:
+            loop = json.load(open(f"build/{variant}/seed{seed}/loop.json"))
+            cells, endpoints = int(loop["cells"]), int(loop["endpoints"])
+        except (OSError, ValueError, KeyError, TypeError):
+            missing.append(f"seed {seed} has no loop group")
+            continue
+        if expected and not endpoints:
+            missing.append(f"seed {seed} has {cells} loop cells and no loop endpoint")
+        elif not expected and cells:
+            missing.append(f"seed {seed} has {cells} loop cells that the netlist count missed")
+        elif expected:
+            worst = min(clock["worst_slack_ns"] for clock in loop["clocks"].values())
+            figures.append(f"seed {seed} {endpoints} endpoints, worst {worst:.2f} ns")
+    if missing:
+        verdicts[f"loop-{variant}"] = ("fail", "; ".join(missing))
+    elif expected:
+        verdicts[f"loop-{variant}"] = ("pass", "; ".join(figures))
+    else:
+        verdicts[f"loop-{variant}"] = ("not built", "no loop cells in the netlist, and every seed's path report says so")
+
 judged = ["options", "pins", "floorplan", "region-crossings", "tests", "model", "synth-A", "synth-B", "placement-shell",
           "toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates"]
 failed = [name for name in judged if outcomes[name][0] != "pass"]
-failed += [name for name, (status, _) in verdicts.items() if status != "pass"]
+failed += [name for name, (status, _) in verdicts.items() if status not in ("pass", "not built")]
 
 print(f"# Release run, commit {short}\n")
 print(f"`flow/release.sh` cloned commit {short} into a fresh folder and ran every release check there, "
@@ -138,6 +170,8 @@ for variant in "AB":
     print(f"| variant {variant}: clocks, hold, crossings and regions on every seed | {status} | {detail} |")
     status, detail = verdicts[f"bitstream-{variant}"]
     print(f"| variant {variant}: bitstream | {status} | {detail} |")
+    status, detail = verdicts[f"loop-{variant}"]
+    print(f"| variant {variant}: loop path group on every seed | {status} | {detail} |")
 for name in judged[9:]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 
@@ -332,7 +366,13 @@ place_and_route() {
   if [ "$variant" = A ]; then options=(--debug-placer); fi
   check pnr-$variant-$seed timeout "$pnr_limit" flow/pnr.sh build/$variant/synth/qru.json "$out" "$seed" "${options[@]}"
   check timing-$variant-$seed python3 flow/report_pnr.py "$out/report.json" "$out/pnr.log"
-  check paths-$variant-$seed python3 flow/report_paths.py "$out" --label "$variant seed $seed"
+  # the loop is expected unless the netlist was read and has no loop cells, so that a seed whose report lacks
+  # the loop group fails
+  local loop=(--expect-loop)
+  if [ "${RELEASE_LOOP:-0}" != 1 ] && grep -q "^0 loop cells" "$results/loop-cells-$variant.log" 2>/dev/null; then
+    loop=()
+  fi
+  check paths-$variant-$seed python3 flow/report_paths.py "$out" --label "$variant seed $seed" "${loop[@]}"
   check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf" flow/crossings.csv
   check crossings-$variant-$seed python3 flow/check_crossings.py "$out/routed.json" "$out/routed.sdf" \
     flow/crossings.csv
@@ -348,6 +388,9 @@ place_and_route() {
   check floorplan python3 flow/check_floorplan.py --netlist A=build/A/synth/qru.json --netlist B=build/B/synth/qru.json
   check region-crossings python3 flow/check_region_crossings.py --plant --report "$results/region-crossings.md" \
     A=build/A/synth/qru.json B=build/B/synth/qru.json
+  check loop-cells-A python3 flow/report_paths.py --loop-cells build/A/synth/qru.json
+  check loop-cells-B python3 flow/report_paths.py --loop-cells build/B/synth/qru.json
+  if [ "${RELEASE_LOOP:-0}" = 1 ]; then echo "RELEASE_LOOP=1" > "$results/loop.expected"; fi
   for variant in A B; do
     for seed in 1 2 3 4; do
       while [ "$(jobs -rp | wc -l)" -ge "$pnr_jobs" ]; do wait -n; done

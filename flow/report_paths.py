@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Every setup endpoint of a routed run that misses, or keeps less than a tenth of its period, by unit and region."""
+"""Every setup endpoint of a routed run that misses, or keeps less than a tenth of its period, by unit and region,
+and every endpoint on the loop path whatever its slack."""
 import argparse
 import csv
 import json
@@ -12,6 +13,11 @@ from check_hold import COMBINATIONAL_TYPES, SLOW, Design, InputError, late, read
 
 NEAR = 0.10
 TOLERANCE = 100.0
+
+# A loop cell has "loop" in its instance path. The register file's LOOPBACK register only selects the loop
+# and carries none of its data, so it is left out.
+LOOP = "loop"
+NOT_LOOP = ("registers.loopback",)
 
 CRITICAL = re.compile(r"Info: Critical path report for clock '([^']+)' \((\w+) -> (\w+)\):$")
 CROSS = re.compile(r"Info: Critical path report for cross-domain path '([^']+)' -> '([^']+)':$")
@@ -73,6 +79,22 @@ def read_critical_paths(path):
     if not any(isinstance(key, str) for key in paths):
         raise InputError(f"{path}: no critical path report for any clock after routing")
     return paths
+
+
+def is_loop_cell(name, loop=LOOP):
+    return loop in name and not name.startswith(NOT_LOOP)
+
+
+def count_loop_cells(path, loop=LOOP):
+    """Loop cells of a synthesized netlist's top module."""
+    try:
+        with open(path) as handle:
+            netlist = json.load(handle)
+        top = next(module for module in netlist["modules"].values()
+                   if str(module.get("attributes", {}).get("top", "0")).strip("0") != "")
+        return sum(1 for name in top["cells"] if is_loop_cell(name, loop))
+    except (OSError, ValueError, KeyError, StopIteration) as error:
+        raise InputError(f"{path}: cannot read the cells of the top module ({error})")
 
 
 def build_graph(design):
@@ -164,7 +186,7 @@ def latest_arrivals(order, fanout, sources):
 
 
 class Path:
-    __slots__ = ("clock", "period", "start", "end", "delay", "slack", "levels", "routing")
+    __slots__ = ("clock", "period", "start", "end", "delay", "slack", "levels", "routing", "cells")
 
     def __init__(self, design, previous, end, arrival, launch_clock, setup):
         pins = [end]
@@ -172,6 +194,7 @@ class Path:
             pins.append(previous[pins[-1]])
         pins.reverse()
         self.start, self.end = pins[0], end
+        self.cells = {pin[0] for pin in pins}
         self.delay = arrival - launch_clock[pins[0]] + setup
         self.levels = 0
         self.routing = 0.0
@@ -221,10 +244,24 @@ def analyse(design):
 
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("run", help="place and route folder with routed.json, routed.sdf, report.json and pnr.log")
+    parser.add_argument("run", nargs="?", help="place and route folder with routed.json, routed.sdf, report.json and pnr.log")
     parser.add_argument("--label", help="name of the run in the excerpt, by default its folder")
     parser.add_argument("--top", type=int, default=5, help="groups per clock in the excerpt")
+    parser.add_argument("--expect-loop", action="store_true", help="fail when the run has no loop cells")
+    parser.add_argument("--loop", default=LOOP, help=f"text in the name of every loop cell, {LOOP} by default")
+    parser.add_argument("--loop-cells", metavar="NETLIST", help="print the loop cells of a synthesized netlist and stop")
     arguments = parser.parse_args(argv[1:])
+
+    if arguments.loop_cells:
+        try:
+            count = count_loop_cells(arguments.loop_cells, arguments.loop)
+        except InputError as error:
+            print(f"report_paths.py: {error}", file=sys.stderr)
+            return 2
+        print(f"{count} loop cells in {arguments.loop_cells}")
+        return 0
+    if arguments.run is None:
+        parser.error("a place and route folder is needed")
     run = arguments.run
     label = arguments.label or os.path.relpath(run)
 
@@ -301,6 +338,12 @@ def main(argv):
                             key=lambda path: path.slack)
               for clock, clock_paths in paths.items()}
 
+    # loop path: every endpoint whose worst path starts, passes or ends at a loop cell, whatever its slack
+    loop_cells = {name for name in design.cells if is_loop_cell(name, arguments.loop)}
+    loop_paths = {clock: sorted((path for path in clock_paths if path.cells & loop_cells), key=lambda path: path.slack)
+                  for clock, clock_paths in paths.items()}
+    loop_paths = {clock: clock_paths for clock, clock_paths in loop_paths.items() if clock_paths}
+
     def place(pin):
         cell = design.cells[pin[0]]
         return unit_of(pin[0]), region_at(regions, cell.location)
@@ -365,6 +408,46 @@ def main(argv):
         lines.append("No endpoint is below 10% of its period.")
         lines.append("")
 
+    lines.append(f"#### Loop path, {label}")
+    lines.append("")
+    loop_failure = None
+    if not loop_cells:
+        lines.append(f"No loop cells found: no cell of the routed netlist has `{arguments.loop}` in its name "
+                     f"(the register file's LOOPBACK register aside), so no loop path was timed.")
+        if arguments.expect_loop:
+            loop_failure = "the loop is expected, but the routed netlist has no loop cells"
+    elif not loop_paths:
+        lines.append(f"{len(loop_cells)} loop cells, but no timed endpoint has its worst path through one of them.")
+        loop_failure = f"{len(loop_cells)} loop cells and no endpoint on a loop path"
+    else:
+        lines.append(f"{len(loop_cells)} loop cells. Every endpoint whose worst path starts, passes or ends at a "
+                     f"loop cell is counted here, and listed in `loop-paths.csv`.")
+        lines.append("")
+        lines.append("| Clock | Endpoints | Missing | Below 10% | Worst slack | Worst delay | Levels | Routing | Worst path |")
+        lines.append("|---|---|---|---|---|---|---|---|---|")
+        for clock, clock_paths in sorted(loop_paths.items()):
+            worst = clock_paths[0]
+            missing = sum(1 for path in clock_paths if path.slack < 0)
+            near = sum(1 for path in clock_paths if 0 <= path.slack < NEAR * path.period)
+            lines.append(f"| {short_clock(clock)} | {len(clock_paths)} | {missing} | {near} "
+                         f"| {worst.slack / 1000:.3f} ns | {worst.delay / 1000:.3f} ns | {worst.levels} "
+                         f"| {worst.routing / worst.delay:.0%} | {brief(worst.start, source)} to "
+                         f"{brief(worst.end, source)} |")
+    lines.append("")
+
+    with open(os.path.join(run, "loop-paths.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(columns)
+        for clock in sorted(loop_paths):
+            for path in loop_paths[clock]:
+                writer.writerow(csv_row(path, place, source))
+    with open(os.path.join(run, "loop.json"), "w") as handle:
+        json.dump({"cells": len(loop_cells),
+                   "endpoints": sum(len(clock_paths) for clock_paths in loop_paths.values()),
+                   "clocks": {short_clock(clock): {"endpoints": len(clock_paths),
+                                                   "worst_slack_ns": round(clock_paths[0].slack / 1000, 3)}
+                              for clock, clock_paths in loop_paths.items()}}, handle, indent=1)
+
     if crossings:
         lines.append("Longest paths between clocks (not judged here, see the crossing check):")
         lines.append("")
@@ -388,6 +471,8 @@ def main(argv):
         handle.write(text)
     print(text)
 
+    if loop_failure:
+        print(f"report_paths.py: loop path group missing: {loop_failure}", file=sys.stderr)
     if failed:
         for clock, mine, theirs, verdict in checks:
             if verdict != "agrees":
@@ -395,7 +480,7 @@ def main(argv):
                 given = f"{theirs[0] / 1000:.2f} ns, {theirs[1]} -> {theirs[2]}" if theirs else "none"
                 print(f"report_paths.py: {clock}: worst endpoint {found}; nextpnr {given}", file=sys.stderr)
         return 1
-    return 0
+    return 1 if loop_failure else 0
 
 
 def csv_row(path, place, source):

@@ -157,81 +157,122 @@ for row in ROWS:
 # often above it, where the placer also put the table's first output register, so that the slow EBR output
 # crossed the band (1.25 ns of slack on A seed 4 at bb8a5d2). The table's EBRs are fixed on the pair of EBR
 # sites of the chain's stripe nearest the middle of its columns above the band, and the register that they
-# drive on whole logic tiles of row 69 beside them, so that the band is crossed from that register.
+# drive on whole logic tiles of row 69 beside them, so that the band is crossed from that register. Each TX
+# chain's prefetch FIFO and its read register are fixed the same way in the TX stripe, because the read
+# register was placed beside the TX gate above the band (1.11 ns of slack on A seed 4 at 09394de).
 TABLE_ROW, TABLE_REGISTER_ROW = 70, 69
 
+antennas = len({name[:name.index("]")] for name in cells if name.startswith("chain[")})
+regions_in_force = plan.regions(antennas, os.environ.get("CHAIN_STRIPES", "1") == "1",
+                                os.environ.get("SUBREGIONS", "1") == "1")
+band_top = regions_in_force["slots"][0][1]
+used_tiles = set()
 
-def place_tables():
-    antennas = len({name[:name.index("]")] for name in cells if name.startswith("chain[")})
-    regions_in_force = plan.regions(antennas, os.environ.get("CHAIN_STRIPES", "1") == "1",
-                                    os.environ.get("SUBREGIONS", "1") == "1")
-    band_top = regions_in_force["slots"][0][1]
-    placed = []
+
+def memories_of(pattern, what):
+    found = collections.defaultdict(list)
     for name, cell in cells.items():
-        match = re.match(r"chain\[(\d+)\]\.rx\.oscillator\.sine_table\.", name)
-        if not match or cell.type != "DP16KD":
-            continue
-        placed.append((int(match.group(1)), name))
-    if not placed:
-        print("slot_band: ERROR: no sine table EBR of an RX chain found", flush=True)
+        match = re.match(pattern, name)
+        if match and cell.type == "DP16KD":
+            found[int(match.group(1))].append(name)
+    if not found:
+        print(f"slot_band: ERROR: no {what} EBR found", flush=True)
+        raise SystemExit(1)
+    return {antenna: sorted(names) for antenna, names in found.items()}
+
+
+def place_memory(antenna, names, what):
+    """Fix the EBRs and the register on their outputs; the tiles of the register, or None without stripes."""
+    stripe = region(cells[names[0]])
+    if stripe == "dsp":
+        print(f"slot_band: chain {antenna} {what} left to the placer, because the chains have no stripes",
+              flush=True)
+        return None
+    rectangles = regions_in_force.get(stripe)
+    if not rectangles or any(region(cells[other]) != stripe for other in names):
+        print(f"slot_band: ERROR: the {what} of chain {antenna} has no single stripe", flush=True)
         raise SystemExit(1)
 
-    tables = collections.defaultdict(list)
-    for antenna, name in sorted(placed):
-        tables[antenna].append(name)
-    for antenna, names in sorted(tables.items()):
-        stripe = region(cells[names[0]])
-        if stripe == "dsp":
-            print(f"slot_band: chain {antenna} sine table left to the placer, because the chains have no stripes",
-                  flush=True)
-            continue
-        rectangles = regions_in_force.get(stripe)
-        if not rectangles or any(region(cells[other]) != stripe for other in names):
-            print(f"slot_band: ERROR: the sine table of chain {antenna} has no single stripe", flush=True)
-            raise SystemExit(1)
+    # flip-flops on the EBR outputs, in the order of the EBRs and their ports
+    registers = []
+    for memory in names:
+        for port in sorted(cells[memory].ports, key=lambda item: str(item.first)):
+            net = port.second.net
+            if net is None or net.driver.cell is None or net.driver.cell.name != memory:
+                continue
+            for user in net.users:
+                if user.cell is not None and user.cell.type == "TRELLIS_FF":
+                    registers.append(user.cell.name)
+    controls = {(net_name(cells[flop], "CLK"), net_name(cells[flop], "LSR"), net_name(cells[flop], "CE"))
+                for flop in registers}
+    if not registers or len(controls) != 1:
+        print(f"slot_band: ERROR: the {what} of chain {antenna} drives {len(registers)} flip-flops in "
+              f"{len(controls)} control sets, not one register", flush=True)
+        raise SystemExit(1)
 
-        # flip-flops on the table's outputs, in the order of the EBRs and their ports
-        registers = []
-        for table in names:
-            for port in sorted(cells[table].ports, key=lambda item: str(item.first)):
-                net = port.second.net
-                if net is None or net.driver.cell is None or net.driver.cell.name != table:
-                    continue
-                for user in net.users:
-                    if user.cell is not None and user.cell.type == "TRELLIS_FF":
-                        registers.append(user.cell.name)
-        controls = {(net_name(cells[flop], "CLK"), net_name(cells[flop], "LSR"), net_name(cells[flop], "CE"))
-                    for flop in registers}
-        if not registers or len(controls) != 1:
-            print(f"slot_band: ERROR: the sine table of chain {antenna} drives {len(registers)} flip-flops in "
-                  f"{len(controls)} control sets, not one register", flush=True)
-            raise SystemExit(1)
+    below = [r for r in rectangles if r[1] <= TABLE_ROW <= r[3]]
+    above = [r for r in rectangles if r[3] < band_top] or below
+    centre = sum(r[0] + r[2] for r in above) / (2 * len(above))
+    columns = sorted(x for x in all_ebr_sites[TABLE_ROW] if any(r[0] <= x <= r[2] for r in below))
+    if len(columns) < len(names):
+        print(f"slot_band: ERROR: {len(columns)} EBR sites in row {TABLE_ROW} of {stripe}", flush=True)
+        raise SystemExit(1)
+    first = min(range(len(columns) - len(names) + 1),
+                key=lambda index: abs(sum(columns[index:index + len(names)]) / len(names) - centre))
+    chosen = columns[first:first + len(names)]
+    for memory, x in zip(names, chosen):
+        cells[memory].setAttr("BEL", all_ebr_sites[TABLE_ROW][x])
 
-        below = [r for r in rectangles if r[1] <= TABLE_ROW <= r[3]]
-        above = [r for r in rectangles if r[3] < band_top] or below
-        centre = sum(r[0] + r[2] for r in above) / (2 * len(above))
-        columns = sorted(x for x in all_ebr_sites[TABLE_ROW] if any(r[0] <= x <= r[2] for r in below))
-        if len(columns) < len(names):
-            print(f"slot_band: ERROR: {len(columns)} EBR sites in row {TABLE_ROW} of {stripe}", flush=True)
-            raise SystemExit(1)
-        first = min(range(len(columns) - len(names) + 1),
-                    key=lambda index: abs(sum(columns[index:index + len(names)]) / len(names) - centre))
-        chosen = columns[first:first + len(names)]
-        for table, x in zip(names, chosen):
-            cells[table].setAttr("BEL", all_ebr_sites[TABLE_ROW][x])
-
-        tiles = -(-len(registers) // 8)
-        start = min(max(chosen[0], min(r[0] for r in below)), max(r[2] for r in below) - tiles + 1)
-        sites = [bel for x in range(start, start + tiles) for _, bel in all_ff_sites[(x, TABLE_REGISTER_ROW)]]
-        if len(sites) < len(registers):
-            print(f"slot_band: ERROR: {len(registers)} flip-flops for {len(sites)} sites in row "
-                  f"{TABLE_REGISTER_ROW} of {stripe}", flush=True)
-            raise SystemExit(1)
-        for flop, bel in zip(registers, sites):
-            cells[flop].setAttr("BEL", bel)
-        print(f"slot_band: chain {antenna} sine table on EBR columns {', '.join(map(str, chosen))} of row "
-              f"{TABLE_ROW}, its {len(registers)} output flip-flops on columns {start} to {start + tiles - 1} of "
-              f"row {TABLE_REGISTER_ROW}", flush=True)
+    tiles = -(-len(registers) // 8)
+    start = min(max(chosen[0], min(r[0] for r in below)), max(r[2] for r in below) - tiles + 1)
+    sites = [bel for x in range(start, start + tiles) for _, bel in all_ff_sites[(x, TABLE_REGISTER_ROW)]]
+    if len(sites) < len(registers) or any((x, TABLE_REGISTER_ROW) in used_tiles for x in range(start, start + tiles)):
+        print(f"slot_band: ERROR: no free {tiles} tiles for {len(registers)} flip-flops at column {start} of row "
+              f"{TABLE_REGISTER_ROW} in {stripe}", flush=True)
+        raise SystemExit(1)
+    for flop, bel in zip(registers, sites):
+        cells[flop].setAttr("BEL", bel)
+    used_tiles.update((x, TABLE_REGISTER_ROW) for x in range(start, start + tiles))
+    print(f"slot_band: chain {antenna} {what} on EBR columns {', '.join(map(str, chosen))} of row "
+          f"{TABLE_ROW}, its {len(registers)} output flip-flops on columns {start} to {start + tiles - 1} of "
+          f"row {TABLE_REGISTER_ROW}", flush=True)
+    return stripe, start, tiles
 
 
-place_tables()
+# sine tables and prefetch FIFOs
+table_tiles = {}
+for antenna, names in sorted(memories_of(r"chain\[(\d+)\]\.rx\.oscillator\.sine_table\.", "RX sine table").items()):
+    table_tiles[antenna] = place_memory(antenna, names, "sine table")
+for antenna, names in sorted(memories_of(r"chain\[(\d+)\]\.prefetch\.memory\.", "prefetch FIFO").items()):
+    place_memory(antenna, names, "prefetch FIFO")
+
+
+# The RX strobe copy drives the sample register beside the converter strip and the oscillator beside the sine
+# table. Left to the placer it sat above the band, and its inverter's path into the oscillator crossed the
+# band (1.37 ns of slack on A seed 4 of release 1.4). The copy's flip-flop is fixed in a tile of row 69 next
+# to the sine table's register, so that the band is crossed on the strobe's way in, from register to register.
+# Its inverter is left to the placer. It drives a flip-flop's data input (valid_line), and nextpnr 0.11
+# aborted with an internal error in a small test design when such a logic cell was given a site.
+for antenna, placed in sorted(table_tiles.items()):
+    flop = f"chain[{antenna}].rx_strobe_held_TRELLIS_FF_Q"
+    if flop not in cells or cells[flop].type != "TRELLIS_FF":
+        print(f"slot_band: ERROR: no RX strobe copy {flop} in chain {antenna}", flush=True)
+        raise SystemExit(1)
+    if placed is None:
+        print(f"slot_band: chain {antenna} RX strobe copy left to the placer, because the chains have no stripes",
+              flush=True)
+        continue
+
+    stripe, start, tiles = placed
+    below = [r for r in regions_in_force[stripe] if r[1] <= TABLE_REGISTER_ROW <= r[3]]
+    candidates = [start + tiles, start - 1, start + tiles + 1, start - 2]
+    free = [x for x in candidates if any(r[0] <= x <= r[2] for r in below)
+            and (x, TABLE_REGISTER_ROW) not in used_tiles and all_ff_sites[(x, TABLE_REGISTER_ROW)]]
+    if not free:
+        print(f"slot_band: ERROR: no free tile of row {TABLE_REGISTER_ROW} beside the sine table register of "
+              f"chain {antenna}", flush=True)
+        raise SystemExit(1)
+    x = free[0]
+    cells[flop].setAttr("BEL", all_ff_sites[(x, TABLE_REGISTER_ROW)][0][1])
+    used_tiles.add((x, TABLE_REGISTER_ROW))
+    print(f"slot_band: chain {antenna} RX strobe copy at column {x} of row {TABLE_REGISTER_ROW}", flush=True)
