@@ -265,6 +265,10 @@ def main(argv):
     run = arguments.run
     label = arguments.label or os.path.relpath(run)
 
+    # a summary left from an earlier run must not stand for this one if it stops early
+    if os.path.exists(os.path.join(run, "loop.json")):
+        os.remove(os.path.join(run, "loop.json"))
+
     try:
         periods = read_periods(os.path.join(run, "report.json"))
         critical = read_critical_paths(os.path.join(run, "pnr.log"))
@@ -338,7 +342,7 @@ def main(argv):
                             key=lambda path: path.slack)
               for clock, clock_paths in paths.items()}
 
-    # loop path: every endpoint whose worst path starts, passes or ends at a loop cell, whatever its slack
+    # loop path endpoints, whatever their slack
     loop_cells = {name for name in design.cells if is_loop_cell(name, arguments.loop)}
     loop_paths = {clock: sorted((path for path in clock_paths if path.cells & loop_cells), key=lambda path: path.slack)
                   for clock, clock_paths in paths.items()}

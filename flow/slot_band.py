@@ -182,7 +182,8 @@ def memories_of(pattern, what):
 
 
 def place_memory(antenna, names, what):
-    """Fix the EBRs and the register on their outputs; the tiles of the register, or None without stripes."""
+    """Fixed sites for the EBRs and the register on their outputs. Returns the stripe and tiles of the register,
+    or None when the chains have no stripes."""
     stripe = region(cells[names[0]])
     if stripe == "dsp":
         print(f"slot_band: chain {antenna} {what} left to the placer, because the chains have no stripes",

@@ -127,3 +127,80 @@ One connection over half the die has less than 20% of its period in slack, on A 
 | A seed 4 | conv_clock | `chain[1].rx_strobe_local` | 1 | 1.37 ns | 3.11 ns | 0.60 | chain[1] (chain1_rx, 20,27) | chain[1].rx (chain1_rx, 27,79) |
 
 It is chain 1's local copy of the RX strobe, placed in the upper part of its stripe, above the slot band, while the load lies near the bottom of the stripe. Its slack is 17% of the 8.134 ns period, not under 10%. The copy register has no fixed site, and a stripe spans both sides of the band, so the placer may put it on either side. The prefetch FIFO hop of A seed 4 at 09394de, the NCO table outputs and the strobe to the DAC copy do not appear on any seed of this run. None of the other seven seeds has such a connection.
+
+## Fixed sites for the RX strobe copies and the prefetch read registers
+
+The strobe copy hop of release 1.4 had the same cause as the sine table hop that 09394de fixed. The RX strobe copy (`chain[a].rx_strobe_held` and its inverter) feeds two groups of loads: the sample register beside the converter strip, above the slot band, and the oscillator beside the sine table, below it. Left to the placer, the copy sat above the band on A seed 4, and its inverter reached the oscillator's load logic 52 rows down. The prefetch FIFO of each TX chain had the same exposure. Its block RAM lies in EBR row 70, and at 09394de the placer put its read register beside the TX gate above the band.
+
+`flow/slot_band.py` now fixes both. The copy's flip-flop is placed in the next free tile of row 69 beside the sine table's first output register, so the band is crossed by the strobe on its way in, which is a register-to-register hop, and by the clock enable of the sample register. The inverter is left to the placer (Floorplan chapter, Regions). Each TX chain's prefetch block RAM is placed on the row 70 site nearest the middle of the stripe's columns above the band, or of the whole stripe where nothing of it lies above the band, and its 36 read flip-flops go in whole tiles of row 69 beside it. Chain 1's sites in A, as the pre-place script printed them on both seeds:
+
+```
+slot_band: chain 1 prefetch FIFO on EBR columns 80 of row 70, its 36 output flip-flops on columns 80 to 84 of row 69
+slot_band: chain 1 RX strobe copy at column 26 of row 69
+```
+
+A was synthesized and placed and routed on seeds 4 and 1 from the flow of 0d71cf9 (its `flow/slot_band.py` differs only in a comment) (`make synth VARIANT=A`, `make pnr VARIANT=A SEED=4` and `SEED=1` side by side, with router1 alone on each). Heap placement took 238 and 313 s and routing 245 and 177 s. Both seeds met every clock, and `flow/report_paths.py`, `flow/check_hold.py`, `flow/check_crossings.py` (54 passed) and `flow/check_placement.py` passed on both. The lists come from `flow/long_hops.py` with the copies and the FIFO cells followed by name, on the new runs and on the routed seeds of release 1.4 in its release clone:
+
+```
+python3 flow/long_hops.py build/A/seed4 --label "A seed 4" --slack 0.2 --through 'chain???.rx_strobe_*' \
+  --through 'chain???.prefetch.read_data_*' --through 'chain???.prefetch.memory.*' --csv hops-after-A4.csv
+python3 flow/report_paths.py build/A/seed4 --label "A seed 4"
+```
+
+```
+A seed 4: 0 connections over half the die with less than 20% slack, on 0 nets, and 1364 other connections through the named cells or on the loop
+A seed 1: 0 connections over half the die with less than 20% slack, on 0 nets, and 1364 other connections through the named cells or on the loop
+```
+
+Each figure is the least slack of the connections of one hop, taken over the four chains, with the wire delay of that connection.
+
+| Hop | Run | Release 1.4 (3dd0fe9) | 0d71cf9 |
+|---|---|---|---|
+| RX strobe copy's inverter to its loads | A seed 4 | 1.37 ns, 3.11 ns wire, share 0.60 | 3.15 ns, 1.74 ns wire, share 0.22 |
+| | A seed 1 | 1.96 ns, 1.70 ns wire | 2.42 ns, 2.03 ns wire |
+| Converter strobe to the RX copy | A seed 4 | 4.67 ns, share 0.60 | 4.20 ns, share 0.69 |
+| | A seed 1 | 4.07 ns, share 0.74 | 3.43 ns, share 0.84 |
+| Prefetch block RAM to its read register | A seed 4 | 1.93 ns, 1.94 ns wire | 2.85 ns, 1.02 ns wire |
+| | A seed 1 | 1.87 ns, 2.17 ns wire | 2.73 ns, 1.14 ns wire |
+| Prefetch read register to the TX chain | A seed 4 | 1.55 ns | 2.43 ns |
+| | A seed 1 | 1.95 ns | 2.16 ns |
+| Prefetch block RAM inputs (fetch logic) | A seed 4 | 1.92 ns | 3.32 ns |
+| | A seed 1 | 2.11 ns | 2.96 ns |
+| Connections over half the die under 20% slack | A seed 4 | 1 | 0 |
+| | A seed 1 | 0 | 0 |
+| Endpoints under 10% of the period | A seed 4 | 5 | 0 |
+| | A seed 1 | 0 | 2 |
+| Worst conv path | A seed 4 | 0.497 ns (130.94 MHz) | 1.849 ns (159.11 MHz) |
+| | A seed 1 | 1.063 ns (141.42 MHz) | 0.503 ns (131.04 MHz) |
+| Worst sys path | A seed 4 | 1.647 ns | 1.260 ns |
+| | A seed 1 | 1.954 ns | 1.984 ns |
+
+The inverters were placed below the band on every chain of both seeds, between rows 53 and 72, so no strobe copy crosses the band into the oscillator. The strobe's way in became longer, up to a share of 0.84 for chain 3 on seed 1, but it runs from register to register and keeps 3.43 ns. The prefetch read register now lies one row from its block RAM, and the RAM output takes about 1.0 ns of wire instead of 1.8 to 2.2 ns. The read register's loads and the FIFO's fetch logic were placed below the band as well, none of their connections longer than 0.17 of the die. The worst conv paths of both sets lie in the converter strip, on the trackers and the lane training (`adc.converter[3].fitted.tracker.handback` at 0.50 ns on seed 1, `adc.training.turn` at 0.50 ns on seed 4 of release 1.4), which this change does not touch. The two endpoints under 10% on seed 1 are that tracker path.
+
+The comparison is not of this change alone, because the register file commits between 3dd0fe9 and b943f99 changed the netlist as well. B was synthesized and placed only after this record (below), and seeds 2 and 3 of A and the release run were not run.
+
+## Loop path in the path report and the long-hop list
+
+`flow/report_paths.py` gives the loop path a group of its own in `paths.md`, with `loop-paths.csv` and `loop.json` beside it, and `flow/long_hops.py` prints a loop line for every run and lists every loop connection over half the die (Clocks and resets chapter, Setup paths). The loop is not built at b943f99, so both runs above say so:
+
+```
+#### Loop path, A seed 4
+
+No loop cells found: no cell of the routed netlist has `loop` in its name (the register file's LOOPBACK register aside), so no loop path was timed.
+```
+
+```
+A seed 4: loop: no loop cells found (no cell name contains loop)
+```
+
+Each check was seen to fail on a bad input and to find planted loop cells:
+
+| Input | Command | Outcome |
+|---|---|---|
+| release 1.4 A seed 4, loop expected | `report_paths.py --expect-loop` | exit 1, `the loop is expected, but the routed netlist has no loop cells` |
+| release 1.4 A seed 1, a loop cell off every timed path | `report_paths.py --loop PACKER_GND` | exit 1, `1 loop cells and no endpoint on a loop path` |
+| A seed 4, the strobe copies as loop cells | `report_paths.py --loop rx_strobe` | exit 0, 8 loop cells, 311 conv endpoints, worst 3.201 ns |
+| A seed 1, loop expected | `long_hops.py --expect-loop` | exit 1, `A seed 1 has no loop cells` |
+| A seed 4, the strobe copies as loop cells | `long_hops.py --loop rx_strobe` | exit 0, 272 timed connections, worst 3.15 ns, 3 over half the die (the strobe's way in and a copy to its TX copy) |
+
+`flow/release.sh` counts the loop cells of each synthesized netlist (`report_paths.py --loop-cells`) and runs every seed's path report with `--expect-loop` unless the count was read and is zero, or with `RELEASE_LOOP=1` in any case. Its record has a loop row per variant. The row's verdicts were checked with `flow/release.sh --record` on a copy of the release 1.4 outputs with `loop.json` files written by hand: no loop cells anywhere gives `not built` and the release passes, loop cells with a loop group on every seed give `pass`, a seed without `loop.json` gives `fail` and the release fails, and an unreadable count with no loop cells on the seeds gives `fail` on both variants. The release run itself was not made.
