@@ -35,7 +35,7 @@ The slot buffer has 60 banks and the MACs 2 FIFOs, 62 EBRs in all. Packed into o
 
 The register file runs on the 50 MHz ctl clock and reaches every other unit through synchronized crossings, so its region sits at the right edge beside bank 2, which carries the SPI, 1PPS, reset and oscillator pins, at 60% of its flip-flop sites in A with growth and spare, away from the traffic between the chains and the shell. The timer drives per-chain copies of its boundaries and settings in every chain, so it sits in the middle of the DSP region above the slot band. Counting each of its connections by the distance between region centres, this position comes to about 97,000 tile-connections in A, against 114,000 in the middle of the bottom band and 135,000 to 161,000 at the edges.
 
-Inside the DSP region each chain side gets a stripe of whole columns, the RX sides from the left and the TX sides after them. A stripe spans both parts of the DSP region, above and below the slot band, and only its lower part holds EBRs (row 70). An RX chain's mixer is mostly placed above the band while its sine table must lie below it, and the placer put both registers behind the table beside the mixer, so the slow EBR output crossed the band (1.25 and 1.28 ns of slack on A seeds 4 and 1 of release 1.3). ``flow/slot_band.py`` therefore fixes the two EBRs of each RX chain's sine table on the adjacent pair of row 70 sites nearest the middle of the stripe's columns above the band, and the register that they feed (15 flip-flops, one control set) in whole logic tiles of row 69 beside them. The band is then crossed between the two output registers. Each TX chain's prefetch FIFO is placed the same way in its TX stripe: its block RAM on the row 70 site nearest the middle of the stripe's columns above the band, or of the whole stripe where it has no part above, and its read register (36 flip-flops, one control set) in whole tiles of row 69 beside it. The placer had put that register beside the TX gate above the band, 40 rows from the RAM (1.11 ns of slack on A seed 4 at 09394de). The RX strobe copy of each chain (``chain[a].rx_strobe_held``) feeds both the sample register beside the converter strip and the oscillator beside the sine table, and its inverter's path into the oscillator crossed the band when the placer put the copy above it (1.37 ns of slack on A seed 4 of release 1.4). Its flip-flop is therefore fixed in the next free tile of row 69 beside the sine table's register, so that the band is crossed by the strobe on its way in, from register to register, and by the clock enable of the sample register. The inverter is left to the placer, because nextpnr 0.11 aborted with an internal error in a small test design when a logic cell that drives a flip-flop's data input was given a site, and the inverter drives one (``valid_line``). With ``CHAIN_STRIPES=0`` the tables, the FIFOs and the strobe copies are left to the placer. Seven tenths of the cut follow the logic tiles, shared 4:3 between an RX and a TX side because an RX side holds more flip-flops, and three tenths follow the multipliers, shared evenly, because the columns near the middle of the die have none. An even split of the multipliers alone left one TX stripe of A at 76% of its flip-flop sites, where a prefetch register on the sys clock found no tile to legalise into (``runs/floorplan-2.md``). The stripes depend on the variant and are not part of the shell. ``CHAIN_STRIPES=0`` constrains the chains to the DSP region as a whole. Keeping each TX chain's prefetch FIFO and gate to rows 59 to 81 of its stripe, around EBR row 70, was tried at c6a7a71 and 9722e21. It placed B, but the heap placer never finished its first iteration for A (over an hour, against under four minutes without it, ``runs/release-9722e21.md``), so the FIFO and gate take their whole stripe. The FIFO's own read reset copy and the fixed sites of its block RAM and read register remain.
+Inside the DSP region each chain side gets a stripe of whole columns, the RX sides from the left and the TX sides after them. A stripe spans both parts of the DSP region, above and below the slot band, and only its lower part holds EBRs (row 70). An RX chain's mixer is mostly placed above the band while its sine table must lie below it, and the placer put both registers behind the table beside the mixer, so the slow EBR output crossed the band (1.25 and 1.28 ns of slack on A seeds 4 and 1 of release 1.3). ``flow/slot_band.py`` therefore fixes the two EBRs of each RX chain's sine table on the adjacent pair of row 70 sites nearest the middle of the stripe's columns above the band, and the register that they feed (15 flip-flops, one control set) in whole logic tiles of row 69 beside them. The band is then crossed between the two output registers. Each TX chain's prefetch FIFO is placed the same way in its TX stripe: its block RAM on the row 70 site nearest the middle of the stripe's columns above the band, or of the whole stripe where it has no part above, and its read register (36 flip-flops, one control set) in whole tiles of row 69 beside it. The placer had put that register beside the TX gate above the band, 40 rows from the RAM (1.11 ns of slack on A seed 4 at 09394de). The TX chain's sine table and its first output register follow on the free row 70 sites nearest the same middle, because once the FIFO was fixed the placer put that register of B's chain 0 above the band (1.73 ns of slack on B seed 4 at 0d71cf9). A register whose tiles beside its first EBR are taken goes to the nearest free tiles of row 69. The RX strobe copy of each chain (``chain[a].rx_strobe_held``) feeds both the sample register beside the converter strip and the oscillator beside the sine table, and its inverter's path into the oscillator crossed the band when the placer put the copy above it (1.37 ns of slack on A seed 4 of release 1.4). Its flip-flop is therefore fixed in the next free tile of row 69 beside the sine table's register, so that the band is crossed by the strobe on its way in, from register to register, and by the clock enable of the sample register. The inverter is left to the placer, because nextpnr 0.11 aborted with an internal error in a small test design when a logic cell that drives a flip-flop's data input was given a site, and the inverter drives one (``valid_line``). With ``CHAIN_STRIPES=0`` the tables, the FIFOs and the strobe copies are left to the placer. Seven tenths of the cut follow the logic tiles, shared 4:3 between an RX and a TX side because an RX side holds more flip-flops, and three tenths follow the multipliers, shared evenly, because the columns near the middle of the die have none. An even split of the multipliers alone left one TX stripe of A at 76% of its flip-flop sites, where a prefetch register on the sys clock found no tile to legalise into (``runs/floorplan-2.md``). The stripes depend on the variant and are not part of the shell. ``CHAIN_STRIPES=0`` constrains the chains to the DSP region as a whole. Keeping each TX chain's prefetch FIFO and gate to rows 59 to 81 of its stripe, around EBR row 70, was tried at c6a7a71 and 9722e21. It placed B, but the heap placer never finished its first iteration for A (over an hour, against under four minutes without it, ``runs/release-9722e21.md``), so the FIFO and gate take their whole stripe. The FIFO's own read reset copy and the fixed sites of its block RAM and read register remain.
 
 ========= ================================================ ================================================
 Variant   RX stripes (columns)                             TX stripes (columns)

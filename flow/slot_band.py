@@ -159,7 +159,9 @@ for row in ROWS:
 # sites of the chain's stripe nearest the middle of its columns above the band, and the register that they
 # drive on whole logic tiles of row 69 beside them, so that the band is crossed from that register. Each TX
 # chain's prefetch FIFO and its read register are fixed the same way in the TX stripe, because the read
-# register was placed beside the TX gate above the band (1.11 ns of slack on A seed 4 at 09394de).
+# register was placed beside the TX gate above the band (1.11 ns of slack on A seed 4 at 09394de), and then
+# its sine table, on the free sites nearest the middle, because with the FIFO fixed the placer put the table's
+# first register of B's chain 0 above the band (1.73 ns of slack on B seed 4 at 0d71cf9).
 TABLE_ROW, TABLE_REGISTER_ROW = 70, 69
 
 antennas = len({name[:name.index("]")] for name in cells if name.startswith("chain[")})
@@ -167,6 +169,7 @@ regions_in_force = plan.regions(antennas, os.environ.get("CHAIN_STRIPES", "1") =
                                 os.environ.get("SUBREGIONS", "1") == "1")
 band_top = regions_in_force["slots"][0][1]
 used_tiles = set()
+used_ebr_columns = set()
 
 
 def memories_of(pattern, what):
@@ -214,7 +217,8 @@ def place_memory(antenna, names, what):
     below = [r for r in rectangles if r[1] <= TABLE_ROW <= r[3]]
     above = [r for r in rectangles if r[3] < band_top] or below
     centre = sum(r[0] + r[2] for r in above) / (2 * len(above))
-    columns = sorted(x for x in all_ebr_sites[TABLE_ROW] if any(r[0] <= x <= r[2] for r in below))
+    columns = sorted(x for x in all_ebr_sites[TABLE_ROW] if any(r[0] <= x <= r[2] for r in below)
+                     and x not in used_ebr_columns)
     if len(columns) < len(names):
         print(f"slot_band: ERROR: {len(columns)} EBR sites in row {TABLE_ROW} of {stripe}", flush=True)
         raise SystemExit(1)
@@ -223,9 +227,15 @@ def place_memory(antenna, names, what):
     chosen = columns[first:first + len(names)]
     for memory, x in zip(names, chosen):
         cells[memory].setAttr("BEL", all_ebr_sites[TABLE_ROW][x])
+    used_ebr_columns.update(chosen)
 
+    # the register's tiles start at the first EBR, or as near to it as tiles are free
     tiles = -(-len(registers) // 8)
-    start = min(max(chosen[0], min(r[0] for r in below)), max(r[2] for r in below) - tiles + 1)
+    first_column, last_column = min(r[0] for r in below), max(r[2] for r in below)
+    preferred = min(max(chosen[0], first_column), last_column - tiles + 1)
+    starts = sorted(range(first_column, last_column - tiles + 2), key=lambda x: (abs(x - preferred), x))
+    start = next((x for x in starts if not any((column, TABLE_REGISTER_ROW) in used_tiles
+                                               for column in range(x, x + tiles))), preferred)
     sites = [bel for x in range(start, start + tiles) for _, bel in all_ff_sites[(x, TABLE_REGISTER_ROW)]]
     if len(sites) < len(registers) or any((x, TABLE_REGISTER_ROW) in used_tiles for x in range(start, start + tiles)):
         print(f"slot_band: ERROR: no free {tiles} tiles for {len(registers)} flip-flops at column {start} of row "
@@ -246,6 +256,8 @@ for antenna, names in sorted(memories_of(r"chain\[(\d+)\]\.rx\.oscillator\.sine_
     table_tiles[antenna] = place_memory(antenna, names, "sine table")
 for antenna, names in sorted(memories_of(r"chain\[(\d+)\]\.prefetch\.memory\.", "prefetch FIFO").items()):
     place_memory(antenna, names, "prefetch FIFO")
+for antenna, names in sorted(memories_of(r"chain\[(\d+)\]\.tx\.oscillator\.sine_table\.", "TX sine table").items()):
+    place_memory(antenna, names, "TX sine table")
 
 
 # The RX strobe copy drives the sample register beside the converter strip and the oscillator beside the sine

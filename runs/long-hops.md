@@ -177,7 +177,30 @@ Each figure is the least slack of the connections of one hop, taken over the fou
 
 The inverters were placed below the band on every chain of both seeds, between rows 53 and 72, so no strobe copy crosses the band into the oscillator. The strobe's way in became longer, up to a share of 0.84 for chain 3 on seed 1, but it runs from register to register and keeps 3.43 ns. The prefetch read register now lies one row from its block RAM, and the RAM output takes about 1.0 ns of wire instead of 1.8 to 2.2 ns. The read register's loads and the FIFO's fetch logic were placed below the band as well, none of their connections longer than 0.17 of the die. The worst conv paths of both sets lie in the converter strip, on the trackers and the lane training (`adc.converter[3].fitted.tracker.handback` at 0.50 ns on seed 1, `adc.training.turn` at 0.50 ns on seed 4 of release 1.4), which this change does not touch. The two endpoints under 10% on seed 1 are that tracker path.
 
-The comparison is not of this change alone, because the register file commits between 3dd0fe9 and b943f99 changed the netlist as well. B was synthesized and placed only after this record (below), and seeds 2 and 3 of A and the release run were not run.
+B was synthesized and placed and routed on seeds 4 and 1 in the same way (`make synth VARIANT=B`, `make pnr VARIANT=B SEED=4` and `SEED=1`, heap placement 130 and 123 s, routing 82 and 75 s). In B the copies and FIFOs already lay below the band on both seeds of release 1.4, so the change moves them closer to their RAM and table. Both seeds met every clock, and the same checks passed.
+
+| Hop | Run | Release 1.4 (3dd0fe9) | 0d71cf9 |
+|---|---|---|---|
+| RX strobe copy's inverter to its loads | B seed 4 | 3.85 ns | 4.30 ns |
+| | B seed 1 | 3.36 ns | 4.22 ns |
+| Converter strobe to the RX copy | B seed 4 | 4.81 ns, share 0.57 | 4.57 ns, share 0.63 |
+| | B seed 1 | 4.45 ns, share 0.61 | 4.37 ns, share 0.65 |
+| Prefetch block RAM to its read register | B seed 4 | 2.44 ns, 1.43 ns wire | 2.86 ns, 1.01 ns wire |
+| | B seed 1 | 2.18 ns, 1.69 ns wire | 2.86 ns, 1.01 ns wire |
+| Prefetch read register to the TX chain | B seed 4 | 2.94 ns | 2.31 ns |
+| | B seed 1 | 2.80 ns | 2.73 ns |
+| Prefetch block RAM inputs (fetch logic) | B seed 4 | 3.32 ns | 3.46 ns |
+| | B seed 1 | 2.92 ns | 3.00 ns |
+| Connections over half the die under 20% slack | B seeds 4 and 1 | 0 and 0 | 0 and 0 |
+| Endpoints under 10% of the period | B seeds 4 and 1 | 0 and 0 | 0 and 0 |
+| Worst conv path | B seed 4 | 1.961 ns | 1.734 ns |
+| | B seed 1 | 2.183 ns | 1.879 ns |
+| Worst sys path | B seed 4 | 1.750 ns | 1.430 ns |
+| | B seed 1 | 1.635 ns | 1.199 ns |
+
+The read register's hop into chain 1's TX chain on B seed 4 lost 0.63 ns (2.31 ns left), because the placer now has the register fixed and put its loads farther from it. Every other hop of the table kept more than a quarter of the period. The worst conv and sys paths of B lie outside the cells that this change fixes, and they moved by up to 0.44 ns between the two sets.
+
+The comparison is not of this change alone, because the register file commits between 3dd0fe9 and b943f99 changed the netlists as well. Seeds 2 and 3 of either variant and the release run were not run.
 
 ## Loop path in the path report and the long-hop list
 
