@@ -166,6 +166,7 @@ MULTIPLIER_COLUMNS = (4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36
                       59, 62, 63, 69, 70, 73, 74, 78, 79, 82, 83, 87, 88, 91, 92, 96, 97, 100, 101, 105, 106, 109,
                       110, 114, 115, 118, 119)
 SLOT_BANKS = 60
+LOOP_MIDDLE = r"chain\[(\d+)\]\.loop_buffer\.middle\."
 SLOT_GROUP_BANKS = 4
 LOGIC = ("LUT4", "CCU2C", "TRELLIS_COMB")
 
@@ -264,7 +265,8 @@ def chain_region(cell_name, regions):
         return None
     antenna = cell_name[len("chain["):cell_name.index("]")]
     rest = cell_name[cell_name.index("]") + 2:]
-    side = "rx" if rest.startswith("rx") else "tx"
+    # the loop buffer and its read side serve the rx gate
+    side = "rx" if rest.startswith(("rx", "loop_buffer.")) else "tx"
     stripe = f"chain{antenna}_{side}"
     return stripe if stripe in regions else None
 
@@ -309,6 +311,10 @@ def unit_rule(cell_name, antennas, units=UNITS):
         match = re.match(r"uplink\.buffer\.write_port\[(\d+)\]\.", cell_name)
         if match:
             return slot_row(int(match.group(1)), antennas), "unit"
+        # the middle stage of each IQ loop lies in the slot band, which every loop crosses half way between
+        # its tx and rx stripes (flow/slot_band.py gives it fixed sites)
+        if re.match(LOOP_MIDDLE, cell_name):
+            return "slots", "unit"
     for prefix, region in units:
         if cell_name.startswith(prefix):
             return region, "unit"
@@ -354,6 +360,9 @@ def assign(cells, antennas, units=UNITS, stripes=None, subregions=False):
     for name, (kind, loads, drivers, _) in cells.items():
         region, rule = result[name]
         if rule != "unit" or kind not in LOGIC + ("TRELLIS_FF",):
+            continue
+        # a loop's middle stage has nothing but other regions around it by design
+        if re.match(LOOP_MIDDLE, name):
             continue
         around = [result[other] for other in (loads if kind in LOGIC else loads + drivers)]
         if around and all(rule == "unit" and other != region for other, rule in around):

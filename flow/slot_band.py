@@ -235,3 +235,67 @@ def place_tables():
 
 
 place_tables()
+
+
+# The IQ loop of each chain runs from the gain stage in its TX stripe to the loop buffer in its RX stripe,
+# about 55 columns apart, and its middle stage lies in the slot band, which every stripe touches. The stage
+# takes whole logic tiles of rows 44 and 45, centred on the column half way between the two stripes, each
+# control set from the first flip-flop of a slice, because a slice has one clock enable.
+LOOP_ROWS = (44, 45)
+
+
+def place_loop_middles():
+    antennas = len({name[:name.index("]")] for name in cells if name.startswith("chain[")})
+    regions_in_force = plan.regions(antennas, os.environ.get("CHAIN_STRIPES", "1") == "1",
+                                    os.environ.get("SUBREGIONS", "1") == "1")
+    stages = collections.defaultdict(list)
+    for name, cell in cells.items():
+        match = re.match(plan.LOOP_MIDDLE, name)
+        if match and cell.type == "TRELLIS_FF":
+            stages[int(match.group(1))].append(name)
+    if len(stages) != antennas:
+        print(f"slot_band: ERROR: loop middle stages found for {len(stages)} of {antennas} chains", flush=True)
+        raise SystemExit(1)
+
+    band = regions_in_force["slots"]
+    first_column = min(r[0] for r in band)
+    last_column = max(r[2] for r in band)
+    taken = set()
+    for antenna, names in sorted(stages.items()):
+        if any(region(cells[name]) != "slots" for name in names):
+            print(f"slot_band: ERROR: the loop middle stage of chain {antenna} is not in the slot band", flush=True)
+            raise SystemExit(1)
+        stripes = [regions_in_force.get(f"chain{antenna}_{side}") for side in ("rx", "tx")]
+        if not all(stripes):
+            print(f"slot_band: chain {antenna} loop middle stage left to the placer, because the chains have no "
+                  f"stripes", flush=True)
+            continue
+        centres = [(min(r[0] for r in rectangles) + max(r[2] for r in rectangles)) / 2 for rectangles in stripes]
+        middle = sum(centres) / 2
+
+        sets = collections.defaultdict(list)
+        for name in sorted(names):
+            cell = cells[name]
+            sets[(net_name(cell, "CLK"), net_name(cell, "LSR"), net_name(cell, "CE"))].append(name)
+        slices = sum(-(-len(members) // 2) for members in sets.values())
+        width = -(-slices // (4 * len(LOOP_ROWS)))
+        start = min(max(first_column, round(middle - width / 2)), last_column - width + 1)
+        columns = set(range(start, start + width))
+        if columns & taken:
+            print(f"slot_band: ERROR: the loop middle stage of chain {antenna} overlaps another on columns "
+                  f"{start} to {start + width - 1}", flush=True)
+            raise SystemExit(1)
+        taken |= columns
+
+        sites = [bel for x in range(start, start + width) for y in LOOP_ROWS for _, bel in all_ff_sites[(x, y)]]
+        index = 0
+        for control, members in sorted(sets.items(), key=lambda item: -len(item[1])):
+            index += index % 2
+            for name in members:
+                cells[name].setAttr("BEL", sites[index])
+                index += 1
+        print(f"slot_band: chain {antenna} loop middle stage, {len(names)} flip-flops in {len(sets)} control sets, "
+              f"on columns {start} to {start + width - 1} of rows {LOOP_ROWS[0]} and {LOOP_ROWS[1]}", flush=True)
+
+
+place_loop_middles()

@@ -20,6 +20,7 @@ module slot_timer
   input  logic [9*ANTENNAS-1:0] rx_delay,
   input  logic [9*ANTENNAS-1:0] tx_advance,
   input  slot_config_t default_config,
+  input  logic [ANTENNAS-1:0] loopback,
 
   // look-ahead table
   output logic [3:0] table_address,
@@ -31,10 +32,12 @@ module slot_timer
   output logic [ANTENNAS-1:0] rx_boundary,
   output logic [ANTENNAS-1:0] rx_enable,
   output logic [ANTENNAS-1:0] rx_steady,
+  output logic [ANTENNAS-1:0] rx_loop,
   output logic [SLOT_BITS-1:0] rx_slot,
   output slot_config_t rx_config,
   output logic [ANTENNAS-1:0] tx_boundary,
   output logic [ANTENNAS-1:0] tx_enable,
+  output logic [ANTENNAS-1:0] tx_loop,
   output logic [SLOT_BITS-1:0] tx_slot,
   output slot_config_t tx_config,
   output logic tx_link_up,
@@ -219,6 +222,13 @@ module slot_timer
   assign handover_rx_enable = tx_config_held.direction[DIRECTION_UPLINK] ? tx_config_held.antenna_mask[ANTENNAS-1:0]
                                                                          : '0;
 
+  // loop bits, taken with the configuration they belong to
+  logic [ANTENNAS-1:0] default_loop;
+  logic [ANTENNAS-1:0] fetched_loop;
+
+  assign default_loop = &default_config.direction ? default_config.antenna_mask[ANTENNAS-1:0] & loopback : '0;
+  assign fetched_loop = &fetched_config.direction ? fetched_config.antenna_mask[ANTENNAS-1:0] & loopback : '0;
+
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       running <= 1'b0;
@@ -237,9 +247,11 @@ module slot_timer
       rx_slot_held <= '0;
       rx_config_held <= '0;
       rx_enable <= '0;
+      rx_loop <= '0;
       tx_slot_held <= '0;
       tx_config_held <= '0;
       tx_enable <= '0;
+      tx_loop <= '0;
       next_default <= 1'b1;
       for (int a = 0; a < ANTENNAS; a++) begin
         rx_point[a] <= '0;
@@ -282,9 +294,11 @@ module slot_timer
         rx_slot_held <= start_number;
         rx_config_held <= default_config;
         rx_enable <= default_rx_enable;
+        rx_loop <= default_loop;
         tx_slot_held <= start_number;
         tx_config_held <= default_config;
         tx_enable <= '0;
+        tx_loop <= default_loop;
       end else begin
         cycle <= last_cycle ? '0 : cycle + 1'b1;
 
@@ -292,6 +306,7 @@ module slot_timer
           tx_slot_held <= slot_following;
           tx_config_held <= fetched_config;
           tx_enable <= fetched_tx_enable;
+          tx_loop <= fetched_loop;
           next_default <= !entry_match;
         end
 
@@ -300,6 +315,7 @@ module slot_timer
           rx_slot_held <= tx_slot_held;
           rx_config_held <= tx_config_held;
           rx_enable <= handover_rx_enable;
+          rx_loop <= tx_loop;
         end
 
         if (last_cycle) begin

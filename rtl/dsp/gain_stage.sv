@@ -9,8 +9,10 @@ module gain_stage #(
   input  logic               input_first,
   input  logic signed [15:0] input_i,
   input  logic signed [15:0] input_q,
+  input  logic               loop,
   output logic               output_valid,
   output logic               output_first,
+  output logic               output_looped,
   output logic signed [15:0] output_i,
   output logic signed [15:0] output_q,
   output logic               gain_saturated,
@@ -68,15 +70,23 @@ module gain_stage #(
   logic limited_i;
   logic limited_q;
 
+  // the loop bit of a slot is taken when its flagged sample leaves, so the words still in the stage keep the
+  // bit of their own slot
+  logic loop_slot;
+
   always_ff @(posedge clock)
     if (reset) begin
       output_valid <= 1'b0;
       output_first <= 1'b0;
+      output_looped <= 1'b0;
       gain_saturated <= 1'b0;
+      loop_slot <= 1'b0;
     end else begin
       output_valid <= valid_line[DELAY-2];
       output_first <= first_line[DELAY-2];
+      output_looped <= valid_line[DELAY-2] && (first_line[DELAY-2] ? loop : loop_slot);
       gain_saturated <= valid_line[DELAY-2] && (limited_i || limited_q);
+      if (first_line[DELAY-2]) loop_slot <= loop;
     end
 
   if (!BORROW) begin : g_serial

@@ -12,6 +12,7 @@ module rx_chain #(
   input  logic        boundary_steady,
   input  logic [31:0] boundary_frequency,
   input  logic [15:0] boundary_phase,
+  input  logic        boundary_loop,
   output logic [31:0] iq,
   output logic        iq_valid,
   output logic        iq_first,
@@ -19,7 +20,16 @@ module rx_chain #(
   output logic        power_valid,
   output logic [31:0] power,
   output logic [14:0] power_slot,
-  output logic        power_whole
+  output logic        power_whole,
+
+  // loop buffer, read in place of the decimated words in a looped slot
+  output logic        loop_first,
+  output logic        loop_next,
+  output logic        loop_slot_looped,
+  output logic [1:0]  loop_slot,
+  input  logic        loop_take_first,
+  input  logic        loop_take_next,
+  input  logic [31:0] loop_word
 );
 
   localparam int STAGES = dsp_coefficients_pkg::stage_count(ANTENNAS);
@@ -165,17 +175,24 @@ module rx_chain #(
   logic [14:0]           pending_slot;
   logic                  pending_enable;
   logic                  pending_steady;
+  logic                  pending_loop;
   logic                  slot_enable;
   logic [COUNT_BITS-1:0] emitted;
   logic [31:0]           word;
 
   assign word = {stage_q[STAGES][15:0], stage_i[STAGES][15:0]};
 
+  assign loop_first = stage_valid[STAGES] && stage_first[STAGES];
+  assign loop_next = stage_valid[STAGES] && !stage_first[STAGES] && emitted != COUNT_BITS'(WORDS);
+  assign loop_slot_looped = pending_loop;
+  assign loop_slot = pending_slot[1:0];
+
   always_ff @(posedge clock)
     if (gate_reset) begin
       pending_slot <= '0;
       pending_enable <= 1'b0;
       pending_steady <= 1'b0;
+      pending_loop <= 1'b0;
       slot_enable <= 1'b0;
       emitted <= COUNT_BITS'(WORDS);
       iq <= '0;
@@ -187,20 +204,22 @@ module rx_chain #(
         pending_slot <= boundary_slot;
         pending_enable <= boundary_enable;
         pending_steady <= boundary_steady;
+        pending_loop <= boundary_loop;
       end
 
       iq_valid <= 1'b0;
       iq_first <= 1'b0;
+      // a looped slot sends the buffer's words, or zeros where the buffer has none, and never the decimated ones
       if (stage_valid[STAGES] && stage_first[STAGES]) begin
         emitted <= COUNT_BITS'(1);
-        slot_enable <= pending_enable;
-        iq <= pending_enable ? word : '0;
+        slot_enable <= pending_enable && !pending_loop;
+        iq <= loop_take_first ? loop_word : (pending_enable && !pending_loop) ? word : '0;
         iq_valid <= 1'b1;
         iq_first <= 1'b1;
         iq_slot <= pending_slot;
       end else if (stage_valid[STAGES] && emitted != COUNT_BITS'(WORDS)) begin
         emitted <= emitted + 1'b1;
-        iq <= slot_enable ? word : '0;
+        iq <= loop_take_next ? loop_word : slot_enable ? word : '0;
         iq_valid <= 1'b1;
       end
     end

@@ -12,13 +12,20 @@ module tx_chain #(
   input  logic [31:0] boundary_frequency,
   input  logic [15:0] boundary_phase,
   input  logic [15:0] boundary_gain,
+  input  logic        boundary_loop,
   input  logic [35:0] prefetch_data,
   input  logic        prefetch_empty,
   output logic        prefetch_read,
   output logic [15:0] dac_sample,
   output logic        slot_zeroed,
   output logic        sample_error,
-  output logic [15:0] saturations
+  output logic [15:0] saturations,
+
+  // gained words of looped slots
+  output logic        loop_valid,
+  output logic        loop_first,
+  output logic [1:0]  loop_slot,
+  output logic [31:0] loop_word
 );
 
   localparam int STAGES = dsp_coefficients_pkg::stage_count(ANTENNAS);
@@ -68,9 +75,23 @@ module tx_chain #(
     .sample_error     (sample_error)
   );
 
+  // loop bit and slot tag of the coming slot, kept like the nco settings until its flagged sample is out
+  logic       loop_pending;
+  logic [1:0] loop_pending_slot;
+
+  always_ff @(posedge clock)
+    if (nco_reset) begin
+      loop_pending <= 1'b0;
+      loop_pending_slot <= '0;
+    end else if (boundary) begin
+      loop_pending <= boundary_loop;
+      loop_pending_slot <= boundary_slot[1:0];
+    end
+
   // gain, in the path for every gain so that the latency never changes
   logic               gained_valid;
   logic               gained_first;
+  logic               gained_looped;
   logic signed [15:0] gained_i;
   logic signed [15:0] gained_q;
   logic               gain_saturated;
@@ -103,8 +124,10 @@ module tx_chain #(
     .input_first    (gate_first),
     .input_i        (gate_i),
     .input_q        (gate_q),
+    .loop           (loop_pending),
     .output_valid   (gained_valid),
     .output_first   (gained_first),
+    .output_looped  (gained_looped),
     .output_i       (gained_i),
     .output_q       (gained_q),
     .gain_saturated (gain_saturated),
@@ -118,6 +141,12 @@ module tx_chain #(
   always_ff @(posedge clock)
     if (gain_reset) saturations <= '0;
     else if (gain_saturated) saturations <= saturations + 1'b1;
+
+  // the loop buffer takes the stage's own output registers in the cycle of their valid
+  assign loop_valid = gained_looped;
+  assign loop_first = gained_first;
+  assign loop_slot = loop_pending_slot;
+  assign loop_word = {gained_q, gained_i};
 
   // interpolators, sharpest stage first
   logic [STAGES:0]       stage_valid;
@@ -184,7 +213,10 @@ module tx_chain #(
     .value          (trig)
   );
 
-  // mixer, one multiplier for I*cos then Q*(-sin)
+  // mixer, one multiplier for I*cos then Q*(-sin). A looped slot enters it as zeros from its flagged sample
+  // on, which leaves the zero code at the DAC for exactly its samples.
+  logic               loop_mixer;
+  logic               mixer_zero;
   logic [7:0]         valid_line;
   logic signed [17:0] sample_i_new;
   logic signed [17:0] sample_q_new;
@@ -195,8 +227,11 @@ module tx_chain #(
   logic signed [35:0] mix_sum;
   logic signed [15:0] mixed;
 
+  assign mixer_zero = stage_first[STAGES] ? loop_pending : loop_mixer;
+
   always_ff @(posedge clock)
     if (mixer_reset) begin
+      loop_mixer <= 1'b0;
       valid_line <= '0;
       sample_i_new <= '0;
       sample_q_new <= '0;
@@ -209,8 +244,9 @@ module tx_chain #(
     end else begin
       valid_line <= {valid_line[6:0], stage_valid[STAGES]};
       if (stage_valid[STAGES]) begin
-        sample_i_new <= stage_i[STAGES];
-        sample_q_new <= stage_q[STAGES];
+        loop_mixer <= mixer_zero;
+        sample_i_new <= mixer_zero ? '0 : stage_i[STAGES];
+        sample_q_new <= mixer_zero ? '0 : stage_q[STAGES];
       end
       if (valid_line[1]) begin
         sample_i_held <= sample_i_new;

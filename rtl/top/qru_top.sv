@@ -131,9 +131,7 @@ module qru_top
   logic [SLOT_BITS-1:0] start_slot, resume_slot;
   logic [9*N-1:0] rx_delay, tx_advance;
   slot_config_t default_config_conv;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [N-1:0] loopback_conv;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic conv_configuration_fresh;
 
   // the ctl sides of the crossings sit beside the ctl reset synchronizer, and every other side takes
@@ -175,6 +173,7 @@ module qru_top
   logic [16+SLOT_CONFIG_BITS-1:0] table_entry, table_entry_read;
   logic [1:0] link_up;
   logic [N-1:0] rx_boundary, rx_enable, rx_steady, tx_boundary, tx_enable, tx_slot_zeroed;
+  logic [N-1:0] rx_loop, tx_loop;
   // per-sample error pulses and the direction bits of the chain buses have no register of their own
   /* verilator lint_off UNUSEDSIGNAL */
   logic [N-1:0] tx_sample_error;
@@ -233,11 +232,12 @@ module qru_top
     .configuration_fresh(conv_configuration_fresh), .enable(timer_enable), .free_run(free_run),
     .start_slot(start_slot), .resume(resume), .resume_slot(resume_slot),
     .rx_delay(rx_delay), .tx_advance(tx_advance), .default_config(default_config_conv),
+    .loopback(loopback_conv),
     .table_address(table_address_timer), .table_entry(table_entry),
     .link_up_sys(link_up),
-    .rx_boundary(rx_boundary), .rx_enable(rx_enable), .rx_steady(rx_steady), .rx_slot(rx_slot),
+    .rx_boundary(rx_boundary), .rx_enable(rx_enable), .rx_steady(rx_steady), .rx_loop(rx_loop), .rx_slot(rx_slot),
     .rx_config(rx_config),
-    .tx_boundary(tx_boundary), .tx_enable(tx_enable), .tx_slot(tx_slot), .tx_config(tx_config),
+    .tx_boundary(tx_boundary), .tx_enable(tx_enable), .tx_loop(tx_loop), .tx_slot(tx_slot), .tx_config(tx_config),
     .tx_link_up(tx_link_up), .tx_slot_zeroed(tx_slot_zeroed),
     .slot_event(slot_event_conv), .slot_event_number(slot_event_number_conv),
     .slot_event_flags(slot_event_flags_conv), .slot_event_direction(slot_event_direction_conv),
@@ -456,10 +456,13 @@ module qru_top
     reset_sync fifo_read_reset_copy (.clock(conv_clock), .reset_in(conv_reset), .reset(fifo_read_reset));
 
     // boundary and its settings registered beside the chain; the timer sends them one cycle ahead from
-    // registers of its own, and nothing lies between those and these copies
-    logic rx_boundary_local, rx_enable_local, rx_steady_local, tx_boundary_local, tx_enable_local, tx_link_up_local;
-    logic [SLOT_BITS-1:0] rx_slot_local, tx_slot_local;
-    logic [31:0] rx_frequency_local, tx_frequency_local;
+    // registers of its own, and nothing lies between those and these copies. The rx slot number and nco
+    // frequency have no copy, because the gate and the nco load them straight into registers of their own
+    // at the boundary, and the timer's bus holds them from the cycle before it to the next handover.
+    logic rx_boundary_local, rx_enable_local, rx_steady_local, rx_loop_local;
+    logic tx_boundary_local, tx_enable_local, tx_loop_local, tx_link_up_local;
+    logic [SLOT_BITS-1:0] tx_slot_local;
+    logic [31:0] tx_frequency_local;
     logic [15:0] rx_phase_local, tx_phase_local, tx_gain_local;
 
     // the converter strobe toggles freely from reset, so an inverted register copy matches it cycle for
@@ -497,10 +500,10 @@ module qru_top
     always_ff @(posedge conv_clock) begin
       rx_enable_local <= rx_enable[a];
       rx_steady_local <= rx_steady[a];
-      rx_slot_local <= rx_slot;
-      rx_frequency_local <= rx_config.nco_frequency;
+      rx_loop_local <= rx_loop[a];
       rx_phase_local <= rx_config.nco_phase;
       tx_enable_local <= tx_enable[a];
+      tx_loop_local <= tx_loop[a];
       tx_link_up_local <= tx_link_up;
       tx_slot_local <= tx_slot;
       tx_frequency_local <= tx_config.nco_frequency;
@@ -512,15 +515,33 @@ module qru_top
     logic [31:0] power;
     logic [SLOT_BITS-1:0] power_slot;
 
+    logic loop_valid, loop_first, loop_read_first, loop_read_next, loop_read_loop, loop_take_first, loop_take_next;
+    logic [1:0] loop_slot, loop_read_slot;
+    logic [31:0] loop_word, loop_read_word;
+
     rx_chain #(.ANTENNAS(N), .SLOT_CYCLES(SLOT_CYCLES)) rx (
       .clock(conv_clock), .reset(rx_reset), .strobe(rx_strobe_local),
       .adc_sample(adc_samples[16*a+:16]),
-      .boundary(rx_boundary_local), .boundary_slot(rx_slot_local), .boundary_enable(rx_enable_local),
+      .boundary(rx_boundary_local), .boundary_slot(rx_slot), .boundary_enable(rx_enable_local),
       .boundary_steady(rx_steady_local),
-      .boundary_frequency(rx_frequency_local), .boundary_phase(rx_phase_local),
+      .boundary_frequency(rx_config.nco_frequency), .boundary_phase(rx_phase_local),
+      .boundary_loop(rx_loop_local),
       .iq(uplink_iq[32*a+:32]), .iq_valid(uplink_valid[a]), .iq_first(uplink_first[a]),
       .iq_slot(uplink_slot[15*a+:15]),
-      .power_valid(power_valid), .power(power), .power_slot(power_slot), .power_whole(power_whole)
+      .power_valid(power_valid), .power(power), .power_slot(power_slot), .power_whole(power_whole),
+      .loop_first(loop_read_first), .loop_next(loop_read_next), .loop_slot_looped(loop_read_loop),
+      .loop_slot(loop_read_slot), .loop_take_first(loop_take_first), .loop_take_next(loop_take_next),
+      .loop_word(loop_read_word)
+    );
+
+    // IQ loop from the tx gain stage to the rx gate; the buffer and its read side sit in the rx stripe and
+    // its middle stage in the slot band, so it takes the rx side's reset
+    loop_buffer loop_buffer (
+      .clock(conv_clock), .reset(rx_reset),
+      .write_valid(loop_valid), .write_first(loop_first), .write_slot(loop_slot), .write_word(loop_word),
+      .read_first(loop_read_first), .read_next(loop_read_next), .read_loop(loop_read_loop),
+      .read_slot(loop_read_slot), .take_first(loop_take_first), .take_next(loop_take_next),
+      .word(loop_read_word)
     );
 
     // received power into sys. Both sides of the crossing and the record stay beside the rx chain, and
@@ -586,10 +607,11 @@ module qru_top
       .boundary(tx_boundary_local), .boundary_slot(tx_slot_local), .boundary_enable(tx_enable_local),
       .boundary_link_up(tx_link_up_local),
       .boundary_frequency(tx_frequency_local), .boundary_phase(tx_phase_local),
-      .boundary_gain(tx_gain_local),
+      .boundary_gain(tx_gain_local), .boundary_loop(tx_loop_local),
       .prefetch_data(fifo_data), .prefetch_empty(fifo_empty), .prefetch_read(fifo_read),
       .dac_sample(dac_lane_sample[a]), .slot_zeroed(tx_slot_zeroed[a]), .sample_error(tx_sample_error[a]),
-      .saturations(tx_saturations[16*a+:16])
+      .saturations(tx_saturations[16*a+:16]),
+      .loop_valid(loop_valid), .loop_first(loop_first), .loop_slot(loop_slot), .loop_word(loop_word)
     );
   end
 

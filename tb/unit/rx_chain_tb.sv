@@ -70,7 +70,15 @@ module rx_chain_tb #(
       .power_valid        (power_valid[n]),
       .power              (power[n]),
       .power_slot         (power_slot[n]),
-      .power_whole        (power_whole[n])
+      .power_whole        (power_whole[n]),
+      .boundary_loop      (1'b0),
+      .loop_first         (),
+      .loop_next          (),
+      .loop_slot_looped   (),
+      .loop_slot          (),
+      .loop_take_first    (1'b0),
+      .loop_take_next     (1'b0),
+      .loop_word          ('0)
     );
 
     power_record record_sys (

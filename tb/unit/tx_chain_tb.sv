@@ -54,13 +54,18 @@ module tx_chain_tb #(
       .boundary_frequency (boundary_frequency[n]),
       .boundary_phase     (boundary_phase[n]),
       .boundary_gain      (boundary_gain[n]),
+      .boundary_loop      (1'b0),
       .prefetch_data      (prefetch_data[n]),
       .prefetch_empty     (prefetch_empty[n]),
       .prefetch_read      (prefetch_read[n]),
       .dac_sample         (dac_sample[n]),
       .slot_zeroed        (slot_zeroed[n]),
       .sample_error       (sample_error[n]),
-      .saturations        (saturations[n])
+      .saturations        (saturations[n]),
+      .loop_valid         (),
+      .loop_first         (),
+      .loop_slot          (),
+      .loop_word          ()
     );
   end
 
