@@ -187,6 +187,14 @@ module rx_chain #(
   assign loop_slot_looped = pending_loop;
   assign loop_slot = pending_slot[1:0];
 
+  // a looped slot sends the buffer's words, or zeros where the buffer has none, and never the decimated ones.
+  // The selects are shared by all 32 bits, so each bit takes one LUT.
+  logic loop_select;
+  logic word_select;
+
+  assign loop_select = stage_first[STAGES] ? loop_take_first : loop_take_next;
+  assign word_select = stage_first[STAGES] ? pending_enable && !pending_loop : slot_enable;
+
   always_ff @(posedge clock)
     if (gate_reset) begin
       pending_slot <= '0;
@@ -209,17 +217,16 @@ module rx_chain #(
 
       iq_valid <= 1'b0;
       iq_first <= 1'b0;
-      // a looped slot sends the buffer's words, or zeros where the buffer has none, and never the decimated ones
       if (stage_valid[STAGES] && stage_first[STAGES]) begin
         emitted <= COUNT_BITS'(1);
         slot_enable <= pending_enable && !pending_loop;
-        iq <= loop_take_first ? loop_word : (pending_enable && !pending_loop) ? word : '0;
+        iq <= loop_select ? loop_word : word_select ? word : '0;
         iq_valid <= 1'b1;
         iq_first <= 1'b1;
         iq_slot <= pending_slot;
       end else if (stage_valid[STAGES] && emitted != COUNT_BITS'(WORDS)) begin
         emitted <= emitted + 1'b1;
-        iq <= loop_take_next ? loop_word : slot_enable ? word : '0;
+        iq <= loop_select ? loop_word : word_select ? word : '0;
         iq_valid <= 1'b1;
       end
     end
