@@ -72,7 +72,7 @@ The mixer never overflows. Intermediate stages saturate to 18 bits and the last 
 
 The NCO loads at the boundary strobe with the boundary's frequency and phase. The ADC sample of the boundary strobe is the flagged first sample of the slot.
 
-The gate emits exactly S IQ words per slot, starting with the flagged output of the last stage. Each word pulses ``iq_valid`` once, the first word of a slot also asserts ``iq_first``, and ``iq_slot`` holds the boundary's slot number. The words are zero, but still emitted, when the slot's enable (uplink slot and antenna in mask, captured at the boundary) is clear. If a new flag arrives before S words were emitted, the old slot ends there and is short. Words after the S-th and before the next flag are dropped. Before the first flag after reset no word is emitted.
+The gate emits exactly S IQ words per slot, starting with the flagged output of the last stage. Each word pulses ``iq_valid`` once, the first word of a slot also asserts ``iq_first``, and ``iq_slot`` holds the boundary's slot number. The words are zero, but still emitted, when the slot's enable (uplink slot and antenna in mask, captured at the boundary) is clear. If a new flag arrives before S words were emitted, the old slot ends there and is short. Words after the S-th and before the next flag are dropped. Before the first flag after reset no word is emitted. In a looped slot the words come from the loop buffer instead (IQ loop below).
 
 Transmit chain
 --------------
@@ -121,6 +121,64 @@ mixer          sat16((I18 cos − Q18 sin + 2^14) >>> 15)                       
 ============== ============================================================== ======== ============
 
 The shift of 16 gives a gain of 2, which makes up for the stuffing, so the even outputs equal the input exactly. Output v[0] is centred on u[0] and carries the flag on. The NCO loads at the converter sample that carries the flag out of the last interpolator, and that sample uses ``{phase, 16'h0000}``. ``dac_sample`` changes only on strobe cycles.
+
+IQ loop
+-------
+
+In a looped slot the uplink words of an antenna are its gained downlink words of the same slot, word for word (Digital loopback section of the Specification chapter). The timer sends a loop bit per antenna with the enables on both buses, and each chain takes it at its boundary as ``boundary_loop``. The path runs from the gain stage's output registers in the TX chain through a middle stage and a 512-word loop buffer to the RX gate. The buffer, its read side and the middle stage form ``loop_buffer`` (``chain[a].loop_buffer`` in ``qru_top``), outside both chains.
+
+The TX chain keeps the loop bit and bits 1:0 of the slot number from its boundary until the slot's flagged sample has left the mixer, as it keeps the NCO settings. The gain stage takes the bit when the flagged sample leaves it, so the words still inside the stage keep the bit of their own slot, and it asserts ``loop_valid`` together with ``output_valid`` for every word of a looped slot. ``loop_word`` ({Q, I}) and ``loop_first`` are the gain stage's own output registers and ``loop_slot`` is the kept slot bits, so the loop leaves the chain from registers.
+
+The words of a looped slot still pass the interpolators, and the NCO and the gain load as usual. From the flagged sample of a looped slot up to the flagged sample of the next slot that is not looped, the mixer takes zeros in place of the interpolated samples. Each of these samples gives (0 + 2^14) >>> 15 = 0, so the DAC carries the zero code for exactly the samples of looped slots, and the slot before a looped one leaves the DAC whole. ``slot_zeroed``, ``sample_error`` and the saturation count behave as in a played slot.
+
+========================== ========= ====== ==========================================================
+``loop_buffer`` port       Direction Width  Contents
+========================== ========= ====== ==========================================================
+``write_valid``            input     1      word of a looped slot from the TX gain stage
+``write_first``            input     1      the word carries the slot-start flag
+``write_slot``             input     2      bits 1:0 of the TX slot number
+``write_word``             input     32     gained word {Q, I}, held until the next valid
+``read_first``             input     1      the RX gate emits the flagged word of a slot
+``read_next``              input     1      the RX gate emits one of the other S − 1 words
+``read_loop``              input     1      loop bit of the RX slot, captured at its boundary
+``read_slot``              input     2      bits 1:0 of the RX slot number
+``take_first``             output    1      the head replaces the flagged word
+``take_next``              output    1      the head replaces the word
+``word``                   output    32     head of the buffer
+========================== ========= ====== ==========================================================
+
+The buffer is one PDPW16KD of 512 x 36 with its output register (``slot_buffer_bank``). A word holds the IQ word in bits 31:0, the flag in bit 32 and the slot bits in bits 34:33. The middle stage copies each word and its valid, and holds the word from the valid on, because the gain stage of B can change its outputs two cycles after it. The write side writes the copy in the next cycle at the write count and moves the count two cycles after the write. A word is therefore seen at the head only through a read that followed its write, never through one that met the write on the same clock edge, where the block's read data is not defined. The read pointer moves only at words of the gate, which come at least 8 cycles apart, and the head flags are stale for three cycles after a move, so the gate never sees a stale flag.
+
+===================== ========================================== ======================================================
+Word at the gate      Head of the buffer                         Result
+===================== ========================================== ======================================================
+flagged, looped slot  flagged word with equal slot bits          head sent and taken, the slot is aligned
+flagged, other cases  anything                                   buffer emptied, slot not aligned
+other, aligned slot   word without the flag                      head sent and taken
+other, aligned slot   empty, or a flagged word                   zero sent, nothing taken
+other, not aligned    word without the flag                      taken and dropped
+other, not aligned    empty, or a flagged word                   nothing taken
+===================== ========================================== ======================================================
+
+The buffer is emptied by setting the read pointer to the write count. A looped slot that is not aligned sends zeros, and a slot that is not looped sends its decimated words or zeros as its enable says. Dropping the unflagged words through the rest of a slot that is not aligned removes the remainder of a TX slot that is still being written, which would otherwise stand at the head of the next RX slot and keep it from aligning. A flagged word stops the dropping, because every flagged word written after the emptying belongs to a later slot. The slot bits keep a stale flagged word from aligning with the wrong slot. A TX slot cut short by a moved advance leaves the next slot's flagged word where the last words are due, and the aligned slot sends zeros there without taking it.
+
+The flagged gained word of a slot leaves the gain stage 3 cycles after the nominal boundary, less 2 x TX_ADVANCE, and the RX gate reports the flagged decimated word 144 cycles (A) or 83 cycles (B) after the nominal boundary, plus 2 x RX_DELAY. The TX side thus leads by 2 x TX_ADVANCE + 2 x RX_DELAY + 141 cycles (A) or + 80 (B), and a word shows at the head 6 cycles after it leaves the gain stage, so the flagged word is always there in time. At most 137 words (A) or 266 words (B) are held.
+
+The RX gate loads ``boundary_loop`` with its other boundary settings. It reports each word that it emits to the buffer (``loop_first``, ``loop_next``) with the slot's loop bit and slot bits, and emits the buffer's word where the buffer takes one. Valid, flag and slot number are those of the decimated words, so the uplink and the power meter see the usual timing, and received power is always that of the decimated samples.
+
+================== ======== ======= ======== ======== ======= ========
+Resource           A before A after A growth B before B after B growth
+================== ======== ======= ======== ======== ======= ========
+LUTs, whole design 28,931   29,197  266      19,531   19,697  166
+LUTs, TX chains    7,660    7,812   152      3,860    3,938   78
+LUTs, RX chains    7,056    7,068   12       3,348    3,352   4
+LUTs, loop buffers 0        188     188      0        94      94
+flip-flops         40,761   40,857  96       27,515   27,563  48
+EBRs               84       88      4        73       75      2
+multipliers        32       32      0        22       22      0
+================== ======== ======= ======== ======== ======= ========
+
+The figures come from the synthesized netlists of b943f99 (before) and dcd0d43 (after), counted by ``flow/count_resources.py`` (LUTs) and taken from ``utilization.txt`` (flip-flops, EBRs, multipliers) of ``make synth``. The rest of the design changed by −86 LUTs in A and −10 in B in the same synthesis. A TX chain grows by 38 LUTs in A, mostly the zeros at the mixer input, and a loop buffer takes 47 LUTs and 60 flip-flops, 36 of them in the middle stage. The loop buffers lie outside the units that ``flow/count_resources.py`` counts against the tenth for the gain and the received power, and the checked growth of ``flow/check_synth.py`` becomes 1,308 LUTs in A and 762 in B (1,149 and 696 before), within 1,705.8 and 955.1. Each RX stripe gives back the 47 flip-flops of the slot number and NCO frequency copies that it no longer needs (Floorplan chapter, IQ loop).
 
 Latency
 -------
@@ -316,6 +374,7 @@ Module                    Contents
 ``power_meter``           window count, squares, sum and division of the received power
 ``serial_multiplier``     16 or 17 x 16 signed radix-4 Booth multiplier in the fabric, 8 steps a word
 ``power_record``          crossing of the power record into sys, latest record and its match
+``loop_buffer``           middle stage, 512 x 36 buffer and read side of one antenna's IQ loop
 ========================= =====================================================================
 
 Multipliers

@@ -15,7 +15,8 @@ top     (13,2)-(124,23), (8,20)-(12,23), EBR sites (4,22) and  MACs and their FI
         (6,22)                                                 slot buffer banks of the first half of the antennas,
                                                                uplink configuration copy and slot event
 slots   (2,44)-(120,48)                                        slot buffer banks of the other antennas, with their
-                                                               write port copies, read selects and group registers
+                                                               write port copies, read selects and group registers,
+                                                               middle stages of the IQ loops
 control (96,24)-(124,43)                                       register file, SPI target, MDIO, clock sequencers, the
                                                                ctl sides of the clock crossings
 timer   (57,24)-(74,43)                                        slot timer, the conv sides of the clock crossings, the
@@ -26,7 +27,8 @@ right   (121,44)-(124,93)                                      DAC crossing and 
 bottom  (8,82)-(120,93), (2,49)-(7,93)                         frame receivers, ring, reader and its prefetch
                                                                registers, look-ahead table, SRAM controller,
                                                                downlink configuration copy and slot event
-dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(95,43)       RX and TX chains, prefetch FIFOs and their registers
+dsp     (8,49)-(120,81), (8,24)-(56,43), (75,24)-(95,43)       RX and TX chains, prefetch FIFOs and their registers,
+                                                               loop buffers
 ======= ====================================================== =====================================================
 
 The regions follow the data flow, so that only narrow registered streams cross between them. Each RX chain sends one sample stream to its slot buffer banks, in EBR row 22 or row 46, where the word passes the antenna's banks one register stage per bank. Each row has a read chain of its own through groups of 4 banks. A read request passes the groups of a row one per cycle, and each group ORs the words of its banks into the chain, each gated in the fabric by a registered select of its bank, so only a request, one word and a reset copy run between neighbouring groups. The request reaches row 46 from a register in the top band, and the last word of row 46 comes back to a register there, beside the crossbar, which stays with the framers and the MACs in the top band. The MAC receive streams go down to the frame receivers in the bottom band, which lies next to the SRAM pins of bank 6 (left) and bank 4 (bottom right). The reader and the prefetch FIFOs of the TX chains are registered at both ends of the interface between the bottom band and the DSP region. Inside the bottom band the frame receivers and the reader reach the SRAM controller through region links of three stages (Interface chapter, Region link), so none of their handshakes closes in one cycle. The TX chains sit on the right of the DSP region towards the DAC strip.
@@ -116,6 +118,42 @@ Clusters
 The packer of nextpnr 0.11.1 ties cells together in clusters that are placed as one: a flip-flop with the logic cell that drives its DI input, the logic cells of a carry chain, the two to eight logic cells of a LUT5 to LUT7, and the cells of a distributed RAM. Every member of a cluster must lie in the same region, or the cluster cannot be placed (``runs/floorplan-a.md``). The Python API does not show the clusters, so ``flow/floorplan.py`` rebuilds them from the connections that only a cluster uses: DI from F, FCI from FCO, F1 from F, FXA and FXB from OFX, the write port of a RAM, and the name of a RAM's blocking cells. Variant A has 9,245 clusters with 32,781 cells.
 
 Every member of a cluster then gets one region. Yosys names a logic cell after one of its nets, which often belongs to a neighbouring unit, while a flip-flop keeps its register's name. A cluster with flip-flops therefore goes where its flip-flops go. One without flip-flops takes the region of its root (the head of a carry chain, the first cell of a RAM, otherwise the logic cell with the most cluster inputs), and a root that the packer made (a carry feed-in) takes the region that most of the other members have. In A this moves 21 logic cells and no flip-flop.
+
+IQ loop
+-------
+
+Each chain's IQ loop runs from the gain stage of its TX chain to its loop buffer and RX gate (DSP chains chapter, IQ loop). The two stripes of a chain lie 52 to 60 columns apart, centre to centre, and each spans rows 24 to 81 on both sides of the slot band, so a single hop between them could be 124 to 145 tiles long (columns plus rows), against half the die at 63. The loop is therefore registered at both ends of every region crossing and has a middle stage in the slot band, which every stripe touches, half way between the stripes of its chain.
+
+- The TX end is the gain stage's output registers with the kept slot bits, in the TX stripe. They drive the middle stage with no logic between.
+- The middle stage (``chain[a].loop_buffer.middle``, 36 flip-flops in two control sets) goes to the slots region by name. The rule that moves a flip-flop whose every connection lies in other regions leaves it there. ``flow/slot_band.py`` fixes it on whole logic tiles of rows 44 and 45, three columns centred on the column half way between the centres of the chain's two stripes, and starts each control set on the first flip-flop of a slice, because a slice has one clock enable.
+- The RX end is the write port of the loop buffer's block RAM, which counts as a register end, with the rest of ``chain[a].loop_buffer`` in the RX stripe beside the gate.
+
+======= ===== ================= ================= ===================
+Variant Chain RX stripe centre  TX stripe centre  Middle stage columns
+======= ===== ================= ================= ===================
+A       0     13.5              66.0              38 to 40
+A       1     25.5              81.0              52 to 54
+A       2     38.0              94.0              64 to 66
+A       3     50.5              110.5             79 to 81
+B       0     19.5              72.0              44 to 46
+B       1     44.0              104.0             72 to 74
+======= ===== ================= ================= ===================
+
+Each hop then covers about half the distance between the stripes, plus the rows between the band and the cells at its ends. Whether a hop still passes half the die depends on where the placer puts the gain stage and the read side inside their stripes, which only a placed run shows. The region crossing check, which measures between region centres, lists the loop of chain 3 of A as a long hop (68 tiles from its TX stripe to the centre of the slot band).
+
+The loop is paid for inside the regions that it uses. Each RX stripe gives up the plain copies of the RX slot number and NCO frequency that ``qru_top`` kept beside the chain (47 flip-flops without reset). The gate and the NCO load both values straight into registers of their own at the boundary, and the timer's bus holds them from the cycle before that boundary to the next handover, so the registers take the same values as before. The 24 flip-flops of the buffer's read side take their place. The TX stripes grow by 7 flip-flops each, and the slot band takes the middle stages within its headroom. No known miss grows, and the listed figures of ``tests/known_misses.txt`` are left as they were.
+
+================ ================== ================== ================== ==================
+Region           A before           A after            B before           B after
+================ ================== ================== ================== ==================
+each RX stripe   435 (72%, 67%)     432 (72%, 66%)     422 (35%, 34%)     420 (35%, 34%)
+each TX stripe   317                318                308                309
+DSP region       2,996 of 4,833     2,985 of 4,833     1,455 of 4,833     1,452 of 4,833
+slots            259 of 476 (54%)   278 of 476 (58%)   260 of 476 (55%)   270 of 476 (57%)
+timer            181 of 342         182 of 342         150 of 342         151 of 342
+================ ================== ================== ================== ==================
+
+The table gives the tiles that the flip-flops need packed by control set, from ``python3 flow/check_floorplan.py`` on the synthesized netlists of b943f99 and dcd0d43. The brackets give the share in a stripe of 600 and of 650 tiles in A, and of 1,200 and 1,250 tiles in B. Every region keeps its EBR and multiplier budget with growth and spare, and the region crossing check finds no unregistered crossing on either netlist.
 
 Placement check
 ---------------

@@ -111,7 +111,7 @@ The loop returns the downlink words of an antenna on its uplink without radiatin
 
 The TX chain runs as usual in a looped slot, but the DAC of a looped antenna carries the zero code. The switch follows the slot-start flag out of the mixer, as the NCO switch does, so a played slot before a looped one leaves the DAC whole and no sample of a looped slot reaches the antenna. The converters go on training and tracking, and LANE_STATUS reports them as usual. Received power is that of the decimated samples, whatever the loop.
 
-The TX chain leads the RX chain of the same slot by 2 x TX_ADVANCE + 2 x RX_DELAY conv cycles plus the RX chain's latency, up to 2,044 cycles plus that latency, which is about 150 words in A and 300 in B. Each fitted antenna therefore has a loop buffer of 512 words in one EBR. A looped RX slot whose first word does not find the first word of a looped TX slot at the head of the buffer sends zeros for the whole slot and empties the buffer.
+The TX chain leads the RX chain of the same slot by 2 x TX_ADVANCE + 2 x RX_DELAY conv cycles plus the RX chain's latency, up to 2,044 cycles plus that latency, which is about 150 words in A and 300 in B. Each fitted antenna therefore has a loop buffer of 512 words in one EBR, and each word keeps the slot-start flag and bits 1:0 of its slot number. A looped RX slot takes the buffer's words only when its first word finds the first word of the same slot at the head, with the flag set and the two bits equal. Every other RX slot, looped or not, empties the buffer at its first word and then drops each unflagged word that reaches the head, up to the first word of a later slot, which it leaves. A looped slot that does not find its first word sends zeros for the whole slot. Emptying alone would not do, because the TX slot goes on writing through the RX slot and its remaining words would stand at the head of the next one. In a looped slot that found its first word, a word missing from the buffer, or one whose place holds the first word of the next slot, is sent as zero and nothing is taken, so a TX slot cut short by a moved advance never moves the next one.
 
 Zeros and counters
 ------------------
