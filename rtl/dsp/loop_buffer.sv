@@ -86,7 +86,8 @@ module loop_buffer (
     end
 
   // a looped slot that finds its own first word at the head takes the words in order. Any other slot
-  // empties the buffer at its first word and then drops every word up to the first word of a later slot.
+  // empties the buffer at its first word and then drops every unflagged word up to the first word of a later
+  // slot.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       read_pointer <= '0;

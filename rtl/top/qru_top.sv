@@ -534,8 +534,8 @@ module qru_top
       .loop_word(loop_read_word)
     );
 
-    // IQ loop from the tx gain stage to the rx gate; the buffer and its read side sit in the rx stripe and
-    // its middle stage in the slot band, so it takes the rx side's reset
+    // IQ loop from the tx gain stage to the rx gate. The buffer and its read side sit in the rx stripe and
+    // its middle stage in the slot band, and the buffer takes the rx side's reset.
     loop_buffer loop_buffer (
       .clock(conv_clock), .reset(rx_reset),
       .write_valid(loop_valid), .write_first(loop_first), .write_slot(loop_slot), .write_word(loop_word),
