@@ -10,7 +10,7 @@ module loop_smoke_tb #(
   localparam int SLOTS = 7;
   localparam int START = 4 * SLOT_CYCLES;
 
-  // slots 2, 3 and 5 are looped
+  // slots 3, 4 and 6 are looped, bit s - 1 for slot s
   localparam logic [SLOTS-1:0] LOOPED = 7'b0101100;
 
   logic clock;
@@ -22,7 +22,8 @@ module loop_smoke_tb #(
   int          cycle;
   int          advance;
   int          delay;
-  bit          plant;
+  bit          plant_rx;
+  bit          plant_tx;
 
   logic        tx_boundary;
   logic [14:0] tx_slot;
@@ -31,11 +32,19 @@ module loop_smoke_tb #(
   logic [14:0] rx_slot;
   logic        rx_loop;
 
-  logic [35:0] fifo [$];
+  localparam int ENTRIES = SLOTS * (WORDS + 1);
+
+  logic [35:0] fifo [ENTRIES];
+  int          fifo_head;
+  int          reference_head;
   logic [35:0] prefetch_data;
   logic        prefetch_empty;
   logic        prefetch_read;
   logic [15:0] dac_sample;
+  logic [35:0] reference_data;
+  logic        reference_empty;
+  logic        reference_read;
+  logic [15:0] reference_dac;
   logic [15:0] adc_sample;
 
   logic        loop_valid, loop_first;
@@ -48,8 +57,10 @@ module loop_smoke_tb #(
   logic        iq_valid, iq_first;
   logic [14:0] iq_slot;
 
-  assign prefetch_empty = fifo.size() == 0;
-  assign prefetch_data = prefetch_empty ? '0 : fifo[0];
+  assign prefetch_empty = fifo_head >= ENTRIES;
+  assign prefetch_data = prefetch_empty ? '0 : fifo[fifo_head];
+  assign reference_empty = reference_head >= ENTRIES;
+  assign reference_data = reference_empty ? '0 : fifo[reference_head];
 
   /* verilator lint_off PINCONNECTEMPTY */
   tx_chain #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES)) tx (
@@ -60,6 +71,17 @@ module loop_smoke_tb #(
     .prefetch_data(prefetch_data), .prefetch_empty(prefetch_empty), .prefetch_read(prefetch_read),
     .dac_sample(dac_sample), .slot_zeroed(), .sample_error(), .saturations(),
     .loop_valid(loop_valid), .loop_first(loop_first), .loop_slot(loop_slot), .loop_word(loop_word)
+  );
+
+  // the same chain without the loop, whose dac output the looped one must equal outside its looped slots
+  tx_chain #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES)) reference (
+    .clock(clock), .reset(reset), .strobe(strobe),
+    .boundary(tx_boundary), .boundary_slot(tx_slot), .boundary_enable(1'b1), .boundary_link_up(1'b1),
+    .boundary_frequency(32'h0400_0000), .boundary_phase('0), .boundary_gain(16'h1000),
+    .boundary_loop(1'b0),
+    .prefetch_data(reference_data), .prefetch_empty(reference_empty), .prefetch_read(reference_read),
+    .dac_sample(reference_dac), .slot_zeroed(), .sample_error(), .saturations(),
+    .loop_valid(), .loop_first(), .loop_slot(), .loop_word()
   );
 
   loop_buffer loop_buffer (
@@ -80,20 +102,28 @@ module loop_smoke_tb #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // every slot's marker and words, queued from the start
+  // every slot's marker and words, in the fifo from the start; both chains read their own copy
   initial begin
     for (int s = 1; s <= SLOTS; s++) begin
-      fifo.push_back({1'b1, 18'd0, 2'b00, 15'(s)});
-      for (int k = 0; k < WORDS; k++) fifo.push_back({4'b0000, 32'($urandom)});
+      fifo[(s - 1) * (WORDS + 1)] = {1'b1, 18'd0, 2'b00, 15'(s)};
+      for (int k = 0; k < WORDS; k++) fifo[(s - 1) * (WORDS + 1) + 1 + k] = {4'b0000, 32'($urandom)};
     end
   end
 
-  always @(posedge clock) if (prefetch_read && !prefetch_empty) void'(fifo.pop_front());
+  always @(posedge clock)
+    if (reset) begin
+      fifo_head <= 0;
+      reference_head <= 0;
+    end else begin
+      if (prefetch_read && !prefetch_empty) fifo_head <= fifo_head + 1;
+      if (reference_read && !reference_empty) reference_head <= reference_head + 1;
+    end
 
   // gained words of each tx slot, and the dac samples of every cycle
   logic [31:0] gained [SLOTS+1][$];
   int          gained_slot;
   logic [15:0] dac_trace [$];
+  logic [15:0] reference_trace [$];
 
   always @(posedge clock) begin
     if (!reset && loop_valid) begin
@@ -101,6 +131,7 @@ module loop_smoke_tb #(
       gained[loop_first ? int'(tx_slot) : gained_slot].push_back(loop_word);
     end
     dac_trace.push_back(dac_sample);
+    reference_trace.push_back(reference_dac);
   end
 
   // uplink words of each rx slot
@@ -128,13 +159,14 @@ module loop_smoke_tb #(
       if (cycle + 1 == tx_point(s)) begin
         tx_boundary <= 1'b1;
         tx_slot <= 15'(s);
-        tx_loop <= LOOPED[s-1];
+        // the planted faults clear the loop bit of one rx slot or set that of one played tx slot, which the
+        // checks below must catch
+        tx_loop <= LOOPED[s-1] || (plant_tx && s == 5);
       end
       if (cycle + 1 == START + s * SLOT_CYCLES + 2 * delay) begin
         rx_boundary <= 1'b1;
         rx_slot <= 15'(s);
-        // the planted fault clears the loop bit of one rx slot, which the compare below must catch
-        rx_loop <= LOOPED[s-1] && !(plant && s == 3);
+        rx_loop <= LOOPED[s-1] && !(plant_rx && s == 3);
       end
     end
   end
@@ -143,7 +175,8 @@ module loop_smoke_tb #(
     int errors;
     if (!$value$plusargs("advance=%d", advance)) advance = 0;
     if (!$value$plusargs("delay=%d", delay)) delay = 0;
-    plant = $test$plusargs("plant");
+    plant_rx = $test$plusargs("plant_rx");
+    plant_tx = $test$plusargs("plant_tx");
     cycle = 0;
     strobe = 1'b0;
     tx_boundary = 1'b0;
@@ -182,8 +215,8 @@ module loop_smoke_tb #(
       end
 
       // the flagged sample leaves the dac DAC_LATENCY cycles after the tx boundary
-      first = tx_point(s) + DAC_LATENCY + 2;
-      last = tx_point(s + 1) + DAC_LATENCY - 2;
+      first = tx_point(s) + DAC_LATENCY + 1;
+      last = tx_point(s + 1) + DAC_LATENCY - 1;
       nonzero = 0;
       for (int c = first; c < last; c++) if (dac_trace[c] !== '0) nonzero++;
       if (LOOPED[s-1] && nonzero != 0) begin
@@ -195,9 +228,27 @@ module loop_smoke_tb #(
         errors++;
       end
     end
+    // outside the looped slots the dac output is the played one, sample for sample; one cycle at each edge
+    // is left out, because a sample lasts two
+    begin
+      int different;
+      different = 0;
+      for (int c = 0; c < dac_trace.size(); c++) begin
+        bit looped_cycle;
+        looped_cycle = 0;
+        for (int s = 1; s <= SLOTS; s++)
+          if (LOOPED[s-1] && c >= tx_point(s) + DAC_LATENCY - 1 && c <= tx_point(s + 1) + DAC_LATENCY + 1) looped_cycle = 1;
+        if (!looped_cycle && c > START && dac_trace[c] !== reference_trace[c]) different++;
+      end
+      if (different != 0) begin
+        $display("%0d dac cycles outside the looped slots differ from the chain without the loop", different);
+        errors++;
+      end
+    end
+
     if (errors == 0)
       $display("PASS loop smoke ANTENNAS=%0d advance %0d delay %0d: looped slots return their %0d gained words, %s",
-               ANTENNAS, advance, delay, WORDS, "the dac carries the zero code through them");
+               ANTENNAS, advance, delay, WORDS, "the dac carries the zero code through them and the played samples elsewhere");
     else
       $display("FAIL loop smoke ANTENNAS=%0d advance %0d delay %0d: %0d errors", ANTENNAS, advance, delay, errors);
     if (errors != 0) $fatal(1, "loop smoke failed");
