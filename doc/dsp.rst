@@ -166,6 +166,8 @@ The flagged gained word of a slot leaves the gain stage 3 cycles after the nomin
 
 The RX gate loads ``boundary_loop`` with its other boundary settings. It reports each word that it emits to the buffer (``loop_first``, ``loop_next``) with the slot's loop bit and slot bits, and emits the buffer's word where the buffer takes one. Valid, flag and slot number are those of the decimated words, so the uplink and the power meter see the usual timing, and received power is always that of the decimated samples.
 
+``bash tb/unit/loop_smoke.sh`` runs a TX chain, its loop buffer and an RX chain of each variant through seven slots, of which slots 3, 4 and 6 are looped, at an advance and a delay of 0 or 511 in all four pairs. It checks that every looped slot returns its gained words in order, and that the DAC carries the zero code through the looped slots and elsewhere the output of a chain without the loop, sample for sample within one cycle at each edge. With ``--plant`` it clears the RX loop bit of slot 3 in one run and sets the TX loop bit of slot 5 in another, and passes only when both runs fail. The first of these also shows that slot 4 aligns again after an RX slot that was not looped. The script passed in both forms at ce37152. It is a smoke run outside ``flow/run_tests.py``, and the acceptance cases of the loop are not part of it.
+
 ================== ======== ======= ======== ======== ======= ========
 Resource           A before A after A growth B before B after B growth
 ================== ======== ======= ======== ======== ======= ========
