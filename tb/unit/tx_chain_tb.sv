@@ -55,6 +55,7 @@ module tx_chain_tb #(
       .boundary_frequency (boundary_frequency[n]),
       .boundary_phase     (boundary_phase[n]),
       .boundary_gain      (boundary_gain[n]),
+      .boundary_loop      (1'b0),
       .prefetch_data      (prefetch_data[n]),
       .prefetch_empty     (prefetch_empty[n]),
       .prefetch_read      (prefetch_read[n]),
@@ -62,7 +63,11 @@ module tx_chain_tb #(
       .slot_zeroed        (slot_zeroed[n]),
       .slot_silent        (slot_silent[n]),
       .sample_error       (sample_error[n]),
-      .saturations        (saturations[n])
+      .saturations        (saturations[n]),
+      .loop_valid         (),
+      .loop_first         (),
+      .loop_slot          (),
+      .loop_word          ()
     );
   end
 
