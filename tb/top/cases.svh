@@ -2121,6 +2121,266 @@
   endtask
 `endif
 
+  // INCOMPLETE_SLOTS from the plans: 1 for a slot that must be counted, 2 for one that may be
+  bit undecided_slots[int];
+  int incomplete_override[int];
+  // slot_sequence index of the first slot after a sys reset alone, or -1
+  int sys_reset_index = -1;
+
+  function automatic bit begins_undecided(input int m);
+    if (undecided_slots.exists(m)) return 1;
+    foreach (timeline_first[t])
+      if (timeline_first[t] == m) return 1;
+    return 0;
+  endfunction
+
+  function automatic int incomplete_kind(input int m);
+    setting_t setting;
+    int arrival;
+    if (begins_undecided(m)) return 1;
+    if (incomplete_override.exists(m)) return incomplete_override[m];
+    setting = effective(m);
+    if (!setting.direction[DIRECTION_DOWNLINK] || (setting.mask & 4'(ANTENNA_MASK)) == 0) return 0;
+    if (!plans[m].complete) return 1;
+    if (plans[m].link_rule) return 2;
+    arrival = arrival_class(m);
+    return arrival == 2 ? 1 : arrival == 1 ? 2 : 0;
+  endfunction
+
+  // the read must not span a boundary, so it starts just after a tick or with the timer stopped. The
+  // specification does not say whether a sys reset alone clears the count of slots that began undecided
+  // before it, so after one both values are taken.
+  task automatic check_incomplete_register(input string when);
+    logic [31:0] value;
+    int ticked = slots_ticked;
+    int low = 0, high = 0, cleared = 0;
+    register_read(REG_INCOMPLETE_SLOTS, value);
+    check(slots_ticked == ticked, $sformatf("INCOMPLETE_SLOTS read across a tick (%s)", when));
+    for (int n = epoch_start; n < slot_sequence.size(); n++) begin
+      int kind = incomplete_kind(slot_sequence[n]);
+      low += kind == 1;
+      high += kind != 0;
+      if (n < sys_reset_index && begins_undecided(slot_sequence[n])) cleared++;
+    end
+    if (sys_reset_index >= 0 && !(value >= 32'(low) && value <= 32'(high)) && low >= cleared
+        && value >= 32'(low - cleared) && value <= 32'(high - cleared)) begin
+      note($sformatf("INCOMPLETE_SLOTS %s without the %0d undecided slots before the sys reset", when, cleared));
+      low -= cleared;
+      high -= cleared;
+    end
+    check(value >= 32'(low) && value <= 32'(high),
+          $sformatf("INCOMPLETE_SLOTS %0d %s, expected %0d to %0d", value, when, low, high));
+    note($sformatf("INCOMPLETE_SLOTS %0d %s (%0d to %0d)", value, when, low, high));
+  endtask
+
+`ifndef NETLIST_ANTENNAS
+  // DEFAULT_SLOT writes landing around the timer's apply cycle and the ring's decision. The timer takes
+  // slot n + 1's configuration in cycle S - APPLY_LEAD of slot n; ahead counts conv cycles from a landing
+  // to the boundary of the slot it aims at.
+  localparam int APPLY_LEAD = 1534;
+  localparam int WINDOW_KINDS = 6;
+  localparam int WINDOW_OFFSETS = 5;
+  // sys crossing of the slot event and spread of the sys copy of the register, in conv cycles
+  localparam int DECISION_MARGIN = 122;
+
+  typedef struct {
+    int lead;
+    int kind;
+    int slot;
+    int ahead;
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+  } window_write_t;
+
+  bit window_watch = 0;
+  logic [7:0] window_value;
+  logic [7:0] window_taken[int];
+  window_write_t window_writes[$];
+
+  function automatic void pin_window_slot(input int m, input logic [7:0] value);
+    touch(m);
+    plans[m].pinned = 1;
+    plans[m].direction = value[1:0];
+    plans[m].mask = value[7:4];
+    plans[m].frequency = default_frequency;
+    plans[m].phase = default_phase;
+    plans[m].gains = default_gains;
+    window_taken[m] = value;
+  endfunction
+
+  // every slot after the first is pinned to what conv held in the apply cycle, before its tick comes in
+  always @(negedge conv_clock_seen)
+    if (window_watch && last_nominal_cycle >= 0
+        && conv_cycle == last_nominal_cycle + longint'(SLOT_CYCLES - APPLY_LEAD)) begin
+      logic [31:0] held;
+      held = conv_register(0);
+      pin_window_slot(slot_after(last_nominal_slot, 1), held[7:0]);
+    end
+
+  task automatic window_write(input int lead, input int kind, input int v, input longint boundary, input int ahead,
+                              input logic [7:0] value);
+    longint landed;
+    longint release_cycle = boundary - longint'(ahead) - longint'(release_ahead);
+    window_write_t record;
+    hold_write(0, {24'h0, value});
+    check(conv_cycle < release_cycle, $sformatf("DEFAULT_SLOT write for slot %0d held too late to land %0d cycles before it",
+                                                v, ahead));
+    wait_conv_cycle(release_cycle);
+    spi_release = 1;
+    await_landing(0, {24'h0, value}, landed);
+    record = '{lead, kind, v, int'(boundary - landed), window_value, value};
+    window_value = value;
+    window_writes.push_back(record);
+    note($sformatf("DECISION_LEAD %0d: DEFAULT_SLOT 0x%h lands %0d cycles before the boundary of slot %0d (aimed at %0d)",
+                   lead, value, record.ahead, v, ahead));
+  endtask
+
+  // one timeline: five offsets, each taking the six writes in turn. Slot v of write s is 3 + 2s after the
+  // first, and the host sends its data at the tick two slots before it.
+  task automatic window_group(input int lead, input int sfn, input logic [7:0] start_value,
+                              input logic [7:0] masked_value, input int ahead[WINDOW_OFFSETS]);
+    logic [7:0] values[WINDOW_KINDS] = '{8'hF1, 8'hF3, 8'hF1, 8'hF3, masked_value, 8'hF3};
+    bit incomplete[WINDOW_KINDS] = '{0, 1, 1, 0, 0, 0};
+    int first;
+    int writes = WINDOW_OFFSETS * WINDOW_KINDS;
+
+    register_write(REG_DECISION_LEAD, 32'(lead));
+    decision_lead = lead;
+    register_write(REG_DEFAULT_SLOT, {24'h0, start_value});
+    window_value = start_value;
+    default_direction = start_value[1:0];
+    default_mask = start_value[7:4];
+    serving = 1;
+    start_timer(sfn, 0, 0);
+    first = current_slot;
+    pin_window_slot(first, start_value);
+    for (int s = 0; s < writes; s++)
+      if (incomplete[s % WINDOW_KINDS]) begin
+        int v = slot_after(first, 3 + 2 * s);
+        skip_fragment(v, s % FRAGMENTS);
+        incomplete_slots[v] = 1;
+      end
+
+    // back to both directions on every antenna, landing wherever it does in the first slot
+    if (start_value != 8'hF3) begin
+      register_write(REG_DEFAULT_SLOT, 32'h00F3);
+      window_value = 8'hF3;
+      default_direction = 2'b11;
+      default_mask = 4'hF;
+    end
+    wait_slots(1);
+
+    for (int s = 0; s < writes; s++) begin
+      int c = slot_after(first, 1 + 2 * s);
+      int v = slot_after(c, 2);
+      if (current_slot != c || !nominal_cycle.exists(c)) begin
+        fail($sformatf("DECISION_LEAD %0d: write %0d starts in slot %0d, expected %0d", lead, s, current_slot, c));
+        break;
+      end
+      #(0.2 * MICROSECOND);
+      check_incomplete_register($sformatf("in slot %0d", c));
+      window_write(lead, s % WINDOW_KINDS, v, nominal_cycle[c] + 2 * longint'(SLOT_CYCLES), ahead[s / WINDOW_KINDS],
+                   values[s % WINDOW_KINDS]);
+      for (int n = 0; n < 4 && current_slot != v; n++) wait_slots(1);
+    end
+    #(0.2 * MICROSECOND);
+    check_incomplete_register("after the last write");
+    serving = 0;
+    wait_slots(3);
+    #(SLOT_TIME / 2.0);
+    stop_timer();
+  endtask
+
+  // where each write landed against the two instants, then every slot against its snapshot
+  task automatic judge_window();
+    string place_names[3] = '{"before the window", "inside the window", "after the window"};
+    int places[2][3];
+    int covered[2][WINDOW_KINDS];
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 3; p++) places[g][p] = 0;
+      for (int k = 0; k < WINDOW_KINDS; k++) covered[g][k] = 0;
+    end
+
+    foreach (window_writes[w]) begin
+      window_write_t record = window_writes[w];
+      int group = record.lead == window_writes[0].lead ? 0 : 1;
+      int decision = record.lead * 3072 / 3125;
+      bit timer_takes = record.ahead >= APPLY_LEAD;
+      int place = -1;
+      string where = "near the decision, not counted";
+      if (record.ahead > decision + DECISION_MARGIN || record.ahead < decision - DECISION_MARGIN) begin
+        bit ring_takes = record.ahead > decision;
+        place = timer_takes && ring_takes ? 0 : !timer_takes && !ring_takes ? 2 : 1;
+        where = place_names[place];
+        places[group][place]++;
+        if (place == 1) covered[group][record.kind]++;
+      end
+      note($sformatf("WINDOW lead %0d slot %0d: 0x%h to 0x%h, %0d cycles before the boundary, %s", record.lead,
+                     record.slot, record.old_value, record.new_value, record.ahead, where));
+    end
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 3; p++)
+        check(places[g][p] != 0, $sformatf("timeline %0d: no DEFAULT_SLOT write landed %s", g, place_names[p]));
+      for (int k = 0; k < WINDOW_KINDS; k++)
+        check(covered[g][k] != 0, $sformatf("timeline %0d: write %0d of the six never landed inside the window", g, k));
+    end
+
+    for (int n = epoch_start; n < slot_sequence.size(); n++) begin
+      int m = slot_sequence[n];
+      bit first = begins_undecided(m);
+      bit sent = 0;
+      logic [7:0] value;
+      if (!window_taken.exists(m)) begin
+        fail($sformatf("slot %0d: no configuration taken in its apply cycle", m));
+        continue;
+      end
+      value = window_taken[m];
+      for (int a = 0; a < ANTENNAS; a++) begin
+        if (!rx_takes.exists(4 * m + a)) fail($sformatf("slot %0d: no RX %0d boundary", m, a));
+        else check(rx_takes[4 * m + a].enable == (value[0] && value[4 + a]),
+                   $sformatf("slot %0d: RX %0d enable %0d under DEFAULT_SLOT 0x%h", m, a, rx_takes[4 * m + a].enable,
+                             value));
+        if (first) continue;
+        if (!tx_takes.exists(4 * m + a)) fail($sformatf("slot %0d: no TX %0d boundary", m, a));
+        else check(tx_takes[4 * m + a].enable == (value[1] && value[4 + a]),
+                   $sformatf("slot %0d: TX %0d enable %0d under DEFAULT_SLOT 0x%h", m, a, tx_takes[4 * m + a].enable,
+                             value));
+      end
+      if (n + 3 < slot_sequence.size() && slot_sequence[n + 3] == slot_after(m, 3)) begin
+        for (int k = 0; k < FRAGMENTS; k++) sent |= uplink_seen.exists(m * FRAGMENTS + k);
+        check(sent == value[0], $sformatf("slot %0d: uplink %0s under DEFAULT_SLOT 0x%h", m, sent ? "sent" : "not sent",
+                                          value));
+      end
+    end
+  endtask
+
+  task automatic case_default_slot_window();
+    int early[WINDOW_OFFSETS] = '{1564, 1504, 983, 541, 200};
+    int late[WINDOW_OFFSETS] = '{2507, 2200, 1843, 1564, 1504};
+    setting_t default_setting;
+    default_setting.direction = 2'b11;
+    default_setting.mask = 4'hF;
+    default_setting.frequency = 32'h3E80_0000;
+    default_setting.phase = 16'h5A5A;
+    default_setting.gains = 0;
+    send_controls = 0;
+    bring_up("mixed");
+    write_default_slot(default_setting);
+    boundary_watch = 1;
+    window_watch = 1;
+    wait_ready();
+
+    // the decision 400 sys cycles before the boundary comes after the apply cycle, and 2,400 before it
+    window_group(400, 500, 8'hF3, 8'h53, early);
+    window_group(2400, 600, 8'hF1, 8'hA2, late);
+    check_counter_registers();
+    check_incomplete_register("at the end");
+    window_watch = 0;
+    boundary_watch = 0;
+    judge_window();
+  endtask
+`endif
+
   // every case runs in a process of its own, because Verilator inlines each called task into its caller
   // and one process holding all cases compiles as a single function of tens of thousands of lines
   bit case_go = 0;
@@ -2160,6 +2420,7 @@
   `CASE_PROCESS(conv_reset)
   `CASE_PROCESS(dac_reset)
   `CASE_PROCESS(config_write_boundary)
+  `CASE_PROCESS(default_slot_window)
 `endif
 
   initial begin
