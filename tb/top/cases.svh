@@ -696,7 +696,9 @@
           $sformatf("timer restarted at slot %0d, expected %0d", current_slot,
                     slot_after(first, SLOTS_PER_PPS)));
     dac.tolerate_frame_errors = 0;
+    check_incomplete_register("in the first slot after the restart");
     wait_slots(8);
+    check_incomplete_register("before the timer stop");
     check_configuration("after the restart");
     end_run();
     expect_register(REG_FRAME_DROPS, 0, "FRAME_DROPS after the restart");
@@ -865,9 +867,12 @@
 
     // board reset after an odd and after an even number of slot events
     board_reset(300);
+    check_incomplete_register("in the first slot after a board reset");
     wait_slots(3);
     board_reset(600);
+    check_incomplete_register("in the first slot after the second board reset");
     wait_slots(2);
+    check_incomplete_register("before the timer stop");
     end_run();
   endtask
 
@@ -1003,6 +1008,10 @@
     phy1.tolerate_errors = 1;
     uplink_drops_high += 16;
     frame_drops_high += 16;
+    // n + 1 begins undecided, and n + 2, which the host sent whole before the reset, loses its fragments in it
+    undecided_slots[slot_after(n, 1)] = 1;
+    incomplete_override[slot_after(n, 2)] = 1;
+    sys_reset_index = slot_sequence.size();
     force dut.sys_reset = 1'b1;
     #(2.0 * MICROSECOND);
     release dut.sys_reset;
@@ -1017,9 +1026,12 @@
     phy0.tolerate_errors = 0;
     phy1.tolerate_errors = 0;
     serving = 1;
+    check_incomplete_register("in the slot after the sys reset");
     wait_slots(2);
     link_expect = '{1, 1};
     check_power_registers("after the sys reset");
+    wait_slots(1);
+    check_incomplete_register("before the timer stop");
 `endif
     end_run();
   endtask
@@ -1069,7 +1081,9 @@
     send_downlink(slot_after(first, 1), generation);
     send_downlink(slot_after(first, 2), generation);
     serving = 1;
+    check_incomplete_register("in the first slot of the new timeline");
     wait_slots(6);
+    check_incomplete_register("before the timer stop");
     end_run();
   endtask
 
@@ -1378,7 +1392,9 @@
     check(current_slot == slot_after(first, SLOTS_PER_PPS),
           $sformatf("timer restarted at slot %0d, expected %0d", current_slot, slot_after(first, SLOTS_PER_PPS)));
     dac.tolerate_frame_errors = 0;
+    check_incomplete_register("in the first slot after the conv reset");
     wait_slots(7);
+    check_incomplete_register("before the timer stop");
     check_configuration("after the conv reset");
     end_run();
   endtask
@@ -1485,6 +1501,9 @@
   logic [31:0] written[CONFIG_REGISTERS];
   // parity of the offsets that configuration copies can reach, or -1 for both
   int reachable_parity = -1;
+  bit parity_seen[2] = '{0, 0};
+  longint last_arrival = -1;
+  int arrival_spacing[int];
   // SPI release to the arrival that it aims at, in conv cycles, placing the register update in the middle of
   // the handshake period before that arrival
   int release_ahead = 19;
@@ -1554,6 +1573,8 @@
       if (arrived) begin
         arrivals.push_back(conv_cycle + 1);
         if (arrivals.size() > 16) void'(arrivals.pop_front());
+        if (last_arrival >= 0) arrival_spacing[int'(conv_cycle + 1 - last_arrival)]++;
+        last_arrival = conv_cycle + 1;
       end
       if (dut.timer.start_now) start_cycles.push_back(conv_cycle + 1);
       if (dut.timer.slot_event) begin
@@ -1593,6 +1614,30 @@
     reachable_parity = seen[0] == 0 ? 1 : seen[1] == 0 ? 0 : -1;
     if (reachable_parity >= 0)
       note($sformatf("configuration copies reach conv only at %0s offsets from cycle 0", reachable_parity ? "odd" : "even"));
+    for (int p = 0; p < 2; p++) parity_seen[p] |= reachable_parity < 0 || reachable_parity == p;
+  endtask
+
+  task automatic note_arrival_spacing();
+    string text = "";
+    foreach (arrival_spacing[gap]) text = {text, $sformatf(" %0d:%0d", gap, arrival_spacing[gap])};
+    note($sformatf("ARRIVALS conv cycles between configuration copies, with counts:%s", text));
+  endtask
+
+  // each round trip of the configuration handshake takes 10 or 12 conv cycles, so the copies keep the strobe
+  // phase that they took after the last conv reset. The ADC clock is stopped and restarted 7.1 ns later on
+  // every attempt, which moves the conv edges against the 20 ns ctl clock, until the other phase comes up.
+  task automatic restart_converters(input int attempt);
+    dac.tolerate_frame_errors = 1;
+    adc.running = 0;
+    #(10.0 * MICROSECOND + real'(attempt) * 7100.0);
+    adc.running = 1;
+    wait_ready();
+    dac.tolerate_frame_errors = 0;
+    @(negedge conv_clock_seen);
+    strobe_parity = dut.timer.strobe ? int'(conv_cycle % 2) : int'((conv_cycle + 1) % 2);
+    find_reachable_parity();
+    note($sformatf("converters restarted (attempt %0d): copies reach %0s offsets", attempt,
+                   reachable_parity < 0 ? "both" : reachable_parity ? "odd" : "even"));
   endtask
 
   task automatic wait_conv_cycle(input longint target);
@@ -1930,7 +1975,8 @@
     int start_plan[$], started[2][OFFSETS];
     int rx_coverage[OFFSETS], tx_coverage[OFFSETS], default_coverage[OFFSETS];
     int timeline_first[$];
-    int subcases, limit, wanted, timed_register;
+    int subcases, limit, wanted, timed_register, previous_register;
+    bit limited, search_parity;
     bit held_class;
     int rx_set[2][4] = '{'{0, 8, 0, 16}, '{8, 0, 16, 0}};
     int tx_set[2][4] = '{'{0, 8, 16, 24}, '{8, 0, 24, 16}};
@@ -1973,7 +2019,8 @@
         start_plan.push_back(offset);
         start_plan.push_back(100 + offset);
       end
-    if (!$value$plusargs("boundary_subcases=%d", limit)) limit = start_plan.size() + 6;
+    limited = $value$plusargs("boundary_subcases=%d", limit);
+    if (!limited) limit = start_plan.size() + 6;
     default_turn = 0;
     held_turn = 0;
     pps_by_case = 1;
@@ -2018,8 +2065,10 @@
 
       // the timeline runs out on set 0 without downlink data, less the register timed in the next start,
       // and stops in the middle of a slot
+      previous_register = timed_register;
       next_start(start_plan, started, wanted, timed_register, held_class);
-      if (subcases + 1 == limit || wanted <= -100) break;
+      search_parity = wanted <= -100 && !(parity_seen[0] && parity_seen[1]) && !limited;
+      if (subcases + 1 == limit || (wanted <= -100 && !search_parity)) break;
       serving = 0;
       ticked = slots_ticked;
       for (int r = 0; r < CONFIG_REGISTERS; r++)
@@ -2034,9 +2083,26 @@
       #(5.0 * MICROSECOND);
       ticks_allowed = 0;
       expect_discontinuity();
+
+      // the other offsets, after a conv reset that gives the copies the other strobe phase
+      if (search_parity) begin
+        int other = 1 - reachable_parity;
+        for (int attempt = 1; attempt <= 4 && !parity_seen[other]; attempt++) restart_converters(attempt);
+        if (!parity_seen[other]) break;
+        reachable_parity = other;
+        next_start(start_plan, started, wanted, timed_register, held_class);
+        limit = subcases + 8 + start_plan.size();
+        if (timed_register != previous_register) begin
+          plain_write(previous_register, config_sets[0][previous_register]);
+          plain_write(timed_register, config_sets[1][timed_register]);
+        end
+      end
     end
-    end_run();
+    if (ticks_allowed) end_run();
+    else check_counter_registers();
     boundary_watch = 0;
+    if (parity_seen[0] && parity_seen[1]) reachable_parity = -1;
+    note_arrival_spacing();
     judge_case(timeline_first);
   endtask
 
@@ -2377,6 +2443,7 @@
     check_incomplete_register("at the end");
     window_watch = 0;
     boundary_watch = 0;
+    note_arrival_spacing();
     judge_window();
   endtask
 `endif
