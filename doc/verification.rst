@@ -198,14 +198,16 @@ Running
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
 and every case (or those in ``CASES``) three at a time (``CASE_JOBS``), and ends with a line ``N
 passed, N failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both
-variants at once and runs all twenty-two cases on each in one pool with one summary, the cases with
+variants at once and runs all twenty-three cases on each in one pool with one summary, the cases with
 the longest time limit first. A case's wall-clock limit is 900 s for each 1,500 us of its simulated
 limit. It is kept outside CI. ``make -C tb/top run-all`` is the CI run; ``flow/run_tests.py`` runs it
 with six cases at a time. It runs
-``normal`` on both variants and every other case but ``pps_jitter`` and ``config_write_boundary`` on
-one of them, which keeps it within the time that twelve cases of A and six of B took before.
-``config_write_boundary`` simulates 7.6 ms in A and 5.2 ms in B, which took 536 s and 358 s with the
-testbench of commit 78417ad.
+``normal`` on both variants and every other case but ``pps_jitter``, ``config_write_boundary`` and
+``default_slot_window`` on one of them, which keeps it within the time that twelve cases of A and
+six of B took before. ``config_write_boundary`` simulates 14.6 ms in A, which took 1,078 s with the
+testbench of commit 7863069.
+``default_slot_window`` simulates 3.8 ms on either variant and took 316 s in A and 273 s in B, one
+case at a time at a load average of about 10.
 
 ======= ============================================================================================
 Variant Cases run by ``run-all``
@@ -473,7 +475,19 @@ Case                      What it does and checks                               
                           input, and whether the uplink was sent) shows one value, old or
                           new, and writes landing at one offset switch at one slot. Exact
                           uplink, DAC, ticks and chain timing against the model on the
-                          values found.
+                          values found. The converters are then restarted until the copies
+                          reach the offsets of the other parity, which are covered in the
+                          same way.
+``default_slot_window``   Every slot runs on the default configuration. DEFAULT_SLOT is
+                          written 60 times, each write landing in conv a chosen number of
+                          cycles before a boundary, at decision leads of 400 and 2,400 sys
+                          cycles. At each of five offsets per lead the writes turn the
+                          downlink off and on, once with the slot complete and once with a
+                          fragment missing, and mask two antennas out and in. The second
+                          timeline starts uplink only. Every slot must run on the direction
+                          and mask that conv held in its apply cycle: chain enables, uplink
+                          sent or not, exact uplink and DAC samples, ZERO_SLOTS in every
+                          tick and INCOMPLETE_SLOTS in every other slot.
 ========================= ================================================================== ========
 
 Every case checks the powers and flag 5 of every tick, so ``conv_restart`` covers a lost
@@ -509,10 +523,95 @@ of the boundary) and from the uplink frames, and the model then checks the pins 
 found. The start boundary of every TX chain carries no setting and is not counted as a use.
 
 The case places each 1PPS edge and each SPI release from the arrivals of the configuration copy,
-which come from a free-running handshake every 10 to 12 conv cycles and are predicted two or three
-periods ahead. In this testbench every arrival has fallen in a cycle of one strobe phase, so a
-value can reach conv only at odd offsets from cycle 0. The case finds the phase at bring-up,
-places writes only at reachable offsets and reports the others as not checked.
+which come from a free-running handshake and are predicted two or three periods ahead. Consecutive
+copies arrive 10 or 12 conv cycles apart and never 11, so every copy keeps the strobe phase of the
+first one after a conv reset, on the board as in this testbench. Each request of the handshake
+leaves on a ctl edge and is acknowledged on the third conv edge after it, 16.3 to 24.4 ns later, so
+the next ctl edge follows the acknowledge by 0 to 3.7 ns or by 15.6 to 20 ns. The next request
+leaves three ctl cycles after that edge and is acknowledged on the third conv edge after it, which
+gives 2 + ⌈(60 + 3.7) / 8.138⌉ = 10 or 2 + ⌈(60 + 20) / 8.138⌉ = 12 cycles between the two
+acknowledges. A value therefore reaches conv only at odd or only at even offsets from cycle 0
+until the next conv reset. The case finds the phase at bring-up and covers the offsets of that
+parity. It then stops the ADC clock with the timer disabled and restarts it 10 us plus 7.1 ns per
+attempt later, which moves the conv edges against the 20 ns ctl period, up to four times until the
+copies take the other phase, and covers the offsets of the other parity. Offsets that no attempt
+reached are reported as not checked.
+
+In A, with the RTL of b943f99 and the testbench of 7863069, the copies took the odd offsets at
+bring-up and the even ones after the first restart. Of 166,656 spacings between copies, 104,828
+were 10 conv cycles, 61,827 were 12 and one was the conv reset (275 cycles). Every offset from -6
+to +3 switched at one slot, at the start and at a boundary. A landing in the start decision cycle
+(-2) is taken by the first slot and one in the cycle after it (-1) by the second.
+
+Default slot window
+~~~~~~~~~~~~~~~~~~~
+
+The timer takes slot n + 1's direction and mask in its apply cycle, cycle S − 1,534 of slot n,
+which is 12.48 us before the boundary. The ring decides slot n + 1 DECISION_LEAD sys cycles before
+the boundary as sys sees it. A DEFAULT_SLOT write that reaches the ring between the two instants
+would give the slot two directions if the ring read a copy of its own, and ``default_slot_window``
+aims its writes into that window and just outside it. Each write is held before its last SCK edge
+and released so that its copy lands in conv a chosen number of conv cycles before the boundary of
+the slot it aims at. The decision is converted at 3,072/3,125 conv cycles per sys cycle.
+
+========= ================ =============== ===================================================
+Lead      Decision         Apply cycle     Landings aimed at, conv cycles before the boundary
+========= ================ =============== ===================================================
+400       393 (3.2 us)     1,534           1,564 before the window, 1,504, 983 and 541 inside,
+                                           200 after it
+2,400     2,359 (19.2 us)  1,534           2,507 before the window, 2,200, 1,843 and 1,564
+                                           inside, 1,504 after it
+========= ================ =============== ===================================================
+
+The writes at each offset take DEFAULT_SLOT from 0x00F3 to 0x00F1 with the slot complete, back to
+0x00F3 and to 0x00F1 again with one fragment of the slot missing, back to 0x00F3 with the slot
+complete, and to 0x0053 (lead 400) or 0x00A2 (lead 2,400) and back. The first timeline runs at lead
+400 and starts on 0x00F3, the second at lead 2,400 and starts on 0x00F1. Each copy landed within 6
+conv cycles of the cycle aimed at. A landing within 122 conv cycles (1 us) of the decision is not counted
+toward the coverage, to leave room for the sys crossing of the slot event and for the sys copy of
+the register. For each lead at least one write must land before the window, one after it, and each
+of the six writes inside it.
+
+A slot takes the new value when the copy lands in or before its apply cycle. The testbench reads
+the conv side of the snapshot in the apply cycle of every slot and pins the slot's plan to it
+before its tick comes in, so the tick counters, the schedule and the checker all work from that
+value. Each slot is then judged as follows:
+
+* every RX chain enable equals the uplink bit and the antenna's mask bit, and every TX chain enable
+  after the start boundary equals the downlink bit and the mask bit,
+* the uplink is sent exactly when the uplink bit is set,
+* the checker compares the uplink words and the DAC samples with the model on those values,
+* ZERO_SLOTS in every tick and the register at the end lie within the counts of the plans,
+* INCOMPLETE_SLOTS, read after the tick of every other slot and at the end, equals the count of the
+  plans.
+
+INCOMPLETE_SLOTS
+~~~~~~~~~~~~~~~~
+
+The count is modelled slot by slot from the plans. A slot counts when it is the first of a
+timeline or the slot after a sys reset alone, whatever its direction. Any other slot counts when
+its configuration enables a TX chain and its data was not complete at the decision, and may count
+when its last fragment left less than 3 us before the latest decision time. A slot that the timer
+never began is not counted, even if the ring decided it. The register is read only where no
+boundary can pass during the read, just after a tick or with the timer stopped, and it must lie
+within the counts of the plans since the last board reset. The Specification does not say whether a
+sys reset alone clears the count of undecided slots, which sys keeps, so after one the count
+without them is accepted as well.
+
+================== ==========================================================================
+Case               Reads
+================== ==========================================================================
+``conv_restart``   in the first slot after the restart and before the timer stop
+``conv_reset``     in the first slot after the restart and before the timer stop
+``stop_restart``   in the first slot of the new timeline and before the timer stop
+``resets``         in the first slot after each board reset and before the timer stop
+``power_resets``   in the slot after the sys reset and before the timer stop
+``late_fragment``  before and after the two late slots, which must add two
+================== ==========================================================================
+
+The reads before a stop are taken after the tick, because ``end_run`` stops the timer after the
+decision of a slot without data, which the ring decides and the timer never begins.
+``default_slot_window`` reads the count after such a stop at the end of each timeline.
 
 Status
 ------
@@ -609,9 +708,12 @@ end of the reset. A fault that only loses a copy near the end of the reset is re
 copy, because the configuration is copied into conv continuously.
 
 ``config_write_boundary`` fails on both variants at commit 7049d4d, at the start offsets -1 and +1
-and at every boundary offset, and passes on both with the slot timer of commit c3c6a67. It is a
-known miss until that timer is merged. The offsets and the causes are in the top-level testbench
-record.
+and at every boundary offset, and passes on both with the slot timer of commit c3c6a67. The offsets
+and the causes are in the top-level testbench record.
+
+``default_slot_window`` fails on both variants with the RTL of release 1.4 (3dd0fe9), whose ring
+takes the downlink bit from its own sys copy of DEFAULT_SLOT at the decision. The run and its
+failing lines are in ``runs/default-slot-window.md``.
 
 The run record ``runs/top-tests.md`` gives the causes of the earlier failures.
 

@@ -1008,7 +1008,7 @@
     phy1.tolerate_errors = 1;
     uplink_drops_high += 16;
     frame_drops_high += 16;
-    // n + 1 begins undecided, and n + 2, which the host sent whole before the reset, loses its fragments in it
+    // n + 1 begins undecided, and n + 2 loses in the reset the fragments that the host sent for it
     undecided_slots[slot_after(n, 1)] = 1;
     incomplete_override[slot_after(n, 2)] = 1;
     sys_reset_index = slot_sequence.size();
@@ -1623,9 +1623,8 @@
     note($sformatf("ARRIVALS conv cycles between configuration copies, with counts:%s", text));
   endtask
 
-  // each round trip of the configuration handshake takes 10 or 12 conv cycles, so the copies keep the strobe
-  // phase that they took after the last conv reset. The ADC clock is stopped and restarted 7.1 ns later on
-  // every attempt, which moves the conv edges against the 20 ns ctl clock, until the other phase comes up.
+  // the copies keep the strobe phase of the last conv reset, because a handshake round trip is 10 or 12 conv
+  // cycles. Each attempt restarts the ADC clock 7.1 ns later, which moves the conv edges against ctl.
   task automatic restart_converters(input int attempt);
     dac.tolerate_frame_errors = 1;
     adc.running = 0;
@@ -2084,7 +2083,7 @@
       ticks_allowed = 0;
       expect_discontinuity();
 
-      // the other offsets, after a conv reset that gives the copies the other strobe phase
+      // offsets of the other parity
       if (search_parity) begin
         int other = 1 - reachable_parity;
         for (int attempt = 1; attempt <= 4 && !parity_seen[other]; attempt++) restart_converters(attempt);
@@ -2187,10 +2186,10 @@
   endtask
 `endif
 
-  // INCOMPLETE_SLOTS from the plans: 1 for a slot that must be counted, 2 for one that may be
+  // incomplete slot model, kinds as for zero slots
   bit undecided_slots[int];
   int incomplete_override[int];
-  // slot_sequence index of the first slot after a sys reset alone, or -1
+  // sequence index after a sys reset
   int sys_reset_index = -1;
 
   function automatic bit begins_undecided(input int m);
@@ -2213,9 +2212,7 @@
     return arrival == 2 ? 1 : arrival == 1 ? 2 : 0;
   endfunction
 
-  // the read must not span a boundary, so it starts just after a tick or with the timer stopped. The
-  // specification does not say whether a sys reset alone clears the count of slots that began undecided
-  // before it, so after one both values are taken.
+  // a sys reset alone may or may not clear the count of undecided slots, so after one both values are taken
   task automatic check_incomplete_register(input string when);
     logic [31:0] value;
     int ticked = slots_ticked;
@@ -2240,13 +2237,11 @@
   endtask
 
 `ifndef NETLIST_ANTENNAS
-  // DEFAULT_SLOT writes landing around the timer's apply cycle and the ring's decision. The timer takes
-  // slot n + 1's configuration in cycle S - APPLY_LEAD of slot n; ahead counts conv cycles from a landing
-  // to the boundary of the slot it aims at.
+  // default slot window
   localparam int APPLY_LEAD = 1534;
   localparam int WINDOW_KINDS = 6;
   localparam int WINDOW_OFFSETS = 5;
-  // sys crossing of the slot event and spread of the sys copy of the register, in conv cycles
+  // decision margin for the sys crossing
   localparam int DECISION_MARGIN = 122;
 
   typedef struct {
@@ -2274,7 +2269,7 @@
     window_taken[m] = value;
   endfunction
 
-  // every slot after the first is pinned to what conv held in the apply cycle, before its tick comes in
+  // pinned in the apply cycle, before the slot's tick is checked
   always @(negedge conv_clock_seen)
     if (window_watch && last_nominal_cycle >= 0
         && conv_cycle == last_nominal_cycle + longint'(SLOT_CYCLES - APPLY_LEAD)) begin
@@ -2301,8 +2296,7 @@
                    lead, value, record.ahead, v, ahead));
   endtask
 
-  // one timeline: five offsets, each taking the six writes in turn. Slot v of write s is 3 + 2s after the
-  // first, and the host sends its data at the tick two slots before it.
+  // one timeline of 30 writes
   task automatic window_group(input int lead, input int sfn, input logic [7:0] start_value,
                               input logic [7:0] masked_value, input int ahead[WINDOW_OFFSETS]);
     logic [7:0] values[WINDOW_KINDS] = '{8'hF1, 8'hF3, 8'hF1, 8'hF3, masked_value, 8'hF3};
@@ -2310,6 +2304,7 @@
     int first;
     int writes = WINDOW_OFFSETS * WINDOW_KINDS;
 
+    // lead and first setting
     register_write(REG_DECISION_LEAD, 32'(lead));
     decision_lead = lead;
     register_write(REG_DEFAULT_SLOT, {24'h0, start_value});
@@ -2320,6 +2315,8 @@
     start_timer(sfn, 0, 0);
     first = current_slot;
     pin_window_slot(first, start_value);
+
+    // fragments missing in the aimed slots
     for (int s = 0; s < writes; s++)
       if (incomplete[s % WINDOW_KINDS]) begin
         int v = slot_after(first, 3 + 2 * s);
@@ -2327,7 +2324,7 @@
         incomplete_slots[v] = 1;
       end
 
-    // back to both directions on every antenna, landing wherever it does in the first slot
+    // both directions again
     if (start_value != 8'hF3) begin
       register_write(REG_DEFAULT_SLOT, 32'h00F3);
       window_value = 8'hF3;
@@ -2336,6 +2333,7 @@
     end
     wait_slots(1);
 
+    // one write every other slot
     for (int s = 0; s < writes; s++) begin
       int c = slot_after(first, 1 + 2 * s);
       int v = slot_after(c, 2);
@@ -2349,6 +2347,8 @@
                    values[s % WINDOW_KINDS]);
       for (int n = 0; n < 4 && current_slot != v; n++) wait_slots(1);
     end
+
+    // run out and stop
     #(0.2 * MICROSECOND);
     check_incomplete_register("after the last write");
     serving = 0;
@@ -2357,7 +2357,7 @@
     stop_timer();
   endtask
 
-  // where each write landed against the two instants, then every slot against its snapshot
+  // landing places, then every slot
   task automatic judge_window();
     string place_names[3] = '{"before the window", "inside the window", "after the window"};
     int places[2][3];
@@ -2436,7 +2436,7 @@
     window_watch = 1;
     wait_ready();
 
-    // the decision 400 sys cycles before the boundary comes after the apply cycle, and 2,400 before it
+    // decision after and before the apply cycle
     window_group(400, 500, 8'hF3, 8'h53, early);
     window_group(2400, 600, 8'hF1, 8'hA2, late);
     check_counter_registers();
