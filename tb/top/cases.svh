@@ -710,7 +710,9 @@
           $sformatf("timer restarted at slot %0d, expected %0d", current_slot,
                     slot_after(first, SLOTS_PER_PPS)));
     dac.tolerate_frame_errors = 0;
+    check_incomplete_register("in the first slot after the restart");
     wait_slots(8);
+    check_incomplete_register("before the timer stop");
     check_configuration("after the restart");
     end_run();
     expect_register(REG_FRAME_DROPS, 0, "FRAME_DROPS after the restart");
@@ -879,9 +881,12 @@
 
     // board reset after an odd and after an even number of slot events
     board_reset(300);
+    check_incomplete_register("in the first slot after a board reset");
     wait_slots(3);
     board_reset(600);
+    check_incomplete_register("in the first slot after the second board reset");
     wait_slots(2);
+    check_incomplete_register("before the timer stop");
     end_run();
   endtask
 
@@ -1017,6 +1022,10 @@
     phy1.tolerate_errors = 1;
     uplink_drops_high += 16;
     frame_drops_high += 16;
+    // n + 1 begins undecided, and n + 2 loses in the reset the fragments that the host sent for it
+    undecided_slots[slot_after(n, 1)] = 1;
+    incomplete_override[slot_after(n, 2)] = 1;
+    sys_reset_index = slot_sequence.size();
     force dut.sys_reset = 1'b1;
     #(2.0 * MICROSECOND);
     release dut.sys_reset;
@@ -1031,9 +1040,12 @@
     phy0.tolerate_errors = 0;
     phy1.tolerate_errors = 0;
     serving = 1;
+    check_incomplete_register("in the slot after the sys reset");
     wait_slots(2);
     link_expect = '{1, 1};
     check_power_registers("after the sys reset");
+    wait_slots(1);
+    check_incomplete_register("before the timer stop");
 `endif
     end_run();
   endtask
@@ -1083,7 +1095,9 @@
     send_downlink(slot_after(first, 1), generation);
     send_downlink(slot_after(first, 2), generation);
     serving = 1;
+    check_incomplete_register("in the first slot of the new timeline");
     wait_slots(6);
+    check_incomplete_register("before the timer stop");
     end_run();
   endtask
 
@@ -1392,7 +1406,9 @@
     check(current_slot == slot_after(first, SLOTS_PER_PPS),
           $sformatf("timer restarted at slot %0d, expected %0d", current_slot, slot_after(first, SLOTS_PER_PPS)));
     dac.tolerate_frame_errors = 0;
+    check_incomplete_register("in the first slot after the conv reset");
     wait_slots(7);
+    check_incomplete_register("before the timer stop");
     check_configuration("after the conv reset");
     end_run();
   endtask
@@ -1499,6 +1515,9 @@
   logic [31:0] written[CONFIG_REGISTERS];
   // parity of the offsets that configuration copies can reach, or -1 for both
   int reachable_parity = -1;
+  bit parity_seen[2] = '{0, 0};
+  longint last_arrival = -1;
+  int arrival_spacing[int];
   // SPI release to the arrival that it aims at, in conv cycles, placing the register update in the middle of
   // the handshake period before that arrival
   int release_ahead = 19;
@@ -1568,6 +1587,8 @@
       if (arrived) begin
         arrivals.push_back(conv_cycle + 1);
         if (arrivals.size() > 16) void'(arrivals.pop_front());
+        if (last_arrival >= 0) arrival_spacing[int'(conv_cycle + 1 - last_arrival)]++;
+        last_arrival = conv_cycle + 1;
       end
       if (dut.timer.start_now) start_cycles.push_back(conv_cycle + 1);
       if (dut.timer.slot_event) begin
@@ -1607,6 +1628,29 @@
     reachable_parity = seen[0] == 0 ? 1 : seen[1] == 0 ? 0 : -1;
     if (reachable_parity >= 0)
       note($sformatf("configuration copies reach conv only at %0s offsets from cycle 0", reachable_parity ? "odd" : "even"));
+    for (int p = 0; p < 2; p++) parity_seen[p] |= reachable_parity < 0 || reachable_parity == p;
+  endtask
+
+  task automatic note_arrival_spacing();
+    string text = "";
+    foreach (arrival_spacing[gap]) text = {text, $sformatf(" %0d:%0d", gap, arrival_spacing[gap])};
+    note($sformatf("ARRIVALS conv cycles between configuration copies, with counts:%s", text));
+  endtask
+
+  // the copies keep the strobe phase of the last conv reset, because a handshake round trip is 10 or 12 conv
+  // cycles. Each attempt restarts the ADC clock 7.1 ns later, which moves the conv edges against ctl.
+  task automatic restart_converters(input int attempt);
+    dac.tolerate_frame_errors = 1;
+    adc.running = 0;
+    #(10.0 * MICROSECOND + real'(attempt) * 7100.0);
+    adc.running = 1;
+    wait_ready();
+    dac.tolerate_frame_errors = 0;
+    @(negedge conv_clock_seen);
+    strobe_parity = dut.timer.strobe ? int'(conv_cycle % 2) : int'((conv_cycle + 1) % 2);
+    find_reachable_parity();
+    note($sformatf("converters restarted (attempt %0d): copies reach %0s offsets", attempt,
+                   reachable_parity < 0 ? "both" : reachable_parity ? "odd" : "even"));
   endtask
 
   task automatic wait_conv_cycle(input longint target);
@@ -1944,7 +1988,8 @@
     int start_plan[$], started[2][OFFSETS];
     int rx_coverage[OFFSETS], tx_coverage[OFFSETS], default_coverage[OFFSETS];
     int timeline_first[$];
-    int subcases, limit, wanted, timed_register;
+    int subcases, limit, wanted, timed_register, previous_register;
+    bit limited, search_parity;
     bit held_class;
     int rx_set[2][4] = '{'{0, 8, 0, 16}, '{8, 0, 16, 0}};
     int tx_set[2][4] = '{'{0, 8, 16, 24}, '{8, 0, 24, 16}};
@@ -1987,7 +2032,8 @@
         start_plan.push_back(offset);
         start_plan.push_back(100 + offset);
       end
-    if (!$value$plusargs("boundary_subcases=%d", limit)) limit = start_plan.size() + 6;
+    limited = $value$plusargs("boundary_subcases=%d", limit);
+    if (!limited) limit = start_plan.size() + 6;
     default_turn = 0;
     held_turn = 0;
     pps_by_case = 1;
@@ -2032,8 +2078,10 @@
 
       // the timeline runs out on set 0 without downlink data, less the register timed in the next start,
       // and stops in the middle of a slot
+      previous_register = timed_register;
       next_start(start_plan, started, wanted, timed_register, held_class);
-      if (subcases + 1 == limit || wanted <= -100) break;
+      search_parity = wanted <= -100 && !(parity_seen[0] && parity_seen[1]) && !limited;
+      if (subcases + 1 == limit || (wanted <= -100 && !search_parity)) break;
       serving = 0;
       ticked = slots_ticked;
       for (int r = 0; r < CONFIG_REGISTERS; r++)
@@ -2048,9 +2096,26 @@
       #(5.0 * MICROSECOND);
       ticks_allowed = 0;
       expect_discontinuity();
+
+      // offsets of the other parity
+      if (search_parity) begin
+        int other = 1 - reachable_parity;
+        for (int attempt = 1; attempt <= 4 && !parity_seen[other]; attempt++) restart_converters(attempt);
+        if (!parity_seen[other]) break;
+        reachable_parity = other;
+        next_start(start_plan, started, wanted, timed_register, held_class);
+        limit = subcases + 8 + start_plan.size();
+        if (timed_register != previous_register) begin
+          plain_write(previous_register, config_sets[0][previous_register]);
+          plain_write(timed_register, config_sets[1][timed_register]);
+        end
+      end
     end
-    end_run();
+    if (ticks_allowed) end_run();
+    else check_counter_registers();
     boundary_watch = 0;
+    if (parity_seen[0] && parity_seen[1]) reachable_parity = -1;
+    note_arrival_spacing();
     judge_case(timeline_first);
   endtask
 
@@ -2135,6 +2200,268 @@
   endtask
 `endif
 
+  // incomplete slot model, kinds as for zero slots
+  bit undecided_slots[int];
+  int incomplete_override[int];
+  // sequence index after a sys reset
+  int sys_reset_index = -1;
+
+  function automatic bit begins_undecided(input int m);
+    if (undecided_slots.exists(m)) return 1;
+    foreach (timeline_first[t])
+      if (timeline_first[t] == m) return 1;
+    return 0;
+  endfunction
+
+  function automatic int incomplete_kind(input int m);
+    setting_t setting;
+    int arrival;
+    if (begins_undecided(m)) return 1;
+    if (incomplete_override.exists(m)) return incomplete_override[m];
+    setting = effective(m);
+    if (!setting.direction[DIRECTION_DOWNLINK] || (setting.mask & 4'(ANTENNA_MASK)) == 0) return 0;
+    if (!plans[m].complete) return 1;
+    if (plans[m].link_rule) return 2;
+    arrival = arrival_class(m);
+    return arrival == 2 ? 1 : arrival == 1 ? 2 : 0;
+  endfunction
+
+  // a sys reset alone may or may not clear the count of undecided slots, so after one both values are taken
+  task automatic check_incomplete_register(input string when);
+    logic [31:0] value;
+    int ticked = slots_ticked;
+    int low = 0, high = 0, cleared = 0;
+    register_read(REG_INCOMPLETE_SLOTS, value);
+    check(slots_ticked == ticked, $sformatf("INCOMPLETE_SLOTS read across a tick (%s)", when));
+    for (int n = epoch_start; n < slot_sequence.size(); n++) begin
+      int kind = incomplete_kind(slot_sequence[n]);
+      low += kind == 1;
+      high += kind != 0;
+      if (n < sys_reset_index && begins_undecided(slot_sequence[n])) cleared++;
+    end
+    if (sys_reset_index >= 0 && !(value >= 32'(low) && value <= 32'(high)) && low >= cleared
+        && value >= 32'(low - cleared) && value <= 32'(high - cleared)) begin
+      note($sformatf("INCOMPLETE_SLOTS %s without the %0d undecided slots before the sys reset", when, cleared));
+      low -= cleared;
+      high -= cleared;
+    end
+    check(value >= 32'(low) && value <= 32'(high),
+          $sformatf("INCOMPLETE_SLOTS %0d %s, expected %0d to %0d", value, when, low, high));
+    note($sformatf("INCOMPLETE_SLOTS %0d %s (%0d to %0d)", value, when, low, high));
+  endtask
+
+`ifndef NETLIST_ANTENNAS
+  // default slot window
+  localparam int APPLY_LEAD = 1534;
+  localparam int WINDOW_KINDS = 6;
+  localparam int WINDOW_OFFSETS = 5;
+  // decision margin for the sys crossing
+  localparam int DECISION_MARGIN = 122;
+
+  typedef struct {
+    int lead;
+    int kind;
+    int slot;
+    int ahead;
+    logic [7:0] old_value;
+    logic [7:0] new_value;
+  } window_write_t;
+
+  bit window_watch = 0;
+  logic [7:0] window_value;
+  logic [7:0] window_taken[int];
+  window_write_t window_writes[$];
+
+  function automatic void pin_window_slot(input int m, input logic [7:0] value);
+    touch(m);
+    plans[m].pinned = 1;
+    plans[m].direction = value[1:0];
+    plans[m].mask = value[7:4];
+    plans[m].frequency = default_frequency;
+    plans[m].phase = default_phase;
+    plans[m].gains = default_gains;
+    window_taken[m] = value;
+  endfunction
+
+  // pinned in the apply cycle, before the slot's tick is checked
+  always @(negedge conv_clock_seen)
+    if (window_watch && last_nominal_cycle >= 0
+        && conv_cycle == last_nominal_cycle + longint'(SLOT_CYCLES - APPLY_LEAD)) begin
+      logic [31:0] held;
+      held = conv_register(0);
+      pin_window_slot(slot_after(last_nominal_slot, 1), held[7:0]);
+    end
+
+  task automatic window_write(input int lead, input int kind, input int v, input longint boundary, input int ahead,
+                              input logic [7:0] value);
+    longint landed;
+    longint release_cycle = boundary - longint'(ahead) - longint'(release_ahead);
+    window_write_t record;
+    hold_write(0, {24'h0, value});
+    check(conv_cycle < release_cycle, $sformatf("DEFAULT_SLOT write for slot %0d held too late to land %0d cycles before it",
+                                                v, ahead));
+    wait_conv_cycle(release_cycle);
+    spi_release = 1;
+    await_landing(0, {24'h0, value}, landed);
+    record = '{lead, kind, v, int'(boundary - landed), window_value, value};
+    window_value = value;
+    window_writes.push_back(record);
+    note($sformatf("DECISION_LEAD %0d: DEFAULT_SLOT 0x%h lands %0d cycles before the boundary of slot %0d (aimed at %0d)",
+                   lead, value, record.ahead, v, ahead));
+  endtask
+
+  // one timeline of 30 writes
+  task automatic window_group(input int lead, input int sfn, input logic [7:0] start_value,
+                              input logic [7:0] masked_value, input int ahead[WINDOW_OFFSETS]);
+    logic [7:0] values[WINDOW_KINDS] = '{8'hF1, 8'hF3, 8'hF1, 8'hF3, masked_value, 8'hF3};
+    bit incomplete[WINDOW_KINDS] = '{0, 1, 1, 0, 0, 0};
+    int first;
+    int writes = WINDOW_OFFSETS * WINDOW_KINDS;
+
+    // lead and first setting
+    register_write(REG_DECISION_LEAD, 32'(lead));
+    decision_lead = lead;
+    register_write(REG_DEFAULT_SLOT, {24'h0, start_value});
+    window_value = start_value;
+    default_direction = start_value[1:0];
+    default_mask = start_value[7:4];
+    serving = 1;
+    start_timer(sfn, 0, 0);
+    first = current_slot;
+    pin_window_slot(first, start_value);
+
+    // fragments missing in the aimed slots
+    for (int s = 0; s < writes; s++)
+      if (incomplete[s % WINDOW_KINDS]) begin
+        int v = slot_after(first, 3 + 2 * s);
+        skip_fragment(v, s % FRAGMENTS);
+        incomplete_slots[v] = 1;
+      end
+
+    // both directions again
+    if (start_value != 8'hF3) begin
+      register_write(REG_DEFAULT_SLOT, 32'h00F3);
+      window_value = 8'hF3;
+      default_direction = 2'b11;
+      default_mask = 4'hF;
+    end
+    wait_slots(1);
+
+    // one write every other slot
+    for (int s = 0; s < writes; s++) begin
+      int c = slot_after(first, 1 + 2 * s);
+      int v = slot_after(c, 2);
+      if (current_slot != c || !nominal_cycle.exists(c)) begin
+        fail($sformatf("DECISION_LEAD %0d: write %0d starts in slot %0d, expected %0d", lead, s, current_slot, c));
+        break;
+      end
+      #(0.2 * MICROSECOND);
+      check_incomplete_register($sformatf("in slot %0d", c));
+      window_write(lead, s % WINDOW_KINDS, v, nominal_cycle[c] + 2 * longint'(SLOT_CYCLES), ahead[s / WINDOW_KINDS],
+                   values[s % WINDOW_KINDS]);
+      for (int n = 0; n < 4 && current_slot != v; n++) wait_slots(1);
+    end
+
+    // run out and stop
+    #(0.2 * MICROSECOND);
+    check_incomplete_register("after the last write");
+    serving = 0;
+    wait_slots(3);
+    #(SLOT_TIME / 2.0);
+    stop_timer();
+  endtask
+
+  // landing places, then every slot
+  task automatic judge_window();
+    string place_names[3] = '{"before the window", "inside the window", "after the window"};
+    int places[2][3];
+    int covered[2][WINDOW_KINDS];
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 3; p++) places[g][p] = 0;
+      for (int k = 0; k < WINDOW_KINDS; k++) covered[g][k] = 0;
+    end
+
+    foreach (window_writes[w]) begin
+      window_write_t record = window_writes[w];
+      int group = record.lead == window_writes[0].lead ? 0 : 1;
+      int decision = record.lead * 3072 / 3125;
+      bit timer_takes = record.ahead >= APPLY_LEAD;
+      int place = -1;
+      string where = "near the decision, not counted";
+      if (record.ahead > decision + DECISION_MARGIN || record.ahead < decision - DECISION_MARGIN) begin
+        bit ring_takes = record.ahead > decision;
+        place = timer_takes && ring_takes ? 0 : !timer_takes && !ring_takes ? 2 : 1;
+        where = place_names[place];
+        places[group][place]++;
+        if (place == 1) covered[group][record.kind]++;
+      end
+      note($sformatf("WINDOW lead %0d slot %0d: 0x%h to 0x%h, %0d cycles before the boundary, %s", record.lead,
+                     record.slot, record.old_value, record.new_value, record.ahead, where));
+    end
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 3; p++)
+        check(places[g][p] != 0, $sformatf("timeline %0d: no DEFAULT_SLOT write landed %s", g, place_names[p]));
+      for (int k = 0; k < WINDOW_KINDS; k++)
+        check(covered[g][k] != 0, $sformatf("timeline %0d: write %0d of the six never landed inside the window", g, k));
+    end
+
+    for (int n = epoch_start; n < slot_sequence.size(); n++) begin
+      int m = slot_sequence[n];
+      bit first = begins_undecided(m);
+      bit sent = 0;
+      logic [7:0] value;
+      if (!window_taken.exists(m)) begin
+        fail($sformatf("slot %0d: no configuration taken in its apply cycle", m));
+        continue;
+      end
+      value = window_taken[m];
+      for (int a = 0; a < ANTENNAS; a++) begin
+        if (!rx_takes.exists(4 * m + a)) fail($sformatf("slot %0d: no RX %0d boundary", m, a));
+        else check(rx_takes[4 * m + a].enable == (value[0] && value[4 + a]),
+                   $sformatf("slot %0d: RX %0d enable %0d under DEFAULT_SLOT 0x%h", m, a, rx_takes[4 * m + a].enable,
+                             value));
+        if (first) continue;
+        if (!tx_takes.exists(4 * m + a)) fail($sformatf("slot %0d: no TX %0d boundary", m, a));
+        else check(tx_takes[4 * m + a].enable == (value[1] && value[4 + a]),
+                   $sformatf("slot %0d: TX %0d enable %0d under DEFAULT_SLOT 0x%h", m, a, tx_takes[4 * m + a].enable,
+                             value));
+      end
+      if (n + 3 < slot_sequence.size() && slot_sequence[n + 3] == slot_after(m, 3)) begin
+        for (int k = 0; k < FRAGMENTS; k++) sent |= uplink_seen.exists(m * FRAGMENTS + k);
+        check(sent == value[0], $sformatf("slot %0d: uplink %0s under DEFAULT_SLOT 0x%h", m, sent ? "sent" : "not sent",
+                                          value));
+      end
+    end
+  endtask
+
+  task automatic case_default_slot_window();
+    int early[WINDOW_OFFSETS] = '{1564, 1504, 983, 541, 200};
+    int late[WINDOW_OFFSETS] = '{2507, 2200, 1843, 1564, 1504};
+    setting_t default_setting;
+    default_setting.direction = 2'b11;
+    default_setting.mask = 4'hF;
+    default_setting.frequency = 32'h3E80_0000;
+    default_setting.phase = 16'h5A5A;
+    default_setting.gains = 0;
+    send_controls = 0;
+    bring_up("mixed");
+    write_default_slot(default_setting);
+    boundary_watch = 1;
+    window_watch = 1;
+    wait_ready();
+
+    // decision after and before the apply cycle
+    window_group(400, 500, 8'hF3, 8'h53, early);
+    window_group(2400, 600, 8'hF1, 8'hA2, late);
+    check_counter_registers();
+    check_incomplete_register("at the end");
+    window_watch = 0;
+    boundary_watch = 0;
+    note_arrival_spacing();
+    judge_window();
+  endtask
+`endif
+
   // every case runs in a process of its own, because Verilator inlines each called task into its caller
   // and one process holding all cases compiles as a single function of tens of thousands of lines
   bit case_go = 0;
@@ -2174,6 +2501,7 @@
   `CASE_PROCESS(conv_reset)
   `CASE_PROCESS(dac_reset)
   `CASE_PROCESS(config_write_boundary)
+  `CASE_PROCESS(default_slot_window)
 `endif
 
   initial begin
