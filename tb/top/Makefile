@@ -18,7 +18,8 @@ SIMULATOR := $(WORK)/obj/qru_top_tb
 
 CASES_ALL := normal pps_wrap nco_switch tick_timing acceptance duplicates incomplete link_loss \
              conv_restart config_retention resets tx_advance pps_phase late_fragment receive_resets \
-             conv_reset dac_reset pps_jitter gain_slots power_resets stop_restart config_write_boundary
+             conv_reset dac_reset pps_jitter gain_slots power_resets stop_restart config_write_boundary \
+             loopback
 CASES ?= $(CASES_ALL)
 
 # CI runs normal on both variants and every other case on one, to stay within its time; run-release

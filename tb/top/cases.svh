@@ -2121,6 +2121,83 @@
   endtask
 `endif
 
+  // digital loopback
+  localparam logic [15:0] LOOPBACK_ADDRESS = 16'h004C;
+  localparam realtime LOOP_SNAPSHOT = real'(SLOT_CYCLES - 1534) * 1.0e12 / 122.88e6;
+
+  typedef struct {
+    int slot;
+    logic [3:0] bits;
+  } loop_change_t;
+
+  loop_change_t loop_changes[$];
+
+  // the write starts just after cycle S - 1,534 of slot p and lands before that cycle of p + 1, so p + 2 is
+  // the first slot to run with it. A tick leaves 0 to 2 us after its boundary.
+  task automatic write_loopback(input int p, input logic [3:0] bits);
+    realtime start = plans[p].tick_time + LOOP_SNAPSHOT + 0.5 * MICROSECOND;
+    check($realtime < start + 1.5 * MICROSECOND,
+          $sformatf("LOOPBACK write for slot %0d starts %0.2f us late", slot_after(p, 2),
+                    ($realtime - start) / MICROSECOND));
+    if ($realtime < start) #(start - $realtime);
+    register_write(LOOPBACK_ADDRESS, {28'h0, bits});
+    check($realtime + 1.0 * MICROSECOND < plans[p].tick_time - 2.0 * MICROSECOND + SLOT_TIME + LOOP_SNAPSHOT,
+          $sformatf("LOOPBACK write for slot %0d ends too late", slot_after(p, 2)));
+    loop_changes.push_back('{slot_after(p, 2), bits & 4'(ANTENNA_MASK)});
+  endtask
+
+  function automatic logic [3:0] loop_bits_of(input int m);
+    logic [3:0] bits = 0;
+    foreach (loop_changes[n])
+      if (slot_gap(loop_changes[n].slot, m) < SLOT_COUNT / 2) bits = loop_changes[n].bits;
+    return bits;
+  endfunction
+
+  // looped and unlooped antennas in the same slots at advances 0 and 511, the loop switched at known slots.
+  // Settings row 4 is downlink only with loop bits set and must play, and row 5 masks antenna 1 off.
+  task automatic case_loopback();
+    int receive[4] = '{0, 5, 511, 100};
+    int transmit[4] = '{0, 511, 511, 0};
+    logic [3:0] switches[int];
+    int first;
+    if (ANTENNAS == 2) begin
+      receive = '{511, 3, 0, 0};
+      transmit = '{0, 511, 0, 0};
+    end
+    bring_up("loop");
+    register_write(REG_DECISION_LEAD, 32'(4 * DEFAULT_LEAD));
+    decision_lead = 4 * DEFAULT_LEAD;
+    write_delays(receive, transmit);
+    expect_register(LOOPBACK_ADDRESS, 0, "LOOPBACK after reset");
+    wait_ready();
+    serving = 1;
+    start_timer(300, 0, 0);
+    first = current_slot;
+    loop_changes.push_back('{first, 4'h0});
+
+    // register value by the first slot after the start that runs with it
+    switches[3] = 4'b0101;
+    switches[5] = 4'b1010;
+    switches[7] = 4'b0000;
+    switches[8] = 4'b1111;
+    switches[9] = 4'b0000;
+    switches[10] = 4'b0011;
+    switches[12] = 4'b0000;
+    for (int k = 1; k <= 10; k++) begin
+      int p = slot_after(first, k);
+      while (current_slot != p) @(slot_started);
+      if (switches.exists(k + 2)) write_loopback(p, switches[k + 2]);
+      if (k == 2) expect_register(LOOPBACK_ADDRESS, 32'(4'b0101 & ANTENNA_MASK), "LOOPBACK after a write");
+    end
+    while (current_slot != slot_after(first, 11)) @(slot_started);
+    expect_register(LOOPBACK_ADDRESS, 0, "LOOPBACK after the last write");
+    while (current_slot != slot_after(first, 13)) @(slot_started);
+    end_run();
+
+    foreach (slot_sequence[n])
+      $fwrite(schedule_file, "loop %0d %h\n", slot_sequence[n], loop_bits_of(slot_sequence[n]));
+  endtask
+
   // every case runs in a process of its own, because Verilator inlines each called task into its caller
   // and one process holding all cases compiles as a single function of tens of thousands of lines
   bit case_go = 0;
@@ -2152,6 +2229,7 @@
   `CASE_PROCESS(gain_slots)
   `CASE_PROCESS(power_resets)
   `CASE_PROCESS(stop_restart)
+  `CASE_PROCESS(loopback)
 
 `ifndef NETLIST_ANTENNAS
   `CASE_PROCESS(pps_phase)

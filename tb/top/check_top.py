@@ -44,6 +44,7 @@ class Run:
         self.dac_restarts = set()
         self.powers_cleared = set()
         self.saturations = {}
+        self.loops = {}
         self.case = None
         self.antennas = None
         self.slot_cycles = None
@@ -83,6 +84,8 @@ class Run:
                     self.powers_cleared.add(int(fields[1]))
                 elif kind == "saturations":
                     self.saturations[int(fields[1])] = int(fields[2])
+                elif kind == "loop":
+                    self.loops[int(fields[1])] = int(fields[2], 16)
                 elif kind == "downlink":
                     self.downlink[int(fields[1])] = np.array([int(w, 16) for w in fields[2:]],
                                                              dtype=np.int64)
@@ -223,6 +226,31 @@ class Checker:
     def enabled(self, entry, antenna, direction_bit):
         return bool((entry["direction"] >> direction_bit) & 1 and (entry["mask"] >> antenna) & 1)
 
+    # digital loopback
+    def looped(self, slot, antenna):
+        entry = self.run.slots[slot]
+        return bool((self.run.loops.get(slot, 0) >> antenna) & 1 and entry["direction"] == 3
+                    and (entry["mask"] >> antenna) & 1)
+
+    def loop_words(self, slot, antenna):
+        """Uplink words that a looped slot may carry: the gained downlink words, or zeros where the gate
+        may have sent the slot as zeros."""
+        options = []
+        for values_i, values_q, _ in self.tx_options(slot, antenna):
+            options.append(((np.asarray(values_q) & 0xFFFF) << 16) | (np.asarray(values_i) & 0xFFFF))
+        return options
+
+    def check_loop_slot(self, slot, antenna, target, valid):
+        options = self.loop_words(slot, antenna)
+        for words in options:
+            if np.array_equal(words[valid], target[valid]):
+                return int(valid.sum()), 0
+        bad = np.nonzero(valid & (options[-1] != target))[0]
+        s = bad[0]
+        self.fail(f"looped uplink slot {slot} antenna {antenna}: {len(bad)} of {valid.sum()} words differ from "
+                  f"the gained downlink, first at word {s}: expected {options[-1][s]:08x}, got {target[s]:08x}")
+        return int(valid.sum()), len(bad)
+
     # uplink
     def received_slot(self, slot):
         words = np.full(self.words, -1, dtype=np.int64)
@@ -303,7 +331,7 @@ class Checker:
                 break
             entry = self.run.slots[slots[j]]
             _, present = self.received_slot(slots[j])
-            antennas = [a for a in range(self.n) if self.enabled(entry, a, 0)]
+            antennas = [a for a in range(self.n) if self.enabled(entry, a, 0) and not self.looped(slots[j], a)]
             if not present.all() or not antennas:
                 continue
             tries += 1
@@ -338,6 +366,11 @@ class Checker:
                 valid = present[antenna::self.n]
                 expected = model[slot]
                 if not valid.any():
+                    continue
+                if self.looped(slot, antenna):
+                    counted, differ = self.check_loop_slot(slot, antenna, target, valid)
+                    compared += counted
+                    mismatched += differ
                     continue
                 # the samples either side of a moved receive boundary are not specified
                 delays = [self.run.slots[s]["rx_delay"][antenna] for s in slots[k - 1:k + 2]]
@@ -431,7 +464,14 @@ class Checker:
             boundaries.append(chain.Boundary(positions[j], slot, True, entry["frequency"],
                                              entry["phase"]))
         count = positions[-1] + 2 * self.slot_samples
-        return chain.tx_datapath(self.n, stream_i, stream_q, first, boundaries, count), positions
+        samples = chain.tx_datapath(self.n, stream_i, stream_q, first, boundaries, count)
+
+        # a looped slot sends zeros from its flagged sample to the next slot's
+        for j, slot in enumerate(slots):
+            if self.looped(slot, antenna):
+                end = positions[j + 1] if j + 1 < len(slots) else positions[j] + self.slot_samples
+                samples[positions[j]:end] = 0
+        return samples, positions
 
     def dac_offset(self, slots, j_ref, antenna_ref, padding):
         dac, first_index = self.run.dac
@@ -475,7 +515,8 @@ class Checker:
             for j in range(start, stop):
                 entry = self.run.slots[slots[j]]
                 antennas = [a for a in range(self.n)
-                            if entry["downlink"][a] == "data" and self.enabled(entry, a, 1)]
+                            if entry["downlink"][a] == "data" and self.enabled(entry, a, 1)
+                            and not self.looped(slots[j], a)]
                 if antennas:
                     references.append((j, antennas[0]))
             if not references:

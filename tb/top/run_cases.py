@@ -22,6 +22,7 @@ SIMULATED_LIMIT = {
     "link_loss": 2500,
     "power_resets": 2500,
     "config_write_boundary": 20000,
+    "loopback": 2000,
 }
 DEFAULT_LIMIT = 1500
 # wall-clock seconds per 1,500 us of simulated limit. pps_jitter took 684 to 720 s of its 900 s at load 18 to

@@ -10,6 +10,11 @@ module register_map_tb;
   localparam string VARIANT_NAME = ANTENNAS == 4 ? "A" : "B";
   localparam logic [31:0] LEAD_RESET = 32'(longint'(SLOT_CYCLES) * 3125 * 16 / (3072 * 125));
 
+  // image identity as synthesis would set it, a value of its own in each variant
+  localparam logic [31:0] BUILD_ID = ANTENNAS == 4 ? 32'h9E37_79B9 : 32'h7F4A_7C15;
+  localparam logic [15:0] RELEASE = ANTENNAS == 4 ? 16'h0105 : 16'h0A0B;
+  localparam logic [31:0] LOOP_MASK = 32'((1 << ANTENNAS) - 1);
+
   // results by case
   string case_name = "setup";
   string case_order[$];
@@ -72,15 +77,17 @@ module register_map_tb;
   slot_config_t default_config;
   wire [47:0] local_mac, server_mac;
   wire [15:0] decision_lead, uplink_guard;
+  wire [ANTENNAS-1:0] loopback;
   wire mdio_start;
   wire [31:0] mdio_command;
 
-  control_registers #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS)) dut (
+  control_registers #(.ANTENNAS(ANTENNAS), .SLOT_CYCLES(SLOT_CYCLES), .SLOTS_PER_PPS(SLOTS_PER_PPS),
+                      .BUILD_ID(BUILD_ID), .RELEASE(RELEASE)) dut (
     .clock(clock), .reset(reset),
     .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso), .pps(pps),
     .timer_enable(timer_enable), .free_run(free_run), .phy_reset(phy_reset),
     .start_slot(start_slot), .resume(resume), .resume_slot(resume_slot),
-    .rx_delay(rx_delay), .tx_advance(tx_advance), .default_config(default_config),
+    .rx_delay(rx_delay), .tx_advance(tx_advance), .default_config(default_config), .loopback(loopback),
     .local_mac(local_mac), .server_mac(server_mac), .decision_lead(decision_lead), .uplink_guard(uplink_guard),
     .mdio_start(mdio_start), .mdio_command(mdio_command), .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
     .conv_clock_present(conv_clock_present), .conv_running(conv_running), .pps_aligned(pps_aligned),
@@ -122,6 +129,7 @@ module register_map_tb;
     add_writable(16'h0040, "DEFAULT_SLOT", 32'hF3, 32'hF3);
     add_writable(16'h0044, "DEFAULT_FREQUENCY", 32'h0, 32'hFFFF_FFFF);
     add_writable(16'h0048, "DEFAULT_PHASE", 32'h0, 32'hFFFF);
+    add_writable(16'h004C, "LOOPBACK", 32'h0, LOOP_MASK);
     add_writable(16'h0200, "MDIO_COMMAND", 32'h0, 32'h0FFF_FFFF);
     for (int a = 0; a < 4; a++) begin
       if (a < ANTENNAS) begin
@@ -144,6 +152,8 @@ module register_map_tb;
     read_only[16'h0004] = "VARIANT";
     read_only[16'h0010] = "STATUS";
     read_only[16'h0014] = "CURRENT_SLOT";
+    read_only[16'h0018] = "BUILD_ID";
+    read_only[16'h001C] = "RELEASE";
     read_only[16'h0100] = "ZERO_SLOTS";
     read_only[16'h0104] = "FRAME_DROPS";
     read_only[16'h0108] = "CONTROL_DROPS";
@@ -192,6 +202,8 @@ module register_map_tb;
       16'h0004: return 32'(ANTENNAS);
       16'h0010: return status;
       16'h0014: return {17'b0, current_slot};
+      16'h0018: return BUILD_ID;
+      16'h001C: return {16'b0, RELEASE};
       16'h0100: return zero_slots;
       16'h0104: return frame_drops;
       16'h0108: return {16'b0, control_drops};
@@ -286,6 +298,13 @@ module register_map_tb;
     end
     for (int a = ANTENNAS; a < 4; a++)
       check(default_config.gain[a] == '0, $sformatf("default gain of unfitted antenna %0d is zero %s", a, when));
+    check(32'(loopback) == shadow[16'h004C], $sformatf("loop bits %b %s", loopback, when));
+  endtask
+
+  // every register from 0x0010 to 0x0050 and the first delay, each against its expected value
+  task automatic check_neighbours(input string when);
+    for (int address = 16'h0010; address <= 16'h0050; address += 4) read_check(16'(address), when);
+    read_check(16'h0080, when);
   endtask
 
   int mdio_starts = 0;
@@ -485,6 +504,50 @@ module register_map_tb;
     shadow[16'h0048] = 32'h0000_0BAD;
     check_map("after the ctl reset");
     check_outputs("after the ctl reset");
+
+    begin_case("build_identity");
+    randomize_status();
+    read_check(16'h0018, "");
+    read_check(16'h001C, "");
+    check(expected(16'h0018) == BUILD_ID && expected(16'h001C) == 32'(RELEASE), "identity values of the map");
+    foreach (writable[address]) begin
+      if (address == 16'h0200) continue;
+      shadow[address] = random_field(address);
+      spi_write(address, shadow[address]);
+    end
+    check_neighbours("before writes to the identity");
+    for (int k = 0; k < 3; k++) begin
+      value = k == 0 ? 32'hFFFF_FFFF : k == 1 ? 32'h0 : $urandom;
+      spi_write(16'h0018, value);
+      spi_write(16'h001C, ~value);
+      check_neighbours($sformatf("after writes of %08x to BUILD_ID and RELEASE", value));
+    end
+    check_outputs("after writes to the identity");
+    clear_status();
+
+    begin_case("loopback");
+    for (int bits = 0; bits < 16; bits++) begin
+      spi_write(16'h004C, 32'(bits) | 32'hFFFF_FFF0 & $urandom);
+      shadow[16'h004C] = 32'(bits) & LOOP_MASK;
+      read_check(16'h004C, $sformatf("after a write of %b", 4'(bits)));
+      check(32'(loopback) == shadow[16'h004C], $sformatf("loop bits %b after a write of %b", loopback, 4'(bits)));
+    end
+    spi_write(16'h004C, 32'hF);
+    shadow[16'h004C] = LOOP_MASK;
+    spi_read(16'h004C, value);
+    check(value[3:0] == (ANTENNAS == 4 ? 4'hF : 4'h3), $sformatf("LOOPBACK reads %b after a write of 1111", value[3:0]));
+
+    // the registers either side, and the unlisted word after it
+    shadow[16'h0048] = 32'h0000_C3A5;
+    spi_write(16'h0048, shadow[16'h0048]);
+    spi_write(16'h0050, 32'hFFFF_FFFF);
+    spi_write(16'h004D, 32'h0);
+    spi_write(16'h004E, 32'h0);
+    check_neighbours("after writes beside LOOPBACK");
+    shadow[16'h004C] = 32'h5 & LOOP_MASK;
+    spi_write(16'h004C, 32'h5);
+    check_neighbours("after a LOOPBACK write");
+    check_outputs("after the loop writes");
 
     begin_case("miso_after_data");
     check(spi_high_after == 0, $sformatf("MISO high after the last data bit in %0d ctl cycles", spi_high_after));
