@@ -297,8 +297,82 @@ def saturations_off(directory):
               lambda line: f"saturations 0 {int(line.split()[2]) + 1}\n")
 
 
+# digital loopback of one antenna in one slot, made from the clean run
+LOOP_SLOT = 3
+LOOP_ANTENNA = 1
+
+
+def rewrite_samples(path, first, last, antenna):
+    with open(path) as handle:
+        lines = handle.readlines()
+    for n in range(first, last):
+        fields = lines[n].split()
+        fields[1 + antenna] = "0000"
+        lines[n] = " ".join(fields) + "\n"
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+
+
+def loop_slot(directory, uplink=True, dac=True, late=0):
+    run = check_top.Run(directory)
+    n = run.antennas
+    slot = FIRST_SLOT + LOOP_SLOT
+    words = run.downlink[slot][LOOP_ANTENNA::n]
+    gain = run.slots[slot]["gain"][LOOP_ANTENNA]
+    values_i, _ = chain.gain_stage(check_top.signed16(words), gain)
+    values_q, _ = chain.gain_stage(check_top.signed16(words >> 16), gain)
+    looped = ((values_q & 0xFFFF) << 16) | (values_i & 0xFFFF)
+    with open(os.path.join(directory, "schedule.txt"), "a") as handle:
+        handle.write(f"loop {slot} {1 << LOOP_ANTENNA:x}\n")
+
+    if uplink:
+        path = os.path.join(directory, "uplink.txt")
+        with open(path) as handle:
+            lines = handle.readlines()
+        fragment_words = SLOT_CYCLES // 4 // check_top.FRAGMENTS
+        for m, line in enumerate(lines):
+            fields = line.split()
+            if int(fields[1]) != slot:
+                continue
+            fragment = int(fields[2])
+            for w in range(fragment_words):
+                word = fragment * fragment_words + w
+                if word % n == LOOP_ANTENNA:
+                    fields[5 + w] = f"{looped[word // n]:08x}"
+            lines[m] = " ".join(fields) + "\n"
+        with open(path, "w") as handle:
+            handle.writelines(lines)
+
+    # zeros from the looped slot's flagged sample to the next slot's, at the pins and at the chain output
+    if dac:
+        start = SLOT_SAMPLES + LOOP_SLOT * SLOT_SAMPLES - run.slots[slot]["tx_advance"][LOOP_ANTENNA]
+        shift = CHAIN_NOMINAL + check_top.DAC_LATENCY[n] // 2 - SLOT_SAMPLES
+        rewrite_samples(os.path.join(directory, "dac.txt"), DAC_OFFSET + start + late,
+                        DAC_OFFSET + start + SLOT_SAMPLES + late, LOOP_ANTENNA)
+        rewrite_samples(os.path.join(directory, "chain_dac.txt"), shift + start, shift + start + SLOT_SAMPLES,
+                        LOOP_ANTENNA)
+
+
+def loop_played(directory):
+    loop_slot(directory, dac=False)
+
+
+def loop_uplink_from_receive(directory):
+    loop_slot(directory, uplink=False)
+
+
+def loop_zeros_late(directory):
+    loop_slot(directory, late=1)
+
+
+def loop_not_marked(directory):
+    loop_slot(directory)
+    edit_line(os.path.join(directory, "schedule.txt"), "loop ", lambda line: "")
+
+
 ACCEPTED = [
     ("DAC crossing restart marked in the schedule", dac_outage),
+    ("a looped slot", loop_slot),
 ]
 
 FAULTS = [
@@ -318,6 +392,10 @@ FAULTS = [
     ("no start boundary on TX 0", no_start_boundary),
     ("every chain DAC sample two cycles late", chain_dac_late),
     ("a saturation count one high", saturations_off),
+    ("a looped slot played at the DAC", loop_played),
+    ("a looped slot with the receive chain's uplink", loop_uplink_from_receive),
+    ("a looped slot whose DAC zeros start one sample late", loop_zeros_late),
+    ("looped outputs in a slot that the schedule does not loop", loop_not_marked),
 ]
 
 
