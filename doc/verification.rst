@@ -172,6 +172,16 @@ such logs and leaves these checks out.
 Where a case reads TX_SATURATIONS, the counts go to the schedule and must equal the limited
 samples of the model's gain stage, summed over the slots that went out as data.
 
+Where a case writes LOOPBACK, the schedule gives the register value that each slot runs with, and
+antenna a is looped in a slot when its bit is set, the direction is both and mask bit a is set
+(Specification, Digital loopback). The uplink words of a looped antenna are compared in place with
+the slot's downlink words after the model's gain stage, or with zeros where the slot may have gone
+out as zeros, whatever the receive delay. Its DAC samples, at the pins and at the chain output,
+are the model's with zeros from the flagged sample of the looped slot up to the flagged sample of
+the next slot, so the tail of the slot before and the filter tail of the looped slot in the slot
+after are still compared. A looped antenna is never used to align the uplink or the DAC. Received
+power is still taken from the ADC samples.
+
 A slot is expected as data when all eight fragments were sent, both links were up and its
 configuration enables the antenna. The testbench cannot see the decision, so it bounds its time
 from the ticks. The decision for slot m is taken DECISION_LEAD sys cycles before the boundary of
@@ -190,7 +200,9 @@ unmarked, the outage with only DAC 1 late after it, an uplink word, a DAC sample
 sample, a data slot expected as zeros, a late tick, a whole power off by one, flag 5 on a record
 that is not whole, a power in the second tick of a timeline, a slot gain one lower than the one
 sent, a TX boundary one sample late, no start boundary on TX 0, every chain DAC sample two cycles
-late and a saturation count one high.
+late and a saturation count one high. A copy in which antenna 1 is looped in the fourth slot must
+pass, and four faults of it must fail: the looped slot played at the DAC, its uplink taken from the
+receive chain, its DAC zeros one sample late, and looped outputs without the loop in the schedule.
 
 Running
 -------
@@ -198,7 +210,7 @@ Running
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
 and every case (or those in ``CASES``) three at a time (``CASE_JOBS``), and ends with a line ``N
 passed, N failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both
-variants at once and runs all twenty-two cases on each in one pool with one summary, the cases with
+variants at once and runs all twenty-three cases on each in one pool with one summary, the cases with
 the longest time limit first. A case's wall-clock limit is 900 s for each 1,500 us of its simulated
 limit. It is kept outside CI. ``make -C tb/top run-all`` is the CI run; ``flow/run_tests.py`` runs it
 with six cases at a time. It runs
@@ -474,6 +486,18 @@ Case                      What it does and checks                               
                           new, and writes landing at one offset switch at one slot. Exact
                           uplink, DAC, ticks and chain timing against the model on the
                           values found.
+``loopback``              Receive delays 0, 5, 511 and 100 and transmit advances 0, 511, 511
+                          and 0 (delays 511 and 3, advances 0 and 511 in B), NCO words 0 and
+                          1 MHz in turn and a gain in every slot. LOOPBACK is written just
+                          after cycle S − 1,534 of a slot, so the slot two later is the
+                          first to run with it, and takes 0101, 1010, 0, 1111, 0, 0011 and 0
+                          in turn. One slot with loop bits set is downlink only and must
+                          play, and another masks antenna 1 off while its loop bit is set. A
+                          looped antenna's uplink words equal its gained downlink words in
+                          place, and its DAC pins and chain output are zero from the looped
+                          slot's flagged sample to the next slot's. Every other slot and
+                          antenna is exact against the model, and LOOPBACK reads back with
+                          bits 3:2 zero in B.
 ========================= ================================================================== ========
 
 Every case checks the powers and flag 5 of every tick, so ``conv_restart`` covers a lost
@@ -623,6 +647,20 @@ fight on ``sram_dq`` only when the resolved value differs from what the SRAM mod
 MDIO bus has a pull-up and no PHY behind it. The PHY models do not check the receive-side setup
 and hold window of the engine, only the data the MAC hands on.
 
+Transmit loop testbench
+=======================
+
+``tb/unit/tx_loop_tb.sv`` runs two ``tx_chain`` instances on the vectors of ``tx_gain_advance`` (DSP chains chapter, Verification), which play five slots with their own gains at advances 0 and 511. The testbench sets ``boundary_loop`` at the boundaries of the looped slots and compares every DAC sample of both instances at the fixed latency, 170 cycles (A) or 100 (B) after the boundary. The expected stream is the model's ``dac.hex`` and ``dac1.hex`` with zeros from the flagged sample of each looped slot up to the flagged sample of the next slot. The played slot before therefore ends whole, and the played slot after starts whole with the filter tail of the looped slot's data. ``slot_zeroed`` and ``sample_error`` must stay low, because the gate plays a looped slot as usual.
+
+============== ================================================================================================
+Case           Looped slots
+============== ================================================================================================
+tx_loop_one    slot 3, between played slots 2 and 4
+tx_loop_two    slots 2 and 3, between played slots 1 and 4
+============== ================================================================================================
+
+A case fails before it runs when a looped slot is not a played slot between played slots, or when the model has no non-zero sample in the looped slots or at their edges, since it would then prove nothing. ``make -f tb/unit/Makefile.dsp loop`` builds and runs it for both variants, and ``make -f tb/unit/Makefile.dsp`` runs it after the receive and transmit testbenches. ``LOOP_PLUSARGS=+loop_off`` holds ``boundary_loop`` low against the same expectations, and every case must then fail.
+
 Library testbenches
 ===================
 
@@ -707,7 +745,16 @@ The SPI controller (``tb/unit/control/spi_host.svh``) sends mode 0 frames in the
 Register map
 ------------
 
-``register_map_tb`` instantiates ``control_registers`` alone and drives its status and counter ports directly. It keeps a copy of every writable register and compares each read with it. A read-only or unfitted register is compared with the value on its port.
+``register_map_tb`` instantiates ``control_registers`` alone and drives its status and counter ports directly. It keeps a copy of every writable register and compares each read with it. A read-only or unfitted register is compared with the value on its port. The testbench sets the image parameters to values of its own, which every case reads back.
+
+======== ============ ==========
+Variant  BUILD_ID     RELEASE
+======== ============ ==========
+A        0x9E3779B9   0x0105
+B        0x7F4A7C15   0x0A0B
+======== ============ ==========
+
+LOOPBACK is one of the writable registers, with the fitted antennas' bits as its field, and BUILD_ID and RELEASE are read-only, so every case below covers them.
 
 ================ ==================================================================================================
 Case             Stimulus and check
@@ -734,6 +781,12 @@ sck_rates        every writable register written and read at SCK half periods of
 ctl_reset        a ctl reset in the 40th bit of a write frame and a write frame during the reset change nothing.
                  Every register is at its reset value after the release, and PPS_COUNT is zero. A write frame whose
                  chip select falls in the first ctl cycle after the release takes effect.
+build_identity   BUILD_ID and RELEASE read the parameters. After ones, zeros and a random word are written to both, every
+                 register from 0x0010 to 0x0050 and RX_DELAY 0 keep their values.
+loopback         every value from 0000 to 1111 written with random upper bits. LOOPBACK reads the bits of the fitted antennas
+                 and drives them on its output, and a write of 1111 reads 0011 in B. Writes to DEFAULT_PHASE, 0x004D,
+                 0x004E and 0x0050 leave it unchanged, and a LOOPBACK write leaves every register from 0x0010 to 0x0050
+                 unchanged.
 miso_after_data  MISO low from 60 ns after the last falling SCK edge of a read until chip select rises
 miso_timing      every MISO change while chip select is low comes within 60 ns of a falling SCK edge, and MISO is
                  low outside the data bytes of every read and through every write frame
@@ -741,7 +794,7 @@ miso_timing      every MISO change while chip select is low comes within 60 ns o
 
 The LANE_STATUS ports are driven with bits 7:2 and 15 at zero, as the converter receiver drives them, so this testbench does not check that rule. The Interface chapter gives no width for DECISION_LEAD and UPLINK_GUARD, so only values up to one slot of sys cycles are written to them and their upper bits are not checked. The counters whose width the chapter does not give are checked at the width of their ports. At this level the stale bit of STATUS can only follow the converter clock, and the high impedance of MISO between frames is a property of the pad in ``qru_top``, which the four-state run checks.
 
-Two cases fail on both variants and are listed misses. In ``reserved_bits``, MDIO_COMMAND reads bits 31:28 back as written, where every other register reads the bits outside its fields as zero. In ``miso_after_data``, MISO keeps the last data bit of a read until chip select rises.
+On the register file of commit b943f99 every case passes on both variants, ``reserved_bits`` and ``miso_after_data`` included.
 
 MDIO
 ----
@@ -778,6 +831,8 @@ Checks of the checks
 --------------------
 
 Each testbench was seen to fail on a bad input. ``+wrong_turnaround`` (``tb/unit/mac/run_mdio_master.sh +wrong_turnaround``) makes the MDIO testbench expect turnaround 01 on writes, and every case with a write frame fails. ``+flip_reset`` (``REGISTER_MAP_PLUSARGS=+flip_reset``) makes the register map testbench expect 0xF2 as the reset value of DEFAULT_SLOT, and ``reset_values`` and ``ctl_reset`` fail on both variants.
+
+The image and loop checks were run once on a copy of ``control_registers`` from commit b943f99 with two faults, BUILD_ID reading the RELEASE value and LOOPBACK decoded at 0x0050. Eleven of the fifteen cases failed on each variant, ``build_identity`` and ``loopback`` among them, and ``unlisted`` found the loop bits at 0x0050. With the file as committed, all fifteen cases pass on both variants (``bash tb/unit/control/run.sh``, 30 passed, 0 failed).
 
 Planted faults
 ==============

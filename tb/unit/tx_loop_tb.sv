@@ -265,7 +265,7 @@ module tx_loop_tb #(
     $display("tx_loop_tb: ANTENNAS=%0d SLOT_CYCLES=%0d vectors %s", ANTENNAS, SLOT_CYCLES, vectors);
 
     run_case("tx_loop_one", "tx_gain_advance", 64'b0_1000);
-    run_case("tx_loop_two", "tx_gain_advance", 64'b0_0110);
+    run_case("tx_loop_two", "tx_gain_advance", 64'b0_1100);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) $fatal(1, "tx_loop_tb failed");
