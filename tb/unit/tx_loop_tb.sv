@@ -63,6 +63,7 @@ module tx_loop_tb #(
   logic [31:0]  gain_memory [MAX_BOUNDARIES];
   logic [31:0]  second_gain_memory [MAX_BOUNDARIES];
   logic [31:0]  pair_memory [2];
+  logic [19:0]  event_memory [MAX_BOUNDARIES];
 
   logic [15:0] captured [2][MAX_SAMPLES + LATENCY_LIMIT];
   int boundary_cycle [MAX_BOUNDARIES];
@@ -110,11 +111,14 @@ module tx_loop_tb #(
     int errors [2];
     int edge_values [2];
     int silenced;
+    int expected_zeroed;
+    int expected_errors;
     string report;
 
     directory = {vectors, "/", source};
     if (!file_exists({directory, "/count.hex"}) || !file_exists({directory, "/pair.hex"})
-        || !file_exists({directory, "/dac1.hex"}) || !file_exists({directory, "/gain1.hex"})) begin
+        || !file_exists({directory, "/dac1.hex"}) || !file_exists({directory, "/gain1.hex"})
+        || !file_exists({directory, "/events.hex"})) begin
       $display("FAIL %s: pair vectors missing in %s", name, directory);
       failed++;
       return;
@@ -127,6 +131,7 @@ module tx_loop_tb #(
     $readmemh({directory, "/gain.hex"}, gain_memory);
     $readmemh({directory, "/gain1.hex"}, second_gain_memory);
     $readmemh({directory, "/pair.hex"}, pair_memory);
+    $readmemh({directory, "/events.hex"}, event_memory);
     samples = int'(counts[0]);
     boundaries = int'(counts[1]);
     entries = int'(counts[2]);
@@ -137,9 +142,13 @@ module tx_loop_tb #(
       failed++;
       return;
     end
+    expected_zeroed = 0;
+    expected_errors = 0;
     for (int k = 0; k < boundaries; k++) begin
       boundary_sample[k] = int'(boundary_memory[k][103:72]);
       boundary_cycle[k] = 2 * boundary_sample[k];
+      expected_zeroed += int'(event_memory[k][16]);
+      expected_errors += int'(event_memory[k][15:0]);
     end
 
     // a looped slot must be played and sit between played slots, and the model must have signal on both
@@ -235,8 +244,9 @@ module tx_loop_tb #(
         end
       end
       if (empty_reads[n] != 0) report = {report, $sformatf("\n     instance %0d read the FIFO %0d times while empty", n, empty_reads[n])};
-      if (zeroed[n] != 0 || errors[n] != 0)
-        report = {report, $sformatf("\n     instance %0d: %0d zeroed slots and %0d sample errors, none expected", n, zeroed[n], errors[n])};
+      if (zeroed[n] != expected_zeroed || errors[n] != expected_errors)
+        report = {report, $sformatf("\n     instance %0d: %0d zeroed slots and %0d sample errors, expected %0d and %0d", n, zeroed[n],
+                                    errors[n], expected_zeroed, expected_errors)};
     end
 
     if (silenced == 0 || edge_values[0] == 0 || edge_values[1] == 0) begin
@@ -244,7 +254,8 @@ module tx_loop_tb #(
                silenced, edge_values[0], edge_values[1]);
       failed++;
     end else if (mismatches[0] != 0 || mismatches[1] != 0 || empty_reads[0] != 0 || empty_reads[1] != 0
-                 || zeroed[0] != 0 || zeroed[1] != 0 || errors[0] != 0 || errors[1] != 0) begin
+                 || zeroed[0] != expected_zeroed || zeroed[1] != expected_zeroed || errors[0] != expected_errors
+                 || errors[1] != expected_errors) begin
       $display("FAIL %s: %0d and %0d DAC mismatches at a latency of %0d cycles%s", name, mismatches[0], mismatches[1],
                LATENCY, report);
       failed++;
