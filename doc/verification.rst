@@ -492,12 +492,13 @@ Case                      What it does and checks                               
                           after cycle S − 1,534 of a slot, so the slot two later is the
                           first to run with it, and takes 0101, 1010, 0, 1111, 0, 0011 and 0
                           in turn. One slot with loop bits set is downlink only and must
-                          play, and another masks antenna 1 off while its loop bit is set. A
-                          looped antenna's uplink words equal its gained downlink words in
-                          place, and its DAC pins and chain output are zero from the looped
-                          slot's flagged sample to the next slot's. Every other slot and
-                          antenna is exact against the model, and LOOPBACK reads back with
-                          bits 3:2 zero in B.
+                          play, another masks antenna 1 off while its loop bit is set, and a
+                          looped slot that misses a fragment must return zeros. A looped
+                          antenna's uplink words equal its gained downlink words in place,
+                          and its DAC pins and chain output are zero from the looped slot's
+                          flagged sample to the next slot's. Every other slot and antenna is
+                          exact against the model, and LOOPBACK reads back with bits 3:2
+                          zero in B.
 ========================= ================================================================== ========
 
 Every case checks the powers and flag 5 of every tick, so ``conv_restart`` covers a lost

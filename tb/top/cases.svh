@@ -2175,6 +2175,10 @@
     first = current_slot;
     loop_changes.push_back('{first, 4'h0});
 
+    // a looped slot that the gate sends as zeros returns zeros
+    skip_fragment(slot_after(first, 11), 2);
+    incomplete_slots[slot_after(first, 11)] = 1;
+
     // register value by the first slot after the start that runs with it
     switches[3] = 4'b0101;
     switches[5] = 4'b1010;

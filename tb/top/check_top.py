@@ -247,8 +247,8 @@ class Checker:
                 return int(valid.sum()), 0
         bad = np.nonzero(valid & (options[-1] != target))[0]
         s = bad[0]
-        self.fail(f"looped uplink slot {slot} antenna {antenna}: {len(bad)} of {valid.sum()} words differ from "
-                  f"the gained downlink, first at word {s}: expected {options[-1][s]:08x}, got {target[s]:08x}")
+        self.fail(f"looped uplink slot {slot} antenna {antenna}: {len(bad)} of {valid.sum()} words differ from what "
+                  f"the loop returns, first at word {s}: expected {options[-1][s]:08x}, got {target[s]:08x}")
         return int(valid.sum()), len(bad)
 
     # uplink
