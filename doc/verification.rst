@@ -640,6 +640,26 @@ record.
 
 The run record ``runs/top-tests.md`` gives the causes of the earlier failures.
 
+The ``loopback`` case was written from the Specification (Slot timer, Slot configuration and
+Digital loopback) before the loop existed in the RTL. The table gives its results with the
+testbench of commit 387609e (``tb/top/run_cases.py`` with the case alone), together with those of
+the transmit loop testbench (``make -f tb/unit/Makefile.dsp loop``) and the register map testbench.
+
+=================== ======= ======================================== ==================================
+Testbench           Variant RTL of b943f99 (LOOPBACK, no loop)       RTL of 2deb305 (loop)
+=================== ======= ======================================== ==================================
+``loopback``        A       fails, 2,496 of 9,984 uplink words and   passes, 863 us simulated in 60 s
+                            the looped DAC slots differ
+``loopback``        B       fails, 3,071 of 9,984 uplink words and   passes, 863 us simulated in 58 s
+                            the looped DAC slots differ
+``tx_loop_tb``      A, B    does not build (no ``boundary_loop``)    2 of 2 cases pass on each variant
+``register_map_tb`` A, B    15 of 15 cases pass                      15 of 15 cases pass
+=================== ======= ======================================== ==================================
+
+On the RTL of b943f99 every difference lies in a looped slot of a looped antenna, and the
+downlink-only slot, the masked antenna and every antenna outside the loop match the model. With
+``+loop_off`` the transmit loop testbench fails both cases on the RTL of 2deb305.
+
 Limitations
 -----------
 
