@@ -659,6 +659,9 @@ Testbench           Variant RTL of b943f99 (LOOPBACK, no loop)       RTL of 2deb
 On the RTL of b943f99 every difference lies in a looped slot of a looped antenna, and the
 downlink-only slot, the masked antenna and every antenna outside the loop match the model. With
 ``+loop_off`` the transmit loop testbench fails both cases on the RTL of 2deb305.
+The cases of ``run-all`` (eleven of each variant) were also run on the RTL of 2deb305 with the
+testbench of commit 387609e, and all 22 pass. The other cases of ``run-release`` were not run on
+it.
 
 Limitations
 -----------
