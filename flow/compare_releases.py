@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Per seed clocks, heap placement and route times of two release runs, as a markdown table.
 
-usage: compare_releases.py BEFORE_CLONE AFTER_CLONE    (the folders flow/release.sh cloned into)
+usage: compare_releases.py BEFORE AFTER_CLONE
+
+AFTER_CLONE is a folder that flow/release.sh cloned into. BEFORE is such a folder, or the committed record
+runs/release-SHORT.md of an earlier release, whose comparison table holds the figures of SHORT.
 """
 import os
 import re
@@ -27,7 +30,35 @@ def seed(clone, variant, number):
             "route": " + ".join(f"{float(t):.0f} s (router{r})" for r, t in routes) or None}
 
 
+def from_record(path):
+    """The columns of the release named by the record's file name in its comparison table, keyed by run."""
+    short = re.match(r"release-(\w+)\.md$", os.path.basename(path))
+    if not short:
+        sys.exit(f"compare_releases.py: {path} is not named release-SHORT.md")
+    short = short.group(1)
+    lines = open(path).read().splitlines()
+    for index, line in enumerate(lines):
+        header = [field.strip() for field in line.strip().strip("|").split("|")]
+        if header[0] == "Run" and f"sys {short}" in header:
+            columns = {key: header.index(f"{key} {short}") for key in ("sys", "conv", "heap", "route")
+                       if f"{key} {short}" in header}
+            if len(columns) != 4:
+                sys.exit(f"compare_releases.py: {path}: the table lacks a column of {short}")
+            table = {}
+            for row in lines[index + 2:]:
+                if not row.startswith("|"):
+                    break
+                fields = [field.strip() for field in row.strip().strip("|").split("|")]
+                table[fields[0]] = {key: fields[column] for key, column in columns.items()}
+            if len(table) != 8:
+                sys.exit(f"compare_releases.py: {path}: {len(table)} runs in the table of {short}, not 8")
+            return short, table
+    sys.exit(f"compare_releases.py: {path} has no comparison table with the columns of {short}")
+
+
 def cell(result, key):
+    if isinstance(result, dict) and "routed" not in result:
+        return result[key]
     if result is None:
         return "no run"
     if key in ("sys", "conv"):
@@ -39,18 +70,28 @@ def cell(result, key):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit("compare_releases.py: usage: compare_releases.py BEFORE_CLONE AFTER_CLONE")
-    names = [os.path.basename(os.path.normpath(path))[:7] for path in sys.argv[1:]]
-    for path in sys.argv[1:]:
-        if not os.path.isdir(os.path.join(path, "build")):
-            sys.exit(f"compare_releases.py: {path} holds no build folder")
+        sys.exit("compare_releases.py: usage: compare_releases.py BEFORE AFTER_CLONE")
+    before_path, after_path = sys.argv[1:]
+    record = None
+    if os.path.isfile(before_path):
+        before_name, record = from_record(before_path)
+    else:
+        before_name = os.path.basename(os.path.normpath(before_path))[:7]
+        if not os.path.isdir(os.path.join(before_path, "build")):
+            sys.exit(f"compare_releases.py: {before_path} holds no build folder")
+    after_name = os.path.basename(os.path.normpath(after_path))[:7]
+    if not os.path.isdir(os.path.join(after_path, "build")):
+        sys.exit(f"compare_releases.py: {after_path} holds no build folder")
+    names = [before_name, after_name]
     print(f"| Run | sys {names[0]} | sys {names[1]} | conv {names[0]} | conv {names[1]} | heap {names[0]} | "
           f"heap {names[1]} | route {names[0]} | route {names[1]} |")
     print("|---|---|---|---|---|---|---|---|---|")
     for variant in ("A", "B"):
         for number in (1, 2, 3, 4):
-            before, after = (seed(path, variant, number) for path in sys.argv[1:])
-            print(f"| {variant} seed {number} | " + " | ".join(
+            run = f"{variant} seed {number}"
+            before = record[run] if record is not None else seed(before_path, variant, number)
+            after = seed(after_path, variant, number)
+            print(f"| {run} | " + " | ".join(
                 f"{cell(before, key)} | {cell(after, key)}" for key in ("sys", "conv", "heap", "route")) + " |")
 
 

@@ -70,7 +70,7 @@ def minutes(seconds):
 checks = ["options", "pins", "floorplan", "region-crossings", "tests", "model", "synth-A", "synth-B", "placement-shell"]
 for variant in "AB":
     for seed in "1234":
-        checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "paths", "hold", "crossings",
+        checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "paths", "hops", "hold", "crossings",
                                                               "placement", "bitstream")]
 checks += ["toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates", "identity"]
 outcomes = {name: outcome(name) for name in checks}
@@ -136,6 +136,8 @@ judged = ["options", "pins", "floorplan", "region-crossings", "tests", "model", 
           "toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates", "identity"]
 failed = [name for name in judged if outcomes[name][0] != "pass"]
 failed += [name for name, (status, _) in verdicts.items() if status not in ("pass", "not built")]
+failed += [f"hops-{variant}-{seed}" for variant in "AB" for seed in "1234"
+           if routed(variant, seed) == "yes" and outcomes[f"hops-{variant}-{seed}"][0] != "pass"]
 
 print(f"# Release run, commit {short}\n")
 print(f"`flow/release.sh` cloned commit {short} into a fresh folder and ran every release check there, "
@@ -210,6 +212,31 @@ for variant in "AB":
             print(f"| {variant} seed {seed} | {group['clock'].replace('$glbnet$', '')} | {group['start_unit']} "
                   f"({group['start_region']}) | {group['end_unit']} ({group['end_region']}) | {group['endpoints']} "
                   f"| {float(group['slack_ns']):.2f} ns | {group['levels']} | {float(group['routing_share']):.0%} |")
+
+print("\n## Long hops by seed\n")
+print("`flow/long_hops.py` lists every routed connection longer than half the die on a path with less than a tenth "
+      "of its period in slack, and every loop connection longer than half the die whatever its slack.\n")
+for variant in "AB":
+    for seed in "1234":
+        label = f"{variant} seed {seed}"
+        try:
+            lines = [line.strip() for line in open(f"{results}/hops-{variant}-{seed}.log", errors="replace")
+                     if line.startswith(label + ":") or line.startswith("long_hops.py")]
+        except OSError:
+            lines = []
+        print(f"- {label}: " + ("; ".join(line[len(label) + 2:] if line.startswith(label) else line
+                                          for line in lines) or "no report"))
+rows = []
+for variant in "AB":
+    for seed in "1234":
+        try:
+            rows += [line.rstrip("\n") for line in open(f"build/{variant}/seed{seed}/long-hops.md")][2:]
+        except OSError:
+            pass
+if rows:
+    print("\n| Run | Clock | Net | Sinks | Slack | Wire | Share | From (region) | To (region) |")
+    print("|---|---|---|---|---|---|---|---|---|")
+    print("\n".join(rows))
 
 print("\n## Clocks\n")
 estimates = set()
@@ -374,6 +401,8 @@ place_and_route() {
     loop=()
   fi
   check paths-$variant-$seed python3 flow/report_paths.py "$out" --label "$variant seed $seed" "${loop[@]}"
+  check hops-$variant-$seed python3 flow/long_hops.py "$out" --label "$variant seed $seed" \
+    --markdown "$out/long-hops.md" "${loop[@]}"
   check hold-$variant-$seed python3 flow/check_hold.py "$out/routed.json" "$out/routed.sdf" flow/crossings.csv
   check crossings-$variant-$seed python3 flow/check_crossings.py "$out/routed.json" "$out/routed.sdf" \
     flow/crossings.csv
