@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). A sixth round added rows G1 to G7 for the per-slot gain and received power, judged on the specification of the change before its RTL was written. A seventh round added row T1 for the end of the converter trackers' search, judged on the RTL of the tracker and the ADC tracking section of the clocks chapter at commit 7049d4d, without simulation. Rows T2 and T3 of the same round come from the register map bench, written from the interface chapter and run on the RTL at 7049d4d, where both failed. Row T5 comes from the converter bench's drift cases, written from the clocks chapter and run on the tracker at d9ed9fb. Row T4 covers the timer's use of the configuration snapshot after commit d7d4e94, judged on the RTL of the timer at commit 7049d4d and on a testbench of the timer alone, not kept in the repository, that changes every configuration field in one chosen cycle and records the settings that each chain boundary and tick takes. No requirement was eased.
+The architecture was worked through with concrete cases before the design started: ordinary operation, limits and mode changes, and budgets. Each row gives the failing case against the original plan, its severity, the fix that the specification now carries, and the test or run that covers it. A second round added rows S1 to S4 after the units were specified. A third round added rows F1 to F4 for the revised floorplan, judged on the synthesized netlists of both variants from the working tree after commit c647aee and on one placement of variant A in the revised regions (seed 1, heap placer, not routed). A fourth round added rows C1 to C3 for the closure changes after commit 58ad09f (region links to the SRAM controller, the slot buffer's read chain and reset copies, the timer's early decisions and the reset copies of the top level), judged on the RTL at commit 9184159 with small testbenches of the units. A fifth round added row C4 for the changes after commit 9184159 (the output register of the region link, the reader's FIFO data register, the registered hits and read stages of the register file, the FIFO read reset copy and the FIFO rows of each TX stripe), judged on the RTL at commit c6a7a71 with small testbenches of the units. The status column says whether the covering test has been run on the design and passed, at commit 5120a40 with the testbench of the top-level test record (`runs/top-tests.md`). A sixth round added rows G1 to G7 for the per-slot gain and received power, judged on the specification of the change before its RTL was written. A seventh round added row T1 for the end of the converter trackers' search, judged on the RTL of the tracker and the ADC tracking section of the clocks chapter at commit 7049d4d, without simulation. Rows T2 and T3 of the same round come from the register map bench, written from the interface chapter and run on the RTL at 7049d4d, where both failed. Row T5 comes from the converter bench's drift cases, written from the clocks chapter and run on the tracker at d9ed9fb. Row T4 covers the timer's use of the configuration snapshot after commit d7d4e94, judged on the RTL of the timer at commit 7049d4d and on a testbench of the timer alone, not kept in the repository, that changes every configuration field in one chosen cycle and records the settings that each chain boundary and tick takes. An eighth round added rows L1 to L5 for release 1.5 (one direction per slot, the digital loopback and the build identity), judged on the plan of the change and the release 1.4 design before the specification was changed. Their covering tests were written from the specification before the RTL of the change was in the tree, and each was seen to fail on the RTL of release 1.4 or of b943f99. No requirement was eased.
 
 The package bonds only 27 pins on the bottom edge and 13 of them are configuration pins, so the SRAM cannot sit on the bottom edge alone. This was known before the review and is recorded in the pin and bank plan.
 
@@ -231,3 +231,33 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - The search moves two taps per correction and ends only when both sides have failed, and the reach is then set three taps lower. A converter is handed back without an alarm when its reach would fall below 12 taps or T reaches an end of the range, and a valid converter leaving a range end is searched again in place (Clocks and resets, Delay range ends).
      - converter bench cases ``tolerated_rate``, ``tolerated_rate_margin`` and ``above_rate``
      - passing (both variants, seeds 1 to 4, at 10ae92a and in the release run of 3dd0fe9; failing at d9ed9fb, ``runs/adc-drift-rate.md``)
+   * - L1
+     - Looping the real DAC sample back would not return the downlink words. At frequency word 0 the TX mixer gives about I − Q × 13/32,768, so I = 20,000, Q = 10,000 returns near I = 32,767, Q = −16. Below 2.25 MHz (A) or 4.68 MHz (B) the image of the real signal lies in band, and in A the slot arrives 154 − 2 × advance cycles after its boundary, so above an advance of 77 samples no receive delay lines it up.
+     - medium
+     - The loop is at the IQ level. The uplink words of a looped slot are the downlink words after the gain stage, in place, lined up by the slot-start flag through a 512-word loop buffer per antenna, at any advance and delay (Specification, Digital loopback).
+     - top-level case ``loopback``
+     - passing (both variants at 068d4d2; failing at b943f99 on 2,496 and 3,071 of 9,984 uplink words)
+   * - L2
+     - A hash of the committed files alone gives A and B the same BUILD_ID, because both images are built from the same files. A programmer that checks USERCODE could then load a 2T2R image on a 4T4R board.
+     - medium
+     - The hash covers the variant's top-level parameters with the image's files (``flow/build_id.py``), and the bitstream's USERCODE carries it.
+     - release check of USERCODE on every bitstream against BUILD_ID of both gate-level smoke tests
+     - passing on the synthesized netlists of 068d4d2 (BUILD_ID A and B differ); the release check on every bitstream is listed in the release record
+   * - L3
+     - The loop path runs from chain 0's TX stripe (A, columns 63 to 78) to its RX stripe (columns 8 to 20), about 55 columns, and adds flip-flops to stripes that are already full. A's RX stripes are known misses at 435 of 600 tiles, and 16 more flip-flops in each would fail the floorplan check.
+     - medium
+     - The loop is registered at both ends of each region crossing, with a middle stage on fixed sites in the slot band half way between the stripes (``flow/slot_band.py``). Each RX stripe gives back the flip-flops of the slot number and NCO frequency copies that it no longer needs.
+     - floorplan check on both netlists; loop path group and long-hop list of every release seed
+     - floorplan check passing on both netlists of 068d4d2 with no known-miss figure grown (RX stripes of A 435 to 432 tiles); the loop group and long hops on every seed are listed in the release record
+   * - L4
+     - A DAC zero switched at the TX boundary would cut the slot before it. At its boundary the chain still holds 170 cycles (A) or 100 (B) of slot n, so a looped slot n + 1 would zero the last 10.6 IQ samples of a played slot n, and the end of a loop would send 1.4 us of the looped slot to the antenna.
+     - low
+     - The zero code follows the slot-start flag out of the mixer, as the NCO switch does.
+     - TX loop bench (``make -f tb/unit/Makefile.dsp loop``), one looped slot between played slots at advances 0 and 511, DAC output compared sample by sample
+     - passing (both variants at 068d4d2; not built at b943f99, which has no loop port)
+   * - L5
+     - INCOMPLETE_SLOTS counted at the gates would lose or multiply counts. The first slot of a timeline has no decision and its gates start disabled, the slot after a sys reset alone has no marker, and in A four gates would count one slot four times.
+     - low
+     - INCOMPLETE_SLOTS counts once per slot in conv, 16 cycles after the nominal boundary, from the configuration and the gates' silent results, and adds the slots that begin undecided, counted in sys (Specification, Zeros and counters).
+     - top-level cases ``default_slot_window``, ``conv_restart``, ``conv_reset``, ``resets``, ``stop_restart`` and ``power_resets``, INCOMPLETE_SLOTS against the model
+     - passing (both variants at 068d4d2; ``default_slot_window`` failing on both variants of 3dd0fe9, ``runs/default-slot-window.md``)

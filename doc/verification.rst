@@ -216,7 +216,7 @@ limit. It is kept outside CI. ``make -C tb/top run-all`` is the CI run; ``flow/r
 with six cases at a time. It runs
 ``normal`` on both variants and every other case but ``pps_jitter``, ``config_write_boundary`` and
 ``default_slot_window`` on one of them, which keeps it within the time that twelve cases of A and
-six of B took before. ``config_write_boundary`` simulates 14.6 ms in A, which took 1,078 s with the
+six of B took before. ``loopback``, which simulates 863 us, runs on B. ``config_write_boundary`` simulates 14.6 ms in A, which took 1,078 s with the
 testbench of commit 7863069.
 ``default_slot_window`` simulates 3.8 ms on either variant and took 316 s in A and 273 s in B, one
 case at a time at a load average of about 10.
@@ -227,7 +227,8 @@ Variant Cases run by ``run-all``
 A       ``normal``, ``nco_switch``, ``acceptance``, ``duplicates``, ``link_loss``, ``conv_restart``,
         ``config_retention``, ``tx_advance``, ``late_fragment``, ``gain_slots``, ``stop_restart``
 B       ``normal``, ``tick_timing``, ``incomplete``, ``pps_wrap``, ``resets``, ``pps_phase``,
-        ``receive_resets``, ``conv_reset``, ``dac_reset``, ``gain_slots``, ``power_resets``
+        ``receive_resets``, ``conv_reset``, ``dac_reset``, ``gain_slots``, ``power_resets``,
+        ``loopback``
 ======= ============================================================================================
 
 Each line of the summary gives the simulated and the wall time of the case. ``full`` runs the

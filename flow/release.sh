@@ -215,7 +215,9 @@ for variant in "AB":
 
 print("\n## Long hops by seed\n")
 print("`flow/long_hops.py` lists every routed connection longer than half the die on a path with less than a tenth "
-      "of its period in slack, and every loop connection longer than half the die whatever its slack.\n")
+      "of its period in slack, and every loop connection longer than half the die whatever its slack. The table "
+      "gives the first kind and the tightest loop connection of each seed; every loop connection is in "
+      "`long-hops.md` of the seed's run folder.\n")
 for variant in "AB":
     for seed in "1234":
         label = f"{variant} seed {seed}"
@@ -230,7 +232,8 @@ rows = []
 for variant in "AB":
     for seed in "1234":
         try:
-            rows += [line.rstrip("\n") for line in open(f"build/{variant}/seed{seed}/long-hops.md")][2:]
+            found = [line.rstrip("\n") for line in open(f"build/{variant}/seed{seed}/long-hops.md")][2:]
+            rows += [row for row in found if "(loop)" not in row] + [row for row in found if "(loop)" in row][:1]
         except OSError:
             pass
 if rows:

@@ -44,9 +44,11 @@ Every one of the 60 copies landed within 6 conv cycles of the cycle it was aimed
 
 The RTL of facb77d, where the ring streams every complete slot whatever its direction and the gates report silent markers, was checked out in a second scratch worktree with the testbench of this record copied in, built and run in the same way.
 
-| Case | A, 3dd0fe9 | B, 3dd0fe9 | A, facb77d | B, facb77d |
-|---|---|---|---|---|
-| `default_slot_window` | fail, 316 s | fail, 273 s | pass, 280 s | |
+| Case | A, 3dd0fe9 | B, 3dd0fe9 | A, facb77d | A, 068d4d2 | B, 068d4d2 |
+|---|---|---|---|---|---|
+| `default_slot_window` | fail, 316 s | fail, 273 s | pass, 280 s | pass, 483 s | pass, 467 s |
+
+The last two columns come from `make -C tb/top run-release CASE_JOBS=8` on the merged tree of 068d4d2, with the loop and the build identity in, where all 48 cases passed on both variants. Eight place and route runs shared the machine, so the wall times are longer.
 
 ## Not checked
 
