@@ -242,13 +242,13 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - medium
      - The hash covers the variant's top-level parameters with the image's files (``flow/build_id.py``), and the bitstream's USERCODE carries it.
      - release check of USERCODE on every bitstream against BUILD_ID of both gate-level smoke tests
-     - passing on the synthesized netlists of 068d4d2 (BUILD_ID A and B differ); the release check on every bitstream is listed in the release record
+     - passing (release run of e226d7c: USERCODE of all eight bitstreams and both gate-level reads give 0x9fc4be25 in A and 0x53765d15 in B; failing on a B bitstream packed with A's BUILD_ID, ``runs/build-id-check.md``)
    * - L3
      - The loop path runs from chain 0's TX stripe (A, columns 63 to 78) to its RX stripe (columns 8 to 20), about 55 columns, and adds flip-flops to stripes that are already full. A's RX stripes are known misses at 435 of 600 tiles, and 16 more flip-flops in each would fail the floorplan check.
      - medium
      - The loop is registered at both ends of each region crossing, with a middle stage on fixed sites in the slot band half way between the stripes (``flow/slot_band.py``). Each RX stripe gives back the flip-flops of the slot number and NCO frequency copies that it no longer needs.
      - floorplan check on both netlists; loop path group and long-hop list of every release seed
-     - floorplan check passing on both netlists of 068d4d2 with no known-miss figure grown (RX stripes of A 435 to 432 tiles); the loop group and long hops on every seed are listed in the release record
+     - passing (floorplan check on both netlists of 068d4d2 with no known-miss figure grown, RX stripes of A 435 to 432 tiles; release run of e226d7c: a loop group on all eight seeds, worst 2.71 ns, and no loop connection over half the die with less than 2.7 ns of slack, ``runs/long-hops.md``)
    * - L4
      - A DAC zero switched at the TX boundary would cut the slot before it. At its boundary the chain still holds 170 cycles (A) or 100 (B) of slot n, so a looped slot n + 1 would zero the last 10.6 IQ samples of a played slot n, and the end of a loop would send 1.4 us of the looped slot to the antenna.
      - low

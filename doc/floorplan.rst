@@ -141,7 +141,7 @@ B       1     44.0              104.0             72 to 74
 
 Each hop then covers about half the distance between the stripes, plus the rows between the band and the cells at its ends. Whether a hop still passes half the die depends on where the placer puts the gain stage and the read side inside their stripes, which only a placed run shows. The region crossing check, which measures between region centres, lists the loop of chain 3 of A as a long hop (68 tiles from its TX stripe to the centre of the slot band).
 
-The loop is paid for inside the regions that it uses. Each RX stripe gives up the plain copies of the RX slot number and NCO frequency that ``qru_top`` kept beside the chain (47 flip-flops without reset). The gate and the NCO load both values straight into registers of their own at the boundary, and the timer's bus holds them from the cycle before that boundary to the next handover, so the registers take the same values as before. The 24 flip-flops of the buffer's read side take their place. The TX stripes grow by 7 flip-flops each, and the slot band takes the middle stages within its headroom. No known miss grows, and the listed figures of ``tests/known_misses.txt`` are left as they were.
+The loop is paid for inside the regions that it uses. Each RX stripe gives up the plain copies of the RX slot number and NCO frequency that ``qru_top`` kept beside the chain (47 flip-flops without reset). The gate and the NCO load both values straight into registers of their own at the boundary, and the timer's bus holds them from the cycle before that boundary to the next handover, so the registers take the same values as before. The 24 flip-flops of the buffer's read side take their place. The TX stripes grow by 7 flip-flops each, and the slot band takes the middle stages within its headroom. No known miss grows. The merged netlists of 068d4d2, with one direction per slot and the converter changes of the same release, give the same tiles for the RX stripes and the DSP region, and the listed figures of ``tests/known_misses.txt`` were lowered to them.
 
 ================ ================== ================== ================== ==================
 Region           A before           A after            B before           B after

@@ -138,7 +138,7 @@ gained sample limited on I or Q              sample sent at the limit         TX
 
 ZERO_SLOTS counts a downlink slot once when at least one enabled antenna sent it as zeros. It is taken 16 cycles after the boundary, so a slot appears in the tick after the one that starts it.
 
-INCOMPLETE_SLOTS counts a slot once, not once per gate. In conv it is taken in the same cycle as ZERO_SLOTS, 16 cycles after the nominal boundary, from the slot's configuration and the results of the gates: the slot is counted when its configuration enables at least one TX chain and an enabled gate found the marker of its slot with the silent bit set, because the ring found a fragment missing or a link down at the decision. A slot that begins with no decision at all is counted in sys at its slot event, whatever its direction, as in release 1.4. These are the first slot of a timeline and the slot that follows a sys reset on its own. Such a slot has no marker, so it is never counted twice. The register reads the sum of the two counts, 16 bits wide, wrapping.
+INCOMPLETE_SLOTS counts a slot once, not once per gate. In conv it is taken in the same cycle as ZERO_SLOTS, 16 cycles after the nominal boundary, from the slot's configuration and the results of the gates: the slot is counted when its configuration enables at least one TX chain and an enabled gate found the marker of its slot with the silent bit set, because the ring found a fragment missing or a link down at the decision. A slot that begins with no decision at all is counted in sys at its slot event, whatever its direction, as in release 1.4. These are the first slot of a timeline and the slot that follows a sys reset on its own. Such a slot has no marker, so it is never counted twice. The register reads the sum of the two counts, 16 bits wide, wrapping. A sys reset clears the sys count, with the packet engine, while the conv count runs on.
 
 Build identity
 --------------

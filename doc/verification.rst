@@ -764,7 +764,8 @@ downlink-only slot, the masked antenna and every antenna outside the loop match 
 ``+loop_off`` the transmit loop testbench fails both cases on the RTL of 2deb305.
 The cases of ``run-all`` (eleven of each variant) were also run on the RTL of 2deb305 with the
 testbench of commit 387609e, and all 22 pass. The other cases of ``run-release`` were not run on
-it.
+it. On the merged tree of 068d4d2, with one direction per slot and the build identity, all 24 cases
+of ``run-release`` passed on both variants (48 of 48).
 
 Limitations
 -----------
@@ -1163,6 +1164,8 @@ paths, per seed           ``flow/report_paths.py``                       its wor
 loop path, per variant    ``flow/report_paths.py --loop-cells`` on the   where the loop is expected, every seed's report has a loop
                           netlist, then the loop group of every seed     group with timed endpoints, otherwise every seed's report
                                                                          says that it found no loop cells
+long hops, per seed       ``flow/long_hops.py``, with ``--expect-loop``  it exits with 0, and every seed's list is in the record
+                          where the loop is expected
 hold, per seed            ``flow/check_hold.py``                         it exits with 0, with the assumed clock skew and derate of
                                                                          the Clocks and resets chapter (Hold) applied
 crossings, per seed       ``flow/check_crossings.py``                    it exits with 0 on ``flow/crossings.csv``
@@ -1178,6 +1181,8 @@ build identity            ``flow/read_usercode.py --compare`` on the     USERCOD
 ========================= ============================================== ==========================================================
 
 The loop is expected when the synthesized netlist of the variant has loop cells, when their count cannot be read, or when the release is run with ``RELEASE_LOOP=1``. The paths check of every seed is then run with ``--expect-loop``, and a seed without a loop group fails the loop row and the release. A netlist without loop cells gives the row ``not built``, which does not fail the release. ``RELEASE_LOOP=1`` is meant for the release that brings in the loop, so that a loop removed in synthesis fails instead of reading as not built.
+
+The long-hop list of a seed holds every routed connection longer than half the die on a path with less than a tenth of its period in slack, and every loop connection longer than half the die. It fails when the seed has loop cells and none of their connections is timed, or, where the loop is expected, when it finds no loop cells. A routed seed whose list fails fails the release, though it still counts as closed.
 
 A seed closes when it routes within the route limit and its clocks, hold, crossings and regions all pass. Every seed, 1 to 4, of both variants must close, and seed 1 of each variant must pack. A seed that does not close fails the release, and the record's first paragraph names it with its reason. Every seed is still reported, including those that fail.
 

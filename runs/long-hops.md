@@ -227,3 +227,36 @@ Each check was seen to fail on a bad input and to find planted loop cells:
 | A seed 4, the strobe copies as loop cells | `long_hops.py --loop rx_strobe` | exit 0, 272 timed connections, worst 3.15 ns, 3 over half the die (the strobe's way in and a copy to its TX copy) |
 
 `flow/release.sh` counts the loop cells of each synthesized netlist (`report_paths.py --loop-cells`) and runs every seed's path report with `--expect-loop` unless the count was read and is zero, or with `RELEASE_LOOP=1` in any case. Its record has a loop row per variant. The row's verdicts were checked with `flow/release.sh --record` on a copy of the release 1.4 outputs with `loop.json` files written by hand: no loop cells anywhere gives `not built` and the release passes, loop cells with a loop group on every seed give `pass`, a seed without `loop.json` gives `fail` and the release fails, and an unreadable count with no loop cells on the seeds gives `fail` on both variants. The release run itself was not made.
+
+## Release run of e226d7c
+
+`flow/long_hops.py` ran on every seed in the release run of e226d7c (`runs/release-e226d7c.md`), with `--expect-loop`, and found no connection over half the die with less than 10% of its period in slack on any of the eight seeds. The path reports of the same run have no endpoint under a tenth of its period. The eight seeds were then run again together from the release clone's `build/` at 20%, following the strobe copies and the prefetch FIFOs by name:
+
+```
+python3 flow/long_hops.py A/seed4 A/seed1 A/seed2 A/seed3 B/seed1 B/seed2 B/seed3 B/seed4 --label "A seed 4" ... \
+  --slack 0.2 --through 'chain*rx_strobe_held*' --through 'chain*prefetch*read*' --csv long-hops-20.csv
+```
+
+Two connections over half the die have less than 20% slack, both on B seed 1 and on one path:
+
+| Run | Clock | Net | Slack | Share | From (region, tile) | To (region, tile) |
+|---|---|---|---|---|---|---|
+| B seed 1 | sys_clock | `read_parity_error` | 1.44 ns | 0.88 | `memory.read_parity_error` (bottom, 7,75) | `read_data_valid_LUT4_D` (bottom, 107,83) |
+| B seed 1 | sys_clock | `read_data_valid` | 1.45 ns | 0.88 | `memory.read_data_valid` (bottom, 7,75) | `read_data_valid_LUT4_D` (bottom, 107,83) |
+
+The SRAM controller's read flags, in its sub-region on the left strip, drive the clock enable of the top level's PARITY_ERRORS count, which the placer put at the right end of the bottom band near the reader, 100 columns away. It is B seed 1's worst sys path (6.56 ns, 152.53 MHz), and its slack is 18% of the 8 ns period. The count has no sub-region and no register of its own beside the controller. It was left, because it is not under a tenth of the period.
+
+Strobe copies, prefetch FIFOs and loop, worst connection of each seed:
+
+| Run | RX strobe copy to its load | Prefetch RAM to read register | Loop, worst slack | Loop connections over half the die |
+|---|---|---|---|---|
+| A seed 1 | 2.57 ns (chain 1, share 0.21) | 2.77 ns (chain 1, share 0.04) | 2.85 ns | 110 |
+| A seed 2 | 2.51 ns (chain 1, share 0.24) | 2.79 ns (chain 2, share 0.03) | 2.71 ns | 34 |
+| A seed 3 | 3.04 ns (chain 0, share 0.24) | 2.86 ns (chain 3, share 0.04) | 3.04 ns | 26 |
+| A seed 4 | 2.44 ns (chain 1, share 0.26) | 2.60 ns (chain 0, share 0.03) | 2.84 ns | 126 |
+| B seed 1 | 3.61 ns (chain 0, share 0.15) | 2.77 ns (chain 0, share 0.04) | 3.31 ns | 70 |
+| B seed 2 | 4.01 ns (chain 0, share 0.08) | 2.86 ns (chain 0, share 0.04) | 3.14 ns | 3 |
+| B seed 3 | 3.48 ns (chain 0, share 0.19) | 2.79 ns (chain 0, share 0.03) | 3.12 ns | 67 |
+| B seed 4 | 3.77 ns (chain 0, share 0.09) | 2.92 ns (chain 0, share 0.03) | 3.32 ns | 62 |
+
+Chain 1's RX strobe copy on A seed 4 went from 1.37 ns of slack over 0.60 of the die at 3dd0fe9 to 2.44 ns over 0.26, with the copy fixed in row 69 beside the sine table's register. Every prefetch FIFO's read register lies within five tiles of its block RAM. The loop's long connections run inside one RX stripe, from the loop buffer's block RAM in row 70 to the RX gate above the band (for example `chain[2].loop_read_word[20]` on A seed 4, 3.72 ns of slack, share 0.53), and none has less than 2.7 ns of slack. The loop group of the path reports holds 1,914 to 1,917 conv endpoints in A and 1,026 to 1,063 in B, with a worst slack of 2.71 ns (A seed 2).
