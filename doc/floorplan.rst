@@ -155,7 +155,7 @@ timer            181 of 342         182 of 342         150 of 342         151 of
 
 The table gives the tiles that the flip-flops need packed by control set, from ``python3 flow/check_floorplan.py`` on the synthesized netlists of b943f99 and dcd0d43. The brackets give the share in a stripe of 600 and of 650 tiles in A, and of 1,200 and 1,250 tiles in B. Every region keeps its EBR and multiplier budget with growth and spare, and the region crossing check finds no unregistered crossing on either netlist.
 
-B seed 1 was placed and routed on the netlists of dcd0d43 (``make pnr VARIANT=B SEED=1``, 7 minutes). The placer kept the fixed sites, every clock met (conv at 162.58 MHz), hold and the listed crossings passed, and every cell lay in its region. ``python3 flow/long_hops.py build/B/seed1 --through loop --slack 1.0`` finds three connections of the loop longer than half the die, from the middle stage of chain 0 to its buffer (share 0.504, 4.53 ns of slack), and 19 from the buffer of chain 0 in row 70 to the gate above the band in the same stripe (share 0.540, 3.89 ns of slack). The other seeds of B and the seeds of A were not run.
+B seed 1 was placed and routed on the netlists of dcd0d43 (``make pnr VARIANT=B SEED=1``, 7 minutes). The placer kept the fixed sites, every clock met (conv at 162.58 MHz), hold and the listed crossings passed, and every cell lay in its region. ``python3 flow/long_hops.py build/B/seed1 --through loop --slack 1.0`` finds three connections of the loop longer than half the die, from the middle stage of chain 0 to its buffer (share 0.504, 4.53 ns of slack), and 19 from the buffer of chain 0 in row 70 to the gate above the band in the same stripe (share 0.540, 3.89 ns of slack). In the release run of e226d7c every seed of both variants closed with the loop in place. The loop group of the path reports has a worst slack of 2.71 to 3.04 ns in A and 3.12 to 3.32 ns in B, and its connections over half the die (3 to 126 per seed) all run inside one RX stripe, from the loop buffer in row 70 to the RX gate above the band (``runs/long-hops.md``).
 
 Placement check
 ---------------
@@ -217,6 +217,22 @@ all                        87        274     69        253     0         0
 
 Results
 -------
+
+The release run of release 1.5 (commit e226d7c, ``runs/release-e226d7c.md``, 92 minutes) placed, routed and closed every seed of both variants with router1 and packed every bitstream, with the loop's middle stages, the fixed sites of the RX strobe copies, the prefetch FIFOs and the TX sine tables, and the ADC strip four columns wider. No endpoint of any seed is under a tenth of its period. A's heap placement took 431 to 576 s and its routing 255 to 314 s. In 22 of A's 62 heap iterations one region took over half of the legaliser calls, 18 of them the control region (``runs/legaliser-calls-e226d7c.md``).
+
+=================== ======= ======= ======= =======
+sys (MHz)           seed 1  seed 2  seed 3  seed 4
+=================== ======= ======= ======= =======
+A                   150.58  156.72  150.35  165.76
+B                   152.53  160.49  161.11  155.93
+=================== ======= ======= ======= =======
+
+=================== ======= ======= ======= =======
+conv (MHz)          seed 1  seed 2  seed 3  seed 4
+=================== ======= ======= ======= =======
+A                   161.21  149.41  164.77  162.39
+B                   165.56  171.17  166.20  174.13
+=================== ======= ======= ======= =======
 
 The release run of release 1.4 (commit 3dd0fe9, ``runs/release-3dd0fe9.md``, 64 minutes) placed, routed and closed every seed of both variants with router1, and packed every bitstream. A's heap placement took 280 to 687 s and its routing 186 to 391 s. The read stages of the register file and the wider control region took out the congestion that stopped A seed 3 in release 1.3 (``runs/congestion-bb8a5d2.md``).
 

@@ -117,7 +117,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 ## Known issues
 
 - Release 1.3 did not meet the closure bar for A, because seed 3 did not route within the route limit. Router2's congestion heatmaps of that placement, and of seed 1 for comparison, put 71% and 79% of the overused wires in the control region, around the register file's read word, a single combinational cone of about 900 LUTs since d7d4e94 took out its read stages (`runs/congestion-bb8a5d2.md`, `flow/congestion.sh`). The stages were put back and the control region widened by three columns (34b6060), and in release 1.4 every A seed routes with router1 in 186 to 391 s. Router2 on release 1.4's seed 3 converges, but only after 94 iterations and with sys at 87.09 MHz, so router1 stays the flow's first router. The LUT share in small windows was looked at and not bounded, because 8 by 8 windows at 100% exist on the seeds that routed as well.
-- The heap legaliser still churns in A: in release 1.4, in 14 of 64 heap iterations one region took more than half of the calls, nine of them the control region with its read stages (322 of 551 tiles by control set, 58%), three the DAC strip, and extra calls per iteration were 91,513 to 187,823 (`runs/legaliser-calls-3dd0fe9.md`). Heap placement took 280 to 687 s all the same, against 569 to 993 s in release 1.3.
+- The heap legaliser still churns in A: in release 1.5, in 22 of 62 heap iterations one region took more than half of the calls, 18 of them the control region (316 of its 551 tiles by control set, 57%), three chain 3's RX stripe and one the top band, and extra calls per iteration were 63,821 to 153,644 (`runs/legaliser-calls-e226d7c.md`; 14 of 64 and 91,513 to 187,823 in release 1.4). Why the spreader pushes more of the control region's cells out than in release 1.4, whose region needed 322 tiles, was not found. Heap placement took 431 to 576 s all the same, against 280 to 687 s in release 1.4 on another machine of the same kind.
 - The floorplan budget by control set fails A's four RX stripes (432 tiles each, 66 to 72% against the 60% limit) and through them the DSP region (2,985 of 4,833 tiles, 62%), listed as known misses with these figures, which fail the check again if a region needs more tiles or has fewer (planted fault F028 is caught this way). Their 3,330 flip-flops alone fill 417 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The loop of release 1.5 is paid for inside its regions: each RX stripe gave back 47 flip-flops of slot and frequency copies, so the stripes went from 435 to 432 tiles (`doc/floorplan.rst`, IQ loop). The RX stripes are not where the routers congested. The control region of A needs 322 of its 551 tiles (58%) after it took three columns from the DSP region, which moved chain 3's RX stripe from 631 to 600 tiles.
 - `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
 - ADC tracking (`doc/clocks.rst`, ADC tracking, Delay range ends, Search time-out; `runs/adc-drift-rate.md`): the converter bench, written from the chapter, found at d9ed9fb that the search ended off centre under drift (636 to 779 ps from a data edge against the budget's 790 ps), that a converter raised its drift alarm at the tolerated 6.6 ps/us where its eye met the end of the delay range, and that an eye drifting past a range end gave wrong valid words with no alarm (at 8 ps/us, and at 5 ps/us in a copy of the test). With the search to both edges and the hand-back at the least reach of 10ae92a, every converter case passes on both variants and seeds 1 to 4 (1,688 passed): no valid word is wrong at 6.6 or 8 ps/us, the least margin at 6.6 ps/us is 850 ps, and no alarm is raised at or below it. What remains: the budget's margins are now 0.062, 0.046 and 0.036 ns at 2.5, 5 and 6.6 ps/us, and the 12-tap hand-back leaves 0.014 ns at the tolerated rate, assuming the data lanes jitter no more than their frame lane. A converter whose eye drifts steadily one way is handed back at a range end, without an alarm, and its samples read zero for up to about 205 us while it retrains; at 6.6 ps/us that comes once every 308 us after the first 1.2 ns of common drift, which is derived, not measured. A converter that does not become valid within 64 ticks of 1,024 conv cycles (525 to 533 us) sets LANE_STATUS bit 2, held until conv reset; one that is made valid briefly between drift alarms flags later than that. Since 3424420 the trackers and the training controller register their reach steps and window checks, and the ADC strip was widened by four columns of the top band (ff5727c). A's receiver needs 2,631 of the strip's 3,096 LUT sites with growth and spare, the receiver alone meets its out-of-context target by at least 0.91 ns on seeds 1 to 3 (192.83, 195.85 and 193.39 MHz), and in the release run of e226d7c A seed 4 reaches 162.39 MHz on conv with no ADC endpoint below a tenth of its period (`runs/adc-closure.md`, `runs/ooc-io.md`). `flow/ooc/io/run.sh` now places the DAC clock buffer in bank 3 and exits 0 (`runs/ooc-io.md`). The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane.
@@ -130,7 +130,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
 - With every gain at zero the DAC output equals release 1.0's except in three stated cases around a timer stop and a timeline start (`doc/specification.rst`, Chain boundaries); the second TX boundary of a timeline now moves the stage phases, so the outputs around it are not specified.
 - The timer takes every field of a slot's configuration, the loop bits included, from the snapshot of one cycle, S − 1,534 of the slot before it, and at a timeline start from the cycle in which the start is decided, and since release 1.5 the downlink ring no longer reads the direction, so a DEFAULT_SLOT write anywhere in a slot gives one direction and mask to the ring's marker, the gates and the counters. `default_slot_window` aims its writes from the conv side and places the ring's decision from DECISION_LEAD with 1 us of margin, because the testbench does not see the decision, so no write lands within 122 conv cycles of it and the sys side of the snapshot is not timed against the conv side (`runs/default-slot-window.md`). `config_write_boundary` reaches the offsets of both strobe phases only by restarting the converters (up to four attempts, each 7.1 ns later against ctl); an offset that no attempt reaches is reported as not checked. After a sys reset alone the testbench accepts INCOMPLETE_SLOTS with or without the undecided slots counted before it, where the specification now says that the sys count is cleared.
-- `.ci/run` @@CI@@ With other full-size runs on the machine it has taken up to 25 min 55 s (b1c16bd), so the twenty-minute aim has no margin on a shared machine.
+- `.ci/run` passed from a fresh clone of e4c4509 with an empty HOME (167,493 checks passed, 0 failed) in 10 min 56 s on an otherwise idle machine, with `loopback` added to its top-level cases on B (11 min 34 s at 0056603 before release 1.5); later commits change only documents. With other full-size runs on the machine it has taken up to 25 min 55 s (b1c16bd), so the twenty-minute aim has no margin on a shared machine.
 - The `loopback` case switches the loop at boundaries with LOOPBACK landing at one offset after cycle S − 1,534, and runs every looped slot on a control entry. It changes no delay or advance while a loop runs, loops no slot of the default configuration, has no looped RX slot that misses its first word in the loop buffer (the specification's zeros and emptied buffer), and does not read LANE_STATUS while a loop runs. The TX loop bench covers the DAC zeros at advances 0 and 511 on both variants.
 - BUILD_ID hashes the committed image inputs, `RELEASE` and the variant's parameters, not the tool versions, so the same files built with another Yosys or nextpnr give the same BUILD_ID. The gate-level test reads BUILD_ID from a netlist synthesized with the short slot, so it shows that the value reaches the register bus, and the release check that it is the value packed as USERCODE. `flow/plant_faults.py` makes each copy a fresh git repository without tracked files, where `flow/build_id.py` refuses to run, so a future fault whose check synthesizes would fail to build; no current row synthesizes.
 - The Murphi pipeline model is cut down to stay under five minutes: port 1 sends one fragment of one slot, each payload is one word, and there are no control packets (`doc/ring.rst`). The look-ahead gains are therefore outside both models.

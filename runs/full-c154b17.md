@@ -1,6 +1,6 @@
 # Full-size runs of the design with the gain and power change
 
-Four seeds of B were placed and routed from the netlist of commit c154b17 (the gain and power change, the downlink closure changes with the disjoint bottom sub-regions, the stripe shares of 10:9, the two-step route of `flow/pnr.sh`), and four seeds of A from the netlist of 3bcd73c plus its known-miss entry (the same, with A's shared gain multiplier and the shared converter training). These are not release runs: they ran side by side with each other, with coverage, gate-level and test runs and with helper work, at load 10 to 21 on 15 cores. The checks are those of the release (`report_pnr.py`, `report_paths.py`, `check_hold.py`, `check_crossings.py`, `check_placement.py`).
+Four seeds of B were placed and routed from the netlist of commit c154b17 (the gain and power change, the downlink closure changes with the disjoint bottom sub-regions, the stripe shares of 10:9, the two-step route of `flow/pnr.sh`), and four seeds of A from the netlist of 3bcd73c plus its known-miss entry (the same, with A's shared gain multiplier and the shared converter training). These are not release runs: they ran side by side with each other, with coverage, gate-level and test runs and other simulations, at load 10 to 21 on 15 cores. The checks are those of the release (`report_pnr.py`, `report_paths.py`, `check_hold.py`, `check_crossings.py`, `check_placement.py`).
 
 | Run | Placed | sys (MHz) | conv (MHz) | Hold | Crossings | Placement | Bitstream | Time |
 |---|---|---|---|---|---|---|---|---|
