@@ -24,7 +24,7 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
    * - R2
      - At receive delay 0 the slot-complete event comes about 14 cycles before the tick request. Two 61.9 us fragments start first and the tick leaves 62 us late in every slot.
      - medium
-     - Uplink of slot n starts at the later of slot n complete and the tick of slot n+1 queued on both MACs. A pending tick always goes first at a frame boundary.
+     - Uplink of slot n starts at the later of slot n complete and the tick of slot n+1 queued on every port that is up at the slot event. A pending tick always goes first at a frame boundary.
      - top-level case 4
      - passing (``tick_timing``)
    * - R3
@@ -182,7 +182,7 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - medium
      - Seed 1 stays the committed seed of both variants.
      - release run, seed 1 and one of seeds 2 to 4 closing on each variant, all four reported
-     - open (no release run yet)
+     - passing (release run of e226d7c, seeds 1 to 4 of both variants closing with seed 1 committed)
    * - G5
      - Floor rounding biases the gained samples by −0.5 LSB on I and Q, which the mixer turns into a tone at the carrier centre about 53 dB below a full-scale tone taken down by 40 dB. The largest boost is 6.02 dB, not under 6 dB.
      - low

@@ -162,7 +162,7 @@ other, not aligned    word without the flag                      taken and dropp
 other, not aligned    empty, or a flagged word                   nothing taken
 ===================== ========================================== ======================================================
 
-The buffer is emptied by setting the read pointer to the write count. A looped slot that is not aligned sends zeros, and a slot that is not looped sends its decimated words or zeros as its enable says. Dropping the unflagged words through the rest of a slot that is not aligned removes the remainder of a TX slot that is still being written, which would otherwise stand at the head of the next RX slot and keep it from aligning. A flagged word stops the dropping, because every flagged word written after the emptying belongs to a later slot. The slot bits keep a stale flagged word from aligning with the wrong slot. A TX slot cut short by a moved advance leaves the next slot's flagged word where the last words are due, and the aligned slot sends zeros there without taking it. An RX slot cut short by a smaller RX_DELAY leaves the rest of its TX slot at the head, so the looped slot after it sends zeros and the one after that aligns again. The first slot of a timeline is looped on both sides when its configuration says so, and its TX chain, which sends it with its enable clear, returns zeros through the loop.
+The buffer is emptied by setting the read pointer to the write count. A looped slot that is not aligned sends zeros, and a slot that is not looped sends its decimated words or zeros as its enable says. Dropping the unflagged words through the rest of a slot that is not aligned removes the remainder of a TX slot that is still being written, which would otherwise stand at the head of the next RX slot and keep it from aligning. A flagged word stops the dropping, because every flagged word written after the emptying belongs to a later slot. The slot bits keep a stale flagged word from aligning with the wrong slot. A TX slot cut short by a moved advance leaves the next slot's flagged word where the last words are due, and the aligned slot sends zeros there without taking it. An RX slot cut short by a smaller RX_DELAY leaves the rest of its TX slot at the head, so the looped slot after it sends zeros and the one after that aligns again. A TX slot lengthened by a smaller TX_ADVANCE likewise leaves words at the head, so the looped slot after it sends zeros and the one after that aligns again. The first slot of a timeline is looped on both sides when its configuration says so, and its TX chain, which sends it with its enable clear, returns zeros through the loop.
 
 The flagged gained word of a slot leaves the gain stage 3 cycles after the nominal boundary, less 2 x TX_ADVANCE, and the RX gate reports the flagged decimated word 144 cycles (A) or 83 cycles (B) after the nominal boundary, plus 2 x RX_DELAY. The TX side thus leads by 2 x TX_ADVANCE + 2 x RX_DELAY + 141 cycles (A) or + 80 (B), and a word shows at the head 6 cycles after it leaves the gain stage, so the flagged word is always there in time. At most 137 words (A) or 266 words (B) are held.
 

@@ -87,7 +87,7 @@ Offset Bytes Field
 28     2     slots run on the default configuration
 ====== ===== ==================================================================
 
-The counters wrap and are never cleared, not even by a lost converter clock. The same values are readable as registers. A downlink slot sent as zeros is counted 16 conv cycles after its boundary, so it appears in the tick of the following slot. A dropped downlink frame is counted three or four sys cycles after the check that drops it, and appears in the first tick whose counters are sampled after that.
+The counters wrap and are cleared only by a sys reset, not by a lost converter clock. The same values are readable as registers. A downlink slot sent as zeros is counted 16 conv cycles after its boundary, so it appears in the tick of the following slot. A slot run on the default configuration, the first slot of a timeline included, is counted at its boundary and appears in the tick of the following slot. A dropped downlink frame is counted three or four sys cycles after the check that drops it, and appears in the first tick whose counters are sampled after that.
 
 ===== ================================================================
 Flag  Meaning
@@ -172,7 +172,9 @@ Requests                                       Outcome
 ============================================== ===============================================================
 the same fragment arrives on both ports        the first header accepted claims the fragment; the other copy
                                                is dropped and counted. Headers completing in the same sys
-                                               cycle are taken port 0 first
+                                               cycle are taken port 0 first. Headers whose last bytes reach
+                                               the two ports less than 4 byte times (32 ns) apart may be
+                                               taken in either order
 a fragment arrives while its slot is decided   dropped and counted, before any write
 two control packets for one slot               the later accepted one is kept; in the same sys cycle port 0 is
                                                written first, so port 1's entry is kept
@@ -196,6 +198,8 @@ an SPI read of a domain in reset or stopped    answered from the ctl-domain snap
                                                STATUS; nothing is queued for the stopped domain
 ============================================== ===============================================================
 
+A header reaches the claim step a fixed number of receive and sys cycles after its last byte, plus up to two sys cycles in its receive FIFO's write pointer synchronizer, and a claim step that finds both ports decides port 0 first. The order at the pins therefore decides only between headers 4 byte times or more apart.
+
 Register map
 ------------
 
@@ -218,8 +222,8 @@ Address Name                 Access Reset      Contents
 0x0024  LOCAL_MAC_LOW        RW     0x00000001  local address bytes 2 to 5
 0x0028  SERVER_MAC_HIGH      RW     0xFFFF     server address bytes 0 and 1
 0x002C  SERVER_MAC_LOW       RW     0xFFFFFFFF  server address bytes 2 to 5
-0x0030  DECISION_LEAD        RW     8000       downlink decision lead in sys cycles
-0x0034  UPLINK_GUARD         RW     8000       latest fragment start before the overwrite, in sys cycles
+0x0030  DECISION_LEAD        RW     8000       downlink decision lead in sys cycles [15:0]
+0x0034  UPLINK_GUARD         RW     8000       latest fragment start before the overwrite, in sys cycles [15:0]
 0x0040  DEFAULT_SLOT         RW     0x00F3     direction [1:0], antenna mask [7:4]
 0x0044  DEFAULT_FREQUENCY    RW     0          NCO frequency word
 0x0048  DEFAULT_PHASE        RW     0          NCO phase [15:0]
@@ -248,7 +252,7 @@ Address Name                 Access Reset      Contents
 0x0204  MDIO_STATUS          RO     0          bit 31 busy, [15:0] read data
 ======= ==================== ====== ========== ================================================================
 
-Unlisted addresses read as zero and ignore writes. LOOPBACK bits 3:2 read as zero and ignore writes in variant B. LANE_STATUS bits 1 and 2 are held until conv reset, bits 7:3 and 15 read as zero, and an unfitted converter reads as zero. Bit 2 is set when a converter has not been made valid within 1 ms of conv time after the conv reset or after a hand-back, where time in which it is valid after a drift alarm does not count (Clocks and resets, Search time-out). The converter is then not valid and training retries it, and if it is made valid later it keeps the flag. Bit 2 is never set for a converter that trains and tracks at up to the tolerated drift rate. RX_POWER and RX_POWER_SLOT take the tick's powers, slot n − 2 and flag 5 at every slot event, whether a port sends the tick or not, and read zero after a sys reset until the next slot event. TX_SATURATIONS is a 16-bit count in conv, which wraps and is cleared by a conv reset, unlike the tick counters.
+Unlisted addresses read as zero and ignore writes. LOOPBACK bits 3:2 read as zero and ignore writes in variant B. In variant B, DEFAULT_SLOT bits 7:6 are kept as written and have no effect. LANE_STATUS bits 1 and 2 are held until conv reset, bits 7:3 and 15 read as zero, and an unfitted converter reads as zero. Bit 2 is set when a converter has not been made valid within 1 ms of conv time after the conv reset or after a hand-back, where time in which it is valid after a drift alarm does not count (Clocks and resets, Search time-out). The converter is then not valid and training retries it, and if it is made valid later it keeps the flag. Bit 2 is never set for a converter that trains and tracks at up to the tolerated drift rate. RX_POWER and RX_POWER_SLOT take the tick's powers, slot n − 2 and flag 5 at every slot event, whether a port sends the tick or not, and read zero after a sys reset until the next slot event. TX_SATURATIONS is a 16-bit count in conv, which wraps and is cleared by a conv reset, unlike the tick counters.
 
 SPI
 ---

@@ -71,7 +71,7 @@ The start is decided one cycle before it is taken, and the first stage of the 1P
 
 PPS alignment. Because 1 s holds exactly 2,000 slots, every 2,000th boundary falls on a PPS edge when the converter clock is locked to the same reference. The timer checks each edge against a window from the fourth-last cycle of every 2,000th slot to cycle 1 of the slot after it, and clears the aligned flag if one misses it. An aligned edge is seen in cycle S − 1 or S − 2 of that slot, depending on the strobe phase at the start, so the window leaves at least two cycles each way. An edge seen in cycle 0 or 1 gives the same next PPS slot as one seen a few cycles before that boundary. It does not re-align a running timeline.
 
-Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts (it takes the value from conv while the timer runs, and adds 2,000 at every edge while it does not). After the clock returns and the lanes have trained, the timer starts on the next PPS edge with that slot number and the first tick carries the resumed flag. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
+Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts (it takes the value from conv while the timer runs, and adds 2,000 at every edge while it does not). After the clock returns, the timer starts on the next PPS edge with that slot number, and the first tick carries the resumed flag. Converters that are still training give zero samples until they are trained. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
 
 Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] + G cycles before the nominal boundary with slot n+1's configuration, where G is the delay of the chain's gain stage (18 conv cycles in A and 10 in B). The gain stage therefore leaves the DAC timing of release 1.0 unchanged: the flagged sample of a slot leaves the DAC 152 conv cycles (A) or 90 (B) after the nominal boundary, less 2 x TX_ADVANCE[a]. Delay and advance are in converter samples, at most 511, and are taken with the configuration of the slot whose boundaries they place (Configuration below). The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. Every TX boundary lies at least G cycles ahead of the nominal one, so the first slot of a timeline cannot have one in time. Instead every TX chain gets a boundary in the start cycle with its enable clear, so it sends the first slot as zeros and discards stale FIFO entries. The slot is counted in ZERO_SLOTS when its configuration enables a TX chain, as before. Each RX boundary is sent with a steady bit. A boundary is steady when the chain's previous boundary belongs to the same timeline with no stop, start or conv reset in between, and the receive delays of the two slots are equal. The first boundary of a timeline is never steady.
 
@@ -102,14 +102,14 @@ The decision for slot n+1 is taken DECISION_LEAD sys cycles before its boundary 
 Uplink
 ------
 
-Each RX chain writes its slot into its own part of the slot buffer. Slot n is sent during slot n+1 as 8 fragments, fragment k on port k mod 2, starting at the later of two events: slot n complete in the buffer, and the tick of slot n+1 queued on both MACs. A pending tick always goes first at a frame boundary. No fragment of slot n starts later than UPLINK_GUARD sys cycles before slot n+2 begins, because slot n+2 overwrites that half of the buffer. The schedule and the crossbar are in the Uplink chapter.
+Each RX chain writes its slot into its own part of the slot buffer. Slot n is sent during slot n+1 as 8 fragments, fragment k on port k mod 2, starting at the later of two events: slot n complete in the buffer, and the tick of slot n+1 queued on every port that is up at the slot event. A pending tick always goes first at a frame boundary. No fragment of slot n starts later than UPLINK_GUARD sys cycles before slot n+2 begins, because slot n+2 overwrites that half of the buffer. The schedule and the crossbar are in the Uplink chapter.
 
 Digital loopback
 ----------------
 
 The loop returns the downlink words of an antenna on its uplink without radiating, so that the server's link test can run before a radio front end is fitted. It works at the IQ level. In a looped slot the uplink words of antenna a are the downlink words of the same slot after the gain stage, word for word and in place: word k of the uplink slot is gained word k of the downlink slot, lined up by the slot-start flag, at any TX_ADVANCE and RX_DELAY. The words are taken at the TX gain stage's output and enter the uplink at the RX chain's gate in place of the decimated samples. A looped slot that the TX gate sends as zeros returns zeros.
 
-The TX chain runs as usual in a looped slot, but the DAC of a looped antenna carries the zero code. The switch follows the slot-start flag out of the mixer, as the NCO switch does, so a played slot before a looped one leaves the DAC whole and no sample of a looped slot reaches the antenna. The converters go on training and tracking, and LANE_STATUS reports them as usual. Received power is that of the decimated samples, whatever the loop.
+The TX chain runs as usual in a looped slot, but the DAC of a looped antenna carries the zero code. The switch follows the slot-start flag out of the mixer, as the NCO switch does, so a played slot before a looped one leaves the DAC whole, and the DAC carries the zero code for exactly the samples of looped slots. The first outputs of the next slot that is not looped carry the interpolators' tail of the looped slot, as they would without the loop. The converters go on training and tracking, and LANE_STATUS reports them as usual. Received power is that of the decimated samples, whatever the loop.
 
 The TX chain leads the RX chain of the same slot by 2 x TX_ADVANCE + 2 x RX_DELAY conv cycles plus the RX chain's latency, up to 2,044 cycles plus that latency, which is about 150 words in A and 300 in B. Each fitted antenna therefore has a loop buffer of 512 words in one EBR, and each word keeps the slot-start flag and bits 1:0 of its slot number. A looped RX slot takes the buffer's words only when its first word finds the first word of the same slot at the head, with the flag set and the two bits equal. Every other RX slot, looped or not, empties the buffer at its first word and then drops each unflagged word that reaches the head, up to the first word of a later slot, which it leaves. A looped slot that does not find its first word sends zeros for the whole slot. Emptying alone would not do, because the TX slot goes on writing through the RX slot and its remaining words would stand at the head of the next one. In a looped slot that found its first word, a word missing from the buffer, or one whose place holds the first word of the next slot, is sent as zero and nothing is taken, so a TX slot cut short by a moved advance never moves the next one.
 

@@ -108,7 +108,7 @@ A word whose parity does not match counts once in ``parity_errors`` and is sent 
 Schedule
 --------
 
-At the slot event of slot n+1 the scheduler queues the tick of slot n+1 on every port that is up and takes on slot n if its direction, recorded at slot event n, includes uplink. The fragments of slot n start at the later of two events: slot n complete, and the tick of slot n+1 queued on both ports (its last byte has left the framer). Fragment k, of F = ``SLOT_CYCLES``/32 words, leaves on port k mod 2, so port 0 sends fragments 0, 2, 4 and 6 and port 1 sends 1, 3, 5 and 7, each in that order. A port takes a new frame only at a frame boundary, and a pending tick always goes before a fragment.
+At the slot event of slot n+1 the scheduler queues the tick of slot n+1 on every port that is up and takes on slot n if its direction, recorded at slot event n, includes uplink. The fragments of slot n start at the later of two events: slot n complete, and the tick of slot n+1 queued on every port that is up at the slot event (its last byte has left the framer). Fragment k, of F = ``SLOT_CYCLES``/32 words, leaves on port k mod 2, so port 0 sends fragments 0, 2, 4 and 6 and port 1 sends 1, 3, 5 and 7, each in that order. A port takes a new frame only at a frame boundary, and a pending tick always goes before a fragment.
 
 ================================= ================================== ================
 Item on the wire                  Derivation                         Byte times

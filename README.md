@@ -124,7 +124,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - Thinnest points of release 1.5: no endpoint of any seed is under a tenth of its period. The lowest clocks against their targets are A seed 2's conv at 149.41 MHz (122.94) and A seed 3's sys at 150.35 MHz (125), whose worst path runs from the downlink timeline flag into the reader's prefetch write enable (6.65 ns, 15 cells). B seed 1's sys path of 6.56 ns runs from the SRAM controller's read flags on the left strip to the clock enable of the top level's PARITY_ERRORS count, which the placer put at the right end of the bottom band (1.44 ns of slack, 18%, 0.88 of the die); the count has no sub-region and no register beside the controller. It was left, since it is above a tenth of the period (`runs/long-hops.md`). The sys clock of A seeds 1 and 2 fell from 165.40 and 163.53 to 150.58 and 156.72 MHz against release 1.4, with the worst path of both from the downlink configuration copy's local address into frame receiver 0's header checks (6.64 and 6.38 ns), and no endpoint under a tenth.
 - The uplink engine's out-of-context runs now place it in its regions with the slot band's fixed sites, and every clock clears its third-above target on seeds 1 to 3 of both variants after the framer's two-step byte choice (`runs/ooc-uplink.md`); B seed 1's sys clears 167 MHz by 0.03 ns. Out of context the top region holds no MAC cells, so it is less crowded than in the full design, where the framer's FIFO loop remained the worst sys path of a B seed 1 run (7.40 ns). `flow/report_paths.py` cannot read out-of-context runs, whose clock nets have no driver.
 - Long hops (`runs/long-hops.md`, release run of e226d7c): no connection over half the die has less than 10% of its period in slack on any seed, and at 20% two remain, both on the B seed 1 path to PARITY_ERRORS above. Chain 1's RX strobe copy on A seed 4 went from 1.37 ns over 0.60 of the die to 2.44 ns over 0.26 with its fixed site in row 69, and every prefetch FIFO's read register lies within five tiles of its block RAM (2.60 ns of slack or more). The loop's connections over half the die (3 to 126 per seed) run inside one RX stripe, from the loop buffer in row 70 to the RX gate above the band, with 2.71 ns of slack or more. The region check still warns of long hops that are registered at both ends.
-- The register map and MDIO benches (`tb/unit/control`, `tb/unit/mac/mdio_master_tb.sv`) drive the register file through its SPI pins. They cannot check what the register file's sources drive (LANE_STATUS bits 7 to 3 and 15, the stale bit of STATUS), MISO's high impedance between frames, which is in `qru_top`, or the upper bits of DECISION_LEAD and UPLINK_GUARD, whose width the interface chapter does not give. The MDIO master releases the line 180 ns after the last rising MDC edge, one ctl cycle before MDC falls, where the MAC chapter says MDIO changes with the falling edge; this is inside clause 22's 10 ns hold and was left.
+- The register map and MDIO benches (`tb/unit/control`, `tb/unit/mac/mdio_master_tb.sv`) drive the register file through its SPI pins. They cannot check what the register file's sources drive (LANE_STATUS bits 7 to 3 and 15, the stale bit of STATUS) or MISO's high impedance between frames, which is in `qru_top`. The MDIO master releases the line 180 ns after the last rising MDC edge, one ctl cycle before MDC falls, where the MAC chapter says MDIO changes with the falling edge; this is inside clause 22's 10 ns hold and was left.
 - nextpnr gives every load of a global clock the same delay, so `flow/check_hold.py` takes off an assumed clock skew (0.150 ns within one quadrant and tap column, 0.300 ns elsewhere) and a 10% early derate (`doc/clocks.rst`). These figures are not in the timing database.
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
