@@ -35,6 +35,16 @@ module adc_receiver_tb;
   localparam longint TOLERATED_CYCLES = 7 * CONV_CYCLES_PER_MS / 10;
   localparam longint ABOVE_CYCLES = 11 * CONV_CYCLES_PER_MS / 10;
   localparam longint TIMEOUT_CASE_CYCLES = 12 * CONV_CYCLES_PER_MS / 10;
+  // A jitter-free sweep finds no bad tap, so the search starts from the largest reach. Training of every converter
+  // after the conv reset, the search restarted from the largest start and the search of a steady eye then bound
+  // the time to a valid converter.
+  localparam longint TRAINING_CYCLES = 11600;
+  localparam longint LARGEST_START_SEARCH_CYCLES = 17200;
+  localparam longint STEADY_SEARCH_CYCLES = 2100;
+  localparam longint STATIC_VALID_CYCLES = TRAINING_CYCLES + LARGEST_START_SEARCH_CYCLES + STEADY_SEARCH_CYCLES;
+  // watched past the latest rise of the search time-out, so that a converter that is never made valid shows it
+  localparam longint TIMEOUT_LATEST_CYCLES = 65996;
+  localparam longint STATIC_CASE_CYCLES = TIMEOUT_LATEST_CYCLES + 1024;
   localparam real LEAST_TRACKING_US = 400.0;
   // The timing budget leaves 0.172 ns after training, less 0.020 ns for the data lanes' drift against their frame
   // lane, for tracking. Add one tap of centring and this bench's frame lane skew to get the farthest the sampling
@@ -124,6 +134,7 @@ module adc_receiver_tb;
   int data_phase [4];
   int bit_offset [4];
   int lane_skew [4][3];
+  int jitter_ps = JITTER_PS;
 
   // lane drift in fs and its rate in fs/us, lanes 0 to 2 frame, high and low data, lane 3 bit clock
   longint drift_fs [4][4];
@@ -209,7 +220,7 @@ module adc_receiver_tb;
         forever begin
           due = n * BIT_PS + data_phase[c] + lane_drift(c, lane);
           if (lane < 3)
-            due += lane_skew[c][lane] + longint'(next_random() % (2 * JITTER_PS + 1)) - JITTER_PS;
+            due += lane_skew[c][lane] + longint'(next_random() % (2 * jitter_ps + 1)) - jitter_ps;
           if (longint'($time) < due) #(due - longint'($time));
           if (running) lanes[lane] = (lane < 3) ? lane_bit(c, lane, n) : (n % 2 == 0);
           n = (longint'($time) - data_phase[c] - lane_drift(c, lane) + JITTER_PS + LANE_SKEW_PS) / BIT_PS + 1;
@@ -643,18 +654,22 @@ module adc_receiver_tb;
   bit case_turning [4];
   int margin_ticks [4];
 
-  task automatic restart(input int s);
-    scenario = s;
-    randomize_converters();
-    $display("seed %0d scenario %0d: phase %0d %0d %0d %0d ps, offset %0d %0d %0d %0d bits", seed, s,
-             data_phase[0], data_phase[1], data_phase[2], data_phase[3],
-             bit_offset[0], bit_offset[1], bit_offset[2], bit_offset[3]);
+  task automatic reset_board();
     reset_n = 1'b0;
     running = 1'b1;
     #(500000);
     reset_n = 1'b1;
     wait (conv_reset);
     wait (!conv_reset);
+  endtask
+
+  task automatic restart(input int s);
+    scenario = s;
+    randomize_converters();
+    $display("seed %0d scenario %0d: phase %0d %0d %0d %0d ps, offset %0d %0d %0d %0d bits", seed, s,
+             data_phase[0], data_phase[1], data_phase[2], data_phase[3],
+             bit_offset[0], bit_offset[1], bit_offset[2], bit_offset[3]);
+    reset_board();
   endtask
 
   // A steered converter is sent toward the middle of the delay range whenever it becomes valid, so that a drift
@@ -834,6 +849,47 @@ module adc_receiver_tb;
     run_scenario($sformatf("%s after the conv reset", label), ok);
   endtask
 
+  // Every fitted converter at one static phase, its lanes without skew, jitter or drift. The sweep then sees no bad
+  // tap, so the tracker starts from the largest reach and must shrink it to the eye of one unit interval.
+  task automatic run_static_phase(input string label, input int phase);
+    scenario = 8;
+    randomize_converters();
+    for (int c = 0; c < 4; c++) begin
+      data_phase[c] = phase;
+      for (int lane = 0; lane < 3; lane++) lane_skew[c][lane] = 0;
+    end
+    jitter_ps = 0;
+    $display("%s: seed %0d, phase %0d ps, offset %0d %0d %0d %0d bits", label, seed, phase, bit_offset[0],
+             bit_offset[1], bit_offset[2], bit_offset[3]);
+    reset_board();
+    for (int c = 0; c < ANTENNAS; c++) begin
+      case_rate[c] = 0.0;
+      case_sign[c] = 1;
+      case_steered[c] = 1'b0;
+      case_turning[c] = 1'b0;
+    end
+    drift_from_reset(label, STATIC_CASE_CYCLES);
+
+    for (int c = 0; c < ANTENNAS; c++) begin
+      check(first_valid_cycle[c] >= 0 && first_valid_cycle[c] <= STATIC_VALID_CYCLES,
+            $sformatf("%s: converter %0d valid %s after the conv reset, within %0.1f us required (tap %0d at the end)",
+                      label, c, first_valid_cycle[c] < 0 ? $sformatf("never in %0.1f us",
+                      real'(STATIC_CASE_CYCLES) * 1000.0 / real'(CONV_CYCLES_PER_MS)) : $sformatf("%0.1f us",
+                      real'(first_valid_cycle[c]) * 1000.0 / real'(CONV_CYCLES_PER_MS)),
+                      real'(STATIC_VALID_CYCLES) * 1000.0 / real'(CONV_CYCLES_PER_MS), lane_status[19 * c + 8 +: 7]));
+      check(!timeout_seen[c],
+            $sformatf("%s: converter %0d never sets its search time-out (set at %0.1f us)", label, c,
+                      real'(timeout_cycle[c]) * 1000.0 / real'(CONV_CYCLES_PER_MS)));
+      check(!alarm_seen[c], $sformatf("%s: converter %0d raises no drift alarm", label, c));
+      check(stream_starts[c] <= 1 && valid_drops[c] == 0 && words_wrong[c] == 0,
+            $sformatf("%s: converter %0d valid without a break, every word right (%0d right, %0d wrong, %0d drops, stream started %0d times)",
+                      label, c, words_right[c], words_wrong[c], valid_drops[c], stream_starts[c]));
+      check(invalid_nonzero[c] == 0,
+            $sformatf("%s: converter %0d, %0d of %0d words not zero while not valid", label, c, invalid_nonzero[c],
+                      words_invalid[c]));
+    end
+  endtask
+
   // clock sanity: sys and ctl from the oscillator, conv and dac at half the bit clock
   realtime period [4];
 
@@ -861,7 +917,8 @@ module adc_receiver_tb;
     // +case=NAME runs only that one of the cases that drift from the conv reset
     only = "";
     void'($value$plusargs("case=%s", only));
-    if (only != "" && only != "tolerated_rate" && only != "above_rate" && only != "search_timeout")
+    if (only != "" && only != "tolerated_rate" && only != "above_rate" && only != "search_timeout" &&
+        only != "static_phase")
       check(1'b0, $sformatf("unknown case %s", only));
 
     if (only == "") begin
@@ -921,6 +978,12 @@ module adc_receiver_tb;
     if (only == "" || only == "tolerated_rate") run_tolerated_rate("tolerated_rate");
     if (only == "" || only == "above_rate") run_above_rate("above_rate");
     if (only == "" || only == "search_timeout") run_search_timeout("search_timeout");
+    if (only == "static_phase") begin
+      int phase;
+      phase = 0;
+      if (!$value$plusargs("phase=%d", phase)) check(1'b0, "static_phase: no +phase given");
+      run_static_phase($sformatf("static_phase %0d ps", phase), phase);
+    end
 
     check(zero_violations == 0, $sformatf("%0d samples of untrained converters were not zero", zero_violations));
 

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Build and run the converter i/o testbenches under Verilator, both variants, several seeds each.
 
-usage: run.py [--jobs N] [--case NAME] [--coverage DIR]
+usage: run.py [--jobs N] [--case NAME] [--sweep] [--coverage DIR]
 
---case runs only that case of the receiver bench (tolerated_rate, above_rate or search_timeout).
+--case runs only that case of the receiver bench (tolerated_rate, above_rate, search_timeout or static_phase).
+static_phase runs once per phase and variant, on the phases of STATIC_PHASES, or on every tap of a bit with
+--sweep.
 --coverage builds the receiver bench with line coverage, runs it on every seed of both variants and
 reports the line coverage of rtl/io/ from the merged data.
 """
@@ -32,6 +34,14 @@ BENCHES = {
 VARIANTS = {"A": 4, "B": 2}
 # each seed of the receiver bench drifts a different converter out of reach
 SEEDS = {"adc_receiver_tb": [1, 2, 3, 4], "dac_transmitter_tb": [1, 2, 3]}
+# static phases in ps after the bit clock edge: every seventh tap in CI, every tap with --sweep, and three
+# phases between taps in both
+TAP_PS = 25
+BIT_PS = 2034
+BETWEEN_TAPS = [1230, 1331, 1380]
+STATIC_PHASES = sorted(set(range(0, BIT_PS, 7 * TAP_PS)) | set(BETWEEN_TAPS))
+SWEEP_PHASES = sorted(set(range(0, BIT_PS, TAP_PS)) | set(BETWEEN_TAPS))
+STATIC_SEED = 1
 TRACKER = "rtl/io/adc_tracker.sv"
 TRACKER_FLOOR = 80.0
 
@@ -149,16 +159,29 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--case")
+    parser.add_argument("--sweep", action="store_true")
     parser.add_argument("--coverage", metavar="DIR")
     args = parser.parse_args()
     jobs = max(1, args.jobs)
     if args.coverage:
         return coverage(os.path.abspath(args.coverage), jobs)
 
+    # each job: bench, variant, seed, label of its log, plusargs
     os.makedirs(BUILD, exist_ok=True)
     benches = ["adc_receiver_tb"] if args.case else list(BENCHES)
-    plusargs = [f"+case={args.case}"] if args.case else []
+    jobs_of = {bench: [] for bench in benches}
+    for bench in benches:
+        if args.case != "static_phase":
+            plusargs = [f"+case={args.case}"] if args.case else []
+            jobs_of[bench] += [(seed, f"{seed}", f"seed {seed}", plusargs) for seed in SEEDS[bench]]
+    if "adc_receiver_tb" in benches and args.case in (None, "static_phase"):
+        phases = SWEEP_PHASES if args.sweep else STATIC_PHASES
+        jobs_of["adc_receiver_tb"] += [(STATIC_SEED, f"static_{phase}", f"static_phase {phase} ps",
+                                        ["+case=static_phase", f"+phase={phase}"]) for phase in phases]
+
     total_passed = total_failed = 0
+    failed_phases = {variant: [] for variant in VARIANTS}
+    static_runs = {variant: 0 for variant in VARIANTS}
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         builds = {(bench, variant): pool.submit(build, bench, variant, os.path.join(BUILD, f"{bench}_{variant}"))
                   for bench in benches for variant in VARIANTS}
@@ -166,26 +189,34 @@ def main():
         for (bench, variant), future in builds.items():
             binary, message = future.result()
             if binary is None:
-                runs.append((bench, variant, None, message))
+                runs.append((bench, variant, None, None, None, message))
                 continue
-            for seed in SEEDS[bench]:
-                runs.append((bench, variant, seed, pool.submit(run, binary, seed, plusargs)))
+            for seed, tag, label, plusargs in jobs_of[bench]:
+                runs.append((bench, variant, seed, tag, label, pool.submit(run, binary, seed, plusargs)))
 
         # results print in the listed order
-        for bench, variant, seed, job in runs:
+        for bench, variant, seed, tag, label, job in runs:
             if seed is None:
                 print(f"{bench} {variant}: {job}", flush=True)
                 total_failed += 1
                 continue
             passed, failed, note, output = job.result()
-            with open(os.path.join(BUILD, f"{bench}_{variant}_{seed}.log"), "w") as log:
+            with open(os.path.join(BUILD, f"{bench}_{variant}_{tag}.log"), "w") as log:
                 log.write(output)
             total_passed += passed
             total_failed += failed
-            print(f"{bench} {variant} seed {seed}: {passed} passed, {failed} failed ({note})", flush=True)
+            print(f"{bench} {variant} {label}: {passed} passed, {failed} failed ({note})", flush=True)
+            if tag.startswith("static_"):
+                static_runs[variant] += 1
+                if failed:
+                    failed_phases[variant].append(tag[len("static_"):])
             if failed:
                 for line in failures(variant, seed, output):
                     print(line)
+    for variant in VARIANTS:
+        if static_runs[variant]:
+            print(f"static_phase {variant}: {len(failed_phases[variant])} of {static_runs[variant]} phases failed"
+                  + (f" ({' '.join(failed_phases[variant])} ps)" if failed_phases[variant] else ""))
     print(f"{total_passed} passed, {total_failed} failed")
     return 1 if total_failed else 0
 
