@@ -305,6 +305,13 @@ search_timeout    from the conv reset, one converter drifts at 20 ps/us for 1.2 
                   bit 2 rises within 122,880 conv cycles (1 ms) while it is not valid, stays set and
                   clears with the next conv reset, after which every converter trains with status
                   bits 7:2 clear; no valid word of it wrong
+static_phase      from the conv reset, every lane of every fitted converter changes a fixed time after
+                  the bit clock edge, without jitter, skew or drift, so that the sweep finds no bad tap;
+                  every converter valid within 30,900 conv cycles (251.5 us, the training after conv
+                  reset, the search restarted from the largest start and the search of a steady eye
+                  of the Clocks chapter) and from then on, every valid word right, every other word
+                  zero, and LANE_STATUS bits 1 and 2 clear for 67,020 cycles (545.4 us, past the
+                  latest rise of bit 2)
 ================= ==================================================================================
 
 In the last three tests a still or followed converter must stay valid from its first valid word,
@@ -337,8 +344,14 @@ and the hand-back at the least reach of 10ae92a, every converter test passes on 
 seeds 1 to 4 (1,688 passed, 0 failed), the least margin at 6.6 ps/us is 850 ps, and no valid word
 is wrong at 8 ps/us.
 
-``run.py --case NAME`` runs one of the three tests alone, and ``--jobs N`` runs the seeds side by
-side (2 by default). ``run.py --coverage DIR`` builds the receiver testbench with line coverage,
+The static_phase test runs on seed 1 as one run per phase and variant. CI runs 15 phases, every
+seventh tap from 0 ps and 1,230, 1,331 and 1,380 ps between taps. ``run.py --case static_phase
+--sweep`` runs every tap from 0 to 2,025 ps and the same three, 85 phases, and the release runs it
+as a check of its own. On the tracker of 9256de5 the test fails at 10 of the 15 CI phases and 45 of
+the 85 sweep phases on both variants (``runs/adc-static-phase-test.md``).
+
+``run.py --case NAME`` runs one of the four tests alone, and ``--jobs N`` runs the seeds and phases
+side by side (2 by default). ``run.py --coverage DIR`` builds the receiver testbench with line coverage,
 runs every seed of both variants and reports the line coverage of ``rtl/io/``, and it fails if
 ``adc_tracker.sv`` is below 80% or a run writes no data. The release's coverage is taken from the
 top-level testbench alone and does not include this figure.
@@ -1152,6 +1165,8 @@ floorplan                 ``flow/check_floorplan.py`` on both netlists   it exit
 region crossings          ``flow/check_region_crossings.py --plant``     no finding outside the allow list, no stale allow entry,
                           on both netlists                               and the planted crossing found in both
 test suites               ``flow/run_tests.py``                          no suite fails
+converter static phase    ``tb/unit/io/run.py --case static_phase``      every phase passes on both variants
+                          ``--sweep``
 top-level cases           ``make -C tb/top run-release``                 every case passes on both variants
 Murphi models             ``make model``                                 it exits with 0
 synthesis                 ``make synth VARIANT=A`` and ``B``             it exits with 0 and the cell counts fit the device

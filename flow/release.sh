@@ -72,7 +72,7 @@ for variant in "AB":
     for seed in "1234":
         checks += [f"{kind}-{variant}-{seed}" for kind in ("pnr", "timing", "paths", "hops", "hold", "crossings",
                                                               "placement", "bitstream")]
-checks += ["toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates", "identity"]
+checks += ["converter-sweep", "toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates", "identity"]
 outcomes = {name: outcome(name) for name in checks}
 
 # closure: every seed of both variants must route within the route limit and pass its clocks, hold,
@@ -133,7 +133,7 @@ for variant in "AB":
         verdicts[f"loop-{variant}"] = ("not built", "no loop cells in the netlist, and every seed's path report says so")
 
 judged = ["options", "pins", "floorplan", "region-crossings", "tests", "model", "synth-A", "synth-B", "placement-shell",
-          "toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates", "identity"]
+          "converter-sweep", "toplevel", "fourstate", "coverage", "gate-A", "gate-B", "rates", "identity"]
 failed = [name for name in judged if outcomes[name][0] != "pass"]
 failed += [name for name, (status, _) in verdicts.items() if status not in ("pass", "not built")]
 failed += [f"hops-{variant}-{seed}" for variant in "AB" for seed in "1234"
@@ -165,7 +165,8 @@ names = {"options": "no allow-fail or allow-unconstrained option", "pins": "ever
          "rates": "full-length rates",
          "identity": "USERCODE of every bitstream and BUILD_ID of both gate-level tests",
          "placement-shell": "shell cells of A and B in the same regions (seed 1)",
-         "toplevel": "every top-level case on both variants"}
+         "toplevel": "every top-level case on both variants",
+         "converter-sweep": "converter static phase on every tap, both variants"}
 for name in judged[:9]:
     print(f"| {names.get(name, name)} | {outcomes[name][0]} | {outcomes[name][2]} |")
 for variant in "AB":
@@ -323,7 +324,8 @@ except (OSError, ValueError):
 print("## Times\n")
 print("| Check | Time |")
 print("|---|---|")
-for name in ["tests", "model", "synth-A", "synth-B", "fourstate", "coverage", "gate-A", "gate-B", "rates"]:
+for name in ["tests", "converter-sweep", "model", "synth-A", "synth-B", "fourstate", "coverage", "gate-A", "gate-B",
+             "rates"]:
     print(f"| {name} | {minutes(outcomes[name][1])} |")
 print("\nThe logs are in `build/release/` of the clone, under `/var/cache/quesnel-ru/release/`.")
 sys.exit(1 if failed else 0)
@@ -440,6 +442,7 @@ place_and_route() {
     ! grep -n -e "allow-fail" -e "allow-unconstrained" Makefile flow/pnr.sh'
   check pins python3 flow/pinplan.py --check
   queue "$sim_jobs" tests flow/run_tests.py
+  queue "$sim_jobs" converter-sweep python3 tb/unit/io/run.py --case static_phase --sweep --jobs "$threads"
   queue "$sim_jobs" model make model
   queue "$sim_jobs" toplevel make -C tb/top run-release
   queue "$sim_jobs" fourstate bash tb/fourstate/run.sh A B

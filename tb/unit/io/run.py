@@ -162,12 +162,15 @@ def main():
     parser.add_argument("--sweep", action="store_true")
     parser.add_argument("--coverage", metavar="DIR")
     args = parser.parse_args()
+    if args.sweep and args.case not in (None, "static_phase"):
+        parser.error("--sweep is a sweep of static_phase")
     jobs = max(1, args.jobs)
     if args.coverage:
         return coverage(os.path.abspath(args.coverage), jobs)
 
-    # each job: bench, variant, seed, label of its log, plusargs
-    os.makedirs(BUILD, exist_ok=True)
+    # The sweep builds in a folder of its own, because the release runs it beside the suite.
+    folder = os.path.join(BUILD, "sweep") if args.sweep else BUILD
+    os.makedirs(folder, exist_ok=True)
     benches = ["adc_receiver_tb"] if args.case else list(BENCHES)
     jobs_of = {bench: [] for bench in benches}
     for bench in benches:
@@ -183,7 +186,7 @@ def main():
     failed_phases = {variant: [] for variant in VARIANTS}
     static_runs = {variant: 0 for variant in VARIANTS}
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        builds = {(bench, variant): pool.submit(build, bench, variant, os.path.join(BUILD, f"{bench}_{variant}"))
+        builds = {(bench, variant): pool.submit(build, bench, variant, os.path.join(folder, f"{bench}_{variant}"))
                   for bench in benches for variant in VARIANTS}
         runs = []
         for (bench, variant), future in builds.items():
@@ -201,7 +204,7 @@ def main():
                 total_failed += 1
                 continue
             passed, failed, note, output = job.result()
-            with open(os.path.join(BUILD, f"{bench}_{variant}_{tag}.log"), "w") as log:
+            with open(os.path.join(folder, f"{bench}_{variant}_{tag}.log"), "w") as log:
                 log.write(output)
             total_passed += passed
             total_failed += failed
