@@ -305,23 +305,23 @@ search_timeout    from the conv reset, one converter drifts at 20 ps/us for 1.2 
                   bit 2 rises within 122,880 conv cycles (1 ms) while it is not valid, stays set and
                   clears with the next conv reset, after which every converter trains with status
                   bits 7:2 clear; no valid word of it wrong
-static_phase      from the conv reset, every lane of every fitted converter changes a fixed time after
-                  the bit clock edge, without jitter, skew or drift, so that the sweep finds no bad tap;
-                  every converter valid within 30,900 conv cycles (251.5 us, the training after conv
-                  reset, the search restarted from the largest start and the search of a steady eye
-                  of the Clocks chapter) and from then on, every valid word right, every other word
-                  zero, and LANE_STATUS bits 1 and 2 clear for 67,020 cycles (545.4 us, past the
-                  latest rise of bit 2)
+static_phase      from the conv reset, every lane of every fitted converter changes a fixed time
+                  after the bit clock edge, without jitter, skew or drift, so that the sweep finds
+                  no bad tap; every converter valid within 30,900 conv cycles (251.5 us, the sum of
+                  the training after conv reset, the search restarted from the largest start and
+                  the search of a steady eye in the Clocks and resets chapter, Search time-out) and
+                  from then on, every valid word right, every other word zero, and LANE_STATUS bits
+                  1 and 2 clear for 67,020 cycles (545.4 us, past the latest rise of bit 2)
 ================= ==================================================================================
 
-In the last three tests a still or followed converter must stay valid from its first valid word,
-with every word right and neither flag. Its sampling point must stay 790 ps or more from the
-nearest data edge while its data eye ends at least two taps inside the delay range, and this check
-is reported as ``tolerated_rate_margin`` or ``above_rate_margin``. Near an end of the range the
-tracker holds the tap midway between the one real edge and the end, so the margin is not judged
-there. The rate of 20 ps/us is faster than one tap per search update at every reach, because the
-shortest update (R = 1, 162 conv cycles) gives 25 ps in 1.318 us, which is 19.0 ps/us. The wander
-and runaway tests also require that no followed converter sets its time-out.
+In the tolerated_rate, above_rate and search_timeout tests a still or followed converter must stay
+valid from its first valid word, with every word right and neither flag. Its sampling point must
+stay 790 ps or more from the nearest data edge while its data eye ends at least two taps inside the
+delay range, and this check is reported as ``tolerated_rate_margin`` or ``above_rate_margin``. Near
+an end of the range the tracker holds the tap midway between the one real edge and the end, so the
+margin is not judged there. The rate of 20 ps/us is faster than one tap per search update at every
+reach, because the shortest update (R = 1, 162 conv cycles) gives 25 ps in 1.318 us, which is 19.0
+ps/us. The wander and runaway tests also require that no followed converter sets its time-out.
 
 The drift test is judged by where the tap ends and not by how far it moved, because a training
 window cut by the end of the sweep leaves the start tap off the eye centre. The wander and runaway
@@ -351,10 +351,10 @@ as a check of its own. On the tracker of 9256de5 the test fails at 10 of the 15 
 the 85 sweep phases on both variants (``runs/adc-static-phase-test.md``).
 
 ``run.py --case NAME`` runs one of the four tests alone, and ``--jobs N`` runs the seeds and phases
-side by side (2 by default). ``run.py --coverage DIR`` builds the receiver testbench with line coverage,
-runs every seed of both variants and reports the line coverage of ``rtl/io/``, and it fails if
-``adc_tracker.sv`` is below 80% or a run writes no data. The release's coverage is taken from the
-top-level testbench alone and does not include this figure.
+side by side (2 by default). ``run.py --coverage DIR`` builds the receiver testbench with line
+coverage, runs every seed of both variants and reports the line coverage of ``rtl/io/``, and it
+fails if ``adc_tracker.sv`` is below 80% or a run writes no data. The release's coverage is taken
+from the top-level testbench alone and does not include this figure.
 
 The figures below come from one ``run-all`` of the twelve cases of A and the six of B in each
 build on the shared machine, with a load average of 6 to 15 from other jobs.
