@@ -4,8 +4,8 @@
 usage: run.py [--jobs N] [--case NAME] [--sweep] [--coverage DIR]
 
 --case runs only that case of the receiver bench (tolerated_rate, above_rate, search_timeout or static_phase).
-static_phase runs once per phase and variant, on the phases of STATIC_PHASES, or on every tap of a bit with
---sweep.
+static_phase runs once per phase and variant on seed 1, on the 15 phases of STATIC_PHASES, or with --sweep on
+every tap of a bit and the same three phases between taps (85 phases, which the release runs).
 --coverage builds the receiver bench with line coverage, runs it on every seed of both variants and
 reports the line coverage of rtl/io/ from the merged data.
 """

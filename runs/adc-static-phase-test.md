@@ -45,5 +45,5 @@ DECIDE 171545526 T 72 R 40 low 1 high 0 grown 0 found 00 searching 1 locked 0
 
 - The bound of 251.5 us is taken from the chapter's figures for the largest start. The figure of about 112 us (training and the search of a steady 73-tap eye) does not apply to a jitter-free sweep, because on the present RTL no passing converter was valid before 151.8 us. The latest passing converter was 14.6 us inside the bound (A at 400 and 425 ps). The chapter's figures do not count the travel of T from tap 64 to an eye centre far from it, so a mended tracker that adds updates could exceed the bound at those phases.
 - Only seed 1 is run, so each phase is tried with one set of bit offsets and data. Phases finer than one tap were tried only at 1,230, 1,331 and 1,380 ps.
-- The added wall time in CI was measured on the case alone, `taskset -c 0-2 python3 tb/unit/io/run.py --case static_phase` with the runner's usual two jobs on three cores: 36 s for both builds and the 30 runs, with a load average of about 9 from other jobs. The whole suite with two jobs was not run, because its four builds of three threads each would exceed the three cores allowed on this machine. The whole suite, `python3 tb/unit/io/run.py --jobs 1`, took 448 s and gave `2054 passed, 114 failed`, every failure a static_phase check and every older case passing (1,688 checks).
+- The added wall time in CI was measured on the case alone, `taskset -c 0-2 python3 tb/unit/io/run.py --case static_phase` with the runner's usual two jobs on three cores: 36 s for both builds and the 30 runs, with a load average of about 9 from other jobs. The whole suite with two jobs was not run, because its two builds at a time, of three threads each, would exceed the three cores allowed on this machine. The whole suite, `python3 tb/unit/io/run.py --jobs 1`, took 448 s and gave `2054 passed, 114 failed`, every failure a static_phase check and every older case passing (1,688 checks).
 - The sampling margin is printed but not judged in this case.
