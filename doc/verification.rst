@@ -210,16 +210,18 @@ Running
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
 and every case (or those in ``CASES``) three at a time (``CASE_JOBS``), and ends with a line ``N
 passed, N failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both
-variants at once and runs all twenty-four cases on each in one pool with one summary, the cases with
+variants at once and runs all twenty-six cases on each in one pool with one summary, the cases with
 the longest time limit first. A case's wall-clock limit is 900 s for each 1,500 us of its simulated
 limit. It is kept outside CI. ``make -C tb/top run-all`` is the CI run; ``flow/run_tests.py`` runs it
 with six cases at a time. It runs
-``normal`` on both variants and every other case but ``pps_jitter``, ``config_write_boundary`` and
-``default_slot_window`` on one of them, which keeps it within the time that twelve cases of A and
+``normal`` on both variants and every other case but ``pps_jitter``, ``config_write_boundary``,
+``default_slot_window``, ``pps_after_clock_stop`` and ``pps_before_clock_stop`` on one of them, which keeps it within the time that twelve cases of A and
 six of B took before. ``loopback``, which simulates 863 us, runs on B. ``config_write_boundary`` simulates 14.6 ms in A, which took 1,078 s with the
 testbench of commit 7863069.
 ``default_slot_window`` simulates 3.8 ms on either variant and took 316 s in A and 273 s in B, one
 case at a time at a load average of about 10.
+The two clock stop cases simulate 1,303 us each and took 121 to 136 s on either variant, three
+cases at a time (``runs/pps-clock-stop-test.md``).
 
 ======= ============================================================================================
 Variant Cases run by ``run-all``
@@ -514,6 +516,23 @@ Case                      What it does and checks                               
                           flagged sample to the next slot's. Every other slot and antenna is
                           exact against the model, and LOOPBACK reads back with bits 3:2
                           zero in B.
+``pps_after_clock_stop``  Start on 1PPS at SFN 1023 slot 18. Late in the second slot of each
+                          timeline the ADC clock stops and a 1PPS edge comes 10, 35 or 60 ns
+                          after its last edge, inside the clock monitor's window, or 1 us
+                          after it, with no conv edge after the 1PPS edge. The clock returns
+                          20 us after the stop, and the first edge after STATUS shows the
+                          lanes trained restarts the timer, whose first tick must carry the
+                          resumed flag and slot + 32 (one PPS period from the start edge and
+                          one from the edge at the stop, modulo 20,480). Each restarted
+                          timeline is the started timeline of the next offset. PPS_COUNT
+                          counts every edge, and the last timeline is exact against the
+                          model.
+``pps_before_clock_stop`` As ``pps_after_clock_stop``, with the edge 4, 60, 150 or 400 ns
+                          before the last ADC clock edge. An edge followed by six or more
+                          conv edges is taken by the timer, so the restart must carry the
+                          slot after the edge's own plus one PPS period (slot + 18). One
+                          followed by at most one conv edge must give slot + 32, and one
+                          followed by two to five may give either.
 ========================= ================================================================== ========
 
 Every case checks the powers and flag 5 of every tick, so ``conv_restart`` covers a lost

@@ -19,7 +19,7 @@ SIMULATOR := $(WORK)/obj/qru_top_tb
 CASES_ALL := normal pps_wrap nco_switch tick_timing acceptance duplicates incomplete link_loss \
              conv_restart config_retention resets tx_advance pps_phase late_fragment receive_resets \
              conv_reset dac_reset pps_jitter gain_slots power_resets stop_restart config_write_boundary \
-             default_slot_window loopback
+             default_slot_window loopback pps_after_clock_stop pps_before_clock_stop
 CASES ?= $(CASES_ALL)
 
 # CI runs normal on both variants and every other case on one, to stay within its time; run-release

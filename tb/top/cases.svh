@@ -1458,6 +1458,133 @@
     check(dac_starts == 1, $sformatf("the DAC crossing started %0d times after one dac reset", dac_starts));
     end_run();
   endtask
+
+  // a 1PPS edge placed against an ADC clock stop in the second slot of a timeline started on 1PPS, and a
+  // restart on the first edge after the lanes have trained. Each restarted timeline is the started
+  // timeline of the next offset, and the last one runs on for the checker.
+  longint conv_rising_edges = 0;
+  realtime clock_stop_time;
+
+  always @(posedge conv_clock_seen) conv_rising_edges++;
+
+  function automatic string edge_name(input int offset_ns);
+    return $sformatf("1PPS edge %0d ns %s the ADC clock stop", offset_ns < 0 ? -offset_ns : offset_ns,
+                     offset_ns < 0 ? "before" : "after");
+  endfunction
+
+  task automatic pulse_pps();
+    raise_pps();
+    fork
+      begin
+        #(5.0 * MICROSECOND);
+        pps = 0;
+      end
+    join_none
+  endtask
+
+  // the source stops only at a sample boundary, so the stop is set whole samples ahead and the edge can
+  // lead it. The stop time is that of the last bit clock edge, and conv_edges counts the conv clock edges
+  // after the 1PPS edge.
+  task automatic stop_clock_at_pps(input int offset_ns, output int conv_edges);
+    realtime sample_time = 1.0e12 / (61.44e6 * (1.0 + adc.ppm * 1.0e-6));
+    int ahead = (offset_ns < 0 ? int'($ceil(-real'(offset_ns) * 1000.0 / sample_time)) : 0) + 2;
+    longint edges_before = 0;
+    @(adc.sample_index);
+    clock_stop_time = $realtime + real'(ahead) * sample_time - sample_time / 8.0;
+    fork
+      begin
+        repeat (ahead - 1) @(adc.sample_index);
+        adc.running = 0;
+      end
+      begin
+        #(clock_stop_time + real'(offset_ns) * 1000.0 - $realtime);
+        edges_before = conv_rising_edges;
+        pulse_pps();
+      end
+    join
+    #(clock_stop_time + real'(offset_ns > 0 ? offset_ns : 0) * 1000.0 + MICROSECOND - $realtime);
+    conv_edges = int'(conv_rising_edges - edges_before);
+  endtask
+
+  // an edge that the running timer takes in slot n, from cycle 2 on, makes the next edge start slot
+  // n + 1 + SLOTS_PER_PPS, and an edge that conv never sees adds SLOTS_PER_PPS in ctl. The timer acts on
+  // an edge about four conv cycles after it first samples it high, so an edge followed by two to five conv
+  // edges before the stop may go either way.
+  task automatic clock_stop_restarts(input int offsets_ns[$]);
+    int started, expected, alternative, edges;
+    bring_up("mixed");
+    wait_ready();
+    pps_by_case = 1;
+    serving = 1;
+    fork
+      begin
+        wait (dut.timer.enable_held);
+        #(10.0 * MICROSECOND);
+        pulse_pps();
+      end
+    join_none
+    start_timer(1023, 18, 1);
+    started = current_slot;
+
+    foreach (offsets_ns[k]) begin
+      wait_slots(1);
+      #(0.75 * SLOT_TIME);
+      serving = 0;
+      dac.tolerate_frame_errors = 1;
+      frame_drops_high += phy0.send_queue.size() + phy1.send_queue.size() + 2;
+      control_drops_high += 2;
+      uplink_drops_high += 8;
+      expect_discontinuity();
+      resumed_pending = '{1, 1};
+      generation++;
+      stop_clock_at_pps(offsets_ns[k], edges);
+
+      expected = slot_after(started, edges >= 6 ? 2 + SLOTS_PER_PPS : 2 * SLOTS_PER_PPS);
+      alternative = edges >= 2 ? slot_after(started, 2 + SLOTS_PER_PPS) : expected;
+      if (offsets_ns[k] > 0)
+        check(edges == 0, $sformatf("%s: %0d conv clock edges after it", edge_name(offsets_ns[k]), edges));
+      #(clock_stop_time + 20.0 * MICROSECOND - $realtime);
+      adc.running = 1;
+
+      wait_ready();
+      #(2.0 * MICROSECOND);
+      serving = 1;
+      pulse_pps();
+      fork
+        begin
+          fork
+            @(served);
+            #(4.0 * SLOT_TIME);
+          join_any
+          disable fork;
+        end
+      join
+      if (current_slot < 0) begin
+        fail($sformatf("%s: no tick after the restart edge", edge_name(offsets_ns[k])));
+        return;
+      end
+      check(current_slot == expected || current_slot == alternative,
+            $sformatf("%s, %0d conv edges after it: restart at slot %0d, expected %0d", edge_name(offsets_ns[k]),
+                      edges, current_slot, expected));
+      note($sformatf("%s, %0d conv edges after it: restart at slot %0d, expected %0d%s", edge_name(offsets_ns[k]),
+                     edges, current_slot, expected,
+                     alternative != expected ? $sformatf(" or %0d", alternative) : ""));
+      dac.tolerate_frame_errors = 0;
+      started = current_slot;
+    end
+
+    wait_slots(1);
+    end_run();
+    expect_register(REG_PPS_COUNT, 32'(pps_edges), "PPS_COUNT");
+  endtask
+
+  task automatic case_pps_after_clock_stop();
+    clock_stop_restarts('{10, 35, 60, 1000});
+  endtask
+
+  task automatic case_pps_before_clock_stop();
+    clock_stop_restarts('{-4, -60, -150, -400});
+  endtask
 `endif
 
 `ifndef NETLIST_ANTENNAS
@@ -2584,6 +2711,8 @@
   `CASE_PROCESS(dac_reset)
   `CASE_PROCESS(config_write_boundary)
   `CASE_PROCESS(default_slot_window)
+  `CASE_PROCESS(pps_after_clock_stop)
+  `CASE_PROCESS(pps_before_clock_stop)
 `endif
 
   initial begin
