@@ -1468,8 +1468,8 @@
   always @(posedge conv_clock_seen) conv_rising_edges++;
 
   function automatic string edge_name(input int offset_ns);
-    return $sformatf("1PPS edge %0d ns %s the ADC clock stop", offset_ns < 0 ? -offset_ns : offset_ns,
-                     offset_ns < 0 ? "before" : "after");
+    if (offset_ns < 0) return $sformatf("1PPS edge %0d ns before the ADC clock stop", -offset_ns);
+    return $sformatf("1PPS edge %0d ns after the ADC clock stop", offset_ns);
   endfunction
 
   task automatic pulse_pps();
@@ -1542,7 +1542,7 @@
       expected = slot_after(started, edges >= 6 ? 2 + SLOTS_PER_PPS : 2 * SLOTS_PER_PPS);
       alternative = edges >= 2 ? slot_after(started, 2 + SLOTS_PER_PPS) : expected;
       if (offsets_ns[k] > 0)
-        check(edges == 0, $sformatf("%s: %0d conv clock edges after it", edge_name(offsets_ns[k]), edges));
+        check(edges == 0, $sformatf("%s, conv edges after it: %0d", edge_name(offsets_ns[k]), edges));
       #(clock_stop_time + 20.0 * MICROSECOND - $realtime);
       adc.running = 1;
 
@@ -1564,9 +1564,9 @@
         return;
       end
       check(current_slot == expected || current_slot == alternative,
-            $sformatf("%s, %0d conv edges after it: restart at slot %0d, expected %0d", edge_name(offsets_ns[k]),
+            $sformatf("%s, conv edges after it: %0d, restart at slot %0d, expected %0d", edge_name(offsets_ns[k]),
                       edges, current_slot, expected));
-      note($sformatf("%s, %0d conv edges after it: restart at slot %0d, expected %0d%s", edge_name(offsets_ns[k]),
+      note($sformatf("%s, conv edges after it: %0d, restart at slot %0d, expected %0d%s", edge_name(offsets_ns[k]),
                      edges, current_slot, expected,
                      alternative != expected ? $sformatf(" or %0d", alternative) : ""));
       dac.tolerate_frame_errors = 0;
