@@ -220,7 +220,7 @@ six of B took before. ``loopback``, which simulates 863 us, runs on B. ``config_
 testbench of commit 7863069.
 ``default_slot_window`` simulates 3.8 ms on either variant and took 316 s in A and 273 s in B, one
 case at a time at a load average of about 10.
-The two clock stop cases simulate 1,303 us each and took 121 to 136 s on either variant, three
+The two clock stop cases simulate 1,303 us each and took 120 to 129 s on either variant, three
 cases at a time (``runs/pps-clock-stop-test.md``).
 
 ======= ============================================================================================
