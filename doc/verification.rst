@@ -215,8 +215,8 @@ the longest time limit first. A case's wall-clock limit is 900 s for each 1,500 
 limit. It is kept outside CI. ``make -C tb/top run-all`` is the CI run; ``flow/run_tests.py`` runs it
 with six cases at a time. It runs
 ``normal`` on both variants and every other case but ``pps_jitter``, ``config_write_boundary``,
-``default_slot_window``, ``pps_after_clock_stop`` and ``pps_before_clock_stop`` on one of them, which keeps it within the time that twelve cases of A and
-six of B took before. ``loopback``, which simulates 863 us, runs on B. ``config_write_boundary`` simulates 14.6 ms in A, which took 1,078 s with the
+``default_slot_window``, ``pps_after_clock_stop`` and ``pps_before_clock_stop`` on one of them,
+which keeps it within the time that twelve cases of A and six of B took before. ``loopback``, which simulates 863 us, runs on B. ``config_write_boundary`` simulates 14.6 ms in A, which took 1,078 s with the
 testbench of commit 7863069.
 ``default_slot_window`` simulates 3.8 ms on either variant and took 316 s in A and 273 s in B, one
 case at a time at a load average of about 10.
