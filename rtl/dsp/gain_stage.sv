@@ -1,5 +1,5 @@
 module gain_stage #(
-  parameter bit BORROW = 1'b0
+  parameter bit SHARED = 1'b0
 ) (
   input  logic               clock,
   input  logic               reset,
@@ -17,7 +17,7 @@ module gain_stage #(
   output logic signed [15:0] output_q,
   output logic               gain_saturated,
 
-  // the first interpolator's multipliers, one a rail, in their idle cycles
+  // the second interpolator's multipliers in their idle cycles, one lane a rail or one for both
   output logic [1:0]         mac_request,
   output logic [1:0][17:0]   mac_a,
   output logic [1:0][17:0]   mac_b,
@@ -27,9 +27,8 @@ module gain_stage #(
   /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // A: sample, eight multiply steps for I and eight for Q and the output register. B: sample, eight
-  // cycles to the borrowed product and the output register. The timer's gain_delay is this figure.
-  localparam int DELAY = BORROW ? 10 : 18;
+  // sample to output, the timer's gain_delay
+  localparam int DELAY = SHARED ? 18 : 10;
 
   // the gain changes at the boundary, because no sample starts between a boundary and its flagged
   // sample and every multiply keeps the factor it started with
@@ -89,66 +88,92 @@ module gain_stage #(
       if (first_line[DELAY-2]) loop_slot <= loop;
     end
 
-  if (!BORROW) begin : g_serial
-    // One multiplier takes I and then Q of each sample with the factor it held at the sample. The
-    // output register takes I when its product is ready, because Q overwrites it 8 cycles later. A sample
-    // that comes before both products are made restarts the multiplier, and the earlier sample leaves
-    // on time with an unspecified value.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [1:0]         done;
-    logic signed [32:0] product;
-    /* verilator lint_on UNUSEDSIGNAL */
+  // held sample and its factor, read by the lender stage until both products are granted
+  logic signed [15:0] held_i;
+  logic signed [15:0] held_q;
+  logic signed [16:0] held_factor;
+
+  always_ff @(posedge clock)
+    if (input_valid) begin
+      held_i <= input_i;
+      held_q <= input_q;
+      held_factor <= factor;
+    end
+
+  if (SHARED) begin : g_shared
+    // The lane takes I and then Q. A sample that follows the previous one by 4 cycles can have its products
+    // before the previous one leaves, so each result waits in the entry of its sample's parity.
+    logic [1:0]         pending;
+    logic [2:0]         grant_line;
+    logic [2:0]         rail_line;
+    logic [2:0]         parity_line;
+    logic               arrival_parity;
+    logic               leaving_parity;
+    logic [1:0][15:0]   result_i;
+    logic [1:0][15:0]   result_q;
+    logic [1:0]         result_limited_i;
+    logic [1:0]         result_limited_q;
     logic signed [15:0] result;
-    logic               limited_held;
+    logic               result_limited;
 
-    /* verilator lint_off PINCONNECTEMPTY */
-    serial_multiplier #(.WORDS(2), .LOW_BITS(1), .OFFSET(1 << 14), .MULTIPLICAND_BITS(17)) multiply (
-      .clock(clock), .reset(reset), .start(input_valid),
-      .multiplicand(factor), .multiplier({input_q, input_i}),
-      .held(), .done(done), .product(product)
-    );
-    /* verilator lint_on PINCONNECTEMPTY */
+    always_ff @(posedge clock)
+      if (reset) begin
+        pending <= '0;
+        grant_line <= '0;
+        rail_line <= '0;
+        parity_line <= '0;
+        arrival_parity <= 1'b0;
+        leaving_parity <= 1'b0;
+      end else begin
+        grant_line <= {grant_line[1:0], mac_grant[0]};
+        rail_line <= {rail_line[1:0], !pending[0]};
+        parity_line <= {parity_line[1:0], arrival_parity};
+        if (input_valid) begin
+          pending <= 2'b11;
+          arrival_parity <= !arrival_parity;
+        end else if (mac_grant[0]) begin
+          pending <= {pending[1] && pending[0], 1'b0};
+        end
+        if (valid_line[DELAY-2]) leaving_parity <= !leaving_parity;
+      end
 
-    assign result = limit(product[32:15]);
+    assign mac_request = {1'b0, |pending};
+    assign mac_a = {18'd0, 18'(pending[0] ? held_i : held_q)};
+    assign mac_b = {18'd0, 18'(held_factor)};
+
+    assign result = limit(mac_term[0][33:16]);
+    assign result_limited = limited(mac_term[0][33:31]);
+
+    always_ff @(posedge clock)
+      if (grant_line[2]) begin
+        if (rail_line[2]) begin
+          result_q[parity_line[2]] <= result;
+          result_limited_q[parity_line[2]] <= result_limited;
+        end else begin
+          result_i[parity_line[2]] <= result;
+          result_limited_i[parity_line[2]] <= result_limited;
+        end
+      end
 
     always_ff @(posedge clock)
       if (reset) begin
         output_i <= '0;
         output_q <= '0;
-        limited_held <= 1'b0;
       end else begin
-        if (done[0]) begin
-          output_i <= result;
-          limited_held <= limited(product[32:30]);
-        end
         if (valid_line[DELAY-2]) begin
-          output_q <= result;
+          output_i <= result_i[!leaving_parity];
+          output_q <= result_q[!leaving_parity];
         end
       end
 
-    assign limited_i = limited_held;
-    assign limited_q = limited(product[32:30]);
-
-    assign mac_request = '0;
-    assign mac_a = '0;
-    assign mac_b = '0;
-  end else begin : g_borrow
-    // Each rail asks for one product from the sample on, and a lane grants it in a cycle in which it is idle,
-    // at the latest 6 cycles after the sample, so the term is ready by the output cycle. The output register
-    // takes the result when the term comes, because the next stage reads it only with output_valid.
-    logic signed [15:0] held_i;
-    logic signed [15:0] held_q;
-    logic signed [16:0] held_factor;
-    logic [1:0]         pending;
-    logic [1:0][2:0]    grant_line;
-    logic [1:0]         limited_held;
-
-    always_ff @(posedge clock)
-      if (input_valid) begin
-        held_i <= input_i;
-        held_q <= input_q;
-        held_factor <= factor;
-      end
+    assign limited_i = result_limited_i[!leaving_parity];
+    assign limited_q = result_limited_q[!leaving_parity];
+  end else begin : g_lanes
+    // Each rail asks its lane for one product from the sample on and takes the result into its output
+    // register when the term comes, because the next stage reads it only with output_valid.
+    logic [1:0]      pending;
+    logic [1:0][2:0] grant_line;
+    logic [1:0]      limited_held;
 
     always_ff @(posedge clock)
       if (reset) begin

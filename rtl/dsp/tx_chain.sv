@@ -98,10 +98,12 @@ module tx_chain #(
   logic signed [15:0] gained_q;
   logic               gain_saturated;
 
-  // in B the gain takes its products from the first interpolator's two lanes, which are idle in 2 of every 8
-  // cycles; in A that stage has one lane with a single idle cycle in time, and the gain keeps its own
-  localparam int FIRST_UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGES - 1);
-  localparam bit BORROW = 2 * FIRST_UNIQUE > PERIOD;
+  // The gain takes its products from the second interpolator, whose multipliers are idle 2 cycles of every
+  // 8 (A, one lane for both rails) or 1 of every 4 (B, a lane per rail). The first one's jobs overlap after a
+  // moved boundary and can leave no idle cycle before the sample behind the step is due.
+  localparam int LENDER = 1;
+  localparam int LENDER_UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGES - 1 - LENDER);
+  localparam bit SHARED = 2 * LENDER_UNIQUE <= (PERIOD >> LENDER);
 
   logic [1:0]       gain_request;
   logic [1:0][17:0] gain_a;
@@ -114,10 +116,10 @@ module tx_chain #(
   logic [STAGES-1:0][1:0][39:0] stage_term;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign gain_grant = stage_grant[0];
-  assign gain_term = stage_term[0];
+  assign gain_grant = stage_grant[LENDER];
+  assign gain_term = stage_term[LENDER];
 
-  gain_stage #(.BORROW(BORROW)) gain_control (
+  gain_stage #(.SHARED(SHARED)) gain_control (
     .clock          (clock),
     .reset          (gain_reset),
     .boundary       (boundary),
@@ -162,7 +164,7 @@ module tx_chain #(
   assign stage_q[0] = 18'(gained_q);
 
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    localparam bit AUX = BORROW && s == 0;
+    localparam bit AUX = s == LENDER;
 
     halfband_interpolator #(
       .ANTENNAS     (ANTENNAS),

@@ -14,13 +14,13 @@ esac
 lpf=flow/ooc/dsp/clocks.lpf
 case $chain in
   rx) top=rx_chain
-    sources="rtl/dsp/halfband_decimator.sv rtl/dsp/serial_multiplier.sv rtl/dsp/power_meter.sv rtl/dsp/rx_chain.sv" ;;
+    sources="rtl/dsp/halfband_decimator.sv rtl/dsp/power_meter.sv rtl/dsp/rx_chain.sv" ;;
   tx) top=tx_chain
-    sources="rtl/dsp/halfband_interpolator.sv rtl/dsp/tx_gate.sv rtl/dsp/serial_multiplier.sv rtl/dsp/gain_stage.sv
+    sources="rtl/dsp/halfband_interpolator.sv rtl/dsp/tx_gate.sv rtl/dsp/gain_stage.sv
       rtl/dsp/tx_chain.sv" ;;
   prefetch)
     top=tx_prefetch
-    sources="rtl/dsp/halfband_interpolator.sv rtl/dsp/tx_gate.sv rtl/dsp/serial_multiplier.sv rtl/dsp/gain_stage.sv
+    sources="rtl/dsp/halfband_interpolator.sv rtl/dsp/tx_gate.sv rtl/dsp/gain_stage.sv
       rtl/dsp/tx_chain.sv rtl/lib/reset_sync.sv rtl/lib/async_fifo.sv flow/ooc/dsp/tx_prefetch.sv"
     lpf=flow/ooc/dsp/prefetch_clocks.lpf ;;
   *) echo "chain must be rx, tx or prefetch" >&2; exit 2 ;;
