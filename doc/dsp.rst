@@ -357,6 +357,21 @@ tx_gain_rounding    x = +1, −1 and full scale on I and Q under g = 0, −32,76
 
 Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Each chain's records also pass a ``power_record`` on a sys clock of its own (7 ns), and 263 sys cycles after each record the testbench asks for its slot, which must match with the record's whole bit and power, and for another slot, which must not. A restart at the end of the case must leave nothing that matches. ``make -f tb/unit/Makefile.dsp`` builds the library cells of the crossing with the receive testbench. Every DAC sample is compared at the fixed transmit latency, 170 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed`` and ``sample_error`` pulses and the steps of the chain's ``saturations`` count are counted per slot, the count must start at zero and step by one at most, and a read of an empty FIFO fails the case. A ``slot_silent`` pulse must come with ``slot_zeroed``, and its count per slot must be 1 exactly when the enable is set and the FIFO head at the boundary is the silent marker of that slot.
 
+Two further benches drive a single chain without vectors. ``tb/unit/gain_boundary_tb.sv`` runs a ``tx_chain`` through boundaries 40 IQ samples apart, or 41, plus a step of 0 to P − 2 cycles, for every pair of consecutive steps and both sample parities, with random data, full-scale words and gains of 0, 1, 32,767, −32,768 and random values. Every gate sample (``gate_valid``) must leave the gain stage (``gained_valid``) exactly ``DELAY`` cycles later as y of its own x and its slot's gain, with its flag, and every interpolator output must equal that of a cascade of interpolators that lend nothing, fed with the same gained samples. ``tb/unit/power_boundary_tb.sv`` runs an ``rx_chain`` through three boundaries a slot apart and then a receive delay step of 1 to P − 1 converter samples either way, for every step, and compares every whole power record with the mean of its window's first S samples. In A it also fails when a counted sample finds a square of the previous one still requested in a whole window. Both print the spacings they met and ``N passed, N failed``.
+
+============ ======================================== ========================================
+Bench        A                                        B
+============ ======================================== ========================================
+gain         513 boundaries, 21,200 gate samples,     129 boundaries, 5,328 gate samples,
+             gaps of 4 to 14 cycles 64 times each,    gaps of 4 and 6 cycles 32 times each,
+             last grant 8 cycles after the sample     last grant 4 cycles after the sample
+power        93 boundaries, 31 whole records exact,   45 boundaries, 15 whole records exact
+             no request taken over, last grant 12
+             cycles after the sample
+============ ======================================== ========================================
+
+The figures are from ``make -f tb/unit/Makefile.dsp gain power`` on the RTL of fa987d5. The gain bench also passes with boundaries 2 IQ samples apart and fails with boundaries 1 sample apart, which put two short gaps together and which the timer never sends.
+
 Structure
 ---------
 
@@ -371,12 +386,11 @@ Module                    Contents
 ``halfband_decimator``    history, pair taps and output phase of one decimating stage  
 ``halfband_interpolator`` history, pair taps and output order of one interpolating stage  
 ``halfband_mac``          time-shared multiply-accumulate of one stage, both rails, and other units'
-                          products in its idle cycles (B gain, A power squares)
+                          products in its idle cycles (gain, A power squares)
 ``nco``                   phase accumulator, quarter-wave folding, ``nco_table``
 ``dsp_multiplier``        18 x 18 signed multiplier with registered operands and product
 ``gain_stage``            transmit gain of both rails, its limit and the delay G
 ``power_meter``           window count, squares, sum and division of the received power
-``serial_multiplier``     16 or 17 x 16 signed radix-4 Booth multiplier in the fabric, 8 steps a word
 ``power_record``          crossing of the power record into sys, latest record and its match
 ``loop_buffer``           middle stage, 512 x 36 buffer and read side of one antenna's IQ loop
 ========================= =====================================================================
@@ -414,11 +428,11 @@ Gain and power multiplies
 
 The gain stage multiplies each rail by F = g + 2^15, which is g with its sign bit inverted, read as an unsigned 16-bit number. For every x and g, x + ((x × g + 2^14) >>> 15) equals (x × F + 2^14) >>> 15, so no addition of x follows the product and the result is bits 32 to 15 of x × F + 2^14, limited to 16 bits.
 
-In A one ``serial_multiplier`` makes both products of a sample, I and then Q, in the 16 cycles between two gate samples. It adds one radix-4 Booth digit per cycle into a 20-bit partial sum that starts at 2^14, least significant digit first, and shifts the final product bits out. F is held at the gate sample, and the Q digits wait in the upper half of the 32-bit digit register while the I digits are used. The I product is complete 8 cycles after the sample and goes, limited, into ``output_i`` at once, because the Q product takes its place in the next cycle. The Q product is complete 16 cycles after the sample, and the output register takes it in the cycle after, which gives G = 1 + 16 + 1 = 18 cycles. G is even, so boundaries and gate samples stay on strobe cycles. The gain register is loaded at the boundary, and neither product of the sample before it uses the new gain, because the multiplier holds F from the sample on. A gate sample that follows the previous one by fewer than 16 cycles, which happens only at an irregular boundary, restarts the multiplier, and the earlier sample leaves on time with an unspecified value. A sample that is followed 16 cycles later or more is always exact, so every sample of a slot after a regular boundary is, the flagged one included.
+Both products of a sample are made on the multipliers of transmit stage 1, in cycles in which the stage's own jobs leave them idle (``aux_request`` and ``aux_grant`` of ``halfband_mac``). In A that stage has one multiplier for both rails, busy 6 cycles of every 8, which makes I and then Q. In B it has one multiplier per rail, busy 3 cycles of every 4, and each rail takes one product. The gain stage holds the sample and F from the gate sample on and requests from the next cycle, and a lane grants in any cycle in which it is idle. Three cycles after the grant the lane's term register holds 2 × x × F + 2^15, whose bits 33 to 16, limited to 16 bits, are the result. In B the result goes straight into the output register, which the first stage reads only with ``output_valid``. In A it goes into one of two result registers of its rail, chosen by the parity of the sample, and the output register takes both results of the sample in the cycle before ``output_valid``, because the next sample's products can be ready before the earlier sample leaves. Every sample therefore leaves exactly G cycles after its gate sample (18 in A, 10 in B) with its own value and its slot's gain. The gain register is loaded at the boundary, and no product of the sample before it uses the new gain, because F is held from the sample on. G is even, so boundaries and gate samples stay on strobe cycles.
 
-In B the two products are made on the multipliers of transmit stage 0, one per rail, in cycles in which the stage's own job leaves them idle (``aux_request`` and ``aux_grant`` of ``halfband_mac``). Each of them is busy 6 cycles of every 8. The stage holds the sample and F from the gate sample on, and a multiplier takes the product in its first idle cycle from the cycle after the sample. Three cycles later the stage's term register holds 2 × x × F + 2^15, and the gain stage takes bits 33 to 16, limited, straight into its output register, which the first stage reads only with ``output_valid``. In steady operation the products are taken 2 cycles after the sample. Gate samples always fall on strobe cycles, so an irregular boundary puts an even number of cycles from 2 to 14 between two of them, and in each case an idle cycle comes within 6 cycles of the sample, in time for the output 10 cycles after it. A sample that follows the previous one by fewer than 8 cycles takes over the request, and the earlier one leaves with an unspecified value as in A. The stage's own products and results do not change. Transmit stage 0 of A has one multiplier, whose single idle cycle within 6 cycles of a sample cannot serve both rails, so A keeps its serial multiplier.
+Gate samples come P cycles apart (16 in A, 8 in B) in the phase of the chain's latest boundary. A boundary whose distance from the previous one is not a multiple of P puts an even number of cycles from 4 to P + 2 between the last sample before it and the first sample after it, and the later samples are P apart again. Two TX boundaries of a chain are at least 1,376 conv cycles apart. Boundaries of consecutive slots differ from a slot by at most 2 × 511 cycles of advance, the second boundary of a timeline comes at least 2,032 cycles after the start boundary at 3,072-cycle slots, and a stop and a new start need two CONTROL writes of 11.2 us each over SPI. A short gap is therefore always between two gaps of P. Such a step makes the jobs of transmit stage 0 overlap, which can keep its multipliers busy for 10 cycles and leave no idle cycle in time for the sample behind the step, so that stage lends nothing. The jobs of stage 1 are short and start twice as often, and at every spacing the last product of a sample is granted at most 8 cycles (A) or 4 cycles (B) after it, where G leaves 14 and 6 (``gain_boundary_tb`` below).
 
-The power meter squares each output of the last stage and adds every square of a counted sample to the window sum. In A the squares are made on the last receive stage's multiplier, which its jobs leave idle 6 cycles of every 16, with the aux port of ``halfband_mac`` and no offset. In steady operation the multiplier takes I 1 cycle and Q 12 cycles after the sample, and the squares reach the sum 5 and 16 cycles after it. In B a ``dsp_multiplier`` takes I with the sample and Q in the next cycle, and the squares reach the sum 3 and 4 cycles after it. Between the previous sample's Q square and the flagged sample's I square, 3 cycles (A) or 2 (B) after the flagged sample, the sum moves to the divider and is cleared. After a boundary that moves the stage's job phase the squares can fall into the other window, but such a boundary is not steady and its windows are not whole. The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 39 conv cycles (A) or 38 (B) after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
+The power meter squares each output of the last stage and adds every square of a counted sample to the window sum. In A the squares are made on the last receive stage's multiplier, which its jobs leave idle 6 cycles of every 16, with the aux port of ``halfband_mac`` and no offset. In steady operation the multiplier takes I 1 cycle and Q 12 cycles after the sample, and the squares reach the sum 5 and 16 cycles after it. In B a ``dsp_multiplier`` takes I with the sample and Q in the next cycle, and the squares reach the sum 3 and 4 cycles after it. Between the previous sample's Q square and the flagged sample's I square, 3 cycles (A) or 2 (B) after the flagged sample, the sum moves to the divider and is cleared. After a boundary that moves the stage's job phase the squares can fall into the other window, but such a boundary is not steady and its windows are not whole. A counted sample never finds a square of the previous sample still requested, at any receive delay step from any phase, and the Q square is granted at most 12 cycles after its sample, as in steady operation (``power_boundary_tb`` below). The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 39 conv cycles (A) or 38 (B) after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
 
 NCO
 ~~~

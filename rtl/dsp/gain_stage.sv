@@ -109,10 +109,6 @@ module gain_stage #(
     logic [2:0]         parity_line;
     logic               arrival_parity;
     logic               leaving_parity;
-    logic [1:0][15:0]   result_i;
-    logic [1:0][15:0]   result_q;
-    logic [1:0]         result_limited_i;
-    logic [1:0]         result_limited_q;
     logic signed [15:0] result;
     logic               result_limited;
 
@@ -144,16 +140,20 @@ module gain_stage #(
     assign result = limit(mac_term[0][33:16]);
     assign result_limited = limited(mac_term[0][33:31]);
 
+    // the entries sit in LUT RAM, because as flip-flops they took A's DSP region past its tile figure
+    (* ram_style = "distributed" *) logic [16:0] entries_i [2];
+    (* ram_style = "distributed" *) logic [16:0] entries_q [2];
+    logic [16:0] leaving_i;
+    logic [16:0] leaving_q;
+
     always_ff @(posedge clock)
-      if (grant_line[2]) begin
-        if (rail_line[2]) begin
-          result_q[parity_line[2]] <= result;
-          result_limited_q[parity_line[2]] <= result_limited;
-        end else begin
-          result_i[parity_line[2]] <= result;
-          result_limited_i[parity_line[2]] <= result_limited;
-        end
-      end
+      if (grant_line[2] && !rail_line[2]) entries_i[parity_line[2]] <= {result_limited, result};
+
+    always_ff @(posedge clock)
+      if (grant_line[2] && rail_line[2]) entries_q[parity_line[2]] <= {result_limited, result};
+
+    assign leaving_i = entries_i[!leaving_parity];
+    assign leaving_q = entries_q[!leaving_parity];
 
     always_ff @(posedge clock)
       if (reset) begin
@@ -161,13 +161,13 @@ module gain_stage #(
         output_q <= '0;
       end else begin
         if (valid_line[DELAY-2]) begin
-          output_i <= result_i[!leaving_parity];
-          output_q <= result_q[!leaving_parity];
+          output_i <= leaving_i[15:0];
+          output_q <= leaving_q[15:0];
         end
       end
 
-    assign limited_i = result_limited_i[!leaving_parity];
-    assign limited_q = result_limited_q[!leaving_parity];
+    assign limited_i = leaving_i[16];
+    assign limited_q = leaving_q[16];
   end else begin : g_lanes
     // Each rail asks its lane for one product from the sample on and takes the result into its output
     // register when the term comes, because the next stage reads it only with output_valid.
