@@ -101,8 +101,9 @@ module gain_stage #(
     end
 
   if (SHARED) begin : g_shared
-    // The lane takes I and then Q. A sample that follows the previous one by 4 cycles can have its products
-    // before the previous one leaves, so each result waits in the entry of its sample's parity.
+    // The lane takes I and then Q. A new sample takes the request over, which the lane has always granted by
+    // then at the spacings that the gate gives. A sample that follows the previous one by 4 cycles can have
+    // its products before the previous one leaves, so each result waits in the entry of its sample's parity.
     logic [1:0]         pending;
     logic [2:0]         grant_line;
     logic [2:0]         rail_line;
