@@ -69,7 +69,35 @@ module tx_chain_tb #(
       .loop_slot          (),
       .loop_word          ()
     );
+
+    gain_checker #(.NAME(n == 0 ? "instance 0" : "instance 1")) gain_check (
+      .clock         (clock),
+      .reset         (chain.gain_control.reset),
+      .delay         (chain.gain_control.DELAY),
+      .boundary      (chain.boundary),
+      .boundary_gain (chain.boundary_gain),
+      .gate_valid    (chain.gate_valid),
+      .gate_first    (chain.gate_first),
+      .gate_i        (chain.gate_i),
+      .gate_q        (chain.gate_q),
+      .gained_valid  (chain.gained_valid),
+      .gained_first  (chain.gained_first),
+      .gained_i      (chain.gained_i),
+      .gained_q      (chain.gained_q)
+    );
   end
+
+  function automatic int gain_failures(input int n);
+    return (n == 0) ? g_chain[0].gain_check.failures : g_chain[1].gain_check.failures;
+  endfunction
+
+  function automatic int gain_checked(input int n);
+    return (n == 0) ? g_chain[0].gain_check.checked : g_chain[1].gain_check.checked;
+  endfunction
+
+  function automatic string gain_message(input int n);
+    return (n == 0) ? g_chain[0].gain_check.message : g_chain[1].gain_check.message;
+  endfunction
 
   logic [31:0]  counts [6];
   logic [67:0]  fifo_memory [MAX_ENTRIES];
@@ -151,6 +179,9 @@ module tx_chain_tb #(
     int event_errors [2];
     int saturation_errors [2];
     int expected_saturations [2];
+    int gain_start [2];
+    int gain_errors [2];
+    int gain_count [2];
     string report;
 
     directory = {vectors, "/", name};
@@ -214,6 +245,10 @@ module tx_chain_tb #(
     end
     report = "";
     total = 2 * samples + LATENCY_LIMIT;
+    for (int n = 0; n < 2; n++) begin
+      gain_start[n] = gain_failures(n);
+      gain_count[n] = gain_checked(n);
+    end
 
     for (int cycle = -RESET_CYCLES; cycle < total; cycle++) begin
       @(negedge clock);
@@ -335,14 +370,24 @@ module tx_chain_tb #(
         report = {report, $sformatf("\n     instance %0d read the FIFO %0d times while empty", n, empty_reads[n])};
     end
 
+    // every gate sample of both instances against the gain stage's output
+    for (int n = 0; n < 2; n++) begin
+      gain_errors[n] = gain_failures(n) - gain_start[n];
+      gain_count[n] = gain_checked(n) - gain_count[n];
+      if (gain_count[n] == 0) gain_errors[n]++;
+      if (gain_errors[n] != 0)
+        report = {report, $sformatf("\n     instance %0d: %0d gain stage outputs wrong, last %s", n, gain_errors[n],
+                                    gain_message(n))};
+    end
+
     silent_slots = 0;
     for (int k = 0; k < boundaries; k++) silent_slots += int'(silent_expected[0][k]);
 
-    if (mismatches[0] != 0 || event_errors[0] != 0 || saturation_errors[0] != 0 || empty_reads[0] != 0
+    if (gain_errors[0] != 0 || gain_errors[1] != 0 || mismatches[0] != 0 || event_errors[0] != 0 || saturation_errors[0] != 0 || empty_reads[0] != 0
         || ((dual != 0 || pair != 0) && (mismatches[1] != 0 || event_errors[1] != 0 || saturation_errors[1] != 0
                                          || empty_reads[1] != 0))) begin
-      $display("FAIL %s: %0d DAC mismatches, %0d event errors, %0d saturation errors; second instance %0d mismatches, %0d event errors, %0d saturation errors; latency %0d cycles (%0d zeroed, %0d errors, %0d and %0d saturations expected)%s",
-               name, mismatches[0], event_errors[0], saturation_errors[0], mismatches[1], event_errors[1],
+      $display("FAIL %s: %0d and %0d gain errors, %0d DAC mismatches, %0d event errors, %0d saturation errors; second instance %0d mismatches, %0d event errors, %0d saturation errors; latency %0d cycles (%0d zeroed, %0d errors, %0d and %0d saturations expected)%s",
+               name, gain_errors[0], gain_errors[1], mismatches[0], event_errors[0], saturation_errors[0], mismatches[1], event_errors[1],
                saturation_errors[1], latency[0], expected_zeroed, expected_errors, expected_saturations[0],
                expected_saturations[1], report);
       failed++;
@@ -355,8 +400,8 @@ module tx_chain_tb #(
       else if (pair != 0)
         suffix = $sformatf(", second instance exact with its own gains %0d cycles %s", delay[1] > delay[0] ?
                            delay[1] - delay[0] : delay[0] - delay[1], delay[1] > delay[0] ? "later" : "earlier");
-      $display("PASS %s: %0d DAC samples exact, %0d zeroed, %0d silent, %0d errors, %0d saturations, latency %0d cycles%s",
-               name, samples, expected_zeroed, silent_slots, expected_errors, expected_saturations[0], latency[0], suffix);
+      $display("PASS %s: %0d DAC samples exact, %0d and %0d gain outputs exact, %0d zeroed, %0d silent, %0d errors, %0d saturations, latency %0d cycles%s",
+               name, samples, gain_count[0], gain_count[1], expected_zeroed, silent_slots, expected_errors, expected_saturations[0], latency[0], suffix);
       passed++;
     end
   endtask

@@ -53,7 +53,35 @@ module tx_loop_tb #(
       .sample_error       (sample_error[n]),
       .saturations        (saturations[n])
     );
+
+    gain_checker #(.NAME(n == 0 ? "instance 0" : "instance 1")) gain_check (
+      .clock         (clock),
+      .reset         (chain.gain_control.reset),
+      .delay         (chain.gain_control.DELAY),
+      .boundary      (chain.boundary),
+      .boundary_gain (chain.boundary_gain),
+      .gate_valid    (chain.gate_valid),
+      .gate_first    (chain.gate_first),
+      .gate_i        (chain.gate_i),
+      .gate_q        (chain.gate_q),
+      .gained_valid  (chain.gained_valid),
+      .gained_first  (chain.gained_first),
+      .gained_i      (chain.gained_i),
+      .gained_q      (chain.gained_q)
+    );
   end
+
+  function automatic int gain_failures(input int n);
+    return (n == 0) ? g_chain[0].gain_check.failures : g_chain[1].gain_check.failures;
+  endfunction
+
+  function automatic int gain_checked(input int n);
+    return (n == 0) ? g_chain[0].gain_check.checked : g_chain[1].gain_check.checked;
+  endfunction
+
+  function automatic string gain_message(input int n);
+    return (n == 0) ? g_chain[0].gain_check.message : g_chain[1].gain_check.message;
+  endfunction
 
   logic [31:0]  counts [6];
   logic [67:0]  fifo_memory [MAX_ENTRIES];
@@ -111,6 +139,9 @@ module tx_loop_tb #(
     int errors [2];
     int edge_values [2];
     int silenced;
+    int gain_start [2];
+    int gain_errors [2];
+    int gain_count [2];
     int expected_zeroed;
     int expected_errors;
     string report;
@@ -181,6 +212,10 @@ module tx_loop_tb #(
       errors[n] = 0;
     end
 
+    for (int n = 0; n < 2; n++) begin
+      gain_start[n] = gain_failures(n);
+      gain_count[n] = gain_checked(n);
+    end
     for (int cycle = -RESET_CYCLES; cycle < 2 * samples + LATENCY_LIMIT; cycle++) begin
       @(negedge clock);
       reset = (cycle < 0);
@@ -249,19 +284,28 @@ module tx_loop_tb #(
                                     errors[n], expected_zeroed, expected_errors)};
     end
 
+    for (int n = 0; n < 2; n++) begin
+      gain_errors[n] = gain_failures(n) - gain_start[n];
+      gain_count[n] = gain_checked(n) - gain_count[n];
+      if (gain_count[n] == 0) gain_errors[n]++;
+      if (gain_errors[n] != 0)
+        report = {report, $sformatf("\n     instance %0d: %0d gain stage outputs wrong, last %s", n, gain_errors[n],
+                                    gain_message(n))};
+    end
+
     if (silenced == 0 || edge_values[0] == 0 || edge_values[1] == 0) begin
       $display("FAIL %s: the model has %0d non-zero samples in the looped slots and %0d and %0d at their edges", name,
                silenced, edge_values[0], edge_values[1]);
       failed++;
-    end else if (mismatches[0] != 0 || mismatches[1] != 0 || empty_reads[0] != 0 || empty_reads[1] != 0
+    end else if (gain_errors[0] != 0 || gain_errors[1] != 0 || mismatches[0] != 0 || mismatches[1] != 0 || empty_reads[0] != 0 || empty_reads[1] != 0
                  || zeroed[0] != expected_zeroed || zeroed[1] != expected_zeroed || errors[0] != expected_errors
                  || errors[1] != expected_errors) begin
-      $display("FAIL %s: %0d and %0d DAC mismatches at a latency of %0d cycles%s", name, mismatches[0], mismatches[1],
-               LATENCY, report);
+      $display("FAIL %s: %0d and %0d gain errors, %0d and %0d DAC mismatches at a latency of %0d cycles%s", name, gain_errors[0], gain_errors[1],
+               mismatches[0], mismatches[1], LATENCY, report);
       failed++;
     end else begin
-      $display("PASS %s: %0d DAC samples exact on each instance at delays %0d and %0d, %0d model samples silenced", name,
-               samples, delay[0], delay[1], silenced);
+      $display("PASS %s: %0d DAC samples exact on each instance at delays %0d and %0d, %0d model samples silenced, %0d and %0d gain outputs exact",
+               name, samples, delay[0], delay[1], silenced, gain_count[0], gain_count[1]);
       passed++;
     end
   endtask
