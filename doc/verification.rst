@@ -113,6 +113,10 @@ tick powers                checker: every tick's four powers and flag 5 against 
 chain timing               checker: every chain boundary against the nominal boundary, and
                            each TX chain's ``dac_sample`` against the model at the fixed
                            latency
+gain stage                 every gate sample of every TX chain leaves ``gain_control`` exactly
+                           its ``DELAY`` cycles later as sat16(x + ((x g + 2^14) >>> 15)) on
+                           I and Q with the gain of its own slot, and no output comes without
+                           a gate sample (``tb/common/gain_checker.sv``)
 ========================== ====================================================================
 
 The checker aligns the model once per timeline. The ADC sample at the nominal boundary of the
@@ -120,7 +124,8 @@ first whole uplink slot is found by search back from that slot's tick. The DAC s
 first downlink slot with data is found the same way. Both alignments are then held for every
 slot of the timeline, with each antenna's receive delay and transmit advance applied. The first
 uplink slot of a timeline and the last DAC slot of a timeline are not compared, because their
-history or their end is cut by the start or stop. A slot that may legitimately go out either as
+history or their end is cut by the start or stop, except that every word of a looped first uplink
+slot must be zero. A slot that may legitimately go out either as
 data or as zeros is tried both ways, and one of them must match exactly. A ``dac_restart`` line in
 the schedule marks a restart of the DAC crossing within a timeline. The DAC alignment is then found
 again from the slot it names, with one offset for every antenna, and the slot before it is marked
@@ -132,11 +137,14 @@ and zeros after, so the filter precursor in the slot before and the tail in the 
 judged exactly, which holds for any cut point more than one filter span from both ends of the slot.
 
 The first TX boundary of a timeline comes in the start cycle and the second one G + 2 x TX_ADVANCE
-cycles before the nominal boundary, so the two are not a whole number of IQ samples apart. The DSP
-chapter leaves the outputs whose filter windows span such a step unspecified. The checker therefore
-leaves out the DAC samples from two IQ samples before the flagged sample of the second slot to one
-IQ sample after it, widened on each side by the reach of the interpolators (49 DAC samples in A, 27
-in B). Every other sample of the first two slots is compared.
+cycles before the nominal boundary, so the two are not a whole number of IQ samples apart. A change
+of TX_ADVANCE by a part of an IQ sample makes the same kind of step. The checker models the IQ
+samples of each grid on their own and takes the model's outputs of the new grid from the flagged
+sample of the step on. The DSP chapter leaves the outputs whose filter windows span a step
+unspecified, so with L the last gate sample before the step, P the flagged sample after it and the
+reach of the interpolators (49 DAC samples in A, 27 in B), the checker leaves out every DAC sample n
+with n − reach < P and n + reach > L. Every other sample is compared. The spacing of the first two
+boundaries is taken from the chain log.
 
 The receive boundary of slot m uses the delay latched at the nominal boundary of m. The transmit
 boundary of slot m comes before that nominal boundary, so it uses the advance latched at the
@@ -210,12 +218,12 @@ Running
 ``make -C tb/top run ANTENNAS=4`` builds the simulator for one variant, runs the checker test
 and every case (or those in ``CASES``) three at a time (``CASE_JOBS``), and ends with a line ``N
 passed, N failed``. It exits non-zero on any failure. ``make -C tb/top run-release`` builds both
-variants at once and runs all twenty-four cases on each in one pool with one summary, the cases with
+variants at once and runs all twenty-six cases on each in one pool with one summary, the cases with
 the longest time limit first. A case's wall-clock limit is 900 s for each 1,500 us of its simulated
 limit. It is kept outside CI. ``make -C tb/top run-all`` is the CI run; ``flow/run_tests.py`` runs it
 with six cases at a time. It runs
-``normal`` on both variants and every other case but ``pps_jitter``, ``config_write_boundary`` and
-``default_slot_window`` on one of them, which keeps it within the time that twelve cases of A and
+``normal`` on both variants and every other case but ``pps_jitter``, ``config_write_boundary``,
+``default_slot_window`` and ``gain_start`` on one of them, which keeps it within the time that twelve cases of A and
 six of B took before. ``loopback``, which simulates 863 us, runs on B. ``config_write_boundary`` simulates 14.6 ms in A, which took 1,078 s with the
 testbench of commit 7863069.
 ``default_slot_window`` simulates 3.8 ms on either variant and took 316 s in A and 273 s in B, one
@@ -225,7 +233,8 @@ case at a time at a load average of about 10.
 Variant Cases run by ``run-all``
 ======= ============================================================================================
 A       ``normal``, ``nco_switch``, ``acceptance``, ``duplicates``, ``link_loss``, ``conv_restart``,
-        ``config_retention``, ``tx_advance``, ``late_fragment``, ``gain_slots``, ``stop_restart``
+        ``config_retention``, ``tx_advance``, ``late_fragment``, ``gain_slots``, ``stop_restart``,
+        ``gain_advance_step``
 B       ``normal``, ``tick_timing``, ``incomplete``, ``pps_wrap``, ``resets``, ``pps_phase``,
         ``receive_resets``, ``conv_reset``, ``dac_reset``, ``gain_slots``, ``power_resets``,
         ``loopback``
@@ -514,6 +523,21 @@ Case                      What it does and checks                               
                           flagged sample to the next slot's. Every other slot and antenna is
                           exact against the model, and LOOPBACK reads back with bits 3:2
                           zero in B.
+``gain_start``            Three timelines started on 1PPS with nonzero DEFAULT_GAIN, the
+                          second slot sent after the first tick and decided 60 sys cycles
+                          ahead of the earliest TX boundary. Advances 152, 353, 241 and 296,
+                          then 100, 445, 250 and 377, then 401, 511, 180 and 445 (B: 152 and
+                          353, 241 and 445, 296 and 401), receive delay 427 on antenna 1 and
+                          LOOPBACK 0010, 1111 and 0101 for the first two slots. The gain
+                          checker at every second boundary, the looped words of the second
+                          slot, the zero words of a looped first slot and the DAC samples
+                          outside the windows that span the step. The second slot must
+                          carry data.
+``gain_advance_step``     TX_ADVANCE of antenna 0 raised between played slots by a part of
+                          an IQ sample (364 to 487 in A, 4 to 498 in B), which cuts the slot
+                          short and zeros the next, and four slots later lowered back. The
+                          gain checker at both steps and the DAC samples outside the
+                          windows that span them.
 ========================= ================================================================== ========
 
 Every case checks the powers and flag 5 of every tick, so ``conv_restart`` covers a lost
@@ -786,6 +810,8 @@ Case           Looped slots
 tx_loop_one    slot 3, between played slots 2 and 4
 tx_loop_two    slots 2 and 3, between played slots 1 and 4
 ============== ================================================================================================
+
+Both transmit testbenches run the gain checker of the top-level testbench on each instance, so a case also fails on a wrong gain stage output, and every case must check at least one. With ``+gain_checker_bent`` the checker expects one LSB more and every case fails.
 
 A case fails before it runs when a looped slot is not a played slot between played slots, or when the model has no non-zero sample in the looped slots or at their edges, since it would then prove nothing. ``make -f tb/unit/Makefile.dsp loop`` builds and runs it for both variants, and ``make -f tb/unit/Makefile.dsp`` runs it after the receive and transmit testbenches. ``LOOP_PLUSARGS=+loop_off`` holds ``boundary_loop`` low against the same expectations, and every case must then fail.
 

@@ -38,6 +38,7 @@ module gain_checker #(
 
   int checked = 0;
   int failures = 0;
+  int nonzero = 0;
   int sample_index = 0;
   string message = "";
 
@@ -98,6 +99,7 @@ module gain_checker #(
         s.y_q = gained(gate_q, slot_gain);
         expected.push_back(s);
         sample_index++;
+        if (gate_i != 0 || gate_q != 0) nonzero++;
       end
       if (boundary === 1'b1) captured_gain = boundary_gain;
     end

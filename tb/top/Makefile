@@ -19,13 +19,13 @@ SIMULATOR := $(WORK)/obj/qru_top_tb
 CASES_ALL := normal pps_wrap nco_switch tick_timing acceptance duplicates incomplete link_loss \
              conv_restart config_retention resets tx_advance pps_phase late_fragment receive_resets \
              conv_reset dac_reset pps_jitter gain_slots power_resets stop_restart config_write_boundary \
-             default_slot_window loopback
+             default_slot_window loopback gain_start gain_advance_step
 CASES ?= $(CASES_ALL)
 
 # CI runs normal on both variants and every other case on one, to stay within its time; run-release
 # runs every case on both
 CASES_CI_4 := normal nco_switch acceptance duplicates link_loss conv_restart config_retention tx_advance \
-              late_fragment gain_slots stop_restart
+              late_fragment gain_slots stop_restart gain_advance_step
 CASES_CI_2 := normal tick_timing incomplete pps_wrap resets pps_phase receive_resets conv_reset dac_reset \
               gain_slots power_resets loopback
 
@@ -39,7 +39,7 @@ else ifneq ($(DELAY_CELLS),timed)
 $(error DELAY_CELLS must be zero or timed, not $(DELAY_CELLS))
 endif
 TESTBENCH := $(HERE)/qru_tb_pkg.sv $(HERE)/clock_source.sv $(HERE)/adc_source.sv $(HERE)/dac_sink.sv \
-             $(HERE)/rgmii_phy.sv $(HERE)/sram_model.sv $(HERE)/qru_top_tb.sv
+             $(HERE)/rgmii_phy.sv $(HERE)/sram_model.sv $(REPO)/tb/common/gain_checker.sv $(HERE)/qru_top_tb.sv
 INCLUDES := $(HERE)/host.svh $(HERE)/cases.svh
 
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MULTIDRIVEN \

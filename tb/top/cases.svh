@@ -2543,6 +2543,102 @@
       $fwrite(schedule_file, "loop %0d %h\n", slot_sequence[n], loop_bits_of(slot_sequence[n]));
   endtask
 
+`ifndef NETLIST_ANTENNAS
+  // timelines started on 1PPS whose second TX boundaries come 2 to 14 cycles after the last gate sample of
+  // the zero slot, with data and nonzero gains in the second slot and the loop on some antennas from the
+  // first slot on
+  task automatic case_gain_start();
+    int advances[3][4] = '{'{152, 353, 241, 296}, '{100, 445, 250, 377}, '{401, 511, 180, 445}};
+    int receive[4] = '{0, 427, 3, 100};
+    logic [3:0] loops[3] = '{4'h2, 4'hF, 4'h5};
+    int seconds[3];
+    int played;
+    if (ANTENNAS == 2) advances = '{'{152, 353, 0, 0}, '{241, 445, 0, 0}, '{296, 401, 0, 0}};
+    bring_up("loop");
+    write_default_gains(64'h2000_C000_E000_4000);
+    wait_ready();
+    for (int t = 0; t < 3; t++) begin
+      int longest = 0;
+      for (int a = 0; a < ANTENNAS; a++) if (advances[t][a] > longest) longest = advances[t][a];
+
+      // the second slot is sent after the first tick, so the decision leads the earliest TX boundary by
+      // only 0.5 us
+      decision_lead = (2 * longest + 18) * 3125 / 3072 + 60;
+      register_write(REG_DECISION_LEAD, 32'(decision_lead));
+      write_delays(receive, advances[t]);
+      register_write(LOOPBACK_ADDRESS, {28'h0, loops[t]});
+      played = 0;
+      for (int a = 0; a < ANTENNAS; a++) played -= gain_nonzero[a];
+      start_timer(400 + 100 * t, 0, 1);
+      seconds[t] = slot_after(current_slot, 1);
+      send_downlink(seconds[t], generation);
+      send_downlink(slot_after(seconds[t], 1), generation);
+      serving = 1;
+      loop_changes.push_back('{current_slot, loops[t] & 4'(ANTENNA_MASK)});
+
+      // later slots unlooped, so that the uplink and the DAC have slots to align on
+      write_loopback(current_slot, 4'h0);
+      note($sformatf("timeline at advances %0d %0d %0d %0d, LOOPBACK 0x%h, DECISION_LEAD %0d", advances[t][0],
+                     advances[t][1], advances[t][2], advances[t][3], loops[t], decision_lead));
+      wait_slots(2);
+
+      // without data in the second slot the step meets only zeros
+      for (int a = 0; a < ANTENNAS; a++) played += gain_nonzero[a];
+      check(played > 0, $sformatf("no data played in slot %0d, the second of timeline %0d", seconds[t], t));
+      wait_slots(2);
+      if (t == 2) break;
+      serving = 0;
+      wait_slots(3);
+      #(SLOT_TIME / 2.0);
+      stop_timer();
+    end
+    end_run();
+    foreach (slot_sequence[n])
+      $fwrite(schedule_file, "loop %0d %h\n", slot_sequence[n], loop_bits_of(slot_sequence[n]));
+
+  endtask
+
+  // antenna 0 raises its advance between played slots by a part of an IQ sample, which cuts the slot before
+  // short, and later lowers it again, which moves the next played slot off the IQ-rate grid
+  task automatic case_gain_advance_step();
+    int receive[4] = '{0, 0, 0, 0};
+    int transmit[4] = '{364, 0, 511, 100};
+    int high = 487;
+    int n;
+    if (ANTENNAS == 2) begin
+      transmit = '{4, 301, 0, 0};
+      high = 498;
+    end
+    bring_up("loop");
+    register_write(REG_DECISION_LEAD, 32'(4 * DEFAULT_LEAD));
+    decision_lead = 4 * DEFAULT_LEAD;
+    write_delays(receive, transmit);
+    wait_ready();
+    serving = 1;
+    start_timer(800, 0, 0);
+    for (int step = 0; step < 2; step++) begin
+      int value = step == 0 ? high : transmit[0];
+      wait_slots(4);
+      n = current_slot;
+      #(3.0 * MICROSECOND);
+      register_write(REG_TX_ADVANCE, 32'(value));
+      tx_advance[0] = value;
+      applied_tx_advance = tx_advance;
+      check(current_slot == n, "TX_ADVANCE write did not finish inside its slot");
+      note($sformatf("TX_ADVANCE 0 set to %0d in slot %0d", value, n));
+
+      // a raised advance meets the last entries of slot n + 1 at the boundary of n + 2, which goes out as zeros
+      if (step == 0) begin
+        touch(slot_after(n, 2));
+        plans[slot_after(n, 2)].downlink[0] = EXPECT_ZERO;
+        plans[slot_after(n, 2)].zero_kind = 1;
+      end
+    end
+    wait_slots(4);
+    end_run();
+  endtask
+`endif
+
   // every case runs in a process of its own, because Verilator inlines each called task into its caller
   // and one process holding all cases compiles as a single function of tens of thousands of lines
   bit case_go = 0;
@@ -2584,6 +2680,8 @@
   `CASE_PROCESS(dac_reset)
   `CASE_PROCESS(config_write_boundary)
   `CASE_PROCESS(default_slot_window)
+  `CASE_PROCESS(gain_start)
+  `CASE_PROCESS(gain_advance_step)
 `endif
 
   initial begin
@@ -2697,6 +2795,14 @@
     check(dac.idle_errors == 0, $sformatf("%0d non-zero samples on unfitted DACs", dac.idle_errors));
     check(tick_count[0] > 0 && tick_count[1] > 0,
           $sformatf("ticks seen: port 0 %0d, port 1 %0d", tick_count[0], tick_count[1]));
+`ifndef NETLIST_ANTENNAS
+    begin
+      int outputs = 0;
+      for (int a = 0; a < ANTENNAS; a++) outputs += gain_checked[a];
+      check(outputs > 0, "no gain stage output checked");
+      $display("GAIN %0d gain stage outputs checked", outputs);
+    end
+`endif
     write_schedule();
     wait (error_messages.size() == 0);
     $fclose(adc.log_file);

@@ -359,6 +359,17 @@ class Checker:
             except ValueError as error:
                 self.fail(f"timeline {timeline}: uplink model for antenna {antenna}: {error}")
                 continue
+            # the first slot is sent as zeros, so a looped one returns zeros
+            if self.looped(slots[0], antenna):
+                received, present = self.received_slot(slots[0])
+                target = received[antenna::self.n]
+                valid = present[antenna::self.n]
+                bad = np.nonzero(valid & (target != 0))[0]
+                compared += int(valid.sum())
+                mismatched += len(bad)
+                if len(bad):
+                    self.fail(f"looped first uplink slot {slots[0]} antenna {antenna}: {len(bad)} of {valid.sum()} "
+                              f"words not zero, first at word {bad[0]}: {target[bad[0]]:08x}")
             for k in range(1, len(slots)):
                 slot = slots[k]
                 received, present = self.received_slot(slot)
@@ -392,18 +403,38 @@ class Checker:
         return nominal_of
 
     # downlink
-    def step_mask(self, positions, low, length):
-        """Compared samples from model sample low on, without those around the second TX boundary.
+    def step_gaps(self, slots, antenna, positions, padding):
+        """DAC samples from the last gate sample of slot j - 1 to the flagged sample of slot j, for every
+        boundary that moves the IQ-rate phase.
 
-        The start boundary and the next one are SLOT_CYCLES - G - 2 x advance cycles apart, which is not
-        a whole number of IQ samples, and the outputs whose filter windows span that step are not specified.
-        A stage that meets the step restarts its job, so the IQ samples either side of the two next to the
-        step are counted into it as well.
+        The start boundary of a timeline comes in the nominal cycle, with neither advance nor gain delay, so
+        its spacing to the next boundary is taken from the chain log where it names both once.
+        """
+        gaps = {}
+        for j in range(1, len(slots)):
+            if j == 1:
+                tx = [self.run.chain_boundaries.get(("tx", antenna, slot), []) if self.run.chain_boundaries else []
+                      for slot in slots[:2]]
+                if len(tx[0]) == 1 and len(tx[1]) == 1:
+                    spacing = tx[1][0] - tx[0][0]
+                else:
+                    spacing = positions[1] - padding - GAIN_DELAY[self.n] // 2
+            else:
+                spacing = positions[j] - positions[j - 1]
+            if spacing % self.rate:
+                gaps[j] = spacing % self.rate
+        return gaps
+
+    def step_mask(self, gaps, positions, low, length):
+        """Compared samples from model sample low on, without the outputs whose filter windows span a step.
+
+        A step lies between the last gate sample L of one slot and the flagged sample P of the next, fewer
+        than R converter samples apart. An output n spans it when n - reach < P and n + reach > L.
         """
         mask = np.ones(length, dtype=bool)
-        if len(positions) > 1:
-            first = max(positions[1] - 2 * self.rate - self.reach - low, 0)
-            last = min(positions[1] + self.rate + self.reach + 1 - low, length)
+        for j, gap in gaps.items():
+            first = max(positions[j] - gap - self.reach + 1 - low, 0)
+            last = min(positions[j] + self.reach - low, length)
             if last > first:
                 mask[first:last] = False
         return mask
@@ -441,19 +472,13 @@ class Checker:
             options.append(data)
         return options
 
-    def tx_model(self, antenna, slots, choices, padding):
-        positions = []
-        for j, slot in enumerate(slots):
-            positions.append(padding + j * self.slot_samples
-                             - self.run.slots[slot]["tx_advance"][antenna])
+    def tx_grid(self, slots, choices, positions, count):
         first = positions[0]
         length = (positions[-1] - first) // self.rate + self.samples
         stream_i = np.zeros(length, dtype=np.int64)
         stream_q = np.zeros(length, dtype=np.int64)
         boundaries = []
         for j, slot in enumerate(slots):
-            if (positions[j] - first) % self.rate:
-                raise ValueError("a transmit advance change is not a whole IQ sample")
             offset = (positions[j] - first) // self.rate
             values_i, values_q = choices[j][:2]
             stream_i[offset:offset + self.samples] = values_i
@@ -463,8 +488,26 @@ class Checker:
             entry = self.run.slots[slot]
             boundaries.append(chain.Boundary(positions[j], slot, True, entry["frequency"],
                                              entry["phase"]))
+        return chain.tx_datapath(self.n, stream_i, stream_q, first, boundaries, count)
+
+    def tx_model(self, antenna, slots, choices, padding):
+        positions = []
+        for j, slot in enumerate(slots):
+            positions.append(padding + j * self.slot_samples
+                             - self.run.slots[slot]["tx_advance"][antenna])
         count = positions[-1] + 2 * self.slot_samples
-        samples = chain.tx_datapath(self.n, stream_i, stream_q, first, boundaries, count)
+
+        # a change of advance by a part of an IQ sample starts a new IQ-rate grid, modelled on its own from
+        # its flagged sample on; the outputs whose windows span the step are masked by step_mask
+        starts = [0] + [j for j in range(1, len(slots)) if (positions[j] - positions[j - 1]) % self.rate]
+        samples = None
+        for n, start in enumerate(starts):
+            stop = starts[n + 1] if n + 1 < len(starts) else len(slots)
+            part = self.tx_grid(slots[start:stop], choices[start:stop], positions[start:stop], count)
+            if samples is None:
+                samples = part
+            else:
+                samples[positions[start]:] = part[positions[start]:]
 
         # a looped slot sends zeros from its flagged sample to the next slot's
         for j, slot in enumerate(slots):
@@ -565,12 +608,13 @@ class Checker:
                 for j, choice in zip(variable, combination):
                     picked[j] = options[j][choice]
                 model, positions = self.tx_model(antenna, slots, picked, padding)
+                gaps = self.step_gaps(slots, antenna, positions, padding)
                 bad_count = compared = nonzero = 0
                 first_bad = None
                 for start_j, stop_j, offset in segments:
                     low = positions[start_j]
                     high = positions[stop_j]
-                    mask = self.step_mask(positions, low, high - low)
+                    mask = self.step_mask(gaps, positions, low, high - low)
                     for j in range(start_j, stop_j):
                         if skips[j]:
                             mask[positions[j] - low:positions[j + 1] - low] = False
@@ -673,7 +717,7 @@ class Checker:
             model, positions = self.tx_model(antenna, slots, chosen[antenna], padding)
             offset = nominal[0] - padding + latency
             low, high = positions[1], positions[-1]
-            mask = self.step_mask(positions, low, high - low)
+            mask = self.step_mask(self.step_gaps(slots, antenna, positions, padding), positions, low, high - low)
             for j in range(1, len(slots) - 1):
                 if self.run.slots[slots[j]]["downlink"][antenna] in MASKED:
                     mask[positions[j] - low:positions[j + 1] - low] = False

@@ -337,6 +337,39 @@ module qru_top_tb;
     end
   end
 
+  // every gate sample of every TX chain against its gain stage output
+  int gain_checked[ANTENNAS];
+  int gain_nonzero[ANTENNAS];
+
+  for (genvar a = 0; a < ANTENNAS; a++) begin : gain_checks
+    int reported = 0;
+
+    gain_checker #(.NAME(a == 0 ? "TX 0" : a == 1 ? "TX 1" : a == 2 ? "TX 2" : "TX 3")) gain_check (
+      .clock         (dut.conv_clock),
+      .reset         (dut.chain[a].tx.gain_control.reset),
+      .delay         (dut.chain[a].tx.gain_control.DELAY),
+      .boundary      (dut.chain[a].tx.boundary),
+      .boundary_gain (dut.chain[a].tx.boundary_gain),
+      .gate_valid    (dut.chain[a].tx.gate_valid),
+      .gate_first    (dut.chain[a].tx.gate_first),
+      .gate_i        (dut.chain[a].tx.gate_i),
+      .gate_q        (dut.chain[a].tx.gate_q),
+      .gained_valid  (dut.chain[a].tx.gained_valid),
+      .gained_first  (dut.chain[a].tx.gained_first),
+      .gained_i      (dut.chain[a].tx.gained_i),
+      .gained_q      (dut.chain[a].tx.gained_q)
+    );
+
+    assign gain_checked[a] = gain_check.checked;
+    assign gain_nonzero[a] = gain_check.nonzero;
+
+    always @(negedge dut.conv_clock)
+      while (reported < gain_check.failures) begin
+        fail(gain_check.message);
+        reported++;
+      end
+  end
+
   // chain boundaries and chain DAC samples by conv strobe index, for the fixed latency checks of the checker
   int chain_file = 0;
   int chain_dac_file = 0;

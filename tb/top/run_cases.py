@@ -24,6 +24,7 @@ SIMULATED_LIMIT = {
     "config_write_boundary": 20000,
     "default_slot_window": 5000,
     "loopback": 2000,
+    "gain_start": 2500,
 }
 DEFAULT_LIMIT = 1500
 # wall-clock seconds per 1,500 us of simulated limit. pps_jitter took 684 to 720 s of its 900 s at load 18 to
