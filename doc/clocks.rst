@@ -208,7 +208,9 @@ An update is one probe on each side. The order of the two probes alternates from
 - If exactly one probe failed, the eye has moved toward it. The data lanes and the frame lane move one tap away from it (two taps while searching), so that T and both probe positions follow. If T already lies at that end of the delay range, the update is taken as if both probes had failed.
 - If both failed, the frame lane returns to T, and after 8 cycles the frame must read 11110000 in the trained window for 64 words. A frame error there clears the converter's trained flag and hands it back to the controller, which sweeps it again on its turn. Otherwise the eye has narrowed, and R is reduced by two taps (three taps when a search ends). If R would then fall below 12 taps, the converter is handed back instead, as on a frame error but without an alarm.
 
-The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (12 taps at 6.6 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 15 taps at 6.6 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. The search moves in steps of two taps. After an update in which both probes pass, R grows by two taps, and after an update in which one probe fails, T moves two taps away from it. Either way the probe on the leading side moves outward by two taps in every update, so it catches up with an edge that drifts by less than two taps per update (16.6 ps/us at R = 35). Once R has grown, a side counts as found when its probe fails, and a probe beyond an end of the range counts as failed. The search ends with the update after which both sides have been found. That update makes no correction, and the check at T then sets R three taps below the reach that failed, which is one or two taps inside the last good tap. This rule is met by a steady eye of either width parity, where T would otherwise step back and forth between two taps with one probe failing in each update. Under drift the trailing side is found first, and the search goes on until the leading edge is found too, so that T ends near the centre of the eye. Updates in which both probes fail before R has grown go through the check at T and reduce R by two taps, and the search goes on, because a drift during the sweep can stretch W beyond the eye. Only when the search has ended with R of 12 taps or more are the converter's samples made valid. An eye that fills the whole delay range, as with delay cells of no delay in simulation, ends its search when both probes have passed an end of the range, or when R reaches 62 or 63. For a steady eye of 73 taps the search takes about 5 updates (17 us).
+The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (12 taps at 6.6 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 15 taps at 6.6 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. The search moves in steps of two taps. After an update in which both probes pass, R grows by two taps, and after an update in which one probe fails, T moves two taps away from it. Either way the probe on the leading side moves outward by two taps in every update, so it catches up with an edge that drifts by less than two taps per update (16.6 ps/us at R = 35). Once R has grown, a side counts as found when its probe fails, and a probe beyond an end of the range counts as failed. Before R has grown, a side counts as found only in an update in which its probe fails alone, and the first growth of R clears the sides so found, because under drift that edge can have moved away by then. The search ends with the update after which both sides have been found. That update makes no correction, and the check at T then sets R three taps below the reach that failed, which is one or two taps inside the last good tap. This rule is met by a steady eye of either width parity, where T would otherwise step back and forth between two taps with one probe failing in each update. Under drift the trailing side is found first, and the search goes on until the leading edge is found too, so that T ends near the centre of the eye.
+
+W can exceed the eye in two ways. A drift during the sweep stretches it, and an eye without jitter shows the sweep no edge at all, because every tap reads a rotation of the frame, so W is 128 and R starts at 58. Updates in which both probes fail before R has grown go through the check at T, which reduces R by two taps and clears the sides found, and the search goes on. Unless R grows first, such a search ends on two updates in a row whose probes fail alone on opposite sides, one correction apart, which leaves each failed probe at most two taps past its edge, as growth does. Only when the search has ended with R of 12 taps or more are the converter's samples made valid. An eye that fills the whole delay range, as with delay cells of no delay in simulation, ends its search when both probes have passed an end of the range, or when R reaches 62 or 63. For a steady eye of 73 taps the search takes about 5 updates (17 us).
 
 The figures below are counted from the RTL for a conv cycle of 8.138 ns. A confirmation takes 87 cycles (direction, 3 moves, arrival, 8 to settle, 65 watched and the decision) and up to 11 more cycles of travel back, 98 in all.
 

@@ -71,6 +71,8 @@ module adc_tracker #(
   logic position_at_top;
   logic position_at_bottom;
   logic ending;
+  logic recording;
+  logic closing;
   logic narrow;
   logic downward;
   logic good;
@@ -176,6 +178,10 @@ module adc_tracker #(
 
   assign at_end = low_end || high_end;
   assign blocked = low_failed ? tap_at_top : tap_at_bottom;
+
+  // sides found, and the end of a search
+  assign recording = ending || (searching && earlier_failed != latest_failed);
+  assign closing = recording && (low_failed || low_beyond || low_found) && (high_failed || high_beyond || high_found);
 
   // Ticks while the converter is not valid. After a drift alarm a valid converter only holds the count, so that one
   // made valid for a few updates between alarms still times out, and no hand-back clears it. An expiry waits for
@@ -295,10 +301,13 @@ module adc_tracker #(
               locked <= 1'b0;
               state <= IDLE;
             end else begin
-              // A search that has not grown yet started wider than the eye, because the sweep's window can be
-              // stretched by a drift during the sweep, so it goes on with the smaller reach.
+              // A search that has not grown yet started wider than the eye, because a drift during the sweep can
+              // stretch the sweep's window and a sweep over an eye without jitter finds no edge. It goes on with the
+              // smaller reach and forgets the sides it has found.
               reach <= shrunk_reach;
               searching <= searching && !ending;
+              low_found <= 1'b0;
+              high_found <= 1'b0;
               locked <= locked || !searching || grown;
               first <= 1'b1;
               state <= TRAVEL;
@@ -338,14 +347,17 @@ module adc_tracker #(
           end
         end
 
-        // Once the reach has grown, the search ends when each side has failed at least once, through the check
-        // at T and without a correction, because on a steady eye of one width parity T would otherwise step back
-        // and forth between two taps with one probe failing each time. Under drift the trailing side fails first
-        // and the search goes on until the leading edge is found too, so that T ends near the centre.
+        // The search ends when each side has failed at least once, through the check at T and without a
+        // correction, because on a steady eye T would otherwise step back and forth between two taps with one probe
+        // failing each time. Before the reach has grown a side counts only when its probe fails alone, and the
+        // first growth or a check at T clears it, so that a search that only shrinks ends on two updates in a row
+        // failing on opposite sides one correction apart. Each failed probe then lies at most two taps past its
+        // edge, as after growth. Under drift the trailing side fails first and the search goes on until the
+        // leading edge is found too, so that T ends near the centre.
         DECIDE: begin
           count <= '0;
           first <= 1'b1;
-          if (ending) begin
+          if (recording) begin
             low_found <= low_found || low_failed || low_beyond;
             high_found <= high_found || high_failed || high_beyond;
           end
@@ -363,9 +375,9 @@ module adc_tracker #(
             high_found <= 1'b0;
           end
 
-          if ((low_failed && high_failed) || ((low_failed || high_failed) && blocked) ||
-              (ending && (low_failed || low_beyond || low_found) && (high_failed || high_beyond || high_found))) begin
+          if ((low_failed && high_failed) || ((low_failed || high_failed) && blocked) || closing) begin
             checking <= 1'b1;
+            if (closing) grown <= 1'b1;
             state <= TRAVEL;
           end else if (low_failed || high_failed) begin
             direction <= !low_failed;
@@ -375,6 +387,10 @@ module adc_tracker #(
             if (searching && below_top) begin
               reach <= grown_reach;
               grown <= 1'b1;
+              if (!ending) begin
+                low_found <= 1'b0;
+                high_found <= 1'b0;
+              end
 
             // Near an end the reach grows so that T stays midway between the end and the real edge. It waits for
             // a second update without a real failure, because a trailing probe pushed out at once can fail its
