@@ -210,7 +210,7 @@ An update is one probe on each side. The order of the two probes alternates from
 
 The reach is found when the tracker takes over. The window measured by the sweep cannot be used as it stands, because the eye drifts during the 45 us between its two edges (12 taps at 6.6 ps/us), and the centre taken from it lags by the drift until step 4 ends, up to about 15 taps at 6.6 ps/us. The tracker therefore starts from R = W/2 - 6, where W is the sweep's widest window, and searches. The search moves in steps of two taps. After an update in which both probes pass, R grows by two taps, and after an update in which one probe fails, T moves two taps away from it. Either way the probe on the leading side moves outward by two taps in every update, so it catches up with an edge that drifts by less than two taps per update (16.6 ps/us at R = 35). Once R has grown, a side counts as found when its probe fails, and a probe beyond an end of the range counts as failed. Before R has grown, a side counts as found only in an update in which its probe fails alone, and the first growth of R clears the sides so found, because under drift that edge can have moved away by then. The search ends with the update after which both sides have been found. That update makes no correction, and the check at T then sets R three taps below the reach that failed, which is one or two taps inside the last good tap. This rule is met by a steady eye of either width parity, where T would otherwise step back and forth between two taps with one probe failing in each update. Under drift the trailing side is found first, and the search goes on until the leading edge is found too, so that T ends near the centre of the eye.
 
-W can exceed the eye in two ways. A drift during the sweep stretches it, and an eye without jitter shows the sweep no edge at all, because every tap reads a rotation of the frame, so W is 128 and R starts at 58. Updates in which both probes fail before R has grown go through the check at T, which reduces R by two taps and clears the sides found, and the search goes on. Unless R grows first, such a search ends on two updates in a row whose probes fail alone on opposite sides, one correction apart, which leaves each failed probe at most two taps past its edge, as growth does. Only when the search has ended with R of 12 taps or more are the converter's samples made valid. An eye that fills the whole delay range, as with delay cells of no delay in simulation, ends its search when both probes have passed an end of the range, or when R reaches 62 or 63. For a steady eye of 73 taps the search takes about 5 updates (17 us).
+W can exceed the eye in two ways. A drift during the sweep stretches it, and an eye without jitter shows the sweep no edge at all, because every tap reads a rotation of the frame, so W is 128 and R starts at 58. Updates in which both probes fail before R has grown go through the check at T, which reduces R by two taps and clears the sides found, and the search goes on. Unless R grows first, such a search ends on two updates in a row whose probes fail alone on opposite sides, one correction apart, which leaves each failed probe at most two taps past its edge, as growth does. Only when the search has ended with R of 12 taps or more are the converter's samples made valid. An eye that fills the whole delay range, as with delay cells of no delay in simulation, ends its search when both probes have passed an end of the range, or when R reaches 62 or 63. For a steady eye of 73 taps the search takes about 5 updates (17 us). A search from R = 58 on an eye without jitter also moves T toward the centre of the eye on the way, and in the converter testbench with a fixed phase and no jitter it took 70 to 149 us at every phase, with the converter valid 152 to 237 us after the conv reset (``runs/adc-static-phase.md``).
 
 The figures below are counted from the RTL for a conv cycle of 8.138 ns. A confirmation takes 87 cycles (direction, 3 moves, arrival, 8 to settle, 65 watched and the decision) and up to 11 more cycles of travel back, 98 in all.
 
@@ -249,7 +249,7 @@ An eye that drifts out past an end brings its real edge toward T. The probe beyo
 Search time-out
 ~~~~~~~~~~~~~~~
 
-A converter whose eye drifts faster than two taps per update during the search corrects in every update, and the probe on the leading side never catches up with its edge. The search then never ends, and the converter is handed back only when the check at T fails. No confirmation is made before the converter is valid, so it raises no drift alarm either. Each tracker therefore counts the time in which its converter is not valid, in ticks of 1,024 conv cycles that the receiver shares among the trackers. The count is cleared while the converter is valid and has raised no drift alarm since conv reset. After an alarm it is only held while the converter is valid, because a converter that drifts too fast to track can still end a search and be valid for a few updates before each alarm. A hand-back does not clear the count, so a converter that is handed back from every search times out as well.
+A converter whose eye drifts faster than two taps per update during the search corrects in every update, and the probe on the leading side never catches up with its edge. Away from the ends of the delay range the search then never ends, and the converter is handed back only when the check at T fails, or when R would fall below 12 taps as a search ends at an end of the range. No confirmation is made before the converter is valid, so it raises no drift alarm either. Each tracker therefore counts the time in which its converter is not valid, in ticks of 1,024 conv cycles that the receiver shares among the trackers. The count is cleared while the converter is valid and has raised no drift alarm since conv reset. After an alarm it is only held while the converter is valid, because a converter that drifts too fast to track can still end a search and be valid for a few updates before each alarm. A hand-back does not clear the count, so a converter that is handed back from every search times out as well.
 
 When the count reaches 64 ticks, the converter has timed out. A converter that training holds at that moment sets ``search_timeout`` at once. A converter that the tracker holds is handed back at the end of the current probe, as on a frame error, and sets the flag in the same cycle. The flag is LANE_STATUS bit 2 and stays set until conv reset. The count then starts again from zero, and training retries the converter on its turns. If the converter later trains and its search ends, it is made valid and the flag stays set. A fitted converter that never trains, such as one without a signal, sets the flag too.
 

@@ -1,0 +1,75 @@
+# ADC tracker on a steady eye at any static phase
+
+An eye without jitter shows the training sweep no edge, because every tap reads some rotation of 11110000, so the widest window is 128 taps, training centres on tap 64 and the tracker starts its search from R = 58. Both probes then fail and each check at T takes R two taps lower. The tracker recorded a found side only once R had grown (`ending = searching && (grown || locked)`), and a search that only shrinks never grows. Once 2R came within a tap of the eye width with T on the wrong parity, one probe failed in every update, T stepped back and forth between two taps, no side was recorded and the search never ended. At 9256de5 the converter then timed out (LANE_STATUS bit 2 at about 525 us), was handed back, and did the same again after each retraining. It failed at 45 of the 85 phases swept, on both variants.
+
+Before R has grown, the tracker now records a side in an update in which that probe fails alone. A check at T that lets the search go on clears the sides found, and so does the first growth of R. A search that only shrinks therefore ends on two updates in a row whose probes fail alone on opposite sides, one correction apart, which places each failed probe at most two taps past its edge, as growth does. The end takes the existing path (check at T, R three taps lower, the least-reach hand-back). The change adds two combinational terms to DECIDE (`recording`, `closing`) and clears the found flags in two places, with no new register. The first version did not clear the flags at the first growth. A trace of the bench's `search_timeout` case (A seed 2, run alone) showed why it must: under a 20 ps/us drift a side recorded before growth was stale after it, and the grown search ended on it as soon as the other side failed. The training controller has no search that shrinks a reach. Its sweep, centring, alignment and verification all end after a fixed number of steps, so it was left as it is. The in-place search of a valid converter records from its start (`locked`), so it had no such gap.
+
+## Static phase sweep
+
+The sweep used a copy of `tb/unit/io/adc_receiver_tb.sv` under `build/static/`, not committed, with one added case: `+phase=P` sets every lane of every converter to change P ps after the bit clock edge, with no jitter, no lane skew and no drift, random data and bit offsets from `+seed`, and watches 600 us of conv time from the conv reset. Each converter must pass the bench's own `check_steady` (valid without a break from its first valid word, every word right, no drift alarm, no search time-out, zero while not valid, 790 ps or more from a data edge while clear of the range ends). The phases were 0 to 2,025 ps in 25 ps steps and 1,230, 1,331 and 1,380 ps, 85 in all, on both variants, built with Verilator 5.046 as `tb/unit/io/run.py` builds the bench. Seed 2 changes the bit offsets and data and gave the same valid times.
+
+| Variant, seed | Tracker | Phases passed | Converters never valid | Bit 2 set | Valid after conv reset | Search |
+|---|---|---|---|---|---|---|
+| A, 1 | 9256de5 | 40 of 85 | 178 of 340 | 178 | 151.8 to 236.9 us (passing phases) | not recorded |
+| A, 1 | after | 85 of 85 | 0 | 0 | 151.6 to 236.9 us | 70.2 to 148.9 us |
+| B, 1 | 9256de5 | 40 of 85 | 89 of 170 | 89 | 151.8 to 232.5 us (passing phases) | not recorded |
+| B, 1 | after | 85 of 85 | 0 | 0 | 151.6 to 232.5 us | 70.2 to 148.9 us |
+| A, 2 | 9256de5 | 40 of 85 | 177 of 340 | 177 | 151.8 to 236.9 us (passing phases) | 70.4 to 148.9 us |
+| A, 2 | after | 85 of 85 | 0 | 0 | 151.6 to 236.9 us | 70.2 to 148.9 us |
+| B, 2 | 9256de5 | 40 of 85 | 89 of 170 | 89 | 151.8 to 232.5 us (passing phases) | 70.4 to 148.9 us |
+| B, 2 | after | 85 of 85 | 0 | 0 | 151.6 to 232.5 us | 70.2 to 148.9 us |
+
+The search column runs from the rise of the converter's trained flag in training to its valid flag. The named phases, variant B, seed 1:
+
+```
+B     0 FAIL valid_us -1.0 199.4  timeout 10  taps 106 41
+B  1230 FAIL valid_us -1.0 -1.0   timeout 11  taps 64 107
+B  1331 FAIL valid_us -1.0 -1.0   timeout 11  taps 64 107
+B  1380 FAIL valid_us -1.0 -1.0   timeout 11  taps 64 105
+after:
+B     0 PASS valid_us 193.3 199.4 timeout 00  taps 42 41  margin 984 ps
+B  1230 PASS valid_us 165.5 167.7 timeout 00  taps 74 74  margin 988 ps
+B  1331 PASS valid_us 158.4 160.6 timeout 00  taps 70 70  margin 987 ps
+B  1380 PASS valid_us 155.0 157.2 timeout 00  taps 68 68  margin 988 ps
+```
+
+The tracker's state at each DECIDE of converter 0, variant B at 1,230 ps, seed 1, from a copy of each tracker with a `$display` added (simulation time in us, lf and hf the failed probes, lfound the low side found so far):
+
+```
+9256de5                                          after
+ 91.4 T=64 R=58 lf=1 hf=1                        91.4 T=64 R=58 lf=1 hf=1 lfound=0
+126.6 T=64 R=48 lf=1 hf=0                       126.6 T=64 R=48 lf=1 hf=0 lfound=0
+130.2 T=66 R=48 lf=1 hf=1                       130.2 T=66 R=48 lf=1 hf=1 lfound=1
+165.1 T=72 R=40 lf=1 hf=0                       165.1 T=72 R=40 lf=1 hf=0 lfound=0
+168.3 T=74 R=40 lf=0 hf=1                       168.3 T=74 R=40 lf=0 hf=1 lfound=1 closing=1
+171.5 T=72 R=40 lf=1 hf=0                       173.9 T=74 R=37 lf=0 hf=0 searching=0 locked=1
+174.8 T=74 R=40 lf=0 hf=1                       177.0 T=74 R=37 lf=0 hf=0 searching=0 locked=1
+... the same pair every 6.4 us                  ... the same every 3.1 us
+```
+
+## Converter bench, lint and the receiver alone
+
+`python3 tb/unit/io/run.py --jobs 1` with the change: 1,687 passed, 1 failed. The failing check is A seed 2 `search_timeout`:
+
+```
+search_timeout: converter 1 valid from 450.9 us, 651 right, 0 wrong (...), 3 drops, alarm 1 (tap 44, near an end 1), time-out 1 at 1000.6 us, tap 37
+FAIL 4518771012 ps: search_timeout: converter 1 sets its search time-out within 1 ms of the conv reset (seen 1, at 122957 cycles, 122880 allowed)
+```
+
+With the tracker of 9256de5 the same run passes (253 passed) with the same converter made valid at 450.9 us, its alarm, and the time-out at 983.4 us. A trace of both shows the two identical up to 3,957 us of simulation time, where an unconverged search of the runaway converter at R = 4 by the lower end of the range now ends on two lone failures (one beyond the end) and hands the converter back by the least reach, 6 us before the old search handed it back at R = 2. Every later step moves by that much, and the time-out lands 17 us later, past the bench's limit. The interface counts the 1 ms from the last hand-back after the converter was valid, which here is about 461 us, so the flag at 1,000.6 us is within the interface rule. The bench counts from the conv reset, and its margin on this seed was 17 us before the change. The check was left failing.
+
+`make lint`: 0 messages in `rtl/` on both variants.
+
+`flow/ooc/io/run.sh build/ooc-io-s<seed> <seed>`, seeds 1 to 3 side by side, nextpnr 0.11.1. The column for 9256de5 was run here from an archive of that commit and gives the figures of `runs/adc-closure.md`.
+
+| Run | Target | 9256de5 seed 1 | seed 2 | seed 3 | after seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|---|---|---|
+| `adc_receiver` out of context, clock | 164.02 MHz | 192.83 | 195.85 | 193.39 | 203.87 | 195.05 | 197.28 |
+| `adc_receiver` pinned, conv | 164.04 MHz | 200.56 | 197.20 | 197.36 | 195.54 | 195.35 | 182.52 |
+| `adc_receiver` out of context, LUT4 | | 1,652 | | | 1,650 | | |
+
+Every run of both commits met every clock and the script exited 0 on every seed. The pinned conv clock of seed 3 fell by 14.8 MHz and still meets its target by 0.6 ns. Its path was not looked at. The out-of-context critical path lies in the training controller on seeds 1 and 3 and in a tracker on seed 2 after the change, and in a tracker on all three seeds before it.
+
+## Not checked
+
+The top-level testbench, the four-state and gate-level runs, and place and route of either variant were not run. The static sweep has no jitter and no drift, and the bench copy that ran it is not committed. Training takes about 95 us and the search of a 73-tap eye with jitter about 17 us (Clocks and resets, Converter gearing and ADC tracking), but a steady eye without jitter is valid only 152 to 237 us after the conv reset, because its search starts from R = 58 and takes 70 to 149 us. The longer searches come from T moving toward the eye centre while R shrinks, which the table's restarted-search figure (140 us, both probes failing in every update) does not count. By reasoning, and unchanged by this work, the end of a search leaves the side found first three or four taps inside its last good tap, not one or two.
