@@ -56,7 +56,7 @@ search_timeout: converter 1 valid from 450.9 us, 651 right, 0 wrong (...), 3 dro
 FAIL 4518771012 ps: search_timeout: converter 1 sets its search time-out within 1 ms of the conv reset (seen 1, at 122957 cycles, 122880 allowed)
 ```
 
-With the tracker of 9256de5 the same run passes (253 passed) with the same converter made valid at 450.9 us, its alarm, and the time-out at 983.4 us. A trace of both shows the two identical up to 3,957 us of simulation time, where an unconverged search of the runaway converter at R = 4 by the lower end of the range now ends on two lone failures (one beyond the end) and hands the converter back by the least reach, 6 us before the old search handed it back at R = 2. Every later step moves by that much, and the time-out lands 17 us later, past the bench's limit. The interface counts the 1 ms from the last hand-back after the converter was valid, which here is about 461 us, so the flag at 1,000.6 us is within the interface rule. The bench counts from the conv reset, and its margin on this seed was 17 us before the change. The check was left failing.
+With the tracker of 9256de5 the same run passes (253 passed) with the same converter made valid at 450.9 us, its alarm, and the time-out at 983.4 us. A trace of both shows the two identical up to 3,957 us of simulation time, where an unconverged search of the runaway converter at R = 4 by the lower end of the range now ends on two lone failures (one beyond the end) and hands the converter back by the least reach, 6 us before the old search handed it back at R = 2. Every later step moves by that much, and the time-out lands 17 us later, past the bench's limit. The interface counts the 1 ms from the last hand-back after the converter was valid, which here is about 461 us, so the flag at 1,000.6 us is within the interface rule. The bench counts from the conv reset, and its margin on this seed was 17 us before the change. The check was left failing. Run alone (`+case=search_timeout`, A, seeds 1 to 8), the case gives the same result with both trackers on every seed: the runaway converter is made valid on seeds 2, 4, 6 and 8 (from 372.2, 388.8, 122.5 and 383.8 us) and sets bit 2 at 908.4, 916.7, 683.7 and 916.7 us, and on the other seeds it is never valid and sets bit 2 at 533.4 us. A converter that the search makes valid at 20 ps/us therefore leaves the bench's 1 ms check 83 to 92 us of margin alone and 17 us in the full run, with either tracker.
 
 `make lint`: 0 messages in `rtl/` on both variants.
 
@@ -72,4 +72,4 @@ Every run of both commits met every clock and the script exited 0 on every seed.
 
 ## Not checked
 
-The top-level testbench, the four-state and gate-level runs, and place and route of either variant were not run. The static sweep has no jitter and no drift, and the bench copy that ran it is not committed. Training takes about 95 us and the search of a 73-tap eye with jitter about 17 us (Clocks and resets, Converter gearing and ADC tracking), but a steady eye without jitter is valid only 152 to 237 us after the conv reset, because its search starts from R = 58 and takes 70 to 149 us. The longer searches come from T moving toward the eye centre while R shrinks, which the table's restarted-search figure (140 us, both probes failing in every update) does not count. By reasoning, and unchanged by this work, the end of a search leaves the side found first three or four taps inside its last good tap, not one or two.
+Of the top-level testbench only `normal` and `conv_reset` on B and `normal` and `conv_restart` on A were run (`make -C tb/top run`, zero-delay cells, 2 passed each). The four-state and gate-level runs, the coverage run and place and route of either variant were not run. The static sweep has no jitter and no drift, and the bench copy that ran it is not committed. Training takes about 95 us and the search of a 73-tap eye with jitter about 17 us (Clocks and resets, Converter gearing and ADC tracking), but a steady eye without jitter is valid only 152 to 237 us after the conv reset, because its search starts from R = 58 and takes 70 to 149 us. The longer searches come from T moving toward the eye centre while R shrinks, which the table's restarted-search figure (140 us, both probes failing in every update) does not count. By reasoning, and unchanged by this work, the end of a search leaves the side found first three or four taps inside its last good tap, not one or two.
