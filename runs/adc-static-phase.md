@@ -56,7 +56,7 @@ search_timeout: converter 1 valid from 450.9 us, 651 right, 0 wrong (...), 3 dro
 FAIL 4518771012 ps: search_timeout: converter 1 sets its search time-out within 1 ms of the conv reset (seen 1, at 122957 cycles, 122880 allowed)
 ```
 
-With the tracker of 9256de5 the same run passes (253 passed) with the same converter made valid at 450.9 us, its alarm, and the time-out at 983.4 us. A trace of both shows the two identical up to 3,957 us of simulation time, where an unconverged search of the runaway converter at R = 4 by the lower end of the range now ends on two lone failures (one beyond the end) and hands the converter back by the least reach, 6 us before the old search handed it back at R = 2. Every later step moves by that much, and the time-out lands 17 us later, past the bench's limit. The interface counts the 1 ms from the last hand-back after the converter was valid, which here is about 461 us, so the flag at 1,000.6 us is within the interface rule. The bench counts from the conv reset, and its margin on this seed was 17 us before the change. The check was left failing. Run alone (`+case=search_timeout`, A, seeds 1 to 8), the case gives the same result with both trackers on every seed: the runaway converter is made valid on seeds 2, 4, 6 and 8 (from 372.2, 388.8, 122.5 and 383.8 us) and sets bit 2 at 908.4, 916.7, 683.7 and 916.7 us, and on the other seeds it is never valid and sets bit 2 at 533.4 us. A converter that the search makes valid at 20 ps/us therefore leaves the bench's 1 ms check 83 to 92 us of margin alone and 17 us in the full run, with either tracker.
+With the tracker of 9256de5 the same run passes (253 passed) with the same converter made valid at 450.9 us, its alarm, and the time-out at 983.4 us. A trace of both shows converter 1 identical up to 3,957 us of simulation time, where a search of the runaway converter at R = 4 by the lower end of the range now ends on two lone failures (one beyond the end) and hands the converter back by the least reach, 6 us before the old search handed it back at R = 2. The other converters' traces part earlier, in the scenarios before this case, all of which passed. Converter 0, for example, searched by the top end of the range at 2,309 us with the probe beyond the end and the real edge failing alone in turn, as on the steady eye above. The old tracker left that only when a later update happened to pass both probes (at 2,357 us), and the new one ended it at 2,337 us. Every later step moves by that much, and the time-out lands 17 us later, past the bench's limit. The interface counts the 1 ms from the last hand-back after the converter was valid, which here is about 461 us, so the flag at 1,000.6 us is within the interface rule. The bench counts from the conv reset, and its margin on this seed was 17 us before the change. The check was left failing. Run alone (`+case=search_timeout`, A, seeds 1 to 8), the case gives the same result with both trackers on every seed: the runaway converter is made valid on seeds 2, 4, 6 and 8 (from 372.2, 388.8, 122.5 and 383.8 us) and sets bit 2 at 908.4, 916.7, 683.7 and 916.7 us, and on the other seeds it is never valid and sets bit 2 at 533.4 us. A converter that the search makes valid at 20 ps/us therefore leaves the bench's 1 ms check 83 to 92 us of margin alone and 17 us in the full run, with either tracker.
 
 `make lint`: 0 messages in `rtl/` on both variants.
 
