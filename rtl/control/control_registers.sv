@@ -44,6 +44,7 @@ module control_registers
   input  logic pps_aligned,
   input  logic [SLOT_BITS-1:0] current_slot,
   input  logic [SLOT_BITS-1:0] next_pps_slot,
+  input  logic pps_taken,
   // variant b ignores converters 2 and 3
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] lanes_trained,
@@ -252,10 +253,30 @@ module control_registers
   // pps edges and the slot number that the next edge starts, kept through a converter clock loss
   logic pps_synced;
   logic pps_previous;
+  logic pps_edge;
   logic [31:0] pps_count;
   logic timeline_started;
 
   sync_bit pps_sync (.clock(clock), .reset(reset), .data_in(pps), .data_out(pps_synced));
+
+  assign pps_edge = pps_synced && !pps_previous;
+
+  // The timer toggles pps_taken at every edge that it takes, in the snapshot that carries the new
+  // next_pps_slot, so ctl takes conv's value with each marker and adds 2,000 for each edge of its own
+  // that no marker matches, also one after the converter clock stopped. An edge and a marker match when
+  // they come within PAIRING_CYCLES (1.28 us) of each other in either order, which is over four times the
+  // longest lag between the two and far less than a PPS period. Markers count only while conv runs,
+  // because a conv reset clears the toggle and the first snapshot after it shows the timer stopped.
+  localparam int PAIRING_CYCLES = 64;
+
+  logic taken_previous;
+  logic running_previous;
+  logic marked;
+  logic edge_unmarked;
+  logic mark_unmatched;
+  logic [$clog2(PAIRING_CYCLES+1)-1:0] pairing_left;
+
+  assign marked = conv_running && pps_taken != taken_previous;
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -263,15 +284,44 @@ module control_registers
       pps_count <= '0;
       timeline_started <= 1'b0;
       resume_slot <= '0;
+      taken_previous <= 1'b0;
+      running_previous <= 1'b0;
+      edge_unmarked <= 1'b0;
+      mark_unmatched <= 1'b0;
+      pairing_left <= '0;
     end else begin
       pps_previous <= pps_synced;
-      if (pps_synced && !pps_previous) pps_count <= pps_count + 1'b1;
+      if (pps_edge) pps_count <= pps_count + 1'b1;
 
       if (!timer_enable) timeline_started <= 1'b0;
       else if (conv_running) timeline_started <= 1'b1;
 
-      if (conv_running) resume_slot <= next_pps_slot;
-      else if (timeline_started && pps_synced && !pps_previous) resume_slot <= slot_add(resume_slot, SLOTS_PER_PPS);
+      // edges and markers
+      taken_previous <= pps_taken;
+      running_previous <= conv_running;
+      if (pairing_left != '0) pairing_left <= pairing_left - 1'b1;
+      if (pairing_left == 1) begin
+        edge_unmarked <= 1'b0;
+        mark_unmatched <= 1'b0;
+      end
+      if (pps_edge && !marked) begin
+        if (mark_unmatched) mark_unmatched <= 1'b0;
+        else begin
+          edge_unmarked <= 1'b1;
+          pairing_left <= $bits(pairing_left)'(PAIRING_CYCLES);
+        end
+      end
+      if (marked && !pps_edge) begin
+        if (edge_unmarked) edge_unmarked <= 1'b0;
+        else begin
+          mark_unmatched <= 1'b1;
+          pairing_left <= $bits(pairing_left)'(PAIRING_CYCLES);
+        end
+      end
+
+      // a free-running start has no edge, so its value is taken as the timer starts
+      if (marked || (conv_running && !running_previous)) resume_slot <= next_pps_slot;
+      else if (timeline_started && pps_edge && !mark_unmatched) resume_slot <= slot_add(resume_slot, SLOTS_PER_PPS);
     end
 
   assign resume = timeline_started;

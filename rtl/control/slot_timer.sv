@@ -57,7 +57,8 @@ module slot_timer
   output logic running,
   output logic pps_aligned,
   output logic [SLOT_BITS-1:0] current_slot,
-  output logic [SLOT_BITS-1:0] next_pps_slot
+  output logic [SLOT_BITS-1:0] next_pps_slot,
+  output logic pps_taken
 );
 
   localparam int CYCLE_BITS = $clog2(SLOT_CYCLES);
@@ -264,6 +265,7 @@ module slot_timer
       end
       default_slots <= '0;
       next_pps_slot <= '0;
+      pps_taken <= 1'b0;
     end else begin
       // cycle flags one cycle ahead, as the counter will stand
       last_cycle <= start_now ? 1'b0 : continuing ? handover : last_cycle;
@@ -294,6 +296,8 @@ module slot_timer
         next_default <= 1'b1;
         default_slots <= default_slots + 1'b1;
         next_pps_slot <= slot_add(rx_slot_held, SLOTS_PER_PPS);
+        // a start on pps takes its edge, so it is marked like any other
+        if (!(free_run_held && !resume_held)) pps_taken <= !pps_taken;
       end else if (!continuing) begin
         running <= 1'b0;
         rx_slot_held <= start_number;
@@ -342,6 +346,7 @@ module slot_timer
           // slot_following equals slot_next(slot_number) while running, and keeps slot_next off this path
           if (cycle <= CYCLE_BITS'(1)) next_pps_slot <= slot_add(slot_number, SLOTS_PER_PPS);
           else next_pps_slot <= slot_add(slot_following, SLOTS_PER_PPS);
+          pps_taken <= !pps_taken;
         end
 
         if (slot_event) resumed_pending <= 1'b0;

@@ -50,6 +50,7 @@ module register_map_tb;
   logic pps_aligned = 1'b0;
   logic [SLOT_BITS-1:0] current_slot = '0;
   logic [SLOT_BITS-1:0] next_pps_slot = '0;
+  logic pps_taken = 1'b0;
   logic [3:0] lanes_trained = '0;
   logic [75:0] lane_status = '0;
   logic dac_started = 1'b0;
@@ -91,8 +92,8 @@ module register_map_tb;
     .local_mac(local_mac), .server_mac(server_mac), .decision_lead(decision_lead), .uplink_guard(uplink_guard),
     .mdio_start(mdio_start), .mdio_command(mdio_command), .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
     .conv_clock_present(conv_clock_present), .conv_running(conv_running), .pps_aligned(pps_aligned),
-    .current_slot(current_slot), .next_pps_slot(next_pps_slot), .lanes_trained(lanes_trained),
-    .lane_status(lane_status), .dac_started(dac_started), .link_up(link_up),
+    .current_slot(current_slot), .next_pps_slot(next_pps_slot), .pps_taken(pps_taken),
+    .lanes_trained(lanes_trained), .lane_status(lane_status), .dac_started(dac_started), .link_up(link_up),
     .zero_slots(zero_slots), .frame_drops(frame_drops), .control_drops(control_drops),
     .uplink_drops(uplink_drops), .default_slots(default_slots), .parity_errors(parity_errors),
     .fcs_errors(fcs_errors), .foreign_frames(foreign_frames), .incomplete_slots(incomplete_slots),
@@ -322,6 +323,28 @@ module register_map_tb;
     end
   endtask
 
+  // a pps edge and, lag ns after it (before it when negative), a marker that brings conv's value, or the
+  // edge alone, which adds 2,000 in ctl
+  task automatic resume_step(input bit with_edge, input int lag, input bit taken, input logic [SLOT_BITS-1:0] value,
+                             input string what);
+    if (taken && lag < 0) begin
+      {conv_running, next_pps_slot, pps_taken} = {1'b1, value, !pps_taken};
+      #(-lag * 1ns);
+    end
+    if (with_edge) begin
+      pps = 1'b1;
+      pps_edges++;
+    end
+    if (taken && lag >= 0) begin
+      #(lag * 1ns);
+      {conv_running, next_pps_slot, pps_taken} = {1'b1, value, !pps_taken};
+    end
+    #2us;
+    pps = 1'b0;
+    #1us;
+    check(resume_slot == value, $sformatf("resume slot %0d after %s, expected %0d", resume_slot, what, value));
+  endtask
+
   task automatic release_reset();
     @(posedge clock);
     #1ns;
@@ -430,6 +453,33 @@ module register_map_tb;
     read_check(16'h0124, "after 37 edges");
     spi_write(16'h0124, 32'h0);
     read_check(16'h0124, "after a write to it");
+
+    // the slot number kept for a restart, with markers before and after the edges they match and edges
+    // that no marker matches while the status still shows the timer running, as after a clock stop
+    begin_case("resume_slot");
+    shadow[16'h0008] = 32'h1;
+    spi_write(16'h0008, shadow[16'h0008]);
+    conv_clock_present = 1'b1;
+    resume_step(1'b1, 150, 1'b1, 15'd2100, "start edge, marker after it");
+    check(resume, "resume set once the timer runs");
+    resume_step(1'b1, 150, 1'b1, 15'd4100, "marker after the edge");
+    resume_step(1'b1, -40, 1'b1, 15'd6100, "marker before the edge");
+    resume_step(1'b1, 0, 1'b0, 15'd8100, "edge without a marker, status still running");
+    conv_clock_present = 1'b0;
+    conv_running = 1'b0;
+    resume_step(1'b1, 0, 1'b0, 15'd10100, "edge while conv is held");
+    conv_clock_present = 1'b1;
+    pps_taken = 1'b0;
+    next_pps_slot = '0;
+    #1us;
+    check(resume_slot == 15'd10100, $sformatf("resume slot %0d after the first snapshot of a conv reset",
+                                              resume_slot));
+    resume_step(1'b1, 150, 1'b1, 15'd12100, "restart edge, marker after it");
+    resume_step(1'b1, 150, 1'b0, 15'd14100, "a second edge without a marker");
+    shadow[16'h0008] = 32'h0;
+    spi_write(16'h0008, shadow[16'h0008]);
+    clear_status();
+    pps_taken = 1'b0;
 
     begin_case("mdio_command");
     mdio_busy = 1'b0;
