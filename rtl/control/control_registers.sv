@@ -262,11 +262,11 @@ module control_registers
   assign pps_edge = pps_synced && !pps_previous;
 
   // The timer toggles pps_taken at every edge that it takes, in the snapshot that carries the new
-  // next_pps_slot, so ctl takes conv's value with each marker and adds 2,000 for each edge of its own
-  // that no marker matches, also one after the converter clock stopped. An edge and a marker match when
-  // they come within PAIRING_CYCLES (1.28 us) of each other in either order, which is over four times the
-  // longest lag between the two and far less than a PPS period. Markers count only while conv runs,
-  // because a conv reset clears the toggle and the first snapshot after it shows the timer stopped.
+  // next_pps_slot. ctl takes conv's value with each such marker and adds 2,000 for every edge of its own
+  // that no marker matches, such as one after the converter clock stopped. An edge and a marker match
+  // within PAIRING_CYCLES (1.28 us) in either order, over four times their longest lag and far less than
+  // a PPS period, so each edge is counted once. Markers count only while conv runs, because a conv reset
+  // clears the toggle and the first snapshot after it shows the timer stopped.
   localparam int PAIRING_CYCLES = 64;
 
   logic taken_previous;
