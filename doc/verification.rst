@@ -902,6 +902,10 @@ status_inputs    12 rounds of random status, counter, power and MDIO port values
                  read-only register. STATUS bit 1 is tried with all fitted converters trained, one not trained and
                  only the unfitted ones trained (B).
 pps_count        37 pulses on ``pps``, each high and low for 40 to 500 ns. PPS_COUNT must read 37 and ignore a write.
+resume_slot      PPS edges with the timer's marker 150 ns after ctl sees them and 40 ns before, edges without a
+                 marker while the status still shows the timer running, an edge while conv is held and the first
+                 snapshot after a conv reset. The resume slot must take conv's value with each marker and add
+                 2,000 at every edge without one.
 mdio_command     a command while MDIO busy is low gives one start with its fields. A command while busy is high and
                  a write to MDIO_STATUS give none and leave MDIO_COMMAND unchanged.
 short_frames     write frames cut after 1 to 55 bits and read frames cut after 8 to 56 bits change nothing
@@ -960,7 +964,7 @@ Checks of the checks
 
 Each testbench was seen to fail on a bad input. ``+wrong_turnaround`` (``tb/unit/mac/run_mdio_master.sh +wrong_turnaround``) makes the MDIO testbench expect turnaround 01 on writes, and every case with a write frame fails. ``+flip_reset`` (``REGISTER_MAP_PLUSARGS=+flip_reset``) makes the register map testbench expect 0xF2 as the reset value of DEFAULT_SLOT, and ``reset_values`` and ``ctl_reset`` fail on both variants.
 
-The image and loop checks were run once on a copy of ``control_registers`` from commit b943f99 with two faults, BUILD_ID reading the RELEASE value and LOOPBACK decoded at 0x0050. Eleven of the fifteen cases failed on each variant, ``build_identity`` and ``loopback`` among them, and ``unlisted`` found the loop bits at 0x0050. With the file as committed, all fifteen cases pass on both variants (``bash tb/unit/control/run.sh``, 30 passed, 0 failed).
+The image and loop checks were run once on a copy of ``control_registers`` from commit b943f99 with two faults, BUILD_ID reading the RELEASE value and LOOPBACK decoded at 0x0050. Eleven of the fifteen cases failed on each variant, ``build_identity`` and ``loopback`` among them, and ``unlisted`` found the loop bits at 0x0050. With the file as committed, all sixteen cases pass on both variants (``bash tb/unit/control/run.sh``, 32 passed, 0 failed). ``resume_slot`` fails 4 of its 11 checks on a copy whose resume logic is that of commit 9256de5, which copied conv's value whenever the status showed the timer running.
 
 Planted faults
 ==============
