@@ -62,6 +62,7 @@ Run on deda095 unless marked; 3702ce5 changes only the comment in `control_regis
 | register map bench | `bash tb/unit/control/run.sh` (3702ce5) | 32 passed, 0 failed, `resume_slot` 11 checks on each variant |
 | same bench, earlier resume logic | copy of `control_registers` with the logic of 9256de5, B | `resume_slot` 4 of 11 checks failed |
 | top-level CI cases | `make -C tb/top run-all CASE_JOBS=3 JOBS=1` | 23 passed, 0 failed in 15 min 26 s, `conv_restart` (A) and `conv_reset` (B) among them |
+| further top-level cases | `make -C tb/top run` (3702ce5): A `conv_reset pps_jitter pps_phase pps_wrap`, B `conv_restart stop_restart pps_jitter` | 4 and 3 passed, 0 failed |
 | four-state run | `bash tb/fourstate/run.sh A B` | 90 passed, 0 failed in 62 s |
 | fixed sites | `python3 flow/bus_sites.py --self-test` | 9 passed, 0 failed |
 | synthesis | `make synth VARIANT=A`, `VARIANT=B` | both pass their resource check, LUT growth A 1,315 of 1,705.8, B 789 of 955.1 |
@@ -79,4 +80,4 @@ conv status data                   snapshot_data     145   2.942 ns 1.031 ns 8.1
 
 and `flow/bus_sites.py` put all 177 (A) and 145 (B) bits of each of its three registers on fixed sites.
 
-Not run: `make test` as a whole, the top-level cases outside the CI set, seeds 2 to 4, the gate-level smoke test, coverage and the full-length slots. The official top-level cases for this fault (edge in the monitor's window after the stop, edge just before it) are not in this tree. An edge that the timer took in the last 0.1 us before the stop gives m0 + 2 + 2,000 if its snapshot got out and m0 + 4,000 if it did not, and which one happens depends on where the edge falls against the snapshot's round trip; only the second was produced here. A timeline whose first start is followed by a clock stop before its first running snapshot reaches ctl (about 0.1 us) leaves ctl without `timeline_started`, so the next start takes START again; this was found by reading and not run.
+Not run: `make test` as a whole, the remaining top-level cases outside the CI set, seeds 2 to 4, the gate-level smoke test, coverage and the full-length slots. The official top-level cases for this fault (edge in the monitor's window after the stop, edge just before it) are not in this tree. An edge that the timer took in the last 0.1 us before the stop gives m0 + 2 + 2,000 if its snapshot got out and m0 + 4,000 if it did not, and which one happens depends on where the edge falls against the snapshot's round trip; only the second was produced here. A timeline whose first start is followed by a clock stop before its first running snapshot reaches ctl (about 0.1 us) leaves ctl without `timeline_started`, so the next start takes START again; this was found by reading and not run.
