@@ -1093,7 +1093,7 @@ A row whose line is gone or whose fault does not build is removed with ``prune -
 Results
 -------
 
-The table below gives the last result of every row, including the rows that have left the table. The runs behind them are recorded in ``runs/faults.md`` and ``runs/top-tests.md``. A result of a full placement is a placement of variant A on seed 1 with the heap placer and the options of ``flow/pnr.sh``, without routing, compared with the placement of the release run of bb8a5d2.
+The table below gives the last result of every row, including the rows that have left the table. The runs behind them are recorded in ``runs/faults.md``, ``runs/top-tests.md`` and ``runs/gain-boundary.md``. A result of a full placement is a placement of variant A on seed 1 with the heap placer and the options of ``flow/pnr.sh``, without routing, compared with the placement of the release run of bb8a5d2.
 
 ===== ========================================= ======================= ============ === ===============================================
 Fault Line                                      Operator                Check        CI  Last result
@@ -1114,14 +1114,14 @@ F013  ``rtl/uplink/slot_buffer.sv:35``          constant-off-by-one     uplink  
 F014  ``rtl/dsp/halfband_interpolator.sv:33``   constant-off-by-one     dsp-chains   no  missed, equivalent
 F015  ``rtl/downlink/frame_receiver.sv:240``    stuck-at                downlink     no  caught
 F016  ``rtl/mac/mac_receive.sv:45``             stuck-at                mac          yes caught
-F017  ``rtl/dsp/gain_stage.sv:114``             invert-condition        dsp-chains   yes caught
+F017  ``rtl/dsp/gain_stage.sv:164``             invert-condition        dsp-chains   yes missed, equivalent
 F018  ``rtl/downlink/frame_receiver.sv:283``    stuck-at                downlink     no  removed, line gone
-F019  ``rtl/dsp/gain_stage.sv:106``             stuck-at                dsp-chains   no  equivalent
+F019  ``rtl/dsp/gain_stage.sv:161``             stuck-at                dsp-chains   no  equivalent
 F020  ``rtl/control/control_registers.sv:164``  constant-off-by-one     top          no  caught
 F021  ``rtl/dsp/power_record.sv:52``            stuck-at                dsp-chains   no  caught
 F022  ``rtl/dsp/tx_chain.sv:131``               stuck-at                dsp-chains   no  caught
 F023  ``rtl/dsp/power_meter.sv:45``             constant-off-by-one     dsp-chains   no  removed, line gone (F036 drawn in its place)
-F024  ``rtl/dsp/serial_multiplier.sv:79``       stuck-at                dsp-chains   no  caught
+F024  ``rtl/dsp/serial_multiplier.sv:79``       stuck-at                dsp-chains   no  removed, line gone (F037 drawn in its place)
 F025  ``rtl/dsp/power_meter.sv:218``            constant-off-by-one     dsp-chains   no  caught
 F026  ``flow/slot_band.py:18``                  setting-off-by-one      pre-place    no  caught
 F027  ``flow/bus_sites.py:26``                  setting-off-by-one      bus-sites    yes caught
@@ -1134,6 +1134,9 @@ F033  ``flow/floorplan_regions.py:147``         setting-off-by-one      floorpla
 F034  ``flow/floorplan_regions.py:38``          setting-off-by-one      floorplan    no  missed, by a full placement too
 F035  ``rtl/uplink/slot_buffer.sv:433``         constant-off-by-one     uplink       no  caught
 F036  ``rtl/dsp/power_meter.sv:219``            constant-off-by-one     dsp-chains   no  caught
+F037  ``rtl/dsp/gain_stage.sv:139``             stuck-at                dsp-chains   no  caught
+F038  ``rtl/dsp/gain_stage.sv:118``             stuck-at                dsp-chains   yes missed, equivalent
+F039  ``rtl/dsp/gain_stage.sv:98``              stuck-at                dsp-chains   yes caught
 ===== ========================================= ======================= ============ === ===============================================
 
 Release checks

@@ -61,8 +61,15 @@ Per chain (`flow/count_instances.py` and the cells of `chain[0].tx`): in A `gain
 |---|---|
 | `make lint` | 0 messages in rtl/ |
 | `make -f tb/unit/Makefile.dsp` at fa63e0d | rx 6 + 6, tx 10 + 10, loop 2 + 2, gain 1 + 1, power 1 + 1 passed, 0 failed |
-| `make -C tb/top run-all CASE_JOBS=3 JOBS=1` | see below |
+| `make -C tb/top run-all CASE_JOBS=3 JOBS=1` at fa63e0d | 23 passed, 0 failed (11 A, 12 B), checker self-test 46 passed, 15 min 16 s |
+| `flow/check_floorplan.py` on both netlists of fa63e0d | fits, except the known misses |
+| `flow/plant_faults.py run --ids F017 F019 F037`, then F038, F039 | F037 and F039 caught; F017 and F038 missed and shown equivalent; F019 equivalent as before |
+| `flow/plant_faults.py run --ci --jobs 3` | 5 passed, 0 failed (F001, F010, F016, F027, F039 caught) |
+
+## Planted faults
+
+F017 inverts the output register's load condition in A. The entries are complete at least 8 cycles before the output cycle and stay until the sample after next, so loading them in every other cycle leaves the same value in the `output_valid` cycle, and it is equivalent on the new stage. F038, drawn for CI in its place, sets the shared lane's request at reset. Those requests fill only the entries of parity 0 before the first gate sample, which takes parity 1, so it is equivalent too. F039 (the held I sample stuck at zero) was drawn next and is caught. The CI set keeps four faults that are not equivalent, one of them in the flow.
 
 ## Not checked
 
-Place and route of the full design was not run, so nothing here says the routed design closes. The planted faults F017, F019 and F037 were not run. The new benches do not look at the loop path, and the DAC outputs next to a step are checked only through the gain stage output and the unchanged interpolator outputs.
+Place and route of the full design was not run, so nothing here says the routed design closes. The rest of the fault table and the release checks other than those above were not run. The new benches do not look at the loop path, and the DAC outputs next to a step are checked only through the gain stage output and the unchanged interpolator outputs. The official cases for this fault in `tx_chain_tb`, `tx_loop_tb` and the top level are written elsewhere and were not part of these runs. B's LUT growth rose from 748 to 754 although its logic is that of the release apart from the lender stage, so about 5 LUTs of it are synthesis noise.
