@@ -357,7 +357,7 @@ tx_gain_rounding    x = +1, −1 and full scale on I and Q under g = 0, −32,76
 
 Every IQ word is compared with its first flag and slot, and the receive latency must be 145 cycles (A) or 84 (B) for every slot. Every power record is compared for its slot and whole bit, its power only when whole, and must come after its closing boundary and at most the receive latency plus 200 cycles later. Every power must be at most 2^31. The other records are counted against the model for information, because the interface leaves their power open. Each chain's records also pass a ``power_record`` on a sys clock of its own (7 ns), and 263 sys cycles after each record the testbench asks for its slot, which must match with the record's whole bit and power, and for another slot, which must not. A restart at the end of the case must leave nothing that matches. ``make -f tb/unit/Makefile.dsp`` builds the library cells of the crossing with the receive testbench. Every DAC sample is compared at the fixed transmit latency, 170 cycles (A) or 100 (B) after the boundary, and nothing else than zero may leave before it. ``+tx_latency=N`` replaces the figure for diagnosis. On a mismatch the testbench reports the latency at which the stream would match, if any. ``slot_zeroed`` and ``sample_error`` pulses and the steps of the chain's ``saturations`` count are counted per slot, the count must start at zero and step by one at most, and a read of an empty FIFO fails the case. A ``slot_silent`` pulse must come with ``slot_zeroed``, and its count per slot must be 1 exactly when the enable is set and the FIFO head at the boundary is the silent marker of that slot.
 
-Two further benches drive a single chain without vectors. ``tb/unit/gain_boundary_tb.sv`` runs a ``tx_chain`` through boundaries 40 IQ samples apart, or 41, plus a step of 0 to P − 2 cycles, for every pair of consecutive steps and both sample parities, with random data, full-scale words and gains of 0, 1, 32,767, −32,768 and random values. Every gate sample (``gate_valid``) must leave the gain stage (``gained_valid``) exactly ``DELAY`` cycles later as y of its own x and its slot's gain, with its flag, and every interpolator output must equal that of a cascade of interpolators that lend nothing, fed with the same gained samples. ``tb/unit/power_boundary_tb.sv`` runs an ``rx_chain`` through three boundaries a slot apart and then a receive delay step of 1 to P − 1 converter samples either way, for every step, and compares every whole power record with the mean of its window's first S samples. In A it also fails when a counted sample finds a square of the previous one still requested in a whole window. Both print the spacings they met and ``N passed, N failed``.
+Two further benches drive a single chain without vectors. ``tb/unit/gain_boundary_tb.sv`` runs a ``tx_chain`` through boundaries 40 IQ samples apart, or 41, plus a step of 0 to P − 2 cycles, for every pair of consecutive steps and both sample parities, with random data, full-scale words and gains of 0, 1, 32,767, −32,768 and random values. Every gate sample (``gate_valid``) must leave the gain stage (``gained_valid``) exactly ``DELAY`` cycles later as y of its own x and its slot's gain, with its flag, and every interpolator output must equal that of a cascade of interpolators that lend nothing, fed with the same gained samples. ``tb/unit/power_boundary_tb.sv`` runs an ``rx_chain`` through three boundaries a slot apart and then a receive delay step of 1 to P − 1 converter samples either way, for every step, and compares every whole power record with the mean of its window's first S samples. In A it also fails when a counted sample finds a square of the previous one still requested in a whole window. Both print their counts and ``N passed, N failed``.
 
 ============ ======================================== ========================================
 Bench        A                                        B
@@ -370,7 +370,7 @@ power        93 boundaries, 31 whole records exact,   45 boundaries, 15 whole re
              cycles after the sample
 ============ ======================================== ========================================
 
-The figures are from ``make -f tb/unit/Makefile.dsp gain power`` on the RTL of fa987d5. The gain bench also passes with boundaries 2 IQ samples apart and fails with boundaries 1 sample apart, which put two short gaps together and which the timer never sends.
+The figures are from ``make -f tb/unit/Makefile.dsp gain power`` on the RTL of fa63e0d. The gain bench also passes with boundaries 2 IQ samples apart and fails with boundaries 1 sample apart, which put two short gaps together and which the timer never sends.
 
 Structure
 ---------
