@@ -51,7 +51,7 @@ cycle 6573: sample 1 after a boundary, 8 cycles after the previous one: expected
 | A TX stripe, tiles by control set | 318 | 311 |
 | B TX stripe, tiles by control set | 309 | 312 |
 | OOC TX chain A, seed 1 (`flow/ooc/dsp/run.sh tx a`) | 200.08 MHz | 197.63 MHz |
-| OOC TX chain B, seed 1 | 206.91 MHz | 210.61 MHz (fa987d5) |
+| OOC TX chain B, seed 1 | 206.91 MHz | 210.61 MHz |
 
 Per chain (`flow/count_instances.py` and the cells of `chain[0].tx`): in A `gain_control` fell from 123 to 80 LUTs and stage 1 rose from 369 to 408, with the LUT RAM counted at 4 LUTs a cell. In B stage 0 fell from 781 to 705 and stage 1 rose from 532 to 611. B's 6 LUTs of checked growth come from a gain stage whose B logic is unchanged since fa987d5 (749 there) and from the register file (+2), which is synthesis noise. Both OOC runs pass against 164.02 MHz. A is limited by the sine table's block RAM output, as before. `check_floorplan.py` on both netlists: fits, except the known misses. A's DSP region now lies 25 tiles under its known-miss figure, which was left at 2,985.
 
