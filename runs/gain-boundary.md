@@ -65,6 +65,7 @@ Per chain (`flow/count_instances.py` and the cells of `chain[0].tx`): in A `gain
 | `flow/check_floorplan.py` on both netlists of fa63e0d | fits, except the known misses |
 | `flow/plant_faults.py run --ids F017 F019 F037`, then F038, F039 | F037 and F039 caught; F017 and F038 missed and shown equivalent; F019 equivalent as before |
 | `flow/plant_faults.py run --ci --jobs 3` | 5 passed, 0 failed (F001, F010, F016, F027, F039 caught) |
+| `tb/fourstate/run.sh A` and `B` (Icarus) | 45 + 45 passed, 0 failed |
 
 ## Planted faults
 
