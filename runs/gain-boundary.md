@@ -51,7 +51,7 @@ cycle 6573: sample 1 after a boundary, 8 cycles after the previous one: expected
 | A TX stripe, tiles by control set | 318 | 311 |
 | B TX stripe, tiles by control set | 309 | 312 |
 | OOC TX chain A, seed 1 (`flow/ooc/dsp/run.sh tx a`) | 200.08 MHz | 197.63 MHz |
-| OOC TX chain B, seed 1 | 206.91 MHz | 210.61 MHz (fa987d5) |
+| OOC TX chain B, seed 1 | 206.91 MHz | 210.61 MHz |
 
 Per chain (`flow/count_instances.py` and the cells of `chain[0].tx`): in A `gain_control` fell from 123 to 80 LUTs and stage 1 rose from 369 to 408, with the LUT RAM counted at 4 LUTs a cell. In B stage 0 fell from 781 to 705 and stage 1 rose from 532 to 611. B's 6 LUTs of checked growth come from a gain stage whose B logic is unchanged since fa987d5 (749 there) and from the register file (+2), which is synthesis noise. Both OOC runs pass against 164.02 MHz. A is limited by the sine table's block RAM output, as before. `check_floorplan.py` on both netlists: fits, except the known misses. A's DSP region now lies 25 tiles under its known-miss figure, which was left at 2,985.
 
@@ -61,8 +61,16 @@ Per chain (`flow/count_instances.py` and the cells of `chain[0].tx`): in A `gain
 |---|---|
 | `make lint` | 0 messages in rtl/ |
 | `make -f tb/unit/Makefile.dsp` at fa63e0d | rx 6 + 6, tx 10 + 10, loop 2 + 2, gain 1 + 1, power 1 + 1 passed, 0 failed |
-| `make -C tb/top run-all CASE_JOBS=3 JOBS=1` | see below |
+| `make -C tb/top run-all CASE_JOBS=3 JOBS=1` at fa63e0d | 23 passed, 0 failed (11 A, 12 B), checker self-test 46 passed, 15 min 16 s |
+| `flow/check_floorplan.py` on both netlists of fa63e0d | fits, except the known misses |
+| `flow/plant_faults.py run --ids F017 F019 F037`, then F038, F039 | F037 and F039 caught; F017 and F038 missed and shown equivalent; F019 equivalent as before |
+| `flow/plant_faults.py run --ci --jobs 3` | 5 passed, 0 failed (F001, F010, F016, F027, F039 caught) |
+| `tb/fourstate/run.sh A` and `B` (Icarus) | 45 + 45 passed, 0 failed |
+
+## Planted faults
+
+F017 inverts the output register's load condition in A. The entries are complete at least 8 cycles before the output cycle and stay until the sample after next, so loading them in every other cycle leaves the same value in the `output_valid` cycle, and it is equivalent on the new stage. F038, drawn for CI in its place, sets the shared lane's request at reset. Those requests fill only the entries of parity 0 before the first gate sample, which takes parity 1, so it is equivalent too. F039 (the held I sample stuck at zero) was drawn next and is caught. The CI set keeps four faults that are not equivalent, one of them in the flow.
 
 ## Not checked
 
-Place and route of the full design was not run, so nothing here says the routed design closes. The planted faults F017, F019 and F037 were not run. The new benches do not look at the loop path, and the DAC outputs next to a step are checked only through the gain stage output and the unchanged interpolator outputs.
+Place and route of the full design was not run, so nothing here says the routed design closes. The rest of the fault table and the release checks other than those above were not run. The new benches do not look at the loop path, and the DAC outputs next to a step are checked only through the gain stage output and the unchanged interpolator outputs. The official cases for this fault in `tx_chain_tb`, `tx_loop_tb` and the top level are written elsewhere and were not part of these runs. B's LUT growth rose from 748 to 754 although its logic is that of the release apart from the lender stage, so about 5 LUTs of it are synthesis noise.
