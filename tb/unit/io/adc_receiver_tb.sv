@@ -35,6 +35,7 @@ module adc_receiver_tb;
   localparam longint TOLERATED_CYCLES = 7 * CONV_CYCLES_PER_MS / 10;
   localparam longint ABOVE_CYCLES = 11 * CONV_CYCLES_PER_MS / 10;
   localparam longint TIMEOUT_CASE_CYCLES = 12 * CONV_CYCLES_PER_MS / 10;
+  localparam longint TIMEOUT_DEADLINE_CYCLES = CONV_CYCLES_PER_MS;
   // A jitter-free sweep finds no bad tap, so the search starts from the largest reach. Training of every converter
   // after the conv reset, the search restarted from the largest start and the search of a steady eye then bound
   // the time to a valid converter.
@@ -421,6 +422,8 @@ module adc_receiver_tb;
 
   // stream watch for the drift tests
   bit watching = 1'b0;
+  // the search time-out case watches on, up to twice its length, until its converter's deadline is decided
+  int timeout_watched = -1;
   int words_right [4];
   int words_wrong [4];
   int words_invalid [4];
@@ -546,6 +549,104 @@ module adc_receiver_tb;
       end
     end
   endtask
+
+  // Search time-out deadline, from LANE_STATUS in every conv cycle. The 1 ms runs from the conv reset, or from the
+  // hand-back (bit 0 falling) after the converter was made valid, and cycles valid after a drift alarm are left out.
+  // Only a valid converter without an alarm stops it, so after an alarm the first hand-back stays the reference.
+  // Bit 0 falls at the strobe after the hand-back. With the alarm set, the cycles between are valid after the alarm.
+  // Without it the hand-back is taken two cycles before the fall, the earlier of its two possible cycles.
+  bit deadline_running [4];
+  bit deadline_from_handback [4];
+  bit deadline_alarm [4];
+  longint deadline_reference [4];
+  longint deadline_left_out [4];
+  longint deadline_passed [4];
+  bit status_was_valid [4];
+  bit timeout_rose [4];
+  longint timeout_rise [4];
+  bit rise_running [4];
+  bit rise_from_handback [4];
+  bit rise_alarm [4];
+  longint rise_reference [4];
+  longint rise_left_out [4];
+
+  function automatic longint deadline_count(input int c);
+    return conv_cycles - deadline_reference[c] - deadline_left_out[c];
+  endfunction
+
+  always @(negedge conv_clock or posedge conv_reset)
+    for (int c = 0; c < 4; c++) begin
+      logic valid;
+      logic alarm;
+      valid = lane_status[19 * c];
+      alarm = lane_status[19 * c + 1];
+      if (conv_reset) begin
+        deadline_running[c] = 1'b1;
+        deadline_from_handback[c] = 1'b0;
+        deadline_alarm[c] = 1'b0;
+        deadline_reference[c] = 0;
+        deadline_left_out[c] = 0;
+        deadline_passed[c] = -1;
+        status_was_valid[c] = 1'b0;
+        timeout_rose[c] = 1'b0;
+        timeout_rise[c] = -1;
+      end else begin
+        if (!timeout_rose[c]) begin
+          if (valid && !alarm) deadline_running[c] = 1'b0;
+          else if (!valid && status_was_valid[c] && !deadline_running[c]) begin
+            deadline_running[c] = 1'b1;
+            deadline_from_handback[c] = 1'b1;
+            deadline_alarm[c] = alarm;
+            deadline_reference[c] = conv_cycles - (alarm ? 1 : 3);
+            deadline_left_out[c] = 0;
+          end
+          if (deadline_running[c] && valid && alarm) deadline_left_out[c]++;
+
+          if (lane_status[19 * c + 2]) begin
+            timeout_rose[c] = 1'b1;
+            timeout_rise[c] = conv_cycles;
+            rise_running[c] = deadline_running[c];
+            rise_from_handback[c] = deadline_from_handback[c];
+            rise_alarm[c] = deadline_alarm[c];
+            rise_reference[c] = deadline_reference[c];
+            rise_left_out[c] = deadline_left_out[c];
+          end else if (deadline_running[c] && deadline_passed[c] < 0 &&
+                       deadline_count(c) > TIMEOUT_DEADLINE_CYCLES)
+            deadline_passed[c] = conv_cycles;
+        end
+        status_was_valid[c] = valid;
+      end
+    end
+
+  function automatic bit timeout_decided(input int c);
+    return timeout_rose[c] || deadline_passed[c] >= 0;
+  endfunction
+
+  function automatic bit timeout_in_time(input int c);
+    return timeout_rose[c] && (!rise_running[c] || timeout_rise[c] - rise_reference[c] - rise_left_out[c] <=
+                                                   TIMEOUT_DEADLINE_CYCLES);
+  endfunction
+
+  function automatic string cycles_us(input longint cycles);
+    return $sformatf("%0d cycles (%0.1f us)", cycles, real'(cycles) * 1000.0 / real'(CONV_CYCLES_PER_MS));
+  endfunction
+
+  function automatic string timeout_deadline(input int c);
+    string reference;
+    reference = !rise_from_handback[c] ? "the conv reset" : $sformatf("the hand-back at %s, bit 0 falling %s",
+                cycles_us(rise_reference[c]), rise_alarm[c] ? "with the drift alarm set" : "without an alarm");
+    if (!timeout_rose[c] && deadline_passed[c] >= 0)
+      return $sformatf("not set by %s, the 1 ms from %s", cycles_us(deadline_passed[c] - 1),
+                       !deadline_from_handback[c] ? "the conv reset" : $sformatf("the hand-back at %s",
+                       cycles_us(deadline_reference[c])));
+    if (!timeout_rose[c])
+      return $sformatf("not set and undecided at %s, its deadline still running", cycles_us(conv_cycles));
+    if (!rise_running[c])
+      return $sformatf("set at %s while valid, with no deadline running", cycles_us(timeout_rise[c]));
+    return $sformatf("set at %s, %0d cycles from %s, %0d of them valid after the drift alarm and left out, %0d counted, %0d allowed",
+                     cycles_us(timeout_rise[c]), timeout_rise[c] - rise_reference[c], reference, rise_left_out[c],
+                     timeout_rise[c] - rise_reference[c] - rise_left_out[c], TIMEOUT_DEADLINE_CYCLES);
+  endfunction
 
   // Every fitted converter wanders at WANDER_RATE, all lanes together, first toward the middle of the delay range
   // and turning every WANDER_LEG_PS. A runaway converter, if one is given, drifts at RUNAWAY_RATE for RUNAWAY_PS
@@ -690,7 +791,8 @@ module adc_receiver_tb;
     watching = 1'b1;
     fork
       begin
-        while (conv_cycles < cycles) begin
+        while (conv_cycles < cycles ||
+               (timeout_watched >= 0 && !timeout_decided(timeout_watched) && conv_cycles < 2 * cycles)) begin
           #(DRIFT_TICK_PS);
           for (int c = 0; c < ANTENNAS; c++) begin
             if (trained[c] && eye_clear_of_ends(c)) begin
@@ -813,14 +915,17 @@ module adc_receiver_tb;
       case_steered[c] = 1'b0;
       case_turning[c] = 1'b0;
     end
+    timeout_watched = drifting;
     drift_from_reset(label, TIMEOUT_CASE_CYCLES);
+    timeout_watched = -1;
 
     for (int c = 0; c < ANTENNAS; c++)
       if (c != drifting) check_steady(label, c);
 
-    check(timeout_seen[drifting] && timeout_cycle[drifting] <= CONV_CYCLES_PER_MS,
-          $sformatf("%s: converter %0d sets its search time-out within 1 ms of the conv reset (seen %b, at %0d cycles, %0d allowed)",
-                    label, drifting, timeout_seen[drifting], timeout_cycle[drifting], CONV_CYCLES_PER_MS));
+    $display("%s: converter %0d search time-out %s", label, drifting, timeout_deadline(drifting));
+    check(timeout_in_time(drifting),
+          $sformatf("%s: converter %0d sets its search time-out within 1 ms of the conv reset, or of its first hand-back since it was last valid without an alarm, time valid after the alarm left out (%s)",
+                    label, drifting, timeout_deadline(drifting)));
     check(timeout_seen[drifting] && !valid_at_timeout[drifting],
           $sformatf("%s: converter %0d not valid when its time-out is set (seen %b, valid %b)", label, drifting,
                     timeout_seen[drifting], valid_at_timeout[drifting]));
