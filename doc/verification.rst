@@ -312,10 +312,12 @@ tolerated_rate    from the conv reset, every fitted converter drifts at 6.6 ps/u
 above_rate        from the conv reset, one converter drifts at 8 ps/us for 1.1 ms and, once valid,
                   runs straight on from the middle of the range; no valid word of it wrong before its
                   alarm nor after it, valid dropped within 2 strobes of the alarm, the alarm held
-search_timeout    from the conv reset, one converter drifts at 20 ps/us for 1.2 ms; its LANE_STATUS
-                  bit 2 rises within 122,880 conv cycles (1 ms) while it is not valid, stays set and
-                  clears with the next conv reset, after which every converter trains with status
-                  bits 7:2 clear; no valid word of it wrong
+search_timeout    from the conv reset, one converter drifts at 20 ps/us for 1.2 ms, or up to 2.4 ms
+                  until its time-out is decided; its LANE_STATUS bit 2 rises while it is not valid,
+                  within 122,880 conv cycles (1 ms) of the conv reset, or of its first hand-back since
+                  it was last valid without a drift alarm, with cycles valid after the alarm left
+                  out, stays set and clears with the next conv reset, after which every converter
+                  trains with status bits 7:2 clear; no valid word of it wrong
 static_phase      from the conv reset, every lane of every fitted converter changes a fixed time
                   after the bit clock edge, without jitter, skew or drift, so that the sweep finds
                   no bad tap; every converter valid within 30,900 conv cycles (251.5 us, the sum of
@@ -333,6 +335,12 @@ an end of the range the tracker holds the tap midway between the one real edge a
 margin is not judged there. The rate of 20 ps/us is faster than one tap per search update at every
 reach, because the shortest update (R = 1, 162 conv cycles) gives 25 ps in 1.318 us, which is 19.0
 ps/us. The wander and runaway tests also require that no followed converter sets its time-out.
+
+The search_timeout test reads LANE_STATUS in every conv cycle. A hand-back shows as bit 0 falling at
+the next strobe, so it lies one or two cycles before the fall. With the drift alarm set those cycles
+are valid after the alarm and do not count, and without it the hand-back is taken two cycles before
+the fall. A converter that is valid after its alarm keeps the first hand-back after the alarm as its
+reference, because only a converter valid without an alarm ends the count.
 
 The drift test is judged by where the tap ends and not by how far it moved, because a training
 window cut by the end of the sweep leaves the start tap off the eye centre. The wander and runaway

@@ -121,7 +121,6 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The floorplan budget by control set fails A's four RX stripes (432 tiles each, 66 to 72% against the 60% limit) and through them the DSP region (2,985 of 4,833 tiles, 62%), listed as known misses with these figures, which fail the check again if a region needs more tiles or has fewer (planted fault F028 is caught this way). Their 3,330 flip-flops alone fill 417 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The loop of release 1.5 is paid for inside its regions: each RX stripe gave back 47 flip-flops of slot and frequency copies, so the stripes went from 435 to 432 tiles (`doc/floorplan.rst`, IQ loop). The RX stripes are not where the routers congested. The control region of A needs 322 of its 551 tiles (58%) after it took three columns from the DSP region, which moved chain 3's RX stripe from 631 to 600 tiles.
 - `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
 - ADC tracking (`doc/clocks.rst`, ADC tracking, Delay range ends, Search time-out; `runs/adc-drift-rate.md`): the converter bench, written from the chapter, found at d9ed9fb that the search ended off centre under drift (636 to 779 ps from a data edge against the budget's 790 ps), that a converter raised its drift alarm at the tolerated 6.6 ps/us where its eye met the end of the delay range, and that an eye drifting past a range end gave wrong valid words with no alarm (at 8 ps/us, and at 5 ps/us in a copy of the test). With the search to both edges and the hand-back at the least reach of 10ae92a, every converter case passes on both variants and seeds 1 to 4 (1,688 passed): no valid word is wrong at 6.6 or 8 ps/us, the least margin at 6.6 ps/us is 850 ps, and no alarm is raised at or below it. What remains: the budget's margins are now 0.062, 0.046 and 0.036 ns at 2.5, 5 and 6.6 ps/us, and the 12-tap hand-back leaves 0.014 ns at the tolerated rate, assuming the data lanes jitter no more than their frame lane. A converter whose eye drifts steadily one way is handed back at a range end, without an alarm, and its samples read zero for up to about 205 us while it retrains; at 6.6 ps/us that comes once every 308 us after the first 1.2 ns of common drift, which is derived, not measured. A converter that does not become valid within 64 ticks of 1,024 conv cycles (525 to 533 us) sets LANE_STATUS bit 2, held until conv reset; one that is made valid briefly between drift alarms flags later than that. Since 3424420 the trackers and the training controller register their reach steps and window checks, and the ADC strip was widened by four columns of the top band (ff5727c). A's receiver needs 2,631 of the strip's 3,096 LUT sites with growth and spare, the receiver alone meets its out-of-context target by at least 0.91 ns on seeds 1 to 3 (192.83, 195.85 and 193.39 MHz), and in the release run of e226d7c A seed 4 reaches 162.39 MHz on conv with no ADC endpoint below a tenth of its period (`runs/adc-closure.md`, `runs/ooc-io.md`). `flow/ooc/io/run.sh` now places the DAC clock buffer in bank 3 and exits 0 (`runs/ooc-io.md`). The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane.
-- The converter bench's `search_timeout` check fails on A seed 2 since 769f225 (`runs/adc-static-phase.md`). Its runaway converter sets LANE_STATUS bit 2 at 1,000.6 us, and the bench allows 1 ms from the conv reset. That converter was made valid from 450.9 us, so the interface counts its 1 ms from the later hand-back and the flag is in time. The tracker change of 769f225, which lets a search that only shrinks end on a steady eye, moved a later hand-back, and the time-out with it, by 17 us, the whole of the bench's margin on this seed.
 - Thinnest points of release 1.5: no endpoint of any seed is under a tenth of its period. The lowest clocks against their targets are A seed 2's conv at 149.41 MHz (122.94) and A seed 3's sys at 150.35 MHz (125), whose worst path runs from the downlink timeline flag into the reader's prefetch write enable (6.65 ns, 15 cells). B seed 1's sys path of 6.56 ns runs from the SRAM controller's read flags on the left strip to the clock enable of the top level's PARITY_ERRORS count, which the placer put at the right end of the bottom band (1.44 ns of slack, 18%, 0.88 of the die); the count has no sub-region and no register beside the controller. It was left, since it is above a tenth of the period (`runs/long-hops.md`). The sys clock of A seeds 1 and 2 fell from 165.40 and 163.53 to 150.58 and 156.72 MHz against release 1.4, with the worst path of both from the downlink configuration copy's local address into frame receiver 0's header checks (6.64 and 6.38 ns), and no endpoint under a tenth.
 - The uplink engine's out-of-context runs now place it in its regions with the slot band's fixed sites, and every clock clears its third-above target on seeds 1 to 3 of both variants after the framer's two-step byte choice (`runs/ooc-uplink.md`); B seed 1's sys clears 167 MHz by 0.03 ns. Out of context the top region holds no MAC cells, so it is less crowded than in the full design, where the framer's FIFO loop remained the worst sys path of a B seed 1 run (7.40 ns). `flow/report_paths.py` cannot read out-of-context runs, whose clock nets have no driver.
 - Long hops (`runs/long-hops.md`, release run of e226d7c): no connection over half the die has less than 10% of its period in slack on any seed, and at 20% two remain, both on the B seed 1 path to PARITY_ERRORS above. Chain 1's RX strobe copy on A seed 4 went from 1.37 ns over 0.60 of the die to 2.44 ns over 0.26 with its fixed site in row 69, and every prefetch FIFO's read register lies within five tiles of its block RAM (2.60 ns of slack or more). The loop's connections over half the die (3 to 126 per seed) run inside one RX stripe, from the loop buffer in row 70 to the RX gate above the band, with 2.71 ns of slack or more. The region check still warns of long hops that are registered at both ends.

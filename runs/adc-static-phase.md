@@ -70,6 +70,43 @@ With the tracker of 9256de5 the same run passes (253 passed) with the same conve
 
 Every run of both commits met every clock and the script exited 0 on every seed. The pinned conv clock of seed 3 fell by 14.8 MHz and still meets its target by 0.6 ns. Its path was not looked at. The out-of-context critical path lies in the training controller on seeds 1 and 3 and in a tracker on seed 2 after the change, and in a tracker on all three seeds before it.
 
+## Search time-out deadline of the converter bench
+
+The Interface chapter (Register map, the paragraph on LANE_STATUS) sets bit 2 when a converter has not been made valid within 1 ms of conv time after the conv reset or after a hand-back, with time valid after a drift alarm not counted. The Clocks and resets chapter (Search time-out) gives the same rule from the tracker's side: the count is cleared while the converter is valid with no alarm since conv reset, only held while it is valid after an alarm, and not cleared by a hand-back. A converter never made valid must therefore flag within 1 ms of the conv reset. One made valid without an alarm must flag within 1 ms of the hand-back that ends that valid time, and if it is valid again after an alarm, the time it is valid is added and that first hand-back stays the reference. From the ports a hand-back is seen as LANE_STATUS bit 0 falling, at the strobe after the hand-back (ADC tracking, and Delay range ends). Hand-backs of a converter that is not valid do not show, but they never set the deadline, because an earlier reference whose count is still running gives an earlier one.
+
+The old check required bit 2 within 122,880 cycles of the conv reset, sampled at strobes. That is stricter than the documents for a converter made valid on the way, as on A seed 2, whose converter 1 was valid from 450.9 us. Its hand-back with the alarm came at 455.2 us, not at about 461 us as estimated above.
+
+The new check reads LANE_STATUS in every conv cycle. It starts the count at the conv reset, stops it when bit 0 is set with bit 1 clear, restarts it at the next fall of bit 0, and leaves out the cycles with bits 0 and 1 both set. The fall comes one or two cycles after the hand-back. With the alarm set those cycles are valid after the alarm and are left out, so the count is exact. Without an alarm the hand-back is taken two cycles before the fall, which can make the check one cycle stricter than the rule. The check passes when bit 2 rises with at most 122,880 cycles counted, and fails when the count passes 122,880 first, or when neither has happened by the end of the case. The case now watches on after its 1.2 ms until one of these has happened, up to 2.4 ms. The passing and failing messages give the reference, the cycles from it, the cycles left out and the count.
+
+The check was seen to fail on copies of the bench under `build/try/`, not committed. With the deadline cut to 60,000 cycles, A seeds 1 and 2 (`+case=search_timeout`) failed:
+
+```
+FAIL 1204309026 ps: search_timeout: converter 1 sets its search time-out within 1 ms of the conv reset, or of its first hand-back since it was last valid without an alarm, time valid after the alarm left out (set at 111618 cycles (908.3 us), 65342 cycles from the hand-back at 46276 cycles (376.6 us), bit 0 falling with the drift alarm set, 540 of them valid after the drift alarm and left out, 64802 counted, 60000 allowed)
+```
+
+With bit 2 ignored by the check, seed 1 failed at the conv reset's deadline and seed 2 ran on to 1,391.8 us and failed at its hand-back's deadline:
+
+```
+search_timeout: converter 1 search time-out not set by 122880 cycles (1000.0 us), the 1 ms from the conv reset
+search_timeout: converter 1 search time-out not set by 170500 cycles (1387.5 us), the 1 ms from the hand-back at 46276 cycles (376.6 us)
+```
+
+`python3 tb/unit/io/run.py --jobs 2`, every case, seeds 1 to 4, both variants, 3 min 38 s each:
+
+| Bench | Check | Passed | Failed | A seed 2 `search_timeout` |
+|---|---|---|---|---|
+| before (97142fb) | from the conv reset | 2,167 | 1 | bit 2 at 122,957 cycles, 122,880 allowed |
+| after | from the conv reset or the hand-back | 2,168 | 0 | 66,246 counted from the hand-back at 455.2 us, 780 cycles valid after the alarm left out |
+
+The runner has no option for other seeds, so `--case search_timeout` on seeds 1 to 8 was run with the binaries that the runner had built (`build/unit/io/adc_receiver_tb_<variant>/Vadc_receiver_tb +seed=N +case=search_timeout`). Every run passed (47 checks in A, 27 in B). Where the runaway converter is never valid, bit 2 rises at 65,538 cycles (533.3 us) after the conv reset. Otherwise it counts from the hand-back that follows the alarm:
+
+| Variant | Seeds never valid | Seed, hand-back, bit 2, cycles counted (left out) |
+|---|---|---|
+| A | 1, 3, 5, 7 | 2: 376.6, 908.3 us, 64,802 (540); 4: 390.9, 916.7 us, 64,344 (264); 6: 130.1, 683.7 us, 65,544 (2,482); 8: 386.0, 916.7 us, 64,952 (264) |
+| B | 1, 3, 5, 7 | 2: 172.1, 708.5 us, 65,365 (540); 4: 366.4, 891.7 us, 64,012 (540); 6: 137.5, 675.4 us, 64,653 (1,448); 8: 286.0, 817.1 us, 64,472 (780) |
+
+Every hand-back in these runs came with the drift alarm, so the path for a hand-back without an alarm was not exercised. The full run of A seed 2 counted 66,246 cycles, more than the chapter's latest rise of 65,996 cycles without a valid converter. By reasoning this is the tick count: the tracker counts ticks of 1,024 cycles and holds the count while valid after the alarm, so up to one tick of time not valid can go uncounted around each valid period, and the chapter's "later by the time it was valid" is short by that much. It is far inside the 1 ms and was not changed.
+
 ## Not checked
 
 Of the top-level testbench only `normal` and `conv_reset` on B and `normal` and `conv_restart` on A were run (`make -C tb/top run`, zero-delay cells, 2 passed each). The four-state and gate-level runs, the coverage run and place and route of either variant were not run. The static sweep has no jitter and no drift, and the bench copy that ran it is not committed. Training takes about 95 us and the search of a 73-tap eye with jitter about 17 us (Clocks and resets, Converter gearing and ADC tracking), but a steady eye without jitter is valid only 152 to 237 us after the conv reset, because its search starts from R = 58 and takes 70 to 149 us. The longer searches come from T moving toward the eye centre while R shrinks, which the table's restarted-search figure (140 us, both probes failing in every update) does not count. By reasoning, and unchanged by this work, the end of a search leaves the side found first three or four taps inside its last good tap, not one or two.
