@@ -34,7 +34,7 @@ To see which failures belong to the gain stage, both cases were run once more wi
 | `gain_advance_step` | A | both fail | testbench passes, checker fails: the same 5 DAC samples |
 | `gain_advance_step` | B | both fail | testbench passes, checker fails: DAC samples 31 and 29 before the flag |
 
-At the raised advance the DAC samples 55 to 59 (A) and 29 and 31 (B) before the flag of the next slot differ even with an exact gain stage, and in B the checker finds every gain output right at that step in the RTL too. Their windows end before the last gate sample of the cut slot. The cut slot's last two samples come less than a stage period apart from the flagged sample, and the first interpolator restarts its job (DSP chains, Irregular boundaries, where the older job's odd output can be lost). The gain stage mend will therefore not clear this part of `gain_advance_step`, and the two chapters disagree on whether these outputs are specified.
+At the raised advance the DAC samples 55 to 59 (A) and 29 and 31 (B) before the flag of the next slot differ even with an exact gain stage, and in B the checker finds every gain output right at that step in the RTL too. Their windows end before the last gate sample of the cut slot, which the flagged sample follows by 2 (B) or 5 (A) converter samples, less than a period of the first interpolator. That stage then restarts its job, and the DSP chapter (Irregular boundaries) lets the older job's odd output be lost. This cause is inferred from the chapter and the positions, not traced in the RTL. The gain stage mend will not clear this part of `gain_advance_step`, and the chapter's Irregular boundaries and Strobes and boundaries sections disagree on whether these outputs are specified.
 
 ## Existing cases with the checker
 
