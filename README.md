@@ -129,7 +129,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The interface budgets rest on assumed figures, marked in `doc/mac.rst`, `doc/sram.rst`, `doc/interface.rst` (SPI) and `doc/clocks.rst` (converters). The DAC budget holds only for a DAC that times its bits from the rising edge of the forwarded 61.44 MHz clock.
 - The DSP region holds the synthesized chains of both variants with the gain change and 15% spare, but not the unit estimates of the requirements: 127 multipliers with growth and spare against 82 sites (`doc/floorplan.rst`).
 - With every gain at zero the DAC output equals release 1.0's except in three stated cases around a timer stop and a timeline start (`doc/specification.rst`, Chain boundaries); the second TX boundary of a timeline now moves the stage phases, so the outputs around it are not specified.
-- The gain checker of the TX benches and the top-level testbench, and the cases `gain_start` (release set) and `gain_advance_step` (CI on A, release set), fail on both variants: next to a TX boundary that moves the IQ-rate phase (the second boundary of a timeline, or a change of TX_ADVANCE by a part of an IQ sample) the gain stage gives a sample another sample's value, which reaches the DAC and the loop. `stop_restart` fails on B for the same reason at gain 0. After a raised advance, DAC samples 55 to 59 (A) and 29 and 31 (B) before the next flag differ even with an exact gain stage, because the first interpolator restarts its job there (`runs/gain-boundary-test.md`).
+- The gain checker of the TX benches and the top-level testbench, and the cases `gain_start` (release set) and `gain_advance_step` (CI on A, release set), fail on both variants: next to a TX boundary that moves the IQ-rate phase (the second boundary of a timeline, or a change of TX_ADVANCE by a part of an IQ sample) the gain stage gives a sample another sample's value, which reaches the DAC and the loop. `stop_restart` fails on B (outside CI) for the same reason at gain 0, and the other 47 runs of the older cases pass with the checker. After a raised advance, DAC samples 55 to 59 (A) and 29 and 31 (B) before the next flag differ even with an exact gain stage, because the first interpolator restarts its job there (`runs/gain-boundary-test.md`).
 - The timer takes every field of a slot's configuration, the loop bits included, from the snapshot of one cycle, S − 1,534 of the slot before it, and at a timeline start from the cycle in which the start is decided, and since release 1.5 the downlink ring no longer reads the direction, so a DEFAULT_SLOT write anywhere in a slot gives one direction and mask to the ring's marker, the gates and the counters. `default_slot_window` aims its writes from the conv side and places the ring's decision from DECISION_LEAD with 1 us of margin, because the testbench does not see the decision, so no write lands within 122 conv cycles of it and the sys side of the snapshot is not timed against the conv side (`runs/default-slot-window.md`). `config_write_boundary` reaches the offsets of both strobe phases only by restarting the converters (up to four attempts, each 7.1 ns later against ctl); an offset that no attempt reaches is reported as not checked. After a sys reset alone the testbench accepts INCOMPLETE_SLOTS with or without the undecided slots counted before it, where the specification now says that the sys count is cleared.
 - `.ci/run` passed from a fresh clone of e4c4509 with an empty HOME (167,493 checks passed, 0 failed) in 10 min 56 s on an otherwise idle machine, with `loopback` added to its top-level cases on B (11 min 34 s at 0056603 before release 1.5); later commits change only documents. With other full-size runs on the machine it has taken up to 25 min 55 s (b1c16bd), so the twenty-minute aim has no margin on a shared machine.
 - The `loopback` case switches the loop at boundaries with LOOPBACK landing at one offset after cycle S − 1,534, and runs every looped slot on a control entry. It changes no delay or advance while a loop runs, loops no slot of the default configuration, has no looped RX slot that misses its first word in the loop buffer (the specification's zeros and emptied buffer), and does not read LANE_STATUS while a loop runs. The TX loop bench covers the DAC zeros at advances 0 and 511 on both variants.

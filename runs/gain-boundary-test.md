@@ -38,15 +38,21 @@ At the raised advance the DAC samples 55 to 59 (A) and 29 and 31 (B) before the 
 
 ## Existing cases with the checker
 
-The gain checker is silent on the unit transmit testbenches (10 of 10 and 2 of 2 cases on each variant, 1,265 to 3,684 outputs checked per instance and case) and on the 23 cases of the CI set (11 of A, 12 of B, 15 min 44 s for those and the four new runs). `stop_restart`, which CI runs on A only, fails on B at gain 0 and advance 0, where the start boundary is 10 cycles early:
+The gain checker is silent on the unit transmit testbenches (10 of 10 and 2 of 2 cases on each variant, 1,265 to 3,684 outputs checked per instance and case) and on 47 of the 48 runs of the 24 older cases of `run-release`: the CI set (11 of A, 12 of B, 15 min 44 s together with the four new runs), the 23 other runs (31 min 53 s, `config_write_boundary` 1,422 s in A and 925 s in B, `pps_jitter` 525 and 502 s, `default_slot_window` 371 and 353 s) and `tx_advance` on B. `stop_restart`, which CI runs on A only, fails on B at gain 0 and advance 0, where the start boundary is 10 cycles early:
 
 ```
 GAIN TX 0: gate sample 1 of its slot in cycle 39104 (x 1114 -2386, g 0): expected 1114 -2386 first 0 in cycle 39114, got -11693 -1764 first 0
 ERROR DAC 0: 2 of 13824 samples differ, first in slot 14001 at sample 27 of the slot (DAC sample 19321): expected 5351, got 5362
 ```
 
-This is the same fault: the sample after the second TX boundary of the restarted timeline keeps another sample's value, and at gain 0 the output is then not that of release 1.0. `tx_advance` passes on B (69 s).
+This is the same fault: the sample after the second TX boundary of the restarted timeline keeps another sample's value, and at gain 0 the output is then not that of release 1.0. It ran in 70 s.
 
 With `+gain_checker_bent` the checker expects one LSB more: every case of `tx_chain_tb` (A) and `tx_loop_tb` (A) fails, and `normal` on B fails with 16,672 outputs checked and every one wrong.
 
-Not run: the cases of `run-release` outside the CI set (among them `config_write_boundary`, `default_slot_window` and `pps_jitter`), the CI set's cases on the other variant, full-length slots, the gate-level and four-state runs (the checker is compiled out of the netlist build) and `tb/unit/loop_smoke.sh`.
+| Runs of `run-release` | A | B |
+|---|---|---|
+| older cases passing | 24 of 24 | 23 of 24 (`stop_restart` fails) |
+| `gain_start` | fails | fails |
+| `gain_advance_step` | fails | fails |
+
+Not run: full-length slots, the timed delay cells, the gate-level and four-state runs (the checker and both new cases are compiled out of the netlist build, which was not built) and `tb/unit/loop_smoke.sh`. The unit receive testbench passed 6 of 6 on each variant with the changed makefile.
