@@ -298,7 +298,7 @@ def self_test():
     def shell():
         cells = {}
         add_crossing(cells, "conv_configuration.", 223, "control", "timer")
-        add_crossing(cells, "conv_status.", 177, "timer", "control")
+        add_crossing(cells, "conv_status.", 176, "timer", "control")
         add_crossing(cells, "sys_configuration.", 182, "control", "top")
         add_crossing(cells, "sys_status.", 194, "top", "control")
         add_crossing(cells, "power_status.", 144, "chain0_rx", "control")
@@ -315,8 +315,8 @@ def self_test():
         cells = shell()
         place(cells, sites)
         fixed = [c for c in cells.values() if "BEL" in c.attrs]
-        if len(fixed) != 3 * 223 + 3 * 177:
-            return f"{len(fixed)} flip-flops on fixed sites, expected {3 * 223 + 3 * 177}"
+        if len(fixed) != 3 * 223 + 3 * 176:
+            return f"{len(fixed)} flip-flops on fixed sites, expected {3 * 223 + 3 * 176}"
         if any(c.name.startswith(("sys_", "power_", "slot_")) for c in fixed):
             return "a crossing left to the placer got fixed sites"
         for index in range(223):

@@ -44,7 +44,11 @@ module control_registers
   input  logic pps_aligned,
   input  logic [SLOT_BITS-1:0] current_slot,
   input  logic [SLOT_BITS-1:0] next_pps_slot,
+
+  // edges taken by the timer, straight from conv
   input  logic pps_taken,
+  input  logic [SLOT_BITS-1:0] pps_taken_slot,
+
   // variant b ignores converters 2 and 3
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0] lanes_trained,
@@ -261,22 +265,37 @@ module control_registers
 
   assign pps_edge = pps_synced && !pps_previous;
 
-  // The timer toggles pps_taken at every edge that it takes, in the snapshot that carries the new
-  // next_pps_slot. ctl takes conv's value with each such marker and adds 2,000 for every edge of its own
-  // that no marker matches, such as one after the converter clock stopped. An edge and a marker match
-  // within PAIRING_CYCLES (1.28 us) in either order, over four times their longest lag and far less than
-  // a PPS period, so each edge is counted once. Markers count only while conv runs, because a conv reset
-  // clears the toggle and the first snapshot after it shows the timer stopped.
+  // The timer toggles pps_taken at every edge that it takes and holds the slot number that the edge gives
+  // in pps_taken_slot, so a mark crosses without another conv clock edge. ctl takes conv's value with each
+  // mark and adds 2,000 for every edge of its own that no mark matches, such as one after the converter
+  // clock stopped. An edge and a mark match within PAIRING_CYCLES (1.28 us) in either order, far more than
+  // their longest lag and far less than a PPS period, so each edge is counted once.
   localparam int PAIRING_CYCLES = 64;
 
-  logic taken_previous;
+  logic taken_synced;
+  logic taken_seen;
+  logic [SLOT_BITS-1:0] taken_slot;
   logic running_previous;
   logic marked;
   logic edge_unmarked;
   logic mark_unmatched;
   logic [$clog2(PAIRING_CYCLES+1)-1:0] pairing_left;
 
-  assign marked = conv_running && pps_taken != taken_previous;
+  sync_bit taken_sync (.clock(clock), .reset(reset), .data_in(pps_taken), .data_out(taken_synced));
+
+  // A conv reset clears the toggle, and ctl holds conv in reset exactly while conv_clock_present is clear, so
+  // changes are followed without a mark until the hold ends. The slot number is loaded from the conv
+  // register a cycle after the change leaves the synchronizer, and has been stable since the change left conv.
+  always_ff @(posedge clock or posedge reset)
+    if (reset) begin
+      taken_seen <= 1'b0;
+      taken_slot <= '0;
+      marked <= 1'b0;
+    end else begin
+      taken_seen <= taken_synced;
+      marked <= conv_clock_present && taken_synced != taken_seen;
+      if (taken_synced != taken_seen) taken_slot <= pps_taken_slot;
+    end
 
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
@@ -284,7 +303,6 @@ module control_registers
       pps_count <= '0;
       timeline_started <= 1'b0;
       resume_slot <= '0;
-      taken_previous <= 1'b0;
       running_previous <= 1'b0;
       edge_unmarked <= 1'b0;
       mark_unmatched <= 1'b0;
@@ -296,8 +314,7 @@ module control_registers
       if (!timer_enable) timeline_started <= 1'b0;
       else if (conv_running) timeline_started <= 1'b1;
 
-      // edges and markers
-      taken_previous <= pps_taken;
+      // edges and marks
       running_previous <= conv_running;
       if (pairing_left != '0) pairing_left <= pairing_left - 1'b1;
       if (pairing_left == 1) begin
@@ -320,7 +337,8 @@ module control_registers
       end
 
       // a free-running start has no edge, so its value is taken as the timer starts
-      if (marked || (conv_running && !running_previous)) resume_slot <= next_pps_slot;
+      if (marked) resume_slot <= taken_slot;
+      else if (conv_running && !running_previous) resume_slot <= next_pps_slot;
       else if (timeline_started && pps_edge && !mark_unmatched) resume_slot <= slot_add(resume_slot, SLOTS_PER_PPS);
     end
 

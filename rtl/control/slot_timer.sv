@@ -58,7 +58,10 @@ module slot_timer
   output logic pps_aligned,
   output logic [SLOT_BITS-1:0] current_slot,
   output logic [SLOT_BITS-1:0] next_pps_slot,
-  output logic pps_taken
+
+  // edges taken, towards ctl
+  output logic pps_taken,
+  output logic [SLOT_BITS-1:0] pps_taken_slot
 );
 
   localparam int CYCLE_BITS = $clog2(SLOT_CYCLES);
@@ -266,6 +269,7 @@ module slot_timer
       default_slots <= '0;
       next_pps_slot <= '0;
       pps_taken <= 1'b0;
+      pps_taken_slot <= '0;
     end else begin
       // cycle flags one cycle ahead, as the counter will stand
       last_cycle <= start_now ? 1'b0 : continuing ? handover : last_cycle;
@@ -296,8 +300,12 @@ module slot_timer
         next_default <= 1'b1;
         default_slots <= default_slots + 1'b1;
         next_pps_slot <= slot_add(rx_slot_held, SLOTS_PER_PPS);
-        // a start on pps takes its edge, so it is marked like any other
-        if (!(free_run_held && !resume_held)) pps_taken <= !pps_taken;
+        // A start on pps takes its edge, so it is marked like any other. The slot number of a mark changes
+        // only with the toggle, so ctl reads it once the toggle has crossed, even after the clock has stopped.
+        if (!(free_run_held && !resume_held)) begin
+          pps_taken <= !pps_taken;
+          pps_taken_slot <= slot_add(rx_slot_held, SLOTS_PER_PPS);
+        end
       end else if (!continuing) begin
         running <= 1'b0;
         rx_slot_held <= start_number;
@@ -344,8 +352,13 @@ module slot_timer
               && !(cycle <= CYCLE_BITS'(1) && slots_since_pps == '0))
             pps_aligned <= 1'b0;
           // slot_following equals slot_next(slot_number) while running, and keeps slot_next off this path
-          if (cycle <= CYCLE_BITS'(1)) next_pps_slot <= slot_add(slot_number, SLOTS_PER_PPS);
-          else next_pps_slot <= slot_add(slot_following, SLOTS_PER_PPS);
+          if (cycle <= CYCLE_BITS'(1)) begin
+            next_pps_slot <= slot_add(slot_number, SLOTS_PER_PPS);
+            pps_taken_slot <= slot_add(slot_number, SLOTS_PER_PPS);
+          end else begin
+            next_pps_slot <= slot_add(slot_following, SLOTS_PER_PPS);
+            pps_taken_slot <= slot_add(slot_following, SLOTS_PER_PPS);
+          end
           pps_taken <= !pps_taken;
         end
 

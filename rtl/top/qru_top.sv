@@ -186,7 +186,7 @@ module qru_top
   logic [31:0] zero_slots;
   logic [15:0] default_slots, incomplete_slots_conv;
   logic timer_running, pps_aligned, pps_taken;
-  logic [SLOT_BITS-1:0] current_slot, next_pps_slot;
+  logic [SLOT_BITS-1:0] current_slot, next_pps_slot, pps_taken_slot;
 
   // the strobe toggles freely from the release of the adc reset copy, so a register copy held at one
   // by another copy of the same reset, inverted, matches it cycle for cycle; the timer takes such a copy
@@ -239,7 +239,7 @@ module qru_top
     .slot_event_flags(slot_event_flags_conv), .slot_event_direction(slot_event_direction_conv),
     .zero_slots(zero_slots), .incomplete_slots(incomplete_slots_conv), .default_slots(default_slots),
     .running(timer_running), .pps_aligned(pps_aligned), .current_slot(current_slot),
-    .next_pps_slot(next_pps_slot), .pps_taken(pps_taken)
+    .next_pps_slot(next_pps_slot), .pps_taken(pps_taken), .pps_taken_slot(pps_taken_slot)
   );
 
   // the look-ahead table sits with the downlink engine, so its read address is registered beside it; the
@@ -844,11 +844,11 @@ module qru_top
     else incomplete_slots <= incomplete_slots_total + undecided_slots;
 
   // status into ctl
-  localparam int CONV_STATUS_BITS = 3 + 2 * SLOT_BITS + 4 + 76 + 16 * N;
+  localparam int CONV_STATUS_BITS = 2 + 2 * SLOT_BITS + 4 + 76 + 16 * N;
   localparam int SYS_STATUS_BITS = 2 + 32 + 16 * 4 + 32 + 16 + 32 + 16;
   localparam int POWER_STATUS_BITS = 32 * N + SLOT_BITS + 1;
 
-  logic conv_running_ctl, pps_aligned_ctl, pps_taken_ctl, dac_started_ctl;
+  logic conv_running_ctl, pps_aligned_ctl, dac_started_ctl;
   logic [SLOT_BITS-1:0] current_slot_ctl, next_pps_slot_ctl;
   logic [3:0] lanes_trained_ctl;
   logic [75:0] lane_status_ctl;
@@ -870,11 +870,11 @@ module qru_top
 
   snapshot_sync #(.WIDTH(CONV_STATUS_BITS)) conv_status (
     .source_clock(conv_clock), .source_reset(conv_status_reset),
-    .source_data({timer_running, pps_aligned, current_slot, next_pps_slot, pps_taken, lanes_trained, lane_status,
+    .source_data({timer_running, pps_aligned, current_slot, next_pps_slot, lanes_trained, lane_status,
                   tx_saturations}),
     .destination_clock(ctl_clock), .destination_reset(ctl_reset),
-    .destination_data({conv_running_raw, pps_aligned_ctl, current_slot_ctl, next_pps_slot_ctl, pps_taken_ctl,
-                       lanes_trained_ctl, lane_status_ctl, tx_saturations_ctl}),
+    .destination_data({conv_running_raw, pps_aligned_ctl, current_slot_ctl, next_pps_slot_ctl, lanes_trained_ctl,
+                       lane_status_ctl, tx_saturations_ctl}),
     .destination_fresh()
   );
 
@@ -932,7 +932,8 @@ module qru_top
     .decision_lead(decision_lead_ctl), .uplink_guard(uplink_guard_ctl),
     .mdio_start(mdio_start), .mdio_command(mdio_command), .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
     .conv_clock_present(conv_clock_present), .conv_running(conv_running_ctl), .pps_aligned(pps_aligned_ctl),
-    .current_slot(current_slot_ctl), .next_pps_slot(next_pps_slot_ctl), .pps_taken(pps_taken_ctl),
+    .current_slot(current_slot_ctl), .next_pps_slot(next_pps_slot_ctl),
+    .pps_taken(pps_taken), .pps_taken_slot(pps_taken_slot),
     .lanes_trained(lanes_trained_ctl), .lane_status(lane_status_ctl), .dac_started(dac_started_ctl),
     .link_up(link_up_ctl), .zero_slots(zero_slots_ctl), .frame_drops(frame_drops_ctl),
     .control_drops(control_drops_ctl), .uplink_drops(uplink_drops_ctl), .default_slots(default_slots_ctl),

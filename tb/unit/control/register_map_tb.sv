@@ -51,6 +51,7 @@ module register_map_tb;
   logic [SLOT_BITS-1:0] current_slot = '0;
   logic [SLOT_BITS-1:0] next_pps_slot = '0;
   logic pps_taken = 1'b0;
+  logic [SLOT_BITS-1:0] pps_taken_slot = '0;
   logic [3:0] lanes_trained = '0;
   logic [75:0] lane_status = '0;
   logic dac_started = 1'b0;
@@ -93,6 +94,7 @@ module register_map_tb;
     .mdio_start(mdio_start), .mdio_command(mdio_command), .mdio_busy(mdio_busy), .mdio_read_data(mdio_read_data),
     .conv_clock_present(conv_clock_present), .conv_running(conv_running), .pps_aligned(pps_aligned),
     .current_slot(current_slot), .next_pps_slot(next_pps_slot), .pps_taken(pps_taken),
+    .pps_taken_slot(pps_taken_slot),
     .lanes_trained(lanes_trained), .lane_status(lane_status), .dac_started(dac_started), .link_up(link_up),
     .zero_slots(zero_slots), .frame_drops(frame_drops), .control_drops(control_drops),
     .uplink_drops(uplink_drops), .default_slots(default_slots), .parity_errors(parity_errors),
@@ -328,7 +330,7 @@ module register_map_tb;
   task automatic resume_step(input bit with_edge, input int lag, input bit taken, input logic [SLOT_BITS-1:0] value,
                              input string what);
     if (taken && lag < 0) begin
-      {conv_running, next_pps_slot, pps_taken} = {1'b1, value, !pps_taken};
+      {conv_running, next_pps_slot, pps_taken_slot, pps_taken} = {1'b1, value, value, !pps_taken};
       #(-lag * 1ns);
     end
     if (with_edge) begin
@@ -337,7 +339,7 @@ module register_map_tb;
     end
     if (taken && lag >= 0) begin
       #(lag * 1ns);
-      {conv_running, next_pps_slot, pps_taken} = {1'b1, value, !pps_taken};
+      {conv_running, next_pps_slot, pps_taken_slot, pps_taken} = {1'b1, value, value, !pps_taken};
     end
     #2us;
     pps = 1'b0;
@@ -466,20 +468,19 @@ module register_map_tb;
     resume_step(1'b1, -40, 1'b1, 15'd6100, "marker before the edge");
     resume_step(1'b1, 0, 1'b0, 15'd8100, "edge without a marker, status still running");
     conv_clock_present = 1'b0;
-    conv_running = 1'b0;
+    #30ns;
+    {conv_running, next_pps_slot, pps_taken_slot, pps_taken} = '0;
     resume_step(1'b1, 0, 1'b0, 15'd10100, "edge while conv is held");
     conv_clock_present = 1'b1;
-    pps_taken = 1'b0;
-    next_pps_slot = '0;
     #1us;
-    check(resume_slot == 15'd10100, $sformatf("resume slot %0d after the first snapshot of a conv reset",
-                                              resume_slot));
+    check(resume_slot == 15'd10100, $sformatf("resume slot %0d after the release of a conv reset", resume_slot));
     resume_step(1'b1, 150, 1'b1, 15'd12100, "restart edge, marker after it");
     resume_step(1'b1, 150, 1'b0, 15'd14100, "a second edge without a marker");
     shadow[16'h0008] = 32'h0;
     spi_write(16'h0008, shadow[16'h0008]);
     clear_status();
-    pps_taken = 1'b0;
+    #100ns;
+    {pps_taken, pps_taken_slot} = '0;
 
     begin_case("mdio_command");
     mdio_busy = 1'b0;
