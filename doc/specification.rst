@@ -71,7 +71,7 @@ The start is decided one cycle before it is taken, and the first stage of the 1P
 
 PPS alignment. Because 1 s holds exactly 2,000 slots, every 2,000th boundary falls on a PPS edge when the converter clock is locked to the same reference. The timer checks each edge against a window from the fourth-last cycle of every 2,000th slot to cycle 1 of the slot after it, and clears the aligned flag if one misses it. An aligned edge is seen in cycle S − 1 or S − 2 of that slot, depending on the strobe phase at the start, so the window leaves at least two cycles each way. An edge seen in cycle 0 or 1 gives the same next PPS slot as one seen a few cycles before that boundary. It does not re-align a running timeline.
 
-Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts. It takes the value from conv at a free-running start and with every edge that the timer takes, the one that starts it included, and adds 2,000 at every other edge that it sees, so an edge that comes after the converter clock stops is counted although the clock monitor reports the clock for up to 1 us more. An edge that the timer takes less than one status snapshot period (about 0.1 us) before its clock stops can miss the snapshot and is then counted in ctl, which gives the same slot number when the edge is aligned. After the clock returns, the timer starts on the next PPS edge with that slot number, and the first tick carries the resumed flag. Converters that are still training give zero samples until they are trained. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
+Restart. A lost converter clock holds conv and dac in reset from ctl, so ticks stop. The ctl domain keeps the slot number that the next PPS edge starts. It takes the value from conv at a free-running start and with every edge that the timer takes, the one that starts it included, and adds 2,000 at every other edge that it sees, so an edge that comes after the converter clock stops is counted although the clock monitor reports the clock for up to 1 us more. The value of a taken edge reaches ctl within 90 ns and needs no further conv clock edge, but a hold of conv in reset before then clears it. An edge followed by six or more conv clock edges before the clock stops is therefore taken from conv when ctl holds conv at least 90 ns after the stop, and one followed by none or one is counted in ctl. One followed by two to five, the latency of the timer's 1PPS synchronizer, can go either way, as can an edge that the timer takes less than 90 ns before the hold. Both outcomes give the same slot number when the edge is aligned. After the clock returns, the timer starts on the next PPS edge with that slot number, and the first tick carries the resumed flag. Converters that are still training give zero samples until they are trained. Because 2,000 is 0 mod 16, the new slots land on old ring entries, so the restart flushes the sys side (see Downlink ring and the Design review chapter, R5).
 
 Chain boundaries. Each chain has its own boundary. RX chain a starts slot n at 2 x RX_DELAY[a] cycles after the nominal boundary with slot n's configuration. TX chain a starts slot n+1 at 2 x TX_ADVANCE[a] + G cycles before the nominal boundary with slot n+1's configuration, where G is the delay of the chain's gain stage (18 conv cycles in A and 10 in B). The gain stage therefore leaves the DAC timing of release 1.0 unchanged: the flagged sample of a slot leaves the DAC 152 conv cycles (A) or 90 (B) after the nominal boundary, less 2 x TX_ADVANCE[a]. Delay and advance are in converter samples, at most 511, and are taken with the configuration of the slot whose boundaries they place (Configuration below). The chains derive every lower-rate strobe from their own boundary, so equal settings give identical timing on every antenna, and settings one apart differ by exactly one converter sample. Every TX boundary lies at least G cycles ahead of the nominal one, so the first slot of a timeline cannot have one in time. Instead every TX chain gets a boundary in the start cycle with its enable clear, so it sends the first slot as zeros and discards stale FIFO entries. The slot is counted in ZERO_SLOTS when its configuration enables a TX chain, as before. Each RX boundary is sent with a steady bit. A boundary is steady when the chain's previous boundary belongs to the same timeline with no stop, start or conv reset in between, and the receive delays of the two slots are equal. The first boundary of a timeline is never steady.
 

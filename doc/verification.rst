@@ -968,10 +968,10 @@ status_inputs    12 rounds of random status, counter, power and MDIO port values
                  read-only register. STATUS bit 1 is tried with all fitted converters trained, one not trained and
                  only the unfitted ones trained (B).
 pps_count        37 pulses on ``pps``, each high and low for 40 to 500 ns. PPS_COUNT must read 37 and ignore a write.
-resume_slot      PPS edges with the timer's marker 150 ns after ctl sees them and 40 ns before, edges without a
-                 marker while the status still shows the timer running, an edge while conv is held and the first
-                 snapshot after a conv reset. The resume slot must take conv's value with each marker and add
-                 2,000 at every edge without one.
+resume_slot      PPS edges with the timer's mark 150 ns after ctl sees them and 40 ns before, edges without a
+                 mark while the status still shows the timer running, a mark toggle cleared while conv is held, an
+                 edge while conv is held and the release after it. The resume slot must take conv's value with
+                 each mark and add 2,000 at every edge without one.
 mdio_command     a command while MDIO busy is low gives one start with its fields. A command while busy is high and
                  a write to MDIO_STATUS give none and leave MDIO_COMMAND unchanged.
 short_frames     write frames cut after 1 to 55 bits and read frames cut after 8 to 56 bits change nothing
