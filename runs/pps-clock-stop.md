@@ -68,7 +68,7 @@ Run on deda095 unless marked; 3702ce5 changes only the comment in `control_regis
 | synthesis | `make synth VARIANT=A`, `VARIANT=B` | both pass their resource check, LUT growth A 1,315 of 1,705.8, B 789 of 955.1 |
 | floorplan budget | `flow/check_floorplan.py` as in `flow/ci.sh` | fits, except the known misses of `tests/known_misses.txt` |
 | region crossings | `flow/check_region_crossings.py --plant` as in `flow/ci.sh` | clean, A 0 groups, B 0 groups, planted crossing caught in both |
-| place and route B | `make pnr VARIANT=B SEED=1` | conv 162.52 MHz, sys 154.63 MHz, hold 8 passed, crossings 54 passed, 7 min 49 s |
+| place and route B | `make pnr VARIANT=B SEED=1` (843438c) | conv 162.52 MHz, sys 154.63 MHz, hold 8 passed, crossings 54 passed, 7 min 49 s |
 | place and route A | `make pnr VARIANT=A SEED=1` (3702ce5) | conv 163.45 MHz, sys 142.76 MHz, hold 8 passed, crossings 54 passed, 17 min 10 s |
 
 The crossing check, which `make pnr` runs on the routed netlist (CI does not run it), gives for the widened status snapshot:
@@ -81,3 +81,62 @@ conv status data                   snapshot_data     145   2.942 ns 1.031 ns 8.1
 and `flow/bus_sites.py` put all 177 (A) and 145 (B) bits of each of its three registers on fixed sites.
 
 Not run: `make test` as a whole, the remaining top-level cases outside the CI set, seeds 2 to 4, the gate-level smoke test, coverage and the full-length slots. The official top-level cases for this fault (edge in the monitor's window after the stop, edge just before it) are not in this tree. An edge that the timer took in the last 0.1 us before the stop gives m0 + 2 + 2,000 if its snapshot got out and m0 + 4,000 if it did not, and which one happens depends on where the edge falls against the snapshot's round trip; only the second was produced here. A timeline whose first start is followed by a clock stop before its first running snapshot reaches ctl (about 0.1 us) leaves ctl without `timeline_started`, so the next start takes START again; this was found by reading and not run.
+
+## Mark crossing without a conv clock edge
+
+The top-level case `pps_before_clock_stop` failed after the mend above (rerun here on B only). Its 1PPS edge 60 ns before the ADC clock stop is followed by 7 conv clock edges, and the timer takes it and toggles `pps_taken`, but the status snapshot that would carry the toggle and the new `next_pps_slot` is launched only about every 0.1 us and did not leave conv before the clock stopped. ctl then counted the edge itself. On e26ab71 (exported with `git archive` into `build/scratch/before`, `make -C build/scratch/before/tb/top run ANTENNAS=2 CASES=pps_before_clock_stop`):
+
+```
+541279671 ERROR 1PPS edge 60 ns before the ADC clock stop, conv edges after it: 7, restart at slot 62, expected 48
+RESULT pps_before_clock_stop testbench FAIL (1529 checks, 1 errors)
+```
+
+The mark now crosses on its own. In the cycle in which the timer takes an edge it toggles `pps_taken` and loads `pps_taken_slot` with the slot number that the edge gives, and both hold. ctl synchronizes the toggle in a `sync_bit` and loads the held slot number in the cycle after the change leaves it, so nothing in conv has to run after the edge is taken. ctl follows the toggle without a mark while it holds conv in reset (`conv_clock_present` clear), because the reset clears it. The pairing with ctl's own edges and the free-running start are unchanged. The toggle has left the snapshot, which is back to 176 bits (A) and 144 (B), and the bus_sites self-test with it. The crossing is listed as `pps mark` (two-flop) and `pps mark slot` (held data, 8.138 ns) and registered at both ends of the timer and control regions. The new registers are 15 slot bits in conv and the synchronizer, the seen bit, the mark and 15 slot bits in ctl.
+
+A first listing named the ctl load register `registers.taken_slot*`. In the routed netlist these flip-flops are named after their multiplexer nets, so `check_hold.py` on B seed 1 gave 7 passed, 1 failed with 15 endpoints `from pps_taken_slot[n] (conv_clock)` neither listed nor pads. The row now matches by its source alone, as the snapshot rows do.
+
+The crossing needs taken edges at least 88.1 ns apart (four ctl cycles and the bound, Clocks and resets, Clock crossings). The timer itself has no minimum and the 1PPS pin rule allows 80 ns, so edges between 80 and 88.1 ns apart are not covered. `pps_jitter` places its edges 49,146 conv cycles or more apart. A mark that ctl has not loaded when it holds conv in reset is cleared by the reset, so an edge taken less than 90 ns before the hold is counted in ctl. In simulation the hold comes about 300 ns after the clock stops (Crossing above), so the top-level cases do not reach this window, and no case drives it.
+
+After the change both variants give, line for line:
+
+```
+541279671 1PPS edge 60 ns before the ADC clock stop, conv edges after it: 7, restart at slot 48, expected 48
+731972751 1PPS edge 150 ns before the ADC clock stop, conv edges after it: 18, restart at slot 66, expected 66
+```
+
+| `pps_before_clock_stop`, edge before the stop | Conv edges after it | e26ab71, B | After, A and B | Expected |
+|---|---|---|---|---|
+| 4 ns | 1 | 30 | 30 | 30 |
+| 60 ns | 7 | 62, FAIL | 48 | 48 |
+| 150 ns | 18 | 80 | 66 | 66 after 48, 80 after 62 |
+| 400 ns | 49 | 98 | 84 | 84 after 66, 98 after 80 |
+
+Each sub-case counts from the slot at which the one before it restarted, so the last two rows of the earlier run follow from its slot 62 and were right by their own start. `pps_after_clock_stop` restarts at 30, 62, 94 and 126 as expected on both variants after the change (not rerun on e26ab71).
+
+## Checks of the mark crossing
+
+| Check | Command | Result |
+|---|---|---|
+| lint | `make lint` | 0 messages in rtl/ |
+| register map bench | `bash tb/unit/control/run.sh` | 32 passed, 0 failed |
+| fixed sites | `python3 flow/bus_sites.py --self-test` | 9 passed, 0 failed |
+| synthesis | `make synth VARIANT=A`, `VARIANT=B` | both pass their resource check, LUT growth A 1,329 of 1,705.8, B 805 of 955.1 |
+| floorplan budget | `flow/check_floorplan.py` as in `flow/ci.sh` | fits, except the known misses of `tests/known_misses.txt` |
+| region crossings | `flow/check_region_crossings.py --plant` as in `flow/ci.sh` | clean, A 0 groups, B 0 groups, planted crossing caught in both |
+| top-level cases | `make -C tb/top run-all CASE_JOBS=2 JOBS=1` with `CASES_CI_4` and `CASES_CI_2` both `pps_after_clock_stop pps_before_clock_stop conv_restart conv_reset pps_jitter pps_phase stop_restart normal` | 16 passed, 0 failed in about 24 min |
+| four-state run | `bash tb/fourstate/run.sh A B` | 90 passed, 0 failed |
+| place and route A | `make pnr VARIANT=A SEED=1` (843438c, the RTL as committed) | conv 167.00 MHz, sys 145.10 MHz, hold 8 passed, crossings 56 passed, placement passes |
+| place and route B | `make pnr VARIANT=B SEED=1` (843438c) | conv 169.69 MHz, sys 160.15 MHz, hold 8 passed, crossings 56 passed, placement passes |
+
+The crossing check on the routed netlists:
+
+```
+conv status data                   snapshot_data     176   2.931 ns 0.586 ns 8.138 ns  ok     (A)
+pps mark slot                      handshake_data     15   2.439 ns 0.576 ns 8.138 ns  ok     (A)
+pps mark                           two_flop            1   2.026 ns        -        -  ok     (A)
+conv status data                   snapshot_data     144   2.876 ns 0.965 ns 8.138 ns  ok     (B)
+pps mark slot                      handshake_data     15   2.405 ns 0.540 ns 8.138 ns  ok     (B)
+pps mark                           two_flop            1   2.019 ns        -        -  ok     (B)
+```
+
+Not run: `make test` as a whole, the other top-level cases, seeds 2 to 4 and the gate-level smoke test.
