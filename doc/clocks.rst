@@ -401,7 +401,7 @@ DAC lanes and frame clocks        dac, pins       ODDRX2F                       
 RGMII TXC                         transmit, pins  ODDRX1F with constant inputs, nothing comes from sys      none in the fabric
 ================================= =============== ========================================================= ==================================
 
-The timer marks every 1PPS edge that it takes by toggling ``pps_taken`` and loading ``pps_taken_slot`` with the slot number that the edge gives, in the same conv cycle, and both hold until the next taken edge. ctl passes the toggle through a two-flop synchronizer and loads the slot number in the cycle after the change leaves it, at least two ctl cycles (40 ns) after the change left conv. No conv clock edge is needed after the one that takes the edge, so the mark crosses when the converter clock stops just after it. The load comes at most four ctl cycles (80 ns) after the toggle reaches the synchronizer, one of them for metastability. The toggle's routed delay is held to the bound of the slot number (2.0 ns on seed 1 of both variants), so a mark reaches ctl within 88.1 ns, and taken edges must be at least that far apart, or the load can mix two slot numbers. The timer takes every rising edge that its synchronizer sees while it runs, and the 1PPS pin rule of 40 ns high and 40 ns low (Interface chapter, 1PPS and reset) allows edges 80 ns apart, which the crossing does not cover. 1PPS edges are a second apart in use, and the closest ones of the testbench (``pps_jitter``) are 49,146 conv cycles apart.
+The timer marks every 1PPS edge that it takes by toggling ``pps_taken`` and loading ``pps_taken_slot`` with the slot number that the edge gives, in the same conv cycle, and both hold until the next taken edge. ctl passes the toggle through a two-flop synchronizer and loads the slot number in the cycle after the change leaves it, at least two ctl cycles (40 ns) after the change left conv. No conv clock edge is needed after the one that takes the edge, so the mark crosses when the converter clock stops just after it. The load comes at most four ctl cycles (80 ns) after the toggle reaches the synchronizer, one of them for metastability. The crossing check does not bound the toggle's routed delay (2.0 ns on seed 1 of both variants), but with that delay under the slot number's bound a mark reaches ctl within 88.1 ns. Taken edges must be at least that far apart, or the load can mix two slot numbers. The timer takes every rising edge that its synchronizer sees while it runs, and the 1PPS pin rule of 40 ns high and 40 ns low (Interface chapter, 1PPS and reset) allows edges 80 ns apart, which the crossing does not cover. 1PPS edges are a second apart in use, and the closest ones of the testbench (``pps_jitter``) are 49,146 conv cycles apart.
 
 A conv reset clears the toggle and the slot number. ctl holds conv in reset exactly while ``conv_clock_present`` is clear, and while it is clear ctl follows the synchronizer without taking a mark, so a reset is never read as one. A mark that has not been loaded when the hold begins is lost, and ctl then counts the edge itself (Specification chapter, Slot timer).
 

@@ -284,8 +284,9 @@ module control_registers
   sync_bit taken_sync (.clock(clock), .reset(reset), .data_in(pps_taken), .data_out(taken_synced));
 
   // A conv reset clears the toggle, and ctl holds conv in reset exactly while conv_clock_present is clear, so
-  // changes are followed without a mark until the hold ends. The slot number is loaded from the conv
-  // register a cycle after the change leaves the synchronizer, and has been stable since the change left conv.
+  // changes are followed without a mark until the hold ends. A mark still in the synchronizer when the hold
+  // begins is dropped, because the reset may already have cleared its slot number. The slot number is loaded
+  // a cycle after the change leaves the synchronizer, and has been stable since the change left conv.
   always_ff @(posedge clock or posedge reset)
     if (reset) begin
       taken_seen <= 1'b0;
