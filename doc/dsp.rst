@@ -430,7 +430,7 @@ The gain stage multiplies each rail by F = g + 2^15, which is g with its sign bi
 
 Both products of a sample are made on the multipliers of transmit stage 1, in cycles in which the stage's own jobs leave them idle (``aux_request`` and ``aux_grant`` of ``halfband_mac``). In A that stage has one multiplier for both rails, busy 6 cycles of every 8, which makes I and then Q. In B it has one multiplier per rail, busy 3 cycles of every 4, and each rail takes one product. The gain stage holds the sample and F from the gate sample on and requests from the next cycle, and a lane grants in any cycle in which it is idle. Three cycles after the grant the lane's term register holds 2 × x × F + 2^15, whose bits 33 to 16, limited to 16 bits, are the result. In B the result goes straight into the output register, which the first stage reads only with ``output_valid``. In A it goes into one of two result registers of its rail, chosen by the parity of the sample, and the output register takes both results of the sample in the cycle before ``output_valid``, because the next sample's products can be ready before the earlier sample leaves. Every sample therefore leaves exactly G cycles after its gate sample (18 in A, 10 in B) with its own value and its slot's gain. The gain register is loaded at the boundary, and no product of the sample before it uses the new gain, because F is held from the sample on. G is even, so boundaries and gate samples stay on strobe cycles.
 
-Gate samples come P cycles apart (16 in A, 8 in B) in the phase of the chain's latest boundary. A boundary whose distance from the previous one is not a multiple of P puts an even number of cycles from 4 to P + 2 between the last sample before it and the first sample after it, and the later samples are P apart again. Two TX boundaries of a chain are at least 1,376 conv cycles apart. Boundaries of consecutive slots differ from a slot by at most 2 × 511 cycles of advance, the second boundary of a timeline comes at least 2,032 cycles after the start boundary at 3,072-cycle slots, and a stop and a new start need two CONTROL writes of 11.2 us each over SPI. A short gap is therefore always between two gaps of P. Such a step makes the jobs of transmit stage 0 overlap, which can keep its multipliers busy for 10 cycles and leave no idle cycle in time for the sample behind the step, so that stage lends nothing. The jobs of stage 1 are short and start twice as often, and at every spacing the last product of a sample is granted at most 8 cycles (A) or 4 cycles (B) after it, where G leaves 14 and 6 (``gain_boundary_tb`` below).
+Gate samples come P cycles apart (16 in A, 8 in B) in the phase of the chain's latest boundary. A boundary whose distance from the previous one is not a multiple of P puts an even number of cycles from 4 to P + 2 between the last sample before it and the first sample after it, and the later samples are P apart again. Two TX boundaries of a chain are at least 1,376 conv cycles apart. Boundaries of consecutive slots differ from a slot by at most 2 × 511 cycles of advance, the second boundary of a timeline comes at least 2,032 cycles after the start boundary at 3,072-cycle slots, and a stop and a new start need two CONTROL writes of 11.2 us each over SPI. A short gap is therefore always between two gaps of P. Transmit stage 0 lends nothing. The jobs of stage 1 are short and start twice as often, and at every spacing the last product of a sample is granted at most 8 cycles (A) or 4 cycles (B) after it, where G leaves 14 and 6 (``gain_boundary_tb`` below).
 
 The power meter squares each output of the last stage and adds every square of a counted sample to the window sum. In A the squares are made on the last receive stage's multiplier, which its jobs leave idle 6 cycles of every 16, with the aux port of ``halfband_mac`` and no offset. In steady operation the multiplier takes I 1 cycle and Q 12 cycles after the sample, and the squares reach the sum 5 and 16 cycles after it. In B a ``dsp_multiplier`` takes I with the sample and Q in the next cycle, and the squares reach the sum 3 and 4 cycles after it. Between the previous sample's Q square and the flagged sample's I square, 3 cycles (A) or 2 (B) after the flagged sample, the sum moves to the divider and is cleared. After a boundary that moves the stage's job phase the squares can fall into the other window, but such a boundary is not steady and its windows are not whole. A counted sample never finds a square of the previous sample still requested, at any receive delay step from any phase, and the Q square is granted at most 12 cycles after its sample, as in steady operation (``power_boundary_tb`` below). The divider shifts the sum right by k and divides it by the odd factor of S (15 at full size, 3 for ``SLOT_CYCLES`` = 3,072), one quotient bit per cycle, 35 cycles at full size. The record is latched about 39 conv cycles (A) or 38 (B) after the flagged sample leaves the last stage and reaches sys about 6 sys cycles later.
 
@@ -446,11 +446,11 @@ Halfband stages
 
 A stage keeps its input history in a flip-flop shift register that moves on each input, and hands the two taps of each coefficient pair to ``halfband_mac``. A job needs the pairs as they were in its start cycle and takes one 19-bit pair sum per cycle. The multiplier takes 18 bits, so a sum s enters as s >>> 1 and its low bit adds the coefficient once more: c s = 2c (s >>> 1) + s[0] c. Each step has its own register (pair, multiplier operands, product, term, accumulator, saturated result). The accumulator starts each rail from the centre tap and rounding term, which is (x + 1) <<< 16 for a decimator with centre sample x and 2^15 for an interpolator, so no separate addition is needed. A job's result is ready n + 5 cycles after it starts. The accumulator is 40 bits wide and never overflows.
 
-A decimator's history moves during a job, so its MAC adds all M pairs of both rails at the start and loads the sums into a rotator. An interpolator starts a job on every input, so its history can change only in a start cycle, and its MAC (``START_EVERY_INPUT``) picks the two taps of the next product from the live history one cycle ahead and adds them after the register. The pick is a multiplexer on a registered index (``following``), which holds the position plus one while that is still a product and 0 otherwise, and is forced to 0 in a start cycle. It replaced a compare on the position register followed by a priority chain, which took six logic levels and left A seed 4 of release 1.3 with 0.78 ns of slack in chain 2's first transmit stage. In the netlist of ``make synth VARIANT=A`` at 09394de the pick of chain 2's first transmit stage takes four LUT levels, and the checked LUT growth of ``flow/check_synth.py`` is 1,124 in A and 677 in B, against 1,680 and 804 at bb8a5d2. Out of context (``SEED=1 flow/ooc/dsp/run.sh tx a``) the transmit chain of A then reaches 203.96 MHz, limited by the sine table's block RAM output into its first register. Both give the same sum in every busy cycle, the start cycle of a restarted job included, and neither is read while the lane is idle. The interpolator's MAC also takes its base as the constant 1 (``FIXED_BASE``) and carries no job tag (``TAGGED`` clear), because its odd outputs never carry the flag.
+A decimator's history moves during a job, so its MAC adds all M pairs of both rails at the start and loads the sums into a rotator. An interpolator's history moves only when a job starts, so its MAC (``START_EVERY_INPUT``) picks the two taps of the next product from the live history one cycle ahead and adds them after the register. The pick is a multiplexer on a registered index (``following``), which holds the position plus one while that is still a product and 0 otherwise, and is forced to 0 in a start cycle. It replaced a compare on the position register followed by a priority chain, which took six logic levels and left A seed 4 of release 1.3 with 0.78 ns of slack in chain 2's first transmit stage. In the netlist of ``make synth VARIANT=A`` at 09394de the pick of chain 2's first transmit stage takes four LUT levels, and the checked LUT growth of ``flow/check_synth.py`` is 1,124 in A and 677 in B, against 1,680 and 804 at bb8a5d2. Out of context (``SEED=1 flow/ooc/dsp/run.sh tx a``) the transmit chain of A then reaches 203.96 MHz, limited by the sine table's block RAM output into its first register. Both give the same sum in every busy cycle, and neither is read while the lane is idle. The interpolator's MAC also takes its base as the constant 1 (``FIXED_BASE``) and carries no job tag (``TAGGED`` clear), because its odd outputs never carry the flag.
 
 A decimator starts a job when an input with an odd index arrives, the index being counted from the latest flagged sample to enter the stage. The sample 2M − 1 places back, which is the centre, then has an even index, and the flagged sample is always a centre. Counting from the flag's entry rather than from the centre keeps two jobs at least two inputs apart when a boundary moves by an odd number of stage inputs.
 
-An interpolator starts a job on every input and computes the odd output from the 2M newest inputs. The even output of the same job is the history sample M places back. It leaves half an input period before the odd output and is taken from wherever that sample sits in the history by then, so each stage emits evenly spaced outputs at twice its input rate.
+An interpolator starts a job on every input that comes while its multipliers issue no product of an earlier job (in steady operation every input) and computes the odd output from the 2M newest inputs. The even output of the same job is the history sample M places back. It leaves half an input period before the odd output and is taken from wherever that sample sits in the history by then, so each stage emits evenly spaced outputs at twice its input rate.
 
 Reset and flip-flop budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,4 +514,4 @@ Before the first boundary after reset the gate issues no samples. The stages kee
 Irregular boundaries
 ~~~~~~~~~~~~~~~~~~~~
 
-A boundary that moves the IQ-rate phase can deliver two transmit samples less than one stage period apart. The stage then restarts its job for the newer sample, and the older job's odd output can be lost. If an even and an odd output fall in the same cycle, the even one is sent, because it may carry the flag. Nothing stalls, and every output whose filter window lies after the step is exact again. Out-of-context resource use and timing of each chain are recorded in ``runs/ooc-dsp.md``.
+A boundary that moves the IQ-rate phase can deliver two samples to a stage less than one job apart. The newer sample then starts no job and gets no odd output, so the older job runs to its end and its odd output leaves on time. After the first stage such a sample is dropped. In the first stage it can be the flagged sample, so it replaces the newest history entry without a shift, and in A the stage keeps the newest Q sample of the running job apart, because the shared multiplier reads it only after its I products. An even output whose input came at most half an input period after the previous input is not sent, because it would leave ahead of or with that input's odd output. The even output is read one entry deeper or shallower when the history has moved once more or once less than in steady operation since its input, which happens only in transmit stage 1 of A and stage 0 of B (deeper) and in the last stage of either variant (shallower). Nothing stalls and no latency changes. Every stage output whose filter window lies on one side of the step is exact, and only words whose windows span the step differ from the model (Strobes and boundaries above). ``runs/interpolator-step.md`` shows this for every spacing from 4 to P + 2 cycles. Out-of-context resource use and timing of each chain are recorded in ``runs/ooc-dsp.md``.

@@ -24,20 +24,40 @@ module halfband_interpolator #(
   localparam int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE);
   localparam bit SHARED = (2 * UNIQUE <= INPUT_PERIOD);
   localparam int PRODUCTS = SHARED ? 2 * UNIQUE : UNIQUE;
+  localparam bit FIRST = (INPUT_PERIOD == 4 * ANTENNAS);
 
   // the even output (the centre sample) leaves half an input period before the
   // odd one and is taken from wherever that sample sits in the history by then
   localparam int MAC_DELAY = PRODUCTS + 6;
   localparam int EVEN_DELAY = MAC_DELAY - INPUT_PERIOD / 2;
-  localparam int EVEN_TAP = UNIQUE + (EVEN_DELAY - 1) / INPUT_PERIOD;
-  localparam int LENGTH = (EVEN_TAP + 1 > 2 * UNIQUE) ? EVEN_TAP + 1 : 2 * UNIQUE;
+  localparam int REGULAR = (EVEN_DELAY - 1) / INPUT_PERIOD;
+  localparam int EVEN_TAP = UNIQUE + REGULAR;
+
+  // Inputs of a stage all fall on cycles of one parity, so taken inputs are at least PRODUCTS rounded
+  // up to even apart. After a moved boundary the history can therefore have moved once more or once
+  // less than in steady operation by the time an even sample leaves, and only where the spacing allows.
+  localparam int TAKEN_GAP = PRODUCTS + PRODUCTS % 2;
+  localparam bit LATE = (REGULAR + 1) * TAKEN_GAP <= EVEN_DELAY - 1;
+  localparam bit EARLY = REGULAR > 0;
+  localparam int LATE_TAP = LATE ? EVEN_TAP + 1 : EVEN_TAP;
+  localparam int EARLY_TAP = EARLY ? EVEN_TAP - 1 : EVEN_TAP;
+  localparam int LENGTH = (LATE_TAP + 1 > 2 * UNIQUE) ? LATE_TAP + 1 : 2 * UNIQUE;
+  localparam int TAKEN_LENGTH = (PRODUCTS > EVEN_DELAY) ? PRODUCTS - 1 : EVEN_DELAY - 1;
+  localparam int INPUT_LENGTH = EVEN_DELAY + INPUT_PERIOD / 2;
 
   // history, newest sample at index 0
-  logic [LENGTH-1:0][17:0] line_i;
-  logic [LENGTH-1:0][17:0] line_q;
-  logic [LENGTH-1:0]       line_first;
-  logic                    start;
-  logic [EVEN_DELAY-1:0]   even_line;
+  logic [LENGTH-1:0][17:0]     line_i;
+  logic [LENGTH-1:0][17:0]     line_q;
+  logic [LENGTH-1:0]           line_first;
+  logic                        start;
+  logic [INPUT_LENGTH-1:0]     input_line;
+  logic [TAKEN_LENGTH-1:0]     taken_line;
+  logic                        taken;
+
+  // An input that comes while the previous job still issues products starts no job, so the older
+  // job finishes and keeps its odd output. After the first stage such an input is dropped. In the
+  // first stage it may be the flagged sample, so it replaces the newest entry instead of shifting.
+  assign taken = input_valid && !(|taken_line[PRODUCTS-2:0]);
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -45,14 +65,20 @@ module halfband_interpolator #(
       line_q <= '0;
       line_first <= '0;
       start <= 1'b0;
-      even_line <= '0;
+      input_line <= '0;
+      taken_line <= '0;
     end else begin
-      start <= input_valid;
-      even_line <= {even_line[EVEN_DELAY-2:0], input_valid};
-      if (input_valid) begin
+      start <= taken;
+      input_line <= {input_line[INPUT_LENGTH-2:0], input_valid};
+      taken_line <= {taken_line[TAKEN_LENGTH-2:0], taken};
+      if (taken) begin
         line_i <= {line_i[LENGTH-2:0], input_i};
         line_q <= {line_q[LENGTH-2:0], input_q};
         line_first <= {line_first[LENGTH-2:0], input_first};
+      end else if (FIRST && input_valid) begin
+        line_i[0] <= input_i;
+        line_q[0] <= input_q;
+        line_first[0] <= input_first;
       end
     end
 
@@ -65,8 +91,21 @@ module halfband_interpolator #(
   for (genvar j = 0; j < UNIQUE; j++) begin : g_pair
     assign near_i[j] = line_i[j];
     assign far_i[j] = line_i[2*UNIQUE-1-j];
-    assign near_q[j] = line_q[j];
     assign far_q[j] = line_q[2*UNIQUE-1-j];
+    if (j > 0 || !(FIRST && SHARED)) begin : g_live
+      assign near_q[j] = line_q[j];
+    end
+  end
+
+  // A shared lane picks the newest Q sample UNIQUE cycles after the start, by which time a replacing
+  // input can have overwritten it, so the first stage keeps its own copy from the start.
+  if (FIRST && SHARED) begin : g_newest_q
+    logic [17:0] newest_q;
+
+    always_ff @(posedge clock)
+      if (taken) newest_q <= input_q;
+
+    assign near_q[0] = newest_q;
   end
 
   logic               odd_valid;
@@ -110,8 +149,18 @@ module halfband_interpolator #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // both outputs can fall in one cycle only after an irregular boundary, and
-  // then the even sample wins because it may carry the flag
+  // even outputs
+  // An even sample whose input came at most half a period after the previous input would leave ahead
+  // of, or with, that input's odd output, so it is not sent. It lies within a filter span of a moved
+  // boundary, and sending it would put it into the next stage's history out of order.
+  logic       even_valid;
+  logic       even_late;
+  logic       even_early;
+
+  assign even_valid = input_line[EVEN_DELAY-1] && !(|input_line[EVEN_DELAY +: INPUT_PERIOD / 2]);
+  assign even_late = LATE && (|taken_line[EVEN_DELAY-2:0]);
+  assign even_early = EARLY && !(|taken_line[EVEN_DELAY-2:0]);
+
   always_ff @(posedge clock)
     if (reset) begin
       output_valid <= 1'b0;
@@ -119,11 +168,21 @@ module halfband_interpolator #(
       output_i <= '0;
       output_q <= '0;
     end else begin
-      output_valid <= even_line[EVEN_DELAY-1] || odd_valid;
-      if (even_line[EVEN_DELAY-1]) begin
-        output_first <= line_first[EVEN_TAP];
-        output_i <= line_i[EVEN_TAP];
-        output_q <= line_q[EVEN_TAP];
+      output_valid <= even_valid || odd_valid;
+      if (even_valid) begin
+        if (even_late) begin
+          output_first <= line_first[LATE_TAP];
+          output_i <= line_i[LATE_TAP];
+          output_q <= line_q[LATE_TAP];
+        end else if (even_early) begin
+          output_first <= line_first[EARLY_TAP];
+          output_i <= line_i[EARLY_TAP];
+          output_q <= line_q[EARLY_TAP];
+        end else begin
+          output_first <= line_first[EVEN_TAP];
+          output_i <= line_i[EVEN_TAP];
+          output_q <= line_q[EVEN_TAP];
+        end
       end else if (odd_valid) begin
         output_first <= 1'b0;
         output_i <= odd_i;
