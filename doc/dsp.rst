@@ -370,6 +370,8 @@ power        93 boundaries, 31 whole records exact,   45 boundaries, 15 whole re
              cycles after the sample
 ============ ======================================== ========================================
 
+``tb/unit/interpolator_step_tb.sv`` (target ``step``) drives the interpolator cascade of a transmit chain with 40 IQ samples on one grid and 40 on another that starts 4 to P + 2 cycles after the last of them, four runs for every spacing, one of them with full-scale words. Two more cascades get each grid alone, with zeros on the same grid elsewhere. Every output of the last stage whose window ends at or before the last sample of the first grid must equal that of the first reference, and every output whose window starts at or after the flagged sample must equal that of the second, in the same cycle. The window reaches 49 converter samples either way in A and 27 in B, and an output leaves 139 cycles (A) or 77 (B) after the input it is centred on. In A 17,120 outputs and in B 4,208 are compared.
+
 The figures are from ``make -f tb/unit/Makefile.dsp gain power`` on the RTL of fa63e0d. The gain bench also passes with boundaries 2 IQ samples apart and fails with boundaries 1 sample apart, which put two short gaps together and which the timer never sends.
 
 Structure
@@ -514,4 +516,4 @@ Before the first boundary after reset the gate issues no samples. The stages kee
 Irregular boundaries
 ~~~~~~~~~~~~~~~~~~~~
 
-A boundary that moves the IQ-rate phase can deliver two samples to a stage less than one job apart. The newer sample then starts no job and gets no odd output, so the older job runs to its end and its odd output leaves on time. After the first stage such a sample is dropped. In the first stage it can be the flagged sample, so it replaces the newest history entry without a shift, and in A the stage keeps the newest Q sample of the running job apart, because the shared multiplier reads it only after its I products. An even output whose input came at most half an input period after the previous input is not sent, because it would leave ahead of or with that input's odd output. The even output is read one entry deeper or shallower when the history has moved once more or once less than in steady operation since its input, which happens only in transmit stage 1 of A and stage 0 of B (deeper) and in the last stage of either variant (shallower). Nothing stalls and no latency changes. Every stage output whose filter window lies on one side of the step is exact, and only words whose windows span the step differ from the model (Strobes and boundaries above). ``runs/interpolator-step.md`` shows this for every spacing from 4 to P + 2 cycles. Out-of-context resource use and timing of each chain are recorded in ``runs/ooc-dsp.md``.
+A boundary that moves the IQ-rate phase can deliver two samples to a stage less than one job apart. The newer sample then starts no job and gets no odd output, so the older job runs to its end and its odd output leaves on time. A stage that sees no input within the even delay in steady operation (transmit stage 1 of A and stage 0 of B) starts no job either for an input that comes within that delay of the last job's input. The history therefore never moves more often than in steady operation before an even output leaves. In the last stage of either variant it can move once less, and the even output is then read one entry shallower. After the first stage such a sample is dropped. In the first stage it can be the flagged sample, so it replaces the newest history entry without a shift, and in A the stage keeps the newest Q sample of the running job apart, because the shared multiplier reads it only after its I products. Such a sample gets no even output either. Samples that start a job are more than half an input period apart, so an even output never leaves ahead of or with the previous sample's odd output, which would put the two into the next stage's history out of order. Nothing stalls and no latency changes. Every stage output whose filter window lies on one side of the step is exact, and only words whose windows span the step differ from the model (Strobes and boundaries above). ``runs/interpolator-step.md`` shows this for every spacing from 4 to P + 2 cycles. Out-of-context resource use and timing of each chain are recorded in ``runs/ooc-dsp.md``.

@@ -33,43 +33,37 @@ module halfband_interpolator #(
   localparam int REGULAR = (EVEN_DELAY - 1) / INPUT_PERIOD;
   localparam int EVEN_TAP = UNIQUE + REGULAR;
 
-  // Inputs of a stage all fall on cycles of one parity, so taken inputs are at least PRODUCTS rounded
-  // up to even apart. After a moved boundary the history can therefore have moved once more or once
-  // less than in steady operation by the time an even sample leaves, and only where the spacing allows.
-  localparam int TAKEN_GAP = PRODUCTS + PRODUCTS % 2;
-  localparam bit LATE = (REGULAR + 1) * TAKEN_GAP <= EVEN_DELAY - 1;
+  // An input that comes while the previous job still issues products starts no job, and where no input
+  // comes within the even delay in steady operation (REGULAR of 0) neither does one within that delay,
+  // so that the history moves at most as often as in steady operation before an even sample leaves.
+  // It can then have moved once less, in a stage that expects one move (EARLY).
+  localparam int TAKEN_WINDOW = (REGULAR == 0 && EVEN_DELAY > PRODUCTS) ? EVEN_DELAY - 1 : PRODUCTS - 1;
   localparam bit EARLY = REGULAR > 0;
-  localparam int LATE_TAP = LATE ? EVEN_TAP + 1 : EVEN_TAP;
   localparam int EARLY_TAP = EARLY ? EVEN_TAP - 1 : EVEN_TAP;
-  localparam int LENGTH = (LATE_TAP + 1 > 2 * UNIQUE) ? LATE_TAP + 1 : 2 * UNIQUE;
-  localparam int TAKEN_LENGTH = (PRODUCTS > EVEN_DELAY) ? PRODUCTS - 1 : EVEN_DELAY - 1;
-  localparam int INPUT_LENGTH = EVEN_DELAY + INPUT_PERIOD / 2;
+  localparam int LENGTH = (EVEN_TAP + 1 > 2 * UNIQUE) ? EVEN_TAP + 1 : 2 * UNIQUE;
+  localparam int TAKEN_LENGTH = (TAKEN_WINDOW > EVEN_DELAY) ? TAKEN_WINDOW : EVEN_DELAY;
 
   // history, newest sample at index 0
   logic [LENGTH-1:0][17:0]     line_i;
   logic [LENGTH-1:0][17:0]     line_q;
   logic [LENGTH-1:0]           line_first;
   logic                        start;
-  logic [INPUT_LENGTH-1:0]     input_line;
   logic [TAKEN_LENGTH-1:0]     taken_line;
   logic                        taken;
 
-  // An input that comes while the previous job still issues products starts no job, so the older
-  // job finishes and keeps its odd output. After the first stage such an input is dropped. In the
-  // first stage it may be the flagged sample, so it replaces the newest entry instead of shifting.
-  assign taken = input_valid && !(|taken_line[PRODUCTS-2:0]);
+  // An input that starts no job lets the older job finish and keep its odd output. After the first
+  // stage it is dropped. In the first stage it may be the flagged sample, so it replaces the newest
+  // entry instead of shifting.
+  assign taken = input_valid && !(|taken_line[TAKEN_WINDOW-1:0]);
+  assign start = taken_line[0];
 
   always_ff @(posedge clock)
     if (reset) begin
       line_i <= '0;
       line_q <= '0;
       line_first <= '0;
-      start <= 1'b0;
-      input_line <= '0;
       taken_line <= '0;
     end else begin
-      start <= taken;
-      input_line <= {input_line[INPUT_LENGTH-2:0], input_valid};
       taken_line <= {taken_line[TAKEN_LENGTH-2:0], taken};
       if (taken) begin
         line_i <= {line_i[LENGTH-2:0], input_i};
@@ -103,7 +97,8 @@ module halfband_interpolator #(
     logic [17:0] newest_q;
 
     always_ff @(posedge clock)
-      if (taken) newest_q <= input_q;
+      if (reset) newest_q <= '0;
+      else if (taken) newest_q <= input_q;
 
     assign near_q[0] = newest_q;
   end
@@ -150,15 +145,13 @@ module halfband_interpolator #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // even outputs
-  // An even sample whose input came at most half a period after the previous input would leave ahead
-  // of, or with, that input's odd output, so it is not sent. It lies within a filter span of a moved
-  // boundary, and sending it would put it into the next stage's history out of order.
-  logic       even_valid;
-  logic       even_late;
-  logic       even_early;
+  // Only a taken input gets an even output. Taken inputs are more than half a period apart, so an even
+  // output never leaves ahead of or with the previous input's odd output, which would put it into the
+  // next stage's history out of order.
+  logic even_valid;
+  logic even_early;
 
-  assign even_valid = input_line[EVEN_DELAY-1] && !(|input_line[EVEN_DELAY +: INPUT_PERIOD / 2]);
-  assign even_late = LATE && (|taken_line[EVEN_DELAY-2:0]);
+  assign even_valid = taken_line[EVEN_DELAY-1];
   assign even_early = EARLY && !(|taken_line[EVEN_DELAY-2:0]);
 
   always_ff @(posedge clock)
@@ -170,11 +163,7 @@ module halfband_interpolator #(
     end else begin
       output_valid <= even_valid || odd_valid;
       if (even_valid) begin
-        if (even_late) begin
-          output_first <= line_first[LATE_TAP];
-          output_i <= line_i[LATE_TAP];
-          output_q <= line_q[LATE_TAP];
-        end else if (even_early) begin
+        if (even_early) begin
           output_first <= line_first[EARLY_TAP];
           output_i <= line_i[EARLY_TAP];
           output_q <= line_q[EARLY_TAP];
