@@ -370,7 +370,7 @@ power        93 boundaries, 31 whole records exact,   45 boundaries, 15 whole re
              cycles after the sample
 ============ ======================================== ========================================
 
-``tb/unit/interpolator_step_tb.sv`` (target ``step``) drives the interpolator cascade of a transmit chain with 40 IQ samples on one grid and 40 on another that starts 4 to P + 2 cycles after the last of them, four runs for every spacing, one of them with full-scale words. Two more cascades get each grid alone, with zeros on the same grid elsewhere. Every output of the last stage whose window ends at or before the last sample of the first grid must equal that of the first reference, and every output whose window starts at or after the flagged sample must equal that of the second, in the same cycle. The window reaches 49 converter samples either way in A and 27 in B, and an output leaves 139 cycles (A) or 77 (B) after the input it is centred on. In A 17,120 outputs and in B 4,208 are compared.
+``tb/unit/interpolator_step_tb.sv`` (target ``step``) drives the interpolator cascade of a transmit chain with 40 IQ samples on one grid and 40 on another that starts 4 to P + 2 cycles after the last of them, four runs for every spacing, one of them with full-scale words. Two more cascades get each grid alone, with zeros on the same grid elsewhere. Every output of the last stage whose window ends at or before the last sample of the first grid must equal that of the first reference, and every output whose window starts at or after the flagged sample must equal that of the second, in the same cycle. The window reaches 49 converter samples either way in A and 27 in B, and an output leaves 139 cycles (A) or 77 (B) after the input it is centred on. In A 17,120 outputs and in B 4,208 are compared (``make -f tb/unit/Makefile.dsp step`` at d858e67).
 
 The figures are from ``make -f tb/unit/Makefile.dsp gain power`` on the RTL of fa63e0d. The gain bench also passes with boundaries 2 IQ samples apart and fails with boundaries 1 sample apart, which put two short gaps together and which the timer never sends.
 
@@ -448,7 +448,7 @@ Halfband stages
 
 A stage keeps its input history in a flip-flop shift register that moves on each input, and hands the two taps of each coefficient pair to ``halfband_mac``. A job needs the pairs as they were in its start cycle and takes one 19-bit pair sum per cycle. The multiplier takes 18 bits, so a sum s enters as s >>> 1 and its low bit adds the coefficient once more: c s = 2c (s >>> 1) + s[0] c. Each step has its own register (pair, multiplier operands, product, term, accumulator, saturated result). The accumulator starts each rail from the centre tap and rounding term, which is (x + 1) <<< 16 for a decimator with centre sample x and 2^15 for an interpolator, so no separate addition is needed. A job's result is ready n + 5 cycles after it starts. The accumulator is 40 bits wide and never overflows.
 
-A decimator's history moves during a job, so its MAC adds all M pairs of both rails at the start and loads the sums into a rotator. An interpolator's history moves only when a job starts, so its MAC (``START_EVERY_INPUT``) picks the two taps of the next product from the live history one cycle ahead and adds them after the register. The pick is a multiplexer on a registered index (``following``), which holds the position plus one while that is still a product and 0 otherwise, and is forced to 0 in a start cycle. It replaced a compare on the position register followed by a priority chain, which took six logic levels and left A seed 4 of release 1.3 with 0.78 ns of slack in chain 2's first transmit stage. In the netlist of ``make synth VARIANT=A`` at 09394de the pick of chain 2's first transmit stage takes four LUT levels, and the checked LUT growth of ``flow/check_synth.py`` is 1,124 in A and 677 in B, against 1,680 and 804 at bb8a5d2. Out of context (``SEED=1 flow/ooc/dsp/run.sh tx a``) the transmit chain of A then reaches 203.96 MHz, limited by the sine table's block RAM output into its first register. Both give the same sum in every busy cycle, and neither is read while the lane is idle. The interpolator's MAC also takes its base as the constant 1 (``FIXED_BASE``) and carries no job tag (``TAGGED`` clear), because its odd outputs never carry the flag.
+A decimator's history moves during a job, so its MAC adds all M pairs of both rails at the start and loads the sums into a rotator. An interpolator's history moves only when a job starts, and the newest entry, which the first stage can replace between starts, is read only in the start cycle (Irregular boundaries below), so its MAC (``START_EVERY_INPUT``) picks the two taps of the next product from the live history one cycle ahead and adds them after the register. The pick is a multiplexer on a registered index (``following``), which holds the position plus one while that is still a product and 0 otherwise, and is forced to 0 in a start cycle. It replaced a compare on the position register followed by a priority chain, which took six logic levels and left A seed 4 of release 1.3 with 0.78 ns of slack in chain 2's first transmit stage. In the netlist of ``make synth VARIANT=A`` at 09394de the pick of chain 2's first transmit stage takes four LUT levels, and the checked LUT growth of ``flow/check_synth.py`` is 1,124 in A and 677 in B, against 1,680 and 804 at bb8a5d2. Out of context (``SEED=1 flow/ooc/dsp/run.sh tx a``) the transmit chain of A then reaches 203.96 MHz, limited by the sine table's block RAM output into its first register. Both give the same sum in every busy cycle, and neither is read while the lane is idle. The interpolator's MAC also takes its base as the constant 1 (``FIXED_BASE``) and carries no job tag (``TAGGED`` clear), because its odd outputs never carry the flag.
 
 A decimator starts a job when an input with an odd index arrives, the index being counted from the latest flagged sample to enter the stage. The sample 2M − 1 places back, which is the centre, then has an even index, and the flagged sample is always a centre. Counting from the flag's entry rather than from the centre keeps two jobs at least two inputs apart when a boundary moves by an odd number of stage inputs.
 

@@ -108,10 +108,11 @@ module halfband_mac #(
       else if (start) position <= '0;
       else if (busy) position <= position + 1'b1;
 
-    // The pairs are needed as they were in the start cycle. Where every input is followed by a start, the
-    // taps can change only in a start cycle, so each pair is picked a cycle ahead from the live taps and
-    // added after its register. Otherwise a rotator holds the sums, and its top element repeats, because a
-    // zero fill would give its flip-flops a reset net of their own; either is read only while busy.
+    // The pairs are needed as they were in the start cycle. Where the history moves only with a start, the
+    // taps that a job reads after its start cycle stay as they were, so each pair is picked a cycle ahead
+    // from the live taps and added after its register. Otherwise a rotator holds the sums, and its top element
+    // repeats, because a zero fill would give its flip-flops a reset net of their own; either is read only
+    // while busy.
     if (START_EVERY_INPUT) begin : g_pick
       logic [17:0] next_near;
       logic [17:0] next_far;

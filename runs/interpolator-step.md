@@ -30,9 +30,54 @@ A first version also read the even output one entry deeper in transmit stage 1 o
 
 ## Results
 
-| Run | before (30e3fa4) | after |
+| Run | before (30e3fa4) | after (d858e67) |
 |---|---|---|
-| `gain_advance_step` A | FAIL, testbench PASS, checker FAIL: `ERROR DAC 0: 5 of 23040 samples differ, first in slot 16005 at sample 1354 of the slot (DAC sample 19416): expected 1663, got -2062` | |
-| `gain_advance_step` B | FAIL, testbench PASS, checker FAIL | |
+| `gain_advance_step` A | FAIL, testbench PASS, checker FAIL, 80 s | PASS, 4 x 23,040 DAC samples compared |
+| `gain_advance_step` B | FAIL, testbench PASS, checker FAIL, 85 s | PASS, 2 x 23,040 DAC samples compared |
 | `interpolator_step` A / B | FAIL, 104 / 24 outputs differ | PASS, 17,120 / 4,208 outputs |
 | `gain_boundary` A / B | PASS | PASS, last grant 8 / 4 cycles after the sample as before |
+
+The A failure before the fix:
+
+```
+ERROR DAC 0: 5 of 23040 samples differ, first in slot 16005 at sample 1354 of the slot (DAC sample 19416): expected 1663, got -2062
+ERROR chain DAC 0: 5 of 21253 samples differ at the fixed latency of 152 cycles, first in slot 16005 at sample 1354: expected 1663, got -2062
+```
+
+The before runs were made on this branch before the first commit; their B check lines were overwritten by the after run and are not quoted.
+
+## Test runs on d858e67
+
+| Run | Result |
+|---|---|
+| `make lint` | 0 messages in rtl/ |
+| `make -f tb/unit/Makefile.dsp` | rx 6 + 6, tx 10 + 10, loop 2 + 2, gain 1 + 1, power 1 + 1, step 1 + 1 passed, 0 failed |
+| top level, `gain_advance_step`, `gain_start`, `tx_advance`, `gain_slots`, `stop_restart`, `normal` on A and B (two simulations at a time) | 12 passed, 0 failed, 76 to 159 s each |
+| `bash tb/fourstate/run.sh A B` (Icarus) | 45 + 45 passed, 0 failed |
+| `python3 flow/check_floorplan.py` on both netlists | fits, except the known misses |
+
+`gain_start` and `stop_restart` on B, which failed with the gain stage of 9256de5 (`runs/gain-boundary-test.md`), pass as well. The unit suite ran with the comment change to `halfband_mac` that follows d858e67, which leaves the logic as it was.
+
+## Resources and timing
+
+The base is a fresh `make synth` of 30e3fa4, since the figures of `runs/gain-boundary.md` are of the gain branch before its merge.
+
+| Figure | before (30e3fa4) | after (d858e67) |
+|---|---|---|
+| checked LUT growth A (`make synth`, allowed 1,705.8) | 1,319 | 1,505 |
+| checked LUT growth B (allowed 955.1) | 797 | 881 |
+| TX chain A, LUTs / flip-flops each | 1,858 / 2,079 | 1,904 / 2,098 |
+| TX chain B, LUTs / flip-flops each | 1,874 / 2,067 | 1,917 / 2,067 |
+| multipliers and EBRs | unchanged | unchanged |
+| A DSP region, tiles by control set (known miss 2,985) | 2,960 of 4,833 | 2,972 of 4,833 |
+| A / B TX stripe, tiles by control set | 311 / 312 | 314 / 312 |
+| OOC TX chain A, seed 1 (`flow/ooc/dsp/run.sh tx a`, 164.02 MHz) | 197.63 MHz (`runs/gain-boundary.md`) | 194.89 MHz |
+| OOC TX chain B, seed 1 | 210.61 MHz (`runs/gain-boundary.md`) | 208.59 MHz |
+
+Per stage in A, the first and second interpolators grew by 3 LUTs each and the last by 40, which is the shallower read on 37 bits (`synth_ecp5 -nowidelut` maps the 3-input output multiplexer to two LUT4s a bit). In B the first grew by 3 and the last by 40. A's 19 flip-flops a chain are the first stage's Q copy (18) and one more bit of `taken_line`. A is limited by the first stage's pick, from `following` to `picked_near`, 5.13 ns, B by the sine table's block RAM output, as before. `check_floorplan.py` on both netlists: fits, except the known misses.
+
+## Not checked
+
+Place and route of the full design was not run. The remaining top-level cases of `run-release`, full-length slots, the gate-level smoke run, coverage and the planted faults were not run; the faults on `halfband_interpolator` lines may need new draws. The top-level cases were run with `tb/top/run_cases.py` directly, after `test_check_top.py` had passed earlier on this branch (46 passed). The rules were chosen on a tag-level model and proved on the benches above for single steps only; two short gaps together, which the timer never makes, were not tried.
+
+`check_top.py` takes the gap of a step as the spacing modulo R converter samples. When the boundary falls exactly on an old-grid gate sample (a spacing 1 modulo R), that sample is cancelled, so the last old sample is R + 1 converter samples before the flag rather than 1, and the model keeps a word that was never sent. Only the output 49 (A) or 27 (B) samples before that word reaches it, through the product of the three (two) outer taps, so a mismatch would be at most a rounding step there. This was found by reading and was not run; neither case of `gain_advance_step` uses such a spacing.
