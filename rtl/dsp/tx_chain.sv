@@ -99,8 +99,7 @@ module tx_chain #(
   logic               gain_saturated;
 
   // The gain takes its products from the second interpolator, whose multipliers are idle 2 cycles of every
-  // 8 (A, one lane for both rails) or 1 of every 4 (B, a lane per rail). The first one's jobs overlap after a
-  // moved boundary and can leave no idle cycle before the sample behind the step is due.
+  // 8 (A, one lane for both rails) or 1 of every 4 (B, a lane per rail).
   localparam int LENDER = 1;
   localparam int LENDER_UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGES - 1 - LENDER);
   localparam bit SHARED = 2 * LENDER_UNIQUE <= (PERIOD >> LENDER);
