@@ -22,7 +22,7 @@ In B (4 cycles) the restart and the early read are in the first stage, and the l
 
 ## Fix
 
-In `halfband_interpolator` an input that comes while the previous job still issues products starts no job, so the older job ends and its odd output leaves on time. Where no input comes within the even delay in steady operation (transmit stage 1 of A, stage 0 of B) an input within that delay starts no job either, so the history never moves more often than in steady operation before an even output leaves. After the first stage such an input is dropped. In the first stage it can be the flagged sample, so it replaces the newest history entry, and A's first stage keeps the running job's newest Q sample in a register of its own (18 flip-flops), because its shared multiplier reads that tap 5 cycles after the start. Only an input that starts a job gets an even output, and such inputs are more than half a period apart, so no even output leaves ahead of or with an odd one. In the last stage the history can have moved once less, and the even output is then read one entry shallower. One shift register of taken inputs (`taken_line`) gives the start, the even output and both decisions. `halfband_mac` is unchanged, nothing stalls and every latency is the same. A tag-level cycle model of the cascade (not kept) was used to choose these rules: dropping any one of them, or keeping the restart, left outputs wrong at some spacing.
+In `halfband_interpolator` an input that comes while the previous job still issues products starts no job, so the older job ends and its odd output leaves on time. Where no input comes within the even delay in steady operation (transmit stage 1 of A, stage 0 of B) an input within that delay starts no job either, so the history never moves more often than in steady operation before an even output leaves. After the first stage such an input is dropped. In the first stage it can be the flagged sample, so it replaces the newest history entry, and A's first stage keeps the running job's newest Q sample in a register of its own (18 flip-flops), because its shared multiplier reads that tap 5 cycles after the start. Only an input that starts a job gets an even output, and such inputs are more than half a period apart, so no even output leaves ahead of or with an odd one. In the last stage the history can have moved once less, and the even output is then read one entry shallower. One shift register of taken inputs (`taken_line`) gives the start, the even output and both decisions. `halfband_mac` keeps its logic, nothing stalls and every latency is the same. A tag-level cycle model of the cascade (not kept) was used to choose these rules: keeping the restart, or leaving out the shallower read or the rule for even outputs, left outputs wrong at some spacing.
 
 A first version also read the even output one entry deeper in transmit stage 1 of A and stage 0 of B. It passed every bench but took A's checked LUT growth to 1,535, and counters in place of its shift registers raised it to 1,783 and the A DSP region to 2,996 tiles, so the deeper read was replaced by the wider window above.
 
@@ -56,7 +56,7 @@ The before runs were made on this branch before the first commit; their B check 
 | `bash tb/fourstate/run.sh A B` (Icarus) | 45 + 45 passed, 0 failed |
 | `python3 flow/check_floorplan.py` on both netlists | fits, except the known misses |
 
-`gain_start` and `stop_restart` on B, which failed with the gain stage of 9256de5 (`runs/gain-boundary-test.md`), pass as well. The unit suite ran with the comment change to `halfband_mac` that follows d858e67, which leaves the logic as it was.
+`gain_start` and `stop_restart` on B, which failed with the gain stage of 9256de5 (`runs/gain-boundary-test.md`), pass as well. The unit suite ran with the comment change to `halfband_mac` that follows d858e67, which leaves the logic as it was, and the comment change in `tx_chain` (dea1a08) came after all runs but lint and `step`.
 
 ## Resources and timing
 
@@ -74,10 +74,10 @@ The base is a fresh `make synth` of 30e3fa4, since the figures of `runs/gain-bou
 | OOC TX chain A, seed 1 (`flow/ooc/dsp/run.sh tx a`, 164.02 MHz) | 197.63 MHz (`runs/gain-boundary.md`) | 194.89 MHz |
 | OOC TX chain B, seed 1 | 210.61 MHz (`runs/gain-boundary.md`) | 208.59 MHz |
 
-Per stage in A, the first and second interpolators grew by 3 LUTs each and the last by 40, which is the shallower read on 37 bits (`synth_ecp5 -nowidelut` maps the 3-input output multiplexer to two LUT4s a bit). In B the first grew by 3 and the last by 40. A's 19 flip-flops a chain are the first stage's Q copy (18) and one more bit of `taken_line`. A is limited by the first stage's pick, from `following` to `picked_near`, 5.13 ns, B by the sine table's block RAM output, as before. `check_floorplan.py` on both netlists: fits, except the known misses.
+Per stage in A, the first and second interpolators grew by 3 LUTs each and the last by 40, which is the shallower read on 37 bits (`synth_ecp5 -nowidelut` maps the 3-input output multiplexer to two LUT4s a bit). In B the first grew by 3 and the last by 40. A's 19 flip-flops a chain are mostly the first stage's Q copy (18). A is now limited by the first stage's pick, from `following` to `picked_near`, 5.13 ns, which this change does not touch, and B by the sine table's block RAM output, as before. `check_floorplan.py` on both netlists: fits, except the known misses. Its note that the figure of tiles-A-dsp in `tests/known_misses.txt` can be lowered to 2,972 was left for the release.
 
 ## Not checked
 
-Place and route of the full design was not run. The remaining top-level cases of `run-release`, full-length slots, the gate-level smoke run, coverage and the planted faults were not run; the faults on `halfband_interpolator` lines may need new draws. The top-level cases were run with `tb/top/run_cases.py` directly, after `test_check_top.py` had passed earlier on this branch (46 passed). The rules were chosen on a tag-level model and proved on the benches above for single steps only; two short gaps together, which the timer never makes, were not tried.
+Place and route of the full design was not run. The remaining top-level cases of `run-release`, full-length slots, the gate-level smoke run, coverage and the planted faults (CI set included) were not run. F014 on `halfband_interpolator` still finds its line, and its equivalence note, which names the taps read, was not checked again for the shallower tap. The top-level cases were run with `tb/top/run_cases.py` directly, after `test_check_top.py` had passed earlier on this branch (46 passed). The rules were chosen on a tag-level model and proved on the benches above for single steps only; two short gaps together, which the timer never makes, were not tried.
 
 `check_top.py` takes the gap of a step as the spacing modulo R converter samples. When the boundary falls exactly on an old-grid gate sample (a spacing 1 modulo R), that sample is cancelled, so the last old sample is R + 1 converter samples before the flag rather than 1, and the model keeps a word that was never sent. Only the output 49 (A) or 27 (B) samples before that word reaches it, through the product of the three (two) outer taps, so a mismatch would be at most a rounding step there. This was found by reading and was not run; neither case of `gain_advance_step` uses such a spacing.
