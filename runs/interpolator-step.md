@@ -55,6 +55,7 @@ The before runs were made on this branch before the first commit; their B check 
 | top level, `gain_advance_step`, `gain_start`, `tx_advance`, `gain_slots`, `stop_restart`, `normal` on A and B (two simulations at a time) | 12 passed, 0 failed, 76 to 159 s each |
 | `bash tb/fourstate/run.sh A B` (Icarus) | 45 + 45 passed, 0 failed |
 | `python3 flow/check_floorplan.py` on both netlists | fits, except the known misses |
+| `flow/plant_faults.py run --ci --jobs 3` (on 9c9bfdb) | 5 passed, 0 failed: F001, F010 (now line 201), F016, F027, F039 caught |
 
 `gain_start` and `stop_restart` on B, which failed with the gain stage of 9256de5 (`runs/gain-boundary-test.md`), pass as well. The unit suite ran with the comment change to `halfband_mac` that follows d858e67, which leaves the logic as it was, and the comment change in `tx_chain` (dea1a08) came after all runs but lint and `step`.
 
@@ -78,6 +79,6 @@ Per stage in A, the first and second interpolators grew by 3 LUTs each and the l
 
 ## Not checked
 
-Place and route of the full design was not run. The remaining top-level cases of `run-release`, full-length slots, the gate-level smoke run, coverage and the planted faults (CI set included) were not run. F014 on `halfband_interpolator` still finds its line, and its equivalence note, which names the taps read, was not checked again for the shallower tap. The top-level cases were run with `tb/top/run_cases.py` directly, after `test_check_top.py` had passed earlier on this branch (46 passed). The rules were chosen on a tag-level model and proved on the benches above for single steps only; two short gaps together, which the timer never makes, were not tried.
+Place and route of the full design was not run. The remaining top-level cases of `run-release`, full-length slots, the gate-level smoke run, coverage and the planted faults outside the CI set were not run. F014 on `halfband_interpolator` still finds its line, and its equivalence note, which names the taps read, was not checked again for the shallower tap. The top-level cases were run with `tb/top/run_cases.py` directly, after `test_check_top.py` had passed earlier on this branch (46 passed). The rules were chosen on a tag-level model and proved on the benches above for single steps only; two short gaps together, which the timer never makes, were not tried.
 
 `check_top.py` takes the gap of a step as the spacing modulo R converter samples. When the boundary falls exactly on an old-grid gate sample (a spacing 1 modulo R), that sample is cancelled, so the last old sample is R + 1 converter samples before the flag rather than 1, and the model keeps a word that was never sent. Only the output 49 (A) or 27 (B) samples before that word reaches it, through the product of the three (two) outer taps, so a mismatch would be at most a rounding step there. This was found by reading and was not run; neither case of `gain_advance_step` uses such a spacing.
