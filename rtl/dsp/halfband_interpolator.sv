@@ -24,35 +24,55 @@ module halfband_interpolator #(
   localparam int UNIQUE = dsp_coefficients_pkg::unique_count(ANTENNAS, STAGE);
   localparam bit SHARED = (2 * UNIQUE <= INPUT_PERIOD);
   localparam int PRODUCTS = SHARED ? 2 * UNIQUE : UNIQUE;
+  localparam bit FIRST = (INPUT_PERIOD == 4 * ANTENNAS);
 
   // the even output (the centre sample) leaves half an input period before the
   // odd one and is taken from wherever that sample sits in the history by then
   localparam int MAC_DELAY = PRODUCTS + 6;
   localparam int EVEN_DELAY = MAC_DELAY - INPUT_PERIOD / 2;
-  localparam int EVEN_TAP = UNIQUE + (EVEN_DELAY - 1) / INPUT_PERIOD;
+  localparam int REGULAR = (EVEN_DELAY - 1) / INPUT_PERIOD;
+  localparam int EVEN_TAP = UNIQUE + REGULAR;
+
+  // An input that comes while the previous job still issues products starts no job, and where no input
+  // comes within the even delay in steady operation (REGULAR of 0) neither does one within that delay,
+  // so that the history moves at most as often as in steady operation before an even sample leaves.
+  // It can then have moved once less, in a stage that expects one move (EARLY).
+  localparam int TAKEN_WINDOW = (REGULAR == 0 && EVEN_DELAY > PRODUCTS) ? EVEN_DELAY - 1 : PRODUCTS - 1;
+  localparam bit EARLY = REGULAR > 0;
+  localparam int EARLY_TAP = EARLY ? EVEN_TAP - 1 : EVEN_TAP;
   localparam int LENGTH = (EVEN_TAP + 1 > 2 * UNIQUE) ? EVEN_TAP + 1 : 2 * UNIQUE;
+  localparam int TAKEN_LENGTH = (TAKEN_WINDOW > EVEN_DELAY) ? TAKEN_WINDOW : EVEN_DELAY;
 
   // history, newest sample at index 0
-  logic [LENGTH-1:0][17:0] line_i;
-  logic [LENGTH-1:0][17:0] line_q;
-  logic [LENGTH-1:0]       line_first;
-  logic                    start;
-  logic [EVEN_DELAY-1:0]   even_line;
+  logic [LENGTH-1:0][17:0]     line_i;
+  logic [LENGTH-1:0][17:0]     line_q;
+  logic [LENGTH-1:0]           line_first;
+  logic                        start;
+  logic [TAKEN_LENGTH-1:0]     taken_line;
+  logic                        taken;
+
+  // An input that starts no job lets the older job finish and keep its odd output. After the first
+  // stage it is dropped. In the first stage it may be the flagged sample, so it replaces the newest
+  // entry instead of shifting.
+  assign taken = input_valid && !(|taken_line[TAKEN_WINDOW-1:0]);
+  assign start = taken_line[0];
 
   always_ff @(posedge clock)
     if (reset) begin
       line_i <= '0;
       line_q <= '0;
       line_first <= '0;
-      start <= 1'b0;
-      even_line <= '0;
+      taken_line <= '0;
     end else begin
-      start <= input_valid;
-      even_line <= {even_line[EVEN_DELAY-2:0], input_valid};
-      if (input_valid) begin
+      taken_line <= {taken_line[TAKEN_LENGTH-2:0], taken};
+      if (taken) begin
         line_i <= {line_i[LENGTH-2:0], input_i};
         line_q <= {line_q[LENGTH-2:0], input_q};
         line_first <= {line_first[LENGTH-2:0], input_first};
+      end else if (FIRST && input_valid) begin
+        line_i[0] <= input_i;
+        line_q[0] <= input_q;
+        line_first[0] <= input_first;
       end
     end
 
@@ -65,8 +85,22 @@ module halfband_interpolator #(
   for (genvar j = 0; j < UNIQUE; j++) begin : g_pair
     assign near_i[j] = line_i[j];
     assign far_i[j] = line_i[2*UNIQUE-1-j];
-    assign near_q[j] = line_q[j];
     assign far_q[j] = line_q[2*UNIQUE-1-j];
+    if (j > 0 || !(FIRST && SHARED)) begin : g_live
+      assign near_q[j] = line_q[j];
+    end
+  end
+
+  // A shared lane picks the newest Q sample UNIQUE cycles after the start, by which time a replacing
+  // input can have overwritten it, so the first stage keeps its own copy from the start.
+  if (FIRST && SHARED) begin : g_newest_q
+    logic [17:0] newest_q;
+
+    always_ff @(posedge clock)
+      if (reset) newest_q <= '0;
+      else if (taken) newest_q <= input_q;
+
+    assign near_q[0] = newest_q;
   end
 
   logic               odd_valid;
@@ -110,8 +144,16 @@ module halfband_interpolator #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // both outputs can fall in one cycle only after an irregular boundary, and
-  // then the even sample wins because it may carry the flag
+  // even outputs
+  // Only a taken input gets an even output. Taken inputs are more than half a period apart, so an even
+  // output never leaves ahead of or with the previous input's odd output, which would put it into the
+  // next stage's history out of order.
+  logic even_valid;
+  logic even_early;
+
+  assign even_valid = taken_line[EVEN_DELAY-1];
+  assign even_early = EARLY && !(|taken_line[EVEN_DELAY-2:0]);
+
   always_ff @(posedge clock)
     if (reset) begin
       output_valid <= 1'b0;
@@ -119,11 +161,17 @@ module halfband_interpolator #(
       output_i <= '0;
       output_q <= '0;
     end else begin
-      output_valid <= even_line[EVEN_DELAY-1] || odd_valid;
-      if (even_line[EVEN_DELAY-1]) begin
-        output_first <= line_first[EVEN_TAP];
-        output_i <= line_i[EVEN_TAP];
-        output_q <= line_q[EVEN_TAP];
+      output_valid <= even_valid || odd_valid;
+      if (even_valid) begin
+        if (even_early) begin
+          output_first <= line_first[EARLY_TAP];
+          output_i <= line_i[EARLY_TAP];
+          output_q <= line_q[EARLY_TAP];
+        end else begin
+          output_first <= line_first[EVEN_TAP];
+          output_i <= line_i[EVEN_TAP];
+          output_q <= line_q[EVEN_TAP];
+        end
       end else if (odd_valid) begin
         output_first <= 1'b0;
         output_i <= odd_i;
