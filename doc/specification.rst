@@ -215,30 +215,30 @@ Work after release 1.0 that touches none of these (the ADC lanes, the downlink e
 =========== ======= ================= ======= ======== ============= ================= =======
 Resource    Variant Touched, d56af60  Tenth   Growth   Whole design  Touched, estimate Tenth
 =========== ======= ================= ======= ======== ============= ================= =======
-LUTs        A       17,058            1,706   1,287    2,894         35,800            3,580
-LUTs        B       9,551             955     754      1,738         30,200            3,020
+LUTs        A       17,058            1,706   1,521    3,186         35,800            3,580
+LUTs        B       9,551             955     887      1,891         30,200            3,020
 EBRs        A       20                2       2        2             28                2.8
 EBRs        B       10                1       1        1             24                2.4
 Multipliers A       32                3       0        0             100               10
 Multipliers B       20                2       2        2             92                9.2
 =========== ======= ================= ======= ======== ============= ================= =======
 
-The growth is that of the synthesized netlists of commit fa63e0d (``make synth``). The whole design also grew by work merged since release 1.0 that touches none of the units. Both variants stay within a tenth of the touched units and of the unit estimates. The gains of the look-ahead table take 2 EBRs in A and 1 in B, and the power meters of B take one MULT18X18D each. The power meters of A square on the last receive stage's multiplier and the gains of both variants are made on the second transmit stage's multipliers, in cycles that those stages leave idle.
+The growth is that of the synthesized netlists of release 1.6 (``make synth``). The whole design also grew by work merged since release 1.0 that touches none of the units. Both variants stay within a tenth of the touched units and of the unit estimates. The gains of the look-ahead table take 2 EBRs in A and 1 in B, and the power meters of B take one MULT18X18D each. The power meters of A square on the last receive stage's multiplier and the gains of both variants are made on the second transmit stage's multipliers, in cycles that those stages leave idle.
 
 ================================================ ======= ======
 LUT growth                                       A       B
 ================================================ ======= ======
 RX chains (power meter)                          680     262
-TX chains (gain stage, saturation count)         9       126
-timer                                            40      16
+TX chains (gain, saturation count, steps)        196     212
+timer                                            35      15
 look-ahead table (gains in block RAM)            −29     −29
-register file                                    247     153
-tick framers (power byte RAM)                    79      85
-frame receivers                                  5       −3
+register file                                    293     201
+tick framers (power byte RAM)                    79      89
+frame receivers                                  11      −7
 power records                                    80      40
 tick power latch                                 44      42
 tick power fill                                  126     56
 power status and conv status snapshots           6       6
 ================================================ ======= ======
 
-Each TX chain makes its gain on the multipliers of its second interpolator, in cycles that the stage's jobs leave idle, I and then Q on the one multiplier of A and one product per rail on the two of B. The first interpolator cannot lend its multipliers, because after a moved boundary its jobs overlap and can leave the sample behind the step without an idle cycle in time. A chain of A adds two result entries per rail in LUT RAM, because the next sample's products can be ready before the earlier sample leaves. The gain stage delay G is 18 cycles in A and 10 in B. The steps of the reduction and their measured savings are recorded in ``runs/gain-resources.md``.
+Each TX chain makes its gain on the multipliers of its second interpolator, in cycles that the stage's jobs leave idle, I and then Q on the one multiplier of A and one product per rail on the two of B. A chain of A adds two result entries per rail in LUT RAM, because the next sample's products can be ready before the earlier sample leaves. The gain stage delay G is 18 cycles in A and 10 in B. The steps of the reduction and their measured savings are recorded in ``runs/gain-resources.md``.
