@@ -182,7 +182,7 @@ The package bonds only 27 pins on the bottom edge and 13 of them are configurati
      - medium
      - Seed 1 stays the committed seed of both variants.
      - release run, seed 1 and one of seeds 2 to 4 closing on each variant, all four reported
-     - passing (release run of e226d7c, seeds 1 to 4 of both variants closing with seed 1 committed)
+     - passing (release run of 65ed5ed, seeds 1 to 4 of both variants closing with seed 1 committed)
    * - G5
      - Floor rounding biases the gained samples by −0.5 LSB on I and Q, which the mixer turns into a tone at the carrier centre about 53 dB below a full-scale tone taken down by 40 dB. The largest boost is 6.02 dB, not under 6 dB.
      - low

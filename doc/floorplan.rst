@@ -155,7 +155,7 @@ timer            181 of 342         182 of 342         150 of 342         151 of
 
 The table gives the tiles that the flip-flops need packed by control set, from ``python3 flow/check_floorplan.py`` on the synthesized netlists of b943f99 and dcd0d43. The brackets give the share in a stripe of 600 and of 650 tiles in A, and of 1,200 and 1,250 tiles in B. Every region keeps its EBR and multiplier budget with growth and spare, and the region crossing check finds no unregistered crossing on either netlist.
 
-B seed 1 was placed and routed on the netlists of dcd0d43 (``make pnr VARIANT=B SEED=1``, 7 minutes). The placer kept the fixed sites, every clock met (conv at 162.58 MHz), hold and the listed crossings passed, and every cell lay in its region. ``python3 flow/long_hops.py build/B/seed1 --through loop --slack 1.0`` finds three connections of the loop longer than half the die, from the middle stage of chain 0 to its buffer (share 0.504, 4.53 ns of slack), and 19 from the buffer of chain 0 in row 70 to the gate above the band in the same stripe (share 0.540, 3.89 ns of slack). In the release run of e226d7c every seed of both variants closed with the loop in place. The loop group of the path reports has a worst slack of 2.71 to 3.04 ns in A and 3.12 to 3.32 ns in B, and its connections over half the die (3 to 126 per seed) all run inside one RX stripe, from the loop buffer in row 70 to the RX gate above the band (``runs/long-hops.md``).
+B seed 1 was placed and routed on the netlists of dcd0d43 (``make pnr VARIANT=B SEED=1``, 7 minutes). The placer kept the fixed sites, every clock met (conv at 162.58 MHz), hold and the listed crossings passed, and every cell lay in its region. ``python3 flow/long_hops.py build/B/seed1 --through loop --slack 1.0`` finds three connections of the loop longer than half the die, from the middle stage of chain 0 to its buffer (share 0.504, 4.53 ns of slack), and 19 from the buffer of chain 0 in row 70 to the gate above the band in the same stripe (share 0.540, 3.89 ns of slack). In the release run of 65ed5ed every seed of both variants closed with the loop in place. The loop group of the path reports has a worst slack of 2.73 to 3.27 ns in A and 2.71 to 3.60 ns in B, with 7 to 158 of its connections over half the die per seed (``runs/release-65ed5ed.md``, Long hops by seed). Where those connections run was not listed for this run. In the release run of e226d7c they all ran inside one RX stripe, from the loop buffer in row 70 to the RX gate above the band (``runs/long-hops.md``).
 
 Placement check
 ---------------

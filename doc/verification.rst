@@ -829,7 +829,7 @@ downlink-only slot, the masked antenna and every antenna outside the loop match 
 The cases of ``run-all`` (eleven of each variant) were also run on the RTL of 2deb305 with the
 testbench of commit 387609e, and all 22 pass. The other cases of ``run-release`` were not run on
 it. On the merged tree of 068d4d2, with one direction per slot and the build identity, all 24 cases
-of ``run-release`` passed on both variants (48 of 48).
+of ``run-release`` passed on both variants (48 of 48), and in the release run of 65ed5ed all 28 cases passed on both variants (56 of 56).
 
 Limitations
 -----------
