@@ -129,7 +129,7 @@ The design is far smaller than the unit estimates (about 53,000 LUTs for A, whil
 - The heap legaliser still churns in A: in release 1.6, in 23 of 52 heap iterations one region took more than half of the calls, 19 of them the control region, two chain 3's RX stripe, one chain 2's and one the top band, with 72,017 to 176,929 extra calls per iteration (`runs/legaliser-calls-65ed5ed.md`; 22 of 62 in release 1.5, `runs/legaliser-calls-e226d7c.md`). Why the spreader pushes the control region's cells out was not found. Heap placement took 293 to 400 s all the same.
 - The floorplan budget by control set fails A's four RX stripes (432 tiles each, 66 to 72% against the 60% limit) and through them the DSP region (2,972 of 4,833 tiles, 61%, in release 1.6), listed as known misses with these figures, which fail the check again if a region needs more tiles or has fewer (planted fault F028 is caught this way). Their 3,330 flip-flops alone fill 417 tiles, and the decimator histories and rotators hold about half of them; a history shifts during a job and jobs overlap in stage 0, so the transmit side's change does not apply (`doc/dsp.rst`, Reset and flip-flop budget). The loop of release 1.5 is paid for inside its regions: each RX stripe gave back 47 flip-flops of slot and frequency copies, so the stripes went from 435 to 432 tiles (`doc/floorplan.rst`, IQ loop). The RX stripes are not where the routers congested. The control region of A needs 322 of its 551 tiles (58%) after it took three columns from the DSP region, which moved chain 3's RX stripe from 631 to 600 tiles.
 - `flow/bus_sites.py` takes its crossings from the plan's list and stops nextpnr on any crossing of more than 64 bits between two regions that has no fixed sites, except `sys_configuration`, `sys_status` and `power_status`, which are left to the placer with a written reason. A crossing outside the list is found only if it uses the synchronizer library's register names. Its self-test in CI uses stand-in nextpnr objects; the path inside nextpnr was checked by two runs up to placement (`runs/faults.md`).
-- ADC tracking (`doc/clocks.rst`, ADC tracking, Delay range ends, Search time-out; `runs/adc-drift-rate.md`): the converter bench, written from the chapter, found at d9ed9fb that the search ended off centre under drift (636 to 779 ps from a data edge against the budget's 790 ps), that a converter raised its drift alarm at the tolerated 6.6 ps/us where its eye met the end of the delay range, and that an eye drifting past a range end gave wrong valid words with no alarm (at 8 ps/us, and at 5 ps/us in a copy of the test). With the search to both edges and the hand-back at the least reach of 10ae92a, every converter case passes on both variants and seeds 1 to 4 (1,688 passed): no valid word is wrong at 6.6 or 8 ps/us, the least margin at 6.6 ps/us is 850 ps, and no alarm is raised at or below it. What remains: the budget's margins are now 0.062, 0.046 and 0.036 ns at 2.5, 5 and 6.6 ps/us, and the 12-tap hand-back leaves 0.014 ns at the tolerated rate, assuming the data lanes jitter no more than their frame lane. A converter whose eye drifts steadily one way is handed back at a range end, without an alarm, and its samples read zero for up to about 205 us while it retrains; at 6.6 ps/us that comes once every 308 us after the first 1.2 ns of common drift, which is derived, not measured. A converter that does not become valid within 64 ticks of 1,024 conv cycles (525 to 533 us) sets LANE_STATUS bit 2, held until conv reset; one that is made valid briefly between drift alarms flags later than that. Since 3424420 the trackers and the training controller register their reach steps and window checks, and the ADC strip was widened by four columns of the top band (ff5727c). A's receiver needs 2,631 of the strip's 3,096 LUT sites with growth and spare, the receiver alone meets its out-of-context target by at least 0.91 ns on seeds 1 to 3 (192.83, 195.85 and 193.39 MHz), and in the release run of e226d7c A seed 4 reaches 162.39 MHz on conv with no ADC endpoint below a tenth of its period (`runs/adc-closure.md`, `runs/ooc-io.md`). `flow/ooc/io/run.sh` now places the DAC clock buffer in bank 3 and exits 0 (`runs/ooc-io.md`). The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane.
+- ADC tracking (`doc/clocks.rst`, ADC tracking, Delay range ends, Search time-out; `runs/adc-drift-rate.md`): the converter bench, written from the chapter, found at d9ed9fb that the search ended off centre under drift (636 to 779 ps from a data edge against the budget's 790 ps), that a converter raised its drift alarm at the tolerated 6.6 ps/us where its eye met the end of the delay range, and that an eye drifting past a range end gave wrong valid words with no alarm (at 8 ps/us, and at 5 ps/us in a copy of the test). With the search to both edges and the hand-back at the least reach of 10ae92a, every converter case passes on both variants and seeds 1 to 4 (1,688 passed): no valid word is wrong at 6.6 or 8 ps/us, the least margin at 6.6 ps/us is 850 ps, and no alarm is raised at or below it. What remains: the budget's margins are now 0.062, 0.046 and 0.036 ns at 2.5, 5 and 6.6 ps/us, and the 12-tap hand-back leaves 0.014 ns at the tolerated rate, assuming the data lanes jitter no more than their frame lane. A converter whose eye drifts steadily one way is handed back at a range end, without an alarm, and its samples read zero for up to about 205 us while it retrains; at 6.6 ps/us that comes once every 308 us after the first 1.2 ns of common drift, which is derived, not measured. A converter that does not become valid within 64 ticks of 1,024 conv cycles (525 to 533 us) sets LANE_STATUS bit 2, held until conv reset; one that is made valid briefly between drift alarms flags later than that. Since 3424420 the trackers and the training controller register their reach steps and window checks, and the ADC strip was widened by four columns of the top band (ff5727c). A's receiver needs 2,631 of the strip's 3,096 LUT sites with growth and spare, the receiver alone meets its out-of-context target on seeds 1 to 3 at 203.87, 195.05 and 197.28 MHz with the tracker of release 1.6 (`runs/adc-static-phase.md`), and in the release run of 65ed5ed no ADC endpoint is below a tenth of its period (`runs/adc-closure.md`, `runs/ooc-io.md`). `flow/ooc/io/run.sh` now places the DAC clock buffer in bank 3 and exits 0 (`runs/ooc-io.md`). The bench's jitter is bounded at 120 ps and no data lane drifts against its frame lane.
 - Static phases (`runs/adc-static-phase.md`): an eye without jitter shows the training sweep no edge, so the search starts from the widest reach and moves T to the eye centre on the way. In the converter bench every static phase now ends its search, with the converter valid 152 to 237 us after the conv reset, against about 112 us for an eye whose sweep sees both edges, and 14.6 us inside the bench's bound of 251.5 us from the chapter's figures. By reasoning, a finished search leaves the side found first three or four taps inside its last good tap, not one or two, which thins the budget's three-tap dead band. The search time-out counts in ticks of 1,024 cycles, so a converter that is valid between drift alarms can set bit 2 up to a tick later than the chapter's latest rise (66,246 cycles against 65,996 on A seed 2, within the 1 ms).
 - Restart slot (`doc/specification.rst`, Restart; `runs/pps-clock-stop.md`): the outcome is free for an edge followed by two to five conv clock edges before the clock stops (the timer's 1PPS synchronizer) and for an edge taken less than 90 ns before ctl holds conv in reset, whose reset clears the mark; both give the same slot for an aligned edge. The mark's crossing needs taken edges 88.1 ns apart, while the 1PPS pin rule allows edges 80 ns apart. The crossing check bounds the held slot number (2.40 to 2.76 ns routed on the eight seeds of the release run against 8.138 ns) but not the mark's own two-flop path (1.87 to 2.31 ns). The clock stop cases stop all four ADC bit clocks together, always in mid-slot, and the simulated PLL drops lock at once, so conv is held about 300 ns after the stop and the 1 us monitor window is not reached.
 - Thinnest points of release 1.6: no endpoint of any seed is under a tenth of its period. The least slack is B seed 1's sys path of 6.79 ns from the SRAM controller's read flags on the left strip to the clock enable of the top level's PARITY_ERRORS count, which the placer put at the right end of the bottom band (1.21 ns, 15%); the count has no sub-region and no register beside the controller, and the same path was B seed 1's worst in release 1.5 (1.44 ns). Next come B seed 3's sys path inside port 1's tick framer, from the held header word into the checksum (1.38 ns), and A seed 2's from the downlink's region link into the SRAM write queue (1.64 ns). The lowest clocks against their targets are B seed 1's sys at 147.21 MHz (125) and A seed 4's conv at 155.69 MHz (122.94), whose worst path runs from chain 3's TX multiplier into the mixer sum.
